@@ -1,0 +1,252 @@
+Microarchitecture
+=================
+
+This chapter fixes the module boundaries of the RTL and the signals between
+them. Every signal is active high, every module below the top level uses one
+clock per port group, and resets are asynchronous assert, synchronous release,
+produced by ``reset_sync`` in the domain that uses them.
+
+Source tree
+-----------
+
+=======================  ===============  ================================================
+File                     Clock            Contents
+=======================  ===============  ================================================
+``rtl/ipf_top.v``        all              pins, PLLs, I/O cells, resets, unit instances
+``rtl/ipf_core.v``       core_clk         two lanes, eight port cores, host bus
+``rtl/lib/*.v``          any              synchronizers, Gray counters, RAM wrappers
+``rtl/mac/*.v``          rx_clk, tx_clk   RGMII MAC, FIFOs, clock monitor, port counters
+``rtl/lane/*.v``         core_clk         gatherer, parser lane, extractor, verdict queue, forwarder
+``rtl/classify/*.v``     core_clk         hash classifier
+``rtl/host/*.v``         qspi_sck, core   QSPI slave, register file, table loader
+``sim/prims/*.v``        n/a              behavioural models of the ECP5 I/O and PLL cells
+=======================  ===============  ================================================
+
+Port numbering
+--------------
+
+Ports 0 to 3 are on the left edge and 4 to 7 on the right. The partner of port
+``q`` is ``q ^ 4``. Lane 0 serves the ingress of ports 0 to 3 and lane 1 that
+of ports 4 to 7. Inside a lane a port is named by its two low bits.
+
+Lane token
+----------
+
+Every frame in a lane carries a token from gather start to verdict.
+
+===============  =====  ==========================================
+Field            Bits   Meaning
+===============  =====  ==========================================
+``port``         3      ingress port
+``vq_index``     4      reserved verdict-queue entry
+``ring_slot``    4      window-ring slot holding the window
+``bank``         1      table bank used for the whole frame
+``length``       11     ``L``, FCS included
+===============  =====  ==========================================
+
+The token is 23 bits, packed in the order above from the most significant
+bit: ``{port, vq_index, ring_slot, bank, length}``.
+
+Receive buffer, core side
+-------------------------
+
+``rx_buffer`` holds the 4 KB receive FIFO (512 words of 64 bits) and a
+descriptor queue of 32 entries written at frame commit. Its core side has two
+readers of descriptors, the gatherer and the forwarder, each with its own
+pointer, and one shared data read port on which the gatherer has priority.
+
+======================  ===  =====  ====================================================
+Signal                  Dir  Bits   Meaning
+======================  ===  =====  ====================================================
+``gather_valid``        out  1      a committed frame not yet gathered
+``gather_start``        out  9      word address of its first word
+``gather_length``       out  11     its ``L``
+``gather_take``         in   1      the gatherer has taken that descriptor
+``gather_read``         in   1      read request from the gatherer
+``gather_address``      in   9
+``forward_valid``       out  1      the oldest frame not yet released
+``forward_start``       out  9
+``forward_length``      out  11
+``forward_read``        in   1      read request from the forwarder
+``forward_address``     in   9
+``forward_grant``       out  1      ``forward_read & ~gather_read``
+``forward_release``     in   1      frees the oldest frame
+``read_data``           out  64     data of a granted read, two cycles after it
+``port_ready``          out  1      receive side running and its pointers valid
+======================  ===  =====  ====================================================
+
+Addresses wrap modulo 512. ``gather_valid`` and ``forward_valid`` fall while
+the port is in recovery only once every committed frame has been released.
+
+Transmit buffer, core side
+--------------------------
+
+``tx_buffer`` holds the 4 KB transmit FIFO of a port and a descriptor queue.
+
+=================  ===  =====  =====================================================
+Signal             Dir  Bits   Meaning
+=================  ===  =====  =====================================================
+``tx_free_words``  out  10     words free, updated from the read side pointer
+``tx_write``       in   1      write one word
+``tx_data``        in   64
+``tx_end``         in   1      with the last word of a frame
+``tx_length``      in   11     ``L``, valid with ``tx_end``
+``tx_ready``       out  1      the transmit side is out of reset and pointers agree
+=================  ===  =====  =====================================================
+
+The forwarder starts a frame only when ``tx_free_words`` holds the whole frame.
+The transmit MAC starts a frame once its start threshold of words or the whole
+frame is present.
+
+Gatherer
+--------
+
+One gatherer per lane picks, round robin, a port whose ``gather_valid`` is set
+and whose verdict queue has a free entry, when a parser slot and a ring slot
+are free. It reserves the verdict entry, takes the descriptor, and reads
+``ceil(wlen / 8)`` words of the frame. Each word goes to the window ring and to
+the parser slot. When the tables are not loaded it takes the descriptor,
+reserves the entry and writes a ``kind`` 3 drop verdict at once.
+
+Gatherer to parser lane:
+
+===================  ===  =====  ===============================================
+Signal               Dir  Bits   Meaning
+===================  ===  =====  ===============================================
+``slot_free``        in   S      one bit per parser slot (``S`` = ``PARSE_SLOTS``)
+``frame_start``      out  1      starts the frame in ``frame_slot``
+``frame_slot``       out  4
+``frame_token``      out  23
+``beat_write``       out  1      one 8-byte beat of the window
+``beat_slot``        out  4
+``beat_index``       out  5      0 to 31
+``beat_data``        out  64     frame bytes, byte ``8*index`` in bits 7 to 0
+===================  ===  =====  ===============================================
+
+``frame_start`` comes in the cycle before or with the first beat of its slot.
+Beats of one slot arrive in order.
+
+Parser lane
+-----------
+
+``PARSE_SLOTS`` frames are in flight in a lane, spread over three transition
+units. Each unit owns its copy of the node table, 128 records of 323 bits
+(address ``{bank, node}``) in EBR, written through the broadcast table port.
+Each slot keeps its window in distributed RAM as 16-bit words, so that a unit
+can read the key word and the length byte of the current node in the cycle in
+which the node record arrives. A transition whose bytes have not arrived yet
+waits. While a node is recorded the unit writes its descriptors into the
+slot's directory: 24 entries of ``{valid, address[7:0], width - 1[1:0]}``
+where ``address = o + offset``.
+
+Parser lane to extractor:
+
+====================  ===  =====  ==============================================
+Signal                Dir  Bits   Meaning
+====================  ===  =====  ==============================================
+``result_valid``      out  1
+``result_ready``      in   1      the slot is freed when both are high
+``result_token``      out  23
+``result_exception``  out  3
+``result_directory``  out  264    entry ``s`` at ``[11s+10 : 11s]``, valid in bit 10
+``bank_busy``         out  2      some frame in the parser uses bank 0 or 1
+====================  ===  =====  ==============================================
+
+Node record, packed from bit 0: ``key_mask[15:0]``, ``key_word[22:16]``,
+``terminal[23]``, ``default_next[29:24]``, ``len_off[37:30]``,
+``len_mask[45:38]``, ``len_shift[48:46]``, ``len_scale[50:49]``,
+``len_base[58:51]``, ``min_len[66:59]``, ``span[74:67]``, transition ``i`` at
+``[75+23i +: 23]`` as ``{valid, next[5:0], key[15:0]}``, descriptor ``j`` at
+``[259+16j +: 16]`` as ``{valid, width_m1[1:0], slot[4:0], offset[7:0]}``.
+
+Extractor
+---------
+
+The extractor takes one result at a time. For a frame without exception it
+reads the window from the ring at one beat per cycle and captures the bytes
+that the directory names into the field vector. Exception frames pass through
+with a zero field vector. It then frees the ring slot.
+
+Extractor to classifier:
+
+=================  ===  =====  =========================================
+Signal             Dir  Bits   Meaning
+=================  ===  =====  =========================================
+``fv_valid``       out  1
+``fv_ready``       in   1
+``fv_token``       out  23
+``fv_exception``   out  3
+``fv_fields``      out  768    slot ``s`` at ``[32s+31 : 32s]``
+=================  ===  =====  =========================================
+
+Classifier
+----------
+
+The classifier holds four profiles and the action words of both banks in
+registers, and its entry table of both banks (4,096 entries of 72 bits) in
+EBR with address ``{bank, bucket}``. It hashes the key of each enabled
+profile, reads both buckets in one cycle, decodes SECDED and picks the hit.
+
+==================  ===  =====  ==================================================
+Signal              Dir  Bits   Meaning
+==================  ===  =====  ==================================================
+``verdict_valid``   out  1      one cycle
+``verdict_token``   out  23
+``verdict_kind``    out  2
+``verdict_action``  out  4
+``verdict_rule``    out  11
+``verdict_exc``     out  3
+``ecc_corrected``   out  1      one cycle per corrected entry
+``ecc_double``      out  1      one cycle per double error
+``bank_busy``       out  2
+==================  ===  =====  ==================================================
+
+Verdict queue and forwarder
+---------------------------
+
+Each port has a verdict queue of 16 entries. The gatherer reserves the tail
+entry, the classifier fills the entry named by the token, and the forwarder
+acts on the head entry once it is filled. For a forward verdict it waits for
+room for the whole frame in the partner's transmit buffer and copies the frame
+at one word per granted cycle. For a drop verdict it releases the frame
+without reading it.
+
+=================  ===  =====  ==========================================
+Signal             Dir  Bits   Meaning
+=================  ===  =====  ==========================================
+``vq_reserve``     in   1      from the gatherer
+``vq_tail``        out  4      index reserved by ``vq_reserve``
+``vq_full``        out  1
+``vq_write``       in   1      from the classifier
+``vq_index``       in   4
+``vq_verdict``     in   20     ``{kind, action, rule, exc}``
+=================  ===  =====  ==========================================
+
+Table write port
+----------------
+
+The loader assembles the host's words into records and broadcasts each record
+to every copy of its table, always into the shadow bank.
+
+==================  =====  ===============================================
+Signal              Bits   Meaning
+==================  =====  ===============================================
+``node_write``      1
+``node_index``      6
+``node_record``     323    packed as in the parser lane section
+``profile_write``   1
+``profile_index``   2
+``profile_record``  160    word 0 in ``[31:0]``, masks in ``[159:32]``
+``action_write``    1
+``action_index``    4      0 to 3 exceptions 1 to 4, 8 to 15 ports 0 to 7
+``action_record``   4
+``entry_write``     1
+``entry_index``     11
+``entry_record``    72     data in ``[63:0]``, check bits in ``[71:64]``
+``write_bank``      1      always the shadow bank
+``active_bank``     1      bank taken by each new window
+``tables_valid``    1
+==================  =====  ===============================================
+
+A record is written when its last host word arrives: word 15 of a node,
+word 4 of a profile, the action word, and word 2 of a classifier entry.

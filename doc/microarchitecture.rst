@@ -250,3 +250,75 @@ Signal              Bits   Meaning
 
 A record is written when its last host word arrives: word 15 of a node,
 word 4 of a profile, the action word, and word 2 of a classifier entry.
+
+Top level
+---------
+
+``ipf_top`` has exactly the pins of the pin plan. Port ``q`` of a bus is at
+bits ``[4q+3 : 4q]`` of the 4-bit groups and at bit ``q`` of the 1-bit groups.
+
+=================  ===  =====  =======================================
+Port               Dir  Bits   Meaning
+=================  ===  =====  =======================================
+``ref_clk``        in   1      25 MHz oscillator
+``reset_n``        in   1      board reset
+``rgmii_rxc``      in   8
+``rgmii_rxd``      in   32
+``rgmii_rx_ctl``   in   8
+``rgmii_txc``      out  8
+``rgmii_txd``      out  32
+``rgmii_tx_ctl``   out  8
+``phy_mdc``        out  1
+``phy_mdio``       io   1
+``phy_reset_n``    out  2
+``phy_int_n``      in   2
+``sdram_clk``      out  1
+``sdram_cke``      out  1
+``sdram_cs_n``     out  1
+``sdram_ras_n``    out  1
+``sdram_cas_n``    out  1
+``sdram_we_n``     out  1
+``sdram_ba``       out  2
+``sdram_a``        out  13
+``sdram_dqm``      out  4
+``sdram_dq``       io   32
+``qspi_sck``       in   1
+``qspi_cs_n``      in   1
+``qspi_io``        io   4
+``host_irq_n``     out  1
+=================  ===  =====  =======================================
+
+``ipf_clocks`` holds two EHXPLLL from ``ref_clk``: one gives ``tx_clk``
+(125 MHz) and ``sdram_clk`` (100 MHz), the other ``core_clk`` (90 MHz on
+grade 8). In simulation ``sim/prims`` supplies behavioural models of EHXPLLL,
+IDDRX1F, ODDRX1F, DELAYG and BB, so the testbench drives only ``ref_clk``, the
+receive clocks and the pins.
+
+Reference model interface
+-------------------------
+
+The bit-exact model is a C++17 library with the header
+``model/include/ipf_model.h``, used by its own command-line tool and linked
+into the Verilator testbench.
+
+.. code-block:: c++
+
+    namespace ipf {
+    struct Image {
+        std::vector<uint32_t> words;                    // 0x3000 table words
+        bool load(const std::string &path, std::string *error);
+    };
+    struct Result {
+        std::vector<std::pair<int, int>> path;          // (node, offset)
+        int exception;                                  // 0 to 4
+        uint32_t fields[24];
+        int kind;                                       // 0 hit, 1 miss, 2 exception
+        int action;                                     // 4 bits
+        int rule;
+    };
+    Result evaluate(const Image &image, int port, const uint8_t *frame, size_t length);
+    }
+
+``length`` is ``L`` with the FCS, and ``frame`` holds all ``L`` bytes. The
+caller keeps frames outside 64 to 1526 bytes away from it, since the MAC
+discards them.

@@ -1,0 +1,9 @@
+# lint of the whole design and of the flow settings
+LINT_TARGETS += lint-rtl flowcheck
+
+lint-rtl:
+	timeout 600 verilator --lint-only -Wall --timing -Wno-DECLFILENAME -Irtl/lib \
+	    --top-module ipf_top $(shell find rtl -name '*.v' | sort) $(wildcard sim/prims/*.v)
+
+flowcheck:
+	$(PYTHON) scripts/check_flow.py

@@ -1,0 +1,3 @@
+# planted faults that the checks must catch
+mutants:
+	$(PYTHON) scripts/mutants.py run --build $(BUILD)/mutants

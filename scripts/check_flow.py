@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+"""Checks the clock constraints, the pll settings and the place-and-route flags against the specification."""
+
+import re
+import sys
+
+REQUIRED_PORT_CLOCKS = {"ref_clk": 25.0, "qspi_sck": 50.0}
+REQUIRED_PORT_CLOCKS.update({"rgmii_rxc[%d]" % port: 125.0 for port in range(8)})
+PLL_OUTPUTS = {
+    "u_io_pll": {"CLKOP": 125.0, "CLKOS": 100.0, "CLKOS2": 100.0},
+    "u_core_pll": {"CLKOP": 90.0},
+}
+REFERENCE_MHZ = 25.0
+FORBIDDEN_FLAGS = ["--timing-allow-fail", "--lpf-allow-unconstrained", "--ignore-loops"]
+REQUIRED_FLAGS = ["--85k", "--package CABGA756", "--speed 8", "--placer static", "--report"]
+
+errors = []
+
+
+def check_timing(path):
+    found = {}
+    for number, line in enumerate(open(path), 1):
+        text = line.split("#")[0].strip()
+        if not text:
+            continue
+        match = re.fullmatch(r'FREQUENCY PORT "([^"]+)" ([\d.]+) MHz;', text)
+        if match:
+            found[match.group(1)] = float(match.group(2))
+        elif not re.fullmatch(r"BLOCK (RESETPATHS|ASYNCPATHS);", text):
+            errors.append("%s:%d: line not understood: %s" % (path, number, text))
+    for port, frequency in REQUIRED_PORT_CLOCKS.items():
+        if port not in found:
+            errors.append("%s: no FREQUENCY for %s" % (path, port))
+        elif abs(found[port] - frequency) > 1e-6:
+            errors.append("%s: %s at %g MHz, the specification's is %g MHz" % (path, port, found[port], frequency))
+
+
+def check_plls(path):
+    text = open(path).read()
+    for instance, outputs in PLL_OUTPUTS.items():
+        blocks = [block for block in text.split("EHXPLLL")[1:] if re.search(r"\)\s*" + instance + r"\s*\(", block)]
+        if len(blocks) != 1:
+            errors.append("%s: pll %s not found" % (path, instance))
+            continue
+        parameters = dict(re.findall(r"\.(\w+)\(\s*\"?([\w.]+)\"?\s*\)", blocks[0].split(instance)[0]))
+        try:
+            feedback = parameters["FEEDBK_PATH"]
+            vco = REFERENCE_MHZ / int(parameters["CLKI_DIV"]) * int(parameters["CLKFB_DIV"]) \
+                * int(parameters[feedback + "_DIV"])
+        except (KeyError, ValueError) as error:
+            errors.append("%s: %s: missing or bad parameter %s" % (path, instance, error))
+            continue
+        if not 400.0 <= vco <= 800.0:
+            errors.append("%s: %s: vco %g MHz outside 400 to 800" % (path, instance, vco))
+        for output, frequency in outputs.items():
+            divider = parameters.get(output + "_DIV")
+            if divider is None:
+                errors.append("%s: %s: no %s_DIV" % (path, instance, output))
+            elif abs(vco / int(divider) - frequency) > 1e-3:
+                errors.append("%s: %s: %s at %g MHz, the specification's is %g MHz"
+                              % (path, instance, output, vco / int(divider), frequency))
+
+
+def check_flags(path):
+    text = open(path).read().replace("\\\n", " ")
+    commands = [line for line in text.split("\n") if "nextpnr-ecp5" in line]
+    placing = [line for line in commands if "--pack-only" not in line]
+    if not placing:
+        errors.append("%s: no place-and-route command" % path)
+    for line in commands:
+        for flag in FORBIDDEN_FLAGS:
+            if flag in line:
+                errors.append("%s: forbidden flag %s" % (path, flag))
+        for flag in REQUIRED_FLAGS[:3]:
+            if flag not in line and "$(DEVICE_FLAGS)" not in line:
+                errors.append("%s: device flag %s missing" % (path, flag))
+    device = re.search(r"DEVICE_FLAGS\s*:?=\s*(.*)", text)
+    if device:
+        for flag in REQUIRED_FLAGS[:3]:
+            if flag not in device.group(1):
+                errors.append("%s: DEVICE_FLAGS lacks %s" % (path, flag))
+    for line in placing:
+        for flag in REQUIRED_FLAGS[3:]:
+            if flag not in line:
+                errors.append("%s: place-and-route flag %s missing" % (path, flag))
+        if "--lpf" not in line:
+            errors.append("%s: place and route without an LPF" % path)
+
+
+check_timing("constraints/timing.lpf")
+check_plls("rtl/ipf_clocks.v")
+check_flags("mk/flow.mk")
+for error in errors:
+    print(error)
+print("flow check: %d errors" % len(errors))
+sys.exit(1 if errors else 0)

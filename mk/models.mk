@@ -1,0 +1,23 @@
+# murphi models of the host handshake and the bank swap, run outside CI
+MODEL_DIR := $(BUILD)/models
+MODELS := bank_swap host_handshake
+RUMUR_FLAGS := --deadlock-detection stuck
+
+model:
+	mkdir -p $(MODEL_DIR)
+	set -e; for model in $(MODELS); do \
+	    rumur $(RUMUR_FLAGS) --output $(MODEL_DIR)/$$model.c models/$$model.m; \
+	    gcc -O2 -mcx16 -o $(MODEL_DIR)/$$model $(MODEL_DIR)/$$model.c -lpthread; \
+	    timeout 300 $(MODEL_DIR)/$$model > $(MODEL_DIR)/$$model.log 2>&1; \
+	    grep -q "No error found" $(MODEL_DIR)/$$model.log; \
+	    echo "$$model: $$(grep -m1 'states,' $(MODEL_DIR)/$$model.log | sed 's/^[[:space:]]*//')"; \
+	done
+	$(PYTHON) scripts/model_variants.py $(MODEL_DIR)/variants > $(MODEL_DIR)/variants.txt
+	set -e; for variant in $$(cat $(MODEL_DIR)/variants.txt); do \
+	    rumur $(RUMUR_FLAGS) --output $(MODEL_DIR)/variants/$$variant.c $(MODEL_DIR)/variants/$$variant.m; \
+	    gcc -O2 -mcx16 -o $(MODEL_DIR)/variants/$$variant $(MODEL_DIR)/variants/$$variant.c -lpthread; \
+	    if timeout 300 $(MODEL_DIR)/variants/$$variant > $(MODEL_DIR)/variants/$$variant.log 2>&1; then \
+	        echo "$$variant: accepted, the model misses this fault"; exit 1; fi; \
+	    grep -q "error(s) found" $(MODEL_DIR)/variants/$$variant.log; \
+	    echo "$$variant: rejected, $$(grep -m1 -E 'failed|deadlock|Assertion' $(MODEL_DIR)/variants/$$variant.log | sed 's/^[[:space:]]*//')"; \
+	done

@@ -1,0 +1,30 @@
+#!/usr/bin/env python3
+"""Writes faulty variants of the Murphi models, each of which the checker must reject."""
+
+import os
+import sys
+
+VARIANTS = {
+    "bank_swap_ungathered": ("models/bank_swap.m", [
+        ("GATHER_COUNTED: true;", "GATHER_COUNTED: false;")]),
+    "bank_swap_unsettled": ("models/bank_swap.m", [
+        ("if swap_busy & settle = 0 & !busy_seen", "if swap_busy & !busy_seen")]),
+    "host_replay": ("models/host_handshake.m", [
+        ("  last_seen := req_synced;\n  ack := req_synced;\n  seen_por := req_synced;\nend;\n\ninvariant",
+         "end;\n\ninvariant")]),
+    "host_unflagged": ("models/host_handshake.m", [
+        ("  if reset_seen then\n    reported[outstanding] := true;\n  else\n    completed[outstanding] := true;\n  endif;",
+         "  completed[outstanding] := true;")]),
+}
+
+output = sys.argv[1]
+os.makedirs(output, exist_ok=True)
+for name, (source, edits) in VARIANTS.items():
+    text = open(source).read()
+    for old, new in edits:
+        if text.count(old) != 1:
+            sys.exit("%s: edit for %s does not match exactly once" % (source, name))
+        text = text.replace(old, new)
+    with open(os.path.join(output, name + ".m"), "w") as handle:
+        handle.write(text)
+    print(name)

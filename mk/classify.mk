@@ -1,0 +1,54 @@
+CLASSIFY_RTL := rtl/lib/ram_sdp.v rtl/classify/crc64_key.v rtl/classify/entry_check.v rtl/classify/classifier.v
+CLASSIFY_BUILD := $(BUILD)/classify
+
+LINT_TARGETS += lint-classify
+TEST_TARGETS += unit-classify
+RELEASE_TARGETS += ooc-classify
+
+.PHONY: lint-classify unit-classify ooc-classify
+
+lint-classify:
+	timeout 120 verilator --lint-only -Wall --top-module classifier $(CLASSIFY_RTL)
+
+# unit test
+CLASSIFY_TB := $(CLASSIFY_BUILD)/unit/tb_classifier
+
+$(CLASSIFY_TB): $(CLASSIFY_RTL) sim/unit/classify/tb_classifier.cpp sim/unit/classify/reference.h
+	mkdir -p $(CLASSIFY_BUILD)/unit
+	timeout 300 verilator --cc --exe --build -j 2 --top-module classifier \
+		-Mdir $(CLASSIFY_BUILD)/unit -o tb_classifier -CFLAGS -std=c++17 \
+		$(CLASSIFY_RTL) $(CURDIR)/sim/unit/classify/tb_classifier.cpp
+
+unit-classify: $(CLASSIFY_TB)
+	timeout 110 $(CLASSIFY_TB)
+
+# out-of-context timing at a third above core_clk
+CLASSIFY_OOC := $(CLASSIFY_BUILD)/ooc
+CLASSIFY_FREQ ?= 120
+
+ooc-classify: $(CLASSIFY_RTL)
+	mkdir -p $(CLASSIFY_OOC)
+	timeout 900 yosys -q -l $(CLASSIFY_OOC)/yosys.log \
+		-p "read_verilog $(CLASSIFY_RTL); synth_ecp5 -nowidelut -top classifier -json $(CLASSIFY_OOC)/classifier.json"
+	timeout 1800 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+		--freq $(CLASSIFY_FREQ) --seed 1 --json $(CLASSIFY_OOC)/classifier.json \
+		--report $(CLASSIFY_OOC)/report.json -l $(CLASSIFY_OOC)/nextpnr.log
+	$(PYTHON) -c "$$CLASSIFY_FMAX_CHECK" $(CLASSIFY_OOC)/report.json $(CLASSIFY_FREQ)
+
+# nextpnr stops on a missed clock by itself; this also fails on a report without the clock
+define CLASSIFY_FMAX_CHECK
+import json, sys
+report = json.load(open(sys.argv[1]))
+target = float(sys.argv[2])
+fmax = report["fmax"]
+if not fmax:
+    sys.exit("no clock in the timing report")
+for clock, figures in fmax.items():
+    print(f"{clock}: {figures['achieved']:.1f} MHz, target {target:.1f} MHz")
+    if figures["achieved"] < target:
+        sys.exit(f"{clock} misses {target} MHz")
+for cell, use in sorted(report["utilization"].items()):
+    if use["used"]:
+        print(f"{cell}: {use['used']} of {use['available']}")
+endef
+export CLASSIFY_FMAX_CHECK

@@ -1,0 +1,381 @@
+`default_nettype none
+
+module classifier (
+    input  wire         clk,
+    input  wire         reset,
+
+    input  wire         fv_valid,
+    output wire         fv_ready,
+    input  wire [22:0]  fv_token,
+    input  wire [2:0]   fv_exception,
+    input  wire [767:0] fv_fields,
+
+    output reg          verdict_valid,
+    output reg  [22:0]  verdict_token,
+    output reg  [1:0]   verdict_kind,
+    output reg  [3:0]   verdict_action,
+    output reg  [10:0]  verdict_rule,
+    output reg  [2:0]   verdict_exc,
+    output reg          ecc_corrected,
+    output reg          ecc_double,
+    output wire [1:0]   bank_busy,
+
+    input  wire         profile_write,
+    input  wire [1:0]   profile_index,
+    input  wire [159:0] profile_record,
+    input  wire         action_write,
+    input  wire [3:0]   action_index,
+    input  wire [3:0]   action_record,
+    input  wire         entry_write,
+    input  wire [10:0]  entry_index,
+    input  wire [71:0]  entry_record,
+    input  wire         write_bank
+);
+
+    localparam BANK = 11;
+
+    // control word carried with each lookup
+    localparam CONTROL_BITS = 31;
+    localparam EXCEPTION = 23;
+    localparam PROFILE = 26;
+    localparam LOOKUP = 28;
+    localparam LAST = 29;
+    localparam FIRST = 30;
+
+    genvar k, s;
+
+    // profile table
+    // each key slot is kept as a one-hot field select and a mask that is zero when the slot is off,
+    // so a slot number above 23 or a disabled slot contributes zero to the key
+    reg [7:0]   profile_enabled;
+    reg [224:0] profile_table [0:7];
+    wire [224:0] profile_write_data;
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : profile_slots
+            for (s = 0; s < 24; s = s + 1) begin : one_hot
+                assign profile_write_data[24*k + s] = profile_record[8*k +: 5] == s;
+            end
+            assign profile_write_data[96 + 32*k +: 32] =
+                profile_record[8*k + 7] ? profile_record[32 + 32*k +: 32] : 32'd0;
+        end
+    endgenerate
+    assign profile_write_data[224] = profile_record[30];
+
+    wire unused_profile_bits = ^{profile_record[29], profile_record[22:21],
+                                 profile_record[14:13], profile_record[6:5]};
+
+    always @(posedge clk)
+        if (profile_write) begin
+            profile_table[{write_bank, profile_index}] <= profile_write_data;
+            profile_enabled[{write_bank, profile_index}] <= profile_record[31];
+        end
+
+    // action table, exceptions at 0 to 3 and port defaults at 8 to 15
+    reg [3:0] action_table [0:31];
+
+    always @(posedge clk)
+        if (action_write)
+            action_table[{write_bank, action_index}] <= action_record;
+
+    // frame hold and profile issue
+    reg         hold_valid;
+    reg [22:0]  hold_token;
+    reg [2:0]   hold_exception;
+    reg [767:0] hold_fields;
+    reg [3:0]   hold_pending;
+    reg         hold_first;
+    reg         select_lookup;
+    reg [1:0]   select_profile;
+    reg [224:0] select_record;
+
+    wire hold_last = hold_pending == 4'd0;
+    assign fv_ready = ~reset & (~hold_valid | hold_last);
+    wire accept = fv_valid & fv_ready;
+
+    wire [3:0] incoming_enabled =
+        fv_exception != 3'd0 ? 4'd0 :
+        fv_token[BANK] ? profile_enabled[7:4] : profile_enabled[3:0];
+
+    wire [3:0] profile_set = accept ? incoming_enabled : hold_pending;
+    wire profile_bank = accept ? fv_token[BANK] : hold_token[BANK];
+    wire [1:0] next_profile =
+        profile_set[0] ? 2'd0 : profile_set[1] ? 2'd1 : profile_set[2] ? 2'd2 : 2'd3;
+    wire [224:0] next_record = profile_table[{profile_bank, next_profile}];
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            hold_valid <= 1'b0;
+            hold_pending <= 4'd0;
+        end else begin
+            if (accept)
+                hold_valid <= 1'b1;
+            else if (hold_last)
+                hold_valid <= 1'b0;
+            if (accept | ~hold_last)
+                hold_pending <= profile_set & (profile_set - 4'd1);
+        end
+
+    always @(posedge clk) begin
+        if (accept) begin
+            hold_token <= fv_token;
+            hold_exception <= fv_exception;
+            hold_fields <= fv_fields;
+            select_lookup <= incoming_enabled != 4'd0;
+        end
+        hold_first <= accept;
+        if (accept | ~hold_last) begin
+            select_profile <= next_profile;
+            select_record <= next_record;
+        end
+    end
+
+    // key assembly
+    wire [127:0] selected;
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : key_slots
+            wire [23:0] pick = select_record[24*k +: 24];
+            wire [31:0] mask = select_record[96 + 32*k +: 32];
+            reg  [31:0] field;
+            integer slot;
+
+            always @* begin
+                field = 32'd0;
+                for (slot = 0; slot < 24; slot = slot + 1)
+                    field = field | (hold_fields[32*slot +: 32] & {32{pick[slot]}});
+            end
+
+            assign selected[96 - 32*k +: 32] = field & mask;
+        end
+    endgenerate
+
+    wire [2:0] port_field = select_record[224] ? hold_token[22:20] : 3'd0;
+
+    reg                    key_valid;
+    reg [CONTROL_BITS-1:0] key_control;
+    reg [135:0]            key_data;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            key_valid <= 1'b0;
+        else
+            key_valid <= hold_valid;
+
+    always @(posedge clk) begin
+        key_control <= {hold_first, hold_last, select_lookup, select_profile, hold_exception, hold_token};
+        key_data <= {3'b000, port_field, select_profile, selected};
+    end
+
+    // hash
+    wire [63:0] key_crc;
+
+    crc64_key hash (
+        .key (key_data),
+        .crc (key_crc)
+    );
+
+    reg                    hash_valid;
+    reg [CONTROL_BITS-1:0] hash_control;
+    reg [63:0]             hash_value;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            hash_valid <= 1'b0;
+        else
+            hash_valid <= key_valid;
+
+    always @(posedge clk) begin
+        hash_control <= key_control;
+        hash_value <= key_crc;
+    end
+
+    // entry read, preference order 2*h1, 2*h1 + 1, 1024 + 2*h2, 1024 + 2*h2 + 1
+    wire        hash_bank = hash_control[BANK];
+    wire        read_enable = hash_valid & hash_control[LOOKUP];
+    wire [287:0] stored;
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : entry_tables
+            localparam [1:0] PLACE = k;
+
+            ram_sdp #(
+                .WIDTH     (72),
+                .DEPTH     (1024),
+                .ADDR_BITS (10)
+            ) entries (
+                .clk           (clk),
+                .write_enable  (entry_write & ({entry_index[10], entry_index[0]} == PLACE)),
+                .write_address ({write_bank, entry_index[9:1]}),
+                .write_data    (entry_record),
+                .read_enable   (read_enable),
+                .read_address  ({hash_bank, PLACE[1] ? hash_value[17:9] : hash_value[8:0]}),
+                .read_data     (stored[72*k +: 72])
+            );
+        end
+    endgenerate
+
+    reg                    read_valid;
+    reg [CONTROL_BITS-1:0] read_control;
+    reg [45:0]             read_tag;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            read_valid <= 1'b0;
+        else
+            read_valid <= hash_valid;
+
+    always @(posedge clk) begin
+        read_control <= hash_control;
+        read_tag <= hash_value[63:18];
+    end
+
+    // block RAM output register
+    reg                    entry_valid;
+    reg [CONTROL_BITS-1:0] entry_control;
+    reg [45:0]             entry_tag;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            entry_valid <= 1'b0;
+        else
+            entry_valid <= read_valid;
+
+    always @(posedge clk) begin
+        entry_control <= read_control;
+        entry_tag <= read_tag;
+    end
+
+    // decode and compare, two stages
+    wire [3:0]  entry_hit;
+    wire [3:0]  entry_corrected;
+    wire [3:0]  entry_uncorrectable;
+    wire [43:0] entry_rule;
+    wire [15:0] entry_action;
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : checks
+            reg [71:0] entry_data;
+
+            always @(posedge clk)
+                entry_data <= stored[72*k +: 72];
+
+            entry_check check (
+                .clk              (clk),
+                .entry            (entry_data),
+                .expected_profile (entry_control[PROFILE +: 2]),
+                .expected_tag     (entry_tag),
+                .hit              (entry_hit[k]),
+                .rule             (entry_rule[11*k +: 11]),
+                .action           (entry_action[4*k +: 4]),
+                .corrected        (entry_corrected[k]),
+                .uncorrectable    (entry_uncorrectable[k])
+            );
+        end
+    endgenerate
+
+    reg                    syndrome_valid;
+    reg [CONTROL_BITS-1:0] syndrome_control;
+    reg                    match_valid;
+    reg [CONTROL_BITS-1:0] match_control;
+    reg [3:0]              match_fallback;
+
+    wire [2:0] syndrome_exception = syndrome_control[EXCEPTION +: 3];
+    wire [4:0] fallback_address = syndrome_exception != 3'd0 ?
+        {syndrome_control[BANK], 2'b00, syndrome_exception[1:0] - 2'd1} :
+        {syndrome_control[BANK], 1'b1, syndrome_control[22:20]};
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            syndrome_valid <= 1'b0;
+            match_valid <= 1'b0;
+        end else begin
+            syndrome_valid <= entry_valid;
+            match_valid <= syndrome_valid;
+        end
+
+    always @(posedge clk) begin
+        syndrome_control <= entry_control;
+        match_control <= syndrome_control;
+        match_fallback <= action_table[fallback_address];
+    end
+
+    // first hit of the lookup, then first hit of the frame
+    wire [3:0] lookup_hits = match_control[LOOKUP] ? entry_hit : 4'd0;
+    wire [1:0] lookup_choice =
+        lookup_hits[0] ? 2'd0 : lookup_hits[1] ? 2'd1 : lookup_hits[2] ? 2'd2 : 2'd3;
+
+    reg        frame_hit;
+    reg [10:0] frame_rule;
+    reg [3:0]  frame_action;
+
+    wire earlier_hit = ~match_control[FIRST] & frame_hit;
+    wire take = lookup_hits != 4'd0 && !earlier_hit;
+    wire found = earlier_hit | take;
+    wire [10:0] found_rule = take ? entry_rule[11*lookup_choice +: 11] : frame_rule;
+    wire [3:0] found_action = take ? entry_action[4*lookup_choice +: 4] : frame_action;
+    wire [2:0] match_exception = match_control[EXCEPTION +: 3];
+    wire verdict_now = match_valid & match_control[LAST];
+
+    always @(posedge clk) begin
+        if (match_valid) begin
+            frame_hit <= found;
+            frame_rule <= found_rule;
+            frame_action <= found_action;
+        end
+        if (verdict_now) begin
+            verdict_token <= match_control[22:0];
+            verdict_exc <= match_exception;
+            verdict_kind <= match_exception != 3'd0 ? 2'd2 : found ? 2'd0 : 2'd1;
+            verdict_action <= found ? found_action : match_fallback;
+            verdict_rule <= found ? found_rule : 11'd0;
+        end
+    end
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            verdict_valid <= 1'b0;
+        else
+            verdict_valid <= verdict_now;
+
+    // error pulses
+    // a lookup can find up to four errors at once, so each kind is queued and paced out one per
+    // cycle; the queue saturates at 255 pending pulses
+    wire [3:0] single_errors = match_valid & match_control[LOOKUP] ? entry_corrected : 4'd0;
+    wire [3:0] double_errors = match_valid & match_control[LOOKUP] ? entry_uncorrectable : 4'd0;
+    wire [8:0] single_count = {8'd0, single_errors[0]} + {8'd0, single_errors[1]}
+                            + {8'd0, single_errors[2]} + {8'd0, single_errors[3]};
+    wire [8:0] double_count = {8'd0, double_errors[0]} + {8'd0, double_errors[1]}
+                            + {8'd0, double_errors[2]} + {8'd0, double_errors[3]};
+
+    reg [7:0] corrected_pending;
+    reg [7:0] double_pending;
+
+    wire [8:0] corrected_total = {1'b0, corrected_pending} + single_count - {8'd0, corrected_pending != 8'd0};
+    wire [8:0] double_total = {1'b0, double_pending} + double_count - {8'd0, double_pending != 8'd0};
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            corrected_pending <= 8'd0;
+            double_pending <= 8'd0;
+            ecc_corrected <= 1'b0;
+            ecc_double <= 1'b0;
+        end else begin
+            corrected_pending <= corrected_total[8] ? 8'd255 : corrected_total[7:0];
+            double_pending <= double_total[8] ? 8'd255 : double_total[7:0];
+            ecc_corrected <= corrected_pending != 8'd0;
+            ecc_double <= double_pending != 8'd0;
+        end
+
+    // banks in use from hold to verdict
+    wire [7:0] stage_valid = {hold_valid, key_valid, hash_valid, read_valid,
+                              entry_valid, syndrome_valid, match_valid, verdict_valid};
+    wire [7:0] stage_bank = {hold_token[BANK], key_control[BANK], hash_control[BANK], read_control[BANK],
+                             entry_control[BANK], syndrome_control[BANK], match_control[BANK], verdict_token[BANK]};
+
+    assign bank_busy[0] = |(stage_valid & ~stage_bank);
+    assign bank_busy[1] = |(stage_valid & stage_bank);
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,687 @@
+#include "Vclassifier.h"
+#include "verilated.h"
+#include "reference.h"
+
+#include <cstdio>
+#include <cstdlib>
+#include <deque>
+#include <fstream>
+#include <map>
+#include <random>
+#include <sstream>
+#include <string>
+#include <vector>
+
+using reference::Bank;
+using reference::Entry;
+using reference::Key;
+using reference::Verdict;
+
+struct Frame {
+    int bank;
+    int port;
+    int exception;
+    uint32_t fields[24];
+    uint32_t token;
+    Verdict expected;
+};
+
+static Vclassifier *top;
+static Bank banks[2];
+static std::mt19937_64 random_source(20261221);
+static uint64_t cycle;
+static int passed, failed;
+static int failures_shown;
+
+static std::deque<Frame> to_send;
+static std::deque<Frame> in_flight;
+static int in_flight_bank[2];
+static int corrected_expected, corrected_seen, doubles_expected, doubles_seen;
+static uint32_t next_tag = 1;
+static int gap_percent;
+static std::vector<uint64_t> accept_cycles;
+static std::vector<int> accept_lookups;
+
+static void fail(const char *what) {
+    failed++;
+    if (failures_shown++ < 20)
+        printf("FAIL cycle %llu: %s\n", (unsigned long long)cycle, what);
+}
+
+static void check(bool condition, const char *what) {
+    if (condition)
+        passed++;
+    else
+        fail(what);
+}
+
+static int lookups_of(const Frame &frame) {
+    if (frame.exception)
+        return 1;
+    int count = 0;
+    for (int p = 0; p < 4; p++)
+        count += banks[frame.bank].profiles[p].enabled();
+    return count ? count : 1;
+}
+
+// sample after the rising edge
+static void monitor() {
+    if (top->verdict_valid) {
+        if (in_flight.empty()) {
+            fail("verdict with no frame in flight");
+        } else {
+            Frame frame = in_flight.front();
+            in_flight.pop_front();
+            in_flight_bank[frame.bank]--;
+            char text[256];
+            snprintf(text, sizeof text,
+                     "token %06x: got kind %d action %d rule %d exc %d, expected %06x kind %d action %d rule %d exc %d",
+                     (unsigned)frame.token, top->verdict_kind, top->verdict_action, top->verdict_rule,
+                     top->verdict_exc, (unsigned)top->verdict_token, frame.expected.kind,
+                     frame.expected.action, frame.expected.rule, frame.expected.exc);
+            check(top->verdict_token == frame.token && top->verdict_kind == frame.expected.kind &&
+                  top->verdict_action == frame.expected.action && top->verdict_rule == frame.expected.rule &&
+                  top->verdict_exc == frame.expected.exc, text);
+        }
+    }
+    corrected_seen += top->ecc_corrected;
+    doubles_seen += top->ecc_double;
+    for (int b = 0; b < 2; b++) {
+        bool busy = (top->bank_busy >> b) & 1;
+        bool used = in_flight_bank[b] > 0 || (top->verdict_valid && ((top->verdict_token >> 11) & 1) == b);
+        if (used && !busy)
+            fail("bank_busy low while a frame of the bank is in flight");
+        if (!used && busy)
+            fail("bank_busy high with no frame of the bank in flight");
+    }
+}
+
+static void tick() {
+    top->clk = 0;
+    top->eval();
+    top->clk = 1;
+    top->eval();
+    cycle++;
+    monitor();
+}
+
+static void clear_writes() {
+    top->profile_write = 0;
+    top->action_write = 0;
+    top->entry_write = 0;
+}
+
+// one cycle of the stream, table writes may ride along
+static void drive_cycle() {
+    bool offer = !to_send.empty() && (int)(random_source() % 100) >= gap_percent;
+    top->fv_valid = offer;
+    if (offer) {
+        const Frame &frame = to_send.front();
+        top->fv_token = frame.token;
+        top->fv_exception = frame.exception;
+        for (int s = 0; s < 24; s++)
+            top->fv_fields[s] = frame.fields[s];
+    }
+    top->clk = 0;
+    top->eval();
+    bool accepted = offer && top->fv_ready;
+    if (accepted) {
+        Frame frame = to_send.front();
+        to_send.pop_front();
+        frame.expected = reference::classify(banks[frame.bank], frame.port, frame.exception, frame.fields);
+        corrected_expected += frame.expected.corrected;
+        doubles_expected += frame.expected.doubles;
+        in_flight.push_back(frame);
+        in_flight_bank[frame.bank]++;
+        accept_cycles.push_back(cycle);
+        accept_lookups.push_back(lookups_of(frame));
+    }
+    tick();
+    clear_writes();
+}
+
+static void run_until_idle() {
+    int guard = 0;
+    while ((!to_send.empty() || !in_flight.empty()) && guard++ < 1000000)
+        drive_cycle();
+    top->fv_valid = 0;
+    for (int i = 0; i < 300; i++)
+        drive_cycle();
+    check(to_send.empty() && in_flight.empty(), "stream drained");
+}
+
+// table writes through the write port
+static void write_profile(int bank, int index, const reference::Profile &profile) {
+    banks[bank].profiles[index] = profile;
+    top->profile_write = 1;
+    top->profile_index = index;
+    top->write_bank = bank;
+    top->profile_record[0] = profile.word0;
+    for (int k = 0; k < 4; k++)
+        top->profile_record[1 + k] = profile.mask[k];
+    top->fv_valid = 0;
+    tick();
+    clear_writes();
+}
+
+static void write_action(int bank, int index, int action) {
+    banks[bank].actions[index] = action;
+    top->action_write = 1;
+    top->action_index = index;
+    top->action_record = action;
+    top->write_bank = bank;
+    top->fv_valid = 0;
+    tick();
+    clear_writes();
+}
+
+static void write_entry(int bank, int index, uint64_t data, uint8_t check_bits) {
+    banks[bank].entries[index].data = data;
+    banks[bank].entries[index].check = check_bits;
+    top->entry_write = 1;
+    top->entry_index = index;
+    top->write_bank = bank;
+    top->entry_record[0] = (uint32_t)data;
+    top->entry_record[1] = (uint32_t)(data >> 32);
+    top->entry_record[2] = check_bits;
+    top->fv_valid = 0;
+    tick();
+    clear_writes();
+}
+
+static void clear_entries(int bank) {
+    for (int e = 0; e < 2048; e++)
+        write_entry(bank, e, 0, 0);
+}
+
+static uint32_t new_token(int bank, int port) {
+    uint32_t id = next_tag++ & 0x7FF;
+    uint32_t vq = random_source() & 0xFF;
+    return (uint32_t)port << 20 | vq << 12 | (uint32_t)bank << 11 | id;
+}
+
+static Frame make_frame(int bank, int port, int exception, const uint32_t *fields) {
+    Frame frame = {};
+    frame.bank = bank;
+    frame.port = port;
+    frame.exception = exception;
+    if (fields)
+        memcpy(frame.fields, fields, sizeof frame.fields);
+    frame.token = new_token(bank, port);
+    return frame;
+}
+
+static void random_fields(uint32_t *fields) {
+    for (int s = 0; s < 24; s++)
+        fields[s] = (uint32_t)random_source();
+}
+
+static Key key_of(int bank, int profile, int port, const uint32_t *fields) {
+    return reference::make_key(banks[bank].profiles[profile], profile, port, fields);
+}
+
+// place a rule in the first free entry of its two buckets
+static int place_rule(int bank, int profile, int port, const uint32_t *fields, int rule, int action) {
+    Key key = key_of(bank, profile, port, fields);
+    int places[4] = {2 * key.h1(), 2 * key.h1() + 1, 1024 + 2 * key.h2(), 1024 + 2 * key.h2() + 1};
+    for (int e = 0; e < 4; e++)
+        if (!(banks[bank].entries[places[e]].data >> 63)) {
+            uint64_t data = reference::make_entry(profile, key.tag(), rule, action);
+            write_entry(bank, places[e], data, reference::secded_encode(data));
+            return places[e];
+        }
+    return -1;
+}
+
+static reference::Profile make_profile(bool enabled, bool port, const int *slots, const bool *slot_on,
+                                       const uint32_t *masks) {
+    reference::Profile profile = {};
+    profile.word0 = (enabled ? 1u << 31 : 0) | (port ? 1u << 30 : 0);
+    for (int k = 0; k < 4; k++) {
+        profile.word0 |= (uint32_t)(slots[k] & 31) << (8 * k);
+        profile.word0 |= (slot_on[k] ? 1u : 0u) << (8 * k + 7);
+        profile.mask[k] = masks[k];
+    }
+    return profile;
+}
+
+static void load_bank(int bank, int flavour) {
+    static const int slots[4][4] = {{0, 1, 2, 3}, {4, 5, 2, 3}, {6, 7, 8, 23}, {9, 10, 11, 12}};
+    static const bool on[4][4] = {{1, 1, 1, 1}, {1, 1, 0, 0}, {1, 1, 1, 1}, {1, 0, 1, 1}};
+    for (int p = 0; p < 4; p++) {
+        int slot_set[4];
+        uint32_t masks[4];
+        for (int k = 0; k < 4; k++) {
+            slot_set[k] = (slots[p][k] + 5 * flavour) % 24;
+            masks[k] = k == 3 ? 0x0000FFFF : 0xFFFFFFFF;
+        }
+        masks[1] ^= flavour ? 0xFF000000u : 0;
+        write_profile(bank, p, make_profile(true, p == 2, slot_set, on[p], masks));
+    }
+    for (int e = 0; e < 4; e++)
+        write_action(bank, e, (e + flavour) & 3);
+    for (int q = 0; q < 8; q++)
+        write_action(bank, 8 + q, (q + flavour) & 3);
+    clear_entries(bank);
+}
+
+static int sent_rule_number = 1;
+
+struct Rule {
+    int bank, profile, port, rule, action, place;
+    uint32_t fields[24];
+};
+static std::vector<Rule> rules;
+
+static Rule add_rule(int bank, int profile, int port) {
+    Rule rule = {};
+    rule.bank = bank;
+    rule.profile = profile;
+    rule.port = port;
+    random_fields(rule.fields);
+    rule.rule = sent_rule_number++ & 2047;
+    rule.action = random_source() & 3;
+    rule.place = place_rule(bank, profile, port, rule.fields, rule.rule, rule.action);
+    rules.push_back(rule);
+    return rule;
+}
+
+static void send(const Frame &frame) { to_send.push_back(frame); }
+
+static void expect_counts(const char *label) {
+    char text[160];
+    snprintf(text, sizeof text, "%s: ecc_corrected %d pulses, expected %d; ecc_double %d, expected %d", label,
+             corrected_seen, corrected_expected, doubles_seen, doubles_expected);
+    check(corrected_seen == corrected_expected && doubles_seen == doubles_expected, text);
+}
+
+// a kind, action and rule check on one frame, beyond the reference
+static void expect_alone(const Frame &frame, int kind, int rule, const char *what) {
+    Verdict verdict = reference::classify(banks[frame.bank], frame.port, frame.exception, frame.fields);
+    char text[200];
+    snprintf(text, sizeof text, "%s: reference gives kind %d rule %d, case wants kind %d rule %d", what,
+             verdict.kind, verdict.rule, kind, rule);
+    check(verdict.kind == kind && verdict.rule == rule, text);
+    send(frame);
+}
+
+static int parse_hex(const std::string &text, uint32_t *value) {
+    char *end;
+    *value = (uint32_t)strtoul(text.c_str(), &end, 16);
+    return *end == 0 && !text.empty();
+}
+
+// entries of an image loaded into bank 1 through the write port; a key is rebuilt for every
+// valid entry from a field vector that the entry's profile maps onto its own tag
+static void image_case(const char *path) {
+    std::ifstream input(path);
+    if (!input) {
+        fail("reference image cannot be read");
+        return;
+    }
+    std::map<uint32_t, uint32_t> words;
+    std::string line;
+    int line_number = 0;
+    while (std::getline(input, line)) {
+        line_number++;
+        if (line.empty() || line[0] == '#')
+            continue;
+        std::istringstream fields(line);
+        std::string address_text, data_text, rest;
+        uint32_t address, data;
+        if (!(fields >> address_text >> data_text) || (fields >> rest) || !parse_hex(address_text, &address) ||
+            !parse_hex(data_text, &data) || address >= 0x3000) {
+            char text[120];
+            snprintf(text, sizeof text, "image line %d does not parse", line_number);
+            fail(text);
+            return;
+        }
+        words[address] = data;
+    }
+    for (int p = 0; p < 4; p++) {
+        reference::Profile profile = {};
+        profile.word0 = words[0x400 + 8 * p];
+        for (int k = 0; k < 4; k++)
+            profile.mask[k] = words[0x400 + 8 * p + 1 + k];
+        write_profile(1, p, profile);
+    }
+    for (int e = 1; e <= 4; e++)
+        write_action(1, e - 1, words[0x420 + e - 1] & 15);
+    for (int q = 0; q < 8; q++)
+        write_action(1, 8 + q, words[0x428 + q] & 15);
+    int valid = 0;
+    for (int e = 0; e < 2048; e++) {
+        uint64_t data = (uint64_t)words[0x1000 + 4 * e + 1] << 32 | words[0x1000 + 4 * e];
+        write_entry(1, e, data, words[0x1000 + 4 * e + 2] & 0xFF);
+        valid += (int)(data >> 63);
+    }
+    char text[120];
+    snprintf(text, sizeof text, "reference image holds valid entries (%d)", valid);
+    check(valid > 0, text);
+}
+
+int main(int argc, char **argv) {
+    Verilated::commandArgs(argc, argv);
+    const char *image_path = nullptr;
+    for (int i = 1; i < argc; i++)
+        if (!strncmp(argv[i], "+image=", 7))
+            image_path = argv[i] + 7;
+
+    top = new Vclassifier;
+    top->reset = 1;
+    top->fv_valid = 0;
+    clear_writes();
+    for (int i = 0; i < 5; i++)
+        tick();
+    check(!top->fv_ready, "fv_ready low in reset");
+    top->reset = 0;
+    tick();
+    check(top->fv_ready, "fv_ready high after reset");
+
+    load_bank(0, 0);
+
+    // hit on each profile
+    for (int p = 0; p < 4; p++)
+        for (int port = 0; port < 8; port += 3) {
+            Rule rule = add_rule(0, p, port);
+            check(rule.place >= 0, "rule placed");
+            Frame frame = make_frame(0, port, 0, rule.fields);
+            expect_alone(frame, 0, rule.rule, "hit on profile");
+        }
+    run_until_idle();
+
+    // priority between profiles
+    {
+        Rule low = add_rule(0, 1, 2);
+        uint32_t fields[24];
+        memcpy(fields, low.fields, sizeof fields);
+        int place = place_rule(0, 3, 2, fields, 1500, 1);
+        check(place >= 0, "second rule placed");
+        expect_alone(make_frame(0, 2, 0, fields), 0, low.rule, "profile 1 ahead of profile 3");
+        place = place_rule(0, 0, 2, fields, 1600, 2);
+        expect_alone(make_frame(0, 2, 0, fields), 0, 1600, "profile 0 ahead of profile 1");
+    }
+    run_until_idle();
+
+    // miss to the port default
+    for (int port = 0; port < 8; port++) {
+        uint32_t fields[24];
+        random_fields(fields);
+        expect_alone(make_frame(0, port, 0, fields), 1, 0, "miss to port default");
+    }
+    run_until_idle();
+
+    // port in the key
+    {
+        Rule rule = add_rule(0, 2, 5);
+        expect_alone(make_frame(0, 5, 0, rule.fields), 0, rule.rule, "port 5 hits its own rule");
+        expect_alone(make_frame(0, 6, 0, rule.fields), 1, 0, "port 6 misses the port 5 rule");
+        Rule other = add_rule(0, 1, 5);
+        expect_alone(make_frame(0, 6, 0, other.fields), 0, other.rule, "profile without port hits on port 6");
+    }
+    run_until_idle();
+
+    // exceptions take their action and skip the lookup
+    {
+        Rule rule = add_rule(0, 0, 1);
+        for (int e = 1; e <= 4; e++) {
+            Frame frame = make_frame(0, 1, e, rule.fields);
+            expect_alone(frame, 2, 0, "exception");
+        }
+    }
+    run_until_idle();
+
+    // disabled key slot and a field select above 23 read as zero
+    {
+        const int slots[4] = {3, 27, 4, 5};
+        const bool on[4] = {1, 1, 0, 1};
+        const uint32_t masks[4] = {0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFF, 0x00FF00FF};
+        write_profile(0, 3, make_profile(true, false, slots, on, masks));
+        Rule rule = add_rule(0, 3, 0);
+        uint32_t fields[24];
+        memcpy(fields, rule.fields, sizeof fields);
+        fields[4] ^= 0x12345678;
+        fields[5] ^= 0xFF00FF00;
+        expect_alone(make_frame(0, 0, 0, fields), 0, rule.rule, "bits outside the key are ignored");
+        fields[5] ^= 0x00000100 | 0x1;
+        expect_alone(make_frame(0, 0, 0, fields), 1, 0, "a masked-in bit changes the key");
+    }
+    run_until_idle();
+
+    // disabled profile is skipped
+    {
+        Rule rule = add_rule(0, 1, 3);
+        reference::Profile profile = banks[0].profiles[1];
+        profile.word0 &= ~(1u << 31);
+        write_profile(0, 1, profile);
+        expect_alone(make_frame(0, 3, 0, rule.fields), 1, 0, "disabled profile is skipped");
+        profile.word0 |= 1u << 31;
+        write_profile(0, 1, profile);
+        expect_alone(make_frame(0, 3, 0, rule.fields), 0, rule.rule, "enabled again");
+    }
+    run_until_idle();
+
+    // single-bit errors are corrected and counted
+    {
+        int flips[] = {63, 62, 40, 15, 14, 3, 0, 64, 66, 70, 71};
+        for (int bit : flips) {
+            Rule rule = add_rule(0, 0, 4);
+            Entry &entry = banks[0].entries[rule.place];
+            uint64_t data = entry.data;
+            uint8_t check_bits = entry.check;
+            if (bit < 64)
+                data ^= 1ull << bit;
+            else
+                check_bits ^= 1 << (bit - 64);
+            write_entry(0, rule.place, data, check_bits);
+            char text[80];
+            snprintf(text, sizeof text, "single error in bit %d", bit);
+            expect_alone(make_frame(0, 4, 0, rule.fields), 0, rule.rule, text);
+        }
+    }
+    run_until_idle();
+    expect_counts("single errors");
+
+    // double errors miss and are counted
+    {
+        int pairs[][2] = {{63, 10}, {20, 21}, {64, 65}, {5, 71}, {14, 70}};
+        for (auto &pair : pairs) {
+            Rule rule = add_rule(0, 0, 4);
+            Entry &entry = banks[0].entries[rule.place];
+            uint64_t data = entry.data;
+            uint8_t check_bits = entry.check;
+            for (int bit : pair) {
+                if (bit < 64)
+                    data ^= 1ull << bit;
+                else
+                    check_bits ^= 1 << (bit - 64);
+            }
+            write_entry(0, rule.place, data, check_bits);
+            expect_alone(make_frame(0, 4, 0, rule.fields), 1, 0, "double error misses");
+        }
+    }
+    run_until_idle();
+    expect_counts("double errors");
+
+    // preference inside the four entries of a lookup
+    {
+        uint32_t fields[24];
+        random_fields(fields);
+        Key key = key_of(0, 2, 7, fields);
+        int places[4] = {2 * key.h1(), 2 * key.h1() + 1, 1024 + 2 * key.h2(), 1024 + 2 * key.h2() + 1};
+        for (int e = 3; e >= 0; e--) {
+            uint64_t data = reference::make_entry(2, key.tag(), 1900 + e, e);
+            write_entry(0, places[e], data, reference::secded_encode(data));
+            expect_alone(make_frame(0, 7, 0, fields), 0, 1900 + e, "entry preference");
+            run_until_idle();
+        }
+        for (int e = 0; e < 4; e++)
+            write_entry(0, places[e], 0, 0);
+    }
+
+    // bank switch, frames of both banks interleaved
+    load_bank(1, 1);
+    {
+        std::vector<Rule> bank_rules;
+        for (int i = 0; i < 24; i++)
+            bank_rules.push_back(add_rule(i & 1, (i >> 1) & 3, (i >> 3) & 7));
+        gap_percent = 0;
+        for (int round = 0; round < 3; round++)
+            for (auto &rule : bank_rules) {
+                send(make_frame(rule.bank, rule.port, 0, rule.fields));
+                send(make_frame(rule.bank ^ 1, rule.port, 0, rule.fields));
+            }
+        run_until_idle();
+    }
+
+    // scribble over bank 0 while bank 1 frames run, as the loader may once bank 0 is idle
+    {
+        std::vector<Entry> saved(banks[0].entries, banks[0].entries + 2048);
+        std::vector<int> touched;
+        uint32_t fields[24];
+        for (int i = 0; i < 60; i++) {
+            const Rule &rule = rules[random_source() % rules.size()];
+            if (rule.bank == 1) {
+                send(make_frame(1, rule.port, 0, rule.fields));
+            } else {
+                random_fields(fields);
+                send(make_frame(1, i & 7, 0, fields));
+            }
+        }
+        int refused = 0;
+        while (!to_send.empty() || !in_flight.empty()) {
+            if (top->bank_busy & 1) {
+                refused++;
+            } else {
+                int index = random_source() & 2047;
+                uint64_t data = random_source();
+                banks[0].entries[index].data = data;
+                banks[0].entries[index].check = (uint8_t)random_source();
+                top->entry_write = 1;
+                top->entry_index = index;
+                top->write_bank = 0;
+                top->entry_record[0] = (uint32_t)data;
+                top->entry_record[1] = (uint32_t)(data >> 32);
+                top->entry_record[2] = banks[0].entries[index].check;
+                touched.push_back(index);
+            }
+            drive_cycle();
+        }
+        check(refused == 0 && touched.size() > 60, "bank 0 written beside bank 1 traffic");
+        run_until_idle();
+        for (int index : touched)
+            write_entry(0, index, saved[index].data, saved[index].check);
+    }
+
+    // back-to-back frames, no bubble between lookups
+    {
+        const bool on[4] = {1, 1, 1, 1};
+        const int slots[4] = {0, 1, 2, 3};
+        const uint32_t masks[4] = {~0u, ~0u, ~0u, ~0u};
+        reference::Profile saved = banks[0].profiles[2];
+        write_profile(0, 2, make_profile(false, false, slots, on, masks));
+        gap_percent = 0;
+        accept_cycles.clear();
+        accept_lookups.clear();
+        for (int i = 0; i < 300; i++) {
+            int choice = random_source() % 4;
+            int bank = random_source() & 1;
+            int exception = choice == 3 ? 1 + (int)(random_source() % 4) : 0;
+            if (choice == 0 && !rules.empty()) {
+                const Rule &rule = rules[random_source() % rules.size()];
+                send(make_frame(rule.bank, rule.port, 0, rule.fields));
+            } else {
+                uint32_t fields[24];
+                random_fields(fields);
+                send(make_frame(bank, random_source() & 7, exception, fields));
+            }
+        }
+        run_until_idle();
+        int bubbles = 0;
+        for (size_t i = 1; i < accept_cycles.size(); i++)
+            if (accept_cycles[i] - accept_cycles[i - 1] != (uint64_t)accept_lookups[i - 1])
+                bubbles++;
+        char text[120];
+        snprintf(text, sizeof text, "back-to-back: %d of %zu frames not accepted right after their predecessor",
+                 bubbles, accept_cycles.size());
+        check(bubbles == 0 && accept_cycles.size() == 300, text);
+        write_profile(0, 2, saved);
+    }
+
+    // random traffic with gaps, errors and both banks
+    {
+        gap_percent = 30;
+        for (int i = 0; i < 40; i++) {
+            const Rule &rule = rules[random_source() % rules.size()];
+            Entry &entry = banks[rule.bank].entries[rule.place];
+            if (!(entry.data >> 63))
+                continue;
+            int bit = random_source() % 72;
+            uint64_t data = entry.data;
+            uint8_t check_bits = entry.check;
+            if (bit < 64)
+                data ^= 1ull << bit;
+            else
+                check_bits ^= 1 << (bit - 64);
+            if (i % 5 == 0)
+                data ^= 1ull << ((bit + 7) % 64);
+            write_entry(rule.bank, rule.place, data, check_bits);
+        }
+        for (int i = 0; i < 3000; i++) {
+            int choice = random_source() % 5;
+            if (choice < 2) {
+                const Rule &rule = rules[random_source() % rules.size()];
+                send(make_frame(rule.bank, rule.port, 0, rule.fields));
+            } else {
+                uint32_t fields[24];
+                random_fields(fields);
+                int exception = choice == 4 ? 1 + (int)(random_source() % 4) : 0;
+                send(make_frame(random_source() & 1, random_source() & 7, exception, fields));
+            }
+        }
+        run_until_idle();
+        expect_counts("random traffic");
+    }
+
+    // reference rules from the compiled image
+    if (image_path) {
+        image_case(image_path);
+    }
+
+    // reset in mid-traffic drops what is in flight, and the next access is taken
+    {
+        uint32_t fields[24];
+        gap_percent = 0;
+        for (int i = 0; i < 6; i++) {
+            random_fields(fields);
+            send(make_frame(0, i, 0, fields));
+        }
+        for (int i = 0; i < 5; i++)
+            drive_cycle();
+        top->reset = 1;
+        top->fv_valid = 0;
+        top->clk = 0;
+        top->eval();
+        check(!top->fv_ready && !top->verdict_valid && !top->bank_busy, "outputs idle at reset");
+        in_flight.clear();
+        in_flight_bank[0] = in_flight_bank[1] = 0;
+        tick();
+        tick();
+        top->reset = 0;
+        corrected_expected = corrected_seen;
+        doubles_expected = doubles_seen;
+        Rule rule = rules.front();
+        to_send.push_front(make_frame(rule.bank, rule.port, 0, rule.fields));
+        uint64_t before = cycle;
+        size_t accepted = accept_cycles.size();
+        run_until_idle();
+        check(accept_cycles.size() > accepted && accept_cycles[accepted] == before,
+              "frame taken in the first cycle after reset");
+    }
+
+    printf("%llu cycles, %zu rules\n", (unsigned long long)cycle, rules.size());
+    printf("%d passed, %d failed\n", passed, failed);
+    top->final();
+    delete top;
+    return failed ? 1 : 0;
+}

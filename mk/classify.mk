@@ -19,8 +19,8 @@ $(CLASSIFY_TB): $(CLASSIFY_RTL) sim/unit/classify/tb_classifier.cpp sim/unit/cla
 		-Mdir $(CLASSIFY_BUILD)/unit -o tb_classifier -CFLAGS -std=c++17 \
 		$(CLASSIFY_RTL) $(CURDIR)/sim/unit/classify/tb_classifier.cpp
 
-unit-classify: $(CLASSIFY_TB)
-	timeout 110 $(CLASSIFY_TB)
+unit-classify: $(CLASSIFY_TB) $(BUILD)/image/reference.img
+	timeout 110 $(CLASSIFY_TB) +image=$(BUILD)/image/reference.img +map=$(BUILD)/image/reference.map
 
 # out-of-context timing at a third above core_clk
 CLASSIFY_OOC := $(CLASSIFY_BUILD)/ooc

@@ -311,9 +311,9 @@ static int parse_hex(const std::string &text, uint32_t *value) {
     return *end == 0 && !text.empty();
 }
 
-// entries of an image loaded into bank 1 through the write port; a key is rebuilt for every
-// valid entry from a field vector that the entry's profile maps onto its own tag
-static void image_case(const char *path) {
+// the compiled reference image goes into bank 1 through the write port, and a field
+// vector is built from every rule's key in the placement map
+static void load_image(const char *path) {
     std::ifstream input(path);
     if (!input) {
         fail("reference image cannot be read");
@@ -326,10 +326,10 @@ static void image_case(const char *path) {
         line_number++;
         if (line.empty() || line[0] == '#')
             continue;
-        std::istringstream fields(line);
+        std::istringstream columns(line);
         std::string address_text, data_text, rest;
         uint32_t address, data;
-        if (!(fields >> address_text >> data_text) || (fields >> rest) || !parse_hex(address_text, &address) ||
+        if (!(columns >> address_text >> data_text) || (columns >> rest) || !parse_hex(address_text, &address) ||
             !parse_hex(data_text, &data) || address >= 0x3000) {
             char text[120];
             snprintf(text, sizeof text, "image line %d does not parse", line_number);
@@ -349,23 +349,87 @@ static void image_case(const char *path) {
         write_action(1, e - 1, words[0x420 + e - 1] & 15);
     for (int q = 0; q < 8; q++)
         write_action(1, 8 + q, words[0x428 + q] & 15);
-    int valid = 0;
+    int disagree = 0;
     for (int e = 0; e < 2048; e++) {
         uint64_t data = (uint64_t)words[0x1000 + 4 * e + 1] << 32 | words[0x1000 + 4 * e];
-        write_entry(1, e, data, words[0x1000 + 4 * e + 2] & 0xFF);
-        valid += (int)(data >> 63);
+        uint8_t check_bits = words[0x1000 + 4 * e + 2] & 0xFF;
+        disagree += reference::secded_encode(data) != check_bits;
+        write_entry(1, e, data, check_bits);
     }
     char text[120];
-    snprintf(text, sizeof text, "reference image holds valid entries (%d)", valid);
-    check(valid > 0, text);
+    snprintf(text, sizeof text, "check bits of %d image entries differ from the reference encoder", disagree);
+    check(disagree == 0, text);
+}
+
+static void image_case(const char *image_path, const char *map_path) {
+    load_image(image_path);
+    std::ifstream input(map_path);
+    if (!input) {
+        fail("placement map cannot be read");
+        return;
+    }
+    std::string line;
+    int rule_count = 0, hash_agree = 0, own_hits = 0;
+    gap_percent = 0;
+    while (std::getline(input, line)) {
+        if (line.empty() || line[0] == '#')
+            continue;
+        std::istringstream columns(line);
+        int rule, entry, choice, profile, h1, h2;
+        std::string tag_text, key_text, rest;
+        if (!(columns >> rule >> entry >> choice >> profile >> h1 >> h2 >> tag_text >> key_text) ||
+            (columns >> rest) || key_text.size() != 34 || tag_text.size() != 12) {
+            fail("placement map line does not parse");
+            return;
+        }
+        rule_count++;
+        Key key;
+        for (int b = 0; b < 17; b++)
+            key.bytes[b] = (uint8_t)strtoul(key_text.substr(2 * b, 2).c_str(), nullptr, 16);
+        key.crc = reference::crc64(key.bytes, 17);
+        if (key.h1() == h1 && key.h2() == h2 && key.tag() == strtoull(tag_text.c_str(), nullptr, 16) &&
+            (key.bytes[0] & 3) == profile)
+            hash_agree++;
+
+        const reference::Profile &source = banks[1].profiles[profile];
+        uint32_t fields[24];
+        random_fields(fields);
+        for (int k = 0; k < 4; k++) {
+            if (!source.slot_enabled(k) || source.slot(k) >= 24)
+                continue;
+            uint32_t value = (uint32_t)key.bytes[1 + 4 * k] << 24 | key.bytes[2 + 4 * k] << 16 |
+                             key.bytes[3 + 4 * k] << 8 | key.bytes[4 + 4 * k];
+            fields[source.slot(k)] = value | (fields[source.slot(k)] & ~source.mask[k]);
+        }
+        int port = source.include_port() ? (key.bytes[0] >> 2) & 7 : (int)(random_source() & 7);
+        Frame frame = make_frame(1, port, 0, fields);
+        Verdict verdict = reference::classify(banks[1], port, 0, fields);
+        own_hits += verdict.kind == 0 && verdict.rule == rule;
+        send(frame);
+    }
+    run_until_idle();
+    expect_counts("reference image");
+    char text[160];
+    snprintf(text, sizeof text, "reference image: %d rules, %d keys hash as the map says, %d hit their own rule",
+             rule_count, hash_agree, own_hits);
+    printf("%s\n", text);
+    check(rule_count > 0 && hash_agree == rule_count && own_hits == rule_count, text);
 }
 
 int main(int argc, char **argv) {
     Verilated::commandArgs(argc, argv);
     const char *image_path = nullptr;
-    for (int i = 1; i < argc; i++)
+    const char *map_path = nullptr;
+    for (int i = 1; i < argc; i++) {
         if (!strncmp(argv[i], "+image=", 7))
             image_path = argv[i] + 7;
+        if (!strncmp(argv[i], "+map=", 5))
+            map_path = argv[i] + 5;
+    }
+    if (!image_path || !map_path) {
+        printf("usage: tb_classifier +image=IMAGE +map=MAP\n");
+        return 2;
+    }
 
     top = new Vclassifier;
     top->reset = 1;
@@ -644,9 +708,7 @@ int main(int argc, char **argv) {
     }
 
     // reference rules from the compiled image
-    if (image_path) {
-        image_case(image_path);
-    }
+    image_case(image_path, map_path);
 
     // reset in mid-traffic drops what is in flight, and the next access is taken
     {

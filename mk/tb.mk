@@ -1,0 +1,59 @@
+TB_DIR := sim/tb
+TB_BUILD := $(BUILD)/tb
+TB_CPP := $(addprefix $(TB_DIR)/,main.cpp kernel.cpp frames.cpp rgmii.cpp qspi.cpp scoreboard.cpp bench.cpp scenarios.cpp)
+TB_DEPENDS := $(TB_CPP) $(wildcard $(TB_DIR)/*.h) $(TB_DIR)/tb_top.v $(TB_DIR)/tb.vlt mk/tb.mk
+TB_VERILATOR := verilator --cc --exe --build --timing -j 2 --top-module tb_top --timescale 1ns/1ps \
+	-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
+TB_FRAMES := tests/cases/frames
+TB_IMAGE := $(BUILD)/image/reference.img
+TB_MODEL := $(BUILD)/refmodel/libipfmodel.a
+
+.PHONY: lint-tb tb-selftest sim-short sim-review fullrate
+
+# stand-in build
+TB_STUB := $(TB_BUILD)/stub/tb_stub
+$(TB_STUB): $(TB_DEPENDS) $(wildcard $(TB_DIR)/stub/*)
+	timeout 900 $(TB_VERILATOR) -Wall -I$(TB_DIR)/stub $(TB_DIR)/tb.vlt $(TB_DIR)/tb_top.v $(TB_DIR)/stub/ipf_stub.v \
+		$(TB_CPP) $(TB_DIR)/stub/oracle_none.cpp -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/$(TB_DIR)" \
+		-Mdir $(TB_BUILD)/stub -o tb_stub
+
+lint-tb:
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps -I$(TB_DIR)/stub --top-module tb_top \
+		$(TB_DIR)/tb.vlt $(TB_DIR)/tb_top.v $(TB_DIR)/stub/ipf_stub.v
+
+tb-selftest: $(TB_STUB)
+	$(TB_DIR)/selftest.sh $(TB_STUB) $(TB_BUILD)/selftest
+
+# ipf_top build
+TB_RTL = $(sort $(wildcard rtl/*.v rtl/*/*.v)) $(sort $(wildcard sim/prims/*.v))
+TB_IPF := $(TB_BUILD)/ipf/tb_ipf
+$(TB_IPF): $(TB_DEPENDS) $(TB_DIR)/tb_probes.vh $(TB_DIR)/oracle_model.cpp $(TB_RTL) $(TB_MODEL)
+	@test -f rtl/ipf_top.v || { echo "FAIL rtl/ipf_top.v is missing"; exit 1; }
+	timeout 1500 $(TB_VERILATOR) -Wno-fatal -I$(TB_DIR) $(TB_DIR)/tb.vlt $(TB_RTL) $(TB_DIR)/tb_top.v \
+		$(TB_CPP) $(TB_DIR)/oracle_model.cpp \
+		-CFLAGS "-std=c++17 -O2 -DTB_LANES -I$(CURDIR)/$(TB_DIR) -I$(CURDIR)/model/include" \
+		-LDFLAGS "$(abspath $(TB_MODEL))" -Mdir $(TB_BUILD)/ipf -o tb_ipf
+
+TB_RUN = run() { log=$(TB_BUILD)/$$1.log; shift; timeout $$limit $(TB_IPF) +frames=$(TB_FRAMES) +image=$(TB_IMAGE) "$$@" > $$log 2>&1; \
+	code=$$?; tail -n 4 $$log; [ $$code -eq 0 ] || { echo "FAIL $$log (exit $$code)"; exit 1; }; }
+
+sim-short:
+	$(MAKE) refmodel image
+	$(MAKE) $(TB_IPF)
+	@limit=600; $(TB_RUN); run short +scenario=short +seed=1
+
+sim-review:
+	$(MAKE) refmodel image
+	$(MAKE) $(TB_IPF)
+	@limit=3600; $(TB_RUN); for name in order swap_refuse clock_stop discard_counts core_reset drift; do \
+		echo "scenario $$name"; run $$name +scenario=$$name +seed=1; done
+
+fullrate:
+	$(MAKE) refmodel image
+	$(MAKE) $(TB_IPF)
+	@limit=14400; $(TB_RUN); run fullrate +scenario=fullrate +load=full +duration_us=1000 +seed=1
+
+LINT_TARGETS += lint-tb
+TEST_TARGETS += tb-selftest
+SIM_TARGETS += sim-short
+RELEASE_TARGETS += sim-review fullrate

@@ -1,0 +1,334 @@
+#include "bench.h"
+
+#include <cstdio>
+
+namespace tb {
+
+Bench::Bench(VerilatedContext *context_in, const Options &options_in)
+    : options(options_in), context(context_in), top(new Vtb_top(context_in)), kernel(context_in, top.get()),
+      oracle(make_oracle()), board(*oracle, oracle->available()), host(kernel), random(options_in.seed)
+{
+    for (int port = 0; port < 8; port++) {
+        phys.emplace_back(new RxPhy(kernel, board, port));
+        monitors.emplace_back(new TxMonitor(kernel, board, port));
+        TxMonitor *monitor = monitors.back().get();
+        kernel.observe([monitor] { monitor->observe(); });
+    }
+    host.set_clock_mhz(options.sck_mhz);
+    known_[0].assign(kImageWords, 0);
+    known_[1].assign(kImageWords, 0);
+}
+
+// synthetic frames stand in for the frame set only in the stand-in build
+static std::vector<FrameRecord> synthetic_frames(std::mt19937 &random)
+{
+    std::vector<FrameRecord> frames;
+    for (int n = 0; n < 64; n++) {
+        FrameRecord record;
+        record.port = n % 8;
+        size_t length = 64 + (n * 37) % 400;
+        Bytes payload(length - 4);
+        for (auto &byte : payload)
+            byte = uint8_t(random());
+        payload[0] = 0x02;
+        payload[12] = 0x08;
+        payload[13] = 0x00;
+        record.bytes = with_fcs(payload);
+        record.origin = "synthetic " + std::to_string(n);
+        frames.push_back(record);
+    }
+    return frames;
+}
+
+bool Bench::setup()
+{
+    std::string error;
+    if (options.frames_dir.empty() && stub()) {
+        pool = synthetic_frames(random);
+    } else if (!load_frame_dir(options.frames_dir, &pool, &error)) {
+        checks.fail("frame set: " + error);
+        return false;
+    }
+    for (size_t index = 0; index < pool.size(); index++)
+        own_frames_[pool[index].port].push_back(int(index));
+    if (!stub()) {
+        if (options.image_path.empty()) {
+            checks.fail("no table image given (+image=)");
+            return false;
+        }
+        if (!load_image(options.image_path, &image, &error)) {
+            checks.fail("table image: " + error);
+            return false;
+        }
+    }
+    std::printf("frames %zu, image %s, scenario %s, seed %u\n", pool.size(),
+                stub() ? "none (stand-in)" : image.name.c_str(), options.scenario.c_str(), options.seed);
+    return true;
+}
+
+void Bench::ref_clock_edge()
+{
+    ref_level_ = !ref_level_;
+    top->ref_clk = ref_level_;
+    kernel.after(ref_half_, [this] { ref_clock_edge(); });
+}
+
+bool Bench::power_up(double spread_ppm, double offset_ppm)
+{
+    top->reset_n = 0;
+    top->core_reset_force = 0;
+    kernel.after(ref_half_, [this] { ref_clock_edge(); });
+    std::uniform_real_distribution<double> drift(-spread_ppm, spread_ppm);
+    for (int port = 0; port < 8; port++)
+        phys[port]->start(offset_ppm + drift(random), uint64_t(uniform(0, 7999)));
+    if (!kernel.run_until(kernel.now() + 2 * kUs))
+        return false;
+    top->reset_n = 1;
+    if (!kernel.run_until(kernel.now() + 20 * kUs))
+        return false;
+
+    ReadResult identity = read(kId, 2);
+    if (!checks.expect(identity.ready(), "no ready response to the ID read"))
+        return false;
+    checks.expect(identity.words[0] == 0x44495046, "ID reads " + std::to_string(identity.words[0]));
+    checks.expect(identity.words[1] == 0x00010000, "VERSION reads " + std::to_string(identity.words[1]));
+    uint32_t status = 0;
+    if (!read_status(&status))
+        return false;
+    checks.expect(!(status & kTablesValid), "tables_valid set before any commit");
+    active_bank_ = status & kActiveBank;
+    return true;
+}
+
+ReadResult Bench::read(uint32_t address, int count)
+{
+    ReadResult result;
+    for (int attempt = 0; attempt < 4; attempt++) {
+        result = host.read(address, count);
+        if (!result.complete || result.ready())
+            return result;
+    }
+    char text[96];
+    std::snprintf(text, sizeof text, "read of 0x%06x never ready, status 0x%02x", address, result.status);
+    checks.fail(text);
+    return result;
+}
+
+bool Bench::read_status(uint32_t *status)
+{
+    ReadResult result = read(kStatus);
+    if (!checks.expect(result.ready(), "STATUS read failed"))
+        return false;
+    *status = result.words[0];
+    return true;
+}
+
+bool Bench::load_shadow(const TableImage &table)
+{
+    int bank = shadow_bank();
+    uint64_t before = host.words_written();
+    uint64_t started = kernel.now();
+    bool done = host.load(table, options.full_load ? nullptr : &known_[bank]);
+    known_[bank] = table.words;
+    if (!stub())
+        board.load_bank(bank, table);
+    std::printf("loaded %s into bank %d: %llu words in %s\n", table.name.c_str(), bank,
+                (unsigned long long)(host.words_written() - before), format_time(kernel.now() - started).c_str());
+    return checks.expect(done, "table load into bank " + std::to_string(bank) + " did not finish");
+}
+
+bool Bench::commit()
+{
+    int bank = shadow_bank();
+    if (!committed_once_)
+        board.set_tables_valid(true);
+    if (!host.write(kCommit, 1u))
+        return false;
+    committed_once_ = true;
+    if (!wait_swap(200 * kUs))
+        return false;
+    uint32_t status = 0;
+    if (!read_status(&status))
+        return false;
+    bool accepted = int(status & kActiveBank) == bank && (status & kTablesValid)
+                    && !(status & (kCommitRefused | kWriteRefused));
+    char text[96];
+    std::snprintf(text, sizeof text, "commit of bank %d left STATUS at 0x%03x", bank, status);
+    if (!checks.expect(accepted, text))
+        return false;
+    active_bank_ = bank;
+    tables_valid_ = true;
+    return true;
+}
+
+bool Bench::wait_swap(uint64_t timeout)
+{
+    uint64_t limit = kernel.now() + timeout;
+    uint32_t status = 0;
+    do {
+        if (!read_status(&status))
+            return false;
+        if (!(status & kSwapBusy))
+            return true;
+    } while (kernel.now() < limit);
+    checks.fail("swap_busy still set after " + format_time(timeout));
+    return false;
+}
+
+bool Bench::wait_ingress(uint64_t timeout)
+{
+    return kernel.run_while([this] {
+        for (auto &phy : phys)
+            if (!phy->idle())
+                return true;
+        return false;
+    }, timeout, "the phys to send every queued frame");
+}
+
+bool Bench::drain(uint64_t timeout)
+{
+    bool done = kernel.run_while([this] {
+        if (!board.drained())
+            return true;
+        for (auto &monitor : monitors)
+            if (monitor->active())
+                return true;
+        return false;
+    }, timeout, "every forwarded frame to leave");
+    if (!done)
+        checks.note(std::to_string(board.outstanding()) + " frames still expected on transmit");
+    return kernel.run_until(kernel.now() + 5 * kUs) && done;
+}
+
+void Bench::check_port_counters()
+{
+    for (int port = 0; port < 8; port++) {
+        ReadResult result = read(kPortBase + 0x40 * port, 13);
+        if (!checks.expect(result.ready(), "port " + std::to_string(port) + " counter read failed"))
+            continue;
+        const PortCounts &count = board.counts(port);
+        const std::vector<uint32_t> &word = result.words;
+        auto compare = [&](int offset, uint32_t expected, const char *name) {
+            uint32_t seen = word[offset / 4];
+            checks.expect(seen == expected, "port " + std::to_string(port) + " " + name + " reads "
+                          + std::to_string(seen) + ", expected " + std::to_string(expected));
+        };
+        compare(0x00, count.rx_frames, "rx_frames");
+        compare(0x28, count.tx_frames, "tx_frames");
+        if (stub())
+            continue;
+        compare(0x04, count.rx_bytes, "rx_bytes");
+        compare(0x10, count.rx_oversize, "rx_oversize");
+        compare(0x14, 0, "rx_overflow");
+        compare(0x18, clock_losses[port], "rx_clock_losses");
+        compare(0x1C, count.forwarded, "forwarded");
+        compare(0x20, count.dropped, "dropped");
+        compare(0x24, count.exceptions, "exceptions");
+        compare(0x2C, count.tx_bytes, "tx_bytes");
+        // a frame cut by a clock stop may be counted as a bad fcs or a runt, or not at all
+        uint32_t fcs = word[0x08 / 4], runts = word[0x0C / 4];
+        bool exact = fcs == count.rx_fcs_errors && runts == count.rx_runts;
+        bool within = fcs >= count.rx_fcs_errors && runts >= count.rx_runts
+                      && fcs + runts <= count.rx_fcs_errors + count.rx_runts + count.cut;
+        checks.expect(count.cut ? within : exact, "port " + std::to_string(port) + " rx_fcs_errors/rx_runts read "
+                      + std::to_string(fcs) + "/" + std::to_string(runts) + ", expected "
+                      + std::to_string(count.rx_fcs_errors) + "/" + std::to_string(count.rx_runts)
+                      + (count.cut ? " plus up to " + std::to_string(count.cut) + " cut frames" : ""));
+        checks.expect((word[0x30 / 4] & 3) == 1, "port " + std::to_string(port) + " port_status reads "
+                      + std::to_string(word[0x30 / 4]));
+    }
+}
+
+void Bench::check_sticky_clear()
+{
+    uint32_t status = 0;
+    if (!read_status(&status))
+        return;
+    char text[64];
+    std::snprintf(text, sizeof text, "STATUS 0x%03x has an error bit set", status);
+    checks.expect(!(status & (kWriteRefused | kCommitRefused | kRequestFailed | kEccDouble)), text);
+}
+
+const Bytes &Bench::pool_frame(int port)
+{
+    const auto &own = own_frames_[port];
+    if (!own.empty() && uniform(0, 1))
+        return pool[own[uniform(0, int(own.size()) - 1)]].bytes;
+    return pool[uniform(0, int(pool.size()) - 1)].bytes;
+}
+
+bool Bench::expect_forward(int port, const Bytes &frame)
+{
+    if (stub())
+        return true;
+    Expected result;
+    return oracle->evaluate(active_bank_, port, frame, &result) && (result.action & 1);
+}
+
+int Bench::path_length(int port, const Bytes &frame)
+{
+    Expected result;
+    if (stub() || !oracle->evaluate(active_bank_, port, frame, &result))
+        return 0;
+    return result.path_length;
+}
+
+// the frame set in a random order, with short gaps, idle stalls and frames the mac must discard
+void Bench::queue_mix(int port, int count, bool errors)
+{
+    RxPhy &phy = *phys[port];
+    for (int n = 0; n < count; n++) {
+        const Bytes &base = n < int(own_frames_[port].size()) ? pool[own_frames_[port][n]].bytes : pool_frame(port);
+        static const int gaps[] = {8, 9, 12, 12, 12, 16, 40, 200};
+        int gap = gaps[uniform(0, 7)];
+        int kind = errors ? uniform(0, 19) : 0;
+        if (kind == 1)
+            phy.send(break_fcs(base), gap);
+        else if (kind == 2)
+            phy.send(resize_frame(base, size_t(uniform(20, 63))), gap);
+        else if (kind == 3)
+            phy.send(resize_frame(base, size_t(uniform(1527, 1600))), gap);
+        else if (kind == 4 && base.size() > 64)
+            phy.send(resize_frame(base, size_t(uniform(64, int(base.size()) - 1))), gap);
+        else if (kind == 5)
+            phy.send(resize_frame(base, size_t(uniform(int(std::max<size_t>(base.size(), 64)), 1526))), gap);
+        else
+            phy.send(base, gap);
+        if (uniform(0, 15) == 0)
+            phy.stall(uint64_t(uniform(20, 2000)));
+    }
+}
+
+TableImage Bench::flipped_actions(const TableImage &table) const
+{
+    std::vector<uint32_t> words = table.words;
+    for (uint32_t address = 0x0420; address <= 0x0423; address++)
+        words[address] ^= 1;
+    for (uint32_t address = 0x0428; address <= 0x042F; address++)
+        words[address] ^= 1;
+    return image_from_words(words, table.name + " with the forward bits of its exception and port actions flipped");
+}
+
+int Bench::finish()
+{
+    board.finish();
+    uint64_t gaps = 0;
+    int min_gap = 1000000;
+    for (auto &monitor : monitors) {
+        gaps += monitor->short_gaps();
+        min_gap = std::min(min_gap, monitor->min_gap());
+    }
+    std::printf("simulated %s, frames in %llu, forwarded %llu, lost %llu, tolerated losses %llu\n",
+                format_time(kernel.now()).c_str(), (unsigned long long)board.accepted_total(),
+                (unsigned long long)board.forwarded_total(), (unsigned long long)board.lost(),
+                (unsigned long long)board.tolerated_losses());
+    std::printf("worst latency beyond store-and-forward %s (limit %s), shortest transmit gap %d bytes, gaps under 12 %llu\n",
+                format_time(board.worst_latency()).c_str(), format_time(board.latency_limit).c_str(),
+                min_gap == 1000000 ? -1 : min_gap, (unsigned long long)gaps);
+    if (kernel.broken() && checks.failed() == 0)
+        checks.fail("simulation stopped early");
+    std::printf("%llu passed, %llu failed\n", (unsigned long long)checks.passed(), (unsigned long long)checks.failed());
+    return checks.failed() == 0 ? 0 : 1;
+}
+
+}

@@ -1,0 +1,100 @@
+#pragma once
+
+#include <memory>
+#include <random>
+
+#include "kernel.h"
+#include "oracle.h"
+#include "qspi.h"
+#include "rgmii.h"
+#include "scoreboard.h"
+
+namespace tb {
+
+struct Options {
+    std::string scenario = "short";
+    std::string frames_dir;
+    std::string image_path;
+    uint32_t seed = 1;
+    bool full_load = false;
+    double sck_mhz = 50;
+    uint64_t duration_us = 0;
+    int frames_per_port = 0;
+};
+
+enum Register : uint32_t {
+    kId = 0x000,
+    kVersion = 0x004,
+    kStatus = 0x008,
+    kStatusClear = 0x00C,
+    kCommit = 0x010,
+    kPortBase = 0x100,
+    kPortClearBase = 0x800,
+};
+
+enum StatusBit : uint32_t {
+    kActiveBank = 1u << 0,
+    kTablesValid = 1u << 1,
+    kSwapBusy = 1u << 2,
+    kWriteRefused = 1u << 3,
+    kCommitRefused = 1u << 4,
+    kRequestFailed = 1u << 5,
+    kEccDouble = 1u << 6,
+};
+
+class Bench {
+public:
+    Bench(VerilatedContext *context, const Options &options);
+
+    const Options options;
+    VerilatedContext *context;
+    std::unique_ptr<Vtb_top> top;
+    Kernel kernel;
+    std::unique_ptr<Oracle> oracle;
+    Scoreboard board;
+    std::vector<std::unique_ptr<RxPhy>> phys;
+    std::vector<std::unique_ptr<TxMonitor>> monitors;
+    QspiHost host;
+    std::mt19937 random;
+    std::vector<FrameRecord> pool;
+    TableImage image;
+    uint32_t clock_losses[8] = {};
+
+    bool stub() const { return !oracle->available(); }
+    bool setup();
+    bool power_up(double spread_ppm, double offset_ppm);
+    ReadResult read(uint32_t address, int count = 1);
+    bool read_status(uint32_t *status);
+    bool load_shadow(const TableImage &table);
+    bool commit();
+    bool wait_swap(uint64_t timeout);
+    bool wait_ingress(uint64_t timeout);
+    bool drain(uint64_t timeout);
+    void check_port_counters();
+    void check_sticky_clear();
+    int active_bank() const { return active_bank_; }
+    void set_active_bank(int bank) { active_bank_ = bank; }
+    int shadow_bank() const { return active_bank_ ^ 1; }
+
+    int uniform(int low, int high) { return std::uniform_int_distribution<int>(low, high)(random); }
+    const Bytes &pool_frame(int port);
+    bool expect_forward(int port, const Bytes &frame);
+    int path_length(int port, const Bytes &frame);
+    void queue_mix(int port, int count, bool errors);
+    TableImage flipped_actions(const TableImage &table) const;
+    int finish();
+
+private:
+    void ref_clock_edge();
+    int active_bank_ = 0;
+    bool tables_valid_ = false;
+    bool committed_once_ = false;
+    std::vector<uint32_t> known_[2];
+    uint64_t ref_half_ = 20000;
+    bool ref_level_ = false;
+    std::vector<int> own_frames_[8];
+};
+
+int run_scenario(Bench &bench);
+
+}

@@ -1,0 +1,418 @@
+#include <cstdio>
+
+#include "bench.h"
+
+namespace tb {
+
+static uint64_t line_rate_count(uint64_t duration_us, size_t length, int gap)
+{
+    return duration_us * 1000 / ((length + 8 + gap) * 8);
+}
+
+// pool frames cut or padded to one length that the active tables forward
+static std::vector<Bytes> forwarded_at_length(Bench &bench, int port, size_t length)
+{
+    std::vector<Bytes> frames;
+    for (const auto &record : bench.pool) {
+        Bytes frame = record.bytes.size() == length ? record.bytes : resize_frame(record.bytes, length);
+        if (bench.expect_forward(port, frame))
+            frames.push_back(frame);
+    }
+    return frames;
+}
+
+// a drain that times out is already a failure, and the scenario goes on to its counters
+static bool settle(Bench &bench, uint64_t ingress_timeout)
+{
+    if (bench.wait_ingress(ingress_timeout))
+        bench.drain(200 * kUs);
+    return !bench.kernel.broken();
+}
+
+// polls the losses counter, then port_status, and returns the time the port came back
+static bool rejoin(Bench &bench, int port, uint64_t restart, uint64_t *rejoined)
+{
+    uint32_t base = kPortBase + 0x40 * port;
+    uint32_t losses = 0;
+    bool counted = bench.kernel.run_while([&] {
+        ReadResult result = bench.read(base + 0x18);
+        losses = result.ready() ? result.words[0] : 0;
+        return losses < bench.clock_losses[port] + 1;
+    }, 100 * kUs, "port " + std::to_string(port) + " to count its clock loss");
+    if (!counted)
+        return false;
+    bench.clock_losses[port]++;
+    uint32_t state = 0;
+    bool back = bench.kernel.run_while([&] {
+        ReadResult result = bench.read(base + 0x30);
+        state = result.ready() ? result.words[0] : 0;
+        return (state & 3) != 1;
+    }, restart + 1100 * kUs - std::min(bench.kernel.now(), restart + 1100 * kUs), "port " + std::to_string(port) + " to rejoin");
+    if (!back)
+        return false;
+    *rejoined = bench.kernel.now();
+    uint64_t took = *rejoined > restart ? *rejoined - restart : 0;
+    std::printf("port %d rejoined %s after its clock returned\n", port, format_time(took).c_str());
+    return checks.expect(took <= 1000 * kUs, "port " + std::to_string(port) + " took " + format_time(took) + " to rejoin");
+}
+
+static bool first_tables(Bench &bench)
+{
+    return bench.load_shadow(bench.image) && bench.commit();
+}
+
+// host accesses cut short at every clock of a COMMIT write must change nothing
+static void aborted_commits(Bench &bench)
+{
+    uint32_t before = 0, after = 0;
+    if (!bench.read_status(&before))
+        return;
+    for (int clocks = 1; clocks < 16; clocks++) {
+        bench.host.abort_after(clocks);
+        bench.host.write(kCommit, 1u);
+        ReadResult identity = bench.read(kId);
+        checks.expect(identity.ready() && identity.words[0] == 0x44495046,
+                      "ID read after a write cut at clock " + std::to_string(clocks) + " failed");
+    }
+    if (bench.read_status(&after))
+        checks.expect((after & (kActiveBank | kTablesValid)) == (before & (kActiveBank | kTablesValid)),
+                      "a COMMIT cut short took effect");
+}
+
+static bool scenario_short(Bench &bench)
+{
+    if (!bench.power_up(100, 0))
+        return false;
+    aborted_commits(bench);
+
+    // before the first commit every frame is dropped unparsed
+    for (int port = 0; port < 8; port++)
+        bench.queue_mix(port, 4, false);
+    if (!settle(bench, 200 * kUs))
+        return false;
+    if (bench.stub()) {
+        for (int port = 0; port < 8; port++)
+            bench.queue_mix(port, bench.options.frames_per_port ? bench.options.frames_per_port : 40, true);
+        if (!settle(bench, 2000 * kUs))
+            return false;
+        bench.check_port_counters();
+        return true;
+    }
+
+    if (!first_tables(bench))
+        return false;
+    TableImage second = bench.flipped_actions(bench.image);
+    if (!bench.load_shadow(second))
+        return false;
+
+    // swap under traffic
+    int count = bench.options.frames_per_port ? bench.options.frames_per_port : 60;
+    for (int port = 0; port < 8; port++)
+        bench.queue_mix(port, count, true);
+    if (!bench.kernel.run_until(bench.kernel.now() + 40 * kUs))
+        return false;
+    if (!bench.commit())
+        return false;
+    if (!settle(bench, 5000 * kUs))
+        return false;
+    bench.check_port_counters();
+    bench.check_sticky_clear();
+    return true;
+}
+
+static bool scenario_drift(Bench &bench)
+{
+    if (!bench.power_up(0, 200))
+        return false;
+    if (!bench.stub() && !first_tables(bench))
+        return false;
+    uint64_t steady = bench.options.duration_us ? bench.options.duration_us : 200;
+    uint64_t squeezed = bench.options.duration_us ? bench.options.duration_us : 600;
+    for (int port = 0; port < 8; port++) {
+        std::vector<Bytes> frames = forwarded_at_length(bench, port, 64);
+        if (!checks.expect(!frames.empty(), "no 64-byte frame of the set is forwarded from port " + std::to_string(port)))
+            return false;
+        uint64_t first = line_rate_count(steady, 64, 12), second = line_rate_count(squeezed, 64, 8);
+        for (uint64_t n = 0; n < first + second; n++)
+            bench.phys[port]->send(frames[n % frames.size()], n < first ? 12 : 8);
+    }
+    if (!settle(bench, (steady + squeezed + 100) * kUs))
+        return false;
+    uint64_t shortened = 0;
+    for (auto &monitor : bench.monitors)
+        shortened += monitor->short_gaps();
+    checks.expect(shortened > 0, "no transmit gap was shortened below 12 bytes under 8-byte ingress gaps");
+    bench.check_port_counters();
+    return true;
+}
+
+static bool scenario_order(Bench &bench)
+{
+    if (!bench.power_up(100, 0))
+        return false;
+    if (!bench.stub() && !first_tables(bench))
+        return false;
+
+    // deep 1526-byte drop followed by a shallow forward on one port
+    int deepest = -1, shallowest = -1;
+    Bytes deep, shallow;
+    for (const auto &record : bench.pool) {
+        Bytes padded = resize_frame(record.bytes, 1526);
+        int depth = bench.path_length(0, padded);
+        if (!bench.expect_forward(0, padded) && depth > deepest) {
+            deepest = depth;
+            deep = padded;
+        }
+        int shallow_depth = bench.path_length(0, record.bytes);
+        if (bench.expect_forward(0, record.bytes) && (shallowest < 0 || shallow_depth < shallowest)) {
+            shallowest = shallow_depth;
+            shallow = record.bytes;
+        }
+    }
+    if (bench.stub()) {
+        deep = resize_frame(bench.pool[0].bytes, 1526);
+        shallow = bench.pool[1].bytes;
+    } else if (!checks.expect(deepest >= 0 && shallowest >= 0, "the frame set has no deep drop and shallow forward pair")) {
+        return false;
+    }
+    std::printf("pair on port 0: %zu-byte frame of %d headers dropped, then %zu-byte frame of %d headers forwarded\n",
+                deep.size(), deepest, shallow.size(), shallowest);
+    for (int n = 0; n < 20; n++) {
+        bench.phys[0]->send(deep, 12);
+        bench.phys[0]->send(shallow, 12);
+    }
+
+    // random depths and lengths back to back on every port
+    int count = bench.options.frames_per_port ? bench.options.frames_per_port : 80;
+    for (int port = 0; port < 8; port++)
+        for (int n = 0; n < count; n++) {
+            const Bytes &base = bench.pool_frame(port);
+            size_t length = std::max<size_t>(64, base.size());
+            bench.phys[port]->send(bench.uniform(0, 2) ? base : resize_frame(base, size_t(bench.uniform(int(length), 1526))), 12);
+        }
+    if (!settle(bench, 3000 * kUs))
+        return false;
+    bench.check_port_counters();
+    return true;
+}
+
+static bool scenario_clock_stop(Bench &bench, bool discards)
+{
+    if (!bench.power_up(100, 0))
+        return false;
+    if (!bench.stub() && !first_tables(bench))
+        return false;
+    const int victim = 2;
+    for (int port = 0; port < 8; port++)
+        if (port != victim)
+            bench.queue_mix(port, 150, discards);
+
+    // stop mid-frame with a long committed frame pending, back after 1 us, then a long stop between frames
+    RxPhy &phy = *bench.phys[victim];
+    std::vector<Bytes> long_frames = forwarded_at_length(bench, victim, 1518);
+    if (!checks.expect(!long_frames.empty(), "no 1518-byte frame of the set is forwarded"))
+        return false;
+    if (discards)
+        bench.queue_mix(victim, 30, true);
+    phy.send(long_frames[0], 12);
+    phy.send_and_stop(bench.pool_frame(victim), 12, 100, 1 * kUs);
+    if (!bench.kernel.run_while([&] { return phy.clock_running(); }, 200 * kUs, "the clock stop"))
+        return false;
+    uint64_t restart = bench.kernel.now() + 1 * kUs;
+    uint64_t rejoined = 0;
+    if (!rejoin(bench, victim, restart, &rejoined))
+        return false;
+
+    bench.queue_mix(victim, 20, discards);
+    if (!bench.kernel.run_while([&] { return !phy.idle(); }, 500 * kUs, "port traffic before the second stop"))
+        return false;
+    uint64_t stop = bench.kernel.now() + 200 * kNs;
+    phy.stop_clock(stop, 20 * kUs);
+    if (!bench.kernel.run_until(stop + 1 * kUs))
+        return false;
+    if (!rejoin(bench, victim, stop + 20 * kUs, &rejoined))
+        return false;
+    bench.queue_mix(victim, 20, discards);
+    if (!settle(bench, 3000 * kUs))
+        return false;
+    bench.check_port_counters();
+    return true;
+}
+
+static bool scenario_swap_refuse(Bench &bench)
+{
+    if (!bench.power_up(100, 0))
+        return false;
+    if (bench.stub())
+        return checks.expect(false, "swap_refuse needs ipf_top");
+    if (!first_tables(bench))
+        return false;
+    int old_bank = bench.active_bank();
+    TableImage second = bench.flipped_actions(bench.image);
+    if (!bench.load_shadow(second))
+        return false;
+
+    // deep frames back to back keep the old bank busy through the swap
+    std::vector<std::pair<int, const Bytes *>> depth;
+    for (const auto &record : bench.pool)
+        depth.push_back({bench.path_length(record.port, record.bytes), &record.bytes});
+    std::sort(depth.begin(), depth.end(), [](const auto &a, const auto &b) { return a.first > b.first; });
+    size_t deep_count = std::max<size_t>(1, depth.size() / 4);
+    for (int port = 0; port < 8; port++)
+        for (int n = 0; n < 400; n++)
+            bench.phys[port]->send(*depth[size_t(bench.uniform(0, int(deep_count) - 1))].second, 12);
+    if (!bench.kernel.run_until(bench.kernel.now() + 30 * kUs))
+        return false;
+
+    // write and commit straight after the commit, while frames of the old bank are in the lanes
+    std::vector<uint32_t> defaults;
+    for (uint32_t address = 0x0428; address <= 0x042F; address++)
+        defaults.push_back(bench.image.words[address] ^ 1);
+    bench.host.write(kCommit, 1u);
+    bench.host.table(0x0428, defaults);
+    bench.host.write(kCommit, 1u);
+    uint32_t status = 0;
+    if (!bench.read_status(&status))
+        return false;
+    bool refused = (status & kWriteRefused) && (status & kCommitRefused);
+    char text[128];
+    std::snprintf(text, sizeof text, "STATUS 0x%03x after a write and a commit during the swap", status);
+    if (!checks.expect(refused, std::string(text) + ", both refusals expected"))
+        return false;
+    if (!bench.wait_swap(200 * kUs) || !bench.read_status(&status))
+        return false;
+    checks.expect(int(status & kActiveBank) != old_bank, "the first commit did not switch banks");
+    bench.set_active_bank(old_bank ^ 1);
+
+    // refused bits hold off a commit until cleared
+    bench.host.write(kCommit, 1u);
+    if (!bench.wait_swap(200 * kUs) || !bench.read_status(&status))
+        return false;
+    checks.expect(int(status & kActiveBank) != old_bank && (status & kCommitRefused),
+                  "a commit with write_refused set was not refused");
+    bench.host.write(kStatusClear, kWriteRefused | kCommitRefused);
+    if (!bench.read_status(&status))
+        return false;
+    checks.expect(!(status & (kWriteRefused | kCommitRefused)), "STATUS_CLEAR left the refusal bits set");
+
+    // the old bank must still hold the first image, which the scoreboard checks frame by frame
+    if (!bench.commit())
+        return false;
+    if (!settle(bench, 5000 * kUs))
+        return false;
+    bench.check_port_counters();
+    bench.check_sticky_clear();
+    return true;
+}
+
+static bool scenario_core_reset(Bench &bench)
+{
+    if (!bench.power_up(100, 0))
+        return false;
+    if (!checks.expect(bench.top->core_reset_reachable, "the core reset is not reachable from the testbench"))
+        return false;
+    if (!bench.stub() && !first_tables(bench))
+        return false;
+    TableImage second = bench.flipped_actions(bench.image);
+    if (!bench.stub() && !bench.load_shadow(second))
+        return false;
+    for (int port = 0; port < 8; port++)
+        bench.queue_mix(port, 120, false);
+    if (!bench.kernel.run_until(bench.kernel.now() + 20 * kUs))
+        return false;
+
+    // a read-and-clear, then a commit as the last request before each reset
+    static const uint64_t lead[] = {0, 100 * kNs, 160 * kNs, 200 * kNs, 400 * kNs};
+    for (uint64_t offset : lead) {
+        bench.read(kPortClearBase + 0x1C);
+        if (!bench.stub() && !bench.commit())
+            return false;
+        uint32_t before = 0;
+        if (!bench.read_status(&before))
+            return false;
+
+        uint64_t start = bench.kernel.now();
+        uint64_t release = start + 2 * kUs;
+        bench.board.tolerate(start - 5 * kUs, release + 20 * kUs);
+        bench.board.core_reset();
+        bench.top->core_reset_force = 1;
+        bench.kernel.at(release, [&bench] { bench.top->core_reset_force = 0; });
+        if (!bench.kernel.run_until(release - offset))
+            return false;
+
+        // an access that reaches the core in the first cycles after the reset ends
+        ReadResult identity = bench.host.read(kId);
+        checks.expect(identity.complete && (!identity.ready() || identity.words[0] == 0x44495046),
+                      "ID read across the end of a core reset returned a wrong word");
+        identity = bench.read(kId);
+        checks.expect(identity.ready() && identity.words[0] == 0x44495046, "ID read after a core reset failed");
+        uint32_t after = 0;
+        if (!bench.read_status(&after))
+            return false;
+        checks.expect((after & (kActiveBank | kTablesValid)) == (before & (kActiveBank | kTablesValid)),
+                      "a core reset changed the active bank or tables_valid (replayed commit?)");
+        bench.host.write(kStatusClear, kRequestFailed);
+    }
+    if (!settle(bench, 3000 * kUs))
+        return false;
+    checks.note("port counters are not compared after core resets");
+    return true;
+}
+
+static bool scenario_fullrate(Bench &bench)
+{
+    if (!bench.power_up(100, 0))
+        return false;
+    if (!bench.stub() && !first_tables(bench))
+        return false;
+    uint64_t duration = bench.options.duration_us ? bench.options.duration_us : 300;
+    for (int port = 0; port < 8; port++) {
+        std::vector<Bytes> minimum = forwarded_at_length(bench, port, 64);
+        if (!checks.expect(!minimum.empty(), "no 64-byte frame of the set is forwarded from port " + std::to_string(port)))
+            return false;
+        for (uint64_t n = 0; n < line_rate_count(duration, 64, 12); n++)
+            bench.phys[port]->send(minimum[n % minimum.size()], 12);
+
+        // the mix: every frame of the set, stretched at random, back to back
+        uint64_t bytes = 0, budget = duration * 1000 / 8;
+        while (bytes < budget) {
+            const Bytes &base = bench.pool_frame(port);
+            Bytes frame = bench.uniform(0, 1) ? base
+                          : resize_frame(base, size_t(bench.uniform(int(std::max<size_t>(64, base.size())), 1526)));
+            bytes += frame.size() + 20;
+            bench.phys[port]->send(frame, 12);
+        }
+    }
+    if (!settle(bench, (3 * duration + 200) * kUs))
+        return false;
+    bench.check_port_counters();
+    return true;
+}
+
+int run_scenario(Bench &bench)
+{
+    const std::string &name = bench.options.scenario;
+    if (!bench.setup())
+        return bench.finish();
+    if (name == "short")
+        scenario_short(bench);
+    else if (name == "drift")
+        scenario_drift(bench);
+    else if (name == "order")
+        scenario_order(bench);
+    else if (name == "clock_stop")
+        scenario_clock_stop(bench, false);
+    else if (name == "discard_counts")
+        scenario_clock_stop(bench, true);
+    else if (name == "swap_refuse")
+        scenario_swap_refuse(bench);
+    else if (name == "core_reset")
+        scenario_core_reset(bench);
+    else if (name == "fullrate")
+        scenario_fullrate(bench);
+    else
+        checks.fail("unknown scenario " + name);
+    return bench.finish();
+}
+
+}

@@ -1,0 +1,330 @@
+#include "scoreboard.h"
+
+#include <cstdio>
+
+#include "kernel.h"
+
+namespace tb {
+
+static std::string describe(const Frame &frame)
+{
+    return "port " + std::to_string(frame.port) + " frame " + std::to_string(frame.id) + " (L "
+           + std::to_string(frame.bytes.size()) + ", in at " + format_time(frame.end) + ")";
+}
+
+Scoreboard::Scoreboard(Oracle &oracle, bool probes) : oracle_(oracle), probes_(probes) {}
+
+void Scoreboard::load_bank(int bank, const TableImage &image)
+{
+    oracle_.load_bank(bank, image);
+    bank_generation_[bank] = ++generation_;
+}
+
+void Scoreboard::ingress(int port, const Bytes &bytes, uint64_t start, uint64_t end, bool cut)
+{
+    Frame frame;
+    frame.id = next_id_++;
+    frame.port = port;
+    frame.bytes = bytes;
+    frame.start = start;
+    frame.end = end;
+    PortCounts &count = counts_[port];
+    if (cut) {
+        count.cut++;
+        return;
+    }
+    size_t length = bytes.size();
+    if (length < 64) {
+        count.rx_runts++;
+        return;
+    }
+    if (length > 1526) {
+        count.rx_oversize++;
+        return;
+    }
+    if (!fcs_good(bytes)) {
+        count.rx_fcs_errors++;
+        return;
+    }
+    count.rx_frames++;
+    count.rx_bytes += uint32_t(length);
+    accepted_total_++;
+    frame.may_lose = end >= tolerate_from_ && end <= tolerate_to_;
+    if (!probes_) {
+        frame.forward = true;
+        frame.resolved = true;
+        count.forwarded++;
+    } else if (!tables_valid_) {
+        frame.unloaded = true;
+        frame.resolved = true;
+        count.dropped++;
+    }
+    frames_[port].push_back(std::move(frame));
+}
+
+void Scoreboard::gather(int lane, uint32_t token, uint64_t time)
+{
+    int port = (token >> 20) & 7;
+    int queue_index = (token >> 16) & 15;
+    int bank = (token >> 11) & 1;
+    int length = token & 0x7FF;
+    std::string where = "gather at " + format_time(time) + " lane " + std::to_string(lane) + " port "
+                        + std::to_string(port);
+    checks.expect((port >> 2) == lane, where + ": port served by the wrong lane");
+
+    auto &queue = frames_[port];
+    size_t &cursor = gather_cursor_[port];
+    while (cursor < queue.size()
+           && (queue[cursor].unloaded || (queue[cursor].may_lose && int(queue[cursor].bytes.size()) != length))) {
+        if (!queue[cursor].unloaded) {
+            queue[cursor].resolved = true;
+            queue[cursor].forward = false;
+        }
+        cursor++;
+    }
+    if (cursor >= queue.size()) {
+        checks.fail(where + ": no received frame is waiting on this port");
+        return;
+    }
+    Frame &frame = queue[cursor++];
+    frame.gathered = true;
+    frame.bank = bank;
+    frame.queue_index = queue_index;
+    checks.expect(length == int(frame.bytes.size()), where + ": token length " + std::to_string(length)
+                  + " for " + describe(frame));
+    if (in_flight_[port].count(queue_index))
+        checks.fail(where + ": verdict entry " + std::to_string(queue_index) + " reserved twice");
+    in_flight_[port][queue_index] = cursor - 1;
+
+    // banks only move forward, per port
+    if (!checks.expect(bank_generation_[bank] >= 0, where + ": bank " + std::to_string(bank) + " was never loaded"))
+        return;
+    checks.expect(bank_generation_[bank] >= port_generation_[port],
+                  where + ": went back to the older bank " + std::to_string(bank));
+    port_generation_[port] = std::max(port_generation_[port], bank_generation_[bank]);
+
+    if (!oracle_.evaluate(bank, port, frame.bytes, &frame.expected)) {
+        checks.fail(where + ": the model could not evaluate " + describe(frame));
+        return;
+    }
+    frame.have_expected = true;
+    resolve(frame);
+}
+
+void Scoreboard::resolve(Frame &frame)
+{
+    frame.forward = frame.expected.action & 1;
+    frame.resolved = true;
+    PortCounts &count = counts_[frame.port];
+    if (frame.forward)
+        count.forwarded++;
+    else
+        count.dropped++;
+    if (frame.expected.exception)
+        count.exceptions++;
+}
+
+Frame *Scoreboard::lookup(int lane, uint32_t token, const char *stage)
+{
+    int port = (token >> 20) & 7;
+    int queue_index = (token >> 16) & 15;
+    auto found = in_flight_[port].find(queue_index);
+    if (found == in_flight_[port].end()) {
+        checks.fail(std::string(stage) + " on lane " + std::to_string(lane) + " for port " + std::to_string(port)
+                    + " entry " + std::to_string(queue_index) + " that was never gathered");
+        return nullptr;
+    }
+    Frame &frame = frames_[port][found->second];
+    checks.expect(int((token >> 11) & 1) == frame.bank && int(token & 0x7FF) == int(frame.bytes.size()),
+                  std::string(stage) + " token changed since gather for " + describe(frame));
+    return &frame;
+}
+
+void Scoreboard::extract(int lane, uint32_t token, int exception, const uint32_t *fields, uint64_t time)
+{
+    Frame *frame = lookup(lane, token, "field vector");
+    if (!frame)
+        return;
+    checks.expect(!frame->extracted, "second field vector for " + describe(*frame));
+    frame->extracted = true;
+    if (!frame->have_expected)
+        return;
+    const Expected &expected = frame->expected;
+    if (!checks.expect(exception == expected.exception, "exception " + std::to_string(exception) + ", model "
+                       + std::to_string(expected.exception) + ", at " + format_time(time) + " for " + describe(*frame)))
+        return;
+    int wrong = 0;
+    for (int slot = 0; slot < 24; slot++) {
+        if (fields[slot] == expected.fields[slot])
+            continue;
+        if (wrong++ < 4) {
+            char text[96];
+            std::snprintf(text, sizeof text, "slot %d is %08x, model %08x", slot, fields[slot], expected.fields[slot]);
+            checks.note(std::string(text) + " for " + describe(*frame));
+        }
+    }
+    checks.expect(wrong == 0, "field vector differs in " + std::to_string(wrong) + " slots for " + describe(*frame));
+}
+
+void Scoreboard::verdict(int lane, uint32_t token, int kind, int action, int rule, int exception, uint64_t time)
+{
+    Frame *frame = lookup(lane, token, "verdict");
+    if (!frame)
+        return;
+    checks.expect(!frame->judged, "second verdict for " + describe(*frame));
+    checks.expect(frame->extracted, "verdict before field vector for " + describe(*frame));
+    frame->judged = true;
+    in_flight_[frame->port].erase(frame->queue_index);
+    if (!frame->have_expected)
+        return;
+    const Expected &expected = frame->expected;
+    int expected_exception = expected.kind == 2 ? expected.exception : 0;
+    int expected_rule = expected.kind == 0 ? expected.rule : 0;
+    char text[160];
+    std::snprintf(text, sizeof text, "verdict kind %d action %x rule %d exc %d, model %d %x %d %d at %s", kind, action,
+                  rule, exception, expected.kind, expected.action, expected_rule, expected_exception,
+                  format_time(time).c_str());
+    checks.expect(kind == expected.kind && action == expected.action && rule == expected_rule
+                  && exception == expected_exception, std::string(text) + " for " + describe(*frame));
+}
+
+void Scoreboard::egress(int port, const Bytes &bytes, uint64_t start, uint64_t end)
+{
+    int source = port ^ 4;
+    auto &queue = frames_[source];
+    size_t &cursor = egress_cursor_[source];
+    counts_[port].tx_frames++;
+    counts_[port].tx_bytes += uint32_t(bytes.size());
+    std::string where = "port " + std::to_string(port) + " sent a frame at " + format_time(start);
+
+    // next frame that should leave
+    auto next_forward = [&](size_t from) {
+        while (from < queue.size() && queue[from].resolved && !queue[from].forward)
+            from++;
+        return from;
+    };
+    size_t expected = next_forward(cursor);
+    if (expected >= queue.size()) {
+        bool duplicate = false;
+        for (size_t back = cursor; back-- > 0 && cursor - back < 64;)
+            if (queue[back].sent && queue[back].bytes == bytes)
+                duplicate = true;
+        checks.fail(where + (duplicate ? " that repeats one already sent" : " that nothing explains"));
+        return;
+    }
+    if (!queue[expected].resolved) {
+        checks.fail(where + " before its verdict: " + describe(queue[expected]));
+        cursor = expected + 1;
+        return;
+    }
+    while (queue[expected].bytes != bytes && queue[expected].may_lose) {
+        size_t after = next_forward(expected + 1);
+        if (after >= queue.size() || !queue[after].resolved)
+            break;
+        expected = after;
+    }
+    if (queue[expected].bytes != bytes) {
+        size_t ahead = expected;
+        for (int look = 0; look < 64; look++) {
+            ahead = next_forward(ahead + 1);
+            if (ahead >= queue.size() || queue[ahead].bytes == bytes)
+                break;
+        }
+        bool later = ahead < queue.size() && queue[ahead].bytes == bytes && queue[ahead].resolved;
+        bool duplicate = false;
+        for (size_t back = expected; !later && back-- > 0 && expected - back < 64;)
+            if (queue[back].sent && queue[back].bytes == bytes)
+                duplicate = true;
+        if (later) {
+            for (size_t skipped = expected; skipped < ahead; skipped = next_forward(skipped + 1)) {
+                if (queue[skipped].may_lose) {
+                    tolerated_++;
+                    continue;
+                }
+                checks.fail("lost " + describe(queue[skipped]) + ", a later frame left first");
+                lost_++;
+            }
+            expected = ahead;
+        } else if (duplicate) {
+            checks.fail(where + " that repeats one already sent");
+            return;
+        } else {
+            size_t first = 0;
+            while (first < bytes.size() && first < queue[expected].bytes.size() && bytes[first] == queue[expected].bytes[first])
+                first++;
+            checks.fail(where + " that differs from byte " + std::to_string(first) + " on from " + describe(queue[expected]));
+            queue[expected].sent = true;
+            cursor = expected + 1;
+            previous_end_[port] = end;
+            return;
+        }
+    }
+    Frame &frame = queue[expected];
+    frame.sent = true;
+    cursor = expected + 1;
+    checks.pass();
+    forwarded_total_++;
+
+    // latency beyond store-and-forward, not counting the time the port spends on frames ahead
+    uint64_t ready = std::max(frame.end, previous_end_[port] + 96 * kNs);
+    uint64_t latency = start > ready ? start - ready : 0;
+    previous_end_[port] = end;
+    if (latency > worst_latency_)
+        worst_latency_ = latency;
+    checks.expect(latency <= latency_limit, "latency " + format_time(latency) + " for " + describe(frame));
+}
+
+// frames inside the core at a core reset may be lost, but never duplicated, reordered or corrupted
+void Scoreboard::core_reset()
+{
+    for (int port = 0; port < 8; port++) {
+        in_flight_[port].clear();
+        for (size_t index = egress_cursor_[port]; index < frames_[port].size(); index++)
+            frames_[port][index].may_lose = true;
+    }
+}
+
+bool Scoreboard::drained() const
+{
+    return outstanding() == 0;
+}
+
+uint64_t Scoreboard::outstanding() const
+{
+    uint64_t count = 0;
+    for (int port = 0; port < 8; port++)
+        for (size_t index = egress_cursor_[port]; index < frames_[port].size(); index++) {
+            const Frame &frame = frames_[port][index];
+            if ((!frame.resolved || frame.forward) && !frame.may_lose)
+                count++;
+        }
+    return count;
+}
+
+void Scoreboard::finish()
+{
+    for (int port = 0; port < 8; port++) {
+        for (size_t index = 0; index < frames_[port].size(); index++) {
+            const Frame &frame = frames_[port][index];
+            if (frame.may_lose) {
+                if (index >= egress_cursor_[port] && (!frame.resolved || frame.forward))
+                    tolerated_++;
+                continue;
+            }
+            if (probes_ && !frame.unloaded) {
+                if (!frame.gathered) {
+                    checks.fail("never gathered: " + describe(frame));
+                    continue;
+                }
+                checks.expect(frame.extracted, "no field vector seen for " + describe(frame));
+                checks.expect(frame.judged, "no verdict seen for " + describe(frame));
+            }
+            if (index >= egress_cursor_[port] && frame.resolved && frame.forward) {
+                checks.fail("lost " + describe(frame) + ", never sent");
+                lost_++;
+            }
+        }
+    }
+}
+
+}

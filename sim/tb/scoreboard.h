@@ -1,0 +1,91 @@
+#pragma once
+
+#include <deque>
+#include <map>
+
+#include "frames.h"
+#include "oracle.h"
+
+namespace tb {
+
+constexpr uint64_t kNeverTime = ~uint64_t(0);
+
+enum class Intake { Accepted, FcsError, Runt, Oversize, Cut };
+
+struct PortCounts {
+    uint32_t rx_frames = 0, rx_bytes = 0, rx_fcs_errors = 0, rx_runts = 0, rx_oversize = 0;
+    uint32_t forwarded = 0, dropped = 0, exceptions = 0, tx_frames = 0, tx_bytes = 0;
+    uint32_t cut = 0;
+};
+
+struct Frame {
+    uint64_t id = 0;
+    int port = 0;
+    Bytes bytes;
+    uint64_t start = 0, end = 0;
+    Intake intake = Intake::Accepted;
+    bool unloaded = false;
+    bool gathered = false, extracted = false, judged = false, sent = false;
+    int bank = -1, queue_index = -1;
+    bool have_expected = false;
+    Expected expected;
+    bool forward = false;
+    bool resolved = false;
+    bool may_lose = false;
+};
+
+class Scoreboard {
+public:
+    Scoreboard(Oracle &oracle, bool probes);
+
+    void ingress(int port, const Bytes &frame, uint64_t start, uint64_t end, bool cut);
+    void egress(int port, const Bytes &frame, uint64_t start, uint64_t end);
+    void gather(int lane, uint32_t token, uint64_t time);
+    void extract(int lane, uint32_t token, int exception, const uint32_t *fields, uint64_t time);
+    void verdict(int lane, uint32_t token, int kind, int action, int rule, int exception, uint64_t time);
+
+    void set_tables_valid(bool valid) { tables_valid_ = valid; }
+    void tolerate(uint64_t from, uint64_t to) { tolerate_from_ = from; tolerate_to_ = to; }
+    void core_reset();
+    uint64_t tolerated_losses() const { return tolerated_; }
+    void load_bank(int bank, const TableImage &image);
+    bool probes() const { return probes_; }
+
+    bool drained() const;
+    uint64_t outstanding() const;
+    void finish();
+    const PortCounts &counts(int port) const { return counts_[port]; }
+    uint64_t worst_latency() const { return worst_latency_; }
+    uint64_t lost() const { return lost_; }
+    uint64_t forwarded_total() const { return forwarded_total_; }
+    uint64_t accepted_total() const { return accepted_total_; }
+    uint64_t latency_limit = 4 * 1000000;
+
+private:
+    Frame *lookup(int lane, uint32_t token, const char *stage);
+    void resolve(Frame &frame);
+    bool fate_known(const Frame &frame) const { return frame.resolved; }
+
+    Oracle &oracle_;
+    bool probes_;
+    bool tables_valid_ = false;
+    uint64_t next_id_ = 0;
+    std::deque<Frame> frames_[8];
+    size_t gather_cursor_[8] = {};
+    size_t egress_cursor_[8] = {};
+    std::map<int, size_t> in_flight_[8];
+    int bank_generation_[2] = {-1, -1};
+    int generation_ = 0;
+    int port_generation_[8] = {};
+    uint64_t previous_end_[8] = {};
+    PortCounts counts_[8];
+
+    uint64_t tolerate_from_ = kNeverTime, tolerate_to_ = 0;
+    uint64_t tolerated_ = 0;
+    uint64_t worst_latency_ = 0;
+    uint64_t lost_ = 0;
+    uint64_t forwarded_total_ = 0;
+    uint64_t accepted_total_ = 0;
+};
+
+}

@@ -1,0 +1,2 @@
+`define TB_DUT ipf_stub
+`define TB_CORE_RESET dut.core_reset_in

@@ -1,0 +1,4 @@
+`verilator_config
+
+// the core reset force in tb_top makes the forced net look flopped both ways
+lint_off -rule SYNCASYNCNET -file "*sim/tb/stub/ipf_stub.v"

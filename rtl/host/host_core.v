@@ -1,0 +1,257 @@
+`default_nettype none
+
+module host_core #(
+    parameter BUSY_LAG = 1
+) (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         power_on_reset,
+
+    input  wire         request_toggle,
+    input  wire [1:0]   request_kind,
+    input  wire [23:0]  request_address,
+    input  wire [31:0]  request_data,
+    input  wire         request_clear,
+    output reg          acknowledge_toggle,
+    output reg  [31:0]  response_data,
+    output reg          response_failed,
+    output wire         core_running,
+
+    output wire [3:0]   counter_read_index,
+    input  wire [255:0] counter_read_value,
+    output wire [7:0]   counter_subtract,
+    output wire [3:0]   counter_subtract_index,
+    output wire [31:0]  counter_subtract_amount,
+
+    input  wire [1:0]   ecc_corrected,
+    input  wire [1:0]   ecc_double,
+    input  wire         capture_drop,
+    input  wire         ring_flushed,
+    input  wire [31:0]  capture_drops,
+    input  wire [31:0]  ring_write,
+    output reg  [31:0]  ring_read,
+    output reg  [8:0]   snap_length,
+    output reg  [31:0]  time_count,
+
+    input  wire [1:0]   lane0_bank_busy,
+    input  wire [1:0]   lane1_bank_busy,
+
+    output wire         node_write,
+    output wire [5:0]   node_index,
+    output wire [322:0] node_record,
+    output wire         profile_write,
+    output wire [1:0]   profile_index,
+    output wire [159:0] profile_record,
+    output wire         action_write,
+    output wire [3:0]   action_index,
+    output wire [3:0]   action_record,
+    output wire         entry_write,
+    output wire [10:0]  entry_index,
+    output wire [71:0]  entry_record,
+    output wire         write_bank,
+    output wire         active_bank,
+    output wire         tables_valid,
+
+    output reg          host_irq_n
+);
+
+    localparam KIND_READ    = 2'd0;
+    localparam KIND_WRITE   = 2'd1;
+    localparam KIND_TABLE   = 2'd2;
+
+    localparam [31:0] ID_VALUE      = 32'h44495046;
+    localparam [31:0] VERSION_VALUE = 32'h00010000;
+
+    // request crossing
+    wire request_synced;
+
+    sync_bit #(.STAGES(2)) u_request_sync (
+        .clk(clk), .reset(power_on_reset), .in(request_toggle), .out(request_synced)
+    );
+
+    // release sequence, running follows wake by one cycle
+    reg wake;
+    reg running;
+    reg request_seen;
+
+    wire released = wake && !running;
+
+    assign core_running = running;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            wake    <= 1'b0;
+            running <= 1'b0;
+        end else begin
+            wake    <= 1'b1;
+            running <= wake;
+        end
+
+    // command pipeline: accept, execute, respond
+    reg        execute;
+    reg        respond;
+    reg [1:0]  command_kind;
+    reg [23:0] command_address;
+    reg [31:0] command_data;
+    reg        command_clear;
+
+    wire accept = running && request_synced != request_seen && !execute && !respond;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            request_seen    <= 1'b0;
+            execute         <= 1'b0;
+            respond         <= 1'b0;
+            command_kind    <= KIND_READ;
+            command_address <= 24'd0;
+            command_data    <= 32'd0;
+            command_clear   <= 1'b0;
+        end else begin
+            execute <= accept;
+            respond <= execute;
+            if (released)
+                request_seen <= request_synced;
+            if (accept) begin
+                request_seen    <= request_synced;
+                command_kind    <= request_kind;
+                command_address <= request_address;
+                command_data    <= request_data;
+                command_clear   <= request_clear;
+            end
+        end
+
+    // address decode
+    wire in_registers = command_address[23:12] == 12'd0 && command_address[1:0] == 2'b00;
+    wire [9:0] register_word = command_address[11:2];
+
+    wire register_write = execute && command_kind == KIND_WRITE && in_registers;
+    wire write_clear    = register_write && register_word == 10'h003;
+    wire write_commit   = register_write && register_word == 10'h004;
+    wire write_irq      = register_write && register_word == 10'h005;
+    wire write_snap     = register_write && register_word == 10'h006;
+    wire write_ring     = register_write && register_word == 10'h00E;
+
+    wire counter_window = in_registers &&
+                          (command_address[11:8] == 4'h1 || command_address[11:8] == 4'h2 ||
+                           command_address[11:9] == 3'b100);
+    wire counter_listed = command_address[5:2] <= 4'd12;
+    wire [2:0] counter_port = command_address[8:6] ^ {~command_address[11], 2'b00};
+
+    assign counter_read_index = command_address[5:2];
+
+    // read-and-clear of the word two ahead of this request
+    wire [23:0] clear_address = command_address - 24'd8;
+    wire        clear_valid   = execute && command_kind == KIND_READ && command_clear &&
+                                clear_address[23:9] == 15'h0004 && clear_address[1:0] == 2'b00 &&
+                                clear_address[5:2] <= 4'd11;
+
+    assign counter_subtract        = clear_valid ? (8'd1 << clear_address[8:6]) : 8'd0;
+    assign counter_subtract_index  = clear_address[5:2];
+    assign counter_subtract_amount = command_data;
+
+    // table loader
+    wire refuse_write;
+    wire refuse_commit;
+    wire load_aborted;
+    wire swap_busy;
+    reg  [9:0] sticky;
+
+    table_loader #(.BUSY_LAG(BUSY_LAG)) u_loader (
+        .clk(clk), .reset(reset), .power_on_reset(power_on_reset),
+        .word_write(execute && command_kind == KIND_TABLE),
+        .word_address(command_address), .word_data(command_data),
+        .commit(write_commit), .write_refused(sticky[3]), .core_released(released),
+        .refuse_write(refuse_write), .refuse_commit(refuse_commit), .load_aborted(load_aborted),
+        .lane0_bank_busy(lane0_bank_busy), .lane1_bank_busy(lane1_bank_busy), .swap_busy(swap_busy),
+        .node_write(node_write), .node_index(node_index), .node_record(node_record),
+        .profile_write(profile_write), .profile_index(profile_index), .profile_record(profile_record),
+        .action_write(action_write), .action_index(action_index), .action_record(action_record),
+        .entry_write(entry_write), .entry_index(entry_index), .entry_record(entry_record),
+        .write_bank(write_bank), .active_bank(active_bank), .tables_valid(tables_valid)
+    );
+
+    // status and host settings, kept through a core reset
+    reg  [9:0] irq_enable;
+    wire       in_flight = released && request_synced != acknowledge_toggle;
+    wire [9:0] status    = {sticky[9:3], swap_busy, tables_valid, active_bank};
+    wire [9:0] sticky_set = {capture_drop, ring_flushed, |ecc_corrected, |ecc_double, in_flight,
+                             refuse_commit, refuse_write || load_aborted, 3'b000};
+
+    always @(posedge clk or posedge power_on_reset)
+        if (power_on_reset) begin
+            sticky      <= 10'd0;
+            irq_enable  <= 10'd0;
+            snap_length <= 9'd0;
+            ring_read   <= 32'd0;
+            host_irq_n  <= 1'b1;
+        end else begin
+            sticky <= (sticky & ~(write_clear ? {command_data[9:3], 3'b000} : 10'd0)) | sticky_set;
+            if (write_irq)
+                irq_enable <= command_data[9:0];
+            if (write_snap)
+                snap_length <= command_data[8:0];
+            if (write_ring)
+                ring_read <= command_data;
+            host_irq_n <= ~|(status & irq_enable);
+        end
+
+    // counters
+    reg [31:0] ecc_corrected_count;
+    reg [31:0] ecc_double_count;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            time_count          <= 32'd0;
+            ecc_corrected_count <= 32'd0;
+            ecc_double_count    <= 32'd0;
+        end else begin
+            time_count          <= time_count + 32'd1;
+            ecc_corrected_count <= ecc_corrected_count + {31'd0, ecc_corrected[0]} + {31'd0, ecc_corrected[1]};
+            ecc_double_count    <= ecc_double_count + {31'd0, ecc_double[0]} + {31'd0, ecc_double[1]};
+        end
+
+    // read data
+    reg [31:0] register_value;
+
+    always @(*) begin
+        register_value = 32'd0;
+        if (in_registers)
+            case (register_word)
+            10'h000: register_value = ID_VALUE;
+            10'h001: register_value = VERSION_VALUE;
+            10'h002: register_value = {22'd0, status};
+            10'h005: register_value = {22'd0, irq_enable};
+            10'h006: register_value = {23'd0, snap_length};
+            10'h008: register_value = time_count;
+            10'h009: register_value = ecc_corrected_count;
+            10'h00A: register_value = ecc_double_count;
+            10'h00C: register_value = capture_drops;
+            10'h00D: register_value = ring_write;
+            10'h00E: register_value = ring_read;
+            default: ;
+            endcase
+    end
+
+    wire [31:0] counter_value = counter_read_value[32*counter_port +: 32];
+    wire        read_counter  = command_kind == KIND_READ && counter_window && counter_listed;
+    wire        read_register = command_kind == KIND_READ && !counter_window;
+
+    // response, the acknowledge survives a core reset
+    always @(posedge clk or posedge power_on_reset)
+        if (power_on_reset) begin
+            acknowledge_toggle <= 1'b0;
+            response_data      <= 32'd0;
+            response_failed    <= 1'b0;
+        end else if (in_flight) begin
+            acknowledge_toggle <= request_synced;
+            response_failed    <= 1'b1;
+        end else if (respond) begin
+            acknowledge_toggle <= ~acknowledge_toggle;
+            response_failed    <= 1'b0;
+            response_data      <= read_counter  ? counter_value :
+                                  read_register ? register_value : 32'd0;
+        end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,195 @@
+`default_nettype none
+
+module qspi_slave (
+    input  wire        reset,
+    input  wire        core_running,
+
+    input  wire        sck,
+    input  wire        cs_n,
+    input  wire [3:0]  io_in,
+    output reg  [3:0]  io_out,
+    output reg         io_oe,
+
+    output reg         request_toggle,
+    output reg  [1:0]  request_kind,
+    output reg  [23:0] request_address,
+    output reg  [31:0] request_data,
+    output reg         request_clear,
+    input  wire        acknowledge_toggle,
+    input  wire [31:0] response_data,
+    input  wire        response_failed
+);
+
+    localparam KIND_READ    = 2'd0;
+    localparam KIND_WRITE   = 2'd1;
+    localparam KIND_TABLE   = 2'd2;
+    localparam KIND_CAPTURE = 2'd3;
+
+    localparam PHASE_COMMAND = 3'd0;
+    localparam PHASE_ADDRESS = 3'd1;
+    localparam PHASE_DUMMY   = 3'd2;
+    localparam PHASE_STATUS  = 3'd3;
+    localparam PHASE_READ    = 3'd4;
+    localparam PHASE_WRITE   = 3'd5;
+    localparam PHASE_IGNORE  = 3'd6;
+
+    // handshake and reset state seen from sck
+    wire acknowledge_synced;
+    wire core_in_reset;
+
+    sync_bit #(.STAGES(2)) u_acknowledge_sync (
+        .clk(sck), .reset(reset), .in(acknowledge_toggle), .out(acknowledge_synced)
+    );
+
+    wire core_running_synced;
+
+    sync_bit #(.STAGES(2)) u_core_running_sync (
+        .clk(sck), .reset(reset), .in(core_running), .out(core_running_synced)
+    );
+
+    assign core_in_reset = !core_running_synced;
+
+    wire channel_idle = acknowledge_synced == request_toggle;
+
+    // transaction state, cleared while chip select is high
+    reg [2:0]  phase;
+    reg [3:0]  count;
+    reg [1:0]  kind;
+    reg [23:0] address;
+    reg        issued;
+    reg        word_valid;
+    reg        drive;
+    reg [31:0] shift_out;
+
+    reg [27:0] shift_in;
+    reg [31:0] sent_word;
+
+    wire [7:0]  command_byte = {shift_in[3:0], io_in};
+    wire [23:0] address_word = {shift_in[19:0], io_in};
+    wire [31:0] data_word    = {shift_in, io_in};
+
+    wire        is_read     = kind == KIND_READ || kind == KIND_CAPTURE;
+    wire        answered    = issued && channel_idle;
+    wire        first_ready = answered && !response_failed && !core_in_reset;
+    wire        next_ready  = word_valid && channel_idle && !response_failed && !core_in_reset;
+    wire [23:0] next_address = address + 24'd4;
+
+    wire [7:0] status_byte = core_in_reset   ? 8'h04 :
+                             !answered       ? 8'h02 :
+                             response_failed ? 8'h08 : 8'h01;
+
+    // requests
+    wire issue_first    = phase == PHASE_ADDRESS && count == 4'd5 && is_read && channel_idle;
+    wire issue_write    = phase == PHASE_WRITE && count == 4'd7 && channel_idle;
+    wire issue_prefetch = phase == PHASE_STATUS && count == 4'd1 && word_valid;
+    wire issue_next     = phase == PHASE_READ && count == 4'd7 && next_ready;
+
+    always @(posedge sck or posedge cs_n)
+        if (cs_n) begin
+            phase      <= PHASE_COMMAND;
+            count      <= 4'd0;
+            kind       <= KIND_READ;
+            address    <= 24'd0;
+            issued     <= 1'b0;
+            word_valid <= 1'b0;
+            drive      <= 1'b0;
+            shift_out  <= 32'd0;
+        end else begin
+            count     <= count + 4'd1;
+            shift_out <= {shift_out[27:0], 4'd0};
+
+            case (phase)
+            PHASE_COMMAND:
+                if (count == 4'd1) begin
+                    count <= 4'd0;
+                    phase <= PHASE_ADDRESS;
+                    case (command_byte)
+                    8'h02: kind <= KIND_WRITE;
+                    8'h0B: kind <= KIND_READ;
+                    8'h12: kind <= KIND_TABLE;
+                    8'h1B: kind <= KIND_CAPTURE;
+                    default: phase <= PHASE_IGNORE;
+                    endcase
+                end
+
+            PHASE_ADDRESS:
+                if (count == 4'd5) begin
+                    count   <= 4'd0;
+                    address <= address_word;
+                    issued  <= issue_first;
+                    phase   <= is_read ? PHASE_DUMMY : PHASE_WRITE;
+                end
+
+            PHASE_DUMMY:
+                if (count == 4'd15) begin
+                    count      <= 4'd0;
+                    phase      <= PHASE_STATUS;
+                    word_valid <= first_ready;
+                    drive      <= 1'b1;
+                    shift_out  <= {status_byte, 24'd0};
+                end
+
+            PHASE_STATUS:
+                if (count == 4'd1) begin
+                    count     <= 4'd0;
+                    phase     <= PHASE_READ;
+                    address   <= next_address;
+                    shift_out <= word_valid ? response_data : 32'd0;
+                end
+
+            PHASE_READ:
+                if (count == 4'd7) begin
+                    count      <= 4'd0;
+                    address    <= next_address;
+                    word_valid <= next_ready;
+                    shift_out  <= next_ready ? response_data : 32'd0;
+                end
+
+            PHASE_WRITE:
+                if (count == 4'd7) begin
+                    count   <= 4'd0;
+                    address <= address + (kind == KIND_TABLE ? 24'd1 : 24'd4);
+                end
+
+            default:
+                count <= 4'd0;
+            endcase
+        end
+
+    // shifters, no reset needed
+    always @(posedge sck) begin
+        shift_in <= data_word[27:0];
+        if ((phase == PHASE_STATUS && count == 4'd1) || (phase == PHASE_READ && count == 4'd7))
+            sent_word <= response_data;
+    end
+
+    // held request, changed only while the channel is idle
+    always @(posedge sck or posedge reset)
+        if (reset) begin
+            request_toggle  <= 1'b0;
+            request_kind    <= KIND_READ;
+            request_address <= 24'd0;
+            request_data    <= 32'd0;
+            request_clear   <= 1'b0;
+        end else if (issue_first || issue_write || issue_prefetch || issue_next) begin
+            request_toggle  <= ~request_toggle;
+            request_kind    <= kind;
+            request_address <= issue_first ? address_word :
+                               issue_write ? address : next_address;
+            request_data    <= issue_write ? data_word : sent_word;
+            request_clear   <= issue_next && kind == KIND_READ;
+        end
+
+    // launch on the falling edge for a full half period of host setup
+    always @(negedge sck or posedge cs_n)
+        if (cs_n) begin
+            io_out <= 4'd0;
+            io_oe  <= 1'b0;
+        end else begin
+            io_out <= shift_out[31:28];
+            io_oe  <= drive;
+        end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,935 @@
+#include <cstdarg>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <functional>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vhost_unit.h"
+#include "verilated.h"
+
+namespace {
+
+Vhost_unit *dut;
+std::mt19937 rng(7);
+
+uint64_t now_ps = 0;
+const uint64_t CORE_HALF_PS = 5556;
+uint64_t next_core_edge = CORE_HALF_PS;
+uint64_t core_cycles = 0;
+
+int failures = 0;
+int checks = 0;
+std::string scenario;
+
+void check(bool condition, const char *format, ...) __attribute__((format(printf, 2, 3)));
+
+void check(bool condition, const char *format, ...)
+{
+    checks++;
+    if (condition)
+        return;
+    failures++;
+    if (failures > 40)
+        return;
+    va_list args;
+    va_start(args, format);
+    std::fprintf(stderr, "FAIL [%s] t=%llu ns: ", scenario.c_str(), (unsigned long long)(now_ps / 1000));
+    std::vfprintf(stderr, format, args);
+    std::fprintf(stderr, "\n");
+    va_end(args);
+}
+
+// table write port as seen after each rising edge
+struct Record {
+    int table;
+    int index;
+    int bank;
+    std::vector<uint32_t> bits;
+};
+std::vector<Record> records;
+
+enum { TABLE_NODE, TABLE_PROFILE, TABLE_ACTION, TABLE_ENTRY };
+
+template <typename T> std::vector<uint32_t> words_of(const T &wide, int count)
+{
+    std::vector<uint32_t> out(count);
+    for (int i = 0; i < count; i++)
+        out[i] = wide[i];
+    return out;
+}
+
+// counter bumps driven by the bench, counted per stand-in counter
+long bumps[8][16];
+
+void before_rise()
+{
+    if (dut->bump)
+        bumps[dut->bump_port][dut->bump_index]++;
+}
+
+void after_rise()
+{
+    core_cycles++;
+    int bank = dut->write_bank;
+    if (dut->node_write)
+        records.push_back({TABLE_NODE, dut->node_index, bank, words_of(dut->node_record, 11)});
+    if (dut->profile_write)
+        records.push_back({TABLE_PROFILE, dut->profile_index, bank, words_of(dut->profile_record, 5)});
+    if (dut->action_write)
+        records.push_back({TABLE_ACTION, dut->action_index, bank, {uint32_t(dut->action_record)}});
+    if (dut->entry_write)
+        records.push_back({TABLE_ENTRY, dut->entry_index, bank, words_of(dut->entry_record, 3)});
+}
+
+bool core_level = false;
+
+void advance(uint64_t t)
+{
+    while (next_core_edge <= t) {
+        now_ps = next_core_edge;
+        bool rising = !core_level;
+        if (rising)
+            before_rise();
+        core_level = !core_level;
+        dut->core_clk = core_level;
+        dut->eval();
+        if (rising)
+            after_rise();
+        next_core_edge += CORE_HALF_PS;
+    }
+    now_ps = t;
+    dut->eval();
+}
+
+// returns just after the next rising core edge, where synchronous inputs may change
+void next_rise()
+{
+    uint64_t edge = core_level ? next_core_edge + CORE_HALF_PS : next_core_edge;
+    advance(edge);
+}
+
+void cycles(int count)
+{
+    for (int i = 0; i < count; i++)
+        next_rise();
+}
+
+// qspi host, mode 0, quad on every phase
+struct Host {
+    uint64_t half_ps = 10000;
+    uint64_t deselect_ps = 40000;
+    int abort_after = -1;
+    bool abort_high = false;
+    std::function<void(int)> before_edge;
+    std::function<void(int)> after_edge;
+} host;
+
+const int NOT_DRIVEN = -1;
+
+// runs one transaction, returns the nibble sampled from the device at every rising edge
+std::vector<int> transact(const std::vector<int> &drive, int total)
+{
+    std::vector<int> sampled;
+    dut->cs_n = 0;
+    advance(now_ps + host.half_ps);
+
+    int limit = host.abort_after >= 0 && host.abort_after < total ? host.abort_after : total;
+    bool aborted = limit < total;
+    for (int k = 1; k <= limit; k++) {
+        int nibble = k <= int(drive.size()) ? drive[k - 1] : NOT_DRIVEN;
+        dut->io_in = nibble >= 0 ? nibble : (rng() & 0xF);
+        advance(now_ps + host.half_ps);
+        if (host.before_edge)
+            host.before_edge(k);
+        check(!(nibble >= 0 && dut->io_oe), "bus conflict at clock %d", k);
+        sampled.push_back(dut->io_oe ? int(dut->io_out) : NOT_DRIVEN);
+        dut->sck = 1;
+        advance(now_ps + 1);
+        if (host.after_edge)
+            host.after_edge(k);
+        if (k == limit && aborted && host.abort_high)
+            break;
+        advance(now_ps + host.half_ps - 1);
+        dut->sck = 0;
+        advance(now_ps + 1);
+    }
+
+    dut->cs_n = 1;
+    advance(now_ps + 1);
+    check(!dut->io_oe, "io_oe still set after chip select rose");
+    advance(now_ps + host.half_ps / 2);
+    dut->sck = 0;
+    dut->io_in = rng() & 0xF;
+    advance(now_ps + (aborted ? host.half_ps : host.deselect_ps));
+    host.abort_after = -1;
+    host.before_edge = nullptr;
+    host.after_edge = nullptr;
+    return sampled;
+}
+
+void push(std::vector<int> &nibbles, uint32_t value, int count)
+{
+    for (int i = count - 1; i >= 0; i--)
+        nibbles.push_back((value >> (4 * i)) & 0xF);
+}
+
+void write_burst(int command, uint32_t address, const std::vector<uint32_t> &words)
+{
+    std::vector<int> nibbles;
+    push(nibbles, command, 2);
+    push(nibbles, address, 6);
+    for (uint32_t word : words)
+        push(nibbles, word, 8);
+    transact(nibbles, int(nibbles.size()));
+}
+
+void reg_write(uint32_t address, uint32_t value) { write_burst(0x02, address, {value}); }
+void table_write(uint32_t address, const std::vector<uint32_t> &words) { write_burst(0x12, address, words); }
+
+struct Reply {
+    int status = NOT_DRIVEN;
+    std::vector<uint32_t> words;
+    bool driven = true;
+};
+
+Reply read_burst(int command, uint32_t address, int count)
+{
+    std::vector<int> nibbles;
+    push(nibbles, command, 2);
+    push(nibbles, address, 6);
+    std::vector<int> sampled = transact(nibbles, 8 + 16 + 2 + 8 * count);
+
+    Reply reply;
+    for (size_t k = 0; k < sampled.size(); k++) {
+        bool expect_driven = k >= 24;
+        if ((sampled[k] != NOT_DRIVEN) != expect_driven)
+            reply.driven = false;
+    }
+    check(reply.driven, "io_oe wrong in a read at 0x%06x", address);
+    if (sampled.size() >= 26 && sampled[24] >= 0 && sampled[25] >= 0)
+        reply.status = sampled[24] << 4 | sampled[25];
+    for (int w = 0; 26 + 8 * (w + 1) <= int(sampled.size()); w++) {
+        uint32_t word = 0;
+        for (int n = 0; n < 8; n++)
+            word = word << 4 | (sampled[26 + 8 * w + n] & 0xF);
+        reply.words.push_back(word);
+    }
+    return reply;
+}
+
+uint32_t reg_read(uint32_t address)
+{
+    Reply reply = read_burst(0x0B, address, 1);
+    check(reply.status == 0x01, "read of 0x%06x gave status 0x%02x", address, reply.status);
+    return reply.words.empty() ? 0xBAD0BAD0u : reply.words[0];
+}
+
+void expect_reg(uint32_t address, uint32_t expected, const char *what)
+{
+    uint32_t value = reg_read(address);
+    check(value == expected, "%s: 0x%06x read 0x%08x, expected 0x%08x", what, address, value, expected);
+}
+
+// register map
+const uint32_t REG_ID = 0x000, REG_VERSION = 0x004, REG_STATUS = 0x008, REG_STATUS_CLEAR = 0x00C,
+               REG_COMMIT = 0x010, REG_IRQ_ENABLE = 0x014, REG_SNAP_LENGTH = 0x018, REG_TIME = 0x020,
+               REG_ECC_CORRECTED = 0x024, REG_ECC_DOUBLE = 0x028, REG_CAPTURE_DROPS = 0x030,
+               REG_RING_WRITE = 0x034, REG_RING_READ = 0x038;
+
+enum {
+    ST_ACTIVE = 1 << 0, ST_VALID = 1 << 1, ST_SWAP = 1 << 2, ST_WRITE_REFUSED = 1 << 3,
+    ST_COMMIT_REFUSED = 1 << 4, ST_FAILED = 1 << 5, ST_ECC_DOUBLE = 1 << 6, ST_ECC_SINGLE = 1 << 7,
+    ST_RING_FLUSHED = 1 << 8, ST_CAPTURE_DROP = 1 << 9
+};
+
+uint32_t seed(int port, int index) { return 0x10000000u * port + 0x00100000u * index + 0x501; }
+uint32_t plain_counter(int port, int index) { return 0x100 + 0x40 * port + 4 * index; }
+uint32_t clear_counter(int port, int index) { return 0x800 + 0x40 * port + 4 * index; }
+
+void power_on()
+{
+    dut->power_on_reset = 1;
+    dut->core_reset = 1;
+    dut->cs_n = 1;
+    dut->sck = 0;
+    dut->bump = 0;
+    dut->lane0_bank_busy = 0;
+    dut->lane1_bank_busy = 0;
+    dut->ecc_corrected = 0;
+    dut->ecc_double = 0;
+    dut->capture_drop = 0;
+    dut->ring_flushed = 0;
+    dut->capture_drops = 0;
+    dut->ring_write = 0;
+    advance(now_ps + 1);
+    cycles(5);
+    dut->power_on_reset = 0;
+    dut->core_reset = 0;
+    advance(now_ps + 1);
+    std::memset(bumps, 0, sizeof bumps);
+    records.clear();
+    cycles(4);
+}
+
+void core_reset_for(int count)
+{
+    dut->core_reset = 1;
+    advance(now_ps + 1);
+    cycles(count);
+    dut->core_reset = 0;
+    advance(now_ps + 1);
+}
+
+// expected records, packed as the parser lane and table write port sections give them
+struct Bits {
+    std::vector<uint32_t> words;
+    explicit Bits(int width) : words((width + 31) / 32, 0) {}
+    void put(int low, int width, uint32_t value)
+    {
+        for (int i = 0; i < width; i++)
+            if (value >> i & 1)
+                words[(low + i) / 32] |= 1u << ((low + i) % 32);
+    }
+};
+
+uint32_t field(uint32_t word, int high, int low) { return (word >> low) & ((1ull << (high - low + 1)) - 1); }
+
+std::vector<uint32_t> node_expected(const std::vector<uint32_t> &w)
+{
+    Bits bits(323);
+    bits.put(0, 16, field(w[0], 15, 0));
+    bits.put(16, 7, field(w[0], 22, 16));
+    bits.put(23, 1, field(w[0], 31, 31));
+    bits.put(24, 6, field(w[0], 29, 24));
+    bits.put(30, 8, field(w[1], 7, 0));
+    bits.put(38, 8, field(w[1], 15, 8));
+    bits.put(46, 3, field(w[1], 18, 16));
+    bits.put(49, 2, field(w[1], 21, 20));
+    bits.put(51, 8, field(w[1], 31, 24));
+    bits.put(59, 8, field(w[2], 7, 0));
+    bits.put(67, 8, field(w[2], 15, 8));
+    for (int i = 0; i < 8; i++) {
+        uint32_t t = w[8 + i];
+        bits.put(75 + 23 * i, 16, field(t, 15, 0));
+        bits.put(75 + 23 * i + 16, 6, field(t, 21, 16));
+        bits.put(75 + 23 * i + 22, 1, field(t, 31, 31));
+    }
+    for (int j = 0; j < 4; j++) {
+        uint32_t d = w[4 + j];
+        bits.put(259 + 16 * j, 8, field(d, 7, 0));
+        bits.put(259 + 16 * j + 8, 5, field(d, 20, 16));
+        bits.put(259 + 16 * j + 13, 2, field(d, 25, 24));
+        bits.put(259 + 16 * j + 15, 1, field(d, 31, 31));
+    }
+    return bits.words;
+}
+
+std::vector<uint32_t> random_words(int count)
+{
+    std::vector<uint32_t> out(count);
+    for (auto &word : out)
+        word = rng();
+    return out;
+}
+
+void expect_record(size_t position, int table, int index, int bank, const std::vector<uint32_t> &bits)
+{
+    if (position >= records.size()) {
+        check(false, "record %zu (table %d index %d) missing", position, table, index);
+        return;
+    }
+    const Record &record = records[position];
+    check(record.table == table && record.index == index && record.bank == bank && record.bits == bits,
+          "record %zu is table %d index %d bank %d, expected table %d index %d bank %d%s", position,
+          record.table, record.index, record.bank, table, index, bank,
+          record.bits == bits ? "" : ", contents differ");
+}
+
+// waits for the swap to end, with a bound
+void settle_swap()
+{
+    for (int i = 0; i < 50 && (reg_read(REG_STATUS) & ST_SWAP); i++)
+        ;
+}
+
+// scenarios
+
+void scenario_registers()
+{
+    power_on();
+    expect_reg(REG_ID, 0x44495046, "ID");
+    expect_reg(REG_VERSION, 0x00010000, "VERSION");
+    expect_reg(REG_STATUS, 0, "STATUS after power-on");
+
+    reg_write(REG_IRQ_ENABLE, 0xFFFFFFFF);
+    expect_reg(REG_IRQ_ENABLE, 0x3FF, "IRQ_ENABLE width");
+    reg_write(REG_IRQ_ENABLE, 0);
+    reg_write(REG_SNAP_LENGTH, 0xFFFFFFFF);
+    expect_reg(REG_SNAP_LENGTH, 0x1FF, "SNAP_LENGTH width");
+    reg_write(REG_SNAP_LENGTH, 0x100);
+    expect_reg(REG_SNAP_LENGTH, 0x100, "SNAP_LENGTH");
+    check(dut->snap_length == 0x100, "snap_length output %x", dut->snap_length);
+    reg_write(REG_RING_READ, 0xDEADBEEF);
+    expect_reg(REG_RING_READ, 0xDEADBEEF, "RING_READ");
+    check(dut->ring_read == 0xDEADBEEF, "ring_read output %08x", dut->ring_read);
+    dut->capture_drops = 0x12345678;
+    dut->ring_write = 0x0BADCAFE;
+    expect_reg(REG_CAPTURE_DROPS, 0x12345678, "CAPTURE_DROPS");
+    expect_reg(REG_RING_WRITE, 0x0BADCAFE, "RING_WRITE");
+    expect_reg(REG_COMMIT, 0, "COMMIT reads zero");
+    expect_reg(REG_STATUS_CLEAR, 0, "STATUS_CLEAR reads zero");
+
+    // write burst across two registers
+    write_burst(0x02, REG_IRQ_ENABLE, {0x2AA, 0x0C8});
+    expect_reg(REG_IRQ_ENABLE, 0x2AA, "IRQ_ENABLE from burst");
+    expect_reg(REG_SNAP_LENGTH, 0x0C8, "SNAP_LENGTH from burst");
+    reg_write(REG_IRQ_ENABLE, 0);
+
+    // read-only and unlisted addresses
+    for (uint32_t address : {REG_ID, REG_VERSION, REG_STATUS, REG_TIME, REG_ECC_CORRECTED, REG_ECC_DOUBLE,
+                             REG_CAPTURE_DROPS, REG_RING_WRITE, 0x01Cu, 0x02Cu, 0x03Cu, 0x040u, 0x0FCu,
+                             0x104u, 0x804u, 0x134u, 0x9FCu, 0xA00u, 0x7FCu, 0x016u, 0x100014u, 0x200000u,
+                             0x300000u, 0xFFFFFCu})
+        reg_write(address, 0x5A5A5A5A);
+    expect_reg(REG_ID, 0x44495046, "ID after write");
+    expect_reg(REG_VERSION, 0x00010000, "VERSION after write");
+    expect_reg(REG_STATUS, 0, "STATUS after write");
+    expect_reg(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after unlisted writes");
+    expect_reg(REG_SNAP_LENGTH, 0x0C8, "SNAP_LENGTH after unlisted writes");
+    expect_reg(REG_RING_READ, 0xDEADBEEF, "RING_READ after unlisted writes");
+    expect_reg(REG_CAPTURE_DROPS, 0x12345678, "CAPTURE_DROPS after write");
+    expect_reg(REG_ECC_CORRECTED, 0, "ECC_CORRECTED after write");
+    check(reg_read(REG_TIME) != 0x5A5A5A5A, "TIME took a write");
+    check(reg_read(plain_counter(0, 1)) == seed(0, 1), "port counter took a write");
+    for (uint32_t address : {0x01Cu, 0x02Cu, 0x03Cu, 0x040u, 0x0FCu, 0x7FCu, 0xA00u, 0x016u, 0x001u,
+                             0x100014u, 0x200000u, 0x200004u, 0x3FFFFCu, 0x300008u, 0xFFFFFCu})
+        expect_reg(address, 0, "unlisted or unbuilt address");
+
+    // time
+    uint64_t before_cycles = core_cycles;
+    uint32_t first = reg_read(REG_TIME);
+    uint32_t second = reg_read(REG_TIME);
+    uint64_t elapsed = core_cycles - before_cycles;
+    check(second - first > 0 && second - first <= elapsed, "TIME moved %u in %llu cycles", second - first,
+          (unsigned long long)elapsed);
+    check(dut->time_count - second < 200, "time_count output %u against TIME %u", dut->time_count, second);
+
+    // ecc counters and sticky bits, with a pulse from both classifiers in one cycle
+    next_rise();
+    for (int pattern : {1, 3, 2, 1}) {
+        dut->ecc_corrected = pattern;
+        next_rise();
+    }
+    dut->ecc_corrected = 0;
+    dut->ecc_double = 2;
+    next_rise();
+    dut->ecc_double = 1;
+    next_rise();
+    dut->ecc_double = 0;
+    next_rise();
+    expect_reg(REG_ECC_CORRECTED, 5, "ECC_CORRECTED");
+    expect_reg(REG_ECC_DOUBLE, 2, "ECC_DOUBLE");
+    expect_reg(REG_STATUS, ST_ECC_SINGLE | ST_ECC_DOUBLE, "STATUS ecc bits");
+    reg_write(REG_STATUS_CLEAR, ST_ECC_SINGLE);
+    expect_reg(REG_STATUS, ST_ECC_DOUBLE, "STATUS_CLEAR one bit");
+    dut->capture_drop = 1;
+    next_rise();
+    dut->capture_drop = 0;
+    dut->ring_flushed = 1;
+    next_rise();
+    dut->ring_flushed = 0;
+    expect_reg(REG_STATUS, ST_ECC_DOUBLE | ST_CAPTURE_DROP | ST_RING_FLUSHED, "STATUS capture bits");
+    reg_write(REG_STATUS_CLEAR, 0xFFFFFFFF);
+    expect_reg(REG_STATUS, 0, "STATUS_CLEAR all");
+
+    // every register in one burst
+    Reply all = read_burst(0x0B, 0x000, 16);
+    check(all.status == 0x01 && all.words.size() == 16, "register burst status 0x%02x", all.status);
+    if (all.words.size() == 16) {
+        const uint32_t expected[16] = {0x44495046, 0x00010000, 0, 0, 0, 0, 0x0C8, 0,
+                                       all.words[8], 5, 2, 0, 0x12345678, 0x0BADCAFE, 0xDEADBEEF, 0};
+        for (int i = 0; i < 16; i++)
+            check(all.words[i] == expected[i], "register burst word %d 0x%08x", i, all.words[i]);
+    }
+
+    // every port counter in bursts of one port, listed offsets from the stand-in
+    for (int port = 0; port < 8; port++)
+        for (uint32_t base : {0x100u, 0x800u}) {
+            if (base == 0x800 && port != 7)
+                continue;
+            Reply reply = read_burst(0x0B, base + 0x40 * port, 16);
+            check(reply.status == 0x01 && reply.words.size() == 16, "counter burst of port %d", port);
+            for (int index = 0; index < 16 && index < int(reply.words.size()); index++) {
+                uint32_t expected = index <= 12 ? seed(port, index) : 0;
+                check(reply.words[index] == expected, "port %d counter %d (base 0x%x) read 0x%08x", port,
+                      index, base, reply.words[index]);
+            }
+        }
+    // the read-and-clear burst of port 7 cleared its twelve counters, not port_status
+    for (int index = 0; index <= 12; index++)
+        expect_reg(plain_counter(7, index), index == 12 ? seed(7, 12) : 0, "port 7 after read-and-clear");
+
+    // capture reads answer zero until the capture path exists
+    Reply capture = read_burst(0x1B, 0, 2);
+    check(capture.status == 0x01 && capture.words == std::vector<uint32_t>({0, 0}), "capture read");
+}
+
+void scenario_table()
+{
+    power_on();
+    check(dut->write_bank == 1 && dut->active_bank == 0, "banks after power-on");
+
+    size_t first = records.size();
+    std::vector<uint32_t> node5 = random_words(16);
+    table_write(0x0050, node5);
+    std::vector<uint32_t> nodes = random_words(32);
+    table_write(0x03E0, nodes);
+    std::vector<uint32_t> profile = random_words(8);
+    table_write(0x0418, profile);
+    std::vector<uint32_t> actions = random_words(16);
+    table_write(0x0420, actions);
+    std::vector<uint32_t> entries = random_words(16);
+    table_write(0x1000, std::vector<uint32_t>(entries.begin(), entries.begin() + 4));
+    table_write(0x1FFC, std::vector<uint32_t>(entries.begin() + 4, entries.begin() + 12));
+    table_write(0x2FFC, std::vector<uint32_t>(entries.begin() + 12, entries.end()));
+    // words outside every table
+    table_write(0x0430, random_words(4));
+    table_write(0x0FFE, random_words(2));
+    table_write(0x3000, random_words(4));
+    table_write(0x103000, random_words(4));
+
+    size_t position = first;
+    expect_record(position++, TABLE_NODE, 5, 1, node_expected(node5));
+    expect_record(position++, TABLE_NODE, 62, 1, node_expected(std::vector<uint32_t>(nodes.begin(), nodes.begin() + 16)));
+    expect_record(position++, TABLE_NODE, 63, 1, node_expected(std::vector<uint32_t>(nodes.begin() + 16, nodes.end())));
+    expect_record(position++, TABLE_PROFILE, 3, 1, std::vector<uint32_t>(profile.begin(), profile.begin() + 5));
+    for (int i = 0; i < 16; i++)
+        if (i < 4 || i >= 8)
+            expect_record(position++, TABLE_ACTION, i, 1, {actions[i] & 0xF});
+    const int entry_index[4] = {0, 1023, 1024, 2047};
+    for (int e = 0; e < 4; e++)
+        expect_record(position++, TABLE_ENTRY, entry_index[e], 1,
+                      {entries[4 * e], entries[4 * e + 1], entries[4 * e + 2] & 0xFF});
+    check(records.size() == position, "%zu records written, expected %zu", records.size() - first,
+          position - first);
+    expect_reg(REG_STATUS, 0, "STATUS after table writes");
+}
+
+void scenario_commit()
+{
+    power_on();
+    table_write(0x1000, {1, 2, 3, 0});
+    reg_write(REG_COMMIT, 0);
+    settle_swap();
+    expect_reg(REG_STATUS, ST_ACTIVE | ST_VALID, "STATUS after first commit");
+    check(dut->write_bank == 0 && dut->active_bank == 1 && dut->tables_valid, "write port banks after commit");
+
+    size_t first = records.size();
+    table_write(0x1004, {4, 5, 6, 0});
+    expect_record(first, TABLE_ENTRY, 1, 0, {4, 5, 6});
+
+    // old bank 1 held busy by lane 1, the new bank busy in lane 0 does not matter
+    dut->lane1_bank_busy = 2;
+    dut->lane0_bank_busy = 1;
+    reg_write(REG_COMMIT, 0);
+    for (int i = 0; i < 5; i++)
+        expect_reg(REG_STATUS, ST_VALID | ST_SWAP, "STATUS during the swap");
+    check(dut->active_bank == 0 && dut->write_bank == 1, "banks during the swap");
+    dut->lane1_bank_busy = 0;
+    next_rise();
+    expect_reg(REG_STATUS, ST_VALID, "STATUS after the swap");
+    dut->lane0_bank_busy = 0;
+
+    // held by lane 0 alone
+    dut->lane0_bank_busy = 1;
+    reg_write(REG_COMMIT, 0);
+    expect_reg(REG_STATUS, ST_ACTIVE | ST_VALID | ST_SWAP, "STATUS during the swap held by lane 0");
+    dut->lane0_bank_busy = 2;
+    next_rise();
+    expect_reg(REG_STATUS, ST_ACTIVE | ST_VALID, "STATUS after the swap held by lane 0");
+    dut->lane0_bank_busy = 0;
+}
+
+void scenario_swap_refuse()
+{
+    power_on();
+    dut->lane0_bank_busy = 1;
+    reg_write(REG_COMMIT, 0);
+    expect_reg(REG_STATUS, ST_ACTIVE | ST_SWAP, "STATUS in the swap");
+
+    size_t first = records.size();
+    table_write(0x1010, {7, 8, 9, 0});
+    check(records.size() == first, "a table write during the swap reached the write port");
+    expect_reg(REG_STATUS, ST_ACTIVE | ST_SWAP | ST_WRITE_REFUSED, "STATUS after a refused write");
+    reg_write(REG_COMMIT, 0);
+    expect_reg(REG_STATUS, ST_ACTIVE | ST_SWAP | ST_WRITE_REFUSED | ST_COMMIT_REFUSED,
+               "STATUS after a refused commit");
+
+    dut->lane0_bank_busy = 0;
+    next_rise();
+    expect_reg(REG_STATUS, ST_ACTIVE | ST_VALID | ST_WRITE_REFUSED | ST_COMMIT_REFUSED, "STATUS after the swap");
+
+    // write_refused alone still refuses a commit
+    reg_write(REG_STATUS_CLEAR, ST_COMMIT_REFUSED);
+    reg_write(REG_COMMIT, 0);
+    expect_reg(REG_STATUS, ST_ACTIVE | ST_VALID | ST_WRITE_REFUSED | ST_COMMIT_REFUSED,
+               "STATUS after a commit with write_refused");
+    reg_write(REG_STATUS_CLEAR, ST_WRITE_REFUSED | ST_COMMIT_REFUSED);
+    table_write(0x1010, {7, 8, 9, 0});
+    expect_record(first, TABLE_ENTRY, 4, 0, {7, 8, 9});
+    reg_write(REG_COMMIT, 0);
+    settle_swap();
+    expect_reg(REG_STATUS, ST_VALID, "STATUS after the accepted commit");
+}
+
+// a write cut at every clock, each followed at once by a checked access
+void scenario_qspi_abort()
+{
+    power_on();
+    reg_write(REG_IRQ_ENABLE, 0x0A5);
+    reg_write(REG_SNAP_LENGTH, 0x011);
+    int pass = 0;
+    for (bool high : {false, true}) {
+        for (int k = 1; k <= 15; k++) {
+            host.abort_after = k;
+            host.abort_high = high;
+            reg_write(REG_IRQ_ENABLE, 0x35A);
+            expect_reg(REG_IRQ_ENABLE, 0x0A5, "IRQ_ENABLE after an aborted write");
+        }
+        for (int k = 1; k <= 23; k++) {
+            host.abort_after = k;
+            host.abort_high = high;
+            write_burst(0x02, REG_IRQ_ENABLE, {0x35A, 0x077});
+            expect_reg(REG_IRQ_ENABLE, k >= 16 ? 0x35A : 0x0A5, "IRQ_ENABLE after an aborted burst");
+            expect_reg(REG_SNAP_LENGTH, 0x011, "SNAP_LENGTH after an aborted burst");
+            if (k >= 16)
+                reg_write(REG_IRQ_ENABLE, 0x0A5);
+        }
+        for (int k = 1; k <= 15; k++) {
+            host.abort_after = k;
+            host.abort_high = high;
+            reg_write(REG_COMMIT, 0);
+            expect_reg(REG_STATUS, 0, "STATUS after an aborted commit");
+        }
+        size_t first = records.size();
+        for (int k = 1; k <= 31; k++) {
+            host.abort_after = k;
+            host.abort_high = high;
+            table_write(0x101C, {0x11111111u * (k % 15), 0x22222222, 0x33});
+            check(records.size() == first, "an aborted table write at clock %d wrote a record", k);
+            // a correct table write right after must land whole and at its own index
+            table_write(0x1020 + 4 * (pass % 8), {0xA0000000u + k, 0xB0000000u + k, 0xC0u + (k & 0x3F), 0});
+            expect_record(first, TABLE_ENTRY, 8 + pass % 8, 1, {0xA0000000u + k, 0xB0000000u + k, 0xC0u + (k & 0x3F)});
+            first = records.size();
+            pass++;
+        }
+        for (int k = 1; k <= 33; k++) {
+            host.abort_after = k;
+            host.abort_high = high;
+            read_burst(0x0B, REG_ID, 1);
+            expect_reg(REG_VERSION, 0x00010000, "VERSION after an aborted read");
+        }
+    }
+    expect_reg(REG_STATUS, 0, "STATUS after the aborts");
+}
+
+void scenario_read_clear_abort()
+{
+    power_on();
+    const int port = 3, index = 1;
+    dut->bump_port = port;
+    dut->bump_index = index;
+    dut->bump = 1;
+
+    // aborted before the last data clock, nothing is cleared
+    for (bool high : {false, true})
+        for (int k = 1; k <= 33; k++) {
+            host.abort_after = k;
+            host.abort_high = high;
+            read_burst(0x0B, clear_counter(port, index), 1);
+        }
+    dut->bump = 0;
+    next_rise();
+    expect_reg(plain_counter(port, index), seed(port, index) + bumps[port][index], "counter after aborted clears");
+
+    // complete, with increments between the fetch and the clear kept
+    dut->bump = 1;
+    long bumps_before = bumps[port][index];
+    long bumps_at_status = 0;
+    host.after_edge = [&](int k) {
+        if (k == 24)
+            bumps_at_status = bumps[port][index];
+    };
+    Reply reply = read_burst(0x0B, clear_counter(port, index), 1);
+    dut->bump = 0;
+    next_rise();
+    uint32_t value = reply.words.empty() ? 0 : reply.words[0];
+    check(reply.status == 0x01, "read-and-clear status 0x%02x", reply.status);
+    check(value >= seed(port, index) + bumps_before && value <= seed(port, index) + bumps_at_status,
+          "read-and-clear returned 0x%08x outside the fetch window", value);
+    expect_reg(plain_counter(port, index), seed(port, index) + bumps[port][index] - value,
+               "counter after read-and-clear");
+
+    // a burst cut in its second word clears the first only
+    uint32_t zero_first = reg_read(plain_counter(port, 0));
+    dut->bump = 1;
+    host.abort_after = 26 + 8 + 4;
+    Reply cut = read_burst(0x0B, clear_counter(port, 0), 3);
+    dut->bump = 0;
+    next_rise();
+    check(cut.words.size() == 1 && cut.words[0] == zero_first, "cut burst first word");
+    expect_reg(plain_counter(port, 0), 0, "first counter of the cut burst");
+    expect_reg(plain_counter(port, 1), seed(port, 1) + bumps[port][1] - value, "second counter of the cut burst");
+    expect_reg(plain_counter(port, 2), seed(port, 2), "third counter of the cut burst");
+
+    // the whole burst
+    dut->bump = 1;
+    Reply whole = read_burst(0x0B, clear_counter(port, 0), 3);
+    dut->bump = 0;
+    next_rise();
+    check(whole.status == 0x01 && whole.words.size() == 3, "read-and-clear burst");
+    if (whole.words.size() == 3) {
+        expect_reg(plain_counter(port, 0), 0, "first counter after the burst");
+        expect_reg(plain_counter(port, 1), seed(port, 1) + bumps[port][1] - value - whole.words[1],
+                   "second counter after the burst");
+        expect_reg(plain_counter(port, 2), 0, "third counter after the burst");
+    }
+    expect_reg(REG_STATUS, 0, "STATUS after read-and-clear");
+}
+
+void scenario_core_reset()
+{
+    power_on();
+    reg_write(REG_IRQ_ENABLE, 0x001);
+
+    // reset right after a write toggles its request, at both toggle parities
+    for (int parity = 0; parity < 2; parity++) {
+        host.after_edge = [](int k) {
+            if (k == 16) {
+                dut->core_reset = 1;
+                advance(now_ps + 1);
+            }
+        };
+        reg_write(REG_IRQ_ENABLE, 0x3C0);
+        cycles(10);
+        dut->core_reset = 0;
+        advance(now_ps + 1);
+        cycles(2);
+        expect_reg(REG_IRQ_ENABLE, 0x001, "IRQ_ENABLE after a write lost in a core reset");
+        expect_reg(REG_STATUS, ST_FAILED, "request_failed after a lost write");
+        reg_write(REG_STATUS_CLEAR, ST_FAILED);
+        expect_reg(REG_STATUS, 0, "request_failed cleared");
+    }
+
+    // a read while the core is in reset gets in_reset, and its request is reported failed on release
+    dut->core_reset = 1;
+    advance(now_ps + 1);
+    Reply held = read_burst(0x0B, REG_ID, 1);
+    check(held.status == 0x04, "status in reset 0x%02x", held.status);
+    Reply held_burst = read_burst(0x0B, REG_ID, 3);
+    check(held_burst.status == 0x04, "burst status in reset 0x%02x", held_burst.status);
+    next_rise();
+    dut->core_reset = 0;
+    advance(now_ps + 1);
+    cycles(3);
+    expect_reg(REG_STATUS, ST_FAILED, "request_failed after a read in reset");
+    reg_write(REG_STATUS_CLEAR, ST_FAILED);
+
+    // after a commit, odd and even request counts, active bank and tables kept, nothing replayed
+    table_write(0x1000, {1, 2, 3, 0});
+    reg_write(REG_COMMIT, 0);
+    settle_swap();
+    for (int parity = 0; parity < 2; parity++) {
+        reg_write(REG_COMMIT, 0);
+        settle_swap();
+        uint32_t status = reg_read(REG_STATUS);
+        if (parity)
+            reg_read(REG_ID);
+        core_reset_for(20);
+        expect_reg(REG_STATUS, status, "STATUS kept through a core reset after a commit");
+        expect_reg(REG_IRQ_ENABLE, 0x001, "IRQ_ENABLE kept through a core reset");
+    }
+
+    // a swap in progress finishes across a core reset
+    dut->lane0_bank_busy = 3;
+    uint32_t before = reg_read(REG_STATUS);
+    reg_write(REG_COMMIT, 0);
+    expect_reg(REG_STATUS, (before ^ ST_ACTIVE) | ST_SWAP, "swap held before a core reset");
+    dut->core_reset = 1;
+    dut->lane0_bank_busy = 0;
+    advance(now_ps + 1);
+    cycles(10);
+    dut->core_reset = 0;
+    advance(now_ps + 1);
+    expect_reg(REG_STATUS, before ^ ST_ACTIVE, "swap finished through a core reset");
+
+    // after a read-and-clear, nothing is cleared twice
+    Reply cleared = read_burst(0x0B, clear_counter(5, 3), 1);
+    check(cleared.status == 0x01 && cleared.words.size() == 1 && cleared.words[0] == seed(5, 3),
+          "read-and-clear before the reset");
+    cycles(10);
+    core_reset_for(20);
+    expect_reg(plain_counter(5, 3), 0, "counter after a core reset that followed its read-and-clear");
+    reg_read(REG_ID);
+    core_reset_for(20);
+    expect_reg(plain_counter(5, 3), 0, "counter after a second core reset");
+    expect_reg(REG_STATUS, before ^ ST_ACTIVE, "STATUS after the resets");
+
+    // a partial table load is aborted by the reset and blocks the commit
+    size_t first = records.size();
+    table_write(0x1040, {0xE1, 0xE2});
+    core_reset_for(20);
+    table_write(0x1042, {0xE3});
+    expect_record(first, TABLE_ENTRY, 16, dut->write_bank, {0, 0, 0xE3});
+    expect_reg(REG_STATUS, (before ^ ST_ACTIVE) | ST_WRITE_REFUSED, "write_refused after an aborted load");
+    reg_write(REG_COMMIT, 0);
+    expect_reg(REG_STATUS, (before ^ ST_ACTIVE) | ST_WRITE_REFUSED | ST_COMMIT_REFUSED,
+               "commit refused after an aborted load");
+    reg_write(REG_STATUS_CLEAR, ST_WRITE_REFUSED | ST_COMMIT_REFUSED);
+    reg_write(REG_COMMIT, 0);
+    settle_swap();
+    expect_reg(REG_STATUS, before, "STATUS after the commit that closes the load");
+
+    // a host request in the first core cycle after the reset ends, write and read
+    for (int kind = 0; kind < 2; kind++) {
+        int edge = kind == 0 ? 16 : 8;
+        dut->core_reset = 1;
+        advance(now_ps + 1);
+        host.before_edge = [edge](int k) {
+            if (k == edge) {
+                next_rise();
+                dut->core_reset = 0;
+                advance(now_ps + 1);
+            }
+        };
+        if (kind == 0) {
+            reg_write(REG_IRQ_ENABLE, 0x2F0);
+            expect_reg(REG_IRQ_ENABLE, 0x2F0, "write in the first cycle after a core reset");
+        } else {
+            Reply first_read = read_burst(0x0B, REG_ID, 2);
+            check(first_read.status == 0x01 && first_read.words.size() == 2 && first_read.words[0] == 0x44495046 &&
+                      first_read.words[1] == 0x00010000,
+                  "read in the first cycle after a core reset: status 0x%02x", first_read.status);
+        }
+        expect_reg(REG_STATUS, before, "no failure for a request after the reset");
+    }
+
+    // a request three cycles before the release is lost and reported
+    dut->core_reset = 1;
+    advance(now_ps + 1);
+    host.after_edge = [](int k) {
+        if (k == 16) {
+            cycles(3);
+            dut->core_reset = 0;
+            advance(now_ps + 1);
+        }
+    };
+    reg_write(REG_IRQ_ENABLE, 0x00F);
+    expect_reg(REG_IRQ_ENABLE, 0x2F0, "write just before the release");
+    expect_reg(REG_STATUS, before | ST_FAILED, "request_failed for a write just before the release");
+}
+
+void scenario_irq()
+{
+    power_on();
+    check(dut->host_irq_n == 1, "irq after power-on");
+    reg_write(REG_IRQ_ENABLE, ST_ECC_SINGLE);
+    check(dut->host_irq_n == 1, "irq with nothing set");
+    dut->ecc_corrected = 1;
+    next_rise();
+    dut->ecc_corrected = 0;
+    cycles(2);
+    check(dut->host_irq_n == 0, "irq after a corrected error");
+    reg_write(REG_STATUS_CLEAR, ST_ECC_SINGLE);
+    check(dut->host_irq_n == 1, "irq after STATUS_CLEAR");
+    reg_write(REG_IRQ_ENABLE, ST_VALID);
+    check(dut->host_irq_n == 1, "irq before the first commit");
+    reg_write(REG_COMMIT, 0);
+    settle_swap();
+    check(dut->host_irq_n == 0, "irq on tables_valid");
+    reg_write(REG_IRQ_ENABLE, 0);
+    check(dut->host_irq_n == 1, "irq after disable");
+}
+
+// bursts at the shortest sck period the handshake supports against this core clock
+uint64_t limit_half_ps = 6500;
+
+void scenario_sck_limit()
+{
+    power_on();
+    host.half_ps = limit_half_ps;
+    reg_write(REG_RING_READ, 0x600DF00D);
+    write_burst(0x02, REG_IRQ_ENABLE, {0x155, 0x0AB});
+    for (int repeat = 0; repeat < 8; repeat++) {
+        Reply reply = read_burst(0x0B, 0x000, 16);
+        bool good = reply.status == 0x01 && reply.words.size() == 16 && reply.words[0] == 0x44495046 &&
+                    reply.words[5] == 0x155 && reply.words[6] == 0x0AB && reply.words[14] == 0x600DF00D;
+        check(good, "burst at an sck half period of %llu ps, status 0x%02x", (unsigned long long)host.half_ps,
+              reply.status);
+        Reply counters = read_burst(0x0B, 0x100 + 0x40 * (repeat % 8), 13);
+        bool counted = counters.status == 0x01 && counters.words.size() == 13;
+        for (int i = 0; counted && i < 13; i++)
+            counted = counters.words[i] == seed(repeat % 8, i);
+        check(counted, "counter burst at an sck half period of %llu ps", (unsigned long long)host.half_ps);
+        host.deselect_ps = 3000 + 1000 * repeat;
+    }
+    host.half_ps = 10000;
+    host.deselect_ps = 40000;
+}
+
+struct Scenario {
+    const char *name;
+    void (*run)();
+};
+
+const Scenario scenarios[] = {
+    {"registers", scenario_registers},   {"table", scenario_table},
+    {"commit", scenario_commit},         {"swap_refuse", scenario_swap_refuse},
+    {"qspi_abort", scenario_qspi_abort}, {"read_clear_abort", scenario_read_clear_abort},
+    {"core_reset", scenario_core_reset}, {"irq", scenario_irq},
+    {"sck_limit", scenario_sck_limit},
+};
+
+} // namespace
+
+int main(int argc, char **argv)
+{
+    Verilated::commandArgs(argc, argv);
+    std::string only;
+    for (int i = 1; i < argc; i++) {
+        if (!std::strcmp(argv[i], "--scenario") && i + 1 < argc)
+            only = argv[++i];
+        else if (!std::strcmp(argv[i], "--limit-half-ps") && i + 1 < argc)
+            limit_half_ps = std::strtoull(argv[++i], nullptr, 10);
+    }
+
+    dut = new Vhost_unit;
+    int ran = 0;
+    for (const Scenario &entry : scenarios) {
+        if (!only.empty() && only != entry.name)
+            continue;
+        scenario = entry.name;
+        int failures_before = failures;
+        int checks_before = checks;
+        entry.run();
+        ran++;
+        std::printf("%-18s %5d checks, %d failed\n", entry.name, checks - checks_before, failures - failures_before);
+    }
+    dut->final();
+    delete dut;
+
+    if (ran == 0) {
+        std::fprintf(stderr, "no scenario named %s\n", only.c_str());
+        return 2;
+    }
+    if (failures) {
+        std::printf("unit-host FAILED: %d of %d checks\n", failures, checks);
+        return 1;
+    }
+    std::printf("unit-host passed: %d checks in %d scenarios, %.1f us simulated\n", checks, ran, now_ps / 1e6);
+    return 0;
+}

@@ -1,0 +1,154 @@
+Reference model
+===============
+
+The reference model computes, for one frame and one table image, the parse
+path, the exception, the field vector and the verdict exactly as the Data
+formats chapter defines them. It is a C++17 library (``libipfmodel.a``) with
+the interface of the Microarchitecture chapter in
+``model/include/ipf_model.h``, a command-line tool that runs it over a file of
+frames, and a key check that ties it to the table compiler. ``make refmodel``
+builds all three in ``build/refmodel`` with ``g++ -std=c++17 -O2``.
+
+The model shares no code with the compiler. Its CRC-64 is table driven and its
+SECDED syndrome is the XOR of the codeword positions of the set data bits,
+where the compiler works bit by bit, so agreement between the two on every
+placed rule checks both against the chapter.
+
+Library
+-------
+
+``Image::load`` reads a table image into 0x3000 words. Words absent from the
+image read as zero. It fails, with the file and line in the message, on a line
+that is not ``AAAA DDDDDDDD``, on an address of 0x3000 or more, and on
+addresses out of increasing order.
+
+``evaluate`` follows the walk, extraction and classification of the chapter.
+The caller must keep frames outside 64 to 1526 bytes and frames with a bad
+FCS away from it, as the MAC discards them, and ``frame_accepted`` makes that
+test. Besides the members that the chapter lists, ``Result`` counts the
+classifier entries that were corrected (``ecc_corrected``) and those with a
+double error (``ecc_double``). All four entries read for a profile are decoded
+and counted, for every profile tried up to and including the one that hits.
+An exception frame makes no lookup and counts nothing. A window byte past
+``min(L - 4, 256)`` reads as zero, though a compiled node never reads one.
+
+The classifier pieces are also exported for cross-checks: ``crc64``,
+``secded_encode``, ``secded_decode`` and ``lookup``, which looks a 17-byte key
+up under one profile and returns the entry and rule that hit.
+
+Frame files
+-----------
+
+A frame file holds one frame per line as ``port hexbytes``, with the port 0
+to 7 and every byte of the frame from the destination address through the
+FCS, so a line of ``2L`` hex digits is a frame of length ``L``. A ``#`` starts
+a comment. The generated sets add two kinds of comment that tools read:
+
+=======================  =====================================================
+Comment                  Meaning
+=======================  =====================================================
+``# image: NAME``        the set is meant for ``build/image/NAME.img``
+``# expect K=V ...``     expected result of the next frame
+=======================  =====================================================
+
+Expectation keys are ``discard`` (``length`` or ``fcs``), ``exc``, ``kind``,
+``action``, ``rule``, ``path`` and ``fields``, written as in the result line
+below with the path and fields joined by commas. A frame whose outcome the
+generator does not predict, such as a deep stack cut short and padded with
+zeros, has no expectation.
+
+Command line
+------------
+
+::
+
+    build/refmodel/ipf_model IMAGE FRAMES
+
+Every frame gives one line on standard output, in file order. A frame that
+the MAC would discard gives::
+
+    frame N port P length L discard REASON
+
+with ``REASON`` ``length`` or ``fcs``. Every other frame gives::
+
+    frame N port P length L path PATH exc E kind K action A rule R ecc C D fields F0 ... F23
+
+==========  ==================================================================
+Item        Contents
+==========  ==================================================================
+``N``       frame index in the file, from 0, counting discarded frames
+``P``       ingress port
+``L``       frame length with the FCS
+``PATH``    recorded ``node@offset`` pairs joined by commas, or ``-``
+``E``       exception code, 0 to 4
+``K``       verdict kind, 0 hit, 1 miss, 2 exception
+``A``       action, decimal
+``R``       rule number, zero unless ``K`` is 0
+``C D``     classifier entries corrected and with a double error
+``F0..F23`` field vector, eight hex digits each
+==========  ==================================================================
+
+The path of an exception frame holds the nodes recorded before it, and its
+fields are zero. The exit status is 0 when every frame was evaluated, 1 for an
+unreadable image or frame file and 2 for a bad command line.
+
+Key check
+---------
+
+::
+
+    build/refmodel/ipf_keycheck IMAGE MAP [--expect-miss ENTRY,...]
+
+For every line of a placement map written by ``ipfc --map``, the key check
+recomputes the hashes with the model's CRC and compares them with the map,
+then looks the key up in the image and requires a hit on the map's rule in the
+map's entry. Entries listed with ``--expect-miss`` must not hit, which is how
+an entry with an injected double error is checked. It prints one line per
+failure and a summary, and exits 1 on any failure or an empty map.
+
+Frame sets
+----------
+
+The frame sets in ``tests/cases/frames`` are written by ``gen_frames.py`` in
+that folder, which builds each frame from its headers and derives the
+expected path, fields and verdict from the same headers and from the rule
+set, without the model. ``check_results.py`` runs the model on a set and
+compares every line that has an expectation.
+
+=================  ===========  ========  =========================================
+Set                Image        Frames    Contents
+=================  ===========  ========  =========================================
+``deep``           reference    23        deepest IPv6 and IPv4 stacks with every
+                                          inner transport, at 244, 304 and 1526
+                                          bytes, ARP behind two tags, later
+                                          fragments
+``truncated``      reference    326       the two deepest stacks cut at every
+                                          length from 60 bytes up, and at each
+                                          header boundary below 60 with zero
+                                          padding
+``malformed``      reference    16        IPv4 IHL 0 to 4 outside and inside the
+                                          tunnel, extension headers past the frame
+                                          and past the window, a stack ending at
+                                          byte 256 and one ending past it
+``unknown``        reference    15        ethertypes, protocols, next headers and
+                                          ports that no transition names
+``illegal``        reference    9         60, 1527, 1528, 1600 and 2000 bytes and
+                                          two bad FCS, which are discarded, and
+                                          64 and 1526 bytes, which are not
+``rules``          reference    200       40 hits on each profile and 40 misses
+``mixed``          small        109       every small rule, misses, deep stacks,
+                                          cuts, bad IHL and illegal frames in a
+                                          fixed shuffled order on all ports
+``cyclic``         cyclic       8         loops up to and past the transition
+                                          limit
+``oddlen``         oddlen       15        odd, short and long lengths from a whole
+                                          length byte
+``nodes64``        nodes64      4         walks to nodes 62 and 63
+=================  ===========  ========  =========================================
+
+``make test-refmodel-smoke`` builds the images and the model, runs the key
+check on the reference and small images, compiles the reference rules with
+single errors in four entries (data bits, ``c[7]`` and a check bit) and a
+double error in entry 30 and checks that 1,799 rules hit while the rule in
+entry 30 misses, confirms that the committed frame sets match their
+generator, and runs ``check_results.py`` on every set.

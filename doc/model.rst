@@ -73,20 +73,20 @@ with ``REASON`` ``length`` or ``fcs``. Every other frame gives::
 
     frame N port P length L path PATH exc E kind K action A rule R ecc C D fields F0 ... F23
 
-==========  ==================================================================
-Item        Contents
-==========  ==================================================================
-``N``       frame index in the file, from 0, counting discarded frames
-``P``       ingress port
-``L``       frame length with the FCS
-``PATH``    recorded ``node@offset`` pairs joined by commas, or ``-``
-``E``       exception code, 0 to 4
-``K``       verdict kind, 0 hit, 1 miss, 2 exception
-``A``       action, decimal
-``R``       rule number, zero unless ``K`` is 0
-``C D``     classifier entries corrected and with a double error
-``F0..F23`` field vector, eight hex digits each
-==========  ==================================================================
+============  ==================================================================
+Item          Contents
+============  ==================================================================
+``N``         frame index in the file, from 0, counting discarded frames
+``P``         ingress port
+``L``         frame length with the FCS
+``PATH``      recorded ``node@offset`` pairs joined by commas, or ``-``
+``E``         exception code, 0 to 4
+``K``         verdict kind, 0 hit, 1 miss, 2 exception
+``A``         action, decimal
+``R``         rule number, zero unless ``K`` is 0
+``C D``       classifier entries corrected and with a double error
+``F0..F23``   field vector, eight hex digits each
+============  ==================================================================
 
 The path of an exception frame holds the nodes recorded before it, and its
 fields are zero. The exit status is 0 when every frame was evaluated, 1 for an

@@ -1,0 +1,35 @@
+PARSER_RTL := rtl/lib/ram_sdp.v rtl/lane/parser_unit.v rtl/lane/parser_lane.v
+PARSER_BUILD := $(BUILD)/parser
+PARSER_SEEDS ?= 1 2
+
+LINT_TARGETS += lint-parser
+TEST_TARGETS += unit-parser
+RELEASE_TARGETS += ooc-parser
+
+.PHONY: lint-parser unit-parser ooc-parser
+
+lint-parser:
+	timeout 120 verilator --lint-only -Wall --top-module parser_lane $(PARSER_RTL)
+
+$(PARSER_BUILD)/unit/Vparser_lane: $(PARSER_RTL) sim/unit/parser/tb_parser_lane.cpp
+	mkdir -p $(PARSER_BUILD)/unit
+	timeout 600 verilator --cc --exe --build -j 2 -O3 -CFLAGS "-O1 -std=c++17" \
+		--top-module parser_lane -Mdir $(PARSER_BUILD)/unit $^ > $(PARSER_BUILD)/unit/build.log
+
+unit-parser: $(PARSER_BUILD)/unit/Vparser_lane
+	timeout 120 $< +seed=1
+
+# out-of-context timing, seeds two at a time
+ooc-parser:
+	mkdir -p $(PARSER_BUILD)/ooc
+	rm -f $(PARSER_BUILD)/ooc/report_*.json
+	timeout 1200 yosys -q -l $(PARSER_BUILD)/ooc/synth.log \
+		-p "script flow/ooc/parser_lane.ys; write_json $(PARSER_BUILD)/ooc/parser_lane.json"
+	set -e; for seed in $(PARSER_SEEDS); do \
+		timeout 2400 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+			--freq 120 --seed $$seed --json $(PARSER_BUILD)/ooc/parser_lane.json \
+			--report $(PARSER_BUILD)/ooc/report_$$seed.json -l $(PARSER_BUILD)/ooc/pnr_$$seed.log \
+			> /dev/null 2>&1 & \
+	done; wait
+	$(PYTHON) flow/ooc/check_fmax.py --clock core_clk --target 120 \
+		$(foreach seed,$(PARSER_SEEDS),$(PARSER_BUILD)/ooc/report_$(seed).json)

@@ -1,0 +1,141 @@
+`default_nettype none
+
+module parser_lane (
+    input  wire         core_clk,
+    input  wire         core_reset,
+
+    output wire [5:0]   slot_free,
+    input  wire         frame_start,
+    input  wire [3:0]   frame_slot,
+    input  wire [22:0]  frame_token,
+    input  wire         beat_write,
+    input  wire [3:0]   beat_slot,
+    input  wire [4:0]   beat_index,
+    input  wire [63:0]  beat_data,
+
+    output reg          result_valid,
+    input  wire         result_ready,
+    output wire [22:0]  result_token,
+    output wire [2:0]   result_exception,
+    output wire [263:0] result_directory,
+    output wire [1:0]   bank_busy,
+
+    input  wire         node_write,
+    input  wire [5:0]   node_index,
+    input  wire [322:0] node_record,
+    input  wire         write_bank
+);
+
+    genvar g;
+    integer i;
+
+    // slot s runs in unit s % 3 as sub s / 3
+    wire [5:0] busy;
+    wire [5:0] finished;
+    wire [5:0] bank;
+    wire [17:0] exception;
+    wire [1583:0] directory;
+    wire [5:0] take;
+
+    reg [22:0] token [0:5];
+
+    always @(posedge core_clk)
+        if (frame_start && frame_slot < 4'd6)
+            token[frame_slot[2:0]] <= frame_token;
+
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : unit
+            localparam [3:0] LOW = g;
+            localparam [3:0] HIGH = g + 3;
+
+            wire [1:0] start = {frame_start && frame_slot == HIGH, frame_start && frame_slot == LOW};
+            wire beat_here = beat_slot == LOW || beat_slot == HIGH;
+
+            wire [1:0] unit_busy;
+            wire [1:0] unit_finished;
+            wire [1:0] unit_bank;
+            wire [5:0] unit_exception;
+            wire [527:0] unit_directory;
+
+            parser_unit u_unit (
+                .core_clk(core_clk),
+                .core_reset(core_reset),
+                .node_write(node_write),
+                .node_index(node_index),
+                .node_record(node_record),
+                .write_bank(write_bank),
+                .start(start),
+                .start_bank(frame_token[11]),
+                .start_length(frame_token[10:0]),
+                .beat_write(beat_write && beat_here),
+                .beat_sub(beat_slot == HIGH),
+                .beat_index(beat_index),
+                .beat_data(beat_data),
+                .take({take[g + 3], take[g]}),
+                .busy(unit_busy),
+                .finished(unit_finished),
+                .slot_bank(unit_bank),
+                .slot_exception(unit_exception),
+                .slot_directory(unit_directory)
+            );
+
+            assign {busy[g + 3], busy[g]} = unit_busy;
+            assign {finished[g + 3], finished[g]} = unit_finished;
+            assign {bank[g + 3], bank[g]} = unit_bank;
+            assign exception[3*g +: 3] = unit_exception[2:0];
+            assign exception[3*(g + 3) +: 3] = unit_exception[5:3];
+            assign directory[264*g +: 264] = unit_directory[263:0];
+            assign directory[264*(g + 3) +: 264] = unit_directory[527:264];
+        end
+    endgenerate
+
+    assign slot_free = ~busy;
+    assign bank_busy = {|(busy & bank), |(busy & ~bank)};
+
+    // result hand-off, round robin over finished slots
+    reg  [2:0] result_slot;
+    wire       taken = result_valid && result_ready;
+
+    generate
+        for (g = 0; g < 6; g = g + 1) begin : handoff
+            localparam [2:0] SLOT = g;
+            assign take[g] = taken && result_slot == SLOT;
+        end
+    endgenerate
+
+    wire [5:0] candidates = finished & ~take;
+
+    reg       pick_valid;
+    reg [2:0] pick;
+    reg [3:0] probe;
+
+    always @* begin
+        pick_valid = 1'b0;
+        pick = result_slot;
+        for (i = 6; i >= 1; i = i - 1) begin
+            probe = {1'b0, result_slot} + i[3:0];
+            if (probe >= 4'd6)
+                probe = probe - 4'd6;
+            if (candidates[probe[2:0]]) begin
+                pick_valid = 1'b1;
+                pick = probe[2:0];
+            end
+        end
+    end
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            result_valid <= 1'b0;
+            result_slot <= 3'd0;
+        end else if (!result_valid || result_ready) begin
+            result_valid <= pick_valid;
+            result_slot <= pick;
+        end
+
+    assign result_token = token[result_slot];
+    assign result_exception = exception[3*result_slot +: 3];
+    assign result_directory = directory[264*result_slot +: 264];
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,536 @@
+#include "Vparser_lane.h"
+#include "verilated.h"
+
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <map>
+#include <random>
+#include <string>
+#include <vector>
+
+namespace {
+
+enum { NONE = 0, TRUNCATED = 1, MALFORMED = 2, WINDOW = 3, LIMIT = 4 };
+const char *exception_name[] = {"none", "truncated", "malformed", "window", "limit"};
+
+struct Transition {
+    bool valid = false;
+    int key = 0;
+    int next = 0;
+};
+
+struct Descriptor {
+    bool valid = false;
+    int slot = 0;
+    int offset = 0;
+    int width_m1 = 0;
+};
+
+struct Node {
+    bool terminal = false;
+    int key_word = 0, key_mask = 0;
+    int len_off = 0, len_mask = 0, len_shift = 0, len_scale = 0, len_base = 0;
+    int min_len = 0, span = 0, default_next = 0;
+    Transition trans[8];
+    Descriptor desc[4];
+};
+
+typedef std::vector<Node> Graph;
+
+struct Walk {
+    int exception = NONE;
+    int transitions = 0;
+    uint32_t directory[24] = {};
+};
+
+// reference walk, written from the parse graph and field extraction rules
+Walk walk(const Graph &graph, const std::vector<uint8_t> &frame) {
+    Walk result;
+    int end = int(frame.size()) - 4;
+    int offset = 0, count = 0, node = 0;
+    for (;;) {
+        const Node &n = graph[node];
+        auto present = [&](int reach) {
+            if (offset + reach > end)
+                return TRUNCATED;
+            if (offset + reach > 256)
+                return WINDOW;
+            return NONE;
+        };
+        auto record = [&]() {
+            for (const Descriptor &d : n.desc)
+                if (d.valid)
+                    result.directory[d.slot] = (1u << 10) | (((offset + d.offset) & 255) << 2) | d.width_m1;
+        };
+        if (n.terminal) {
+            result.exception = present(n.span);
+            if (result.exception == NONE)
+                record();
+            return result;
+        }
+        if (count == 24) {
+            result.exception = LIMIT;
+            return result;
+        }
+        if ((result.exception = present(n.span)) != NONE)
+            return result;
+        int header = n.len_base + (((frame[offset + n.len_off] & n.len_mask) >> n.len_shift) << n.len_scale);
+        if (header < n.min_len || (header & 1)) {
+            result.exception = MALFORMED;
+            return result;
+        }
+        if ((result.exception = present(header)) != NONE)
+            return result;
+        record();
+        int position = offset + 2 * n.key_word;
+        int key = ((frame[position] << 8) | frame[position + 1]) & n.key_mask;
+        int next = n.default_next;
+        for (const Transition &t : n.trans)
+            if (t.valid && t.key == key) {
+                next = t.next;
+                break;
+            }
+        offset += header;
+        count += 1;
+        result.transitions = count;
+        node = next;
+    }
+}
+
+void put_bits(uint32_t *words, int low, int width, uint32_t value) {
+    for (int b = 0; b < width; b++) {
+        int bit = low + b;
+        uint32_t mask = 1u << (bit % 32);
+        if ((value >> b) & 1)
+            words[bit / 32] |= mask;
+        else
+            words[bit / 32] &= ~mask;
+    }
+}
+
+void pack_node(const Node &n, uint32_t *words) {
+    memset(words, 0, 11 * sizeof(uint32_t));
+    put_bits(words, 0, 16, n.key_mask);
+    put_bits(words, 16, 7, n.key_word);
+    put_bits(words, 23, 1, n.terminal);
+    put_bits(words, 24, 6, n.default_next);
+    put_bits(words, 30, 8, n.len_off);
+    put_bits(words, 38, 8, n.len_mask);
+    put_bits(words, 46, 3, n.len_shift);
+    put_bits(words, 49, 2, n.len_scale);
+    put_bits(words, 51, 8, n.len_base);
+    put_bits(words, 59, 8, n.min_len);
+    put_bits(words, 67, 8, n.span);
+    for (int i = 0; i < 8; i++) {
+        const Transition &t = n.trans[i];
+        put_bits(words, 75 + 23 * i, 16, t.key);
+        put_bits(words, 75 + 23 * i + 16, 6, t.next);
+        put_bits(words, 75 + 23 * i + 22, 1, t.valid);
+    }
+    for (int j = 0; j < 4; j++) {
+        const Descriptor &d = n.desc[j];
+        put_bits(words, 259 + 16 * j, 8, d.offset);
+        put_bits(words, 259 + 16 * j + 8, 5, d.slot);
+        put_bits(words, 259 + 16 * j + 13, 2, d.width_m1);
+        put_bits(words, 259 + 16 * j + 15, 1, d.valid);
+    }
+}
+
+// graphs obey the table compiler's rules on span, slots and descriptors
+Graph random_graph(std::mt19937 &rng) {
+    auto pick = [&](int low, int high) { return std::uniform_int_distribution<int>(low, high)(rng); };
+    const int masks[] = {0x0003, 0x0007, 0x00f0, 0x0300, 0x0101, 0xffff};
+    Graph graph(64);
+    for (int index = 0; index < 64; index++) {
+        Node &n = graph[index];
+        n.terminal = index != 0 && pick(0, 99) < 15;
+        n.key_word = pick(0, 3) == 0 ? pick(0, 20) : pick(0, 2);
+        n.key_mask = masks[pick(0, 5)];
+        if (pick(0, 3) != 0) {
+            n.len_mask = 0;
+            n.len_base = 2 * pick(2, 12);
+        } else {
+            const int length_masks[] = {0x0f, 0x3c, 0xf0, 0xff, 0x07};
+            n.len_off = pick(0, 20);
+            n.len_mask = pick(0, 5) == 0 ? pick(1, 255) : length_masks[pick(0, 4)];
+            n.len_shift = pick(0, 4);
+            n.len_scale = pick(0, 7) == 0 ? 0 : pick(1, 2);
+            n.len_base = 2 * pick(0, 6);
+        }
+        if (pick(0, 39) == 0)
+            n.len_base |= 1;
+        n.min_len = pick(0, 14) == 0 ? pick(10, 60) : pick(0, 4);
+        int reach = n.terminal ? 0 : std::max(2 * n.key_word + 2, n.len_off + 1);
+        bool used[24] = {};
+        for (Descriptor &d : n.desc) {
+            if (pick(0, 1) == 0)
+                continue;
+            d.valid = true;
+            do
+                d.slot = pick(0, 23);
+            while (used[d.slot]);
+            used[d.slot] = true;
+            d.offset = pick(0, 40);
+            d.width_m1 = pick(0, 3);
+            reach = std::max(reach, d.offset + d.width_m1 + 1);
+        }
+        n.span = std::min(255, reach + (pick(0, 5) == 0 ? pick(0, 30) : 0));
+        n.default_next = pick(1, 63);
+        int count = pick(0, 8);
+        for (int i = 0; i < count; i++) {
+            Transition &t = n.trans[pick(0, 7)];
+            t.valid = pick(0, 7) != 0;
+            t.key = pick(0, 0xffff) & (pick(0, 9) == 0 ? 0xffff : n.key_mask);
+            t.next = pick(0, 3) == 0 ? pick(1, 63) : std::min(63, index + pick(1, 4));
+        }
+    }
+    return graph;
+}
+
+// a chain of 2-byte headers, 24 transitions long
+Graph chain_graph(bool last_terminal) {
+    Graph graph(64);
+    for (int index = 0; index < 64; index++) {
+        Node &n = graph[index];
+        n.len_base = 2;
+        n.span = 2;
+        n.default_next = std::min(index + 1, 63);
+        n.desc[0].valid = true;
+        n.desc[0].slot = index % 24;
+        n.desc[0].offset = 1;
+        n.desc[0].width_m1 = 0;
+    }
+    graph[24].terminal = last_terminal;
+    return graph;
+}
+
+struct Frame {
+    int id = 0;
+    int bank = 0;
+    std::vector<uint8_t> bytes;
+    Walk expected;
+};
+
+struct Settings {
+    const char *name;
+    int frames;
+    int beat_gap_percent;      // chance of an idle cycle before a beat
+    int ready_percent;         // chance result_ready is high
+    int stall_period;          // every so many cycles result_ready is held low
+    int stall_length;
+    int late_start_percent;    // chance frame_start comes a cycle ahead of the first beat
+    int bank1_percent;         // share of frames on bank 1
+    bool chain_only;           // 64-byte frames on the bank 1 chain
+    int rewrite_bank;          // bank written from shadow during the run, or -1
+    int first_half_bank;       // bank of the first half of the frames, or -1
+};
+
+class Bench {
+public:
+    Bench(uint32_t seed) : rng(seed) {
+        top = new Vparser_lane;
+        top->core_clk = 0;
+        top->core_reset = 1;
+        top->eval();
+        for (int i = 0; i < 4; i++)
+            tick();
+        top->core_reset = 0;
+        tick();
+    }
+    ~Bench() { delete top; }
+
+    int pick(int low, int high) { return std::uniform_int_distribution<int>(low, high)(rng); }
+
+    void load(int bank, const Graph &graph) {
+        graphs[bank] = graph;
+        for (int index = 0; index < 64; index++) {
+            top->node_write = 1;
+            top->node_index = index;
+            top->write_bank = bank;
+            pack_node(graph[index], &top->node_record[0]);
+            step_cycle();
+        }
+        top->node_write = 0;
+    }
+
+    std::vector<uint8_t> random_frame(bool chain) {
+        int length;
+        int size_class = pick(0, 9);
+        if (chain)
+            length = 64;
+        else if (size_class < 4)
+            length = pick(64, 128);
+        else if (size_class < 7)
+            length = pick(129, 300);
+        else
+            length = pick(301, 1526);
+        std::vector<uint8_t> bytes(length);
+        for (uint8_t &b : bytes)
+            b = pick(0, 255);
+        return bytes;
+    }
+
+    void queue_frames(const Settings &s) {
+        for (int i = 0; i < s.frames; i++) {
+            Frame f;
+            f.id = next_id++ & 0x7ff;
+            f.bank = (s.chain_only || pick(0, 99) < s.bank1_percent) ? 1 : 0;
+            if (s.first_half_bank >= 0)
+                f.bank = (2 * i < s.frames) ? s.first_half_bank : 1 - s.first_half_bank;
+            f.bytes = random_frame(s.chain_only);
+            f.expected = walk(graphs[f.bank], f.bytes);
+            pending.push_back(f);
+        }
+    }
+
+    // one gatherer: a frame at a time, beats in order
+    void drive(const Settings &s) {
+        top->frame_start = 0;
+        top->beat_write = 0;
+        if (!gathering && !pending.empty()) {
+            int free = top->slot_free;
+            if (free) {
+                int slot;
+                do
+                    slot = pick(0, 5);
+                while (!((free >> slot) & 1));
+                current = pending.front();
+                pending.pop_front();
+                gathering = true;
+                gather_slot = slot;
+                gather_beat = 0;
+                gather_beats = (std::min<int>(current.bytes.size() - 4, 256) + 7) / 8;
+                top->frame_start = 1;
+                top->frame_slot = slot;
+                top->frame_token = (current.id << 12) | (current.bank << 11) | int(current.bytes.size());
+                in_slot[slot] = current;
+                occupied[slot] = true;
+                if (pick(0, 99) < s.late_start_percent)
+                    return;
+            }
+        }
+        if (gathering && pick(0, 99) >= s.beat_gap_percent) {
+            uint64_t data = 0;
+            for (int k = 0; k < 8; k++) {
+                size_t position = 8 * gather_beat + k;
+                uint8_t byte = position < current.bytes.size() ? current.bytes[position] : 0xa5;
+                data |= uint64_t(byte) << (8 * k);
+            }
+            top->beat_write = 1;
+            top->beat_slot = gather_slot;
+            top->beat_index = gather_beat;
+            top->beat_data = data;
+            if (++gather_beat == gather_beats)
+                gathering = false;
+        }
+    }
+
+    void check_outputs() {
+        int expected_free = 0, expected_busy = 0;
+        for (int slot = 0; slot < 6; slot++) {
+            if (!occupied[slot])
+                expected_free |= 1 << slot;
+            else
+                expected_busy |= 1 << in_slot[slot].bank;
+        }
+        if (int(top->slot_free) != expected_free)
+            fail("slot_free %02x, expected %02x", top->slot_free, expected_free);
+        if (int(top->bank_busy) != expected_busy)
+            fail("bank_busy %x, expected %x", top->bank_busy, expected_busy);
+    }
+
+    void take_result() {
+        int token = top->result_token;
+        int id = token >> 12;
+        int slot = -1;
+        for (int s = 0; s < 6; s++)
+            if (occupied[s] && in_slot[s].id == id)
+                slot = s;
+        if (slot < 0) {
+            fail("result with unknown token %06x", token);
+            return;
+        }
+        const Frame &f = in_slot[slot];
+        int expected_token = (f.id << 12) | (f.bank << 11) | int(f.bytes.size());
+        if (token != expected_token)
+            fail("token %06x, expected %06x", token, expected_token);
+        if (int(top->result_exception) != f.expected.exception)
+            fail("frame %d: exception %s, expected %s", f.id, exception_name[std::min<int>(top->result_exception, 4)],
+                 exception_name[f.expected.exception]);
+        else if (f.expected.exception == NONE) {
+            for (int e = 0; e < 24; e++) {
+                uint32_t got = 0;
+                for (int b = 0; b < 11; b++) {
+                    int bit = 11 * e + b;
+                    got |= ((top->result_directory[bit / 32] >> (bit % 32)) & 1u) << b;
+                }
+                if (got != f.expected.directory[e]) {
+                    fail("frame %d: directory entry %d %03x, expected %03x", f.id, e, got, f.expected.directory[e]);
+                    break;
+                }
+            }
+        }
+        exceptions[f.expected.exception]++;
+        transitions += f.expected.transitions;
+        completed++;
+        occupied[slot] = false;
+    }
+
+    // loader writes of the shadow bank, one node now and then
+    void write_shadow(const Settings &s) {
+        top->node_write = 0;
+        if (s.rewrite_bank < 0 || shadow_node >= 64 || pick(0, 3) != 0)
+            return;
+        if ((top->bank_busy >> s.rewrite_bank) & 1) {
+            fail("%s: bank %d busy while it is the shadow", s.name, s.rewrite_bank);
+            return;
+        }
+        top->node_write = 1;
+        top->node_index = shadow_node;
+        top->write_bank = s.rewrite_bank;
+        pack_node(shadow[shadow_node], &top->node_record[0]);
+        if (++shadow_node == 64)
+            graphs[s.rewrite_bank] = shadow;
+    }
+
+    bool run(const Settings &s, long limit_cycles, Graph *replacement = nullptr) {
+        if (replacement) {
+            shadow = *replacement;
+            shadow_node = 0;
+        }
+        queue_frames(s);
+        long start_cycle = cycle;
+        long first_cycle = -1;
+        long start_transitions = transitions;
+        while (!pending.empty() || gathering || any_occupied()) {
+            if (cycle - start_cycle > limit_cycles) {
+                fail("%s: time-out with %zu frames pending", s.name, pending.size());
+                return false;
+            }
+            top->eval();
+            check_outputs();
+            bool stalled = s.stall_period && (cycle % s.stall_period) < s.stall_length;
+            top->result_ready = !stalled && pick(0, 99) < s.ready_percent;
+            drive(s);
+            write_shadow(s);
+            if (top->frame_start && first_cycle < 0)
+                first_cycle = cycle;
+            top->eval();
+            bool taken = top->result_valid && top->result_ready;
+            if (taken)
+                take_result();
+            step_cycle();
+            if (errors > 20)
+                return false;
+        }
+        top->node_write = 0;
+        if (replacement && shadow_node < 64) {
+            fail("%s: shadow load did not finish", s.name);
+            return false;
+        }
+        long cycles = cycle - first_cycle;
+        printf("%-22s %5d frames  %7ld cycles  %6ld transitions  %.2f per cycle\n", s.name, s.frames, cycles,
+               transitions - start_transitions, double(transitions - start_transitions) / cycles);
+        return errors == 0;
+    }
+
+    bool any_occupied() const {
+        for (bool o : occupied)
+            if (o)
+                return true;
+        return false;
+    }
+
+    void step_cycle() {
+        tick();
+        cycle++;
+    }
+
+    void tick() {
+        top->core_clk = 1;
+        top->eval();
+        top->core_clk = 0;
+        top->eval();
+    }
+
+    template <typename... Args> void fail(const char *format, Args... args) {
+        errors++;
+        printf("cycle %ld: ", cycle);
+        printf(format, args...);
+        printf("\n");
+    }
+
+    Vparser_lane *top;
+    std::mt19937 rng;
+    Graph graphs[2];
+    Graph shadow;
+    int shadow_node = 64;
+    std::deque<Frame> pending;
+    Frame current;
+    Frame in_slot[6];
+    bool occupied[6] = {};
+    bool gathering = false;
+    int gather_slot = 0, gather_beat = 0, gather_beats = 0;
+    int next_id = 1;
+    long cycle = 0;
+    long transitions = 0;
+    long completed = 0;
+    long exceptions[5] = {};
+    int errors = 0;
+};
+
+} // namespace
+
+int main(int argc, char **argv) {
+    Verilated::commandArgs(argc, argv);
+    uint32_t seed = 1;
+    for (int i = 1; i < argc; i++)
+        if (!strncmp(argv[i], "+seed=", 6))
+            seed = strtoul(argv[i] + 6, nullptr, 0);
+
+    Bench bench(seed);
+    std::mt19937 graph_rng(seed * 7919u + 1);
+    bool ok = true;
+
+    // name, frames, gap%, ready%, stall period, stall length, late start%, bank 1%, chain, rewrite, first half
+    const Settings throughput = {"chain, full rate", 600, 0, 100, 0, 0, 0, 100, true, -1, -1};
+    const Settings mixed = {"random graph", 3000, 0, 100, 0, 0, 30, 0, false, -1, -1};
+    const Settings slow = {"slow beats", 600, 70, 100, 0, 0, 30, 0, false, -1, -1};
+    const Settings held = {"ready held low", 1000, 10, 60, 400, 250, 30, 0, false, -1, -1};
+    const Settings limit = {"limit chain", 300, 0, 100, 0, 0, 0, 100, true, -1, -1};
+    const Settings shadow1 = {"bank 1 shadow load", 400, 20, 90, 0, 0, 30, 0, false, 1, -1};
+    const Settings swap01 = {"swap 0 to 1", 400, 20, 90, 0, 0, 30, 0, false, -1, 0};
+    const Settings shadow0 = {"bank 0 shadow load", 400, 20, 90, 0, 0, 30, 100, false, 0, -1};
+    const Settings both = {"both banks mixed", 1500, 20, 80, 0, 0, 30, 50, false, -1, -1};
+
+    bench.load(0, random_graph(graph_rng));
+    bench.load(1, chain_graph(true));
+    ok &= bench.run(throughput, 200000);
+    ok &= bench.run(mixed, 2000000);
+    ok &= bench.run(slow, 2000000);
+    ok &= bench.run(held, 2000000);
+    bench.load(1, chain_graph(false));
+    ok &= bench.run(limit, 200000);
+
+    Graph second = random_graph(graph_rng);
+    Graph third = random_graph(graph_rng);
+    ok &= bench.run(shadow1, 2000000, &second);
+    ok &= bench.run(swap01, 2000000);
+    ok &= bench.run(shadow0, 2000000, &third);
+    ok &= bench.run(both, 2000000);
+
+    printf("exceptions:");
+    for (int e = 0; e < 5; e++) {
+        printf(" %s %ld", exception_name[e], bench.exceptions[e]);
+        if (bench.exceptions[e] == 0) {
+            printf(" (never seen)");
+            ok = false;
+        }
+    }
+    printf("\n%ld frames, %d errors\n", bench.completed, bench.errors);
+    printf(ok ? "PASS\n" : "FAIL\n");
+    return ok ? 0 : 1;
+}

@@ -43,14 +43,6 @@ static std::vector<FrameRecord> synthetic_frames(std::mt19937 &random)
 bool Bench::setup()
 {
     std::string error;
-    if (options.frames_dir.empty() && stub()) {
-        pool = synthetic_frames(random);
-    } else if (!load_frame_dir(options.frames_dir, &pool, &error)) {
-        checks.fail("frame set: " + error);
-        return false;
-    }
-    for (size_t index = 0; index < pool.size(); index++)
-        own_frames_[pool[index].port].push_back(int(index));
     if (!stub()) {
         if (options.image_path.empty()) {
             checks.fail("no table image given (+image=)");
@@ -60,9 +52,32 @@ bool Bench::setup()
             checks.fail("table image: " + error);
             return false;
         }
+        if (options.second_image_path.empty()) {
+            second_image = flipped_actions(image);
+        } else if (!load_image(options.second_image_path, &second_image, &error)) {
+            checks.fail("second table image: " + error);
+            return false;
+        }
     }
-    std::printf("frames %zu, image %s, scenario %s, seed %u\n", pool.size(),
-                stub() ? "none (stand-in)" : image.name.c_str(), options.scenario.c_str(), options.seed);
+
+    // the frame sets written for the loaded images, or all of them for the stand-in
+    if (options.frames_dir.empty() && stub()) {
+        all_frames = synthetic_frames(random);
+    } else if (!load_frame_dir(options.frames_dir, &all_frames, &error)) {
+        checks.fail("frame set: " + error);
+        return false;
+    }
+    for (const auto &record : all_frames)
+        if (stub() || record.image.empty() || record.image == image_stem(image.name)
+            || record.image == image_stem(second_image.name))
+            pool.push_back(record);
+    if (!checks.expect(!pool.empty(), "no frame set is written for " + image.name))
+        return false;
+    for (size_t index = 0; index < pool.size(); index++)
+        own_frames_[pool[index].port].push_back(int(index));
+    std::printf("frames %zu, images %s and %s, scenario %s, seed %u\n", pool.size(),
+                stub() ? "none" : image.name.c_str(), stub() ? "none" : second_image.name.c_str(),
+                options.scenario.c_str(), options.seed);
     return true;
 }
 
@@ -274,26 +289,25 @@ int Bench::path_length(int port, const Bytes &frame)
 }
 
 // the frame set in a random order, with short gaps, idle stalls and frames the mac must discard
+// the port's own frames first, then random ones, with short gaps, idle stalls and extra frames the mac discards
 void Bench::queue_mix(int port, int count, bool errors)
 {
     RxPhy &phy = *phys[port];
+    static const int gaps[] = {8, 9, 12, 12, 12, 16, 40, 200};
     for (int n = 0; n < count; n++) {
         const Bytes &base = n < int(own_frames_[port].size()) ? pool[own_frames_[port][n]].bytes : pool_frame(port);
-        static const int gaps[] = {8, 9, 12, 12, 12, 16, 40, 200};
-        int gap = gaps[uniform(0, 7)];
-        int kind = errors ? uniform(0, 19) : 0;
+        int kind = errors ? uniform(0, 15) : 0;
         if (kind == 1)
-            phy.send(break_fcs(base), gap);
+            phy.send(break_fcs(base), gaps[uniform(0, 7)]);
         else if (kind == 2)
-            phy.send(resize_frame(base, size_t(uniform(20, 63))), gap);
+            phy.send(resize_frame(base, size_t(uniform(20, 63))), gaps[uniform(0, 7)]);
         else if (kind == 3)
-            phy.send(resize_frame(base, size_t(uniform(1527, 1600))), gap);
+            phy.send(resize_frame(base, size_t(uniform(1527, 1600))), gaps[uniform(0, 7)]);
         else if (kind == 4 && base.size() > 64)
-            phy.send(resize_frame(base, size_t(uniform(64, int(base.size()) - 1))), gap);
+            phy.send(resize_frame(base, size_t(uniform(64, int(base.size()) - 1))), gaps[uniform(0, 7)]);
         else if (kind == 5)
-            phy.send(resize_frame(base, size_t(uniform(int(std::max<size_t>(base.size(), 64)), 1526))), gap);
-        else
-            phy.send(base, gap);
+            phy.send(resize_frame(base, size_t(uniform(int(std::max<size_t>(base.size(), 64)), 1526))), gaps[uniform(0, 7)]);
+        phy.send(base, gaps[uniform(0, 7)]);
         if (uniform(0, 15) == 0)
             phy.stall(uint64_t(uniform(20, 2000)));
     }

@@ -15,6 +15,7 @@ struct Options {
     std::string scenario = "short";
     std::string frames_dir;
     std::string image_path;
+    std::string second_image_path;
     uint32_t seed = 1;
     bool full_load = false;
     double sck_mhz = 50;
@@ -58,6 +59,8 @@ public:
     std::mt19937 random;
     std::vector<FrameRecord> pool;
     TableImage image;
+    TableImage second_image;
+    std::vector<FrameRecord> all_frames;
     uint32_t clock_losses[8] = {};
 
     bool stub() const { return !oracle->available(); }
@@ -81,6 +84,7 @@ public:
     bool expect_forward(int port, const Bytes &frame);
     int path_length(int port, const Bytes &frame);
     void queue_mix(int port, int count, bool errors);
+    int own_count(int port) const { return int(own_frames_[port].size()); }
     TableImage flipped_actions(const TableImage &table) const;
     int finish();
 

@@ -78,11 +78,15 @@ bool load_frame_file(const std::string &path, std::vector<FrameRecord> *frames, 
         *error = "cannot open " + path;
         return false;
     }
-    std::string line;
+    std::string line, image;
     int number = 0;
     while (std::getline(in, line)) {
         number++;
         size_t first = line.find_first_not_of(" \t\r");
+        if (first != std::string::npos && line.compare(first, 8, "# image:") == 0) {
+            std::istringstream tag(line.substr(first + 8));
+            tag >> image;
+        }
         if (first == std::string::npos || line[first] == '#')
             continue;
         std::istringstream fields(line);
@@ -102,6 +106,7 @@ bool load_frame_file(const std::string &path, std::vector<FrameRecord> *frames, 
             record.bytes.push_back(uint8_t(high * 16 + low));
         }
         record.origin = path + ":" + std::to_string(number);
+        record.image = image;
         frames->push_back(record);
     }
     return true;
@@ -178,6 +183,14 @@ bool load_image(const std::string &path, TableImage *image, std::string *error)
         return false;
     }
     return true;
+}
+
+std::string image_stem(const std::string &path)
+{
+    size_t slash = path.find_last_of('/');
+    std::string name = slash == std::string::npos ? path : path.substr(slash + 1);
+    size_t dot = name.find_last_of('.');
+    return dot == std::string::npos ? name : name.substr(0, dot);
 }
 
 TableImage image_from_words(const std::vector<uint32_t> &words, const std::string &name)

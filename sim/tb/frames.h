@@ -18,6 +18,7 @@ struct FrameRecord {
     int port = 0;
     Bytes bytes;
     std::string origin;
+    std::string image;
 };
 
 bool load_frame_file(const std::string &path, std::vector<FrameRecord> *frames, std::string *error);
@@ -32,6 +33,7 @@ struct TableImage {
 constexpr uint32_t kImageWords = 0x3000;
 
 bool load_image(const std::string &path, TableImage *image, std::string *error);
+std::string image_stem(const std::string &path);
 TableImage image_from_words(const std::vector<uint32_t> &words, const std::string &name);
 
 }

@@ -101,14 +101,12 @@ static bool scenario_short(Bench &bench)
 
     if (!first_tables(bench))
         return false;
-    TableImage second = bench.flipped_actions(bench.image);
-    if (!bench.load_shadow(second))
+    if (!bench.load_shadow(bench.second_image))
         return false;
 
-    // swap under traffic
-    int count = bench.options.frames_per_port ? bench.options.frames_per_port : 60;
+    // every frame of the sets once on its own port, and a swap under that traffic
     for (int port = 0; port < 8; port++)
-        bench.queue_mix(port, count, true);
+        bench.queue_mix(port, bench.options.frames_per_port ? bench.options.frames_per_port : bench.own_count(port), true);
     if (!bench.kernel.run_until(bench.kernel.now() + 40 * kUs))
         return false;
     if (!bench.commit())
@@ -248,8 +246,7 @@ static bool scenario_swap_refuse(Bench &bench)
     if (!first_tables(bench))
         return false;
     int old_bank = bench.active_bank();
-    TableImage second = bench.flipped_actions(bench.image);
-    if (!bench.load_shadow(second))
+    if (!bench.load_shadow(bench.second_image))
         return false;
 
     // deep frames back to back keep the old bank busy through the swap
@@ -313,8 +310,7 @@ static bool scenario_core_reset(Bench &bench)
         return false;
     if (!bench.stub() && !first_tables(bench))
         return false;
-    TableImage second = bench.flipped_actions(bench.image);
-    if (!bench.stub() && !bench.load_shadow(second))
+    if (!bench.stub() && !bench.load_shadow(bench.second_image))
         return false;
     for (int port = 0; port < 8; port++)
         bench.queue_mix(port, 120, false);

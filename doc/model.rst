@@ -29,7 +29,9 @@ test. Besides the members that the chapter lists, ``Result`` counts the
 classifier entries that were corrected (``ecc_corrected``) and those with a
 double error (``ecc_double``). All four entries read for a profile are decoded
 and counted, for every profile tried up to and including the one that hits.
-An exception frame makes no lookup and counts nothing. A window byte past
+An exception frame makes no lookup and counts nothing. An ``Image`` that
+was never loaded gives ``kind`` 3 and action 0 without parsing, as the
+hardware does before the first commit. A window byte past
 ``min(L - 4, 256)`` reads as zero, though a compiled node never reads one.
 
 The classifier pieces are also exported for cross-checks: ``crc64``,
@@ -132,11 +134,11 @@ Set                Image        Frames    Contents
                                           byte 256 and one ending past it
 ``unknown``        reference    15        ethertypes, protocols, next headers and
                                           ports that no transition names
-``illegal``        reference    9         60, 1527, 1528, 1600 and 2000 bytes and
+``illegal``        reference    10        60, 63, 1527, 1528, 1600 and 2000 bytes and
                                           two bad FCS, which are discarded, and
                                           64 and 1526 bytes, which are not
 ``rules``          reference    200       40 hits on each profile and 40 misses
-``mixed``          small        109       every small rule, misses, deep stacks,
+``mixed``          small        110       every small rule, misses, deep stacks,
                                           cuts, bad IHL and illegal frames in a
                                           fixed shuffled order on all ports
 ``cyclic``         cyclic       8         loops up to and past the transition

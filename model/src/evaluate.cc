@@ -124,6 +124,11 @@ Result evaluate(const Image &image, int port, const uint8_t *frame, size_t lengt
     result.ecc_corrected = 0;
     result.ecc_double = 0;
 
+    if (image.words.size() < static_cast<size_t>(kImageWords)) {
+        result.kind = NOT_LOADED;
+        return result;
+    }
+
     int frame_end = static_cast<int>(length) - 4;
     Window window = {frame, std::min(frame_end, kWindow)};
     result.exception = walk(image, window, frame_end, &result);

@@ -377,7 +377,7 @@ def unknown_frames(builder):
 
 def illegal_frames(builder):
     base = b"".join(l.data for l in [eth(0x0800), ipv4(0x0A000001, 0x0A000002, 6, 20), tcp(1, 2)])
-    for length in (60, 64, 1526, 1527, 1528, 1600, 2000):
+    for length in (60, 63, 64, 1526, 1527, 1528, 1600, 2000):
         data = pad(base, length - 4)[:length - 4]
         if 64 <= length <= 1526:
             builder.raw(length % 8, data, "%d-byte frame" % length, exception=0)

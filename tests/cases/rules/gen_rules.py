@@ -39,7 +39,7 @@ exception malformed drop capture
 exception window drop capture
 exception limit drop
 default 0-3 drop
-default 4-7 drop capture
+default 4-7 forward
 """
 
 # substation ethertypes: goose, sampled values, ptp, plus the common ones

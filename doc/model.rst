@@ -46,16 +46,18 @@ to 7 and every byte of the frame from the destination address through the
 FCS, so a line of ``2L`` hex digits is a frame of length ``L``. A ``#`` starts
 a comment. The generated sets add two kinds of comment that tools read:
 
-=======================  =====================================================
-Comment                  Meaning
-=======================  =====================================================
-``# image: NAME``        the set is meant for ``build/image/NAME.img``
-``# expect K=V ...``     expected result of the next frame
-=======================  =====================================================
+==========================  ==================================================
+Comment                     Meaning
+==========================  ==================================================
+``# image: NAME``           the set is meant for ``build/image/NAME.img``
+``# inject-ecc: LIST``      that image is compiled with ``--inject-ecc LIST``
+``# expect K=V ...``        expected result of the next frame
+==========================  ==================================================
 
 Expectation keys are ``discard`` (``length`` or ``fcs``), ``exc``, ``kind``,
-``action``, ``rule``, ``path`` and ``fields``, written as in the result line
-below with the path and fields joined by commas. A frame whose outcome the
+``action``, ``rule``, ``path``, ``ecc`` and ``fields``, written as in the
+result line below with the path, the two ECC counts and the fields joined by
+commas. A frame whose outcome the
 generator does not predict, such as a deep stack cut short and padded with
 zeros, has no expectation.
 
@@ -138,6 +140,10 @@ Set                Image        Frames    Contents
                                           two bad FCS, which are discarded, and
                                           64 and 1526 bytes, which are not
 ``rules``          reference    200       40 hits on each profile and 40 misses
+``ecc``            ecc          5         hits on the rules of entries with single
+                                          errors in data bits, ``c[7]`` and a
+                                          check bit, and on one with a double
+                                          error, which misses
 ``mixed``          small        110       every small rule, misses, deep stacks,
                                           cuts, bad IHL and illegal frames in a
                                           fixed shuffled order on all ports
@@ -149,8 +155,7 @@ Set                Image        Frames    Contents
 =================  ===========  ========  =========================================
 
 ``make test-refmodel-smoke`` builds the images and the model, runs the key
-check on the reference and small images, compiles the reference rules with
-single errors in four entries (data bits, ``c[7]`` and a check bit) and a
-double error in entry 30 and checks that 1,799 rules hit while the rule in
-entry 30 misses, confirms that the committed frame sets match their
+check on the reference and small images and on the ``ecc`` image, where 1,799
+rules must hit and the rule in entry 30, which has the double error, must
+miss, confirms that the committed frame sets match their
 generator, and runs ``check_results.py`` on every set.

@@ -7,11 +7,17 @@ CORNER_IMAGES := $(addprefix $(IMAGE_DIR)/,cyclic.img oddlen.img nodes64.img)
 .PHONY: image test-compiler-smoke
 TEST_TARGETS += test-compiler-smoke
 
-image: $(IMAGE_DIR)/reference.img $(IMAGE_DIR)/small.img $(CORNER_IMAGES)
+image: $(IMAGE_DIR)/reference.img $(IMAGE_DIR)/small.img $(IMAGE_DIR)/ecc.img $(CORNER_IMAGES)
 
 $(IMAGE_DIR)/%.img: tests/cases/rules/%.rules $(REFERENCE_GRAPH) $(IPFC_SOURCES)
 	@mkdir -p $(IMAGE_DIR)
 	$(IPFC) --graph $(REFERENCE_GRAPH) --rules $< -o $@ --map $(IMAGE_DIR)/$*.map
+
+# the reference rules with the bit errors that the ecc frame set names
+$(IMAGE_DIR)/ecc.img: tests/cases/frames/ecc.frames tests/cases/rules/reference.rules $(REFERENCE_GRAPH) $(IPFC_SOURCES)
+	@mkdir -p $(IMAGE_DIR)
+	$(IPFC) --graph $(REFERENCE_GRAPH) --rules tests/cases/rules/reference.rules \
+	    --inject-ecc $$(sed -n 's/^# inject-ecc: //p' $<) -o $@
 
 $(CORNER_IMAGES): $(IMAGE_DIR)/%.img: tests/cases/graph/%.graph $(IPFC_SOURCES)
 	@mkdir -p $(IMAGE_DIR)

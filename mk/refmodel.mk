@@ -23,17 +23,12 @@ $(REFMODEL_DIR)/libipfmodel.a: $(REFMODEL_OBJECTS)
 $(REFMODEL_DIR)/%: model/tools/%.cc $(REFMODEL_DIR)/libipfmodel.a $(REFMODEL_HEADERS)
 	$(REFMODEL_CXX) $(REFMODEL_FLAGS) $< $(REFMODEL_DIR)/libipfmodel.a -o $@
 
-# Entries 10 and 1034 get single errors in data bits, 20 in c[7], 1100 in a
-# check bit, and 30 a double error, so the rule in 30 must miss.
-REFMODEL_FLIPS := 10:3,1034:40,20:71,1100:66,30:5,30:6
 
 test-refmodel-smoke: refmodel image
 	@rm -rf $(REFMODEL_DIR)/smoke && mkdir -p $(REFMODEL_DIR)/smoke
 	$(REFMODEL_DIR)/ipf_keycheck $(IMAGE_DIR)/reference.img $(IMAGE_DIR)/reference.map
 	$(REFMODEL_DIR)/ipf_keycheck $(IMAGE_DIR)/small.img $(IMAGE_DIR)/small.map
-	$(IPFC) --graph $(REFERENCE_GRAPH) --rules tests/cases/rules/reference.rules \
-	    --inject-ecc $(REFMODEL_FLIPS) -o $(REFMODEL_DIR)/smoke/ecc.img
-	$(REFMODEL_DIR)/ipf_keycheck $(REFMODEL_DIR)/smoke/ecc.img $(IMAGE_DIR)/reference.map \
+	$(REFMODEL_DIR)/ipf_keycheck $(IMAGE_DIR)/ecc.img $(IMAGE_DIR)/reference.map \
 	    --expect-miss 30 > $(REFMODEL_DIR)/smoke/ecc.txt
 	cat $(REFMODEL_DIR)/smoke/ecc.txt
 	grep -q "1799 hit, 1 missed as expected, 0 failed, [1-9][0-9]* corrected, [1-9][0-9]* double" $(REFMODEL_DIR)/smoke/ecc.txt

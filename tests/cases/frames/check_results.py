@@ -33,6 +33,8 @@ def parse_result(line):
         return result
     for name in ("exc", "kind", "action", "rule", "path"):
         result[name] = words[words.index(name) + 1]
+    position = words.index("ecc")
+    result["ecc"] = words[position + 1] + "," + words[position + 2]
     fields = words[words.index("fields") + 1:]
     if len(fields) != 24:
         raise ValueError("expected 24 fields")

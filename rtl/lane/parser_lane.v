@@ -4,7 +4,7 @@ module parser_lane (
     input  wire         core_clk,
     input  wire         core_reset,
 
-    output wire [5:0]   slot_free,
+    output wire [8:0]   slot_free,
     input  wire         frame_start,
     input  wire [3:0]   frame_slot,
     input  wire [22:0]  frame_token,
@@ -30,32 +30,35 @@ module parser_lane (
     integer i;
 
     // slot s runs in unit s % 3 as sub s / 3
-    wire [5:0] busy;
-    wire [5:0] finished;
-    wire [5:0] bank;
-    wire [17:0] exception;
-    wire [1583:0] directory;
-    wire [5:0] take;
+    wire [8:0] busy;
+    wire [8:0] finished;
+    wire [8:0] bank;
+    wire [26:0] exception;
+    wire [2375:0] directory;
+    wire [8:0] take;
 
-    reg [22:0] token [0:5];
+    reg [22:0] token [0:8];
 
     always @(posedge core_clk)
-        if (frame_start && frame_slot < 4'd6)
-            token[frame_slot[2:0]] <= frame_token;
+        if (frame_start && frame_slot < 4'd9)
+            token[frame_slot] <= frame_token;
 
     generate
         for (g = 0; g < 3; g = g + 1) begin : unit
-            localparam [3:0] LOW = g;
-            localparam [3:0] HIGH = g + 3;
+            localparam [3:0] SLOT0 = g;
+            localparam [3:0] SLOT1 = g + 3;
+            localparam [3:0] SLOT2 = g + 6;
 
-            wire [1:0] start = {frame_start && frame_slot == HIGH, frame_start && frame_slot == LOW};
-            wire beat_here = beat_slot == LOW || beat_slot == HIGH;
+            wire [2:0] start = {3{frame_start}} &
+                {frame_slot == SLOT2, frame_slot == SLOT1, frame_slot == SLOT0};
+            wire beat_here = beat_slot == SLOT0 || beat_slot == SLOT1 || beat_slot == SLOT2;
+            wire [1:0] beat_sub = (beat_slot == SLOT2) ? 2'd2 : (beat_slot == SLOT1) ? 2'd1 : 2'd0;
 
-            wire [1:0] unit_busy;
-            wire [1:0] unit_finished;
-            wire [1:0] unit_bank;
-            wire [5:0] unit_exception;
-            wire [527:0] unit_directory;
+            wire [2:0] unit_busy;
+            wire [2:0] unit_finished;
+            wire [2:0] unit_bank;
+            wire [8:0] unit_exception;
+            wire [791:0] unit_directory;
 
             parser_unit u_unit (
                 .core_clk(core_clk),
@@ -68,10 +71,10 @@ module parser_lane (
                 .start_bank(frame_token[11]),
                 .start_length(frame_token[10:0]),
                 .beat_write(beat_write && beat_here),
-                .beat_sub(beat_slot == HIGH),
+                .beat_sub(beat_sub),
                 .beat_index(beat_index),
                 .beat_data(beat_data),
-                .take({take[g + 3], take[g]}),
+                .take({take[g + 6], take[g + 3], take[g]}),
                 .busy(unit_busy),
                 .finished(unit_finished),
                 .slot_bank(unit_bank),
@@ -79,13 +82,15 @@ module parser_lane (
                 .slot_directory(unit_directory)
             );
 
-            assign {busy[g + 3], busy[g]} = unit_busy;
-            assign {finished[g + 3], finished[g]} = unit_finished;
-            assign {bank[g + 3], bank[g]} = unit_bank;
+            assign {busy[g + 6], busy[g + 3], busy[g]} = unit_busy;
+            assign {finished[g + 6], finished[g + 3], finished[g]} = unit_finished;
+            assign {bank[g + 6], bank[g + 3], bank[g]} = unit_bank;
             assign exception[3*g +: 3] = unit_exception[2:0];
             assign exception[3*(g + 3) +: 3] = unit_exception[5:3];
+            assign exception[3*(g + 6) +: 3] = unit_exception[8:6];
             assign directory[264*g +: 264] = unit_directory[263:0];
             assign directory[264*(g + 3) +: 264] = unit_directory[527:264];
+            assign directory[264*(g + 6) +: 264] = unit_directory[791:528];
         end
     endgenerate
 
@@ -93,32 +98,32 @@ module parser_lane (
     assign bank_busy = {|(busy & bank), |(busy & ~bank)};
 
     // result hand-off, round robin over finished slots
-    reg  [2:0] result_slot;
+    reg  [3:0] result_slot;
     wire       taken = result_valid && result_ready;
 
     generate
-        for (g = 0; g < 6; g = g + 1) begin : handoff
-            localparam [2:0] SLOT = g;
+        for (g = 0; g < 9; g = g + 1) begin : handoff
+            localparam [3:0] SLOT = g;
             assign take[g] = taken && result_slot == SLOT;
         end
     endgenerate
 
-    wire [5:0] candidates = finished & ~take;
+    wire [8:0] candidates = finished & ~take;
 
     reg       pick_valid;
-    reg [2:0] pick;
-    reg [3:0] probe;
+    reg [3:0] pick;
+    reg [4:0] probe;
 
     always @* begin
         pick_valid = 1'b0;
         pick = result_slot;
-        for (i = 6; i >= 1; i = i - 1) begin
-            probe = {1'b0, result_slot} + i[3:0];
-            if (probe >= 4'd6)
-                probe = probe - 4'd6;
-            if (candidates[probe[2:0]]) begin
+        for (i = 9; i >= 1; i = i - 1) begin
+            probe = {1'b0, result_slot} + i[4:0];
+            if (probe >= 5'd9)
+                probe = probe - 5'd9;
+            if (candidates[probe[3:0]]) begin
                 pick_valid = 1'b1;
-                pick = probe[2:0];
+                pick = probe[3:0];
             end
         end
     end
@@ -126,7 +131,7 @@ module parser_lane (
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
             result_valid <= 1'b0;
-            result_slot <= 3'd0;
+            result_slot <= 4'd0;
         end else if (!result_valid || result_ready) begin
             result_valid <= pick_valid;
             result_slot <= pick;

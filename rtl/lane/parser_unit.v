@@ -1,6 +1,6 @@
 `default_nettype none
 
-// one transition unit: two slots interleaved on a two-cycle select loop
+// one transition unit: three slots interleaved on a three-cycle select loop
 module parser_unit (
     input  wire         core_clk,
     input  wire         core_reset,
@@ -10,21 +10,21 @@ module parser_unit (
     input  wire [322:0] node_record,
     input  wire         write_bank,
 
-    input  wire [1:0]   start,
+    input  wire [2:0]   start,
     input  wire         start_bank,
     input  wire [10:0]  start_length,
 
     input  wire         beat_write,
-    input  wire         beat_sub,
+    input  wire [1:0]   beat_sub,
     input  wire [4:0]   beat_index,
     input  wire [63:0]  beat_data,
 
-    input  wire [1:0]   take,
-    output wire [1:0]   busy,
-    output wire [1:0]   finished,
-    output wire [1:0]   slot_bank,
-    output wire [5:0]   slot_exception,
-    output wire [527:0] slot_directory
+    input  wire [2:0]   take,
+    output wire [2:0]   busy,
+    output wire [2:0]   finished,
+    output wire [2:0]   slot_bank,
+    output wire [8:0]   slot_exception,
+    output wire [791:0] slot_directory
 );
 
     localparam [2:0] NONE = 3'd0;
@@ -37,83 +37,43 @@ module parser_unit (
     genvar e;
     integer i;
 
-    // the slot in stage b is sub phase, the one in stage a is sub ~phase
-    reg phase;
-    wire [1:0] phase_is = {phase, ~phase};
-    wire [1:0] beat_sub_is = {beat_sub, ~beat_sub};
+    // A slot goes through select, address and read in turn. The sub in the
+    // select stage is phase, the one in the read stage is phase + 1.
+    reg  [1:0] phase;
+    wire [1:0] phase_read = (phase == 2'd2) ? 2'd0 : phase + 2'd1;
 
     always @(posedge core_clk or posedge core_reset)
         if (core_reset)
-            phase <= 1'b0;
+            phase <= 2'd0;
         else
-            phase <= ~phase;
-
-    // node table, one copy per unit
-    wire [6:0]   fetch_address;
-    wire [322:0] node_data;
-    reg  [322:0] record;
-
-    ram_sdp #(.WIDTH(323), .DEPTH(128), .ADDR_BITS(7)) u_nodes (
-        .clk(core_clk),
-        .write_enable(node_write),
-        .write_address({write_bank, node_index}),
-        .write_data(node_record),
-        .read_enable(1'b1),
-        .read_address(fetch_address),
-        .read_data(node_data)
-    );
-
-    always @(posedge core_clk)
-        record <= node_data;
-
-    // A second copy of key_word sits in LUT RAM so that stage a can form the
-    // next key address while the record is still in the EBR.
-    reg [6:0] key_word_table [0:127];
-    reg [6:0] fetch_address_a;
-
-    always @(posedge core_clk)
-        if (node_write)
-            key_word_table[{write_bank, node_index}] <= node_record[22:16];
-
-    wire [6:0] fetched_key_word = key_word_table[fetch_address_a];
-
-    // record fields
-    wire [15:0] key_mask = record[15:0];
-    wire        terminal = record[23];
-    wire [5:0]  default_next = record[29:24];
-    wire [7:0]  len_off = record[37:30];
-    wire [7:0]  len_mask = record[45:38];
-    wire [2:0]  len_shift = record[48:46];
-    wire [1:0]  len_scale = record[50:49];
-    wire [7:0]  len_base = record[58:51];
-    wire [7:0]  min_len = record[66:59];
-    wire [7:0]  span = record[74:67];
-    wire [63:0] descriptors = record[322:259];
+            phase <= phase_read;
 
     // slot state
-    wire [1:0]  walking;
-    wire [1:0]  done;
-    wire [1:0]  primed;
-    wire [1:0]  bank;
-    wire [21:0] frame_end_pair;
-    wire [19:0] available_pair;
-    wire [1:0]  complete;
+    wire [2:0]  walking;
+    wire [2:0]  done;
+    wire [2:0]  primed;
+    wire [2:0]  bank;
+    wire [32:0] frame_end_all;
+    wire [29:0] available_all;
+    wire [2:0]  complete;
 
-    wire        stage_b_fresh;
-    wire        stage_c_finish;
-    wire        stage_c_record;
-    reg  [2:0]  stage_c_exception;
+    wire        select_fresh;
+    wire        finish_now;
+    wire        record_now;
+    reg  [1:0]  sub_c;
+    reg  [2:0]  exception_c;
     wire [23:0] entry_hit;
     wire [263:0] entry_value;
 
-    // window words in LUT RAM, one copy per read port, banked by word mod 4
-    wire [6:0]  key_address_b;
-    wire [7:0]  length_address_b;
+    wire [6:0]  key_address_r;
+    wire [7:0]  length_address_r;
     wire [63:0] key_row;
     wire [63:0] length_row;
 
     generate
-        for (g = 0; g < 2; g = g + 1) begin : slot
+        for (g = 0; g < 3; g = g + 1) begin : slot
+            localparam [1:0] SUB = g;
+
             reg        walking_flag;
             reg        done_flag;
             reg        primed_flag;
@@ -135,13 +95,13 @@ module parser_unit (
                         walking_flag <= 1'b1;
                         primed_flag <= 1'b0;
                     end else begin
-                        if (stage_b_fresh && phase_is[g])
+                        if (select_fresh && phase == SUB)
                             primed_flag <= 1'b1;
-                        if (stage_c_finish && phase_is[g])
+                        if (finish_now && sub_c == SUB)
                             walking_flag <= 1'b0;
                     end
 
-                    if (stage_c_finish && phase_is[g])
+                    if (finish_now && sub_c == SUB)
                         done_flag <= 1'b1;
                     else if (take[g])
                         done_flag <= 1'b0;
@@ -154,38 +114,39 @@ module parser_unit (
                     window_end <= (start_length > 11'd260) ? 9'd256 : start_length[8:0] - 9'd4;
                 end
 
-                if (beat_write && beat_sub_is[g])
+                if (beat_write && beat_sub == SUB)
                     available <= {1'b0, {1'b0, beat_index} + 6'd1, 3'b000};
                 else if (start[g])
                     available <= 10'd0;
 
                 complete_flag <= !start[g] && available >= {1'b0, window_end};
 
-                if (stage_c_finish && phase_is[g])
-                    exception <= stage_c_exception;
+                if (finish_now && sub_c == SUB)
+                    exception <= exception_c;
             end
 
             for (e = 0; e < 24; e = e + 1)
                 always @(posedge core_clk)
                     if (start[g])
                         entries[11*e +: 11] <= 11'd0;
-                    else if (stage_c_record && phase_is[g] && entry_hit[e])
+                    else if (record_now && sub_c == SUB && entry_hit[e])
                         entries[11*e +: 11] <= entry_value[11*e +: 11];
 
             assign walking[g] = walking_flag;
             assign done[g] = done_flag;
             assign primed[g] = primed_flag;
             assign bank[g] = frame_bank;
-            assign frame_end_pair[11*g +: 11] = frame_end;
-            assign available_pair[10*g +: 10] = available;
+            assign frame_end_all[11*g +: 11] = frame_end;
+            assign available_all[10*g +: 10] = available;
             assign complete[g] = complete_flag;
             assign slot_exception[3*g +: 3] = exception;
             assign slot_directory[264*g +: 264] = entries;
         end
 
+        // window words in LUT RAM, one copy per read port, banked by word mod 4
         for (g = 0; g < 4; g = g + 1) begin : bank_of_words
-            reg [15:0] key_copy [0:63];
-            reg [15:0] length_copy [0:63];
+            reg [15:0] key_copy [0:95];
+            reg [15:0] length_copy [0:95];
 
             always @(posedge core_clk)
                 if (beat_write) begin
@@ -193,8 +154,8 @@ module parser_unit (
                     length_copy[{beat_sub, beat_index}] <= beat_data[16*g +: 16];
                 end
 
-            assign key_row[16*g +: 16] = key_copy[{phase, key_address_b[6:2]}];
-            assign length_row[16*g +: 16] = length_copy[{phase, length_address_b[7:3]}];
+            assign key_row[16*g +: 16] = key_copy[{phase_read, key_address_r[6:2]}];
+            assign length_row[16*g +: 16] = length_copy[{phase_read, length_address_r[7:3]}];
         end
     endgenerate
 
@@ -202,26 +163,94 @@ module parser_unit (
     assign finished = done;
     assign slot_bank = bank;
 
-    // stage b: key compare and next node, length byte
-    reg  [8:0] offset_b;
-    reg  [6:0] key_address_reg;
-    reg  [4:0] count_b;
-    reg  [5:0] node_b;
+    // node table, one copy per unit, and key_word and len_off in LUT RAM
+    reg  [6:0]   fetch_address;
+    wire [322:0] node_data;
+    reg  [322:0] record;
+    reg  [14:0]  offset_table [0:127];
 
-    assign key_address_b = key_address_reg;
+    ram_sdp #(.WIDTH(323), .DEPTH(128), .ADDR_BITS(7)) u_nodes (
+        .clk(core_clk),
+        .write_enable(node_write),
+        .write_address({write_bank, node_index}),
+        .write_data(node_record),
+        .read_enable(1'b1),
+        .read_address(fetch_address),
+        .read_data(node_data)
+    );
 
-    wire        walking_b = walking[phase];
-    wire [10:0] frame_end_b = frame_end_pair[11*phase +: 11];
-    wire [9:0]  available_b = available_pair[10*phase +: 10];
-    wire [9:0]  span_end = {1'b0, offset_b} + {2'b00, span};
-    wire        ready_b = complete[phase] || span_end <= available_b;
-    wire        step_b = walking_b && primed[phase] && ready_b;
-    wire        move_b = step_b && !terminal;
+    always @(posedge core_clk)
+        if (node_write)
+            offset_table[{write_bank, node_index}] <= {node_record[37:30], node_record[22:16]};
 
-    assign stage_b_fresh = walking_b && !primed[phase];
+    // address stage
+    reg [8:0] offset_a;
+    reg [4:0] count_a;
 
-    wire [15:0] key_raw = key_row[16*key_address_b[1:0] +: 16];
-    wire [15:0] key_value = {key_raw[7:0], key_raw[15:8]} & key_mask;
+    wire [14:0] offsets = offset_table[fetch_address];
+    reg  [6:0]  key_address_reg;
+    reg  [7:0]  length_address_reg;
+    reg  [8:0]  offset_r;
+    reg  [4:0]  count_r;
+    reg  [5:0]  node_r;
+
+    always @(posedge core_clk) begin
+        key_address_reg <= offset_a[7:1] + offsets[6:0];
+        length_address_reg <= offset_a[7:0] + offsets[14:7];
+        offset_r <= offset_a;
+        count_r <= count_a;
+        node_r <= fetch_address[5:0];
+    end
+
+    assign key_address_r = key_address_reg;
+    assign length_address_r = length_address_reg;
+
+    // read stage
+    wire [15:0] key_raw = key_row[16*key_address_r[1:0] +: 16];
+    wire [15:0] length_raw = length_row[16*length_address_r[2:1] +: 16];
+
+    reg [15:0] key_word_s;
+    reg [7:0]  length_byte_s;
+    reg [9:0]  available_s;
+    reg        complete_s;
+    reg [8:0]  offset_s;
+    reg [4:0]  count_s;
+    reg [5:0]  node_s;
+
+    always @(posedge core_clk) begin
+        record <= node_data;
+        key_word_s <= {key_raw[7:0], key_raw[15:8]};
+        length_byte_s <= length_address_r[0] ? length_raw[15:8] : length_raw[7:0];
+        available_s <= available_all[10*phase_read +: 10];
+        complete_s <= complete[phase_read];
+        offset_s <= offset_r;
+        count_s <= count_r;
+        node_s <= node_r;
+    end
+
+    // select stage: key compare, next node and header length
+    wire [15:0] key_mask = record[15:0];
+    wire        terminal = record[23];
+    wire [5:0]  default_next = record[29:24];
+    wire [7:0]  len_mask = record[45:38];
+    wire [2:0]  len_shift = record[48:46];
+    wire [1:0]  len_scale = record[50:49];
+    wire [7:0]  len_base = record[58:51];
+    wire [7:0]  min_len = record[66:59];
+    wire [7:0]  span = record[74:67];
+    wire [63:0] descriptors = record[322:259];
+
+    wire        walking_s = walking[phase];
+    wire        bank_s = bank[phase];
+    wire [10:0] frame_end_s = frame_end_all[11*phase +: 11];
+    wire [9:0]  span_end = {1'b0, offset_s} + {2'b00, span};
+    wire        ready_s = complete_s || span_end <= available_s;
+    wire        step_s = walking_s && primed[phase] && ready_s;
+    wire        move_s = step_s && !terminal;
+
+    assign select_fresh = walking_s && !primed[phase];
+
+    wire [15:0] key_value = key_word_s & key_mask;
 
     reg [5:0] next_node;
     always @* begin
@@ -231,113 +260,29 @@ module parser_unit (
                 next_node = record[75 + 23*i + 16 +: 6];
     end
 
-    wire [5:0] stay_node = stage_b_fresh ? 6'd0 : node_b;
-    wire [5:0] fetch_node = move_b ? next_node : stay_node;
-    wire       bank_b = bank[phase];
+    wire [5:0]  stay_node = select_fresh ? 6'd0 : node_s;
+    wire [5:0]  fetch_node = move_s ? next_node : stay_node;
 
-    assign fetch_address = {bank_b, fetch_node};
-    assign length_address_b = offset_b[7:0] + len_off;
-
-    wire [15:0] length_raw = length_row[16*length_address_b[2:1] +: 16];
-    wire [7:0]  length_byte = length_address_b[0] ? length_raw[15:8] : length_raw[7:0];
-
-    // stage a registers
-    reg        step_a;
-    reg        move_a;
-    reg        fresh_a;
-    reg        terminal_a;
-    reg [7:0]  length_byte_a;
-    reg [2:0]  len_shift_a;
-    reg [1:0]  len_scale_a;
-    reg [7:0]  len_base_a;
-    reg [7:0]  min_len_a;
-    reg        span_truncated_a;
-    reg        span_window_a;
-    reg [10:0] frame_end_a;
-    reg [8:0]  offset_a;
-    reg [4:0]  count_a;
-    reg [5:0]  node_a;
-    reg [63:0] descriptors_a;
+    wire [10:0] scaled = {3'b000, (length_byte_s & len_mask) >> len_shift} << len_scale;
+    wire [11:0] header_length = {4'b0000, len_base} + {1'b0, scaled};
+    wire [11:0] header_end = {3'b000, offset_s} + header_length;
 
     always @(posedge core_clk) begin
-        step_a <= step_b;
-        move_a <= move_b;
-        fresh_a <= stage_b_fresh;
-        terminal_a <= terminal;
-        length_byte_a <= length_byte & len_mask;
-        len_shift_a <= len_shift;
-        len_scale_a <= len_scale;
-        len_base_a <= len_base;
-        min_len_a <= min_len;
-        span_truncated_a <= {1'b0, span_end} > frame_end_b;
-        span_window_a <= span_end > 10'd256;
-        frame_end_a <= frame_end_b;
-        offset_a <= offset_b;
-        count_a <= count_b;
-        node_a <= fetch_node;
-        fetch_address_a <= fetch_address;
-        descriptors_a <= descriptors;
+        fetch_address <= {bank_s, fetch_node};
+        offset_a <= select_fresh ? 9'd0 : move_s ? header_end[8:0] : offset_s;
+        count_a <= select_fresh ? 5'd0 : count_s + {4'd0, move_s};
     end
 
-    // stage a: header length, checks and the next offset
-    wire        valid_a = step_a && walking[~phase];
-    wire [10:0] scaled = {3'b000, length_byte_a >> len_shift_a} << len_scale_a;
-    wire [11:0] header_length = {4'b0000, len_base_a} + {1'b0, scaled};
-    wire [11:0] header_end = {3'b000, offset_a} + header_length;
-    wire        malformed = header_length < {4'b0000, min_len_a} || header_length[0];
-    wire        header_truncated = header_end > {1'b0, frame_end_a};
-    wire        header_window = header_end > 12'd256;
-
-    wire [8:0] offset_base = fresh_a ? 9'd0 : offset_a;
-    wire [6:0] key_base = offset_base[7:1] + fetched_key_word;
-    wire [8:0] offset_next = move_a ? header_end[8:0] : offset_base;
-    wire [6:0] key_address_next = move_a ? key_base + header_length[7:1] : key_base;
-    wire [4:0] count_next = fresh_a ? 5'd0 : count_a + {4'd0, move_a};
-
-    always @(posedge core_clk) begin
-        offset_b <= offset_next;
-        key_address_reg <= key_address_next;
-        count_b <= count_next;
-        node_b <= node_a;
-    end
-
-    reg       finish_a;
-    reg       record_a;
-    reg [2:0] exception_a;
-
-    always @* begin
-        finish_a = 1'b1;
-        record_a = 1'b0;
-        exception_a = NONE;
-        if (terminal_a) begin
-            if (span_truncated_a)
-                exception_a = TRUNCATED;
-            else if (span_window_a)
-                exception_a = WINDOW;
-            else
-                record_a = 1'b1;
-        end else if (count_a == 5'd24)
-            exception_a = LIMIT;
-        else if (span_truncated_a)
-            exception_a = TRUNCATED;
-        else if (span_window_a)
-            exception_a = WINDOW;
-        else if (malformed)
-            exception_a = MALFORMED;
-        else if (header_truncated)
-            exception_a = TRUNCATED;
-        else if (header_window)
-            exception_a = WINDOW;
-        else begin
-            finish_a = 1'b0;
-            record_a = 1'b1;
-        end
-    end
-
-    // stage c: directory write and slot completion
+    // check stage, beside the address stage
     reg        valid_c;
-    reg        finish_c;
-    reg        record_c;
+    reg        terminal_c;
+    reg        limit_c;
+    reg        span_truncated_c;
+    reg        span_window_c;
+    reg [11:0] header_length_c;
+    reg [11:0] header_end_c;
+    reg [7:0]  min_len_c;
+    reg [10:0] frame_end_c;
     reg [7:0]  offset_c;
     reg [63:0] descriptors_c;
 
@@ -345,18 +290,60 @@ module parser_unit (
         if (core_reset)
             valid_c <= 1'b0;
         else
-            valid_c <= valid_a;
+            valid_c <= step_s;
 
     always @(posedge core_clk) begin
-        finish_c <= finish_a;
-        record_c <= record_a;
-        stage_c_exception <= exception_a;
-        offset_c <= offset_a[7:0];
-        descriptors_c <= descriptors_a;
+        sub_c <= phase;
+        terminal_c <= terminal;
+        limit_c <= count_s == 5'd24;
+        span_truncated_c <= {1'b0, span_end} > frame_end_s;
+        span_window_c <= span_end > 10'd256;
+        header_length_c <= header_length;
+        header_end_c <= header_end;
+        min_len_c <= min_len;
+        frame_end_c <= frame_end_s;
+        offset_c <= offset_s[7:0];
+        descriptors_c <= descriptors;
     end
 
-    assign stage_c_finish = valid_c && finish_c;
-    assign stage_c_record = valid_c && record_c;
+    wire malformed = header_length_c < {4'b0000, min_len_c} || header_length_c[0];
+    wire header_truncated = header_end_c > {1'b0, frame_end_c};
+    wire header_window = header_end_c > 12'd256;
+
+    reg finish_c;
+    reg record_c;
+
+    always @* begin
+        finish_c = 1'b1;
+        record_c = 1'b0;
+        exception_c = NONE;
+        if (terminal_c) begin
+            if (span_truncated_c)
+                exception_c = TRUNCATED;
+            else if (span_window_c)
+                exception_c = WINDOW;
+            else
+                record_c = 1'b1;
+        end else if (limit_c)
+            exception_c = LIMIT;
+        else if (span_truncated_c)
+            exception_c = TRUNCATED;
+        else if (span_window_c)
+            exception_c = WINDOW;
+        else if (malformed)
+            exception_c = MALFORMED;
+        else if (header_truncated)
+            exception_c = TRUNCATED;
+        else if (header_window)
+            exception_c = WINDOW;
+        else begin
+            finish_c = 1'b0;
+            record_c = 1'b1;
+        end
+    end
+
+    assign finish_now = valid_c && finish_c;
+    assign record_now = valid_c && record_c;
 
     // the highest descriptor wins when two name one entry
     wire [31:0] descriptor_address;

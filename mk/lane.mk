@@ -1,0 +1,32 @@
+# lane: gatherer, window ring, extractor, verdict queue, forwarder
+LINT_TARGETS += lint-lane
+TEST_TARGETS += unit-lane
+RELEASE_TARGETS += ooc-lane
+
+LANE_DIR := $(BUILD)/lane
+LANE_UNITS := gatherer window_ring extractor verdict_queue forwarder
+LANE_RTL := $(addprefix rtl/lane/,$(addsuffix .v,$(LANE_UNITS))) rtl/lib/ram_sdp.v
+LANE_STUBS := sim/unit/lane/stub_parser_lane.v sim/unit/lane/stub_classifier.v
+LANE_MODELS := sim/unit/lane/stub_rx_buffer.v sim/unit/lane/stub_tx_buffer.v
+LANE_DEFINES := -DLANE_PARSER=stub_parser_lane -DLANE_CLASSIFIER=stub_classifier
+
+.PHONY: lint-lane unit-lane ooc-lane
+
+lint-lane:
+	for unit in $(LANE_UNITS); do \
+	    timeout 120 verilator --lint-only -Wall --top-module $$unit $(LANE_RTL) || exit 1; \
+	done
+	timeout 120 verilator --lint-only -Wall -Isim/unit/lane $(LANE_DEFINES) --top-module lane \
+	    sim/unit/lane/stubs.vlt rtl/lane/lane.v $(LANE_RTL) $(LANE_STUBS)
+
+unit-lane:
+	mkdir -p $(LANE_DIR)
+	timeout 60 iverilog -g2005 -o $(LANE_DIR)/tb_extractor sim/unit/lane/tb_extractor.v $(LANE_RTL)
+	timeout 120 vvp -n $(LANE_DIR)/tb_extractor > $(LANE_DIR)/tb_extractor.log; \
+	    status=$$?; tail -5 $(LANE_DIR)/tb_extractor.log; \
+	    test $$status -eq 0 && grep -q '^PASS tb_extractor$$' $(LANE_DIR)/tb_extractor.log
+	timeout 60 iverilog -g2005 -o $(LANE_DIR)/tb_lane -Isim/unit/lane $(LANE_DEFINES) \
+	    sim/unit/lane/tb_lane.v rtl/lane/lane.v $(LANE_RTL) $(LANE_STUBS) $(LANE_MODELS)
+	timeout 120 vvp -n $(LANE_DIR)/tb_lane > $(LANE_DIR)/tb_lane.log; \
+	    status=$$?; tail -10 $(LANE_DIR)/tb_lane.log; \
+	    test $$status -eq 0 && grep -q '^PASS tb_lane$$' $(LANE_DIR)/tb_lane.log

@@ -1,0 +1,200 @@
+`default_nettype none
+
+module extractor (
+    input  wire         clk,
+    input  wire         reset,
+
+    input  wire         result_valid,
+    output wire         result_ready,
+    input  wire [22:0]  result_token,
+    input  wire [2:0]   result_exception,
+    input  wire [263:0] result_directory,
+
+    output wire         ring_read,
+    output wire [3:0]   ring_read_slot,
+    output wire [4:0]   ring_read_index,
+    input  wire [63:0]  ring_data,
+    output reg          ring_free,
+    output reg  [3:0]   ring_free_slot,
+
+    output reg          fv_valid,
+    input  wire         fv_ready,
+    output reg  [22:0]  fv_token,
+    output reg  [2:0]   fv_exception,
+    output reg  [767:0] fv_fields,
+
+    output wire [1:0]   bank_busy
+);
+
+    // request stage, with the end address a + width - 1 of every entry
+    reg         active;
+    reg [22:0]  token;
+    reg [2:0]   exception;
+    reg [4:0]   beat;
+    reg [23:0]  entry_valid;
+    reg [191:0] entry_end;
+    reg [47:0]  entry_width;
+
+    integer s, j;
+    reg [191:0] result_end;
+    reg [47:0]  result_width;
+    reg [23:0]  result_valid_bits;
+    always @*
+        for (s = 0; s < 24; s = s + 1) begin
+            result_end[8*s +: 8]   = result_directory[11*s +: 8] + {6'd0, result_directory[11*s + 8 +: 2]};
+            result_width[2*s +: 2] = result_directory[11*s + 8 +: 2];
+            result_valid_bits[s]   = result_directory[11*s + 10];
+        end
+
+    always @(posedge clk)
+        if (result_valid && result_ready) begin
+            token     <= result_token;
+            exception <= result_exception;
+            entry_end   <= result_end;
+            entry_valid <= result_valid_bits & {24{result_exception == 3'd0}};
+            entry_width <= result_width;
+        end
+
+    reg more;
+    always @* begin
+        more = 1'b0;
+        for (s = 0; s < 24; s = s + 1)
+            if (entry_valid[s] && entry_end[8*s + 3 +: 5] > beat)
+                more = 1'b1;
+    end
+
+    // pipeline flags: valid, first, last, no data, bank
+    reg       stage1_valid, stage1_first, stage1_last, stage1_empty, stage1_bank;
+    reg       stage2_valid, stage2_first, stage2_last, stage2_empty, stage2_bank;
+    reg       stage3_valid, stage3_last, stage3_bank;
+    reg [4:0] stage1_beat, stage2_beat, stage2_next_beat;
+
+    // The last beat of a frame goes out only when nothing else can load the
+    // output register before it arrives, so the ring pipeline never stalls.
+    wire last_allowed = ~fv_valid & ~(stage1_valid & stage1_last) & ~(stage2_valid & stage2_last)
+                      & ~(stage3_valid & stage3_last);
+    wire issue = active & (more | last_allowed);
+    wire empty = exception != 3'd0;
+
+    assign result_ready    = ~active;
+    assign ring_read       = issue & ~empty;
+    assign ring_read_slot  = token[15:12];
+    assign ring_read_index = beat;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            active       <= 1'b0;
+            stage1_valid <= 1'b0;
+            stage2_valid <= 1'b0;
+            stage3_valid <= 1'b0;
+            ring_free    <= 1'b0;
+        end else begin
+            if (result_valid && result_ready)
+                active <= 1'b1;
+            else if (issue && !more)
+                active <= 1'b0;
+            stage1_valid <= issue;
+            stage2_valid <= stage1_valid;
+            stage3_valid <= stage2_valid;
+            ring_free    <= issue & ~more;
+        end
+
+    always @(posedge clk) begin
+        if (result_valid && result_ready)
+            beat <= 5'd0;
+        else if (issue)
+            beat <= beat + 5'd1;
+
+        stage1_first     <= beat == 5'd0;
+        stage1_last      <= ~more;
+        stage1_empty     <= empty;
+        stage1_bank      <= token[11];
+        stage1_beat      <= beat;
+        stage2_first     <= stage1_first;
+        stage2_last      <= stage1_last;
+        stage2_empty     <= stage1_empty;
+        stage2_bank      <= stage1_bank;
+        stage2_beat      <= stage1_beat;
+        stage2_next_beat <= stage1_beat + 5'd1;
+        stage3_last      <= stage2_last;
+        stage3_bank      <= stage2_bank;
+        ring_free_slot   <= token[15:12];
+    end
+
+    // entries of the frame whose first beat is being read
+    reg [191:0] capture_end;
+    reg [95:0]  capture_enable;
+    reg [22:0]  capture_token;
+    reg [2:0]   capture_exception;
+    reg [63:0]  beat_data;
+
+    reg [95:0] enable_next;
+    always @*
+        for (s = 0; s < 24; s = s + 1)
+            for (j = 0; j < 4; j = j + 1)
+                enable_next[4*s + j] = entry_valid[s] && j[1:0] <= entry_width[2*s +: 2];
+
+    always @(posedge clk) begin
+        if (stage1_valid && stage1_first) begin
+            capture_token     <= token;
+            capture_exception <= exception;
+            capture_end       <= entry_end;
+            capture_enable    <= enable_next;
+        end
+        if (stage1_valid)
+            beat_data <= ring_data;
+    end
+
+    // Field byte j holds window byte end - j. All four bytes of an entry use
+    // the lane of its end byte as mux select, so no adder sits in the byte path.
+    reg [767:0] fields;
+    reg [767:0] byte_value;
+    reg [95:0]  byte_hit;
+    reg [7:0]   end_address;
+    reg [2:0]   lane;
+    always @*
+        for (s = 0; s < 24; s = s + 1) begin
+            end_address = capture_end[8*s +: 8];
+            for (j = 0; j < 4; j = j + 1) begin
+                lane = end_address[2:0] - j[2:0];
+                byte_value[32*s + 8*j +: 8] = beat_data[8*lane +: 8];
+                byte_hit[4*s + j] = capture_enable[4*s + j] && !stage2_empty
+                    && end_address[7:3] == (end_address[2:0] >= j[2:0] ? stage2_beat : stage2_next_beat);
+            end
+        end
+
+    genvar b;
+    generate
+        for (b = 0; b < 96; b = b + 1) begin : capture
+            always @(posedge clk)
+                if (stage2_valid && byte_hit[b])
+                    fields[8*b +: 8] <= byte_value[8*b +: 8];
+                else if (stage2_valid && stage2_first)
+                    fields[8*b +: 8] <= 8'd0;
+        end
+    endgenerate
+
+    // output register, loaded the cycle after the last capture
+    always @(posedge clk or posedge reset)
+        if (reset)
+            fv_valid <= 1'b0;
+        else if (stage3_valid && stage3_last)
+            fv_valid <= 1'b1;
+        else if (fv_ready)
+            fv_valid <= 1'b0;
+
+    always @(posedge clk)
+        if (stage3_valid && stage3_last) begin
+            fv_fields    <= fields;
+            fv_token     <= capture_token;
+            fv_exception <= capture_exception;
+        end
+
+    assign bank_busy[0] = (active & ~token[11]) | (stage1_valid & ~stage1_bank) | (stage2_valid & ~stage2_bank)
+                        | (stage3_valid & ~stage3_bank) | (fv_valid & ~fv_token[11]);
+    assign bank_busy[1] = (active & token[11]) | (stage1_valid & stage1_bank) | (stage2_valid & stage2_bank)
+                        | (stage3_valid & stage3_bank) | (fv_valid & fv_token[11]);
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,130 @@
+`default_nettype none
+
+module forwarder (
+    input  wire        clk,
+    input  wire        reset,
+
+    input  wire        head_valid,
+    // rule and exception code are for the counters and capture, not the copy
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [19:0] head_verdict,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire        head_pop,
+
+    input  wire        forward_valid,
+    input  wire [8:0]  forward_start,
+    input  wire [10:0] forward_length,
+    output wire        forward_read,
+    output wire [8:0]  forward_address,
+    input  wire        forward_grant,
+    output wire        forward_release,
+    input  wire [63:0] read_data,
+
+    input  wire [9:0]  tx_free_words,
+    input  wire        tx_ready,
+    output reg         tx_write,
+    output reg  [63:0] tx_data,
+    output reg         tx_end,
+    output reg  [10:0] tx_length,
+
+    output reg         count_forwarded,
+    output reg         count_dropped,
+    output reg         count_exception
+);
+
+    localparam IDLE   = 2'd0;
+    localparam COPY   = 2'd1;
+    localparam DRAIN  = 2'd2;
+    localparam FINISH = 2'd3;
+
+    reg [1:0]  state;
+    reg [8:0]  address;
+    reg [7:0]  remaining;
+    reg        forwarding;
+    reg [1:0]  settle;
+
+    // verdict fields
+    wire [1:0] kind    = head_verdict[19:18];
+    wire       forward = head_verdict[14] && kind != 2'd3;
+    wire [7:0] words   = forward_length[10:3] + {7'd0, forward_length[2:0] != 3'd0};
+
+    // tx_free_words may lag a write by up to two cycles, so a new frame waits that long
+    wire fits = tx_ready && settle == 2'd0 && tx_free_words >= {2'd0, words};
+    wire begin_frame = state == IDLE && head_valid && forward_valid;
+
+    // granted reads return two cycles later
+    reg read_valid_1, read_valid_2;
+    reg read_last_1, read_last_2;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            state        <= IDLE;
+            settle       <= 2'd0;
+            read_valid_1 <= 1'b0;
+            read_valid_2 <= 1'b0;
+            tx_write     <= 1'b0;
+            tx_end       <= 1'b0;
+        end else begin
+            if (settle != 2'd0)
+                settle <= settle - 2'd1;
+
+            case (state)
+                IDLE:
+                    if (begin_frame && !forward)
+                        state <= FINISH;
+                    else if (begin_frame && fits)
+                        state <= COPY;
+                COPY:
+                    if (forward_grant && remaining == 8'd1)
+                        state <= DRAIN;
+                DRAIN:
+                    if (read_valid_2 && read_last_2)
+                        state <= FINISH;
+                default: begin
+                    state  <= IDLE;
+                    settle <= 2'd2;
+                end
+            endcase
+
+            read_valid_1 <= state == COPY && forward_grant;
+            read_valid_2 <= read_valid_1;
+            tx_write     <= read_valid_2;
+            tx_end       <= read_valid_2 & read_last_2;
+        end
+
+    always @(posedge clk) begin
+        if (state == IDLE) begin
+            address    <= forward_start;
+            remaining  <= words;
+            forwarding <= forward;
+            tx_length  <= forward_length;
+        end else if (state == COPY && forward_grant) begin
+            address   <= address + 9'd1;
+            remaining <= remaining - 8'd1;
+        end
+
+        read_last_1 <= remaining == 8'd1;
+        read_last_2 <= read_last_1;
+        tx_data     <= read_data;
+    end
+
+    assign forward_read    = state == COPY;
+    assign forward_address = address;
+    assign forward_release = state == FINISH;
+    assign head_pop        = state == FINISH;
+
+    // counter pulses
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            count_forwarded <= 1'b0;
+            count_dropped   <= 1'b0;
+            count_exception <= 1'b0;
+        end else begin
+            count_forwarded <= state == FINISH && forwarding;
+            count_dropped   <= state == FINISH && !forwarding;
+            count_exception <= state == FINISH && kind == 2'd2;
+        end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,71 @@
+`default_nettype none
+
+module window_ring (
+    input  wire        clk,
+    input  wire        reset,
+
+    output wire        slot_available,
+    output reg  [3:0]  slot_next,
+    input  wire        allocate,
+    input  wire        free,
+    input  wire [3:0]  free_slot,
+
+    input  wire        write_enable,
+    input  wire [3:0]  write_slot,
+    input  wire [4:0]  write_index,
+    input  wire [63:0] write_data,
+
+    input  wire        read_enable,
+    input  wire [3:0]  read_slot,
+    input  wire [4:0]  read_index,
+
+    input  wire        capture_read,
+    input  wire [3:0]  capture_slot,
+    input  wire [4:0]  capture_index,
+    output wire        capture_grant,
+
+    output wire [63:0] read_data
+);
+
+    // free list
+    reg [15:0] slot_free;
+
+    assign slot_available = |slot_free;
+
+    integer i;
+    always @* begin
+        slot_next = 4'd0;
+        for (i = 15; i >= 0; i = i - 1)
+            if (slot_free[i])
+                slot_next = i[3:0];
+    end
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            slot_free <= 16'hffff;
+        else
+            slot_free <= (slot_free & ~({15'd0, allocate} << slot_next))
+                       | ({15'd0, free} << free_slot);
+
+    // the extractor reads first, the capture reader takes the idle cycles
+    assign capture_grant = capture_read & ~read_enable;
+
+    wire [8:0] address = read_enable ? {read_slot, read_index} : {capture_slot, capture_index};
+
+    ram_sdp #(
+        .WIDTH(64),
+        .DEPTH(512),
+        .ADDR_BITS(9)
+    ) u_ram (
+        .clk(clk),
+        .write_enable(write_enable),
+        .write_address({write_slot, write_index}),
+        .write_data(write_data),
+        .read_enable(read_enable | capture_read),
+        .read_address(address),
+        .read_data(read_data)
+    );
+
+endmodule
+
+`default_nettype wire

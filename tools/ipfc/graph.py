@@ -5,7 +5,6 @@ MAX_TRANSITIONS = 8
 MAX_DESCRIPTORS = 4
 SLOTS = 24
 WINDOW = 256
-MAX_DEPTH = 24
 
 
 class Node:
@@ -31,9 +30,6 @@ class Node:
         self.default_next = 0
         self.transitions = []
         self.descriptors = []
-
-    def fixed_length(self):
-        return self.len_base if self.len_mask == 0 else None
 
     def smallest_length(self):
         if self.len_mask == 0:

@@ -73,7 +73,7 @@ def report(graph, rules, placement):
         out.write("deepest path %d transitions, %d bytes: %s\n"
                   % (depth, size, " ".join(graph.nodes[n].name for n in path)))
         if depth > 24:
-            out.write("paths deeper than 24 transitions end with LIMIT\n")
+            out.write("walks deeper than 24 transitions end with LIMIT\n")
     used = sum(rule is not None for rule in placement.entries)
     second = sum(choice == 2 for choice in placement.choice.values())
     out.write("rules %d, entries used %d of %d (%.1f%%), %d in their second bucket\n"

@@ -125,8 +125,8 @@ breadth-first search over the other bucket of each occupant, in entry order,
 finds the shortest chain of moves that ends in a free entry, and the chain is
 applied. The search visits at most the 1,024 buckets of the table. A rule that
 it cannot place refuses the whole set. Two choices with buckets of two fill
-the table to about 90 percent, so about 1,800 rules fit and a set of 2,048
-never does.
+the table to about 90 percent, so about 1,800 rules fit. The 2,048-rule test
+set fails at its 1,833rd rule.
 
 Output
 ------

@@ -33,11 +33,22 @@ Kernel::Kernel(VerilatedContext *context, Vtb_top *top) : context_(context), top
     top_->eval();
 }
 
+bool Kernel::set_precision(int exponent)
+{
+    if (exponent > -12 || exponent < -18)
+        return false;
+    scale_ = 1;
+    for (int e = exponent; e < -12; e++)
+        scale_ *= 10;
+    return true;
+}
+
 void Kernel::at(uint64_t time, std::function<void()> action)
 {
-    if (time < now_)
-        time = now_;
-    events_.push(Event{time, order_++, std::move(action)});
+    uint64_t tick = time * scale_;
+    if (tick < now_)
+        tick = now_;
+    events_.push(Event{tick, order_++, std::move(action)});
 }
 
 bool Kernel::step()
@@ -63,7 +74,7 @@ bool Kernel::step()
     for (auto &observer : observers_)
         observer();
     if (context_->gotFinish()) {
-        checks.fail("design called $finish at " + format_time(now_));
+        checks.fail("design called $finish at " + format_time(now()));
         broken_ = true;
         return false;
     }
@@ -73,7 +84,7 @@ bool Kernel::step()
 bool Kernel::run_until(uint64_t time)
 {
     at(time, [] {});
-    while (now_ < time)
+    while (now() < time)
         if (!step())
             return false;
     return true;
@@ -81,10 +92,10 @@ bool Kernel::run_until(uint64_t time)
 
 bool Kernel::run_while(const std::function<bool()> &condition, uint64_t timeout, const std::string &what)
 {
-    uint64_t limit = now_ + timeout;
+    uint64_t limit = now() + timeout;
     at(limit, [] {});
     while (condition()) {
-        if (now_ >= limit) {
+        if (now() >= limit) {
             checks.fail("timed out after " + format_time(timeout) + " waiting for " + what);
             return false;
         }

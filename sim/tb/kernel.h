@@ -38,15 +38,17 @@ private:
 extern Checks checks;
 std::string format_time(uint64_t ps);
 
-// merges the harness's own events with the model's timed events, in ps
+// merges the harness's own events with the model's timed events; the harness counts in ps and
+// the model in its own precision, which can be finer
 class Kernel {
 public:
     Kernel(VerilatedContext *context, Vtb_top *top);
-    uint64_t now() const { return now_; }
+    bool set_precision(int exponent);
+    uint64_t now() const { return now_ / scale_; }
     Vtb_top *top() { return top_; }
 
     void at(uint64_t time, std::function<void()> action);
-    void after(uint64_t delay, std::function<void()> action) { at(now_ + delay, std::move(action)); }
+    void after(uint64_t delay, std::function<void()> action) { at(now() + delay, std::move(action)); }
     void observe(std::function<void()> observer) { observers_.push_back(std::move(observer)); }
 
     bool step();
@@ -68,6 +70,7 @@ private:
     VerilatedContext *context_;
     Vtb_top *top_;
     uint64_t now_ = 0;
+    uint64_t scale_ = 1;
     uint64_t order_ = 0;
     bool broken_ = false;
     std::priority_queue<Event> events_;

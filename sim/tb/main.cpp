@@ -51,8 +51,9 @@ int main(int argc, char **argv)
 
     tb::Bench instance(&context, options);
     bench = &instance;
-    if (context.timeprecision() != -12) {
-        std::printf("FAIL time precision is 1e%d s, the harness counts in ps\n0 passed, 1 failed\n", context.timeprecision());
+    if (!instance.kernel.set_precision(context.timeprecision())) {
+        std::printf("FAIL time precision is 1e%d s, the harness needs 1 ps or finer\n0 passed, 1 failed\n",
+                    context.timeprecision());
         return 1;
     }
     int result = tb::run_scenario(instance);

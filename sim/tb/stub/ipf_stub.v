@@ -1,4 +1,4 @@
-`timescale 1ps/1ps
+`timescale 1ps/1fs
 `default_nettype none
 
 // stand-in with the pins of ipf_top: stores every good frame and sends it on the partner port

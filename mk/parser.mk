@@ -11,13 +11,18 @@ RELEASE_TARGETS += ooc-parser
 lint-parser:
 	timeout 120 verilator --lint-only -Wall --top-module parser_lane $(PARSER_RTL)
 
-$(PARSER_BUILD)/unit/Vparser_lane: $(PARSER_RTL) sim/unit/parser/tb_parser_lane.cpp
-	mkdir -p $(PARSER_BUILD)/unit
-	timeout 600 verilator --cc --exe --build -j 2 -O3 -CFLAGS "-O1 -std=c++17" \
-		--top-module parser_lane -Mdir $(PARSER_BUILD)/unit $^ > $(PARSER_BUILD)/unit/build.log
+PARSER_FRAME_SETS := $(wildcard tests/cases/frames/*.frames)
+PARSER_MODEL := $(BUILD)/refmodel/libipfmodel.a
 
-unit-parser: $(PARSER_BUILD)/unit/Vparser_lane
-	timeout 120 $< +seed=1
+$(PARSER_BUILD)/unit/Vparser_lane: $(PARSER_RTL) sim/unit/parser/tb_parser_lane.cpp $(PARSER_MODEL)
+	mkdir -p $(PARSER_BUILD)/unit
+	timeout 600 verilator --cc --exe --build -j 2 -O3 -CFLAGS "-O1 -std=c++17 -I$(CURDIR)/model/include" \
+		--top-module parser_lane -Mdir $(PARSER_BUILD)/unit $(PARSER_RTL) \
+		$(CURDIR)/sim/unit/parser/tb_parser_lane.cpp $(CURDIR)/$(PARSER_MODEL) \
+		> $(PARSER_BUILD)/unit/build.log
+
+unit-parser: $(PARSER_BUILD)/unit/Vparser_lane image
+	timeout 120 $< +seed=1 +images=$(IMAGE_DIR) $(addprefix +frames=,$(PARSER_FRAME_SETS))
 
 # out-of-context timing, seeds two at a time
 ooc-parser:

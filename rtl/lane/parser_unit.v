@@ -167,7 +167,7 @@ module parser_unit (
     reg  [6:0]   fetch_address;
     wire [322:0] node_data;
     reg  [322:0] record;
-    reg  [14:0]  offset_table [0:127];
+    (* ram_style = "distributed" *) reg [14:0] offset_table [0:127];
 
     ram_sdp #(.WIDTH(323), .DEPTH(128), .ADDR_BITS(7)) u_nodes (
         .clk(core_clk),

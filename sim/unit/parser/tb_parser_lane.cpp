@@ -1,11 +1,14 @@
 #include "Vparser_lane.h"
 #include "verilated.h"
 
+#include "ipf_model.h"
+
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
 #include <deque>
+#include <fstream>
 #include <map>
 #include <random>
 #include <string>
@@ -212,7 +215,42 @@ struct Frame {
     int bank = 0;
     std::vector<uint8_t> bytes;
     Walk expected;
+    bool has_fields = false;
+    uint32_t fields[24] = {};
 };
+
+Graph graph_from_image(const ipf::Image &image) {
+    Graph graph(64);
+    for (int index = 0; index < 64; index++) {
+        const uint32_t *w = &image.words[16 * index];
+        Node &n = graph[index];
+        n.key_mask = w[0] & 0xffff;
+        n.key_word = (w[0] >> 16) & 0x7f;
+        n.default_next = (w[0] >> 24) & 0x3f;
+        n.terminal = w[0] >> 31;
+        n.len_off = w[1] & 0xff;
+        n.len_mask = (w[1] >> 8) & 0xff;
+        n.len_shift = (w[1] >> 16) & 7;
+        n.len_scale = (w[1] >> 20) & 3;
+        n.len_base = w[1] >> 24;
+        n.min_len = w[2] & 0xff;
+        n.span = (w[2] >> 8) & 0xff;
+        for (int j = 0; j < 4; j++) {
+            uint32_t d = w[4 + j];
+            n.desc[j].offset = d & 0xff;
+            n.desc[j].slot = (d >> 16) & 0x1f;
+            n.desc[j].width_m1 = (d >> 24) & 3;
+            n.desc[j].valid = d >> 31;
+        }
+        for (int i = 0; i < 8; i++) {
+            uint32_t t = w[8 + i];
+            n.trans[i].key = t & 0xffff;
+            n.trans[i].next = (t >> 16) & 0x3f;
+            n.trans[i].valid = t >> 31;
+        }
+    }
+    return graph;
+}
 
 struct Settings {
     const char *name;
@@ -227,6 +265,33 @@ struct Settings {
     int rewrite_bank;          // bank written from shadow during the run, or -1
     int first_half_bank;       // bank of the first half of the frames, or -1
 };
+
+bool read_frame_set(const std::string &path, std::vector<Frame> *frames, std::string *error) {
+    std::ifstream input(path);
+    if (!input) {
+        *error = "cannot open";
+        return false;
+    }
+    std::string line;
+    while (std::getline(input, line)) {
+        line = line.substr(0, line.find('#'));
+        size_t space = line.find(' ');
+        if (line.find_first_not_of(" \t\r") == std::string::npos)
+            continue;
+        if (space == std::string::npos || space + 1 >= line.size()) {
+            *error = "bad line " + line;
+            return false;
+        }
+        std::string hex = line.substr(space + 1);
+        while (!hex.empty() && (hex.back() == '\r' || hex.back() == ' '))
+            hex.pop_back();
+        Frame frame;
+        for (size_t i = 0; i + 1 < hex.size(); i += 2)
+            frame.bytes.push_back(uint8_t(strtoul(hex.substr(i, 2).c_str(), nullptr, 16)));
+        frames->push_back(frame);
+    }
+    return true;
+}
 
 class Bench {
 public:
@@ -295,7 +360,7 @@ public:
             if (free) {
                 int slot;
                 do
-                    slot = pick(0, 5);
+                    slot = pick(0, 8);
                 while (!((free >> slot) & 1));
                 current = pending.front();
                 pending.pop_front();
@@ -330,14 +395,14 @@ public:
 
     void check_outputs() {
         int expected_free = 0, expected_busy = 0;
-        for (int slot = 0; slot < 6; slot++) {
+        for (int slot = 0; slot < 9; slot++) {
             if (!occupied[slot])
                 expected_free |= 1 << slot;
             else
                 expected_busy |= 1 << in_slot[slot].bank;
         }
         if (int(top->slot_free) != expected_free)
-            fail("slot_free %02x, expected %02x", top->slot_free, expected_free);
+            fail("slot_free %03x, expected %03x", top->slot_free, expected_free);
         if (int(top->bank_busy) != expected_busy)
             fail("bank_busy %x, expected %x", top->bank_busy, expected_busy);
     }
@@ -346,7 +411,7 @@ public:
         int token = top->result_token;
         int id = token >> 12;
         int slot = -1;
-        for (int s = 0; s < 6; s++)
+        for (int s = 0; s < 9; s++)
             if (occupied[s] && in_slot[s].id == id)
                 slot = s;
         if (slot < 0) {
@@ -369,6 +434,23 @@ public:
                 }
                 if (got != f.expected.directory[e]) {
                     fail("frame %d: directory entry %d %03x, expected %03x", f.id, e, got, f.expected.directory[e]);
+                    break;
+                }
+            }
+        }
+        if (f.has_fields && f.expected.exception == NONE) {
+            for (int slot = 0; slot < 24; slot++) {
+                uint32_t entry = 0;
+                for (int b = 0; b < 11; b++) {
+                    int bit = 11 * slot + b;
+                    entry |= ((top->result_directory[bit / 32] >> (bit % 32)) & 1u) << b;
+                }
+                uint32_t field = 0;
+                if (entry >> 10)
+                    for (int k = 0; k <= int(entry & 3); k++)
+                        field = field << 8 | f.bytes[((entry >> 2) & 255) + k];
+                if (field != f.fields[slot]) {
+                    fail("frame %d: field %d %08x, model %08x", f.id, slot, field, f.fields[slot]);
                     break;
                 }
             }
@@ -401,10 +483,12 @@ public:
             shadow = *replacement;
             shadow_node = 0;
         }
-        queue_frames(s);
+        if (s.frames)
+            queue_frames(s);
         long start_cycle = cycle;
         long first_cycle = -1;
         long start_transitions = transitions;
+        long start_completed = completed;
         while (!pending.empty() || gathering || any_occupied()) {
             if (cycle - start_cycle > limit_cycles) {
                 fail("%s: time-out with %zu frames pending", s.name, pending.size());
@@ -432,7 +516,7 @@ public:
             return false;
         }
         long cycles = cycle - first_cycle;
-        printf("%-22s %5d frames  %7ld cycles  %6ld transitions  %.2f per cycle\n", s.name, s.frames, cycles,
+        printf("%-22s %5ld frames  %7ld cycles  %6ld transitions  %.2f per cycle\n", s.name, completed - start_completed, cycles,
                transitions - start_transitions, double(transitions - start_transitions) / cycles);
         return errors == 0;
     }
@@ -470,8 +554,8 @@ public:
     int shadow_node = 64;
     std::deque<Frame> pending;
     Frame current;
-    Frame in_slot[6];
-    bool occupied[6] = {};
+    Frame in_slot[9];
+    bool occupied[9] = {};
     bool gathering = false;
     int gather_slot = 0, gather_beat = 0, gather_beats = 0;
     int next_id = 1;
@@ -487,9 +571,20 @@ public:
 int main(int argc, char **argv) {
     Verilated::commandArgs(argc, argv);
     uint32_t seed = 1;
-    for (int i = 1; i < argc; i++)
+    std::string image_folder;
+    std::vector<std::string> frame_sets;
+    for (int i = 1; i < argc; i++) {
         if (!strncmp(argv[i], "+seed=", 6))
             seed = strtoul(argv[i] + 6, nullptr, 0);
+        else if (!strncmp(argv[i], "+images=", 8))
+            image_folder = argv[i] + 8;
+        else if (!strncmp(argv[i], "+frames=", 8))
+            frame_sets.push_back(argv[i] + 8);
+        else {
+            printf("unknown argument %s\n", argv[i]);
+            return 1;
+        }
+    }
 
     Bench bench(seed);
     std::mt19937 graph_rng(seed * 7919u + 1);
@@ -521,6 +616,88 @@ int main(int argc, char **argv) {
     ok &= bench.run(swap01, 2000000);
     ok &= bench.run(shadow0, 2000000, &third);
     ok &= bench.run(both, 2000000);
+
+    // the project's model on its own graphs and frame sets, two images at a time
+    if (image_folder.empty() || frame_sets.empty()) {
+        printf("no model images or frame sets given\n");
+        ok = false;
+    }
+    ipf::Image reference;
+    std::string error;
+    if (!image_folder.empty() && !reference.load(image_folder + "/reference.img", &error)) {
+        printf("%s\n", error.c_str());
+        ok = false;
+    }
+    int model_frames = 0, skipped = 0;
+    std::vector<Frame> deep_frames;
+    for (const std::string &path : frame_sets)
+        if (path.size() >= 11 && path.compare(path.size() - 11, 11, "deep.frames") == 0 &&
+            !read_frame_set(path, &deep_frames, &error)) {
+            printf("%s: %s\n", path.c_str(), error.c_str());
+            ok = false;
+        }
+    if (deep_frames.empty()) {
+        printf("no deep reference frames given\n");
+        ok = false;
+    }
+    for (const std::string &path : frame_sets) {
+        if (!ok)
+            break;
+        std::ifstream text(path);
+        std::string line, image_name;
+        while (std::getline(text, line))
+            if (line.rfind("# image: ", 0) == 0)
+                image_name = line.substr(9);
+        ipf::Image image;
+        std::vector<Frame> set_frames;
+        if (image_name.empty() || !image.load(image_folder + "/" + image_name + ".img", &error) ||
+            !read_frame_set(path, &set_frames, &error)) {
+            printf("%s: %s\n", path.c_str(), image_name.empty() ? "no image line" : error.c_str());
+            ok = false;
+            break;
+        }
+        // this set on bank 1, interleaved with the deep reference frames on bank 0
+        bench.load(0, graph_from_image(reference));
+        bench.load(1, graph_from_image(image));
+        const ipf::Image *images[2] = {&reference, &image};
+        std::vector<Frame> mixed_frames;
+        for (int repeat = 0; repeat < 4; repeat++)
+            for (const Frame &frame : set_frames) {
+                mixed_frames.push_back(frame);
+                mixed_frames.back().bank = 1;
+                if (bench.pick(0, 1) == 0 && !deep_frames.empty()) {
+                    mixed_frames.push_back(deep_frames[bench.pick(0, int(deep_frames.size()) - 1)]);
+                    mixed_frames.back().bank = 0;
+                }
+            }
+        for (Frame &frame : mixed_frames) {
+            std::string reason;
+            if (!ipf::frame_accepted(frame.bytes.data(), frame.bytes.size(), &reason)) {
+                skipped++;
+                continue;
+            }
+            ipf::Result result = ipf::evaluate(*images[frame.bank], 0, frame.bytes.data(), frame.bytes.size());
+            Walk own = walk(bench.graphs[frame.bank], frame.bytes);
+            frame.expected = own;
+            frame.expected.exception = result.exception;
+            frame.has_fields = true;
+            memcpy(frame.fields, result.fields, sizeof frame.fields);
+            if (own.exception != result.exception)
+                bench.fail("%s: own walk gives %s, model %s", path.c_str(), exception_name[own.exception],
+                           exception_name[result.exception]);
+            frame.id = bench.next_id++ & 0x7ff;
+            bench.pending.push_back(frame);
+            model_frames++;
+        }
+        std::string name = "model " + path.substr(path.rfind('/') + 1);
+        Settings full = {name.c_str(), 0, 0, 100, 0, 0, 0, 0, false, -1, -1};
+        ok &= bench.run(full, 2000000);
+    }
+    printf("%d frames checked against the model, %d discarded as the MAC would\n", model_frames, skipped);
+    if (ok && model_frames == 0) {
+        printf("no model frames ran\n");
+        ok = false;
+    }
 
     printf("exceptions:");
     for (int e = 0; e < 5; e++) {

@@ -102,9 +102,9 @@ Classification
 --------------
 
 A frame with an exception takes the action set for that exception and no
-lookup is made. Every other frame is looked up under the profiles 0 to 3 in
-order, skipping those that are not enabled, and the first hit wins. When no
-enabled profile hits, the frame takes the default action of its ingress port.
+lookup is made. Every other frame is looked up under every enabled profile,
+and the hit of the lowest-numbered profile wins. When no enabled profile hits,
+the frame takes the default action of its ingress port.
 
 A profile selects four key slots. Key slot ``k`` is enabled or not, names a
 field-vector slot ``sel[k]`` and carries a 32-bit mask ``mask[k]``. A profile
@@ -138,9 +138,10 @@ entries. An entry hits when, after SECDED decoding, it is valid, its profile
 equals the profile being tried, its tag equals ``tag``, and it has no
 uncorrectable error. When more than one entry hits, the order of preference is
 entry ``2*h1``, ``2*h1 + 1``, ``1024 + 2*h2``, ``1024 + 2*h2 + 1``. The compiler
-refuses an image in which one bucket holds two valid entries of the same
-profile and tag, and it places every rule in one of its two buckets, so the
-order of preference matters only for keys that are not a rule's key.
+refuses a rule set in which two rules of the same profile and tag share either
+of their candidate buckets, and it places every rule in one of its two
+buckets, so the order of preference matters only for keys that are not a
+rule's key.
 
 Classifier entry, 64 data bits:
 
@@ -188,7 +189,10 @@ non-zero         0        double error, the entry does not hit
 ===============  =======  ===============================================
 
 A corrected entry is used and counted. A double error is counted, raises the
-``ecc_double`` status bit, and the entry counts as a miss.
+``ecc_double`` status bit, and the entry counts as a miss. The counters count
+every corrected and every uncorrectable entry among the four entries read by
+each lookup, for every enabled profile of every frame without an exception,
+also after a hit.
 
 Verdict
 -------

@@ -97,16 +97,17 @@ void classify(const Image &image, int port, Result *result) {
             for (int b = 0; b < 4; b++) key[1 + 4 * k + b] = static_cast<uint8_t>(value >> (24 - 8 * b));
         }
 
+        // every enabled profile is looked up, so errors count after a hit too
         Lookup found = lookup(image, profile, key);
         result->ecc_corrected += found.ecc_corrected;
         result->ecc_double += found.ecc_double;
-        if (found.hit) {
+        if (found.hit && result->kind != HIT) {
             result->kind = HIT;
             result->action = found.action;
             result->rule = found.rule;
-            return;
         }
     }
+    if (result->kind == HIT) return;
     result->kind = MISS;
     result->action = static_cast<int>(image.words[kPortBase + (port & 7)] & 0xF);
     result->rule = 0;

@@ -28,7 +28,7 @@ FCS away from it, as the MAC discards them, and ``frame_accepted`` makes that
 test. Besides the members that the chapter lists, ``Result`` counts the
 classifier entries that were corrected (``ecc_corrected``) and those with a
 double error (``ecc_double``). All four entries read for a profile are decoded
-and counted, for every profile tried up to and including the one that hits.
+and counted, for every enabled profile, also after a hit.
 An exception frame makes no lookup and counts nothing. An ``Image`` that
 was never loaded gives ``kind`` 3 and action 0 without parsing, as the
 hardware does before the first commit. A window byte past

@@ -84,36 +84,51 @@ module classifier (
     reg [2:0]   hold_exception;
     reg [767:0] hold_fields;
     reg [3:0]   hold_pending;
+    reg         hold_last;
     reg         hold_first;
+    reg [2:0]   continue_address;
+    reg [3:0]   first_profile;
     reg         select_lookup;
     reg [1:0]   select_profile;
     reg [224:0] select_record;
 
-    wire hold_last = hold_pending == 4'd0;
+    function [1:0] lowest;
+        input [2:0] set;
+        lowest = set[0] ? 2'd0 : set[1] ? 2'd1 : set[2] ? 2'd2 : 2'd3;
+    endfunction
+
+    // the record address is kept two LUTs deep behind accept, so the first
+    // profile of each bank and the next address of the held frame are registered
+    always @(posedge clk)
+        first_profile <= {lowest(profile_enabled[6:4]), lowest(profile_enabled[2:0])};
+
     assign fv_ready = ~reset & (~hold_valid | hold_last);
     wire accept = fv_valid & fv_ready;
 
     wire [3:0] incoming_enabled =
         fv_exception != 3'd0 ? 4'd0 :
         fv_token[BANK] ? profile_enabled[7:4] : profile_enabled[3:0];
+    wire [1:0] incoming_first = fv_token[BANK] ? first_profile[3:2] : first_profile[1:0];
+    wire [2:0] record_address = accept ? {fv_token[BANK], incoming_first} : continue_address;
 
     wire [3:0] profile_set = accept ? incoming_enabled : hold_pending;
-    wire profile_bank = accept ? fv_token[BANK] : hold_token[BANK];
-    wire [1:0] next_profile =
-        profile_set[0] ? 2'd0 : profile_set[1] ? 2'd1 : profile_set[2] ? 2'd2 : 2'd3;
-    wire [224:0] next_record = profile_table[{profile_bank, next_profile}];
+    wire [3:0] remaining = profile_set & (profile_set - 4'd1);
+    wire       profile_bank = accept ? fv_token[BANK] : hold_token[BANK];
 
     always @(posedge clk or posedge reset)
         if (reset) begin
             hold_valid <= 1'b0;
             hold_pending <= 4'd0;
+            hold_last <= 1'b1;
         end else begin
             if (accept)
                 hold_valid <= 1'b1;
             else if (hold_last)
                 hold_valid <= 1'b0;
-            if (accept | ~hold_last)
-                hold_pending <= profile_set & (profile_set - 4'd1);
+            if (accept | ~hold_last) begin
+                hold_pending <= remaining;
+                hold_last <= remaining == 4'd0;
+            end
         end
 
     always @(posedge clk) begin
@@ -125,8 +140,9 @@ module classifier (
         end
         hold_first <= accept;
         if (accept | ~hold_last) begin
-            select_profile <= next_profile;
-            select_record <= next_record;
+            continue_address <= {profile_bank, lowest(remaining[2:0])};
+            select_profile <= record_address[1:0];
+            select_record <= profile_table[record_address];
         end
     end
 

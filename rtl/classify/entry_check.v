@@ -43,8 +43,8 @@ module entry_check (
     // syndrome stage
     reg [6:0]  syndrome;
     reg        parity_error;
-    reg [48:0] mismatch;
-    reg [14:0] payload;
+    reg [63:0] data;
+    reg [48:0] expected;
 
     wire [6:0] recomputed;
 
@@ -59,8 +59,8 @@ module entry_check (
     always @(posedge clk) begin
         syndrome <= recomputed ^ entry[70:64];
         parity_error <= ^entry;
-        mismatch <= entry[63:15] ^ {1'b1, expected_profile, expected_tag};
-        payload <= entry[14:0];
+        data <= entry[63:0];
+        expected <= {1'b1, expected_profile, expected_tag};
     end
 
     // correct and compare
@@ -87,9 +87,9 @@ module entry_check (
     wire double = parity_error ? beyond : |syndrome;
 
     always @(posedge clk) begin
-        hit <= ~double & ~|(mismatch ^ flip[63:15]);
-        rule <= payload[14:4] ^ flip[14:4];
-        action <= payload[3:0] ^ flip[3:0];
+        hit <= ~double & ~|(data[63:15] ^ flip[63:15] ^ expected);
+        rule <= data[14:4] ^ flip[14:4];
+        action <= data[3:0] ^ flip[3:0];
         corrected <= single;
         uncorrectable <= double;
     end

@@ -67,9 +67,10 @@ bool Bench::setup()
         checks.fail("frame set: " + error);
         return false;
     }
+    std::string wanted = "," + (options.sets.empty() ? image_stem(image.name) + "," + image_stem(second_image.name)
+                                                     : options.sets) + ",";
     for (const auto &record : all_frames)
-        if (stub() || record.image.empty() || record.image == image_stem(image.name)
-            || record.image == image_stem(second_image.name))
+        if (stub() || record.image.empty() || wanted.find("," + record.image + ",") != std::string::npos)
             pool.push_back(record);
     if (!checks.expect(!pool.empty(), "no frame set is written for " + image.name))
         return false;
@@ -271,6 +272,15 @@ void Bench::check_sticky_clear()
     char text[64];
     std::snprintf(text, sizeof text, "STATUS 0x%03x has an error bit set", status);
     checks.expect(!(status & (kWriteRefused | kCommitRefused | kRequestFailed | kEccDouble)), text);
+}
+
+std::vector<int> Bench::port_frames(int port, const std::string &tag) const
+{
+    std::vector<int> found;
+    for (size_t index = 0; index < all_frames.size(); index++)
+        if (all_frames[index].port == port && all_frames[index].image == tag)
+            found.push_back(int(index));
+    return found;
 }
 
 const Bytes &Bench::pool_frame(int port)

@@ -16,6 +16,7 @@ struct Options {
     std::string frames_dir;
     std::string image_path;
     std::string second_image_path;
+    std::string sets;
     uint32_t seed = 1;
     bool full_load = false;
     double sck_mhz = 50;
@@ -27,6 +28,8 @@ enum Register : uint32_t {
     kId = 0x000,
     kVersion = 0x004,
     kStatus = 0x008,
+    kEccCorrectedCount = 0x024,
+    kEccDoubleCount = 0x028,
     kStatusClear = 0x00C,
     kCommit = 0x010,
     kPortBase = 0x100,
@@ -61,6 +64,7 @@ public:
     TableImage image;
     TableImage second_image;
     std::vector<FrameRecord> all_frames;
+    std::vector<int> port_frames(int port, const std::string &tag) const;
     uint32_t clock_losses[8] = {};
 
     bool stub() const { return !oracle->available(); }

@@ -43,6 +43,7 @@ int main(int argc, char **argv)
     options.frames_dir = plusarg(context, "frames", "");
     options.image_path = plusarg(context, "image", "");
     options.second_image_path = plusarg(context, "image2", "");
+    options.sets = plusarg(context, "sets", "");
     options.seed = uint32_t(std::strtoul(plusarg(context, "seed", "1").c_str(), nullptr, 0));
     options.full_load = plusarg(context, "load", "sparse") == "full";
     options.sck_mhz = std::strtod(plusarg(context, "sck_mhz", "50").c_str(), nullptr);

@@ -15,6 +15,8 @@ struct Expected {
     int action = 0;
     int rule = 0;
     int path_length = 0;
+    int ecc_corrected = 0;
+    int ecc_double = 0;
 };
 
 // the bit-exact model behind a small interface, so that the stand-in build needs no model library

@@ -26,6 +26,8 @@ public:
         result->action = model.action;
         result->rule = model.rule;
         result->path_length = int(model.path.size());
+        result->ecc_corrected = model.ecc_corrected;
+        result->ecc_double = model.ecc_double;
         return true;
     }
 

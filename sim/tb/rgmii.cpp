@@ -236,11 +236,17 @@ void TxMonitor::finish_frame(uint64_t end_time)
     while (preamble < raw_.size() && raw_[preamble] == 0x55)
         preamble++;
     bool framing = preamble == 7 && raw_.size() > 8 && raw_[7] == 0xD5;
-    checks.expect(framing, where + " has a bad preamble or sfd");
-    checks.expect(!frame_error_, where + " has tx_er asserted");
     Bytes frame;
     if (raw_.size() > 8)
         frame.assign(raw_.begin() + 8, raw_.end());
+
+    // a frame cut by a reset ends with tx_er, which is expected only around a core reset
+    if (frame_error_ && scoreboard_.tolerating(start_time_)) {
+        checks.note(where + " was cut with tx_er during a reset");
+        return;
+    }
+    checks.expect(framing, where + " has a bad preamble or sfd");
+    checks.expect(!frame_error_, where + " has tx_er asserted");
     checks.expect(fcs_good(frame), where + " has a bad fcs (length " + std::to_string(frame.size()) + ")");
     // end_time is the rising edge of the last byte, the byte itself lasts one more cycle
     scoreboard_.egress(port_, frame, start_time_, end_time + 8000);

@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cstdio>
 
 #include "bench.h"
@@ -29,31 +30,30 @@ static bool settle(Bench &bench, uint64_t ingress_timeout)
     return !bench.kernel.broken();
 }
 
-// polls the losses counter, then port_status, and returns the time the port came back
+// waits for port_status to show the loss, then for the port to come back, then checks the loss count
 static bool rejoin(Bench &bench, int port, uint64_t restart, uint64_t *rejoined)
 {
     uint32_t base = kPortBase + 0x40 * port;
-    uint32_t losses = 0;
-    bool counted = bench.kernel.run_while([&] {
-        ReadResult result = bench.read(base + 0x18);
-        losses = result.ready() ? result.words[0] : 0;
-        return losses < bench.clock_losses[port] + 1;
-    }, 100 * kUs, "port " + std::to_string(port) + " to count its clock loss");
-    if (!counted)
-        return false;
-    bench.clock_losses[port]++;
-    uint32_t state = 0;
-    bool back = bench.kernel.run_while([&] {
+    std::string name = "port " + std::to_string(port);
+    auto state = [&] {
         ReadResult result = bench.read(base + 0x30);
-        state = result.ready() ? result.words[0] : 0;
-        return (state & 3) != 1;
-    }, restart + 1100 * kUs - std::min(bench.kernel.now(), restart + 1100 * kUs), "port " + std::to_string(port) + " to rejoin");
-    if (!back)
+        return result.ready() ? result.words[0] & 3 : 0xFFu;
+    };
+    if (!bench.kernel.run_while([&] { return state() == 1; }, 50 * kUs, name + " to report its clock lost"))
+        return false;
+    uint64_t deadline = restart + 1100 * kUs;
+    uint64_t now = bench.kernel.now();
+    if (!bench.kernel.run_while([&] { return state() != 1; }, deadline > now ? deadline - now : 0, name + " to rejoin"))
         return false;
     *rejoined = bench.kernel.now();
     uint64_t took = *rejoined > restart ? *rejoined - restart : 0;
-    std::printf("port %d rejoined %s after its clock returned\n", port, format_time(took).c_str());
-    return checks.expect(took <= 1000 * kUs, "port " + std::to_string(port) + " took " + format_time(took) + " to rejoin");
+    std::printf("%s rejoined %s after its clock returned\n", name.c_str(), format_time(took).c_str());
+    checks.expect(took <= 1000 * kUs, name + " took " + format_time(took) + " to rejoin");
+    bench.clock_losses[port]++;
+    ReadResult losses = bench.read(base + 0x18);
+    return checks.expect(losses.ready() && losses.words[0] == bench.clock_losses[port],
+                         name + " rx_clock_losses reads " + std::to_string(losses.ready() ? losses.words[0] : 0)
+                         + ", expected " + std::to_string(bench.clock_losses[port]));
 }
 
 static bool first_tables(Bench &bench)
@@ -355,6 +355,45 @@ static bool scenario_core_reset(Bench &bench)
     return true;
 }
 
+// each further image beside the first, with the frame set written for it, then the ecc counters
+static bool scenario_corners(Bench &bench)
+{
+    if (!bench.power_up(100, 0))
+        return false;
+    if (!checks.expect(!bench.stub(), "corners needs ipf_top"))
+        return false;
+    std::string folder = bench.image.name.substr(0, bench.image.name.find_last_of('/') + 1);
+    std::vector<std::string> tags;
+    for (const auto &record : bench.all_frames)
+        if (!record.image.empty() && std::find(tags.begin(), tags.end(), record.image) == tags.end()
+            && record.image != image_stem(bench.image.name) && record.image != image_stem(bench.second_image.name))
+            tags.push_back(record.image);
+    if (!checks.expect(!tags.empty(), "no frame set for a further image"))
+        return false;
+    for (const auto &tag : tags) {
+        TableImage table;
+        std::string error;
+        if (!checks.expect(load_image(folder + tag + ".img", &table, &error), "image for the " + tag + " frames: " + error))
+            continue;
+        if (!bench.load_shadow(table) || !bench.commit())
+            return false;
+        for (int port = 0; port < 8; port++)
+            for (int index : bench.port_frames(port, tag))
+                bench.phys[port]->send(bench.all_frames[size_t(index)].bytes, bench.uniform(8, 14));
+        if (!settle(bench, 2000 * kUs))
+            return false;
+    }
+    ReadResult corrected = bench.read(kEccCorrectedCount), doubled = bench.read(kEccDoubleCount);
+    if (checks.expect(corrected.ready() && doubled.ready(), "ECC counter read failed")) {
+        checks.expect(corrected.words[0] == bench.board.ecc_corrected(), "ECC_CORRECTED reads "
+                      + std::to_string(corrected.words[0]) + ", model " + std::to_string(bench.board.ecc_corrected()));
+        checks.expect(doubled.words[0] == bench.board.ecc_double(), "ECC_DOUBLE reads "
+                      + std::to_string(doubled.words[0]) + ", model " + std::to_string(bench.board.ecc_double()));
+    }
+    bench.check_port_counters();
+    return true;
+}
+
 static bool scenario_fullrate(Bench &bench)
 {
     if (!bench.power_up(100, 0))
@@ -404,6 +443,8 @@ int run_scenario(Bench &bench)
         scenario_swap_refuse(bench);
     else if (name == "core_reset")
         scenario_core_reset(bench);
+    else if (name == "corners")
+        scenario_corners(bench);
     else if (name == "fullrate")
         scenario_fullrate(bench);
     else

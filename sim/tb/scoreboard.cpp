@@ -108,6 +108,8 @@ void Scoreboard::gather(int lane, uint32_t token, uint64_t time)
         return;
     }
     frame.have_expected = true;
+    ecc_corrected_ += uint64_t(frame.expected.ecc_corrected);
+    ecc_double_ += uint64_t(frame.expected.ecc_double);
     resolve(frame);
 }
 

@@ -47,7 +47,10 @@ public:
     void set_tables_valid(bool valid) { tables_valid_ = valid; }
     void tolerate(uint64_t from, uint64_t to) { tolerate_from_ = from; tolerate_to_ = to; }
     void core_reset();
+    bool tolerating(uint64_t time) const { return time >= tolerate_from_ && time <= tolerate_to_; }
     uint64_t tolerated_losses() const { return tolerated_; }
+    uint64_t ecc_corrected() const { return ecc_corrected_; }
+    uint64_t ecc_double() const { return ecc_double_; }
     void load_bank(int bank, const TableImage &image);
     bool probes() const { return probes_; }
 
@@ -82,6 +85,7 @@ private:
 
     uint64_t tolerate_from_ = kNeverTime, tolerate_to_ = 0;
     uint64_t tolerated_ = 0;
+    uint64_t ecc_corrected_ = 0, ecc_double_ = 0;
     uint64_t worst_latency_ = 0;
     uint64_t lost_ = 0;
     uint64_t forwarded_total_ = 0;

@@ -208,19 +208,18 @@ primary network. The limit is 14 of the 16.
 Memory and logic
 ~~~~~~~~~~~~~~~~
 
-=================================  =====  ======  ====  ====================================
-Unit                               Count  LUTs    EBRs  EBR contents
-=================================  =====  ======  ====  ====================================
-RGMII MAC, verdict queue,          8      16,000  32    receive and transmit FIFO, 512 x 72
-forwarder
-Host QSPI and loader               1      1,500   0
-Header window gatherer             2      3,000   4     window ring, 16 windows of 256 bytes
-Parser lane and extractor          2      18,000  54    node table, 9 per transition unit
-Hash classifier                    2      7,000   32    2 x 2,048 x 72 per lane
-Per-rule statistics                1      1,500   8     2,048 x 72
-SDRAM controller                   1      2,700   4     capture FIFO, host read buffer
-Total                                     49,700  134   of 83,640 LUTs and 208 EBRs
-=================================  =====  ======  ====  ====================================
+===================================  =====  ======  ====  ====================================
+Unit                                 Count  LUTs    EBRs  EBR contents
+===================================  =====  ======  ====  ====================================
+RGMII MAC, verdict queue, forwarder  8      16,000  32    receive and transmit FIFO, 512 x 72
+Host QSPI and loader                 1      1,500   0
+Header window gatherer               2      3,000   4     window ring, 16 windows of 256 bytes
+Parser lane and extractor            2      18,000  54    node table, 9 per transition unit
+Hash classifier                      2      7,000   32    2 x 2,048 x 72 per lane
+Per-rule statistics                  1      1,500   8     2,048 x 72
+SDRAM controller                     1      2,700   4     capture FIFO, host read buffer
+Total                                       49,700  134   of 83,640 LUTs and 208 EBRs
+===================================  =====  ======  ====  ====================================
 
 The parser uses more EBRs than the 32 first estimated. Each transition unit
 reads one node record of 323 bits per cycle, and that record carries the eight
@@ -319,10 +318,12 @@ The following rules apply to a reset of one domain alone.
   last-seen flag and its acknowledge from the synchronized request, a request
   in flight is reported as failed and sets ``request_failed``, and the reset
   sets a flag on the qspi_sck side asynchronously so that the transaction
-  reports ``failed``. ``active_bank``, ``tables_valid``, the counters, ``TIME``,
-  the sticky bits, ``IRQ_ENABLE`` and ``SNAP_LENGTH`` are under power-on reset
-  only, so the filter resumes on the committed tables. A partly assembled table
-  record is discarded.
+  reports ``failed``. ``active_bank``, ``tables_valid``, the sticky bits,
+  ``IRQ_ENABLE``, ``SNAP_LENGTH`` and ``CAPTURE_DROPS`` are under power-on reset
+  only, so the filter resumes on the committed tables. ``TIME``, the ECC counts
+  and the port counters restart from zero. A partly assembled table record is
+  discarded, and a load left open sets ``write_refused`` so that it cannot be
+  committed half written.
 * Rule statistics live in EBR. They are zero after configuration and keep
   their values through every reset, including the power-on reset, and the host
   clears them with read-and-clear.
@@ -370,42 +371,37 @@ Every crossing is listed here with its method and the bound on its routed
 delay. The bounds are checked on the routed design, and a Gray pointer bus
 counts as one crossing.
 
-==========================  ============================  ==================================  ===============================
-Crossing                    Method                        Synchronizer                        Routed delay bound
-==========================  ============================  ==================================  ===============================
-rx_clk to core_clk, frames  receive FIFO, Gray write      2 flops per bit, descriptor held    each bit and the descriptor
-                            pointer, committed            before its pointer moves            8.0 ns
-                            descriptor
-core_clk to rx_clk          receive FIFO Gray read        2 flops per bit                     8.0 ns
-                            pointer
-rx_clk to core_clk,         toggle from counter bit       ``toggle_sync``                     11.1 ns
-activity
-rx_clk to core_clk,         one toggle per reason (FCS    ``toggle_sync``, counted in         11.1 ns
-discards                    or RX_ER, runt, oversize,     core_clk, at least 80 ns apart  
-                            overflow)
-core_clk to rx_clk, reset   asynchronous assert           ``reset_sync``, 3 flops             8.0 ns
-core_clk to tx_clk, frames  transmit FIFO, Gray write     2 flops per bit, descriptor held    8.0 ns
-                            pointer and descriptor
-tx_clk to core_clk          transmit FIFO Gray read       2 flops per bit                     8.0 ns
-                            pointer
-tx_clk to core_clk,         snapshot handshake,           request and acknowledge toggles     8.0 ns
-counters                    held counts                   through ``sync_bit``
-core_clk and tx_clk,        clear request and             ``sync_bit`` each way               8.0 ns
-FIFO reset                  acknowledge
-qspi_sck to core_clk        request toggle, held          ``sync_bit``                        11.1 ns
-                            address, data and kind
-core_clk to qspi_sck        acknowledge toggle, held      ``sync_bit``, reset flag            20.0 ns
-                            response and failure flag     asserted asynchronously
-core_clk to sdram_clk       capture FIFO, Gray write      2 flops per bit                     10.0 ns
-                            pointer
-sdram_clk to core_clk       capture FIFO Gray read        2 flops per bit                     10.0 ns
-                            pointer, ring pointers
-sdram_clk to core_clk,      request and acknowledge,      ``sync_bit``                        10.0 ns
-host reads                  held data
-sdram_clk reset to core     held in reset                 ``reset_sync``                      10.0 ns
-capture clock to sdram_clk  same PLL, taken on the next   none, related clocks                below the edge interval less
-                            falling edge of sdram_clk                                         0.5 ns, 5.5 ns at 324 degrees
-==========================  ============================  ==================================  ===============================
+=================================  ==================================  =============================  ==============================
+Crossing                           Method                              Synchronizer                   Routed delay bound
+=================================  ==================================  =============================  ==============================
+rx_clk to core_clk, frames         receive FIFO, Gray write            2 flops per bit, descriptor    8.0 ns
+                                   pointer, committed descriptor       held before its pointer moves
+core_clk to rx_clk, frames         receive FIFO, Gray read             2 flops per bit                8.0 ns
+                                   pointer
+rx_clk to core_clk, activity       toggle from a counter bit           ``toggle_sync``                11.1 ns
+rx_clk to core_clk, discards       one toggle per reason (FCS or       ``toggle_sync``, counted in    11.1 ns
+                                   RX_ER, runt, oversize, overflow)    core_clk, 80 ns apart or more
+core_clk to rx_clk, reset          asynchronous assert                 ``reset_sync``, 3 flops        8.0 ns
+core_clk to tx_clk, frames         transmit FIFO, Gray write           2 flops per bit, descriptor    8.0 ns
+                                   pointer and descriptor              held before its pointer moves
+tx_clk to core_clk, frames         transmit FIFO, Gray read            2 flops per bit                8.0 ns
+                                   pointer
+tx_clk to core_clk, counters       snapshot handshake, held counts     request and acknowledge        8.0 ns
+                                                                       toggles through ``sync_bit``
+core_clk and tx_clk, FIFO clear    clear request and acknowledge       ``sync_bit`` each way          8.0 ns
+qspi_sck to core_clk               request toggle, held address,       ``sync_bit``                   11.1 ns
+                                   data, kind and clear flag
+core_clk to qspi_sck               acknowledge toggle, held            ``sync_bit``, reset flag       20.0 ns
+                                   response and failure flag           asserted asynchronously
+core_clk to sdram_clk, capture     capture FIFO, Gray write            2 flops per bit                10.0 ns
+                                   pointer
+sdram_clk to core_clk, capture     capture FIFO Gray read              2 flops per bit                10.0 ns
+                                   pointer, ring pointers
+sdram_clk to core_clk, host reads  request and acknowledge, held data  ``sync_bit``                   10.0 ns
+sdram_clk reset to core_clk        held in reset                       ``reset_sync``                 10.0 ns
+capture clock to sdram_clk         same PLL, taken on the next         none, related clocks           the edge interval less 0.5 ns,
+                                   falling edge of sdram_clk                                          5.5 ns at 324 degrees
+=================================  ==================================  =============================  ==============================
 
 For a Gray pointer the bound is the smaller of the two clock periods, so that
 the bits of one value settle within one destination period and two increments
@@ -520,16 +516,15 @@ The host is a mode 0 master at up to 50 MHz (a), so the half period is 10 ns.
 The filter samples IO on the rising edge of SCK and changes it on the falling
 edge. SCK enters on a PCLKT pin.
 
-====================================================  ============
-Figure                                                Value
-====================================================  ============
-Host clock-to-out after its falling edge (a)          1.0 to 6.0 ns
-Host input setup and hold (a)                         2.0 and 0 ns
-Board skew between SCK and IO (a)                     +-0.3 ns
-FPGA input setup and hold at the pins, SCK on PCLKT   1.0 and 2.0 ns
-(a)
-FPGA SCK pin to IO pin, falling-edge launch (a)       3.0 to 7.0 ns
-====================================================  ============
+===============================================  ==============
+Figure                                           Value
+===============================================  ==============
+Host clock-to-out after its falling edge (a)     1.0 to 6.0 ns
+Host input setup and hold (a)                    2.0 and 0 ns
+Board skew between SCK and IO (a)                +-0.3 ns
+FPGA input setup and hold, SCK on PCLKT (a)      1.0 and 2.0 ns
+FPGA SCK pin to IO pin, falling-edge launch (a)  3.0 to 7.0 ns
+===============================================  ==============
 
 Host to filter, the setup margin is ``10 - 6.0 - 0.3 - 1.0 = 2.7`` ns and the
 hold margin ``10 + 1.0 - 0.3 - 2.0 = 8.7`` ns. Filter to host, data reaches the

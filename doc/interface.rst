@@ -1,0 +1,260 @@
+Interface
+=========
+
+This chapter gives what is seen at the pins and registers of the filter, so
+that a testbench can be written from it alone. The pins are the top-level ports
+of the Microarchitecture chapter, placed as in the Pin and bank plan chapter.
+Register addresses, table words, the QSPI framing, the status byte and the
+capture record are those of the Data formats chapter, and are not repeated
+here. Timing figures are those of the Specification chapter.
+
+Forwarding
+----------
+
+A frame received without error on port ``q`` is given a verdict and, when the
+verdict forwards it, sent unchanged on port ``q ^ 4``, FCS included. Frames of
+one ingress port leave in the order in which they arrived, and no frame is sent
+twice. Frames gathered before ``tables_valid`` is set are dropped with ``kind``
+3 and are not parsed. The verdict of every other frame is the one the reference
+model gives for the same table image and frame.
+
+No forwarded frame waits more than 4 us beyond store-and-forward, measured from
+the last byte of the frame on the receive pins to the first byte of its
+preamble on the transmit pins, less the time spent sending frames ahead of it
+on that port. At full load on all eight ports, with any mix of lengths from 64
+to 1526 bytes and any header depth the loaded graph allows, no frame is lost.
+
+Each frame counts in the port counters as follows. ``rx_frames`` and
+``rx_bytes`` count on commit to the receive FIFO. Every committed frame later
+counts once in ``forwarded`` or ``dropped`` of its ingress port, unless a core
+reset removes it first. ``exceptions`` counts committed frames whose walk ended
+with an exception, whatever their action. ``tx_frames`` and ``tx_bytes`` count
+frames whose last byte left the transmit pins. So, outside resets,
+``forwarded`` of port ``q`` equals ``tx_frames`` of port ``q ^ 4`` once the
+port is idle.
+
+RGMII receive
+-------------
+
+Each port is an RGMII receiver at 1 Gb/s. RXD and RX_CTL are sampled on both
+edges of RXC, RX_DV on the rising edge and RX_DV XOR RX_ER on the falling edge.
+A frame starts after any number of preamble bytes ``0x55`` and the SFD
+``0xD5``, and ends when RX_DV falls. Its length ``L`` counts every byte after
+the SFD, FCS included. Frames must be separated by at least 8 idle bytes.
+
+=========================================  ===============================
+Frame                                      Outcome and counter
+=========================================  ===============================
+``64 <= L <= 1526``, FCS good, room        committed, ``rx_frames``
+``L < 64``                                 discarded, ``rx_runts``
+``L > 1526``                               discarded, ``rx_oversize``
+bad FCS, or RX_ER during RX_DV             discarded, ``rx_fcs_errors``
+no room in the receive FIFO                discarded, ``rx_overflow``
+=========================================  ===============================
+
+Only the first reason that applies, in the order of the table, is counted.
+Idle bytes with RX_ER (carrier extension, false carrier) and in-band status
+are ignored.
+
+A receive clock is lost when it stops for 32 core cycles (0.36 us at 90 MHz),
+and is good again
+when it has run within 2% of 125 MHz for two check windows of 4,096 core cycles.
+While the clock is lost ``port_status[0]`` is 0 and ``port_status[1]`` is 1.
+The frame in progress is lost, frames committed before the loss are forwarded
+or dropped as usual, and ``rx_clock_losses`` counts one. The port rejoins within
+1 ms of the clock's return with the first frame that starts after an idle gap.
+Other ports are not affected. A receive clock of 2.5 or 25 MHz is never good.
+
+RGMII transmit
+--------------
+
+TXC runs at 125 MHz whenever tx_clk runs, also during a transmit reset. A frame
+is sent as seven bytes ``0x55``, the SFD ``0xD5`` and the frame bytes, with
+TX_EN on the rising edge of TXC and TX_EN XOR TX_ER on the falling edge. Frames
+are separated by 12 idle bytes, and by 8 when, at the last byte of the previous
+frame, the transmit FIFO holds 192 words or more of following frames. A frame
+starts once 8 words or the whole frame are in the transmit FIFO, and never
+underruns.
+
+When the transmit domain or the core domain is reset while a frame is on the
+wire, that frame is ended with one byte time of TX_EN and TX_ER both high,
+then TX_EN low, and it is never sent again. The following frames in the
+transmit FIFO are lost.
+
+PHY management
+--------------
+
+==================  ==============================================================
+Pin                 Behaviour
+==================  ==============================================================
+``phy_reset_n[0]``  low while the power-on reset is asserted, PHYs of ports 0 to 3
+``phy_reset_n[1]``  the same for the PHYs of ports 4 to 7
+``phy_mdc``         held low
+``phy_mdio``        not driven
+``phy_int_n``       not used
+==================  ==============================================================
+
+SDRAM
+-----
+
+The SDRAM pins follow the usual single data rate protocol at 100 MHz with CAS
+latency 3. CKE is low while the SDRAM domain is in reset. After each reset the
+controller waits at least 100 us with CKE high and NOP, precharges all banks,
+gives two auto refresh commands and loads the mode register. Every row is
+refreshed within 64 ms. The pins are not observed by the testbench beyond what
+the SDRAM model needs.
+
+Host QSPI
+---------
+
+The host is a mode 0 master. The filter samples ``qspi_io`` on the rising edge
+of SCK and changes it on the falling edge. It drives ``qspi_io`` only during the
+status byte and the data words of a read or capture transaction and releases it
+at once, without an SCK edge, when ``qspi_cs_n`` goes high. A transaction with
+an unknown command is ignored up to chip select high.
+
+Chip select high resets the transaction state asynchronously, and a new
+transaction starts at its falling edge. The host must keep chip select high for
+at least one SCK period between transactions.
+
+A read returns its first word after 16 dummy clocks, preceded by the status
+byte. The status byte is decided at the last dummy clock.
+
+=================================================  ======
+Condition at the last dummy clock                  Status
+=================================================  ======
+the core domain is or was in reset in this access  0x04
+the core has not answered                          0x02
+the request was lost in a core reset               0x08
+the data that follows is valid                     0x01
+=================================================  ======
+
+Only the first condition that applies is reported. The data words after a
+status other than 0x01 are zero. In a burst, each later word is read before its
+first data clock. If a later word is not ready in time, it and every later word
+of the burst are sent as zero and clear nothing. A write word takes effect at its
+eighth rising edge, and a word cut short has no effect.
+
+Interrupt
+---------
+
+``host_irq_n`` is low while any ``STATUS`` bit that is enabled in
+``IRQ_ENABLE`` is 1, and high otherwise. It follows a change of either one
+core cycle later, including during a core reset, and is high during the
+power-on reset.
+
+Registers
+---------
+
+Reset values
+~~~~~~~~~~~~
+
+Every register has its reset value after the power-on reset. A reset of the
+core domain alone changes only the registers in the second column, and a reset
+of the SDRAM domain alone only those in the third.
+
+==================  ===========  ===============  ===================
+Register            Power-on     Core reset       SDRAM reset
+==================  ===========  ===============  ===================
+``ID``              0x44495046   kept             kept
+``VERSION``         0x00010000   kept             kept
+``STATUS`` state    0            see below        kept
+``STATUS`` sticky   0            kept, may be     ``ring_flushed`` set
+                                 set
+``IRQ_ENABLE``      0            kept             kept
+``SNAP_LENGTH``     0            kept             kept
+``TIME``            0            0                kept
+``ECC_CORRECTED``   0            0                kept
+``ECC_DOUBLE``      0            0                kept
+``CAPTURE_DROPS``   0            kept             kept, then counts
+``RING_WRITE``      0            kept             0
+``RING_READ``       0            kept             0
+port counters       0            0                kept
+``port_status``     live         live             live
+rule statistics     see below    kept             kept
+==================  ===========  ===============  ===================
+
+``active_bank`` and ``tables_valid`` change only by a commit and by the
+power-on reset. ``swap_busy`` is 0 after any core reset, because the lanes are
+empty. ``STATUS_CLEAR`` and ``COMMIT`` read as zero. Rule statistics are zero
+after configuration and keep their values through every reset, including the
+power-on reset. A core reset during a table load, that is after a table write
+and before the next accepted commit, sets ``write_refused``.
+
+Read-and-clear
+~~~~~~~~~~~~~~
+
+A read-and-clear word returns the counter value read before its first data
+clock. At its eighth data clock the returned value is subtracted from the
+counter, and a word cut short clears nothing. The counter therefore keeps every
+increment that arrived after the value was read. Packets and bytes of a rule,
+and the counters of a port, are read as separate words, so a frame counted
+between two words of a burst can appear in one and not in the other.
+
+Requests that meet
+------------------
+
+========================================================  ================================================
+Case                                                      Outcome
+========================================================  ================================================
+Read-and-clear subtraction and an increment in one cycle  both take effect, the counter ends at
+                                                          ``old + increment - returned``
+Two increments of one rule in consecutive cycles          both counted
+Table write while ``swap_busy`` is 1                      refused, ``write_refused`` set, the shadow bank
+                                                          unchanged
+Commit while ``swap_busy`` or ``write_refused`` is 1      refused, ``commit_refused`` set, the active bank
+                                                          unchanged
+Two commits back to back                                  the first swaps, the second arrives during the
+                                                          swap and is refused with ``commit_refused``
+Commit after a completed swap without new writes          swaps again, back to the tables of the previous
+                                                          bank
+Frame gathered in the cycle a commit is accepted          uses the previous bank, and keeps one bank
+                                                          through parser, extractor and classifier
+``RING_READ`` written as the writer moves ``RING_WRITE``  both take effect, the ring is judged full on
+                                                          the new pair
+``RING_READ`` written outside the filled part             taken as written, the free space is then wrong
+                                                          and records can be overwritten or held back
+SDRAM reset while a capture record is in copy             the record is dropped and counted,
+                                                          ``ring_flushed`` set
+``STATUS_CLEAR`` and a sticky event in one cycle          the bit stays set
+Table write and read of any register                      served in the order of their transactions
+========================================================  ================================================
+
+QSPI abort
+~~~~~~~~~~
+
+A transaction can end at any clock. The outcome depends only on the last
+complete phase.
+
+====================================================  =========================================================
+Chip select rises                                     Outcome
+====================================================  =========================================================
+during the command byte or the address                nothing happens
+during a write or table word                          the words completed before take effect, this one does not
+during the dummy clocks of a read                     the core may still read the register, with no side effect
+during the status byte or the first data word         nothing more happens
+during a later word of a read-and-clear burst         the words completed before are cleared, this one is not
+after the eighth clock of any word                    that word has taken effect
+====================================================  =========================================================
+
+The next transaction after an abort is served normally. A read that starts
+while the core is still serving the read of an aborted transaction can report
+0x02 and is then repeated by the host.
+
+First access after each reset
+-----------------------------
+
+======================  ======================================================================
+Reset that just ended   An access in the first cycle after it
+======================  ======================================================================
+Power-on                served, registers hold their reset values, frames are dropped with
+                        ``kind`` 3 until the first commit completes
+Core                    served if its request reaches the core after the release, otherwise
+                        reported as failed (0x08) and ``request_failed`` set, never run twice
+SDRAM                   capture reads report 0x02 until the SDRAM is initialized and the
+                        ring holds data, register access is not affected
+Transmit                the first frame is sent once the transmit FIFO pointers agree again
+Receive                 the first frame that starts after the release and an idle gap is
+                        received
+QSPI (chip select)      served normally
+======================  ======================================================================

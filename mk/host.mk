@@ -14,3 +14,42 @@ $(HOST_BUILD)/unit/Vhost_unit: $(HOST_RTL) $(HOST_BENCH)
 
 unit-host: $(HOST_BUILD)/unit/Vhost_unit
 	timeout 120 $<
+
+# every fault in the list must make its scenario fail
+RELEASE_TARGETS += unit-host-planted
+.PHONY: unit-host-planted
+unit-host-planted:
+	timeout 1200 $(PYTHON) sim/unit/host/plant_faults.py $(HOST_BUILD)/planted
+
+# each unit placed and routed alone, a third faster than its clock
+HOST_OOC := $(HOST_BUILD)/ooc
+OOC_CLOCK_qspi_slave := sck
+OOC_FREQ_qspi_slave := 67
+OOC_LUTS_qspi_slave := 400
+OOC_CLOCK_host_core := clk
+OOC_FREQ_host_core := 120
+OOC_LUTS_host_core := 1100
+
+ooc-host: $(HOST_OOC)/qspi_slave.report.json $(HOST_OOC)/host_core.report.json
+	@cat $(HOST_OOC)/qspi_slave.summary $(HOST_OOC)/host_core.summary
+
+.PRECIOUS: $(HOST_OOC)/%.netlist.json
+
+$(HOST_OOC)/%.netlist.json: $(HOST_RTL)
+	mkdir -p $(HOST_OOC)
+	timeout 600 yosys -q -l $(HOST_OOC)/$*.yosys.log -p "read_verilog $(HOST_RTL)" \
+	    -p "synth_ecp5 -nowidelut -top $* -json $@.tmp" -p "tee -q -o $(HOST_OOC)/$*.stat stat"
+	mv $@.tmp $@
+
+# the report must name the unit's clock and meet it after routing, and the two LUT shares add up to 1,500
+$(HOST_OOC)/%.report.json: $(HOST_OOC)/%.netlist.json
+	rm -f $@ $(HOST_OOC)/$*.summary
+	timeout 1200 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+	    --json $< --freq $(OOC_FREQ_$*) --report $@.tmp --log $(HOST_OOC)/$*.pnr.log > /dev/null
+	$(PYTHON) -c "import json, sys; r = json.load(open('$@.tmp')); \
+	    f = r['fmax']['$(OOC_CLOCK_$*)']; luts = r['utilization']['TRELLIS_COMB']['used']; \
+	    ffs = r['utilization']['TRELLIS_FF']['used']; \
+	    line = '$* %s: %.1f MHz against %.0f MHz, %d LUTs, %d FFs' % ('$(OOC_CLOCK_$*)', f['achieved'], f['constraint'], luts, ffs); \
+	    print(line); open('$(HOST_OOC)/$*.summary', 'w').write(line + '\n'); \
+	    sys.exit(0 if f['constraint'] == $(OOC_FREQ_$*) and f['achieved'] >= f['constraint'] and luts <= $(OOC_LUTS_$*) else 1)"
+	mv $@.tmp $@

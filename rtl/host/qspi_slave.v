@@ -1,7 +1,7 @@
 `default_nettype none
 
 module qspi_slave (
-    input  wire        reset,
+    input  wire        power_on_reset,
     input  wire        core_running,
 
     input  wire        sck,
@@ -38,13 +38,13 @@ module qspi_slave (
     wire core_in_reset;
 
     sync_bit #(.STAGES(2)) u_acknowledge_sync (
-        .clk(sck), .reset(reset), .in(acknowledge_toggle), .out(acknowledge_synced)
+        .clk(sck), .reset(power_on_reset), .in(acknowledge_toggle), .out(acknowledge_synced)
     );
 
     wire core_running_synced;
 
     sync_bit #(.STAGES(2)) u_core_running_sync (
-        .clk(sck), .reset(reset), .in(core_running), .out(core_running_synced)
+        .clk(sck), .reset(power_on_reset), .in(core_running), .out(core_running_synced)
     );
 
     assign core_in_reset = !core_running_synced;
@@ -164,8 +164,8 @@ module qspi_slave (
     end
 
     // held request, changed only while the channel is idle
-    always @(posedge sck or posedge reset)
-        if (reset) begin
+    always @(posedge sck or posedge power_on_reset)
+        if (power_on_reset) begin
             request_toggle  <= 1'b0;
             request_kind    <= KIND_READ;
             request_address <= 24'd0;
@@ -176,7 +176,7 @@ module qspi_slave (
             request_kind    <= kind;
             request_address <= issue_first ? address_word :
                                issue_write ? address : next_address;
-            request_data    <= issue_write ? data_word : sent_word;
+            request_data    <= issue_write ? data_word : issue_next ? sent_word : 32'd0;
             request_clear   <= issue_next && kind == KIND_READ;
         end
 

@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+"""Builds the host unit test on copies of the RTL with one fault each and fails unless every fault is caught."""
+
+import os
+import shutil
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+# (name, file, original text, faulty text, scenario that must fail)
+FAULTS = [
+    ("cs_reset_synchronous", "rtl/host/qspi_slave.v",
+     "always @(posedge sck or posedge cs_n)\n        if (cs_n) begin\n            phase",
+     "always @(posedge sck)\n        if (cs_n) begin\n            phase", "qspi_abort"),
+    ("write_a_clock_early", "rtl/host/qspi_slave.v",
+     "issue_write    = phase == PHASE_WRITE && count == 4'd7",
+     "issue_write    = phase == PHASE_WRITE && count == 4'd6", "qspi_abort"),
+    ("clear_a_clock_early", "rtl/host/qspi_slave.v",
+     "issue_next     = phase == PHASE_READ && count == 4'd7",
+     "issue_next     = phase == PHASE_READ && count == 4'd6", "read_clear_abort"),
+    ("in_reset_as_not_ready", "rtl/host/qspi_slave.v",
+     "core_in_reset   ? 8'h04", "core_in_reset   ? 8'h02", "core_reset"),
+    ("last_seen_cleared", "rtl/host/host_core.v",
+     "if (released)\n                request_seen <= request_synced;",
+     "if (released)\n                request_seen <= 1'b0;", "core_reset"),
+    ("clear_wrong_counter", "rtl/host/host_core.v",
+     "command_address - 24'd8", "command_address - 24'd4", "read_clear_abort"),
+    ("port_status_cleared", "rtl/host/host_core.v",
+     "clear_address[5:2] <= 4'd11", "clear_address[5:2] <= 4'd12", "registers"),
+    ("irq_ignores_enable", "rtl/host/host_core.v",
+     "host_irq_n <= ~|(status & irq_enable);", "host_irq_n <= ~|status;", "irq"),
+    ("bank_under_core_reset", "rtl/host/table_loader.v",
+     "always @(posedge clk or posedge power_on_reset)\n        if (power_on_reset) begin\n            active_bank",
+     "always @(posedge clk or posedge reset)\n        if (reset) begin\n            active_bank", "core_reset"),
+    ("write_during_swap", "rtl/host/table_loader.v",
+     "wire word_accept   = word_write && !swap_busy;", "wire word_accept   = word_write;", "swap_refuse"),
+    ("swap_ignores_busy", "rtl/host/table_loader.v",
+     "else if (swap_busy && !bank_busy_seen[settled_bank])", "else if (swap_busy)", "commit"),
+    ("terminal_bit", "rtl/host/table_loader.v",
+     "node_record[23]    <= word_data[31];", "node_record[23]    <= word_data[30];", "table"),
+]
+
+SOURCES = ["rtl/lib/sync_bit.v", "rtl/host/qspi_slave.v", "rtl/host/table_loader.v", "rtl/host/host_core.v",
+           "sim/unit/host/host_unit.v", "sim/unit/host/host_tb.cpp"]
+
+
+def run_fault(build, fault):
+    name, path, original, faulty, scenario = fault
+    root = os.path.join(build, name)
+    shutil.rmtree(root, ignore_errors=True)
+    for source in SOURCES:
+        os.makedirs(os.path.join(root, os.path.dirname(source)), exist_ok=True)
+        shutil.copy(source, os.path.join(root, source))
+    target = os.path.join(root, path)
+    text = open(target).read()
+    if text.count(original) != 1:
+        return name, False, "original text not found exactly once in " + path
+    open(target, "w").write(text.replace(original, faulty))
+
+    command = ["timeout", "600", "verilator", "--cc", "--exe", "--build", "-j", "1", "-Wno-fatal",
+               "--top-module", "host_unit", "-Mdir", os.path.join(root, "obj"), "-o", "Vhost_unit",
+               "-CFLAGS", "-O1"] + [os.path.join(root, source) for source in SOURCES]
+    built = subprocess.run(command, capture_output=True, text=True)
+    if built.returncode != 0:
+        return name, False, "does not build: " + built.stderr.strip().splitlines()[-1]
+    ran = subprocess.run(["timeout", "120", os.path.join(root, "obj", "Vhost_unit"), "--scenario", scenario],
+                         capture_output=True, text=True)
+    if ran.returncode == 1 and "FAILED" in ran.stdout:
+        first = next((line for line in ran.stderr.splitlines() if line.startswith("FAIL")), "")
+        return name, True, "caught by %s: %s" % (scenario, first)
+    return name, False, "not caught by %s (exit %d)" % (scenario, ran.returncode)
+
+
+def main():
+    build = sys.argv[1] if len(sys.argv) > 1 else "build/host/planted"
+    os.makedirs(build, exist_ok=True)
+    with ThreadPoolExecutor(max_workers=2) as pool:
+        results = list(pool.map(lambda fault: run_fault(build, fault), FAULTS))
+    missed = 0
+    for name, caught, detail in results:
+        print("%-24s %s" % (name, detail))
+        missed += not caught
+    if missed:
+        print("%d of %d planted faults were not caught" % (missed, len(FAULTS)))
+        return 1
+    print("all %d planted faults caught" % len(FAULTS))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -94,8 +94,10 @@ void RxPhy::cycle()
         drive(0, false);
         set_clock(false);
         running_ = false;
+        paused_ = true;
         stop_at_ = kNever;
         uint64_t restart = restart_at_;
+        restart_time_ = restart;
         restart_at_ = kNever;
         idle_count_ = 1000;
         kernel_.at(restart, [this] { start(pending_ppm_, 0); });
@@ -105,7 +107,7 @@ void RxPhy::cycle()
     // choose this cycle's symbol
     bool valid = false;
     uint8_t value = 0;
-    while (!in_frame_ && !queue_.empty() && idle_count_ >= uint64_t(queue_.front().gap)) {
+    while (!in_frame_ && !paused_ && !queue_.empty() && idle_count_ >= uint64_t(queue_.front().gap)) {
         Item item = std::move(queue_.front());
         queue_.pop_front();
         if (item.bytes.empty()) {

@@ -9,7 +9,8 @@ namespace tb {
 
 class Scoreboard;
 
-// receive side of one phy, rgmii with internal delay so data changes midway between rxc edges
+// receive side of one phy, rgmii with internal delay so data changes midway between rxc edges;
+// after a clock stop it sends nothing until resumed, so that no frame arrives while the port rejoins
 class RxPhy {
 public:
     RxPhy(Kernel &kernel, Scoreboard &scoreboard, int port);
@@ -20,6 +21,9 @@ public:
     void stall(uint64_t byte_times);
     void stop_clock(uint64_t at, uint64_t duration);
     bool idle() const { return queue_.empty() && !in_frame_; }
+    void resume() { paused_ = false; }
+    bool paused() const { return paused_; }
+    uint64_t restart_time() const { return restart_time_; }
     size_t queued() const { return queue_.size(); }
     bool clock_running() const { return running_; }
     uint64_t last_end() const { return last_end_; }
@@ -46,6 +50,8 @@ private:
     uint64_t origin_fs_ = 0;
     uint64_t index_ = 0;
     bool running_ = false;
+    bool paused_ = false;
+    uint64_t restart_time_ = 0;
     uint64_t stop_at_ = kNever;
     uint64_t restart_at_ = kNever;
 

@@ -104,13 +104,30 @@ static bool scenario_short(Bench &bench)
     if (!bench.load_shadow(bench.second_image))
         return false;
 
-    // every frame of the sets once on its own port, and a swap under that traffic
-    for (int port = 0; port < 8; port++)
-        bench.queue_mix(port, bench.options.frames_per_port ? bench.options.frames_per_port : bench.own_count(port), true);
+    // every frame of the sets once on its own port, a swap under that traffic, and a receive
+    // clock stop mid-frame on port 3 with the clock back after 1 us
+    const int victim = 3;
+    for (int port = 0; port < 8; port++) {
+        int count = bench.options.frames_per_port ? bench.options.frames_per_port : bench.own_count(port);
+        if (port == victim) {
+            bench.queue_mix(port, count / 2, true);
+            bench.phys[port]->send_and_stop(bench.pool_frame(port), 12, 40, 1 * kUs);
+            bench.queue_mix(port, count - count / 2, true);
+        } else {
+            bench.queue_mix(port, count, true);
+        }
+    }
     if (!bench.kernel.run_until(bench.kernel.now() + 40 * kUs))
         return false;
     if (!bench.commit())
         return false;
+    RxPhy &stopped = *bench.phys[victim];
+    if (!bench.kernel.run_while([&] { return !stopped.paused(); }, 2000 * kUs, "the clock stop on port 3"))
+        return false;
+    uint64_t rejoined = 0;
+    if (!rejoin(bench, victim, stopped.restart_time(), &rejoined))
+        return false;
+    stopped.resume();
     if (!settle(bench, 5000 * kUs))
         return false;
     bench.check_port_counters();
@@ -216,21 +233,22 @@ static bool scenario_clock_stop(Bench &bench, bool discards)
     phy.send_and_stop(bench.pool_frame(victim), 12, 100, 1 * kUs);
     if (!bench.kernel.run_while([&] { return phy.clock_running(); }, 200 * kUs, "the clock stop"))
         return false;
-    uint64_t restart = bench.kernel.now() + 1 * kUs;
     uint64_t rejoined = 0;
-    if (!rejoin(bench, victim, restart, &rejoined))
+    if (!rejoin(bench, victim, phy.restart_time(), &rejoined))
         return false;
 
     bench.queue_mix(victim, 20, discards);
+    phy.resume();
     if (!bench.kernel.run_while([&] { return !phy.idle(); }, 500 * kUs, "port traffic before the second stop"))
         return false;
     uint64_t stop = bench.kernel.now() + 200 * kNs;
     phy.stop_clock(stop, 20 * kUs);
     if (!bench.kernel.run_until(stop + 1 * kUs))
         return false;
-    if (!rejoin(bench, victim, stop + 20 * kUs, &rejoined))
+    if (!rejoin(bench, victim, phy.restart_time(), &rejoined))
         return false;
     bench.queue_mix(victim, 20, discards);
+    phy.resume();
     if (!settle(bench, 3000 * kUs))
         return false;
     bench.check_port_counters();

@@ -2,7 +2,7 @@
 LINT_TARGETS += lint-rtl flowcheck
 
 lint-rtl:
-	timeout 600 verilator --lint-only -Wall --timing -Wno-DECLFILENAME -Irtl/lib \
+	timeout 600 verilator --lint-only -Wall --timing -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY --timescale 1ps/1ps -Irtl/lib \
 	    --top-module ipf_top $(shell find rtl -name '*.v' | sort) $(wildcard sim/prims/*.v)
 
 flowcheck:

@@ -2,6 +2,10 @@
 `default_nettype none
 
 // behavioural pll: measures CLKI and derives each output from the dividers, feedback from CLKOP
+// the parameter and port list is the vendor cell's, so most of it is unused here
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off BLKSEQ */
 module EHXPLLL #(
     parameter CLKI_DIV = 1,
     parameter CLKFB_DIV = 1,

@@ -1,0 +1,238 @@
+`default_nettype none
+
+module ipf_core (
+    input  wire          clk,
+    input  wire          reset,
+    input  wire          power_on_reset,
+
+    // receive buffers, port q at slice q
+    input  wire [7:0]    gather_valid,
+    input  wire [71:0]   gather_start,
+    input  wire [87:0]   gather_length,
+    output wire [7:0]    gather_take,
+    output wire [7:0]    gather_read,
+    output wire [71:0]   gather_address,
+    input  wire [7:0]    forward_valid,
+    input  wire [71:0]   forward_start,
+    input  wire [87:0]   forward_length,
+    output wire [7:0]    forward_read,
+    output wire [71:0]   forward_address,
+    input  wire [7:0]    forward_grant,
+    output wire [7:0]    forward_release,
+    input  wire [511:0]  read_data,
+
+    // transmit buffers
+    input  wire [79:0]   tx_free_words,
+    input  wire [7:0]    tx_ready,
+    output wire [7:0]    tx_write,
+    output wire [511:0]  tx_data,
+    output wire [7:0]    tx_end,
+    output wire [87:0]   tx_length,
+
+    // port counters
+    output wire [7:0]    count_forwarded,
+    output wire [7:0]    count_dropped,
+    output wire [7:0]    count_exception,
+    output wire [3:0]    counter_read_index,
+    input  wire [255:0]  counter_read_value,
+    output wire [7:0]    counter_subtract,
+    output wire [3:0]    counter_subtract_index,
+    output wire [31:0]   counter_subtract_amount,
+
+    // host crossing
+    input  wire          request_toggle,
+    input  wire [1:0]    request_kind,
+    input  wire [23:0]   request_address,
+    input  wire [31:0]   request_data,
+    input  wire          request_clear,
+    output wire          acknowledge_toggle,
+    output wire [31:0]   response_data,
+    output wire          response_failed,
+    output wire          core_running,
+    output wire          host_irq_n
+);
+
+    // table write port
+    wire         node_write;
+    wire [5:0]   node_index;
+    wire [322:0] node_record;
+    wire         profile_write;
+    wire [1:0]   profile_index;
+    wire [159:0] profile_record;
+    wire         action_write;
+    wire [3:0]   action_index;
+    wire [3:0]   action_record;
+    wire         entry_write;
+    wire [10:0]  entry_index;
+    wire [71:0]  entry_record;
+    wire         write_bank;
+    wire         active_bank;
+    wire         tables_valid;
+
+    wire [3:0]   lane_bank_busy;
+    wire [1:0]   lane_ecc_corrected;
+    wire [1:0]   lane_ecc_double;
+
+    // verdict queues, port q at slice q
+    wire [7:0]   vq_reserve;
+    wire [31:0]  vq_tail;
+    wire [7:0]   vq_full;
+    wire [7:0]   vq_write;
+    wire [31:0]  vq_index;
+    wire [159:0] vq_verdict;
+
+    // lanes
+    genvar lane_number;
+    generate
+        for (lane_number = 0; lane_number < 2; lane_number = lane_number + 1) begin : lanes
+            lane #(.LANE(lane_number)) u_lane (
+                .clk(clk),
+                .reset(reset),
+                .gather_valid(gather_valid[4*lane_number +: 4]),
+                .gather_start(gather_start[36*lane_number +: 36]),
+                .gather_length(gather_length[44*lane_number +: 44]),
+                .gather_take(gather_take[4*lane_number +: 4]),
+                .gather_read(gather_read[4*lane_number +: 4]),
+                .gather_address(gather_address[36*lane_number +: 36]),
+                .read_data(read_data[256*lane_number +: 256]),
+                .vq_reserve(vq_reserve[4*lane_number +: 4]),
+                .vq_tail(vq_tail[16*lane_number +: 16]),
+                .vq_full(vq_full[4*lane_number +: 4]),
+                .vq_write(vq_write[4*lane_number +: 4]),
+                .vq_index(vq_index[16*lane_number +: 16]),
+                .vq_verdict(vq_verdict[80*lane_number +: 80]),
+                .verdict_valid(),
+                .verdict_token(),
+                .verdict_kind(),
+                .verdict_action(),
+                .verdict_rule(),
+                .verdict_exc(),
+                .capture_read(1'b0),
+                .capture_slot(4'd0),
+                .capture_index(5'd0),
+                .capture_grant(),
+                .window_data(),
+                .node_write(node_write),
+                .node_index(node_index),
+                .node_record(node_record),
+                .profile_write(profile_write),
+                .profile_index(profile_index),
+                .profile_record(profile_record),
+                .action_write(action_write),
+                .action_index(action_index),
+                .action_record(action_record),
+                .entry_write(entry_write),
+                .entry_index(entry_index),
+                .entry_record(entry_record),
+                .write_bank(write_bank),
+                .active_bank(active_bank),
+                .tables_valid(tables_valid),
+                .bank_busy(lane_bank_busy[2*lane_number +: 2]),
+                .ecc_corrected(lane_ecc_corrected[lane_number]),
+                .ecc_double(lane_ecc_double[lane_number])
+            );
+        end
+    endgenerate
+
+    // verdict queue and forwarder per ingress port, writing the partner's transmit buffer
+    genvar port;
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : ports
+            localparam PARTNER = port ^ 4;
+
+            wire        head_valid;
+            wire [19:0] head_verdict;
+            wire        head_pop;
+
+            verdict_queue u_verdict_queue (
+                .clk(clk),
+                .reset(reset),
+                .vq_reserve(vq_reserve[port]),
+                .vq_tail(vq_tail[4*port +: 4]),
+                .vq_full(vq_full[port]),
+                .vq_write(vq_write[port]),
+                .vq_index(vq_index[4*port +: 4]),
+                .vq_verdict(vq_verdict[20*port +: 20]),
+                .head_valid(head_valid),
+                .head_verdict(head_verdict),
+                .head_pop(head_pop)
+            );
+
+            forwarder u_forwarder (
+                .clk(clk),
+                .reset(reset),
+                .head_valid(head_valid),
+                .head_verdict(head_verdict),
+                .head_pop(head_pop),
+                .forward_valid(forward_valid[port]),
+                .forward_start(forward_start[9*port +: 9]),
+                .forward_length(forward_length[11*port +: 11]),
+                .forward_read(forward_read[port]),
+                .forward_address(forward_address[9*port +: 9]),
+                .forward_grant(forward_grant[port]),
+                .forward_release(forward_release[port]),
+                .read_data(read_data[64*port +: 64]),
+                .tx_free_words(tx_free_words[10*PARTNER +: 10]),
+                .tx_ready(tx_ready[PARTNER]),
+                .tx_write(tx_write[PARTNER]),
+                .tx_data(tx_data[64*PARTNER +: 64]),
+                .tx_end(tx_end[PARTNER]),
+                .tx_length(tx_length[11*PARTNER +: 11]),
+                .count_forwarded(count_forwarded[port]),
+                .count_dropped(count_dropped[port]),
+                .count_exception(count_exception[port])
+            );
+        end
+    endgenerate
+
+    // host registers and table loader
+    host_core u_host_core (
+        .clk(clk),
+        .reset(reset),
+        .power_on_reset(power_on_reset),
+        .request_toggle(request_toggle),
+        .request_kind(request_kind),
+        .request_address(request_address),
+        .request_data(request_data),
+        .request_clear(request_clear),
+        .acknowledge_toggle(acknowledge_toggle),
+        .response_data(response_data),
+        .response_failed(response_failed),
+        .core_running(core_running),
+        .counter_read_index(counter_read_index),
+        .counter_read_value(counter_read_value),
+        .counter_subtract(counter_subtract),
+        .counter_subtract_index(counter_subtract_index),
+        .counter_subtract_amount(counter_subtract_amount),
+        .ecc_corrected(lane_ecc_corrected),
+        .ecc_double(lane_ecc_double),
+        .capture_drop(1'b0),
+        .ring_flushed(1'b0),
+        .capture_drops(32'd0),
+        .ring_write(32'd0),
+        .ring_read(),
+        .snap_length(),
+        .time_count(),
+        .lane0_bank_busy(lane_bank_busy[1:0]),
+        .lane1_bank_busy(lane_bank_busy[3:2]),
+        .node_write(node_write),
+        .node_index(node_index),
+        .node_record(node_record),
+        .profile_write(profile_write),
+        .profile_index(profile_index),
+        .profile_record(profile_record),
+        .action_write(action_write),
+        .action_index(action_index),
+        .action_record(action_record),
+        .entry_write(entry_write),
+        .entry_index(entry_index),
+        .entry_record(entry_record),
+        .write_bank(write_bank),
+        .active_bank(active_bank),
+        .tables_valid(tables_valid),
+        .host_irq_n(host_irq_n)
+    );
+
+endmodule
+
+`default_nettype wire

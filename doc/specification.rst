@@ -130,35 +130,53 @@ when the frame's last word is committed in the receive FIFO and ends when its
 first byte leaves the transmit MAC, less the time spent sending frames ahead of
 it.
 
-==============================================================  ======
-Term                                                            Cycles
-==============================================================  ======
-Commit pointer synchronized into core_clk                       3
-Round robin behind the windows of the other three ports         99
-Waiting for a parser slot, the remaining parse of the oldest    50
-Own window, 32 beats and one cycle                              33
-Parse after the last beat, 24 transitions of two cycles and 2   50
-Extraction, up to 32 beats                                      32
-Extraction pipeline and classifier                              12
-Forwarder waiting for the gatherer on the shared read port      33
-Start threshold of the transmit MAC                             8
-Total                                                           320
-==============================================================  ======
+The terms below are the worst case of each step, for a select loop of ``k``
+cycles per transition. The architecture's loop has two cycles with six frames
+in flight, and the parser lane as built has three cycles with nine slots, which
+keeps three transitions per lane per cycle.
 
-The transmit pointer reaches tx_clk in three more tx_clk cycles, 24 ns. The
-bound is therefore ``320 * T + 24 ns``, which is 3.58 us at 90 MHz and meets
-4 us for every core clock of 80.5 MHz or more. This floor holds for both grades.
+=============================================================  ======  ======
+Term                                                           k = 2   k = 3
+=============================================================  ======  ======
+Commit pointer synchronized into core_clk                      3       3
+Round robin behind the windows of the other three ports        99      99
+Waiting for a parser slot, the remaining parse of the oldest   50      74
+Own window, 32 beats and one cycle                             33      33
+Parse after the last beat, ``24 k + 2``                        50      74
+Extraction, up to 32 beats                                     32      32
+Extraction pipeline and classifier                             12      12
+Forwarder waiting for the gatherer on the shared read port     33      33
+Start threshold of the transmit MAC                            8       8
+Total                                                          320     368
+=============================================================  ======  ======
+
+The transmit pointer reaches tx_clk in three more tx_clk cycles, 24 ns, so the
+bound is ``N * T + 24 ns`` for a total of ``N`` cycles of period ``T``.
+
+======  ============  ===============  ==================
+Loop    Total cycles  Bound at 90 MHz  Core clock floor
+======  ============  ===============  ==================
+k = 2   320           3.58 us          80.5 MHz
+k = 3   368           4.11 us          92.6 MHz
+======  ============  ===============  ==================
+
 Compared with extraction and classification together in 12 cycles, the
 extractor adds the 32 beats that it reads from the ring after the parse, which
-raises the floor from 72 MHz.
+raises the floor of the two-cycle loop from 72 to 80.5 MHz, below 90 MHz. With
+the three-cycle loop the sum is 4.11 us at 90 MHz and does not meet the limit.
+The sum adds the slot wait to the full round robin, although nine frames can
+fill the slots only when most windows are short, and short windows shorten the
+round robin. No tighter bound is claimed here, so at 90 MHz the limit rests on
+the latency measured in the full-rate run until the loop returns to two cycles
+or a tighter bound is shown.
 
-The sum holds only if the parser lane hands results to the extractor in
-gather order, oldest first. The extractor then starts a frame no later than the
-end of the previous frame's extraction, which ends no later than the previous
-frame's gather slot plus the same terms, because the extractor needs no more
-cycles per frame than the gatherer. With any other order a finished frame can
-wait for the extraction of every other slot, up to 33 cycles each. The
-testbench measures the latency of every frame.
+The sum holds only if the parser lane hands results to the extractor in gather
+order, oldest first. The extractor then starts a frame no later than the end of
+the previous frame's extraction, which ends no later than the previous frame's
+gather slot plus the same terms, because the extractor needs no more cycles per
+frame than the gatherer. With any other order a finished frame can wait for the
+extraction of every other slot, up to 33 cycles each. The testbench measures
+the latency of every frame.
 
 Receive and transmit FIFOs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -108,10 +108,12 @@ Extractor    at most ``ceil(wlen / 8) + 1`` cycles per frame                60.4
 Classifier   four lookups per frame, one per cycle                          23.8 MHz
 ===========  =============================================================  ============
 
-The gatherer's need ``4 * 125e6 / (L + 20) * (ceil((L - 4) / 8) + 1)`` rises
-with ``L`` inside each step of the ceiling and falls beyond 260 bytes, where the
-window stops growing. Its largest value is at ``L = 253``, the first length that
-needs 32 beats: 1.832 M frames/s times 33 cycles, or 60.4 MHz. The parser needs
+The gatherer's need ``4 * 125e6 / (L + 20) * (ceil((L - 4) / 8) + 1)`` falls
+with ``L`` inside each step of the ceiling and peaks at the first length of a
+step, ``L = 8k + 5``, where it is proportional to ``(k + 2) / (8k + 25)``. This
+grows with ``k``, and beyond 260 bytes the window stops growing, so the largest
+value is at ``L = 253``, the first length that needs 32 beats: 1.832 M frames/s
+times 33 cycles, or 60.4 MHz. The parser needs
 ``5.952e6 * 26 / 3``, or 51.6 MHz. The extractor reads at most the beats of the
 window at one per cycle and takes its next result in the cycle after its last
 read, so it never needs more cycles per frame than the gatherer spent on the
@@ -181,11 +183,11 @@ the latency of every frame.
 Receive and transmit FIFOs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each FIFO holds 4 KB, 512 words of 64 bits. A receive FIFO must hold the frame
-that is arriving, up to 1526 bytes, plus what arrives during the latency,
-``4 us * 125 MB/s = 500`` bytes, and the frame in copy, which takes 191 granted
-cycles. This is about 2 KB, and the rest covers the time a forwarder waits for
-room in the partner's transmit FIFO.
+Each FIFO holds 4 KB, 512 words of 64 bits. A receive FIFO keeps a committed
+frame of up to 1,528 bytes (whole words) until its copy ends. Meanwhile the
+next frame arrives, ``4 us * 125 MB/s = 500`` bytes during the latency and 265
+bytes during the copy of 191 words at 90 MHz, about 2.3 KB in all. The rest
+covers the time a forwarder waits for room in the partner's transmit FIFO.
 
 The forwarder starts a copy only when the transmit FIFO has room for the whole
 frame, so a transmit FIFO holds at most the frame being sent and the next one,
@@ -285,8 +287,8 @@ Core    CLKOP   90   5         18         7            630      0, feedback
 detector. For the I/O PLL, ``ecppll -i 25 -o 125 --clkout1 100`` keeps the
 highest VCO for the primary output, 625 MHz, where 100 MHz is not an integer
 division and it offers 104.167 MHz instead. The I/O PLL is therefore set by
-hand at the common multiple of 500 MHz, inside the 400 to 800 MHz VCO range,
-with the same phase detector rule (25 MHz). The capture phase is derived in the
+hand to a 500 MHz VCO, the only common multiple of 125 and 100 MHz in the 400
+to 800 MHz range, with the 25 MHz reference undivided. The capture phase is derived in the
 SDRAM budget below. ref_clk enters on the dedicated input of the PLL in the
 upper left corner (ball B3), and the I/O PLL must be placed there because its
 outputs time the RGMII transmit and SDRAM pins. The core PLL then takes the
@@ -306,9 +308,9 @@ host bus answers ``in_reset`` and the capture FIFO accepts no record.
 =============  ================================  ================================================  ================================================
 Reset          Source                            Inside the domain                                 What the neighbours see
 =============  ================================  ================================================  ================================================
-Power-on       ``reset_n``, PLL not yet locked   every domain held, every counter and sticky bit   PHYs held in reset, TX_CTL low, CKE low, QSPI IO
-                                                 cleared, ``active_bank`` and ``tables_valid``     released, ``host_irq_n`` high
-                                                 cleared
+Power-on       ``reset_n``, PLL not yet locked   every domain held, register counters and sticky   PHYs held in reset, TX_CTL low, CKE low, QSPI IO
+                                                 bits cleared, ``active_bank`` and                 released, ``host_irq_n`` high
+                                                 ``tables_valid`` cleared
 rx_clk ``q``   clock monitor, power-on           receive MAC and FIFO write side, the frame in     core: commit pointer frozen, committed frames
                                                  progress is lost                                  drained, ``port_ready`` low, other ports nothing
 tx_clk         I/O PLL lock, power-on            transmit MACs, transmit FIFO read sides, an       core: ``tx_ready`` low until both pointers of
@@ -350,10 +352,10 @@ The following rules apply to a reset of one domain alone.
   counted meanwhile, and ``ring_flushed`` is set. The ring write pointer advances
   only by whole records, so a core reset in mid-record leaves the ring well
   framed.
-* The transmit MAC drives the TX_ER cycle from output registers that are
-  released last, so the error goes out while the rest of the domain is held.
-  If tx_clk itself has stopped, nothing can be driven, the frame stays cut and
-  the partner's FCS check rejects it.
+* The output stage of the transmit MAC sends the TX_ER cycle of an open frame
+  before it is held itself, so the error goes out while the rest of the domain
+  is already in reset. If tx_clk itself has stopped, nothing can be driven, the
+  frame stays cut and the partner's FCS check rejects it.
 
 Receive clock loss and rejoin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -547,13 +549,14 @@ FPGA SCK pin to IO pin, falling-edge launch (a)  3.0 to 7.0 ns
 Host to filter, the setup margin is ``10 - 6.0 - 0.3 - 1.0 = 2.7`` ns and the
 hold margin ``10 + 1.0 - 0.3 - 2.0 = 8.7`` ns. Filter to host, data reaches the
 host ``0.3 + 7.0 + 0.3 = 7.6`` ns after the falling edge, so the setup margin
-is ``10 - 7.6 - 2.0 = 0.4`` ns. The hold margin is at least 13.0 ns. The setup margin is
-thin, and a host with a longer setup must run SCK slower.
+is ``10 - 7.6 - 2.0 = 0.4`` ns, and the hold margin is at least 13.0 ns. The
+setup margin is thin, and a host with a longer setup must run SCK slower.
 
 A read issues its request toggle at the last address clock and puts the status
-byte out on the falling edge after the 16th dummy clock, 330 ns later. The core
-must toggle its acknowledge three SCK periods before that edge to pass the two
-synchronizer flops with one period for the sampling phase.
+byte out on the falling edge after the 16th dummy clock, 330 ns later. The
+acknowledge must toggle three and a half SCK periods before that edge, two for
+the synchronizer flops, one for the sampling phase and half a period from the
+status decision at the 16th rising edge to the output.
 
 ==============================================================  ========
 Step                                                            ns
@@ -561,7 +564,7 @@ Step                                                            ns
 Request synchronized into core_clk and edge detected, 4 cycles  44.4
 Core-side access, at most 16 cycles                             177.8
 Acknowledge synchronized into qspi_sck, 3 periods               60.0
-Held response to the output mux, half a period                  10.0
+Status decision to the output, half a period                    10.0
 Total at 90 MHz                                                 292.2
 ==============================================================  ========
 

@@ -45,8 +45,8 @@ module classifier (
     genvar k, s;
 
     // profile table
-    // each key slot is kept as a one-hot field select and a mask that is zero when the slot is off,
-    // so a slot number above 23 or a disabled slot contributes zero to the key
+    // each key slot is kept as a one-hot field select that is all zero when the slot is off
+    // or names a slot above 23, so such a slot contributes zero to the key
     reg [7:0]   profile_enabled;
     reg [224:0] profile_table [0:7];
     wire [224:0] profile_write_data;
@@ -54,10 +54,10 @@ module classifier (
     generate
         for (k = 0; k < 4; k = k + 1) begin : profile_slots
             for (s = 0; s < 24; s = s + 1) begin : one_hot
-                assign profile_write_data[24*k + s] = profile_record[8*k +: 5] == s;
+                assign profile_write_data[24*k + s] =
+                    profile_record[8*k + 7] && profile_record[8*k +: 5] == s;
             end
-            assign profile_write_data[96 + 32*k +: 32] =
-                profile_record[8*k + 7] ? profile_record[32 + 32*k +: 32] : 32'd0;
+            assign profile_write_data[96 + 32*k +: 32] = profile_record[32 + 32*k +: 32];
         end
     endgenerate
     assign profile_write_data[224] = profile_record[30];
@@ -97,8 +97,7 @@ module classifier (
         lowest = set[0] ? 2'd0 : set[1] ? 2'd1 : set[2] ? 2'd2 : 2'd3;
     endfunction
 
-    // the record address is kept two LUTs deep behind accept, so the first
-    // profile of each bank and the next address of the held frame are registered
+    // first and next profiles are registered to keep the record address two LUTs behind accept
     always @(posedge clk)
         first_profile <= {lowest(profile_enabled[6:4]), lowest(profile_enabled[2:0])};
 

@@ -3,6 +3,7 @@
 #include "reference.h"
 
 #include <cstdio>
+#include <algorithm>
 #include <cstdlib>
 #include <deque>
 #include <fstream>
@@ -24,6 +25,7 @@ struct Frame {
     uint32_t fields[24];
     uint32_t token;
     Verdict expected;
+    uint64_t accepted;
 };
 
 static Vclassifier *top;
@@ -40,6 +42,7 @@ static int corrected_expected, corrected_seen, doubles_expected, doubles_seen;
 static uint32_t next_tag = 1;
 static int gap_percent;
 static std::vector<uint64_t> accept_cycles;
+static uint64_t latency_low = ~0ull, latency_high;
 static std::vector<int> accept_lookups;
 
 static void fail(const char *what) {
@@ -73,6 +76,9 @@ static void monitor() {
             Frame frame = in_flight.front();
             in_flight.pop_front();
             in_flight_bank[frame.bank]--;
+            uint64_t latency = cycle - frame.accepted;
+            latency_low = std::min(latency_low, latency);
+            latency_high = std::max(latency_high, latency);
             char text[256];
             snprintf(text, sizeof text,
                      "token %06x: got kind %d action %d rule %d exc %d, expected %06x kind %d action %d rule %d exc %d",
@@ -129,6 +135,7 @@ static void drive_cycle() {
         Frame frame = to_send.front();
         to_send.pop_front();
         frame.expected = reference::classify(banks[frame.bank], frame.port, frame.exception, frame.fields);
+        frame.accepted = cycle;
         corrected_expected += frame.expected.corrected;
         doubles_expected += frame.expected.doubles;
         in_flight.push_back(frame);
@@ -741,7 +748,8 @@ int main(int argc, char **argv) {
               "frame taken in the first cycle after reset");
     }
 
-    printf("%llu cycles, %zu rules\n", (unsigned long long)cycle, rules.size());
+    printf("%llu cycles, %zu rules, handshake to verdict %llu to %llu cycles\n", (unsigned long long)cycle,
+           rules.size(), (unsigned long long)latency_low, (unsigned long long)latency_high);
     printf("%d passed, %d failed\n", passed, failed);
     top->final();
     delete top;

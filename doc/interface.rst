@@ -57,8 +57,8 @@ Idle bytes with RX_ER (carrier extension, false carrier) and in-band status
 are ignored.
 
 A receive clock is lost when it stops for 32 core cycles (0.36 us at 90 MHz),
-and is good again
-when it has run within 2% of 125 MHz for two check windows of 4,096 core cycles.
+and is good again when it has run within 2% of 125 MHz for two check windows of
+4,096 core cycles.
 While the clock is lost ``port_status[0]`` is 0 and ``port_status[1]`` is 1.
 The frame in progress is lost, frames committed before the loss are forwarded
 or dropped as usual, and ``rx_clock_losses`` counts one. The port rejoins within
@@ -123,7 +123,7 @@ byte. The status byte is decided at the last dummy clock.
 =================================================  ======
 Condition at the last dummy clock                  Status
 =================================================  ======
-the core domain is or was in reset in this access  0x04
+the core domain is in reset                        0x04
 the core has not answered                          0x02
 the request was lost in a core reset               0x08
 the data that follows is valid                     0x01

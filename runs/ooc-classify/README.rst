@@ -1,0 +1,97 @@
+Classifier timed out of context
+===============================
+
+The classifier is placed and routed alone by ``make ooc-classify`` on the
+LFE5U-85F, grade 8, CABGA756, with the static placer, seed 1 and a 120 MHz
+target on ``clk``. The target is a third above the 90 MHz core clock, and the
+target fails if nextpnr misses it or if its report names no clock.
+
+Pipeline
+--------
+
+A lookup passes one register stage per step, and a new lookup can issue in
+every cycle. A frame with ``n`` enabled profiles holds ``fv_ready`` low for
+``n - 1`` cycles after its handshake, and a frame with an exception or with no
+enabled profile takes one cycle.
+
+=========  ==================================================================
+Stage      Work
+=========  ==================================================================
+hold       field vector and token held, profile record read from LUT RAM
+key        four 24-to-1 field selects and masks, 17-byte key
+hash       CRC-64 XOR network
+read       block RAM address ``{bank, h1}`` and ``{bank, h2}``
+entry      block RAM output registered in the fabric
+syndrome   syndrome and overall parity of the four entries
+match      correction, tag and profile compare, fallback action read
+verdict    first hit of the lookup, first hit of the frame
+=========  ==================================================================
+
+``verdict_valid`` rises 8 cycles after the handshake for a frame with one
+lookup and 11 cycles after it with four, as measured by ``unit-classify``.
+
+Runs
+----
+
+=====  =======  ==========  ============  ==========  ======  ==========
+Run    Commit   Fmax (MHz)  TRELLIS_COMB  TRELLIS_FF  DP16KD  LUT RAM
+=====  =======  ==========  ============  ==========  ======  ==========
+1      e67b1b4  110.34      5,372         2,402       16      59 DPR16X4
+2      0b61180  147.47      5,401         2,410       16      59 DPR16X4
+3      30fac68  152.14      5,180         2,458       16      59 DPR16X4
+=====  =======  ==========  ============  ==========  ======  ==========
+
+Run 1 failed::
+
+    ERROR: Max frequency for clock 'clk': 110.34 MHz (FAIL at 120.00 MHz)
+    Info: 1.65 ns logic, 7.41 ns routing
+
+Its critical path ran from the pending-profile register through the
+``hold_last`` compare, ``fv_ready``, ``accept`` and a three-LUT priority
+encoder into the read address of the profile LUT RAM, seven LUT levels in
+9.06 ns. The fix registers a last-profile flag beside the pending set, the
+first enabled profile of each bank and the next record address of the held
+frame, so ``accept`` and one address multiplexer are all that remain in front
+of the LUT RAM.
+
+Run 3 is the current design. Its critical path is the CRC network, which
+ABC maps seven LUTs deep while sharing terms between result bits::
+
+    Info: Max frequency for clock 'clk': 152.14 MHz (PASS at 120.00 MHz)
+    Source hash.key_TRELLIS_FF_Q_112.Q -> Sink hash_value_TRELLIS_FF_Q_45.DI
+    Info: 1.48 ns logic, 5.10 ns routing
+
+Resources
+---------
+
+Run 3 uses 5,180 LUT4 sites (of them 236 in the 59 LUT RAMs of the profile
+and action tables) and 59 RAMW slices, against a budget of about 3,500 LUTs
+per classifier. Synthesis alone gives 4,796 LUT4 cells, of which the parts
+synthesized separately account for these:
+
+==========================================  ======
+Part                                        LUT4
+==========================================  ======
+field select, 4 x 32 bits of 24-to-1        2,104
+CRC-64 over 136 bits                        1,160
+SECDED check of four entries                916
+profile write decode, control, verdict      616
+==========================================  ======
+
+The field select alone is 16.4 LUT4 per bit, which is close to the least a
+24-to-1 multiplexer takes in LUT4 cells without wide multiplexers. The budget
+can only be met by selecting fewer fields per cycle. Two key slots per cycle
+would save about 1,050 LUT4 and still take a frame with four profiles in 8
+cycles, against the 15 cycles between frames of the worst case, but it halves
+the lookup rate and was not done.
+
+Block RAM is as budgeted, 16 DP16KD for the 4,096 entries of both banks,
+as four 1,024 x 72 memories (one per entry place of a lookup).
+
+Not checked
+-----------
+
+Hold time is not analysed by the out-of-context run. Only seed 1 was run.
+The 120 MHz figure covers paths inside the unit. Its inputs and outputs are
+unregistered boundary ports here, and ``fv_valid`` reaches the profile LUT
+RAM address through two LUTs, so the extractor must drive it from a register.

@@ -1,5 +1,8 @@
 #include "Vclassifier.h"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 #include "reference.h"
 
 #include <cstdio>
@@ -739,19 +742,51 @@ int main(int argc, char **argv) {
         top->reset = 0;
         corrected_expected = corrected_seen;
         doubles_expected = doubles_seen;
-        Rule rule = rules.front();
-        to_send.push_front(make_frame(rule.bank, rule.port, 0, rule.fields));
+
+        // tables keep their contents through the reset
+        const Rule *survivor = nullptr;
+        for (const Rule &rule : rules) {
+            Verdict verdict = reference::classify(banks[rule.bank], rule.port, 0, rule.fields);
+            if (verdict.kind == 0 && verdict.rule == rule.rule) {
+                survivor = &rule;
+                break;
+            }
+        }
+        check(survivor != nullptr, "a rule still hits before the reset case");
+        if (survivor)
+            to_send.push_front(make_frame(survivor->bank, survivor->port, 0, survivor->fields));
+
+        // an entry written in the first cycle after the reset is used
+        Rule fresh = {};
+        random_fields(fresh.fields);
+        Key key = key_of(0, 0, 2, fresh.fields);
+        uint64_t data = reference::make_entry(0, key.tag(), 2000, 1);
+        banks[0].entries[2 * key.h1()].data = data;
+        banks[0].entries[2 * key.h1()].check = reference::secded_encode(data);
+        top->entry_write = 1;
+        top->entry_index = 2 * key.h1();
+        top->write_bank = 0;
+        top->entry_record[0] = (uint32_t)data;
+        top->entry_record[1] = (uint32_t)(data >> 32);
+        top->entry_record[2] = reference::secded_encode(data);
+        Frame frame = make_frame(0, 2, 0, fresh.fields);
+        to_send.insert(to_send.begin() + 1, frame);
+
         uint64_t before = cycle;
         size_t accepted = accept_cycles.size();
         run_until_idle();
         check(accept_cycles.size() > accepted && accept_cycles[accepted] == before,
               "frame taken in the first cycle after reset");
+        check(reference::classify(banks[0], 2, 0, fresh.fields).rule == 2000, "entry written after reset hits");
     }
 
     printf("%llu cycles, %zu rules, handshake to verdict %llu to %llu cycles\n", (unsigned long long)cycle,
            rules.size(), (unsigned long long)latency_low, (unsigned long long)latency_high);
     printf("%d passed, %d failed\n", passed, failed);
     top->final();
+#if VM_COVERAGE
+    Verilated::threadContextp()->coveragep()->write("coverage.dat");
+#endif
     delete top;
     return failed ? 1 : 0;
 }

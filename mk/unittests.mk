@@ -1,0 +1,12 @@
+UNITTESTS_DIR := $(BUILD)/unittests
+UNITTESTS_MODEL := $(BUILD)/refmodel/ipf_model
+UNITTESTS_LIBRARY := $(BUILD)/refmodel/libipfmodel.a
+
+TEST_TARGETS += unit-compiler
+.PHONY: unit-compiler unit-model unit-tests-selfcheck
+
+unit-compiler:
+	timeout 110 $(PYTHON) tests/compiler/test_compiler.py
+
+unit-model: $(UNITTESTS_MODEL) $(UNITTESTS_LIBRARY)
+	timeout 110 $(PYTHON) tests/model/test_model.py

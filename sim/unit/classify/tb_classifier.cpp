@@ -5,8 +5,8 @@
 #endif
 #include "reference.h"
 
-#include <cstdio>
 #include <algorithm>
+#include <cstdio>
 #include <cstdlib>
 #include <deque>
 #include <fstream>
@@ -33,7 +33,7 @@ struct Frame {
 
 static Vclassifier *top;
 static Bank banks[2];
-static std::mt19937_64 random_source(20261221);
+static std::mt19937_64 random_source(1);
 static uint64_t cycle;
 static int passed, failed;
 static int failures_shown;
@@ -42,7 +42,7 @@ static std::deque<Frame> to_send;
 static std::deque<Frame> in_flight;
 static int in_flight_bank[2];
 static int corrected_expected, corrected_seen, doubles_expected, doubles_seen;
-static uint32_t next_tag = 1;
+static uint32_t next_frame_id = 1;
 static int gap_percent;
 static std::vector<uint64_t> accept_cycles;
 static uint64_t latency_low = ~0ull, latency_high;
@@ -205,7 +205,7 @@ static void clear_entries(int bank) {
 }
 
 static uint32_t new_token(int bank, int port) {
-    uint32_t id = next_tag++ & 0x7FF;
+    uint32_t id = next_frame_id++ & 0x7FF;
     uint32_t vq = random_source() & 0xFF;
     return (uint32_t)port << 20 | vq << 12 | (uint32_t)bank << 11 | id;
 }
@@ -275,7 +275,7 @@ static void load_bank(int bank, int flavour) {
     clear_entries(bank);
 }
 
-static int sent_rule_number = 1;
+static int next_rule_number = 1;
 
 struct Rule {
     int bank, profile, port, rule, action, place;
@@ -289,7 +289,7 @@ static Rule add_rule(int bank, int profile, int port) {
     rule.profile = profile;
     rule.port = port;
     random_fields(rule.fields);
-    rule.rule = sent_rule_number++ & 2047;
+    rule.rule = next_rule_number++ & 2047;
     rule.action = random_source() & 3;
     rule.place = place_rule(bank, profile, port, rule.fields, rule.rule, rule.action);
     rules.push_back(rule);
@@ -306,7 +306,7 @@ static void expect_counts(const char *label) {
 }
 
 // a kind, action and rule check on one frame, beyond the reference
-static void expect_alone(const Frame &frame, int kind, int rule, const char *what) {
+static void send_expecting(const Frame &frame, int kind, int rule, const char *what) {
     Verdict verdict = reference::classify(banks[frame.bank], frame.port, frame.exception, frame.fields);
     char text[200];
     snprintf(text, sizeof text, "%s: reference gives kind %d rule %d, case wants kind %d rule %d", what,
@@ -435,6 +435,8 @@ int main(int argc, char **argv) {
             image_path = argv[i] + 7;
         if (!strncmp(argv[i], "+map=", 5))
             map_path = argv[i] + 5;
+        if (!strncmp(argv[i], "+seed=", 6))
+            random_source.seed(strtoull(argv[i] + 6, nullptr, 10));
     }
     if (!image_path || !map_path) {
         printf("usage: tb_classifier +image=IMAGE +map=MAP\n");
@@ -460,7 +462,7 @@ int main(int argc, char **argv) {
             Rule rule = add_rule(0, p, port);
             check(rule.place >= 0, "rule placed");
             Frame frame = make_frame(0, port, 0, rule.fields);
-            expect_alone(frame, 0, rule.rule, "hit on profile");
+            send_expecting(frame, 0, rule.rule, "hit on profile");
         }
     run_until_idle();
 
@@ -471,9 +473,9 @@ int main(int argc, char **argv) {
         memcpy(fields, low.fields, sizeof fields);
         int place = place_rule(0, 3, 2, fields, 1500, 1);
         check(place >= 0, "second rule placed");
-        expect_alone(make_frame(0, 2, 0, fields), 0, low.rule, "profile 1 ahead of profile 3");
+        send_expecting(make_frame(0, 2, 0, fields), 0, low.rule, "profile 1 ahead of profile 3");
         place = place_rule(0, 0, 2, fields, 1600, 2);
-        expect_alone(make_frame(0, 2, 0, fields), 0, 1600, "profile 0 ahead of profile 1");
+        send_expecting(make_frame(0, 2, 0, fields), 0, 1600, "profile 0 ahead of profile 1");
     }
     run_until_idle();
 
@@ -481,17 +483,17 @@ int main(int argc, char **argv) {
     for (int port = 0; port < 8; port++) {
         uint32_t fields[24];
         random_fields(fields);
-        expect_alone(make_frame(0, port, 0, fields), 1, 0, "miss to port default");
+        send_expecting(make_frame(0, port, 0, fields), 1, 0, "miss to port default");
     }
     run_until_idle();
 
     // port in the key
     {
         Rule rule = add_rule(0, 2, 5);
-        expect_alone(make_frame(0, 5, 0, rule.fields), 0, rule.rule, "port 5 hits its own rule");
-        expect_alone(make_frame(0, 6, 0, rule.fields), 1, 0, "port 6 misses the port 5 rule");
+        send_expecting(make_frame(0, 5, 0, rule.fields), 0, rule.rule, "port 5 hits its own rule");
+        send_expecting(make_frame(0, 6, 0, rule.fields), 1, 0, "port 6 misses the port 5 rule");
         Rule other = add_rule(0, 1, 5);
-        expect_alone(make_frame(0, 6, 0, other.fields), 0, other.rule, "profile without port hits on port 6");
+        send_expecting(make_frame(0, 6, 0, other.fields), 0, other.rule, "profile without port hits on port 6");
     }
     run_until_idle();
 
@@ -500,7 +502,7 @@ int main(int argc, char **argv) {
         Rule rule = add_rule(0, 0, 1);
         for (int e = 1; e <= 4; e++) {
             Frame frame = make_frame(0, 1, e, rule.fields);
-            expect_alone(frame, 2, 0, "exception");
+            send_expecting(frame, 2, 0, "exception");
         }
     }
     run_until_idle();
@@ -516,9 +518,9 @@ int main(int argc, char **argv) {
         memcpy(fields, rule.fields, sizeof fields);
         fields[4] ^= 0x12345678;
         fields[5] ^= 0xFF00FF00;
-        expect_alone(make_frame(0, 0, 0, fields), 0, rule.rule, "bits outside the key are ignored");
+        send_expecting(make_frame(0, 0, 0, fields), 0, rule.rule, "bits outside the key are ignored");
         fields[5] ^= 0x00000100 | 0x1;
-        expect_alone(make_frame(0, 0, 0, fields), 1, 0, "a masked-in bit changes the key");
+        send_expecting(make_frame(0, 0, 0, fields), 1, 0, "a masked-in bit changes the key");
     }
     run_until_idle();
 
@@ -528,10 +530,10 @@ int main(int argc, char **argv) {
         reference::Profile profile = banks[0].profiles[1];
         profile.word0 &= ~(1u << 31);
         write_profile(0, 1, profile);
-        expect_alone(make_frame(0, 3, 0, rule.fields), 1, 0, "disabled profile is skipped");
+        send_expecting(make_frame(0, 3, 0, rule.fields), 1, 0, "disabled profile is skipped");
         profile.word0 |= 1u << 31;
         write_profile(0, 1, profile);
-        expect_alone(make_frame(0, 3, 0, rule.fields), 0, rule.rule, "enabled again");
+        send_expecting(make_frame(0, 3, 0, rule.fields), 0, rule.rule, "enabled again");
     }
     run_until_idle();
 
@@ -550,7 +552,7 @@ int main(int argc, char **argv) {
             write_entry(0, rule.place, data, check_bits);
             char text[80];
             snprintf(text, sizeof text, "single error in bit %d", bit);
-            expect_alone(make_frame(0, 4, 0, rule.fields), 0, rule.rule, text);
+            send_expecting(make_frame(0, 4, 0, rule.fields), 0, rule.rule, text);
         }
     }
     run_until_idle();
@@ -571,7 +573,7 @@ int main(int argc, char **argv) {
                     check_bits ^= 1 << (bit - 64);
             }
             write_entry(0, rule.place, data, check_bits);
-            expect_alone(make_frame(0, 4, 0, rule.fields), 1, 0, "double error misses");
+            send_expecting(make_frame(0, 4, 0, rule.fields), 1, 0, "double error misses");
         }
     }
     run_until_idle();
@@ -586,7 +588,7 @@ int main(int argc, char **argv) {
         for (int e = 3; e >= 0; e--) {
             uint64_t data = reference::make_entry(2, key.tag(), 1900 + e, e);
             write_entry(0, places[e], data, reference::secded_encode(data));
-            expect_alone(make_frame(0, 7, 0, fields), 0, 1900 + e, "entry preference");
+            send_expecting(make_frame(0, 7, 0, fields), 0, 1900 + e, "entry preference");
             run_until_idle();
         }
         for (int e = 0; e < 4; e++)

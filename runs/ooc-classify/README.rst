@@ -33,13 +33,14 @@ lookup and 11 cycles after it with four, as measured by ``unit-classify``.
 Runs
 ----
 
-=====  =======  ==========  ============  ==========  ======  ==========
-Run    Commit   Fmax (MHz)  TRELLIS_COMB  TRELLIS_FF  DP16KD  LUT RAM
-=====  =======  ==========  ============  ==========  ======  ==========
-1      e67b1b4  110.34      5,372         2,402       16      59 DPR16X4
-2      0b61180  147.47      5,401         2,410       16      59 DPR16X4
-3      30fac68  152.14      5,180         2,458       16      59 DPR16X4
-=====  =======  ==========  ============  ==========  ======  ==========
+=====  =======  ====  ==========  ============  ==========  ======  ==========
+Run    Commit   Seed  Fmax (MHz)  TRELLIS_COMB  TRELLIS_FF  DP16KD  LUT RAM
+=====  =======  ====  ==========  ============  ==========  ======  ==========
+1      e67b1b4  1     110.34      5,372         2,402       16      59 DPR16X4
+2      0b61180  1     147.47      5,401         2,410       16      59 DPR16X4
+3      30fac68  1     152.14      5,180         2,458       16      59 DPR16X4
+4      30fac68  2     151.81      5,180         2,458       16      59 DPR16X4
+=====  =======  ====  ==========  ============  ==========  ======  ==========
 
 Run 1 failed::
 
@@ -54,7 +55,8 @@ first enabled profile of each bank and the next record address of the held
 frame, so ``accept`` and one address multiplexer are all that remain in front
 of the LUT RAM.
 
-Run 3 is the current design. Its critical path is the CRC network, which
+Runs 3 and 4 are the current design, on two seeds (``CLASSIFY_SEED=2`` for
+run 4). Their critical path is the CRC network, which
 ABC maps seven LUTs deep while sharing terms between result bits::
 
     Info: Max frequency for clock 'clk': 152.14 MHz (PASS at 120.00 MHz)
@@ -91,7 +93,7 @@ as four 1,024 x 72 memories (one per entry place of a lookup).
 Not checked
 -----------
 
-Hold time is not analysed by the out-of-context run. Only seed 1 was run.
+Hold time is not analysed by the out-of-context run.
 The 120 MHz figure covers paths inside the unit. Its inputs and outputs are
 unregistered boundary ports here, and ``fv_valid`` reaches the profile LUT
 RAM address through two LUTs, so the extractor must drive it from a register.

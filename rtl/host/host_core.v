@@ -160,7 +160,8 @@ module host_core #(
         .clk(clk), .reset(reset), .power_on_reset(power_on_reset),
         .word_write(execute && command_kind == KIND_TABLE),
         .word_address(command_address), .word_data(command_data),
-        .commit(write_commit), .write_refused(sticky[3]), .core_released(released),
+        .commit(write_commit), .write_refused(sticky[3]),
+        .core_running(running), .core_released(released),
         .refuse_write(refuse_write), .refuse_commit(refuse_commit), .load_aborted(load_aborted),
         .lane0_bank_busy(lane0_bank_busy), .lane1_bank_busy(lane1_bank_busy), .swap_busy(swap_busy),
         .node_write(node_write), .node_index(node_index), .node_record(node_record),
@@ -190,7 +191,9 @@ module host_core #(
                 irq_enable <= command_data[9:0];
             if (write_snap)
                 snap_length <= command_data[8:0];
-            if (write_ring)
+            if (ring_flushed)
+                ring_read <= 32'd0;
+            else if (write_ring)
                 ring_read <= command_data;
             host_irq_n <= ~|(status & irq_enable);
         end

@@ -2,6 +2,7 @@
 
 module qspi_slave (
     input  wire        power_on_reset,
+    input  wire        core_reset,
     input  wire        core_running,
 
     input  wire        sck,
@@ -49,6 +50,15 @@ module qspi_slave (
 
     assign core_in_reset = !core_running_synced;
 
+    // set by the core reset without an sck edge, so a request lost in a short
+    // reset is reported even when the release has already answered it
+    reg  reset_flag;
+    wire reset_seen;
+
+    sync_bit #(.STAGES(2)) u_reset_flag_sync (
+        .clk(sck), .reset(power_on_reset), .in(reset_flag), .out(reset_seen)
+    );
+
     wire channel_idle = acknowledge_synced == request_toggle;
 
     // transaction state, cleared while chip select is high
@@ -70,13 +80,14 @@ module qspi_slave (
 
     wire        is_read     = kind == KIND_READ || kind == KIND_CAPTURE;
     wire        answered    = issued && channel_idle;
-    wire        first_ready = answered && !response_failed && !core_in_reset;
-    wire        next_ready  = word_valid && channel_idle && !response_failed && !core_in_reset;
+    wire        lost        = reset_seen || response_failed;
+    wire        first_ready = answered && !lost && !core_in_reset;
+    wire        next_ready  = word_valid && channel_idle && !lost && !core_in_reset;
     wire [23:0] next_address = address + 24'd4;
 
-    wire [7:0] status_byte = core_in_reset   ? 8'h04 :
-                             !answered       ? 8'h02 :
-                             response_failed ? 8'h08 : 8'h01;
+    wire [7:0] status_byte = core_in_reset               ? 8'h04 :
+                             reset_seen || answered && response_failed ? 8'h08 :
+                             !answered                   ? 8'h02 : 8'h01;
 
     // requests
     wire issue_first    = phase == PHASE_ADDRESS && count == 4'd5 && is_read && channel_idle;
@@ -179,6 +190,12 @@ module qspi_slave (
             request_data    <= issue_write ? data_word : issue_next ? sent_word : 32'd0;
             request_clear   <= issue_next && kind == KIND_READ;
         end
+
+    always @(posedge sck or posedge core_reset)
+        if (core_reset)
+            reset_flag <= 1'b1;
+        else if (issue_first || issue_prefetch || issue_next)
+            reset_flag <= 1'b0;
 
     // launch on the falling edge for a full half period of host setup
     always @(negedge sck or posedge cs_n)

@@ -12,6 +12,7 @@ module table_loader #(
     input  wire [31:0]  word_data,
     input  wire         commit,
     input  wire         write_refused,
+    input  wire         core_running,
     input  wire         core_released,
     output wire         refuse_write,
     output wire         refuse_commit,
@@ -69,9 +70,14 @@ module table_loader #(
         end else begin
             bank_busy_seen <= lane0_bank_busy | lane1_bank_busy;
 
+            // a core reset empties the lanes, so the swap ends at once
             if (commit_accept) begin
                 active_bank  <= ~active_bank;
                 settle_count <= SETTLE[2:0];
+            end else if (swap_busy && !core_running) begin
+                settled_bank <= active_bank;
+                tables_valid <= 1'b1;
+                settle_count <= 3'd0;
             end else if (settle_count != 3'd0)
                 settle_count <= settle_count - 3'd1;
             else if (swap_busy && !bank_busy_seen[settled_bank]) begin

@@ -443,6 +443,8 @@ void scenario_registers()
     next_rise();
     dut->ring_flushed = 0;
     expect_reg(REG_STATUS, ST_ECC_DOUBLE | ST_CAPTURE_DROP | ST_RING_FLUSHED, "STATUS capture bits");
+    expect_reg(REG_RING_READ, 0, "RING_READ after the ring was flushed");
+    reg_write(REG_RING_READ, 0xDEADBEEF);
     reg_write(REG_STATUS_CLEAR, 0xFFFFFFFF);
     expect_reg(REG_STATUS, 0, "STATUS_CLEAR all");
 
@@ -754,18 +756,53 @@ void scenario_core_reset()
         expect_reg(REG_IRQ_ENABLE, 0x001, "IRQ_ENABLE kept through a core reset");
     }
 
-    // a swap in progress finishes across a core reset
-    dut->lane0_bank_busy = 3;
+    // a swap in progress ends with a core reset, even a short one, and even
+    // when bank_busy is slow to fall
     uint32_t before = reg_read(REG_STATUS);
-    reg_write(REG_COMMIT, 0);
-    expect_reg(REG_STATUS, (before ^ ST_ACTIVE) | ST_SWAP, "swap held before a core reset");
-    dut->core_reset = 1;
-    dut->lane0_bank_busy = 0;
-    advance(now_ps + 1);
-    cycles(10);
-    dut->core_reset = 0;
-    advance(now_ps + 1);
-    expect_reg(REG_STATUS, before ^ ST_ACTIVE, "swap finished through a core reset");
+    for (int length : {3, 1}) {
+        dut->lane0_bank_busy = 3;
+        reg_write(REG_COMMIT, 0);
+        before ^= ST_ACTIVE;
+        expect_reg(REG_STATUS, before | ST_SWAP, "swap held before a core reset");
+        dut->core_reset = 1;
+        advance(now_ps + 1);
+        cycles(length);
+        dut->core_reset = 0;
+        advance(now_ps + 1);
+        check(dut->active_bank == (before & ST_ACTIVE) && dut->tables_valid, "banks right after the core reset");
+        expect_reg(REG_STATUS, before, "swap finished by a core reset");
+        dut->lane0_bank_busy = 0;
+    }
+
+    // a short core reset after the answer and before the status byte still reports the read as failed
+    host.after_edge = [](int k) {
+        if (k == 14) {
+            dut->core_reset = 1;
+            advance(now_ps + 1);
+            cycles(2);
+            dut->core_reset = 0;
+            advance(now_ps + 1);
+        }
+    };
+    Reply late = read_burst(0x0B, REG_ID, 1);
+    check(late.status == 0x08 && late.words == std::vector<uint32_t>({0}), "read with a reset after its answer: 0x%02x",
+          late.status);
+    expect_reg(REG_STATUS, before, "no request_failed for a read answered before the reset");
+
+    // a reset during the second word of a burst ends the burst
+    host.after_edge = [](int k) {
+        if (k == 30) {
+            dut->core_reset = 1;
+            advance(now_ps + 1);
+            cycles(2);
+            dut->core_reset = 0;
+            advance(now_ps + 1);
+        }
+    };
+    Reply broken = read_burst(0x0B, REG_ID, 3);
+    check(broken.status == 0x01 && broken.words == std::vector<uint32_t>({0x44495046, 0, 0}),
+          "burst with a core reset in its first word");
+    reg_write(REG_STATUS_CLEAR, ST_FAILED);
 
     // after a read-and-clear, nothing is cleared twice
     Reply cleared = read_burst(0x0B, clear_counter(5, 3), 1);
@@ -777,7 +814,7 @@ void scenario_core_reset()
     reg_read(REG_ID);
     core_reset_for(20);
     expect_reg(plain_counter(5, 3), 0, "counter after a second core reset");
-    expect_reg(REG_STATUS, before ^ ST_ACTIVE, "STATUS after the resets");
+    expect_reg(REG_STATUS, before, "STATUS after the resets");
 
     // a partial table load is aborted by the reset and blocks the commit
     size_t first = records.size();
@@ -785,13 +822,14 @@ void scenario_core_reset()
     core_reset_for(20);
     table_write(0x1042, {0xE3});
     expect_record(first, TABLE_ENTRY, 16, dut->write_bank, {0, 0, 0xE3});
-    expect_reg(REG_STATUS, (before ^ ST_ACTIVE) | ST_WRITE_REFUSED, "write_refused after an aborted load");
+    expect_reg(REG_STATUS, before | ST_WRITE_REFUSED, "write_refused after an aborted load");
     reg_write(REG_COMMIT, 0);
-    expect_reg(REG_STATUS, (before ^ ST_ACTIVE) | ST_WRITE_REFUSED | ST_COMMIT_REFUSED,
+    expect_reg(REG_STATUS, before | ST_WRITE_REFUSED | ST_COMMIT_REFUSED,
                "commit refused after an aborted load");
     reg_write(REG_STATUS_CLEAR, ST_WRITE_REFUSED | ST_COMMIT_REFUSED);
     reg_write(REG_COMMIT, 0);
     settle_swap();
+    before ^= ST_ACTIVE;
     expect_reg(REG_STATUS, before, "STATUS after the commit that closes the load");
 
     // a host request in the first core cycle after the reset ends, write and read

@@ -1,0 +1,284 @@
+Host interface
+==============
+
+The host interface is split at the clock boundary. ``qspi_slave`` runs on
+``qspi_sck`` and turns each QSPI transaction into requests, one at a time.
+``host_core`` runs on ``core_clk`` and holds the register file, the port
+counter access and the ``table_loader``, which assembles table words into
+records for the table write port. The two sides meet through a request toggle
+and an acknowledge toggle, each with a bus that is held stable while its toggle
+crosses. The register map, the framing and the status byte are defined in the
+Data formats chapter.
+
+Transaction sequence
+--------------------
+
+``qspi_slave`` counts rising SCK edges from the falling edge of chip select.
+Every phase is quad, so the command byte takes two clocks, the address six
+and a data word eight. Inputs are sampled on the rising edge. Outputs leave
+from flops on the falling edge, which gives the host a full half period of
+setup, and the shift register behind them is loaded on the rising edge.
+
+==============================  ===================  =============================================
+Rising edge                     Phase                Action at the edge
+==============================  ===================  =============================================
+1, 2                            command              command decoded at 2
+3 to 8                          address              a read or capture request is issued at 8
+9 to 24                         dummy (read)         status byte decided at 24, output enabled
+25, 26                          status (read)        word 0 loaded at 26, request for word 1
+``27 + 8k`` to ``34 + 8k``      read word ``k``      at ``34 + 8k`` word ``k + 1`` is loaded and
+                                                     the request for word ``k + 2`` is issued
+``9 + 8k`` to ``16 + 8k``       write word ``k``     request for word ``k`` at ``16 + 8k``
+==============================  ===================  =============================================
+
+Chip select is the asynchronous reset of the phase, count, command, address
+and output enable, so a high chip select clears the transaction state and
+releases ``qspi_io`` without an SCK edge. The reset is released by the falling
+edge of chip select, and the host's select-to-clock setup is its recovery
+time. No SCK flop lies in that path, so the first clock of a transaction is
+never lost. Requests are issued only at the edges in the table, so a write
+word cut short and a transaction that ends before its first complete word
+issue nothing. The request toggle and the held request are not cleared by chip
+select, because clearing the toggle would itself be a request.
+
+An unknown command leaves the slave idle until chip select rises. A write word
+that finds the previous request still unanswered is dropped. This cannot
+happen above the minimum SCK period given below unless the core is in reset,
+and then the earlier request is reported through ``request_failed``.
+
+Request crossing
+----------------
+
+A request carries its kind (read, write, table or capture), the 24-bit
+address, 32 bits of data and a clear flag. The core synchronizes the toggle in
+two flops, latches the held request in the next cycle (accept), executes it in
+the cycle after, and answers in the third (respond), where it loads the
+response and its failure flag and toggles the acknowledge. A port counter read
+drives ``counter_read_index`` in the execute cycle and takes the value in the
+respond cycle. The slave sees the acknowledge through two SCK flops and uses
+the response only when the synchronized acknowledge equals its own toggle.
+
+The acknowledge toggles at most five core periods after the request toggle,
+counting one period for the sampling phase, plus the routing of the toggle
+(``d``, both directions together). The slave samples it at an SCK edge, holds
+it two edges in the synchronizer, and needs it eight edges after the request in
+a burst. The condition is therefore ``6 * T_sck >= 5 * T_core + d``.
+
+================================  ===========  ==============================
+Core clock                        T_core       Shortest SCK period, d = 2 ns
+================================  ===========  ==============================
+90 MHz                            11.1 ns      9.6 ns (104 MHz)
+80.5 MHz (latency floor)          12.4 ns      10.7 ns (93 MHz)
+================================  ===========  ==============================
+
+The value of ``d`` is assumed. The host runs at 50 MHz, so the handshake has
+about twice the time it needs, and the I/O budget of the Specification chapter
+limits SCK well before the handshake does. The first word of a read has
+sixteen edges instead of eight and meets the same condition with ten SCK
+periods to spare. Each held bus must reach its destination within one
+destination period of its toggle, since it is used two destination cycles
+after the toggle is first sampled.
+
+Reads and the status byte
+-------------------------
+
+The status byte is decided at the last dummy clock from the synchronized state
+below, and the first condition that holds is sent.
+
+======================================================  ======  ===========
+Condition at edge 24                                    Byte    Data words
+======================================================  ======  ===========
+the core is in reset (``core_running`` low)             0x04    zero
+the reset flag is set, or the answer carries failure    0x08    zero
+the request is not answered                             0x02    zero
+otherwise                                               0x01    valid
+======================================================  ======  ===========
+
+The reset flag is set asynchronously by the core reset and cleared at each
+edge that issues a read request, so it records any core reset since the
+request left. It covers a reset that starts after the core answered, when the
+answer may already be overwritten on the core side. A burst checks the same
+conditions at each word load. When a later word is not ready, it and every
+later word of the burst read as zero and issue no further requests, so they
+clear nothing.
+
+A read-and-clear word is fetched by the request issued one word ahead, before
+its first data clock, and the slave keeps the value it sent. At the last data
+clock of the word the next request carries the clear flag and that value. The
+core subtracts the value from the counter at ``address - 8``, because that
+request reads two words ahead. Only the read-and-clear window ``0x800`` to
+``0x9FF`` is cleared, and ``port_status`` is never cleared. The subtraction
+goes to the counter unit and is applied beside any increment of the same
+cycle, so increments between the fetch and the clear are kept. Rule
+statistics and capture reads return zero until those units exist.
+
+Core reset and power-on reset
+-----------------------------
+
+``host_core`` has two resets. The core reset clears the request pipeline, the
+release sequence, the record staging, ``TIME`` and the ECC counts. The
+power-on reset alone clears the state that must outlive a core reset.
+
+====================================================  ===========================
+State                                                 Cleared by
+====================================================  ===========================
+request synchronizer, acknowledge, response, failure  power-on reset
+``active_bank``, ``tables_valid``, swap state,        power-on reset
+open-load flag
+sticky ``STATUS`` bits, ``IRQ_ENABLE``,               power-on reset
+``SNAP_LENGTH``, ``RING_READ``, ``host_irq_n``
+last-seen request, command registers, staging,        core reset
+write pulses, ``TIME``, ECC counts
+====================================================  ===========================
+
+After the core reset ends, ``wake`` rises at the first edge and ``running`` at
+the second. In the cycle between them the core loads its last-seen flag from
+the synchronized request. A synchronized request that differs from the
+acknowledge was in flight across the reset. The core then sets the acknowledge
+to match, marks the response failed and sets ``request_failed``. No
+request is accepted before ``running``, so nothing is replayed. A request
+whose toggle reaches the synchronizer output after the release is served
+normally. ``core_running`` is this ``running`` flag, synchronized into
+``qspi_sck`` for the in-reset status.
+
+Power-on-reset state takes its enables from core-reset flops whose reset
+values are inactive, so a core reset never writes it. A core reset that
+asserts in the same cycle as a commit may or may not apply it. The bank flip
+is a single flop, and the request is then reported as failed.
+
+RING_READ is cleared by the ``ring_flushed`` pulse, since the flush empties
+the ring.
+
+Table loader
+------------
+
+The loader decodes the table word address and writes each word into the
+staging register of its record. Node words land directly in their fields of
+the 323-bit node record, so no word buffer is kept. A record is written in the
+cycle after its last word (word 15 of a node, word 4 of a profile, the action
+word, word 2 of a classifier entry). Words 3 of a node, 5 to 7 of a profile
+and 3 of an entry, and addresses outside the tables, are ignored.
+``write_bank`` is always ``~active_bank``.
+
+The swap state is ``active_bank`` and ``settled_bank``. A commit flips
+``active_bank``, and ``swap_busy`` is their difference. The loader registers
+the OR of the two lanes' ``bank_busy`` once and ignores it for
+``BUSY_LAG + 1`` cycles after the commit, so that it never closes the swap on
+a view of the pipeline taken before the flip. ``BUSY_LAG`` counts the register
+stages from the lane contents to that view, one by default. Once the view
+shows the old bank idle in both lanes, ``settled_bank`` follows
+``active_bank`` and ``tables_valid`` is set. A core reset empties the lanes, so
+the swap ends in its first cycle. The swap needs no further frames, because
+``bank_busy`` falls as the last frames of the old bank leave.
+
+======================================================  ================================
+Event                                                   Outcome
+======================================================  ================================
+table word while ``swap_busy``                          dropped, ``write_refused`` set
+commit while ``swap_busy`` or ``write_refused``         refused, ``commit_refused`` set
+table word accepted                                     load open
+commit accepted                                         bank flips, load closed
+core reset while the load is open                       ``write_refused`` set on release
+======================================================  ================================
+
+The open-load rule makes a table load cut by a core reset visible, because the
+reset also clears the staging registers.
+
+Ports
+-----
+
+``qspi_slave``:
+
+======================  ===  ====  =============================================
+Port                    Dir  Bits  Meaning
+======================  ===  ====  =============================================
+``power_on_reset``      in   1     clears the toggle and synchronizers, SCK idle
+``core_reset``          in   1     core reset, sets the reset flag
+``core_running``        in   1     from ``host_core``
+``sck``                 in   1
+``cs_n``                in   1
+``io_in``               in   4     from the BB cells
+``io_out``              out  4
+``io_oe``               out  1     drives all four BB cells
+``request_toggle``      out  1
+``request_kind``        out  2     0 read, 1 write, 2 table, 3 capture
+``request_address``     out  24
+``request_data``        out  32    write data or read-and-clear amount
+``request_clear``       out  1
+``acknowledge_toggle``  in   1
+``response_data``       in   32
+``response_failed``     in   1
+======================  ===  ====  =============================================
+
+``host_core`` (parameter ``BUSY_LAG``, default 1):
+
+===========================  ===  ====  ==============================================
+Port                         Dir  Bits  Meaning
+===========================  ===  ====  ==============================================
+``clk``                      in   1     core_clk
+``reset``                    in   1     core reset
+``power_on_reset``           in   1     power-on reset, in core_clk
+``request_toggle``           in   1     held request from ``qspi_slave``
+``request_kind``             in   2
+``request_address``          in   24
+``request_data``             in   32
+``request_clear``            in   1
+``acknowledge_toggle``       out  1     to ``qspi_slave``
+``response_data``            out  32
+``response_failed``          out  1
+``core_running``             out  1     low in reset and for two cycles after it
+``counter_read_index``       out  4     to all eight port counter units
+``counter_read_value``       in   256   port ``q`` at ``[32q+31:32q]``
+``counter_subtract``         out  8     one per port
+``counter_subtract_index``   out  4
+``counter_subtract_amount``  out  32
+``ecc_corrected``            in   2     one pulse input per classifier
+``ecc_double``               in   2
+``capture_drop``             in   1     pulse, sets the sticky bit
+``ring_flushed``             in   1     pulse, sets the sticky bit, clears RING_READ
+``capture_drops``            in   32
+``ring_write``               in   32
+``ring_read``                out  32
+``snap_length``              out  9
+``time_count``               out  32    the ``TIME`` register
+``lane0_bank_busy``          in   2     OR of parser, extractor and classifier
+``lane1_bank_busy``          in   2
+table write port             out        as in the Microarchitecture chapter
+``host_irq_n``               out  1     registered
+===========================  ===  ====  ==============================================
+
+Verification
+------------
+
+``make unit-host`` builds ``qspi_slave`` and ``host_core`` with stand-in
+port counters under Verilator and drives them through the pins with a mode 0
+host model, core_clk at 90 MHz and SCK at 50 MHz. Every scenario ends with a
+correct access and compares the result against values the testbench derives
+itself.
+
+====================  ==============================================================
+Scenario              Content
+====================  ==============================================================
+registers             every register, unlisted and unbuilt addresses, ECC and sticky
+                      bits, W1C, all 104 port counters in bursts, a read-and-clear burst
+table                 node, profile, action and entry records against the packing of
+                      the Microarchitecture chapter, words outside the tables
+commit                swaps held by either lane and released
+swap_refuse           table write and commit during a swap, commit with write_refused
+qspi_abort            register, commit and table writes and reads cut at every clock,
+                      with SCK low and high, each followed at once by a checked access
+read_clear_abort      read-and-clear cut at every clock while the counter increments,
+                      a burst cut in its second word, a whole burst
+core_reset            reset with a request in flight at both toggle parities, reads in
+                      reset, after a commit, after a read-and-clear, a swap and a load
+                      cut by reset, a reset between answer and status byte, requests in
+                      the first core cycle after the release and three cycles before it
+irq                   sticky and state sources, enable and clear
+sck_limit             register and counter bursts at an SCK period of 13.0 ns
+====================  ==============================================================
+
+The limit scenario takes ``--limit-half-ps``. Bursts pass at a 10.0 ns period
+and fail at 9.0 ns, which agrees with ``5 * 11.1 / 6 = 9.3`` ns for the
+zero-delay model. ``make unit-host-planted`` rebuilds the test on copies of the
+RTL, each with one planted fault, and fails unless every fault makes its
+scenario fail.

@@ -1,0 +1,67 @@
+Host interface out of context
+=============================
+
+``make ooc-host`` synthesizes ``qspi_slave`` and ``host_core`` (with its
+``table_loader``) alone with ``synth_ecp5 -nowidelut`` and places and routes
+each with nextpnr-ecp5 0.11.1 for the LFE5U-85F, grade 8, CABGA756, with
+``--out-of-context --placer static`` and the default seed. The targets are a
+third above the unit's clock, 67 MHz for ``qspi_sck`` and 120 MHz for
+``core_clk``. The check fails unless the report names the unit's clock, meets
+it after routing and keeps the unit within its share of the 1,500-LUT budget
+(400 for ``qspi_slave``, 1,100 for ``host_core``).
+
+Results
+-------
+
+==============  ========  =========  ==========  ====  ====
+Unit            Clock     Target     Reached     LUTs  FFs
+==============  ========  =========  ==========  ====  ====
+``qspi_slave``  sck       67 MHz     215.6 MHz   276   203
+``host_core``   clk       120 MHz    183.6 MHz   763   850
+==============  ========  =========  ==========  ====  ====
+
+Lines from the routed logs::
+
+    qspi_slave: Info: Max frequency for clock 'sck': 215.61 MHz (PASS at 67.00 MHz)
+    host_core:  Info: Max frequency for clock 'clk': 183.55 MHz (PASS at 120.00 MHz)
+    host_core:  Info:           TRELLIS_COMB:     763/  83640     0%
+
+The slowest ``host_core`` path runs from ``command_address`` through the
+register decode and the read multiplexer into ``response_data``. In
+``qspi_slave`` it runs from the command register through the acknowledge
+compare into the clock enables of the held request. The falling-edge output
+flops are fed straight from the shift register and keep about 6.5 ns of slack
+in the half period. The two units use 1,039 LUTs together, no EBR and no
+multipliers.
+
+Changes between runs
+--------------------
+
+The first run was taken before the core reset rule was completed. Adding the
+asynchronous reset flag on the ``qspi_sck`` side, the swap that ends during a
+core reset and the ``RING_READ`` clear cost 56 LUTs, and placement noise moved
+the reached frequencies.
+
+==============  ==================  ==================
+Unit            First run           This run
+==============  ==================  ==================
+``qspi_slave``  219.2 MHz, 271 LUT  215.6 MHz, 276 LUT
+``host_core``   175.7 MHz, 713 LUT  183.6 MHz, 763 LUT
+==============  ==================  ==================
+
+Checks seen to fail
+-------------------
+
+With ``OOC_FREQ_host_core=200`` nextpnr stopped with
+``ERROR: Max frequency for clock 'clk': 175.72 MHz (FAIL at 200.00 MHz)`` and
+the target failed. With ``OOC_CLOCK_host_core=core_clk`` the report check
+failed on the missing clock, and with ``OOC_LUTS_qspi_slave=200`` it failed on
+the LUT share.
+
+Not covered
+-----------
+
+Only the default seed was run. Paths that cross between ``qspi_sck`` and
+``core_clk`` are not timed here, because each unit is placed alone. The
+bound on them (held buses within one destination period of their toggle) has
+to be checked in the routed full design.

@@ -2,7 +2,7 @@ UNITTESTS_DIR := $(BUILD)/unittests
 UNITTESTS_MODEL := $(BUILD)/refmodel/ipf_model
 UNITTESTS_LIBRARY := $(BUILD)/refmodel/libipfmodel.a
 
-TEST_TARGETS += unit-compiler
+TEST_TARGETS += unit-compiler unit-model
 .PHONY: unit-compiler unit-model unit-tests-selfcheck
 
 unit-compiler:

@@ -1,0 +1,31 @@
+MAC_RTL := rtl/lib/reset_sync.v rtl/lib/sync_bit.v rtl/lib/toggle_sync.v rtl/lib/ram_sdp_dual_clock.v \
+	$(sort $(wildcard rtl/mac/*.v))
+MAC_PRIMS := sim/prims/iddrx1f.v sim/prims/oddrx1f.v sim/prims/delayg.v
+MAC_BUILD := $(BUILD)/mac
+
+LINT_TARGETS += lint-mac
+TEST_TARGETS += unit-mac
+RELEASE_TARGETS += ooc-mac
+
+.PHONY: lint-mac unit-mac ooc-mac
+
+# lint with the fabric stand-ins and with the I/O cell models
+lint-mac:
+	timeout 120 verilator --lint-only -Wall --top-module port_mac -GIO_CELLS=0 $(MAC_RTL)
+	timeout 120 verilator --lint-only -Wall --timescale 1ps/1fs --top-module port_mac $(MAC_RTL) $(MAC_PRIMS)
+
+# scenarios and negative controls, Icarus
+unit-mac:
+	timeout 115 $(PYTHON) sim/unit/mac/run_unit.py --build $(MAC_BUILD)/unit
+
+# port_mac alone, out of context, a third above each clock
+MAC_OOC := $(MAC_BUILD)/ooc
+
+ooc-mac:
+	mkdir -p $(MAC_OOC)
+	timeout 900 yosys -q -l $(MAC_OOC)/yosys.log \
+		-p "read_verilog $(MAC_RTL); chparam -set IO_CELLS 0 port_mac; synth_ecp5 -nowidelut -top port_mac -json $(MAC_OOC)/port_mac.json"
+	timeout 1800 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+		--pre-pack runs/ooc-mac/clocks.py --seed 1 --json $(MAC_OOC)/port_mac.json \
+		--report $(MAC_OOC)/report.json -l $(MAC_OOC)/nextpnr.log
+	$(PYTHON) runs/ooc-mac/check_report.py $(MAC_OOC)/report.json

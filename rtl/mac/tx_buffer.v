@@ -1,0 +1,167 @@
+`default_nettype none
+
+module tx_buffer (
+    input  wire        core_clk,
+    input  wire        core_reset,
+    output wire [9:0]  tx_free_words,
+    input  wire        tx_write,
+    input  wire [63:0] tx_data,
+    input  wire        tx_end,
+    // only the byte count of the last word is kept, the MAC counts the length
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [10:0] tx_length,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire        tx_ready,
+    output wire        core_side_reset,
+
+    input  wire        tx_clk,
+    input  wire        tx_reset,
+    output wire        tx_side_reset,
+    output wire [9:0]  words_present,
+    output wire        frame_complete,
+    input  wire        frame_start,
+    input  wire        word_read,
+    output wire [67:0] word_data
+);
+
+    function [9:0] to_gray;
+        input [9:0] value;
+        to_gray = value ^ (value >> 1);
+    endfunction
+
+    function [9:0] from_gray;
+        input [9:0] gray;
+        integer bit_index;
+        begin
+            from_gray[9] = gray[9];
+            for (bit_index = 8; bit_index >= 0; bit_index = bit_index - 1)
+                from_gray[bit_index] = from_gray[bit_index + 1] ^ gray[bit_index];
+        end
+    endfunction
+
+    // a reset of either side clears both pointers; the core side leaves reset last
+    reset_sync u_tx_side_reset (
+        .clk(tx_clk), .reset_in(tx_reset | core_reset), .reset_out(tx_side_reset)
+    );
+
+    reset_sync u_core_side_reset (
+        .clk(core_clk), .reset_in(core_reset | tx_side_reset), .reset_out(core_side_reset)
+    );
+
+    // write side; the read pointer is declared here for the RAM
+    reg  [9:0] read_pointer;
+    reg  [9:0] write_pointer;
+    reg  [9:0] write_gray;
+    reg  [9:0] frames_written;
+    reg  [9:0] frames_written_gray;
+    reg        end_written;
+    wire [9:0] read_gray_sync;
+    reg  [9:0] read_pointer_core;
+    reg  [9:0] free_words;
+    wire [9:0] words_used = write_pointer - read_pointer_core;
+    wire       accept = tx_write && !core_side_reset && !words_used[9];
+
+    assign tx_free_words = free_words;
+    assign tx_ready      = !core_side_reset;
+
+    ram_sdp_dual_clock #(.WIDTH(68), .DEPTH(512), .ADDR_BITS(9)) u_data (
+        .write_clk(core_clk),
+        .write_enable(accept),
+        .write_address(write_pointer[8:0]),
+        .write_data({tx_end, tx_length[2:0], tx_data}),
+        .read_clk(tx_clk),
+        .read_enable(word_read),
+        .read_address(read_pointer[8:0]),
+        .read_data(word_data)
+    );
+
+    always @(posedge core_clk or posedge core_side_reset) begin
+        if (core_side_reset) begin
+            write_pointer       <= 10'd0;
+            write_gray          <= 10'd0;
+            frames_written      <= 10'd0;
+            frames_written_gray <= 10'd0;
+            end_written         <= 1'b0;
+            read_pointer_core   <= 10'd0;
+            free_words          <= 10'd512;
+        end else begin
+            read_pointer_core <= from_gray(read_gray_sync);
+            free_words        <= 10'd512 - (words_used + {9'd0, accept});
+
+            if (accept) begin
+                write_pointer <= write_pointer + 10'd1;
+                write_gray    <= to_gray(write_pointer + 10'd1);
+            end
+
+            // the frame count moves one cycle after its last word so that the
+            // read side never sees a complete frame before its words
+            end_written <= accept && tx_end;
+            if (end_written) begin
+                frames_written      <= frames_written + 10'd1;
+                frames_written_gray <= to_gray(frames_written + 10'd1);
+            end
+        end
+    end
+
+    // read side
+    reg  [9:0] read_gray;
+    reg  [9:0] frames_started;
+    wire [9:0] write_gray_sync;
+    wire [9:0] frames_gray_sync;
+    reg  [9:0] write_pointer_tx;
+    reg  [9:0] frames_seen;
+    reg  [9:0] present;
+    reg        complete;
+
+    genvar i;
+    generate
+        for (i = 0; i < 10; i = i + 1) begin : read_crossing
+            sync_bit #(.STAGES(2)) u_sync (
+                .clk(core_clk), .reset(core_side_reset), .in(read_gray[i]), .out(read_gray_sync[i])
+            );
+        end
+    endgenerate
+
+    generate
+        for (i = 0; i < 10; i = i + 1) begin : write_crossing
+            sync_bit #(.STAGES(2)) u_sync (
+                .clk(tx_clk), .reset(tx_side_reset), .in(write_gray[i]), .out(write_gray_sync[i])
+            );
+        end
+        for (i = 0; i < 10; i = i + 1) begin : frame_crossing
+            sync_bit #(.STAGES(2)) u_sync (
+                .clk(tx_clk), .reset(tx_side_reset), .in(frames_written_gray[i]), .out(frames_gray_sync[i])
+            );
+        end
+    endgenerate
+
+    assign words_present  = present;
+    assign frame_complete = complete;
+
+    always @(posedge tx_clk or posedge tx_side_reset) begin
+        if (tx_side_reset) begin
+            read_pointer     <= 10'd0;
+            read_gray        <= 10'd0;
+            frames_started   <= 10'd0;
+            write_pointer_tx <= 10'd0;
+            frames_seen      <= 10'd0;
+            present          <= 10'd0;
+            complete         <= 1'b0;
+        end else begin
+            write_pointer_tx <= from_gray(write_gray_sync);
+            frames_seen      <= from_gray(frames_gray_sync);
+            present          <= write_pointer_tx - read_pointer - {9'd0, word_read};
+            complete         <= frames_seen != frames_started + {9'd0, frame_start};
+
+            if (word_read) begin
+                read_pointer <= read_pointer + 10'd1;
+                read_gray    <= to_gray(read_pointer + 10'd1);
+            end
+            if (frame_start)
+                frames_started <= frames_started + 10'd1;
+        end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import pathlib
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+LIBRARY = ["rtl/lib/reset_sync.v", "rtl/lib/sync_bit.v", "rtl/lib/toggle_sync.v",
+           "rtl/lib/ram_sdp_dual_clock.v"]
+PRIMS = ["sim/prims/iddrx1f.v", "sim/prims/oddrx1f.v", "sim/prims/delayg.v"]
+BENCH = "sim/unit/mac/tb_port_mac.v"
+
+SCENARIOS = [
+    ("line_rate", []),
+    ("line_rate", ["+rx_ppm=100", "+frames=16"]),
+    ("line_rate", ["+rx_ppm=-100", "+frames=16"]),
+    ("errors", []),
+    ("clock_stop", []),
+    ("discard_counts", []),
+    ("slow_clock", []),
+    ("tx_gap", []),
+    ("tx_threshold", []),
+    ("tx_reset", []),
+    ("core_reset", []),
+]
+
+# negative controls: name, file, text, replacement, testbench parameters, and
+# the scenario with its arguments that must fail on that copy of the design
+CONTROLS = [
+    ("commit pointer not frozen", "clock_monitor.v",
+     "receive_hold <= 1'b1;\n                        freeze       <= 1'b1;",
+     "receive_hold <= 1'b1;\n                        freeze       <= 1'b0;", [], "clock_stop", []),
+    ("rate tolerance opened", "clock_monitor.v",
+     "TOLERANCE  = EXPECTED / 50;", "TOLERANCE  = EXPECTED;", [], "slow_clock", []),
+    ("runt toggle under the recovery reset", "port_mac.v",
+     ".source_reset(rx_base_reset), .pulse_in(runt_rx)",
+     ".source_reset(rx_reset), .pulse_in(runt_rx)", [], "discard_counts", []),
+    ("read-and-clear drops the increment", "port_counters.v",
+     "subtract_amount - {21'd0, selected_increment}", "subtract_amount", [], "discard_counts", []),
+    ("wrong CRC residue", "mac_rx.v", "32'hDEBB20E3", "32'hDEBB20E2", [], "errors", []),
+    ("descriptor queue not checked", "mac_rx.v",
+     "no_room || !descriptor_room", "no_room", [], "errors", []),
+    ("forwarder granted over the gatherer", "rx_buffer.v",
+     "assign forward_grant  = forward_read & ~gather_read;",
+     "assign forward_grant  = forward_read;", [], "line_rate", ["+frames=8"]),
+    ("transmit side ignores a core reset", "tx_buffer.v",
+     ".reset_in(tx_reset | core_reset)", ".reset_in(tx_reset)", [], "tx_reset", []),
+    ("cut frame closed without TX_ER", "mac_tx.v",
+     "line_enable <= 1'b1;\n            line_error  <= 1'b1;",
+     "line_enable <= 1'b0;\n            line_error  <= 1'b0;", [], "tx_reset", []),
+    ("no gap shortening", None, None, None, ["-P", "tb_port_mac.SHORT_GAP=12"], "tx_gap", []),
+    ("start threshold of 2 words", None, None, None,
+     ["-P", "tb_port_mac.START_THRESHOLD=2"], "tx_threshold", []),
+]
+
+
+def compile_bench(directory, rtl_dir, parameters):
+    directory.mkdir(parents=True, exist_ok=True)
+    output = directory / "tb.vvp"
+    sources = [BENCH] + PRIMS + LIBRARY + sorted(str(p) for p in rtl_dir.glob("*.v"))
+    command = ["iverilog", "-g2005", "-o", str(output), "-I", "sim/unit/mac"] + parameters + sources
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=120)
+    if result.returncode != 0:
+        raise RuntimeError(f"iverilog failed:\n{result.stderr}")
+    return output
+
+
+def run_scenario(bench, scenario, arguments, log):
+    command = ["vvp", "-n", str(bench), f"+scenario={scenario}"] + arguments
+    try:
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=100)
+        text = result.stdout + result.stderr
+    except subprocess.TimeoutExpired:
+        text = "time-out\n"
+    log.write_text(text)
+    passed = f"PASS {scenario}" in text and "ERROR" not in text
+    return passed, text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--no-controls", action="store_true")
+    options = parser.parse_args()
+    build = pathlib.Path(options.build).resolve()
+    if build.exists():
+        shutil.rmtree(build)
+
+    bench = compile_bench(build, ROOT / "rtl/mac", [])
+    failures = 0
+
+    def scenario_job(item):
+        index, (scenario, arguments) = item
+        log = build / f"{index:02d}_{scenario}.log"
+        passed, text = run_scenario(bench, scenario, arguments, log)
+        summary = [line for line in text.splitlines() if line.startswith(scenario.split("_")[0])]
+        return scenario, arguments, passed, summary, log
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        for scenario, arguments, passed, summary, log in pool.map(scenario_job, enumerate(SCENARIOS)):
+            label = " ".join([scenario] + arguments)
+            print(f"{'pass' if passed else 'FAIL'}  {label}")
+            for line in summary:
+                print(f"      {line}")
+            if not passed:
+                failures += 1
+                print(f"      see {log}")
+
+    if not options.no_controls:
+        def control_job(item):
+            index, (name, source, text, replacement, parameters, scenario, arguments) = item
+            directory = build / f"control_{index:02d}"
+            rtl_dir = directory / "rtl"
+            shutil.copytree(ROOT / "rtl/mac", rtl_dir)
+            if source is not None:
+                path = rtl_dir / source
+                original = path.read_text()
+                if original.count(text) != 1:
+                    return name, scenario, None
+                path.write_text(original.replace(text, replacement))
+            control_bench = compile_bench(directory, rtl_dir, parameters)
+            passed, _ = run_scenario(control_bench, scenario, arguments + ["+stop_on_error"],
+                                     directory / "run.log")
+            return name, scenario, not passed
+
+        with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+            for name, scenario, caught in pool.map(control_job, enumerate(CONTROLS)):
+                if caught is None:
+                    failures += 1
+                    print(f"FAIL  control '{name}' could not be planted")
+                elif caught:
+                    print(f"pass  control '{name}' caught by {scenario}")
+                else:
+                    failures += 1
+                    print(f"FAIL  control '{name}' not caught by {scenario}")
+
+    if failures:
+        print(f"{failures} failures")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

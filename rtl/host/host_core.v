@@ -15,7 +15,7 @@ module host_core #(
     output reg          acknowledge_toggle,
     output reg  [31:0]  response_data,
     output reg          response_failed,
-    output wire         core_running,
+    output reg          core_running,
 
     output wire [3:0]   counter_read_index,
     input  wire [255:0] counter_read_value,
@@ -76,15 +76,17 @@ module host_core #(
 
     wire released = wake && !running;
 
-    assign core_running = running;
-
+    // core_running rises with wake and is kept apart from it, because the sck
+    // side uses it as an asynchronous set
     always @(posedge clk or posedge reset)
         if (reset) begin
-            wake    <= 1'b0;
-            running <= 1'b0;
+            wake         <= 1'b0;
+            running      <= 1'b0;
+            core_running <= 1'b0;
         end else begin
-            wake    <= 1'b1;
-            running <= wake;
+            wake         <= 1'b1;
+            running      <= wake;
+            core_running <= 1'b1;
         end
 
     // command pipeline: accept, execute, respond

@@ -2,7 +2,6 @@
 
 module qspi_slave (
     input  wire        power_on_reset,
-    input  wire        core_reset,
     input  wire        core_running,
 
     input  wire        sck,
@@ -34,24 +33,15 @@ module qspi_slave (
     localparam PHASE_WRITE   = 3'd5;
     localparam PHASE_IGNORE  = 3'd6;
 
-    // handshake and reset state seen from sck
+    // handshake state seen from sck
     wire acknowledge_synced;
-    wire core_in_reset;
 
     sync_bit #(.STAGES(2)) u_acknowledge_sync (
         .clk(sck), .reset(power_on_reset), .in(acknowledge_toggle), .out(acknowledge_synced)
     );
 
-    wire core_running_synced;
-
-    sync_bit #(.STAGES(2)) u_core_running_sync (
-        .clk(sck), .reset(power_on_reset), .in(core_running), .out(core_running_synced)
-    );
-
-    assign core_in_reset = !core_running_synced;
-
-    // set by the core reset without an sck edge, so a request lost in a short
-    // reset is reported even when the release has already answered it
+    // set while the core is not running, without an sck edge, so that a read
+    // that overlaps a core reset is never reported ready
     reg  reset_flag;
     wire reset_seen;
 
@@ -80,14 +70,14 @@ module qspi_slave (
 
     wire        is_read     = kind == KIND_READ || kind == KIND_CAPTURE;
     wire        answered    = issued && channel_idle;
-    wire        lost        = reset_seen || response_failed;
-    wire        first_ready = answered && !lost && !core_in_reset;
-    wire        next_ready  = word_valid && channel_idle && !lost && !core_in_reset;
+    wire        first_ready = answered && !response_failed && !reset_seen;
+    wire        next_ready  = word_valid && channel_idle && !response_failed && !reset_seen;
     wire [23:0] next_address = address + 24'd4;
 
-    wire [7:0] status_byte = core_in_reset               ? 8'h04 :
-                             reset_seen || answered && response_failed ? 8'h08 :
-                             !answered                   ? 8'h02 : 8'h01;
+    // an unanswered request with the flag set means the core is still held
+    wire [7:0] status_byte = reset_seen      ? (answered ? 8'h08 : 8'h04) :
+                             !answered       ? 8'h02 :
+                             response_failed ? 8'h08 : 8'h01;
 
     // requests
     wire issue_first    = phase == PHASE_ADDRESS && count == 4'd5 && is_read && channel_idle;
@@ -191,10 +181,12 @@ module qspi_slave (
             request_clear   <= issue_next && kind == KIND_READ;
         end
 
-    always @(posedge sck or posedge core_reset)
-        if (core_reset)
+    wire transaction_start = phase == PHASE_COMMAND && count == 4'd0;
+
+    always @(posedge sck or negedge core_running)
+        if (!core_running)
             reset_flag <= 1'b1;
-        else if (issue_first || issue_prefetch || issue_next)
+        else if (transaction_start || issue_first || issue_prefetch || issue_next)
             reset_flag <= 1'b0;
 
     // launch on the falling edge for a full half period of host setup

@@ -832,28 +832,34 @@ void scenario_core_reset()
     before ^= ST_ACTIVE;
     expect_reg(REG_STATUS, before, "STATUS after the commit that closes the load");
 
-    // a host request in the first core cycle after the reset ends, write and read
-    for (int kind = 0; kind < 2; kind++) {
-        int edge = kind == 0 ? 16 : 8;
+    // a host request in the first core cycle after the reset ends, and reads two
+    // and three cycles after it; a read in the first cycle may be reported failed
+    // because the sck side still sees the core held, but is never ready with wrong data
+    for (int delay = 0; delay < 4; delay++) {
+        int edge = delay == 0 ? 16 : 8;
         dut->core_reset = 1;
         advance(now_ps + 1);
-        host.before_edge = [edge](int k) {
+        host.before_edge = [edge, delay](int k) {
             if (k == edge) {
                 next_rise();
                 dut->core_reset = 0;
                 advance(now_ps + 1);
+                if (delay > 1)
+                    cycles(delay - 1);
             }
         };
-        if (kind == 0) {
+        if (delay == 0) {
             reg_write(REG_IRQ_ENABLE, 0x2F0);
             expect_reg(REG_IRQ_ENABLE, 0x2F0, "write in the first cycle after a core reset");
         } else {
             Reply first_read = read_burst(0x0B, REG_ID, 2);
-            check(first_read.status == 0x01 && first_read.words.size() == 2 && first_read.words[0] == 0x44495046 &&
-                      first_read.words[1] == 0x00010000,
-                  "read in the first cycle after a core reset: status 0x%02x", first_read.status);
+            bool ready = first_read.status == 0x01 && first_read.words.size() == 2 &&
+                         first_read.words[0] == 0x44495046 && first_read.words[1] == 0x00010000;
+            bool failed = first_read.status == 0x08 && first_read.words == std::vector<uint32_t>({0, 0});
+            check(ready || (delay == 1 && failed), "read %d cycles after a core reset: status 0x%02x", delay,
+                  first_read.status);
         }
-        expect_reg(REG_STATUS, before, "no failure for a request after the reset");
+        expect_reg(REG_STATUS, before, "no request_failed for a request after the reset");
     }
 
     // a request three cycles before the release is lost and reported

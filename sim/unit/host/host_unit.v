@@ -65,7 +65,7 @@ module host_unit (
     wire [31:0]  counter_subtract_amount;
 
     qspi_slave u_slave (
-        .power_on_reset(power_on_reset), .core_reset(core_reset), .core_running(core_running),
+        .power_on_reset(power_on_reset), .core_running(core_running),
         .sck(sck), .cs_n(cs_n), .io_in(io_in), .io_out(io_out), .io_oe(io_oe),
         .request_toggle(request_toggle), .request_kind(request_kind),
         .request_address(request_address), .request_data(request_data),

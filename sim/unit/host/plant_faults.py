@@ -19,7 +19,7 @@ FAULTS = [
      "issue_next     = phase == PHASE_READ && count == 4'd7",
      "issue_next     = phase == PHASE_READ && count == 4'd6", "read_clear_abort"),
     ("in_reset_as_not_ready", "rtl/host/qspi_slave.v",
-     "core_in_reset               ? 8'h04", "core_in_reset               ? 8'h02", "core_reset"),
+     "(answered ? 8'h08 : 8'h04)", "(answered ? 8'h08 : 8'h02)", "core_reset"),
     ("reset_flag_never_set", "rtl/host/qspi_slave.v",
      "reset_flag <= 1'b1;", "reset_flag <= 1'b0;", "core_reset"),
     ("last_seen_cleared", "rtl/host/host_core.v",

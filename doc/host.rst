@@ -82,25 +82,31 @@ after the toggle is first sampled.
 Reads and the status byte
 -------------------------
 
-The status byte is decided at the last dummy clock from the synchronized state
-below, and the first condition that holds is sent.
+The slave keeps a reset flag, set asynchronously while ``core_running`` is low
+and cleared at the first edge of each transaction and at each edge that issues
+a read request. It therefore records any core reset since the request left,
+without needing an SCK edge, and is used through two SCK flops. The status
+byte is decided at the last dummy clock, and the first row that holds is sent.
 
-======================================================  ======  ===========
-Condition at edge 24                                    Byte    Data words
-======================================================  ======  ===========
-the core is in reset (``core_running`` low)             0x04    zero
-the reset flag is set, or the answer carries failure    0x08    zero
-the request is not answered                             0x02    zero
-otherwise                                               0x01    valid
-======================================================  ======  ===========
+=========================================================  ======  ===========
+Condition at edge 24                                       Byte    Data words
+=========================================================  ======  ===========
+reset flag set and the request not answered                0x04    zero
+reset flag set and the request answered                    0x08    zero
+request not answered                                       0x02    zero
+answer marked failed                                       0x08    zero
+otherwise                                                  0x01    valid
+=========================================================  ======  ===========
 
-The reset flag is set asynchronously by the core reset and cleared at each
-edge that issues a read request, so it records any core reset since the
-request left. It covers a reset that starts after the core answered, when the
-answer may already be overwritten on the core side. A burst checks the same
-conditions at each word load. When a later word is not ready, it and every
-later word of the burst read as zero and issue no further requests, so they
-clear nothing.
+The core cannot answer while it is held, so an unanswered request with the flag
+set means the core is in reset, or was released only just before the status
+byte. An answer that arrives with the flag set may come from before the reset
+or from the release, and is reported as failed. ``core_running`` rises at the
+first core edge after the release, so a read whose request leaves before that
+edge reports 0x08 although the core serves it, which has no side effect. A
+burst checks the flag and the failure mark at each word load. When a later
+word is not ready, it and every later word of the burst read as zero and
+issue no further requests, so they clear nothing.
 
 A read-and-clear word is fetched by the request issued one word ahead, before
 its first data clock, and the slave keeps the value it sent. At the last data
@@ -119,17 +125,16 @@ Core reset and power-on reset
 release sequence, the record staging, ``TIME`` and the ECC counts. The
 power-on reset alone clears the state that must outlive a core reset.
 
-====================================================  ===========================
-State                                                 Cleared by
-====================================================  ===========================
-request synchronizer, acknowledge, response, failure  power-on reset
-``active_bank``, ``tables_valid``, swap state,        power-on reset
-open-load flag
-sticky ``STATUS`` bits, ``IRQ_ENABLE``,               power-on reset
-``SNAP_LENGTH``, ``RING_READ``, ``host_irq_n``
-last-seen request, command registers, staging,        core reset
-write pulses, ``TIME``, ECC counts
-====================================================  ===========================
+===============  ===================================================================
+Cleared by       State
+===============  ===================================================================
+power-on reset   request synchronizer, acknowledge, response and its failure mark
+power-on reset   ``active_bank``, ``tables_valid``, swap state, open-load flag
+power-on reset   sticky ``STATUS`` bits, ``IRQ_ENABLE``, ``SNAP_LENGTH``,
+                 ``RING_READ``, ``host_irq_n``
+core reset       last-seen request, command registers, staging, write pulses,
+                 ``TIME``, ECC counts, ``core_running``
+===============  ===================================================================
 
 After the core reset ends, ``wake`` rises at the first edge and ``running`` at
 the second. In the cycle between them the core loads its last-seen flag from
@@ -138,8 +143,8 @@ acknowledge was in flight across the reset. The core then sets the acknowledge
 to match, marks the response failed and sets ``request_failed``. No
 request is accepted before ``running``, so nothing is replayed. A request
 whose toggle reaches the synchronizer output after the release is served
-normally. ``core_running`` is this ``running`` flag, synchronized into
-``qspi_sck`` for the in-reset status.
+normally. ``core_running`` is a separate flop that rises with ``wake``. It is
+kept apart from ``running`` because the slave uses it as an asynchronous set.
 
 Power-on-reset state takes its enables from core-reset flops whose reset
 values are inactive, so a core reset never writes it. A core reset that
@@ -193,8 +198,7 @@ Ports
 Port                    Dir  Bits  Meaning
 ======================  ===  ====  =============================================
 ``power_on_reset``      in   1     clears the toggle and synchronizers, SCK idle
-``core_reset``          in   1     core reset, sets the reset flag
-``core_running``        in   1     from ``host_core``
+``core_running``        in   1     from ``host_core``, sets the reset flag while low
 ``sck``                 in   1
 ``cs_n``                in   1
 ``io_in``               in   4     from the BB cells
@@ -226,7 +230,7 @@ Port                         Dir  Bits  Meaning
 ``acknowledge_toggle``       out  1     to ``qspi_slave``
 ``response_data``            out  32
 ``response_failed``          out  1
-``core_running``             out  1     low in reset and for two cycles after it
+``core_running``             out  1     low in reset and until the next edge
 ``counter_read_index``       out  4     to all eight port counter units
 ``counter_read_value``       in   256   port ``q`` at ``[32q+31:32q]``
 ``counter_subtract``         out  8     one per port
@@ -271,8 +275,9 @@ read_clear_abort      read-and-clear cut at every clock while the counter increm
                       a burst cut in its second word, a whole burst
 core_reset            reset with a request in flight at both toggle parities, reads in
                       reset, after a commit, after a read-and-clear, a swap and a load
-                      cut by reset, a reset between answer and status byte, requests in
-                      the first core cycle after the release and three cycles before it
+                      cut by reset, a reset between answer and status byte or inside a
+                      burst, requests in the first three core cycles after the release
+                      and three cycles before it
 irq                   sticky and state sources, enable and clear
 sck_limit             register and counter bursts at an SCK period of 13.0 ns
 ====================  ==============================================================

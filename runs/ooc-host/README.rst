@@ -16,37 +16,37 @@ Results
 ==============  ========  =========  ==========  ====  ====
 Unit            Clock     Target     Reached     LUTs  FFs
 ==============  ========  =========  ==========  ====  ====
-``qspi_slave``  sck       67 MHz     215.6 MHz   276   203
-``host_core``   clk       120 MHz    183.6 MHz   763   850
+``qspi_slave``  sck       67 MHz     218.9 MHz   277   201
+``host_core``   clk       120 MHz    179.7 MHz   785   850
 ==============  ========  =========  ==========  ====  ====
 
 Lines from the routed logs::
 
-    qspi_slave: Info: Max frequency for clock 'sck': 215.61 MHz (PASS at 67.00 MHz)
-    host_core:  Info: Max frequency for clock 'clk': 183.55 MHz (PASS at 120.00 MHz)
-    host_core:  Info:           TRELLIS_COMB:     763/  83640     0%
+    qspi_slave: Info: Max frequency for clock 'sck': 218.91 MHz (PASS at 67.00 MHz)
+    host_core:  Info: Max frequency for clock 'clk': 179.66 MHz (PASS at 120.00 MHz)
+    host_core:  Info:           TRELLIS_COMB:     785/  83640     0%
 
 The slowest ``host_core`` path runs from ``command_address`` through the
 register decode and the read multiplexer into ``response_data``. In
 ``qspi_slave`` it runs from the command register through the acknowledge
 compare into the clock enables of the held request. The falling-edge output
 flops are fed straight from the shift register and keep about 6.5 ns of slack
-in the half period. The two units use 1,039 LUTs together, no EBR and no
+in the half period. The two units use 1,062 LUTs together, no EBR and no
 multipliers.
 
 Changes between runs
 --------------------
 
-The first run was taken before the core reset rule was completed. Adding the
-asynchronous reset flag on the ``qspi_sck`` side, the swap that ends during a
-core reset and the ``RING_READ`` clear cost 56 LUTs, and placement noise moved
-the reached frequencies.
+The first run was taken before the core reset rule was completed. The reset
+flag on the ``qspi_sck`` side, set asynchronously by ``core_running``, the swap
+that ends during a core reset and the ``RING_READ`` clear cost 78 LUTs, and
+placement noise moved the reached frequencies by a few percent.
 
 ==============  ==================  ==================
 Unit            First run           This run
 ==============  ==================  ==================
-``qspi_slave``  219.2 MHz, 271 LUT  215.6 MHz, 276 LUT
-``host_core``   175.7 MHz, 713 LUT  183.6 MHz, 763 LUT
+``qspi_slave``  219.2 MHz, 271 LUT  218.9 MHz, 277 LUT
+``host_core``   175.7 MHz, 713 LUT  179.7 MHz, 785 LUT
 ==============  ==================  ==================
 
 Checks seen to fail

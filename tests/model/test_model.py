@@ -541,6 +541,85 @@ class Sweep(unittest.TestCase):
         self.compare(("corrected", "double"))
 
 
+class CommandLine(unittest.TestCase):
+    def run_raw(self, name, image_text, frame_text):
+        directory = os.path.join(SCRATCH, "cli_" + name)
+        os.makedirs(directory, exist_ok=True)
+        image, frames = os.path.join(directory, "tables.img"), os.path.join(directory, "frames.txt")
+        with open(image, "w") as out:
+            out.write(image_text)
+        with open(frames, "w") as out:
+            out.write(frame_text)
+        done = subprocess.run([MODEL, image, frames], capture_output=True, text=True, timeout=60)
+        return image, done
+
+    def test_discarded_frames(self):
+        lines = []
+        for port, length in ((0, 63), (1, 64), (2, 1526), (3, 1527), (7, 60)):
+            lines.append(f"{port} {frame(length).hex()}")
+        bad = bytearray(frame(100))
+        bad[-1] ^= 0x01
+        lines.append(f"5 {bytes(bad).hex()}")
+        _, done = self.run_raw("discard", "0000 80000000\n", "# comment\n" + "\n".join(lines) + "\n")
+        self.assertEqual(done.returncode, 0, done.stderr)
+        output = done.stdout.splitlines()
+        self.assertEqual(output[0], "frame 0 port 0 length 63 discard length")
+        self.assertTrue(LINE.match(output[1]) and output[1].startswith("frame 1 port 1 length 64 path 0@0 "))
+        self.assertTrue(LINE.match(output[2]) and output[2].startswith("frame 2 port 2 length 1526 path 0@0 "))
+        self.assertEqual(output[3], "frame 3 port 3 length 1527 discard length")
+        self.assertEqual(output[4], "frame 4 port 7 length 60 discard length")
+        self.assertEqual(output[5], "frame 5 port 5 length 100 discard fcs")
+        self.assertEqual(len(output), 6)
+
+    def test_sparse_image_reads_zero(self):
+        # only node 0 is written; it is terminal and extracts two bytes
+        image_text = "# sparse\n0000 80000000\n0004 81050002\n"
+        data = frame(64, {2: b"\xbe\xef"})
+        _, done = self.run_raw("sparse", image_text, f"4 {data.hex()}\n")
+        self.assertEqual(done.returncode, 0, done.stderr)
+        match = LINE.match(done.stdout.strip())
+        self.assertIsNotNone(match, done.stdout)
+        fields = match.group(11).split()
+        self.assertEqual(fields[5], "0000beef")
+        self.assertEqual((match.group(4), match.group(6), match.group(7)), ("0@0", "1", "0"))
+
+    def test_bad_images(self):
+        cases = {
+            "short_word": ("0000 8000000\n", 1),
+            "text": ("0000 80000000\nnode 0 terminal\n", 2),
+            "address_3000": ("0000 80000000\n3000 00000000\n", 2),
+            "out_of_order": ("0010 00000000\n0000 80000000\n", 2),
+            "repeated": ("0000 80000000\n0000 80000000\n", 2),
+        }
+        for name, (text, line) in cases.items():
+            with self.subTest(case=name):
+                image, done = self.run_raw("bad_" + name, text, f"0 {frame(64).hex()}\n")
+                self.assertEqual(done.returncode, 1, done.stdout)
+                self.assertIn(image, done.stderr)
+                self.assertRegex(done.stderr, rf"{re.escape(image)}:{line}\b")
+                self.assertEqual(done.stdout, "")
+
+    def test_bad_command_line(self):
+        done = subprocess.run([MODEL], capture_output=True, text=True, timeout=60)
+        self.assertEqual(done.returncode, 2)
+        missing = os.path.join(SCRATCH, "no_such_image.img")
+        image, _ = self.run_raw("usage", "0000 80000000\n", "")
+        done = subprocess.run([MODEL, missing, image], capture_output=True, text=True, timeout=60)
+        self.assertEqual(done.returncode, 1)
+
+
+class Window(ModelCase):
+    def test_bytes_past_the_window_read_as_zero(self):
+        # spans of zero let a hand-built node read past wlen, which a compiled one never does
+        tables = Tables(nodes=[
+            Node(key_word=30, key_mask=0xFFFF, len_base=2, default_next=3, trans=[(0x0000, 1)]),
+            Node(key_word=127, key_mask=0xFFFF, len_base=2, default_next=3, trans=[(0x0000, 2)]),
+            Node(terminal=True), Node(terminal=True)])
+        long_frame = frame(300, {256: b"\xff\xff"})
+        self.evaluate(tables, [(0, frame(64)), (0, long_frame)],
+                      [dict(path=[(0, 0), (1, 2), (2, 4)]), dict(path=[(0, 0), (1, 2), (2, 4)])])
+
+
 class Library(unittest.TestCase):
     def test_exported_pieces_and_unloaded_image(self):
         directory = os.path.join(SCRATCH, "probe")

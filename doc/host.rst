@@ -74,8 +74,7 @@ Core clock                        T_core       Shortest SCK period, d = 2 ns
 The value of ``d`` is assumed. The host runs at 50 MHz, so the handshake has
 about twice the time it needs, and the I/O budget of the Specification chapter
 limits SCK well before the handshake does. The first word of a read has
-sixteen edges instead of eight and meets the same condition with ten SCK
-periods to spare. Each held bus must reach its destination within one
+sixteen edges instead of eight, so the burst words set the limit. Each held bus must reach its destination within one
 destination period of its toggle, since it is used two destination cycles
 after the toggle is first sampled.
 
@@ -151,7 +150,7 @@ values are inactive, so a core reset never writes it. A core reset that
 asserts in the same cycle as a commit may or may not apply it. The bank flip
 is a single flop, and the request is then reported as failed.
 
-RING_READ is cleared by the ``ring_flushed`` pulse, since the flush empties
+``RING_READ`` is cleared by the ``ring_flushed`` pulse, since the flush empties
 the ring.
 
 Table loader
@@ -163,7 +162,10 @@ the 323-bit node record, so no word buffer is kept. A record is written in the
 cycle after its last word (word 15 of a node, word 4 of a profile, the action
 word, word 2 of a classifier entry). Words 3 of a node, 5 to 7 of a profile
 and 3 of an entry, and addresses outside the tables, are ignored.
-``write_bank`` is always ``~active_bank``.
+``write_bank`` is always ``~active_bank``. The loader cannot read the bank, so
+a record whose words were not all written since the previous record of its
+table takes the staged values of that previous record for the missing words,
+or zero after a core reset. The table compiler writes whole records.
 
 The swap state is ``active_bank`` and ``settled_bank``. A commit flips
 ``active_bank``, and ``swap_busy`` is their difference. The loader registers

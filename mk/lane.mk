@@ -30,3 +30,22 @@ unit-lane:
 	timeout 120 vvp -n $(LANE_DIR)/tb_lane > $(LANE_DIR)/tb_lane.log; \
 	    status=$$?; tail -10 $(LANE_DIR)/tb_lane.log; \
 	    test $$status -eq 0 && grep -q '^PASS tb_lane$$' $(LANE_DIR)/tb_lane.log
+
+# out-of-context timing of the lane's own units, two seeds at a time
+LANE_SEEDS ?= 1 2
+
+ooc-lane:
+	mkdir -p $(LANE_DIR)/ooc
+	rm -f $(LANE_DIR)/ooc/report_*.json
+	timeout 1200 yosys -q -l $(LANE_DIR)/ooc/synth.log \
+	    -p "read_verilog sim/unit/lane/ooc_lane.v $(LANE_RTL)" \
+	    -p "synth_ecp5 -nowidelut -top ooc_lane -json $(LANE_DIR)/ooc/ooc_lane.json" \
+	    -p "tee -o $(LANE_DIR)/ooc/utilization.txt stat"
+	set -e; for seed in $(LANE_SEEDS); do \
+	    timeout 2400 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+	        --freq 120 --seed $$seed --json $(LANE_DIR)/ooc/ooc_lane.json \
+	        --report $(LANE_DIR)/ooc/report_$$seed.json -l $(LANE_DIR)/ooc/pnr_$$seed.log \
+	        > /dev/null 2>&1 & \
+	done; wait
+	$(PYTHON) flow/ooc/check_fmax.py --clock core_clk --target 120 \
+	    $(foreach seed,$(LANE_SEEDS),$(LANE_DIR)/ooc/report_$(seed).json)

@@ -55,12 +55,31 @@ module extractor (
             entry_width <= result_width;
         end
 
-    reg more;
+    // an entry in beat 0 that runs into beat 1, without the adder
+    function crosses;
+        input [2:0] start_lane;
+        input [1:0] width_m1;
+        crosses = (start_lane == 3'd7 && width_m1 != 2'd0) || (start_lane == 3'd6 && width_m1[1])
+               || (start_lane == 3'd5 && width_m1 == 2'd3);
+    endfunction
+
+    // more is registered: some entry still ends beyond the current beat
+    reg       more;
+    reg       first_more;
+    reg       next_more;
+    reg [4:0] next_beat;
+    reg [4:0] after_next_beat;
     always @* begin
-        more = 1'b0;
-        for (s = 0; s < 24; s = s + 1)
-            if (entry_valid[s] && entry_end[8*s + 3 +: 5] > beat)
-                more = 1'b1;
+        first_more      = 1'b0;
+        next_more       = 1'b0;
+        after_next_beat = next_beat + 5'd1;
+        for (s = 0; s < 24; s = s + 1) begin
+            if (result_valid_bits[s] && (result_directory[11*s + 3 +: 5] != 5'd0
+                    || crosses(result_directory[11*s +: 3], result_width[2*s +: 2])))
+                first_more = 1'b1;
+            if (entry_valid[s] && entry_end[8*s + 3 +: 5] > next_beat)
+                next_more = 1'b1;
+        end
     end
 
     // pipeline flags: valid, first, last, no data, bank
@@ -100,10 +119,15 @@ module extractor (
         end
 
     always @(posedge clk) begin
-        if (result_valid && result_ready)
-            beat <= 5'd0;
-        else if (issue)
-            beat <= beat + 5'd1;
+        if (result_valid && result_ready) begin
+            beat      <= 5'd0;
+            next_beat <= 5'd1;
+            more      <= first_more && result_exception == 3'd0;
+        end else if (issue) begin
+            beat      <= next_beat;
+            next_beat <= after_next_beat;
+            more      <= next_more;
+        end
 
         stage1_first     <= beat == 5'd0;
         stage1_last      <= ~more;

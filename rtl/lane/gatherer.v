@@ -30,6 +30,7 @@ module gatherer #(
     input  wire                   ring_available,
     input  wire [3:0]             ring_next,
     output wire                   ring_allocate,
+    output wire [3:0]             ring_allocate_slot,
     output reg  [3:0]             ring_write_slot,
 
     input  wire [PARSE_SLOTS-1:0] slot_free,
@@ -56,8 +57,28 @@ module gatherer #(
 
     localparam [0:0] LANE_BIT = LANE;
 
+    // eligibility and sizes, registered before the round robin
+    reg [3:0]  eligible;
+    reg [23:0] port_words;
+    reg [8:0]  rounded;
+    integer q;
+    always @(posedge clk or posedge reset)
+        if (reset)
+            eligible <= 4'd0;
+        else
+            eligible <= gather_valid & ~vq_full;
+
+    reg [23:0] words_next;
+    always @*
+        for (q = 0; q < 4; q = q + 1) begin
+            rounded = {1'b0, gather_length[11*q + 3 +: 8]} + {8'd0, gather_length[11*q +: 3] > 3'd4};
+            words_next[6*q +: 6] = (rounded > 9'd32) ? 6'd32 : rounded[5:0];
+        end
+
+    always @(posedge clk)
+        port_words <= words_next;
+
     // round robin from the port after the last one served
-    wire [3:0] eligible = gather_valid & ~vq_full;
     wire [1:0] first_port = last_port + 2'd1;
     reg  [3:0] rotated;
     integer r;
@@ -86,21 +107,51 @@ module gatherer #(
                 free_parser_slot = s[3:0];
     end
 
+    // The choice is registered a cycle ahead of the select. It stays valid
+    // because only the gatherer itself takes frames, fills verdict queues and
+    // uses up parser and ring slots. Eligibility lags by a cycle, so no choice
+    // is made in the two cycles after a select.
     wire room = tables_valid ? (|slot_free & ring_available) : 1'b1;
-    wire select = ~gathering & ~drop_write & |eligible & room;
 
-    // descriptor of the chosen port
-    wire [8:0]  chosen_start  = gather_start[9*chosen +: 9];
-    wire [10:0] chosen_length = gather_length[11*chosen +: 11];
-    wire [3:0]  chosen_tail   = vq_tail[4*chosen +: 4];
-    wire [8:0]  rounded       = {1'b0, chosen_length[10:3]} + {8'd0, chosen_length[2:0] > 3'd4};
-    wire [5:0]  words         = (rounded > 9'd32) ? 6'd32 : rounded[5:0];
+    reg        candidate_valid;
+    reg        candidate_parse;
+    reg [1:0]  candidate_port;
+    reg [8:0]  candidate_start;
+    reg [10:0] candidate_length;
+    reg [5:0]  candidate_words;
+    reg [3:0]  candidate_tail;
+    reg [3:0]  candidate_parser_slot;
+    reg [3:0]  candidate_ring_slot;
 
-    wire [3:0] chosen_mask = 4'd1 << chosen;
+    reg  selected;
+    wire select = ~gathering & ~drop_write & candidate_valid;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            selected        <= 1'b0;
+            candidate_valid <= 1'b0;
+        end else begin
+            selected        <= select;
+            candidate_valid <= |eligible & room & ~select & ~selected;
+        end
+
+    always @(posedge clk) begin
+        candidate_parse       <= tables_valid;
+        candidate_port        <= chosen;
+        candidate_start       <= gather_start[9*chosen +: 9];
+        candidate_length      <= gather_length[11*chosen +: 11];
+        candidate_words       <= port_words[6*chosen +: 6];
+        candidate_tail        <= vq_tail[4*chosen +: 4];
+        candidate_parser_slot <= free_parser_slot;
+        candidate_ring_slot   <= ring_next;
+    end
+
+    wire [3:0] chosen_mask = 4'd1 << candidate_port;
 
     assign gather_take   = select ? chosen_mask : 4'd0;
     assign vq_reserve    = select ? chosen_mask : 4'd0;
-    assign ring_allocate = select & tables_valid;
+    assign ring_allocate = select & candidate_parse;
+    assign ring_allocate_slot = candidate_ring_slot;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -112,8 +163,8 @@ module gatherer #(
             frame_start <= 1'b0;
 
             if (select) begin
-                last_port <= chosen;
-                if (tables_valid) begin
+                last_port <= candidate_port;
+                if (candidate_parse) begin
                     gathering   <= 1'b1;
                     frame_start <= 1'b1;
                 end else
@@ -129,17 +180,17 @@ module gatherer #(
 
     always @(posedge clk) begin
         if (select) begin
-            port        <= chosen;
-            address     <= chosen_start;
+            port        <= candidate_port;
+            address     <= candidate_start;
             index       <= 5'd0;
-            remaining   <= words;
-            parser_slot <= free_parser_slot;
-            ring_slot   <= ring_next;
+            remaining   <= candidate_words;
+            parser_slot <= candidate_parser_slot;
+            ring_slot   <= candidate_ring_slot;
             bank        <= active_bank;
-            drop_port   <= chosen;
-            drop_index  <= chosen_tail;
-            frame_slot  <= free_parser_slot;
-            frame_token <= {LANE_BIT, chosen, chosen_tail, ring_next, active_bank, chosen_length};
+            drop_port   <= candidate_port;
+            drop_index  <= candidate_tail;
+            frame_slot  <= candidate_parser_slot;
+            frame_token <= {LANE_BIT, candidate_port, candidate_tail, candidate_ring_slot, active_bank, candidate_length};
         end
 
         if (gathering) begin

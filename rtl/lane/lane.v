@@ -9,8 +9,7 @@
 `endif
 
 module lane #(
-    parameter LANE = 0,
-    parameter PARSE_SLOTS = 6
+    parameter LANE = 0
 ) (
     input  wire         clk,
     input  wire         reset,
@@ -69,6 +68,8 @@ module lane #(
     output wire         ecc_double
 );
 
+    localparam PARSE_SLOTS = 9;
+
     // gatherer
     wire                   drop_write;
     wire [1:0]             drop_port;
@@ -77,6 +78,7 @@ module lane #(
     wire                   ring_available;
     wire [3:0]             ring_next;
     wire                   ring_allocate;
+    wire [3:0]             ring_allocate_slot;
     wire [3:0]             ring_write_slot;
     wire [PARSE_SLOTS-1:0] slot_free;
     wire                   frame_start;
@@ -113,6 +115,7 @@ module lane #(
         .ring_available(ring_available),
         .ring_next(ring_next),
         .ring_allocate(ring_allocate),
+        .ring_allocate_slot(ring_allocate_slot),
         .ring_write_slot(ring_write_slot),
         .slot_free(slot_free),
         .frame_start(frame_start),
@@ -138,6 +141,7 @@ module lane #(
         .slot_available(ring_available),
         .slot_next(ring_next),
         .allocate(ring_allocate),
+        .allocate_slot(ring_allocate_slot),
         .free(ring_free),
         .free_slot(ring_free_slot),
         .write_enable(beat_write),
@@ -162,11 +166,9 @@ module lane #(
     wire [263:0] result_directory;
     wire [1:0]   parser_busy;
 
-    `LANE_PARSER #(
-        .PARSE_SLOTS(PARSE_SLOTS)
-    ) u_parser (
-        .clk(clk),
-        .reset(reset),
+    `LANE_PARSER u_parser (
+        .core_clk(clk),
+        .core_reset(reset),
         .slot_free(slot_free),
         .frame_start(frame_start),
         .frame_slot(frame_slot),

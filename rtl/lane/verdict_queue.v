@@ -43,8 +43,8 @@ module verdict_queue (
                 tail <= tail + 5'd1;
             if (head_pop)
                 head <= head + 5'd1;
-            filled <= (filled & ~({15'd0, head_pop} << head[3:0]))
-                    | ({15'd0, vq_write} << vq_index);
+            filled <= (filled & ~(head_pop ? 16'd1 << head[3:0] : 16'd0))
+                    | (vq_write ? 16'd1 << vq_index : 16'd0);
         end
 
 endmodule

@@ -7,6 +7,7 @@ module window_ring (
     output wire        slot_available,
     output reg  [3:0]  slot_next,
     input  wire        allocate,
+    input  wire [3:0]  allocate_slot,
     input  wire        free,
     input  wire [3:0]  free_slot,
 
@@ -44,8 +45,8 @@ module window_ring (
         if (reset)
             slot_free <= 16'hffff;
         else
-            slot_free <= (slot_free & ~({15'd0, allocate} << slot_next))
-                       | ({15'd0, free} << free_slot);
+            slot_free <= (slot_free & ~(allocate ? 16'd1 << allocate_slot : 16'd0))
+                       | (free ? 16'd1 << free_slot : 16'd0);
 
     // the extractor reads first, the capture reader takes the idle cycles
     assign capture_grant = capture_read & ~read_enable;

@@ -2,10 +2,10 @@
 
 // behavioural parser: directory from the seed byte, completion after the delay byte
 module stub_parser_lane #(
-    parameter PARSE_SLOTS = 6
+    parameter PARSE_SLOTS = 9
 ) (
-    input  wire                   clk,
-    input  wire                   reset,
+    input  wire                   core_clk,
+    input  wire                   core_reset,
     output wire [PARSE_SLOTS-1:0] slot_free,
     input  wire                   frame_start,
     input  wire [3:0]             frame_slot,
@@ -63,8 +63,8 @@ module stub_parser_lane #(
         end
     endfunction
 
-    always @(posedge clk or posedge reset)
-        if (reset) begin
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
             busy         <= {PARSE_SLOTS{1'b0}};
             presented    <= {PARSE_SLOTS{1'b0}};
             result_valid <= 1'b0;

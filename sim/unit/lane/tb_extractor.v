@@ -26,6 +26,7 @@ module tb_extractor;
     wire         slot_available, capture_grant;
     wire [3:0]   slot_next;
     reg          allocate = 1'b0;
+    reg  [3:0]   slot;
     reg          write_enable = 1'b0;
     reg  [3:0]   write_slot;
     reg  [4:0]   write_index;
@@ -59,6 +60,7 @@ module tb_extractor;
         .slot_available(slot_available),
         .slot_next(slot_next),
         .allocate(allocate),
+        .allocate_slot(slot),
         .free(ring_free),
         .free_slot(ring_free_slot),
         .write_enable(write_enable),
@@ -88,7 +90,7 @@ module tb_extractor;
     reg [15:0]  held = 16'd0;
     reg [15:0]  read_seen = 16'd0;
     integer     covered [0:1023];
-    integer     i, k, slot, count, start_cycle;
+    integer     i, k, count, start_cycle;
     integer     combination, entry, address, width_m1;
     reg [263:0] directory;
     reg         random_ready = 1'b0;

@@ -29,8 +29,7 @@ module tb_lane;
     wire [63:0]  window_data;
 
     lane #(
-        .LANE(0),
-        .PARSE_SLOTS(6)
+        .LANE(0)
     ) dut (
         .clk(clk),
         .reset(reset),
@@ -296,12 +295,12 @@ module tb_lane;
             ring_held[dut.ring_free_slot] = 1'b0;
         end
         if (dut.ring_allocate) begin
-            if (ring_held[dut.ring_next]) begin
-                $display("ERROR: ring slot %0d allocated twice", dut.ring_next);
+            if (ring_held[dut.ring_allocate_slot]) begin
+                $display("ERROR: ring slot %0d allocated twice", dut.ring_allocate_slot);
                 errors = errors + 1;
             end
-            ring_held[dut.ring_next] = 1'b1;
-            ring_uses[dut.ring_next] = ring_uses[dut.ring_next] + 1;
+            ring_held[dut.ring_allocate_slot] = 1'b1;
+            ring_uses[dut.ring_allocate_slot] = ring_uses[dut.ring_allocate_slot] + 1;
         end
         ring_in_use = 0;
         for (q = 0; q < 16; q = q + 1)

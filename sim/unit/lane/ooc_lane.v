@@ -1,0 +1,272 @@
+`default_nettype none
+
+// Out-of-context timing top for the lane's own units. Every input is
+// registered here so that paths entering a unit start at a flip-flop, as they
+// do next to the receive buffers, the parser lane and the classifier.
+module ooc_lane (
+    input  wire          core_clk,
+    input  wire          core_reset,
+
+    input  wire [3:0]    gather_valid_in,
+    input  wire [35:0]   gather_start_in,
+    input  wire [43:0]   gather_length_in,
+    input  wire [255:0]  read_data_in,
+    output wire [3:0]    gather_take,
+    output wire [3:0]    gather_read,
+    output wire [35:0]   gather_address,
+
+    input  wire [8:0]    slot_free_in,
+    output wire          frame_start,
+    output wire [3:0]    frame_slot,
+    output wire [22:0]   frame_token,
+    output wire          beat_write,
+    output wire [3:0]    beat_slot,
+    output wire [4:0]    beat_index,
+    output wire [63:0]   beat_data,
+
+    input  wire          result_valid_in,
+    input  wire [22:0]   result_token_in,
+    input  wire [2:0]    result_exception_in,
+    input  wire [263:0]  result_directory_in,
+    output wire          result_ready,
+
+    output wire          fv_valid,
+    input  wire          fv_ready_in,
+    output wire [22:0]   fv_token,
+    output wire [2:0]    fv_exception,
+    output wire [767:0]  fv_fields,
+
+    input  wire          verdict_valid_in,
+    input  wire [22:0]   verdict_token_in,
+    input  wire [19:0]   verdict_in,
+
+    input  wire          active_bank_in,
+    input  wire          tables_valid_in,
+    output wire [1:0]    bank_busy,
+
+    input  wire [3:0]    forward_valid_in,
+    input  wire [35:0]   forward_start_in,
+    input  wire [43:0]   forward_length_in,
+    input  wire [3:0]    forward_grant_in,
+    output wire [3:0]    forward_read,
+    output wire [35:0]   forward_address,
+    output wire [3:0]    forward_release,
+
+    input  wire [39:0]   tx_free_words_in,
+    input  wire [3:0]    tx_ready_in,
+    output wire [3:0]    tx_write,
+    output wire [255:0]  tx_data,
+    output wire [3:0]    tx_end,
+    output wire [43:0]   tx_length,
+
+    output wire [11:0]   counts
+);
+
+    // input registers
+    reg [3:0]   gather_valid;
+    reg [35:0]  gather_start;
+    reg [43:0]  gather_length;
+    reg [255:0] read_data;
+    reg [8:0]   slot_free;
+    reg         result_valid;
+    reg [22:0]  result_token;
+    reg [2:0]   result_exception;
+    reg [263:0] result_directory;
+    reg         fv_ready;
+    reg         verdict_valid;
+    reg [22:0]  verdict_token;
+    reg [19:0]  verdict;
+    reg         active_bank;
+    reg         tables_valid;
+    reg [3:0]   forward_valid;
+    reg [35:0]  forward_start;
+    reg [43:0]  forward_length;
+    reg [3:0]   forward_grant;
+    reg [39:0]  tx_free_words;
+    reg [3:0]   tx_ready;
+
+    always @(posedge core_clk) begin
+        gather_valid     <= gather_valid_in;
+        gather_start     <= gather_start_in;
+        gather_length    <= gather_length_in;
+        read_data        <= read_data_in;
+        slot_free        <= slot_free_in;
+        result_valid     <= result_valid_in;
+        result_token     <= result_token_in;
+        result_exception <= result_exception_in;
+        result_directory <= result_directory_in;
+        fv_ready         <= fv_ready_in;
+        verdict_valid    <= verdict_valid_in;
+        verdict_token    <= verdict_token_in;
+        verdict          <= verdict_in;
+        active_bank      <= active_bank_in;
+        tables_valid     <= tables_valid_in;
+        forward_valid    <= forward_valid_in;
+        forward_start    <= forward_start_in;
+        forward_length   <= forward_length_in;
+        forward_grant    <= forward_grant_in;
+        tx_free_words    <= tx_free_words_in;
+        tx_ready         <= tx_ready_in;
+    end
+
+    // gatherer and window ring
+    wire [3:0]  vq_reserve, vq_full;
+    wire [15:0] vq_tail;
+    wire        drop_write, drop_ready;
+    wire [1:0]  drop_port;
+    wire [3:0]  drop_index;
+    wire        ring_available, ring_allocate;
+    wire [3:0]  ring_next, ring_write_slot;
+    wire [1:0]  gatherer_busy, extractor_busy;
+
+    gatherer #(
+        .LANE(0),
+        .PARSE_SLOTS(9)
+    ) u_gatherer (
+        .clk(core_clk),
+        .reset(core_reset),
+        .gather_valid(gather_valid),
+        .gather_start(gather_start),
+        .gather_length(gather_length),
+        .gather_take(gather_take),
+        .gather_read(gather_read),
+        .gather_address(gather_address),
+        .read_data(read_data),
+        .vq_reserve(vq_reserve),
+        .vq_tail(vq_tail),
+        .vq_full(vq_full),
+        .drop_write(drop_write),
+        .drop_port(drop_port),
+        .drop_index(drop_index),
+        .drop_ready(drop_ready),
+        .active_bank(active_bank),
+        .tables_valid(tables_valid),
+        .ring_available(ring_available),
+        .ring_next(ring_next),
+        .ring_allocate(ring_allocate),
+        .ring_allocate_slot(ring_allocate_slot),
+        .ring_write_slot(ring_write_slot),
+        .slot_free(slot_free),
+        .frame_start(frame_start),
+        .frame_slot(frame_slot),
+        .frame_token(frame_token),
+        .beat_write(beat_write),
+        .beat_slot(beat_slot),
+        .beat_index(beat_index),
+        .beat_data(beat_data),
+        .bank_busy(gatherer_busy)
+    );
+
+    wire        ring_read, ring_free, capture_grant;
+    wire [3:0]  ring_read_slot, ring_free_slot;
+    wire [4:0]  ring_read_index;
+    wire [63:0] ring_data;
+
+    window_ring u_ring (
+        .clk(core_clk),
+        .reset(core_reset),
+        .slot_available(ring_available),
+        .slot_next(ring_next),
+        .allocate(ring_allocate),
+        .allocate_slot(ring_allocate_slot),
+        .free(ring_free),
+        .free_slot(ring_free_slot),
+        .write_enable(beat_write),
+        .write_slot(ring_write_slot),
+        .write_index(beat_index),
+        .write_data(beat_data),
+        .read_enable(ring_read),
+        .read_slot(ring_read_slot),
+        .read_index(ring_read_index),
+        .capture_read(1'b0),
+        .capture_slot(4'd0),
+        .capture_index(5'd0),
+        .capture_grant(capture_grant),
+        .read_data(ring_data)
+    );
+
+    extractor u_extractor (
+        .clk(core_clk),
+        .reset(core_reset),
+        .result_valid(result_valid),
+        .result_ready(result_ready),
+        .result_token(result_token),
+        .result_exception(result_exception),
+        .result_directory(result_directory),
+        .ring_read(ring_read),
+        .ring_read_slot(ring_read_slot),
+        .ring_read_index(ring_read_index),
+        .ring_data(ring_data),
+        .ring_free(ring_free),
+        .ring_free_slot(ring_free_slot),
+        .fv_valid(fv_valid),
+        .fv_ready(fv_ready),
+        .fv_token(fv_token),
+        .fv_exception(fv_exception),
+        .fv_fields(fv_fields),
+        .bank_busy(extractor_busy)
+    );
+
+    assign bank_busy = gatherer_busy | extractor_busy;
+
+    // verdict writes as in the lane
+    assign drop_ready = ~verdict_valid;
+
+    wire [1:0]  write_port   = verdict_valid ? verdict_token[21:20] : drop_port;
+    wire [3:0]  write_index  = verdict_valid ? verdict_token[19:16] : drop_index;
+    wire [19:0] write_record = verdict_valid ? verdict : {2'd3, 18'd0};
+    wire [3:0]  vq_write     = (verdict_valid | drop_write) ? (4'd1 << write_port) : 4'd0;
+
+    // verdict queues and forwarders
+    genvar p;
+    generate
+        for (p = 0; p < 4; p = p + 1) begin : port
+            wire        head_valid, head_pop;
+            wire [19:0] head_verdict;
+
+            verdict_queue u_vq (
+                .clk(core_clk),
+                .reset(core_reset),
+                .vq_reserve(vq_reserve[p]),
+                .vq_tail(vq_tail[4*p +: 4]),
+                .vq_full(vq_full[p]),
+                .vq_write(vq_write[p]),
+                .vq_index(write_index),
+                .vq_verdict(write_record),
+                .head_valid(head_valid),
+                .head_verdict(head_verdict),
+                .head_pop(head_pop)
+            );
+
+            forwarder u_forwarder (
+                .clk(core_clk),
+                .reset(core_reset),
+                .head_valid(head_valid),
+                .head_verdict(head_verdict),
+                .head_pop(head_pop),
+                .forward_valid(forward_valid[p]),
+                .forward_start(forward_start[9*p +: 9]),
+                .forward_length(forward_length[11*p +: 11]),
+                .forward_read(forward_read[p]),
+                .forward_address(forward_address[9*p +: 9]),
+                .forward_grant(forward_grant[p]),
+                .forward_release(forward_release[p]),
+                .read_data(read_data[64*p +: 64]),
+                .tx_free_words(tx_free_words[10*p +: 10]),
+                .tx_ready(tx_ready[p]),
+                .tx_write(tx_write[p]),
+                .tx_data(tx_data[64*p +: 64]),
+                .tx_end(tx_end[p]),
+                .tx_length(tx_length[11*p +: 11]),
+                .count_forwarded(counts[3*p]),
+                .count_dropped(counts[3*p + 1]),
+                .count_exception(counts[3*p + 2])
+            );
+        end
+    endgenerate
+
+    wire unused = &{1'b0, capture_grant, verdict_token[22], verdict_token[15:0]};
+
+endmodule
+
+`default_nettype wire

@@ -30,48 +30,43 @@ module port_counters (
     localparam COUNTERS = 12;
     localparam STATUS_INDEX = 12;
 
-    wire [10:0] increment [0:COUNTERS-1];
+    wire [11:0] increment [0:COUNTERS-1];
     wire [31:0] counter [0:COUNTERS-1];
-    wire [10:0] pending [0:COUNTERS-1];
 
-    assign increment[0]  = {10'd0, rx_commit};
-    assign increment[1]  = rx_commit ? rx_commit_length : 11'd0;
-    assign increment[2]  = {10'd0, rx_fcs_error};
-    assign increment[3]  = {10'd0, rx_runt};
-    assign increment[4]  = {10'd0, rx_oversize};
-    assign increment[5]  = {10'd0, rx_overflow};
-    assign increment[6]  = {10'd0, rx_clock_loss};
-    assign increment[7]  = {10'd0, forwarded};
-    assign increment[8]  = {10'd0, dropped};
-    assign increment[9]  = {10'd0, exception};
-    assign increment[10] = {10'd0, tx_frame};
-    assign increment[11] = tx_frame ? tx_frame_length : 11'd0;
+    assign increment[0]  = {11'd0, rx_commit};
+    assign increment[1]  = rx_commit ? {1'b0, rx_commit_length} : 12'd0;
+    assign increment[2]  = {11'd0, rx_fcs_error};
+    assign increment[3]  = {11'd0, rx_runt};
+    assign increment[4]  = {11'd0, rx_oversize};
+    assign increment[5]  = {11'd0, rx_overflow};
+    assign increment[6]  = {11'd0, rx_clock_loss};
+    assign increment[7]  = {11'd0, forwarded};
+    assign increment[8]  = {11'd0, dropped};
+    assign increment[9]  = {11'd0, exception};
+    assign increment[10] = {11'd0, tx_frame};
+    assign increment[11] = tx_frame ? {1'b0, tx_frame_length} : 12'd0;
 
-    // the counter being cleared takes counter + ~(amount - increment) + 1,
-    // so one adder per counter serves both the increment and the subtraction
-    wire [10:0] selected_increment = (subtract_index < COUNTERS) ? pending[subtract_index] : 11'd0;
-    wire [31:0] net_amount = subtract_amount - {21'd0, selected_increment};
-
+    // each event is held for a cycle before it is added, which cuts the paths
+    // from the synchronizers; a subtraction takes the adder for its cycle and
+    // the held amount waits one more cycle, together with any new event
     genvar i;
     generate
         for (i = 0; i < COUNTERS; i = i + 1) begin : count
-            reg  [31:0] value;
-            reg  [10:0] event_amount;
-            wire        selected = subtract && subtract_index == i;
-            wire [31:0] addend = selected ? ~net_amount : {21'd0, event_amount};
+            localparam WIDTH = (i == 1 || i == 11) ? 12 : 2;
 
-            // events are registered once before they are counted, which cuts
-            // the paths from the synchronizers and delays every count a cycle
+            reg  [31:0]      value;
+            reg  [WIDTH-1:0] held;
+            wire             selected = subtract && subtract_index == i;
+            wire [31:0]      addend = selected ? ~subtract_amount : {{(32 - WIDTH){1'b0}}, held};
+
             always @(posedge core_clk or posedge core_reset)
                 if (core_reset) begin
-                    event_amount <= 11'd0;
-                    value        <= 32'd0;
+                    held  <= {WIDTH{1'b0}};
+                    value <= 32'd0;
                 end else begin
-                    event_amount <= increment[i];
-                    value        <= value + addend + {31'd0, selected};
+                    held  <= (selected ? held : {WIDTH{1'b0}}) + increment[i][WIDTH-1:0];
+                    value <= value + addend + {31'd0, selected};
                 end
-
-            assign pending[i] = event_amount;
 
             assign counter[i] = value;
         end

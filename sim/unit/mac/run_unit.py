@@ -38,7 +38,7 @@ CONTROLS = [
      ".source_reset(rx_base_reset), .pulse_in(runt_rx)",
      ".source_reset(rx_reset), .pulse_in(runt_rx)", [], "discard_counts", []),
     ("read-and-clear drops the increment", "port_counters.v",
-     "subtract_amount - {21'd0, selected_increment}", "subtract_amount", [], "discard_counts", []),
+     "(selected ? held : {WIDTH{1'b0}})", "{WIDTH{1'b0}}", [], "discard_counts", []),
     ("wrong CRC residue", "mac_rx.v", "32'hDEBB20E3", "32'hDEBB20E2", [], "errors", []),
     ("descriptor queue not checked", "mac_rx.v",
      "no_room || !descriptor_room", "no_room", [], "errors", []),

@@ -877,6 +877,103 @@ void scenario_core_reset()
     expect_reg(REG_STATUS, before | ST_FAILED, "request_failed for a write just before the release");
 }
 
+// random register and counter traffic with random aborts and sck periods, against a model
+void scenario_random()
+{
+    power_on();
+    uint32_t irq = 0, snap = 0, ring = 0;
+    long cleared[8][16] = {};
+    auto counter_value = [&](int port, int index) {
+        return uint32_t(seed(port, index) + bumps[port][index] - cleared[port][index]);
+    };
+    auto model_read = [&](uint32_t address) -> uint32_t {
+        if (address == REG_IRQ_ENABLE)
+            return irq;
+        if (address == REG_SNAP_LENGTH)
+            return snap;
+        if (address == REG_RING_READ)
+            return ring;
+        return 0;
+    };
+    const uint32_t writable[] = {REG_IRQ_ENABLE, REG_SNAP_LENGTH, 0x01C, 0x020, 0x024, 0x028, 0x02C, 0x030,
+                                 0x034, REG_RING_READ};
+
+    for (int op = 0; op < 400; op++) {
+        // counters move only between transactions, so every returned value is exact
+        dut->bump_port = rng() % 8;
+        dut->bump_index = rng() % 13;
+        dut->bump = 1;
+        cycles(rng() % 20);
+        dut->bump = 0;
+        next_rise();
+
+        host.half_ps = 5500 + rng() % 9500;
+        int length = 1 + rng() % 3;
+        int total = 0;
+        int kind = rng() % 4;
+        if (kind == 0)
+            total = 8 + 8 * length;
+        else
+            total = 26 + 8 * length;
+        int abort = rng() % 3 == 0 ? 1 + int(rng() % (total - 1)) : -1;
+        host.abort_after = abort;
+        host.abort_high = rng() & 1;
+        int reached = abort < 0 ? total : abort;
+
+        if (kind == 0) {
+            int start = rng() % 10;
+            std::vector<uint32_t> words = random_words(length);
+            write_burst(0x02, writable[start], words);
+            for (int w = 0; w < length && 16 + 8 * w <= reached; w++) {
+                uint32_t address = writable[start] + 4 * w;
+                if (address == REG_IRQ_ENABLE)
+                    irq = words[w] & 0x3FF;
+                else if (address == REG_SNAP_LENGTH)
+                    snap = words[w] & 0x1FF;
+                else if (address == REG_RING_READ)
+                    ring = words[w];
+            }
+        } else if (kind == 1) {
+            uint32_t address = writable[rng() % 10];
+            Reply reply = read_burst(0x0B, address, length);
+            for (size_t w = 0; w < reply.words.size(); w++)
+                check(address + 4 * w == REG_TIME || reply.words[w] == model_read(address + 4 * w),
+                      "random read of 0x%03x gave 0x%08x", unsigned(address + 4 * w), reply.words[w]);
+        } else {
+            int port = rng() % 8;
+            int index = rng() % 13;
+            bool clear = kind == 3;
+            uint32_t base = clear ? clear_counter(port, index) : plain_counter(port, index);
+            Reply reply = read_burst(0x0B, base, length);
+            if (reached >= 26)
+                check(reply.status == 0x01, "random counter read status 0x%02x", reply.status);
+            for (size_t w = 0; w < reply.words.size(); w++) {
+                int at = index + int(w);
+                int at_port = port + at / 16;
+                int at_index = at % 16;
+                uint32_t expected = at_port < 8 && at_index <= 12 ? counter_value(at_port, at_index) : 0;
+                check(reply.words[w] == expected, "random %s of port %d counter %d gave 0x%08x, expected 0x%08x",
+                      clear ? "read-and-clear" : "read", at_port, at_index, reply.words[w], expected);
+                if (clear && at_port < 8 && at_index <= 11)
+                    cleared[at_port][at_index] += reply.words[w];
+            }
+        }
+    }
+    host.half_ps = 10000;
+
+    // the final state, read at the nominal clock
+    expect_reg(REG_IRQ_ENABLE, irq, "IRQ_ENABLE after random traffic");
+    expect_reg(REG_SNAP_LENGTH, snap, "SNAP_LENGTH after random traffic");
+    expect_reg(REG_RING_READ, ring, "RING_READ after random traffic");
+    for (int port = 0; port < 8; port++) {
+        Reply reply = read_burst(0x0B, plain_counter(port, 0), 13);
+        for (int index = 0; index < 13 && index < int(reply.words.size()); index++)
+            check(reply.words[index] == counter_value(port, index), "port %d counter %d after random traffic", port,
+                  index);
+    }
+    expect_reg(REG_STATUS, 0, "STATUS after random traffic");
+}
+
 void scenario_irq()
 {
     power_on();
@@ -935,7 +1032,7 @@ const Scenario scenarios[] = {
     {"commit", scenario_commit},         {"swap_refuse", scenario_swap_refuse},
     {"qspi_abort", scenario_qspi_abort}, {"read_clear_abort", scenario_read_clear_abort},
     {"core_reset", scenario_core_reset}, {"irq", scenario_irq},
-    {"sck_limit", scenario_sck_limit},
+    {"sck_limit", scenario_sck_limit},   {"random", scenario_random},
 };
 
 } // namespace

@@ -124,6 +124,7 @@ struct Host {
     uint64_t deselect_ps = 40000;
     int abort_after = -1;
     bool abort_high = false;
+    int idle_clocks = 0;
     std::function<void(int)> before_edge;
     std::function<void(int)> after_edge;
 } host;
@@ -164,6 +165,15 @@ std::vector<int> transact(const std::vector<int> &drive, int total)
     advance(now_ps + host.half_ps / 2);
     dut->sck = 0;
     dut->io_in = rng() & 0xF;
+
+    // clocks meant for another device on a shared bus
+    for (int i = 0; i < host.idle_clocks; i++) {
+        advance(now_ps + host.half_ps);
+        dut->sck = 1;
+        advance(now_ps + host.half_ps);
+        dut->sck = 0;
+        check(!dut->io_oe, "io_oe set by a clock with chip select high");
+    }
     advance(now_ps + (aborted ? host.half_ps : host.deselect_ps));
     host.abort_after = -1;
     host.before_edge = nullptr;
@@ -877,7 +887,8 @@ void scenario_core_reset()
     expect_reg(REG_STATUS, before | ST_FAILED, "request_failed for a write just before the release");
 }
 
-// random register and counter traffic with random aborts and sck periods, against a model
+// random register and counter traffic with random aborts, sck periods and
+// clocks between transactions, against a model
 void scenario_random()
 {
     power_on();
@@ -908,6 +919,7 @@ void scenario_random()
         next_rise();
 
         host.half_ps = 5500 + rng() % 9500;
+        host.idle_clocks = rng() % 4;
         int length = 1 + rng() % 3;
         int total = 0;
         int kind = rng() % 4;
@@ -960,6 +972,7 @@ void scenario_random()
         }
     }
     host.half_ps = 10000;
+    host.idle_clocks = 0;
 
     // the final state, read at the nominal clock
     expect_reg(REG_IRQ_ENABLE, irq, "IRQ_ENABLE after random traffic");

@@ -1,0 +1,252 @@
+Port MAC
+========
+
+``port_mac`` is the RGMII MAC of one port with its receive and transmit FIFOs,
+its receive clock monitor and its counters. Eight are instantiated in
+``ipf_top``. The receive side runs on the port's own RXC, the transmit side on
+the shared tx_clk, and the FIFO read and write ports, the monitor and the
+counters on core_clk. Rates, budgets and reset rules are those of the
+Specification chapter. This chapter gives how the unit meets them.
+
+=================  ===============  ===================================================
+Module             Clock            Function
+=================  ===============  ===================================================
+``rgmii_rx``       rx_clk           DELAYG and IDDRX1F per input, byte, valid and error
+``mac_rx``         rx_clk           preamble strip, CRC-32, length checks, word assembly
+``rx_buffer``      rx_clk, core     4 KB data RAM, 32 descriptors, two readers
+``clock_monitor``  core             receive clock rate check, recovery sequence
+``tx_buffer``      core, tx_clk     4 KB data RAM, frame count, reset handshake
+``mac_tx``         tx_clk           start threshold, preamble, gap, ODDRX1F outputs
+``port_counters``  core             13 port counters with read-and-clear
+``ddr_in``         rx_clk           IDDRX1F with DELAYG, or a fabric stand-in
+``ddr_out``        tx_clk           ODDRX1F, or a fabric stand-in
+=================  ===============  ===================================================
+
+Receive path
+------------
+
+Each of RXD[3:0] and RX_CTL passes a DELAYG with a fixed delay of
+``RX_DELAY_TAPS`` steps into an IDDRX1F on RXC. The byte is ``{Q1, Q0}`` of the
+data pins, valid is Q0 of RX_CTL and error is Q0 XOR Q1 of RX_CTL.
+
+``mac_rx`` waits for idle after its reset, so that it only takes a frame that
+starts after an idle gap. It accepts any number of ``0x55`` bytes before the
+SFD. Frame bytes are written into the receive FIFO as 64-bit words in the order
+of the Data formats chapter, each word as it fills and the last one when RX_DV
+falls. Two cycles after RX_DV falls the frame is either committed or discarded
+for the first of these reasons that applies: longer than 1526 bytes, shorter
+than 64 bytes, bad FCS or RX_ER during the frame, no room for a word or no free
+descriptor. A discarded frame's words are given back by resetting the write
+pointer to the commit pointer. The FCS is checked as the CRC-32 residue
+``0xDEBB20E3`` over the frame with its FCS.
+
+A commit writes the descriptor ``{start word, L}`` into a LUT RAM and moves the
+Gray-coded descriptor tail in the same rx_clk edge, so the descriptor is stable
+long before the tail is seen in core_clk. The core side releases frames by
+advancing a Gray-coded release index, and the receive side takes the start of
+the oldest unreleased frame from its own copy of the frame starts as the read
+pointer of the data RAM. Only one 6-bit Gray pointer crosses each way.
+
+The core side has a gather pointer and a forward pointer over the descriptors,
+and the shared read port of the Microarchitecture chapter. ``read_data`` is
+registered twice behind the RAM address. Each frame that becomes visible in
+core_clk gives one ``rx_commit`` event with its length, so ``rx_frames`` counts
+exactly the frames the core can see.
+
+Transmit path
+-------------
+
+``tx_buffer`` stores 68-bit words: the 64 data bits, the end mark in bit 67 and
+``L mod 8`` in bits 66 to 64 of the last word of a frame. A frame count moves
+one core cycle after the frame's last word, so the transmit side never sees a
+whole frame before its words. ``tx_free_words`` is registered with the write of
+its own cycle counted, and writes are ignored while ``tx_ready`` is low or the
+FIFO is full.
+
+``mac_tx`` starts a frame when ``START_THRESHOLD`` (8) words or a whole frame
+are present. Each word is requested four byte times before its first byte is
+sent, and a written word is seen by the transmit side at most 5 tx_clk cycles
+(40 ns) after its core_clk edge. Word 8 of a frame is therefore needed 544 ns
+after the start. If the forwarder pauses right after word 7 for the 33 cycles
+of a window read, 410 ns at the lowest core clock of 80.5 MHz, word 8 is
+written 422 ns and seen 462 ns after word 7. Even with the frame started at the
+moment word 7 was written, 82 ns are left. After a pause the forwarder writes at
+least one word per core cycle against one per 64 ns on the wire. A frame that
+runs dry all the same is ended with TX_ER and the rest of its words are read
+and dropped.
+
+The gap after a frame is 12 byte times, and ``SHORT_GAP`` (8) when the FIFO
+holds ``SHORT_GAP_LEVEL`` (192) words or more at the frame's last byte.
+
+The last register before the ODDRX1F cells is outside every reset. When the
+byte stream stops inside a frame, because of a reset of either side or a frame
+that ran dry, it sends one byte time with TX_EN and TX_ER high and then goes
+idle. Its inputs can change late only while a reset is asserted, so at worst
+the byte before the error byte is corrupt. TXC comes from an ODDRX1F with
+constant inputs and runs whenever tx_clk runs.
+
+Transmit FIFO reset
+-------------------
+
+The transmit side is reset by ``reset_sync`` in tx_clk from ``tx_reset`` or
+``core_reset``, and the core side by ``reset_sync`` in core_clk from
+``core_reset`` or the transmit side's reset. A reset of either domain alone
+thus asserts both at once, clears both pointers and every synchronizer between
+them, and releases the transmit side first and the core side three core cycles
+later. ``tx_ready`` is the inverse of the core side reset, so it rises only
+when both pointers are zero. Frames still in the FIFO are lost, and none is
+sent again.
+
+A forwarder that sees ``tx_ready`` fall in the middle of a copy gives that frame
+up. The FIFO ignores its words while ``tx_ready`` is low and takes the next
+word after ``tx_ready`` rises as the first word of a new frame.
+
+Receive clock recovery
+----------------------
+
+A 3-bit counter on RXC, reset only by the core reset, toggles a flag every 8
+receive cycles through ``toggle_sync`` into the clock monitor. The monitor
+counts the toggles in windows of ``WINDOW_CYCLES`` (4,096) core cycles and
+declares the clock lost after 32 core cycles without a toggle or at the end of
+a window whose count is not within 2% of the count for 125 MHz (711 at 90 MHz,
+so 697 to 725). The clock is good after two consecutive good windows. The check
+runs all the time, also while the port drains.
+
+===========  ===============================================================
+State        Action
+===========  ===============================================================
+``RUN``      ``port_ready`` high. On loss the receive hold and the freeze of
+             the commit pointer are asserted in the same edge, the hold
+             reaches the receive side through the asynchronous input of its
+             ``reset_sync``, and ``rx_clock_losses`` counts one
+``DRAIN``    committed frames are gathered and released as usual, until the
+             forward pointer reaches the frozen commit pointer
+``WAIT``     the read side pointers are cleared in the first cycle. When the
+             clock is good the hold and freeze are released together
+===========  ===============================================================
+
+A core reset enters ``WAIT`` with the receive side held. The discard toggles
+and the activity counter are reset only by the core reset, so discard counts
+survive the recovery and a stopped clock. The rejoin takes at most three
+windows after the clock returns, plus whatever of the drain is left.
+
+Counters
+--------
+
+``port_counters`` holds the 12 counters of the Data formats chapter and
+returns ``port_status`` at index 12. Every event is held in a register for one
+cycle before it is added. In a cycle in which ``subtract`` names a counter, the
+counter takes ``counter - amount`` and its held event waits one more cycle,
+together with any event of that cycle, so no increment is lost. The host must
+not subtract from one counter in two consecutive cycles. ``read_value`` is
+registered, one cycle after ``read_index``.
+
+Sent frames cross from tx_clk by a request and acknowledge pair of toggles with
+the length held beside the request. Frames end 80 tx_clk cycles apart or more
+and a transfer takes about 8 cycles, and one frame that ends during a transfer
+is kept and sent next.
+
+Parameters
+----------
+
+===================  =======  =========================================================
+Parameter            Default  Meaning
+===================  =======  =========================================================
+``IO_CELLS``         1        0 puts fabric flip-flops in place of the I/O cells, for
+                              timing the unit out of context
+``RX_DELAY_TAPS``    0        DELAYG steps on RXD and RX_CTL
+``CORE_CLK_KHZ``     90000    core_clk, sets the toggle count expected per window
+``START_THRESHOLD``  8        words present before a frame starts
+``SHORT_GAP_LEVEL``  192      FIFO words at or above which the gap is shortened
+``SHORT_GAP``        8        shortened gap in byte times
+===================  =======  =========================================================
+
+Ports
+-----
+
+=====================  ===  =====  ========  ===============================================
+Port                   Dir  Bits   Clock     Meaning
+=====================  ===  =====  ========  ===============================================
+``rxc``                in   1      clock     receive clock from the PHY
+``rxd``                in   4      rxc       receive data, both edges
+``rx_ctl``             in   1      rxc       RX_DV and RX_DV XOR RX_ER
+``txc``                out  1      tx_clk    transmit clock, edge aligned
+``txd``                out  4      tx_clk    transmit data, both edges
+``tx_ctl``             out  1      tx_clk    TX_EN and TX_EN XOR TX_ER
+``tx_clk``             in   1      clock     125 MHz transmit clock
+``tx_reset``           in   1      tx_clk    transmit domain reset
+``core_clk``           in   1      clock     core clock
+``core_reset``         in   1      core_clk  core domain reset
+``gather_valid``       out  1      core_clk  a committed frame not yet gathered
+``gather_start``       out  9      core_clk  its first word
+``gather_length``      out  11     core_clk  its ``L``
+``gather_take``        in   1      core_clk  descriptor taken
+``gather_read``        in   1      core_clk  read request, has priority
+``gather_address``     in   9      core_clk  word address
+``forward_valid``      out  1      core_clk  the oldest frame not yet released
+``forward_start``      out  9      core_clk  its first word
+``forward_length``     out  11     core_clk  its ``L``
+``forward_read``       in   1      core_clk  read request
+``forward_address``    in   9      core_clk  word address
+``forward_grant``      out  1      core_clk  ``forward_read & ~gather_read``
+``forward_release``    in   1      core_clk  frees the oldest frame
+``read_data``          out  64     core_clk  data of a granted read, two cycles after it
+``port_ready``         out  1      core_clk  receive side running
+``tx_free_words``      out  10     core_clk  free words of the transmit FIFO
+``tx_write``           in   1      core_clk  write one word
+``tx_data``            in   64     core_clk  frame bytes in the word order of Data formats
+``tx_end``             in   1      core_clk  with the last word of a frame
+``tx_length``          in   11     core_clk  ``L``, with ``tx_end``
+``tx_ready``           out  1      core_clk  both FIFO sides out of reset
+``forwarded``          in   1      core_clk  counts in ``forwarded``
+``dropped``            in   1      core_clk  counts in ``dropped``
+``exception``          in   1      core_clk  counts in ``exceptions``
+``read_index``         in   4      core_clk  counter index, offset / 4
+``read_value``         out  32     core_clk  counter value, one cycle later
+``subtract``           in   1      core_clk  subtract from a counter this cycle
+``subtract_index``     in   4      core_clk  counter index
+``subtract_amount``    in   32     core_clk  amount
+=====================  ===  =====  ========  ===============================================
+
+Verification
+------------
+
+``make unit-mac`` builds the testbench in ``sim/unit/mac`` with Icarus and runs
+the scenarios below, then eleven negative controls. Each control is a copy of
+the design with one planted fault, or a testbench parameter, that its scenario
+must fail on. The testbench drives RGMII with the data centred between RXC
+edges, checks every word read from the receive FIFO, every frame on the
+transmit pins, the counters, and that no core-side output or transmit pin is
+unknown after reset.
+
+==================  ============================================================
+Scenario            Checks
+==================  ============================================================
+``line_rate``       40 frames of 64 to 1526 bytes with 8-byte gaps, gatherer and
+                    forwarder on one read port, looped out through the transmit
+                    side; again with 16 frames at +100 and -100 ppm
+``errors``          bad FCS, RX_ER, runts, 1527 and 2000 bytes, data FIFO and
+                    descriptor queue overflow, every counter
+``clock_stop``      clock stopped inside a frame with three committed frames
+                    waiting, back after 1 us while they wait, a frame sent during
+                    the drain; committed frames delivered, the cut and the late
+                    frame never, rejoin 114.8 us after the clock returned
+``discard_counts``  discards just before a clock stop, counts across the stop
+                    and after the rejoin, read-and-clear with events in the same
+                    cycles
+``slow_clock``      25 MHz and 2.5 MHz refused, a drop from 125 to 25 MHz counted
+                    as a loss
+``tx_gap``          partner at +200 ppm and +15,000 ppm with 12-byte gaps; the
+                    FIFO level stays at or below 198 words once it has fallen
+                    below 192
+``tx_threshold``    a 33-cycle writer pause after every 8 words, no frame cut
+``tx_reset``        core reset alone and tx reset alone in mid-frame; the frame
+                    ends with TX_ER, no frame is sent again, writes in the first
+                    core cycle after each reset are refused
+``core_reset``      core reset with frames waiting; descriptor takes, releases
+                    and a counter read in the first cycle after it are refused
+                    or read zero
+==================  ============================================================
+
+The second port of a segment is not in this testbench, so that a recovery does
+not disturb other ports is covered only by the top-level testbench.

@@ -1,0 +1,86 @@
+Port MAC timed out of context
+=============================
+
+``make ooc-mac`` synthesizes ``port_mac`` alone with ``IO_CELLS = 0`` and
+places and routes it on the LFE5U-85F, grade 8, CABGA756, with the static
+placer and seed 1. The clocks are constrained by ``clocks.py`` a third above
+their rates: ``rxc`` and ``tx_clk`` at 167 MHz and ``core_clk`` at 120 MHz.
+The target fails when nextpnr misses a clock, and ``check_report.py`` also
+fails it when a clock is missing from the report or an unexpected one appears.
+
+Out of context nextpnr cannot place IDDRX1F, ODDRX1F or DELAYG without pads, so
+``IO_CELLS = 0`` puts fabric flip-flops in their place (a rising and a falling
+capture flop per input, a pair of output flops per output). The paths from the
+fabric into the I/O cells are therefore timed here as paths into those flops,
+and the pad side of the I/O cells is covered by the RGMII budgets of the
+Specification chapter.
+
+Runs
+----
+
+=====  ============  ===========  ============  ==========  ==========  =====
+Run    Change        rxc (MHz)    tx_clk (MHz)  core (MHz)  LUT4 total  DFF
+=====  ============  ===========  ============  ==========  ==========  =====
+1      first build   130.9        127.8         113.7       2,171       1,144
+2      pipelining    177.6        147.4         115.7       2,214       1,243
+3      staging       196.3        177.2         118.8       n/a         n/a
+4      held events   206.0        189.9         174.0       2,216       1,340
+=====  ============  ===========  ============  ==========  ==========  =====
+
+Figures are those of the final timing pass. The LUT4 total includes 634 carry
+LUTs, 128 LUT RAM and 64 RAM write LUTs in run 4. Run 3 was overwritten before
+its utilisation was noted. Every run uses 4 DP16KD.
+
+Run 1 failed on all three clocks::
+
+    ERROR: Max frequency for clock      'rxc': 130.89 MHz (FAIL at 167.00 MHz)
+    ERROR: Max frequency for clock 'core_clk': 113.65 MHz (FAIL at 120.00 MHz)
+    ERROR: Max frequency for clock   'tx_clk': 127.75 MHz (FAIL at 167.00 MHz)
+
+In rx_clk the room check went from the release pointer synchronizer through
+the Gray decode, the LUT RAM read of the oldest frame start and a subtraction
+into ``word_write``. In core_clk a discard toggle fed the counter increment,
+the increment of the counter being cleared was subtracted from the clear
+amount, and the result went through a second carry chain. In tx_clk the Gray
+decode of the write pointer, the words-present subtraction and the start and
+gap comparisons formed one path. For run 2 the release index and the oldest
+frame start were registered (the room can only be understated a cycle longer),
+both pointers of the transmit FIFO were decoded into registers, and the
+counter events were registered.
+
+Run 2 still missed tx_clk, now on the block RAM clock-to-out (4.26 ns) into the
+frame state, and core_clk on the clock monitor's activity count. For run 3 the
+transmit word is staged once behind the block RAM and read a step earlier, and
+the monitor counts a registered activity pulse.
+
+Run 3 missed core_clk by 1.2 MHz on the counters::
+
+    ERROR: Max frequency for clock 'core_clk': 118.81 MHz (FAIL at 120.00 MHz)
+
+For run 4 a subtraction takes the counter's adder for its cycle and the
+counter's held event waits one cycle more. One carry chain per counter remains.
+Run 4 passes::
+
+    rxc: 206.0 MHz, target 167.0 MHz
+    tx_clk: 189.9 MHz, target 167.0 MHz
+    core_clk: 174.0 MHz, target 120.0 MHz
+    DP16KD: 4 of 208
+    TRELLIS_COMB: 2374 of 83640
+    TRELLIS_FF: 1340 of 83640
+    TRELLIS_RAMW: 32 of 10455
+
+The critical paths of run 4 are the oversize check in ``mac_rx`` (4.86 ns),
+the transmit RAM output into its staging register (5.26 ns) and the clock
+monitor's activity into ``port_ready`` (5.75 ns).
+
+Budget and open points
+----------------------
+
+The unit uses 2,216 LUT4 against an estimate of about 2,000 per port, 11% over,
+and 4 EBR as estimated. The twelve 32-bit counters with their adders, their
+clear multiplexers and the 13-way read multiplexer take about 800 of these.
+
+Only seed 1 was run. Cross-clock paths are reported by nextpnr (at most
+3.0 ns, tx_clk to core_clk, the held transmit length) but not checked against
+the crossing bounds of the Specification chapter here. The I/O cells
+themselves, with their fixed input delay, are only placed in the full design.

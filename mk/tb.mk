@@ -6,6 +6,7 @@ TB_VERILATOR := verilator --cc --exe --build --timing -j 2 --top-module tb_top -
 	-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 TB_FRAMES := tests/cases/frames
 TB_IMAGE := $(BUILD)/image/reference.img
+TB_IMAGE2 := $(BUILD)/image/small.img
 TB_MODEL := $(BUILD)/refmodel/libipfmodel.a
 
 .PHONY: lint-tb tb-selftest sim-short sim-review fullrate
@@ -34,7 +35,7 @@ $(TB_IPF): $(TB_DEPENDS) $(TB_DIR)/tb_probes.vh $(TB_DIR)/oracle_model.cpp $(TB_
 		-CFLAGS "-std=c++17 -O2 -DTB_LANES -I$(CURDIR)/$(TB_DIR) -I$(CURDIR)/model/include" \
 		-LDFLAGS "$(abspath $(TB_MODEL))" -Mdir $(TB_BUILD)/ipf -o tb_ipf
 
-TB_RUN = run() { log=$(TB_BUILD)/$$1.log; shift; timeout $$limit $(TB_IPF) +frames=$(TB_FRAMES) +image=$(TB_IMAGE) "$$@" > $$log 2>&1; \
+TB_RUN = run() { log=$(TB_BUILD)/$$1.log; shift; timeout $$limit $(TB_IPF) +frames=$(TB_FRAMES) +image=$(TB_IMAGE) +image2=$(TB_IMAGE2) "$$@" > $$log 2>&1; \
 	code=$$?; tail -n 4 $$log; [ $$code -eq 0 ] || { echo "FAIL $$log (exit $$code)"; exit 1; }; }
 
 sim-short:

@@ -113,6 +113,24 @@ bool Bench::power_up(double spread_ppm, double offset_ppm)
         return false;
     checks.expect(!(status & kTablesValid), "tables_valid set before any commit");
     active_bank_ = status & kActiveBank;
+
+    return wait_ports_ready();
+}
+
+// receive sides come out of reset only once their clocks have been judged good
+bool Bench::wait_ports_ready()
+{
+    uint64_t start = kernel.now();
+    for (int port = 0; port < 8; port++) {
+        bool ready = kernel.run_while([this, port] {
+            ReadResult state = read(kPortBase + 0x40 * port + 0x30);
+            return !state.ready() || (state.words[0] & 3) != 1;
+        }, 1000 * kUs, "port " + std::to_string(port) + " to come out of reset");
+        if (!ready)
+            return false;
+    }
+    std::printf("every port ready at %s, %s after asking\n", format_time(kernel.now()).c_str(),
+                format_time(kernel.now() - start).c_str());
     return true;
 }
 
@@ -281,6 +299,43 @@ std::vector<int> Bench::port_frames(int port, const std::string &tag) const
         if (all_frames[index].port == port && all_frames[index].image == tag)
             found.push_back(int(index));
     return found;
+}
+
+// a 2 us core reset alone, with a host read started lead before its release so that the
+// request reaches the core in the first cycles after the reset ends
+bool Bench::core_reset(uint64_t lead)
+{
+    if (!checks.expect(top->core_reset_reachable, "the core reset is not reachable from the testbench"))
+        return false;
+    uint32_t before = 0;
+    if (!read_status(&before))
+        return false;
+    uint64_t start = kernel.now();
+    uint64_t release = start + 2 * kUs;
+    board.tolerate(start - 5 * kUs, kNever);
+    board.core_reset(start - 50 * kUs);
+    top->core_reset_force = 1;
+    kernel.at(release, [this] { top->core_reset_force = 0; });
+    if (!kernel.run_until(release - lead))
+        return false;
+    ReadResult crossing = host.read(kId);
+    checks.expect(crossing.complete && (!crossing.ready() || crossing.words[0] == 0x44495046),
+                  "ID read across the end of a core reset returned a wrong word");
+    ReadResult identity = read(kId);
+    checks.expect(identity.ready() && identity.words[0] == 0x44495046, "ID read after a core reset failed");
+    uint32_t after = 0;
+    if (!read_status(&after))
+        return false;
+    checks.expect((after & (kActiveBank | kTablesValid)) == (before & (kActiveBank | kTablesValid)),
+                  "a core reset changed active_bank or tables_valid");
+    checks.expect(!(after & kSwapBusy), "swap_busy set after a core reset");
+    host.write(kStatusClear, kRequestFailed);
+
+    // frames that arrive before the receive sides are back are lost
+    if (!wait_ports_ready())
+        return false;
+    board.tolerate(start - 5 * kUs, kernel.now());
+    return true;
 }
 
 const Bytes &Bench::pool_frame(int port)

@@ -79,6 +79,8 @@ public:
     bool drain(uint64_t timeout);
     void check_port_counters();
     void check_sticky_clear();
+    bool core_reset(uint64_t lead);
+    bool wait_ports_ready();
     int active_bank() const { return active_bank_; }
     void set_active_bank(int bank) { active_bank_ = bank; }
     int shadow_bank() const { return active_bank_ ^ 1; }

@@ -9,9 +9,9 @@ Checks checks;
 void Checks::fail(const std::string &message)
 {
     failed_++;
-    if (printed_++ < 200)
+    if (printed_++ < print_limit)
         std::printf("FAIL %s\n", message.c_str());
-    else if (printed_ == 201)
+    else if (printed_ == print_limit + 1)
         std::printf("FAIL further failures not printed\n");
 }
 

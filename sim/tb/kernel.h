@@ -28,6 +28,7 @@ public:
     void note(const std::string &message);
     uint64_t passed() const { return passed_; }
     uint64_t failed() const { return failed_; }
+    uint64_t print_limit = 200;
 
 private:
     uint64_t passed_ = 0;

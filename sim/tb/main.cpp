@@ -50,6 +50,7 @@ int main(int argc, char **argv)
     options.duration_us = std::strtoull(plusarg(context, "duration_us", "0").c_str(), nullptr, 0);
     options.frames_per_port = std::atoi(plusarg(context, "frames_per_port", "0").c_str());
 
+    tb::checks.print_limit = std::strtoull(plusarg(context, "fail_lines", "200").c_str(), nullptr, 0);
     tb::Bench instance(&context, options);
     bench = &instance;
     if (!instance.kernel.set_precision(context.timeprecision())) {

@@ -109,6 +109,18 @@ ReadResult QspiHost::read(uint32_t address, int count)
     return result;
 }
 
+// the loader writes a record only at its last word, so words are skipped a whole record at a time
+static uint32_t record_size(uint32_t address)
+{
+    if (address < 0x0400)
+        return 16;
+    if (address < 0x0420)
+        return 8;
+    if (address >= 0x1000)
+        return 4;
+    return 1;
+}
+
 bool QspiHost::load(const TableImage &image, const std::vector<uint32_t> *known, size_t burst)
 {
     std::vector<uint32_t> run_words;
@@ -120,15 +132,27 @@ bool QspiHost::load(const TableImage &image, const std::vector<uint32_t> *known,
         run_words.clear();
         return done;
     };
-    for (const auto &write : image.writes) {
-        if (known && (*known)[write.first] == write.second)
+    std::vector<bool> present(image.words.size(), false);
+    for (const auto &write : image.writes)
+        present[write.first] = true;
+    for (uint32_t record = 0; record < image.words.size(); record += record_size(record)) {
+        uint32_t size = record_size(record);
+        bool needed = false;
+        for (uint32_t address = record; address < record + size; address++)
+            if (present[address] && (!known || (*known)[address] != image.words[address]))
+                needed = true;
+        if (!needed)
             continue;
-        if (!run_words.empty() && (write.first != run_start + run_words.size() || run_words.size() >= burst))
-            if (!flush())
-                return false;
-        if (run_words.empty())
-            run_start = write.first;
-        run_words.push_back(write.second);
+        for (uint32_t address = record; address < record + size; address++) {
+            if (!present[address])
+                continue;
+            if (!run_words.empty() && (address != run_start + run_words.size() || run_words.size() >= burst))
+                if (!flush())
+                    return false;
+            if (run_words.empty())
+                run_start = address;
+            run_words.push_back(image.words[address]);
+        }
     }
     return flush();
 }

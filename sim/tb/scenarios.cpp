@@ -117,7 +117,14 @@ static bool scenario_short(Bench &bench)
             bench.queue_mix(port, count, true);
         }
     }
-    if (!bench.kernel.run_until(bench.kernel.now() + 40 * kUs))
+    auto queued = [&bench] {
+        size_t total = 0;
+        for (auto &phy : bench.phys)
+            total += phy->queued();
+        return total;
+    };
+    size_t half = queued() / 2;
+    if (!bench.kernel.run_while([&] { return queued() > half; }, 5000 * kUs, "half of the traffic"))
         return false;
     if (!bench.commit())
         return false;
@@ -129,6 +136,20 @@ static bool scenario_short(Bench &bench)
         return false;
     stopped.resume();
     if (!settle(bench, 5000 * kUs))
+        return false;
+    bench.check_port_counters();
+    bench.check_sticky_clear();
+
+    // a core reset while idle clears the port counters, then a little more traffic
+    if (!bench.core_reset(160 * kNs))
+        return false;
+    bench.board.clear_counts();
+    bench.board.tolerate(0, 0);
+    for (auto &losses : bench.clock_losses)
+        losses = 0;
+    for (int port = 0; port < 8; port++)
+        bench.queue_mix(port, 10, true);
+    if (!settle(bench, 1000 * kUs))
         return false;
     bench.check_port_counters();
     bench.check_sticky_clear();
@@ -324,8 +345,6 @@ static bool scenario_core_reset(Bench &bench)
 {
     if (!bench.power_up(100, 0))
         return false;
-    if (!checks.expect(bench.top->core_reset_reachable, "the core reset is not reachable from the testbench"))
-        return false;
     if (!bench.stub() && !first_tables(bench))
         return false;
     if (!bench.stub() && !bench.load_shadow(bench.second_image))
@@ -341,31 +360,10 @@ static bool scenario_core_reset(Bench &bench)
         bench.read(kPortClearBase + 0x1C);
         if (!bench.stub() && !bench.commit())
             return false;
-        uint32_t before = 0;
-        if (!bench.read_status(&before))
+        if (!bench.core_reset(offset))
             return false;
-
-        uint64_t start = bench.kernel.now();
-        uint64_t release = start + 2 * kUs;
-        bench.board.tolerate(start - 5 * kUs, release + 20 * kUs);
-        bench.board.core_reset();
-        bench.top->core_reset_force = 1;
-        bench.kernel.at(release, [&bench] { bench.top->core_reset_force = 0; });
-        if (!bench.kernel.run_until(release - offset))
+        if (!bench.kernel.run_until(bench.kernel.now() + 30 * kUs))
             return false;
-
-        // an access that reaches the core in the first cycles after the reset ends
-        ReadResult identity = bench.host.read(kId);
-        checks.expect(identity.complete && (!identity.ready() || identity.words[0] == 0x44495046),
-                      "ID read across the end of a core reset returned a wrong word");
-        identity = bench.read(kId);
-        checks.expect(identity.ready() && identity.words[0] == 0x44495046, "ID read after a core reset failed");
-        uint32_t after = 0;
-        if (!bench.read_status(&after))
-            return false;
-        checks.expect((after & (kActiveBank | kTablesValid)) == (before & (kActiveBank | kTablesValid)),
-                      "a core reset changed the active bank or tables_valid (replayed commit?)");
-        bench.host.write(kStatusClear, kRequestFailed);
     }
     if (!settle(bench, 3000 * kUs))
         return false;

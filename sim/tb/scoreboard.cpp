@@ -190,6 +190,17 @@ void Scoreboard::verdict(int lane, uint32_t token, int kind, int action, int rul
                   && exception == expected_exception, std::string(text) + " for " + describe(*frame));
 }
 
+// names the received frames with the same bytes, to tell a repeat from a reordering
+static std::string same_as(const std::deque<Frame> &queue, const Bytes &bytes)
+{
+    std::string text;
+    for (const auto &frame : queue)
+        if (frame.bytes == bytes)
+            text += std::string(text.empty() ? ", same bytes as " : ", ") + describe(frame)
+                    + (frame.sent ? " sent" : frame.resolved ? (frame.forward ? " to forward" : " to drop") : " pending");
+    return text;
+}
+
 void Scoreboard::egress(int port, const Bytes &bytes, uint64_t start, uint64_t end)
 {
     int source = port ^ 4;
@@ -206,38 +217,13 @@ void Scoreboard::egress(int port, const Bytes &bytes, uint64_t start, uint64_t e
         return from;
     };
     size_t expected = next_forward(cursor);
-    if (expected >= queue.size()) {
-        bool duplicate = false;
-        for (size_t back = cursor; back-- > 0 && cursor - back < 64;)
-            if (queue[back].sent && queue[back].bytes == bytes)
-                duplicate = true;
-        checks.fail(where + (duplicate ? " that repeats one already sent" : " that nothing explains"));
-        return;
-    }
-    if (!queue[expected].resolved) {
-        checks.fail(where + " before its verdict: " + describe(queue[expected]));
-        cursor = expected + 1;
-        return;
-    }
-    while (queue[expected].bytes != bytes && queue[expected].may_lose) {
-        size_t after = next_forward(expected + 1);
-        if (after >= queue.size() || !queue[after].resolved)
-            break;
-        expected = after;
-    }
-    if (queue[expected].bytes != bytes) {
-        size_t ahead = expected;
-        for (int look = 0; look < 64; look++) {
-            ahead = next_forward(ahead + 1);
-            if (ahead >= queue.size() || queue[ahead].bytes == bytes)
-                break;
-        }
-        bool later = ahead < queue.size() && queue[ahead].bytes == bytes && queue[ahead].resolved;
-        bool duplicate = false;
-        for (size_t back = expected; !later && back-- > 0 && expected - back < 64;)
-            if (queue[back].sent && queue[back].bytes == bytes)
-                duplicate = true;
-        if (later) {
+    bool matches = expected < queue.size() && queue[expected].bytes == bytes;
+    if (!matches) {
+        // the same bytes further on in arrival order, whatever their verdict
+        size_t ahead = cursor;
+        while (ahead < queue.size() && ahead < cursor + 256 && (ahead == expected || queue[ahead].bytes != bytes))
+            ahead++;
+        if (ahead < queue.size() && queue[ahead].bytes == bytes) {
             for (size_t skipped = expected; skipped < ahead; skipped = next_forward(skipped + 1)) {
                 if (queue[skipped].may_lose) {
                     tolerated_++;
@@ -247,19 +233,35 @@ void Scoreboard::egress(int port, const Bytes &bytes, uint64_t start, uint64_t e
                 lost_++;
             }
             expected = ahead;
-        } else if (duplicate) {
-            checks.fail(where + " that repeats one already sent");
-            return;
         } else {
-            size_t first = 0;
-            while (first < bytes.size() && first < queue[expected].bytes.size() && bytes[first] == queue[expected].bytes[first])
-                first++;
-            checks.fail(where + " that differs from byte " + std::to_string(first) + " on from " + describe(queue[expected]));
-            queue[expected].sent = true;
-            cursor = expected + 1;
-            previous_end_[port] = end;
+            bool duplicate = false;
+            for (size_t back = cursor; back-- > 0 && cursor - back < 256;)
+                if (queue[back].sent && queue[back].bytes == bytes)
+                    duplicate = true;
+            if (duplicate) {
+                checks.fail(where + " that repeats one already sent" + same_as(queue, bytes));
+            } else if (expected < queue.size()) {
+                size_t first = 0;
+                while (first < bytes.size() && first < queue[expected].bytes.size() && bytes[first] == queue[expected].bytes[first])
+                    first++;
+                checks.fail(where + " that differs from byte " + std::to_string(first) + " on from "
+                            + describe(queue[expected]) + same_as(queue, bytes));
+                queue[expected].sent = true;
+                cursor = expected + 1;
+                previous_end_[port] = end;
+            } else {
+                checks.fail(where + " that nothing explains" + same_as(queue, bytes));
+            }
             return;
         }
+    }
+    if (!queue[expected].resolved || !queue[expected].forward) {
+        checks.fail(where + (queue[expected].resolved ? " that the model drops: " : " before its verdict: ")
+                    + describe(queue[expected]));
+        queue[expected].sent = true;
+        cursor = expected + 1;
+        previous_end_[port] = end;
+        return;
     }
     Frame &frame = queue[expected];
     frame.sent = true;
@@ -276,13 +278,15 @@ void Scoreboard::egress(int port, const Bytes &bytes, uint64_t start, uint64_t e
     checks.expect(latency <= latency_limit, "latency " + format_time(latency) + " for " + describe(frame));
 }
 
-// frames inside the core at a core reset may be lost, but never duplicated, reordered or corrupted
-void Scoreboard::core_reset()
+// frames still inside the filter at a core reset may be lost, but never duplicated, reordered or
+// corrupted; frames that arrived before since were due already and stay checked
+void Scoreboard::core_reset(uint64_t since)
 {
     for (int port = 0; port < 8; port++) {
         in_flight_[port].clear();
         for (size_t index = egress_cursor_[port]; index < frames_[port].size(); index++)
-            frames_[port][index].may_lose = true;
+            if (frames_[port][index].end >= since)
+                frames_[port][index].may_lose = true;
     }
 }
 

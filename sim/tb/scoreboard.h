@@ -46,7 +46,12 @@ public:
 
     void set_tables_valid(bool valid) { tables_valid_ = valid; }
     void tolerate(uint64_t from, uint64_t to) { tolerate_from_ = from; tolerate_to_ = to; }
-    void core_reset();
+    void core_reset(uint64_t since);
+    void clear_counts()
+    {
+        for (auto &count : counts_)
+            count = PortCounts();
+    }
     bool tolerating(uint64_t time) const { return time >= tolerate_from_ && time <= tolerate_to_; }
     uint64_t tolerated_losses() const { return tolerated_; }
     uint64_t ecc_corrected() const { return ecc_corrected_; }

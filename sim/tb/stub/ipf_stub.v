@@ -256,6 +256,8 @@ module ipf_stub (
                 register_value = rx_frames[offset[8:6]];
             else if (at >= 24'h000100 && at < 24'h000300 && offset[5:0] == 6'h28)
                 register_value = tx_frames[offset[8:6]];
+            else if (at >= 24'h000100 && at < 24'h000300 && offset[5:0] == 6'h30)
+                register_value = 32'd1;
         end
     endfunction
 

@@ -1,0 +1,10 @@
+`define TB_DUT ipf_top
+`define TB_LANES
+`define TB_CORE_CLK dut.core_clk
+`define TB_GATHER0 dut.u_core.lanes[0].u_lane
+`define TB_GATHER1 dut.u_core.lanes[1].u_lane
+`define TB_EXTRACT0 dut.u_core.lanes[0].u_lane
+`define TB_EXTRACT1 dut.u_core.lanes[1].u_lane
+`define TB_CLASSIFY0 dut.u_core.lanes[0].u_lane
+`define TB_CLASSIFY1 dut.u_core.lanes[1].u_lane
+`define TB_CORE_RESET dut.core_reset_hold

@@ -10,9 +10,11 @@ module ipf_clocks (
 );
 
     // tx and sdram pll, vco 500 MHz
-    // capture clock lags sdram_clk by 270 degrees: 3 coarse steps of 72 and 6 fine steps of 9
+    // capture clock lags sdram_clk by 324 degrees, the centre of the read window: 4 coarse steps of 72 and 4 fine steps of 9
     wire io_locked;
 
+    // ref_clk sits on the upper-left pll's dedicated input, so this pll is held there
+    (* LOC = "EHXPLL_UL" *)
     (* FREQUENCY_PIN_CLKI = "25" *)
     (* FREQUENCY_PIN_CLKOP = "125" *)
     (* FREQUENCY_PIN_CLKOS = "100" *)
@@ -40,8 +42,8 @@ module ipf_clocks (
         .CLKOS_FPHASE(0),
         .CLKOS2_ENABLE("ENABLED"),
         .CLKOS2_DIV(5),
-        .CLKOS2_CPHASE(7),
-        .CLKOS2_FPHASE(6)
+        .CLKOS2_CPHASE(8),
+        .CLKOS2_FPHASE(4)
     ) u_io_pll (
         .RST(1'b0), .STDBY(1'b0),
         .CLKI(ref_clk), .CLKFB(tx_clk),

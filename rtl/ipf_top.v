@@ -104,7 +104,8 @@ module ipf_top (
     genvar port;
     generate
         for (port = 0; port < 8; port = port + 1) begin : ports
-            port_mac u_port (
+            // ports 6 and 7 take rxc through fabric routing, so their data is delayed 20 taps more
+            port_mac #(.RX_DELAY_TAPS(port >= 6 ? 20 : 0)) u_port (
                 .rxc(rgmii_rxc[port]),
                 .rxd(rgmii_rxd[4*port +: 4]),
                 .rx_ctl(rgmii_rx_ctl[port]),

@@ -108,33 +108,32 @@ module parser_lane (
         end
     endgenerate
 
+    // slots above the last one handed out go first
     wire [8:0] candidates = finished & ~take;
+    reg  [8:0] above;
+    wire [8:0] upper = candidates & above;
+    wire [8:0] order = (|upper) ? upper : candidates;
 
-    reg       pick_valid;
     reg [3:0] pick;
-    reg [4:0] probe;
-
+    reg [8:0] above_next;
     always @* begin
-        pick_valid = 1'b0;
-        pick = result_slot;
-        for (i = 9; i >= 1; i = i - 1) begin
-            probe = {1'b0, result_slot} + i[4:0];
-            if (probe >= 5'd9)
-                probe = probe - 5'd9;
-            if (candidates[probe[3:0]]) begin
-                pick_valid = 1'b1;
-                pick = probe[3:0];
-            end
-        end
+        pick = 4'd0;
+        for (i = 8; i >= 0; i = i - 1)
+            if (order[i])
+                pick = i[3:0];
+        for (i = 0; i < 9; i = i + 1)
+            above_next[i] = i[3:0] > pick;
     end
 
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
             result_valid <= 1'b0;
             result_slot <= 4'd0;
+            above <= 9'h1ff;
         end else if (!result_valid || result_ready) begin
-            result_valid <= pick_valid;
+            result_valid <= |candidates;
             result_slot <= pick;
+            above <= above_next;
         end
 
     assign result_token = token[result_slot];

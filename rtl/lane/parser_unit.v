@@ -60,8 +60,8 @@ module parser_unit (
     wire        select_fresh;
     wire        finish_now;
     wire        record_now;
-    reg  [1:0]  sub_c;
-    reg  [2:0]  exception_c;
+    reg  [1:0]  sub_d;
+    reg  [2:0]  exception_d;
     wire [23:0] entry_hit;
     wire [263:0] entry_value;
 
@@ -97,11 +97,11 @@ module parser_unit (
                     end else begin
                         if (select_fresh && phase == SUB)
                             primed_flag <= 1'b1;
-                        if (finish_now && sub_c == SUB)
+                        if (finish_now && sub_d == SUB)
                             walking_flag <= 1'b0;
                     end
 
-                    if (finish_now && sub_c == SUB)
+                    if (finish_now && sub_d == SUB)
                         done_flag <= 1'b1;
                     else if (take[g])
                         done_flag <= 1'b0;
@@ -121,15 +121,15 @@ module parser_unit (
 
                 complete_flag <= !start[g] && available >= {1'b0, window_end};
 
-                if (finish_now && sub_c == SUB)
-                    exception <= exception_c;
+                if (finish_now && sub_d == SUB)
+                    exception <= exception_d;
             end
 
             for (e = 0; e < 24; e = e + 1)
                 always @(posedge core_clk)
                     if (start[g])
                         entries[11*e +: 11] <= 11'd0;
-                    else if (record_now && sub_c == SUB && entry_hit[e])
+                    else if (record_now && sub_d == SUB && entry_hit[e])
                         entries[11*e +: 11] <= entry_value[11*e +: 11];
 
             assign walking[g] = walking_flag;
@@ -163,11 +163,11 @@ module parser_unit (
     assign finished = done;
     assign slot_bank = bank;
 
-    // node table, one copy per unit, and key_word and len_off in LUT RAM
+    // node table, one copy per unit, with key_word, len_off and span also in LUT RAM
     reg  [6:0]   fetch_address;
     wire [322:0] node_data;
     reg  [322:0] record;
-    (* ram_style = "distributed" *) reg [14:0] offset_table [0:127];
+    (* ram_style = "distributed" *) reg [22:0] offset_table [0:127];
 
     ram_sdp #(.WIDTH(323), .DEPTH(128), .ADDR_BITS(7)) u_nodes (
         .clk(core_clk),
@@ -181,15 +181,16 @@ module parser_unit (
 
     always @(posedge core_clk)
         if (node_write)
-            offset_table[{write_bank, node_index}] <= {node_record[37:30], node_record[22:16]};
+            offset_table[{write_bank, node_index}] <= {node_record[74:67], node_record[37:30], node_record[22:16]};
 
     // address stage
     reg [8:0] offset_a;
     reg [4:0] count_a;
 
-    wire [14:0] offsets = offset_table[fetch_address];
+    wire [22:0] offsets = offset_table[fetch_address];
     reg  [6:0]  key_address_reg;
     reg  [7:0]  length_address_reg;
+    reg  [9:0]  span_end_r;
     reg  [8:0]  offset_r;
     reg  [4:0]  count_r;
     reg  [5:0]  node_r;
@@ -197,6 +198,7 @@ module parser_unit (
     always @(posedge core_clk) begin
         key_address_reg <= offset_a[7:1] + offsets[6:0];
         length_address_reg <= offset_a[7:0] + offsets[14:7];
+        span_end_r <= {1'b0, offset_a} + {2'b00, offsets[22:15]};
         offset_r <= offset_a;
         count_r <= count_a;
         node_r <= fetch_address[5:0];
@@ -211,8 +213,9 @@ module parser_unit (
 
     reg [15:0] key_word_s;
     reg [7:0]  length_byte_s;
-    reg [9:0]  available_s;
-    reg        complete_s;
+    reg        ready_s;
+    reg        span_truncated_s;
+    reg        span_window_s;
     reg [8:0]  offset_s;
     reg [4:0]  count_s;
     reg [5:0]  node_s;
@@ -221,8 +224,9 @@ module parser_unit (
         record <= node_data;
         key_word_s <= {key_raw[7:0], key_raw[15:8]};
         length_byte_s <= length_address_r[0] ? length_raw[15:8] : length_raw[7:0];
-        available_s <= available_all[10*phase_read +: 10];
-        complete_s <= complete[phase_read];
+        ready_s <= complete[phase_read] || span_end_r <= available_all[10*phase_read +: 10];
+        span_truncated_s <= {1'b0, span_end_r} > frame_end_all[11*phase_read +: 11];
+        span_window_s <= span_end_r > 10'd256;
         offset_s <= offset_r;
         count_s <= count_r;
         node_s <= node_r;
@@ -237,14 +241,11 @@ module parser_unit (
     wire [1:0]  len_scale = record[50:49];
     wire [7:0]  len_base = record[58:51];
     wire [7:0]  min_len = record[66:59];
-    wire [7:0]  span = record[74:67];
     wire [63:0] descriptors = record[322:259];
 
     wire        walking_s = walking[phase];
     wire        bank_s = bank[phase];
     wire [10:0] frame_end_s = frame_end_all[11*phase +: 11];
-    wire [9:0]  span_end = {1'b0, offset_s} + {2'b00, span};
-    wire        ready_s = complete_s || span_end <= available_s;
     wire        step_s = walking_s && primed[phase] && ready_s;
     wire        move_s = step_s && !terminal;
 
@@ -263,9 +264,11 @@ module parser_unit (
     wire [5:0]  stay_node = select_fresh ? 6'd0 : node_s;
     wire [5:0]  fetch_node = move_s ? next_node : stay_node;
 
+    // o + len_base is formed beside the shift so that one adder follows it
     wire [10:0] scaled = {3'b000, (length_byte_s & len_mask) >> len_shift} << len_scale;
+    wire [9:0]  header_base = {1'b0, offset_s} + {2'b00, len_base};
     wire [11:0] header_length = {4'b0000, len_base} + {1'b0, scaled};
-    wire [11:0] header_end = {3'b000, offset_s} + header_length;
+    wire [11:0] header_end = {2'b00, header_base} + {1'b0, scaled};
 
     always @(posedge core_clk) begin
         fetch_address <= {bank_s, fetch_node};
@@ -275,6 +278,7 @@ module parser_unit (
 
     // check stage, beside the address stage
     reg        valid_c;
+    reg [1:0]  sub_c;
     reg        terminal_c;
     reg        limit_c;
     reg        span_truncated_c;
@@ -296,8 +300,8 @@ module parser_unit (
         sub_c <= phase;
         terminal_c <= terminal;
         limit_c <= count_s == 5'd24;
-        span_truncated_c <= {1'b0, span_end} > frame_end_s;
-        span_window_c <= span_end > 10'd256;
+        span_truncated_c <= span_truncated_s;
+        span_window_c <= span_window_s;
         header_length_c <= header_length;
         header_end_c <= header_end;
         min_len_c <= min_len;
@@ -310,47 +314,70 @@ module parser_unit (
     wire header_truncated = header_end_c > {1'b0, frame_end_c};
     wire header_window = header_end_c > 12'd256;
 
-    reg finish_c;
-    reg record_c;
+    reg       walk_ends;
+    reg       record_node;
+    reg [2:0] exception_code;
 
     always @* begin
-        finish_c = 1'b1;
-        record_c = 1'b0;
-        exception_c = NONE;
+        walk_ends = 1'b1;
+        record_node = 1'b0;
+        exception_code = NONE;
         if (terminal_c) begin
             if (span_truncated_c)
-                exception_c = TRUNCATED;
+                exception_code = TRUNCATED;
             else if (span_window_c)
-                exception_c = WINDOW;
+                exception_code = WINDOW;
             else
-                record_c = 1'b1;
+                record_node = 1'b1;
         end else if (limit_c)
-            exception_c = LIMIT;
+            exception_code = LIMIT;
         else if (span_truncated_c)
-            exception_c = TRUNCATED;
+            exception_code = TRUNCATED;
         else if (span_window_c)
-            exception_c = WINDOW;
+            exception_code = WINDOW;
         else if (malformed)
-            exception_c = MALFORMED;
+            exception_code = MALFORMED;
         else if (header_truncated)
-            exception_c = TRUNCATED;
+            exception_code = TRUNCATED;
         else if (header_window)
-            exception_c = WINDOW;
+            exception_code = WINDOW;
         else begin
-            finish_c = 1'b0;
-            record_c = 1'b1;
+            walk_ends = 1'b0;
+            record_node = 1'b1;
         end
     end
 
-    assign finish_now = valid_c && finish_c;
-    assign record_now = valid_c && record_c;
+    // record stage: directory write and slot completion
+    reg        finish_d;
+    reg        record_d;
+    reg [7:0]  offset_d;
+    reg [63:0] descriptors_d;
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            finish_d <= 1'b0;
+            record_d <= 1'b0;
+        end else begin
+            finish_d <= valid_c && walk_ends;
+            record_d <= valid_c && record_node;
+        end
+
+    always @(posedge core_clk) begin
+        sub_d <= sub_c;
+        exception_d <= exception_code;
+        offset_d <= offset_c;
+        descriptors_d <= descriptors_c;
+    end
+
+    assign finish_now = finish_d;
+    assign record_now = record_d;
 
     // the highest descriptor wins when two name one entry
     wire [31:0] descriptor_address;
 
     generate
         for (g = 0; g < 4; g = g + 1) begin : descriptor
-            assign descriptor_address[8*g +: 8] = offset_c + descriptors_c[16*g +: 8];
+            assign descriptor_address[8*g +: 8] = offset_d + descriptors_d[16*g +: 8];
         end
 
         for (e = 0; e < 24; e = e + 1) begin : entry
@@ -362,9 +389,9 @@ module parser_unit (
                 hit = 1'b0;
                 value = 11'd0;
                 for (i = 0; i < 4; i = i + 1)
-                    if (descriptors_c[16*i + 15] && descriptors_c[16*i + 8 +: 5] == SLOT) begin
+                    if (descriptors_d[16*i + 15] && descriptors_d[16*i + 8 +: 5] == SLOT) begin
                         hit = 1'b1;
-                        value = {1'b1, descriptor_address[8*i +: 8], descriptors_c[16*i + 13 +: 2]};
+                        value = {1'b1, descriptor_address[8*i +: 8], descriptors_d[16*i + 13 +: 2]};
                     end
             end
 

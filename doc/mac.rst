@@ -17,7 +17,7 @@ Module             Clock            Function
 ``clock_monitor``  core             receive clock rate check, recovery sequence
 ``tx_buffer``      core, tx_clk     4 KB data RAM, frame count, reset handshake
 ``mac_tx``         tx_clk           start threshold, preamble, gap, ODDRX1F outputs
-``port_counters``  core             13 port counters with read-and-clear
+``port_counters``  core             13 port counters with read-and-clear, LUT RAM
 ``ddr_in``         rx_clk           IDDRX1F with DELAYG, or a fabric stand-in
 ``ddr_out``        tx_clk           ODDRX1F, or a fabric stand-in
 =================  ===============  ===================================================
@@ -133,13 +133,16 @@ windows after the clock returns, plus whatever of the drain is left.
 Counters
 --------
 
-``port_counters`` holds the 12 counters of the Data formats chapter and
-returns ``port_status`` at index 12. Every event is held in a register for one
-cycle before it is added. In a cycle in which ``subtract`` names a counter, the
-counter takes ``counter - amount`` and its held event waits one more cycle,
-together with any event of that cycle, so no increment is lost. The host must
-not subtract from one counter in two consecutive cycles. ``read_value`` is
-registered, one cycle after ``read_index``.
+``port_counters`` holds the 12 counters of the Data formats chapter in LUT RAM
+and returns ``port_status`` at index 12. Each event is added to a small sum
+kept for its counter, 5 bits wide, or 12 bits for the byte counters. One adder
+visits the counters in turn, one per cycle, with the sum of the counter taken
+a cycle ahead, so an event reaches its counter within 13 cycles. In a cycle in
+which ``subtract`` names a counter, the adder takes ``counter - amount`` for
+that counter and the turn waits a cycle, so no event is lost. The event sums
+cannot overflow while no more than 19 of any 31 cycles carry a subtraction.
+``read_value`` is registered, one cycle after ``read_index``, and a counter
+that has not been written since the core reset reads as zero.
 
 Sent frames cross from tx_clk by a request and acknowledge pair of toggles with
 the length held beside the request. Frames end 80 tx_clk cycles apart or more

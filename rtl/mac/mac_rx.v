@@ -49,7 +49,6 @@ module mac_rx (
     reg [2:0]  state;
     reg [10:0] length;
     reg [31:0] crc;
-    reg [55:0] partial;
     reg        too_long;
     reg        no_room;
     reg        bad_symbol;
@@ -61,7 +60,6 @@ module mac_rx (
             state         <= WAIT_IDLE;
             length        <= 11'd0;
             crc           <= 32'hFFFFFFFF;
-            partial       <= 56'd0;
             too_long      <= 1'b0;
             no_room       <= 1'b0;
             bad_symbol    <= 1'b0;
@@ -118,15 +116,14 @@ module mac_rx (
                         else
                             length <= length + 11'd1;
 
-                        // bytes are assembled into whole words and written as each fills
+                        // bytes are assembled in place and each word is written as
+                        // it fills; the next byte lands in the edge that writes it
+                        word_data[8*lane +: 8] <= rx_data;
                         if (lane == 3'd7) begin
-                            word_data <= {rx_data, partial};
                             if (!word_room)
                                 no_room <= 1'b1;
                             else if (!no_room && length < MAX_LENGTH)
                                 word_write <= 1'b1;
-                        end else begin
-                            partial[8*lane +: 8] <= rx_data;
                         end
                     end else begin
                         state <= FINISH;
@@ -134,7 +131,6 @@ module mac_rx (
 
                 FINISH: begin
                     state <= DECIDE;
-                    word_data <= {8'h00, partial};
                     if (lane != 3'd0 && !too_long && length <= MAX_LENGTH) begin
                         if (!word_room)
                             no_room <= 1'b1;

@@ -31,7 +31,6 @@ module port_counters (
     localparam STATUS_INDEX = 12;
 
     wire [11:0] increment [0:COUNTERS-1];
-    wire [31:0] counter [0:COUNTERS-1];
 
     assign increment[0]  = {11'd0, rx_commit};
     assign increment[1]  = rx_commit ? {1'b0, rx_commit_length} : 12'd0;
@@ -46,29 +45,61 @@ module port_counters (
     assign increment[10] = {11'd0, tx_frame};
     assign increment[11] = tx_frame ? {1'b0, tx_frame_length} : 12'd0;
 
-    // each event is held for a cycle before it is added, which cuts the paths
-    // from the synchronizers; a subtraction takes the adder for its cycle and
-    // the held amount waits one more cycle, together with any new event
+    // counter values in LUT RAM, updated by one adder that visits the
+    // counters in turn; the amount of a turn is staged a cycle ahead, and a
+    // subtraction takes the adder at once and holds the turn back a cycle
+    reg  [31:0] values [0:15];
+    reg  [COUNTERS-1:0] written;
+    reg  [3:0]  turn;
+    reg  [3:0]  staged_index;
+    reg  [11:0] staged_amount;
+    wire [11:0] pending [0:COUNTERS-1];
+
+    wire        clearing = subtract && subtract_index < COUNTERS;
+    wire [3:0]  visit = clearing ? subtract_index : staged_index;
+    wire [31:0] base = written[visit] ? values[visit] : 32'd0;
+    wire [31:0] addend = clearing ? ~subtract_amount : {20'd0, staged_amount};
+    wire [31:0] sum = base + addend + {31'd0, clearing};
+
+    always @(posedge core_clk)
+        values[visit] <= sum;
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            written       <= {COUNTERS{1'b0}};
+            turn          <= 4'd0;
+            staged_index  <= 4'd0;
+            staged_amount <= 12'd0;
+        end else begin
+            written[visit] <= 1'b1;
+            if (!clearing) begin
+                turn          <= (turn == COUNTERS - 1) ? 4'd0 : turn + 4'd1;
+                staged_index  <= turn;
+                staged_amount <= pending[turn];
+            end
+        end
+
+    // events wait in a small sum per counter until its turn, so they reach
+    // the counter within 13 cycles
     genvar i;
     generate
-        for (i = 0; i < COUNTERS; i = i + 1) begin : count
-            localparam WIDTH = (i == 1 || i == 11) ? 12 : 2;
+        for (i = 0; i < COUNTERS; i = i + 1) begin : event_sum
+            localparam WIDTH = (i == 1 || i == 11) ? 12 : 5;
 
-            reg  [31:0]      value;
             reg  [WIDTH-1:0] held;
-            wire             selected = subtract && subtract_index == i;
-            wire [31:0]      addend = selected ? ~subtract_amount : {{(32 - WIDTH){1'b0}}, held};
+            wire             taken = !clearing && turn == i;
 
             always @(posedge core_clk or posedge core_reset)
-                if (core_reset) begin
-                    held  <= {WIDTH{1'b0}};
-                    value <= 32'd0;
-                end else begin
-                    held  <= (selected ? held : {WIDTH{1'b0}}) + increment[i][WIDTH-1:0];
-                    value <= value + addend + {31'd0, selected};
-                end
+                if (core_reset)
+                    held <= {WIDTH{1'b0}};
+                else
+                    held <= (taken ? {WIDTH{1'b0}} : held) + increment[i][WIDTH-1:0];
 
-            assign counter[i] = value;
+            if (WIDTH < 12) begin : narrow
+                assign pending[i] = {{(12 - WIDTH){1'b0}}, held};
+            end else begin : wide
+                assign pending[i] = held;
+            end
         end
     endgenerate
 
@@ -76,7 +107,7 @@ module port_counters (
         if (core_reset)
             read_value <= 32'd0;
         else if (read_index < COUNTERS)
-            read_value <= counter[read_index];
+            read_value <= written[read_index] ? values[read_index] : 32'd0;
         else if (read_index == STATUS_INDEX)
             read_value <= {30'd0, receive_in_reset, receive_clock_good};
         else

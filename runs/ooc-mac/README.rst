@@ -18,18 +18,21 @@ Specification chapter.
 Runs
 ----
 
-=====  ============  ===========  ============  ==========  ==========  =====
-Run    Change        rxc (MHz)    tx_clk (MHz)  core (MHz)  LUT4 total  DFF
-=====  ============  ===========  ============  ==========  ==========  =====
-1      first build   130.9        127.8         113.7       2,171       1,144
-2      pipelining    177.6        147.4         115.7       2,214       1,243
-3      staging       196.3        177.2         118.8       n/a         n/a
-4      held events   206.0        189.9         174.0       2,216       1,340
-=====  ============  ===========  ============  ==========  ==========  =====
+=====  ================  ===========  ============  ==========  ==========  =====
+Run    Change            rxc (MHz)    tx_clk (MHz)  core (MHz)  LUT4 total  DFF
+=====  ================  ===========  ============  ==========  ==========  =====
+1      first build       130.9        127.8         113.7       2,171       1,144
+2      pipelining        177.6        147.4         115.7       2,214       1,243
+3      staging           196.3        177.2         118.8       n/a         n/a
+4      held events       206.0        189.9         174.0       2,216       1,340
+5      words in place    202.7        187.0         190.3       2,228       1,284
+6      counters in RAM   211.8        195.7         126.2       1,639       946
+7      staged turn       188.3        191.2         144.2       1,606       962
+=====  ================  ===========  ============  ==========  ==========  =====
 
-Figures are those of the final timing pass. The LUT4 total includes 634 carry
-LUTs, 128 LUT RAM and 64 RAM write LUTs in run 4. Run 3 was overwritten before
-its utilisation was noted. Every run uses 4 DP16KD.
+Figures are those of the final timing pass. The LUT4 total includes the carry
+LUTs, the LUT RAM and its write LUTs (348, 192 and 96 in run 7). Run 3 was
+overwritten before its utilisation was noted. Every run uses 4 DP16KD.
 
 Run 1 failed on all three clocks::
 
@@ -58,29 +61,32 @@ Run 3 missed core_clk by 1.2 MHz on the counters::
     ERROR: Max frequency for clock 'core_clk': 118.81 MHz (FAIL at 120.00 MHz)
 
 For run 4 a subtraction takes the counter's adder for its cycle and the
-counter's held event waits one cycle more. One carry chain per counter remains.
-Run 4 passes::
+counter's held event waits one cycle more, which leaves one carry chain per
+counter. Run 4 met every clock but used 2,216 LUT4, of which the twelve
+counters took about 1,150: twelve 32-bit adders, the clear multiplexer in front
+of each and the 13-way read multiplexer. Run 5 assembles receive words in
+place, which saves 56 flip-flops and no LUTs.
 
-    rxc: 206.0 MHz, target 167.0 MHz
-    tx_clk: 189.9 MHz, target 167.0 MHz
-    core_clk: 174.0 MHz, target 120.0 MHz
+For run 6 the counters moved into LUT RAM behind one adder that visits them in
+turn, with a small event sum per counter, which saved 590 LUT4. Its core_clk
+path ran from the turn register through the 12-way event sum multiplexer and
+the adder (7.92 ns). For run 7 the sum of the next turn is staged a cycle
+ahead. Run 7 passes::
+
+    rxc: 188.3 MHz, target 167.0 MHz
+    tx_clk: 191.2 MHz, target 167.0 MHz
+    core_clk: 144.2 MHz, target 120.0 MHz
     DP16KD: 4 of 208
-    TRELLIS_COMB: 2374 of 83640
-    TRELLIS_FF: 1340 of 83640
-    TRELLIS_RAMW: 32 of 10455
-
-The critical paths of run 4 are the oversize check in ``mac_rx`` (4.86 ns),
-the transmit RAM output into its staging register (5.26 ns) and the clock
-monitor's activity into ``port_ready`` (5.75 ns).
+    TRELLIS_COMB: 1764 of 83640
+    TRELLIS_FF: 962 of 83640
+    TRELLIS_RAMW: 48 of 10455
 
 Budget and open points
 ----------------------
 
-The unit uses 2,216 LUT4 against an estimate of about 2,000 per port, 11% over,
-and 4 EBR as estimated. The twelve 32-bit counters with their adders, their
-clear multiplexers and the 13-way read multiplexer take about 800 of these.
+The unit uses 1,606 LUT4 against an estimate of about 2,000 per port, and
+4 EBR as estimated.
 
-Only seed 1 was run. Cross-clock paths are reported by nextpnr (at most
-3.0 ns, tx_clk to core_clk, the held transmit length) but not checked against
-the crossing bounds of the Specification chapter here. The I/O cells
+Only seed 1 was run. Cross-clock paths are reported by nextpnr but not checked
+against the crossing bounds of the Specification chapter here. The I/O cells
 themselves, with their fixed input delay, are only placed in the full design.

@@ -230,19 +230,19 @@ task scenario_discard_counts;
         expect_counter(4, 1);
         expect_counter(6, 1);
 
-        // read and clear with an increment in the same cycle
+        // read and clear in the middle of 13 events in a row
         read_counter(7, value);
         @(posedge core_clk);
         forwarded_extra <= 1'b1;
-        @(posedge core_clk);
+        repeat (6) @(posedge core_clk);
         subtract <= 1'b1;
         subtract_index <= 4'd7;
         subtract_amount <= value;
         @(posedge core_clk);
-        forwarded_extra <= 1'b0;
         subtract <= 1'b0;
-        #(100000);
-        expect_counter(7, 2);
+        repeat (6) @(posedge core_clk);
+        forwarded_extra <= 1'b0;
+        expect_counter(7, 13);
         read_counter(2, value);
         @(posedge core_clk);
         subtract <= 1'b1;

@@ -659,11 +659,12 @@ module tb_port_mac;
         end
 
     // counter access
+    // events reach a counter within 13 cycles
     task read_counter;
         input  [3:0]  index;
         output [31:0] value;
         begin
-            @(posedge core_clk);
+            repeat (16) @(posedge core_clk);
             read_index <= index;
             @(posedge core_clk);
             @(negedge core_clk);

@@ -66,7 +66,7 @@ def secded_check(data):
 
 
 def secded_decode(data, check):
-    """Return (outcome, data) with outcome 'clean', 'corrected' or 'double'."""
+    # outcome is clean, corrected or double
     syndrome = (secded_check(data) ^ check) & 0x7F
     parity = (bin(data).count("1") + bin(check).count("1")) & 1
     if parity == 0:
@@ -165,7 +165,7 @@ def lookup_key(profile_number, profile, port, fields):
 
 @dataclass
 class Tables:
-    """One bank as the chapter lays it out, with stored entries kept as (data, check)."""
+    # entries are kept as stored (data, check), so that errors can be planted
     nodes: list = field(default_factory=list)
     profiles: list = field(default_factory=lambda: [None] * 4)
     exception_actions: list = field(default_factory=lambda: [0] * 4)
@@ -208,7 +208,6 @@ class Tables:
 
 
 def read_image(path):
-    """Parse an image file strictly; returns (comments, {address: word}, address order)."""
     comments, words, order = [], {}, []
     with open(path) as source:
         for number, line in enumerate(source, 1):
@@ -230,7 +229,6 @@ def read_image(path):
 # walk, extraction and classification
 
 def evaluate(tables, port, frame):
-    """Reference result for a whole frame (FCS included) as a dict."""
     length = len(frame)
     limit = length - 4
     window = frame[:min(limit, WINDOW_BYTES)]

@@ -39,6 +39,7 @@ class CountingResult(unittest.TextTestResult):
 def main(module):
     parser = argparse.ArgumentParser()
     parser.add_argument("--failed-list", help="write the ids of failed tests here")
+    parser.add_argument("--passed-list", help="write the ids of passed tests here")
     parser.add_argument("-v", "--verbose", action="store_true")
     parser.add_argument("names", nargs="*", help="run only these test names")
     arguments = parser.parse_args()
@@ -55,6 +56,10 @@ def main(module):
     if arguments.failed_list:
         with open(arguments.failed_list, "w") as out:
             for name in result.failed:
+                out.write(name + "\n")
+    if arguments.passed_list:
+        with open(arguments.passed_list, "w") as out:
+            for name in result.passed:
                 out.write(name + "\n")
     for name in result.failed:
         print(f"FAILED {name}")

@@ -61,6 +61,17 @@ COMPILER_FAULTS = [
      "if first.h1 == second.h1 and first.h2 == second.h2:"),
 ]
 
+# faults in the suites' own reference code and inputs, planted in a shadow tree
+REFERENCE_FAULTS = [
+    ("crc_polynomial", "tests/compiler/formats.py", "POLY = 0x42F0E1EBA9EA3693",
+     "POLY = 0x42F0E1EBA9EA3692"),
+    ("secded_position_4", "tests/compiler/formats.py", "        if number & (number - 1):",
+     "        if number & (number - 1) or number == 4:"),
+    ("secded_high_syndrome", "tests/compiler/formats.py", "    if syndrome > 71:",
+     "    if syndrome > 72:"),
+    ("stray_case_file", None, "tests/cases/unit/refuse/stray.graph", "node a\n    terminal\n"),
+]
+
 # flip one stored bit of the image that the real tool wrote or read
 IMAGE_FAULTS = [
     ("node_word_bit", "0000", 1 << 3),
@@ -122,13 +133,34 @@ def apply_fault(directory, relative, original, broken):
 
 
 def run_suite(suite, env, failed_list):
-    done = subprocess.run([sys.executable, suite, "--failed-list", failed_list],
+    passed_list = failed_list + ".passed"
+    done = subprocess.run([sys.executable, suite, "--failed-list", failed_list,
+                           "--passed-list", passed_list],
                           capture_output=True, text=True, timeout=300, env=env)
     if not os.path.exists(failed_list):
-        return done.returncode, {"suite.crashed"}, done.stderr.strip().splitlines()[-1:]
+        return done.returncode, {"suite.crashed"}, set(), done.stderr.strip().splitlines()[-1:]
     with open(failed_list) as source:
         failed = set(source.read().split())
-    return done.returncode, failed, done.stdout.strip().splitlines()[-1:]
+    with open(passed_list) as source:
+        passed = set(source.read().split())
+    return done.returncode, failed, passed, done.stdout.strip().splitlines()[-1:]
+
+
+def shadow_tree(directory):
+    # the suites find everything from their own location, so a copy of them in a
+    # tree of links runs against the real tools with its own reference code
+    os.makedirs(os.path.join(directory, "tests", "cases"))
+    os.makedirs(os.path.join(directory, "build"))
+    for name in ("compiler", "model"):
+        shutil.copytree(os.path.join(ROOT, "tests", name), os.path.join(directory, "tests", name),
+                        ignore=shutil.ignore_patterns("__pycache__"))
+    shutil.copytree(os.path.join(ROOT, "tests", "cases", "unit"),
+                    os.path.join(directory, "tests", "cases", "unit"))
+    for name in ("graph", "rules"):
+        os.symlink(os.path.join(ROOT, "tests", "cases", name), os.path.join(directory, "tests", "cases", name))
+    for name in ("tools", "model"):
+        os.symlink(os.path.join(ROOT, name), os.path.join(directory, name))
+    os.symlink(os.path.join(ROOT, "build", "refmodel"), os.path.join(directory, "build", "refmodel"))
 
 
 def build_model(directory):
@@ -159,18 +191,24 @@ def main():
     escaped = []
 
     # baselines, so that a fault counts as caught only by tests that pass on the real code
-    baseline = {}
+    baseline, everything, seen_failing = {}, set(), set()
     for suite in (COMPILER_SUITE, MODEL_SUITE):
-        _, failed, _ = run_suite(suite, dict(os.environ), os.path.join(build, "baseline.txt"))
-        baseline[suite] = failed
-        print(f"baseline {os.path.basename(suite)}: {len(failed)} failing before any fault")
+        _, failed, passed, _ = run_suite(suite, dict(os.environ),
+                                         os.path.join(build, os.path.basename(suite) + ".txt"))
+        baseline[os.path.basename(suite)] = failed
+        everything |= {(os.path.basename(suite), test) for test in failed | passed}
+        seen_failing |= {(os.path.basename(suite), test) for test in failed}
+        print(f"baseline {os.path.basename(suite)}: {len(failed)} of {len(failed | passed)} failing before any fault")
 
     def report(kind, name, suite, env, failed_list):
-        status, failed, summary = run_suite(suite, env, failed_list)
-        caught = sorted(failed - baseline[suite])
+        status, failed, _, summary = run_suite(suite, env, failed_list)
+        caught = sorted(failed - baseline[os.path.basename(suite)])
+        seen_failing.update((os.path.basename(suite), test) for test in failed)
         if status == 0 or not caught:
             escaped.append(f"{kind} {name}")
             print(f"ESCAPED {kind} {name}: {' '.join(summary)}")
+        elif len(caught) > 12:
+            print(f"caught {kind} {name} by {len(caught)} tests")
         else:
             short = [test.split(".", 1)[1] for test in caught]
             print(f"caught {kind} {name} by {len(caught)}: {', '.join(short)}")
@@ -216,9 +254,64 @@ def main():
             env = dict(os.environ, **{key: wrapper})
             report(f"image/{mode}", name, suite, env, os.path.join(directory, "failed.txt"))
 
-    total = len(MODEL_FAULTS) + len(COMPILER_FAULTS) + 2 * len(IMAGE_FAULTS)
-    print(f"{total - len(escaped)} passed, {len(escaped)} failed")
-    sys.exit(1 if escaped else 0)
+    # tools that do nothing, so that no test can pass without them
+    directory = os.path.join(build, "null")
+    os.makedirs(directory)
+    null_tool = os.path.join(directory, "tool")
+    with open(null_tool, "w") as out:
+        out.write("#!/bin/sh\nexit 0\n")
+    os.chmod(null_tool, 0o755)
+    empty_library = os.path.join(directory, "libempty.a")
+    subprocess.run(["ar", "rcs", empty_library], check=True, timeout=60)
+    report("null", "compiler", COMPILER_SUITE, dict(os.environ, IPFC=null_tool),
+           os.path.join(directory, "compiler.txt"))
+    noisy_tool = os.path.join(directory, "noisy")
+    with open(noisy_tool, "w") as out:
+        out.write(f"#!/bin/sh\n{sys.executable} {ROOT}/tools/ipfc/ipfc.py \"$@\"\nstatus=$?\n"
+                  "echo 'ipfc: warning: stray' >&2\nexit $status\n")
+    os.chmod(noisy_tool, 0o755)
+    report("noisy", "compiler", COMPILER_SUITE, dict(os.environ, IPFC=noisy_tool),
+           os.path.join(directory, "noisy.txt"))
+    report("null", "model", MODEL_SUITE, dict(os.environ, IPF_MODEL=null_tool, IPF_MODEL_LIB=empty_library),
+           os.path.join(directory, "model.txt"))
+
+    for name, relative, original, broken in REFERENCE_FAULTS:
+        tree = os.path.join(build, "tree-" + name)
+        shadow_tree(tree)
+        if relative is None:
+            with open(os.path.join(tree, original), "w") as out:
+                out.write(broken)
+        else:
+            problem = apply_fault(tree, relative, original, broken)
+            if problem:
+                escaped.append(f"reference {name}")
+                print(f"NOT APPLIED reference {name}: {problem}")
+                continue
+        fault_caught = False
+        for suite in (COMPILER_SUITE, MODEL_SUITE):
+            copy = os.path.join(tree, os.path.relpath(suite, ROOT))
+            status, failed, _, _ = run_suite(copy, dict(os.environ),
+                                             os.path.join(tree, os.path.basename(suite) + ".txt"))
+            seen_failing.update((os.path.basename(suite), test) for test in failed)
+            caught = sorted(failed - baseline[os.path.basename(suite)])
+            if status and caught:
+                fault_caught = True
+                short = [test.split(".", 1)[1] for test in caught]
+                listed = ", ".join(short) if len(short) <= 12 else f"{len(short)} tests"
+                print(f"caught reference {name} in {os.path.basename(suite)} by {listed}")
+        if not fault_caught:
+            escaped.append(f"reference {name}")
+            print(f"ESCAPED reference {name}")
+
+    never = sorted(f"{suite}: {test}" for suite, test in everything - seen_failing)
+    for test in never:
+        print(f"NEVER FAILED {test}")
+    total = (len(MODEL_FAULTS) + len(COMPILER_FAULTS) + 2 * len(IMAGE_FAULTS) + 3
+             + len(REFERENCE_FAULTS))
+    print(f"{len(everything) - len(never)} of {len(everything)} tests seen failing on a fault")
+    failures = len(escaped) + (1 if never else 0)
+    print(f"{total - len(escaped)} passed, {failures} failed")
+    sys.exit(1 if failures else 0)
 
 
 if __name__ == "__main__":

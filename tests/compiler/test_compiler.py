@@ -75,7 +75,7 @@ def rule_key(profile_number, profiles, port, values):
 
 
 def place_in_order(rules, profiles):
-    """First free entry of h1, then of h2, as the compiler's placement is documented."""
+    # first free entry of h1, then of h2
     tables = {}
     placed = {}
     for rule, profile, port, values, action in rules:
@@ -147,8 +147,6 @@ class ImageCase(unittest.TestCase):
 
 
 class Checks(unittest.TestCase):
-    """The test's own CRC-64 and SECDED against values worked out by hand."""
-
     def test_crc64_known_values(self):
         self.assertEqual(formats.crc64(b""), 0)
         self.assertEqual(formats.crc64(bytes(17)), 0)
@@ -405,7 +403,7 @@ for _name in RULE_REFUSALS:
 
 
 def solve_gf2(rows, target):
-    """Find x with row . x = bit for every row over GF(2), free variables zero."""
+    # x with row . x = bit for every row over GF(2), free variables zero
     pivots = []
     for row, bit in zip(rows, target):
         for pivot, (pivot_row, pivot_bit) in pivots:
@@ -536,7 +534,7 @@ class Placement(unittest.TestCase):
 
 
 def read_rule_set(graph_path, rules_path):
-    """Minimal reader of the rule lines that the reference set uses."""
+    # only the lines that the reference set uses
     slots = {}
     with open(graph_path) as source:
         for line in source:

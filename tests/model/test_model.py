@@ -23,7 +23,6 @@ LINE = re.compile(r"frame (\d+) port (\d) length (\d+) path (\S+) exc (\d) kind 
 
 
 def frame(length, contents=None, fill=None):
-    """A frame of `length` bytes with FCS; contents maps offset to bytes."""
     body = bytearray(fill * (length - 4) if fill else length - 4)
     for offset, data in (contents or {}).items():
         body[offset:offset + len(data)] = data
@@ -58,8 +57,7 @@ def run_model(test, tables, frames):
 
 class ModelCase(unittest.TestCase):
     def evaluate(self, tables, frames, expectations):
-        """Run the model; each expectation is checked against the model and against
-        the test's own reference, and the model must match the reference in full."""
+        # each expectation holds for the reference too, and the model matches it in full
         results = run_model(self, tables, frames)
         for index, ((port, data), expected, got) in enumerate(zip(frames, expectations, results)):
             reference = formats.evaluate(tables, port, data)
@@ -261,7 +259,7 @@ FORWARD, CAPTURE = 1, 2
 
 
 def field_graph():
-    """Node 0 is terminal and copies bytes 0 to 15 into slots 0, 1, 2 and 23."""
+    # bytes 0 to 15 into slots 0, 1, 2 and 23
     return [Node(terminal=True, span=16, desc=[(0, 0, 4), (1, 4, 4), (2, 8, 4), (23, 12, 4)])]
 
 
@@ -282,7 +280,7 @@ def key_hash(profile_number, profile, port, values):
 
 
 def separate_keys(profile, count, first):
-    """Keys on slot 0 whose four entries are shared with no other key of the batch."""
+    # keys whose buckets no other key of the batch shares
     used, keys = set(), []
     value = first
     while len(keys) < count:

@@ -101,6 +101,18 @@ class Walk(ModelCase):
         self.evaluate(short, [(0, frame(64))], [
             dict(path=[(n, 2 * n) for n in range(24)], exc=NONE)])
 
+    def test_terminal_check_before_limit(self):
+        # after 24 transitions a terminal still checks presence, a non-terminal stops first
+        nodes = chain(24)
+        nodes[24].span = 13
+        self.evaluate(Tables(nodes=nodes), [(0, frame(64)), (0, frame(65))],
+                      [dict(path=[(n, 2 * n) for n in range(24)], exc=TRUNCATED),
+                       dict(path=[(n, 2 * n) for n in range(25)], exc=NONE)])
+        nodes = chain(24, last_terminal=False)
+        nodes[24].span = 100
+        self.evaluate(Tables(nodes=nodes), [(0, frame(64))],
+                      [dict(path=[(n, 2 * n) for n in range(24)], exc=LIMIT)])
+
     def test_limit_on_a_loop(self):
         loop = Tables(nodes=[Node(len_base=2, default_next=0)])
         self.evaluate(loop, [(0, frame(64)), (0, frame(1526))], [

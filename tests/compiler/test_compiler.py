@@ -304,13 +304,16 @@ GRAPH_REFUSALS = [
     "odd_key", "transition_mask", "unknown_keyword", "not_number", "undefined_node",
     "node_twice", "no_default", "no_length", "terminal_key", "terminal_default",
     "not_ascii", "extra_word", "width_zero", "width_5", "no_nodes", "length_256",
-    "slot_name_twice", "length_mask_zero", "trans_no_key", "outside_node",
+    "slot_name_twice", "length_mask_zero", "trans_no_key", "outside_node", "missing_offset",
+    "bad_node_name", "bad_slot_name", "given_twice", "length_no_mask", "length_option",
+    "slot_undeclared", "terminal_min", "terminal_length",
 ]
 RULE_REFUSALS = [
     "rule_twice", "same_key", "rule_2048", "value_mask", "missing_field", "field_twice",
     "undefined_profile", "not_key", "keys_5", "bad_port_list", "unknown_exception",
     "unknown_action", "slot_not_in_graph", "no_drop_forward", "profile_4", "slot_twice",
-    "value_wide", "profile_no_keys", "outside_profile",
+    "value_wide", "profile_no_keys", "outside_profile", "profile_twice_number",
+    "profile_twice_name", "bad_profile_name", "action_twice", "capture_twice", "value_not_number",
 ]
 
 
@@ -360,6 +363,14 @@ class Refusals(unittest.TestCase):
         done = run_ipfc(["--graph", path, "-o", os.path.join(directory, "out.img")])
         self.assertEqual(done.returncode, 1)
         self.assertRegex(done.stderr.strip(), "^ipfc: " + re.escape(path) + r".*error: cannot read: ")
+        self.assertEqual(os.listdir(directory), [])
+
+    def test_cannot_write(self):
+        directory = fresh_dir("unwritable")
+        image = os.path.join(directory, "missing_folder", "out.img")
+        done = run_ipfc(["--graph", SMALL_GRAPH, "--rules", SMALL_RULES, "-o", image])
+        self.assertEqual(done.returncode, 1)
+        self.assertRegex(done.stderr.strip(), "^ipfc: .*error: cannot write " + re.escape(image) + ": ")
         self.assertEqual(os.listdir(directory), [])
 
     def test_bad_command_line(self):

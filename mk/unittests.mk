@@ -8,7 +8,7 @@ TEST_TARGETS += unit-compiler unit-model
 unit-compiler:
 	timeout 110 $(PYTHON) tests/compiler/test_compiler.py
 
-unit-model: $(UNITTESTS_MODEL) $(UNITTESTS_LIBRARY)
+unit-model: $(UNITTESTS_MODEL) $(UNITTESTS_LIBRARY) image
 	timeout 110 $(PYTHON) tests/model/test_model.py
 
 # plants faults in copies of the model and the compiler and in their images

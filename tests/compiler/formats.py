@@ -207,6 +207,43 @@ class Tables:
                 out.write(f"{address:04x} {value:08x}\n")
 
 
+def decode_tables(words):
+    def word(address):
+        return words.get(address, 0)
+
+    tables = Tables()
+    for n in range(64):
+        base = NODE_BASE + 16 * n
+        word0, word1, word2 = word(base), word(base + 1), word(base + 2)
+        node = Node(terminal=bool(word0 >> 31), key_word=word0 >> 16 & 0x7F, key_mask=word0 & 0xFFFF,
+                    default_next=word0 >> 24 & 0x3F, len_off=word1 & 0xFF, len_mask=word1 >> 8 & 0xFF,
+                    len_shift=word1 >> 16 & 7, len_scale=word1 >> 20 & 3, len_base=word1 >> 24,
+                    min_len=word2 & 0xFF, span=word2 >> 8 & 0xFF)
+        for j in range(4):
+            value = word(base + 4 + j)
+            if value >> 31:
+                node.desc.append((value >> 16 & 0x1F, value & 0xFF, (value >> 24 & 3) + 1))
+        for i in range(8):
+            value = word(base + 8 + i)
+            node.trans.append((value & 0xFFFF, value >> 16 & 0x3F, bool(value >> 31)))
+        tables.nodes.append(node)
+    for p in range(4):
+        base = PROFILE_BASE + 8 * p
+        word0 = word(base)
+        keys = [(word0 >> (8 * k) & 0x1F, word(base + 1 + k), bool(word0 >> (8 * k + 7) & 1))
+                for k in range(4)]
+        tables.profiles[p] = Profile(keys=keys, port=bool(word0 >> 30 & 1), enabled=bool(word0 >> 31))
+    tables.exception_actions = [word(EXCEPTION_BASE + e) & 0xF for e in range(4)]
+    tables.port_actions = [word(PORT_BASE + q) & 0xF for q in range(8)]
+    for e in range(ENTRIES):
+        base = ENTRY_BASE + 4 * e
+        data = word(base + 1) << 32 | word(base)
+        check = word(base + 2) & 0xFF
+        if data or check:
+            tables.entries[e] = (data, check)
+    return tables
+
+
 def read_image(path):
     comments, words, order = [], {}, []
     with open(path) as source:

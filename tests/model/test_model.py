@@ -630,6 +630,72 @@ class Window(ModelCase):
                       [dict(path=[(0, 0), (1, 2), (2, 4)]), dict(path=[(0, 0), (1, 2), (2, 4)])])
 
 
+FRAME_SETS = os.path.join(ROOT, "tests", "cases", "frames")
+IMAGES = os.path.join(ROOT, "build", "image")
+
+
+def frame_set_test(name):
+    def test(self):
+        path = os.path.join(FRAME_SETS, name + ".frames")
+        frames, image_name = [], None
+        with open(path) as source:
+            for line in source:
+                if line.startswith("# image: "):
+                    image_name = line.split()[2]
+                if line.startswith("#") or not line.strip():
+                    continue
+                port, data = line.split()
+                frames.append((int(port), bytes.fromhex(data)))
+        self.assertIsNotNone(image_name, "frame set names no image")
+        image = os.path.join(IMAGES, image_name + ".img")
+        self.assertTrue(os.path.exists(image), f"{image} is missing, run make image")
+        _, words, _ = formats.read_image(image)
+        tables = formats.decode_tables(words)
+        done = subprocess.run([MODEL, image, path], capture_output=True, text=True, timeout=60)
+        self.assertEqual(done.returncode, 0, done.stderr)
+        output = done.stdout.splitlines()
+        self.assertEqual(len(output), len(frames))
+        differences = []
+        for index, ((port, data), text) in enumerate(zip(frames, output)):
+            reasons = set()
+            if not 64 <= len(data) <= 1526:
+                reasons.add("length")
+            if formats.with_fcs(data[:-4]) != data:
+                reasons.add("fcs")
+            prefix = f"frame {index} port {port} length {len(data)} "
+            if reasons:
+                if not any(text == prefix + "discard " + reason for reason in reasons):
+                    differences.append(f"{text!r}, expected a discard for {sorted(reasons)}")
+                continue
+            match = LINE.match(text)
+            if not match or not text.startswith(prefix):
+                differences.append(f"unparsed {text!r}")
+                continue
+            reference = formats.evaluate(tables, port, data)
+            path_text = ",".join(f"{node}@{offset}" for node, offset in reference["path"]) or "-"
+            expected = (prefix + f"path {path_text} exc {reference['exc']} kind {reference['kind']} "
+                        f"action {reference['action']} rule {reference['rule']} "
+                        f"ecc {reference['corrected']} {reference['double']} fields "
+                        + " ".join(f"{value:08x}" for value in reference["fields"]))
+            if text != expected:
+                differences.append(f"frame {index}:\n  model     {text}\n  reference {expected}")
+        if differences:
+            self.fail(f"{len(differences)} of {len(frames)} frames differ:\n" + "\n".join(differences[:5]))
+    return test
+
+
+class FrameSets(unittest.TestCase):
+    def test_every_set_is_checked(self):
+        present = sorted(name[:-7] for name in os.listdir(FRAME_SETS) if name.endswith(".frames"))
+        self.assertEqual(present, sorted(FRAME_SET_NAMES))
+
+
+FRAME_SET_NAMES = ["deep", "truncated", "malformed", "unknown", "illegal", "rules", "ecc", "mixed",
+                   "cyclic", "oddlen", "nodes64"]
+for _name in FRAME_SET_NAMES:
+    setattr(FrameSets, f"test_set_{_name}", frame_set_test(_name))
+
+
 class Library(unittest.TestCase):
     def test_exported_pieces_and_unloaded_image(self):
         directory = os.path.join(SCRATCH, "probe")

@@ -9,6 +9,7 @@ LANE_RTL := $(addprefix rtl/lane/,$(addsuffix .v,$(LANE_UNITS))) rtl/lib/ram_sdp
 LANE_STUBS := sim/unit/lane/stub_parser_lane.v sim/unit/lane/stub_classifier.v
 LANE_MODELS := sim/unit/lane/stub_rx_buffer.v sim/unit/lane/stub_tx_buffer.v
 LANE_DEFINES := -DLANE_PARSER=stub_parser_lane -DLANE_CLASSIFIER=stub_classifier
+LANE_NEIGHBOURS := rtl/lane/parser_lane.v rtl/lane/parser_unit.v $(sort $(wildcard rtl/classify/*.v))
 
 .PHONY: lint-lane unit-lane ooc-lane
 
@@ -18,6 +19,9 @@ lint-lane:
 	done
 	timeout 120 verilator --lint-only -Wall -Isim/unit/lane $(LANE_DEFINES) --top-module lane \
 	    sim/unit/lane/stubs.vlt rtl/lane/lane.v $(LANE_RTL) $(LANE_STUBS)
+	timeout 120 verilator --lint-only -Wall --top-module lane rtl/lane/lane.v $(LANE_RTL) \
+	    $(LANE_NEIGHBOURS)
+	timeout 120 verilator --lint-only -Wall --top-module ooc_lane sim/unit/lane/ooc_lane.v $(LANE_RTL)
 
 unit-lane:
 	mkdir -p $(LANE_DIR)

@@ -169,19 +169,22 @@ module extractor (
             beat_data <= ring_data;
     end
 
-    // Field byte j holds window byte end - j. All four bytes of an entry use
-    // the lane of its end byte as mux select, so no adder sits in the byte path.
+    // Field byte j holds window byte end - j, at lane end - j of its beat.
+    // The beat is first turned by four lanes on bit 2 of the end lane, then
+    // each field byte is a 4:1 choice, which costs fewer LUTs than an 8:1 mux.
     reg [767:0] fields;
     reg [767:0] byte_value;
     reg [95:0]  byte_hit;
     reg [7:0]   end_address;
+    reg [63:0]  turned;
     reg [2:0]   lane;
     always @*
         for (s = 0; s < 24; s = s + 1) begin
             end_address = capture_end[8*s +: 8];
+            turned = end_address[2] ? {beat_data[31:0], beat_data[63:32]} : beat_data;
             for (j = 0; j < 4; j = j + 1) begin
-                lane = end_address[2:0] - j[2:0];
-                byte_value[32*s + 8*j +: 8] = beat_data[8*lane +: 8];
+                lane = {1'b0, end_address[1:0]} - j[2:0];
+                byte_value[32*s + 8*j +: 8] = turned[8*lane +: 8];
                 byte_hit[4*s + j] = capture_enable[4*s + j] && !stage2_empty
                     && end_address[7:3] == (end_address[2:0] >= j[2:0] ? stage2_beat : stage2_next_beat);
             end

@@ -34,7 +34,8 @@ module stub_rx_buffer #(
     reg [8:0]  start [0:31];
     reg        valid_at_take [0:31];
     integer    committed, gathered, released;
-    integer    used_words, grants, errors, forwarded;
+    integer    used_words, grants, errors, forwarded, gather_reads;
+    reg        finish;
     reg [8:0]  write_pointer;
 
     initial begin
@@ -46,6 +47,8 @@ module stub_rx_buffer #(
         grants = 0;
         errors = 0;
         forwarded = 0;
+        gather_reads = 0;
+        finish = 1'b0;
         write_pointer = 9'd0;
     end
 
@@ -99,6 +102,8 @@ module stub_rx_buffer #(
             $display("ERROR rx %0d: gather read 0x%0h outside the window", PORT, gather_address);
             errors = errors + 1;
         end
+        if (gather_read)
+            gather_reads = gather_reads + 1;
         if (forward_grant) begin
             if (released >= committed || ((forward_address - start[released % 32]) & 9'h1ff)
                     != grants) begin
@@ -108,6 +113,15 @@ module stub_rx_buffer #(
             grants = grants + 1;
         end
 
+        // every word of the window is read once, and only for a parsed frame
+        if (gather_take || finish) begin
+            if (gathered > 0 && gather_reads != (valid_at_take[(gathered - 1) % 32]
+                    ? window_words(plan_length[gathered - 1]) : 0)) begin
+                $display("ERROR rx %0d: frame %0d gathered in %0d reads", PORT, gathered - 1, gather_reads);
+                errors = errors + 1;
+            end
+            gather_reads = 0;
+        end
         if (gather_take) begin
             if (!gather_valid) begin
                 $display("ERROR rx %0d: take without a frame", PORT);

@@ -184,6 +184,7 @@ module tb_lane;
     reg [15:0] ring_held = 16'd0;
     integer ring_in_use, ring_peak = 0, ring_reused = 0;
     reg [1:0] last_taken = 2'd3;
+    integer   last_take_cycle = 0, last_take_words = 0, budget_takes = 0;
 
     initial
         for (q = 0; q < 4; q = q + 1) begin
@@ -265,9 +266,20 @@ module tb_lane;
                 errors = errors + 1;
             end
 
-        // reservation and round robin
+        // reservation, round robin and the gather budget of one cycle per beat plus one per frame
         for (q = 0; q < 4; q = q + 1)
             if (vq_reserve[q]) begin
+                if (tables_valid) begin
+                    if (cycle - last_take_cycle < last_take_words + 1) begin
+                        $display("ERROR: take %0d cycles after a frame of %0d words", cycle - last_take_cycle,
+                                 last_take_words);
+                        errors = errors + 1;
+                    end
+                    if (cycle - last_take_cycle == last_take_words + 1)
+                        budget_takes = budget_takes + 1;
+                    last_take_cycle = cycle;
+                    last_take_words = (window_of(plan_length_of(q, taken[q])) + 7) / 8;
+                end
                 if (!gather_take[q]) begin
                     $display("ERROR: reserve without take on port %0d", q);
                     errors = errors + 1;
@@ -488,6 +500,10 @@ module tb_lane;
         for (i = 0; i < 240; i = i + 1)
             add_frame(i % 4, 64 + random_below(200), make_control(random_below(20), 0, random_below(256), 1));
         wait_done(200000, "four ports");
+        if (budget_takes < 100) begin
+            $display("ERROR: only %0d frames gathered at the budget", budget_takes);
+            errors = errors + 1;
+        end
         if (fair_checks < 100) begin
             $display("ERROR: only %0d round robin checks", fair_checks);
             errors = errors + 1;
@@ -509,6 +525,11 @@ module tb_lane;
         wait_done(50000, "transmit room");
 
         // totals
+        port[0].u_rx.finish = 1'b1;
+        port[1].u_rx.finish = 1'b1;
+        port[2].u_rx.finish = 1'b1;
+        port[3].u_rx.finish = 1'b1;
+        @(posedge clk);
         for (q = 0; q < 4; q = q + 1)
             if (seen_forwarded[q] != expect_forwarded[q] || seen_dropped[q] != expect_dropped[q]
                     || seen_exception[q] != expect_exception[q]) begin
@@ -531,6 +552,7 @@ module tb_lane;
                + port[0].u_tx.errors + port[1].u_tx.errors + port[2].u_tx.errors + port[3].u_tx.errors;
         $display("%0d field vectors, %0d round robin checks, %0d kind 3 writes, %0d cycles waiting for room",
                  field_checks, fair_checks, kind3_writes, waits[2]);
+        $display("%0d frames gathered at the budget", budget_takes);
         $display("ring peak %0d slots, %0d slots reused, slot 0 used %0d times", ring_peak, ring_reused, ring_uses[0]);
         if (errors == 0)
             $display("PASS tb_lane");

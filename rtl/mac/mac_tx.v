@@ -94,7 +94,7 @@ module mac_tx #(
             fetched      <= word_read;
             staged_valid <= fetched;
 
-            // a word read three steps ahead is staged once behind the RAM
+            // a word requested four steps ahead is staged once behind the RAM
             // output and lands in time for step 0
             if (fetched)
                 staged <= word_data;

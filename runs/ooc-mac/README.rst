@@ -87,6 +87,14 @@ Budget and open points
 The unit uses 1,606 LUT4 against an estimate of about 2,000 per port, and
 4 EBR as estimated.
 
-Only seed 1 was run. Cross-clock paths are reported by nextpnr but not checked
-against the crossing bounds of the Specification chapter here. The I/O cells
-themselves, with their fixed input delay, are only placed in the full design.
+The target runs seed 1. The netlist of run 7 was also placed and routed with
+seed 2 by hand, at 195.7 MHz on rxc, 192.0 MHz on tx_clk and 145.1 MHz on
+core_clk. Seeds 3 and 4 were not run.
+
+The largest cross-clock delays of run 7 are 1.75 ns from core_clk to rxc (the
+receive reset), 0.97 ns from core_clk to tx_clk, 0.97 ns from rxc to core_clk
+and 2.93 ns from tx_clk to core_clk (the held transmit length), all below the
+smallest crossing bound of the Specification chapter, 8.0 ns. The target does
+not check these figures, nor the 1.0 ns limit between the two flip-flops of a
+synchronizer. The I/O cells themselves, with their fixed input delay, are only
+placed in the full design.

@@ -116,7 +116,7 @@ module ooc_lane (
     wire [1:0]  drop_port;
     wire [3:0]  drop_index;
     wire        ring_available, ring_allocate;
-    wire [3:0]  ring_next, ring_write_slot;
+    wire [3:0]  ring_next, ring_write_slot, ring_allocate_slot;
     wire [1:0]  gatherer_busy, extractor_busy;
 
     gatherer #(

@@ -125,7 +125,10 @@ State        Action
              clock is good the hold and freeze are released together
 ===========  ===============================================================
 
-A core reset enters ``WAIT`` with the receive side held. The discard toggles
+The synchronizers of the commit pointer need no clear of their own. The
+receive side holds its Gray pointer at zero from the loss on, so they hold zero
+two cycles later, and the frozen pointer is not loaded from them again before
+the release. A core reset enters ``WAIT`` with the receive side held. The discard toggles
 and the activity counter are reset only by the core reset, so discard counts
 survive the recovery and a stopped clock. The rejoin takes at most three
 windows after the clock returns, plus whatever of the drain is left.

@@ -176,6 +176,7 @@ bool Bench::commit()
     int bank = shadow_bank();
     if (!committed_once_)
         board.set_tables_valid(true);
+    board.activate(bank);
     if (!host.write(kCommit, 1u))
         return false;
     committed_once_ = true;
@@ -316,6 +317,10 @@ bool Bench::core_reset(uint64_t lead)
     board.core_reset(start - 50 * kUs);
     top->core_reset_force = 1;
     kernel.at(release, [this] { top->core_reset_force = 0; });
+
+    // nothing is sent while the receive sides recover, so every frame is either before or after
+    for (auto &phy : phys)
+        phy->hold();
     if (!kernel.run_until(release - lead))
         return false;
     ReadResult crossing = host.read(kId);
@@ -335,6 +340,8 @@ bool Bench::core_reset(uint64_t lead)
     if (!wait_ports_ready())
         return false;
     board.tolerate(start - 5 * kUs, kernel.now());
+    for (auto &phy : phys)
+        phy->resume();
     return true;
 }
 

@@ -85,7 +85,10 @@ public:
     void set_active_bank(int bank) { active_bank_ = bank; }
     int shadow_bank() const { return active_bank_ ^ 1; }
 
-    int uniform(int low, int high) { return std::uniform_int_distribution<int>(low, high)(random); }
+    int uniform(int low, int high)
+    {
+        return high <= low ? low : std::uniform_int_distribution<int>(low, high)(random);
+    }
     const Bytes &pool_frame(int port);
     bool expect_forward(int port, const Bytes &frame);
     int path_length(int port, const Bytes &frame);

@@ -53,6 +53,7 @@ int main(int argc, char **argv)
     tb::checks.print_limit = std::strtoull(plusarg(context, "fail_lines", "200").c_str(), nullptr, 0);
     tb::Bench instance(&context, options);
     bench = &instance;
+    instance.board.verbose = plusarg(context, "verbose", "0") != "0";
     if (!instance.kernel.set_precision(context.timeprecision())) {
         std::printf("FAIL time precision is 1e%d s, the harness needs 1 ps or finer\n0 passed, 1 failed\n",
                     context.timeprecision());

@@ -243,7 +243,7 @@ void TxMonitor::finish_frame(uint64_t end_time)
         frame.assign(raw_.begin() + 8, raw_.end());
 
     // a frame cut by a reset ends with tx_er, which is expected only around a core reset
-    if (frame_error_ && scoreboard_.tolerating(start_time_)) {
+    if (frame_error_ && scoreboard_.tolerating(end_time)) {
         checks.note(where + " was cut with tx_er during a reset");
         return;
     }

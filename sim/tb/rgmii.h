@@ -22,6 +22,7 @@ public:
     void stop_clock(uint64_t at, uint64_t duration);
     bool idle() const { return queue_.empty() && !in_frame_; }
     void resume() { paused_ = false; }
+    void hold() { paused_ = true; }
     bool paused() const { return paused_; }
     uint64_t restart_time() const { return restart_time_; }
     size_t queued() const { return queue_.size(); }

@@ -304,6 +304,7 @@ static bool scenario_swap_refuse(Bench &bench)
     std::vector<uint32_t> defaults;
     for (uint32_t address = 0x0428; address <= 0x042F; address++)
         defaults.push_back(bench.image.words[address] ^ 1);
+    bench.board.activate(old_bank ^ 1);
     bench.host.write(kCommit, 1u);
     bench.host.table(0x0428, defaults);
     bench.host.write(kCommit, 1u);

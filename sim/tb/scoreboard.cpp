@@ -17,7 +17,6 @@ Scoreboard::Scoreboard(Oracle &oracle, bool probes) : oracle_(oracle), probes_(p
 void Scoreboard::load_bank(int bank, const TableImage &image)
 {
     oracle_.load_bank(bank, image);
-    bank_generation_[bank] = ++generation_;
 }
 
 void Scoreboard::ingress(int port, const Bytes &bytes, uint64_t start, uint64_t end, bool cut)
@@ -74,8 +73,7 @@ void Scoreboard::gather(int lane, uint32_t token, uint64_t time)
 
     auto &queue = frames_[port];
     size_t &cursor = gather_cursor_[port];
-    while (cursor < queue.size()
-           && (queue[cursor].unloaded || (queue[cursor].may_lose && int(queue[cursor].bytes.size()) != length))) {
+    while (cursor < queue.size() && (queue[cursor].unloaded || queue[cursor].may_lose)) {
         if (!queue[cursor].unloaded) {
             queue[cursor].resolved = true;
             queue[cursor].forward = false;
@@ -97,7 +95,7 @@ void Scoreboard::gather(int lane, uint32_t token, uint64_t time)
     in_flight_[port][queue_index] = cursor - 1;
 
     // banks only move forward, per port
-    if (!checks.expect(bank_generation_[bank] >= 0, where + ": bank " + std::to_string(bank) + " was never loaded"))
+    if (!checks.expect(bank_generation_[bank] >= 0, where + ": bank " + std::to_string(bank) + " was never committed"))
         return;
     checks.expect(bank_generation_[bank] >= port_generation_[port],
                   where + ": went back to the older bank " + std::to_string(bank));
@@ -166,6 +164,25 @@ void Scoreboard::extract(int lane, uint32_t token, int exception, const uint32_t
         }
     }
     checks.expect(wrong == 0, "field vector differs in " + std::to_string(wrong) + " slots for " + describe(*frame));
+    if (wrong && verbose) {
+        std::string text = "frame";
+        char hex[12];
+        for (uint8_t byte : frame->bytes) {
+            std::snprintf(hex, sizeof hex, "%02x", byte);
+            text += hex;
+        }
+        text += "\nnote fields";
+        for (int slot = 0; slot < 24; slot++) {
+            std::snprintf(hex, sizeof hex, " %08x", fields[slot]);
+            text += hex;
+        }
+        text += "\nnote model ";
+        for (int slot = 0; slot < 24; slot++) {
+            std::snprintf(hex, sizeof hex, " %08x", expected.fields[slot]);
+            text += hex;
+        }
+        checks.note(text);
+    }
 }
 
 void Scoreboard::verdict(int lane, uint32_t token, int kind, int action, int rule, int exception, uint64_t time)

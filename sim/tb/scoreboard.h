@@ -57,6 +57,7 @@ public:
     uint64_t ecc_corrected() const { return ecc_corrected_; }
     uint64_t ecc_double() const { return ecc_double_; }
     void load_bank(int bank, const TableImage &image);
+    void activate(int bank) { bank_generation_[bank] = ++generation_; }
     bool probes() const { return probes_; }
 
     bool drained() const;
@@ -68,6 +69,7 @@ public:
     uint64_t forwarded_total() const { return forwarded_total_; }
     uint64_t accepted_total() const { return accepted_total_; }
     uint64_t latency_limit = 4 * 1000000;
+    bool verbose = false;
 
 private:
     Frame *lookup(int lane, uint32_t token, const char *stage);

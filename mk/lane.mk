@@ -40,6 +40,7 @@ LANE_SEEDS ?= 1 2
 
 ooc-lane:
 	mkdir -p $(LANE_DIR)/ooc
+	timeout 120 verilator --lint-only -Wall --top-module ooc_lane sim/unit/lane/ooc_lane.v $(LANE_RTL)
 	rm -f $(LANE_DIR)/ooc/report_*.json
 	timeout 1200 yosys -q -l $(LANE_DIR)/ooc/synth.log \
 	    -p "read_verilog sim/unit/lane/ooc_lane.v $(LANE_RTL)" \

@@ -1,0 +1,107 @@
+Lane units timed out of context
+===============================
+
+``make ooc-lane`` synthesizes the gatherer, the window ring, the extractor and
+four verdict queues and forwarders under the top ``ooc_lane`` with
+``synth_ecp5 -nowidelut``, then places and routes them on the LFE5U-85F,
+grade 8, CABGA756, with ``--out-of-context --placer static --freq 120`` on
+seeds 1 and 2. The parser lane and the classifier are left out. Every input of
+``ooc_lane`` is registered, so a path that enters a unit starts at a
+flip-flop. The target fails when either seed misses 120 MHz or leaves no
+report.
+
+Results
+-------
+
+=====  =============================  ============  ============  ============
+Run    Change                         Seed 1 (MHz)  Seed 2 (MHz)  TRELLIS_COMB
+=====  =============================  ============  ============  ============
+1      first build                    89.57         not run       6,762
+2      registered more-beats flag     92.23         92.64         6,869
+3      registered gather choice       127.45        120.58        6,874
+4      first beat check without adder 123.84        130.60        6,952
+5      second beat counter            146.07        138.62        6,951
+6      beat turned by four lanes      140.69        154.87        6,116
+7      ring slot net declared         147.34        154.89        6,124
+=====  =============================  ============  ============  ============
+
+Figures are those of the final timing pass. Runs 3 to 6 are not valid
+netlists. In them the wrapper connected the gatherer's ring allocation slot
+through an undeclared net, which yosys accepted as one bit wide. Run 7
+declares it, and ``ooc-lane`` now lints the wrapper with Verilator before
+synthesis, which rejects such a net.
+
+Run 7 uses the following cells (nextpnr, seed 1)::
+
+    Info:               DP16KD:       2/    208     0%
+    Info:           TRELLIS_FF:    3989/  83640     4%
+    Info:         TRELLIS_COMB:    6124/  83640     7%
+    Info:         TRELLIS_RAMW:       8/  10455     0%
+
+About 800 of the flip-flops are the input registers of the wrapper. Each unit
+synthesized alone gives:
+
+================  ======  =====  ===========  ======  =========
+Unit              LUT4    CCU2C  TRELLIS_FF   DP16KD  DPR16X4
+================  ======  =====  ===========  ======  =========
+gatherer          361     23     227          0       0
+window_ring       152     0      155          2       0
+extractor         4,279   150    2,276        0       0
+verdict_queue     68      6      26           0       5
+forwarder         41      18     108          0       0
+================  ======  =====  ===========  ======  =========
+
+A lane has one gatherer, ring and extractor and four verdict queues and
+forwarders.
+
+Causes and fixes
+----------------
+
+Run 1 failed in the extractor::
+
+    Info: Max frequency for clock 'core_clk': 84.39 MHz (FAIL at 120.00 MHz)
+    ERROR: Max frequency for clock 'core_clk': 89.57 MHz (FAIL at 120.00 MHz)
+
+The beat counter fed 24 end-beat comparisons, their OR decided whether the
+read was the last one, and that drove the ring read enable and the address
+multiplexer of the block RAM. The flag that another beat is needed is now
+registered, computed from the next beat while the current one is read.
+
+Run 2 failed in the gatherer. The verdict queue pointers gave ``vq_full``,
+which fed the round robin, the descriptor multiplexer and the word count
+into one path. The round-robin choice, the descriptor and the word count are
+now registered a cycle ahead of the select, and port eligibility a cycle
+before that. The choice stays valid because only the gatherer takes frames,
+reserves verdict entries and uses up parser and ring slots. No choice is made
+in the two cycles after a select, which costs nothing at the one cycle per
+frame of the gather budget because a parsed frame is read over at least eight
+cycles. A drop before the tables are loaded now takes three cycles.
+
+Runs 3 and 4 were limited by the first more-beats flag, taken through the end
+address adder of every directory entry, and then by the adder of the next
+beat number. The first flag now tests the start beat and a carry table of the
+low address bits, and a second counter holds the next beat number.
+
+Run 6 reduced the extractor from 5,106 to 4,279 LUT4. Each field byte was an
+8:1 multiplexer over the beat, about 5.2 LUT4 per bit without wide LUTs. The
+beat is now turned by four lanes on bit 2 of the entry's end lane and each
+field byte is a 4:1 choice, 4 LUT4 per bit.
+
+In run 7 the worst path on both seeds runs from the captured beat number
+through the byte hit comparison into the clear of a field register::
+
+    Info:   clk-to-q  0.40  0.40 Source u_extractor.stage2_beat_TRELLIS_FF_Q_3.Q
+    Info:      setup  0.29  6.79 Source u_extractor.fields_TRELLIS_FF_Q_451.LSR
+    Info: 1.76 ns logic, 5.03 ns routing
+
+Not checked
+-----------
+
+Hold was not examined. The wrapper registers cut the paths that run between
+the lane units and their neighbours in the full design: the parser lane's
+result multiplexer into the extractor's directory registers, ``fv_ready``
+from the classifier into the extractor's output register, and
+``gather_take`` and ``forward_grant`` between the gatherer, the forwarders and
+the receive buffers. The window ring's 155 flip-flops and 152 LUT4 include
+the read-during-write bypass that yosys builds for ``ram_sdp``, which the ring
+does not need because it never reads and writes one address in a cycle.

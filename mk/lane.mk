@@ -29,11 +29,14 @@ unit-lane:
 	timeout 120 vvp -n $(LANE_DIR)/tb_extractor > $(LANE_DIR)/tb_extractor.log; \
 	    status=$$?; tail -5 $(LANE_DIR)/tb_extractor.log; \
 	    test $$status -eq 0 && grep -q '^PASS tb_extractor$$' $(LANE_DIR)/tb_extractor.log
-	timeout 60 iverilog -g2005 -o $(LANE_DIR)/tb_lane -Isim/unit/lane $(LANE_DEFINES) \
-	    sim/unit/lane/tb_lane.v rtl/lane/lane.v $(LANE_RTL) $(LANE_STUBS) $(LANE_MODELS)
-	timeout 120 vvp -n $(LANE_DIR)/tb_lane > $(LANE_DIR)/tb_lane.log; \
-	    status=$$?; tail -10 $(LANE_DIR)/tb_lane.log; \
-	    test $$status -eq 0 && grep -q '^PASS tb_lane$$' $(LANE_DIR)/tb_lane.log
+	for index in 0 1; do \
+	    timeout 60 iverilog -g2005 -o $(LANE_DIR)/tb_lane$$index -Isim/unit/lane $(LANE_DEFINES) \
+	        -DLANE_INDEX=$$index sim/unit/lane/tb_lane.v rtl/lane/lane.v $(LANE_RTL) $(LANE_STUBS) \
+	        $(LANE_MODELS) || exit 1; \
+	    timeout 120 vvp -n $(LANE_DIR)/tb_lane$$index > $(LANE_DIR)/tb_lane$$index.log; \
+	    status=$$?; echo "lane $$index"; tail -10 $(LANE_DIR)/tb_lane$$index.log; \
+	    test $$status -eq 0 && grep -q '^PASS tb_lane$$' $(LANE_DIR)/tb_lane$$index.log || exit 1; \
+	done
 
 # out-of-context timing of the lane's own units, two seeds at a time
 LANE_SEEDS ?= 1 2

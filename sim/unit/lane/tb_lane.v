@@ -1,6 +1,12 @@
 `default_nettype none
 
+`ifndef LANE_INDEX
+`define LANE_INDEX 0
+`endif
+
 module tb_lane;
+
+    localparam LANE = `LANE_INDEX;
 
 `include "stub_rules.vh"
 
@@ -29,7 +35,7 @@ module tb_lane;
     wire [63:0]  window_data;
 
     lane #(
-        .LANE(0)
+        .LANE(LANE)
     ) dut (
         .clk(clk),
         .reset(reset),
@@ -93,7 +99,7 @@ module tb_lane;
             wire [63:0] tx_data;
             wire [10:0] tx_length;
 
-            stub_rx_buffer #(.PORT(g)) u_rx (
+            stub_rx_buffer #(.PORT(4 * LANE + g)) u_rx (
                 .clk(clk),
                 .reset(reset),
                 .tables_valid(tables_valid),
@@ -152,7 +158,7 @@ module tb_lane;
                 .count_exception(count_exception[g])
             );
 
-            stub_tx_buffer #(.PORT(g + 4)) u_tx (
+            stub_tx_buffer #(.PORT((4 * LANE + g) ^ 4)) u_tx (
                 .clk(clk),
                 .reset(reset),
                 .tx_free_words(tx_free_words),
@@ -245,7 +251,7 @@ module tb_lane;
                     if (entry[10])
                         for (k = 0; k <= entry[9:8]; k = k + 1)
                             reference_fields[32*slot + 8*(entry[9:8] - k) +: 8] =
-                                frame_byte(which, number[15:0], control, entry[7:0] + k);
+                                frame_byte(4 * LANE + which, number[15:0], control, entry[7:0] + k);
                 end
         end
     endfunction
@@ -323,6 +329,10 @@ module tb_lane;
         // field vectors against the reference
         if (dut.fv_valid && dut.fv_ready) begin
             q = dut.fv_token[21:20];
+            if (dut.fv_token[22] != LANE) begin
+                $display("ERROR: token %h in lane %0d", dut.fv_token, LANE);
+                errors = errors + 1;
+            end
             number = frame_of[16*q + dut.fv_token[19:16]];
             field_checks = field_checks + 1;
             if (dut.fv_exception != (plan_control_of(q, number) >> 16 & 7)) begin

@@ -97,9 +97,15 @@ later. ``tx_ready`` is the inverse of the core side reset, so it rises only
 when both pointers are zero. Frames still in the FIFO are lost, and none is
 sent again.
 
-A forwarder that sees ``tx_ready`` fall in the middle of a copy gives that frame
-up. The FIFO ignores its words while ``tx_ready`` is low and takes the next
-word after ``tx_ready`` rises as the first word of a new frame.
+A core reset also resets the forwarder, so no copy goes on across it. A
+transmit reset alone does not, and the forwarder may still be copying the frame
+that was cut. The FIFO follows the forwarder's frames from ``tx_write`` and
+``tx_end`` in flip-flops under the core reset only. When the transmit reset,
+taken into core_clk by ``sync_bit``, finds a frame open, the rest of that frame
+is dropped up to and including its last word, whether it comes before or after
+``tx_ready`` rises. The synchronized reset always falls before the core side
+leaves reset, because ``reset_sync`` has one stage more, so a frame started
+after ``tx_ready`` rises is never taken for the rest of a cut one.
 
 Receive clock recovery
 ----------------------
@@ -218,7 +224,7 @@ Verification
 ------------
 
 ``make unit-mac`` builds the testbench in ``sim/unit/mac`` with Icarus and runs
-the scenarios below, then eleven negative controls. Each control is a copy of
+the scenarios below, then twelve negative controls. Each control is a copy of
 the design with one planted fault, or a testbench parameter, that its scenario
 must fail on. The testbench drives RGMII with the data centred between RXC
 edges, checks every word read from the receive FIFO, every frame on the
@@ -248,7 +254,9 @@ Scenario            Checks
 ``tx_threshold``    a 33-cycle writer pause after every 8 words, no frame cut
 ``tx_reset``        core reset alone and tx reset alone in mid-frame; the frame
                     ends with TX_ER, no frame is sent again, writes in the first
-                    core cycle after each reset are refused
+                    core cycle after each reset are refused; a tx reset while the
+                    frame on the wire is still being copied, whose rest never
+                    reaches the wire
 ``core_reset``      core reset with frames waiting; descriptor takes, releases
                     and a counter read in the first cycle after it are refused
                     or read zero

@@ -164,7 +164,10 @@ module port_mac #(
 
     // transmit path
     wire        core_side_reset;
+    // the transmit side reset is also taken into core_clk as a level
+    /* verilator lint_off SYNCASYNCNET */
     wire        tx_side_reset;
+    /* verilator lint_on SYNCASYNCNET */
     wire [9:0]  words_present;
     wire        frame_complete;
     wire        frame_start;

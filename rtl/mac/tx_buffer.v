@@ -16,7 +16,10 @@ module tx_buffer (
 
     input  wire        tx_clk,
     input  wire        tx_reset,
+    // also taken into core_clk as a level
+    /* verilator lint_off SYNCASYNCNET */
     output wire        tx_side_reset,
+    /* verilator lint_on SYNCASYNCNET */
     output wire [9:0]  words_present,
     output wire        frame_complete,
     input  wire        frame_start,
@@ -48,6 +51,30 @@ module tx_buffer (
         .clk(core_clk), .reset_in(core_reset | tx_side_reset), .reset_out(core_side_reset)
     );
 
+    // a copy cut by a transmit reset alone goes on after tx_ready returns,
+    // so its rest is dropped up to its last word; the window of the
+    // synchronized transmit reset lies inside that of the core side reset
+    reg  frame_open;
+    reg  cut;
+    wire tx_reset_seen;
+
+    sync_bit #(.STAGES(2)) u_tx_reset_seen (
+        .clk(core_clk), .reset(core_reset), .in(tx_side_reset), .out(tx_reset_seen)
+    );
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            frame_open <= 1'b0;
+            cut        <= 1'b0;
+        end else begin
+            if (tx_write)
+                frame_open <= !tx_end;
+            if (tx_write && tx_end)
+                cut <= 1'b0;
+            else if (tx_reset_seen && frame_open)
+                cut <= 1'b1;
+        end
+
     // write side; the read pointer is declared here for the RAM
     reg  [9:0] read_pointer;
     reg  [9:0] write_pointer;
@@ -59,7 +86,7 @@ module tx_buffer (
     reg  [9:0] read_pointer_core;
     reg  [9:0] free_words;
     wire [9:0] words_used = write_pointer - read_pointer_core;
-    wire       accept = tx_write && !core_side_reset && !words_used[9];
+    wire       accept = tx_write && !core_side_reset && !cut && !words_used[9];
 
     assign tx_free_words = free_words;
     assign tx_ready      = !core_side_reset;

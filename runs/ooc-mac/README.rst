@@ -28,6 +28,7 @@ Run    Change            rxc (MHz)    tx_clk (MHz)  core (MHz)  LUT4 total  DFF
 5      words in place    202.7        187.0         190.3       2,228       1,284
 6      counters in RAM   211.8        195.7         126.2       1,639       946
 7      staged turn       188.3        191.2         144.2       1,606       962
+8      cut copy dropped  200.4        196.3         147.7       1,609       966
 =====  ================  ===========  ============  ==========  ==========  =====
 
 Figures are those of the final timing pass. The LUT4 total includes the carry
@@ -84,8 +85,9 @@ ahead. Run 7 passes::
 Budget and open points
 ----------------------
 
-The unit uses 1,606 LUT4 against an estimate of about 2,000 per port, and
-4 EBR as estimated.
+Run 8 adds the flip-flops that drop the rest of a copy cut by a transmit
+reset, and passes at 200.4, 196.3 and 147.7 MHz. The unit uses 1,609 LUT4
+against an estimate of about 2,000 per port, and 4 EBR as estimated.
 
 The target runs seed 1. The netlist of run 7 was also placed and routed with
 seed 2 by hand, at 195.7 MHz on rxc, 192.0 MHz on tx_clk and 145.1 MHz on

@@ -48,6 +48,8 @@ CONTROLS = [
      "assign forward_grant  = forward_read;", [], "line_rate", ["+frames=8"]),
     ("transmit side ignores a core reset", "tx_buffer.v",
      ".reset_in(tx_reset | core_reset)", ".reset_in(tx_reset)", [], "tx_reset", []),
+    ("rest of a cut copy accepted", "tx_buffer.v",
+     "tx_write && !core_side_reset && !cut &&", "tx_write && !core_side_reset &&", [], "tx_reset", []),
     ("cut frame closed without TX_ER", "mac_tx.v",
      "line_enable <= 1'b1;\n            line_error  <= 1'b1;",
      "line_enable <= 1'b0;\n            line_error  <= 1'b0;", [], "tx_reset", []),

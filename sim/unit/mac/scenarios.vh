@@ -443,6 +443,37 @@ task scenario_tx_reset;
             $display("ERROR after the tx reset: %0d frames, %0d cut", wire_frames, wire_aborted);
         end
         expect_counter(10, 4);
+
+        // tx reset alone while the frame on the wire is still being copied;
+        // the copy goes on and its rest must not reach the wire
+        poke_after_tx_reset = 1'b0;
+        tx_pause_every = 2;
+        tx_pause_length = 6;
+        queue_frame(1526);
+        wait (wire_state == 2 && wire_byte_count > 100);
+        if (!tx_writing) begin
+            errors = errors + 1;
+            $display("ERROR the copy was over before the reset");
+        end
+        expect_abort = 1'b1;
+        tx_expect_head = tx_expect_tail;
+        tx_reset_cycles = 6;
+        wait (tx_reset_cycles == 0);
+        wait (!tx_writing);
+        tx_pause_every = 0;
+        if (!tx_cut) begin
+            errors = errors + 1;
+            $display("ERROR the copy was not under way at the reset");
+        end
+        queue_frame(64);
+        queue_frame(300);
+        wait_wire_idle;
+        if (wire_frames != 7 || wire_aborted != 3) begin
+            errors = errors + 1;
+            $display("ERROR after the reset in a copy: %0d frames, %0d cut", wire_frames, wire_aborted);
+        end
+        expect_counter(10, 6);
+
         if (first_cycle_accesses != 2) begin
             errors = errors + 1;
             $display("ERROR %0d accesses made in the first cycle after a reset", first_cycle_accesses);

@@ -264,6 +264,8 @@ module tb_port_mac;
     integer tx_expect [0:MAX_FRAMES-1];
     integer tx_expect_head, tx_expect_tail;
     integer tx_abandoned;
+    reg     tx_cut = 1'b0;
+    reg     poke_after_tx_reset = 1'b1;
 
     function [63:0] frame_word;
         input integer id;
@@ -399,8 +401,11 @@ module tb_port_mac;
         // transmit writer, one word per cycle with optional pauses
         tx_write <= 1'b0;
         tx_end <= 1'b0;
-        if (tx_writing && !tx_ready) begin
-            // a frame cut by a reset is given up, the buffer ignores its words
+        // a core reset ends the copy, as it resets the forwarder; a transmit
+        // reset alone does not, and the buffer must drop the rest of the copy
+        if (tx_writing && !tx_ready)
+            tx_cut = 1'b1;
+        if (tx_writing && core_reset) begin
             tx_writing = 1'b0;
             tx_abandoned = tx_abandoned + 1;
         end else if (tx_writing) begin
@@ -419,8 +424,10 @@ module tb_port_mac;
                 if (tx_word == words_of(frame_length[tx_id])) begin
                     tx_end <= 1'b1;
                     tx_writing = 1'b0;
-                    tx_expect[tx_expect_tail] = tx_id;
-                    tx_expect_tail = tx_expect_tail + 1;
+                    if (!tx_cut) begin
+                        tx_expect[tx_expect_tail] = tx_id;
+                        tx_expect_tail = tx_expect_tail + 1;
+                    end
                 end
             end
         end else if (tx_queue_head != tx_queue_tail && tx_ready
@@ -429,6 +436,7 @@ module tb_port_mac;
             tx_id = tx_queue[tx_queue_head];
             tx_queue_head = tx_queue_head + 1;
             tx_writing = 1'b1;
+            tx_cut = 1'b0;
             tx_word = 0;
             tx_run_length = 0;
             tx_pause_left = 0;
@@ -471,7 +479,7 @@ module tb_port_mac;
             core_reset_cycles = core_reset_cycles - 1;
             if (core_reset_cycles == 0)
                 core_release_pending = 1'b1;
-        end else if (core_release_pending || tx_release_seen) begin
+        end else if (core_release_pending || (tx_release_seen && poke_after_tx_reset)) begin
             if (core_release_pending)
                 core_reset <= 1'b0;
             poke_core = core_release_pending;

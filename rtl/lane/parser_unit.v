@@ -163,11 +163,14 @@ module parser_unit (
     assign finished = done;
     assign slot_bank = bank;
 
-    // node table, one copy per unit, with key_word, len_off and span also in LUT RAM
-    reg  [6:0]   fetch_address;
+    // node table, one copy per unit, with key_mask, key_word, len_off and span also in LUT RAM
+    wire [6:0]   fetch_address;
     wire [322:0] node_data;
+    // key_mask, key_word, len_off and span are used from the LUT RAM copy
+    /* verilator lint_off UNUSEDSIGNAL */
     reg  [322:0] record;
-    (* ram_style = "distributed" *) reg [22:0] offset_table [0:127];
+    /* verilator lint_on UNUSEDSIGNAL */
+    (* ram_style = "distributed" *) reg [38:0] offset_table [0:127];
 
     ram_sdp #(.WIDTH(323), .DEPTH(128), .ADDR_BITS(7)) u_nodes (
         .clk(core_clk),
@@ -181,13 +184,21 @@ module parser_unit (
 
     always @(posedge core_clk)
         if (node_write)
-            offset_table[{write_bank, node_index}] <= {node_record[74:67], node_record[37:30], node_record[22:16]};
+            offset_table[{write_bank, node_index}] <=
+                {node_record[15:0], node_record[74:67], node_record[37:30], node_record[22:16]};
 
     // address stage
     reg [8:0] offset_a;
     reg [4:0] count_a;
 
-    wire [22:0] offsets = offset_table[fetch_address];
+    reg         fetch_bank;
+    reg         fetch_target;
+    reg  [5:0]  target_node;
+    reg  [5:0]  miss_node_a;
+
+    wire [5:0]  fetch_node = fetch_target ? target_node : miss_node_a;
+    wire [38:0] offsets = offset_table[fetch_address];
+    reg  [15:0] key_mask_r;
     reg  [6:0]  key_address_reg;
     reg  [7:0]  length_address_reg;
     reg  [9:0]  span_end_r;
@@ -199,11 +210,13 @@ module parser_unit (
         key_address_reg <= offset_a[7:1] + offsets[6:0];
         length_address_reg <= offset_a[7:0] + offsets[14:7];
         span_end_r <= {1'b0, offset_a} + {2'b00, offsets[22:15]};
+        key_mask_r <= offsets[38:23];
         offset_r <= offset_a;
         count_r <= count_a;
-        node_r <= fetch_address[5:0];
+        node_r <= fetch_node;
     end
 
+    assign fetch_address = {fetch_bank, fetch_node};
     assign key_address_r = key_address_reg;
     assign length_address_r = length_address_reg;
 
@@ -222,7 +235,7 @@ module parser_unit (
 
     always @(posedge core_clk) begin
         record <= node_data;
-        key_word_s <= {key_raw[7:0], key_raw[15:8]};
+        key_word_s <= {key_raw[7:0], key_raw[15:8]} & key_mask_r;
         length_byte_s <= length_address_r[0] ? length_raw[15:8] : length_raw[7:0];
         ready_s <= complete[phase_read] || span_end_r <= available_all[10*phase_read +: 10];
         span_truncated_s <= {1'b0, span_end_r} > frame_end_all[11*phase_read +: 11];
@@ -233,7 +246,6 @@ module parser_unit (
     end
 
     // select stage: key compare, next node and header length
-    wire [15:0] key_mask = record[15:0];
     wire        terminal = record[23];
     wire [5:0]  default_next = record[29:24];
     wire [7:0]  len_mask = record[45:38];
@@ -251,18 +263,32 @@ module parser_unit (
 
     assign select_fresh = walking_s && !primed[phase];
 
-    wire [15:0] key_value = key_word_s & key_mask;
+    // The first matching transition is found by a balanced tree rather than a
+    // chain, and the choice between moving and staying is left to the address
+    // stage, to keep the select stage within five LUT levels.
+    wire [7:0]  hit;
+    wire [47:0] target;
 
-    reg [5:0] next_node;
-    always @* begin
-        next_node = default_next;
-        for (i = 7; i >= 0; i = i - 1)
-            if (record[75 + 23*i + 22] && record[75 + 23*i +: 16] == key_value)
-                next_node = record[75 + 23*i + 16 +: 6];
-    end
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : transition
+            assign hit[g] = record[75 + 23*g + 22] && record[75 + 23*g +: 16] == key_word_s;
+            assign target[6*g +: 6] = record[75 + 23*g + 16 +: 6];
+        end
+    endgenerate
+
+    wire [3:0]  hit_pair = {hit[7] | hit[6], hit[5] | hit[4], hit[3] | hit[2], hit[1] | hit[0]};
+    wire [23:0] target_pair = {hit[6] ? target[36 +: 6] : target[42 +: 6],
+                               hit[4] ? target[24 +: 6] : target[30 +: 6],
+                               hit[2] ? target[12 +: 6] : target[18 +: 6],
+                               hit[0] ? target[0 +: 6] : target[6 +: 6]};
+    wire [1:0]  hit_quad = {hit_pair[3] | hit_pair[2], hit_pair[1] | hit_pair[0]};
+    wire [11:0] target_quad = {hit_pair[2] ? target_pair[12 +: 6] : target_pair[18 +: 6],
+                               hit_pair[0] ? target_pair[0 +: 6] : target_pair[6 +: 6]};
+    wire        hit_any = hit_quad[1] | hit_quad[0];
+    wire [5:0]  target_first = hit_quad[0] ? target_quad[0 +: 6] : target_quad[6 +: 6];
 
     wire [5:0]  stay_node = select_fresh ? 6'd0 : node_s;
-    wire [5:0]  fetch_node = move_s ? next_node : stay_node;
+    wire [5:0]  miss_node = move_s ? default_next : stay_node;
 
     // o + len_base is formed beside the shift so that one adder follows it
     wire [10:0] scaled = {3'b000, (length_byte_s & len_mask) >> len_shift} << len_scale;
@@ -271,7 +297,10 @@ module parser_unit (
     wire [11:0] header_end = {2'b00, header_base} + {1'b0, scaled};
 
     always @(posedge core_clk) begin
-        fetch_address <= {bank_s, fetch_node};
+        fetch_bank <= bank_s;
+        fetch_target <= move_s && hit_any;
+        target_node <= target_first;
+        miss_node_a <= miss_node;
         offset_a <= select_fresh ? 9'd0 : move_s ? header_end[8:0] : offset_s;
         count_a <= select_fresh ? 5'd0 : count_s + {4'd0, move_s};
     end
@@ -382,20 +411,20 @@ module parser_unit (
 
         for (e = 0; e < 24; e = e + 1) begin : entry
             localparam [4:0] SLOT = e;
-            reg        hit;
+            reg        named;
             reg [10:0] value;
 
             always @* begin
-                hit = 1'b0;
+                named = 1'b0;
                 value = 11'd0;
                 for (i = 0; i < 4; i = i + 1)
                     if (descriptors_d[16*i + 15] && descriptors_d[16*i + 8 +: 5] == SLOT) begin
-                        hit = 1'b1;
+                        named = 1'b1;
                         value = {1'b1, descriptor_address[8*i +: 8], descriptors_d[16*i + 13 +: 2]};
                     end
             end
 
-            assign entry_hit[e] = hit;
+            assign entry_hit[e] = named;
             assign entry_value[11*e +: 11] = value;
         end
     endgenerate

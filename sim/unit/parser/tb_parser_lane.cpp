@@ -217,6 +217,7 @@ struct Frame {
     Walk expected;
     bool has_fields = false;
     uint32_t fields[24] = {};
+    long start_cycle = 0;
 };
 
 Graph graph_from_image(const ipf::Image &image) {
@@ -372,6 +373,7 @@ public:
                 top->frame_slot = slot;
                 top->frame_token = (current.id << 12) | (current.bank << 11) | int(current.bytes.size());
                 in_slot[slot] = current;
+                in_slot[slot].start_cycle = cycle;
                 occupied[slot] = true;
                 if (pick(0, 99) < s.late_start_percent)
                     return;
@@ -456,6 +458,8 @@ public:
             }
         }
         exceptions[f.expected.exception]++;
+        latency_sum += cycle - f.start_cycle;
+        latency_max = std::max(latency_max, cycle - f.start_cycle);
         transitions += f.expected.transitions;
         completed++;
         occupied[slot] = false;
@@ -489,6 +493,8 @@ public:
         long first_cycle = -1;
         long start_transitions = transitions;
         long start_completed = completed;
+        latency_sum = 0;
+        latency_max = 0;
         while (!pending.empty() || gathering || any_occupied()) {
             if (cycle - start_cycle > limit_cycles) {
                 fail("%s: time-out with %zu frames pending", s.name, pending.size());
@@ -516,8 +522,11 @@ public:
             return false;
         }
         long cycles = cycle - first_cycle;
-        printf("%-22s %5ld frames  %7ld cycles  %6ld transitions  %.2f per cycle\n", s.name, completed - start_completed, cycles,
-               transitions - start_transitions, double(transitions - start_transitions) / cycles);
+        long frames = completed - start_completed;
+        printf("%-22s %5ld frames %7ld cycles %6ld transitions %.2f per cycle, latency mean %.1f max %ld\n",
+               s.name, frames, cycles, transitions - start_transitions,
+               double(transitions - start_transitions) / cycles, frames ? double(latency_sum) / frames : 0.0,
+               latency_max);
         return errors == 0;
     }
 
@@ -562,6 +571,7 @@ public:
     long cycle = 0;
     long transitions = 0;
     long completed = 0;
+    long latency_sum = 0, latency_max = 0;
     long exceptions[5] = {};
     int errors = 0;
 };

@@ -236,28 +236,28 @@ Scenario            Checks
 ==================  ============================================================
 ``line_rate``       40 frames of 64 to 1526 bytes with 8-byte gaps, gatherer and
                     forwarder on one read port, looped out through the transmit
-                    side; again with 16 frames at +100 and -100 ppm
+                    side, and 16 frames each at +100 and -100 ppm
 ``errors``          bad FCS, RX_ER, runts, 1527 and 2000 bytes, data FIFO and
                     descriptor queue overflow, every counter
 ``clock_stop``      clock stopped inside a frame with three committed frames
-                    waiting, back after 1 us while they wait, a frame sent during
-                    the drain; committed frames delivered, the cut and the late
-                    frame never, rejoin 114.8 us after the clock returned
+                    waiting and back after 1 us while they wait, a frame sent
+                    during the drain. The committed frames are delivered, the cut
+                    and the late frame never. Rejoin 114.8 us after the clock
+                    returned
 ``discard_counts``  discards just before a clock stop, counts across the stop
-                    and after the rejoin, read-and-clear with events in the same
-                    cycles
+                    and after the rejoin, read-and-clear among 13 events in a row
 ``slow_clock``      25 MHz and 2.5 MHz refused, a drop from 125 to 25 MHz counted
                     as a loss
-``tx_gap``          partner at +200 ppm and +15,000 ppm with 12-byte gaps; the
+``tx_gap``          partner at +200 ppm and +15,000 ppm with 12-byte gaps. The
                     FIFO level stays at or below 198 words once it has fallen
                     below 192
 ``tx_threshold``    a 33-cycle writer pause after every 8 words, no frame cut
-``tx_reset``        core reset alone and tx reset alone in mid-frame; the frame
-                    ends with TX_ER, no frame is sent again, writes in the first
-                    core cycle after each reset are refused; a tx reset while the
-                    frame on the wire is still being copied, whose rest never
-                    reaches the wire
-``core_reset``      core reset with frames waiting; descriptor takes, releases
+``tx_reset``        core reset alone and tx reset alone in mid-frame, each frame
+                    ended with TX_ER, none sent again, writes in the first core
+                    cycle after each reset refused. A tx reset while the frame on
+                    the wire is still being copied, whose rest never reaches the
+                    wire
+``core_reset``      core reset with frames waiting. Descriptor takes, releases
                     and a counter read in the first cycle after it are refused
                     or read zero
 ==================  ============================================================

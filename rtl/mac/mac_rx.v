@@ -116,8 +116,8 @@ module mac_rx (
                         else
                             length <= length + 11'd1;
 
-                        // bytes are assembled in place and each word is written as
-                        // it fills; the next byte lands in the edge that writes it
+                        // Bytes are assembled in place and a word is written as it
+                        // fills. The next byte lands in the edge that writes it.
                         word_data[8*lane +: 8] <= rx_data;
                         if (lane == 3'd7) begin
                             if (!word_room)

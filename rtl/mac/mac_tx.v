@@ -94,8 +94,8 @@ module mac_tx #(
             fetched      <= word_read;
             staged_valid <= fetched;
 
-            // a word requested four steps ahead is staged once behind the RAM
-            // output and lands in time for step 0
+            // a word requested four steps ahead is staged behind the RAM output
+            // and lands in time for step 0
             if (fetched)
                 staged <= word_data;
             if (staged_valid && state != SKIP) begin
@@ -176,9 +176,9 @@ module mac_tx #(
         end
     end
 
-    // line register, kept out of the reset so that a frame cut off by any
-    // reset is closed with TX_ER; its inputs can settle late only while a
-    // reset is being asserted
+    // The line register is outside the reset, so that a frame cut by any reset
+    // is closed with TX_ER. Its inputs can change late only while a reset is
+    // being asserted.
     reg [7:0] line_data;
     reg       line_enable;
     reg       line_error;

@@ -45,9 +45,9 @@ module port_counters (
     assign increment[10] = {11'd0, tx_frame};
     assign increment[11] = tx_frame ? {1'b0, tx_frame_length} : 12'd0;
 
-    // counter values in LUT RAM, updated by one adder that visits the
-    // counters in turn; the amount of a turn is staged a cycle ahead, and a
-    // subtraction takes the adder at once and holds the turn back a cycle
+    // The counters sit in LUT RAM behind one adder that visits them in turn,
+    // with the amount of a turn staged a cycle ahead. A subtraction takes the
+    // adder at once and holds the turn back a cycle.
     reg  [31:0] values [0:15];
     reg  [COUNTERS-1:0] written;
     reg  [3:0]  turn;
@@ -79,8 +79,7 @@ module port_counters (
             end
         end
 
-    // events wait in a small sum per counter until its turn, so they reach
-    // the counter within 13 cycles
+    // events wait in a small sum per counter, and reach it within 13 cycles
     genvar i;
     generate
         for (i = 0; i < COUNTERS; i = i + 1) begin : event_sum

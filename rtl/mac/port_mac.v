@@ -55,8 +55,8 @@ module port_mac #(
 
     wire rx_clk = rxc;
 
-    // receive resets: the MAC and its pointers also follow the recovery hold,
-    // the discard toggles and the activity divider only the core reset
+    // The receive MAC and its pointers also follow the recovery hold, the
+    // discard toggles and the activity divider only the core reset.
     wire receive_hold;
     wire rx_reset;
     wire rx_base_reset;
@@ -197,9 +197,9 @@ module port_mac #(
         .txc(txc), .txd(txd), .tx_ctl(tx_ctl)
     );
 
-    // sent frames cross by request and acknowledge with the length held
-    // beside the request; frames end 80 tx_clk cycles apart or more, so one
-    // waiting frame is all that can build up
+    // Sent frames cross by request and acknowledge with the length held
+    // beside the request. Frames end 80 tx_clk cycles apart or more, so at
+    // most one frame waits.
     reg         count_request;
     reg  [10:0] count_length;
     reg         count_waiting;

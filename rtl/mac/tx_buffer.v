@@ -42,7 +42,7 @@ module tx_buffer (
         end
     endfunction
 
-    // a reset of either side clears both pointers; the core side leaves reset last
+    // a reset of either side clears both pointers, and the core side leaves reset last
     reset_sync u_tx_side_reset (
         .clk(tx_clk), .reset_in(tx_reset | core_reset), .reset_out(tx_side_reset)
     );
@@ -51,9 +51,9 @@ module tx_buffer (
         .clk(core_clk), .reset_in(core_reset | tx_side_reset), .reset_out(core_side_reset)
     );
 
-    // a copy cut by a transmit reset alone goes on after tx_ready returns,
-    // so its rest is dropped up to its last word; the window of the
-    // synchronized transmit reset lies inside that of the core side reset
+    // A copy cut by a transmit reset alone goes on after tx_ready returns, so
+    // its rest is dropped up to its last word. The synchronized reset always
+    // ends before the core side leaves reset.
     reg  frame_open;
     reg  cut;
     wire tx_reset_seen;

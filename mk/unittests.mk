@@ -12,5 +12,5 @@ unit-model: $(UNITTESTS_MODEL) $(UNITTESTS_LIBRARY) image
 	timeout 110 $(PYTHON) tests/model/test_model.py
 
 # plants faults in copies of the model and the compiler and in their images
-unit-tests-selfcheck: $(UNITTESTS_MODEL)
+unit-tests-selfcheck: $(UNITTESTS_MODEL) $(UNITTESTS_LIBRARY) image
 	timeout 900 $(PYTHON) tests/compiler/selfcheck.py --build $(UNITTESTS_DIR)/selfcheck

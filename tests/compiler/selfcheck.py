@@ -73,6 +73,7 @@ REFERENCE_FAULTS = [
     ("secded_high_syndrome", "tests/compiler/formats.py", "    if syndrome > 71:",
      "    if syndrome > 72:"),
     ("stray_case_file", None, "tests/cases/unit/refuse/stray.graph", "node a\n    terminal\n"),
+    ("stray_frame_set", None, "tests/cases/frames/stray.frames", "# image: reference\n"),
 ]
 
 # flip one stored bit of the image that the real tool wrote or read
@@ -157,13 +158,15 @@ def shadow_tree(directory):
     for name in ("compiler", "model"):
         shutil.copytree(os.path.join(ROOT, "tests", name), os.path.join(directory, "tests", name),
                         ignore=shutil.ignore_patterns("__pycache__"))
-    shutil.copytree(os.path.join(ROOT, "tests", "cases", "unit"),
-                    os.path.join(directory, "tests", "cases", "unit"))
+    for name in ("unit", "frames"):
+        shutil.copytree(os.path.join(ROOT, "tests", "cases", name),
+                        os.path.join(directory, "tests", "cases", name))
     for name in ("graph", "rules"):
         os.symlink(os.path.join(ROOT, "tests", "cases", name), os.path.join(directory, "tests", "cases", name))
     for name in ("tools", "model"):
         os.symlink(os.path.join(ROOT, name), os.path.join(directory, name))
-    os.symlink(os.path.join(ROOT, "build", "refmodel"), os.path.join(directory, "build", "refmodel"))
+    for name in ("refmodel", "image"):
+        os.symlink(os.path.join(ROOT, "build", name), os.path.join(directory, "build", name))
 
 
 def build_model(directory):

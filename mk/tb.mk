@@ -35,24 +35,26 @@ $(TB_IPF): $(TB_DEPENDS) $(TB_DIR)/tb_probes.vh $(TB_DIR)/oracle_model.cpp $(TB_
 		-CFLAGS "-std=c++17 -O2 -DTB_LANES -I$(CURDIR)/$(TB_DIR) -I$(CURDIR)/model/include" \
 		-LDFLAGS "$(abspath $(TB_MODEL))" -Mdir $(TB_BUILD)/ipf -o tb_ipf
 
-TB_RUN = run() { log=$(TB_BUILD)/$$1.log; shift; timeout $$limit $(TB_IPF) +frames=$(TB_FRAMES) +image=$(TB_IMAGE) +image2=$(TB_IMAGE2) "$$@" > $$log 2>&1; \
-	code=$$?; tail -n 4 $$log; [ $$code -eq 0 ] || { echo "FAIL $$log (exit $$code)"; exit 1; }; }
+# every scenario runs, and the target fails if any of them did
+TB_RUN = status=0; run() { log=$(TB_BUILD)/$$1.log; shift; \
+	timeout $$limit $(TB_IPF) +frames=$(TB_FRAMES) +image=$(TB_IMAGE) +image2=$(TB_IMAGE2) "$$@" > $$log 2>&1; \
+	code=$$?; tail -n 4 $$log; [ $$code -eq 0 ] || { echo "FAIL $$log (exit $$code)"; status=1; }; }
 
 sim-short:
 	$(MAKE) refmodel image
 	$(MAKE) $(TB_IPF)
-	@limit=600; $(TB_RUN); run short +scenario=short +seed=1
+	@limit=600; $(TB_RUN); run short +scenario=short +seed=1; exit $$status
 
 sim-review:
 	$(MAKE) refmodel image
 	$(MAKE) $(TB_IPF)
-	@limit=3600; $(TB_RUN); for name in order swap_refuse clock_stop discard_counts core_reset drift; do \
-		echo "scenario $$name"; run $$name +scenario=$$name +seed=1; done
+	@limit=3600; $(TB_RUN); for name in order swap_refuse clock_stop discard_counts core_reset drift corners; do \
+		echo "scenario $$name"; run $$name +scenario=$$name +seed=1; done; exit $$status
 
 fullrate:
 	$(MAKE) refmodel image
 	$(MAKE) $(TB_IPF)
-	@limit=14400; $(TB_RUN); run fullrate +scenario=fullrate +load=full +duration_us=1000 +seed=1
+	@limit=14400; $(TB_RUN); run fullrate +scenario=fullrate +load=full +duration_us=1000 +seed=1; exit $$status
 
 LINT_TARGETS += lint-tb
 TEST_TARGETS += tb-selftest

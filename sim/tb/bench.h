@@ -22,6 +22,7 @@ struct Options {
     double sck_mhz = 50;
     uint64_t duration_us = 0;
     int frames_per_port = 0;
+    uint64_t rejoin_limit_us = 1000;
 };
 
 enum Register : uint32_t {

@@ -48,7 +48,7 @@ static bool rejoin(Bench &bench, int port, uint64_t restart, uint64_t *rejoined)
     *rejoined = bench.kernel.now();
     uint64_t took = *rejoined > restart ? *rejoined - restart : 0;
     std::printf("%s rejoined %s after its clock returned\n", name.c_str(), format_time(took).c_str());
-    checks.expect(took <= 1000 * kUs, name + " took " + format_time(took) + " to rejoin");
+    checks.expect(took <= bench.options.rejoin_limit_us * kUs, name + " took " + format_time(took) + " to rejoin");
     bench.clock_losses[port]++;
     ReadResult losses = bench.read(base + 0x18);
     return checks.expect(losses.ready() && losses.words[0] == bench.clock_losses[port],

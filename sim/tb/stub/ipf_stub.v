@@ -61,6 +61,8 @@ module ipf_stub (
     reg        fault_drop;
     reg        fault_corrupt;
     reg        fault_late;
+    reg        fault_gap;
+    reg        fault_preamble;
     initial begin
         fault_name = 64'd0;
         if (!$value$plusargs("fault=%s", fault_name))
@@ -68,6 +70,8 @@ module ipf_stub (
         fault_drop = fault_name == "drop";
         fault_corrupt = fault_name == "corrupt";
         fault_late = fault_name == "late";
+        fault_gap = fault_name == "gap";
+        fault_preamble = fault_name == "preamble";
     end
 
     reg tx_clk = 1'b0;
@@ -164,14 +168,15 @@ module ipf_stub (
                 extra = (fault_late && q == 2 && fault_frame) ? LATE_EXTRA : 64'd0;
                 enable = 1'b0;
                 symbol = 8'd0;
-                if (!sending && gap >= 5'd12 && desc_read != desc_write
+                if (!sending && (gap >= 5'd12 || (fault_gap && q == 3 && fault_frame && gap >= 5'd6))
+                        && desc_read != desc_write
                         && $time >= desc_ready[desc_read] + extra) begin
                     if (fault_drop && q == 0 && fault_frame) begin
                         desc_read <= desc_read + 6'd1;
                         sent <= sent + 32'd1;
                     end else begin
                         sending <= 1'b1;
-                        position <= 12'd1;
+                        position <= (fault_preamble && q == 4 && fault_frame) ? 12'd2 : 12'd1;
                         enable = 1'b1;
                         symbol = 8'h55;
                     end

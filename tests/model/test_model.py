@@ -58,6 +58,7 @@ def run_model(test, tables, frames):
 class ModelCase(unittest.TestCase):
     def evaluate(self, tables, frames, expectations):
         # each expectation holds for the reference too, and the model matches it in full
+        self.assertEqual(len(expectations), len(frames))
         results = run_model(self, tables, frames)
         for index, ((port, data), expected, got) in enumerate(zip(frames, expectations, results)):
             reference = formats.evaluate(tables, port, data)

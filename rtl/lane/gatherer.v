@@ -2,7 +2,7 @@
 
 module gatherer #(
     parameter LANE = 0,
-    parameter PARSE_SLOTS = 6
+    parameter PARSE_SLOTS = 9
 ) (
     input  wire                   clk,
     input  wire                   reset,

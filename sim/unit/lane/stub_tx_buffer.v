@@ -16,7 +16,7 @@ module stub_tx_buffer #(
 
 `include "stub_rules.vh"
 
-    integer    capacity, occupancy, draining;
+    integer    capacity, occupancy, draining, held_in_reset;
     integer    frames, errors, count, free_at_start, last_number;
     reg [7:0]  bytes [0:2047];
     reg [15:0] number;
@@ -27,19 +27,25 @@ module stub_tx_buffer #(
         capacity = 512;
         occupancy = 0;
         draining = 1;
+        held_in_reset = 0;
         frames = 0;
         errors = 0;
         count = 0;
         last_number = -1;
     end
 
-    assign tx_ready = ~reset;
+    assign tx_ready = ~reset && held_in_reset == 0;
 
     always @(posedge clk) begin
         if (draining != 0 && occupancy > 0)
             occupancy = occupancy - 1;
 
-        if (tx_write) begin
+        // a reset empties the buffer and refuses writes
+        if (held_in_reset != 0) begin
+            held_in_reset = held_in_reset - 1;
+            occupancy = 0;
+            count = 0;
+        end else if (tx_write) begin
             if (count == 0)
                 free_at_start = capacity - occupancy;
             if (occupancy >= capacity) begin
@@ -52,7 +58,7 @@ module stub_tx_buffer #(
             occupancy = occupancy + 1;
         end
 
-        if (tx_write && tx_end) begin
+        if (tx_write && tx_end && tx_ready) begin
             expected_words = (tx_length + 7) / 8;
             number  = {bytes[18], bytes[19]};
             number_value = number;

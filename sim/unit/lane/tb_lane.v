@@ -190,7 +190,7 @@ module tb_lane;
     reg [15:0] ring_held = 16'd0;
     integer ring_in_use, ring_peak = 0, ring_reused = 0;
     reg [1:0] last_taken = 2'd3;
-    integer   last_take_cycle = 0, last_take_words = 0, budget_takes = 0;
+    integer   last_take_cycle = 0, last_take_words = 0, budget_takes = 0, lost_frames = 0;
 
     initial
         for (q = 0; q < 4; q = q + 1) begin
@@ -373,6 +373,8 @@ module tb_lane;
             end
 
         // counter pulses and waits for transmit room
+        lost_frames = lost_frames + (port[1].u_forwarder.state == 2'd3 && port[1].u_forwarder.lost
+                                     && port[1].u_forwarder.forwarding);
         for (q = 0; q < 4; q = q + 1) begin
             seen_forwarded[q] = seen_forwarded[q] + count_forwarded[q];
             seen_dropped[q] = seen_dropped[q] + count_dropped[q];
@@ -504,7 +506,18 @@ module tb_lane;
         end
         repeat (3000) @(posedge clk);
         active_bank = 1'b1;
+
+        // partner transmit side reset in mid-copy: the frame is lost whole
+        wait (port[1].u_forwarder.state == 2'd1 && port[1].u_forwarder.remaining > 20);
+        repeat (3) @(posedge clk);
+        port[1].u_tx.held_in_reset = 6;
         wait_done(200000, "random order on port 1");
+        if (lost_frames == 0) begin
+            $display("ERROR: no frame was lost to the transmit reset");
+            errors = errors + 1;
+        end
+        expect_forwarded[1] = expect_forwarded[1] - lost_frames;
+        expect_dropped[1] = expect_dropped[1] + lost_frames;
 
         // all four ports busy
         for (i = 0; i < 240; i = i + 1)
@@ -562,7 +575,7 @@ module tb_lane;
                + port[0].u_tx.errors + port[1].u_tx.errors + port[2].u_tx.errors + port[3].u_tx.errors;
         $display("%0d field vectors, %0d round robin checks, %0d kind 3 writes, %0d cycles waiting for room",
                  field_checks, fair_checks, kind3_writes, waits[2]);
-        $display("%0d frames gathered at the budget", budget_takes);
+        $display("%0d frames gathered at the budget, %0d lost to a transmit reset", budget_takes, lost_frames);
         $display("ring peak %0d slots, %0d slots reused, slot 0 used %0d times", ring_peak, ring_reused, ring_uses[0]);
         if (errors == 0)
             $display("PASS tb_lane");

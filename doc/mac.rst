@@ -224,7 +224,7 @@ Verification
 ------------
 
 ``make unit-mac`` builds the testbench in ``sim/unit/mac`` with Icarus and runs
-the scenarios below, then twelve negative controls. Each control is a copy of
+the scenarios below, then thirteen negative controls. Each control is a copy of
 the design with one planted fault, or a testbench parameter, that its scenario
 must fail on. The testbench drives RGMII with the data centred between RXC
 edges, checks every word read from the receive FIFO, every frame on the
@@ -236,7 +236,7 @@ Scenario            Checks
 ==================  ============================================================
 ``line_rate``       40 frames of 64 to 1526 bytes with 8-byte gaps, gatherer and
                     forwarder on one read port, looped out through the transmit
-                    side, and 16 frames each at +100 and -100 ppm
+                    side, and 16 frames each at +100 and -100 ppm against core_clk
 ``errors``          bad FCS, RX_ER, runts, 1527 and 2000 bytes, data FIFO and
                     descriptor queue overflow, every counter
 ``clock_stop``      clock stopped inside a frame with three committed frames
@@ -244,6 +244,9 @@ Scenario            Checks
                     during the drain. The committed frames are delivered, the cut
                     and the late frame never. Rejoin 114.8 us after the clock
                     returned
+``rejoin_traffic``  clock back under back-to-back 100-byte frames. The port
+                    rejoins 128.0 us later on a frame boundary, every frame after
+                    that is taken whole, and none is counted as a discard
 ``discard_counts``  discards just before a clock stop, counts across the stop
                     and after the rejoin, read-and-clear among 13 events in a row
 ``slow_clock``      25 MHz and 2.5 MHz refused, a drop from 125 to 25 MHz counted

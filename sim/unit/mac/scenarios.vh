@@ -198,6 +198,56 @@ task scenario_clock_stop;
     end
 endtask
 
+// the clock comes back under back-to-back traffic, and the port rejoins on a
+// frame boundary without counting the frame it cut into
+task scenario_rejoin_traffic;
+    integer partial, sent;
+    begin
+        start_port;
+        forward_enable = 1'b1;
+        send_counted(300, 12);
+        send_counted(64, 12);
+        wait_stream_empty;
+        wait_forwarded(2, 20000.0);
+        make_frame(1000, 0, partial);
+        send_frame(partial, 12, -1);
+        stop_clock_at(stream_tail - 500);
+        #(1000000);
+        forward_resync = 1'b1;
+        restart_clock;
+        sent = 0;
+        time_ready = 0.0;
+        while (time_ready == 0.0 || $realtime < time_ready + 5000000.0) begin
+            if (port_ready && time_ready == 0.0)
+                time_ready = $realtime;
+            if (stream_tail - stream_head < 1000) begin
+                send_good(100, 8);
+                sent = sent + 1;
+            end else begin
+                @(posedge core_clk);
+            end
+        end
+        wait_stream_empty;
+        #(2000000);
+        if (forward_resync) begin
+            errors = errors + 1;
+            $display("ERROR no frame taken after the rejoin");
+        end
+        if (forward_count != rx_expect_tail) begin
+            errors = errors + 1;
+            $display("ERROR %0d frames forwarded up to number %0d of %0d", forward_count, forward_count, rx_expect_tail);
+        end
+        $display("rejoin_traffic: rejoined %0.1f us after the clock returned, %0d frames sent meanwhile, %0d of them before the first one taken",
+                 (time_ready - time_return) / 1.0e6, sent, resync_skipped);
+        expect_counter(0, 2 + rx_expect_tail - 2 - resync_skipped);
+        expect_counter(2, 0);
+        expect_counter(3, 0);
+        expect_counter(4, 0);
+        expect_counter(5, 0);
+        expect_counter(6, 1);
+    end
+endtask
+
 // discard counts are kept in core_clk and survive a clock stop (DR-11)
 task scenario_discard_counts;
     reg [31:0] value;
@@ -523,6 +573,8 @@ task run_scenario;
             scenario_errors;
         else if (scenario == "clock_stop")
             scenario_clock_stop;
+        else if (scenario == "rejoin_traffic")
+            scenario_rejoin_traffic;
         else if (scenario == "discard_counts")
             scenario_discard_counts;
         else if (scenario == "slow_clock")

@@ -245,6 +245,34 @@ module tb_port_mac;
     integer gather_id, gather_words, gather_issued;
     integer gather_gap;
 
+    reg     forward_resync = 1'b0;
+    integer forward_length_seen, resync_skipped;
+
+    task resync_forwarder;
+        input [15:0] number;
+        integer position;
+        begin
+            position = forward_count;
+            while (position < rx_expect_tail && rx_expect[position] != number)
+                position = position + 1;
+            if (position == rx_expect_tail) begin
+                errors = errors + 1;
+                $display("%0t ERROR frame number %0d taken after the rejoin was never sent", $time, number);
+                forward_id = rx_expect[forward_count];
+            end else begin
+                resync_skipped = position - forward_count;
+                forward_count = position;
+                forward_id = number;
+                if (forward_length_seen != frame_length[forward_id]) begin
+                    errors = errors + 1;
+                    $display("%0t ERROR forward length %0d expected %0d (frame %0d)", $time,
+                             forward_length_seen, frame_length[forward_id], forward_id);
+                end
+            end
+            forward_resync = 1'b0;
+        end
+    endtask
+
     // start word of each gathered frame, taken from its descriptor
     integer start_of [0:MAX_FRAMES-1];
     integer forward_start_word;
@@ -286,7 +314,14 @@ module tb_port_mac;
 
     always @(posedge core_clk) begin
         // read data returned for the request two cycles back
-        if (owner_2 != 0) begin
+        // after a rejoin the first frame taken is found from its number
+        if (owner_2 == 2 && frame_2 < 0) begin
+            if (index_2 == 0)
+                resync_forwarder(read_data[15:0]);
+            frame_2 = forward_id;
+        end
+
+        if (owner_2 != 0 && frame_2 >= 0) begin
             if (read_data !== frame_word(frame_2, index_2)) begin
                 if (index_2 == words_of(frame_length[frame_2]) - 1) begin
                     // only the bytes of the frame count in its last word
@@ -304,9 +339,9 @@ module tb_port_mac;
                              frame_word(frame_2, index_2));
                 end
             end
-            if (owner_2 == 2)
-                forward_received = forward_received + 1;
         end
+        if (owner_2 == 2)
+            forward_received = forward_received + 1;
 
         if (forward_grant !== (forward_read && !gather_read)) begin
             errors = errors + 1;
@@ -381,8 +416,9 @@ module tb_port_mac;
             end
         end else if (forward_enable && forward_valid && !forward_release
                      && (!loopback || tx_queue_tail - tx_queue_head < 4)) begin
-            forward_id = rx_expect[forward_count];
-            if (forward_length !== frame_length[forward_id]) begin
+            forward_id = forward_resync ? -1 : rx_expect[forward_count];
+            forward_length_seen = forward_length;
+            if (!forward_resync && forward_length !== frame_length[forward_id]) begin
                 errors = errors + 1;
                 $display("%0t ERROR forward length %0d expected %0d (frame %0d)", $time,
                          forward_length, frame_length[forward_id], forward_id);

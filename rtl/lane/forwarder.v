@@ -56,11 +56,6 @@ module forwarder (
     reg read_valid_1, read_valid_2;
     reg read_last_1, read_last_2;
 
-    // A transmit side that enters reset during a copy loses the frame. The
-    // rest is still read and released but not written, so that no partial
-    // frame follows the reset.
-    reg lost;
-
     always @(posedge clk or posedge reset)
         if (reset) begin
             state        <= IDLE;
@@ -69,13 +64,7 @@ module forwarder (
             read_valid_2 <= 1'b0;
             tx_write     <= 1'b0;
             tx_end       <= 1'b0;
-            lost         <= 1'b0;
         end else begin
-            if (state == IDLE)
-                lost <= 1'b0;
-            else if (!tx_ready)
-                lost <= 1'b1;
-
             if (settle != 2'd0)
                 settle <= settle - 2'd1;
 
@@ -99,8 +88,8 @@ module forwarder (
 
             read_valid_1 <= state == COPY && forward_grant;
             read_valid_2 <= read_valid_1;
-            tx_write     <= read_valid_2 & tx_ready & ~lost;
-            tx_end       <= read_valid_2 & read_last_2 & tx_ready & ~lost;
+            tx_write     <= read_valid_2;
+            tx_end       <= read_valid_2 & read_last_2;
         end
 
     always @(posedge clk) begin
@@ -131,8 +120,8 @@ module forwarder (
             count_dropped   <= 1'b0;
             count_exception <= 1'b0;
         end else begin
-            count_forwarded <= state == FINISH && forwarding && !lost;
-            count_dropped   <= state == FINISH && (!forwarding || lost);
+            count_forwarded <= state == FINISH && forwarding;
+            count_dropped   <= state == FINISH && !forwarding;
             count_exception <= state == FINISH && kind == 2'd2;
         end
 

@@ -16,7 +16,8 @@ module stub_tx_buffer #(
 
 `include "stub_rules.vh"
 
-    integer    capacity, occupancy, draining, held_in_reset;
+    integer    capacity, occupancy, draining, held_in_reset, cuts;
+    reg        cut, open, accepted;
     integer    frames, errors, count, free_at_start, last_number;
     reg [7:0]  bytes [0:2047];
     reg [15:0] number;
@@ -28,6 +29,9 @@ module stub_tx_buffer #(
         occupancy = 0;
         draining = 1;
         held_in_reset = 0;
+        cuts = 0;
+        cut = 1'b0;
+        open = 1'b0;
         frames = 0;
         errors = 0;
         count = 0;
@@ -40,12 +44,23 @@ module stub_tx_buffer #(
         if (draining != 0 && occupancy > 0)
             occupancy = occupancy - 1;
 
-        // a reset empties the buffer and refuses writes
+        // A reset empties the buffer and refuses writes. A frame open at the
+        // reset, counted from every write offered, is cut and the rest of it is
+        // dropped up to its last word.
+        accepted = 1'b0;
         if (held_in_reset != 0) begin
             held_in_reset = held_in_reset - 1;
             occupancy = 0;
             count = 0;
+            if ((open || (tx_write && !tx_end)) && !cut) begin
+                cut = 1'b1;
+                cuts = cuts + 1;
+            end
+        end else if (tx_write && cut) begin
+            if (tx_end)
+                cut = 1'b0;
         end else if (tx_write) begin
+            accepted = 1'b1;
             if (count == 0)
                 free_at_start = capacity - occupancy;
             if (occupancy >= capacity) begin
@@ -57,8 +72,10 @@ module stub_tx_buffer #(
             count = count + 1;
             occupancy = occupancy + 1;
         end
+        if (tx_write)
+            open = !tx_end;
 
-        if (tx_write && tx_end && tx_ready) begin
+        if (accepted && tx_end) begin
             expected_words = (tx_length + 7) / 8;
             number  = {bytes[18], bytes[19]};
             number_value = number;

@@ -373,8 +373,6 @@ module tb_lane;
             end
 
         // counter pulses and waits for transmit room
-        lost_frames = lost_frames + (port[1].u_forwarder.state == 2'd3 && port[1].u_forwarder.lost
-                                     && port[1].u_forwarder.forwarding);
         for (q = 0; q < 4; q = q + 1) begin
             seen_forwarded[q] = seen_forwarded[q] + count_forwarded[q];
             seen_dropped[q] = seen_dropped[q] + count_dropped[q];
@@ -507,17 +505,17 @@ module tb_lane;
         repeat (3000) @(posedge clk);
         active_bank = 1'b1;
 
-        // partner transmit side reset in mid-copy: the frame is lost whole
+        // partner transmit side reset in mid-copy: the frame is lost whole and the next one arrives
         wait (port[1].u_forwarder.state == 2'd1 && port[1].u_forwarder.remaining > 20);
         repeat (3) @(posedge clk);
         port[1].u_tx.held_in_reset = 6;
         wait_done(200000, "random order on port 1");
-        if (lost_frames == 0) begin
-            $display("ERROR: no frame was lost to the transmit reset");
+        lost_frames = port[1].u_tx.cuts;
+        if (lost_frames != 1 || port[1].u_tx.frames + 1 != port[1].u_rx.forwarded) begin
+            $display("ERROR: %0d frames cut by the transmit reset, %0d of %0d forwarded frames sent",
+                     lost_frames, port[1].u_tx.frames, port[1].u_rx.forwarded);
             errors = errors + 1;
         end
-        expect_forwarded[1] = expect_forwarded[1] - lost_frames;
-        expect_dropped[1] = expect_dropped[1] + lost_frames;
 
         // all four ports busy
         for (i = 0; i < 240; i = i + 1)

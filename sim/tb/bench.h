@@ -23,6 +23,7 @@ struct Options {
     uint64_t duration_us = 0;
     int frames_per_port = 0;
     uint64_t rejoin_limit_us = 1000;
+    int abort_clocks = 15;
 };
 
 enum Register : uint32_t {

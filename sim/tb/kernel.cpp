@@ -17,7 +17,8 @@ void Checks::fail(const std::string &message)
 
 void Checks::note(const std::string &message)
 {
-    std::printf("note %s\n", message.c_str());
+    if (noted_++ < print_limit)
+        std::printf("note %s\n", message.c_str());
 }
 
 std::string format_time(uint64_t ps)

@@ -34,6 +34,7 @@ private:
     uint64_t passed_ = 0;
     uint64_t failed_ = 0;
     uint64_t printed_ = 0;
+    uint64_t noted_ = 0;
 };
 
 extern Checks checks;

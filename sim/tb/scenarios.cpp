@@ -67,7 +67,7 @@ static void aborted_commits(Bench &bench)
     uint32_t before = 0, after = 0;
     if (!bench.read_status(&before))
         return;
-    for (int clocks = 1; clocks < 16; clocks++) {
+    for (int clocks = 1; clocks <= bench.options.abort_clocks; clocks++) {
         bench.host.abort_after(clocks);
         bench.host.write(kCommit, 1u);
         ReadResult identity = bench.read(kId);

@@ -38,6 +38,7 @@ expect_fail corrupt "^FAIL port 5 sent a frame .* that differs" +fault=corrupt
 expect_fail late "^FAIL latency .* for port 2 frame" +fault=late
 expect_fail gap "^FAIL port 7 transmit gap of 6 bytes" +fault=gap
 expect_fail preamble "^FAIL port 0 frame at .* has a bad preamble" +fault=preamble
+expect_fail whole_commit "^FAIL a COMMIT cut short took effect" +abort_clocks=16
 expect_fail missing_frames "^FAIL frame set: " +frames=/nonexistent
 
 exit $status

@@ -260,8 +260,27 @@ module tb_lane;
     integer number;
     reg [19:0] expected;
 
+    // no unknown control output once reset is released
+    wire [63:0] controls = {gather_take, gather_read, vq_reserve, vq_write, bank_busy, verdict_valid,
+                            capture_grant, dut.frame_start, dut.beat_write, dut.result_ready, dut.fv_valid,
+                            dut.ring_allocate, dut.ring_read, dut.ring_free,
+                            port[0].u_forwarder.forward_read, port[1].u_forwarder.forward_read,
+                            port[2].u_forwarder.forward_read, port[3].u_forwarder.forward_read,
+                            port[0].forward_release, port[1].forward_release,
+                            port[2].forward_release, port[3].forward_release,
+                            port[0].tx_write, port[1].tx_write, port[2].tx_write, port[3].tx_write,
+                            port[0].tx_end, port[1].tx_end, port[2].tx_end, port[3].tx_end,
+                            count_forwarded, count_dropped, count_exception, vq_full};
+    integer unknown_cycles = 0;
+
     always @(posedge clk) begin
         cycle = cycle + 1;
+        if (!reset && ^controls === 1'bx) begin
+            if (unknown_cycles == 0)
+                $display("ERROR cycle %0d: unknown control output %b", cycle, controls);
+            unknown_cycles = unknown_cycles + 1;
+            errors = errors + 1;
+        end
 
         // bank use: every frame between its take and its verdict keeps its bank busy
         if (verdict_valid)

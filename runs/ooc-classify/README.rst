@@ -77,7 +77,8 @@ Part                                        LUT4
 field select, 4 x 32 bits of 24-to-1        2,104
 CRC-64 over 136 bits                        1,160
 SECDED check of four entries                916
-profile write decode, control, verdict      616
+read-first logic around the block RAM       328
+profile write decode, control, verdict      288
 ==========================================  ======
 
 The field select alone is 16.4 LUT4 per bit, which is close to the least a
@@ -88,7 +89,37 @@ cycles, against the 15 cycles between frames of the worst case, but it halves
 the lookup rate and was not done.
 
 Block RAM is as budgeted, 16 DP16KD for the 4,096 entries of both banks,
-as four 1,024 x 72 memories (one per entry place of a lookup).
+as four 1,024 x 72 memories (one per entry place of a lookup). The shared
+``ram_sdp`` wrapper returns old data when a read and a write meet on one
+address, and Yosys keeps that behaviour with a registered copy of the write
+and an address compare beside each memory, 82 LUT4 and 156 FF for each
+1,024 x 72. The classifier never reads the bank that is being written, and a
+copy of the wrapper with the ``no_rw_check`` attribute on its memory maps to
+the four DP16KD alone.
+
+Shorter pipelines
+-----------------
+
+The classifier adds 8 to 11 cycles to the latency of a frame. Removing
+registers from the hash and block RAM stages was tried in the working tree
+and dropped:
+
+=====================================================  =======  ==========  ================================
+Variant                                                Cycles   Fmax (MHz)  Limiting path
+=====================================================  =======  ==========  ================================
+no hash register and no block RAM output register      6 to 9   106.28      DP16KD output, 4.26 ns, into
+                                                                            the syndrome XOR
+no hash register                                       7 to 10  126.69      CRC into the DP16KD address,
+                                                                            7.89 ns
+no hash register, bucket bits of the CRC kept apart    7 to 10  110.10      CRC through the read-first
+                                                                            address compare
+overall parity finished in the compare stage           8 to 11  139.22      CRC, with 40 more LUT4 and
+                                                                            68 more FF
+=====================================================  =======  ==========  ================================
+
+Only the variant without the hash register meets 120 MHz, with a margin of
+5 percent that the whole design would not keep once the 16 block RAMs of a
+classifier are placed beside the rest of a lane, so the hash register stays.
 
 Not checked
 -----------

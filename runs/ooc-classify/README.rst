@@ -117,9 +117,9 @@ overall parity finished in the compare stage           8 to 11  139.22      CRC,
                                                                             68 more FF
 =====================================================  =======  ==========  ================================
 
-Only the variant without the hash register meets 120 MHz, with a margin of
-5 percent that the whole design would not keep once the 16 block RAMs of a
-classifier are placed beside the rest of a lane, so the hash register stays.
+Only the variant without the hash register meets 120 MHz, and its margin of
+5 percent was judged too thin to carry into the placement of the whole
+design, so the hash register stays. The whole design was not placed with it.
 
 Not checked
 -----------

@@ -1,8 +1,5 @@
 `default_nettype none
 
-// Out-of-context timing top for the lane's own units. Every input is
-// registered here so that paths entering a unit start at a flip-flop, as they
-// do next to the receive buffers, the parser lane and the classifier.
 module ooc_lane (
     input  wire          core_clk,
     input  wire          core_reset,
@@ -62,7 +59,8 @@ module ooc_lane (
     output wire [11:0]   counts
 );
 
-    // input registers
+    // Every input is registered so that a path entering a unit starts at a
+    // flip-flop, as it does next to the receive buffers, parser and classifier.
     reg [3:0]   gather_valid;
     reg [35:0]  gather_start;
     reg [43:0]  gather_length;

@@ -1,6 +1,5 @@
 `default_nettype none
 
-// behavioural classifier: verdict from field slots 0 and 1, random latency, in order
 module stub_classifier #(
     parameter SEED = 1
 ) (

@@ -1,6 +1,5 @@
 `default_nettype none
 
-// behavioural parser: directory from the seed byte, completion after the delay byte
 module stub_parser_lane #(
     parameter PARSE_SLOTS = 9
 ) (

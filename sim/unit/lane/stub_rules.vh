@@ -1,8 +1,6 @@
-// frame contents and parse results shared by the behavioural models and the testbenches
-//
-// control word: [26:19] parse delay, [18:16] exception, [15:8] directory seed, [7:0] action byte
-// frame bytes 14 to 20 carry delay, exception, seed, action, number (two bytes) and port
-
+// Bytes 14 to 20 of a test frame carry its parse delay, exception, directory
+// seed, action byte, number and port. The control word packs the first four as
+// {delay, exception[2:0], seed, action}.
 function [7:0] frame_byte;
     input [2:0]  port;
     input [15:0] number;

@@ -1,6 +1,5 @@
 `default_nettype none
 
-// behavioural receive buffer: commits the frames of its plan as room allows
 module stub_rx_buffer #(
     parameter PORT = 0
 ) (

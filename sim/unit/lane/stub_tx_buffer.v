@@ -1,6 +1,5 @@
 `default_nettype none
 
-// behavioural transmit buffer: checks room and contents, drains one word a cycle when enabled
 module stub_tx_buffer #(
     parameter PORT = 4
 ) (

@@ -29,6 +29,44 @@ module parser_lane (
     genvar g;
     integer i;
 
+    // Transitions that can never match (not valid, or a key bit outside the
+    // mask) are replaced by the first one that can, or by key 0 to default_next
+    // when none can. The first match is unchanged, and the units compare keys
+    // without valid bits. Table writes land one cycle late as a result.
+    reg         table_write;
+    reg [5:0]   table_index;
+    reg         table_bank;
+    reg [322:0] table_record;
+
+    reg [7:0]   usable;
+    reg [22:0]  first_usable;
+    reg [322:0] rewritten;
+
+    always @* begin
+        for (i = 0; i < 8; i = i + 1)
+            usable[i] = node_record[75 + 23*i + 22] && (node_record[75 + 23*i +: 16] & ~node_record[15:0]) == 16'd0;
+        first_usable = {1'b1, node_record[29:24], 16'd0};
+        for (i = 7; i >= 0; i = i - 1)
+            if (usable[i])
+                first_usable = node_record[75 + 23*i +: 23];
+        rewritten = node_record;
+        for (i = 0; i < 8; i = i + 1)
+            if (!usable[i])
+                rewritten[75 + 23*i +: 23] = first_usable;
+    end
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            table_write <= 1'b0;
+        else
+            table_write <= node_write;
+
+    always @(posedge core_clk) begin
+        table_index <= node_index;
+        table_bank <= write_bank;
+        table_record <= rewritten;
+    end
+
     // slot s runs in unit s % 3 as sub s / 3
     wire [8:0] busy;
     wire [8:0] finished;
@@ -63,10 +101,10 @@ module parser_lane (
             parser_unit u_unit (
                 .core_clk(core_clk),
                 .core_reset(core_reset),
-                .node_write(node_write),
-                .node_index(node_index),
-                .node_record(node_record),
-                .write_bank(write_bank),
+                .node_write(table_write),
+                .node_index(table_index),
+                .node_record(table_record),
+                .write_bank(table_bank),
                 .start(start),
                 .start_bank(frame_token[11]),
                 .start_length(frame_token[10:0]),

@@ -166,7 +166,7 @@ module parser_unit (
     // node table, one copy per unit, with key_mask, key_word, len_off and span also in LUT RAM
     wire [6:0]   fetch_address;
     wire [322:0] node_data;
-    // key_mask, key_word, len_off and span are used from the LUT RAM copy
+    // key_mask, key_word, len_off, span and the valid bits are not used from here
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [322:0] record;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -188,8 +188,15 @@ module parser_unit (
                 {node_record[15:0], node_record[74:67], node_record[37:30], node_record[22:16]};
 
     // address stage
+    reg       fresh_a;
+    reg       move_a;
     reg [8:0] offset_a;
+    reg [8:0] header_base_a;
+    reg [8:0] scaled_a;
     reg [4:0] count_a;
+
+    wire [8:0] header_end_a = header_base_a + scaled_a;
+    wire [8:0] offset_now = fresh_a ? 9'd0 : move_a ? header_end_a : offset_a;
 
     reg         fetch_bank;
     reg         fetch_target;
@@ -207,11 +214,11 @@ module parser_unit (
     reg  [5:0]  node_r;
 
     always @(posedge core_clk) begin
-        key_address_reg <= offset_a[7:1] + offsets[6:0];
-        length_address_reg <= offset_a[7:0] + offsets[14:7];
-        span_end_r <= {1'b0, offset_a} + {2'b00, offsets[22:15]};
+        key_address_reg <= offset_now[7:1] + offsets[6:0];
+        length_address_reg <= offset_now[7:0] + offsets[14:7];
+        span_end_r <= {1'b0, offset_now} + {2'b00, offsets[22:15]};
         key_mask_r <= offsets[38:23];
-        offset_r <= offset_a;
+        offset_r <= offset_now;
         count_r <= count_a;
         node_r <= fetch_node;
     end
@@ -263,15 +270,16 @@ module parser_unit (
 
     assign select_fresh = walking_s && !primed[phase];
 
-    // The first matching transition is found by a balanced tree rather than a
-    // chain, and the choice between moving and staying is left to the address
-    // stage, to keep the select stage within five LUT levels.
+    // Every transition in the table can match, because the lane rewrites the
+    // ones that cannot before they are stored. The first matching one is found
+    // by a balanced tree rather than a chain, and the choice between moving and
+    // staying is left to the address stage, to keep this stage to five LUT levels.
     wire [7:0]  hit;
     wire [47:0] target;
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : transition
-            assign hit[g] = record[75 + 23*g + 22] && record[75 + 23*g +: 16] == key_word_s;
+            assign hit[g] = record[75 + 23*g +: 16] == key_word_s;
             assign target[6*g +: 6] = record[75 + 23*g + 16 +: 6];
         end
     endgenerate
@@ -290,18 +298,20 @@ module parser_unit (
     wire [5:0]  stay_node = select_fresh ? 6'd0 : node_s;
     wire [5:0]  miss_node = move_s ? default_next : stay_node;
 
-    // o + len_base is formed beside the shift so that one adder follows it
+    // the header length is finished in the address and check stages
     wire [10:0] scaled = {3'b000, (length_byte_s & len_mask) >> len_shift} << len_scale;
     wire [9:0]  header_base = {1'b0, offset_s} + {2'b00, len_base};
-    wire [11:0] header_length = {4'b0000, len_base} + {1'b0, scaled};
-    wire [11:0] header_end = {2'b00, header_base} + {1'b0, scaled};
 
     always @(posedge core_clk) begin
         fetch_bank <= bank_s;
         fetch_target <= move_s && hit_any;
         target_node <= target_first;
         miss_node_a <= miss_node;
-        offset_a <= select_fresh ? 9'd0 : move_s ? header_end[8:0] : offset_s;
+        fresh_a <= select_fresh;
+        move_a <= move_s;
+        offset_a <= offset_s;
+        header_base_a <= header_base[8:0];
+        scaled_a <= scaled[8:0];
         count_a <= select_fresh ? 5'd0 : count_s + {4'd0, move_s};
     end
 
@@ -312,8 +322,9 @@ module parser_unit (
     reg        limit_c;
     reg        span_truncated_c;
     reg        span_window_c;
-    reg [11:0] header_length_c;
-    reg [11:0] header_end_c;
+    reg [7:0]  len_base_c;
+    reg [9:0]  header_base_c;
+    reg [10:0] scaled_c;
     reg [7:0]  min_len_c;
     reg [10:0] frame_end_c;
     reg [7:0]  offset_c;
@@ -331,14 +342,17 @@ module parser_unit (
         limit_c <= count_s == 5'd24;
         span_truncated_c <= span_truncated_s;
         span_window_c <= span_window_s;
-        header_length_c <= header_length;
-        header_end_c <= header_end;
+        len_base_c <= len_base;
+        header_base_c <= header_base;
+        scaled_c <= scaled;
         min_len_c <= min_len;
         frame_end_c <= frame_end_s;
         offset_c <= offset_s[7:0];
         descriptors_c <= descriptors;
     end
 
+    wire [11:0] header_length_c = {4'b0000, len_base_c} + {1'b0, scaled_c};
+    wire [11:0] header_end_c = {2'b00, header_base_c} + {1'b0, scaled_c};
     wire malformed = header_length_c < {4'b0000, min_len_c} || header_length_c[0];
     wire header_truncated = header_end_c > {1'b0, frame_end_c};
     wire header_window = header_end_c > 12'd256;

@@ -36,7 +36,7 @@ ooc-classify: $(CLASSIFY_RTL)
 		--report $(CLASSIFY_OOC)/report.json -l $(CLASSIFY_OOC)/nextpnr.log
 	$(PYTHON) -c "$$CLASSIFY_FMAX_CHECK" $(CLASSIFY_OOC)/report.json $(CLASSIFY_FREQ)
 
-# nextpnr stops on a missed clock by itself; this also fails on a report without the clock
+# nextpnr already stops on a missed clock, and this also fails a report that names no clock
 define CLASSIFY_FMAX_CHECK
 import json, sys
 report = json.load(open(sys.argv[1]))

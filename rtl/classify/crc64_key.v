@@ -1,6 +1,6 @@
 `default_nettype none
 
-// combinational; key[135] is the first bit into the register
+// key[135] is the first bit shifted in
 module crc64_key (
     input  wire [135:0] key,
     output wire [63:0]  crc
@@ -8,8 +8,8 @@ module crc64_key (
 
     localparam [63:0] POLYNOMIAL = 64'h42F0E1EBA9EA3693;
 
-    // bit k of the key reaches the result as x^(64+k) mod G, which is the
-    // polynomial shifted k more times; collect which key bits feed result bit
+    // key bit k adds x^(64+k) mod G to the result, which is the polynomial
+    // stepped k more times through the register
     function [135:0] column_mask;
         input [5:0] result_bit;
         integer k;

@@ -2,10 +2,10 @@ CLASSIFY_RTL := rtl/lib/ram_sdp.v rtl/classify/crc64_key.v rtl/classify/entry_ch
 CLASSIFY_BUILD := $(BUILD)/classify
 
 LINT_TARGETS += lint-classify
-TEST_TARGETS += unit-classify
+TEST_TARGETS += unit-classify four-state-classify
 RELEASE_TARGETS += ooc-classify
 
-.PHONY: lint-classify unit-classify ooc-classify
+.PHONY: lint-classify unit-classify four-state-classify ooc-classify
 
 lint-classify:
 	timeout 120 verilator --lint-only -Wall --top-module classifier $(CLASSIFY_RTL)
@@ -21,6 +21,13 @@ $(CLASSIFY_TB): $(CLASSIFY_RTL) sim/unit/classify/tb_classifier.cpp sim/unit/cla
 
 unit-classify: $(CLASSIFY_TB) $(BUILD)/image/reference.img
 	timeout 110 $(CLASSIFY_TB) +image=$(BUILD)/image/reference.img +map=$(BUILD)/image/reference.map
+
+# control outputs known after reset with no tables written
+four-state-classify: $(CLASSIFY_RTL) sim/unit/classify/tb_four_state.v
+	mkdir -p $(CLASSIFY_BUILD)/four-state
+	timeout 120 iverilog -g2005 -Wall -o $(CLASSIFY_BUILD)/four-state/tb_four_state.vvp \
+		sim/unit/classify/tb_four_state.v $(CLASSIFY_RTL)
+	timeout 60 vvp -n $(CLASSIFY_BUILD)/four-state/tb_four_state.vvp
 
 # out-of-context timing at a third above core_clk
 CLASSIFY_OOC := $(CLASSIFY_BUILD)/ooc

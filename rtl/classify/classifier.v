@@ -65,6 +65,10 @@ module classifier (
     wire unused_profile_bits = ^{profile_record[29], profile_record[22:21],
                                  profile_record[14:13], profile_record[6:5]};
 
+    // power up with every profile off, which four-state simulation also needs
+    initial
+        profile_enabled = 8'd0;
+
     always @(posedge clk)
         if (profile_write) begin
             profile_table[{write_bank, profile_index}] <= profile_write_data;

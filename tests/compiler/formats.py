@@ -331,6 +331,8 @@ def evaluate(tables, port, frame):
     if exception != NONE:
         result.update(kind=EXCEPTION, action=tables.exception_actions[exception - 1])
         return result
+    # every enabled profile is read, so errors are counted after the first hit as well
+    first_hit = None
     for number in range(4):
         profile = tables.profiles[number]
         if profile is None or not profile.enabled:
@@ -348,9 +350,11 @@ def evaluate(tables, port, frame):
             if (hit is None and data >> 63 and (data >> 61) & 3 == number
                     and (data >> 15) & ((1 << 46) - 1) == tag):
                 hit = data
-        if hit is not None:
-            result.update(kind=HIT, action=hit & 0xF, rule=(hit >> 4) & 0x7FF)
-            return result
+        if hit is not None and first_hit is None:
+            first_hit = hit
+    if first_hit is not None:
+        result.update(kind=HIT, action=first_hit & 0xF, rule=(first_hit >> 4) & 0x7FF)
+        return result
     result.update(kind=MISS, action=tables.port_actions[port])
     return result
 

@@ -457,8 +457,8 @@ class Classification(ModelCase):
             expected.append(dict(kind=MISS, rule=0, action=CAPTURE, double=1, corrected=0))
         self.evaluate(tables, frames, expected)
 
-    def test_ecc_counted_up_to_the_hit(self):
-        # profile 1 misses with one corrected entry, profile 2 hits; profile 3 is never read
+    def test_ecc_counted_over_every_enabled_profile(self):
+        # profile 1 misses with one corrected entry, profile 2 hits, profile 3 is still read
         values = (0x33, 0x44, 0, 0)
         profiles = [None, Profile(keys=[(0, 0xFFFFFFFF)]), Profile(keys=[(1, 0xFFFFFFFF)]),
                     Profile(keys=[(0, 0xFFFFFFFF), (1, 0xFFFFFFFF)])]
@@ -471,7 +471,7 @@ class Classification(ModelCase):
         h1, h2, tag = key_hash(3, profiles[3], 0, values)
         tables.place(2 * h1, 3, tag ^ 2, 4, FORWARD, flips=(13,))
         self.evaluate(tables, [(0, field_frame(values))],
-                      [dict(kind=HIT, rule=3, action=FORWARD | CAPTURE, corrected=2, double=1)])
+                      [dict(kind=HIT, rule=3, action=FORWARD | CAPTURE, corrected=3, double=1)])
 
 
 def sweep_case():

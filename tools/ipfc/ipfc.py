@@ -111,16 +111,19 @@ def main():
     if args.map:
         outputs.append((args.map, map_lines(rules, placement, command)))
     temporaries = []
+    target = args.output
     try:
         for path, lines in outputs:
+            target = path
             temporaries.append((write_atomic(path, lines), path))
         for temporary, path in temporaries:
+            target = path
             os.replace(temporary, path)
     except OSError as error:
         for temporary, _ in temporaries:
             if os.path.exists(temporary):
                 os.unlink(temporary)
-        sys.stderr.write("ipfc: error: cannot write %s: %s\n" % (error.filename or "output", error.strerror))
+        sys.stderr.write("ipfc: error: cannot write %s: %s\n" % (target, error.strerror))
         return 1
 
     if args.report:

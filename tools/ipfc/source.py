@@ -30,7 +30,9 @@ def read_lines(path):
     except OSError as error:
         raise InputError("cannot read: %s" % error.strerror, path)
     except UnicodeDecodeError as error:
-        raise InputError("not ASCII text (byte %d)" % error.start, path)
+        with open(path, "rb") as handle:
+            line = handle.read()[:error.start].count(b"\n") + 1
+        raise InputError("not ASCII text (byte %d)" % error.start, path, line)
     for number, raw in enumerate(text.split("\n"), 1):
         words = raw.split("#", 1)[0].split()
         if words:

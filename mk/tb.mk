@@ -48,7 +48,7 @@ sim-short:
 sim-review:
 	$(MAKE) refmodel image
 	$(MAKE) $(TB_IPF)
-	@limit=3600; $(TB_RUN); for name in order swap_refuse clock_stop discard_counts core_reset drift corners; do \
+	@limit=3600; $(TB_RUN); for name in order swap_refuse clock_stop discard_counts core_reset tx_reset drift corners; do \
 		echo "scenario $$name"; run $$name +scenario=$$name +seed=1; done; exit $$status
 
 fullrate:

@@ -93,6 +93,7 @@ bool Bench::power_up(double spread_ppm, double offset_ppm)
 {
     top->reset_n = 0;
     top->core_reset_force = 0;
+    top->tx_reset_force = 0;
     kernel.after(ref_half_, [this] { ref_clock_edge(); });
     std::uniform_real_distribution<double> drift(-spread_ppm, spread_ppm);
     for (int port = 0; port < 8; port++)
@@ -314,6 +315,7 @@ bool Bench::core_reset(uint64_t lead)
     uint64_t start = kernel.now();
     uint64_t release = start + 2 * kUs;
     board.tolerate(start - 5 * kUs, kNever);
+    board.tolerate_cut(start, release);
     board.core_reset(start - 50 * kUs);
     top->core_reset_force = 1;
     kernel.at(release, [this] { top->core_reset_force = 0; });
@@ -343,6 +345,24 @@ bool Bench::core_reset(uint64_t lead)
     for (auto &phy : phys)
         phy->resume();
     return true;
+}
+
+// a 2 us transmit reset alone in mid-traffic: the frame on the wire ends with tx_er, the transmit
+// FIFOs are cleared, and every later frame must leave as usual
+bool Bench::transmit_reset()
+{
+    if (!checks.expect(top->tx_reset_reachable, "the transmit reset is not reachable from the testbench"))
+        return false;
+    uint64_t start = kernel.now();
+    uint64_t release = start + 2 * kUs;
+    board.tolerate_cut(start, release);
+    board.transmit_reset(start - 50 * kUs);
+    top->tx_reset_force = 1;
+    kernel.at(release, [this] { top->tx_reset_force = 0; });
+    if (!kernel.run_until(release))
+        return false;
+    uint32_t status = 0;
+    return read_status(&status);
 }
 
 const Bytes &Bench::pool_frame(int port)

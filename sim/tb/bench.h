@@ -82,6 +82,7 @@ public:
     void check_port_counters();
     void check_sticky_clear();
     bool core_reset(uint64_t lead);
+    bool transmit_reset();
     bool wait_ports_ready();
     int active_bank() const { return active_bank_; }
     void set_active_bank(int bank) { active_bank_ = bank; }

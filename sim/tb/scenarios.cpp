@@ -411,6 +411,27 @@ static bool scenario_corners(Bench &bench)
     return true;
 }
 
+static bool scenario_tx_reset(Bench &bench)
+{
+    if (!bench.power_up(100, 0))
+        return false;
+    if (!bench.stub() && !first_tables(bench))
+        return false;
+    for (int port = 0; port < 8; port++)
+        bench.queue_mix(port, 120, false);
+    for (int round = 0; round < 3; round++) {
+        if (!bench.kernel.run_until(bench.kernel.now() + 40 * kUs))
+            return false;
+        if (!bench.transmit_reset())
+            return false;
+    }
+    if (!settle(bench, 3000 * kUs))
+        return false;
+    checks.note("port counters are not compared after transmit resets");
+    bench.check_sticky_clear();
+    return true;
+}
+
 static bool scenario_fullrate(Bench &bench)
 {
     if (!bench.power_up(100, 0))
@@ -460,6 +481,8 @@ int run_scenario(Bench &bench)
         scenario_swap_refuse(bench);
     else if (name == "core_reset")
         scenario_core_reset(bench);
+    else if (name == "tx_reset")
+        scenario_tx_reset(bench);
     else if (name == "corners")
         scenario_corners(bench);
     else if (name == "fullrate")

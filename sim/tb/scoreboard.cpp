@@ -242,7 +242,7 @@ void Scoreboard::egress(int port, const Bytes &bytes, uint64_t start, uint64_t e
             ahead++;
         if (ahead < queue.size() && queue[ahead].bytes == bytes) {
             for (size_t skipped = expected; skipped < ahead; skipped = next_forward(skipped + 1)) {
-                if (queue[skipped].may_lose) {
+                if (queue[skipped].may_lose || queue[skipped].transmit_may_lose) {
                     tolerated_++;
                     continue;
                 }
@@ -307,6 +307,15 @@ void Scoreboard::core_reset(uint64_t since)
     }
 }
 
+// a transmit reset loses what was already in the transmit FIFOs, but the lanes run on
+void Scoreboard::transmit_reset(uint64_t since)
+{
+    for (int port = 0; port < 8; port++)
+        for (size_t index = egress_cursor_[port]; index < frames_[port].size(); index++)
+            if (frames_[port][index].end >= since)
+                frames_[port][index].transmit_may_lose = true;
+}
+
 bool Scoreboard::drained() const
 {
     return outstanding() == 0;
@@ -318,7 +327,7 @@ uint64_t Scoreboard::outstanding() const
     for (int port = 0; port < 8; port++)
         for (size_t index = egress_cursor_[port]; index < frames_[port].size(); index++) {
             const Frame &frame = frames_[port][index];
-            if ((!frame.resolved || frame.forward) && !frame.may_lose)
+            if ((!frame.resolved || frame.forward) && !frame.may_lose && !frame.transmit_may_lose)
                 count++;
         }
     return count;
@@ -332,6 +341,10 @@ void Scoreboard::finish()
             if (frame.may_lose) {
                 if (index >= egress_cursor_[port] && (!frame.resolved || frame.forward))
                     tolerated_++;
+                continue;
+            }
+            if (frame.transmit_may_lose && index >= egress_cursor_[port] && frame.resolved && frame.forward) {
+                tolerated_++;
                 continue;
             }
             if (probes_ && !frame.unloaded) {

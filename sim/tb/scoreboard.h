@@ -32,6 +32,7 @@ struct Frame {
     bool forward = false;
     bool resolved = false;
     bool may_lose = false;
+    bool transmit_may_lose = false;
 };
 
 class Scoreboard {
@@ -52,7 +53,9 @@ public:
         for (auto &count : counts_)
             count = PortCounts();
     }
-    bool tolerating(uint64_t time) const { return time >= tolerate_from_ && time <= tolerate_to_; }
+    void transmit_reset(uint64_t since);
+    void tolerate_cut(uint64_t from, uint64_t to) { cut_from_ = from; cut_to_ = to; }
+    bool tolerating(uint64_t time) const { return time >= cut_from_ && time <= cut_to_; }
     uint64_t tolerated_losses() const { return tolerated_; }
     uint64_t ecc_corrected() const { return ecc_corrected_; }
     uint64_t ecc_double() const { return ecc_double_; }
@@ -91,6 +94,7 @@ private:
     PortCounts counts_[8];
 
     uint64_t tolerate_from_ = kNeverTime, tolerate_to_ = 0;
+    uint64_t cut_from_ = kNeverTime, cut_to_ = 0;
     uint64_t tolerated_ = 0;
     uint64_t ecc_corrected_ = 0, ecc_double_ = 0;
     uint64_t worst_latency_ = 0;

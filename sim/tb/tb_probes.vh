@@ -8,3 +8,4 @@
 `define TB_CLASSIFY0 dut.u_core.lanes[0].u_lane
 `define TB_CLASSIFY1 dut.u_core.lanes[1].u_lane
 `define TB_CORE_RESET dut.core_reset_hold
+`define TB_TX_RESET dut.tx_reset_hold

@@ -19,7 +19,9 @@ module tb_top (
     output wire [3:0]  qspi_io_seen,
     output wire        host_irq_n,
     input  wire        core_reset_force,
-    output wire        core_reset_reachable
+    output wire        core_reset_reachable,
+    input  wire        tx_reset_force,
+    output wire        tx_reset_reachable
 );
 
     wire [3:0] qspi_io = qspi_host_drive ? qspi_host_data : 4'bzzzz;
@@ -105,8 +107,24 @@ module tb_top (
             release `TB_CORE_RESET;
     assign core_reset_reachable = 1'b1;
 `else
-    wire unused_force = core_reset_force;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused_core_force = core_reset_force;
+    /* verilator lint_on UNUSEDSIGNAL */
     assign core_reset_reachable = 1'b0;
+`endif
+
+`ifdef TB_TX_RESET
+    always @(tx_reset_force)
+        if (tx_reset_force)
+            force `TB_TX_RESET = 1'b1;
+        else
+            release `TB_TX_RESET;
+    assign tx_reset_reachable = 1'b1;
+`else
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused_tx_force = tx_reset_force;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign tx_reset_reachable = 1'b0;
 `endif
 
 endmodule

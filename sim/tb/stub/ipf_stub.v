@@ -81,6 +81,7 @@ module ipf_stub (
     // only here so that the harness can exercise its reset force
     /* verilator lint_off UNUSEDSIGNAL */
     wire core_reset_in = 1'b0;
+    wire tx_reset_in = 1'b0;
     /* verilator lint_on UNUSEDSIGNAL */
 
     function [31:0] crc_byte(input [31:0] crc, input [7:0] data);

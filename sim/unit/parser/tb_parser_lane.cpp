@@ -495,6 +495,7 @@ public:
         long start_completed = completed;
         latency_sum = 0;
         latency_max = 0;
+        full_cycles = 0;
         while (!pending.empty() || gathering || any_occupied()) {
             if (cycle - start_cycle > limit_cycles) {
                 fail("%s: time-out with %zu frames pending", s.name, pending.size());
@@ -502,6 +503,8 @@ public:
             }
             top->eval();
             check_outputs();
+            if (top->slot_free == 0)
+                full_cycles++;
             bool stalled = s.stall_period && (cycle % s.stall_period) < s.stall_length;
             top->result_ready = !stalled && pick(0, 99) < s.ready_percent;
             drive(s);
@@ -523,10 +526,15 @@ public:
         }
         long cycles = cycle - first_cycle;
         long frames = completed - start_completed;
-        printf("%-22s %5ld frames %7ld cycles %6ld transitions %.2f per cycle, latency mean %.1f max %ld\n",
+        printf("%-22s %5ld frames %7ld cycles %6ld transitions %.2f per cycle, latency mean %.1f max %ld, "
+               "all slots busy %ld cycles\n",
                s.name, frames, cycles, transitions - start_transitions,
                double(transitions - start_transitions) / cycles, frames ? double(latency_sum) / frames : 0.0,
-               latency_max);
+               latency_max, full_cycles);
+        if (s.chain_only && full_cycles == 0) {
+            fail("%s: the slots were never all busy", s.name);
+            return false;
+        }
         return errors == 0;
     }
 
@@ -572,6 +580,7 @@ public:
     long transitions = 0;
     long completed = 0;
     long latency_sum = 0, latency_max = 0;
+    long full_cycles = 0;
     long exceptions[5] = {};
     int errors = 0;
 };

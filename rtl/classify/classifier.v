@@ -95,6 +95,7 @@ module classifier (
     reg         select_lookup;
     reg [1:0]   select_profile;
     reg [224:0] select_record;
+    reg         error_backlog;
 
     function [1:0] lowest;
         input [2:0] set;
@@ -105,7 +106,7 @@ module classifier (
     always @(posedge clk)
         first_profile <= {lowest(profile_enabled[6:4]), lowest(profile_enabled[2:0])};
 
-    assign fv_ready = ~reset & (~hold_valid | hold_last);
+    assign fv_ready = ~reset & ~error_backlog & (~hold_valid | hold_last);
     wire accept = fv_valid & fv_ready;
 
     wire [3:0] incoming_enabled =
@@ -359,19 +360,17 @@ module classifier (
 
     // error pulses
     // a lookup can find up to four errors at once, so each kind is queued and paced out one per
-    // cycle; the queue saturates at 255 pending pulses
+    // cycle; new frames wait while a queue holds 128 or more, and the lookups already taken can
+    // add at most 56 more, so the 8-bit queues never overflow
     wire [3:0] single_errors = match_valid & match_control[LOOKUP] ? entry_corrected : 4'd0;
     wire [3:0] double_errors = match_valid & match_control[LOOKUP] ? entry_uncorrectable : 4'd0;
-    wire [8:0] single_count = {8'd0, single_errors[0]} + {8'd0, single_errors[1]}
-                            + {8'd0, single_errors[2]} + {8'd0, single_errors[3]};
-    wire [8:0] double_count = {8'd0, double_errors[0]} + {8'd0, double_errors[1]}
-                            + {8'd0, double_errors[2]} + {8'd0, double_errors[3]};
+    wire [7:0] single_count = {7'd0, single_errors[0]} + {7'd0, single_errors[1]}
+                            + {7'd0, single_errors[2]} + {7'd0, single_errors[3]};
+    wire [7:0] double_count = {7'd0, double_errors[0]} + {7'd0, double_errors[1]}
+                            + {7'd0, double_errors[2]} + {7'd0, double_errors[3]};
 
     reg [7:0] corrected_pending;
     reg [7:0] double_pending;
-
-    wire [8:0] corrected_total = {1'b0, corrected_pending} + single_count - {8'd0, corrected_pending != 8'd0};
-    wire [8:0] double_total = {1'b0, double_pending} + double_count - {8'd0, double_pending != 8'd0};
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -379,11 +378,13 @@ module classifier (
             double_pending <= 8'd0;
             ecc_corrected <= 1'b0;
             ecc_double <= 1'b0;
+            error_backlog <= 1'b0;
         end else begin
-            corrected_pending <= corrected_total[8] ? 8'd255 : corrected_total[7:0];
-            double_pending <= double_total[8] ? 8'd255 : double_total[7:0];
+            corrected_pending <= corrected_pending + single_count - {7'd0, corrected_pending != 8'd0};
+            double_pending <= double_pending + double_count - {7'd0, double_pending != 8'd0};
             ecc_corrected <= corrected_pending != 8'd0;
             ecc_double <= double_pending != 8'd0;
+            error_backlog <= corrected_pending[7] | double_pending[7];
         end
 
     // banks in use from hold to verdict

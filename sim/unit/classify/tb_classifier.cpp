@@ -719,6 +719,33 @@ int main(int argc, char **argv) {
         expect_counts("random traffic");
     }
 
+    // an error storm holds frames back until the pulses catch up, and no pulse is lost
+    {
+        std::vector<Entry> saved(banks[0].entries, banks[0].entries + 2048);
+        for (int e = 0; e < 2048; e++)
+            write_entry(0, e, saved[e].data ^ 3, reference::secded_encode(saved[e].data));
+        int lookups = 0;
+        for (int p = 0; p < 4; p++)
+            lookups += banks[0].profiles[p].enabled();
+        int before = doubles_expected;
+        uint64_t start = cycle;
+        gap_percent = 0;
+        uint32_t fields[24];
+        for (int i = 0; i < 200; i++) {
+            random_fields(fields);
+            send(make_frame(0, i & 7, 0, fields));
+        }
+        run_until_idle();
+        char text[160];
+        snprintf(text, sizeof text, "error storm: %d double errors expected, %d lookups per frame, %llu cycles",
+                 doubles_expected - before, lookups, (unsigned long long)(cycle - start));
+        printf("%s\n", text);
+        check(doubles_expected - before == 200 * 4 * lookups && lookups == 4, text);
+        expect_counts("error storm");
+        for (int e = 0; e < 2048; e++)
+            write_entry(0, e, saved[e].data, saved[e].check);
+    }
+
     // reference rules from the compiled image
     image_case(image_path, map_path);
 

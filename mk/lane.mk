@@ -57,3 +57,31 @@ ooc-lane:
 	done; wait
 	$(PYTHON) flow/ooc/check_fmax.py --clock core_clk --target 120 \
 	    $(foreach seed,$(LANE_SEEDS),$(LANE_DIR)/ooc/report_$(seed).json)
+
+# the lane with the real parser lane and classifier against the reference model,
+# one run per table image and its frame sets
+TEST_TARGETS += unit-lane-model
+LANE_MODEL_RUNS := reference/deep+illegal+malformed+rules+truncated+unknown small/mixed ecc/ecc \
+    cyclic/cyclic nodes64/nodes64 oddlen/oddlen
+
+.PHONY: unit-lane-model
+
+unit-lane-model: refmodel image
+	mkdir -p $(LANE_DIR)/model
+	for index in 0 1; do \
+	    timeout 60 iverilog -g2005 -o $(LANE_DIR)/model/tb_lane_model$$index -DLANE_INDEX=$$index \
+	        -DVECTORS=\"$(LANE_DIR)/model/lane$${index}_\" sim/unit/lane/tb_lane_model.v rtl/lane/lane.v \
+	        $(LANE_RTL) $(LANE_NEIGHBOURS) || exit 1; \
+	done
+	for run in $(LANE_MODEL_RUNS); do \
+	    image=$${run%%/*}; \
+	    sets=$$(echo $${run#*/} | tr + '\n' | sed 's|.*|tests/cases/frames/&.frames|'); \
+	    for index in 0 1; do \
+	        $(PYTHON) sim/unit/lane/lane_vectors.py --model $(REFMODEL_DIR)/ipf_model \
+	            --image $(IMAGE_DIR)/$$image.img --lane $$index --out $(LANE_DIR)/model/lane$${index}_ \
+	            $$sets || exit 1; \
+	        timeout 120 vvp -n $(LANE_DIR)/model/tb_lane_model$$index > $(LANE_DIR)/model/$$image$$index.log; \
+	        status=$$?; grep -h 'checked against' $(LANE_DIR)/model/$$image$$index.log; \
+	        test $$status -eq 0 && grep -q '^PASS tb_lane_model$$' $(LANE_DIR)/model/$$image$$index.log || exit 1; \
+	    done; \
+	done

@@ -41,8 +41,8 @@ module extractor (
     reg [23:0]  result_valid_bits;
     always @*
         for (s = 0; s < 24; s = s + 1) begin
-            result_end[8*s +: 8]   = result_directory[11*s +: 8] + {6'd0, result_directory[11*s + 8 +: 2]};
-            result_width[2*s +: 2] = result_directory[11*s + 8 +: 2];
+            result_end[8*s +: 8]   = result_directory[11*s + 2 +: 8] + {6'd0, result_directory[11*s +: 2]};
+            result_width[2*s +: 2] = result_directory[11*s +: 2];
             result_valid_bits[s]   = result_directory[11*s + 10];
         end
 
@@ -74,8 +74,8 @@ module extractor (
         next_more       = 1'b0;
         after_next_beat = next_beat + 5'd1;
         for (s = 0; s < 24; s = s + 1) begin
-            if (result_valid_bits[s] && (result_directory[11*s + 3 +: 5] != 5'd0
-                    || crosses(result_directory[11*s +: 3], result_width[2*s +: 2])))
+            if (result_valid_bits[s] && (result_directory[11*s + 5 +: 5] != 5'd0
+                    || crosses(result_directory[11*s + 2 +: 3], result_width[2*s +: 2])))
                 first_more = 1'b1;
             if (entry_valid[s] && entry_end[8*s + 3 +: 5] > next_beat)
                 next_more = 1'b1;

@@ -158,16 +158,12 @@ module gatherer #(
             gathering   <= 1'b0;
             last_port   <= 2'd3;
             drop_write  <= 1'b0;
-            frame_start <= 1'b0;
         end else begin
-            frame_start <= 1'b0;
-
             if (select) begin
                 last_port <= candidate_port;
-                if (candidate_parse) begin
-                    gathering   <= 1'b1;
-                    frame_start <= 1'b1;
-                end else
+                if (candidate_parse)
+                    gathering <= 1'b1;
+                else
                     drop_write <= 1'b1;
             end
 
@@ -210,15 +206,18 @@ module gatherer #(
     reg [3:0] read_slot_1, read_slot_2;
     reg [3:0] read_ring_1, read_ring_2;
 
+    // frame_start goes out in the cycle before the first beat, as the parser expects
     always @(posedge clk or posedge reset)
         if (reset) begin
             read_valid_1 <= 1'b0;
             read_valid_2 <= 1'b0;
             beat_write   <= 1'b0;
+            frame_start  <= 1'b0;
         end else begin
             read_valid_1 <= gathering;
             read_valid_2 <= read_valid_1;
             beat_write   <= read_valid_2;
+            frame_start  <= read_valid_1 && read_index_1 == 5'd0;
         end
 
     always @(posedge clk) begin

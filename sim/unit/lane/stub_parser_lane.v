@@ -36,6 +36,8 @@ module stub_parser_lane #(
 
     integer frames_started;
     integer errors;
+    integer cycle = 0;
+    integer start_cycle [0:PARSE_SLOTS-1];
     integer slot, k, chosen;
     reg [8:0] window_length;
 
@@ -62,6 +64,9 @@ module stub_parser_lane #(
         end
     endfunction
 
+    always @(posedge core_clk)
+        cycle = cycle + 1;
+
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
             busy         <= {PARSE_SLOTS{1'b0}};
@@ -87,6 +92,7 @@ module stub_parser_lane #(
                 token[frame_slot]    <= frame_token;
                 beats[frame_slot]    <= 6'd0;
                 wait_cycles[frame_slot] = -1;
+                start_cycle[frame_slot] = cycle;
                 frames_started = frames_started + 1;
             end
 
@@ -96,6 +102,12 @@ module stub_parser_lane #(
                     errors = errors + 1;
                 end else if (!(frame_start && frame_slot == beat_slot) && beat_index != beats[beat_slot][4:0]) begin
                     $display("ERROR parser: slot %0d beat %0d out of order", beat_slot, beat_index);
+                    errors = errors + 1;
+                end
+                if (beat_index == 5'd0 && !(frame_start && frame_slot == beat_slot)
+                        && cycle - start_cycle[beat_slot] != 1) begin
+                    $display("ERROR parser: slot %0d first beat %0d cycles after frame_start", beat_slot,
+                             cycle - start_cycle[beat_slot]);
                     errors = errors + 1;
                 end
                 for (k = 0; k < 8; k = k + 1)

@@ -42,14 +42,14 @@ function [263:0] stub_directory;
     reg [8:0]   address;
     begin
         stub_directory = 264'd0;
-        stub_directory[10:0]  = {1'b1, 2'd0, 8'd17};
-        stub_directory[21:11] = {1'b1, 2'd1, 8'd18};
+        stub_directory[10:0]  = {1'b1, 8'd17, 2'd0};
+        stub_directory[21:11] = {1'b1, 8'd18, 2'd1};
         for (entry = 2; entry < 24; entry = entry + 1) begin
             x = mix({16'd0, seed, entry[7:0]} + 32'd1);
             width_m1 = x[3:2];
             address  = x[23:16] % (window_length - {7'd0, width_m1});
             if (x[1:0] != 2'd0)
-                stub_directory[11*entry +: 11] = {1'b1, width_m1, address[7:0]};
+                stub_directory[11*entry +: 11] = {1'b1, address[7:0], width_m1};
         end
     end
 endfunction

@@ -112,8 +112,8 @@ module tb_extractor;
                 for (s = 0; s < 24; s = s + 1) begin
                     item = layout[11*s +: 11];
                     if (item[10])
-                        for (b = 0; b <= item[9:8]; b = b + 1)
-                            reference[32*s + 8*(item[9:8] - b) +: 8] = window[item[7:0] + b];
+                        for (b = 0; b <= item[1:0]; b = b + 1)
+                            reference[32*s + 8*(item[1:0] - b) +: 8] = window[item[9:2] + b];
                 end
         end
     endfunction
@@ -187,7 +187,7 @@ module tb_extractor;
             last_beat = 5'd0;
             for (s = 0; s < 24; s = s + 1) begin
                 item = layout[11*s +: 11];
-                end_address = item[7:0] + item[9:8];
+                end_address = item[9:2] + item[1:0];
                 if (item[10] && end_address[7:3] > last_beat)
                     last_beat = end_address[7:3];
             end
@@ -225,7 +225,7 @@ module tb_extractor;
                 for (entry = 0; entry < 24; entry = entry + 1) begin
                     width_m1 = random_below(4);
                     address = random_below(count - width_m1);
-                    directory[11*entry +: 11] = {random_below(3) != 0, width_m1[1:0], address[7:0]};
+                    directory[11*entry +: 11] = {random_below(3) != 0, address[7:0], width_m1[1:0]};
                 end
                 send(directory, random_below(5) == 0 ? 1 + random_below(4) : 0, count, random_below(2));
             end
@@ -249,7 +249,7 @@ module tb_extractor;
                 address = combination >> 2;
                 width_m1 = combination & 3;
                 if (address + width_m1 <= 255) begin
-                    directory[11*entry +: 11] = {1'b1, width_m1[1:0], address[7:0]};
+                    directory[11*entry +: 11] = {1'b1, address[7:0], width_m1[1:0]};
                     covered[combination] = 1;
                 end
                 combination = combination + 1;
@@ -269,7 +269,7 @@ module tb_extractor;
         // throughput with full windows and no backpressure
         for (i = 0; i < 16; i = i + 1) begin
             directory = 264'd0;
-            directory[10:0] = {1'b1, 2'd3, 8'd252};
+            directory[10:0] = {1'b1, 8'd252, 2'd3};
             send(directory, 3'd0, 9'd256, 1'b0);
         end
         start_cycle = cycle;

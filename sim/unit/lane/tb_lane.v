@@ -249,9 +249,9 @@ module tb_lane;
                 for (slot = 0; slot < 24; slot = slot + 1) begin
                     entry = directory[11*slot +: 11];
                     if (entry[10])
-                        for (k = 0; k <= entry[9:8]; k = k + 1)
-                            reference_fields[32*slot + 8*(entry[9:8] - k) +: 8] =
-                                frame_byte(4 * LANE + which, number[15:0], control, entry[7:0] + k);
+                        for (k = 0; k <= entry[1:0]; k = k + 1)
+                            reference_fields[32*slot + 8*(entry[1:0] - k) +: 8] =
+                                frame_byte(4 * LANE + which, number[15:0], control, entry[9:2] + k);
                 end
         end
     endfunction

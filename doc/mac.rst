@@ -78,7 +78,8 @@ and dropped.
 The gap after a frame is 12 byte times, and ``SHORT_GAP`` (8) when the FIFO
 holds ``SHORT_GAP_LEVEL`` (192) words or more at the frame's last byte.
 
-The last register before the ODDRX1F cells is outside every reset. When the
+The last register before the ODDRX1F cells is outside every reset and starts
+at zero from configuration, so TX_CTL is low until tx_clk runs. When the
 byte stream stops inside a frame, because of a reset of either side or a frame
 that ran dry, it sends one byte time with TX_EN and TX_ER high and then goes
 idle. Its inputs can change late only while a reset is asserted, so at worst
@@ -264,6 +265,14 @@ Scenario            Checks
                     and a counter read in the first cycle after it are refused
                     or read zero
 ==================  ============================================================
+
+``make netlist-mac`` runs ``line_rate`` with 8 frames, ``errors``,
+``clock_stop``, ``discard_counts``, ``tx_threshold``, ``tx_reset`` and
+``core_reset`` on the netlist that Yosys gives for ``port_mac``, with the cell
+models of Yosys and of ``sim/prims``. Block RAM is replaced by LUT RAM there
+(``-nobram``), because the block RAM cell has no simulation model, and
+``tx_gap`` is left out because the netlist keeps no name for the FIFO level.
+All seven pass, in about three minutes.
 
 The second port of a segment is not in this testbench, so that a recovery does
 not disturb other ports is covered only by the top-level testbench.

@@ -5,9 +5,9 @@ MAC_BUILD := $(BUILD)/mac
 
 LINT_TARGETS += lint-mac
 TEST_TARGETS += unit-mac
-RELEASE_TARGETS += ooc-mac
+RELEASE_TARGETS += ooc-mac netlist-mac
 
-.PHONY: lint-mac unit-mac ooc-mac
+.PHONY: lint-mac unit-mac ooc-mac netlist-mac
 
 # lint with the fabric stand-ins and with the I/O cell models
 lint-mac:
@@ -17,6 +17,10 @@ lint-mac:
 # scenarios and negative controls, Icarus
 unit-mac:
 	timeout 115 $(PYTHON) sim/unit/mac/run_unit.py --build $(MAC_BUILD)/unit
+
+# the same testbench on the synthesized netlist
+netlist-mac:
+	timeout 1500 $(PYTHON) sim/unit/mac/run_unit.py --netlist --build $(MAC_BUILD)/netlist
 
 # port_mac alone, out of context, a third above each clock
 MAC_OOC := $(MAC_BUILD)/ooc

@@ -178,11 +178,19 @@ module mac_tx #(
 
     // The line register is outside the reset, so that a frame cut by any reset
     // is closed with TX_ER. Its inputs can change late only while a reset is
-    // being asserted.
+    // being asserted. It starts at zero from configuration, so TX_CTL is low
+    // before tx_clk runs.
     reg [7:0] line_data;
     reg       line_enable;
     reg       line_error;
     reg       in_frame;
+
+    initial begin
+        line_data   = 8'h00;
+        line_enable = 1'b0;
+        line_error  = 1'b0;
+        in_frame    = 1'b0;
+    end
 
     always @(posedge tx_clk) begin
         if (byte_valid) begin

@@ -63,6 +63,19 @@ CONTROLS = [
 ]
 
 
+# the synthesized netlist, with LUT RAM in place of block RAM because the
+# block RAM cell has no simulation model; tx_gap needs an internal level
+NETLIST_SCENARIOS = [
+    ("line_rate", ["+frames=8"]),
+    ("errors", []),
+    ("clock_stop", []),
+    ("discard_counts", []),
+    ("tx_threshold", []),
+    ("tx_reset", []),
+    ("core_reset", []),
+]
+
+
 def compile_bench(directory, rtl_dir, parameters):
     directory.mkdir(parents=True, exist_ok=True)
     output = directory / "tb.vvp"
@@ -74,10 +87,33 @@ def compile_bench(directory, rtl_dir, parameters):
     return output
 
 
-def run_scenario(bench, scenario, arguments, log):
+def compile_netlist_bench(directory):
+    directory.mkdir(parents=True, exist_ok=True)
+    netlist = directory / "port_mac_netlist.v"
+    sources = " ".join(str(ROOT / p) for p in LIBRARY + sorted(f"rtl/mac/{p.name}" for p in (ROOT / "rtl/mac").glob("*.v")))
+    script = (f"read_verilog {sources}; synth_ecp5 -nowidelut -nobram -top port_mac; "
+              f"write_verilog -noattr {netlist}")
+    result = subprocess.run(["yosys", "-q", "-l", str(directory / "yosys.log"), "-p", script],
+                            cwd=ROOT, capture_output=True, text=True, timeout=900)
+    if result.returncode != 0:
+        raise RuntimeError(f"yosys failed:\n{result.stderr}")
+    cells_dir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                               check=True).stdout.strip() + "/ecp5"
+    cells = directory / "cells.v"
+    cells.write_text('`include "common_sim.vh"\n`include "ccu2c_sim.vh"\n')
+    output = directory / "tb.vvp"
+    command = (["iverilog", "-g2012", "-DNETLIST", "-o", str(output), "-I", "sim/unit/mac", "-I", cells_dir,
+                BENCH, str(netlist)] + PRIMS + [str(cells)])
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
+    if result.returncode != 0:
+        raise RuntimeError(f"iverilog failed:\n{result.stderr}")
+    return output
+
+
+def run_scenario(bench, scenario, arguments, log, limit=100):
     command = ["vvp", "-n", str(bench), f"+scenario={scenario}"] + arguments
     try:
-        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=100)
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=limit)
         text = result.stdout + result.stderr
     except subprocess.TimeoutExpired:
         text = "time-out\n"
@@ -89,24 +125,31 @@ def run_scenario(bench, scenario, arguments, log):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
-    parser.add_argument("--no-controls", action="store_true")
+    parser.add_argument("--netlist", action="store_true")
     options = parser.parse_args()
     build = pathlib.Path(options.build).resolve()
     if build.exists():
         shutil.rmtree(build)
 
-    bench = compile_bench(build, ROOT / "rtl/mac", [])
+    if options.netlist:
+        bench = compile_netlist_bench(build)
+        scenarios = NETLIST_SCENARIOS
+        limit = 600
+    else:
+        bench = compile_bench(build, ROOT / "rtl/mac", [])
+        scenarios = SCENARIOS
+        limit = 100
     failures = 0
 
     def scenario_job(item):
         index, (scenario, arguments) = item
         log = build / f"{index:02d}_{scenario}.log"
-        passed, text = run_scenario(bench, scenario, arguments, log)
+        passed, text = run_scenario(bench, scenario, arguments, log, limit)
         summary = [line for line in text.splitlines() if line.startswith(scenario.split("_")[0])]
         return scenario, arguments, passed, summary, log
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        for scenario, arguments, passed, summary, log in pool.map(scenario_job, enumerate(SCENARIOS)):
+        for scenario, arguments, passed, summary, log in pool.map(scenario_job, enumerate(scenarios)):
             label = " ".join([scenario] + arguments)
             print(f"{'pass' if passed else 'FAIL'}  {label}")
             for line in summary:
@@ -115,7 +158,7 @@ def main():
                 failures += 1
                 print(f"      see {log}")
 
-    if not options.no_controls:
+    if not options.netlist:
         def control_job(item):
             index, (name, source, text, replacement, parameters, scenario, arguments) = item
             directory = build / f"control_{index:02d}"

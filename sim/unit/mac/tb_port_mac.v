@@ -76,10 +76,22 @@ module tb_port_mac;
     reg  [3:0]  subtract_index = 4'd0;
     reg  [31:0] subtract_amount = 32'd0;
 
+    // the synthesized netlist has its parameters built in and keeps no
+    // internal names, so the transmit FIFO level cannot be watched there
+`ifdef NETLIST
+`define TX_LEVEL 10'd0
+`else
+`define TX_LEVEL dut.words_present
+`endif
+
+`ifdef NETLIST
+    port_mac dut (
+`else
     port_mac #(
         .IO_CELLS(1), .RX_DELAY_TAPS(0), .CORE_CLK_KHZ(90000),
         .START_THRESHOLD(START_THRESHOLD), .SHORT_GAP_LEVEL(SHORT_GAP_LEVEL), .SHORT_GAP(SHORT_GAP)
     ) dut (
+`endif
         .rxc(rxc), .rxd(rxd), .rx_ctl(rx_ctl), .txc(txc), .txd(txd), .tx_ctl(tx_ctl),
         .tx_clk(tx_clk), .tx_reset(tx_reset), .core_clk(core_clk), .core_reset(core_reset),
         .gather_valid(gather_valid), .gather_start(gather_start), .gather_length(gather_length),
@@ -696,10 +708,10 @@ module tb_port_mac;
     // the level is judged only while the source is still sending
     always @(posedge tx_clk)
         if (level_watch && tx_queue_head != tx_queue_tail) begin
-            if (dut.words_present < SHORT_GAP_LEVEL)
+            if (`TX_LEVEL < SHORT_GAP_LEVEL)
                 level_settled = 1'b1;
-            if (level_settled && dut.words_present > level_max)
-                level_max = dut.words_present;
+            if (level_settled && `TX_LEVEL > level_max)
+                level_max = `TX_LEVEL;
         end
 
     // counter access

@@ -29,6 +29,7 @@ Run    Change            rxc (MHz)    tx_clk (MHz)  core (MHz)  LUT4 total  DFF
 6      counters in RAM   211.8        195.7         126.2       1,639       946
 7      staged turn       188.3        191.2         144.2       1,606       962
 8      cut copy dropped  200.4        196.3         147.7       1,609       966
+9      line register     206.3        195.7         145.1       1,609       966
 =====  ================  ===========  ============  ==========  ==========  =====
 
 Figures are those of the final timing pass. The LUT4 total includes the carry
@@ -86,8 +87,10 @@ Budget and open points
 ----------------------
 
 Run 8 adds the flip-flops that drop the rest of a copy cut by a transmit
-reset, and passes at 200.4, 196.3 and 147.7 MHz. The unit uses 1,609 LUT4
-against an estimate of about 2,000 per port, and 4 EBR as estimated.
+reset, and passes at 200.4, 196.3 and 147.7 MHz. Run 9 gives the transmit line
+register an initial value of zero and passes at 206.3, 195.7 and 145.1 MHz. The
+unit uses 1,609 LUT4 against an estimate of about 2,000 per port, and 4 EBR as
+estimated.
 
 The target runs seed 1. The netlist of run 7 was also placed and routed with
 seed 2 by hand, at 195.7 MHz on rxc, 192.0 MHz on tx_clk and 145.1 MHz on

@@ -23,19 +23,20 @@ Run    Change                         Seed 1 (MHz)  Seed 2 (MHz)  TRELLIS_COMB
 5      second beat counter            146.07        138.62        6,951
 6      beat turned by four lanes      140.69        154.87        6,116
 7      ring slot net declared         147.34        154.89        6,124
+8      directory order, frame_start   150.78        154.27        6,151
 =====  =============================  ============  ============  ============
 
-Figures are those of the final timing pass. Runs 3 to 6 are not valid
-netlists. In them the wrapper connected the gatherer's ring allocation slot
+Figures are those of the final timing pass. Run 8 is the current design.
+Runs 3 to 6 are not valid netlists. In them the wrapper connected the gatherer's ring allocation slot
 through an undeclared net, which yosys accepted as one bit wide. Run 7
 declares it, and ``ooc-lane`` now lints the wrapper with Verilator before
 synthesis, which rejects such a net.
 
-Run 7 uses the following cells (nextpnr, seed 1)::
+Run 8 uses the following cells (nextpnr, seed 1)::
 
     Info:               DP16KD:       2/    208     0%
     Info:           TRELLIS_FF:    3989/  83640     4%
-    Info:         TRELLIS_COMB:    6124/  83640     7%
+    Info:         TRELLIS_COMB:    6151/  83640     7%
     Info:         TRELLIS_RAMW:       8/  10455     0%
 
 About 800 of the flip-flops are the input registers of the wrapper. Each unit
@@ -44,9 +45,9 @@ synthesized alone gives:
 ================  ======  =====  ===========  ======  =========
 Unit              LUT4    CCU2C  TRELLIS_FF   DP16KD  DPR16X4
 ================  ======  =====  ===========  ======  =========
-gatherer          361     23     227          0       0
+gatherer          365     23     232          0       0
 window_ring       152     0      155          2       0
-extractor         4,279   150    2,276        0       0
+extractor         4,310   150    2,276        0       0
 verdict_queue     68      6      26           0       5
 forwarder         41      18     108          0       0
 ================  ======  =====  ===========  ======  =========
@@ -87,12 +88,20 @@ Run 6 reduced the extractor from 5,106 to 4,279 LUT4. Each field byte was an
 beat is now turned by four lanes on bit 2 of the entry's end lane and each
 field byte is a 4:1 choice, 4 LUT4 per bit.
 
-In run 7 the worst path on both seeds runs from the captured beat number
-through the byte hit comparison into the clear of a field register::
+Run 8 follows two fixes found by the lane test against the reference model.
+The extractor now reads directory entries as ``{valid, address, width - 1}``
+from bit 10 down, and the gatherer sends ``frame_start`` in the cycle before
+the first beat. The worst paths are the next-beat comparison into the
+more-beats flag (seed 1) and the byte hit comparison into the clear of a
+field register (seed 2)::
 
-    Info:   clk-to-q  0.40  0.40 Source u_extractor.stage2_beat_TRELLIS_FF_Q_3.Q
-    Info:      setup  0.29  6.79 Source u_extractor.fields_TRELLIS_FF_Q_451.LSR
-    Info: 1.76 ns logic, 5.03 ns routing
+    Info:   clk-to-q  0.40  0.40 Source u_extractor.next_beat_TRELLIS_FF_Q_2.Q
+    Info:      setup  0.00  6.63 Source u_extractor.more_TRELLIS_FF_Q.DI
+    Info: 2.21 ns logic, 4.42 ns routing
+
+    Info:   clk-to-q  0.40  0.40 Source u_extractor.stage2_next_beat_TRELLIS_FF_Q_2.Q
+    Info:      setup  0.29  6.48 Source u_extractor.fields_TRELLIS_FF_Q_421.LSR
+    Info: 1.76 ns logic, 4.72 ns routing
 
 Not checked
 -----------

@@ -266,6 +266,9 @@ module tb_lane_model;
     // field vectors and verdicts against the model, frame by frame
     integer frame_of [0:63];
     integer taken [0:3];
+    integer take_cycle [0:MAX_FRAMES-1];
+    integer fields_cycle [0:MAX_FRAMES-1];
+    integer worst_extract = 0, worst_verdict = 0, worst_frame = 0;
     integer q, number, checked_fields = 0, checked_verdicts = 0;
     initial
         for (q = 0; q < 4; q = q + 1)
@@ -286,12 +289,18 @@ module tb_lane_model;
         for (q = 0; q < 4; q = q + 1)
             if (vq_reserve[q]) begin
                 frame_of[16*q + vq_tail[4*q +: 4]] = planned(q, taken[q]);
+                take_cycle[planned(q, taken[q])] = cycle;
                 taken[q] = taken[q] + 1;
             end
 
         if (dut.fv_valid && dut.fv_ready) begin
             number = frame_of[16*dut.fv_token[21:20] + dut.fv_token[19:16]];
             checked_fields = checked_fields + 1;
+            fields_cycle[number] = cycle;
+            if (cycle - take_cycle[number] > worst_extract) begin
+                worst_extract = cycle - take_cycle[number];
+                worst_frame = number;
+            end
             if (dut.fv_fields !== expected[number][767:0] || dut.fv_exception !== expected[number][770:768]) begin
                 $display("ERROR: frame %0d exception %0d fields\n  got  %h\n  want %h (exception %0d)", number,
                          dut.fv_exception, dut.fv_fields, expected[number][767:0], expected[number][770:768]);
@@ -302,6 +311,8 @@ module tb_lane_model;
         if (verdict_valid) begin
             number = frame_of[16*verdict_token[21:20] + verdict_token[19:16]];
             checked_verdicts = checked_verdicts + 1;
+            if (cycle - fields_cycle[number] > worst_verdict)
+                worst_verdict = cycle - fields_cycle[number];
             if ({verdict_kind, verdict_action, verdict_rule, verdict_exc} !== expected[number][787:768]) begin
                 $display("ERROR: frame %0d verdict %h, model %h", number,
                          {verdict_kind, verdict_action, verdict_rule, verdict_exc}, expected[number][787:768]);
@@ -398,6 +409,8 @@ module tb_lane_model;
             errors = errors + 1;
         end
         $display("lane %0d: %0d frames checked against the model in %0d cycles", LANE, frames, i);
+        $display("lane %0d: at most %0d cycles from take to field vector (frame %0d), %0d to verdict", LANE,
+                 worst_extract, worst_frame, worst_verdict);
         if (errors == 0)
             $display("PASS tb_lane_model");
         else

@@ -63,7 +63,7 @@ module extractor (
                || (start_lane == 3'd5 && width_m1 == 2'd3);
     endfunction
 
-    // more is registered: some entry still ends beyond the current beat
+    // registered flag that some entry ends beyond the current beat
     reg       more;
     reg       first_more;
     reg       next_more;
@@ -88,8 +88,8 @@ module extractor (
     reg       stage3_valid, stage3_last, stage3_bank;
     reg [4:0] stage1_beat, stage2_beat, stage2_next_beat;
 
-    // The last beat of a frame goes out only when nothing else can load the
-    // output register before it arrives, so the ring pipeline never stalls.
+    // The last beat of a frame is read only when nothing else can load the
+    // output register before it arrives. The ring pipeline never has to stall.
     wire last_allowed = ~fv_valid & ~(stage1_valid & stage1_last) & ~(stage2_valid & stage2_last)
                       & ~(stage3_valid & stage3_last);
     wire issue = active & (more | last_allowed);

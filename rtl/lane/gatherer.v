@@ -109,7 +109,7 @@ module gatherer #(
 
     // The choice is registered a cycle ahead of the select. It stays valid
     // because only the gatherer itself takes frames, fills verdict queues and
-    // uses up parser and ring slots. Eligibility lags by a cycle, so no choice
+    // uses up parser and ring slots. Eligibility lags by a cycle, and no choice
     // is made in the two cycles after a select.
     wire room = tables_valid ? (|slot_free & ring_available) : 1'b1;
 

@@ -253,7 +253,7 @@ module lane #(
 
     assign bank_busy = gatherer_busy | parser_busy | extractor_busy | classifier_busy;
 
-    // verdict writes, classifier first; a kind 3 drop waits for a cycle without a verdict
+    // The classifier's verdict goes first. A kind 3 drop waits for a cycle without one.
     assign drop_ready = ~verdict_valid;
 
     wire [1:0]  write_port   = verdict_valid ? verdict_token[21:20] : drop_port;

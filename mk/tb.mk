@@ -9,7 +9,7 @@ TB_IMAGE := $(BUILD)/image/reference.img
 TB_IMAGE2 := $(BUILD)/image/small.img
 TB_MODEL := $(BUILD)/refmodel/libipfmodel.a
 
-.PHONY: lint-tb tb-selftest sim-short sim-review fullrate
+.PHONY: lint-tb tb-selftest sim-short sim-review fullrate tb-coverage
 
 # stand-in build
 TB_STUB := $(TB_BUILD)/stub/tb_stub
@@ -56,7 +56,27 @@ fullrate:
 	$(MAKE) $(TB_IPF)
 	@limit=14400; $(TB_RUN); run fullrate +scenario=fullrate +load=full +duration_us=1000 +seed=1; exit $$status
 
+# line coverage of the rtl over the short and review scenarios
+TB_COVERAGE := $(TB_BUILD)/coverage
+$(TB_COVERAGE)/tb_cov: $(TB_DEPENDS) $(TB_DIR)/tb_probes.vh $(TB_DIR)/oracle_model.cpp $(TB_RTL) $(TB_MODEL)
+	@test -f rtl/ipf_top.v || { echo "FAIL rtl/ipf_top.v is missing"; exit 1; }
+	timeout 1500 $(TB_VERILATOR) -Wno-fatal --coverage-line -I$(TB_DIR) $(TB_DIR)/tb.vlt $(TB_RTL) $(TB_DIR)/tb_top.v \
+		$(TB_CPP) $(TB_DIR)/oracle_model.cpp \
+		-CFLAGS "-std=c++17 -O2 -DTB_LANES -I$(CURDIR)/$(TB_DIR) -I$(CURDIR)/model/include" \
+		-LDFLAGS "$(abspath $(TB_MODEL))" -Mdir $(TB_COVERAGE) -o tb_cov
+
+tb-coverage:
+	$(MAKE) refmodel image
+	$(MAKE) $(TB_COVERAGE)/tb_cov
+	rm -f $(TB_COVERAGE)/*.dat
+	for name in short order swap_refuse clock_stop discard_counts core_reset tx_reset corners; do \
+		timeout 3600 $(TB_COVERAGE)/tb_cov +frames=$(TB_FRAMES) +image=$(TB_IMAGE) +image2=$(TB_IMAGE2) \
+			+scenario=$$name +seed=1 +coverage=$(TB_COVERAGE)/$$name.dat > $(TB_COVERAGE)/$$name.log 2>&1; \
+		tail -n 1 $(TB_COVERAGE)/$$name.log; test -s $(TB_COVERAGE)/$$name.dat || exit 1; done
+	verilator_coverage --write-info $(TB_COVERAGE)/merged.info $(TB_COVERAGE)/*.dat
+	$(PYTHON) $(TB_DIR)/coverage_check.py $(TB_COVERAGE)/merged.info --limit 90
+
 LINT_TARGETS += lint-tb
 TEST_TARGETS += tb-selftest
 SIM_TARGETS += sim-short
-RELEASE_TARGETS += sim-review fullrate
+RELEASE_TARGETS += sim-review fullrate tb-coverage

@@ -63,5 +63,8 @@ int main(int argc, char **argv)
     }
     int result = tb::run_scenario(instance);
     instance.top->final();
+#if VM_COVERAGE
+    context.coveragep()->write(plusarg(context, "coverage", "coverage.dat").c_str());
+#endif
     return result;
 }

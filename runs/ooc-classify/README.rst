@@ -12,7 +12,9 @@ Pipeline
 A lookup passes one register stage per step, and a new lookup can issue in
 every cycle. A frame with ``n`` enabled profiles holds ``fv_ready`` low for
 ``n - 1`` cycles after its handshake, and a frame with an exception or with no
-enabled profile takes one cycle.
+enabled profile takes one cycle. ``fv_ready`` is also low while 128 or more
+``ecc_corrected`` or ``ecc_double`` pulses wait to be paced out, which only a
+table full of errors brings about.
 
 =========  ==================================================================
 Stage      Work
@@ -41,6 +43,7 @@ Run    Commit   Seed  Fmax (MHz)  TRELLIS_COMB  TRELLIS_FF  DP16KD  LUT RAM
 3      30fac68  1     152.14      5,180         2,458       16      59 DPR16X4
 4      30fac68  2     151.81      5,180         2,458       16      59 DPR16X4
 5      55cb774  1     154.27      5,196         2,458       16      59 DPR16X4
+6      64daefe  1     148.85      5,130         2,459       16      59 DPR16X4
 =====  =======  ====  ==========  ============  ==========  ======  ==========
 
 Run 1 failed::
@@ -56,22 +59,23 @@ first enabled profile of each bank and the next record address of the held
 frame, so ``accept`` and one address multiplexer are all that remain in front
 of the LUT RAM.
 
-Run 5 is the current design. It differs from runs 3 and 4 (seeds 1 and 2,
-``CLASSIFY_SEED=2`` for run 4) only in the power-up value of the profile
-enables. In all three the critical path is the CRC network, which ABC maps
+Run 6 is the current design. Runs 3 and 4 (seeds 1 and 2,
+``CLASSIFY_SEED=2`` for run 4) lack the power-up value of the profile enables,
+and run 5 lacks the hold on ``fv_ready`` while an error pulse queue holds 128
+or more. In all four the critical path is the CRC network, which ABC maps
 seven or more LUTs deep while sharing terms between result bits::
 
-    Info: Max frequency for clock 'clk': 154.27 MHz (PASS at 120.00 MHz)
-    Source hash.key_TRELLIS_FF_Q_11.Q -> Sink hash_value_TRELLIS_FF_Q_40.DI
-    Info: 1.65 ns logic, 4.83 ns routing
+    Info: Max frequency for clock 'clk': 148.85 MHz (PASS at 120.00 MHz)
+    Source hash.key_TRELLIS_FF_Q_116.Q -> Sink hash_value_TRELLIS_FF_Q_61.DI
+    Info: 1.65 ns logic, 5.06 ns routing
 
 Resources
 ---------
 
-Run 5 uses 5,196 LUT4 sites (of them 236 in the 59 LUT RAMs of the profile
+Run 6 uses 5,130 LUT4 sites (of them 236 in the 59 LUT RAMs of the profile
 and action tables) and 59 RAMW slices, against a budget of about 3,500 LUTs
-per classifier. Synthesis alone gives 4,812 LUT4 cells and 10 CCU2C, of which
-the parts synthesized separately account for these:
+per classifier. Synthesis alone gives 4,750 LUT4 cells, of which the parts
+synthesized separately account for these:
 
 ==========================================  ======
 Part                                        LUT4
@@ -80,7 +84,7 @@ field select, 4 x 32 bits of 24-to-1        2,104
 CRC-64 over 136 bits                        1,160
 SECDED check of four entries                916
 read-first logic around the block RAM       328
-profile write decode, control, verdict      304
+profile write decode, control, verdict      242
 ==========================================  ======
 
 The field select alone is 16.4 LUT4 per bit, which is close to the least a

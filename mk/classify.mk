@@ -31,7 +31,7 @@ four-state-classify: $(CLASSIFY_RTL) sim/unit/classify/tb_four_state.v
 
 # out-of-context timing at a third above core_clk
 CLASSIFY_OOC := $(CLASSIFY_BUILD)/ooc
-CLASSIFY_FREQ ?= 120
+CLASSIFY_FREQ := 120
 CLASSIFY_SEED ?= 1
 
 ooc-classify: $(CLASSIFY_RTL)

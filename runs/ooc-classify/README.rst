@@ -132,5 +132,6 @@ Not checked
 
 Hold time is not analysed by the out-of-context run.
 The 120 MHz figure covers paths inside the unit. Its inputs and outputs are
-unregistered boundary ports here, and ``fv_valid`` reaches the profile LUT
-RAM address through two LUTs, so the extractor must drive it from a register.
+unregistered boundary ports here, and ``fv_valid`` and ``fv_token`` reach the
+profile LUT RAM address through the accept logic and the address multiplexer,
+so the extractor must drive them from registers, as it does now.

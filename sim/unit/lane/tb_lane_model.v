@@ -16,6 +16,8 @@ module tb_lane_model;
     reg clk = 1'b0;
     reg reset = 1'b1;
     reg tables_valid = 1'b0;
+    reg write_bank = 1'b0;
+    reg active_bank = 1'b0;
 
     always #5 clk = ~clk;
 
@@ -113,8 +115,8 @@ module tb_lane_model;
         .entry_write(entry_write),
         .entry_index(entry_index),
         .entry_record(entry_record),
-        .write_bank(1'b0),
-        .active_bank(1'b0),
+        .write_bank(write_bank),
+        .active_bank(active_bank),
         .tables_valid(tables_valid),
         .bank_busy(bank_busy),
         .ecc_corrected(ecc_corrected),
@@ -267,6 +269,7 @@ module tb_lane_model;
     integer frame_of [0:63];
     integer taken [0:3];
     integer take_cycle [0:MAX_FRAMES-1];
+    integer swap_cycle = 1 << 30, old_bank_done = 0, new_bank_frames = 0;
     integer fields_cycle [0:MAX_FRAMES-1];
     integer worst_extract = 0, worst_verdict = 0, worst_frame = 0;
     integer q, number, checked_fields = 0, checked_verdicts = 0;
@@ -286,6 +289,14 @@ module tb_lane_model;
     endfunction
 
     always @(posedge clk) begin
+        // once the old bank is idle after the swap it stays idle
+        if (cycle > swap_cycle && !bank_busy[0] && old_bank_done == 0)
+            old_bank_done = cycle;
+        if (old_bank_done != 0 && bank_busy[0]) begin
+            $display("ERROR cycle %0d: bank 0 busy again after the swap", cycle);
+            errors = errors + 1;
+        end
+
         for (q = 0; q < 4; q = q + 1)
             if (vq_reserve[q]) begin
                 frame_of[16*q + vq_tail[4*q +: 4]] = planned(q, taken[q]);
@@ -297,6 +308,12 @@ module tb_lane_model;
             number = frame_of[16*dut.fv_token[21:20] + dut.fv_token[19:16]];
             checked_fields = checked_fields + 1;
             fields_cycle[number] = cycle;
+            new_bank_frames = new_bank_frames + dut.fv_token[11];
+            if (dut.fv_token[11] != (take_cycle[number] > swap_cycle)) begin
+                $display("ERROR: frame %0d taken at %0d ran on bank %0d, swap at %0d", number,
+                         take_cycle[number], dut.fv_token[11], swap_cycle);
+                errors = errors + 1;
+            end
             if (cycle - take_cycle[number] > worst_extract) begin
                 worst_extract = cycle - take_cycle[number];
                 worst_frame = number;
@@ -328,6 +345,42 @@ module tb_lane_model;
                     + port[0].word_count + port[1].word_count + port[2].word_count + port[3].word_count;
     endfunction
 
+    // one bank through the table write port
+    task load_tables;
+        integer n;
+        begin
+            for (n = 0; n < 64; n = n + 1) begin
+                node_write <= 1'b1;
+                node_index <= n;
+                node_record <= nodes[n];
+                @(negedge clk);
+            end
+            node_write <= 1'b0;
+            for (n = 0; n < 4; n = n + 1) begin
+                profile_write <= 1'b1;
+                profile_index <= n;
+                profile_record <= profiles[n];
+                @(negedge clk);
+            end
+            profile_write <= 1'b0;
+            for (n = 0; n < 16; n = n + 1)
+                if (n < 4 || n >= 8) begin
+                    action_write <= 1'b1;
+                    action_index <= n;
+                    action_record <= actions[n];
+                    @(negedge clk);
+                end
+            action_write <= 1'b0;
+            for (n = 0; n < 2048; n = n + 1) begin
+                entry_write <= 1'b1;
+                entry_index <= n;
+                entry_record <= entries[n];
+                @(negedge clk);
+            end
+            entry_write <= 1'b0;
+        end
+    endtask
+
     integer i, limit;
     reg [39:0] line;
 
@@ -352,36 +405,7 @@ module tb_lane_model;
         repeat (5) @(negedge clk);
         reset = 1'b0;
 
-        // load bank 0 through the table write port
-        for (i = 0; i < 64; i = i + 1) begin
-            node_write <= 1'b1;
-            node_index <= i;
-            node_record <= nodes[i];
-            @(negedge clk);
-        end
-        node_write <= 1'b0;
-        for (i = 0; i < 4; i = i + 1) begin
-            profile_write <= 1'b1;
-            profile_index <= i;
-            profile_record <= profiles[i];
-            @(negedge clk);
-        end
-        profile_write <= 1'b0;
-        for (i = 0; i < 16; i = i + 1)
-            if (i < 4 || i >= 8) begin
-                action_write <= 1'b1;
-                action_index <= i;
-                action_record <= actions[i];
-                @(negedge clk);
-            end
-        action_write <= 1'b0;
-        for (i = 0; i < 2048; i = i + 1) begin
-            entry_write <= 1'b1;
-            entry_index <= i;
-            entry_record <= entries[i];
-            @(negedge clk);
-        end
-        entry_write <= 1'b0;
+        load_tables;
         repeat (5) @(negedge clk);
         tables_valid = 1'b1;
 
@@ -395,6 +419,14 @@ module tb_lane_model;
                 default: begin port[3].plan[port[3].plan_count] = i; port[3].plan_count = port[3].plan_count + 1; end
             endcase
         end
+
+        // bank 1 gets the same image in mid-traffic and takes over
+        while (taken[0] + taken[1] + taken[2] + taken[3] < frames / 3)
+            @(negedge clk);
+        write_bank = 1'b1;
+        load_tables;
+        active_bank = 1'b1;
+        swap_cycle = cycle;
 
         limit = 200 * frames + 10000;
         i = 0;
@@ -411,6 +443,12 @@ module tb_lane_model;
         $display("lane %0d: %0d frames checked against the model in %0d cycles", LANE, frames, i);
         $display("lane %0d: at most %0d cycles from take to field vector (frame %0d), %0d to verdict", LANE,
                  worst_extract, worst_frame, worst_verdict);
+        $display("lane %0d: bank swap at cycle %0d, bank 0 idle from cycle %0d, %0d frames on bank 1", LANE,
+                 swap_cycle, old_bank_done, new_bank_frames);
+        if (old_bank_done == 0 || (frames >= 100 && new_bank_frames == 0)) begin
+            $display("ERROR: bank 0 never went idle after the swap, or no frame used bank 1");
+            errors = errors + 1;
+        end
         if (errors == 0)
             $display("PASS tb_lane_model");
         else

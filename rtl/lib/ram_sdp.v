@@ -15,6 +15,8 @@ module ram_sdp #(
     output reg  [WIDTH-1:0]     read_data
 );
 
+    // no user reads an address in the cycle it is written, so yosys builds no collision bypass
+    (* no_rw_check *)
     reg [WIDTH-1:0] memory [0:DEPTH-1];
 
     integer index;

@@ -80,7 +80,10 @@ def read_frames(path):
                 continue
             if len(text) != 2 or text[0] not in "01234567" or len(text[1]) % 2:
                 fail("%s:%d: expected 'port hexbytes'" % (path, number))
-            frames.append((int(text[0]), bytes.fromhex(text[1])))
+            try:
+                frames.append((int(text[0]), bytes.fromhex(text[1])))
+            except ValueError:
+                fail("%s:%d: bad hex bytes" % (path, number))
     return frames
 
 

@@ -270,6 +270,7 @@ module tb_lane_model;
     integer taken [0:3];
     integer take_cycle [0:MAX_FRAMES-1];
     integer swap_cycle = 1 << 30, old_bank_done = 0, new_bank_frames = 0;
+    integer plan_cycle = 0, last_verdict_cycle = 0;
     integer fields_cycle [0:MAX_FRAMES-1];
     integer worst_extract = 0, worst_verdict = 0, worst_frame = 0;
     integer q, number, checked_fields = 0, checked_verdicts = 0;
@@ -328,6 +329,7 @@ module tb_lane_model;
         if (verdict_valid) begin
             number = frame_of[16*verdict_token[21:20] + verdict_token[19:16]];
             checked_verdicts = checked_verdicts + 1;
+            last_verdict_cycle = cycle;
             if (cycle - fields_cycle[number] > worst_verdict)
                 worst_verdict = cycle - fields_cycle[number];
             if ({verdict_kind, verdict_action, verdict_rule, verdict_exc} !== expected[number][787:768]) begin
@@ -420,6 +422,8 @@ module tb_lane_model;
             endcase
         end
 
+        plan_cycle = cycle;
+
         // bank 1 gets the same image in mid-traffic and takes over
         while (taken[0] + taken[1] + taken[2] + taken[3] < frames / 3)
             @(negedge clk);
@@ -440,7 +444,8 @@ module tb_lane_model;
                      frames, checked_fields, checked_verdicts, outstanding(0), i);
             errors = errors + 1;
         end
-        $display("lane %0d: %0d frames checked against the model in %0d cycles", LANE, frames, i);
+        $display("lane %0d: %0d frames checked against the model in %0d cycles", LANE, frames,
+                 last_verdict_cycle - plan_cycle);
         $display("lane %0d: at most %0d cycles from take to field vector (frame %0d), %0d to verdict", LANE,
                  worst_extract, worst_frame, worst_verdict);
         $display("lane %0d: bank swap at cycle %0d, bank 0 idle from cycle %0d, %0d frames on bank 1", LANE,

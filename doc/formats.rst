@@ -116,7 +116,8 @@ may also include the ingress port. The lookup key is the 17-byte string::
     bytes 9..12  = f2 & mask[2]
     bytes 13..16 = f3 & mask[3]
 
-where ``fk`` is the selected slot, or zero when key slot ``k`` is disabled, and
+where ``fk`` is the selected slot, or zero when key slot ``k`` is disabled or
+names a slot above 23, and
 ``port_field`` is the ingress port (0 to 7) when the profile includes it and
 zero otherwise.
 

@@ -123,19 +123,25 @@ Signal               Dir  Bits   Meaning
 ``beat_data``        out  64     frame bytes, byte ``8*index`` in bits 7 to 0
 ===================  ===  =====  ===============================================
 
-``frame_start`` comes in the cycle before or with the first beat of its slot.
-Beats of one slot arrive in order.
+``frame_start`` comes in the cycle before the first beat of its slot or with
+it, never earlier, because the parser starts the walk on it. Beats of one slot
+arrive in order. ``slot_free`` of a started slot falls within seven cycles.
 
 Parser lane
 -----------
 
-``PARSE_SLOTS`` frames are in flight in a lane, spread over three transition
-units. Each unit owns its copy of the node table, 128 records of 323 bits
-(address ``{bank, node}``) in EBR, written through the broadcast table port.
-Each slot keeps its window in distributed RAM as 16-bit words, so that a unit
-can read the key word and the length byte of the current node in the cycle in
-which the node record arrives. A transition whose bytes have not arrived yet
-waits. While a node is recorded the unit writes its descriptors into the
+Nine frames (``PARSE_SLOTS``) are in flight in a lane, three in each of
+three transition units. A unit runs a three-cycle select loop (select,
+address, read) and its three slots take the stages in turn, so the unit
+resolves one transition per cycle and the lane three. Each unit owns its copy
+of the node table, 128 records of 323 bits (address ``{bank, node}``) in EBR,
+written through the broadcast table port, and a copy in distributed RAM of the
+fields that the address stage needs. Each slot keeps its window in
+distributed RAM as 16-bit words, so that a unit can read the key word and the
+length byte of the current node in the cycle in which the node record
+arrives. A transition whose bytes have not arrived yet waits. The two-cycle
+loop of the plan reached 71 MHz out of context, and the record of that run is
+kept with the parser lane's timing runs. While a node is recorded the unit writes its descriptors into the
 slot's directory: 24 entries of ``{valid, address[7:0], width - 1[1:0]}``
 where ``address = o + offset``.
 
@@ -148,7 +154,8 @@ Signal                Dir  Bits   Meaning
 ``result_ready``      in   1      the slot is freed when both are high
 ``result_token``      out  23
 ``result_exception``  out  3
-``result_directory``  out  264    entry ``s`` at ``[11s+10 : 11s]``, valid in bit 10
+``result_directory``  out  264    entry ``s`` at ``[11s+10 : 11s]``: valid in bit 10,
+                                  address in bits 9 to 2, width - 1 in bits 1 and 0
 ``bank_busy``         out  2      some frame in the parser uses bank 0 or 1
 ====================  ===  =====  ==============================================
 
@@ -165,7 +172,9 @@ Extractor
 The extractor takes one result at a time. For a frame without exception it
 reads the window from the ring at one beat per cycle and captures the bytes
 that the directory names into the field vector. Exception frames pass through
-with a zero field vector. It then frees the ring slot.
+with a zero field vector. It then frees the ring slot. It reports the banks of
+the frames it holds in ``bank_busy``, like the parser lane and the
+classifier, and the lane ORs these with the gatherer's token.
 
 Extractor to classifier:
 
@@ -186,6 +195,9 @@ The classifier holds four profiles and the action words of both banks in
 registers, and its entry table of both banks (4,096 entries of 72 bits) in
 EBR with address ``{bank, bucket}``. It hashes the key of each enabled
 profile, reads both buckets in one cycle, decodes SECDED and picks the hit.
+A lookup can find up to four errors, so the error pulses are queued and paced
+out one per cycle, and may trail the verdict. ``fv_ready`` is held low while
+128 or more pulses are queued.
 
 ==================  ===  =====  ==================================================
 Signal              Dir  Bits   Meaning
@@ -196,8 +208,8 @@ Signal              Dir  Bits   Meaning
 ``verdict_action``  out  4
 ``verdict_rule``    out  11
 ``verdict_exc``     out  3
-``ecc_corrected``   out  1      one cycle per corrected entry
-``ecc_double``      out  1      one cycle per double error
+``ecc_corrected``   out  1      one pulse per corrected entry
+``ecc_double``      out  1      one pulse per double error
 ``bank_busy``       out  2
 ==================  ===  =====  ==================================================
 
@@ -220,7 +232,14 @@ Signal             Dir  Bits   Meaning
 ``vq_write``       in   1      from the classifier
 ``vq_index``       in   4
 ``vq_verdict``     in   20     ``{kind, action, rule, exc}``
+``head_valid``     out  1      the head entry is filled
+``head_verdict``   out  20     its verdict
+``head_pop``       in   1      from the forwarder
 =================  ===  =====  ==========================================
+
+The forwarder waits two cycles after its own last write before it trusts
+``tx_free_words`` again. A copy that a transmit reset cuts is written to its
+last word, and the transmit buffer drops it.
 
 Table write port
 ----------------

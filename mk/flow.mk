@@ -28,15 +28,15 @@ $(PNR_DIR)/seed%/ipf_top.config: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES)
 	mkdir -p $(dir $@)
 	date +%s > $(dir $@)start
 	timeout 10800 nextpnr-ecp5 $(DEVICE_FLAGS) --json $< $(addprefix --lpf ,$(LPF_FILES)) \
-	    --placer static --seed $* --textcfg $@.tmp \
+	    --placer static --router router2 --seed $* --textcfg $@.tmp \
 	    --report $(dir $@)report.json --detailed-timing-report \
-	    --placed-svg $(dir $@)placement.svg --log $(dir $@)nextpnr.log
+	    --write $(dir $@)routed.json --log $(dir $@)nextpnr.log
 	echo $$(( $$(date +%s) - $$(cat $(dir $@)start) )) > $(dir $@)runtime
 	mv $@.tmp $@
 
 # every figure of a run, then its checks; a run that fails a check still leaves its summary
 pnr-check-%: $(PNR_DIR)/seed%/ipf_top.config
-	rsvg-convert -w 640 $(PNR_DIR)/seed$*/placement.svg -o $(PNR_DIR)/seed$*/placement.png
+	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/seed$*/routed.json $(PNR_DIR)/seed$*/placement.png
 	$(PYTHON) scripts/pnr_summary.py $(PNR_DIR)/seed$*/nextpnr.log $(PNR_DIR)/seed$*/report.json \
 	    $(PNR_DIR)/seed$*/runtime | tee $(PNR_DIR)/seed$*/summary.txt
 	$(PYTHON) scripts/check_crossings.py $(PNR_DIR)/seed$*/nextpnr.log $(PNR_DIR)/seed$*/report.json \

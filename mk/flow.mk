@@ -37,10 +37,15 @@ $(PNR_DIR)/seed%/ipf_top.config: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES)
 # every figure of a run, then its checks; a run that fails a check still leaves its summary
 pnr-check-%: $(PNR_DIR)/seed%/ipf_top.config
 	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/seed$*/routed.json $(PNR_DIR)/seed$*/placement.png
+	status=0; \
 	$(PYTHON) scripts/pnr_summary.py $(PNR_DIR)/seed$*/nextpnr.log $(PNR_DIR)/seed$*/report.json \
-	    $(PNR_DIR)/seed$*/runtime | tee $(PNR_DIR)/seed$*/summary.txt
+	    $(PNR_DIR)/seed$*/runtime > $(PNR_DIR)/seed$*/summary.txt || status=1; \
 	$(PYTHON) scripts/check_crossings.py $(PNR_DIR)/seed$*/nextpnr.log $(PNR_DIR)/seed$*/report.json \
-	    | tee $(PNR_DIR)/seed$*/crossings.txt
+	    > $(PNR_DIR)/seed$*/crossings.txt || status=1; \
+	$(PYTHON) scripts/check_rx_clock_routes.py $(PNR_DIR)/seed$*/report.json $(PNR_DIR)/seed$*/routed.json \
+	    > $(PNR_DIR)/seed$*/rx_clock_routes.txt || status=1; \
+	cat $(PNR_DIR)/seed$*/summary.txt $(PNR_DIR)/seed$*/crossings.txt $(PNR_DIR)/seed$*/rx_clock_routes.txt; \
+	exit $$status
 
 bitstream: $(PNR_DIR)/seed$(SEED)/ipf_top.config
 	ecppack --compress $< $(PNR_DIR)/seed$(SEED)/ipf_top.bit

@@ -15,7 +15,7 @@ module host_core #(
     output reg          acknowledge_toggle,
     output reg  [31:0]  response_data,
     output reg          response_failed,
-    output reg          core_running,
+    output wire         core_running,
 
     output wire [3:0]   counter_read_index,
     input  wire [255:0] counter_read_value,
@@ -76,17 +76,17 @@ module host_core #(
 
     wire released = wake && !running;
 
-    // core_running rises with wake and is kept apart from it, because the sck
-    // side uses it as an asynchronous set
+    // the sck side sets its reset flag from this without a clock, so it must be
+    // the reset itself: a flop would still flag requests that the core serves
+    assign core_running = ~reset;
+
     always @(posedge clk or posedge reset)
         if (reset) begin
-            wake         <= 1'b0;
-            running      <= 1'b0;
-            core_running <= 1'b0;
+            wake    <= 1'b0;
+            running <= 1'b0;
         end else begin
-            wake         <= 1'b1;
-            running      <= wake;
-            core_running <= 1'b1;
+            wake    <= 1'b1;
+            running <= wake;
         end
 
     // command pipeline: accept, execute, respond
@@ -122,6 +122,19 @@ module host_core #(
             end
         end
 
+    // the word a clear refers to was read by the read before the last one, and
+    // the counters restart at a core reset, so a clear is dropped when a reset
+    // fell after that read
+    reg [1:0] reset_since_read;
+
+    always @(posedge clk or posedge power_on_reset)
+        if (power_on_reset)
+            reset_since_read <= 2'b11;
+        else if (released)
+            reset_since_read <= 2'b11;
+        else if (execute && command_kind == KIND_READ)
+            reset_since_read <= {reset_since_read[0], 1'b0};
+
     // address decode
     wire in_registers = command_address[23:12] == 12'd0 && command_address[1:0] == 2'b00;
     wire [9:0] register_word = command_address[11:2];
@@ -145,7 +158,7 @@ module host_core #(
     wire [23:0] clear_address = command_address - 24'd8;
     wire        clear_valid   = execute && command_kind == KIND_READ && command_clear &&
                                 clear_address[23:9] == 15'h0004 && clear_address[1:0] == 2'b00 &&
-                                clear_address[5:2] <= 4'd11;
+                                clear_address[5:2] <= 4'd11 && !reset_since_read[1];
 
     assign counter_subtract        = clear_valid ? (8'd1 << clear_address[8:6]) : 8'd0;
     assign counter_subtract_index  = clear_address[5:2];

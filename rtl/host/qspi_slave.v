@@ -40,8 +40,8 @@ module qspi_slave (
         .clk(sck), .reset(power_on_reset), .in(acknowledge_toggle), .out(acknowledge_synced)
     );
 
-    // set while the core is not running, without an sck edge, so that a read
-    // that overlaps a core reset is never reported ready
+    // set by the core reset without an sck edge, so that a read that overlaps
+    // a core reset is never reported ready
     reg  reset_flag;
     wire reset_seen;
 
@@ -74,16 +74,22 @@ module qspi_slave (
     wire        next_ready  = word_valid && channel_idle && !response_failed && !reset_seen;
     wire [23:0] next_address = address + 24'd4;
 
-    // an unanswered request with the flag set means the core is still held
+    // after a core reset, in_reset until the core answers and failed once it has
     wire [7:0] status_byte = reset_seen      ? (answered ? 8'h08 : 8'h04) :
                              !answered       ? 8'h02 :
                              response_failed ? 8'h08 : 8'h01;
 
     // requests
-    wire issue_first    = phase == PHASE_ADDRESS && count == 4'd5 && is_read && channel_idle;
-    wire issue_write    = phase == PHASE_WRITE && count == 4'd7 && channel_idle;
+    reg         clear_pending;
+    reg  [23:0] clear_address;
+    reg  [31:0] clear_amount;
+
+    wire word_done      = phase == PHASE_READ && count == 4'd7 && word_valid && kind == KIND_READ;
+    wire issue_first    = phase == PHASE_ADDRESS && count == 4'd5 && is_read && channel_idle && !clear_pending;
+    wire issue_write    = phase == PHASE_WRITE && count == 4'd7 && channel_idle && !clear_pending;
     wire issue_prefetch = phase == PHASE_STATUS && count == 4'd1 && word_valid;
     wire issue_next     = phase == PHASE_READ && count == 4'd7 && next_ready;
+    wire issue_clear    = clear_pending && channel_idle;
 
     always @(posedge sck or posedge cs_n)
         if (cs_n) begin
@@ -164,6 +170,21 @@ module qspi_slave (
             sent_word <= response_data;
     end
 
+    // a clear that cannot go with the next request is held, across chip select,
+    // until the channel is free, and other requests wait behind it so that no
+    // read overtakes it
+    always @(posedge sck or posedge power_on_reset)
+        if (power_on_reset) begin
+            clear_pending <= 1'b0;
+            clear_address <= 24'd0;
+            clear_amount  <= 32'd0;
+        end else if (word_done && !next_ready) begin
+            clear_pending <= 1'b1;
+            clear_address <= next_address;
+            clear_amount  <= sent_word;
+        end else if (issue_clear)
+            clear_pending <= 1'b0;
+
     // held request, changed only while the channel is idle
     always @(posedge sck or posedge power_on_reset)
         if (power_on_reset) begin
@@ -172,13 +193,16 @@ module qspi_slave (
             request_address <= 24'd0;
             request_data    <= 32'd0;
             request_clear   <= 1'b0;
-        end else if (issue_first || issue_write || issue_prefetch || issue_next) begin
+        end else if (issue_first || issue_write || issue_prefetch || issue_next || issue_clear) begin
             request_toggle  <= ~request_toggle;
-            request_kind    <= kind;
+            request_kind    <= issue_clear ? KIND_READ : kind;
             request_address <= issue_first ? address_word :
-                               issue_write ? address : next_address;
-            request_data    <= issue_write ? data_word : issue_next ? sent_word : 32'd0;
-            request_clear   <= issue_next && kind == KIND_READ;
+                               issue_write ? address :
+                               issue_clear ? clear_address : next_address;
+            request_data    <= issue_write ? data_word :
+                               issue_next  ? sent_word :
+                               issue_clear ? clear_amount : 32'd0;
+            request_clear   <= issue_clear || (issue_next && kind == KIND_READ);
         end
 
     wire transaction_start = phase == PHASE_COMMAND && count == 4'd0;

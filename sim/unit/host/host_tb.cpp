@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cstdarg>
 #include <cstdint>
 #include <cstdio>
@@ -528,6 +529,19 @@ void scenario_table()
                       {entries[4 * e], entries[4 * e + 1], entries[4 * e + 2] & 0xFF});
     check(records.size() == position, "%zu records written, expected %zu", records.size() - first,
           position - first);
+
+    // words left out of a record take the last words staged for its table, and
+    // a record without its last word is not written
+    std::vector<uint32_t> node9(nodes.begin() + 16, nodes.end());
+    std::vector<uint32_t> tail = random_words(8);
+    std::copy(tail.begin(), tail.end(), node9.begin() + 8);
+    table_write(0x0098, tail);
+    uint32_t check_word = rng();
+    table_write(0x101E, {check_word});
+    table_write(0x00A0, random_words(15));
+    expect_record(position++, TABLE_NODE, 9, 1, node_expected(node9));
+    expect_record(position++, TABLE_ENTRY, 7, 1, {entries[12], entries[13], check_word & 0xFF});
+    check(records.size() == position, "a record without its last word was written");
     expect_reg(REG_STATUS, 0, "STATUS after table writes");
 }
 
@@ -710,7 +724,101 @@ void scenario_read_clear_abort()
                    "second counter after the burst");
         expect_reg(plain_counter(port, 2), 0, "third counter after the burst");
     }
+
+    // a word whose next request cannot go still clears: at a 6 ns sck period the
+    // prefetch of the second word is not answered within the first
+    host.half_ps = 3000;
+    dut->bump_index = 4;
+    dut->bump = 1;
+    Reply late = read_burst(0x0B, clear_counter(port, 4), 2);
+    dut->bump = 0;
+    next_rise();
+    host.half_ps = 10000;
+    check(late.status == 0x01 && late.words.size() == 2 && late.words[1] == 0,
+          "burst with a late second word: status 0x%02x", late.status);
+    uint32_t late_first = late.words.empty() ? 0 : late.words[0];
+    expect_reg(plain_counter(port, 4), seed(port, 4) + bumps[port][4] - late_first,
+               "counter of a word whose next request could not go");
+    expect_reg(plain_counter(port, 5), seed(port, 5), "a late word clears nothing");
+
+    // the same with the transaction ending at the last data clock, so the clear
+    // goes out with the next transaction, here a write
+    host.half_ps = 3000;
+    dut->bump_index = 6;
+    dut->bump = 1;
+    Reply single = read_burst(0x0B, clear_counter(port, 6), 1);
+    dut->bump = 0;
+    next_rise();
+    host.half_ps = 10000;
+    uint32_t single_value = single.words.empty() ? 0 : single.words[0];
+    check(single.status == 0x01 && single_value >= seed(port, 6), "single read-and-clear at a 6 ns period");
+    reg_write(REG_SNAP_LENGTH, 0x0AB);
+    expect_reg(REG_SNAP_LENGTH, 0x0AB, "write behind a held clear");
+    expect_reg(plain_counter(port, 6), seed(port, 6) + bumps[port][6] - single_value,
+               "counter cleared by the next transaction");
+
+    // clocks with chip select high send a held clear too, and a fast read can follow at once
+    host.half_ps = 3000;
+    host.idle_clocks = 12;
+    Reply idle = read_burst(0x0B, clear_counter(port, 7), 1);
+    host.idle_clocks = 0;
+    Reply after_idle = read_burst(0x0B, plain_counter(port, 7), 1);
+    host.half_ps = 10000;
+    check(idle.status == 0x01 && idle.words == std::vector<uint32_t>({seed(port, 7)}),
+          "read-and-clear before idle clocks");
+    check(after_idle.status == 0x01 && after_idle.words == std::vector<uint32_t>({0}),
+          "counter read right after idle clocks: status 0x%02x", after_idle.status);
+
+    // a read that is not answered in the dummy clocks reports not_ready and clears nothing
+    host.half_ps = 1500;
+    Reply slow = read_burst(0x0B, clear_counter(port, 8), 2);
+    host.half_ps = 10000;
+    check(slow.status == 0x02 && slow.words == std::vector<uint32_t>({0, 0}), "unanswered read: status 0x%02x",
+          slow.status);
+    expect_reg(plain_counter(port, 8), seed(port, 8), "counter after an unanswered read-and-clear");
     expect_reg(REG_STATUS, 0, "STATUS after read-and-clear");
+
+    // the counters restart at a core reset, so a clear still held across it is dropped
+    host.half_ps = 3000;
+    Reply held = read_burst(0x0B, clear_counter(port, 9), 1);
+    host.half_ps = 10000;
+    check(held.status == 0x01 && held.words == std::vector<uint32_t>({seed(port, 9)}),
+          "read-and-clear before a reset");
+    core_reset_for(5);
+    cycles(3);
+    expect_reg(plain_counter(port, 9), 0, "a clear held across a core reset");
+    expect_reg(REG_STATUS, 0, "STATUS after a clear held across a core reset");
+
+    // short core resets around the last data clock of the first word, with the
+    // counters refilled first. the sck side can see such a reset too late, and
+    // the core must then drop the clear of a word read before it
+    for (int edge = 30; edge <= 35; edge++)
+        for (int length = 1; length <= 3; length++) {
+            dut->bump_index = 0;
+            dut->bump = 1;
+            cycles(5);
+            dut->bump_index = 1;
+            cycles(5);
+            dut->bump = 0;
+            next_rise();
+            host.after_edge = [edge, length](int k) {
+                if (k == edge) {
+                    dut->core_reset = 1;
+                    advance(now_ps + 1);
+                    cycles(length);
+                    dut->core_reset = 0;
+                    advance(now_ps + 1);
+                }
+            };
+            read_burst(0x0B, clear_counter(port, 0), 2);
+            cycles(10);
+            Reply after = read_burst(0x0B, plain_counter(port, 0), 2);
+            check(after.status == 0x01 && after.words == std::vector<uint32_t>({0, 0}),
+                  "counters after a core reset at clock %d for %d cycles: 0x%08x 0x%08x", edge, length,
+                  after.words.size() > 0 ? after.words[0] : 0, after.words.size() > 1 ? after.words[1] : 0);
+            reg_write(REG_STATUS_CLEAR, ST_FAILED);
+        }
+    expect_reg(REG_STATUS, 0, "STATUS after the short resets");
 }
 
 void scenario_core_reset()
@@ -815,8 +923,15 @@ void scenario_core_reset()
     reg_write(REG_STATUS_CLEAR, ST_FAILED);
 
     // after a read-and-clear, nothing is cleared twice
+    dut->bump_port = 5;
+    dut->bump_index = 3;
+    dut->bump = 1;
+    long bumps_before = bumps[5][3];
+    cycles(9);
+    dut->bump = 0;
+    next_rise();
     Reply cleared = read_burst(0x0B, clear_counter(5, 3), 1);
-    check(cleared.status == 0x01 && cleared.words.size() == 1 && cleared.words[0] == seed(5, 3),
+    check(cleared.status == 0x01 && cleared.words == std::vector<uint32_t>({uint32_t(bumps[5][3] - bumps_before)}),
           "read-and-clear before the reset");
     cycles(10);
     core_reset_for(20);
@@ -842,9 +957,8 @@ void scenario_core_reset()
     before ^= ST_ACTIVE;
     expect_reg(REG_STATUS, before, "STATUS after the commit that closes the load");
 
-    // a host request in the first core cycle after the reset ends, and reads two
-    // and three cycles after it; a read in the first cycle may be reported failed
-    // because the sck side still sees the core held, but is never ready with wrong data
+    // a host request in the first core cycle after the reset ends, and reads in
+    // the first, second and third cycle, all served and ready
     for (int delay = 0; delay < 4; delay++) {
         int edge = delay == 0 ? 16 : 8;
         dut->core_reset = 1;
@@ -863,14 +977,45 @@ void scenario_core_reset()
             expect_reg(REG_IRQ_ENABLE, 0x2F0, "write in the first cycle after a core reset");
         } else {
             Reply first_read = read_burst(0x0B, REG_ID, 2);
-            bool ready = first_read.status == 0x01 && first_read.words.size() == 2 &&
-                         first_read.words[0] == 0x44495046 && first_read.words[1] == 0x00010000;
-            bool failed = first_read.status == 0x08 && first_read.words == std::vector<uint32_t>({0, 0});
-            check(ready || (delay == 1 && failed), "read %d cycles after a core reset: status 0x%02x", delay,
-                  first_read.status);
+            check(first_read.status == 0x01 && first_read.words == std::vector<uint32_t>({0x44495046, 0x00010000}),
+                  "read %d cycles after a core reset: status 0x%02x", delay, first_read.status);
         }
         expect_reg(REG_STATUS, before, "no request_failed for a request after the reset");
     }
+
+    // a read whose request leaves in the last cycle of the reset is lost and
+    // reported failed, never ready
+    dut->core_reset = 1;
+    advance(now_ps + 1);
+    host.after_edge = [](int k) {
+        if (k == 8) {
+            next_rise();
+            dut->core_reset = 0;
+            advance(now_ps + 1);
+        }
+    };
+    Reply last_cycle = read_burst(0x0B, REG_ID, 2);
+    check(last_cycle.status == 0x08 && last_cycle.words == std::vector<uint32_t>({0, 0}),
+          "read sent in the last cycle of a core reset: status 0x%02x", last_cycle.status);
+    expect_reg(REG_STATUS, before | ST_FAILED, "request_failed for a read sent in the last cycle of a reset");
+    reg_write(REG_STATUS_CLEAR, ST_FAILED);
+
+    // a read lost in a reset that ends before the status byte is answered by the
+    // release and reported failed
+    host.after_edge = [](int k) {
+        if (k == 8) {
+            dut->core_reset = 1;
+            advance(now_ps + 1);
+            cycles(4);
+            dut->core_reset = 0;
+            advance(now_ps + 1);
+        }
+    };
+    Reply released = read_burst(0x0B, REG_ID, 2);
+    check(released.status == 0x08 && released.words == std::vector<uint32_t>({0, 0}),
+          "read lost in a reset that ended before its status byte: status 0x%02x", released.status);
+    expect_reg(REG_STATUS, before | ST_FAILED, "request_failed for a read lost in a short reset");
+    reg_write(REG_STATUS_CLEAR, ST_FAILED);
 
     // a request three cycles before the release is lost and reported
     dut->core_reset = 1;

@@ -96,16 +96,21 @@ module host_unit (
         .host_irq_n(host_irq_n)
     );
 
-    // stand-in counters, seeded from their position so every one differs
+    // stand-in counters, seeded from their position so every one differs, and
+    // restarted from zero by the core reset like the port counters
     reg [31:0] counters [0:127];
     integer p;
     integer c;
 
-    always @(posedge core_clk or posedge power_on_reset)
+    always @(posedge core_clk or posedge power_on_reset or posedge core_reset)
         if (power_on_reset) begin
             for (p = 0; p < 8; p = p + 1)
                 for (c = 0; c < 16; c = c + 1)
                     counters[16*p + c] <= 32'h10000000 * p + 32'h00100000 * c + 32'h00000501;
+            counter_read_value <= 256'd0;
+        end else if (core_reset) begin
+            for (p = 0; p < 128; p = p + 1)
+                counters[p] <= 32'd0;
             counter_read_value <= 256'd0;
         end else
             for (p = 0; p < 8; p = p + 1) begin

@@ -28,6 +28,7 @@ Rising edge                     Phase                Action at the edge
 25, 26                          status (read)        word 0 loaded at 26, request for word 1
 ``27 + 8k`` to ``34 + 8k``      read word ``k``      at ``34 + 8k`` word ``k + 1`` is loaded and
                                                      the request for word ``k + 2`` is issued
+                                                     with the clear of word ``k``
 ``9 + 8k`` to ``16 + 8k``       write word ``k``     request for word ``k`` at ``16 + 8k``
 ==============================  ===================  =============================================
 
@@ -36,15 +37,17 @@ and output enable, so a high chip select clears the transaction state and
 releases ``qspi_io`` without an SCK edge. The reset is released by the falling
 edge of chip select, and the host's select-to-clock setup is its recovery
 time. No SCK flop lies in that path, so the first clock of a transaction is
-never lost. Requests are issued only at the edges in the table, so a write
-word cut short and a transaction that ends before its first complete word
-issue nothing. The request toggle and the held request are not cleared by chip
-select, because clearing the toggle would itself be a request.
+never lost. Requests are issued only at the edges in the table and for a held
+clear (see Reads and the status byte), so a write word cut short and a
+transaction that ends before its first complete word issue nothing. The
+request toggle and the held request are not cleared by chip select, because
+clearing the toggle would itself be a request.
 
 An unknown command leaves the slave idle until chip select rises. A write word
-that finds the previous request still unanswered is dropped. This cannot
-happen above the minimum SCK period given below unless the core is in reset,
-and then the earlier request is reported through ``request_failed``.
+that finds the previous request still unanswered, or a clear still held, is
+dropped. This cannot happen above the minimum SCK period given below unless
+the core is in reset, and then the earlier request is reported through
+``request_failed``.
 
 Request crossing
 ----------------
@@ -81,41 +84,61 @@ after the toggle is first sampled.
 Reads and the status byte
 -------------------------
 
-The slave keeps a reset flag, set asynchronously while ``core_running`` is low
-and cleared at the first edge of each transaction and at each edge that issues
-a read request. It therefore records any core reset since the request left,
-without needing an SCK edge, and is used through two SCK flops. The status
-byte is decided at the last dummy clock, and the first row that holds is sent.
+The slave keeps a reset flag. It is set asynchronously while ``core_running``
+is low, which is exactly while the core reset is asserted, and cleared at the
+first edge of each transaction and at each edge that issues a read request
+once the reset has ended. It therefore records any core reset since the
+request left, without needing an SCK edge, and is used through two SCK flops.
+The status byte is decided at the last dummy clock, and the first row that
+holds is sent.
 
-=========================================================  ======  ===========
-Condition at edge 24                                       Byte    Data words
-=========================================================  ======  ===========
-reset flag set and the request not answered                0x04    zero
-reset flag set and the request answered                    0x08    zero
-request not answered                                       0x02    zero
-answer marked failed                                       0x08    zero
-otherwise                                                  0x01    valid
-=========================================================  ======  ===========
+=============================================  ======  ==============  ===========
+Condition at edge 24                           Byte    Bit             Data words
+=============================================  ======  ==============  ===========
+reset flag set and the request not answered    0x04    ``in_reset``    zero
+reset flag set and the request answered        0x08    ``failed``      zero
+request not answered                           0x02    ``not_ready``   zero
+answer marked failed                           0x08    ``failed``      zero
+otherwise                                      0x01    ``ready``       valid
+=============================================  ======  ==============  ===========
 
 The core cannot answer while it is held, so an unanswered request with the flag
-set means the core is in reset, or was released only just before the status
-byte. An answer that arrives with the flag set may come from before the reset
-or from the release, and is reported as failed. ``core_running`` rises at the
-first core edge after the release, so a read whose request leaves before that
-edge reports 0x08 although the core serves it, which has no side effect. A
-burst checks the flag and the failure mark at each word load. When a later
-word is not ready, it and every later word of the burst read as zero and
-issue no further requests, so they clear nothing.
+set means that the core is still in reset or has only just been released. An
+answer that arrives with the flag set may come from before the reset or from
+the release, and is reported as failed. A read whose request leaves after the
+core reset has ended is served and reported normally, because its toggle
+reaches the core's synchronizer output only after the cycle in which the core
+loads its last-seen flag. A burst checks the flag and the failure mark at each
+word load. When a later word is not ready, it and every later word of the
+burst read as zero and issue no further requests.
 
 A read-and-clear word is fetched by the request issued one word ahead, before
 its first data clock, and the slave keeps the value it sent. At the last data
-clock of the word the next request carries the clear flag and that value. The
-core subtracts the value from the counter at ``address - 8``, because that
-request reads two words ahead. Only the read-and-clear window ``0x800`` to
-``0x9FF`` is cleared, and ``port_status`` is never cleared. The subtraction
-goes to the counter unit and is applied beside any increment of the same
-cycle, so increments between the fetch and the clear are kept. Rule
-statistics and capture reads return zero until those units exist.
+clock of the word the request for the word two ahead carries the clear flag
+and that value, and the core subtracts the value from the counter at
+``address - 8``. When that request cannot go, because the previous one is
+unanswered, its answer is marked failed or the reset flag is seen, the slave
+holds the clear with its address and value. It sends the clear on its own at
+the first SCK edge at which the channel is idle, during the rest of the
+transaction, with chip select high, or in the next transaction. Every other
+request waits behind a held clear, so no read of the counter overtakes it.
+With SCK at 50 MHz a clear is held only around a core reset, and one sent at
+the first edge of the next transaction is answered before edge 8. A host that
+runs SCK beyond the burst limit can see ``not_ready`` on that read and repeats
+it.
+
+The port counters restart from zero at a core reset, so a clear must not reach
+a counter that was reset after its word was read. The core keeps two flags
+under the power-on reset, sets both when a core reset ends and shifts a zero
+into them at each read it executes. The read before the last one fetched the
+word being cleared, so the clear is dropped while its flag is set. This holds
+however late the slave sees the reset. Only the read-and-clear window
+``0x800`` to ``0x9FF`` is cleared, and ``port_status`` is never cleared. The
+subtraction goes to the counter unit and is applied beside any increment of
+the same cycle, so increments between the fetch and the clear are kept. Rule
+statistics and capture reads return zero until those units exist. Rule
+statistics keep their counts through a core reset, so the drop must not apply
+to them.
 
 Core reset and power-on reset
 -----------------------------
@@ -127,12 +150,13 @@ power-on reset alone clears the state that must outlive a core reset.
 ===============  ===================================================================
 Cleared by       State
 ===============  ===================================================================
-power-on reset   request synchronizer, acknowledge, response and its failure mark
+power-on reset   request synchronizer, acknowledge, response and its failure mark,
+                 the two flags of a reset since a read
 power-on reset   ``active_bank``, ``tables_valid``, swap state, open-load flag
 power-on reset   sticky ``STATUS`` bits, ``IRQ_ENABLE``, ``SNAP_LENGTH``,
                  ``RING_READ``, ``host_irq_n``
 core reset       last-seen request, command registers, staging, write pulses,
-                 ``TIME``, ECC counts, ``core_running``
+                 ``TIME``, ECC counts
 ===============  ===================================================================
 
 After the core reset ends, ``wake`` rises at the first edge and ``running`` at
@@ -142,8 +166,8 @@ acknowledge was in flight across the reset. The core then sets the acknowledge
 to match, marks the response failed and sets ``request_failed``. No
 request is accepted before ``running``, so nothing is replayed. A request
 whose toggle reaches the synchronizer output after the release is served
-normally. ``core_running`` is a separate flop that rises with ``wake``. It is
-kept apart from ``running`` because the slave uses it as an asynchronous set.
+normally. ``core_running`` is the inverted core reset and not a flop, so the
+slave's reset flag is held exactly as long as the core is.
 
 Power-on-reset state takes its enables from core-reset flops whose reset
 values are inactive, so a core reset never writes it. A core reset that
@@ -162,10 +186,16 @@ the 323-bit node record, so no word buffer is kept. A record is written in the
 cycle after its last word (word 15 of a node, word 4 of a profile, the action
 word, word 2 of a classifier entry). Words 3 of a node, 5 to 7 of a profile
 and 3 of an entry, and addresses outside the tables, are ignored.
-``write_bank`` is always ``~active_bank``. The loader cannot read the bank, so
-a record whose words were not all written since the previous record of its
-table takes the staged values of that previous record for the missing words,
-or zero after a core reset. The table compiler writes whole records.
+``write_bank`` is always ``~active_bank``.
+
+The loader cannot read the bank, so it always writes a record whole. When the
+last word of a record arrives, each other word of the record takes the value
+last written to that word of any record of the same table since the last core
+reset, or zero if there was none. A record whose last word is not written is
+not written at all and keeps what the shadow bank held. After a commit the
+shadow bank holds the tables of the commit before it, not the active ones. An
+image must therefore write every word of each record that it changes, in
+increasing address order. The table compiler writes every word of every table.
 
 The swap state is ``active_bank`` and ``settled_bank``. A commit flips
 ``active_bank``, and ``swap_busy`` is their difference. The loader registers
@@ -232,7 +262,7 @@ Port                         Dir  Bits  Meaning
 ``acknowledge_toggle``       out  1     to ``qspi_slave``
 ``response_data``            out  32
 ``response_failed``          out  1
-``core_running``             out  1     low in reset and until the next edge
+``core_running``             out  1     ``~reset``, for the reset flag of ``qspi_slave``
 ``counter_read_index``       out  4     to all eight port counter units
 ``counter_read_value``       in   256   port ``q`` at ``[32q+31:32q]``
 ``counter_subtract``         out  8     one per port
@@ -256,11 +286,11 @@ table write port             out        as in the Microarchitecture chapter
 Verification
 ------------
 
-``make unit-host`` builds ``qspi_slave`` and ``host_core`` with stand-in
-port counters under Verilator and drives them through the pins with a mode 0
-host model, core_clk at 90 MHz and SCK at 50 MHz. Every scenario ends with a
-correct access and compares the result against values the testbench derives
-itself.
+``make unit-host`` builds ``qspi_slave`` and ``host_core`` under Verilator with
+stand-in port counters, which restart from zero at a core reset like the real
+ones. It drives them through the pins with a mode 0 host model, core_clk at
+90 MHz and SCK at 50 MHz. Every scenario ends with a correct access and
+compares the result against values the testbench derives itself.
 
 ====================  ==============================================================
 Scenario              Content
@@ -268,18 +298,25 @@ Scenario              Content
 registers             every register, unlisted and unbuilt addresses, ECC and sticky
                       bits, W1C, all 104 port counters in bursts, a read-and-clear burst
 table                 node, profile, action and entry records against the packing of
-                      the Microarchitecture chapter, words outside the tables
+                      the Microarchitecture chapter, words outside the tables, words
+                      left out of a record, a record without its last word
 commit                swaps held by either lane and released
 swap_refuse           table write and commit during a swap, commit with write_refused
 qspi_abort            register, commit and table writes and reads cut at every clock,
                       with SCK low and high, each followed at once by a checked access
 read_clear_abort      read-and-clear cut at every clock while the counter increments,
-                      a burst cut in its second word, a whole burst
+                      a burst cut in its second word, a whole burst, a clear held
+                      at a 6 ns SCK period because the next request could not go (in
+                      a burst, at the end of a transaction, sent with chip select
+                      high), an unanswered read, a clear held across a core reset,
+                      short core resets at clocks 30 to 35 of a burst
 core_reset            reset with a request in flight at both toggle parities, reads in
                       reset, after a commit, after a read-and-clear, a swap and a load
                       cut by reset, a reset between answer and status byte or inside a
                       burst, requests in the first three core cycles after the release
-                      and three cycles before it
+                      (all ready), a read in the last cycle before it and a read lost
+                      in a reset that ends before its status byte (both 0x08), and a
+                      write three cycles before the release
 irq                   sticky and state sources, enable and clear
 sck_limit             register and counter bursts at an SCK period of 13.0 ns
 random                400 register and counter transactions, one in three aborted at a

@@ -118,16 +118,21 @@ transaction starts at its falling edge. The host must keep chip select high for
 at least one SCK period between transactions.
 
 A read returns its first word after 16 dummy clocks, preceded by the status
-byte. The status byte is decided at the last dummy clock.
+byte. The status byte is decided at the last dummy clock. A core reset counts
+for a read when it is asserted at the last address clock or at any time after
+it, up to two clocks before the last dummy clock. A reset that begins within
+those two clocks may be missed, and only a value read before it is then
+returned.
 
-=================================================  ======
-Condition at the last dummy clock                  Status
-=================================================  ======
-the core domain is in reset                        0x04
-the core has not answered                          0x02
-the request was lost in a core reset               0x08
-the data that follows is valid                     0x01
-=================================================  ======
+===================================================  ==============
+Condition at the last dummy clock                    Status
+===================================================  ==============
+a core reset counts, and the core has not answered   0x04 in_reset
+a core reset counts, and the core has answered       0x08 failed
+the core has not answered                            0x02 not_ready
+the core has answered the request as lost            0x08 failed
+otherwise, the data that follows is valid            0x01 ready
+===================================================  ==============
 
 Only the first condition that applies is reported. The data words after a
 status other than 0x01 are zero. In a burst, each later word is read before its
@@ -185,11 +190,33 @@ Read-and-clear
 ~~~~~~~~~~~~~~
 
 A read-and-clear word returns the counter value read before its first data
-clock. At its eighth data clock the returned value is subtracted from the
-counter, and a word cut short clears nothing. The counter therefore keeps every
-increment that arrived after the value was read. Packets and bytes of a rule,
-and the counters of a port, are read as separate words, so a frame counted
-between two words of a burst can appear in one and not in the other.
+clock. Once its eighth data clock has passed, the returned value is subtracted
+from the counter, and a word cut short clears nothing. The subtraction goes out
+with the next request of the burst or, when that request cannot go, at the
+first later SCK edge at which the core can take it. That edge can fall in the
+rest of the transaction, with chip select high, or in the next transaction, and
+every later request of the host, a read of the same counter included, is served
+after the subtraction. The counter therefore keeps every increment that arrived
+after the value was read. A core reset restarts the port counters from zero,
+and the subtraction of a word read before the reset is dropped. Packets and
+bytes of a rule, and the counters of a port, are read as separate words, so a
+frame counted between two words of a burst can appear in one and not in the
+other.
+
+Table loading
+~~~~~~~~~~~~~
+
+Table words are written to the shadow bank with the table command, one record
+at a time, and a commit makes that bank active. A record is written when its
+last word arrives: word 15 of a node, word 4 of a profile, the action word and
+word 2 of a classifier entry. Each other word of the record takes the value
+last written to that word of any record of the same table since the last core
+reset, or zero if there was none. A record whose last word is not written is
+left as the shadow bank held it. After a commit the shadow bank holds the
+tables of the commit before it, not the active ones. A table image therefore
+takes effect as the Data formats chapter describes only when it writes every
+word of every record that it changes, in increasing address order, as the
+table compiler does.
 
 Requests that meet
 ------------------
@@ -199,6 +226,10 @@ Case                                                      Outcome
 ========================================================  ================================================
 Read-and-clear subtraction and an increment in one cycle  both take effect, the counter ends at
                                                           ``old + increment - returned``
+Read-and-clear subtraction held to the next transaction   the subtraction first, a read of the counter
+and a read of that counter                                returns the cleared value
+Core reset between the read and the subtraction of a      the subtraction is dropped, the counter
+read-and-clear word                                       restarts from zero
 Two increments of one rule in consecutive cycles          both counted
 Table write while ``swap_busy`` is 1                      refused, ``write_refused`` set, the shadow bank
                                                           unchanged
@@ -238,8 +269,9 @@ after the eighth clock of any word                    that word has taken effect
 ====================================================  =========================================================
 
 The next transaction after an abort is served normally. A read that starts
-while the core is still serving the read of an aborted transaction can report
-0x02 and is then repeated by the host.
+while the core is still serving the read of an aborted transaction, or the
+subtraction held from a read-and-clear, can report 0x02 and is then repeated
+by the host.
 
 First access after each reset
 -----------------------------
@@ -249,8 +281,11 @@ Reset that just ended   An access in the first cycle after it
 ======================  ======================================================================
 Power-on                served, registers hold their reset values, frames are dropped with
                         ``kind`` 3 until the first commit completes
-Core                    served if its request reaches the core after the release, otherwise
-                        reported as failed (0x08) and ``request_failed`` set, never run twice
+Core                    served and reported normally if its request leaves after the release
+                        (the last address clock of a read, the eighth clock of a write word).
+                        A request that leaves during the reset is run only if it reaches the
+                        core after the release, and otherwise sets ``request_failed``. Such a
+                        read reports 0x04 or 0x08. No request is run twice.
 SDRAM                   capture reads report 0x02 until the SDRAM is initialized and the
                         ring holds data, register access is not affected
 Transmit                the first frame is sent once the transmit FIFO pointers agree again

@@ -335,15 +335,19 @@ The following rules apply to a reset of one domain alone.
   receive side in reset until both pointers are zero, so no frame is replayed.
   Frames that were in the receive FIFOs are lost and are not counted.
 * A core reset does not replay a host request. On release the core loads its
-  last-seen flag and its acknowledge from the synchronized request, a request
-  in flight is reported as failed and sets ``request_failed``, and the reset
-  sets a flag on the qspi_sck side asynchronously so that the transaction
-  reports ``failed``. ``active_bank``, ``tables_valid``, the sticky bits,
-  ``IRQ_ENABLE``, ``SNAP_LENGTH`` and ``CAPTURE_DROPS`` are under power-on reset
-  only, so the filter resumes on the committed tables. ``TIME``, the ECC counts
-  and the port counters restart from zero. A partly assembled table record is
-  discarded, and a load left open sets ``write_refused`` so that it cannot be
-  committed half written.
+  last-seen flag and its acknowledge from the synchronized request, and a
+  request in flight is reported as failed and sets ``request_failed``. The
+  reset also holds a flag set on the qspi_sck side, asynchronously and for
+  exactly as long as it is asserted. A read that overlaps the reset therefore
+  reports ``in_reset`` while the core has not answered it and ``failed`` once
+  it has, and never ``ready``. A read whose request leaves after the reset has
+  ended is served normally. ``active_bank``, ``tables_valid``, the sticky bits,
+  ``IRQ_ENABLE``, ``SNAP_LENGTH`` and ``CAPTURE_DROPS`` are under power-on
+  reset only, so the filter resumes on the committed tables. ``TIME``, the ECC
+  counts and the port counters restart from zero, and a read-and-clear
+  subtraction for a word read before the reset is dropped. A partly assembled
+  table record is discarded, and a load left open sets ``write_refused`` so
+  that it cannot be committed half written.
 * Rule statistics live in EBR. They are zero after configuration and keep
   their values through every reset, including the power-on reset, and the host
   clears them with read-and-clear.
@@ -581,10 +585,14 @@ defined in the Data formats chapter. Counters are 32 bits and wrap.
 A read-and-clear reads the counter only during the dummy clocks, or before its
 first data clock for later words of a burst, and returns that value. At the
 last data clock of the word a second request subtracts the returned value
-through the counter update path. A read-and-clear that is aborted before that
-clock therefore clears nothing, and an increment that falls between the fetch
-and the subtraction stays in the counter. An increment and a subtraction in the
-same cycle both take effect.
+through the counter update path. When that request cannot go at once, because
+the request before it is still unanswered, it is held and sent at the first
+later SCK edge at which the request channel is idle, ahead of every other
+request and if need be in the next transaction. A read-and-clear that is
+aborted before its last data clock therefore clears nothing, and a completed
+one always clears unless a core reset restarts the counter first. An increment
+that falls between the fetch and the subtraction stays in the counter, and an
+increment and a subtraction in the same cycle both take effect.
 
 Pins
 ----

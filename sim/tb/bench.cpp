@@ -194,6 +194,7 @@ bool Bench::commit()
         return false;
     active_bank_ = bank;
     tables_valid_ = true;
+    board.require_bank(bank);
     return true;
 }
 

@@ -300,17 +300,35 @@ static bool scenario_swap_refuse(Bench &bench)
     if (!bench.kernel.run_until(bench.kernel.now() + 30 * kUs))
         return false;
 
-    // write and commit straight after the commit, while frames of the old bank are in the lanes
-    std::vector<uint32_t> defaults;
-    for (uint32_t address = 0x0428; address <= 0x042F; address++)
-        defaults.push_back(bench.image.words[address] ^ 1);
+    // one word straight after the commit, so that all of it lands inside the swap: the default
+    // action of the port with the most misses, flipped
+    int busiest = 0, most = -1;
+    for (int port = 0; port < 8; port++) {
+        int misses = 0;
+        for (const auto &record : bench.pool) {
+            Expected result;
+            if (bench.oracle->evaluate(old_bank, port, record.bytes, &result) && result.kind == 1)
+                misses++;
+        }
+        if (misses > most) {
+            most = misses;
+            busiest = port;
+        }
+    }
+    std::vector<uint32_t> defaults{bench.image.words[0x0428 + busiest] ^ 1};
     bench.board.activate(old_bank ^ 1);
+    uint64_t commit_time = bench.kernel.now();
     bench.host.write(kCommit, 1u);
-    bench.host.table(0x0428, defaults);
+    uint64_t write_time = bench.kernel.now();
+    bench.host.table(0x0428 + uint32_t(busiest), defaults);
+    uint64_t second_time = bench.kernel.now();
     bench.host.write(kCommit, 1u);
     uint32_t status = 0;
     if (!bench.read_status(&status))
         return false;
+    std::printf("commit from %s, write of port %d's default action from %s, second commit from %s, STATUS 0x%03x at %s\n",
+                format_time(commit_time).c_str(), busiest, format_time(write_time).c_str(),
+                format_time(second_time).c_str(), status, format_time(bench.kernel.now()).c_str());
     bool refused = (status & kWriteRefused) && (status & kCommitRefused);
     char text[128];
     std::snprintf(text, sizeof text, "STATUS 0x%03x after a write and a commit during the swap", status);
@@ -320,6 +338,7 @@ static bool scenario_swap_refuse(Bench &bench)
         return false;
     checks.expect(int(status & kActiveBank) != old_bank, "the first commit did not switch banks");
     bench.set_active_bank(old_bank ^ 1);
+    bench.board.require_bank(old_bank ^ 1);
 
     // refused bits hold off a commit until cleared
     bench.host.write(kCommit, 1u);

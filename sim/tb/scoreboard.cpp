@@ -94,6 +94,11 @@ void Scoreboard::gather(int lane, uint32_t token, uint64_t time)
         checks.fail(where + ": verdict entry " + std::to_string(queue_index) + " reserved twice");
     in_flight_[port][queue_index] = cursor - 1;
 
+    // once a swap is seen complete every new window takes the active bank
+    if (required_bank_ >= 0)
+        checks.expect(bank == required_bank_, where + ": gathered in bank " + std::to_string(bank)
+                      + " after the swap to bank " + std::to_string(required_bank_) + " completed");
+
     // banks only move forward, per port
     if (!checks.expect(bank_generation_[bank] >= 0, where + ": bank " + std::to_string(bank) + " was never committed"))
         return;
@@ -200,8 +205,8 @@ void Scoreboard::verdict(int lane, uint32_t token, int kind, int action, int rul
     int expected_exception = expected.kind == 2 ? expected.exception : 0;
     int expected_rule = expected.kind == 0 ? expected.rule : 0;
     char text[160];
-    std::snprintf(text, sizeof text, "verdict kind %d action %x rule %d exc %d, model %d %x %d %d at %s", kind, action,
-                  rule, exception, expected.kind, expected.action, expected_rule, expected_exception,
+    std::snprintf(text, sizeof text, "verdict kind %d action %x rule %d exc %d, model %d %x %d %d, bank %d, at %s", kind,
+                  action, rule, exception, expected.kind, expected.action, expected_rule, expected_exception, frame->bank,
                   format_time(time).c_str());
     checks.expect(kind == expected.kind && action == expected.action && rule == expected_rule
                   && exception == expected_exception, std::string(text) + " for " + describe(*frame));

@@ -60,7 +60,12 @@ public:
     uint64_t ecc_corrected() const { return ecc_corrected_; }
     uint64_t ecc_double() const { return ecc_double_; }
     void load_bank(int bank, const TableImage &image);
-    void activate(int bank) { bank_generation_[bank] = ++generation_; }
+    void activate(int bank)
+    {
+        bank_generation_[bank] = ++generation_;
+        required_bank_ = -1;
+    }
+    void require_bank(int bank) { required_bank_ = bank; }
     bool probes() const { return probes_; }
 
     bool drained() const;
@@ -88,6 +93,7 @@ private:
     size_t egress_cursor_[8] = {};
     std::map<int, size_t> in_flight_[8];
     int bank_generation_[2] = {-1, -1};
+    int required_bank_ = -1;
     int generation_ = 0;
     int port_generation_[8] = {};
     uint64_t previous_end_[8] = {};

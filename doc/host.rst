@@ -320,8 +320,10 @@ core_reset            reset with a request in flight at both toggle parities, re
 irq                   sticky and state sources, enable and clear
 sck_limit             register and counter bursts at an SCK period of 13.0 ns
 random                400 register and counter transactions, one in three aborted at a
-                      random clock, SCK periods from 11 to 30 ns, up to three clocks
-                      with chip select high between transactions, against a model
+                      random clock, SCK periods from 11 to 30 ns and one counter read
+                      in four at 5 to 11 ns (late words, held clears), up to three
+                      clocks with chip select high between transactions, against a
+                      model
 ====================  ==============================================================
 
 The limit scenario takes ``--limit-half-ps``. Bursts pass at a 10.0 ns period

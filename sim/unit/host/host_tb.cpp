@@ -1054,6 +1054,7 @@ void scenario_random()
     const uint32_t writable[] = {REG_IRQ_ENABLE, REG_SNAP_LENGTH, 0x01C, 0x020, 0x024, 0x028, 0x02C, 0x030,
                                  0x034, REG_RING_READ};
 
+    bool after_fast = false;
     for (int op = 0; op < 400; op++) {
         // counters move only between transactions, so every returned value is exact
         dut->bump_port = rng() % 8;
@@ -1068,6 +1069,15 @@ void scenario_random()
         int length = 1 + rng() % 3;
         int total = 0;
         int kind = rng() % 4;
+
+        // one counter read in four runs beyond the burst limit, where later words
+        // can come late and clears are held, and the next read may then be refused
+        bool fast = kind >= 2 && rng() % 4 == 0;
+        if (fast)
+            host.half_ps = 2500 + rng() % 3000;
+        bool may_refuse = fast || after_fast;
+        after_fast = fast;
+
         if (kind == 0)
             total = 8 + 8 * length;
         else
@@ -1093,8 +1103,9 @@ void scenario_random()
         } else if (kind == 1) {
             uint32_t address = writable[rng() % 10];
             Reply reply = read_burst(0x0B, address, length);
+            bool refused = may_refuse && reply.status == 0x02;
             for (size_t w = 0; w < reply.words.size(); w++)
-                check(address + 4 * w == REG_TIME || reply.words[w] == model_read(address + 4 * w),
+                check(address + 4 * w == REG_TIME || reply.words[w] == (refused ? 0 : model_read(address + 4 * w)),
                       "random read of 0x%03x gave 0x%08x", unsigned(address + 4 * w), reply.words[w]);
         } else {
             int port = rng() % 8;
@@ -1102,15 +1113,20 @@ void scenario_random()
             bool clear = kind == 3;
             uint32_t base = clear ? clear_counter(port, index) : plain_counter(port, index);
             Reply reply = read_burst(0x0B, base, length);
+            bool refused = may_refuse && reply.status == 0x02;
             if (reached >= 26)
-                check(reply.status == 0x01, "random counter read status 0x%02x", reply.status);
+                check(reply.status == 0x01 || refused, "random counter read status 0x%02x", reply.status);
+            bool late = refused;
             for (size_t w = 0; w < reply.words.size(); w++) {
                 int at = index + int(w);
                 int at_port = port + at / 16;
                 int at_index = at % 16;
                 uint32_t expected = at_port < 8 && at_index <= 12 ? counter_value(at_port, at_index) : 0;
-                check(reply.words[w] == expected, "random %s of port %d counter %d gave 0x%08x, expected 0x%08x",
-                      clear ? "read-and-clear" : "read", at_port, at_index, reply.words[w], expected);
+                if (fast && w > 0 && reply.words[w] == 0 && expected != 0)
+                    late = true;
+                check(reply.words[w] == (late ? 0 : expected),
+                      "random %s of port %d counter %d gave 0x%08x, expected 0x%08x",
+                      clear ? "read-and-clear" : "read", at_port, at_index, reply.words[w], late ? 0 : expected);
                 if (clear && at_port < 8 && at_index <= 11)
                     cleared[at_port][at_index] += reply.words[w];
             }

@@ -390,8 +390,7 @@ int Bench::path_length(int port, const Bytes &frame)
     return result.path_length;
 }
 
-// the frame set in a random order, with short gaps, idle stalls and frames the mac must discard
-// the port's own frames first, then random ones, with short gaps, idle stalls and extra frames the mac discards
+// own frames first, then random ones, with short gaps, idle stalls and extra frames the mac discards
 void Bench::queue_mix(int port, int count, bool errors)
 {
     RxPhy &phy = *phys[port];

@@ -40,8 +40,8 @@ private:
 extern Checks checks;
 std::string format_time(uint64_t ps);
 
-// merges the harness's own events with the model's timed events; the harness counts in ps and
-// the model in its own precision, which can be finer
+// merges the harness's own events with the model's timed events, counting in ps while the model
+// counts in its own precision, which can be finer
 class Kernel {
 public:
     Kernel(VerilatedContext *context, Vtb_top *top);

@@ -9,8 +9,8 @@ namespace tb {
 
 class Scoreboard;
 
-// receive side of one phy, rgmii with internal delay so data changes midway between rxc edges;
-// after a clock stop it sends nothing until resumed, so that no frame arrives while the port rejoins
+// receive side of one phy with internal delay, so data changes midway between rxc edges. After a
+// clock stop it sends nothing until resumed, so that no frame arrives while the port rejoins.
 class RxPhy {
 public:
     RxPhy(Kernel &kernel, Scoreboard &scoreboard, int port);

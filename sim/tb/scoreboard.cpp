@@ -301,7 +301,7 @@ void Scoreboard::egress(int port, const Bytes &bytes, uint64_t start, uint64_t e
 }
 
 // frames still inside the filter at a core reset may be lost, but never duplicated, reordered or
-// corrupted; frames that arrived before since were due already and stay checked
+// corrupted. Frames that arrived before since were due already and stay checked.
 void Scoreboard::core_reset(uint64_t since)
 {
     for (int port = 0; port < 8; port++) {

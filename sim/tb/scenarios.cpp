@@ -111,7 +111,8 @@ static bool scenario_short(Bench &bench)
         int count = bench.options.frames_per_port ? bench.options.frames_per_port : bench.own_count(port);
         if (port == victim) {
             bench.queue_mix(port, count / 2, true);
-            bench.phys[port]->send_and_stop(bench.pool_frame(port), 12, 40, 1 * kUs);
+            const Bytes &cut = bench.pool_frame(port);
+            bench.phys[port]->send_and_stop(resize_frame(cut, std::max<size_t>(cut.size(), 128)), 12, 40, 1 * kUs);
             bench.queue_mix(port, count - count / 2, true);
         } else {
             bench.queue_mix(port, count, true);
@@ -251,7 +252,8 @@ static bool scenario_clock_stop(Bench &bench, bool discards)
     if (discards)
         bench.queue_mix(victim, 30, true);
     phy.send(long_frames[0], 12);
-    phy.send_and_stop(bench.pool_frame(victim), 12, 100, 1 * kUs);
+    const Bytes &cut = bench.pool_frame(victim);
+    phy.send_and_stop(resize_frame(cut, std::max<size_t>(cut.size(), 256)), 12, 100, 1 * kUs);
     if (!bench.kernel.run_while([&] { return phy.clock_running(); }, 200 * kUs, "the clock stop"))
         return false;
     uint64_t rejoined = 0;

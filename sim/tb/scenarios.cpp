@@ -56,6 +56,25 @@ static bool rejoin(Bench &bench, int port, uint64_t restart, uint64_t *rejoined)
                          + ", expected " + std::to_string(bench.clock_losses[port]));
 }
 
+// the port whose pool frames miss most often in a bank, so that its default action matters
+static int busiest_miss_port(Bench &bench, int bank)
+{
+    int busiest = 0, most = -1;
+    for (int port = 0; port < 8; port++) {
+        int misses = 0;
+        for (const auto &record : bench.pool) {
+            Expected result;
+            if (bench.oracle->evaluate(bank, port, record.bytes, &result) && result.kind == 1)
+                misses++;
+        }
+        if (misses > most) {
+            most = misses;
+            busiest = port;
+        }
+    }
+    return busiest;
+}
+
 static bool first_tables(Bench &bench)
 {
     return bench.load_shadow(bench.image) && bench.commit();
@@ -77,6 +96,28 @@ static void aborted_commits(Bench &bench)
     if (bench.read_status(&after))
         checks.expect((after & (kActiveBank | kTablesValid)) == (before & (kActiveBank | kTablesValid)),
                       "a COMMIT cut short took effect");
+}
+
+// a table word cut at any clock must leave the shadow bank as loaded, which the frames check after
+// the next commit, and a read cut at any clock must not disturb the next one
+static void aborted_accesses(Bench &bench, int port)
+{
+    uint32_t address = 0x0428 + uint32_t(port);
+    for (int clocks = 1; clocks <= bench.options.abort_clocks; clocks++) {
+        bench.host.abort_after(clocks);
+        bench.host.table(address, {bench.second_image.words[address] ^ 1});
+        ReadResult identity = bench.read(kId);
+        checks.expect(identity.ready() && identity.words[0] == 0x44495046,
+                      "ID read after a table word cut at clock " + std::to_string(clocks) + " failed");
+    }
+    for (int clocks = 1; clocks < 2 + 6 + 16 + 2 + 8; clocks++) {
+        bench.host.abort_after(clocks);
+        bench.host.read(kVersion);
+        ReadResult identity = bench.read(kId);
+        checks.expect(identity.ready() && identity.words[0] == 0x44495046,
+                      "ID read after a read cut at clock " + std::to_string(clocks) + " failed");
+    }
+    std::printf("cut table words of port %d's default action and reads at every clock\n", port);
 }
 
 static bool scenario_short(Bench &bench)
@@ -103,6 +144,7 @@ static bool scenario_short(Bench &bench)
         return false;
     if (!bench.load_shadow(bench.second_image))
         return false;
+    aborted_accesses(bench, busiest_miss_port(bench, bench.shadow_bank()));
 
     // every frame of the sets once on its own port, a swap under that traffic, and a receive
     // clock stop mid-frame on port 3 with the clock back after 1 us
@@ -304,19 +346,7 @@ static bool scenario_swap_refuse(Bench &bench)
 
     // one word straight after the commit, so that all of it lands inside the swap: the default
     // action of the port with the most misses, flipped
-    int busiest = 0, most = -1;
-    for (int port = 0; port < 8; port++) {
-        int misses = 0;
-        for (const auto &record : bench.pool) {
-            Expected result;
-            if (bench.oracle->evaluate(old_bank, port, record.bytes, &result) && result.kind == 1)
-                misses++;
-        }
-        if (misses > most) {
-            most = misses;
-            busiest = port;
-        }
-    }
+    int busiest = busiest_miss_port(bench, old_bank);
     std::vector<uint32_t> defaults{bench.image.words[0x0428 + busiest] ^ 1};
     bench.board.activate(old_bank ^ 1);
     uint64_t commit_time = bench.kernel.now();

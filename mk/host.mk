@@ -9,6 +9,7 @@ RELEASE_TARGETS += ooc-host
 
 $(HOST_BUILD)/unit/Vhost_unit: $(HOST_RTL) $(HOST_BENCH)
 	rm -rf $(HOST_BUILD)/unit
+	mkdir -p $(HOST_BUILD)/unit
 	timeout 600 verilator --cc --exe --build -j 2 -Wall -Wno-DECLFILENAME --top-module host_unit \
 	    -Mdir $(HOST_BUILD)/unit -o Vhost_unit -CFLAGS -O1 $(HOST_RTL) $(HOST_BENCH)
 

@@ -14,6 +14,7 @@ TB_MODEL := $(BUILD)/refmodel/libipfmodel.a
 # stand-in build
 TB_STUB := $(TB_BUILD)/stub/tb_stub
 $(TB_STUB): $(TB_DEPENDS) $(wildcard $(TB_DIR)/stub/*)
+	mkdir -p $(TB_BUILD)/stub
 	timeout 900 $(TB_VERILATOR) -Wall -I$(TB_DIR)/stub $(TB_DIR)/tb.vlt $(TB_DIR)/tb_top.v $(TB_DIR)/stub/ipf_stub.v \
 		$(TB_CPP) $(TB_DIR)/stub/oracle_none.cpp -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/$(TB_DIR)" \
 		-Mdir $(TB_BUILD)/stub -o tb_stub
@@ -30,6 +31,7 @@ TB_RTL = $(sort $(wildcard rtl/*.v rtl/*/*.v)) $(sort $(wildcard sim/prims/*.v))
 TB_IPF := $(TB_BUILD)/ipf/tb_ipf
 $(TB_IPF): $(TB_DEPENDS) $(TB_DIR)/tb_probes.vh $(TB_DIR)/oracle_model.cpp $(TB_RTL) $(TB_MODEL)
 	@test -f rtl/ipf_top.v || { echo "FAIL rtl/ipf_top.v is missing"; exit 1; }
+	mkdir -p $(TB_BUILD)/ipf
 	timeout 1500 $(TB_VERILATOR) -Wno-fatal -I$(TB_DIR) $(TB_DIR)/tb.vlt $(TB_RTL) $(TB_DIR)/tb_top.v \
 		$(TB_CPP) $(TB_DIR)/oracle_model.cpp \
 		-CFLAGS "-std=c++17 -O2 -DTB_LANES -I$(CURDIR)/$(TB_DIR) -I$(CURDIR)/model/include" \
@@ -60,6 +62,7 @@ fullrate:
 TB_COVERAGE := $(TB_BUILD)/coverage
 $(TB_COVERAGE)/tb_cov: $(TB_DEPENDS) $(TB_DIR)/tb_probes.vh $(TB_DIR)/oracle_model.cpp $(TB_RTL) $(TB_MODEL)
 	@test -f rtl/ipf_top.v || { echo "FAIL rtl/ipf_top.v is missing"; exit 1; }
+	mkdir -p $(TB_BUILD)/ipf
 	timeout 1500 $(TB_VERILATOR) -Wno-fatal --coverage-line -I$(TB_DIR) $(TB_DIR)/tb.vlt $(TB_RTL) $(TB_DIR)/tb_top.v \
 		$(TB_CPP) $(TB_DIR)/oracle_model.cpp \
 		-CFLAGS "-std=c++17 -O2 -DTB_LANES -I$(CURDIR)/$(TB_DIR) -I$(CURDIR)/model/include" \

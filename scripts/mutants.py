@@ -214,7 +214,12 @@ def run_one(row, build_root):
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
     if row["file"].endswith(".v"):
-        lint = subprocess.run(["verilator", "--lint-only", "-Wno-fatal", "-Irtl/lib", row["file"]],
+        sources = sorted(os.path.relpath(os.path.join(folder, name), copy)
+                         for top in ("rtl", "sim/prims")
+                         for folder, _, names in os.walk(os.path.join(copy, top))
+                         for name in names if name.endswith(".v"))
+        lint = subprocess.run(["verilator", "--lint-only", "-Wno-fatal", "--timing", "--timescale", "1ps/1ps",
+                               "-Irtl/lib", "--top-module", "ipf_top"] + sources,
                               cwd=copy, capture_output=True, text=True)
         if "%Error" in lint.stdout + lint.stderr:
             return row, "error", "faulty copy does not build"
@@ -257,7 +262,10 @@ def main():
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--build", default="build/mutants")
     run_parser.add_argument("--jobs", type=int, default=3)
+    run_parser.add_argument("--table", default=TABLE)
     args = parser.parse_args()
+    if args.command == "run":
+        globals()["TABLE"] = args.table
     if args.command == "draw":
         draw(args)
         return 0

@@ -62,7 +62,7 @@ fullrate:
 TB_COVERAGE := $(TB_BUILD)/coverage
 $(TB_COVERAGE)/tb_cov: $(TB_DEPENDS) $(TB_DIR)/tb_probes.vh $(TB_DIR)/oracle_model.cpp $(TB_RTL) $(TB_MODEL)
 	@test -f rtl/ipf_top.v || { echo "FAIL rtl/ipf_top.v is missing"; exit 1; }
-	mkdir -p $(TB_BUILD)/ipf
+	mkdir -p $(TB_COVERAGE)
 	timeout 1500 $(TB_VERILATOR) -Wno-fatal --coverage-line -I$(TB_DIR) $(TB_DIR)/tb.vlt $(TB_RTL) $(TB_DIR)/tb_top.v \
 		$(TB_CPP) $(TB_DIR)/oracle_model.cpp \
 		-CFLAGS "-std=c++17 -O2 -DTB_LANES -I$(CURDIR)/$(TB_DIR) -I$(CURDIR)/model/include" \

@@ -217,8 +217,10 @@ The host sees the tables of the shadow bank as one space of 32-bit words. An
 image is a text file with one write per line, ``AAAA DDDDDDDD`` in hex, table
 word address then data, in increasing address order. Lines starting with ``#``
 are comments. The compiler writes every word of every table, so an image
-defines the whole bank. A word that is absent from an image keeps whatever the
-bank held.
+defines the whole bank. An image writes whole records, and a record that it
+leaves out keeps what the shadow bank held. Both banks hold zero after
+configuration. After ``write_refused`` the host must write the whole shadow
+bank again before it commits.
 
 ============  ======================================================
 Word address  Contents

@@ -307,6 +307,12 @@ Port               Dir  Bits   Meaning
 ``host_irq_n``     out  1
 =================  ===  =====  =======================================
 
+The wires ``core_reset_hold`` and ``tx_reset_hold`` of ``ipf_top`` are
+constant zero in the image. They are marked forceable for Verilator, and the
+testbench forces them to reset the core or the transmit domain alone. The
+testbench also reads ``frame_start``, ``frame_token``, the ``fv_`` signals
+and the ``verdict_`` signals of each lane by name.
+
 ``ipf_clocks`` holds two EHXPLLL from ``ref_clk``: one gives ``tx_clk``
 (125 MHz) and ``sdram_clk`` (100 MHz), the other ``core_clk`` (90 MHz on
 grade 8). In simulation ``sim/prims`` supplies behavioural models of EHXPLLL,

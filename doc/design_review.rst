@@ -10,18 +10,20 @@ frames or host data, or breaks a limit of the specification, and minor when it
 misstates a figure or loses a count.
 
 Tests in the last column are top-level testbench scenarios unless another
-target is named, and "open" means that the test does not exist yet.
+target is named. "Pass" means that the test ran and passed on the tree of the
+status section of the README, and "open" that the test or the part under test
+does not exist yet.
 
 =======  ============================================  ========  ============================================  ==========================
 Finding  Failing case                                  Severity  Fix                                           Covered by
 =======  ============================================  ========  ============================================  ==========================
-DR-1     A partner at +100 ppm sends back-to-back      serious   The transmit MAC shortens the gap to 8 bytes  ``drift``, exists
-         frames toward a port whose tx_clk is at -100            while its FIFO holds 192 words or more of
+DR-1     A partner at +100 ppm sends back-to-back      serious   The transmit MAC shortens the gap to 8 bytes  ``drift`` and ``fullrate``
+         frames toward a port whose tx_clk is at -100            while its FIFO holds 192 words or more of     run 4, pass
          ppm. The path gains 25,000 bytes/s, the 6 KB            following frames.
          of free FIFO fills in 0.24 s, and then about
          300 minimum frames/s are lost.
-DR-2     Port 0 commits a 1526-byte VXLAN frame that   serious   The gatherer reserves the verdict entry at    ``order``, exists
-         drops on its fourth profile, then a 64-byte             gather start, the classifier fills that
+DR-2     Port 0 commits a 1526-byte VXLAN frame that   serious   The gatherer reserves the verdict entry at    ``order`` and
+         drops on its fourth profile, then a 64-byte             gather start, the classifier fills that       ``unit-lane``, pass
          ARP frame that hits the first. The second               entry, and the forwarder acts only on a
          verdict is ready first and the forwarder                filled head entry.
          applies it to the first frame.
@@ -31,18 +33,18 @@ DR-3     Snap length 256 and every 260-byte frame      serious   Room for the wh
          copies whenever the FIFO has room holds the             freed.
          window slots, the gatherer stops and the
          receive FIFOs overflow.
-DR-4     RXC stops mid-frame and returns after 1 us    serious   The commit pointer is frozen and the receive  ``clock_stop``, exists
-         while the port drains. A new frame is                   reset asserted at once, the port drains to
+DR-4     RXC stops mid-frame and returns after 1 us    serious   The commit pointer is frozen and the receive  ``clock_stop`` and
+         while the port drains. A new frame is                   reset asserted at once, the port drains to    ``unit-mac``, pass
          committed, the delayed reset at 4.3 us                  the frozen pointer, and the reset is
          clears it, and its verdict is applied to the            released after the clock is good for two
          next frame.                                             windows.
-DR-5     A write aborted after 5 clocks leaves the     serious   Chip select high resets the transaction       ``qspi_abort``, open (the
-         bit counter at 5, and the next transaction              state asynchronously and its falling edge     ``unit-host`` scenario of
-         writes mixed data to a mixed address. A                 releases it. An incomplete word has no        that name exists)
+DR-5     A write aborted after 5 clocks leaves the     serious   Chip select high resets the transaction       ``unit-host``
+         bit counter at 5, and the next transaction              state asynchronously and its falling edge     ``qspi_abort`` and
+         writes mixed data to a mixed address. A                 releases it. An incomplete word has no        ``tb-selftest``, pass
          framing reset released through two SCK flops            effect.
          loses two bit times.
-DR-6     After an odd number of accesses the request   serious   On release the core loads last-seen and its   ``core_reset``, exists
-         toggle is 1. A core reset clears the last-              acknowledge from the synchronized request,
+DR-6     After an odd number of accesses the request   serious   On release the core loads last-seen and its   ``core_reset`` and
+         toggle is 1. A core reset clears the last-              acknowledge from the synchronized request,    ``unit-host``, pass
          seen flag and the held request runs again,              reports a request in flight as failed, and
          so a commit swaps back or a read-and-clear              keeps ``active_bank`` and ``tables_valid``
          loses counts, and the active bank returns to            under power-on reset only.
@@ -56,36 +58,35 @@ DR-8     An SDRAM reset alone moves the capture FIFO   serious   While the SDRAM
          read pointer from 280 to 0 while the write              side write port and the ring pointers are     SDRAM not built
          side stays at 300, and 280 words are written            held in reset, records are dropped and
          again from mid-record.                                  counted, and ``ring_flushed`` is set.
-DR-9     With the node table in EBR the select loop    serious   The EBR output is registered and frames are   ``ooc-parser`` and
-         has 7.71 ns of cell delay in the 11.11 ns               interleaved on a loop of several cycles, so   ``fullrate``, exist
-         period, which leaves 0.34 ns per net for ten            a lane still resolves three transitions per
+DR-9     With the node table in EBR the select loop    serious   The EBR output is registered and frames are   ``ooc-parser`` 120.85 MHz,
+         has 7.71 ns of cell delay in the 11.11 ns               interleaved on a loop of several cycles, so   ``fullrate`` 1.945 us,
+         period, which leaves 0.34 ns per net for ten            a lane still resolves three transitions per   pass; worst-case sum open
          nets, one of them with a fan-out near 3,000.            cycle. The loop has three cycles and nine
                                                                  slots as built.
-DR-10    Two hash choices with buckets of two fill to  minor     The rule capacity is stated as about 1,800    ``test_capacity_2048``,
-         about 90%, so 2,048 rules do not fit.                   and the compiler refuses a set it cannot      open (``test-compiler-
-                                                                 place.                                        smoke`` refuses the over-
-                                                                                                               full set)
-DR-11    Discard counts kept in rx_clk are cleared by  minor     One toggle per discard reason crosses into    ``discard_counts``, exists
-         the recovery reset, and a snapshot never                core_clk, where the counts are kept.
+DR-10    Two hash choices with buckets of two fill to  minor     The rule capacity is stated as about 1,800    ``test_capacity_2048`` in
+         about 90%, so 2,048 rules do not fit.                   and the compiler refuses a set it cannot      ``unit-compiler``, pass
+                                                                 place.
+DR-11    Discard counts kept in rx_clk are cleared by  minor     One toggle per discard reason crosses into    ``discard_counts`` and
+         the recovery reset, and a snapshot never                core_clk, where the counts are kept.          ``unit-mac``, pass
          completes while the clock is stopped.
-DR-12    QSPI cannot stall and the loader has no RAM,  minor     Sticky ``swap_busy`` and ``write_refused``    ``swap_refuse``, exists
-         so a table write during a swap is lost and a            bits, and a commit is refused while either
+DR-12    QSPI cannot stall and the loader has no RAM,  minor     Sticky ``swap_busy`` and ``write_refused``    ``swap_refuse`` and
+         so a table write during a swap is lost and a            bits, and a commit is refused while either    ``unit-host``, pass
          later commit activates a mixed image.                   is set.
 DR-13    The gatherer's worst case was taken as        minor     Corrected, the margin is 1.49 at 90 MHz.      the lane load arithmetic
          frames just over 256 bytes at 59 MHz. It is                                                           of the Specification
          253-byte frames at 60.4 MHz.                                                                          chapter
-DR-14    RXC of ports 6 and 7 reach their IDDRX1F      serious   Their data inputs carry 0.50 ns more delay,   ``check_rx_clock_routes``,
-         through fabric routing from GR_PCLK pins.               and a post-route check bounds each of these   open
-         The router chooses that route and nextpnr               routes to 0.45 to 1.05 ns and fails the
-         does not time it, so an image can sign off              build outside.
+DR-14    RXC of ports 6 and 7 reach their IDDRX1F      serious   Their data inputs carry 0.50 ns more delay,   ``check_rx_clock_routes``
+         through fabric routing from GR_PCLK pins.               and a post-route check bounds each of these   after each route, open
+         The router chooses that route and nextpnr               routes to 0.45 to 1.05 ns and fails the       until a full route
+         does not time it, so an image can sign off              build outside.                                completes
          while those ports sample outside the data
          eye.
-DR-15    A reset of core_clk or tx_clk alone leaves    serious   Both pointers are cleared under a handshake   ``unit-mac`` scenario
-         the two pointers of a transmit FIFO apart,              and an open frame is ended with TX_ER.        ``tx_reset``, open
-         so frames already sent go out again with a
+DR-15    A reset of core_clk or tx_clk alone leaves    serious   Both pointers are cleared under a handshake   ``unit-mac`` ``tx_reset``
+         the two pointers of a transmit FIFO apart,              and an open frame is ended with TX_ER.        and ``tx_reset`` scenario,
+         so frames already sent go out again with a                                                            pass
          valid FCS.
-DR-16    A read-and-clear aborted after the fetch      serious   The fetch only reads, and at the last data    ``unit-host`` scenario
-         loses the counts it read, and a clear at the            clock a second request subtracts the          ``read_clear_abort``,
-         last data clock that writes zero erases the             returned value through the counter update     exists
+DR-16    A read-and-clear aborted after the fetch      serious   The fetch only reads, and at the last data    ``unit-host``
+         loses the counts it read, and a clear at the            clock a second request subtracts the          ``read_clear_abort``, pass
+         last data clock that writes zero erases the             returned value through the counter update
          increments since the fetch.                             path.
 =======  ============================================  ========  ============================================  ==========================

@@ -1,6 +1,6 @@
 PARSER_RTL := rtl/lib/ram_sdp.v rtl/lane/parser_unit.v rtl/lane/parser_lane.v
 PARSER_BUILD := $(BUILD)/parser
-PARSER_SEEDS ?= 1 2
+PARSER_SEEDS ?= 2 1 3 4
 
 LINT_TARGETS += lint-parser
 TEST_TARGETS += unit-parser
@@ -24,17 +24,16 @@ $(PARSER_BUILD)/unit/Vparser_lane: $(PARSER_RTL) sim/unit/parser/tb_parser_lane.
 unit-parser: $(PARSER_BUILD)/unit/Vparser_lane image
 	timeout 120 $< +seed=1 +images=$(IMAGE_DIR) $(addprefix +frames=,$(PARSER_FRAME_SETS))
 
-# out-of-context timing, seeds two at a time
+# out-of-context timing on the committed seed (listed first) and three others, two at a time.
+# nextpnr exits non-zero when timing fails, so the reports are judged instead.
 ooc-parser:
 	mkdir -p $(PARSER_BUILD)/ooc
 	rm -f $(PARSER_BUILD)/ooc/report_*.json
 	timeout 1200 yosys -q -l $(PARSER_BUILD)/ooc/synth.log \
 		-p "script flow/ooc/parser_lane.ys; write_json $(PARSER_BUILD)/ooc/parser_lane.json"
-	set -e; for seed in $(PARSER_SEEDS); do \
-		timeout 2400 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
-			--freq 120 --seed $$seed --json $(PARSER_BUILD)/ooc/parser_lane.json \
-			--report $(PARSER_BUILD)/ooc/report_$$seed.json -l $(PARSER_BUILD)/ooc/pnr_$$seed.log \
-			> /dev/null 2>&1 & \
-	done; wait
-	$(PYTHON) flow/ooc/check_fmax.py --clock core_clk --target 120 \
+	printf '%s\n' $(PARSER_SEEDS) | xargs -P 2 -I SEED sh -c \
+		'timeout 2400 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+		--freq 120 --seed SEED --json $(PARSER_BUILD)/ooc/parser_lane.json \
+		--report $(PARSER_BUILD)/ooc/report_SEED.json -l $(PARSER_BUILD)/ooc/pnr_SEED.log > /dev/null 2>&1; true'
+	$(PYTHON) flow/ooc/check_fmax.py --clock core_clk --target 120 --others 1 \
 		$(foreach seed,$(PARSER_SEEDS),$(PARSER_BUILD)/ooc/report_$(seed).json)

@@ -199,11 +199,8 @@ module parser_unit (
     wire [8:0] offset_now = fresh_a ? 9'd0 : move_a ? header_end_a : offset_a;
 
     reg         fetch_bank;
-    reg         fetch_target;
-    reg  [5:0]  target_node;
-    reg  [5:0]  miss_node_a;
+    reg  [5:0]  fetch_node;
 
-    wire [5:0]  fetch_node = fetch_target ? target_node : miss_node_a;
     wire [38:0] offsets = offset_table[fetch_address];
     reg  [15:0] key_mask_r;
     reg  [6:0]  key_address_reg;
@@ -272,31 +269,41 @@ module parser_unit (
 
     // Every transition in the table can match, because the lane rewrites the
     // ones that cannot before they are stored. The first matching one is found
-    // by a balanced tree rather than a chain, and the choice between moving and
-    // staying is left to the address stage, to keep this stage to five LUT levels.
-    wire [7:0]  hit;
+    // by a balanced tree rather than a chain. Each level of the compare and of
+    // the tree is kept as a net, because the LUT mapper otherwise folds the
+    // compares into chains of four LUTs.
+    (* keep *) wire [63:0] pair_equal;
+    (* keep *) wire [15:0] half;
     wire [47:0] target;
 
     generate
         for (g = 0; g < 8; g = g + 1) begin : transition
-            assign hit[g] = record[75 + 23*g +: 16] == key_word_s;
+            for (e = 0; e < 8; e = e + 1) begin : bits
+                assign pair_equal[8*g + e] = record[75 + 23*g + 2*e +: 2] == key_word_s[2*e +: 2];
+            end
+            assign half[2*g] = &pair_equal[8*g +: 4];
+            assign half[2*g + 1] = &pair_equal[8*g + 4 +: 4];
             assign target[6*g +: 6] = record[75 + 23*g + 16 +: 6];
         end
     endgenerate
 
-    wire [3:0]  hit_pair = {hit[7] | hit[6], hit[5] | hit[4], hit[3] | hit[2], hit[1] | hit[0]};
-    wire [23:0] target_pair = {hit[6] ? target[36 +: 6] : target[42 +: 6],
-                               hit[4] ? target[24 +: 6] : target[30 +: 6],
-                               hit[2] ? target[12 +: 6] : target[18 +: 6],
-                               hit[0] ? target[0 +: 6] : target[6 +: 6]};
-    wire [1:0]  hit_quad = {hit_pair[3] | hit_pair[2], hit_pair[1] | hit_pair[0]};
-    wire [11:0] target_quad = {hit_pair[2] ? target_pair[12 +: 6] : target_pair[18 +: 6],
-                               hit_pair[0] ? target_pair[0 +: 6] : target_pair[6 +: 6]};
+    wire [7:0] hit = {&half[15:14], &half[13:12], &half[11:10], &half[9:8],
+                      &half[7:6], &half[5:4], &half[3:2], &half[1:0]};
+
+    (* keep *) wire [3:0]  hit_pair = {hit[7] | hit[6], hit[5] | hit[4], hit[3] | hit[2], hit[1] | hit[0]};
+    (* keep *) wire [23:0] target_pair = {hit[6] ? target[36 +: 6] : target[42 +: 6],
+                                          hit[4] ? target[24 +: 6] : target[30 +: 6],
+                                          hit[2] ? target[12 +: 6] : target[18 +: 6],
+                                          hit[0] ? target[0 +: 6] : target[6 +: 6]};
+    (* keep *) wire [1:0]  hit_quad = {hit_pair[3] | hit_pair[2], hit_pair[1] | hit_pair[0]};
+    (* keep *) wire [11:0] target_quad = {hit_pair[2] ? target_pair[12 +: 6] : target_pair[18 +: 6],
+                                          hit_pair[0] ? target_pair[0 +: 6] : target_pair[6 +: 6]};
     wire        hit_any = hit_quad[1] | hit_quad[0];
     wire [5:0]  target_first = hit_quad[0] ? target_quad[0 +: 6] : target_quad[6 +: 6];
 
     wire [5:0]  stay_node = select_fresh ? 6'd0 : node_s;
     wire [5:0]  miss_node = move_s ? default_next : stay_node;
+    wire [5:0]  next_node = (move_s && hit_any) ? target_first : miss_node;
 
     // the header length is finished in the address and check stages
     wire [10:0] scaled = {3'b000, (length_byte_s & len_mask) >> len_shift} << len_scale;
@@ -304,9 +311,7 @@ module parser_unit (
 
     always @(posedge core_clk) begin
         fetch_bank <= bank_s;
-        fetch_target <= move_s && hit_any;
-        target_node <= target_first;
-        miss_node_a <= miss_node;
+        fetch_node <= next_node;
         fresh_a <= select_fresh;
         move_a <= move_s;
         offset_a <= offset_s;

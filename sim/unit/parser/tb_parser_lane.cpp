@@ -189,6 +189,14 @@ Graph random_graph(std::mt19937 &rng) {
             t.key = pick(0, 0xffff) & (pick(0, 9) == 0 ? 0xffff : n.key_mask);
             t.next = pick(0, 3) == 0 ? pick(1, 63) : std::min(63, index + pick(1, 4));
         }
+        // equal keys with other targets, so that only the first match may win
+        for (int copies = pick(0, 3); copies > 0; copies--) {
+            int from = pick(0, 7), to = pick(0, 7);
+            n.trans[to].valid = true;
+            n.trans[to].key = n.trans[from].key & n.key_mask;
+            n.trans[from].key = n.trans[to].key;
+            n.trans[to].next = pick(1, 63);
+        }
     }
     return graph;
 }
@@ -689,6 +697,7 @@ int main(int argc, char **argv) {
                     mixed_frames.back().bank = 0;
                 }
             }
+        std::vector<Frame> accepted;
         for (Frame &frame : mixed_frames) {
             std::string reason;
             if (!ipf::frame_accepted(frame.bytes.data(), frame.bytes.size(), &reason)) {
@@ -705,14 +714,28 @@ int main(int argc, char **argv) {
                 bench.fail("%s: own walk gives %s, model %s", path.c_str(), exception_name[own.exception],
                            exception_name[result.exception]);
             frame.id = bench.next_id++ & 0x7ff;
-            bench.pending.push_back(frame);
+            accepted.push_back(frame);
             model_frames++;
         }
+
+        // at full rate, then with results held back so that every slot fills
         std::string name = "model " + path.substr(path.rfind('/') + 1);
+        std::string held_name = name + ", held";
         Settings full = {name.c_str(), 0, 0, 100, 0, 0, 0, 0, false, -1, -1};
+        Settings held_back = {held_name.c_str(), 0, 0, 100, 300, 200, 0, 0, false, -1, -1};
+        bench.pending.assign(accepted.begin(), accepted.end());
         ok &= bench.run(full, 2000000);
+        for (Frame &frame : accepted)
+            frame.id = bench.next_id++ & 0x7ff;
+        bench.pending.assign(accepted.begin(), accepted.end());
+        ok &= bench.run(held_back, 2000000);
+        if (bench.full_cycles == 0) {
+            bench.fail("%s: the slots were never all busy", held_name.c_str());
+            ok = false;
+        }
     }
-    printf("%d frames checked against the model, %d discarded as the MAC would\n", model_frames, skipped);
+    printf("%d frames checked against the model at full rate and again held back, %d discarded as the MAC would\n",
+           model_frames, skipped);
     if (ok && model_frames == 0) {
         printf("no model frames ran\n");
         ok = false;

@@ -122,9 +122,11 @@ four LUTs, so every level of the compare and the tree is now a kept net.
 Open points
 -----------
 
-* The lane uses 14,891 LUTs, not the 9,000 of the plan. Most of it is the two
-  window copies (576 DPR16X4), the offset LUT RAM (240 DPR16X4), the nine
-  264-bit directories with their write muxes, and the 9:1 result mux.
+* The lane uses 14,891 LUTs, not the 9,000 of the plan. Synthesized without
+  flattening, the lane's own logic (transition rewrite, 9:1 result mux of the
+  264-bit directories, hand-off) is 2,461 LUT4, and each unit is 2,262 LUT4,
+  99 CCU2C and 272 DPR16X4. Of a unit's DPR16X4, 192 are the two window copies
+  and 80 the offset LUT RAM.
 * Nine slots instead of six means ``slot_free`` is nine bits wide.
 * Seed 1 misses by 9%, and the committed seed has a 6% margin. Most of each
   stage is routing, so placement decides the figure more than the logic depth.

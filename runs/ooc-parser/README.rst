@@ -95,14 +95,14 @@ Step   Change                                        Seeds 1, 2    Worst path
        stage
 10     offsets read for both candidate nodes         115.4, 117.3  offset LUT RAM, 2.66 ns route to key adder
 11     ``ram_sdp`` without its collision bypass      122.1, 116.3  fetch mux, offset LUT RAM, key adder
-       (shared library), step 8 design
+       (library wrapper), step 8 design
 12     compare tree kept net by net, move or stay    108.6, 127.5  key word, compare tree, fetch node
        back in select
 =====  ============================================  ============  ============================================
 
 Steps 9 and 10 were dropped. Both moved the distance between the offset LUT
 RAM and the window RAM from one stage to another rather than removing it.
-Step 11 is the step 8 design after the shared RAM wrapper lost its
+Step 11 is the step 8 design after the library RAM wrapper lost its
 read-during-write bypass. It gave 121.76 and 115.61 MHz on seeds 3 and 4, two
 of four seeds met, against three of four for step 12.
 

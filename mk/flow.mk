@@ -24,11 +24,11 @@ pack: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES)
 
 pnr: $(PNR_DIR)/seed$(SEED)/ipf_top.config
 
-$(PNR_DIR)/seed%/ipf_top.config: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES)
+$(PNR_DIR)/seed%/ipf_top.config: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES) flow/floorplan.py
 	mkdir -p $(dir $@)
 	date +%s > $(dir $@)start
 	timeout 10800 nextpnr-ecp5 $(DEVICE_FLAGS) --json $< $(addprefix --lpf ,$(LPF_FILES)) \
-	    --placer static --router router2 --seed $* --textcfg $@.tmp \
+	    --pre-place flow/floorplan.py --placer static --router router2 --seed $* --textcfg $@.tmp \
 	    --report $(dir $@)report.json --detailed-timing-report \
 	    --write $(dir $@)routed.json --log $(dir $@)nextpnr.log
 	echo $$(( $$(date +%s) - $$(cat $(dir $@)start) )) > $(dir $@)runtime

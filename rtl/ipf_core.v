@@ -81,13 +81,23 @@ module ipf_core (
     wire [31:0]  vq_index;
     wire [159:0] vq_verdict;
 
+    // local resets
+    // each lane, with the verdict queues and forwarders of its ports, and the host take their own
+    // synchronizer, so that no released reset has to cross the die within a cycle
+    wire [1:0] lane_reset;
+    wire       host_reset;
+
+    reset_sync u_host_reset (.clk(clk), .reset_in(reset), .reset_out(host_reset));
+
     // lanes
     genvar lane_number;
     generate
         for (lane_number = 0; lane_number < 2; lane_number = lane_number + 1) begin : lanes
+            reset_sync u_reset (.clk(clk), .reset_in(reset), .reset_out(lane_reset[lane_number]));
+
             lane #(.LANE(lane_number)) u_lane (
                 .clk(clk),
-                .reset(reset),
+                .reset(lane_reset[lane_number]),
                 .gather_valid(gather_valid[4*lane_number +: 4]),
                 .gather_start(gather_start[36*lane_number +: 36]),
                 .gather_length(gather_length[44*lane_number +: 44]),
@@ -146,7 +156,7 @@ module ipf_core (
 
             verdict_queue u_verdict_queue (
                 .clk(clk),
-                .reset(reset),
+                .reset(lane_reset[port / 4]),
                 .vq_reserve(vq_reserve[port]),
                 .vq_tail(vq_tail[4*port +: 4]),
                 .vq_full(vq_full[port]),
@@ -160,7 +170,7 @@ module ipf_core (
 
             forwarder u_forwarder (
                 .clk(clk),
-                .reset(reset),
+                .reset(lane_reset[port / 4]),
                 .head_valid(head_valid),
                 .head_verdict(head_verdict),
                 .head_pop(head_pop),
@@ -188,7 +198,7 @@ module ipf_core (
     // host registers and table loader
     host_core u_host_core (
         .clk(clk),
-        .reset(reset),
+        .reset(host_reset),
         .power_on_reset(power_on_reset),
         .request_toggle(request_toggle),
         .request_kind(request_kind),

@@ -8,7 +8,8 @@ module reset_sync #(
     output wire reset_out
 );
 
-    (* async_reg = "true" *) reg [STAGES-1:0] chain;
+    // kept apart so that synthesis does not merge the synchronizers of different units into one net
+    (* async_reg = "true", keep = "true" *) reg [STAGES-1:0] chain;
 
     always @(posedge clk or posedge reset_in)
         if (reset_in)

@@ -27,7 +27,9 @@ pnr: $(PNR_DIR)/seed$(SEED)/ipf_top.config
 $(PNR_DIR)/seed%/ipf_top.config: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES) flow/floorplan.py
 	mkdir -p $(dir $@)
 	date +%s > $(dir $@)start
+	RX_CLOCK_DELAYS=$(dir $@)rx_clock_delays.json \
 	timeout 10800 nextpnr-ecp5 $(DEVICE_FLAGS) --json $< $(addprefix --lpf ,$(LPF_FILES)) \
+	    --post-route flow/rx_clock_delays.py \
 	    --pre-place flow/floorplan.py --placer static --router router2 --seed $* --textcfg $@.tmp \
 	    --report $(dir $@)report.json --detailed-timing-report \
 	    --write $(dir $@)routed.json --log $(dir $@)nextpnr.log
@@ -42,10 +44,34 @@ pnr-check-%: $(PNR_DIR)/seed%/ipf_top.config
 	    $(PNR_DIR)/seed$*/runtime > $(PNR_DIR)/seed$*/summary.txt || status=1; \
 	$(PYTHON) scripts/check_crossings.py $(PNR_DIR)/seed$*/nextpnr.log $(PNR_DIR)/seed$*/report.json \
 	    > $(PNR_DIR)/seed$*/crossings.txt || status=1; \
-	$(PYTHON) scripts/check_rx_clock_routes.py $(PNR_DIR)/seed$*/report.json $(PNR_DIR)/seed$*/routed.json \
+	$(PYTHON) scripts/check_rx_clock_routes.py $(PNR_DIR)/seed$*/rx_clock_delays.json $(PNR_DIR)/seed$*/routed.json \
 	    > $(PNR_DIR)/seed$*/rx_clock_routes.txt || status=1; \
 	cat $(PNR_DIR)/seed$*/summary.txt $(PNR_DIR)/seed$*/crossings.txt $(PNR_DIR)/seed$*/rx_clock_routes.txt; \
 	exit $$status
 
 bitstream: $(PNR_DIR)/seed$(SEED)/ipf_top.config
 	ecppack --compress $< $(PNR_DIR)/seed$(SEED)/ipf_top.bit
+
+# the receive clock route check on the receive capture alone, with the pin plan and with port 0's
+# clock and data balls swapped, which the check must reject
+PROBE_DIR := $(BUILD)/rx_probe
+RELEASE_TARGETS += rx-clock-probe
+
+rx-clock-probe:
+	mkdir -p $(PROBE_DIR)
+	yosys -q -p "read_verilog -Irtl/lib tests/cases/rx_clock/rx_probe.v rtl/mac/rgmii_rx.v rtl/mac/ddr_in.v" \
+	    -p "synth_ecp5 -nowidelut -top rx_probe -json $(PROBE_DIR)/rx_probe.json"
+	$(PYTHON) tests/cases/rx_clock/make_lpf.py constraints/pins.lpf $(PROBE_DIR)/good.lpf
+	$(PYTHON) tests/cases/rx_clock/make_lpf.py constraints/pins.lpf $(PROBE_DIR)/swapped.lpf \
+	    "rgmii_rxc[0]=P7" "rgmii_rxd[0]=P6"
+	set -e; for case in good swapped; do \
+	    RX_CLOCK_DELAYS=$(PROBE_DIR)/$$case.delays.json \
+	    timeout 1800 nextpnr-ecp5 $(DEVICE_FLAGS) --json $(PROBE_DIR)/rx_probe.json --lpf $(PROBE_DIR)/$$case.lpf \
+	        --placer static --router router2 --seed 1 --post-route flow/rx_clock_delays.py \
+	        --report $(PROBE_DIR)/$$case.report.json --write $(PROBE_DIR)/$$case.routed.json \
+	        --log $(PROBE_DIR)/$$case.log; \
+	done
+	$(PYTHON) scripts/check_rx_clock_routes.py $(PROBE_DIR)/good.delays.json $(PROBE_DIR)/good.routed.json
+	if $(PYTHON) scripts/check_rx_clock_routes.py $(PROBE_DIR)/swapped.delays.json \
+	        $(PROBE_DIR)/swapped.routed.json; then \
+	    echo "the swapped clock ball was not caught"; exit 1; fi

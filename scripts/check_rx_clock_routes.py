@@ -11,9 +11,9 @@ FABRIC_MIN = 0.45
 FABRIC_MAX = 1.05
 FABRIC_PORTS = (6, 7)
 
-report_path, netlist_path = sys.argv[1], sys.argv[2]
+delays_path, netlist_path = sys.argv[1], sys.argv[2]
 errors = []
-report = json.load(open(report_path))
+delays = json.load(open(delays_path))
 netlist = json.load(open(netlist_path))
 module = next(iter(netlist["modules"].values()))
 cells = module["cells"]
@@ -22,32 +22,43 @@ for name, net in module["netnames"].items():
     for bit in net["bits"]:
         bit_names.setdefault(bit, name)
 
-# pad to buffer delay per port
+# pad to buffer delay per port, written after routing by flow/rx_clock_delays.py
 pad_delay = {}
 buffer_of = {}
-for net in report.get("detailed_net_timings", []):
-    match = re.fullmatch(r"rgmii_rxc\[(\d)\]\$tr_io", net["driver"])
+for net, entry in delays.items():
+    match = re.fullmatch(r"rgmii_rxc\[(\d)\]\$TRELLIS_IO_IN", net)
     if not match:
+        errors.append("unexpected net %s in %s" % (net, delays_path))
         continue
     port = int(match.group(1))
-    for endpoint in net["endpoints"]:
-        if cells.get(endpoint["cell"], {}).get("type") == "DCCA":
-            pad_delay[port] = max(pad_delay.get(port, 0.0), max(endpoint["delay"]))
-            buffer_of[port] = endpoint["cell"]
+    pad_delay[port] = float(entry["delay_ns"])
+    buffer_of[port] = entry["buffer"]
 
 # buffer output net per port, and the clock of every receive capture cell
 clock_net_of = {}
 for port, buffer in buffer_of.items():
+    if buffer not in cells:
+        errors.append("port %d: clock buffer %s not in the netlist" % (port, buffer))
+        continue
     bits = cells[buffer]["connections"].get("CLKO", [])
     if bits:
         clock_net_of[port] = bits[0]
+# receive capture cells are named after their pads once packed into the i/o logic
 captures = {}
 for name, cell in cells.items():
-    if cell["type"] != "IDDRX1F":
+    if cell["type"] not in ("IOLOGIC", "SIOLOGIC", "IDDRX1F"):
         continue
-    match = re.search(r"ports\[(\d)\]", name)
-    if match:
-        captures.setdefault(int(match.group(1)), []).append((name, cell["connections"].get("SCLK", [None])[0]))
+    match = re.match(r"rgmii_(rxd|rx_ctl)\[(\d+)\]\$tr_io", name) or re.search(r"ports\[(\d)\]()", name)
+    if not match:
+        continue
+    if match.group(1) == "rxd":
+        port = int(match.group(2)) // 4
+    elif match.group(1) == "rx_ctl":
+        port = int(match.group(2))
+    else:
+        port = int(match.group(1))
+    clock = (cell["connections"].get("CLK") or cell["connections"].get("SCLK") or [None])[0]
+    captures.setdefault(port, []).append((name, clock))
 
 for port in range(8):
     if port not in pad_delay:
@@ -63,12 +74,12 @@ for port in range(8):
     if verdict != "ok":
         errors.append("port %d: rxc pad to buffer %.3f ns outside %.2f to %.2f" % (port, delay, low, high))
     if not captures.get(port):
-        errors.append("port %d: no IDDRX1F found" % port)
+        errors.append("port %d: no receive capture cell found" % port)
     for name, clock in captures.get(port, []):
         if clock != clock_net_of.get(port):
             errors.append("port %d: %s is clocked by %s, not by its own buffer"
                           % (port, name, bit_names.get(clock, clock)))
-    print("port %d  %d IDDRX1F on the port's own buffer" % (port, len(captures.get(port, []))))
+    print("port %d  %d capture cells on the port's own buffer" % (port, len(captures.get(port, []))))
 for error in errors:
     print("error: " + error)
 print("rx clock route check: %d errors" % len(errors))

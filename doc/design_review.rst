@@ -76,9 +76,9 @@ DR-13    The gatherer's worst case was taken as        minor     Corrected, the 
          frames just over 256 bytes at 59 MHz. It is                                                           of the Specification
          253-byte frames at 60.4 MHz.                                                                          chapter
 DR-14    RXC of ports 6 and 7 reach their IDDRX1F      serious   Their data inputs carry 0.50 ns more delay,   ``check_rx_clock_routes``
-         through fabric routing from GR_PCLK pins.               and a post-route check bounds each of these   after each route, open
-         The router chooses that route and nextpnr               routes to 0.45 to 1.05 ns and fails the       until a full route
-         does not time it, so an image can sign off              build outside.                                completes
+         through fabric routing from GR_PCLK pins.               and a post-route check bounds each of these   on ``rx-clock-probe``:
+         The router chooses that route and nextpnr               routes to 0.45 to 1.05 ns and fails the       fails, port 7 routes in
+         does not time it, so an image can sign off              build outside.                                1.145 ns; open
          while those ports sample outside the data
          eye.
 DR-15    A reset of core_clk or tx_clk alone leaves    serious   Both pointers are cleared under a handshake   ``unit-mac`` ``tx_reset``

@@ -64,7 +64,7 @@ The runs that made each figure are recorded under `runs/`.
 | Full-rate run at 90 MHz core clock, all eight ports at line rate | 13,609 frames, 0 lost, 279,819 checks passed, worst latency 1.945 us | `runs/fullrate`, run 3 |
 | Opposite drift of 200 ppm (DR-1) | 24,296 frames, 0 lost, 7,599 gaps shortened to 8 bytes | `runs/fullrate`, run 4 |
 | Review scenarios `order`, `swap_refuse`, `clock_stop`, `discard_counts`, `core_reset`, `tx_reset`, `drift`, `corners` | all pass, 0 failed | `make sim-review` on e376ad5 |
-| Line coverage of the RTL by the testbench | 94.9% of 1,405 Verilator line points | `make tb-coverage`, see `sim/tb/README.rst` |
+| Line coverage of the RTL by the testbench | 94.9% of 1,405 Verilator line points, limit 90% | `make tb-coverage` on e376ad5 |
 | Unit tests of the compiler and the model, written from the specification | 96 and 43 tests pass, 33 of 33 planted faults caught by `unit-tests-selfcheck` | `make unit-compiler unit-model` |
 | Compiler refuses 2,048 rules, places the 1,800-rule reference set (DR-10) | 1,832 placed before the refusal, 1,800 of 1,800 placed | `test_capacity_2048` |
 | Parser lane alone, 120 MHz target (DR-9) | 127.52 MHz on the committed seed 2, 123.17 and 124.10 MHz on seeds 3 and 4, 108.62 MHz on seed 1 | `runs/ooc-parser` |
@@ -81,37 +81,45 @@ The runs that made each figure are recorded under `runs/`.
    125 MHz. A floorplan and local resets were added; see `runs/pnr-full`.
    Timing closure, hold, the routed crossing bounds and the receive clock route
    check (DR-14) are therefore not shown, and no bitstream has been packed.
-2. **The design is well over its LUT estimate.** Each parser lane takes about
+2. **Port 7's receive clock route is outside its budget (DR-14).** On the
+   receive capture alone with the committed pin plan (`make rx-clock-probe`),
+   ports 0 to 5 take the dedicated 0.25 ns path and port 6 routes in 0.575 ns,
+   but port 7 routes from its GR_PCLK pin to its clock buffer in 1.145 ns,
+   above the 1.05 ns that the receive budget allows, and the check fails. The
+   route is chosen by the router, so the fix must constrain it or change the
+   clock pin or the input delay of that port. It has not been checked on the
+   full design, which has not routed.
+3. **The design is well over its LUT estimate.** Each parser lane takes about
    14,900 LUT sites and 822 distributed RAMs (its three units each hold two
    window copies and a copy of part of the node table in distributed RAM), the
    extractor about 4,300 LUT4 per lane to place 768 field bits from 8 byte
    lanes, and the classifier about 5,100 per lane, 2,104 of them to select four
    key slots out of 24 each cycle. The plan's figures are 18,000 for both
    parser lanes with extraction and 7,000 for both classifiers.
-3. **The two-cycle select loop did not close.** It reached 71 MHz out of
+4. **The two-cycle select loop did not close.** It reached 71 MHz out of
    context, so the lane runs three units with three-cycle loops and nine frames
    in flight. The lane resolves three transitions per cycle while every slot
    walks, and 2.63 per cycle measured over 600 frames of 24 transitions,
    including the start and hand-off of each frame.
-4. **The worst-case latency sum is above the limit.** With the three-cycle
+5. **The worst-case latency sum is above the limit.** With the three-cycle
    loop the terms of the Specification chapter add up to 368 core cycles, 4.09
    us at 90 MHz, against 4 us. The measured worst is 1.955 us in `short`, 1.945
    us at full rate and 3.776 us in `tx_reset`, so the limit rests on the runs,
    not on the bound. The sum also assumes results leave the parser oldest
    first, while the parser hands them out round robin.
-5. **Not built:** the capture writer, the SDRAM controller, the rule statistics
+6. **Not built:** the capture writer, the SDRAM controller, the rule statistics
    and the MDIO master. Their pins are held at safe levels, rule statistics read
    as zero and capture reads return ready with zero data. DR-3, DR-7 and DR-8
    stay open.
-6. **Grade 7** has not been started, and the clock monitor takes its core clock
+7. **Grade 7** has not been started, and the clock monitor takes its core clock
    figure from a parameter that the top level leaves at 90 MHz.
-7. **Release items not yet run:** four place-and-route seeds, the netlist smoke
+8. **Release items not yet run:** four place-and-route seeds, the netlist smoke
    test of the whole design, a four-state run of the whole design, and the
    bitstream.
-8. The transmit FIFO level under drift is shown only through zero loss and the
+9. The transmit FIFO level under drift is shown only through zero loss and the
    shortened gaps, and a 1 ms run cannot show the level after the 0.24 s that a
    200 ppm offset alone needs.
-9. A later word of a register read burst that is not ready in time reads as zero
+10. A later word of a register read burst that is not ready in time reads as zero
    with no status, so the testbench reads counters one word per transaction.
-10. Port counters are not compared after core or transmit resets, and the
+11. Port counters are not compared after core or transmit resets, and the
     counter for a frame cut by a receive clock loss is not specified.

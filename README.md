@@ -119,7 +119,8 @@ The runs that made each figure are recorded under `runs/`.
 9. The transmit FIFO level under drift is shown only through zero loss and the
    shortened gaps, and a 1 ms run cannot show the level after the 0.24 s that a
    200 ppm offset alone needs.
-10. A later word of a register read burst that is not ready in time reads as zero
-   with no status, so the testbench reads counters one word per transaction.
+10. A later word of a register read burst that is not ready in time reads as
+    zero with no status, so the testbench reads counters one word per
+    transaction.
 11. Port counters are not compared after core or transmit resets, and the
     counter for a frame cut by a receive clock loss is not specified.

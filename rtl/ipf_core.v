@@ -95,6 +95,46 @@ module ipf_core (
         for (lane_number = 0; lane_number < 2; lane_number = lane_number + 1) begin : lanes
             reset_sync u_reset (.clk(clk), .reset_in(reset), .reset_out(lane_reset[lane_number]));
 
+            // table writes cross half the die, so each lane takes them one cycle late from its own
+            // register; a commit follows the last table word by at least eight qspi clocks
+            reg         node_write_q;
+            reg [5:0]   node_index_q;
+            reg [322:0] node_record_q;
+            reg         profile_write_q;
+            reg [1:0]   profile_index_q;
+            reg [159:0] profile_record_q;
+            reg         action_write_q;
+            reg [3:0]   action_index_q;
+            reg [3:0]   action_record_q;
+            reg         entry_write_q;
+            reg [10:0]  entry_index_q;
+            reg [71:0]  entry_record_q;
+            reg         write_bank_q;
+
+            // the strobes power up low, so no write reaches a table before the first clock
+            initial begin
+                node_write_q = 1'b0;
+                profile_write_q = 1'b0;
+                action_write_q = 1'b0;
+                entry_write_q = 1'b0;
+            end
+
+            always @(posedge clk) begin
+                node_write_q <= node_write;
+                node_index_q <= node_index;
+                node_record_q <= node_record;
+                profile_write_q <= profile_write;
+                profile_index_q <= profile_index;
+                profile_record_q <= profile_record;
+                action_write_q <= action_write;
+                action_index_q <= action_index;
+                action_record_q <= action_record;
+                entry_write_q <= entry_write;
+                entry_index_q <= entry_index;
+                entry_record_q <= entry_record;
+                write_bank_q <= write_bank;
+            end
+
             lane #(.LANE(lane_number)) u_lane (
                 .clk(clk),
                 .reset(lane_reset[lane_number]),
@@ -122,19 +162,19 @@ module ipf_core (
                 .capture_index(5'd0),
                 .capture_grant(),
                 .window_data(),
-                .node_write(node_write),
-                .node_index(node_index),
-                .node_record(node_record),
-                .profile_write(profile_write),
-                .profile_index(profile_index),
-                .profile_record(profile_record),
-                .action_write(action_write),
-                .action_index(action_index),
-                .action_record(action_record),
-                .entry_write(entry_write),
-                .entry_index(entry_index),
-                .entry_record(entry_record),
-                .write_bank(write_bank),
+                .node_write(node_write_q),
+                .node_index(node_index_q),
+                .node_record(node_record_q),
+                .profile_write(profile_write_q),
+                .profile_index(profile_index_q),
+                .profile_record(profile_record_q),
+                .action_write(action_write_q),
+                .action_index(action_index_q),
+                .action_record(action_record_q),
+                .entry_write(entry_write_q),
+                .entry_index(entry_index_q),
+                .entry_record(entry_record_q),
+                .write_bank(write_bank_q),
                 .active_bank(active_bank),
                 .tables_valid(tables_valid),
                 .bank_busy(lane_bank_busy[2*lane_number +: 2]),

@@ -11,25 +11,36 @@ is a routed one: the clock figures are nextpnr's estimates after placement.
 Runs
 ----
 
-====  ========  =========================  ============  ===========  ==========  ===========================
-Run   Netlist   Placer, router, floorplan  LUT sites     core_clk     tx_clk      Outcome
-====  ========  =========================  ============  ===========  ==========  ===========================
-1     1703fe9   static, router1, none      73,849 (88%)  60.07 MHz    92.80 MHz   306,335 of 328,754 arcs left
-                                                                                  after 54,000 iterations, stopped
-2     ab7c6e0   static, router2, none      66,027 (78%)  62.37 MHz    89.61 MHz   overuse fell to 24,315 by
-      (seed 1)                                                                    iteration 9, then rose to
-                                                                                  38,594 by 17, stopped
-2     ab7c6e0   static, router2, none      66,027 (78%)  61.78 MHz    90.16 MHz   overuse 33,039 at
-      (seed 2)                                                                    iteration 17, stopped
-3     ab7c6e0   static, router2, halves    66,027 (78%)  none         none        legalisation of 64,585
-                                                                                  cells did not end in 16
-                                                                                  minutes, stopped
-====  ========  =========================  ============  ===========  ==========  ===========================
+====  ========  ==========================  ===========  ==========  ==========================================
+Run   Netlist   Placer, router, floorplan   core_clk     tx_clk      Outcome
+====  ========  ==========================  ===========  ==========  ==========================================
+1     1703fe9   static, router1, none       60.07 MHz    92.80 MHz   306,335 of 328,754 arcs left after 54,000
+                                                                     iterations, stopped
+2a    ab7c6e0   static, router2, none       62.37 MHz    89.61 MHz   overuse fell to 24,315 wires at iteration
+                                                                     9, rose to 38,594 by 17, stopped
+2b    ab7c6e0   static, router2, none,      61.78 MHz    90.16 MHz   overuse 33,039 wires at iteration 17,
+                seed 2                                               stopped
+3     ab7c6e0   static, router2, lanes,     none         none        legalisation did not end in 16 minutes,
+                ports and host                                       stopped
+4     ab7c6e0   heap, router2, none         58.12 MHz    82.71 MHz   overuse fell to 28,463 at iteration 8,
+                                                                     rose to 31,233 by 11, stopped; every
+                                                                     receive clock below 125 MHz
+5     e376ad5   heap, router2, lanes,       none         none        analytical placement did not end in 9
+                ports and host                                       minutes, stopped
+6     e376ad5   static, router2, wider      none         none        legalisation did not end in 9 minutes,
+                lanes, ports and host                                stopped
+7     e376ad5   static, router2, lanes      62.39 MHz    118.61 MHz  overuse fell to 11,142 at iteration 13,
+                                                                     rose to 15,155 by 19, stopped
+8     e376ad5   heap, router2, lanes        none         none        annealing after placement did not end in
+                                                                     35 minutes, stopped
+====  ========  ==========================  ===========  ==========  ==========================================
 
-The targets are 90 MHz for core_clk and 125 MHz for tx_clk. All eight receive
-clocks and qspi_sck met their targets in the estimates of runs 1 and 2, the
-slowest being rgmii_rxc[4] at 122.47 MHz in run 1 and rgmii_rxc[1] at 139.30
-MHz in run 2.
+Every run is seed 1 unless named, and every figure is nextpnr's estimate after
+placement. The targets are 90 MHz for core_clk and 125 MHz for tx_clk. All
+eight receive clocks and qspi_sck met their targets in the estimates of runs
+1, 2 and 7, the slowest being rgmii_rxc[4] at 122.47 MHz in run 1. Runs 1
+and 2 used 73,849 and 66,027 of the 83,640 LUT sites, and runs 3 to 8 used
+66,119.
 
 Cause
 -----
@@ -69,16 +80,22 @@ Fixes
 * ``ram_sdp`` without the read-during-write bypass (ab7c6e0) took the design
   from 73,849 to 66,027 LUT sites between runs 1 and 2.
 * router2 instead of router1 (9ca6d49), since router1 made no progress.
-* ``flow/floorplan.py`` (6ebd5f5) holds each lane, with the verdict queues and
-  forwarders of its ports, in the half of the die of its ports, each port MAC
-  within 40 columns of its pins, and the host in the upper middle. The static
-  placer could not legalise that floorplan in run 3.
+* ``flow/floorplan.py`` first held each lane in the half of the die of its
+  ports, each port MAC within 40 columns of its pins and the host in the upper
+  middle (6ebd5f5). Neither placer finished with that floorplan (runs 3, 5 and
+  6). With the lanes alone constrained (5db2155) the static placer finished,
+  tx_clk rose from about 90 to 118.61 MHz in the estimate, and the best
+  overuse halved (run 7), but router2 still turned back after iteration 13.
 * Local reset synchronizers per lane and for the host, kept apart in synthesis
-  (e376ad5).
+  (e376ad5), and a register stage on the table write port at each lane
+  (8e9f5cf).
 
 Not checked
 -----------
 
 No routed figure exists, so the hold check, the routed crossing bounds and the
 receive clock route check (``scripts/check_rx_clock_routes.py``) have not been
-run on the full design, and no bitstream has been packed.
+run on the full design, and no bitstream has been packed. nextpnr gives no
+critical path before routing, so the paths behind the 62 MHz estimate of
+core_clk are not known. Every unit meets its target alone (the ``ooc-`` run
+records), so the estimate comes from placement across units.

@@ -16,9 +16,13 @@ Results
 ==============  ========  =========  ==========  ====  ====
 Unit            Clock     Target     Reached     LUTs  FFs
 ==============  ========  =========  ==========  ====  ====
-``qspi_slave``  sck       67 MHz     218.9 MHz   277   201
-``host_core``   clk       120 MHz    179.7 MHz   785   850
+``qspi_slave``  sck       67 MHz     210.7 MHz   345   258
+``host_core``   clk       120 MHz    169.1 MHz   766   852
 ==============  ========  =========  ==========  ====  ====
+
+These figures are from the RTL after the held read-and-clear subtraction
+(2d9d09d). The log lines below and the table of changes are from the run
+before it.
 
 Lines from the routed logs::
 

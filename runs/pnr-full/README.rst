@@ -33,14 +33,18 @@ Run   Netlist   Placer, router, floorplan   core_clk     tx_clk      Outcome
                                                                      rose to 15,155 by 19, stopped
 8     e376ad5   heap, router2, lanes        none         none        annealing after placement did not end in
                                                                      35 minutes, stopped
+9     8e9f5cf   static, router2, lanes      56.04 MHz    108.99 MHz  overuse 16,726 wires at iteration 8 of the
+                                                                     heatmap repeat, stopped
+10    8e9f5cf   static, router2, lanes,     51.73 MHz    109.66 MHz  overuse fell to 16,533 at iteration 11,
+                seed 2                                               rose to 17,148 by 12, stopped
 ====  ========  ==========================  ===========  ==========  ==========================================
 
 Every run is seed 1 unless named, and every figure is nextpnr's estimate after
 placement. The targets are 90 MHz for core_clk and 125 MHz for tx_clk. All
 eight receive clocks and qspi_sck met their targets in the estimates of runs
-1, 2 and 7, the slowest being rgmii_rxc[4] at 122.47 MHz in run 1. Runs 1
-and 2 used 73,849 and 66,027 of the 83,640 LUT sites, and runs 3 to 8 used
-66,119.
+1, 2, 7, 9 and 10, the slowest being rgmii_rxc[4] at 122.47 MHz in run 1.
+Runs 1 and 2 used 73,849 and 66,027 of the 83,640 LUT sites, and runs 3 to 8
+used 66,119.
 
 Cause
 -----
@@ -74,6 +78,43 @@ Synthesis had also merged the identical reset synchronizers of the eight ports
 into one net (fanout 2,419, 82 tiles) and the two top-level core resets into
 another (fanout 3,949, 120 tiles).
 
+Run 9 was repeated with ``--router2-heatmap``. At its eighth iteration the
+overused wires sat where each lane is densest, around the block RAM rows
+between rows 40 and 70, and the most congested nets were these:
+
+=================================================  =========
+Net                                                Overuse
+=================================================  =========
+``lanes[0].u_lane.u_parser.result_slot[0]``        300
+``lanes[0].u_lane.u_parser.result_slot[1]``        236
+``lanes[0].u_lane.u_extractor`` directory logic    126
+``lanes[1].u_lane.u_extractor.stage3_last``        115
+``lanes[1].u_lane.u_classifier.accept``            87
+``lanes[1].u_lane.u_classifier.select_record``     38 to 44 each bit
+=================================================  =========
+
+``result_slot`` selects one of nine parser slots' results (a 264-bit
+directory, the token and the exception) for the extractor and drives 1,089
+loads. ``accept`` enables the classifier's 768-bit field register, and
+``select_record`` drives its key slot selection. A placement-only run of the
+same netlist (``--pre-route`` dump of the router's delay estimates) gave the
+longest single connections below:
+
+=======  ==================================================================
+Delay    Connection
+=======  ==================================================================
+8.25 ns  ``ports[3].u_port.u_mac_tx.line_data`` to its transmit I/O cell
+7.13 ns  parser table record to a unit's distributed RAM write port
+7.01 ns  lane 1 beat data to a window copy in a parser unit
+6.45 ns  a unit's key word to its compare tree (inside the select loop)
+6.20 ns  ``result_slot`` to the extractor
+=======  ==================================================================
+
+The transmit connection alone is above the 8 ns of tx_clk, because the port
+MACs are not held near their pins in this floorplan, and the nets inside the
+select loop take several times their out-of-context length because each lane
+is spread over half the die.
+
 Fixes
 -----
 
@@ -89,6 +130,16 @@ Fixes
 * Local reset synchronizers per lane and for the host, kept apart in synthesis
   (e376ad5), and a register stage on the table write port at each lane
   (8e9f5cf).
+
+What follows
+------------
+
+The next runs need the congestion taken out of the RTL rather than the flow:
+the parser result hand-off as a registered per-unit choice of three with a
+final three-way choice, the extractor and classifier enables replicated, and
+the area of the parser windows and the extractor reduced (see the README's
+known issues). The port MACs then need a region by their pins that the
+placer can legalise, for example only their I/O-facing logic.
 
 Not checked
 -----------

@@ -76,11 +76,15 @@ The runs that made each figure are recorded under `runs/`.
 ### Known issues
 
 1. **No full-size route has completed.** The design packs to 66,119 of 83,640
-   LUT sites (79%). Router1 stalled, router2 diverged, and the estimates after
-   placement are 62 MHz for core_clk and 90 MHz for tx_clk against 90 and
-   125 MHz. A floorplan and local resets were added; see `runs/pnr-full`.
-   Timing closure, hold, the routed crossing bounds and the receive clock route
-   check (DR-14) are therefore not shown, and no bitstream has been packed.
+   LUT sites (79%). Router1 stalled, and router2 turned back in every run, at
+   best after reaching 11,142 overused wires with each lane held in its half
+   of the die. With that floorplan the estimates after placement are 52 to 62
+   MHz for core_clk and 109 to 119 MHz for tx_clk against 90 and 125 MHz. The
+   most congested nets are the parser's result selection into the extractor and
+   the classifier's enables and key selection. Timing closure, hold, the
+   routed crossing bounds and the receive clock route check of the full design
+   are therefore not shown, and no bitstream has been packed. Ten runs and
+   their causes are in `runs/pnr-full`.
 2. **Port 7's receive clock route is outside its budget (DR-14).** On the
    receive capture alone with the committed pin plan (`make rx-clock-probe`),
    ports 0 to 5 take the dedicated 0.25 ns path and port 6 routes in 0.575 ns,

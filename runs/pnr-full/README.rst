@@ -131,6 +131,21 @@ Fixes
   (e376ad5), and a register stage on the table write port at each lane
   (8e9f5cf).
 
+Placement of run 9
+------------------
+
+.. image:: placement-run9.png
+
+The picture is drawn by ``scripts/placement_png.py`` from a placement-only
+repeat of run 9 (same netlist, seed and floorplan), one square per tile in the
+colour of the unit with most cells there: dark and light red the parsers of
+lanes 0 and 1, dark and light blue their extractors, dark and light green
+their classifiers, purple the rest of the lanes, orange the port MACs, teal
+the host and grey everything else. The lanes keep to their halves, but the
+port MACs fill a band across the top of the die, up to about 60 columns from
+their pins at the left and right edges, which is where the 8.25 ns transmit
+connection comes from.
+
 What follows
 ------------
 

@@ -52,14 +52,16 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 
 ## Status
 
-The figures below come from commit e376ad5 and the commits named with them.
+The figures below come from the commits named with them, all on the RTL of
+e376ad5 or later. The only RTL change after e376ad5 is the register stage on
+the table write port (8e9f5cf), under which `sim-short` and CI passed again.
 The runs that made each figure are recorded under `runs/`.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| CI from a clean clone with an empty `HOME` | 6 steps passed, 0 failed, about 6 minutes | `bash .ci/run` on 2eb38fd |
+| CI from a clean clone with an empty `HOME` | 6 steps passed, 0 failed, about 6 minutes | `bash .ci/run` on 0a2b3de |
 | Short top-level testbench against the model | 878 frames, 0 lost, 14,722 checks passed, worst latency 1.955 us | `make sim-short` on e376ad5 |
 | Full-rate run at 90 MHz core clock, all eight ports at line rate | 13,609 frames, 0 lost, 279,819 checks passed, worst latency 1.945 us | `runs/fullrate`, run 3 |
 | Opposite drift of 200 ppm (DR-1) | 24,296 frames, 0 lost, 7,599 gaps shortened to 8 bytes | `runs/fullrate`, run 4 |

@@ -52,10 +52,11 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 
 ## Status
 
-The figures below come from the commits named with them, all on the RTL of
-e376ad5 or later. The only RTL change after e376ad5 is the register stage on
-the table write port (8e9f5cf), under which `sim-short` and CI passed again.
-The runs that made each figure are recorded under `runs/`.
+Each figure below names the run and commit that made it, and the runs are
+recorded under `runs/`. The full-rate and drift runs were made on the RTL of
+590a6ac, before the local reset synchronizers (e376ad5) and the register
+stage on the table write port (8e9f5cf), and have not been repeated since.
+`sim-short`, `sim-review` and CI passed after those changes.
 
 ### Met
 

@@ -32,6 +32,7 @@ Run    Scenario    Tree         Frames   Forwarded  Lost   Worst (us)  Failed
 2      fullrate    see below    13,609   12,587     8      1.733       87
 3      fullrate    590a6ac      13,609   12,595     0      1.945       0
 4      drift       590a6ac      24,296   24,296     0      1.085       0
+5      fullrate    642e524      13,609   12,595     0      1.945       0
 =====  ==========  ===========  =======  =========  =====  ==========  ======
 
 Runs 1 and 2 used working trees of the RTL from before 64daefe that had
@@ -56,6 +57,9 @@ The eight lost frames are the frames that these wrong verdicts dropped, not
 losses in the FIFOs. The same scenario and seed pass on the later tree, after
 the lane and RAM changes committed between the two runs. Which of those
 changes removed the mismatches was not isolated.
+
+Run 5 repeats run 3 on the RTL with the local reset synchronizers and the
+register stage on the table write port, and gave the same figures.
 
 Run 3::
 

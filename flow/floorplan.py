@@ -1,11 +1,17 @@
 # each lane in the half of the die that holds its ports, with 14 columns shared in the middle
-regions = {"left_lane": (0, 0, 70, 95), "right_lane": (56, 0, 126, 95)}
+regions = {
+    "left_lane": (0, 0, 70, 95),
+    "right_lane": (56, 0, 126, 95),
+    "left_edge": (0, 0, 34, 95),
+    "right_edge": (92, 0, 126, 95),
+}
 for name, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-# ports, host and i/o cells stay with the placer; constraining the port MACs as well left the
-# static placer unable to legalise
-placeable = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+# the receive and transmit MACs go within 34 columns of their pins; the FIFOs, counters, host and
+# i/o cells stay with the placer, because constraining whole port MACs left the static placer
+# unable to legalise
+placeable = ("TRELLIS_COMB", "TRELLIS_FF")
 counts = {}
 for name, cell in ctx.cells:
     if str(cell.type) not in placeable:
@@ -15,6 +21,10 @@ for name, cell in ctx.cells:
         region = "left_lane"
     elif name.startswith("u_core.lanes[1]."):
         region = "right_lane"
+    else:
+        for port in range(8):
+            if name.startswith(("ports[%d].u_port.u_mac" % port, "ports[%d].u_port.u_rgmii" % port)):
+                region = "left_edge" if port < 4 else "right_edge"
     if region:
         ctx.constrainCellToRegion(name, region)
         counts[region] = counts.get(region, 0) + 1

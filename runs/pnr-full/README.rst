@@ -37,12 +37,14 @@ Run   Netlist   Placer, router, floorplan   core_clk     tx_clk      Outcome
                                                                      heatmap repeat, stopped
 10    8e9f5cf   static, router2, lanes,     51.73 MHz    109.66 MHz  overuse fell to 16,533 at iteration 11,
                 seed 2                                               rose to 17,148 by 12, stopped
+11    8e9f5cf   static, lanes, MAC logic    63.30 MHz    123.35 MHz  placement only
+                by its pins
 ====  ========  ==========================  ===========  ==========  ==========================================
 
 Every run is seed 1 unless named, and every figure is nextpnr's estimate after
 placement. The targets are 90 MHz for core_clk and 125 MHz for tx_clk. All
 eight receive clocks and qspi_sck met their targets in the estimates of runs
-1, 2, 7, 9 and 10, the slowest being rgmii_rxc[4] at 122.47 MHz in run 1.
+1, 2, 7, 9, 10 and 11, the slowest being rgmii_rxc[4] at 122.47 MHz in run 1.
 Runs 1 and 2 used 73,849 and 66,027 of the 83,640 LUT sites, and runs 3 to 8
 used 66,119.
 
@@ -145,6 +147,20 @@ the host and grey everything else. The lanes keep to their halves, but the
 port MACs fill a band across the top of the die, up to about 60 columns from
 their pins at the left and right edges, which is where the 8.25 ns transmit
 connection comes from.
+
+Run 11 held the logic of the receive and transmit MACs (not their FIFOs)
+within 34 columns of their pins, and the static placer legalised it. The
+tx_clk estimate rose from 108.99 to 123.35 MHz against run 9, and every
+receive clock kept its target. ``flow/floorplan.py`` now holds this floorplan,
+but no run has routed with it yet. Its placement is below, in the colours of
+run 9: the MAC logic sits by the pins, while the FIFOs and counters of the
+ports (also orange) still fill the top of the die.
+
+.. image:: placement-run11.png
+
+Pictures exist only for runs 9 and 11. The other runs were stopped before
+nextpnr wrote a netlist, and the nextpnr SVG of run 1 is unreadable at this
+size.
 
 What follows
 ------------

@@ -53,20 +53,20 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 ## Status
 
 Each figure below names the run and commit that made it, and the runs are
-recorded under `runs/`. The full-rate and drift runs were made on the RTL of
-590a6ac, before the local reset synchronizers (e376ad5) and the register
-stage on the table write port (8e9f5cf), and have not been repeated since.
-`sim-short`, `sim-review` and CI passed after those changes.
+recorded under `runs/`. The RTL has not changed since 8e9f5cf. The drift run
+and the coverage figure were made before the last RTL changes (the local
+reset synchronizers of e376ad5 and the register stage on the table write port
+of 8e9f5cf) and have not been repeated since.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
 | CI from a clean clone with an empty `HOME` | 6 steps passed, 0 failed, about 6 minutes | `bash .ci/run` on 0a2b3de |
-| Short top-level testbench against the model | 878 frames, 0 lost, 14,722 checks passed, worst latency 1.955 us | `make sim-short` on e376ad5 |
-| Full-rate run at 90 MHz core clock, all eight ports at line rate | 13,609 frames, 0 lost, 279,819 checks passed, worst latency 1.945 us | `runs/fullrate`, run 3 |
-| Opposite drift of 200 ppm (DR-1) | 24,296 frames, 0 lost, 7,599 gaps shortened to 8 bytes | `runs/fullrate`, run 4 |
-| Review scenarios `order`, `swap_refuse`, `clock_stop`, `discard_counts`, `core_reset`, `tx_reset`, `drift`, `corners` | all pass, 0 failed | `make sim-review` on e376ad5 |
+| Short top-level testbench against the model | 878 frames, 0 lost, 14,722 checks passed, worst latency 1.955 us | `make sim-short` in CI on 0a2b3de |
+| Full-rate run at 90 MHz core clock, all eight ports at line rate | 13,609 frames, 0 lost, 279,819 checks passed, worst latency 1.945 us | `runs/fullrate`, run 5 on 642e524 |
+| Opposite drift of 200 ppm (DR-1) | 24,296 frames, 0 lost, 7,599 gaps shortened to 8 bytes | `runs/fullrate`, run 4 on 590a6ac |
+| Review scenarios `order`, `swap_refuse`, `clock_stop`, `discard_counts`, `core_reset`, `tx_reset`, `drift`, `corners` | all pass, 0 failed | `make sim-review` on 79e0181 |
 | Line coverage of the RTL by the testbench | 94.9% of 1,405 Verilator line points, limit 90% | `make tb-coverage` on e376ad5 |
 | Unit tests of the compiler and the model, written from the specification | 96 and 43 tests pass, 33 of 33 planted faults caught by `unit-tests-selfcheck` | `make unit-compiler unit-model` |
 | Compiler refuses 2,048 rules, places the 1,800-rule reference set (DR-10) | 1,832 placed before the refusal, 1,800 of 1,800 placed | `test_capacity_2048` |

@@ -136,10 +136,17 @@ address, read) and its three slots take the stages in turn, so the unit
 resolves one transition per cycle and the lane three. Each unit owns its copy
 of the node table, 128 records of 323 bits (address ``{bank, node}``) in EBR,
 written through the broadcast table port, and a copy in distributed RAM of the
-fields that the address stage needs. Each slot keeps its window in
-distributed RAM as 16-bit words, so that a unit can read the key word and the
-length byte of the current node in the cycle in which the node record
-arrives. A transition whose bytes have not arrived yet waits. The two-cycle
+fields that the address stage needs (``key_word``, ``len_off`` and ``span``).
+Each unit keeps the windows of its three slots in two block RAM copies of 64
+bits by 128 rows (address ``{sub, beat}``), one read at the key word and one
+at the length byte. Both take their read address at the end of the address
+stage, so the rows arrive at the start of the read stage together with the
+node record, whose ``key_mask`` masks the key word there. A read taken at an
+edge does not see a beat written at that edge, so the read stage compares the
+span with the beat count one cycle late. A transition whose bytes have not
+arrived yet waits. The result hand-off chooses a slot in two steps: a
+registered sub select inside each unit (three copies), then a registered unit
+select, so that three directories rather than nine meet at the extractor. The two-cycle
 loop of the plan reached 71 MHz out of context, and the record of that run is
 kept with the parser lane's timing runs. While a node is recorded the unit writes its descriptors into the
 slot's directory: 24 entries of ``{valid, address[7:0], width - 1[1:0]}``

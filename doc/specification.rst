@@ -234,11 +234,12 @@ Unit                                 Count  LUTs    EBRs  EBR contents
 RGMII MAC, verdict queue, forwarder  8      16,000  32    receive and transmit FIFO, 512 x 72
 Host QSPI and loader                 1      1,500   0
 Header window gatherer               2      3,000   4     window ring, 16 windows of 256 bytes
-Parser lane and extractor            2      18,000  54    node table, 9 per transition unit
+Parser lane and extractor            2      18,000  78    node table, 9 per transition unit;
+                                                         windows, 4 per transition unit
 Hash classifier                      2      7,000   32    2 x 2,048 x 72 per lane
 Per-rule statistics                  1      1,500   8     2,048 x 72
 SDRAM controller                     1      2,700   4     capture FIFO, host read buffer
-Total                                       49,700  134   of 83,640 LUTs and 208 EBRs
+Total                                       49,700  158   of 83,640 LUTs and 208 EBRs
 ===================================  =====  ======  ====  ====================================
 
 The parser uses more EBRs than the 32 first estimated. Each transition unit
@@ -247,7 +248,11 @@ transitions and the four extraction descriptors of the node, so one read per
 transition serves both the select chain and the extraction directory. A 512 x
 36 EBR gives 36 bits per read, so a record of both banks (128 records) takes
 ``ceil(323 / 36) = 9`` EBRs side by side, and ``3 units * 9 * 2 lanes = 54``.
-The total becomes ``112 - 32 + 54 = 134`` of 208. No multipliers are used. In
+The total becomes ``112 - 32 + 54 = 134`` of 208. The windows of a unit's
+three slots then moved from distributed RAM (192 LUT RAM blocks of 16 x 4 per
+unit, each taking six LUT sites) into two 64 x 128 copies of two EBRs each, one
+per read port, which adds ``4 * 3 * 2 = 24`` EBRs for 158 of 208. No
+multipliers are used. In
 the second release each unit may grow by a tenth, to 54,670 LUTs in all.
 
 Clocks and resets

@@ -135,11 +135,41 @@ module classifier (
             end
         end
 
+    // The 768 field bits load whenever the hold is not in use by a frame with profiles still
+    // to go, with or without a new frame, so that their enable is a register. hold_busy has
+    // eight copies of hold_valid & ~hold_last, one per 96 bits.
+    wire hold_valid_next = accept | (hold_valid & ~hold_last);
+    wire hold_last_next = (accept | ~hold_last) ? remaining == 4'd0 : hold_last;
+    (* keep *) reg [7:0] hold_busy;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            hold_busy <= 8'd0;
+        else
+            hold_busy <= {8{hold_valid_next & ~hold_last_next}};
+
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : hold_field_words
+            always @(posedge clk)
+                if (!hold_busy[k])
+                    hold_fields[96*k +: 96] <= fv_fields[96*k +: 96];
+        end
+    endgenerate
+
+`ifndef SYNTHESIS
+    // simulation check of the copies
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+        end else if (hold_busy != {8{hold_valid & ~hold_last}}) begin
+            $display("classifier: hold_busy %b differs from hold_valid & ~hold_last", hold_busy);
+            $stop;
+        end
+`endif
+
     always @(posedge clk) begin
         if (accept) begin
             hold_token <= fv_token;
             hold_exception <= fv_exception;
-            hold_fields <= fv_fields;
             select_lookup <= incoming_enabled != 4'd0;
         end
         hold_first <= accept;

@@ -201,7 +201,34 @@ module extractor (
         end
     endgenerate
 
-    // output register, loaded the cycle after the last capture
+    // output register, loaded the cycle after the last capture; the load enable of the
+    // 768 field bits is a registered copy per 96 bits, equal to stage3_valid & stage3_last
+    (* keep *) reg [7:0] fv_load;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            fv_load <= 8'd0;
+        else
+            fv_load <= {8{stage2_valid & stage2_last}};
+
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : output_fields
+            always @(posedge clk)
+                if (fv_load[b])
+                    fv_fields[96*b +: 96] <= fields[96*b +: 96];
+        end
+    endgenerate
+
+`ifndef SYNTHESIS
+    // simulation check of the copies
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+        end else if (fv_load != {8{stage3_valid & stage3_last}}) begin
+            $display("extractor: fv_load %b differs from stage3_valid & stage3_last", fv_load);
+            $stop;
+        end
+`endif
+
     always @(posedge clk or posedge reset)
         if (reset)
             fv_valid <= 1'b0;
@@ -212,7 +239,6 @@ module extractor (
 
     always @(posedge clk)
         if (stage3_valid && stage3_last) begin
-            fv_fields    <= fields;
             fv_token     <= capture_token;
             fv_exception <= capture_exception;
         end

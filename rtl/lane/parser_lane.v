@@ -163,20 +163,83 @@ module parser_lane (
             above_next[i] = i[3:0] > pick;
     end
 
+    // The result is chosen in two steps, a slot within each unit and then a unit, each by a
+    // register of its own, so that no select net spans the lane and only three directories
+    // meet at the extractor. Slot s is sub s / 3 of unit s % 3.
+    reg [1:0] pick_unit;
+    reg [1:0] pick_sub;
+    always @* begin
+        pick_unit = 2'd0;
+        pick_sub = 2'd0;
+        case (pick)
+            4'd1: pick_unit = 2'd1;
+            4'd2: pick_unit = 2'd2;
+            4'd3: pick_sub = 2'd1;
+            4'd4: begin pick_unit = 2'd1; pick_sub = 2'd1; end
+            4'd5: begin pick_unit = 2'd2; pick_sub = 2'd1; end
+            4'd6: pick_sub = 2'd2;
+            4'd7: begin pick_unit = 2'd1; pick_sub = 2'd2; end
+            4'd8: begin pick_unit = 2'd2; pick_sub = 2'd2; end
+            default: ;
+        endcase
+    end
+
+    (* keep *) reg [1:0] result_unit;
+
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
             result_valid <= 1'b0;
             result_slot <= 4'd0;
+            result_unit <= 2'd0;
             above <= 9'h1ff;
         end else if (!result_valid || result_ready) begin
             result_valid <= |candidates;
             result_slot <= pick;
+            result_unit <= pick_unit;
             above <= above_next;
         end
 
+    // per unit, {exception, directory} of the chosen sub
+    wire [800:0] unit_result;
+
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : choice
+            (* keep *) reg [1:0] result_sub;
+
+            always @(posedge core_clk or posedge core_reset)
+                if (core_reset)
+                    result_sub <= 2'd0;
+                else if (!result_valid || result_ready)
+                    result_sub <= pick_sub;
+
+            wire [266:0] sub0 = {exception[3*g +: 3], directory[264*g +: 264]};
+            wire [266:0] sub1 = {exception[3*(g + 3) +: 3], directory[264*(g + 3) +: 264]};
+            wire [266:0] sub2 = {exception[3*(g + 6) +: 3], directory[264*(g + 6) +: 264]};
+            (* keep *) wire [266:0] chosen_sub = (result_sub == 2'd0) ? sub0 :
+                                                 (result_sub == 2'd1) ? sub1 : sub2;
+            assign unit_result[267*g +: 267] = chosen_sub;
+        end
+    endgenerate
+
+`ifndef SYNTHESIS
+    // simulation check of the copies: slot s is sub s / 3 of unit s % 3
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+        end else if (({2'b00, result_unit} + 4'd3 * {2'b00, choice[0].result_sub} != result_slot
+                            || choice[0].result_sub != choice[1].result_sub
+                            || choice[0].result_sub != choice[2].result_sub)) begin
+            $display("parser_lane: unit %0d and sub %0d do not name slot %0d",
+                     result_unit, choice[0].result_sub, result_slot);
+            $stop;
+        end
+`endif
+
+    wire [266:0] chosen = (result_unit == 2'd0) ? unit_result[266:0] :
+                          (result_unit == 2'd1) ? unit_result[533:267] : unit_result[800:534];
+
     assign result_token = token[result_slot];
-    assign result_exception = exception[3*result_slot +: 3];
-    assign result_directory = directory[264*result_slot +: 264];
+    assign result_exception = chosen[266:264];
+    assign result_directory = chosen[263:0];
 
 endmodule
 

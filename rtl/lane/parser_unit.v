@@ -41,6 +41,7 @@ module parser_unit (
     // select stage is phase, the one in the read stage is phase + 1.
     reg  [1:0] phase;
     wire [1:0] phase_read = (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+    wire [1:0] phase_address = (phase == 2'd0) ? 2'd2 : phase - 2'd1;
 
     always @(posedge core_clk or posedge core_reset)
         if (core_reset)
@@ -65,8 +66,10 @@ module parser_unit (
     wire [23:0] entry_hit;
     wire [263:0] entry_value;
 
-    wire [6:0]  key_address_r;
-    wire [7:0]  length_address_r;
+    wire [6:0]  key_address_next;
+    wire [7:0]  length_address_next;
+    wire [1:0]  key_address_r;
+    wire [2:0]  length_address_r;
     wire [63:0] key_row;
     wire [63:0] length_row;
 
@@ -81,6 +84,7 @@ module parser_unit (
             reg [10:0] frame_end;
             reg [8:0]  window_end;
             reg [9:0]  available;
+            reg [9:0]  available_seen;
             reg        complete_flag;
             reg [2:0]  exception;
             reg [263:0] entries;
@@ -119,6 +123,10 @@ module parser_unit (
                 else if (start[g])
                     available <= 10'd0;
 
+                // a row read at the start of the read stage does not see a beat written
+                // at that edge, so the read stage compares with the count one cycle late
+                available_seen <= available;
+
                 complete_flag <= !start[g] && available >= {1'b0, window_end};
 
                 if (finish_now && sub_d == SUB)
@@ -137,40 +145,48 @@ module parser_unit (
             assign primed[g] = primed_flag;
             assign bank[g] = frame_bank;
             assign frame_end_all[11*g +: 11] = frame_end;
-            assign available_all[10*g +: 10] = available;
+            assign available_all[10*g +: 10] = available_seen;
             assign complete[g] = complete_flag;
             assign slot_exception[3*g +: 3] = exception;
             assign slot_directory[264*g +: 264] = entries;
         end
-
-        // window words in LUT RAM, one copy per read port, banked by word mod 4
-        for (g = 0; g < 4; g = g + 1) begin : bank_of_words
-            reg [15:0] key_copy [0:95];
-            reg [15:0] length_copy [0:95];
-
-            always @(posedge core_clk)
-                if (beat_write) begin
-                    key_copy[{beat_sub, beat_index}] <= beat_data[16*g +: 16];
-                    length_copy[{beat_sub, beat_index}] <= beat_data[16*g +: 16];
-                end
-
-            assign key_row[16*g +: 16] = key_copy[{phase_read, key_address_r[6:2]}];
-            assign length_row[16*g +: 16] = length_copy[{phase_read, length_address_r[7:3]}];
-        end
     endgenerate
+
+    // Window words in block RAM, one copy per read port, 64 bits by 128 rows {sub, beat}.
+    // The read address is taken at the end of the address stage, so the rows arrive at the
+    // start of the read stage, as the node record does.
+    ram_sdp #(.WIDTH(64), .DEPTH(128), .ADDR_BITS(7)) u_key_window (
+        .clk(core_clk),
+        .write_enable(beat_write),
+        .write_address({beat_sub, beat_index}),
+        .write_data(beat_data),
+        .read_enable(1'b1),
+        .read_address({phase_address, key_address_next[6:2]}),
+        .read_data(key_row)
+    );
+
+    ram_sdp #(.WIDTH(64), .DEPTH(128), .ADDR_BITS(7)) u_length_window (
+        .clk(core_clk),
+        .write_enable(beat_write),
+        .write_address({beat_sub, beat_index}),
+        .write_data(beat_data),
+        .read_enable(1'b1),
+        .read_address({phase_address, length_address_next[7:3]}),
+        .read_data(length_row)
+    );
 
     assign busy = walking | done;
     assign finished = done;
     assign slot_bank = bank;
 
-    // node table, one copy per unit, with key_mask, key_word, len_off and span also in LUT RAM
+    // node table, one copy per unit, with key_word, len_off and span also in LUT RAM
     wire [6:0]   fetch_address;
     wire [322:0] node_data;
-    // key_mask, key_word, len_off, span and the valid bits are not used from here
+    // key_word, len_off, span and the valid bits are not used from here
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [322:0] record;
     /* verilator lint_on UNUSEDSIGNAL */
-    (* ram_style = "distributed" *) reg [38:0] offset_table [0:127];
+    (* ram_style = "distributed" *) reg [22:0] offset_table [0:127];
 
     ram_sdp #(.WIDTH(323), .DEPTH(128), .ADDR_BITS(7)) u_nodes (
         .clk(core_clk),
@@ -185,7 +201,7 @@ module parser_unit (
     always @(posedge core_clk)
         if (node_write)
             offset_table[{write_bank, node_index}] <=
-                {node_record[15:0], node_record[74:67], node_record[37:30], node_record[22:16]};
+                {node_record[74:67], node_record[37:30], node_record[22:16]};
 
     // address stage
     reg       fresh_a;
@@ -201,20 +217,21 @@ module parser_unit (
     reg         fetch_bank;
     reg  [5:0]  fetch_node;
 
-    wire [38:0] offsets = offset_table[fetch_address];
-    reg  [15:0] key_mask_r;
-    reg  [6:0]  key_address_reg;
-    reg  [7:0]  length_address_reg;
+    wire [22:0] offsets = offset_table[fetch_address];
+    reg  [1:0]  key_address_reg;
+    reg  [2:0]  length_address_reg;
     reg  [9:0]  span_end_r;
     reg  [8:0]  offset_r;
     reg  [4:0]  count_r;
     reg  [5:0]  node_r;
 
+    assign key_address_next = offset_now[7:1] + offsets[6:0];
+    assign length_address_next = offset_now[7:0] + offsets[14:7];
+
     always @(posedge core_clk) begin
-        key_address_reg <= offset_now[7:1] + offsets[6:0];
-        length_address_reg <= offset_now[7:0] + offsets[14:7];
+        key_address_reg <= key_address_next[1:0];
+        length_address_reg <= length_address_next[2:0];
         span_end_r <= {1'b0, offset_now} + {2'b00, offsets[22:15]};
-        key_mask_r <= offsets[38:23];
         offset_r <= offset_now;
         count_r <= count_a;
         node_r <= fetch_node;
@@ -229,7 +246,8 @@ module parser_unit (
     wire [15:0] length_raw = length_row[16*length_address_r[2:1] +: 16];
 
     reg [15:0] key_word_s;
-    reg [7:0]  length_byte_s;
+    reg [15:0] length_word_s;
+    reg        length_high_s;
     reg        ready_s;
     reg        span_truncated_s;
     reg        span_window_s;
@@ -239,8 +257,10 @@ module parser_unit (
 
     always @(posedge core_clk) begin
         record <= node_data;
-        key_word_s <= {key_raw[7:0], key_raw[15:8]} & key_mask_r;
-        length_byte_s <= length_address_r[0] ? length_raw[15:8] : length_raw[7:0];
+        // the key mask comes from the node record, which arrives with the window rows
+        key_word_s <= {key_raw[7:0], key_raw[15:8]} & node_data[15:0];
+        length_word_s <= length_raw;
+        length_high_s <= length_address_r[0];
         ready_s <= complete[phase_read] || span_end_r <= available_all[10*phase_read +: 10];
         span_truncated_s <= {1'b0, span_end_r} > frame_end_all[11*phase_read +: 11];
         span_window_s <= span_end_r > 10'd256;
@@ -306,6 +326,7 @@ module parser_unit (
     wire [5:0]  next_node = (move_s && hit_any) ? target_first : miss_node;
 
     // the header length is finished in the address and check stages
+    wire [7:0]  length_byte_s = length_high_s ? length_word_s[15:8] : length_word_s[7:0];
     wire [10:0] scaled = {3'b000, (length_byte_s & len_mask) >> len_shift} << len_scale;
     wire [9:0]  header_base = {1'b0, offset_s} + {2'b00, len_base};
 

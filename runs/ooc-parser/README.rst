@@ -15,34 +15,38 @@ Result
 The lane closes with a three-cycle select loop and nine slots
 (``PARSE_SLOTS`` = 9).
 
-========  ==========  ======
-Seed      core_clk    Target
-========  ==========  ======
-2         127.52 MHz  met
-1         108.62 MHz  missed
-3         123.17 MHz  met
-4         124.10 MHz  met
-========  ==========  ======
+Step 13 (commit 0d44a17, windows in block RAM, two-step result hand-off):
 
-=========================  ======
-Resource                   Used
-=========================  ======
-TRELLIS_COMB               14,891
-TRELLIS_FF                 4,848
-TRELLIS_RAMW (DPR16X4)     822
-DP16KD                     27
-=========================  ======
+========  ==========  ======  =====================================================
+Seed      core_clk    Target  Worst path
+========  ==========  ======  =====================================================
+2         129.97 MHz  met     fetch address, offset LUT RAM, key adder, window EBR
+                              address (7.69 ns, 5.76 ns of it routing)
+1         128.75 MHz  met     the same path from the fetch node register
+3         120.89 MHz  met     key word, compare tree, fetch node (6.62 ns routing)
+4         123.92 MHz  met     window EBR output (4.26 ns), key mux and mask into
+                              the key word register
+========  ==========  ======  =====================================================
+
+=========================  ======  =================
+Resource                   Used    Step 12
+=========================  ======  =================
+TRELLIS_COMB               9,002   14,891
+TRELLIS_FF                 4,855   4,848
+TRELLIS_RAMW (DPR16X4)     150     822
+DP16KD                     39      27
+=========================  ======  =================
 
 ::
 
-    seed 2: Info: Max frequency for clock 'core_clk': 127.52 MHz (PASS at 120.00 MHz)
-    seed 1: ERROR: Max frequency for clock 'core_clk': 108.62 MHz (FAIL at 120.00 MHz)
+    seed 2: Info: Max frequency for clock 'core_clk': 129.97 MHz (PASS at 120.00 MHz)
+    seed 1: Info: Max frequency for clock 'core_clk': 128.75 MHz (PASS at 120.00 MHz)
 
-On seed 2 the worst path is the select stage, 7.84 ns: the key word register,
-the 2-bit key compare, the 8-bit half, the pair (two LUTs), the quad and the
-next-node mux (two LUTs) into the fetch node register, 1.65 ns of it the last
-route. Seed 1 has the same path at 9.21 ns, with 2.27 ns from the key word
-register to its first compare LUT.
+Step 12, before the windows moved into block RAM, reached 127.52 MHz on seed
+2, 108.62 MHz on seed 1, 123.17 MHz on seed 3 and 124.10 MHz on seed 4. Its
+worst path on seed 2 was the select stage, 7.84 ns: the key word register, the
+2-bit key compare, the 8-bit half, the pair (two LUTs), the quad and the
+next-node mux (two LUTs) into the fetch node register.
 
 Loop structure
 --------------
@@ -63,11 +67,13 @@ three stages in turn:
 * select: compare the pre-masked key word with the eight transitions, pick the
   first match by a balanced tree, choose between moving and staying, and shift
   the length byte
-* address: drive the EBR address from the fetch node register, read key_mask,
-  key_word, len_off and span from a LUT RAM copy of the table, and add the next
-  offset, the key and length addresses and ``o + span``
-* read: take the record out of the EBR into registers, read the key word and
-  the length byte from the window, and test byte presence
+* address: drive the EBR address from the fetch node register, read
+  key_word, len_off and span from a LUT RAM copy of the table, add the next
+  offset, the key and length addresses and ``o + span``, and drive the
+  window EBR addresses (from step 13)
+* read: take the record out of the EBR into registers, take the key word
+  (masked by the record's key_mask) and the length word from the window EBR
+  rows, and test byte presence
 
 Each unit resolves one transition per cycle while its three slots walk, so the
 lane resolves three. Checks run in a stage beside the address stage and the
@@ -98,6 +104,8 @@ Step   Change                                        Seeds 1, 2    Worst path
        (library wrapper), step 8 design
 12     compare tree kept net by net, move or stay    108.6, 127.5  key word, compare tree, fetch node
        back in select
+13     windows in two block RAM copies per unit,     128.8, 130.0  fetch address, offset LUT RAM, key adder,
+       key mask from the record, two-step hand-off                 window EBR address
 =====  ============================================  ============  ============================================
 
 Steps 9 and 10 were dropped. Both moved the distance between the offset LUT
@@ -122,13 +130,14 @@ four LUTs, so every level of the compare and the tree is now a kept net.
 Open points
 -----------
 
-* The lane uses 14,891 LUTs, not the 9,000 of the plan. Synthesized without
-  flattening, the lane's own logic (transition rewrite, 9:1 result mux of the
-  264-bit directories, hand-off) is 2,461 LUT4, and each unit is 2,262 LUT4,
-  99 CCU2C and 272 DPR16X4. Of a unit's DPR16X4, 192 are the two window copies
-  and 80 the offset LUT RAM.
+* Up to step 12 the lane used 14,891 LUTs, not the 9,000 of the plan. Each
+  unit was 2,262 LUT4, 99 CCU2C and 272 DPR16X4, of which 192 were the two
+  window copies and 80 the offset LUT RAM; each DPR16X4 takes six LUT sites.
+  From step 13 a unit synthesizes alone to 1,581 LUT4, 99 CCU2C, 48 DPR16X4
+  and 13 DP16KD, and the lane packs to 9,002 TRELLIS_COMB.
 * Nine slots instead of six means ``slot_free`` is nine bits wide.
-* Seed 1 misses by 9%, and the committed seed has a 6% margin. Most of each
-  stage is routing, so placement decides the figure more than the logic depth.
+* In step 13 the committed seed has an 8% margin and seed 3 under 1%. Most
+  of each stage is routing, so placement decides the figure more than the
+  logic depth.
 * Out of context, nextpnr times register-to-register paths in core_clk only.
   Ports are not timed and hold is not reported.

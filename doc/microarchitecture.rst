@@ -144,9 +144,12 @@ stage, so the rows arrive at the start of the read stage together with the
 node record, whose ``key_mask`` masks the key word there. A read taken at an
 edge does not see a beat written at that edge, so the read stage compares the
 span with the beat count one cycle late. A transition whose bytes have not
-arrived yet waits. The result hand-off chooses a slot in two steps: a
-registered sub select inside each unit (three copies), then a registered unit
-select, so that three directories rather than nine meet at the extractor. The two-cycle
+arrived yet waits. Results go to the extractor in the order of
+``frame_start``, oldest first: a queue of nine slot numbers is written at each
+start, and its head is handed out once that slot has finished. The hand-off
+selects the slot in two steps, a registered sub select inside each unit, then a
+registered unit select, so that three directories rather than nine meet at the
+extractor. The two-cycle
 loop of the plan reached 71 MHz out of context, and the record of that run is
 kept with the parser lane's timing runs. While a node is recorded the unit writes its descriptors into the
 slot's directory: 24 entries of ``{valid, address[7:0], width - 1[1:0]}``

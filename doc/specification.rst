@@ -173,7 +173,9 @@ the latency measured in the full-rate run until the loop returns to two cycles
 or a tighter bound is shown.
 
 The sum holds only if the parser lane hands results to the extractor in gather
-order, oldest first. The extractor then starts a frame no later than the end of
+order, oldest first, and it does: the slots of started frames wait in a queue
+in the order of ``frame_start``, and the result is the head of that queue once
+its slot has finished. The extractor then starts a frame no later than the end of
 the previous frame's extraction, which ends no later than the previous frame's
 gather slot plus the same terms, because the extractor needs no more cycles per
 frame than the gatherer. With any other order a finished frame can wait for the

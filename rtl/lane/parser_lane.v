@@ -135,7 +135,9 @@ module parser_lane (
     assign slot_free = ~busy;
     assign bank_busy = {|(busy & bank), |(busy & ~bank)};
 
-    // result hand-off, round robin over finished slots
+    // Result hand-off in start order, oldest first, which the latency bound of the
+    // specification assumes: the slots of started frames wait in a queue, and the result is
+    // the head of the queue once that slot has finished.
     reg  [3:0] result_slot;
     wire       taken = result_valid && result_ready;
 
@@ -146,22 +148,37 @@ module parser_lane (
         end
     endgenerate
 
-    // slots above the last one handed out go first
-    wire [8:0] candidates = finished & ~take;
-    reg  [8:0] above;
-    wire [8:0] upper = candidates & above;
-    wire [8:0] order = (|upper) ? upper : candidates;
+    reg [3:0] started [0:8];
+    reg [3:0] started_head;
+    reg [3:0] started_tail;
+    reg [3:0] started_count;
 
-    reg [3:0] pick;
-    reg [8:0] above_next;
-    always @* begin
-        pick = 4'd0;
-        for (i = 8; i >= 0; i = i - 1)
-            if (order[i])
-                pick = i[3:0];
-        for (i = 0; i < 9; i = i + 1)
-            above_next[i] = i[3:0] > pick;
-    end
+    wire       push = frame_start && frame_slot < 4'd9;
+    wire [3:0] head_next = (started_head == 4'd8) ? 4'd0 : started_head + 4'd1;
+    wire [3:0] tail_next = (started_tail == 4'd8) ? 4'd0 : started_tail + 4'd1;
+
+    always @(posedge core_clk)
+        if (push)
+            started[started_tail] <= frame_slot;
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            started_head <= 4'd0;
+            started_tail <= 4'd0;
+            started_count <= 4'd0;
+        end else begin
+            if (taken)
+                started_head <= head_next;
+            if (push)
+                started_tail <= tail_next;
+            started_count <= started_count + {3'd0, push} - {3'd0, taken};
+        end
+
+    // the oldest slot not handed out after this cycle; a slot started in this cycle is not
+    // finished, so it is never the pick
+    wire [3:0] pick = taken ? started[head_next] : started[started_head];
+    wire       pick_waiting = taken ? started_count > 4'd1 : started_count != 4'd0;
+    wire       pick_ready = pick_waiting && finished[pick] && !take[pick];
 
     // The result is chosen in two steps, a slot within each unit and then a unit, each by a
     // register of its own, so that no select net spans the lane and only three directories
@@ -191,12 +208,10 @@ module parser_lane (
             result_valid <= 1'b0;
             result_slot <= 4'd0;
             result_unit <= 2'd0;
-            above <= 9'h1ff;
         end else if (!result_valid || result_ready) begin
-            result_valid <= |candidates;
+            result_valid <= pick_ready;
             result_slot <= pick;
             result_unit <= pick_unit;
-            above <= above_next;
         end
 
     // per unit, {exception, directory} of the chosen sub

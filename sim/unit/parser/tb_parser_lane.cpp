@@ -3,6 +3,7 @@
 
 #include "ipf_model.h"
 
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -383,6 +384,7 @@ public:
                 in_slot[slot] = current;
                 in_slot[slot].start_cycle = cycle;
                 occupied[slot] = true;
+                start_order.push_back(slot);
                 if (pick(0, 99) < s.late_start_percent)
                     return;
             }
@@ -429,6 +431,16 @@ public:
             return;
         }
         const Frame &f = in_slot[slot];
+
+        // oldest frame_start first
+        const Frame &oldest = in_slot[start_order.front()];
+        if (start_order.front() != slot)
+            fail("result order: frame %d from slot %d handed out, expected frame %d from slot %d, the oldest "
+                 "started and not yet handed out",
+                 f.id, slot, oldest.id, start_order.front());
+        start_order.erase(std::find(start_order.begin(), start_order.end(), slot));
+        order_checks++;
+
         int expected_token = (f.id << 12) | (f.bank << 11) | int(f.bytes.size());
         if (token != expected_token)
             fail("token %06x, expected %06x", token, expected_token);
@@ -581,12 +593,14 @@ public:
     Frame current;
     Frame in_slot[9];
     bool occupied[9] = {};
+    std::deque<int> start_order;
     bool gathering = false;
     int gather_slot = 0, gather_beat = 0, gather_beats = 0;
     int next_id = 1;
     long cycle = 0;
     long transitions = 0;
     long completed = 0;
+    long order_checks = 0;
     long latency_sum = 0, latency_max = 0;
     long full_cycles = 0;
     long exceptions[5] = {};
@@ -749,7 +763,10 @@ int main(int argc, char **argv) {
             ok = false;
         }
     }
-    printf("\n%ld frames, %d errors\n", bench.completed, bench.errors);
+    printf("\n%ld frames, %ld results checked for start order, %d errors\n", bench.completed, bench.order_checks,
+           bench.errors);
+    if (bench.order_checks == 0)
+        ok = false;
     printf(ok ? "PASS\n" : "FAIL\n");
     return ok ? 0 : 1;
 }

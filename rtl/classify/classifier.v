@@ -140,16 +140,22 @@ module classifier (
     // eight copies of hold_valid & ~hold_last, one per 96 bits.
     wire hold_valid_next = accept | (hold_valid & ~hold_last);
     wire hold_last_next = (accept | ~hold_last) ? remaining == 4'd0 : hold_last;
-    (* keep *) reg [7:0] hold_busy;
-
-    always @(posedge clk or posedge reset)
-        if (reset)
-            hold_busy <= 8'd0;
-        else
-            hold_busy <= {8{hold_valid_next & ~hold_last_next}};
+    wire [7:0] hold_busy;
 
     generate
         for (k = 0; k < 8; k = k + 1) begin : hold_field_words
+            reg busy;
+
+            // one process per copy, kept, so that synthesis does not merge the copies
+            (* keep *)
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    busy <= 1'b0;
+                else
+                    busy <= hold_valid_next & ~hold_last_next;
+
+            assign hold_busy[k] = busy;
+
             always @(posedge clk)
                 if (!hold_busy[k])
                     hold_fields[96*k +: 96] <= fv_fields[96*k +: 96];

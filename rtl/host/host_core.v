@@ -160,9 +160,25 @@ module host_core #(
                                 clear_address[23:9] == 15'h0004 && clear_address[1:0] == 2'b00 &&
                                 clear_address[5:2] <= 4'd11 && !reset_since_read[1];
 
-    assign counter_subtract        = clear_valid ? (8'd1 << clear_address[8:6]) : 8'd0;
-    assign counter_subtract_index  = clear_address[5:2];
-    assign counter_subtract_amount = command_data;
+    // the subtraction leaves from flip-flops, since the port counters sit across the die
+    reg [7:0]  subtract_ports;
+    reg [3:0]  subtract_index;
+    reg [31:0] subtract_amount;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            subtract_ports <= 8'd0;
+        else
+            subtract_ports <= clear_valid ? (8'd1 << clear_address[8:6]) : 8'd0;
+
+    always @(posedge clk) begin
+        subtract_index <= clear_address[5:2];
+        subtract_amount <= command_data;
+    end
+
+    assign counter_subtract        = subtract_ports;
+    assign counter_subtract_index  = subtract_index;
+    assign counter_subtract_amount = subtract_amount;
 
     // table loader
     wire refuse_write;

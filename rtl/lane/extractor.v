@@ -26,6 +26,12 @@ module extractor (
     output wire [1:0]   bank_busy
 );
 
+    // A result is first taken into registers as it comes, and the request stage starts from
+    // them a cycle later, because the parser's result select is too far away to feed the
+    // request logic directly.
+    reg         loading;
+    reg [263:0] directory;
+
     // request stage, with the end address a + width - 1 of every entry
     reg         active;
     reg [22:0]  token;
@@ -41,19 +47,23 @@ module extractor (
     reg [23:0]  result_valid_bits;
     always @*
         for (s = 0; s < 24; s = s + 1) begin
-            result_end[8*s +: 8]   = result_directory[11*s + 2 +: 8] + {6'd0, result_directory[11*s +: 2]};
-            result_width[2*s +: 2] = result_directory[11*s +: 2];
-            result_valid_bits[s]   = result_directory[11*s + 10];
+            result_end[8*s +: 8]   = directory[11*s + 2 +: 8] + {6'd0, directory[11*s +: 2]};
+            result_width[2*s +: 2] = directory[11*s +: 2];
+            result_valid_bits[s]   = directory[11*s + 10];
         end
 
-    always @(posedge clk)
+    always @(posedge clk) begin
         if (result_valid && result_ready) begin
             token     <= result_token;
             exception <= result_exception;
+            directory <= result_directory;
+        end
+        if (loading) begin
             entry_end   <= result_end;
-            entry_valid <= result_valid_bits & {24{result_exception == 3'd0}};
+            entry_valid <= result_valid_bits & {24{exception == 3'd0}};
             entry_width <= result_width;
         end
+    end
 
     // an entry in beat 0 that runs into beat 1, without the adder
     function crosses;
@@ -74,8 +84,8 @@ module extractor (
         next_more       = 1'b0;
         after_next_beat = next_beat + 5'd1;
         for (s = 0; s < 24; s = s + 1) begin
-            if (result_valid_bits[s] && (result_directory[11*s + 5 +: 5] != 5'd0
-                    || crosses(result_directory[11*s + 2 +: 3], result_width[2*s +: 2])))
+            if (result_valid_bits[s] && (directory[11*s + 5 +: 5] != 5'd0
+                    || crosses(directory[11*s + 2 +: 3], result_width[2*s +: 2])))
                 first_more = 1'b1;
             if (entry_valid[s] && entry_end[8*s + 3 +: 5] > next_beat)
                 next_more = 1'b1;
@@ -95,20 +105,22 @@ module extractor (
     wire issue = active & (more | last_allowed);
     wire empty = exception != 3'd0;
 
-    assign result_ready    = ~active;
+    assign result_ready    = ~active & ~loading;
     assign ring_read       = issue & ~empty;
     assign ring_read_slot  = token[15:12];
     assign ring_read_index = beat;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
+            loading      <= 1'b0;
             active       <= 1'b0;
             stage1_valid <= 1'b0;
             stage2_valid <= 1'b0;
             stage3_valid <= 1'b0;
             ring_free    <= 1'b0;
         end else begin
-            if (result_valid && result_ready)
+            loading <= result_valid && result_ready;
+            if (loading)
                 active <= 1'b1;
             else if (issue && !more)
                 active <= 1'b0;
@@ -119,10 +131,10 @@ module extractor (
         end
 
     always @(posedge clk) begin
-        if (result_valid && result_ready) begin
+        if (loading) begin
             beat      <= 5'd0;
             next_beat <= 5'd1;
-            more      <= first_more && result_exception == 3'd0;
+            more      <= first_more && exception == 3'd0;
         end else if (issue) begin
             beat      <= next_beat;
             next_beat <= after_next_beat;
@@ -203,16 +215,22 @@ module extractor (
 
     // output register, loaded the cycle after the last capture; the load enable of the
     // 768 field bits is a registered copy per 96 bits, equal to stage3_valid & stage3_last
-    (* keep *) reg [7:0] fv_load;
-
-    always @(posedge clk or posedge reset)
-        if (reset)
-            fv_load <= 8'd0;
-        else
-            fv_load <= {8{stage2_valid & stage2_last}};
+    wire [7:0] fv_load;
 
     generate
         for (b = 0; b < 8; b = b + 1) begin : output_fields
+            reg load;
+
+            // one process per copy, kept, so that synthesis does not merge the copies
+            (* keep *)
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    load <= 1'b0;
+                else
+                    load <= stage2_valid & stage2_last;
+
+            assign fv_load[b] = load;
+
             always @(posedge clk)
                 if (fv_load[b])
                     fv_fields[96*b +: 96] <= fields[96*b +: 96];
@@ -243,9 +261,9 @@ module extractor (
             fv_exception <= capture_exception;
         end
 
-    assign bank_busy[0] = (active & ~token[11]) | (stage1_valid & ~stage1_bank) | (stage2_valid & ~stage2_bank)
+    assign bank_busy[0] = ((loading | active) & ~token[11]) | (stage1_valid & ~stage1_bank) | (stage2_valid & ~stage2_bank)
                         | (stage3_valid & ~stage3_bank) | (fv_valid & ~fv_token[11]);
-    assign bank_busy[1] = (active & token[11]) | (stage1_valid & stage1_bank) | (stage2_valid & stage2_bank)
+    assign bank_busy[1] = ((loading | active) & token[11]) | (stage1_valid & stage1_bank) | (stage2_valid & stage2_bank)
                         | (stage3_valid & stage3_bank) | (fv_valid & fv_token[11]);
 
 endmodule

@@ -48,8 +48,18 @@ module forwarder (
     wire       forward = head_verdict[14] && kind != 2'd3;
     wire [7:0] words   = forward_length[10:3] + {7'd0, forward_length[2:0] != 3'd0};
 
-    // tx_free_words may lag a write by up to two cycles, so a new frame waits that long
-    wire fits = tx_ready && settle == 2'd0 && tx_free_words >= {2'd0, words};
+    // The partner's free count is taken into a local register, because that buffer sits on
+    // the far side of the die. It then lags a write by up to three cycles, so a new frame
+    // waits that long.
+    reg [9:0] free_words;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            free_words <= 10'd0;
+        else
+            free_words <= tx_free_words;
+
+    wire fits = tx_ready && settle == 2'd0 && free_words >= {2'd0, words};
     wire begin_frame = state == IDLE && head_valid && forward_valid;
 
     // granted reads return two cycles later
@@ -82,7 +92,7 @@ module forwarder (
                         state <= FINISH;
                 default: begin
                     state  <= IDLE;
-                    settle <= 2'd2;
+                    settle <= 2'd3;
                 end
             endcase
 

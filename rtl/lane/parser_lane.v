@@ -219,8 +219,10 @@ module parser_lane (
 
     generate
         for (g = 0; g < 3; g = g + 1) begin : choice
-            (* keep *) reg [1:0] result_sub;
+            reg [1:0] result_sub;
 
+            // one process per copy, kept, so that synthesis does not merge the copies
+            (* keep *)
             always @(posedge core_clk or posedge core_reset)
                 if (core_reset)
                     result_sub <= 2'd0;

@@ -8,9 +8,12 @@ module reset_sync #(
     output wire reset_out
 );
 
-    // kept apart so that synthesis does not merge the synchronizers of different units into one net
+    // Kept apart, so that synthesis does not merge the synchronizers of different units into
+    // one net. The attribute must sit on the process, because a kept wire alone does not stop
+    // identical flip-flops from being merged.
     (* async_reg = "true", keep = "true" *) reg [STAGES-1:0] chain;
 
+    (* keep *)
     always @(posedge clk or posedge reset_in)
         if (reset_in)
             chain <= {STAGES{1'b1}};

@@ -22,15 +22,31 @@ module port_counters (
     input  wire [3:0]  read_index,
     output reg  [31:0] read_value,
 
-    input  wire        subtract,
-    input  wire [3:0]  subtract_index,
-    input  wire [31:0] subtract_amount
+    input  wire        subtract_request,
+    input  wire [3:0]  subtract_request_index,
+    input  wire [31:0] subtract_request_amount
 );
 
     localparam COUNTERS = 12;
     localparam STATUS_INDEX = 12;
 
     wire [11:0] increment [0:COUNTERS-1];
+
+    // the host's subtraction is taken into local flip-flops first
+    reg        subtract;
+    reg [3:0]  subtract_index;
+    reg [31:0] subtract_amount;
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            subtract <= 1'b0;
+        else
+            subtract <= subtract_request;
+
+    always @(posedge core_clk) begin
+        subtract_index <= subtract_request_index;
+        subtract_amount <= subtract_request_amount;
+    end
 
     assign increment[0]  = {11'd0, rx_commit};
     assign increment[1]  = rx_commit ? {1'b0, rx_commit_length} : 12'd0;

@@ -251,7 +251,8 @@ module port_mac #(
         .tx_frame(tx_frame), .tx_frame_length(count_length),
         .receive_clock_good(clock_good), .receive_in_reset(receive_hold),
         .read_index(read_index), .read_value(read_value),
-        .subtract(subtract), .subtract_index(subtract_index), .subtract_amount(subtract_amount)
+        .subtract_request(subtract), .subtract_request_index(subtract_index),
+        .subtract_request_amount(subtract_amount)
     );
 
 endmodule

@@ -8,23 +8,34 @@ regions = {
 for name, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-# the receive and transmit MACs go within 34 columns of their pins; the FIFOs, counters, host and
-# i/o cells stay with the placer, because constraining whole port MACs left the static placer
-# unable to legalise
+# The receive and transmit MACs go within 34 columns of their pins. The block RAMs of each
+# lane stay in its half, and those of each port's FIFOs in the half of its pins, because the
+# placer otherwise spreads a transition unit's node and window RAMs along whole RAM rows. The
+# other FIFO, counter, host and i/o cells stay with the placer, because constraining whole port
+# MACs left the static placer unable to legalise.
 placeable = ("TRELLIS_COMB", "TRELLIS_FF")
 counts = {}
 for name, cell in ctx.cells:
-    if str(cell.type) not in placeable:
-        continue
+    cell_type = str(cell.type)
     region = None
-    if name.startswith("u_core.lanes[0]."):
-        region = "left_lane"
-    elif name.startswith("u_core.lanes[1]."):
-        region = "right_lane"
-    else:
-        for port in range(8):
-            if name.startswith(("ports[%d].u_port.u_mac" % port, "ports[%d].u_port.u_rgmii" % port)):
-                region = "left_edge" if port < 4 else "right_edge"
+    if cell_type in placeable:
+        if name.startswith("u_core.lanes[0]."):
+            region = "left_lane"
+        elif name.startswith("u_core.lanes[1]."):
+            region = "right_lane"
+        else:
+            for port in range(8):
+                if name.startswith(("ports[%d].u_port.u_mac" % port, "ports[%d].u_port.u_rgmii" % port)):
+                    region = "left_edge" if port < 4 else "right_edge"
+    elif cell_type == "DP16KD":
+        if name.startswith("u_core.lanes[0]."):
+            region = "left_lane"
+        elif name.startswith("u_core.lanes[1]."):
+            region = "right_lane"
+        else:
+            for port in range(8):
+                if name.startswith("ports[%d].u_port." % port):
+                    region = "left_lane" if port < 4 else "right_lane"
     if region:
         ctx.constrainCellToRegion(name, region)
         counts[region] = counts.get(region, 0) + 1

@@ -24,12 +24,12 @@ pack: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES)
 
 pnr: $(PNR_DIR)/seed$(SEED)/ipf_top.config
 
-$(PNR_DIR)/seed%/ipf_top.config: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES) flow/floorplan.py
+$(PNR_DIR)/seed%/ipf_top.config: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES) flow/floorplan.py flow/placement_report.py
 	mkdir -p $(dir $@)
 	date +%s > $(dir $@)start
-	RX_CLOCK_DELAYS=$(dir $@)rx_clock_delays.json \
+	RX_CLOCK_DELAYS=$(dir $@)rx_clock_delays.json PLACEMENT_REPORT=$(dir $@) \
 	timeout 10800 nextpnr-ecp5 $(DEVICE_FLAGS) --json $< $(addprefix --lpf ,$(LPF_FILES)) \
-	    --post-route flow/rx_clock_delays.py \
+	    --pre-route flow/placement_report.py --post-route flow/rx_clock_delays.py \
 	    --pre-place flow/floorplan.py --placer static --router router2 --seed $* --textcfg $@.tmp \
 	    --report $(dir $@)report.json --detailed-timing-report \
 	    --write $(dir $@)routed.json --log $(dir $@)nextpnr.log
@@ -48,6 +48,25 @@ pnr-check-%: $(PNR_DIR)/seed%/ipf_top.config
 	    > $(PNR_DIR)/seed$*/rx_clock_routes.txt || status=1; \
 	cat $(PNR_DIR)/seed$*/summary.txt $(PNR_DIR)/seed$*/crossings.txt $(PNR_DIR)/seed$*/rx_clock_routes.txt; \
 	exit $$status
+
+# placement alone, with the estimated paths, the congestion map and the picture that
+# flow/placement_report.py writes; nextpnr stops with an error at the end of that script, so
+# the run is judged by its outputs
+PLACE_DIR := $(BUILD)/place
+
+place-%: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES) flow/floorplan.py flow/placement_report.py
+	mkdir -p $(PLACE_DIR)/seed$*
+	rm -f $(PLACE_DIR)/seed$*/estimated_paths.txt $(PLACE_DIR)/seed$*/congestion.txt
+	PLACEMENT_ONLY=1 PLACEMENT_REPORT=$(PLACE_DIR)/seed$* \
+	timeout 3600 nextpnr-ecp5 $(DEVICE_FLAGS) --json $< $(addprefix --lpf ,$(LPF_FILES)) \
+	    --pre-place flow/floorplan.py --placer static --seed $* --pre-route flow/placement_report.py \
+	    --router router2 --log $(PLACE_DIR)/seed$*/nextpnr.log > /dev/null 2>&1 || true
+	grep -q "placement report:" $(PLACE_DIR)/seed$*/nextpnr.log
+	test -s $(PLACE_DIR)/seed$*/estimated_paths.txt
+	test -s $(PLACE_DIR)/seed$*/congestion.txt
+	$(PYTHON) scripts/placement_png.py $(PLACE_DIR)/seed$*/placed_cells.json $(PLACE_DIR)/seed$*/placement.png
+	grep "Max frequency" $(PLACE_DIR)/seed$*/nextpnr.log
+	head -1 $(PLACE_DIR)/seed$*/estimated_paths.txt; grep -m5 "ns to" $(PLACE_DIR)/seed$*/estimated_paths.txt
 
 bitstream: $(PNR_DIR)/seed$(SEED)/ipf_top.config
 	ecppack --compress $< $(PNR_DIR)/seed$(SEED)/ipf_top.bit

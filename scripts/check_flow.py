@@ -64,7 +64,8 @@ def check_plls(path):
 def check_flags(path):
     text = open(path).read().replace("\\\n", " ")
     commands = [line for line in text.split("\n") if "nextpnr-ecp5" in line]
-    placing = [line for line in commands if "--pack-only" not in line]
+    # a placement-only run stops before routing, so it has no timing report to keep
+    placing = [line for line in commands if "--pack-only" not in line and "PLACEMENT_ONLY=1" not in line]
     if not placing:
         errors.append("%s: no place-and-route command" % path)
     for line in commands:

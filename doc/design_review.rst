@@ -77,10 +77,14 @@ DR-13    The gatherer's worst case was taken as        minor     Corrected, the 
          253-byte frames at 60.4 MHz.                                                                          chapter
 DR-14    RXC of ports 6 and 7 reach their IDDRX1F      serious   Their data inputs carry 0.50 ns more delay,   ``check_rx_clock_routes``
          through fabric routing from GR_PCLK pins.               and a post-route check bounds each of these   on ``rx-clock-probe``:
-         The router chooses that route and nextpnr               routes to 0.45 to 1.05 ns and fails the       fails, port 7 routes in
-         does not time it, so an image can sign off              build outside.                                1.145 ns; open
-         while those ports sample outside the data
-         eye.
+         nextpnr picks their clock buffers in its own            routes to 0.45 to 1.05 ns and fails the       fails, port 7 routes in
+         order and does not time the route, so an                build outside. The LPF cannot place the       1.145 ns; open
+         image can sign off while those ports sample             buffer and no other ball of bank 2 has a
+         outside the data eye. On the receive probe              dedicated path, so a pre-route step must
+         port 7 gets RDCC0, whose fabric entry lies              lock each buffer to one fed by the entry
+         nine rows below the pin, and its route takes            next to its pin and hold the three wires to
+         1.145 ns.                                               it (0.575 ns on the probe). That step is not
+                                                                 yet in the flow.
 DR-15    A reset of core_clk or tx_clk alone leaves    serious   Both pointers are cleared under a handshake   ``unit-mac`` ``tx_reset``
          the two pointers of a transmit FIFO apart,              and an open frame is ended with TX_ER.        and ``tx_reset`` scenario,
          so frames already sent go out again with a                                                            pass

@@ -33,10 +33,10 @@ The bank plan follows from these figures of the device database.
   runs at 3.3 V.
 * Every left and right bank has two PCLKT pins, their two PCLKC complements
   and two GR_PCLK pins. Only a PCLKT pin reaches the primary clock network on a
-  dedicated path. From a PCLKC or a GR_PCLK pin nextpnr routes the clock
-  through the fabric to the clock buffer, 1.21 ns and 0.58 to 0.95 ns in its
-  speed grade 8 model against 0.25 ns from a PCLKT pin, so a PCLKC pin does
-  not count as a clock pin.
+  dedicated path, 0.25 ns from pad to clock buffer in the nextpnr speed grade 8
+  model. From any other pin the clock reaches its buffer through general
+  routing, so a PCLKC pin does not count as a clock pin. A GR_PCLK pin is the
+  one next to a fabric entry of the clock network (see Clock inputs).
 * With bank 3 at 3.3 V the right edge keeps one 2.5 V bank, bank 2, of exactly
   48 pins, which the four right ports fill. Its two PCLKT pins take RXC of
   ports 4 and 5, and ports 6 and 7 can only get its two GR_PCLK pins. Bank 2
@@ -62,8 +62,29 @@ Clock              Ball  Pin function   Path to the clock network
 ``ref_clk``        B3    ULC_GPLL1T_IN  dedicated input of the upper left PLL
 =================  ====  =============  =========================================
 
-The receive budget of ports 6 and 7 and the bound on their clock route are given
-in the RGMII receive section of the Specification chapter.
+A clock from general routing enters the 14 buffers of the right edge (RDCC0 to
+RDCC13) through fabric entries, of which four sit at the edge, two for its
+upper and two for its lower half. Each buffer takes at most one of them. The
+input of each GR_PCLK pin of bank 2 connects straight to the switch box of one
+upper entry, so its clock reaches a buffer fed by that entry over three fabric
+wires in 0.575 ns. Through the other edge entries the shortest path in the
+model is 0.58 to 1.07 ns from N30 and 0.77 to 0.95 ns from L26, and the router
+may take a longer one.
+
+================  ====  ============  ===================  ========
+Clock             Ball  Entry         Buffers fed by it    Path
+================  ====  ============  ===================  ========
+``rgmii_rxc[6]``  L26   URQPCLKCIB0   RDCC2, RDCC5, RDCC9  0.575 ns
+``rgmii_rxc[7]``  N30   URQPCLKCIB1   RDCC3, RDCC4, RDCC8  0.575 ns
+================  ====  ============  ===================  ========
+
+nextpnr places the buffer of a clock from general routing at the first free
+buffer in its own order that has a free entry, whichever entry that is. It
+takes no buffer placement from the LPF and does not time the path from the pin.
+The buffers of ports 6 and 7 and the three wires to each must therefore be
+locked before routing. The receive budget of these ports and the bound on their
+clock route are given in the RGMII receive section of the Specification
+chapter.
 
 Pins
 ----

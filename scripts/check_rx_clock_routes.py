@@ -70,7 +70,11 @@ for port in range(8):
     else:
         low, high = 0.0, DEDICATED_MAX
     verdict = "ok" if low <= delay <= high else "OUTSIDE"
-    print("port %d  rxc pad to buffer %.3f ns  allowed %.2f to %.2f  %s" % (port, delay, low, high, verdict))
+    bel = cells.get(buffer_of[port], {}).get("attributes", {}).get("NEXTPNR_BEL", "unplaced")
+    pad_net = module["netnames"].get("rgmii_rxc[%d]$TRELLIS_IO_IN" % port, {})
+    entry = re.search(r"G_J(\w*PCLK(?:CIB|T)\d+)", pad_net.get("attributes", {}).get("ROUTING", ""))
+    print("port %d  rxc pad to buffer %s through %s %.3f ns  allowed %.2f to %.2f  %s"
+          % (port, bel, entry.group(1) if entry else "unknown entry", delay, low, high, verdict))
     if verdict != "ok":
         errors.append("port %d: rxc pad to buffer %.3f ns outside %.2f to %.2f" % (port, delay, low, high))
     if not captures.get(port):

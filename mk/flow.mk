@@ -24,12 +24,14 @@ pack: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES)
 
 pnr: $(PNR_DIR)/seed$(SEED)/ipf_top.config
 
-$(PNR_DIR)/seed%/ipf_top.config: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES) flow/floorplan.py flow/placement_report.py
+$(PNR_DIR)/seed%/ipf_top.config: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES) flow/floorplan.py flow/rx_clock_buffers.py \
+        flow/placement_report.py
 	mkdir -p $(dir $@)
 	date +%s > $(dir $@)start
 	RX_CLOCK_DELAYS=$(dir $@)rx_clock_delays.json PLACEMENT_REPORT=$(dir $@) \
 	timeout 10800 nextpnr-ecp5 $(DEVICE_FLAGS) --json $< $(addprefix --lpf ,$(LPF_FILES)) \
-	    --pre-route flow/placement_report.py --post-route flow/rx_clock_delays.py \
+	    --pre-route flow/rx_clock_buffers.py --pre-route flow/placement_report.py \
+	    --post-route flow/rx_clock_delays.py \
 	    --pre-place flow/floorplan.py --placer static --router router2 --seed $* --textcfg $@.tmp \
 	    --report $(dir $@)report.json --detailed-timing-report \
 	    --write $(dir $@)routed.json --log $(dir $@)nextpnr.log
@@ -76,7 +78,7 @@ bitstream: $(PNR_DIR)/seed$(SEED)/ipf_top.config
 PROBE_DIR := $(BUILD)/rx_probe
 RELEASE_TARGETS += rx-clock-probe
 
-rx-clock-probe:
+rx-clock-probe: flow/rx_clock_buffers.py
 	mkdir -p $(PROBE_DIR)
 	yosys -q -p "read_verilog -Irtl/lib tests/cases/rx_clock/rx_probe.v rtl/mac/rgmii_rx.v rtl/mac/ddr_in.v" \
 	    -p "synth_ecp5 -nowidelut -top rx_probe -json $(PROBE_DIR)/rx_probe.json"
@@ -86,7 +88,8 @@ rx-clock-probe:
 	set -e; for case in good swapped; do \
 	    RX_CLOCK_DELAYS=$(PROBE_DIR)/$$case.delays.json \
 	    timeout 1800 nextpnr-ecp5 $(DEVICE_FLAGS) --json $(PROBE_DIR)/rx_probe.json --lpf $(PROBE_DIR)/$$case.lpf \
-	        --placer static --router router2 --seed 1 --post-route flow/rx_clock_delays.py \
+	        --placer static --router router2 --seed 1 --pre-route flow/rx_clock_buffers.py \
+	        --post-route flow/rx_clock_delays.py \
 	        --report $(PROBE_DIR)/$$case.report.json --write $(PROBE_DIR)/$$case.routed.json \
 	        --log $(PROBE_DIR)/$$case.log; \
 	done

@@ -62,8 +62,8 @@ place-%: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES) flow/floorplan.py flow/placement
 	PLACEMENT_ONLY=1 PLACEMENT_REPORT=$(PLACE_DIR)/seed$* \
 	timeout 3600 nextpnr-ecp5 $(DEVICE_FLAGS) --json $< $(addprefix --lpf ,$(LPF_FILES)) \
 	    --pre-place flow/floorplan.py --placer static --seed $* --pre-route flow/placement_report.py \
-	    --router router2 --log $(PLACE_DIR)/seed$*/nextpnr.log > /dev/null 2>&1 || true
-	grep -q "placement report:" $(PLACE_DIR)/seed$*/nextpnr.log
+	    --router router2 --log $(PLACE_DIR)/seed$*/nextpnr.log > $(PLACE_DIR)/seed$*/output.txt 2>&1 || true
+	grep -q "placement report:" $(PLACE_DIR)/seed$*/output.txt
 	test -s $(PLACE_DIR)/seed$*/estimated_paths.txt
 	test -s $(PLACE_DIR)/seed$*/congestion.txt
 	$(PYTHON) scripts/placement_png.py $(PLACE_DIR)/seed$*/placed_cells.json $(PLACE_DIR)/seed$*/placement.png

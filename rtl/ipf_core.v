@@ -119,6 +119,8 @@ module ipf_core (
                 entry_write_q = 1'b0;
             end
 
+            // kept, so that synthesis does not merge the two lanes' registers into one
+            (* keep *)
             always @(posedge clk) begin
                 node_write_q <= node_write;
                 node_index_q <= node_index;

@@ -55,6 +55,12 @@ module port_mac #(
 
     wire rx_clk = rxc;
 
+    // a local synchronizer, so that the core reset reaches the port's flip-flops on a net
+    // of its own near the port rather than on one net across the die
+    wire port_reset;
+
+    reset_sync u_port_reset (.clk(core_clk), .reset_in(core_reset), .reset_out(port_reset));
+
     // The receive MAC and its pointers also follow the recovery hold, the
     // discard toggles and the activity divider only the core reset.
     wire receive_hold;
@@ -62,11 +68,11 @@ module port_mac #(
     wire rx_base_reset;
 
     reset_sync u_rx_reset (
-        .clk(rx_clk), .reset_in(core_reset | receive_hold), .reset_out(rx_reset)
+        .clk(rx_clk), .reset_in(port_reset | receive_hold), .reset_out(rx_reset)
     );
 
     reset_sync u_rx_base_reset (
-        .clk(rx_clk), .reset_in(core_reset), .reset_out(rx_base_reset)
+        .clk(rx_clk), .reset_in(port_reset), .reset_out(rx_base_reset)
     );
 
     // receive path
@@ -105,7 +111,7 @@ module port_mac #(
         .word_write(word_write), .word_data(word_data),
         .frame_commit(frame_commit), .frame_abort(frame_abort), .commit_length(commit_length),
         .word_room(word_room), .descriptor_room(descriptor_room),
-        .core_clk(core_clk), .core_reset(core_reset),
+        .core_clk(core_clk), .core_reset(port_reset),
         .freeze(freeze), .clear(clear), .running(running), .drained(drained),
         .commit_event(commit_event), .commit_event_length(commit_event_length),
         .gather_valid(gather_valid), .gather_start(gather_start), .gather_length(gather_length),
@@ -129,11 +135,11 @@ module port_mac #(
 
     toggle_sync u_activity (
         .source_clk(rx_clk), .source_reset(rx_base_reset), .pulse_in(activity_divider == 3'd7),
-        .destination_clk(core_clk), .destination_reset(core_reset), .pulse_out(activity)
+        .destination_clk(core_clk), .destination_reset(port_reset), .pulse_out(activity)
     );
 
     clock_monitor #(.CORE_CLK_KHZ(CORE_CLK_KHZ)) u_clock_monitor (
-        .core_clk(core_clk), .core_reset(core_reset),
+        .core_clk(core_clk), .core_reset(port_reset),
         .activity(activity), .drained(drained),
         .receive_hold(receive_hold), .freeze(freeze), .clear(clear), .running(running),
         .clock_good(clock_good), .clock_loss(clock_loss)
@@ -144,22 +150,22 @@ module port_mac #(
 
     toggle_sync u_fcs_error (
         .source_clk(rx_clk), .source_reset(rx_base_reset), .pulse_in(fcs_error_rx),
-        .destination_clk(core_clk), .destination_reset(core_reset), .pulse_out(fcs_error)
+        .destination_clk(core_clk), .destination_reset(port_reset), .pulse_out(fcs_error)
     );
 
     toggle_sync u_runt (
         .source_clk(rx_clk), .source_reset(rx_base_reset), .pulse_in(runt_rx),
-        .destination_clk(core_clk), .destination_reset(core_reset), .pulse_out(runt)
+        .destination_clk(core_clk), .destination_reset(port_reset), .pulse_out(runt)
     );
 
     toggle_sync u_oversize (
         .source_clk(rx_clk), .source_reset(rx_base_reset), .pulse_in(oversize_rx),
-        .destination_clk(core_clk), .destination_reset(core_reset), .pulse_out(oversize)
+        .destination_clk(core_clk), .destination_reset(port_reset), .pulse_out(oversize)
     );
 
     toggle_sync u_overflow (
         .source_clk(rx_clk), .source_reset(rx_base_reset), .pulse_in(overflow_rx),
-        .destination_clk(core_clk), .destination_reset(core_reset), .pulse_out(overflow)
+        .destination_clk(core_clk), .destination_reset(port_reset), .pulse_out(overflow)
     );
 
     // transmit path
@@ -177,7 +183,7 @@ module port_mac #(
     wire [10:0] frame_sent_length;
 
     tx_buffer u_tx_buffer (
-        .core_clk(core_clk), .core_reset(core_reset),
+        .core_clk(core_clk), .core_reset(port_reset),
         .tx_free_words(tx_free_words), .tx_write(tx_write), .tx_data(tx_data),
         .tx_end(tx_end), .tx_length(tx_length), .tx_ready(tx_ready),
         .core_side_reset(core_side_reset),
@@ -243,7 +249,7 @@ module port_mac #(
 
     // counters
     port_counters u_counters (
-        .core_clk(core_clk), .core_reset(core_reset),
+        .core_clk(core_clk), .core_reset(port_reset),
         .rx_commit(commit_event), .rx_commit_length(commit_event_length),
         .rx_fcs_error(fcs_error), .rx_runt(runt), .rx_oversize(oversize), .rx_overflow(overflow),
         .rx_clock_loss(clock_loss),

@@ -76,15 +76,14 @@ DR-13    The gatherer's worst case was taken as        minor     Corrected, the 
          frames just over 256 bytes at 59 MHz. It is                                                           of the Specification
          253-byte frames at 60.4 MHz.                                                                          chapter
 DR-14    RXC of ports 6 and 7 reach their IDDRX1F      serious   Their data inputs carry 0.50 ns more delay,   ``check_rx_clock_routes``
-         through fabric routing from GR_PCLK pins.               and a post-route check bounds each of these   on ``rx-clock-probe``:
-         nextpnr picks their clock buffers in its own            routes to 0.45 to 1.05 ns and fails the       fails, port 7 routes in
-         order and does not time the route, so an                build outside. The LPF cannot place the       1.145 ns; open
-         image can sign off while those ports sample             buffer and no other ball of bank 2 has a
-         outside the data eye. On the receive probe              dedicated path, so a pre-route step must
-         port 7 gets RDCC0, whose fabric entry lies              lock each buffer to one fed by the entry
-         nine rows below the pin, and its route takes            next to its pin and hold the three wires to
-         1.145 ns.                                               it (0.575 ns on the probe). That step is not
-                                                                 yet in the flow.
+         through fabric routing from GR_PCLK pins.               and a post-route check bounds each of these   on ``rx-clock-probe``,
+         nextpnr picks their clock buffers in its own            routes to 0.45 to 1.05 ns and fails the       pass: ports 6 and 7 route
+         order and does not time the route, so an                build outside. The LPF cannot place the       in 0.575 ns (port 7 was
+         image can sign off while those ports sample             buffer and no other ball of bank 2 has a      1.145 ns). Not run on the
+         outside the data eye. On the receive probe              dedicated path, so the pre-route step         full design, which has
+         port 7 gets RDCC0, whose fabric entry lies              ``rx_clock_buffers`` moves each buffer to     not routed
+         nine rows below the pin, and its route takes            the first free one fed by the entry next to
+         1.145 ns.                                               its pin and locks the three wires to it.
 DR-15    A reset of core_clk or tx_clk alone leaves    serious   Both pointers are cleared under a handshake   ``unit-mac`` ``tx_reset``
          the two pointers of a transmit FIFO apart,              and an open frame is ended with TX_ER.        and ``tx_reset`` scenario,
          so frames already sent go out again with a                                                            pass

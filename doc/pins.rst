@@ -56,8 +56,8 @@ Clock              Ball  Pin function   Path to the clock network
 ``rgmii_rxc[3]``   P5    PCLKT6_1       dedicated
 ``rgmii_rxc[4]``   P27   PCLKT2_0       dedicated
 ``rgmii_rxc[5]``   N27   PCLKT2_1       dedicated
-``rgmii_rxc[6]``   L26   GR_PCLK2_0     fabric, bounded after routing
-``rgmii_rxc[7]``   N30   GR_PCLK2_1     fabric, bounded after routing
+``rgmii_rxc[6]``   L26   GR_PCLK2_0     fabric, locked, bounded after routing
+``rgmii_rxc[7]``   N30   GR_PCLK2_1     fabric, locked, bounded after routing
 ``qspi_sck``       C17   PCLKT0_0       dedicated
 ``ref_clk``        B3    ULC_GPLL1T_IN  dedicated input of the upper left PLL
 =================  ====  =============  =========================================
@@ -81,10 +81,14 @@ Clock             Ball  Entry         Buffers fed by it    Path
 nextpnr places the buffer of a clock from general routing at the first free
 buffer in its own order that has a free entry, whichever entry that is. It
 takes no buffer placement from the LPF and does not time the path from the pin.
-The buffers of ports 6 and 7 and the three wires to each must therefore be
-locked before routing. The receive budget of these ports and the bound on their
-clock route are given in the RGMII receive section of the Specification
-chapter.
+The pre-route step ``flow/rx_clock_buffers.py`` therefore moves the buffer of
+each of ports 6 and 7 to the first free one of its row above, in the order
+given, and locks the pad wire and the three wires to that buffer before
+routing. It stops the run when no listed buffer is free or a wire of the path
+is already used. The receive budget of these ports and the bound on their clock
+route are given in the RGMII receive section of the Specification chapter. The
+step and the bound have been run on the receive capture alone, where both ports
+route in 0.575 ns, and not yet on the whole design, which has not routed.
 
 Pins
 ----

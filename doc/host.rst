@@ -135,7 +135,10 @@ word being cleared, so the clear is dropped while its flag is set. This holds
 however late the slave sees the reset. Only the read-and-clear window
 ``0x800`` to ``0x9FF`` is cleared, and ``port_status`` is never cleared. The
 subtraction goes to the counter unit and is applied beside any increment of
-the same cycle, so increments between the fetch and the clear are kept. Rule
+the same cycle, so increments between the fetch and the clear are kept. It
+passes a register at the host and one at the port, so it is applied two cycles
+after its request executes, while the next request needs the acknowledge to
+cross into the SCK domain and back before it can execute. Rule
 statistics and capture reads return zero until those units exist. Rule
 statistics keep their counts through a core reset, so the drop must not apply
 to them.

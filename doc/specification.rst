@@ -146,10 +146,10 @@ Waiting for a parser slot, the remaining parse of the oldest   50      74
 Own window, 32 beats and one cycle                             33      33
 Parse after the last beat, ``24 k + 2``                        50      74
 Extraction, up to 32 beats                                     32      32
-Extraction pipeline and classifier                             12      12
+Result register, extraction pipeline and classifier            13      13
 Forwarder waiting for the gatherer on the shared read port     33      33
 Start threshold of the transmit MAC                            8       8
-Total                                                          320     368
+Total                                                          321     369
 =============================================================  ======  ======
 
 The transmit pointer reaches tx_clk in three more tx_clk cycles, 24 ns, so the
@@ -158,14 +158,17 @@ bound is ``N * T + 24 ns`` for a total of ``N`` cycles of period ``T``.
 ======  ============  ===============  ==================
 Loop    Total cycles  Bound at 90 MHz  Core clock floor
 ======  ============  ===============  ==================
-k = 2   320           3.58 us          80.5 MHz
-k = 3   368           4.11 us          92.6 MHz
+k = 2   321           3.59 us          80.7 MHz
+k = 3   369           4.12 us          92.8 MHz
 ======  ============  ===============  ==================
 
 Compared with extraction and classification together in 12 cycles, the
 extractor adds the 32 beats that it reads from the ring after the parse, which
-raises the floor of the two-cycle loop from 72 to 80.5 MHz, below 90 MHz. With
-the three-cycle loop the sum is 4.11 us at 90 MHz and does not meet the limit.
+raises the floor of the two-cycle loop from 72 to 80.7 MHz, below 90 MHz. The
+extractor takes each result into a register a cycle before its request stage,
+because the parser's result select lies too far away for the request logic,
+and that cycle is counted with the pipeline. With the three-cycle loop the sum
+is 4.12 us at 90 MHz and does not meet the limit.
 The sum adds the slot wait to the full round robin, although nine frames can
 fill the slots only when most windows are short, and short windows shorten the
 round robin. No tighter bound is claimed here, so at 90 MHz the limit rests on

@@ -475,9 +475,12 @@ Margin on a PCLKT pin                              0.45      0.45
 
 Ports 0 to 5 take RXC on PCLKT pins, which reach the primary clock network on a
 dedicated path (0.25 ns from pad to clock buffer in the nextpnr speed grade 8
-model). Ports 6 and 7 take RXC on GR_PCLK pins, from which the router chooses a
-fabric path to the clock buffer. This path adds a delay ``E`` to the clock that
-is not timed by nextpnr. To compensate, the data inputs of ports 6 and 7 carry
+model). Ports 6 and 7 take RXC on GR_PCLK pins, which reach the clock buffer
+through a fabric path. Before routing, ``flow/rx_clock_buffers.py`` moves the
+buffers of these two clocks to ones fed by the edge entry next to each pin and
+locks the path to them, because the packer otherwise picks a buffer whose entry
+lies rows away. This path adds a delay ``E`` to the clock that is not timed by
+nextpnr. To compensate, the data inputs of ports 6 and 7 carry
 0.50 ns more input delay than those of ports 0 to 5 (20 taps of 25 ps (a)), so
 the sampling point moves by ``E - 0.50`` ns. With 0.15 ns kept for the error of
 the delay model (a), both margins stay positive for ``0.20 <= E <= 0.80`` ns.
@@ -487,8 +490,9 @@ therefore lie between 0.45 ns and 1.05 ns in the nextpnr speed grade 8 model,
 and that of ports 0 to 5 must be the dedicated 0.25 ns path.
 ``scripts/check_rx_clock_routes.py`` extracts these delays from the routed
 design and fails the build outside these bounds, and when any IDDRX1F of a port
-is not clocked from that port's buffer. A stand-in top level with the committed
-pin plan routed these paths at 0.575 ns for ports 6 and 7.
+is not clocked from that port's buffer. With the lock, the receive capture alone
+(``make rx-clock-probe``) routes both paths in 0.575 ns. Without it, port 7
+took 1.145 ns.
 
 RGMII transmit
 ~~~~~~~~~~~~~~

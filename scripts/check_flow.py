@@ -12,7 +12,8 @@ PLL_OUTPUTS = {
 }
 REFERENCE_MHZ = 25.0
 FORBIDDEN_FLAGS = ["--timing-allow-fail", "--lpf-allow-unconstrained", "--ignore-loops"]
-REQUIRED_FLAGS = ["--85k", "--package CABGA756", "--speed 8", "--placer static", "--report"]
+REQUIRED_FLAGS = ["--85k", "--package CABGA756", "--speed 8", "--placer static", "--report",
+                  "--pre-route flow/rx_clock_buffers.py"]
 
 errors = []
 

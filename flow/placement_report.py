@@ -6,6 +6,7 @@
 import collections
 import json
 import os
+import re
 import sys
 
 DIRECTORY = os.environ.get("PLACEMENT_REPORT", ".")
@@ -218,10 +219,12 @@ for name, net in nets.items():
 hottest = sorted(((demand[x][y], x, y) for x in range(WIDTH) for y in range(HEIGHT)), reverse=True)
 hot_tiles = [(x, y) for _, x, y in hottest[:200]]
 by_unit = collections.defaultdict(float)
+by_group = collections.defaultdict(float)
 for weight, name, count, (x0, y0, x1, y1), share in spans:
     inside = sum(1 for x, y in hot_tiles if x0 <= x <= x1 and y0 <= y <= y1)
     if inside:
         by_unit[unit_of(name)] += inside * share
+        by_group[re.sub(r"\[\d+\]$", "", name)] += inside * share
 with open(os.path.join(DIRECTORY, "congestion.txt"), "w") as handle:
     handle.write("hottest tiles: demand, x, y\n")
     for value, x, y in hottest[:20]:
@@ -229,6 +232,9 @@ with open(os.path.join(DIRECTORY, "congestion.txt"), "w") as handle:
     handle.write("\nunits whose nets load the 200 hottest tiles\n")
     for unit, value in sorted(by_unit.items(), key=lambda pair: -pair[1])[:30]:
         handle.write("%9.1f %s\n" % (value, unit))
+    handle.write("\nnet groups (bus names) that load the 200 hottest tiles\n")
+    for group, value in sorted(by_group.items(), key=lambda pair: -pair[1])[:40]:
+        handle.write("%9.1f %s\n" % (value, group))
     handle.write("\nlongest nets by weighted half-perimeter: weight, pins, box\n")
     for weight, name, count, box, share in sorted(spans, reverse=True)[:50]:
         handle.write("%7.1f %5d %s %s\n" % (weight, count, box, name))

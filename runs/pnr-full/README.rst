@@ -39,6 +39,17 @@ Run   Netlist   Placer, router, floorplan   core_clk     tx_clk      Outcome
                 seed 2                                               rose to 17,148 by 12, stopped
 11    8e9f5cf   static, lanes, MAC logic    63.30 MHz    123.35 MHz  placement only
                 by its pins
+12    0d44a17   static, router2, lanes,     63.33,       125.93,     best overuse 3,790, 2,232, 2,338 and 2,152
+                MAC logic; seeds 1 to 4     62.20,       126.02,     wires at iterations 24, 32, 28 and 28, then
+                                            59.58,       138.08,     rising; stopped after 28 to 43 iterations
+                                            61.72 MHz    145.31 MHz
+13a   684d360   static, RAMs held in the    85.03 MHz    128.01 MHz  placement only (``make place-1``)
+                lane halves
+13b   684d360   the same, seed 2            86.39 MHz    146.63 MHz  placement only (``make place-2``)
+13    f56d5d5   static, router2, lanes,     80.77,       131.39,     best overuse 5,910, 5,201, 5,451 and 6,042
+                RAMs held in the lane       85.93,       123.12,     wires at iterations 18, 17, 17 and 17, then
+                halves, MAC logic; seeds    82.42,       123.05,     rising; stopped after 23 to 34 iterations
+                1 to 4                      87.84 MHz    124.25 MHz
 ====  ========  ==========================  ===========  ==========  ==========================================
 
 Every run is seed 1 unless named, and every figure is nextpnr's estimate after
@@ -132,6 +143,52 @@ Fixes
 * Local reset synchronizers per lane and for the host, kept apart in synthesis
   (e376ad5), and a register stage on the table write port at each lane
   (8e9f5cf).
+
+Estimates from the placement
+----------------------------
+
+nextpnr prints no critical path before routing, so ``flow/placement_report.py``
+now runs before routing in every run. It walks the longest register-to-register
+paths of core_clk with the router's own delay estimates and rough cell delays
+for speed grade 8, and spreads each net's half-perimeter over its bounding box
+for a congestion map. On the seed 1 placement of run 12 it gave these paths
+above the 11.1 ns period:
+
+=========  ==================================================================
+Estimate   Path
+=========  ==================================================================
+16.84 ns   host command address, read-and-clear decode, into every port's
+           counter adder and LUT RAM
+16.52 ns   parser result select into the extractor's ``more`` register
+13.29 ns   a transition unit's select loop, key word to fetch node
+11.78 ns   partner's transmit FIFO free count into the forwarder's compare
+=========  ==================================================================
+
+The congestion map peaked on the block RAM rows at y 22 and 46, where the
+node and window RAMs of one transition unit lay along the whole row: its fetch
+address (203 loads) spanned columns 10 to 118. Synthesis had also merged
+replicated registers back into single nets, among them the extractor's output
+load (769 loads), the eight ports' tx_side_reset (2,419 loads across the die)
+and, as run 13a showed, the two lanes' table-write registers (lane 0's table
+index reached column 120).
+
+Run 13 registers the host subtraction at the host and at each port, takes the
+parser result into a register in the extractor before its request logic,
+registers the free count in the forwarder, keeps each replicated register in
+a process of its own (a kept wire does not stop Yosys merging identical
+flip-flops), and holds the block RAMs of each lane and of each port's FIFOs in
+that lane's half. The placement estimate of core_clk rose from 59 to 63 MHz
+in run 12 to 85 and 86 MHz in runs 13a and 13b, and the worst estimated path
+fell to 12.36 ns, a select loop of lane 1. The estimates rank the paths and
+are no timing result.
+
+Run 13 (f56d5d5, also with the two lanes' table-write registers kept apart and
+a core reset synchronizer per port) gave core_clk estimates of 80.77 to 87.84
+MHz, but router2 turned back earlier than in run 12, at 5,201 to 6,042
+overused wires against 2,152 to 3,790. Holding each lane's RAMs in its half
+shortened the nets but packed the parser's RAM rows more densely; the
+congestion map of every seed again peaked on the RAM row at y 22 (demand 249
+to 306), loaded mostly by the parser nets.
 
 Placement of run 9
 ------------------

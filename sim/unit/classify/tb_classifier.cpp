@@ -46,7 +46,7 @@ static uint32_t next_frame_id = 1;
 static int gap_percent;
 static std::vector<uint64_t> accept_cycles;
 static uint64_t latency_low = ~0ull, latency_high;
-static std::vector<int> accept_lookups;
+static std::vector<int> accept_spacing;
 
 static void fail(const char *what) {
     failed++;
@@ -61,13 +61,12 @@ static void check(bool condition, const char *what) {
         fail(what);
 }
 
-static int lookups_of(const Frame &frame) {
-    if (frame.exception)
-        return 1;
+// two cycles per enabled profile, and two for a frame with none or with an exception
+static int issue_cycles(const Frame &frame) {
     int count = 0;
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4 && !frame.exception; p++)
         count += banks[frame.bank].profiles[p].enabled();
-    return count ? count : 1;
+    return 2 * std::max(count, 1);
 }
 
 // sample after the rising edge
@@ -144,7 +143,7 @@ static void drive_cycle() {
         in_flight.push_back(frame);
         in_flight_bank[frame.bank]++;
         accept_cycles.push_back(cycle);
-        accept_lookups.push_back(lookups_of(frame));
+        accept_spacing.push_back(issue_cycles(frame));
     }
     tick();
     clear_writes();
@@ -649,39 +648,58 @@ int main(int argc, char **argv) {
             write_entry(0, index, saved[index].data, saved[index].check);
     }
 
-    // back-to-back frames, no bubble between lookups
+    // back-to-back frames, each taken in the second cycle of its predecessor's last profile
     {
-        const bool on[4] = {1, 1, 1, 1};
+        // key slot 3's enable shares bit 31 of word 0 with the profile enable, so a disabled profile keeps its slots off
+        const bool off[4] = {0, 0, 0, 0};
         const int slots[4] = {0, 1, 2, 3};
         const uint32_t masks[4] = {~0u, ~0u, ~0u, ~0u};
-        reference::Profile saved = banks[0].profiles[2];
-        write_profile(0, 2, make_profile(false, false, slots, on, masks));
-        gap_percent = 0;
-        accept_cycles.clear();
-        accept_lookups.clear();
-        for (int i = 0; i < 300; i++) {
-            int choice = random_source() % 4;
-            int bank = random_source() & 1;
-            int exception = choice == 3 ? 1 + (int)(random_source() % 4) : 0;
-            if (choice == 0 && !rules.empty()) {
-                const Rule &rule = rules[random_source() % rules.size()];
-                send(make_frame(rule.bank, rule.port, 0, rule.fields));
-            } else {
-                uint32_t fields[24];
-                random_fields(fields);
-                send(make_frame(bank, random_source() & 7, exception, fields));
+        reference::Profile saved[4];
+        std::copy(banks[0].profiles, banks[0].profiles + 4, saved);
+
+        // bank 0 with three profiles, then with none, bank 1 with four
+        for (int pass = 0; pass < 2; pass++) {
+            for (int p = 0; p < 4; p++)
+                if (p == 2 || pass == 1)
+                    write_profile(0, p, make_profile(false, false, slots, off, masks));
+            int enabled[2] = {};
+            for (int b = 0; b < 2; b++)
+                for (int p = 0; p < 4; p++)
+                    enabled[b] += banks[b].profiles[p].enabled();
+            check(enabled[0] == (pass ? 0 : 3) && enabled[1] == 4, "back-to-back: profiles enabled as planned");
+            gap_percent = 0;
+            accept_cycles.clear();
+            accept_spacing.clear();
+            for (int i = 0; i < 300; i++) {
+                int choice = random_source() % 4;
+                int bank = random_source() & 1;
+                int exception = choice == 3 ? 1 + (int)(random_source() % 4) : 0;
+                if (choice == 0 && !rules.empty()) {
+                    const Rule &rule = rules[random_source() % rules.size()];
+                    send(make_frame(rule.bank, rule.port, 0, rule.fields));
+                } else {
+                    uint32_t fields[24];
+                    random_fields(fields);
+                    send(make_frame(bank, random_source() & 7, exception, fields));
+                }
             }
+            uint64_t start = cycle;
+            run_until_idle();
+
+            // the hold is empty, so the first frame is taken at once
+            int late = accept_cycles.empty() || accept_cycles[0] != start;
+            for (size_t i = 1; i < accept_cycles.size(); i++)
+                if (accept_cycles[i] - accept_cycles[i - 1] != (uint64_t)accept_spacing[i - 1])
+                    late++;
+            char text[160];
+            snprintf(text, sizeof text,
+                     "back-to-back, bank 0 with %s: %d of %zu frames not taken two cycles per profile "
+                     "after their predecessor",
+                     pass ? "no profile" : "three profiles", late, accept_cycles.size());
+            check(late == 0 && accept_cycles.size() == 300, text);
         }
-        run_until_idle();
-        int bubbles = 0;
-        for (size_t i = 1; i < accept_cycles.size(); i++)
-            if (accept_cycles[i] - accept_cycles[i - 1] != (uint64_t)accept_lookups[i - 1])
-                bubbles++;
-        char text[120];
-        snprintf(text, sizeof text, "back-to-back: %d of %zu frames not accepted right after their predecessor",
-                 bubbles, accept_cycles.size());
-        check(bubbles == 0 && accept_cycles.size() == 300, text);
-        write_profile(0, 2, saved);
+        for (int p = 0; p < 4; p++)
+            write_profile(0, p, saved[p]);
     }
 
     // random traffic with gaps, errors and both banks

@@ -82,8 +82,11 @@ module classifier (
         if (action_write)
             action_table[{write_bank, action_index}] <= action_record;
 
-    // frame hold and profile issue
+    // Frame hold and profile issue. Each profile takes two cycles, the first assembling key
+    // slots 0 and 1 and the second slots 2 and 3, so that the field select is two slots wide
+    // rather than four. Four profiles then take eight cycles of a frame's budget of fifteen.
     reg         hold_valid;
+    reg         hold_half;
     reg [22:0]  hold_token;
     reg [2:0]   hold_exception;
     reg [767:0] hold_fields;
@@ -94,7 +97,11 @@ module classifier (
     reg [3:0]   first_profile;
     reg         select_lookup;
     reg [1:0]   select_profile;
-    reg [224:0] select_record;
+    reg         select_port;
+    reg [47:0]  select_picks;
+    reg [63:0]  select_masks;
+    reg [47:0]  later_picks;
+    reg [63:0]  later_masks;
     reg         error_backlog;
 
     function [1:0] lowest;
@@ -106,14 +113,17 @@ module classifier (
     always @(posedge clk)
         first_profile <= {lowest(profile_enabled[6:4]), lowest(profile_enabled[2:0])};
 
-    assign fv_ready = ~reset & ~error_backlog & (~hold_valid | hold_last);
+    wire hold_done = hold_last & hold_half;
+    assign fv_ready = ~reset & ~error_backlog & (~hold_valid | hold_done);
     wire accept = fv_valid & fv_ready;
+    wire advance = hold_valid & hold_half & ~hold_last;
 
     wire [3:0] incoming_enabled =
         fv_exception != 3'd0 ? 4'd0 :
         fv_token[BANK] ? profile_enabled[7:4] : profile_enabled[3:0];
     wire [1:0] incoming_first = fv_token[BANK] ? first_profile[3:2] : first_profile[1:0];
     wire [2:0] record_address = accept ? {fv_token[BANK], incoming_first} : continue_address;
+    wire [224:0] record = profile_table[record_address];
 
     wire [3:0] profile_set = accept ? incoming_enabled : hold_pending;
     wire [3:0] remaining = profile_set & (profile_set - 4'd1);
@@ -122,24 +132,30 @@ module classifier (
     always @(posedge clk or posedge reset)
         if (reset) begin
             hold_valid <= 1'b0;
+            hold_half <= 1'b0;
             hold_pending <= 4'd0;
             hold_last <= 1'b1;
         end else begin
             if (accept)
                 hold_valid <= 1'b1;
-            else if (hold_last)
+            else if (hold_done)
                 hold_valid <= 1'b0;
-            if (accept | ~hold_last) begin
+            if (accept)
+                hold_half <= 1'b0;
+            else if (hold_valid)
+                hold_half <= ~hold_half;
+            if (accept | advance) begin
                 hold_pending <= remaining;
                 hold_last <= remaining == 4'd0;
             end
         end
 
-    // The 768 field bits load whenever the hold is not in use by a frame with profiles still
+    // The 768 field bits load whenever the hold is not in use by a frame with key halves still
     // to go, with or without a new frame, so that their enable is a register. hold_busy has
-    // eight copies of hold_valid & ~hold_last, one per 96 bits.
-    wire hold_valid_next = accept | (hold_valid & ~hold_last);
-    wire hold_last_next = (accept | ~hold_last) ? remaining == 4'd0 : hold_last;
+    // eight copies of hold_valid & ~hold_done, one per 96 bits.
+    wire hold_valid_next = accept | (hold_valid & ~hold_done);
+    wire hold_last_next = (accept | advance) ? remaining == 4'd0 : hold_last;
+    wire hold_half_next = accept ? 1'b0 : hold_valid ? ~hold_half : hold_half;
     wire [7:0] hold_busy;
 
     generate
@@ -152,7 +168,7 @@ module classifier (
                 if (reset)
                     busy <= 1'b0;
                 else
-                    busy <= hold_valid_next & ~hold_last_next;
+                    busy <= hold_valid_next & ~(hold_last_next & hold_half_next);
 
             assign hold_busy[k] = busy;
 
@@ -166,33 +182,44 @@ module classifier (
     // simulation check of the copies
     always @(posedge clk or posedge reset)
         if (reset) begin
-        end else if (hold_busy != {8{hold_valid & ~hold_last}}) begin
-            $display("classifier: hold_busy %b differs from hold_valid & ~hold_last", hold_busy);
+        end else if (hold_busy != {8{hold_valid & ~hold_done}}) begin
+            $display("classifier: hold_busy %b differs from hold_valid & ~hold_done", hold_busy);
             $stop;
         end
 `endif
 
+    // the picks and masks of the two key slots of the current half
     always @(posedge clk) begin
         if (accept) begin
             hold_token <= fv_token;
             hold_exception <= fv_exception;
             select_lookup <= incoming_enabled != 4'd0;
         end
-        hold_first <= accept;
-        if (accept | ~hold_last) begin
+        if (accept)
+            hold_first <= 1'b1;
+        else if (advance)
+            hold_first <= 1'b0;
+        if (accept | advance) begin
             continue_address <= {profile_bank, lowest(remaining[2:0])};
             select_profile <= record_address[1:0];
-            select_record <= profile_table[record_address];
+            select_port <= record[224];
+            select_picks <= record[47:0];
+            select_masks <= record[159:96];
+            later_picks <= record[95:48];
+            later_masks <= record[223:160];
+        end else if (hold_valid & ~hold_half) begin
+            select_picks <= later_picks;
+            select_masks <= later_masks;
         end
     end
 
-    // key assembly
-    wire [127:0] selected;
+    // key assembly, two slots per cycle
+    wire [63:0] selected;
 
     generate
-        for (k = 0; k < 4; k = k + 1) begin : key_slots
-            wire [23:0] pick = select_record[24*k +: 24];
-            wire [31:0] mask = select_record[96 + 32*k +: 32];
+        for (k = 0; k < 2; k = k + 1) begin : key_slots
+            wire [23:0] pick = select_picks[24*k +: 24];
+            wire [31:0] mask = select_masks[32*k +: 32];
             reg  [31:0] field;
             integer slot;
 
@@ -202,25 +229,28 @@ module classifier (
                     field = field | (hold_fields[32*slot +: 32] & {32{pick[slot]}});
             end
 
-            assign selected[96 - 32*k +: 32] = field & mask;
+            assign selected[32 - 32*k +: 32] = field & mask;
         end
     endgenerate
 
-    wire [2:0] port_field = select_record[224] ? hold_token[22:20] : 3'd0;
+    wire [2:0] port_field = select_port ? hold_token[22:20] : 3'd0;
 
     reg                    key_valid;
     reg [CONTROL_BITS-1:0] key_control;
+    reg [63:0]             key_first_half;
     reg [135:0]            key_data;
 
     always @(posedge clk or posedge reset)
         if (reset)
             key_valid <= 1'b0;
         else
-            key_valid <= hold_valid;
+            key_valid <= hold_valid & hold_half;
 
     always @(posedge clk) begin
+        if (!hold_half)
+            key_first_half <= selected;
         key_control <= {hold_first, hold_last, select_lookup, select_profile, hold_exception, hold_token};
-        key_data <= {3'b000, port_field, select_profile, selected};
+        key_data <= {3'b000, port_field, select_profile, key_first_half, selected};
     end
 
     // hash

@@ -55,20 +55,23 @@ module tb_four_state;
     integer cycle;
     integer unknown = 0;
     integer verdicts = 0;
+    integer sent = 0;
 
-    // one frame of each bank and one exception, then idle
+    // one frame of each bank and one exception, each held until taken, then idle
     initial begin
         #22 reset = 1'b0;
         for (cycle = 0; cycle < 60; cycle = cycle + 1) begin
             @(negedge clk);
-            fv_valid = cycle == 2 || cycle == 3 || cycle == 4;
-            fv_token = {3'd1, 8'd0, cycle == 3, 11'd64};
-            fv_exception = cycle == 4 ? 3'd2 : 3'd0;
+            fv_valid = cycle >= 2 && sent < 3;
+            fv_token = {3'd1, 8'd0, sent == 1, 11'd64};
+            fv_exception = sent == 2 ? 3'd2 : 3'd0;
             #1;
             if (^{fv_ready, verdict_valid, ecc_corrected, ecc_double, bank_busy} === 1'bx)
                 unknown = unknown + 1;
             if (verdict_valid === 1'b1)
                 verdicts = verdicts + 1;
+            if (fv_valid && fv_ready === 1'b1)
+                sent = sent + 1;
         end
         $display("%0d cycles after reset, control outputs unknown in %0d, %0d verdicts", cycle, unknown, verdicts);
         if (unknown != 0 || verdicts != 3) begin

@@ -33,6 +33,8 @@ Run    Scenario    Tree         Frames   Forwarded  Lost   Worst (us)  Failed
 3      fullrate    590a6ac      13,609   12,595     0      1.945       0
 4      drift       590a6ac      24,296   24,296     0      1.085       0
 5      fullrate    642e524      13,609   12,595     0      1.945       0
+6      fullrate    f48f4c5      13,609   12,595     0      2.001       0
+7      drift       f48f4c5      24,296   24,296     0      1.133       0
 =====  ==========  ===========  =======  =========  =====  ==========  ======
 
 Runs 1 and 2 used working trees of the RTL from before 64daefe that had
@@ -60,6 +62,20 @@ changes removed the mismatches was not isolated.
 
 Run 5 repeats run 3 on the RTL with the local reset synchronizers and the
 register stage on the table write port, and gave the same figures.
+
+Runs 6 and 7 repeat runs 3 and 4 on f48f4c5, after the timing and congestion
+changes of the full-size runs: parser windows in block RAM, results handed
+out oldest first, a result register in front of the extractor, registered
+counter subtraction and forwarder free count, and two cycles per classifier
+profile. The worst latency rose by 56 ns and 48 ns, and nothing was lost::
+
+    simulated 3714.388 us, frames in 13609, forwarded 12595, lost 0, tolerated losses 0
+    worst latency beyond store-and-forward 2.001 us (limit 4.000 us), shortest transmit gap 12 bytes, gaps under 12 0
+    279819 passed, 0 failed
+
+    simulated 3506.956 us, frames in 24296, forwarded 24296, lost 0, tolerated losses 0
+    worst latency beyond store-and-forward 1.133 us (limit 4.000 us), shortest transmit gap 8 bytes, gaps under 12 7600
+    510331 passed, 0 failed
 
 Run 3::
 

@@ -9,10 +9,11 @@ target fails if nextpnr misses it or if its report names no clock.
 Pipeline
 --------
 
-A lookup passes one register stage per step, and a new lookup can issue in
-every cycle. A frame with ``n`` enabled profiles holds ``fv_ready`` low for
-``n - 1`` cycles after its handshake, and a frame with an exception or with no
-enabled profile takes one cycle. ``fv_ready`` is also low while 128 or more
+A lookup passes one register stage per step. From run 7 a profile takes two
+cycles in the hold and key stages, key slots 0 and 1 and then 2 and 3, so a
+frame with ``n`` enabled profiles holds ``fv_ready`` low for ``2n - 1``
+cycles after its handshake, and a frame with an exception or with no enabled
+profile takes two cycles. Up to run 6 a lookup issued every cycle. ``fv_ready`` is also low while 128 or more
 ``ecc_corrected`` or ``ecc_double`` pulses wait to be paced out, which only a
 table full of errors brings about.
 
@@ -20,7 +21,7 @@ table full of errors brings about.
 Stage      Work
 =========  ==================================================================
 hold       field vector and token held, profile record read from LUT RAM
-key        four 24-to-1 field selects and masks, 17-byte key
+key        two 24-to-1 field selects and masks per cycle, 17-byte key after two
 hash       CRC-64 XOR network
 read       block RAM address ``{bank, h1}`` and ``{bank, h2}``
 entry      block RAM output registered in the fabric
@@ -29,8 +30,9 @@ match      correction, tag and profile compare, fallback action read
 verdict    first hit of the lookup, first hit of the frame
 =========  ==================================================================
 
-``verdict_valid`` rises 8 cycles after the handshake for a frame with one
-lookup and 11 cycles after it with four, as measured by ``unit-classify``.
+``verdict_valid`` rose 8 cycles after the handshake for a frame with one
+lookup and 11 cycles after it with four up to run 6, as measured by
+``unit-classify``. On f48f4c5 the same bench measures 9 to 15 cycles.
 
 Runs
 ----
@@ -44,7 +46,12 @@ Run    Commit   Seed  Fmax (MHz)  TRELLIS_COMB  TRELLIS_FF  DP16KD  LUT RAM
 4      30fac68  2     151.81      5,180         2,458       16      59 DPR16X4
 5      55cb774  1     154.27      5,196         2,458       16      59 DPR16X4
 6      64daefe  1     148.85      5,130         2,459       16      59 DPR16X4
+7      f48f4c5  1     141.74      3,865         2,370       16      59 DPR16X4
 =====  =======  ====  ==========  ============  ==========  ======  ==========
+
+Run 7 selects two key slots per cycle. Its critical path runs from the half
+register through the profile advance and the pending-set update into
+``hold_last``, 7.05 ns, and it packs to 1,265 fewer TRELLIS_COMB than run 6.
 
 Run 1 failed::
 
@@ -90,9 +97,9 @@ profile write decode, control, verdict      242
 The field select alone is 16.4 LUT4 per bit, which is close to the least a
 24-to-1 multiplexer takes in LUT4 cells without wide multiplexers. The budget
 can only be met by selecting fewer fields per cycle. Two key slots per cycle
-would save about 1,050 LUT4 and still take a frame with four profiles in 8
-cycles, against the 15 cycles between frames of the worst case, but it halves
-the lookup rate and was not done.
+take a frame with four profiles in 8 cycles, against the 15 cycles between
+frames of the worst case. That was done in run 7, after the full-size runs
+showed the four-slot select as the most congested part of the die.
 
 Block RAM is as budgeted, 16 DP16KD for the 4,096 entries of both banks,
 as four 1,024 x 72 memories (one per entry place of a lookup). The shared

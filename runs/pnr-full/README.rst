@@ -50,6 +50,18 @@ Run   Netlist   Placer, router, floorplan   core_clk     tx_clk      Outcome
                 RAMs held in the lane       85.93,       123.12,     wires at iterations 18, 17, 17 and 17, then
                 halves, MAC logic; seeds    82.42,       123.05,     rising; stopped after 23 to 34 iterations
                 1 to 4                      87.84 MHz    124.25 MHz
+14A   c11f8b8   as run 13, seed 1, heatmap  86.86 MHz    134.43 MHz  best 6,530 at iteration 14, stopped at 30
+14B   c11f8b8   lane RAMs free, port FIFO   76.92 MHz    127.10 MHz  best 8,266 at 16, stopped at 18
+                RAMs held
+14C   c11f8b8   no RAM held (run 12 plan)   87.80 MHz    131.34 MHz  best 7,269 at 16, stopped at 18
+14D   c11f8b8   as 14C, seed 2              76.19 MHz    152.18 MHz  best 7,717 at 15, stopped at 22
+14E   c11f8b8   as run 13, forwarders in    82.84 MHz    125.93 MHz  best 6,146 at 16, stopped at 27
+                their lane half
+15-1  f48f4c5   as run 13, seed 1, heatmap  77.29 MHz    106.76 MHz  best 5,025 at 17, stopped at 30
+15-2  f48f4c5   as 14C, seed 1, heatmap     84.14 MHz    158.15 MHz  best 7,955 at 14, stopped at 14
+15-3  f48f4c5   as 14E, seed 1              85.03 MHz    135.81 MHz  best 4,279 at 22, rising to 7,957 by 44
+15-4  f48f4c5   as 14C, seed 2              84.14 MHz    148.30 MHz  best 7,398 at 20, stopped at 20
+15-5  f48f4c5   as 14E, seed 2              85.48 MHz    135.45 MHz  best 6,858 at 16, stopped at 24
 ====  ========  ==========================  ===========  ==========  ==========================================
 
 Every run is seed 1 unless named, and every figure is nextpnr's estimate after
@@ -190,6 +202,47 @@ shortened the nets but packed the parser's RAM rows more densely; the
 congestion map of every seed again peaked on the RAM row at y 22 (demand 249
 to 306), loaded mostly by the parser nets.
 
+The router's own view
+---------------------
+
+The placement estimate ranks long nets highly, but ``--router2-heatmap`` on
+run 14A showed that the wires the router could not share were elsewhere. At
+its 27th iteration the overuse counts of each bus, summed over its bits, were:
+
+===================================================  ======  ======
+Bus (both lanes)                                     14A     15-1
+===================================================  ======  ======
+classifier picks (``select_record``, then            5,403   2,432
+``select_picks``)
+classifier ``hold_fields``                           2,731   2,206
+``fv_fields``, extractor output to classifier        1,280   1,392
+classifier ``selected``                              1,145   774
+extractor ``beat_data``, ``byte_value``, ``fields``  2,545   2,808
+classifier ``hold_busy``                             678     447
+parser ``table_record``                              78      29
+===================================================  ======  ======
+
+The congestion is the classifier's key select, which chose four 32-bit slots
+out of 24 held fields every cycle, and the extractor's byte placement beside
+it, not the parser. Run 15 (f48f4c5) selects two slots per cycle, which
+halved the picks' overuse and brought the sum at iteration 28 from 17,178 to
+11,844, but every variant still turned back, the best (15-3, forwarders held
+in their lane half) at 4,279 overused wires. Variants 14B to 14D show that
+holding the lane RAMs in their halves is not the cause: without it the
+overuse stalled higher.
+
+Placement of run 15-3
+---------------------
+
+.. image:: placement-run15.png
+
+Drawn from the cell locations that ``flow/placement_report.py`` wrote before
+routing, in the colours of run 9. The parsers fill the middle rows, the port
+MACs and FIFOs the top, and both lanes' extractors and classifiers share the
+bottom quarter of the die, where the 768-bit field vector passes through
+three registers (extractor capture, extractor output, classifier hold) and
+two selects.
+
 Placement of run 9
 ------------------
 
@@ -222,12 +275,14 @@ size.
 What follows
 ------------
 
-The next runs need the congestion taken out of the RTL rather than the flow:
-the parser result hand-off as a registered per-unit choice of three with a
-final three-way choice, the extractor and classifier enables replicated, and
-the area of the parser windows and the extractor reduced (see the README's
-known issues). The port MACs then need a region by their pins that the
-placer can legalise, for example only their I/O-facing logic.
+The field vector path needs fewer wide registers and a narrower select. The
+classifier can read the extractor's output register while it works and take
+the frame at its last profile, which removes the 768-bit hold and its copy.
+Further, the profiles' slot choice can move ahead of the byte capture: the
+extractor would then capture the key slots of each profile (at most 16 slots,
+64 bytes) instead of all 24 fields, and the classifier would need no field
+select at all. The extractor and classifier of each lane can also be given a
+region of their own so that the two lanes do not share the bottom rows.
 
 Not checked
 -----------

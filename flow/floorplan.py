@@ -8,11 +8,12 @@ regions = {
 for name, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-# The receive and transmit MACs go within 34 columns of their pins. The block RAMs of each
-# lane stay in its half, and those of each port's FIFOs in the half of its pins, because the
-# placer otherwise spreads a transition unit's node and window RAMs along whole RAM rows. The
-# other FIFO, counter, host and i/o cells stay with the placer, because constraining whole port
-# MACs left the static placer unable to legalise.
+# The receive and transmit MACs go within 34 columns of their pins, and each port's verdict
+# queue and forwarder into the half of its pins, next to its receive FIFO. The block RAMs of
+# each lane stay in its half, and those of each port's FIFOs in the half of its pins, because
+# the placer otherwise spreads a transition unit's node and window RAMs along whole RAM rows.
+# The other FIFO, counter, host and i/o cells stay with the placer, because constraining whole
+# port MACs left the static placer unable to legalise.
 placeable = ("TRELLIS_COMB", "TRELLIS_FF")
 counts = {}
 for name, cell in ctx.cells:
@@ -27,6 +28,8 @@ for name, cell in ctx.cells:
             for port in range(8):
                 if name.startswith(("ports[%d].u_port.u_mac" % port, "ports[%d].u_port.u_rgmii" % port)):
                     region = "left_edge" if port < 4 else "right_edge"
+                elif name.startswith("u_core.ports[%d]." % port):
+                    region = "left_lane" if port < 4 else "right_lane"
     elif cell_type == "DP16KD":
         if name.startswith("u_core.lanes[0]."):
             region = "left_lane"

@@ -1,4 +1,4 @@
-PARSER_RTL := rtl/lib/ram_sdp.v rtl/lib/ram_asym.v rtl/lane/parser_unit.v rtl/lane/parser_lane.v
+PARSER_RTL := rtl/lib/ram_sdp.v rtl/lane/parser_unit.v rtl/lane/parser_lane.v
 PARSER_BUILD := $(BUILD)/parser
 PARSER_SEEDS ?= 2 1 3 4
 
@@ -25,16 +25,14 @@ unit-parser: $(PARSER_BUILD)/unit/Vparser_lane image
 	timeout 120 $< +seed=1 +images=$(IMAGE_DIR) $(addprefix +frames=,$(PARSER_FRAME_SETS))
 
 # out-of-context timing on the committed seed (listed first) and three others, two at a time.
-# nextpnr exits non-zero when timing fails, so the reports are judged instead. The static
-# placer did not legalise the lane's RAMs out of context once the window RAMs had a wide write
-# port (RAM overlap held at 15.4% after 36,000 iterations), so this run uses the heap placer.
+# nextpnr exits non-zero when timing fails, so the reports are judged instead.
 ooc-parser:
 	mkdir -p $(PARSER_BUILD)/ooc
 	rm -f $(PARSER_BUILD)/ooc/report_*.json
 	timeout 1200 yosys -q -l $(PARSER_BUILD)/ooc/synth.log \
 		-p "script flow/ooc/parser_lane.ys; write_json $(PARSER_BUILD)/ooc/parser_lane.json"
 	printf '%s\n' $(PARSER_SEEDS) | xargs -P 2 -I SEED sh -c \
-		'timeout 2400 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer heap \
+		'timeout 2400 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
 		--freq 120 --seed SEED --json $(PARSER_BUILD)/ooc/parser_lane.json \
 		--report $(PARSER_BUILD)/ooc/report_SEED.json -l $(PARSER_BUILD)/ooc/pnr_SEED.log > /dev/null 2>&1; true'
 	$(PYTHON) flow/ooc/check_fmax.py --clock core_clk --target 120 --others 1 \

@@ -68,8 +68,10 @@ module parser_unit (
 
     wire [6:0]  key_address_next;
     wire [7:0]  length_address_next;
-    wire        key_address_r;
-    wire        length_address_r;
+    wire [1:0]  key_address_r;
+    wire [2:0]  length_address_r;
+    wire [63:0] key_row;
+    wire [63:0] length_row;
 
     generate
         for (g = 0; g < 3; g = g + 1) begin : slot
@@ -150,43 +152,27 @@ module parser_unit (
         end
     endgenerate
 
-    // Window words in block RAM, written a beat at a time as two halves of 32 bits and read
-    // as the 16-bit key word or the length byte, so that each RAM gives only the width that
-    // the read stage needs. Addresses are {sub, beat, word or byte within the half}. The read
-    // address is taken at the end of the address stage, so the words arrive at the start of
-    // the read stage, as the node record does.
-    wire [6:0]  beat_address = {beat_sub, beat_index};
-    wire [15:0] key_low;
-    wire [15:0] key_high;
-    wire [7:0]  length_low;
-    wire [7:0]  length_high;
-
-    ram_asym #(.READ_WIDTH(16), .RATIO(2), .RATIO_BITS(1), .READ_ADDR_BITS(8)) u_key_low (
-        .clk(core_clk), .write_enable(beat_write), .write_address(beat_address),
-        .write_data(beat_data[31:0]),
-        .read_address({phase_address, key_address_next[6:2], key_address_next[0]}),
-        .read_data(key_low)
+    // Window words in block RAM, one copy per read port, 64 bits by 128 rows {sub, beat}.
+    // The read address is taken at the end of the address stage, so the rows arrive at the
+    // start of the read stage, as the node record does.
+    ram_sdp #(.WIDTH(64), .DEPTH(128), .ADDR_BITS(7)) u_key_window (
+        .clk(core_clk),
+        .write_enable(beat_write),
+        .write_address({beat_sub, beat_index}),
+        .write_data(beat_data),
+        .read_enable(1'b1),
+        .read_address({phase_address, key_address_next[6:2]}),
+        .read_data(key_row)
     );
 
-    ram_asym #(.READ_WIDTH(16), .RATIO(2), .RATIO_BITS(1), .READ_ADDR_BITS(8)) u_key_high (
-        .clk(core_clk), .write_enable(beat_write), .write_address(beat_address),
-        .write_data(beat_data[63:32]),
-        .read_address({phase_address, key_address_next[6:2], key_address_next[0]}),
-        .read_data(key_high)
-    );
-
-    ram_asym #(.READ_WIDTH(8), .RATIO(4), .RATIO_BITS(2), .READ_ADDR_BITS(9)) u_length_low (
-        .clk(core_clk), .write_enable(beat_write), .write_address(beat_address),
-        .write_data(beat_data[31:0]),
-        .read_address({phase_address, length_address_next[7:3], length_address_next[1:0]}),
-        .read_data(length_low)
-    );
-
-    ram_asym #(.READ_WIDTH(8), .RATIO(4), .RATIO_BITS(2), .READ_ADDR_BITS(9)) u_length_high (
-        .clk(core_clk), .write_enable(beat_write), .write_address(beat_address),
-        .write_data(beat_data[63:32]),
-        .read_address({phase_address, length_address_next[7:3], length_address_next[1:0]}),
-        .read_data(length_high)
+    ram_sdp #(.WIDTH(64), .DEPTH(128), .ADDR_BITS(7)) u_length_window (
+        .clk(core_clk),
+        .write_enable(beat_write),
+        .write_address({beat_sub, beat_index}),
+        .write_data(beat_data),
+        .read_enable(1'b1),
+        .read_address({phase_address, length_address_next[7:3]}),
+        .read_data(length_row)
     );
 
     assign busy = walking | done;
@@ -232,8 +218,8 @@ module parser_unit (
     reg  [5:0]  fetch_node;
 
     wire [22:0] offsets = offset_table[fetch_address];
-    reg         key_address_reg;
-    reg         length_address_reg;
+    reg  [1:0]  key_address_reg;
+    reg  [2:0]  length_address_reg;
     reg  [9:0]  span_end_r;
     reg  [8:0]  offset_r;
     reg  [4:0]  count_r;
@@ -243,8 +229,8 @@ module parser_unit (
     assign length_address_next = offset_now[7:0] + offsets[14:7];
 
     always @(posedge core_clk) begin
-        key_address_reg <= key_address_next[1];
-        length_address_reg <= length_address_next[2];
+        key_address_reg <= key_address_next[1:0];
+        length_address_reg <= length_address_next[2:0];
         span_end_r <= {1'b0, offset_now} + {2'b00, offsets[22:15]};
         offset_r <= offset_now;
         count_r <= count_a;
@@ -256,10 +242,12 @@ module parser_unit (
     assign length_address_r = length_address_reg;
 
     // read stage
-    wire [15:0] key_raw = key_address_r ? key_high : key_low;
+    wire [15:0] key_raw = key_row[16*key_address_r[1:0] +: 16];
+    wire [15:0] length_raw = length_row[16*length_address_r[2:1] +: 16];
 
     reg [15:0] key_word_s;
-    reg [7:0]  length_byte_s;
+    reg [15:0] length_word_s;
+    reg        length_high_s;
     reg        ready_s;
     reg        span_truncated_s;
     reg        span_window_s;
@@ -271,7 +259,8 @@ module parser_unit (
         record <= node_data;
         // the key mask comes from the node record, which arrives with the window rows
         key_word_s <= {key_raw[7:0], key_raw[15:8]} & node_data[15:0];
-        length_byte_s <= length_address_r ? length_high : length_low;
+        length_word_s <= length_raw;
+        length_high_s <= length_address_r[0];
         ready_s <= complete[phase_read] || span_end_r <= available_all[10*phase_read +: 10];
         span_truncated_s <= {1'b0, span_end_r} > frame_end_all[11*phase_read +: 11];
         span_window_s <= span_end_r > 10'd256;
@@ -337,6 +326,7 @@ module parser_unit (
     wire [5:0]  next_node = (move_s && hit_any) ? target_first : miss_node;
 
     // the header length is finished in the address and check stages
+    wire [7:0]  length_byte_s = length_high_s ? length_word_s[15:8] : length_word_s[7:0];
     wire [10:0] scaled = {3'b000, (length_byte_s & len_mask) >> len_shift} << len_scale;
     wire [9:0]  header_base = {1'b0, offset_s} + {2'b00, len_base};
 

@@ -58,11 +58,11 @@ DR-8     An SDRAM reset alone moves the capture FIFO   serious   While the SDRAM
          read pointer from 280 to 0 while the write              side write port and the ring pointers are     SDRAM not built
          side stays at 300, and 280 words are written            held in reset, records are dropped and
          again from mid-record.                                  counted, and ``ring_flushed`` is set.
-DR-9     With the node table in EBR the select loop    serious   The EBR output is registered and frames are   ``ooc-parser`` 120.85 MHz,
-         has 7.71 ns of cell delay in the 11.11 ns               interleaved on a loop of several cycles, so   ``fullrate`` 1.945 us,
-         period, which leaves 0.34 ns per net for ten            a lane still resolves three transitions per   pass; worst-case sum open
-         nets, one of them with a fan-out near 3,000.            cycle. The loop has three cycles and nine
-                                                                 slots as built.
+DR-9     With the node table in EBR the select loop    serious   The EBR output is registered and frames are   ``ooc-parser`` 110.11 MHz
+         has 7.71 ns of cell delay in the 11.11 ns               interleaved on a loop of several cycles, so   on the committed seed,
+         period, which leaves 0.34 ns per net for ten            a lane still resolves three transitions per   fails; ``fullrate`` 2.001
+         nets, one of them with a fan-out near 3,000.            cycle. The loop has three cycles and nine     us, pass; worst-case sum
+                                                                 slots as built.                               open
 DR-10    Two hash choices with buckets of two fill to  minor     The rule capacity is stated as about 1,800    ``test_capacity_2048`` in
          about 90%, so 2,048 rules do not fit.                   and the compiler refuses a set it cannot      ``unit-compiler``, pass
                                                                  place.

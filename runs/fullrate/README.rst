@@ -77,6 +77,9 @@ profile. The worst latency rose by 56 ns and 48 ns, and nothing was lost::
     worst latency beyond store-and-forward 1.133 us (limit 4.000 us), shortest transmit gap 8 bytes, gaps under 12 7600
     510331 passed, 0 failed
 
+Both were repeated on 51ee965, which returns the parser windows to 64-bit
+RAMs, with the same frames, losses, worst latencies and check counts.
+
 Run 3::
 
     loaded build/image/reference.img into bank 1: 9260 words in 1513.720 us

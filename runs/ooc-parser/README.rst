@@ -106,7 +106,33 @@ Step   Change                                        Seeds 1, 2    Worst path
        back in select
 13     windows in two block RAM copies per unit,     128.8, 130.0  fetch address, offset LUT RAM, key adder,
        key mask from the record, two-step hand-off                 window EBR address
+14     window RAMs with a 32-bit write port, read    127.8, 113.4  static placer did not legalise; heap placer
+       16 or 8 bits wide (c11f8b8)                                 figures, select loop
+15     step 13 windows, results oldest first, kept   112.9, 110.1  select loop, 7.2 to 7.7 ns of routing
+       sub-select copies (51ee965)
 =====  ============================================  ============  ============================================
+
+Step 14 gave the window RAMs a wide write port, so that each read only the
+16-bit key word or the length byte. The static placer then did not legalise
+the lane's RAMs: RAM overlap held at 15.4% after 36,000 iterations on seeds 1
+and 2. With the heap placer the lane reached 127.84, 113.38, 119.46 and 118.85
+MHz on seeds 1 to 4, one of four at the target, and the step was reverted.
+
+Step 15 is the lane of the current design: the step 13 windows, the result
+queue that hands results out oldest first, and the three kept sub-select
+registers of the hand-off. ``make ooc-parser`` fails on it::
+
+    build/parser/ooc/report_2.json: core_clk 110.11 MHz against 120.00, FAILED
+    build/parser/ooc/report_1.json: core_clk 112.91 MHz against 120.00, FAILED
+    build/parser/ooc/report_3.json: core_clk 107.35 MHz against 120.00, FAILED
+    build/parser/ooc/report_4.json: core_clk 120.35 MHz against 120.00, met
+    committed seed FAILED, 1 of 3 others met, 1 needed
+
+On every seed the worst path is the select loop of one unit, from the record
+or key word register through the compare tree to the fetch node, with 1.65 ns
+of logic and 6.65 to 7.66 ns of routing. The units' logic is that of step 13,
+whose loop closed at 7.7 ns on seed 2, so the placement of the loop decides
+the figure. DR-9 is open again.
 
 Steps 9 and 10 were dropped. Both moved the distance between the offset LUT
 RAM and the window RAM from one stage to another rather than removing it.
@@ -136,8 +162,10 @@ Open points
   From step 13 a unit synthesizes alone to 1,581 LUT4, 99 CCU2C, 48 DPR16X4
   and 13 DP16KD, and the lane packs to 9,002 TRELLIS_COMB.
 * Nine slots instead of six means ``slot_free`` is nine bits wide.
-* In step 13 the committed seed has an 8% margin and seed 3 under 1%. Most
+* In step 13 the committed seed had an 8% margin and seed 3 under 1%. In step
+  15 the committed seed misses by 8% and only seed 4 meets the target. Most
   of each stage is routing, so placement decides the figure more than the
-  logic depth.
+  logic depth. A region per unit in the lane's placement, or a select loop
+  with fewer levels, is the next step.
 * Out of context, nextpnr times register-to-register paths in core_clk only.
   Ports are not timed and hold is not reported.

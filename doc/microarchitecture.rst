@@ -203,17 +203,22 @@ Classifier
 
 The classifier holds four profiles and the action words of both banks in
 registers, and its entry table of both banks (4,096 entries of 72 bits) in
-EBR with address ``{bank, bucket}``. It takes the field vector into a hold
-register and issues the enabled profiles in turn, two cycles each: the first
-cycle selects key slots 0 and 1 from the held fields and the second slots 2
-and 3, so the field select is two slots wide. A frame is accepted in the
-second cycle of its predecessor's last profile, or at once when the hold is
-empty, so frames with ``n`` profiles follow each other every ``2n`` cycles
-(two for a frame with none). It hashes the key of each profile, reads both
+EBR with address ``{bank, bucket}``. It reads the field vector in place from
+the extractor's output register, without a copy of its own, and issues the
+enabled profiles in turn, two cycles each: the first cycle selects key slots
+0 and 1 and the second slots 2 and 3, so the field select is two slots wide.
+A frame is started in the first cycle in which it is presented and the
+classifier is idle, and ``fv_ready`` is high in the second cycle of its last
+profile only, which is when the handshake takes it. A frame with ``n``
+profiles (one for a frame with none or with an exception) therefore holds
+the interface for ``2n + 1`` cycles from the first cycle in which it is
+presented to an idle classifier, and ``fv_ready`` is low whenever no frame
+is being finished, after reset too. ``bank_busy`` counts a frame from the
+cycle in which it is started. It hashes the key of each profile, reads both
 buckets in one cycle, decodes SECDED and picks the hit.
 A lookup can find up to four errors, so the error pulses are queued and paced
-out one per cycle, and may trail the verdict. ``fv_ready`` is held low while
-128 or more pulses are queued.
+out one per cycle, and may trail the verdict. No frame is started while 128
+or more pulses are queued.
 
 ==================  ===  =====  ==================================================
 Signal              Dir  Bits   Meaning

@@ -105,7 +105,7 @@ Unit         Load per lane                                                  Cloc
 Gatherer     ``ceil(wlen / 8) + 1`` cycles per frame, worst at 253 bytes    60.4 MHz
 Parser       24 transitions and 2 more slots per frame, 3 per cycle         51.6 MHz
 Extractor    at most ``ceil(wlen / 8) + 1`` cycles per frame                60.4 MHz
-Classifier   four lookups per frame, two cycles each                        47.6 MHz
+Classifier   four lookups per frame, two cycles each, one to start          53.6 MHz
 ===========  =============================================================  ============
 
 The gatherer's need ``4 * 125e6 / (L + 20) * (ceil((L - 4) / 8) + 1)`` falls
@@ -146,10 +146,11 @@ Waiting for a parser slot, the remaining parse of the oldest   50      74
 Own window, 32 beats and one cycle                             33      33
 Parse after the last beat, ``24 k + 2``                        50      74
 Extraction, up to 32 beats                                     32      32
-Result register, extraction pipeline and classifier            17      17
+Result register, extraction pipeline and classifier            18      18
+Extractor output held by the previous frame's lookups          9       9
 Forwarder waiting for the gatherer on the shared read port     33      33
 Start threshold of the transmit MAC                            8       8
-Total                                                          325     373
+Total                                                          335     383
 =============================================================  ======  ======
 
 The transmit pointer reaches tx_clk in three more tx_clk cycles, 24 ns, so the
@@ -158,19 +159,21 @@ bound is ``N * T + 24 ns`` for a total of ``N`` cycles of period ``T``.
 ======  ============  ===============  ==================
 Loop    Total cycles  Bound at 90 MHz  Core clock floor
 ======  ============  ===============  ==================
-k = 2   325           3.64 us          81.7 MHz
-k = 3   373           4.17 us          93.8 MHz
+k = 2   335           3.75 us          84.3 MHz
+k = 3   383           4.28 us          96.3 MHz
 ======  ============  ===============  ==================
 
 Compared with extraction and classification together in 12 cycles, the
 extractor adds the 32 beats that it reads from the ring after the parse, which
-raises the floor of the two-cycle loop from 72 to 81.7 MHz, below 90 MHz. The
+raises the floor of the two-cycle loop from 72 to 84.3 MHz, below 90 MHz. The
 extractor takes each result into a register a cycle before its request stage,
 because the parser's result select lies too far away for the request logic,
-and the classifier takes two cycles per profile, so its fourth key leaves
-four cycles later than at one cycle per profile. Both are counted with the
-pipeline. With the three-cycle loop the sum is 4.17 us at 90 MHz and does not
-meet the limit.
+and the classifier takes two cycles per profile and one more to start, so its
+fourth key leaves five cycles later than at one cycle per profile. The
+classifier reads the field vector in the extractor's output register, so the
+extractor cannot finish the next frame until the lookups of the previous one
+are done, up to nine cycles. With the three-cycle loop the sum is 4.28 us at
+90 MHz and does not meet the limit.
 The sum adds the slot wait to the full round robin, although nine frames can
 fill the slots only when most windows are short, and short windows shorten the
 round robin. No tighter bound is claimed here, so at 90 MHz the limit rests on

@@ -84,12 +84,11 @@ module classifier (
 
     // Frame hold and profile issue. Each profile takes two cycles, the first assembling key
     // slots 0 and 1 and the second slots 2 and 3, so that the field select is two slots wide
-    // rather than four. Four profiles then take eight cycles of a frame's budget of fifteen.
+    // rather than four. Four profiles then take nine cycles of a frame's budget of fifteen.
     reg         hold_valid;
     reg         hold_half;
     reg [22:0]  hold_token;
     reg [2:0]   hold_exception;
-    reg [767:0] hold_fields;
     reg [3:0]   hold_pending;
     reg         hold_last;
     reg         hold_first;
@@ -114,8 +113,10 @@ module classifier (
         first_profile <= {lowest(profile_enabled[6:4]), lowest(profile_enabled[2:0])};
 
     wire hold_done = hold_last & hold_half;
-    assign fv_ready = ~reset & ~error_backlog & (~hold_valid | hold_done);
-    wire accept = fv_valid & fv_ready;
+    // The field vector is read in place in the extractor's output register, with no copy
+    // here, and taken in the second half of the frame's last profile. accept starts a frame.
+    assign fv_ready = ~reset & hold_valid & hold_done;
+    wire accept = fv_valid & ~reset & ~error_backlog & ~hold_valid;
     wire advance = hold_valid & hold_half & ~hold_last;
 
     wire [3:0] incoming_enabled =
@@ -150,43 +151,6 @@ module classifier (
             end
         end
 
-    // The 768 field bits load whenever the hold is not in use by a frame with key halves still
-    // to go, with or without a new frame, so that their enable is a register. hold_busy has
-    // eight copies of hold_valid & ~hold_done, one per 96 bits.
-    wire hold_valid_next = accept | (hold_valid & ~hold_done);
-    wire hold_last_next = (accept | advance) ? remaining == 4'd0 : hold_last;
-    wire hold_half_next = accept ? 1'b0 : hold_valid ? ~hold_half : hold_half;
-    wire [7:0] hold_busy;
-
-    generate
-        for (k = 0; k < 8; k = k + 1) begin : hold_field_words
-            reg busy;
-
-            // one process per copy, kept, so that synthesis does not merge the copies
-            (* keep *)
-            always @(posedge clk or posedge reset)
-                if (reset)
-                    busy <= 1'b0;
-                else
-                    busy <= hold_valid_next & ~(hold_last_next & hold_half_next);
-
-            assign hold_busy[k] = busy;
-
-            always @(posedge clk)
-                if (!hold_busy[k])
-                    hold_fields[96*k +: 96] <= fv_fields[96*k +: 96];
-        end
-    endgenerate
-
-`ifndef SYNTHESIS
-    // simulation check of the copies
-    always @(posedge clk or posedge reset)
-        if (reset) begin
-        end else if (hold_busy != {8{hold_valid & ~hold_done}}) begin
-            $display("classifier: hold_busy %b differs from hold_valid & ~hold_done", hold_busy);
-            $stop;
-        end
-`endif
 
     // the picks and masks of the two key slots of the current half
     always @(posedge clk) begin
@@ -226,7 +190,7 @@ module classifier (
             always @* begin
                 field = 32'd0;
                 for (slot = 0; slot < 24; slot = slot + 1)
-                    field = field | (hold_fields[32*slot +: 32] & {32{pick[slot]}});
+                    field = field | (fv_fields[32*slot +: 32] & {32{pick[slot]}});
             end
 
             assign selected[32 - 32*k +: 32] = field & mask;

@@ -47,6 +47,25 @@ static int gap_percent;
 static std::vector<uint64_t> accept_cycles;
 static uint64_t latency_low = ~0ull, latency_high;
 static std::vector<int> accept_spacing;
+static int frames_taken, held_back, taken_on_time;
+
+// frame on the interface, from its first cycle there until the handshake
+struct Presented {
+    bool active;
+    int profiles;
+    uint64_t first_cycle;
+    bool start_known;
+    uint64_t latest_start;
+    bool late_reported;
+};
+static Presented presented;
+
+struct BusySample {
+    uint64_t cycle;
+    bool busy;
+    bool other_frames;
+};
+static std::vector<BusySample> presented_busy;
 
 static void fail(const char *what) {
     failed++;
@@ -61,12 +80,19 @@ static void check(bool condition, const char *what) {
         fail(what);
 }
 
-// two cycles per enabled profile, and two for a frame with none or with an exception
-static int issue_cycles(const Frame &frame) {
+// a frame with none or with an exception still takes one profile's two cycles
+static int profile_count(const Frame &frame) {
     int count = 0;
     for (int p = 0; p < 4 && !frame.exception; p++)
         count += banks[frame.bank].profiles[p].enabled();
-    return 2 * std::max(count, 1);
+    return std::max(count, 1);
+}
+
+// pulses found so far can be no more than those of the frames already taken, and a
+// pulse counts as queued until the end of the cycle that drives it
+static int queued_pulse_bound() {
+    return corrected_expected + doubles_expected - corrected_seen - doubles_seen + top->ecc_corrected +
+           top->ecc_double;
 }
 
 // sample after the rising edge
@@ -97,6 +123,12 @@ static void monitor() {
     for (int b = 0; b < 2; b++) {
         bool busy = (top->bank_busy >> b) & 1;
         bool used = in_flight_bank[b] > 0 || (top->verdict_valid && ((top->verdict_token >> 11) & 1) == b);
+
+        // the presented frame's start is settled at its handshake, so its bank is checked then
+        if (presented.active && to_send.front().bank == b) {
+            presented_busy.push_back({cycle, busy, used});
+            continue;
+        }
         if (used && !busy)
             fail("bank_busy low while a frame of the bank is in flight");
         if (!used && busy)
@@ -107,6 +139,10 @@ static void monitor() {
 static void tick() {
     top->clk = 0;
     top->eval();
+    if (top->fv_ready && !top->fv_valid)
+        fail("fv_ready high with no frame presented");
+    if (presented.active && !top->fv_valid)
+        fail("testbench withdrew a frame before it was taken");
     top->clk = 1;
     top->eval();
     cycle++;
@@ -119,11 +155,33 @@ static void clear_writes() {
     top->entry_write = 0;
 }
 
+// bank_busy of the taken frame's bank during its presentation, now that its start is known
+static void check_presented_busy(const Frame &frame, uint64_t start) {
+    for (const BusySample &sample : presented_busy) {
+        bool expected = sample.other_frames || sample.cycle > start;
+        if (sample.busy != expected) {
+            char text[200];
+            snprintf(text, sizeof text, "token %06x started in cycle %llu: bank_busy %s in cycle %llu",
+                     (unsigned)frame.token, (unsigned long long)start, sample.busy ? "high" : "low",
+                     (unsigned long long)sample.cycle);
+            fail(text);
+        }
+    }
+    presented_busy.clear();
+}
+
 // one cycle of the stream, table writes may ride along
 static void drive_cycle() {
-    bool offer = !to_send.empty() && (int)(random_source() % 100) >= gap_percent;
-    top->fv_valid = offer;
-    if (offer) {
+    // a frame stays on the interface until it is taken, and gaps fall between frames
+    if (!presented.active && !to_send.empty() && (int)(random_source() % 100) >= gap_percent) {
+        presented = {};
+        presented.active = true;
+        presented.profiles = profile_count(to_send.front());
+        presented.first_cycle = cycle;
+        presented_busy.clear();
+    }
+    top->fv_valid = presented.active;
+    if (presented.active) {
         const Frame &frame = to_send.front();
         top->fv_token = frame.token;
         top->fv_exception = frame.exception;
@@ -132,7 +190,28 @@ static void drive_cycle() {
     }
     top->clk = 0;
     top->eval();
-    bool accepted = offer && top->fv_ready;
+
+    // no frame is in issue while one is presented, so only the pulse queue can hold the start back
+    if (presented.active && !presented.start_known && queued_pulse_bound() < 128) {
+        presented.start_known = true;
+        presented.latest_start = cycle;
+    }
+    bool accepted = presented.active && top->fv_ready;
+    if (presented.active) {
+        int issue = 2 * presented.profiles;
+        uint64_t earliest = presented.first_cycle + issue;
+        bool overdue = presented.start_known && cycle >= presented.latest_start + issue && !accepted;
+        bool early = accepted && cycle < earliest;
+        if ((overdue && !presented.late_reported) || early) {
+            char text[200];
+            snprintf(text, sizeof text, "token %06x with %d profiles, presented in cycle %llu: %s cycle %llu",
+                     (unsigned)to_send.front().token, presented.profiles,
+                     (unsigned long long)presented.first_cycle, early ? "taken before" : "not taken by",
+                     (unsigned long long)(early ? earliest : cycle));
+            fail(text);
+            presented.late_reported |= overdue;
+        }
+    }
     if (accepted) {
         Frame frame = to_send.front();
         to_send.pop_front();
@@ -143,7 +222,13 @@ static void drive_cycle() {
         in_flight.push_back(frame);
         in_flight_bank[frame.bank]++;
         accept_cycles.push_back(cycle);
-        accept_spacing.push_back(issue_cycles(frame));
+        accept_spacing.push_back(2 * presented.profiles + 1);
+        frames_taken++;
+        held_back += cycle > presented.first_cycle + 2 * presented.profiles;
+        taken_on_time += presented.start_known && presented.latest_start == presented.first_cycle &&
+                         cycle == presented.first_cycle + 2 * presented.profiles;
+        check_presented_busy(frame, cycle - 2 * presented.profiles);
+        presented.active = false;
     }
     tick();
     clear_writes();
@@ -450,8 +535,10 @@ int main(int argc, char **argv) {
         tick();
     check(!top->fv_ready, "fv_ready low in reset");
     top->reset = 0;
-    tick();
-    check(top->fv_ready, "fv_ready high after reset");
+    for (int i = 0; i < 4; i++) {
+        tick();
+        check(!top->fv_ready, "fv_ready low after reset with no frame presented");
+    }
 
     load_bank(0, 0);
 
@@ -648,7 +735,7 @@ int main(int argc, char **argv) {
             write_entry(0, index, saved[index].data, saved[index].check);
     }
 
-    // back-to-back frames, each taken in the second cycle of its predecessor's last profile
+    // back-to-back frames, each presented in the cycle after its predecessor is taken
     {
         // key slot 3's enable shares bit 31 of word 0 with the profile enable, so a disabled profile keeps its slots off
         const bool off[4] = {0, 0, 0, 0};
@@ -686,14 +773,15 @@ int main(int argc, char **argv) {
             uint64_t start = cycle;
             run_until_idle();
 
-            // the hold is empty, so the first frame is taken at once
-            int late = accept_cycles.empty() || accept_cycles[0] != start;
+            // the first frame meets an idle classifier in cycle start
+            int late = accept_cycles.empty() || accept_spacing.empty() ||
+                       accept_cycles[0] != start + accept_spacing[0] - 1;
             for (size_t i = 1; i < accept_cycles.size(); i++)
-                if (accept_cycles[i] - accept_cycles[i - 1] != (uint64_t)accept_spacing[i - 1])
+                if (accept_cycles[i] - accept_cycles[i - 1] != (uint64_t)accept_spacing[i])
                     late++;
             char text[160];
             snprintf(text, sizeof text,
-                     "back-to-back, bank 0 with %s: %d of %zu frames not taken two cycles per profile "
+                     "back-to-back, bank 0 with %s: %d of %zu frames not taken 2n + 1 cycles "
                      "after their predecessor",
                      pass ? "no profile" : "three profiles", late, accept_cycles.size());
             check(late == 0 && accept_cycles.size() == 300, text);
@@ -746,6 +834,7 @@ int main(int argc, char **argv) {
         for (int p = 0; p < 4; p++)
             lookups += banks[0].profiles[p].enabled();
         int before = doubles_expected;
+        int held_back_before = held_back;
         uint64_t start = cycle;
         gap_percent = 0;
         uint32_t fields[24];
@@ -755,10 +844,14 @@ int main(int argc, char **argv) {
         }
         run_until_idle();
         char text[160];
-        snprintf(text, sizeof text, "error storm: %d double errors expected, %d lookups per frame, %llu cycles",
-                 doubles_expected - before, lookups, (unsigned long long)(cycle - start));
+        snprintf(text, sizeof text,
+                 "error storm: %d double errors expected, %d lookups per frame, %llu cycles, %d frames held back",
+                 doubles_expected - before, lookups, (unsigned long long)(cycle - start), held_back - held_back_before);
         printf("%s\n", text);
         check(doubles_expected - before == 200 * 4 * lookups && lookups == 4, text);
+
+        // sixteen pulses every nine cycles fill the queue to 128 within 20 frames
+        check(held_back - held_back_before > 0, "error storm: frames held back by the pulse queue");
         expect_counts("error storm");
         for (int e = 0; e < 2048; e++)
             write_entry(0, e, saved[e].data, saved[e].check);
@@ -782,6 +875,8 @@ int main(int argc, char **argv) {
         top->clk = 0;
         top->eval();
         check(!top->fv_ready && !top->verdict_valid && !top->bank_busy, "outputs idle at reset");
+        presented.active = false;
+        presented_busy.clear();
         in_flight.clear();
         in_flight_bank[0] = in_flight_bank[1] = 0;
         tick();
@@ -822,13 +917,15 @@ int main(int argc, char **argv) {
         uint64_t before = cycle;
         size_t accepted = accept_cycles.size();
         run_until_idle();
-        check(accept_cycles.size() > accepted && accept_cycles[accepted] == before,
-              "frame taken in the first cycle after reset");
+        check(accept_cycles.size() > accepted && accept_cycles[accepted] == before + accept_spacing[accepted] - 1,
+              "frame started in the first cycle after reset and taken 2n cycles later");
         check(reference::classify(banks[0], 2, 0, fresh.fields).rule == 2000, "entry written after reset hits");
     }
 
     printf("%llu cycles, %zu rules, handshake to verdict %llu to %llu cycles\n", (unsigned long long)cycle,
            rules.size(), (unsigned long long)latency_low, (unsigned long long)latency_high);
+    printf("%d frames taken, %d of them 2n cycles after they were presented, %d held back by the pulse queue\n",
+           frames_taken, taken_on_time, held_back);
     printf("%d passed, %d failed\n", passed, failed);
     top->final();
 #if VM_COVERAGE

@@ -62,6 +62,16 @@ Run   Netlist   Placer, router, floorplan   core_clk     tx_clk      Outcome
 15-3  f48f4c5   as 14E, seed 1              85.03 MHz    135.81 MHz  best 4,279 at 22, rising to 7,957 by 44
 15-4  f48f4c5   as 14C, seed 2              84.14 MHz    148.30 MHz  best 7,398 at 20, stopped at 20
 15-5  f48f4c5   as 14E, seed 2              85.48 MHz    135.45 MHz  best 6,858 at 16, stopped at 24
+16    51ee965   committed flow (RAMs and    71.78,       130.17,     best 3,416, 3,461, 5,412 and 4,175 at
+                forwarders in the lane      81.59,       142.73,     iterations 26, 21, 19 and 23, then rising;
+                halves), seeds 1 to 4       88.77,       144.32,     stopped after 46 to 69 iterations
+                                            84.14 MHz    136.71 MHz
+17-1  f8f484b   as 16, classifier reads     90.77 MHz    144.13 MHz  best 176 at iteration 52, rising to 1,867
+                the field vector in place,                           by 116, stopped
+                seed 1
+17-2  f8f484b   the same, seed 2            85.03 MHz    120.38 MHz  best 388 at 40, rising to 1,318 by 85
+17-3  f8f484b   the same, seed 3            90.26 MHz    130.28 MHz  best 301 at 47, rising to 2,229 by 112
+17-4  f8f484b   the same, seed 4            83.27 MHz    129.13 MHz  best 1,739 at 21, rising to 4,959 by 50
 ====  ========  ==========================  ===========  ==========  ==========================================
 
 Every run is seed 1 unless named, and every figure is nextpnr's estimate after
@@ -231,6 +241,35 @@ in their lane half) at 4,279 overused wires. Variants 14B to 14D show that
 holding the lane RAMs in their halves is not the cause: without it the
 overuse stalled higher.
 
+Run 16 is the committed flow on 51ee965, where each port's forwarder sits in
+its lane half and the parser windows are back to 64-bit RAMs. It turned back
+at 3,416 to 5,412 overused wires.
+
+Run 17 (f8f484b) removes the classifier's 768-bit hold register: the
+classifier reads the field vector in the extractor's output register and
+takes it at the end of its last profile. That took one of the three copies of
+the vector, its enables and the wiring between two of the copies out of the
+congested rows. Overuse fell to 176 wires at best (17-1) and the placement
+estimates of core_clk reached 90.77 MHz, but router2 still turned back after
+its minimum on every seed. At the minimum of 17-1 the heatmap names the
+classifier's picks (111), ``fv_fields`` (60), the selected key words (47), the
+extractor's ``fields`` (43) and its output load enables (35).
+
+Two variants of the 17 netlist, built in a scratch copy and not committed,
+did no better. Four copies of the picks registers, one per key byte, turned
+back at 1,923 and 1,645 wires (seeds 1 and 3). Placement and routing without
+timing weights (``--no-tmdriv``) turned back at 2,075 on the 17 netlist (seed
+1) and at 2,365 with the pick copies (seed 3), with placement estimates of
+71.75 and 64.60 MHz.
+
+Placement of run 17-1
+---------------------
+
+.. image:: placement-run17.png
+
+Drawn in the same way as the pictures below. The layout is that of run 15-3:
+the extractors and classifiers of both lanes still share the bottom rows.
+
 Placement of run 15-3
 ---------------------
 
@@ -275,10 +314,8 @@ size.
 What follows
 ------------
 
-The field vector path needs fewer wide registers and a narrower select. The
-classifier can read the extractor's output register while it works and take
-the frame at its last profile, which removes the 768-bit hold and its copy.
-Further, the profiles' slot choice can move ahead of the byte capture: the
+The field vector path still needs fewer wide registers and a narrower
+select. The profiles' slot choice can move ahead of the byte capture: the
 extractor would then capture the key slots of each profile (at most 16 slots,
 64 bytes) instead of all 24 fields, and the classifier would need no field
 select at all. The extractor and classifier of each lane can also be given a

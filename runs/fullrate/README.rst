@@ -35,6 +35,7 @@ Run    Scenario    Tree         Frames   Forwarded  Lost   Worst (us)  Failed
 5      fullrate    642e524      13,609   12,595     0      1.945       0
 6      fullrate    f48f4c5      13,609   12,595     0      2.001       0
 7      drift       f48f4c5      24,296   24,296     0      1.133       0
+8      fullrate    f8f484b      13,609   12,595     0      2.001       0
 =====  ==========  ===========  =======  =========  =====  ==========  ======
 
 Runs 1 and 2 used working trees of the RTL from before 64daefe that had
@@ -78,7 +79,9 @@ profile. The worst latency rose by 56 ns and 48 ns, and nothing was lost::
     510331 passed, 0 failed
 
 Both were repeated on 51ee965, which returns the parser windows to 64-bit
-RAMs, with the same frames, losses, worst latencies and check counts.
+RAMs, with the same frames, losses, worst latencies and check counts. Run 8
+repeats run 6 on f8f484b, where the classifier reads the field vector in the
+extractor's output register, and again gives the same figures.
 
 Run 3::
 

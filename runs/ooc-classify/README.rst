@@ -10,17 +10,19 @@ Pipeline
 --------
 
 A lookup passes one register stage per step. From run 7 a profile takes two
-cycles in the hold and key stages, key slots 0 and 1 and then 2 and 3, so a
-frame with ``n`` enabled profiles holds ``fv_ready`` low for ``2n - 1``
-cycles after its handshake, and a frame with an exception or with no enabled
-profile takes two cycles. Up to run 6 a lookup issued every cycle. ``fv_ready`` is also low while 128 or more
-``ecc_corrected`` or ``ecc_double`` pulses wait to be paced out, which only a
-table full of errors brings about.
+cycles in the hold and key stages, key slots 0 and 1 and then 2 and 3. From
+run 8 the classifier reads the field vector in place, starts a frame in the
+first cycle in which it is presented to an idle classifier and takes it in
+the second half of its last profile, so a frame with ``n`` enabled profiles
+(one for a frame with none or with an exception) is taken ``2n`` cycles after
+it is presented. No frame is started while 128 or more ``ecc_corrected`` or
+``ecc_double`` pulses wait to be paced out, which only a table full of errors
+brings about. Up to run 6 a lookup issued every cycle.
 
 =========  ==================================================================
 Stage      Work
 =========  ==================================================================
-hold       field vector and token held, profile record read from LUT RAM
+hold       token held, profile record read from LUT RAM
 key        two 24-to-1 field selects and masks per cycle, 17-byte key after two
 hash       CRC-64 XOR network
 read       block RAM address ``{bank, h1}`` and ``{bank, h2}``
@@ -47,7 +49,11 @@ Run    Commit   Seed  Fmax (MHz)  TRELLIS_COMB  TRELLIS_FF  DP16KD  LUT RAM
 5      55cb774  1     154.27      5,196         2,458       16      59 DPR16X4
 6      64daefe  1     148.85      5,130         2,459       16      59 DPR16X4
 7      f48f4c5  1     141.74      3,865         2,370       16      59 DPR16X4
+8      f8f484b  1     152.74      3,867         1,594       16      59 DPR16X4
 =====  =======  ====  ==========  ============  ==========  ======  ==========
+
+Run 8 reads the field vector in place, without the 768-bit hold register. Its
+critical path is again the CRC network, 6.55 ns with 5.07 ns of routing.
 
 Run 7 selects two key slots per cycle. Its critical path runs from the half
 register through the profile advance and the pending-set update into

@@ -36,6 +36,7 @@ Run    Scenario    Tree         Frames   Forwarded  Lost   Worst (us)  Failed
 6      fullrate    f48f4c5      13,609   12,595     0      2.001       0
 7      drift       f48f4c5      24,296   24,296     0      1.133       0
 8      fullrate    f8f484b      13,609   12,595     0      2.001       0
+9      drift       f8f484b      24,296   24,296     0      1.349       0
 =====  ==========  ===========  =======  =========  =====  ==========  ======
 
 Runs 1 and 2 used working trees of the RTL from before 64daefe that had
@@ -81,7 +82,11 @@ profile. The worst latency rose by 56 ns and 48 ns, and nothing was lost::
 Both were repeated on 51ee965, which returns the parser windows to 64-bit
 RAMs, with the same frames, losses, worst latencies and check counts. Run 8
 repeats run 6 on f8f484b, where the classifier reads the field vector in the
-extractor's output register, and again gives the same figures.
+extractor's output register, and again gives the same figures. In run 9, the
+drift run on f8f484b, the worst latency rose from 1.133 to 1.349 us, with
+7,602 gaps shortened and nothing lost. The in-place read can add such a wait,
+since a field vector now stays in the extractor while the lookups of the frame
+before it finish, but the rise was not traced frame by frame.
 
 Run 3::
 

@@ -15,30 +15,31 @@ for name, (x0, y0, x1, y1) in regions.items():
 # The other FIFO, counter, host and i/o cells stay with the placer, because constraining whole
 # port MACs left the static placer unable to legalise.
 placeable = ("TRELLIS_COMB", "TRELLIS_FF")
+
+
+def port_half(port):
+    return "left_lane" if port < 4 else "right_lane"
+
+
 counts = {}
 for name, cell in ctx.cells:
     cell_type = str(cell.type)
     region = None
-    if cell_type in placeable:
-        if name.startswith("u_core.lanes[0]."):
-            region = "left_lane"
-        elif name.startswith("u_core.lanes[1]."):
-            region = "right_lane"
-        else:
-            for port in range(8):
-                if name.startswith(("ports[%d].u_port.u_mac" % port, "ports[%d].u_port.u_rgmii" % port)):
-                    region = "left_edge" if port < 4 else "right_edge"
-                elif name.startswith("u_core.ports[%d]." % port):
-                    region = "left_lane" if port < 4 else "right_lane"
-    elif cell_type == "DP16KD":
-        if name.startswith("u_core.lanes[0]."):
-            region = "left_lane"
-        elif name.startswith("u_core.lanes[1]."):
-            region = "right_lane"
-        else:
-            for port in range(8):
+    if cell_type not in placeable + ("DP16KD",):
+        continue
+    if name.startswith("u_core.lanes[0]."):
+        region = "left_lane"
+    elif name.startswith("u_core.lanes[1]."):
+        region = "right_lane"
+    else:
+        for port in range(8):
+            if cell_type == "DP16KD":
                 if name.startswith("ports[%d].u_port." % port):
-                    region = "left_lane" if port < 4 else "right_lane"
+                    region = port_half(port)
+            elif name.startswith(("ports[%d].u_port.u_mac" % port, "ports[%d].u_port.u_rgmii" % port)):
+                region = "left_edge" if port < 4 else "right_edge"
+            elif name.startswith("u_core.ports[%d]." % port):
+                region = port_half(port)
     if region:
         ctx.constrainCellToRegion(name, region)
         counts[region] = counts.get(region, 0) + 1

@@ -42,6 +42,7 @@ with a line `N passed, N failed`.
 | `mutants` | planted faults of `tests/mutants.tsv` | yes |
 | `synth`, `pack` | `synth_ecp5 -nowidelut` of `ipf_top`, nextpnr pack with the pin plan | yes |
 | `pnr-check-N` | place and route on seed `N`, then the timing, crossing and receive clock checks | no |
+| `place-N` | placement alone on seed `N`, with estimated core_clk paths, a congestion map and a picture | no |
 | `release` | out-of-context timing of each unit, full-rate simulation, coverage | no |
 | `model` | Murphi models of `doc/models.rst`, with Rumur | no |
 
@@ -53,67 +54,63 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 ## Status
 
 Each figure below names the run and commit that made it, and the runs are
-recorded under `runs/`. The RTL has not changed since 8e9f5cf. The drift run
-and the coverage figure were made before the last RTL changes (the local
-reset synchronizers of e376ad5 and the register stage on the table write port
-of 8e9f5cf) and have not been repeated since.
+recorded under `runs/`. The RTL last changed in f8f484b, and every simulation
+figure below was made on that RTL.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| CI from a clean clone with an empty `HOME` | 6 steps passed, 0 failed, about 6 minutes | `bash .ci/run` on 0a2b3de |
-| Short top-level testbench against the model | 878 frames, 0 lost, 14,722 checks passed, worst latency 1.955 us | `make sim-short` in CI on 0a2b3de |
-| Full-rate run at 90 MHz core clock, all eight ports at line rate | 13,609 frames, 0 lost, 279,819 checks passed, worst latency 1.945 us | `runs/fullrate`, run 5 on 642e524 |
-| Opposite drift of 200 ppm (DR-1) | 24,296 frames, 0 lost, 7,599 gaps shortened to 8 bytes | `runs/fullrate`, run 4 on 590a6ac |
-| Review scenarios `order`, `swap_refuse`, `clock_stop`, `discard_counts`, `core_reset`, `tx_reset`, `drift`, `corners` | all pass, 0 failed | `make sim-review` on 79e0181 |
-| Line coverage of the RTL by the testbench | 94.9% of 1,405 Verilator line points, limit 90% | `make tb-coverage` on e376ad5 |
+| CI from a clean clone with an empty `HOME` | 6 steps passed, 0 failed, 4 minutes 12 seconds | `bash .ci/run` on 1b7f0bd |
+| Short top-level testbench against the model | 878 frames, 0 lost, 14,717 checks passed, worst latency 2.015 us | `make sim-short` on f8f484b |
+| Full-rate run at 90 MHz core clock, all eight ports at line rate | 13,609 frames, 0 lost, 279,819 checks passed, worst latency 2.001 us | `make fullrate` on f8f484b (`runs/fullrate`, run 8) |
+| Opposite drift of 200 ppm (DR-1) | 24,296 frames, 0 lost, 7,602 gaps shortened to 8 bytes, worst latency 1.349 us | `drift` scenario, 1 ms, on f8f484b (`runs/fullrate`, run 9) |
+| Review scenarios `order`, `swap_refuse`, `clock_stop`, `discard_counts`, `core_reset`, `tx_reset`, `drift`, `corners` | all pass, 0 failed; worst latency 3.712 us in `tx_reset` | `make sim-review` on f8f484b |
+| Line coverage of the RTL by the testbench | 95.0% of 1,504 Verilator line points, limit 90% | `make tb-coverage` on f8f484b |
 | Unit tests of the compiler and the model, written from the specification | 96 and 43 tests pass, 33 of 33 planted faults caught by `unit-tests-selfcheck` | `make unit-compiler unit-model` |
 | Compiler refuses 2,048 rules, places the 1,800-rule reference set (DR-10) | 1,832 placed before the refusal, 1,800 of 1,800 placed | `test_capacity_2048` |
-| Parser lane alone, 120 MHz target (DR-9) | 127.52 MHz on the committed seed 2, 123.17 and 124.10 MHz on seeds 3 and 4, 108.62 MHz on seed 1 | `runs/ooc-parser` |
-| Other units alone | classifier 148.85 MHz, lane logic 150.8 MHz, port MAC 206.3 / 195.7 / 145.1 MHz (rx, tx, core), host 210.7 / 169.1 MHz (qspi, core) | `runs/ooc-*` |
+| Other units alone, 120 MHz core target | classifier 152.74 MHz (f8f484b); lane logic 147.60 and 154.70 MHz on seeds 1 and 2; port MAC 187.5, 197.0 and 127.2 MHz (rx, tx, core, against 167, 167 and 120); host 210.7 and 177.6 MHz (qspi, core) (c11f8b8) | `make ooc-classify ooc-lane ooc-mac ooc-host` |
+| Receive clock routes of ports 6 and 7 (DR-14) on the receive capture alone | both 0.575 ns with the pre-route buffer lock, inside 0.45 to 1.05 ns; a swapped clock ball is rejected | `make rx-clock-probe` on 56e91ad (`runs/rx-clock-probe`) |
 | Pin plan | 168 pins, banks and I/O standards checked against the device database | `make pincheck` |
 | Planted faults | 6 of 6 caught, one in the pin plan and one in the clock constraints | `make mutants` |
 | Protocol models | bank swap 813 states, host handshake 1,008 states, no error; 4 faulty variants rejected | `make model` |
 
 ### Known issues
 
-1. **No full-size route has completed.** The design packs to 66,119 of 83,640
-   LUT sites (79%). Router1 stalled, and router2 turned back in every run, at
-   best after reaching 11,142 overused wires with each lane held in its half
-   of the die. With that floorplan the estimates after placement are 52 to 62
-   MHz for core_clk and 109 to 119 MHz for tx_clk against 90 and 125 MHz. The
-   most congested nets are the parser's result selection into the extractor and
-   the classifier's enables and key selection. Timing closure, hold, the
-   routed crossing bounds and the receive clock route check of the full design
-   are therefore not shown, and no bitstream has been packed. Ten runs and
-   their causes are in `runs/pnr-full`.
-2. **Port 7's receive clock route is outside its budget (DR-14).** On the
-   receive capture alone with the committed pin plan (`make rx-clock-probe`),
-   ports 0 to 5 take the dedicated 0.25 ns path and port 6 routes in 0.575 ns,
-   but port 7 routes from its GR_PCLK pin to its clock buffer in 1.145 ns,
-   above the 1.05 ns that the receive budget allows, and the check fails. The
-   route is chosen by the router, so the fix must constrain it or change the
-   clock pin or the input delay of that port. It has not been checked on the
-   full design, which has not routed.
-3. **The design is well over its LUT estimate.** Each parser lane takes about
-   14,900 LUT sites and 822 distributed RAMs (its three units each hold two
-   window copies and a copy of part of the node table in distributed RAM), the
-   extractor about 4,300 LUT4 per lane to place 768 field bits from 8 byte
-   lanes, and the classifier about 5,100 per lane, 2,104 of them to select four
-   key slots out of 24 each cycle. The plan's figures are 18,000 for both
-   parser lanes with extraction and 7,000 for both classifiers.
+1. **No full-size route has completed.** The design packs to 52,858
+   TRELLIS_COMB (63%), 816 LUT RAM write slices and 146 of 208 EBRs on
+   f8f484b. Router2 turned back in every run of `runs/pnr-full` that reached
+   routing, at best after reaching 176 overused wires (run 17-1). The
+   router's heatmap puts the remaining overuse on the field vector path: the
+   classifier's key select, the extractor's byte placement and the 768-bit
+   vector between them. After placement nextpnr estimates 83 to 91 MHz for
+   core_clk and 120 to 144 MHz for tx_clk in run 17, against 90 and 125 MHz.
+   Timing closure, hold, the routed crossing bounds and the receive clock
+   route check of the full design are therefore not shown, and no bitstream
+   has been packed. The runs, their causes and the changes that follow are in
+   `runs/pnr-full`.
+2. **The receive clock lock is checked on the probe only.** The pre-route
+   script `flow/rx_clock_buffers.py` runs in every full-size run and succeeded
+   on run 15's placements, but no full-size route has completed, so
+   `scripts/check_rx_clock_routes.py` has not judged the full design (DR-14).
+3. **The design is over its LUT estimate.** The plan's figures are 18,000
+   LUTs for both parser lanes with extraction and 7,000 for both classifiers.
+   Synthesized without flattening on c11f8b8, a parser lane is 2,751 LUT sites
+   of its own and 2,063 per transition unit (three per lane), the extractor
+   4,614 and the classifier 2,955 with 1,160 more in its CRC and 916 in its
+   entry checks. The classifier of f8f484b packs to 3,867 TRELLIS_COMB alone.
 4. **The two-cycle select loop did not close.** It reached 71 MHz out of
    context, so the lane runs three units with three-cycle loops and nine frames
    in flight. The lane resolves three transitions per cycle while every slot
    walks, and 2.63 per cycle measured over 600 frames of 24 transitions,
    including the start and hand-off of each frame.
 5. **The worst-case latency sum is above the limit.** With the three-cycle
-   loop the terms of the Specification chapter add up to 368 core cycles, 4.09
-   us at 90 MHz, against 4 us. The measured worst is 1.955 us in `short`, 1.945
-   us at full rate and 3.776 us in `tx_reset`, so the limit rests on the runs,
-   not on the bound. The sum also assumes results leave the parser oldest
-   first, while the parser hands them out round robin.
+   loop, the extractor's result register, two cycles per classifier profile
+   and the field vector read in place, the terms of the Specification chapter
+   add up to 383 core cycles, 4.28 us at 90 MHz, against 4 us. The measured worst is 2.015 us in `short`,
+   2.001 us at full rate and 3.712 us in `tx_reset`, so the limit rests on the
+   runs, not on the bound. Results now leave the parser oldest first, as the
+   sum assumes.
 6. **Not built:** the capture writer, the SDRAM controller, the rule statistics
    and the MDIO master. Their pins are held at safe levels, rule statistics read
    as zero and capture reads return ready with zero data. DR-3, DR-7 and DR-8
@@ -131,3 +128,21 @@ of 8e9f5cf) and have not been repeated since.
     transaction.
 11. Port counters are not compared after core or transmit resets, and the
     counter for a frame cut by a receive clock loss is not specified.
+12. Profile word 0 of the table image gives bit 31 both to the profile enable
+    and to the enable of key slot 3, so an enabled profile always has key slot
+    3 on. A profile that needs fewer slots must give slot 3 a zero mask. The
+    format of the Formats chapter needs a bit of its own for one of the two.
+13. The classifier now takes two cycles per profile and reads the field vector
+    in place, so a frame with four profiles holds the extractor's output for 9
+    of the 15 cycles that a lane has for a 64-byte frame at line rate, and the
+    extractor's next frame waits for it. The full-rate run shows no loss. The
+    Microarchitecture chapter does not say in which cycle an error pulse enters
+    or leaves its queue, so the classifier testbench allows a window for a
+    frame held back by a full queue and does not check the threshold of 128.
+14. **The parser lane alone misses 120 MHz (DR-9).** `make ooc-parser` on
+    51ee965 gives 110.11 MHz on the committed seed 2 and 112.91, 107.35 and
+    120.35 MHz on seeds 1, 3 and 4, so the check fails. The worst path on every
+    seed is a unit's select loop, 6.65 to 7.66 ns of it routing. The same unit
+    logic met the target on all four seeds in step 13 of `runs/ooc-parser`
+    (0d44a17), before the result queue and the kept sub-select copies were
+    added to the lane.

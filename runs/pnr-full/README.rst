@@ -72,6 +72,10 @@ Run   Netlist   Placer, router, floorplan   core_clk     tx_clk      Outcome
 17-2  f8f484b   the same, seed 2            85.03 MHz    120.38 MHz  best 388 at 40, rising to 1,318 by 85
 17-3  f8f484b   the same, seed 3            90.26 MHz    130.28 MHz  best 301 at 47, rising to 2,229 by 112
 17-4  f8f484b   the same, seed 4            83.27 MHz    129.13 MHz  best 1,739 at 21, rising to 4,959 by 50
+17-5  f8f484b   the same, seed 5            82.42 MHz    125.03 MHz  best 152 at 44, rising to 2,068 by 136
+17-6  f8f484b   the same, seed 6            86.39 MHz    142.76 MHz  best 280 at 44, rising to 2,742 by 131
+17-7  f8f484b   the same, seed 7            92.33 MHz    141.60 MHz  best 676 at 36, rising to 2,612 by 80
+17-8  f8f484b   the same, seed 8            90.77 MHz    130.28 MHz  best 380 at 45, rising to 2,501 by 111
 ====  ========  ==========================  ===========  ==========  ==========================================
 
 Every run is seed 1 unless named, and every figure is nextpnr's estimate after
@@ -249,9 +253,11 @@ Run 17 (f8f484b) removes the classifier's 768-bit hold register: the
 classifier reads the field vector in the extractor's output register and
 takes it at the end of its last profile. That took one of the three copies of
 the vector, its enables and the wiring between two of the copies out of the
-congested rows. Overuse fell to 176 wires at best (17-1) and the placement
-estimates of core_clk reached 90.77 MHz, but router2 still turned back after
-its minimum on every seed. At the minimum of 17-1 the heatmap names the
+congested rows. Overuse fell to 152 wires at best (17-5, 176 on 17-1) and the
+placement estimates of core_clk reached 92.33 MHz, but router2 still turned
+back after its minimum on all eight seeds. The netlist of run 17 was
+synthesized from a scratch copy whose RTL differs from f8f484b only in two
+comment lines of the classifier. At the minimum of 17-1 the heatmap names the
 classifier's picks (111), ``fv_fields`` (60), the selected key words (47), the
 extractor's ``fields`` (43) and its output load enables (35).
 

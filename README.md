@@ -80,10 +80,10 @@ figure below was made on that RTL.
 1. **No full-size route has completed.** The design packs to 52,858
    TRELLIS_COMB (63%), 816 LUT RAM write slices and 146 of 208 EBRs on
    f8f484b. Router2 turned back in every run of `runs/pnr-full` that reached
-   routing, at best after reaching 176 overused wires (run 17-1). The
+   routing, at best after reaching 152 overused wires (run 17-5). The
    router's heatmap puts the remaining overuse on the field vector path: the
    classifier's key select, the extractor's byte placement and the 768-bit
-   vector between them. After placement nextpnr estimates 83 to 91 MHz for
+   vector between them. After placement nextpnr estimates 82 to 92 MHz for
    core_clk and 120 to 144 MHz for tx_clk in run 17, against 90 and 125 MHz.
    Timing closure, hold, the routed crossing bounds and the receive clock
    route check of the full design are therefore not shown, and no bitstream
@@ -91,14 +91,16 @@ figure below was made on that RTL.
    `runs/pnr-full`.
 2. **The receive clock lock is checked on the probe only.** The pre-route
    script `flow/rx_clock_buffers.py` runs in every full-size run and succeeded
-   on run 15's placements, but no full-size route has completed, so
+   on the placements of runs 15 to 17, but no full-size route has completed, so
    `scripts/check_rx_clock_routes.py` has not judged the full design (DR-14).
 3. **The design is over its LUT estimate.** The plan's figures are 18,000
    LUTs for both parser lanes with extraction and 7,000 for both classifiers.
-   Synthesized without flattening on c11f8b8, a parser lane is 2,751 LUT sites
-   of its own and 2,063 per transition unit (three per lane), the extractor
-   4,614 and the classifier 2,955 with 1,160 more in its CRC and 916 in its
-   entry checks. The classifier of f8f484b packs to 3,867 TRELLIS_COMB alone.
+   Synthesized without flattening on f8f484b (counting six LUT sites for each
+   16 x 4 LUT RAM and two for each carry cell), a parser lane is 2,796 LUT
+   sites of its own and 2,063 per transition unit (three per lane), the
+   extractor 4,582 and the classifier 1,914 with 1,160 more in its CRC and 916
+   in its entry checks. The classifier of f8f484b packs to 3,867
+   TRELLIS_COMB alone.
 4. **The two-cycle select loop did not close.** It reached 71 MHz out of
    context, so the lane runs three units with three-cycle loops and nine frames
    in flight. The lane resolves three transitions per cycle while every slot

@@ -198,14 +198,14 @@ also after a hit.
 Verdict
 -------
 
-=========  =====  ===================================================
-Field      Bits   Meaning
-=========  =====  ===================================================
-``kind``   2      0 hit, 1 miss, 2 exception, 3 tables not loaded
-``action`` 4      the action applied
-``rule``   11     rule number for a hit, zero otherwise
-``exc``    3      exception code, zero unless ``kind`` is 2
-=========  =====  ===================================================
+==========  =====  ===================================================
+Field       Bits   Meaning
+==========  =====  ===================================================
+``kind``    2      0 hit, 1 miss, 2 exception, 3 tables not loaded
+``action``  4      the action applied
+``rule``    11     rule number for a hit, zero otherwise
+``exc``     3      exception code, zero unless ``kind`` is 2
+==========  =====  ===================================================
 
 Until the first commit, every frame is dropped with ``kind`` 3 and is not
 parsed.
@@ -234,16 +234,16 @@ Word address  Contents
 
 Node words:
 
-======  ===========================================================================
-Word    Bits
-======  ===========================================================================
-0       ``[15:0]`` key_mask, ``[22:16]`` key_word, ``[29:24]`` default_next, ``[31]`` terminal
-1       ``[7:0]`` len_off, ``[15:8]`` len_mask, ``[18:16]`` len_shift, ``[21:20]`` len_scale, ``[31:24]`` len_base
-2       ``[7:0]`` min_len, ``[15:8]`` span
-3       zero
-4 to 7  descriptor ``j = word - 4``: ``[7:0]`` offset, ``[20:16]`` slot, ``[25:24]`` width - 1, ``[31]`` valid
-8 to 15 transition ``i = word - 8``: ``[15:0]`` key, ``[21:16]`` next, ``[31]`` valid
-======  ===========================================================================
+=======  ==========================================================================================================
+Word     Bits
+=======  ==========================================================================================================
+0        ``[15:0]`` key_mask, ``[22:16]`` key_word, ``[29:24]`` default_next, ``[31]`` terminal
+1        ``[7:0]`` len_off, ``[15:8]`` len_mask, ``[18:16]`` len_shift, ``[21:20]`` len_scale, ``[31:24]`` len_base
+2        ``[7:0]`` min_len, ``[15:8]`` span
+3        zero
+4 to 7   descriptor ``j = word - 4``: ``[7:0]`` offset, ``[20:16]`` slot, ``[25:24]`` width - 1, ``[31]`` valid
+8 to 15  transition ``i = word - 8``: ``[15:0]`` key, ``[21:16]`` next, ``[31]`` valid
+=======  ==========================================================================================================
 
 Profile words:
 

@@ -245,7 +245,7 @@ RGMII MAC, verdict queue, forwarder  8      16,000  32    receive and transmit F
 Host QSPI and loader                 1      1,500   0
 Header window gatherer               2      3,000   4     window ring, 16 windows of 256 bytes
 Parser lane and extractor            2      18,000  78    node table, 9 per transition unit;
-                                                         windows, 4 per transition unit
+                                                          windows, 4 per transition unit
 Hash classifier                      2      7,000   32    2 x 2,048 x 72 per lane
 Per-rule statistics                  1      1,500   8     2,048 x 72
 SDRAM controller                     1      2,700   4     capture FIFO, host read buffer

@@ -13,18 +13,18 @@ report.
 Results
 -------
 
-=====  =============================  ============  ============  ============
-Run    Change                         Seed 1 (MHz)  Seed 2 (MHz)  TRELLIS_COMB
-=====  =============================  ============  ============  ============
-1      first build                    89.57         not run       6,762
-2      registered more-beats flag     92.23         92.64         6,869
-3      registered gather choice       127.45        120.58        6,874
-4      first beat check without adder 123.84        130.60        6,952
-5      second beat counter            146.07        138.62        6,951
-6      beat turned by four lanes      140.69        154.87        6,116
-7      ring slot net declared         147.34        154.89        6,124
-8      directory order, frame_start   150.78        154.27        6,151
-=====  =============================  ============  ============  ============
+=====  ==============================  ============  ============  ============
+Run    Change                          Seed 1 (MHz)  Seed 2 (MHz)  TRELLIS_COMB
+=====  ==============================  ============  ============  ============
+1      first build                     89.57         not run       6,762
+2      registered more-beats flag      92.23         92.64         6,869
+3      registered gather choice        127.45        120.58        6,874
+4      first beat check without adder  123.84        130.60        6,952
+5      second beat counter             146.07        138.62        6,951
+6      beat turned by four lanes       140.69        154.87        6,116
+7      ring slot net declared          147.34        154.89        6,124
+8      directory order, frame_start    150.78        154.27        6,151
+=====  ==============================  ============  ============  ============
 
 Figures are those of the final timing pass. Run 8 is the current design.
 Runs 3 to 6 are not valid netlists. In them the wrapper connected the gatherer's ring allocation slot

@@ -70,7 +70,7 @@ figure below was made on that RTL.
 | Unit tests of the compiler and the model, written from the specification | 96 and 43 tests pass, 33 of 33 planted faults caught by `unit-tests-selfcheck` | `make unit-compiler unit-model` |
 | Compiler refuses 2,048 rules, places the 1,800-rule reference set (DR-10) | 1,832 placed before the refusal, 1,800 of 1,800 placed | `test_capacity_2048` |
 | Other units alone, 120 MHz core target | classifier 152.74 MHz (f8f484b); lane logic 147.60 and 154.70 MHz on seeds 1 and 2; port MAC 187.5, 197.0 and 127.2 MHz (rx, tx, core, against 167, 167 and 120); host 210.7 and 177.6 MHz (qspi, core) (c11f8b8) | `make ooc-classify ooc-lane ooc-mac ooc-host` |
-| Receive clock routes of ports 6 and 7 (DR-14) on the receive capture alone | both 0.575 ns with the pre-route buffer lock, inside 0.45 to 1.05 ns; a swapped clock ball is rejected | `make rx-clock-probe` on 56e91ad (`runs/rx-clock-probe`) |
+| Receive clock routes of ports 6 and 7 (DR-14) on the receive capture alone | both 0.575 ns with the pre-route buffer lock, inside 0.45 to 1.05 ns; a swapped clock ball is rejected | `make rx-clock-probe` on 77fa18c (`runs/rx-clock-probe`) |
 | Pin plan | 168 pins, banks and I/O standards checked against the device database | `make pincheck` |
 | Planted faults | 6 of 6 caught, one in the pin plan and one in the clock constraints | `make mutants` |
 | Protocol models | bank swap 813 states, host handshake 1,008 states, no error; 4 faulty variants rejected | `make model` |

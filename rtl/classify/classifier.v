@@ -84,7 +84,7 @@ module classifier (
 
     // Frame hold and profile issue. Each profile takes two cycles, the first assembling key
     // slots 0 and 1 and the second slots 2 and 3, so that the field select is two slots wide
-    // rather than four. Four profiles then take nine cycles of a frame's budget of fifteen.
+    // rather than four. Four profiles then take eight cycles of a frame's budget of fifteen.
     reg         hold_valid;
     reg         hold_half;
     reg [22:0]  hold_token;
@@ -113,8 +113,7 @@ module classifier (
         first_profile <= {lowest(profile_enabled[6:4]), lowest(profile_enabled[2:0])};
 
     wire hold_done = hold_last & hold_half;
-    // The field vector is read in place in the extractor's output register, with no copy
-    // here, and taken in the second half of the frame's last profile. accept starts a frame.
+    // the field vector is read in place and taken at the second half of the last profile
     assign fv_ready = ~reset & hold_valid & hold_done;
     wire accept = fv_valid & ~reset & ~error_backlog & ~hold_valid;
     wire advance = hold_valid & hold_half & ~hold_last;

@@ -24,6 +24,9 @@ pack: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES)
 
 pnr: $(PNR_DIR)/seed$(SEED)/ipf_top.config
 
+# router2 runs with its alternative weights, with which the congestion in the field vector
+# rows came down to a few wires where the default weights turned back at about 150
+
 $(PNR_DIR)/seed%/ipf_top.config: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES) flow/floorplan.py flow/rx_clock_buffers.py \
         flow/placement_report.py
 	mkdir -p $(dir $@)
@@ -32,7 +35,7 @@ $(PNR_DIR)/seed%/ipf_top.config: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES) flow/flo
 	timeout 10800 nextpnr-ecp5 $(DEVICE_FLAGS) --json $< $(addprefix --lpf ,$(LPF_FILES)) \
 	    --pre-route flow/rx_clock_buffers.py --pre-route flow/placement_report.py \
 	    --post-route flow/rx_clock_delays.py \
-	    --pre-place flow/floorplan.py --placer static --router router2 --seed $* --textcfg $@.tmp \
+	    --pre-place flow/floorplan.py --placer static --router router2 --router2-alt-weights --seed $* --textcfg $@.tmp \
 	    --report $(dir $@)report.json --detailed-timing-report \
 	    --write $(dir $@)routed.json --log $(dir $@)nextpnr.log
 	echo $$(( $$(date +%s) - $$(cat $(dir $@)start) )) > $(dir $@)runtime

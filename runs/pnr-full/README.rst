@@ -5,8 +5,8 @@ Every run places and routes the whole of ``ipf_top`` with nextpnr-ecp5 0.11
 (``--85k --package CABGA756 --speed 8``) and the committed pin and clock
 constraints, without ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``.
 ``make pnr-check-N`` runs seed ``N`` and then the summary, crossing and
-receive clock checks. No run has routed to completion yet, so no figure below
-is a routed one: the clock figures are nextpnr's estimates after placement.
+receive clock checks. Run 18b is the only run that routed to completion.
+Every other clock figure in the table is nextpnr's estimate after placement.
 
 Runs
 ----
@@ -76,6 +76,10 @@ Run   Netlist   Placer, router, floorplan   core_clk     tx_clk      Outcome
 17-6  f8f484b   the same, seed 6            86.39 MHz    142.76 MHz  best 280 at 44, rising to 2,742 by 131
 17-7  f8f484b   the same, seed 7            92.33 MHz    141.60 MHz  best 676 at 36, rising to 2,612 by 80
 17-8  f8f484b   the same, seed 8            90.77 MHz    130.28 MHz  best 380 at 45, rising to 2,501 by 111
+18a   f8f484b   as 17-5, ``--tmg-ripup``    82.42 MHz    125.03 MHz  best 185 at 40, rising to 1,969 by 129
+18b   f8f484b   as 17-5,                    82.42 MHz    125.03 MHz  routed: overuse 0 at iteration 764;
+                ``--router2-alt-weights``                            core_clk 72.61 MHz, every other clock
+                                                                     met, no hold violation
 ====  ========  ==========================  ===========  ==========  ==========================================
 
 Every run is seed 1 unless named, and every figure is nextpnr's estimate after
@@ -255,9 +259,81 @@ takes it at the end of its last profile. That took one of the three copies of
 the vector, its enables and the wiring between two of the copies out of the
 congested rows. Overuse fell to 152 wires at best (17-5, 176 on 17-1) and the
 placement estimates of core_clk reached 92.33 MHz, but router2 still turned
-back after its minimum on all eight seeds. The netlist of run 17 was
-synthesized from a scratch copy whose RTL differs from f8f484b only in two
-comment lines of the classifier. At the minimum of 17-1 the heatmap names the
+back after its minimum on all eight seeds. The netlist of runs 17 and 18 was
+synthesized from a scratch copy whose RTL differed from f8f484b only in two
+comment lines of the classifier; df3b0fb restores those lines, and ``make
+synth`` on df3b0fb writes the same netlist byte for byte.
+
+Run 18 repeats 17-5 with two router options. With ``--tmg-ripup`` the router
+behaved as in 17-5. With ``--router2-alt-weights`` the overuse fell much more
+slowly, to 601 wires at iteration 326, and then rose and fell between about
+600 and 1,200, and then fell again to none at iteration 764. Run 18b is the
+first full-size route of the design. ``mk/flow.mk`` now routes with these
+weights.
+
+Run 18b: the first full route
+-----------------------------
+
+Seed 5, netlist of df3b0fb (byte for byte that of run 17), static placer,
+router2 with ``--router2-alt-weights``, the committed floorplan and pre-route
+scripts. Router2 took 2,350.7 s and 764 iterations, router1 7.95 s for the
+rest, and the whole run 2,808 s. ``scripts/pnr_summary.py``::
+
+    Clock                                      Achieved MHz  Target MHz  Result
+    core_clk                                          72.61       90.00  FAIL
+    qspi_sck                                         149.70       50.00  PASS
+    rgmii_rxc[0]                                     184.09      125.00  PASS
+    rgmii_rxc[1]                                     162.07      125.00  PASS
+    rgmii_rxc[2]                                     187.79      125.00  PASS
+    rgmii_rxc[3]                                     189.72      125.00  PASS
+    rgmii_rxc[4]                                     183.05      125.00  PASS
+    rgmii_rxc[5]                                     178.44      125.00  PASS
+    rgmii_rxc[6]                                     185.01      125.00  PASS
+    rgmii_rxc[7]                                     185.29      125.00  PASS
+    tx_clk                                           141.16      125.00  PASS
+    hold violations: 0
+
+============  ======  =========
+Cell          Used    Available
+============  ======  =========
+TRELLIS_COMB  52,858  83,640
+TRELLIS_FF    28,975  83,640
+TRELLIS_RAMW  816     10,455
+DP16KD        146     208
+TRELLIS_IO    168     365
+EHXPLLL       2       4
+DCCA          11      56
+============  ======  =========
+
+The core_clk path of 13.77 ns runs from a sub-select register of lane 1's
+parser hand-off, through the per-unit and unit choices of the result, into
+the extractor's directory register, 1.12 ns of logic and 12.66 ns of routing,
+9.8 ns of it on the first net::
+
+    Info:   clk-to-q  0.40  0.40 Source u_core.lanes[1].u_lane.u_parser.pick_sub_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+    Info:      setup  0.00 13.77 Source u_core.lanes[1].u_lane.u_extractor.directory_TRELLIS_FF_Q_83.DI
+    Info: 1.12 ns logic, 12.66 ns routing
+    ERROR: Max frequency for clock '$glbnet$core_clk': 72.61 MHz (FAIL at 90.00 MHz)
+
+``scripts/check_rx_clock_routes.py`` passes on the routed design (DR-14):
+ports 0 to 5 take the dedicated 0.250 ns path and ports 6 and 7 reach RDCC2
+and RDCC3 through their edge entries in 0.575 ns, inside 0.45 to 1.05 ns, and
+every capture cell sits on its own port's buffer.
+
+``scripts/check_crossings.py`` fails with 126 errors. Of the 20 crossing
+bounds, core_clk to rgmii_rxc[2] takes 8.64 ns and to rgmii_rxc[3] 8.12 ns
+against 8.0 ns. Of the 368 synchronizer hops, 124 take more than the 1.0 ns
+that the specification allows for a hop, the worst 1.74 ns, because the
+flip-flops of those synchronizers were placed apart. ``ecppack --compress``
+converts the packed configuration to a bitstream without error; the
+bitstream is not kept, and it carries the timing failures above.
+
+Placement of run 18b
+--------------------
+
+.. image:: placement-run18b.png
+
+Drawn from ``routed.json`` in the colours of run 9. At the minimum of 17-1 the heatmap names the
 classifier's picks (111), ``fv_fields`` (60), the selected key words (47), the
 extractor's ``fields`` (43) and its output load enables (35).
 
@@ -330,9 +406,9 @@ region of their own so that the two lanes do not share the bottom rows.
 Not checked
 -----------
 
-No routed figure exists, so the hold check, the routed crossing bounds and the
-receive clock route check (``scripts/check_rx_clock_routes.py``) have not been
-run on the full design, and no bitstream has been packed. nextpnr gives no
-critical path before routing, so the paths behind the 62 MHz estimate of
-core_clk are not known. Every unit meets its target alone (the ``ooc-`` run
-records), so the estimate comes from placement across units.
+Only seed 5 has routed, so the release's four seeds are not shown, and run 18b
+was made with the script that runs the full flow's commands on a netlist
+outside the build folder rather than through ``make pnr-check-5``; its
+commands and inputs are those of ``mk/flow.mk`` at the commit after df3b0fb.
+The netlist smoke test and a four-state run of the whole design were not
+run.

@@ -79,9 +79,9 @@ DR-14    RXC of ports 6 and 7 reach their IDDRX1F      serious   Their data inpu
          through fabric routing from GR_PCLK pins.               and a post-route check bounds each of these   on ``rx-clock-probe``,
          nextpnr picks their clock buffers in its own            routes to 0.45 to 1.05 ns and fails the       pass: ports 6 and 7 route
          order and does not time the route, so an                build outside. The LPF cannot place the       in 0.575 ns (port 7 was
-         image can sign off while those ports sample             buffer and no other ball of bank 2 has a      1.145 ns). Not run on the
-         outside the data eye. On the receive probe              dedicated path, so the pre-route step         full design, which has
-         port 7 gets RDCC0, whose fabric entry lies              ``rx_clock_buffers`` moves each buffer to     not routed
+         image can sign off while those ports sample             buffer and no other ball of bank 2 has a      1.145 ns); on the routed
+         outside the data eye. On the receive probe              dedicated path, so the pre-route step         full design (run 18b),
+         port 7 gets RDCC0, whose fabric entry lies              ``rx_clock_buffers`` moves each buffer to     pass, both 0.575 ns
          nine rows below the pin, and its route takes            the first free one fed by the entry next to
          1.145 ns.                                               its pin and locks the three wires to it.
 DR-15    A reset of core_clk or tx_clk alone leaves    serious   Both pointers are cleared under a handshake   ``unit-mac`` ``tx_reset``

@@ -54,8 +54,8 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 ## Status
 
 Each figure below names the run and commit that made it, and the runs are
-recorded under `runs/`. The RTL last changed in f8f484b, and every simulation
-figure below was made on that RTL.
+recorded under `runs/`. The RTL last changed in f8f484b (df3b0fb changed two
+comments only), and every simulation figure below was made on that RTL.
 
 ### Met
 
@@ -71,28 +71,24 @@ figure below was made on that RTL.
 | Compiler refuses 2,048 rules, places the 1,800-rule reference set (DR-10) | 1,832 placed before the refusal, 1,800 of 1,800 placed | `test_capacity_2048` |
 | Other units alone, 120 MHz core target | classifier 152.74 MHz (f8f484b); lane logic 147.60 and 154.70 MHz on seeds 1 and 2; port MAC 187.5, 197.0 and 127.2 MHz (rx, tx, core, against 167, 167 and 120); host 210.7 and 177.6 MHz (qspi, core) (c11f8b8) | `make ooc-classify ooc-lane ooc-mac ooc-host` |
 | Receive clock routes of ports 6 and 7 (DR-14) on the receive capture alone | both 0.575 ns with the pre-route buffer lock, inside 0.45 to 1.05 ns; a swapped clock ball is rejected | `make rx-clock-probe` on 77fa18c (`runs/rx-clock-probe`) |
+| Full-size place and route | routed in 2,808 s; tx_clk 141.16 MHz, receive clocks 162.07 to 189.72 MHz, qspi_sck 149.70 MHz, no hold violation; receive clock routes of the full design within their windows (ports 6 and 7 at 0.575 ns); `ecppack` converts the result (core_clk and crossings fail, below) | run 18b, `runs/pnr-full` |
 | Pin plan | 168 pins, banks and I/O standards checked against the device database | `make pincheck` |
 | Planted faults | 6 of 6 caught, one in the pin plan and one in the clock constraints | `make mutants` |
 | Protocol models | bank swap 813 states, host handshake 1,008 states, no error; 4 faulty variants rejected | `make model` |
 
 ### Known issues
 
-1. **No full-size route has completed.** The design packs to 52,858
-   TRELLIS_COMB (63%), 816 LUT RAM write slices and 146 of 208 EBRs on
-   f8f484b. Router2 turned back in every run of `runs/pnr-full` that reached
-   routing, at best after reaching 152 overused wires (run 17-5). The
-   router's heatmap puts the remaining overuse on the field vector path: the
-   classifier's key select, the extractor's byte placement and the 768-bit
-   vector between them. After placement nextpnr estimates 82 to 92 MHz for
-   core_clk and 120 to 144 MHz for tx_clk in run 17, against 90 and 125 MHz.
-   Timing closure, hold, the routed crossing bounds and the receive clock
-   route check of the full design are therefore not shown, and no bitstream
-   has been packed. The runs, their causes and the changes that follow are in
-   `runs/pnr-full`.
-2. **The receive clock lock is checked on the probe only.** The pre-route
-   script `flow/rx_clock_buffers.py` runs in every full-size run and succeeded
-   on the placements of runs 15 to 17, but no full-size route has completed, so
-   `scripts/check_rx_clock_routes.py` has not judged the full design (DR-14).
+1. **core_clk misses 90 MHz in the full-size route.** The only complete
+   route, run 18b of `runs/pnr-full` (netlist of df3b0fb, seed 5, d088d26's
+   flow), reaches 72.61 MHz. Its worst path runs from a sub-select register of
+   lane 1's parser hand-off into the extractor's directory register, 12.66 ns
+   of routing. The other seven seeds of that netlist and every earlier netlist
+   did not finish routing with the default router2 weights, and the release's
+   four routed seeds have not been run.
+2. **The crossing check fails on the routed design.** In run 18b the
+   core_clk to rgmii_rxc[2] and rgmii_rxc[3] crossings take 8.64 and 8.12 ns
+   against their 8.0 ns bound, and 124 of 368 synchronizer hops take more than
+   1.0 ns (worst 1.74 ns), because their flip-flops were placed apart.
 3. **The design is over its LUT estimate.** The plan's figures are 18,000
    LUTs for both parser lanes with extraction and 7,000 for both classifiers.
    Synthesized without flattening on f8f484b (counting six LUT sites for each
@@ -119,9 +115,10 @@ figure below was made on that RTL.
    stay open.
 7. **Grade 7** has not been started, and the clock monitor takes its core clock
    figure from a parameter that the top level leaves at 90 MHz.
-8. **Release items not yet run:** four place-and-route seeds, the netlist smoke
-   test of the whole design, a four-state run of the whole design, and the
-   bitstream.
+8. **Release items not yet run:** four routed place-and-route seeds, the
+   netlist smoke test of the whole design and a four-state run of the whole
+   design. No bitstream is kept; run 18b's configuration converts with
+   `ecppack` but fails core_clk.
 9. The transmit FIFO level under drift is shown only through zero loss and the
    shortened gaps, and a 1 ms run cannot show the level after the 0.24 s that a
    200 ppm offset alone needs.

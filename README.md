@@ -61,7 +61,7 @@ comments only), and every simulation figure below was made on that RTL.
 
 | Item | Figure | Run |
 |---|---|---|
-| CI from a clean clone with an empty `HOME` | 6 steps passed, 0 failed, 4 minutes 12 seconds | `bash .ci/run` on 1b7f0bd |
+| CI from a clean clone with an empty `HOME` | 6 steps passed, 0 failed, 4 minutes 9 seconds | `bash .ci/run` on ac92a06 |
 | Short top-level testbench against the model | 878 frames, 0 lost, 14,717 checks passed, worst latency 2.015 us | `make sim-short` on f8f484b |
 | Full-rate run at 90 MHz core clock, all eight ports at line rate | 13,609 frames, 0 lost, 279,819 checks passed, worst latency 2.001 us | `make fullrate` on f8f484b (`runs/fullrate`, run 8) |
 | Opposite drift of 200 ppm (DR-1) | 24,296 frames, 0 lost, 7,602 gaps shortened to 8 bytes, worst latency 1.349 us | `drift` scenario, 1 ms, on f8f484b (`runs/fullrate`, run 9) |

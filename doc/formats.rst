@@ -321,6 +321,8 @@ Address  Name                Access  Contents
 0x030    ``CAPTURE_DROPS``   RO      capture records dropped
 0x034    ``RING_WRITE``      RO      capture ring write pointer
 0x038    ``RING_READ``       RW      capture ring read pointer
+0x040    ``MDIO_COMMAND``    WO      starts a management frame, see below
+0x044    ``MDIO_STATUS``     RO      see below
 0x100    port counters       RO      port ``q`` at ``0x100 + 0x40q``
 0x800    port counters       RC      read-and-clear alias of 0x100
 =======  ==================  ======  ============================================
@@ -365,8 +367,33 @@ Offset  Name                 Counts
 Counters are 32 bits and wrap.
 
 Rule statistics are read at ``0x200000 + 8r`` (packets) and ``0x200004 + 8r``
-(bytes) for rule ``r``, and read and cleared at ``0x300000 + 8r``. Capture data
-is read with the capture command.
+(bytes) for rule ``r``, and read and cleared at ``0x300000 + 8r`` and
+``0x300004 + 8r``. Capture data is read with the capture command.
+
+``MDIO_COMMAND`` and ``MDIO_STATUS``:
+
+==============  ===========  =====================================================
+Register        Bits         Meaning
+==============  ===========  =====================================================
+MDIO_COMMAND    ``[26]``     1 read, 0 write
+MDIO_COMMAND    ``[25:21]``  PHY address
+MDIO_COMMAND    ``[20:16]``  PHY register address
+MDIO_COMMAND    ``[15:0]``   data of a write
+MDIO_STATUS     ``[31]``     busy, a frame is in progress
+MDIO_STATUS     ``[19:18]``  ``phy_int_n`` pins 1 and 0 as sampled
+MDIO_STATUS     ``[15:0]``   data of the last completed read
+==============  ===========  =====================================================
+
+A write of ``MDIO_COMMAND`` while busy is set has no effect. Management frames
+are those of clause 22 of IEEE 802.3, with a preamble of 32 ones.
+
+``RING_WRITE`` and ``RING_READ`` are byte offsets into the capture ring, which
+is the whole SDRAM (32 MB), so both are multiples of 4 below ``2^25``.
+``RING_WRITE`` is the offset after the last record written completely, and the
+host writes ``RING_READ`` with the offset after the last record it has taken.
+The ring holds at most ``2^25 - 4`` bytes, so it is empty when the two are
+equal. The capture command returns ring words from ``RING_READ`` on, and each
+write of ``RING_READ`` restarts it there.
 
 Capture record
 --------------

@@ -262,6 +262,93 @@ The forwarder waits two cycles after its own last write before it trusts
 ``tx_free_words`` again. A copy that a transmit reset cuts is written to its
 last word, and the transmit buffer drops it.
 
+Rule statistics
+---------------
+
+``rule_stats`` keeps a packet count and a byte count for each of the 2,048 rule
+entries in one RAM of 2,048 words of 72 bits, packets in ``[31:0]`` and bytes
+in ``[63:32]``. Each lane reports every verdict of ``kind`` 0 (hit) with its
+rule and its ``L``, and the host reads and subtracts through the same
+read-modify-write path, so no update is lost whatever meets on one rule.
+
+====================  ===  ====  =================================================
+Signal                Dir  Bits  Meaning
+====================  ===  ====  =================================================
+``update_valid``      in   2     one per lane, a hit verdict
+``update_rule``       in   22    lane ``n`` at ``[11n+10 : 11n]``
+``update_length``     in   22    ``L`` of the frame, lane ``n`` at ``[11n+10 : 11n]``
+``read_request``      in   1     from ``host_core``, one cycle
+``read_rule``         in   11
+``read_word``         in   1     0 packets, 1 bytes
+``read_valid``        out  1     one cycle, at most 8 cycles after the request
+``read_value``        out  32
+``subtract``          in   1     one cycle, from ``host_core``
+``subtract_rule``     in   11
+``subtract_word``     in   1
+``subtract_amount``   in   32
+====================  ===  ====  =================================================
+
+The counts are not reset by any reset, so they keep their values through a
+core reset, and the RAM holds zero after configuration.
+
+MDIO master
+-----------
+
+``mdio_master`` runs on core_clk and drives ``phy_mdc`` as a data output, at
+core_clk divided by ``MDC_DIVIDER`` (40 at 90 MHz, 2.25 MHz), so no logic runs
+on MDC.
+
+====================  ===  ====  =================================================
+Signal                Dir  Bits  Meaning
+====================  ===  ====  =================================================
+``start``             in   1     one cycle, ignored while ``busy``
+``read``              in   1     with ``start``, 1 read, 0 write
+``phy_address``       in   5
+``register_address``  in   5
+``write_data``        in   16
+``busy``              out  1
+``read_data``         out  16    held from the end of the last read
+``mdc``               out  1     to the pin
+``mdio_out``          out  1     to the BB cell
+``mdio_oe``           out  1
+``mdio_in``           in   1     from the BB cell
+====================  ===  ====  =================================================
+
+SDRAM controller
+----------------
+
+``sdram_controller`` runs on sdram_clk. It initializes the SDRAM, refreshes it
+and serves requests of one burst of eight 32-bit words each, at a word address
+whose three low bits are zero. The SDRAM holds ``2^23`` words in four banks of
+8,192 rows of 512 columns.
+
+===================  ===  ====  ===================================================
+Signal               Dir  Bits  Meaning
+===================  ===  ====  ===================================================
+``request_valid``    in   1
+``request_ready``    out  1     the request is taken when both are high
+``request_write``    in   1     1 write, 0 read
+``request_address``  in   23    word address, ``[2:0]`` zero
+``write_next``       out  1     the word at ``write_data`` is taken, eight per write
+``write_data``       in   32
+``write_mask``       in   4     one per byte lane, 1 leaves the byte unwritten
+``read_valid``       out  1     eight per read, in address order
+``read_data``        out  32
+``initialized``      out  1     power-up sequence done, requests are served
+===================  ===  ====  ===================================================
+
+Capture writer
+--------------
+
+The capture writer takes the verdicts whose action has ``capture`` set, copies
+the record into a capture FIFO of its lane from a second read port of the
+window ring, and frees the ring slot when the copy is done or the record is
+dropped. Ring slots of frames without capture are freed with their verdict.
+On the sdram_clk side the records of both lanes are written into the ring in
+the order in which they were accepted, and a host read buffer is kept filled
+from ``RING_READ`` on. Its ports to the lanes, ``host_core`` and the SDRAM
+controller are given in the SDRAM and capture chapter.
+
 Table write port
 ----------------
 

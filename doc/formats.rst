@@ -250,11 +250,15 @@ Profile words:
 ======  ==============================================================
 Word    Bits
 ======  ==============================================================
-0       ``[31]`` enabled, ``[30]`` include port; key slot ``k`` = 0 to 3 at
-        ``[8k+4 : 8k]`` sel and ``[8k+7]`` enabled
+0       ``[31]`` profile enabled, ``[30]`` include port, and for key slot
+        ``k`` = 0 to 3 ``[8k+4 : 8k]`` sel and ``[8k+5]`` slot enabled
 1 to 4  ``mask[word - 1]``
 5 to 7  zero
 ======  ==============================================================
+
+Every key slot has an enable bit of its own, so a profile can use fewer than
+four key slots whatever its masks hold. The compiler writes a key slot that a
+profile does not use with its enable, sel and mask all zero.
 
 Action words hold the four action bits in ``[3:0]``. Classifier entry words are
 ``[31:0]`` and ``[63:32]`` of the data, then the check bits in ``[7:0]`` of the

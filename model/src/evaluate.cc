@@ -92,7 +92,7 @@ void classify(const Image &image, int port, Result *result) {
         for (int k = 0; k < 4; k++) {
             uint32_t select = word[0] >> (8 * k) & 0xFF;
             uint32_t field = 0;
-            if ((select & 0x80) && (select & 0x1F) < kSlots) field = result->fields[select & 0x1F];
+            if ((select & 0x20) && (select & 0x1F) < kSlots) field = result->fields[select & 0x1F];
             uint32_t value = field & word[1 + k];
             for (int b = 0; b < 4; b++) key[1 + 4 * k + b] = static_cast<uint8_t>(value >> (24 - 8 * b));
         }

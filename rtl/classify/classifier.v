@@ -55,15 +55,14 @@ module classifier (
         for (k = 0; k < 4; k = k + 1) begin : profile_slots
             for (s = 0; s < 24; s = s + 1) begin : one_hot
                 assign profile_write_data[24*k + s] =
-                    profile_record[8*k + 7] && profile_record[8*k +: 5] == s;
+                    profile_record[8*k + 5] && profile_record[8*k +: 5] == s;
             end
             assign profile_write_data[96 + 32*k +: 32] = profile_record[32 + 32*k +: 32];
         end
     endgenerate
     assign profile_write_data[224] = profile_record[30];
 
-    wire unused_profile_bits = ^{profile_record[29], profile_record[22:21],
-                                 profile_record[14:13], profile_record[6:5]};
+    wire unused_profile_bits = ^{profile_record[23:22], profile_record[15:14], profile_record[7:6]};
 
     // power up with every profile off, which four-state simulation also needs
     initial

@@ -112,7 +112,7 @@ def profile_words(profile):
             continue
         slot, mask = key[:2]
         enabled = key[2] if len(key) > 2 else True
-        word0 |= (slot | int(enabled) << 7) << (8 * k)
+        word0 |= (slot | int(enabled) << 5) << (8 * k)
         masks[k] = mask
     return [word0] + masks + [0, 0, 0]
 
@@ -230,7 +230,7 @@ def decode_tables(words):
     for p in range(4):
         base = PROFILE_BASE + 8 * p
         word0 = word(base)
-        keys = [(word0 >> (8 * k) & 0x1F, word(base + 1 + k), bool(word0 >> (8 * k + 7) & 1))
+        keys = [(word0 >> (8 * k) & 0x1F, word(base + 1 + k), bool(word0 >> (8 * k + 5) & 1))
                 for k in range(4)]
         tables.profiles[p] = Profile(keys=keys, port=bool(word0 >> 30 & 1), enabled=bool(word0 >> 31))
     tables.exception_actions = [word(EXCEPTION_BASE + e) & 0xF for e in range(4)]

@@ -7,6 +7,7 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 COMPILER_SUITE = os.path.join(ROOT, "tests", "compiler", "test_compiler.py")
 MODEL_SUITE = os.path.join(ROOT, "tests", "model", "test_model.py")
+BUILD = os.path.join(ROOT, os.environ.get("BUILD", "build"))
 
 # (name, file, original text, broken text); each original must occur exactly once
 MODEL_FAULTS = [
@@ -35,8 +36,11 @@ MODEL_FAULTS = [
      "if (!(word[0] >> 31 & 1)) continue;",
      "if (!(word[0] >> 31 & 1) && false) continue;"),
     ("key_slot_enable_ignored", "src/evaluate.cc",
-     "if ((select & 0x80) && (select & 0x1F) < kSlots)",
+     "if ((select & 0x20) && (select & 0x1F) < kSlots)",
      "if ((select & 0x1F) < kSlots)"),
+    ("key_slot_enable_in_bit_7", "src/evaluate.cc",
+     "if ((select & 0x20) && (select & 0x1F) < kSlots)",
+     "if ((select & 0x80) && (select & 0x1F) < kSlots)"),
     ("port_field_shifted", "src/evaluate.cc",
      "(port & 7) << 2",
      "(port & 7) << 3"),
@@ -50,7 +54,8 @@ MODEL_FAULTS = [
 
 COMPILER_FAULTS = [
     ("len_scale_position", "table.py", "node.len_scale << 20", "node.len_scale << 19"),
-    ("profile_enable_bit", "table.py", "(slot | 0x80) << (8 * k)", "(slot | 0x40) << (8 * k)"),
+    ("profile_enable_bit", "table.py", "(slot | 0x20) << (8 * k)", "(slot | 0x40) << (8 * k)"),
+    ("key_slot_enable_in_bit_7", "table.py", "(slot | 0x20) << (8 * k)", "(slot | 0x80) << (8 * k)"),
     ("tag_split", "table.py", "crc & 0x1FF, (crc >> 9) & 0x1FF, crc >> 18",
      "crc & 0x1FF, (crc >> 9) & 0x1FF, crc >> 17"),
     ("check_bit_skips_d0", "table.py", "if position >> i & 1:", "if position >> i & 1 and j:"),
@@ -166,7 +171,7 @@ def shadow_tree(directory):
     for name in ("tools", "model"):
         os.symlink(os.path.join(ROOT, name), os.path.join(directory, name))
     for name in ("refmodel", "image"):
-        os.symlink(os.path.join(ROOT, "build", name), os.path.join(directory, "build", name))
+        os.symlink(os.path.join(BUILD, name), os.path.join(directory, "build", name))
 
 
 def build_model(directory):
@@ -246,7 +251,7 @@ def main():
         for mode, suite, tool in (("compiler", COMPILER_SUITE,
                                    [sys.executable, os.path.join(ROOT, "tools", "ipfc", "ipfc.py")]),
                                   ("model", MODEL_SUITE,
-                                   [os.path.join(ROOT, "build", "refmodel", "ipf_model")])):
+                                   [os.path.join(BUILD, "refmodel", "ipf_model")])):
             directory = os.path.join(build, f"image-{mode}-{name}")
             os.makedirs(directory)
             script = os.path.join(directory, "corrupt.py")

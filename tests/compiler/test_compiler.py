@@ -12,7 +12,9 @@ from formats import Node, Profile, Tables  # noqa: E402
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 UNIT = os.path.join(ROOT, "tests", "cases", "unit")
 CASES = os.path.join(ROOT, "tests", "cases")
-SCRATCH = os.path.join(ROOT, "build", "unittests", "compiler")
+# make passes its BUILD folder down, relative to the checkout unless absolute
+BUILD = os.path.join(ROOT, os.environ.get("BUILD", "build"))
+SCRATCH = os.path.join(BUILD, "unittests", "compiler")
 
 # the selfcheck points this at a broken copy or a wrapper
 IPFC = shlex.split(os.environ.get("IPFC", f"{sys.executable} {ROOT}/tools/ipfc/ipfc.py"))
@@ -261,6 +263,64 @@ class SmallImage(ImageCase):
             entry, choice, profile, h1, h2, tag, key = self.placed[int(row[0])]
             self.assertEqual(row[1:], [str(entry), str(choice), str(profile), str(h1), str(h2),
                                        f"{tag:012x}", key.hex()], f"map line of rule {row[0]}")
+
+
+    def test_profile_word0_by_hand(self):
+        # enabled in bit 31, port in bit 30, key slot k enabled in bit 8k + 5 and sel in 8k + 4 to 8k
+        self.assertEqual(f"{self.words[0x0400]:08x}", "80223423")
+        self.assertEqual(f"{self.words[0x0408]:08x}", "c0002023")
+        self.assertEqual(f"{self.words[0x0410]:08x}", "00000000")
+        self.assertEqual(f"{self.words[0x0418]:08x}", "80000021")
+        self.assertEqual([self.words[0x0418 + 1 + k] for k in range(4)], [0x0FFF, 0, 0, 0])
+
+
+class KeySlots(ImageCase):
+    # profiles of one to four key slots, read back from the image through the chapter's layout
+    @classmethod
+    def setUpClass(cls):
+        cls.directory = fresh_dir("key_slots")
+        cls.image = os.path.join(cls.directory, "key_slots.img")
+        cls.mapping = os.path.join(cls.directory, "key_slots.map")
+        cls.compiled = run_ipfc(["--graph", SMALL_GRAPH, "--rules", os.path.join(UNIT, "key_slots.rules"),
+                                 "-o", cls.image, "--map", cls.mapping])
+
+    def setUp(self):
+        self.assertEqual(self.compiled.returncode, 0, self.compiled.stderr)
+        _, self.words, _ = formats.read_image(self.image)
+        self.tables = formats.decode_tables(self.words)
+
+    def test_unused_slots_are_off_and_zero(self):
+        slots = {0: [1], 1: [3, 2], 2: [23, 3, 0], 3: [0, 20, 2, 3]}
+        for number, used in slots.items():
+            word0 = self.words[0x0400 + 8 * number]
+            with self.subTest(profile=number):
+                self.assertEqual(word0 >> 31, 1)
+                self.assertEqual(word0 >> 30 & 1, int(number in (1, 3)))
+                self.assertEqual([word0 >> (8 * k + 5) & 1 for k in range(4)],
+                                 [int(k < len(used)) for k in range(4)])
+                self.assertEqual([word0 >> (8 * k) & 0x1F for k in range(4)], used + [0] * (4 - len(used)))
+                self.assertEqual([word0 >> (8 * k + 6) & 3 for k in range(3)], [0, 0, 0])
+                for k in range(len(used), 4):
+                    self.assertEqual(self.words[0x0400 + 8 * number + 1 + k], 0)
+
+    def test_rule_keys_from_the_decoded_profiles(self):
+        values = {0: {1: 0x123}, 1: {3: 0x0A000001, 2: 17},
+                  2: {23: 0x40, 3: 0xC0A80700, 0: 0x0800},
+                  3: {0: 0x0800, 20: 0x01BB0000, 2: 6, 3: 0xAC100002}}
+        ports = {0: 0, 1: 5, 2: 0, 3: 6}
+        with open(self.mapping) as source:
+            rows = [line.split() for line in source if not line.startswith("#")]
+        self.assertEqual([int(row[0]) for row in rows], [0, 1, 2, 3])
+        for row in rows:
+            rule = int(row[0])
+            fields = [0xA5A5A5A5] * 24
+            for slot, value in values[rule].items():
+                fields[slot] = value
+            key = formats.lookup_key(rule, self.tables.profiles[rule], ports[rule], fields)
+            self.assertEqual(row[7], key.hex(), f"rule {rule}")
+            entry = int(row[1])
+            data = self.words[0x1000 + 4 * entry + 1] << 32 | self.words[0x1000 + 4 * entry]
+            self.assertEqual(data >> 15 & (1 << 46) - 1, formats.split_hash(formats.crc64(key))[2])
 
 
 class Span(ImageCase):

@@ -12,11 +12,13 @@ from formats import (Node, Profile, Tables, NONE, TRUNCATED, MALFORMED, WINDOW, 
                      HIT, MISS, EXCEPTION)
 
 ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
-SCRATCH = os.path.join(ROOT, "build", "unittests", "model")
+# make passes its BUILD folder down, relative to the checkout unless absolute
+BUILD = os.path.join(ROOT, os.environ.get("BUILD", "build"))
+SCRATCH = os.path.join(BUILD, "unittests", "model")
 
 # the selfcheck points these at a broken copy
-MODEL = os.environ.get("IPF_MODEL", os.path.join(ROOT, "build", "refmodel", "ipf_model"))
-LIBRARY = os.environ.get("IPF_MODEL_LIB", os.path.join(ROOT, "build", "refmodel", "libipfmodel.a"))
+MODEL = os.environ.get("IPF_MODEL", os.path.join(BUILD, "refmodel", "ipf_model"))
+LIBRARY = os.environ.get("IPF_MODEL_LIB", os.path.join(BUILD, "refmodel", "libipfmodel.a"))
 
 LINE = re.compile(r"frame (\d+) port (\d) length (\d+) path (\S+) exc (\d) kind (\d) action (\d+) "
                   r"rule (\d+) ecc (\d+) (\d+) fields((?: [0-9a-f]{8}){24})$")
@@ -330,6 +332,39 @@ class Classification(ModelCase):
         self.evaluate(tables, [(0, field_frame((5, 0x99, 0, 0))), (0, field_frame((5, 0x1234, 0, 0)))],
                       [dict(kind=HIT, rule=42), dict(kind=HIT, rule=42)])
 
+    def test_fewer_than_four_key_slots(self):
+        # the unused slots name filled field slots with full masks, and only their enable bits keep them out
+        everything = 0xFFFFFFFF
+        one = Profile(keys=[(23, everything), (0, everything, False), (1, everything, False), (2, everything, False)])
+        two = Profile(keys=[(0, everything), (1, 0xFFFF0000), (2, everything, False), (23, everything, False)],
+                      port=True)
+        three = Profile(keys=[(0, everything), (1, everything), (2, 0x00FF00FF), (23, everything, False)])
+        tables = Tables(nodes=field_graph(), profiles=[one, two, three, None], port_actions=[0] * 8)
+        self.assertEqual([formats.profile_words(p)[0] for p in (one, two, three)],
+                         [0x82010037, 0xD7022120, 0x97222120])
+        values = (0x0A000001, 0xDEADBEEF, 0x12345678, 0xABCDEF01)
+
+        # keys written out from the chapter's layout
+        keys = {0: "00" "abcdef01" "00000000" "00000000" "00000000",
+                1: "05" "0a000001" "dead0000" "00000000" "00000000",
+                2: "02" "0a000001" "deadbeef" "00340078" "00000000"}
+        buckets = set()
+        for number, rule in ((0, 10), (1, 11), (2, 12)):
+            profile = tables.profiles[number]
+            self.assertEqual(formats.lookup_key(number, profile, 1, fields_of(values)).hex(), keys[number])
+            h1, _, tag = formats.split_hash(formats.crc64(bytes.fromhex(keys[number])))
+            buckets.add(h1)
+            tables.place(2 * h1, number, tag, rule, FORWARD)
+        self.assertEqual(len(buckets), 3)
+        self.evaluate(tables,
+                      [(1, field_frame(values)),
+                       (1, field_frame((0, 0, 0, 0xABCDEF01))),
+                       (1, field_frame((0x0A000001, 0xDEAD1234, 0, 0))),
+                       (2, field_frame((0x0A000001, 0xDEADBEEF, 0xFF34FF78, 0))),
+                       (2, field_frame((0x0A000001, 0xDEADBEEF, 0x12355678, 0)))],
+                      [dict(kind=HIT, rule=10), dict(kind=HIT, rule=10), dict(kind=HIT, rule=11),
+                       dict(kind=HIT, rule=12), dict(kind=MISS, rule=0, action=0)])
+
     def test_profile_order_and_disabled_profiles(self):
         values = (1, 2, 3, 4)
         first = Profile(keys=[(0, 0xFFFFFFFF)])
@@ -632,7 +667,7 @@ class Window(ModelCase):
 
 
 FRAME_SETS = os.path.join(ROOT, "tests", "cases", "frames")
-IMAGES = os.path.join(ROOT, "build", "image")
+IMAGES = os.path.join(BUILD, "image")
 
 
 def frame_set_test(name):

@@ -177,7 +177,7 @@ def profile_words(profile):
         return words
     words[0] = 1 << 31 | int(profile.port) << 30
     for k, (slot, mask, _) in enumerate(profile.keys):
-        words[0] |= (slot | 0x80) << (8 * k)
+        words[0] |= (slot | 0x20) << (8 * k)
         words[1 + k] = mask
     return words
 

@@ -64,7 +64,7 @@ struct Profile {
     uint32_t mask[4];
     bool enabled() const { return word0 >> 31; }
     bool include_port() const { return (word0 >> 30) & 1; }
-    bool slot_enabled(int k) const { return (word0 >> (8 * k + 7)) & 1; }
+    bool slot_enabled(int k) const { return (word0 >> (8 * k + 5)) & 1; }
     int slot(int k) const { return (word0 >> (8 * k)) & 31; }
 };
 

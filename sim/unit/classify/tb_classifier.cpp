@@ -333,7 +333,7 @@ static reference::Profile make_profile(bool enabled, bool port, const int *slots
     profile.word0 = (enabled ? 1u << 31 : 0) | (port ? 1u << 30 : 0);
     for (int k = 0; k < 4; k++) {
         profile.word0 |= (uint32_t)(slots[k] & 31) << (8 * k);
-        profile.word0 |= (slot_on[k] ? 1u : 0u) << (8 * k + 7);
+        profile.word0 |= (slot_on[k] ? 1u : 0u) << (8 * k + 5);
         profile.mask[k] = masks[k];
     }
     return profile;
@@ -610,6 +610,30 @@ int main(int argc, char **argv) {
     }
     run_until_idle();
 
+    // profiles of one, two and three key slots, whose unused slots name fields under full masks
+    {
+        const int slots[4] = {6, 7, 8, 9};
+        const uint32_t masks[4] = {~0u, ~0u, ~0u, ~0u};
+        for (int used = 1; used <= 3; used++) {
+            bool on[4];
+            for (int k = 0; k < 4; k++)
+                on[k] = k < used;
+            write_profile(0, 3, make_profile(true, false, slots, on, masks));
+            Rule rule = add_rule(0, 3, 1);
+            uint32_t fields[24];
+            memcpy(fields, rule.fields, sizeof fields);
+            for (int k = used; k < 4; k++)
+                fields[slots[k]] ^= 0x5A5A5A5A;
+            char text[80];
+            snprintf(text, sizeof text, "%d key slots: fields of the unused slots are ignored", used);
+            send_expecting(make_frame(0, 1, 0, fields), 0, rule.rule, text);
+            fields[slots[used - 1]] ^= 1;
+            snprintf(text, sizeof text, "%d key slots: the last used slot is in the key", used);
+            send_expecting(make_frame(0, 1, 0, fields), 1, 0, text);
+            run_until_idle();
+        }
+    }
+
     // disabled profile is skipped
     {
         Rule rule = add_rule(0, 1, 3);
@@ -737,7 +761,6 @@ int main(int argc, char **argv) {
 
     // back-to-back frames, each presented in the cycle after its predecessor is taken
     {
-        // key slot 3's enable shares bit 31 of word 0 with the profile enable, so a disabled profile keeps its slots off
         const bool off[4] = {0, 0, 0, 0};
         const int slots[4] = {0, 1, 2, 3};
         const uint32_t masks[4] = {~0u, ~0u, ~0u, ~0u};

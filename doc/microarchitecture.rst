@@ -207,18 +207,44 @@ EBR with address ``{bank, bucket}``. It reads the field vector in place from
 the extractor's output register, without a copy of its own, and issues the
 enabled profiles in turn, two cycles each: the first cycle selects key slots
 0 and 1 and the second slots 2 and 3, so the field select is two slots wide.
-A frame is started in the first cycle in which it is presented and the
-classifier is idle, and ``fv_ready`` is high in the second cycle of its last
-profile only, which is when the handshake takes it. A frame with ``n``
-profiles (one for a frame with none or with an exception) therefore holds
-the interface for ``2n + 1`` cycles from the first cycle in which it is
-presented to an idle classifier, and ``fv_ready`` is low whenever no frame
-is being finished, after reset too. ``bank_busy`` counts a frame from the
-cycle in which it is started. It hashes the key of each profile, reads both
-buckets in one cycle, decodes SECDED and picks the hit.
-A lookup can find up to four errors, so the error pulses are queued and paced
-out one per cycle, and may trail the verdict. No frame is started while 128
-or more pulses are queued.
+It hashes the key of each profile, reads both buckets in one cycle, decodes
+SECDED and picks the hit.
+
+A lookup can find up to four errors, so the corrected and the uncorrectable
+entries are counted into two queues and paced out as one pulse per cycle on
+``ecc_corrected`` and ``ecc_double``. A frame is started in the first cycle
+``S`` in which it is presented, the classifier holds no other frame, and each
+queue holds fewer than 128 pulses. A presented frame waits until that cycle
+comes. The frame then issues ``n`` profiles, its enabled ones in profile
+order, or a single pass without a lookup when it has an exception or no
+profile is enabled. With the issued profiles numbered ``i`` = 0 to ``n - 1``,
+it takes these cycles:
+
+===========================================  ===============
+Event                                        Cycle
+===========================================  ===============
+profile ``i`` selects key slots 0 and 1      ``S + 1 + 2i``
+profile ``i`` selects key slots 2 and 3      ``S + 2 + 2i``
+``fv_ready`` high, the handshake             ``S + 2n``
+the four entries of profile ``i`` decoded    ``S + 8 + 2i``
+``verdict_valid`` high                       ``S + 2n + 7``
+===========================================  ===============
+
+A frame therefore holds the interface from its first presented cycle to
+``S + 2n``, which is ``2n + 1`` cycles when the queues are not full, and
+``fv_ready`` is low in every cycle but the handshake, after reset too.
+``bank_busy`` counts a frame from cycle ``S``.
+
+The errors found in the entries decoded in cycle ``t`` enter their queue at
+the end of that cycle, and one pulse leaves at the end of every cycle in which
+the queue is not empty. A pass without a lookup adds none. The queue count
+``Q`` therefore follows ``Q(t + 1) = Q(t) + e(t) - 1`` while ``Q(t) > 0``,
+and ``Q(t + 1) = e(t)`` otherwise, where ``e(t)`` is the number of errors
+found in cycle ``t``. The pulse output is high in cycle ``t + 1`` exactly when ``Q(t) > 0``, so the
+errors of profile ``i`` appear from cycle ``S + 10 + 2i`` at the earliest, and
+those of the last profile no earlier than the cycle after the verdict. After a
+start at most seven lookups can still add errors (three issued before ``S``
+and the frame's own four), so a queue never holds more than 155 pulses.
 
 ==================  ===  =====  ==================================================
 Signal              Dir  Bits   Meaning

@@ -388,8 +388,8 @@ module classifier (
 
     // error pulses
     // a lookup can find up to four errors at once, so each kind is queued and paced out one per
-    // cycle; new frames wait while a queue holds 128 or more, and the lookups already taken can
-    // add at most 56 more, so the 8-bit queues never overflow
+    // cycle; no frame starts while a queue holds 128 or more, and at most seven lookups (28
+    // pulses) can still arrive after a start, so a count stays below 156
     wire [3:0] single_errors = match_valid & match_control[LOOKUP] ? entry_corrected : 4'd0;
     wire [3:0] double_errors = match_valid & match_control[LOOKUP] ? entry_uncorrectable : 4'd0;
     wire [7:0] single_count = {7'd0, single_errors[0]} + {7'd0, single_errors[1]}
@@ -397,9 +397,13 @@ module classifier (
     wire [7:0] double_count = {7'd0, double_errors[0]} + {7'd0, double_errors[1]}
                             + {7'd0, double_errors[2]} + {7'd0, double_errors[3]};
 
-    reg [7:0] corrected_pending;
-    reg [7:0] double_pending;
+    reg  [7:0] corrected_pending;
+    reg  [7:0] double_pending;
+    wire [7:0] corrected_next = corrected_pending + single_count - {7'd0, corrected_pending != 8'd0};
+    wire [7:0] double_next = double_pending + double_count - {7'd0, double_pending != 8'd0};
 
+    // error_backlog is taken from the next counts so that it equals bit 7 of the counts in the
+    // same cycle, not one cycle late, and accept still sees a single flip-flop
     always @(posedge clk or posedge reset)
         if (reset) begin
             corrected_pending <= 8'd0;
@@ -408,11 +412,11 @@ module classifier (
             ecc_double <= 1'b0;
             error_backlog <= 1'b0;
         end else begin
-            corrected_pending <= corrected_pending + single_count - {7'd0, corrected_pending != 8'd0};
-            double_pending <= double_pending + double_count - {7'd0, double_pending != 8'd0};
+            corrected_pending <= corrected_next;
+            double_pending <= double_next;
             ecc_corrected <= corrected_pending != 8'd0;
             ecc_double <= double_pending != 8'd0;
-            error_backlog <= corrected_pending[7] | double_pending[7];
+            error_backlog <= corrected_next[7] | double_next[7];
         end
 
     // banks in use from hold to verdict

@@ -115,10 +115,13 @@ struct Verdict {
     int exc;
     int corrected;
     int doubles;
+    int lookups;
+    int lookup_corrected[4];
+    int lookup_doubles[4];
 };
 
 inline Verdict classify(const Bank &bank, int port, int exception, const uint32_t *fields) {
-    Verdict verdict = {1, 0, 0, exception, 0, 0};
+    Verdict verdict = {1, 0, 0, exception, 0, 0, 0, {}, {}};
     if (exception) {
         verdict.kind = 2;
         verdict.action = bank.actions[exception - 1];
@@ -130,15 +133,19 @@ inline Verdict classify(const Bank &bank, int port, int exception, const uint32_
         if (!profile.enabled())
             continue;
         Key key = make_key(profile, p, port, fields);
+        int lookup = verdict.lookups++;
         int places[4] = {2 * key.h1(), 2 * key.h1() + 1, 1024 + 2 * key.h2(), 1024 + 2 * key.h2() + 1};
         for (int e = 0; e < 4; e++) {
             const Entry &entry = bank.entries[places[e]];
             uint64_t data;
             Decode outcome = secded_decode(entry.data, entry.check, &data);
-            if (outcome == CORRECTED)
+            if (outcome == CORRECTED) {
                 verdict.corrected++;
+                verdict.lookup_corrected[lookup]++;
+            }
             if (outcome == DOUBLE) {
                 verdict.doubles++;
+                verdict.lookup_doubles[lookup]++;
                 continue;
             }
             bool hit = (data >> 63) && (int)((data >> 61) & 3) == p && ((data >> 15) & ((1ull << 46) - 1)) == key.tag();

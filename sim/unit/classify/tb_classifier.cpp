@@ -54,11 +54,22 @@ struct Presented {
     bool active;
     int profiles;
     uint64_t first_cycle;
-    bool start_known;
-    uint64_t latest_start;
-    bool late_reported;
+    bool started;
+    uint64_t start;
+    Verdict expected;
+    bool misreported;
 };
 static Presented presented;
+
+// error pulse queues, timed as the Classifier section of the Microarchitecture chapter gives them
+struct PulseQueue {
+    const char *name;
+    int count;
+    std::map<uint64_t, int> arriving;
+};
+static PulseQueue pulse_queues[2] = {{"ecc_corrected", 0, {}}, {"ecc_double", 0, {}}};
+static int pulse_mismatches, highest_count;
+static int held_at_threshold, started_below_threshold;
 
 struct BusySample {
     uint64_t cycle;
@@ -88,11 +99,38 @@ static int profile_count(const Frame &frame) {
     return std::max(count, 1);
 }
 
-// pulses found so far can be no more than those of the frames already taken, and a
-// pulse counts as queued until the end of the cycle that drives it
-static int queued_pulse_bound() {
-    return corrected_expected + doubles_expected - corrected_seen - doubles_seen + top->ecc_corrected +
-           top->ecc_double;
+static int fullest_queue() { return std::max(pulse_queues[0].count, pulse_queues[1].count); }
+
+static void clear_pulse_queues() {
+    for (PulseQueue &queue : pulse_queues) {
+        queue.count = 0;
+        queue.arriving.clear();
+    }
+}
+
+// a pulse is driven in the cycle after one in which its queue is not empty, and the errors
+// of the entries decoded in a cycle are counted from the next
+static void check_pulses() {
+    const bool outputs[2] = {top->ecc_corrected != 0, top->ecc_double != 0};
+    for (int q = 0; q < 2; q++) {
+        PulseQueue &queue = pulse_queues[q];
+        bool expected = queue.count > 0;
+        int entering = 0;
+        auto found = queue.arriving.find(cycle - 1);
+        if (found != queue.arriving.end()) {
+            entering = found->second;
+            queue.arriving.erase(found);
+        }
+        if (outputs[q] != expected) {
+            char text[160];
+            snprintf(text, sizeof text, "%s %d with %d pulses queued in the cycle before", queue.name, outputs[q],
+                     queue.count);
+            fail(text);
+            pulse_mismatches++;
+        }
+        queue.count += entering - (expected ? 1 : 0);
+        highest_count = std::max(highest_count, queue.count);
+    }
 }
 
 // sample after the rising edge
@@ -120,6 +158,7 @@ static void monitor() {
     }
     corrected_seen += top->ecc_corrected;
     doubles_seen += top->ecc_double;
+    check_pulses();
     for (int b = 0; b < 2; b++) {
         bool busy = (top->bank_busy >> b) & 1;
         bool used = in_flight_bank[b] > 0 || (top->verdict_valid && ((top->verdict_token >> 11) & 1) == b);
@@ -191,31 +230,48 @@ static void drive_cycle() {
     top->clk = 0;
     top->eval();
 
-    // no frame is in issue while one is presented, so only the pulse queue can hold the start back
-    if (presented.active && !presented.start_known && queued_pulse_bound() < 128) {
-        presented.start_known = true;
-        presented.latest_start = cycle;
+    // no frame is in issue while one is presented, so only the pulse queues can hold the start back
+    if (presented.active && !presented.started) {
+        if (fullest_queue() < 128) {
+            const Frame &frame = to_send.front();
+            presented.started = true;
+            presented.start = cycle;
+            presented.expected = reference::classify(banks[frame.bank], frame.port, frame.exception, frame.fields);
+            for (int i = 0; i < presented.expected.lookups; i++) {
+                pulse_queues[0].arriving[cycle + 8 + 2 * i] += presented.expected.lookup_corrected[i];
+                pulse_queues[1].arriving[cycle + 8 + 2 * i] += presented.expected.lookup_doubles[i];
+            }
+            if (cycle > presented.first_cycle) {
+                held_back++;
+                started_below_threshold += fullest_queue() == 127;
+            }
+        } else {
+            held_at_threshold += fullest_queue() == 128;
+        }
     }
+
+    // the handshake comes 2n cycles after the start, never earlier or later
     bool accepted = presented.active && top->fv_ready;
-    if (presented.active) {
-        int issue = 2 * presented.profiles;
-        uint64_t earliest = presented.first_cycle + issue;
-        bool overdue = presented.start_known && cycle >= presented.latest_start + issue && !accepted;
-        bool early = accepted && cycle < earliest;
-        if ((overdue && !presented.late_reported) || early) {
+    if (presented.active && !presented.misreported) {
+        bool due = presented.started && cycle == presented.start + 2 * presented.profiles;
+        if (accepted != due) {
             char text[200];
-            snprintf(text, sizeof text, "token %06x with %d profiles, presented in cycle %llu: %s cycle %llu",
-                     (unsigned)to_send.front().token, presented.profiles,
-                     (unsigned long long)presented.first_cycle, early ? "taken before" : "not taken by",
-                     (unsigned long long)(early ? earliest : cycle));
+            snprintf(text, sizeof text, "token %06x with %d profiles, presented in cycle %llu, started in %llu: %s",
+                     (unsigned)to_send.front().token, presented.profiles, (unsigned long long)presented.first_cycle,
+                     (unsigned long long)presented.start,
+                     !presented.started ? "taken while a queue held 128 or more"
+                     : accepted         ? "taken out of turn"
+                                        : "not taken when due");
             fail(text);
-            presented.late_reported |= overdue;
+            presented.misreported = true;
         }
     }
     if (accepted) {
         Frame frame = to_send.front();
         to_send.pop_front();
-        frame.expected = reference::classify(banks[frame.bank], frame.port, frame.exception, frame.fields);
+        frame.expected = presented.started ? presented.expected
+                                           : reference::classify(banks[frame.bank], frame.port, frame.exception,
+                                                                 frame.fields);
         frame.accepted = cycle;
         corrected_expected += frame.expected.corrected;
         doubles_expected += frame.expected.doubles;
@@ -224,9 +280,7 @@ static void drive_cycle() {
         accept_cycles.push_back(cycle);
         accept_spacing.push_back(2 * presented.profiles + 1);
         frames_taken++;
-        held_back += cycle > presented.first_cycle + 2 * presented.profiles;
-        taken_on_time += presented.start_known && presented.latest_start == presented.first_cycle &&
-                         cycle == presented.first_cycle + 2 * presented.profiles;
+        taken_on_time += cycle == presented.first_cycle + 2 * presented.profiles;
         check_presented_busy(frame, cycle - 2 * presented.profiles);
         presented.active = false;
     }
@@ -858,6 +912,9 @@ int main(int argc, char **argv) {
             lookups += banks[0].profiles[p].enabled();
         int before = doubles_expected;
         int held_back_before = held_back;
+        int at_threshold_before = held_at_threshold;
+        int below_before = started_below_threshold;
+        highest_count = 0;
         uint64_t start = cycle;
         gap_percent = 0;
         uint32_t fields[24];
@@ -873,8 +930,17 @@ int main(int argc, char **argv) {
         printf("%s\n", text);
         check(doubles_expected - before == 200 * 4 * lookups && lookups == 4, text);
 
-        // sixteen pulses every nine cycles fill the queue to 128 within 20 frames
-        check(held_back - held_back_before > 0, "error storm: frames held back by the pulse queue");
+        // sixteen pulses every nine cycles fill the queue to 128 within 20 frames, a held frame starts when
+        // the count falls to 127, and at most seven lookups, 28 pulses, still arrive after a start
+        int held = held_back - held_back_before;
+        snprintf(text, sizeof text,
+                 "error storm: %d frames held, %d cycles held at 128, %d started at 127, highest count %d",
+                 held, held_at_threshold - at_threshold_before, started_below_threshold - below_before,
+                 highest_count);
+        printf("%s\n", text);
+        check(held > 0 && held_at_threshold - at_threshold_before >= held &&
+                  started_below_threshold - below_before == held && highest_count >= 128 && highest_count <= 155,
+              text);
         expect_counts("error storm");
         for (int e = 0; e < 2048; e++)
             write_entry(0, e, saved[e].data, saved[e].check);
@@ -900,6 +966,7 @@ int main(int argc, char **argv) {
         check(!top->fv_ready && !top->verdict_valid && !top->bank_busy, "outputs idle at reset");
         presented.active = false;
         presented_busy.clear();
+        clear_pulse_queues();
         in_flight.clear();
         in_flight_bank[0] = in_flight_bank[1] = 0;
         tick();
@@ -949,6 +1016,9 @@ int main(int argc, char **argv) {
            rules.size(), (unsigned long long)latency_low, (unsigned long long)latency_high);
     printf("%d frames taken, %d of them 2n cycles after they were presented, %d held back by the pulse queue\n",
            frames_taken, taken_on_time, held_back);
+    char summary[120];
+    snprintf(summary, sizeof summary, "error pulses differ from the queue timing in %d cycles", pulse_mismatches);
+    check(pulse_mismatches == 0 && taken_on_time + held_back == frames_taken, summary);
     printf("%d passed, %d failed\n", passed, failed);
     top->final();
 #if VM_COVERAGE

@@ -159,3 +159,25 @@ check on the reference and small images and on the ``ecc`` image, where 1,799
 rules must hit and the rule in entry 30, which has the double error, must
 miss, confirms that the committed frame sets match their
 generator, and runs ``check_results.py`` on every set.
+
+Key slots
+~~~~~~~~~
+
+``tests/cases/key_slots`` holds a table image whose profiles use one, two,
+three and four key slots, with the frames for it. ``gen_key_slots.py`` in
+that folder compiles ``key_slots.rules`` on the reference graph and then
+fills every unused key slot of profiles 0 to 2 with the number of a field
+slot that all its frames fill and with a mask of all ones, leaving the slot's
+enable bit clear. Only that bit keeps such a field out of the key, so a model,
+compiler or classifier that reads a slot's enable from any other bit misses
+rules that the set expects to hit. Its 18 frames hit each rule, some of them
+with other values in the fields of the unused slots, and miss on a changed
+key field or port. ``make test-key-slots`` confirms that the image, its map
+and the frames match the generator, runs ``check_results.py`` on the frames
+and runs the classifier unit testbench on the image.
+
+The top-level testbench can take the set with
+``+frames=tests/cases/key_slots +image=tests/cases/key_slots/key_slots.img``.
+The image tag ``key_slots`` selects the frames, and without ``+image2=`` the
+swapped-in bank is the same image with the forward bits of its exception
+and port actions flipped.

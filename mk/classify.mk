@@ -2,10 +2,10 @@ CLASSIFY_RTL := rtl/lib/ram_sdp.v rtl/classify/crc64_key.v rtl/classify/entry_ch
 CLASSIFY_BUILD := $(BUILD)/classify
 
 LINT_TARGETS += lint-classify
-TEST_TARGETS += unit-classify four-state-classify
+TEST_TARGETS += unit-classify four-state-classify test-key-slots
 RELEASE_TARGETS += ooc-classify
 
-.PHONY: lint-classify unit-classify four-state-classify ooc-classify
+.PHONY: lint-classify unit-classify four-state-classify test-key-slots ooc-classify
 
 lint-classify:
 	timeout 120 verilator --lint-only -Wall --top-module classifier $(CLASSIFY_RTL)
@@ -21,6 +21,19 @@ $(CLASSIFY_TB): $(CLASSIFY_RTL) sim/unit/classify/tb_classifier.cpp sim/unit/cla
 
 unit-classify: $(CLASSIFY_TB) $(BUILD)/image/reference.img
 	timeout 110 $(CLASSIFY_TB) +image=$(BUILD)/image/reference.img +map=$(BUILD)/image/reference.map
+
+# profiles of fewer than four key slots: the committed image and frames must match their
+# generator, the model must give every expected verdict, and the classifier must hit every rule
+KEY_SLOTS := tests/cases/key_slots
+
+test-key-slots: $(CLASSIFY_TB) $(BUILD)/refmodel/ipf_model
+	rm -rf $(CLASSIFY_BUILD)/key_slots && mkdir -p $(CLASSIFY_BUILD)/key_slots
+	$(PYTHON) $(KEY_SLOTS)/gen_key_slots.py $(CLASSIFY_BUILD)/key_slots
+	for name in key_slots.img key_slots.map key_slots.frames; do \
+	    diff -q $(KEY_SLOTS)/$$name $(CLASSIFY_BUILD)/key_slots/$$name || exit 1; done
+	$(PYTHON) tests/cases/frames/check_results.py --model $(BUILD)/refmodel/ipf_model \
+	    --images $(KEY_SLOTS) $(KEY_SLOTS)/key_slots.frames
+	timeout 110 $(CLASSIFY_TB) +image=$(KEY_SLOTS)/key_slots.img +map=$(KEY_SLOTS)/key_slots.map
 
 # control outputs known after reset with no tables written
 four-state-classify: $(CLASSIFY_RTL) sim/unit/classify/tb_four_state.v

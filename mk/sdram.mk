@@ -1,0 +1,61 @@
+# sdram controller, pin stage and model: lint, unit test and out-of-context timing
+SDRAM_BUILD := $(BUILD)/sdram
+SDRAM_RTL := rtl/lib/reset_sync.v rtl/sdram/sdram_controller.v rtl/sdram/sdram_io.v
+SDRAM_BENCH := sim/prims/oddrx1f.v sim/prims/bb.v sim/sdram/sdram_model.v sim/unit/sdram/sdram_tb.v
+
+LINT_TARGETS += lint-sdram
+TEST_TARGETS += unit-sdram unit-sdram-planted
+RELEASE_TARGETS += unit-sdram-power-up ooc-sdram
+.PHONY: lint-sdram unit-sdram unit-sdram-planted unit-sdram-power-up ooc-sdram
+
+lint-sdram:
+	timeout 120 verilator --lint-only -Wall -Wno-DECLFILENAME --top-module sdram_controller rtl/sdram/sdram_controller.v
+	timeout 120 verilator --lint-only -Wall -Wno-DECLFILENAME --timescale 1ps/1fs --top-module sdram_io \
+	    rtl/sdram/sdram_io.v sim/prims/oddrx1f.v sim/prims/bb.v
+	timeout 120 verilator --lint-only -Wall -Wno-DECLFILENAME --timing --timescale 1ps/1ps --top-module sdram_tb \
+	    $(SDRAM_RTL) $(SDRAM_BENCH)
+
+# bench build: folder, then verilator parameters
+define sdram_bench
+	rm -rf $(SDRAM_BUILD)/$(1)
+	mkdir -p $(SDRAM_BUILD)/$(1)
+	timeout 600 verilator --binary --timing -j 2 -Wall -Wno-DECLFILENAME --timescale 1ps/1ps --top-module sdram_tb \
+	    -Mdir $(SDRAM_BUILD)/$(1) -o Vsdram_tb $(2) $(SDRAM_RTL) $(SDRAM_BENCH) > $(SDRAM_BUILD)/$(1).build.log
+endef
+
+# power-up wait of 300 clocks, the model told the same
+unit-sdram:
+	$(call sdram_bench,unit,)
+	timeout 120 $(SDRAM_BUILD)/unit/Vsdram_tb
+
+# the full 100 us power-up wait
+unit-sdram-power-up:
+	$(call sdram_bench,power-up,-GPOWER_UP_CYCLES=10000)
+	timeout 120 $(SDRAM_BUILD)/power-up/Vsdram_tb
+
+# tRCD one clock short must stop the run with the model's tRCD error
+unit-sdram-planted:
+	$(call sdram_bench,planted,-GT_RCD=1)
+	if timeout 120 $(SDRAM_BUILD)/planted/Vsdram_tb > $(SDRAM_BUILD)/planted.log 2>&1; then \
+	    echo "planted tRCD fault passed the bench"; exit 1; fi
+	grep -q "tRCD before" $(SDRAM_BUILD)/planted.log
+	@echo "planted tRCD fault caught: $$(grep -m1 -o 'tRCD before.*' $(SDRAM_BUILD)/planted.log)"
+
+# the controller alone, a third above sdram_clk
+SDRAM_OOC := $(SDRAM_BUILD)/ooc
+SDRAM_OOC_FREQ := 134
+SDRAM_OOC_LUTS := 700
+
+ooc-sdram:
+	mkdir -p $(SDRAM_OOC)
+	timeout 600 yosys -q -l $(SDRAM_OOC)/yosys.log -p "read_verilog rtl/sdram/sdram_controller.v" \
+	    -p "synth_ecp5 -nowidelut -top sdram_controller -json $(SDRAM_OOC)/sdram_controller.json"
+	rm -f $(SDRAM_OOC)/report.json
+	timeout 1200 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+	    --json $(SDRAM_OOC)/sdram_controller.json --freq $(SDRAM_OOC_FREQ) --report $(SDRAM_OOC)/report.json \
+	    --log $(SDRAM_OOC)/nextpnr.log > /dev/null
+	$(PYTHON) -c "import json, sys; r = json.load(open('$(SDRAM_OOC)/report.json')); \
+	    f = r['fmax']['clk']; luts = r['utilization']['TRELLIS_COMB']['used']; \
+	    ffs = r['utilization']['TRELLIS_FF']['used']; \
+	    print('sdram_controller clk: %.1f MHz against %.0f MHz, %d LUTs, %d FFs' % (f['achieved'], f['constraint'], luts, ffs)); \
+	    sys.exit(0 if f['constraint'] == $(SDRAM_OOC_FREQ) and f['achieved'] >= f['constraint'] and luts <= $(SDRAM_OOC_LUTS) else 1)"

@@ -15,6 +15,17 @@ VARIANTS = {
     "host_unflagged": ("models/host_handshake.m", [
         ("  if reset_seen then\n    reported[outstanding] := true;\n  else\n    completed[outstanding] := true;\n  endif;",
          "  completed[outstanding] := true;")]),
+    "capture_unordered": ("models/capture_ring.m", [
+        ("& jobs[l][0].done = WORDS & jobs[l][0].seq = committed_seq", "& jobs[l][0].done = WORDS")]),
+    "capture_unmatched": ("models/capture_ring.m", [
+        ("published_seen[l] != read_pointer[l]\n  & fifo[l][read_pointer[l] % FIFO].seq = next_seq",
+         "published_seen[l] != read_pointer[l]")]),
+    "capture_stale_word": ("models/capture_ring.m", [
+        ("& core_word.valid & core_word.epoch = restart_epoch", "& core_word.valid"),
+        ("!hold & core_word.valid & core_word.epoch != restart_epoch", "false")]),
+    "capture_word_published": ("models/capture_ring.m", [
+        ("  read_pointer[writer_lane] := (read_pointer[writer_lane] + 1) % (2 * FIFO);\n",
+         "  read_pointer[writer_lane] := (read_pointer[writer_lane] + 1) % (2 * FIFO);\n  ring_write := ring_position;\n")]),
 }
 
 output = sys.argv[1]

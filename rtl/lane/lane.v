@@ -39,12 +39,12 @@ module lane #(
     output wire [10:0]  verdict_rule   /*verilator public*/,
     output wire [2:0]   verdict_exc    /*verilator public*/,
 
-    // second reader of the window ring
+    // capture reader of the window ring, and its slot release
     input  wire         capture_read,
     input  wire [3:0]   capture_slot,
     input  wire [4:0]   capture_index,
-    output wire         capture_grant,
-    output wire [63:0]  window_data,
+    output wire [63:0]  capture_data,
+    input  wire [15:0]  capture_free,
 
     // table write port
     input  wire         node_write,
@@ -132,8 +132,15 @@ module lane #(
     wire        ring_read;
     wire [3:0]  ring_read_slot;
     wire [4:0]  ring_read_index;
-    wire        ring_free;
-    wire [3:0]  ring_free_slot;
+    wire [63:0] window_data;
+
+    // A slot is released with its verdict, or by the capture writer when the verdict asks for a
+    // record. The extractor's own release is not used, because the capture copy reads the
+    // window after extraction.
+    wire        ring_free      = verdict_valid & ~verdict_action[1];
+    wire [3:0]  ring_free_slot = verdict_token[15:12];
+    wire        extractor_free_unused;
+    wire [3:0]  extractor_free_slot_unused;
 
     window_ring u_ring (
         .clk(clk),
@@ -144,6 +151,7 @@ module lane #(
         .allocate_slot(ring_allocate_slot),
         .free(ring_free),
         .free_slot(ring_free_slot),
+        .capture_free(capture_free),
         .write_enable(beat_write),
         .write_slot(ring_write_slot),
         .write_index(beat_index),
@@ -151,11 +159,11 @@ module lane #(
         .read_enable(ring_read),
         .read_slot(ring_read_slot),
         .read_index(ring_read_index),
+        .read_data(window_data),
         .capture_read(capture_read),
         .capture_slot(capture_slot),
         .capture_index(capture_index),
-        .capture_grant(capture_grant),
-        .read_data(window_data)
+        .capture_data(capture_data)
     );
 
     // parser
@@ -209,8 +217,8 @@ module lane #(
         .ring_read_slot(ring_read_slot),
         .ring_read_index(ring_read_index),
         .ring_data(window_data),
-        .ring_free(ring_free),
-        .ring_free_slot(ring_free_slot),
+        .ring_free(extractor_free_unused),
+        .ring_free_slot(extractor_free_slot_unused),
         .fv_valid(fv_valid),
         .fv_ready(fv_ready),
         .fv_token(fv_token),

@@ -10,6 +10,7 @@ module window_ring (
     input  wire [3:0]  allocate_slot,
     input  wire        free,
     input  wire [3:0]  free_slot,
+    input  wire [15:0] capture_free,
 
     input  wire        write_enable,
     input  wire [3:0]  write_slot,
@@ -20,12 +21,12 @@ module window_ring (
     input  wire [3:0]  read_slot,
     input  wire [4:0]  read_index,
 
+    output wire [63:0] read_data,
+
     input  wire        capture_read,
     input  wire [3:0]  capture_slot,
     input  wire [4:0]  capture_index,
-    output wire        capture_grant,
-
-    output wire [63:0] read_data
+    output wire [63:0] capture_data
 );
 
     // free list
@@ -46,13 +47,9 @@ module window_ring (
             slot_free <= 16'hffff;
         else
             slot_free <= (slot_free & ~(allocate ? 16'd1 << allocate_slot : 16'd0))
-                       | (free ? 16'd1 << free_slot : 16'd0);
+                       | (free ? 16'd1 << free_slot : 16'd0) | capture_free;
 
-    // the extractor reads first, the capture reader takes the idle cycles
-    assign capture_grant = capture_read & ~read_enable;
-
-    wire [8:0] address = read_enable ? {read_slot, read_index} : {capture_slot, capture_index};
-
+    // two copies written alike, one read by the extractor and one by the capture writer
     ram_sdp #(
         .WIDTH(64),
         .DEPTH(512),
@@ -62,9 +59,23 @@ module window_ring (
         .write_enable(write_enable),
         .write_address({write_slot, write_index}),
         .write_data(write_data),
-        .read_enable(read_enable | capture_read),
-        .read_address(address),
+        .read_enable(read_enable),
+        .read_address({read_slot, read_index}),
         .read_data(read_data)
+    );
+
+    ram_sdp #(
+        .WIDTH(64),
+        .DEPTH(512),
+        .ADDR_BITS(9)
+    ) u_capture_ram (
+        .clk(clk),
+        .write_enable(write_enable),
+        .write_address({write_slot, write_index}),
+        .write_data(write_data),
+        .read_enable(capture_read),
+        .read_address({capture_slot, capture_index}),
+        .read_data(capture_data)
     );
 
 endmodule

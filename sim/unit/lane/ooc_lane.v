@@ -37,6 +37,11 @@ module ooc_lane (
     input  wire [22:0]   verdict_token_in,
     input  wire [19:0]   verdict_in,
 
+    input  wire          capture_read_in,
+    input  wire [8:0]    capture_address_in,
+    input  wire [15:0]   capture_free_in,
+    output wire [63:0]   capture_data,
+
     input  wire          active_bank_in,
     input  wire          tables_valid_in,
     output wire [1:0]    bank_busy,
@@ -155,8 +160,21 @@ module ooc_lane (
         .bank_busy(gatherer_busy)
     );
 
-    wire        ring_read, ring_free, capture_grant;
-    wire [3:0]  ring_read_slot, ring_free_slot;
+    wire        ring_read, extractor_free_unused;
+    wire [3:0]  ring_read_slot, extractor_free_slot_unused;
+    reg         capture_read;
+    reg [8:0]   capture_address;
+    reg [15:0]  capture_free;
+
+    always @(posedge core_clk) begin
+        capture_read    <= capture_read_in;
+        capture_address <= capture_address_in;
+        capture_free    <= capture_free_in;
+    end
+
+    // released with the verdict as in the lane
+    wire        ring_free      = verdict_valid & ~verdict[15];
+    wire [3:0]  ring_free_slot = verdict_token[15:12];
     wire [4:0]  ring_read_index;
     wire [63:0] ring_data;
 
@@ -169,6 +187,7 @@ module ooc_lane (
         .allocate_slot(ring_allocate_slot),
         .free(ring_free),
         .free_slot(ring_free_slot),
+        .capture_free(capture_free),
         .write_enable(beat_write),
         .write_slot(ring_write_slot),
         .write_index(beat_index),
@@ -176,11 +195,11 @@ module ooc_lane (
         .read_enable(ring_read),
         .read_slot(ring_read_slot),
         .read_index(ring_read_index),
-        .capture_read(1'b0),
-        .capture_slot(4'd0),
-        .capture_index(5'd0),
-        .capture_grant(capture_grant),
-        .read_data(ring_data)
+        .read_data(ring_data),
+        .capture_read(capture_read),
+        .capture_slot(capture_address[8:5]),
+        .capture_index(capture_address[4:0]),
+        .capture_data(capture_data)
     );
 
     extractor u_extractor (
@@ -195,8 +214,8 @@ module ooc_lane (
         .ring_read_slot(ring_read_slot),
         .ring_read_index(ring_read_index),
         .ring_data(ring_data),
-        .ring_free(ring_free),
-        .ring_free_slot(ring_free_slot),
+        .ring_free(extractor_free_unused),
+        .ring_free_slot(extractor_free_slot_unused),
         .fv_valid(fv_valid),
         .fv_ready(fv_ready),
         .fv_token(fv_token),
@@ -263,7 +282,7 @@ module ooc_lane (
         end
     endgenerate
 
-    wire unused = &{1'b0, capture_grant, verdict_token[22], verdict_token[15:0]};
+    wire unused = &{1'b0, verdict_token[22], verdict_token[11:0]};
 
 endmodule
 

@@ -23,7 +23,8 @@ module tb_extractor;
     wire [767:0] fv_fields;
     wire [1:0]   bank_busy;
 
-    wire         slot_available, capture_grant;
+    wire         slot_available;
+    wire [63:0]  capture_data;
     wire [3:0]   slot_next;
     reg          allocate = 1'b0;
     reg  [3:0]   slot;
@@ -63,6 +64,7 @@ module tb_extractor;
         .allocate_slot(slot),
         .free(ring_free),
         .free_slot(ring_free_slot),
+        .capture_free(16'd0),
         .write_enable(write_enable),
         .write_slot(write_slot),
         .write_index(write_index),
@@ -70,11 +72,11 @@ module tb_extractor;
         .read_enable(ring_read),
         .read_slot(ring_read_slot),
         .read_index(ring_read_index),
+        .read_data(ring_data),
         .capture_read(1'b0),
         .capture_slot(4'd0),
         .capture_index(5'd0),
-        .capture_grant(capture_grant),
-        .read_data(ring_data)
+        .capture_data(capture_data)
     );
 
     integer     seed = 11;

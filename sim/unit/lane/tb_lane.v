@@ -31,8 +31,13 @@ module tb_lane;
     wire [3:0]   verdict_action;
     wire [10:0]  verdict_rule;
     wire [2:0]   verdict_exc;
-    wire         capture_grant, ecc_corrected, ecc_double;
-    wire [63:0]  window_data;
+    wire         ecc_corrected, ecc_double;
+    wire [63:0]  capture_data;
+
+    // stand-in for the capture writer, which releases a captured slot after its copy
+    reg  [15:0]  capture_free = 16'd0;
+    always @(posedge clk)
+        capture_free <= (verdict_valid && verdict_action[1]) ? 16'd1 << verdict_token[15:12] : 16'd0;
 
     lane #(
         .LANE(LANE)
@@ -61,8 +66,8 @@ module tb_lane;
         .capture_read(1'b0),
         .capture_slot(4'd0),
         .capture_index(5'd0),
-        .capture_grant(capture_grant),
-        .window_data(window_data),
+        .capture_data(capture_data),
+        .capture_free(capture_free),
         .node_write(1'b0),
         .node_index(6'd0),
         .node_record(323'd0),
@@ -188,6 +193,7 @@ module tb_lane;
     integer fair_checks = 0, waits [0:3], kind3_writes = 0, field_checks = 0;
     integer q, b;
     reg [15:0] ring_held = 16'd0;
+    reg [15:0] ring_released;
     integer ring_in_use, ring_peak = 0, ring_reused = 0;
     reg [1:0] last_taken = 2'd3;
     integer   last_take_cycle = 0, last_take_words = 0, budget_takes = 0, lost_frames = 0;
@@ -262,7 +268,7 @@ module tb_lane;
 
     // no unknown control output once reset is released
     wire [63:0] controls = {gather_take, gather_read, vq_reserve, vq_write, bank_busy, verdict_valid,
-                            capture_grant, dut.frame_start, dut.beat_write, dut.result_ready, dut.fv_valid,
+                            capture_free, dut.frame_start, dut.beat_write, dut.result_ready, dut.fv_valid,
                             dut.ring_allocate, dut.ring_read, dut.ring_free,
                             port[0].u_forwarder.forward_read, port[1].u_forwarder.forward_read,
                             port[2].u_forwarder.forward_read, port[3].u_forwarder.forward_read,
@@ -324,13 +330,15 @@ module tb_lane;
                 last_taken = q[1:0];
             end
         // ring slots: no double allocation or free
-        if (dut.ring_free) begin
-            if (!ring_held[dut.ring_free_slot]) begin
-                $display("ERROR: ring slot %0d freed while free", dut.ring_free_slot);
-                errors = errors + 1;
+        ring_released = capture_free | (dut.ring_free ? 16'd1 << dut.ring_free_slot : 16'd0);
+        for (q = 0; q < 16; q = q + 1)
+            if (ring_released[q]) begin
+                if (!ring_held[q]) begin
+                    $display("ERROR: ring slot %0d freed while free", q);
+                    errors = errors + 1;
+                end
+                ring_held[q] = 1'b0;
             end
-            ring_held[dut.ring_free_slot] = 1'b0;
-        end
         if (dut.ring_allocate) begin
             if (ring_held[dut.ring_allocate_slot]) begin
                 $display("ERROR: ring slot %0d allocated twice", dut.ring_allocate_slot);
@@ -578,7 +586,7 @@ module tb_lane;
                          expect_forwarded[q], expect_dropped[q], expect_exception[q]);
                 errors = errors + 1;
             end
-        // with capture not yet holding slots, the parser slots and the extractor bound the ring use
+        // the parser slots, the extractor and the classifier bound the ring use
         for (q = 0; q < 16; q = q + 1)
             if (ring_uses[q] >= 2)
                 ring_reused = ring_reused + 1;

@@ -71,8 +71,13 @@ module tb_lane_model;
     wire [3:0]   verdict_action;
     wire [10:0]  verdict_rule;
     wire [2:0]   verdict_exc;
-    wire         capture_grant, ecc_corrected, ecc_double;
-    wire [63:0]  window_data;
+    wire         ecc_corrected, ecc_double;
+    wire [63:0]  capture_data;
+
+    // stand-in for the capture writer, which releases a captured slot after its copy
+    reg  [15:0]  capture_free = 16'd0;
+    always @(posedge clk)
+        capture_free <= (verdict_valid && verdict_action[1]) ? 16'd1 << verdict_token[15:12] : 16'd0;
 
     lane #(
         .LANE(LANE)
@@ -101,8 +106,8 @@ module tb_lane_model;
         .capture_read(1'b0),
         .capture_slot(4'd0),
         .capture_index(5'd0),
-        .capture_grant(capture_grant),
-        .window_data(window_data),
+        .capture_data(capture_data),
+        .capture_free(capture_free),
         .node_write(node_write),
         .node_index(node_index),
         .node_record(node_record),

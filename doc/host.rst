@@ -334,3 +334,141 @@ and fail at 9.0 ns, which agrees with ``5 * 11.1 / 6 = 9.3`` ns for the
 zero-delay model. ``make unit-host-planted`` rebuilds the test on copies of the
 RTL, each with one planted fault, and fails unless every fault makes its
 scenario fail.
+
+MDIO master
+-----------
+
+``mdio_master`` runs on core_clk and sends clause 22 management frames of
+IEEE 802.3 to the PHYs on the shared ``phy_mdc`` and ``phy_mdio`` pins. MDC is
+a flop output that is high for half of every ``MDC_DIVIDER`` core cycles while
+a transaction runs and low otherwise. ``MDC_DIVIDER`` is derived from the
+parameter ``CORE_CLK_KHZ`` (default 90000) as the smallest even divider that
+brings MDC to 2.25 MHz or below, ``2 * ceil(CORE_CLK_KHZ / 4500)``. It is 40
+at 90 MHz and 36 at 80 MHz. The tenth below the 2.5 MHz limit keeps the limit
+when core_clk runs up to a ninth faster than ``CORE_CLK_KHZ`` states.
+
+Transactions
+~~~~~~~~~~~~
+
+A ``start`` while ``busy`` is low is taken at the next edge, and ``busy`` is
+then high for 65 MDC periods (2,600 cycles at 90 MHz), or 98 for the first
+transaction after a core reset. A ``start`` while ``busy`` is high has no
+effect. Each MDC period begins with MDC low. The master changes MDIO one core
+cycle after MDC falls and samples it one core cycle before MDC rises.
+
+===========  ============================  ===========================================
+MDC periods  MDIO                          Content
+===========  ============================  ===========================================
+1            released, MDC held low        quiet, first transaction after a reset only
+32           released                      flush, first transaction after a reset only
+32           1                             preamble
+2            01                            start
+2            10 read, 01 write             opcode
+5            PHY address                   most significant bit first
+5            register address              most significant bit first
+2            10 write, released read       turnaround
+16           write data, or PHY data       most significant bit first
+1            released, MDC held low        idle
+===========  ============================  ===========================================
+
+``read_data`` takes the 16 data bits when ``busy`` falls at the end of a read,
+and keeps them through writes. A PHY that does not answer leaves the line to
+the pull-up, so a read of an absent address returns 0xFFFF. The line is
+sampled through two flops, because the pull-up edge after the turnaround of
+such a read is slow and can meet the sampling edge. The PHY must release the
+line within 300 ns of the last rising edge (a), and the master drives it again
+no earlier than 1.5 MDC periods after that edge.
+
+Timing
+~~~~~~
+
+The pins are not timed by nextpnr. The budget uses these assumed figures: a
+fabric flop reaches the MDC or MDIO pad in 2.0 to 8.0 ns (a), the MDIO pad
+reaches the first sampling flop in 0.6 to 5.0 ns (a), the board adds up to
+1.0 ns each way (a), and the flops need 0.5 ns of setup and hold (a). The PHY
+needs 10 ns of setup and hold around the rising edge of MDC and drives read
+data 0 to 300 ns after it. The skew between the MDC and MDIO outputs is then at
+most 7.0 ns at the PHY.
+
+==============================================  ========  ========
+Term                                            90 MHz    80 MHz
+==============================================  ========  ========
+``MDC_DIVIDER``                                 40        36
+MDC period                                      444.4 ns  450.0 ns
+MDC high and low time                           222.2 ns  225.0 ns
+Output setup, ``MDC_DIVIDER / 2 - 1`` cycles    211.1 ns  212.5 ns
+Output setup margin, less 7.0 ns and 10 ns      194.1 ns  195.5 ns
+Output hold, ``MDC_DIVIDER / 2 + 1`` cycles     233.3 ns  237.5 ns
+Output hold margin, less 7.0 ns and 10 ns       216.3 ns  220.5 ns
+Sampling point after the last MDC launch edge   433.3 ns  437.5 ns
+Read data valid, ``8 + 1 + 300 + 1 + 5 + 0.5``  315.5 ns  315.5 ns
+Read setup margin                               117.8 ns  122.0 ns
+Read hold margin, ``T + 2.0 + 0.6 - 0.5``       13.2 ns   14.6 ns
+==============================================  ========  ========
+
+``T`` is the core clock period. The read hold margin rests on the sampling edge
+coming one core cycle before the edge that raises MDC, so the PHY cannot change
+the line before it is taken.
+
+Core reset
+~~~~~~~~~~
+
+A core reset ends a transaction at once. MDC goes low, MDIO is released,
+``busy`` falls and ``read_data`` is cleared. A ``start`` is not taken while the
+reset is asserted, and one in the first cycle after the reset ends is served.
+The MDC pulse that the reset cuts can be shorter than the 160 ns minimum high
+time, which is harmless because the PHY has already taken the bit at its
+rising edge.
+
+The PHY does not see the reset, so a frame cut after its start bits is
+finished by the PHY with the next bits it clocks in. The first transaction
+after a reset therefore begins with one MDC period low and 32 clocks with MDIO
+released. The quiet period keeps every MDC period across the reset at least
+one period long, and the PHY needs at most 31 more bits, so it finishes the cut
+frame inside the flush and then sees a full preamble. A cut read is finished
+by the PHY without contention. A cut write is finished with ones, and the PHY
+writes them: the data bits not yet sent become ones, and so do the address bits
+if the cut came before the register address was complete. A write cut after
+its first opcode bit, for example, writes 0xFFFF into register 31 of PHY 31.
+No later clocking can avoid this, so after a core reset that may have cut a
+write the host must restore the PHY registers it relies on.
+
+Verification
+~~~~~~~~~~~~
+
+``make unit-mdio`` builds ``mdio_master`` under Verilator with
+``CORE_CLK_KHZ`` of 90000 and 80000 and runs a C++ testbench at the matching
+core clock against a bus model of 32 PHY addresses, of which 0, 3, 4, 7, 16,
+21, 30 and 31 answer, each with 32 registers. The model decodes each frame at
+the rising edges of MDC and drives read data, with a wrong level before it
+settles, 0 to 300 ns after the edge (0 and 300 ns included). It checks the
+preamble, start, opcode and turnaround bits, that the master releases the line
+from the first turnaround bit of a read, that the two sides never drive
+together, the MDC period (exactly ``MDC_DIVIDER`` core cycles inside a
+transaction, at least 400 ns across transactions and resets), high and low
+times of at least 160 ns, and at least 10 ns of MDIO setup and hold around
+every rising edge. The testbench derives ``MDC_DIVIDER``, the ``busy`` time and
+each frame from this section, and compares the decoded frames, ``read_data``
+and every PHY register with its own copy. The pins carry no delay in the
+model, so the pad and board terms of the timing budget are not simulated.
+
+=============  =================================================================
+Scenario       Content
+=============  =================================================================
+write_read     writes of registers 0, 31 and others on every answering PHY,
+               read back, and reads of untouched registers
+absent         reads (0xFFFF) and writes of addresses that do not answer
+busy           a start in the first, the last and a random cycle of ``busy``,
+               and a start in the first cycle after ``busy`` falls
+core_reset     a reset while idle, resets that cut reads and writes at 16 bit
+               positions, with and without the flush, 40 random cuts, some of
+               which also cut the next flush, a start during the reset and a
+               command in the first cycle after it, with the frame that the PHYs
+               finish predicted from the bits sent before the cut
+random         150 reads and writes of answering and absent PHYs with random
+               gaps
+=============  =================================================================
+
+``make unit-mdio-planted`` rebuilds the test on copies of the RTL, each with
+one planted fault, and fails unless every fault makes its scenario fail.
+``make ooc-mdio`` places and routes the unit alone at 120 MHz.

@@ -15,6 +15,7 @@ module host_core #(
     output reg          acknowledge_toggle,
     output reg  [31:0]  response_data,
     output reg          response_failed,
+    output reg          response_empty,
     output wire         core_running,
 
     output wire [3:0]   counter_read_index,
@@ -23,6 +24,25 @@ module host_core #(
     output wire [3:0]   counter_subtract_index,
     output wire [31:0]  counter_subtract_amount,
 
+    output reg          statistics_read_request,
+    output wire [10:0]  statistics_read_rule,
+    output wire         statistics_read_word,
+    input  wire         statistics_read_valid,
+    input  wire [31:0]  statistics_read_value,
+    output reg          statistics_subtract,
+    output reg  [10:0]  statistics_subtract_rule,
+    output reg          statistics_subtract_word,
+    output reg  [31:0]  statistics_subtract_amount,
+
+    output reg          mdio_start,
+    output reg          mdio_read,
+    output reg  [4:0]   mdio_phy_address,
+    output reg  [4:0]   mdio_register_address,
+    output reg  [15:0]  mdio_write_data,
+    input  wire         mdio_busy,
+    input  wire [15:0]  mdio_read_data,
+    input  wire [1:0]   phy_int_n,
+
     input  wire [1:0]   ecc_corrected,
     input  wire [1:0]   ecc_double,
     input  wire         capture_drop,
@@ -30,6 +50,10 @@ module host_core #(
     input  wire [31:0]  capture_drops,
     input  wire [31:0]  ring_write,
     output reg  [31:0]  ring_read,
+    output reg          ring_read_written,
+    input  wire         capture_available,
+    input  wire [31:0]  capture_word,
+    output reg          capture_take,
     output reg  [8:0]   snap_length,
     output reg  [31:0]  time_count,
 
@@ -58,6 +82,7 @@ module host_core #(
     localparam KIND_READ    = 2'd0;
     localparam KIND_WRITE   = 2'd1;
     localparam KIND_TABLE   = 2'd2;
+    localparam KIND_CAPTURE = 2'd3;
 
     localparam [31:0] ID_VALUE      = 32'h44495046;
     localparam [31:0] VERSION_VALUE = 32'h00010000;
@@ -89,38 +114,62 @@ module host_core #(
             running <= wake;
         end
 
-    // command pipeline: accept, execute, respond
+    // command pipeline: accept, execute, respond, with a wait for rule statistics
     reg        execute;
     reg        respond;
+    reg        waiting;
+    reg [2:0]  wait_count;
     reg [1:0]  command_kind;
     reg [23:0] command_address;
     reg [31:0] command_data;
     reg        command_clear;
+    reg        command_statistics;
 
-    wire accept = running && request_synced != request_seen && !execute && !respond;
+    // rule r at 0x200000 + 8r, its read-and-clear alias at 0x300000 + 8r
+    wire statistics_requested = request_kind == KIND_READ && request_address[23:21] == 3'b001 &&
+                                request_address[19:14] == 6'd0 && request_address[1:0] == 2'b00;
+
+    wire statistics_done = waiting && (statistics_read_valid || wait_count == 3'd7);
+    wire accept = running && request_synced != request_seen && !execute && !respond && !waiting;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            request_seen    <= 1'b0;
-            execute         <= 1'b0;
-            respond         <= 1'b0;
-            command_kind    <= KIND_READ;
-            command_address <= 24'd0;
-            command_data    <= 32'd0;
-            command_clear   <= 1'b0;
+            request_seen            <= 1'b0;
+            execute                 <= 1'b0;
+            respond                 <= 1'b0;
+            waiting                 <= 1'b0;
+            wait_count              <= 3'd0;
+            command_kind            <= KIND_READ;
+            command_address         <= 24'd0;
+            command_data            <= 32'd0;
+            command_clear           <= 1'b0;
+            command_statistics      <= 1'b0;
+            statistics_read_request <= 1'b0;
         end else begin
-            execute <= accept;
-            respond <= execute;
+            execute                 <= accept;
+            respond                 <= execute && !command_statistics;
+            statistics_read_request <= accept && statistics_requested;
             if (released)
                 request_seen <= request_synced;
             if (accept) begin
-                request_seen    <= request_synced;
-                command_kind    <= request_kind;
-                command_address <= request_address;
-                command_data    <= request_data;
-                command_clear   <= request_clear;
+                request_seen       <= request_synced;
+                command_kind       <= request_kind;
+                command_address    <= request_address;
+                command_data       <= request_data;
+                command_clear      <= request_clear;
+                command_statistics <= statistics_requested;
             end
+            if (execute && command_statistics) begin
+                waiting    <= 1'b1;
+                wait_count <= 3'd0;
+            end else if (statistics_done)
+                waiting <= 1'b0;
+            else if (waiting)
+                wait_count <= wait_count + 3'd1;
         end
+
+    assign statistics_read_rule = command_address[13:3];
+    assign statistics_read_word = command_address[2];
 
     // the word a clear refers to was read by the read before the last one, and
     // the counters restart at a core reset, so a clear is dropped when a reset
@@ -145,6 +194,7 @@ module host_core #(
     wire write_irq      = register_write && register_word == 10'h005;
     wire write_snap     = register_write && register_word == 10'h006;
     wire write_ring     = register_write && register_word == 10'h00E;
+    wire write_mdio     = register_write && register_word == 10'h010;
 
     wire counter_window = in_registers &&
                           (command_address[11:8] == 4'h1 || command_address[11:8] == 4'h2 ||
@@ -156,9 +206,14 @@ module host_core #(
 
     // read-and-clear of the word two ahead of this request
     wire [23:0] clear_address = command_address - 24'd8;
-    wire        clear_valid   = execute && command_kind == KIND_READ && command_clear &&
+    wire        clear_request = execute && command_kind == KIND_READ && command_clear;
+    wire        clear_valid   = clear_request &&
                                 clear_address[23:9] == 15'h0004 && clear_address[1:0] == 2'b00 &&
                                 clear_address[5:2] <= 4'd11 && !reset_since_read[1];
+
+    // rule statistics keep their counts through a core reset, so their clear is never dropped
+    wire        statistics_clear = clear_request && clear_address[23:20] == 4'h3 && clear_address[19:14] == 6'd0 &&
+                                   clear_address[1:0] == 2'b00;
 
     // the subtraction leaves from flip-flops, since the port counters sit across the die
     reg [7:0]  subtract_ports;
@@ -166,19 +221,55 @@ module host_core #(
     reg [31:0] subtract_amount;
 
     always @(posedge clk or posedge reset)
-        if (reset)
-            subtract_ports <= 8'd0;
-        else
-            subtract_ports <= clear_valid ? (8'd1 << clear_address[8:6]) : 8'd0;
+        if (reset) begin
+            subtract_ports      <= 8'd0;
+            statistics_subtract <= 1'b0;
+        end else begin
+            subtract_ports      <= clear_valid ? (8'd1 << clear_address[8:6]) : 8'd0;
+            statistics_subtract <= statistics_clear;
+        end
 
     always @(posedge clk) begin
-        subtract_index <= clear_address[5:2];
-        subtract_amount <= command_data;
+        subtract_index             <= clear_address[5:2];
+        subtract_amount            <= command_data;
+        statistics_subtract_rule   <= clear_address[13:3];
+        statistics_subtract_word   <= clear_address[2];
+        statistics_subtract_amount <= command_data;
     end
 
     assign counter_subtract        = subtract_ports;
     assign counter_subtract_index  = subtract_index;
     assign counter_subtract_amount = subtract_amount;
+
+    // mdio command, the master ignores a start while busy
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            mdio_start            <= 1'b0;
+            mdio_read             <= 1'b0;
+            mdio_phy_address      <= 5'd0;
+            mdio_register_address <= 5'd0;
+            mdio_write_data       <= 16'd0;
+        end else begin
+            mdio_start <= write_mdio;
+            if (write_mdio) begin
+                mdio_read             <= command_data[26];
+                mdio_phy_address      <= command_data[25:21];
+                mdio_register_address <= command_data[20:16];
+                mdio_write_data       <= command_data[15:0];
+            end
+        end
+
+    reg [1:0] phy_int_meta;
+    reg [1:0] phy_int_sampled;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            phy_int_meta    <= 2'b11;
+            phy_int_sampled <= 2'b11;
+        end else begin
+            phy_int_meta    <= phy_int_n;
+            phy_int_sampled <= phy_int_meta;
+        end
 
     // table loader
     wire refuse_write;
@@ -211,11 +302,12 @@ module host_core #(
 
     always @(posedge clk or posedge power_on_reset)
         if (power_on_reset) begin
-            sticky      <= 10'd0;
-            irq_enable  <= 10'd0;
-            snap_length <= 9'd0;
-            ring_read   <= 32'd0;
-            host_irq_n  <= 1'b1;
+            sticky            <= 10'd0;
+            irq_enable        <= 10'd0;
+            snap_length       <= 9'd0;
+            ring_read         <= 32'd0;
+            ring_read_written <= 1'b0;
+            host_irq_n        <= 1'b1;
         end else begin
             sticky <= (sticky & ~(write_clear ? {command_data[9:3], 3'b000} : 10'd0)) | sticky_set;
             if (write_irq)
@@ -226,7 +318,60 @@ module host_core #(
                 ring_read <= 32'd0;
             else if (write_ring)
                 ring_read <= command_data;
+            ring_read_written <= write_ring;
             host_irq_n <= ~|(status & irq_enable);
+        end
+
+    // capture words are taken from the read buffer ahead of the host and held
+    // until the slave confirms that each one went out whole. the first fetch of
+    // a transaction starts again from the oldest held word, so a word cut short
+    // by chip select is sent again and never lost
+    reg [31:0] held_word [0:1];
+    reg [1:0]  held_count;
+    reg [1:0]  held_sent;
+    reg [31:0] capture_value;
+    reg        capture_empty;
+
+    wire capture_request = execute && command_kind == KIND_CAPTURE;
+    wire capture_confirm = capture_request && command_clear && held_count != 2'd0;
+    wire capture_fetch   = capture_request && command_data[1];
+
+    wire [1:0] count_kept = held_count - {1'b0, capture_confirm};
+    wire [1:0] sent_kept  = command_data[0] ? 2'd0 :
+                            held_sent - {1'b0, capture_confirm && held_sent != 2'd0};
+    wire [31:0] kept_word = capture_confirm ? held_word[1] : held_word[sent_kept[0]];
+    wire replay = sent_kept < count_kept;
+    wire take   = capture_fetch && !replay && count_kept != 2'd2 && capture_available;
+
+    always @(posedge clk or posedge power_on_reset)
+        if (power_on_reset) begin
+            held_word[0] <= 32'd0;
+            held_word[1] <= 32'd0;
+            held_count   <= 2'd0;
+            held_sent    <= 2'd0;
+        end else if (ring_flushed || write_ring) begin
+            held_count <= 2'd0;
+            held_sent  <= 2'd0;
+        end else if (capture_request) begin
+            if (capture_confirm)
+                held_word[0] <= held_word[1];
+            if (take)
+                held_word[count_kept[0]] <= capture_word;
+            held_count <= count_kept + {1'b0, take};
+            held_sent  <= sent_kept + {1'b0, capture_fetch && (replay || take)};
+        end
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            capture_take  <= 1'b0;
+            capture_value <= 32'd0;
+            capture_empty <= 1'b1;
+        end else begin
+            capture_take <= take && !ring_flushed;
+            if (capture_request) begin
+                capture_value <= replay ? kept_word : capture_word;
+                capture_empty <= !(capture_fetch && (replay || take));
+            end
         end
 
     // counters
@@ -262,6 +407,7 @@ module host_core #(
             10'h00C: register_value = capture_drops;
             10'h00D: register_value = ring_write;
             10'h00E: register_value = ring_read;
+            10'h011: register_value = {mdio_busy, 11'd0, phy_int_sampled, 2'd0, mdio_read_data};
             default: ;
             endcase
     end
@@ -269,20 +415,31 @@ module host_core #(
     wire [31:0] counter_value = counter_read_value[32*counter_port +: 32];
     wire        read_counter  = command_kind == KIND_READ && counter_window && counter_listed;
     wire        read_register = command_kind == KIND_READ && !counter_window;
+    wire        read_capture  = command_kind == KIND_CAPTURE;
 
-    // response, the acknowledge survives a core reset
+    // response, the acknowledge survives a core reset. a statistics read that
+    // is not answered in time is reported not ready rather than hold the channel
     always @(posedge clk or posedge power_on_reset)
         if (power_on_reset) begin
             acknowledge_toggle <= 1'b0;
             response_data      <= 32'd0;
             response_failed    <= 1'b0;
+            response_empty     <= 1'b0;
         end else if (in_flight) begin
             acknowledge_toggle <= request_synced;
             response_failed    <= 1'b1;
+            response_empty     <= 1'b0;
+        end else if (statistics_done) begin
+            acknowledge_toggle <= ~acknowledge_toggle;
+            response_failed    <= 1'b0;
+            response_empty     <= !statistics_read_valid;
+            response_data      <= statistics_read_valid ? statistics_read_value : 32'd0;
         end else if (respond) begin
             acknowledge_toggle <= ~acknowledge_toggle;
             response_failed    <= 1'b0;
+            response_empty     <= read_capture && capture_empty;
             response_data      <= read_counter  ? counter_value :
+                                  read_capture  ? (capture_empty ? 32'd0 : capture_value) :
                                   read_register ? register_value : 32'd0;
         end
 

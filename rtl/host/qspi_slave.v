@@ -17,7 +17,8 @@ module qspi_slave (
     output reg         request_clear,
     input  wire        acknowledge_toggle,
     input  wire [31:0] response_data,
-    input  wire        response_failed
+    input  wire        response_failed,
+    input  wire        response_empty
 );
 
     localparam KIND_READ    = 2'd0;
@@ -28,10 +29,13 @@ module qspi_slave (
     localparam PHASE_COMMAND = 3'd0;
     localparam PHASE_ADDRESS = 3'd1;
     localparam PHASE_DUMMY   = 3'd2;
-    localparam PHASE_STATUS  = 3'd3;
-    localparam PHASE_READ    = 3'd4;
-    localparam PHASE_WRITE   = 3'd5;
-    localparam PHASE_IGNORE  = 3'd6;
+    localparam PHASE_READ    = 3'd3;
+    localparam PHASE_WRITE   = 3'd4;
+    localparam PHASE_IGNORE  = 3'd5;
+
+    // capture request flags in request_data
+    localparam [31:0] CAPTURE_RESTART = 32'd1;
+    localparam [31:0] CAPTURE_FETCH   = 32'd2;
 
     // handshake state seen from sck
     wire acknowledge_synced;
@@ -59,7 +63,8 @@ module qspi_slave (
     reg        issued;
     reg        word_valid;
     reg        drive;
-    reg [31:0] shift_out;
+    reg [39:0] shift_out;
+    reg [7:0]  last_status;
 
     reg [27:0] shift_in;
     reg [31:0] sent_word;
@@ -68,42 +73,49 @@ module qspi_slave (
     wire [23:0] address_word = {shift_in[19:0], io_in};
     wire [31:0] data_word    = {shift_in, io_in};
 
-    wire        is_read     = kind == KIND_READ || kind == KIND_CAPTURE;
-    wire        answered    = issued && channel_idle;
-    wire        first_ready = answered && !response_failed && !reset_seen;
-    wire        next_ready  = word_valid && channel_idle && !response_failed && !reset_seen;
+    wire        is_read      = kind == KIND_READ || kind == KIND_CAPTURE;
+    wire        answered     = issued && channel_idle;
+    wire        ready        = answered && !response_failed && !response_empty && !reset_seen;
     wire [23:0] next_address = address + 24'd4;
 
     // after a core reset, in_reset until the core answers and failed once it has
-    wire [7:0] status_byte = reset_seen      ? (answered ? 8'h08 : 8'h04) :
-                             !answered       ? 8'h02 :
-                             response_failed ? 8'h08 : 8'h01;
+    wire [7:0] decided_status = reset_seen      ? (answered ? 8'h08 : 8'h04) :
+                                !answered       ? 8'h02 :
+                                response_failed ? 8'h08 :
+                                response_empty  ? 8'h02 : 8'h01;
+
+    // once a word of a burst is flagged, every later word repeats its status
+    wire       first_decision = phase == PHASE_DUMMY && count == 4'd15;
+    wire       word_decision  = phase == PHASE_READ && count == 4'd9;
+    wire [7:0] status_byte    = first_decision || word_valid ? decided_status : last_status;
 
     // requests
     reg         clear_pending;
+    reg  [1:0]  clear_kind;
     reg  [23:0] clear_address;
     reg  [31:0] clear_amount;
 
-    wire word_done      = phase == PHASE_READ && count == 4'd7 && word_valid && kind == KIND_READ;
-    wire issue_first    = phase == PHASE_ADDRESS && count == 4'd5 && is_read && channel_idle && !clear_pending;
+    wire word_done      = word_decision && word_valid;
+    wire first_slot     = (phase == PHASE_ADDRESS && count == 4'd5 && is_read) || (phase == PHASE_DUMMY && !issued && !first_decision);
+    wire issue_first    = first_slot && channel_idle && !clear_pending;
     wire issue_write    = phase == PHASE_WRITE && count == 4'd7 && channel_idle && !clear_pending;
-    wire issue_prefetch = phase == PHASE_STATUS && count == 4'd1 && word_valid;
-    wire issue_next     = phase == PHASE_READ && count == 4'd7 && next_ready;
+    wire issue_next     = (first_decision || word_done) && ready;
     wire issue_clear    = clear_pending && channel_idle;
 
     always @(posedge sck or posedge cs_n)
         if (cs_n) begin
-            phase      <= PHASE_COMMAND;
-            count      <= 4'd0;
-            kind       <= KIND_READ;
-            address    <= 24'd0;
-            issued     <= 1'b0;
-            word_valid <= 1'b0;
-            drive      <= 1'b0;
-            shift_out  <= 32'd0;
+            phase       <= PHASE_COMMAND;
+            count       <= 4'd0;
+            kind        <= KIND_READ;
+            address     <= 24'd0;
+            issued      <= 1'b0;
+            word_valid  <= 1'b0;
+            drive       <= 1'b0;
+            shift_out   <= 40'd0;
+            last_status <= 8'd0;
         end else begin
             count     <= count + 4'd1;
-            shift_out <= {shift_out[27:0], 4'd0};
+            shift_out <= {shift_out[35:0], 4'd0};
 
             case (phase)
             PHASE_COMMAND:
@@ -127,30 +139,10 @@ module qspi_slave (
                     phase   <= is_read ? PHASE_DUMMY : PHASE_WRITE;
                 end
 
+            // a first request that found the channel busy goes as soon as it is free
             PHASE_DUMMY:
-                if (count == 4'd15) begin
-                    count      <= 4'd0;
-                    phase      <= PHASE_STATUS;
-                    word_valid <= first_ready;
-                    drive      <= 1'b1;
-                    shift_out  <= {status_byte, 24'd0};
-                end
-
-            PHASE_STATUS:
-                if (count == 4'd1) begin
-                    count     <= 4'd0;
-                    phase     <= PHASE_READ;
-                    address   <= next_address;
-                    shift_out <= word_valid ? response_data : 32'd0;
-                end
-
-            PHASE_READ:
-                if (count == 4'd7) begin
-                    count      <= 4'd0;
-                    address    <= next_address;
-                    word_valid <= next_ready;
-                    shift_out  <= next_ready ? response_data : 32'd0;
-                end
+                if (issue_first)
+                    issued <= 1'b1;
 
             PHASE_WRITE:
                 if (count == 4'd7) begin
@@ -158,15 +150,30 @@ module qspi_slave (
                     address <= address + (kind == KIND_TABLE ? 24'd1 : 24'd4);
                 end
 
-            default:
+            PHASE_IGNORE:
                 count <= 4'd0;
+
+            default: ;
             endcase
+
+            // every word of a read goes out behind its own status byte, decided
+            // at the last clock before it
+            if (first_decision || word_decision) begin
+                count       <= 4'd0;
+                phase       <= PHASE_READ;
+                drive       <= 1'b1;
+                address     <= next_address;
+                issued      <= issue_next;
+                word_valid  <= ready;
+                last_status <= status_byte;
+                shift_out   <= {status_byte, ready ? response_data : 32'd0};
+            end
         end
 
     // shifters, no reset needed
     always @(posedge sck) begin
         shift_in <= data_word[27:0];
-        if ((phase == PHASE_STATUS && count == 4'd1) || (phase == PHASE_READ && count == 4'd7))
+        if (first_decision || word_decision)
             sent_word <= response_data;
     end
 
@@ -176,10 +183,12 @@ module qspi_slave (
     always @(posedge sck or posedge power_on_reset)
         if (power_on_reset) begin
             clear_pending <= 1'b0;
+            clear_kind    <= KIND_READ;
             clear_address <= 24'd0;
             clear_amount  <= 32'd0;
-        end else if (word_done && !next_ready) begin
+        end else if (word_done && !ready) begin
             clear_pending <= 1'b1;
+            clear_kind    <= kind;
             clear_address <= next_address;
             clear_amount  <= sent_word;
         end else if (issue_clear)
@@ -193,16 +202,17 @@ module qspi_slave (
             request_address <= 24'd0;
             request_data    <= 32'd0;
             request_clear   <= 1'b0;
-        end else if (issue_first || issue_write || issue_prefetch || issue_next || issue_clear) begin
+        end else if (issue_first || issue_write || issue_next || issue_clear) begin
             request_toggle  <= ~request_toggle;
-            request_kind    <= issue_clear ? KIND_READ : kind;
-            request_address <= issue_first ? address_word :
+            request_kind    <= issue_clear ? clear_kind : kind;
+            request_address <= issue_first ? (phase == PHASE_ADDRESS ? address_word : address) :
                                issue_write ? address :
                                issue_clear ? clear_address : next_address;
             request_data    <= issue_write ? data_word :
-                               issue_next  ? sent_word :
-                               issue_clear ? clear_amount : 32'd0;
-            request_clear   <= issue_clear || (issue_next && kind == KIND_READ);
+                               issue_first ? (kind == KIND_CAPTURE ? CAPTURE_RESTART | CAPTURE_FETCH : 32'd0) :
+                               issue_clear ? (clear_kind == KIND_CAPTURE ? 32'd0 : clear_amount) :
+                               kind == KIND_CAPTURE ? CAPTURE_FETCH : sent_word;
+            request_clear   <= issue_clear || word_done;
         end
 
     wire transaction_start = phase == PHASE_COMMAND && count == 4'd0;
@@ -210,7 +220,7 @@ module qspi_slave (
     always @(posedge sck or negedge core_running)
         if (!core_running)
             reset_flag <= 1'b1;
-        else if (transaction_start || issue_first || issue_prefetch || issue_next)
+        else if (transaction_start || issue_first || issue_next)
             reset_flag <= 1'b0;
 
     // launch on the falling edge for a full half period of host setup
@@ -219,7 +229,7 @@ module qspi_slave (
             io_out <= 4'd0;
             io_oe  <= 1'b0;
         end else begin
-            io_out <= shift_out[31:28];
+            io_out <= shift_out[39:36];
             io_oe  <= drive;
         end
 

@@ -63,18 +63,32 @@ template <typename T> std::vector<uint32_t> words_of(const T &wide, int count)
     return out;
 }
 
-// counter bumps driven by the bench, counted per stand-in counter
+// counter and rule bumps driven by the bench, counted per stand-in counter
 long bumps[8][16];
+long rule_packet_bumps[2048];
+long rule_byte_bumps[2048];
 
 void before_rise()
 {
     if (dut->bump)
         bumps[dut->bump_port][dut->bump_index]++;
+    if (dut->rule_bump) {
+        rule_packet_bumps[dut->rule_bump_rule]++;
+        rule_byte_bumps[dut->rule_bump_rule] += dut->rule_bump_length;
+    }
 }
+
+// ring_read_written pulses seen, and cycles in which one was high twice running
+int ring_read_pulses = 0;
+int ring_read_wide = 0;
+bool ring_read_last = false;
 
 void after_rise()
 {
     core_cycles++;
+    ring_read_pulses += dut->ring_read_written && !ring_read_last;
+    ring_read_wide += dut->ring_read_written && ring_read_last;
+    ring_read_last = dut->ring_read_written;
     int bank = dut->write_bank;
     if (dut->node_write)
         records.push_back({TABLE_NODE, dut->node_index, bank, words_of(dut->node_record, 11)});
@@ -203,16 +217,20 @@ void table_write(uint32_t address, const std::vector<uint32_t> &words) { write_b
 
 struct Reply {
     int status = NOT_DRIVEN;
+    std::vector<int> statuses;
     std::vector<uint32_t> words;
     bool driven = true;
+    bool ready(size_t word) const { return word < statuses.size() && statuses[word] == 0x01; }
 };
+
+const int STATUS_CODES[] = {0x01, 0x02, 0x04, 0x08};
 
 Reply read_burst(int command, uint32_t address, int count)
 {
     std::vector<int> nibbles;
     push(nibbles, command, 2);
     push(nibbles, address, 6);
-    std::vector<int> sampled = transact(nibbles, 8 + 16 + 2 + 8 * count);
+    std::vector<int> sampled = transact(nibbles, 8 + 16 + 10 * count);
 
     Reply reply;
     for (size_t k = 0; k < sampled.size(); k++) {
@@ -221,14 +239,27 @@ Reply read_burst(int command, uint32_t address, int count)
             reply.driven = false;
     }
     check(reply.driven, "io_oe wrong in a read at 0x%06x", address);
-    if (sampled.size() >= 26 && sampled[24] >= 0 && sampled[25] >= 0)
-        reply.status = sampled[24] << 4 | sampled[25];
-    for (int w = 0; 26 + 8 * (w + 1) <= int(sampled.size()); w++) {
+
+    // every word behind its own status byte, a flagged word is zero and every
+    // later word of the burst repeats its status
+    for (int w = 0; 24 + 10 * (w + 1) <= int(sampled.size()); w++) {
+        int at = 24 + 10 * w;
+        int status = (sampled[at] & 0xF) << 4 | (sampled[at + 1] & 0xF);
         uint32_t word = 0;
         for (int n = 0; n < 8; n++)
-            word = word << 4 | (sampled[26 + 8 * w + n] & 0xF);
+            word = word << 4 | (sampled[at + 2 + n] & 0xF);
+        reply.statuses.push_back(status);
         reply.words.push_back(word);
+        check(std::count(std::begin(STATUS_CODES), std::end(STATUS_CODES), status) == 1,
+              "word %d of a read at 0x%06x has status 0x%02x", w, address, status);
+        check(status == 0x01 || word == 0, "word %d of a read at 0x%06x flagged 0x%02x carries 0x%08x", w, address,
+              status, word);
+        check(w == 0 || reply.statuses[w - 1] == 0x01 || status == reply.statuses[w - 1],
+              "word %d of a read at 0x%06x has status 0x%02x after a flagged word 0x%02x", w, address, status,
+              reply.statuses[w - 1]);
     }
+    if (sampled.size() >= 26 && sampled[24] >= 0 && sampled[25] >= 0)
+        reply.status = sampled[24] << 4 | sampled[25];
     return reply;
 }
 
@@ -249,7 +280,7 @@ void expect_reg(uint32_t address, uint32_t expected, const char *what)
 const uint32_t REG_ID = 0x000, REG_VERSION = 0x004, REG_STATUS = 0x008, REG_STATUS_CLEAR = 0x00C,
                REG_COMMIT = 0x010, REG_IRQ_ENABLE = 0x014, REG_SNAP_LENGTH = 0x018, REG_TIME = 0x020,
                REG_ECC_CORRECTED = 0x024, REG_ECC_DOUBLE = 0x028, REG_CAPTURE_DROPS = 0x030,
-               REG_RING_WRITE = 0x034, REG_RING_READ = 0x038;
+               REG_RING_WRITE = 0x034, REG_RING_READ = 0x038, REG_MDIO_COMMAND = 0x040, REG_MDIO_STATUS = 0x044;
 
 enum {
     ST_ACTIVE = 1 << 0, ST_VALID = 1 << 1, ST_SWAP = 1 << 2, ST_WRITE_REFUSED = 1 << 3,
@@ -276,12 +307,18 @@ void power_on()
     dut->ring_flushed = 0;
     dut->capture_drops = 0;
     dut->ring_write = 0;
+    dut->rule_bump = 0;
+    dut->statistics_delay = 8;
+    dut->phy_int_n = 3;
+    dut->capture_limit = 0;
     advance(now_ps + 1);
     cycles(5);
     dut->power_on_reset = 0;
     dut->core_reset = 0;
     advance(now_ps + 1);
     std::memset(bumps, 0, sizeof bumps);
+    std::memset(rule_packet_bumps, 0, sizeof rule_packet_bumps);
+    std::memset(rule_byte_bumps, 0, sizeof rule_byte_bumps);
     records.clear();
     cycles(4);
 }
@@ -402,9 +439,9 @@ void scenario_registers()
 
     // read-only and unlisted addresses
     for (uint32_t address : {REG_ID, REG_VERSION, REG_STATUS, REG_TIME, REG_ECC_CORRECTED, REG_ECC_DOUBLE,
-                             REG_CAPTURE_DROPS, REG_RING_WRITE, 0x01Cu, 0x02Cu, 0x03Cu, 0x040u, 0x0FCu,
-                             0x104u, 0x804u, 0x134u, 0x9FCu, 0xA00u, 0x7FCu, 0x016u, 0x100014u, 0x200000u,
-                             0x300000u, 0xFFFFFCu})
+                             REG_CAPTURE_DROPS, REG_RING_WRITE, REG_MDIO_STATUS, 0x01Cu, 0x02Cu, 0x03Cu,
+                             0x048u, 0x0FCu, 0x104u, 0x804u, 0x134u, 0x9FCu, 0xA00u, 0x7FCu, 0x016u, 0x100014u,
+                             0x200000u, 0x200004u, 0x300000u, 0x203FFCu, 0x204000u, 0xFFFFFCu})
         reg_write(address, 0x5A5A5A5A);
     expect_reg(REG_ID, 0x44495046, "ID after write");
     expect_reg(REG_VERSION, 0x00010000, "VERSION after write");
@@ -416,9 +453,12 @@ void scenario_registers()
     expect_reg(REG_ECC_CORRECTED, 0, "ECC_CORRECTED after write");
     check(reg_read(REG_TIME) != 0x5A5A5A5A, "TIME took a write");
     check(reg_read(plain_counter(0, 1)) == seed(0, 1), "port counter took a write");
-    for (uint32_t address : {0x01Cu, 0x02Cu, 0x03Cu, 0x040u, 0x0FCu, 0x7FCu, 0xA00u, 0x016u, 0x001u,
-                             0x100014u, 0x200000u, 0x200004u, 0x3FFFFCu, 0x300008u, 0xFFFFFCu})
-        expect_reg(address, 0, "unlisted or unbuilt address");
+    check(dut->statistics_subtracts == 0 && dut->mdio_starts == 0, "a write to a read-only address reached a unit");
+    for (uint32_t address : {0x01Cu, 0x02Cu, 0x03Cu, 0x048u, 0x0FCu, 0x7FCu, 0xA00u, 0x016u, 0x001u,
+                             REG_MDIO_COMMAND, 0x100014u, 0x204000u, 0x204004u, 0x3FFFFCu, 0x304000u, 0x2FFFF8u,
+                             0x400000u, 0x200002u, 0xFFFFFCu})
+        expect_reg(address, 0, "unlisted address");
+
 
     // time
     uint64_t before_cycles = core_cycles;
@@ -455,6 +495,16 @@ void scenario_registers()
     dut->ring_flushed = 0;
     expect_reg(REG_STATUS, ST_ECC_DOUBLE | ST_CAPTURE_DROP | ST_RING_FLUSHED, "STATUS capture bits");
     expect_reg(REG_RING_READ, 0, "RING_READ after the ring was flushed");
+
+    // one ring_read_written pulse at each write, also of an unchanged value
+    ring_read_pulses = ring_read_wide = 0;
+    reg_write(REG_RING_READ, 0);
+    write_burst(0x02, REG_RING_READ, {0x40, 0x0BADF00D});
+    write_burst(0x02, REG_RING_READ, {0x40});
+    cycles(4);
+    check(ring_read_pulses == 3 && ring_read_wide == 0, "%d ring_read_written pulses, %d longer than a cycle, for three writes",
+          ring_read_pulses, ring_read_wide);
+    expect_reg(REG_RING_READ, 0x40, "RING_READ after writes of an unchanged value");
     reg_write(REG_RING_READ, 0xDEADBEEF);
     reg_write(REG_STATUS_CLEAR, 0xFFFFFFFF);
     expect_reg(REG_STATUS, 0, "STATUS_CLEAR all");
@@ -486,9 +536,9 @@ void scenario_registers()
     for (int index = 0; index <= 12; index++)
         expect_reg(plain_counter(7, index), index == 12 ? seed(7, 12) : 0, "port 7 after read-and-clear");
 
-    // capture reads answer zero until the capture path exists
-    Reply capture = read_burst(0x1B, 0, 2);
-    check(capture.status == 0x01 && capture.words == std::vector<uint32_t>({0, 0}), "capture read");
+    expect_reg(REG_MDIO_STATUS, 0x000C0000, "MDIO_STATUS after power-on");
+    check(dut->capture_takes == 0 && dut->mdio_starts == 0,
+          "a register access reached a unit");
 }
 
 void scenario_table()
@@ -703,7 +753,7 @@ void scenario_read_clear_abort()
     // a burst cut in its second word clears the first only
     uint32_t zero_first = reg_read(plain_counter(port, 0));
     dut->bump = 1;
-    host.abort_after = 26 + 8 + 4;
+    host.abort_after = 24 + 10 + 2 + 4;
     Reply cut = read_burst(0x0B, clear_counter(port, 0), 3);
     dut->bump = 0;
     next_rise();
@@ -734,7 +784,7 @@ void scenario_read_clear_abort()
     dut->bump = 0;
     next_rise();
     host.half_ps = 10000;
-    check(late.status == 0x01 && late.words.size() == 2 && late.words[1] == 0,
+    check(late.statuses == std::vector<int>({0x01, 0x02}) && late.words[1] == 0,
           "burst with a late second word: status 0x%02x", late.status);
     uint32_t late_first = late.words.empty() ? 0 : late.words[0];
     expect_reg(plain_counter(port, 4), seed(port, 4) + bumps[port][4] - late_first,
@@ -918,7 +968,8 @@ void scenario_core_reset()
         }
     };
     Reply broken = read_burst(0x0B, REG_ID, 3);
-    check(broken.status == 0x01 && broken.words == std::vector<uint32_t>({0x44495046, 0, 0}),
+    check(broken.statuses == std::vector<int>({0x01, 0x08, 0x08}) &&
+              broken.words == std::vector<uint32_t>({0x44495046, 0, 0}),
           "burst with a core reset in its first word");
     reg_write(REG_STATUS_CLEAR, ST_FAILED);
 
@@ -1081,7 +1132,7 @@ void scenario_random()
         if (kind == 0)
             total = 8 + 8 * length;
         else
-            total = 26 + 8 * length;
+            total = 24 + 10 * length;
         int abort = rng() % 3 == 0 ? 1 + int(rng() % (total - 1)) : -1;
         host.abort_after = abort;
         host.abort_high = rng() & 1;
@@ -1104,9 +1155,12 @@ void scenario_random()
             uint32_t address = writable[rng() % 10];
             Reply reply = read_burst(0x0B, address, length);
             bool refused = may_refuse && reply.status == 0x02;
-            for (size_t w = 0; w < reply.words.size(); w++)
-                check(address + 4 * w == REG_TIME || reply.words[w] == (refused ? 0 : model_read(address + 4 * w)),
+            for (size_t w = 0; w < reply.words.size(); w++) {
+                check(reply.ready(w) || refused, "random read of 0x%03x flagged 0x%02x", unsigned(address + 4 * w),
+                      reply.statuses[w]);
+                check(address + 4 * w == REG_TIME || !reply.ready(w) || reply.words[w] == model_read(address + 4 * w),
                       "random read of 0x%03x gave 0x%08x", unsigned(address + 4 * w), reply.words[w]);
+            }
         } else {
             int port = rng() % 8;
             int index = rng() % 13;
@@ -1116,14 +1170,15 @@ void scenario_random()
             bool refused = may_refuse && reply.status == 0x02;
             if (reached >= 26)
                 check(reply.status == 0x01 || refused, "random counter read status 0x%02x", reply.status);
-            bool late = refused;
             for (size_t w = 0; w < reply.words.size(); w++) {
                 int at = index + int(w);
                 int at_port = port + at / 16;
                 int at_index = at % 16;
                 uint32_t expected = at_port < 8 && at_index <= 12 ? counter_value(at_port, at_index) : 0;
-                if (fast && w > 0 && reply.words[w] == 0 && expected != 0)
-                    late = true;
+                bool late = !reply.ready(w);
+                check(!late || refused || (fast && w > 0 && reply.statuses[w] == 0x02),
+                      "random %s of port %d counter %d flagged 0x%02x", clear ? "read-and-clear" : "read", at_port,
+                      at_index, reply.statuses[w]);
                 check(reply.words[w] == (late ? 0 : expected),
                       "random %s of port %d counter %d gave 0x%08x, expected 0x%08x",
                       clear ? "read-and-clear" : "read", at_port, at_index, reply.words[w], late ? 0 : expected);
@@ -1170,7 +1225,240 @@ void scenario_irq()
     check(dut->host_irq_n == 1, "irq after disable");
 }
 
-// bursts at the shortest sck period the handshake supports against this core clock
+
+// rule statistics through the stand-in, which answers statistics_delay cycles after the request
+uint32_t rule_seed(int rule, int word) { return word ? 0x00100000u * rule + 0x4003 : 0x00010000u * rule + 0x101; }
+uint32_t rule_address(int rule, int word) { return 0x200000 + 8 * rule + 4 * word; }
+uint32_t rule_clear_address(int rule, int word) { return 0x300000 + 8 * rule + 4 * word; }
+
+void scenario_statistics()
+{
+    power_on();
+    long cleared[2048][2] = {};
+    auto rule_value = [&](int rule, int word) {
+        return uint32_t(rule_seed(rule, word) + (word ? rule_byte_bumps[rule] : rule_packet_bumps[rule]) -
+                        cleared[rule][word]);
+    };
+
+    // single words at every delay the unit may take
+    for (int delay = 1; delay <= 8; delay++) {
+        dut->statistics_delay = delay;
+        int rule = 3 + 251 * delay;
+        expect_reg(rule_address(rule, 0), rule_value(rule, 0), "rule packets");
+        expect_reg(rule_address(rule, 1), rule_value(rule, 1), "rule bytes");
+    }
+
+    // bursts at 50 MHz with the slowest answer, across the last rule into addresses that do not exist
+    dut->statistics_delay = 8;
+    Reply burst = read_burst(0x0B, rule_address(2045, 0), 8);
+    for (int w = 0; w < 8 && w < int(burst.words.size()); w++) {
+        uint32_t expected = w < 6 ? rule_value(2045 + w / 2, w % 2) : 0;
+        check(burst.ready(w) && burst.words[w] == expected, "rule burst word %d status 0x%02x read 0x%08x, expected 0x%08x",
+              w, burst.statuses[w], burst.words[w], expected);
+    }
+    uint32_t reads_before = dut->statistics_reads;
+    Reply beyond = read_burst(0x0B, 0x204000, 2);
+    check(beyond.ready(0) && beyond.ready(1) && beyond.words == std::vector<uint32_t>({0, 0}),
+          "rule 2048 and above read zero");
+    check(dut->statistics_reads == reads_before, "a rule above 2047 reached the statistics unit");
+
+    // an answer later than 8 cycles is reported not ready, and the channel goes on
+    dut->statistics_delay = 10;
+    Reply overdue = read_burst(0x0B, rule_address(9, 0), 1);
+    check(overdue.status == 0x02, "statistics read answered after 10 cycles: status 0x%02x", overdue.status);
+    dut->statistics_delay = 8;
+    expect_reg(rule_address(9, 1), rule_value(9, 1), "rule read after an overdue answer");
+
+    // late words beyond the burst limit are flagged, never wrong
+    int flagged = 0;
+    for (uint64_t half : {9000, 8000, 7000, 6000, 4000}) {
+        host.half_ps = half;
+        Reply fast = read_burst(0x0B, rule_address(100, 0), 6);
+        for (int w = 0; w < int(fast.words.size()); w++) {
+            flagged += !fast.ready(w);
+            check(fast.ready(w) ? fast.words[w] == rule_value(100 + w / 2, w % 2) : fast.statuses[w] == 0x02,
+                  "rule burst at a %llu ps half period word %d status 0x%02x 0x%08x", (unsigned long long)half, w,
+                  fast.statuses[w], fast.words[w]);
+        }
+    }
+    host.half_ps = 10000;
+    check(flagged > 0, "no late rule word beyond the burst limit");
+
+    // read-and-clear with the rule counting meanwhile, then a burst cut in its second word
+    dut->rule_bump_rule = 40;
+    dut->rule_bump_length = 1500;
+    dut->rule_bump = 1;
+    Reply clear = read_burst(0x0B, rule_clear_address(40, 0), 4);
+    dut->rule_bump = 0;
+    next_rise();
+    check(clear.statuses == std::vector<int>(4, 0x01), "rule read-and-clear burst status 0x%02x", clear.status);
+    for (int w = 0; w < int(clear.words.size()); w++)
+        cleared[40 + w / 2][w % 2] += clear.words[w];
+    for (int w = 0; w < 4; w++)
+        expect_reg(rule_address(40 + w / 2, w % 2), rule_value(40 + w / 2, w % 2), "rule after read-and-clear");
+    check(rule_value(41, 0) == 0 && rule_value(41, 1) == 0, "rule 41 not cleared to zero");
+
+    host.abort_after = 24 + 10 + 2 + 4;
+    Reply cut = read_burst(0x0B, rule_clear_address(50, 0), 3);
+    check(cut.words.size() == 1 && cut.ready(0) && cut.words[0] == rule_value(50, 0), "cut rule burst first word");
+    if (cut.ready(0))
+        cleared[50][0] += cut.words[0];
+    expect_reg(rule_address(50, 0), 0, "first word of a cut rule burst");
+    expect_reg(rule_address(50, 1), rule_value(50, 1), "second word of a cut rule burst");
+
+    // rule counts survive a core reset, so a clear held across one still applies
+    host.half_ps = 7000;
+    Reply held = read_burst(0x0B, rule_clear_address(60, 1), 1);
+    host.half_ps = 10000;
+    check(held.ready(0) && held.words[0] == rule_value(60, 1), "rule read-and-clear before a core reset");
+    if (held.ready(0))
+        cleared[60][1] += held.words[0];
+    core_reset_for(5);
+    cycles(3);
+    expect_reg(rule_address(60, 1), rule_value(60, 1), "a rule clear held across a core reset");
+    expect_reg(rule_address(60, 1), 0, "rule bytes cleared across a core reset");
+    expect_reg(REG_STATUS, 0, "STATUS after rule reads");
+}
+
+void scenario_mdio()
+{
+    power_on();
+    reg_write(REG_MDIO_COMMAND, 1u << 26 | 0x05u << 21 | 0x0Au << 16 | 0x1234);
+    check(dut->mdio_starts == 1 && dut->mdio_last_command == (1u << 26 | 0x05u << 21 | 0x0Au << 16 | 0x1234),
+          "mdio read command reached the master as 0x%07x", unsigned(dut->mdio_last_command));
+    uint32_t busy = reg_read(REG_MDIO_STATUS);
+    check(busy >> 31 == 1, "MDIO_STATUS 0x%08x while a frame runs", busy);
+    reg_write(REG_MDIO_COMMAND, 0x1F << 21 | 0x1F << 16 | 0xFFFF);
+    check(dut->mdio_starts == 1, "a command while busy started a frame");
+    cycles(220);
+    expect_reg(REG_MDIO_STATUS, 0x000C0000 | 0x05 << 11 | 0x0A << 6 | 0x2B, "MDIO_STATUS after a read");
+
+    reg_write(REG_MDIO_COMMAND, 0x13u << 21 | 0x1Du << 16 | 0xBEEF);
+    check(dut->mdio_starts == 2 && dut->mdio_last_command == (0x13u << 21 | 0x1Du << 16 | 0xBEEF),
+          "mdio write command reached the master as 0x%07x", unsigned(dut->mdio_last_command));
+    cycles(220);
+    expect_reg(REG_MDIO_STATUS, 0x000C0000 | 0x05 << 11 | 0x0A << 6 | 0x2B, "MDIO_STATUS keeps the last read");
+
+    // the interrupt pins pass two flops
+    for (int pins : {1, 2, 0, 3}) {
+        dut->phy_int_n = pins;
+        next_rise();
+        next_rise();
+        uint32_t early = reg_read(REG_MDIO_STATUS);
+        check((early >> 18 & 3) == uint32_t(pins), "MDIO_STATUS interrupt bits 0x%x for pins %d", early >> 18 & 3, pins);
+    }
+    expect_reg(REG_MDIO_COMMAND, 0, "MDIO_COMMAND reads zero");
+}
+
+// capture reads against the stand-in ring, whose word i is a hash of i: every
+// ready word must be the next ring word, whatever was cut short before it
+uint32_t ring_word(uint32_t position)
+{
+    return ((position & 0xFFFF) << 16) ^ (position * 0x9E3779B1u) ^ 0x00C5A000u;
+}
+
+struct CaptureStream {
+    uint32_t position = 0;
+    int delivered = 0;
+
+    void take(const Reply &reply, const char *what)
+    {
+        for (size_t w = 0; w < reply.words.size(); w++) {
+            if (!reply.ready(w))
+                continue;
+            check(reply.words[w] == ring_word(position), "%s: capture word %zu is 0x%08x, ring word %u is 0x%08x",
+                  what, w, reply.words[w], position, ring_word(position));
+            position++;
+            delivered++;
+        }
+    }
+};
+
+void scenario_capture()
+{
+    power_on();
+    CaptureStream stream;
+
+    // nothing in the ring
+    Reply empty = read_burst(0x1B, 0, 2);
+    check(empty.statuses == std::vector<int>({0x02, 0x02}), "capture read of an empty ring: status 0x%02x",
+          empty.status);
+
+    dut->capture_limit = 30;
+    for (int length : {1, 3, 5}) {
+        Reply reply = read_burst(0x1B, 0, length);
+        check(reply.statuses == std::vector<int>(length, 0x01), "capture burst of %d status 0x%02x", length,
+              reply.status);
+        stream.take(reply, "capture burst");
+    }
+
+    // reaching the end of what is available flags the rest, and nothing is lost
+    Reply tail = read_burst(0x1B, 0, 25);
+    stream.take(tail, "capture burst to the end of the ring");
+    check(stream.position == 30 && !tail.ready(21), "capture burst over the end: %u words", stream.position);
+    dut->capture_limit = 4000;
+
+    // cut at every clock with sck low and high, each followed by a read
+    for (bool high : {false, true})
+        for (int k = 1; k <= 56; k++) {
+            host.abort_after = k;
+            host.abort_high = high;
+            stream.take(read_burst(0x1B, 0, 4), "cut capture burst");
+            stream.take(read_burst(0x1B, 0, 2), "capture after a cut burst");
+        }
+
+    // late words beyond the burst limit, and idle clocks with chip select high
+    for (uint64_t half : {3000, 2000, 1500}) {
+        host.half_ps = half;
+        host.idle_clocks = 3;
+        stream.take(read_burst(0x1B, 0, 4), "fast capture burst");
+    }
+    host.half_ps = 10000;
+    host.idle_clocks = 0;
+    stream.take(read_burst(0x1B, 0, 3), "capture after fast bursts");
+
+    // held words survive a core reset, between and inside transactions
+    core_reset_for(10);
+    stream.take(read_burst(0x1B, 0, 3), "capture after a core reset");
+    host.after_edge = [](int k) {
+        if (k == 38) {
+            dut->core_reset = 1;
+            advance(now_ps + 1);
+            cycles(3);
+            dut->core_reset = 0;
+            advance(now_ps + 1);
+        }
+    };
+    stream.take(read_burst(0x1B, 0, 4), "capture burst with a core reset");
+    reg_write(REG_STATUS_CLEAR, ST_FAILED);
+    stream.take(read_burst(0x1B, 0, 4), "capture after a core reset in a burst");
+    check(stream.delivered > 150, "only %d capture words delivered", stream.delivered);
+    check(dut->capture_takes - stream.position <= 2, "%u ring words taken for %u delivered",
+          unsigned(dut->capture_takes), stream.position);
+
+    // a write of RING_READ restarts the stream there and drops the held words
+    reg_write(REG_RING_READ, 4 * 1000);
+    stream.position = 1000;
+    stream.take(read_burst(0x1B, 0, 3), "capture after a RING_READ write");
+    check(stream.position == 1003, "capture after a RING_READ write");
+    reg_write(REG_RING_READ, 4 * 1000);
+    stream.position = 1000;
+    stream.take(read_burst(0x1B, 0, 2), "capture after the same RING_READ again");
+    check(stream.position == 1002, "capture after writing the same RING_READ");
+
+    // a flush empties the ring and the held words
+    dut->ring_flushed = 1;
+    next_rise();
+    dut->ring_flushed = 0;
+    cycles(10);
+    stream.position = 0;
+    stream.take(read_burst(0x1B, 0, 2), "capture after a flush");
+    check(stream.position == 2, "capture after a flush");
+    check(!dut->capture_take_error, "a word was taken from an empty read buffer");
+    expect_reg(REG_STATUS, ST_RING_FLUSHED, "STATUS after capture reads");
+}
+
+// shortest sck period for bursts, and beyond it every word correct or flagged
 uint64_t limit_half_ps = 6500;
 
 void scenario_sck_limit()
@@ -1183,8 +1471,11 @@ void scenario_sck_limit()
         Reply reply = read_burst(0x0B, 0x000, 16);
         bool good = reply.status == 0x01 && reply.words.size() == 16 && reply.words[0] == 0x44495046 &&
                     reply.words[5] == 0x155 && reply.words[6] == 0x0AB && reply.words[14] == 0x600DF00D;
-        check(good, "burst at an sck half period of %llu ps, status 0x%02x", (unsigned long long)host.half_ps,
-              reply.status);
+        int ready_words = 0;
+        while (reply.ready(ready_words))
+            ready_words++;
+        check(good, "burst at an sck half period of %llu ps, status 0x%02x, %d words ready",
+              (unsigned long long)host.half_ps, reply.status, ready_words);
         Reply counters = read_burst(0x0B, 0x100 + 0x40 * (repeat % 8), 13);
         bool counted = counters.status == 0x01 && counters.words.size() == 13;
         for (int i = 0; counted && i < 13; i++)
@@ -1194,6 +1485,20 @@ void scenario_sck_limit()
     }
     host.half_ps = 10000;
     host.deselect_ps = 40000;
+
+    int flagged = 0;
+    for (uint64_t half = 1500; half < limit_half_ps; half += 500) {
+        host.half_ps = half;
+        Reply reply = read_burst(0x0B, 0x100 + 0x40 * 3, 13);
+        for (int i = 0; i < int(reply.words.size()); i++) {
+            flagged += !reply.ready(i);
+            check(reply.ready(i) ? reply.words[i] == seed(3, i) : reply.statuses[i] == 0x02,
+                  "counter burst at a %llu ps half period word %d status 0x%02x", (unsigned long long)half, i,
+                  reply.statuses[i]);
+        }
+    }
+    host.half_ps = 10000;
+    check(flagged > 0, "no late word below the burst limit");
 }
 
 struct Scenario {
@@ -1207,6 +1512,8 @@ const Scenario scenarios[] = {
     {"qspi_abort", scenario_qspi_abort}, {"read_clear_abort", scenario_read_clear_abort},
     {"core_reset", scenario_core_reset}, {"irq", scenario_irq},
     {"sck_limit", scenario_sck_limit},   {"random", scenario_random},
+    {"statistics", scenario_statistics}, {"mdio", scenario_mdio},
+    {"capture", scenario_capture},
 };
 
 } // namespace

@@ -1,6 +1,7 @@
 `default_nettype none
 
-// qspi_slave and host_core joined as at the top level, with stand-in port counters
+// qspi_slave and host_core joined as at the top level, with stand-ins for the
+// port counters, rule statistics, mdio master and capture read buffer
 module host_unit (
     input  wire         core_clk,
     input  wire         power_on_reset,
@@ -15,6 +16,23 @@ module host_unit (
     input  wire         bump,
     input  wire [2:0]   bump_port,
     input  wire [3:0]   bump_index,
+
+    input  wire         rule_bump,
+    input  wire [10:0]  rule_bump_rule,
+    input  wire [10:0]  rule_bump_length,
+    input  wire [3:0]   statistics_delay,
+    output reg  [31:0]  statistics_reads,
+    output reg  [31:0]  statistics_subtracts,
+
+    input  wire [1:0]   phy_int_n,
+    output reg  [31:0]  mdio_starts,
+    output reg  [26:0]  mdio_last_command,
+
+    input  wire [22:0]  capture_limit,
+    output reg  [22:0]  capture_position,
+    output reg  [31:0]  capture_takes,
+    output reg          capture_take_error,
+    output wire         ring_read_written,
 
     input  wire [1:0]   ecc_corrected,
     input  wire [1:0]   ecc_double,
@@ -56,6 +74,7 @@ module host_unit (
     wire        acknowledge_toggle;
     wire [31:0] response_data;
     wire        response_failed;
+    wire        response_empty;
     wire        core_running;
 
     wire [3:0]   counter_read_index;
@@ -70,8 +89,31 @@ module host_unit (
         .request_toggle(request_toggle), .request_kind(request_kind),
         .request_address(request_address), .request_data(request_data),
         .request_clear(request_clear), .acknowledge_toggle(acknowledge_toggle),
-        .response_data(response_data), .response_failed(response_failed)
+        .response_data(response_data), .response_failed(response_failed),
+        .response_empty(response_empty)
     );
+
+    wire        statistics_read_request;
+    wire [10:0] statistics_read_rule;
+    wire        statistics_read_word;
+    reg         statistics_read_valid;
+    reg  [31:0] statistics_read_value;
+    wire        statistics_subtract;
+    wire [10:0] statistics_subtract_rule;
+    wire        statistics_subtract_word;
+    wire [31:0] statistics_subtract_amount;
+
+    wire        mdio_start;
+    wire        mdio_read;
+    wire [4:0]  mdio_phy_address;
+    wire [4:0]  mdio_register_address;
+    wire [15:0] mdio_write_data;
+    reg         mdio_busy;
+    reg  [15:0] mdio_read_data;
+
+    wire        capture_available;
+    wire [31:0] capture_word;
+    wire        capture_take;
 
     host_core u_core (
         .clk(core_clk), .reset(core_reset), .power_on_reset(power_on_reset),
@@ -79,13 +121,23 @@ module host_unit (
         .request_address(request_address), .request_data(request_data),
         .request_clear(request_clear), .acknowledge_toggle(acknowledge_toggle),
         .response_data(response_data), .response_failed(response_failed),
-        .core_running(core_running),
+        .response_empty(response_empty), .core_running(core_running),
         .counter_read_index(counter_read_index), .counter_read_value(counter_read_value),
         .counter_subtract(counter_subtract), .counter_subtract_index(counter_subtract_index),
         .counter_subtract_amount(counter_subtract_amount),
+        .statistics_read_request(statistics_read_request), .statistics_read_rule(statistics_read_rule),
+        .statistics_read_word(statistics_read_word), .statistics_read_valid(statistics_read_valid),
+        .statistics_read_value(statistics_read_value), .statistics_subtract(statistics_subtract),
+        .statistics_subtract_rule(statistics_subtract_rule), .statistics_subtract_word(statistics_subtract_word),
+        .statistics_subtract_amount(statistics_subtract_amount),
+        .mdio_start(mdio_start), .mdio_read(mdio_read), .mdio_phy_address(mdio_phy_address),
+        .mdio_register_address(mdio_register_address), .mdio_write_data(mdio_write_data),
+        .mdio_busy(mdio_busy), .mdio_read_data(mdio_read_data), .phy_int_n(phy_int_n),
         .ecc_corrected(ecc_corrected), .ecc_double(ecc_double),
         .capture_drop(capture_drop), .ring_flushed(ring_flushed),
         .capture_drops(capture_drops), .ring_write(ring_write), .ring_read(ring_read),
+        .ring_read_written(ring_read_written), .capture_available(capture_available),
+        .capture_word(capture_word), .capture_take(capture_take),
         .snap_length(snap_length), .time_count(time_count),
         .lane0_bank_busy(lane0_bank_busy), .lane1_bank_busy(lane1_bank_busy),
         .node_write(node_write), .node_index(node_index), .node_record(node_record),
@@ -120,6 +172,115 @@ module host_unit (
                         + ((bump && bump_port == p[2:0] && bump_index == c[3:0]) ? 32'd1 : 32'd0)
                         - ((counter_subtract[p] && counter_subtract_index == c[3:0]) ? counter_subtract_amount : 32'd0);
             end
+
+    // stand-in rule statistics: seeded from the rule number, kept through a core
+    // reset, answered statistics_delay cycles after the request
+    reg [31:0] rule_packets [0:2047];
+    reg [31:0] rule_bytes [0:2047];
+    reg [3:0]  statistics_wait;
+    reg [10:0] statistics_rule;
+    reg        statistics_word;
+    integer r;
+
+    always @(posedge core_clk or posedge power_on_reset)
+        if (power_on_reset) begin
+            for (r = 0; r < 2048; r = r + 1) begin
+                rule_packets[r] <= 32'h00010000 * r + 32'h00000101;
+                rule_bytes[r]   <= 32'h00100000 * r + 32'h00004003;
+            end
+            statistics_wait       <= 4'd0;
+            statistics_rule       <= 11'd0;
+            statistics_word       <= 1'b0;
+            statistics_read_valid <= 1'b0;
+            statistics_read_value <= 32'd0;
+            statistics_reads      <= 32'd0;
+            statistics_subtracts  <= 32'd0;
+        end else begin
+            statistics_read_valid <= 1'b0;
+            if (statistics_read_request) begin
+                statistics_wait  <= statistics_delay - 4'd1;
+                statistics_rule  <= statistics_read_rule;
+                statistics_word  <= statistics_read_word;
+                statistics_reads <= statistics_reads + 32'd1;
+                if (statistics_delay == 4'd1) begin
+                    statistics_read_valid <= 1'b1;
+                    statistics_read_value <= statistics_read_word ? rule_bytes[statistics_read_rule]
+                                                                  : rule_packets[statistics_read_rule];
+                end
+            end else if (statistics_wait == 4'd1) begin
+                statistics_wait       <= 4'd0;
+                statistics_read_valid <= 1'b1;
+                statistics_read_value <= statistics_word ? rule_bytes[statistics_rule] : rule_packets[statistics_rule];
+            end else if (statistics_wait != 4'd0)
+                statistics_wait <= statistics_wait - 4'd1;
+
+            if (statistics_subtract) begin
+                statistics_subtracts <= statistics_subtracts + 32'd1;
+                if (statistics_subtract_word)
+                    rule_bytes[statistics_subtract_rule] <= rule_bytes[statistics_subtract_rule]
+                        - statistics_subtract_amount
+                        + ((rule_bump && rule_bump_rule == statistics_subtract_rule) ? {21'd0, rule_bump_length} : 32'd0);
+                else
+                    rule_packets[statistics_subtract_rule] <= rule_packets[statistics_subtract_rule]
+                        - statistics_subtract_amount
+                        + ((rule_bump && rule_bump_rule == statistics_subtract_rule) ? 32'd1 : 32'd0);
+            end
+            if (rule_bump && !(statistics_subtract && !statistics_subtract_word && statistics_subtract_rule == rule_bump_rule))
+                rule_packets[rule_bump_rule] <= rule_packets[rule_bump_rule] + 32'd1;
+            if (rule_bump && !(statistics_subtract && statistics_subtract_word && statistics_subtract_rule == rule_bump_rule))
+                rule_bytes[rule_bump_rule] <= rule_bytes[rule_bump_rule] + {21'd0, rule_bump_length};
+        end
+
+    // stand-in mdio master, busy for 200 cycles after each accepted start
+    reg [7:0] mdio_count;
+
+    always @(posedge core_clk or posedge power_on_reset)
+        if (power_on_reset) begin
+            mdio_busy         <= 1'b0;
+            mdio_count        <= 8'd0;
+            mdio_read_data    <= 16'd0;
+            mdio_starts       <= 32'd0;
+            mdio_last_command <= 27'd0;
+        end else if (mdio_start && !mdio_busy) begin
+            mdio_busy         <= 1'b1;
+            mdio_count        <= 8'd199;
+            mdio_starts       <= mdio_starts + 32'd1;
+            mdio_last_command <= {mdio_read, mdio_phy_address, mdio_register_address, mdio_write_data};
+        end else if (mdio_busy) begin
+            mdio_count <= mdio_count - 8'd1;
+            if (mdio_count == 8'd0) begin
+                mdio_busy <= 1'b0;
+                if (mdio_last_command[26])
+                    mdio_read_data <= {mdio_last_command[25:16], 6'h2B};
+            end
+        end
+
+    // stand-in capture read buffer: ring word i is a hash of i, the buffer
+    // restarts at RING_READ on each write and refills for 6 cycles
+    reg [2:0] refill;
+
+    assign capture_available = refill == 3'd0 && capture_position < capture_limit;
+    assign capture_word = {capture_position[15:0], 16'h0000} ^ ({9'd0, capture_position} * 32'h9E3779B1) ^ 32'h00C5A000;
+
+    always @(posedge core_clk or posedge power_on_reset)
+        if (power_on_reset) begin
+            refill             <= 3'd0;
+            capture_position   <= 23'd0;
+            capture_takes      <= 32'd0;
+            capture_take_error <= 1'b0;
+        end else if (ring_read_written || ring_flushed) begin
+            refill           <= 3'd6;
+            capture_position <= ring_flushed ? 23'd0 : ring_read[24:2];
+        end else begin
+            if (refill != 3'd0)
+                refill <= refill - 3'd1;
+            if (capture_take) begin
+                capture_takes    <= capture_takes + 32'd1;
+                capture_position <= capture_position + 23'd1;
+                if (!capture_available)
+                    capture_take_error <= 1'b1;
+            end
+        end
 
 endmodule
 

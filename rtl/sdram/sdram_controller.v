@@ -92,7 +92,17 @@ module sdram_controller #(
     reg [3:0]  read_wait;
     reg [3:0]  write_wait;
 
-    wire row_hit = bank_open[want_bank] && open_row[want_bank] == want_row;
+    // The row compare is registered, so a request waits one cycle after it is taken. Within a
+    // run that cycle is hidden behind the burst before it.
+    reg pending_settled;
+    reg row_match;
+
+    always @(posedge clk) begin
+        pending_settled <= pending_valid && !(request_valid && request_ready);
+        row_match <= open_row[want_bank] == want_row;
+    end
+
+    wire row_hit = bank_open[want_bank] && row_match;
     wire column_free = pending_write ? write_wait == 4'd0 : read_wait == 4'd0;
 
     reg all_precharge_ready;
@@ -141,7 +151,7 @@ module sdram_controller #(
                     end else if (all_idle) begin
                         choice = REFRESH;
                     end
-                end else if (pending_valid) begin
+                end else if (pending_valid && pending_settled) begin
                     if (row_hit) begin
                         if (rcd_wait[want_bank] == 2'd0 && column_free) begin
                             choice = pending_write ? WRITE : READ;

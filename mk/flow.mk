@@ -28,12 +28,12 @@ pnr: $(PNR_DIR)/seed$(SEED)/ipf_top.config
 # rows came down to a few wires where the default weights turned back at about 150
 
 $(PNR_DIR)/seed%/ipf_top.config: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES) flow/floorplan.py flow/rx_clock_buffers.py \
-        flow/placement_report.py
+        flow/synchronizers.py flow/placement_report.py
 	mkdir -p $(dir $@)
 	date +%s > $(dir $@)start
 	RX_CLOCK_DELAYS=$(dir $@)rx_clock_delays.json PLACEMENT_REPORT=$(dir $@) \
 	timeout 10800 nextpnr-ecp5 $(DEVICE_FLAGS) --json $< $(addprefix --lpf ,$(LPF_FILES)) \
-	    --pre-route flow/rx_clock_buffers.py --pre-route flow/placement_report.py \
+	    --pre-route flow/rx_clock_buffers.py --pre-route flow/synchronizers.py --pre-route flow/placement_report.py \
 	    --post-route flow/rx_clock_delays.py \
 	    --pre-place flow/floorplan.py --placer static --router router2 --router2-alt-weights --seed $* --textcfg $@.tmp \
 	    --report $(dir $@)report.json --detailed-timing-report \

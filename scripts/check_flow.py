@@ -14,6 +14,8 @@ REFERENCE_MHZ = 25.0
 FORBIDDEN_FLAGS = ["--timing-allow-fail", "--lpf-allow-unconstrained", "--ignore-loops"]
 REQUIRED_FLAGS = ["--85k", "--package CABGA756", "--speed 8", "--placer static", "--report",
                   "--pre-route flow/rx_clock_buffers.py"]
+# the route that writes the image also holds the synchronizers together
+IMAGE_FLAGS = ["--pre-route flow/synchronizers.py"]
 
 errors = []
 
@@ -87,6 +89,12 @@ def check_flags(path):
                 errors.append("%s: place-and-route flag %s missing" % (path, flag))
         if "--lpf" not in line:
             errors.append("%s: place and route without an LPF" % path)
+        if "--textcfg" in line:
+            for flag in IMAGE_FLAGS:
+                if flag not in line:
+                    errors.append("%s: image route flag %s missing" % (path, flag))
+    if not any("--textcfg" in line for line in placing):
+        errors.append("%s: no route writes the image" % path)
 
 
 check_timing("constraints/timing.lpf")

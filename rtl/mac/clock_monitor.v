@@ -11,6 +11,7 @@ module clock_monitor #(
     input  wire activity,
     input  wire drained,
     output reg  receive_hold,
+    output reg  receive_hold_rx,
     output reg  freeze,
     output reg  clear,
     output reg  running,
@@ -124,6 +125,24 @@ module clock_monitor #(
             endcase
         end
     end
+
+    // copy for the receive resets, kept apart so that it can be placed next to them
+    (* keep *)
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            receive_hold_rx <= 1'b1;
+        else if (state == RUN && (timeout || (window_end && !rate_good)))
+            receive_hold_rx <= 1'b1;
+        else if (state == WAIT && clock_good && !timeout)
+            receive_hold_rx <= 1'b0;
+
+`ifndef SYNTHESIS
+    always @(posedge core_clk)
+        if (receive_hold_rx !== receive_hold) begin
+            $display("clock_monitor: receive hold copy differs");
+            $stop;
+        end
+`endif
 
 endmodule
 

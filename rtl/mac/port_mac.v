@@ -62,17 +62,23 @@ module port_mac #(
     reset_sync u_port_reset (.clk(core_clk), .reset_in(core_reset), .reset_out(port_reset));
 
     // The receive MAC and its pointers also follow the recovery hold, the
-    // discard toggles and the activity divider only the core reset.
+    // discard toggles and the activity divider only the core reset. Both take the
+    // core reset and the hold from copies of their own, which the flow places next
+    // to them, because the assertion into rx_clk is a bounded crossing.
     wire receive_hold;
+    wire receive_hold_rx;
+    wire port_reset_rx;
     wire rx_reset;
     wire rx_base_reset;
 
+    reset_sync u_port_reset_rx (.clk(core_clk), .reset_in(core_reset), .reset_out(port_reset_rx));
+
     reset_sync u_rx_reset (
-        .clk(rx_clk), .reset_in(port_reset | receive_hold), .reset_out(rx_reset)
+        .clk(rx_clk), .reset_in(port_reset_rx | receive_hold_rx), .reset_out(rx_reset)
     );
 
     reset_sync u_rx_base_reset (
-        .clk(rx_clk), .reset_in(port_reset), .reset_out(rx_base_reset)
+        .clk(rx_clk), .reset_in(port_reset_rx), .reset_out(rx_base_reset)
     );
 
     // receive path
@@ -141,7 +147,7 @@ module port_mac #(
     clock_monitor #(.CORE_CLK_KHZ(CORE_CLK_KHZ)) u_clock_monitor (
         .core_clk(core_clk), .core_reset(port_reset),
         .activity(activity), .drained(drained),
-        .receive_hold(receive_hold), .freeze(freeze), .clear(clear), .running(running),
+        .receive_hold(receive_hold), .receive_hold_rx(receive_hold_rx), .freeze(freeze), .clear(clear), .running(running),
         .clock_good(clock_good), .clock_loss(clock_loss)
     );
 

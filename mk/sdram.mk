@@ -20,7 +20,8 @@ define sdram_bench
 	rm -rf $(SDRAM_BUILD)/$(1)
 	mkdir -p $(SDRAM_BUILD)/$(1)
 	timeout 600 verilator --binary --timing -j 2 -Wall -Wno-DECLFILENAME --timescale 1ps/1ps --top-module sdram_tb \
-	    -Mdir $(SDRAM_BUILD)/$(1) -o Vsdram_tb $(2) $(SDRAM_RTL) $(SDRAM_BENCH) > $(SDRAM_BUILD)/$(1).build.log
+	    -Mdir $(SDRAM_BUILD)/$(1) -o Vsdram_tb $(2) $(SDRAM_RTL) $(SDRAM_BENCH) > $(SDRAM_BUILD)/$(1).build.log 2>&1 \
+	    || (tail -20 $(SDRAM_BUILD)/$(1).build.log; exit 1)
 endef
 
 # power-up wait of 300 clocks, the model told the same

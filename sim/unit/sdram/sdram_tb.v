@@ -274,7 +274,7 @@ module sdram_tb;
         released_cycle = cycle;
         check(!initialized, "initialized at the end of the reset");
         send(1'b1, 23'h000100, 1'b0);
-        check(cycle - released_cycle >= POWER_UP_CYCLES,
+        check(cycle - released_cycle >= longint'(POWER_UP_CYCLES),
               $sformatf("first request taken %0d cycles after reset", cycle - released_cycle));
         send(1'b0, 23'h000100, 1'b0);
         drain();

@@ -139,6 +139,8 @@ module parser_lane (
     // specification assumes: the slots of started frames wait in a queue, and the result is
     // the head of the queue once that slot has finished.
     reg  [3:0] result_slot;
+    reg        result_held;
+    reg        result_settled;
     wire       taken = result_valid && result_ready;
 
     generate
@@ -203,16 +205,26 @@ module parser_lane (
 
     (* keep *) reg [1:0] result_unit;
 
+    // The chosen directory of each unit is registered a cycle after the pick, so a
+    // result is offered from the second cycle after it is loaded.
+    wire load_result = !result_held || taken;
+
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
-            result_valid <= 1'b0;
+            result_held <= 1'b0;
+            result_settled <= 1'b0;
             result_slot <= 4'd0;
             result_unit <= 2'd0;
-        end else if (!result_valid || result_ready) begin
-            result_valid <= pick_ready;
+        end else if (load_result) begin
+            result_held <= pick_ready;
+            result_settled <= 1'b0;
             result_slot <= pick;
             result_unit <= pick_unit;
-        end
+        end else
+            result_settled <= 1'b1;
+
+    always @*
+        result_valid = result_held && result_settled;
 
     // per unit, {exception, directory} of the chosen sub
     wire [800:0] unit_result;
@@ -226,14 +238,17 @@ module parser_lane (
             always @(posedge core_clk or posedge core_reset)
                 if (core_reset)
                     result_sub <= 2'd0;
-                else if (!result_valid || result_ready)
+                else if (load_result)
                     result_sub <= pick_sub;
 
             wire [266:0] sub0 = {exception[3*g +: 3], directory[264*g +: 264]};
             wire [266:0] sub1 = {exception[3*(g + 3) +: 3], directory[264*(g + 3) +: 264]};
             wire [266:0] sub2 = {exception[3*(g + 6) +: 3], directory[264*(g + 6) +: 264]};
-            (* keep *) wire [266:0] chosen_sub = (result_sub == 2'd0) ? sub0 :
-                                                 (result_sub == 2'd1) ? sub1 : sub2;
+            reg  [266:0] chosen_sub;
+
+            always @(posedge core_clk)
+                chosen_sub <= (result_sub == 2'd0) ? sub0 : (result_sub == 2'd1) ? sub1 : sub2;
+
             assign unit_result[267*g +: 267] = chosen_sub;
         end
     endgenerate

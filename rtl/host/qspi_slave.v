@@ -93,7 +93,6 @@ module qspi_slave (
     reg         clear_pending;
     reg  [1:0]  clear_kind;
     reg  [23:0] clear_address;
-    reg  [31:0] clear_amount;
 
     wire word_done      = word_decision && word_valid;
     wire first_slot     = (phase == PHASE_ADDRESS && count == 4'd5 && is_read) || (phase == PHASE_DUMMY && !issued && !first_decision);
@@ -170,10 +169,11 @@ module qspi_slave (
             end
         end
 
-    // shifters, no reset needed
+    // shifters, no reset needed. sent_word changes only with a valid word, so
+    // it still holds the amount of a held clear when that is sent
     always @(posedge sck) begin
         shift_in <= data_word[27:0];
-        if (first_decision || word_decision)
+        if ((first_decision || word_decision) && ready)
             sent_word <= response_data;
     end
 
@@ -185,12 +185,10 @@ module qspi_slave (
             clear_pending <= 1'b0;
             clear_kind    <= KIND_READ;
             clear_address <= 24'd0;
-            clear_amount  <= 32'd0;
         end else if (word_done && !ready) begin
             clear_pending <= 1'b1;
             clear_kind    <= kind;
             clear_address <= next_address;
-            clear_amount  <= sent_word;
         end else if (issue_clear)
             clear_pending <= 1'b0;
 
@@ -210,8 +208,8 @@ module qspi_slave (
                                issue_clear ? clear_address : next_address;
             request_data    <= issue_write ? data_word :
                                issue_first ? (kind == KIND_CAPTURE ? CAPTURE_RESTART | CAPTURE_FETCH : 32'd0) :
-                               issue_clear ? (clear_kind == KIND_CAPTURE ? 32'd0 : clear_amount) :
-                               kind == KIND_CAPTURE ? CAPTURE_FETCH : sent_word;
+                               (issue_clear ? clear_kind : kind) != KIND_CAPTURE ? sent_word :
+                               issue_clear ? 32'd0 : CAPTURE_FETCH;
             request_clear   <= issue_clear || word_done;
         end
 

@@ -4,8 +4,9 @@ Host interface
 The host interface is split at the clock boundary. ``qspi_slave`` runs on
 ``qspi_sck`` and turns each QSPI transaction into requests, one at a time.
 ``host_core`` runs on ``core_clk`` and holds the register file, the port
-counter access and the ``table_loader``, which assembles table words into
-records for the table write port. The two sides meet through a request toggle
+counter and rule statistics access, the MDIO command, the capture word hold and
+the ``table_loader``, which assembles table words into records for the table
+write port. The two sides meet through a request toggle
 and an acknowledge toggle, each with a bus that is held stable while its toggle
 crosses. The register map, the framing and the status byte are defined in the
 Data formats chapter.
@@ -14,21 +15,28 @@ Transaction sequence
 --------------------
 
 ``qspi_slave`` counts rising SCK edges from the falling edge of chip select.
-Every phase is quad, so the command byte takes two clocks, the address six
-and a data word eight. Inputs are sampled on the rising edge. Outputs leave
-from flops on the falling edge, which gives the host a full half period of
-setup, and the shift register behind them is loaded on the rising edge.
+Every phase is quad, so the command byte takes two clocks, the address six,
+a write word eight and a read word ten, its status byte and its data. Inputs
+are sampled on the rising edge. Outputs leave from flops on the falling edge,
+which gives the host a full half period of setup, and the 40-bit shift
+register behind them is loaded on the rising edge.
 
 ==============================  ===================  =============================================
 Rising edge                     Phase                Action at the edge
 ==============================  ===================  =============================================
 1, 2                            command              command decoded at 2
 3 to 8                          address              a read or capture request is issued at 8
-9 to 24                         dummy (read)         status byte decided at 24, output enabled
-25, 26                          status (read)        word 0 loaded at 26, request for word 1
-``27 + 8k`` to ``34 + 8k``      read word ``k``      at ``34 + 8k`` word ``k + 1`` is loaded and
-                                                     the request for word ``k + 2`` is issued
-                                                     with the clear of word ``k``
+9 to 23                         dummy (read)         the first request is issued at the first
+                                                     edge with the channel idle, if it could not
+                                                     go at 8
+24                              dummy (read)         status of word 0 decided, word 0 and its
+                                                     status loaded, output enabled, request for
+                                                     word 1
+``25 + 10k``, ``26 + 10k``      status of word k
+``27 + 10k`` to ``34 + 10k``    read word ``k``      at ``34 + 10k`` the status of word ``k + 1``
+                                                     is decided and loaded with it, and the
+                                                     request for word ``k + 2`` is issued with
+                                                     the clear of word ``k``
 ``9 + 8k`` to ``16 + 8k``       write word ``k``     request for word ``k`` at ``16 + 8k``
 ==============================  ===================  =============================================
 
@@ -53,54 +61,75 @@ Request crossing
 ----------------
 
 A request carries its kind (read, write, table or capture), the 24-bit
-address, 32 bits of data and a clear flag. The core synchronizes the toggle in
+address, 32 bits of data and a clear flag. For a capture request, data bit 0
+marks the first request of a transaction and bit 1 asks for a word, and the
+clear flag confirms the oldest held word. The core synchronizes the toggle in
 two flops, latches the held request in the next cycle (accept), executes it in
 the cycle after, and answers in the third (respond), where it loads the
 response and its failure flag and toggles the acknowledge. A port counter read
 drives ``counter_read_index`` in the execute cycle and takes the value in the
-respond cycle. The slave sees the acknowledge through two SCK flops and uses
-the response only when the synchronized acknowledge equals its own toggle.
+respond cycle. A rule statistics read drives ``statistics_read_request`` in
+the execute cycle and answers in the cycle in which ``statistics_read_valid``
+is high. When that has not come 8 cycles after the request, the core answers
+with ``response_empty``, so a late unit never holds the channel. The slave
+sees the acknowledge through two SCK flops and uses the response only when the
+synchronized acknowledge equals its own toggle.
 
 The acknowledge toggles at most five core periods after the request toggle,
 counting one period for the sampling phase, plus the routing of the toggle
-(``d``, both directions together). The slave samples it at an SCK edge, holds
-it two edges in the synchronizer, and needs it eight edges after the request in
-a burst. The condition is therefore ``6 * T_sck >= 5 * T_core + d``.
+(``d``, both directions together), and at most twelve for a rule statistics
+read. The slave samples it at an SCK edge and holds it two edges in the
+synchronizer. A write word needs it eight edges after the request and a later
+read word ten, so the conditions are ``6 * T_sck >= 5 * T_core + d`` for write
+bursts, ``8 * T_sck >= 5 * T_core + d`` for read and capture bursts and
+``8 * T_sck >= 12 * T_core + d`` for rule statistics bursts.
 
-================================  ===========  ==============================
-Core clock                        T_core       Shortest SCK period, d = 2 ns
-================================  ===========  ==============================
-90 MHz                            11.1 ns      9.6 ns (104 MHz)
-80.5 MHz (latency floor)          12.4 ns      10.7 ns (93 MHz)
-================================  ===========  ==============================
+========================  ===========  ===========  ===========  ============
+Core clock                T_core       Write        Read         Statistics
+========================  ===========  ===========  ===========  ============
+90 MHz                    11.1 ns      9.6 ns       7.2 ns       16.9 ns
+80.5 MHz (latency floor)  12.4 ns      10.7 ns      8.0 ns       18.9 ns
+========================  ===========  ===========  ===========  ============
 
-The value of ``d`` is assumed. The host runs at 50 MHz, so the handshake has
-about twice the time it needs, and the I/O budget of the Specification chapter
-limits SCK well before the handshake does. The first word of a read has
-sixteen edges instead of eight, so the burst words set the limit. Each held bus must reach its destination within one
+The table gives the shortest SCK period with ``d = 2 ns``, which is assumed.
+The host runs at 50 MHz (20 ns), so every burst is served at both core clocks.
+The first word of a read has sixteen edges, so the burst words set the limit.
+Beyond it a later read word is flagged, never wrong. Each held bus must reach its destination within one
 destination period of its toggle, since it is used two destination cycles
 after the toggle is first sampled.
 
-Reads and the status byte
--------------------------
+Reads and the status bytes
+--------------------------
+
+Every word of a read or capture transaction is sent behind its own status
+byte. The status of word 0 is decided at edge 24 and that of word ``k + 1`` at
+the last data clock of word ``k``. The word and its status are loaded into the
+shift register together at that edge, so a word is never sent with a status
+that was decided for another.
 
 The slave keeps a reset flag. It is set asynchronously while ``core_running``
 is low, which is exactly while the core reset is asserted, and cleared at the
 first edge of each transaction and at each edge that issues a read request
 once the reset has ended. It therefore records any core reset since the
 request left, without needing an SCK edge, and is used through two SCK flops.
-The status byte is decided at the last dummy clock, and the first row that
-holds is sent.
+For word 0, and for a later word whose previous word was valid, the first row
+that holds at the decision edge is sent.
 
 =============================================  ======  ==============  ===========
-Condition at edge 24                           Byte    Bit             Data words
+Condition at the decision edge                 Byte    Bit             Data word
 =============================================  ======  ==============  ===========
 reset flag set and the request not answered    0x04    ``in_reset``    zero
 reset flag set and the request answered        0x08    ``failed``      zero
 request not answered                           0x02    ``not_ready``   zero
 answer marked failed                           0x08    ``failed``      zero
+answer marked empty                            0x02    ``not_ready``   zero
 otherwise                                      0x01    ``ready``       valid
 =============================================  ======  ==============  ===========
+
+The core marks an answer empty when a capture word is not available or a rule
+statistics read was not answered within 8 cycles. Once a word is flagged, the
+slave issues no further request in the transaction, and every later word
+repeats the flagged word's status byte and is sent as zero.
 
 The core cannot answer while it is held, so an unanswered request with the flag
 set means that the core is still in reset or has only just been released. An
@@ -108,9 +137,13 @@ answer that arrives with the flag set may come from before the reset or from
 the release, and is reported as failed. A read whose request leaves after the
 core reset has ended is served and reported normally, because its toggle
 reaches the core's synchronizer output only after the cycle in which the core
-loads its last-seen flag. A burst checks the flag and the failure mark at each
-word load. When a later word is not ready, it and every later word of the
-burst read as zero and issue no further requests.
+loads its last-seen flag.
+
+The first request of a read waits for the channel when an earlier request is
+still unanswered, for instance the request that the previous transaction
+issued for the word after its last one. It goes at the first dummy edge at
+which the channel is idle, up to edge 23, and the status of word 0 then
+depends on the time left.
 
 A read-and-clear word is fetched by the request issued one word ahead, before
 its first data clock, and the slave keeps the value it sent. At the last data
@@ -122,10 +155,10 @@ holds the clear with its address and value. It sends the clear on its own at
 the first SCK edge at which the channel is idle, during the rest of the
 transaction, with chip select high, or in the next transaction. Every other
 request waits behind a held clear, so no read of the counter overtakes it.
-With SCK at 50 MHz a clear is held only around a core reset, and one sent at
-the first edge of the next transaction is answered before edge 8. A host that
-runs SCK beyond the burst limit can see ``not_ready`` on that read and repeats
-it.
+With SCK at 50 MHz a clear is held only around a core reset. ``sent_word``
+changes only with a valid word, so it still holds the amount when the clear
+goes. A host that runs SCK beyond the burst limit can see ``not_ready`` on the
+next read and repeats it.
 
 The port counters restart from zero at a core reset, so a clear must not reach
 a counter that was reset after its word was read. The core keeps two flags
@@ -138,10 +171,54 @@ subtraction goes to the counter unit and is applied beside any increment of
 the same cycle, so increments between the fetch and the clear are kept. It
 passes a register at the host and one at the port, so it is applied two cycles
 after its request executes, while the next request needs the acknowledge to
-cross into the SCK domain and back before it can execute. Rule
-statistics and capture reads return zero until those units exist. Rule
-statistics keep their counts through a core reset, so the drop must not apply
-to them.
+cross into the SCK domain and back before it can execute.
+
+Rule statistics are read through ``statistics_read_request``,
+``statistics_read_rule`` (address bits 13 to 3) and ``statistics_read_word``
+(bit 2) for addresses ``0x200000`` to ``0x203FFC`` and ``0x300000`` to
+``0x303FFC``. Other addresses of those megabytes name no rule, read as zero and
+send no request. A clear in ``0x300000`` to ``0x303FFC`` goes to
+``statistics_subtract`` through one register, in the same way as a port
+counter clear. Rule statistics keep their counts through a core reset, so
+their clear is never dropped.
+
+Capture words
+-------------
+
+A capture word goes out whole only at its last data clock, and the host read
+buffer shows only its head word, so ``host_core`` takes ring words from the
+buffer ahead of the host (``capture_take``) and holds up to two of them until
+the slave confirms each one. The slave confirms a word at its last data clock
+with the clear flag of the request for the word two ahead, or with a held
+clear, exactly as for a read-and-clear. The first request of each capture
+transaction starts again from the oldest held word.
+
+=========================================  ==================================================
+Capture request                            Action in the execute cycle
+=========================================  ==================================================
+clear flag set                             the oldest held word is dropped
+data bit 0 set (first of a transaction)    the next word sent is the oldest held word
+data bit 1 set, a held word not yet sent   that word is answered
+data bit 1 set, none, buffer not empty     the head word is taken, held and answered
+data bit 1 set, none, buffer empty         answered empty, nothing taken
+=========================================  ==================================================
+
+A write of ``RING_READ`` and ``ring_flushed`` drop the held words, because the
+buffer restarts with them. The held words are kept through a core reset. A
+request that carries a confirmation and is lost in a core reset sets
+``request_failed``, and the confirmed word is then sent again by the next
+capture read.
+
+MDIO and PHY interrupts
+-----------------------
+
+A write of ``MDIO_COMMAND`` pulses ``mdio_start`` for one cycle with
+``mdio_read``, ``mdio_phy_address``, ``mdio_register_address`` and
+``mdio_write_data`` from the written word, and the master ignores it while
+busy. ``MDIO_STATUS`` reads ``mdio_busy``, ``mdio_read_data`` and
+``phy_int_n``, which passes two core_clk flops on its way in.
+``ring_read_written`` is a one-cycle pulse after every write of ``RING_READ``,
+also of an unchanged value.
 
 Core reset and power-on reset
 -----------------------------
@@ -155,11 +232,12 @@ Cleared by       State
 ===============  ===================================================================
 power-on reset   request synchronizer, acknowledge, response and its failure mark,
                  the two flags of a reset since a read
-power-on reset   ``active_bank``, ``tables_valid``, swap state, open-load flag
+power-on reset   ``active_bank``, ``tables_valid``, swap state, open-load flag,
+                 held capture words
 power-on reset   sticky ``STATUS`` bits, ``IRQ_ENABLE``, ``SNAP_LENGTH``,
-                 ``RING_READ``, ``host_irq_n``
-core reset       last-seen request, command registers, staging, write pulses,
-                 ``TIME``, ECC counts
+                 ``RING_READ``, ``ring_read_written``, ``host_irq_n``
+core reset       last-seen request, command registers, statistics wait, staging,
+                 write pulses, MDIO command, ``TIME``, ECC counts
 ===============  ===================================================================
 
 After the core reset ends, ``wake`` rises at the first edge and ``running`` at
@@ -242,56 +320,85 @@ Port                    Dir  Bits  Meaning
 ``request_toggle``      out  1
 ``request_kind``        out  2     0 read, 1 write, 2 table, 3 capture
 ``request_address``     out  24
-``request_data``        out  32    write data or read-and-clear amount
-``request_clear``       out  1
+``request_data``        out  32    write data, read-and-clear amount, capture flags
+``request_clear``       out  1     clear, or confirm of a capture word
 ``acknowledge_toggle``  in   1
 ``response_data``       in   32
 ``response_failed``     in   1
+``response_empty``      in   1     no capture word, or no statistics answer
 ======================  ===  ====  =============================================
 
 ``host_core`` (parameter ``BUSY_LAG``, default 1):
 
-===========================  ===  ====  ==============================================
-Port                         Dir  Bits  Meaning
-===========================  ===  ====  ==============================================
-``clk``                      in   1     core_clk
-``reset``                    in   1     core reset
-``power_on_reset``           in   1     power-on reset, in core_clk
-``request_toggle``           in   1     held request from ``qspi_slave``
-``request_kind``             in   2
-``request_address``          in   24
-``request_data``             in   32
-``request_clear``            in   1
-``acknowledge_toggle``       out  1     to ``qspi_slave``
-``response_data``            out  32
-``response_failed``          out  1
-``core_running``             out  1     ``~reset``, for the reset flag of ``qspi_slave``
-``counter_read_index``       out  4     to all eight port counter units
-``counter_read_value``       in   256   port ``q`` at ``[32q+31:32q]``
-``counter_subtract``         out  8     one per port
-``counter_subtract_index``   out  4
-``counter_subtract_amount``  out  32
-``ecc_corrected``            in   2     one pulse input per classifier
-``ecc_double``               in   2
-``capture_drop``             in   1     pulse, sets the sticky bit
-``ring_flushed``             in   1     pulse, sets the sticky bit, clears RING_READ
-``capture_drops``            in   32
-``ring_write``               in   32
-``ring_read``                out  32
-``snap_length``              out  9
-``time_count``               out  32    the ``TIME`` register
-``lane0_bank_busy``          in   2     OR of parser, extractor and classifier
-``lane1_bank_busy``          in   2
-table write port             out        as in the Microarchitecture chapter
-``host_irq_n``               out  1     registered
-===========================  ===  ====  ==============================================
+==============================  ===  ====  ==============================================
+Port                            Dir  Bits  Meaning
+==============================  ===  ====  ==============================================
+``clk``                         in   1     core_clk
+``reset``                       in   1     core reset
+``power_on_reset``              in   1     power-on reset, in core_clk
+``request_toggle``              in   1     held request from ``qspi_slave``
+``request_kind``                in   2
+``request_address``             in   24
+``request_data``                in   32
+``request_clear``               in   1
+``acknowledge_toggle``          out  1     to ``qspi_slave``
+``response_data``               out  32
+``response_failed``             out  1
+``response_empty``              out  1
+``core_running``                out  1     ``~reset``, for the reset flag of ``qspi_slave``
+``counter_read_index``          out  4     to all eight port counter units
+``counter_read_value``          in   256   port ``q`` at ``[32q+31:32q]``
+``counter_subtract``            out  8     one per port
+``counter_subtract_index``      out  4
+``counter_subtract_amount``     out  32
+``statistics_read_request``     out  1     one cycle, to ``read_request`` of ``rule_stats``
+``statistics_read_rule``        out  11
+``statistics_read_word``        out  1     0 packets, 1 bytes
+``statistics_read_valid``       in   1     at most 8 cycles after the request
+``statistics_read_value``       in   32
+``statistics_subtract``         out  1     one cycle, registered
+``statistics_subtract_rule``    out  11
+``statistics_subtract_word``    out  1
+``statistics_subtract_amount``  out  32
+``mdio_start``                  out  1     one cycle per ``MDIO_COMMAND`` write
+``mdio_read``                   out  1
+``mdio_phy_address``            out  5
+``mdio_register_address``       out  5
+``mdio_write_data``             out  16
+``mdio_busy``                   in   1
+``mdio_read_data``              in   16
+``phy_int_n``                   in   2     pins, sampled through two flops
+``ecc_corrected``               in   2     one pulse input per classifier
+``ecc_double``                  in   2
+``capture_drop``                in   1     pulse, sets the sticky bit
+``ring_flushed``                in   1     pulse, sets the sticky bit, clears RING_READ
+``capture_drops``               in   32
+``ring_write``                  in   32
+``ring_read``                   out  32
+``ring_read_written``           out  1     one cycle after each ``RING_READ`` write
+``capture_available``           in   1     the host read buffer holds a word
+``capture_word``                in   32    its head word
+``capture_take``                out  1     one cycle, the head word is taken
+``snap_length``                 out  9
+``time_count``                  out  32    the ``TIME`` register
+``lane0_bank_busy``             in   2     OR of parser, extractor and classifier
+``lane1_bank_busy``             in   2
+table write port                out        as in the Microarchitecture chapter
+``host_irq_n``                  out  1     registered
+==============================  ===  ====  ==============================================
 
 Verification
 ------------
 
 ``make unit-host`` builds ``qspi_slave`` and ``host_core`` under Verilator with
-stand-in port counters, which restart from zero at a core reset like the real
-ones. It drives them through the pins with a mode 0 host model, core_clk at
+stand-ins that behave as their ports say: port counters that restart from zero
+at a core reset, rule statistics that keep their counts and answer a
+programmable 1 to 10 cycles after the request, an MDIO master that is busy for
+200 cycles and ignores a start meanwhile, and a capture read buffer whose ring
+word ``i`` is a hash of ``i`` and which restarts at ``RING_READ`` on
+``ring_read_written``. The testbench checks every word of every read: a word is
+either correct, or flagged and zero, and every word after a flagged one repeats
+its status. It drives them through the pins with a mode 0 host model, core_clk at
 90 MHz and SCK at 50 MHz. Every scenario ends with a correct access and
 compares the result against values the testbench derives itself.
 
@@ -321,7 +428,20 @@ core_reset            reset with a request in flight at both toggle parities, re
                       in a reset that ends before its status byte (both 0x08), and a
                       write three cycles before the release
 irq                   sticky and state sources, enable and clear
-sck_limit             register and counter bursts at an SCK period of 13.0 ns
+sck_limit             register and counter bursts at an SCK period of 13.0 ns, and
+                      counter bursts at 3 to 12 ns with every late word flagged
+statistics            rule words at every answer delay from 1 to 8 cycles, bursts up
+                      to rule 2047 and beyond, an answer after 10 cycles (0x02),
+                      bursts at 8 to 18 ns with late words flagged, read-and-clear
+                      bursts while the rule counts, a cut burst, a clear held across
+                      a core reset and still applied
+mdio                  read and write commands, a command while busy, read data,
+                      ``phy_int_n`` through its flops
+capture               empty ring, bursts to the end of the available words, bursts
+                      cut at every clock with SCK low and high, late words at 3 to
+                      6 ns, core resets between and inside bursts, ``RING_READ``
+                      writes and a flush, with every ready word checked to be the
+                      next ring word
 random                400 register and counter transactions, one in three aborted at a
                       random clock, SCK periods from 11 to 30 ns and one counter read
                       in four at 5 to 11 ns (late words, held clears), up to three
@@ -329,9 +449,10 @@ random                400 register and counter transactions, one in three aborte
                       model
 ====================  ==============================================================
 
-The limit scenario takes ``--limit-half-ps``. Bursts pass at a 10.0 ns period
-and fail at 9.0 ns, which agrees with ``5 * 11.1 / 6 = 9.3`` ns for the
-zero-delay model. ``make unit-host-planted`` rebuilds the test on copies of the
+The limit scenario takes ``--limit-half-ps``. With its write bursts, it passes
+at a 10.0 ns period and fails at 9.0 ns, which agrees with
+``5 * 11.1 / 6 = 9.3`` ns for the zero-delay model. Its counter bursts alone
+pass at 7.0 ns and fail at 6.8 ns, against ``5 * 11.1 / 8 = 6.9`` ns. ``make unit-host-planted`` rebuilds the test on copies of the
 RTL, each with one planted fault, and fails unless every fault makes its
 scenario fail.
 

@@ -109,7 +109,7 @@ Host QSPI
 
 The host is a mode 0 master. The filter samples ``qspi_io`` on the rising edge
 of SCK and changes it on the falling edge. It drives ``qspi_io`` only during the
-status byte and the data words of a read or capture transaction and releases it
+status bytes and data words of a read or capture transaction and releases it
 at once, without an SCK edge, when ``qspi_cs_n`` goes high. A transaction with
 an unknown command is ignored up to chip select high.
 
@@ -117,28 +117,45 @@ Chip select high resets the transaction state asynchronously, and a new
 transaction starts at its falling edge. The host must keep chip select high for
 at least one SCK period between transactions.
 
-A read returns its first word after 16 dummy clocks, preceded by the status
-byte. The status byte is decided at the last dummy clock. A core reset counts
-for a read when it is asserted at the last address clock or at any time after
-it, up to two clocks before the last dummy clock. A reset that begins within
-those two clocks may be missed, and only a value read before it is then
-returned.
+Rising edges are counted from the falling edge of chip select. A read or
+capture transaction has its command at edges 1 and 2, its address at 3 to 8
+and 16 dummy clocks at 9 to 24. Then every data word ``k`` goes out behind its
+own status byte, ten clocks per word: the status byte at edges ``25 + 10k``
+and ``26 + 10k`` and the word at ``27 + 10k`` to ``34 + 10k``. The status of
+word ``k`` is decided at edge ``24 + 10k``. A write or table transaction has
+its data words at ``9 + 8k`` to ``16 + 8k``, and a word takes effect at its
+last edge. A write word cut short has no effect.
+
+For word 0, and for a later word whose previous word was ready, the first
+condition that applies at its decision edge gives its status.
 
 ===================================================  ==============
-Condition at the last dummy clock                    Status
+Condition at the decision edge of a word             Status
 ===================================================  ==============
 a core reset counts, and the core has not answered   0x04 in_reset
 a core reset counts, and the core has answered       0x08 failed
 the core has not answered                            0x02 not_ready
 the core has answered the request as lost            0x08 failed
-otherwise, the data that follows is valid            0x01 ready
+no capture word is available, or the rule            0x02 not_ready
+statistics did not answer within 8 core cycles
+otherwise, the word that follows is valid            0x01 ready
 ===================================================  ==============
 
-Only the first condition that applies is reported. The data words after a
-status other than 0x01 are zero. In a burst, each later word is read before its
-first data clock. If a later word is not ready in time, it and every later word
-of the burst are sent as zero and clear nothing. A write word takes effect at its
-eighth rising edge, and a word cut short has no effect.
+A word with a status other than 0x01 is zero, and so is every later word of the
+transaction, which repeats that status byte. So each word of a burst is either
+correct or flagged, and a host that sees a flagged word reads again from that
+word's address, or with a new capture read. A flagged word of a
+read-and-clear burst clears nothing and a flagged capture word is not taken.
+
+The request for word 0 leaves at edge 8, or at the first later dummy edge at
+which the previous request has been answered. The request for each later word
+leaves at the decision edge of the word before it. A core reset counts for a
+word when it is asserted at the edge that issues its request or any time
+after, up to two clocks before its decision edge. A reset that begins within
+those two clocks may be missed, and only a value read before it is then
+returned. At SCK periods down to the burst limits of the Host interface
+chapter every word of a burst is ready. Beyond them a later word can be
+flagged 0x02, but is never wrong.
 
 Interrupt
 ---------
@@ -198,10 +215,45 @@ rest of the transaction, with chip select high, or in the next transaction, and
 every later request of the host, a read of the same counter included, is served
 after the subtraction. The counter therefore keeps every increment that arrived
 after the value was read. A core reset restarts the port counters from zero,
-and the subtraction of a word read before the reset is dropped. Packets and
+and the subtraction of a word read before the reset is dropped. Rule statistics
+keep their counts through a core reset, and their subtraction always takes
+effect. Addresses ``0x204000`` to ``0x2FFFFC`` and ``0x304000`` to
+``0x3FFFFC`` name no rule, read as zero and clear nothing. Packets and
 bytes of a rule, and the counters of a port, are read as separate words, so a
 frame counted between two words of a burst can appear in one and not in the
 other.
+
+Capture reads
+~~~~~~~~~~~~~
+
+The capture command returns ring words in ring order from ``RING_READ`` on. A
+capture word is taken when its last data clock (edge ``34 + 10k``) passes with
+status 0x01, and the next capture word is then the ring word after it. Up to
+two ring words are fetched from the read buffer ahead of the host and held
+until they are taken, so no word is lost or skipped.
+
+==================================================  ==============================================
+Event                                               Outcome
+==================================================  ==============================================
+capture word sent whole with status 0x01            taken
+capture word cut short by chip select               not taken, it is the first word of the next
+                                                    capture read
+no ring word available (status 0x02)                nothing taken, the next capture read starts
+                                                    with that word once it is available
+words fetched ahead when a transaction ends         kept for the next capture read
+core reset between or during capture reads          the words fetched ahead are kept
+a request that takes a word is lost in a core       ``request_failed`` set, the word already taken
+reset                                               can be sent once more
+write of ``RING_READ``, same value included         the words fetched ahead are dropped, the next
+                                                    capture word is the ring word at ``RING_READ``
+``ring_flushed``                                    the words fetched ahead are dropped
+==================================================  ==============================================
+
+After ``request_failed`` or a capture status of 0x04 or 0x08, a host that
+must not see a word twice writes ``RING_READ`` with the offset after the last
+whole record it has taken and reads on from there.
+
+``MDIO_STATUS`` shows ``phy_int_n`` two core cycles after the pins.
 
 Table loading
 ~~~~~~~~~~~~~
@@ -247,6 +299,14 @@ Frame gathered in the cycle a commit is accepted          uses the previous bank
                                                           and records can be overwritten or held back
 SDRAM reset while a capture record is in copy             the record is dropped and counted,
                                                           ``ring_flushed`` set
+``RING_READ`` written with ``ring_flushed`` in one cycle  ``RING_READ`` is 0, the capture words restart
+                                                          at offset 0
+Rule read-and-clear subtraction and a hit on that rule    both take effect, the count ends at
+in one cycle                                              ``old + hit - returned``
+Core reset between the read and the subtraction of a      the subtraction takes effect, rule counts are
+rule read-and-clear word                                  kept
+Capture read after a cut capture read                     starts with the word that was cut
+``MDIO_COMMAND`` written while ``busy`` is 1              no effect
 ``STATUS_CLEAR`` and a sticky event in one cycle          the bit stays set
 Table write and read of any register                      served in the order of their transactions
 ========================================================  ================================================
@@ -265,7 +325,8 @@ during a write or table word                          the words completed before
 during the dummy clocks of a read                     the core may still read the register, with no side effect
 during the status byte or the first data word         nothing more happens
 during a later word of a read-and-clear burst         the words completed before are cleared, this one is not
-after the eighth clock of any word                    that word has taken effect
+during a capture word                                 the words completed before are taken, this one is not
+after the last clock of any word                      that word has taken effect
 ====================================================  =========================================================
 
 The next transaction after an abort is served normally. A read that starts

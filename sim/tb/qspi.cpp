@@ -92,20 +92,22 @@ ReadResult QspiHost::read(uint32_t address, int count)
     push_word(clocks, address, 6);
     for (int i = 0; i < 16; i++)
         clocks.push_back(Clock{false, 0, false});
-    for (int i = 0; i < 2 + 8 * count; i++)
+    for (int i = 0; i < 10 * count; i++)
         clocks.push_back(Clock{false, 0, true});
     std::vector<uint8_t> nibbles;
     ReadResult result;
-    if (!run(clocks, &nibbles) || nibbles.size() != size_t(2 + 8 * count))
+    if (!run(clocks, &nibbles) || nibbles.size() != size_t(10 * count))
         return result;
     result.complete = true;
-    result.status = uint8_t(nibbles[0] << 4 | nibbles[1]);
     for (int word = 0; word < count; word++) {
+        const uint8_t *at = &nibbles[10 * word];
         uint32_t value = 0;
         for (int i = 0; i < 8; i++)
-            value = value << 4 | nibbles[2 + 8 * word + i];
+            value = value << 4 | at[2 + i];
+        result.statuses.push_back(uint8_t(at[0] << 4 | at[1]));
         result.words.push_back(value);
     }
+    result.status = result.statuses.empty() ? 0 : result.statuses[0];
     return result;
 }
 

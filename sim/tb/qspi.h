@@ -7,11 +7,20 @@
 
 namespace tb {
 
+// every word of a read comes behind its own status byte; status is that of the first word
 struct ReadResult {
     bool complete = false;
     uint8_t status = 0;
+    std::vector<uint8_t> statuses;
     std::vector<uint32_t> words;
-    bool ready() const { return complete && (status & 1); }
+    bool word_ready(size_t word) const { return complete && word < statuses.size() && statuses[word] == 0x01; }
+    bool ready() const
+    {
+        for (size_t word = 0; word < statuses.size(); word++)
+            if (!word_ready(word))
+                return false;
+        return complete && status == 0x01;
+    }
 };
 
 // mode 0 quad host: drives io before each rising edge, samples the device at the rising edge

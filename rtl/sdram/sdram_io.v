@@ -62,18 +62,9 @@ module sdram_io (
     // The I/O logic of a pin has one clock and the DQ inputs take the capture clock there, so
     // write data and its enable leave from fabric flip-flops with nothing between them and the pad.
     reg [31:0] data_out;
-    reg [31:0] release_out;
 
     always @(posedge clk)
         data_out <= io_write_data;
-
-    // one enable per pin, kept apart so that synthesis does not merge them
-    (* keep *)
-    always @(posedge clk or posedge reset)
-        if (reset)
-            release_out <= {32{1'b1}};
-        else
-            release_out <= {32{~io_drive}};
 
     // read capture, then the falling and the rising edge of clk
     wire [31:0] dq_in;
@@ -92,9 +83,18 @@ module sdram_io (
     genvar bit_index;
     generate
         for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin : dq
+            // one enable per pin, kept apart so that synthesis does not merge them
+            (* keep = "true" *) reg release_out;
+
+            (* keep *)
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    release_out <= 1'b1;
+                else
+                    release_out <= ~io_drive;
+
             BB u_pad (
-                .I(data_out[bit_index]), .T(release_out[bit_index]), .O(dq_in[bit_index]),
-                .B(sdram_dq[bit_index])
+                .I(data_out[bit_index]), .T(release_out), .O(dq_in[bit_index]), .B(sdram_dq[bit_index])
             );
         end
     endgenerate

@@ -189,3 +189,291 @@ the flush has not reached ``host_core`` yet and the SDRAM is not initialized.
 A capture read in the first cycle after an SDRAM reset ends finds no word,
 because the buffer is empty until the SDRAM is initialized and the ring holds
 a record.
+
+Controller
+----------
+
+``sdram_controller`` runs on sdram_clk at 100 MHz and serves one request of a
+burst of eight words at a time, in the order of the requests. It keeps the row
+of each bank open after an access and closes it only for a request to another
+row of the same bank or for a refresh. Consecutive rows of the address space
+lie in consecutive banks, so a sequential run opens the next row while the
+burst before it is still on the bus.
+
+=====================  ===============================================
+Request address bits   SDRAM address
+=====================  ===============================================
+``[8:0]``              column
+``[10:9]``             bank
+``[22:11]``            row bits 11 to 0, row bit 12 is driven as zero
+=====================  ===============================================
+
+The device has 8,192 rows per bank, but the 23-bit request address of the
+Microarchitecture chapter reaches rows 0 to 4,095 only, which is the ring of
+``2^23`` words that the Data formats chapter describes. Refresh covers every
+row.
+
+Device figures
+~~~~~~~~~~~~~~
+
+The controller counts every figure in whole clocks of 10 ns. Figures marked
+(a) are assumed from SDR SDRAM data.
+
+==================================  =====================  ======
+Figure                              Value                  Clocks
+==================================  =====================  ======
+tRCD (a)                            18 ns                  2
+tRP (a)                             18 ns                  2
+tRAS (a)                            42 ns min, 100 us max  5
+tRC (a)                             60 ns                  6
+tRFC (a)                            66 ns                  7
+tRRD (a)                            12 ns                  2
+tWR (a)                             12 ns                  2
+tMRD (a)                            2 clocks               2
+Refresh (a)                         8,192 rows in 64 ms    781
+Power-up wait (a)                   100 us                 10,000
+CAS latency (a)                     3 clocks at 100 MHz    3
+==================================  =====================  ======
+
+Command schedule
+~~~~~~~~~~~~~~~~
+
+A request is held in a single pending register. Its row is compared with the
+open row of its bank in the cycle after it is taken, and the controller then
+issues one command per clock, in this order of choice:
+
+1. when a refresh is due, PRECHARGE ALL once every open bank allows it, then
+   AUTO REFRESH once tRP has passed, and nothing for requests meanwhile
+2. READ or WRITE when the row is open, tRCD has passed and the bus is free
+3. PRECHARGE of the bank when another row is open there
+4. ACTIVE when the bank is closed, after tRP, tRC and tRRD
+
+The bus is free for a WRITE 8 clocks after the last WRITE and 12 clocks after
+the last READ (CAS latency, eight words and one clock of turnaround), and for a
+READ 8 clocks after either. A PRECHARGE waits for tRAS, for 8 clocks after a
+READ and for 9 clocks after a WRITE (seven more words and tWR). The pending
+register is free again in the cycle after the READ or WRITE, so the next
+request can open its row while the burst is on the bus.
+
+Commands leave a register of the controller, pass ``io_command`` one cycle
+later and the pin stage's register one cycle after that. The eight words of a
+WRITE are taken in eight consecutive cycles with ``write_next``, the first no
+earlier than the third cycle after the cycle in which the request was taken,
+and are registered with ``io_command`` showing the WRITE. ``write_data`` and
+``write_mask`` are sampled only in those cycles. ``read_valid`` is high for
+eight consecutive cycles, ``READ_LATENCY`` cycles after ``io_command`` shows
+the READ.
+
+Power-up and refresh
+~~~~~~~~~~~~~~~~~~~~
+
+The reset holds CKE low and the command at INHIBIT. After the reset the
+controller raises CKE, sends NOP for ``POWER_UP_CYCLES`` clocks (10,000, or
+100 us), then PRECHARGE ALL, two AUTO REFRESH and LOAD MODE REGISTER with
+``0x033`` (burst of eight, sequential, CAS latency 3). ``initialized`` rises
+with the mode command, and ``request_ready`` is low until then. A reset of
+sdram_clk alone restarts the whole sequence, and the SDRAM contents are taken
+as lost.
+
+A free-running timer makes a refresh due every ``REFRESH_INTERVAL`` clocks
+(750, or 7.5 us). The longest wait from due to AUTO REFRESH is 10 clocks, for a
+WRITE chosen in the clock before the refresh became due (PRECHARGE ALL 9 clocks
+after it and AUTO REFRESH 2 clocks later). Two AUTO REFRESH commands are
+therefore never more than 760 clocks (7.60 us) apart whatever the request load,
+and the first comes at most 768 clocks after the last one of the power-up,
+inside the 7.8125 us that 8,192 rows in 64 ms allow. Every refresh closes all
+rows, so no row stays open longer than tRAS max.
+
+Parameters and pin stage side
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================  =======  ======================================================
+Parameter                 Default  Meaning
+========================  =======  ======================================================
+``POWER_UP_CYCLES``       10,000   NOP clocks with CKE high before PRECHARGE ALL
+``REFRESH_INTERVAL``      750      clocks between refreshes due
+``READ_LATENCY``          6        clocks from READ on ``io_command`` to the first word
+                                   on ``io_read_data``
+``CAS_LATENCY``           3        as programmed in the mode register
+``T_RCD`` to ``T_MRD``    2 to 7   device figures in clocks, as in the table above
+========================  =======  ======================================================
+
+``READ_LATENCY`` is one clock in the pin stage's output register, the CAS
+latency of three and two clocks in the read capture chain of the pin stage.
+The ports below connect the controller to ``sdram_io``, and they are named
+alike on both.
+
+==================  ===  ====  ======================================================
+Signal              Dir  Bits  Meaning
+==================  ===  ====  ======================================================
+``io_cke``          out  1     CKE
+``io_command``      out  4     ``{cs_n, ras_n, cas_n, we_n}``
+``io_bank``         out  2
+``io_address``      out  13
+``io_mask``         out  4     DQM, zero outside write data
+``io_write_data``   out  32
+``io_drive``        out  1     drive DQ with ``io_write_data``
+``io_read_data``    in   32    read word in sdram_clk, also ``read_data``
+==================  ===  ====  ======================================================
+
+Model and unit test
+~~~~~~~~~~~~~~~~~~~
+
+``sim/sdram/sdram_model.v`` is a behavioural SDRAM of four banks of 8,192 rows
+of 512 columns of 32 bits, with the pins of the device. It stores the words it
+has been given in an associative array, honours DQM on writes, and drives a
+read word from tAC (5.4 ns) after edge ``n + 2`` of a READ at edge ``n`` until
+tOH (2.7 ns) after edge ``n + 3``. Between tOH and tAC after an edge it drives
+the inverted word, so a capture outside the window reads wrong data. It counts
+every violation in ``error_count`` and reports it with ``$error``, which stops a
+Verilator run. It checks the following.
+
+* From the first edge with CKE high, only NOP or INHIBIT until PRECHARGE ALL,
+  which must come ``POWER_UP_PS`` (100 us) or later, then two AUTO REFRESH
+  and then LOAD MODE REGISTER with ``0x033`` on bank 0, before any ACTIVE.
+* CKE low after it was high starts a new power-up and loses the contents. A
+  command with CKE low or in the edge at which it rises is a violation.
+* tRCD, tRP, tRAS min and max, tRC, tRFC, tRRD and tWR in ps, and tMRD in
+  clocks, with AUTO REFRESH and LOAD MODE REGISTER only when every bank is
+  idle.
+* Once the mode is loaded, no two AUTO REFRESH commands more than tREFI
+  (7.8125 us) apart. This is stricter than a refresh of every row within
+  64 ms.
+* No READ or WRITE to a bank without an open row, no ACTIVE to a bank with a
+  row open, no command that cuts a burst, no write data on the bus before the
+  last read word has passed, and neither auto precharge nor BURST TERMINATE.
+
+``sim/unit/sdram/sdram_tb.v`` runs the controller, the pin stage and the model
+with the models of ``sim/prims``, sdram_clk at 100 MHz and the capture clock
+9.0 ns (324 degrees) behind it. The forwarded clock reaches the model 3.5 ns
+after the falling edge of sdram_clk, for clock-to-pad and flight time. The bench
+sets ``POWER_UP_CYCLES`` to 300 and tells the model 3 us. It keeps its own
+copy of every byte written and compares every read word against it, and it
+fails on any mismatch, on a request taken before ``initialized``, and on any
+model violation.
+
+======================================  ==========================================================
+Scenario                                Checks
+======================================  ==========================================================
+Power-up                                a write offered in the first cycle after the reset ends
+                                        is taken only after ``initialized``, 300 clocks or more
+                                        later, and reads back
+Random bursts                           600 writes with random byte masks and reads over three rows
+                                        of every bank and random rows, then a read of every write
+Sequential writes                       4,000 bursts at full request rate over 44 refreshes,
+                                        efficiency and lost clocks against Bandwidth
+Writes with host reads                  4,000 write bursts with a read burst every 128 clocks from
+                                        the region written before
+Reset in traffic                        six resets asserted at a random point of random traffic
+                                        and held 1 to 30 clocks, then power-up and random traffic
+======================================  ==========================================================
+
+``make unit-sdram`` runs it, ``make unit-sdram-power-up`` runs it with the full
+10,000-clock wait, and ``make unit-sdram-planted`` builds the controller with
+``T_RCD`` one clock short and passes only if the model stops the run with its
+tRCD error.
+
+Pin stage
+---------
+
+``sdram_io`` holds the registers next to the SDRAM pads. sdram_clk leaves
+through an ODDRX1F with ``D0`` at 0 and ``D1`` at 1, so the SDRAM clock rises
+at the falling edge of sdram_clk, half a period after command, address, DQM
+and write data change.
+
+CKE, the command, the bank, the address and DQM leave from flip-flops marked
+``syn_useioff``, which nextpnr places in the I/O logic of their pins or
+refuses to pack. The I/O logic of a pin has a single clock, and the DQ pins
+use theirs for the read capture on the capture clock. Write data and the
+output enables therefore leave from fabric flip-flops on sdram_clk that drive
+the ``BB`` cells directly, with one enable flip-flop per pin, kept apart. The
+route from those flip-flops to their pads adds to the clock-to-pad figure of
+the Specification chapter's SDRAM budget, and it must stay below the 3.1 ns
+setup margin there. The reset clears CKE, sets the command to INHIBIT and
+releases DQ without a clock edge.
+
+Read data is captured in the I/O logic on the capture clock, taken into
+sdram_clk on its next falling edge, 6.0 ns later at 324 degrees, and into a
+rising-edge register from which ``io_read_data`` is read.
+
+The table counts sdram_clk periods from the edge at which the pin stage takes
+a READ, before pad and board delays. ``io_command`` shows the READ in the
+cycle before period 0, and ``io_read_data`` holds word 0 in the sixth cycle
+after that one, so ``READ_LATENCY`` is 6.
+
+======  =========================================================
+Period  Read word 0
+======  =========================================================
+0       the pin stage's register takes the READ from ``io_command``
+0.5     the SDRAM takes the READ
+3.5     the word is valid at the SDRAM, CAS latency 3
+3.9     capture register, 324 degrees
+4.5     transfer register, falling edge
+5       ``io_read_data``, with ``read_valid`` high
+======  =========================================================
+
+In the unit test a capture clock 4.0 ns after sdram_clk, outside the window,
+fails the read comparison.
+
+Bandwidth
+---------
+
+The SDRAM peak is 32 bits at 100 MHz, 3.2 Gb/s. Efficiency below is the share
+of clocks with a data word on the bus, read or written, derived from the
+command schedule above.
+
+Sequential writes
+~~~~~~~~~~~~~~~~~
+
+WRITE commands follow each other every 8 clocks with no gap. A row change is a
+change of bank, and the next request is taken in the cycle after the WRITE,
+compared one cycle later, and gets PRECHARGE 3 clocks and ACTIVE 5 clocks after
+the WRITE, so its own WRITE could go after 7 clocks and waits for the bus. The
+only loss is refresh. From the last WRITE, PRECHARGE ALL comes after 9 clocks,
+AUTO REFRESH after 2 more, ACTIVE after tRFC (7) and the next WRITE after tRCD
+(2), 20 clocks in place of 8.
+
+``(750 - 12) / 750 = 98.4%``, or 3.15 Gb/s.
+
+Writes with host reads
+~~~~~~~~~~~~~~~~~~~~~~
+
+The host reads at most 25 MB/s (QSPI at 50 MHz, 4 bits per SCK), one burst of
+32 bytes every 1.28 us, or every 128 clocks. A read burst costs the following
+clocks beyond its eight words.
+
+======================================================  =====  =====================================
+Read burst                                              Lost   Schedule
+======================================================  =====  =====================================
+Row open, or another bank                               4      READ 8 clocks after the last WRITE,
+                                                               next WRITE 12 after the READ
+Another row of the bank being written                   9      PRECHARGE 9 after the WRITE, ACTIVE,
+                                                               READ 13 after it, PRECHARGE 8 after
+                                                               the READ, ACTIVE, WRITE 12 after it
+======================================================  =====  =====================================
+
+In the worst case every read burst meets the bank being written, and in
+750 clocks ``12 + (750 / 128) * 9 = 64.7`` clocks are lost, so the efficiency
+is at least 91.4%, 2.93 Gb/s, of which 0.2 Gb/s are host reads and 2.73 Gb/s
+capture writes. With read addresses spread evenly over the four banks the
+loss per read burst is 5.25 clocks on average and the efficiency 94.3%. Both
+are above the 70% (2.24 Gb/s) that the Specification chapter assumes for
+capture writes and host reads together. The figures hold while the capture
+writer offers its next request by the cycle after each burst's command.
+
+Measured
+~~~~~~~~
+
+The unit test checks that the clocks lost in each run are no more than 12 per
+refresh and 9 per host read, and that the efficiency is no lower than the
+worst-case figure above less 0.1%.
+
+==========================  ======  ========  =========  ==========  ==========  ==========
+Run (``make unit-sdram``)   Words   Clocks    Refreshes  Host reads  Efficiency  Derived
+==========================  ======  ========  =========  ==========  ==========  ==========
+Sequential writes           32,000  32,528    44         0           98.38%      98.4%
+Writes with host reads      34,264  36,294    48         283         94.41%      91.4% min
+==========================  ======  ========  =========  ==========  ==========  ==========
+
+The sequential run loses exactly 12 clocks per refresh. The mixed run loses
+5.14 clocks per host read beyond refresh.

@@ -415,6 +415,13 @@ Period  Read word 0
 In the unit test a capture clock 4.0 ns after sdram_clk, outside the window,
 fails the read comparison.
 
+``make pins-sdram`` places and routes the controller and the pin stage alone on
+the pins of the pin plan and checks the routed netlist. Every output register
+of CKE, command, bank, address bits 0 to 11 and DQM and every DQ capture
+register must sit in the I/O logic of its pin, the two groups on one clock
+each, sdram_clk must leave an ODDRX1F, and each DQ pad must take its data and
+its enable straight from a flip-flop of its own. Address bit 12 is a constant.
+
 Bandwidth
 ---------
 

@@ -60,3 +60,18 @@ ooc-sdram:
 	    ffs = r['utilization']['TRELLIS_FF']['used']; \
 	    print('sdram_controller clk: %.1f MHz against %.0f MHz, %d LUTs, %d FFs' % (f['achieved'], f['constraint'], luts, ffs)); \
 	    sys.exit(0 if f['constraint'] == $(SDRAM_OOC_FREQ) and f['achieved'] >= f['constraint'] and luts <= $(SDRAM_OOC_LUTS) else 1)"
+
+# controller and pin stage routed on the pin plan, registers checked at their pads
+SDRAM_PINS := $(SDRAM_BUILD)/pins
+RELEASE_TARGETS += pins-sdram
+.PHONY: pins-sdram
+
+pins-sdram:
+	mkdir -p $(SDRAM_PINS)
+	grep -E '"(ref_clk|reset_n|host_irq_n|sdram_[a-z_]+(\[[0-9]+\])?)"' constraints/pins.lpf > $(SDRAM_PINS)/pins.lpf
+	timeout 600 yosys -q -l $(SDRAM_PINS)/yosys.log -p "read_verilog rtl/ipf_clocks.v $(SDRAM_RTL) sim/unit/sdram/sdram_pins.v" \
+	    -p "synth_ecp5 -nowidelut -top sdram_pins -json $(SDRAM_PINS)/sdram_pins.json"
+	rm -f $(SDRAM_PINS)/routed.json
+	timeout 1200 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(SDRAM_PINS)/sdram_pins.json \
+	    --lpf $(SDRAM_PINS)/pins.lpf --write $(SDRAM_PINS)/routed.json --log $(SDRAM_PINS)/nextpnr.log > /dev/null
+	$(PYTHON) sim/unit/sdram/check_pin_stage.py $(SDRAM_PINS)/routed.json

@@ -1,0 +1,50 @@
+# capture path: unit test and out-of-context timing of both sides
+CAPTURE_BUILD := $(BUILD)/capture
+CAPTURE_RTL := rtl/lib/sync_bit.v rtl/lib/reset_sync.v rtl/lib/ram_sdp_dual_clock.v \
+    rtl/capture/capture_copy.v rtl/capture/capture_core.v rtl/capture/capture_sdram.v rtl/capture/capture_path.v
+CAPTURE_BENCH := sim/unit/capture/capture_tb.sv
+
+LINT_TARGETS += lint-capture
+TEST_TARGETS += unit-capture
+RELEASE_TARGETS += ooc-capture
+.PHONY: lint-capture unit-capture ooc-capture
+
+lint-capture:
+	timeout 120 verilator --lint-only -Wall -Wno-DECLFILENAME --top-module capture_path $(CAPTURE_RTL)
+
+$(CAPTURE_BUILD)/unit/Vcapture_tb: $(CAPTURE_RTL) $(CAPTURE_BENCH)
+	rm -rf $(CAPTURE_BUILD)/unit
+	mkdir -p $(CAPTURE_BUILD)/unit
+	timeout 600 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module capture_tb \
+	    -Mdir $(CAPTURE_BUILD)/unit -o Vcapture_tb -CFLAGS -O1 $(CAPTURE_RTL) $(CAPTURE_BENCH)
+
+unit-capture: $(CAPTURE_BUILD)/unit/Vcapture_tb
+	timeout 120 $< > $(CAPTURE_BUILD)/unit/capture_tb.log; status=$$?; cat $(CAPTURE_BUILD)/unit/capture_tb.log; \
+	    test $$status -eq 0 && grep -q '^PASS capture_tb$$' $(CAPTURE_BUILD)/unit/capture_tb.log
+
+# each side placed and routed alone, a third faster than its clock
+CAPTURE_OOC := $(CAPTURE_BUILD)/ooc
+CAPTURE_OOC_RTL_capture_core := rtl/lib/sync_bit.v rtl/lib/reset_sync.v rtl/capture/capture_copy.v \
+    rtl/capture/capture_core.v
+CAPTURE_OOC_RTL_capture_sdram := rtl/lib/sync_bit.v rtl/capture/capture_sdram.v
+CAPTURE_OOC_FREQ_capture_core := 120
+CAPTURE_OOC_FREQ_capture_sdram := 134
+
+ooc-capture: $(CAPTURE_OOC)/capture_core.summary $(CAPTURE_OOC)/capture_sdram.summary
+	@cat $^
+
+$(CAPTURE_OOC)/%.summary: $(CAPTURE_RTL)
+	mkdir -p $(CAPTURE_OOC)
+	rm -f $@ $(CAPTURE_OOC)/$*.report.json
+	timeout 600 yosys -q -l $(CAPTURE_OOC)/$*.yosys.log -p "read_verilog $(CAPTURE_OOC_RTL_$*)" \
+	    -p "synth_ecp5 -nowidelut -top $* -json $(CAPTURE_OOC)/$*.json" -p "tee -q -o $(CAPTURE_OOC)/$*.stat stat"
+	timeout 1200 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
+	    --json $(CAPTURE_OOC)/$*.json --freq $(CAPTURE_OOC_FREQ_$*) --report $(CAPTURE_OOC)/$*.report.json \
+	    --log $(CAPTURE_OOC)/$*.pnr.log > /dev/null
+	$(PYTHON) -c "import json, sys; r = json.load(open('$(CAPTURE_OOC)/$*.report.json')); \
+	    f = r['fmax']['clk']; u = r['utilization']; \
+	    line = '$* clk: %.1f MHz against %.0f MHz, %d LUTs, %d FFs' % (f['achieved'], f['constraint'], \
+	        u['TRELLIS_COMB']['used'], u['TRELLIS_FF']['used']); \
+	    print(line); sys.exit(0 if f['constraint'] == $(CAPTURE_OOC_FREQ_$*) and f['achieved'] >= f['constraint'] else 1)" \
+	    > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@

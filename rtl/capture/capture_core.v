@@ -1,0 +1,410 @@
+`default_nettype none
+
+module capture_core (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         power_on_reset,
+    input  wire         sdram_reset,
+
+    // verdicts of both lanes, lane n in the n-th field
+    input  wire [1:0]   verdict_valid,
+    input  wire [45:0]  verdict_token,
+    input  wire [3:0]   verdict_kind,
+    input  wire [7:0]   verdict_action,
+    input  wire [21:0]  verdict_rule,
+    input  wire [5:0]   verdict_exc,
+
+    // window ring capture copies and slot release
+    output wire [1:0]   window_read,
+    output wire [7:0]   window_slot,
+    output wire [9:0]   window_index,
+    input  wire [127:0] window_data,
+    output wire [31:0]  capture_free,
+
+    // host_core
+    input  wire [8:0]   snap_length,
+    input  wire [31:0]  time_count,
+    input  wire [31:0]  ring_read,
+    input  wire         ring_read_written,
+    output reg          capture_drop,
+    output reg          ring_flushed,
+    output reg  [31:0]  capture_drops,
+    output wire [31:0]  ring_write,
+    output wire         capture_available,
+    output reg  [31:0]  capture_word,
+    input  wire         capture_take,
+
+    // capture FIFO write ports
+    output wire [1:0]   fifo_write,
+    output wire [17:0]  fifo_address,
+    output wire [127:0] fifo_data,
+
+    // crossings with sdram_clk
+    output reg  [19:0]  write_gray,
+    input  wire [19:0]  read_gray,
+    input  wire         initialized,
+    input  wire         ring_write_toggle,
+    input  wire [22:0]  ring_write_value,
+    output reg          ring_write_acknowledge,
+    input  wire         word_toggle,
+    input  wire [31:0]  word_value,
+    input  wire         word_epoch,
+    output reg          word_acknowledge,
+    output reg          restart_toggle,
+    output reg  [22:0]  restart_value
+);
+
+    // The SDRAM reset holds the write side of the FIFOs and the ring pointers. Pointer state
+    // survives a core reset, so that a core reset drops only records not yet committed.
+    wire hold;
+    reset_sync u_hold (
+        .clk(clk),
+        .reset_in(sdram_reset),
+        .reset_out(hold)
+    );
+
+    wire pointer_reset = power_on_reset | hold;
+    wire working_reset = reset | hold;
+
+    wire initialized_seen;
+    sync_bit u_initialized (
+        .clk(clk),
+        .reset(pointer_reset),
+        .in(initialized),
+        .out(initialized_seen)
+    );
+
+    // The flush is reported to host_core from the core reset domain, so never while it is in
+    // reset, and stays pending for three more cycles while host_core clears RING_READ.
+    reg       flush_pending;
+    reg [1:0] flush_wait;
+    reg       hold_seen;
+
+    // the hold of the power-on reset is no flush
+    always @(posedge clk or posedge power_on_reset)
+        if (power_on_reset) begin
+            hold_seen     <= 1'b1;
+            flush_pending <= 1'b0;
+        end else begin
+            hold_seen <= hold;
+            if (hold && !hold_seen)
+                flush_pending <= 1'b1;
+            else if (flush_wait == 2'd3)
+                flush_pending <= 1'b0;
+        end
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            flush_wait   <= 2'd0;
+            ring_flushed <= 1'b0;
+        end else if (hold || hold_seen || !flush_pending) begin
+            flush_wait   <= 2'd0;
+            ring_flushed <= 1'b0;
+        end else begin
+            ring_flushed <= flush_wait == 2'd0;
+            if (flush_wait != 2'd3)
+                flush_wait <= flush_wait + 2'd1;
+        end
+
+    // staged capture verdicts
+    reg  [1:0]  stage_valid;
+    reg  [22:0] stage_header   [0:1];
+    reg  [31:0] stage_time     [0:1];
+    reg  [10:0] stage_length   [0:1];
+    reg  [8:0]  stage_captured [0:1];
+    reg  [3:0]  stage_slot     [0:1];
+    reg  [6:0]  stage_words    [0:1];
+    reg  [5:0]  stage_entries  [0:1];
+
+    wire [1:0]  take_stage;
+    reg  [10:0] window_length [0:1];
+    reg  [8:0]  captured      [0:1];
+    integer l;
+    always @*
+        for (l = 0; l < 2; l = l + 1) begin
+            window_length[l] = verdict_token[23*l +: 11] < 11'd260 ? verdict_token[23*l +: 11] - 11'd4 : 11'd256;
+            if (verdict_token[23*l +: 11] < 11'd4)
+                window_length[l] = 11'd0;
+            captured[l] = {2'd0, snap_length} < window_length[l] ? snap_length : window_length[l][8:0];
+        end
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 2; lane = lane + 1) begin : stages
+            wire request = verdict_valid[lane] & verdict_action[4*lane + 1];
+
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    stage_valid[lane] <= 1'b0;
+                else if (request)
+                    stage_valid[lane] <= 1'b1;
+                else if (take_stage[lane])
+                    stage_valid[lane] <= 1'b0;
+
+            always @(posedge clk)
+                if (request) begin
+                    stage_header[lane]   <= {verdict_token[23*lane + 20 +: 3], verdict_action[4*lane +: 4],
+                                             verdict_kind[2*lane +: 2], verdict_exc[3*lane +: 3],
+                                             verdict_rule[11*lane +: 11]};
+                    stage_time[lane]     <= time_count;
+                    stage_length[lane]   <= verdict_token[23*lane +: 11];
+                    stage_captured[lane] <= captured[lane];
+                    stage_slot[lane]     <= verdict_token[23*lane + 12 +: 4];
+                    stage_words[lane]    <= 7'd4 + captured[lane][8:2] + {6'd0, captured[lane][1:0] != 2'd0};
+                    stage_entries[lane]  <= 6'd2 + captured[lane][8:3] + {5'd0, captured[lane][2:0] != 3'd0};
+                end
+        end
+    endgenerate
+
+    // ring position and sequence number: committed part under the hold, open part under the core reset
+    reg  [22:0] committed_ring;
+    reg  [31:0] committed_sequence;
+    reg  [9:0]  committed_pointer [0:1];
+    reg  [11:0] open_ring;
+    reg  [5:0]  open_sequence;
+    reg  [9:0]  reserved [0:1];
+
+    reg  [22:0] ring_room;
+    reg  [10:0] fifo_room [0:1];
+    reg  [9:0]  read_seen [0:1];
+
+    // one decision per cycle, the lanes in turn
+    reg  turn;
+    wire pick = stage_valid[1] & (~stage_valid[0] | turn);
+    wire decide = |stage_valid;
+    assign take_stage = decide ? (pick ? 2'b10 : 2'b01) : 2'b00;
+
+    wire room = ~hold & initialized_seen & ~flush_pending
+              & ring_room >= {16'd0, stage_words[pick]}
+              & fifo_room[pick] >= {5'd0, stage_entries[pick]};
+    wire accept = decide & room;
+    wire drop   = decide & ~room;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            turn <= 1'b0;
+        else if (decide)
+            turn <= ~pick;
+
+    // copy engines
+    reg  [11:0] head_entries;
+    reg  [13:0] head_words;
+    reg  [1:0]  commit;
+    wire [1:0]  head_copied, head_stale, head_pop;
+    wire [63:0] head_sequence;
+    wire [17:0] head_captured;
+    wire [31:0] copy_free;
+
+    generate
+        for (lane = 0; lane < 2; lane = lane + 1) begin : copies
+            capture_copy u_copy (
+                .clk(clk),
+                .reset(reset),
+                .hold(hold),
+                .push(accept && pick == lane),
+                .push_sequence(committed_sequence + {26'd0, open_sequence}),
+                .push_header(stage_header[lane]),
+                .push_time(stage_time[lane]),
+                .push_length(stage_length[lane]),
+                .push_captured(stage_captured[lane]),
+                .push_slot(stage_slot[lane]),
+                .head_copied(head_copied[lane]),
+                .head_stale(head_stale[lane]),
+                .head_sequence(head_sequence[32*lane +: 32]),
+                .head_captured(head_captured[9*lane +: 9]),
+                .head_pop(head_pop[lane]),
+                .window_read(window_read[lane]),
+                .window_slot(window_slot[4*lane +: 4]),
+                .window_index(window_index[5*lane +: 5]),
+                .window_data(window_data[64*lane +: 64]),
+                .ring_free(copy_free[16*lane +: 16]),
+                .committed_address(committed_pointer[lane][8:0]),
+                .committed_entries(head_entries[6*lane +: 6]),
+                .fifo_write(fifo_write[lane]),
+                .fifo_address(fifo_address[9*lane +: 9]),
+                .fifo_data(fifo_data[64*lane +: 64])
+            );
+        end
+    endgenerate
+
+    // commit in acceptance order, and stale jobs counted as drops
+    always @*
+        for (l = 0; l < 2; l = l + 1) begin
+            head_entries[6*l +: 6] = 6'd2 + head_captured[9*l + 3 +: 6] + {5'd0, head_captured[9*l +: 3] != 3'd0};
+            head_words[7*l +: 7]   = 7'd4 + head_captured[9*l + 2 +: 7] + {6'd0, head_captured[9*l +: 2] != 2'd0};
+            commit[l] = head_copied[l] & ~head_stale[l] & ~hold & head_sequence[32*l +: 32] == committed_sequence;
+        end
+
+    assign head_pop = commit | (head_copied & head_stale);
+
+    wire       commit_lane = commit[1];
+    wire [6:0] commit_words = head_words[7*commit_lane +: 7];
+    wire [5:0] commit_entries = head_entries[6*commit_lane +: 6];
+
+    always @(posedge clk or posedge pointer_reset)
+        if (pointer_reset) begin
+            committed_ring       <= 23'd0;
+            committed_sequence   <= 32'd0;
+            committed_pointer[0] <= 10'd0;
+            committed_pointer[1] <= 10'd0;
+        end else if (|commit) begin
+            committed_ring                    <= committed_ring + {16'd0, commit_words};
+            committed_sequence                <= committed_sequence + 32'd1;
+            committed_pointer[commit_lane] <= committed_pointer[commit_lane] + {4'd0, commit_entries};
+        end
+
+    always @(posedge clk or posedge working_reset)
+        if (working_reset) begin
+            open_ring     <= 12'd0;
+            open_sequence <= 6'd0;
+            reserved[0]   <= 10'd0;
+            reserved[1]   <= 10'd0;
+        end else begin
+            open_ring     <= open_ring + (accept ? {5'd0, stage_words[pick]} : 12'd0)
+                                       - (|commit ? {5'd0, commit_words} : 12'd0);
+            open_sequence <= open_sequence + {5'd0, accept} - {5'd0, |commit};
+            for (l = 0; l < 2; l = l + 1)
+                reserved[l] <= reserved[l] + (accept && pick == l[0] ? {4'd0, stage_entries[l]} : 10'd0)
+                                           - (commit[l] ? {4'd0, head_entries[6*l +: 6]} : 10'd0);
+        end
+
+    // Room is registered and already less the record accepted in the same cycle, so that
+    // decisions can follow each other. A commit leaves both sums unchanged.
+    wire [22:0] ring_base = ring_read[24:2] - committed_ring - {11'd0, open_ring} - 23'd1;
+    reg  [10:0] fifo_base [0:1];
+    always @*
+        for (l = 0; l < 2; l = l + 1)
+            fifo_base[l] = 11'd512 - {1'b0, committed_pointer[l] - read_seen[l]} - {1'b0, reserved[l]};
+
+    wire [22:0] ring_after [0:1];
+    assign ring_after[0] = ring_base - {16'd0, stage_words[0]};
+    assign ring_after[1] = ring_base - {16'd0, stage_words[1]};
+
+    always @(posedge clk) begin
+        ring_room <= accept ? ring_after[pick] : ring_base;
+        for (l = 0; l < 2; l = l + 1)
+            fifo_room[l] <= accept && pick == l[0] ? fifo_base[l] - {5'd0, stage_entries[l]} : fifo_base[l];
+    end
+
+    // drops and slot release
+    reg [31:0] drop_free;
+    always @(posedge clk or posedge reset)
+        if (reset)
+            drop_free <= 32'd0;
+        else
+            drop_free <= drop ? 32'd1 << {pick, stage_slot[pick]} : 32'd0;
+
+    assign capture_free = copy_free | drop_free;
+
+    wire [1:0] stale_pops = head_copied & head_stale;
+    always @(posedge clk or posedge power_on_reset)
+        if (power_on_reset) begin
+            capture_drops <= 32'd0;
+            capture_drop  <= 1'b0;
+        end else begin
+            capture_drops <= capture_drops + {31'd0, drop} + {31'd0, stale_pops[0]} + {31'd0, stale_pops[1]};
+            capture_drop  <= drop | (|stale_pops);
+        end
+
+    // published FIFO pointers follow the committed ones one entry per cycle
+    reg [9:0] published [0:1];
+    reg [9:0] read_sync_1 [0:1];
+    reg [9:0] read_sync_2 [0:1];
+    reg [9:0] gray_decoded [0:1];
+    integer bit_index;
+
+    always @* begin
+        for (l = 0; l < 2; l = l + 1) begin
+            gray_decoded[l][9] = read_sync_2[l][9];
+            for (bit_index = 8; bit_index >= 0; bit_index = bit_index - 1)
+                gray_decoded[l][bit_index] = gray_decoded[l][bit_index + 1] ^ read_sync_2[l][bit_index];
+        end
+    end
+
+    always @(posedge clk or posedge pointer_reset)
+        if (pointer_reset) begin
+            for (l = 0; l < 2; l = l + 1) begin
+                published[l]   <= 10'd0;
+                read_sync_1[l] <= 10'd0;
+                read_sync_2[l] <= 10'd0;
+                read_seen[l]   <= 10'd0;
+            end
+            write_gray <= 20'd0;
+        end else
+            for (l = 0; l < 2; l = l + 1) begin
+                if (published[l] != committed_pointer[l])
+                    published[l] <= published[l] + 10'd1;
+                write_gray[10*l +: 10] <= published[l] ^ {1'b0, published[l][9:1]};
+                read_sync_1[l] <= read_gray[10*l +: 10];
+                read_sync_2[l] <= read_sync_1[l];
+                read_seen[l]   <= gray_decoded[l];
+            end
+
+    // RING_WRITE, held data under a request toggle
+    wire        ring_write_seen;
+    reg  [22:0] ring_write_word;
+
+    sync_bit u_ring_write (
+        .clk(clk),
+        .reset(pointer_reset),
+        .in(ring_write_toggle),
+        .out(ring_write_seen)
+    );
+
+    always @(posedge clk or posedge pointer_reset)
+        if (pointer_reset) begin
+            ring_write_word        <= 23'd0;
+            ring_write_acknowledge <= 1'b0;
+        end else if (ring_write_seen != ring_write_acknowledge) begin
+            ring_write_word        <= ring_write_value;
+            ring_write_acknowledge <= ring_write_seen;
+        end
+
+    assign ring_write = {7'd0, ring_write_word, 2'd0};
+
+    // host read buffer, core side: one held word, thrown away when fetched before the last restart
+    wire word_seen;
+    reg  word_present;
+    reg  word_present_epoch;
+
+    sync_bit u_word (
+        .clk(clk),
+        .reset(pointer_reset),
+        .in(word_toggle),
+        .out(word_seen)
+    );
+
+    assign capture_available = word_present & (word_present_epoch == restart_toggle);
+
+    always @(posedge clk or posedge pointer_reset)
+        if (pointer_reset) begin
+            word_present       <= 1'b0;
+            word_present_epoch <= 1'b0;
+            word_acknowledge   <= 1'b0;
+            restart_toggle     <= 1'b0;
+            restart_value      <= 23'd0;
+        end else begin
+            if (!word_present && word_seen != word_acknowledge) begin
+                word_present       <= 1'b1;
+                word_present_epoch <= word_epoch;
+            end else if (word_present && (capture_take || word_present_epoch != restart_toggle)) begin
+                word_present     <= 1'b0;
+                word_acknowledge <= ~word_acknowledge;
+            end
+
+            if (ring_read_written && !flush_pending) begin
+                restart_toggle <= ~restart_toggle;
+                restart_value  <= ring_read[24:2];
+            end
+        end
+
+    always @(posedge clk)
+        if (!word_present)
+            capture_word <= word_value;
+
+    wire unused = &{1'b0, ring_read[31:25], ring_read[1:0], verdict_token[42:39], verdict_token[34],
+                    verdict_token[19:16], verdict_token[11]};
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,380 @@
+`default_nettype none
+
+module capture_sdram (
+    input  wire         clk,
+    input  wire         reset,
+
+    // capture FIFO read ports
+    output reg  [1:0]   fifo_read,
+    output reg  [17:0]  fifo_address,
+    input  wire [127:0] fifo_data,
+
+    // crossings with core_clk
+    input  wire [19:0]  write_gray,
+    output reg  [19:0]  read_gray,
+    output reg          ring_write_toggle,
+    output reg  [22:0]  ring_write_value,
+    input  wire         ring_write_acknowledge,
+    output reg          word_toggle,
+    output reg  [31:0]  word_value,
+    output reg          word_epoch,
+    input  wire         word_acknowledge,
+    input  wire         restart_toggle,
+    input  wire [22:0]  restart_value,
+
+    // SDRAM controller
+    output reg          request_valid,
+    input  wire         request_ready,
+    output reg          request_write,
+    output reg  [22:0]  request_address,
+    input  wire         write_next,
+    output wire [31:0]  write_data,
+    output wire [3:0]   write_mask,
+    input  wire         read_valid,
+    input  wire [31:0]  read_data
+);
+
+    integer l, b;
+
+    // committed write pointers from core_clk
+    reg [9:0] write_sync_1 [0:1];
+    reg [9:0] write_sync_2 [0:1];
+    reg [9:0] write_seen   [0:1];
+    reg [9:0] write_decoded [0:1];
+    reg [9:0] read_pointer [0:1];
+    reg [9:0] visible [0:1];
+
+    always @*
+        for (l = 0; l < 2; l = l + 1) begin
+            write_decoded[l][9] = write_sync_2[l][9];
+            for (b = 8; b >= 0; b = b - 1)
+                write_decoded[l][b] = write_decoded[l][b + 1] ^ write_sync_2[l][b];
+            visible[l] = write_seen[l] - read_pointer[l];
+        end
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            for (l = 0; l < 2; l = l + 1) begin
+                write_sync_1[l] <= 10'd0;
+                write_sync_2[l] <= 10'd0;
+                write_seen[l]   <= 10'd0;
+            end
+            read_gray <= 20'd0;
+        end else
+            for (l = 0; l < 2; l = l + 1) begin
+                write_sync_1[l] <= write_gray[10*l +: 10];
+                write_sync_2[l] <= write_sync_1[l];
+                write_seen[l]   <= write_decoded[l];
+                read_gray[10*l +: 10] <= read_pointer[l] ^ {1'b0, read_pointer[l][9:1]};
+            end
+
+    // word queue between the FIFOs and the write bursts, with a record end flag per word
+    reg  [31:0] queue_word [0:15];
+    reg  [15:0] queue_last;
+    reg  [3:0]  queue_head;
+    reg  [3:0]  queue_tail;
+    reg  [4:0]  queue_count;
+    reg  [4:0]  queue_ends;
+
+    // record selection by sequence number, then one entry per cycle into the queue
+    localparam [1:0] SELECT = 2'd0, PEEK = 2'd1, STREAM = 2'd2;
+
+    reg  [1:0]  stream_state;
+    reg         lane;
+    reg  [31:0] next_sequence;
+    reg  [6:0]  words_left;
+    reg         entry_pending;
+    reg         entry_last_pair;
+    reg         entry_lane;
+    reg         fetched;
+    reg         fetched_lane;
+    reg         fetched_last_pair;
+    reg  [1:0]  fetched_words;
+
+    wire [63:0] peeked = fifo_data[64*lane +: 64];
+    wire [63:0] entry = fifo_data[64*entry_lane +: 64];
+    wire [6:0]  record_words = 7'd4 + peeked[40:34] + {6'd0, peeked[33:32] != 2'd0};
+
+    // two entries can be in flight from the RAM
+    wire [4:0]  queue_space = 5'd16 - queue_count;
+    wire        fetch_entry = stream_state == STREAM && words_left != 7'd0 && visible[lane] != 10'd0
+                              && queue_space >= 5'd6;
+    wire [6:0]  entry_words = words_left == 7'd1 ? 7'd1 : 7'd2;
+
+    reg  [1:0]  pop_words;
+    reg  [1:0]  push_words;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            stream_state  <= SELECT;
+            lane          <= 1'b0;
+            next_sequence <= 32'd0;
+            words_left    <= 7'd0;
+            fetched       <= 1'b0;
+            entry_pending <= 1'b0;
+            fifo_read     <= 2'b00;
+            read_pointer[0] <= 10'd0;
+            read_pointer[1] <= 10'd0;
+        end else begin
+            fifo_read     <= 2'b00;
+            fetched       <= fetch_entry;
+            entry_pending <= fetched;
+            case (stream_state)
+                SELECT:
+                    if (visible[lane] >= 10'd2) begin
+                        fifo_read[lane]        <= 1'b1;
+                        stream_state           <= PEEK;
+                    end else
+                        lane <= ~lane;
+                PEEK:
+                    if (!fifo_read[lane]) begin
+                        if (peeked[31:0] == next_sequence) begin
+                            stream_state <= STREAM;
+                            words_left   <= record_words;
+                        end else begin
+                            stream_state <= SELECT;
+                            lane         <= ~lane;
+                        end
+                    end
+                default:
+                    if (fetch_entry) begin
+                        fifo_read[lane]       <= 1'b1;
+                        read_pointer[lane]    <= read_pointer[lane] + 10'd1;
+                        words_left            <= words_left - entry_words;
+                        if (words_left == entry_words) begin
+                            stream_state  <= SELECT;
+                            next_sequence <= next_sequence + 32'd1;
+                        end
+                    end
+            endcase
+        end
+
+    always @(posedge clk) begin
+        fifo_address[9*lane +: 9] <= stream_state == SELECT ? read_pointer[lane][8:0] + 9'd1 : read_pointer[lane][8:0];
+        fetched_lane      <= lane;
+        fetched_last_pair <= words_left <= 7'd2;
+        fetched_words     <= entry_words[1:0];
+        entry_lane        <= fetched_lane;
+        entry_last_pair   <= fetched_last_pair;
+        push_words        <= fetched_words;
+    end
+
+    // entries arrive two cycles after the read is decided
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            queue_tail  <= 4'd0;
+            queue_last  <= 16'd0;
+        end else if (entry_pending) begin
+            queue_word[queue_tail]        <= entry[63:32];
+            queue_last[queue_tail]        <= entry_last_pair && push_words == 2'd1;
+            if (push_words == 2'd2) begin
+                queue_word[queue_tail + 4'd1] <= entry[31:0];
+                queue_last[queue_tail + 4'd1] <= entry_last_pair;
+            end
+            queue_tail <= queue_tail + {2'd0, push_words};
+        end
+
+    // write bursts
+    reg  [22:0] ring_position;
+    reg  [22:0] ring_write;
+    reg         write_burst;
+    reg         read_burst;
+    reg  [3:0]  burst_slot;
+    reg  [3:0]  burst_words;
+    reg         burst_end_seen;
+    reg  [22:0] burst_end;
+    reg         prefer_read;
+
+    wire [3:0]  burst_room = 4'd8 - {1'b0, ring_position[2:0]};
+    wire        write_wanted = queue_count >= {1'b0, burst_room}
+                             || (queue_ends != 5'd0 && stream_state != STREAM);
+    wire [3:0]  write_words = queue_count >= {1'b0, burst_room} ? burst_room : queue_count[3:0];
+
+    wire [3:0]  write_offset = burst_slot - {1'b0, ring_position[2:0]};
+    wire        write_active = burst_slot >= {1'b0, ring_position[2:0]} && write_offset < burst_words;
+
+    assign write_data = queue_word[queue_head];
+    assign write_mask = write_active ? 4'b0000 : 4'b1111;
+
+    // host read buffer, sdram side
+    reg  [31:0] buffer_word [0:15];
+    reg  [3:0]  buffer_head;
+    reg  [3:0]  buffer_tail;
+    reg  [4:0]  buffer_count;
+    reg  [22:0] fetch;
+    reg         discard;
+    reg  [3:0]  read_words;
+    reg         epoch;
+
+    wire [22:0] filled = ring_write - fetch;
+    wire [3:0]  fetch_room = 4'd8 - {1'b0, fetch[2:0]};
+    wire        read_wanted = filled != 23'd0 && buffer_count <= 5'd8;
+    wire [3:0]  fetch_words = filled < {19'd0, fetch_room} ? filled[3:0] : fetch_room;
+    wire [3:0]  read_offset = burst_slot - {1'b0, fetch[2:0]};
+    wire        read_keep = burst_slot >= {1'b0, fetch[2:0]} && read_offset < read_words && !discard;
+
+    wire        restart_seen;
+    sync_bit u_restart (
+        .clk(clk),
+        .reset(reset),
+        .in(restart_toggle),
+        .out(restart_seen)
+    );
+    wire restart = restart_seen != epoch;
+
+    // one burst at a time, reads and writes in turn when both wait
+    wire idle = !request_valid && !write_burst && !read_burst;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            request_valid  <= 1'b0;
+            request_write  <= 1'b0;
+            write_burst    <= 1'b0;
+            read_burst     <= 1'b0;
+            burst_slot     <= 4'd0;
+            prefer_read    <= 1'b0;
+            ring_position  <= 23'd0;
+            ring_write     <= 23'd0;
+            burst_end_seen <= 1'b0;
+            queue_head     <= 4'd0;
+            discard        <= 1'b0;
+            fetch          <= 23'd0;
+        end else begin
+            if (idle && write_wanted && (!prefer_read || !read_wanted || restart)) begin
+                request_valid   <= 1'b1;
+                request_write   <= 1'b1;
+                request_address <= {ring_position[22:3], 3'd0};
+                burst_words     <= write_words;
+                prefer_read     <= 1'b1;
+            end else if (idle && read_wanted && !restart) begin
+                request_valid   <= 1'b1;
+                request_write   <= 1'b0;
+                request_address <= {fetch[22:3], 3'd0};
+                read_words      <= fetch_words;
+                discard         <= 1'b0;
+                prefer_read     <= 1'b0;
+            end else if (request_valid && request_ready) begin
+                request_valid <= 1'b0;
+                write_burst   <= request_write;
+                read_burst    <= !request_write;
+                burst_slot    <= 4'd0;
+                burst_end_seen <= 1'b0;
+            end
+
+            if (write_burst && write_next) begin
+                burst_slot <= burst_slot + 4'd1;
+                if (write_active) begin
+                    queue_head <= queue_head + 4'd1;
+                    if (queue_last[queue_head]) begin
+                        burst_end_seen <= 1'b1;
+                        burst_end      <= ring_position + {19'd0, write_offset} + 23'd1;
+                    end
+                end
+                if (burst_slot == 4'd7) begin
+                    write_burst   <= 1'b0;
+                    ring_position <= ring_position + {19'd0, burst_words};
+                    if (write_active && queue_last[queue_head])
+                        ring_write <= ring_position + {19'd0, write_offset} + 23'd1;
+                    else if (burst_end_seen)
+                        ring_write <= burst_end;
+                end
+            end
+
+            if (read_burst && read_valid) begin
+                burst_slot <= burst_slot + 4'd1;
+                if (burst_slot == 4'd7) begin
+                    read_burst <= 1'b0;
+                    if (!discard && !restart)
+                        fetch <= fetch + {19'd0, read_words};
+                end
+            end
+
+            // a restart drops the buffer and any read in flight
+            if (restart) begin
+                fetch   <= restart_value;
+                discard <= 1'b1;
+            end
+        end
+
+    always @(posedge clk)
+        if (read_burst && read_valid && read_keep && !restart)
+            buffer_word[buffer_tail] <= read_data;
+
+    // word and record end counts
+    always @* begin
+        pop_words = {1'b0, write_burst && write_next && write_active};
+    end
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            queue_count <= 5'd0;
+            queue_ends  <= 5'd0;
+        end else begin
+            queue_count <= queue_count + (entry_pending ? {3'd0, push_words} : 5'd0) - {3'd0, pop_words};
+            queue_ends  <= queue_ends + {4'd0, entry_pending && entry_last_pair}
+                         - {4'd0, pop_words != 2'd0 && queue_last[queue_head]};
+        end
+
+    // held word for core_clk
+    wire acknowledge_seen;
+    sync_bit u_acknowledge (
+        .clk(clk),
+        .reset(reset),
+        .in(word_acknowledge),
+        .out(acknowledge_seen)
+    );
+
+    wire buffer_push = read_burst && read_valid && read_keep && !restart;
+    wire buffer_pop  = acknowledge_seen == word_toggle && buffer_count != 5'd0 && !restart;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            buffer_head  <= 4'd0;
+            buffer_tail  <= 4'd0;
+            buffer_count <= 5'd0;
+            word_toggle  <= 1'b0;
+            word_epoch   <= 1'b0;
+            epoch        <= 1'b0;
+        end else if (restart) begin
+            buffer_head  <= 4'd0;
+            buffer_tail  <= 4'd0;
+            buffer_count <= 5'd0;
+            epoch        <= restart_seen;
+        end else begin
+            if (buffer_push)
+                buffer_tail <= buffer_tail + 4'd1;
+            if (buffer_pop) begin
+                buffer_head <= buffer_head + 4'd1;
+                word_toggle <= ~word_toggle;
+                word_epoch  <= epoch;
+            end
+            buffer_count <= buffer_count + {4'd0, buffer_push} - {4'd0, buffer_pop};
+        end
+
+    always @(posedge clk)
+        if (buffer_pop)
+            word_value <= buffer_word[buffer_head];
+
+    // RING_WRITE for core_clk, held until acknowledged
+    wire ring_acknowledge_seen;
+    sync_bit u_ring_acknowledge (
+        .clk(clk),
+        .reset(reset),
+        .in(ring_write_acknowledge),
+        .out(ring_acknowledge_seen)
+    );
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            ring_write_toggle <= 1'b0;
+            ring_write_value  <= 23'd0;
+        end else if (ring_acknowledge_seen == ring_write_toggle && ring_write_value != ring_write) begin
+            ring_write_toggle <= ~ring_write_toggle;
+            ring_write_value  <= ring_write;
+        end
+
+    wire unused = &{1'b0, peeked[63:41]};
+
+endmodule
+
+`default_nettype wire

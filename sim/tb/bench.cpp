@@ -240,16 +240,7 @@ bool Bench::drain(uint64_t timeout)
 void Bench::check_port_counters()
 {
     for (int port = 0; port < 8; port++) {
-        // one word per read, since only the first word of a burst is covered by the status byte
-        ReadResult result;
-        result.complete = true;
-        result.status = 1;
-        for (int offset = 0; offset < 0x34 && result.ready(); offset += 4) {
-            ReadResult word = read(kPortBase + 0x40 * port + offset);
-            result.status = word.status;
-            result.complete = word.complete;
-            result.words.push_back(word.ready() ? word.words[0] : 0);
-        }
+        ReadResult result = read(kPortBase + 0x40 * port, 13);
         if (!checks.expect(result.ready(), "port " + std::to_string(port) + " counter read failed"))
             continue;
         const PortCounts &count = board.counts(port);

@@ -268,8 +268,9 @@ module ipf_stub (
     endfunction
 
     wire [7:0]  read_clock = clock_count - 8'd24;
-    wire [7:0]  word_clock = read_clock - 8'd2;
-    wire [31:0] read_word = register_value(address + {17'd0, word_clock[7:3], 2'b00});
+    wire [7:0]  word_index = read_clock / 8'd10;
+    wire [7:0]  word_clock = read_clock - 8'd10 * word_index;
+    wire [31:0] read_word = register_value(address + {14'd0, word_index, 2'b00});
 
     always @(negedge qspi_sck or posedge qspi_cs_n)
         if (qspi_cs_n) begin
@@ -277,12 +278,12 @@ module ipf_stub (
             io_out <= 4'd0;
         end else if (command == 8'h0B && clock_count >= 8'd24) begin
             io_drive <= 1'b1;
-            if (read_clock == 8'd0)
+            if (word_clock == 8'd0)
                 io_out <= 4'h0;
-            else if (read_clock == 8'd1)
+            else if (word_clock == 8'd1)
                 io_out <= 4'h1;
             else
-                io_out <= read_word[4*(7 - word_clock[2:0]) +: 4];
+                io_out <= read_word[4*(9 - word_clock[3:0]) +: 4];
         end
 
 endmodule

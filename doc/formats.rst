@@ -275,32 +275,39 @@ The host is a mode 0 QSPI master and every phase is four bits wide, most
 significant nibble first, IO3 carrying the highest bit of a nibble. A
 transaction is framed by chip select low.
 
-========  ======  ========================================================
+========  ======  ============================================================
 Command   Code    Phases after the command byte
-========  ======  ========================================================
+========  ======  ============================================================
 Write     0x02    address (24 bits), then data words
-Read      0x0B    address, 16 dummy clocks, status byte, data words
+Read      0x0B    address, 16 dummy clocks, then a status byte and a data word
+                  for each word
 Table     0x12    table word address, then data words
-Capture   0x1B    address (ignored), 16 dummy clocks, status byte, data words
-========  ======  ========================================================
+Capture   0x1B    address (ignored), 16 dummy clocks, then a status byte and a
+                  data word for each word
+========  ======  ============================================================
 
-A data word takes eight clocks and takes effect at its eighth rising edge. A
-burst advances the address by 4 for registers and by 1 for table words. A word
-that is cut short by chip select going high has no effect, and neither has a
-transaction that ends before its first complete data word. The host drives
-nothing during the dummy clocks. Every read response starts with the status
-byte.
+A write or table data word takes eight clocks and takes effect at its eighth
+rising edge. A burst advances the address by 4 for registers and by 1 for table
+words. A word that is cut short by chip select going high has no effect, and
+neither has a transaction that ends before its first complete data word. The
+host drives nothing during the dummy clocks. In a read or capture transaction
+every data word is sent behind its own status byte, so each word takes ten
+clocks, the status byte first and then the word. A word whose status is not
+0x01 is sent as zero, and every later word of the transaction repeats that
+status byte.
 
-Status byte:
+Status byte, one in front of every read or capture word, with exactly one bit
+set:
 
-===  ===============  ==================================================
+===  ===============  ============================================================
 Bit  Name             Meaning
-===  ===============  ==================================================
-0    ``ready``        the data that follows is valid
-1    ``not_ready``    the core access did not finish in the dummy clocks
+===  ===============  ============================================================
+0    ``ready``        the word that follows is valid
+1    ``not_ready``    the core access did not finish in time, no capture word was
+                      available, or the rule statistics did not answer
 2    ``in_reset``     the core domain was in reset
 3    ``failed``       the request was lost in a core reset
-===  ===============  ==================================================
+===  ===============  ============================================================
 
 Register map
 ------------

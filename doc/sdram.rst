@@ -167,6 +167,45 @@ cycle of ``ring_read_written`` takes the word of the old position. After
 ``ring_read_written`` the words of the old position are discarded and
 ``capture_available`` rises with the first word from the new ``RING_READ``.
 
+Verification
+------------
+
+``make unit-capture`` runs ``capture_path`` under Verilator with a window
+ring per lane and an SDRAM stand-in on the controller's ports, which serves
+bursts after a random wait and withholds ``request_ready`` at random. The
+testbench derives every record from its own window copy and the Data formats
+chapter, reads the ring through the capture interface as a host would, and
+writes ``RING_READ`` after each record.
+
+==================  ==========================================================================
+Phase               Checked
+==================  ==========================================================================
+before init         every capture dropped and counted
+normal              188 records at snap lengths 0 to 256, byte for byte, sequence numbers
+                    consecutive, no drop, every host word equal to the ring word at its position
+flood               4,000 captures of 260 to 1,526-byte frames on both lanes every three
+                    cycles, drops plus records equal to captures exactly, no slot held past
+                    560 cycles (worst 501)
+SDRAM reset         reset in mid-record, a capture verdict and a capture read in the first core
+                    cycle after it (dropped, nothing available), one flush, records after it
+                    from sequence 0
+core reset          reset in mid-record, ``CAPTURE_DROPS`` kept, ring framing and order kept
+always              ``RING_WRITE`` on a record boundary with every word before it written, no
+                    window read of a released slot, no release of a slot not held
+==================  ==========================================================================
+
+Zero padding was checked against a planted fault (the last beat's byte mask
+moved by one), which the testbench rejects. The real ``sdram_controller`` is
+not yet connected in this test.
+
+Out of context, ``make ooc-capture`` misses both targets: ``capture_core``
+reaches 103.7 MHz against 120 MHz with 2,838 LUTs, 1,263 flip-flops and 80
+LUT RAM cells, and ``capture_sdram`` 125.2 MHz against 134 MHz. The core side
+path runs from a lane's job queue head through the sequence compare of the
+commit to the count of written entries. Replacing the compare by a queue of
+lane bits in acceptance order did not raise the figure and failed the flood
+phase with wrong data in mid-record, so it was not kept.
+
 Resets
 ------
 

@@ -89,10 +89,15 @@ Pin                 Behaviour
 ==================  ==============================================================
 ``phy_reset_n[0]``  low while the power-on reset is asserted, PHYs of ports 0 to 3
 ``phy_reset_n[1]``  the same for the PHYs of ports 4 to 7
-``phy_mdc``         held low
-``phy_mdio``        not driven
-``phy_int_n``       not used
+``phy_mdc``         management clock of ``MDIO_COMMAND`` frames, at most 2.5 MHz, low
+                    between frames
+``phy_mdio``        clause 22 frames of IEEE 802.3, released outside the station's own
+                    bits, sampled for the PHY's read data
+``phy_int_n``       read in ``MDIO_STATUS``, not otherwise used
 ==================  ==============================================================
+
+The frames, their timing and the behaviour across a core reset are those of
+the MDIO master section of the Host interface chapter.
 
 SDRAM
 -----

@@ -399,10 +399,10 @@ A write of ``MDIO_COMMAND`` while busy is set has no effect. Management frames
 are those of clause 22 of IEEE 802.3, with a preamble of 32 ones.
 
 ``RING_WRITE`` and ``RING_READ`` are byte offsets into the capture ring, which
-is the whole SDRAM (32 MB), so both are multiples of 4 below ``2^25``.
+is the whole SDRAM (64 MB), so both are multiples of 4 below ``2^26``.
 ``RING_WRITE`` is the offset after the last record written completely, and the
 host writes ``RING_READ`` with the offset after the last record it has taken.
-The ring holds at most ``2^25 - 4`` bytes, so it is empty when the two are
+The ring holds at most ``2^26 - 4`` bytes, so it is empty when the two are
 equal. The capture command returns ring words from ``RING_READ`` on, and each
 write of ``RING_READ`` restarts it there.
 

@@ -345,7 +345,7 @@ SDRAM controller
 
 ``sdram_controller`` runs on sdram_clk. It initializes the SDRAM, refreshes it
 and serves requests of one burst of eight 32-bit words each, at a word address
-whose three low bits are zero. The SDRAM holds ``2^23`` words in four banks of
+whose three low bits are zero. The SDRAM holds ``2^24`` words in four banks of
 8,192 rows of 512 columns.
 
 ===================  ===  ====  ===================================================
@@ -354,7 +354,7 @@ Signal               Dir  Bits  Meaning
 ``request_valid``    in   1
 ``request_ready``    out  1     the request is taken when both are high
 ``request_write``    in   1     1 write, 0 read
-``request_address``  in   23    word address, ``[2:0]`` zero
+``request_address``  in   24    word address, ``[2:0]`` zero
 ``write_next``       out  1     the word at ``write_data`` is taken, eight per write
 ``write_data``       in   32
 ``write_mask``       in   4     one per byte lane, 1 leaves the byte unwritten

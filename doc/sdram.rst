@@ -8,7 +8,7 @@ A verdict whose action has ``capture`` set asks for a record of its frame in
 the SDRAM ring. The record is accepted or dropped in the cycle in which the
 capture writer takes the verdict, copied into the capture FIFO of its lane,
 committed, and written into the ring by the sdram_clk side in the order of
-acceptance. The ring is the whole SDRAM, ``2^23`` words, and its pointers are
+acceptance. The ring is the whole SDRAM, ``2^24`` words, and its pointers are
 word addresses inside the writer (``RING_WRITE`` and ``RING_READ`` show them
 as byte offsets).
 
@@ -22,7 +22,7 @@ of the following hold in the cycle of the decision, and is dropped otherwise:
 
 * the SDRAM domain is out of reset, its ``initialized`` has reached core_clk,
   and no flush is waiting to reach ``host_core``
-* the ring has room, ``(RING_READ - R - 1) mod 2^23`` words or more, where
+* the ring has room, ``(RING_READ / 4 - R - 1) mod 2^24`` words or more, where
   ``R`` is the core side reservation pointer, the ring position after every
   accepted record
 * the lane's FIFO has room for all its entries, counting the entries reserved
@@ -244,13 +244,12 @@ Request address bits   SDRAM address
 =====================  ===============================================
 ``[8:0]``              column
 ``[10:9]``             bank
-``[22:11]``            row bits 11 to 0, row bit 12 is driven as zero
+``[23:11]``            row
 =====================  ===============================================
 
-The device has 8,192 rows per bank, but the 23-bit request address of the
-Microarchitecture chapter reaches rows 0 to 4,095 only, which is the ring of
-``2^23`` words that the Data formats chapter describes. Refresh covers every
-row.
+The 24-bit request address reaches every word of the device, 4 banks of 8,192
+rows of 512 columns, and the ring of the Data formats chapter is the whole
+``2^24`` words.
 
 Device figures
 ~~~~~~~~~~~~~~
@@ -397,12 +396,14 @@ Scenario                                Checks
 Power-up                                a write offered in the first cycle after the reset ends
                                         is taken only after ``initialized``, 300 clocks or more
                                         later, and reads back
-Random bursts                           600 writes with random byte masks and reads over three rows
-                                        of every bank and random rows, then a read of every write
-Sequential writes                       4,000 bursts at full request rate over 44 refreshes,
-                                        efficiency and lost clocks against Bandwidth
-Writes with host reads                  4,000 write bursts with a read burst every 128 clocks from
-                                        the region written before
+Random bursts                           600 writes with random byte masks and reads over rows 0, 1,
+                                        4,096 and 4,097 of every bank and random rows, then a read
+                                        of every write
+Sequential writes                       4,000 bursts at full request rate over 44 refreshes in the
+                                        top rows, efficiency and lost clocks against Bandwidth
+Writes with host reads                  4,000 write bursts across the end of the address space into
+                                        row 0, with a read burst every 128 clocks from the region
+                                        written before
 Reset in traffic                        six resets asserted at a random point of random traffic
                                         and held 1 to 30 clocks, then power-up and random traffic
 ======================================  ==========================================================
@@ -456,10 +457,10 @@ fails the read comparison.
 
 ``make pins-sdram`` places and routes the controller and the pin stage alone on
 the pins of the pin plan and checks the routed netlist. Every output register
-of CKE, command, bank, address bits 0 to 11 and DQM and every DQ capture
+of CKE, command, bank, address and DQM and every DQ capture
 register must sit in the I/O logic of its pin, the two groups on one clock
 each, sdram_clk must leave an ODDRX1F, and each DQ pad must take its data and
-its enable straight from a flip-flop of its own. Address bit 12 is a constant.
+its enable straight from a flip-flop of its own.
 
 Bandwidth
 ---------
@@ -518,8 +519,8 @@ worst-case figure above less 0.1%.
 Run (``make unit-sdram``)   Words   Clocks    Refreshes  Host reads  Efficiency  Derived
 ==========================  ======  ========  =========  ==========  ==========  ==========
 Sequential writes           32,000  32,528    44         0           98.38%      98.4%
-Writes with host reads      34,264  36,294    48         283         94.41%      91.4% min
+Writes with host reads      34,264  36,301    48         283         94.39%      91.4% min
 ==========================  ======  ========  =========  ==========  ==========  ==========
 
 The sequential run loses exactly 12 clocks per refresh. The mixed run loses
-5.14 clocks per host read beyond refresh.
+5.16 clocks per host read beyond refresh.

@@ -44,14 +44,14 @@ module capture_core (
     input  wire [19:0]  read_gray,
     input  wire         initialized,
     input  wire         ring_write_toggle,
-    input  wire [22:0]  ring_write_value,
+    input  wire [23:0]  ring_write_value,
     output reg          ring_write_acknowledge,
     input  wire         word_toggle,
     input  wire [31:0]  word_value,
     input  wire         word_epoch,
     output reg          word_acknowledge,
     output reg          restart_toggle,
-    output reg  [22:0]  restart_value
+    output reg  [23:0]  restart_value
 );
 
     // The SDRAM reset holds the write side of the FIFOs and the ring pointers. Pointer state
@@ -157,14 +157,14 @@ module capture_core (
     endgenerate
 
     // ring position and sequence number: committed part under the hold, open part under the core reset
-    reg  [22:0] committed_ring;
+    reg  [23:0] committed_ring;
     reg  [31:0] committed_sequence;
     reg  [9:0]  committed_pointer [0:1];
     reg  [11:0] open_ring;
     reg  [5:0]  open_sequence;
     reg  [9:0]  reserved [0:1];
 
-    reg  [22:0] ring_room;
+    reg  [23:0] ring_room;
     reg  [10:0] fifo_room [0:1];
     reg  [9:0]  read_seen [0:1];
 
@@ -175,7 +175,7 @@ module capture_core (
     assign take_stage = decide ? (pick ? 2'b10 : 2'b01) : 2'b00;
 
     wire room = ~hold & initialized_seen & ~flush_pending
-              & ring_room >= {16'd0, stage_words[pick]}
+              & ring_room >= {17'd0, stage_words[pick]}
               & fifo_room[pick] >= {5'd0, stage_entries[pick]};
     wire accept = decide & room;
     wire drop   = decide & ~room;
@@ -243,12 +243,12 @@ module capture_core (
 
     always @(posedge clk or posedge pointer_reset)
         if (pointer_reset) begin
-            committed_ring       <= 23'd0;
+            committed_ring       <= 24'd0;
             committed_sequence   <= 32'd0;
             committed_pointer[0] <= 10'd0;
             committed_pointer[1] <= 10'd0;
         end else if (|commit) begin
-            committed_ring                    <= committed_ring + {16'd0, commit_words};
+            committed_ring                    <= committed_ring + {17'd0, commit_words};
             committed_sequence                <= committed_sequence + 32'd1;
             committed_pointer[commit_lane] <= committed_pointer[commit_lane] + {4'd0, commit_entries};
         end
@@ -270,15 +270,15 @@ module capture_core (
 
     // Room is registered and already less the record accepted in the same cycle, so that
     // decisions can follow each other. A commit leaves both sums unchanged.
-    wire [22:0] ring_base = ring_read[24:2] - committed_ring - {11'd0, open_ring} - 23'd1;
+    wire [23:0] ring_base = ring_read[25:2] - committed_ring - {12'd0, open_ring} - 24'd1;
     reg  [10:0] fifo_base [0:1];
     always @*
         for (l = 0; l < 2; l = l + 1)
             fifo_base[l] = 11'd512 - {1'b0, committed_pointer[l] - read_seen[l]} - {1'b0, reserved[l]};
 
-    wire [22:0] ring_after [0:1];
-    assign ring_after[0] = ring_base - {16'd0, stage_words[0]};
-    assign ring_after[1] = ring_base - {16'd0, stage_words[1]};
+    wire [23:0] ring_after [0:1];
+    assign ring_after[0] = ring_base - {17'd0, stage_words[0]};
+    assign ring_after[1] = ring_base - {17'd0, stage_words[1]};
 
     always @(posedge clk) begin
         ring_room <= accept ? ring_after[pick] : ring_base;
@@ -342,7 +342,7 @@ module capture_core (
 
     // RING_WRITE, held data under a request toggle
     wire        ring_write_seen;
-    reg  [22:0] ring_write_word;
+    reg  [23:0] ring_write_word;
 
     sync_bit u_ring_write (
         .clk(clk),
@@ -353,14 +353,14 @@ module capture_core (
 
     always @(posedge clk or posedge pointer_reset)
         if (pointer_reset) begin
-            ring_write_word        <= 23'd0;
+            ring_write_word        <= 24'd0;
             ring_write_acknowledge <= 1'b0;
         end else if (ring_write_seen != ring_write_acknowledge) begin
             ring_write_word        <= ring_write_value;
             ring_write_acknowledge <= ring_write_seen;
         end
 
-    assign ring_write = {7'd0, ring_write_word, 2'd0};
+    assign ring_write = {6'd0, ring_write_word, 2'd0};
 
     // host read buffer, core side: one held word, thrown away when fetched before the last restart
     wire word_seen;
@@ -382,7 +382,7 @@ module capture_core (
             word_present_epoch <= 1'b0;
             word_acknowledge   <= 1'b0;
             restart_toggle     <= 1'b0;
-            restart_value      <= 23'd0;
+            restart_value      <= 24'd0;
         end else begin
             if (!word_present && word_seen != word_acknowledge) begin
                 word_present       <= 1'b1;
@@ -394,7 +394,7 @@ module capture_core (
 
             if (ring_read_written && !flush_pending) begin
                 restart_toggle <= ~restart_toggle;
-                restart_value  <= ring_read[24:2];
+                restart_value  <= ring_read[25:2];
             end
         end
 
@@ -402,7 +402,7 @@ module capture_core (
         if (!word_present)
             capture_word <= word_value;
 
-    wire unused = &{1'b0, ring_read[31:25], ring_read[1:0], verdict_token[42:39], verdict_token[34],
+    wire unused = &{1'b0, ring_read[31:26], ring_read[1:0], verdict_token[42:39], verdict_token[34],
                     verdict_token[19:16], verdict_token[11]};
 
 endmodule

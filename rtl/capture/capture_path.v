@@ -37,7 +37,7 @@ module capture_path (
     output wire         request_valid,
     input  wire         request_ready,
     output wire         request_write,
-    output wire [22:0]  request_address,
+    output wire [23:0]  request_address,
     input  wire         write_next,
     output wire [31:0]  write_data,
     output wire [3:0]   write_mask,
@@ -56,14 +56,14 @@ module capture_path (
     wire [19:0]  write_gray;
     wire [19:0]  read_gray;
     wire         ring_write_toggle;
-    wire [22:0]  ring_write_value;
+    wire [23:0]  ring_write_value;
     wire         ring_write_acknowledge;
     wire         word_toggle;
     wire [31:0]  word_value;
     wire         word_epoch;
     wire         word_acknowledge;
     wire         restart_toggle;
-    wire [22:0]  restart_value;
+    wire [23:0]  restart_value;
 
     capture_core u_core (
         .clk(core_clk),

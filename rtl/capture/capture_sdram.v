@@ -13,20 +13,20 @@ module capture_sdram (
     input  wire [19:0]  write_gray,
     output reg  [19:0]  read_gray,
     output reg          ring_write_toggle,
-    output reg  [22:0]  ring_write_value,
+    output reg  [23:0]  ring_write_value,
     input  wire         ring_write_acknowledge,
     output reg          word_toggle,
     output reg  [31:0]  word_value,
     output reg          word_epoch,
     input  wire         word_acknowledge,
     input  wire         restart_toggle,
-    input  wire [22:0]  restart_value,
+    input  wire [23:0]  restart_value,
 
     // SDRAM controller
     output reg          request_valid,
     input  wire         request_ready,
     output reg          request_write,
-    output reg  [22:0]  request_address,
+    output reg  [23:0]  request_address,
     input  wire         write_next,
     output wire [31:0]  write_data,
     output wire [3:0]   write_mask,
@@ -175,14 +175,14 @@ module capture_sdram (
         end
 
     // write bursts
-    reg  [22:0] ring_position;
-    reg  [22:0] ring_write;
+    reg  [23:0] ring_position;
+    reg  [23:0] ring_write;
     reg         write_burst;
     reg         read_burst;
     reg  [3:0]  burst_slot;
     reg  [3:0]  burst_words;
     reg         burst_end_seen;
-    reg  [22:0] burst_end;
+    reg  [23:0] burst_end;
     reg         prefer_read;
 
     wire [3:0]  burst_room = 4'd8 - {1'b0, ring_position[2:0]};
@@ -201,15 +201,15 @@ module capture_sdram (
     reg  [3:0]  buffer_head;
     reg  [3:0]  buffer_tail;
     reg  [4:0]  buffer_count;
-    reg  [22:0] fetch;
+    reg  [23:0] fetch;
     reg         discard;
     reg  [3:0]  read_words;
     reg         epoch;
 
-    wire [22:0] filled = ring_write - fetch;
+    wire [23:0] filled = ring_write - fetch;
     wire [3:0]  fetch_room = 4'd8 - {1'b0, fetch[2:0]};
-    wire        read_wanted = filled != 23'd0 && buffer_count <= 5'd8;
-    wire [3:0]  fetch_words = filled < {19'd0, fetch_room} ? filled[3:0] : fetch_room;
+    wire        read_wanted = filled != 24'd0 && buffer_count <= 5'd8;
+    wire [3:0]  fetch_words = filled < {20'd0, fetch_room} ? filled[3:0] : fetch_room;
     wire [3:0]  read_offset = burst_slot - {1'b0, fetch[2:0]};
     wire        read_keep = burst_slot >= {1'b0, fetch[2:0]} && read_offset < read_words && !discard;
 
@@ -233,23 +233,23 @@ module capture_sdram (
             read_burst     <= 1'b0;
             burst_slot     <= 4'd0;
             prefer_read    <= 1'b0;
-            ring_position  <= 23'd0;
-            ring_write     <= 23'd0;
+            ring_position  <= 24'd0;
+            ring_write     <= 24'd0;
             burst_end_seen <= 1'b0;
             queue_head     <= 4'd0;
             discard        <= 1'b0;
-            fetch          <= 23'd0;
+            fetch          <= 24'd0;
         end else begin
             if (idle && write_wanted && (!prefer_read || !read_wanted || restart)) begin
                 request_valid   <= 1'b1;
                 request_write   <= 1'b1;
-                request_address <= {ring_position[22:3], 3'd0};
+                request_address <= {ring_position[23:3], 3'd0};
                 burst_words     <= write_words;
                 prefer_read     <= 1'b1;
             end else if (idle && read_wanted && !restart) begin
                 request_valid   <= 1'b1;
                 request_write   <= 1'b0;
-                request_address <= {fetch[22:3], 3'd0};
+                request_address <= {fetch[23:3], 3'd0};
                 read_words      <= fetch_words;
                 discard         <= 1'b0;
                 prefer_read     <= 1'b0;
@@ -267,14 +267,14 @@ module capture_sdram (
                     queue_head <= queue_head + 4'd1;
                     if (queue_last[queue_head]) begin
                         burst_end_seen <= 1'b1;
-                        burst_end      <= ring_position + {19'd0, write_offset} + 23'd1;
+                        burst_end      <= ring_position + {20'd0, write_offset} + 24'd1;
                     end
                 end
                 if (burst_slot == 4'd7) begin
                     write_burst   <= 1'b0;
-                    ring_position <= ring_position + {19'd0, burst_words};
+                    ring_position <= ring_position + {20'd0, burst_words};
                     if (write_active && queue_last[queue_head])
-                        ring_write <= ring_position + {19'd0, write_offset} + 23'd1;
+                        ring_write <= ring_position + {20'd0, write_offset} + 24'd1;
                     else if (burst_end_seen)
                         ring_write <= burst_end;
                 end
@@ -285,7 +285,7 @@ module capture_sdram (
                 if (burst_slot == 4'd7) begin
                     read_burst <= 1'b0;
                     if (!discard && !restart)
-                        fetch <= fetch + {19'd0, read_words};
+                        fetch <= fetch + {20'd0, read_words};
                 end
             end
 
@@ -367,7 +367,7 @@ module capture_sdram (
     always @(posedge clk or posedge reset)
         if (reset) begin
             ring_write_toggle <= 1'b0;
-            ring_write_value  <= 23'd0;
+            ring_write_value  <= 24'd0;
         end else if (ring_acknowledge_seen == ring_write_toggle && ring_write_value != ring_write) begin
             ring_write_toggle <= ~ring_write_toggle;
             ring_write_value  <= ring_write;

@@ -20,7 +20,7 @@ module sdram_controller #(
     input  wire        request_valid,
     output wire        request_ready,
     input  wire        request_write,
-    input  wire [22:0] request_address,
+    input  wire [23:0] request_address,
     output reg         write_next,
     input  wire [31:0] write_data,
     input  wire [3:0]  write_mask,
@@ -74,17 +74,17 @@ module sdram_controller #(
     // pending request
     reg        pending_valid;
     reg        pending_write;
-    reg [22:0] pending_address;
+    reg [23:0] pending_address;
 
     assign request_ready = initialized && !pending_valid;
 
     wire [1:0]  want_bank = pending_address[10:9];
-    wire [11:0] want_row = pending_address[22:11];
+    wire [12:0] want_row = pending_address[23:11];
     wire [8:0]  want_column = pending_address[8:0];
 
     // bank state
     reg [3:0]  bank_open;
-    reg [11:0] open_row [0:3];
+    reg [12:0] open_row [0:3];
     reg [3:0]  precharge_wait [0:3];
     reg [3:0]  activate_wait [0:3];
     reg [1:0]  rcd_wait [0:3];
@@ -184,7 +184,7 @@ module sdram_controller #(
             initialized <= 1'b0;
             pending_valid <= 1'b0;
             pending_write <= 1'b0;
-            pending_address <= 23'd0;
+            pending_address <= 24'd0;
             command_cke <= 1'b0;
             command <= INHIBIT;
             command_bank <= 2'd0;
@@ -244,7 +244,7 @@ module sdram_controller #(
             command <= choice;
             command_bank <= want_bank;
             case (choice)
-                ACTIVE:    command_address <= {1'b0, want_row};
+                ACTIVE:    command_address <= want_row;
                 READ,
                 WRITE:     command_address <= {4'b0000, want_column};
                 PRECHARGE: command_address <= {2'b00, choice_all, 10'd0};
@@ -276,7 +276,7 @@ module sdram_controller #(
             read_wait <= 4'd0;
             write_wait <= 4'd0;
             for (i = 0; i < 4; i = i + 1) begin
-                open_row[i] <= 12'd0;
+                open_row[i] <= 13'd0;
                 precharge_wait[i] <= 4'd0;
                 activate_wait[i] <= 4'd0;
                 rcd_wait[i] <= 2'd0;

@@ -37,7 +37,7 @@ module capture_tb;
 
     wire         request_valid, request_write;
     reg          request_ready = 1'b0;
-    wire [22:0]  request_address;
+    wire [23:0]  request_address;
     reg          write_next = 1'b0;
     wire [31:0]  write_data;
     wire [3:0]   write_mask;
@@ -223,7 +223,7 @@ module capture_tb;
                     if (request_valid && request_ready) begin
                         if (request_address[2:0] != 3'd0)
                             fail("burst address not aligned");
-                        burst_base = {9'd0, request_address};
+                        burst_base = {8'd0, request_address};
                         burst_write = request_write;
                         burst_wait = $urandom_range(1, 5);
                         request_ready <= 1'b0;
@@ -328,7 +328,7 @@ module capture_tb;
             restart_request = 1'b0;
             host_position = restart_position;
             host_words.delete();
-            ring_read <= {7'd0, restart_position[22:0], 2'b00};
+            ring_read <= {6'd0, restart_position[23:0], 2'b00};
             ring_read_written <= 1'b1;
         end else if (host_reading && capture_available && !capture_take && !ring_read_written && !core_reset) begin
             capture_take <= 1'b1;
@@ -342,7 +342,7 @@ module capture_tb;
             if (host_words.size() >= 4 && host_words.size() == 4 + (host_words[2][8:0] + 3) / 4) begin
                 check_record();
                 host_words.delete();
-                ring_read <= {7'd0, host_position[22:0], 2'b00};
+                ring_read <= {6'd0, host_position[23:0], 2'b00};
                 ring_read_written <= 1'b1;
             end
         end

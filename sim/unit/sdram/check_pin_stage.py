@@ -4,7 +4,7 @@ import json
 import sys
 
 OUTPUT_PINS = (["sdram_cke", "sdram_cs_n", "sdram_ras_n", "sdram_cas_n", "sdram_we_n"]
-               + [f"sdram_ba[{i}]" for i in range(2)] + [f"sdram_a[{i}]" for i in range(12)]
+               + [f"sdram_ba[{i}]" for i in range(2)] + [f"sdram_a[{i}]" for i in range(13)]
                + [f"sdram_dqm[{i}]" for i in range(4)])
 DATA_PINS = [f"sdram_dq[{i}]" for i in range(32)]
 

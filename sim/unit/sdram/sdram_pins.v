@@ -31,13 +31,13 @@ module sdram_pins (
     // requests
     wire        request_ready, write_next, read_valid, initialized;
     wire [31:0] read_data;
-    reg  [22:0] address;
+    reg  [23:0] address;
     reg  [31:0] pattern;
     reg  [31:0] sum;
 
     always @(posedge clk) begin
         if (request_ready)
-            address <= address + 23'd8;
+            address <= address + 24'd8;
         if (write_next)
             pattern <= {pattern[30:0], pattern[31] ^ pattern[21] ^ pattern[1] ^ pattern[0]};
         if (read_valid)

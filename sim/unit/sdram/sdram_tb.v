@@ -50,7 +50,7 @@ module sdram_tb;
     reg         request_valid = 1'b0;
     wire        request_ready;
     reg         request_write = 1'b0;
-    reg  [22:0] request_address = 23'd0;
+    reg  [23:0] request_address = 24'd0;
     wire        write_next;
     wire [31:0] write_data;
     wire [3:0]  write_mask;
@@ -195,7 +195,7 @@ module sdram_tb;
     bit abort = 1'b0;
     bit taken;
 
-    task automatic send(input bit write, input bit [22:0] address, input bit random_mask);
+    task automatic send(input bit write, input bit [23:0] address, input bit random_mask);
         taken = 1'b0;
         request_valid <= 1'b1;
         request_write <= write;
@@ -254,12 +254,12 @@ module sdram_tb;
         check(write_head == write_tail, "write words still outstanding");
     endtask
 
-    // addresses that meet in a few rows of every bank
-    function automatic bit [22:0] random_address();
-        bit [11:0] row;
+    // addresses that meet in a few rows of every bank, two of them 4,096 rows apart
+    function automatic bit [23:0] random_address();
+        bit [12:0] row;
         bit [1:0] bank;
         bit [5:0] column;
-        row = ($urandom % 4 == 0) ? 12'($urandom) : 12'($urandom % 3);
+        row = ($urandom % 4 == 0) ? 13'($urandom) : 13'h1000 * 13'($urandom % 2) + 13'($urandom % 2);
         bank = 2'($urandom);
         column = 6'($urandom);
         return {row, bank, column, 3'b000};
@@ -273,17 +273,17 @@ module sdram_tb;
         @(negedge reset);
         released_cycle = cycle;
         check(!initialized, "initialized at the end of the reset");
-        send(1'b1, 23'h000100, 1'b0);
+        send(1'b1, 24'h000100, 1'b0);
         check(cycle - released_cycle >= longint'(POWER_UP_CYCLES),
               $sformatf("first request taken %0d cycles after reset", cycle - released_cycle));
-        send(1'b0, 23'h000100, 1'b0);
+        send(1'b0, 24'h000100, 1'b0);
         drain();
     endtask
 
     task automatic random_traffic(input integer count, input bit reads_back);
-        bit [22:0] written [$];
+        bit [23:0] written [$];
         for (int k = 0; k < count && !abort; k++) begin
-            bit [22:0] address;
+            bit [23:0] address;
             address = random_address();
             if ($urandom % 3 != 0 || written.size() == 0) begin
                 send(1'b1, address, 1'b1);
@@ -304,11 +304,11 @@ module sdram_tb;
     endtask
 
     // sequential writes, with host reads every HOST_READ_PERIOD cycles when asked
-    task automatic sequential(input bit [22:0] write_base, input integer bursts, input bit host_reads,
-                              input bit [22:0] read_base, output real efficiency);
+    task automatic sequential(input bit [23:0] write_base, input integer bursts, input bit host_reads,
+                              input bit [23:0] read_base, output real efficiency);
         longint start_cycle, start_words, start_refreshes, span, words, allowed, lost, read_bursts;
         longint next_read;
-        bit [22:0] read_address;
+        bit [23:0] read_address;
         integer written;
         written = 0;
         read_bursts = 0;
@@ -328,7 +328,7 @@ module sdram_tb;
                 read_bursts = read_bursts + 1;
                 next_read = next_read + HOST_READ_PERIOD;
             end else begin
-                send(1'b1, write_base + 23'(BURST * written), 1'b0);
+                send(1'b1, write_base + 24'(BURST * written), 1'b0);
                 written = written + 1;
             end
         end
@@ -389,8 +389,8 @@ module sdram_tb;
         drain();
 
         // sequential writes over many refresh intervals, then mixed with host reads
-        sequential(23'h010000, 4000, 1'b0, 23'd0, write_efficiency);
-        sequential(23'h020000, 4000, 1'b1, 23'h010000, mixed_efficiency);
+        sequential(24'hFF0000, 4000, 1'b0, 24'd0, write_efficiency);
+        sequential(24'hFFC000, 4000, 1'b1, 24'hFF0000, mixed_efficiency);
         check(write_efficiency >= 1.0 - real'(REFRESH_COST) / REFRESH_INTERVAL - 0.001,
               $sformatf("write efficiency %.4f", write_efficiency));
         check(mixed_efficiency >= 1.0 - real'(REFRESH_COST) / REFRESH_INTERVAL

@@ -33,6 +33,14 @@ frames whose last byte left the transmit pins. So, outside resets,
 ``forwarded`` of port ``q`` equals ``tx_frames`` of port ``q ^ 4`` once the
 port is idle.
 
+A core reset restarts every port counter from zero, and the frames that were in
+the receive FIFOs at the reset are counted nowhere. A transmit reset changes no
+counter. The frame that it cuts on the wire and the frames that it clears from
+a transmit FIFO have already counted in ``forwarded`` of their ingress port,
+and they never count in ``tx_frames`` or ``tx_bytes``. Once the ports are idle
+after a transmit reset, ``forwarded`` of port ``q`` therefore exceeds
+``tx_frames`` of port ``q ^ 4`` by exactly the number of frames lost in it.
+
 RGMII receive
 -------------
 
@@ -60,8 +68,9 @@ A receive clock is lost when it stops for 32 core cycles (0.36 us at 90 MHz),
 and is good again when it has run within 2% of 125 MHz for two check windows of
 4,096 core cycles.
 While the clock is lost ``port_status[0]`` is 0 and ``port_status[1]`` is 1.
-The frame in progress is lost, frames committed before the loss are forwarded
-or dropped as usual, and ``rx_clock_losses`` counts one. The port rejoins within
+The frame in progress is lost and counts in no counter, neither as received
+nor as discarded. Frames committed before the loss are forwarded or dropped as
+usual, and ``rx_clock_losses`` counts one. The port rejoins within
 1 ms of the clock's return with the first frame that starts after an idle gap.
 Other ports are not affected. A receive clock of 2.5 or 25 MHz is never good.
 

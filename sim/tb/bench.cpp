@@ -1,13 +1,17 @@
 #include "bench.h"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace tb {
 
 Bench::Bench(VerilatedContext *context_in, const Options &options_in)
     : options(options_in), context(context_in), top(new Vtb_top(context_in)), kernel(context_in, top.get()),
-      oracle(make_oracle()), board(*oracle, oracle->available()), host(kernel), random(options_in.seed)
+      oracle(make_oracle()), board(*oracle, oracle->available()), host(kernel), ops(kernel, host),
+      phys_management(kernel), random(options_in.seed)
 {
+    kernel.observe([this] { phys_management.observe(); });
+    ops.set_clock_mhz(options.sck_mhz);
     for (int port = 0; port < 8; port++) {
         phys.emplace_back(new RxPhy(kernel, board, port));
         monitors.emplace_back(new TxMonitor(kernel, board, port));
@@ -94,6 +98,7 @@ bool Bench::power_up(double spread_ppm, double offset_ppm)
     top->reset_n = 0;
     top->core_reset_force = 0;
     top->tx_reset_force = 0;
+    top->sdram_reset_force = 0;
     kernel.after(ref_half_, [this] { ref_clock_edge(); });
     std::uniform_real_distribution<double> drift(-spread_ppm, spread_ppm);
     for (int port = 0; port < 8; port++)
@@ -114,6 +119,7 @@ bool Bench::power_up(double spread_ppm, double offset_ppm)
         return false;
     checks.expect(!(status & kTablesValid), "tables_valid set before any commit");
     active_bank_ = status & kActiveBank;
+    mark_time();
 
     return wait_ports_ready();
 }
@@ -240,8 +246,8 @@ bool Bench::drain(uint64_t timeout)
 void Bench::check_port_counters()
 {
     for (int port = 0; port < 8; port++) {
-        ReadResult result = read(kPortBase + 0x40 * port, 13);
-        if (!checks.expect(result.ready(), "port " + std::to_string(port) + " counter read failed"))
+        ReadResult result = ops.read_words(kPortBase + 0x40 * port, 13);
+        if (!checks.expect(result.ready(), "port " + std::to_string(port) + " counter burst failed"))
             continue;
         const PortCounts &count = board.counts(port);
         const std::vector<uint32_t> &word = result.words;
@@ -262,15 +268,10 @@ void Bench::check_port_counters()
         compare(0x20, count.dropped, "dropped");
         compare(0x24, count.exceptions, "exceptions");
         compare(0x2C, count.tx_bytes, "tx_bytes");
-        // a frame cut by a clock stop may be counted as a bad fcs or a runt, or not at all
-        uint32_t fcs = word[0x08 / 4], runts = word[0x0C / 4];
-        bool exact = fcs == count.rx_fcs_errors && runts == count.rx_runts;
-        bool within = fcs >= count.rx_fcs_errors && runts >= count.rx_runts
-                      && fcs + runts <= count.rx_fcs_errors + count.rx_runts + count.cut;
-        checks.expect(count.cut ? within : exact, "port " + std::to_string(port) + " rx_fcs_errors/rx_runts read "
-                      + std::to_string(fcs) + "/" + std::to_string(runts) + ", expected "
-                      + std::to_string(count.rx_fcs_errors) + "/" + std::to_string(count.rx_runts)
-                      + (count.cut ? " plus up to " + std::to_string(count.cut) + " cut frames" : ""));
+
+        // a frame cut by a receive clock loss is counted nowhere, as the Interface chapter says
+        compare(0x08, count.rx_fcs_errors, "rx_fcs_errors");
+        compare(0x0C, count.rx_runts, "rx_runts");
         checks.expect((word[0x30 / 4] & 3) == 1, "port " + std::to_string(port) + " port_status reads "
                       + std::to_string(word[0x30 / 4]));
     }
@@ -295,9 +296,10 @@ std::vector<int> Bench::port_frames(int port, const std::string &tag) const
     return found;
 }
 
-// a 2 us core reset alone, with a host read started lead before its release so that the
-// request reaches the core in the first cycles after the reset ends
-bool Bench::core_reset(uint64_t lead)
+// a 2 us core reset alone, with a host access started lead before its release so that the
+// request reaches the core in the first cycles after the reset ends. The port counters restart
+// from zero, so the expected counts restart once every receive side is back.
+bool Bench::core_reset(uint64_t lead, const std::function<void()> &access)
 {
     if (!checks.expect(top->core_reset_reachable, "the core reset is not reachable from the testbench"))
         return false;
@@ -309,6 +311,8 @@ bool Bench::core_reset(uint64_t lead)
     board.tolerate(start - 5 * kUs, kNever);
     board.tolerate_cut(start, release);
     board.core_reset(start - 50 * kUs);
+    board.uncertain(start - 1 * kUs, release);
+    board.captures_may_miss(start - 10 * kUs);
     top->core_reset_force = 1;
     kernel.at(release, [this] { top->core_reset_force = 0; });
 
@@ -317,9 +321,14 @@ bool Bench::core_reset(uint64_t lead)
         phy->hold();
     if (!kernel.run_until(release - lead))
         return false;
-    ReadResult crossing = host.read(kId);
-    checks.expect(crossing.complete && (!crossing.ready() || crossing.words[0] == 0x44495046),
-                  "ID read across the end of a core reset returned a wrong word");
+    if (access) {
+        access();
+    } else {
+        ReadResult crossing = host.read(kId);
+        checks.expect(crossing.complete && (!crossing.ready() || crossing.words[0] == 0x44495046),
+                      "ID read across the end of a core reset returned a wrong word");
+    }
+    board.epoch++;
     ReadResult identity = read(kId);
     checks.expect(identity.ready() && identity.words[0] == 0x44495046, "ID read after a core reset failed");
     uint32_t after = 0;
@@ -329,11 +338,23 @@ bool Bench::core_reset(uint64_t lead)
                   "a core reset changed active_bank or tables_valid");
     checks.expect(!(after & kSwapBusy), "swap_busy set after a core reset");
     host.write(kStatusClear, kRequestFailed);
+    mark_time();
 
     // frames that arrive before the receive sides are back are lost
     if (!wait_ports_ready())
         return false;
     board.tolerate(start - 5 * kUs, kernel.now());
+    board.uncertain(start - 1 * kUs, kernel.now());
+    if (!kernel.run_while([this] {
+            for (auto &phy : phys)
+                if (phy->receiving())
+                    return true;
+            return false;
+        }, 20 * kUs, "the frames on the wire at the core reset to end"))
+        return false;
+    board.clear_counts();
+    for (auto &losses : clock_losses)
+        losses = 0;
     for (auto &phy : phys)
         phy->resume();
     return true;
@@ -355,6 +376,249 @@ bool Bench::transmit_reset()
         return false;
     uint32_t status = 0;
     return read_status(&status);
+}
+
+// an SDRAM reset alone, with a capture read in it and one started lead before its release. Records
+// in the ring, in the FIFOs and in copy around the reset may vanish, uncounted or counted.
+bool Bench::sdram_reset(uint64_t length, uint64_t lead, ReadResult *during, ReadResult *crossing)
+{
+    if (!checks.expect(top->sdram_reset_reachable, "the SDRAM reset is not reachable from the testbench"))
+        return false;
+    uint64_t start = kernel.now();
+    uint64_t release = start + length;
+    flushed(start);
+    top->sdram_reset_force = 1;
+    kernel.at(release, [this] { top->sdram_reset_force = 0; });
+    if (!kernel.run_until(start + 100 * kNs))
+        return false;
+    *during = ops.capture_burst(1);
+    if (!kernel.run_until(release - lead))
+        return false;
+    *crossing = ops.capture_burst(1);
+    for (auto &record : board.captures)
+        if (record.verdict <= kernel.now() + 1 * kUs)
+            record.may_miss = true;
+    next_sequence_ = 0;
+    return true;
+}
+
+// every record not yet read is gone once the ring is flushed
+void Bench::flushed(uint64_t since)
+{
+    for (auto &record : board.captures)
+        if (!record.found && record.verdict <= since + 1 * kUs)
+            record.may_miss = true;
+}
+
+bool Bench::set_snap_length(int bytes)
+{
+    if (!host.write(kSnapLength, uint32_t(bytes)))
+        return false;
+    ReadResult seen = read(kSnapLength);
+    board.snap_length = bytes;
+    return checks.expect(seen.ready() && seen.words[0] == uint32_t(bytes), "SNAP_LENGTH reads back "
+                         + std::to_string(seen.ready() ? seen.words[0] : 0) + ", written " + std::to_string(bytes));
+}
+
+// the read request leaves at the eighth rising edge and is executed about four core cycles later
+void Bench::mark_time()
+{
+    uint64_t start = kernel.now();
+    ReadResult count = read(kTime);
+    if (!count.ready())
+        return;
+    uint64_t executed = start + ops.half_period() * 15 + 44444;
+    time_marks_.push_back(TimeMark{board.epoch, executed, count.words[0]});
+}
+
+// TIME to simulated time through the two marks of the epoch furthest apart
+uint64_t Bench::capture_time(int epoch, uint32_t count, bool *known) const
+{
+    const TimeMark *first = nullptr, *last = nullptr;
+    for (const auto &mark : time_marks_)
+        if (mark.epoch == epoch) {
+            if (!first)
+                first = &mark;
+            last = &mark;
+        }
+    *known = first != nullptr;
+    if (!first)
+        return 0;
+    double period = 1e6 / 90.0;
+    if (last->count > first->count + 10000)
+        period = double(last->sim - first->sim) / double(last->count - first->count);
+    return uint64_t(double(first->sim) + (double(count) - double(first->count)) * period);
+}
+
+bool Bench::wait_ring_written(uint64_t timeout)
+{
+    return kernel.run_while([this] {
+        ReadResult written = read(kRingWrite);
+        return !written.ready() || written.words[0] == 0;
+    }, timeout, "the first capture record in the ring");
+}
+
+// reads the ring up to RING_WRITE and matches every record with a flagged frame, then compares
+// CAPTURE_DROPS with the flagged frames that left no record
+bool Bench::check_capture(uint64_t timeout)
+{
+    mark_time();
+    ReadResult pointers = ops.read_words(kRingWrite, 2);
+    ReadResult drops = read(kCaptureDrops);
+    if (!checks.expect(pointers.ready() && drops.ready(), "RING_WRITE, RING_READ or CAPTURE_DROPS read failed"))
+        return false;
+    uint32_t ring_write = pointers.words[0], ring_read = pointers.words[1];
+    if (!checks.expect(ring_write % 4 == 0 && ring_write < kRingBytes && ring_read % 4 == 0 && ring_read < kRingBytes,
+                       "ring pointers " + std::to_string(ring_write) + " and " + std::to_string(ring_read)))
+        return false;
+    size_t words = ((ring_write - ring_read) & (kRingBytes - 1)) / 4;
+    uint64_t started = kernel.now();
+    CaptureWords got = ops.capture_read(words, timeout);
+    std::printf("capture ring from byte %u to %u: %zu words read in %d transactions, %d bursts cut short, %s\n",
+                ring_read, ring_write, got.words.size(), got.transactions, got.not_ready,
+                format_time(kernel.now() - started).c_str());
+    checks.expect(got.complete, "capture read returned " + std::to_string(got.words.size()) + " of "
+                  + std::to_string(words) + " ring words");
+
+    // records, in ring order
+    size_t at = 0;
+    int records = 0;
+    while (at + 4 <= got.words.size()) {
+        const uint32_t *head = &got.words[at];
+        char where[96];
+        std::snprintf(where, sizeof where, "record at ring byte %zu (sequence %u)",
+                      size_t((ring_read + 4 * at) & (kRingBytes - 1)), head[3]);
+        if (!checks.expect(head[0] >> 24 == 0xC5, std::string(where) + " does not start with 0xC5"))
+            break;
+        int port = int(head[0] >> 21 & 7), action = int(head[0] >> 17 & 15), kind = int(head[0] >> 15 & 3);
+        int exception = int(head[0] >> 12 & 7), rule = int(head[0] & 0x7FF);
+        int length = int(head[2] >> 16 & 0x7FF), captured = int(head[2] & 0x1FF);
+        size_t size = 4 + size_t(captured + 3) / 4;
+        if (!checks.expect(at + size <= got.words.size() && captured <= 256, std::string(where) + " runs past the ring data"))
+            break;
+        checks.expect(head[3] == next_sequence_, std::string(where) + ", expected sequence "
+                      + std::to_string(next_sequence_));
+        next_sequence_ = head[3] + 1;
+        Bytes bytes;
+        for (int index = 0; index < captured; index++)
+            bytes.push_back(uint8_t(got.words[at + 4 + size_t(index / 4)] >> (24 - 8 * (index % 4))));
+        bool padded = true;
+        for (int index = captured; index < int(4 * (size - 4)); index++)
+            padded = padded && !(got.words[at + 4 + size_t(index / 4)] >> (24 - 8 * (index % 4)) & 0xFF);
+        checks.expect(padded, std::string(where) + " is not padded with zero");
+
+        // the flagged frame whose verdict is nearest the record's TIME
+        CaptureExpect *best = nullptr;
+        uint64_t best_distance = kNever;
+        for (auto &record : board.captures) {
+            if (record.found || record.port != port || record.length != length || record.action != action
+                || record.kind != kind || record.exception != exception || record.rule != rule
+                || record.captured != captured || !std::equal(bytes.begin(), bytes.end(), record.window.begin()))
+                continue;
+            bool known = false;
+            uint64_t when = capture_time(record.epoch, head[1], &known);
+            uint64_t distance = !known ? kNever - 1 : when > record.verdict ? when - record.verdict : record.verdict - when;
+            if (distance < best_distance) {
+                best_distance = distance;
+                best = &record;
+            }
+        }
+        char text[192];
+        std::snprintf(text, sizeof text, "%s: port %d action %x kind %d exc %d rule %d L %d captured %d matches no "
+                      "flagged frame", where, port, action, kind, exception, rule, length, captured);
+        if (checks.expect(best != nullptr, text)) {
+            best->found = true;
+            records_found_++;
+            bool known = false;
+            uint64_t when = capture_time(best->epoch, head[1], &known);
+            std::snprintf(text, sizeof text, "%s: TIME %u is %s, frame in at %s, verdict at %s", where, head[1],
+                          format_time(when).c_str(), format_time(best->arrival).c_str(), format_time(best->verdict).c_str());
+            checks.expect(known && when + 300 * kNs >= best->arrival && when <= best->verdict + 300 * kNs, text);
+        }
+        records++;
+        at += size;
+    }
+    checks.expect(at == got.words.size(), "the ring data ends inside a record");
+    host.write(kRingRead, ring_write);
+
+    // every flagged frame left a record or a count, except around resets
+    uint64_t flagged = board.captures.size(), found = 0, doubtful = 0;
+    for (const auto &record : board.captures) {
+        if (record.found)
+            found++;
+        else if (record.may_miss)
+            doubtful++;
+    }
+    uint64_t counted = drops.words[0];
+    std::printf("capture: %llu flagged, %llu records found (%d now), %llu may be missing, CAPTURE_DROPS %llu\n",
+                (unsigned long long)flagged, (unsigned long long)found, records, (unsigned long long)doubtful,
+                (unsigned long long)counted);
+    checks.expect(counted <= flagged - found && counted + doubtful >= flagged - found,
+                  "CAPTURE_DROPS reads " + std::to_string(counted) + ", " + std::to_string(flagged) + " flagged and "
+                  + std::to_string(found) + " records found" + (doubtful ? ", " + std::to_string(doubtful) + " may be missing" : ""));
+    return true;
+}
+
+void Bench::note_rule_clear(int rule, const RuleCount &returned)
+{
+    if (!returned.ready)
+        return;
+    cleared_[rule].packets += returned.packets;
+    cleared_[rule].bytes += returned.bytes;
+}
+
+// every rule that was hit, a few that were not, or all 2,048
+void Bench::check_rule_statistics(bool every_rule)
+{
+    std::vector<int> rules;
+    if (every_rule) {
+        for (int rule = 0; rule < 2048; rule++)
+            rules.push_back(rule);
+    } else {
+        for (const auto &entry : board.rules)
+            rules.push_back(entry.first);
+        for (const auto &entry : cleared_)
+            rules.push_back(entry.first);
+        for (int n = 0; n < 16; n++)
+            rules.push_back(uniform(0, 2047));
+        rules.push_back(2047);
+        std::sort(rules.begin(), rules.end());
+        rules.erase(std::unique(rules.begin(), rules.end()), rules.end());
+    }
+    int wrong = 0;
+    uint64_t packets = 0;
+    for (size_t index = 0; index < rules.size();) {
+        // consecutive rules in one burst
+        size_t run = 1;
+        while (index + run < rules.size() && run < 32 && rules[index + run] == rules[index] + int(run))
+            run++;
+        ReadResult result = ops.read_words(kRuleBase + 8 * uint32_t(rules[index]), int(2 * run));
+        for (size_t n = 0; n < run; n++) {
+            int rule = rules[index + n];
+            RuleTally expected = board.rules.count(rule) ? board.rules.at(rule) : RuleTally();
+            RuleTally cleared = cleared_.count(rule) ? cleared_.at(rule) : RuleTally();
+            uint32_t high_packets = uint32_t(expected.packets - cleared.packets);
+            uint32_t high_bytes = uint32_t(expected.bytes - cleared.bytes);
+            bool ready = result.word_ready(2 * n) && result.word_ready(2 * n + 1);
+            uint32_t seen_packets = ready ? result.words[2 * n] : 0, seen_bytes = ready ? result.words[2 * n + 1] : 0;
+            bool good = ready && seen_packets <= high_packets && seen_packets + uint32_t(expected.uncertain_packets) >= high_packets
+                        && seen_bytes <= high_bytes && seen_bytes + uint32_t(expected.uncertain_bytes) >= high_bytes;
+            packets += seen_packets;
+            if (good) {
+                checks.pass();
+                continue;
+            }
+            wrong++;
+            char text[160];
+            std::snprintf(text, sizeof text, "rule %d reads %u packets and %u bytes%s, expected %u and %u", rule,
+                          seen_packets, seen_bytes, ready ? "" : " (not ready)", high_packets, high_bytes);
+            checks.fail(std::string(text) + (expected.uncertain_packets ? " less up to "
+                        + std::to_string(expected.uncertain_packets) + " around a core reset" : ""));
+        }
+        index += run;
+    }
+    std::printf("rule statistics: %zu rules read, %llu packets in them, %d wrong, %zu rules hit by the model\n",
+                rules.size(), (unsigned long long)packets, wrong, board.rules.size());
 }
 
 const Bytes &Bench::pool_frame(int port)
@@ -418,6 +682,12 @@ TableImage Bench::flipped_actions(const TableImage &table) const
 int Bench::finish()
 {
     board.finish();
+    checks.expect(top->sdram_violations == 0, "the SDRAM model flagged " + std::to_string(top->sdram_violations)
+                  + " timing violations");
+    if (phys_management.rising_edges())
+        std::printf("mdio: %zu frames, shortest mdc period %.1f ns, high %.1f ns, low %.1f ns\n",
+                    phys_management.frames.size(), phys_management.shortest_period() / 1e3,
+                    phys_management.shortest_high() / 1e3, phys_management.shortest_low() / 1e3);
     uint64_t gaps = 0;
     int min_gap = 1000000;
     for (auto &monitor : monitors) {

@@ -1,9 +1,13 @@
 #pragma once
 
+#include <functional>
+#include <map>
 #include <memory>
 #include <random>
 
+#include "host_ops.h"
 #include "kernel.h"
+#include "mdio_phy.h"
 #include "oracle.h"
 #include "qspi.h"
 #include "rgmii.h"
@@ -61,6 +65,8 @@ public:
     std::vector<std::unique_ptr<RxPhy>> phys;
     std::vector<std::unique_ptr<TxMonitor>> monitors;
     QspiHost host;
+    HostOps ops;
+    MdioPhys phys_management;
     std::mt19937 random;
     std::vector<FrameRecord> pool;
     TableImage image;
@@ -81,8 +87,19 @@ public:
     bool drain(uint64_t timeout);
     void check_port_counters();
     void check_sticky_clear();
-    bool core_reset(uint64_t lead);
+    bool core_reset(uint64_t lead, const std::function<void()> &access = nullptr);
     bool transmit_reset();
+    bool sdram_reset(uint64_t length, uint64_t lead, ReadResult *during, ReadResult *crossing);
+
+    // capture ring, rule statistics and the TIME register
+    bool set_snap_length(int bytes);
+    void mark_time();
+    bool check_capture(uint64_t timeout);
+    void check_rule_statistics(bool every_rule);
+    void note_rule_clear(int rule, const RuleCount &returned);
+    bool wait_ring_written(uint64_t timeout);
+    uint64_t records_found() const { return records_found_; }
+    void flushed(uint64_t since);
     bool wait_ports_ready();
     int active_bank() const { return active_bank_; }
     void set_active_bank(int bank) { active_bank_ = bank; }
@@ -109,6 +126,17 @@ private:
     uint64_t ref_half_ = 20000;
     bool ref_level_ = false;
     std::vector<int> own_frames_[8];
+
+    struct TimeMark {
+        int epoch;
+        uint64_t sim;
+        uint32_t count;
+    };
+    std::vector<TimeMark> time_marks_;
+    uint64_t capture_time(int epoch, uint32_t count, bool *known) const;
+    uint32_t next_sequence_ = 0;
+    uint64_t records_found_ = 0;
+    std::map<int, RuleTally> cleared_;
 };
 
 int run_scenario(Bench &bench);

@@ -21,6 +21,7 @@ public:
     void stall(uint64_t byte_times);
     void stop_clock(uint64_t at, uint64_t duration);
     bool idle() const { return queue_.empty() && !in_frame_; }
+    bool receiving() const { return in_frame_; }
     void resume() { paused_ = false; }
     void hold() { paused_ = true; }
     bool paused() const { return paused_; }

@@ -1,17 +1,17 @@
 #include <algorithm>
 #include <cstdio>
 
-#include "bench.h"
+#include "scenarios.h"
 
 namespace tb {
 
-static uint64_t line_rate_count(uint64_t duration_us, size_t length, int gap)
+uint64_t line_rate_count(uint64_t duration_us, size_t length, int gap)
 {
     return duration_us * 1000 / ((length + 8 + gap) * 8);
 }
 
 // pool frames cut or padded to one length that the active tables forward
-static std::vector<Bytes> forwarded_at_length(Bench &bench, int port, size_t length)
+std::vector<Bytes> forwarded_at_length(Bench &bench, int port, size_t length)
 {
     std::vector<Bytes> frames;
     for (const auto &record : bench.pool) {
@@ -23,7 +23,7 @@ static std::vector<Bytes> forwarded_at_length(Bench &bench, int port, size_t len
 }
 
 // a drain that times out is already a failure, and the scenario goes on to its counters
-static bool settle(Bench &bench, uint64_t ingress_timeout)
+bool settle(Bench &bench, uint64_t ingress_timeout)
 {
     if (bench.wait_ingress(ingress_timeout))
         bench.drain(200 * kUs);
@@ -75,7 +75,7 @@ static int busiest_miss_port(Bench &bench, int bank)
     return busiest;
 }
 
-static bool first_tables(Bench &bench)
+bool first_tables(Bench &bench)
 {
     return bench.load_shadow(bench.image) && bench.commit();
 }
@@ -183,19 +183,39 @@ static bool scenario_short(Bench &bench)
     bench.check_port_counters();
     bench.check_sticky_clear();
 
+    // a few flagged frames on every port with a snap length, then every record of the run
+    if (!bench.set_snap_length(96))
+        return false;
+    int flagged = 0;
+    for (int port = 0; port < 8; port++) {
+        int sent = 0;
+        for (const auto &record : bench.pool) {
+            Expected result;
+            if (sent < 3 && bench.oracle->evaluate(bench.active_bank(), port, record.bytes, &result) && (result.action & 2)) {
+                bench.phys[port]->send(record.bytes, 12);
+                sent++;
+            }
+        }
+        flagged += sent;
+    }
+    std::printf("capture phase: %d flagged frames, snap length 96\n", flagged);
+    if (!settle(bench, 200 * kUs))
+        return false;
+    bench.check_capture(4000 * kUs);
+    bench.check_rule_statistics(false);
+
     // a core reset while idle clears the port counters, then a little more traffic
     if (!bench.core_reset(160 * kNs))
         return false;
-    bench.board.clear_counts();
     bench.board.tolerate(0, 0);
-    for (auto &losses : bench.clock_losses)
-        losses = 0;
     for (int port = 0; port < 8; port++)
         bench.queue_mix(port, 10, true);
     if (!settle(bench, 1000 * kUs))
         return false;
     bench.check_port_counters();
     bench.check_sticky_clear();
+    bench.check_capture(4000 * kUs);
+    bench.check_rule_statistics(false);
     return true;
 }
 
@@ -419,7 +439,7 @@ static bool scenario_core_reset(Bench &bench)
     }
     if (!settle(bench, 3000 * kUs))
         return false;
-    checks.note("port counters are not compared after core resets");
+    bench.check_port_counters();
     return true;
 }
 
@@ -478,7 +498,7 @@ static bool scenario_tx_reset(Bench &bench)
     }
     if (!settle(bench, 3000 * kUs))
         return false;
-    checks.note("port counters are not compared after transmit resets");
+    bench.check_port_counters();
     bench.check_sticky_clear();
     return true;
 }
@@ -510,6 +530,7 @@ static bool scenario_fullrate(Bench &bench)
     if (!settle(bench, (3 * duration + 200) * kUs))
         return false;
     bench.check_port_counters();
+    bench.check_rule_statistics(true);
     return true;
 }
 
@@ -538,7 +559,7 @@ int run_scenario(Bench &bench)
         scenario_corners(bench);
     else if (name == "fullrate")
         scenario_fullrate(bench);
-    else
+    else if (!run_unit_scenario(bench, name))
         checks.fail("unknown scenario " + name);
     return bench.finish();
 }

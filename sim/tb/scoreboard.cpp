@@ -1,5 +1,6 @@
 #include "scoreboard.h"
 
+#include <algorithm>
 #include <cstdio>
 
 #include "kernel.h"
@@ -210,6 +211,49 @@ void Scoreboard::verdict(int lane, uint32_t token, int kind, int action, int rul
                   format_time(time).c_str());
     checks.expect(kind == expected.kind && action == expected.action && rule == expected_rule
                   && exception == expected_exception, std::string(text) + " for " + describe(*frame));
+
+    // every hit counts under its rule with L bytes, and both lanes may hit one rule in one cycle
+    int length = int(frame->bytes.size());
+    bool doubtful = time >= uncertain_from_ && time <= uncertain_to_;
+    if (expected.kind == 0) {
+        RuleTally &tally = rules[expected.rule];
+        tally.packets++;
+        tally.bytes += uint64_t(length);
+        if (doubtful) {
+            tally.uncertain_packets++;
+            tally.uncertain_bytes += uint64_t(length);
+        }
+        last_hit_time_[lane & 1] = time;
+        last_hit_rule_[lane & 1] = expected.rule;
+        if (last_hit_time_[lane ^ 1] == time && last_hit_rule_[lane ^ 1] == expected.rule)
+            both_lanes_one_rule++;
+    }
+    if (expected.action & 2) {
+        CaptureExpect record;
+        record.frame = frame->id;
+        record.port = frame->port;
+        record.action = expected.action;
+        record.kind = expected.kind;
+        record.exception = expected_exception;
+        record.rule = expected_rule;
+        record.length = length;
+        int window = std::min(length - 4, 256);
+        record.captured = std::min(snap_length, window);
+        record.window.assign(frame->bytes.begin(), frame->bytes.begin() + window);
+        record.arrival = frame->end;
+        record.verdict = time;
+        record.epoch = epoch;
+        record.may_miss = doubtful;
+        captures.push_back(std::move(record));
+    }
+}
+
+// records of verdicts given since this time may be lost, uncounted, in a core reset
+void Scoreboard::captures_may_miss(uint64_t since)
+{
+    for (auto &record : captures)
+        if (record.verdict >= since)
+            record.may_miss = true;
 }
 
 // names the received frames with the same bytes, to tell a repeat from a reordering
@@ -297,6 +341,7 @@ void Scoreboard::egress(int port, const Bytes &bytes, uint64_t start, uint64_t e
     previous_end_[port] = end;
     if (latency > worst_latency_)
         worst_latency_ = latency;
+    phase_worst = std::max(phase_worst, latency);
     checks.expect(latency <= latency_limit, "latency " + format_time(latency) + " for " + describe(frame));
 }
 

@@ -35,6 +35,24 @@ struct Frame {
     bool transmit_may_lose = false;
 };
 
+// a frame whose verdict asks for a capture record, with what its record must hold
+struct CaptureExpect {
+    uint64_t frame = 0;
+    int port = 0, action = 0, kind = 0, exception = 0, rule = 0;
+    Bytes window;
+    int length = 0;
+    int captured = 0;
+    uint64_t arrival = 0, verdict = 0;
+    int epoch = 0;
+    bool may_miss = false;
+    bool found = false;
+};
+
+struct RuleTally {
+    uint64_t packets = 0, bytes = 0;
+    uint64_t uncertain_packets = 0, uncertain_bytes = 0;
+};
+
 class Scoreboard {
 public:
     Scoreboard(Oracle &oracle, bool probes);
@@ -73,11 +91,21 @@ public:
     void finish();
     const PortCounts &counts(int port) const { return counts_[port]; }
     uint64_t worst_latency() const { return worst_latency_; }
+    uint64_t phase_worst = 0;
     uint64_t lost() const { return lost_; }
     uint64_t forwarded_total() const { return forwarded_total_; }
     uint64_t accepted_total() const { return accepted_total_; }
     uint64_t latency_limit = 4 * 1000000;
     bool verbose = false;
+
+    // capture records and rule statistics that the verdicts call for
+    int snap_length = 0;
+    int epoch = 0;
+    std::vector<CaptureExpect> captures;
+    std::map<int, RuleTally> rules;
+    uint64_t both_lanes_one_rule = 0;
+    void uncertain(uint64_t from, uint64_t to) { uncertain_from_ = from; uncertain_to_ = to; }
+    void captures_may_miss(uint64_t since);
 
 private:
     Frame *lookup(int lane, uint32_t token, const char *stage);
@@ -107,6 +135,9 @@ private:
     uint64_t lost_ = 0;
     uint64_t forwarded_total_ = 0;
     uint64_t accepted_total_ = 0;
+    uint64_t uncertain_from_ = kNeverTime, uncertain_to_ = 0;
+    uint64_t last_hit_time_[2] = {kNeverTime, kNeverTime};
+    int last_hit_rule_[2] = {-1, -1};
 };
 
 }

@@ -9,3 +9,7 @@
 `define TB_CLASSIFY1 dut.u_core.lanes[1].u_lane
 `define TB_CORE_RESET dut.core_reset_hold
 `define TB_TX_RESET dut.tx_reset_hold
+`define TB_TX_FIFO_FREE(port) dut.ports[port].u_port.tx_free_words
+`ifdef TB_HAVE_SDRAM_RESET
+`define TB_SDRAM_RESET dut.sdram_reset_hold
+`endif

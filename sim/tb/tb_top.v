@@ -21,23 +21,50 @@ module tb_top (
     input  wire        core_reset_force,
     output wire        core_reset_reachable,
     input  wire        tx_reset_force,
-    output wire        tx_reset_reachable
+    output wire        tx_reset_reachable,
+    input  wire        sdram_reset_force,
+    output wire        sdram_reset_reachable,
+    output wire [31:0] sdram_violations,
+    output wire        mdc_seen,
+    output wire        mdio_seen,
+    input  wire        mdio_phy_drive,
+    input  wire        mdio_phy_data,
+    output wire [79:0] tx_fifo_free
 );
 
     wire [3:0] qspi_io = qspi_host_drive ? qspi_host_data : 4'bzzzz;
     assign qspi_io_seen = qspi_io;
 
-    // board side left open: no sdram or mdio model
-    /* verilator lint_off UNUSEDSIGNAL */
+    // phy management bus, with the phy model of the harness as a second driver
     wire        phy_mdc;
-    wire        phy_mdio;
+    tri1        phy_mdio;
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [1:0]  phy_reset_n;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign phy_mdio = mdio_phy_drive ? mdio_phy_data : 1'bz;
+    assign mdc_seen = phy_mdc;
+    assign mdio_seen = phy_mdio;
+
+    // sdram on the board
     wire        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
     wire [1:0]  sdram_ba;
     wire [12:0] sdram_a;
     wire [3:0]  sdram_dqm;
     wire [31:0] sdram_dq;
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire        board_clk;
+
+    // clock-to-pad and flight time of the forwarded clock, the middle of the 7.5 to 9.5 ns
+    // that the SDRAM budget gives from the launching edge, less the half period of the inversion
+    assign #(3500) board_clk = sdram_clk;
+
+    sdram_model u_sdram (
+        .clk(board_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
+        .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm),
+        .dq(sdram_dq)
+    );
+
+    assign sdram_violations = u_sdram.error_count;
 
     `TB_DUT dut (
         .ref_clk(ref_clk),
@@ -111,6 +138,31 @@ module tb_top (
     wire unused_core_force = core_reset_force;
     /* verilator lint_on UNUSEDSIGNAL */
     assign core_reset_reachable = 1'b0;
+`endif
+
+`ifdef TB_TX_FIFO_FREE
+    genvar port;
+    generate
+        for (port = 0; port < 8; port = port + 1) begin : tx_levels
+            assign tx_fifo_free[10*port +: 10] = `TB_TX_FIFO_FREE(port);
+        end
+    endgenerate
+`else
+    assign tx_fifo_free = {80{1'b1}};
+`endif
+
+`ifdef TB_SDRAM_RESET
+    always @(sdram_reset_force)
+        if (sdram_reset_force)
+            force `TB_SDRAM_RESET = 1'b1;
+        else
+            release `TB_SDRAM_RESET;
+    assign sdram_reset_reachable = 1'b1;
+`else
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire unused_sdram_force = sdram_reset_force;
+    /* verilator lint_on UNUSEDSIGNAL */
+    assign sdram_reset_reachable = 1'b0;
 `endif
 
 `ifdef TB_TX_RESET

@@ -345,6 +345,7 @@ bool Bench::core_reset(uint64_t lead, const std::function<void()> &access)
         return false;
     board.tolerate(start - 5 * kUs, kernel.now());
     board.uncertain(start - 1 * kUs, kernel.now());
+    board.core_reset_over(start);
     if (!kernel.run_while([this] {
             for (auto &phy : phys)
                 if (phy->receiving())
@@ -463,6 +464,19 @@ bool Bench::wait_ring_written(uint64_t timeout)
 bool Bench::check_capture(uint64_t timeout)
 {
     mark_time();
+
+    // records accepted before the lanes went idle may still be on their way into the ring
+    uint32_t last = ~0u;
+    bool settled = kernel.run_while([&] {
+        ReadResult written = read(kRingWrite);
+        bool moving = !written.ready() || written.words[0] != last;
+        last = written.ready() ? written.words[0] : ~0u;
+        if (moving)
+            kernel.run_until(kernel.now() + 10 * kUs);
+        return moving;
+    }, 2000 * kUs, "RING_WRITE to settle");
+    if (!settled)
+        return false;
     ReadResult pointers = ops.read_words(kRingWrite, 2);
     ReadResult drops = read(kCaptureDrops);
     if (!checks.expect(pointers.ready() && drops.ready(), "RING_WRITE, RING_READ or CAPTURE_DROPS read failed"))
@@ -493,6 +507,7 @@ bool Bench::check_capture(uint64_t timeout)
         int port = int(head[0] >> 21 & 7), action = int(head[0] >> 17 & 15), kind = int(head[0] >> 15 & 3);
         int exception = int(head[0] >> 12 & 7), rule = int(head[0] & 0x7FF);
         int length = int(head[2] >> 16 & 0x7FF), captured = int(head[2] & 0x1FF);
+        checks.expect(!(head[0] & 0x800) && !(head[2] & 0xF800FE00), std::string(where) + " has reserved bits set");
         size_t size = 4 + size_t(captured + 3) / 4;
         if (!checks.expect(at + size <= got.words.size() && captured <= 256, std::string(where) + " runs past the ring data"))
             break;

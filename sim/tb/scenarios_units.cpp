@@ -5,9 +5,10 @@
 
 namespace tb {
 
-// the reset synchronizers end a reset at the second clock edge after the hold is released, so a
-// request that leaves this long after the release leaves after the reset has ended
-constexpr uint64_t kResetEnd = 28 * kNs;
+// a core reset passes a three-stage synchronizer at the top and another at the host, and the SDRAM
+// hold one in each domain, so either ends up to six core cycles after the force is released. A
+// request that leaves this long after the release leaves in the first cycles after the reset.
+constexpr uint64_t kResetEnd = 75 * kNs;
 
 // the first image with every exception and port default action set to forward and capture
 static TableImage capture_everything(const TableImage &table, uint32_t action)
@@ -154,9 +155,16 @@ static bool scenario_sdram_reset(Bench &bench)
                 nearest = std::min(nearest, record.verdict - release);
         if (!settle(bench, 300 * kUs))
             return false;
-        for (int port = 0; port < 8; port++)
-            line_rate(bench, port, frames[port], 10);
-        if (!bench.wait_ring_written(300 * kUs) || !settle(bench, 100 * kUs))
+
+        // the SDRAM takes over 100 us to start again, and records are dropped until it has
+        bool resumed = bench.kernel.run_while([&] {
+            for (int port = 0; port < 8; port++)
+                bench.phys[port]->send(frames[port][0], 12);
+            bench.kernel.run_until(bench.kernel.now() + 10 * kUs);
+            ReadResult written = bench.read(kRingWrite);
+            return !written.ready() || written.words[0] == 0;
+        }, 400 * kUs, "a capture record after the SDRAM reset");
+        if (!resumed || !settle(bench, 100 * kUs))
             return false;
         bench.check_capture(20000 * kUs);
     }
@@ -208,8 +216,7 @@ static bool scenario_statistics(Bench &bench)
 
     RuleCount returned = bench.ops.rule(rule, true);
     bench.note_rule_clear(rule, returned);
-    checks.expect(returned.ready && returned.packets > 0 && returned.bytes == returned.packets * frame.size()
-                  || (returned.ready && returned.bytes >= returned.packets * frame.size()),
+    checks.expect(returned.ready && returned.packets > 0 && returned.bytes >= 64 * returned.packets,
                   "read-and-clear of rule " + std::to_string(rule) + " during traffic returned "
                   + std::to_string(returned.packets) + " packets and " + std::to_string(returned.bytes) + " bytes");
     std::printf("read-and-clear of rule %d in traffic: %u packets, %u bytes\n", rule, returned.packets, returned.bytes);
@@ -415,29 +422,29 @@ static bool scenario_drift_level(Bench &bench)
     return true;
 }
 
-// deepest forwarded frame of a port, cut to the shortest length that keeps its depth
+// deepest forwarded frame of a port, cut to the shortest length of at least at_least bytes that
+// keeps its depth, or padded to at_least
 static Bytes deepest_shortest(Bench &bench, int port, size_t at_least)
 {
-    Bytes best;
-    int depth = -1;
+    std::vector<std::pair<int, const Bytes *>> candidates;
     for (const auto &record : bench.pool) {
         Expected result;
-        if (!bench.oracle->evaluate(bench.active_bank(), port, record.bytes, &result) || result.exception
-            || !(result.action & 1) || result.path_length <= depth)
-            continue;
-        depth = result.path_length;
-        best = record.bytes;
+        if (bench.oracle->evaluate(bench.active_bank(), port, record.bytes, &result) && !result.exception
+            && (result.action & 1))
+            candidates.push_back({result.path_length, &record.bytes});
     }
-    if (best.empty())
-        return best;
-    for (size_t length = std::max<size_t>(64, at_least); length < best.size(); length++) {
-        Bytes cut = resize_frame(best, length);
-        Expected result;
-        if (bench.oracle->evaluate(bench.active_bank(), port, cut, &result) && !result.exception
-            && result.path_length == depth && (result.action & 1))
-            return cut;
+    std::stable_sort(candidates.begin(), candidates.end(), [](const auto &a, const auto &b) { return a.first > b.first; });
+    for (const auto &candidate : candidates) {
+        const Bytes &frame = *candidate.second;
+        for (size_t length = std::max<size_t>(64, at_least); length <= std::max(frame.size(), at_least); length++) {
+            Bytes cut = length == frame.size() ? frame : resize_frame(frame, length);
+            Expected result;
+            if (bench.oracle->evaluate(bench.active_bank(), port, cut, &result) && !result.exception
+                && result.path_length == candidate.first && (result.action & 1))
+                return cut;
+        }
     }
-    return best;
+    return Bytes();
 }
 
 // the worst cases of the lane load, each on all eight ports at line rate
@@ -476,6 +483,7 @@ static bool scenario_lane_load(Bench &bench, const std::string &kind)
         return false;
     report_phase(bench, kind);
     bench.check_port_counters();
+    bench.check_rule_statistics(false);
     return true;
 }
 

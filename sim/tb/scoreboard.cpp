@@ -357,6 +357,24 @@ void Scoreboard::core_reset(uint64_t since)
     }
 }
 
+// once a core reset is over, no frame that arrived before it can still leave, so the unsent ones are
+// passed over. Otherwise a later frame with the same bytes would be taken for one of them.
+void Scoreboard::core_reset_over(uint64_t start)
+{
+    for (int port = 0; port < 8; port++) {
+        size_t &cursor = egress_cursor_[port];
+        auto &queue = frames_[port];
+        while (cursor < queue.size() && queue[cursor].end < start
+               && (queue[cursor].may_lose || (queue[cursor].resolved && !queue[cursor].forward))) {
+            if (queue[cursor].may_lose && (!queue[cursor].resolved || queue[cursor].forward))
+                tolerated_++;
+            queue[cursor].resolved = true;
+            queue[cursor].forward = false;
+            cursor++;
+        }
+    }
+}
+
 // a transmit reset loses what was already in the transmit FIFOs, but the lanes run on
 void Scoreboard::transmit_reset(uint64_t since)
 {

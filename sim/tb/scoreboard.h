@@ -66,6 +66,7 @@ public:
     void set_tables_valid(bool valid) { tables_valid_ = valid; }
     void tolerate(uint64_t from, uint64_t to) { tolerate_from_ = from; tolerate_to_ = to; }
     void core_reset(uint64_t since);
+    void core_reset_over(uint64_t start);
     void clear_counts()
     {
         for (auto &count : counts_)

@@ -8,6 +8,7 @@ regions = {
 for name, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
+# The capture copy and capture FIFO of each lane go with the lane, whose window ring they read.
 # The receive and transmit MACs go within 34 columns of their pins, and each port's verdict
 # queue and forwarder into the half of its pins, next to its receive FIFO. The block RAMs of
 # each lane stay in its half, and those of each port's FIFOs in the half of its pins, because
@@ -27,9 +28,9 @@ for name, cell in ctx.cells:
     region = None
     if cell_type not in placeable + ("DP16KD",):
         continue
-    if name.startswith("u_core.lanes[0]."):
+    if name.startswith(("u_core.lanes[0].", "u_capture.u_core.copies[0].", "u_capture.fifos[0].")):
         region = "left_lane"
-    elif name.startswith("u_core.lanes[1]."):
+    elif name.startswith(("u_core.lanes[1].", "u_capture.u_core.copies[1].", "u_capture.fifos[1].")):
         region = "right_lane"
     else:
         for port in range(8):

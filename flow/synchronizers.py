@@ -181,11 +181,13 @@ def pip_delay(pip):
 def lock_hop(net, source, sink, pin):
     start = str(ctx.getBelPinWire(source.bel, "Q"))
     goal = str(ctx.getBelPinWire(sink.bel, pin))
+    (x0, y0), (x1, y1) = location(source), location(sink)
+    box = (min(x0, x1) - 2, min(y0, y1) - 2, max(x0, x1) + 2, max(y0, y1) + 2)
     best = {start: 0.0}
     back = {}
     queue = [(0.0, start)]
     expanded = 0
-    while queue and expanded < 4000:
+    while queue and expanded < 40000:
         cost, wire = heapq.heappop(queue)
         if wire == goal:
             break
@@ -194,6 +196,9 @@ def lock_hop(net, source, sink, pin):
         expanded += 1
         for pip in ctx.getPipsDownhill(wire):
             if not ctx.checkPipAvail(pip):
+                continue
+            here = ctx.getPipLocation(pip)
+            if not (box[0] <= here.x <= box[2] and box[1] <= here.y <= box[3]):
                 continue
             following = str(ctx.getPipDstWire(pip))
             if following != goal and not ctx.checkWireAvail(following):
@@ -204,7 +209,8 @@ def lock_hop(net, source, sink, pin):
                 back[following] = (wire, pip)
                 heapq.heappush(queue, (total, following))
     if goal not in back:
-        fail("no free path for the hop %s" % net.name)
+        print("synchronizers: warning: no free path found for the hop %s, left to the router" % net.name)
+        return None
     pips = []
     wire = goal
     while wire != start:
@@ -230,8 +236,10 @@ for prefix in sorted(chains):
                 pin = candidate
         if pin is None:
             fail("%s does not feed the data input of %s" % (net.name, sink.name))
-        slowest = max(slowest, lock_hop(net, source, sink, pin))
-        locked += 1
+        delay = lock_hop(net, source, sink, pin)
+        if delay is not None:
+            slowest = max(slowest, delay)
+            locked += 1
 
 # the routed hop check decides, so a wide hop is reported here and left to it
 if worst > HOP_TILES:

@@ -2,7 +2,8 @@
 CAPTURE_BUILD := $(BUILD)/capture
 CAPTURE_RTL := rtl/lib/sync_bit.v rtl/lib/reset_sync.v rtl/lib/ram_sdp_dual_clock.v \
     rtl/capture/capture_copy.v rtl/capture/capture_core.v rtl/capture/capture_sdram.v rtl/capture/capture_path.v
-CAPTURE_BENCH := sim/unit/capture/capture_tb.sv
+CAPTURE_BENCH := sim/prims/oddrx1f.v sim/prims/bb.v sim/sdram/sdram_model.v rtl/sdram/sdram_controller.v \
+    rtl/sdram/sdram_io.v sim/unit/capture/capture_tb.sv
 
 LINT_TARGETS += lint-capture
 TEST_TARGETS += unit-capture
@@ -12,17 +13,33 @@ RELEASE_TARGETS += ooc-capture
 lint-capture:
 	timeout 120 verilator --lint-only -Wall -Wno-DECLFILENAME --top-module capture_path $(CAPTURE_RTL)
 
-$(CAPTURE_BUILD)/unit/Vcapture_tb: $(CAPTURE_RTL) $(CAPTURE_BENCH)
-	rm -rf $(CAPTURE_BUILD)/unit
-	mkdir -p $(CAPTURE_BUILD)/unit
-	timeout 600 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module capture_tb \
-	    -Mdir $(CAPTURE_BUILD)/unit -o Vcapture_tb -CFLAGS -O1 $(CAPTURE_RTL) $(CAPTURE_BENCH)
+# bench build: folder, then verilator parameters
+define capture_bench
+	rm -rf $(CAPTURE_BUILD)/$(1)
+	mkdir -p $(CAPTURE_BUILD)/$(1)
+	timeout 600 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+	    --top-module capture_tb -Mdir $(CAPTURE_BUILD)/$(1) -o Vcapture_tb -CFLAGS -O1 $(2) \
+	    $(CAPTURE_RTL) $(CAPTURE_BENCH) > $(CAPTURE_BUILD)/$(1).build.log 2>&1 \
+	    || (tail -20 $(CAPTURE_BUILD)/$(1).build.log; exit 1)
+endef
 
-unit-capture: $(CAPTURE_BUILD)/unit/Vcapture_tb
-	timeout 120 $< > $(CAPTURE_BUILD)/unit/capture_tb.log; status=$$?; cat $(CAPTURE_BUILD)/unit/capture_tb.log; \
-	    test $$status -eq 0 && grep -q '^PASS capture_tb$$' $(CAPTURE_BUILD)/unit/capture_tb.log
+# one run: folder, log name, plusargs
+define capture_run
+	timeout 120 $(CAPTURE_BUILD)/$(1)/Vcapture_tb $(3) > $(CAPTURE_BUILD)/$(2).log; status=$$?; \
+	    grep -v '^- ' $(CAPTURE_BUILD)/$(2).log; test $$status -eq 0 && grep -q '^PASS capture_tb$$' $(CAPTURE_BUILD)/$(2).log
+endef
 
-# each side placed and routed alone, a third faster than its clock
+# the stand-in on three seeds with different waits and ready gaps, then the real controller
+unit-capture:
+	$(call capture_bench,unit,)
+	$(call capture_bench,real,-GREAL_SDRAM=1)
+	$(call capture_run,unit,seed1,+seed=1)
+	$(call capture_run,unit,seed2,+seed=2 +wait=9 +ready=3 +shortest=64)
+	$(call capture_run,unit,seed3,+seed=3 +wait=1 +ready=15)
+	$(call capture_run,real,real,+seed=4)
+
+# each side placed and routed alone, a third faster than its clock; nextpnr stops with an error on a
+# missed target, so its report is read either way and a missing report fails
 CAPTURE_OOC := $(CAPTURE_BUILD)/ooc
 CAPTURE_OOC_RTL_capture_core := rtl/lib/sync_bit.v rtl/lib/reset_sync.v rtl/capture/capture_copy.v \
     rtl/capture/capture_core.v
@@ -40,7 +57,7 @@ $(CAPTURE_OOC)/%.summary: $(CAPTURE_RTL)
 	    -p "synth_ecp5 -nowidelut -top $* -json $(CAPTURE_OOC)/$*.json" -p "tee -q -o $(CAPTURE_OOC)/$*.stat stat"
 	timeout 1200 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
 	    --json $(CAPTURE_OOC)/$*.json --freq $(CAPTURE_OOC_FREQ_$*) --report $(CAPTURE_OOC)/$*.report.json \
-	    --log $(CAPTURE_OOC)/$*.pnr.log > /dev/null
+	    --log $(CAPTURE_OOC)/$*.pnr.log > /dev/null || echo "nextpnr-ecp5 failed, see $(CAPTURE_OOC)/$*.pnr.log"
 	$(PYTHON) -c "import json, sys; r = json.load(open('$(CAPTURE_OOC)/$*.report.json')); \
 	    f = r['fmax']['clk']; u = r['utilization']; \
 	    line = '$* clk: %.1f MHz against %.0f MHz, %d LUTs, %d FFs' % (f['achieved'], f['constraint'], \

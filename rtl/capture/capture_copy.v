@@ -13,12 +13,16 @@ module capture_copy (
     input  wire [10:0] push_length,
     input  wire [8:0]  push_captured,
     input  wire [3:0]  push_slot,
+    input  wire [6:0]  push_words,
+    input  wire [5:0]  push_entries,
+    output wire        full,
 
     // oldest record, for the commit in acceptance order
     output wire        head_copied,
     output wire        head_stale,
-    output wire [31:0] head_sequence,
-    output wire [8:0]  head_captured,
+    output wire [5:0]  head_order,
+    output wire [6:0]  head_words,
+    output wire [5:0]  head_entries,
     input  wire        head_pop,
 
     // window ring capture copy
@@ -30,7 +34,6 @@ module capture_copy (
 
     // FIFO write side
     input  wire [8:0]  committed_address,
-    input  wire [5:0]  committed_entries,
     output reg         fifo_write,
     output reg  [8:0]  fifo_address,
     output reg  [63:0] fifo_data
@@ -43,6 +46,9 @@ module capture_copy (
     reg [10:0] job_length   [0:15];
     reg [8:0]  job_captured [0:15];
     reg [3:0]  job_slot     [0:15];
+    reg [5:0]  job_order    [0:15];
+    reg [6:0]  job_words    [0:15];
+    reg [5:0]  job_entries  [0:15];
 
     reg [4:0]  tail;
     reg [4:0]  copy;
@@ -57,15 +63,22 @@ module capture_copy (
             job_length[tail[3:0]]   <= push_length;
             job_captured[tail[3:0]] <= push_captured;
             job_slot[tail[3:0]]     <= push_slot;
+            job_order[tail[3:0]]    <= push_sequence[5:0];
+            job_words[tail[3:0]]    <= push_words;
+            job_entries[tail[3:0]]  <= push_entries;
         end
 
-    assign head_copied   = head != copy;
-    assign head_stale    = stale[head[3:0]];
-    assign head_sequence = job_sequence[head[3:0]];
-    assign head_captured = job_captured[head[3:0]];
+    // The commit compares only the low six bits of the sequence number, because at most 32
+    // records are between acceptance and commit.
+    assign head_copied  = head != copy;
+    assign head_stale   = stale[head[3:0]];
+    assign head_order   = job_order[head[3:0]];
+    assign head_words   = job_words[head[3:0]];
+    assign head_entries = job_entries[head[3:0]];
 
     // every queued job goes stale while the SDRAM side is held
     wire [4:0] count = tail - head;
+    assign full = tail[3:0] == head[3:0] && tail[4] != head[4];
     reg [15:0] queued;
     reg [3:0]  offset;
     integer i;
@@ -85,10 +98,13 @@ module capture_copy (
     reg        job_stale;
     reg [31:0] word0, word1, word2, word3;
     reg [3:0]  slot;
-    reg [9:0]  written;
+    reg [5:0]  last_step;
+    reg [8:0]  fill;
+    reg        restore;
 
-    wire [5:0] next_beats = job_captured[copy[3:0]][8:3] + {5'd0, job_captured[copy[3:0]][2:0] != 3'd0};
-    wire       finishing  = state == COPY && (hold || job_stale || step == beats + 6'd1);
+    wire [5:0] next_beats = job_entries[copy[3:0]] - 6'd2;
+    wire       last       = step == last_step;
+    wire       finishing  = state == COPY && (hold || job_stale || last);
     wire       writing    = state == COPY && !hold && !job_stale;
 
     always @(posedge clk or posedge reset)
@@ -124,6 +140,7 @@ module capture_copy (
             job_stale  <= stale[copy[3:0]] | hold;
             step       <= 6'd0;
             beats      <= next_beats;
+            last_step  <= next_beats + 6'd1;
             last_bytes <= job_captured[copy[3:0]][2:0];
             slot       <= job_slot[copy[3:0]];
             word0      <= {8'hC5, job_header[copy[3:0]][22:11], 1'b0, job_header[copy[3:0]][10:0]};
@@ -154,7 +171,7 @@ module capture_copy (
     always @* begin
         for (b = 0; b < 8; b = b + 1)
             ordered[63 - 8*b -: 8] = beat[8*b +: 8];
-        if (step == beats + 6'd1 && last_bytes != 3'd0)
+        if (last && last_bytes != 3'd0)
             for (b = 0; b < 8; b = b + 1)
                 if (b >= last_bytes)
                     ordered[63 - 8*b -: 8] = 8'd0;
@@ -170,18 +187,23 @@ module capture_copy (
         end
 
     always @(posedge clk) begin
-        fifo_address <= committed_address + written[8:0];
+        fifo_address <= fill;
         fifo_data    <= step == 6'd0 ? {word0, word1} : step == 6'd1 ? {word2, word3} : ordered;
     end
 
-    // entries written beyond the committed pointer
+    // The fill pointer falls back to the committed pointer in the first cycle after a core
+    // reset and throughout the hold. No copy can write in that cycle, because the queue is empty.
     always @(posedge clk or posedge reset)
         if (reset)
-            written <= 10'd0;
-        else if (hold)
-            written <= 10'd0;
+            restore <= 1'b1;
         else
-            written <= written + {9'd0, writing} - (head_pop && !head_stale ? {4'd0, committed_entries} : 10'd0);
+            restore <= 1'b0;
+
+    always @(posedge clk)
+        if (restore || hold)
+            fill <= committed_address;
+        else if (writing)
+            fill <= fill + 9'd1;
 
 endmodule
 

@@ -64,7 +64,6 @@ module capture_core (
     );
 
     wire pointer_reset = power_on_reset | hold;
-    wire working_reset = reset | hold;
 
     wire initialized_seen;
     sync_bit u_initialized (
@@ -156,17 +155,26 @@ module capture_core (
         end
     endgenerate
 
-    // ring position and sequence number: committed part under the hold, open part under the core reset
+    // Committed ring position, sequence number and FIFO pointers survive a core reset and
+    // are cleared by the hold. The reservation pointers run ahead of them by every accepted
+    // record and fall back to them in the first cycle after a core reset.
     reg  [23:0] committed_ring;
     reg  [31:0] committed_sequence;
     reg  [9:0]  committed_pointer [0:1];
-    reg  [11:0] open_ring;
-    reg  [5:0]  open_sequence;
-    reg  [9:0]  reserved [0:1];
+    reg  [23:0] reserved_ring;
+    reg  [31:0] reserved_sequence;
+    reg  [9:0]  reserved_pointer [0:1];
+    reg         restore;
 
     reg  [23:0] ring_room;
     reg  [10:0] fifo_room [0:1];
     reg  [9:0]  read_seen [0:1];
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            restore <= 1'b1;
+        else
+            restore <= 1'b0;
 
     // one decision per cycle, the lanes in turn
     reg  turn;
@@ -174,9 +182,16 @@ module capture_core (
     wire decide = |stage_valid;
     assign take_stage = decide ? (pick ? 2'b10 : 2'b01) : 2'b00;
 
-    wire room = ~hold & initialized_seen & ~flush_pending
-              & ring_room >= {17'd0, stage_words[pick]}
-              & fifo_room[pick] >= {5'd0, stage_entries[pick]};
+    // both lanes are compared with the registered room, and the pick chooses a result
+    wire [1:0] job_full;
+    reg  [1:0] fits;
+    always @*
+        for (l = 0; l < 2; l = l + 1)
+            fits[l] = ring_room >= {17'd0, stage_words[l]} && fifo_room[l] >= {5'd0, stage_entries[l]}
+                      && !job_full[l];
+
+    wire open  = ~hold & initialized_seen & ~flush_pending;
+    wire room  = open & fits[pick];
     wire accept = decide & room;
     wire drop   = decide & ~room;
 
@@ -187,12 +202,11 @@ module capture_core (
             turn <= ~pick;
 
     // copy engines
-    reg  [11:0] head_entries;
-    reg  [13:0] head_words;
     reg  [1:0]  commit;
     wire [1:0]  head_copied, head_stale, head_pop;
-    wire [63:0] head_sequence;
-    wire [17:0] head_captured;
+    wire [11:0] head_order;
+    wire [13:0] head_words;
+    wire [11:0] head_entries;
     wire [31:0] copy_free;
 
     generate
@@ -202,16 +216,20 @@ module capture_core (
                 .reset(reset),
                 .hold(hold),
                 .push(accept && pick == lane),
-                .push_sequence(committed_sequence + {26'd0, open_sequence}),
+                .push_sequence(reserved_sequence),
                 .push_header(stage_header[lane]),
                 .push_time(stage_time[lane]),
                 .push_length(stage_length[lane]),
                 .push_captured(stage_captured[lane]),
                 .push_slot(stage_slot[lane]),
+                .push_words(stage_words[lane]),
+                .push_entries(stage_entries[lane]),
+                .full(job_full[lane]),
                 .head_copied(head_copied[lane]),
                 .head_stale(head_stale[lane]),
-                .head_sequence(head_sequence[32*lane +: 32]),
-                .head_captured(head_captured[9*lane +: 9]),
+                .head_order(head_order[6*lane +: 6]),
+                .head_words(head_words[7*lane +: 7]),
+                .head_entries(head_entries[6*lane +: 6]),
                 .head_pop(head_pop[lane]),
                 .window_read(window_read[lane]),
                 .window_slot(window_slot[4*lane +: 4]),
@@ -219,7 +237,6 @@ module capture_core (
                 .window_data(window_data[64*lane +: 64]),
                 .ring_free(copy_free[16*lane +: 16]),
                 .committed_address(committed_pointer[lane][8:0]),
-                .committed_entries(head_entries[6*lane +: 6]),
                 .fifo_write(fifo_write[lane]),
                 .fifo_address(fifo_address[9*lane +: 9]),
                 .fifo_data(fifo_data[64*lane +: 64])
@@ -229,17 +246,12 @@ module capture_core (
 
     // commit in acceptance order, and stale jobs counted as drops
     always @*
-        for (l = 0; l < 2; l = l + 1) begin
-            head_entries[6*l +: 6] = 6'd2 + head_captured[9*l + 3 +: 6] + {5'd0, head_captured[9*l +: 3] != 3'd0};
-            head_words[7*l +: 7]   = 7'd4 + head_captured[9*l + 2 +: 7] + {6'd0, head_captured[9*l +: 2] != 2'd0};
-            commit[l] = head_copied[l] & ~head_stale[l] & ~hold & head_sequence[32*l +: 32] == committed_sequence;
-        end
+        for (l = 0; l < 2; l = l + 1)
+            commit[l] = head_copied[l] & ~head_stale[l] & ~hold & head_order[6*l +: 6] == committed_sequence[5:0];
 
     assign head_pop = commit | (head_copied & head_stale);
 
-    wire       commit_lane = commit[1];
-    wire [6:0] commit_words = head_words[7*commit_lane +: 7];
-    wire [5:0] commit_entries = head_entries[6*commit_lane +: 6];
+    wire [6:0] commit_words = (commit[0] ? head_words[6:0] : 7'd0) | (commit[1] ? head_words[13:7] : 7'd0);
 
     always @(posedge clk or posedge pointer_reset)
         if (pointer_reset) begin
@@ -247,43 +259,55 @@ module capture_core (
             committed_sequence   <= 32'd0;
             committed_pointer[0] <= 10'd0;
             committed_pointer[1] <= 10'd0;
-        end else if (|commit) begin
-            committed_ring                    <= committed_ring + {17'd0, commit_words};
-            committed_sequence                <= committed_sequence + 32'd1;
-            committed_pointer[commit_lane] <= committed_pointer[commit_lane] + {4'd0, commit_entries};
+        end else begin
+            committed_ring     <= committed_ring + {17'd0, commit_words};
+            committed_sequence <= committed_sequence + {31'd0, |commit};
+            for (l = 0; l < 2; l = l + 1)
+                if (commit[l])
+                    committed_pointer[l] <= committed_pointer[l] + {4'd0, head_entries[6*l +: 6]};
         end
 
-    always @(posedge clk or posedge working_reset)
-        if (working_reset) begin
-            open_ring     <= 12'd0;
-            open_sequence <= 6'd0;
-            reserved[0]   <= 10'd0;
-            reserved[1]   <= 10'd0;
-        end else begin
-            open_ring     <= open_ring + (accept ? {5'd0, stage_words[pick]} : 12'd0)
-                                       - (|commit ? {5'd0, commit_words} : 12'd0);
-            open_sequence <= open_sequence + {5'd0, accept} - {5'd0, |commit};
-            for (l = 0; l < 2; l = l + 1)
-                reserved[l] <= reserved[l] + (accept && pick == l[0] ? {4'd0, stage_entries[l]} : 10'd0)
-                                           - (commit[l] ? {4'd0, head_entries[6*l +: 6]} : 10'd0);
+    always @(posedge clk or posedge pointer_reset)
+        if (pointer_reset) begin
+            reserved_ring       <= 24'd0;
+            reserved_sequence   <= 32'd0;
+            reserved_pointer[0] <= 10'd0;
+            reserved_pointer[1] <= 10'd0;
+        end else if (restore) begin
+            reserved_ring       <= committed_ring;
+            reserved_sequence   <= committed_sequence;
+            reserved_pointer[0] <= committed_pointer[0];
+            reserved_pointer[1] <= committed_pointer[1];
+        end else if (accept) begin
+            reserved_ring               <= reserved_ring + {17'd0, stage_words[pick]};
+            reserved_sequence           <= reserved_sequence + 32'd1;
+            reserved_pointer[pick]      <= reserved_pointer[pick] + {4'd0, stage_entries[pick]};
         end
 
     // Room is registered and already less the record accepted in the same cycle, so that
-    // decisions can follow each other. A commit leaves both sums unchanged.
-    wire [23:0] ring_base = ring_read[25:2] - committed_ring - {12'd0, open_ring} - 24'd1;
+    // decisions can follow each other. Commits do not change it.
+    wire [23:0] ring_from = restore ? committed_ring : reserved_ring;
+    wire [23:0] ring_base = ring_read[25:2] - ring_from - 24'd1;
+    reg  [9:0]  fifo_from [0:1];
     reg  [10:0] fifo_base [0:1];
     always @*
-        for (l = 0; l < 2; l = l + 1)
-            fifo_base[l] = 11'd512 - {1'b0, committed_pointer[l] - read_seen[l]} - {1'b0, reserved[l]};
+        for (l = 0; l < 2; l = l + 1) begin
+            fifo_from[l] = restore ? committed_pointer[l] : reserved_pointer[l];
+            fifo_base[l] = 11'd512 - {1'b0, fifo_from[l] - read_seen[l]};
+        end
 
-    wire [23:0] ring_after [0:1];
-    assign ring_after[0] = ring_base - {17'd0, stage_words[0]};
-    assign ring_after[1] = ring_base - {17'd0, stage_words[1]};
+    reg  [23:0] ring_after [0:1];
+    reg  [10:0] fifo_after [0:1];
+    always @*
+        for (l = 0; l < 2; l = l + 1) begin
+            ring_after[l] = ring_base - {17'd0, stage_words[l]};
+            fifo_after[l] = fifo_base[l] - {5'd0, stage_entries[l]};
+        end
 
     always @(posedge clk) begin
         ring_room <= accept ? ring_after[pick] : ring_base;
         for (l = 0; l < 2; l = l + 1)
-            fifo_room[l] <= accept && pick == l[0] ? fifo_base[l] - {5'd0, stage_entries[l]} : fifo_base[l];
+            fifo_room[l] <= accept && pick == l[0] ? fifo_after[l] : fifo_base[l];
     end
 
     // drops and slot release
@@ -296,13 +320,17 @@ module capture_core (
 
     assign capture_free = copy_free | drop_free;
 
+    // drops are counted one cycle after they are pulsed
     wire [1:0] stale_pops = head_copied & head_stale;
+    reg  [1:0] drop_count;
     always @(posedge clk or posedge power_on_reset)
         if (power_on_reset) begin
             capture_drops <= 32'd0;
             capture_drop  <= 1'b0;
+            drop_count    <= 2'd0;
         end else begin
-            capture_drops <= capture_drops + {31'd0, drop} + {31'd0, stale_pops[0]} + {31'd0, stale_pops[1]};
+            drop_count    <= {1'b0, drop} + {1'b0, stale_pops[0]} + {1'b0, stale_pops[1]};
+            capture_drops <= capture_drops + {30'd0, drop_count};
             capture_drop  <= drop | (|stale_pops);
         end
 

@@ -68,13 +68,15 @@ module capture_sdram (
                 read_gray[10*l +: 10] <= read_pointer[l] ^ {1'b0, read_pointer[l][9:1]};
             end
 
-    // word queue between the FIFOs and the write bursts, with a record end flag per word
-    reg  [31:0] queue_word [0:15];
-    reg  [15:0] queue_last;
-    reg  [3:0]  queue_head;
-    reg  [3:0]  queue_tail;
-    reg  [4:0]  queue_count;
-    reg  [4:0]  queue_ends;
+    // word queue between the FIFOs and the write bursts, with a record end flag per word, in
+    // two banks by word parity so that a pair of words takes one write in each
+    reg  [31:0] queue_even [0:15];
+    reg  [31:0] queue_odd  [0:15];
+    reg  [31:0] queue_last;
+    reg  [4:0]  queue_head;
+    reg  [4:0]  queue_tail;
+    reg  [5:0]  queue_count;
+    reg  [5:0]  unclaimed;
 
     // record selection by sequence number, then one entry per cycle into the queue
     localparam [1:0] SELECT = 2'd0, PEEK = 2'd1, STREAM = 2'd2;
@@ -96,12 +98,11 @@ module capture_sdram (
     wire [6:0]  record_words = 7'd4 + peeked[40:34] + {6'd0, peeked[33:32] != 2'd0};
 
     // two entries can be in flight from the RAM
-    wire [4:0]  queue_space = 5'd16 - queue_count;
+    wire [5:0]  queue_space = 6'd32 - queue_count;
     wire        fetch_entry = stream_state == STREAM && words_left != 7'd0 && visible[lane] != 10'd0
-                              && queue_space >= 5'd6;
+                              && queue_space >= 6'd6;
     wire [6:0]  entry_words = words_left == 7'd1 ? 7'd1 : 7'd2;
 
-    reg  [1:0]  pop_words;
     reg  [1:0]  push_words;
 
     always @(posedge clk or posedge reset)
@@ -160,40 +161,70 @@ module capture_sdram (
     end
 
     // entries arrive two cycles after the read is decided
-    always @(posedge clk or posedge reset)
-        if (reset) begin
-            queue_tail  <= 4'd0;
-            queue_last  <= 16'd0;
-        end else if (entry_pending) begin
-            queue_word[queue_tail]        <= entry[63:32];
-            queue_last[queue_tail]        <= entry_last_pair && push_words == 2'd1;
+    wire [4:0]  tail_next = queue_tail + 5'd1;
+    wire [31:0] first_word = entry[63:32];
+    wire [31:0] second_word = entry[31:0];
+
+    always @(posedge clk)
+        if (entry_pending) begin
+            if (queue_tail[0])
+                queue_odd[queue_tail[4:1]] <= first_word;
+            else
+                queue_even[queue_tail[4:1]] <= first_word;
             if (push_words == 2'd2) begin
-                queue_word[queue_tail + 4'd1] <= entry[31:0];
-                queue_last[queue_tail + 4'd1] <= entry_last_pair;
+                if (tail_next[0])
+                    queue_odd[tail_next[4:1]] <= second_word;
+                else
+                    queue_even[tail_next[4:1]] <= second_word;
             end
-            queue_tail <= queue_tail + {2'd0, push_words};
         end
 
-    // write bursts
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            queue_tail <= 5'd0;
+            queue_last <= 32'd0;
+        end else if (entry_pending) begin
+            queue_last[queue_tail] <= entry_last_pair && push_words == 2'd1;
+            if (push_words == 2'd2)
+                queue_last[tail_next] <= entry_last_pair;
+            queue_tail <= queue_tail + {3'd0, push_words};
+        end
+
+    // The next write request is raised as soon as its words are in the queue, also while the
+    // bursts before it are still waiting or on the bus, so that the controller can open its row
+    // behind them. Each raised burst keeps its byte lane mask until its eighth write_next.
     reg  [23:0] ring_position;
+    reg  [23:0] write_cursor;
     reg  [23:0] ring_write;
-    reg         write_burst;
-    reg         read_burst;
-    reg  [3:0]  burst_slot;
-    reg  [3:0]  burst_words;
+    reg  [7:0]  burst_mask [0:3];
+    reg  [1:0]  burst_head;
+    reg  [1:0]  burst_tail;
+    reg  [2:0]  writes_open;
+    reg  [2:0]  write_slot;
     reg         burst_end_seen;
     reg  [23:0] burst_end;
     reg         prefer_read;
 
+    reg         stream_quiet;
+    always @(posedge clk)
+        stream_quiet <= stream_state == SELECT && !fetched && !entry_pending;
+
     wire [3:0]  burst_room = 4'd8 - {1'b0, ring_position[2:0]};
-    wire        write_wanted = queue_count >= {1'b0, burst_room}
-                             || (queue_ends != 5'd0 && stream_state != STREAM);
-    wire [3:0]  write_words = queue_count >= {1'b0, burst_room} ? burst_room : queue_count[3:0];
+    wire        write_full = unclaimed >= {2'd0, burst_room};
+    wire        write_wanted = writes_open != 3'd3 && (write_full || (unclaimed != 6'd0 && stream_quiet));
+    wire [3:0]  write_words = write_full ? burst_room : unclaimed[3:0];
 
-    wire [3:0]  write_offset = burst_slot - {1'b0, ring_position[2:0]};
-    wire        write_active = burst_slot >= {1'b0, ring_position[2:0]} && write_offset < burst_words;
+    wire [3:0]  write_limit = {1'b0, ring_position[2:0]} + write_words;
+    reg  [7:0]  write_lanes;
+    integer     s;
+    always @*
+        for (s = 0; s < 8; s = s + 1)
+            write_lanes[s] = s[3:0] >= {1'b0, ring_position[2:0]} && s[3:0] < write_limit;
 
-    assign write_data = queue_word[queue_head];
+    wire        write_active = burst_mask[burst_head][write_slot];
+    wire        popping = write_next && write_active;
+
+    assign write_data = queue_head[0] ? queue_odd[queue_head[4:1]] : queue_even[queue_head[4:1]];
     assign write_mask = write_active ? 4'b0000 : 4'b1111;
 
     // host read buffer, sdram side
@@ -204,14 +235,16 @@ module capture_sdram (
     reg  [23:0] fetch;
     reg         discard;
     reg  [3:0]  read_words;
+    reg  [2:0]  read_slot;
+    reg         read_busy;
     reg         epoch;
 
     wire [23:0] filled = ring_write - fetch;
     wire [3:0]  fetch_room = 4'd8 - {1'b0, fetch[2:0]};
-    wire        read_wanted = filled != 24'd0 && buffer_count <= 5'd8;
+    wire        read_wanted = filled != 24'd0 && buffer_count <= 5'd8 && !read_busy;
     wire [3:0]  fetch_words = filled < {20'd0, fetch_room} ? filled[3:0] : fetch_room;
-    wire [3:0]  read_offset = burst_slot - {1'b0, fetch[2:0]};
-    wire        read_keep = burst_slot >= {1'b0, fetch[2:0]} && read_offset < read_words && !discard;
+    wire [3:0]  read_offset = {1'b0, read_slot} - {1'b0, fetch[2:0]};
+    wire        read_keep = read_slot >= fetch[2:0] && read_offset < read_words && !discard;
 
     wire        restart_seen;
     sync_bit u_restart (
@@ -222,97 +255,113 @@ module capture_sdram (
     );
     wire restart = restart_seen != epoch;
 
-    // one burst at a time, reads and writes in turn when both wait
-    wire idle = !request_valid && !write_burst && !read_burst;
+    // reads and writes in turn when both wait, and one read at a time
+    wire raise_write = !request_valid && write_wanted && (!prefer_read || !read_wanted || restart);
+    wire raise_read  = !request_valid && !raise_write && read_wanted && !restart;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
             request_valid  <= 1'b0;
             request_write  <= 1'b0;
-            write_burst    <= 1'b0;
-            read_burst     <= 1'b0;
-            burst_slot     <= 4'd0;
+            request_address <= 24'd0;
             prefer_read    <= 1'b0;
             ring_position  <= 24'd0;
-            ring_write     <= 24'd0;
-            burst_end_seen <= 1'b0;
-            queue_head     <= 4'd0;
+            burst_tail     <= 2'd0;
+            read_busy      <= 1'b0;
+            read_words     <= 4'd0;
             discard        <= 1'b0;
-            fetch          <= 24'd0;
         end else begin
-            if (idle && write_wanted && (!prefer_read || !read_wanted || restart)) begin
-                request_valid   <= 1'b1;
-                request_write   <= 1'b1;
-                request_address <= {ring_position[23:3], 3'd0};
-                burst_words     <= write_words;
-                prefer_read     <= 1'b1;
-            end else if (idle && read_wanted && !restart) begin
+            if (raise_write) begin
+                request_valid          <= 1'b1;
+                request_write          <= 1'b1;
+                request_address        <= {ring_position[23:3], 3'd0};
+                burst_mask[burst_tail] <= write_lanes;
+                burst_tail             <= burst_tail + 2'd1;
+                ring_position          <= ring_position + {20'd0, write_words};
+                prefer_read            <= 1'b1;
+            end else if (raise_read) begin
                 request_valid   <= 1'b1;
                 request_write   <= 1'b0;
                 request_address <= {fetch[23:3], 3'd0};
                 read_words      <= fetch_words;
+                read_busy       <= 1'b1;
                 discard         <= 1'b0;
                 prefer_read     <= 1'b0;
-            end else if (request_valid && request_ready) begin
+            end else if (request_ready)
                 request_valid <= 1'b0;
-                write_burst   <= request_write;
-                read_burst    <= !request_write;
-                burst_slot    <= 4'd0;
-                burst_end_seen <= 1'b0;
-            end
 
-            if (write_burst && write_next) begin
-                burst_slot <= burst_slot + 4'd1;
-                if (write_active) begin
-                    queue_head <= queue_head + 4'd1;
+            if (read_valid && read_slot == 3'd7)
+                read_busy <= 1'b0;
+
+            // a restart drops the buffer and any read in flight
+            if (restart)
+                discard <= 1'b1;
+        end
+
+    // write beats, and RING_WRITE after the last burst of a record
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            writes_open    <= 3'd0;
+            burst_head     <= 2'd0;
+            write_slot     <= 3'd0;
+            queue_head     <= 5'd0;
+            write_cursor   <= 24'd0;
+            ring_write     <= 24'd0;
+            burst_end_seen <= 1'b0;
+            burst_end      <= 24'd0;
+        end else begin
+            writes_open <= writes_open + {2'd0, raise_write} - {2'd0, write_next && write_slot == 3'd7};
+            if (write_next) begin
+                write_slot <= write_slot + 3'd1;
+                if (popping) begin
+                    queue_head   <= queue_head + 5'd1;
+                    write_cursor <= write_cursor + 24'd1;
                     if (queue_last[queue_head]) begin
                         burst_end_seen <= 1'b1;
-                        burst_end      <= ring_position + {20'd0, write_offset} + 24'd1;
+                        burst_end      <= write_cursor + 24'd1;
                     end
                 end
-                if (burst_slot == 4'd7) begin
-                    write_burst   <= 1'b0;
-                    ring_position <= ring_position + {20'd0, burst_words};
-                    if (write_active && queue_last[queue_head])
-                        ring_write <= ring_position + {20'd0, write_offset} + 24'd1;
+                if (write_slot == 3'd7) begin
+                    burst_head     <= burst_head + 2'd1;
+                    burst_end_seen <= 1'b0;
+                    if (popping && queue_last[queue_head])
+                        ring_write <= write_cursor + 24'd1;
                     else if (burst_end_seen)
                         ring_write <= burst_end;
                 end
             end
-
-            if (read_burst && read_valid) begin
-                burst_slot <= burst_slot + 4'd1;
-                if (burst_slot == 4'd7) begin
-                    read_burst <= 1'b0;
-                    if (!discard && !restart)
-                        fetch <= fetch + {20'd0, read_words};
-                end
-            end
-
-            // a restart drops the buffer and any read in flight
-            if (restart) begin
-                fetch   <= restart_value;
-                discard <= 1'b1;
-            end
         end
 
-    always @(posedge clk)
-        if (read_burst && read_valid && read_keep && !restart)
-            buffer_word[buffer_tail] <= read_data;
-
-    // word and record end counts
-    always @* begin
-        pop_words = {1'b0, write_burst && write_next && write_active};
-    end
-
+    // read beats
     always @(posedge clk or posedge reset)
         if (reset) begin
-            queue_count <= 5'd0;
-            queue_ends  <= 5'd0;
+            read_slot <= 3'd0;
+            fetch     <= 24'd0;
         end else begin
-            queue_count <= queue_count + (entry_pending ? {3'd0, push_words} : 5'd0) - {3'd0, pop_words};
-            queue_ends  <= queue_ends + {4'd0, entry_pending && entry_last_pair}
-                         - {4'd0, pop_words != 2'd0 && queue_last[queue_head]};
+            if (read_valid) begin
+                read_slot <= read_slot + 3'd1;
+                if (read_slot == 3'd7 && !discard && !restart)
+                    fetch <= fetch + {20'd0, read_words};
+            end
+            if (restart)
+                fetch <= restart_value;
+        end
+
+    wire buffer_push = read_valid && read_keep && !restart;
+
+    always @(posedge clk)
+        if (buffer_push)
+            buffer_word[buffer_tail] <= read_data;
+
+    // queued and unclaimed words
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            queue_count <= 6'd0;
+            unclaimed   <= 6'd0;
+        end else begin
+            queue_count <= queue_count + (entry_pending ? {4'd0, push_words} : 6'd0) - {5'd0, popping};
+            unclaimed   <= unclaimed + (entry_pending ? {4'd0, push_words} : 6'd0)
+                         - (raise_write ? {2'd0, write_words} : 6'd0);
         end
 
     // held word for core_clk
@@ -324,7 +373,6 @@ module capture_sdram (
         .out(acknowledge_seen)
     );
 
-    wire buffer_push = read_burst && read_valid && read_keep && !restart;
     wire buffer_pop  = acknowledge_seen == word_toggle && buffer_count != 5'd0 && !restart;
 
     always @(posedge clk or posedge reset)

@@ -2,12 +2,18 @@
 `default_nettype none
 
 // capture path against its own record model, a window ring per lane and an SDRAM stand-in
-module capture_tb;
+module capture_tb #(
+    parameter bit REAL_SDRAM = 1'b0
+);
 
     localparam integer CORE_HALF = 5556;
     localparam integer SDRAM_HALF = 5000;
     localparam integer RELEASE_BOUND = 560;
     localparam integer INIT_CYCLES = 300;
+    localparam integer REFRESH_INTERVAL = 750;
+    localparam integer REFRESH_COST = 12;
+    localparam integer EFFICIENCY_CLOCKS = 15000;
+    localparam integer RING_FULL_WORDS = 1000;
 
     reg core_clk = 1'b0, sdram_clk = 1'b0;
     always #CORE_HALF core_clk = ~core_clk;
@@ -36,14 +42,14 @@ module capture_tb;
     reg          capture_take = 1'b0;
 
     wire         request_valid, request_write;
-    reg          request_ready = 1'b0;
+    wire         request_ready;
     wire [23:0]  request_address;
-    reg          write_next = 1'b0;
+    wire         write_next;
     wire [31:0]  write_data;
     wire [3:0]   write_mask;
-    reg          read_valid = 1'b0;
-    reg  [31:0]  read_data = 32'd0;
-    reg          initialized = 1'b0;
+    wire         read_valid;
+    wire [31:0]  read_data;
+    wire         initialized;
 
     capture_path dut (
         .core_clk(core_clk),
@@ -84,6 +90,11 @@ module capture_tb;
         .read_data(read_data),
         .initialized(initialized)
     );
+
+    int seed = 1;
+    int wait_longest = 5;
+    int ready_odds = 7;
+    int flood_shortest = 260;
 
     integer errors = 0;
     task automatic fail(input string message);
@@ -189,81 +200,180 @@ module capture_tb;
         expected[key_of(time_count, lane)] = '{words, 1'b0, 1'b0};
     endtask
 
-    // SDRAM stand-in on the controller's ports, with random gaps for refresh
+    // ring words as the controller takes them, in request order
     int unsigned memory [int unsigned];
-    int          sdram_cycle = 0;
-    int unsigned burst_base;
-    bit          burst_write;
-    int          burst_wait, burst_slot = 0, taken_slot = 0;
-    enum {SDRAM_IDLE, SDRAM_WAIT, SDRAM_DATA} sdram_state = SDRAM_IDLE;
+    int unsigned write_bases[$];
+    int          taken_slot = 0;
 
     always @(posedge sdram_clk) begin
-        write_next <= 1'b0;
-        read_valid <= 1'b0;
-        if (write_next) begin
-            if (write_mask != 4'b1111) begin
-                if (write_mask != 4'b0000)
-                    fail("partial word mask");
-                memory[burst_base + taken_slot] = write_data;
-            end
-            taken_slot++;
-        end
         if (sdram_reset) begin
-            initialized <= 1'b0;
-            request_ready <= 1'b0;
-            sdram_cycle = 0;
-            sdram_state = SDRAM_IDLE;
+            write_bases.delete();
+            taken_slot = 0;
         end else begin
-            sdram_cycle++;
-            if (sdram_cycle == INIT_CYCLES)
-                initialized <= 1'b1;
-            case (sdram_state)
-                SDRAM_IDLE: begin
-                    request_ready <= initialized && $urandom_range(0, 7) != 0;
-                    if (request_valid && request_ready) begin
-                        if (request_address[2:0] != 3'd0)
-                            fail("burst address not aligned");
-                        burst_base = {8'd0, request_address};
-                        burst_write = request_write;
-                        burst_wait = $urandom_range(1, 5);
-                        request_ready <= 1'b0;
-                        sdram_state = SDRAM_WAIT;
-                    end
+            if (request_valid && request_ready) begin
+                if (request_address[2:0] != 3'd0)
+                    fail("burst address not aligned");
+                if (request_write)
+                    write_bases.push_back({8'd0, request_address});
+            end
+            if (write_next) begin
+                if (write_bases.size() == 0)
+                    fail("write word without a write request");
+                else if (write_mask != 4'b1111) begin
+                    if (write_mask != 4'b0000)
+                        fail("partial word mask");
+                    memory[(write_bases[0] + taken_slot) & 32'hFFFFFF] = write_data;
                 end
-                SDRAM_WAIT: begin
-                    burst_wait--;
-                    if (burst_wait == 0) begin
-                        sdram_state = SDRAM_DATA;
-                        burst_slot = 0;
-                        taken_slot = 0;
-                    end
+                taken_slot++;
+                if (taken_slot == 8) begin
+                    taken_slot = 0;
+                    void'(write_bases.pop_front());
                 end
-                default: begin
-                    if (burst_write)
-                        write_next <= 1'b1;
-                    else begin
-                        read_valid <= 1'b1;
-                        read_data <= memory.exists(burst_base + burst_slot) ? memory[burst_base + burst_slot]
-                                                                           : 32'hDEAD0000 + burst_slot;
-                    end
-                    burst_slot++;
-                    if (burst_slot == 8)
-                        sdram_state = SDRAM_IDLE;
-                end
-            endcase
+            end
         end
     end
+
+    // bus words and refreshes for the efficiency figure
+    longint sdram_cycle = 0, bus_words = 0, write_words = 0, refreshes = 0;
+
+    generate
+        if (REAL_SDRAM) begin : real_sdram
+            localparam integer CAPTURE_LAG_PS = 9_000;
+            localparam integer BOARD_PS = 3_500;
+
+            reg capture_clk = 1'b0;
+            initial begin
+                #((SDRAM_HALF + CAPTURE_LAG_PS) % (2 * SDRAM_HALF));
+                forever begin
+                    capture_clk = ~capture_clk;
+                    #(SDRAM_HALF);
+                end
+            end
+
+            wire        io_cke, io_drive;
+            wire [3:0]  io_command;
+            wire [1:0]  io_bank;
+            wire [12:0] io_address;
+            wire [3:0]  io_mask;
+            wire [31:0] io_write_data, io_read_data;
+            wire        pin_clk, pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n;
+            wire [1:0]  pin_ba;
+            wire [12:0] pin_a;
+            wire [3:0]  pin_dqm;
+            wire [31:0] pin_dq;
+
+            sdram_controller #(.POWER_UP_CYCLES(INIT_CYCLES)) u_controller (
+                .clk(sdram_clk), .reset(sdram_reset),
+                .request_valid(request_valid), .request_ready(request_ready), .request_write(request_write),
+                .request_address(request_address), .write_next(write_next), .write_data(write_data),
+                .write_mask(write_mask), .read_valid(read_valid), .read_data(read_data),
+                .initialized(initialized),
+                .io_cke(io_cke), .io_command(io_command), .io_bank(io_bank), .io_address(io_address),
+                .io_mask(io_mask), .io_write_data(io_write_data), .io_drive(io_drive),
+                .io_read_data(io_read_data)
+            );
+
+            sdram_io u_io (
+                .clk(sdram_clk), .capture_clk(capture_clk), .reset(sdram_reset),
+                .io_cke(io_cke), .io_command(io_command), .io_bank(io_bank), .io_address(io_address),
+                .io_mask(io_mask), .io_write_data(io_write_data), .io_drive(io_drive),
+                .io_read_data(io_read_data),
+                .sdram_clk(pin_clk), .sdram_cke(pin_cke), .sdram_cs_n(pin_cs_n), .sdram_ras_n(pin_ras_n),
+                .sdram_cas_n(pin_cas_n), .sdram_we_n(pin_we_n), .sdram_ba(pin_ba), .sdram_a(pin_a),
+                .sdram_dqm(pin_dqm), .sdram_dq(pin_dq)
+            );
+
+            wire board_clk;
+            assign #(BOARD_PS) board_clk = pin_clk;
+
+            sdram_model #(.POWER_UP_PS(longint'(INIT_CYCLES) * 2 * SDRAM_HALF)) u_model (
+                .clk(board_clk), .cke(pin_cke), .cs_n(pin_cs_n), .ras_n(pin_ras_n), .cas_n(pin_cas_n),
+                .we_n(pin_we_n), .ba(pin_ba), .a(pin_a), .dqm(pin_dqm), .dq(pin_dq)
+            );
+
+            always @(posedge sdram_clk) begin
+                sdram_cycle <= sdram_cycle + 1;
+                bus_words <= bus_words + (write_next && write_mask == 4'b0000 ? 1 : 0) + (read_valid ? 1 : 0);
+                write_words <= write_words + (write_next && write_mask == 4'b0000 ? 1 : 0);
+                if (io_command == 4'b0001)
+                    refreshes <= refreshes + 1;
+            end
+        end else begin : stand_in
+            // serves bursts after a random wait and withholds request_ready at random
+            reg          ready = 1'b0, next = 1'b0, valid = 1'b0, done = 1'b0;
+            reg  [31:0]  data = 32'd0;
+            int          count = 0;
+            int unsigned burst_base;
+            bit          burst_write;
+            int          burst_wait, burst_slot = 0;
+            enum {SDRAM_IDLE, SDRAM_WAIT, SDRAM_DATA} sdram_state = SDRAM_IDLE;
+
+            assign request_ready = ready;
+            assign write_next = next;
+            assign read_valid = valid;
+            assign read_data = data;
+            assign initialized = done;
+
+            always @(posedge sdram_clk) begin
+                next <= 1'b0;
+                valid <= 1'b0;
+                if (sdram_reset) begin
+                    done <= 1'b0;
+                    ready <= 1'b0;
+                    count = 0;
+                    sdram_state = SDRAM_IDLE;
+                end else begin
+                    count++;
+                    if (count == INIT_CYCLES)
+                        done <= 1'b1;
+                    case (sdram_state)
+                        SDRAM_IDLE: begin
+                            ready <= done && $urandom_range(0, ready_odds) != 0;
+                            if (request_valid && ready) begin
+                                burst_base = {8'd0, request_address};
+                                burst_write = request_write;
+                                burst_wait = $urandom_range(1, wait_longest);
+                                ready <= 1'b0;
+                                sdram_state = SDRAM_WAIT;
+                            end
+                        end
+                        SDRAM_WAIT: begin
+                            burst_wait--;
+                            if (burst_wait == 0) begin
+                                sdram_state = SDRAM_DATA;
+                                burst_slot = 0;
+                            end
+                        end
+                        default: begin
+                            if (burst_write)
+                                next <= 1'b1;
+                            else begin
+                                valid <= 1'b1;
+                                data <= memory.exists(burst_base + burst_slot) ? memory[burst_base + burst_slot]
+                                                                               : 32'hDEAD0000 + burst_slot;
+                            end
+                            burst_slot++;
+                            if (burst_slot == 8)
+                                sdram_state = SDRAM_IDLE;
+                        end
+                    endcase
+                end
+            end
+        end
+    endgenerate
 
     // RING_WRITE must fall on record boundaries, with every word of the records before it written
     int unsigned boundary = 0;
     int unsigned last_ring_write = 0;
     always @(posedge core_clk) begin
         if (ring_write != last_ring_write) begin
-            int unsigned target = ring_write >> 2;
+            int unsigned target;
+            target = ring_write >> 2;
             if (ring_write == 0)
                 boundary = 0;
             else begin
-                int guard = 0;
+                int guard;
+                guard = 0;
                 while (boundary != target && guard < 1000) begin
                     int unsigned header2;
                     if (!memory.exists(boundary) || memory[boundary][31:24] != 8'hC5) begin
@@ -275,7 +385,8 @@ module capture_tb;
                     guard++;
                 end
                 if (boundary != target)
-                    fail($sformatf("RING_WRITE %h is not a record boundary (%h)", ring_write, boundary));
+                    fail($sformatf("RING_WRITE %h is not a record boundary (%h: %h %h %h %h)", ring_write, boundary,
+                                   memory[boundary], memory[boundary + 1], memory[boundary + 2], memory[boundary + 3]));
             end
             last_ring_write = ring_write;
         end
@@ -351,13 +462,18 @@ module capture_tb;
     // verdict traffic: each lane gives one at most every three cycles
     task automatic traffic(input int cycles, input int percent, input int capture_percent,
                            input int shortest, input int longest);
+        lane_traffic(cycles, percent, percent, capture_percent, shortest, longest);
+    endtask
+
+    task automatic lane_traffic(input int cycles, input int percent_0, input int percent_1,
+                                input int capture_percent, input int shortest, input int longest);
         for (int cycle = 0; cycle < cycles; cycle++) begin
             @(posedge core_clk);
             #1;
             verdict_valid = 2'b00;
             if (cycle % 3 == 0)
                 for (int l = 0; l < 2; l++)
-                    if ($urandom_range(0, 99) < percent)
+                    if ($urandom_range(0, 99) < (l == 0 ? percent_0 : percent_1))
                         give_verdict(l, $urandom_range(0, 99) < capture_percent,
                                      $urandom_range(shortest, longest));
         end
@@ -385,12 +501,24 @@ module capture_tb;
         end
     endtask
 
+    longint job_full_drops = 0;
+    always @(posedge core_clk)
+        if (dut.u_core.drop && dut.u_core.job_full[dut.u_core.pick])
+            job_full_drops <= job_full_drops + 1;
+
     integer drops_before, captures_before, found_before, flushes = 0;
     always @(posedge core_clk)
         if (ring_flushed)
             flushes++;
 
+
     initial begin
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("wait=%d", wait_longest));
+        void'($value$plusargs("ready=%d", ready_odds));
+        void'($value$plusargs("shortest=%d", flood_shortest));
+        void'($urandom(seed));
+        $display("seed %0d, stand-in wait 1 to %0d, ready withheld 1 in %0d", seed, wait_longest, ready_odds + 1);
         repeat (5) @(posedge core_clk);
         #1;
         power_on_reset = 1'b0;
@@ -425,7 +553,7 @@ module capture_tb;
         captures_before = captures;
         drops_before = capture_drops;
         found_before = found;
-        traffic(6000, 100, 100, 260, 1526);
+        traffic(6000, 100, 100, flood_shortest, 1526);
         wait_drained();
         if (capture_drops - drops_before + found - found_before != captures - captures_before)
             fail($sformatf("flood: %0d drops and %0d records of %0d captures", capture_drops - drops_before,
@@ -436,6 +564,90 @@ module capture_tb;
             fail($sformatf("slot released after %0d cycles", worst_release));
         $display("flood: %0d captures, %0d drops, %0d records, worst slot release %0d cycles",
                  captures - captures_before, capture_drops - drops_before, found - found_before, worst_release);
+
+        // Small records outrun the copy, so the job queues fill before the FIFOs do. Every
+        // capture is still a record or a drop, and the records are checked byte for byte.
+        for (int snap = 0; snap <= 4; snap += 4) begin
+            longint full_before;
+            full_before = job_full_drops;
+            snap_length = 9'(snap);
+            captures_before = captures;
+            drops_before = capture_drops;
+            found_before = found;
+            for (int round = 0; round < 6; round++)
+                lane_traffic(240, round % 2 == 0 ? 100 : 0, round % 2 == 0 ? 0 : 100, 100, 64, 1526);
+            wait_drained();
+            if (capture_drops - drops_before + found - found_before != captures - captures_before)
+                fail($sformatf("flood at snap length %0d: %0d drops and %0d records of %0d captures", snap,
+                               capture_drops - drops_before, found - found_before, captures - captures_before));
+            if (job_full_drops == full_before)
+                fail($sformatf("flood at snap length %0d: no drop for a full job queue", snap));
+            $display("flood at snap length %0d: %0d captures, %0d drops, %0d of them for a full job queue, %0d records",
+                     snap, captures - captures_before, capture_drops - drops_before, job_full_drops - full_before,
+                     found - found_before);
+        end
+        snap_length = 9'd256;
+
+        // sequential records against the real controller, the host not reading
+        if (REAL_SDRAM) begin
+            longint start_cycle, start_words, start_refreshes, span, words, lost, allowed;
+            real efficiency;
+            host_reading = 1'b0;
+            captures_before = captures;
+            drops_before = capture_drops;
+            found_before = found;
+            fork traffic(20000, 100, 100, 260, 1526); join_none
+            settle(1500);
+            @(posedge sdram_clk);
+            start_cycle = sdram_cycle;
+            start_words = write_words;
+            start_refreshes = refreshes;
+            repeat (EFFICIENCY_CLOCKS) @(posedge sdram_clk);
+            span = sdram_cycle - start_cycle;
+            words = write_words - start_words;
+            lost = span - words;
+            allowed = REFRESH_COST * (refreshes - start_refreshes) + 16;
+            efficiency = real'(words) / real'(span);
+            if (lost > allowed)
+                fail($sformatf("%0d clocks lost, the schedule allows %0d", lost, allowed));
+            if (efficiency < 1.0 - real'(REFRESH_COST) / REFRESH_INTERVAL - 0.001)
+                fail($sformatf("write efficiency %.4f", efficiency));
+            $display("sequential records: %0d words in %0d clocks, %0d refreshes, %0d lost, efficiency %.4f",
+                     words, span, refreshes - start_refreshes, lost, efficiency);
+            settle(20000);
+            host_reading = 1'b1;
+            wait_drained();
+            if (capture_drops - drops_before + found - found_before != captures - captures_before)
+                fail($sformatf("sequential records: %0d drops and %0d records of %0d captures",
+                               capture_drops - drops_before, found - found_before, captures - captures_before));
+        end
+
+        // ring full: RING_READ placed RING_FULL_WORDS ahead of RING_WRITE gives exactly the room of a
+        // ring that has wrapped to one word behind the host, then moves back to where the host is
+        begin
+            int unsigned start;
+            start = ring_write >> 2;
+            host_reading = 1'b0;
+            host_restart(start + RING_FULL_WORDS);
+            captures_before = captures;
+            drops_before = capture_drops;
+            found_before = found;
+            traffic(6000, 10, 100, 260, 300);
+            settle(2000);
+            if ((ring_write >> 2) - start > RING_FULL_WORDS - 1 || (ring_write >> 2) - start < RING_FULL_WORDS - 68)
+                fail($sformatf("ring full: %0d words written into a room of %0d", (ring_write >> 2) - start,
+                               RING_FULL_WORDS - 1));
+            if (capture_drops == drops_before)
+                fail("ring full: no drop");
+            host_restart(start);
+            host_reading = 1'b1;
+            wait_drained();
+            if (capture_drops - drops_before + found - found_before != captures - captures_before)
+                fail($sformatf("ring full: %0d drops and %0d records of %0d captures",
+                               capture_drops - drops_before, found - found_before, captures - captures_before));
+            $display("ring full: %0d words written, %0d records, %0d drops", (ring_write >> 2) - start,
+                     found - found_before, capture_drops - drops_before);
+        end
 
         // SDRAM reset alone in mid-record
         fork traffic(400, 100, 100, 260, 600); join_none
@@ -510,7 +722,7 @@ module capture_tb;
     end
 
     initial begin
-        #2_000_000_000;
+        #20_000_000_000;
         $display("FAIL capture_tb: time-out");
         $finish;
     end

@@ -418,7 +418,7 @@ Word    Bits
 0       ``[31:24]`` 0xC5, ``[23:21]`` port, ``[20:17]`` action, ``[16:15]`` kind, ``[14:12]`` exception, ``[10:0]`` rule
 1       ``TIME`` when the verdict was given
 2       ``[26:16]`` frame length ``L``, ``[8:0]`` captured length
-3       record sequence number
+3       record sequence number, the records accepted since the power-on reset or the last ring flush, from 0
 4...    captured bytes, the first in ``[31:24]``
 ======  ============================================================================
 

@@ -27,13 +27,23 @@ of the following hold in the cycle of the decision, and is dropped otherwise:
   accepted record
 * the lane's FIFO has room for all its entries, counting the entries reserved
   by records not yet committed
+* the lane's job queue has a free entry out of 16, where a job stays queued
+  from acceptance to commit
 
 A dropped record adds one to ``CAPTURE_DROPS``, pulses ``capture_drop`` and
-releases its window ring slot in the next cycle. The two lanes share one
-decision per cycle, taken in turn, so a verdict waits at most one cycle
-because the classifier gives at most one verdict every three cycles per lane.
-No decision is taken in the cycle after an acceptance, because the room
-figures are registered.
+releases its window ring slot in the next cycle. A capture verdict is staged in
+the cycle after it leaves the classifier and decided from the cycle after that,
+because the room flags of a staged record are registered. The two lanes share
+one decision per cycle, taken in turn, so a staged verdict waits at most one
+cycle, and the classifier gives at most one verdict every three cycles per
+lane. The flags already count a record accepted in the cycle before, so
+decisions can follow each other. A job entry freed by a commit in the cycle of
+a decision is seen only from the second decision after it.
+
+Without the job limit, a lane whose records wait for an older record of the
+other lane keeps copying and accepting, and its 17th job overwrites its oldest.
+Small records make this likely, because each takes four cycles to copy and a
+lane can give a verdict every three.
 
 Record contents
 ~~~~~~~~~~~~~~~
@@ -52,12 +62,22 @@ Order and commit
 Each lane copies its records in the order of acceptance, at one window beat per
 cycle, from its own copy of the window RAM. A record is committed to its FIFO
 only when its copy is complete and every record accepted before it, in either
-lane, is committed. The committed write pointer then moves past the record, and
+lane, is committed. The head job of a lane is next when the low six bits of its
+sequence number equal those of the committed sequence number, which is exact
+because at most 32 records lie between acceptance and commit. The committed
+write pointer then moves past the record, and
 the Gray pointer that crosses to sdram_clk follows it one entry per core cycle,
 so every value that crosses is one step from the last and lies inside
 committed records. The ring writer takes the next record from the lane whose
 head record carries the next sequence number, and publishes ``RING_WRITE``
 after the last burst of a record has been taken by the controller.
+
+The ring writer raises a write request as soon as its words are in its queue
+of 32 words, a whole burst or, when no record is being read from the FIFOs, the
+rest of the last record. Up to three write bursts are outstanding, one on the
+bus, one in the controller's pending register and one offered, so the next
+request is offered by the cycle after each burst's command. Reads for the host
+read buffer take turns with writes, one read burst at a time.
 
 Model
 ~~~~~
@@ -117,11 +137,14 @@ first in bits 63 to 56. Bytes past ``c`` are written as zero, and when the
 record has an odd number of words the last entry's second word is not written
 to the ring.
 
-The write side keeps the committed pointer and the committed sequence number
-and ring position under the power-on reset and the hold, and the words written
-and reserved beyond them under the core reset and the hold. A core reset
-therefore drops only records that were not committed, and the write pointer
-falls back to the last record end.
+The write side keeps the committed pointer, sequence number and ring position
+under the power-on reset and the hold. Reservation pointers run ahead of them
+by every accepted record, and the copy writes at a fill pointer of its own.
+Both fall back to the committed values in the first cycle after a core reset
+and stay at zero during the hold. A core reset therefore drops only records
+that were not committed, and the write pointer falls back to the last record
+end. The room figures come from the reservation pointers alone, so a commit
+never changes them.
 
 Each lane's copy takes ``3 + ceil(c / 8)`` cycles per record: one to load the
 job, two header entries, and one entry per beat, the beat read two cycles
@@ -171,21 +194,34 @@ Verification
 ------------
 
 ``make unit-capture`` runs ``capture_path`` under Verilator with a window
-ring per lane and an SDRAM stand-in on the controller's ports, which serves
-bursts after a random wait and withholds ``request_ready`` at random. The
-testbench derives every record from its own window copy and the Data formats
-chapter, reads the ring through the capture interface as a host would, and
-writes ``RING_READ`` after each record.
+ring per lane in two builds. One puts an SDRAM stand-in on the controller's
+ports, which serves bursts after a random wait and withholds ``request_ready``
+at random, and runs on three seeds with different waits, ready gaps and flood
+lengths. The other connects ``sdram_controller``, ``sdram_io`` and the SDRAM
+model as in the controller's unit test. The testbench derives every record
+from its own window copy and the Data formats chapter, keeps the ring words as
+the controller takes them, reads the ring through the capture interface as a
+host would, and writes ``RING_READ`` after each record.
 
 ==================  ==========================================================================
 Phase               Checked
 ==================  ==========================================================================
 before init         every capture dropped and counted
-normal              188 records at snap lengths 0 to 256, byte for byte, sequence numbers
+normal              records at snap lengths 0 to 256, byte for byte, sequence numbers
                     consecutive, no drop, every host word equal to the ring word at its position
-flood               4,000 captures of 260 to 1,526-byte frames on both lanes every three
-                    cycles, drops plus records equal to captures exactly, no slot held past
-                    560 cycles (worst 501)
+flood               4,000 captures of 260 to 1,526-byte frames (64 to 1,526 on one seed) on both
+                    lanes every three cycles, drops plus records equal to captures exactly, no
+                    slot held past 560 cycles
+small records       snap lengths 0 and 4, each lane flooded alone in turn for 240 cycles, so
+                    that one lane's records wait on the other's, drops for a full job queue
+                    seen, drops plus records equal to captures
+sequential records  real controller only, host not reading, 15,000 sdram_clk clocks of a flood,
+                    no more than 12 clocks lost per refresh and 16 at the ends, efficiency no
+                    lower than 98.4% less 0.1%
+ring full           ``RING_READ`` written 1,000 words ahead of ``RING_WRITE``, which gives the
+                    room of a ring wrapped to one word behind the host, then moved back. The
+                    records fill 932 to 999 words, the rest are dropped, and every record is
+                    read back
 SDRAM reset         reset in mid-record, a capture verdict and a capture read in the first core
                     cycle after it (dropped, nothing available), one flush, records after it
                     from sequence 0
@@ -194,17 +230,46 @@ always              ``RING_WRITE`` on a record boundary with every word before i
                     window read of a released slot, no release of a slot not held
 ==================  ==========================================================================
 
-Zero padding was checked against a planted fault (the last beat's byte mask
-moved by one), which the testbench rejects. The real ``sdram_controller`` is
-not yet connected in this test.
+==========================  ===================================================================
+Run (``make unit-capture``)  Result
+==========================  ===================================================================
+real controller, seed 4     sequential records: 14,760 words in 15,000 clocks, 20 refreshes,
+                            240 clocks lost, 98.40%
+every run, snap length 0    464 captures, 20 drops, all 20 for a full job queue, 444 records
+every run, snap length 4    412 to 417 captures, 40 to 45 drops, 40 for a full job queue
+ring full                   952 words written, 14 records, the rest dropped
+==========================  ===================================================================
 
-Out of context, ``make ooc-capture`` misses both targets: ``capture_core``
-reaches 103.7 MHz against 120 MHz with 2,838 LUTs, 1,263 flip-flops and 80
-LUT RAM cells, and ``capture_sdram`` 125.2 MHz against 134 MHz. The core side
-path runs from a lane's job queue head through the sequence compare of the
-commit to the count of written entries. Replacing the compare by a queue of
-lane bits in acceptance order did not raise the figure and failed the flood
-phase with wrong data in mid-record, so it was not kept.
+Zero padding was checked against a planted fault (the last beat's byte mask
+moved by one), which the testbench rejects. With the job queue check removed,
+the small-record phases lose records (104 of 444 found at snap length 0) and the
+ring stalls, so the testbench fails.
+
+Out of context, ``make ooc-capture`` places ``capture_core`` at 125.1 MHz
+against 120 MHz with 2,600 LUTs and 1,322 flip-flops, and ``capture_sdram`` at
+135.0 MHz against 134 MHz with 1,279 LUTs and 503 flip-flops. The core side
+had reached 103.7 MHz with its path from a job queue head through a 32-bit
+sequence compare into the count of written entries. Three changes closed it:
+the room figures come from reservation pointers that a commit does not touch,
+the commit compares six bits, and the room flags of a staged record are
+registered, so a decision only selects a flag. The sdram side had reached
+125.2 MHz, and its last path ran from ``RING_WRITE`` through the read buffer's
+fill compare into the choice between a read and a write, which now looks at a
+registered copy of that compare.
+
+==================  ==========  ==========  ==========
+Side                Before      After       Target
+==================  ==========  ==========  ==========
+``capture_core``    103.7 MHz   125.1 MHz   120 MHz
+``capture_sdram``   125.2 MHz   135.0 MHz   134 MHz
+==================  ==========  ==========  ==========
+
+Twenty-four runs of the earlier version on other seeds, stand-in waits of 1 to
+13 clocks and ready withheld up to every other clock, and floods of 64 to
+1,526-byte frames, showed no wrong data in mid-record. The only failures were
+drops in the normal phase when the stand-in was slower than the controller. A
+job queue overflow, which the small-record phases now show, is a cause of wrong
+data in mid-record that an acceptance-order queue of the same depth would share.
 
 Resets
 ------

@@ -105,8 +105,10 @@ module capture_core (
                 flush_wait <= flush_wait + 2'd1;
         end
 
-    // staged capture verdicts
+    // Staged capture verdicts. A stage is decided from the cycle after it is loaded, when its
+    // room flags have been registered.
     reg  [1:0]  stage_valid;
+    reg  [1:0]  stage_fresh;
     reg  [22:0] stage_header   [0:1];
     reg  [31:0] stage_time     [0:1];
     reg  [10:0] stage_length   [0:1];
@@ -133,12 +135,16 @@ module capture_core (
             wire request = verdict_valid[lane] & verdict_action[4*lane + 1];
 
             always @(posedge clk or posedge reset)
-                if (reset)
+                if (reset) begin
                     stage_valid[lane] <= 1'b0;
-                else if (request)
-                    stage_valid[lane] <= 1'b1;
-                else if (take_stage[lane])
-                    stage_valid[lane] <= 1'b0;
+                    stage_fresh[lane] <= 1'b0;
+                end else begin
+                    stage_fresh[lane] <= request;
+                    if (request)
+                        stage_valid[lane] <= 1'b1;
+                    else if (take_stage[lane])
+                        stage_valid[lane] <= 1'b0;
+                end
 
             always @(posedge clk)
                 if (request) begin
@@ -166,8 +172,6 @@ module capture_core (
     reg  [9:0]  reserved_pointer [0:1];
     reg         restore;
 
-    reg  [23:0] ring_room;
-    reg  [10:0] fifo_room [0:1];
     reg  [9:0]  read_seen [0:1];
 
     always @(posedge clk or posedge reset)
@@ -178,17 +182,14 @@ module capture_core (
 
     // one decision per cycle, the lanes in turn
     reg  turn;
-    wire pick = stage_valid[1] & (~stage_valid[0] | turn);
-    wire decide = |stage_valid;
+    wire [1:0] ready = stage_valid & ~stage_fresh;
+    wire pick = ready[1] & (~ready[0] | turn);
+    wire decide = |ready;
     assign take_stage = decide ? (pick ? 2'b10 : 2'b01) : 2'b00;
 
-    // both lanes are compared with the registered room, and the pick chooses a result
-    wire [1:0] job_full;
+    // room flags of both stages for the next cycle, registered
+    wire [1:0] job_full, job_nearly_full;
     reg  [1:0] fits;
-    always @*
-        for (l = 0; l < 2; l = l + 1)
-            fits[l] = ring_room >= {17'd0, stage_words[l]} && fifo_room[l] >= {5'd0, stage_entries[l]}
-                      && !job_full[l];
 
     wire open  = ~hold & initialized_seen & ~flush_pending;
     wire room  = open & fits[pick];
@@ -225,6 +226,7 @@ module capture_core (
                 .push_words(stage_words[lane]),
                 .push_entries(stage_entries[lane]),
                 .full(job_full[lane]),
+                .nearly_full(job_nearly_full[lane]),
                 .head_copied(head_copied[lane]),
                 .head_stale(head_stale[lane]),
                 .head_order(head_order[6*lane +: 6]),
@@ -284,8 +286,8 @@ module capture_core (
             reserved_pointer[pick]      <= reserved_pointer[pick] + {4'd0, stage_entries[pick]};
         end
 
-    // Room is registered and already less the record accepted in the same cycle, so that
-    // decisions can follow each other. Commits do not change it.
+    // Room is taken from the reservation pointers, less the record accepted in the same cycle,
+    // so that decisions can follow each other. Commits do not change it.
     wire [23:0] ring_from = restore ? committed_ring : reserved_ring;
     wire [23:0] ring_base = ring_read[25:2] - ring_from - 24'd1;
     reg  [9:0]  fifo_from [0:1];
@@ -304,10 +306,21 @@ module capture_core (
             fifo_after[l] = fifo_base[l] - {5'd0, stage_entries[l]};
         end
 
+    // The flags compare registered room, which sees a RING_READ write and a FIFO read one
+    // cycle late. A record of the other lane accepted in the same cycle is added to the ring
+    // compare, and a job freed in the cycle of a decision is not seen by the next one.
+    reg  [23:0] ring_room;
+    reg  [10:0] fifo_room [0:1];
+    wire [7:0]  both_words = {1'b0, stage_words[0]} + {1'b0, stage_words[1]};
+
     always @(posedge clk) begin
         ring_room <= accept ? ring_after[pick] : ring_base;
-        for (l = 0; l < 2; l = l + 1)
+        for (l = 0; l < 2; l = l + 1) begin
             fifo_room[l] <= accept && pick == l[0] ? fifo_after[l] : fifo_base[l];
+            fits[l] <= (accept ? ring_room >= {16'd0, both_words} : ring_room >= {17'd0, stage_words[l]})
+                     && fifo_room[l] >= {5'd0, stage_entries[l]}
+                     && !job_full[l] && !(job_nearly_full[l] && accept && pick == l[0]);
+        end
     end
 
     // drops and slot release

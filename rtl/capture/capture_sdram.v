@@ -255,8 +255,14 @@ module capture_sdram (
     );
     wire restart = restart_seen != epoch;
 
-    // reads and writes in turn when both wait, and one read at a time
-    wire raise_write = !request_valid && write_wanted && (!prefer_read || !read_wanted || restart);
+    // Reads and writes take turns when both wait, and one read is outstanding at a time. The
+    // turn looks at a registered copy of the read condition, so that the write request does
+    // not wait on the ring pointer compare.
+    reg  read_waiting;
+    always @(posedge clk)
+        read_waiting <= filled != 24'd0 && buffer_count <= 5'd8;
+
+    wire raise_write = !request_valid && write_wanted && (!prefer_read || !read_waiting || read_busy || restart);
     wire raise_read  = !request_valid && !raise_write && read_wanted && !restart;
 
     always @(posedge clk or posedge reset)

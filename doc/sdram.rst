@@ -38,7 +38,8 @@ one decision per cycle, taken in turn, so a staged verdict waits at most one
 cycle, and the classifier gives at most one verdict every three cycles per
 lane. The flags already count a record accepted in the cycle before, so
 decisions can follow each other. A job entry freed by a commit in the cycle of
-a decision is seen only from the second decision after it.
+a decision is seen only from the second decision after it, and a ``RING_READ``
+write or a FIFO read only from the second cycle after it.
 
 Without the job limit, a lane whose records wait for an older record of the
 other lane keeps copying and accepting, and its 17th job overwrites its oldest.
@@ -571,7 +572,8 @@ capture writes. With read addresses spread evenly over the four banks the
 loss per read burst is 5.25 clocks on average and the efficiency 94.3%. Both
 are above the 70% (2.24 Gb/s) that the Specification chapter assumes for
 capture writes and host reads together. The figures hold while the capture
-writer offers its next request by the cycle after each burst's command.
+writer offers its next request by the cycle after each burst's command, which
+the ring writer does (98.40% for sequential records in ``make unit-capture``).
 
 Measured
 ~~~~~~~~

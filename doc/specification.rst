@@ -23,8 +23,8 @@ Unit                                   Count  Clock        Function
 =====================================  =====  ===========  =================================================
 RGMII MAC with FIFOs and counters      8      rx, tx       receive and transmit MAC, 4 KB receive and 4 KB
                                                            transmit FIFO, clock monitor
-Header window gatherer                 2      core         picks a port, reserves its verdict entry, copies
-                                                           the window into a parser slot and the window ring
+Header window gatherer                 2      core         gathers the windows of four ports as they arrive,
+                                                           reserves verdict entries, starts committed frames
 Parser lane                            2      core         three transition units, frames interleaved
 Extractor                              2      core         fills the field vector from the window ring
 Hash classifier                        2      core         up to four profile lookups, SECDED, verdict
@@ -39,29 +39,45 @@ Data path
 
 The receive MAC captures RXD and RX_CTL in IDDRX1F cells on the port's own
 receive clock, strips the preamble, checks length and FCS and writes the frame
-with its FCS into the receive FIFO. A frame becomes visible to the core only
-when its last word and its descriptor are committed. Frames with a bad FCS,
-with RX_ER, shorter than 64 or longer than 1526 bytes, or without room in the
-FIFO are discarded in the receive domain and counted in the core domain.
+with its FCS into the receive FIFO. Words are published to the core through a
+written pointer once the frame has reached 64 bytes, so a runt is never seen by
+the core and its words are given back at once. Every frame that was published
+ends with a descriptor, committed or cancelled. A cancelled frame (bad FCS or
+RX_ER, longer than 1526 bytes, no room for a word) keeps its words until the
+core releases it in turn, and the MAC writes no word past byte 1526. Frames
+with a bad FCS, with RX_ER, shorter than 64 or longer than 1526 bytes, or
+without room in the FIFO are counted in the core domain.
 
 Lane 0 serves the ingress of ports 0 to 3 and lane 1 that of ports 4 to 7. A
 lane handles the header window of a frame, its first ``min(L - 4, 256)`` bytes,
-and never the body, which stays in the receive FIFO. The gatherer picks a port
-with a committed frame round robin, reserves the tail entry of that port's
-verdict queue, and copies the window at one 8-byte beat per cycle into a free
-parser slot and into the window ring. The parser lane walks the parse graph
-over the window, and the extractor then reads the window back from the ring and
-fills the field vector. The classifier looks the vector up under up to four
-profiles and writes the verdict into the reserved entry, so verdicts of one
-port are applied in arrival order even though frames finish out of order in
-the lane.
+and never the body, which stays in the receive FIFO. The gatherer gathers the
+windows of the four ports while their frames are still arriving. It opens a
+window when the first published word of a frame is seen, reserves the tail
+entry of the port's verdict queue and a slot of the window ring, and then reads
+the published words of the open windows one 8-byte beat per cycle, interleaving
+the ports round robin. Each beat is written into the window ring and into the
+parser's window copies at the same ring slot. Four ports deliver one word per
+16 ns together and the gatherer reads one per cycle, so a window is complete
+within a few cycles of its frame's commit.
+
+The window closes on its frame's descriptor. A committed frame is then started
+in a free parser slot, in the order of the closes, with the table bank active
+at that moment. The parser lane walks the parse graph over the window, the
+extractor reads the window back from the ring and fills the field vector, and
+the classifier looks the vector up under up to four profiles and writes the
+verdict into the reserved entry, so verdicts of one port are applied in arrival
+order even though frames finish out of order in the lane. A cancelled frame or
+a frame cut by a receive clock loss never reaches the parser. Its entry is
+marked void or lost and its ring slot is freed once the beats in flight for it
+have landed.
 
 The forwarder of each port acts on the head of its verdict queue. It copies a
 forwarded frame into the partner's transmit FIFO at one word per granted cycle
-once the whole frame fits there, or frees a dropped frame without reading it.
-Each ingress port feeds exactly one egress port, so frame order is kept by
-construction. The transmit MAC starts a frame once its start threshold or the
-whole frame is in its FIFO and sends it with the original FCS.
+once the whole frame fits there, frees a dropped or cancelled frame without
+reading it, and pops a lost entry. Each ingress port feeds exactly one egress
+port, so frame order is kept by construction. The transmit MAC starts a frame
+once its start threshold or the whole frame is in its FIFO and sends it with
+the original FCS.
 
 Parse graph and classifier
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -102,26 +118,34 @@ frames/s (four ports of 64-byte frames).
 ===========  =============================================================  ============
 Unit         Load per lane                                                  Clock needed
 ===========  =============================================================  ============
-Gatherer     ``ceil(wlen / 8) + 1`` cycles per frame, worst at 253 bytes    60.4 MHz
+Gatherer     ``min(ceil(L / 8), 32)`` beat reads per frame, worst at 249    59.5 MHz
+             bytes, and two opens or closes per frame on a path of their
+             own
 Parser       24 transitions and 2 more slots per frame, 3 per cycle         51.6 MHz
 Extractor    at most ``ceil(wlen / 8) + 1`` cycles per frame                60.4 MHz
 Classifier   four lookups per frame, two cycles each, one to start          53.6 MHz
 ===========  =============================================================  ============
 
-The gatherer's need ``4 * 125e6 / (L + 20) * (ceil((L - 4) / 8) + 1)`` falls
-with ``L`` inside each step of the ceiling and peaks at the first length of a
-step, ``L = 8k + 5``, where it is proportional to ``(k + 2) / (8k + 25)``. This
-grows with ``k``, and beyond 260 bytes the window stops growing, so the largest
-value is at ``L = 253``, the first length that needs 32 beats: 1.832 M frames/s
-times 33 cycles, or 60.4 MHz. The parser needs
-``5.952e6 * 26 / 3``, or 51.6 MHz. The extractor reads at most the beats of the
-window at one per cycle and takes its next result in the cycle after its last
-read, so it never needs more cycles per frame than the gatherer spent on the
-same frame. The read port of a receive FIFO, shared by the gatherer and the
-forwarder of its port, needs at most 29.8 MHz (257-byte frames).
+The gatherer reads every published word of a window, and before the close it
+cannot tell the word that holds only FCS bytes from a window word, so it reads
+``min(ceil(L / 8), 32)`` beats per frame. The need
+``4 * 125e6 / (L + 20) * min(ceil(L / 8), 32)`` peaks at the first length of a
+step of the ceiling, ``L = 8k + 1``, where it is proportional to
+``(k + 1) / (8k + 21)``. This grows with ``k`` until the cap, so the largest
+value is at ``L = 249``, 1.859 M frames/s times 32 beats, or 59.5 MHz. Opens and
+closes take a control path of their own, at most one per cycle, and need 11.9
+MHz. The parser needs ``5.952e6 * 26 / 3``, or 51.6 MHz, because a frame holds
+its slot only from its commit to the hand-off of its result. The extractor's
+need ``4 * 125e6 / (L + 20) * (ceil((L - 4) / 8) + 1)`` peaks at ``L = 253``,
+1.832 M frames/s times 33 cycles, or 60.4 MHz.
 
-At 90 MHz the gatherer and extractor have a margin of 1.49 and the parser one
-of 1.74. The latency limit below sets the higher floor.
+The read port of a receive FIFO is shared by the gatherer and the forwarder of
+its port. The gatherer reads a port at most in every other cycle, so the
+forwarder is granted at least one cycle in two, and the two need at most 29.8
+MHz together (257-byte frames).
+
+At 80 MHz the extractor has a margin of 1.32, the gatherer one of 1.34 and the
+parser one of 1.55. The latency limit below sets the higher floor.
 
 Latency
 ~~~~~~~
@@ -130,81 +154,166 @@ No forwarded frame may wait more than 4 us beyond store-and-forward of its own
 length and of the frames ahead of it on the same egress port. The wait starts
 when the frame's last word is committed in the receive FIFO and ends when its
 first byte leaves the transmit MAC, less the time spent sending frames ahead of
-it.
+it. The bound below holds at every core clock of 65.4 MHz or more, so it covers
+grade 7 at 80 MHz as well as grade 8 at 90 MHz.
 
-The terms below are the worst case of each step, for a select loop of ``k``
-cycles per transition. The architecture's loop has two cycles with six frames
-in flight, and the parser lane as built has three cycles with nine slots, which
-keeps three transitions per lane per cycle.
+Because windows are gathered while their frames arrive, only the last beats of
+a window remain at the commit. The window of a frame of 72 bytes or more ends in
+its last word or the word before it. A port's words are written 64 ns apart
+and the round robin serves a port with a pending word at least once in four
+cycles (50 ns at 80 MHz), so the gatherer keeps up with every port while
+``4 * T < 64 ns``. The last window word is written at the latest 16 ns before
+the commit, and the word before it at least 40 ns before that word. With three
+cycles to see the written pointer, four per read in the round robin, three to
+write the beat into the parser's window copy and one for the read stage to see
+it, the last beat is usable 10.5 cycles after the commit at 80 MHz (10.0 at 90
+MHz, 11.3 at 65.4 MHz). Shorter frames publish their first 64 bytes in one
+burst after byte 64, so their window of at most 8 beats can take up to 39
+cycles to become usable, but they then bring at most 9 cycles of extraction,
+and the sum for them stays at least 20 cycles below the one in the table.
 
-=============================================================  ======  ======
-Term                                                           k = 2   k = 3
-=============================================================  ======  ======
-Commit pointer synchronized into core_clk                      3       3
-Round robin behind the windows of the other three ports        99      99
-Waiting for a parser slot, the remaining parse of the oldest   50      74
-Own window, 32 beats and one cycle                             33      33
-Parse after the last beat, ``24 k + 2``                        50      74
-Extraction, up to 32 beats                                     32      32
-Result register, extraction pipeline and classifier            18      18
-Extractor output held by the previous frame's lookups          9       9
-Forwarder waiting for the gatherer on the shared read port     33      33
-Start threshold of the transmit MAC                            8       8
-Total                                                          335     383
-=============================================================  ======  ======
+Results leave the parser in the order of ``frame_start``, which is the order of
+the closes, and the extractor takes them one at a time. The extraction of a
+frame ``f`` therefore ends no later than the latest, over the frames ``j``
+closed no later than ``f``, of the time ``j`` is ready plus the extraction of
+``j`` to ``f``. A port's frames take at least ``(L + 16) * 8`` ns each (an
+8-byte gap), and bring at most ``ceil((L - 4) / 8) + 1`` cycles of extraction,
+so the four ports bring at most 61.3 M cycles/s, less than the core clock.
+The latest term is then at ``j`` closed together with ``f``, and it holds the
+frames of the other three ports closed with ``f`` plus ``f`` itself, 33 cycles
+each at most.
+
+A parser slot is free at every close in this bound. A close that finds the nine
+slots full waits for the tenth frame back to leave, but ten frames from four
+ports include three of one port, so that frame closed at least two frame times,
+102 cycles at 80 MHz, before ``f``. ``f`` is then ready no later than that
+frame's hand-off plus 75 cycles, which is earlier, counted from ``f``'s own
+close, than the hand-off bound of the earlier frame, so the wait never sets the
+bound.
+
+The terms below are for the parser lane as built, a three-cycle select loop
+with nine slots (``k = 3``).
+
+============================================================  ======  ======
+Term                                                          90 MHz  80 MHz
+============================================================  ======  ======
+Commit pointer synchronized into core_clk                     3       3
+Last window beat usable by the parser, after the sync         7       8
+Parse after the last beat, ``24 k + 2``                       74      74
+Extraction of the frames of the other three ports, 33 each    99      99
+Own extraction, up to 32 beats                                32      32
+Result register, extraction pipeline and classifier           18      18
+Extractor output held by the previous frame's lookups         9       9
+Forwarder behind gatherer reads on the shared read port       8       8
+Start threshold of the transmit MAC                           8       8
+Total                                                         258     259
+============================================================  ======  ======
 
 The transmit pointer reaches tx_clk in three more tx_clk cycles, 24 ns, so the
 bound is ``N * T + 24 ns`` for a total of ``N`` cycles of period ``T``.
 
-======  ============  ===============  ==================
-Loop    Total cycles  Bound at 90 MHz  Core clock floor
-======  ============  ===============  ==================
-k = 2   335           3.75 us          84.3 MHz
-k = 3   383           4.28 us          96.3 MHz
-======  ============  ===============  ==================
+============  ============  ============  ==================
+Core clock    Total cycles  Bound         Margin to 4 us
+============  ============  ============  ==================
+90 MHz        258           2.89 us       1.11 us
+80 MHz        259           3.26 us       0.74 us
+65.4 MHz      260           4.00 us       0
+============  ============  ============  ==================
 
-Compared with extraction and classification together in 12 cycles, the
-extractor adds the 32 beats that it reads from the ring after the parse, which
-raises the floor of the two-cycle loop from 72 to 84.3 MHz, below 90 MHz. The
-extractor takes each result into a register a cycle before its request stage,
-because the parser's result select lies too far away for the request logic,
-and the classifier takes two cycles per profile and one more to start, so its
-fourth key leaves five cycles later than at one cycle per profile. The
-classifier reads the field vector in the extractor's output register, so the
-extractor cannot finish the next frame until the lookups of the previous one
-are done, up to nine cycles. With the three-cycle loop the sum is 4.28 us at
-90 MHz and does not meet the limit.
-The sum adds the slot wait to the full round robin, although nine frames can
-fill the slots only when most windows are short, and short windows shorten the
-round robin. No tighter bound is claimed here, so at 90 MHz the limit rests on
-the latency measured in the full-rate run until the loop returns to two cycles
-or a tighter bound is shown.
+The floor is therefore 65.4 MHz. There ``4 * T`` is still below 64 ns, and
+the lane loads and the extractor's 61.3 MHz of the bound lie below it. The sum no longer holds a round robin behind whole windows, an own
+window read after the commit, or a forwarder that waits for a whole window on
+its read port, the three terms that took 165 of the former 383 cycles. The
+gatherer reads a port at most in every other cycle, so while the forwarder
+writes its first 8 words it loses at most 8 cycles. The extractor now carries
+the serialization that the gatherer used to carry, because four frames that
+commit together reach it together, so the 99 cycles of the other three ports
+remain, in extraction instead of gathering.
 
-The sum holds only if the parser lane hands results to the extractor in gather
-order, oldest first, and it does: the slots of started frames wait in a queue
-in the order of ``frame_start``, and the result is the head of that queue once
-its slot has finished. The extractor then starts a frame no later than the end of
-the previous frame's extraction, which ends no later than the previous frame's
-gather slot plus the same terms, because the extractor needs no more cycles per
-frame than the gatherer. With any other order a finished frame can wait for the
-extraction of every other slot, up to 33 cycles each. The testbench measures
-the latency of every frame.
+The parse is not started before the commit. Walking the arrived part of a
+window early would not lower this bound, which already assumes that every
+transition waits for the last beat, and it would hold a parser slot through the
+reception of the frame. For 64-byte frames at line rate on four ports that is
+``5.952e6 * (37 + 11 + 78) / 80e6``, about 9.4 slots on average at 80 MHz,
+more than the lane has, against 6.6 when the slot is taken at the commit. It
+would also need a truncation rule for the final ``wlen``, which is known only
+at the end of the frame. The testbench measures the latency of every frame.
+
+Window gather protocol
+~~~~~~~~~~~~~~~~~~~~~~
+
+The gather, the commit and the cancel of a frame meet in the window ring, the
+parser's window copies, the verdict queue and the receive FIFO's release
+pointer, so their order is fixed as follows and checked by the model
+``models/early_gather.m``.
+
+* Every frame that publishes a word gets exactly one verdict entry, in arrival
+  order, and every descriptor is released by exactly one head entry. A
+  committed frame's entry takes its verdict, a cancelled frame's entry is
+  marked void and releases the descriptor without a copy, and a window that a
+  receive clock loss cuts before its descriptor is marked lost and pops
+  without a release, because that frame has no descriptor.
+* A frame enters the parser only at its commit, so no verdict, rule count or
+  capture record is ever made for a cancelled frame, and no verdict can be
+  written into an entry after it was voided.
+* Words after the last descriptor seen belong to one open frame. The next
+  frame of a port is opened only after the previous one has closed, and after a
+  cut no window is opened on that port until the port rejoins.
+* A window's ring slot is freed on a cancel or a cut only after the beats read
+  for it have been written. A beat that landed after the slot was given to
+  another window would raise that window's beat count and let the parser walk
+  a beat of the wrong frame.
+* A frame takes its table bank at ``frame_start``. Half-gathered windows hold
+  no bank, so a swap never waits for a window and never reaches one.
+* The drain after a clock loss ends when the gatherer has no open window on the
+  port, no beat of the port is in flight, the verdict queue is empty and the
+  forward pointer has reached the frozen descriptor tail.
+
+The model runs one lane with two ports, two parser slots, two verdict entries
+per port and two ring slots, with three frames on the port whose clock may stop
+and two on the other, windows of two beats, one beat read in flight and one
+table swap. Crossings take any delay, every frame may commit or cancel, and the
+clock of port 0 may stop at any step and return once its drain is over. It
+checks that verdicts of a port are applied in arrival order and each to its own
+frame, that a cancelled frame never reaches the transmit side, that a window
+never holds a beat of another frame, that no frame reads the bank the host
+writes, that every slot and entry is released once all frames are resolved, and
+that nothing deadlocks. It leaves out the window contents and the walk itself,
+the capture writer's hold on ring slots, the FCS-only beat and the 64-byte
+publish threshold, which only delay events the model already lets come late, a
+second loss on a port, core resets and the pacing of the round robin, which the
+latency bound above covers. ``make model`` explores 69.1 M states in 129 s, and
+rejects three faulty variants: a ring slot freed at the cancel
+(``early_gather_stale_beat``), the bank taken at the open
+(``early_gather_open_bank``) and a cut window marked void
+(``early_gather_lost_void``).
 
 Receive and transmit FIFOs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each FIFO holds 4 KB, 512 words of 64 bits. A receive FIFO keeps a committed
 frame of up to 1,528 bytes (whole words) until its copy ends. Meanwhile the
-next frame arrives, ``4 us * 125 MB/s = 500`` bytes during the latency and 265
-bytes during the copy of 191 words at 90 MHz, about 2.3 KB in all. The rest
-covers the time a forwarder waits for room in the partner's transmit FIFO.
+next frame arrives, ``4 us * 125 MB/s = 500`` bytes during the latency and 371
+bytes during the copy of 191 words at 80 MHz, about 2.4 KB in all. The copy
+takes 2.97 us there because the gatherer may take every other cycle of the read
+port while words of the next frame arrive, one per 64 ns. The rest covers the
+time a forwarder waits for room in the partner's transmit FIFO.
+
+A cancelled frame keeps its words until its void entry reaches the head of the
+verdict queue, and only frames of 64 bytes or more are published, so a
+cancelled frame takes no more room and no more descriptors than a committed
+frame of its length. The MAC writes no word past byte 1526, so an oversize
+frame holds at most 191 words. A runt writes at most 8 words and gives them
+back at its end, as before. Each published frame takes one of the 32
+descriptors, which cover the 21 us in which 64-byte frames at line rate can
+arrive, several times the time a frame waits in the FIFO.
 
 The forwarder starts a copy only when the transmit FIFO has room for the whole
 frame, so a transmit FIFO holds at most the frame being sent and the next one,
 3,056 bytes. The transmit MAC starts a frame when 8 words are present or the
-whole frame is. The gatherer can hold the read port for at most 33 cycles, 410
-ns at 80.5 MHz, while 8 words last 512 ns on the wire, so a started frame
-never underruns.
+whole frame is. The gatherer takes at most every other cycle of the read port,
+so the forwarder writes a word at least every two cycles, 25 ns at 80 MHz,
+against one word per 64 ns on the wire, and a started frame never underruns.
 
 A link partner may send up to 200 ppm faster than tx_clk (100 ppm on each
 side). The path then gains ``125e6 * 200e-6 = 25,000`` bytes/s, and the free
@@ -326,8 +435,9 @@ Reset          Source                            Inside the domain              
 Power-on       ``reset_n``, PLL not yet locked   every domain held, register counters and sticky   PHYs held in reset, TX_CTL low, CKE low, QSPI IO
                                                  bits cleared, ``active_bank`` and                 released, ``host_irq_n`` high
                                                  ``tables_valid`` cleared
-rx_clk ``q``   clock monitor, power-on           receive MAC and FIFO write side, the frame in     core: commit pointer frozen, committed frames
-                                                 progress is lost                                  drained, ``port_ready`` low, other ports nothing
+rx_clk ``q``   clock monitor, power-on           receive MAC and FIFO write side, the frame in     core: descriptor tail and written pointer frozen,
+                                                 progress is lost                                  open window cut, frames drained, ``port_ready``
+                                                                                                   low, other ports nothing
 tx_clk         I/O PLL lock, power-on            transmit MACs, transmit FIFO read sides, an       core: ``tx_ready`` low until both pointers of
                                                  open frame ends with TX_ER                        every transmit FIFO are cleared
 core_clk       core PLL lock, power-on           lanes, verdict queues, forwarders, statistics     receive sides held until pointers agree, transmit
@@ -346,9 +456,11 @@ The following rules apply to a reset of one domain alone.
   on the wire with TX_ER, and ``tx_ready`` rises only when both sides report
   clear. No stale frame is sent again. A frame whose copy is cut is counted in
   ``forwarded`` of its ingress port and never in ``tx_frames``.
-* A core reset clears the read side of every receive FIFO and holds every
-  receive side in reset until both pointers are zero, so no frame is replayed.
-  Frames that were in the receive FIFOs are lost and are not counted.
+* A core reset clears the read side of every receive FIFO, the gatherer's
+  open windows and the verdict queues, and holds every receive side in reset
+  until its descriptor tail, written pointer and release pointer are zero, so
+  no frame or word is replayed. Frames that were in the receive FIFOs are lost
+  and are not counted.
 * A core reset does not replay a host request. On release the core loads its
   last-seen flag and its acknowledge from the synchronized request, and a
   request in flight is reported as failed and sets ``request_failed``. The
@@ -387,12 +499,18 @@ windows of 4,096 core cycles whose toggle count lies within 2% of the count
 expected for 125 MHz (711 at 90 MHz). A 2.5 MHz or 25 MHz receive clock is
 never good, so 10 and 100 Mb/s links stay out.
 
-On loss the monitor freezes the port's synchronized commit pointer and asserts
-the receive reset at once, which needs no clock. The frames committed up to the
-frozen pointer are gathered and forwarded or dropped as usual, the partial frame
-is discarded, and the verdict queue is flushed against the frozen pointer. Once
-the last of those frames is released, the read side and its synchronizers are
-cleared while the receive side is still held. The receive reset is released
+On loss the monitor freezes the port's synchronized descriptor tail and
+written pointer and asserts the receive reset at once, which needs no clock.
+The frames described up to the frozen tail are closed and forwarded, dropped or
+released as usual. The words after the last of them belong to the partial
+frame. If the gatherer has opened a window on them, it cuts that window once
+every frozen descriptor is closed: the entry is marked lost, which the
+forwarder pops without a release, and the ring slot is freed when the beats in
+flight for it have landed. No window is opened on the port after the cut. The
+drain is over when the gatherer holds no window of the port, no beat of it is
+in flight, the verdict queue is empty and the forward pointer has reached the
+frozen tail. The read side and its synchronizers are then cleared while the
+receive side is still held. The receive reset is released
 when the drain is complete and the clock is good. The MAC then takes the first
 frame that starts after an idle gap, and ``rx_clock_losses`` counts the event.
 
@@ -413,8 +531,12 @@ counts as one crossing.
 =================================  ==================================  =============================  ==============================
 Crossing                           Method                              Synchronizer                   Routed delay bound
 =================================  ==================================  =============================  ==============================
-rx_clk to core_clk, frames         receive FIFO, Gray write            2 flops per bit, descriptor    8.0 ns
-                                   pointer, committed descriptor       held before its pointer moves
+rx_clk to core_clk, frames         descriptor queue, Gray tail,        2 flops per bit, descriptor    8.0 ns
+                                   committed or cancelled descriptor   held before its pointer moves
+                                                                       and frozen on a clock loss
+rx_clk to core_clk, written words  receive FIFO, Gray published word   2 flops per bit, one step per  8.0 ns
+                                   pointer                             rx cycle, frozen with the
+                                                                       the descriptor tail
 core_clk to rx_clk, frames         receive FIFO, Gray read             2 flops per bit                8.0 ns
                                    pointer
 rx_clk to core_clk, activity       toggle from a counter bit           ``toggle_sync``                11.1 ns

@@ -26,6 +26,12 @@ VARIANTS = {
     "capture_word_published": ("models/capture_ring.m", [
         ("  read_pointer[writer_lane] := (read_pointer[writer_lane] + 1) % (2 * FIFO);\n",
          "  read_pointer[writer_lane] := (read_pointer[writer_lane] + 1) % (2 * FIFO);\n  ring_write := ring_position;\n")]),
+    "early_gather_stale_beat": ("models/early_gather.m", [
+        ("DRAIN_BEFORE_FREE: true;", "DRAIN_BEFORE_FREE: false;")]),
+    "early_gather_open_bank": ("models/early_gather.m", [
+        ("BANK_AT_START: true;", "BANK_AT_START: false;")]),
+    "early_gather_lost_void": ("models/early_gather.m", [
+        ("LOST_FILLS_LOST: true;", "LOST_FILLS_LOST: false;")]),
 }
 
 output = sys.argv[1]

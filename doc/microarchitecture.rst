@@ -51,17 +51,33 @@ Receive buffer, core side
 -------------------------
 
 ``rx_buffer`` holds the 4 KB receive FIFO (512 words of 64 bits) and a
-descriptor queue of 32 entries written at frame commit. Its core side has two
-readers of descriptors, the gatherer and the forwarder, each with its own
-pointer, and one shared data read port on which the gatherer has priority.
+descriptor queue of 32 entries. A descriptor ``{start[8:0], L[10:0],
+words[7:0], cancelled}`` is written for every frame whose words were
+published, in the rx_clk edge that moves the Gray descriptor tail, and its
+words are written at least two rx_clk cycles earlier. The receive side
+publishes its word pointer through a second Gray pointer. The published pointer
+stays at the start of a frame until the frame has written 8 whole words (64
+bytes), and then follows the write pointer by one step per rx_clk cycle. A
+frame that ends before it is published gives its words back by resetting the
+write pointer, and one that ends after never does. The MAC writes a frame's
+first word only when a descriptor is free and writes no word after byte 1526.
+
+The core side has two readers of descriptors, the gatherer and the forwarder,
+each with its own pointer, and one shared data read port on which the gatherer
+has priority. The gatherer sees the frame at its pointer before its descriptor
+arrives, through ``open_start`` and ``open_words``.
 
 ======================  ===  =====  ====================================================
 Signal                  Dir  Bits   Meaning
 ======================  ===  =====  ====================================================
-``gather_valid``        out  1      a committed frame not yet gathered
-``gather_start``        out  9      word address of its first word
+``open_start``          out  9      first word of the frame at the gather pointer,
+                                    the end of the last descriptor taken
+``open_words``          out  6      words of that frame that may be read, 0 to 32
+``gather_valid``        out  1      the descriptor of that frame has arrived
 ``gather_length``       out  11     its ``L``
-``gather_take``         in   1      the gatherer has taken that descriptor
+``gather_cancelled``    out  1      the frame was cancelled in the receive domain
+``gather_take``         in   1      the gatherer has closed that frame
+``gather_frozen``       out  1      tail and written pointer frozen by a clock loss
 ``gather_read``         in   1      read request from the gatherer
 ``gather_address``      in   9
 ``forward_valid``       out  1      the oldest frame not yet released
@@ -75,8 +91,19 @@ Signal                  Dir  Bits   Meaning
 ``port_ready``          out  1      receive side running and its pointers valid
 ======================  ===  =====  ====================================================
 
-Addresses wrap modulo 512. ``gather_valid`` and ``forward_valid`` fall while
-the port is in recovery only once every committed frame has been released.
+``open_words`` is ``min(words, 32)`` of the descriptor while ``gather_valid``
+is high, and otherwise ``min(published - open_start, 32)``, so words of the
+next frame that are published before the close are counted as words of the
+open one. They lie beyond its window and are never used. After
+``gather_take`` the next frame starts at ``start + words``. ``rx_commit``
+counts only descriptors that are not cancelled.
+
+On a clock loss both synchronized pointers are frozen in the same edge.
+``gather_frozen`` then stays high until the read side is cleared, and the
+frame at the gather pointer has no descriptor to come once every frozen
+descriptor is taken. The port is drained when the forward pointer has reached
+the frozen tail, the gatherer reports no window on the port and the verdict
+queue is empty. Addresses wrap modulo 512.
 
 Transmit buffer, core side
 --------------------------
@@ -101,12 +128,43 @@ frame is present.
 Gatherer
 --------
 
-One gatherer per lane picks, round robin, a port whose ``gather_valid`` is set
-and whose verdict queue has a free entry, when a parser slot and a ring slot
-are free. It reserves the verdict entry, takes the descriptor, and reads
-``ceil(wlen / 8)`` words of the frame. Each word goes to the window ring and to
-the parser slot. When the tables are not loaded it takes the descriptor,
-reserves the entry and writes a ``kind`` 3 drop verdict at once.
+One gatherer per lane serves its four ports with a read path and a control
+path that work in the same cycle. Each port has at most one window, which is
+open from its first published word to its descriptor and may still be read
+after the close.
+
+The control path takes one event per cycle, round robin over the ports:
+
+==============  =============================================================  ===============================================
+Event           Condition                                                      Action
+==============  =============================================================  ===============================================
+open            no window on the port, ``open_words`` not zero, a verdict      reserves the tail entry, allocates a ring slot,
+                entry and a ring slot free, the port not cut since its last    asserts ``window_open``
+                clear
+commit close    window open, ``gather_valid``, not cancelled                   ``gather_take``, token with ``L`` into the start
+                                                                               queue
+cancel close    window open, ``gather_valid``, cancelled                       ``gather_take``, entry marked void, ring slot
+                                                                               released
+cut             window open, ``gather_frozen``, ``gather_valid`` low           entry marked lost, ring slot released, no open
+                                                                               on the port until its clear
+==============  =============================================================  ===============================================
+
+The read path issues one read per cycle for the port that is next in round
+robin among those with an unread word below ``min(open_words, 32)`` of their
+window, or below ``ceil(wlen / 8)`` once the window has closed, and never for
+the same port in two consecutive cycles. The read data is written into the
+window ring and the parser's window copies three cycles after the read, as beat
+``address - start`` of the window's ring slot. A released ring slot is returned
+to the ring only three cycles after the last read for it, so no beat lands in a
+slot that another window holds.
+
+The start queue holds the tokens of committed frames in the order of their
+closes, at most one per ring slot. Its head becomes ``frame_start`` in the
+first cycle in which a parser slot is free, with ``bank`` taken from
+``active_bank`` in that cycle, and the gatherer's registered token counts in
+``bank_busy`` until the parser holds it. When ``tables_valid`` is low at that
+point, the gatherer writes a ``kind`` 3 drop verdict into the entry instead and
+releases the ring slot.
 
 Gatherer to parser lane:
 
@@ -114,18 +172,42 @@ Gatherer to parser lane:
 Signal               Dir  Bits   Meaning
 ===================  ===  =====  ===============================================
 ``slot_free``        in   S      one bit per parser slot (``S`` = ``PARSE_SLOTS``)
+``window_open``      out  1      clears the beat count of ``window_slot``
+``window_slot``      out  4      ring slot of the new window
 ``frame_start``      out  1      starts the frame in ``frame_slot``
-``frame_slot``       out  4
-``frame_token``      out  23
-``beat_write``       out  1      one 8-byte beat of the window
-``beat_slot``        out  4
+``frame_slot``       out  4      parser slot
+``frame_token``      out  23     ``ring_slot`` names the window
+``beat_write``       out  1      one 8-byte beat of a window
+``beat_slot``        out  4      ring slot
 ``beat_index``       out  5      0 to 31
 ``beat_data``        out  64     frame bytes, byte ``8*index`` in bits 7 to 0
 ===================  ===  =====  ===============================================
 
-``frame_start`` comes in the cycle before the first beat of its slot or with
-it, never earlier, because the parser starts the walk on it. Beats of one slot
-arrive in order. ``slot_free`` of a started slot falls within seven cycles.
+``window_open`` comes at least three cycles before the first beat of its ring
+slot. Beats of one window arrive in order. No cancel reaches the parser
+lane, because a frame is started only after its commit. ``slot_free`` of a
+started slot falls within seven cycles.
+
+Gatherer to verdict queues, the ring and the receive buffers:
+
+=====================  ===  =====  ====================================================
+Signal                 Dir  Bits   Meaning
+=====================  ===  =====  ====================================================
+``vq_reserve``         out  4      one per port, with an open
+``drop_write``         out  1      a mark or a ``kind`` 3 verdict for an entry
+``drop_port``          out  2
+``drop_index``         out  4
+``drop_mark``          out  2      0 verdict (``kind`` 3 drop), 1 void, 2 lost
+``drop_ready``         in   1      no classifier verdict in this cycle
+``ring_allocate``      out  1      with an open
+``ring_release``       out  1      second free port of the ring, for a cancel, a cut
+                                   or a ``kind`` 3 drop
+``ring_release_slot``  out  4
+=====================  ===  =====  ====================================================
+
+The classifier's verdict goes to the verdict queues first, and a mark waits for
+a cycle without one. A mark may wait, because the forwarder acts on the entry
+only once it is filled.
 
 Parser lane
 -----------
@@ -137,9 +219,13 @@ resolves one transition per cycle and the lane three. Each unit owns its copy
 of the node table, 128 records of 323 bits (address ``{bank, node}``) in EBR,
 written through the broadcast table port, and a copy in distributed RAM of the
 fields that the address stage needs (``key_word``, ``len_off`` and ``span``).
-Each unit keeps the windows of its three slots in two block RAM copies of 64
-bits by 128 rows (address ``{sub, beat}``), one read at the key word and one
-at the length byte. Both take their read address at the end of the address
+Each unit keeps the windows of all 16 ring slots in two block RAM copies of
+64 bits by 512 rows (address ``{ring_slot, beat}``), the full depth of the same
+two EBRs, one read at the key word and one at the length byte. Every beat of
+the lane is written into every copy, so a frame can start in any free slot
+with its window already in place. A count of beats per ring slot, cleared by
+``window_open`` and raised by each ``beat_write``, stands for the slot's beat
+count, and a beat written in the cycle of ``frame_start`` is counted. Both take their read address at the end of the address
 stage, so the rows arrive at the start of the read stage together with the
 node record, whose ``key_mask`` masks the key word there. A read taken at an
 edge does not see a beat written at that edge, so the read stage compares the
@@ -263,12 +349,22 @@ Signal              Dir  Bits   Meaning
 Verdict queue and forwarder
 ---------------------------
 
-Each port has a verdict queue of 16 entries. The gatherer reserves the tail
-entry, the classifier fills the entry named by the token, and the forwarder
-acts on the head entry once it is filled. For a forward verdict it waits for
-room for the whole frame in the partner's transmit buffer and copies the frame
-at one word per granted cycle. For a drop verdict it releases the frame
-without reading it.
+Each port has a verdict queue of 16 entries, reserved in arrival order when
+the gatherer opens a window. An entry is filled once by one of three writes: a
+verdict from the classifier (or a ``kind`` 3 drop from the gatherer), a void
+mark for a cancelled frame, or a lost mark for a window cut by a clock loss.
+The forwarder acts on the head entry once it is filled.
+
+=========  ============================================  =====================================================
+Mark       Forwarder action                              Counters
+=========  ============================================  =====================================================
+verdict    forward: waits for room for the whole frame   ``forwarded`` or ``dropped``, and ``exceptions`` for
+           in the partner's transmit buffer and copies   ``kind`` 2
+           it at one word per granted cycle. Drop:
+           releases it without reading
+void       releases the frame without reading it         none, the frame was counted as a receive discard
+lost       pops the entry, releases nothing              none, the loss counts in ``rx_clock_losses``
+=========  ============================================  =====================================================
 
 =================  ===  =====  ==========================================
 Signal             Dir  Bits   Meaning
@@ -276,17 +372,24 @@ Signal             Dir  Bits   Meaning
 ``vq_reserve``     in   1      from the gatherer
 ``vq_tail``        out  4      index reserved by ``vq_reserve``
 ``vq_full``        out  1
-``vq_write``       in   1      from the classifier
+``vq_empty``       out  1      to the drain of a clock loss
+``vq_write``       in   1      from the classifier or the gatherer
 ``vq_index``       in   4
 ``vq_verdict``     in   20     ``{kind, action, rule, exc}``
+``vq_mark``        in   2      0 verdict, 1 void, 2 lost
 ``head_valid``     out  1      the head entry is filled
 ``head_verdict``   out  20     its verdict
+``head_mark``      out  2      its mark
 ``head_pop``       in   1      from the forwarder
 =================  ===  =====  ==========================================
 
-The forwarder waits two cycles after its own last write before it trusts
-``tx_free_words`` again. A copy that a transmit reset cuts is written to its
-last word, and the transmit buffer drops it.
+A void or lost entry is popped two cycles after ``head_valid`` rises, like a
+drop. A void entry always finds its frame at ``forward_valid``, because the
+gatherer closes a frame only after its descriptor has arrived, and the forward
+pointer never passes the gather pointer. A lost entry is always the last entry
+of its port before the clear. The forwarder waits two cycles after its own
+last write before it trusts ``tx_free_words`` again. A copy that a transmit
+reset cuts is written to its last word, and the transmit buffer drops it.
 
 Rule statistics
 ---------------

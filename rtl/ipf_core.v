@@ -1,6 +1,8 @@
 `default_nettype none
 
-module ipf_core (
+module ipf_core #(
+    parameter CORE_CLK_KHZ = 90000
+) (
     input  wire          clk,
     input  wire          reset,
     input  wire          power_on_reset,
@@ -48,8 +50,40 @@ module ipf_core (
     output wire          acknowledge_toggle,
     output wire [31:0]   response_data,
     output wire          response_failed,
+    output wire          response_empty,
     output wire          core_running,
-    output wire          host_irq_n
+    output wire          host_irq_n,
+
+    // capture path, lane n at slice n
+    output wire [1:0]    verdict_valid,
+    output wire [45:0]   verdict_token,
+    output wire [3:0]    verdict_kind,
+    output wire [7:0]    verdict_action,
+    output wire [21:0]   verdict_rule,
+    output wire [5:0]    verdict_exc,
+    input  wire [1:0]    window_read,
+    input  wire [7:0]    window_slot,
+    input  wire [9:0]    window_index,
+    output wire [127:0]  window_data,
+    input  wire [31:0]   capture_free,
+    output wire [8:0]    snap_length,
+    output wire [31:0]   time_count,
+    output wire [31:0]   ring_read,
+    output wire          ring_read_written,
+    input  wire          capture_drop,
+    input  wire          ring_flushed,
+    input  wire [31:0]   capture_drops,
+    input  wire [31:0]   ring_write,
+    input  wire          capture_available,
+    input  wire [31:0]   capture_word,
+    output wire          capture_take,
+
+    // phy management
+    output wire          mdc,
+    output wire          mdio_out,
+    output wire          mdio_oe,
+    input  wire          mdio_in,
+    input  wire [1:0]    phy_int_n
 );
 
     // table write port
@@ -153,17 +187,17 @@ module ipf_core (
                 .vq_write(vq_write[4*lane_number +: 4]),
                 .vq_index(vq_index[16*lane_number +: 16]),
                 .vq_verdict(vq_verdict[80*lane_number +: 80]),
-                .verdict_valid(),
-                .verdict_token(),
-                .verdict_kind(),
-                .verdict_action(),
-                .verdict_rule(),
-                .verdict_exc(),
-                .capture_read(1'b0),
-                .capture_slot(4'd0),
-                .capture_index(5'd0),
-                .capture_grant(),
-                .window_data(),
+                .verdict_valid(verdict_valid[lane_number]),
+                .verdict_token(verdict_token[23*lane_number +: 23]),
+                .verdict_kind(verdict_kind[2*lane_number +: 2]),
+                .verdict_action(verdict_action[4*lane_number +: 4]),
+                .verdict_rule(verdict_rule[11*lane_number +: 11]),
+                .verdict_exc(verdict_exc[3*lane_number +: 3]),
+                .capture_read(window_read[lane_number]),
+                .capture_slot(window_slot[4*lane_number +: 4]),
+                .capture_index(window_index[5*lane_number +: 5]),
+                .capture_data(window_data[64*lane_number +: 64]),
+                .capture_free(capture_free[16*lane_number +: 16]),
                 .node_write(node_write_q),
                 .node_index(node_index_q),
                 .node_record(node_record_q),
@@ -237,6 +271,59 @@ module ipf_core (
         end
     endgenerate
 
+    // rule statistics, both lanes' hits
+    wire        statistics_read_request;
+    wire [10:0] statistics_read_rule;
+    wire        statistics_read_word;
+    wire        statistics_read_valid;
+    wire [31:0] statistics_read_value;
+    wire        statistics_subtract;
+    wire [10:0] statistics_subtract_rule;
+    wire        statistics_subtract_word;
+    wire [31:0] statistics_subtract_amount;
+
+    rule_stats u_rule_stats (
+        .clk(clk),
+        .reset(host_reset),
+        .update_valid({verdict_valid[1] && verdict_kind[3:2] == 2'd0, verdict_valid[0] && verdict_kind[1:0] == 2'd0}),
+        .update_rule(verdict_rule),
+        .update_length({verdict_token[33:23], verdict_token[10:0]}),
+        .read_request(statistics_read_request),
+        .read_rule(statistics_read_rule),
+        .read_word(statistics_read_word),
+        .read_valid(statistics_read_valid),
+        .read_value(statistics_read_value),
+        .subtract(statistics_subtract),
+        .subtract_rule(statistics_subtract_rule),
+        .subtract_word(statistics_subtract_word),
+        .subtract_amount(statistics_subtract_amount)
+    );
+
+    // phy management
+    wire        mdio_start;
+    wire        mdio_read;
+    wire [4:0]  mdio_phy_address;
+    wire [4:0]  mdio_register_address;
+    wire [15:0] mdio_write_data;
+    wire        mdio_busy;
+    wire [15:0] mdio_read_data;
+
+    mdio_master #(.CORE_CLK_KHZ(CORE_CLK_KHZ)) u_mdio (
+        .clk(clk),
+        .reset(host_reset),
+        .start(mdio_start),
+        .read(mdio_read),
+        .phy_address(mdio_phy_address),
+        .register_address(mdio_register_address),
+        .write_data(mdio_write_data),
+        .busy(mdio_busy),
+        .read_data(mdio_read_data),
+        .mdc(mdc),
+        .mdio_out(mdio_out),
+        .mdio_oe(mdio_oe),
+        .mdio_in(mdio_in)
+    );
+
     // host registers and table loader
     host_core u_host_core (
         .clk(clk),
@@ -250,21 +337,43 @@ module ipf_core (
         .acknowledge_toggle(acknowledge_toggle),
         .response_data(response_data),
         .response_failed(response_failed),
+        .response_empty(response_empty),
         .core_running(core_running),
         .counter_read_index(counter_read_index),
         .counter_read_value(counter_read_value),
         .counter_subtract(counter_subtract),
         .counter_subtract_index(counter_subtract_index),
         .counter_subtract_amount(counter_subtract_amount),
+        .statistics_read_request(statistics_read_request),
+        .statistics_read_rule(statistics_read_rule),
+        .statistics_read_word(statistics_read_word),
+        .statistics_read_valid(statistics_read_valid),
+        .statistics_read_value(statistics_read_value),
+        .statistics_subtract(statistics_subtract),
+        .statistics_subtract_rule(statistics_subtract_rule),
+        .statistics_subtract_word(statistics_subtract_word),
+        .statistics_subtract_amount(statistics_subtract_amount),
+        .mdio_start(mdio_start),
+        .mdio_read(mdio_read),
+        .mdio_phy_address(mdio_phy_address),
+        .mdio_register_address(mdio_register_address),
+        .mdio_write_data(mdio_write_data),
+        .mdio_busy(mdio_busy),
+        .mdio_read_data(mdio_read_data),
+        .phy_int_n(phy_int_n),
         .ecc_corrected(lane_ecc_corrected),
         .ecc_double(lane_ecc_double),
-        .capture_drop(1'b0),
-        .ring_flushed(1'b0),
-        .capture_drops(32'd0),
-        .ring_write(32'd0),
-        .ring_read(),
-        .snap_length(),
-        .time_count(),
+        .capture_drop(capture_drop),
+        .ring_flushed(ring_flushed),
+        .capture_drops(capture_drops),
+        .ring_write(ring_write),
+        .ring_read(ring_read),
+        .ring_read_written(ring_read_written),
+        .capture_available(capture_available),
+        .capture_word(capture_word),
+        .capture_take(capture_take),
+        .snap_length(snap_length),
+        .time_count(time_count),
         .lane0_bank_busy(lane_bank_busy[1:0]),
         .lane1_bank_busy(lane_bank_busy[3:2]),
         .node_write(node_write),

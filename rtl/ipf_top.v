@@ -1,6 +1,8 @@
 `default_nettype none
 
-module ipf_top (
+module ipf_top #(
+    parameter CORE_CLK_KHZ = 90000
+) (
     input  wire        ref_clk,
     input  wire        reset_n,
 
@@ -14,10 +16,7 @@ module ipf_top (
     output wire        phy_mdc,
     inout  wire        phy_mdio,
     output wire [1:0]  phy_reset_n,
-    // no mdio master yet, so the phy interrupts have no reader
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [1:0]  phy_int_n,
-    /* verilator lint_on UNUSEDSIGNAL */
 
     output wire        sdram_clk,
     output wire        sdram_cke,
@@ -37,13 +36,10 @@ module ipf_top (
 );
 
     // clocks
-    // the sdram clocks run ahead of their controller
     wire tx_clk;
     wire core_clk;
-    /* verilator lint_off UNUSEDSIGNAL */
     wire sdram_pll_clk;
     wire sdram_capture_clk;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire locked;
 
     ipf_clocks u_clocks (
@@ -59,6 +55,7 @@ module ipf_top (
     // the hold wires are constant zero in the image; the testbench forces them to reset one domain alone
     wire core_reset_hold /*verilator forceable*/ = 1'b0;
     wire tx_reset_hold /*verilator forceable*/ = 1'b0;
+    wire sdram_reset_hold /*verilator forceable*/ = 1'b0;
     wire power_on = ~reset_n | ~locked;
     wire core_reset;
     wire core_power_on_reset;
@@ -67,6 +64,10 @@ module ipf_top (
     reset_sync u_core_reset (.clk(core_clk), .reset_in(power_on | core_reset_hold), .reset_out(core_reset));
     reset_sync u_core_power_on (.clk(core_clk), .reset_in(power_on), .reset_out(core_power_on_reset));
     reset_sync u_tx_reset (.clk(tx_clk), .reset_in(power_on | tx_reset_hold), .reset_out(tx_reset));
+
+    wire sdram_reset;
+
+    reset_sync u_sdram_reset (.clk(sdram_pll_clk), .reset_in(power_on | sdram_reset_hold), .reset_out(sdram_reset));
 
     // ports, port q on pins [4q+3:4q] and bit q
     wire [7:0]   gather_valid;
@@ -105,7 +106,7 @@ module ipf_top (
     generate
         for (port = 0; port < 8; port = port + 1) begin : ports
             // ports 6 and 7 take rxc through fabric routing, so their data is delayed 20 taps more
-            port_mac #(.RX_DELAY_TAPS(port >= 6 ? 20 : 0)) u_port (
+            port_mac #(.RX_DELAY_TAPS(port >= 6 ? 20 : 0), .CORE_CLK_KHZ(CORE_CLK_KHZ)) u_port (
                 .rxc(rgmii_rxc[port]),
                 .rxd(rgmii_rxd[4*port +: 4]),
                 .rx_ctl(rgmii_rx_ctl[port]),
@@ -161,6 +162,7 @@ module ipf_top (
     wire        acknowledge_toggle;
     wire [31:0] response_data;
     wire        response_failed;
+    wire        response_empty;
     wire        core_running;
 
     genvar line;
@@ -185,11 +187,40 @@ module ipf_top (
         .request_clear(request_clear),
         .acknowledge_toggle(acknowledge_toggle),
         .response_data(response_data),
-        .response_failed(response_failed)
+        .response_failed(response_failed),
+        .response_empty(response_empty)
     );
 
+    // capture path between the lanes and the sdram
+    wire [1:0]   verdict_valid;
+    wire [45:0]  verdict_token;
+    wire [3:0]   verdict_kind;
+    wire [7:0]   verdict_action;
+    wire [21:0]  verdict_rule;
+    wire [5:0]   verdict_exc;
+    wire [1:0]   window_read;
+    wire [7:0]   window_slot;
+    wire [9:0]   window_index;
+    wire [127:0] window_data;
+    wire [31:0]  capture_free;
+    wire [8:0]   snap_length;
+    wire [31:0]  time_count;
+    wire [31:0]  ring_read;
+    wire         ring_read_written;
+    wire         capture_drop;
+    wire         ring_flushed;
+    wire [31:0]  capture_drops;
+    wire [31:0]  ring_write;
+    wire         capture_available;
+    wire [31:0]  capture_word;
+    wire         capture_take;
+    wire         mdc;
+    wire         mdio_out;
+    wire         mdio_oe;
+    wire         mdio_in;
+
     // core
-    ipf_core u_core (
+    ipf_core #(.CORE_CLK_KHZ(CORE_CLK_KHZ)) u_core (
         .clk(core_clk),
         .reset(core_reset),
         .power_on_reset(core_power_on_reset),
@@ -229,32 +260,150 @@ module ipf_top (
         .acknowledge_toggle(acknowledge_toggle),
         .response_data(response_data),
         .response_failed(response_failed),
+        .response_empty(response_empty),
         .core_running(core_running),
-        .host_irq_n(host_irq_n)
+        .host_irq_n(host_irq_n),
+        .verdict_valid(verdict_valid),
+        .verdict_token(verdict_token),
+        .verdict_kind(verdict_kind),
+        .verdict_action(verdict_action),
+        .verdict_rule(verdict_rule),
+        .verdict_exc(verdict_exc),
+        .window_read(window_read),
+        .window_slot(window_slot),
+        .window_index(window_index),
+        .window_data(window_data),
+        .capture_free(capture_free),
+        .snap_length(snap_length),
+        .time_count(time_count),
+        .ring_read(ring_read),
+        .ring_read_written(ring_read_written),
+        .capture_drop(capture_drop),
+        .ring_flushed(ring_flushed),
+        .capture_drops(capture_drops),
+        .ring_write(ring_write),
+        .capture_available(capture_available),
+        .capture_word(capture_word),
+        .capture_take(capture_take),
+        .mdc(mdc),
+        .mdio_out(mdio_out),
+        .mdio_oe(mdio_oe),
+        .mdio_in(mdio_in),
+        .phy_int_n(phy_int_n)
     );
 
-    // phy management, held until the mdio master is built
-    assign phy_mdc = 1'b0;
+    // phy management
+    assign phy_mdc = mdc;
     assign phy_reset_n = {2{~core_power_on_reset}};
 
-    BB u_mdio_pad (.I(1'b0), .T(1'b1), .O(), .B(phy_mdio));
+    BB u_mdio_pad (.I(mdio_out), .T(~mdio_oe), .O(mdio_in), .B(phy_mdio));
 
-    // sdram idle until its controller is built: clock low, deselected, data lines released
-    assign sdram_clk = 1'b0;
-    assign sdram_cke = 1'b0;
-    assign sdram_cs_n = 1'b1;
-    assign sdram_ras_n = 1'b1;
-    assign sdram_cas_n = 1'b1;
-    assign sdram_we_n = 1'b1;
-    assign sdram_ba = 2'b00;
-    assign sdram_a = 13'd0;
-    assign sdram_dqm = 4'hF;
+    // sdram controller and its pins
+    wire        sdram_request_valid;
+    wire        sdram_request_ready;
+    wire        sdram_request_write;
+    wire [23:0] sdram_request_address;
+    wire        sdram_write_next;
+    wire [31:0] sdram_write_data;
+    wire [3:0]  sdram_write_mask;
+    wire        sdram_read_valid;
+    wire [31:0] sdram_read_data;
+    wire        sdram_initialized;
+    wire        io_cke;
+    wire [3:0]  io_command;
+    wire [1:0]  io_bank;
+    wire [12:0] io_address;
+    wire [3:0]  io_mask;
+    wire [31:0] io_write_data;
+    wire        io_drive;
+    wire [31:0] io_read_data;
 
-    generate
-        for (line = 0; line < 32; line = line + 1) begin : sdram_pads
-            BB u_pad (.I(1'b0), .T(1'b1), .O(), .B(sdram_dq[line]));
-        end
-    endgenerate
+    capture_path u_capture (
+        .core_clk(core_clk),
+        .core_reset(core_reset),
+        .power_on_reset(core_power_on_reset),
+        .sdram_clk(sdram_pll_clk),
+        .sdram_reset(sdram_reset),
+        .verdict_valid(verdict_valid),
+        .verdict_token(verdict_token),
+        .verdict_kind(verdict_kind),
+        .verdict_action(verdict_action),
+        .verdict_rule(verdict_rule),
+        .verdict_exc(verdict_exc),
+        .window_read(window_read),
+        .window_slot(window_slot),
+        .window_index(window_index),
+        .window_data(window_data),
+        .capture_free(capture_free),
+        .snap_length(snap_length),
+        .time_count(time_count),
+        .ring_read(ring_read),
+        .ring_read_written(ring_read_written),
+        .capture_drop(capture_drop),
+        .ring_flushed(ring_flushed),
+        .capture_drops(capture_drops),
+        .ring_write(ring_write),
+        .capture_available(capture_available),
+        .capture_word(capture_word),
+        .capture_take(capture_take),
+        .request_valid(sdram_request_valid),
+        .request_ready(sdram_request_ready),
+        .request_write(sdram_request_write),
+        .request_address(sdram_request_address),
+        .write_next(sdram_write_next),
+        .write_data(sdram_write_data),
+        .write_mask(sdram_write_mask),
+        .read_valid(sdram_read_valid),
+        .read_data(sdram_read_data),
+        .initialized(sdram_initialized)
+    );
+
+    sdram_controller u_sdram (
+        .clk(sdram_pll_clk),
+        .reset(sdram_reset),
+        .request_valid(sdram_request_valid),
+        .request_ready(sdram_request_ready),
+        .request_write(sdram_request_write),
+        .request_address(sdram_request_address),
+        .write_next(sdram_write_next),
+        .write_data(sdram_write_data),
+        .write_mask(sdram_write_mask),
+        .read_valid(sdram_read_valid),
+        .read_data(sdram_read_data),
+        .initialized(sdram_initialized),
+        .io_cke(io_cke),
+        .io_command(io_command),
+        .io_bank(io_bank),
+        .io_address(io_address),
+        .io_mask(io_mask),
+        .io_write_data(io_write_data),
+        .io_drive(io_drive),
+        .io_read_data(io_read_data)
+    );
+
+    sdram_io u_sdram_io (
+        .clk(sdram_pll_clk),
+        .capture_clk(sdram_capture_clk),
+        .reset(sdram_reset),
+        .io_cke(io_cke),
+        .io_command(io_command),
+        .io_bank(io_bank),
+        .io_address(io_address),
+        .io_mask(io_mask),
+        .io_write_data(io_write_data),
+        .io_drive(io_drive),
+        .io_read_data(io_read_data),
+        .sdram_clk(sdram_clk),
+        .sdram_cke(sdram_cke),
+        .sdram_cs_n(sdram_cs_n),
+        .sdram_ras_n(sdram_ras_n),
+        .sdram_cas_n(sdram_cas_n),
+        .sdram_we_n(sdram_we_n),
+        .sdram_ba(sdram_ba),
+        .sdram_a(sdram_a),
+        .sdram_dqm(sdram_dqm),
+        .sdram_dq(sdram_dq)
+    );
 
 endmodule
 

@@ -313,6 +313,15 @@ Frame gathered in the cycle a commit is accepted          uses the previous bank
                                                           and records can be overwritten or held back
 SDRAM reset while a capture record is in copy             the record is dropped and counted,
                                                           ``ring_flushed`` set
+Capture verdict in the first cycle after an SDRAM reset   the record is dropped and counted in
+ends                                                      ``CAPTURE_DROPS``, because the SDRAM is not yet
+                                                          initialized
+Core reset while records are accepted but not committed   those records are lost and not counted in
+                                                          ``CAPTURE_DROPS``, and their sequence numbers
+                                                          are given again; committed records,
+                                                          ``RING_WRITE`` and ``CAPTURE_DROPS`` are kept
+``RING_READ`` written during an SDRAM reset or a pending  the capture words do not restart, and the flush
+flush                                                     then clears ``RING_READ`` to 0
 ``RING_READ`` written with ``ring_flushed`` in one cycle  ``RING_READ`` is 0, the capture words restart
                                                           at offset 0
 Rule read-and-clear subtraction and a hit on that rule    both take effect, the count ends at

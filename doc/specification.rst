@@ -157,6 +157,11 @@ first byte leaves the transmit MAC, less the time spent sending frames ahead of
 it. The bound below holds at every core clock of 65.4 MHz or more, so it covers
 grade 7 at 80 MHz as well as grade 8 at 90 MHz.
 
+The bound is that of the early window gather specified here. The RTL of this
+release still gathers each window after its commit, with the terms of that
+design adding up to 384 cycles, 4.29 us at 90 MHz, so that design does not meet
+the limit by construction.
+
 Because windows are gathered while their frames arrive, only the last beats of
 a window remain at the commit. The window of a frame of 72 bytes or more ends in
 its last word or the word before it. A port's words are written 64 ns apart
@@ -337,6 +342,15 @@ record that finds no room, the SDRAM in reset or the ring full is dropped at
 once, counted in ``CAPTURE_DROPS`` and ``capture_drop``, and its window slot is
 freed, so capture never stalls forwarding.
 
+The controller as built keeps a row open across sequential bursts and loses
+12 clocks to each refresh every 750 clocks, so sequential record writes reach
+98.4% of the raw rate and writes mixed with host reads at the QSPI rate at
+least 91.4%, above the 70% that the requirements assume. The derivation from
+the controller's command schedule is in the Bandwidth section of the SDRAM and
+capture chapter. The budget for capture is therefore the ring writer's, 2.73
+Gb/s or more, and a flood beyond it fills the capture FIFOs and is dropped
+there.
+
 Clock networks
 ~~~~~~~~~~~~~~
 
@@ -392,8 +406,8 @@ qspi_sck        up to 50 MHz      host                                 QSPI shif
 ref_clk         25 MHz            oscillator                           PLL reference only
 ==============  ================  ===================================  ==============================================
 
-No logic runs on a divided clock. MDC is not generated in this release and
-phy_mdc is held low.
+No logic runs on a divided clock. MDC is a data output of the MDIO master,
+which toggles it from core_clk.
 
 PLL settings
 ~~~~~~~~~~~~
@@ -554,11 +568,16 @@ qspi_sck to core_clk               request toggle, held address,       ``sync_bi
                                    data, kind and clear flag
 core_clk to qspi_sck               acknowledge toggle, held            ``sync_bit``, reset flag       20.0 ns
                                    response and failure flag           asserted asynchronously
-core_clk to sdram_clk, capture     capture FIFO, Gray write            2 flops per bit                10.0 ns
-                                   pointer
-sdram_clk to core_clk, capture     capture FIFO Gray read              2 flops per bit                10.0 ns
-                                   pointer, ring pointers
-sdram_clk to core_clk, host reads  request and acknowledge, held data  ``sync_bit``                   10.0 ns
+core_clk to sdram_clk, capture     capture FIFO of each lane, Gray     2 flops per bit, the pointer   10.0 ns
+                                   write pointer                       follows the committed pointer
+                                                                       one entry per core cycle
+sdram_clk to core_clk, capture     capture FIFO Gray read pointer      2 flops per bit                10.0 ns
+sdram_clk to core_clk,             held 24-bit word position under a   request and acknowledge        10.0 ns
+``RING_WRITE``                     request toggle                      toggles through ``sync_bit``
+core_clk to sdram_clk,             held 24-bit word position under a   ``sync_bit``                   10.0 ns
+``RING_READ`` restart              restart toggle
+sdram_clk to core_clk, host reads  one word at a time, held data with  request and acknowledge        10.0 ns
+                                   its restart epoch                   toggles through ``sync_bit``
 sdram_clk reset to core_clk        held in reset                       ``reset_sync``                 10.0 ns
 capture clock to sdram_clk         same PLL, taken on the next         none, related clocks           the edge interval less 0.5 ns,
                                    falling edge of sdram_clk                                          5.5 ns at 324 degrees

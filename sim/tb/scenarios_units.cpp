@@ -347,25 +347,30 @@ static bool scenario_mdio(Bench &bench)
     return true;
 }
 
-// DR-1 level: every phy 1.5% fast with 64-byte frames, long enough for every transmit FIFO to
-// reach the level at which the gap shortens, with the levels sampled every microsecond
+// DR-1 level: every phy 1.5% fast with 128-byte frames, long enough for every transmit FIFO to
+// reach the level at which the gap shortens, with the levels sampled every microsecond. 128-byte
+// frames leave the lanes a wide margin at this rate, so the surplus collects in the transmit FIFOs.
 static bool scenario_drift_level(Bench &bench)
 {
     const double offset_ppm = 15000;
+    const size_t length = 128;
+    const int words = int(length / 8);
     if (!bench.power_up(0, offset_ppm))
         return false;
     if (!first_tables(bench))
         return false;
     uint64_t duration = bench.options.duration_us ? bench.options.duration_us : 1600;
 
-    // 8 words of following frames gained per frame the ingress gets ahead
-    double egress = 125e6 / 84, ingress = egress * (1 + offset_ppm * 1e-6);
-    double reach = 192 / ((ingress - egress) * 8);
-    std::printf("64-byte frames, ingress %.0f frames/s, egress %.0f frames/s, 192 words after %.3f ms\n", ingress,
-                egress, reach * 1e3);
+    // words of following frames gained per second while the gap stays at 12 bytes
+    double egress = 125e6 / double(length + 20), ingress = egress * (1 + offset_ppm * 1e-6);
+    double gain = (ingress - egress) * words;
+    int low = 192 - words, high = 192 + 2 * words;
+    double reach = double(low) / gain;
+    std::printf("%zu-byte frames, ingress %.0f frames/s, egress %.0f frames/s, %d words after %.3f ms\n", length,
+                ingress, egress, low, reach * 1e3);
     for (int port = 0; port < 8; port++) {
-        std::vector<Bytes> frames = forwarded_at_length(bench, port, 64);
-        if (!checks.expect(!frames.empty(), "no 64-byte frame of port " + std::to_string(port) + " is forwarded"))
+        std::vector<Bytes> frames = forwarded_at_length(bench, port, length);
+        if (!checks.expect(!frames.empty(), "no 128-byte frame of port " + std::to_string(port) + " is forwarded"))
             return false;
         for (uint64_t n = 0; n < uint64_t(ingress * double(duration) * 1e-6); n++)
             bench.phys[port]->send(frames[n % frames.size()], 12);
@@ -391,13 +396,13 @@ static bool scenario_drift_level(Bench &bench)
     if (!done)
         return false;
 
-    // level of each port, compared with the 192-word threshold
+    // level of each port against the 192-word threshold, within one frame below and two above
     for (int port = 0; port < 8; port++) {
         const auto &series = levels[size_t(port)];
         size_t end = std::min(series.size(), size_t(duration));
         size_t first = end;
         for (size_t index = 0; index < end; index++)
-            if (series[index] >= 184) {
+            if (series[index] >= low) {
                 first = index;
                 break;
             }
@@ -409,12 +414,14 @@ static bool scenario_drift_level(Bench &bench)
             top_level = std::max(top_level, series[index]);
         }
         double mean = end > from ? sum / double(end - from) : 0;
-        std::printf("port %d transmit FIFO: 184 words at %.3f ms, mean %.1f words and at most %d over the last %zu us\n",
-                    port, double(first) / 1e3, mean, top_level, end - from);
+        std::printf("port %d transmit FIFO: %d words at %.3f ms, mean %.1f words and at most %d over the last %zu us, "
+                    "%llu short gaps\n", port, low, double(first) / 1e3, mean, top_level, end - from,
+                    (unsigned long long)bench.monitors[size_t(port)]->short_gaps());
         char text[160];
-        std::snprintf(text, sizeof text, "port %d transmit FIFO level %.1f words in steady state, 184 to 208 expected", port, mean);
-        checks.expect(mean >= 184 && mean <= 208 && top_level <= 216, text);
-        std::snprintf(text, sizeof text, "port %d reached 184 words at %.3f ms, %.3f ms expected within 20%%", port,
+        std::snprintf(text, sizeof text, "port %d transmit FIFO level %.1f words in steady state, %d to %d expected, "
+                      "at most %d", port, mean, low, high, top_level);
+        checks.expect(mean >= low && mean <= high && top_level <= 192 + 3 * words, text);
+        std::snprintf(text, sizeof text, "port %d reached %d words at %.3f ms, %.3f ms expected within 20%%", port, low,
                       double(first) / 1e3, reach * 1e3);
         checks.expect(double(first) * 1e-6 >= reach * 0.8 && double(first) * 1e-6 <= reach * 1.2, text);
     }
@@ -422,15 +429,15 @@ static bool scenario_drift_level(Bench &bench)
     return true;
 }
 
-// deepest forwarded frame of a port, cut to the shortest length of at least at_least bytes that
-// keeps its depth, or padded to at_least
-static Bytes deepest_shortest(Bench &bench, int port, size_t at_least)
+// deepest frame of a port, forwarded if asked, cut to the shortest length of at least at_least
+// bytes that keeps its depth, or padded to at_least
+static Bytes deepest_shortest(Bench &bench, int port, size_t at_least, bool forwarded)
 {
     std::vector<std::pair<int, const Bytes *>> candidates;
     for (const auto &record : bench.pool) {
         Expected result;
         if (bench.oracle->evaluate(bench.active_bank(), port, record.bytes, &result) && !result.exception
-            && (result.action & 1))
+            && (!forwarded || (result.action & 1)))
             candidates.push_back({result.path_length, &record.bytes});
     }
     std::stable_sort(candidates.begin(), candidates.end(), [](const auto &a, const auto &b) { return a.first > b.first; });
@@ -440,7 +447,7 @@ static Bytes deepest_shortest(Bench &bench, int port, size_t at_least)
             Bytes cut = length == frame.size() ? frame : resize_frame(frame, length);
             Expected result;
             if (bench.oracle->evaluate(bench.active_bank(), port, cut, &result) && !result.exception
-                && result.path_length == candidate.first && (result.action & 1))
+                && result.path_length == candidate.first && (!forwarded || (result.action & 1)))
                 return cut;
         }
     }
@@ -460,7 +467,7 @@ static bool scenario_lane_load(Bench &bench, const std::string &kind)
         if (kind == "lane_253") {
             frames = forwarded_at_length(bench, port, 253);
         } else if (kind == "lane_deep") {
-            Bytes deep = deepest_shortest(bench, port, 64);
+            Bytes deep = deepest_shortest(bench, port, 64, false);
             if (!deep.empty())
                 frames.push_back(deep);
         } else {
@@ -472,10 +479,10 @@ static bool scenario_lane_load(Bench &bench, const std::string &kind)
         }
         if (!checks.expect(!frames.empty(), "no frame for " + kind + " on port " + std::to_string(port)))
             return false;
-        if (port == 0)
-            std::printf("%s: %zu-byte frames, %d headers, %llu frames per port\n", kind.c_str(), frames[0].size(),
-                        bench.path_length(port, frames[0]),
-                        (unsigned long long)line_rate_count(duration, frames[0].size(), 12));
+        std::printf("%s on port %d: %zu-byte frames, %d headers, %s, %llu frames\n", kind.c_str(), port,
+                    frames[0].size(), bench.path_length(port, frames[0]),
+                    bench.expect_forward(port, frames[0]) ? "forwarded" : "dropped",
+                    (unsigned long long)line_rate_count(duration, frames[0].size(), 12));
         line_rate(bench, port, frames, duration);
     }
     bench.board.phase_worst = 0;
@@ -498,7 +505,7 @@ static bool scenario_worst_case(Bench &bench)
         return false;
     if (!first_tables(bench))
         return false;
-    Bytes deep = deepest_shortest(bench, 4, 260);
+    Bytes deep = deepest_shortest(bench, 4, 260, true);
     if (!checks.expect(!deep.empty() && deep.size() >= 260, "no deep forwarded frame of 260 bytes or more on port 4"))
         return false;
     std::vector<Bytes> frames(8);

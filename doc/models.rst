@@ -1,12 +1,15 @@
 Protocol models
 ===============
 
-Two protocols of the host interface carry ordering and replay rules that the
-rest of the design depends on, so each has a small Murphi model that is checked
-with Rumur before its RTL is trusted. ``make model`` builds and runs both,
-compiled with ``-O2 -mcx16``, and then builds four faulty variants of them
-(``scripts/model_variants.py``) and fails unless the checker rejects every
-variant. The models are not run in CI.
+Four protocols carry ordering and replay rules that the rest of the design
+depends on: the bank swap and the host handshake, the capture ring under resets
+of either domain, and the early window gather with its cancel paths. Each has a
+small Murphi model that is checked with Rumur before its RTL is trusted.
+``make model`` builds and runs them, compiled with ``-O2 -mcx16``, and then
+builds eleven faulty variants (``scripts/model_variants.py``) and fails unless
+the checker rejects every variant. The models are not run in CI. The capture
+ring model is described in the SDRAM and capture chapter and the early gather
+model in the Window gather protocol section of the Specification chapter.
 
 ===========================  ======  ======  ========================================
 Model                        States  Rules   What it checks
@@ -18,9 +21,18 @@ Model                        States  Rules   What it checks
                                              reported complete ran exactly once, a
                                              request that never ran is reported, and
                                              no deadlock
+``models/capture_ring.m``    1.20 M  5.50 M  records land once, whole and in
+                                             acceptance order, ``RING_WRITE`` only at
+                                             record boundaries, host words from the
+                                             right position, no deadlock
+``models/early_gather.m``    69.1 M  379 M   per-port verdict order, no verdict on
+                                             the wrong frame, no cancelled frame sent,
+                                             every slot and entry released, no
+                                             deadlock
 ===========================  ======  ======  ========================================
 
-The figures are from ``make model`` on the commit that added this chapter.
+The figures are from ``make model`` on a5bb20f, where the early gather model
+took 120 s on 15 threads and every variant was rejected.
 
 Bank swap
 ---------

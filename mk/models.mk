@@ -1,4 +1,4 @@
-# murphi models of the host handshake and the bank swap, run outside CI
+# murphi models of the protocols, run outside CI
 MODEL_DIR := $(BUILD)/models
 MODELS := bank_swap host_handshake capture_ring early_gather
 RUMUR_FLAGS := --deadlock-detection stuck

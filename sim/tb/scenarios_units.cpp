@@ -498,9 +498,9 @@ static bool scenario_lane_load(Bench &bench, const std::string &kind)
 // frames together, back to back, so that every parser slot is full and all four profiles are tried
 static bool scenario_worst_case(Bench &bench)
 {
-    // the k = 3 total of the Specification chapter's Latency section, 383 cycles at 90 MHz plus
-    // 24 ns of transmit pointer crossing
-    const uint64_t kLatencySumBound = 383 * 11111 + 24 * kNs;
+    // the 90 MHz total of the Specification chapter's Latency section, 258 cycles, plus 24 ns of
+    // transmit pointer crossing
+    const uint64_t kLatencySumBound = 258 * 11111 + 24 * kNs;
     if (!bench.power_up(0, 0))
         return false;
     if (!first_tables(bench))

@@ -134,6 +134,27 @@ of logic and 6.65 to 7.66 ns of routing. The units' logic is that of step 13,
 whose loop closed at 7.7 ns on seed 2, so the placement of the loop decides
 the figure. DR-9 is open again.
 
+Step 16 (commit d79425d) registers each unit's chosen directory before the
+lane's unit select, which takes the sub mux out of the hand-off path of the
+full route. ``make ooc-parser`` passes on it::
+
+    build/lead/parser/ooc/report_2.json: core_clk 123.75 MHz against 120.00, met
+    build/lead/parser/ooc/report_1.json: core_clk 129.48 MHz against 120.00, met
+    build/lead/parser/ooc/report_3.json: core_clk 115.02 MHz against 120.00, FAILED
+    build/lead/parser/ooc/report_4.json: core_clk 115.85 MHz against 120.00, FAILED
+    committed seed met, 1 of 3 others met
+
+The worst paths are the unit loops again: on seeds 2 and 1 from the fetch node
+register through the offset LUT RAM and the key adder to a window EBR address
+(8.08 and 7.72 ns, 6.09 and 5.69 ns of it routing), on seeds 3 and 4 from the
+key word register through the compare tree to the fetch node (8.69 and 8.63
+ns, 7.22 and 7.16 ns of routing). The committed seed has a 3% margin.
+
+The same netlist on grade 7 (``--speed 7``, seed 2, one run) reaches 112.92
+MHz against 120, with the fetch node to key window address path at 8.86 ns,
+6.53 ns of it routing. That is 41% above an 80 MHz core clock, the grade 7
+clock that the early gather's latency sum allows, and 25% above 90 MHz.
+
 Steps 9 and 10 were dropped. Both moved the distance between the offset LUT
 RAM and the window RAM from one stage to another rather than removing it.
 Step 11 is the step 8 design after the library RAM wrapper lost its

@@ -94,6 +94,7 @@ int max_latency = 0;
 int max_writeback = 0;
 bool wrapped_packets = false;
 bool wrapped_bytes = false;
+long long_run_frames = 0;
 std::string phase = "start";
 
 void check(bool condition, const char *format, ...) __attribute__((format(printf, 2, 3)));
@@ -607,6 +608,7 @@ int main(int argc, char **argv)
             uint32_t before = counts[rule][1];
             cycle(run_1526.next());
             added += (uint32_t)(counts[rule][1] - before);
+            long_run_frames += (counts[rule][1] - before) / 1526;
             passed |= counts[rule][1] < before;
         }
         check(passed && counts[rule][1] != start, "the byte count of rule %d did not pass 2^32", rule);
@@ -622,9 +624,9 @@ int main(int argc, char **argv)
 
     std::printf("rule_stats: %ld cycles, %ld updates taken, %ld lost in %ld core resets, %ld reads checked, "
                 "worst queue %d bundles (depth %d), worst read latency %d (limit %d), write-back within %d cycles, "
-                "%ld checks, %ld failed\n",
+                "%ld frames of 1526 bytes in the long run, %ld checks, %ld failed\n",
                 (long)now, updates_taken, updates_lost, resets, reads_checked, max_queue, QUEUE_DEPTH, max_latency,
-                READ_LIMIT, max_writeback, checks, failures);
+                READ_LIMIT, max_writeback, long_run_frames, checks, failures);
     delete dut;
     return failures ? 1 : 0;
 }

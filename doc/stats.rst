@@ -157,7 +157,8 @@ cycles with requests of every kind in the first cycle after, and a sweep of
 every count. A subtraction larger than the count takes two rules just below
 ``2^32`` before their increments wrap them, and a run of 2,814,592 frames of
 1,526 bytes on one rule carries its byte count past ``2^32`` by increments
-alone. ``make ooc-stats`` places and routes the unit alone at 120 MHz.
+alone. ``make ooc-stats`` places and routes the unit alone at 120 MHz. The
+figures below were made on the RTL of d820471.
 
 =================  ==============================================================
 Run                Result

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Worst case of the rule_stats request queue over every arrival pattern the rates allow.
-
-Each cycle with a request makes one bundle. The head bundle issues one request per
-cycle from the cycle after it was taken, in the order lane 0, lane 1, subtraction,
-read. A request issued in cycle i is written back at the end of cycle i + 2, and a
-read issued in cycle i answers in cycle i + 3.
-"""
+"""Worst case of the rule_stats request queue over every arrival pattern the rates allow."""
 import argparse
 import itertools
 import sys
@@ -33,6 +27,8 @@ def search(lane_gap, host_gap, state_limit):
             lost = sum(kind != "read" for bundle in queue for kind in bundle[0])
             lost += sum(kind not in (None, "read") for kind in issued)
 
+            # the head bundle issues one request per cycle from the cycle after its take, a read
+            # issued in cycle i answers in cycle i + 3, a change is written at the end of i + 2
             bundles = [list(bundle) for bundle in queue]
             issued_now = None
             latency = 0

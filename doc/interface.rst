@@ -230,8 +230,11 @@ every later request of the host, a read of the same counter included, is served
 after the subtraction. The counter therefore keeps every increment that arrived
 after the value was read. A core reset restarts the port counters from zero,
 and the subtraction of a word read before the reset is dropped. Rule statistics
-keep their counts through a core reset, and their subtraction always takes
-effect. Addresses ``0x204000`` to ``0x2FFFFC`` and ``0x304000`` to
+keep their counts through a core reset, and their subtraction takes effect
+unless a core reset falls within five core cycles after it reaches the
+statistics unit. Such a subtraction is lost together with the hits of those
+cycles, so the count keeps the value that the host was sent, and the host
+sees it again. Addresses ``0x204000`` to ``0x2FFFFC`` and ``0x304000`` to
 ``0x3FFFFC`` name no rule, read as zero and clear nothing. Packets and
 bytes of a rule, and the counters of a port, are read as separate words, so a
 frame counted between two words of a burst can appear in one and not in the

@@ -11,9 +11,16 @@ const
   FLIGHT: 1;              -- beat reads between the read request and the ring write
   LOSS_PORT: 0;           -- the port whose receive clock may stop
   SWAPS: 1;               -- table commits by the host
-  DRAIN_BEFORE_FREE: true; -- a cancelled window's ring slot waits for its beats in flight
+  DRAIN_BEFORE_FREE: true; -- a released ring slot waits for its beats in flight
   BANK_AT_START: true;     -- a frame takes its table bank at frame_start, not at the open
   LOST_FILLS_LOST: true;   -- a window cut by a clock loss fills its entry with lost, not void
+  BEHIND_IS_EMPTY: true;   -- a published pointer behind the last descriptor taken gives no word
+  HANDOFF_ON_WINDOW: true; -- a result goes to the extractor only once its window is complete
+  FREE_AFTER_READS: true;  -- a released ring slot also waits until no read is left to issue for it
+  RETURN_AFTER_WRITE: true; -- a slot returns to the free list the cycle after its last beat lands
+  CLEAR_WINS: true;        -- window_open and a beat_write of one slot in one cycle leave the count at zero
+  MARK_WAITS_ALONE: true;  -- no cancel, cut or kind 3 drop while a mark waits for drop_ready
+  FROZEN_OPENS_DESCRIBED: true; -- after a clock loss a window opens only on a described frame
 
 type
   port_t: 0..PORTS - 1;
@@ -22,10 +29,12 @@ type
   wcount_t: 0..WORDS;
   entry_t: 0..ENTRIES - 1;
   ecount_t: 0..ENTRIES;
-  ring_t: 0..RING - 1;
+  ring_t: scalarset(RING);
   rcount_t: 0..RING;
-  slot_t: 0..SLOTS - 1;
+  rpos_t: 0..RING - 1;
+  slot_t: scalarset(SLOTS);
   scount_t: 0..SLOTS;
+  spos_t: 0..SLOTS - 1;
   flight_t: 0..FLIGHT - 1;
   fl_count_t: 0..FLIGHT;
   bank_t: 0..1;
@@ -60,6 +69,7 @@ var
   rx_words: array [port_t] of wcount_t;
   rx_desc: array [port_t] of fcount_t;
   rx_lost: array [port_t] of boolean;
+  rx_pub: array [port_t] of 0..WORDS * FRAMES;
   losses: array [port_t] of 0..1;
   fate: array [port_t] of array [frame_t] of fate_t;
 
@@ -79,7 +89,7 @@ var
   w_bank: array [port_t] of bank_t;
   flight: array [flight_t] of beat_t;
   flight_count: fl_count_t;
-  start_queue: array [ring_t] of token_t;
+  start_queue: array [rpos_t] of token_t;
   start_count: rcount_t;
 
   -- window ring, with the beat count of each slot kept for the parser
@@ -92,10 +102,16 @@ var
   slot_valid: array [slot_t] of boolean;
   slot_done: array [slot_t] of boolean;
   slot_token: array [slot_t] of token_t;
-  order: array [slot_t] of slot_t;
+  order: array [spos_t] of slot_t;
   order_count: scount_t;
   back_valid: boolean;
   back_token: token_t;
+
+  -- the gatherer's one waiting mark, written into the verdict queue in a cycle without a verdict
+  mark_valid: boolean;
+  mark_port: port_t;
+  mark_entry: entry_t;
+  mark_state: entry_state_t;
 
   -- tables
   active: bank_t;
@@ -110,39 +126,73 @@ var
   vq_tail: array [port_t] of entry_t;
   vq_count: array [port_t] of ecount_t;
   fwd_desc: array [port_t] of fcount_t;
+  clearing: array [port_t] of boolean;
 
 function offered(p: port_t): fcount_t;
 begin
   return p = 0 ? FRAMES : FRAMES - 1;
 end;
 
-function written(p: port_t): 0..WORDS * FRAMES;
+function published(p: port_t): 0..WORDS * FRAMES;
 begin
   if frozen[p] then return frozen_ptr[p]; endif;
-  return WORDS * rx_desc[p] + rx_words[p];
+  return rx_pub[p];
+end;
+
+function described(p: port_t; f: fcount_t): boolean;
+begin
+  return f - base[p] < core_desc[p];
+end;
+
+-- the published pointer of a short frame may still lag when its descriptor arrives, and the
+-- faulty reading takes a pointer behind the frame start as a whole window of words
+function behind(p: port_t; f: fcount_t): boolean;
+begin
+  return !BEHIND_IS_EMPTY & published(p) < WORDS * (f - base[p]);
 end;
 
 -- words after the last descriptor seen belong to one open frame, whatever the receive side did
 function openable(p: port_t; f: fcount_t): boolean;
 begin
   if f >= offered(p) then return false; endif;
-  return f - base[p] < core_desc[p] | (f - base[p] = core_desc[p] & WORDS * (f - base[p]) < written(p));
-end;
-
-function described(p: port_t; f: frame_t): boolean;
-begin
-  return f - base[p] < core_desc[p];
+  if described(p, f) then return true; endif;
+  if frozen[p] & FROZEN_OPENS_DESCRIBED then return false; endif;
+  return f - base[p] = core_desc[p] & (WORDS * (f - base[p]) < published(p) | behind(p, f));
 end;
 
 function readable(p: port_t; f: frame_t; k: wcount_t): boolean;
 begin
-  return WORDS * (f - base[p]) + k < written(p) | described(p, f);
+  return WORDS * (f - base[p]) + k < published(p) | described(p, f) | behind(p, f);
+end;
+
+function word_written(p: port_t; f: frame_t; k: wcount_t): boolean;
+begin
+  return f < rx_frame[p] | (f = rx_frame[p] & k < rx_words[p]);
 end;
 
 function in_flight(r: ring_t): boolean;
 begin
   for i: flight_t do
     if i < flight_count & flight[i].ring = r then return true; endif;
+  endfor;
+  return false;
+end;
+
+function flights(r: ring_t): fl_count_t;
+var n: fl_count_t;
+begin
+  n := 0;
+  for i: flight_t do
+    if i < flight_count & flight[i].ring = r then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+-- some window still has reads to issue into the slot
+function gathering(r: ring_t): boolean;
+begin
+  for p: port_t do
+    if w_state[p] != W_IDLE & w_ring[p] = r then return true; endif;
   endfor;
   return false;
 end;
@@ -169,7 +219,7 @@ function reads_bank(b: bank_t): boolean;
 begin
   if busy(b) then return true; endif;
   if !BANK_AT_START then
-    for i: ring_t do
+    for i: rpos_t do
       if i < start_count & start_queue[i].bank = b then return true; endif;
     endfor;
     for p: port_t do
@@ -189,21 +239,78 @@ begin
   for r: ring_t do
     if ring_state[r] = R_DRAINING then return false; endif;
   endfor;
-  return flight_count = 0 & start_count = 0 & order_count = 0 & !back_valid;
+  return flight_count = 0 & start_count = 0 & order_count = 0 & !back_valid & !mark_valid;
 end;
 
+procedure free_ring(r: ring_t);
+begin
+  ring_state[r] := R_FREE;
+  ring_count[r] := 0;
+  ring_stale[r] := false;
+  ring_owner[r].valid := false;
+  undefine ring_owner[r].port;
+  undefine ring_owner[r].frame;
+end;
+
+-- every path frees a slot through here: verdict, cancel, cut and kind 3 drop
 procedure release_ring(r: ring_t);
 begin
   if DRAIN_BEFORE_FREE then
     ring_state[r] := R_DRAINING;
   else
-    ring_state[r] := R_FREE;
-    ring_count[r] := 0;
-    ring_stale[r] := false;
-    ring_owner[r].valid := false;
-    undefine ring_owner[r].port;
-    undefine ring_owner[r].frame;
+    free_ring(r);
   endif;
+end;
+
+procedure set_mark(p: port_t; e: entry_t; m: entry_state_t);
+begin
+  mark_valid := true;
+  mark_port := p;
+  mark_entry := e;
+  mark_state := m;
+end;
+
+procedure open_window(p: port_t; r: ring_t);
+begin
+  ring_state[r] := R_USED;
+  ring_count[r] := 0;
+  ring_stale[r] := false;
+  ring_owner[r].valid := true;
+  ring_owner[r].port := p;
+  ring_owner[r].frame := g_frame[p];
+  w_state[p] := W_OPEN;
+  w_frame[p] := g_frame[p];
+  w_entry[p] := vq_tail[p];
+  w_ring[p] := r;
+  w_issued[p] := 0;
+  w_bank[p] := active;
+  assert vq_state[p][vq_tail[p]] = E_FREE "reserved entry still in use";
+  vq_state[p][vq_tail[p]] := E_RESERVED;
+  vq_frame[p][vq_tail[p]] := g_frame[p];
+  vq_tail[p] := (vq_tail[p] + 1) % ENTRIES;
+  vq_count[p] := vq_count[p] + 1;
+end;
+
+procedure land_beat();
+var r: ring_t;
+begin
+  r := flight[0].ring;
+  -- a beat that lands after its slot was given to another window counts as that window's
+  if ring_state[r] = R_USED then
+    if !(ring_owner[r].port = flight[0].port & ring_owner[r].frame = flight[0].frame) then
+      ring_stale[r] := true;
+    endif;
+    if ring_count[r] < WORDS + FLIGHT then
+      ring_count[r] := ring_count[r] + 1;
+    endif;
+  endif;
+  for i: flight_t do
+    if i + 1 < flight_count then
+      flight[i] := flight[i + 1];
+    endif;
+  endfor;
+  undefine flight[flight_count - 1];
+  flight_count := flight_count - 1;
 end;
 
 procedure close_window(p: port_t);
@@ -219,7 +326,7 @@ end;
 startstate
 begin
   for p: port_t do
-    rx_frame[p] := 0; rx_words[p] := 0; rx_desc[p] := 0; rx_lost[p] := false; losses[p] := 0;
+    rx_frame[p] := 0; rx_words[p] := 0; rx_desc[p] := 0; rx_lost[p] := false; losses[p] := 0; rx_pub[p] := 0;
     for f: frame_t do fate[p][f] := PENDING; endfor;
     frozen[p] := false; core_desc[p] := 0; frozen_ptr[p] := 0; base[p] := 0;
     g_frame[p] := 0;
@@ -227,18 +334,21 @@ begin
     for e: entry_t do vq_state[p][e] := E_FREE; undefine vq_frame[p][e]; endfor;
     vq_head[p] := 0; vq_tail[p] := 0; vq_count[p] := 0;
     fwd_desc[p] := 0;
+    clearing[p] := false;
   endfor;
   for i: flight_t do undefine flight[i]; endfor;
   flight_count := 0;
-  for i: ring_t do undefine start_queue[i]; endfor;
+  for i: rpos_t do undefine start_queue[i]; endfor;
   start_count := 0;
   for r: ring_t do
     ring_state[r] := R_FREE; ring_count[r] := 0; ring_stale[r] := false;
     ring_owner[r].valid := false; undefine ring_owner[r].port; undefine ring_owner[r].frame;
   endfor;
-  for s: slot_t do slot_valid[s] := false; slot_done[s] := false; undefine slot_token[s]; undefine order[s]; endfor;
+  for s: slot_t do slot_valid[s] := false; slot_done[s] := false; undefine slot_token[s]; endfor;
+  for i: spos_t do undefine order[i]; endfor;
   order_count := 0;
   back_valid := false; undefine back_token;
+  mark_valid := false; undefine mark_port; undefine mark_entry; undefine mark_state;
   active := 0; swap_busy := false; old_bank := 0; swaps := 0;
 end;
 
@@ -246,11 +356,24 @@ end;
 
 ruleset p: port_t do
 
-rule "word published"
+-- the first frame of the other port is short: its words are published only after its end,
+-- and its descriptor may reach core_clk first, while the next frame starts only once they are
+rule "word written"
   !rx_lost[p] & rx_frame[p] < offered(p) & rx_words[p] < WORDS
+  & (p = LOSS_PORT | rx_frame[p] = 0 | rx_pub[p] >= WORDS)
 ==>
 begin
   rx_words[p] := rx_words[p] + 1;
+  if p = LOSS_PORT | rx_frame[p] != 0 then
+    rx_pub[p] := rx_pub[p] + 1;
+  endif;
+end;
+
+rule "published pointer steps"
+  p != LOSS_PORT & rx_frame[p] = 1 & rx_pub[p] < WORDS
+==>
+begin
+  rx_pub[p] := rx_pub[p] + 1;
 end;
 
 ruleset good: boolean do
@@ -271,7 +394,7 @@ rule "receive clock lost"
 begin
   rx_lost[p] := true;
   losses[p] := 1;
-  frozen_ptr[p] := written(p);
+  frozen_ptr[p] := rx_pub[p];
   frozen[p] := true;
   if rx_frame[p] < offered(p) & rx_words[p] > 0 then
     fate[p][rx_frame[p]] := CUT;
@@ -289,38 +412,42 @@ end;
 
 -- gatherer
 
+ruleset r: ring_t do
 rule "window open"
-  w_state[p] = W_IDLE & openable(p, g_frame[p]) & vq_count[p] < ENTRIES
-  & exists r: ring_t do ring_state[r] = R_FREE endexists
+  w_state[p] = W_IDLE & openable(p, g_frame[p]) & vq_count[p] < ENTRIES & ring_state[r] = R_FREE
 ==>
-var r: ring_t;
 begin
-  r := 0;
-  while ring_state[r] != R_FREE do r := r + 1; endwhile;
-  ring_state[r] := R_USED;
-  ring_count[r] := 0;
-  ring_stale[r] := false;
-  ring_owner[r].valid := true;
-  ring_owner[r].port := p;
-  ring_owner[r].frame := g_frame[p];
-  w_state[p] := W_OPEN;
-  w_frame[p] := g_frame[p];
-  w_entry[p] := vq_tail[p];
-  w_ring[p] := r;
-  w_issued[p] := 0;
-  w_bank[p] := active;
-  assert vq_state[p][vq_tail[p]] = E_FREE "reserved entry still in use";
-  vq_state[p][vq_tail[p]] := E_RESERVED;
-  vq_frame[p][vq_tail[p]] := g_frame[p];
-  vq_tail[p] := (vq_tail[p] + 1) % ENTRIES;
-  vq_count[p] := vq_count[p] + 1;
+  open_window(p, r);
 end;
+
+-- a slot returned in the cycle in which its last beat lands, opened in that cycle
+rule "window open as the slot's last beat lands"
+  !RETURN_AFTER_WRITE
+  & w_state[p] = W_IDLE & openable(p, g_frame[p]) & vq_count[p] < ENTRIES
+  & ring_state[r] = R_DRAINING & !gathering(r) & flight_count > 0 & flight[0].ring = r & flights(r) = 1
+==>
+begin
+  open_window(p, r);
+  if !CLEAR_WINS then
+    land_beat();
+  else
+    for i: flight_t do
+      if i + 1 < flight_count then
+        flight[i] := flight[i + 1];
+      endif;
+    endfor;
+    undefine flight[flight_count - 1];
+    flight_count := flight_count - 1;
+  endif;
+end;
+endruleset;
 
 rule "beat read"
   (w_state[p] = W_OPEN | w_state[p] = W_READING) & w_issued[p] < WORDS
   & readable(p, w_frame[p], w_issued[p]) & flight_count < FLIGHT
 ==>
 begin
+  assert word_written(p, w_frame[p], w_issued[p]) "beat read before its word was written";
   flight[flight_count].port := p;
   flight[flight_count].frame := w_frame[p];
   flight[flight_count].ring := w_ring[p];
@@ -356,10 +483,11 @@ end;
 
 rule "window closed, cancelled"
   w_state[p] = W_OPEN & described(p, w_frame[p]) & fate[p][w_frame[p]] = CANCELLED
+  & (!mark_valid | !MARK_WAITS_ALONE)
 ==>
 begin
   assert vq_state[p][w_entry[p]] = E_RESERVED "cancel of an entry not reserved";
-  vq_state[p][w_entry[p]] := E_VOID;
+  set_mark(p, w_entry[p], E_VOID);
   release_ring(w_ring[p]);
   g_frame[p] := g_frame[p] + 1;
   close_window(p);
@@ -368,9 +496,10 @@ end;
 -- the descriptor of an open window can no longer arrive once the pointers are frozen
 rule "window cut by the clock loss"
   w_state[p] = W_OPEN & frozen[p] & !described(p, w_frame[p])
+  & (!mark_valid | !MARK_WAITS_ALONE)
 ==>
 begin
-  vq_state[p][w_entry[p]] := LOST_FILLS_LOST ? E_LOST : E_VOID;
+  set_mark(p, w_entry[p], LOST_FILLS_LOST ? E_LOST : E_VOID);
   release_ring(w_ring[p]);
   g_frame[p] := g_frame[p] + 1;
   close_window(p);
@@ -407,12 +536,22 @@ begin
   vq_count[p] := vq_count[p] - 1;
 end;
 
--- read side cleared once the frozen frames have left, receive side released with it
-rule "drain complete, port rejoins"
-  frozen[p] & w_state[p] = W_IDLE & !openable(p, g_frame[p]) & !port_in_flight(p)
+-- the drain is judged in one cycle and the read side cleared in the next, while the
+-- gatherer goes on
+rule "drain complete"
+  frozen[p] & !clearing[p] & w_state[p] = W_IDLE & !port_in_flight(p)
   & vq_count[p] = 0 & fwd_desc[p] = core_desc[p]
 ==>
 begin
+  clearing[p] := true;
+end;
+
+rule "read side cleared, port rejoins"
+  clearing[p]
+==>
+begin
+  assert w_state[p] = W_IDLE & vq_count[p] = 0 & !port_in_flight(p) "window or entry of the port at the clear";
+  clearing[p] := false;
   frozen[p] := false;
   rx_lost[p] := false;
   for f: frame_t do
@@ -421,6 +560,7 @@ begin
   base[p] := rx_frame[p];
   g_frame[p] := rx_frame[p];
   rx_desc[p] := 0;
+  rx_pub[p] := 0;
   core_desc[p] := 0;
   frozen_ptr[p] := 0;
   fwd_desc[p] := 0;
@@ -428,50 +568,58 @@ end;
 
 endruleset;
 
--- a beat lands in the ring and in the parser's window copies two cycles after its read
+-- a beat lands in the ring and in the parser's window copies three cycles after its read
 rule "beat written"
   flight_count > 0
 ==>
-var r: ring_t;
 begin
-  r := flight[0].ring;
-  -- a beat that lands after its slot was given to another window counts as that window's
-  if ring_state[r] = R_USED then
-    if !(ring_owner[r].port = flight[0].port & ring_owner[r].frame = flight[0].frame) then
-      ring_stale[r] := true;
-    endif;
-    if ring_count[r] < WORDS + FLIGHT then
-      ring_count[r] := ring_count[r] + 1;
-    endif;
-  endif;
-  for i: flight_t do
-    if i + 1 < flight_count then
-      flight[i] := flight[i + 1];
-    endif;
-  endfor;
-  undefine flight[flight_count - 1];
-  flight_count := flight_count - 1;
+  land_beat();
 end;
 
 ruleset r: ring_t do
-rule "cancelled window's ring slot freed"
-  ring_state[r] = R_DRAINING & !in_flight(r)
+rule "released ring slot returned"
+  ring_state[r] = R_DRAINING & !in_flight(r) & (!gathering(r) | !FREE_AFTER_READS)
 ==>
 begin
-  ring_state[r] := R_FREE;
-  ring_count[r] := 0;
-  ring_stale[r] := false;
-  ring_owner[r].valid := false;
-  undefine ring_owner[r].port;
-  undefine ring_owner[r].frame;
+  free_ring(r);
 end;
 endruleset;
 
+-- marks go to the verdict queue in a cycle without a classifier verdict
+rule "mark written"
+  mark_valid
+==>
+begin
+  assert vq_state[mark_port][mark_entry] = E_RESERVED "mark for an entry not reserved";
+  vq_state[mark_port][mark_entry] := mark_state;
+  mark_valid := false;
+  undefine mark_port;
+  undefine mark_entry;
+  undefine mark_state;
+end;
+
 -- parser: frames enter in close order and leave in the same order
+
+-- before the first commit tables_valid is low, and the head of the start queue takes a
+-- kind 3 drop verdict through the mark path instead of a parser slot
+rule "frame_start, kind 3 drop"
+  start_count > 0 & swaps = 0 & (!mark_valid | !MARK_WAITS_ALONE)
+==>
+begin
+  set_mark(start_queue[0].port, start_queue[0].entry, E_VERDICT);
+  release_ring(start_queue[0].ring);
+  for i: rpos_t do
+    if i + 1 < start_count then
+      start_queue[i] := start_queue[i + 1];
+    endif;
+  endfor;
+  undefine start_queue[start_count - 1];
+  start_count := start_count - 1;
+end;
 
 ruleset s: slot_t do
 rule "frame_start"
-  start_count > 0 & !slot_valid[s]
+  start_count > 0 & swaps > 0 & !slot_valid[s]
 ==>
 begin
   slot_valid[s] := true;
@@ -482,7 +630,7 @@ begin
   endif;
   order[order_count] := s;
   order_count := order_count + 1;
-  for i: ring_t do
+  for i: rpos_t do
     if i + 1 < start_count then
       start_queue[i] := start_queue[i + 1];
     endif;
@@ -491,8 +639,9 @@ begin
   start_count := start_count - 1;
 end;
 
-rule "walk ends on a complete window"
-  slot_valid[s] & !slot_done[s] & ring_count[slot_token[s].ring] >= WORDS
+-- a walk may reach its terminal node before the last beat of its window has landed
+rule "walk ends"
+  slot_valid[s] & !slot_done[s] & ring_count[slot_token[s].ring] >= 1
 ==>
 begin
   assert !ring_stale[slot_token[s].ring] "window holds a beat of another frame";
@@ -502,6 +651,7 @@ endruleset;
 
 rule "result handed out in start order"
   order_count > 0 & slot_done[order[0]] & !back_valid
+  & (ring_count[slot_token[order[0]].ring] >= WORDS | !HANDOFF_ON_WINDOW)
 ==>
 var s: slot_t;
 begin
@@ -511,7 +661,7 @@ begin
   slot_valid[s] := false;
   slot_done[s] := false;
   undefine slot_token[s];
-  for i: slot_t do
+  for i: spos_t do
     if i + 1 < order_count then
       order[i] := order[i + 1];
     endif;
@@ -520,6 +670,7 @@ begin
   order_count := order_count - 1;
 end;
 
+-- the extractor reads the whole window, at the latest before the verdict
 rule "verdict written"
   back_valid
 ==>
@@ -528,14 +679,11 @@ begin
   p := back_token.port;
   e := back_token.entry;
   r := back_token.ring;
+  assert ring_count[r] >= WORDS "extractor reads a beat not yet written";
+  assert !ring_stale[r] "extractor reads a beat of another frame";
   assert vq_state[p][e] = E_RESERVED & vq_frame[p][e] = back_token.frame "verdict written into another frame's entry";
   vq_state[p][e] := E_VERDICT;
-  ring_state[r] := R_FREE;
-  ring_count[r] := 0;
-  ring_stale[r] := false;
-  ring_owner[r].valid := false;
-  undefine ring_owner[r].port;
-  undefine ring_owner[r].frame;
+  release_ring(r);
   back_valid := false;
   undefine back_token;
 end;

@@ -32,6 +32,19 @@ VARIANTS = {
         ("BANK_AT_START: true;", "BANK_AT_START: false;")]),
     "early_gather_lost_void": ("models/early_gather.m", [
         ("LOST_FILLS_LOST: true;", "LOST_FILLS_LOST: false;")]),
+    "early_gather_behind_published": ("models/early_gather.m", [
+        ("BEHIND_IS_EMPTY: true;", "BEHIND_IS_EMPTY: false;")]),
+    "early_gather_early_handoff": ("models/early_gather.m", [
+        ("HANDOFF_ON_WINDOW: true;", "HANDOFF_ON_WINDOW: false;")]),
+    "early_gather_free_before_reads": ("models/early_gather.m", [
+        ("FREE_AFTER_READS: true;", "FREE_AFTER_READS: false;")]),
+    "early_gather_open_meets_beat": ("models/early_gather.m", [
+        ("RETURN_AFTER_WRITE: true;", "RETURN_AFTER_WRITE: false;"),
+        ("CLEAR_WINS: true;", "CLEAR_WINS: false;")]),
+    "early_gather_mark_overwrite": ("models/early_gather.m", [
+        ("MARK_WAITS_ALONE: true;", "MARK_WAITS_ALONE: false;")]),
+    "early_gather_open_in_drain": ("models/early_gather.m", [
+        ("FROZEN_OPENS_DESCRIBED: true;", "FROZEN_OPENS_DESCRIBED: false;")]),
 }
 
 output = sys.argv[1]

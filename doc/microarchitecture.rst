@@ -55,9 +55,11 @@ descriptor queue of 32 entries. A descriptor ``{start[8:0], L[10:0],
 words[7:0], cancelled}`` is written for every frame whose words were
 published, in the rx_clk edge that moves the Gray descriptor tail, and its
 words are written at least two rx_clk cycles earlier. The receive side
-publishes its word pointer through a second Gray pointer. The published pointer
-stays at the start of a frame until the frame has written 8 whole words (64
-bytes), and then follows the write pointer by one step per rx_clk cycle. A
+publishes its word pointer through a second Gray pointer of 10 bits, the
+address and a wrap bit. The published pointer stays at the start of a frame
+until the frame has written 8 whole words (64 bytes), and then follows the
+write pointer by one step per rx_clk cycle, so for a frame shorter than 72
+bytes it is still up to 8 words behind when the descriptor tail moves. A
 frame that ends before it is published gives its words back by resetting the
 write pointer, and one that ends after never does. The MAC writes a frame's
 first word only when a descriptor is free and writes no word after byte 1526.
@@ -86,7 +88,7 @@ Signal                  Dir  Bits   Meaning
 ``forward_read``        in   1      read request from the forwarder
 ``forward_address``     in   9
 ``forward_grant``       out  1      ``forward_read & ~gather_read``
-``forward_release``     in   1      frees the oldest frame
+``forward_release``     in   1      frees the oldest frame, at most once per cycle
 ``read_data``           out  64     data of a granted read, two cycles after it
 ``port_ready``          out  1      receive side running and its pointers valid
 ======================  ===  =====  ====================================================
@@ -95,15 +97,26 @@ Signal                  Dir  Bits   Meaning
 is high, and otherwise ``min(published - open_start, 32)``, so words of the
 next frame that are published before the close are counted as words of the
 open one. They lie beyond its window and are never used. After
-``gather_take`` the next frame starts at ``start + words``. ``rx_commit``
-counts only descriptors that are not cancelled.
+``gather_take`` the next frame starts at ``start + words``. The difference is
+taken on the synchronized published pointer and a 10-bit gather pointer,
+modulo 1024. It is at most 512 while the published pointer is at or ahead of
+``open_start``, and above 512 when a short frame's descriptor has been taken
+before its published pointer reached its end. ``open_words`` is zero in that
+case, and also while ``gather_frozen`` is high and ``gather_valid`` low, so no
+window is opened on words not yet written or on the partial frame of a clock
+loss. ``rx_commit`` counts only descriptors that are not cancelled.
+
+The release pointer crosses into rx_clk as a 6-bit Gray count of released
+descriptors, which steps once per ``forward_release``. The receive side keeps
+the end of each descriptor, written in the edge that writes the descriptor,
+and frees the words up to the end of the last released one.
 
 On a clock loss both synchronized pointers are frozen in the same edge.
 ``gather_frozen`` then stays high until the read side is cleared, and the
 frame at the gather pointer has no descriptor to come once every frozen
 descriptor is taken. The port is drained when the forward pointer has reached
-the frozen tail, the gatherer reports no window on the port and the verdict
-queue is empty. Addresses wrap modulo 512.
+the frozen tail, the gatherer reports no window and no beat in flight on the
+port, and the verdict queue is empty. Addresses wrap modulo 512.
 
 Transmit buffer, core side
 --------------------------
@@ -143,10 +156,11 @@ open            no window on the port, ``open_words`` not zero, a verdict      r
                 clear
 commit close    window open, ``gather_valid``, not cancelled                   ``gather_take``, token with ``L`` into the start
                                                                                queue
-cancel close    window open, ``gather_valid``, cancelled                       ``gather_take``, entry marked void, ring slot
-                                                                               released
-cut             window open, ``gather_frozen``, ``gather_valid`` low           entry marked lost, ring slot released, no open
-                                                                               on the port until its clear
+cancel close    window open, ``gather_valid``, cancelled, mark register empty  ``gather_take``, void mark into the mark
+                or written in this cycle                                       register, ``ring_release``
+cut             window open, ``gather_frozen``, ``gather_valid`` low, mark     lost mark into the mark register,
+                register empty or written in this cycle                        ``ring_release``, no open on the port until its
+                                                                               clear
 ==============  =============================================================  ===============================================
 
 The read path issues one read per cycle for the port that is next in round
@@ -154,17 +168,30 @@ robin among those with an unread word below ``min(open_words, 32)`` of their
 window, or below ``ceil(wlen / 8)`` once the window has closed, and never for
 the same port in two consecutive cycles. The read data is written into the
 window ring and the parser's window copies three cycles after the read, as beat
-``address - start`` of the window's ring slot. A released ring slot is returned
-to the ring only three cycles after the last read for it, so no beat lands in a
-slot that another window holds.
+``address - start`` of the window's ring slot. A window has no read left once
+it is cancelled or cut, or once it is closed and has read ``ceil(wlen / 8)``
+beats. Reads issued before the close beyond that count (the word that holds
+only FCS bytes) still belong to it.
+
+The ring keeps two flags per slot, released and reading. Released is set by
+the verdict or the capture writer on the first free port, or by
+``ring_release``. Reading is set by ``window_open`` and cleared four cycles
+after the window's last read, which is the cycle after its last
+``beat_write``. A slot returns to the free list in the cycle after both flags
+allow it, whatever path released it, so every beat of a window lands before
+the slot can be opened again and no ``window_open`` meets a ``beat_write`` of
+the slot's previous window.
 
 The start queue holds the tokens of committed frames in the order of their
 closes, at most one per ring slot. Its head becomes ``frame_start`` in the
 first cycle in which a parser slot is free, with ``bank`` taken from
 ``active_bank`` in that cycle, and the gatherer's registered token counts in
 ``bank_busy`` until the parser holds it. When ``tables_valid`` is low at that
-point, the gatherer writes a ``kind`` 3 drop verdict into the entry instead and
-releases the ring slot.
+point, the head takes the ``kind`` 3 path instead: a ``kind`` 3 drop verdict
+goes into the mark register and the ring slot is released with
+``ring_release``. This path waits while the mark register holds a mark that is
+not written in this cycle, and in a cycle where the control path takes a
+cancel or a cut.
 
 Gatherer to parser lane:
 
@@ -184,7 +211,8 @@ Signal               Dir  Bits   Meaning
 ===================  ===  =====  ===============================================
 
 ``window_open`` comes at least three cycles before the first beat of its ring
-slot. Beats of one window arrive in order. No cancel reaches the parser
+slot and at least one cycle after the last beat of the slot's previous window.
+Beats of one window arrive in order. No cancel reaches the parser
 lane, because a frame is started only after its commit. ``slot_free`` of a
 started slot falls within seven cycles.
 
@@ -194,20 +222,27 @@ Gatherer to verdict queues, the ring and the receive buffers:
 Signal                 Dir  Bits   Meaning
 =====================  ===  =====  ====================================================
 ``vq_reserve``         out  4      one per port, with an open
-``drop_write``         out  1      a mark or a ``kind`` 3 verdict for an entry
+``drop_write``         out  1      the mark register writes a mark or a ``kind`` 3
+                                   verdict into an entry
 ``drop_port``          out  2
 ``drop_index``         out  4
 ``drop_mark``          out  2      0 verdict (``kind`` 3 drop), 1 void, 2 lost
 ``drop_ready``         in   1      no classifier verdict in this cycle
 ``ring_allocate``      out  1      with an open
 ``ring_release``       out  1      second free port of the ring, for a cancel, a cut
-                                   or a ``kind`` 3 drop
+                                   or a ``kind`` 3 drop, at most one per cycle
 ``ring_release_slot``  out  4
 =====================  ===  =====  ====================================================
 
-The classifier's verdict goes to the verdict queues first, and a mark waits for
-a cycle without one. A mark may wait, because the forwarder acts on the entry
-only once it is filled.
+The classifier's verdict goes to the verdict queues first. Marks and ``kind`` 3
+verdicts pass through one mark register, loaded in the cycle of the cancel,
+cut or ``kind`` 3 start and written with ``drop_write`` in the first later
+cycle with ``drop_ready``. Only one event can load it in a cycle, and none
+while it holds a mark that is not being written, so no mark is ever dropped.
+A mark may wait, because the forwarder acts on the entry only once it is
+filled, and the wait ends after the verdicts of the frames already in the lane,
+one per frame. Opens, commit closes and ``frame_start`` into a parser slot go
+on meanwhile.
 
 Parser lane
 -----------
@@ -225,14 +260,23 @@ two EBRs, one read at the key word and one at the length byte. Every beat of
 the lane is written into every copy, so a frame can start in any free slot
 with its window already in place. A count of beats per ring slot, cleared by
 ``window_open`` and raised by each ``beat_write``, stands for the slot's beat
-count, and a beat written in the cycle of ``frame_start`` is counted. Both take their read address at the end of the address
+count, and a beat written in the cycle of ``frame_start`` is counted. When
+``window_open`` and a ``beat_write`` name the same slot in one cycle, the clear
+wins and the count is zero. The gatherer's return rule keeps the two apart,
+and such a beat could only be one of the slot's previous window. Both take their read address at the end of the address
 stage, so the rows arrive at the start of the read stage together with the
 node record, whose ``key_mask`` masks the key word there. A read taken at an
 edge does not see a beat written at that edge, so the read stage compares the
 span with the beat count one cycle late. A transition whose bytes have not
 arrived yet waits. Results go to the extractor in the order of
 ``frame_start``, oldest first: a queue of nine slot numbers is written at each
-start, and its head is handed out once that slot has finished. The hand-off
+start, and its head is handed out once that slot has finished and the beat
+count of its ring slot, as the read stage sees it one cycle late, has reached
+``ceil(wlen / 8)``, with ``wlen = min(L - 4, 256)`` from the token. A walk that
+ends early, at a terminal node or with an exception, waits there for the rest
+of its window. Every beat of the window was then written at least one edge
+before ``result_valid``, and the extractor may read any beat from the cycle
+after the hand-off. The hand-off
 selects the slot in two steps, a registered sub select inside each unit, then a
 registered unit select, so that three directories rather than nine meet at the
 extractor. The two-cycle
@@ -373,7 +417,8 @@ Signal             Dir  Bits   Meaning
 ``vq_tail``        out  4      index reserved by ``vq_reserve``
 ``vq_full``        out  1
 ``vq_empty``       out  1      to the drain of a clock loss
-``vq_write``       in   1      from the classifier or the gatherer
+``vq_write``       in   1      from the classifier, or from the gatherer's mark
+                                register in a cycle without a verdict
 ``vq_index``       in   4
 ``vq_verdict``     in   20     ``{kind, action, rule, exc}``
 ``vq_mark``        in   2      0 verdict, 1 void, 2 lost
@@ -383,8 +428,14 @@ Signal             Dir  Bits   Meaning
 ``head_pop``       in   1      from the forwarder
 =================  ===  =====  ==========================================
 
-A void or lost entry is popped two cycles after ``head_valid`` rises, like a
-drop. A void entry always finds its frame at ``forward_valid``, because the
+An entry written in cycle ``v`` raises ``head_valid`` in ``v + 1`` if it is
+the head. A forwarded frame that fits in the partner's transmit buffer then
+issues its first read in ``v + 2``, receives the word in ``v + 4`` after the
+receive FIFO's two-cycle read latency, and writes it into the transmit buffer
+in ``v + 5``. The latency sum of the Specification chapter counts these four
+cycles in a term of their own, ahead of the start threshold, which counts the
+eight writes from ``v + 5``. A void or lost entry is popped two cycles after
+``head_valid`` rises, like a drop. A void entry always finds its frame at ``forward_valid``, because the
 gatherer closes a frame only after its descriptor has arrived, and the forward
 pointer never passes the gather pointer. A lost entry is always the last entry
 of its port before the clear. The forwarder waits two cycles after its own

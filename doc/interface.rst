@@ -14,9 +14,11 @@ Forwarding
 A frame received without error on port ``q`` is given a verdict and, when the
 verdict forwards it, sent unchanged on port ``q ^ 4``, FCS included. Frames of
 one ingress port leave in the order in which they arrived, and no frame is sent
-twice. Frames gathered before ``tables_valid`` is set are dropped with ``kind``
-3 and are not parsed. The verdict of every other frame is the one the reference
-model gives for the same table image and frame.
+twice. A frame takes its table bank when it enters the parser
+(``frame_start``), which comes after its commit, however much of its window was
+gathered before. A frame that enters while ``tables_valid`` is 0 is dropped
+with ``kind`` 3 and is not parsed. The verdict of every other frame is the one
+the reference model gives for the same table image and frame.
 
 No forwarded frame waits more than 4 us beyond store-and-forward, measured from
 the last byte of the frame on the receive pins to the first byte of its
@@ -308,8 +310,10 @@ Two commits back to back                                  the first swaps, the s
                                                           swap and is refused with ``commit_refused``
 Commit after a completed swap without new writes          swaps again, back to the tables of the previous
                                                           bank
-Frame gathered in the cycle a commit is accepted          uses the previous bank, and keeps one bank
-                                                          through parser, extractor and classifier
+Frame entering the parser (``frame_start``) in the cycle  uses the previous bank, and keeps one bank
+a commit is accepted                                      through parser, extractor and classifier. A
+                                                          window half gathered at the first commit is
+                                                          parsed with the new tables
 ``RING_READ`` written as the writer moves ``RING_WRITE``  both take effect, the ring is judged full on
                                                           the new pair
 ``RING_READ`` written outside the filled part             taken as written, the free space is then wrong

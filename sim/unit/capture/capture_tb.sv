@@ -111,6 +111,14 @@ module capture_tb #(
     longint    core_cycle = 0;
     integer    worst_release = 0;
 
+    // an SDRAM reset holds both lanes' published write pointers at zero, so that no entry
+    // written before it can be published after it
+    always @(posedge core_clk)
+        if (dut.u_core.pointer_reset && (dut.u_core.write_gray != 20'd0 || dut.u_core.published[0] != 10'd0
+                                         || dut.u_core.published[1] != 10'd0))
+            fail($sformatf("write pointers %h, %h and %h kept while the SDRAM side is in reset", dut.u_core.write_gray,
+                           dut.u_core.published[0], dut.u_core.published[1]));
+
     always @(posedge core_clk) begin
         core_cycle <= core_cycle + 1;
         time_count <= time_count + 1;

@@ -9,7 +9,9 @@ corrected architecture. DR-17 onwards come from a reading of the early window
 gather before its RTL was written, and are not yet corrected. A finding is
 serious when it loses, repeats or corrupts frames or host data, or breaks a
 limit of the specification, and minor when it misstates a figure or loses a
-count.
+count. DR-25 to DR-29 come from a later reading of the rule statistics, SDRAM
+controller, capture path and MDIO master after their RTL was written, and are
+not yet corrected.
 
 Tests in the last column are top-level testbench scenarios unless another
 target is named. "Pass" means that the test ran and passed on the tree of the
@@ -189,4 +191,60 @@ DR-24    The Interface chapter says that a frame       minor     The Interface c
          written from that chapter expects a ``kind``
          3 drop, or the previous bank after a later
          commit.
+DR-25    A read-and-clear burst sends the packets      serious   The slave keeps a rule statistics clear       open, ``unit-host``
+         word of rule 5 ready, and at its last data              until the request that carries it is          ``statistics_clear_reset``
+         clock the request for word 2 carries its                answered ready with no core reset counted,
+         clear. A core reset asserted in the next                sends no held clear while its reset flag is
+         core cycle stops that request before it                 set, and sends it again otherwise.
+         executes, and the release reports it failed.            ``host_core`` keeps a clear sequence bit
+         The slave holds only the clear of word 1, so            under the power-on reset, records it only
+         the packets sent stay in the count and are              when ``rule_stats`` has written the
+         returned again. A reset that starts after               subtraction back, and drops a repeated
+         word 1 is answered makes the slave hold the             clear.
+         clear of word 0, but it sends the clear at
+         once into the core in reset, where it is
+         lost in the same way. The Interface chapter
+         says that such a subtraction takes effect.
+DR-26    A capture read takes ring word W in execute   serious   ``capture_take`` leaves a flop under the      open, ``unit-host`` and
+         cycle ``x``. ``host_core`` holds W under the            power-on reset, like the held words, so that  ``unit-capture``
+         power-on reset, but ``capture_take`` is a               every word that ``host_core`` holds is taken  ``capture_take_reset``
+         core reset flop, and a core reset asserted              from the buffer exactly once.
+         in cycle ``x + 1`` clears it before
+         ``capture_core`` sees it. The read buffer
+         keeps W available, so after the release the
+         next capture read sends the held W and then
+         takes W again. The host gets W twice as
+         ready words, and every later record is
+         misframed.
+DR-27    Snap length 0 and a flood give records of 4   minor     A ``RING_READ`` write that lands inside the   open, ``unit-capture``
+         words. The host reads each record in one                words the buffer holds drops only the words   ``small_record_reads``
+         capture transaction and then writes                     before it. The Bandwidth section derives the
+         ``RING_READ`` past it, about 82 SCK periods             loss from the read bursts of the smallest
+         or 164 sdram_clk clocks per record. Each                record with a ``RING_READ`` write after
+         write restarts the buffer, which refills in             each.
+         bursts of 4, 8 and 8 words or of 8 and 8, so
+         2.5 read bursts go out per record, one every
+         66 clocks and not every 128. At 9 lost
+         clocks per burst the capture writes get 544
+         of 750 clocks, 2.32 Gb/s against the 2.73
+         Gb/s of the Bandwidth section, and the
+         efficiency is 84.7% against 91.4%.
+DR-28    ``initialized`` crosses from sdram_clk to     minor     A row for ``initialized``, a level through    open, crossings table
+         core_clk through the ``sync_bit``                       ``sync_bit`` cleared by the hold, bound 10.0  against
+         ``u_initialized`` of ``capture_core`` and               ns.                                           ``check_crossings``
+         opens every capture decision, but the
+         crossings table of the Specification chapter
+         has no row for it, so its synchronizer and
+         bound are not stated.
+DR-29    The crossings table bounds the transfer from  minor     The check gives the capture clock its own     open, ``check_crossings``
+         the capture clock to sdram_clk at 5.5 ns.               domain, bounds its path to sdram_clk at 5.5   with the pair required
+         ``check_crossings`` names a domain by                   ns and fails when that pair is not found.
+         matching ``sdram`` in the clock name, so
+         ``sdram_capture_clk`` and sdram_clk fall
+         into one domain and the path is skipped as
+         internal, while nextpnr reports it only as a
+         cross-domain delay. A transfer register
+         routed 6 ns from its DQ capture register
+         passes the release check and takes the read
+         word late.
 =======  ============================================  ========  ============================================  ==========================

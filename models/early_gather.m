@@ -357,7 +357,8 @@ end;
 ruleset p: port_t do
 
 -- the first frame of the other port is short: its words are published only after its end,
--- and its descriptor may reach core_clk first, while the next frame starts only once they are
+-- at once, and its descriptor may reach core_clk first, while the next frame starts only
+-- once they are
 rule "word written"
   !rx_lost[p] & rx_frame[p] < offered(p) & rx_words[p] < WORDS
   & (p = LOSS_PORT | rx_frame[p] = 0 | rx_pub[p] >= WORDS)
@@ -373,7 +374,7 @@ rule "published pointer steps"
   p != LOSS_PORT & rx_frame[p] = 1 & rx_pub[p] < WORDS
 ==>
 begin
-  rx_pub[p] := rx_pub[p] + 1;
+  rx_pub[p] := WORDS;
 end;
 
 ruleset good: boolean do

@@ -361,13 +361,20 @@ module host_core #(
             held_sent  <= sent_kept + {1'b0, capture_fetch && (replay || take)};
         end
 
+    // The take pulse is under the power-on reset like the held words, because the read
+    // buffer is not reset by the core reset: a core reset in the cycle after a take would
+    // otherwise leave the word both held here and at the buffer's head.
+    always @(posedge clk or posedge power_on_reset)
+        if (power_on_reset)
+            capture_take <= 1'b0;
+        else
+            capture_take <= take && !ring_flushed;
+
     always @(posedge clk or posedge reset)
         if (reset) begin
-            capture_take  <= 1'b0;
             capture_value <= 32'd0;
             capture_empty <= 1'b1;
         end else begin
-            capture_take <= take && !ring_flushed;
             if (capture_request) begin
                 capture_value <= replay ? kept_word : capture_word;
                 capture_empty <= !(capture_fetch && (replay || take));

@@ -173,14 +173,15 @@ it is cancelled or cut, or once it is closed and has read ``ceil(wlen / 8)``
 beats. Reads issued before the close beyond that count (the word that holds
 only FCS bytes) still belong to it.
 
-The ring keeps two flags per slot, released and reading. Released is set by
-the verdict or the capture writer on the first free port, or by
-``ring_release``. Reading is set by ``window_open`` and cleared four cycles
-after the window's last read, which is the cycle after its last
-``beat_write``. A slot returns to the free list in the cycle after both flags
-allow it, whatever path released it, so every beat of a window lands before
-the slot can be opened again and no ``window_open`` meets a ``beat_write`` of
-the slot's previous window.
+The ring keeps two flags per slot, released and reading. Released is set by the
+verdict or the capture writer on the first free port, or by ``ring_release``.
+Reading is set by ``window_open`` and cleared at the end of the cycle of the
+window's last ``beat_write``, three cycles after its last read, or at the
+cancel or cut of a window that issued no read. A slot is on the free list from
+the first cycle in which released is set and reading is clear, four cycles
+after its last read at the earliest, whatever path released it. Every beat of a
+window therefore lands before the slot can be opened again, and no
+``window_open`` meets a ``beat_write`` of the slot's previous window.
 
 The start queue holds the tokens of committed frames in the order of their
 closes, at most one per ring slot. Its head becomes ``frame_start`` in the
@@ -247,43 +248,42 @@ on meanwhile.
 Parser lane
 -----------
 
-Nine frames (``PARSE_SLOTS``) are in flight in a lane, three in each of
-three transition units. A unit runs a three-cycle select loop (select,
-address, read) and its three slots take the stages in turn, so the unit
-resolves one transition per cycle and the lane three. Each unit owns its copy
-of the node table, 128 records of 323 bits (address ``{bank, node}``) in EBR,
-written through the broadcast table port, and a copy in distributed RAM of the
-fields that the address stage needs (``key_word``, ``len_off`` and ``span``).
-Each unit keeps the windows of all 16 ring slots in two block RAM copies of
-64 bits by 512 rows (address ``{ring_slot, beat}``), the full depth of the same
-two EBRs, one read at the key word and one at the length byte. Every beat of
-the lane is written into every copy, so a frame can start in any free slot
-with its window already in place. A count of beats per ring slot, cleared by
+Nine frames (``PARSE_SLOTS``) are in flight in a lane, three in each of three
+transition units. A unit runs a three-cycle select loop (select, address, read)
+and its three slots take the stages in turn, so the unit resolves one
+transition per cycle and the lane three. Each unit owns its copy of the node
+table, 128 records of 323 bits (address ``{bank, node}``) in EBR, written
+through the broadcast table port, and a copy in distributed RAM of the fields
+that the address stage needs (``key_word``, ``len_off`` and ``span``). Each
+unit keeps the windows of all 16 ring slots in two block RAM copies of 64 bits
+by 512 rows (address ``{ring_slot, beat}``), the full depth of the same two
+EBRs, one read at the key word and one at the length byte. Every beat of the
+lane is written into every copy, so a frame can start in any free slot with its
+window already in place. A count of beats per ring slot, cleared by
 ``window_open`` and raised by each ``beat_write``, stands for the slot's beat
 count, and a beat written in the cycle of ``frame_start`` is counted. When
 ``window_open`` and a ``beat_write`` name the same slot in one cycle, the clear
-wins and the count is zero. The gatherer's return rule keeps the two apart,
-and such a beat could only be one of the slot's previous window. Both take their read address at the end of the address
-stage, so the rows arrive at the start of the read stage together with the
-node record, whose ``key_mask`` masks the key word there. A read taken at an
-edge does not see a beat written at that edge, so the read stage compares the
-span with the beat count one cycle late. A transition whose bytes have not
-arrived yet waits. Results go to the extractor in the order of
-``frame_start``, oldest first: a queue of nine slot numbers is written at each
-start, and its head is handed out once that slot has finished and the beat
-count of its ring slot, as the read stage sees it one cycle late, has reached
-``ceil(wlen / 8)``, with ``wlen = min(L - 4, 256)`` from the token. A walk that
-ends early, at a terminal node or with an exception, waits there for the rest
-of its window. Every beat of the window was then written at least one edge
-before ``result_valid``, and the extractor may read any beat from the cycle
-after the hand-off. The hand-off
-selects the slot in two steps, a registered sub select inside each unit, then a
-registered unit select, so that three directories rather than nine meet at the
-extractor. The two-cycle
-loop of the plan reached 71 MHz out of context, and the record of that run is
-kept with the parser lane's timing runs. While a node is recorded the unit writes its descriptors into the
-slot's directory: 24 entries of ``{valid, address[7:0], width - 1[1:0]}``
-where ``address = o + offset``.
+wins and the count is zero. The gatherer's return rule keeps the two apart, and
+such a beat could only be one of the slot's previous window. Both window copies
+take their read address at the end of the address stage, so the rows arrive at
+the start of the read stage together with the node record, whose ``key_mask``
+masks the key word there. A read taken at an edge does not see a beat written
+at that edge, so the read stage compares the span with the beat count one cycle
+late. A transition whose bytes have not arrived yet waits. Results go to the
+extractor in the order of ``frame_start``, oldest first: a queue of nine slot
+numbers is written at each start, and its head is handed out once that slot has
+finished and the beat count of its ring slot, as the read stage sees it one
+cycle late, has reached ``ceil(wlen / 8)``, with ``wlen = min(L - 4, 256)``
+from the token. A walk that ends early, at a terminal node or with an
+exception, waits there for the rest of its window. Every beat of the window was
+then written at least one edge before ``result_valid``, and the extractor may
+read any beat from the cycle after the hand-off. The hand-off selects the slot
+in two steps, a registered sub select inside each unit, then a registered unit
+select, so that three directories rather than nine meet at the extractor. The
+two-cycle loop of the plan reached 71 MHz out of context, and the record of
+that run is kept with the parser lane's timing runs. While a node is recorded
+the unit writes its descriptors into the slot's directory: 24 entries of
+``{valid, address[7:0], width - 1[1:0]}`` where ``address = o + offset``.
 
 Parser lane to extractor:
 
@@ -428,19 +428,20 @@ Signal             Dir  Bits   Meaning
 ``head_pop``       in   1      from the forwarder
 =================  ===  =====  ==========================================
 
-An entry written in cycle ``v`` raises ``head_valid`` in ``v + 1`` if it is
-the head. A forwarded frame that fits in the partner's transmit buffer then
-issues its first read in ``v + 2``, receives the word in ``v + 4`` after the
-receive FIFO's two-cycle read latency, and writes it into the transmit buffer
-in ``v + 5``. The latency sum of the Specification chapter counts these four
+An entry written in cycle ``v`` raises ``head_valid`` in ``v + 1`` if it is the
+head. A forwarded frame that fits in the partner's transmit buffer then issues
+its first read in ``v + 2``, receives the word in ``v + 4`` after the receive
+FIFO's two-cycle read latency, and writes it into the transmit buffer in
+``v + 5``. The latency sum of the Specification chapter counts these four
 cycles in a term of their own, ahead of the start threshold, which counts the
 eight writes from ``v + 5``. A void or lost entry is popped two cycles after
-``head_valid`` rises, like a drop. A void entry always finds its frame at ``forward_valid``, because the
-gatherer closes a frame only after its descriptor has arrived, and the forward
-pointer never passes the gather pointer. A lost entry is always the last entry
-of its port before the clear. The forwarder waits two cycles after its own
-last write before it trusts ``tx_free_words`` again. A copy that a transmit
-reset cuts is written to its last word, and the transmit buffer drops it.
+``head_valid`` rises, like a drop. A void entry always finds its frame at
+``forward_valid``, because the gatherer closes a frame only after its
+descriptor has arrived, and the forward pointer never passes the gather
+pointer. A lost entry is always the last entry of its port before the clear.
+The forwarder waits two cycles after its own last write before it trusts
+``tx_free_words`` again. A copy that a transmit reset cuts is written to its
+last word, and the transmit buffer drops it.
 
 Rule statistics
 ---------------

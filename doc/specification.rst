@@ -62,14 +62,15 @@ within a few cycles of its frame's commit.
 
 The window closes on its frame's descriptor. A committed frame is then started
 in a free parser slot, in the order of the closes, with the table bank active
-at that moment. The parser lane walks the parse graph over the window, the
-extractor reads the window back from the ring and fills the field vector, and
-the classifier looks the vector up under up to four profiles and writes the
-verdict into the reserved entry, so verdicts of one port are applied in arrival
-order even though frames finish out of order in the lane. A cancelled frame or
-a frame cut by a receive clock loss never reaches the parser. Its entry is
-marked void or lost and its ring slot is freed once the beats in flight for it
-have landed.
+at that moment. The parser lane walks the parse graph over the window and hands
+the result on once the whole window has landed, the extractor reads the window
+back from the ring and fills the field vector, and the classifier looks the
+vector up under up to four profiles and writes the verdict into the reserved
+entry, so verdicts of one port are applied in arrival order even though frames
+finish out of order in the lane. A cancelled frame or a frame cut by a receive
+clock loss never reaches the parser, and its entry is marked void or lost.
+Whatever path frees a ring slot, the slot is used again only after the last
+beat read for its window has been written.
 
 The forwarder of each port acts on the head of its verdict queue. It copies a
 forwarded frame into the partner's transmit FIFO at one word per granted cycle
@@ -141,8 +142,9 @@ need ``4 * 125e6 / (L + 20) * (ceil((L - 4) / 8) + 1)`` peaks at ``L = 253``,
 
 The read port of a receive FIFO is shared by the gatherer and the forwarder of
 its port. The gatherer reads a port at most in every other cycle, so the
-forwarder is granted at least one cycle in two, and the two need at most 29.8
-MHz together (257-byte frames).
+forwarder is granted at least one cycle in two. Together they read
+``min(ceil(L / 8), 32) + ceil(L / 8)`` words per frame, which peaks at
+``L = 249`` with 64 words per 269 byte times, 29.7 MHz.
 
 At 80 MHz the extractor has a margin of 1.32, the gatherer one of 1.34 and the
 parser one of 1.55. The latency limit below sets the higher floor.
@@ -154,7 +156,7 @@ No forwarded frame may wait more than 4 us beyond store-and-forward of its own
 length and of the frames ahead of it on the same egress port. The wait starts
 when the frame's last word is committed in the receive FIFO and ends when its
 first byte leaves the transmit MAC, less the time spent sending frames ahead of
-it. The bound below holds at every core clock of 65.4 MHz or more, so it covers
+it. The bound below holds at every core clock of 71 MHz or more, so it covers
 grade 7 at 80 MHz as well as grade 8 at 90 MHz.
 
 The bound is that of the early window gather specified here. The RTL of this
@@ -163,19 +165,39 @@ design adding up to 384 cycles, 4.29 us at 90 MHz, so that design does not meet
 the limit by construction.
 
 Because windows are gathered while their frames arrive, only the last beats of
-a window remain at the commit. The window of a frame of 72 bytes or more ends in
-its last word or the word before it. A port's words are written 64 ns apart
-and the round robin serves a port with a pending word at least once in four
-cycles (50 ns at 80 MHz), so the gatherer keeps up with every port while
-``4 * T < 64 ns``. The last window word is written at the latest 16 ns before
-the commit, and the word before it at least 40 ns before that word. With three
-cycles to see the written pointer, four per read in the round robin, three to
-write the beat into the parser's window copy and one for the read stage to see
-it, the last beat is usable 10.5 cycles after the commit at 80 MHz (10.0 at 90
-MHz, 11.3 at 65.4 MHz). Shorter frames publish their first 64 bytes in one
-burst after byte 64, so their window of at most 8 beats can take up to 39
-cycles to become usable, but they then bring at most 9 cycles of extraction,
-and the sum for them stays at least 20 cycles below the one in the table.
+a window remain at the commit. When the gatherer keeps up with a port, the
+last window word is written at the latest 16 ns before the commit and the word
+before it at least 40 ns before that word. With three cycles to see the
+published pointer, four per read in the round robin, three to write the beat
+into the parser's window copy and one for the read stage to see it, the last
+beat is then usable 8 cycles after the synchronized commit at 80 MHz and at 90
+MHz.
+
+The gatherer falls behind after the publish burst. A frame's first 8 words are
+published together once byte 64 is written, one per rx_clk cycle from 520 ns
+after its first byte, and each later word 64 ns after the one before. When the
+four ports of a lane start frames together, the round robin serves each of them
+once in four cycles, so beat ``b`` of a window is read at the latest
+``520 ns + 6 T + 4 b T`` after the frame's first byte (three cycles to see the
+pointer and three for the port's place in the round robin), as long as the
+reads stay behind the published words. That holds to the last beat of every
+window at 80 MHz, and up to beat 24 at 90 MHz. A window of ``B`` beats
+(``B = ceil((L - 4) / 8)``, at most 32) ends in the frame's last word, written
+``8 L`` ns after the first byte, and the descriptor follows 16 ns later. Its
+last beat is therefore usable
+
+``X = 504 ns / T + 3 + 4 B - 8 L ns / T``
+
+cycles after the synchronized commit. A burst delays the last beat but leaves
+fewer beats to extract, so the latency depends on ``X + B``, which is largest
+at the shortest frame of each ``B``, ``L = 8 B - 3``, where it is
+``528 ns / T + 3 + B (5 - 64 ns / T)``. Above 78.1 MHz (``T`` below 12.8 ns)
+this falls with ``B`` and the worst case is ``B = 9`` (69-byte frames), with
+``X + B = 48 - 48 ns / T``, 43.7 at 90 MHz and 44.2 at 80 MHz. Below 78.1 MHz
+it rises with ``B`` and the worst case is ``B = 32`` (253-byte frames), with
+``X + B = 163 - 1520 ns / T``. Frames of 64 to 68 bytes, whose whole window is
+in the burst, reach at most ``43 - 8 ns / T``, and frames whose reads catch up
+before their last beat reach at most the 8 cycles above plus 32 beats.
 
 Results leave the parser in the order of ``frame_start``, which is the order of
 the closes, and the extractor takes them one at a time. The extraction of a
@@ -186,7 +208,8 @@ closed no later than ``f``, of the time ``j`` is ready plus the extraction of
 so the four ports bring at most 61.3 M cycles/s, less than the core clock.
 The latest term is then at ``j`` closed together with ``f``, and it holds the
 frames of the other three ports closed with ``f`` plus ``f`` itself, 33 cycles
-each at most.
+each at most. The table takes the worst ``X + B`` of any frame together with
+three full extractions of 33 cycles, which covers every mix of lengths.
 
 A parser slot is free at every close in this bound. A close that finds the nine
 slots full waits for the tenth frame back to leave, but ten frames from four
@@ -196,44 +219,63 @@ frame's hand-off plus 75 cycles, which is earlier, counted from ``f``'s own
 close, than the hand-off bound of the earlier frame, so the wait never sets the
 bound.
 
-The terms below are for the parser lane as built, a three-cycle select loop
-with nine slots (``k = 3``).
+A result is handed to the extractor only once every beat of its window has
+landed (Parser lane, Microarchitecture chapter). The parse term below already
+starts at the last beat, so this rule adds nothing to the bound, and a walk
+that ends early waits for its window like one that reads the last beat.
 
-============================================================  ======  ======
-Term                                                          90 MHz  80 MHz
-============================================================  ======  ======
-Commit pointer synchronized into core_clk                     3       3
-Last window beat usable by the parser, after the sync         7       8
-Parse after the last beat, ``24 k + 2``                       74      74
-Extraction of the frames of the other three ports, 33 each    99      99
-Own extraction, up to 32 beats                                32      32
-Result register, extraction pipeline and classifier           18      18
-Extractor output held by the previous frame's lookups         9       9
-Forwarder behind gatherer reads on the shared read port       8       8
-Start threshold of the transmit MAC                           8       8
-Total                                                         258     259
-============================================================  ======  ======
+The terms below are for the parser lane as built, a three-cycle select loop
+with nine slots (``k = 3``), and for the extractor, classifier and forwarder
+cycles given in the Microarchitecture chapter.
+
+=============================================================  ======  ======
+Term                                                           90 MHz  80 MHz
+=============================================================  ======  ======
+Commit pointer synchronized into core_clk                      3       3
+Last window beat usable after the sync, own extraction         44      45
+Parse after the last beat, ``24 k + 2``                        74      74
+Result register and the extractor's load cycle                 2       2
+Extraction of the frames of the other three ports, 33 each     99      99
+Extractor pipeline to ``fv_valid``                             4       4
+Extractor output held by the previous frame's lookups          9       9
+Classifier, ``fv_valid`` to ``verdict_valid``, ``2 n + 7``     15      15
+Verdict queue and forwarder to the first transmit write        4       4
+Forwarder behind gatherer reads on the shared read port        8       8
+Start threshold of the transmit MAC                            8       8
+Total                                                          270     271
+=============================================================  ======  ======
+
+The second term is ``X + B`` above. The extractor's pipeline takes the ring
+read of the last beat, the byte capture, the field register and the output
+register, and the classifier term is that of four profiles. The verdict queue
+term holds the cycle in which the entry is written, the forwarder's start and
+the two-cycle read latency of the receive FIFO (Verdict queue and forwarder,
+Microarchitecture chapter), and the start threshold counts the eight writes
+that follow.
 
 The transmit pointer reaches tx_clk in three more tx_clk cycles, 24 ns, so the
-bound is ``N * T + 24 ns`` for a total of ``N`` cycles of period ``T``.
+bound is ``N * T + 24 ns`` for a total of ``N`` cycles of period ``T``. Below
+78.1 MHz the total is ``226 + ceil(163 - 1520 ns / T)``.
 
 ============  ============  ============  ==================
 Core clock    Total cycles  Bound         Margin to 4 us
 ============  ============  ============  ==================
-90 MHz        258           2.89 us       1.11 us
-80 MHz        259           3.26 us       0.74 us
-65.4 MHz      260           4.00 us       0
+90 MHz        270           3.02 us       0.98 us
+80 MHz        271           3.41 us       0.59 us
+71 MHz        282           4.00 us       0.004 us
 ============  ============  ============  ==================
 
-The floor is therefore 65.4 MHz. There ``4 * T`` is still below 64 ns, and
-the lane loads and the extractor's 61.3 MHz of the bound lie below it. The sum no longer holds a round robin behind whole windows, an own
-window read after the commit, or a forwarder that waits for a whole window on
-its read port, the three terms that took 165 of the former 383 cycles. The
-gatherer reads a port at most in every other cycle, so while the forwarder
-writes its first 8 words it loses at most 8 cycles. The extractor now carries
-the serialization that the gatherer used to carry, because four frames that
-commit together reach it together, so the 99 cycles of the other three ports
-remain, in extraction instead of gathering.
+The floor is therefore 71 MHz, where ``X + B`` is 55.1 and ``4 * T`` is still
+below 64 ns, and the lane loads and the extractor's 61.3 MHz of the bound lie
+below it. At 70.9 MHz the total is still 282 cycles and the bound 4.001 us.
+The sum no longer holds a round robin behind whole windows, an own window read
+after the commit, or a forwarder that waits for a whole window on its read
+port, the three terms that took 165 of the former 383 cycles. The gatherer
+reads a port at most in every other cycle, so while the forwarder writes its
+first 8 words it loses at most 8 cycles. The extractor now carries the
+serialization that the gatherer used to carry, because four frames that commit
+together reach it together, so the 99 cycles of the other three ports remain,
+in extraction instead of gathering.
 
 The parse is not started before the commit. Walking the arrived part of a
 window early would not lower this bound, which already assumes that every
@@ -261,37 +303,79 @@ pointer, so their order is fixed as follows and checked by the model
 * A frame enters the parser only at its commit, so no verdict, rule count or
   capture record is ever made for a cancelled frame, and no verdict can be
   written into an entry after it was voided.
-* Words after the last descriptor seen belong to one open frame. The next
-  frame of a port is opened only after the previous one has closed, and after a
-  cut no window is opened on that port until the port rejoins.
-* A window's ring slot is freed on a cancel or a cut only after the beats read
-  for it have been written. A beat that landed after the slot was given to
-  another window would raise that window's beat count and let the parser walk
-  a beat of the wrong frame.
+* Words after the last descriptor taken belong to one open frame. The next
+  frame of a port is opened only after the previous one has closed. The
+  published pointer of a frame shorter than 72 bytes can still be up to 8
+  words behind its end when its descriptor arrives, and the two pointers are
+  synchronized apart, so the core may take the descriptor first. While the
+  synchronized published pointer lies behind the end of the last descriptor
+  taken, the next frame has no readable word and is not opened.
+* A result is handed to the extractor only once the beat count of its ring
+  slot has reached ``ceil(wlen / 8)``, counting beats written before the
+  hand-off cycle, and the extractor reads a beat no earlier than the cycle
+  after the hand-off. A walk that ends before its window is complete, at a
+  terminal node or with an exception, therefore waits, and the extractor never
+  reads a row that a beat has yet to fill.
+* A ring slot is released by the verdict or the capture writer, or by the
+  gatherer for a cancel, a cut or a ``kind`` 3 drop. It returns to the free
+  list only when it has been released, the read path has no read left to issue
+  for its window, and its last beat was written in an earlier cycle, which is
+  four cycles after the last read. A late beat would otherwise raise the beat
+  count of the next window on that slot and let the parser or the extractor
+  take a beat of the wrong frame. If ``window_open`` and a ``beat_write`` of
+  one slot ever fall in one cycle, the clear wins and the count is zero. The
+  return rule keeps them apart, and the new window's own beat overwrites the
+  row before the count covers it.
+* Marks and ``kind`` 3 drops reach the verdict queues through one mark
+  register, which writes in the first cycle without a classifier verdict. A
+  cancel or a cut is taken, and ``frame_start`` takes the ``kind`` 3 path,
+  only in a cycle in which the register is empty or is written, and in a cycle
+  where the control path and ``frame_start`` both want it the control path
+  goes first. At most one mark therefore waits, and ``ring_release`` carries
+  at most one request per cycle. A classifier gives at most one verdict per
+  frame, so the wait ends once the frames already in the lane have passed.
 * A frame takes its table bank at ``frame_start``. Half-gathered windows hold
   no bank, so a swap never waits for a window and never reaches one.
-* The drain after a clock loss ends when the gatherer has no open window on the
-  port, no beat of the port is in flight, the verdict queue is empty and the
-  forward pointer has reached the frozen descriptor tail.
+* While a port's pointers are frozen by a clock loss, a window is opened only
+  on a frame whose descriptor has arrived. The drain after the loss ends when
+  the gatherer has no open window on the port, no beat of the port is in
+  flight, the verdict queue is empty and the forward pointer has reached the
+  frozen descriptor tail. The forward pointer never passes the gather
+  pointer, so every frozen descriptor has then been taken and no frame is left
+  to open, and no open can meet the clear of the read side.
 
 The model runs one lane with two ports, two parser slots, two verdict entries
 per port and two ring slots, with three frames on the port whose clock may stop
 and two on the other, windows of two beats, one beat read in flight and one
-table swap. Crossings take any delay, every frame may commit or cancel, and the
-clock of port 0 may stop at any step and return once its drain is over. It
-checks that verdicts of a port are applied in arrival order and each to its own
-frame, that a cancelled frame never reaches the transmit side, that a window
-never holds a beat of another frame, that no frame reads the bank the host
-writes, that every slot and entry is released once all frames are resolved, and
-that nothing deadlocks. It leaves out the window contents and the walk itself,
-the capture writer's hold on ring slots, the FCS-only beat and the 64-byte
-publish threshold, which only delay events the model already lets come late, a
-second loss on a port, core resets and the pacing of the round robin, which the
-latency bound above covers. ``make model`` explores 69.1 M states in 129 s, and
-rejects three faulty variants: a ring slot freed at the cancel
-(``early_gather_stale_beat``), the bank taken at the open
-(``early_gather_open_bank``) and a cut window marked void
-(``early_gather_lost_void``).
+table swap, before which every frame takes a ``kind`` 3 drop. Crossings take
+any delay, every frame may commit or cancel, and the clock of port 0 may stop
+at any step and return once its drain is over. The first frame of port 1
+publishes all its words at once after its end, so that its descriptor may
+arrive first, a walk may end after the first beat of its window, marks wait for
+the verdict queue in the mark register, and the drain is judged one step before
+the read side is cleared. It checks that verdicts of a port are applied in
+arrival order and each to its own frame, that a cancelled frame never reaches
+the transmit side, that no beat is read before its word is written, that
+neither the parser nor the extractor reads a beat of another frame or one not
+yet written, that no frame reads the bank the host writes, that no window or
+entry of a port is left at the clear, that every slot and entry is released
+once all frames are resolved, and that nothing deadlocks. It leaves out the
+window contents and the walk itself, the capture writer's hold on ring slots,
+the FCS-only beat and the 64-byte publish threshold on the other frames, which
+only delay events the model already lets come late, a second loss on a port,
+core resets and the pacing of the round robin, which the latency bound above
+covers. The ring and parser slots are symmetric in the model. ``make model``
+explores 87.0 M states in 241 s on 15 threads, and rejects nine faulty
+variants: a ring slot freed at the cancel (``early_gather_stale_beat``), the
+bank taken at the open (``early_gather_open_bank``), a cut window marked void
+(``early_gather_lost_void``), a published pointer behind the frame start read
+as a whole window (``early_gather_behind_published``), a result handed out
+before its window is complete (``early_gather_early_handoff``), a ``kind`` 3
+drop that frees its slot while reads remain
+(``early_gather_free_before_reads``), a slot returned as its last beat lands
+with the beat counted (``early_gather_open_meets_beat``), a second mark that
+overwrites a waiting one (``early_gather_mark_overwrite``) and an open on an
+undescribed frame during the drain (``early_gather_open_in_drain``).
 
 Receive and transmit FIFOs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -514,19 +598,31 @@ expected for 125 MHz (711 at 90 MHz). A 2.5 MHz or 25 MHz receive clock is
 never good, so 10 and 100 Mb/s links stay out.
 
 On loss the monitor freezes the port's synchronized descriptor tail and
-written pointer and asserts the receive reset at once, which needs no clock.
+published pointer and asserts the receive reset at once, which needs no clock.
 The frames described up to the frozen tail are closed and forwarded, dropped or
 released as usual. The words after the last of them belong to the partial
-frame. If the gatherer has opened a window on them, it cuts that window once
-every frozen descriptor is closed: the entry is marked lost, which the
-forwarder pops without a release, and the ring slot is freed when the beats in
-flight for it have landed. No window is opened on the port after the cut. The
-drain is over when the gatherer holds no window of the port, no beat of it is
-in flight, the verdict queue is empty and the forward pointer has reached the
-frozen tail. The read side and its synchronizers are then cleared while the
-receive side is still held. The receive reset is released
-when the drain is complete and the clock is good. The MAC then takes the first
-frame that starts after an idle gap, and ``rx_clock_losses`` counts the event.
+frame. While the pointers are frozen, the gatherer opens a window only on a
+frame whose descriptor has arrived, so it never opens one on the partial frame.
+If it opened that window before the loss, it cuts the window once every frozen
+descriptor is closed: the entry is marked lost, which the forwarder pops
+without a release, and the ring slot returns under the rule of the Window
+gather protocol section. The drain is over when the gatherer holds no window of
+the port, no beat of it is in flight, the verdict queue is empty and the
+forward pointer has reached the frozen tail. The read side and its
+synchronizers are then cleared while the receive side is still held. The
+receive reset is released when the drain is complete and the clock is good.
+The MAC then takes the first frame that starts after an idle gap, and
+``rx_clock_losses`` counts the event.
+
+The receive reset also clears the port's discard toggles, and a toggle that was
+1 then falls, which ``toggle_sync`` would count as one more discard. The core
+therefore ignores the port's discard toggles from the freeze until its read
+side is cleared, and clears their synchronizers and edge detectors with the
+read side, so that they restart from the zero that the receive side holds. No
+discard is lost by this. A discard toggle sent before the clock stopped reaches
+the counter within three core cycles, while the loss is declared only after 32
+cycles without an activity toggle, more than 25 cycles after the clock stopped.
+A clock loss itself counts in ``rx_clock_losses`` and in no discard counter.
 
 The drain lasts at most the latency plus one FIFO at line rate, 37 us, and runs
 while the clock is checked. A clock that returns at once is good after at most
@@ -549,10 +645,10 @@ rx_clk to core_clk, frames         descriptor queue, Gray tail,        2 flops p
                                    committed or cancelled descriptor   held before its pointer moves
                                                                        and frozen on a clock loss
 rx_clk to core_clk, written words  receive FIFO, Gray published word   2 flops per bit, one step per  8.0 ns
-                                   pointer                             rx cycle, frozen with the
-                                                                       the descriptor tail
-core_clk to rx_clk, frames         receive FIFO, Gray read             2 flops per bit                8.0 ns
-                                   pointer
+                                   pointer, 10 bits with the wrap bit  rx cycle, frozen with the
+                                                                       descriptor tail
+core_clk to rx_clk, frames         receive FIFO, Gray release count    2 flops per bit, one step per  8.0 ns
+                                   of descriptors, 6 bits              core cycle at most
 rx_clk to core_clk, activity       toggle from a counter bit           ``toggle_sync``                11.1 ns
 rx_clk to core_clk, discards       one toggle per reason (FCS or       ``toggle_sync``, counted in    11.1 ns
                                    RX_ER, runt, oversize, overflow)    core_clk, 80 ns apart or more
@@ -579,16 +675,24 @@ core_clk to sdram_clk,             held 24-bit word position under a   ``sync_bi
 sdram_clk to core_clk, host reads  one word at a time, held data with  request and acknowledge        10.0 ns
                                    its restart epoch                   toggles through ``sync_bit``
 sdram_clk reset to core_clk        held in reset                       ``reset_sync``                 10.0 ns
+sdram_clk to core_clk,             level, set by the power-up          ``sync_bit``                   10.0 ns
+``initialized``                    sequence and cleared by the reset
 capture clock to sdram_clk         same PLL, taken on the next         none, related clocks           the edge interval less 0.5 ns,
                                    falling edge of sdram_clk                                          5.5 ns at 324 degrees
 =================================  ==================================  =============================  ==============================
 
 For a Gray pointer the bound is the smaller of the two clock periods, so that
 the bits of one value settle within one destination period and two increments
-are never sampled as one. Held data must arrive within one destination period,
-because it is used no earlier than two destination cycles after its toggle.
-Between the two flops of every synchronizer the route must be below 1.0 ns to
-leave the rest of the cycle for settling. ``toggle_sync`` needs its pulses
+are never sampled as one. Every Gray pointer moves by at most one step per
+cycle of its source clock. The release pointer counts released descriptors
+rather than words, because a release frees a whole frame at once. It steps once
+per ``forward_release``, and the receive side turns it into a word position
+through its own copy of each descriptor's end, written in the edge that
+writes the descriptor. rx_clk is faster than core_clk, so every step is seen.
+Held data must arrive within one destination period, because it is used no
+earlier than two destination cycles after its toggle. Between the two flops of
+every synchronizer the route must be below 1.0 ns to leave the rest of the
+cycle for settling. ``toggle_sync`` needs its pulses
 further apart than three destination cycles, which the activity toggle (64 ns)
 and the discards (a one-byte fragment and an 8-byte gap, 80 ns) meet at every
 core clock of 72 MHz or more.

@@ -15,16 +15,18 @@ BOUNDS = {
     ("core", "qspi"): 20.0,
     ("core", "sdram"): 10.0,
     ("sdram", "core"): 10.0,
+    ("sdram_capture", "sdram"): 5.5,
 }
 SYNCHRONIZER_HOP_NS = 1.0
-REQUIRED = [("rx", "core"), ("core", "rx"), ("core", "tx"), ("tx", "core"), ("qspi", "core"), ("core", "qspi")]
+REQUIRED = [("rx", "core"), ("core", "rx"), ("core", "tx"), ("tx", "core"), ("qspi", "core"), ("core", "qspi"),
+            ("core", "sdram"), ("sdram", "core"), ("sdram_capture", "sdram")]
 
 
 def domain(clock):
     if clock == "<async>":
         return "async"
     for pattern, name in ((r"rgmii_rxc\[\d\]", "rx"), (r"core_clk", "core"), (r"tx_clk", "tx"),
-                          (r"qspi_sck", "qspi"), (r"sdram", "sdram")):
+                          (r"qspi_sck", "qspi"), (r"sdram_capture", "sdram_capture"), (r"sdram", "sdram")):
         if re.search(pattern, clock):
             return name
     return None

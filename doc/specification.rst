@@ -364,10 +364,11 @@ window contents and the walk itself, the capture writer's hold on ring slots,
 the FCS-only beat and the 64-byte publish threshold on the other frames, which
 only delay events the model already lets come late, a second loss on a port,
 core resets and the pacing of the round robin, which the latency bound above
-covers. The ring and parser slots are symmetric in the model. ``make model``
-explores 87.0 M states in 241 s on 15 threads, and rejects nine faulty
-variants: a ring slot freed at the cancel (``early_gather_stale_beat``), the
-bank taken at the open (``early_gather_open_bank``), a cut window marked void
+covers. Ring and parser slots are scalarsets, so states that differ only in
+their numbering count once. ``make model`` explores 80.8 M states in 214 s on
+15 threads (f1d41df), and rejects nine faulty variants: a ring slot freed at
+the cancel (``early_gather_stale_beat``), the bank taken at the open
+(``early_gather_open_bank``), a cut window marked void
 (``early_gather_lost_void``), a published pointer behind the frame start read
 as a whole window (``early_gather_behind_published``), a result handed out
 before its window is complete (``early_gather_early_handoff``), a ``kind`` 3

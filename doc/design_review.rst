@@ -5,13 +5,13 @@ Before design work the architecture was reviewed by working concrete cases
 through it: rates, buffer depths, clock crossings, resources and pins. Each
 finding below is a fault shown with its failing case, and the architecture was
 corrected for every one. DR-14 to DR-16 come from a second reading of the
-corrected architecture. DR-17 onwards come from a reading of the early window
-gather before its RTL was written, and are not yet corrected. A finding is
-serious when it loses, repeats or corrupts frames or host data, or breaks a
-limit of the specification, and minor when it misstates a figure or loses a
-count. DR-25 to DR-29 come from a later reading of the rule statistics, SDRAM
-controller, capture path and MDIO master after their RTL was written, and are
-not yet corrected.
+corrected architecture. DR-17 to DR-24 come from a reading of the early window
+gather before its RTL was written, and are corrected in the specification. A
+finding is serious when it loses, repeats or corrupts frames or host data, or
+breaks a limit of the specification, and minor when it misstates a figure or
+loses a count. DR-25 to DR-29 come from a later reading of the rule statistics,
+SDRAM controller, capture path and MDIO master after their RTL was written, and
+are not yet corrected.
 
 Tests in the last column are top-level testbench scenarios unless another
 target is named. "Pass" means that the test ran and passed on the tree of the
@@ -96,59 +96,59 @@ DR-16    A read-and-clear aborted after the fetch      serious   The fetch only 
          loses the counts it read, and a clear at the            clock a second request subtracts the          ``read_clear_abort``, pass
          last data clock that writes zero erases the             returned value through the counter update
          increments since the fetch.                             path.
-DR-17    Port 0 receives a 64-byte frame with a bad    serious   While the synchronized published pointer      open, early gather not
-         FCS. Its descriptor tail moves two rx_clk               lies behind the end of the last descriptor    built, ``short_cancel``
-         cycles after the eighth word, while the                 taken, ``open_words`` is zero. The model
-         published pointer has up to six of its eight            gets a published pointer that may lag the
-         steps to go. The gatherer takes the cancel              descriptor tail.
-         close, the next frame starts at
+DR-17    Port 0 receives a 64-byte frame with a bad    serious   The published pointer and the gather pointer  spec fixed, model pass;
+         FCS. Its descriptor tail moves two rx_clk               carry a wrap bit, and while the synchronized  ``short_cancel`` open,
+         cycles after the eighth word, while the                 published pointer is behind the end of the    early gather not built
+         published pointer has up to six of its eight            last descriptor taken, ``open_words`` is
+         steps to go. The gatherer takes the cancel              zero. The model lets the published pointer
+         close, the next frame starts at                         of a short frame lag its descriptor.
          ``start + 8``, and
          ``published - open_start`` modulo 512 gives
          ``open_words`` of 32. A window opens on a
          frame not yet received, one or two stale
          FIFO words are read as its beats 0 and 1,
          and the next frame is walked over them.
-DR-18    The four ports of lane 0 commit 64-byte       serious   A result is handed to the extractor only      open, early gather not
-         frames together, so after the publish burst             once the beat count of its ring slot has      built, ``early_extract``
-         each port's beats are read once in four                 reached ``ceil(wlen / 8)``, which the
-         cycles and beat 7 is usable about 34 cycles             latency bound already assumes. The model
-         after the commit. Port 0 closes first with              lets a walk end before its window is
-         IPv6, next header 59. Its walk needs beats 1            complete and checks each beat that the
-         and 2 only and is handed out about 18 cycles            extractor reads.
-         after the commit. The extractor reads one
+DR-18    The four ports of lane 0 commit 64-byte       serious   A result is handed to the extractor only      spec fixed, model pass;
+         frames together, so after the publish burst             once the beat count of its ring slot, seen    ``early_extract`` open,
+         each port's beats are read once in four                 one cycle late, has reached                   early gather not built
+         cycles and beat 7 is usable about 34 cycles             ``ceil(wlen / 8)``, and the extractor reads
+         after the commit. Port 0 closes first with              from the next cycle. The latency bound
+         IPv6, next header 59. Its walk needs beats 1            already assumes it. The model ends walks
+         and 2 only and is handed out about 18 cycles            early and checks the beats that the
+         after the commit. The extractor reads one               extractor reads.
          beat per cycle and takes beats 5 to 7 before
          they land, so 14 bytes of the destination
          address come from the slot's previous
          window. The model ends a walk only on a
          complete window and cannot see this.
-DR-19    Same load, but port 0's walk ends with an     serious   On every path a ring slot is freed only       open, early gather not
-         exception at its second node. The frame                 after the last beat of its window has been    built, ``early_release``
-         passes the extractor without a lookup, about            written, and the read path stops only when
-         19 cycles after the commit, and its ring                ``ceil(wlen / 8)`` beats are read. With the
-         slot is freed while beats 5 to 7 are still              fix of DR-18 a result leaves the parser only
-         to be read. Port 1 opens a window then and              after that, so the ``kind`` 3 path alone
-         gets the slot. The late beats raise the new             needs its own wait.
+DR-19    Same load, but port 0's walk ends with an     serious   On every path a ring slot returns only once   spec fixed, model pass;
+         exception at its second node. The frame                 it is released, no read is left for its       ``early_release`` open,
+         passes the extractor without a lookup, about            window and its last beat has been written,    early gather not built
+         19 cycles after the commit, and its ring                four cycles after the last read. A committed
+         slot is freed while beats 5 to 7 are still              window stops reading at ``ceil(wlen / 8)``
+         to be read. Port 1 opens a window then and              beats, and the ``kind`` 3 drop takes the
+         gets the slot. The late beats raise the new             same wait.
          window's beat count, so its walk reads three
          beats before they land. A ``kind`` 3 drop
          before the first commit frees its slot at
          ``frame_start`` in the same way.
-DR-20    Port 1 reads the last beat of its window in   serious   A released slot returns four cycles after     open, early gather not
-         cycle ``c`` and its cancel close comes in               its last read, one cycle after its last beat  built, ``cancel_reuse``
-         that cycle. The ring slot returns in                    is written, so a clear never meets a late
-         ``c + 3``, port 2 opens on it in ``c + 3``,             write.
-         and the stale beat is written in ``c + 3``
+DR-20    Port 1 reads the last beat of its window in   serious   A slot returns in the cycle after its last    spec fixed, model pass;
+         cycle ``c`` and its cancel close comes in               beat is written, so ``window_open`` never     ``cancel_reuse`` open,
+         that cycle. The ring slot returns in                    meets a late write. Should the two meet in    early gather not built
+         ``c + 3``, port 2 opens on it in ``c + 3``,             one cycle, the clear wins and the count is
+         and the stale beat is written in ``c + 3``              zero.
          too. ``window_open`` clears the beat count
          and ``beat_write`` raises it in the same
          cycle, and the specification does not say
          which wins. If the raise counts, the new
          window is one beat ahead of its data.
-DR-21    Before the first commit, port 0's frame       serious   While a mark or a release waits, the control  open, early gather not
-         reaches ``frame_start`` with                            path takes no cancel or cut and               built, ``mark_contention``
-         ``tables_valid`` low in the cycle in which              ``frame_start`` takes no ``kind`` 3 path, so
-         the control path takes the cancel close of              at most one of each waits.
-         port 1's bad-FCS frame. Both need
-         ``drop_write`` and ``ring_release``, each
-         one write per cycle. Marks also wait for
+DR-21    Before the first commit, port 0's frame       serious   One mark register serves void, lost and       spec fixed, model pass;
+         reaches ``frame_start`` with                            ``kind`` 3 marks. A cancel, a cut or a        ``mark_contention`` open,
+         ``tables_valid`` low in the cycle in which              ``kind`` 3 start loads it only when it is     early gather not built
+         the control path takes the cancel close of              empty or being written, the control path
+         port 1's bad-FCS frame. Both need                       before ``frame_start``, so at most one mark
+         ``drop_write`` and ``ring_release``, each               waits and ``ring_release`` carries one
+         one write per cycle. Marks also wait for                request per cycle.
          cycles without a classifier verdict, and
          exception frames give verdicts in
          consecutive cycles while cancels go on, but
@@ -156,32 +156,32 @@ DR-21    Before the first commit, port 0's frame       serious   While a mark or
          marks. A lost void mark leaves its entry
          unfilled and stops the port's forwarder, and
          a lost release loses a ring slot for good.
-DR-22    At 65.4 MHz the four ports of a lane start    minor     The term is derived with the publish burst    open, early gather not
-         253-byte frames together. Each publishes its            of four ports, ``128 - 1552 ns / T`` cycles   built, ``latency_burst``
-         first 8 words in one burst, and the round               for 253-byte frames where that exceeds the
-         robin then reads a port every 4 cycles (61.2            present figure. The floor becomes 68.6 MHz,
-         ns) while its words arrive every 64 ns, so              and the sums at 80 and 90 MHz stand.
-         the backlog shrinks by 2.8 ns a word. Word
-         31 is read about 127 cycles after the burst,
-         22 cycles after the synchronized commit, and
+DR-22    At 65.4 MHz the four ports of a lane start    minor     The term is derived with the publish burst    spec fixed, not simulated;
+         253-byte frames together. Each publishes its            of four ports, ``X + B = 48 - 48 ns / T``     ``latency_burst`` open,
+         first 8 words in one burst, and the round               above 78.1 MHz (69-byte frames) and           early gather not built
+         robin then reads a port every 4 cycles (61.2            ``163 - 1520 ns / T`` below (253-byte
+         ns) while its words arrive every 64 ns, so              frames). With the forwarder's 4 cycles and
+         the backlog shrinks by 2.8 ns a word. Word              the 18-cycle term itemized as 21, the sums
+         31 is read about 127 cycles after the burst,            are 270 and 271 cycles (3.02 and 3.41 us) at
+         22 cycles after the synchronized commit, and            90 and 80 MHz, and the floor is 71 MHz.
          the last beat is usable 26 cycles after the
          sync instead of 9. The sum is 277 cycles,
          4.26 us. At 80 MHz the burst delays the last
          beat of 72-byte frames by about 30 cycles
          against the stated 10.5, which their shorter
          extraction covers at 80 and 90 MHz.
-DR-23    Port 2 has counted an odd number of FCS       minor     The core ignores a port's discard toggles     open, early gather not
-         errors, so its FCS toggle is 1. Its receive             from the freeze until its read side is        built,
+DR-23    Port 2 has counted an odd number of FCS       minor     The core ignores a port's discard toggles     spec fixed, not in the
+         errors, so its FCS toggle is 1. Its receive             from the freeze until its read side is        model;
          clock stops and the monitor asserts the                 cleared, and clears their synchronizers with  ``clock_stop_counts``
-         receive reset at once, which clears the                 it. A toggle sent before the stop has
+         receive reset at once, which clears the                 it. A toggle sent before the stop has         open, RTL not changed
          toggle. ``toggle_sync`` sees the edge and               crossed long before the 32 cycles that
          ``rx_fcs_errors`` counts a frame that never             declare the loss.
          arrived, although a clock loss counts in no
          discard counter. The synchronizers are
          cleared only at the end of the drain.
-DR-24    The Interface chapter says that a frame       minor     The Interface chapter states both rules at    open, early gather not
-         gathered in the cycle a commit is accepted              ``frame_start``, the frame's entry into the   built, ``swap_mid_gather``
-         uses the previous bank, and that frames                 parser after its commit.
+DR-24    The Interface chapter says that a frame       minor     The Interface chapter states both rules at    spec fixed;
+         gathered in the cycle a commit is accepted              ``frame_start``, the frame's entry into the   ``swap_mid_gather`` open,
+         uses the previous bank, and that frames                 parser after its commit.                      early gather not built
          gathered before ``tables_valid`` is set are
          dropped with ``kind`` 3. A frame is now
          gathered while it arrives and takes its bank

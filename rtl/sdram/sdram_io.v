@@ -50,8 +50,19 @@ module sdram_io (
     always @(posedge clk) begin
         bank_out <= io_bank;
         address_out <= io_address;
-        mask_out <= io_mask;
     end
+
+    // The capture path writes whole words, so the four mask bits carry one value and
+    // synthesis merged their flip-flops into one, which no I/O register can take. Each
+    // bit has a process of its own, kept.
+    genvar mask_index;
+    generate
+        for (mask_index = 0; mask_index < 4; mask_index = mask_index + 1) begin : mask
+            (* keep *)
+            always @(posedge clk)
+                mask_out[mask_index] <= io_mask[mask_index];
+        end
+    endgenerate
 
     assign sdram_cke = cke_out;
     assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = command_out;

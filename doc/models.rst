@@ -6,7 +6,7 @@ depends on: the bank swap and the host handshake, the capture ring under resets
 of either domain, and the early window gather with its cancel paths. Each has a
 small Murphi model that is checked with Rumur before its RTL is trusted.
 ``make model`` builds and runs them, compiled with ``-O2 -mcx16``, and then
-builds eleven faulty variants (``scripts/model_variants.py``) and fails unless
+builds seventeen faulty variants (``scripts/model_variants.py``) and fails unless
 the checker rejects every variant. The models are not run in CI. The capture
 ring model is described in the SDRAM and capture chapter and the early gather
 model in the Window gather protocol section of the Specification chapter.
@@ -25,14 +25,16 @@ Model                        States  Rules   What it checks
                                              acceptance order, ``RING_WRITE`` only at
                                              record boundaries, host words from the
                                              right position, no deadlock
-``models/early_gather.m``    69.1 M  379 M   per-port verdict order, no verdict on
+``models/early_gather.m``    80.8 M  n/a     per-port verdict order, no verdict on
                                              the wrong frame, no cancelled frame sent,
                                              every slot and entry released, no
                                              deadlock
 ===========================  ======  ======  ========================================
 
-The figures are from ``make model`` on a5bb20f, where the early gather model
-took 120 s on 15 threads and every variant was rejected.
+The figures of the first three models are from ``make model`` on a5bb20f. The
+early gather model was extended for review findings DR-17 to DR-21 afterwards,
+and ``make model`` on f1d41df explored 80.8 M states in 214 s on 15 threads,
+with all seventeen variants rejected. That run did not record its rule count.
 
 Bank swap
 ---------

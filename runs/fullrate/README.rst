@@ -37,6 +37,11 @@ Run    Scenario    Tree         Frames   Forwarded  Lost   Worst (us)  Failed
 7      drift       f48f4c5      24,296   24,296     0      1.133       0
 8      fullrate    f8f484b      13,609   12,595     0      2.001       0
 9      drift       f8f484b      24,296   24,296     0      1.349       0
+10     fullrate    57c58e3      13,609   12,595     0      2.009       0
+11     lane_253    57c58e3      3,656    3,656      0      2.842       0
+12     lane_deep   57c58e3      3,784    1,892      0      2.778       0
+13     lane_prof.  57c58e3      11,852   11,852     0      1.351       0
+14     drift_lev.  57c58e3      10,968   10,968     0      1.415       0
 =====  ==========  ===========  =======  =========  =====  ==========  ======
 
 Runs 1 and 2 used working trees of the RTL from before 64daefe that had
@@ -100,15 +105,36 @@ Run 4::
     simulated 3506.804 us, frames in 24296, forwarded 24296, lost 0, tolerated losses 0
     worst latency beyond store-and-forward 1.085 us (limit 4.000 us), shortest transmit gap 8 bytes, gaps under 12 7599
 
+Runs 10 to 14 are ``make fullrate`` on 57c58e3, the first tree with the rule
+statistics, the SDRAM controller, the capture path and the MDIO master in
+``ipf_top`` and the SDRAM model on its pins. Runs 11 to 13 are the worst cases
+of the Lane load section, each on all eight ports at line rate: 253-byte frames
+(``lane_253``), the deepest parse at the shortest frame that holds it, 244
+bytes and 24 headers (``lane_deep``), and four profiles per frame at 64 bytes
+(``lane_profiles``). Run 14 (``drift_level``) runs every PHY 15,000 ppm fast
+with 128-byte frames for 1.6 ms, so that the transmit FIFOs reach the
+192-word threshold of the Specification chapter inside the run. Every port
+reached 176 words at 0.77 to 0.81 ms against 0.868 ms from the arithmetic of
+the testbench chapter, and then held a mean of 186.5 to 186.9 words, at most
+198, with 2,709 gaps shortened to 8 bytes::
+
+    port 7 transmit FIFO: 176 words at 0.784 ms, mean 186.5 words and at most 193 over the last 400 us, 343 short gaps
+
+With 64-byte frames at that offset lane 1 fell behind and the surplus of ports
+4 to 7 collected in their receive FIFOs, so at 64 bytes lane 1 keeps up with
+less than 1.5% of excess load. The Lane load table gives each unit's own
+margin (1.49 for the gatherer), and this run shows that the lane as a whole
+has much less at 64 bytes. The cause was not traced. The offset is 75 times the 200 ppm that the Specification
+chapter allows, and the 200 ppm ``drift`` scenario passes.
+
 Not checked
 -----------
 
 * Grade 7. The PLL model gives the grade 8 core clock only, and no grade 7
   core clock has been chosen.
-* The transmit FIFO level is not observed. Zero loss and the 7,599 shortened
-  gaps of run 4 are the evidence that it stays bounded. A 1 ms run at 5%
-  excess cannot show the level after the 0.24 s that a 200 ppm offset alone
-  needs to fill the FIFOs.
-* Capture and the SDRAM, since the testbench has no SDRAM model, and the rule
-  statistics.
+* The transmit FIFO level at 200 ppm itself, which needs 0.24 s; run 14
+  shows the level at 15,000 ppm instead.
+* Rule statistics and capture records are compared in runs 10 to 14 only
+  where the scenarios read them; ``capture_flood`` of ``make sim-review``
+  floods the capture path at line rate.
 * Only seed 1 was run.

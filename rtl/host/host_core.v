@@ -124,10 +124,21 @@ module host_core #(
     reg [31:0] command_data;
     reg        command_clear;
     reg        command_statistics;
+    reg        command_rule;
 
     // rule r at 0x200000 + 8r, its read-and-clear alias at 0x300000 + 8r
     wire statistics_requested = request_kind == KIND_READ && request_address[23:21] == 3'b001 &&
                                 request_address[19:14] == 6'd0 && request_address[1:0] == 2'b00;
+
+    // a rule clear is answered when the read ahead of it in the statistics queue
+    // answers, at the edge that writes the subtraction back, so a clear lost in a
+    // core reset is always reported failed. a clear that comes with a read of no
+    // rule reads its own rule for this and answers zero
+    wire request_past_rule_zero = request_address[13:3] != 11'd0;
+    wire statistics_clear_requested = request_kind == KIND_READ && request_clear && request_address[1:0] == 2'b00 &&
+                                      (request_address[23:14] == 10'h0C0 ? request_past_rule_zero :
+                                       request_address[23:14] == 10'h0C1 && !request_past_rule_zero);
+    wire        statistics_read = statistics_requested || statistics_clear_requested;
 
     wire statistics_done = waiting && (statistics_read_valid || wait_count == 3'd7);
     wire accept = running && request_synced != request_seen && !execute && !respond && !waiting;
@@ -144,11 +155,12 @@ module host_core #(
             command_data            <= 32'd0;
             command_clear           <= 1'b0;
             command_statistics      <= 1'b0;
+            command_rule            <= 1'b0;
             statistics_read_request <= 1'b0;
         end else begin
             execute                 <= accept;
             respond                 <= execute && !command_statistics;
-            statistics_read_request <= accept && statistics_requested;
+            statistics_read_request <= accept && statistics_read;
             if (released)
                 request_seen <= request_synced;
             if (accept) begin
@@ -157,7 +169,8 @@ module host_core #(
                 command_address    <= request_address;
                 command_data       <= request_data;
                 command_clear      <= request_clear;
-                command_statistics <= statistics_requested;
+                command_statistics <= statistics_read;
+                command_rule       <= statistics_requested;
             end
             if (execute && command_statistics) begin
                 waiting    <= 1'b1;
@@ -168,8 +181,10 @@ module host_core #(
                 wait_count <= wait_count + 3'd1;
         end
 
-    assign statistics_read_rule = command_address[13:3];
-    assign statistics_read_word = command_address[2];
+    wire [23:0] clear_address = command_address - 24'd8;
+
+    assign statistics_read_rule = command_rule ? command_address[13:3] : clear_address[13:3];
+    assign statistics_read_word = command_rule ? command_address[2] : clear_address[2];
 
     // the word a clear refers to was read by the read before the last one, and
     // the counters restart at a core reset, so a clear is dropped when a reset
@@ -205,7 +220,6 @@ module host_core #(
     assign counter_read_index = command_address[5:2];
 
     // read-and-clear of the word two ahead of this request
-    wire [23:0] clear_address = command_address - 24'd8;
     wire        clear_request = execute && command_kind == KIND_READ && command_clear;
     wire        clear_valid   = clear_request &&
                                 clear_address[23:9] == 15'h0004 && clear_address[1:0] == 2'b00 &&
@@ -440,7 +454,7 @@ module host_core #(
             acknowledge_toggle <= ~acknowledge_toggle;
             response_failed    <= 1'b0;
             response_empty     <= !statistics_read_valid;
-            response_data      <= statistics_read_valid ? statistics_read_value : 32'd0;
+            response_data      <= statistics_read_valid && command_rule ? statistics_read_value : 32'd0;
         end else if (respond) begin
             acknowledge_toggle <= ~acknowledge_toggle;
             response_failed    <= 1'b0;

@@ -55,6 +55,13 @@ module qspi_slave (
 
     wire channel_idle = acknowledge_synced == request_toggle;
 
+    // low from the start of a core reset until two edges after it ends
+    wire core_up;
+
+    sync_bit #(.STAGES(2)) u_core_up_sync (
+        .clk(sck), .reset(~core_running), .in(1'b1), .out(core_up)
+    );
+
     // transaction state, cleared while chip select is high
     reg [2:0]  phase;
     reg [3:0]  count;
@@ -73,16 +80,26 @@ module qspi_slave (
     wire [23:0] address_word = {shift_in[19:0], io_in};
     wire [31:0] data_word    = {shift_in, io_in};
 
-    wire        is_read      = kind == KIND_READ || kind == KIND_CAPTURE;
-    wire        answered     = issued && channel_idle;
-    wire        ready        = answered && !response_failed && !response_empty && !reset_seen;
-    wire [23:0] next_address = address + 24'd4;
+    // a read-and-clear request stays in flight until the core answers it. the
+    // core answers a rule statistics clear at the edge that writes it back, so
+    // a failed answer means that a core reset lost the subtraction, and the same
+    // request is sent again once the core is out of reset
+    reg  clear_in_flight;
+    reg  clear_resent;
+    wire clear_lost = clear_in_flight && channel_idle && response_failed;
+    wire resend     = clear_lost && core_up;
 
-    // after a core reset, in_reset until the core answers and failed once it has
-    wire [7:0] decided_status = reset_seen      ? (answered ? 8'h08 : 8'h04) :
-                                !answered       ? 8'h02 :
-                                response_failed ? 8'h08 :
-                                response_empty  ? 8'h02 : 8'h01;
+    wire        is_read      = kind == KIND_READ || kind == KIND_CAPTURE;
+    wire        answered     = issued && (channel_idle || clear_resent);
+    wire        ready        = issued && channel_idle && !response_failed && !response_empty && !reset_seen;
+    wire [23:0] next_address = address + (kind == KIND_TABLE ? 24'd1 : 24'd4);
+
+    // after a core reset, in_reset until the core answers and failed once it
+    // has. a request that is being sent again was answered failed
+    wire [7:0] decided_status = reset_seen                       ? (answered ? 8'h08 : 8'h04) :
+                                !answered                        ? 8'h02 :
+                                !channel_idle || response_failed ? 8'h08 :
+                                response_empty                   ? 8'h02 : 8'h01;
 
     // once a word of a burst is flagged, every later word repeats its status
     wire       first_decision = phase == PHASE_DUMMY && count == 4'd15;
@@ -96,10 +113,12 @@ module qspi_slave (
 
     wire word_done      = word_decision && word_valid;
     wire first_slot     = (phase == PHASE_ADDRESS && count == 4'd5 && is_read) || (phase == PHASE_DUMMY && !issued && !first_decision);
-    wire issue_first    = first_slot && channel_idle && !clear_pending;
-    wire issue_write    = phase == PHASE_WRITE && count == 4'd7 && channel_idle && !clear_pending;
+    wire issue_first    = first_slot && channel_idle && !clear_pending && !clear_lost;
+    wire issue_write    = phase == PHASE_WRITE && count == 4'd7 && channel_idle && !clear_pending && !clear_lost;
     wire issue_next     = (first_decision || word_done) && ready;
-    wire issue_clear    = clear_pending && channel_idle;
+    wire issue_clear    = clear_pending && channel_idle && !clear_lost && core_up;
+    wire issue_any      = issue_first || issue_write || issue_next || issue_clear;
+    wire carries_clear  = issue_clear ? clear_kind != KIND_CAPTURE : issue_next && word_done && kind != KIND_CAPTURE;
 
     always @(posedge sck or posedge cs_n)
         if (cs_n) begin
@@ -146,7 +165,7 @@ module qspi_slave (
             PHASE_WRITE:
                 if (count == 4'd7) begin
                     count   <= 4'd0;
-                    address <= address + (kind == KIND_TABLE ? 24'd1 : 24'd4);
+                    address <= next_address;
                 end
 
             PHASE_IGNORE:
@@ -178,8 +197,8 @@ module qspi_slave (
     end
 
     // a clear that cannot go with the next request is held, across chip select,
-    // until the channel is free, and other requests wait behind it so that no
-    // read overtakes it
+    // until the channel is free and the core out of reset, and other requests
+    // wait behind it so that no read overtakes it
     always @(posedge sck or posedge power_on_reset)
         if (power_on_reset) begin
             clear_pending <= 1'b0;
@@ -192,7 +211,20 @@ module qspi_slave (
         end else if (issue_clear)
             clear_pending <= 1'b0;
 
-    // held request, changed only while the channel is idle
+    always @(posedge sck or posedge power_on_reset)
+        if (power_on_reset) begin
+            clear_in_flight <= 1'b0;
+            clear_resent    <= 1'b0;
+        end else begin
+            if (issue_any)
+                clear_in_flight <= carries_clear;
+            else if (channel_idle && !response_failed)
+                clear_in_flight <= 1'b0;
+            clear_resent <= resend || (clear_resent && !channel_idle);
+        end
+
+    // held request, changed only while the channel is idle. a request sent
+    // again keeps its contents
     always @(posedge sck or posedge power_on_reset)
         if (power_on_reset) begin
             request_toggle  <= 1'b0;
@@ -200,7 +232,9 @@ module qspi_slave (
             request_address <= 24'd0;
             request_data    <= 32'd0;
             request_clear   <= 1'b0;
-        end else if (issue_first || issue_write || issue_next || issue_clear) begin
+        end else if (resend)
+            request_toggle <= ~request_toggle;
+        else if (issue_any) begin
             request_toggle  <= ~request_toggle;
             request_kind    <= issue_clear ? clear_kind : kind;
             request_address <= issue_first ? (phase == PHASE_ADDRESS ? address_word : address) :

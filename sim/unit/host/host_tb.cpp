@@ -102,6 +102,23 @@ void after_rise()
 
 bool core_level = false;
 
+// a core reset placed at given core cycles, asserted just after a rising edge
+uint64_t reset_from = 0;
+uint64_t reset_until = 0;
+
+void scheduled_reset()
+{
+    if (reset_until == 0)
+        return;
+    if (core_cycles == reset_from)
+        dut->core_reset = 1;
+    if (core_cycles == reset_until) {
+        dut->core_reset = 0;
+        reset_until = 0;
+    }
+    dut->eval();
+}
+
 void advance(uint64_t t)
 {
     while (next_core_edge <= t) {
@@ -112,8 +129,10 @@ void advance(uint64_t t)
         core_level = !core_level;
         dut->core_clk = core_level;
         dut->eval();
-        if (rising)
+        if (rising) {
             after_rise();
+            scheduled_reset();
+        }
         next_core_edge += CORE_HALF_PS;
     }
     now_ps = t;
@@ -1320,6 +1339,111 @@ void scenario_statistics()
     expect_reg(REG_STATUS, 0, "STATUS after rule reads");
 }
 
+// a core reset at every core cycle from four clocks before the first clear of
+// a read-and-clear burst leaves until after its last clear is answered. every
+// rule word that went out whole with status 0x01 is subtracted exactly once,
+// and the port counters restart from zero with no clear applied after it
+void schedule_reset(int delay, int length)
+{
+    reset_from = core_cycles + delay;
+    reset_until = reset_from + length;
+}
+
+void finish_reset()
+{
+    while (reset_until)
+        next_rise();
+    cycles(3);
+}
+
+void scenario_statistics_clear_reset()
+{
+    power_on();
+    static long cleared[2048][2];
+    std::memset(cleared, 0, sizeof cleared);
+    auto rule_value = [&](int rule, int word) {
+        return uint32_t(rule_seed(rule, word) + (word ? rule_byte_bumps[rule] : rule_packet_bumps[rule]) -
+                        cleared[rule][word]);
+    };
+
+    // the first clear leaves at clock 34, the last at clock 64 with chip select
+    // rising after it, so the resets reach past the answer of the last one
+    const int first_edge = 30, last_delay = 90;
+    int rule = 1;
+    int flagged = 0;
+    for (bool last_rules : {false, true})
+        for (int delay : {4, 7})
+            for (int length : {1, 3, 12})
+                for (int offset = 0; offset <= last_delay; offset++) {
+                    // a burst of rules 2046 and 2047 sends its last two clears with reads of no rule
+                    int first = last_rules ? 2046 : rule;
+                    rule = rule + 2 > 2044 ? 1 : rule + 2;
+                    dut->statistics_delay = delay;
+                    dut->rule_bump_rule = first + offset % 2;
+                    dut->rule_bump_length = 64 + offset;
+                    dut->rule_bump = 1;
+                    host.after_edge = [offset, length](int k) {
+                        if (k == first_edge)
+                            schedule_reset(offset, length);
+                    };
+                    Reply burst = read_burst(0x0B, rule_clear_address(first, 0), 4);
+                    dut->rule_bump = 0;
+                    finish_reset();
+                    for (int w = 0; w < int(burst.words.size()); w++) {
+                        if (burst.ready(w))
+                            cleared[first + w / 2][w % 2] += burst.words[w];
+                        else
+                            flagged++;
+                    }
+
+                    // held clears go ahead of this read and can leave its words not ready
+                    Reply after = read_burst(0x0B, rule_address(first, 0), 4);
+                    for (int attempt = 0; attempt < 3 && after.status == 0x02; attempt++)
+                        after = read_burst(0x0B, rule_address(first, 0), 4);
+                    for (int w = 0; w < 4; w++) {
+                        uint32_t expected = rule_value(first + w / 2, w % 2);
+                        check(after.ready(w) && after.words[w] == expected,
+                              "rule %d word %d after a %d cycle reset %d cycles after clock %d (answer delay %d): status "
+                              "0x%02x, 0x%08x read, 0x%08x expected",
+                              first + w / 2, w % 2, length, offset, first_edge, delay, after.statuses[w], after.words[w],
+                              expected);
+                    }
+                    reg_write(REG_STATUS_CLEAR, ST_FAILED);
+                }
+    check(flagged > 0 && dut->statistics_lost > 0 && !dut->statistics_overrun,
+          "the sweep flagged %d words and lost %u subtractions in the stand-in", flagged,
+          unsigned(dut->statistics_lost));
+
+    // port counters, refilled before each burst, read zero after the reset
+    const int port = 6;
+    for (int length : {1, 3, 12})
+        for (int offset = 0; offset <= last_delay; offset++) {
+            dut->bump_port = port;
+            dut->bump = 1;
+            for (int index = 0; index < 4; index++) {
+                dut->bump_index = index;
+                cycles(5);
+            }
+            dut->bump = 0;
+            next_rise();
+            host.after_edge = [offset, length](int k) {
+                if (k == first_edge)
+                    schedule_reset(offset, length);
+            };
+            read_burst(0x0B, clear_counter(port, 0), 4);
+            finish_reset();
+            Reply after = read_burst(0x0B, plain_counter(port, 0), 4);
+            for (int attempt = 0; attempt < 3 && after.status == 0x02; attempt++)
+                after = read_burst(0x0B, plain_counter(port, 0), 4);
+            check(after.statuses == std::vector<int>(4, 0x01) && after.words == std::vector<uint32_t>(4, 0),
+                  "port counters after a %d cycle reset %d cycles after clock %d: 0x%08x 0x%08x 0x%08x 0x%08x",
+                  length, offset, first_edge, after.words[0], after.words[1], after.words[2], after.words[3]);
+            reg_write(REG_STATUS_CLEAR, ST_FAILED);
+        }
+    dut->statistics_delay = 8;
+    expect_reg(REG_STATUS, 0, "STATUS after the sweep");
+}
+
 void scenario_mdio()
 {
     power_on();
@@ -1514,6 +1638,7 @@ const Scenario scenarios[] = {
     {"sck_limit", scenario_sck_limit},   {"random", scenario_random},
     {"statistics", scenario_statistics}, {"mdio", scenario_mdio},
     {"capture", scenario_capture},
+    {"statistics_clear_reset", scenario_statistics_clear_reset},
 };
 
 } // namespace

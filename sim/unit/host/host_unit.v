@@ -23,6 +23,8 @@ module host_unit (
     input  wire [3:0]   statistics_delay,
     output reg  [31:0]  statistics_reads,
     output reg  [31:0]  statistics_subtracts,
+    output reg  [31:0]  statistics_lost,
+    output reg          statistics_overrun,
 
     input  wire [1:0]   phy_int_n,
     output reg  [31:0]  mdio_starts,
@@ -174,20 +176,27 @@ module host_unit (
             end
 
     // stand-in rule statistics: seeded from the rule number, kept through a core
-    // reset, answered statistics_delay cycles after the request
+    // reset, answered statistics_delay cycles after the request. a subtraction
+    // is written back at the third edge after it is presented, or at the edge
+    // that ends the answer of a read still waiting ahead of it, as rule_stats
+    // does with no lane update in its bundle, and a core reset before that edge
+    // loses it
     reg [31:0] rule_packets [0:2047];
     reg [31:0] rule_bytes [0:2047];
     reg [3:0]  statistics_wait;
     reg [10:0] statistics_rule;
     reg        statistics_word;
+    reg        subtract_pending;
+    reg [1:0]  subtract_age;
+    reg [10:0] subtract_rule;
+    reg        subtract_word;
+    reg [31:0] subtract_amount;
     integer r;
 
-    always @(posedge core_clk or posedge power_on_reset)
+    wire subtract_write = subtract_pending && subtract_age == 2'd2 && statistics_wait == 4'd0;
+
+    always @(posedge core_clk or posedge power_on_reset or posedge core_reset)
         if (power_on_reset) begin
-            for (r = 0; r < 2048; r = r + 1) begin
-                rule_packets[r] <= 32'h00010000 * r + 32'h00000101;
-                rule_bytes[r]   <= 32'h00100000 * r + 32'h00004003;
-            end
             statistics_wait       <= 4'd0;
             statistics_rule       <= 11'd0;
             statistics_word       <= 1'b0;
@@ -195,6 +204,19 @@ module host_unit (
             statistics_read_value <= 32'd0;
             statistics_reads      <= 32'd0;
             statistics_subtracts  <= 32'd0;
+            statistics_lost       <= 32'd0;
+            statistics_overrun    <= 1'b0;
+            subtract_pending      <= 1'b0;
+            subtract_age          <= 2'd0;
+            subtract_rule         <= 11'd0;
+            subtract_word         <= 1'b0;
+            subtract_amount       <= 32'd0;
+        end else if (core_reset) begin
+            statistics_wait       <= 4'd0;
+            statistics_read_valid <= 1'b0;
+            subtract_pending      <= 1'b0;
+            if (subtract_pending)
+                statistics_lost <= statistics_lost + 32'd1;
         end else begin
             statistics_read_valid <= 1'b0;
             if (statistics_read_request) begin
@@ -214,20 +236,42 @@ module host_unit (
             end else if (statistics_wait != 4'd0)
                 statistics_wait <= statistics_wait - 4'd1;
 
+            if (subtract_write)
+                subtract_pending <= 1'b0;
+            else if (subtract_pending && subtract_age != 2'd2)
+                subtract_age <= subtract_age + 2'd1;
+
             if (statistics_subtract) begin
                 statistics_subtracts <= statistics_subtracts + 32'd1;
-                if (statistics_subtract_word)
-                    rule_bytes[statistics_subtract_rule] <= rule_bytes[statistics_subtract_rule]
-                        - statistics_subtract_amount
-                        + ((rule_bump && rule_bump_rule == statistics_subtract_rule) ? {21'd0, rule_bump_length} : 32'd0);
-                else
-                    rule_packets[statistics_subtract_rule] <= rule_packets[statistics_subtract_rule]
-                        - statistics_subtract_amount
-                        + ((rule_bump && rule_bump_rule == statistics_subtract_rule) ? 32'd1 : 32'd0);
+                if (subtract_pending && !subtract_write)
+                    statistics_overrun <= 1'b1;
+                subtract_pending <= 1'b1;
+                subtract_age     <= 2'd0;
+                subtract_rule    <= statistics_subtract_rule;
+                subtract_word    <= statistics_subtract_word;
+                subtract_amount  <= statistics_subtract_amount;
             end
-            if (rule_bump && !(statistics_subtract && !statistics_subtract_word && statistics_subtract_rule == rule_bump_rule))
+        end
+
+    // counts, with a hit and a subtraction on one rule at one edge both taken
+    always @(posedge core_clk or posedge power_on_reset)
+        if (power_on_reset) begin
+            for (r = 0; r < 2048; r = r + 1) begin
+                rule_packets[r] <= 32'h00010000 * r + 32'h00000101;
+                rule_bytes[r]   <= 32'h00100000 * r + 32'h00004003;
+            end
+        end else begin
+            if (subtract_write) begin
+                if (subtract_word)
+                    rule_bytes[subtract_rule] <= rule_bytes[subtract_rule] - subtract_amount
+                        + ((rule_bump && rule_bump_rule == subtract_rule) ? {21'd0, rule_bump_length} : 32'd0);
+                else
+                    rule_packets[subtract_rule] <= rule_packets[subtract_rule] - subtract_amount
+                        + ((rule_bump && rule_bump_rule == subtract_rule) ? 32'd1 : 32'd0);
+            end
+            if (rule_bump && !(subtract_write && !subtract_word && subtract_rule == rule_bump_rule))
                 rule_packets[rule_bump_rule] <= rule_packets[rule_bump_rule] + 32'd1;
-            if (rule_bump && !(statistics_subtract && statistics_subtract_word && statistics_subtract_rule == rule_bump_rule))
+            if (rule_bump && !(subtract_write && subtract_word && subtract_rule == rule_bump_rule))
                 rule_bytes[rule_bump_rule] <= rule_bytes[rule_bump_rule] + {21'd0, rule_bump_length};
         end
 

@@ -191,18 +191,18 @@ DR-24    The Interface chapter says that a frame       minor     The Interface c
          written from that chapter expects a ``kind``
          3 drop, or the previous bank after a later
          commit.
-DR-25    A read-and-clear burst sends the packets      serious   The slave keeps a rule statistics clear       open, ``unit-host``
-         word of rule 5 ready, and at its last data              until the request that carries it is          ``statistics_clear_reset``
-         clock the request for word 2 carries its                answered ready with no core reset counted,
-         clear. A core reset asserted in the next                sends no held clear while its reset flag is
-         core cycle stops that request before it                 set, and sends it again otherwise.
-         executes, and the release reports it failed.            ``host_core`` keeps a clear sequence bit
-         The slave holds only the clear of word 1, so            under the power-on reset, records it only
-         the packets sent stay in the count and are              when ``rule_stats`` has written the
-         returned again. A reset that starts after               subtraction back, and drops a repeated
-         word 1 is answered makes the slave hold the             clear.
-         clear of word 0, but it sends the clear at
-         once into the core in reset, where it is
+DR-25    A read-and-clear burst sends the packets      serious   The slave keeps a read-and-clear request in   ``unit-host``
+         word of rule 5 ready, and at its last data              flight until it is answered, sends it again   ``statistics_clear_reset``,
+         clock the request for word 2 carries its                unchanged after a failed answer, and sends    pass; the lane hit case
+         clear. A core reset asserted in the next                no held or repeated clear while the core is   is not simulated
+         core cycle stops that request before it                 in reset. ``host_core`` answers a rule clear
+         executes, and the release reports it failed.            at the edge at which ``rule_stats`` writes
+         The slave holds only the clear of word 1, so            the subtraction back, reading the rule of
+         the packets sent stay in the count and are              the clear when the request reads no rule, so
+         returned again. A reset that starts after               an answered clear is never lost. A lane hit
+         word 1 is answered makes the slave hold the             presented in the cycle of the subtraction
+         clear of word 0, but it sends the clear at              delays the write-back by one or two edges,
+         once into the core in reset, where it is                and a reset there still loses it.
          lost in the same way. The Interface chapter
          says that such a subtraction takes effect.
 DR-26    A capture read takes ring word W in execute   serious   ``capture_take`` leaves a flop under the      open, ``unit-host`` and

@@ -46,14 +46,14 @@ releases ``qspi_io`` without an SCK edge. The reset is released by the falling
 edge of chip select, and the host's select-to-clock setup is its recovery
 time. No SCK flop lies in that path, so the first clock of a transaction is
 never lost. Requests are issued only at the edges in the table and for a held
-clear (see Reads and the status byte), so a write word cut short and a
+or lost clear (see Reads and the status byte), so a write word cut short and a
 transaction that ends before its first complete word issue nothing. The
 request toggle and the held request are not cleared by chip select, because
 clearing the toggle would itself be a request.
 
 An unknown command leaves the slave idle until chip select rises. A write word
-that finds the previous request still unanswered, or a clear still held, is
-dropped. This cannot happen above the minimum SCK period given below unless
+that finds the previous request still unanswered, or a clear still held or
+still to be sent again, is dropped. This cannot happen above the minimum SCK period given below unless
 the core is in reset, and then the earlier request is reported through
 ``request_failed``.
 
@@ -70,8 +70,10 @@ response and its failure flag and toggles the acknowledge. A port counter read
 drives ``counter_read_index`` in the execute cycle and takes the value in the
 respond cycle. A rule statistics read drives ``statistics_read_request`` in
 the execute cycle and answers in the cycle in which ``statistics_read_valid``
-is high. When that has not come 8 cycles after the request, the core answers
-with ``response_empty``, so a late unit never holds the channel. The slave
+is high. A request that carries a rule statistics clear always drives a read,
+of the rule of its clear when its own address names no rule, and then answers
+zero. When the read has not answered 8 cycles after the request, the core
+answers with ``response_empty``, so a late unit never holds the channel. The slave
 sees the acknowledge through two SCK flops and uses the response only when the
 synchronized acknowledge equals its own toggle.
 
@@ -151,21 +153,36 @@ clock of the word the request for the word two ahead carries the clear flag
 and that value, and the core subtracts the value from the counter at
 ``address - 8``. When that request cannot go, because the previous one is
 unanswered, its answer is marked failed or the reset flag is seen, the slave
-holds the clear with its address and value. It sends the clear on its own at
-the first SCK edge at which the channel is idle, during the rest of the
-transaction, with chip select high, or in the next transaction. Every other
-request waits behind a held clear, so no read of the counter overtakes it.
-With SCK at 50 MHz a clear is held only around a core reset. ``sent_word``
+holds the clear with its address and value. It sends the clear on its own at the first
+SCK edge at which the channel is idle and ``core_up`` is high, during the rest
+of the transaction, with chip select high, or in the next transaction. Every
+other request waits behind a held clear, so no read of the counter overtakes
+it. With SCK at 50 MHz a clear is held only around a core reset. ``sent_word``
 changes only with a valid word, so it still holds the amount when the clear
 goes. A host that runs SCK beyond the burst limit can see ``not_ready`` on the
 next read and repeats it.
+
+A request that carries a port counter or rule statistics clear, with a word or
+on its own, stays in flight (``clear_in_flight``) until the slave sees its
+answer. An answer that is not marked failed confirms the clear. A failed
+answer comes only from the release after a core reset, and the slave then
+sends the same request again, unchanged, once ``core_up`` is high, ahead of a
+held clear and of every other request. So at most two clears wait across a
+reset, the one in flight in the held request and the clear of the following
+word in the held clear. ``core_up`` is ``core_running`` passed through two SCK
+flops that it clears asynchronously, so no held clear or repeated request is
+sent into a core in reset. A word whose request is being sent again was
+answered failed and is reported 0x08. Capture confirmations are not sent
+again, because the core drops the held word in the execute cycle, before it
+answers.
 
 The port counters restart from zero at a core reset, so a clear must not reach
 a counter that was reset after its word was read. The core keeps two flags
 under the power-on reset, sets both when a core reset ends and shifts a zero
 into them at each read it executes. The read before the last one fetched the
 word being cleared, so the clear is dropped while its flag is set. This holds
-however late the slave sees the reset. Only the read-and-clear window
+however late the slave sees the reset, and a port counter clear that is sent
+again after a reset is always dropped. Only the read-and-clear window
 ``0x800`` to ``0x9FF`` is cleared, and ``port_status`` is never cleared. The
 subtraction goes to the counter unit and is applied beside any increment of
 the same cycle, so increments between the fetch and the clear are kept. It
@@ -176,11 +193,26 @@ cross into the SCK domain and back before it can execute.
 Rule statistics are read through ``statistics_read_request``,
 ``statistics_read_rule`` (address bits 13 to 3) and ``statistics_read_word``
 (bit 2) for addresses ``0x200000`` to ``0x203FFC`` and ``0x300000`` to
-``0x303FFC``. Other addresses of those megabytes name no rule, read as zero and
-send no request. A clear in ``0x300000`` to ``0x303FFC`` goes to
-``statistics_subtract`` through one register, in the same way as a port
-counter clear. Rule statistics keep their counts through a core reset, so
-their clear is never dropped.
+``0x303FFC``. Other addresses of those megabytes name no rule, read as zero
+and send no request, unless they carry a rule statistics clear. A clear in
+``0x300000`` to ``0x303FFC`` goes to ``statistics_subtract`` through one
+register, in the same way as a port counter clear, so it reaches
+``rule_stats`` in the cycle after the read of its request. Rule statistics
+keep their counts through a core reset, so their clear is never dropped, and
+it must take effect exactly once.
+
+``rule_stats`` serves its requests in order, so the subtraction issues in the
+cycle after that read issues, unless a lane hit presented in the cycle of the
+subtraction goes first.
+It is then written back at the edge that ends the cycle in which
+``statistics_read_valid`` is high, and the core answers the request at that
+same edge. A core reset asserted before the edge stops both, the release
+answers the request failed and the slave sends it again. A core reset asserted
+after the edge finds the subtraction written back and the request answered, so
+nothing is sent again. When a lane hit goes first, the subtraction is written
+back one or two edges after the answer, and a core reset asserted in between
+loses it although the clear is confirmed. ``rule_stats`` has no output that
+marks the write-back, so ``host_core`` cannot close this case.
 
 Capture words
 -------------
@@ -190,8 +222,9 @@ buffer shows only its head word, so ``host_core`` takes ring words from the
 buffer ahead of the host (``capture_take``) and holds up to two of them until
 the slave confirms each one. The slave confirms a word at its last data clock
 with the clear flag of the request for the word two ahead, or with a held
-clear, exactly as for a read-and-clear. The first request of each capture
-transaction starts again from the oldest held word.
+clear, as for a read-and-clear, but a confirmation answered failed is not sent
+again. The first request of each capture transaction starts again from the
+oldest held word.
 
 =========================================  ==================================================
 Capture request                            Action in the execute cycle
@@ -311,7 +344,8 @@ Ports
 Port                    Dir  Bits  Meaning
 ======================  ===  ====  =============================================
 ``power_on_reset``      in   1     clears the toggle and synchronizers, SCK idle
-``core_running``        in   1     from ``host_core``, sets the reset flag while low
+``core_running``        in   1     from ``host_core``, sets the reset flag and clears
+                                   ``core_up`` while low
 ``sck``                 in   1
 ``cs_n``                in   1
 ``io_in``               in   4     from the BB cells
@@ -392,62 +426,74 @@ Verification
 
 ``make unit-host`` builds ``qspi_slave`` and ``host_core`` under Verilator with
 stand-ins that behave as their ports say: port counters that restart from zero
-at a core reset, rule statistics that keep their counts and answer a
-programmable 1 to 10 cycles after the request, an MDIO master that is busy for
-200 cycles and ignores a start meanwhile, and a capture read buffer whose ring
-word ``i`` is a hash of ``i`` and which restarts at ``RING_READ`` on
-``ring_read_written``. The testbench checks every word of every read: a word is
-either correct, or flagged and zero, and every word after a flagged one repeats
-its status. It drives them through the pins with a mode 0 host model, core_clk at
-90 MHz and SCK at 50 MHz. Every scenario ends with a correct access and
-compares the result against values the testbench derives itself.
+at a core reset, rule statistics that keep their counts, answer a programmable
+1 to 10 cycles after the request and write a subtraction back as ``rule_stats``
+does with no lane hit in its cycle, at the third edge after it arrives or at
+the answer of the read ahead of it if that is later, losing it in a core reset
+asserted before, an MDIO master that is busy for 200 cycles and ignores a start
+meanwhile, and a capture read buffer whose ring word ``i`` is a hash of ``i``
+and which restarts at ``RING_READ`` on ``ring_read_written``. The testbench
+checks every word of every read: a word is either correct, or flagged and zero,
+and every word after a flagged one repeats its status. It drives them through
+the pins with a mode 0 host model, core_clk at 90 MHz and SCK at 50 MHz. Every
+scenario ends with a correct access and compares the result against values the
+testbench derives itself.
 
-====================  ==============================================================
-Scenario              Content
-====================  ==============================================================
-registers             every register, unlisted and unbuilt addresses, ECC and sticky
-                      bits, W1C, all 104 port counters in bursts, a read-and-clear burst
-table                 node, profile, action and entry records against the packing of
-                      the Microarchitecture chapter, words outside the tables, words
-                      left out of a record, a record without its last word
-commit                swaps held by either lane and released
-swap_refuse           table write and commit during a swap, commit with write_refused
-qspi_abort            register, commit and table writes and reads cut at every clock,
-                      with SCK low and high, each followed at once by a checked access
-read_clear_abort      read-and-clear cut at every clock while the counter increments,
-                      a burst cut in its second word, a whole burst, a clear held
-                      at a 6 ns SCK period because the next request could not go (in
-                      a burst, at the end of a transaction, sent with chip select
-                      high), an unanswered read, a clear held across a core reset,
-                      short core resets at clocks 30 to 35 of a burst
-core_reset            reset with a request in flight at both toggle parities, reads in
-                      reset, after a commit, after a read-and-clear, a swap and a load
-                      cut by reset, a reset between answer and status byte or inside a
-                      burst, requests in the first three core cycles after the release
-                      (all ready), a read in the last cycle before it and a read lost
-                      in a reset that ends before its status byte (both 0x08), and a
-                      write three cycles before the release
-irq                   sticky and state sources, enable and clear
-sck_limit             register and counter bursts at an SCK period of 13.0 ns, and
-                      counter bursts at 3 to 12 ns with every late word flagged
-statistics            rule words at every answer delay from 1 to 8 cycles, bursts up
-                      to rule 2047 and beyond, an answer after 10 cycles (0x02),
-                      bursts at 8 to 18 ns with late words flagged, read-and-clear
-                      bursts while the rule counts, a cut burst, a clear held across
-                      a core reset and still applied
-mdio                  read and write commands, a command while busy, read data,
-                      ``phy_int_n`` through its flops
-capture               empty ring, bursts to the end of the available words, bursts
-                      cut at every clock with SCK low and high, late words at 3 to
-                      6 ns, core resets between and inside bursts, ``RING_READ``
-                      writes and a flush, with every ready word checked to be the
-                      next ring word
-random                400 register and counter transactions, one in three aborted at a
-                      random clock, SCK periods from 11 to 30 ns and one counter read
-                      in four at 5 to 11 ns (late words, held clears), up to three
-                      clocks with chip select high between transactions, against a
-                      model
-====================  ==============================================================
+======================  ==============================================================
+Scenario                Content
+======================  ==============================================================
+registers               every register, unlisted and unbuilt addresses, ECC and sticky
+                        bits, W1C, all 104 port counters in bursts, a read-and-clear burst
+table                   node, profile, action and entry records against the packing of
+                        the Microarchitecture chapter, words outside the tables, words
+                        left out of a record, a record without its last word
+commit                  swaps held by either lane and released
+swap_refuse             table write and commit during a swap, commit with write_refused
+qspi_abort              register, commit and table writes and reads cut at every clock,
+                        with SCK low and high, each followed at once by a checked access
+read_clear_abort        read-and-clear cut at every clock while the counter increments,
+                        a burst cut in its second word, a whole burst, a clear held
+                        at a 6 ns SCK period because the next request could not go (in
+                        a burst, at the end of a transaction, sent with chip select
+                        high), an unanswered read, a clear held across a core reset,
+                        short core resets at clocks 30 to 35 of a burst
+core_reset              reset with a request in flight at both toggle parities, reads in
+                        reset, after a commit, after a read-and-clear, a swap and a load
+                        cut by reset, a reset between answer and status byte or inside a
+                        burst, requests in the first three core cycles after the release
+                        (all ready), a read in the last cycle before it and a read lost
+                        in a reset that ends before its status byte (both 0x08), and a
+                        write three cycles before the release
+irq                     sticky and state sources, enable and clear
+sck_limit               register and counter bursts at an SCK period of 13.0 ns, and
+                        counter bursts at 3 to 12 ns with every late word flagged
+statistics              rule words at every answer delay from 1 to 8 cycles, bursts up
+                        to rule 2047 and beyond, an answer after 10 cycles (0x02),
+                        bursts at 8 to 18 ns with late words flagged, read-and-clear
+                        bursts while the rule counts, a cut burst, a clear held across
+                        a core reset and still applied
+mdio                    read and write commands, a command while busy, read data,
+                        ``phy_int_n`` through its flops
+capture                 empty ring, bursts to the end of the available words, bursts
+                        cut at every clock with SCK low and high, late words at 3 to
+                        6 ns, core resets between and inside bursts, ``RING_READ``
+                        writes and a flush, with every ready word checked to be the
+                        next ring word
+random                  400 register and counter transactions, one in three aborted at a
+                        random clock, SCK periods from 11 to 30 ns and one counter read
+                        in four at 5 to 11 ns (late words, held clears), up to three
+                        clocks with chip select high between transactions, against a
+                        model
+statistics_clear_reset  a core reset of 1, 3 and 12 cycles at every core cycle from clock
+                        30 to 90 cycles later, across the first and the last clear of a
+                        four-word rule read-and-clear burst, with answers after 4 and 7
+                        cycles, for bursts of fresh rules and of rules 2046 and 2047, and
+                        the same for port counters, with every rule word checked to be
+                        cleared exactly once and the port counters checked to read zero
+======================  ==============================================================
+
+The stand-in has no lane hit in the cycle of a subtraction, so the case in
+which a confirmed rule clear is lost is not simulated.
 
 The limit scenario takes ``--limit-half-ps``. With its write bursts, it passes
 at a 10.0 ns period and fails at 9.0 ns, which agrees with

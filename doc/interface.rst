@@ -223,24 +223,31 @@ Read-and-clear
 ~~~~~~~~~~~~~~
 
 A read-and-clear word returns the counter value read before its first data
-clock. Once its eighth data clock has passed, the returned value is subtracted
-from the counter, and a word cut short clears nothing. The subtraction goes out
-with the next request of the burst or, when that request cannot go, at the
-first later SCK edge at which the core can take it. That edge can fall in the
-rest of the transaction, with chip select high, or in the next transaction, and
-every later request of the host, a read of the same counter included, is served
-after the subtraction. The counter therefore keeps every increment that arrived
-after the value was read. A core reset restarts the port counters from zero,
-and the subtraction of a word read before the reset is dropped. Rule statistics
-keep their counts through a core reset, and their subtraction takes effect
-unless a core reset falls within five core cycles after it reaches the
-statistics unit. Such a subtraction is lost together with the hits of those
-cycles, so the count keeps the value that the host was sent, and the host
-sees it again. Addresses ``0x204000`` to ``0x2FFFFC`` and ``0x304000`` to
-``0x3FFFFC`` name no rule, read as zero and clear nothing. Packets and
-bytes of a rule, and the counters of a port, are read as separate words, so a
-frame counted between two words of a burst can appear in one and not in the
-other.
+clock. Once its eighth data clock has passed with status 0x01, the returned
+value is subtracted from the counter, and a word cut short or flagged clears
+nothing. The subtraction goes out with the next request of the burst or, when
+that request cannot go, at the first later SCK edge at which the core is out of
+reset and can take it. That edge can fall in the rest of the transaction, with
+chip select high, or in the next transaction, and every later request of the
+host, a read of the same counter included, is served after the subtraction.
+The counter therefore keeps every increment that arrived after the value was
+read.
+
+A core reset restarts the port counters from zero, and the subtraction of a
+port counter word is dropped whenever a core reset falls between the read of
+the word and its subtraction. Rule statistics keep their counts through a core
+reset, and the subtraction of a rule word takes effect exactly once, whatever
+core reset falls between the read and the subtraction. A subtraction that the
+reset stops before the statistics unit has written it back is sent again after
+the reset ends. There is one exception. When a lane presents a hit of any rule
+in the core cycle in which the subtraction reaches the statistics unit, the
+subtraction is written back one or two core cycles after the request that
+carries it is answered, and a core reset asserted in those cycles loses it. The
+count then keeps the value that the host was sent, and the host sees it again.
+Addresses ``0x204000`` to ``0x2FFFFC`` and ``0x304000`` to ``0x3FFFFC`` name no
+rule, read as zero and clear nothing. Packets and bytes of a rule, and the
+counters of a port, are read as separate words, so a frame counted between two
+words of a burst can appear in one and not in the other.
 
 Capture reads
 ~~~~~~~~~~~~~
@@ -333,8 +340,9 @@ flush                                                     then clears ``RING_REA
                                                           at offset 0
 Rule read-and-clear subtraction and a hit on that rule    both take effect, the count ends at
 in one cycle                                              ``old + hit - returned``
-Core reset between the read and the subtraction of a      the subtraction takes effect, rule counts are
-rule read-and-clear word                                  kept
+Core reset between the read and the subtraction of a      the subtraction takes effect exactly once, with
+rule read-and-clear word                                  the exception given in Read-and-clear, and rule
+                                                          counts are kept
 Capture read after a cut capture read                     starts with the word that was cut
 ``MDIO_COMMAND`` written while ``busy`` is 1              no effect
 ``STATUS_CLEAR`` and a sticky event in one cycle          the bit stays set
@@ -376,7 +384,8 @@ Core                    served and reported normally if its request leaves after
                         (the last address clock of a read, the eighth clock of a write word).
                         A request that leaves during the reset is run only if it reaches the
                         core after the release, and otherwise sets ``request_failed``. Such a
-                        read reports 0x04 or 0x08. No request is run twice.
+                        read reports 0x04 or 0x08. No request takes effect twice, and a
+                        read-and-clear subtraction that the reset lost is sent again.
 SDRAM                   capture reads report 0x02 until the SDRAM is initialized and the
                         ring holds data, register access is not affected
 Transmit                the first frame is sent once the transmit FIFO pointers agree again

@@ -10,8 +10,8 @@ gather before its RTL was written, and are corrected in the specification. A
 finding is serious when it loses, repeats or corrupts frames or host data, or
 breaks a limit of the specification, and minor when it misstates a figure or
 loses a count. DR-25 to DR-29 come from a later reading of the rule statistics,
-SDRAM controller, capture path and MDIO master after their RTL was written, and
-are not yet corrected.
+SDRAM controller, capture path and MDIO master after their RTL was written.
+DR-25, DR-26, DR-28 and DR-29 are corrected, and DR-27 is open.
 
 Tests in the last column are top-level testbench scenarios unless another
 target is named. "Pass" means that the test ran and passed on the tree of the
@@ -31,8 +31,8 @@ DR-2     Port 0 commits a 1526-byte VXLAN frame that   serious   The gatherer re
          ARP frame that hits the first. The second               entry, and the forwarder acts only on a
          verdict is ready first and the forwarder                filled head entry.
          applies it to the first frame.
-DR-3     Snap length 256 and every 260-byte frame      serious   Room for the whole record is reserved before  ``capture_flood``, open,
-         flagged on all ports. Records arrive every              the copy. A record without room is dropped    capture not built
+DR-3     Snap length 256 and every 260-byte frame      serious   Room for the whole record is reserved before  ``capture_flood``, pass
+         flagged on all ports. Records arrive every              the copy. A record without room is dropped
          25 cycles and drain every 87, a writer that             at once and counted, and its window slot is
          copies whenever the FIFO has room holds the             freed.
          window slots, the gatherer stops and the
@@ -53,18 +53,18 @@ DR-6     After an odd number of accesses the request   serious   On release the 
          so a commit swaps back or a read-and-clear              keeps ``active_bank`` and ``tables_valid``
          loses counts, and the active bank returns to            under power-on reset only.
          0.
-DR-7     The SDRAM needs over 100 us to initialize,    serious   Capture reads come from a buffer filled       ``sdram_reset``, open,
-         more than 5,000 SCK periods, while a read               ahead, every response starts with the status  SDRAM not built
+DR-7     The SDRAM needs over 100 us to initialize,    serious   Capture reads come from a buffer filled       ``sdram_reset``, pass
+         more than 5,000 SCK periods, while a read               ahead, every response starts with the status
          has 16 dummy clocks. A capture read just                byte, and the dummy time covers only the
          after an SDRAM reset returns whatever is on             core-side access.
          the lines.
-DR-8     An SDRAM reset alone moves the capture FIFO   serious   While the SDRAM reset is asserted the core-   ``sdram_reset``, open,
-         read pointer from 280 to 0 while the write              side write port and the ring pointers are     SDRAM not built
+DR-8     An SDRAM reset alone moves the capture FIFO   serious   While the SDRAM reset is asserted the core-   ``sdram_reset`` and
+         read pointer from 280 to 0 while the write              side write port and the ring pointers are     ``unit-capture``, pass
          side stays at 300, and 280 words are written            held in reset, records are dropped and
          again from mid-record.                                  counted, and ``ring_flushed`` is set.
-DR-9     With the node table in EBR the select loop    serious   The EBR output is registered and frames are   ``ooc-parser`` 110.11 MHz
+DR-9     With the node table in EBR the select loop    serious   The EBR output is registered and frames are   ``ooc-parser`` 123.75 MHz
          has 7.71 ns of cell delay in the 11.11 ns               interleaved on a loop of several cycles, so   on the committed seed,
-         period, which leaves 0.34 ns per net for ten            a lane still resolves three transitions per   fails; ``fullrate`` 2.001
+         period, which leaves 0.34 ns per net for ten            a lane still resolves three transitions per   pass; ``fullrate`` 2.009
          nets, one of them with a fan-out near 3,000.            cycle. The loop has three cycles and nine     us, pass; worst-case sum
                                                                  slots as built.                               open
 DR-10    Two hash choices with buckets of two fill to  minor     The rule capacity is stated as about 1,800    ``test_capacity_2048`` in
@@ -205,9 +205,9 @@ DR-25    A read-and-clear burst sends the packets      serious   The slave keeps
          once into the core in reset, where it is                and a reset there still loses it.
          lost in the same way. The Interface chapter
          says that such a subtraction takes effect.
-DR-26    A capture read takes ring word W in execute   serious   ``capture_take`` leaves a flop under the      open, ``unit-host`` and
-         cycle ``x``. ``host_core`` holds W under the            power-on reset, like the held words, so that  ``unit-capture``
-         power-on reset, but ``capture_take`` is a               every word that ``host_core`` holds is taken  ``capture_take_reset``
+DR-26    A capture read takes ring word W in execute   serious   ``capture_take`` leaves a flop under the      fixed in ``host_core``;
+         cycle ``x``. ``host_core`` holds W under the            power-on reset, like the held words, so that  ``capture_take_reset``
+         power-on reset, but ``capture_take`` is a               every word that ``host_core`` holds is taken  open
          core reset flop, and a core reset asserted              from the buffer exactly once.
          in cycle ``x + 1`` clears it before
          ``capture_core`` sees it. The read buffer
@@ -229,16 +229,16 @@ DR-27    Snap length 0 and a flood give records of 4   minor     A ``RING_READ``
          of 750 clocks, 2.32 Gb/s against the 2.73
          Gb/s of the Bandwidth section, and the
          efficiency is 84.7% against 91.4%.
-DR-28    ``initialized`` crosses from sdram_clk to     minor     A row for ``initialized``, a level through    open, crossings table
-         core_clk through the ``sync_bit``                       ``sync_bit`` cleared by the hold, bound 10.0  against
+DR-28    ``initialized`` crosses from sdram_clk to     minor     A row for ``initialized``, a level through    row added to the crossings
+         core_clk through the ``sync_bit``                       ``sync_bit`` cleared by the hold, bound 10.0  table; routed check with
          ``u_initialized`` of ``capture_core`` and               ns.                                           ``check_crossings``
          opens every capture decision, but the
          crossings table of the Specification chapter
          has no row for it, so its synchronizer and
          bound are not stated.
-DR-29    The crossings table bounds the transfer from  minor     The check gives the capture clock its own     open, ``check_crossings``
-         the capture clock to sdram_clk at 5.5 ns.               domain, bounds its path to sdram_clk at 5.5   with the pair required
-         ``check_crossings`` names a domain by                   ns and fails when that pair is not found.
+DR-29    The crossings table bounds the transfer from  minor     The check gives the capture clock its own     ``check_crossings`` judges
+         the capture clock to sdram_clk at 5.5 ns.               domain, bounds its path to sdram_clk at 5.5   the transfer against
+         ``check_crossings`` names a domain by                   ns and fails when that pair is not found.     5.5 ns and requires it
          matching ``sdram`` in the clock name, so
          ``sdram_capture_clk`` and sdram_clk fall
          into one domain and the path is skipped as

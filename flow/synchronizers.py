@@ -46,13 +46,50 @@ def data_source(cell):
     return None
 
 
-def tied(cell):
-    # a constant data input is routed from the slice it was packed into, so such a flip-flop
-    # stays and the rest of its chain comes to it
+def pinned(cell):
+    # A constant data input, or one on DI, which only the LUT of the flip-flop's own slice
+    # drives, is routed from the slice the flip-flop was packed into, so such a flip-flop
+    # stays and the rest of its chain comes to it.
     for pin in ("DI", "M"):
         port = cell.ports[pin] if pin in cell.ports else None
         if port is not None and port.net is not None and port.net.name in ("$PACKER_GND_NET", "$PACKER_VCC_NET"):
             return True
+    port = cell.ports["DI"] if "DI" in cell.ports else None
+    return port is not None and port.net is not None
+
+
+def bind_in_tile(cells, tile):
+    bound = []
+    for cell in cells:
+        placed = False
+        for bel in sites.get(tile, ()):
+            if not ctx.checkBelAvail(bel):
+                continue
+            ctx.bindBel(bel, cell, STRENGTH_LOCKED)
+            if ctx.isBelLocationValid(bel, False):
+                placed = True
+                bound.append(cell)
+                break
+            ctx.unbindBel(bel)
+        if not placed:
+            for done in bound:
+                ctx.unbindBel(done.bel)
+            return False
+    return True
+
+
+def move_together(cells, target, old_bels):
+    # all stages in one tile, the nearest with room for them, so that each hop stays local
+    rings = sorted(((dx, dy) for dx in range(-SEARCH_RADIUS, SEARCH_RADIUS + 1)
+                    for dy in range(-SEARCH_RADIUS, SEARCH_RADIUS + 1)),
+                   key=lambda d: (abs(d[0]) + abs(d[1]), d))
+    for cell in cells:
+        ctx.unbindBel(cell.bel)
+    for dx, dy in rings:
+        if bind_in_tile(cells, (target[0] + dx, target[1] + dy)):
+            return True
+    for cell, bel in zip(cells, old_bels):
+        ctx.bindBel(bel, cell, STRENGTH_WEAK)
     return False
 
 
@@ -109,7 +146,7 @@ if not chains:
 feeders = []
 chain_cells = set(cell.name for stages in chains.values() for cell in stages.values())
 for name, cell in ctx.cells:
-    if str(cell.type) != "TRELLIS_FF" or name in chain_cells or tied(cell) or cell.ports["Q"].net is None:
+    if str(cell.type) != "TRELLIS_FF" or name in chain_cells or pinned(cell) or cell.ports["Q"].net is None:
         continue
     source_clock = clock_of(cell)
     sinks = []
@@ -145,29 +182,29 @@ for cell, sinks in feeders:
         move(cell, target)
         moved_feeders += 1
 
-# every chain around the centre of its stages
+# every chain in one tile: that of a stage that must stay, or the nearest to the centre
+# of its stages with room for all of them, else each stage next to the one before it
 worst = 0
+apart = 0
 for prefix in sorted(chains):
     stages = [chains[prefix][i] for i in sorted(chains[prefix])]
-    anchors = [cell for cell in stages if tied(cell)]
-    if anchors:
-        centre = location(anchors[0])
+    staying = [cell for cell in stages if pinned(cell)]
+    movable = [cell for cell in stages if not pinned(cell)]
+    if staying:
+        centre = location(staying[0])
     else:
         points = [location(cell) for cell in stages]
         centre = (round(sum(p[0] for p in points) / len(points)), round(sum(p[1] for p in points) / len(points)))
-    previous = None
-    for cell in stages:
-        if tied(cell):
-            if previous is not None:
-                fail("%s has a constant input behind another stage" % cell.name)
+    if movable and not move_together(movable, centre, [cell.bel for cell in movable]):
+        apart += 1
+        previous = None
+        for cell in stages:
+            if not pinned(cell):
+                move(cell, centre if previous is None else location(previous))
             previous = cell
-            continue
-        target = centre if previous is None else location(previous)
-        move(cell, target)
-        if previous is not None:
-            here, there = location(cell), location(previous)
-            worst = max(worst, abs(here[0] - there[0]) + abs(here[1] - there[1]))
-        previous = cell
+    for first, second in zip(stages, stages[1:]):
+        here, there = location(first), location(second)
+        worst = max(worst, abs(here[0] - there[0]) + abs(here[1] - there[1]))
 # The router gives a hop no priority, because it has a whole period of slack, and took up to
 # 0.3 ns of detour in the port MAC alone, so each hop is routed here on its fastest free path
 # and locked.
@@ -244,5 +281,6 @@ for prefix in sorted(chains):
 # the routed hop check decides, so a wide hop is reported here and left to it
 if worst > HOP_TILES:
     print("synchronizers: warning: a synchronizer hop spans %d tiles" % worst)
-print("synchronizers: %d chains held together, widest hop %d tiles, %d hops locked, slowest %.2f ns in "
-      "pips; %d crossing registers moved next to their sinks" % (len(chains), worst, locked, slowest, moved_feeders))
+print("synchronizers: %d chains, %d of them not in one tile, widest hop %d tiles, %d hops locked, slowest %.2f ns "
+      "in pips; %d crossing registers moved next to their sinks"
+      % (len(chains), apart, worst, locked, slowest, moved_feeders))

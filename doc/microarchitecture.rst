@@ -283,7 +283,9 @@ select, so that three directories rather than nine meet at the extractor. The
 two-cycle loop of the plan reached 71 MHz out of context, and the record of
 that run is kept with the parser lane's timing runs. While a node is recorded
 the unit writes its descriptors into the slot's directory: 24 entries of
-``{valid, address[7:0], width - 1[1:0]}`` where ``address = o + offset``.
+``{valid, address[7:0], width - 1[1:0]}`` where ``address = o + offset``. A
+start clears only the valid bits, and the address and width of an entry
+without its valid bit are undefined.
 
 Parser lane to extractor:
 

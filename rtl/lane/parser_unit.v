@@ -133,12 +133,20 @@ module parser_unit (
                     exception <= exception_d;
             end
 
-            for (e = 0; e < 24; e = e + 1)
+            // a start clears only the valid bit of each entry, since the address and width
+            // of an entry without it are never used and the clear of all 264 bits spread
+            // one net over the unit (10.1 ns of routing in run 19)
+            for (e = 0; e < 24; e = e + 1) begin : entry
                 always @(posedge core_clk)
                     if (start[g])
-                        entries[11*e +: 11] <= 11'd0;
+                        entries[11*e + 10] <= 1'b0;
                     else if (record_now && sub_d == SUB && entry_hit[e])
-                        entries[11*e +: 11] <= entry_value[11*e +: 11];
+                        entries[11*e + 10] <= entry_value[11*e + 10];
+
+                always @(posedge core_clk)
+                    if (record_now && sub_d == SUB && entry_hit[e])
+                        entries[11*e +: 10] <= entry_value[11*e +: 10];
+            end
 
             assign walking[g] = walking_flag;
             assign done[g] = done_flag;

@@ -454,7 +454,9 @@ public:
                     int bit = 11 * e + b;
                     got |= ((top->result_directory[bit / 32] >> (bit % 32)) & 1u) << b;
                 }
-                if (got != f.expected.directory[e]) {
+                // an entry without its valid bit carries no address or width
+                bool valid = (f.expected.directory[e] >> 10) & 1u;
+                if (valid ? got != f.expected.directory[e] : ((got >> 10) & 1u) != 0) {
                     fail("frame %d: directory entry %d %03x, expected %03x", f.id, e, got, f.expected.directory[e]);
                     break;
                 }

@@ -184,12 +184,53 @@ module extractor (
     // Field byte j holds window byte end - j, at lane end - j of its beat.
     // The beat is first turned by four lanes on bit 2 of the end lane, then
     // each field byte is a 4:1 choice, which costs fewer LUTs than an 8:1 mux.
+    // The capture stage's controls reach all 768 field bits, so each field slot takes
+    // its own registered copy of them (one net crossed a lane in 8.20 ns in run 19).
     reg [767:0] fields;
     reg [767:0] byte_value;
     reg [95:0]  byte_hit;
     reg [7:0]   end_address;
     reg [63:0]  turned;
     reg [2:0]   lane;
+    wire [23:0] slot_valid;
+    wire [23:0] slot_first;
+    wire [23:0] slot_empty;
+    wire [119:0] slot_beat;
+    wire [119:0] slot_next_beat;
+
+    genvar b;
+    generate
+        for (b = 0; b < 24; b = b + 1) begin : slot_controls
+            reg       valid_copy;
+            reg       first_copy;
+            reg       empty_copy;
+            reg [4:0] beat_copy;
+            reg [4:0] next_beat_copy;
+
+            // one process per copy, kept, so that synthesis does not merge the copies
+            (* keep *)
+            always @(posedge clk or posedge reset)
+                if (reset)
+                    valid_copy <= 1'b0;
+                else
+                    valid_copy <= stage1_valid;
+
+            (* keep *)
+            always @(posedge clk) begin
+                first_copy     <= stage1_first;
+                empty_copy     <= stage1_empty;
+                beat_copy      <= stage1_beat;
+                next_beat_copy <= stage1_beat + 5'd1;
+            end
+
+            assign slot_valid[b] = valid_copy;
+            assign slot_first[b] = first_copy;
+            assign slot_empty[b] = empty_copy;
+            assign slot_beat[5*b +: 5] = beat_copy;
+            assign slot_next_beat[5*b +: 5] = next_beat_copy;
+        end
+    endgenerate
+
     always @*
         for (s = 0; s < 24; s = s + 1) begin
             end_address = capture_end[8*s +: 8];
@@ -197,18 +238,17 @@ module extractor (
             for (j = 0; j < 4; j = j + 1) begin
                 lane = {1'b0, end_address[1:0]} - j[2:0];
                 byte_value[32*s + 8*j +: 8] = turned[8*lane +: 8];
-                byte_hit[4*s + j] = capture_enable[4*s + j] && !stage2_empty
-                    && end_address[7:3] == (end_address[2:0] >= j[2:0] ? stage2_beat : stage2_next_beat);
+                byte_hit[4*s + j] = capture_enable[4*s + j] && !slot_empty[s]
+                    && end_address[7:3] == (end_address[2:0] >= j[2:0] ? slot_beat[5*s +: 5] : slot_next_beat[5*s +: 5]);
             end
         end
 
-    genvar b;
     generate
         for (b = 0; b < 96; b = b + 1) begin : capture
             always @(posedge clk)
-                if (stage2_valid && byte_hit[b])
+                if (slot_valid[b / 4] && byte_hit[b])
                     fields[8*b +: 8] <= byte_value[8*b +: 8];
-                else if (stage2_valid && stage2_first)
+                else if (slot_valid[b / 4] && slot_first[b / 4])
                     fields[8*b +: 8] <= 8'd0;
         end
     endgenerate
@@ -243,6 +283,11 @@ module extractor (
         if (reset) begin
         end else if (fv_load != {8{stage3_valid & stage3_last}}) begin
             $display("extractor: fv_load %b differs from stage3_valid & stage3_last", fv_load);
+            $stop;
+        end else if (slot_valid != {24{stage2_valid}} || (stage2_valid && (slot_first != {24{stage2_first}}
+                     || slot_empty != {24{stage2_empty}} || slot_beat != {24{stage2_beat}}
+                     || slot_next_beat != {24{stage2_next_beat}}))) begin
+            $display("extractor: a field slot's capture controls differ from stage 2");
             $stop;
         end
 `endif

@@ -80,6 +80,14 @@ Run   Netlist   Placer, router, floorplan   core_clk     tx_clk      Outcome
 18b   f8f484b   as 17-5,                    82.42 MHz    125.03 MHz  routed: overuse 0 at iteration 764;
                 ``--router2-alt-weights``                            core_clk 72.61 MHz, every other clock
                                                                      met, no hold violation
+19-5  eab2e15   as 18b, with the receive    92.33 MHz    158.50 MHz  routed: overuse 0 at iteration 1,713;
+      + sync    resets' own copies and                               core_clk 73.08 MHz, every other clock
+                ``flow/synchronizers.py``,                           met, no hold violation; every crossing
+                seed 5                                               bound met, 2 of 376 hops over 1.0 ns
+19-2  eab2e15   the same, seed 2            84.10 MHz    117.94 MHz  routed: overuse 0 at iteration 2,418;
+      + sync                                                         core_clk 76.83 MHz, every other clock
+                                                                     met, no hold violation; every crossing
+                                                                     bound met, 4 of 376 hops over 1.0 ns
 ====  ========  ==========================  ===========  ==========  ==========================================
 
 Every run is seed 1 unless named, and every figure is nextpnr's estimate after
@@ -327,6 +335,68 @@ that the specification allows for a hop, the worst 1.74 ns, because the
 flip-flops of those synchronizers were placed apart. ``ecppack --compress``
 converts the packed configuration to a bitstream without error; the
 bitstream is not kept, and it carries the timing failures above.
+
+Run 19: synchronizers held together
+------------------------------------
+
+Run 19 takes run 18b's netlist (eab2e15, whose RTL is df3b0fb's) with two
+changes: each port's receive resets take the core reset and the recovery hold
+from copies of their own (55d4dca), and ``flow/synchronizers.py`` runs before
+routing. That script moved each of the 457 synchronizer chains onto free
+flip-flop sites around the centre of its stages and routed and locked the 376
+hops on their fastest free paths. Seed 5 routed in 4,612 s, router2 reaching
+no overuse at iteration 1,713 (3,999 s) on a machine shared with other runs.
+
+==========================================  ==============  ==============
+Check                                       Run 18b         Run 19-5
+==========================================  ==============  ==============
+core_clk                                    72.61 MHz       73.08 MHz
+tx_clk                                      141.16 MHz      138.83 MHz
+receive clocks                              162.07 to       158.48 to
+                                            189.72 MHz      187.65 MHz
+qspi_sck                                    149.70 MHz      138.37 MHz
+worst core_clk to rgmii_rxc crossing        8.64 ns         2.42 ns
+worst crossing into core_clk                5.03 ns         3.99 ns
+synchronizer hops above 1.0 ns              124 of 368      2 of 376
+worst hop                                   1.74 ns         1.12 ns
+receive clock routes, ports 6 and 7         0.575 ns        0.575 ns
+==========================================  ==============  ==============
+
+Every crossing bound of the Specification chapter holds. The two hops still
+above 1.0 ns (1.02 and 1.12 ns, both in transmit FIFO write pointer crossings)
+had their stages two tiles apart, so the script now puts every stage of a
+chain into one tile where it can; on the port MAC alone that gives 0.70 to
+0.71 ns for all 46 hops. The crossing check was run by hand on this log with
+the script of a12483c, which also requires the SDRAM crossings that this
+netlist, without an SDRAM controller, does not have.
+
+The worst core_clk path is new. It runs from the gatherer into a parser unit's
+start and on to the reset of a slot's 264 directory bits, 13.68 ns with 10.11
+ns on the start net::
+
+    Info:    routing 10.11 13.40 Net u_core.lanes[0].u_lane.u_parser.unit[1].start[0] (52,51) -> (34,50)
+    Info:      setup  0.29 13.68 Source u_core.lanes[0].u_lane.u_parser.unit[1].u_unit.slot[0].entries_TRELLIS_FF_Q_106.LSR
+    Info: 1.04 ns logic, 12.64 ns routing
+
+A start now clears only the 24 valid bits (98ee56f). As in run 18b the route
+lost a fifth of the placement's estimate (92.33 to 73.08 MHz), with most of
+each path in routing.
+
+Seed 2 routed in 5,502 s and reached 76.83 MHz on core_clk, with tx_clk at
+132.22 MHz, the receive clocks at 147.17 to 190.08 MHz and qspi_sck at 150.26
+MHz, no hold violation, every crossing bound met and 4 of its 376 hops at
+1.02 to 1.12 ns. Its worst path runs from the extractor's stage-2 valid flag
+to the clear of a field byte, 13.02 ns with 8.20 ns on one net, since that
+flag reached all 768 field bits::
+
+    Info:    routing  8.20  11.24 Net u_core.lanes[0].u_lane.u_extractor.fields_TRELLIS_FF_Q_103_CE_LUT4_Z_D[2] (23,81) -> (20,75)
+    Info:      setup  0.29  13.02 Source u_core.lanes[0].u_lane.u_extractor.fields_TRELLIS_FF_Q_465.LSR
+    Info: 1.04 ns logic, 11.97 ns routing
+
+Each field slot now takes its own copy of the capture stage's controls
+(8b636a0).
+
+.. image:: placement-run19.png
 
 Placement of run 18b
 --------------------

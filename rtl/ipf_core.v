@@ -8,10 +8,13 @@ module ipf_core #(
     input  wire          power_on_reset,
 
     // receive buffers, port q at slice q
+    input  wire [71:0]   open_start,
+    input  wire [47:0]   open_words,
     input  wire [7:0]    gather_valid,
-    input  wire [71:0]   gather_start,
     input  wire [87:0]   gather_length,
+    input  wire [7:0]    gather_cancelled,
     output wire [7:0]    gather_take,
+    input  wire [7:0]    gather_frozen,
     output wire [7:0]    gather_read,
     output wire [71:0]   gather_address,
     input  wire [7:0]    forward_valid,
@@ -22,6 +25,7 @@ module ipf_core #(
     input  wire [7:0]    forward_grant,
     output wire [7:0]    forward_release,
     input  wire [511:0]  read_data,
+    output wire [7:0]    lane_idle,
 
     // transmit buffers
     input  wire [79:0]   tx_free_words,
@@ -114,6 +118,9 @@ module ipf_core #(
     wire [7:0]   vq_write;
     wire [31:0]  vq_index;
     wire [159:0] vq_verdict;
+    wire [15:0]  vq_mark;
+    wire [7:0]   vq_empty;
+    wire [7:0]   port_idle;
 
     // local resets
     // each lane, with the verdict queues and forwarders of its ports, and the host take their own
@@ -174,10 +181,13 @@ module ipf_core #(
             lane #(.LANE(lane_number)) u_lane (
                 .clk(clk),
                 .reset(lane_reset[lane_number]),
+                .open_start(open_start[36*lane_number +: 36]),
+                .open_words(open_words[24*lane_number +: 24]),
                 .gather_valid(gather_valid[4*lane_number +: 4]),
-                .gather_start(gather_start[36*lane_number +: 36]),
                 .gather_length(gather_length[44*lane_number +: 44]),
+                .gather_cancelled(gather_cancelled[4*lane_number +: 4]),
                 .gather_take(gather_take[4*lane_number +: 4]),
+                .gather_frozen(gather_frozen[4*lane_number +: 4]),
                 .gather_read(gather_read[4*lane_number +: 4]),
                 .gather_address(gather_address[36*lane_number +: 36]),
                 .read_data(read_data[256*lane_number +: 256]),
@@ -187,6 +197,8 @@ module ipf_core #(
                 .vq_write(vq_write[4*lane_number +: 4]),
                 .vq_index(vq_index[16*lane_number +: 16]),
                 .vq_verdict(vq_verdict[80*lane_number +: 80]),
+                .vq_mark(vq_mark[8*lane_number +: 8]),
+                .port_idle(port_idle[4*lane_number +: 4]),
                 .verdict_valid(verdict_valid[lane_number]),
                 .verdict_token(verdict_token[23*lane_number +: 23]),
                 .verdict_kind(verdict_kind[2*lane_number +: 2]),
@@ -228,6 +240,7 @@ module ipf_core #(
 
             wire        head_valid;
             wire [19:0] head_verdict;
+            wire [1:0]  head_mark;
             wire        head_pop;
 
             verdict_queue u_verdict_queue (
@@ -236,19 +249,34 @@ module ipf_core #(
                 .vq_reserve(vq_reserve[port]),
                 .vq_tail(vq_tail[4*port +: 4]),
                 .vq_full(vq_full[port]),
+                .vq_empty(vq_empty[port]),
                 .vq_write(vq_write[port]),
                 .vq_index(vq_index[4*port +: 4]),
                 .vq_verdict(vq_verdict[20*port +: 20]),
+                .vq_mark(vq_mark[2*port +: 2]),
                 .head_valid(head_valid),
                 .head_verdict(head_verdict),
+                .head_mark(head_mark),
                 .head_pop(head_pop)
             );
+
+            // to the drain of a receive clock loss
+            reg idle;
+
+            always @(posedge clk or posedge lane_reset[port / 4])
+                if (lane_reset[port / 4])
+                    idle <= 1'b0;
+                else
+                    idle <= port_idle[port] & vq_empty[port];
+
+            assign lane_idle[port] = idle;
 
             forwarder u_forwarder (
                 .clk(clk),
                 .reset(lane_reset[port / 4]),
                 .head_valid(head_valid),
                 .head_verdict(head_verdict),
+                .head_mark(head_mark),
                 .head_pop(head_pop),
                 .forward_valid(forward_valid[port]),
                 .forward_start(forward_start[9*port +: 9]),

@@ -70,10 +70,14 @@ module ipf_top #(
     reset_sync u_sdram_reset (.clk(sdram_pll_clk), .reset_in(power_on | sdram_reset_hold), .reset_out(sdram_reset));
 
     // ports, port q on pins [4q+3:4q] and bit q
+    wire [71:0]  open_start;
+    wire [47:0]  open_words;
     wire [7:0]   gather_valid;
-    wire [71:0]  gather_start;
     wire [87:0]  gather_length;
+    wire [7:0]   gather_cancelled;
     wire [7:0]   gather_take;
+    wire [7:0]   gather_frozen;
+    wire [7:0]   lane_idle;
     wire [7:0]   gather_read;
     wire [71:0]  gather_address;
     wire [7:0]   forward_valid;
@@ -117,10 +121,13 @@ module ipf_top #(
                 .tx_reset(tx_reset),
                 .core_clk(core_clk),
                 .core_reset(core_reset),
+                .open_start(open_start[9*port +: 9]),
+                .open_words(open_words[6*port +: 6]),
                 .gather_valid(gather_valid[port]),
-                .gather_start(gather_start[9*port +: 9]),
                 .gather_length(gather_length[11*port +: 11]),
+                .gather_cancelled(gather_cancelled[port]),
                 .gather_take(gather_take[port]),
+                .gather_frozen(gather_frozen[port]),
                 .gather_read(gather_read[port]),
                 .gather_address(gather_address[9*port +: 9]),
                 .forward_valid(forward_valid[port]),
@@ -132,6 +139,7 @@ module ipf_top #(
                 .forward_release(forward_release[port]),
                 .read_data(read_data[64*port +: 64]),
                 .port_ready(port_ready[port]),
+                .lane_idle(lane_idle[port]),
                 .tx_free_words(tx_free_words[10*port +: 10]),
                 .tx_write(tx_write[port]),
                 .tx_data(tx_data[64*port +: 64]),
@@ -224,10 +232,13 @@ module ipf_top #(
         .clk(core_clk),
         .reset(core_reset),
         .power_on_reset(core_power_on_reset),
+        .open_start(open_start),
+        .open_words(open_words),
         .gather_valid(gather_valid),
-        .gather_start(gather_start),
         .gather_length(gather_length),
+        .gather_cancelled(gather_cancelled),
         .gather_take(gather_take),
+        .gather_frozen(gather_frozen),
         .gather_read(gather_read),
         .gather_address(gather_address),
         .forward_valid(forward_valid),
@@ -238,6 +249,7 @@ module ipf_top #(
         .forward_grant(forward_grant),
         .forward_release(forward_release),
         .read_data(read_data),
+        .lane_idle(lane_idle),
         .tx_free_words(tx_free_words),
         .tx_ready(tx_ready),
         .tx_write(tx_write),

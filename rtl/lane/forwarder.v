@@ -9,6 +9,7 @@ module forwarder (
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [19:0] head_verdict,
     /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [1:0]  head_mark,
     output wire        head_pop,
 
     input  wire        forward_valid,
@@ -41,11 +42,18 @@ module forwarder (
     reg [8:0]  address;
     reg [7:0]  remaining;
     reg        forwarding;
+    reg        releasing;
+    reg        counting;
     reg [1:0]  settle;
 
-    // verdict fields
+    // verdict fields; a void entry frees its frame unread and a lost one has no frame
+    localparam [1:0] MARK_VERDICT = 2'd0;
+    localparam [1:0] MARK_LOST    = 2'd2;
+
     wire [1:0] kind    = head_verdict[19:18];
-    wire       forward = head_verdict[14] && kind != 2'd3;
+    wire       verdict = head_mark == MARK_VERDICT;
+    wire       lost    = head_mark == MARK_LOST;
+    wire       forward = verdict && head_verdict[14] && kind != 2'd3;
     wire [7:0] words   = forward_length[10:3] + {7'd0, forward_length[2:0] != 3'd0};
 
     // The partner's free count is taken into a local register, because that buffer sits on
@@ -60,7 +68,7 @@ module forwarder (
             free_words <= tx_free_words;
 
     wire fits = tx_ready && settle == 2'd0 && free_words >= {2'd0, words};
-    wire begin_frame = state == IDLE && head_valid && forward_valid;
+    wire begin_frame = state == IDLE && head_valid && (forward_valid || lost);
 
     // granted reads return two cycles later
     reg read_valid_1, read_valid_2;
@@ -107,6 +115,8 @@ module forwarder (
             address    <= forward_start;
             remaining  <= words;
             forwarding <= forward;
+            releasing  <= !lost;
+            counting   <= verdict;
             tx_length  <= forward_length;
         end else if (state == COPY && forward_grant) begin
             address   <= address + 9'd1;
@@ -120,7 +130,7 @@ module forwarder (
 
     assign forward_read    = state == COPY;
     assign forward_address = address;
-    assign forward_release = state == FINISH;
+    assign forward_release = state == FINISH && releasing;
     assign head_pop        = state == FINISH;
 
     // counter pulses
@@ -131,8 +141,8 @@ module forwarder (
             count_exception <= 1'b0;
         end else begin
             count_forwarded <= state == FINISH && forwarding;
-            count_dropped   <= state == FINISH && !forwarding;
-            count_exception <= state == FINISH && kind == 2'd2;
+            count_dropped   <= state == FINISH && counting && !forwarding;
+            count_exception <= state == FINISH && counting && kind == 2'd2;
         end
 
 endmodule

@@ -7,10 +7,13 @@ module gatherer #(
     input  wire                   clk,
     input  wire                   reset,
 
+    input  wire [35:0]            open_start,
+    input  wire [23:0]            open_words,
     input  wire [3:0]             gather_valid,
-    input  wire [35:0]            gather_start,
     input  wire [43:0]            gather_length,
+    input  wire [3:0]             gather_cancelled,
     output wire [3:0]             gather_take,
+    input  wire [3:0]             gather_frozen,
     output wire [3:0]             gather_read,
     output wire [35:0]            gather_address,
     input  wire [255:0]           read_data,
@@ -22,6 +25,7 @@ module gatherer #(
     output reg                    drop_write,
     output reg  [1:0]             drop_port,
     output reg  [3:0]             drop_index,
+    output reg  [1:0]             drop_mark,
     input  wire                   drop_ready,
 
     input  wire                   active_bank,
@@ -31,9 +35,13 @@ module gatherer #(
     input  wire [3:0]             ring_next,
     output wire                   ring_allocate,
     output wire [3:0]             ring_allocate_slot,
-    output reg  [3:0]             ring_write_slot,
+    output reg                    ring_release,
+    output reg  [3:0]             ring_release_slot,
+    output wire [15:0]            ring_reading,
 
     input  wire [PARSE_SLOTS-1:0] slot_free,
+    output reg                    window_open,
+    output reg  [3:0]             window_slot,
     output reg                    frame_start,
     output reg  [3:0]             frame_slot,
     output reg  [22:0]            frame_token,
@@ -42,205 +50,409 @@ module gatherer #(
     output reg  [4:0]             beat_index,
     output reg  [63:0]            beat_data,
 
+    output reg  [3:0]             port_idle,
     output wire [1:0]             bank_busy
 );
 
-    reg        gathering;
-    reg [1:0]  port;
-    reg [8:0]  address;
-    reg [4:0]  index;
-    reg [5:0]  remaining;
-    reg [1:0]  last_port;
-    reg [3:0]  parser_slot;
-    reg        bank;
-    reg [3:0]  ring_slot;
-
     localparam [0:0] LANE_BIT = LANE;
 
-    // eligibility and sizes, registered before the round robin
-    reg [3:0]  eligible;
-    reg [23:0] port_words;
+    localparam [1:0] IDLE    = 2'd0;
+    localparam [1:0] OPEN    = 2'd1;
+    localparam [1:0] READING = 2'd2;
+
+    localparam [1:0] MARK_VERDICT = 2'd0;
+    localparam [1:0] MARK_VOID    = 2'd1;
+    localparam [1:0] MARK_LOST    = 2'd2;
+
+    integer p, r, s;
+
+    // The receive buffers sit at the edges of the die, so their outputs are taken into
+    // registers first, with each port's window size in beats, ceil(min(L - 4, 256) / 8).
+    reg [3:0]  valid_copy;
+    reg [3:0]  cancelled_copy;
+    reg [3:0]  frozen_copy;
+    reg [43:0] length_copy;
+    reg [23:0] beats_copy;
+    reg [23:0] words_copy;
+    reg [35:0] start_copy;
+
+    reg [23:0] window_beats;
     reg [8:0]  rounded;
-    integer q;
+    always @*
+        for (p = 0; p < 4; p = p + 1) begin
+            rounded = {1'b0, gather_length[11*p + 3 +: 8]} + {8'd0, gather_length[11*p +: 3] > 3'd4};
+            window_beats[6*p +: 6] = (rounded > 9'd32) ? 6'd32 : rounded[5:0];
+        end
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            valid_copy  <= 4'd0;
+            frozen_copy <= 4'd0;
+            words_copy  <= 24'd0;
+        end else begin
+            valid_copy  <= gather_valid;
+            frozen_copy <= gather_frozen;
+            words_copy  <= open_words;
+        end
+
+    always @(posedge clk) begin
+        cancelled_copy <= gather_cancelled;
+        length_copy    <= gather_length;
+        beats_copy     <= window_beats;
+        start_copy     <= open_start;
+    end
+
+    // window of each port
+    reg [1:0] state [0:3];
+    reg [3:0] window_ring [0:3];
+    reg [3:0] window_entry [0:3];
+    reg [5:0] issued [0:3];
+    reg [5:0] limit [0:3];
+    reg [8:0] address [0:3];
+    reg [3:0] cut;
+
+    // mark register, written into the verdict queue in a cycle without a classifier verdict
+    wire      mark_free = !drop_write || drop_ready;
+
+    // Control path: open, commit close, cancel close and cut. One event is chosen per cycle,
+    // round robin, and carried out in the next, where an open or a mark that has lost its
+    // ring slot, verdict entry or mark register is dropped and chosen again later. A port is
+    // not chosen again until the copies above show the result of its last event.
+    reg [3:0] want_open;
+    reg [3:0] want_commit;
+    reg [3:0] want_cancel;
+    reg [3:0] want_cut;
+    reg [3:0] eligible;
+    reg [3:0] recent;
+    reg       chosen_valid;
+    reg [1:0] chosen_port;
+    reg [1:0] chosen_event;
+
+    localparam [1:0] EVENT_OPEN   = 2'd0;
+    localparam [1:0] EVENT_COMMIT = 2'd1;
+    localparam [1:0] EVENT_CANCEL = 2'd2;
+    localparam [1:0] EVENT_CUT    = 2'd3;
+
+    wire [3:0] chosen_mask = chosen_valid ? 4'd1 << chosen_port : 4'd0;
+
+    always @* begin
+        for (p = 0; p < 4; p = p + 1) begin
+            want_open[p]   = state[p] == IDLE && words_copy[6*p +: 6] != 6'd0 && !vq_full[p]
+                             && ring_available && !cut[p];
+            want_commit[p] = state[p] == OPEN && valid_copy[p] && !cancelled_copy[p];
+            want_cancel[p] = state[p] == OPEN && valid_copy[p] && cancelled_copy[p] && !drop_write;
+            want_cut[p]    = state[p] == OPEN && frozen_copy[p] && !valid_copy[p] && !drop_write;
+        end
+        eligible = (want_open | want_commit | want_cancel | want_cut) & ~recent & ~chosen_mask;
+    end
+
+    reg  [1:0] control_last;
+    wire [1:0] control_first = control_last + 2'd1;
+    reg  [3:0] control_rotated;
+    reg  [1:0] control_offset;
+
+    always @* begin
+        for (r = 0; r < 4; r = r + 1)
+            control_rotated[r] = eligible[control_first + r[1:0]];
+        casez (control_rotated)
+            4'b???1: control_offset = 2'd0;
+            4'b??10: control_offset = 2'd1;
+            4'b?100: control_offset = 2'd2;
+            default: control_offset = 2'd3;
+        endcase
+    end
+
+    wire [1:0] control_port = control_first + control_offset;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            chosen_valid <= 1'b0;
+            control_last <= 2'd3;
+        end else begin
+            chosen_valid <= |eligible;
+            if (|eligible)
+                control_last <= control_port;
+        end
+
+    always @(posedge clk) begin
+        chosen_port  <= control_port;
+        chosen_event <= want_open[control_port] ? EVENT_OPEN
+                      : want_commit[control_port] ? EVENT_COMMIT
+                      : want_cancel[control_port] ? EVENT_CANCEL : EVENT_CUT;
+    end
+
+    wire       do_open      = chosen_valid && chosen_event == EVENT_OPEN && ring_available
+                              && !vq_full[chosen_port];
+    wire       do_commit    = chosen_valid && chosen_event == EVENT_COMMIT;
+    wire       do_cancel    = chosen_valid && chosen_event == EVENT_CANCEL && mark_free;
+    wire       do_cut       = chosen_valid && chosen_event == EVENT_CUT && mark_free;
+    wire       control_mark = do_cancel || do_cut;
+    wire       control_done = do_open || do_commit || control_mark;
+
+    assign gather_take        = (do_commit || do_cancel) ? chosen_mask : 4'd0;
+    assign vq_reserve         = do_open ? chosen_mask : 4'd0;
+    assign ring_allocate      = do_open;
+    assign ring_allocate_slot = ring_next;
+
     always @(posedge clk or posedge reset)
         if (reset)
-            eligible <= 4'd0;
+            recent <= 4'd0;
         else
-            eligible <= gather_valid & ~vq_full;
+            recent <= control_done ? chosen_mask : 4'd0;
 
-    reg [23:0] words_next;
+    // Read path: one read chosen per cycle, round robin, never one port twice in a row, and
+    // sent to the receive buffer from a register in the next cycle.
+    reg  [3:0] can_read;
+    reg        read_request;
+    reg  [1:0] read_request_port;
+    reg  [8:0] read_request_address;
+
     always @*
-        for (q = 0; q < 4; q = q + 1) begin
-            rounded = {1'b0, gather_length[11*q + 3 +: 8]} + {8'd0, gather_length[11*q +: 3] > 3'd4};
-            words_next[6*q +: 6] = (rounded > 9'd32) ? 6'd32 : rounded[5:0];
-        end
+        for (p = 0; p < 4; p = p + 1)
+            can_read[p] = ((state[p] == OPEN && issued[p] < words_copy[6*p +: 6])
+                           || (state[p] == READING && issued[p] < limit[p]))
+                          && !(read_request && read_request_port == p[1:0]);
 
-    always @(posedge clk)
-        port_words <= words_next;
+    wire [1:0] read_first = read_request_port + 2'd1;
+    reg  [3:0] read_rotated;
+    reg  [1:0] read_offset;
 
-    // round robin from the port after the last one served
-    wire [1:0] first_port = last_port + 2'd1;
-    reg  [3:0] rotated;
-    integer r;
-    always @*
-        for (r = 0; r < 4; r = r + 1)
-            rotated[r] = eligible[first_port + r[1:0]];
-
-    reg [1:0] offset;
-    always @*
-        casez (rotated)
-            4'b???1: offset = 2'd0;
-            4'b??10: offset = 2'd1;
-            4'b?100: offset = 2'd2;
-            default: offset = 2'd3;
-        endcase
-
-    wire [1:0] chosen = first_port + offset;
-
-    // lowest free parser slot
-    reg [3:0] free_parser_slot;
-    integer s;
     always @* begin
-        free_parser_slot = 4'd0;
-        for (s = PARSE_SLOTS - 1; s >= 0; s = s - 1)
-            if (slot_free[s])
-                free_parser_slot = s[3:0];
+        for (r = 0; r < 4; r = r + 1)
+            read_rotated[r] = can_read[read_first + r[1:0]];
+        casez (read_rotated)
+            4'b???1: read_offset = 2'd0;
+            4'b??10: read_offset = 2'd1;
+            4'b?100: read_offset = 2'd2;
+            default: read_offset = 2'd3;
+        endcase
     end
 
-    // The choice is registered a cycle ahead of the select. It stays valid
-    // because only the gatherer itself takes frames, fills verdict queues and
-    // uses up parser and ring slots. Eligibility lags by a cycle, and no choice
-    // is made in the two cycles after a select.
-    wire room = tables_valid ? (|slot_free & ring_available) : 1'b1;
+    wire       read_fire = |can_read;
+    wire [1:0] read_port = read_first + read_offset;
 
-    reg        candidate_valid;
-    reg        candidate_parse;
-    reg [1:0]  candidate_port;
-    reg [8:0]  candidate_start;
-    reg [10:0] candidate_length;
-    reg [5:0]  candidate_words;
-    reg [3:0]  candidate_tail;
-    reg [3:0]  candidate_parser_slot;
-    reg [3:0]  candidate_ring_slot;
+    assign gather_read    = read_request ? 4'd1 << read_request_port : 4'd0;
+    assign gather_address = {4{read_request_address}};
 
-    reg  selected;
-    wire select = ~gathering & ~drop_write & candidate_valid;
+    // window state per port
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : port
+            localparam [1:0] PORT = g;
 
-    always @(posedge clk or posedge reset)
-        if (reset) begin
-            selected        <= 1'b0;
-            candidate_valid <= 1'b0;
-        end else begin
-            selected        <= select;
-            candidate_valid <= |eligible & room & ~select & ~selected;
-        end
+            wire       event_here = chosen_port == PORT;
+            wire       read_here  = read_fire && read_port == PORT;
+            wire [5:0] issued_after = issued[g] + {5'd0, read_here};
 
-    always @(posedge clk) begin
-        candidate_parse       <= tables_valid;
-        candidate_port        <= chosen;
-        candidate_start       <= gather_start[9*chosen +: 9];
-        candidate_length      <= gather_length[11*chosen +: 11];
-        candidate_words       <= port_words[6*chosen +: 6];
-        candidate_tail        <= vq_tail[4*chosen +: 4];
-        candidate_parser_slot <= free_parser_slot;
-        candidate_ring_slot   <= ring_next;
-    end
+            always @(posedge clk or posedge reset)
+                if (reset) begin
+                    state[g] <= IDLE;
+                    cut[g]   <= 1'b0;
+                end else begin
+                    if (event_here && do_open)
+                        state[g] <= OPEN;
+                    else if (event_here && do_commit)
+                        state[g] <= (issued_after >= beats_copy[6*g +: 6]) ? IDLE : READING;
+                    else if (event_here && control_mark)
+                        state[g] <= IDLE;
+                    else if (state[g] == READING && issued_after >= limit[g])
+                        state[g] <= IDLE;
 
-    wire [3:0] chosen_mask = 4'd1 << candidate_port;
+                    // no window opens on a port cut by a clock loss until its pointers thaw
+                    if (event_here && do_cut)
+                        cut[g] <= 1'b1;
+                    else if (!frozen_copy[g])
+                        cut[g] <= 1'b0;
+                end
 
-    assign gather_take   = select ? chosen_mask : 4'd0;
-    assign vq_reserve    = select ? chosen_mask : 4'd0;
-    assign ring_allocate = select & candidate_parse;
-    assign ring_allocate_slot = candidate_ring_slot;
+            always @(posedge clk) begin
+                if (event_here && do_open) begin
+                    window_ring[g]  <= ring_next;
+                    window_entry[g] <= vq_tail[4*g +: 4];
+                    issued[g]       <= 6'd0;
+                    address[g]      <= start_copy[9*g +: 9];
+                end else if (read_here) begin
+                    issued[g]  <= issued_after;
+                    address[g] <= address[g] + 9'd1;
+                end
 
-    always @(posedge clk or posedge reset)
-        if (reset) begin
-            gathering   <= 1'b0;
-            last_port   <= 2'd3;
-            drop_write  <= 1'b0;
-        end else begin
-            if (select) begin
-                last_port <= candidate_port;
-                if (candidate_parse)
-                    gathering <= 1'b1;
-                else
-                    drop_write <= 1'b1;
+                if (event_here && do_commit)
+                    limit[g] <= beats_copy[6*g +: 6];
             end
-
-            if (gathering && remaining == 6'd1)
-                gathering <= 1'b0;
-
-            if (drop_write && drop_ready)
-                drop_write <= 1'b0;
         end
+    endgenerate
 
-    always @(posedge clk) begin
-        if (select) begin
-            port        <= candidate_port;
-            address     <= candidate_start;
-            index       <= 5'd0;
-            remaining   <= candidate_words;
-            parser_slot <= candidate_parser_slot;
-            ring_slot   <= candidate_ring_slot;
-            bank        <= active_bank;
-            drop_port   <= candidate_port;
-            drop_index  <= candidate_tail;
-            frame_slot  <= candidate_parser_slot;
-            frame_token <= {LANE_BIT, candidate_port, candidate_tail, candidate_ring_slot, active_bank, candidate_length};
-        end
-
-        if (gathering) begin
-            address   <= address + 9'd1;
-            index     <= index + 5'd1;
-            remaining <= remaining - 6'd1;
-        end
-    end
-
-    assign gather_read    = gathering ? (4'd1 << port) : 4'd0;
-    assign gather_address = {4{address}};
-
-    // read data returns two cycles after the request
+    // read data returns two cycles after the request and is written in the third
     reg       read_valid_1, read_valid_2;
-    reg [1:0] read_port_1, read_port_2;
-    reg [4:0] read_index_1, read_index_2;
-    reg [3:0] read_slot_1, read_slot_2;
-    reg [3:0] read_ring_1, read_ring_2;
+    reg [1:0] read_port_1, read_port_2, beat_port;
+    reg [4:0] read_request_index, read_index_1, read_index_2;
+    reg [3:0] read_request_ring, read_ring_1, read_ring_2;
 
-    // frame_start goes out in the cycle before the first beat, as the parser expects
     always @(posedge clk or posedge reset)
         if (reset) begin
-            read_valid_1 <= 1'b0;
-            read_valid_2 <= 1'b0;
-            beat_write   <= 1'b0;
-            frame_start  <= 1'b0;
+            read_request      <= 1'b0;
+            read_request_port <= 2'd3;
+            read_valid_1      <= 1'b0;
+            read_valid_2      <= 1'b0;
+            beat_write        <= 1'b0;
         end else begin
-            read_valid_1 <= gathering;
+            read_request <= read_fire;
+            if (read_fire)
+                read_request_port <= read_port;
+            read_valid_1 <= read_request;
             read_valid_2 <= read_valid_1;
             beat_write   <= read_valid_2;
-            frame_start  <= read_valid_1 && read_index_1 == 5'd0;
         end
 
     always @(posedge clk) begin
-        read_port_1  <= port;
-        read_index_1 <= index;
-        read_slot_1  <= parser_slot;
-        read_ring_1  <= ring_slot;
+        read_request_address <= address[read_port];
+        read_request_index   <= issued[read_port][4:0];
+        read_request_ring    <= window_ring[read_port];
+        read_port_1  <= read_request_port;
+        read_index_1 <= read_request_index;
+        read_ring_1  <= read_request_ring;
         read_port_2  <= read_port_1;
         read_index_2 <= read_index_1;
-        read_slot_2  <= read_slot_1;
         read_ring_2  <= read_ring_1;
 
-        beat_slot  <= read_slot_2;
+        beat_port  <= read_port_2;
+        beat_slot  <= read_ring_2;
         beat_index <= read_index_2;
         beat_data  <= read_data[64*read_port_2 +: 64];
     end
 
-    // the next frame may be chosen while the last beats are in flight
-    always @(posedge clk)
-        ring_write_slot <= read_ring_2;
+    // ring slots with a read left to issue or a beat still to land
+    reg [15:0] reading;
+    always @* begin
+        reading = 16'd0;
+        for (p = 0; p < 4; p = p + 1)
+            if (state[p] != IDLE)
+                reading[window_ring[p]] = 1'b1;
+        if (read_request)
+            reading[read_request_ring] = 1'b1;
+        if (read_valid_1)
+            reading[read_ring_1] = 1'b1;
+        if (read_valid_2)
+            reading[read_ring_2] = 1'b1;
+        if (beat_write)
+            reading[beat_slot] = 1'b1;
+    end
 
-    wire holding = gathering | read_valid_1 | read_valid_2 | beat_write;
-    assign bank_busy = holding ? (bank ? 2'b10 : 2'b01) : 2'b00;
+    assign ring_reading = reading;
+
+    always @(posedge clk or posedge reset)
+        if (reset)
+            port_idle <= 4'd0;
+        else
+            for (p = 0; p < 4; p = p + 1)
+                port_idle[p] <= state[p] == IDLE && !(read_request && read_request_port == p[1:0])
+                                && !(read_valid_1 && read_port_1 == p[1:0])
+                                && !(read_valid_2 && read_port_2 == p[1:0])
+                                && !(beat_write && beat_port == p[1:0])
+                                && !(read_fire && read_port == p[1:0]);
+
+    // start queue, committed frames in the order of their closes, at most one per ring slot
+    reg [20:0] queue [0:15];
+    reg [3:0]  queue_head;
+    reg [3:0]  queue_tail;
+    reg [4:0]  queue_count;
+
+    wire [20:0] head = queue[queue_head];
+
+    always @(posedge clk)
+        if (do_commit)
+            queue[queue_tail] <= {chosen_port, window_entry[chosen_port], window_ring[chosen_port],
+                                  length_copy[11*chosen_port +: 11]};
+
+    // A started parser slot reads as free for a few cycles more, so it is claimed for eight.
+    reg [2:0] claim [0:PARSE_SLOTS-1];
+    reg [PARSE_SLOTS-1:0] claimed;
+    always @*
+        for (s = 0; s < PARSE_SLOTS; s = s + 1)
+            claimed[s] = claim[s] != 3'd0;
+
+    wire [PARSE_SLOTS-1:0] parser_free = slot_free & ~claimed;
+    reg  [3:0] free_parser_slot;
+    always @* begin
+        free_parser_slot = 4'd0;
+        for (s = PARSE_SLOTS - 1; s >= 0; s = s - 1)
+            if (parser_free[s])
+                free_parser_slot = s[3:0];
+    end
+
+    // The head enters a parser slot with the bank active now, or takes a kind 3 drop through
+    // the mark register when no tables are loaded. The drop gives way to a cancel or a cut.
+    wire queued     = queue_count != 5'd0;
+    wire start_now  = queued && tables_valid && |parser_free;
+    wire drop_now   = queued && !tables_valid && mark_free && !control_mark;
+    wire queue_pop  = start_now || drop_now;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            queue_head  <= 4'd0;
+            queue_tail  <= 4'd0;
+            queue_count <= 5'd0;
+            frame_start <= 1'b0;
+            window_open <= 1'b0;
+            drop_write  <= 1'b0;
+            ring_release <= 1'b0;
+            for (s = 0; s < PARSE_SLOTS; s = s + 1)
+                claim[s] <= 3'd0;
+        end else begin
+            if (do_commit)
+                queue_tail <= queue_tail + 4'd1;
+            if (queue_pop)
+                queue_head <= queue_head + 4'd1;
+            queue_count <= queue_count + {4'd0, do_commit} - {4'd0, queue_pop};
+
+            frame_start <= start_now;
+            window_open <= do_open;
+
+            for (s = 0; s < PARSE_SLOTS; s = s + 1)
+                if (start_now && free_parser_slot == s[3:0])
+                    claim[s] <= 3'd7;
+                else if (claim[s] != 3'd0)
+                    claim[s] <= claim[s] - 3'd1;
+
+            if (control_mark || drop_now)
+                drop_write <= 1'b1;
+            else if (drop_ready)
+                drop_write <= 1'b0;
+
+            ring_release <= control_mark || drop_now;
+        end
+
+    always @(posedge clk) begin
+        if (start_now) begin
+            frame_slot  <= free_parser_slot;
+            frame_token <= {LANE_BIT, head[20:19], head[18:15], head[14:11], active_bank, head[10:0]};
+        end
+        if (do_open)
+            window_slot <= ring_next;
+
+        if (control_mark) begin
+            drop_port         <= chosen_port;
+            drop_index        <= window_entry[chosen_port];
+            drop_mark         <= do_cancel ? MARK_VOID : MARK_LOST;
+            ring_release_slot <= window_ring[chosen_port];
+        end else if (drop_now) begin
+            drop_port         <= head[20:19];
+            drop_index        <= head[18:15];
+            drop_mark         <= MARK_VERDICT;
+            ring_release_slot <= head[14:11];
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (do_commit && queue_count == 5'd16) begin
+            $display("gatherer: start queue overflow");
+            $stop;
+        end
+`endif
+
+    // the registered token holds its bank until the parser has it
+    assign bank_busy = frame_start ? (frame_token[11] ? 2'b10 : 2'b01) : 2'b00;
 
 endmodule
 

@@ -15,10 +15,13 @@ module lane #(
     input  wire         reset,
 
     // receive buffers, ports in the order of their low two bits
+    input  wire [35:0]  open_start,
+    input  wire [23:0]  open_words,
     input  wire [3:0]   gather_valid,
-    input  wire [35:0]  gather_start,
     input  wire [43:0]  gather_length,
+    input  wire [3:0]   gather_cancelled,
     output wire [3:0]   gather_take,
+    input  wire [3:0]   gather_frozen,
     output wire [3:0]   gather_read,
     output wire [35:0]  gather_address,
     input  wire [255:0] read_data,
@@ -30,6 +33,8 @@ module lane #(
     output wire [3:0]   vq_write,
     output wire [15:0]  vq_index,
     output wire [79:0]  vq_verdict,
+    output wire [7:0]   vq_mark,
+    output wire [3:0]   port_idle,
 
     // verdicts for the rule counters and capture
     output wire         verdict_valid  /*verilator public*/,
@@ -74,13 +79,18 @@ module lane #(
     wire                   drop_write;
     wire [1:0]             drop_port;
     wire [3:0]             drop_index;
+    wire [1:0]             drop_mark;
     wire                   drop_ready;
     wire                   ring_available;
     wire [3:0]             ring_next;
     wire                   ring_allocate;
     wire [3:0]             ring_allocate_slot;
-    wire [3:0]             ring_write_slot;
+    wire                   ring_release;
+    wire [3:0]             ring_release_slot;
+    wire [15:0]            ring_reading;
     wire [PARSE_SLOTS-1:0] slot_free;
+    wire                   window_open;
+    wire [3:0]             window_slot;
     wire                   frame_start;
     wire [3:0]             frame_slot;
     wire [22:0]            frame_token;
@@ -96,10 +106,13 @@ module lane #(
     ) u_gatherer (
         .clk(clk),
         .reset(reset),
+        .open_start(open_start),
+        .open_words(open_words),
         .gather_valid(gather_valid),
-        .gather_start(gather_start),
         .gather_length(gather_length),
+        .gather_cancelled(gather_cancelled),
         .gather_take(gather_take),
+        .gather_frozen(gather_frozen),
         .gather_read(gather_read),
         .gather_address(gather_address),
         .read_data(read_data),
@@ -109,6 +122,7 @@ module lane #(
         .drop_write(drop_write),
         .drop_port(drop_port),
         .drop_index(drop_index),
+        .drop_mark(drop_mark),
         .drop_ready(drop_ready),
         .active_bank(active_bank),
         .tables_valid(tables_valid),
@@ -116,8 +130,12 @@ module lane #(
         .ring_next(ring_next),
         .ring_allocate(ring_allocate),
         .ring_allocate_slot(ring_allocate_slot),
-        .ring_write_slot(ring_write_slot),
+        .ring_release(ring_release),
+        .ring_release_slot(ring_release_slot),
+        .ring_reading(ring_reading),
         .slot_free(slot_free),
+        .window_open(window_open),
+        .window_slot(window_slot),
         .frame_start(frame_start),
         .frame_slot(frame_slot),
         .frame_token(frame_token),
@@ -125,6 +143,7 @@ module lane #(
         .beat_slot(beat_slot),
         .beat_index(beat_index),
         .beat_data(beat_data),
+        .port_idle(port_idle),
         .bank_busy(gatherer_busy)
     );
 
@@ -134,9 +153,9 @@ module lane #(
     wire [4:0]  ring_read_index;
     wire [63:0] window_data;
 
-    // A slot is released with its verdict, or by the capture writer when the verdict asks for a
-    // record. The extractor's own release is not used, because the capture copy reads the
-    // window after extraction.
+    // A slot is released with its verdict, by the capture writer when the verdict asks for a
+    // record, or by the gatherer for a cancel, a cut or a kind 3 drop. The extractor's own
+    // release is not used, because the capture copy reads the window after extraction.
     wire        ring_free      = verdict_valid & ~verdict_action[1];
     wire [3:0]  ring_free_slot = verdict_token[15:12];
     wire        extractor_free_unused;
@@ -152,8 +171,11 @@ module lane #(
         .free(ring_free),
         .free_slot(ring_free_slot),
         .capture_free(capture_free),
+        .release_request(ring_release),
+        .release_slot(ring_release_slot),
+        .reading(ring_reading),
         .write_enable(beat_write),
-        .write_slot(ring_write_slot),
+        .write_slot(beat_slot),
         .write_index(beat_index),
         .write_data(beat_data),
         .read_enable(ring_read),
@@ -181,6 +203,8 @@ module lane #(
         .frame_start(frame_start),
         .frame_slot(frame_slot),
         .frame_token(frame_token),
+        .window_open(window_open),
+        .window_slot(window_slot),
         .beat_write(beat_write),
         .beat_slot(beat_slot),
         .beat_index(beat_index),
@@ -261,18 +285,20 @@ module lane #(
 
     assign bank_busy = gatherer_busy | parser_busy | extractor_busy | classifier_busy;
 
-    // The classifier's verdict goes first. A kind 3 drop waits for a cycle without one.
+    // The classifier's verdict goes first. A mark or a kind 3 drop waits for a cycle without one.
     assign drop_ready = ~verdict_valid;
 
     wire [1:0]  write_port   = verdict_valid ? verdict_token[21:20] : drop_port;
     wire        write_any    = verdict_valid | drop_write;
     wire [3:0]  write_index  = verdict_valid ? verdict_token[19:16] : drop_index;
+    wire [1:0]  write_mark   = verdict_valid ? 2'd0 : drop_mark;
     wire [19:0] write_record = verdict_valid ? {verdict_kind, verdict_action, verdict_rule, verdict_exc}
                                              : {2'd3, 18'd0};
 
     assign vq_write   = write_any ? (4'd1 << write_port) : 4'd0;
     assign vq_index   = {4{write_index}};
     assign vq_verdict = {4{write_record}};
+    assign vq_mark    = {4{write_mark}};
 
 endmodule
 

@@ -8,6 +8,8 @@ module parser_lane (
     input  wire         frame_start,
     input  wire [3:0]   frame_slot,
     input  wire [22:0]  frame_token,
+    input  wire         window_open,
+    input  wire [3:0]   window_slot,
     input  wire         beat_write,
     input  wire [3:0]   beat_slot,
     input  wire [4:0]   beat_index,
@@ -67,6 +69,26 @@ module parser_lane (
         table_record <= rewritten;
     end
 
+    // Beat count of each ring slot. A frame takes the count of its slot at its start, a beat
+    // written in that cycle included. An open of the slot in the cycle of one of its beats
+    // leaves the count at zero, because such a beat can only belong to the slot's previous
+    // window.
+    reg [5:0] ring_beats [0:15];
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            for (i = 0; i < 16; i = i + 1)
+                ring_beats[i] <= 6'd0;
+        end else
+            for (i = 0; i < 16; i = i + 1)
+                if (window_open && window_slot == i[3:0])
+                    ring_beats[i] <= 6'd0;
+                else if (beat_write && beat_slot == i[3:0])
+                    ring_beats[i] <= ring_beats[i] + 6'd1;
+
+    wire [3:0] start_ring = frame_token[15:12];
+    wire [5:0] start_beats = ring_beats[start_ring] + {5'd0, beat_write && beat_slot == start_ring};
+
     // slot s runs in unit s % 3 as sub s / 3
     wire [8:0] busy;
     wire [8:0] finished;
@@ -89,8 +111,6 @@ module parser_lane (
 
             wire [2:0] start = {3{frame_start}} &
                 {frame_slot == SLOT2, frame_slot == SLOT1, frame_slot == SLOT0};
-            wire beat_here = beat_slot == SLOT0 || beat_slot == SLOT1 || beat_slot == SLOT2;
-            wire [1:0] beat_sub = (beat_slot == SLOT2) ? 2'd2 : (beat_slot == SLOT1) ? 2'd1 : 2'd0;
 
             wire [2:0] unit_busy;
             wire [2:0] unit_finished;
@@ -108,8 +128,10 @@ module parser_lane (
                 .start(start),
                 .start_bank(frame_token[11]),
                 .start_length(frame_token[10:0]),
-                .beat_write(beat_write && beat_here),
-                .beat_sub(beat_sub),
+                .start_ring(start_ring),
+                .start_beats(start_beats),
+                .beat_write(beat_write),
+                .beat_slot(beat_slot),
                 .beat_index(beat_index),
                 .beat_data(beat_data),
                 .take({take[g + 6], take[g + 3], take[g]}),

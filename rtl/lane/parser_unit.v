@@ -13,9 +13,11 @@ module parser_unit (
     input  wire [2:0]   start,
     input  wire         start_bank,
     input  wire [10:0]  start_length,
+    input  wire [3:0]   start_ring,
+    input  wire [5:0]   start_beats,
 
     input  wire         beat_write,
-    input  wire [1:0]   beat_sub,
+    input  wire [3:0]   beat_slot,
     input  wire [4:0]   beat_index,
     input  wire [63:0]  beat_data,
 
@@ -57,6 +59,7 @@ module parser_unit (
     wire [32:0] frame_end_all;
     wire [29:0] available_all;
     wire [2:0]  complete;
+    wire [11:0] ring_all;
 
     wire        select_fresh;
     wire        finish_now;
@@ -82,6 +85,7 @@ module parser_unit (
             reg        primed_flag;
             reg        frame_bank;
             reg [10:0] frame_end;
+            reg [3:0]  ring_slot;
             reg [8:0]  window_end;
             reg [9:0]  available;
             reg [9:0]  available_seen;
@@ -116,12 +120,15 @@ module parser_unit (
                     frame_bank <= start_bank;
                     frame_end <= start_length - 11'd4;
                     window_end <= (start_length > 11'd260) ? 9'd256 : start_length[8:0] - 9'd4;
+                    ring_slot <= start_ring;
                 end
 
-                if (beat_write && beat_sub == SUB)
+                // the window may be partly or wholly in place at the start, and beats of one
+                // window arrive in order
+                if (start[g])
+                    available <= {1'b0, start_beats, 3'b000};
+                else if (beat_write && beat_slot == ring_slot)
                     available <= {1'b0, {1'b0, beat_index} + 6'd1, 3'b000};
-                else if (start[g])
-                    available <= 10'd0;
 
                 // a row read at the start of the read stage does not see a beat written
                 // at that edge, so the read stage compares with the count one cycle late
@@ -147,36 +154,42 @@ module parser_unit (
             assign frame_end_all[11*g +: 11] = frame_end;
             assign available_all[10*g +: 10] = available_seen;
             assign complete[g] = complete_flag;
+            assign ring_all[4*g +: 4] = ring_slot;
             assign slot_exception[3*g +: 3] = exception;
             assign slot_directory[264*g +: 264] = entries;
         end
     endgenerate
 
-    // Window words in block RAM, one copy per read port, 64 bits by 128 rows {sub, beat}.
-    // The read address is taken at the end of the address stage, so the rows arrive at the
-    // start of the read stage, as the node record does.
-    ram_sdp #(.WIDTH(64), .DEPTH(128), .ADDR_BITS(7)) u_key_window (
+    // Window words of all 16 ring slots in block RAM, one copy per read port, 64 bits by
+    // 512 rows {ring_slot, beat}. Every beat of the lane is written, so a frame finds its
+    // window in place whichever slot it starts in. The read address is taken at the end of
+    // the address stage, so the rows arrive at the start of the read stage, as the node
+    // record does.
+    wire [3:0] ring_address = ring_all[4*phase_address +: 4];
+
+    ram_sdp #(.WIDTH(64), .DEPTH(512), .ADDR_BITS(9)) u_key_window (
         .clk(core_clk),
         .write_enable(beat_write),
-        .write_address({beat_sub, beat_index}),
+        .write_address({beat_slot, beat_index}),
         .write_data(beat_data),
         .read_enable(1'b1),
-        .read_address({phase_address, key_address_next[6:2]}),
+        .read_address({ring_address, key_address_next[6:2]}),
         .read_data(key_row)
     );
 
-    ram_sdp #(.WIDTH(64), .DEPTH(128), .ADDR_BITS(7)) u_length_window (
+    ram_sdp #(.WIDTH(64), .DEPTH(512), .ADDR_BITS(9)) u_length_window (
         .clk(core_clk),
         .write_enable(beat_write),
-        .write_address({beat_sub, beat_index}),
+        .write_address({beat_slot, beat_index}),
         .write_data(beat_data),
         .read_enable(1'b1),
-        .read_address({phase_address, length_address_next[7:3]}),
+        .read_address({ring_address, length_address_next[7:3]}),
         .read_data(length_row)
     );
 
+    // a result is handed on only once its whole window has landed
     assign busy = walking | done;
-    assign finished = done;
+    assign finished = done & complete;
     assign slot_bank = bank;
 
     // node table, one copy per unit, with key_word, len_off and span also in LUT RAM

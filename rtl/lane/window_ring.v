@@ -11,6 +11,9 @@ module window_ring (
     input  wire        free,
     input  wire [3:0]  free_slot,
     input  wire [15:0] capture_free,
+    input  wire        release_request,
+    input  wire [3:0]  release_slot,
+    input  wire [15:0] reading,
 
     input  wire        write_enable,
     input  wire [3:0]  write_slot,
@@ -29,8 +32,11 @@ module window_ring (
     output wire [63:0] capture_data
 );
 
-    // free list
+    // Free list. A slot returns once it has been released, by the verdict, the capture writer
+    // or the gatherer, and the gatherer has no read left to issue or to land for it, so the
+    // cycle after its last beat is written at the earliest.
     reg [15:0] slot_free;
+    reg [15:0] released;
 
     assign slot_available = |slot_free;
 
@@ -42,12 +48,28 @@ module window_ring (
                 slot_next = i[3:0];
     end
 
+    wire [15:0] allocated    = allocate ? 16'd1 << allocate_slot : 16'd0;
+    wire [15:0] release_now  = (free ? 16'd1 << free_slot : 16'd0) | capture_free
+                             | (release_request ? 16'd1 << release_slot : 16'd0);
+    wire [15:0] release_seen = released | release_now;
+    wire [15:0] returned     = ~slot_free & release_seen & ~reading;
+
     always @(posedge clk or posedge reset)
-        if (reset)
+        if (reset) begin
             slot_free <= 16'hffff;
-        else
-            slot_free <= (slot_free & ~(allocate ? 16'd1 << allocate_slot : 16'd0))
-                       | (free ? 16'd1 << free_slot : 16'd0) | capture_free;
+            released  <= 16'd0;
+        end else begin
+            slot_free <= (slot_free & ~allocated) | returned;
+            released  <= release_seen & ~returned & ~allocated;
+        end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if ((release_now & slot_free) != 16'd0) begin
+            $display("window_ring: release of a free slot, %h", release_now & slot_free);
+            $stop;
+        end
+`endif
 
     // two copies written alike, one read by the extractor and one by the capture writer
     ram_sdp #(

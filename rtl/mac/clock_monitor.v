@@ -15,6 +15,7 @@ module clock_monitor #(
     output reg  freeze,
     output reg  clear,
     output reg  running,
+    output reg  discard_hold,
     output reg  clock_good,
     output reg  clock_loss
 );
@@ -91,6 +92,7 @@ module clock_monitor #(
             freeze       <= 1'b1;
             clear        <= 1'b0;
             running      <= 1'b0;
+            discard_hold <= 1'b0;
             clock_loss   <= 1'b0;
         end else begin
             clear      <= 1'b0;
@@ -103,13 +105,15 @@ module clock_monitor #(
                         receive_hold <= 1'b1;
                         freeze       <= 1'b1;
                         running      <= 1'b0;
+                        discard_hold <= 1'b1;
                         clock_loss   <= 1'b1;
                     end
 
                 DRAIN:
                     if (drained) begin
-                        state <= WAIT;
-                        clear <= 1'b1;
+                        state        <= WAIT;
+                        clear        <= 1'b1;
+                        discard_hold <= 1'b0;
                     end
 
                 WAIT:

@@ -12,6 +12,7 @@ module mac_rx (
     input  wire        descriptor_room,
     output reg         word_write,
     output reg  [63:0] word_data,
+    output reg         word_partial,
     output reg         frame_commit,
     output reg         frame_abort,
     output reg  [10:0] commit_length,
@@ -65,6 +66,7 @@ module mac_rx (
             bad_symbol    <= 1'b0;
             word_write    <= 1'b0;
             word_data     <= 64'd0;
+            word_partial  <= 1'b0;
             frame_commit  <= 1'b0;
             frame_abort   <= 1'b0;
             commit_length <= 11'd0;
@@ -74,6 +76,7 @@ module mac_rx (
             overflow      <= 1'b0;
         end else begin
             word_write   <= 1'b0;
+            word_partial <= 1'b0;
             frame_commit <= 1'b0;
             frame_abort  <= 1'b0;
             fcs_error    <= 1'b0;
@@ -119,8 +122,10 @@ module mac_rx (
                         // Bytes are assembled in place and a word is written as it
                         // fills. The next byte lands in the edge that writes it.
                         word_data[8*lane +: 8] <= rx_data;
+                        // a frame's first word waits for a free descriptor, so that every
+                        // published frame can be described
                         if (lane == 3'd7) begin
-                            if (!word_room)
+                            if (!word_room || (length[10:3] == 8'd0 && !descriptor_room))
                                 no_room <= 1'b1;
                             else if (!no_room && length < MAX_LENGTH)
                                 word_write <= 1'b1;
@@ -134,8 +139,10 @@ module mac_rx (
                     if (lane != 3'd0 && !too_long && length <= MAX_LENGTH) begin
                         if (!word_room)
                             no_room <= 1'b1;
-                        else if (!no_room)
-                            word_write <= 1'b1;
+                        else if (!no_room) begin
+                            word_write   <= 1'b1;
+                            word_partial <= 1'b1;
+                        end
                     end
                 end
 
@@ -151,7 +158,7 @@ module mac_rx (
                     end else if (bad_symbol || crc != CRC_RESIDUE) begin
                         fcs_error <= 1'b1;
                         frame_abort <= 1'b1;
-                    end else if (no_room || !descriptor_room) begin
+                    end else if (no_room) begin
                         overflow <= 1'b1;
                         frame_abort <= 1'b1;
                     end else begin

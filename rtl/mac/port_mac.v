@@ -20,10 +20,13 @@ module port_mac #(
     input  wire        core_clk,
     input  wire        core_reset,
 
+    output wire [8:0]  open_start,
+    output wire [5:0]  open_words,
     output wire        gather_valid,
-    output wire [8:0]  gather_start,
     output wire [10:0] gather_length,
+    output wire        gather_cancelled,
     input  wire        gather_take,
+    output wire        gather_frozen,
     input  wire        gather_read,
     input  wire [8:0]  gather_address,
     output wire        forward_valid,
@@ -35,6 +38,7 @@ module port_mac #(
     input  wire        forward_release,
     output wire [63:0] read_data,
     output wire        port_ready,
+    input  wire        lane_idle,
 
     output wire [9:0]  tx_free_words,
     input  wire        tx_write,
@@ -89,6 +93,7 @@ module port_mac #(
     wire        descriptor_room;
     wire        word_write;
     wire [63:0] word_data;
+    wire        word_partial;
     wire        frame_commit;
     wire        frame_abort;
     wire [10:0] commit_length;
@@ -103,29 +108,35 @@ module port_mac #(
         .rx_clk(rx_clk), .reset(rx_reset),
         .rx_data(rx_data), .rx_valid(rx_valid), .rx_error(rx_error),
         .word_room(word_room), .descriptor_room(descriptor_room),
-        .word_write(word_write), .word_data(word_data),
+        .word_write(word_write), .word_data(word_data), .word_partial(word_partial),
         .frame_commit(frame_commit), .frame_abort(frame_abort), .commit_length(commit_length),
         .fcs_error(fcs_error_rx), .runt(runt_rx), .oversize(oversize_rx), .overflow(overflow_rx)
     );
 
-    wire freeze, clear, running, drained;
+    wire freeze, clear, running, discard_hold, buffer_drained;
     wire commit_event;
     wire [10:0] commit_event_length;
 
     rx_buffer u_rx_buffer (
         .rx_clk(rx_clk), .rx_reset(rx_reset),
-        .word_write(word_write), .word_data(word_data),
+        .word_write(word_write), .word_data(word_data), .word_partial(word_partial),
         .frame_commit(frame_commit), .frame_abort(frame_abort), .commit_length(commit_length),
         .word_room(word_room), .descriptor_room(descriptor_room),
         .core_clk(core_clk), .core_reset(port_reset),
-        .freeze(freeze), .clear(clear), .running(running), .drained(drained),
+        .freeze(freeze), .clear(clear), .running(running), .drained(buffer_drained),
         .commit_event(commit_event), .commit_event_length(commit_event_length),
-        .gather_valid(gather_valid), .gather_start(gather_start), .gather_length(gather_length),
-        .gather_take(gather_take), .gather_read(gather_read), .gather_address(gather_address),
+        .open_start(open_start), .open_words(open_words),
+        .gather_valid(gather_valid), .gather_length(gather_length), .gather_cancelled(gather_cancelled),
+        .gather_take(gather_take), .gather_frozen(gather_frozen),
+        .gather_read(gather_read), .gather_address(gather_address),
         .forward_valid(forward_valid), .forward_start(forward_start), .forward_length(forward_length),
         .forward_read(forward_read), .forward_address(forward_address), .forward_grant(forward_grant),
         .forward_release(forward_release), .read_data(read_data), .port_ready(port_ready)
     );
+
+    // The drain also waits for the lane, which holds no window, beat or verdict entry of the
+    // port once it reports idle.
+    wire drained = buffer_drained & lane_idle;
 
     // receive clock watch
     reg  [2:0] activity_divider;
@@ -147,31 +158,35 @@ module port_mac #(
     clock_monitor #(.CORE_CLK_KHZ(CORE_CLK_KHZ)) u_clock_monitor (
         .core_clk(core_clk), .core_reset(port_reset),
         .activity(activity), .drained(drained),
-        .receive_hold(receive_hold), .receive_hold_rx(receive_hold_rx), .freeze(freeze), .clear(clear), .running(running),
+        .receive_hold(receive_hold), .receive_hold_rx(receive_hold_rx), .freeze(freeze), .clear(clear),
+        .running(running), .discard_hold(discard_hold),
         .clock_good(clock_good), .clock_loss(clock_loss)
     );
 
-    // discards, one toggle per reason
+    // Discards, one toggle per reason. The receive reset clears the toggles, so the core side
+    // holds its synchronizers from the loss until the read side is cleared, when both sides
+    // restart from zero.
     wire fcs_error, runt, oversize, overflow;
+    wire discard_reset = port_reset | discard_hold;
 
     toggle_sync u_fcs_error (
-        .source_clk(rx_clk), .source_reset(rx_base_reset), .pulse_in(fcs_error_rx),
-        .destination_clk(core_clk), .destination_reset(port_reset), .pulse_out(fcs_error)
+        .source_clk(rx_clk), .source_reset(rx_reset), .pulse_in(fcs_error_rx),
+        .destination_clk(core_clk), .destination_reset(discard_reset), .pulse_out(fcs_error)
     );
 
     toggle_sync u_runt (
-        .source_clk(rx_clk), .source_reset(rx_base_reset), .pulse_in(runt_rx),
-        .destination_clk(core_clk), .destination_reset(port_reset), .pulse_out(runt)
+        .source_clk(rx_clk), .source_reset(rx_reset), .pulse_in(runt_rx),
+        .destination_clk(core_clk), .destination_reset(discard_reset), .pulse_out(runt)
     );
 
     toggle_sync u_oversize (
-        .source_clk(rx_clk), .source_reset(rx_base_reset), .pulse_in(oversize_rx),
-        .destination_clk(core_clk), .destination_reset(port_reset), .pulse_out(oversize)
+        .source_clk(rx_clk), .source_reset(rx_reset), .pulse_in(oversize_rx),
+        .destination_clk(core_clk), .destination_reset(discard_reset), .pulse_out(oversize)
     );
 
     toggle_sync u_overflow (
-        .source_clk(rx_clk), .source_reset(rx_base_reset), .pulse_in(overflow_rx),
-        .destination_clk(core_clk), .destination_reset(port_reset), .pulse_out(overflow)
+        .source_clk(rx_clk), .source_reset(rx_reset), .pulse_in(overflow_rx),
+        .destination_clk(core_clk), .destination_reset(discard_reset), .pulse_out(overflow)
     );
 
     // transmit path

@@ -4,15 +4,20 @@ module ooc_lane (
     input  wire          core_clk,
     input  wire          core_reset,
 
+    input  wire [35:0]   open_start_in,
+    input  wire [23:0]   open_words_in,
     input  wire [3:0]    gather_valid_in,
-    input  wire [35:0]   gather_start_in,
     input  wire [43:0]   gather_length_in,
+    input  wire [3:0]    gather_cancelled_in,
+    input  wire [3:0]    gather_frozen_in,
     input  wire [255:0]  read_data_in,
     output wire [3:0]    gather_take,
     output wire [3:0]    gather_read,
     output wire [35:0]   gather_address,
 
     input  wire [8:0]    slot_free_in,
+    output wire          window_open,
+    output wire [3:0]    window_slot,
     output wire          frame_start,
     output wire [3:0]    frame_slot,
     output wire [22:0]   frame_token,
@@ -61,14 +66,18 @@ module ooc_lane (
     output wire [3:0]    tx_end,
     output wire [43:0]   tx_length,
 
-    output wire [11:0]   counts
+    output wire [11:0]   counts,
+    output wire [3:0]    lane_idle
 );
 
     // Every input is registered so that a path entering a unit starts at a
     // flip-flop, as it does next to the receive buffers, parser and classifier.
+    reg [35:0]  open_start;
+    reg [23:0]  open_words;
     reg [3:0]   gather_valid;
-    reg [35:0]  gather_start;
     reg [43:0]  gather_length;
+    reg [3:0]   gather_cancelled;
+    reg [3:0]   gather_frozen;
     reg [255:0] read_data;
     reg [8:0]   slot_free;
     reg         result_valid;
@@ -89,9 +98,12 @@ module ooc_lane (
     reg [3:0]   tx_ready;
 
     always @(posedge core_clk) begin
+        open_start       <= open_start_in;
+        open_words       <= open_words_in;
         gather_valid     <= gather_valid_in;
-        gather_start     <= gather_start_in;
         gather_length    <= gather_length_in;
+        gather_cancelled <= gather_cancelled_in;
+        gather_frozen    <= gather_frozen_in;
         read_data        <= read_data_in;
         slot_free        <= slot_free_in;
         result_valid     <= result_valid_in;
@@ -113,13 +125,14 @@ module ooc_lane (
     end
 
     // gatherer and window ring
-    wire [3:0]  vq_reserve, vq_full;
+    wire [3:0]  vq_reserve, vq_full, vq_empty, port_idle;
     wire [15:0] vq_tail;
     wire        drop_write, drop_ready;
-    wire [1:0]  drop_port;
+    wire [1:0]  drop_port, drop_mark;
     wire [3:0]  drop_index;
-    wire        ring_available, ring_allocate;
-    wire [3:0]  ring_next, ring_write_slot, ring_allocate_slot;
+    wire        ring_available, ring_allocate, ring_release;
+    wire [3:0]  ring_next, ring_allocate_slot, ring_release_slot;
+    wire [15:0] ring_reading;
     wire [1:0]  gatherer_busy, extractor_busy;
 
     gatherer #(
@@ -128,10 +141,13 @@ module ooc_lane (
     ) u_gatherer (
         .clk(core_clk),
         .reset(core_reset),
+        .open_start(open_start),
+        .open_words(open_words),
         .gather_valid(gather_valid),
-        .gather_start(gather_start),
         .gather_length(gather_length),
+        .gather_cancelled(gather_cancelled),
         .gather_take(gather_take),
+        .gather_frozen(gather_frozen),
         .gather_read(gather_read),
         .gather_address(gather_address),
         .read_data(read_data),
@@ -141,6 +157,7 @@ module ooc_lane (
         .drop_write(drop_write),
         .drop_port(drop_port),
         .drop_index(drop_index),
+        .drop_mark(drop_mark),
         .drop_ready(drop_ready),
         .active_bank(active_bank),
         .tables_valid(tables_valid),
@@ -148,8 +165,12 @@ module ooc_lane (
         .ring_next(ring_next),
         .ring_allocate(ring_allocate),
         .ring_allocate_slot(ring_allocate_slot),
-        .ring_write_slot(ring_write_slot),
+        .ring_release(ring_release),
+        .ring_release_slot(ring_release_slot),
+        .ring_reading(ring_reading),
         .slot_free(slot_free),
+        .window_open(window_open),
+        .window_slot(window_slot),
         .frame_start(frame_start),
         .frame_slot(frame_slot),
         .frame_token(frame_token),
@@ -157,6 +178,7 @@ module ooc_lane (
         .beat_slot(beat_slot),
         .beat_index(beat_index),
         .beat_data(beat_data),
+        .port_idle(port_idle),
         .bank_busy(gatherer_busy)
     );
 
@@ -188,8 +210,11 @@ module ooc_lane (
         .free(ring_free),
         .free_slot(ring_free_slot),
         .capture_free(capture_free),
+        .release_request(ring_release),
+        .release_slot(ring_release_slot),
+        .reading(ring_reading),
         .write_enable(beat_write),
-        .write_slot(ring_write_slot),
+        .write_slot(beat_slot),
         .write_index(beat_index),
         .write_data(beat_data),
         .read_enable(ring_read),
@@ -232,6 +257,7 @@ module ooc_lane (
     wire [1:0]  write_port   = verdict_valid ? verdict_token[21:20] : drop_port;
     wire [3:0]  write_index  = verdict_valid ? verdict_token[19:16] : drop_index;
     wire [19:0] write_record = verdict_valid ? verdict : {2'd3, 18'd0};
+    wire [1:0]  write_mark   = verdict_valid ? 2'd0 : drop_mark;
     wire [3:0]  vq_write     = (verdict_valid | drop_write) ? (4'd1 << write_port) : 4'd0;
 
     // verdict queues and forwarders
@@ -240,6 +266,7 @@ module ooc_lane (
         for (p = 0; p < 4; p = p + 1) begin : port
             wire        head_valid, head_pop;
             wire [19:0] head_verdict;
+            wire [1:0]  head_mark;
 
             verdict_queue u_vq (
                 .clk(core_clk),
@@ -247,11 +274,14 @@ module ooc_lane (
                 .vq_reserve(vq_reserve[p]),
                 .vq_tail(vq_tail[4*p +: 4]),
                 .vq_full(vq_full[p]),
+                .vq_empty(vq_empty[p]),
                 .vq_write(vq_write[p]),
                 .vq_index(write_index),
                 .vq_verdict(write_record),
+                .vq_mark(write_mark),
                 .head_valid(head_valid),
                 .head_verdict(head_verdict),
+                .head_mark(head_mark),
                 .head_pop(head_pop)
             );
 
@@ -260,6 +290,7 @@ module ooc_lane (
                 .reset(core_reset),
                 .head_valid(head_valid),
                 .head_verdict(head_verdict),
+                .head_mark(head_mark),
                 .head_pop(head_pop),
                 .forward_valid(forward_valid[p]),
                 .forward_start(forward_start[9*p +: 9]),
@@ -281,6 +312,8 @@ module ooc_lane (
             );
         end
     endgenerate
+
+    assign lane_idle = port_idle & vq_empty;
 
     wire unused = &{1'b0, verdict_token[22], verdict_token[11:0]};
 

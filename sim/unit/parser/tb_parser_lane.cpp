@@ -227,6 +227,8 @@ struct Frame {
     bool has_fields = false;
     uint32_t fields[24] = {};
     long start_cycle = 0;
+    bool opened = false;
+    long window_done = -1;     // cycle of the last beat of the window
 };
 
 Graph graph_from_image(const ipf::Image &image) {
@@ -269,7 +271,7 @@ struct Settings {
     int ready_percent;         // chance result_ready is high
     int stall_period;          // every so many cycles result_ready is held low
     int stall_length;
-    int late_start_percent;    // chance frame_start comes a cycle ahead of the first beat
+    int late_start_percent;    // chance frame_start comes after some or all beats of the window
     int bank1_percent;         // share of frames on bank 1
     bool chain_only;           // 64-byte frames on the bank 1 chain
     int rewrite_bank;          // bank written from shadow during the run, or -1
@@ -361,33 +363,48 @@ public:
         }
     }
 
-    // one gatherer: a frame at a time, beats in order
+    // One gatherer: a frame at a time, beats in order into the ring slot named by the low four
+    // bits of the frame number, which window_open clears a cycle or more ahead. frame_start comes
+    // before the first beat or, at random, after some or all of them, as it does when a window
+    // is gathered while its frame arrives.
+    void open_window(Frame &frame) {
+        top->window_open = 1;
+        top->window_slot = frame.id & 15;
+        frame.opened = true;
+    }
+
     void drive(const Settings &s) {
         top->frame_start = 0;
         top->beat_write = 0;
-        if (!gathering && !pending.empty()) {
-            int free = top->slot_free;
-            if (free) {
-                int slot;
-                do
-                    slot = pick(0, 8);
-                while (!((free >> slot) & 1));
-                current = pending.front();
-                pending.pop_front();
-                gathering = true;
-                gather_slot = slot;
-                gather_beat = 0;
-                gather_beats = (std::min<int>(current.bytes.size() - 4, 256) + 7) / 8;
-                top->frame_start = 1;
-                top->frame_slot = slot;
-                top->frame_token = (current.id << 12) | (current.bank << 11) | int(current.bytes.size());
-                in_slot[slot] = current;
-                in_slot[slot].start_cycle = cycle;
-                occupied[slot] = true;
-                start_order.push_back(slot);
-                if (pick(0, 99) < s.late_start_percent)
-                    return;
+        top->window_open = 0;
+        if (!gathering && started && !pending.empty()) {
+            if (!pending.front().opened) {
+                open_window(pending.front());
+                return;
             }
+            current = pending.front();
+            pending.pop_front();
+            gathering = true;
+            started = false;
+            gather_beat = 0;
+            gather_beats = (std::min<int>(current.bytes.size() - 4, 256) + 7) / 8;
+            start_after = pick(0, 99) < s.late_start_percent ? pick(1, gather_beats) : 0;
+        }
+        int free = top->slot_free;
+        if (!started && gather_beat >= start_after && free) {
+            int slot;
+            do
+                slot = pick(0, 8);
+            while (!((free >> slot) & 1));
+            started = true;
+            top->frame_start = 1;
+            top->frame_slot = slot;
+            top->frame_token = (current.id << 12) | (current.bank << 11) | int(current.bytes.size());
+            in_slot[slot] = current;
+            in_slot[slot].start_cycle = cycle;
+            current_slot = slot;
+            occupied[slot] = true;
+            start_order.push_back(slot);
         }
         if (gathering && pick(0, 99) >= s.beat_gap_percent) {
             uint64_t data = 0;
@@ -397,11 +414,17 @@ public:
                 data |= uint64_t(byte) << (8 * k);
             }
             top->beat_write = 1;
-            top->beat_slot = gather_slot;
+            top->beat_slot = current.id & 15;
             top->beat_index = gather_beat;
             top->beat_data = data;
-            if (++gather_beat == gather_beats)
+            if (++gather_beat == gather_beats) {
                 gathering = false;
+                current.window_done = cycle;
+                if (started)
+                    in_slot[current_slot].window_done = cycle;
+                if (!pending.empty())
+                    open_window(pending.front());
+            }
         }
     }
 
@@ -431,6 +454,10 @@ public:
             return;
         }
         const Frame &f = in_slot[slot];
+
+        // the whole window was written at least one edge before the hand-off
+        if (f.window_done < 0 || f.window_done >= cycle)
+            fail("frame %d handed out before its window was complete", f.id);
 
         // oldest frame_start first
         const Frame &oldest = in_slot[start_order.front()];
@@ -516,7 +543,7 @@ public:
         latency_sum = 0;
         latency_max = 0;
         full_cycles = 0;
-        while (!pending.empty() || gathering || any_occupied()) {
+        while (!pending.empty() || gathering || !started || any_occupied()) {
             if (cycle - start_cycle > limit_cycles) {
                 fail("%s: time-out with %zu frames pending", s.name, pending.size());
                 return false;
@@ -595,7 +622,9 @@ public:
     bool occupied[9] = {};
     std::deque<int> start_order;
     bool gathering = false;
-    int gather_slot = 0, gather_beat = 0, gather_beats = 0;
+    bool started = true;
+    int current_slot = 0;
+    int gather_beat = 0, gather_beats = 0, start_after = 0;
     int next_id = 1;
     long cycle = 0;
     long transitions = 0;

@@ -262,7 +262,7 @@ void Bench::check_port_counters()
             continue;
         compare(0x04, count.rx_bytes, "rx_bytes");
         compare(0x10, count.rx_oversize, "rx_oversize");
-        compare(0x14, 0, "rx_overflow");
+        compare(0x14, count.rx_overflow, "rx_overflow");
         compare(0x18, clock_losses[port], "rx_clock_losses");
         compare(0x1C, count.forwarded, "forwarded");
         compare(0x20, count.dropped, "dropped");

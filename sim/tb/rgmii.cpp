@@ -40,6 +40,23 @@ void RxPhy::send_and_stop(const Bytes &frame, int gap_bytes, size_t bytes_in, ui
     queue_.push_back(item);
 }
 
+// rx_er is asserted with the frame byte error_byte, counted from 0 after the sfd
+void RxPhy::send_with_error(const Bytes &frame, int gap_bytes, size_t error_byte)
+{
+    Item item{frame, gap_bytes};
+    item.error_at = error_byte + 9;
+    queue_.push_back(item);
+}
+
+// the clock stops after idle_cycles rxc cycles with rx_dv low behind the frame's last byte
+void RxPhy::send_then_stop(const Bytes &frame, int gap_bytes, int idle_cycles, uint64_t duration)
+{
+    Item item{frame, gap_bytes};
+    item.tail_cycles = idle_cycles;
+    item.stop_for = duration;
+    queue_.push_back(item);
+}
+
 void RxPhy::stall(uint64_t byte_times)
 {
     queue_.push_back(Item{Bytes(), int(byte_times)});
@@ -78,6 +95,13 @@ void RxPhy::cycle()
     uint64_t quarter = period_fs_ / 4000;
 
     // clock stop
+    if (!in_frame_ && tail_countdown_ >= 0) {
+        if (tail_countdown_ == 0) {
+            stop_at_ = kernel_.now();
+            restart_at_ = kernel_.now() + tail_for_;
+        }
+        tail_countdown_--;
+    }
     if (in_frame_ && stop_position_ && position_ == stop_position_) {
         stop_at_ = kernel_.now();
         restart_at_ = kernel_.now() + stop_for_;
@@ -120,30 +144,40 @@ void RxPhy::cycle()
         position_ = 0;
         stop_position_ = item.stop_after;
         stop_for_ = item.stop_for;
+        error_position_ = item.error_at;
+        tail_cycles_ = item.tail_cycles;
         in_frame_ = true;
         frame_start_ = rise;
     }
     bool last = false;
+    bool error = false;
     if (in_frame_) {
         valid = true;
         value = symbols_[position_++];
         last = position_ == symbols_.size();
+        error = error_position_ && position_ == error_position_;
     } else {
         idle_count_++;
     }
 
     drive(value & 0xF, valid);
     kernel_.at(rise, [this] { set_clock(true); });
-    kernel_.at(rise + quarter, [this, value, valid] { drive(value >> 4, valid); });
+    kernel_.at(rise + quarter, [this, value, valid, error] { drive(value >> 4, valid != error); });
     uint64_t fall = rise + period_fs_ / 2000;
     kernel_.at(fall, [this, last, fall] {
         set_clock(false);
         if (last) {
             Bytes frame(symbols_.begin() + 8, symbols_.end());
-            scoreboard_.ingress(port_, frame, frame_start_, fall, false);
+            int flags = (error_position_ ? kIngressRxError : 0) | (tail_cycles_ >= 0 ? kIngressMaybeCut : 0);
+            scoreboard_.ingress(port_, frame, frame_start_, fall, false, flags);
             in_frame_ = false;
             idle_count_ = 0;
             last_end_ = fall;
+            if (tail_cycles_ >= 0) {
+                tail_countdown_ = tail_cycles_;
+                tail_for_ = stop_for_;
+                tail_cycles_ = -1;
+            }
         }
     });
 

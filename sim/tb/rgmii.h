@@ -18,6 +18,8 @@ public:
     void set_ppm(double ppm) { pending_ppm_ = ppm; }
     void send(const Bytes &frame, int gap_bytes = 12);
     void send_and_stop(const Bytes &frame, int gap_bytes, size_t bytes_in, uint64_t duration);
+    void send_with_error(const Bytes &frame, int gap_bytes, size_t error_byte);
+    void send_then_stop(const Bytes &frame, int gap_bytes, int idle_cycles, uint64_t duration);
     void stall(uint64_t byte_times);
     void stop_clock(uint64_t at, uint64_t duration);
     bool idle() const { return queue_.empty() && !in_frame_; }
@@ -36,6 +38,8 @@ private:
         int gap;
         size_t stop_after = 0;
         uint64_t stop_for = 0;
+        size_t error_at = 0;
+        int tail_cycles = -1;
     };
 
     void cycle();
@@ -63,6 +67,10 @@ private:
     size_t position_ = 0;
     size_t stop_position_ = 0;
     uint64_t stop_for_ = 0;
+    size_t error_position_ = 0;
+    int tail_cycles_ = -1;
+    int tail_countdown_ = -1;
+    uint64_t tail_for_ = 0;
     uint64_t frame_start_ = 0;
     uint64_t idle_count_ = 1000;
     uint64_t last_end_ = 0;

@@ -20,7 +20,7 @@ void Scoreboard::load_bank(int bank, const TableImage &image)
     oracle_.load_bank(bank, image);
 }
 
-void Scoreboard::ingress(int port, const Bytes &bytes, uint64_t start, uint64_t end, bool cut)
+void Scoreboard::ingress(int port, const Bytes &bytes, uint64_t start, uint64_t end, bool cut, int flags)
 {
     Frame frame;
     frame.id = next_id_++;
@@ -42,8 +42,18 @@ void Scoreboard::ingress(int port, const Bytes &bytes, uint64_t start, uint64_t 
         count.rx_oversize++;
         return;
     }
-    if (!fcs_good(bytes)) {
+    if (!fcs_good(bytes) || (flags & kIngressRxError)) {
         count.rx_fcs_errors++;
+        return;
+    }
+    if (overflow_pending_[port] > 0) {
+        overflow_pending_[port]--;
+        count.rx_overflow++;
+        return;
+    }
+    if (flags & kIngressMaybeCut) {
+        frame.maybe_cut = true;
+        frames_[port].push_back(std::move(frame));
         return;
     }
     count.rx_frames++;
@@ -54,12 +64,29 @@ void Scoreboard::ingress(int port, const Bytes &bytes, uint64_t start, uint64_t 
         frame.forward = true;
         frame.resolved = true;
         count.forwarded++;
+    } else if (doubt_open_) {
+        frame.maybe_unloaded = true;
     } else if (!tables_valid_) {
         frame.unloaded = true;
         frame.resolved = true;
         count.dropped++;
     }
     frames_[port].push_back(std::move(frame));
+}
+
+void Scoreboard::open_unloaded_doubt(uint64_t since)
+{
+    doubt_open_ = true;
+    for (int port = 0; port < 8; port++)
+        for (size_t index = gather_cursor_[port]; index < frames_[port].size(); index++) {
+            Frame &frame = frames_[port][index];
+            if (frame.unloaded && frame.end >= since) {
+                frame.unloaded = false;
+                frame.resolved = false;
+                frame.maybe_unloaded = true;
+                counts_[port].dropped--;
+            }
+        }
 }
 
 void Scoreboard::gather(int lane, uint32_t token, uint64_t time)
@@ -74,11 +101,20 @@ void Scoreboard::gather(int lane, uint32_t token, uint64_t time)
 
     auto &queue = frames_[port];
     size_t &cursor = gather_cursor_[port];
-    while (cursor < queue.size() && (queue[cursor].unloaded || queue[cursor].may_lose)) {
-        if (!queue[cursor].unloaded) {
-            queue[cursor].resolved = true;
-            queue[cursor].forward = false;
+    auto doubtful = [&](const Frame &frame) {
+        return (frame.maybe_unloaded || frame.maybe_cut) && int(frame.bytes.size()) != length;
+    };
+    while (cursor < queue.size() && (queue[cursor].unloaded || queue[cursor].may_lose || doubtful(queue[cursor]))) {
+        Frame &skipped = queue[cursor];
+        if (skipped.maybe_unloaded) {
+            skipped.unloaded = true;
+            counts_[port].dropped++;
         }
+        if (skipped.maybe_cut)
+            skipped.cut = true;
+        skipped.resolved = true;
+        skipped.forward = false;
+        skipped.maybe_unloaded = skipped.maybe_cut = false;
         cursor++;
     }
     if (cursor >= queue.size()) {
@@ -86,7 +122,14 @@ void Scoreboard::gather(int lane, uint32_t token, uint64_t time)
         return;
     }
     Frame &frame = queue[cursor++];
+    if (frame.maybe_cut) {
+        counts_[port].rx_frames++;
+        counts_[port].rx_bytes += uint32_t(frame.bytes.size());
+        accepted_total_++;
+    }
+    frame.maybe_unloaded = frame.maybe_cut = false;
     frame.gathered = true;
+    frame.gather_time = time;
     frame.bank = bank;
     frame.queue_index = queue_index;
     checks.expect(length == int(frame.bytes.size()), where + ": token length " + std::to_string(length)
@@ -339,10 +382,22 @@ void Scoreboard::egress(int port, const Bytes &bytes, uint64_t start, uint64_t e
     uint64_t ready = std::max(frame.end, previous_end_[port] + 96 * kNs);
     uint64_t latency = start > ready ? start - ready : 0;
     previous_end_[port] = end;
+    if (frame.end >= exempt_from_ && frame.end <= exempt_to_) {
+        exempted_++;
+        return;
+    }
     if (latency > worst_latency_)
         worst_latency_ = latency;
     phase_worst = std::max(phase_worst, latency);
+    port_phase_worst[source] = std::max(port_phase_worst[source], latency);
     checks.expect(latency <= latency_limit, "latency " + format_time(latency) + " for " + describe(frame));
+    if (frame_bound) {
+        uint64_t bound = frame_bound(frame.bytes.size());
+        bound_checked++;
+        bound_closest = std::min(bound_closest, bound > latency ? bound - latency : 0);
+        checks.expect(latency <= bound, "latency " + format_time(latency) + " above the bound " + format_time(bound)
+                      + " of its length for " + describe(frame));
+    }
 }
 
 // frames still inside the filter at a core reset may be lost, but never duplicated, reordered or
@@ -395,7 +450,8 @@ uint64_t Scoreboard::outstanding() const
     for (int port = 0; port < 8; port++)
         for (size_t index = egress_cursor_[port]; index < frames_[port].size(); index++) {
             const Frame &frame = frames_[port][index];
-            if ((!frame.resolved || frame.forward) && !frame.may_lose && !frame.transmit_may_lose)
+            bool doubtful = !frame.resolved && (frame.maybe_unloaded || frame.maybe_cut);
+            if ((!frame.resolved || frame.forward) && !frame.may_lose && !frame.transmit_may_lose && !doubtful)
                 count++;
         }
     return count;
@@ -415,6 +471,10 @@ void Scoreboard::finish()
                 tolerated_++;
                 continue;
             }
+
+            // a doubtful frame that no later gather passed was cut or dropped with kind 3
+            if (frame.cut || (!frame.resolved && (frame.maybe_cut || frame.maybe_unloaded)))
+                continue;
             if (probes_ && !frame.unloaded) {
                 if (!frame.gathered) {
                     checks.fail("never gathered: " + describe(frame));

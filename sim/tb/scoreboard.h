@@ -1,6 +1,7 @@
 #pragma once
 
 #include <deque>
+#include <functional>
 #include <map>
 
 #include "frames.h"
@@ -12,8 +13,12 @@ constexpr uint64_t kNeverTime = ~uint64_t(0);
 
 enum class Intake { Accepted, FcsError, Runt, Oversize, Cut };
 
+// what the phy model knows about a frame beyond its bytes
+constexpr int kIngressRxError = 1;
+constexpr int kIngressMaybeCut = 2;
+
 struct PortCounts {
-    uint32_t rx_frames = 0, rx_bytes = 0, rx_fcs_errors = 0, rx_runts = 0, rx_oversize = 0;
+    uint32_t rx_frames = 0, rx_bytes = 0, rx_fcs_errors = 0, rx_runts = 0, rx_oversize = 0, rx_overflow = 0;
     uint32_t forwarded = 0, dropped = 0, exceptions = 0, tx_frames = 0, tx_bytes = 0;
     uint32_t cut = 0;
 };
@@ -33,6 +38,12 @@ struct Frame {
     bool resolved = false;
     bool may_lose = false;
     bool transmit_may_lose = false;
+
+    // committed or not, told apart by the next gather of the port, whose length differs
+    bool maybe_unloaded = false;
+    bool maybe_cut = false;
+    bool cut = false;
+    uint64_t gather_time = 0;
 };
 
 // a frame whose verdict asks for a capture record, with what its record must hold
@@ -57,7 +68,7 @@ class Scoreboard {
 public:
     Scoreboard(Oracle &oracle, bool probes);
 
-    void ingress(int port, const Bytes &frame, uint64_t start, uint64_t end, bool cut);
+    void ingress(int port, const Bytes &frame, uint64_t start, uint64_t end, bool cut, int flags = 0);
     void egress(int port, const Bytes &frame, uint64_t start, uint64_t end);
     void gather(int lane, uint32_t token, uint64_t time);
     void extract(int lane, uint32_t token, int exception, const uint32_t *fields, uint64_t time);
@@ -86,6 +97,25 @@ public:
     }
     void require_bank(int bank) { required_bank_ = bank; }
     bool probes() const { return probes_; }
+
+    // the next frames of a port that the mac must refuse for want of room
+    void expect_overflow(int port, int count) { overflow_pending_[port] += count; }
+    int overflow_pending(int port) const { return overflow_pending_[port]; }
+
+    // frames around the first commit, parsed or dropped with kind 3 depending on frame_start
+    void open_unloaded_doubt(uint64_t since);
+    void close_unloaded_doubt() { doubt_open_ = false; }
+
+    // frames received in this window wait behind a transmit hold, outside the latency limit
+    void exempt_latency(uint64_t from, uint64_t to) { exempt_from_ = from; exempt_to_ = to; }
+    uint64_t exempted() const { return exempted_; }
+
+    // a bound of its own for every forwarded frame, from its length
+    std::function<uint64_t(size_t)> frame_bound;
+    uint64_t bound_checked = 0;
+    uint64_t bound_closest = kNeverTime;
+    uint64_t port_phase_worst[8] = {};
+    const std::deque<Frame> &queue(int port) const { return frames_[port]; }
 
     bool drained() const;
     uint64_t outstanding() const;
@@ -137,6 +167,10 @@ private:
     uint64_t forwarded_total_ = 0;
     uint64_t accepted_total_ = 0;
     uint64_t uncertain_from_ = kNeverTime, uncertain_to_ = 0;
+    int overflow_pending_[8] = {};
+    bool doubt_open_ = false;
+    uint64_t exempt_from_ = kNeverTime, exempt_to_ = 0;
+    uint64_t exempted_ = 0;
     uint64_t last_hit_time_[2] = {kNeverTime, kNeverTime};
     int last_hit_rule_[2] = {-1, -1};
 };

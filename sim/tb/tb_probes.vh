@@ -10,6 +10,8 @@
 `define TB_CORE_RESET dut.core_reset_hold
 `define TB_TX_RESET dut.tx_reset_hold
 `define TB_TX_FIFO_FREE(port) dut.ports[port].u_port.tx_free_words
+`define TB_FORWARD_READ dut.forward_read
+`define TB_FORWARD_GRANT dut.forward_grant
 `ifdef TB_HAVE_SDRAM_RESET
 `define TB_SDRAM_RESET dut.sdram_reset_hold
 `endif

@@ -29,7 +29,12 @@ module tb_top (
     output wire        mdio_seen,
     input  wire        mdio_phy_drive,
     input  wire        mdio_phy_data,
-    output wire [79:0] tx_fifo_free
+    output wire [79:0] tx_fifo_free,
+    output wire [255:0] forward_granted,
+    output wire [255:0] forward_denied,
+    output wire [255:0] forward_denied_twice,
+    output wire [63:0] forward_early_denied,
+    output wire [63:0] window_reuse
 );
 
     wire [3:0] qspi_io = qspi_host_drive ? qspi_host_data : 4'bzzzz;
@@ -149,6 +154,127 @@ module tb_top (
     endgenerate
 `else
     assign tx_fifo_free = {80{1'b1}};
+`endif
+
+`ifdef TB_FORWARD_READ
+    // read port share of each forwarder: cycles granted and refused, refusals in consecutive
+    // cycles, and the most refusals before the eighth grant of one copy
+    reg [31:0] granted_count [0:7];
+    reg [31:0] denied_count [0:7];
+    reg [31:0] twice_count [0:7];
+    reg [7:0]  early_count [0:7];
+    reg [7:0]  early_worst [0:7];
+    reg [7:0]  copy_grants [0:7];
+    reg [7:0]  read_before, denied_before;
+    integer index;
+
+    initial begin
+        read_before = 8'd0;
+        denied_before = 8'd0;
+        for (index = 0; index < 8; index = index + 1) begin
+            granted_count[index] = 32'd0;
+            denied_count[index] = 32'd0;
+            twice_count[index] = 32'd0;
+            early_count[index] = 8'd0;
+            early_worst[index] = 8'd0;
+            copy_grants[index] = 8'd0;
+        end
+    end
+
+    always @(posedge `TB_CORE_CLK) begin
+        for (index = 0; index < 8; index = index + 1) begin
+            if (`TB_FORWARD_READ[index] && !read_before[index]) begin
+                copy_grants[index] = 8'd0;
+                early_count[index] = 8'd0;
+            end
+            if (`TB_FORWARD_READ[index] && `TB_FORWARD_GRANT[index]) begin
+                granted_count[index] <= granted_count[index] + 32'd1;
+                if (copy_grants[index] != 8'hFF)
+                    copy_grants[index] = copy_grants[index] + 8'd1;
+            end
+            if (`TB_FORWARD_READ[index] && !`TB_FORWARD_GRANT[index]) begin
+                denied_count[index] <= denied_count[index] + 32'd1;
+                if (denied_before[index])
+                    twice_count[index] <= twice_count[index] + 32'd1;
+                if (copy_grants[index] < 8'd8) begin
+                    early_count[index] = early_count[index] + 8'd1;
+                    if (early_count[index] > early_worst[index])
+                        early_worst[index] <= early_count[index];
+                end
+            end
+        end
+        read_before <= `TB_FORWARD_READ;
+        denied_before <= `TB_FORWARD_READ & ~`TB_FORWARD_GRANT;
+    end
+
+    genvar share;
+    generate
+        for (share = 0; share < 8; share = share + 1) begin : forward_share
+            assign forward_granted[32*share +: 32] = granted_count[share];
+            assign forward_denied[32*share +: 32] = denied_count[share];
+            assign forward_denied_twice[32*share +: 32] = twice_count[share];
+            assign forward_early_denied[8*share +: 8] = early_worst[share];
+        end
+    endgenerate
+`else
+    assign forward_granted = 256'd0;
+    assign forward_denied = 256'd0;
+    assign forward_denied_twice = 256'd0;
+    assign forward_early_denied = 64'd0;
+`endif
+
+`ifdef TB_HAVE_WINDOW_OPEN
+    // a ring slot opened again while a beat of its previous window may still land: every beat
+    // written within two cycles after window_open of its slot belongs to the old window, and
+    // opens that follow the slot's last beat within four cycles show that the case was reached
+    reg [31:0] reuse_late [0:1];
+    reg [31:0] reuse_near [0:1];
+    reg [63:0] cycle;
+    reg [63:0] opened_at [0:31];
+    reg [63:0] beat_at [0:31];
+    integer slot;
+
+    initial begin
+        cycle = 64'd100;
+        for (slot = 0; slot < 2; slot = slot + 1) begin
+            reuse_late[slot] = 32'd0;
+            reuse_near[slot] = 32'd0;
+        end
+        for (slot = 0; slot < 32; slot = slot + 1) begin
+            opened_at[slot] = 64'd0;
+            beat_at[slot] = 64'd0;
+        end
+    end
+
+    always @(posedge `TB_CORE_CLK) begin
+        cycle <= cycle + 64'd1;
+        if (`TB_GATHER0.window_open) begin
+            opened_at[{1'b0, `TB_GATHER0.window_slot}] <= cycle;
+            if (cycle - beat_at[{1'b0, `TB_GATHER0.window_slot}] <= 64'd4)
+                reuse_near[0] <= reuse_near[0] + 32'd1;
+        end
+        if (`TB_GATHER1.window_open) begin
+            opened_at[{1'b1, `TB_GATHER1.window_slot}] <= cycle;
+            if (cycle - beat_at[{1'b1, `TB_GATHER1.window_slot}] <= 64'd4)
+                reuse_near[1] <= reuse_near[1] + 32'd1;
+        end
+        if (`TB_GATHER0.beat_write) begin
+            beat_at[{1'b0, `TB_GATHER0.beat_slot}] <= cycle;
+            if (cycle - opened_at[{1'b0, `TB_GATHER0.beat_slot}] <= 64'd2
+                || (`TB_GATHER0.window_open && `TB_GATHER0.window_slot == `TB_GATHER0.beat_slot))
+                reuse_late[0] <= reuse_late[0] + 32'd1;
+        end
+        if (`TB_GATHER1.beat_write) begin
+            beat_at[{1'b1, `TB_GATHER1.beat_slot}] <= cycle;
+            if (cycle - opened_at[{1'b1, `TB_GATHER1.beat_slot}] <= 64'd2
+                || (`TB_GATHER1.window_open && `TB_GATHER1.window_slot == `TB_GATHER1.beat_slot))
+                reuse_late[1] <= reuse_late[1] + 32'd1;
+        end
+    end
+
+    assign window_reuse = {reuse_near[1] + reuse_near[0], reuse_late[1] + reuse_late[0]};
+`else
+    assign window_reuse = {32'd0, 32'hFFFFFFFF};
 `endif
 
 `ifdef TB_SDRAM_RESET

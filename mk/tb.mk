@@ -1,7 +1,7 @@
 TB_DIR := sim/tb
 TB_BUILD := $(BUILD)/tb
 TB_CPP := $(addprefix $(TB_DIR)/,main.cpp kernel.cpp frames.cpp rgmii.cpp qspi.cpp host_ops.cpp mdio_phy.cpp scoreboard.cpp \
-	bench.cpp scenarios.cpp scenarios_units.cpp)
+	bench.cpp scenarios.cpp scenarios_units.cpp scenarios_gather.cpp)
 TB_SDRAM := sim/sdram/sdram_model.v
 # Verilator runs in the real build folder with absolute paths, because the makefile it writes
 # reaches the sources through relative paths that a linked build folder would break
@@ -15,7 +15,7 @@ TB_IMAGE := $(BUILD)/image/reference.img
 TB_IMAGE2 := $(BUILD)/image/small.img
 TB_MODEL := $(BUILD)/refmodel/libipfmodel.a
 
-.PHONY: lint-tb tb-selftest sim-short sim-units sim-review fullrate tb-coverage
+.PHONY: lint-tb tb-selftest sim-short sim-units sim-review sim-gather fullrate tb-coverage
 
 # stand-in build
 TB_STUB := $(TB_BUILD)/stub/tb_stub
@@ -34,7 +34,8 @@ tb-selftest: $(TB_STUB)
 
 # ipf_top build, with the sdram reset force once the top level has its hold wire
 TB_RTL = $(sort $(wildcard rtl/*.v rtl/*/*.v)) $(sort $(wildcard sim/prims/*.v))
-TB_DEFINES = $(if $(shell grep -ls 'sdram_reset_hold' $(filter %ipf_top.v,$(TB_RTL))),+define+TB_HAVE_SDRAM_RESET)
+TB_DEFINES = $(if $(shell grep -ls 'sdram_reset_hold' $(filter %ipf_top.v,$(TB_RTL))),+define+TB_HAVE_SDRAM_RESET) \
+	$(if $(shell grep -ls 'window_open' $(filter %lane/lane.v,$(TB_RTL))),+define+TB_HAVE_WINDOW_OPEN)
 TB_IPF := $(TB_BUILD)/ipf/tb_ipf
 $(TB_IPF): $(TB_DEPENDS) $(TB_DIR)/tb_probes.vh $(TB_DIR)/oracle_model.cpp $(TB_RTL) $(TB_MODEL)
 	@test -f rtl/ipf_top.v || { echo "FAIL rtl/ipf_top.v is missing"; exit 1; }
@@ -60,11 +61,23 @@ sim-units:
 	@limit=600; $(TB_RUN); for name in mdio statistics; do \
 		echo "scenario $$name"; run $$name +scenario=$$name +seed=1; done; exit $$status
 
+# the early window gather: cancels after the window was taken, the review rows DR-17 to DR-24,
+# clock stops, swaps, the read port share and the latency bounds
+TB_GATHER_SCENARIOS := cancel_fcs cancel_rx_er cancel_oversize cancel_overflow cancel_descriptors cancel_runt \
+	short_cancel early_extract early_release cancel_reuse mark_contention latency_burst clock_stop_counts \
+	swap_mid_gather swap_half_gathered clock_stop_gather clock_stop_tail forwarder_gather_share latency_short_burst
+
 sim-review:
 	$(MAKE) refmodel image
 	$(MAKE) $(TB_IPF)
 	@limit=3600; $(TB_RUN); for name in order swap_refuse clock_stop discard_counts core_reset tx_reset drift corners \
-		sdram_reset capture_flood worst_case; do \
+		sdram_reset capture_flood worst_case $(TB_GATHER_SCENARIOS); do \
+		echo "scenario $$name"; run $$name +scenario=$$name +seed=1; done; exit $$status
+
+sim-gather:
+	$(MAKE) refmodel image
+	$(MAKE) $(TB_IPF)
+	@limit=3600; $(TB_RUN); for name in worst_case $(TB_GATHER_SCENARIOS); do \
 		echo "scenario $$name"; run $$name +scenario=$$name +seed=1; done; exit $$status
 
 fullrate:

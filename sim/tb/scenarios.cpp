@@ -31,7 +31,7 @@ bool settle(Bench &bench, uint64_t ingress_timeout)
 }
 
 // waits for port_status to show the loss, then for the port to come back, then checks the loss count
-static bool rejoin(Bench &bench, int port, uint64_t restart, uint64_t *rejoined)
+bool rejoin(Bench &bench, int port, uint64_t restart, uint64_t *rejoined)
 {
     uint32_t base = kPortBase + 0x40 * port;
     std::string name = "port " + std::to_string(port);
@@ -559,7 +559,7 @@ int run_scenario(Bench &bench)
         scenario_corners(bench);
     else if (name == "fullrate")
         scenario_fullrate(bench);
-    else if (!run_unit_scenario(bench, name))
+    else if (!run_unit_scenario(bench, name) && !run_gather_scenario(bench, name))
         checks.fail("unknown scenario " + name);
     return bench.finish();
 }

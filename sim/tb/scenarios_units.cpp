@@ -431,7 +431,7 @@ static bool scenario_drift_level(Bench &bench)
 
 // deepest frame of a port, forwarded if asked, cut to the shortest length of at least at_least
 // bytes that keeps its depth, or padded to at_least
-static Bytes deepest_shortest(Bench &bench, int port, size_t at_least, bool forwarded)
+Bytes deepest_shortest(Bench &bench, int port, size_t at_least, bool forwarded)
 {
     std::vector<std::pair<int, const Bytes *>> candidates;
     for (const auto &record : bench.pool) {
@@ -498,9 +498,7 @@ static bool scenario_lane_load(Bench &bench, const std::string &kind)
 // frames together, back to back, so that every parser slot is full and all four profiles are tried
 static bool scenario_worst_case(Bench &bench)
 {
-    // the 90 MHz total of the Specification chapter's Latency section, 258 cycles, plus 24 ns of
-    // transmit pointer crossing
-    const uint64_t kLatencySumBound = 258 * 11111 + 24 * kNs;
+    const uint64_t kLatencySumBound = latency_total_bound();
     if (!bench.power_up(0, 0))
         return false;
     if (!first_tables(bench))

@@ -201,16 +201,28 @@ module gatherer #(
             recent <= control_done ? chosen_mask : 4'd0;
 
     // Read path: one read chosen per cycle, round robin, never one port twice in a row, and
-    // sent to the receive buffer from a register in the next cycle.
+    // sent to the receive buffer from a register in the next cycle. Whether a window has a
+    // word left to read is registered a cycle ahead. The flag of a port read in the cycle
+    // before is stale, but that port is skipped anyway, and words only grow while a window
+    // is open, so the flag is otherwise at most late. A window that has just ended is
+    // masked by its state.
+    reg  [3:0] read_left;
     reg  [3:0] can_read;
     reg        read_request;
     reg  [1:0] read_request_port;
     reg  [8:0] read_request_address;
 
+    always @(posedge clk or posedge reset)
+        if (reset)
+            read_left <= 4'd0;
+        else
+            for (p = 0; p < 4; p = p + 1)
+                read_left[p] <= (state[p] == OPEN && issued[p] < words_copy[6*p +: 6])
+                                || (state[p] == READING && issued[p] < limit[p]);
+
     always @*
         for (p = 0; p < 4; p = p + 1)
-            can_read[p] = ((state[p] == OPEN && issued[p] < words_copy[6*p +: 6])
-                           || (state[p] == READING && issued[p] < limit[p]))
+            can_read[p] = read_left[p] && state[p] != IDLE
                           && !(read_request && read_request_port == p[1:0]);
 
     wire [1:0] read_first = read_request_port + 2'd1;
@@ -242,20 +254,20 @@ module gatherer #(
 
             wire       event_here = chosen_port == PORT;
             wire       read_here  = read_fire && read_port == PORT;
-            wire [5:0] issued_after = issued[g] + {5'd0, read_here};
 
             always @(posedge clk or posedge reset)
                 if (reset) begin
                     state[g] <= IDLE;
                     cut[g]   <= 1'b0;
                 end else begin
+                    // a closed window ends in the cycle after it has no read left to choose
                     if (event_here && do_open)
                         state[g] <= OPEN;
                     else if (event_here && do_commit)
-                        state[g] <= (issued_after >= beats_copy[6*g +: 6]) ? IDLE : READING;
+                        state[g] <= READING;
                     else if (event_here && control_mark)
                         state[g] <= IDLE;
-                    else if (state[g] == READING && issued_after >= limit[g])
+                    else if (state[g] == READING && issued[g] >= limit[g])
                         state[g] <= IDLE;
 
                     // no window opens on a port cut by a clock loss until its pointers thaw
@@ -272,7 +284,7 @@ module gatherer #(
                     issued[g]       <= 6'd0;
                     address[g]      <= start_copy[9*g +: 9];
                 end else if (read_here) begin
-                    issued[g]  <= issued_after;
+                    issued[g]  <= issued[g] + 6'd1;
                     address[g] <= address[g] + 9'd1;
                 end
 

@@ -1,5 +1,8 @@
 `default_nettype none
 
+// Parser lane stand-in: windows are kept per ring slot as the beats arrive, and a frame is
+// handed out once its window is complete and a delay taken from the frame has passed, in any
+// order, so that verdicts come back out of order.
 module stub_parser_lane #(
     parameter PARSE_SLOTS = 9
 ) (
@@ -9,6 +12,8 @@ module stub_parser_lane #(
     input  wire                   frame_start,
     input  wire [3:0]             frame_slot,
     input  wire [22:0]            frame_token,
+    input  wire                   window_open,
+    input  wire [3:0]             window_slot,
     input  wire                   beat_write,
     input  wire [3:0]             beat_slot,
     input  wire [4:0]             beat_index,
@@ -30,22 +35,24 @@ module stub_parser_lane #(
     reg [PARSE_SLOTS-1:0] busy;
     reg [PARSE_SLOTS-1:0] presented;
     reg [22:0]            token [0:PARSE_SLOTS-1];
-    reg [5:0]             beats [0:PARSE_SLOTS-1];
     integer               wait_cycles [0:PARSE_SLOTS-1];
-    reg [7:0]             window [0:PARSE_SLOTS*256-1];
+    reg [7:0]             window [0:16*256-1];
+    integer               beats [0:15];
 
     integer frames_started;
+    integer early_beats;
     integer errors;
-    integer cycle = 0;
-    integer start_cycle [0:PARSE_SLOTS-1];
-    integer slot, k, chosen;
+    integer slot, k, chosen, ring;
     reg [8:0] window_length;
 
     assign slot_free = ~busy;
 
     initial begin
         frames_started = 0;
+        early_beats = 0;
         errors = 0;
+        for (k = 0; k < 16; k = k + 1)
+            beats[k] = 0;
     end
 
     always @* begin
@@ -55,7 +62,7 @@ module stub_parser_lane #(
                 bank_busy[token[slot][11]] = 1'b1;
     end
 
-    function [5:0] beats_needed;
+    function integer beats_needed;
         input [22:0] frame;
         reg [8:0] length;
         begin
@@ -63,9 +70,6 @@ module stub_parser_lane #(
             beats_needed = length[8:3] + {5'd0, length[2:0] != 3'd0};
         end
     endfunction
-
-    always @(posedge core_clk)
-        cycle = cycle + 1;
 
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
@@ -83,6 +87,23 @@ module stub_parser_lane #(
                     end
             end
 
+            // the open clears the slot's count; a beat of the same slot would be a late one
+            if (window_open && beat_write && beat_slot == window_slot) begin
+                $display("ERROR parser: window_open of ring slot %0d meets one of its beats", window_slot);
+                errors = errors + 1;
+            end
+            if (window_open)
+                beats[window_slot] = 0;
+            if (beat_write && !(window_open && beat_slot == window_slot)) begin
+                if (beat_index != beats[beat_slot]) begin
+                    $display("ERROR parser: ring slot %0d beat %0d out of order", beat_slot, beat_index);
+                    errors = errors + 1;
+                end
+                for (k = 0; k < 8; k = k + 1)
+                    window[256*beat_slot + 8*beat_index + k] = beat_data[8*k +: 8];
+                beats[beat_slot] = beats[beat_slot] + 1;
+            end
+
             if (frame_start) begin
                 if (frame_slot >= PARSE_SLOTS || busy[frame_slot]) begin
                     $display("ERROR parser: frame_start on busy slot %0d", frame_slot);
@@ -90,40 +111,23 @@ module stub_parser_lane #(
                 end
                 busy[frame_slot]     <= 1'b1;
                 token[frame_slot]    <= frame_token;
-                beats[frame_slot]    <= 6'd0;
                 wait_cycles[frame_slot] = -1;
-                start_cycle[frame_slot] = cycle;
                 frames_started = frames_started + 1;
+                if (beats[frame_token[15:12]] >= 1)
+                    early_beats = early_beats + 1;
             end
 
-            if (beat_write) begin
-                if (!(busy[beat_slot] || (frame_start && frame_slot == beat_slot))) begin
-                    $display("ERROR parser: beat for idle slot %0d", beat_slot);
-                    errors = errors + 1;
-                end else if (!(frame_start && frame_slot == beat_slot) && beat_index != beats[beat_slot][4:0]) begin
-                    $display("ERROR parser: slot %0d beat %0d out of order", beat_slot, beat_index);
-                    errors = errors + 1;
-                end
-                if (beat_index == 5'd0 && !(frame_start && frame_slot == beat_slot)
-                        && cycle - start_cycle[beat_slot] != 1) begin
-                    $display("ERROR parser: slot %0d first beat %0d cycles after frame_start", beat_slot,
-                             cycle - start_cycle[beat_slot]);
-                    errors = errors + 1;
-                end
-                for (k = 0; k < 8; k = k + 1)
-                    window[256*beat_slot + 8*beat_index + k] = beat_data[8*k +: 8];
-                beats[beat_slot] <= {1'b0, beat_index} + 6'd1;
-            end
-
-            // completion after every beat and the delay byte, times two
+            // completion once the window has landed, then the delay byte, times two
             for (slot = 0; slot < PARSE_SLOTS; slot = slot + 1)
                 if (busy[slot] && !presented[slot] && !(frame_start && frame_slot == slot)) begin
-                    if (wait_cycles[slot] < 0 && beats[slot] == beats_needed(token[slot]))
-                        wait_cycles[slot] = 2 * window[256*slot + 14];
+                    ring = token[slot][15:12];
+                    if (wait_cycles[slot] < 0 && beats[ring] >= beats_needed(token[slot]))
+                        wait_cycles[slot] = 2 * window[256*ring + 14];
                     else if (wait_cycles[slot] > 0)
                         wait_cycles[slot] = wait_cycles[slot] - 1;
                 end
 
+            // any finished frame may go first, so that verdicts come back out of order
             if (!result_valid || result_ready) begin
                 chosen = -1;
                 for (slot = PARSE_SLOTS - 1; slot >= 0; slot = slot - 1)
@@ -131,12 +135,13 @@ module stub_parser_lane #(
                             && !(result_valid && presented[slot]))
                         chosen = slot;
                 if (chosen >= 0) begin
+                    ring = token[chosen][15:12];
                     window_length    = window_of(token[chosen][10:0]);
                     result_valid     <= 1'b1;
                     presented[chosen] <= 1'b1;
                     result_token     <= token[chosen];
-                    result_exception <= window[256*chosen + 15][2:0];
-                    result_directory <= stub_directory(window[256*chosen + 16], window_length);
+                    result_exception <= window[256*ring + 15][2:0];
+                    result_directory <= stub_directory(window[256*ring + 16], window_length);
                 end
             end
         end

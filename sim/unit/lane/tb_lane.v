@@ -17,13 +17,15 @@ module tb_lane;
 
     always #5 clk = ~clk;
 
-    wire [3:0]   gather_valid, gather_take, gather_read;
-    wire [35:0]  gather_start, gather_address;
+    wire [3:0]   gather_valid, gather_take, gather_read, gather_cancelled, gather_frozen;
+    wire [35:0]  open_start, gather_address;
+    wire [23:0]  open_words;
     wire [43:0]  gather_length;
     wire [255:0] read_data;
-    wire [3:0]   vq_reserve, vq_full, vq_write;
+    wire [3:0]   vq_reserve, vq_full, vq_write, vq_empty, port_idle;
     wire [15:0]  vq_tail, vq_index;
     wire [79:0]  vq_verdict;
+    wire [7:0]   vq_mark;
     wire [1:0]   bank_busy;
     wire         verdict_valid;
     wire [22:0]  verdict_token;
@@ -44,10 +46,13 @@ module tb_lane;
     ) dut (
         .clk(clk),
         .reset(reset),
+        .open_start(open_start),
+        .open_words(open_words),
         .gather_valid(gather_valid),
-        .gather_start(gather_start),
         .gather_length(gather_length),
+        .gather_cancelled(gather_cancelled),
         .gather_take(gather_take),
+        .gather_frozen(gather_frozen),
         .gather_read(gather_read),
         .gather_address(gather_address),
         .read_data(read_data),
@@ -57,6 +62,8 @@ module tb_lane;
         .vq_write(vq_write),
         .vq_index(vq_index),
         .vq_verdict(vq_verdict),
+        .vq_mark(vq_mark),
+        .port_idle(port_idle),
         .verdict_valid(verdict_valid),
         .verdict_token(verdict_token),
         .verdict_kind(verdict_kind),
@@ -99,6 +106,7 @@ module tb_lane;
             wire [10:0] forward_length;
             wire        head_valid, head_pop;
             wire [19:0] head_verdict;
+            wire [1:0]  head_mark;
             wire [9:0]  tx_free_words;
             wire        tx_write, tx_end, tx_ready;
             wire [63:0] tx_data;
@@ -108,10 +116,13 @@ module tb_lane;
                 .clk(clk),
                 .reset(reset),
                 .tables_valid(tables_valid),
+                .open_start(open_start[9*g +: 9]),
+                .open_words(open_words[6*g +: 6]),
                 .gather_valid(gather_valid[g]),
-                .gather_start(gather_start[9*g +: 9]),
                 .gather_length(gather_length[11*g +: 11]),
+                .gather_cancelled(gather_cancelled[g]),
                 .gather_take(gather_take[g]),
+                .gather_frozen(gather_frozen[g]),
                 .gather_read(gather_read[g]),
                 .gather_address(gather_address[9*g +: 9]),
                 .forward_valid(forward_valid),
@@ -130,11 +141,14 @@ module tb_lane;
                 .vq_reserve(vq_reserve[g]),
                 .vq_tail(vq_tail[4*g +: 4]),
                 .vq_full(vq_full[g]),
+                .vq_empty(vq_empty[g]),
                 .vq_write(vq_write[g]),
                 .vq_index(vq_index[4*g +: 4]),
                 .vq_verdict(vq_verdict[20*g +: 20]),
+                .vq_mark(vq_mark[2*g +: 2]),
                 .head_valid(head_valid),
                 .head_verdict(head_verdict),
+                .head_mark(head_mark),
                 .head_pop(head_pop)
             );
 
@@ -143,6 +157,7 @@ module tb_lane;
                 .reset(reset),
                 .head_valid(head_valid),
                 .head_verdict(head_verdict),
+                .head_mark(head_mark),
                 .head_pop(head_pop),
                 .forward_valid(forward_valid),
                 .forward_start(forward_start),
@@ -190,13 +205,16 @@ module tb_lane;
     integer verdict_cycle [0:1023];
     integer outstanding [0:1];
     integer ring_uses [0:15];
-    integer fair_checks = 0, waits [0:3], kind3_writes = 0, field_checks = 0;
+    integer waits [0:3], kind3_writes = 0, void_writes = 0, cancels_planned = 0, field_checks = 0;
     integer q, b;
     reg [15:0] ring_held = 16'd0;
     reg [15:0] ring_released;
     integer ring_in_use, ring_peak = 0, ring_reused = 0;
-    reg [1:0] last_taken = 2'd3;
-    integer   last_take_cycle = 0, last_take_words = 0, budget_takes = 0, lost_frames = 0;
+    integer   lost_frames = 0;
+    reg       bank_before = 1'b0;
+
+    always @(posedge clk)
+        bank_before <= active_bank;
 
     initial
         for (q = 0; q < 4; q = q + 1) begin
@@ -224,6 +242,17 @@ module tb_lane;
             1: plan_length_of = port[1].u_rx.plan_length[number];
             2: plan_length_of = port[2].u_rx.plan_length[number];
             default: plan_length_of = port[3].u_rx.plan_length[number];
+        endcase
+    endfunction
+
+    function plan_cancel_of;
+        input integer which;
+        input integer number;
+        case (which)
+            0: plan_cancel_of = port[0].u_rx.plan_cancel[number];
+            1: plan_cancel_of = port[1].u_rx.plan_cancel[number];
+            2: plan_cancel_of = port[2].u_rx.plan_cancel[number];
+            default: plan_cancel_of = port[3].u_rx.plan_cancel[number];
         endcase
     endfunction
 
@@ -262,7 +291,6 @@ module tb_lane;
         end
     endfunction
 
-    wire [3:0] eligible = gather_valid & ~vq_full;
     integer number;
     reg [19:0] expected;
 
@@ -288,7 +316,28 @@ module tb_lane;
             errors = errors + 1;
         end
 
-        // bank use: every frame between its take and its verdict keeps its bank busy
+        // every published frame takes the tail entry at its open, in arrival order
+        for (q = 0; q < 4; q = q + 1)
+            if (vq_reserve[q]) begin
+                frame_of[16*q + vq_tail[4*q +: 4]] = taken[q];
+                taken[q] = taken[q] + 1;
+            end
+
+        // a committed frame takes the bank active in the cycle before it enters the parser,
+        // where the gatherer registers its token
+        if (dut.frame_start) begin
+            q = dut.frame_token[21:20];
+            number = frame_of[16*q + dut.frame_token[19:16]];
+            bank_of[16*q + dut.frame_token[19:16]] = dut.frame_token[11];
+            outstanding[dut.frame_token[11]] = outstanding[dut.frame_token[11]] + 1;
+            if (dut.frame_token[11] != bank_before || !tables_valid || plan_cancel_of(q, number)) begin
+                $display("ERROR cycle %0d: port %0d frame %0d started on bank %0d", cycle, q, number,
+                         dut.frame_token[11]);
+                errors = errors + 1;
+            end
+        end
+
+        // bank use: every frame between its start and its verdict keeps its bank busy
         if (verdict_valid)
             outstanding[verdict_token[11]] = outstanding[verdict_token[11]] - 1;
         for (b = 0; b < 2; b = b + 1)
@@ -297,40 +346,9 @@ module tb_lane;
                 errors = errors + 1;
             end
 
-        // reservation, round robin and the gather budget of one cycle per beat plus one per frame
-        for (q = 0; q < 4; q = q + 1)
-            if (vq_reserve[q]) begin
-                if (tables_valid) begin
-                    if (cycle - last_take_cycle < last_take_words + 1) begin
-                        $display("ERROR: take %0d cycles after a frame of %0d words", cycle - last_take_cycle,
-                                 last_take_words);
-                        errors = errors + 1;
-                    end
-                    if (cycle - last_take_cycle == last_take_words + 1)
-                        budget_takes = budget_takes + 1;
-                    last_take_cycle = cycle;
-                    last_take_words = (window_of(plan_length_of(q, taken[q])) + 7) / 8;
-                end
-                if (!gather_take[q]) begin
-                    $display("ERROR: reserve without take on port %0d", q);
-                    errors = errors + 1;
-                end
-                frame_of[16*q + vq_tail[4*q +: 4]] = taken[q];
-                bank_of[16*q + vq_tail[4*q +: 4]] = active_bank;
-                taken[q] = taken[q] + 1;
-                if (tables_valid)
-                    outstanding[active_bank] = outstanding[active_bank] + 1;
-                if (eligible == 4'b1111) begin
-                    fair_checks = fair_checks + 1;
-                    if (q[1:0] != last_taken + 2'd1) begin
-                        $display("ERROR: port %0d served after %0d with all ports waiting", q, last_taken);
-                        errors = errors + 1;
-                    end
-                end
-                last_taken = q[1:0];
-            end
         // ring slots: no double allocation or free
-        ring_released = capture_free | (dut.ring_free ? 16'd1 << dut.ring_free_slot : 16'd0);
+        ring_released = capture_free | (dut.ring_free ? 16'd1 << dut.ring_free_slot : 16'd0)
+                      | (dut.ring_release ? 16'd1 << dut.ring_release_slot : 16'd0);
         for (q = 0; q < 16; q = q + 1)
             if (ring_released[q]) begin
                 if (!ring_held[q]) begin
@@ -387,15 +405,28 @@ module tb_lane;
                          {verdict_kind, verdict_action, verdict_rule, verdict_exc}, expected);
                 errors = errors + 1;
             end
+            if (plan_cancel_of(q, number)) begin
+                $display("ERROR: verdict for cancelled frame %0d of port %0d", number, q);
+                errors = errors + 1;
+            end
             if (q == 0)
                 verdict_cycle[number] = cycle;
         end
         for (q = 0; q < 4; q = q + 1)
             if (vq_write[q] && !verdict_valid) begin
-                kind3_writes = kind3_writes + 1;
-                if (tables_valid || vq_verdict[20*q +: 20] != {2'd3, 18'd0}) begin
-                    $display("ERROR: port %0d drop write %h", q, vq_verdict[20*q +: 20]);
-                    errors = errors + 1;
+                number = frame_of[16*q + vq_index[4*q +: 4]];
+                if (vq_mark[2*q +: 2] == 2'd0) begin
+                    kind3_writes = kind3_writes + 1;
+                    if (tables_valid || vq_verdict[20*q +: 20] != {2'd3, 18'd0} || plan_cancel_of(q, number)) begin
+                        $display("ERROR: port %0d frame %0d drop write %h", q, number, vq_verdict[20*q +: 20]);
+                        errors = errors + 1;
+                    end
+                end else begin
+                    void_writes = void_writes + 1;
+                    if (vq_mark[2*q +: 2] != 2'd1 || !plan_cancel_of(q, number)) begin
+                        $display("ERROR: port %0d frame %0d mark %0d", q, number, vq_mark[2*q +: 2]);
+                        errors = errors + 1;
+                    end
                 end
             end
 
@@ -408,37 +439,44 @@ module tb_lane;
         end
     end
 
-    // plan a frame and its expected counts
+    // plan a frame and its expected counts; a cancelled frame is counted by none of them
     task add_frame;
         input integer which;
         input integer length;
         input [26:0]  control;
+        input         cancel;
         reg   [19:0]  verdict;
         begin
             verdict = stub_verdict(control, 16'd0);
-            if (tables_valid && verdict[14])
+            if (cancel)
+                cancels_planned = cancels_planned + 1;
+            else if (tables_valid && verdict[14])
                 expect_forwarded[which] = expect_forwarded[which] + 1;
             else
                 expect_dropped[which] = expect_dropped[which] + 1;
-            if (tables_valid && control[18:16] != 3'd0)
+            if (!cancel && tables_valid && control[18:16] != 3'd0)
                 expect_exception[which] = expect_exception[which] + 1;
             case (which)
                 0: begin
+                    port[0].u_rx.plan_cancel[port[0].u_rx.plan_count] = cancel;
                     port[0].u_rx.plan_length[port[0].u_rx.plan_count] = length;
                     port[0].u_rx.plan_control[port[0].u_rx.plan_count] = control;
                     port[0].u_rx.plan_count = port[0].u_rx.plan_count + 1;
                 end
                 1: begin
+                    port[1].u_rx.plan_cancel[port[1].u_rx.plan_count] = cancel;
                     port[1].u_rx.plan_length[port[1].u_rx.plan_count] = length;
                     port[1].u_rx.plan_control[port[1].u_rx.plan_count] = control;
                     port[1].u_rx.plan_count = port[1].u_rx.plan_count + 1;
                 end
                 2: begin
+                    port[2].u_rx.plan_cancel[port[2].u_rx.plan_count] = cancel;
                     port[2].u_rx.plan_length[port[2].u_rx.plan_count] = length;
                     port[2].u_rx.plan_control[port[2].u_rx.plan_count] = control;
                     port[2].u_rx.plan_count = port[2].u_rx.plan_count + 1;
                 end
                 default: begin
+                    port[3].u_rx.plan_cancel[port[3].u_rx.plan_count] = cancel;
                     port[3].u_rx.plan_length[port[3].u_rx.plan_count] = length;
                     port[3].u_rx.plan_control[port[3].u_rx.plan_count] = control;
                     port[3].u_rx.plan_count = port[3].u_rx.plan_count + 1;
@@ -499,21 +537,24 @@ module tb_lane;
         reset = 1'b0;
         repeat (5) @(posedge clk);
 
-        // kind 3 drops before the first commit
-        for (i = 0; i < 24; i = i + 1)
-            add_frame(i % 4, 64 + random_below(400), make_control(0, 0, i, 1));
+        // kind 3 drops before the first commit, with cancels meeting them in the mark register
+        for (i = 0; i < 24; i = i + 1) begin
+            add_frame(i % 4, 64 + random_below(400), make_control(0, 0, i, 1), 1'b0);
+            if (i % 6 == 5)
+                add_frame((i + 1) % 4, 64 + random_below(8), make_control(0, 0, i, 1), 1'b1);
+        end
         wait_done(20000, "tables not loaded");
-        if (kind3_writes != 24 || dut.u_parser.frames_started != 0) begin
-            $display("ERROR: %0d kind 3 writes and %0d parsed frames before the tables were valid",
-                     kind3_writes, dut.u_parser.frames_started);
+        if (kind3_writes != 24 || void_writes != 4 || dut.u_parser.frames_started != 0) begin
+            $display("ERROR: %0d kind 3 writes, %0d void marks and %0d parsed frames before the tables were valid",
+                     kind3_writes, void_writes, dut.u_parser.frames_started);
             errors = errors + 1;
         end
         tables_valid = 1'b1;
 
         // a deep frame that drops, then a short one that forwards and finishes first
         start_frames = port[0].u_rx.plan_count;
-        add_frame(0, 1526, make_control(250, 0, 3, 0));
-        add_frame(0, 64, make_control(0, 0, 4, 1));
+        add_frame(0, 1526, make_control(250, 0, 3, 0), 1'b0);
+        add_frame(0, 64, make_control(0, 0, 4, 1), 1'b0);
         wait_done(20000, "out-of-order pair");
         verdict_a = verdict_cycle[start_frames];
         if (!(verdict_cycle[start_frames + 1] < verdict_a) || port[0].u_tx.frames != 1
@@ -527,7 +568,8 @@ module tb_lane;
         for (i = 0; i < 120; i = i + 1) begin
             length = random_below(2) ? 64 + random_below(260) : 64 + random_below(1463);
             exception = random_below(4) == 0 ? 1 + random_below(4) : 0;
-            add_frame(1, length, make_control(random_below(200), exception, random_below(256), random_below(256)));
+            add_frame(1, length, make_control(random_below(200), exception, random_below(256), random_below(256)),
+                      random_below(10) == 0);
         end
         repeat (3000) @(posedge clk);
         active_bank = 1'b1;
@@ -544,24 +586,34 @@ module tb_lane;
             errors = errors + 1;
         end
 
-        // all four ports busy
+        // all four ports busy, words published one per cycle and then one per two, with cancels
         for (i = 0; i < 240; i = i + 1)
-            add_frame(i % 4, 64 + random_below(200), make_control(random_below(20), 0, random_below(256), 1));
+            add_frame(i % 4, 64 + random_below(200), make_control(random_below(20), 0, random_below(256), 1),
+                      random_below(8) == 0);
         wait_done(200000, "four ports");
-        if (budget_takes < 100) begin
-            $display("ERROR: only %0d frames gathered at the budget", budget_takes);
+        port[0].u_rx.publish_pace = 2;
+        port[1].u_rx.publish_pace = 2;
+        port[2].u_rx.publish_pace = 2;
+        port[3].u_rx.publish_pace = 2;
+        for (i = 0; i < 240; i = i + 1)
+            add_frame(i % 4, 64 + random_below(200), make_control(random_below(20), 0, random_below(256), 1),
+                      random_below(8) == 0);
+        wait_done(200000, "four ports, slower words");
+        if (dut.u_parser.early_beats < 100) begin
+            $display("ERROR: only %0d frames started with beats of their window in place", dut.u_parser.early_beats);
             errors = errors + 1;
         end
-        if (fair_checks < 100) begin
-            $display("ERROR: only %0d round robin checks", fair_checks);
+        if (port[0].u_rx.early_descriptors + port[1].u_rx.early_descriptors + port[2].u_rx.early_descriptors
+                + port[3].u_rx.early_descriptors == 0) begin
+            $display("ERROR: no descriptor arrived ahead of its published words");
             errors = errors + 1;
         end
 
         // partner buffer full: port 2 waits, port 3 goes on
         port[2].u_tx.draining = 0;
         for (i = 0; i < 16; i = i + 1) begin
-            add_frame(2, 500, make_control(0, 0, i, 1));
-            add_frame(3, 200, make_control(0, 0, i, 1));
+            add_frame(2, 500, make_control(0, 0, i, 1), 1'b0);
+            add_frame(3, 200, make_control(0, 0, i, 1), 1'b0);
         end
         repeat (6000) @(posedge clk);
         if (waits[2] == 0 || port[3].u_rx.released != port[3].u_rx.plan_count) begin
@@ -598,9 +650,18 @@ module tb_lane;
         errors = errors + dut.u_parser.errors
                + port[0].u_rx.errors + port[1].u_rx.errors + port[2].u_rx.errors + port[3].u_rx.errors
                + port[0].u_tx.errors + port[1].u_tx.errors + port[2].u_tx.errors + port[3].u_tx.errors;
-        $display("%0d field vectors, %0d round robin checks, %0d kind 3 writes, %0d cycles waiting for room",
-                 field_checks, fair_checks, kind3_writes, waits[2]);
-        $display("%0d frames gathered at the budget, %0d lost to a transmit reset", budget_takes, lost_frames);
+        if (void_writes != cancels_planned || port[0].u_rx.cancels + port[1].u_rx.cancels + port[2].u_rx.cancels
+                + port[3].u_rx.cancels != cancels_planned) begin
+            $display("ERROR: %0d void marks and %0d cancelled frames released for %0d cancels", void_writes,
+                     port[0].u_rx.cancels + port[1].u_rx.cancels + port[2].u_rx.cancels + port[3].u_rx.cancels,
+                     cancels_planned);
+            errors = errors + 1;
+        end
+        $display("%0d field vectors, %0d kind 3 writes, %0d void marks, %0d cycles waiting for room",
+                 field_checks, kind3_writes, void_writes, waits[2]);
+        $display("%0d frames started with beats in place, %0d descriptors ahead of their words, %0d lost to a transmit reset",
+                 dut.u_parser.early_beats, port[0].u_rx.early_descriptors + port[1].u_rx.early_descriptors
+                 + port[2].u_rx.early_descriptors + port[3].u_rx.early_descriptors, lost_frames);
         $display("ring peak %0d slots, %0d slots reused, slot 0 used %0d times", ring_peak, ring_reused, ring_uses[0]);
         if (errors == 0)
             $display("PASS tb_lane");

@@ -57,13 +57,15 @@ module tb_lane_model;
     reg [10:0]  entry_index;
     reg [71:0]  entry_record;
 
-    wire [3:0]   gather_valid, gather_take, gather_read;
-    wire [35:0]  gather_start, gather_address;
+    wire [3:0]   gather_valid, gather_take, gather_read, port_idle;
+    wire [35:0]  open_start, gather_address;
+    wire [23:0]  open_words;
     wire [43:0]  gather_length;
     wire [255:0] read_data;
     wire [3:0]   vq_reserve, vq_full, vq_write;
     wire [15:0]  vq_tail, vq_index;
     wire [79:0]  vq_verdict;
+    wire [7:0]   vq_mark;
     wire [1:0]   bank_busy;
     wire         verdict_valid;
     wire [22:0]  verdict_token;
@@ -84,10 +86,13 @@ module tb_lane_model;
     ) dut (
         .clk(clk),
         .reset(reset),
+        .open_start(open_start),
+        .open_words(open_words),
         .gather_valid(gather_valid),
-        .gather_start(gather_start),
         .gather_length(gather_length),
+        .gather_cancelled(4'd0),
         .gather_take(gather_take),
+        .gather_frozen(4'd0),
         .gather_read(gather_read),
         .gather_address(gather_address),
         .read_data(read_data),
@@ -97,6 +102,8 @@ module tb_lane_model;
         .vq_write(vq_write),
         .vq_index(vq_index),
         .vq_verdict(vq_verdict),
+        .vq_mark(vq_mark),
+        .port_idle(port_idle),
         .verdict_valid(verdict_valid),
         .verdict_token(verdict_token),
         .verdict_kind(verdict_kind),
@@ -140,8 +147,9 @@ module tb_lane_model;
             wire        forward_valid, forward_read, forward_grant, forward_release;
             wire [8:0]  forward_start, forward_address;
             wire [10:0] forward_length;
-            wire        head_valid, head_pop;
+            wire        head_valid, head_pop, vq_empty;
             wire [19:0] head_verdict;
+            wire [1:0]  head_mark;
             wire        tx_write, tx_end;
             wire [63:0] tx_data;
             wire [10:0] tx_length;
@@ -159,8 +167,13 @@ module tb_lane_model;
             reg [63:0] data_out;
             integer    w, k, words;
 
+            // a frame is written and described at once, so every word is published with it
+            wire [7:0] open_frame_words     = (length_of(plan[gathered]) + 7) / 8;
+
             assign gather_valid[g]          = gathered < committed;
-            assign gather_start[9*g +: 9]   = start[gathered % 32];
+            assign open_start[9*g +: 9]     = gathered < committed ? start[gathered % 32] : write_pointer;
+            assign open_words[6*g +: 6]     = gathered >= committed ? 6'd0
+                                            : open_frame_words > 8'd32 ? 6'd32 : open_frame_words[5:0];
             assign gather_length[11*g +: 11] = length_of(plan[gathered]);
             assign forward_valid            = released < committed;
             assign forward_start            = start[released % 32];
@@ -209,11 +222,14 @@ module tb_lane_model;
                 .vq_reserve(vq_reserve[g]),
                 .vq_tail(vq_tail[4*g +: 4]),
                 .vq_full(vq_full[g]),
+                .vq_empty(vq_empty),
                 .vq_write(vq_write[g]),
                 .vq_index(vq_index[4*g +: 4]),
                 .vq_verdict(vq_verdict[20*g +: 20]),
+                .vq_mark(vq_mark[2*g +: 2]),
                 .head_valid(head_valid),
                 .head_verdict(head_verdict),
+                .head_mark(head_mark),
                 .head_pop(head_pop)
             );
 
@@ -222,6 +238,7 @@ module tb_lane_model;
                 .reset(reset),
                 .head_valid(head_valid),
                 .head_verdict(head_verdict),
+                .head_mark(head_mark),
                 .head_pop(head_pop),
                 .forward_valid(forward_valid),
                 .forward_start(forward_start),
@@ -306,9 +323,12 @@ module tb_lane_model;
         for (q = 0; q < 4; q = q + 1)
             if (vq_reserve[q]) begin
                 frame_of[16*q + vq_tail[4*q +: 4]] = planned(q, taken[q]);
-                take_cycle[planned(q, taken[q])] = cycle;
                 taken[q] = taken[q] + 1;
             end
+
+        // a frame takes its bank in the cycle before frame_start, where its token is registered
+        if (dut.frame_start)
+            take_cycle[frame_of[16*dut.frame_token[21:20] + dut.frame_token[19:16]]] = cycle - 1;
 
         if (dut.fv_valid && dut.fv_ready) begin
             number = frame_of[16*dut.fv_token[21:20] + dut.fv_token[19:16]];

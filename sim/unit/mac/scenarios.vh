@@ -117,9 +117,10 @@ task scenario_errors;
         forward_enable = 1'b1;
         wait_forwarded(7, 100000.0);
 
-        // 32 descriptors fit, the next three do not
-        forward_enable = 1'b0;
+        // 32 descriptors fit, the next three do not; the frame cut short above keeps its
+        // descriptor until the forwarder frees it, so the forwarder runs on a while first
         #(2000000);
+        forward_enable = 1'b0;
         for (n = 0; n < 32; n = n + 1)
             send_counted(64, 12);
         for (n = 0; n < 3; n = n + 1)

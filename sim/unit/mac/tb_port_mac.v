@@ -44,9 +44,13 @@ module tb_port_mac;
     wire       tx_ctl;
 
     // core side
+    wire [8:0]  open_start;
+    wire [5:0]  open_words;
     wire        gather_valid;
-    wire [8:0]  gather_start;
     wire [10:0] gather_length;
+    wire        gather_cancelled;
+    wire        gather_frozen;
+    reg         lane_idle = 1'b1;
     reg         gather_take = 1'b0;
     reg         gather_read = 1'b0;
     reg  [8:0]  gather_address = 9'd0;
@@ -94,11 +98,14 @@ module tb_port_mac;
 `endif
         .rxc(rxc), .rxd(rxd), .rx_ctl(rx_ctl), .txc(txc), .txd(txd), .tx_ctl(tx_ctl),
         .tx_clk(tx_clk), .tx_reset(tx_reset), .core_clk(core_clk), .core_reset(core_reset),
-        .gather_valid(gather_valid), .gather_start(gather_start), .gather_length(gather_length),
-        .gather_take(gather_take), .gather_read(gather_read), .gather_address(gather_address),
+        .open_start(open_start), .open_words(open_words),
+        .gather_valid(gather_valid), .gather_length(gather_length), .gather_cancelled(gather_cancelled),
+        .gather_take(gather_take), .gather_frozen(gather_frozen),
+        .gather_read(gather_read), .gather_address(gather_address),
         .forward_valid(forward_valid), .forward_start(forward_start), .forward_length(forward_length),
         .forward_read(forward_read), .forward_address(forward_address), .forward_grant(forward_grant),
         .forward_release(forward_release), .read_data(read_data), .port_ready(port_ready),
+        .lane_idle(lane_idle),
         .tx_free_words(tx_free_words), .tx_write(tx_write), .tx_data(tx_data), .tx_end(tx_end),
         .tx_length(tx_length), .tx_ready(tx_ready),
         .forwarded(forwarded), .dropped(dropped), .exception(exception),
@@ -260,6 +267,11 @@ module tb_port_mac;
     reg     forward_resync = 1'b0;
     integer forward_length_seen, resync_skipped;
 
+    // Every descriptor is taken in order, committed or cancelled, and the forwarder acts on a
+    // frame only after its take, freeing a cancelled one unread, as the lane does.
+    reg     taken_cancelled [0:63];
+    integer taken_total = 0, forward_taken = 0, cancelled_taken = 0;
+
     task resync_forwarder;
         input [15:0] number;
         integer position;
@@ -376,7 +388,15 @@ module tb_port_mac;
         forward_release <= 1'b0;
         forwarded_by_reader <= 1'b0;
 
-        // gatherer: takes each descriptor and reads its window, with pauses
+        lane_idle <= !gather_busy;
+
+        if (core_reset) begin
+            taken_total = 0;
+            forward_taken = 0;
+        end
+
+        // gatherer: takes each descriptor and, when enabled, reads the window of a committed
+        // frame, with pauses
         if (gather_busy) begin
             if (gather_issued >= gather_words) begin
                 gather_read <= 1'b0;
@@ -385,20 +405,34 @@ module tb_port_mac;
                 gather_read <= 1'b1;
                 gather_address <= (frame_offset_start(gather_id) + gather_issued) % 512;
             end
+        end else if (gather_valid && !gather_take && (gather_cancelled || !gather_enable)) begin
+            if (gather_cancelled)
+                cancelled_taken = cancelled_taken + 1;
+            // a runt is never published, so it never has a descriptor
+            if (gather_length < 64) begin
+                errors = errors + 1;
+                $display("%0t ERROR descriptor of a %0d-byte frame", $time, gather_length);
+            end
+            taken_cancelled[taken_total % 64] = gather_cancelled;
+            taken_total = taken_total + 1;
+            gather_take <= 1'b1;
+            gather_read <= 1'b0;
         end else if (gather_enable && gather_valid && !gather_take && gather_gap == 0) begin
+            taken_cancelled[taken_total % 64] = 1'b0;
+            taken_total = taken_total + 1;
             gather_id = rx_expect[gather_count];
             if (gather_length !== frame_length[gather_id]) begin
                 errors = errors + 1;
                 $display("%0t ERROR gather length %0d expected %0d", $time, gather_length, frame_length[gather_id]);
             end
-            set_frame_start(gather_id, gather_start);
+            set_frame_start(gather_id, open_start);
             gather_count = gather_count + 1;
             gather_take <= 1'b1;
             gather_busy = 1'b1;
             gather_issued = 0;
             gather_words = words_of((gather_length - 4) < 256 ? (gather_length - 4) : 256);
             gather_read <= 1'b1;
-            gather_address <= gather_start;
+            gather_address <= open_start;
             gather_gap = 20;
         end else begin
             gather_read <= 1'b0;
@@ -426,8 +460,14 @@ module tb_port_mac;
                     tx_queue_tail = tx_queue_tail + 1;
                 end
             end
-        end else if (forward_enable && forward_valid && !forward_release
+        end else if (forward_enable && forward_valid && !forward_release && forward_taken < taken_total
+                     && taken_cancelled[forward_taken % 64]) begin
+            forward_taken = forward_taken + 1;
+            forward_release <= 1'b1;
+            forward_read <= 1'b0;
+        end else if (forward_enable && forward_valid && !forward_release && forward_taken < taken_total
                      && (!loopback || tx_queue_tail - tx_queue_head < 4)) begin
+            forward_taken = forward_taken + 1;
             forward_id = forward_resync ? -1 : rx_expect[forward_count];
             forward_length_seen = forward_length;
             if (!forward_resync && forward_length !== frame_length[forward_id]) begin

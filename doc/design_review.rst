@@ -98,7 +98,7 @@ DR-16    A read-and-clear aborted after the fetch      serious   The fetch only 
          increments since the fetch.                             path.
 DR-17    Port 0 receives a 64-byte frame with a bad    serious   The published pointer and the gather pointer  spec fixed, model pass;
          FCS. Its descriptor tail moves two rx_clk               carry a wrap bit, and while the synchronized  ``short_cancel`` open,
-         cycles after the eighth word, while the                 published pointer is behind the end of the    early gather not built
+         cycles after the eighth word, while the                 published pointer is behind the end of the    RTL built
          published pointer has up to six of its eight            last descriptor taken, ``open_words`` is
          steps to go. The gatherer takes the cancel              zero. The model lets the published pointer
          close, the next frame starts at                         of a short frame lag its descriptor.
@@ -110,7 +110,7 @@ DR-17    Port 0 receives a 64-byte frame with a bad    serious   The published p
          and the next frame is walked over them.
 DR-18    The four ports of lane 0 commit 64-byte       serious   A result is handed to the extractor only      spec fixed, model pass;
          frames together, so after the publish burst             once the beat count of its ring slot, seen    ``early_extract`` open,
-         each port's beats are read once in four                 one cycle late, has reached                   early gather not built
+         each port's beats are read once in four                 one cycle late, has reached                   RTL built
          cycles and beat 7 is usable about 34 cycles             ``ceil(wlen / 8)``, and the extractor reads
          after the commit. Port 0 closes first with              from the next cycle. The latency bound
          IPv6, next header 59. Its walk needs beats 1            already assumes it. The model ends walks
@@ -123,7 +123,7 @@ DR-18    The four ports of lane 0 commit 64-byte       serious   A result is han
          complete window and cannot see this.
 DR-19    Same load, but port 0's walk ends with an     serious   On every path a ring slot returns only once   spec fixed, model pass;
          exception at its second node. The frame                 it is released, no read is left for its       ``early_release`` open,
-         passes the extractor without a lookup, about            window and its last beat has been written,    early gather not built
+         passes the extractor without a lookup, about            window and its last beat has been written,    RTL built
          19 cycles after the commit, and its ring                four cycles after the last read. A committed
          slot is freed while beats 5 to 7 are still              window stops reading at ``ceil(wlen / 8)``
          to be read. Port 1 opens a window then and              beats, and the ``kind`` 3 drop takes the
@@ -134,7 +134,7 @@ DR-19    Same load, but port 0's walk ends with an     serious   On every path a
          ``frame_start`` in the same way.
 DR-20    Port 1 reads the last beat of its window in   serious   A slot returns in the cycle after its last    spec fixed, model pass;
          cycle ``c`` and its cancel close comes in               beat is written, so ``window_open`` never     ``cancel_reuse`` open,
-         that cycle. The ring slot returns in                    meets a late write. Should the two meet in    early gather not built
+         that cycle. The ring slot returns in                    meets a late write. Should the two meet in    RTL built
          ``c + 3``, port 2 opens on it in ``c + 3``,             one cycle, the clear wins and the count is
          and the stale beat is written in ``c + 3``              zero.
          too. ``window_open`` clears the beat count
@@ -144,7 +144,7 @@ DR-20    Port 1 reads the last beat of its window in   serious   A slot returns 
          window is one beat ahead of its data.
 DR-21    Before the first commit, port 0's frame       serious   One mark register serves void, lost and       spec fixed, model pass;
          reaches ``frame_start`` with                            ``kind`` 3 marks. A cancel, a cut or a        ``mark_contention`` open,
-         ``tables_valid`` low in the cycle in which              ``kind`` 3 start loads it only when it is     early gather not built
+         ``tables_valid`` low in the cycle in which              ``kind`` 3 start loads it only when it is     RTL built
          the control path takes the cancel close of              empty or being written, the control path
          port 1's bad-FCS frame. Both need                       before ``frame_start``, so at most one mark
          ``drop_write`` and ``ring_release``, each               waits and ``ring_release`` carries one
@@ -157,13 +157,13 @@ DR-21    Before the first commit, port 0's frame       serious   One mark regist
          unfilled and stops the port's forwarder, and
          a lost release loses a ring slot for good.
 DR-22    At 65.4 MHz the four ports of a lane start    minor     The term is derived with the publish burst    spec fixed, not simulated;
-         253-byte frames together. Each publishes its            of four ports, ``X + B = 48 - 48 ns / T``     ``latency_burst`` open,
-         first 8 words in one burst, and the round               above 78.1 MHz (69-byte frames) and           early gather not built
-         robin then reads a port every 4 cycles (61.2            ``163 - 1520 ns / T`` below (253-byte
+         253-byte frames together. Each publishes its            of four ports, ``X + B = 51 - 48 ns / T``     ``latency_burst`` open,
+         first 8 words in one burst, and the round               above 78.1 MHz (69-byte frames) and           RTL built
+         robin then reads a port every 4 cycles (61.2            ``166 - 1520 ns / T`` below (253-byte
          ns) while its words arrive every 64 ns, so              frames). With the forwarder's 4 cycles and
          the backlog shrinks by 2.8 ns a word. Word              the 18-cycle term itemized as 21, the sums
-         31 is read about 127 cycles after the burst,            are 270 and 271 cycles (3.02 and 3.41 us) at
-         22 cycles after the synchronized commit, and            90 and 80 MHz, and the floor is 71 MHz.
+         31 is read about 127 cycles after the burst,            are 273 and 274 cycles (3.06 and 3.45 us) at
+         22 cycles after the synchronized commit, and            90 and 80 MHz, and the floor is 71.5 MHz.
          the last beat is usable 26 cycles after the
          sync instead of 9. The sum is 277 cycles,
          4.26 us. At 80 MHz the burst delays the last
@@ -173,15 +173,15 @@ DR-22    At 65.4 MHz the four ports of a lane start    minor     The term is der
 DR-23    Port 2 has counted an odd number of FCS       minor     The core ignores a port's discard toggles     spec fixed, not in the
          errors, so its FCS toggle is 1. Its receive             from the freeze until its read side is        model;
          clock stops and the monitor asserts the                 cleared, and clears their synchronizers with  ``clock_stop_counts``
-         receive reset at once, which clears the                 it. A toggle sent before the stop has         open, RTL not changed
-         toggle. ``toggle_sync`` sees the edge and               crossed long before the 32 cycles that
+         receive reset at once, which clears the                 it. A toggle sent before the stop has         open; ``unit-mac``
+         toggle. ``toggle_sync`` sees the edge and               crossed long before the 32 cycles that        ``discard_counts``, pass
          ``rx_fcs_errors`` counts a frame that never             declare the loss.
          arrived, although a clock loss counts in no
          discard counter. The synchronizers are
          cleared only at the end of the drain.
 DR-24    The Interface chapter says that a frame       minor     The Interface chapter states both rules at    spec fixed;
          gathered in the cycle a commit is accepted              ``frame_start``, the frame's entry into the   ``swap_mid_gather`` open,
-         uses the previous bank, and that frames                 parser after its commit.                      early gather not built
+         uses the previous bank, and that frames                 parser after its commit.                      RTL built
          gathered before ``tables_valid`` is set are
          dropped with ``kind`` 3. A frame is now
          gathered while it arrives and takes its bank

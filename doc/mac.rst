@@ -32,26 +32,38 @@ data pins, valid is Q0 of RX_CTL and error is Q0 XOR Q1 of RX_CTL.
 ``mac_rx`` waits for idle after its reset, so that it only takes a frame that
 starts after an idle gap. It accepts any number of ``0x55`` bytes before the
 SFD. Frame bytes are written into the receive FIFO as 64-bit words in the order
-of the Data formats chapter, each word as it fills and the last one when RX_DV
-falls. Two cycles after RX_DV falls the frame is either committed or discarded
-for the first of these reasons that applies: longer than 1526 bytes, shorter
-than 64 bytes, bad FCS or RX_ER during the frame, no room for a word or no free
-descriptor. A discarded frame's words are given back by resetting the write
-pointer to the commit pointer. The FCS is checked as the CRC-32 residue
-``0xDEBB20E3`` over the frame with its FCS.
+of the Data formats chapter, each word as it fills and the last one, marked
+partial, when RX_DV falls. A frame's first word is written only when a
+descriptor is free, and no word is written past byte 1526. Two cycles after
+RX_DV falls the frame is either committed or cancelled for the first of these
+reasons that applies: longer than 1526 bytes, shorter than 64 bytes, bad FCS or
+RX_ER during the frame, no room for a word or no free descriptor at its start.
+The FCS is checked as the CRC-32 residue ``0xDEBB20E3`` over the frame with its
+FCS.
 
-A commit writes the descriptor ``{start word, L}`` into a LUT RAM and moves the
-Gray-coded descriptor tail in the same rx_clk edge, so the descriptor is stable
-long before the tail is seen in core_clk. The core side releases frames by
-advancing a Gray-coded release index, and the receive side takes the start of
-the oldest unreleased frame from its own copy of the frame starts as the read
-pointer of the data RAM. Only one 6-bit Gray pointer crosses each way.
+``rx_buffer`` counts the words of the frame in progress and publishes the frame
+when its eighth whole word is written, so a runt of up to 63 bytes, whose
+eighth word is partial, is never published. The published pointer then steps
+once per rx_clk cycle through a backlog of words, 8 at the publish and one for
+every later word. The end of a frame is taken one cycle after ``mac_rx``
+reports it, so the last word is written two cycles before the descriptor. A
+published frame, committed or cancelled, gets the descriptor
+``{start, L, words, cancelled}`` in a LUT RAM, and the Gray-coded descriptor
+tail moves in the same rx_clk edge. A frame that ends unpublished gives its
+words back by resetting the write pointer to the end of the last descriptor.
+The core side releases frames by advancing a Gray-coded release index, and the
+receive side takes the start of the oldest unreleased frame from its own copy
+of the frame starts as the read pointer of the data RAM. The descriptor tail
+and the release index cross as 6-bit Gray pointers and the published pointer
+as a 10-bit one.
 
 The core side has a gather pointer and a forward pointer over the descriptors,
-and the shared read port of the Microarchitecture chapter. ``read_data`` is
-registered twice behind the RAM address. Each frame that becomes visible in
-core_clk gives one ``rx_commit`` event with its length, so ``rx_frames`` counts
-exactly the frames the core can see.
+the end of the last descriptor taken (``open_start``) and the shared read port
+of the Microarchitecture chapter. ``read_data`` is registered twice behind the
+RAM address. Each committed frame that becomes visible in core_clk gives one
+``rx_commit`` event with its length, so ``rx_frames`` counts exactly the
+committed frames the core can see, and a cancelled one counts only in its
+discard counter.
 
 Transmit path
 -------------
@@ -122,23 +134,29 @@ runs all the time, also while the port drains.
 ===========  ===============================================================
 State        Action
 ===========  ===============================================================
-``RUN``      ``port_ready`` high. On loss the receive hold and the freeze of
-             the commit pointer are asserted in the same edge, the hold
-             reaches the receive side through the asynchronous input of its
-             ``reset_sync``, and ``rx_clock_losses`` counts one
-``DRAIN``    committed frames are gathered and released as usual, until the
-             forward pointer reaches the frozen commit pointer
-``WAIT``     the read side pointers are cleared in the first cycle. When the
-             clock is good the hold and freeze are released together
+``RUN``      ``port_ready`` high. On loss the receive hold, the freeze of
+             the descriptor tail and published pointer and the discard hold
+             are asserted in the same edge, the hold reaches the receive side
+             through the asynchronous input of its ``reset_sync``, and
+             ``rx_clock_losses`` counts one
+``DRAIN``    described frames are gathered and released as usual, until the
+             forward pointer reaches the frozen tail and ``lane_idle`` is high
+``WAIT``     the read side pointers are cleared and the discard hold released
+             in the first cycle. When the clock is good the receive hold and
+             freeze are released together
 ===========  ===============================================================
 
-The synchronizers of the commit pointer need no clear of their own. The
-receive side holds its Gray pointer at zero from the loss on, so they hold zero
-two cycles later, and the frozen pointer is not loaded from them again before
-the release. A core reset enters ``WAIT`` with the receive side held. The discard toggles
-and the activity counter are reset only by the core reset, so discard counts
-survive the recovery and a stopped clock. The rejoin takes at most three
-windows after the clock returns, plus whatever of the drain is left.
+The synchronizers of the descriptor tail and published pointer need no clear
+of their own. The receive side holds its Gray pointers at zero from the loss on,
+so they hold zero two cycles later, and the frozen pointers are not loaded from
+them again before the release. A core reset enters ``WAIT`` with the receive
+side held. The activity counter is reset only by the core reset. The discard
+toggles are reset by the receive reset, so a toggle left at 1 falls at a loss.
+The core side therefore holds their synchronizers and edge detectors in reset
+from the loss until the read side is cleared, and both sides restart from
+zero. A discard decided before the clock stopped has crossed long before the
+32 cycles that declare the loss. The rejoin takes at most three windows after
+the clock returns, plus whatever of the drain is left.
 
 Counters
 --------
@@ -190,10 +208,13 @@ Port                   Dir  Bits   Clock     Meaning
 ``tx_reset``           in   1      tx_clk    transmit domain reset
 ``core_clk``           in   1      clock     core clock
 ``core_reset``         in   1      core_clk  core domain reset
-``gather_valid``       out  1      core_clk  a committed frame not yet gathered
-``gather_start``       out  9      core_clk  its first word
+``open_start``         out  9      core_clk  end of the last descriptor taken
+``open_words``         out  6      core_clk  words of the next frame that may be read
+``gather_valid``       out  1      core_clk  the descriptor of that frame has arrived
 ``gather_length``      out  11     core_clk  its ``L``
+``gather_cancelled``   out  1      core_clk  the frame was cancelled
 ``gather_take``        in   1      core_clk  descriptor taken
+``gather_frozen``      out  1      core_clk  pointers frozen by a clock loss
 ``gather_read``        in   1      core_clk  read request, has priority
 ``gather_address``     in   9      core_clk  word address
 ``forward_valid``      out  1      core_clk  the oldest frame not yet released
@@ -205,6 +226,8 @@ Port                   Dir  Bits   Clock     Meaning
 ``forward_release``    in   1      core_clk  frees the oldest frame
 ``read_data``          out  64     core_clk  data of a granted read, two cycles after it
 ``port_ready``         out  1      core_clk  receive side running
+``lane_idle``          in   1      core_clk  the lane holds no window, beat or verdict
+                                             entry of the port
 ``tx_free_words``      out  10     core_clk  free words of the transmit FIFO
 ``tx_write``           in   1      core_clk  write one word
 ``tx_data``            in   64     core_clk  frame bytes in the word order of Data formats
@@ -225,12 +248,15 @@ Verification
 ------------
 
 ``make unit-mac`` builds the testbench in ``sim/unit/mac`` with Icarus and runs
-the scenarios below, then thirteen negative controls. Each control is a copy of
+the scenarios below, then fourteen negative controls. Each control is a copy of
 the design with one planted fault, or a testbench parameter, that its scenario
 must fail on. The testbench drives RGMII with the data centred between RXC
 edges, checks every word read from the receive FIFO, every frame on the
 transmit pins, the counters, and that no core-side output or transmit pin is
-unknown after reset.
+unknown after reset. Its gatherer takes every descriptor in order and reads the
+window of a committed frame once it is described, its forwarder acts only on
+taken frames and frees a cancelled one unread, and a descriptor of fewer than
+64 bytes is an error.
 
 ==================  ============================================================
 Scenario            Checks
@@ -239,11 +265,12 @@ Scenario            Checks
                     forwarder on one read port, looped out through the transmit
                     side, and 16 frames each at +100 and -100 ppm against core_clk
 ``errors``          bad FCS, RX_ER, runts, 1527 and 2000 bytes, data FIFO and
-                    descriptor queue overflow, every counter
+                    descriptor queue overflow, every counter. Published frames
+                    that fail arrive as cancelled descriptors, runts as none
 ``clock_stop``      clock stopped inside a frame with three committed frames
                     waiting and back after 1 us while they wait, a frame sent
                     during the drain. The committed frames are delivered, the cut
-                    and the late frame never. Rejoin 114.8 us after the clock
+                    and the late frame never. Rejoin 114.7 us after the clock
                     returned
 ``rejoin_traffic``  clock back under back-to-back 100-byte frames. The port
                     rejoins 128.0 us later on a frame boundary, every frame after

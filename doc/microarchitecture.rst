@@ -116,7 +116,9 @@ On a clock loss both synchronized pointers are frozen in the same edge.
 frame at the gather pointer has no descriptor to come once every frozen
 descriptor is taken. The port is drained when the forward pointer has reached
 the frozen tail, the gatherer reports no window and no beat in flight on the
-port, and the verdict queue is empty. Addresses wrap modulo 512.
+port, and the verdict queue is empty. ``ipf_core`` registers the last two per
+port as ``lane_idle``, and ``port_mac`` ANDs it with its own condition before
+the clock monitor sees it. Addresses wrap modulo 512.
 
 Transmit buffer, core side
 --------------------------
@@ -146,14 +148,19 @@ path that work in the same cycle. Each port has at most one window, which is
 open from its first published word to its descriptor and may still be read
 after the close.
 
-The control path takes one event per cycle, round robin over the ports:
+The control path chooses one event per cycle, round robin over the ports, and
+carries it out in the next cycle. The receive buffer outputs are taken into
+registers first, so a port is not chosen in the two cycles after its own
+event, while those copies still show the state before it. An open that finds
+no ring slot or verdict entry free when it is carried out, or a cancel or a cut
+that finds the mark register held, is dropped and chosen again later.
 
 ==============  =============================================================  ===============================================
 Event           Condition                                                      Action
 ==============  =============================================================  ===============================================
 open            no window on the port, ``open_words`` not zero, a verdict      reserves the tail entry, allocates a ring slot,
-                entry and a ring slot free, the port not cut since its last    asserts ``window_open``
-                clear
+                entry and a ring slot free, the port not cut while its         asserts ``window_open`` in the next cycle
+                pointers are frozen
 commit close    window open, ``gather_valid``, not cancelled                   ``gather_take``, token with ``L`` into the start
                                                                                queue
 cancel close    window open, ``gather_valid``, cancelled, mark register empty  ``gather_take``, void mark into the mark
@@ -166,28 +173,35 @@ cut             window open, ``gather_frozen``, ``gather_valid`` low, mark     l
 The read path issues one read per cycle for the port that is next in round
 robin among those with an unread word below ``min(open_words, 32)`` of their
 window, or below ``ceil(wlen / 8)`` once the window has closed, and never for
-the same port in two consecutive cycles. The read data is written into the
-window ring and the parser's window copies three cycles after the read, as beat
+the same port in two consecutive cycles. Whether a window has an unread word
+is registered, the read is chosen from these flags and ``gather_read`` leaves
+from a register in the next cycle. The read data is written into the window
+ring and the parser's window copies three cycles after ``gather_read``, as beat
 ``address - start`` of the window's ring slot. A window has no read left once
 it is cancelled or cut, or once it is closed and has read ``ceil(wlen / 8)``
-beats. Reads issued before the close beyond that count (the word that holds
-only FCS bytes) still belong to it.
+beats, and it leaves the port in the cycle after its last read is chosen.
+Reads issued before the close beyond that count (the word that holds only FCS
+bytes) still belong to it.
 
-The ring keeps two flags per slot, released and reading. Released is set by the
-verdict or the capture writer on the first free port, or by ``ring_release``.
-Reading is set by ``window_open`` and cleared at the end of the cycle of the
-window's last ``beat_write``, three cycles after its last read, or at the
-cancel or cut of a window that issued no read. A slot is on the free list from
-the first cycle in which released is set and reading is clear, four cycles
-after its last read at the earliest, whatever path released it. Every beat of a
-window therefore lands before the slot can be opened again, and no
-``window_open`` meets a ``beat_write`` of the slot's previous window.
+The ring keeps a released flag per slot, set by the verdict or the capture
+writer on the first free port, or by ``ring_release``. The gatherer reports a
+reading flag per slot on ``ring_reading``, high while a window on the slot has
+a read left to choose or a read of it is still on its way to ``beat_write``, so
+it falls at the end of the cycle of the window's last ``beat_write``, three
+cycles after its last read, or at the cancel or cut of a window with no read in
+flight. A slot is on the free list from the first cycle in which released is
+set and reading is clear, four cycles after its last read at the earliest,
+whatever path released it. Every beat of a window therefore lands before the
+slot can be opened again, and no ``window_open`` meets a ``beat_write`` of the
+slot's previous window.
 
 The start queue holds the tokens of committed frames in the order of their
-closes, at most one per ring slot. Its head becomes ``frame_start`` in the
-first cycle in which a parser slot is free, with ``bank`` taken from
-``active_bank`` in that cycle, and the gatherer's registered token counts in
-``bank_busy`` until the parser holds it. When ``tables_valid`` is low at that
+closes, at most one per ring slot. Its head is started in the first cycle in
+which a parser slot is free and not claimed, with ``bank`` taken from
+``active_bank`` in that cycle, and ``frame_start`` with the token leaves from a
+register in the next cycle. The gatherer's registered token counts in
+``bank_busy`` until the parser holds it. A started slot is claimed for eight
+cycles, because ``slot_free`` may show it free for seven. When ``tables_valid`` is low at that
 point, the head takes the ``kind`` 3 path instead: a ``kind`` 3 drop verdict
 goes into the mark register and the ring slot is released with
 ``ring_release``. This path waits while the mark register holds a mark that is
@@ -233,6 +247,8 @@ Signal                 Dir  Bits   Meaning
 ``ring_release``       out  1      second free port of the ring, for a cancel, a cut
                                    or a ``kind`` 3 drop, at most one per cycle
 ``ring_release_slot``  out  4
+``ring_reading``       out  16     one per ring slot, a read of it left or in flight
+``port_idle``          out  4      one per port, no window and no read in flight
 =====================  ===  =====  ====================================================
 
 The classifier's verdict goes to the verdict queues first. Marks and ``kind`` 3

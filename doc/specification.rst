@@ -156,48 +156,45 @@ No forwarded frame may wait more than 4 us beyond store-and-forward of its own
 length and of the frames ahead of it on the same egress port. The wait starts
 when the frame's last word is committed in the receive FIFO and ends when its
 first byte leaves the transmit MAC, less the time spent sending frames ahead of
-it. The bound below holds at every core clock of 71 MHz or more, so it covers
+it. The bound below holds at every core clock of 71.5 MHz or more, so it covers
 grade 7 at 80 MHz as well as grade 8 at 90 MHz.
-
-The bound is that of the early window gather specified here. The RTL of this
-release still gathers each window after its commit, with the terms of that
-design adding up to 384 cycles, 4.29 us at 90 MHz, so that design does not meet
-the limit by construction.
 
 Because windows are gathered while their frames arrive, only the last beats of
 a window remain at the commit. When the gatherer keeps up with a port, the
 last window word is written at the latest 16 ns before the commit and the word
-before it at least 40 ns before that word. With three cycles to see the
-published pointer, four per read in the round robin, three to write the beat
-into the parser's window copy and one for the read stage to see it, the last
-beat is then usable 8 cycles after the synchronized commit at 80 MHz and at 90
-MHz.
+before it at least 40 ns before that word. The gatherer sees the published
+pointer after five cycles, two in the synchronizer, one in the frozen copy, one
+in its own input register and one in its registered flag of words left. A read
+then waits up to four cycles in the round robin and one in the request
+register, the beat is written three cycles after the request and the read
+stage sees it one cycle later. The last beat is then usable 11 cycles after
+the synchronized commit at 80 MHz and at 90 MHz.
 
 The gatherer falls behind after the publish burst. A frame's first 8 words are
 published together once byte 64 is written, one per rx_clk cycle from 520 ns
 after its first byte, and each later word 64 ns after the one before. When the
 four ports of a lane start frames together, the round robin serves each of them
-once in four cycles, so beat ``b`` of a window is read at the latest
-``520 ns + 6 T + 4 b T`` after the frame's first byte (three cycles to see the
-pointer and three for the port's place in the round robin), as long as the
-reads stay behind the published words. That holds to the last beat of every
-window at 80 MHz, and up to beat 24 at 90 MHz. A window of ``B`` beats
-(``B = ceil((L - 4) / 8)``, at most 32) ends in the frame's last word, written
-``8 L`` ns after the first byte, and the descriptor follows 16 ns later. Its
-last beat is therefore usable
+once in four cycles, so beat ``b`` of a window is requested at the latest
+``520 ns + 9 T + 4 b T`` after the frame's first byte (five cycles to see the
+pointer, three for the port's place in the round robin and one for the request
+register), as long as the reads stay behind the published words. That holds to
+the last beat of every window at 80 MHz, and up to beat 25 at 90 MHz. A window
+of ``B`` beats (``B = ceil((L - 4) / 8)``, at most 32) ends in the frame's last
+word, written ``8 L`` ns after the first byte, and the descriptor follows 16 ns
+later. Its last beat is therefore usable
 
-``X = 504 ns / T + 3 + 4 B - 8 L ns / T``
+``X = 504 ns / T + 6 + 4 B - 8 L ns / T``
 
 cycles after the synchronized commit. A burst delays the last beat but leaves
 fewer beats to extract, so the latency depends on ``X + B``, which is largest
 at the shortest frame of each ``B``, ``L = 8 B - 3``, where it is
-``528 ns / T + 3 + B (5 - 64 ns / T)``. Above 78.1 MHz (``T`` below 12.8 ns)
+``528 ns / T + 6 + B (5 - 64 ns / T)``. Above 78.1 MHz (``T`` below 12.8 ns)
 this falls with ``B`` and the worst case is ``B = 9`` (69-byte frames), with
-``X + B = 48 - 48 ns / T``, 43.7 at 90 MHz and 44.2 at 80 MHz. Below 78.1 MHz
+``X + B = 51 - 48 ns / T``, 46.7 at 90 MHz and 47.2 at 80 MHz. Below 78.1 MHz
 it rises with ``B`` and the worst case is ``B = 32`` (253-byte frames), with
-``X + B = 163 - 1520 ns / T``. Frames of 64 to 68 bytes, whose whole window is
-in the burst, reach at most ``43 - 8 ns / T``, and frames whose reads catch up
-before their last beat reach at most the 8 cycles above plus 32 beats.
+``X + B = 166 - 1520 ns / T``. Frames of 64 to 68 bytes, whose whole window is
+in the burst, reach at most ``46 - 8 ns / T``, and frames whose reads catch up
+before their last beat reach at most the 11 cycles above plus 32 beats.
 
 Results leave the parser in the order of ``frame_start``, which is the order of
 the closes, and the extractor takes them one at a time. The extraction of a
@@ -232,7 +229,7 @@ cycles given in the Microarchitecture chapter.
 Term                                                           90 MHz  80 MHz
 =============================================================  ======  ======
 Commit pointer synchronized into core_clk                      3       3
-Last window beat usable after the sync, own extraction         44      45
+Last window beat usable after the sync, own extraction         47      48
 Parse after the last beat, ``24 k + 2``                        74      74
 Result register and the extractor's load cycle                 2       2
 Extraction of the frames of the other three ports, 33 each     99      99
@@ -242,7 +239,7 @@ Classifier, ``fv_valid`` to ``verdict_valid``, ``2 n + 7``     15      15
 Verdict queue and forwarder to the first transmit write        4       4
 Forwarder behind gatherer reads on the shared read port        8       8
 Start threshold of the transmit MAC                            8       8
-Total                                                          270     271
+Total                                                          273     274
 =============================================================  ======  ======
 
 The second term is ``X + B`` above. The extractor's pipeline takes the ring
@@ -255,19 +252,19 @@ that follow.
 
 The transmit pointer reaches tx_clk in three more tx_clk cycles, 24 ns, so the
 bound is ``N * T + 24 ns`` for a total of ``N`` cycles of period ``T``. Below
-78.1 MHz the total is ``226 + ceil(163 - 1520 ns / T)``.
+78.1 MHz the total is ``226 + ceil(166 - 1520 ns / T)``.
 
 ============  ============  ============  ==================
 Core clock    Total cycles  Bound         Margin to 4 us
 ============  ============  ============  ==================
-90 MHz        270           3.02 us       0.98 us
-80 MHz        271           3.41 us       0.59 us
-71 MHz        282           4.00 us       0.004 us
+90 MHz        273           3.06 us       0.94 us
+80 MHz        274           3.45 us       0.55 us
+71.5 MHz      284           4.00 us       0.004 us
 ============  ============  ============  ==================
 
-The floor is therefore 71 MHz, where ``X + B`` is 55.1 and ``4 * T`` is still
-below 64 ns, and the lane loads and the extractor's 61.3 MHz of the bound lie
-below it. At 70.9 MHz the total is still 282 cycles and the bound 4.001 us.
+The floor is therefore 71.5 MHz, where ``X + B`` is 57.3 and ``4 * T`` is
+still below 64 ns, and the lane loads and the extractor's 61.3 MHz of the bound
+lie below it. At 71.4 MHz the total is still 284 cycles and the bound 4.002 us.
 The sum no longer holds a round robin behind whole windows, an own window read
 after the commit, or a forwarder that waits for a whole window on its read
 port, the three terms that took 165 of the former 383 cycles. The gatherer

@@ -135,10 +135,24 @@ module gatherer #(
 
     wire [3:0] chosen_mask = chosen_valid ? 4'd1 << chosen_port : 4'd0;
 
+    // the choice takes the verdict queues and the ring a cycle late, and the open checks
+    // them again when it is carried out
+    reg [3:0] vq_full_copy;
+    reg       ring_available_copy;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            vq_full_copy        <= 4'hf;
+            ring_available_copy <= 1'b0;
+        end else begin
+            vq_full_copy        <= vq_full;
+            ring_available_copy <= ring_available;
+        end
+
     always @* begin
         for (p = 0; p < 4; p = p + 1) begin
-            want_open[p]   = state[p] == IDLE && words_copy[6*p +: 6] != 6'd0 && !vq_full[p]
-                             && ring_available && !cut[p];
+            want_open[p]   = state[p] == IDLE && words_copy[6*p +: 6] != 6'd0 && !vq_full_copy[p]
+                             && ring_available_copy && !cut[p];
             want_commit[p] = state[p] == OPEN && valid_copy[p] && !cancelled_copy[p];
             want_cancel[p] = state[p] == OPEN && valid_copy[p] && cancelled_copy[p] && !drop_write;
             want_cut[p]    = state[p] == OPEN && frozen_copy[p] && !valid_copy[p] && !drop_write;

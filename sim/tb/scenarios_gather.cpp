@@ -95,12 +95,25 @@ static void report(Bench &bench, const std::string &name)
                 (unsigned long long)bench.board.lost());
 }
 
+// ring slot probes of tb_top, when the lane has window_open
+static bool have_slot_probes(Bench &bench)
+{
+    return bench.top->window_reuse[0] != 0xFFFFFFFFu;
+}
+
 static bool finish_phase(Bench &bench, uint64_t timeout)
 {
     if (!settle(bench, timeout))
         return false;
     bench.check_port_counters();
     bench.check_sticky_clear();
+    if (have_slot_probes(bench)) {
+        uint32_t late = bench.top->window_reuse[0], early = bench.top->window_reuse[2];
+        checks.expect(late == 0, std::to_string(late) + " beats landed in a ring slot out of order or within 2 cycles "
+                      "after its window_open");
+        checks.expect(early == 0, std::to_string(early) + " results reached the extractor before their windows had "
+                      "landed");
+    }
     return true;
 }
 
@@ -258,44 +271,55 @@ static bool scenario_short_cancel(Bench &bench)
 }
 
 // the walk of a frame of the pool at 64 bytes that ends soonest, at a terminal node or with an
-// exception, preferring one that extracts the most fields
+// exception. A terminal frame must extract a field from bytes 40 to 59 (beats 5 to 7), which a
+// change of one of those bytes shows.
+static bool late_field(Bench &bench, int port, const Bytes &frame, const Expected &result)
+{
+    for (size_t offset = 40; offset < 60; offset++) {
+        Bytes payload(frame.begin(), frame.end() - 4);
+        payload[offset] ^= 0xA5;
+        Expected changed;
+        if (bench.oracle->evaluate(bench.active_bank(), port, with_fcs(payload), &changed)
+            && changed.path_length == result.path_length && !std::equal(changed.fields, changed.fields + 24, result.fields))
+            return true;
+    }
+    return false;
+}
+
 static Bytes shallow_frame(Bench &bench, int port, bool exception)
 {
     Bytes best;
-    int best_depth = 1000, best_fields = -1;
+    int best_depth = 1000;
     for (const auto &record : bench.pool) {
         Bytes frame = resize_frame(record.bytes, 64);
         Expected result;
         if (!bench.oracle->evaluate(bench.active_bank(), port, frame, &result) || (result.exception != 0) != exception)
             continue;
-        int fields = 0;
-        for (uint32_t field : result.fields)
-            fields += field != 0;
-        if (result.path_length < best_depth || (result.path_length == best_depth && fields > best_fields)) {
+        if (result.path_length < best_depth && (exception || late_field(bench, port, frame, result))) {
             best = frame;
             best_depth = result.path_length;
-            best_fields = fields;
         }
     }
     if (!best.empty())
-        std::printf("port %d: 64-byte frame with a walk of %d headers%s and %d fields\n", port, best_depth,
-                    exception ? " ending in an exception" : "", best_fields);
+        std::printf("port %d: 64-byte frame with a walk of %d headers%s\n", port, best_depth,
+                    exception ? " ending in an exception" : " and a field in beats 5 to 7");
     return best;
 }
 
-// DR-18 and DR-19: the four ports of each lane start 64-byte frames together, and the first port
-// of the lane has a walk that ends within the first beats of its window
+// DR-18 and DR-19: the four ports of each lane start 64-byte frames together, in three rounds of
+// four with the walk that ends soonest on every port, so that the first result of the lane is
+// handed on before the last beats of its window are read
 static bool together_with_shallow(Bench &bench, bool exception, int rounds)
 {
-    Bytes shallow[2] = {shallow_frame(bench, 0, exception), shallow_frame(bench, 4, exception)};
-    if (!checks.expect(!shallow[0].empty() && !shallow[1].empty(), "no shallow 64-byte frame in the set"))
-        return false;
+    std::vector<Bytes> shallow(8);
+    for (int port = 0; port < 8; port++) {
+        shallow[size_t(port)] = shallow_frame(bench, port, exception);
+        if (!checks.expect(!shallow[size_t(port)].empty(), "no shallow 64-byte frame for port " + std::to_string(port)))
+            return false;
+    }
     for (int round = 0; round < rounds; round++)
-        for (int port = 0; port < 8; port++) {
-            bool first = (port & 3) == 0;
-            const Bytes &frame = first && round % 4 != 3 ? shallow[port >> 2] : resize_frame(bench.pool_frame(port), 64);
-            bench.phys[port]->send(frame, 12);
-        }
+        for (int port = 0; port < 8; port++)
+            bench.phys[port]->send(round % 4 != 3 ? shallow[size_t(port)] : resize_frame(bench.pool_frame(port), 64), 12);
     return finish_phase(bench, 2000 * kUs);
 }
 
@@ -338,9 +362,26 @@ static bool straddle_first_commit(Bench &bench, size_t low, size_t high, bool ca
     return true;
 }
 
+// DR-19: kind 3 drops before the first commit free their ring slots at frame_start while reads
+// of their windows may remain, with ports out of step so that a slot freed in this way can be
+// opened again at once. Then traffic across the first commit, and walks that end in exceptions.
 static bool scenario_early_release(Bench &bench)
 {
     if (!bench.power_up(0, 0))
+        return false;
+    // three ports of each lane in step with 64-byte frames, whose last beats are read after the
+    // kind 3 drop, and the fourth with the same frames 8 to 36 byte times behind them, so that it
+    // opens its windows while those reads go on
+    for (int port = 0; port < 8; port++) {
+        bool behind = (port & 3) == 3;
+        if (behind)
+            bench.phys[port]->stall(0);
+        for (int n = 0; n < 160; n++) {
+            int gap = behind && n % 20 == 0 ? (n ? 16 : 8) : 12;
+            bench.phys[port]->send(resize_frame(bench.pool_frame(port), 64), gap);
+        }
+    }
+    if (!finish_phase(bench, 500 * kUs))
         return false;
     uint64_t sent = 0;
     if (!straddle_first_commit(bench, 64, 95, false, &sent) || !finish_phase(bench, 2000 * kUs))
@@ -354,7 +395,7 @@ static bool scenario_cancel_reuse(Bench &bench)
 {
     if (!bench.power_up(0, 0) || !first_tables(bench))
         return false;
-    uint32_t late_before = uint32_t(bench.top->window_reuse), near_before = uint32_t(bench.top->window_reuse >> 32);
+    uint32_t late_before = bench.top->window_reuse[0], near_before = bench.top->window_reuse[1];
     if (!checks.expect(late_before != 0xFFFFFFFFu, "the ring slot probes are not in the build (no window_open in the lane)"))
         return false;
     for (int port = 0; port < 8; port++) {
@@ -370,8 +411,8 @@ static bool scenario_cancel_reuse(Bench &bench)
     }
     if (!finish_phase(bench, 2000 * kUs))
         return false;
-    uint32_t late = uint32_t(bench.top->window_reuse) - late_before;
-    uint32_t near = uint32_t(bench.top->window_reuse >> 32) - near_before;
+    uint32_t late = bench.top->window_reuse[0] - late_before;
+    uint32_t near = bench.top->window_reuse[1] - near_before;
     std::printf("ring slots opened within 4 cycles of their last beat: %u, beats within 2 cycles after an open: %u\n",
                 near, late);
     checks.expect(late == 0, std::to_string(late) + " beats were written into a ring slot within 2 cycles after its "

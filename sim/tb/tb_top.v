@@ -34,7 +34,7 @@ module tb_top (
     output wire [255:0] forward_denied,
     output wire [255:0] forward_denied_twice,
     output wire [63:0] forward_early_denied,
-    output wire [63:0] window_reuse
+    output wire [95:0] window_reuse
 );
 
     wire [3:0] qspi_io = qspi_host_drive ? qspi_host_data : 4'bzzzz;
@@ -224,57 +224,96 @@ module tb_top (
 `endif
 
 `ifdef TB_HAVE_WINDOW_OPEN
-    // a ring slot opened again while a beat of its previous window may still land: every beat
-    // written within two cycles after window_open of its slot belongs to the old window, and
-    // opens that follow the slot's last beat within four cycles show that the case was reached
-    reg [31:0] reuse_late [0:1];
-    reg [31:0] reuse_near [0:1];
+    // Beats of a window land in order from index 0, at least three cycles after its
+    // window_open, so a beat out of that order, or within two cycles after the open, belongs
+    // to the slot's previous window. Opens within four cycles of the slot's last beat show that
+    // a slot was reused at once. A result may reach the extractor only once the beats written
+    // into its slot before that cycle cover ceil(wlen / 8).
+    reg [31:0] reuse_late;
+    reg [31:0] reuse_near;
+    reg [31:0] handoff_early;
     reg [63:0] cycle;
     reg [63:0] opened_at [0:31];
     reg [63:0] beat_at [0:31];
+    reg [5:0]  next_beat [0:31];
     integer slot;
 
     initial begin
         cycle = 64'd100;
-        for (slot = 0; slot < 2; slot = slot + 1) begin
-            reuse_late[slot] = 32'd0;
-            reuse_near[slot] = 32'd0;
-        end
+        reuse_late = 32'd0;
+        reuse_near = 32'd0;
+        handoff_early = 32'd0;
         for (slot = 0; slot < 32; slot = slot + 1) begin
             opened_at[slot] = 64'd0;
             beat_at[slot] = 64'd0;
+            next_beat[slot] = 6'h3F;
         end
     end
+
+    wire        open_0 = `TB_GATHER0.window_open;
+    wire        open_1 = `TB_GATHER1.window_open;
+    wire [4:0]  open_slot_0 = {1'b0, `TB_GATHER0.window_slot};
+    wire [4:0]  open_slot_1 = {1'b1, `TB_GATHER1.window_slot};
+    wire        beat_0 = `TB_GATHER0.beat_write;
+    wire        beat_1 = `TB_GATHER1.beat_write;
+    wire [4:0]  beat_slot_0 = {1'b0, `TB_GATHER0.beat_slot};
+    wire [4:0]  beat_slot_1 = {1'b1, `TB_GATHER1.beat_slot};
+    wire [4:0]  beat_index_0 = `TB_GATHER0.beat_index;
+    wire [4:0]  beat_index_1 = `TB_GATHER1.beat_index;
+
+    wire        handoff_0 = `TB_EXTRACT0.result_valid && `TB_EXTRACT0.result_ready;
+    wire        handoff_1 = `TB_EXTRACT1.result_valid && `TB_EXTRACT1.result_ready;
+    wire [22:0] handoff_token_0 = `TB_EXTRACT0.result_token;
+    wire [22:0] handoff_token_1 = `TB_EXTRACT1.result_token;
+
+    // beats of a window of L bytes, ceil(min(L - 4, 256) / 8)
+    function automatic [5:0] window_beats(input [10:0] length);
+        reg [11:0] rounded;
+        begin
+            rounded = {1'b0, length} + 12'd3;
+            window_beats = length >= 11'd260 ? 6'd32 : rounded[8:3];
+        end
+    endfunction
+
+    function automatic stale(input [4:0] beat_slot, input [4:0] index, input opening, input [4:0] opening_slot,
+                             input [63:0] now, input [63:0] opened, input [5:0] expected);
+        stale = (opening && opening_slot == beat_slot) || now - opened <= 64'd2
+                || (expected != 6'h3F && {1'b0, index} != expected);
+    endfunction
 
     always @(posedge `TB_CORE_CLK) begin
         cycle <= cycle + 64'd1;
-        if (`TB_GATHER0.window_open) begin
-            opened_at[{1'b0, `TB_GATHER0.window_slot}] <= cycle;
-            if (cycle - beat_at[{1'b0, `TB_GATHER0.window_slot}] <= 64'd4)
-                reuse_near[0] <= reuse_near[0] + 32'd1;
+        reuse_late <= reuse_late
+                      + {31'd0, beat_0 && stale(beat_slot_0, beat_index_0, open_0, open_slot_0, cycle,
+                                                opened_at[beat_slot_0], next_beat[beat_slot_0])}
+                      + {31'd0, beat_1 && stale(beat_slot_1, beat_index_1, open_1, open_slot_1, cycle,
+                                                opened_at[beat_slot_1], next_beat[beat_slot_1])};
+        handoff_early <= handoff_early
+                         + {31'd0, handoff_0 && next_beat[{1'b0, handoff_token_0[15:12]}] < window_beats(handoff_token_0[10:0])}
+                         + {31'd0, handoff_1 && next_beat[{1'b1, handoff_token_1[15:12]}] < window_beats(handoff_token_1[10:0])};
+        reuse_near <= reuse_near + {31'd0, open_0 && cycle - beat_at[open_slot_0] <= 64'd4}
+                                 + {31'd0, open_1 && cycle - beat_at[open_slot_1] <= 64'd4};
+        if (beat_0) begin
+            beat_at[beat_slot_0] <= cycle;
+            next_beat[beat_slot_0] <= {1'b0, beat_index_0} + 6'd1;
         end
-        if (`TB_GATHER1.window_open) begin
-            opened_at[{1'b1, `TB_GATHER1.window_slot}] <= cycle;
-            if (cycle - beat_at[{1'b1, `TB_GATHER1.window_slot}] <= 64'd4)
-                reuse_near[1] <= reuse_near[1] + 32'd1;
+        if (beat_1) begin
+            beat_at[beat_slot_1] <= cycle;
+            next_beat[beat_slot_1] <= {1'b0, beat_index_1} + 6'd1;
         end
-        if (`TB_GATHER0.beat_write) begin
-            beat_at[{1'b0, `TB_GATHER0.beat_slot}] <= cycle;
-            if (cycle - opened_at[{1'b0, `TB_GATHER0.beat_slot}] <= 64'd2
-                || (`TB_GATHER0.window_open && `TB_GATHER0.window_slot == `TB_GATHER0.beat_slot))
-                reuse_late[0] <= reuse_late[0] + 32'd1;
+        if (open_0) begin
+            opened_at[open_slot_0] <= cycle;
+            next_beat[open_slot_0] <= 6'd0;
         end
-        if (`TB_GATHER1.beat_write) begin
-            beat_at[{1'b1, `TB_GATHER1.beat_slot}] <= cycle;
-            if (cycle - opened_at[{1'b1, `TB_GATHER1.beat_slot}] <= 64'd2
-                || (`TB_GATHER1.window_open && `TB_GATHER1.window_slot == `TB_GATHER1.beat_slot))
-                reuse_late[1] <= reuse_late[1] + 32'd1;
+        if (open_1) begin
+            opened_at[open_slot_1] <= cycle;
+            next_beat[open_slot_1] <= 6'd0;
         end
     end
 
-    assign window_reuse = {reuse_near[1] + reuse_near[0], reuse_late[1] + reuse_late[0]};
+    assign window_reuse = {handoff_early, reuse_near, reuse_late};
 `else
-    assign window_reuse = {32'd0, 32'hFFFFFFFF};
+    assign window_reuse = {64'd0, 32'hFFFFFFFF};
 `endif
 
 `ifdef TB_SDRAM_RESET

@@ -16,13 +16,16 @@ static uint64_t core_cycles(double cycles)
 
 // X + B of the Latency section: the last beat of a window of B beats usable X cycles after the
 // synchronized commit, plus its own extraction. In the publish burst of four ports it is
-// 504 ns / T + 3 + 5 B - 8 L ns / T, and once the reads catch up X is 8.
+// 504 ns / T + 6 + 5 B - 8 L ns / T, and once the reads catch up X is 11. The section bounds
+// frames of 64 to 68 bytes, whose whole window is in the burst, by 46 - 8 ns / T.
 static double last_beat_term(size_t length)
 {
     double period = 1000.0 / kCoreMhz;
+    if (length <= 68)
+        return 46 - 8 / period;
     double beats = std::min<double>(std::ceil((double(length) - 4) / 8), 32);
-    double burst = 504 / period + 3 + 5 * beats - 8 * double(length) / period;
-    return std::max(burst, 8 + beats);
+    double burst = 504 / period + 6 + 5 * beats - 8 * double(length) / period;
+    return std::max(burst, 11 + beats);
 }
 
 // every other term of the sum: commit sync 3, parse 74, result register 2, three extractions 99,
@@ -36,14 +39,14 @@ uint64_t latency_length_bound(size_t length)
     return core_cycles(kOtherTerms + std::ceil(last_beat_term(length))) + 24 * kNs;
 }
 
-// the total of the Latency section at 90 MHz is 270 cycles, the worst X + B being 44 at 69 bytes
+// the total of the Latency section at 90 MHz is 273 cycles, the worst X + B being 47 at 69 bytes
 uint64_t latency_total_bound()
 {
     double worst = 0;
     for (size_t length = 64; length <= 1526; length++)
         worst = std::max(worst, std::ceil(last_beat_term(length)));
-    checks.expect(kOtherTerms + int(worst) == 270, "latency sum derived as " + std::to_string(kOtherTerms + int(worst))
-                  + " cycles, the Latency section gives 270 at 90 MHz");
+    checks.expect(kOtherTerms + int(worst) == 273, "latency sum derived as " + std::to_string(kOtherTerms + int(worst))
+                  + " cycles, the Latency section gives 273 at 90 MHz");
     return core_cycles(kOtherTerms + worst) + 24 * kNs;
 }
 

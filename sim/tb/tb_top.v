@@ -159,61 +159,47 @@ module tb_top (
 `ifdef TB_FORWARD_READ
     // read port share of each forwarder: cycles granted and refused, refusals in consecutive
     // cycles, and the most refusals before the eighth grant of one copy
-    reg [31:0] granted_count [0:7];
-    reg [31:0] denied_count [0:7];
-    reg [31:0] twice_count [0:7];
-    reg [7:0]  early_count [0:7];
-    reg [7:0]  early_worst [0:7];
-    reg [7:0]  copy_grants [0:7];
-    reg [7:0]  read_before, denied_before;
-    integer index;
-
-    initial begin
-        read_before = 8'd0;
-        denied_before = 8'd0;
-        for (index = 0; index < 8; index = index + 1) begin
-            granted_count[index] = 32'd0;
-            denied_count[index] = 32'd0;
-            twice_count[index] = 32'd0;
-            early_count[index] = 8'd0;
-            early_worst[index] = 8'd0;
-            copy_grants[index] = 8'd0;
-        end
-    end
-
-    always @(posedge `TB_CORE_CLK) begin
-        for (index = 0; index < 8; index = index + 1) begin
-            if (`TB_FORWARD_READ[index] && !read_before[index]) begin
-                copy_grants[index] = 8'd0;
-                early_count[index] = 8'd0;
-            end
-            if (`TB_FORWARD_READ[index] && `TB_FORWARD_GRANT[index]) begin
-                granted_count[index] <= granted_count[index] + 32'd1;
-                if (copy_grants[index] != 8'hFF)
-                    copy_grants[index] = copy_grants[index] + 8'd1;
-            end
-            if (`TB_FORWARD_READ[index] && !`TB_FORWARD_GRANT[index]) begin
-                denied_count[index] <= denied_count[index] + 32'd1;
-                if (denied_before[index])
-                    twice_count[index] <= twice_count[index] + 32'd1;
-                if (copy_grants[index] < 8'd8) begin
-                    early_count[index] = early_count[index] + 8'd1;
-                    if (early_count[index] > early_worst[index])
-                        early_worst[index] <= early_count[index];
-                end
-            end
-        end
-        read_before <= `TB_FORWARD_READ;
-        denied_before <= `TB_FORWARD_READ & ~`TB_FORWARD_GRANT;
-    end
-
     genvar share;
     generate
         for (share = 0; share < 8; share = share + 1) begin : forward_share
-            assign forward_granted[32*share +: 32] = granted_count[share];
-            assign forward_denied[32*share +: 32] = denied_count[share];
-            assign forward_denied_twice[32*share +: 32] = twice_count[share];
-            assign forward_early_denied[8*share +: 8] = early_worst[share];
+            wire reading  = `TB_FORWARD_READ[share];
+            wire granted  = reading && `TB_FORWARD_GRANT[share];
+            wire refused  = reading && !`TB_FORWARD_GRANT[share];
+            reg         read_before, refused_before;
+            reg  [31:0] granted_count, refused_count, twice_count;
+            reg  [7:0]  copy_grants, early_count, early_worst;
+            wire        starting = reading && !read_before;
+            wire [7:0]  grants_now = starting ? 8'd0 : copy_grants;
+            wire [7:0]  early_now = starting ? 8'd0 : early_count;
+            wire        early = refused && grants_now < 8'd8;
+
+            initial begin
+                read_before = 1'b0;
+                refused_before = 1'b0;
+                granted_count = 32'd0;
+                refused_count = 32'd0;
+                twice_count = 32'd0;
+                copy_grants = 8'd0;
+                early_count = 8'd0;
+                early_worst = 8'd0;
+            end
+
+            always @(posedge `TB_CORE_CLK) begin
+                read_before <= reading;
+                refused_before <= refused;
+                granted_count <= granted_count + {31'd0, granted};
+                refused_count <= refused_count + {31'd0, refused};
+                twice_count <= twice_count + {31'd0, refused && refused_before};
+                copy_grants <= grants_now + {7'd0, granted && grants_now != 8'hFF};
+                early_count <= early_now + {7'd0, early};
+                if (early && early_now + 8'd1 > early_worst)
+                    early_worst <= early_now + 8'd1;
+            end
+
+            assign forward_granted[32*share +: 32] = granted_count;
+            assign forward_denied[32*share +: 32] = refused_count;
+            assign forward_denied_twice[32*share +: 32] = twice_count;
+            assign forward_early_denied[8*share +: 8] = early_worst;
         end
     endgenerate
 `else
@@ -263,22 +249,20 @@ module tb_top (
 
     wire        handoff_0 = `TB_EXTRACT0.result_valid && `TB_EXTRACT0.result_ready;
     wire        handoff_1 = `TB_EXTRACT1.result_valid && `TB_EXTRACT1.result_ready;
-    wire [22:0] handoff_token_0 = `TB_EXTRACT0.result_token;
-    wire [22:0] handoff_token_1 = `TB_EXTRACT1.result_token;
+    wire [4:0]  handoff_slot_0 = {1'b0, `TB_EXTRACT0.result_token[15:12]};
+    wire [4:0]  handoff_slot_1 = {1'b1, `TB_EXTRACT1.result_token[15:12]};
+    wire [10:0] handoff_length_0 = `TB_EXTRACT0.result_token[10:0];
+    wire [10:0] handoff_length_1 = `TB_EXTRACT1.result_token[10:0];
 
     // beats of a window of L bytes, ceil(min(L - 4, 256) / 8)
     function automatic [5:0] window_beats(input [10:0] length);
-        reg [11:0] rounded;
-        begin
-            rounded = {1'b0, length} + 12'd3;
-            window_beats = length >= 11'd260 ? 6'd32 : rounded[8:3];
-        end
+        window_beats = length >= 11'd260 ? 6'd32 : length[8:3] + {5'd0, length[2:0] >= 3'd5};
     endfunction
 
-    function automatic stale(input [4:0] beat_slot, input [4:0] index, input opening, input [4:0] opening_slot,
+    function automatic stale(input [4:0] beat_slot, input [4:0] beat_number, input opening, input [4:0] opening_slot,
                              input [63:0] now, input [63:0] opened, input [5:0] expected);
         stale = (opening && opening_slot == beat_slot) || now - opened <= 64'd2
-                || (expected != 6'h3F && {1'b0, index} != expected);
+                || (expected != 6'h3F && {1'b0, beat_number} != expected);
     endfunction
 
     always @(posedge `TB_CORE_CLK) begin
@@ -289,8 +273,8 @@ module tb_top (
                       + {31'd0, beat_1 && stale(beat_slot_1, beat_index_1, open_1, open_slot_1, cycle,
                                                 opened_at[beat_slot_1], next_beat[beat_slot_1])};
         handoff_early <= handoff_early
-                         + {31'd0, handoff_0 && next_beat[{1'b0, handoff_token_0[15:12]}] < window_beats(handoff_token_0[10:0])}
-                         + {31'd0, handoff_1 && next_beat[{1'b1, handoff_token_1[15:12]}] < window_beats(handoff_token_1[10:0])};
+                         + {31'd0, handoff_0 && next_beat[handoff_slot_0] < window_beats(handoff_length_0)}
+                         + {31'd0, handoff_1 && next_beat[handoff_slot_1] < window_beats(handoff_length_1)};
         reuse_near <= reuse_near + {31'd0, open_0 && cycle - beat_at[open_slot_0] <= 64'd4}
                                  + {31'd0, open_1 && cycle - beat_at[open_slot_1] <= 64'd4};
         if (beat_0) begin

@@ -29,7 +29,12 @@ module tb_top (
     output wire        mdio_seen,
     input  wire        mdio_phy_drive,
     input  wire        mdio_phy_data,
-    output wire [79:0] tx_fifo_free
+    output wire [79:0] tx_fifo_free,
+    output wire [255:0] forward_granted,
+    output wire [255:0] forward_denied,
+    output wire [255:0] forward_denied_twice,
+    output wire [63:0] forward_early_denied,
+    output wire [95:0] window_reuse
 );
 
     wire [3:0] qspi_io = qspi_host_drive ? qspi_host_data : 4'bzzzz;
@@ -149,6 +154,150 @@ module tb_top (
     endgenerate
 `else
     assign tx_fifo_free = {80{1'b1}};
+`endif
+
+`ifdef TB_FORWARD_READ
+    // read port share of each forwarder: cycles granted and refused, refusals in consecutive
+    // cycles, and the most refusals before the eighth grant of one copy
+    genvar share;
+    generate
+        for (share = 0; share < 8; share = share + 1) begin : forward_share
+            wire reading  = `TB_FORWARD_READ[share];
+            wire granted  = reading && `TB_FORWARD_GRANT[share];
+            wire refused  = reading && !`TB_FORWARD_GRANT[share];
+            reg         read_before, refused_before;
+            reg  [31:0] granted_count, refused_count, twice_count;
+            reg  [7:0]  copy_grants, early_count, early_worst;
+            wire        starting = reading && !read_before;
+            wire [7:0]  grants_now = starting ? 8'd0 : copy_grants;
+            wire [7:0]  early_now = starting ? 8'd0 : early_count;
+            wire        early = refused && grants_now < 8'd8;
+
+            initial begin
+                read_before = 1'b0;
+                refused_before = 1'b0;
+                granted_count = 32'd0;
+                refused_count = 32'd0;
+                twice_count = 32'd0;
+                copy_grants = 8'd0;
+                early_count = 8'd0;
+                early_worst = 8'd0;
+            end
+
+            always @(posedge `TB_CORE_CLK) begin
+                read_before <= reading;
+                refused_before <= refused;
+                granted_count <= granted_count + {31'd0, granted};
+                refused_count <= refused_count + {31'd0, refused};
+                twice_count <= twice_count + {31'd0, refused && refused_before};
+                copy_grants <= grants_now + {7'd0, granted && grants_now != 8'hFF};
+                early_count <= early_now + {7'd0, early};
+                if (early && early_now + 8'd1 > early_worst)
+                    early_worst <= early_now + 8'd1;
+            end
+
+            assign forward_granted[32*share +: 32] = granted_count;
+            assign forward_denied[32*share +: 32] = refused_count;
+            assign forward_denied_twice[32*share +: 32] = twice_count;
+            assign forward_early_denied[8*share +: 8] = early_worst;
+        end
+    endgenerate
+`else
+    assign forward_granted = 256'd0;
+    assign forward_denied = 256'd0;
+    assign forward_denied_twice = 256'd0;
+    assign forward_early_denied = 64'd0;
+`endif
+
+`ifdef TB_HAVE_WINDOW_OPEN
+    // Beats of a window land in order from index 0, at least three cycles after its
+    // window_open, so a beat out of that order, or within two cycles after the open, belongs
+    // to the slot's previous window. Opens within four cycles of the slot's last beat show that
+    // a slot was reused at once. A result may reach the extractor only once the beats written
+    // into its slot before that cycle cover ceil(wlen / 8).
+    reg [31:0] reuse_late;
+    reg [31:0] reuse_near;
+    reg [31:0] handoff_early;
+    reg [63:0] cycle;
+    reg [63:0] opened_at [0:31];
+    reg [63:0] beat_at [0:31];
+    reg [5:0]  next_beat [0:31];
+    integer slot;
+
+    initial begin
+        cycle = 64'd100;
+        reuse_late = 32'd0;
+        reuse_near = 32'd0;
+        handoff_early = 32'd0;
+        for (slot = 0; slot < 32; slot = slot + 1) begin
+            opened_at[slot] = 64'd0;
+            beat_at[slot] = 64'd0;
+            next_beat[slot] = 6'h3F;
+        end
+    end
+
+    wire        open_0 = `TB_GATHER0.window_open;
+    wire        open_1 = `TB_GATHER1.window_open;
+    wire [4:0]  open_slot_0 = {1'b0, `TB_GATHER0.window_slot};
+    wire [4:0]  open_slot_1 = {1'b1, `TB_GATHER1.window_slot};
+    wire        beat_0 = `TB_GATHER0.beat_write;
+    wire        beat_1 = `TB_GATHER1.beat_write;
+    wire [4:0]  beat_slot_0 = {1'b0, `TB_GATHER0.beat_slot};
+    wire [4:0]  beat_slot_1 = {1'b1, `TB_GATHER1.beat_slot};
+    wire [4:0]  beat_index_0 = `TB_GATHER0.beat_index;
+    wire [4:0]  beat_index_1 = `TB_GATHER1.beat_index;
+
+    wire        handoff_0 = `TB_EXTRACT0.result_valid && `TB_EXTRACT0.result_ready;
+    wire        handoff_1 = `TB_EXTRACT1.result_valid && `TB_EXTRACT1.result_ready;
+    wire [4:0]  handoff_slot_0 = {1'b0, `TB_EXTRACT0.result_token[15:12]};
+    wire [4:0]  handoff_slot_1 = {1'b1, `TB_EXTRACT1.result_token[15:12]};
+    wire [10:0] handoff_length_0 = `TB_EXTRACT0.result_token[10:0];
+    wire [10:0] handoff_length_1 = `TB_EXTRACT1.result_token[10:0];
+
+    // beats of a window of L bytes, ceil(min(L - 4, 256) / 8)
+    function automatic [5:0] window_beats(input [10:0] length);
+        window_beats = length >= 11'd260 ? 6'd32 : length[8:3] + {5'd0, length[2:0] >= 3'd5};
+    endfunction
+
+    function automatic stale(input [4:0] beat_slot, input [4:0] beat_number, input opening, input [4:0] opening_slot,
+                             input [63:0] now, input [63:0] opened, input [5:0] expected);
+        stale = (opening && opening_slot == beat_slot) || now - opened <= 64'd2
+                || (expected != 6'h3F && {1'b0, beat_number} != expected);
+    endfunction
+
+    always @(posedge `TB_CORE_CLK) begin
+        cycle <= cycle + 64'd1;
+        reuse_late <= reuse_late
+                      + {31'd0, beat_0 && stale(beat_slot_0, beat_index_0, open_0, open_slot_0, cycle,
+                                                opened_at[beat_slot_0], next_beat[beat_slot_0])}
+                      + {31'd0, beat_1 && stale(beat_slot_1, beat_index_1, open_1, open_slot_1, cycle,
+                                                opened_at[beat_slot_1], next_beat[beat_slot_1])};
+        handoff_early <= handoff_early
+                         + {31'd0, handoff_0 && next_beat[handoff_slot_0] < window_beats(handoff_length_0)}
+                         + {31'd0, handoff_1 && next_beat[handoff_slot_1] < window_beats(handoff_length_1)};
+        reuse_near <= reuse_near + {31'd0, open_0 && cycle - beat_at[open_slot_0] <= 64'd4}
+                                 + {31'd0, open_1 && cycle - beat_at[open_slot_1] <= 64'd4};
+        if (beat_0) begin
+            beat_at[beat_slot_0] <= cycle;
+            next_beat[beat_slot_0] <= {1'b0, beat_index_0} + 6'd1;
+        end
+        if (beat_1) begin
+            beat_at[beat_slot_1] <= cycle;
+            next_beat[beat_slot_1] <= {1'b0, beat_index_1} + 6'd1;
+        end
+        if (open_0) begin
+            opened_at[open_slot_0] <= cycle;
+            next_beat[open_slot_0] <= 6'd0;
+        end
+        if (open_1) begin
+            opened_at[open_slot_1] <= cycle;
+            next_beat[open_slot_1] <= 6'd0;
+        end
+    end
+
+    assign window_reuse = {handoff_early, reuse_near, reuse_late};
+`else
+    assign window_reuse = {64'd0, 32'hFFFFFFFF};
 `endif
 
 `ifdef TB_SDRAM_RESET

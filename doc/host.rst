@@ -90,7 +90,7 @@ bursts, ``8 * T_sck >= 5 * T_core + d`` for read and capture bursts and
 Core clock                T_core       Write        Read         Statistics
 ========================  ===========  ===========  ===========  ============
 90 MHz                    11.1 ns      9.6 ns       7.2 ns       16.9 ns
-80.5 MHz (latency floor)  12.4 ns      10.7 ns      8.0 ns       18.9 ns
+76.9 MHz (host floor)     13.0 ns      11.2 ns      8.4 ns       19.8 ns
 ========================  ===========  ===========  ===========  ============
 
 The table gives the shortest SCK period with ``d = 2 ns``, which is assumed.

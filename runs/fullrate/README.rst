@@ -42,6 +42,11 @@ Run    Scenario    Tree         Frames   Forwarded  Lost   Worst (us)  Failed
 12     lane_deep   57c58e3      3,784    1,892      0      2.778       0
 13     lane_prof.  57c58e3      11,852   11,852     0      1.351       0
 14     drift_lev.  57c58e3      10,968   10,968     0      1.415       0
+15     fullrate    d72646b      13,609   12,595     0      1.898       0
+16     lane_253    d72646b      3,656    3,656      0      2.746       0
+17     lane_deep   d72646b      3,784    1,892      0      2.746       0
+18     lane_prof.  d72646b      11,852   11,852     0      1.458       0
+19     drift_lev.  d72646b      10,968   10,968     0      1.331       0
 =====  ==========  ===========  =======  =========  =====  ==========  ======
 
 Runs 1 and 2 used working trees of the RTL from before 64daefe that had
@@ -126,6 +131,12 @@ less than 1.5% of excess load. The Lane load table gives each unit's own
 margin (1.49 for the gatherer), and this run shows that the lane as a whole
 has much less at 64 bytes. The cause was not traced. The offset is 75 times the 200 ppm that the Specification
 chapter allows, and the 200 ppm ``drift`` scenario passes.
+
+Runs 15 to 19 repeat runs 10 to 14 on d72646b, where the header window is
+gathered while the frame arrives. The worst latencies of the long windows fell
+from 2.842 and 2.778 us to 2.746 us, the 64-byte mix rose from 1.351 to 1.458
+us, and every port's transmit FIFO again reached 176 words at 0.79 to 0.82 ms
+and held a mean of 186.9 to 187.1 words, at most 198, with 2,706 gaps shortened.
 
 Not checked
 -----------

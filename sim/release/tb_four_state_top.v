@@ -8,7 +8,7 @@ module tb_four_state_top;
     parameter SAMPLE_PS = 500;
 
     // board
-    reg         ref_clk = 1'b0;
+    reg         ref_clk;
     reg         reset_n = 1'b0;
     reg  [7:0]  rgmii_rxc = 8'd0;
     reg         qspi_cs_n = 1'bx;
@@ -28,7 +28,10 @@ module tb_four_state_top;
 
     pullup (phy_mdio);
 
-    always #20000 ref_clk = ~ref_clk;
+    initial begin
+        ref_clk = 1'b0;
+        forever #20000 ref_clk = ~ref_clk;
+    end
 
     // The host's chip select rises out of its own power-up. The framing reset is modelled on
     // the edge of cs_n, so a select tied high from time zero would leave io_oe unknown.
@@ -170,7 +173,7 @@ module tb_four_state_top;
             seen[3]  = unknown({255'd0, phy_mdc});
             seen[4]  = unknown({255'd0, mdio_drive}) || (mdio_drive === 1'b1 && unknown({255'd0, phy_mdio}));
             seen[5]  = unknown({254'd0, phy_reset_n});
-            seen[6]  = unknown({251'd0, sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n});
+            seen[6]  = unknown({250'd0, sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n});
             seen[7]  = unknown({241'd0, sdram_ba, sdram_a});
             seen[8]  = unknown({252'd0, sdram_dqm});
             seen[9]  = dq_bad || unknown({255'd0, sdram_drive});
@@ -178,7 +181,7 @@ module tb_four_state_top;
             seen[11] = unknown({255'd0, qspi_drive}) || (qspi_drive === 1'b1 && unknown({252'd0, qspi_io}));
             seen[12] = unknown({200'd0, resets}) || resets !== 56'd0;
             seen[13] = unknown({252'd0, frame_start, verdict_valid});
-            seen[14] = unknown({232'd0, tx_ready, gather_take, forward_read, tx_write}) || tx_ready !== 8'hFF;
+            seen[14] = unknown({224'd0, tx_ready, gather_take, forward_read, tx_write}) || tx_ready !== 8'hFF;
             seen[15] = unknown({253'd0, acknowledge_toggle, capture_take, sdram_request_valid});
 
             samples = samples + 1;

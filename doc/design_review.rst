@@ -6,7 +6,8 @@ through it: rates, buffer depths, clock crossings, resources and pins. Each
 finding below is a fault shown with its failing case, and the architecture was
 corrected for every one. DR-14 to DR-16 come from a second reading of the
 corrected architecture. DR-17 to DR-24 come from a reading of the early window
-gather before its RTL was written, and are corrected in the specification. A
+gather before its RTL was written, are corrected in the specification and
+the RTL, and are covered by review scenarios that pass on d72646b. A
 finding is serious when it loses, repeats or corrupts frames or host data, or
 breaks a limit of the specification, and minor when it misstates a figure or
 loses a count. DR-25 to DR-29 come from a later reading of the rule statistics,
@@ -14,7 +15,7 @@ SDRAM controller, capture path and MDIO master after their RTL was written.
 DR-25, DR-26, DR-28 and DR-29 are corrected, and DR-27 is open.
 
 Tests in the last column are top-level testbench scenarios unless another
-target is named. "Pass" means that the test ran and passed on the tree of the
+target is named. "Pass" means that the test ran and passed on the tree named in the
 status section of the README, and "open" that the test or the part under test
 does not exist yet.
 
@@ -62,11 +63,11 @@ DR-8     An SDRAM reset alone moves the capture FIFO   serious   While the SDRAM
          read pointer from 280 to 0 while the write              side write port and the ring pointers are     ``unit-capture``, pass
          side stays at 300, and 280 words are written            held in reset, records are dropped and
          again from mid-record.                                  counted, and ``ring_flushed`` is set.
-DR-9     With the node table in EBR the select loop    serious   The EBR output is registered and frames are   ``ooc-parser`` 123.75 MHz
-         has 7.71 ns of cell delay in the 11.11 ns               interleaved on a loop of several cycles, so   on the committed seed,
-         period, which leaves 0.34 ns per net for ten            a lane still resolves three transitions per   pass; ``fullrate`` 2.009
-         nets, one of them with a fan-out near 3,000.            cycle. The loop has three cycles and nine     us, pass; worst-case sum
-                                                                 slots as built.                               open
+DR-9     With the node table in EBR the select loop    serious   The EBR output is registered and frames are   ``ooc-parser`` fails on
+         has 7.71 ns of cell delay in the 11.11 ns               interleaved on a loop of several cycles, so   d72646b (105.60 MHz on
+         period, which leaves 0.34 ns per net for ten            a lane still resolves three transitions per   the committed seed);
+         nets, one of them with a fan-out near 3,000.            cycle. The loop has three cycles and nine     ``fullrate`` 1.898 us and
+                                                                 slots as built.                               ``worst_case``, pass
 DR-10    Two hash choices with buckets of two fill to  minor     The rule capacity is stated as about 1,800    ``test_capacity_2048`` in
          about 90%, so 2,048 rules do not fit.                   and the compiler refuses a set it cannot      ``unit-compiler``, pass
                                                                  place.
@@ -97,8 +98,8 @@ DR-16    A read-and-clear aborted after the fetch      serious   The fetch only 
          last data clock that writes zero erases the             returned value through the counter update
          increments since the fetch.                             path.
 DR-17    Port 0 receives a 64-byte frame with a bad    serious   The published pointer and the gather pointer  spec fixed, model pass;
-         FCS. Its descriptor tail moves two rx_clk               carry a wrap bit, and while the synchronized  ``short_cancel`` open,
-         cycles after the eighth word, while the                 published pointer is behind the end of the    RTL built
+         FCS. Its descriptor tail moves two rx_clk               carry a wrap bit, and while the synchronized  ``short_cancel``, pass
+         cycles after the eighth word, while the                 published pointer is behind the end of the
          published pointer has up to six of its eight            last descriptor taken, ``open_words`` is
          steps to go. The gatherer takes the cancel              zero. The model lets the published pointer
          close, the next frame starts at                         of a short frame lag its descriptor.
@@ -109,8 +110,8 @@ DR-17    Port 0 receives a 64-byte frame with a bad    serious   The published p
          FIFO words are read as its beats 0 and 1,
          and the next frame is walked over them.
 DR-18    The four ports of lane 0 commit 64-byte       serious   A result is handed to the extractor only      spec fixed, model pass;
-         frames together, so after the publish burst             once the beat count of its ring slot, seen    ``early_extract`` open,
-         each port's beats are read once in four                 one cycle late, has reached                   RTL built
+         frames together, so after the publish burst             once the beat count of its ring slot, seen    ``early_extract``, pass
+         each port's beats are read once in four                 one cycle late, has reached
          cycles and beat 7 is usable about 34 cycles             ``ceil(wlen / 8)``, and the extractor reads
          after the commit. Port 0 closes first with              from the next cycle. The latency bound
          IPv6, next header 59. Its walk needs beats 1            already assumes it. The model ends walks
@@ -122,8 +123,8 @@ DR-18    The four ports of lane 0 commit 64-byte       serious   A result is han
          window. The model ends a walk only on a
          complete window and cannot see this.
 DR-19    Same load, but port 0's walk ends with an     serious   On every path a ring slot returns only once   spec fixed, model pass;
-         exception at its second node. The frame                 it is released, no read is left for its       ``early_release`` open,
-         passes the extractor without a lookup, about            window and its last beat has been written,    RTL built
+         exception at its second node. The frame                 it is released, no read is left for its       ``early_release``, pass
+         passes the extractor without a lookup, about            window and its last beat has been written,
          19 cycles after the commit, and its ring                four cycles after the last read. A committed
          slot is freed while beats 5 to 7 are still              window stops reading at ``ceil(wlen / 8)``
          to be read. Port 1 opens a window then and              beats, and the ``kind`` 3 drop takes the
@@ -133,8 +134,8 @@ DR-19    Same load, but port 0's walk ends with an     serious   On every path a
          before the first commit frees its slot at
          ``frame_start`` in the same way.
 DR-20    Port 1 reads the last beat of its window in   serious   A slot returns in the cycle after its last    spec fixed, model pass;
-         cycle ``c`` and its cancel close comes in               beat is written, so ``window_open`` never     ``cancel_reuse`` open,
-         that cycle. The ring slot returns in                    meets a late write. Should the two meet in    RTL built
+         cycle ``c`` and its cancel close comes in               beat is written, so ``window_open`` never     ``cancel_reuse``, pass
+         that cycle. The ring slot returns in                    meets a late write. Should the two meet in
          ``c + 3``, port 2 opens on it in ``c + 3``,             one cycle, the clear wins and the count is
          and the stale beat is written in ``c + 3``              zero.
          too. ``window_open`` clears the beat count
@@ -143,8 +144,8 @@ DR-20    Port 1 reads the last beat of its window in   serious   A slot returns 
          which wins. If the raise counts, the new
          window is one beat ahead of its data.
 DR-21    Before the first commit, port 0's frame       serious   One mark register serves void, lost and       spec fixed, model pass;
-         reaches ``frame_start`` with                            ``kind`` 3 marks. A cancel, a cut or a        ``mark_contention`` open,
-         ``tables_valid`` low in the cycle in which              ``kind`` 3 start loads it only when it is     RTL built
+         reaches ``frame_start`` with                            ``kind`` 3 marks. A cancel, a cut or a        ``mark_contention``, pass
+         ``tables_valid`` low in the cycle in which              ``kind`` 3 start loads it only when it is
          the control path takes the cancel close of              empty or being written, the control path
          port 1's bad-FCS frame. Both need                       before ``frame_start``, so at most one mark
          ``drop_write`` and ``ring_release``, each               waits and ``ring_release`` carries one
@@ -156,9 +157,9 @@ DR-21    Before the first commit, port 0's frame       serious   One mark regist
          marks. A lost void mark leaves its entry
          unfilled and stops the port's forwarder, and
          a lost release loses a ring slot for good.
-DR-22    At 65.4 MHz the four ports of a lane start    minor     The term is derived with the publish burst    spec fixed, not simulated;
-         253-byte frames together. Each publishes its            of four ports, ``X + B = 51 - 48 ns / T``     ``latency_burst`` open,
-         first 8 words in one burst, and the round               above 78.1 MHz (69-byte frames) and           RTL built
+DR-22    At 65.4 MHz the four ports of a lane start    minor     The term is derived with the publish burst    spec fixed, model pass;
+         253-byte frames together. Each publishes its            of four ports, ``X + B = 51 - 48 ns / T``     ``latency_burst``, pass
+         first 8 words in one burst, and the round               above 78.1 MHz (69-byte frames) and
          robin then reads a port every 4 cycles (61.2            ``166 - 1520 ns / T`` below (253-byte
          ns) while its words arrive every 64 ns, so              frames). With the forwarder's 4 cycles and
          the backlog shrinks by 2.8 ns a word. Word              the 18-cycle term itemized as 21, the sums
@@ -172,16 +173,16 @@ DR-22    At 65.4 MHz the four ports of a lane start    minor     The term is der
          extraction covers at 80 and 90 MHz.
 DR-23    Port 2 has counted an odd number of FCS       minor     The core ignores a port's discard toggles     spec fixed, not in the
          errors, so its FCS toggle is 1. Its receive             from the freeze until its read side is        model;
-         clock stops and the monitor asserts the                 cleared, and clears their synchronizers with  ``clock_stop_counts``
-         receive reset at once, which clears the                 it. A toggle sent before the stop has         open; ``unit-mac``
-         toggle. ``toggle_sync`` sees the edge and               crossed long before the 32 cycles that        ``discard_counts``, pass
+         clock stops and the monitor asserts the                 cleared, and clears their synchronizers with  ``clock_stop_counts`` and
+         receive reset at once, which clears the                 it. A toggle sent before the stop has         ``unit-mac``, pass
+         toggle. ``toggle_sync`` sees the edge and               crossed long before the 32 cycles that
          ``rx_fcs_errors`` counts a frame that never             declare the loss.
          arrived, although a clock loss counts in no
          discard counter. The synchronizers are
          cleared only at the end of the drain.
-DR-24    The Interface chapter says that a frame       minor     The Interface chapter states both rules at    spec fixed;
-         gathered in the cycle a commit is accepted              ``frame_start``, the frame's entry into the   ``swap_mid_gather`` open,
-         uses the previous bank, and that frames                 parser after its commit.                      RTL built
+DR-24    The Interface chapter says that a frame       minor     The Interface chapter states both rules at    spec fixed, model pass;
+         gathered in the cycle a commit is accepted              ``frame_start``, the frame's entry into the   ``swap_mid_gather``, pass
+         uses the previous bank, and that frames                 parser after its commit.
          gathered before ``tables_valid`` is set are
          dropped with ``kind`` 3. A frame is now
          gathered while it arrives and takes its bank

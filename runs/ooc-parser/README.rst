@@ -155,6 +155,22 @@ MHz against 120, with the fetch node to key window address path at 8.86 ns,
 6.53 ns of it routing. That is 41% above an 80 MHz core clock, the grade 7
 clock that the early gather's latency sum allows, and 25% above 90 MHz.
 
+Step 17 is the lane of d72646b, after the early window gather was merged: the
+units keep a window per ring slot in 512 rows of their window RAMs, with a
+ring-slot choice on the read address, and a result waits for its window's last
+beat. ``make ooc-parser`` fails on it again::
+
+    build/parser/ooc/report_2.json: core_clk 105.60 MHz against 120.00, FAILED
+    build/parser/ooc/report_1.json: core_clk 115.70 MHz against 120.00, FAILED
+    build/parser/ooc/report_3.json: core_clk 122.53 MHz against 120.00, met
+    build/parser/ooc/report_4.json: core_clk 113.70 MHz against 120.00, FAILED
+    committed seed FAILED, 1 of 3 others met, 1 needed
+
+Seeds 2 and 3 fail on the unit loop from the key word to the fetch node (9.47
+ns with 7.81 ns of routing on seed 2), seed 4 on the fetch node to the length
+window's address and seed 1 on the result pick's ready flag (8.64 ns). DR-9 is
+open again.
+
 Steps 9 and 10 were dropped. Both moved the distance between the offset LUT
 RAM and the window RAM from one stage to another rather than removing it.
 Step 11 is the step 8 design after the library RAM wrapper lost its

@@ -19,6 +19,9 @@ Bench::Bench(VerilatedContext *context_in, const Options &options_in)
         kernel.observe([monitor] { monitor->observe(); });
     }
     host.set_clock_mhz(options.sck_mhz);
+#ifdef TB_PINS_ONLY
+    board.set_pins_only();
+#endif
     known_[0].assign(kImageWords, 0);
     known_[1].assign(kImageWords, 0);
 }
@@ -264,9 +267,27 @@ void Bench::check_port_counters()
         compare(0x10, count.rx_oversize, "rx_oversize");
         compare(0x14, count.rx_overflow, "rx_overflow");
         compare(0x18, clock_losses[port], "rx_clock_losses");
-        compare(0x1C, count.forwarded, "forwarded");
-        compare(0x20, count.dropped, "dropped");
-        compare(0x24, count.exceptions, "exceptions");
+        if (board.pins_only()) {
+            // an undecided frame counts as forwarded or dropped, and perhaps as an exception
+            uint32_t open = board.undecided(port);
+            auto within = [&](int offset, uint32_t least, const char *name) {
+                uint32_t seen = word[offset / 4];
+                checks.expect(seen >= least && seen <= least + open, "port " + std::to_string(port) + " " + name
+                              + " reads " + std::to_string(seen) + ", expected " + std::to_string(least) + " to "
+                              + std::to_string(least + open));
+            };
+            within(0x1C, count.forwarded, "forwarded");
+            within(0x20, count.dropped, "dropped");
+            within(0x24, count.exceptions, "exceptions");
+            uint32_t judged = word[0x1C / 4] + word[0x20 / 4];
+            checks.expect(judged == count.forwarded + count.dropped + open, "port " + std::to_string(port)
+                          + " forwarded and dropped add up to " + std::to_string(judged) + ", expected "
+                          + std::to_string(count.forwarded + count.dropped + open));
+        } else {
+            compare(0x1C, count.forwarded, "forwarded");
+            compare(0x20, count.dropped, "dropped");
+            compare(0x24, count.exceptions, "exceptions");
+        }
         compare(0x2C, count.tx_bytes, "tx_bytes");
 
         // a frame cut by a receive clock loss is counted nowhere, as the Interface chapter says
@@ -463,6 +484,10 @@ bool Bench::wait_ring_written(uint64_t timeout)
 // CAPTURE_DROPS with the flagged frames that left no record
 bool Bench::check_capture(uint64_t timeout)
 {
+    if (board.pins_only()) {
+        std::printf("capture records not compared: no verdict taps\n");
+        return true;
+    }
     mark_time();
 
     // records accepted before the lanes went idle may still be on their way into the ring
@@ -585,6 +610,10 @@ void Bench::note_rule_clear(int rule, const RuleCount &returned)
 // every rule that was hit, a few that were not, or all 2,048
 void Bench::check_rule_statistics(bool every_rule)
 {
+    if (board.pins_only()) {
+        std::printf("rule statistics not compared: no verdict taps\n");
+        return;
+    }
     std::vector<int> rules;
     if (every_rule) {
         for (int rule = 0; rule < 2048; rule++)

@@ -205,6 +205,10 @@ static bool scenario_short(Bench &bench)
     bench.check_rule_statistics(false);
 
     // a core reset while idle clears the port counters, then a little more traffic
+    if (bench.board.pins_only()) {
+        std::printf("core reset phase left out: no reset hold wire\n");
+        return true;
+    }
     if (!bench.core_reset(160 * kNs))
         return false;
     bench.board.tolerate(0, 0);

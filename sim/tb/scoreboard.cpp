@@ -60,7 +60,9 @@ void Scoreboard::ingress(int port, const Bytes &bytes, uint64_t start, uint64_t 
     count.rx_bytes += uint32_t(length);
     accepted_total_++;
     frame.may_lose = end >= tolerate_from_ && end <= tolerate_to_;
-    if (!probes_) {
+    if (pins_only_ && tables_valid_ && !doubt_open_) {
+        judge_at_ingress(frame);
+    } else if (!probes_ && !pins_only_) {
         frame.forward = true;
         frame.resolved = true;
         count.forwarded++;
@@ -87,6 +89,56 @@ void Scoreboard::open_unloaded_doubt(uint64_t since)
                 counts_[port].dropped--;
             }
         }
+}
+
+void Scoreboard::activate(int bank)
+{
+    bank_generation_[bank] = ++generation_;
+    required_bank_ = -1;
+    if (!pins_only_ || bank_generation_[bank ^ 1] < 0)
+        return;
+
+    // frames still waiting in a receive FIFO may be gathered on either side of the swap
+    for (int port = 0; port < 8; port++)
+        for (size_t index = egress_cursor_[port]; index < frames_[port].size(); index++) {
+            Frame &frame = frames_[port][index];
+            if (!frame.have_expected || frame.may_lose)
+                continue;
+            Expected other;
+            if (oracle_.evaluate(bank, port, frame.bytes, &other) && (other.action & 1) != (frame.expected.action & 1)) {
+                PortCounts &count = counts_[port];
+                if (frame.forward)
+                    count.forwarded--;
+                else
+                    count.dropped--;
+                if (frame.expected.exception)
+                    count.exceptions--;
+                frame.forward = true;
+                frame.may_lose = true;
+                undecided_[port]++;
+            }
+        }
+}
+
+void Scoreboard::judge_at_ingress(Frame &frame)
+{
+    int newest = bank_generation_[1] > bank_generation_[0] ? 1 : 0;
+    if (!oracle_.evaluate(newest, frame.port, frame.bytes, &frame.expected)) {
+        checks.fail("the model could not evaluate " + describe(frame));
+        return;
+    }
+    frame.have_expected = true;
+    bool swapping = required_bank_ < 0 && bank_generation_[newest ^ 1] >= 0;
+    Expected other;
+    if (swapping && oracle_.evaluate(newest ^ 1, frame.port, frame.bytes, &other)
+        && (other.action & 1) != (frame.expected.action & 1)) {
+        frame.forward = true;
+        frame.resolved = true;
+        frame.may_lose = true;
+        undecided_[frame.port]++;
+        return;
+    }
+    resolve(frame);
 }
 
 void Scoreboard::gather(int lane, uint32_t token, uint64_t time)

@@ -90,13 +90,19 @@ public:
     uint64_t ecc_corrected() const { return ecc_corrected_; }
     uint64_t ecc_double() const { return ecc_double_; }
     void load_bank(int bank, const TableImage &image);
-    void activate(int bank)
-    {
-        bank_generation_[bank] = ++generation_;
-        required_bank_ = -1;
-    }
+    void activate(int bank);
     void require_bank(int bank) { required_bank_ = bank; }
     bool probes() const { return probes_; }
+
+    // Without lane taps every frame is judged when it arrives, by each bank that may apply
+    // to it. A frame that two banks judge apart is undecided, and may leave or not.
+    void set_pins_only()
+    {
+        pins_only_ = true;
+        probes_ = false;
+    }
+    bool pins_only() const { return pins_only_; }
+    uint32_t undecided(int port) const { return undecided_[port]; }
 
     // the next frames of a port that the mac must refuse for want of room
     void expect_overflow(int port, int count) { overflow_pending_[port] += count; }
@@ -143,8 +149,12 @@ private:
     void resolve(Frame &frame);
     bool fate_known(const Frame &frame) const { return frame.resolved; }
 
+    void judge_at_ingress(Frame &frame);
+
     Oracle &oracle_;
     bool probes_;
+    bool pins_only_ = false;
+    uint32_t undecided_[8] = {};
     bool tables_valid_ = false;
     uint64_t next_id_ = 0;
     std::deque<Frame> frames_[8];

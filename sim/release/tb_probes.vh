@@ -1,0 +1,1 @@
+`define TB_DUT ipf_top

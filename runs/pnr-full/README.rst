@@ -88,6 +88,17 @@ Run   Netlist   Placer, router, floorplan   core_clk     tx_clk      Outcome
       + sync                                                         core_clk 76.83 MHz, every other clock
                                                                      met, no hold violation; every crossing
                                                                      bound met, 4 of 376 hops over 1.0 ns
+20-2  98ee56f   statistics, SDRAM, capture  73.75 MHz    120.58 MHz  routed: overuse 0 at iteration 2,003;
+                and MDIO in ``ipf_top``,                             core_clk 81.51 MHz, sdram_clk 97.25 MHz,
+                chains in one tile, seed 2                           both FAIL, every other clock met, no hold
+                                                                     violation; crossing check passes, every
+                                                                     hop at most 0.96 ns
+20-5  98ee56f   the same, seed 5            80.37 MHz                stopped during routing for run 21
+20-1  98ee56f   the same, seed 1            83.74 MHz                stopped during routing for run 21
+21-2  d72646b   early gather merged,        74.43 MHz    128.01 MHz  still routing at this record:
+                seed 2
+21-5  d72646b   the same, seed 5            71.91 MHz    120.58 MHz  about 3,000 overused wires at iteration
+                                                                     250 on both seeds
 ====  ========  ==========================  ===========  ==========  ==========================================
 
 Every run is seed 1 unless named, and every figure is nextpnr's estimate after
@@ -397,6 +408,81 @@ Each field slot now takes its own copy of the capture stage's controls
 (8b636a0).
 
 .. image:: placement-run19.png
+
+Runs 20 and 21: the complete design
+-----------------------------------
+
+Run 20 is the first place and route of the complete design: the rule
+statistics, the SDRAM controller with its pin stage, the capture path and the
+MDIO master in ``ipf_top``, on 98ee56f, with every synchronizer chain in one
+tile. It packs to 58,027 TRELLIS_COMB (69%) and 162 DP16KD. Placement put all
+466 chains in single tiles and locked the 382 hops in at most 0.56 ns of pips.
+Run 21 is the same on d72646b, after the early window gather was merged, which
+packs to 62,099 TRELLIS_COMB (74%), 36,344 flip-flops and 162 DP16KD, with
+546 chains and 462 hops (seed 5 left 4 chains in two tiles). Its placement
+estimate fell to 71.91 to 74.43 MHz. The worst estimated paths are new and
+run through the early gatherer's control: from its ring slot choice through
+``ring_available``, the verdict queues' full flags and ``vq_reserve`` into the
+window ring's enables (14.03 ns), and from its cancel mark into ``drop_port``
+(13.53 ns), each with 3 to 4 ns nets between the gatherer and the verdict
+queues of its ports::
+
+    14.03 ns to u_core.lanes[1].u_lane.u_gatherer.window_ring[1]_TRELLIS_FF_Q_3.CE, 9 steps
+          3.91 ns route  u_core.ports[4].u_verdict_queue.vq_full_LUT4_C_Z_LUT4_Z.D <- u_core.lanes[1].u_lane.u_gatherer.ring_available_LUT4_Z.F
+          4.09 ns route  u_core.lanes[1].u_lane.u_gatherer.window_ring[1]_TRELLIS_FF_Q_3.CE <- u_core.ports[5].u_verdict_queue.vq_reserve_LUT4_Z.F
+
+Run 20-2 routed in 5,159 s, router2 reaching no overuse at iteration 2,003
+(4,687 s). It is the first full route in which ``scripts/check_crossings.py``
+and ``scripts/check_rx_clock_routes.py`` both pass:
+
+==========================================  ==============  ==============
+Check                                       Run 19-2        Run 20-2
+==========================================  ==============  ==============
+core_clk                                    76.83 MHz       81.51 MHz
+sdram_clk (``sdram_pll_clk``)               no logic        97.25 MHz FAIL
+tx_clk                                      132.22 MHz      132.78 MHz
+receive clocks                              147.17 to       140.08 to
+                                            190.08 MHz      179.57 MHz
+qspi_sck                                    150.26 MHz      120.61 MHz
+hold violations                             0               0
+crossing bounds over                        0               0
+synchronizer hops above 1.0 ns              4 of 376        0 of 382
+worst hop                                   1.12 ns         0.96 ns
+SDRAM crossings (bounds 10.0 and 5.5 ns)    none            1.95, 1.87
+                                                            and 1.85 ns
+receive clock routes, ports 6 and 7         0.575 ns        0.575 ns
+TRELLIS_COMB                                52,808          57,971
+==========================================  ==============  ==============
+
+The worst core_clk path (12.27 ns, 9.80 ns of it routing) is the port
+counters' read-and-clear: the registered subtraction index reaches a counter
+RAM's write data through the clearing and visit choice and the adder. The worst
+sdram_clk path (10.28 ns) starts at a capture FIFO's block RAM output, whose
+unregistered read takes 4.26 ns, and runs through the ring writer's choice of
+the next entry::
+
+    Info:   clk-to-q  4.26  4.26 Source u_capture.fifos[0].u_fifo.memory.0.0.DOB10
+    Info:      setup  0.00 10.28 Source u_capture.u_sdram.fetch_entry_LUT4_D_1_Z_LUT4_D_1_Z_LUT4_D_Z_TRELLIS_FF_CE_Q_TRELLIS_FF_Q.CE
+    Info: 5.34 ns logic, 4.94 ns routing
+
+A registered FIFO output, with the ring writer's choice a cycle later, is the
+fix for the second; the first needs the subtraction's counter choice
+registered ahead of the RAM write. Neither was made before this record.
+
+.. image:: placement-run20.png
+
+Placement of run 20-2, drawn from ``routed.json`` in the colours of run 9.
+
+Run 21, the design with the early window gather, was still in router2 when
+this record was written, at about 3,000 overused wires after 250 iterations on
+both seeds, where run 20-2 had 700 after 390.
+
+.. image:: placement-run21.png
+
+Placement of run 21-2, drawn from the cells that ``flow/placement_report.py``
+wrote before routing, in the colours of run 9: lane 0 (dark) on the left and
+lane 1 (light) on the right, the port MACs along the top, and the capture
+path, statistics and host (grey and teal) between the lanes at the bottom.
 
 Placement of run 18b
 --------------------

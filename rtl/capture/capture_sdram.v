@@ -79,7 +79,7 @@ module capture_sdram (
     reg  [5:0]  unclaimed;
 
     // record selection by sequence number, then one entry per cycle into the queue
-    localparam [1:0] SELECT = 2'd0, PEEK = 2'd1, STREAM = 2'd2;
+    localparam [1:0] SELECT = 2'd0, PEEK = 2'd1, STREAM = 2'd2, CHECK = 2'd3;
 
     reg  [1:0]  stream_state;
     reg         lane;
@@ -93,9 +93,16 @@ module capture_sdram (
     reg         fetched_last_pair;
     reg  [1:0]  fetched_words;
 
+    // The head entry is taken into a register before its sequence number is compared,
+    // because the block RAM's unregistered read left 6 ns for the compare and the length
+    // (10.28 ns at sdram_clk in run 20-2).
     wire [63:0] peeked = fifo_data[64*lane +: 64];
     wire [63:0] entry = fifo_data[64*entry_lane +: 64];
-    wire [6:0]  record_words = 7'd4 + peeked[40:34] + {6'd0, peeked[33:32] != 2'd0};
+    reg  [40:0] peek_word;
+    wire [6:0]  record_words = 7'd4 + peek_word[40:34] + {6'd0, peek_word[33:32] != 2'd0};
+
+    always @(posedge clk)
+        peek_word <= peeked[40:0];
 
     // two entries can be in flight from the RAM
     wire [5:0]  queue_space = 6'd32 - queue_count;
@@ -128,14 +135,15 @@ module capture_sdram (
                     end else
                         lane <= ~lane;
                 PEEK:
-                    if (!fifo_read[lane]) begin
-                        if (peeked[31:0] == next_sequence) begin
-                            stream_state <= STREAM;
-                            words_left   <= record_words;
-                        end else begin
-                            stream_state <= SELECT;
-                            lane         <= ~lane;
-                        end
+                    if (!fifo_read[lane])
+                        stream_state <= CHECK;
+                CHECK:
+                    if (peek_word[31:0] == next_sequence) begin
+                        stream_state <= STREAM;
+                        words_left   <= record_words;
+                    end else begin
+                        stream_state <= SELECT;
+                        lane         <= ~lane;
                     end
                 default:
                     if (fetch_entry) begin

@@ -55,9 +55,11 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 ## Status
 
 Each figure below names the run and commit that made it, and the runs are
-recorded under `runs/`. The RTL last changed in d72646b, which merged the early
-window gather, and every simulation figure below was made on that RTL. The
-full-size routes are of earlier netlists, as each row says.
+recorded under `runs/`. The RTL changed last in 34762c1, which registers the capture
+FIFO's head entry on the SDRAM side; `make test`, `make sim`, `capture_flood`
+and `sdram_reset` pass on it. Before that it changed in d72646b, which merged
+the early window gather, and every other simulation figure below was made on
+d72646b. The full-size routes are of earlier netlists, as each row says.
 
 ### Met
 
@@ -74,7 +76,7 @@ full-size routes are of earlier netlists, as each row says.
 | Unit tests | every unit test of `make test` passes, among them rule statistics (5.1 M cycles, 3.3 M updates, 312 core resets), SDRAM controller against the SDRAM model (98.40% on sequential writes), capture path against the real controller (byte-for-byte records on three seeds), MDIO master at 90 and 80 MHz, host interface (311,311 checks in 14 scenarios, among them read-and-clear across core resets), classifier (error pulse queue cycle-exact with the 128 threshold) | `make test` in CI on d72646b |
 | Unit tests of the compiler and the model, written from the specification | 99 and 44 tests pass, 35 planted faults caught by `unit-tests-selfcheck` | `make unit-compiler unit-model` on 4210b01 |
 | Compiler refuses 2,048 rules, places the 1,800-rule reference set (DR-10) | 1,832 placed before the refusal, 1,800 of 1,800 placed | `test_capacity_2048` |
-| Other units alone, a third above their clocks | lane logic 127.15 and 125.72 MHz (412a21a); port MAC 194.9, 195.3 and 128.2 MHz (rx, tx, core, 412a21a); classifier 150.58 MHz (4210b01); rule statistics 172.3 MHz (d820471); MDIO master 254.9 MHz (a106d2d); SDRAM controller 151.0 MHz; capture writer 125.1 and 135.0 MHz (core and SDRAM sides, 430d82f); host 192.8 and 146.2 MHz (qspi and core, 5709424) | `make ooc-*` |
+| Other units alone, a third above their clocks | lane logic 127.15 and 125.72 MHz (412a21a); port MAC 194.9, 195.3 and 128.2 MHz (rx, tx, core, 412a21a); classifier 150.58 MHz (4210b01); rule statistics 172.3 MHz (d820471); MDIO master 254.9 MHz (a106d2d); SDRAM controller 151.0 MHz; capture writer 125.1 and 137.5 MHz (core and SDRAM sides, 34762c1); host 192.8 and 146.2 MHz (qspi and core, 5709424) | `make ooc-*` |
 | Clock crossings in a routed design | `check_crossings` passes: every bound met, the SDRAM crossings at 1.87 to 1.95 ns against 10.0 ns and the capture clock transfer at 1.85 ns against 5.5 ns, all 382 synchronizer hops at 0.96 ns or less (run 19 had 8.64 ns and 124 hops over 1.0 ns before the synchronizer step) | run 20-2 on 98ee56f (`runs/pnr-full`) |
 | SDRAM pin stage | 24 output registers and 32 DQ capture registers in I/O logic, 32 separate DQ enables | `make pins-sdram` on 430d82f |
 | Receive clock routes of ports 6 and 7 (DR-14) | 0.575 ns in the routed design, inside 0.45 to 1.05 ns | runs 19-5, 19-2 and 20-2 |
@@ -97,6 +99,7 @@ full-size routes are of earlier netlists, as each row says.
    route most of the worst path is routing in a die that is 69 to 74% full. Run
    20-2 also misses sdram_clk, 97.25 MHz against 100, from a capture FIFO's
    unregistered block RAM read (4.26 ns) into the ring writer's entry choice.
+   That head entry is now registered (34762c1), which no route has confirmed.
    Every other clock met in every route, and no hold violation was reported
    (`runs/pnr-full`).
 2. **The complete design has not finished routing.** Run 21 (d72646b, with the
@@ -157,7 +160,7 @@ full-size routes are of earlier netlists, as each row says.
     it.
 13. **The capture ring model** does not model the core side's reservation
     pointers or the job queue limit, and the capture writer's SDRAM side meets
-    its out-of-context target by 1 MHz (135.0 MHz against 134).
+    its out-of-context target by 3.5 MHz (137.5 MHz against 134, 34762c1).
 14. **Three planted faults in the early gather went uncaught** by the top-level
     scenarios. Without the DR-17 guard the descriptor never got far enough
     ahead of the published pointer in this RTL's timing to need it, and the

@@ -55,17 +55,17 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 ## Status
 
 Each figure below names the run and commit that made it, and the runs are
-recorded under `runs/`. The RTL changed last in 34762c1, which registers the capture
-FIFO's head entry on the SDRAM side; `make test`, `make sim`, `capture_flood`
-and `sdram_reset` pass on it. Before that it changed in d72646b, which merged
-the early window gather, and every other simulation figure below was made on
+recorded under `runs/`. The RTL changed last in 34762c1, which registers the
+capture FIFO's head entry on the SDRAM side, and CI, `capture_flood` and
+`sdram_reset` pass on it. Before that it changed in d72646b, which merged the
+early window gather, and every other simulation figure below was made on
 d72646b. The full-size routes are of earlier netlists, as each row says.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| CI from a clean clone with an empty `HOME` | 6 steps passed, 0 failed, 5 minutes 12 seconds | `env -u HOME CI=true bash .ci/run` on 8ee6faf |
+| CI from a clean clone with an empty `HOME` | 6 steps passed, 0 failed, 5 minutes 0 seconds | `env -u HOME CI=true bash .ci/run` on dafb35b |
 | Worst-case latency within 4 us by construction | the Specification chapter's sum with the early window gather is 273 core cycles, 3.06 us at 90 MHz, and 274 cycles, 3.45 us at 80 MHz; the latency sum holds down to 71.5 MHz and the host bus to 76.9 MHz; `worst_case` (lane 1's four ports committing 260-byte frames of 24 headers with four profiles together, parser slots full) measures 2.741 us against the 3.057 us bound | Latency section; `make sim-review` on d72646b |
 | Short top-level testbench against the model, with the SDRAM model and a PHY management model on the pins | `short`: 903 frames, 0 lost, 16,145 checks passed, worst latency 1.843 us, 184 capture records of 184 flagged frames read back and compared; `mdio`: 29 frames, MDC period 444.4 ns; `statistics`: 2,048 rules read and compared, both lanes hitting one rule in the same cycle 124 times | `make sim` in CI on d72646b |
 | Review scenarios | 30 of 30 pass: `order`, `swap_refuse`, `clock_stop`, `discard_counts`, `core_reset`, `tx_reset` (worst latency of all, 3.688 us), `drift`, `corners`, `sdram_reset`, `capture_flood` (1,064 flagged, 456 records, 608 drops counted exactly, 2.754 us), `worst_case`, and nineteen early gather scenarios for the cancels, clock stops, swaps and DR-17 to DR-24; port counters compared after every core and transmit reset | `make sim-review` on d72646b |

@@ -495,7 +495,13 @@ output enables therefore leave from fabric flip-flops on sdram_clk that drive
 the ``BB`` cells directly, with one enable flip-flop per pin, kept apart. The
 route from those flip-flops to their pads adds to the clock-to-pad figure of
 the Specification chapter's SDRAM budget, and it must stay below the 3.1 ns
-setup margin there. The reset clears CKE, sets the command to INHIBIT and
+setup margin there. The floorplan holds those 64 flip-flops within eight
+columns of the DQ pads, and ``scripts/check_sdram_io_routes.py`` checks each
+routed data and enable net of a full route against the margin, from the delays
+that ``flow/sdram_io_delays.py`` writes after routing. ``make sdram-io-probe``
+routes the pin stage alone with the pin plan and the floorplan, and shows the
+check rejecting a delay file with a long route, a missing enable and a gate in
+place of a flip-flop. The reset clears CKE, sets the command to INHIBIT and
 releases DQ without a clock edge.
 
 Read data is captured in the I/O logic on the capture clock, taken into

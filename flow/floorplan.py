@@ -5,8 +5,26 @@ regions = {
     "left_edge": (0, 0, 34, 95),
     "right_edge": (92, 0, 126, 95),
 }
+
+# The write data and enable of the sdram DQ pins leave from fabric flip-flops (their i/o logic
+# takes the capture clock), so those flip-flops go within a few columns of the DQ pads.
+dq_pads = []
+for name, cell in ctx.cells:
+    if str(cell.type) != "TRELLIS_IO" or "BEL" not in cell.attrs:
+        continue
+    for port, info in cell.ports:
+        if port == "B" and info.net is not None and info.net.name.startswith("sdram_dq["):
+            dq_pads.append(ctx.getBelLocation(str(cell.attrs["BEL"])))
+if dq_pads:
+    left = min(loc.x for loc in dq_pads)
+    right = max(loc.x for loc in dq_pads)
+    top = min(loc.y for loc in dq_pads)
+    bottom = max(loc.y for loc in dq_pads)
+    regions["sdram_pads"] = (max(left - 8, 0), max(top - 2, 0), right, bottom + 2)
+
 for name, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
+    print("floorplan: region %s from (%d, %d) to (%d, %d)" % (name, x0, y0, x1, y1))
 
 # The capture copy and capture FIFO of each lane go with the lane, whose window ring they read.
 # The receive and transmit MACs go within 34 columns of their pins, and each port's verdict
@@ -28,7 +46,9 @@ for name, cell in ctx.cells:
     region = None
     if cell_type not in placeable + ("DP16KD",):
         continue
-    if name.startswith(("u_core.lanes[0].", "u_capture.u_core.copies[0].", "u_capture.fifos[0].")):
+    if name.startswith(("u_sdram_io.data_out", "u_sdram_io.dq[")) and cell_type == "TRELLIS_FF" and dq_pads:
+        region = "sdram_pads"
+    elif name.startswith(("u_core.lanes[0].", "u_capture.u_core.copies[0].", "u_capture.fifos[0].")):
         region = "left_lane"
     elif name.startswith(("u_core.lanes[1].", "u_capture.u_core.copies[1].", "u_capture.fifos[1].")):
         region = "right_lane"

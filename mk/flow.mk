@@ -28,13 +28,14 @@ pnr: $(PNR_DIR)/seed$(SEED)/ipf_top.config
 # rows came down to a few wires where the default weights turned back at about 150
 
 $(PNR_DIR)/seed%/ipf_top.config: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES) flow/floorplan.py flow/rx_clock_buffers.py \
-        flow/synchronizers.py flow/placement_report.py
+        flow/synchronizers.py flow/placement_report.py flow/rx_clock_delays.py flow/sdram_io_delays.py
 	mkdir -p $(dir $@)
 	date +%s > $(dir $@)start
-	RX_CLOCK_DELAYS=$(dir $@)rx_clock_delays.json PLACEMENT_REPORT=$(dir $@) \
+	RX_CLOCK_DELAYS=$(dir $@)rx_clock_delays.json SDRAM_IO_DELAYS=$(dir $@)sdram_io_delays.json \
+	PLACEMENT_REPORT=$(dir $@) \
 	timeout 10800 nextpnr-ecp5 $(DEVICE_FLAGS) --json $< $(addprefix --lpf ,$(LPF_FILES)) \
 	    --pre-route flow/rx_clock_buffers.py --pre-route flow/synchronizers.py --pre-route flow/placement_report.py \
-	    --post-route flow/rx_clock_delays.py \
+	    --post-route flow/rx_clock_delays.py --post-route flow/sdram_io_delays.py \
 	    --pre-place flow/floorplan.py --placer static --router router2 --router2-alt-weights --seed $* --textcfg $@.tmp \
 	    --report $(dir $@)report.json --detailed-timing-report \
 	    --write $(dir $@)routed.json --log $(dir $@)nextpnr.log
@@ -51,8 +52,29 @@ pnr-check-%: $(PNR_DIR)/seed%/ipf_top.config
 	    > $(PNR_DIR)/seed$*/crossings.txt || status=1; \
 	$(PYTHON) scripts/check_rx_clock_routes.py $(PNR_DIR)/seed$*/rx_clock_delays.json $(PNR_DIR)/seed$*/routed.json \
 	    > $(PNR_DIR)/seed$*/rx_clock_routes.txt || status=1; \
-	cat $(PNR_DIR)/seed$*/summary.txt $(PNR_DIR)/seed$*/crossings.txt $(PNR_DIR)/seed$*/rx_clock_routes.txt; \
+	$(PYTHON) scripts/check_sdram_io_routes.py $(PNR_DIR)/seed$*/sdram_io_delays.json \
+	    > $(PNR_DIR)/seed$*/sdram_io_routes.txt 2>&1 || status=1; \
+	cat $(PNR_DIR)/seed$*/summary.txt $(PNR_DIR)/seed$*/crossings.txt $(PNR_DIR)/seed$*/rx_clock_routes.txt \
+	    $(PNR_DIR)/seed$*/sdram_io_routes.txt; \
 	exit $$status
+
+# the sdram write data route check on the pin stage alone, placed with the floorplan, and on a delay file with a long
+# route, a missing enable, a gate in place of a flip-flop and missing pads, which it must reject
+SDRAM_PROBE_DIR := $(BUILD)/sdram_probe
+RELEASE_TARGETS += sdram-io-probe
+
+sdram-io-probe: flow/sdram_io_delays.py flow/floorplan.py
+	mkdir -p $(SDRAM_PROBE_DIR)
+	yosys -q -p "read_verilog -Irtl/lib tests/cases/sdram_io/sdram_probe.v rtl/sdram/sdram_io.v" \
+	    -p "synth_ecp5 -nowidelut -top sdram_probe -json $(SDRAM_PROBE_DIR)/sdram_probe.json"
+	grep -E '"sdram_' constraints/pins.lpf > $(SDRAM_PROBE_DIR)/sdram.lpf
+	SDRAM_IO_DELAYS=$(SDRAM_PROBE_DIR)/delays.json \
+	timeout 1800 nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SDRAM_PROBE_DIR)/sdram_probe.json \
+	    --lpf $(SDRAM_PROBE_DIR)/sdram.lpf --lpf-allow-unconstrained --freq 100 --placer static --seed 1 \
+	    --pre-place flow/floorplan.py --post-route flow/sdram_io_delays.py --log $(SDRAM_PROBE_DIR)/nextpnr.log
+	$(PYTHON) scripts/check_sdram_io_routes.py $(SDRAM_PROBE_DIR)/delays.json
+	if $(PYTHON) scripts/check_sdram_io_routes.py tests/cases/sdram_io/bad_delays.json; then \
+	    echo "the bad delay file was not rejected"; exit 1; fi
 
 # placement alone, with the estimated paths, the congestion map and the picture that
 # flow/placement_report.py writes; nextpnr stops with an error at the end of that script, so

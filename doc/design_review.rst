@@ -194,21 +194,21 @@ DR-24    The Interface chapter says that a frame       minor     The Interface c
          commit.
 DR-25    A read-and-clear burst sends the packets      serious   The slave keeps a read-and-clear request in   ``unit-host``
          word of rule 5 ready, and at its last data              flight until it is answered, sends it again   ``statistics_clear_reset``,
-         clock the request for word 2 carries its                unchanged after a failed answer, and sends    pass; the lane hit case
-         clear. A core reset asserted in the next                no held or repeated clear while the core is   is not simulated
-         core cycle stops that request before it                 in reset. ``host_core`` answers a rule clear
-         executes, and the release reports it failed.            at the edge at which ``rule_stats`` writes
-         The slave holds only the clear of word 1, so            the subtraction back, reading the rule of
-         the packets sent stay in the count and are              the clear when the request reads no rule, so
-         returned again. A reset that starts after               an answered clear is never lost. A lane hit
+         clock the request for word 2 carries its                unchanged after a failed answer, and sends    pass;
+         clear. A core reset asserted in the next                no held or repeated clear while the core is   ``statistics_clear_reset_hit``
+         core cycle stops that request before it                 in reset. ``host_core`` answers a rule clear  fails in 72 of 486 cases,
+         executes, and the release reports it failed.            at the edge at which ``rule_stats`` writes    each a reset asserted after
+         The slave holds only the clear of word 1, so            the subtraction back, reading the rule of     the answer and before the
+         the packets sent stay in the count and are              the clear when the request reads no rule, so  write-back that one or two
+         returned again. A reset that starts after               an answered clear is never lost. A lane hit   lane hits delayed
          word 1 is answered makes the slave hold the             presented in the cycle of the subtraction
          clear of word 0, but it sends the clear at              delays the write-back by one or two edges,
          once into the core in reset, where it is                and a reset there still loses it.
          lost in the same way. The Interface chapter
          says that such a subtraction takes effect.
 DR-26    A capture read takes ring word W in execute   serious   ``capture_take`` leaves a flop under the      fixed in ``host_core``;
-         cycle ``x``. ``host_core`` holds W under the            power-on reset, like the held words, so that  ``capture_take_reset``
-         power-on reset, but ``capture_take`` is a               every word that ``host_core`` holds is taken  open
+         cycle ``x``. ``host_core`` holds W under the            power-on reset, like the held words, so that  ``unit-host``
+         power-on reset, but ``capture_take`` is a               every word that ``host_core`` holds is taken  ``capture_take_reset``, pass
          core reset flop, and a core reset asserted              from the buffer exactly once.
          in cycle ``x + 1`` clears it before
          ``capture_core`` sees it. The read buffer

@@ -4,6 +4,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <deque>
 #include <functional>
 #include <random>
 #include <string>
@@ -68,6 +69,111 @@ long bumps[8][16];
 long rule_packet_bumps[2048];
 long rule_byte_bumps[2048];
 
+// rule_stats as the Rule statistics chapter orders and times it: bundles served
+// in the order taken, one request per cycle, a change written back at the edge
+// that ends the second cycle after its issue, and every change not yet written
+// back lost while the core reset is asserted
+struct StatisticsModel {
+    enum { HIT, SUBTRACT, READ };
+    struct Request {
+        int kind;
+        int rule;
+        int word;
+        uint32_t packets;
+        uint32_t bytes;
+        int subtraction;
+        uint64_t issued;
+    };
+    std::deque<std::vector<Request>> queue;
+    std::vector<Request> pending;
+    uint32_t counts[2048][2];
+    uint32_t hits[2048][2];
+
+    struct Subtraction {
+        int rule;
+        int word;
+        uint64_t presented;
+        uint64_t written;
+        uint64_t lost;
+    };
+    std::vector<Subtraction> subtractions;
+    std::vector<uint64_t> answers;
+
+    void clear()
+    {
+        queue.clear();
+        pending.clear();
+        std::memset(counts, 0, sizeof counts);
+        std::memset(hits, 0, sizeof hits);
+        subtractions.clear();
+        answers.clear();
+    }
+
+    void write_back(const Request &request, uint64_t cycle)
+    {
+        counts[request.rule][0] += request.packets;
+        counts[request.rule][1] += request.bytes;
+        if (request.kind == HIT) {
+            hits[request.rule][0] += request.packets;
+            hits[request.rule][1] += request.bytes;
+        }
+        if (request.kind == SUBTRACT)
+            subtractions[request.subtraction].written = cycle;
+    }
+
+    void step(uint64_t cycle)
+    {
+        if (dut->core_reset) {
+            for (const Request &request : pending)
+                if (request.kind == SUBTRACT)
+                    subtractions[request.subtraction].lost = cycle;
+            for (const auto &bundle : queue)
+                for (const Request &request : bundle)
+                    if (request.kind == SUBTRACT)
+                        subtractions[request.subtraction].lost = cycle;
+            pending.clear();
+            queue.clear();
+            return;
+        }
+
+        if (!queue.empty()) {
+            Request request = queue.front().front();
+            queue.front().erase(queue.front().begin());
+            if (queue.front().empty())
+                queue.pop_front();
+            request.issued = cycle;
+            if (request.kind == READ)
+                answers.push_back(cycle + 3);
+            else
+                pending.push_back(request);
+        }
+        while (!pending.empty() && pending.front().issued + 2 == cycle) {
+            write_back(pending.front(), cycle);
+            pending.erase(pending.begin());
+        }
+
+        std::vector<Request> bundle;
+        for (int lane = 0; lane < 2; lane++)
+            if (dut->lane_hit >> lane & 1)
+                bundle.push_back({HIT, int(dut->lane_hit_rule >> (11 * lane) & 0x7FF), 0, 1,
+                                  uint32_t(dut->lane_hit_length >> (11 * lane) & 0x7FF), -1, 0});
+        if (dut->statistics_subtract) {
+            int word = dut->statistics_subtract_word;
+            uint32_t negated = 0u - uint32_t(dut->statistics_subtract_amount);
+            bundle.push_back({SUBTRACT, dut->statistics_subtract_rule, word, word ? 0u : negated, word ? negated : 0u,
+                              int(subtractions.size()), 0});
+            subtractions.push_back({dut->statistics_subtract_rule, word, cycle, 0, 0});
+        }
+        if (dut->statistics_read_request)
+            bundle.push_back({READ, 0, 0, 0, 0, -1, 0});
+        if (!bundle.empty())
+            queue.push_back(bundle);
+    }
+} statistics_model;
+
+// called after every rising core edge, before a scheduled reset is applied
+std::function<void()> on_cycle;
+
 void before_rise()
 {
     if (dut->bump)
@@ -76,6 +182,8 @@ void before_rise()
         rule_packet_bumps[dut->rule_bump_rule]++;
         rule_byte_bumps[dut->rule_bump_rule] += dut->rule_bump_length;
     }
+    if (dut->use_rule_stats)
+        statistics_model.step(core_cycles);
 }
 
 // ring_read_written pulses seen, and cycles in which one was high twice running
@@ -98,6 +206,8 @@ void after_rise()
         records.push_back({TABLE_ACTION, dut->action_index, bank, {uint32_t(dut->action_record)}});
     if (dut->entry_write)
         records.push_back({TABLE_ENTRY, dut->entry_index, bank, words_of(dut->entry_record, 3)});
+    if (on_cycle)
+        on_cycle();
 }
 
 bool core_level = false;
@@ -328,6 +438,8 @@ void power_on()
     dut->ring_write = 0;
     dut->rule_bump = 0;
     dut->statistics_delay = 8;
+    dut->use_rule_stats = 0;
+    dut->lane_hit = 0;
     dut->phy_int_n = 3;
     dut->capture_limit = 0;
     advance(now_ps + 1);
@@ -339,6 +451,8 @@ void power_on()
     std::memset(rule_packet_bumps, 0, sizeof rule_packet_bumps);
     std::memset(rule_byte_bumps, 0, sizeof rule_byte_bumps);
     records.clear();
+    on_cycle = nullptr;
+    statistics_model.clear();
     cycles(4);
 }
 
@@ -1444,6 +1558,182 @@ void scenario_statistics_clear_reset()
     expect_reg(REG_STATUS, 0, "STATUS after the sweep");
 }
 
+// the lane hit case of DR-25: rule_stats itself answers, and one or two lane
+// hits go with the subtraction of the first clear of a two-word read-and-clear
+// burst, on the cleared rule or on another. the core reset is asserted in every
+// cycle from the one before the subtraction (s - 1) to s + 7. every word sent
+// whole with status 0x01 must be subtracted exactly once
+struct HitVariant {
+    const char *name;
+    int lane[2];
+};
+
+enum { NO_HIT, OWN_RULE, OTHER_RULE };
+
+const HitVariant hit_variants[] = {
+    {"no hit", {NO_HIT, NO_HIT}},
+    {"lane 0 on the cleared rule", {OWN_RULE, NO_HIT}},
+    {"lane 1 on the cleared rule", {NO_HIT, OWN_RULE}},
+    {"lane 0 on another rule", {OTHER_RULE, NO_HIT}},
+    {"lane 1 on another rule", {NO_HIT, OTHER_RULE}},
+    {"both lanes on the cleared rule", {OWN_RULE, OWN_RULE}},
+    {"lane 0 on the cleared rule, lane 1 on another", {OWN_RULE, OTHER_RULE}},
+    {"lane 0 on another rule, lane 1 on the cleared", {OTHER_RULE, OWN_RULE}},
+    {"both lanes on another rule", {OTHER_RULE, OTHER_RULE}},
+};
+
+void present_hits(int rule0, int length0, int rule1, int length1)
+{
+    dut->lane_hit = (rule0 >= 0 ? 1 : 0) | (rule1 >= 0 ? 2 : 0);
+    dut->lane_hit_rule = uint32_t(std::max(rule1, 0)) << 11 | uint32_t(std::max(rule0, 0));
+    dut->lane_hit_length = uint32_t(length1) << 11 | uint32_t(length0);
+}
+
+void scenario_statistics_clear_reset_hit()
+{
+    power_on();
+    dut->use_rule_stats = 1;
+    static long cleared[2048][2];
+    std::memset(cleared, 0, sizeof cleared);
+    auto exact = [&](int rule, int word) { return uint32_t(statistics_model.hits[rule][word] - cleared[rule][word]); };
+
+    int cases = 0, lost_cases = 0, misplaced = 0;
+    int lost[3][9] = {};
+    int rule = 1;
+    for (bool last_rule : {false, true})
+        for (const HitVariant &variant : hit_variants)
+            for (int length : {1, 3, 12})
+                for (int offset = -1; offset <= 7; offset++) {
+                    // rule 2047's clear goes with a read of no rule, which reads 2047 again
+                    int own = last_rule ? 2047 : rule;
+                    int other = (own + 1) % 2048;
+                    rule = rule + 2 > 2045 ? 1 : rule + 2;
+                    cases++;
+
+                    // both rules counting before the burst, one verdict per lane in three cycles
+                    for (int round = 0; round < 3; round++) {
+                        present_hits(own, 64 + (cases * 7 + round * 311) % 1463, other,
+                                     64 + (cases * 13 + round * 97) % 1463);
+                        next_rise();
+                        dut->lane_hit = 0;
+                        cycles(2);
+                    }
+                    cycles(8);
+                    uint32_t before[2] = {exact(own, 0), exact(own, 1)};
+
+                    int reads = 0;
+                    bool armed = true;
+                    bool hit_out = false;
+                    uint64_t execute_cycle = 0, subtract_cycle = 0;
+                    size_t subtractions_before = statistics_model.subtractions.size();
+                    size_t answers_before = statistics_model.answers.size();
+                    on_cycle = [&, offset, length]() {
+                        if (hit_out) {
+                            dut->lane_hit = 0;
+                            hit_out = false;
+                        }
+                        if (dut->statistics_read_request && ++reads == 3) {
+                            execute_cycle = core_cycles;
+                            schedule_reset(1 + offset, length);
+                        }
+                        if (dut->statistics_subtract && armed && reads >= 3) {
+                            armed = false;
+                            subtract_cycle = core_cycles;
+                            int rules[2];
+                            for (int lane = 0; lane < 2; lane++)
+                                rules[lane] = variant.lane[lane] == OWN_RULE ? own
+                                              : variant.lane[lane] == OTHER_RULE ? other : -1;
+                            if (rules[0] >= 0 || rules[1] >= 0) {
+                                present_hits(rules[0], 100 + cases % 900, rules[1], 1000 + cases % 500);
+                                hit_out = true;
+                            }
+                        }
+                    };
+                    Reply burst = read_burst(0x0B, rule_clear_address(own, 0), 2);
+                    finish_reset();
+                    for (int w = 0; w < 2 && w < int(burst.words.size()); w++)
+                        if (burst.ready(w)) {
+                            check(burst.words[w] == before[w], "rule %d word %d returned 0x%08x, count was 0x%08x", own,
+                                  w, burst.words[w], before[w]);
+                            cleared[own][w] += burst.words[w];
+                        }
+
+                    // held clears and the request sent again go ahead of these reads
+                    uint32_t seen[2][2] = {};
+                    int statuses[2][2] = {};
+                    const int checked[2] = {own, other};
+                    for (int r = 0; r < 2; r++) {
+                        Reply after = read_burst(0x0B, rule_address(checked[r], 0), 2);
+                        for (int attempt = 0; attempt < 3 && after.status == 0x02; attempt++)
+                            after = read_burst(0x0B, rule_address(checked[r], 0), 2);
+                        for (int w = 0; w < 2; w++) {
+                            seen[r][w] = w < int(after.words.size()) ? after.words[w] : 0xBAD0BAD0u;
+                            statuses[r][w] = w < int(after.statuses.size()) ? after.statuses[w] : NOT_DRIVEN;
+                        }
+                    }
+                    on_cycle = nullptr;
+
+                    // the subtraction of word 0's clear, as the model placed it
+                    std::string timing = "no subtraction reached rule_stats";
+                    for (size_t i = subtractions_before; i < statistics_model.subtractions.size(); i++) {
+                        const StatisticsModel::Subtraction &entry = statistics_model.subtractions[i];
+                        if (entry.rule != own || entry.word != 0)
+                            continue;
+                        uint64_t answer = 0;
+                        for (size_t a = answers_before; a < statistics_model.answers.size(); a++)
+                            if (statistics_model.answers[a] >= entry.presented) {
+                                answer = statistics_model.answers[a];
+                                break;
+                            }
+                        char text[160];
+                        std::snprintf(text, sizeof text,
+                                      "subtraction in cycle s = %llu, its read answered in s + %lld, %s s + %lld",
+                                      (unsigned long long)entry.presented, (long long)(answer - entry.presented),
+                                      entry.written ? "written back at the edge ending" : "lost by the reset in",
+                                      (long long)((entry.written ? entry.written : entry.lost) - entry.presented));
+                        timing = text;
+                        break;
+                    }
+                    misplaced += offset >= 0 && (execute_cycle == 0 || subtract_cycle != execute_cycle + 1);
+
+                    bool exactly_once = true, as_modelled = true;
+                    for (int r = 0; r < 2; r++)
+                        for (int w = 0; w < 2; w++) {
+                            exactly_once = exactly_once && statuses[r][w] == 0x01 && seen[r][w] == exact(checked[r], w);
+                            as_modelled = as_modelled && seen[r][w] == statistics_model.counts[checked[r]][w];
+                        }
+                    check(exactly_once,
+                          "rule %d (%s, %d cycle reset asserted in s %+d, %s): packets 0x%08x bytes 0x%08x, "
+                          "expected 0x%08x 0x%08x; rule %d 0x%08x 0x%08x, expected 0x%08x 0x%08x; %s",
+                          own, variant.name, length, offset, last_rule ? "last rule" : "fresh rule", seen[0][0],
+                          seen[0][1], exact(own, 0), exact(own, 1), other, seen[1][0], seen[1][1], exact(other, 0),
+                          exact(other, 1), timing.c_str());
+                    check(as_modelled, "rule %d (%s, %d cycle reset in s %+d) differs from the order and timing of "
+                          "the Rule statistics chapter: 0x%08x 0x%08x, model 0x%08x 0x%08x",
+                          own, variant.name, length, offset, seen[0][0], seen[0][1],
+                          statistics_model.counts[own][0], statistics_model.counts[own][1]);
+                    // the reference takes the counts as read after a failed case, so each case is judged alone
+                    if (!exactly_once) {
+                        for (int r = 0; r < 2; r++)
+                            for (int w = 0; w < 2; w++)
+                                cleared[checked[r]][w] = long(statistics_model.hits[checked[r]][w]) - long(seen[r][w]);
+                        lost_cases++;
+                        lost[(variant.lane[0] != NO_HIT) + (variant.lane[1] != NO_HIT)][offset + 1]++;
+                    }
+                    reg_write(REG_STATUS_CLEAR, ST_FAILED);
+                }
+    check(misplaced == 0, "%d cases did not present the subtraction in the cycle after its read", misplaced);
+    for (int hits = 0; hits < 3; hits++)
+        for (int offset = -1; offset <= 7; offset++)
+            if (lost[hits][offset + 1])
+                std::printf("  lane hits %d, reset asserted in s %+d: %d cases not cleared exactly once\n", hits,
+                            offset, lost[hits][offset + 1]);
+    std::printf("statistics_clear_reset_hit: %d cases, %d with a rule count not cleared exactly once\n", cases,
+                lost_cases);
+    dut->use_rule_stats = 0;
+    expect_reg(REG_STATUS, 0, "STATUS after the sweep");
+}
+
 void scenario_mdio()
 {
     power_on();
@@ -1582,6 +1872,109 @@ void scenario_capture()
     expect_reg(REG_STATUS, ST_RING_FLUSHED, "STATUS after capture reads");
 }
 
+// DR-26: a core reset asserted in the execute cycle x of a capture request that
+// takes a ring word, or up to four cycles later. after the release, capture
+// reads must go on with every ring word exactly once and in order
+struct TakeCheck {
+    uint32_t position = 0;
+    bool repeat_allowed = false;
+    int repeats_allowed = 0;
+
+    // a wrong word is looked up near the expected one, and the stream goes on from there
+    void take(const Reply &reply, const char *what)
+    {
+        for (size_t w = 0; w < reply.words.size(); w++) {
+            if (!reply.ready(w))
+                continue;
+            uint32_t word = reply.words[w];
+            if (repeat_allowed && position > 0 && word == ring_word(position - 1)) {
+                repeat_allowed = false;
+                repeats_allowed++;
+                continue;
+            }
+            repeat_allowed = false;
+            if (word == ring_word(position)) {
+                position++;
+                continue;
+            }
+            int found = 0;
+            for (int step = -8; step <= 8 && !found; step++)
+                if (step != 0 && int(position) + step >= 0 && word == ring_word(position + step))
+                    found = step;
+            check(false, "%s: capture word %zu is %s, ring word %u expected", what, w,
+                  found < 0   ? ("ring word " + std::to_string(position + found) + " again").c_str()
+                  : found > 0 ? ("ring word " + std::to_string(position + found) + ", words skipped").c_str()
+                              : "no ring word near it",
+                  position);
+            if (found)
+                position += found + 1;
+        }
+    }
+};
+
+void scenario_capture_take_reset()
+{
+    power_on();
+    const uint32_t limit = 3000;
+    dut->capture_limit = limit;
+    TakeCheck stream;
+    int cases = 0, fired = 0;
+    uint32_t takes_before = 0, position_before = 0;
+
+    // with RING_READ written before each burst, its first request takes
+    for (bool restarted : {true, false}) {
+        reg_write(REG_RING_READ, 4 * stream.position);
+        takes_before = dut->capture_takes;
+        position_before = stream.position;
+        for (int take : {1, 2, 3, 5})
+            for (int offset = 0; offset <= 4; offset++)
+                for (int length : {1, 3, 12}) {
+                    if (restarted)
+                        reg_write(REG_RING_READ, 4 * stream.position);
+                    cases++;
+                    int takes = 0;
+                    bool placed = false, confirming = false;
+                    on_cycle = [&, take, offset, length]() {
+                        if (dut->capture_taking && ++takes == take && !placed) {
+                            placed = true;
+                            confirming = dut->capture_confirming;
+                            schedule_reset(offset, length);
+                        }
+                    };
+                    char what[96];
+                    std::snprintf(what, sizeof what, "take %d of a burst, %d cycle reset in x + %d%s", take, length,
+                                  offset, restarted ? " after a RING_READ write" : "");
+                    Reply burst = read_burst(0x1B, 0, 6);
+                    stream.take(burst, what);
+                    finish_reset();
+                    on_cycle = nullptr;
+                    fired += placed;
+
+                    // the Capture reads table lets a request lost in the reset leave the word it
+                    // confirmed to be sent once more
+                    stream.repeat_allowed = offset == 0 && confirming;
+                    reg_write(REG_STATUS_CLEAR, ST_FAILED);
+                    std::snprintf(what, sizeof what, "read after take %d, %d cycle reset in x + %d%s", take, length,
+                                  offset, restarted ? " after a RING_READ write" : "");
+                    stream.take(read_burst(0x1B, 0, 4), what);
+                }
+    }
+    check(fired == cases, "the reset was placed in %d of %d cases", fired, cases);
+
+    // the rest of the ring, then nothing more
+    for (int burst = 0; burst < 200 && stream.position < limit; burst++)
+        stream.take(read_burst(0x1B, 0, 16), "capture read to the end of the ring");
+    Reply end = read_burst(0x1B, 0, 2);
+    check(end.statuses == std::vector<int>({0x02, 0x02}), "capture read past the end: status 0x%02x", end.status);
+    // from the last RING_READ write on, every word taken from the buffer is delivered
+    check(stream.position == limit && dut->capture_takes - takes_before == limit - position_before,
+          "%u ring words delivered of %u, %u taken for the last %u", stream.position, limit,
+          unsigned(dut->capture_takes - takes_before), limit - position_before);
+    check(!dut->capture_take_error, "a word was taken from an empty read buffer");
+    std::printf("capture_take_reset: %d cases, %d words sent once more after a request lost in the reset\n", cases,
+                stream.repeats_allowed);
+}
+
 // shortest sck period for bursts, and beyond it every word correct or flagged
 uint64_t limit_half_ps = 6500;
 
@@ -1639,6 +2032,8 @@ const Scenario scenarios[] = {
     {"statistics", scenario_statistics}, {"mdio", scenario_mdio},
     {"capture", scenario_capture},
     {"statistics_clear_reset", scenario_statistics_clear_reset},
+    {"statistics_clear_reset_hit", scenario_statistics_clear_reset_hit},
+    {"capture_take_reset", scenario_capture_take_reset},
 };
 
 } // namespace

@@ -26,6 +26,16 @@ module host_unit (
     output reg  [31:0]  statistics_lost,
     output reg          statistics_overrun,
 
+    input  wire         use_rule_stats,
+    input  wire [1:0]   lane_hit,
+    input  wire [21:0]  lane_hit_rule,
+    input  wire [21:0]  lane_hit_length,
+    output wire         statistics_read_request,
+    output wire         statistics_subtract,
+    output wire [10:0]  statistics_subtract_rule,
+    output wire         statistics_subtract_word,
+    output wire [31:0]  statistics_subtract_amount,
+
     input  wire [1:0]   phy_int_n,
     output reg  [31:0]  mdio_starts,
     output reg  [26:0]  mdio_last_command,
@@ -35,6 +45,8 @@ module host_unit (
     output reg  [31:0]  capture_takes,
     output reg          capture_take_error,
     output wire         ring_read_written,
+    output wire         capture_taking,
+    output wire         capture_confirming,
 
     input  wire [1:0]   ecc_corrected,
     input  wire [1:0]   ecc_double,
@@ -95,15 +107,12 @@ module host_unit (
         .response_empty(response_empty)
     );
 
-    wire        statistics_read_request;
     wire [10:0] statistics_read_rule;
     wire        statistics_read_word;
     reg         statistics_read_valid;
     reg  [31:0] statistics_read_value;
-    wire        statistics_subtract;
-    wire [10:0] statistics_subtract_rule;
-    wire        statistics_subtract_word;
-    wire [31:0] statistics_subtract_amount;
+    wire        unit_read_valid;
+    wire [31:0] unit_read_value;
 
     wire        mdio_start;
     wire        mdio_read;
@@ -128,8 +137,10 @@ module host_unit (
         .counter_subtract(counter_subtract), .counter_subtract_index(counter_subtract_index),
         .counter_subtract_amount(counter_subtract_amount),
         .statistics_read_request(statistics_read_request), .statistics_read_rule(statistics_read_rule),
-        .statistics_read_word(statistics_read_word), .statistics_read_valid(statistics_read_valid),
-        .statistics_read_value(statistics_read_value), .statistics_subtract(statistics_subtract),
+        .statistics_read_word(statistics_read_word),
+        .statistics_read_valid(use_rule_stats ? unit_read_valid : statistics_read_valid),
+        .statistics_read_value(use_rule_stats ? unit_read_value : statistics_read_value),
+        .statistics_subtract(statistics_subtract),
         .statistics_subtract_rule(statistics_subtract_rule), .statistics_subtract_word(statistics_subtract_word),
         .statistics_subtract_amount(statistics_subtract_amount),
         .mdio_start(mdio_start), .mdio_read(mdio_read), .mdio_phy_address(mdio_phy_address),
@@ -148,6 +159,22 @@ module host_unit (
         .entry_write(entry_write), .entry_index(entry_index), .entry_record(entry_record),
         .write_bank(write_bank), .active_bank(active_bank), .tables_valid(tables_valid),
         .host_irq_n(host_irq_n)
+    );
+
+    // execute cycle of a capture request that takes the head word, or confirms a held one
+    assign capture_taking     = u_core.take;
+    assign capture_confirming = u_core.capture_confirm;
+
+    // rule_stats as ipf_core wires it, answering instead of the stand-in while
+    // use_rule_stats is high, with lane hits from the bench. its counts outlive
+    // power_on_reset, so the host reaches it only while it answers
+    rule_stats u_rule_stats (
+        .clk(core_clk), .reset(core_reset),
+        .update_valid(lane_hit), .update_rule(lane_hit_rule), .update_length(lane_hit_length),
+        .read_request(statistics_read_request && use_rule_stats), .read_rule(statistics_read_rule),
+        .read_word(statistics_read_word), .read_valid(unit_read_valid), .read_value(unit_read_value),
+        .subtract(statistics_subtract && use_rule_stats), .subtract_rule(statistics_subtract_rule),
+        .subtract_word(statistics_subtract_word), .subtract_amount(statistics_subtract_amount)
     );
 
     // stand-in counters, seeded from their position so every one differs, and

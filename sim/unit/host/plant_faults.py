@@ -93,10 +93,14 @@ FAULTS = [
     ("rule_clear_answered_early", "rtl/host/host_core.v",
      "command_statistics <= statistics_read;", "command_statistics <= statistics_requested;",
      "statistics_clear_reset"),
+    ("capture_take_under_core_reset", "rtl/host/host_core.v",
+     "always @(posedge clk or posedge power_on_reset)\n        if (power_on_reset)\n            capture_take <= 1'b0;",
+     "always @(posedge clk or posedge reset)\n        if (reset)\n            capture_take <= 1'b0;",
+     "capture_take_reset"),
 ]
 
 SOURCES = ["rtl/lib/sync_bit.v", "rtl/host/qspi_slave.v", "rtl/host/table_loader.v", "rtl/host/host_core.v",
-           "sim/unit/host/host_unit.v", "sim/unit/host/host_tb.cpp"]
+           "rtl/lib/ram_sdp.v", "rtl/stats/rule_stats.v", "sim/unit/host/host_unit.v", "sim/unit/host/host_tb.cpp"]
 
 
 def run_fault(build, fault):

@@ -58,24 +58,6 @@ pnr-check-%: $(PNR_DIR)/seed%/ipf_top.config
 	    $(PNR_DIR)/seed$*/sdram_io_routes.txt; \
 	exit $$status
 
-# the sdram write data route check on the pin stage alone, placed with the floorplan, and on a delay file with a long
-# route, a missing enable, a gate in place of a flip-flop and missing pads, which it must reject
-SDRAM_PROBE_DIR := $(BUILD)/sdram_probe
-RELEASE_TARGETS += sdram-io-probe
-
-sdram-io-probe: flow/sdram_io_delays.py flow/floorplan.py
-	mkdir -p $(SDRAM_PROBE_DIR)
-	yosys -q -p "read_verilog -Irtl/lib tests/cases/sdram_io/sdram_probe.v rtl/sdram/sdram_io.v" \
-	    -p "synth_ecp5 -nowidelut -top sdram_probe -json $(SDRAM_PROBE_DIR)/sdram_probe.json"
-	grep -E '"sdram_' constraints/pins.lpf > $(SDRAM_PROBE_DIR)/sdram.lpf
-	SDRAM_IO_DELAYS=$(SDRAM_PROBE_DIR)/delays.json \
-	timeout 1800 nextpnr-ecp5 $(DEVICE_FLAGS) --json $(SDRAM_PROBE_DIR)/sdram_probe.json \
-	    --lpf $(SDRAM_PROBE_DIR)/sdram.lpf --lpf-allow-unconstrained --freq 100 --placer static --seed 1 \
-	    --pre-place flow/floorplan.py --post-route flow/sdram_io_delays.py --log $(SDRAM_PROBE_DIR)/nextpnr.log
-	$(PYTHON) scripts/check_sdram_io_routes.py $(SDRAM_PROBE_DIR)/delays.json
-	if $(PYTHON) scripts/check_sdram_io_routes.py tests/cases/sdram_io/bad_delays.json; then \
-	    echo "the bad delay file was not rejected"; exit 1; fi
-
 # placement alone, with the estimated paths, the congestion map and the picture that
 # flow/placement_report.py writes; nextpnr stops with an error at the end of that script, so
 # the run is judged by its outputs

@@ -75,3 +75,23 @@ pins-sdram:
 	timeout 1200 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(SDRAM_PINS)/sdram_pins.json \
 	    --lpf $(SDRAM_PINS)/pins.lpf --write $(SDRAM_PINS)/routed.json --log $(SDRAM_PINS)/nextpnr.log > /dev/null
 	$(PYTHON) sim/unit/sdram/check_pin_stage.py $(SDRAM_PINS)/routed.json
+
+# the sdram write data route check on the pin stage alone, placed with the floorplan, and on a
+# delay file with a long route, a missing enable, a gate in place of a flip-flop and missing
+# pads, which it must reject
+SDRAM_PROBE_DIR := $(BUILD)/sdram_probe
+RELEASE_TARGETS += sdram-io-probe
+
+sdram-io-probe: flow/sdram_io_delays.py flow/floorplan.py tests/cases/sdram_io/make_lpf.py
+	mkdir -p $(SDRAM_PROBE_DIR)
+	yosys -q -p "read_verilog -Irtl/lib tests/cases/sdram_io/sdram_probe.v rtl/sdram/sdram_io.v" \
+	    -p "synth_ecp5 -nowidelut -top sdram_probe -json $(SDRAM_PROBE_DIR)/sdram_probe.json"
+	$(PYTHON) tests/cases/sdram_io/make_lpf.py constraints/pins.lpf $(SDRAM_PROBE_DIR)/sdram.lpf
+	SDRAM_IO_DELAYS=$(SDRAM_PROBE_DIR)/delays.json \
+	timeout 1800 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(SDRAM_PROBE_DIR)/sdram_probe.json \
+	    --lpf $(SDRAM_PROBE_DIR)/sdram.lpf --placer static --seed 1 \
+	    --pre-place flow/floorplan.py --post-route flow/sdram_io_delays.py \
+	    --report $(SDRAM_PROBE_DIR)/report.json --log $(SDRAM_PROBE_DIR)/nextpnr.log
+	$(PYTHON) scripts/check_sdram_io_routes.py $(SDRAM_PROBE_DIR)/delays.json
+	if $(PYTHON) scripts/check_sdram_io_routes.py tests/cases/sdram_io/bad_delays.json; then \
+	    echo "the bad delay file was not rejected"; exit 1; fi

@@ -53,8 +53,10 @@ module rule_stats (
             queue_read_word[write_slot]       <= read_word;
         end
 
-    // issue one request per cycle: lane 0, lane 1, subtraction, read
-    wire [3:0] head_requests = {queue_read[read_slot], queue_subtract[read_slot], queue_update_valid[read_slot]};
+    // issue one request per cycle: subtraction, lane 0, lane 1, read. the subtraction must not
+    // wait behind lane hits, because host_core answers a rule clear at the edge at which the read
+    // of the cycle before it answers, and a core reset after that edge must find it written back
+    wire [3:0] head_requests = {queue_read[read_slot], queue_update_valid[read_slot], queue_subtract[read_slot]};
     wire [3:0] pending       = queue_count != 2'd0 ? head_requests & ~head_done : 4'd0;
     wire [3:0] issue_select  = pending & ~(pending - 4'd1);
     wire       issue         = |pending;
@@ -96,21 +98,21 @@ module rule_stats (
         issue_word         = queue_read_word[read_slot];
         case (issue_select)
         4'b0001: begin
-            issue_rule         = queue_update_rule[read_slot][10:0];
-            issue_packet_delta = 32'd1;
-            issue_byte_delta   = {21'd0, queue_update_length[read_slot][10:0]};
-        end
-        4'b0010: begin
-            issue_rule         = queue_update_rule[read_slot][21:11];
-            issue_packet_delta = 32'd1;
-            issue_byte_delta   = {21'd0, queue_update_length[read_slot][21:11]};
-        end
-        4'b0100: begin
             issue_rule = queue_subtract_rule[read_slot];
             if (queue_subtract_word[read_slot])
                 issue_byte_delta = head_negated;
             else
                 issue_packet_delta = head_negated;
+        end
+        4'b0010: begin
+            issue_rule         = queue_update_rule[read_slot][10:0];
+            issue_packet_delta = 32'd1;
+            issue_byte_delta   = {21'd0, queue_update_length[read_slot][10:0]};
+        end
+        4'b0100: begin
+            issue_rule         = queue_update_rule[read_slot][21:11];
+            issue_packet_delta = 32'd1;
+            issue_byte_delta   = {21'd0, queue_update_length[read_slot][21:11]};
         end
         default: begin
             issue_modify = 1'b0;

@@ -179,7 +179,7 @@ module host_unit (
     // reset, answered statistics_delay cycles after the request. a subtraction
     // is written back at the third edge after it is presented, or at the edge
     // that ends the answer of a read still waiting ahead of it, as rule_stats
-    // does with no lane update in its bundle, and a core reset before that edge
+    // does whatever lane hits come with it, and a core reset before that edge
     // loses it
     reg [31:0] rule_packets [0:2047];
     reg [31:0] rule_bytes [0:2047];

@@ -5,7 +5,9 @@ import itertools
 import sys
 from collections import deque
 
+# arrivals are given in this order, and a bundle issues in ISSUE_ORDER
 KINDS = ("lane0", "lane1", "subtract", "read")
+ISSUE_ORDER = ("subtract", "lane0", "lane1", "read")
 
 
 def search(lane_gap, host_gap, state_limit):
@@ -45,7 +47,7 @@ def search(lane_gap, host_gap, state_limit):
                     bundles.pop(0)
             for bundle in bundles:
                 bundle[1] += 1
-            kinds = tuple(kind for kind, arrived in zip(KINDS, arrivals) if arrived)
+            kinds = tuple(kind for kind in ISSUE_ORDER if arrivals[KINDS.index(kind)])
             if kinds:
                 bundles.append([kinds, 1])
 

@@ -159,17 +159,18 @@ void drive(const Request &request)
         last_subtract = now;
     }
 
+    // issue order inside a bundle: subtraction, lane 0, lane 1, read
     Bundle bundle{now, {}, 0};
+    if (request.subtract)
+        bundle.ops.push_back(Op{SUBTRACT, request.subtract_rule, request.subtract_word,
+                                request.subtract_word ? 0u : 0u - request.amount,
+                                request.subtract_word ? 0u - request.amount : 0u, now, -1});
     for (int lane = 0; lane < 2; lane++)
         if (request.lane[lane]) {
             bundle.ops.push_back(Op{lane ? LANE1 : LANE0, request.lane_rule[lane], 0, 1u,
                                     (uint32_t)request.lane_length[lane], now, -1});
             updates_taken++;
         }
-    if (request.subtract)
-        bundle.ops.push_back(Op{SUBTRACT, request.subtract_rule, request.subtract_word,
-                                request.subtract_word ? 0u : 0u - request.amount,
-                                request.subtract_word ? 0u - request.amount : 0u, now, -1});
     for (const Op &op : bundle.ops) {
         uint32_t before_packets = counts[op.rule][0];
         uint32_t before_bytes = counts[op.rule][1];
@@ -429,6 +430,132 @@ void sweep()
     returned.clear();
 }
 
+// a rule clear as host_core presents it, the read of its request in cycle x and the subtraction
+// of the value sent in cycle x + 1. host_core answers the clear at the edge that ends the cycle in
+// which read_valid is high, so a core reset after that edge must find the subtraction written back
+// and one before it must not, or the slave would lose the clear or send it twice
+long clear_cases = 0;
+long clear_answered = 0;
+
+void clear_case(const int lane_cycles[2], bool same_rule, int word, int reset_offset, int reset_length)
+{
+    int clear_rule = (int)random_below(RULES);
+    int read_rule = chance(0.5) ? clear_rule : (int)random_below(RULES);
+    int hit_rule = same_rule ? clear_rule : (clear_rule + 1 + (int)random_below(RULES - 1)) % RULES;
+
+    // count of the clear's word set well above any hits, then read as the host reads it
+    idle(HOST_GAP + 4);
+    Request preset;
+    preset.subtract = true;
+    preset.subtract_rule = clear_rule;
+    preset.subtract_word = word;
+    preset.amount = counts[clear_rule][word] - 100000u;
+    cycle(preset);
+    idle(HOST_GAP + 4);
+    returned.clear();
+    Request fetch;
+    fetch.read = true;
+    fetch.read_rule = clear_rule;
+    fetch.read_word = word;
+    cycle(fetch);
+    idle(HOST_GAP + 4);
+    check(returned.size() == 1, "clear case: the fetch of rule %d never answered", clear_rule);
+    if (returned.size() != 1)
+        return;
+    uint32_t start_value = returned.back().value;
+    returned.clear();
+
+    // lane hits from cycle x - 2 to x + 1, a bit per cycle, at the lane rate
+    int64_t first = now;
+    uint32_t hit_sum = 0;
+    for (int offset = 0; offset < 4; offset++) {
+        Request request;
+        for (int lane = 0; lane < 2; lane++)
+            if (lane_cycles[lane] >> offset & 1) {
+                request.lane[lane] = true;
+                request.lane_rule[lane] = hit_rule;
+                request.lane_length[lane] = random_length();
+                hit_sum += word ? (uint32_t)request.lane_length[lane] : 1u;
+            }
+        if (offset == 2) {
+            request.read = true;
+            request.read_rule = read_rule;
+            request.read_word = (int)random_below(2);
+        }
+        if (offset == 3) {
+            request.subtract = true;
+            request.subtract_rule = clear_rule;
+            request.subtract_word = word;
+            request.amount = start_value;
+        }
+        cycle(request);
+    }
+
+    // the answer cycle is known once the read issues, at least two cycles before it
+    int64_t answer = -1;
+    bool answered = false;
+    for (int wait = 0; answer < 0 && wait < READ_LIMIT; wait++) {
+        for (const Expect &e : expected)
+            if (e.requested == first + 2)
+                answer = e.cycle;
+        if (answer < 0) {
+            answered |= dut->read_valid;
+            cycle(Request());
+        }
+    }
+    check(answer > first, "clear case: the read of cycle %lld has no answer cycle", (long long)(first + 2));
+    int64_t reset_cycle = answer + reset_offset;
+
+    while (now < reset_cycle) {
+        answered |= dut->read_valid;
+        cycle(Request());
+    }
+    assert_reset();
+    for (int k = 0; k < reset_length; k++)
+        cycle(Request());
+    release_reset();
+
+    // read back in the first cycle out of reset
+    last_lane[0] = last_lane[1] = last_read = last_subtract = -100;
+    Request read;
+    read.read = true;
+    read.read_rule = clear_rule;
+    read.read_word = word;
+    returned.clear();
+    cycle(read);
+    idle(10);
+    check(returned.size() == 1, "clear case: the read after the reset never answered");
+    if (returned.size() != 1)
+        return;
+    uint32_t value = returned.back().value;
+    uint32_t kept_hits = same_rule ? hit_sum : 0u;
+    clear_cases++;
+    clear_answered += answered;
+    if (answered)
+        check(value <= kept_hits,
+              "clear of rule %d word %d answered, reset in answer cycle %+d: reads %u, the subtraction of %u "
+              "was lost", clear_rule, word, reset_offset, value, start_value);
+    else
+        check(value >= start_value && value - start_value <= kept_hits,
+              "clear of rule %d word %d not answered, reset in answer cycle %+d: reads %u, the subtraction of %u "
+              "took effect", clear_rule, word, reset_offset, value, start_value);
+}
+
+void clear_cases_all()
+{
+    const int lane_masks[] = {0, 1, 2, 4, 8, 9};
+    for (int lane0 : lane_masks)
+        for (int lane1 : lane_masks)
+            for (int same_rule = 0; same_rule < 2; same_rule++)
+                for (int word = 0; word < 2; word++)
+                    for (int reset_offset = -2; reset_offset <= 3; reset_offset++) {
+                        const int lane_cycles[2] = {lane0, lane1};
+                        clear_case(lane_cycles, same_rule, word, reset_offset, 1 + (int)random_below(2));
+                    }
+    check(clear_answered > 0 && clear_answered < clear_cases, "clear cases: %ld of %ld answered before the reset",
+          clear_answered, clear_cases);
+}
+
 struct Pattern {
     std::string name;
     std::vector<std::string> cycles;
@@ -536,6 +663,9 @@ int main(int argc, char **argv)
         idle(12);
     }
 
+    phase = "clear with lane hits, core reset around its answer";
+    clear_cases_all();
+
     phase = "worst patterns";
     for (int round = 0; round < 200; round++)
         for (const Pattern &pattern : patterns) {
@@ -624,9 +754,10 @@ int main(int argc, char **argv)
 
     std::printf("rule_stats: %ld cycles, %ld updates taken, %ld lost in %ld core resets, %ld reads checked, "
                 "worst queue %d bundles (depth %d), worst read latency %d (limit %d), write-back within %d cycles, "
-                "%ld frames of 1526 bytes in the long run, %ld checks, %ld failed\n",
+                "%ld frames of 1526 bytes in the long run, %ld clears with a reset around their answer (%ld answered), "
+                "%ld checks, %ld failed\n",
                 (long)now, updates_taken, updates_lost, resets, reads_checked, max_queue, QUEUE_DEPTH, max_latency,
-                READ_LIMIT, max_writeback, long_run_frames, checks, failures);
+                READ_LIMIT, max_writeback, long_run_frames, clear_cases, clear_answered, checks, failures);
     delete dut;
     return failures ? 1 : 0;
 }

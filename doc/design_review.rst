@@ -193,17 +193,17 @@ DR-24    The Interface chapter says that a frame       minor     The Interface c
          3 drop, or the previous bank after a later
          commit.
 DR-25    A read-and-clear burst sends the packets      serious   The slave keeps a read-and-clear request in   ``unit-host``
-         word of rule 5 ready, and at its last data              flight until it is answered, sends it again   ``statistics_clear_reset``,
-         clock the request for word 2 carries its                unchanged after a failed answer, and sends    pass; the lane hit case
-         clear. A core reset asserted in the next                no held or repeated clear while the core is   is not simulated
+         word of rule 5 ready, and at its last data              flight until it is answered, sends it again   ``statistics_clear_reset``
+         clock the request for word 2 carries its                unchanged after a failed answer, and sends    and ``unit-stats`` clear
+         clear. A core reset asserted in the next                no held or repeated clear while the core is   scenario, pass on de82eca
          core cycle stops that request before it                 in reset. ``host_core`` answers a rule clear
          executes, and the release reports it failed.            at the edge at which ``rule_stats`` writes
          The slave holds only the clear of word 1, so            the subtraction back, reading the rule of
          the packets sent stay in the count and are              the clear when the request reads no rule, so
-         returned again. A reset that starts after               an answered clear is never lost. A lane hit
-         word 1 is answered makes the slave hold the             presented in the cycle of the subtraction
-         clear of word 0, but it sends the clear at              delays the write-back by one or two edges,
-         once into the core in reset, where it is                and a reset there still loses it.
+         returned again. A reset that starts after               an answered clear is never lost.
+         word 1 is answered makes the slave hold the             ``rule_stats`` issues a subtraction ahead of
+         clear of word 0, but it sends the clear at              the lane hits of its cycle, so no hit delays
+         once into the core in reset, where it is                the write-back past that edge.
          lost in the same way. The Interface chapter
          says that such a subtraction takes effect.
 DR-26    A capture read takes ring word W in execute   serious   ``capture_take`` leaves a flop under the      fixed in ``host_core``;

@@ -201,18 +201,14 @@ register, in the same way as a port counter clear, so it reaches
 keep their counts through a core reset, so their clear is never dropped, and
 it must take effect exactly once.
 
-``rule_stats`` serves its requests in order, so the subtraction issues in the
-cycle after that read issues, unless a lane hit presented in the cycle of the
-subtraction goes first.
-It is then written back at the edge that ends the cycle in which
+``rule_stats`` serves its requests in order and issues a subtraction ahead of
+the lane hits presented with it, so the subtraction issues in the cycle after
+that read issues. It is written back at the edge that ends the cycle in which
 ``statistics_read_valid`` is high, and the core answers the request at that
 same edge. A core reset asserted before the edge stops both, the release
 answers the request failed and the slave sends it again. A core reset asserted
 after the edge finds the subtraction written back and the request answered, so
-nothing is sent again. When a lane hit goes first, the subtraction is written
-back one or two edges after the answer, and a core reset asserted in between
-loses it although the clear is confirmed. ``rule_stats`` has no output that
-marks the write-back, so ``host_core`` cannot close this case.
+nothing is sent again.
 
 Capture words
 -------------
@@ -428,16 +424,16 @@ Verification
 stand-ins that behave as their ports say: port counters that restart from zero
 at a core reset, rule statistics that keep their counts, answer a programmable
 1 to 10 cycles after the request and write a subtraction back as ``rule_stats``
-does with no lane hit in its cycle, at the third edge after it arrives or at
-the answer of the read ahead of it if that is later, losing it in a core reset
-asserted before, an MDIO master that is busy for 200 cycles and ignores a start
-meanwhile, and a capture read buffer whose ring word ``i`` is a hash of ``i``
-and which restarts at ``RING_READ`` on ``ring_read_written``. The testbench
-checks every word of every read: a word is either correct, or flagged and zero,
-and every word after a flagged one repeats its status. It drives them through
-the pins with a mode 0 host model, core_clk at 90 MHz and SCK at 50 MHz. Every
-scenario ends with a correct access and compares the result against values the
-testbench derives itself.
+does, at the third edge after it arrives or at the answer of the read ahead of
+it if that is later, losing it in a core reset asserted before, an MDIO master
+that is busy for 200 cycles and ignores a start meanwhile, and a capture read
+buffer whose ring word ``i`` is a hash of ``i`` and which restarts at
+``RING_READ`` on ``ring_read_written``. The testbench checks every word of
+every read: a word is either correct, or flagged and zero, and every word after
+a flagged one repeats its status. It drives them through the pins with a mode 0
+host model, core_clk at 90 MHz and SCK at 50 MHz. Every scenario ends with a
+correct access and compares the result against values the testbench derives
+itself.
 
 ======================  ==============================================================
 Scenario                Content
@@ -492,8 +488,8 @@ statistics_clear_reset  a core reset of 1, 3 and 12 cycles at every core cycle f
                         cleared exactly once and the port counters checked to read zero
 ======================  ==============================================================
 
-The stand-in has no lane hit in the cycle of a subtraction, so the case in
-which a confirmed rule clear is lost is not simulated.
+The stand-in has no lane hits, and ``make unit-stats`` checks the write-back
+edge of a clear with them (Rule statistics chapter, Verification).
 
 The limit scenario takes ``--limit-half-ps``. With its write bursts, it passes
 at a 10.0 ns period and fails at 9.0 ns, which agrees with

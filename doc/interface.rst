@@ -239,11 +239,7 @@ the word and its subtraction. Rule statistics keep their counts through a core
 reset, and the subtraction of a rule word takes effect exactly once, whatever
 core reset falls between the read and the subtraction. A subtraction that the
 reset stops before the statistics unit has written it back is sent again after
-the reset ends. There is one exception. When a lane presents a hit of any rule
-in the core cycle in which the subtraction reaches the statistics unit, the
-subtraction is written back one or two core cycles after the request that
-carries it is answered, and a core reset asserted in those cycles loses it. The
-count then keeps the value that the host was sent, and the host sees it again.
+the reset ends.
 Addresses ``0x204000`` to ``0x2FFFFC`` and ``0x304000`` to ``0x3FFFFC`` name no
 rule, read as zero and clear nothing. Packets and bytes of a rule, and the
 counters of a port, are read as separate words, so a frame counted between two
@@ -340,9 +336,8 @@ flush                                                     then clears ``RING_REA
                                                           at offset 0
 Rule read-and-clear subtraction and a hit on that rule    both take effect, the count ends at
 in one cycle                                              ``old + hit - returned``
-Core reset between the read and the subtraction of a      the subtraction takes effect exactly once, with
-rule read-and-clear word                                  the exception given in Read-and-clear, and rule
-                                                          counts are kept
+Core reset between the read and the subtraction of a      the subtraction takes effect exactly once, and
+rule read-and-clear word                                  rule counts are kept
 Capture read after a cut capture read                     starts with the word that was cut
 ``MDIO_COMMAND`` written while ``busy`` is 1              no effect
 ``STATUS_CLEAR`` and a sticky event in one cycle          the bit stays set

@@ -20,10 +20,19 @@ Request order
 -------------
 
 All requests presented in one cycle are taken together as one bundle, and
-bundles are served in the order taken. Inside a bundle the order is lane 0,
-lane 1, subtraction, read. A read therefore returns the count that includes
-every lane update and every subtraction presented in the same cycle as the
-read request or earlier, and none presented later.
+bundles are served in the order taken. Inside a bundle the order is
+subtraction, lane 0, lane 1, read. A read therefore returns the count that
+includes every lane update and every subtraction presented in the same cycle
+as the read request or earlier, and none presented later.
+
+The subtraction goes ahead of the lane updates of its cycle because of the
+way ``host_core`` presents a rule clear. It drives the read of the request in
+cycle ``x`` and the subtraction in cycle ``x + 1``, and it answers the request
+at the edge that ends the cycle in which ``read_valid`` is high. The
+subtraction issues in the cycle after that read issues, whatever lane updates
+come with either, so it is written back at that same edge. A core reset
+asserted before the edge stops both the answer and the subtraction, and one
+asserted after it finds both done.
 
 Pipeline
 --------
@@ -63,7 +72,7 @@ leaves room for a faster host.
 
 These rates ask for ``2/3 + 2/8 = 11/12`` of the issue slots, so the queue is
 bounded. Its worst case comes from a search over every arrival pattern that the
-rates allow (``sim/unit/stats/queue_bound.py``, 1,757 states).
+rates allow (``sim/unit/stats/queue_bound.py``, 1,786 states).
 
 =========================================================  ===========
 Figure                                                      Worst case
@@ -138,8 +147,8 @@ Address and data registers have no reset, and the write enable is the only
 control of the RAM that the reset reaches. A reset asserted at the very edge
 of a write-back therefore either writes the whole new count or leaves the old
 one, and never writes another rule or a partial value. A subtraction lost in a
-reset leaves the returned value in the count, so the host sees it once more in
-a later read.
+reset leaves the returned value in the count, and the host interface sends it
+again because the request that carried it was answered failed.
 
 Verification
 ------------
@@ -157,14 +166,30 @@ cycles with requests of every kind in the first cycle after, and a sweep of
 every count. A subtraction larger than the count takes two rules just below
 ``2^32`` before their increments wrap them, and a run of 2,814,592 frames of
 1,526 bytes on one rule carries its byte count past ``2^32`` by increments
-alone. ``make ooc-stats`` places and routes the unit alone at 120 MHz. The
-figures below were made on the RTL of d820471.
+alone.
+
+The clear scenario builds the rule clear of ``host_core`` cycle by cycle. A
+rule word is set near 100,000 and read, a read is presented in cycle ``x`` and
+the subtraction of the returned value in cycle ``x + 1``. Each lane hits the
+cleared rule or another one in none, one or two of the cycles ``x - 2`` to
+``x + 1``, at its rate, and a core reset of 1 or 2 cycles is asserted in each
+cycle from two before to three after the cycle of the read's ``read_valid``.
+The word is read in the first cycle after the release. When ``read_valid`` was
+high before the reset, the word must hold at most the case's hits on that
+rule, and otherwise the returned value plus at most those hits. This check
+does not depend on the reference, which still checks the hits exactly. With the subtraction issued after the lane updates of
+its cycle, as in d820471, 96 of the 864 cases lose an answered subtraction, 80
+with the reset one cycle after the answer and 16 two cycles after.
+
+``make ooc-stats`` places and routes the unit alone at 120 MHz. The figures
+below were made on the RTL of de82eca.
 
 =================  ==============================================================
 Run                Result
 =================  ==============================================================
-``unit-stats``     5,102,031 cycles, 3,327,590 updates, 312 core resets losing
-                   864 updates, 262,233 reads checked, 0 failed
-``stats-ram``      8 DP16KD, no LUT RAM, 410 LUT4, 48 CCU2C, 613 flip-flops
-``ooc-stats``      172.3 MHz against 120 MHz, 520 LUTs, seed 1
+``unit-stats``     5,151,605 cycles, 3,329,348 updates, 1,177 core resets losing
+                   1,377 updates, 264,405 reads checked, 864 clear cases (432
+                   answered before the reset), 0 failed
+``stats-ram``      8 DP16KD, no LUT RAM, 427 LUT4, 48 CCU2C, 613 flip-flops
+``ooc-stats``      168.7 MHz against 120 MHz, 537 LUTs, seed 1
 =================  ==============================================================

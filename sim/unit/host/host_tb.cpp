@@ -69,10 +69,11 @@ long bumps[8][16];
 long rule_packet_bumps[2048];
 long rule_byte_bumps[2048];
 
-// rule_stats as the Rule statistics chapter orders and times it: bundles served
-// in the order taken, one request per cycle, a change written back at the edge
-// that ends the second cycle after its issue, and every change not yet written
-// back lost while the core reset is asserted
+// rule_stats as the Rule statistics chapter orders and times it. a bundle
+// issues subtraction, lane 0, lane 1, read, one request per cycle, a change is
+// written back at the edge that ends the second cycle after its issue, and a
+// core reset loses every change not yet written back and every answer not yet
+// given
 struct StatisticsModel {
     enum { HIT, SUBTRACT, READ };
     struct Request {
@@ -82,6 +83,7 @@ struct StatisticsModel {
         uint32_t packets;
         uint32_t bytes;
         int subtraction;
+        uint64_t presented;
         uint64_t issued;
     };
     std::deque<std::vector<Request>> queue;
@@ -97,7 +99,18 @@ struct StatisticsModel {
         uint64_t lost;
     };
     std::vector<Subtraction> subtractions;
-    std::vector<uint64_t> answers;
+
+    struct Answer {
+        uint64_t presented;
+        uint64_t cycle;
+    };
+    std::vector<Answer> answers;
+
+    struct Loss {
+        int kind;
+        uint64_t presented;
+    };
+    std::vector<Loss> losses;
 
     void clear()
     {
@@ -107,6 +120,7 @@ struct StatisticsModel {
         std::memset(hits, 0, sizeof hits);
         subtractions.clear();
         answers.clear();
+        losses.clear();
     }
 
     void write_back(const Request &request, uint64_t cycle)
@@ -121,18 +135,38 @@ struct StatisticsModel {
             subtractions[request.subtraction].written = cycle;
     }
 
+    void lose(const Request &request, uint64_t cycle)
+    {
+        if (request.kind == READ)
+            return;
+        losses.push_back({request.kind, request.presented});
+        if (request.kind == SUBTRACT)
+            subtractions[request.subtraction].lost = cycle;
+    }
+
     void step(uint64_t cycle)
     {
         if (dut->core_reset) {
+            size_t losses_before = losses.size();
             for (const Request &request : pending)
-                if (request.kind == SUBTRACT)
-                    subtractions[request.subtraction].lost = cycle;
+                lose(request, cycle);
             for (const auto &bundle : queue)
                 for (const Request &request : bundle)
-                    if (request.kind == SUBTRACT)
-                        subtractions[request.subtraction].lost = cycle;
+                    lose(request, cycle);
             pending.clear();
             queue.clear();
+            while (!answers.empty() && answers.back().cycle >= cycle)
+                answers.pop_back();
+
+            // the changes a reset may lose
+            size_t count = losses.size() - losses_before;
+            check(count <= 4, "a core reset in cycle %llu lost %zu changes, at most 4 allowed",
+                  (unsigned long long)cycle, count);
+            for (size_t i = losses_before; i < losses.size(); i++)
+                check(losses[i].presented + 5 >= cycle && losses[i].presented < cycle,
+                      "a core reset in cycle %llu lost a change presented in cycle %llu, outside the five cycles "
+                      "before it",
+                      (unsigned long long)cycle, (unsigned long long)losses[i].presented);
             return;
         }
 
@@ -143,7 +177,7 @@ struct StatisticsModel {
                 queue.pop_front();
             request.issued = cycle;
             if (request.kind == READ)
-                answers.push_back(cycle + 3);
+                answers.push_back({request.presented, cycle + 3});
             else
                 pending.push_back(request);
         }
@@ -153,19 +187,19 @@ struct StatisticsModel {
         }
 
         std::vector<Request> bundle;
-        for (int lane = 0; lane < 2; lane++)
-            if (dut->lane_hit >> lane & 1)
-                bundle.push_back({HIT, int(dut->lane_hit_rule >> (11 * lane) & 0x7FF), 0, 1,
-                                  uint32_t(dut->lane_hit_length >> (11 * lane) & 0x7FF), -1, 0});
         if (dut->statistics_subtract) {
             int word = dut->statistics_subtract_word;
             uint32_t negated = 0u - uint32_t(dut->statistics_subtract_amount);
             bundle.push_back({SUBTRACT, dut->statistics_subtract_rule, word, word ? 0u : negated, word ? negated : 0u,
-                              int(subtractions.size()), 0});
+                              int(subtractions.size()), cycle, 0});
             subtractions.push_back({dut->statistics_subtract_rule, word, cycle, 0, 0});
         }
+        for (int lane = 0; lane < 2; lane++)
+            if (dut->lane_hit >> lane & 1)
+                bundle.push_back({HIT, int(dut->lane_hit_rule >> (11 * lane) & 0x7FF), 0, 1,
+                                  uint32_t(dut->lane_hit_length >> (11 * lane) & 0x7FF), -1, cycle, 0});
         if (dut->statistics_read_request)
-            bundle.push_back({READ, 0, 0, 0, 0, -1, 0});
+            bundle.push_back({READ, 0, 0, 0, 0, -1, cycle, 0});
         if (!bundle.empty())
             queue.push_back(bundle);
     }
@@ -1562,7 +1596,8 @@ void scenario_statistics_clear_reset()
 // hits go with the subtraction of the first clear of a two-word read-and-clear
 // burst, on the cleared rule or on another. the core reset is asserted in every
 // cycle from the one before the subtraction (s - 1) to s + 7. every word sent
-// whole with status 0x01 must be subtracted exactly once
+// whole with status 0x01 must be subtracted exactly once, and a lane hit may
+// be lost only if it was not yet written back when the reset was asserted
 struct HitVariant {
     const char *name;
     int lane[2];
@@ -1597,8 +1632,9 @@ void scenario_statistics_clear_reset_hit()
     std::memset(cleared, 0, sizeof cleared);
     auto exact = [&](int rule, int word) { return uint32_t(statistics_model.hits[rule][word] - cleared[rule][word]); };
 
-    int cases = 0, lost_cases = 0, misplaced = 0;
+    int cases = 0, lost_cases = 0, misplaced = 0, hit_loss_cases = 0;
     int lost[3][9] = {};
+    int hit_losses[9] = {};
     int rule = 1;
     for (bool last_rule : {false, true})
         for (const HitVariant &variant : hit_variants)
@@ -1626,7 +1662,7 @@ void scenario_statistics_clear_reset_hit()
                     bool hit_out = false;
                     uint64_t execute_cycle = 0, subtract_cycle = 0;
                     size_t subtractions_before = statistics_model.subtractions.size();
-                    size_t answers_before = statistics_model.answers.size();
+                    size_t losses_before = statistics_model.losses.size();
                     on_cycle = [&, offset, length]() {
                         if (hit_out) {
                             dut->lane_hit = 0;
@@ -1679,22 +1715,28 @@ void scenario_statistics_clear_reset_hit()
                         const StatisticsModel::Subtraction &entry = statistics_model.subtractions[i];
                         if (entry.rule != own || entry.word != 0)
                             continue;
-                        uint64_t answer = 0;
-                        for (size_t a = answers_before; a < statistics_model.answers.size(); a++)
-                            if (statistics_model.answers[a] >= entry.presented) {
-                                answer = statistics_model.answers[a];
-                                break;
-                            }
-                        char text[160];
-                        std::snprintf(text, sizeof text,
-                                      "subtraction in cycle s = %llu, its read answered in s + %lld, %s s + %lld",
-                                      (unsigned long long)entry.presented, (long long)(answer - entry.presented),
+                        char answered[48] = "its read not answered";
+                        for (const StatisticsModel::Answer &answer : statistics_model.answers)
+                            if (answer.presented + 1 == entry.presented)
+                                std::snprintf(answered, sizeof answered, "its read answered in s + %lld",
+                                              (long long)(answer.cycle - entry.presented));
+                        char text[192];
+                        std::snprintf(text, sizeof text, "subtraction in cycle s = %llu, %s, %s s + %lld",
+                                      (unsigned long long)entry.presented, answered,
                                       entry.written ? "written back at the edge ending" : "lost by the reset in",
                                       (long long)((entry.written ? entry.written : entry.lost) - entry.presented));
                         timing = text;
                         break;
                     }
                     misplaced += offset >= 0 && (execute_cycle == 0 || subtract_cycle != execute_cycle + 1);
+
+                    int hits_lost = 0;
+                    for (size_t i = losses_before; i < statistics_model.losses.size(); i++)
+                        hits_lost += statistics_model.losses[i].kind == StatisticsModel::HIT;
+                    if (hits_lost) {
+                        hit_loss_cases++;
+                        hit_losses[offset + 1] += hits_lost;
+                    }
 
                     bool exactly_once = true, as_modelled = true;
                     for (int r = 0; r < 2; r++)
@@ -1728,8 +1770,12 @@ void scenario_statistics_clear_reset_hit()
             if (lost[hits][offset + 1])
                 std::printf("  lane hits %d, reset asserted in s %+d: %d cases not cleared exactly once\n", hits,
                             offset, lost[hits][offset + 1]);
-    std::printf("statistics_clear_reset_hit: %d cases, %d with a rule count not cleared exactly once\n", cases,
-                lost_cases);
+    for (int offset = -1; offset <= 7; offset++)
+        if (hit_losses[offset + 1])
+            std::printf("  reset asserted in s %+d: %d lane hits lost\n", offset, hit_losses[offset + 1]);
+    std::printf("statistics_clear_reset_hit: %d cases, %d with a rule count not cleared exactly once, %d losing a lane "
+                "hit in the reset\n",
+                cases, lost_cases, hit_loss_cases);
     dut->use_rule_stats = 0;
     expect_reg(REG_STATUS, 0, "STATUS after the sweep");
 }

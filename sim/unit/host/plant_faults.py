@@ -7,7 +7,7 @@ import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
-# (name, file, original text, faulty text, scenario that must fail)
+# (name, file, original text, faulty text, scenario that must fail), or a list of (original, faulty) pairs
 FAULTS = [
     ("cs_reset_synchronous", "rtl/host/qspi_slave.v",
      "always @(posedge sck or posedge cs_n)\n        if (cs_n) begin\n            phase",
@@ -97,6 +97,16 @@ FAULTS = [
      "always @(posedge clk or posedge power_on_reset)\n        if (power_on_reset)\n            capture_take <= 1'b0;",
      "always @(posedge clk or posedge reset)\n        if (reset)\n            capture_take <= 1'b0;",
      "capture_take_reset"),
+    ("subtraction_after_hits", "rtl/stats/rule_stats.v", [
+        ("{queue_read[read_slot], queue_update_valid[read_slot], queue_subtract[read_slot]}",
+         "{queue_read[read_slot], queue_subtract[read_slot], queue_update_valid[read_slot]}"),
+        ("4'b0001: begin\n            issue_rule = queue_subtract_rule",
+         "4'b0100: begin\n            issue_rule = queue_subtract_rule"),
+        ("4'b0010: begin\n            issue_rule         = queue_update_rule[read_slot][10:0]",
+         "4'b0001: begin\n            issue_rule         = queue_update_rule[read_slot][10:0]"),
+        ("4'b0100: begin\n            issue_rule         = queue_update_rule[read_slot][21:11]",
+         "4'b0010: begin\n            issue_rule         = queue_update_rule[read_slot][21:11]"),
+     ], None, "statistics_clear_reset_hit"),
 ]
 
 SOURCES = ["rtl/lib/sync_bit.v", "rtl/host/qspi_slave.v", "rtl/host/table_loader.v", "rtl/host/host_core.v",
@@ -105,6 +115,7 @@ SOURCES = ["rtl/lib/sync_bit.v", "rtl/host/qspi_slave.v", "rtl/host/table_loader
 
 def run_fault(build, fault):
     name, path, original, faulty, scenario = fault
+    edits = original if isinstance(original, list) else [(original, faulty)]
     root = os.path.join(build, name)
     shutil.rmtree(root, ignore_errors=True)
     for source in SOURCES:
@@ -112,9 +123,11 @@ def run_fault(build, fault):
         shutil.copy(source, os.path.join(root, source))
     target = os.path.join(root, path)
     text = open(target).read()
-    if text.count(original) != 1:
-        return name, False, "original text not found exactly once in " + path
-    open(target, "w").write(text.replace(original, faulty))
+    for original, faulty in edits:
+        if text.count(original) != 1:
+            return name, False, "original text not found exactly once in " + path
+        text = text.replace(original, faulty)
+    open(target, "w").write(text)
 
     command = ["timeout", "600", "verilator", "--cc", "--exe", "--build", "-j", "1", "-Wno-fatal",
                "--top-module", "host_unit", "-Mdir", os.path.join(root, "obj"), "-o", "Vhost_unit",

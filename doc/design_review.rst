@@ -196,7 +196,7 @@ DR-25    A read-and-clear burst sends the packets      serious   The slave keeps
          word of rule 5 ready, and at its last data              flight until it is answered, sends it again   ``statistics_clear_reset``,
          clock the request for word 2 carries its                unchanged after a failed answer, and sends    ``statistics_clear_reset_hit``
          clear. A core reset asserted in the next                no held or repeated clear while the core is   and the ``unit-stats`` clear
-         core cycle stops that request before it                 in reset. ``host_core`` answers a rule clear  scenario, pass
+         core cycle stops that request before it                 in reset. ``host_core`` answers a rule clear  scenario, pass on 343044e
          executes, and the release reports it failed.            at the edge at which ``rule_stats`` writes
          The slave holds only the clear of word 1, so            the subtraction back, reading the rule of
          the packets sent stay in the count and are              the clear when the request reads no rule, so

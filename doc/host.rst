@@ -435,61 +435,68 @@ host model, core_clk at 90 MHz and SCK at 50 MHz. Every scenario ends with a
 correct access and compares the result against values the testbench derives
 itself.
 
-======================  ==============================================================
-Scenario                Content
-======================  ==============================================================
-registers               every register, unlisted and unbuilt addresses, ECC and sticky
-                        bits, W1C, all 104 port counters in bursts, a read-and-clear burst
-table                   node, profile, action and entry records against the packing of
-                        the Microarchitecture chapter, words outside the tables, words
-                        left out of a record, a record without its last word
-commit                  swaps held by either lane and released
-swap_refuse             table write and commit during a swap, commit with write_refused
-qspi_abort              register, commit and table writes and reads cut at every clock,
-                        with SCK low and high, each followed at once by a checked access
-read_clear_abort        read-and-clear cut at every clock while the counter increments,
-                        a burst cut in its second word, a whole burst, a clear held
-                        at a 6 ns SCK period because the next request could not go (in
-                        a burst, at the end of a transaction, sent with chip select
-                        high), an unanswered read, a clear held across a core reset,
-                        short core resets at clocks 30 to 35 of a burst
-core_reset              reset with a request in flight at both toggle parities, reads in
-                        reset, after a commit, after a read-and-clear, a swap and a load
-                        cut by reset, a reset between answer and status byte or inside a
-                        burst, requests in the first three core cycles after the release
-                        (all ready), a read in the last cycle before it and a read lost
-                        in a reset that ends before its status byte (both 0x08), and a
-                        write three cycles before the release
-irq                     sticky and state sources, enable and clear
-sck_limit               register and counter bursts at an SCK period of 13.0 ns, and
-                        counter bursts at 3 to 12 ns with every late word flagged
-statistics              rule words at every answer delay from 1 to 8 cycles, bursts up
-                        to rule 2047 and beyond, an answer after 10 cycles (0x02),
-                        bursts at 8 to 18 ns with late words flagged, read-and-clear
-                        bursts while the rule counts, a cut burst, a clear held across
-                        a core reset and still applied
-mdio                    read and write commands, a command while busy, read data,
-                        ``phy_int_n`` through its flops
-capture                 empty ring, bursts to the end of the available words, bursts
-                        cut at every clock with SCK low and high, late words at 3 to
-                        6 ns, core resets between and inside bursts, ``RING_READ``
-                        writes and a flush, with every ready word checked to be the
-                        next ring word
-random                  400 register and counter transactions, one in three aborted at a
-                        random clock, SCK periods from 11 to 30 ns and one counter read
-                        in four at 5 to 11 ns (late words, held clears), up to three
-                        clocks with chip select high between transactions, against a
-                        model
-statistics_clear_reset  a core reset of 1, 3 and 12 cycles at every core cycle from clock
-                        30 to 90 cycles later, across the first and the last clear of a
-                        four-word rule read-and-clear burst, with answers after 4 and 7
-                        cycles, for bursts of fresh rules and of rules 2046 and 2047, and
-                        the same for port counters, with every rule word checked to be
-                        cleared exactly once and the port counters checked to read zero
-======================  ==============================================================
-
-The stand-in has no lane hits, and ``make unit-stats`` checks the write-back
-edge of a clear with them (Rule statistics chapter, Verification).
+============================  ==============================================================
+Scenario                      Content
+============================  ==============================================================
+registers                     every register, unlisted and unbuilt addresses, ECC and sticky
+                              bits, W1C, all 104 port counters in bursts, a read-and-clear burst
+table                         node, profile, action and entry records against the packing of
+                              the Microarchitecture chapter, words outside the tables, words
+                              left out of a record, a record without its last word
+commit                        swaps held by either lane and released
+swap_refuse                   table write and commit during a swap, commit with write_refused
+qspi_abort                    register, commit and table writes and reads cut at every clock,
+                              with SCK low and high, each followed at once by a checked access
+read_clear_abort              read-and-clear cut at every clock while the counter increments,
+                              a burst cut in its second word, a whole burst, a clear held
+                              at a 6 ns SCK period because the next request could not go (in
+                              a burst, at the end of a transaction, sent with chip select
+                              high), an unanswered read, a clear held across a core reset,
+                              short core resets at clocks 30 to 35 of a burst
+core_reset                    reset with a request in flight at both toggle parities, reads in
+                              reset, after a commit, after a read-and-clear, a swap and a load
+                              cut by reset, a reset between answer and status byte or inside a
+                              burst, requests in the first three core cycles after the release
+                              (all ready), a read in the last cycle before it and a read lost
+                              in a reset that ends before its status byte (both 0x08), and a
+                              write three cycles before the release
+irq                           sticky and state sources, enable and clear
+sck_limit                     register and counter bursts at an SCK period of 13.0 ns, and
+                              counter bursts at 3 to 12 ns with every late word flagged
+statistics                    rule words at every answer delay from 1 to 8 cycles, bursts up
+                              to rule 2047 and beyond, an answer after 10 cycles (0x02),
+                              bursts at 8 to 18 ns with late words flagged, read-and-clear
+                              bursts while the rule counts, a cut burst, a clear held across
+                              a core reset and still applied
+mdio                          read and write commands, a command while busy, read data,
+                              ``phy_int_n`` through its flops
+capture                       empty ring, bursts to the end of the available words, bursts
+                              cut at every clock with SCK low and high, late words at 3 to
+                              6 ns, core resets between and inside bursts, ``RING_READ``
+                              writes and a flush, with every ready word checked to be the
+                              next ring word
+random                        400 register and counter transactions, one in three aborted at a
+                              random clock, SCK periods from 11 to 30 ns and one counter read
+                              in four at 5 to 11 ns (late words, held clears), up to three
+                              clocks with chip select high between transactions, against a
+                              model
+statistics_clear_reset        a core reset of 1, 3 and 12 cycles at every core cycle from clock
+                              30 to 90 cycles later, across the first and the last clear of a
+                              four-word rule read-and-clear burst, with answers after 4 and 7
+                              cycles, for bursts of fresh rules and of rules 2046 and 2047, and
+                              the same for port counters, with every rule word checked to be
+                              cleared exactly once and the port counters checked to read zero
+statistics_clear_reset_hit    ``rule_stats`` itself in place of the stand-in, zero, one or two
+                              lane hits on the cleared rule or another in the cycle of the
+                              subtraction, and a core reset of 1, 3 or 12 cycles asserted in
+                              every cycle from one before to seven after it, with the clear
+                              checked to take effect exactly once and every lost hit checked
+                              against the Reset behaviour of the Rule statistics chapter
+capture_take_reset            a core reset of 1, 3 or 12 cycles in each of the five cycles from
+                              a capture take, for takes 1, 2, 3 and 5 of a six-word burst, with
+                              and without a ``RING_READ`` write first, and every ring word
+                              checked to arrive once and in order
+============================  ==============================================================
 
 The limit scenario takes ``--limit-half-ps``. With its write bursts, it passes
 at a 10.0 ns period and fails at 9.0 ns, which agrees with

@@ -1,7 +1,7 @@
 TB_DIR := sim/tb
 TB_BUILD := $(BUILD)/tb
 TB_CPP := $(addprefix $(TB_DIR)/,main.cpp kernel.cpp frames.cpp rgmii.cpp qspi.cpp host_ops.cpp mdio_phy.cpp scoreboard.cpp \
-	bench.cpp scenarios.cpp scenarios_units.cpp scenarios_gather.cpp)
+	bench.cpp scenarios.cpp scenarios_units.cpp scenarios_gather.cpp scenarios_margin.cpp)
 TB_SDRAM := sim/sdram/sdram_model.v
 # Verilator runs in the real build folder with absolute paths, because the makefile it writes
 # reaches the sources through relative paths that a linked build folder would break
@@ -84,7 +84,7 @@ fullrate:
 	$(MAKE) refmodel image
 	$(MAKE) $(TB_IPF)
 	@limit=14400; $(TB_RUN); run fullrate +scenario=fullrate +load=full +duration_us=1000 +seed=1; \
-		for name in lane_253 lane_deep lane_profiles drift_level; do \
+		for name in lane_253 lane_deep lane_profiles drift_level drift_64; do \
 		echo "scenario $$name"; run $$name +scenario=$$name +seed=1; done; exit $$status
 
 # line coverage of the rtl over the short and review scenarios

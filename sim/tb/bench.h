@@ -28,6 +28,7 @@ struct Options {
     int frames_per_port = 0;
     uint64_t rejoin_limit_us = 1000;
     int abort_clocks = 15;
+    double offset_ppm = 15000;
 };
 
 enum Register : uint32_t {

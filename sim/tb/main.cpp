@@ -50,6 +50,7 @@ int main(int argc, char **argv)
     options.duration_us = std::strtoull(plusarg(context, "duration_us", "0").c_str(), nullptr, 0);
     options.frames_per_port = std::atoi(plusarg(context, "frames_per_port", "0").c_str());
     options.abort_clocks = std::atoi(plusarg(context, "abort_clocks", "15").c_str());
+    options.offset_ppm = std::strtod(plusarg(context, "offset_ppm", "15000").c_str(), nullptr);
     options.rejoin_limit_us = std::strtoull(plusarg(context, "rejoin_limit_us", "1000").c_str(), nullptr, 0);
 
     tb::checks.print_limit = std::strtoull(plusarg(context, "fail_lines", "200").c_str(), nullptr, 0);

@@ -10,13 +10,15 @@ uint64_t line_rate_count(uint64_t duration_us, size_t length, int gap)
     return duration_us * 1000 / ((length + 8 + gap) * 8);
 }
 
-// pool frames cut or padded to one length that the active tables forward
+// Pool frames cut or padded to one length that the active tables forward. A set frame that
+// already has the length keeps its own FCS, so one written with a bad FCS is left out, because
+// the MAC discards it and the load would be lighter than asked.
 std::vector<Bytes> forwarded_at_length(Bench &bench, int port, size_t length)
 {
     std::vector<Bytes> frames;
     for (const auto &record : bench.pool) {
         Bytes frame = record.bytes.size() == length ? record.bytes : resize_frame(record.bytes, length);
-        if (bench.expect_forward(port, frame))
+        if (fcs_good(frame) && bench.expect_forward(port, frame))
             frames.push_back(frame);
     }
     return frames;
@@ -563,7 +565,7 @@ int run_scenario(Bench &bench)
         scenario_corners(bench);
     else if (name == "fullrate")
         scenario_fullrate(bench);
-    else if (!run_unit_scenario(bench, name) && !run_gather_scenario(bench, name))
+    else if (!run_unit_scenario(bench, name) && !run_gather_scenario(bench, name) && !run_margin_scenario(bench, name))
         checks.fail("unknown scenario " + name);
     return bench.finish();
 }

@@ -25,4 +25,7 @@ uint64_t latency_length_bound(size_t length);
 // scenarios of the early window gather: cancels, clock stops, swaps and latency bounds
 bool run_gather_scenario(Bench &bench, const std::string &name);
 
+// the lane margin at 64 bytes with every phy 15,000 ppm fast, with the stage probes
+bool run_margin_scenario(Bench &bench, const std::string &name);
+
 }

@@ -12,6 +12,9 @@
 `define TB_TX_FIFO_FREE(port) dut.ports[port].u_port.tx_free_words
 `define TB_FORWARD_READ dut.forward_read
 `define TB_FORWARD_GRANT dut.forward_grant
+`define TB_LANE(lane) dut.u_core.lanes[lane].u_lane
+`define TB_PORT_CORE(port) dut.u_core.ports[port]
+`define TB_RX_BUFFER(port) dut.ports[port].u_port.u_rx_buffer
 `ifdef TB_HAVE_SDRAM_RESET
 `define TB_SDRAM_RESET dut.sdram_reset_hold
 `endif

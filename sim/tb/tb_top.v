@@ -34,7 +34,9 @@ module tb_top (
     output wire [255:0] forward_denied,
     output wire [255:0] forward_denied_twice,
     output wire [63:0] forward_early_denied,
-    output wire [95:0] window_reuse
+    output wire [95:0] window_reuse,
+    output wire [1791:0] stage_counts,
+    output wire [255:0] rx_levels
 );
 
     wire [3:0] qspi_io = qspi_host_drive ? qspi_host_data : 4'bzzzz;
@@ -207,6 +209,125 @@ module tb_top (
     assign forward_denied = 256'd0;
     assign forward_denied_twice = 256'd0;
     assign forward_early_denied = 64'd0;
+`endif
+
+`ifdef TB_LANE
+    // Busy and stall cycles of every stage of each lane, summed over its four ports where a
+    // stage is per port, then the verdicts that follow the one before within 13 cycles and the
+    // shortest such spacing. Counter k of lane n is word 28 n + k of stage_counts.
+    genvar stage_lane, stage_port, stage_index;
+    generate
+        for (stage_lane = 0; stage_lane < 2; stage_lane = stage_lane + 1) begin : stage_probes
+            wire [3:0] open_queue_wait, open_ring_wait, order_wait, copying, room_wait, read_refused;
+            wire [19:0] queue_entries;
+
+            for (stage_port = 0; stage_port < 4; stage_port = stage_port + 1) begin : port_probes
+                wire       window_idle = `TB_LANE(stage_lane).u_gatherer.state[stage_port] == 2'd0
+                                         && `TB_LANE(stage_lane).u_gatherer.words_copy[6*stage_port +: 6] != 6'd0;
+                wire [4:0] head = `TB_PORT_CORE(4*stage_lane + stage_port).u_verdict_queue.head;
+                wire [4:0] tail = `TB_PORT_CORE(4*stage_lane + stage_port).u_verdict_queue.tail;
+                wire [15:0] filled = `TB_PORT_CORE(4*stage_lane + stage_port).u_verdict_queue.filled;
+                wire [1:0] copy_state = `TB_PORT_CORE(4*stage_lane + stage_port).u_forwarder.state;
+
+                assign open_queue_wait[stage_port] = window_idle
+                    && `TB_LANE(stage_lane).u_gatherer.vq_full_copy[stage_port];
+                assign open_ring_wait[stage_port] = window_idle
+                    && !`TB_LANE(stage_lane).u_gatherer.vq_full_copy[stage_port]
+                    && !`TB_LANE(stage_lane).u_gatherer.ring_available_copy;
+                assign queue_entries[5*stage_port +: 5] = tail - head;
+                assign order_wait[stage_port] = head != tail && !filled[head[3:0]] && filled != 16'd0;
+                assign copying[stage_port] = copy_state != 2'd0;
+                assign room_wait[stage_port] = copy_state == 2'd0
+                    && `TB_PORT_CORE(4*stage_lane + stage_port).u_forwarder.begin_frame
+                    && `TB_PORT_CORE(4*stage_lane + stage_port).u_forwarder.forward
+                    && !`TB_PORT_CORE(4*stage_lane + stage_port).u_forwarder.fits;
+                assign read_refused[stage_port] = `TB_PORT_CORE(4*stage_lane + stage_port).u_forwarder.forward_read
+                    && !`TB_PORT_CORE(4*stage_lane + stage_port).u_forwarder.forward_grant;
+            end
+
+            wire [31:0] sample [0:23];
+            assign sample[0]  = 32'd1;
+            assign sample[1]  = {31'd0, `TB_LANE(stage_lane).u_gatherer.read_request};
+            assign sample[2]  = {31'd0, `TB_LANE(stage_lane).u_gatherer.do_open};
+            assign sample[3]  = {31'd0, `TB_LANE(stage_lane).u_gatherer.do_commit};
+            assign sample[4]  = {31'd0, |open_queue_wait};
+            assign sample[5]  = {31'd0, |open_ring_wait};
+            assign sample[6]  = {27'd0, `TB_LANE(stage_lane).u_gatherer.queue_count};
+            assign sample[7]  = {31'd0, `TB_LANE(stage_lane).u_gatherer.queued
+                                        && `TB_LANE(stage_lane).u_gatherer.tables_valid
+                                        && !(|`TB_LANE(stage_lane).u_gatherer.parser_free)};
+            assign sample[8]  = $countones(~`TB_LANE(stage_lane).slot_free);
+            assign sample[9]  = {31'd0, `TB_LANE(stage_lane).result_valid && !`TB_LANE(stage_lane).result_ready};
+            assign sample[10] = {31'd0, `TB_LANE(stage_lane).result_valid && `TB_LANE(stage_lane).result_ready};
+            assign sample[11] = {31'd0, `TB_LANE(stage_lane).u_extractor.loading
+                                        || `TB_LANE(stage_lane).u_extractor.active};
+            assign sample[12] = {31'd0, `TB_LANE(stage_lane).u_extractor.active
+                                        && !`TB_LANE(stage_lane).u_extractor.more
+                                        && !`TB_LANE(stage_lane).u_extractor.last_allowed};
+            assign sample[13] = {31'd0, `TB_LANE(stage_lane).fv_valid && !`TB_LANE(stage_lane).fv_ready};
+            assign sample[14] = {31'd0, `TB_LANE(stage_lane).fv_valid && `TB_LANE(stage_lane).fv_ready};
+            assign sample[15] = {31'd0, `TB_LANE(stage_lane).u_classifier.hold_valid};
+            assign sample[16] = {31'd0, `TB_LANE(stage_lane).u_classifier.hold_valid
+                                        && `TB_LANE(stage_lane).u_classifier.hold_half};
+            assign sample[17] = {31'd0, `TB_LANE(stage_lane).verdict_valid};
+            assign sample[18] = {27'd0, queue_entries[4:0]} + {27'd0, queue_entries[9:5]}
+                                + {27'd0, queue_entries[14:10]} + {27'd0, queue_entries[19:15]};
+            assign sample[19] = $countones(order_wait);
+            assign sample[20] = $countones(copying);
+            assign sample[21] = $countones(room_wait);
+            assign sample[22] = $countones(read_refused);
+            assign sample[23] = $countones(~`TB_LANE(stage_lane).u_ring.slot_free);
+
+            reg [31:0] counts [0:23];
+            reg [31:0] since_verdict, close_verdicts, shortest;
+            integer index;
+
+            initial begin
+                for (index = 0; index < 24; index = index + 1)
+                    counts[index] = 32'd0;
+                since_verdict = 32'hFFFF;
+                close_verdicts = 32'd0;
+                shortest = 32'hFFFF;
+            end
+
+            always @(posedge `TB_CORE_CLK) begin
+                for (index = 0; index < 24; index = index + 1)
+                    counts[index] <= counts[index] + sample[index];
+
+                if (`TB_LANE(stage_lane).verdict_valid) begin
+                    since_verdict <= 32'd1;
+                    close_verdicts <= close_verdicts + {31'd0, since_verdict <= 32'd13};
+                    if (since_verdict < shortest)
+                        shortest <= since_verdict;
+                end else if (since_verdict != 32'hFFFF) begin
+                    since_verdict <= since_verdict + 32'd1;
+                end
+            end
+
+            for (stage_index = 0; stage_index < 24; stage_index = stage_index + 1) begin : outputs
+                assign stage_counts[32*(28*stage_lane + stage_index) +: 32] = counts[stage_index];
+            end
+            assign stage_counts[32*(28*stage_lane + 24) +: 32] = close_verdicts;
+            assign stage_counts[32*(28*stage_lane + 25) +: 32] = shortest;
+            assign stage_counts[32*(28*stage_lane + 26) +: 64] = 64'd0;
+        end
+    endgenerate
+
+    // receive buffer of each port: words held, descriptors held, frames not yet taken by the
+    // gatherer and frames not yet released by the forwarder
+    genvar level_port;
+    generate
+        for (level_port = 0; level_port < 8; level_port = level_port + 1) begin : rx_probes
+            wire [9:0] used = `TB_RX_BUFFER(level_port).write_pointer - `TB_RX_BUFFER(level_port).held_from;
+            wire [5:0] described = `TB_RX_BUFFER(level_port).descriptor_tail - `TB_RX_BUFFER(level_port).release_index;
+            wire [5:0] ungathered = `TB_RX_BUFFER(level_port).committed - `TB_RX_BUFFER(level_port).gather_pointer;
+            wire [5:0] unreleased = `TB_RX_BUFFER(level_port).committed - `TB_RX_BUFFER(level_port).forward_pointer;
+            assign rx_levels[32*level_port +: 32] = {4'd0, unreleased, ungathered, described, used};
+        end
+    endgenerate
+`else
+    assign stage_counts = 1792'd0;
+    assign rx_levels = 256'd0;
 `endif
 
 `ifdef TB_HAVE_WINDOW_OPEN

@@ -47,6 +47,15 @@ Run    Scenario    Tree         Frames   Forwarded  Lost   Worst (us)  Failed
 17     lane_deep   d72646b      3,784    1,892      0      2.746       0
 18     lane_prof.  d72646b      11,852   11,852     0      1.458       0
 19     drift_lev.  d72646b      10,968   10,968     0      1.331       0
+20     drift_lev.  see below    19,246   19,246     0      1.339       8
+21     drift_lev.  see below    19,328   19,328     0      1.339       0
+22     fullrate    c52feee      13,661   12,647     0      1.898       0
+23     lane_253    c52feee      3,656    3,656      0      2.746       0
+24     lane_deep   c52feee      3,784    1,892      0      2.746       0
+25     lane_prof.  c52feee      11,904   11,904     0      1.458       0
+26     drift_lev.  c52feee      10,968   10,968     0      1.331       0
+27     drift_64    c52feee      24,160   24,160     0      1.450       0
+28     drift       c52feee      9,872    9,872      0      1.445       0
 =====  ==========  ===========  =======  =========  =====  ==========  ======
 
 Runs 1 and 2 used working trees of the RTL from before 64daefe that had
@@ -125,18 +134,97 @@ the testbench chapter, and then held a mean of 186.5 to 186.9 words, at most
 
     port 7 transmit FIFO: 176 words at 0.784 ms, mean 186.5 words and at most 193 over the last 400 us, 343 short gaps
 
-With 64-byte frames at that offset lane 1 fell behind and the surplus of ports
-4 to 7 collected in their receive FIFOs, so at 64 bytes lane 1 keeps up with
-less than 1.5% of excess load. The Lane load table gives each unit's own
-margin (1.49 for the gatherer), and this run shows that the lane as a whole
-has much less at 64 bytes. The cause was not traced. The offset is 75 times the 200 ppm that the Specification
-chapter allows, and the 200 ppm ``drift`` scenario passes.
+With 64-byte frames at that offset the transmit FIFOs of ports 0 to 3 stayed
+below the threshold, which was taken for lane 1 falling behind. Runs 20 and 21
+show that it did not (Lane margin at 64 bytes, below). The offset is 75 times
+the 200 ppm that the Specification chapter allows, and the 200 ppm ``drift``
+scenario passes.
 
 Runs 15 to 19 repeat runs 10 to 14 on d72646b, where the header window is
 gathered while the frame arrives. The worst latencies of the long windows fell
 from 2.842 and 2.778 us to 2.746 us, the 64-byte mix rose from 1.351 to 1.458
 us, and every port's transmit FIFO again reached 176 words at 0.79 to 0.82 ms
 and held a mean of 186.9 to 187.1 words, at most 198, with 2,706 gaps shortened.
+
+Lane margin at 64 bytes
+-----------------------
+
+Runs 20 and 21 repeat the 64-byte case on 57c58e3 with the testbench of that
+commit, its ``drift_level`` frame length set to 64 and a tap added on the
+receive FIFO levels. Run 21 also leaves out frames with a bad FCS. Run 27 is
+``drift_64`` on c52feee, which has the RTL of 6de53fc, and counts the busy and
+stall cycles of every stage of both lanes (Top-level testbench, Stage
+probes).
+
+Lane 1 never fell behind. In run 20 the receive FIFOs of ports 4 to 7 held
+12.5 to 17.9 words on average in every 200 us, at most 23, as did those of
+lane 0. What fell short were the transmit FIFOs of ports 0 to 3, which carry
+lane 1's frames and never reached 184 words in 1.6 ms::
+
+    port 0 transmit FIFO: 184 words at 1.600 ms, mean 118.0 words and at most 143 over the last 400 us, 0 short gaps
+    port 4 transmit FIFO: 184 words at 0.991 ms, mean 189.6 words and at most 192 over the last 400 us, 265 short gaps
+
+``forwarded_at_length`` took a set frame unchanged when it already had the
+asked length, and two 64-byte frames of the sets (the bad FCS cases of the
+illegal and mixed sets) are written with a bad FCS. The model forwards them
+from ports 4 to 7, where they are 2 of about 240 frames, and the MAC discards
+them, so each of those ports delivered about 2,395 frames against 2,416 on
+ports 0 to 3, 0.86% fewer. Their partners then gained only 74 words per ms over
+the 12-byte gap instead of 179, which is 118 words at 1.6 ms. With the bad
+frames left out (run 21) the same RTL passes, and every port reaches 184 words
+at 0.966 to 0.994 ms and holds a mean of 189.3 to 190.1 words.
+``forwarded_at_length`` now leaves out frames with a bad FCS. This adds 52
+accepted frames, which the MAC used to discard, to each of ``fullrate`` and
+``lane_profiles``, and the other figures of runs 22 to 26 equal those of runs
+15 to 19. Run 28 is the ``drift`` scenario of ``make sim-review`` on c52feee.
+
+=====  ===========================  ====================  ====================  ======
+Run    Frames on ports 4 to 7       Receive FIFOs,        Transmit FIFOs,       Failed
+                                    ports 4 to 7          ports 0 to 3
+=====  ===========================  ====================  ====================  ======
+20     bad FCS kept, 0.86% fewer    12.5 to 17.9 words    117.4 to 118.5 words  8
+21     bad FCS left out             12.4 to 18.2 words    189.3 to 190.1 words  0
+27     bad FCS left out, 2 ms       14.6 to 19.5 words    189 to 190 words      0
+=====  ===========================  ====================  ====================  ======
+
+In run 27 both lanes give one verdict per 14.895 core cycles, the arrival
+rate, in every 100 us of the traffic. Every receive FIFO holds a mean of 14.6
+to 19.5 words over the last quarter, with no rise from the second quarter, at
+most 24 words and 3 descriptors. The two lanes' stages match::
+
+    unit            measure                                                           lane 0   lane 1
+    parser          cycles a result waits for the extractor, per frame                 6.844    6.771
+    extractor       cycles the last beat waits for the output register, per frame      4.005    4.042
+    extractor       cycles a field vector waits in the output register, per frame      7.999    7.999
+    classifier      hold cycles per frame                                              7.999    7.999
+    forwarders      cycles waiting for transmit room, per frame                        0.000    0.000
+    window ring     mean slots in use of 16                                            5.711    5.633
+    lane            share of verdicts within 13 cycles of the one before               0.752    0.779
+    lane            shortest verdict spacing over the run, cycles                         13       13
+
+The loop of the extractor and the classifier sets the lane margin at 64 bytes.
+The classifier reads the field vector in the extractor's output register and
+takes it in the last of its ``2 P`` hold cycles for ``P`` profiles, and the
+extractor reads a frame's last beat only once that register is free, and the
+beat reaches the register four cycles later. Frames therefore leave the
+classifier at least ``2 P + 5`` cycles apart, 13 with the four profiles of the
+reference image, which is the shortest verdict spacing measured in both lanes.
+With every PHY at the same offset the four ports of a lane start their frames
+nearly together, so three of four verdicts come at that spacing. Four ports of
+64-byte frames at line rate then need ``13 * 5.952e6``, or 77.4 MHz, where the
+classifier row of the Specification chapter's Lane load section counts 9 cycles
+and 53.6 MHz. The margin is 1.16 at 90 MHz, 1.15 with every PHY 15,000 ppm
+fast, and 1.03 at the 80 MHz of grade 7. No open, start or copy waited in run
+27, and the parser's results waited only on the extractor.
+
+The checks of ``drift_64`` were seen to fail on a copy of the RTL whose
+classifier accepts a field vector only once its lookup pipeline is empty,
+which spaces verdicts 15 cycles apart. Every receive FIFO rose from 75.9 to
+83.9 words over the second quarter to 159.2 to 167.3 over the last, the
+parser slots (8.87 of 9) and the ring slots (15.78 of 16) filled, and the run
+failed with 8 checks::
+
+    FAIL port 0 receive FIFO mean 167.2 words over the last quarter, 83.9 over the second, at most 64 and 8 more allowed, 23 descriptors of 32
 
 Not checked
 -----------
@@ -149,3 +237,6 @@ Not checked
   where the scenarios read them; ``capture_flood`` of ``make sim-review``
   floods the capture path at line rate.
 * Only seed 1 was run.
+* The lane at 64 bytes with its margin used up. The clock monitors refuse a
+  receive clock about 2% off, so ``drift_64`` cannot load a lane beyond 1.5%
+  over line rate, and the 80 MHz margin of 1.03 is computed, not simulated.

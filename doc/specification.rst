@@ -124,7 +124,7 @@ Gatherer     ``min(ceil(L / 8), 32)`` beat reads per frame, worst at 249    59.5
              own
 Parser       24 transitions and 2 more slots per frame, 3 per cycle         51.6 MHz
 Extractor    at most ``ceil(wlen / 8) + 1`` cycles per frame                60.4 MHz
-Classifier   four lookups per frame, two cycles each, one to start          53.6 MHz
+Classifier   ``2 P + 5`` cycles per frame for ``P`` profiles, 13 with four  77.4 MHz
 ===========  =============================================================  ============
 
 The gatherer reads every published word of a window, and before the close it
@@ -146,8 +146,18 @@ forwarder is granted at least one cycle in two. Together they read
 ``min(ceil(L / 8), 32) + ceil(L / 8)`` words per frame, which peaks at
 ``L = 249`` with 64 words per 269 byte times, 29.7 MHz.
 
-At 80 MHz the extractor has a margin of 1.32, the gatherer one of 1.34 and the
-parser one of 1.55. The latency limit below sets the higher floor.
+The classifier reads the field vector in place in the extractor's output
+register, so the extractor sends a frame's last beat only once the classifier
+has taken the frame before, and that beat takes four cycles to reach the
+register. Verdicts are therefore at least ``2 P + 5`` cycles apart, two cycles
+for each of ``P`` lookups, one to start and four for the next frame's last
+beat. With four profiles at 64 bytes this is ``5.952e6 * 13``, or 77.4 MHz,
+and it is the highest need of a lane.
+
+At 80 MHz the classifier has a margin of 1.03, the extractor one of 1.32, the
+gatherer one of 1.34 and the parser one of 1.55. At 90 MHz the classifier's
+margin is 1.16. Its 77.4 MHz is the floor of the core clock, above the 76.9
+MHz of the host bus and the 71.5 MHz of the latency limit below.
 
 Latency
 ~~~~~~~

@@ -291,7 +291,9 @@ module tb_lane_model;
     integer frame_of [0:63];
     integer taken [0:3];
     integer take_cycle [0:MAX_FRAMES-1];
+    reg     take_bank [0:MAX_FRAMES-1];
     integer swap_cycle = 1 << 30, old_bank_done = 0, new_bank_frames = 0;
+    reg     bank_at_edge = 1'b0;
     integer plan_cycle = 0, last_verdict_cycle = 0;
     integer fields_cycle [0:MAX_FRAMES-1];
     integer worst_extract = 0, worst_verdict = 0, worst_frame = 0;
@@ -326,16 +328,20 @@ module tb_lane_model;
                 taken[q] = taken[q] + 1;
             end
 
-        // a frame takes its bank in the cycle before frame_start, where its token is registered
-        if (dut.frame_start)
+        // A frame takes its bank at the edge before frame_start, where its token is registered.
+        // The bank is sampled at each edge here, because cycle may be counted before or after
+        // this block runs and the swap falls between two edges.
+        if (dut.frame_start) begin
             take_cycle[frame_of[16*dut.frame_token[21:20] + dut.frame_token[19:16]]] = cycle - 1;
+            take_bank[frame_of[16*dut.frame_token[21:20] + dut.frame_token[19:16]]] = bank_at_edge;
+        end
 
         if (dut.fv_valid && dut.fv_ready) begin
             number = frame_of[16*dut.fv_token[21:20] + dut.fv_token[19:16]];
             checked_fields = checked_fields + 1;
             fields_cycle[number] = cycle;
             new_bank_frames = new_bank_frames + dut.fv_token[11];
-            if (dut.fv_token[11] != (take_cycle[number] > swap_cycle)) begin
+            if (dut.fv_token[11] != take_bank[number]) begin
                 $display("ERROR: frame %0d taken at %0d ran on bank %0d, swap at %0d", number,
                          take_cycle[number], dut.fv_token[11], swap_cycle);
                 errors = errors + 1;
@@ -363,6 +369,8 @@ module tb_lane_model;
                 errors = errors + 1;
             end
         end
+
+        bank_at_edge = active_bank;
     end
 
     function integer outstanding;

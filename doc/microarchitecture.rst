@@ -149,11 +149,13 @@ open from its first published word to its descriptor and may still be read
 after the close.
 
 The control path chooses one event per cycle, round robin over the ports, and
-carries it out in the next cycle. The receive buffer outputs are taken into
-registers first, so a port is not chosen in the two cycles after its own
-event, while those copies still show the state before it. An open that finds
-no ring slot or verdict entry free when it is carried out, or a cancel or a cut
-that finds the mark register held, is dropped and chosen again later.
+carries it out in the next cycle from registers alone. The receive buffer
+outputs are taken into registers first, so a port is not chosen in the two
+cycles after its own event, while those copies still show the state before it.
+An open that finds no ring slot offered when it is carried out, or a cancel or
+a cut that finds the mark register held, is dropped and chosen again later.
+The verdict entry is not checked again, because the choice saw room in the
+port's queue and only the port's own open reserves there.
 
 ==============  =============================================================  ===============================================
 Event           Condition                                                      Action
@@ -164,11 +166,45 @@ open            no window on the port, ``open_words`` not zero, a verdict      r
 commit close    window open, ``gather_valid``, not cancelled                   ``gather_take``, token with ``L`` into the start
                                                                                queue
 cancel close    window open, ``gather_valid``, cancelled, mark register empty  ``gather_take``, void mark into the mark
-                or written in this cycle                                       register, ``ring_release``
+                                                                               register, ``ring_release``
 cut             window open, ``gather_frozen``, ``gather_valid`` low, mark     lost mark into the mark register,
-                register empty or written in this cycle                        ``ring_release``, no open on the port until its
+                register empty                                                 ``ring_release``, no open on the port until its
                                                                                clear
 ==============  =============================================================  ===============================================
+
+The full flag of a verdict queue is registered at the queue and again in the
+gatherer, and ``vq_reserve`` leaves the gatherer from a register in the cycle
+after the open. The choice therefore sees an open's reservation in the third
+cycle after it. The next open of the port is chosen in the fifth cycle at the
+earliest, because its window must first close, and that close is chosen in the
+second cycle after the open and carried out in the third, after which the port
+rests for a cycle. The window ring offers one slot from registers, the lowest
+free slot less the one allocated in that cycle, with a flag that a slot is
+offered. The choice sees a returned slot in the second cycle after its return,
+as it did when it took a registered copy of the free flag of the ring.
+
+=====================  ================================================================
+Flag                   Cost against a flag taken from the pointers in the same cycle
+=====================  ================================================================
+verdict queue full     high one cycle longer after each pop of a full queue
+ring slot offered      an open carried out in the cycle after another open took the
+                       last offered slot does not see a slot returned in that cycle,
+                       and it is chosen again two cycles later
+=====================  ================================================================
+
+Opens and closes need 11.9 MHz of the control path's one event per cycle, so
+neither cost changes the Lane load figures of the Specification chapter. The
+Latency terms hold no wait for a verdict entry or a ring slot. A verdict queue
+is never full within the latency limit, where it holds at most 13 entries at
+80 MHz. An entry is reserved no earlier than 520 ns after the first byte of its
+frame and popped when the copy of the frame's ``W`` words ends, at most
+``270 + 2 W`` cycles after the synchronized commit (254 cycles to the verdict,
+then the forwarder's start, its wait behind gatherer reads and one word per two
+cycles). The copy of a 1526-byte frame therefore ends at most 20.4 us after its
+first byte, and 12 frames of 64 bytes that follow it open before that. A queue
+fills only while its transmit side holds it, and the cycle after each pop is
+then one more cycle of that wait. The ring's flag adds a wait only in the
+meeting of two opens given in the table.
 
 The read path issues one read per cycle for the port that is next in round
 robin among those with an unread word below ``min(open_words, 32)`` of their
@@ -193,7 +229,8 @@ flight. A slot is on the free list from the first cycle in which released is
 set and reading is clear, four cycles after its last read at the earliest,
 whatever path released it. Every beat of a window therefore lands before the
 slot can be opened again, and no ``window_open`` meets a ``beat_write`` of the
-slot's previous window.
+slot's previous window. A slot on the free list is offered for an open from the
+next cycle.
 
 The start queue holds the tokens of committed frames in the order of their
 closes, at most one per ring slot. Its head is started in the first cycle in
@@ -204,9 +241,8 @@ register in the next cycle. The gatherer's registered token counts in
 cycles, because ``slot_free`` may show it free for seven. When ``tables_valid`` is low at that
 point, the head takes the ``kind`` 3 path instead: a ``kind`` 3 drop verdict
 goes into the mark register and the ring slot is released with
-``ring_release``. This path waits while the mark register holds a mark that is
-not written in this cycle, and in a cycle where the control path takes a
-cancel or a cut.
+``ring_release``. This path waits while the mark register holds a mark, and in
+a cycle where the control path carries out a cancel or a cut.
 
 Gatherer to parser lane:
 
@@ -236,7 +272,7 @@ Gatherer to verdict queues, the ring and the receive buffers:
 =====================  ===  =====  ====================================================
 Signal                 Dir  Bits   Meaning
 =====================  ===  =====  ====================================================
-``vq_reserve``         out  4      one per port, with an open
+``vq_reserve``         out  4      one per port, registered, the cycle after an open
 ``drop_write``         out  1      the mark register writes a mark or a ``kind`` 3
                                    verdict into an entry
 ``drop_port``          out  2
@@ -255,7 +291,9 @@ The classifier's verdict goes to the verdict queues first. Marks and ``kind`` 3
 verdicts pass through one mark register, loaded in the cycle of the cancel,
 cut or ``kind`` 3 start and written with ``drop_write`` in the first later
 cycle with ``drop_ready``. Only one event can load it in a cycle, and none
-while it holds a mark that is not being written, so no mark is ever dropped.
+while it holds a mark, so no mark is ever dropped. The gatherer decides from a
+kept copy of ``drop_write``, because ``drop_write`` itself drives the verdict
+queues.
 A mark may wait, because the forwarder acts on the entry only once it is
 filled, and the wait ends after the verdicts of the frames already in the lane,
 one per frame. Opens, commit closes and ``frame_start`` into a parser slot go
@@ -433,7 +471,8 @@ Signal             Dir  Bits   Meaning
 =================  ===  =====  ==========================================
 ``vq_reserve``     in   1      from the gatherer
 ``vq_tail``        out  4      index reserved by ``vq_reserve``
-``vq_full``        out  1
+``vq_full``        out  1      registered, with the reservation of its cycle
+                                 and without its pop
 ``vq_empty``       out  1      to the drain of a clock loss
 ``vq_write``       in   1      from the classifier, or from the gatherer's mark
                                 register in a cycle without a verdict

@@ -18,7 +18,7 @@ module gatherer #(
     output wire [35:0]            gather_address,
     input  wire [255:0]           read_data,
 
-    output wire [3:0]             vq_reserve,
+    output reg  [3:0]             vq_reserve,
     input  wire [15:0]            vq_tail,
     input  wire [3:0]             vq_full,
 
@@ -67,40 +67,43 @@ module gatherer #(
     integer p, r, s;
 
     // The receive buffers sit at the edges of the die, so their outputs are taken into
-    // registers first, with each port's window size in beats, ceil(min(L - 4, 256) / 8).
+    // registers first.
     reg [3:0]  valid_copy;
     reg [3:0]  cancelled_copy;
     reg [3:0]  frozen_copy;
     reg [43:0] length_copy;
-    reg [23:0] beats_copy;
     reg [23:0] words_copy;
+    reg [3:0]  published;
     reg [35:0] start_copy;
-
-    reg [23:0] window_beats;
-    reg [8:0]  rounded;
-    always @*
-        for (p = 0; p < 4; p = p + 1) begin
-            rounded = {1'b0, gather_length[11*p + 3 +: 8]} + {8'd0, gather_length[11*p +: 3] > 3'd4};
-            window_beats[6*p +: 6] = (rounded > 9'd32) ? 6'd32 : rounded[5:0];
-        end
 
     always @(posedge clk or posedge reset)
         if (reset) begin
             valid_copy  <= 4'd0;
             frozen_copy <= 4'd0;
             words_copy  <= 24'd0;
+            published   <= 4'd0;
         end else begin
             valid_copy  <= gather_valid;
             frozen_copy <= gather_frozen;
             words_copy  <= open_words;
+            for (p = 0; p < 4; p = p + 1)
+                published[p] <= open_words[6*p +: 6] != 6'd0;
         end
 
     always @(posedge clk) begin
         cancelled_copy <= gather_cancelled;
         length_copy    <= gather_length;
-        beats_copy     <= window_beats;
         start_copy     <= open_start;
     end
+
+    // window size in beats, ceil(min(L - 4, 256) / 8), from the copy of the length
+    reg [23:0] window_beats;
+    reg [8:0]  rounded;
+    always @*
+        for (p = 0; p < 4; p = p + 1) begin
+            rounded = {1'b0, length_copy[11*p + 3 +: 8]} + {8'd0, length_copy[11*p +: 3] > 3'd4};
+            window_beats[6*p +: 6] = (rounded > 9'd32) ? 6'd32 : rounded[5:0];
+        end
 
     // window of each port
     reg [1:0] state [0:3];
@@ -112,50 +115,46 @@ module gatherer #(
     reg [3:0] cut;
 
     // mark register, written into the verdict queue in a cycle without a classifier verdict
-    wire      mark_free = !drop_write || drop_ready;
+    reg mark_held;
 
     // Control path: open, commit close, cancel close and cut. One event is chosen per cycle,
-    // round robin, and carried out in the next, where an open or a mark that has lost its
-    // ring slot, verdict entry or mark register is dropped and chosen again later. A port is
-    // not chosen again until the copies above show the result of its last event.
+    // round robin, and carried out in the next from registers alone, where an open that
+    // finds no ring slot or a mark that finds the mark register held is dropped and chosen
+    // again later. A port is not chosen again until the copies above show the result of its
+    // last event.
     reg [3:0] want_open;
     reg [3:0] want_commit;
     reg [3:0] want_cancel;
     reg [3:0] want_cut;
     reg [3:0] eligible;
     reg [3:0] recent;
-    reg       chosen_valid;
+    reg [3:0] chosen_mask;
     reg [1:0] chosen_port;
-    reg [1:0] chosen_event;
+    reg       chosen_open;
+    reg       chosen_commit;
+    reg       chosen_cancel;
+    reg       chosen_cut;
 
-    localparam [1:0] EVENT_OPEN   = 2'd0;
-    localparam [1:0] EVENT_COMMIT = 2'd1;
-    localparam [1:0] EVENT_CANCEL = 2'd2;
-    localparam [1:0] EVENT_CUT    = 2'd3;
-
-    wire [3:0] chosen_mask = chosen_valid ? 4'd1 << chosen_port : 4'd0;
-
-    // the choice takes the verdict queues and the ring a cycle late, and the open checks
-    // them again when it is carried out
+    // The choice sees an open's reservation in the third cycle after it, through the
+    // reservation register, the queue's registered flag and the copy here. That is safe
+    // because only the port's own open reserves an entry, and its next open is chosen in the
+    // fifth cycle at the earliest. The ring's flag is registered and counts the allocation
+    // of its cycle.
     reg [3:0] vq_full_copy;
-    reg       ring_available_copy;
 
     always @(posedge clk or posedge reset)
-        if (reset) begin
-            vq_full_copy        <= 4'hf;
-            ring_available_copy <= 1'b0;
-        end else begin
-            vq_full_copy        <= vq_full;
-            ring_available_copy <= ring_available;
-        end
+        if (reset)
+            vq_full_copy <= 4'hf;
+        else
+            vq_full_copy <= vq_full;
 
     always @* begin
         for (p = 0; p < 4; p = p + 1) begin
-            want_open[p]   = state[p] == IDLE && words_copy[6*p +: 6] != 6'd0 && !vq_full_copy[p]
-                             && ring_available_copy && !cut[p];
+            want_open[p]   = state[p] == IDLE && published[p] && !vq_full_copy[p] && ring_available
+                             && !cut[p];
             want_commit[p] = state[p] == OPEN && valid_copy[p] && !cancelled_copy[p];
-            want_cancel[p] = state[p] == OPEN && valid_copy[p] && cancelled_copy[p] && !drop_write;
-            want_cut[p]    = state[p] == OPEN && frozen_copy[p] && !valid_copy[p] && !drop_write;
+            want_cancel[p] = state[p] == OPEN && valid_copy[p] && cancelled_copy[p] && !mark_held;
+            want_cut[p]    = state[p] == OPEN && frozen_copy[p] && !valid_copy[p] && !mark_held;
         end
         eligible = (want_open | want_commit | want_cancel | want_cut) & ~recent & ~chosen_mask;
     end
@@ -177,36 +176,49 @@ module gatherer #(
     end
 
     wire [1:0] control_port = control_first + control_offset;
+    wire [3:0] control_mask = |eligible ? 4'd1 << control_port : 4'd0;
 
+    // the four events of a port exclude each other
     always @(posedge clk or posedge reset)
         if (reset) begin
-            chosen_valid <= 1'b0;
-            control_last <= 2'd3;
+            chosen_mask   <= 4'd0;
+            chosen_open   <= 1'b0;
+            chosen_commit <= 1'b0;
+            chosen_cancel <= 1'b0;
+            chosen_cut    <= 1'b0;
+            control_last  <= 2'd3;
         end else begin
-            chosen_valid <= |eligible;
+            chosen_mask   <= control_mask;
+            chosen_open   <= |(control_mask & want_open);
+            chosen_commit <= |(control_mask & want_commit);
+            chosen_cancel <= |(control_mask & want_cancel);
+            chosen_cut    <= |(control_mask & want_cut);
             if (|eligible)
                 control_last <= control_port;
         end
 
-    always @(posedge clk) begin
-        chosen_port  <= control_port;
-        chosen_event <= want_open[control_port] ? EVENT_OPEN
-                      : want_commit[control_port] ? EVENT_COMMIT
-                      : want_cancel[control_port] ? EVENT_CANCEL : EVENT_CUT;
-    end
+    always @(posedge clk)
+        chosen_port <= control_port;
 
-    wire       do_open      = chosen_valid && chosen_event == EVENT_OPEN && ring_available
-                              && !vq_full[chosen_port];
-    wire       do_commit    = chosen_valid && chosen_event == EVENT_COMMIT;
-    wire       do_cancel    = chosen_valid && chosen_event == EVENT_CANCEL && mark_free;
-    wire       do_cut       = chosen_valid && chosen_event == EVENT_CUT && mark_free;
+    wire       do_open      = chosen_open && ring_available;
+    wire       do_commit    = chosen_commit;
+    wire       do_cancel    = chosen_cancel && !mark_held;
+    wire       do_cut       = chosen_cut && !mark_held;
     wire       control_mark = do_cancel || do_cut;
     wire       control_done = do_open || do_commit || control_mark;
 
     assign gather_take        = (do_commit || do_cancel) ? chosen_mask : 4'd0;
-    assign vq_reserve         = do_open ? chosen_mask : 4'd0;
     assign ring_allocate      = do_open;
     assign ring_allocate_slot = ring_next;
+
+    // The reservation leaves from a register, because the queues sit by their forwarders.
+    // Nothing reads the port's tail before its next open, and port_idle is held low through
+    // the cycle in between.
+    always @(posedge clk or posedge reset)
+        if (reset)
+            vq_reserve <= 4'd0;
+        else
+            vq_reserve <= do_open ? chosen_mask : 4'd0;
 
     always @(posedge clk or posedge reset)
         if (reset)
@@ -266,7 +278,7 @@ module gatherer #(
         for (g = 0; g < 4; g = g + 1) begin : port
             localparam [1:0] PORT = g;
 
-            wire       event_here = chosen_port == PORT;
+            wire       event_here = chosen_mask[g];
             wire       read_here  = read_fire && read_port == PORT;
 
             always @(posedge clk or posedge reset)
@@ -303,7 +315,7 @@ module gatherer #(
                 end
 
                 if (event_here && do_commit)
-                    limit[g] <= beats_copy[6*g +: 6];
+                    limit[g] <= window_beats[6*g +: 6];
             end
         end
     endgenerate
@@ -371,7 +383,8 @@ module gatherer #(
             port_idle <= 4'd0;
         else
             for (p = 0; p < 4; p = p + 1)
-                port_idle[p] <= state[p] == IDLE && !(read_request && read_request_port == p[1:0])
+                port_idle[p] <= state[p] == IDLE && !(do_open && chosen_mask[p])
+                                && !(read_request && read_request_port == p[1:0])
                                 && !(read_valid_1 && read_port_1 == p[1:0])
                                 && !(read_valid_2 && read_port_2 == p[1:0])
                                 && !(beat_write && beat_port == p[1:0])
@@ -410,7 +423,7 @@ module gatherer #(
     // the mark register when no tables are loaded. The drop gives way to a cancel or a cut.
     wire queued     = queue_count != 5'd0;
     wire start_now  = queued && tables_valid && |parser_free;
-    wire drop_now   = queued && !tables_valid && mark_free && !control_mark;
+    wire drop_now   = queued && !tables_valid && !mark_held && !chosen_cancel && !chosen_cut;
     wire queue_pop  = start_now || drop_now;
 
     always @(posedge clk or posedge reset)
@@ -420,7 +433,6 @@ module gatherer #(
             queue_count <= 5'd0;
             frame_start <= 1'b0;
             window_open <= 1'b0;
-            drop_write  <= 1'b0;
             ring_release <= 1'b0;
             for (s = 0; s < PARSE_SLOTS; s = s + 1)
                 claim[s] <= 3'd0;
@@ -440,13 +452,28 @@ module gatherer #(
                 else if (claim[s] != 3'd0)
                     claim[s] <= claim[s] - 3'd1;
 
-            if (control_mark || drop_now)
-                drop_write <= 1'b1;
-            else if (drop_ready)
-                drop_write <= 1'b0;
-
             ring_release <= control_mark || drop_now;
         end
+
+    // drop_write and a copy for the control path, one process each and kept, so that the copy
+    // can be placed next to the control path while drop_write is drawn towards the queues
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset)
+            drop_write <= 1'b0;
+        else if (control_mark || drop_now)
+            drop_write <= 1'b1;
+        else if (drop_ready)
+            drop_write <= 1'b0;
+
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset)
+            mark_held <= 1'b0;
+        else if (control_mark || drop_now)
+            mark_held <= 1'b1;
+        else if (drop_ready)
+            mark_held <= 1'b0;
 
     always @(posedge clk) begin
         if (start_now) begin
@@ -470,11 +497,16 @@ module gatherer #(
     end
 
 `ifndef SYNTHESIS
-    always @(posedge clk)
+    always @(posedge clk) begin
         if (do_commit && queue_count == 5'd16) begin
             $display("gatherer: start queue overflow");
             $stop;
         end
+        if (do_open && vq_full[chosen_port]) begin
+            $display("gatherer: open on port %0d with its verdict queue full", chosen_port);
+            $stop;
+        end
+    end
 `endif
 
     // the registered token holds its bank until the parser has it

@@ -6,7 +6,7 @@ module verdict_queue (
 
     input  wire        vq_reserve,
     output wire [3:0]  vq_tail,
-    output wire        vq_full,
+    output reg         vq_full,
     output wire        vq_empty,
 
     input  wire        vq_write,
@@ -26,8 +26,11 @@ module verdict_queue (
     reg [21:0] entries [0:15];
 
     assign vq_tail  = tail[3:0];
-    assign vq_full  = (head[3:0] == tail[3:0]) && (head[4] != tail[4]);
     assign vq_empty = head == tail;
+
+    // The full flag is registered from the tail after this cycle's reservation and the head
+    // before this cycle's pop, so it stays high one cycle longer after a pop.
+    wire [4:0] tail_next = tail + {4'd0, vq_reserve};
 
     // an entry is filled once its verdict or mark arrives, in any order
     assign head_valid   = (head != tail) && filled[head[3:0]];
@@ -40,14 +43,15 @@ module verdict_queue (
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            head   <= 5'd0;
-            tail   <= 5'd0;
-            filled <= 16'd0;
+            head    <= 5'd0;
+            tail    <= 5'd0;
+            filled  <= 16'd0;
+            vq_full <= 1'b0;
         end else begin
-            if (vq_reserve)
-                tail <= tail + 5'd1;
+            tail <= tail_next;
             if (head_pop)
                 head <= head + 5'd1;
+            vq_full <= tail_next[3:0] == head[3:0] && tail_next[4] != head[4];
             filled <= (filled & ~(head_pop ? 16'd1 << head[3:0] : 16'd0))
                     | (vq_write ? 16'd1 << vq_index : 16'd0);
         end

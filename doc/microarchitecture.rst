@@ -334,6 +334,10 @@ with a zero field vector. It then frees the ring slot. It reports the banks of
 the frames it holds in ``bank_busy``, like the parser lane and the
 classifier, and the lane ORs these with the gatherer's token.
 
+The extractor and the classifier are reset from registered copies of the lane
+reset, one each, placed beside them. Both copies assert with the lane reset and
+release one cycle after it, when no result can yet have reached the extractor.
+
 Extractor to classifier:
 
 =================  ===  =====  =========================================
@@ -356,7 +360,10 @@ the extractor's output register, without a copy of its own, and issues the
 enabled profiles in turn, two cycles each: the first cycle selects key slots
 0 and 1 and the second slots 2 and 3, so the field select is two slots wide.
 It hashes the key of each profile, reads both buckets in one cycle, decodes
-SECDED and picks the hit.
+SECDED and picks the hit. The profile record is read from LUT RAM at an
+address chosen by ``hold_valid`` rather than by the start of a frame, since a
+frame starts only while none is held, and each half of a key slot selects its
+field with its own copy of the slot's picks.
 
 A lookup can find up to four errors, so the corrected and the uncorrectable
 entries are counted into two queues and paced out as one pulse per cycle on

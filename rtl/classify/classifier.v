@@ -96,7 +96,6 @@ module classifier (
     reg         select_lookup;
     reg [1:0]   select_profile;
     reg         select_port;
-    reg [47:0]  select_picks;
     reg [63:0]  select_masks;
     reg [47:0]  later_picks;
     reg [63:0]  later_masks;
@@ -107,7 +106,7 @@ module classifier (
         lowest = set[0] ? 2'd0 : set[1] ? 2'd1 : set[2] ? 2'd2 : 2'd3;
     endfunction
 
-    // first and next profiles are registered to keep the record address two LUTs behind accept
+    // first profile of each bank, registered to keep the record address two LUTs deep
     always @(posedge clk)
         first_profile <= {lowest(profile_enabled[6:4]), lowest(profile_enabled[2:0])};
 
@@ -121,7 +120,10 @@ module classifier (
         fv_exception != 3'd0 ? 4'd0 :
         fv_token[BANK] ? profile_enabled[7:4] : profile_enabled[3:0];
     wire [1:0] incoming_first = fv_token[BANK] ? first_profile[3:2] : first_profile[1:0];
-    wire [2:0] record_address = accept ? {fv_token[BANK], incoming_first} : continue_address;
+
+    // The record is read from flip-flops alone. Accept can only fall while no frame is held,
+    // and advance only while one is, so hold_valid chooses the address in place of accept.
+    wire [2:0] record_address = hold_valid ? continue_address : {fv_token[BANK], incoming_first};
     wire [224:0] record = profile_table[record_address];
 
     wire [3:0] profile_set = accept ? incoming_enabled : hold_pending;
@@ -165,33 +167,59 @@ module classifier (
             continue_address <= {profile_bank, lowest(remaining[2:0])};
             select_profile <= record_address[1:0];
             select_port <= record[224];
-            select_picks <= record[47:0];
             select_masks <= record[159:96];
             later_picks <= record[95:48];
             later_masks <= record[223:160];
         end else if (hold_valid & ~hold_half) begin
-            select_picks <= later_picks;
             select_masks <= later_masks;
         end
     end
+
+    // The picks of a key slot reach 32 field bits in every field slot, so each half of a key
+    // slot takes its own kept copy.
+    wire [95:0] pick_copies;
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : picks
+            reg [23:0] pick;
+
+            (* keep *)
+            always @(posedge clk)
+                if (accept | advance)
+                    pick <= record[24*(k/2) +: 24];
+                else if (hold_valid & ~hold_half)
+                    pick <= later_picks[24*(k/2) +: 24];
+
+            assign pick_copies[24*k +: 24] = pick;
+        end
+    endgenerate
+
+`ifndef SYNTHESIS
+    // simulation check of the copies
+    always @(posedge clk)
+        if (hold_valid && (pick_copies[23:0] != pick_copies[47:24] || pick_copies[71:48] != pick_copies[95:72])) begin
+            $display("classifier: the copies of the key slot picks differ");
+            $stop;
+        end
+`endif
 
     // key assembly, two slots per cycle
     wire [63:0] selected;
 
     generate
-        for (k = 0; k < 2; k = k + 1) begin : key_slots
-            wire [23:0] pick = select_picks[24*k +: 24];
-            wire [31:0] mask = select_masks[32*k +: 32];
-            reg  [31:0] field;
+        for (k = 0; k < 4; k = k + 1) begin : key_slots
+            wire [23:0] pick = pick_copies[24*k +: 24];
+            wire [15:0] mask = select_masks[16*k +: 16];
+            reg  [15:0] field;
             integer slot;
 
             always @* begin
-                field = 32'd0;
+                field = 16'd0;
                 for (slot = 0; slot < 24; slot = slot + 1)
-                    field = field | (fv_fields[32*slot +: 32] & {32{pick[slot]}});
+                    field = field | (fv_fields[32*slot + 16*(k%2) +: 16] & {16{pick[slot]}});
             end
 
-            assign selected[32 - 32*k +: 32] = field & mask;
+            assign selected[32 - 32*(k/2) + 16*(k%2) +: 16] = field & mask;
         end
     endgenerate
 

@@ -229,9 +229,28 @@ module lane #(
     wire [767:0] fv_fields    /*verilator public*/;
     wire [1:0]   extractor_busy;
 
+    // The extractor and the classifier take their own reset copies, placed beside them.
+    // They leave reset a cycle after the rest of the lane, before anything can reach them.
+    reg extractor_reset;
+    reg classifier_reset;
+
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset)
+            extractor_reset <= 1'b1;
+        else
+            extractor_reset <= 1'b0;
+
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset)
+            classifier_reset <= 1'b1;
+        else
+            classifier_reset <= 1'b0;
+
     extractor u_extractor (
         .clk(clk),
-        .reset(reset),
+        .reset(extractor_reset),
         .result_valid(result_valid),
         .result_ready(result_ready),
         .result_token(result_token),
@@ -256,7 +275,7 @@ module lane #(
 
     `LANE_CLASSIFIER u_classifier (
         .clk(clk),
-        .reset(reset),
+        .reset(classifier_reset),
         .fv_valid(fv_valid),
         .fv_ready(fv_ready),
         .fv_token(fv_token),

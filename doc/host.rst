@@ -66,9 +66,11 @@ marks the first request of a transaction and bit 1 asks for a word, and the
 clear flag confirms the oldest held word. The core synchronizes the toggle in
 two flops, latches the held request in the next cycle (accept), executes it in
 the cycle after, and answers in the third (respond), where it loads the
-response and its failure flag and toggles the acknowledge. A port counter read
-drives ``counter_read_index`` in the execute cycle and takes the value in the
-respond cycle. A rule statistics read drives ``statistics_read_request`` in
+response and its failure flag and toggles the acknowledge. The source of the
+response is decoded in the execute cycle and registered, and the source itself
+is sampled in the respond cycle. A port counter read drives
+``counter_read_index`` in the execute cycle and takes the value in the respond
+cycle. A rule statistics read drives ``statistics_read_request`` in
 the execute cycle and answers in the cycle in which ``statistics_read_valid``
 is high. A request that carries a rule statistics clear always drives a read,
 of the rule of its clear when its own address names no rule, and then answers

@@ -411,32 +411,57 @@ module host_core #(
         end
 
     // read data
-    reg [31:0] register_value;
+    // The source of a read is decoded in the execute cycle and registered for the respond
+    // cycle, since the command is held from accept to the next accept. Every source is
+    // still sampled in the respond cycle.
+    localparam REGISTER_SOURCES = 12;
 
-    always @(*) begin
-        register_value = 32'd0;
-        if (in_registers)
+    reg [7:0]                  select_counter;
+    reg                        select_capture;
+    reg [REGISTER_SOURCES-1:0] select_register;
+
+    wire read_counter  = command_kind == KIND_READ && counter_window && counter_listed;
+    wire read_register = command_kind == KIND_READ && !counter_window && in_registers;
+
+    always @(posedge clk) begin
+        select_counter <= read_counter ? 8'd1 << counter_port : 8'd0;
+        select_capture <= command_kind == KIND_CAPTURE;
+        select_register <= {REGISTER_SOURCES{1'b0}};
+        if (read_register)
             case (register_word)
-            10'h000: register_value = ID_VALUE;
-            10'h001: register_value = VERSION_VALUE;
-            10'h002: register_value = {22'd0, status};
-            10'h005: register_value = {22'd0, irq_enable};
-            10'h006: register_value = {23'd0, snap_length};
-            10'h008: register_value = time_count;
-            10'h009: register_value = ecc_corrected_count;
-            10'h00A: register_value = ecc_double_count;
-            10'h00C: register_value = capture_drops;
-            10'h00D: register_value = ring_write;
-            10'h00E: register_value = ring_read;
-            10'h011: register_value = {mdio_busy, 11'd0, phy_int_sampled, 2'd0, mdio_read_data};
+            10'h000: select_register[0]  <= 1'b1;
+            10'h001: select_register[1]  <= 1'b1;
+            10'h002: select_register[2]  <= 1'b1;
+            10'h005: select_register[3]  <= 1'b1;
+            10'h006: select_register[4]  <= 1'b1;
+            10'h008: select_register[5]  <= 1'b1;
+            10'h009: select_register[6]  <= 1'b1;
+            10'h00A: select_register[7]  <= 1'b1;
+            10'h00C: select_register[8]  <= 1'b1;
+            10'h00D: select_register[9]  <= 1'b1;
+            10'h00E: select_register[10] <= 1'b1;
+            10'h011: select_register[11] <= 1'b1;
             default: ;
             endcase
     end
 
-    wire [31:0] counter_value = counter_read_value[32*counter_port +: 32];
-    wire        read_counter  = command_kind == KIND_READ && counter_window && counter_listed;
-    wire        read_register = command_kind == KIND_READ && !counter_window;
-    wire        read_capture  = command_kind == KIND_CAPTURE;
+    wire [32*REGISTER_SOURCES-1:0] register_sources = {
+        {mdio_busy, 11'd0, phy_int_sampled, 2'd0, mdio_read_data},
+        ring_read, ring_write, capture_drops, ecc_double_count, ecc_corrected_count, time_count,
+        {23'd0, snap_length}, {22'd0, irq_enable}, {22'd0, status}, VERSION_VALUE, ID_VALUE};
+
+    reg [31:0] read_value;
+    integer source;
+
+    always @(*) begin
+        read_value = select_capture && !capture_empty ? capture_value : 32'd0;
+        for (source = 0; source < 8; source = source + 1)
+            read_value = read_value | (counter_read_value[32*source +: 32] & {32{select_counter[source]}});
+        for (source = 0; source < REGISTER_SOURCES; source = source + 1)
+            read_value = read_value | (register_sources[32*source +: 32] & {32{select_register[source]}});
+    end
+
+    wire read_capture = command_kind == KIND_CAPTURE;
 
     // response, the acknowledge survives a core reset. a statistics read that
     // is not answered in time is reported not ready rather than hold the channel
@@ -459,9 +484,7 @@ module host_core #(
             acknowledge_toggle <= ~acknowledge_toggle;
             response_failed    <= 1'b0;
             response_empty     <= read_capture && capture_empty;
-            response_data      <= read_counter  ? counter_value :
-                                  read_capture  ? (capture_empty ? 32'd0 : capture_value) :
-                                  read_register ? register_value : 32'd0;
+            response_data      <= read_value;
         end
 
 endmodule

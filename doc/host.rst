@@ -298,10 +298,12 @@ Table loader
 
 The loader decodes the table word address and writes each word into the
 staging register of its record. Node words land directly in their fields of
-the 323-bit node record, so no word buffer is kept. A record is written in the
-cycle after its last word (word 15 of a node, word 4 of a profile, the action
-word, word 2 of a classifier entry). Words 3 of a node, 5 to 7 of a profile
-and 3 of an entry, and addresses outside the tables, are ignored.
+the 323-bit node record, so no word buffer is kept. A word is decoded in the
+execute cycle and taken into its record in the next, and a record is written
+in the cycle after that, two cycles after its last word executes (word 15 of a
+node, word 4 of a profile, the action word, word 2 of a classifier entry).
+Words 3 of a node, 5 to 7 of a profile and 3 of an entry, and addresses
+outside the tables, are ignored.
 ``write_bank`` is always ``~active_bank``.
 
 The loader cannot read the bank, so it always writes a record whole. When the

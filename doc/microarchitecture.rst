@@ -581,8 +581,11 @@ Signal              Bits   Meaning
 ``tables_valid``    1
 ==================  =====  ===============================================
 
-A record is written when its last host word arrives: word 15 of a node,
-word 4 of a profile, the action word, and word 2 of a classifier entry.
+A record is written two cycles after its last host word executes: word 15 of
+a node, word 4 of a profile, the action word, and word 2 of a classifier entry.
+The loader registers one decoded flag per record word in the execute cycle, and
+the record takes the word in the next cycle, when the host core still holds the
+word's address and data.
 
 Top level
 ---------

@@ -101,6 +101,30 @@ module table_loader #(
 
     integer i;
 
+    // Each accepted word is decoded into one flag per record word, and the record takes it in
+    // the next cycle. The word's address and data are still held then, because the host side
+    // loads the next command only after its response.
+    reg [15:0] node_load;
+    reg [4:0]  profile_load;
+    reg        action_load;
+    reg [2:0]  entry_load;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            node_load    <= 16'd0;
+            profile_load <= 5'd0;
+            action_load  <= 1'b0;
+            entry_load   <= 3'd0;
+        end else begin
+            for (i = 0; i < 16; i = i + 1)
+                node_load[i] <= word_accept && is_node && node_word == i[3:0];
+            for (i = 0; i < 5; i = i + 1)
+                profile_load[i] <= word_accept && is_profile && word_address[2:0] == i[2:0];
+            action_load <= word_accept && is_action;
+            for (i = 0; i < 3; i = i + 1)
+                entry_load[i] <= word_accept && is_entry && word_address[1:0] == i[1:0];
+        end
+
     // record staging
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -122,70 +146,60 @@ module table_loader #(
             action_write  <= 1'b0;
             entry_write   <= 1'b0;
 
-            if (word_accept && is_node) begin
-                case (node_word)
-                4'd0: begin
-                    node_record[15:0]  <= word_data[15:0];
-                    node_record[22:16] <= word_data[22:16];
-                    node_record[23]    <= word_data[31];
-                    node_record[29:24] <= word_data[29:24];
-                end
-                4'd1: begin
-                    node_record[37:30] <= word_data[7:0];
-                    node_record[45:38] <= word_data[15:8];
-                    node_record[48:46] <= word_data[18:16];
-                    node_record[50:49] <= word_data[21:20];
-                    node_record[58:51] <= word_data[31:24];
-                end
-                4'd2: begin
-                    node_record[66:59] <= word_data[7:0];
-                    node_record[74:67] <= word_data[15:8];
-                end
-                default: ;
-                endcase
-
-                for (i = 0; i < 4; i = i + 1)
-                    if (node_word == i[3:0] + 4'd4)
-                        node_record[259 + 16*i +: 16] <= {word_data[31], word_data[25:24],
-                                                          word_data[20:16], word_data[7:0]};
-
-                for (i = 0; i < 8; i = i + 1)
-                    if (node_word == i[3:0] + 4'd8)
-                        node_record[75 + 23*i +: 23] <= {word_data[31], word_data[21:16], word_data[15:0]};
-
-                if (node_word == 4'd15) begin
-                    node_write <= 1'b1;
-                    node_index <= word_address[9:4];
-                end
+            if (node_load[0]) begin
+                node_record[15:0]  <= word_data[15:0];
+                node_record[22:16] <= word_data[22:16];
+                node_record[23]    <= word_data[31];
+                node_record[29:24] <= word_data[29:24];
+            end
+            if (node_load[1]) begin
+                node_record[37:30] <= word_data[7:0];
+                node_record[45:38] <= word_data[15:8];
+                node_record[48:46] <= word_data[18:16];
+                node_record[50:49] <= word_data[21:20];
+                node_record[58:51] <= word_data[31:24];
+            end
+            if (node_load[2]) begin
+                node_record[66:59] <= word_data[7:0];
+                node_record[74:67] <= word_data[15:8];
             end
 
-            if (word_accept && is_profile && word_address[2:0] <= 3'd4) begin
-                for (i = 0; i < 5; i = i + 1)
-                    if (word_address[2:0] == i[2:0])
-                        profile_record[32*i +: 32] <= word_data;
-                if (word_address[2:0] == 3'd4) begin
-                    profile_write <= 1'b1;
-                    profile_index <= word_address[4:3];
-                end
+            for (i = 0; i < 4; i = i + 1)
+                if (node_load[i + 4])
+                    node_record[259 + 16*i +: 16] <= {word_data[31], word_data[25:24],
+                                                      word_data[20:16], word_data[7:0]};
+
+            for (i = 0; i < 8; i = i + 1)
+                if (node_load[i + 8])
+                    node_record[75 + 23*i +: 23] <= {word_data[31], word_data[21:16], word_data[15:0]};
+
+            if (node_load[15]) begin
+                node_write <= 1'b1;
+                node_index <= word_address[9:4];
             end
 
-            if (word_accept && is_action) begin
+            for (i = 0; i < 5; i = i + 1)
+                if (profile_load[i])
+                    profile_record[32*i +: 32] <= word_data;
+            if (profile_load[4]) begin
+                profile_write <= 1'b1;
+                profile_index <= word_address[4:3];
+            end
+
+            if (action_load) begin
                 action_write  <= 1'b1;
                 action_index  <= {word_address[3], word_address[3] ? word_address[2:0] : {1'b0, word_address[1:0]}};
                 action_record <= word_data[3:0];
             end
 
-            if (word_accept && is_entry) begin
-                case (word_address[1:0])
-                2'd0: entry_record[31:0]  <= word_data;
-                2'd1: entry_record[63:32] <= word_data;
-                2'd2: begin
-                    entry_record[71:64] <= word_data[7:0];
-                    entry_write <= 1'b1;
-                    entry_index <= {word_address[13], word_address[11:2]};
-                end
-                default: ;
-                endcase
+            if (entry_load[0])
+                entry_record[31:0] <= word_data;
+            if (entry_load[1])
+                entry_record[63:32] <= word_data;
+            if (entry_load[2]) begin
+                entry_record[71:64] <= word_data[7:0];
+                entry_write <= 1'b1;
+                entry_index <= {word_address[13], word_address[11:2]};
             end
         end
 

@@ -188,9 +188,10 @@ again after a reset is always dropped. Only the read-and-clear window
 ``0x800`` to ``0x9FF`` is cleared, and ``port_status`` is never cleared. The
 subtraction goes to the counter unit and is applied beside any increment of
 the same cycle, so increments between the fetch and the clear are kept. It
-passes a register at the host and one at the port, so it is applied two cycles
-after its request executes, while the next request needs the acknowledge to
-cross into the SCK domain and back before it can execute.
+passes a register at the host and one at the port and is written back in the
+cycle after that, so it is applied three cycles after its request executes,
+while the next request needs the acknowledge to cross into the SCK domain and
+back before it can execute.
 
 Rule statistics are read through ``statistics_read_request``,
 ``statistics_read_rule`` (address bits 13 to 3) and ``statistics_read_word``

@@ -166,9 +166,11 @@ Counters
 and returns ``port_status`` at index 12. Each event is added to a small sum
 kept for its counter, 5 bits wide, or 12 bits for the byte counters. One adder
 visits the counters in turn, one per cycle, with the sum of the counter taken
-a cycle ahead, so an event reaches its counter within 13 cycles. In a cycle in
-which ``subtract`` names a counter, the adder takes ``counter - amount`` for
-that counter and the turn waits a cycle, so no event is lost. The event sums
+a cycle ahead. A visit reads the counter in one cycle and writes it back in the
+next, and a visit that reads the counter being written takes the new value
+instead, so an event reaches its counter within 14 cycles. In a cycle in which
+``subtract`` names a counter, the adder takes ``counter - amount`` for that
+counter and the turn waits a cycle, so no event is lost. The event sums
 cannot overflow while no more than 19 of any 31 cycles carry a subtraction.
 ``read_value`` is registered, one cycle after ``read_index``, and a counter
 that has not been written since the core reset reads as zero.

@@ -32,7 +32,8 @@ module port_counters (
 
     wire [11:0] increment [0:COUNTERS-1];
 
-    // the host's subtraction is taken into local flip-flops first
+    // The host's subtraction is taken into local flip-flops first. They are kept, because
+    // synthesis would otherwise share one set between the eight ports across the die.
     reg        subtract;
     reg [3:0]  subtract_index;
     reg [31:0] subtract_amount;
@@ -41,8 +42,9 @@ module port_counters (
         if (core_reset)
             subtract <= 1'b0;
         else
-            subtract <= subtract_request;
+            subtract <= subtract_request && subtract_request_index < COUNTERS;
 
+    (* keep *)
     always @(posedge core_clk) begin
         subtract_index <= subtract_request_index;
         subtract_amount <= subtract_request_amount;
@@ -61,9 +63,10 @@ module port_counters (
     assign increment[10] = {11'd0, tx_frame};
     assign increment[11] = tx_frame ? {1'b0, tx_frame_length} : 12'd0;
 
-    // The counters sit in LUT RAM behind one adder that visits them in turn,
-    // with the amount of a turn staged a cycle ahead. A subtraction takes the
-    // adder at once and holds the turn back a cycle.
+    // The counters sit in LUT RAM behind one adder that visits them in turn, with the amount
+    // of a turn staged a cycle ahead. A subtraction takes the adder at once and holds the turn
+    // back a cycle. A visit reads its counter in one cycle and writes the sum in the next, and
+    // a read of the counter being written takes the sum instead.
     reg  [31:0] values [0:15];
     reg  [COUNTERS-1:0] written;
     reg  [3:0]  turn;
@@ -71,23 +74,40 @@ module port_counters (
     reg  [11:0] staged_amount;
     wire [11:0] pending [0:COUNTERS-1];
 
-    wire        clearing = subtract && subtract_index < COUNTERS;
+    wire        clearing = subtract;
     wire [3:0]  visit = clearing ? subtract_index : staged_index;
-    wire [31:0] base = written[visit] ? values[visit] : 32'd0;
-    wire [31:0] addend = clearing ? ~subtract_amount : {20'd0, staged_amount};
-    wire [31:0] sum = base + addend + {31'd0, clearing};
+
+    reg         update;
+    reg  [3:0]  update_index;
+    reg  [31:0] update_base;
+    reg  [31:0] update_addend;
+    reg         update_carry;
+
+    wire [31:0] sum = update_base + update_addend + {31'd0, update_carry};
+    wire        forward = update && update_index == visit;
+
+    always @(posedge core_clk) begin
+        update_index  <= visit;
+        update_base   <= forward ? sum : written[visit] ? values[visit] : 32'd0;
+        update_addend <= clearing ? ~subtract_amount : {20'd0, staged_amount};
+        update_carry  <= clearing;
+    end
 
     always @(posedge core_clk)
-        values[visit] <= sum;
+        if (update)
+            values[update_index] <= sum;
 
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
+            update        <= 1'b0;
             written       <= {COUNTERS{1'b0}};
             turn          <= 4'd0;
             staged_index  <= 4'd0;
             staged_amount <= 12'd0;
         end else begin
-            written[visit] <= 1'b1;
+            update <= 1'b1;
+            if (update)
+                written[update_index] <= 1'b1;
             if (!clearing) begin
                 turn          <= (turn == COUNTERS - 1) ? 4'd0 : turn + 4'd1;
                 staged_index  <= turn;

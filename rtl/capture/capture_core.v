@@ -191,7 +191,17 @@ module capture_core (
     wire [1:0] job_full, job_nearly_full;
     reg  [1:0] fits;
 
-    wire open  = ~hold & initialized_seen & ~flush_pending;
+    // The open flag is registered, since the hold synchronizer sits far from the decision,
+    // and the hold clears it without a clock.
+    reg  open;
+    wire flush_next = hold && !hold_seen ? 1'b1 : flush_wait == 2'd3 ? 1'b0 : flush_pending;
+
+    always @(posedge clk or posedge pointer_reset)
+        if (pointer_reset)
+            open <= 1'b0;
+        else
+            open <= initialized_seen & ~flush_next;
+
     wire room  = open & fits[pick];
     wire accept = decide & room;
     wire drop   = decide & ~room;

@@ -465,8 +465,12 @@ eight writes from ``v + 5``. A void or lost entry is popped two cycles after
 descriptor has arrived, and the forward pointer never passes the gather
 pointer. A lost entry is always the last entry of its port before the clear.
 The forwarder waits two cycles after its own last write before it trusts
-``tx_free_words`` again. A copy that a transmit reset cuts is written to its
-last word, and the transmit buffer drops it.
+``tx_free_words`` again. It takes the word count of the head frame from a
+register loaded in every cycle from ``forward_length``, which is one cycle
+behind the head. The count is right whenever it is used, because a descriptor
+is written at least two cycles before ``forward_valid`` shows it, and three
+settle cycles follow every frame. A copy that a transmit reset cuts is written
+to its last word, and the transmit buffer drops it.
 
 Rule statistics
 ---------------

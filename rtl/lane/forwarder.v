@@ -54,7 +54,13 @@ module forwarder (
     wire       verdict = head_mark == MARK_VERDICT;
     wire       lost    = head_mark == MARK_LOST;
     wire       forward = verdict && head_verdict[14] && kind != 2'd3;
-    wire [7:0] words   = forward_length[10:3] + {7'd0, forward_length[2:0] != 3'd0};
+
+    // The word count is registered, since forward_length comes from LUT RAM across the die.
+    // It lags the head by a cycle, which the settle cycles and the commit synchronizer cover.
+    reg [7:0] words;
+
+    always @(posedge clk)
+        words <= forward_length[10:3] + {7'd0, forward_length[2:0] != 3'd0};
 
     // The partner's free count is taken into a local register, because that buffer sits on
     // the far side of the die. It then lags a write by up to three cycles, so a new frame
@@ -127,6 +133,17 @@ module forwarder (
         read_last_2 <= read_last_1;
         tx_data     <= read_data;
     end
+
+`ifndef SYNTHESIS
+    // simulation check of the registered word count
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+        end else if (begin_frame && forward && settle == 2'd0
+                     && words != forward_length[10:3] + {7'd0, forward_length[2:0] != 3'd0}) begin
+            $display("forwarder: word count %0d registered for a frame of %0d bytes", words, forward_length);
+            $stop;
+        end
+`endif
 
     assign forward_read    = state == COPY;
     assign forward_address = address;

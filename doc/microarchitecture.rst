@@ -337,6 +337,8 @@ classifier, and the lane ORs these with the gatherer's token.
 The extractor and the classifier are reset from registered copies of the lane
 reset, one each, placed beside them. Both copies assert with the lane reset and
 release one cycle after it, when no result can yet have reached the extractor.
+Each entry of the directory keeps a flag that it ends beyond the next beat, so
+the extractor's flag that more beats follow is loaded from an OR of flip-flops.
 
 Extractor to classifier:
 

@@ -74,21 +74,23 @@ module extractor (
     endfunction
 
     // registered flag that some entry ends beyond the current beat
-    reg       more;
-    reg       first_more;
-    reg       next_more;
-    reg [4:0] next_beat;
-    reg [4:0] after_next_beat;
+    // Each entry keeps its own flag that it ends beyond next_beat, so that the next value of
+    // more is an OR of flip-flops. The compares run a beat ahead, against after_next_beat.
+    reg        more;
+    reg        first_more;
+    reg [4:0]  next_beat;
+    reg [4:0]  after_next_beat;
+    reg [23:0] beyond;
+    reg [23:0] first_beyond;
+    reg [23:0] next_beyond;
     always @* begin
-        first_more      = 1'b0;
-        next_more       = 1'b0;
-        after_next_beat = next_beat + 5'd1;
+        first_more = 1'b0;
         for (s = 0; s < 24; s = s + 1) begin
             if (result_valid_bits[s] && (directory[11*s + 5 +: 5] != 5'd0
                     || crosses(directory[11*s + 2 +: 3], result_width[2*s +: 2])))
                 first_more = 1'b1;
-            if (entry_valid[s] && entry_end[8*s + 3 +: 5] > next_beat)
-                next_more = 1'b1;
+            first_beyond[s] = result_valid_bits[s] && result_end[8*s + 4 +: 4] != 4'd0;
+            next_beyond[s]  = entry_valid[s] && entry_end[8*s + 3 +: 5] > after_next_beat;
         end
     end
 
@@ -132,13 +134,17 @@ module extractor (
 
     always @(posedge clk) begin
         if (loading) begin
-            beat      <= 5'd0;
-            next_beat <= 5'd1;
-            more      <= first_more && exception == 3'd0;
+            beat            <= 5'd0;
+            next_beat       <= 5'd1;
+            after_next_beat <= 5'd2;
+            more            <= first_more && exception == 3'd0;
+            beyond          <= first_beyond & {24{exception == 3'd0}};
         end else if (issue) begin
-            beat      <= next_beat;
-            next_beat <= after_next_beat;
-            more      <= next_more;
+            beat            <= next_beat;
+            next_beat       <= after_next_beat;
+            after_next_beat <= after_next_beat + 5'd1;
+            more            <= |beyond;
+            beyond          <= next_beyond;
         end
 
         stage1_first     <= beat == 5'd0;

@@ -66,9 +66,11 @@ marks the first request of a transaction and bit 1 asks for a word, and the
 clear flag confirms the oldest held word. The core synchronizes the toggle in
 two flops, latches the held request in the next cycle (accept), executes it in
 the cycle after, and answers in the third (respond), where it loads the
-response and its failure flag and toggles the acknowledge. A port counter read
-drives ``counter_read_index`` in the execute cycle and takes the value in the
-respond cycle. A rule statistics read drives ``statistics_read_request`` in
+response and its failure flag and toggles the acknowledge. The source of the
+response is decoded in the execute cycle and registered, and the source itself
+is sampled in the respond cycle. A port counter read drives
+``counter_read_index`` in the execute cycle and takes the value in the respond
+cycle. A rule statistics read drives ``statistics_read_request`` in
 the execute cycle and answers in the cycle in which ``statistics_read_valid``
 is high. A request that carries a rule statistics clear always drives a read,
 of the rule of its clear when its own address names no rule, and then answers
@@ -186,9 +188,10 @@ again after a reset is always dropped. Only the read-and-clear window
 ``0x800`` to ``0x9FF`` is cleared, and ``port_status`` is never cleared. The
 subtraction goes to the counter unit and is applied beside any increment of
 the same cycle, so increments between the fetch and the clear are kept. It
-passes a register at the host and one at the port, so it is applied two cycles
-after its request executes, while the next request needs the acknowledge to
-cross into the SCK domain and back before it can execute.
+passes a register at the host and one at the port and is written back in the
+cycle after that, so it is applied three cycles after its request executes,
+while the next request needs the acknowledge to cross into the SCK domain and
+back before it can execute.
 
 Rule statistics are read through ``statistics_read_request``,
 ``statistics_read_rule`` (address bits 13 to 3) and ``statistics_read_word``
@@ -292,10 +295,12 @@ Table loader
 
 The loader decodes the table word address and writes each word into the
 staging register of its record. Node words land directly in their fields of
-the 323-bit node record, so no word buffer is kept. A record is written in the
-cycle after its last word (word 15 of a node, word 4 of a profile, the action
-word, word 2 of a classifier entry). Words 3 of a node, 5 to 7 of a profile
-and 3 of an entry, and addresses outside the tables, are ignored.
+the 323-bit node record, so no word buffer is kept. A word is decoded in the
+execute cycle and taken into its record in the next, and a record is written
+in the cycle after that, two cycles after its last word executes (word 15 of a
+node, word 4 of a profile, the action word, word 2 of a classifier entry).
+Words 3 of a node, 5 to 7 of a profile and 3 of an entry, and addresses
+outside the tables, are ignored.
 ``write_bank`` is always ``~active_bank``.
 
 The loader cannot read the bank, so it always writes a record whole. When the

@@ -372,6 +372,12 @@ with a zero field vector. It then frees the ring slot. It reports the banks of
 the frames it holds in ``bank_busy``, like the parser lane and the
 classifier, and the lane ORs these with the gatherer's token.
 
+The extractor and the classifier are reset from registered copies of the lane
+reset, one each, placed beside them. Both copies assert with the lane reset and
+release one cycle after it, when no result can yet have reached the extractor.
+Each entry of the directory keeps a flag that it ends beyond the next beat, so
+the extractor's flag that more beats follow is loaded from an OR of flip-flops.
+
 Extractor to classifier:
 
 =================  ===  =====  =========================================
@@ -394,7 +400,10 @@ the extractor's output register, without a copy of its own, and issues the
 enabled profiles in turn, two cycles each: the first cycle selects key slots
 0 and 1 and the second slots 2 and 3, so the field select is two slots wide.
 It hashes the key of each profile, reads both buckets in one cycle, decodes
-SECDED and picks the hit.
+SECDED and picks the hit. The profile record is read from LUT RAM at an
+address chosen by ``hold_valid`` rather than by the start of a frame, since a
+frame starts only while none is held, and each half of a key slot selects its
+field with its own copy of the slot's picks.
 
 A lookup can find up to four errors, so the corrected and the uncorrectable
 entries are counted into two queues and paced out as one pulse per cycle on
@@ -497,8 +506,12 @@ eight writes from ``v + 5``. A void or lost entry is popped two cycles after
 descriptor has arrived, and the forward pointer never passes the gather
 pointer. A lost entry is always the last entry of its port before the clear.
 The forwarder waits two cycles after its own last write before it trusts
-``tx_free_words`` again. A copy that a transmit reset cuts is written to its
-last word, and the transmit buffer drops it.
+``tx_free_words`` again. It takes the word count of the head frame from a
+register loaded in every cycle from ``forward_length``, which is one cycle
+behind the head. The count is right whenever it is used, because a descriptor
+is written at least two cycles before ``forward_valid`` shows it, and three
+settle cycles follow every frame. A copy that a transmit reset cuts is written
+to its last word, and the transmit buffer drops it.
 
 Rule statistics
 ---------------
@@ -613,8 +626,11 @@ Signal              Bits   Meaning
 ``tables_valid``    1
 ==================  =====  ===============================================
 
-A record is written when its last host word arrives: word 15 of a node,
-word 4 of a profile, the action word, and word 2 of a classifier entry.
+A record is written two cycles after its last host word executes: word 15 of
+a node, word 4 of a profile, the action word, and word 2 of a classifier entry.
+The loader registers one decoded flag per record word in the execute cycle, and
+the record takes the word in the next cycle, when the host core still holds the
+word's address and data.
 
 Top level
 ---------

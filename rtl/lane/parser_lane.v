@@ -172,59 +172,61 @@ module parser_lane (
         end
     endgenerate
 
-    reg [3:0] started [0:8];
-    reg [3:0] started_head;
-    reg [3:0] started_tail;
-    reg [3:0] started_count;
+    // Queue of started slots with the head in entry 0, shifted at each take. An entry is
+    // {mask[8:0], sub, unit, slot}, where the mask is the slot one-hot and zero while the
+    // entry is empty, so the ready flag of the pick is an AND-OR of registers. A slot is
+    // queued once, so the pick is never the slot being taken.
+    reg [152:0] started;
+    reg [3:0]   started_count;
 
-    wire       push = frame_start && frame_slot < 4'd9;
-    wire [3:0] head_next = (started_head == 4'd8) ? 4'd0 : started_head + 4'd1;
-    wire [3:0] tail_next = (started_tail == 4'd8) ? 4'd0 : started_tail + 4'd1;
+    wire         push = frame_start && frame_slot < 4'd9;
+    wire [3:0]   fill = started_count - {3'd0, taken};
+    wire [152:0] shifted = taken ? {17'd0, started[152:17]} : started;
 
-    always @(posedge core_clk)
-        if (push)
-            started[started_tail] <= frame_slot;
+    reg [1:0] start_unit;
+    reg [1:0] start_sub;
+    always @* begin
+        start_unit = 2'd0;
+        start_sub = 2'd0;
+        case (frame_slot)
+            4'd1: start_unit = 2'd1;
+            4'd2: start_unit = 2'd2;
+            4'd3: start_sub = 2'd1;
+            4'd4: begin start_unit = 2'd1; start_sub = 2'd1; end
+            4'd5: begin start_unit = 2'd2; start_sub = 2'd1; end
+            4'd6: start_sub = 2'd2;
+            4'd7: begin start_unit = 2'd1; start_sub = 2'd2; end
+            4'd8: begin start_unit = 2'd2; start_sub = 2'd2; end
+            default: ;
+        endcase
+    end
+
+    wire [16:0] start_entry = {9'd1 << frame_slot, start_sub, start_unit, frame_slot};
 
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
-            started_head <= 4'd0;
-            started_tail <= 4'd0;
+            started <= 153'd0;
             started_count <= 4'd0;
         end else begin
-            if (taken)
-                started_head <= head_next;
-            if (push)
-                started_tail <= tail_next;
+            for (i = 0; i < 9; i = i + 1)
+                started[17*i +: 17] <= (push && fill == i[3:0]) ? start_entry : shifted[17*i +: 17];
             started_count <= started_count + {3'd0, push} - {3'd0, taken};
         end
 
     // the oldest slot not handed out after this cycle; a slot started in this cycle is not
     // finished, so it is never the pick
-    wire [3:0] pick = taken ? started[head_next] : started[started_head];
-    wire       pick_waiting = taken ? started_count > 4'd1 : started_count != 4'd0;
-    wire       pick_ready = pick_waiting && finished[pick] && !take[pick];
+    wire [16:0] first = started[16:0];
+    wire [16:0] second = started[33:17];
+    wire        ready_first = |(first[16:8] & finished);
+    wire        ready_second = |(second[16:8] & finished);
+    wire        pick_ready = taken ? ready_second : ready_first;
+    wire [3:0]  pick = taken ? second[3:0] : first[3:0];
+    wire [1:0]  pick_unit = taken ? second[5:4] : first[5:4];
+    wire [1:0]  pick_sub = taken ? second[7:6] : first[7:6];
 
     // The result is chosen in two steps, a slot within each unit and then a unit, each by a
     // register of its own, so that no select net spans the lane and only three directories
     // meet at the extractor. Slot s is sub s / 3 of unit s % 3.
-    reg [1:0] pick_unit;
-    reg [1:0] pick_sub;
-    always @* begin
-        pick_unit = 2'd0;
-        pick_sub = 2'd0;
-        case (pick)
-            4'd1: pick_unit = 2'd1;
-            4'd2: pick_unit = 2'd2;
-            4'd3: pick_sub = 2'd1;
-            4'd4: begin pick_unit = 2'd1; pick_sub = 2'd1; end
-            4'd5: begin pick_unit = 2'd2; pick_sub = 2'd1; end
-            4'd6: pick_sub = 2'd2;
-            4'd7: begin pick_unit = 2'd1; pick_sub = 2'd2; end
-            4'd8: begin pick_unit = 2'd2; pick_sub = 2'd2; end
-            default: ;
-        endcase
-    end
-
     (* keep *) reg [1:0] result_unit;
 
     // The chosen directory of each unit is registered a cycle after the pick, so a

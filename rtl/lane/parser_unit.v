@@ -43,7 +43,6 @@ module parser_unit (
     // select stage is phase, the one in the read stage is phase + 1.
     reg  [1:0] phase;
     wire [1:0] phase_read = (phase == 2'd2) ? 2'd0 : phase + 2'd1;
-    wire [1:0] phase_address = (phase == 2'd0) ? 2'd2 : phase - 2'd1;
 
     always @(posedge core_clk or posedge core_reset)
         if (core_reset)
@@ -90,6 +89,7 @@ module parser_unit (
             reg [9:0]  available;
             reg [9:0]  available_seen;
             reg        complete_flag;
+            reg        finished_flag;
             reg [2:0]  exception;
             reg [263:0] entries;
 
@@ -98,6 +98,7 @@ module parser_unit (
                     walking_flag <= 1'b0;
                     done_flag <= 1'b0;
                     primed_flag <= 1'b0;
+                    finished_flag <= 1'b0;
                 end else begin
                     if (start[g]) begin
                         walking_flag <= 1'b1;
@@ -113,6 +114,11 @@ module parser_unit (
                         done_flag <= 1'b1;
                     else if (take[g])
                         done_flag <= 1'b0;
+
+                    // a result is handed on only once its whole window has landed, and the
+                    // lane's pick reads done and complete from this one register
+                    finished_flag <= ((finish_now && sub_d == SUB) || (done_flag && !take[g]))
+                                     && !start[g] && available >= {1'b0, window_end};
                 end
 
             always @(posedge core_clk) begin
@@ -162,6 +168,7 @@ module parser_unit (
             assign frame_end_all[11*g +: 11] = frame_end;
             assign available_all[10*g +: 10] = available_seen;
             assign complete[g] = complete_flag;
+            assign finished[g] = finished_flag;
             assign ring_all[4*g +: 4] = ring_slot;
             assign slot_exception[3*g +: 3] = exception;
             assign slot_directory[264*g +: 264] = entries;
@@ -173,7 +180,17 @@ module parser_unit (
     // window in place whichever slot it starts in. The read address is taken at the end of
     // the address stage, so the rows arrive at the start of the read stage, as the node
     // record does.
-    wire [3:0] ring_address = ring_all[4*phase_address +: 4];
+    //
+    // The ring slot of the sub that enters the address stage is registered in the select
+    // stage, one copy beside each window RAM, so the read address carries no slot choice.
+    // A slot started in that cycle is not primed yet, and its first rows are never used.
+    (* keep *) reg [3:0] key_ring;
+    (* keep *) reg [3:0] length_ring;
+
+    always @(posedge core_clk) begin
+        key_ring <= ring_all[4*phase +: 4];
+        length_ring <= ring_all[4*phase +: 4];
+    end
 
     ram_sdp #(.WIDTH(64), .DEPTH(512), .ADDR_BITS(9)) u_key_window (
         .clk(core_clk),
@@ -181,7 +198,7 @@ module parser_unit (
         .write_address({beat_slot, beat_index}),
         .write_data(beat_data),
         .read_enable(1'b1),
-        .read_address({ring_address, key_address_next[6:2]}),
+        .read_address({key_ring, key_address_next[6:2]}),
         .read_data(key_row)
     );
 
@@ -191,13 +208,11 @@ module parser_unit (
         .write_address({beat_slot, beat_index}),
         .write_data(beat_data),
         .read_enable(1'b1),
-        .read_address({ring_address, length_address_next[7:3]}),
+        .read_address({length_ring, length_address_next[7:3]}),
         .read_data(length_row)
     );
 
-    // a result is handed on only once its whole window has landed
     assign busy = walking | done;
-    assign finished = done & complete;
     assign slot_bank = bank;
 
     // node table, one copy per unit, with key_word, len_off and span also in LUT RAM

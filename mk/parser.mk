@@ -8,8 +8,13 @@ RELEASE_TARGETS += ooc-parser
 
 .PHONY: lint-parser unit-parser ooc-parser
 
+# The units instantiate LUT4 cells in the select loop when SYNTHESIS is defined, so the
+# bench runs once on each side of that choice, the second time with a LUT4 model.
+PARSER_LUT_MODEL := sim/unit/parser/LUT4.v
+
 lint-parser:
 	timeout 120 verilator --lint-only -Wall --top-module parser_lane $(PARSER_RTL)
+	timeout 120 verilator --lint-only -Wall -DSYNTHESIS --top-module parser_lane $(PARSER_LUT_MODEL) $(PARSER_RTL)
 
 PARSER_FRAME_SETS := $(wildcard tests/cases/frames/*.frames)
 PARSER_MODEL := $(BUILD)/refmodel/libipfmodel.a
@@ -21,8 +26,17 @@ $(PARSER_BUILD)/unit/Vparser_lane: $(PARSER_RTL) sim/unit/parser/tb_parser_lane.
 		$(CURDIR)/sim/unit/parser/tb_parser_lane.cpp $(CURDIR)/$(PARSER_MODEL) \
 		> $(PARSER_BUILD)/unit/build.log
 
-unit-parser: $(PARSER_BUILD)/unit/Vparser_lane image
-	timeout 120 $< +seed=1 +images=$(IMAGE_DIR) $(addprefix +frames=,$(PARSER_FRAME_SETS))
+$(PARSER_BUILD)/unit_luts/Vparser_lane: $(PARSER_RTL) $(PARSER_LUT_MODEL) sim/unit/parser/tb_parser_lane.cpp $(PARSER_MODEL)
+	mkdir -p $(PARSER_BUILD)/unit_luts
+	timeout 600 verilator --cc --exe --build -j 2 -O3 -CFLAGS "-O1 -std=c++17 -I$(CURDIR)/model/include" \
+		-DSYNTHESIS --top-module parser_lane -Mdir $(PARSER_BUILD)/unit_luts $(PARSER_LUT_MODEL) $(PARSER_RTL) \
+		$(CURDIR)/sim/unit/parser/tb_parser_lane.cpp $(CURDIR)/$(PARSER_MODEL) \
+		> $(PARSER_BUILD)/unit_luts/build.log
+
+unit-parser: $(PARSER_BUILD)/unit/Vparser_lane $(PARSER_BUILD)/unit_luts/Vparser_lane image
+	timeout 120 $(PARSER_BUILD)/unit/Vparser_lane +seed=1 +images=$(IMAGE_DIR) $(addprefix +frames=,$(PARSER_FRAME_SETS))
+	timeout 120 $(PARSER_BUILD)/unit_luts/Vparser_lane +seed=1 +images=$(IMAGE_DIR) \
+		$(addprefix +frames=,$(PARSER_FRAME_SETS))
 
 # out-of-context timing on the committed seed (listed first) and three others, two at a time.
 # nextpnr exits non-zero when timing fails, so the reports are judged instead.

@@ -184,13 +184,17 @@ module parser_unit (
     // The ring slot of the sub that enters the address stage is registered in the select
     // stage, one copy beside each window RAM, so the read address carries no slot choice.
     // A slot started in that cycle is not primed yet, and its first rows are never used.
-    (* keep *) reg [3:0] key_ring;
-    (* keep *) reg [3:0] length_ring;
+    // Each copy has a kept process of its own, because synthesis merges kept registers.
+    reg [3:0] key_ring;
+    reg [3:0] length_ring;
 
-    always @(posedge core_clk) begin
+    (* keep *)
+    always @(posedge core_clk)
         key_ring <= ring_all[4*phase +: 4];
+
+    (* keep *)
+    always @(posedge core_clk)
         length_ring <= ring_all[4*phase +: 4];
-    end
 
     ram_sdp #(.WIDTH(64), .DEPTH(512), .ADDR_BITS(9)) u_key_window (
         .clk(core_clk),
@@ -281,7 +285,9 @@ module parser_unit (
     wire [15:0] key_raw = key_row[16*key_address_r[1:0] +: 16];
     wire [15:0] length_raw = length_row[16*length_address_r[2:1] +: 16];
 
+    // one copy of the key word for transitions 0 to 3 and one for 4 to 7
     reg [15:0] key_word_s;
+    reg [15:0] key_word_copy_s;
     reg [15:0] length_word_s;
     reg        length_high_s;
     reg        ready_s;
@@ -293,8 +299,6 @@ module parser_unit (
 
     always @(posedge core_clk) begin
         record <= node_data;
-        // the key mask comes from the node record, which arrives with the window rows
-        key_word_s <= {key_raw[7:0], key_raw[15:8]} & node_data[15:0];
         length_word_s <= length_raw;
         length_high_s <= length_address_r[0];
         ready_s <= complete[phase_read] || span_end_r <= available_all[10*phase_read +: 10];
@@ -304,6 +308,15 @@ module parser_unit (
         count_s <= count_r;
         node_s <= node_r;
     end
+
+    // the key mask comes from the node record, which arrives with the window rows
+    (* keep *)
+    always @(posedge core_clk)
+        key_word_s <= {key_raw[7:0], key_raw[15:8]} & node_data[15:0];
+
+    (* keep *)
+    always @(posedge core_clk)
+        key_word_copy_s <= {key_raw[7:0], key_raw[15:8]} & node_data[15:0];
 
     // select stage: key compare, next node and header length
     wire        terminal = record[23];
@@ -335,7 +348,8 @@ module parser_unit (
     generate
         for (g = 0; g < 8; g = g + 1) begin : transition
             for (e = 0; e < 8; e = e + 1) begin : bits
-                assign pair_equal[8*g + e] = record[75 + 23*g + 2*e +: 2] == key_word_s[2*e +: 2];
+                assign pair_equal[8*g + e] = record[75 + 23*g + 2*e +: 2] ==
+                                             (g < 4 ? key_word_s[2*e +: 2] : key_word_copy_s[2*e +: 2]);
             end
             assign half[2*g] = &pair_equal[8*g +: 4];
             assign half[2*g + 1] = &pair_equal[8*g + 4 +: 4];
@@ -343,14 +357,34 @@ module parser_unit (
         end
     endgenerate
 
-    wire [7:0] hit = {&half[15:14], &half[13:12], &half[11:10], &half[9:8],
-                      &half[7:6], &half[5:4], &half[3:2], &half[1:0]};
+    // The pair level takes the four halves of its two transitions straight into one LUT
+    // per output. It is instantiated for synthesis, because the LUT mapper otherwise builds
+    // each transition hit as a LUT of its own and puts a seventh level in the loop. The
+    // INIT values are the functions of the other branch, (A & B) | (C & D) and
+    // (A & B) ? C : D, and the halves go to the fast A and B inputs.
+    wire [3:0]  hit_pair;
+    wire [23:0] target_pair;
 
-    (* keep *) wire [3:0]  hit_pair = {hit[7] | hit[6], hit[5] | hit[4], hit[3] | hit[2], hit[1] | hit[0]};
-    (* keep *) wire [23:0] target_pair = {hit[6] ? target[36 +: 6] : target[42 +: 6],
-                                          hit[4] ? target[24 +: 6] : target[30 +: 6],
-                                          hit[2] ? target[12 +: 6] : target[18 +: 6],
-                                          hit[0] ? target[0 +: 6] : target[6 +: 6]};
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : pair
+`ifdef SYNTHESIS
+            LUT4 #(.INIT(16'hF888)) u_hit (
+                .A(half[4*g]), .B(half[4*g + 1]), .C(half[4*g + 2]), .D(half[4*g + 3]), .Z(hit_pair[g])
+            );
+
+            for (e = 0; e < 6; e = e + 1) begin : bits
+                LUT4 #(.INIT(16'hF780)) u_target (
+                    .A(half[4*g]), .B(half[4*g + 1]), .C(target[12*g + e]), .D(target[12*g + 6 + e]),
+                    .Z(target_pair[6*g + e])
+                );
+            end
+`else
+            assign hit_pair[g] = &half[4*g +: 2] | &half[4*g + 2 +: 2];
+            assign target_pair[6*g +: 6] = &half[4*g +: 2] ? target[12*g +: 6] : target[12*g + 6 +: 6];
+`endif
+        end
+    endgenerate
+
     (* keep *) wire [1:0]  hit_quad = {hit_pair[3] | hit_pair[2], hit_pair[1] | hit_pair[0]};
     (* keep *) wire [11:0] target_quad = {hit_pair[2] ? target_pair[12 +: 6] : target_pair[18 +: 6],
                                           hit_pair[0] ? target_pair[0 +: 6] : target_pair[6 +: 6]};

@@ -63,11 +63,12 @@ DR-8     An SDRAM reset alone moves the capture FIFO   serious   While the SDRAM
          read pointer from 280 to 0 while the write              side write port and the ring pointers are     ``unit-capture``, pass
          side stays at 300, and 280 words are written            held in reset, records are dropped and
          again from mid-record.                                  counted, and ``ring_flushed`` is set.
-DR-9     With the node table in EBR the select loop    serious   The EBR output is registered and frames are   ``ooc-parser`` fails on
-         has 7.71 ns of cell delay in the 11.11 ns               interleaved on a loop of several cycles, so   d72646b (105.60 MHz on
-         period, which leaves 0.34 ns per net for ten            a lane still resolves three transitions per   the committed seed);
-         nets, one of them with a fan-out near 3,000.            cycle. The loop has three cycles and nine     ``fullrate`` 1.898 us and
-                                                                 slots as built.                               ``worst_case``, pass
+DR-9     With the node table in EBR the select loop    serious   The EBR output is registered and frames are   ``ooc-parser`` passes on
+         has 7.71 ns of cell delay in the 11.11 ns               interleaved on a loop of several cycles, so   c768f84 (128.42 MHz on
+         period, which leaves 0.34 ns per net for ten            a lane still resolves three transitions per   the committed seed, 121.40
+         nets, one of them with a fan-out near 3,000.            cycle. The loop has three cycles and nine     to 129.15 on the others);
+                                                                 slots as built, and its select stage six      ``fullrate`` 1.898 us and
+                                                                 LUT levels.                                   ``worst_case``, pass
 DR-10    Two hash choices with buckets of two fill to  minor     The rule capacity is stated as about 1,800    ``test_capacity_2048`` in
          about 90%, so 2,048 rules do not fit.                   and the compiler refuses a set it cannot      ``unit-compiler``, pass
                                                                  place.

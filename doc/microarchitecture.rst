@@ -267,7 +267,10 @@ Parser lane
 Nine frames (``PARSE_SLOTS``) are in flight in a lane, three in each of three
 transition units. A unit runs a three-cycle select loop (select, address, read)
 and its three slots take the stages in turn, so the unit resolves one
-transition per cycle and the lane three. Each unit owns its copy of the node
+transition per cycle and the lane three. The select stage is six LUT levels
+deep, from two copies of the key word (one for transitions 0 to 3, one for 4 to
+7) to the next node, and the pair level of its first-match tree is instantiated
+as LUT4 cells in synthesis. Each unit owns its copy of the node
 table, 128 records of 323 bits (address ``{bank, node}``) in EBR, written
 through the broadcast table port, and a copy in distributed RAM of the fields
 that the address stage needs (``key_word``, ``len_off`` and ``span``). Each
@@ -283,14 +286,20 @@ wins and the count is zero. The gatherer's return rule keeps the two apart, and
 such a beat could only be one of the slot's previous window. Both window copies
 take their read address at the end of the address stage, so the rows arrive at
 the start of the read stage together with the node record, whose ``key_mask``
-masks the key word there. A read taken at an edge does not see a beat written
-at that edge, so the read stage compares the span with the beat count one cycle
-late. A transition whose bytes have not arrived yet waits. Results go to the
-extractor in the order of ``frame_start``, oldest first: a queue of nine slot
-numbers is written at each start, and its head is handed out once that slot has
-finished and the beat count of its ring slot, as the read stage sees it one
-cycle late, has reached ``ceil(wlen / 8)``, with ``wlen = min(L - 4, 256)``
-from the token. A walk that ends early, at a terminal node or with an
+masks the key word there. The ring slot half of each read address comes from
+a register beside its window RAM, loaded in the select stage with the ring slot
+of the sub that moves on to the address stage. A read taken at an edge does not
+see a beat written at that edge, so the read stage compares the span with the
+beat count one cycle late. A transition whose bytes have not arrived yet waits.
+Results go to the extractor in the order of ``frame_start``, oldest first. A
+queue of nine entries holds the started slots with the oldest in entry 0 and
+shifts at each hand-off, and each entry carries its slot's unit, sub and
+one-hot mask. The head is handed out once that slot has finished and the beat
+count of its ring slot, as the read stage sees it one cycle late, has reached
+``ceil(wlen / 8)``, with ``wlen = min(L - 4, 256)`` from the token. Each slot
+holds that condition in one register, so the ready flag of the next pick is an
+AND-OR of the masks of entries 0 and 1 with these registers. A walk that ends
+early, at a terminal node or with an
 exception, waits there for the rest of its window. Every beat of the window was
 then written at least one edge before ``result_valid``, and the extractor may
 read any beat from the cycle after the hand-off. The hand-off selects the slot

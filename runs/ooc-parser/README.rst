@@ -15,32 +15,47 @@ Result
 The lane closes with a three-cycle select loop and nine slots
 (``PARSE_SLOTS`` = 9).
 
-Step 13 (commit 0d44a17, windows in block RAM, two-step result hand-off):
+Step 18 (commit c768f84, with the early window gather):
 
 ========  ==========  ======  =====================================================
 Seed      core_clk    Target  Worst path
 ========  ==========  ======  =====================================================
-2         129.97 MHz  met     fetch address, offset LUT RAM, key adder, window EBR
-                              address (7.69 ns, 5.76 ns of it routing)
-1         128.75 MHz  met     the same path from the fetch node register
-3         120.89 MHz  met     key word, compare tree, fetch node (6.62 ns routing)
-4         123.92 MHz  met     window EBR output (4.26 ns), key mux and mask into
-                              the key word register
+2         128.42 MHz  met     key window EBR output (4.26 ns), key mux into the
+                              second key word register (7.79 ns)
+1         121.40 MHz  met     key word, six LUT levels of compare and tree, fetch
+                              node (8.24 ns, 6.76 ns of it routing)
+3         123.20 MHz  met     fetch node, offset LUT RAM, length adder, length
+                              window EBR address (8.12 ns)
+4         129.15 MHz  met     the select loop from the second key word register
+                              (7.74 ns)
 ========  ==========  ======  =====================================================
 
 =========================  ======  =================
-Resource                   Used    Step 12
+Resource                   Used    Step 17
 =========================  ======  =================
-TRELLIS_COMB               9,002   14,891
-TRELLIS_FF                 4,855   4,848
-TRELLIS_RAMW (DPR16X4)     150     822
-DP16KD                     39      27
+TRELLIS_COMB               9,672   9,467
+TRELLIS_FF                 6,022   5,796
+TRELLIS_RAMW (DPR16X4)     150     151
+DP16KD                     39      39
 =========================  ======  =================
 
 ::
 
-    seed 2: Info: Max frequency for clock 'core_clk': 129.97 MHz (PASS at 120.00 MHz)
-    seed 1: Info: Max frequency for clock 'core_clk': 128.75 MHz (PASS at 120.00 MHz)
+    build/parser/ooc/report_2.json: core_clk 128.42 MHz against 120.00, met
+    build/parser/ooc/report_1.json: core_clk 121.40 MHz against 120.00, met
+    build/parser/ooc/report_3.json: core_clk 123.20 MHz against 120.00, met
+    build/parser/ooc/report_4.json: core_clk 129.15 MHz against 120.00, met
+    committed seed met, 3 of 3 others met
+
+On grade 7 (the same command with ``--speed 7``, seed 2, one run) the netlist
+reaches 115.33 MHz against 120, 44% above the 80 MHz grade 7 core clock. The
+worst path there is the key window EBR output (5.05 ns on grade 7) into the
+key word register, 8.67 ns.
+
+Step 13 (commit 0d44a17, windows in block RAM, two-step result hand-off)
+reached 129.97, 128.75, 120.89 and 123.92 MHz on seeds 2, 1, 3 and 4 and packed
+to 9,002 TRELLIS_COMB, 4,855 TRELLIS_FF, 150 DPR16X4 and 39 DP16KD, against
+14,891, 4,848, 822 and 27 in step 12.
 
 Step 12, before the windows moved into block RAM, reached 127.52 MHz on seed
 2, 108.62 MHz on seed 1, 123.17 MHz on seed 3 and 124.10 MHz on seed 4. Its
@@ -66,7 +81,7 @@ three stages in turn:
 
 * select: compare the pre-masked key word with the eight transitions, pick the
   first match by a balanced tree, choose between moving and staying, and shift
-  the length byte
+  the length byte (six LUT levels from step 18)
 * address: drive the EBR address from the fetch node register, read
   key_word, len_off and span from a LUT RAM copy of the table, add the next
   offset, the key and length addresses and ``o + span``, and drive the
@@ -78,9 +93,11 @@ three stages in turn:
 Each unit resolves one transition per cycle while its three slots walk, so the
 lane resolves three. Checks run in a stage beside the address stage and the
 directory is written in the stage after, so a slot that ends is stopped before
-its next select. In the unit testbench, 600 frames of 24 transitions at full
-rate took 5,470 cycles (2.63 transitions per cycle with the start and hand-off
-of each frame), each frame 80 cycles from ``frame_start`` to its result.
+its next select. In the unit testbench on d72646b and on c768f84 alike, 600
+frames of 24 transitions at full rate took 5,668 cycles (2.54 transitions per
+cycle with the start and hand-off of each frame), each frame 83 cycles from
+``frame_start`` to its result. Before the early window gather it was 5,470
+cycles and 80 cycles per frame.
 
 Runs
 ----
@@ -110,6 +127,13 @@ Step   Change                                        Seeds 1, 2    Worst path
        16 or 8 bits wide (c11f8b8)                                 figures, select loop
 15     step 13 windows, results oldest first, kept   112.9, 110.1  select loop, 7.2 to 7.7 ns of routing
        sub-select copies (51ee965)
+16     chosen directory registered per unit          129.5, 123.8  fetch node, offset LUT RAM, key adder,
+       (d79425d)                                                   window EBR address
+17     early window gather, a window per ring slot   115.7, 105.6  select loop (seed 2), pick ready flag
+       (d72646b)                                                   (seed 1)
+18     ring slot registered per window RAM, pick     121.4, 128.4  select loop (seed 1), key window EBR
+       ready flag from registers, pair level as                    output into the key word (seed 2)
+       LUT4 cells, two key word registers (c768f84)
 =====  ============================================  ============  ============================================
 
 Step 14 gave the window RAMs a wide write port, so that each read only the
@@ -171,6 +195,77 @@ ns with 7.81 ns of routing on seed 2), seed 4 on the fetch node to the length
 window's address and seed 1 on the result pick's ready flag (8.64 ns). DR-9 is
 open again.
 
+Step 18 starts from the reports of step 17. The netlists of d79425d and d72646b
+both have seven LUT levels from the key word and record registers to the fetch
+node (pair compare, half, transition hit, pair, quad, and two for the next
+node), so the merge did not deepen the loop. Its routing grew, from 7.2 ns to
+7.8 ns on the worst seed. The pick's ready flag took ten cells on seed 1, from
+the result registers through ``taken``, the head pointer, the LUT RAM of the
+start-order queue and the slot's ``finished`` mux. The fix has three parts:
+
+* The ring slot of the sub that enters the address stage is registered in the
+  select stage, a copy per window RAM, so the window address is a register
+  and the offset sum.
+* The start-order queue is a shift register with the head in entry 0, and each
+  entry carries a one-hot mask of its slot. Each slot keeps done and complete
+  in one ``finished`` register. The ready flag is an AND-OR of registers and
+  is not the worst path on any seed.
+* The pair level of the first-match tree is instantiated as one LUT4 per
+  output when ``SYNTHESIS`` is defined, which takes the loop to six levels. The
+  key word is registered twice, one copy for transitions 0 to 3 and one for 4
+  to 7.
+
+The cycle behaviour is unchanged. The parser bench prints the same figures as
+on d72646b in every scenario, and it now runs a second time with ``SYNTHESIS``
+defined and a LUT4 model. A wrong INIT (F708 for F780) fails that run at the
+first frame (``exception limit, expected none``).
+
+================  ======  ======  ======  ======
+Seed              2       1       3       4
+================  ======  ======  ======  ======
+Step 17, d72646b  105.60  115.70  122.53  113.70
+Step 18, c768f84  128.42  121.40  123.20  129.15
+================  ======  ======  ======  ======
+
+Seed 1 of step 18 shows the loop with six levels::
+
+    Info:      logic  0.18  5.32 Source unit[2].u_unit.pair[0].u_hit.F
+    Info:    routing  0.58  5.90 Net unit[2].u_unit.hit_pair[0] (67,21) -> (68,20)
+    ...
+    Info:      setup  0.00  8.24 Source unit[2].u_unit.fetch_node_TRELLIS_FF_Q_4.DI
+    Info: 1.48 ns logic, 6.76 ns routing
+
+Working-tree variants were timed by ``make ooc-parser`` in build folders of
+their own (core_clk in MHz):
+
+=========================================================  ======  ======  ======  ======
+Variant                                                    Seed 2  Seed 1  Seed 3  Seed 4
+=========================================================  ======  ======  ======  ======
+ring slot register and pick flag (0c6c3b1)                 118.95  119.85  127.37  123.27
+the same logic under other register names                  123.23  130.63  108.72  119.16
+the same logic under other register names                  128.24  128.93  118.41  122.46
+kept copies of ring slot, key word and next node           117.97  118.50  118.34  120.08
+kept copies of ring slot and next node                     115.81  115.39  102.11  103.24
+kept copies of ring slot and key word                      117.19  122.25  122.35  125.23
+kept copies of ring slot alone                             126.17  122.61  117.87  107.64
+ring slot copies, pair LUT4 cells, one key word register   119.40  125.85  120.08  120.93
+ring slot and key word copies, pair LUT4 cells (c768f84)   128.42  121.40  123.20  129.15
+=========================================================  ======  ======  ======  ======
+
+Some changes did not work. The pair level written straight from the halves in
+the RTL, with or without a nested select, still synthesized with a LUT per
+transition hit. The likely cause is that the mapper trades depth for area in a
+cone that is not critical in its own delay model. A ``(* keep *)`` on a
+register does not keep its copies apart, since the copies of the ring slot and
+the next node were merged in 0c6c3b1, and only a kept ``always`` process per
+copy does. A second next-node register for the offset LUT RAM lowered seven of
+eight seeds in the two comparisons, by up to 16 MHz, and the next-node LUT then
+drives two flip-flops that are placed apart. The same logic moved by up to 15%
+on one seed when only register names changed, so a single seed says little
+about one change, and step 18 was chosen for its lowest seed (121.40 MHz). The
+full-design placement was not rerun on c768f84, so the 12.98 ns of run 21 is
+still the latest full-design figure for this loop.
+
 Steps 9 and 10 were dropped. Both moved the distance between the offset LUT
 RAM and the window RAM from one stage to another rather than removing it.
 Step 11 is the step 8 design after the library RAM wrapper lost its
@@ -188,7 +283,8 @@ units compare keys without valid bits. Table writes reach the units one cycle
 after ``node_write``.
 
 In step 12 the LUT mapper had folded each 8-bit half compare into a chain of
-four LUTs, so every level of the compare and the tree is now a kept net.
+four LUTs, so every level of the compare and the tree is now a kept net, and
+from step 18 the pair level is made of instantiated LUT4 cells.
 
 Open points
 -----------
@@ -200,9 +296,9 @@ Open points
   and 13 DP16KD, and the lane packs to 9,002 TRELLIS_COMB.
 * Nine slots instead of six means ``slot_free`` is nine bits wide.
 * In step 13 the committed seed had an 8% margin and seed 3 under 1%. In step
-  15 the committed seed misses by 8% and only seed 4 meets the target. Most
-  of each stage is routing, so placement decides the figure more than the
-  logic depth. A region per unit in the lane's placement, or a select loop
-  with fewer levels, is the next step.
+  18 the committed seed has a 7% margin and seed 1, the lowest, 1.2%. Most of
+  each stage is still routing, so placement decides the figure more than the
+  logic depth. A region per unit in the lane's placement is the next step if
+  the full route needs more.
 * Out of context, nextpnr times register-to-register paths in core_clk only.
   Ports are not timed and hold is not reported.

@@ -233,7 +233,7 @@ module tb_top (
                     && `TB_LANE(stage_lane).u_gatherer.vq_full_copy[stage_port];
                 assign open_ring_wait[stage_port] = window_idle
                     && !`TB_LANE(stage_lane).u_gatherer.vq_full_copy[stage_port]
-                    && !`TB_LANE(stage_lane).u_gatherer.ring_available_copy;
+                    && !`TB_LANE(stage_lane).u_gatherer.ring_available;
                 assign queue_entries[5*stage_port +: 5] = tail - head;
                 assign order_wait[stage_port] = head != tail && !filled[head[3:0]] && filled != 16'd0;
                 assign copying[stage_port] = copy_state != 2'd0;

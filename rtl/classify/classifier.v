@@ -6,6 +6,7 @@ module classifier (
 
     input  wire         fv_valid,
     output wire         fv_ready,
+    output reg          fv_release,
     input  wire [22:0]  fv_token,
     input  wire [2:0]   fv_exception,
     input  wire [767:0] fv_fields,
@@ -129,6 +130,7 @@ module classifier (
     wire [3:0] profile_set = accept ? incoming_enabled : hold_pending;
     wire [3:0] remaining = profile_set & (profile_set - 4'd1);
     wire       profile_bank = accept ? fv_token[BANK] : hold_token[BANK];
+    wire       near_end = (remaining & (remaining - 4'd1)) == 4'd0;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -151,6 +153,16 @@ module classifier (
             end
         end
 
+    // The extractor loads its output register in the third edge after it reads a frame's last
+    // beat, so the release is raised three cycles before the handshake, or in the first hold cycle
+    // of a frame with one pass, and the next field vector can land in the handshake edge.
+    always @(posedge clk or posedge reset)
+        if (reset)
+            fv_release <= 1'b0;
+        else if (hold_done)
+            fv_release <= 1'b0;
+        else if (accept | advance)
+            fv_release <= near_end;
 
     // the picks and masks of the two key slots of the current half
     always @(posedge clk) begin

@@ -19,6 +19,7 @@ module extractor (
 
     output reg          fv_valid,
     input  wire         fv_ready,
+    input  wire         fv_release,
     output reg  [22:0]  fv_token,
     output reg  [2:0]   fv_exception,
     output reg  [767:0] fv_fields,
@@ -100,10 +101,11 @@ module extractor (
     reg       stage3_valid, stage3_last, stage3_bank;
     reg [4:0] stage1_beat, stage2_beat, stage2_next_beat;
 
-    // The last beat of a frame is read only when nothing else can load the
-    // output register before it arrives. The ring pipeline never has to stall.
-    wire last_allowed = ~fv_valid & ~(stage1_valid & stage1_last) & ~(stage2_valid & stage2_last)
-                      & ~(stage3_valid & stage3_last);
+    // The last beat of a frame is read only when no other last beat is in flight and the
+    // classifier will have taken the field vector in the output register by the time the beat
+    // loads it, so the ring pipeline never has to stall.
+    wire last_allowed = (~fv_valid | fv_release) & ~(stage1_valid & stage1_last)
+                      & ~(stage2_valid & stage2_last) & ~(stage3_valid & stage3_last);
     wire issue = active & (more | last_allowed);
     wire empty = exception != 3'd0;
 

@@ -224,6 +224,7 @@ module lane #(
     // extractor
     wire         fv_valid     /*verilator public*/;
     wire         fv_ready     /*verilator public*/;
+    wire         fv_release;
     wire [22:0]  fv_token     /*verilator public*/;
     wire [2:0]   fv_exception /*verilator public*/;
     wire [767:0] fv_fields    /*verilator public*/;
@@ -264,6 +265,7 @@ module lane #(
         .ring_free_slot(extractor_free_slot_unused),
         .fv_valid(fv_valid),
         .fv_ready(fv_ready),
+        .fv_release(fv_release),
         .fv_token(fv_token),
         .fv_exception(fv_exception),
         .fv_fields(fv_fields),
@@ -278,6 +280,7 @@ module lane #(
         .reset(classifier_reset),
         .fv_valid(fv_valid),
         .fv_ready(fv_ready),
+        .fv_release(fv_release),
         .fv_token(fv_token),
         .fv_exception(fv_exception),
         .fv_fields(fv_fields),

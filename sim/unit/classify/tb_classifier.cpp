@@ -48,6 +48,7 @@ static std::vector<uint64_t> accept_cycles;
 static uint64_t latency_low = ~0ull, latency_high;
 static std::vector<int> accept_spacing;
 static int frames_taken, held_back, taken_on_time;
+static int release_cycles, release_mismatches;
 
 // frame on the interface, from its first cycle there until the handshake
 struct Presented {
@@ -249,6 +250,20 @@ static void drive_cycle() {
             held_at_threshold += fullest_queue() == 128;
         }
     }
+
+    // the release is high from three cycles before the handshake, or from the first hold cycle
+    // when that is later, up to the handshake
+    bool release_due = presented.active && presented.started && cycle > presented.start &&
+                       cycle + 3 >= presented.start + 2 * presented.profiles;
+    if ((top->fv_release != 0) != release_due) {
+        char text[200];
+        snprintf(text, sizeof text, "fv_release %d with a frame of %d profiles %s", top->fv_release,
+                 presented.profiles,
+                 !presented.active ? "not presented" : !presented.started ? "not started" : "in its hold");
+        fail(text);
+        release_mismatches++;
+    }
+    release_cycles += release_due;
 
     // the handshake comes 2n cycles after the start, never earlier or later
     bool accepted = presented.active && top->fv_ready;
@@ -587,7 +602,7 @@ int main(int argc, char **argv) {
     clear_writes();
     for (int i = 0; i < 5; i++)
         tick();
-    check(!top->fv_ready, "fv_ready low in reset");
+    check(!top->fv_ready && !top->fv_release, "fv_ready and fv_release low in reset");
     top->reset = 0;
     for (int i = 0; i < 4; i++) {
         tick();
@@ -963,7 +978,7 @@ int main(int argc, char **argv) {
         top->fv_valid = 0;
         top->clk = 0;
         top->eval();
-        check(!top->fv_ready && !top->verdict_valid && !top->bank_busy, "outputs idle at reset");
+        check(!top->fv_ready && !top->fv_release && !top->verdict_valid && !top->bank_busy, "outputs idle at reset");
         presented.active = false;
         presented_busy.clear();
         clear_pulse_queues();
@@ -1019,6 +1034,9 @@ int main(int argc, char **argv) {
     char summary[120];
     snprintf(summary, sizeof summary, "error pulses differ from the queue timing in %d cycles", pulse_mismatches);
     check(pulse_mismatches == 0 && taken_on_time + held_back == frames_taken, summary);
+    snprintf(summary, sizeof summary, "fv_release due in %d cycles, differs in %d", release_cycles, release_mismatches);
+    printf("%s\n", summary);
+    check(release_mismatches == 0 && release_cycles > 0, summary);
     printf("%d passed, %d failed\n", passed, failed);
     top->final();
 #if VM_COVERAGE

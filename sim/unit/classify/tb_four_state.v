@@ -11,6 +11,7 @@ module tb_four_state;
     reg  [767:0] fv_fields = 768'd0;
 
     wire         fv_ready;
+    wire         fv_release;
     wire         verdict_valid;
     wire [22:0]  verdict_token;
     wire [1:0]   verdict_kind;
@@ -26,6 +27,7 @@ module tb_four_state;
         .reset          (reset),
         .fv_valid       (fv_valid),
         .fv_ready       (fv_ready),
+        .fv_release     (fv_release),
         .fv_token       (fv_token),
         .fv_exception   (fv_exception),
         .fv_fields      (fv_fields),
@@ -66,7 +68,7 @@ module tb_four_state;
             fv_token = {3'd1, 8'd0, sent == 1, 11'd64};
             fv_exception = sent == 2 ? 3'd2 : 3'd0;
             #1;
-            if (^{fv_ready, verdict_valid, ecc_corrected, ecc_double, bank_busy} === 1'bx)
+            if (^{fv_ready, fv_release, verdict_valid, ecc_corrected, ecc_double, bank_busy} === 1'bx)
                 unknown = unknown + 1;
             if (verdict_valid === 1'b1)
                 verdicts = verdicts + 1;

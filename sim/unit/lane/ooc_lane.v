@@ -34,6 +34,7 @@ module ooc_lane (
 
     output wire          fv_valid,
     input  wire          fv_ready_in,
+    input  wire          fv_release_in,
     output wire [22:0]   fv_token,
     output wire [2:0]    fv_exception,
     output wire [767:0]  fv_fields,
@@ -85,6 +86,7 @@ module ooc_lane (
     reg [2:0]   result_exception;
     reg [263:0] result_directory;
     reg         fv_ready;
+    reg         fv_release;
     reg         verdict_valid;
     reg [22:0]  verdict_token;
     reg [19:0]  verdict;
@@ -111,6 +113,7 @@ module ooc_lane (
         result_exception <= result_exception_in;
         result_directory <= result_directory_in;
         fv_ready         <= fv_ready_in;
+        fv_release       <= fv_release_in;
         verdict_valid    <= verdict_valid_in;
         verdict_token    <= verdict_token_in;
         verdict          <= verdict_in;
@@ -243,6 +246,7 @@ module ooc_lane (
         .ring_free_slot(extractor_free_slot_unused),
         .fv_valid(fv_valid),
         .fv_ready(fv_ready),
+        .fv_release(fv_release),
         .fv_token(fv_token),
         .fv_exception(fv_exception),
         .fv_fields(fv_fields),

@@ -7,6 +7,7 @@ module stub_classifier #(
     input  wire         reset,
     input  wire         fv_valid,
     output wire         fv_ready,
+    output wire         fv_release,
     input  wire [22:0]  fv_token,
     input  wire [2:0]   fv_exception,
     input  wire [767:0] fv_fields,
@@ -42,6 +43,7 @@ module stub_classifier #(
     initial seed = SEED;
 
     assign fv_ready      = ~busy;
+    assign fv_release    = ~busy | latency <= 3;
     assign ecc_corrected = 1'b0;
     assign ecc_double    = 1'b0;
 

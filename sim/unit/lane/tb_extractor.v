@@ -17,7 +17,8 @@ module tb_extractor;
     wire [4:0]   ring_read_index;
     wire [63:0]  ring_data;
     wire         fv_valid;
-    reg          fv_ready = 1'b1;
+    wire         fv_ready;
+    wire         fv_release;
     wire [22:0]  fv_token;
     wire [2:0]   fv_exception;
     wire [767:0] fv_fields;
@@ -49,6 +50,7 @@ module tb_extractor;
         .ring_free_slot(ring_free_slot),
         .fv_valid(fv_valid),
         .fv_ready(fv_ready),
+        .fv_release(fv_release),
         .fv_token(fv_token),
         .fv_exception(fv_exception),
         .fv_fields(fv_fields),
@@ -100,6 +102,16 @@ module tb_extractor;
     reg [263:0] directory;
     reg         random_ready = 1'b0;
 
+    // The consumer holds each field vector for a random number of its presented cycles and
+    // raises the release up to three cycles before the handshake, as the classifier does.
+    integer     hold_left = 0;
+    integer     release_lead = 3;
+    reg         presented_before = 1'b0;
+    reg [793:0] presented_value;
+
+    assign fv_ready   = fv_valid && hold_left == 0;
+    assign fv_release = hold_left <= release_lead;
+
     function integer random_below;
         input integer limit;
         random_below = ($random(seed) & 32'h7fffffff) % limit;
@@ -126,7 +138,21 @@ module tb_extractor;
     // backpressure and checks
     always @(posedge clk) begin
         cycle = cycle + 1;
-        fv_ready <= random_ready ? random_below(3) != 0 : 1'b1;
+        if (fv_valid && fv_ready) begin
+            hold_left    <= random_ready ? random_below(12) : 0;
+            release_lead <= random_ready ? random_below(4) : 3;
+        end else if (fv_valid) begin
+            hold_left <= hold_left - 1;
+        end
+
+        // a presented vector stays unchanged until its handshake
+        if (presented_before && (!fv_valid || {fv_token, fv_exception, fv_fields} !== presented_value)) begin
+            $display("ERROR: cycle %0d: the output register changed before the handshake of frame %0d",
+                     cycle, received);
+            errors = errors + 1;
+        end
+        presented_before = fv_valid && !fv_ready;
+        presented_value  = {fv_token, fv_exception, fv_fields};
 
         // reads stay in a held slot and stop at the last beat a field needs
         if (ring_read) begin

@@ -378,6 +378,14 @@ release one cycle after it, when no result can yet have reached the extractor.
 Each entry of the directory keeps a flag that it ends beyond the next beat, so
 the extractor's flag that more beats follow is loaded from an OR of flip-flops.
 
+A frame's last beat is read in cycle ``t`` and loads the output register at the
+end of cycle ``t + 3``, with ``fv_valid`` high from ``t + 4``. The classifier
+reads that register in place, so the last beat is read only while no other
+last beat is in the pipeline and either ``fv_valid`` is low or ``fv_release``
+is high. The next field vector then lands in the handshake edge at the
+earliest, and ``fv_valid`` stays high across that edge. The beats before the
+last are read without waiting.
+
 Extractor to classifier:
 
 =================  ===  =====  =========================================
@@ -385,6 +393,7 @@ Signal             Dir  Bits   Meaning
 =================  ===  =====  =========================================
 ``fv_valid``       out  1
 ``fv_ready``       in   1
+``fv_release``     in   1      the handshake comes within three cycles
 ``fv_token``       out  23
 ``fv_exception``   out  3
 ``fv_fields``      out  768    slot ``s`` at ``[32s+31 : 32s]``
@@ -415,19 +424,23 @@ order, or a single pass without a lookup when it has an exception or no
 profile is enabled. With the issued profiles numbered ``i`` = 0 to ``n - 1``,
 it takes these cycles:
 
-===========================================  ===============
+===========================================  ====================================
 Event                                        Cycle
-===========================================  ===============
+===========================================  ====================================
 profile ``i`` selects key slots 0 and 1      ``S + 1 + 2i``
 profile ``i`` selects key slots 2 and 3      ``S + 2 + 2i``
+``fv_release`` high                          ``S + max(1, 2n - 3)`` to ``S + 2n``
 ``fv_ready`` high, the handshake             ``S + 2n``
 the four entries of profile ``i`` decoded    ``S + 8 + 2i``
 ``verdict_valid`` high                       ``S + 2n + 7``
-===========================================  ===============
+===========================================  ====================================
 
 A frame therefore holds the interface from its first presented cycle to
 ``S + 2n``, which is ``2n + 1`` cycles when the queues are not full, and
 ``fv_ready`` is low in every cycle but the handshake, after reset too.
+``fv_release`` is registered and low after reset. Because the next field
+vector can be loaded in the handshake edge, the next frame starts in
+``S + 2n + 1`` when ``n`` is 2 or more, and in ``S + 5`` after a single pass.
 ``bank_busy`` counts a frame from cycle ``S``.
 
 The errors found in the entries decoded in cycle ``t`` enter their queue at

@@ -124,7 +124,7 @@ Gatherer     ``min(ceil(L / 8), 32)`` beat reads per frame, worst at 249    59.5
              own
 Parser       24 transitions and 2 more slots per frame, 3 per cycle         51.6 MHz
 Extractor    at most ``ceil(wlen / 8) + 1`` cycles per frame                60.4 MHz
-Classifier   ``2 P + 5`` cycles per frame for ``P`` profiles, 13 with four  77.4 MHz
+Classifier   ``2 P + 1`` cycles per frame for ``P`` profiles, 9 with four   53.6 MHz
 ===========  =============================================================  ============
 
 The gatherer reads every published word of a window, and before the close it
@@ -147,17 +147,21 @@ forwarder is granted at least one cycle in two. Together they read
 ``L = 249`` with 64 words per 269 byte times, 29.7 MHz.
 
 The classifier reads the field vector in place in the extractor's output
-register, so the extractor sends a frame's last beat only once the classifier
-has taken the frame before, and that beat takes four cycles to reach the
-register. Verdicts are therefore at least ``2 P + 5`` cycles apart, two cycles
-for each of ``P`` lookups, one to start and four for the next frame's last
-beat. With four profiles at 64 bytes this is ``5.952e6 * 13``, or 77.4 MHz,
-and it is the highest need of a lane.
+register, and a frame's last beat loads that register in the third edge after
+the extractor reads it. The classifier therefore raises ``fv_release`` three
+cycles before it takes a frame, the extractor reads the next frame's last beat
+from then on, and the next field vector is loaded in the edge of the
+handshake. Verdicts are then at least ``2 P + 1`` cycles apart, two cycles for
+each of ``P`` lookups and one to start, and 5 apart for a frame with a single
+pass, whose release comes in its first hold cycle. With four profiles at 64
+bytes this is ``5.952e6 * 9``, or 53.6 MHz. The ``drift_64`` scenario of the
+full-rate runs measures a shortest verdict spacing of 9 cycles in both lanes.
 
-At 80 MHz the classifier has a margin of 1.03, the extractor one of 1.32, the
-gatherer one of 1.34 and the parser one of 1.55. At 90 MHz the classifier's
-margin is 1.16. Its 77.4 MHz is the floor of the core clock, above the 76.9
-MHz of the host bus and the 71.5 MHz of the latency limit below.
+At 80 MHz the extractor has a margin of 1.32, the gatherer one of 1.34, the
+classifier one of 1.49 and the parser one of 1.55. At 90 MHz the classifier's
+margin is 1.68. Every lane load lies below the 76.9 MHz of the host bus, which
+is therefore the floor of the core clock, above the 70.7 MHz of the latency
+limit below.
 
 Latency
 ~~~~~~~
@@ -166,7 +170,7 @@ No forwarded frame may wait more than 4 us beyond store-and-forward of its own
 length and of the frames ahead of it on the same egress port. The wait starts
 when the frame's last word is committed in the receive FIFO and ends when its
 first byte leaves the transmit MAC, less the time spent sending frames ahead of
-it. The bound below holds at every core clock of 71.5 MHz or more, so it covers
+it. The bound below holds at every core clock of 70.7 MHz or more, so it covers
 grade 7 at 80 MHz as well as grade 8 at 90 MHz.
 
 Because windows are gathered while their frames arrive, only the last beats of
@@ -244,37 +248,39 @@ Parse after the last beat, ``24 k + 2``                        74      74
 Result register and the extractor's load cycle                 2       2
 Extraction of the frames of the other three ports, 33 each     99      99
 Extractor pipeline to ``fv_valid``                             4       4
-Extractor output held by the previous frame's lookups          9       9
+Extractor output held by the previous frame's lookups          5       5
 Classifier, ``fv_valid`` to ``verdict_valid``, ``2 n + 7``     15      15
 Verdict queue and forwarder to the first transmit write        4       4
 Forwarder behind gatherer reads on the shared read port        8       8
 Start threshold of the transmit MAC                            8       8
-Total                                                          273     274
+Total                                                          269     270
 =============================================================  ======  ======
 
 The second term is ``X + B`` above. The extractor's pipeline takes the ring
 read of the last beat, the byte capture, the field register and the output
-register, and the classifier term is that of four profiles. The verdict queue
-term holds the cycle in which the entry is written, the forwarder's start and
-the two-cycle read latency of the receive FIFO (Verdict queue and forwarder,
-Microarchitecture chapter), and the start threshold counts the eight writes
-that follow.
+register. The previous frame holds the output register for its ``2 n + 1``
+cycles from the start, but its release lets the last beat be read four cycles
+before the handshake, so the held term is ``2 n - 3``. The classifier term is
+that of four profiles. The verdict queue term holds the cycle in which the
+entry is written, the forwarder's start and the two-cycle read latency of the
+receive FIFO (Verdict queue and forwarder, Microarchitecture chapter), and the
+start threshold counts the eight writes that follow.
 
 The transmit pointer reaches tx_clk in three more tx_clk cycles, 24 ns, so the
 bound is ``N * T + 24 ns`` for a total of ``N`` cycles of period ``T``. Below
-78.1 MHz the total is ``226 + ceil(166 - 1520 ns / T)``.
+78.1 MHz the total is ``222 + ceil(166 - 1520 ns / T)``.
 
 ============  ============  ============  ==================
 Core clock    Total cycles  Bound         Margin to 4 us
 ============  ============  ============  ==================
-90 MHz        273           3.06 us       0.94 us
-80 MHz        274           3.45 us       0.55 us
-71.5 MHz      284           4.00 us       0.004 us
+90 MHz        269           3.01 us       0.99 us
+80 MHz        270           3.40 us       0.60 us
+70.7 MHz      281           4.00 us       0.001 us
 ============  ============  ============  ==================
 
-The floor is therefore 71.5 MHz, where ``X + B`` is 57.3 and ``4 * T`` is
+The floor is therefore 70.7 MHz, where ``X + B`` is 58.5 and ``4 * T`` is
 still below 64 ns, and the lane loads and the extractor's 61.3 MHz of the bound
-lie below it. At 71.4 MHz the total is still 284 cycles and the bound 4.002 us.
+lie below it. At 70.6 MHz the total is still 281 cycles and the bound 4.004 us.
 The sum no longer holds a round robin behind whole windows, an own window read
 after the commit, or a forwarder that waits for a whole window on its read
 port, the three terms that took 165 of the former 383 cycles. The gatherer

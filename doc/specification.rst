@@ -853,7 +853,7 @@ Total at 90 MHz                                                 292.2
 The access therefore fits in the dummy time with 37.8 ns to spare. At 80 MHz,
 the grade 7 core clock, it needs 320.0 ns, and it fits the 330 ns down to a
 core clock of 76.9 MHz (20 cycles and 70 ns), which is a higher floor than the
-71.5 MHz of the latency sum. A read that is not answered in time reports
+70.7 MHz of the latency sum. A read that is not answered in time reports
 ``not_ready``.
 
 Data formats and registers

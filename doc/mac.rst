@@ -80,9 +80,9 @@ are present. Each word is requested four byte times before its first byte is
 sent, and a written word is seen by the transmit side at most 5 tx_clk cycles
 (40 ns) after its core_clk edge. Word 8 of a frame is therefore needed 544 ns
 after the start. If the forwarder pauses right after word 7 for the 33 cycles
-of a window read, 467 ns at the 70.7 MHz floor of the latency sum, word 8 is
-written 481 ns and seen 521 ns after word 7. Even with the frame started at the
-moment word 7 was written, 23 ns are left. The early gather holds the read port
+of a window read, 463 ns at the 71.2 MHz floor of the latency sum, word 8 is
+written 478 ns and seen 518 ns after word 7. Even with the frame started at the
+moment word 7 was written, 26 ns are left. The early gather holds the read port
 for far fewer cycles than a whole window, so the figure is an upper bound. After a pause the forwarder writes at
 least one word per core cycle against one per 64 ns on the wire. A frame that
 runs dry all the same is ended with TX_ER and the rest of its words are read

@@ -376,7 +376,10 @@ Extractor
 
 The extractor takes one result at a time. For a frame without exception it
 reads the window from the ring at one beat per cycle and captures the bytes
-that the directory names into the field vector. Exception frames pass through
+that the directory names into the field vector. ``result_ready`` is high only
+while the extractor is idle, from the cycle after the last ring read, and a
+taken result loads in the cycle after the handshake, so a frame of ``B`` beats
+holds the extractor for ``B + 2`` cycles. Exception frames pass through
 with a zero field vector. It then frees the ring slot. It reports the banks of
 the frames it holds in ``bank_busy``, like the parser lane and the
 classifier, and the lane ORs these with the gatherer's token.

@@ -123,7 +123,7 @@ Gatherer     ``min(ceil(L / 8), 32)`` beat reads per frame, worst at 249    59.5
              bytes, and two opens or closes per frame on a path of their
              own
 Parser       24 transitions and 2 more slots per frame, 3 per cycle         51.6 MHz
-Extractor    at most ``ceil(wlen / 8) + 1`` cycles per frame                60.4 MHz
+Extractor    at most ``ceil(wlen / 8) + 2`` cycles per frame                62.3 MHz
 Classifier   ``2 P + 1`` cycles per frame for ``P`` profiles, 9 with four   53.6 MHz
 ===========  =============================================================  ============
 
@@ -137,8 +137,10 @@ value is at ``L = 249``, 1.859 M frames/s times 32 beats, or 59.5 MHz. Opens and
 closes take a control path of their own, at most one per cycle, and need 11.9
 MHz. The parser needs ``5.952e6 * 26 / 3``, or 51.6 MHz, because a frame holds
 its slot only from its commit to the hand-off of its result. The extractor's
-need ``4 * 125e6 / (L + 20) * (ceil((L - 4) / 8) + 1)`` peaks at ``L = 253``,
-1.832 M frames/s times 33 cycles, or 60.4 MHz.
+takes the next result only once it is idle, one cycle after its last ring read,
+and loads it in the cycle after that, so a frame of ``B`` beats holds it for
+``B + 2`` cycles. Its need ``4 * 125e6 / (L + 20) * (ceil((L - 4) / 8) + 2)``
+peaks at ``L = 253``, 1.832 M frames/s times 34 cycles, or 62.3 MHz.
 
 The read port of a receive FIFO is shared by the gatherer and the forwarder of
 its port. The gatherer reads a port at most in every other cycle, so the
@@ -157,10 +159,10 @@ pass, whose release comes in its first hold cycle. With four profiles at 64
 bytes this is ``5.952e6 * 9``, or 53.6 MHz. The ``drift_64`` scenario of the
 full-rate runs measures a shortest verdict spacing of 9 cycles in both lanes.
 
-At 80 MHz the extractor has a margin of 1.32, the gatherer one of 1.34, the
+At 80 MHz the extractor has a margin of 1.28, the gatherer one of 1.34, the
 classifier one of 1.49 and the parser one of 1.55. At 90 MHz the classifier's
 margin is 1.68. Every lane load lies below the 76.9 MHz of the host bus, which
-is therefore the floor of the core clock, above the 70.7 MHz of the latency
+is therefore the floor of the core clock, above the 71.2 MHz of the latency
 limit below.
 
 Latency
@@ -170,7 +172,7 @@ No forwarded frame may wait more than 4 us beyond store-and-forward of its own
 length and of the frames ahead of it on the same egress port. The wait starts
 when the frame's last word is committed in the receive FIFO and ends when its
 first byte leaves the transmit MAC, less the time spent sending frames ahead of
-it. The bound below holds at every core clock of 70.7 MHz or more, so it covers
+it. The bound below holds at every core clock of 71.2 MHz or more, so it covers
 grade 7 at 80 MHz as well as grade 8 at 90 MHz.
 
 Because windows are gathered while their frames arrive, only the last beats of
@@ -215,12 +217,13 @@ the closes, and the extractor takes them one at a time. The extraction of a
 frame ``f`` therefore ends no later than the latest, over the frames ``j``
 closed no later than ``f``, of the time ``j`` is ready plus the extraction of
 ``j`` to ``f``. A port's frames take at least ``(L + 16) * 8`` ns each (an
-8-byte gap), and bring at most ``ceil((L - 4) / 8) + 1`` cycles of extraction,
-so the four ports bring at most 61.3 M cycles/s, less than the core clock.
+8-byte gap), and bring at most ``ceil((L - 4) / 8) + 2`` cycles of extraction,
+so the four ports bring at most 64.7 M cycles/s (at 69 bytes), less than the
+core clock.
 The latest term is then at ``j`` closed together with ``f``, and it holds the
-frames of the other three ports closed with ``f`` plus ``f`` itself, 33 cycles
+frames of the other three ports closed with ``f`` plus ``f`` itself, 34 cycles
 each at most. The table takes the worst ``X + B`` of any frame together with
-three full extractions of 33 cycles, which covers every mix of lengths.
+three full extractions of 34 cycles, which covers every mix of lengths.
 
 A parser slot is free at every close in this bound. A close that finds the nine
 slots full waits for the tenth frame back to leave, but ten frames from four
@@ -246,14 +249,14 @@ Commit pointer synchronized into core_clk                      3       3
 Last window beat usable after the sync, own extraction         47      48
 Parse after the last beat, ``24 k + 2``                        74      74
 Result register and the extractor's load cycle                 2       2
-Extraction of the frames of the other three ports, 33 each     99      99
+Extraction of the frames of the other three ports, 34 each     102     102
 Extractor pipeline to ``fv_valid``                             4       4
 Extractor output held by the previous frame's lookups          5       5
 Classifier, ``fv_valid`` to ``verdict_valid``, ``2 n + 7``     15      15
 Verdict queue and forwarder to the first transmit write        4       4
 Forwarder behind gatherer reads on the shared read port        8       8
 Start threshold of the transmit MAC                            8       8
-Total                                                          269     270
+Total                                                          272     273
 =============================================================  ======  ======
 
 The second term is ``X + B`` above. The extractor's pipeline takes the ring
@@ -268,26 +271,26 @@ start threshold counts the eight writes that follow.
 
 The transmit pointer reaches tx_clk in three more tx_clk cycles, 24 ns, so the
 bound is ``N * T + 24 ns`` for a total of ``N`` cycles of period ``T``. Below
-78.1 MHz the total is ``222 + ceil(166 - 1520 ns / T)``.
+78.1 MHz the total is ``225 + ceil(166 - 1520 ns / T)``.
 
 ============  ============  ============  ==================
 Core clock    Total cycles  Bound         Margin to 4 us
 ============  ============  ============  ==================
-90 MHz        269           3.01 us       0.99 us
-80 MHz        270           3.40 us       0.60 us
-70.7 MHz      281           4.00 us       0.001 us
+90 MHz        272           3.05 us       0.95 us
+80 MHz        273           3.44 us       0.56 us
+71.2 MHz      283           4.00 us       0.001 us
 ============  ============  ============  ==================
 
-The floor is therefore 70.7 MHz, where ``X + B`` is 58.5 and ``4 * T`` is
-still below 64 ns, and the lane loads and the extractor's 61.3 MHz of the bound
-lie below it. At 70.6 MHz the total is still 281 cycles and the bound 4.004 us.
+The floor is therefore 71.2 MHz, where ``X + B`` is 57.8 and ``4 * T`` is
+still below 64 ns, and the lane loads and the extractor's 64.7 MHz of the bound
+lie below it. At 71.1 MHz the total is still 283 cycles and the bound 4.004 us.
 The sum no longer holds a round robin behind whole windows, an own window read
 after the commit, or a forwarder that waits for a whole window on its read
 port, the three terms that took 165 of the former 383 cycles. The gatherer
 reads a port at most in every other cycle, so while the forwarder writes its
 first 8 words it loses at most 8 cycles. The extractor now carries the
 serialization that the gatherer used to carry, because four frames that commit
-together reach it together, so the 99 cycles of the other three ports remain,
+together reach it together, so the 102 cycles of the other three ports remain,
 in extraction instead of gathering.
 
 The parse is not started before the commit. Walking the arrived part of a
@@ -853,7 +856,7 @@ Total at 90 MHz                                                 292.2
 The access therefore fits in the dummy time with 37.8 ns to spare. At 80 MHz,
 the grade 7 core clock, it needs 320.0 ns, and it fits the 330 ns down to a
 core clock of 76.9 MHz (20 cycles and 70 ns), which is a higher floor than the
-70.7 MHz of the latency sum. A read that is not answered in time reports
+71.2 MHz of the latency sum. A read that is not answered in time reports
 ``not_ready``.
 
 Data formats and registers

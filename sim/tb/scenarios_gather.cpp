@@ -28,10 +28,10 @@ static double last_beat_term(size_t length)
     return std::max(burst, 11 + beats);
 }
 
-// every other term of the sum: commit sync 3, parse 74, result register 2, three extractions 99,
+// every other term of the sum: commit sync 3, parse 74, result register 2, three extractions 102,
 // extractor pipeline 4, held output 5, classifier 15, verdict queue 4, shared read port 8 and
 // start threshold 8
-constexpr int kOtherTerms = 3 + 74 + 2 + 99 + 4 + 5 + 15 + 4 + 8 + 8;
+constexpr int kOtherTerms = 3 + 74 + 2 + 102 + 4 + 5 + 15 + 4 + 8 + 8;
 
 // the transmit pointer reaches tx_clk 24 ns after the last core cycle
 uint64_t latency_length_bound(size_t length)
@@ -39,14 +39,14 @@ uint64_t latency_length_bound(size_t length)
     return core_cycles(kOtherTerms + std::ceil(last_beat_term(length))) + 24 * kNs;
 }
 
-// the total of the Latency section at 90 MHz is 269 cycles, the worst X + B being 47 at 69 bytes
+// the total of the Latency section at 90 MHz is 272 cycles, the worst X + B being 47 at 69 bytes
 uint64_t latency_total_bound()
 {
     double worst = 0;
     for (size_t length = 64; length <= 1526; length++)
         worst = std::max(worst, std::ceil(last_beat_term(length)));
-    checks.expect(kOtherTerms + int(worst) == 269, "latency sum derived as " + std::to_string(kOtherTerms + int(worst))
-                  + " cycles, the Latency section gives 269 at 90 MHz");
+    checks.expect(kOtherTerms + int(worst) == 272, "latency sum derived as " + std::to_string(kOtherTerms + int(worst))
+                  + " cycles, the Latency section gives 272 at 90 MHz");
     return core_cycles(kOtherTerms + worst) + 24 * kNs;
 }
 

@@ -495,7 +495,7 @@ output enables therefore leave from fabric flip-flops on sdram_clk that drive
 the ``BB`` cells directly, with one enable flip-flop per pin, kept apart. The
 route from those flip-flops to their pads adds to the clock-to-pad figure of
 the Specification chapter's SDRAM budget, and it must stay below the 3.1 ns
-setup margin there. The floorplan holds those 64 flip-flops within eight
+setup margin there. The floorplan holds those 64 flip-flops within 18
 columns of the DQ pads, and ``scripts/check_sdram_io_routes.py`` checks each
 routed data and enable net of a full route against the margin, from the delays
 that ``flow/sdram_io_delays.py`` writes after routing. ``make sdram-io-probe``

@@ -7,7 +7,9 @@ regions = {
 }
 
 # The write data and enable of the sdram DQ pins leave from fabric flip-flops (their i/o logic
-# takes the capture clock), so those flip-flops go within a few columns of the DQ pads.
+# takes the capture clock), so those flip-flops go within 18 columns of the DQ pads. A region
+# of 8 columns left the static placer's strict legalisation running for over 35 minutes on
+# three seeds of five.
 dq_pads = []
 for name, cell in ctx.cells:
     if str(cell.type) != "TRELLIS_IO" or "BEL" not in cell.attrs:
@@ -20,7 +22,7 @@ if dq_pads:
     right = max(loc.x for loc in dq_pads)
     top = min(loc.y for loc in dq_pads)
     bottom = max(loc.y for loc in dq_pads)
-    regions["sdram_pads"] = (max(left - 8, 0), max(top - 2, 0), right, bottom + 2)
+    regions["sdram_pads"] = (max(left - 18, 0), max(top - 10, 0), right, min(bottom + 8, 95))
 
 for name, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)

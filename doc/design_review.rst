@@ -12,7 +12,9 @@ finding is serious when it loses, repeats or corrupts frames or host data, or
 breaks a limit of the specification, and minor when it misstates a figure or
 loses a count. DR-25 to DR-29 come from a later reading of the rule statistics,
 SDRAM controller, capture path and MDIO master after their RTL was written.
-DR-25, DR-26, DR-28 and DR-29 are corrected, and DR-27 is open.
+DR-25, DR-26, DR-28 and DR-29 are corrected, and DR-27 is open. DR-30 and
+DR-31 come from the full-rate probes of the lane stages and the extractor
+bench's cycle count, and both are corrected.
 
 Tests in the last column are top-level testbench scenarios unless another
 target is named. "Pass" means that the test ran and passed on the tree named in the
@@ -249,4 +251,21 @@ DR-29    The crossings table bounds the transfer from  minor     The check gives
          routed 6 ns from its DQ capture register
          passes the release check and takes the read
          word late.
+DR-30    Four ports of a lane send 64-byte frames      minor     The classifier raises ``fv_release`` three    ``drift_64`` (``make
+         that each try four profiles. The classifier             cycles before it takes a frame, and the       fullrate``): shortest
+         reads the field vector in place in the                  extractor reads the next frame's last beat    verdict spacing 9 cycles
+         extractor's output register, so the next                from then on. Verdicts are ``2 P + 1``        in both lanes, 0 lost
+         frame's last beat waits until the classifier            cycles apart, 9 with four profiles, as the
+         has taken the frame, and then takes four                Lane load row states.
+         cycles to reach the register. Verdicts come
+         13 cycles apart, a need of 77.4 MHz against
+         the 53.6 MHz of the Lane load table, which
+         leaves a margin of 1.03 at 80 MHz.
+DR-31    A 32-beat window reaches the extractor,       minor     The Lane load row and the latency sum count   extractor unit bench, 16
+         which takes the next result only once it is             ``B + 2`` cycles. The three extractions of    windows in 548 cycles;
+         idle and loads it a cycle later. A frame of             the other ports take 102 cycles, the total    ``worst_case`` checks its
+         ``B`` beats holds it ``B + 2`` cycles, 34               is 272 at 90 MHz and 273 at 80 MHz, and the   derived sum against 272
+         here, while the Lane load row and the                   floor is 71.2 MHz.
+         latency sum count 33, so the sum is 3 cycles
+         short at every clock.
 =======  ============================================  ========  ============================================  ==========================

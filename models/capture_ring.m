@@ -1,12 +1,17 @@
--- capture ring: two lanes with their capture FIFOs, the ring writer, RING_WRITE,
--- RING_READ and the host read buffer, with a reset of either domain at any step
+-- capture ring: two lanes with their staged verdicts, reservation pointers, job queues and
+-- capture FIFOs, the ring writer, RING_WRITE, RING_READ and the host read buffer, with a reset
+-- of either domain at any step
 
 const
   RECORDS: 3;   -- capture verdicts offered in all
   WORDS: 2;     -- FIFO entries and ring words per record
-  FIFO: 3;      -- entries of each lane's FIFO
+  FIFO: 4;      -- entries of each lane's FIFO
+  POINTER_BITS: 3;
   RING: 5;      -- ring words, one of which always stays empty
+  JOBS: 2;      -- job queue entries of each lane
+  JOB_LIMIT: JOBS;
   RESETS: 1;    -- resets of each domain
+  READ_GRAY: true;
 
 type
   lane_t: 0..1;
@@ -16,10 +21,12 @@ type
   done_t: 0..WORDS;
   fptr_t: 0..2 * FIFO - 1;
   faddr_t: 0..FIFO - 1;
-  fcount_t: 0..FIFO;
+  froom_t: 0..FIFO;
   rptr_t: 0..RING - 1;
-  rcount_t: 0..RING;
-  job_index_t: 0..1;
+  job_index_t: 0..JOBS - 1;
+  job_count_t: 0..JOBS;
+  gap_t: 0..2;
+  fate_t: enum { OFFERED, QUEUED, COMMITTED, WRITTEN, DROPPED, LOST, FLUSHED };
   entry_t: record
     gid: gid_t;
     seq: seq_t;
@@ -41,20 +48,34 @@ type
   end;
 
 var
-  -- core side, working state under the core reset and the hold
+  -- core side, decision stage under the core reset
+  stage_valid: array [lane_t] of boolean;
+  stage_fresh: array [lane_t] of boolean;
+  verdict_gap: array [lane_t] of gap_t;
+  turn: boolean;
+  restore: boolean;
+  flush_wait: 0..3;
+
+  -- room flags, registered and never reset
+  open: boolean;
+  fits: array [lane_t] of boolean;
+  ring_room: rptr_t;
+  fifo_room: array [lane_t] of froom_t;
+
+  -- core side, lane jobs under the core reset
   jobs: array [lane_t] of array [job_index_t] of job_t;
-  written: array [lane_t] of 0..2 * WORDS;
-  reserved: array [lane_t] of fcount_t;
-  open_seq: seq_t;
-  open_ring: rcount_t;
+  written: array [lane_t] of 0..JOBS * WORDS;
 
   -- core side, pointers under the power-on reset and the hold
   fifo: array [lane_t] of array [faddr_t] of entry_t;
   committed: array [lane_t] of fptr_t;
+  reserved: array [lane_t] of fptr_t;
   published: array [lane_t] of fptr_t;
   read_seen: array [lane_t] of fptr_t;
   committed_seq: seq_t;
+  reserved_seq: seq_t;
   committed_ring: rptr_t;
+  reserved_ring: rptr_t;
   restart_epoch: boolean;
   restart_value: rptr_t;
   ring_write_seen: rptr_t;
@@ -71,6 +92,7 @@ var
   sdram_in_reset: boolean;
   initialized: boolean;
   read_pointer: array [lane_t] of fptr_t;
+  read_previous: array [lane_t] of fptr_t;
   published_seen: array [lane_t] of fptr_t;
   writer_busy: boolean;
   writer_lane: lane_t;
@@ -89,21 +111,56 @@ var
   host_index: index_t;
   host_gid: gid_t;
   host_last: gid_t;
+  offered: 0..RECORDS;
   next_gid: 1..RECORDS + 1;
   last_written: gid_t;
-  is_committed: array [gid_t] of boolean;
-  is_lost: array [gid_t] of boolean;
+  fate: array [gid_t] of fate_t;
   core_resets: 0..RESETS;
   sdram_resets: 0..RESETS;
 
-function fifo_used(l: lane_t): fcount_t;
+function fifo_held(l: lane_t; from: fptr_t): 0..2 * FIFO - 1;
 begin
-  return (committed[l] + 2 * FIFO - read_seen[l]) % (2 * FIFO);
+  return (from + 2 * FIFO - read_seen[l]) % (2 * FIFO);
 end;
 
-function ring_free(): rcount_t;
+-- a binary pointer sampled as it changes can show any mix of its old and new bits
+function mixes(old_value: fptr_t; new_value: fptr_t; sample: fptr_t): boolean;
+var a, b, c: fptr_t;
 begin
-  return (ring_read + 2 * RING - 1 - committed_ring - open_ring) % RING;
+  a := old_value;
+  b := new_value;
+  c := sample;
+  for k: 1..POINTER_BITS do
+    if c % 2 != a % 2 & c % 2 != b % 2 then return false; endif;
+    a := a / 2;
+    b := b / 2;
+    c := c / 2;
+  endfor;
+  return true;
+end;
+
+function ring_base(from: rptr_t): rptr_t;
+begin
+  return (ring_read + 2 * RING - from - 1) % RING;
+end;
+
+function job_count(l: lane_t): job_count_t;
+var count: job_count_t;
+begin
+  count := 0;
+  for j: job_index_t do
+    if jobs[l][j].valid then count := count + 1; endif;
+  endfor;
+  return count;
+end;
+
+-- the copy works on the oldest job not yet copied
+function copy_job(l: lane_t): job_count_t;
+begin
+  for j: job_index_t do
+    if jobs[l][j].valid & jobs[l][j].done < WORDS then return j; endif;
+  endfor;
+  return JOBS;
 end;
 
 procedure clear_word(var w: word_t);
@@ -126,8 +183,20 @@ end;
 
 procedure pop_job(l: lane_t);
 begin
-  jobs[l][0] := jobs[l][1];
-  clear_job(jobs[l][1]);
+  for j: job_index_t do
+    if j < JOBS - 1 then jobs[l][j] := jobs[l][j + 1]; endif;
+  endfor;
+  clear_job(jobs[l][JOBS - 1]);
+end;
+
+procedure clear_room();
+begin
+  undefine open;
+  undefine ring_room;
+  for l: lane_t do
+    undefine fits[l];
+    undefine fifo_room[l];
+  endfor;
 end;
 
 -- the hold follows the SDRAM reset asynchronously and clears the ring pointers
@@ -135,18 +204,18 @@ procedure clear_pointers();
 begin
   for l: lane_t do
     committed[l] := 0;
+    reserved[l] := 0;
     published[l] := 0;
     read_seen[l] := 0;
     written[l] := 0;
-    reserved[l] := 0;
     for j: job_index_t do
       if jobs[l][j].valid then jobs[l][j].stale := true; endif;
     endfor;
   endfor;
-  open_seq := 0;
-  open_ring := 0;
   committed_seq := 0;
+  reserved_seq := 0;
   committed_ring := 0;
+  reserved_ring := 0;
   restart_epoch := false;
   restart_value := 0;
   ring_write_seen := 0;
@@ -158,6 +227,9 @@ end;
 startstate
 begin
   for l: lane_t do
+    stage_valid[l] := false;
+    stage_fresh[l] := false;
+    verdict_gap[l] := 0;
     for j: job_index_t do clear_job(jobs[l][j]); endfor;
     for a: faddr_t do
       fifo[l][a].gid := 0;
@@ -165,8 +237,13 @@ begin
       fifo[l][a].index := 0;
     endfor;
     read_pointer[l] := 0;
+    undefine read_previous[l];
     published_seen[l] := 0;
   endfor;
+  turn := false;
+  restore := false;
+  flush_wait := 0;
+  clear_room();
   clear_pointers();
   flush_pending := false;
   core_in_reset := false;
@@ -193,54 +270,192 @@ begin
   host_index := 0;
   host_gid := 0;
   host_last := 0;
+  offered := 0;
   next_gid := 1;
   last_written := 0;
-  for g: gid_t do is_committed[g] := false; is_lost[g] := false; endfor;
+  for g: gid_t do fate[g] := OFFERED; endfor;
   core_resets := 0;
   sdram_resets := 0;
 end;
 
--- core_clk: a capture verdict is accepted with room reserved, or dropped at once
-ruleset l: lane_t do
-rule "verdict with capture"
-  !core_in_reset & next_gid <= RECORDS & !jobs[l][1].valid
+-- One core cycle of the decision stage, with a capture verdict from either lane or none.
+-- Every register of the stage takes its next value from the values before the cycle, as in
+-- the RTL. The rule is enabled only while the stage has work, so a stuck path is still seen.
+ruleset request0: boolean; request1: boolean do
+rule "core cycle"
+  !core_in_reset
+  & (request0 -> verdict_gap[0] = 0) & (request1 -> verdict_gap[1] = 0)
+  & offered + (request0 ? 1 : 0) + (request1 ? 1 : 0) <= RECORDS
+  & (request0 | request1 | stage_valid[0] | stage_valid[1] | restore
+     | verdict_gap[0] != 0 | verdict_gap[1] != 0 | flush_pending & !hold)
 ==>
-var slot: job_index_t;
+var
+  request: array [lane_t] of boolean;
+  ready: array [lane_t] of boolean;
+  take: array [lane_t] of boolean;
+  full: array [lane_t] of boolean;
+  nearly_full: array [lane_t] of boolean;
+  next_fits: array [lane_t] of boolean;
+  next_fifo_room: array [lane_t] of froom_t;
+  next_ring_room: rptr_t;
+  base: rptr_t;
+  room: boolean;
+  decide: boolean;
+  accept: boolean;
+  pick: lane_t;
+  slot: job_count_t;
 begin
-  if !hold & !flush_pending & initialized_seen & ring_free() >= WORDS
-     & fifo_used(l) + reserved[l] + WORDS <= FIFO then
-    if jobs[l][0].valid then slot := 1; else slot := 0; endif;
-    jobs[l][slot].valid := true;
-    jobs[l][slot].stale := false;
-    jobs[l][slot].gid := next_gid;
-    jobs[l][slot].seq := committed_seq + open_seq;
-    jobs[l][slot].done := 0;
-    open_seq := open_seq + 1;
-    open_ring := open_ring + WORDS;
-    reserved[l] := reserved[l] + WORDS;
+  request[0] := request0;
+  request[1] := request1;
+  for l: lane_t do
+    ready[l] := stage_valid[l] & !stage_fresh[l];
+    take[l] := false;
+    full[l] := job_count(l) >= JOB_LIMIT;
+    nearly_full[l] := job_count(l) + 1 = JOB_LIMIT;
+  endfor;
+
+  -- one decision, the lanes in turn
+  decide := ready[0] | ready[1];
+  accept := false;
+  if ready[1] & (!ready[0] | turn) then pick := 1; else pick := 0; endif;
+  if decide then
+    take[pick] := true;
+    room := false;
+    if open then room := fits[pick]; endif;
+    accept := room;
+    turn := pick = 0;
   endif;
-  next_gid := next_gid + 1;
+
+  -- room for the next decision, from the reservation pointers before this one
+  if restore then
+    base := ring_base(committed_ring);
+    for l: lane_t do next_fifo_room[l] := FIFO - fifo_held(l, committed[l]); endfor;
+  else
+    base := ring_base(reserved_ring);
+    for l: lane_t do next_fifo_room[l] := FIFO - fifo_held(l, reserved[l]); endfor;
+  endif;
+  next_ring_room := base;
+  if accept then
+    assert base >= WORDS "ring reservation beyond the free space";
+    next_ring_room := base - WORDS;
+    next_fifo_room[pick] := next_fifo_room[pick] - WORDS;
+  endif;
+
+  -- registered flags, which see a record of the other lane accepted in this cycle
+  for l: lane_t do
+    if isundefined(ring_room) | isundefined(fifo_room[l]) then
+      undefine next_fits[l];
+    else
+      next_fits[l] := (accept ? ring_room >= 2 * WORDS : ring_room >= WORDS)
+                      & fifo_room[l] >= WORDS
+                      & !full[l] & !(nearly_full[l] & accept & pick = l);
+    endif;
+  endfor;
+
+  -- reservation of the whole record, or a drop counted at once
+  if decide then
+    if accept then
+      assert !restore "record accepted in the restore cycle";
+      assert fifo_held(pick, reserved[pick]) + WORDS <= FIFO
+        "FIFO reservation beyond the space seen through the crossing";
+      assert job_count(pick) < JOBS "job queue overflow";
+      slot := job_count(pick);
+      jobs[pick][slot].valid := true;
+      jobs[pick][slot].stale := false;
+      jobs[pick][slot].gid := next_gid;
+      jobs[pick][slot].seq := reserved_seq;
+      jobs[pick][slot].done := 0;
+      fate[next_gid] := QUEUED;
+      reserved[pick] := (reserved[pick] + WORDS) % (2 * FIFO);
+      reserved_seq := reserved_seq + 1;
+      reserved_ring := (reserved_ring + WORDS) % RING;
+    else
+      fate[next_gid] := DROPPED;
+    endif;
+    next_gid := next_gid + 1;
+  endif;
+
+  -- the reservation pointers fall back to the committed ones after a core reset
+  if restore then
+    for l: lane_t do reserved[l] := committed[l]; endfor;
+    reserved_seq := committed_seq;
+    reserved_ring := committed_ring;
+    restore := false;
+  endif;
+
+  -- open only once the flush has cleared RING_READ
+  if hold then
+    open := false;
+  else
+    open := initialized_seen & (flush_wait = 3 | !flush_pending);
+  endif;
+
+  -- flush reaches host_core, which clears RING_READ in the cycle after the pulse
+  if flush_pending & !hold then
+    if flush_wait = 1 then
+      ring_read := 0;
+      host_position := 0;
+      host_index := 0;
+    endif;
+    if flush_wait = 3 then
+      flush_pending := false;
+      flush_wait := 0;
+    else
+      flush_wait := flush_wait + 1;
+    endif;
+  endif;
+
+  -- staging, at most one verdict every three cycles per lane
+  for l: lane_t do
+    assert !(request[l] & stage_valid[l] & !take[l]) "staged verdict overwritten";
+    stage_fresh[l] := request[l];
+    stage_valid[l] := request[l] | stage_valid[l] & !take[l];
+    if request[l] then
+      offered := offered + 1;
+      verdict_gap[l] := 2;
+    elsif verdict_gap[l] != 0 then
+      verdict_gap[l] := verdict_gap[l] - 1;
+    endif;
+  endfor;
+  if offered = RECORDS then
+    for l: lane_t do verdict_gap[l] := 0; endfor;
+  endif;
+
+  ring_room := next_ring_room;
+  for l: lane_t do
+    if isundefined(next_fits[l]) then undefine fits[l]; else fits[l] := next_fits[l]; endif;
+    fifo_room[l] := next_fifo_room[l];
+  endfor;
+
+  -- registers that no decision can read next are left undefined
+  if !stage_valid[0] & !stage_valid[1] then
+    undefine ring_room;
+    for l: lane_t do undefine fifo_room[l]; endfor;
+  endif;
+  for l: lane_t do
+    if !stage_valid[l] | stage_fresh[l] then undefine fits[l]; endif;
+  endfor;
+  if !(stage_valid[0] & !stage_fresh[0]) & !(stage_valid[1] & !stage_fresh[1]) then
+    undefine open;
+  endif;
 end;
 endruleset;
 
 -- the copy writes one entry per cycle, oldest job first
-function copy_job(l: lane_t): job_index_t;
-begin
-  if jobs[l][0].valid & jobs[l][0].done < WORDS then return 0; endif;
-  return 1;
-end;
-
 ruleset l: lane_t do
 rule "copy writes an entry"
-  !core_in_reset & !hold & jobs[l][copy_job(l)].valid & !jobs[l][copy_job(l)].stale
-  & jobs[l][copy_job(l)].done < WORDS
+  !core_in_reset & !hold & copy_job(l) < JOBS & !jobs[l][copy_job(l)].stale
 ==>
 var j: job_index_t;
+    fill: fptr_t;
 begin
   j := copy_job(l);
-  fifo[l][(committed[l] + written[l]) % FIFO].gid := jobs[l][j].gid;
-  fifo[l][(committed[l] + written[l]) % FIFO].seq := jobs[l][j].seq;
-  fifo[l][(committed[l] + written[l]) % FIFO].index := jobs[l][j].done;
+  fill := (committed[l] + written[l]) % (2 * FIFO);
+  assert (fill + 2 * FIFO - read_pointer[l]) % (2 * FIFO) < FIFO
+    "FIFO entry overwritten before it was read";
+  fifo[l][fill % FIFO].gid := jobs[l][j].gid;
+  fifo[l][fill % FIFO].seq := jobs[l][j].seq;
+  fifo[l][fill % FIFO].index := jobs[l][j].done;
   written[l] := written[l] + 1;
   jobs[l][j].done := jobs[l][j].done + 1;
 end;
@@ -255,22 +470,21 @@ rule "record committed"
 begin
   committed[l] := (committed[l] + WORDS) % (2 * FIFO);
   written[l] := written[l] - WORDS;
-  reserved[l] := reserved[l] - WORDS;
   committed_seq := committed_seq + 1;
-  open_seq := open_seq - 1;
   committed_ring := (committed_ring + WORDS) % RING;
-  open_ring := open_ring - WORDS;
-  is_committed[jobs[l][0].gid] := true;
+  assert fate[jobs[l][0].gid] = QUEUED "record committed twice";
+  fate[jobs[l][0].gid] := COMMITTED;
   pop_job(l);
 end;
 endruleset;
 
 ruleset l: lane_t do
-rule "record dropped by the hold"
+rule "stale job dropped"
   !core_in_reset & jobs[l][0].valid & jobs[l][0].stale
 ==>
 begin
-  is_lost[jobs[l][0].gid] := true;
+  assert fate[jobs[l][0].gid] = QUEUED "stale job counted twice";
+  fate[jobs[l][0].gid] := DROPPED;
   pop_job(l);
 end;
 endruleset;
@@ -291,6 +505,16 @@ rule "read pointer reaches core_clk"
 ==>
 begin
   read_seen[l] := read_pointer[l];
+end;
+endruleset;
+
+ruleset l: lane_t; sample: fptr_t do
+rule "binary read pointer sampled in core_clk"
+  !READ_GRAY & !hold & !isundefined(read_previous[l])
+  & read_seen[l] != sample & mixes(read_previous[l], read_pointer[l], sample)
+==>
+begin
+  read_seen[l] := sample;
 end;
 endruleset;
 
@@ -317,17 +541,6 @@ begin
   ring_write_seen := ring_write;
 end;
 
--- the flush reaches host_core once the core is out of reset, and clears RING_READ there
-rule "ring flushed"
-  flush_pending & !hold & !core_in_reset
-==>
-begin
-  flush_pending := false;
-  ring_read := 0;
-  host_position := 0;
-  host_index := 0;
-end;
-
 -- sdram_clk: the ring writer takes the record whose sequence number is next
 ruleset l: lane_t do
 rule "writer starts a record"
@@ -350,17 +563,19 @@ var e: entry_t;
 begin
   e := fifo[writer_lane][read_pointer[writer_lane] % FIFO];
   assert e.gid = writer_gid & e.index = writer_index "record taken apart";
-  assert is_committed[e.gid] & !is_lost[e.gid] "record read before its commit";
+  assert fate[e.gid] = COMMITTED "record read before its commit";
   if !flush_pending then
     assert (ring_position + RING - ring_read) % RING >= (ring_write + RING - ring_read) % RING
       "unread ring word overwritten";
   endif;
   ring[ring_position] := e;
   ring_position := (ring_position + 1) % RING;
+  if !READ_GRAY then read_previous[writer_lane] := read_pointer[writer_lane]; endif;
   read_pointer[writer_lane] := (read_pointer[writer_lane] + 1) % (2 * FIFO);
   if writer_index = WORDS - 1 then
     assert writer_gid > last_written "record written twice or out of acceptance order";
     last_written := writer_gid;
+    fate[writer_gid] := WRITTEN;
     ring_write := ring_position;
     next_seq := next_seq + 1;
     writer_busy := false;
@@ -468,14 +683,17 @@ begin
   core_resets := core_resets + 1;
   for l: lane_t do
     for j: job_index_t do
-      if jobs[l][j].valid then is_lost[jobs[l][j].gid] := true; endif;
+      if jobs[l][j].valid then fate[jobs[l][j].gid] := LOST; endif;
       clear_job(jobs[l][j]);
     endfor;
     written[l] := 0;
-    reserved[l] := 0;
+    stage_valid[l] := false;
+    stage_fresh[l] := false;
+    verdict_gap[l] := 0;
   endfor;
-  open_seq := 0;
-  open_ring := 0;
+  turn := false;
+  flush_wait := 0;
+  clear_room();
 end;
 
 rule "core reset releases"
@@ -483,6 +701,7 @@ rule "core reset releases"
 ==>
 begin
   core_in_reset := false;
+  restore := true;
 end;
 
 rule "SDRAM reset asserts"
@@ -494,6 +713,7 @@ begin
   initialized := false;
   for l: lane_t do
     read_pointer[l] := 0;
+    undefine read_previous[l];
     published_seen[l] := 0;
   endfor;
   writer_busy := false;
@@ -507,8 +727,13 @@ begin
   clear_word(held);
   sdram_epoch := false;
   hold := true;
+  if !isundefined(open) then open := false; endif;
   flush_pending := true;
+  flush_wait := 0;
   clear_pointers();
+  for g: gid_t do
+    if fate[g] = COMMITTED then fate[g] := FLUSHED; endif;
+  endfor;
 end;
 
 rule "SDRAM reset releases"
@@ -529,12 +754,22 @@ end;
 invariant "RING_WRITE at a record boundary"
   ring_write = 0 | ring[(ring_write + RING - 1) % RING].index = WORDS - 1;
 
+invariant "FIFO reservation within the space seen"
+  forall l: lane_t do fifo_held(l, reserved[l]) <= FIFO endforall;
+
 -- every record offered is resolved and every written record reaches the host
 rule "all records resolved"
-  next_gid > RECORDS & !core_in_reset & !hold & !sdram_in_reset & !flush_pending
+  offered = RECORDS & !stage_valid[0] & !stage_valid[1]
+  & !core_in_reset & !hold & !sdram_in_reset & !flush_pending & !restore
   & !jobs[0][0].valid & !jobs[1][0].valid & !writer_busy
   & read_pointer[0] = committed[0] & read_pointer[1] = committed[1]
   & host_position = ring_write & host_index = 0 & ring_read = host_position
 ==>
 begin
+  for g: gid_t do
+    if g != 0 & g < next_gid then
+      assert fate[g] = WRITTEN | fate[g] = DROPPED | fate[g] = LOST | fate[g] = FLUSHED
+        "record neither written nor counted";
+    endif;
+  endfor;
 end;

@@ -26,6 +26,15 @@ VARIANTS = {
     "capture_word_published": ("models/capture_ring.m", [
         ("  read_pointer[writer_lane] := (read_pointer[writer_lane] + 1) % (2 * FIFO);\n",
          "  read_pointer[writer_lane] := (read_pointer[writer_lane] + 1) % (2 * FIFO);\n  ring_write := ring_position;\n")]),
+    "capture_jobs_one_more": ("models/capture_ring.m", [
+        ("JOB_LIMIT: JOBS;", "JOB_LIMIT: JOBS + 1;")]),
+    "capture_room_uncompensated": ("models/capture_ring.m", [
+        ("(accept ? ring_room >= 2 * WORDS : ring_room >= WORDS)", "ring_room >= WORDS")]),
+    "capture_binary_read": ("models/capture_ring.m", [
+        ("READ_GRAY: true;", "READ_GRAY: false;")]),
+    "capture_unrestored": ("models/capture_ring.m", [
+        ("    for l: lane_t do reserved[l] := committed[l]; endfor;\n    reserved_seq := committed_seq;\n"
+         "    reserved_ring := committed_ring;\n", "")]),
     "early_gather_stale_beat": ("models/early_gather.m", [
         ("DRAIN_BEFORE_FREE: true;", "DRAIN_BEFORE_FREE: false;")]),
     "early_gather_open_bank": ("models/early_gather.m", [

@@ -6,10 +6,10 @@ depends on: the bank swap and the host handshake, the capture ring under resets
 of either domain, and the early window gather with its cancel paths. Each has a
 small Murphi model that is checked with Rumur before its RTL is trusted.
 ``make model`` builds and runs them, compiled with ``-O2 -mcx16``, and then
-builds seventeen faulty variants (``scripts/model_variants.py``) and fails unless
-the checker rejects every variant. The models are not run in CI. The capture
-ring model is described in the SDRAM and capture chapter and the early gather
-model in the Window gather protocol section of the Specification chapter.
+builds twenty-one faulty variants (``scripts/model_variants.py``) and fails
+unless the checker rejects every variant. The models are not run in CI. The
+early gather model is described in the Window gather protocol section of the
+Specification chapter.
 
 ===========================  ======  ======  ========================================
 Model                        States  Rules   What it checks
@@ -21,20 +21,22 @@ Model                        States  Rules   What it checks
                                              reported complete ran exactly once, a
                                              request that never ran is reported, and
                                              no deadlock
-``models/capture_ring.m``    1.20 M  5.50 M  records land once, whole and in
-                                             acceptance order, ``RING_WRITE`` only at
-                                             record boundaries, host words from the
-                                             right position, no deadlock
-``models/early_gather.m``    80.8 M  n/a     per-port verdict order, no verdict on
+``models/capture_ring.m``    3.60 M  16.5 M  no reservation beyond the room seen,
+                                             no job into a full queue, no entry or
+                                             word overwritten unread, records land
+                                             once, whole and in acceptance order,
+                                             every record written or counted, no
+                                             deadlock
+``models/early_gather.m``    80.8 M  473 M   per-port verdict order, no verdict on
                                              the wrong frame, no cancelled frame sent,
                                              every slot and entry released, no
                                              deadlock
 ===========================  ======  ======  ========================================
 
-The figures of the first three models are from ``make model`` on a5bb20f. The
-early gather model was extended for review findings DR-17 to DR-21 afterwards,
-and ``make model`` on f1d41df explored 80.8 M states in 214 s on 15 threads,
-with all seventeen variants rejected. That run did not record its rule count.
+The figures are from ``make model`` on 6e0b7f7, which passed in 6 minutes 26
+seconds on 15 threads with all twenty-one variants rejected. The early gather
+model took 282 s of its 300 s limit in that run, on a machine busy with other
+jobs, where it had taken 214 s on f1d41df.
 
 Bank swap
 ---------
@@ -97,6 +99,135 @@ read-and-clear, since running either twice changes the result.
 The model leaves out the data words, the address and the command decode,
 which are held stable under the toggle, and the qspi_sck side reset by chip
 select.
+
+Capture ring
+------------
+
+The model follows capture records of both lanes from the verdict to the host.
+Each lane has its staged verdict, a job queue and a capture FIFO. The core
+side holds the committed and the reservation pointers of both FIFOs, of the
+sequence number and of the ring position, the published FIFO pointers, and
+the synchronized copies of the read pointers, ``initialized`` and
+``RING_WRITE``. The sdram_clk side holds the ring writer, the ring and the
+host read buffer, which is reduced to one held word. A reset of either domain
+can assert at any step.
+
+The decision stage of ``capture_core`` is modelled cycle by cycle. One rule is
+one core cycle, in which either lane can stage a capture verdict, at most one
+every three cycles per lane. The stage valid and fresh flags, the turn, the
+registered ring and FIFO room, the room flags, ``open``, the restore cycle and
+the flush count all take their next values from the values before the cycle,
+as in the RTL. Copies, commits, synchronizers, the ring writer and the host
+run as free rules between cycles, so each of them can take any number of
+cycles, and a job can wait in its queue as long as a lane waits for an older
+record of the other lane. The cycle rule is enabled only while the stage has
+work, so that a stuck path is still reported as a deadlock. A register that no
+decision can read in the next cycle is left undefined, and the checker stops
+on any read of an undefined value, so every decision uses room figures that
+were computed for it.
+
+The model checks the following.
+
+* At each acceptance the ring has the record's words free against the current
+  ``RING_READ``, and the lane's FIFO has its entries free against the read
+  pointer seen in core_clk. No reservation pointer is ever more than a FIFO
+  ahead of the read pointer seen.
+* No record enters a full job queue, and no staged verdict is overwritten.
+* No FIFO entry is written before the sdram_clk side has read it, and no ring
+  word before the host has moved ``RING_READ`` past it.
+* Records are committed, written and read by the host in the order of
+  acceptance, each once, never from their middle, and ``RING_WRITE`` lies at a
+  record boundary.
+* Every record ends written, dropped and counted (at the decision, or as a
+  stale job when it leaves the queue), lost in a core reset before its commit,
+  or flushed by an SDRAM reset after it. No record is counted twice or counted
+  and written.
+* The path does not deadlock.
+
+==============  =====  =============================================================
+Constant        Value  Reason
+==============  =====  =============================================================
+``RECORDS``     3      capture verdicts offered in all
+``WORDS``       2      FIFO entries and ring words per record, so that a record has a
+                       middle
+``FIFO``        4      entries per lane, the smallest that holds two records of a lane
+``RING``        5      two records and the empty word
+``JOBS``        2      job queue entries per lane
+``RESETS``      1      resets of each domain
+==============  =====  =============================================================
+
+At these sizes a lane cannot reserve FIFO room for a third record, so the job
+limit binds only on stale jobs that an SDRAM reset left in the queue. With
+``JOBS`` at 1 and ``RING`` at 7 it binds in normal operation, and the model
+finds no error there either.
+
+======================================  ==========  ===========  ======
+Run                                     States      Rules        Time
+======================================  ==========  ===========  ======
+``make model`` on 6e0b7f7               3,604,957   16,493,254   8 s
+``RECORDS`` at 4                        52,270,879  261,183,208  142 s
+``JOBS`` at 1, ``RING`` at 7            4,672,809   21,851,581   10 s
+======================================  ==========  ===========  ======
+
+The last two rows are runs of 6e0b7f7 with the constants changed by hand, and
+``make model`` does not run them. The run with four records needed 4.3 GB of
+memory. The earlier model without the decision stage
+and the job limit found no error in 1,198,610 states.
+
+Each rule below has a faulty variant that the checker rejects.
+
+==============================  ============================================================
+Variant                         What goes wrong without the rule
+==============================  ============================================================
+``capture_unordered``           Records committed out of acceptance order. A core reset loses
+                                an earlier record of one lane while a later one of the other
+                                is committed, and the writer waits for the lost number for
+                                ever.
+``capture_unmatched``           Writer takes any committed head. The two Gray pointers reach
+                                sdram_clk with different delays, and a later record is
+                                written first.
+``capture_stale_word``          No restart epoch on the read buffer's words. A word fetched
+                                before a ``RING_READ`` write reaches core_clk after it and is
+                                taken as the word at the new position.
+``capture_word_published``      ``RING_WRITE`` moved per word. A reset in the middle of a
+                                record leaves it inside the record.
+``capture_jobs_one_more``       Job queue full at one job more than it holds. Two jobs of a
+                                lane go stale in an SDRAM reset, the pointers restart at zero
+                                and show room, and a third record of that lane overflows the
+                                queue.
+``capture_room_uncompensated``  Ring flag that ignores a record of the other lane accepted in
+                                the cycle before. Lanes decided in consecutive cycles both
+                                take the last free record of the ring.
+``capture_unrestored``          Reservation pointers kept across a core reset. The sequence
+                                numbers of the lost records are not given again, no head
+                                matches the committed number, and the path deadlocks.
+``capture_binary_read``         FIFO room taken from the binary read pointer sampled as it
+                                changes. From 1 to 2 the core can see 3, a pointer past the
+                                reservation.
+==============================  ============================================================
+
+Three further results bear on the RTL.
+
+* A record of the other lane accepted in the cycle before must be counted in
+  the ring flag, because the flag compares room registered before that
+  acceptance. The FIFO flags need no such term, because a lane decided in one
+  cycle is not ready in the next.
+* For the same reason the ``nearly_full`` term of the room flags never decides.
+  The model with the term removed explores the same 3,604,957 states, and with
+  ``JOBS`` at 1 the same 4,672,809.
+* Stale jobs count toward the job limit until the copy reaches them, after the
+  pointers and the sequence number have restarted at zero. A core reset before
+  then loses them uncounted, like every job that is not committed.
+
+The model leaves out the window contents, record sizes (every record has the
+same length, so the ring flag's sum of both staged records is two records),
+the burst grouping of ring words, the read bursts of the buffer, and the SDRAM
+controller, whose requests it takes as served in order. It carries sequence
+numbers whole rather than the six bits that the commit compares, which is
+exact while at most ``2 * JOBS`` records lie between acceptance and commit.
+The host writes ``RING_READ`` only with positions it has read and learns of a
+flush at the ``ring_flushed`` pulse, so a host write of an older position
+after a flush is not explored.
 
 Faulty variants
 ---------------

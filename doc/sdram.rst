@@ -83,34 +83,12 @@ read buffer take turns with writes, one read burst at a time.
 Model
 ~~~~~
 
-``models/capture_ring.m`` checks these rules with two lanes, three capture
-verdicts, records of two words, FIFOs of three entries, a ring of five words
-and one reset of each domain at any step. Synchronizer delays are free. It
-finds no error in 1,198,610 states, and with four records and two resets of
-each domain none in 40,587,203 states (about 45 seconds). It checks that no
-record is written twice or from its middle, that records land in the order of
-acceptance, that ``RING_WRITE`` always lies at a record boundary, that the host
-gets every word from the position it asked for and whole records in order,
-that no unread word is overwritten, and that the path does not deadlock.
-
-Four rules of this chapter come from its counterexamples, and each has a
-faulty variant that the checker rejects.
-
-==========================  ==============================================================
-Variant                     What goes wrong without the rule
-==========================  ==============================================================
-``capture_unordered``       Records committed out of acceptance order. A core reset loses an
-                            earlier record of one lane while a later one of the other is
-                            committed, and the writer waits for the lost number for ever.
-``capture_unmatched``       Writer takes any committed head. The two Gray pointers reach
-                            sdram_clk with different delays, and a later record is written
-                            first.
-``capture_stale_word``      No restart epoch on the read buffer's words. A word fetched before
-                            a ``RING_READ`` write reaches core_clk after it and is taken as
-                            the word at the new position.
-``capture_word_published``  ``RING_WRITE`` moved per word. A reset in the middle of a record
-                            leaves it inside the record.
-==========================  ==============================================================
+``models/capture_ring.m`` checks these rules, with the core side's decision
+stage, reservation pointers and job queues cycle by cycle. Its sizes, checks,
+faulty variants and state counts are in the Protocol models chapter. Four rules
+of this chapter come from its counterexamples: records are committed in
+acceptance order, the writer takes only the matching committed head, the read
+buffer's words carry a restart epoch, and ``RING_WRITE`` moves per record.
 
 The model also fixed three decisions.
 
@@ -232,7 +210,7 @@ always              ``RING_WRITE`` on a record boundary with every word before i
 ==================  ==========================================================================
 
 ==========================  ===================================================================
-Run (``make unit-capture``)  Result
+Run (``unit-capture``)      Result
 ==========================  ===================================================================
 real controller, seed 4     sequential records: 14,760 words in 15,000 clocks, 20 refreshes,
                             240 clocks lost, 98.40%

@@ -56,6 +56,12 @@ Run    Scenario    Tree         Frames   Forwarded  Lost   Worst (us)  Failed
 26     drift_lev.  c52feee      10,968   10,968     0      1.331       0
 27     drift_64    c52feee      24,160   24,160     0      1.450       0
 28     drift       c52feee      9,872    9,872      0      1.445       0
+29     fullrate    9a9d749      13,661   12,647     0      1.850       0
+30     lane_253    9a9d749      3,656    3,656      0      2.746       0
+31     lane_deep   9a9d749      3,784    1,892      0      2.746       0
+32     lane_prof.  9a9d749      11,904   11,904     0      1.322       0
+33     drift_lev.  9a9d749      10,968   10,968     0      1.195       0
+34     drift_64    9a9d749      24,160   24,160     0      1.315       0
 =====  ==========  ===========  =======  =========  =====  ==========  ======
 
 Runs 1 and 2 used working trees of the RTL from before 64daefe that had
@@ -216,6 +222,25 @@ classifier row of the Specification chapter's Lane load section counts 9 cycles
 and 53.6 MHz. The margin is 1.16 at 90 MHz, 1.15 with every PHY 15,000 ppm
 fast, and 1.03 at the 80 MHz of grade 7. No open, start or copy waited in run
 27, and the parser's results waited only on the extractor.
+
+Runs 29 to 34 are ``make fullrate`` on 9a9d749, the RTL of the timing work on
+the gatherer, parser, counters and host core and of the classifier's
+``fv_release``, which lets the extractor read the next frame's last beat three
+cycles before the classifier takes the frame (DR-30). In run 34 the shortest
+verdict spacing falls from 13 to 9 cycles in both lanes and the wait of the
+last beat from 4.0 to 1.0 cycles a frame, so four ports of 64-byte frames with
+four profiles need ``9 * 5.952e6``, 53.6 MHz, a margin of 1.68 at 90 MHz and
+1.49 at 80 MHz::
+
+    extractor       cycles the last beat waits for the output register, per frame      1.006    1.013
+    parser          cycles a result waits for the extractor, per frame                 4.844    4.743
+    lane            shortest verdict spacing over the run, cycles                          9        9
+
+The worst latencies of the 64-byte mixes fell with it (1.458 to 1.322 us in
+``lane_profiles``, 1.450 to 1.315 us in ``drift_64``), and in run 33 every
+port again reached 176 words at 0.785 to 0.806 ms and held a mean of 186.9 to
+187.1 words. ``sim-review`` passes 30 of 30 on the same tree, with
+``worst_case`` at 2.741 us against the 272-cycle bound of 3.046 us.
 
 The checks of ``drift_64`` were seen to fail on a copy of the RTL whose
 classifier accepts a field vector only once its lookup pipeline is empty,

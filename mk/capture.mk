@@ -65,3 +65,22 @@ $(CAPTURE_OOC)/%.summary: $(CAPTURE_RTL)
 	    print(line); sys.exit(0 if f['constraint'] == $(CAPTURE_OOC_FREQ_$*) and f['achieved'] >= f['constraint'] else 1)" \
 	    > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
+
+# A RING_READ write at each core cycle from two before to four after the ring_flushed pulse, with
+# host_core. It stays out of test because the write in the cycle after the pulse fails on this RTL.
+CAPTURE_FLUSH_RTL := $(CAPTURE_RTL) rtl/host/table_loader.v rtl/host/host_core.v
+CAPTURE_FLUSH_BENCH := sim/prims/oddrx1f.v sim/prims/bb.v sim/sdram/sdram_model.v rtl/sdram/sdram_controller.v \
+    rtl/sdram/sdram_io.v sim/unit/capture/flush_tb.sv
+
+RELEASE_TARGETS += unit-capture-flush
+.PHONY: unit-capture-flush
+
+unit-capture-flush:
+	rm -rf $(CAPTURE_BUILD)/flush
+	mkdir -p $(CAPTURE_BUILD)/flush
+	timeout 600 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+	    --top-module flush_tb -Mdir $(CAPTURE_BUILD)/flush -o Vflush_tb -CFLAGS -O1 \
+	    $(CAPTURE_FLUSH_RTL) $(CAPTURE_FLUSH_BENCH) > $(CAPTURE_BUILD)/flush.build.log 2>&1 \
+	    || (tail -20 $(CAPTURE_BUILD)/flush.build.log; exit 1)
+	timeout 120 $(CAPTURE_BUILD)/flush/Vflush_tb > $(CAPTURE_BUILD)/flush.log; status=$$?; \
+	    grep -v '^- ' $(CAPTURE_BUILD)/flush.log; test $$status -eq 0 && grep -q '^PASS flush_tb$$' $(CAPTURE_BUILD)/flush.log

@@ -14,7 +14,8 @@ loses a count. DR-25 to DR-29 come from a later reading of the rule statistics,
 SDRAM controller, capture path and MDIO master after their RTL was written.
 DR-25, DR-26, DR-28 and DR-29 are corrected, and DR-27 is open. DR-30 and
 DR-31 come from the full-rate probes of the lane stages and the extractor
-bench's cycle count, and both are corrected.
+bench's cycle count, and both are corrected. DR-32 comes from a testbench of
+``RING_READ`` writes around a ring flush and is corrected.
 
 Tests in the last column are top-level testbench scenarios unless another
 target is named. "Pass" means that the test ran and passed on the tree named in the
@@ -268,4 +269,14 @@ DR-31    A 32-beat window reaches the extractor,       minor     The Lane load r
          here, while the Lane load row and the                   floor is 71.2 MHz.
          latency sum count 33, so the sum is 3 cycles
          short at every clock.
+DR-32    The host writes ``RING_READ`` in the core     serious   The restart is suppressed only while          ``unit-capture-flush``, a
+         cycle after the ``ring_flushed`` pulse of an            ``flush_pending`` is set and ``flush_wait``   write at each cycle from
+         SDRAM reset. ``host_core`` keeps the value,             is below 3, which covers a write up to the    two before to four after
+         and ``ring_read_written`` reaches                       pulse, the writes that the flush clears. A    the pulse, pass
+         ``capture_core`` a cycle later, while                   later write restarts the buffer.
+         ``flush_pending`` still closes decisions for            ``flush_pending`` still closes decisions
+         the room flags. The read buffer is not                  for two cycles after the pulse.
+         restarted, so ``RING_READ`` reads back the
+         written value while the capture words come
+         from ring word 0.
 =======  ============================================  ========  ============================================  ==========================

@@ -266,9 +266,10 @@ words fetched ahead when a transaction ends         kept for the next capture re
 core reset between or during capture reads          the words fetched ahead are kept
 a request that takes a word is lost in a core       ``request_failed`` set, the word already taken
 reset                                               can be sent once more
-write of ``RING_READ``, same value included         the words fetched ahead are dropped, the next
-                                                    capture word is the ring word at ``RING_READ``
-``ring_flushed``                                    the words fetched ahead are dropped
+write of ``RING_READ``, same value included, that   the words fetched ahead are dropped, the next
+no ring flush clears                                capture word is the ring word at ``RING_READ``
+``ring_flushed``                                    the words fetched ahead are dropped, the next
+                                                    capture word is the ring word at 0
 ==================================================  ==============================================
 
 After ``request_failed`` or a capture status of 0x04 or 0x08, a host that
@@ -330,10 +331,12 @@ Core reset while records are accepted but not committed   those records are lost
                                                           ``CAPTURE_DROPS``, and their sequence numbers
                                                           are given again; committed records,
                                                           ``RING_WRITE`` and ``CAPTURE_DROPS`` are kept
-``RING_READ`` written during an SDRAM reset or a pending  the capture words do not restart, and the flush
-flush                                                     then clears ``RING_READ`` to 0
+``RING_READ`` written during an SDRAM reset, or after it  the capture words do not restart, and the flush
+and before ``ring_flushed``                               then clears ``RING_READ`` to 0
 ``RING_READ`` written with ``ring_flushed`` in one cycle  ``RING_READ`` is 0, the capture words restart
                                                           at offset 0
+``RING_READ`` written in any cycle after                  taken as written, the capture words restart at
+``ring_flushed``                                          ``RING_READ``
 Rule read-and-clear subtraction and a hit on that rule    both take effect, the count ends at
 in one cycle                                              ``old + hit - returned``
 Core reset between the read and the subtraction of a      the subtraction takes effect exactly once, and

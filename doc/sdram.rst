@@ -21,7 +21,8 @@ The captured length is ``c = min(SNAP_LENGTH, wlen)`` with
 of the following hold in the cycle of the decision, and is dropped otherwise:
 
 * the SDRAM domain is out of reset, its ``initialized`` has reached core_clk,
-  and no flush is waiting to reach ``host_core``
+  and no flush is pending (a flush stays pending until two cycles after the
+  ``ring_flushed`` pulse, when the room flags have seen ``RING_READ`` cleared)
 * the ring has room, ``(RING_READ / 4 - R - 1) mod 2^24`` words or more, where
   ``R`` is the core side reservation pointer, the ring position after every
   accepted record
@@ -98,8 +99,9 @@ The model also fixed three decisions.
 * The flush reaches ``host_core`` only once the core domain is out of reset,
   and records are dropped until it has, because ``RING_READ`` still holds its
   old value until then.
-* A ``RING_READ`` write during the hold or while the flush is pending does not
-  restart the buffer, because the flush clears ``RING_READ`` after it.
+* A ``RING_READ`` write during the hold, or up to the cycle in which the
+  flush reaches ``host_core``, does not restart the buffer, because the flush
+  clears ``RING_READ`` after it.
 
 The model leaves out the window contents, the burst grouping of ring words,
 the read bursts of the buffer, which it replaces by one held word, and the
@@ -144,6 +146,14 @@ one at a time as held data under a request toggle and come back with an
 acknowledge toggle. Each word carries the restart epoch in which it was
 fetched, and the core side throws away a word of an older epoch.
 
+A ``RING_READ`` write that ``host_core`` takes during the hold, or after it up
+to the cycle of the ``ring_flushed`` pulse, is cleared by the flush. It does
+not restart the buffer, which the flush has restarted at 0. A write in any
+later cycle stands and restarts the buffer at its value, even while decisions
+are still closed by the pending flush. ``ring_read_written`` reaches
+``capture_core`` one cycle after the write, so the restart is suppressed up to
+the cycle after the pulse, one cycle less than the flush stays pending.
+
 ``capture_path`` gives ``host_core`` the following ports on core_clk.
 
 =======================  ===  ====  ==========================================================
@@ -180,7 +190,9 @@ lengths. The other connects ``sdram_controller``, ``sdram_io`` and the SDRAM
 model as in the controller's unit test. The testbench derives every record
 from its own window copy and the Data formats chapter, keeps the ring words as
 the controller takes them, reads the ring through the capture interface as a
-host would, and writes ``RING_READ`` after each record.
+host would, and writes ``RING_READ`` after each record. A second
+testbench, run by ``unit-capture-flush`` within ``unit-capture``, adds
+``host_core`` to the real controller and runs the flush and write phase alone.
 
 ==================  ==========================================================================
 Phase               Checked
@@ -204,6 +216,11 @@ ring full           ``RING_READ`` written 1,000 words ahead of ``RING_WRITE``, w
 SDRAM reset         reset in mid-record, a capture verdict and a capture read in the first core
                     cycle after it (dropped, nothing available), one flush, records after it
                     from sequence 0
+flush and write     an SDRAM reset with a ``RING_READ`` write at each core cycle from two
+                    before to four after the ``ring_flushed`` pulse. Up to the pulse
+                    ``RING_READ`` reads 0 and the records follow from word 0 with no drop.
+                    After it the written value stands, the capture words come from it, and
+                    no record is accepted past the room it leaves
 core reset          reset in mid-record, ``CAPTURE_DROPS`` kept, ring framing and order kept
 always              ``RING_WRITE`` on a record boundary with every word before it written, no
                     window read of a released slot, no release of a slot not held
@@ -217,6 +234,9 @@ real controller, seed 4     sequential records: 14,760 words in 15,000 clocks, 2
 every run, snap length 0    464 captures, 20 drops, all 20 for a full job queue, 444 records
 every run, snap length 4    412 to 417 captures, 40 to 45 drops, 40 for a full job queue
 ring full                   952 words written, 14 records, the rest dropped
+flush and write, -2 to 0    ``RING_READ`` 0, 25, 50 and 75 records read, no drop
+flush and write, 1 to 4     ``RING_READ`` as written, 4 capture words from it, then 95 to 153
+                            records from word 0, 5 to 7 dropped for the room it leaves
 ==========================  ===================================================================
 
 Zero padding was checked against a planted fault (the last beat's byte mask

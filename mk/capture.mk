@@ -30,7 +30,7 @@ define capture_run
 endef
 
 # the stand-in on three seeds with different waits and ready gaps, then the real controller
-unit-capture:
+unit-capture: unit-capture-flush
 	$(call capture_bench,unit,)
 	$(call capture_bench,real,-GREAL_SDRAM=1)
 	$(call capture_run,unit,seed1,+seed=1)
@@ -66,13 +66,11 @@ $(CAPTURE_OOC)/%.summary: $(CAPTURE_RTL)
 	    > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@
 
-# A RING_READ write at each core cycle from two before to four after the ring_flushed pulse, with
-# host_core. It stays out of test because the write in the cycle after the pulse fails on this RTL.
+# a RING_READ write at each core cycle from two before to four after the ring_flushed pulse, with host_core
 CAPTURE_FLUSH_RTL := $(CAPTURE_RTL) rtl/host/table_loader.v rtl/host/host_core.v
 CAPTURE_FLUSH_BENCH := sim/prims/oddrx1f.v sim/prims/bb.v sim/sdram/sdram_model.v rtl/sdram/sdram_controller.v \
     rtl/sdram/sdram_io.v sim/unit/capture/flush_tb.sv
 
-RELEASE_TARGETS += unit-capture-flush
 .PHONY: unit-capture-flush
 
 unit-capture-flush:

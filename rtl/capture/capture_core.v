@@ -74,7 +74,8 @@ module capture_core (
     );
 
     // The flush is reported to host_core from the core reset domain, so never while it is in
-    // reset, and stays pending for three more cycles while host_core clears RING_READ.
+    // reset. It stays pending for two cycles after the pulse, until the registered room flags
+    // have seen the cleared RING_READ.
     reg       flush_pending;
     reg [1:0] flush_wait;
     reg       hold_seen;
@@ -104,6 +105,10 @@ module capture_core (
             if (flush_wait != 2'd3)
                 flush_wait <= flush_wait + 2'd1;
         end
+
+    // ring_read_written follows the host's write by a cycle, so only a write seen up to the
+    // cycle after the pulse was cleared by the flush. A later write stands and restarts the buffer.
+    wire flush_overrides = flush_pending && flush_wait != 2'd3;
 
     // Staged capture verdicts. A stage is decided from the cycle after it is loaded, when its
     // room flags have been registered.
@@ -443,7 +448,7 @@ module capture_core (
                 word_acknowledge <= ~word_acknowledge;
             end
 
-            if (ring_read_written && !flush_pending) begin
+            if (ring_read_written && !flush_overrides) begin
                 restart_toggle <= ~restart_toggle;
                 restart_value  <= ring_read[25:2];
             end

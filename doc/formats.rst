@@ -404,7 +404,8 @@ is the whole SDRAM (64 MB), so both are multiples of 4 below ``2^26``.
 host writes ``RING_READ`` with the offset after the last record it has taken.
 The ring holds at most ``2^26 - 4`` bytes, so it is empty when the two are
 equal. The capture command returns ring words from ``RING_READ`` on, and each
-write of ``RING_READ`` restarts it there.
+write of ``RING_READ`` restarts it there, except a write that the flush after
+an SDRAM reset clears (Interface chapter, Requests that meet).
 
 Capture record
 --------------

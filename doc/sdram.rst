@@ -244,9 +244,10 @@ moved by one), which the testbench rejects. With the job queue check removed,
 the small-record phases lose records (104 of 444 found at snap length 0) and the
 ring stalls, so the testbench fails.
 
-Out of context, ``make ooc-capture`` places ``capture_core`` at 125.1 MHz
-against 120 MHz with 2,600 LUTs and 1,322 flip-flops, and ``capture_sdram`` at
-135.0 MHz against 134 MHz with 1,279 LUTs and 503 flip-flops. The core side
+Out of context, ``make ooc-capture`` places ``capture_core`` at 132.4 MHz
+against 120 MHz with 2,600 LUTs and 1,323 flip-flops, and ``capture_sdram`` at
+137.5 MHz against 134 MHz with 1,292 LUTs and 545 flip-flops (875ed79). The
+figures of the table below are those of the first closure. The core side
 had reached 103.7 MHz with its path from a job queue head through a 32-bit
 sequence compare into the count of written entries. Three changes closed it:
 the room figures come from reservation pointers that a commit does not touch,

@@ -660,7 +660,7 @@ rule "host writes RING_READ"
 ==>
 begin
   ring_read := host_position;
-  if !hold & !flush_pending then
+  if !hold & (!flush_pending | flush_wait = 3) then
     restart_epoch := !restart_epoch;
     restart_value := host_position;
   endif;

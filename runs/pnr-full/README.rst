@@ -4,9 +4,10 @@ Full-size place and route
 Every run places and routes the whole of ``ipf_top`` with nextpnr-ecp5 0.11
 (``--85k --package CABGA756 --speed 8``) and the committed pin and clock
 constraints, without ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``.
-``make pnr-check-N`` runs seed ``N`` and then the summary, crossing and
-receive clock checks. Run 18b is the only run that routed to completion.
-Every other clock figure in the table is nextpnr's estimate after placement.
+``make pnr-check-N`` runs seed ``N`` and then the summary, crossing, receive
+clock and SDRAM DQ route checks. Runs 18b, 19-5, 19-2 and 20-2 routed to
+completion, and their routed figures are in their sections. Every clock figure
+in the table is nextpnr's estimate after placement.
 
 Runs
 ----
@@ -95,10 +96,22 @@ Run   Netlist   Placer, router, floorplan   core_clk     tx_clk      Outcome
                                                                      hop at most 0.96 ns
 20-5  98ee56f   the same, seed 5            80.37 MHz                stopped during routing for run 21
 20-1  98ee56f   the same, seed 1            83.74 MHz                stopped during routing for run 21
-21-2  d72646b   early gather merged,        74.43 MHz    128.01 MHz  still routing at this record:
+21-2  d72646b   early gather merged,        74.43 MHz    128.01 MHz  about 3,000 overused wires at iteration
+                seed 2                                               250 on both seeds, stopped with the
+21-5  d72646b   the same, seed 5            71.91 MHz    120.58 MHz  session that ran them
+22-2  2786f68   as 21 with the capture      75.15 MHz    112.20 MHz  best 1,634 at iteration 720, stopped at
+                head entry registered,                               921 for run 24
                 seed 2
-21-5  d72646b   the same, seed 5            71.91 MHz    120.58 MHz  about 3,000 overused wires at iteration
-                                                                     250 on both seeds
+22-5  2786f68   the same, seed 5            76.19 MHz    119.03 MHz  best 335 at 1,924, 891 at 2,540 when the
+                                                                     three-hour limit stopped it
+23-1  5446bac   gatherer, parser, counter   79.75 MHz    121.20 MHz  stopped at iteration 297 (4,195 overused
+                and host paths cut, DQ                               wires) for run 24
+                flip-flops in 8 columns
+23b   5446bac   the same, seeds 2, 3, 5,    none         none        strict legalisation did not end in 25 to
+                4 and 6                                              35 minutes, stopped
+24    9a9d749   ``fv_release``, DQ          75.48 to     96.02 to    still in router2 after about two hours at
+                flip-flops in 18 columns,   89.04 MHz    120.29 MHz  this record, fewest overused wires 448
+                seeds 1 to 7                                         (seed 6) to 5,023 (seed 4)
 ====  ========  ==========================  ===========  ==========  ==========================================
 
 Every run is seed 1 unless named, and every figure is nextpnr's estimate after
@@ -474,8 +487,9 @@ registered ahead of the RAM write. Neither was made before this record.
 Placement of run 20-2, drawn from ``routed.json`` in the colours of run 9.
 
 Run 21, the design with the early window gather, was still in router2 when
-this record was written, at about 3,000 overused wires after 250 iterations on
-both seeds, where run 20-2 had 700 after 390.
+this record was first written, at about 3,000 overused wires after 250
+iterations on both seeds, where run 20-2 had 700 after 390. It was stopped
+with the session that ran it, and run 22 repeats it.
 
 .. image:: placement-run21.png
 
@@ -483,6 +497,114 @@ Placement of run 21-2, drawn from the cells that ``flow/placement_report.py``
 wrote before routing, in the colours of run 9: lane 0 (dark) on the left and
 lane 1 (light) on the right, the port MACs along the top, and the capture
 path, statistics and host (grey and teal) between the lanes at the bottom.
+
+Runs 22 to 24: the timing work on the complete design
+-----------------------------------------------------
+
+Run 22 routes 2786f68, the RTL of run 21 with the capture FIFO's head entry
+registered (34762c1), on seeds 2 and 5. It packs to 62,102 TRELLIS_COMB (74%)
+and 162 DP16KD. Its placement estimated core_clk at 75.15 and 76.19 MHz.
+Neither seed finished: seed 5 reached its best of 335 overused wires at
+iteration 1,924 and rose again to 891 when the three-hour limit of the flow
+stopped it at iteration 2,540, and seed 2 was stopped at iteration 921 with
+2,436 (best 1,634 at 720) to make room for run 24.
+
+The paths of run 21's placement were then cut in the RTL, each unit timed
+alone before and after:
+
+==============================================  ===========================================  ====================
+Path (run 21 estimate)                          Change                                       Unit alone
+==============================================  ===========================================  ====================
+gatherer open through ``vq_full`` and           registered ring slot and availability,       lane 129.42 to
+``vq_reserve`` into the ring (14.03 ns),        registered full flag and reservation,        136.26 MHz (seed 2)
+cancel into ``drop_port`` (13.53 ns)            one-hot registered choice
+lane reset into the classifier's profile        classifier and extractor reset copies,       classifier 150.6 to
+table address (13.37 ns)                        table address from ``hold_valid``            152.1 MHz
+parser unit loop (12.98 ns), result pick        ring slot registered in the select stage,    parser lane 105.60 to
+                                                one-hot start order, first match level as    128.42 MHz (seed 2)
+                                                kept LUT4 cells
+host read data (12.73 ns), loader enables       read source decoded a cycle ahead,           host core 146.2 to
+(11.30 ns)                                      registered record word flags                 179.9 MHz
+port counter read-and-clear (12.27 ns routed    read and write in separate cycles with a     port MAC core side
+in run 20-2)                                    bypass, subtraction kept per port            128.2 to 194.1 MHz
+capture commit (11.49 ns), forwarder word       registered open flag, registered head word   capture core 125.1
+count (11.04 ns), extractor ``more`` (10.21     count, OR of per-entry flags                 to 133.1 MHz
+ns)
+==============================================  ===========================================  ====================
+
+Run 23 routes 5446bac, which holds these changes, with the SDRAM DQ output
+flip-flops held in a region of 8 columns by their pads. Seed 1 placed with
+an estimate of 79.75 MHz, its worst paths now the parser units' loop and
+length window address (12.75 ns) and nothing outside the parser above 11.0 ns.
+On seeds 2, 3 and 5 the static placer's strict legalisation did not end in 35
+minutes, nor on seeds 4 and 6 in 25. A placement of the same netlist with the
+region widened to 18 columns and 10 more rows legalised at the usual pace on
+seeds 2 and 3, with estimates of 89.26 and 88.77 MHz, so the floorplan now has
+that region (9a9d749), and seed 1 was stopped in routing at iteration 297 with
+4,195 overused wires for run 24.
+
+Run 24 routes 9a9d749, which adds the classifier's ``fv_release`` (DR-30) to
+5446bac, on seeds 2, 3, 5 and 1 and then 4, 6 and 7. It packs to 62,658
+TRELLIS_COMB (74%) and 37,928 flip-flops. The placement estimates are the best
+of any run:
+
+====  ==========  ===========  ==========
+Seed  core_clk    sdram_clk    tx_clk
+====  ==========  ===========  ==========
+1     89.04 MHz   109.78 MHz   110.49 MHz
+2     83.70 MHz   110.78 MHz   118.61 MHz
+3     82.73 MHz   98.65 MHz    120.29 MHz
+4     75.48 MHz   123.20 MHz   108.26 MHz
+5     85.93 MHz   93.45 MHz    100.82 MHz
+6     84.54 MHz   104.13 MHz   105.70 MHz
+7     77.06 MHz   103.53 MHz   96.02 MHz
+====  ==========  ===========  ==========
+
+On seed 2 the parser unit loop is the only estimated path above 11.0 ns::
+
+    12.54 ns to u_core.lanes[1].u_lane.u_parser.unit[0].u_unit.fetch_node_TRELLIS_FF_Q_3.DI, 9 steps
+    10.80 ns to u_core.lanes[0].u_lane.u_parser.unit[2].u_unit.fetch_node_TRELLIS_FF_Q_2.DI, 8 steps
+    10.71 ns to u_core.lanes[1].u_lane.u_parser.unit[0].u_unit.key_word_copy_s_TRELLIS_FF_Q.M, 4 steps
+
+Run 24 was still in router2 when this record was written, after about two
+hours on seeds 1, 2, 3 and 5 and one hour forty on seeds 4, 6 and 7, and the
+flow's three-hour limit stops each seed that has not finished. Every seed's
+overuse falls and rises again, as in run 22:
+
+====  ===============  =====================  ====================
+Seed  Last iteration   Overused wires there   Fewest (iteration)
+====  ===============  =====================  ====================
+1     694              2,997                  2,193 (524)
+2     455              3,993                  3,018 (420)
+3     1,287            1,476                  1,061 (926)
+4     276              5,084                  5,023 (261)
+5     1,129            1,391                  1,247 (807)
+6     1,235            893                    448 (986)
+7     563              1,214                  1,214 (563)
+====  ===============  =====================  ====================
+
+The congestion estimate of the placement (``congestion.txt`` of
+``flow/placement_report.py``) puts the hottest tiles of seed 2 on the block RAM
+row at ``y = 22``, and the nets of the two parser lanes carry most of the load
+of the 200 hottest tiles, 10,278 and 7,868 against at most 1,052 for any
+other unit::
+
+    hottest tiles: demand, x, y
+       302.0  35  22
+       290.3  93  22
+    units whose nets load the 200 hottest tiles
+      10277.8 u_core.lanes[1].u_lane.u_parser
+       7868.0 u_core.lanes[0].u_lane.u_parser
+
+Each parser unit has 13 block RAMs (its node table and its key and length
+windows), so the three units of a lane meet the fabric where the RAM rows
+are, and the router has to bring the select loop's addresses and data to that
+row.
+
+.. image:: placement-run24.png
+
+Placement of run 24-2, drawn from the cells that ``flow/placement_report.py``
+wrote before routing, in the colours of run 9.
 
 Placement of run 18b
 --------------------
@@ -552,19 +674,18 @@ size.
 What follows
 ------------
 
-The field vector path still needs fewer wide registers and a narrower
-select. The profiles' slot choice can move ahead of the byte capture: the
-extractor would then capture the key slots of each profile (at most 16 slots,
-64 bytes) instead of all 24 fields, and the classifier would need no field
-select at all. The extractor and classifier of each lane can also be given a
-region of their own so that the two lanes do not share the bottom rows.
+The parser units now set both the worst estimated paths and the congestion.
+The next steps are a region per parser unit around its own block RAMs, so that
+a unit's loop stays within a few tiles of its RAM column, and fewer address
+and data wires between a unit and its window RAMs. A route of the released RTL
+to the end, on the committed seed and three more, is still owed.
 
 Not checked
 -----------
 
-Only seed 5 has routed, so the release's four seeds are not shown, and run 18b
-was made with the script that runs the full flow's commands on a netlist
-outside the build folder rather than through ``make pnr-check-5``; its
-commands and inputs are those of ``mk/flow.mk`` at the commit after df3b0fb.
-The netlist smoke test and a four-state run of the whole design were not
-run.
+No route of 9a9d749 or a later netlist has finished, so the crossing, receive
+clock and SDRAM DQ checks have not run on the released RTL. Run 18b was made
+with the script that runs the full flow's commands on a netlist outside the
+build folder rather than through ``make pnr-check-5``; its commands and inputs
+are those of ``mk/flow.mk`` at the commit after df3b0fb. Runs 22 to 24 ran
+through ``make pnr-check-N`` in worktrees of their commits.

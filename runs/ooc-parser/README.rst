@@ -162,10 +162,10 @@ Step 16 (commit d79425d) registers each unit's chosen directory before the
 lane's unit select, which takes the sub mux out of the hand-off path of the
 full route. ``make ooc-parser`` passes on it::
 
-    build/lead/parser/ooc/report_2.json: core_clk 123.75 MHz against 120.00, met
-    build/lead/parser/ooc/report_1.json: core_clk 129.48 MHz against 120.00, met
-    build/lead/parser/ooc/report_3.json: core_clk 115.02 MHz against 120.00, FAILED
-    build/lead/parser/ooc/report_4.json: core_clk 115.85 MHz against 120.00, FAILED
+    build/parser/ooc/report_2.json: core_clk 123.75 MHz against 120.00, met
+    build/parser/ooc/report_1.json: core_clk 129.48 MHz against 120.00, met
+    build/parser/ooc/report_3.json: core_clk 115.02 MHz against 120.00, FAILED
+    build/parser/ooc/report_4.json: core_clk 115.85 MHz against 120.00, FAILED
     committed seed met, 1 of 3 others met
 
 The worst paths are the unit loops again: on seeds 2 and 1 from the fetch node

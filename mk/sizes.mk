@@ -1,0 +1,13 @@
+# LUT, flip-flop and RAM counts of each unit of the synthesized netlist
+SIZES_NETLIST := $(BUILD)/synth/ipf_top.json
+
+TEST_TARGETS += unit-sizes-selfcheck
+.PHONY: unit-sizes unit-sizes-selfcheck
+
+# reads the netlist of make synth as it stands and never rebuilds it
+unit-sizes:
+	@test -f $(SIZES_NETLIST) || { echo "unit-sizes: $(SIZES_NETLIST) is missing, run make synth first" >&2; exit 1; }
+	$(PYTHON) scripts/unit_sizes.py --files $(SIZES_NETLIST)
+
+unit-sizes-selfcheck:
+	$(PYTHON) scripts/unit_sizes.py --selfcheck tests/cases/unit_sizes/small.json

@@ -462,19 +462,47 @@ primary network. The limit is 14 of the 16.
 Memory and logic
 ~~~~~~~~~~~~~~~~
 
-===================================  =====  ======  ====  ====================================
-Unit                                 Count  LUTs    EBRs  EBR contents
-===================================  =====  ======  ====  ====================================
-RGMII MAC, verdict queue, forwarder  8      16,000  32    receive and transmit FIFO, 512 x 72
-Host QSPI and loader                 1      1,500   0
-Header window gatherer               2      3,000   4     window ring, 16 windows of 256 bytes
-Parser lane and extractor            2      18,000  78    node table, 9 per transition unit;
-                                                          windows, 4 per transition unit
-Hash classifier                      2      7,000   32    2 x 2,048 x 72 per lane
-Per-rule statistics                  1      1,500   8     2,048 x 72
-SDRAM controller                     1      2,700   4     capture FIFO, host read buffer
-Total                                       49,700  158   of 83,640 LUTs and 208 EBRs
-===================================  =====  ======  ====  ====================================
+The estimates are those of the customer's requirements, with the parser EBRs
+derived below. The measured columns count the
+cells of the netlist that ``make synth`` builds from the RTL of 5964fb0
+(``synth_ecp5 -nowidelut``), as ``make unit-sizes`` reports them. LUTs are the
+LUT4 cells plus two for each CCU2C carry cell, which holds two LUT4s, and both
+are also given alone. FF counts TRELLIS_FF, LUT RAM counts TRELLIS_DPR16X4
+(16 x 4 each) and EBR counts DP16KD. These are cells before packing, so they
+are not comparable with the packer's TRELLIS_COMB count.
+
+===================================  =====  ========  ======  ======  =====  ======  =======  ========  ====
+Unit                                 Count  LUTs      LUTs    LUT4    CCU2C  FF      LUT RAM  EBRs      EBRs
+                                            estimate                                          estimate
+===================================  =====  ========  ======  ======  =====  ======  =======  ========  ====
+RGMII MAC, verdict queue, forwarder  8      16,000    12,681  9,129   1,776  10,264  440      32        32
+Host QSPI and loader                 1      1,500     1,289   1,147   71     1,337   0        0         0
+Header window gatherer               2      3,000     2,692   2,312   190    1,082   12       4         8
+Parser lane and extractor            2      18,000    26,157  24,293  932    17,796  300      78        78
+Hash classifier                      2      7,000     6,959   6,927   16     3,286   118      32        32
+Per-rule statistics                  1      1,500     510     414     48     613     0        8         8
+SDRAM controller and capture writer  1      2,700     3,105   2,037   534    2,308   98       4         4
+MDIO master                          1                99      67      16     85      0                  0
+Top level, core and lane logic       1                20      20      0      1,212   0                  0
+Unattributed                                          0       0       0      1       0                  0
+Total                                       49,700    53,512  46,346  3,583  37,984  968      158       162
+===================================  =====  ========  ======  ======  =====  ======  =======  ========  ====
+
+The device has 83,640 LUTs and 208 EBRs, and no multipliers are used. The
+EBRs hold the following.
+
+=====================================  ====  ==================================================
+Unit                                   EBRs  Contents
+=====================================  ====  ==================================================
+RGMII MAC, verdict queue, forwarder    32    receive and transmit FIFO of each port, 512 x 72
+Header window gatherer                 8     window ring of each lane, 16 windows of 256 bytes,
+                                             two copies of 512 x 64
+Parser lane and extractor              78    node table, 9 per transition unit, and key and
+                                             length windows, 4 per transition unit
+Hash classifier                        32    2 x 2,048 x 72 per lane
+Per-rule statistics                    8     2,048 x 72
+SDRAM controller and capture writer    4     capture FIFO of each lane, 512 x 72
+=====================================  ====  ==================================================
 
 The parser uses more EBRs than the 32 first estimated. Each transition unit
 reads one node record of 323 bits per cycle, and that record carries the eight
@@ -485,9 +513,139 @@ transition serves both the select chain and the extraction directory. A 512 x
 The total becomes ``112 - 32 + 54 = 134`` of 208. The windows of a unit's
 three slots then moved from distributed RAM (192 LUT RAM blocks of 16 x 4 per
 unit, each taking six LUT sites) into two 64 x 128 copies of two EBRs each, one
-per read port, which adds ``4 * 3 * 2 = 24`` EBRs for 158 of 208. No
-multipliers are used. In
-the second release each unit may grow by a tenth, to 54,670 LUTs in all.
+per read port, which adds ``4 * 3 * 2 = 24`` EBRs for an estimate of 158. The
+second copy of the window ring brings the count to 162.
+
+Counting
+^^^^^^^^
+
+Each row takes the instances below and everything inside them. The instance
+paths are those of the flattened netlist, where ``k`` is a port and ``n`` a
+lane.
+
+=====================================  ================================================================
+Unit                                   Instances
+=====================================  ================================================================
+RGMII MAC, verdict queue, forwarder    ``ports[k].u_port``, ``u_core.ports[k].u_verdict_queue``,
+                                       ``u_core.ports[k].u_forwarder``
+Host QSPI and loader                   ``u_qspi``, ``u_core.u_host_core`` with its ``u_loader``
+Header window gatherer                 ``u_core.lanes[n].u_lane.u_gatherer``, ``u_core.lanes[n].u_lane.u_ring``
+Parser lane and extractor              ``u_core.lanes[n].u_lane.u_parser``, ``u_core.lanes[n].u_lane.u_extractor``
+Hash classifier                        ``u_core.lanes[n].u_lane.u_classifier``
+Per-rule statistics                    ``u_core.u_rule_stats``
+SDRAM controller and capture writer    ``u_sdram``, ``u_sdram_io``, ``u_capture``
+MDIO master                            ``u_core.u_mdio``
+Top level, core and lane logic         the logic of ``ipf_top``, ``ipf_core`` and ``lane`` outside their instances,
+                                       ``u_clocks``,
+                                       and the reset synchronizers ``u_core_power_on``, ``u_core_reset``,
+                                       ``u_tx_reset``, ``u_sdram_reset``, ``u_core.u_host_reset`` and
+                                       ``u_core.lanes[n].u_reset``
+=====================================  ================================================================
+
+The MDIO master and the top level have no estimate. Nearly
+all flip-flops of the top level row are the table write registers of
+``ipf_core``, 587 per lane (node, profile, action and entry records with their
+strobes, indices and bank), which are kept so that the two lanes do not share
+them.
+
+A cell name after ``synth_ecp5`` starts with an instance path only when the net
+that yosys named it after belongs to that instance, and a net at a unit
+boundary often carries the name of the neighbour. In this netlist the name
+prefix points into another row for 1,228 LUT4, 176 CCU2C and 543 flip-flops,
+and 518 LUT4, 61 CCU2C and 458 flip-flops have no instance path at all (for
+example the logic behind ``host_irq_n``, which lies in ``host_core``). The
+count therefore places each cell as follows.
+
+1. A flip-flop, carry or LUT cell whose ``src`` attribute names an RTL file
+   goes to the row of that module's instances. Where the module has instances
+   in several rows (the synchronizers and RAM wrappers of ``rtl/lib``), it goes
+   to the instance that shares the longest path with its name.
+2. Block RAM, LUT RAM and flip-flops without an RTL source go by the instance
+   path that starts their name.
+3. A LUT4 has no RTL source after ABC, so it goes to the row of the
+   flip-flops, carry cells and RAMs that it drives, directly or through other
+   LUTs. Where those lie in more than one row, it goes to the one of them that
+   also drives it, and failing that to the one its name points into.
+4. A cell that none of these places is counted as unattributed.
+
+The fanout rule of step 3 alone was tried on the 3,604 LUT and carry cells
+whose row step 1 already gives. It gives the same row for 3,549 of them,
+another row for 8, and more than one row for 47. The single unattributed
+flip-flop is the last stage of the power-on reset synchronizer
+``u_core_power_on``, whose name is the top-level net ``core_power_on_reset``
+and whose module is used in several rows.
+``make unit-sizes`` fails if more than 1% of the cells of any type are
+unattributed, if a cell type or an instance is outside the table, or if the
+rows do not add up to the netlist. ``make unit-sizes-selfcheck`` plants each of
+these faults in a small netlist (``tests/cases/unit_sizes``) and requires the
+count to refuse it.
+
+Units over their estimate
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The parser lane and extractor take 26,157 LUTs against 18,000. The LUTs can be
+traced to the registers that they load (``scripts/unit_sizes.py --registers
+parser``), and four groups make up 18,896 of them in the two lanes.
+
+==============================================  ======  ======  ==========================================
+Registers                                       LUTs    FF      Logic
+==============================================  ======  ======  ==========================================
+``fields`` (extractor)                          7,964   1,550   byte select and end address compare of
+                                                                each of the 96 field bytes of a lane
+``slot[g].entries`` (parser unit)               5,803   4,752   directory entry load from the node's four
+                                                                extraction descriptors
+``choice[g].chosen_sub`` (parser lane),         4,260   2,130   9:1 choice of the 267-bit result of a
+``directory`` (extractor)                                       finished slot
+``table_record`` (parser lane)                  869     646     node record rewrite on a table write
+==============================================  ======  ======  ==========================================
+
+The capture stage of the extractor lets every field byte take any byte of the
+64-bit beat. Each of the 1,536 field bits of the two lanes therefore has its
+own 8:1 multiplexer, built after a 32-bit rotate computed once per field slot,
+and with ``-nowidelut`` these are trees of LUT4. Each transition unit decodes,
+for each of the 24 directory entries, which of the node's four descriptors
+names it (``entry[e]``), and each of its three slots keeps its own 264-bit
+directory. The three-cycle select loop (Parser lane, Microarchitecture chapter)
+needs nine slots per lane, where the two-cycle loop of the estimate had six. A
+finished slot's directory then passes a registered 3:1 choice of sub in each
+unit (``chosen_sub``) and a 3:1 choice of unit into the extractor's
+``directory`` register. Each lane also rewrites
+every node record as it is written, so that a transition which can never match
+is replaced by the first usable one.
+
+Copies kept for timing are mostly flip-flops. They are 24 copies per lane of
+the extractor's capture stage controls (``slot_controls``, 13 bits each, with
+their beat increment), eight of its field vector load enable
+(``output_fields``), two of each parser unit's key word (``key_word_s``,
+``key_word_copy_s``) and of its ring slot (``key_ring``, ``length_ring``), and
+three of ``result_sub`` per lane. The node table also keeps the key word,
+length offset and span of every record in LUT RAM (``offset_table``), which is
+288 of the row's 300 TRELLIS_DPR16X4.
+
+The SDRAM controller and capture writer take 3,105 LUTs against 2,700. The
+controller itself (``sdram_controller``, ``sdram_io``) takes 329 of them and
+the capture path 2,653, and 123 LUTs load registers in more than one of its
+files. Its core side is built once per lane. There are two copy engines
+(``capture_copy``, 757 LUTs together), each with a 16-entry job queue whose
+occupancy compare (``queued``) takes 32 CCU2C, and two capture FIFOs whose
+Gray pointers cross in both directions. On the SDRAM side ``capture_sdram``
+(982 LUTs) takes the records of both FIFOs in sequence number order into two
+word queues and keeps the host read buffer. ``capture_core`` (913 LUTs) holds
+the ring position, sequence number and FIFO pointers twice, committed and
+reserved, and computes every cycle the room left in the ring and in each FIFO
+for each lane. The registered ``fits`` flags alone are loaded by 394 LUTs.
+
+The header window gatherer uses 8 EBRs against 4, and its LUTs are within the
+estimate. The window ring is read by the extractor and by the capture writer,
+and a DP16KD in the 36-bit mode of ``ram_sdp`` has one write and one read port,
+so the ring is written into two copies (``u_ram`` and ``u_capture_ram``).
+
+Second release
+^^^^^^^^^^^^^^
+
+The measured columns are the baseline of the second release. Each row may grow
+by at most a tenth over each of its measured figures, which allows 58,863 LUTs
+in all, and the unattributed cells must stay within the 1% limit of the count.
 
 Clocks and resets
 -----------------

@@ -38,6 +38,31 @@ unit-lane:
 	    test $$status -eq 0 && grep -q '^PASS tb_lane$$' $(LANE_DIR)/tb_lane$$index.log || exit 1; \
 	done
 
+# short cancelled frames through the receive MAC and buffer into the gatherer, each bit of a
+# crossing routed with its own delay up to the 8.0 ns bound
+TEST_TARGETS += unit-lane-cancel
+LANE_CANCEL_SOURCES := sim/unit/lane/tb_short_cancel.v sim/unit/lane/sync_bit_routed.v rtl/lane/gatherer.v \
+    rtl/mac/mac_rx.v rtl/mac/rx_buffer.v rtl/lib/ram_sdp_dual_clock.v
+
+# The second run is at 120 MHz, the lane's own timing target and still below rx_clk, because
+# only there does the published pointer fall behind the last descriptor taken often enough
+# to require at least 100 such cases.
+LANE_CANCEL_RUNS := 90:0 120:100
+
+.PHONY: unit-lane-cancel
+
+unit-lane-cancel:
+	mkdir -p $(LANE_DIR)/cancel
+	for run in $(LANE_CANCEL_RUNS); do \
+	    clock=$${run%%:*}; least=$${run#*:}; \
+	    timeout 60 iverilog -g2005 -o $(LANE_DIR)/cancel/tb_short_cancel_$$clock -s tb_short_cancel \
+	        -DCORE_MHZ=$$clock -DROUTE_BOUND=8000 -DMIN_BEHIND=$$least $(LANE_CANCEL_SOURCES) || exit 1; \
+	    timeout 300 vvp -n $(LANE_DIR)/cancel/tb_short_cancel_$$clock > $(LANE_DIR)/cancel/tb_short_cancel_$$clock.log; \
+	    status=$$?; tail -6 $(LANE_DIR)/cancel/tb_short_cancel_$$clock.log; \
+	    test $$status -eq 0 && grep -q '^PASS tb_short_cancel$$' $(LANE_DIR)/cancel/tb_short_cancel_$$clock.log \
+	        || exit 1; \
+	done
+
 # out-of-context timing of the lane's own units, two seeds at a time
 LANE_SEEDS ?= 1 2
 

@@ -97,6 +97,15 @@ def delete_line(line):
     return ""
 
 
+# Never drawn. It removes a guard written as a conditional expression, for a fault that a
+# review finding names in the table.
+def false_select(line):
+    match = re.search(r"\(([^()]*)\) \?", line)
+    if not match:
+        return None
+    return line[:match.start()] + "1'b0 ?" + line[match.end():]
+
+
 OPERATORS = {
     "flip_compare": flip_compare,
     "swap_add_sub": swap_add_sub,
@@ -107,6 +116,7 @@ OPERATORS = {
     "move_site": move_site,
     "change_io_type": change_io_type,
     "delete_line": delete_line,
+    "false_select": false_select,
 }
 
 VERILOG_OPERATORS = ["flip_compare", "swap_add_sub", "invert_condition", "constant_plus_one", "swap_and_or"]

@@ -102,17 +102,23 @@ DR-16    A read-and-clear aborted after the fetch      serious   The fetch only 
          last data clock that writes zero erases the             returned value through the counter update
          increments since the fetch.                             path.
 DR-17    Port 0 receives a 64-byte frame with a bad    serious   The published pointer and the gather pointer  spec fixed, model pass;
-         FCS. Its descriptor tail moves two rx_clk               carry a wrap bit, and while the synchronized  ``short_cancel``, pass
-         cycles after the eighth word, while the                 published pointer is behind the end of the
-         published pointer has up to six of its eight            last descriptor taken, ``open_words`` is
-         steps to go. The gatherer takes the cancel              zero. The model lets the published pointer
-         close, the next frame starts at                         of a short frame lag its descriptor.
-         ``start + 8``, and
-         ``published - open_start`` modulo 512 gives
-         ``open_words`` of 32. A window opens on a
-         frame not yet received, one or two stale
-         FIFO words are read as its beats 0 and 1,
-         and the next frame is walked over them.
+         FCS. Its descriptor tail moves two rx_clk               carry a wrap bit, and while the synchronized  ``short_cancel``, pass;
+         cycles after the eighth word, while the                 published pointer is behind the end of the    ``unit-lane-cancel``, pass
+         published pointer has up to six of its eight            last descriptor taken, ``open_words`` is      on ce95a81, planted fault
+         steps to go. The gatherer takes the cancel              zero. The model lets the published pointer    11 caught
+         close, the next frame starts at                         of a short frame lag its descriptor. In this
+         ``start + 8``, and                                      RTL the window is opened on the first
+         ``published - open_start`` modulo 512 gives             published step and the cancel is taken after
+         ``open_words`` of 32. A window opens on a               that, so in ``unit-lane-cancel`` the pointer
+         frame not yet received, one or two stale                was behind for at most two core cycles, and
+         FIFO words are read as its beats 0 and 1,               a stale read needs three because the open
+         and the next frame is walked over them.                 and the read flag are registered. The guard
+                                                                 still decides whether a window opens in
+                                                                 those cycles. Without it a window opened
+                                                                 before its frame had published a word, 158
+                                                                 times in 2,400 frames at 120 MHz, and 3
+                                                                 times in 12,000 at 90 MHz in a longer run of
+                                                                 the same bench.
 DR-18    The four ports of lane 0 commit 64-byte       serious   A result is handed to the extractor only      spec fixed, model pass;
          frames together, so after the publish burst             once the beat count of its ring slot, seen    ``early_extract``, pass
          each port's beats are read once in four                 one cycle late, has reached

@@ -24,6 +24,11 @@ Bank  Edge    Pins  Used  VCCIO  Contents
 8     bottom  13    0            left to the configuration flash
 ====  ======  ====  ====  =====  ==========================================
 
+The image sets the VCCIO of banks 0, 2, 3, 4, 6 and 7 as listed. Banks 1 and 8
+carry no pin of the design and the image sets no VCCIO for them. Bank 1 can
+therefore share the 3.3 V supply of bank 0. The VCCIO of bank 8 is set by the
+I/O voltage of the configuration flash.
+
 The bank plan follows from these figures of the device database.
 
 * The bottom edge has only the 24 user pins of bank 4 and the 13 pins of the
@@ -62,6 +67,16 @@ Clock              Ball  Pin function   Path to the clock network
 ``ref_clk``        B3    ULC_GPLL1T_IN  dedicated input of the upper left PLL
 =================  ====  =============  =========================================
 
+The I/O PLL, which gives tx_clk and sdram_clk, is placed in the upper left
+corner (Clocks and resets chapter). That PLL has two dedicated inputs, C5
+(ULC_GPLL0T_IN) in the 2.5 V bank 7 and B3 (ULC_GPLL1T_IN) in bank 0, and the
+3.3 V oscillator takes B3. The core PLL takes the reference from the same pin
+through fabric routing. ``qspi_sck`` takes PCLKT0_0 because the QSPI budget of the
+Specification chapter assumes SCK on a PCLKT pin. The other clock pins of bank
+0 (A17 PCLKT0_1, A16 and B16 GR_PCLK0) are left free. The PCLKC pins P7, N7,
+T7 and P4 on the left edge and P26 and N26 on the right carry RGMII data and
+control inputs, and no clock is taken from them.
+
 A clock from general routing enters the 14 buffers of the right edge (RDCC0 to
 RDCC13) through fabric entries, of which four sit at the edge, two for its
 upper and two for its lower half. Each buffer takes at most one of them. The
@@ -90,12 +105,76 @@ route are given in the RGMII receive section of the Specification chapter. The
 step and the bound have been run on the receive capture alone, where both ports
 route in 0.575 ns, and not yet on the whole design, which has not routed.
 
+Electrical settings
+-------------------
+
+Every pin has the I/O standard of its bank's VCCIO. The table gives the
+settings that the image applies. They were read from the configuration that
+nextpnr-ecp5 0.11 writes (``--textcfg``) for the committed LPF and a top level
+with the ports of ``ipf_top``, and decoded with the Trellis database. Settings
+marked (d) are the database defaults, which apply because the LPF sets nothing.
+
+==================  ===  ========  ============  ========  ========
+Port                Dir  Standard  Drive         Slew      Pull
+==================  ===  ========  ============  ========  ========
+``ref_clk``         in   LVCMOS33                          down (d)
+``reset_n``         in   LVCMOS33                          up
+``rgmii_rxc``       in   LVCMOS25                          down (d)
+``rgmii_rxd``       in   LVCMOS25                          down (d)
+``rgmii_rx_ctl``    in   LVCMOS25                          down (d)
+``rgmii_txc``       out  LVCMOS25  default (d)   fast
+``rgmii_txd``       out  LVCMOS25  default (d)   fast
+``rgmii_tx_ctl``    out  LVCMOS25  default (d)   fast
+``phy_mdc``         out  LVCMOS25  default (d)   slow (d)
+``phy_mdio``        io   LVCMOS25  default (d)   slow (d)  up
+``phy_reset_n``     out  LVCMOS25  default (d)   slow (d)
+``phy_int_n``       in   LVCMOS25                          up
+``sdram_clk``       out  LVCMOS33  8 mA          fast
+``sdram_cke``       out  LVCMOS33  8 mA          fast
+``sdram_cs_n``      out  LVCMOS33  8 mA          fast
+``sdram_ras_n``     out  LVCMOS33  8 mA          fast
+``sdram_cas_n``     out  LVCMOS33  8 mA          fast
+``sdram_we_n``      out  LVCMOS33  8 mA          fast
+``sdram_ba``        out  LVCMOS33  8 mA          fast
+``sdram_a``         out  LVCMOS33  8 mA          fast
+``sdram_dqm``       out  LVCMOS33  8 mA          fast
+``sdram_dq``        io   LVCMOS33  8 mA          fast      down (d)
+``qspi_sck``        in   LVCMOS33                          down (d)
+``qspi_cs_n``       in   LVCMOS33                          up
+``qspi_io``         io   LVCMOS33  8 mA (d)      slow (d)  down (d)
+``host_irq_n``      out  LVCMOS33  8 mA (d)      slow (d)
+==================  ===  ========  ============  ========  ========
+
+Every input has hysteresis on, which is the nextpnr default. An output drives
+at all times once the device is configured, so its pull setting has no effect
+and is not listed. The pull-ups
+make an absent host or PHY read as idle. The weak pull-downs hold ``qspi_io``
+and ``sdram_dq`` low while they are released.
+
+The LPF asks for 8 mA on the 2.5 V RGMII outputs as well, but nextpnr sets a
+drive strength only on 3.3 V pins and reports ``Trellis limitation: DRIVE can
+only be set on 3V3 IO pins``. The RGMII transmit pins, ``phy_mdc``,
+``phy_mdio`` and ``phy_reset_n`` therefore keep the device's default drive for
+LVCMOS25, which the Trellis database does not name, and the signal integrity
+of these lines must be checked against that default rather than 8 mA. On
+3.3 V outputs the default that the base type implies is 8 mA.
+
+The state of the pins before and during configuration is set by the device and
+not by the image, and it was not checked here. ``phy_reset_n`` and
+``sdram_cke`` therefore need a pull-down on the board if the PHYs and the
+SDRAM must stay idle until the image runs.
+
+Unused pins
+-----------
+
+The 197 pins that the LPF does not name are left unconfigured. The image sets
+no bit for them, which the Trellis database decodes as base type NONE, with the
+input and output buffers off, and the weak pull-down on. They can be left open
+on the board. The unused pins of each bank are the difference of the Pins and
+Used columns of the bank table.
+
 Pins
 ----
-
-Every pin has an I/O standard of its bank's VCCIO. RGMII and SDRAM outputs are
-set to 8 mA and fast slew. ``reset_n``, ``qspi_cs_n``, ``phy_mdio`` and
-``phy_int_n`` have pull-ups, so an absent host or PHY reads as idle.
 
 Reference clock and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,4 +415,5 @@ Trellis database of the device and fails on any of the following:
   chapter, or a pin table in this chapter that differs from the LPF
 
 It then runs every LPF in ``tests/cases/pins_bad`` and fails unless each one is
-rejected with the error named in its first line.
+rejected with the error named in its first line. The drive, slew and pull of
+the Electrical settings section are not part of this check.

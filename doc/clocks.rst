@@ -1,0 +1,231 @@
+Clocks and resets
+=================
+
+The eight receive clocks and ``qspi_sck`` come from pins, and two PLLs derive
+tx_clk, sdram_clk, the SDRAM capture clock and core_clk from the 25 MHz
+reference. Every domain has its own reset, asserted without a clock. It is
+released by a ``reset_sync`` of three flops in the domain, except in the QSPI
+domain, where the falling edge of chip select releases it.
+The frequencies, the PLL dividers and the rules for a reset of one domain alone
+are derived in the Clocks and resets section of the Specification chapter, and
+the pins in the Pin and bank plan chapter. This chapter maps them onto the RTL
+and the constraints, for the board and for the checks.
+
+Clocks
+------
+
+=====================  ========================  ============  ==================  ==============================================
+Clock (net)            Source                    Frequency     Constraint          Units in the domain
+=====================  ========================  ============  ==================  ==============================================
+``rgmii_rxc[q]``       ball of RXC q, PCLKT or   125 MHz       ``FREQUENCY PORT``  ``rgmii_rx`` (IDDRX1F), ``mac_rx``, write side
+                       GR_PCLK                                                     of ``rx_buffer``, activity divider, sources of
+                                                                                   the discard toggles
+``tx_clk``             I/O PLL ``u_io_pll``,     125 MHz       derived             ``mac_tx`` and its ODDRX1F, read side of
+                       CLKOP                                                       ``tx_buffer``, sent-frame request of
+                                                                                   ``port_mac``, all eight ports
+``sdram_pll_clk``      I/O PLL, CLKOS            100 MHz       derived             ``sdram_controller``, output and transfer
+                                                                                   flops of ``sdram_io``, ``capture_sdram``, the
+                                                                                   forwarded ``sdram_clk`` pin
+``sdram_capture_clk``  I/O PLL, CLKOS2, 324      100 MHz       derived             the 32 DQ capture registers of ``sdram_io``
+                       degrees after CLKOS
+``core_clk``           core PLL ``u_core_pll``,  90 MHz        derived             ``ipf_core`` (lanes, verdict queues,
+                       CLKOP                                                       forwarders, ``rule_stats``, ``host_core``,
+                                                                                   ``table_loader``, ``mdio_master``), read side
+                                                                                   of ``rx_buffer``, write side of ``tx_buffer``,
+                                                                                   ``clock_monitor``, ``port_counters``,
+                                                                                   ``capture_core``, ``capture_copy``
+``qspi_sck``           ball C17, PCLKT0_0        up to 50 MHz  ``FREQUENCY PORT``  ``qspi_slave``, rising edge for inputs and
+                                                                                   state, falling edge for ``qspi_io``
+``ref_clk``            ball B3, oscillator       25 MHz        ``FREQUENCY PORT``  no logic, the two PLL inputs
+=====================  ========================  ============  ==================  ==============================================
+
+The PLL outputs carry no line in ``timing.lpf``. nextpnr derives their targets
+from the 25 MHz on ``ref_clk`` and the dividers of each EHXPLLL and reports
+them as ``Derived frequency constraint of 125.0 MHz for net ...``. It does not
+read the ``FREQUENCY_PIN_*`` attributes in ``rtl/ipf_clocks.v``, so a changed
+divider changes the target even where those attributes are left as they are.
+``timing.lpf`` also holds ``BLOCK RESETPATHS`` and ``BLOCK ASYNCPATHS``, which
+nextpnr 0.11 accepts without a message. Whether it acts on them was not
+checked.
+
+==============  ========  =========  ======  ==========  ==============  =======
+PLL             CLKI_DIV  CLKFB_DIV  Output  Output DIV  CPHASE, FPHASE  VCO
+==============  ========  =========  ======  ==========  ==============  =======
+``u_io_pll``    1         5          CLKOP   4           3, 0            500 MHz
+``u_io_pll``                         CLKOS   5           4, 0
+``u_io_pll``                         CLKOS2  5           8, 4
+``u_core_pll``  5         18         CLKOP   7           6, 0            630 MHz
+==============  ========  =========  ======  ==========  ==============  =======
+
+Both PLLs feed back from CLKOP, have ``PLLRST_ENA`` disabled and their ``RST``
+input tied low, so neither the board reset nor any domain reset restarts them.
+A CPHASE equal to the divider less one is zero phase. CLKOS2 is four coarse
+steps of 72 degrees and four fine steps of 9 degrees later, 324 degrees. The
+I/O PLL carries ``LOC = "EHXPLL_UL"`` because ref_clk enters on that PLL's
+dedicated input. The core PLL is placed by nextpnr and takes ref_clk through
+fabric routing.
+
+Port ``q`` of ``ipf_top`` runs its receive logic directly on ``rgmii_rxc[q]``
+(``rx_clk`` inside ``port_mac``). The clock is not buffered by a PLL, so it
+stops when the PHY stops it, and the clock monitor of the port handles that as
+the Receive clock loss and rejoin section of the Specification chapter
+describes. No logic runs on a divided clock. MDC is a data output of
+``mdio_master`` on core_clk, and the forwarded ``sdram_clk`` pin is an ODDRX1F
+with constant data on ``sdram_pll_clk``.
+
+Clock crossings
+---------------
+
+Every crossing of the Clock crossings section of the Specification chapter is
+listed below with the instances that make it. Instance names are relative to
+``port_mac`` (``ports[q].u_port`` in ``ipf_top``), ``tx_buffer``,
+``rx_buffer``, ``host_core``, ``qspi_slave``, ``capture_core``,
+``capture_sdram`` and ``sdram_io``. The bound is the one that
+``scripts/check_crossings.py`` applies to the worst routed path between the
+two clocks, which is the only figure of a clock pair that nextpnr reports.
+
+===================================  ==============================================  =========================  =====
+Crossing                             Synchronizer instances                          Style                      Bound
+===================================  ==============================================  =========================  =====
+rx_clk to core_clk, descriptors      ``rx_buffer`` ``commit_crossing[*].u_sync``, 6  ``sync_bit``, Gray         8.0
+                                     bits
+rx_clk to core_clk, written words    ``rx_buffer`` ``publish_crossing[*].u_sync``,   ``sync_bit``, Gray         8.0
+                                     10 bits
+core_clk to rx_clk, releases         ``rx_buffer`` ``release_crossing[*].u_sync``,   ``sync_bit``, Gray         8.0
+                                     6 bits
+rx_clk to core_clk, activity         ``u_activity``                                  ``toggle_sync``            8.0
+rx_clk to core_clk, discards         ``u_fcs_error``, ``u_runt``, ``u_oversize``,    ``toggle_sync``            8.0
+                                     ``u_overflow``
+core_clk to rx_clk, reset            ``u_rx_reset``, ``u_rx_base_reset``             ``reset_sync``             none
+core_clk to tx_clk, frames           write pointer and frame count ``u_sync`` of     ``sync_bit``, Gray         8.0
+                                     ``tx_buffer``
+tx_clk to core_clk, frames           read pointer ``u_sync`` of ``tx_buffer``        ``sync_bit``, Gray         8.0
+tx_clk and core_clk, counters        ``u_count_request``, ``u_count_acknowledge``    toggles, held length       8.0
+core_clk and tx_clk, FIFO clear      ``u_tx_side_reset``, ``u_core_side_reset``,     ``reset_sync`` each way,   8.0
+                                     ``u_tx_reset_seen`` of ``tx_buffer``            ``sync_bit`` level
+qspi_sck to core_clk                 ``u_request_sync`` of ``host_core``             toggle, held request       11.1
+core_clk to qspi_sck                 ``u_acknowledge_sync``, ``u_reset_flag_sync``,  toggle, held response,     20.0
+                                     ``u_core_up_sync`` of ``qspi_slave``            reset flag set without a
+                                                                                     clock
+core_clk to sdram_clk, capture FIFO  ``write_sync_1``, ``write_sync_2`` of           inline flop pair, Gray     10.0
+                                     ``capture_sdram``
+sdram_clk to core_clk, capture FIFO  ``read_sync_1``, ``read_sync_2`` of             inline flop pair, Gray     10.0
+                                     ``capture_core``
+sdram_clk to core_clk, RING_WRITE    ``capture_core.u_ring_write``,                  toggles, held 24-bit word  10.0
+                                     ``capture_sdram.u_ring_acknowledge``
+core_clk to sdram_clk, RING_READ     ``capture_sdram.u_restart``                     toggle, held 24-bit word   10.0
+sdram_clk to core_clk, host reads    ``capture_core.u_word``,                        toggles, held word and     10.0
+                                     ``capture_sdram.u_acknowledge``                 epoch
+sdram_clk reset to core_clk          ``capture_core.u_hold``                         ``reset_sync``             none
+sdram_clk to core_clk, initialized   ``capture_core.u_initialized``                  ``sync_bit`` level         10.0
+capture clock to sdram_clk           ``capture`` to ``transfer`` of ``sdram_io``,    related clocks of one PLL  5.5
+                                     falling edge of sdram_clk
+pins to core_clk                     ``phy_int_meta`` and ``phy_int_sampled`` of     inline flop pair,          none
+                                     ``host_core``, ``mdio_master.u_mdio_sync``      ``sync_bit``
+===================================  ==============================================  =========================  =====
+
+Bounds are in ns. The check fails when a routed clock pair has no bound, when a
+pair of the list has no routed path, and when any path is over its bound. It
+takes the bounds by clock pair, so every rx_clk to core_clk crossing is held to
+8.0 ns, below the 11.1 ns that the specification allows for the toggles.
+The reset crossings are asserted without a clock and released through three
+flops of the destination, and the check gives their assertion path no bound
+of its own.
+The PHY interrupt and MDIO inputs come from pins, which nextpnr does not time.
+
+The check also bounds every hop between two flops of a synchronizer to 1.0 ns.
+It finds them by the net name ``chain[n]`` that ``sync_bit`` and ``reset_sync``
+use. The inline pairs of the capture FIFO pointers and ``phy_int_meta`` carry
+other names, so their hops are not bounded by the check.
+
+Resets
+------
+
+``power_on`` in ``ipf_top`` is ``~reset_n | ~locked``, where ``locked`` is the
+AND of the two PLL lock outputs. It is the only reset source of the image. The
+wires ``core_reset_hold``, ``tx_reset_hold`` and ``sdram_reset_hold`` are
+constant zero, and the testbench forces them to reset one domain alone. So in
+the image a loss of lock of either PLL resets every domain as the power-on
+reset does.
+
+=======================  ==========================  =======================  ==================================================
+Reset (net)              Asserted by                 Released by              Reaches
+=======================  ==========================  =======================  ==================================================
+``power_on``             ``reset_n`` low or a PLL    no synchronizer          every reset below, and directly the request, held
+                         unlocked                                             clear and two synchronizers of ``qspi_slave``
+``core_power_on_reset``  ``power_on``                ``u_core_power_on``      sticky bits and settings of ``host_core``, bank
+                                                                              state of ``table_loader``, capture drop count and
+                                                                              held capture words, ``phy_reset_n``
+``core_reset``           ``power_on``,               ``u_core_reset``         ``ipf_core`` through ``u_host_reset`` and one
+                         ``core_reset_hold``                                  ``u_reset`` per lane, core side of
+                                                                              ``capture_path``, every ``port_mac``
+``port_reset``           ``core_reset``              ``u_port_reset``         core side of ``rx_buffer`` and ``tx_buffer``,
+                                                                              ``clock_monitor``, ``port_counters``, toggle
+                                                                              destinations
+``rx_reset``             ``core_reset`` through      ``u_rx_reset``           ``mac_rx``, write side of ``rx_buffer``, discard
+                         ``u_port_reset_rx``, or                              toggle sources
+                         ``receive_hold_rx`` of the
+                         clock monitor
+``rx_base_reset``        ``core_reset`` through      ``u_rx_base_reset``      activity divider and its toggle source
+                         ``u_port_reset_rx``
+``tx_reset``             ``power_on``,               ``u_tx_reset``           ``tx_buffer`` of every port
+                         ``tx_reset_hold``
+``tx_side_reset``        ``tx_reset`` or             ``u_tx_side_reset``      read side of ``tx_buffer``, ``mac_tx``, sent-frame
+                         ``core_reset``                                       request
+``core_side_reset``      ``core_reset`` or           ``u_core_side_reset``    write side of ``tx_buffer``, ``tx_ready``,
+                         ``tx_side_reset``                                    sent-frame count
+``sdram_reset``          ``power_on``,               ``u_sdram_reset``        ``sdram_controller``, ``sdram_io``, SDRAM side of
+                         ``sdram_reset_hold``                                 ``capture_path``
+``hold`` (capture)       ``sdram_reset``             ``capture_core.u_hold``  capture FIFO write side, ring pointers,
+                                                                              ``RING_WRITE``, core side of the host read buffer
+transaction state        ``qspi_cs_n`` high          falling edge of          phase, count, address and output enable of
+                                                     ``qspi_cs_n``            ``qspi_slave``
+``core_running`` low     ``core_reset``              with ``core_reset``      reset flag and ``core_up`` of ``qspi_slave``
+=======================  ==========================  =======================  ==================================================
+
+Every reset clears its flops asynchronously, so no reset needs its clock to
+assert. A receive clock that has stopped therefore still puts its MAC in reset.
+The transaction state of ``qspi_slave`` is released by the falling edge of chip
+select without a synchronizer, and the host's select-to-clock setup is its
+recovery time. ``power_on`` reaches the ``qspi_slave`` flops without a
+synchronizer as well, so SCK must be idle while ``reset_n`` rises and the PLLs
+lock.
+What each reset does to its domain and what the neighbouring domains see are
+given in the Resets section of the Specification chapter.
+
+Power-up order
+--------------
+
+The board must hold ``reset_n`` low while the supplies and ``ref_clk`` settle,
+and at least for the reset pulse that the PHYs ask for, because
+``phy_reset_n`` follows it and adds at most the PLL lock time and three core
+cycles. After configuration the image goes through the following steps.
+
+1. ``power_on`` is asserted while ``reset_n`` is low or either PLL is unlocked.
+   Every domain is held in reset, ``phy_reset_n`` is low, ``sdram_cke`` is low
+   with the SDRAM deselected, ``qspi_io`` is released outside a transaction
+   and ``host_irq_n`` is high.
+2. When ``reset_n`` is high and both PLLs have locked, ``power_on`` falls. The
+   core, transmit and SDRAM resets are released three edges of their own clocks
+   later, and ``phy_reset_n`` rises with the core reset.
+3. Each receive side stays in reset until its clock monitor finds the receive
+   clock good, two check windows of 4,096 core cycles (91 us at 90 MHz) after
+   the core reset ends if RXC is already running. The port then takes the first
+   frame that starts after an idle gap.
+4. The SDRAM controller waits at least 100 us with CKE high, then precharges,
+   refreshes twice and loads the mode register. Capture records are dropped and
+   counted until ``initialized`` has crossed into core_clk.
+5. The host can access registers once the core reset has ended. Frames are
+   dropped with ``kind`` 3 until the first commit of a table image completes.
+
+The order of steps 3 and 4 is free. A PLL that loses lock later sends the whole
+image back to step 1, which clears the tables and restarts the PHYs.
+
+Checks
+------
+
+``make pnr-check-N`` runs ``scripts/check_crossings.py`` on the routed design
+with the bounds above, and ``scripts/check_rx_clock_routes.py`` on the receive
+clock paths of ports 6 and 7. Both last passed on the routed netlist of run
+20-2 (``runs/pnr-full``), which predates the released RTL. No routed netlist of
+the released RTL exists, so neither check has run on it.

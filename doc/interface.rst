@@ -8,6 +8,42 @@ Register addresses, table words, the QSPI framing, the status byte and the
 capture record are those of the Data formats chapter, and are not repeated
 here. Timing figures are those of the Specification chapter.
 
+Pins
+----
+
+================================================  =======  ========================================  ====================================
+Pin                                               Dir      Function                                  While the power-on reset is asserted
+================================================  =======  ========================================  ====================================
+``ref_clk``                                       in       25 MHz reference of both PLLs, within     must run, the PLLs lock on it
+                                                           100 ppm because tx_clk inherits its
+                                                           error
+``reset_n``                                       in       board reset, low active, asynchronous     low asserts it
+``rgmii_rxc``, ``rgmii_rxd``, ``rgmii_rx_ctl``    in       RGMII receive, one group per port         ignored
+``rgmii_txc``                                     out      RGMII transmit clock                      runs whenever tx_clk runs
+``rgmii_txd``, ``rgmii_tx_ctl``                   out      RGMII transmit data and control           low
+``phy_reset_n``                                   out      PHY reset, low active, index 0 for ports  low
+                                                           0 to 3, 1 for ports 4 to 7
+``phy_mdc``, ``phy_mdio``                         out, io  clause 22 management                      MDC low, MDIO released
+``phy_int_n``                                     in       PHY interrupts, read in ``MDIO_STATUS``   ignored
+``sdram_clk``                                     out      SDRAM clock, the SDRAM domain clock       runs whenever the SDRAM domain
+                                                           inverted                                  clock runs
+``sdram_cke``                                     out      SDRAM clock enable                        low
+``sdram_cs_n``                                    out      SDRAM chip select                         high
+``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``  out      SDRAM command                             high
+``sdram_ba``, ``sdram_a``, ``sdram_dqm``          out      SDRAM bank, address, masks                low
+``sdram_dq``                                      io       SDRAM data                                released
+``qspi_sck``, ``qspi_cs_n``                       in       host QSPI clock and chip select           transactions are framed as usual
+``qspi_io``                                       io       host QSPI data                            released while chip select is
+                                                                                                     high, see Host QSPI
+``host_irq_n``                                    out      interrupt, low active, driven both ways   high
+================================================  =======  ========================================  ====================================
+
+Electrical settings of the pins are given in the Pin and bank plan chapter.
+``host_irq_n`` is a push-pull output, so it cannot be shared with other
+interrupt sources on one wire. The domain resets, their order after
+``reset_n`` and the PLL lock are given in the Clocks and resets chapter. A
+loss of lock of either PLL acts as ``reset_n``.
+
 Forwarding
 ----------
 
@@ -48,9 +84,11 @@ RGMII receive
 
 Each port is an RGMII receiver at 1 Gb/s. RXD and RX_CTL are sampled on both
 edges of RXC, RX_DV on the rising edge and RX_DV XOR RX_ER on the falling edge.
-A frame starts after any number of preamble bytes ``0x55`` and the SFD
+A frame starts after one or more preamble bytes ``0x55`` and the SFD
 ``0xD5``, and ends when RX_DV falls. Its length ``L`` counts every byte after
-the SFD, FCS included. Frames must be separated by at least 8 idle bytes.
+the SFD, FCS included. Frames must be separated by at least 8 idle bytes. A
+frame whose preamble holds another byte or RX_ER before the SFD is ignored up
+to the end of RX_DV and counts nowhere.
 
 =========================================  ===============================
 Frame                                      Outcome and counter
@@ -108,7 +146,8 @@ Pin                 Behaviour
 ==================  ==============================================================
 
 The frames, their timing and the behaviour across a core reset are those of
-the MDIO master section of the Host interface chapter.
+the MDIO master section of the Host interface chapter. ``MDIO_STATUS`` shows
+``phy_int_n`` two core cycles after the pins.
 
 SDRAM
 -----
@@ -145,17 +184,17 @@ last edge. A write word cut short has no effect.
 For word 0, and for a later word whose previous word was ready, the first
 condition that applies at its decision edge gives its status.
 
-===================================================  ==============
-Condition at the decision edge of a word             Status
-===================================================  ==============
-a core reset counts, and the core has not answered   0x04 in_reset
-a core reset counts, and the core has answered       0x08 failed
-the core has not answered                            0x02 not_ready
-the core has answered the request as lost            0x08 failed
-no capture word is available, or the rule            0x02 not_ready
-statistics did not answer within 8 core cycles
-otherwise, the word that follows is valid            0x01 ready
-===================================================  ==============
+=======================================================  ==============
+Condition at the decision edge of a word                 Status
+=======================================================  ==============
+a core reset counts, and the core has not answered       0x04 in_reset
+a core reset counts, and the core has answered           0x08 failed
+the core has not answered                                0x02 not_ready
+the core has answered the request as lost                0x08 failed
+no capture word is available                             0x02 not_ready
+the rule statistics did not answer within 8 core cycles  0x02 not_ready
+otherwise, the word that follows is valid                0x01 ready
+=======================================================  ==============
 
 A word with a status other than 0x01 is zero, and so is every later word of the
 transaction, which repeats that status byte. So each word of a burst is either
@@ -173,6 +212,21 @@ returned. At SCK periods down to the burst limits of the Host interface
 chapter every word of a burst is ready. Beyond them a later word can be
 flagged 0x02, but is never wrong.
 
+A write or table word whose request cannot leave at its last clock is dropped
+and nothing reports it. That is the case while the request before it is
+unanswered or a read-and-clear subtraction is held. At SCK periods down to the
+write limit of the Host interface chapter (9.6 ns at a 90 MHz core clock) it
+happens only around a core reset. The first word sent into the reset is lost
+and sets ``request_failed``, and the later words of the transaction are
+dropped until the core has answered it after the release. The host therefore
+reads ``STATUS`` after a load or a register write that matters and repeats the
+writes when ``request_failed`` is set.
+
+While the power-on reset is asserted, a write has no effect and sets nothing,
+and a read reports 0x04 ``in_reset`` for its words. The release of the
+power-on reset is not synchronized to SCK, so SCK must be idle while
+``reset_n`` rises and the PLLs lock.
+
 Interrupt
 ---------
 
@@ -183,6 +237,27 @@ power-on reset.
 
 Registers
 ---------
+
+Access
+~~~~~~
+
+Registers are read and written as whole 32-bit words. An address with bit 1 or
+bit 0 set reads as zero and writes nothing, also inside a listed register,
+port counter or rule word. A write to a read-only address has no effect.
+``STATUS_CLEAR``, ``COMMIT`` and ``MDIO_COMMAND`` read as zero.
+
+==================  ===========================================================
+Register            Bits kept and used
+==================  ===========================================================
+``STATUS_CLEAR``    bits 9 to 3 clear the sticky bits written as 1, bits 2 to 0
+                    and 31 to 10 are ignored
+``IRQ_ENABLE``      bits 9 to 0, one per ``STATUS`` bit, the rest read as zero
+``SNAP_LENGTH``     bits 8 to 0, read back as written, a value above 256
+                    captures 256 bytes
+``RING_READ``       all 32 bits, read back as written, only bits 25 to 2 are
+                    used as the word offset
+``MDIO_COMMAND``    bits 26 to 0, the rest are ignored
+==================  ===========================================================
 
 Reset values
 ~~~~~~~~~~~~
@@ -209,12 +284,17 @@ Register            Power-on     Core reset       SDRAM reset
 ``RING_READ``       0            kept             0
 port counters       0            0                kept
 ``port_status``     live         live             live
+``MDIO_STATUS``     0, pins      0, pins          kept
 rule statistics     see below    kept             kept
 ==================  ===========  ===============  ===================
 
+In the image every reset comes from the power-on reset. The testbench resets
+the core, transmit or SDRAM domain alone by forcing the hold wires of
+``ipf_top``. ``MDIO_STATUS`` bits 19 and 18 follow the ``phy_int_n`` pins in
+every column, and a core reset ends a management frame in progress.
 ``active_bank`` and ``tables_valid`` change only by a commit and by the
 power-on reset. ``swap_busy`` is 0 after any core reset, because the lanes are
-empty. ``STATUS_CLEAR`` and ``COMMIT`` read as zero. Rule statistics are zero
+empty. Rule statistics are zero
 after configuration and keep their values through every reset, including the
 power-on reset. A core reset during a table load, that is after a table write
 and before the next accepted commit, sets ``write_refused``.
@@ -254,29 +334,27 @@ status 0x01, and the next capture word is then the ring word after it. Up to
 two ring words are fetched from the read buffer ahead of the host and held
 until they are taken, so no word is lost or skipped.
 
-==================================================  ==============================================
-Event                                               Outcome
-==================================================  ==============================================
-capture word sent whole with status 0x01            taken
-capture word cut short by chip select               not taken, it is the first word of the next
-                                                    capture read
-no ring word available (status 0x02)                nothing taken, the next capture read starts
-                                                    with that word once it is available
-words fetched ahead when a transaction ends         kept for the next capture read
-core reset between or during capture reads          the words fetched ahead are kept
-a request that takes a word is lost in a core       ``request_failed`` set, the word already taken
-reset                                               can be sent once more
-write of ``RING_READ``, same value included, that   the words fetched ahead are dropped, the next
-no ring flush clears                                capture word is the ring word at ``RING_READ``
-``ring_flushed``                                    the words fetched ahead are dropped, the next
-                                                    capture word is the ring word at 0
-==================================================  ==============================================
+=========================================================================  ==============================================
+Event                                                                      Outcome
+=========================================================================  ==============================================
+capture word sent whole with status 0x01                                   taken
+capture word cut short by chip select                                      not taken, it is the first word of the next
+                                                                           capture read
+no ring word available (status 0x02)                                       nothing taken, the next capture read starts
+                                                                           with that word once it is available
+words fetched ahead when a transaction ends                                kept for the next capture read
+core reset between or during capture reads                                 the words fetched ahead are kept
+a request that takes a word is lost in a core reset                        ``request_failed`` set, the word already taken
+                                                                           can be sent once more
+``RING_READ`` written, same value included, and no flush clears the write  the words fetched ahead are dropped, the next
+                                                                           capture word is the ring word at ``RING_READ``
+``ring_flushed``                                                           the words fetched ahead are dropped, the next
+                                                                           capture word is the ring word at 0
+=========================================================================  ==============================================
 
 After ``request_failed`` or a capture status of 0x04 or 0x08, a host that
 must not see a word twice writes ``RING_READ`` with the offset after the last
 whole record it has taken and reads on from there.
-
-``MDIO_STATUS`` shows ``phy_int_n`` two core cycles after the pins.
 
 Table loading
 ~~~~~~~~~~~~~
@@ -296,56 +374,74 @@ table compiler does.
 Requests that meet
 ------------------
 
-========================================================  ================================================
-Case                                                      Outcome
-========================================================  ================================================
-Read-and-clear subtraction and an increment in one cycle  both take effect, the counter ends at
-                                                          ``old + increment - returned``
-Read-and-clear subtraction held to the next transaction   the subtraction first, a read of the counter
-and a read of that counter                                returns the cleared value
-Core reset between the read and the subtraction of a      the subtraction is dropped, the counter
-read-and-clear word                                       restarts from zero
-Two increments of one rule in consecutive cycles          both counted
-Table write while ``swap_busy`` is 1                      refused, ``write_refused`` set, the shadow bank
-                                                          unchanged
-Commit while ``swap_busy`` or ``write_refused`` is 1      refused, ``commit_refused`` set, the active bank
-                                                          unchanged
-Two commits back to back                                  the first swaps, the second arrives during the
-                                                          swap and is refused with ``commit_refused``
-Commit after a completed swap without new writes          swaps again, back to the tables of the previous
-                                                          bank
-Frame entering the parser (``frame_start``) in the cycle  uses the previous bank, and keeps one bank
-a commit is accepted                                      through parser, extractor and classifier. A
-                                                          window half gathered at the first commit is
-                                                          parsed with the new tables
-``RING_READ`` written as the writer moves ``RING_WRITE``  both take effect, the ring is judged full on
-                                                          the new pair
-``RING_READ`` written outside the filled part             taken as written, the free space is then wrong
-                                                          and records can be overwritten or held back
-SDRAM reset while a capture record is in copy             the record is dropped and counted,
-                                                          ``ring_flushed`` set
-Capture verdict in the first cycle after an SDRAM reset   the record is dropped and counted in
-ends                                                      ``CAPTURE_DROPS``, because the SDRAM is not yet
-                                                          initialized
-Core reset while records are accepted but not committed   those records are lost and not counted in
-                                                          ``CAPTURE_DROPS``, and their sequence numbers
-                                                          are given again; committed records,
-                                                          ``RING_WRITE`` and ``CAPTURE_DROPS`` are kept
-``RING_READ`` written during an SDRAM reset, or after it  the capture words do not restart, and the flush
-and before ``ring_flushed``                               then clears ``RING_READ`` to 0
-``RING_READ`` written with ``ring_flushed`` in one cycle  ``RING_READ`` is 0, the capture words restart
-                                                          at offset 0
-``RING_READ`` written in any cycle after                  taken as written, the capture words restart at
-``ring_flushed``                                          ``RING_READ``
-Rule read-and-clear subtraction and a hit on that rule    both take effect, the count ends at
-in one cycle                                              ``old + hit - returned``
-Core reset between the read and the subtraction of a      the subtraction takes effect exactly once, and
-rule read-and-clear word                                  rule counts are kept
-Capture read after a cut capture read                     starts with the word that was cut
-``MDIO_COMMAND`` written while ``busy`` is 1              no effect
-``STATUS_CLEAR`` and a sticky event in one cycle          the bit stays set
-Table write and read of any register                      served in the order of their transactions
-========================================================  ================================================
+====================================================================================  ==================================================
+Case                                                                                  Outcome
+====================================================================================  ==================================================
+Two host requests, in one burst or in two transactions                                served one at a time in the order in which they
+                                                                                      leave the slave
+Write word whose request cannot leave at its last clock                               dropped, see Host QSPI
+Write word whose request reaches the core in a core reset                             lost, ``request_failed`` set after the release
+Read of a counter or rule count in the cycle it increments                            returns the value before or after the increment,
+                                                                                      the order is free
+Read-and-clear subtraction and an increment in one cycle                              both take effect, the counter ends at
+                                                                                      ``old + increment - returned``
+Read-and-clear subtraction held, and a read of that counter                           the subtraction first, the read returns the
+                                                                                      cleared value
+Core reset between the read and the subtraction of a port counter word                the subtraction is dropped, the counter restarts
+                                                                                      from zero
+Two increments of one rule in consecutive cycles                                      both counted
+Rule read-and-clear subtraction and a hit on that rule in one cycle                   both take effect, the count ends at
+                                                                                      ``old + hit - returned``
+Core reset between the read and the subtraction of a rule word                        the subtraction takes effect exactly once, and
+                                                                                      rule counts are kept
+Single-bit or double-bit errors in both lanes in one cycle                            both counted in ``ECC_CORRECTED`` or
+                                                                                      ``ECC_DOUBLE``
+``STATUS_CLEAR`` and a sticky event of that bit in one cycle                          the bit stays set
+Table write while frames are parsed and looked up                                     written to the shadow bank, which no frame reads,
+                                                                                      the order is free
+Table write while ``swap_busy`` is 1                                                  refused, ``write_refused`` set, the shadow bank
+                                                                                      unchanged
+Commit while ``swap_busy`` or ``write_refused`` is 1                                  refused, ``commit_refused`` set, the active bank
+                                                                                      unchanged
+Commit after ``write_refused`` was cleared with ``STATUS_CLEAR``                      accepted, with the shadow bank as it stands
+Commit before every record of a load has been written                                 accepted, the records not yet written keep the
+                                                                                      contents of the commit before the last
+Two commits back to back                                                              the second is refused with ``commit_refused``
+                                                                                      while a frame of the old bank is still in a lane,
+                                                                                      and otherwise swaps back to the previous tables
+Commit after a completed swap without new writes                                      swaps again, back to the tables of the previous
+                                                                                      bank
+Core reset asserted in the cycle of a commit                                          the commit may or may not take effect,
+                                                                                      ``request_failed`` is set, and ``active_bank``
+                                                                                      shows the outcome
+Frame entering the parser (``frame_start``) in the cycle a commit is accepted         uses the previous bank, and keeps one bank through
+                                                                                      parser, extractor and classifier. A window half
+                                                                                      gathered at the first commit is parsed with the
+                                                                                      new tables
+``SNAP_LENGTH`` written while capture records are decided                             each record takes the value of the cycle in which
+                                                                                      its verdict is staged
+``RING_READ`` written as the writer moves ``RING_WRITE``                              both take effect, the ring is judged full on the
+                                                                                      new pair
+``RING_READ`` written outside the filled part                                         taken as written, the free space is then wrong and
+                                                                                      records can be overwritten or held back
+SDRAM reset while a capture record is in copy                                         the record is dropped and counted,
+                                                                                      ``ring_flushed`` set
+Capture verdict in the first cycle after an SDRAM reset ends                          the record is dropped and counted in
+                                                                                      ``CAPTURE_DROPS``, because the SDRAM is not yet
+                                                                                      initialized
+Core reset while records are accepted but not committed                               those records are lost and not counted in
+                                                                                      ``CAPTURE_DROPS``, and their sequence numbers are
+                                                                                      given again. Committed records, ``RING_WRITE`` and
+                                                                                      ``CAPTURE_DROPS`` are kept
+``RING_READ`` written during an SDRAM reset, or after it and before ``ring_flushed``  the capture words do not restart, and the flush
+                                                                                      then clears ``RING_READ`` to 0
+``RING_READ`` written with ``ring_flushed`` in one cycle                              ``RING_READ`` is 0, the capture words restart at
+                                                                                      offset 0
+``RING_READ`` written in any cycle after ``ring_flushed``                             taken as written, the capture words restart at
+                                                                                      ``RING_READ``
+Capture read after a cut capture read                                                 starts with the word that was cut
+``MDIO_COMMAND`` written while ``busy`` is 1                                          no effect
+====================================================================================  ==================================================
 
 QSPI abort
 ~~~~~~~~~~

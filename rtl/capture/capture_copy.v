@@ -196,6 +196,9 @@ module capture_copy (
 
     // The fill pointer falls back to the committed pointer in the first cycle after a core
     // reset and throughout the hold. No copy can write in that cycle, because the queue is empty.
+    // The restore flag is kept, so that synthesis does not merge it into a port's reset
+    // synchronizer.
+    (* keep *)
     always @(posedge clk or posedge reset)
         if (reset)
             restore <= 1'b1;

@@ -179,6 +179,9 @@ module capture_core (
 
     reg  [9:0]  read_seen [0:1];
 
+    // kept, because it matches the first stage of a reset synchronizer on core_reset and
+    // synthesis merged it into one port's synchronizer
+    (* keep *)
     always @(posedge clk or posedge reset)
         if (reset)
             restore <= 1'b1;

@@ -119,7 +119,6 @@ module extractor (
             loading      <= 1'b0;
             active       <= 1'b0;
             stage1_valid <= 1'b0;
-            stage2_valid <= 1'b0;
             stage3_valid <= 1'b0;
             ring_free    <= 1'b0;
         end else begin
@@ -129,10 +128,17 @@ module extractor (
             else if (issue && !more)
                 active <= 1'b0;
             stage1_valid <= issue;
-            stage2_valid <= stage1_valid;
             stage3_valid <= stage2_valid;
             ring_free    <= issue & ~more;
         end
+
+    // kept, because it has the inputs of the field slots' valid copies and was merged into one
+    (* keep *)
+    always @(posedge clk or posedge reset)
+        if (reset)
+            stage2_valid <= 1'b0;
+        else
+            stage2_valid <= stage1_valid;
 
     always @(posedge clk) begin
         if (loading) begin

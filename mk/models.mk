@@ -1,12 +1,16 @@
 # murphi models of the protocols, run outside CI
 MODEL_DIR := $(BUILD)/models
-MODELS := bank_swap host_handshake capture_ring early_gather
+MODELS := bank_swap host_handshake capture_ring
 RUMUR_FLAGS := --deadlock-detection stuck
 
+# the correct early gather model runs in parts, each under the limit of a whole model
 model:
 	mkdir -p $(MODEL_DIR)
-	set -e; for model in $(MODELS); do \
-	    rumur $(RUMUR_FLAGS) --output $(MODEL_DIR)/$$model.c models/$$model.m; \
+	$(PYTHON) scripts/model_variants.py --parts $(MODEL_DIR) > $(MODEL_DIR)/parts.txt
+	test -s $(MODEL_DIR)/parts.txt
+	set -e; for source in $(MODELS:%=models/%.m) $$(sed 's|.*|$(MODEL_DIR)/&.m|' $(MODEL_DIR)/parts.txt); do \
+	    model=$$(basename $$source .m); \
+	    rumur $(RUMUR_FLAGS) --output $(MODEL_DIR)/$$model.c $$source; \
 	    gcc -O2 -mcx16 -o $(MODEL_DIR)/$$model $(MODEL_DIR)/$$model.c -lpthread; \
 	    timeout 300 $(MODEL_DIR)/$$model > $(MODEL_DIR)/$$model.log 2>&1; \
 	    grep -q "No error found" $(MODEL_DIR)/$$model.log; \

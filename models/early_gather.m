@@ -3,13 +3,15 @@
 
 const
   PORTS: 2;
-  FRAMES: 3;              -- frames offered on port 0, one fewer on port 1
+  FRAMES: 3;              -- frames offered on port 0
+  OTHER_FRAMES: 2;        -- frames offered on port 1, at most FRAMES
   WORDS: 2;               -- window beats of every frame
   ENTRIES: 2;             -- verdict queue entries per port
   RING: 2;                -- window ring slots
   SLOTS: 2;               -- parser slots
   FLIGHT: 1;              -- beat reads between the read request and the ring write
   LOSS_PORT: 0;           -- the port whose receive clock may stop
+  CLOCK_LOSS: true;       -- that clock stops once, or never
   SWAPS: 1;               -- table commits by the host
   DRAIN_BEFORE_FREE: true; -- a released ring slot waits for its beats in flight
   BANK_AT_START: true;     -- a frame takes its table bank at frame_start, not at the open
@@ -130,7 +132,7 @@ var
 
 function offered(p: port_t): fcount_t;
 begin
-  return p = 0 ? FRAMES : FRAMES - 1;
+  return p = LOSS_PORT ? FRAMES : OTHER_FRAMES;
 end;
 
 function published(p: port_t): 0..WORDS * FRAMES;
@@ -253,10 +255,17 @@ begin
 end;
 
 -- every path frees a slot through here: verdict, cancel, cut and kind 3 drop
+-- a draining slot's count, stale flag and owner are never read, so they are cleared here and
+-- states that differ only in them count once
 procedure release_ring(r: ring_t);
 begin
   if DRAIN_BEFORE_FREE then
     ring_state[r] := R_DRAINING;
+    ring_count[r] := 0;
+    ring_stale[r] := false;
+    ring_owner[r].valid := false;
+    undefine ring_owner[r].port;
+    undefine ring_owner[r].frame;
   else
     free_ring(r);
   endif;
@@ -283,7 +292,12 @@ begin
   w_entry[p] := vq_tail[p];
   w_ring[p] := r;
   w_issued[p] := 0;
-  w_bank[p] := active;
+  -- the bank of an open window is read only where the frame takes it at the open
+  if BANK_AT_START then
+    undefine w_bank[p];
+  else
+    w_bank[p] := active;
+  endif;
   assert vq_state[p][vq_tail[p]] = E_FREE "reserved entry still in use";
   vq_state[p][vq_tail[p]] := E_RESERVED;
   vq_frame[p][vq_tail[p]] := g_frame[p];
@@ -390,7 +404,7 @@ end;
 endruleset;
 
 rule "receive clock lost"
-  p = LOSS_PORT & !rx_lost[p] & losses[p] = 0
+  CLOCK_LOSS & p = LOSS_PORT & !rx_lost[p] & losses[p] = 0
 ==>
 begin
   rx_lost[p] := true;

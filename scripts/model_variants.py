@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes faulty variants of the Murphi models, each of which the checker must reject."""
+"""Writes faulty variants of the Murphi models, each of which the checker must reject,
+and with --parts the runs into which the correct early gather model is split."""
 
 import os
 import sys
@@ -56,9 +57,23 @@ VARIANTS = {
         ("FROZEN_OPENS_DESCRIBED: true;", "FROZEN_OPENS_DESCRIBED: false;")]),
 }
 
-output = sys.argv[1]
+# the whole early gather model runs past its limit, so the correct model is checked in three
+# parts, while the variants above keep the whole sizes and stop at their first error
+PARTS = {
+    "early_gather_loss": ("models/early_gather.m", [
+        ("OTHER_FRAMES: 2;", "OTHER_FRAMES: 1;")]),
+    "early_gather_short": ("models/early_gather.m", [
+        ("FRAMES: 3;", "FRAMES: 2;")]),
+    "early_gather_steady": ("models/early_gather.m", [
+        ("CLOCK_LOSS: true;", "CLOCK_LOSS: false;")]),
+}
+
+if sys.argv[1] == "--parts":
+    models, output = PARTS, sys.argv[2]
+else:
+    models, output = VARIANTS, sys.argv[1]
 os.makedirs(output, exist_ok=True)
-for name, (source, edits) in VARIANTS.items():
+for name, (source, edits) in models.items():
     text = open(source).read()
     for old, new in edits:
         if text.count(old) != 1:

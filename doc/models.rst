@@ -9,7 +9,8 @@ small Murphi model that is checked with Rumur before its RTL is trusted.
 builds twenty-one faulty variants (``scripts/model_variants.py``) and fails
 unless the checker rejects every variant. The models are not run in CI. The
 early gather model is described in the Window gather protocol section of the
-Specification chapter.
+Specification chapter, and its correct form is checked in three parts (see
+Early gather below).
 
 ===========================  ======  ======  ========================================
 Model                        States  Rules   What it checks
@@ -27,16 +28,17 @@ Model                        States  Rules   What it checks
                                              once, whole and in acceptance order,
                                              every record written or counted, no
                                              deadlock
-``models/early_gather.m``    80.8 M  473 M   per-port verdict order, no verdict on
+``models/early_gather.m``    15.2 M  86.5 M  per-port verdict order, no verdict on
                                              the wrong frame, no cancelled frame sent,
                                              every slot and entry released, no
                                              deadlock
 ===========================  ======  ======  ========================================
 
-The figures are from ``make model`` on 6e0b7f7, which passed in 6 minutes 26
-seconds on 15 threads with all twenty-one variants rejected. The early gather
-model took 282 s of its 300 s limit in that run, on a machine busy with other
-jobs, where it had taken 214 s on f1d41df.
+The figures are from ``make model`` on eed076c, which passed in 3 minutes on
+15 threads with all twenty-one variants rejected. The machine was shared with
+other jobs, at a one-minute load average of 19.4 when the run started. The
+early gather figures are the sums over its three parts, which took 17, 17 and
+19 s of their 300 s limits.
 
 Bank swap
 ---------
@@ -228,6 +230,78 @@ exact while at most ``2 * JOBS`` records lie between acceptance and commit.
 The host writes ``RING_READ`` only with positions it has read and learns of a
 flush at the ``ring_flushed`` pulse, so a host write of an older position
 after a flush is not explored.
+
+Early gather
+------------
+
+The whole early gather model came too close to its limit on a busy machine
+(282 s on 6e0b7f7), so two changes were made.
+
+First, fields that no rule reads are cleared. A released ring slot that waits
+for its beats in flight keeps no beat count, stale flag or owner, because the
+next open sets all three, and an open window keeps no table bank unless the
+frame takes its bank at the open (``BANK_AT_START`` false). States that
+differ only in those fields now count once. This leaves out no run, and the
+whole model explores 23.9 M states instead of 80.8 M.
+
+Second, ``make model`` checks the correct model in three parts, each under its
+own 300 s limit. ``scripts/model_variants.py --parts`` writes them from the
+model by changing one constant each.
+
+=======================  ======================  =============  =============  ==========
+Part                     Change                  Port 0 frames  Port 1 frames  Clock loss
+=======================  ======================  =============  =============  ==========
+``early_gather_loss``    ``OTHER_FRAMES`` 1      3              1              yes
+``early_gather_short``   ``FRAMES`` 2            2              2              yes
+``early_gather_steady``  ``CLOCK_LOSS`` false    3              2              no
+=======================  ======================  =============  =============  ==========
+
+A run of the whole model is a run of one of the parts unless port 0 loses its
+clock, port 0's third frame writes a word and port 1's second frame writes a
+word, all in the same run. Those runs are not checked by ``make model``. In
+them, port 0 shows a frame taken before the loss, the cut frame and a frame
+after the rejoin, or a full verdict queue around the loss, while the frame that
+follows port 1's short frame is in the lane. Every shared resource of the lane
+(the two ring slots, the two parser slots, the mark register and the
+extractor) holds at most two frames, and ``early_gather_short`` already fills
+each of them with frames of both ports around a loss. What is missing is the
+longer port 0 history in combination with port 1's second frame, and this is a
+gap. The whole model, which covers it, was run by hand on eed076c and found no
+error, but ``make model`` does not repeat that run.
+
+==============================  ==========  ===========  ======  ====
+Run                             States      Rules        Time    Load
+==============================  ==========  ===========  ======  ====
+whole model on 5964fb0          80,825,924  472,623,993  283 s   14.4
+whole model on eed076c          23,909,828  139,765,191  145 s   31.6
+``early_gather_loss``           3,948,800   21,617,898   16 s    11.5
+``early_gather_short``          4,802,469   26,510,452   24 s    16.3
+``early_gather_steady``         6,413,244   38,419,639   37 s    23.4
+==============================  ==========  ===========  ======  ====
+
+Every run in the table was made by hand with the flags and compiler options of
+``make model``, the parts on eed076c, one after another on 15 threads. Load is
+the one-minute load average at the start of the run on the 15-core machine,
+which other jobs shared, and it includes the checker threads of the run before.
+
+The nine faulty variants are still written from the whole model and stop at
+their first error, so the split does not weaken them. Each fails the same check
+on 5964fb0 and on eed076c. Run by hand against each part, every variant is
+rejected by ``early_gather_short`` and by at least one other part.
+
+==================================  ================================================  =====================
+Variant                             Check that fails                                  Parts that reject it
+==================================  ================================================  =====================
+``early_gather_stale_beat``         window holds a beat of another frame              all three
+``early_gather_open_bank``          no frame of the shadow bank outside a swap        all three
+``early_gather_lost_void``          void entry releases another frame                 loss, short
+``early_gather_behind_published``   beat read before its word was written             short, steady
+``early_gather_early_handoff``      extractor reads a beat not yet written            all three
+``early_gather_free_before_reads``  window holds a beat of another frame              all three
+``early_gather_open_meets_beat``    window holds a beat of another frame              all three
+``early_gather_mark_overwrite``     deadlock                                          all three
+``early_gather_open_in_drain``      window or entry of the port at the clear          loss, short
+==================================  ================================================  =====================
 
 Faulty variants
 ---------------

@@ -44,10 +44,15 @@ $(PNR_DIR)/seed%/ipf_top.config: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES) flow/flo
 
 # every figure of a run, then its checks; a run that fails a check still leaves its summary
 pnr-check-%: $(PNR_DIR)/seed%/ipf_top.config
+	$(MAKE) --no-print-directory route-checks-$*
+
+# The checks alone, on whatever the route left. nextpnr exits non-zero on a missed clock before
+# the configuration and the runtime are kept, so the release runs these without routing again.
+route-checks-%:
 	$(PYTHON) scripts/placement_png.py $(PNR_DIR)/seed$*/routed.json $(PNR_DIR)/seed$*/placement.png
-	status=0; \
+	status=0; runtime=$(PNR_DIR)/seed$*/runtime; [ -f $$runtime ] || runtime=; \
 	$(PYTHON) scripts/pnr_summary.py $(PNR_DIR)/seed$*/nextpnr.log $(PNR_DIR)/seed$*/report.json \
-	    $(PNR_DIR)/seed$*/runtime > $(PNR_DIR)/seed$*/summary.txt || status=1; \
+	    $$runtime > $(PNR_DIR)/seed$*/summary.txt || status=1; \
 	$(PYTHON) scripts/check_crossings.py $(PNR_DIR)/seed$*/nextpnr.log $(PNR_DIR)/seed$*/report.json \
 	    > $(PNR_DIR)/seed$*/crossings.txt || status=1; \
 	$(PYTHON) scripts/check_rx_clock_routes.py $(PNR_DIR)/seed$*/rx_clock_delays.json $(PNR_DIR)/seed$*/routed.json \

@@ -14,7 +14,6 @@ include $(sort $(wildcard mk/*.mk))
 lint: $(LINT_TARGETS)
 test: $(TEST_TARGETS)
 sim: $(SIM_TARGETS)
-release: $(RELEASE_TARGETS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -50,3 +50,84 @@ netlist-smoke:
 	    +image2=$(BUILD)/image/small.img +scenario=short +seed=1 > $(NETLIST_DIR)/short.log 2>&1; \
 	code=$$?; tail -n 6 $(NETLIST_DIR)/short.log; echo "short on the netlist: $$(( $$(date +%s) - start )) s, exit $$code"; \
 	[ $$code -eq 0 ] && grep -q " 0 failed$$" $(NETLIST_DIR)/short.log
+
+# The release runs from an empty build folder. Synthesis and the testbench builds come first,
+# then the four routes start together and the other steps share the remaining job slots. Each
+# step writes its output, exit status and duration under steps/, so a failing step never stops
+# the others, and the summary counts a report older than the start of the release as missing.
+RELEASE_SEED := 2
+RELEASE_SEEDS := $(RELEASE_SEED) 1 3 5
+RELEASE_JOBS ?= 7
+RELEASE_STEPS := $(RELEASE_BUILD)/steps
+RELEASE_TARGETS += mutants unit-sdram-planted unit-tests-selfcheck flowcheck pincheck
+
+# the longest steps after the routes, so that they run beside them
+RELEASE_LONG := fullrate sim-review tb-coverage netlist-smoke ooc-parser ooc-lane
+
+# must equal the route's timeout in flow.mk, which test-release-summary checks
+RELEASE_ROUTE_LIMIT := 10800
+
+# a dry run prints every step's commands instead of logging them
+RELEASE_DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+define release_step
+	$(if $(RELEASE_DRY_RUN),+$(MAKE) --no-print-directory $(2),start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $(2) > $(RELEASE_STEPS)/$(1).log 2>&1; \
+	    echo "$$? $$(( $$(date +%s) - start ))" > $(RELEASE_STEPS)/$(1).status)
+endef
+
+.PHONY: release release-summary release-pack release-bitstream test-release-summary
+
+release:
+	rm -rf $(RELEASE_STEPS) $(RELEASE_BUILD)/summary.txt $(RELEASE_BUILD)/duration
+	mkdir -p $(RELEASE_STEPS)
+	date +%s > $(RELEASE_BUILD)/start
+	git rev-parse HEAD > $(RELEASE_BUILD)/commit
+	git status --porcelain >> $(RELEASE_BUILD)/commit
+	-$(MAKE) -k -j4 $(SYNTH_DIR)/ipf_top.json refmodel image $(TB_IPF) $(TB_COVERAGE)/tb_cov
+	-$(MAKE) -k -j$(if $(RELEASE_DRY_RUN),1,$(RELEASE_JOBS)) $(addprefix release-route-,$(RELEASE_SEEDS)) \
+	    release-pack $(addprefix release-step-,$(RELEASE_LONG) $(filter-out $(RELEASE_LONG),$(RELEASE_TARGETS)))
+	echo $$(( $$(date +%s) - $$(cat $(RELEASE_BUILD)/start) )) > $(RELEASE_BUILD)/duration
+	$(MAKE) --no-print-directory release-summary
+
+release-summary:
+	$(PYTHON) scripts/release_summary.py --release $(RELEASE_BUILD) --pnr $(PNR_DIR) --tb $(TB_BUILD) \
+	    --seeds $(RELEASE_SEEDS) --route-limit $(RELEASE_ROUTE_LIMIT) > $(RELEASE_BUILD)/summary.txt; \
+	    status=$$?; cat $(RELEASE_BUILD)/summary.txt; exit $$status
+
+# one route and then its checks, which run even when nextpnr stopped on a missed clock
+release-route-%: $(SYNTH_DIR)/ipf_top.json
+	$(call release_step,route-$*,$(PNR_DIR)/seed$*/ipf_top.config)
+	$(call release_step,route-checks-$*,route-checks-$*)
+
+# ecppack of the committed seed's route; -o keeps make from routing again when the
+# configuration is missing or looks older than the netlist
+release-pack: release-route-$(RELEASE_SEED)
+	$(call release_step,bitstream,release-bitstream)
+
+release-bitstream:
+	test -f $(PNR_DIR)/seed$(RELEASE_SEED)/ipf_top.config || \
+	    { echo "seed $(RELEASE_SEED) left no configuration"; exit 1; }
+	$(MAKE) --no-print-directory bitstream SEED=$(RELEASE_SEED) -o $(PNR_DIR)/seed$(RELEASE_SEED)/ipf_top.config
+	wc -c $(PNR_DIR)/seed$(RELEASE_SEED)/ipf_top.bit
+
+# The steps that run the top-level testbench share its builds, which must not be made twice at
+# once. tb.mk is read after this file, so its names are expanded a second time.
+.SECONDEXPANSION:
+release-step-sim-review release-step-fullrate release-step-netlist-smoke: refmodel image $$(TB_IPF)
+release-step-tb-coverage: refmodel image $$(TB_COVERAGE)/tb_cov
+release-step-unit-tests-selfcheck: refmodel image
+
+release-step-%:
+	$(call release_step,$*,$*)
+
+# the summary on a passing record and on records with one fault each, which it must miss
+RELEASE_CASES := tests/cases/release_summary
+TEST_TARGETS += test-release-summary
+
+test-release-summary:
+	rm -rf $(RELEASE_BUILD)/cases && mkdir -p $(RELEASE_BUILD)/cases
+	grep -q "timeout $(RELEASE_ROUTE_LIMIT) nextpnr-ecp5" mk/flow.mk
+	$(PYTHON) $(RELEASE_CASES)/gen_pass.py $(RELEASE_BUILD)/cases/generated
+	diff -r $(RELEASE_CASES)/pass $(RELEASE_BUILD)/cases/generated
+	timeout 300 $(PYTHON) $(RELEASE_CASES)/check_cases.py $(RELEASE_BUILD)/cases

@@ -201,6 +201,10 @@ def judge_capture(release, seed_dir):
         figure = "%.2f MHz, %s" % (achieved, figure)
         passed = passed and achieved >= CAPTURE_MHZ and constraint >= CAPTURE_MHZ and clock_verdict == "PASS"
     else:
+        log = release.read(os.path.join(seed_dir, "nextpnr.log"))
+        routed = log.split("Info: Routing complete.")[-1]
+        if "Clock '$glbnet$%s' has no interior paths" % CAPTURE_CLOCK not in routed:
+            raise Miss("no frequency for %s and no statement that it has no interior paths" % CAPTURE_CLOCK)
         figure = "no path inside its domain, " + figure
     return figure, passed
 

@@ -66,6 +66,7 @@ def routes(root):
             iteration = figures["iterations"] - len(overuse) + 1 + index
             log += "Info:     iter=%d wires=1120966 overused=%d overuse=%d archfail=NA\n" % (iteration, count, count)
         log += ("Info: Router2 time %.2fs\nInfo: Routing..\nInfo: Routing 0 arcs.\nInfo: Routing complete.\n"
+                "Info: Clock '$glbnet$sdram_capture_clk' has no interior paths\n"
                 "Info: Program finished normally.\n" % (figures["seconds"] - 700))
         # nextpnr exits non-zero on a missed clock, so the flow keeps no runtime for those seeds
         met = figures["core"] >= 90.0

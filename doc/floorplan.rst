@@ -1,0 +1,134 @@
+Floorplan
+=========
+
+The device is placed by nextpnr-ecp5 with the static placer. The floorplan is
+applied before placement by ``flow/floorplan.py``, and three scripts run
+between placement and routing: ``flow/rx_clock_buffers.py``,
+``flow/synchronizers.py`` and ``flow/placement_report.py``. Coordinates are
+nextpnr tile coordinates of the LFE5U-85F, ``x`` from 0 at the left edge to 126
+at the right and ``y`` from 0 at the top to 95 at the bottom.
+
+Die and block RAM sites
+-----------------------
+
+The 208 block RAM sites lie on four rows, ``y`` = 22, 46, 70 and 82, each of 13
+groups of four sites. Within a group the sites are two columns apart, and the
+groups start at ``x`` = 4, 13, 22, 31, 40, 49 and 58 on the left and 69, 78, 87,
+96, 105 and 114 on the right, with the clock spine between the two halves. The
+script reads the sites from the device and stops if it finds another layout.
+
+The port pins sit on the left edge for ports 0 to 3 and on the right edge for
+ports 4 to 7. Their transmit pins lie between rows 6 and 30 and their receive
+pins between rows 17 and 59. The SDRAM data pins are on the lower half of the right edge,
+and the host pins on the top edge. The Pin plan chapter lists every ball.
+
+Regions
+-------
+
+Logic is held in rectangular regions. A cell outside every list below is left
+to the placer.
+
+================  ====================  ==============================================
+Region            Tiles                 Holds
+================  ====================  ==============================================
+``left_lane``     (0, 0) to (70, 95)    lane 0, capture copy 0, capture FIFO 0, the
+                                        verdict queues and forwarders of ports 0 to 3,
+                                        and the block RAMs of these not locked below
+``right_lane``    (56, 0) to (126, 95)  the same for lane 1 and ports 4 to 7
+``left_edge``     (0, 0) to (34, 95)    receive and transmit MAC and RGMII logic of
+                                        ports 0 to 3
+``right_edge``    (92, 0) to (126, 95)  the same for ports 4 to 7
+``sdram_pads``    the DQ pads, 18       the 64 flip-flops that drive the DQ write data
+                  columns to their      and enables
+                  left, 10 rows above
+                  and 8 below
+================  ====================  ==============================================
+
+The lane regions keep each lane in the half of its ports, so that no lane's
+data crosses the middle of the die, and their 14 shared columns let the placer
+balance the two halves. The edge regions keep the 125 MHz paths of the MACs
+short. The DQ flip-flops' routes to their pads must stay inside the 3.1 ns
+setup margin of the SDRAM chapter's pin stage, and a region of 8 columns for
+them did not legalise.
+
+The counter, FIFO, host and capture logic outside these lists is not held,
+because holding whole port MACs left the static placer unable to legalise.
+
+Locked block RAMs
+-----------------
+
+Every parser transition unit has 13 block RAMs: nine hold its node table and
+four its key and length windows. Free in the lane's half, one unit's RAMs were
+spread over up to 56 columns and three RAM rows, and its select loop and node
+record crossed the most congested rows of the die. Each unit's RAMs are
+therefore locked to two adjacent column groups: the first eight node RAMs on
+one row, and the ninth node RAM and the four window RAMs on the middle five
+sites of row 46. The unit's logic is not held, and the placer draws it between
+its two rows.
+
+=========  =============  ============  ==============
+Unit       Columns        Node row      Window row
+=========  =============  ============  ==============
+lane 0.0   13 to 28       70            46
+lane 0.1   31 to 46       22            46
+lane 0.2   49 to 64       70            46
+lane 1.0   87 to 102      70            46
+lane 1.1   69 to 84       22            46
+lane 1.2   105 to 120     70            46
+=========  =============  ============  ==============
+
+Each port's two transmit and two receive FIFO RAMs are locked to the sites of
+row 22 nearest its pins. Free, several of them went to the middle of the die,
+50 columns from their transmit pins, and the transmit clock lost up to 28 MHz
+in the placement estimate. Ports 2 and 3 take their receive FIFOs on row 46,
+nearer their receive pins.
+
+======  =====================  =====================
+Port    Transmit FIFO sites    Receive FIFO sites
+======  =====================  =====================
+0       8, 10 on row 22        26, 28 on row 22
+1       4, 6 on row 22         22, 24 on row 22
+2       13, 15 on row 22       4, 6 on row 46
+3       17, 19 on row 22       8, 10 on row 46
+4       114, 116 on row 22     118, 120 on row 22
+5       96, 98 on row 22       100, 102 on row 22
+6       105, 107 on row 22     109, 111 on row 22
+7       87, 89 on row 22       91, 93 on row 22
+======  =====================  =====================
+
+The remaining 52 block RAMs (classifier entry tables, window ring, capture
+FIFOs and rule statistics) are placed by the placer within their lane's half
+or anywhere for the statistics.
+
+Before routing
+--------------
+
+``flow/rx_clock_buffers.py`` gives the receive clocks of ports 6 and 7 the
+edge clock buffers behind their own pins and locks the short path from each
+pad, because the packer otherwise takes the first free buffer whatever entry
+feeds it. The receive clock routes are checked after routing against the
+window of the Specification chapter's RGMII receive section.
+
+``flow/synchronizers.py`` moves every synchronizer chain onto free flip-flop
+sites in one tile, around the centre of its flip-flops, and routes and locks
+each hop on its fastest free path, so that each hop stays within the 1.0 ns of
+the Clock crossings section. A register that only feeds another domain is moved
+next to the cells it feeds.
+
+``flow/placement_report.py`` writes the placement's estimated paths of
+core_clk, a congestion map and the cell locations from which
+``scripts/placement_png.py`` draws the placement picture.
+
+Placement
+---------
+
+.. image:: ../runs/pnr-full/placement-run25.png
+
+The picture shows the placement of seed 1 of this floorplan on the netlist of
+5964fb0, drawn by ``scripts/placement_png.py`` from the cells that
+``flow/placement_report.py`` wrote before routing: one square per tile in the
+colour of the unit with most cells there, dark and light red the parsers of
+lanes 0 and 1, dark and light blue their extractors, dark and light green their
+classifiers, purple the rest of the lanes, orange the port MACs, teal the host
+and grey the rest. The record of the full-size runs gives the routed pictures
+and figures.

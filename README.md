@@ -19,6 +19,8 @@ nextpnr-ecp5.
 | `doc/microarchitecture.rst` | module boundaries and the signals between units |
 | `doc/interface.rst` | what is seen at every pin and register, and the outcome where requests meet |
 | `doc/pins.rst` | pin and bank plan |
+| `doc/clocks.rst` | clocks, PLL settings, crossings by synchronizer instance, resets and the power-up order |
+| `doc/floorplan.rst` | regions, locked block RAM sites and the scripts that place and lock cells before routing |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/models.rst` | Murphi models of the bank swap, the host handshake, the capture ring and the early window gather |
 | `doc/compiler.rst`, `doc/model.rst` | table compiler and bit-exact reference model |

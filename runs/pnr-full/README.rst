@@ -606,6 +606,62 @@ row.
 Placement of run 24-2, drawn from the cells that ``flow/placement_report.py``
 wrote before routing, in the colours of run 9.
 
+Run 25: block RAMs locked per parser unit
+-----------------------------------------
+
+Run 25 places the netlist of 5964fb0 (``make synth``, byte for byte the
+netlist from which the Memory and logic table of the Specification chapter
+was counted) without routing, to choose a floorplan for the parser units
+before any route. In run 24 the block RAMs of one parser unit lay as far as 56
+columns apart on up to three RAM rows (unit 0.0 of seed 6 on rows 22, 46 and
+70 between columns 13 and 69), so its node record and select loop crossed the
+hottest rows. Each variant was placed with ``make place-N`` or the same
+command with a copy of ``flow/floorplan.py``:
+
+===  ============================================  ================  ==================  =============  ===========
+Run  Floorplan                                     core_clk          tx_clk              sdram_clk      Peak demand
+===  ============================================  ================  ==================  =============  ===========
+24   committed flow of 9a9d749, seeds 1, 2, 3, 5   89.04, 83.70,     110.49, 118.61,     109.78 to      302 to 345
+                                                   82.73, 85.93 MHz  120.29, 100.82 MHz  93.45 MHz
+25a  a region of 18 columns by 41 rows per unit    none              none                none           none
+     for its logic and block RAMs, seeds 1 to 6
+25b  each unit's 13 block RAMs locked to two       87.16, 88.07,     103.27, 95.45,      106.42 to      319, 307
+     column groups on two RAM rows, logic free,    85.27, 86.90 MHz  93.24, 97.65 MHz    113.65 MHz
+     seeds 1, 2, 3, 5                                                                                   (seeds 3, 5)
+25c  25b with the 25a logic regions, seeds 1, 2    85.52, 72.13 MHz  93.24, 86.30 MHz    100.84,        279, 266
+                                                                                         104.11 MHz
+25d  25b with each port's FIFO RAMs locked to the  99.20, 88.28,     114.47, 119.56,     96.81, 93.45,  277, 278,
+     row 22 sites by its pins, seeds 1, 2, 3, 5    97.75, 89.49 MHz  112.32, 126.10 MHz  91.80,         293, 272
+                                                                                         96.24 MHz
+25e  25d with every unit's node RAMs on row 70,    81.95, 80.32 MHz  116.37, 111.54 MHz  122.26,        268, 281
+     seeds 1, 2                                                                          113.99 MHz
+===  ============================================  ================  ==================  =============  ===========
+
+Every figure is nextpnr's estimate after placement, and the peak demand is
+the hottest tile of ``flow/placement_report.py``'s congestion map. In 25a the
+static placer's strict legalisation did not end in 10 to 16 minutes on any of
+six seeds. A probable cause, not traced in the placer, is that the port FIFOs
+and the other free block RAMs of a lane took sites inside a unit's region
+before the unit's own RAMs were legalised, because with the unit RAMs locked
+(25c) the same logic regions legalised at the usual pace.
+In 25b the port FIFO RAMs went to the sites the units left free in the middle
+of the die, up to 50 columns from their transmit pins (ports 4, 6 and 7 on
+columns 58 to 75), and tx_clk fell by up to 28 MHz against 25d. Holding the
+unit logic in regions (25c) lowered the peak demand but not the estimates, and
+moving every node table off row 22 (25e) cost 7 to 17 MHz of core_clk.
+
+Variant 25d is the committed floorplan (5ca13c2, the Floorplan chapter). Its
+worst estimated core_clk paths are no longer in the parser units' loop but in
+the capture decision into the window ring's slot choice (11.92 ns on seed 2,
+9 steps) and a port forwarder's word count (11.22 ns on seed 5). The parser
+loop is estimated at 10.00 to 11.18 ns. The hottest tiles are still on row 22,
+now loaded by the two units whose node RAMs are there and by the receive
+FIFOs of ports 3 to 5.
+
+.. image:: placement-run25.png
+
+Placement of 25d, seed 1, in the colours of run 9.
+
 Placement of run 18b
 --------------------
 

@@ -381,8 +381,11 @@ the FCS-only beat and the 64-byte publish threshold on the other frames, which
 only delay events the model already lets come late, a second loss on a port,
 core resets and the pacing of the round robin, which the latency bound above
 covers. Ring and parser slots are scalarsets, so states that differ only in
-their numbering count once. ``make model`` explores 80.8 M states in 214 s on
-15 threads (f1d41df), and rejects nine faulty variants: a ring slot freed at
+their numbering count once. The whole model explores 23.9 M states, and
+``make model`` checks it in three parts of 3.9 M to 6.4 M states, each in well
+under its 300 s limit (eed076c); the Protocol models chapter gives the parts and
+the one combination of runs they leave out. The model rejects nine faulty
+variants: a ring slot freed at
 the cancel (``early_gather_stale_beat``), the bank taken at the open
 (``early_gather_open_bank``), a cut window marked void
 (``early_gather_lost_void``), a published pointer behind the frame start read

@@ -95,7 +95,7 @@ of `doc/design_review.rst` refers to these trees.
 | Four-state run of the whole design (Icarus) | no unknown output pin or control signal in 120,000 samples over 60 us after every reset is released; a planted reset fault is caught | `make four-state-top` on 9a9d749 and d6b394d |
 | Netlist smoke test | scenario `short` on the synthesized `ipf_top` at the pins: 823 frames, 0 lost, 1,669 checks passed, worst latency 1.777 us | `make netlist-smoke` on 9a9d749 |
 | Planted faults | 10 of 10 caught in `make mutants`; 37 of 37 in the host interface, among them the subtraction issued after the lane hits | `make mutants` in CI on d6b394d; `make unit-host-planted` on 9a9d749 |
-| Protocol models | bank swap 813 states, host handshake 1,008, capture ring with the core side's decision stage, reservation pointers and job queues 3.60 M, early window gather 80.8 M, no error; 21 faulty variants rejected | `make model` on d6b394d |
+| Protocol models | bank swap 813 states, host handshake 1,008, capture ring with the core side's decision stage, reservation pointers and job queues 3.60 M, early window gather 23.9 M checked in three parts of 3.9 M to 6.4 M, each 16 to 37 s of its 300 s limit, no error; 21 faulty variants rejected | `make model` on eed076c |
 
 ### Known issues
 

@@ -125,14 +125,16 @@ module capture_core (
     wire [1:0]  take_stage;
     reg  [10:0] window_length [0:1];
     reg  [8:0]  captured      [0:1];
-    integer l;
-    always @*
+    always @* begin : snap
+        integer l;
+
         for (l = 0; l < 2; l = l + 1) begin
             window_length[l] = verdict_token[23*l +: 11] < 11'd260 ? verdict_token[23*l +: 11] - 11'd4 : 11'd256;
             if (verdict_token[23*l +: 11] < 11'd4)
                 window_length[l] = 11'd0;
             captured[l] = {2'd0, snap_length} < window_length[l] ? snap_length : window_length[l][8:0];
         end
+    end
 
     genvar lane;
     generate
@@ -262,9 +264,12 @@ module capture_core (
     endgenerate
 
     // commit in acceptance order, and stale jobs counted as drops
-    always @*
+    always @* begin : commit_order
+        integer l;
+
         for (l = 0; l < 2; l = l + 1)
             commit[l] = head_copied[l] & ~head_stale[l] & ~hold & head_order[6*l +: 6] == committed_sequence[5:0];
+    end
 
     assign head_pop = commit | (head_copied & head_stale);
 
@@ -276,7 +281,9 @@ module capture_core (
             committed_sequence   <= 32'd0;
             committed_pointer[0] <= 10'd0;
             committed_pointer[1] <= 10'd0;
-        end else begin
+        end else begin : commit_pointers
+            integer l;
+
             committed_ring     <= committed_ring + {17'd0, commit_words};
             committed_sequence <= committed_sequence + {31'd0, |commit};
             for (l = 0; l < 2; l = l + 1)
@@ -307,19 +314,25 @@ module capture_core (
     wire [23:0] ring_base = ring_read[25:2] - ring_from - 24'd1;
     reg  [9:0]  fifo_from [0:1];
     reg  [10:0] fifo_base [0:1];
-    always @*
+    always @* begin : fifo_free
+        integer l;
+
         for (l = 0; l < 2; l = l + 1) begin
             fifo_from[l] = restore ? committed_pointer[l] : reserved_pointer[l];
             fifo_base[l] = 11'd512 - {1'b0, fifo_from[l] - read_seen[l]};
         end
+    end
 
     reg  [23:0] ring_after [0:1];
     reg  [10:0] fifo_after [0:1];
-    always @*
+    always @* begin : room_after
+        integer l;
+
         for (l = 0; l < 2; l = l + 1) begin
             ring_after[l] = ring_base - {17'd0, stage_words[l]};
             fifo_after[l] = fifo_base[l] - {5'd0, stage_entries[l]};
         end
+    end
 
     // The flags compare registered room, which sees a RING_READ write and a FIFO read one
     // cycle late. A record of the other lane accepted in the same cycle is added to the ring
@@ -328,7 +341,9 @@ module capture_core (
     reg  [10:0] fifo_room [0:1];
     wire [7:0]  both_words = {1'b0, stage_words[0]} + {1'b0, stage_words[1]};
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : room_flags
+        integer l;
+
         ring_room <= accept ? ring_after[pick] : ring_base;
         for (l = 0; l < 2; l = l + 1) begin
             fifo_room[l] <= accept && pick == l[0] ? fifo_after[l] : fifo_base[l];
@@ -367,9 +382,10 @@ module capture_core (
     reg [9:0] read_sync_1 [0:1];
     reg [9:0] read_sync_2 [0:1];
     reg [9:0] gray_decoded [0:1];
-    integer bit_index;
 
-    always @* begin
+    always @* begin : gray_decode
+        integer l, bit_index;
+
         for (l = 0; l < 2; l = l + 1) begin
             gray_decoded[l][9] = read_sync_2[l][9];
             for (bit_index = 8; bit_index >= 0; bit_index = bit_index - 1)
@@ -377,7 +393,9 @@ module capture_core (
         end
     end
 
-    always @(posedge clk or posedge pointer_reset)
+    always @(posedge clk or posedge pointer_reset) begin : publish
+        integer l;
+
         if (pointer_reset) begin
             for (l = 0; l < 2; l = l + 1) begin
                 published[l]   <= 10'd0;
@@ -395,6 +413,7 @@ module capture_core (
                 read_sync_2[l] <= read_sync_1[l];
                 read_seen[l]   <= gray_decoded[l];
             end
+    end
 
     // RING_WRITE, held data under a request toggle
     wire        ring_write_seen;

@@ -34,8 +34,6 @@ module capture_sdram (
     input  wire [31:0]  read_data
 );
 
-    integer l, b;
-
     // committed write pointers from core_clk
     reg [9:0] write_sync_1 [0:1];
     reg [9:0] write_sync_2 [0:1];
@@ -44,15 +42,20 @@ module capture_sdram (
     reg [9:0] read_pointer [0:1];
     reg [9:0] visible [0:1];
 
-    always @*
+    always @* begin : gray_decode
+        integer l, b;
+
         for (l = 0; l < 2; l = l + 1) begin
             write_decoded[l][9] = write_sync_2[l][9];
             for (b = 8; b >= 0; b = b - 1)
                 write_decoded[l][b] = write_decoded[l][b + 1] ^ write_sync_2[l][b];
             visible[l] = write_seen[l] - read_pointer[l];
         end
+    end
 
-    always @(posedge clk or posedge reset)
+    always @(posedge clk or posedge reset) begin : write_pointers
+        integer l;
+
         if (reset) begin
             for (l = 0; l < 2; l = l + 1) begin
                 write_sync_1[l] <= 10'd0;
@@ -67,6 +70,7 @@ module capture_sdram (
                 write_seen[l]   <= write_decoded[l];
                 read_gray[10*l +: 10] <= read_pointer[l] ^ {1'b0, read_pointer[l][9:1]};
             end
+    end
 
     // word queue between the FIFOs and the write bursts, with a record end flag per word, in
     // two banks by word parity so that a pair of words takes one write in each

@@ -99,8 +99,6 @@ module table_loader #(
     wire       is_entry   = in_table && (word_address[13:12] == 2'b01 || word_address[13:12] == 2'b10);
     wire [3:0] node_word  = word_address[3:0];
 
-    integer i;
-
     // Each accepted word is decoded into one flag per record word, and the record takes it in
     // the next cycle. The word's address and data are still held then, because the host side
     // loads the next command only after its response.
@@ -115,7 +113,9 @@ module table_loader #(
             profile_load <= 5'd0;
             action_load  <= 1'b0;
             entry_load   <= 3'd0;
-        end else begin
+        end else begin : decode
+            integer i;
+
             for (i = 0; i < 16; i = i + 1)
                 node_load[i] <= word_accept && is_node && node_word == i[3:0];
             for (i = 0; i < 5; i = i + 1)
@@ -140,7 +140,9 @@ module table_loader #(
             entry_write    <= 1'b0;
             entry_index    <= 11'd0;
             entry_record   <= 72'd0;
-        end else begin
+        end else begin : staging
+            integer i;
+
             node_write    <= 1'b0;
             profile_write <= 1'b0;
             action_write  <= 1'b0;

@@ -42,16 +42,18 @@ module extractor (
     reg [191:0] entry_end;
     reg [47:0]  entry_width;
 
-    integer s, j;
     reg [191:0] result_end;
     reg [47:0]  result_width;
     reg [23:0]  result_valid_bits;
-    always @*
+    always @* begin : directory_decode
+        integer s;
+
         for (s = 0; s < 24; s = s + 1) begin
             result_end[8*s +: 8]   = directory[11*s + 2 +: 8] + {6'd0, directory[11*s +: 2]};
             result_width[2*s +: 2] = directory[11*s +: 2];
             result_valid_bits[s]   = directory[11*s + 10];
         end
+    end
 
     always @(posedge clk) begin
         if (result_valid && result_ready) begin
@@ -84,7 +86,9 @@ module extractor (
     reg [23:0] beyond;
     reg [23:0] first_beyond;
     reg [23:0] next_beyond;
-    always @* begin
+    always @* begin : beyond_flags
+        integer s;
+
         first_more = 1'b0;
         for (s = 0; s < 24; s = s + 1) begin
             if (result_valid_bits[s] && (directory[11*s + 5 +: 5] != 5'd0
@@ -173,10 +177,13 @@ module extractor (
     reg [63:0]  beat_data;
 
     reg [95:0] enable_next;
-    always @*
+    always @* begin : enable_decode
+        integer s, j;
+
         for (s = 0; s < 24; s = s + 1)
             for (j = 0; j < 4; j = j + 1)
                 enable_next[4*s + j] = entry_valid[s] && j[1:0] <= entry_width[2*s +: 2];
+    end
 
     always @(posedge clk) begin
         if (stage1_valid && stage1_first) begin
@@ -239,7 +246,9 @@ module extractor (
         end
     endgenerate
 
-    always @*
+    always @* begin : byte_select
+        integer s, j;
+
         for (s = 0; s < 24; s = s + 1) begin
             end_address = capture_end[8*s +: 8];
             turned = end_address[2] ? {beat_data[31:0], beat_data[63:32]} : beat_data;
@@ -250,6 +259,7 @@ module extractor (
                     && end_address[7:3] == (end_address[2:0] >= j[2:0] ? slot_beat[5*s +: 5] : slot_next_beat[5*s +: 5]);
             end
         end
+    end
 
     generate
         for (b = 0; b < 96; b = b + 1) begin : capture

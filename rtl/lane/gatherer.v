@@ -64,8 +64,6 @@ module gatherer #(
     localparam [1:0] MARK_VOID    = 2'd1;
     localparam [1:0] MARK_LOST    = 2'd2;
 
-    integer p, r, s;
-
     // The receive buffers sit at the edges of the die, so their outputs are taken into
     // registers first.
     reg [3:0]  valid_copy;
@@ -82,7 +80,9 @@ module gatherer #(
             frozen_copy <= 4'd0;
             words_copy  <= 24'd0;
             published   <= 4'd0;
-        end else begin
+        end else begin : receive_copy
+            integer p;
+
             valid_copy  <= gather_valid;
             frozen_copy <= gather_frozen;
             words_copy  <= open_words;
@@ -99,11 +99,14 @@ module gatherer #(
     // window size in beats, ceil(min(L - 4, 256) / 8), from the copy of the length
     reg [23:0] window_beats;
     reg [8:0]  rounded;
-    always @*
+    always @* begin : window_size
+        integer p;
+
         for (p = 0; p < 4; p = p + 1) begin
             rounded = {1'b0, length_copy[11*p + 3 +: 8]} + {8'd0, length_copy[11*p +: 3] > 3'd4};
             window_beats[6*p +: 6] = (rounded > 9'd32) ? 6'd32 : rounded[5:0];
         end
+    end
 
     // window of each port
     reg [1:0] state [0:3];
@@ -148,7 +151,9 @@ module gatherer #(
         else
             vq_full_copy <= vq_full;
 
-    always @* begin
+    always @* begin : control_wants
+        integer p;
+
         for (p = 0; p < 4; p = p + 1) begin
             want_open[p]   = state[p] == IDLE && published[p] && !vq_full_copy[p] && ring_available
                              && !cut[p];
@@ -164,7 +169,9 @@ module gatherer #(
     reg  [3:0] control_rotated;
     reg  [1:0] control_offset;
 
-    always @* begin
+    always @* begin : control_rotate
+        integer r;
+
         for (r = 0; r < 4; r = r + 1)
             control_rotated[r] = eligible[control_first + r[1:0]];
         casez (control_rotated)
@@ -238,24 +245,32 @@ module gatherer #(
     reg  [1:0] read_request_port;
     reg  [8:0] read_request_address;
 
-    always @(posedge clk or posedge reset)
+    always @(posedge clk or posedge reset) begin : reads_left
+        integer p;
+
         if (reset)
             read_left <= 4'd0;
         else
             for (p = 0; p < 4; p = p + 1)
                 read_left[p] <= (state[p] == OPEN && issued[p] < words_copy[6*p +: 6])
                                 || (state[p] == READING && issued[p] < limit[p]);
+    end
 
-    always @*
+    always @* begin : readable
+        integer p;
+
         for (p = 0; p < 4; p = p + 1)
             can_read[p] = read_left[p] && state[p] != IDLE
                           && !(read_request && read_request_port == p[1:0]);
+    end
 
     wire [1:0] read_first = read_request_port + 2'd1;
     reg  [3:0] read_rotated;
     reg  [1:0] read_offset;
 
-    always @* begin
+    always @* begin : read_rotate
+        integer r;
+
         for (r = 0; r < 4; r = r + 1)
             read_rotated[r] = can_read[read_first + r[1:0]];
         casez (read_rotated)
@@ -361,7 +376,9 @@ module gatherer #(
 
     // ring slots with a read left to issue or a beat still to land
     reg [15:0] reading;
-    always @* begin
+    always @* begin : reading_slots
+        integer p;
+
         reading = 16'd0;
         for (p = 0; p < 4; p = p + 1)
             if (state[p] != IDLE)
@@ -378,7 +395,9 @@ module gatherer #(
 
     assign ring_reading = reading;
 
-    always @(posedge clk or posedge reset)
+    always @(posedge clk or posedge reset) begin : idle_ports
+        integer p;
+
         if (reset)
             port_idle <= 4'd0;
         else
@@ -389,6 +408,7 @@ module gatherer #(
                                 && !(read_valid_2 && read_port_2 == p[1:0])
                                 && !(beat_write && beat_port == p[1:0])
                                 && !(read_fire && read_port == p[1:0]);
+    end
 
     // start queue, committed frames in the order of their closes, at most one per ring slot
     reg [20:0] queue [0:15];
@@ -406,13 +426,18 @@ module gatherer #(
     // A started parser slot reads as free for a few cycles more, so it is claimed for eight.
     reg [2:0] claim [0:PARSE_SLOTS-1];
     reg [PARSE_SLOTS-1:0] claimed;
-    always @*
+    always @* begin : claim_flags
+        integer s;
+
         for (s = 0; s < PARSE_SLOTS; s = s + 1)
             claimed[s] = claim[s] != 3'd0;
+    end
 
     wire [PARSE_SLOTS-1:0] parser_free = slot_free & ~claimed;
     reg  [3:0] free_parser_slot;
-    always @* begin
+    always @* begin : free_slot
+        integer s;
+
         free_parser_slot = 4'd0;
         for (s = PARSE_SLOTS - 1; s >= 0; s = s - 1)
             if (parser_free[s])
@@ -426,7 +451,9 @@ module gatherer #(
     wire drop_now   = queued && !tables_valid && !mark_held && !chosen_cancel && !chosen_cut;
     wire queue_pop  = start_now || drop_now;
 
-    always @(posedge clk or posedge reset)
+    always @(posedge clk or posedge reset) begin : start_queue
+        integer s;
+
         if (reset) begin
             queue_head  <= 4'd0;
             queue_tail  <= 4'd0;
@@ -454,6 +481,7 @@ module gatherer #(
 
             ring_release <= control_mark || drop_now;
         end
+    end
 
     // drop_write and a copy for the control path, one process each and kept, so that the copy
     // can be placed next to the control path while drop_write is drawn towards the queues

@@ -29,7 +29,6 @@ module parser_lane (
 );
 
     genvar g;
-    integer i;
 
     // Transitions that can never match (not valid, or a key bit outside the
     // mask) are replaced by the first one that can, or by key 0 to default_next
@@ -44,7 +43,9 @@ module parser_lane (
     reg [22:0]  first_usable;
     reg [322:0] rewritten;
 
-    always @* begin
+    always @* begin : rewrite
+        integer i;
+
         for (i = 0; i < 8; i = i + 1)
             usable[i] = node_record[75 + 23*i + 22] && (node_record[75 + 23*i +: 16] & ~node_record[15:0]) == 16'd0;
         first_usable = {1'b1, node_record[29:24], 16'd0};
@@ -75,7 +76,9 @@ module parser_lane (
     // window.
     reg [5:0] ring_beats [0:15];
 
-    always @(posedge core_clk or posedge core_reset)
+    always @(posedge core_clk or posedge core_reset) begin : beat_count
+        integer i;
+
         if (core_reset) begin
             for (i = 0; i < 16; i = i + 1)
                 ring_beats[i] <= 6'd0;
@@ -85,6 +88,7 @@ module parser_lane (
                     ring_beats[i] <= 6'd0;
                 else if (beat_write && beat_slot == i[3:0])
                     ring_beats[i] <= ring_beats[i] + 6'd1;
+    end
 
     wire [3:0] start_ring = frame_token[15:12];
     wire [5:0] start_beats = ring_beats[start_ring] + {5'd0, beat_write && beat_slot == start_ring};
@@ -207,7 +211,9 @@ module parser_lane (
         if (core_reset) begin
             started <= 153'd0;
             started_count <= 4'd0;
-        end else begin
+        end else begin : start_shift
+            integer i;
+
             for (i = 0; i < 9; i = i + 1)
                 started[17*i +: 17] <= (push && fill == i[3:0]) ? start_entry : shifted[17*i +: 17];
             started_count <= started_count + {3'd0, push} - {3'd0, taken};

@@ -37,7 +37,6 @@ module parser_unit (
 
     genvar g;
     genvar e;
-    integer i;
 
     // A slot goes through select, address and read in turn. The sub in the
     // select stage is phase, the one in the read stage is phase + 1.
@@ -523,6 +522,7 @@ module parser_unit (
             localparam [4:0] SLOT = e;
             reg        named;
             reg [10:0] value;
+            integer    i;
 
             always @* begin
                 named = 1'b0;

@@ -76,7 +76,7 @@ define release_step
 	    echo "$$? $$(( $$(date +%s) - start ))" > $(RELEASE_STEPS)/$(1).status)
 endef
 
-.PHONY: release release-summary release-pack release-bitstream test-release-summary
+.PHONY: release routes release-summary release-pack release-bitstream test-release-summary
 
 release:
 	rm -rf $(RELEASE_STEPS) $(RELEASE_BUILD)/summary.txt $(RELEASE_BUILD)/duration
@@ -89,6 +89,19 @@ release:
 	    release-pack $(addprefix release-step-,$(RELEASE_LONG) $(filter-out $(RELEASE_LONG),$(RELEASE_TARGETS)))
 	echo $$(( $$(date +%s) - $$(cat $(RELEASE_BUILD)/start) )) > $(RELEASE_BUILD)/duration
 	$(MAKE) --no-print-directory release-summary
+
+# the four routes, their checks and the pack alone, judged on their own
+routes:
+	rm -rf $(RELEASE_STEPS) $(RELEASE_BUILD)/routes.txt $(RELEASE_BUILD)/duration
+	mkdir -p $(RELEASE_STEPS)
+	date +%s > $(RELEASE_BUILD)/start
+	git rev-parse HEAD > $(RELEASE_BUILD)/commit
+	git status --porcelain >> $(RELEASE_BUILD)/commit
+	-$(MAKE) -k -j$(words $(RELEASE_SEEDS)) $(addprefix release-route-,$(RELEASE_SEEDS)) release-pack
+	echo $$(( $$(date +%s) - $$(cat $(RELEASE_BUILD)/start) )) > $(RELEASE_BUILD)/duration
+	$(PYTHON) scripts/release_summary.py --release $(RELEASE_BUILD) --pnr $(PNR_DIR) --tb $(TB_BUILD) \
+	    --seeds $(RELEASE_SEEDS) --route-limit $(RELEASE_ROUTE_LIMIT) --routes-only > $(RELEASE_BUILD)/routes.txt; \
+	    status=$$?; cat $(RELEASE_BUILD)/routes.txt; exit $$status
 
 release-summary:
 	$(PYTHON) scripts/release_summary.py --release $(RELEASE_BUILD) --pnr $(PNR_DIR) --tb $(TB_BUILD) \

@@ -563,6 +563,7 @@ def main():
     parser.add_argument("--tb", required=True)
     parser.add_argument("--seeds", nargs="+", required=True, help="the committed seed first")
     parser.add_argument("--route-limit", type=int, required=True, help="seconds")
+    parser.add_argument("--routes-only", action="store_true", help="judge the routes, their checks and the pack")
     arguments = parser.parse_args()
     release = Release(arguments)
 
@@ -610,49 +611,52 @@ def main():
     release.bar("every clock and hold on one of %s" % ", ".join(others),
                 lambda: ("met on seed %s" % ", ".join(others_met) if others_met else "met on none", bool(others_met)))
 
-    # full-rate and top-level simulation
-    print("simulation")
-    for name, description in FULL_RATE_PHASES:
-        release.bar("%s (%s)" % (name, description), lambda name=name: judge_phase(release, "fullrate", name),
-                    ["fullrate"])
-    release.bar("worst_case", lambda: judge_phase(release, "sim-review", "worst_case"))
-    release.bar("every review scenario", lambda: judge_scenarios(release), ["sim-review"])
-    release.bar("line coverage 90%", lambda: judge_coverage(release), ["tb-coverage"])
-    release.bar("netlist-smoke", lambda: judge_netlist_smoke(release), ["netlist-smoke"])
-    release.bar("four-state-top", lambda: judge_four_state(release), ["four-state-top"])
+    if not arguments.routes_only:
+        # full-rate and top-level simulation
+        print("simulation")
+        for name, description in FULL_RATE_PHASES:
+            release.bar("%s (%s)" % (name, description), lambda name=name: judge_phase(release, "fullrate", name),
+                        ["fullrate"])
+        release.bar("worst_case", lambda: judge_phase(release, "sim-review", "worst_case"))
+        release.bar("every review scenario", lambda: judge_scenarios(release), ["sim-review"])
+        release.bar("line coverage 90%", lambda: judge_coverage(release), ["tb-coverage"])
+        release.bar("netlist-smoke", lambda: judge_netlist_smoke(release), ["netlist-smoke"])
+        release.bar("four-state-top", lambda: judge_four_state(release), ["four-state-top"])
 
-    print("units alone")
-    for step in OOC_STEPS:
-        release.bar(step, lambda step=step: judge_unit(release, step), [step])
+        print("units alone")
+        for step in OOC_STEPS:
+            release.bar(step, lambda step=step: judge_unit(release, step), [step])
 
-    print("planted faults")
-    release.bar("mutants", lambda: judge_mutants(release), ["mutants"])
-    for step in ("unit-host-planted", "unit-mdio-planted"):
-        release.bar(step, lambda step=step: judge_planted_list(release, step), [step])
-    release.bar("unit-sdram-planted", lambda: judge_sdram_planted(release), ["unit-sdram-planted"])
-    release.bar("unit-tests-selfcheck", lambda: judge_selfcheck(release), ["unit-tests-selfcheck"])
-    release.bar("rx-clock-probe", lambda: judge_rx_probe(release), ["rx-clock-probe"])
-    release.bar("sdram-io-probe", lambda: judge_sdram_probe(release), ["sdram-io-probe"])
+        print("planted faults")
+        release.bar("mutants", lambda: judge_mutants(release), ["mutants"])
+        for step in ("unit-host-planted", "unit-mdio-planted"):
+            release.bar(step, lambda step=step: judge_planted_list(release, step), [step])
+        release.bar("unit-sdram-planted", lambda: judge_sdram_planted(release), ["unit-sdram-planted"])
+        release.bar("unit-tests-selfcheck", lambda: judge_selfcheck(release), ["unit-tests-selfcheck"])
+        release.bar("rx-clock-probe", lambda: judge_rx_probe(release), ["rx-clock-probe"])
+        release.bar("sdram-io-probe", lambda: judge_sdram_probe(release), ["sdram-io-probe"])
 
-    print("pins and interfaces")
-    release.bar("flowcheck", lambda: judge_last_line(
-        release, "flowcheck", r"^flow check: (\d+) errors$", lambda found: "%s errors" % found[-1],
-        lambda found: found[-1] == "0"), ["flowcheck"])
-    release.bar("pincheck", lambda: judge_last_line(
-        release, "pincheck", r"^pin check: (\d+) pins, (\d+) errors$",
-        lambda found: "%s pins, %s errors" % found[-1], lambda found: found[-1][1] == "0"), ["pincheck"])
-    release.bar("pins-sdram", lambda: judge_last_line(
-        release, "pins-sdram", r"^sdram pin stage: (.*), (\d+) failures$",
-        lambda found: "%s, %s failures" % found[-1], lambda found: found[-1][1] == "0"), ["pins-sdram"])
-    release.bar("unit-sdram-power-up", lambda: judge_last_line(
-        release, "unit-sdram-power-up", r"^sdram unit: (\d+) checks, (\d+) failures, (\d+) model violations$",
-        lambda found: "%s checks, %s failures, %s model violations" % found[-1],
-        lambda found: found[-1][1:] == ("0", "0") and found[-1][0] != "0"), ["unit-sdram-power-up"])
-    release.bar("netlist-mac", lambda: judge_netlist_mac(release), ["netlist-mac"])
+        print("pins and interfaces")
+        release.bar("flowcheck", lambda: judge_last_line(
+            release, "flowcheck", r"^flow check: (\d+) errors$", lambda found: "%s errors" % found[-1],
+            lambda found: found[-1] == "0"), ["flowcheck"])
+        release.bar("pincheck", lambda: judge_last_line(
+            release, "pincheck", r"^pin check: (\d+) pins, (\d+) errors$",
+            lambda found: "%s pins, %s errors" % found[-1], lambda found: found[-1][1] == "0"), ["pincheck"])
+        release.bar("pins-sdram", lambda: judge_last_line(
+            release, "pins-sdram", r"^sdram pin stage: (.*), (\d+) failures$",
+            lambda found: "%s, %s failures" % found[-1], lambda found: found[-1][1] == "0"), ["pins-sdram"])
+        release.bar("unit-sdram-power-up", lambda: judge_last_line(
+            release, "unit-sdram-power-up", r"^sdram unit: (\d+) checks, (\d+) failures, (\d+) model violations$",
+            lambda found: "%s checks, %s failures, %s model violations" % found[-1],
+            lambda found: found[-1][1:] == ("0", "0") and found[-1][0] != "0"), ["unit-sdram-power-up"])
+        release.bar("netlist-mac", lambda: judge_netlist_mac(release), ["netlist-mac"])
 
     # a step that ran without a bar is a release item that nothing judges
     if os.path.isdir(release.steps):
         for name in sorted(os.listdir(release.steps)):
+            if arguments.routes_only and not name.startswith(("route", "bitstream")):
+                continue
             if name.endswith(".status") and name[:-7] not in release.judged_steps:
                 release.bar(name[:-7], unjudged)
 

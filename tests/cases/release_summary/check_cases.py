@@ -39,9 +39,11 @@ def build_tree(case, tree):
 def check(case, build):
     tree = os.path.join(build, case)
     build_tree(case, tree)
+    arguments = os.path.join(HERE, "cases", case, "arguments")
+    extra = open(arguments).read().split() if os.path.isfile(arguments) else []
     result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "release_summary.py"),
                              "--release", tree, "--pnr", os.path.join(tree, "pnr"), "--tb", os.path.join(tree, "tb"),
-                             "--seeds"] + SEEDS + ["--route-limit", ROUTE_LIMIT],
+                             "--seeds"] + SEEDS + ["--route-limit", ROUTE_LIMIT] + extra,
                             capture_output=True, text=True, timeout=60)
     with open(tree + ".out", "w") as handle:
         handle.write(result.stdout + result.stderr)

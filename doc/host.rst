@@ -116,6 +116,11 @@ is low, which is exactly while the core reset is asserted, and cleared at the
 first edge of each transaction and at each edge that issues a read request
 once the reset has ended. It therefore records any core reset since the
 request left, without needing an SCK edge, and is used through two SCK flops.
+The power-on reset sets both flops of that synchronizer and both flops of the
+acknowledge synchronizer, while it clears the request toggle. The channel then
+looks busy with the flag set, so no request leaves and every word reports
+``in_reset`` while the power-on reset is asserted. Both synchronizers follow
+their inputs again two SCK edges after its release.
 For word 0, and for a later word whose previous word was valid, the first row
 that holds at the decision edge is sent.
 

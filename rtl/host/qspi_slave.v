@@ -37,19 +37,21 @@ module qspi_slave (
     localparam [31:0] CAPTURE_RESTART = 32'd1;
     localparam [31:0] CAPTURE_FETCH   = 32'd2;
 
-    // handshake state seen from sck
+    // handshake state seen from sck. the power-on reset presets the
+    // acknowledge against a request toggle at 0, so the channel stays busy and
+    // no request leaves until two edges after the release
     wire acknowledge_synced;
 
-    sync_bit #(.STAGES(2)) u_acknowledge_sync (
+    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) u_acknowledge_sync (
         .clk(sck), .reset(power_on_reset), .in(acknowledge_toggle), .out(acknowledge_synced)
     );
 
     // set by the core reset without an sck edge, so that a read that overlaps
-    // a core reset is never reported ready
+    // a core reset is never reported ready. the power-on reset counts as one
     reg  reset_flag;
     wire reset_seen;
 
-    sync_bit #(.STAGES(2)) u_reset_flag_sync (
+    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) u_reset_flag_sync (
         .clk(sck), .reset(power_on_reset), .in(reset_flag), .out(reset_seen)
     );
 

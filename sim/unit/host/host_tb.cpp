@@ -1250,6 +1250,109 @@ void scenario_core_reset()
     expect_reg(REG_STATUS, before | ST_FAILED, "request_failed for a write just before the release");
 }
 
+void por_assert()
+{
+    dut->power_on_reset = 1;
+    dut->core_reset = 1;
+    advance(now_ps + 1);
+}
+
+// the core reset follows the power-on reset out by a few core cycles, as
+// reset_sync makes it at the top level. sck is idle meanwhile
+void por_release()
+{
+    cycles(4);
+    dut->power_on_reset = 0;
+    advance(now_ps + 1);
+    cycles(3);
+    dut->core_reset = 0;
+    advance(now_ps + 1);
+}
+
+void expect_in_reset(const Reply &reply, size_t count, const char *what)
+{
+    check(reply.statuses == std::vector<int>(count, 0x04) && reply.words == std::vector<uint32_t>(count, 0),
+          "%s: status 0x%02x word 0x%08x", what, reply.status, reply.words.empty() ? 0u : reply.words[0]);
+}
+
+// reads and writes while the power-on reset is asserted, then the first access
+// after it ends
+int por_requests = 0;
+
+void scenario_power_on_reset()
+{
+    power_on();
+    on_cycle = [] { por_requests += dut->statistics_subtract || dut->statistics_read_request || dut->capture_taking; };
+
+    // held before any request has left
+    por_assert();
+    expect_in_reset(read_burst(0x0B, REG_ID, 1), 1, "read of ID in the power-on reset");
+    expect_in_reset(read_burst(0x0B, REG_VERSION, 2), 2, "burst in the power-on reset");
+    por_release();
+    expect_reg(REG_ID, 0x44495046, "ID after the power-on reset");
+
+    // every kind of read in mid-traffic, and writes that must set nothing
+    reg_write(REG_IRQ_ENABLE, 0x001);
+    dut->capture_limit = 40;
+    Reply taken = read_burst(0x1B, 0, 2);
+    check(taken.statuses == std::vector<int>({0x01, 0x01}), "capture read before the power-on reset");
+    size_t first_record = records.size();
+    por_requests = 0;
+    por_assert();
+    expect_in_reset(read_burst(0x0B, REG_ID, 1), 1, "read of ID in the power-on reset");
+    expect_in_reset(read_burst(0x0B, REG_IRQ_ENABLE, 3), 3, "burst in the power-on reset");
+    expect_in_reset(read_burst(0x0B, clear_counter(2, 5), 2), 2, "read-and-clear in the power-on reset");
+    expect_in_reset(read_burst(0x0B, 0x300010, 2), 2, "rule statistics clear in the power-on reset");
+    expect_in_reset(read_burst(0x1B, 0, 3), 3, "capture read in the power-on reset");
+    reg_write(REG_IRQ_ENABLE, 0x3FF);
+    table_write(0x1000, {1, 2, 3, 0});
+    reg_write(REG_COMMIT, 0);
+    expect_in_reset(read_burst(0x0B, REG_STATUS, 1), 1, "STATUS read in the power-on reset");
+    cycles(10);
+    check(records.size() == first_record, "table record written in the power-on reset");
+    check(por_requests == 0, "%d unit requests in the power-on reset", por_requests);
+
+    // an access in the first cycle after the core reset ends
+    cycles(4);
+    dut->power_on_reset = 0;
+    advance(now_ps + 1);
+    cycles(3);
+    host.before_edge = [](int k) {
+        if (k == 8) {
+            dut->core_reset = 0;
+            advance(now_ps + 1);
+        }
+    };
+    Reply first = read_burst(0x0B, REG_ID, 2);
+    check(first.statuses == std::vector<int>({0x01, 0x01}) &&
+              first.words == std::vector<uint32_t>({0x44495046, 0x00010000}),
+          "read in the first cycle after the power-on reset: status 0x%02x", first.status);
+    expect_reg(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after writes in the power-on reset");
+    expect_reg(REG_STATUS, 0, "STATUS after the power-on reset");
+
+    // asserted after a read was answered, and in the second word of a burst
+    host.after_edge = [](int k) {
+        if (k == 14)
+            por_assert();
+    };
+    expect_in_reset(read_burst(0x0B, REG_ID, 1), 1, "read with a power-on reset after its answer");
+    por_release();
+    host.after_edge = [](int k) {
+        if (k == 30)
+            por_assert();
+    };
+    Reply broken = read_burst(0x0B, REG_ID, 3);
+    check(broken.statuses == std::vector<int>({0x01, 0x04, 0x04}) &&
+              broken.words == std::vector<uint32_t>({0x44495046, 0, 0}),
+          "burst with a power-on reset in its second word: status 0x%02x 0x%02x 0x%02x",
+          broken.statuses.size() > 0 ? broken.statuses[0] : -1, broken.statuses.size() > 1 ? broken.statuses[1] : -1,
+          broken.statuses.size() > 2 ? broken.statuses[2] : -1);
+    por_release();
+    expect_reg(REG_STATUS, 0, "STATUS after a power-on reset in a burst");
+    expect_reg(REG_VERSION, 0x00010000, "VERSION after a power-on reset in a burst");
+    on_cycle = nullptr;
+}
+
 // random register and counter traffic with random aborts, sck periods and
 // clocks between transactions, against a model
 void scenario_random()
@@ -2074,6 +2177,7 @@ const Scenario scenarios[] = {
     {"commit", scenario_commit},         {"swap_refuse", scenario_swap_refuse},
     {"qspi_abort", scenario_qspi_abort}, {"read_clear_abort", scenario_read_clear_abort},
     {"core_reset", scenario_core_reset}, {"irq", scenario_irq},
+    {"power_on_reset", scenario_power_on_reset},
     {"sck_limit", scenario_sck_limit},   {"random", scenario_random},
     {"statistics", scenario_statistics}, {"mdio", scenario_mdio},
     {"capture", scenario_capture},

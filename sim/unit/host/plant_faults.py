@@ -97,6 +97,12 @@ FAULTS = [
      "always @(posedge clk or posedge power_on_reset)\n        if (power_on_reset)\n            capture_take <= 1'b0;",
      "always @(posedge clk or posedge reset)\n        if (reset)\n            capture_take <= 1'b0;",
      "capture_take_reset"),
+    ("request_in_power_on_reset", "rtl/host/qspi_slave.v",
+     "sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) u_acknowledge_sync",
+     "sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) u_acknowledge_sync", "power_on_reset"),
+    ("power_on_reset_not_flagged", "rtl/host/qspi_slave.v",
+     "sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) u_reset_flag_sync",
+     "sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) u_reset_flag_sync", "power_on_reset"),
     ("subtraction_after_hits", "rtl/stats/rule_stats.v", [
         ("{queue_read[read_slot], queue_update_valid[read_slot], queue_subtract[read_slot]}",
          "{queue_read[read_slot], queue_subtract[read_slot], queue_update_valid[read_slot]}"),

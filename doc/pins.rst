@@ -141,7 +141,7 @@ Port                Dir  Standard  Drive         Slew      Pull
 ``sdram_dq``        io   LVCMOS33  8 mA          fast      down (d)
 ``qspi_sck``        in   LVCMOS33                          down (d)
 ``qspi_cs_n``       in   LVCMOS33                          up
-``qspi_io``         io   LVCMOS33  8 mA (d)      slow (d)  down (d)
+``qspi_io``         io   LVCMOS33  8 mA (d)      fast      down (d)
 ``host_irq_n``      out  LVCMOS33  8 mA (d)      slow (d)
 ==================  ===  ========  ============  ========  ========
 
@@ -151,13 +151,20 @@ and is not listed. The pull-ups
 make an absent host or PHY read as idle. The weak pull-downs hold ``qspi_io``
 and ``sdram_dq`` low while they are released.
 
-The LPF asks for 8 mA on the 2.5 V RGMII outputs as well, but nextpnr sets a
-drive strength only on 3.3 V pins and reports ``Trellis limitation: DRIVE can
-only be set on 3V3 IO pins``. The RGMII transmit pins, ``phy_mdc``,
-``phy_mdio`` and ``phy_reset_n`` therefore keep the device's default drive for
-LVCMOS25, which the Trellis database does not name, and the signal integrity
-of these lines must be checked against that default rather than 8 mA. On
-3.3 V outputs the default that the base type implies is 8 mA.
+Every output that an external timing budget covers has fast slew: the RGMII
+transmit pins, every SDRAM pin and ``qspi_io``. The QSPI budget leaves 0.4 ns
+of setup margin at the host, and its assumed SCK-to-IO figure of 3.0 to 7.0 ns
+is for ``qspi_io`` at fast slew. The configuration written for the LPF with
+slow ``qspi_io`` and with fast ``qspi_io`` differs only in the four
+``SLEWRATE FAST`` settings of those pins.
+
+The LPF sets a drive strength on 3.3 V pins only. nextpnr ignores ``DRIVE`` on
+other pins and reports ``Trellis limitation: DRIVE can only be set on 3V3 IO
+pins``. The RGMII transmit pins, ``phy_mdc``, ``phy_mdio`` and ``phy_reset_n``
+therefore have the device's default drive for LVCMOS25, which the Trellis
+database does not name, and the signal integrity of these lines must be
+checked against that default. On 3.3 V outputs the default that the base type
+implies is 8 mA.
 
 The state of the pins before and during configuration is set by the device and
 not by the image, and it was not checked here. ``phy_reset_n`` and
@@ -413,7 +420,11 @@ Trellis database of the device and fails on any of the following:
   two ports are on the same side
 * a port list that differs from the Top level section of the Microarchitecture
   chapter, or a pin table in this chapter that differs from the LPF
+* ``DRIVE`` on a pin that is not LVCMOS33
+* an output of the RGMII transmit, SDRAM or QSPI interface without
+  ``SLEWRATE=FAST``
 
 It then runs every LPF in ``tests/cases/pins_bad`` and fails unless each one is
-rejected with the error named in its first line. The drive, slew and pull of
-the Electrical settings section are not part of this check.
+rejected with the error named in its first line. The drive and pull of the
+Electrical settings section are not part of this check, and neither is the
+slew of ``phy_mdc``, ``phy_mdio``, ``phy_reset_n`` and ``host_irq_n``.

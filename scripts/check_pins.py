@@ -52,6 +52,10 @@ CLOCK_FUNCTIONS = {
     "ref_clk": ("PCLKT", "GR_PCLK", "GPLL0T_IN", "GPLL1T_IN"),
 }
 
+# outputs whose budgets in the External timing budgets section assume fast slew
+FAST_OUTPUTS = {"rgmii_txc", "rgmii_txd", "rgmii_tx_ctl", "sdram_clk", "sdram_cke", "sdram_cs_n", "sdram_ras_n",
+                "sdram_cas_n", "sdram_we_n", "sdram_ba", "sdram_a", "sdram_dqm", "sdram_dq", "qspi_io"}
+
 VCCIO = {"LVCMOS33": "3.3", "LVCMOS25": "2.5", "LVCMOS18": "1.8", "LVCMOS15": "1.5", "LVCMOS12": "1.2"}
 ATTRIBUTES = {
     "IO_TYPE": set(VCCIO),
@@ -170,7 +174,7 @@ def check_plan(sites, buffers, balls, errors):
         device = balls[ball]
         if device["bank"] == CONFIG_BANK:
             errors.append("%s: %s on %s is in bank %d, left to configuration" % (where, bit, ball, CONFIG_BANK))
-        attributes = buffers.get(bit, ({}, where))[0]
+        attributes, buffer_where = buffers.get(bit, ({}, where))
         io_type = attributes.get("IO_TYPE")
         if io_type is None:
             errors.append("%s has no IO_TYPE" % bit)
@@ -178,6 +182,13 @@ def check_plan(sites, buffers, balls, errors):
             if io_type != standard:
                 errors.append("%s: %s is %s, the plan has %s" % (where, bit, io_type, standard))
             bank_vccio.setdefault(device["bank"], {}).setdefault(VCCIO[io_type], []).append(bit)
+        # nextpnr applies DRIVE only on 3.3 V pins and ignores it elsewhere with a warning
+        if "DRIVE" in attributes and io_type != "LVCMOS33":
+            errors.append("%s: %s asks for DRIVE=%s on %s, which nextpnr ignores below 3.3 V"
+                          % (buffer_where, bit, attributes["DRIVE"], io_type))
+        if name in FAST_OUTPUTS and attributes.get("SLEWRATE") != "FAST":
+            errors.append("%s: %s has %s slew, its timing budget assumes fast"
+                          % (buffer_where, bit, attributes.get("SLEWRATE", "the default slow").lower()))
         if name in CLOCK_FUNCTIONS:
             function = device["function"]
             if not any(kind in function for kind in CLOCK_FUNCTIONS[name]):

@@ -19,17 +19,17 @@ IOBUF PORT "rgmii_rxd[2]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_rxd[3]" SITE "K6";
 IOBUF PORT "rgmii_rxd[3]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_txc[0]" SITE "K7";
-IOBUF PORT "rgmii_txc[0]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txc[0]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_tx_ctl[0]" SITE "K5";
-IOBUF PORT "rgmii_tx_ctl[0]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_tx_ctl[0]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[0]" SITE "L4";
-IOBUF PORT "rgmii_txd[0]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[0]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[1]" SITE "L4";
-IOBUF PORT "rgmii_txd[1]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[1]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[2]" SITE "H5";
-IOBUF PORT "rgmii_txd[2]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[2]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[3]" SITE "J7";
-IOBUF PORT "rgmii_txd[3]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[3]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # rgmii port 1, left
 LOCATE COMP "rgmii_rxc[1]" SITE "N6";
@@ -45,17 +45,17 @@ IOBUF PORT "rgmii_rxd[6]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_rxd[7]" SITE "K4";
 IOBUF PORT "rgmii_rxd[7]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_txc[1]" SITE "K2";
-IOBUF PORT "rgmii_txc[1]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txc[1]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_tx_ctl[1]" SITE "J1";
-IOBUF PORT "rgmii_tx_ctl[1]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_tx_ctl[1]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[4]" SITE "K1";
-IOBUF PORT "rgmii_txd[4]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[4]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[5]" SITE "L1";
-IOBUF PORT "rgmii_txd[5]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[5]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[6]" SITE "H2";
-IOBUF PORT "rgmii_txd[6]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[6]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[7]" SITE "H3";
-IOBUF PORT "rgmii_txd[7]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[7]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # rgmii port 2, left
 LOCATE COMP "rgmii_rxc[2]" SITE "R7";
@@ -71,17 +71,17 @@ IOBUF PORT "rgmii_rxd[10]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_rxd[11]" SITE "R4";
 IOBUF PORT "rgmii_rxd[11]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_txc[2]" SITE "T5";
-IOBUF PORT "rgmii_txc[2]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txc[2]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_tx_ctl[2]" SITE "T4";
-IOBUF PORT "rgmii_tx_ctl[2]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_tx_ctl[2]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[8]" SITE "U5";
-IOBUF PORT "rgmii_txd[8]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[8]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[9]" SITE "U4";
-IOBUF PORT "rgmii_txd[9]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[9]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[10]" SITE "V4";
-IOBUF PORT "rgmii_txd[10]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[10]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[11]" SITE "V6";
-IOBUF PORT "rgmii_txd[11]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[11]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # rgmii port 3, left
 LOCATE COMP "rgmii_rxc[3]" SITE "P5";
@@ -97,17 +97,17 @@ IOBUF PORT "rgmii_rxd[14]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_rxd[15]" SITE "T3";
 IOBUF PORT "rgmii_rxd[15]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_txc[3]" SITE "N1";
-IOBUF PORT "rgmii_txc[3]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txc[3]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_tx_ctl[3]" SITE "P1";
-IOBUF PORT "rgmii_tx_ctl[3]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_tx_ctl[3]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[12]" SITE "U2";
-IOBUF PORT "rgmii_txd[12]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[12]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[13]" SITE "U3";
-IOBUF PORT "rgmii_txd[13]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[13]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[14]" SITE "R1";
-IOBUF PORT "rgmii_txd[14]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[14]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[15]" SITE "T2";
-IOBUF PORT "rgmii_txd[15]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[15]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # rgmii port 4, right
 LOCATE COMP "rgmii_rxc[4]" SITE "P27";
@@ -123,17 +123,17 @@ IOBUF PORT "rgmii_rxd[18]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_rxd[19]" SITE "K27";
 IOBUF PORT "rgmii_rxd[19]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_txc[4]" SITE "K26";
-IOBUF PORT "rgmii_txc[4]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txc[4]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_tx_ctl[4]" SITE "K28";
-IOBUF PORT "rgmii_tx_ctl[4]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_tx_ctl[4]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[16]" SITE "L29";
-IOBUF PORT "rgmii_txd[16]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[16]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[17]" SITE "H27";
-IOBUF PORT "rgmii_txd[17]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[17]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[18]" SITE "H28";
-IOBUF PORT "rgmii_txd[18]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[18]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[19]" SITE "J26";
-IOBUF PORT "rgmii_txd[19]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[19]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # rgmii port 5, right
 LOCATE COMP "rgmii_rxc[5]" SITE "N27";
@@ -149,17 +149,17 @@ IOBUF PORT "rgmii_rxd[22]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_rxd[23]" SITE "K29";
 IOBUF PORT "rgmii_rxd[23]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_txc[5]" SITE "K31";
-IOBUF PORT "rgmii_txc[5]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txc[5]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_tx_ctl[5]" SITE "J32";
-IOBUF PORT "rgmii_tx_ctl[5]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_tx_ctl[5]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[20]" SITE "K32";
-IOBUF PORT "rgmii_txd[20]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[20]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[21]" SITE "L32";
-IOBUF PORT "rgmii_txd[21]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[21]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[22]" SITE "H31";
-IOBUF PORT "rgmii_txd[22]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[22]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[23]" SITE "H30";
-IOBUF PORT "rgmii_txd[23]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[23]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # rgmii port 6, right
 # rxc of ports 6 and 7 sit on GR_PCLK pins and reach the clock network through
@@ -178,17 +178,17 @@ IOBUF PORT "rgmii_rxd[26]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_rxd[27]" SITE "F32";
 IOBUF PORT "rgmii_rxd[27]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_txc[6]" SITE "H32";
-IOBUF PORT "rgmii_txc[6]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txc[6]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_tx_ctl[6]" SITE "F30";
-IOBUF PORT "rgmii_tx_ctl[6]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_tx_ctl[6]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[24]" SITE "E30";
-IOBUF PORT "rgmii_txd[24]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[24]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[25]" SITE "C32";
-IOBUF PORT "rgmii_txd[25]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[25]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[26]" SITE "D32";
-IOBUF PORT "rgmii_txd[26]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[26]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[27]" SITE "B32";
-IOBUF PORT "rgmii_txd[27]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[27]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # rgmii port 7, right
 LOCATE COMP "rgmii_rxc[7]" SITE "N30";
@@ -204,17 +204,17 @@ IOBUF PORT "rgmii_rxd[30]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_rxd[31]" SITE "E29";
 IOBUF PORT "rgmii_rxd[31]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_txc[7]" SITE "F29";
-IOBUF PORT "rgmii_txc[7]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txc[7]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_tx_ctl[7]" SITE "F28";
-IOBUF PORT "rgmii_tx_ctl[7]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_tx_ctl[7]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[28]" SITE "C28";
-IOBUF PORT "rgmii_txd[28]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[28]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[29]" SITE "D28";
-IOBUF PORT "rgmii_txd[29]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[29]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[30]" SITE "C29";
-IOBUF PORT "rgmii_txd[30]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[30]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[31]" SITE "C30";
-IOBUF PORT "rgmii_txd[31]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[31]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # phy management
 LOCATE COMP "phy_mdc" SITE "W3";
@@ -354,12 +354,12 @@ IOBUF PORT "qspi_sck" IO_TYPE=LVCMOS33;
 LOCATE COMP "qspi_cs_n" SITE "D16";
 IOBUF PORT "qspi_cs_n" IO_TYPE=LVCMOS33 PULLMODE=UP;
 LOCATE COMP "qspi_io[0]" SITE "C16";
-IOBUF PORT "qspi_io[0]" IO_TYPE=LVCMOS33;
+IOBUF PORT "qspi_io[0]" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
 LOCATE COMP "qspi_io[1]" SITE "F16";
-IOBUF PORT "qspi_io[1]" IO_TYPE=LVCMOS33;
+IOBUF PORT "qspi_io[1]" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
 LOCATE COMP "qspi_io[2]" SITE "E16";
-IOBUF PORT "qspi_io[2]" IO_TYPE=LVCMOS33;
+IOBUF PORT "qspi_io[2]" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
 LOCATE COMP "qspi_io[3]" SITE "C15";
-IOBUF PORT "qspi_io[3]" IO_TYPE=LVCMOS33;
+IOBUF PORT "qspi_io[3]" IO_TYPE=LVCMOS33 SLEWRATE=FAST;
 LOCATE COMP "host_irq_n" SITE "A15";
 IOBUF PORT "host_irq_n" IO_TYPE=LVCMOS33;

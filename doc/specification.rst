@@ -695,28 +695,39 @@ Resets
 ~~~~~~
 
 Each domain has its own reset, asserted asynchronously and released
-synchronously by ``reset_sync``. The power-on reset is asserted by ``reset_n``
-and held until both PLLs have locked. Later, the loss of lock of one PLL resets
-only the domains of that PLL, which is how a reset of a domain alone occurs in
-the field. Every interface is closed while the logic behind it is in reset.
-A receive FIFO accepts no frame, a transmit FIFO reports ``tx_ready`` low, the
-host bus answers ``in_reset`` and the capture FIFO accepts no record.
+synchronously by ``reset_sync``. The power-on reset is asserted while
+``reset_n`` is low or either PLL is unlocked, so a PLL that loses lock in
+operation resets every domain and the filter starts again from its power-up
+state. A PLL out of lock gives no bound on the period of its outputs, and the
+state that a core reset keeps (``active_bank``, ``tables_valid``, the sticky
+bits) is clocked by core_clk. Both PLLs also take the same ``ref_clk``, so a
+loss of lock of one usually means that the other is at risk too. The host finds
+``tables_valid`` clear and loads the tables again.
+
+In the image, a receive domain is reset alone by its clock monitor and the
+QSPI transaction state by chip select. The transmit, core and SDRAM domains
+have no reset of their own outside the power-on reset. What a reset of each of
+them alone does is still specified below, and the testbench applies it through
+the hold wires of ``ipf_top``. Every interface is closed while the logic
+behind it is in reset. A receive FIFO accepts no frame, a transmit FIFO
+reports ``tx_ready`` low, the host bus answers ``in_reset`` and the capture
+FIFO accepts no record.
 
 =============  ================================  ================================================  ================================================
 Reset          Source                            Inside the domain                                 What the neighbours see
 =============  ================================  ================================================  ================================================
-Power-on       ``reset_n``, PLL not yet locked   every domain held, register counters and sticky   PHYs held in reset, TX_CTL low, CKE low, QSPI IO
+Power-on       ``reset_n`` low, a PLL unlocked   every domain held, register counters and sticky   PHYs held in reset, TX_CTL low, CKE low, QSPI IO
                                                  bits cleared, ``active_bank`` and                 released, ``host_irq_n`` high
                                                  ``tables_valid`` cleared
 rx_clk ``q``   clock monitor, power-on           receive MAC and FIFO write side, the frame in     core: descriptor tail and written pointer frozen,
                                                  progress is lost                                  open window cut, frames drained, ``port_ready``
                                                                                                    low, other ports nothing
-tx_clk         I/O PLL lock, power-on            transmit MACs, transmit FIFO read sides, an       core: ``tx_ready`` low until both pointers of
+tx_clk         power-on, ``tx_reset_hold``       transmit MACs, transmit FIFO read sides, an       core: ``tx_ready`` low until both pointers of
                                                  open frame ends with TX_ER                        every transmit FIFO are cleared
-core_clk       core PLL lock, power-on           lanes, verdict queues, forwarders, statistics     receive sides held until pointers agree, transmit
+core_clk       power-on, ``core_reset_hold``     lanes, verdict queues, forwarders, statistics     receive sides held until pointers agree, transmit
                                                  pipeline, register side, loader assembly          FIFOs cleared, host sees ``in_reset`` and
                                                                                                    ``failed``, capture FIFO write side held
-sdram_clk      I/O PLL lock, power-on            SDRAM controller, capture FIFO read side, ring    core: capture FIFO write side and ring pointers
+sdram_clk      power-on, ``sdram_reset_hold``    SDRAM controller, capture FIFO read side, ring    core: capture FIFO write side and ring pointers
                                                  pointers, host read buffer                        held, records dropped, ``ring_flushed`` set
 qspi_sck       ``qspi_cs_n`` high                bit counter, command, address, partial word       core: nothing
 =============  ================================  ================================================  ================================================

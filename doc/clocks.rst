@@ -125,18 +125,44 @@ pins to core_clk                     ``phy_int_meta`` and ``phy_int_sampled`` of
 ===================================  ==============================================  =========================  =====
 
 Bounds are in ns. The check fails when a routed clock pair has no bound, when a
-pair of the list has no routed path, and when any path is over its bound. It
-takes the bounds by clock pair, so every rx_clk to core_clk crossing is held to
-8.0 ns, below the 11.1 ns that the specification allows for the toggles.
+pair of the list has no routed path, when any path is over its bound, and when
+a ``Max delay`` line of the log cannot be read. nextpnr reports one figure per
+clock pair, the worst path of all its crossings, so a pair is held to the
+smallest bound among them. For rx_clk to core_clk that is the 8.0 ns of the
+Gray pointers, although the specification allows the activity and discard
+toggles 11.1 ns. A bound of 11.1 ns on the pair would let a Gray pointer path
+between 8.0 and 11.1 ns pass.
 The reset crossings are asserted without a clock and released through three
 flops of the destination, and the check gives their assertion path no bound
 of its own.
 The PHY interrupt and MDIO inputs come from pins, which nextpnr does not time.
 
-The check also bounds every hop between two flops of a synchronizer to 1.0 ns.
-It finds them by the net name ``chain[n]`` that ``sync_bit`` and ``reset_sync``
-use. The inline pairs of the capture FIFO pointers and ``phy_int_meta`` carry
-other names, so their hops are not bounded by the check.
+The check also bounds every hop between two flops of a synchronizer to 1.0 ns,
+using the detailed net timings of the report. A flop is known by its net name
+and by the source file that nextpnr records for the net.
+
+==========================  ===============================  ======================  =====
+Synchronizer                Source file                      Net of a flop           Flops
+==========================  ===============================  ======================  =====
+``sync_bit``                ``rtl/lib/sync_bit.v``           ``chain[n]``            2
+``reset_sync``              ``rtl/lib/reset_sync.v``         ``chain[n]``            3
+capture FIFO read pointer   ``rtl/capture/capture_core.v``   ``read_sync_1[l][b]``   2
+capture FIFO write pointer  ``rtl/capture/capture_sdram.v``  ``write_sync_1[l][b]``  2
+PHY interrupts              ``rtl/host/host_core.v``         ``phy_int_meta[b]``     2
+==========================  ===============================  ======================  =====
+
+Every flop but the last of a synchronizer must drive exactly one load, the data
+input of the next flop, and that net is the hop. The next flop itself is not
+looked up by name, because synthesis often names it after the signal that the
+instance drives (``synced`` of ``toggle_sync``, the output of a ``reset_sync``).
+The check fails when a hop is over 1.0 ns, when a flop reaches logic or more
+than one load, when a synchronizer shows a later flop but no hop from an
+earlier one, as after a merge in synthesis, and when any kind of the table has
+no hop at all. ``make unit-crossings`` runs it on a log and report written by
+``tests/cases/crossings/make_cases.py`` with the names of a full route, once as
+routed and once for each of eleven faults, and fails unless the first passes
+and every other is rejected with its own error. The target also fails when an
+instance overrides the flop count of ``sync_bit`` or ``reset_sync``.
 
 Resets
 ------
@@ -226,6 +252,13 @@ Checks
 
 ``make pnr-check-N`` runs ``scripts/check_crossings.py`` on the routed design
 with the bounds above, and ``scripts/check_rx_clock_routes.py`` on the receive
-clock paths of ports 6 and 7. Both last passed on the routed netlist of run
-20-2 (``runs/pnr-full``), which predates the released RTL. No routed netlist of
-the released RTL exists, so neither check has run on it.
+clock paths of ports 6 and 7. Both passed on the routed netlist of run 20-2
+(``runs/pnr-full``), which predates the released RTL, with the crossing check
+of that time, which found hops only between flops that both carry the name
+``chain``. The present check fails the log and report of that run. It finds
+564 hops where the earlier check found 382, 96 of them over 1.0 ns (worst
+2.91 ns, the second flop of a discard ``toggle_sync``), among them 6 of the
+capture FIFO read pointer, 9 of the write pointer and one PHY interrupt, and a
+``reset_sync`` of port 0 whose first flop synthesis had merged into a capture
+restore flag. Every crossing bound of that run holds. No routed netlist of the
+released RTL exists, so neither check has run on it.

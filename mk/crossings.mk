@@ -1,0 +1,24 @@
+# the crossing check on a routed log and report written for it, once as routed and once per fault
+CROSSINGS_DIR := $(BUILD)/crossings
+
+TEST_TARGETS += unit-crossings
+.PHONY: unit-crossings
+
+# the check takes the stage counts of sync_bit and reset_sync from their defaults
+unit-crossings: scripts/check_crossings.py tests/cases/crossings/make_cases.py
+	@if grep -rnE '^\s*(reset_sync\s*#|sync_bit\s*#\s*\(\s*\.STAGES\s*\(\s*[^2 ])' rtl; then \
+	    echo "a synchronizer overrides its stage count, which the crossing check does not know"; exit 1; fi
+	rm -rf $(CROSSINGS_DIR)
+	mkdir -p $(CROSSINGS_DIR)
+	$(PYTHON) tests/cases/crossings/make_cases.py $(CROSSINGS_DIR)
+	@status=0; for name in $$(cut -f1 $(CROSSINGS_DIR)/cases.tsv); do \
+	    expected=$$(awk -F '\t' -v name=$$name '$$1 == name { print $$2 }' $(CROSSINGS_DIR)/cases.tsv); \
+	    $(PYTHON) scripts/check_crossings.py $(CROSSINGS_DIR)/$$name/nextpnr.log $(CROSSINGS_DIR)/$$name/report.json \
+	        > $(CROSSINGS_DIR)/$$name.txt; code=$$?; \
+	    if [ -z "$$expected" ]; then \
+	        if [ $$code -eq 0 ]; then echo "$$name: passed"; else echo "$$name: FAILED, it must pass"; status=1; fi; \
+	    elif [ $$code -eq 1 ] && grep -qF -- "$$expected" $(CROSSINGS_DIR)/$$name.txt; then \
+	        echo "$$name: rejected as expected"; \
+	    else echo "$$name: NOT rejected for '$$expected'"; status=1; fi; \
+	done; \
+	echo "crossing check cases: status $$status"; exit $$status

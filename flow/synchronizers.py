@@ -112,8 +112,14 @@ def move(cell, target):
     fail("no free flip-flop site within %d tiles of %s for %s" % (SEARCH_RADIUS, target, cell.name))
 
 
-# synchronizer chains: the driver of each net named chain[0], then every flip-flop stage on
-# the same clock that it feeds, as the hop check of the crossing report counts them
+# Synchronizer chains, as the hop check of the crossing report counts them: the driver of each
+# net named chain[0], then while a stage's output net is chain[k], the one flip-flop on the same
+# clock that it feeds. The last stage takes the name of what it drives (synced, a reset output),
+# so it is found through the net before it. The two-flop Gray pointer and PHY interrupt
+# synchronizers are found by the name of their first net.
+PAIRS = (r"(.*\.read_sync_1\[\d+\]\[\d+\])$", r"(.*\.write_sync_1\[\d+\]\[\d+\])$", r"(.*\.phy_int_meta\[\d+\])$")
+
+
 def next_stage(cell):
     net = cell.ports["Q"].net if "Q" in cell.ports else None
     if net is None:
@@ -121,24 +127,36 @@ def next_stage(cell):
     # the port vector iterates in a for statement only
     found = []
     for user in net.users:
-        if str(user.cell.type) == "TRELLIS_FF" and str(user.port) in ("DI", "M") and "chain" in user.cell.name \
-                and clock_of(user.cell) == clock_of(cell):
+        if str(user.cell.type) == "TRELLIS_FF" and str(user.port) in ("DI", "M") and clock_of(user.cell) == clock_of(cell):
             found.append(user.cell)
     return found[0] if len(found) == 1 else None
 
 
+def output_name(cell):
+    net = cell.ports["Q"].net if "Q" in cell.ports else None
+    return net.name if net is not None else None
+
+
 chains = {}
 for name, net in ctx.nets:
-    match = re.match(r"(.*)chain\[0\]$", name)
-    if not match or net.driver is None or net.driver.cell is None or str(net.driver.cell.type) != "TRELLIS_FF":
+    if net.driver is None or net.driver.cell is None or str(net.driver.cell.type) != "TRELLIS_FF":
         continue
-    stages = [net.driver.cell]
-    while len(stages) < 4:
-        following = next_stage(stages[-1])
-        if following is None:
+    match = re.match(r"(.*)chain\[0\]$", name)
+    if match:
+        stages = [net.driver.cell]
+        while len(stages) < 4 and output_name(stages[-1]) == "%schain[%d]" % (match.group(1), len(stages) - 1):
+            following = next_stage(stages[-1])
+            if following is None:
+                break
+            stages.append(following)
+        chains[match.group(1)] = dict(enumerate(stages))
+        continue
+    for pattern in PAIRS:
+        match = re.match(pattern, name)
+        if match:
+            following = next_stage(net.driver.cell)
+            chains[match.group(1)] = dict(enumerate([net.driver.cell] + ([following] if following else [])))
             break
-        stages.append(following)
-    chains[match.group(1)] = dict(enumerate(stages))
 if not chains:
     fail("no synchronizer chain found")
 

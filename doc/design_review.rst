@@ -15,7 +15,9 @@ SDRAM controller, capture path and MDIO master after their RTL was written.
 DR-25, DR-26, DR-28 and DR-29 are corrected, and DR-27 is open. DR-30 and
 DR-31 come from the full-rate probes of the lane stages and the extractor
 bench's cycle count, and both are corrected. DR-32 comes from a testbench of
-``RING_READ`` writes around a ring flush and is corrected.
+``RING_READ`` writes around a ring flush and is corrected. DR-33 comes from a
+comparison of the reset rules of the SDRAM chapter with ``capture_core`` and
+is corrected.
 
 Tests in the last column are top-level testbench scenarios unless another
 target is named. "Pass" means that the test ran and passed on the tree named in the
@@ -279,4 +281,14 @@ DR-32    The host writes ``RING_READ`` in the core     serious   The restart is 
          restarted, so ``RING_READ`` reads back the
          written value while the capture words come
          from ring word 0.
+DR-33    An SDRAM reset marks the jobs queued in the   minor     The number of staged verdicts and queued      ``capture_reset`` and
+         capture lanes stale, and the SDRAM chapter              jobs after each edge is kept in the power-on  ``unit-capture``, pass
+         has them dropped and counted when the copy              domain, and the first core_clk edge in a
+         reaches them. A core reset that comes first             core reset adds it to ``CAPTURE_DROPS`` and
+         clears them, as it clears every staged                  pulses ``capture_drop``. The Interface and
+         capture verdict and every job not yet                   SDRAM chapters state the count.
+         committed, and none of them is counted.
+         After core resets in a capture flood,
+         ``CAPTURE_DROPS`` plus the records in the
+         ring falls short of the flagged frames.
 =======  ============================================  ========  ============================================  ==========================

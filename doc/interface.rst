@@ -204,7 +204,8 @@ Register            Power-on     Core reset       SDRAM reset
 ``TIME``            0            0                kept
 ``ECC_CORRECTED``   0            0                kept
 ``ECC_DOUBLE``      0            0                kept
-``CAPTURE_DROPS``   0            kept             kept, then counts
+``CAPTURE_DROPS``   0            kept, then       kept, then counts
+                                 counts
 ``RING_WRITE``      0            kept             0
 ``RING_READ``       0            kept             0
 port counters       0            0                kept
@@ -327,10 +328,10 @@ SDRAM reset while a capture record is in copy             the record is dropped 
 Capture verdict in the first cycle after an SDRAM reset   the record is dropped and counted in
 ends                                                      ``CAPTURE_DROPS``, because the SDRAM is not yet
                                                           initialized
-Core reset while records are accepted but not committed   those records are lost and not counted in
-                                                          ``CAPTURE_DROPS``, and their sequence numbers
-                                                          are given again; committed records,
-                                                          ``RING_WRITE`` and ``CAPTURE_DROPS`` are kept
+Core reset with capture verdicts staged or not committed  those verdicts are lost and counted in
+                                                          ``CAPTURE_DROPS``, and the sequence numbers of
+                                                          the records not committed are given again.
+                                                          Committed records and ``RING_WRITE`` are kept
 ``RING_READ`` written during an SDRAM reset, or after it  the capture words do not restart, and the flush
 and before ``ring_flushed``                               then clears ``RING_READ`` to 0
 ``RING_READ`` written with ``ring_flushed`` in one cycle  ``RING_READ`` is 0, the capture words restart

@@ -138,8 +138,8 @@ The model checks the following.
 * Records are committed, written and read by the host in the order of
   acceptance, each once, never from their middle, and ``RING_WRITE`` lies at a
   record boundary.
-* Every record ends written, dropped and counted (at the decision, or as a
-  stale job when it leaves the queue), lost in a core reset before its commit,
+* Every record ends written, dropped and counted (at the decision, as a
+  stale job when it leaves the queue, or in a core reset before its commit),
   or flushed by an SDRAM reset after it. No record is counted twice or counted
   and written.
 * The path does not deadlock.
@@ -217,7 +217,7 @@ Three further results bear on the RTL.
   ``JOBS`` at 1 the same 4,672,809.
 * Stale jobs count toward the job limit until the copy reaches them, after the
   pointers and the sequence number have restarted at zero. A core reset before
-  then loses them uncounted, like every job that is not committed.
+  then drops and counts them, like every job that is not committed.
 
 The model leaves out the window contents, record sizes (every record has the
 same length, so the ring flag's sum of both staged records is two records),

@@ -56,7 +56,7 @@ number, counts the records accepted since the power-on reset or the last ring
 flush, starting at 0. Records lost in a core reset are never committed and
 their numbers are given again, so consecutive records of the ring always
 differ by one. A drop does not use a number, and ``CAPTURE_DROPS`` counts the
-drops.
+drops, among them the records that a core reset cuts.
 
 Order and commit
 ~~~~~~~~~~~~~~~~
@@ -94,8 +94,9 @@ buffer's words carry a restart epoch, and ``RING_WRITE`` moves per record.
 The model also fixed three decisions.
 
 * A job queued in a lane when the SDRAM reset arrives is marked stale and is
-  dropped and counted when it reaches the copy. A stale job ahead of a new one
-  blocks the new one's copy, because the copy writes at the committed pointer.
+  dropped and counted when it reaches the copy, or by a core reset that comes
+  first. A stale job ahead of a new one blocks the new one's copy, because the
+  copy writes at the committed pointer.
 * The flush reaches ``host_core`` only once the core domain is out of reset,
   and records are dropped until it has, because ``RING_READ`` still holds its
   old value until then.
@@ -221,7 +222,8 @@ flush and write     an SDRAM reset with a ``RING_READ`` write at each core cycle
                     ``RING_READ`` reads 0 and the records follow from word 0 with no drop.
                     After it the written value stands, the capture words come from it, and
                     no record is accepted past the room it leaves
-core reset          reset in mid-record, ``CAPTURE_DROPS`` kept, ring framing and order kept
+core reset          reset in mid-record, ring framing and order kept, drops plus records equal
+                    to the captures staged before the reset exactly
 always              ``RING_WRITE`` on a record boundary with every word before it written, no
                     window read of a released slot, no release of a slot not held
 ==================  ==========================================================================
@@ -234,6 +236,8 @@ real controller, seed 4     sequential records: 14,760 words in 15,000 clocks, 2
 every run, snap length 0    464 captures, 20 drops, all 20 for a full job queue, 444 records
 every run, snap length 4    412 to 417 captures, 40 to 45 drops, 40 for a full job queue
 ring full                   952 words written, 14 records, the rest dropped
+every run, core reset       181 to 195 captures, 3 or 4 of them in the reset and not staged,
+                            drops plus records equal to the rest
 flush and write, -2 to 0    ``RING_READ`` 0, 25, 50 and 75 records read, no drop
 flush and write, 1 to 4     ``RING_READ`` as written, 4 capture words from it, then 95 to 153
                             records from word 0, 5 to 7 dropped for the room it leaves
@@ -278,15 +282,24 @@ Resets
 Reset                  Capture path
 =====================  ===================================================================
 Power-on               everything, ``CAPTURE_DROPS`` to 0
-core_clk alone         lane jobs not yet committed are lost, uncounted, and their ring
+core_clk alone         staged capture verdicts and lane jobs not yet committed, stale
+                       or not, are lost and counted in ``CAPTURE_DROPS``, and their ring
                        slots are freed by the lane reset. Committed records, the ring
-                       pointers, ``RING_WRITE``, the buffer and ``CAPTURE_DROPS`` are kept.
+                       pointers, ``RING_WRITE``, the buffer and the count are kept.
 sdram_clk alone        the hold, ``reset_sync`` of the SDRAM reset into core_clk, clears
                        every FIFO pointer, ``R``, the sequence number, ``RING_WRITE`` and the
                        buffer on both sides. Queued jobs are dropped and counted, records are
                        dropped while the hold lasts, and ``ring_flushed`` pulses once the
                        core is out of reset, which clears ``RING_READ`` in ``host_core``.
 =====================  ===================================================================
+
+Every capture verdict that reaches the writer therefore ends as a record in
+the ring or as one count of ``CAPTURE_DROPS``, unless an SDRAM reset flushes
+the ring after its commit. The core reset clears the stages and the job queues
+without a clock, so the number of staged verdicts and queued jobs after each
+edge is also kept in the power-on domain. The first core_clk edge in the reset
+pulses ``capture_drop`` with that number, which reaches ``CAPTURE_DROPS`` one
+cycle later. A verdict that arrives while the core is in reset is not staged.
 
 A capture verdict in the first cycle after the hold ends is dropped, because
 the flush has not reached ``host_core`` yet and the SDRAM is not initialized.

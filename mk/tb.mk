@@ -71,7 +71,7 @@ sim-review:
 	$(MAKE) refmodel image
 	$(MAKE) $(TB_IPF)
 	@limit=3600; $(TB_RUN); for name in order swap_refuse clock_stop discard_counts core_reset tx_reset drift corners \
-		sdram_reset capture_flood worst_case $(TB_GATHER_SCENARIOS); do \
+		sdram_reset capture_flood capture_reset worst_case $(TB_GATHER_SCENARIOS); do \
 		echo "scenario $$name"; run $$name +scenario=$$name +seed=1; done; exit $$status
 
 sim-gather:

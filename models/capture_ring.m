@@ -26,7 +26,7 @@ type
   job_index_t: 0..JOBS - 1;
   job_count_t: 0..JOBS;
   gap_t: 0..2;
-  fate_t: enum { OFFERED, QUEUED, COMMITTED, WRITTEN, DROPPED, LOST, FLUSHED };
+  fate_t: enum { OFFERED, QUEUED, COMMITTED, WRITTEN, DROPPED, FLUSHED };
   entry_t: record
     gid: gid_t;
     seq: seq_t;
@@ -683,7 +683,7 @@ begin
   core_resets := core_resets + 1;
   for l: lane_t do
     for j: job_index_t do
-      if jobs[l][j].valid then fate[jobs[l][j].gid] := LOST; endif;
+      if jobs[l][j].valid then fate[jobs[l][j].gid] := DROPPED; endif;
       clear_job(jobs[l][j]);
     endfor;
     written[l] := 0;
@@ -768,7 +768,7 @@ rule "all records resolved"
 begin
   for g: gid_t do
     if g != 0 & g < next_gid then
-      assert fate[g] = WRITTEN | fate[g] = DROPPED | fate[g] = LOST | fate[g] = FLUSHED
+      assert fate[g] = WRITTEN | fate[g] = DROPPED | fate[g] = FLUSHED
         "record neither written nor counted";
     endif;
   endfor;

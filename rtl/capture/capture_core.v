@@ -348,6 +348,31 @@ module capture_core (
 
     assign capture_free = copy_free | drop_free;
 
+    // The staged verdicts and queued jobs after each edge, stale or not, are also kept outside
+    // the core reset, which clears the stages and job queues without a clock. The first edge in
+    // a core reset counts them as drops.
+    reg  [1:0] staged_kept;
+    reg  [4:0] jobs_kept [0:1];
+    reg        restore_seen;
+    reg  [5:0] cut;
+    wire [5:0] held = {5'd0, staged_kept[0]} + {5'd0, staged_kept[1]} + {1'b0, jobs_kept[0]} + {1'b0, jobs_kept[1]};
+    wire       cutting = restore && !restore_seen;
+
+    always @(posedge clk or posedge power_on_reset)
+        if (power_on_reset) begin
+            staged_kept  <= 2'b00;
+            jobs_kept[0] <= 5'd0;
+            jobs_kept[1] <= 5'd0;
+            restore_seen <= 1'b0;
+            cut          <= 6'd0;
+        end else begin
+            staged_kept  <= (verdict_valid & {verdict_action[5], verdict_action[1]}) | (stage_valid & ~take_stage);
+            for (l = 0; l < 2; l = l + 1)
+                jobs_kept[l] <= restore ? 5'd0 : jobs_kept[l] + {4'd0, accept && pick == l[0]} - {4'd0, head_pop[l]};
+            restore_seen <= restore;
+            cut          <= cutting ? held : 6'd0;
+        end
+
     // drops are counted one cycle after they are pulsed
     wire [1:0] stale_pops = head_copied & head_stale;
     reg  [1:0] drop_count;
@@ -358,8 +383,8 @@ module capture_core (
             drop_count    <= 2'd0;
         end else begin
             drop_count    <= {1'b0, drop} + {1'b0, stale_pops[0]} + {1'b0, stale_pops[1]};
-            capture_drops <= capture_drops + {30'd0, drop_count};
-            capture_drop  <= drop | (|stale_pops);
+            capture_drops <= capture_drops + {30'd0, drop_count} + {26'd0, cut};
+            capture_drop  <= drop | (|stale_pops) | (cutting && held != 6'd0);
         end
 
     // published FIFO pointers follow the committed ones one entry per cycle

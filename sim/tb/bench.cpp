@@ -333,7 +333,6 @@ bool Bench::core_reset(uint64_t lead, const std::function<void()> &access)
     board.tolerate_cut(start, release);
     board.core_reset(start - 50 * kUs);
     board.uncertain(start - 1 * kUs, release);
-    board.captures_may_miss(start - 10 * kUs);
     top->core_reset_force = 1;
     kernel.at(release, [this] { top->core_reset_force = 0; });
 

@@ -174,6 +174,50 @@ static bool scenario_sdram_reset(Bench &bench)
     return true;
 }
 
+// core resets while capture records are staged and in copy: each reset comes a few core cycles
+// after the sixth flagged verdict of a round of 260-byte frames started together on every port,
+// so that both lanes hold jobs, and a few frames follow it. Every flagged verdict must leave a
+// record or a drop, exactly.
+static bool scenario_capture_reset(Bench &bench)
+{
+    if (!bench.power_up(100, 0))
+        return false;
+    if (!load_and_commit(bench, capture_everything(bench.image, 3)) || !bench.set_snap_length(256))
+        return false;
+    std::vector<std::vector<Bytes>> frames(8);
+    for (int port = 0; port < 8; port++) {
+        frames[port] = with_action(bench, port, 260, 3);
+        if (!checks.expect(!frames[port].empty(), "no 260-byte frame of port " + std::to_string(port) + " is flagged"))
+            return false;
+    }
+
+    static const uint64_t delay[] = {40 * kNs, 90 * kNs, 150 * kNs, 240 * kNs};
+    for (uint64_t after : delay) {
+        for (int port = 0; port < 8; port++)
+            line_rate(bench, port, frames[port], 8);
+        size_t seen = bench.board.captures.size();
+        if (!bench.kernel.run_while([&] { return bench.board.captures.size() < seen + 6; }, 100 * kUs,
+                                    "six flagged verdicts"))
+            return false;
+        if (!bench.kernel.run_until(bench.kernel.now() + after) || !bench.core_reset(160 * kNs))
+            return false;
+        std::printf("core reset %s after the sixth flagged verdict of the round\n", format_time(after).c_str());
+
+        // records and forwarding go on after the reset
+        for (int port = 0; port < 8; port++)
+            line_rate(bench, port, frames[port], 5);
+        if (!settle(bench, 1000 * kUs))
+            return false;
+    }
+    bench.check_capture(20000 * kUs);
+    uint32_t status = 0;
+    ReadResult drops = bench.read(kCaptureDrops);
+    if (bench.read_status(&status) && drops.ready())
+        checks.expect(drops.words[0] == 0 || (status & kCaptureDrop), "CAPTURE_DROPS is not zero but capture_drop is clear");
+    bench.check_port_counters();
+    return true;
+}
+
 // a frame that hits one rule on ports of both lanes, so that the rule's key has no port in it
 static bool shared_rule_frame(Bench &bench, Bytes *frame, int *rule)
 {
@@ -539,6 +583,8 @@ bool run_unit_scenario(Bench &bench, const std::string &name)
         scenario_capture_flood(bench);
     else if (name == "sdram_reset")
         scenario_sdram_reset(bench);
+    else if (name == "capture_reset")
+        scenario_capture_reset(bench);
     else if (name == "statistics")
         scenario_statistics(bench);
     else if (name == "mdio")

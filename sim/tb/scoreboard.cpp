@@ -338,17 +338,8 @@ void Scoreboard::verdict(int lane, uint32_t token, int kind, int action, int rul
         record.arrival = frame->end;
         record.verdict = time;
         record.epoch = epoch;
-        record.may_miss = doubtful;
         captures.push_back(std::move(record));
     }
-}
-
-// records of verdicts given since this time may be lost, uncounted, in a core reset
-void Scoreboard::captures_may_miss(uint64_t since)
-{
-    for (auto &record : captures)
-        if (record.verdict >= since)
-            record.may_miss = true;
 }
 
 // names the received frames with the same bytes, to tell a repeat from a reordering

@@ -142,7 +142,6 @@ public:
     std::map<int, RuleTally> rules;
     uint64_t both_lanes_one_rule = 0;
     void uncertain(uint64_t from, uint64_t to) { uncertain_from_ = from; uncertain_to_ = to; }
-    void captures_may_miss(uint64_t since);
 
 private:
     Frame *lookup(int lane, uint32_t token, const char *stage);

@@ -519,6 +519,12 @@ module capture_tb #(
         if (ring_flushed)
             flushes++;
 
+    // capture verdicts that meet the core reset are never staged
+    integer refused = 0;
+    always @(posedge core_clk)
+        if (core_reset)
+            refused += int'(verdict_valid[0] && verdict_action[1]) + int'(verdict_valid[1] && verdict_action[5]);
+
 
     initial begin
         void'($value$plusargs("seed=%d", seed));
@@ -694,7 +700,10 @@ module capture_tb #(
                            captures - captures_before, capture_drops - drops_before));
         $display("SDRAM reset: %0d records after it, RING_WRITE %h", found - found_before, ring_write);
 
-        // core reset alone in mid-record: the ring stays well framed and counts are kept
+        // core reset alone in mid-record: the ring stays well framed, and every capture staged
+        // before it is a record or a drop
+        captures_before = captures;
+        found_before = found;
         drops_before = capture_drops;
         fork traffic(300, 100, 100, 260, 600); join_none
         settle(120);
@@ -704,10 +713,13 @@ module capture_tb #(
         for (int l = 0; l < 2; l++)
             for (int s = 0; s < 16; s++)
                 held[l][s] = 0;
-        if (capture_drops < drops_before)
-            fail("CAPTURE_DROPS changed by the core reset");
         settle(300);
         wait_drained();
+        if (capture_drops - drops_before + found - found_before != captures - captures_before - refused)
+            fail($sformatf("core reset: %0d drops and %0d records of %0d captures, %0d refused in the reset",
+                           capture_drops - drops_before, found - found_before, captures - captures_before, refused));
+        $display("core reset: %0d captures, %0d refused in the reset, %0d drops, %0d records", captures - captures_before,
+                 refused, capture_drops - drops_before, found - found_before);
         captures_before = captures;
         found_before = found;
         drops_before = capture_drops;

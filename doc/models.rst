@@ -167,10 +167,15 @@ Run                                     States      Rules        Time
 ``make model`` on 6e0b7f7               3,604,957   16,493,254   8 s
 ``RECORDS`` at 4                        52,270,879  261,183,208  142 s
 ``JOBS`` at 1, ``RING`` at 7            4,672,809   21,851,581   10 s
+Core reset losses counted, 1466219      3,435,491   15,994,940   17 s
 ======================================  ==========  ===========  ======
 
-The last two rows are runs of 6e0b7f7 with the constants changed by hand, and
-``make model`` does not run them. The run with four records needed 4.3 GB of
+The second and third rows are runs of 6e0b7f7 with the constants changed by
+hand, and ``make model`` does not run them. The last row is ``rumur`` run by
+hand on 1466219, whose model marks the records cut by a core reset dropped
+rather than lost, so that states which differed only there are one. Without
+the ``nearly_full`` term the model explores the same number of states, and the
+eight capture variants below are rejected as before. The run with four records needed 4.3 GB of
 memory. The earlier model without the decision stage
 and the job limit found no error in 1,198,610 states.
 
@@ -212,9 +217,10 @@ Three further results bear on the RTL.
   the ring flag, because the flag compares room registered before that
   acceptance. The FIFO flags need no such term, because a lane decided in one
   cycle is not ready in the next.
-* For the same reason the ``nearly_full`` term of the room flags never decides.
-  The model with the term removed explores the same 3,604,957 states, and with
-  ``JOBS`` at 1 the same 4,672,809.
+* For the same reason the job flag needs no term for a job queued in the cycle
+  before, and the RTL has none. An earlier version carried such a term
+  (``nearly_full``), and the model without it explored the same 3,604,957
+  states, and with ``JOBS`` at 1 the same 4,672,809.
 * Stale jobs count toward the job limit until the copy reaches them, after the
   pointers and the sequence number have restarted at zero. A core reset before
   then drops and counts them, like every job that is not committed.

@@ -37,8 +37,9 @@ the cycle after it leaves the classifier and decided from the cycle after that,
 because the room flags of a staged record are registered. The two lanes share
 one decision per cycle, taken in turn, so a staged verdict waits at most one
 cycle, and the classifier gives at most one verdict every three cycles per
-lane. The flags already count a record accepted in the cycle before, so
-decisions can follow each other. A job entry freed by a commit in the cycle of
+lane. The ring flag already counts a record of the other lane accepted in the
+cycle before, so decisions can follow each other. A lane decided in one cycle
+is not ready in the next, so its own FIFO and job flags need no such term. A job entry freed by a commit in the cycle of
 a decision is seen only from the second decision after it, and a ``RING_READ``
 write or a FIFO read only from the second cycle after it.
 
@@ -248,10 +249,20 @@ moved by one), which the testbench rejects. With the job queue check removed,
 the small-record phases lose records (104 of 444 found at snap length 0) and the
 ring stalls, so the testbench fails.
 
-Out of context, ``make ooc-capture`` places ``capture_core`` at 132.4 MHz
-against 120 MHz with 2,600 LUTs and 1,323 flip-flops, and ``capture_sdram`` at
-137.5 MHz against 134 MHz with 1,292 LUTs and 545 flip-flops (875ed79). The
-figures of the table below are those of the first closure. The core side
+Out of context, ``make ooc-capture`` places ``capture_sdram`` at 137.5 MHz
+against 134 MHz with 1,292 LUTs and 545 flip-flops (875ed79, and unchanged
+since), and ``capture_core`` as below against 120 MHz, all on nextpnr's default
+seed.
+
+==========================================  =========  =====  ==========
+``capture_core``                            Fmax       LUTs   Flip-flops
+==========================================  =========  =====  ==========
+875ed79                                     132.4 MHz  2,600  1,323
+1466219, core reset losses counted          130.0 MHz  2,687  1,342
+after 1466219, ``nearly_full`` removed      129.5 MHz  2,666  1,342
+==========================================  =========  =====  ==========
+
+The figures of the table below are those of the first closure. The core side
 had reached 103.7 MHz with its path from a job queue head through a 32-bit
 sequence compare into the count of written entries. Three changes closed it:
 the room figures come from reservation pointers that a commit does not touch,

@@ -294,7 +294,6 @@ var
   ready: array [lane_t] of boolean;
   take: array [lane_t] of boolean;
   full: array [lane_t] of boolean;
-  nearly_full: array [lane_t] of boolean;
   next_fits: array [lane_t] of boolean;
   next_fifo_room: array [lane_t] of froom_t;
   next_ring_room: rptr_t;
@@ -311,7 +310,6 @@ begin
     ready[l] := stage_valid[l] & !stage_fresh[l];
     take[l] := false;
     full[l] := job_count(l) >= JOB_LIMIT;
-    nearly_full[l] := job_count(l) + 1 = JOB_LIMIT;
   endfor;
 
   -- one decision, the lanes in turn
@@ -348,7 +346,7 @@ begin
     else
       next_fits[l] := (accept ? ring_room >= 2 * WORDS : ring_room >= WORDS)
                       & fifo_room[l] >= WORDS
-                      & !full[l] & !(nearly_full[l] & accept & pick = l);
+                      & !full[l];
     endif;
   endfor;
 

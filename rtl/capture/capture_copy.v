@@ -16,7 +16,6 @@ module capture_copy (
     input  wire [6:0]  push_words,
     input  wire [5:0]  push_entries,
     output wire        full,
-    output wire        nearly_full,
 
     // oldest record, for the commit in acceptance order
     output wire        head_copied,
@@ -79,9 +78,7 @@ module capture_copy (
 
     // every queued job goes stale while the SDRAM side is held
     wire [4:0] count = tail - head;
-    wire [4:0] head_last = head + 5'd15;
     assign full = tail[3:0] == head[3:0] && tail[4] != head[4];
-    assign nearly_full = tail == head_last;
     reg [15:0] queued;
     reg [3:0]  offset;
     integer i;

@@ -193,7 +193,7 @@ module capture_core (
     assign take_stage = decide ? (pick ? 2'b10 : 2'b01) : 2'b00;
 
     // room flags of both stages for the next cycle, registered
-    wire [1:0] job_full, job_nearly_full;
+    wire [1:0] job_full;
     reg  [1:0] fits;
 
     // The open flag is registered, since the hold synchronizer sits far from the decision,
@@ -241,7 +241,6 @@ module capture_core (
                 .push_words(stage_words[lane]),
                 .push_entries(stage_entries[lane]),
                 .full(job_full[lane]),
-                .nearly_full(job_nearly_full[lane]),
                 .head_copied(head_copied[lane]),
                 .head_stale(head_stale[lane]),
                 .head_order(head_order[6*lane +: 6]),
@@ -334,7 +333,7 @@ module capture_core (
             fifo_room[l] <= accept && pick == l[0] ? fifo_after[l] : fifo_base[l];
             fits[l] <= (accept ? ring_room >= {16'd0, both_words} : ring_room >= {17'd0, stage_words[l]})
                      && fifo_room[l] >= {5'd0, stage_entries[l]}
-                     && !job_full[l] && !(job_nearly_full[l] && accept && pick == l[0]);
+                     && !job_full[l];
         end
     end
 

@@ -12,7 +12,8 @@ finding is serious when it loses, repeats or corrupts frames or host data, or
 breaks a limit of the specification, and minor when it misstates a figure or
 loses a count. DR-25 to DR-29 come from a later reading of the rule statistics,
 SDRAM controller, capture path and MDIO master after their RTL was written.
-DR-25, DR-26, DR-28 and DR-29 are corrected, and DR-27 is open. DR-30 and
+DR-25, DR-26, DR-28 and DR-29 are corrected, and DR-27 is settled by stating
+its lower figure in the SDRAM chapter. DR-30 and
 DR-31 come from the full-rate probes of the lane stages and the extractor
 bench's cycle count, and both are corrected. DR-32 comes from a testbench of
 ``RING_READ`` writes around a ring flush and is corrected. DR-33 comes from a
@@ -223,13 +224,13 @@ DR-26    A capture read takes ring word W in execute   serious   ``capture_take`
          takes W again. The host gets W twice as
          ready words, and every later record is
          misframed.
-DR-27    Snap length 0 and a flood give records of 4   minor     A ``RING_READ`` write that lands inside the   open, ``unit-capture``
-         words. The host reads each record in one                words the buffer holds drops only the words   ``small_record_reads``
-         capture transaction and then writes                     before it. The Bandwidth section derives the
-         ``RING_READ`` past it, about 82 SCK periods             loss from the read bursts of the smallest
-         or 164 sdram_clk clocks per record. Each                record with a ``RING_READ`` write after
-         write restarts the buffer, which refills in             each.
-         bursts of 4, 8 and 8 words or of 8 and 8, so
+DR-27    Snap length 0 and a flood give records of 4   minor     The Bandwidth section states 2.32 Gb/s and    Bandwidth section,
+         words. The host reads each record in one                84.7% for this case, the lowest of any        derived only, no run
+         capture transaction and then writes                     record length and above the 70% floor. The    measures it
+         ``RING_READ`` past it, about 82 SCK periods             restart is kept, because ``host_core`` drops
+         or 164 sdram_clk clocks per record. Each                the words it holds ahead at every
+         write restarts the buffer, which refills in             ``RING_READ`` write, so the buffer alone
+         bursts of 4, 8 and 8 words or of 8 and 8, so            cannot tell a write that it may ignore.
          2.5 read bursts go out per record, one every
          66 clocks and not every 128. At 9 lost
          clocks per burst the capture writes get 544
@@ -282,8 +283,8 @@ DR-32    The host writes ``RING_READ`` in the core     serious   The restart is 
          written value while the capture words come
          from ring word 0.
 DR-33    An SDRAM reset marks the jobs queued in the   minor     The number of staged verdicts and queued      ``capture_reset`` and
-         capture lanes stale, and the SDRAM chapter              jobs after each edge is kept in the power-on  ``unit-capture``, pass
-         has them dropped and counted when the copy              domain, and the first core_clk edge in a
+         capture lanes stale, and the SDRAM chapter              jobs after each edge is kept in the power-on  ``unit-capture``, pass on
+         has them dropped and counted when the copy              domain, and the first core_clk edge in a      1466219 and c11cee2
          reaches them. A core reset that comes first             core reset adds it to ``CAPTURE_DROPS`` and
          clears them, as it clears every staged                  pulses ``capture_drop``. The Interface and
          capture verdict and every job not yet                   SDRAM chapters state the count.

@@ -259,7 +259,7 @@ seed.
 ==========================================  =========  =====  ==========
 875ed79                                     132.4 MHz  2,600  1,323
 1466219, core reset losses counted          130.0 MHz  2,687  1,342
-after 1466219, ``nearly_full`` removed      129.5 MHz  2,666  1,342
+c11cee2, ``nearly_full`` removed            129.5 MHz  2,666  1,342
 ==========================================  =========  =====  ==========
 
 The figures of the table below are those of the first closure. The core side
@@ -603,6 +603,25 @@ are above the 70% (2.24 Gb/s) that the Specification chapter assumes for
 capture writes and host reads together. The figures hold while the capture
 writer offers its next request by the cycle after each burst's command, which
 the ring writer does (98.40% for sequential records in ``make unit-capture``).
+
+The read burst every 128 clocks assumes that the buffer refills once for every
+eight words that the host reads. Each ``RING_READ`` write restarts the buffer,
+so a host that writes it after every record has the words held ahead fetched
+again. The shortest record is the worst case, four words at ``SNAP_LENGTH`` 0,
+read in one capture transaction and followed by a ``RING_READ`` write, about
+82 SCK periods or 164 clocks per record. The refill after each restart goes
+out as bursts of 4, 8 and 8 words or of 8 and 8, 2.5 bursts per record. In 750
+clocks ``750 * 2.5 / 164 = 11.4`` read bursts lose 103 clocks beside the 12 of
+refresh and take 91 for their words, so the capture writes get 544 clocks, or
+2.32 Gb/s, and the efficiency is 84.7%. A longer record takes longer to read,
+while its restart costs no more bursts and its further words one burst per
+eight, so every other record length gives more. The figure is above the 70% (2.24 Gb/s) that the Specification chapter
+assumes. It is derived only, and no run measures it.
+
+The restart is kept for every write. ``host_core`` holds up to two words taken
+ahead of the host and drops them at the write, so the position that the host
+writes can lie behind the buffer's, and the buffer alone cannot tell a write
+that it may ignore.
 
 Measured
 ~~~~~~~~

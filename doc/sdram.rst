@@ -211,6 +211,10 @@ small records       snap lengths 0 and 4, each lane flooded alone in turn for 24
 sequential records  real controller only, host not reading, 15,000 sdram_clk clocks of a flood,
                     no more than 12 clocks lost per refresh and 16 at the ends, efficiency no
                     lower than 98.4% less 0.1%
+small records with  real controller only, 4-word records flooded on both lanes while the host
+host reads          reads one every 164 sdram_clk clocks and writes ``RING_READ`` after each,
+                    capture writes on at least 39% of 15,000 clocks, drops plus records equal
+                    to captures
 ring full           ``RING_READ`` written 1,000 words ahead of ``RING_WRITE``, which gives the
                     room of a ring wrapped to one word behind the host, then moved back. The
                     records fill 932 to 999 words, the rest are dropped, and every record is
@@ -234,6 +238,8 @@ Run (``unit-capture``)      Result
 ==========================  ===================================================================
 real controller, seed 4     sequential records: 14,760 words in 15,000 clocks, 20 refreshes,
                             240 clocks lost, 98.40%
+real controller, seed 4     small records with host reads: 6,001 write words and 227 read
+                            bursts in 15,000 clocks, writes 40.0%, efficiency 52.1%
 every run, snap length 0    464 captures, 20 drops, all 20 for a full job queue, 444 records
 every run, snap length 4    412 to 417 captures, 40 to 45 drops, 40 for a full job queue
 ring full                   952 words written, 14 records, the rest dropped
@@ -604,24 +610,36 @@ capture writes and host reads together. The figures hold while the capture
 writer offers its next request by the cycle after each burst's command, which
 the ring writer does (98.40% for sequential records in ``make unit-capture``).
 
-The read burst every 128 clocks assumes that the buffer refills once for every
-eight words that the host reads. Each ``RING_READ`` write restarts the buffer,
-so a host that writes it after every record has the words held ahead fetched
-again. The shortest record is the worst case, four words at ``SNAP_LENGTH`` 0,
-read in one capture transaction and followed by a ``RING_READ`` write, about
-82 SCK periods or 164 clocks per record. The refill after each restart goes
-out as bursts of 4, 8 and 8 words or of 8 and 8, 2.5 bursts per record. In 750
-clocks ``750 * 2.5 / 164 = 11.4`` read bursts lose 103 clocks beside the 12 of
-refresh and take 91 for their words, so the capture writes get 544 clocks, or
-2.32 Gb/s, and the efficiency is 84.7%. A longer record takes longer to read,
-while its restart costs no more bursts and its further words one burst per
-eight, so every other record length gives more. The figure is above the 70% (2.24 Gb/s) that the Specification chapter
-assumes. It is derived only, and no run measures it.
+These figures hold for long records. Short records write less, because the
+ring writer spends clocks on each record beside its words. It reads the head
+entry of one lane's FIFO, compares its sequence number and moves to the other
+lane when the head is not the next record, and after a record it starts at the
+lane of that record. Records of a flood on both lanes alternate between the
+lanes, so every record costs one failed check, and a 4-word record takes 10
+clocks. The table gives the share of clocks with a capture write word on the
+bus, measured on c11cee2 with the bench of ``unit-capture`` and the real
+controller (seed 4, 15,000 clocks), both lanes flooded by records of one length and the host not
+reading. The bench was changed by hand for these runs, and ``make
+unit-capture`` runs only the 4-word case with host reads below.
 
-The restart is kept for every write. ``host_core`` holds up to two words taken
-ahead of the host and drops them at the write, so the position that the host
-writes can lie behind the buffer's, and the buffer alone cannot tell a write
-that it may ignore.
+============  ===============  ========================
+Record words  ``SNAP_LENGTH``  Capture writes
+============  ===============  ========================
+4             0                40.0%, 1.28 Gb/s
+5             4                45.5%
+8             16               66.7%
+12            32               84.8%
+20            64               97.9%
+============  ===============  ========================
+
+With the host reading one 4-word record every 164 clocks and writing
+``RING_READ`` after each, as over QSPI, the buffer's restarts add a read burst
+every 66 clocks, and the capture writes still get 40.0% (6,001 words and 227
+read bursts in 15,000 clocks, efficiency 52.1%), because the writer and not
+the bus limits them. Records of 4, 5 and 8 words therefore stay below the 70%
+that the Specification chapter assumes, and a flood of them beyond that rate is
+dropped and counted like any other. ``unit-capture`` fails when the 4-word
+case with host reads falls below 39%.
 
 Measured
 ~~~~~~~~

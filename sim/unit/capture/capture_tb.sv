@@ -14,6 +14,8 @@ module capture_tb #(
     localparam integer REFRESH_COST = 12;
     localparam integer EFFICIENCY_CLOCKS = 15000;
     localparam integer RING_FULL_WORDS = 1000;
+    localparam integer QSPI_RECORD_CYCLES = 148;
+    localparam real    SMALL_RECORD_WRITES = 0.40;
 
     reg core_clk = 1'b0, sdram_clk = 1'b0;
     always #CORE_HALF core_clk = ~core_clk;
@@ -242,7 +244,7 @@ module capture_tb #(
     end
 
     // bus words and refreshes for the efficiency figure
-    longint sdram_cycle = 0, bus_words = 0, write_words = 0, refreshes = 0;
+    longint sdram_cycle = 0, bus_words = 0, write_words = 0, refreshes = 0, read_bursts = 0;
 
     generate
         if (REAL_SDRAM) begin : real_sdram
@@ -303,6 +305,7 @@ module capture_tb #(
                 sdram_cycle <= sdram_cycle + 1;
                 bus_words <= bus_words + (write_next && write_mask == 4'b0000 ? 1 : 0) + (read_valid ? 1 : 0);
                 write_words <= write_words + (write_next && write_mask == 4'b0000 ? 1 : 0);
+                read_bursts <= read_bursts + (request_valid && request_ready && !request_write ? 1 : 0);
                 if (io_command == 4'b0001)
                     refreshes <= refreshes + 1;
             end
@@ -406,6 +409,10 @@ module capture_tb #(
     int unsigned next_sequence = 0;
     bit host_reading = 1'b1;
 
+    // a record started at most every host_record_cycles core cycles, as over QSPI
+    int     host_record_cycles = 0;
+    longint host_record_start = 0, host_next_record = 0;
+
     bit          restart_request = 1'b0;
     int unsigned restart_position;
 
@@ -449,8 +456,11 @@ module capture_tb #(
             host_words.delete();
             ring_read <= {6'd0, restart_position[23:0], 2'b00};
             ring_read_written <= 1'b1;
-        end else if (host_reading && capture_available && !capture_take && !ring_read_written && !core_reset) begin
+        end else if (host_reading && capture_available && !capture_take && !ring_read_written && !core_reset
+                     && (host_words.size() != 0 || core_cycle >= host_next_record)) begin
             capture_take <= 1'b1;
+            if (host_words.size() == 0)
+                host_record_start = core_cycle;
             if (!memory.exists(host_position) || memory[host_position] != capture_word)
                 fail($sformatf("capture word %h at %h, ring holds %h", capture_word, host_position,
                                memory.exists(host_position) ? memory[host_position] : 0));
@@ -461,6 +471,7 @@ module capture_tb #(
             if (host_words.size() >= 4 && host_words.size() == 4 + (host_words[2][8:0] + 3) / 4) begin
                 check_record();
                 host_words.delete();
+                host_next_record = host_record_start + host_record_cycles;
                 ring_read <= {6'd0, host_position[23:0], 2'b00};
                 ring_read_written <= 1'b1;
             end
@@ -634,6 +645,40 @@ module capture_tb #(
             if (capture_drops - drops_before + found - found_before != captures - captures_before)
                 fail($sformatf("sequential records: %0d drops and %0d records of %0d captures",
                                capture_drops - drops_before, found - found_before, captures - captures_before));
+        end
+
+        // 4-word records flooded while the host reads one every 164 sdram_clk clocks, with a RING_READ
+        // write after each: the capture writes must get the share that the Bandwidth section states
+        if (REAL_SDRAM) begin
+            longint start_cycle, start_words, start_bus, start_reads, span;
+            real writes, efficiency;
+            snap_length = 9'd0;
+            host_record_cycles = QSPI_RECORD_CYCLES;
+            captures_before = captures;
+            drops_before = capture_drops;
+            found_before = found;
+            fork traffic(20000, 100, 100, 64, 300); join_none
+            settle(1500);
+            @(posedge sdram_clk);
+            start_cycle = sdram_cycle;
+            start_words = write_words;
+            start_bus = bus_words;
+            start_reads = read_bursts;
+            repeat (EFFICIENCY_CLOCKS) @(posedge sdram_clk);
+            span = sdram_cycle - start_cycle;
+            writes = real'(write_words - start_words) / real'(span);
+            efficiency = real'(bus_words - start_bus) / real'(span);
+            if (writes < SMALL_RECORD_WRITES - 0.01)
+                fail($sformatf("capture writes take %.4f of the clocks with a RING_READ write per 4-word record", writes));
+            $display("small records with host reads: %0d write words and %0d read bursts in %0d clocks, writes %.4f, efficiency %.4f",
+                     write_words - start_words, read_bursts - start_reads, span, writes, efficiency);
+            settle(20000);
+            host_record_cycles = 0;
+            wait_drained();
+            if (capture_drops - drops_before + found - found_before != captures - captures_before)
+                fail($sformatf("small records with host reads: %0d drops and %0d records of %0d captures",
+                               capture_drops - drops_before, found - found_before, captures - captures_before));
+            snap_length = 9'd256;
         end
 
         // ring full: RING_READ placed RING_FULL_WORDS ahead of RING_WRITE gives exactly the room of a

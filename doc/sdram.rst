@@ -37,8 +37,9 @@ the cycle after it leaves the classifier and decided from the cycle after that,
 because the room flags of a staged record are registered. The two lanes share
 one decision per cycle, taken in turn, so a staged verdict waits at most one
 cycle, and the classifier gives at most one verdict every three cycles per
-lane. The flags already count a record accepted in the cycle before, so
-decisions can follow each other. A job entry freed by a commit in the cycle of
+lane. The ring flag already counts a record of the other lane accepted in the
+cycle before, so decisions can follow each other. A lane decided in one cycle
+is not ready in the next, so its own FIFO and job flags need no such term. A job entry freed by a commit in the cycle of
 a decision is seen only from the second decision after it, and a ``RING_READ``
 write or a FIFO read only from the second cycle after it.
 
@@ -56,7 +57,7 @@ number, counts the records accepted since the power-on reset or the last ring
 flush, starting at 0. Records lost in a core reset are never committed and
 their numbers are given again, so consecutive records of the ring always
 differ by one. A drop does not use a number, and ``CAPTURE_DROPS`` counts the
-drops.
+drops, among them the records that a core reset cuts.
 
 Order and commit
 ~~~~~~~~~~~~~~~~
@@ -94,8 +95,9 @@ buffer's words carry a restart epoch, and ``RING_WRITE`` moves per record.
 The model also fixed three decisions.
 
 * A job queued in a lane when the SDRAM reset arrives is marked stale and is
-  dropped and counted when it reaches the copy. A stale job ahead of a new one
-  blocks the new one's copy, because the copy writes at the committed pointer.
+  dropped and counted when it reaches the copy, or by a core reset that comes
+  first. A stale job ahead of a new one blocks the new one's copy, because the
+  copy writes at the committed pointer.
 * The flush reaches ``host_core`` only once the core domain is out of reset,
   and records are dropped until it has, because ``RING_READ`` still holds its
   old value until then.
@@ -209,6 +211,10 @@ small records       snap lengths 0 and 4, each lane flooded alone in turn for 24
 sequential records  real controller only, host not reading, 15,000 sdram_clk clocks of a flood,
                     no more than 12 clocks lost per refresh and 16 at the ends, efficiency no
                     lower than 98.4% less 0.1%
+small records with  real controller only, 4-word records flooded on both lanes while the host
+host reads          reads one every 164 sdram_clk clocks and writes ``RING_READ`` after each,
+                    capture writes on at least 39% of 15,000 clocks, drops plus records equal
+                    to captures
 ring full           ``RING_READ`` written 1,000 words ahead of ``RING_WRITE``, which gives the
                     room of a ring wrapped to one word behind the host, then moved back. The
                     records fill 932 to 999 words, the rest are dropped, and every record is
@@ -221,7 +227,8 @@ flush and write     an SDRAM reset with a ``RING_READ`` write at each core cycle
                     ``RING_READ`` reads 0 and the records follow from word 0 with no drop.
                     After it the written value stands, the capture words come from it, and
                     no record is accepted past the room it leaves
-core reset          reset in mid-record, ``CAPTURE_DROPS`` kept, ring framing and order kept
+core reset          reset in mid-record, ring framing and order kept, drops plus records equal
+                    to the captures staged before the reset exactly
 always              ``RING_WRITE`` on a record boundary with every word before it written, no
                     window read of a released slot, no release of a slot not held
 ==================  ==========================================================================
@@ -231,9 +238,13 @@ Run (``unit-capture``)      Result
 ==========================  ===================================================================
 real controller, seed 4     sequential records: 14,760 words in 15,000 clocks, 20 refreshes,
                             240 clocks lost, 98.40%
+real controller, seed 4     small records with host reads: 6,001 write words and 227 read
+                            bursts in 15,000 clocks, writes 40.0%, efficiency 52.1%
 every run, snap length 0    464 captures, 20 drops, all 20 for a full job queue, 444 records
 every run, snap length 4    412 to 417 captures, 40 to 45 drops, 40 for a full job queue
 ring full                   952 words written, 14 records, the rest dropped
+every run, core reset       181 to 195 captures, 3 or 4 of them in the reset and not staged,
+                            drops plus records equal to the rest
 flush and write, -2 to 0    ``RING_READ`` 0, 25, 50 and 75 records read, no drop
 flush and write, 1 to 4     ``RING_READ`` as written, 4 capture words from it, then 95 to 153
                             records from word 0, 5 to 7 dropped for the room it leaves
@@ -244,10 +255,20 @@ moved by one), which the testbench rejects. With the job queue check removed,
 the small-record phases lose records (104 of 444 found at snap length 0) and the
 ring stalls, so the testbench fails.
 
-Out of context, ``make ooc-capture`` places ``capture_core`` at 132.4 MHz
-against 120 MHz with 2,600 LUTs and 1,323 flip-flops, and ``capture_sdram`` at
-137.5 MHz against 134 MHz with 1,292 LUTs and 545 flip-flops (875ed79). The
-figures of the table below are those of the first closure. The core side
+Out of context, ``make ooc-capture`` places ``capture_sdram`` at 137.5 MHz
+against 134 MHz with 1,292 LUTs and 545 flip-flops (875ed79, and unchanged
+since), and ``capture_core`` as below against 120 MHz, all on nextpnr's default
+seed.
+
+==========================================  =========  =====  ==========
+``capture_core``                            Fmax       LUTs   Flip-flops
+==========================================  =========  =====  ==========
+875ed79                                     132.4 MHz  2,600  1,323
+1466219, core reset losses counted          130.0 MHz  2,687  1,342
+c11cee2, ``nearly_full`` removed            129.5 MHz  2,666  1,342
+==========================================  =========  =====  ==========
+
+The figures of the table below are those of the first closure. The core side
 had reached 103.7 MHz with its path from a job queue head through a 32-bit
 sequence compare into the count of written entries. Three changes closed it:
 the room figures come from reservation pointers that a commit does not touch,
@@ -278,15 +299,24 @@ Resets
 Reset                  Capture path
 =====================  ===================================================================
 Power-on               everything, ``CAPTURE_DROPS`` to 0
-core_clk alone         lane jobs not yet committed are lost, uncounted, and their ring
+core_clk alone         staged capture verdicts and lane jobs not yet committed, stale
+                       or not, are lost and counted in ``CAPTURE_DROPS``, and their ring
                        slots are freed by the lane reset. Committed records, the ring
-                       pointers, ``RING_WRITE``, the buffer and ``CAPTURE_DROPS`` are kept.
+                       pointers, ``RING_WRITE``, the buffer and the count are kept.
 sdram_clk alone        the hold, ``reset_sync`` of the SDRAM reset into core_clk, clears
                        every FIFO pointer, ``R``, the sequence number, ``RING_WRITE`` and the
                        buffer on both sides. Queued jobs are dropped and counted, records are
                        dropped while the hold lasts, and ``ring_flushed`` pulses once the
                        core is out of reset, which clears ``RING_READ`` in ``host_core``.
 =====================  ===================================================================
+
+Every capture verdict that reaches the writer therefore ends as a record in
+the ring or as one count of ``CAPTURE_DROPS``, unless an SDRAM reset flushes
+the ring after its commit. The core reset clears the stages and the job queues
+without a clock, so the number of staged verdicts and queued jobs after each
+edge is also kept in the power-on domain. The first core_clk edge in the reset
+pulses ``capture_drop`` with that number, which reaches ``CAPTURE_DROPS`` one
+cycle later. A verdict that arrives while the core is in reset is not staged.
 
 A capture verdict in the first cycle after the hold ends is dropped, because
 the flush has not reached ``host_core`` yet and the SDRAM is not initialized.
@@ -579,6 +609,37 @@ are above the 70% (2.24 Gb/s) that the Specification chapter assumes for
 capture writes and host reads together. The figures hold while the capture
 writer offers its next request by the cycle after each burst's command, which
 the ring writer does (98.40% for sequential records in ``make unit-capture``).
+
+These figures hold for long records. Short records write less, because the
+ring writer spends clocks on each record beside its words. It reads the head
+entry of one lane's FIFO, compares its sequence number and moves to the other
+lane when the head is not the next record, and after a record it starts at the
+lane of that record. Records of a flood on both lanes alternate between the
+lanes, so every record costs one failed check, and a 4-word record takes 10
+clocks. The table gives the share of clocks with a capture write word on the
+bus, measured on c11cee2 with the bench of ``unit-capture`` and the real
+controller (seed 4, 15,000 clocks), both lanes flooded by records of one length and the host not
+reading. The bench was changed by hand for these runs, and ``make
+unit-capture`` runs only the 4-word case with host reads below.
+
+============  ===============  ========================
+Record words  ``SNAP_LENGTH``  Capture writes
+============  ===============  ========================
+4             0                40.0%, 1.28 Gb/s
+5             4                45.5%
+8             16               66.7%
+12            32               84.8%
+20            64               97.9%
+============  ===============  ========================
+
+With the host reading one 4-word record every 164 clocks and writing
+``RING_READ`` after each, as over QSPI, the buffer's restarts add a read burst
+every 66 clocks, and the capture writes still get 40.0% (6,001 words and 227
+read bursts in 15,000 clocks, efficiency 52.1%), because the writer and not
+the bus limits them. Records of 4, 5 and 8 words therefore stay below the 70%
+that the Specification chapter assumes, and a flood of them beyond that rate is
+dropped and counted like any other. ``unit-capture`` fails when the 4-word
+case with host reads falls below 39%.
 
 Measured
 ~~~~~~~~

@@ -26,7 +26,7 @@ type
   job_index_t: 0..JOBS - 1;
   job_count_t: 0..JOBS;
   gap_t: 0..2;
-  fate_t: enum { OFFERED, QUEUED, COMMITTED, WRITTEN, DROPPED, LOST, FLUSHED };
+  fate_t: enum { OFFERED, QUEUED, COMMITTED, WRITTEN, DROPPED, FLUSHED };
   entry_t: record
     gid: gid_t;
     seq: seq_t;
@@ -294,7 +294,6 @@ var
   ready: array [lane_t] of boolean;
   take: array [lane_t] of boolean;
   full: array [lane_t] of boolean;
-  nearly_full: array [lane_t] of boolean;
   next_fits: array [lane_t] of boolean;
   next_fifo_room: array [lane_t] of froom_t;
   next_ring_room: rptr_t;
@@ -311,7 +310,6 @@ begin
     ready[l] := stage_valid[l] & !stage_fresh[l];
     take[l] := false;
     full[l] := job_count(l) >= JOB_LIMIT;
-    nearly_full[l] := job_count(l) + 1 = JOB_LIMIT;
   endfor;
 
   -- one decision, the lanes in turn
@@ -348,7 +346,7 @@ begin
     else
       next_fits[l] := (accept ? ring_room >= 2 * WORDS : ring_room >= WORDS)
                       & fifo_room[l] >= WORDS
-                      & !full[l] & !(nearly_full[l] & accept & pick = l);
+                      & !full[l];
     endif;
   endfor;
 
@@ -683,7 +681,7 @@ begin
   core_resets := core_resets + 1;
   for l: lane_t do
     for j: job_index_t do
-      if jobs[l][j].valid then fate[jobs[l][j].gid] := LOST; endif;
+      if jobs[l][j].valid then fate[jobs[l][j].gid] := DROPPED; endif;
       clear_job(jobs[l][j]);
     endfor;
     written[l] := 0;
@@ -768,7 +766,7 @@ rule "all records resolved"
 begin
   for g: gid_t do
     if g != 0 & g < next_gid then
-      assert fate[g] = WRITTEN | fate[g] = DROPPED | fate[g] = LOST | fate[g] = FLUSHED
+      assert fate[g] = WRITTEN | fate[g] = DROPPED | fate[g] = FLUSHED
         "record neither written nor counted";
     endif;
   endfor;

@@ -375,7 +375,6 @@ table compiler does.
 Requests that meet
 ------------------
 
-<<<<<<< HEAD
 ====================================================================================  ==================================================
 Case                                                                                  Outcome
 ====================================================================================  ==================================================
@@ -431,10 +430,10 @@ SDRAM reset while a capture record is in copy                                   
 Capture verdict in the first cycle after an SDRAM reset ends                          the record is dropped and counted in
                                                                                       ``CAPTURE_DROPS``, because the SDRAM is not yet
                                                                                       initialized
-Core reset while records are accepted but not committed                               those records are lost and not counted in
-                                                                                      ``CAPTURE_DROPS``, and their sequence numbers are
-                                                                                      given again. Committed records, ``RING_WRITE`` and
-                                                                                      ``CAPTURE_DROPS`` are kept
+Core reset with capture verdicts staged or records not committed                      those verdicts are lost and counted in
+                                                                                      ``CAPTURE_DROPS``, and the sequence numbers of the
+                                                                                      records not committed are given again. Committed
+                                                                                      records and ``RING_WRITE`` are kept
 ``RING_READ`` written during an SDRAM reset, or after it and before ``ring_flushed``  the capture words do not restart, and the flush
                                                                                       then clears ``RING_READ`` to 0
 ``RING_READ`` written with ``ring_flushed`` in one cycle                              ``RING_READ`` is 0, the capture words restart at
@@ -444,58 +443,6 @@ Core reset while records are accepted but not committed                         
 Capture read after a cut capture read                                                 starts with the word that was cut
 ``MDIO_COMMAND`` written while ``busy`` is 1                                          no effect
 ====================================================================================  ==================================================
-=======
-========================================================  ================================================
-Case                                                      Outcome
-========================================================  ================================================
-Read-and-clear subtraction and an increment in one cycle  both take effect, the counter ends at
-                                                          ``old + increment - returned``
-Read-and-clear subtraction held to the next transaction   the subtraction first, a read of the counter
-and a read of that counter                                returns the cleared value
-Core reset between the read and the subtraction of a      the subtraction is dropped, the counter
-read-and-clear word                                       restarts from zero
-Two increments of one rule in consecutive cycles          both counted
-Table write while ``swap_busy`` is 1                      refused, ``write_refused`` set, the shadow bank
-                                                          unchanged
-Commit while ``swap_busy`` or ``write_refused`` is 1      refused, ``commit_refused`` set, the active bank
-                                                          unchanged
-Two commits back to back                                  the first swaps, the second arrives during the
-                                                          swap and is refused with ``commit_refused``
-Commit after a completed swap without new writes          swaps again, back to the tables of the previous
-                                                          bank
-Frame entering the parser (``frame_start``) in the cycle  uses the previous bank, and keeps one bank
-a commit is accepted                                      through parser, extractor and classifier. A
-                                                          window half gathered at the first commit is
-                                                          parsed with the new tables
-``RING_READ`` written as the writer moves ``RING_WRITE``  both take effect, the ring is judged full on
-                                                          the new pair
-``RING_READ`` written outside the filled part             taken as written, the free space is then wrong
-                                                          and records can be overwritten or held back
-SDRAM reset while a capture record is in copy             the record is dropped and counted,
-                                                          ``ring_flushed`` set
-Capture verdict in the first cycle after an SDRAM reset   the record is dropped and counted in
-ends                                                      ``CAPTURE_DROPS``, because the SDRAM is not yet
-                                                          initialized
-Core reset with capture verdicts staged or not committed  those verdicts are lost and counted in
-                                                          ``CAPTURE_DROPS``, and the sequence numbers of
-                                                          the records not committed are given again.
-                                                          Committed records and ``RING_WRITE`` are kept
-``RING_READ`` written during an SDRAM reset, or after it  the capture words do not restart, and the flush
-and before ``ring_flushed``                               then clears ``RING_READ`` to 0
-``RING_READ`` written with ``ring_flushed`` in one cycle  ``RING_READ`` is 0, the capture words restart
-                                                          at offset 0
-``RING_READ`` written in any cycle after                  taken as written, the capture words restart at
-``ring_flushed``                                          ``RING_READ``
-Rule read-and-clear subtraction and a hit on that rule    both take effect, the count ends at
-in one cycle                                              ``old + hit - returned``
-Core reset between the read and the subtraction of a      the subtraction takes effect exactly once, and
-rule read-and-clear word                                  rule counts are kept
-Capture read after a cut capture read                     starts with the word that was cut
-``MDIO_COMMAND`` written while ``busy`` is 1              no effect
-``STATUS_CLEAR`` and a sticky event in one cycle          the bit stays set
-Table write and read of any register                      served in the order of their transactions
-========================================================  ================================================
->>>>>>> s12-cap
 
 QSPI abort
 ~~~~~~~~~~

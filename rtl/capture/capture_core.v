@@ -375,7 +375,9 @@ module capture_core (
     wire [5:0] held = {5'd0, staged_kept[0]} + {5'd0, staged_kept[1]} + {1'b0, jobs_kept[0]} + {1'b0, jobs_kept[1]};
     wire       cutting = restore && !restore_seen;
 
-    always @(posedge clk or posedge power_on_reset)
+    always @(posedge clk or posedge power_on_reset) begin : held_count
+        integer l;
+
         if (power_on_reset) begin
             staged_kept  <= 2'b00;
             jobs_kept[0] <= 5'd0;
@@ -389,6 +391,7 @@ module capture_core (
             restore_seen <= restore;
             cut          <= cutting ? held : 6'd0;
         end
+    end
 
     // drops are counted one cycle after they are pulsed
     wire [1:0] stale_pops = head_copied & head_stale;

@@ -1,0 +1,48 @@
+# checks that show review findings; they are not in CI, and the ones that show a fault fail
+REVIEW_BUILD := $(BUILD)/review
+REVIEW_CASES := tests/cases/review
+.PHONY: review-formal-mac-rx review-lutram-probe review-block-probe review-qspi-inputs review-qspi-probe
+
+# too_long of mac_rx is set only above the length limit, proved by induction, and a planted
+# copy that sets it at 11 bytes must fail
+review-formal-mac-rx:
+	timeout 600 $(PYTHON) sim/formal/prove.py --top mac_rx --rtl rtl/mac/mac_rx.v \
+	    --properties sim/formal/mac_rx_length.sv --work $(REVIEW_BUILD)/formal/mac_rx_length \
+	    --plant 'if \(length > MAX_LENGTH\)\n(\s+)too_long' "if (length > 11'd10)\n\1too_long"
+
+# a LUT RAM written on one clock and read into a flip-flop of another must show up as a crossing
+review-lutram-probe:
+	timeout 900 $(PYTHON) sim/unit/review/timer_probe.py crossing --top flop_crossing \
+	    --source $(REVIEW_CASES)/flop_crossing.v --lpf $(REVIEW_CASES)/two_clocks.lpf \
+	    --source-clock write_clk --destination-clock read_clk --work $(REVIEW_BUILD)/probe/flop
+	timeout 900 $(PYTHON) sim/unit/review/timer_probe.py crossing --top lutram_crossing \
+	    --source $(REVIEW_CASES)/lutram_crossing.v --lpf $(REVIEW_CASES)/two_clocks.lpf \
+	    --source-clock write_clk --destination-clock read_clk --require-cell TRELLIS_RAMW \
+	    --work $(REVIEW_BUILD)/probe/lutram
+
+# the BLOCK lines of constraints/timing.lpf must remove a reset path from the report
+review-block-probe:
+	timeout 1800 $(PYTHON) sim/unit/review/timer_probe.py blocked --top reset_path \
+	    --source $(REVIEW_CASES)/reset_path.v --plain $(REVIEW_CASES)/reset_plain.lpf \
+	    --blocked $(REVIEW_CASES)/reset_blocked.lpf --work $(REVIEW_BUILD)/probe/reset
+
+# every qspi_io input bit must feed one flip-flop and nothing else, which an I/O register can hold
+review-qspi-inputs:
+	mkdir -p $(REVIEW_BUILD)/qspi
+	$(PYTHON) sim/unit/review/input_registers.py --top registered_inputs --port io_in \
+	    --netlist $(REVIEW_BUILD)/qspi/registered_inputs.json $(REVIEW_CASES)/registered_inputs.v
+	$(PYTHON) sim/unit/review/input_registers.py --top qspi_slave --port io_in \
+	    --netlist $(REVIEW_BUILD)/qspi/qspi_slave.json rtl/lib/sync_bit.v rtl/host/qspi_slave.v
+
+# qspi_slave routed on its balls, with the pad paths that the QSPI budget assumes
+review-qspi-probe:
+	mkdir -p $(REVIEW_BUILD)/qspi_pins
+	grep -E '"qspi_(sck|cs_n|io\[[0-3]\])"' constraints/pins.lpf > $(REVIEW_BUILD)/qspi_pins/pins.lpf
+	printf 'FREQUENCY PORT "qspi_sck" 50.000000 MHz;\nFREQUENCY PORT "core_clk" 90.000000 MHz;\n' \
+	    >> $(REVIEW_BUILD)/qspi_pins/pins.lpf
+	timeout 600 yosys -q -p "read_verilog rtl/lib/sync_bit.v rtl/host/qspi_slave.v $(REVIEW_CASES)/qspi_pin_probe.v" \
+	    -p "synth_ecp5 -nowidelut -top qspi_pin_probe -json $(REVIEW_BUILD)/qspi_pins/probe.json"
+	timeout 900 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed 1 --json $(REVIEW_BUILD)/qspi_pins/probe.json \
+	    --lpf $(REVIEW_BUILD)/qspi_pins/pins.lpf --lpf-allow-unconstrained --log $(REVIEW_BUILD)/qspi_pins/nextpnr.log \
+	    > /dev/null
+	$(PYTHON) sim/unit/review/qspi_pin_figures.py $(REVIEW_BUILD)/qspi_pins/nextpnr.log

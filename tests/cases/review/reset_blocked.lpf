@@ -1,0 +1,3 @@
+BLOCK RESETPATHS;
+BLOCK ASYNCPATHS;
+FREQUENCY PORT "clk" 50.000000 MHz;

@@ -1,0 +1,1 @@
+FREQUENCY PORT "clk" 50.000000 MHz;

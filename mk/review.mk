@@ -1,7 +1,8 @@
 # checks that show review findings; they are not in CI, and the ones that show a fault fail
 REVIEW_BUILD := $(BUILD)/review
 REVIEW_CASES := tests/cases/review
-.PHONY: review-formal-mac-rx review-lutram-probe review-block-probe review-qspi-inputs review-qspi-probe
+.PHONY: review-formal-mac-rx review-lutram-probe review-block-probe review-qspi-inputs review-qspi-probe \
+    review-reset-data
 
 # too_long of mac_rx is set only above the length limit, proved by induction, and a planted
 # copy that sets it at 11 bytes must fail
@@ -46,3 +47,13 @@ review-qspi-probe:
 	    --lpf $(REVIEW_BUILD)/qspi_pins/pins.lpf --lpf-allow-unconstrained --log $(REVIEW_BUILD)/qspi_pins/nextpnr.log \
 	    > /dev/null
 	$(PYTHON) sim/unit/review/qspi_pin_figures.py $(REVIEW_BUILD)/qspi_pins/nextpnr.log
+
+# no flip-flop may decide on a reset net that is asserted without a clock, other than through a
+# synchronizer; a forwarder's state bit 1 shares the enable of bit 0 but is 0 before and after
+# the one step (IDLE to COPY) that the partner's tx_ready decides, so it is waived
+review-reset-data:
+	mkdir -p $(REVIEW_BUILD)/reset_data
+	timeout 600 $(PYTHON) sim/unit/review/reset_edges.py --top reset_edge_resampled \
+	    --netlist $(REVIEW_BUILD)/reset_data/reset_edge_resampled.json $(REVIEW_CASES)/reset_edge_resampled.v
+	timeout 3000 $(PYTHON) sim/unit/review/reset_edges.py --cells --top ipf_top \
+	    --netlist $(REVIEW_BUILD)/reset_data/ipf_top.json --waive 'u_forwarder\.state\[1\]$$' $(RTL_SOURCES)

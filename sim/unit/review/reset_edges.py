@@ -95,11 +95,17 @@ def main():
             if source in flops and ASSERTS_WITHOUT_CLOCK.match(flops[source]["type"]):
                 reset_nets.add(bit)
 
+    # every output that a reset sets without a clock, whether or not it resets others in turn
+    asserted = set(reset_nets)
+    for cell in flops.values():
+        if ASSERTS_WITHOUT_CLOCK.match(cell["type"]) and any(not isinstance(b, str) for b in async_pins(cell)):
+            asserted.add(cell["connections"]["Q"][0])
+
     # direct samples of such a net, the first flop of a synchronizer or of an edge detector
     samples = {}
     for name, cell in flops.items():
         d = cell["connections"].get("D", [])
-        if len(d) == 1 and d[0] in reset_nets and not cell["connections"].get("E"):
+        if len(d) == 1 and d[0] in asserted and not cell["connections"].get("E"):
             samples.setdefault(d[0], set()).add(cell["connections"]["Q"][0])
 
     edges = []
@@ -108,12 +114,14 @@ def main():
         q = cell["connections"]["Q"][0]
         decided = cone(data_pins(cell))
         held = cone(async_pins(cell))
-        for net in decided & reset_nets:
+        for net in decided & asserted:
             if q in samples.get(net, ()) or q == net:
                 continue
             if decided & samples.get(net, set()):
                 edges.append((names.get(net, str(net)), names.get(q, str(q)),
                               ", ".join(sorted(names.get(s, str(s)) for s in decided & samples[net]))))
+            if net not in reset_nets:
+                continue
             # a bit under a reset of its own that the net does not reach keeps its state through it
             waived = any(re.search(pattern, names.get(q, "")) for pattern in args.waive)
             if held and net not in held and not waived:
@@ -134,8 +142,8 @@ def main():
             print("     registers: " + ", ".join(registers))
 
     failures = len(edges) + split
-    print("reset data check of %s: %d reset nets, %d edge detectors, %d nets split over bits, %s" % (
-        args.top, len(reset_nets), len(edges), split, "pass" if not failures else "fail"))
+    print("reset data check of %s: %d nets set by a reset, %d of them resets, %d edge detectors, %d nets split over bits, %s"
+          % (args.top, len(asserted), len(reset_nets), len(edges), split, "pass" if not failures else "fail"))
     return 1 if failures else 0
 
 

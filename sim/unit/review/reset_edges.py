@@ -95,11 +95,15 @@ def main():
             if source in flops and ASSERTS_WITHOUT_CLOCK.match(flops[source]["type"]):
                 reset_nets.add(bit)
 
-    # every output that a reset sets without a clock, whether or not it resets others in turn
+    # every output that a reset sets without a clock, whether or not it resets others in turn,
+    # with the reset that sets it
     asserted = set(reset_nets)
+    setters = {}
     for cell in flops.values():
         if ASSERTS_WITHOUT_CLOCK.match(cell["type"]) and any(not isinstance(b, str) for b in async_pins(cell)):
             asserted.add(cell["connections"]["Q"][0])
+        if cell["connections"]["Q"][0] in asserted:
+            setters[cell["connections"]["Q"][0]] = cone(async_pins(cell))
 
     # direct samples of such a net, the first flop of a synchronizer or of an edge detector
     samples = {}
@@ -117,7 +121,9 @@ def main():
         for net in decided & asserted:
             if q in samples.get(net, ()) or q == net:
                 continue
-            if decided & samples.get(net, set()):
+            # a flip-flop cleared by the same reset starts again with the net, whatever it took
+            same_reset = bool(setters.get(net)) and setters[net] <= held
+            if decided & samples.get(net, set()) and not same_reset:
                 edges.append((names.get(net, str(net)), names.get(q, str(q)),
                               ", ".join(sorted(names.get(s, str(s)) for s in decided & samples[net]))))
             if net not in reset_nets:

@@ -311,19 +311,19 @@ DR-34    Both capture lanes are flooded with 4-word    minor     None yet. The B
          where it gives the ring writer 2.73 Gb/s or
          more.
 DR-35    An SDRAM reset alone asserts ``hold`` of      serious   The data uses take ``hold`` and ``restore``   ``make review-reset-data``
-         ``capture_core`` without a clock, from                  through synchronizers whose assertion is      fails, on 0502c23 at the
-         ``u_hold``. Apart from the pointers that it             clocked, each start is found from two         elaboration error of
-         resets, ``hold`` is data for 106 flip-flop              flip-flops of such a copy, and the            DR-36, and on a copy of
-         bits that it does not reset: the flush                  asynchronous nets stay on reset pins only.    ``capture_core`` with that
-         detector ``hold && !hold_seen``                                                                       loop variable declared
-         (``flush_pending``, ``flush_wait``,                                                                   with 12 edge detectors (5
-         ``ring_flushed``) and, in both copy engines,                                                          on ``hold``, 7 on
-         ``state``, ``copy``, ``head``, ``stale``,                                                             ``restore``) and 106 bits
-         ``window_read``, ``fifo_write`` and the slot                                                          on ``hold``. It was seen
-         release. An assertion inside the setup                                                                to fail the same way on
-         window of a core edge can reach some of                                                               f7e5241, and
-         these bits and not others. If ``hold_seen``                                                           ``reset_edge_resampled.v``
-         takes it and ``flush_pending`` does not,                                                              passes. Open
+         ``capture_core`` without a clock, from                  through synchronizers whose assertion is      fails on ec923f6 with 12
+         ``u_hold``. Apart from the pointers that it             clocked, each start is found from two         edge detectors (5 on
+         resets, ``hold`` is data for 106 flip-flop              flip-flops of such a copy, and the            ``hold``, 7 on
+         bits that it does not reset: the flush                  asynchronous nets stay on reset pins only.    ``restore``) and 106 bits
+         detector ``hold && !hold_seen``                                                                       on ``hold``, and on
+         (``flush_pending``, ``flush_wait``,                                                                   f7e5241 with the 5 on
+         ``ring_flushed``) and, in both copy engines,                                                          ``hold``, while
+         ``state``, ``copy``, ``head``, ``stale``,                                                             ``reset_edge_resampled.v``
+         ``window_read``, ``fifo_write`` and the slot                                                          passes, open
+         release. An assertion inside the setup
+         window of a core edge can reach some of
+         these bits and not others. If ``hold_seen``
+         takes it and ``flush_pending`` does not,
          ``ring_flushed`` never pulses, so
          ``RING_READ`` and the held capture words
          stay while the ring restarts at zero, and
@@ -344,19 +344,7 @@ DR-35    An SDRAM reset alone asserts ``hold`` of      serious   The data uses t
          to the resets of one domain alone that the
          Resets section specifies and the testbench
          applies.
-DR-36    The merge 8523891 joins a block of            serious   The process that updates ``jobs_kept``        ``make lint`` stops at
-         ``capture_core`` that counts the jobs cut by            declares its own loop variable, as the other  ``lint-capture`` on
-         a core reset, written against the module's              processes of the module do.                   0502c23, open
-         ``integer l``, with 4804c59, which gave
-         every process its own loop variable and
-         removed that one. Line 387 now loops on an
-         undeclared ``l``, so Verilator stops with
-         ``Can't find definition of variable: 'l'``
-         and Yosys with ``Left hand side of 1st
-         expression of procedural for-loop is not a
-         register``. No lint, simulation, synthesis
-         or pack of 0502c23 can run.
-DR-37    Each ``qspi_io`` input feeds four or five     question  Settled by a routed check that adds the pad   ``make
+DR-36    Each ``qspi_io`` input feeds four or five     question  Settled by a routed check that adds the pad   ``make
          LUT inputs and a flip-flop in                           buffer and SCK insertion delays of the full   review-qspi-inputs`` fails
          ``qspi_slave``, the output enable reaches               design to these paths and compares them with  on the RTL (4 of 4 bits)
          each pad through an inverter in ``ipf_top``,            the budget, or by taking ``qspi_io`` into     and passes on
@@ -374,7 +362,7 @@ DR-37    Each ``qspi_io`` input feeds four or five     question  Settled by a ro
          flip-flop to a pad, before the pad buffers
          and the SCK tree, which the report does not
          give. Do the input and output margins hold?
-DR-38    ``rx_buffer`` keeps its descriptors in LUT    minor     The crossings table states that the           ``make
+DR-37    ``rx_buffer`` keeps its descriptors in LUT    minor     The crossings table states that the           ``make
          RAM written on rx_clk and read without a                descriptor is held for two core cycles and    review-lutram-probe``, a
          clock into core_clk logic. nextpnr 0.11.1               is not seen by the timer, and the check or    LUT RAM written on one
          has no timing arc from a LUT RAM's write                the floorplan bounds the route from each      clock and read into a
@@ -389,7 +377,7 @@ DR-38    ``rx_buffer`` keeps its descriptors in LUT    minor     The crossings t
          gap leaves LUT RAMs read in the cycle after
          their write, such as the verdict queue
          entries, timed from the read address only.
-DR-39    ``timing.lpf`` carries ``BLOCK RESETPATHS``   minor     Remove the two lines, or state that nextpnr   ``make
+DR-38    ``timing.lpf`` carries ``BLOCK RESETPATHS``   minor     Remove the two lines, or state that nextpnr   ``make
          and ``BLOCK ASYNCPATHS``. With and without              ignores them and times every reset input,     review-block-probe``
          them nextpnr 0.11.1 reports the same worst              and give the reset crossings the bound that   fails, one reset path is
          path into a reset (LSR) input, so they                  the check applies.                            reported without the lines
@@ -401,7 +389,7 @@ DR-39    ``timing.lpf`` carries ``BLOCK RESETPATHS``   minor     Remove the two 
          Clocks chapter lists without a bound, are
          held to their clock pair's bound by
          ``check_crossings``.
-DR-40    ``too_long`` of ``mac_rx`` is set only when   minor     Drop the register, or decide on it alone.     ``make
+DR-39    ``too_long`` of ``mac_rx`` is set only when   minor     Drop the register, or decide on it alone.     ``make
          a byte arrives with ``length`` above 1526,                                                            review-formal-mac-rx``,
          and ``length`` then stays at 1527. Both of                                                            ``too_long`` implies a
          its uses, the last partial word in                                                                    length above 1526 by
@@ -409,7 +397,7 @@ DR-40    ``too_long`` of ``mac_rx`` is set only when   minor     Drop the regist
          ``DECIDE``, also compare ``length`` with                                                              copy that sets it at 11
          1526, so the register never changes an                                                                bytes fails, pass
          outcome.
-DR-41    ``port_ready`` (``running`` of the clock      minor     The Resets section names ``freeze`` and the   none needed, no unit in
+DR-40    ``port_ready`` (``running`` of the clock      minor     The Resets section names ``freeze`` and the   none needed, no unit in
          monitor) has no load. The Resets section                frozen pointers as what the core sees, or a   ``rtl/`` reads the net
          gives ``port_ready`` low as what the core               unit uses ``port_ready``.
          sees while a receive side is in reset, but
@@ -418,12 +406,12 @@ DR-41    ``port_ready`` (``running`` of the clock      minor     The Resets sect
          are removed in synthesis. The core is kept
          off the partial frame by ``freeze`` and the
          frozen descriptor tail.
-DR-42    ``rate_good`` of the clock monitor includes   minor     Drop the term.                                none needed, a Boolean
+DR-41    ``rate_good`` of the clock monitor includes   minor     Drop the term.                                none needed, a Boolean
          ``!timeout``, and each of its three uses has                                                          identity
          the form ``timeout || (window_end &&
          !rate_good)``, in which the term cannot
          change the result.
-DR-43    The extractor drives ``ring_free`` and        minor     Drop the two ports and their flip-flops.      none needed, the outputs
+DR-42    The extractor drives ``ring_free`` and        minor     Drop the two ports and their flip-flops.      none needed, the outputs
          ``ring_free_slot`` from five flip-flops, and                                                          have no reader
          ``lane`` connects them to wires named
          ``*_unused``, because a ring slot is

@@ -1,4 +1,4 @@
-# checks that show review findings; they are not in CI, and the ones that show a fault fail
+# checks that show review findings, outside CI, each failing while its fault stands
 REVIEW_BUILD := $(BUILD)/review
 REVIEW_CASES := tests/cases/review
 .PHONY: review-formal-mac-rx review-lutram-probe review-block-probe review-qspi-inputs review-qspi-probe \
@@ -48,9 +48,9 @@ review-qspi-probe:
 	    > /dev/null
 	$(PYTHON) sim/unit/review/qspi_pin_figures.py $(REVIEW_BUILD)/qspi_pins/nextpnr.log
 
-# no flip-flop may decide on a reset net that is asserted without a clock, other than through a
-# synchronizer; a forwarder's state bit 1 shares the enable of bit 0 but is 0 before and after
-# the one step (IDLE to COPY) that the partner's tx_ready decides, so it is waived
+# no flip-flop may decide on a net that a reset sets without a clock, other than through a
+# synchronizer. A forwarder's state bit 1 shares the enable of bit 0 but is 0 before and after
+# the one step (IDLE to COPY) that the partner's tx_ready decides, so it is waived.
 review-reset-data:
 	mkdir -p $(REVIEW_BUILD)/reset_data
 	timeout 600 $(PYTHON) sim/unit/review/reset_edges.py --top reset_edge_resampled \

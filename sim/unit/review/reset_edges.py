@@ -24,7 +24,7 @@ def main():
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
 
-    # gate level after abc, so that a net appears in the logic of a bit only if the bit depends on it
+    # gate level after abc, which drops most inputs that a bit does not depend on
     script = (("read_verilog -lib +/ecp5/cells_bb.v; " if args.cells else "")
               + "read_verilog -Irtl/lib %s; hierarchy -top %s; proc; flatten; opt; techmap; opt -fast; "
                 "abc -g AND,NAND,OR,NOR,XOR,XNOR,ANDNOT,ORNOT,MUX; opt_clean; write_json %s"

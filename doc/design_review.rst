@@ -350,18 +350,25 @@ DR-36    Each ``qspi_io`` input feeds four or five     question  Settled by a ro
          each pad through an inverter in ``ipf_top``,            the budget, or by taking ``qspi_io`` into     and passes on
          and the outputs leave fabric flip-flops, so             I/O registers and stating their figures.      ``registered_inputs.v``,
          no QSPI pin has an I/O register. The QSPI                                                             ``make review-qspi-probe``
-         section still assumes 1.0 and 2.0 ns of                                                               gives the two figures,
+         section still assumes 1.0 and 2.0 ns of                                                               gives the four figures,
          input setup and hold and 3.0 to 7.0 ns from                                                           open
-         SCK to an output pin, which leaves 0.4 ns of
-         host setup. ``check_crossings`` skips every
-         ``<async>`` path, so no run has measured
-         them. Routed alone on its balls (seed 1),
-         ``qspi_slave`` takes 3.85 ns from the
-         ``qspi_io[3]`` pad through four LUTs to a
-         flip-flop and 2.66 ns from the enable
-         flip-flop to a pad, before the pad buffers
-         and the SCK tree, which the report does not
-         give. Do the input and output margins hold?
+         SCK to an output pin, and
+         ``check_crossings`` skips every ``<async>``
+         path, so no run has measured them. Routed
+         alone on its balls (seed 1), ``qspi_slave``
+         takes 3.85 ns from the ``qspi_io[3]`` pad
+         through four LUTs to a flip-flop, while
+         nextpnr gives SCK 0.25 ns from its pad to
+         the clock buffer and 0.00 ns on to every
+         flip-flop. In the timer's own model the
+         input therefore needs about 3.6 ns of setup
+         at the pins, which leaves 0.1 ns of the 2.7
+         ns margin, and the full design can place
+         this logic farther from the pins. The enable
+         flip-flop reaches a pad in 2.66 ns before
+         the output buffer. The model leaves out the
+         pad buffers and the real SCK tree, so do the
+         margins hold?
 DR-37    ``rx_buffer`` keeps its descriptors in LUT    minor     The crossings table states that the           ``make
          RAM written on rx_clk and read without a                descriptor is held for two core cycles and    review-lutram-probe``, a
          clock into core_clk logic. nextpnr 0.11.1               is not seen by the timer, and the check or    LUT RAM written on one

@@ -45,8 +45,9 @@ review-qspi-probe:
 	    -p "synth_ecp5 -nowidelut -top qspi_pin_probe -json $(REVIEW_BUILD)/qspi_pins/probe.json"
 	timeout 900 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed 1 --json $(REVIEW_BUILD)/qspi_pins/probe.json \
 	    --lpf $(REVIEW_BUILD)/qspi_pins/pins.lpf --lpf-allow-unconstrained --log $(REVIEW_BUILD)/qspi_pins/nextpnr.log \
-	    > /dev/null
-	$(PYTHON) sim/unit/review/qspi_pin_figures.py $(REVIEW_BUILD)/qspi_pins/nextpnr.log
+	    --post-route sim/unit/review/sck_tree.py > $(REVIEW_BUILD)/qspi_pins/sck_tree.txt
+	$(PYTHON) sim/unit/review/qspi_pin_figures.py $(REVIEW_BUILD)/qspi_pins/nextpnr.log \
+	    $(REVIEW_BUILD)/qspi_pins/sck_tree.txt
 
 # no flip-flop may decide on a net that a reset sets without a clock, other than through a
 # synchronizer. A forwarder's state bit 1 shares the enable of bit 0 but is 0 before and after

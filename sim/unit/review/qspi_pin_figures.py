@@ -6,10 +6,13 @@ import sys
 WANTED = [
     ("pad to flip-flop before the rising edge", r"Max delay <async>\s+-> posedge \S*qspi_sck\S*\s*: ([\d.]+) ns"),
     ("falling-edge flip-flop to pad", r"Max delay negedge \S*qspi_sck\S*\s+-> <async>\s*: ([\d.]+) ns"),
+    ("SCK pad to its clock buffer", r"sck tree: pad to clock buffer ([\d.]+) ns"),
+    ("SCK clock buffer to the flip-flops", r"sck tree: clock buffer to \d+ flip-flops ([\d.]+ to [\d.]+) ns"),
 ]
 
 text = open(sys.argv[1]).read()
 routed = text.split("Info: Routing")[-1] if "Info: Routing" in text else ""
+routed += "".join(open(path).read() for path in sys.argv[2:])
 missing = 0
 for label, pattern in WANTED:
     match = re.search(pattern, routed)

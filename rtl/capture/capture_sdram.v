@@ -40,7 +40,7 @@ module capture_sdram (
     reg [9:0] write_seen   [0:1];
     reg [9:0] write_decoded [0:1];
     reg [9:0] read_pointer [0:1];
-    reg [9:0] visible [0:1];
+    reg [1:0] readable;
 
     always @* begin : gray_decode
         integer l, b;
@@ -49,7 +49,7 @@ module capture_sdram (
             write_decoded[l][9] = write_sync_2[l][9];
             for (b = 8; b >= 0; b = b - 1)
                 write_decoded[l][b] = write_decoded[l][b + 1] ^ write_sync_2[l][b];
-            visible[l] = write_seen[l] - read_pointer[l];
+            readable[l] = write_seen[l] != read_pointer[l];
         end
     end
 
@@ -82,12 +82,11 @@ module capture_sdram (
     reg  [5:0]  queue_count;
     reg  [5:0]  unclaimed;
 
-    // record selection by sequence number, then one entry per cycle into the queue
-    localparam [1:0] SELECT = 2'd0, PEEK = 2'd1, STREAM = 2'd2, CHECK = 2'd3;
-
-    reg  [1:0]  stream_state;
+    // record selection from the head copies, then one entry per cycle into the queue
+    reg         streaming;
     reg         lane;
     reg  [31:0] next_sequence;
+    reg  [31:0] following_sequence;
     reg  [6:0]  words_left;
     reg         entry_pending;
     reg         entry_last_pair;
@@ -97,73 +96,126 @@ module capture_sdram (
     reg         fetched_last_pair;
     reg  [1:0]  fetched_words;
 
-    // The head entry is taken into a register before its sequence number is compared,
-    // because the block RAM's unregistered read left 6 ns for the compare and the length
-    // (10.28 ns at sdram_clk in run 20-2).
-    wire [63:0] peeked = fifo_data[64*lane +: 64];
+    // Each lane keeps a copy of entry 1 of its next record, read ahead while the other lane
+    // streams, so that the record with the next sequence number starts without a failed
+    // check. The copy is registered and compared a cycle later, because the block RAM's
+    // unregistered read leaves too little of the clock for the compare (10.28 ns at
+    // sdram_clk in run 20-2).
+    reg  [9:0]  head_pointer [0:1];
+    reg  [31:0] head_sequence [0:1];
+    reg  [8:0]  head_length [0:1];
+    reg  [6:0]  head_words [0:1];
+    reg  [5:0]  head_entries [0:1];
+    reg  [1:0]  head_loaded;
+    reg  [1:0]  head_checked;
+    reg  [1:0]  head_match;
+    reg  [1:0]  peek_sent;
+    reg  [1:0]  peek_arrived;
+    reg  [1:0]  peek_turn;
+
     wire [63:0] entry = fifo_data[64*entry_lane +: 64];
-    reg  [40:0] peek_word;
-    wire [6:0]  record_words = 7'd4 + peek_word[40:34] + {6'd0, peek_word[33:32] != 2'd0};
 
-    always @(posedge clk)
-        peek_word <= peeked[40:0];
-
-    // two entries can be in flight from the RAM
-    wire [5:0]  queue_space = 6'd32 - queue_count;
-    wire        fetch_entry = stream_state == STREAM && words_left != 7'd0 && visible[lane] != 10'd0
-                              && queue_space >= 6'd6;
+    // Two entries can be in flight from the RAM and the queue grows by at most two words a
+    // cycle, so a count of 24 one cycle earlier leaves room for the fetch.
+    reg         queue_room;
+    wire        fetch_entry = streaming && !peek_turn[lane] && readable[lane] && queue_room;
     wire [6:0]  entry_words = words_left == 7'd1 ? 7'd1 : 7'd2;
+    wire        stream_done = !streaming || (fetch_entry && words_left <= 7'd2);
+    wire [1:0]  start = {2{stream_done}} & head_checked & head_match;
+    wire        starting = |start;
+    wire        start_lane = start[1];
+
+    // A lane's next record may start before all of the record ahead of it is visible, so
+    // the distance to the published pointer is negative then and is taken as nothing to read.
+    reg  [9:0]  ahead [0:1];
+    reg  [1:0]  peek;
+    always @* begin : peek_decision
+        integer l;
+
+        for (l = 0; l < 2; l = l + 1) begin
+            ahead[l] = write_seen[l] - head_pointer[l];
+            peek[l] = !head_loaded[l] && !peek_sent[l] && !peek_arrived[l] && ahead[l] >= 10'd2
+                      && ahead[l] <= 10'd512 && !(fetch_entry && lane == l[0]);
+        end
+    end
 
     reg  [1:0]  push_words;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            stream_state  <= SELECT;
-            lane          <= 1'b0;
-            next_sequence <= 32'd0;
-            words_left    <= 7'd0;
-            fetched       <= 1'b0;
-            entry_pending <= 1'b0;
-            fifo_read     <= 2'b00;
-            read_pointer[0] <= 10'd0;
-            read_pointer[1] <= 10'd0;
+            streaming          <= 1'b0;
+            lane               <= 1'b0;
+            next_sequence      <= 32'd0;
+            following_sequence <= 32'd1;
+            words_left         <= 7'd0;
+            fetched            <= 1'b0;
+            entry_pending      <= 1'b0;
+            peek_turn          <= 2'b00;
+            fifo_read          <= 2'b00;
+            read_pointer[0]    <= 10'd0;
+            read_pointer[1]    <= 10'd0;
         end else begin
-            fifo_read     <= 2'b00;
             fetched       <= fetch_entry;
             entry_pending <= fetched;
-            case (stream_state)
-                SELECT:
-                    if (visible[lane] >= 10'd2) begin
-                        fifo_read[lane]        <= 1'b1;
-                        stream_state           <= PEEK;
-                    end else
-                        lane <= ~lane;
-                PEEK:
-                    if (!fifo_read[lane])
-                        stream_state <= CHECK;
-                CHECK:
-                    if (peek_word[31:0] == next_sequence) begin
-                        stream_state <= STREAM;
-                        words_left   <= record_words;
-                    end else begin
-                        stream_state <= SELECT;
-                        lane         <= ~lane;
-                    end
-                default:
-                    if (fetch_entry) begin
-                        fifo_read[lane]       <= 1'b1;
-                        read_pointer[lane]    <= read_pointer[lane] + 10'd1;
-                        words_left            <= words_left - entry_words;
-                        if (words_left == entry_words) begin
-                            stream_state  <= SELECT;
-                            next_sequence <= next_sequence + 32'd1;
-                        end
-                    end
-            endcase
+            peek_turn     <= start;
+            fifo_read     <= peek | {fetch_entry && lane, fetch_entry && !lane};
+
+            if (fetch_entry) begin
+                read_pointer[lane] <= read_pointer[lane] + 10'd1;
+                words_left         <= words_left - entry_words;
+            end
+
+            // the lane started gives its first cycle to the read of its next head
+            if (starting) begin
+                streaming          <= 1'b1;
+                lane               <= start_lane;
+                words_left         <= head_words[start_lane];
+                next_sequence      <= following_sequence;
+                following_sequence <= following_sequence + 32'd1;
+            end else if (stream_done)
+                streaming <= 1'b0;
         end
 
+    // head copies
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            head_pointer[0] <= 10'd0;
+            head_pointer[1] <= 10'd0;
+            head_loaded     <= 2'b00;
+            head_checked    <= 2'b00;
+            head_match      <= 2'b00;
+            peek_sent       <= 2'b00;
+            peek_arrived    <= 2'b00;
+        end else begin : heads
+            integer l;
+
+            peek_sent    <= peek;
+            peek_arrived <= peek_sent;
+            head_loaded  <= (head_loaded | peek_arrived) & ~start;
+            head_checked <= head_loaded & ~start;
+            for (l = 0; l < 2; l = l + 1) begin
+                head_match[l] <= starting ? head_sequence[l] == following_sequence
+                                          : head_sequence[l] == next_sequence;
+                if (start[l])
+                    head_pointer[l] <= head_pointer[l] + {4'd0, head_entries[l]};
+            end
+        end
+
+    always @(posedge clk) begin : head_fields
+        integer l;
+
+        for (l = 0; l < 2; l = l + 1) begin
+            if (peek_arrived[l]) begin
+                head_sequence[l] <= fifo_data[64*l +: 32];
+                head_length[l]   <= fifo_data[64*l + 32 +: 9];
+            end
+            head_words[l]   <= 7'd4 + head_length[l][8:2] + {6'd0, head_length[l][1:0] != 2'd0};
+            head_entries[l] <= 6'd2 + head_length[l][8:3] + {5'd0, head_length[l][2:0] != 3'd0};
+            fifo_address[9*l +: 9] <= peek[l] ? head_pointer[l][8:0] + 9'd1 : read_pointer[l][8:0];
+        end
+    end
+
     always @(posedge clk) begin
-        fifo_address[9*lane +: 9] <= stream_state == SELECT ? read_pointer[lane][8:0] + 9'd1 : read_pointer[lane][8:0];
         fetched_lane      <= lane;
         fetched_last_pair <= words_left <= 7'd2;
         fetched_words     <= entry_words[1:0];
@@ -219,7 +271,7 @@ module capture_sdram (
 
     reg         stream_quiet;
     always @(posedge clk)
-        stream_quiet <= stream_state == SELECT && !fetched && !entry_pending;
+        stream_quiet <= !streaming && !fetched && !entry_pending;
 
     wire [3:0]  burst_room = 4'd8 - {1'b0, ring_position[2:0]};
     wire        write_full = unclaimed >= {2'd0, burst_room};
@@ -375,9 +427,11 @@ module capture_sdram (
     always @(posedge clk or posedge reset)
         if (reset) begin
             queue_count <= 6'd0;
+            queue_room  <= 1'b1;
             unclaimed   <= 6'd0;
         end else begin
             queue_count <= queue_count + (entry_pending ? {4'd0, push_words} : 6'd0) - {5'd0, popping};
+            queue_room  <= queue_count <= 6'd24;
             unclaimed   <= unclaimed + (entry_pending ? {4'd0, push_words} : 6'd0)
                          - (raise_write ? {2'd0, write_words} : 6'd0);
         end
@@ -438,8 +492,6 @@ module capture_sdram (
             ring_write_toggle <= ~ring_write_toggle;
             ring_write_value  <= ring_write;
         end
-
-    wire unused = &{1'b0, peeked[63:41]};
 
 endmodule
 

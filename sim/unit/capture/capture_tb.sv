@@ -15,7 +15,8 @@ module capture_tb #(
     localparam integer EFFICIENCY_CLOCKS = 15000;
     localparam integer RING_FULL_WORDS = 1000;
     localparam integer QSPI_RECORD_CYCLES = 148;
-    localparam real    SMALL_RECORD_WRITES = 0.40;
+    localparam integer READ_COST = 9;
+    localparam int     MEASURED_SNAP [6] = '{0, 4, 16, 32, 64, 0};
 
     reg core_clk = 1'b0, sdram_clk = 1'b0;
     always #CORE_HALF core_clk = ~core_clk;
@@ -537,6 +538,50 @@ module capture_tb #(
             refused += int'(verdict_valid[0] && verdict_action[1]) + int'(verdict_valid[1] && verdict_action[5]);
 
 
+    // Capture writes against the real controller. The writer must keep the bus as busy as the
+    // command schedule allows, so the floor is that of sequential writes less the worst-case
+    // cost of each host read burst, whatever the record length.
+    task automatic measure_writes(input int snap, input bit host);
+        longint start_cycle, start_words, start_bus, start_reads, span, bursts;
+        real writes, efficiency, floor;
+        int words;
+        string with_reads;
+        words = 4 + (snap + 3) / 4;
+        with_reads = host ? " with host reads" : "";
+        snap_length = 9'(snap);
+        host_reading = host;
+        host_record_cycles = host ? QSPI_RECORD_CYCLES : 0;
+        captures_before = captures;
+        drops_before = capture_drops;
+        found_before = found;
+        fork traffic(20000, 100, 100, 72, 300); join_none
+        settle(1500);
+        @(posedge sdram_clk);
+        start_cycle = sdram_cycle;
+        start_words = write_words;
+        start_bus = bus_words;
+        start_reads = read_bursts;
+        repeat (EFFICIENCY_CLOCKS) @(posedge sdram_clk);
+        span = sdram_cycle - start_cycle;
+        bursts = read_bursts - start_reads;
+        writes = real'(write_words - start_words) / real'(span);
+        efficiency = real'(bus_words - start_bus) / real'(span);
+        floor = 1.0 - real'(REFRESH_COST) / REFRESH_INTERVAL - real'((8 + READ_COST) * bursts) / real'(span) - 0.001;
+        $display("%0d-word records%s: %0d write words and %0d read bursts in %0d clocks, writes %.4f (floor %.4f), efficiency %.4f",
+                 words, with_reads, write_words - start_words, bursts, span, writes, floor, efficiency);
+        if (writes < floor)
+            fail($sformatf("capture writes take %.4f of the clocks with %0d-word records%s, floor %.4f", writes, words,
+                           with_reads, floor));
+        settle(20000);
+        host_reading = 1'b1;
+        host_record_cycles = 0;
+        wait_drained();
+        if (capture_drops - drops_before + found - found_before != captures - captures_before)
+            fail($sformatf("%0d-word records%s: %0d drops and %0d records of %0d captures", words, with_reads,
+                           capture_drops - drops_before, found - found_before, captures - captures_before));
+        snap_length = 9'd256;
+    endtask
+
     initial begin
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("wait=%d", wait_longest));
@@ -647,39 +692,11 @@ module capture_tb #(
                                capture_drops - drops_before, found - found_before, captures - captures_before));
         end
 
-        // 4-word records flooded while the host reads one every 164 sdram_clk clocks, with a RING_READ
-        // write after each: the capture writes must get the share that the Bandwidth section states
-        if (REAL_SDRAM) begin
-            longint start_cycle, start_words, start_bus, start_reads, span;
-            real writes, efficiency;
-            snap_length = 9'd0;
-            host_record_cycles = QSPI_RECORD_CYCLES;
-            captures_before = captures;
-            drops_before = capture_drops;
-            found_before = found;
-            fork traffic(20000, 100, 100, 64, 300); join_none
-            settle(1500);
-            @(posedge sdram_clk);
-            start_cycle = sdram_cycle;
-            start_words = write_words;
-            start_bus = bus_words;
-            start_reads = read_bursts;
-            repeat (EFFICIENCY_CLOCKS) @(posedge sdram_clk);
-            span = sdram_cycle - start_cycle;
-            writes = real'(write_words - start_words) / real'(span);
-            efficiency = real'(bus_words - start_bus) / real'(span);
-            if (writes < SMALL_RECORD_WRITES - 0.01)
-                fail($sformatf("capture writes take %.4f of the clocks with a RING_READ write per 4-word record", writes));
-            $display("small records with host reads: %0d write words and %0d read bursts in %0d clocks, writes %.4f, efficiency %.4f",
-                     write_words - start_words, read_bursts - start_reads, span, writes, efficiency);
-            settle(20000);
-            host_record_cycles = 0;
-            wait_drained();
-            if (capture_drops - drops_before + found - found_before != captures - captures_before)
-                fail($sformatf("small records with host reads: %0d drops and %0d records of %0d captures",
-                               capture_drops - drops_before, found - found_before, captures - captures_before));
-            snap_length = 9'd256;
-        end
+        // records of one length flooded on both lanes with the host not reading, then 4-word records
+        // with the host reading one every 164 sdram_clk clocks and writing RING_READ after each
+        if (REAL_SDRAM)
+            for (int run = 0; run < $size(MEASURED_SNAP); run++)
+                measure_writes(MEASURED_SNAP[run], run == $size(MEASURED_SNAP) - 1);
 
         // ring full: RING_READ placed RING_FULL_WORDS ahead of RING_WRITE gives exactly the room of a
         // ring that has wrapped to one word behind the host, then moves back to where the host is
@@ -787,7 +804,7 @@ module capture_tb #(
     end
 
     initial begin
-        #20_000_000_000;
+        #40_000_000_000;
         $display("FAIL capture_tb: time-out");
         $finish;
     end

@@ -12,13 +12,13 @@ finding is serious when it loses, repeats or corrupts frames or host data, or
 breaks a limit of the specification, and minor when it misstates a figure or
 loses a count. DR-25 to DR-29 come from a later reading of the rule statistics,
 SDRAM controller, capture path and MDIO master after their RTL was written.
-DR-25, DR-26, DR-28 and DR-29 are corrected. DR-27 and DR-34, which a
-measurement for DR-27 found, are stated in the SDRAM chapter and not corrected. DR-30 and
-DR-31 come from the full-rate probes of the lane stages and the extractor
-bench's cycle count, and both are corrected. DR-32 comes from a testbench of
-``RING_READ`` writes around a ring flush and is corrected. DR-33 comes from a
-comparison of the reset rules of the SDRAM chapter with ``capture_core`` and
-is corrected.
+DR-25, DR-26, DR-28 and DR-29 are corrected. DR-27 is stated in the SDRAM
+chapter and not corrected. DR-34, which a measurement for DR-27 found, is
+corrected. DR-30 and DR-31 come from the full-rate probes of the lane stages
+and the extractor bench's cycle count, and both are corrected. DR-32 comes
+from a testbench of ``RING_READ`` writes around a ring flush and is corrected.
+DR-33 comes from a comparison of the reset rules of the SDRAM chapter with
+``capture_core`` and is corrected.
 
 Tests in the last column are top-level testbench scenarios unless another
 target is named. "Pass" means that the test ran and passed on the tree named in the
@@ -230,16 +230,16 @@ DR-26    A capture read takes ring word W in execute   serious   ``capture_take`
          takes W again. The host gets W twice as
          ready words, and every later record is
          misframed.
-DR-27    Snap length 0 and a flood give records of 4   minor     None. Measured, the read bursts come every    ``unit-capture``, small
-         words. The host reads each record in one                66 clocks as derived, but the capture writes  records with host
-         capture transaction and then writes                     get 40.0% of the clocks with the host         reads, pass on the RTL
-         ``RING_READ`` past it, about 82 SCK periods             reading and without, because the ring writer  of c11cee2
-         or 164 sdram_clk clocks per record. Each                limits 4-word records first (DR-34). The
-         write restarts the buffer, which refills in             Bandwidth section states the figure. The
-         bursts of 4, 8 and 8 words or of 8 and 8, so            restart is kept, because ``host_core`` drops
-         2.5 read bursts go out per record, one every            the words it holds ahead at every
-         66 clocks and not every 128. At 9 lost                  ``RING_READ`` write.
-         clocks per burst the capture writes get 544
+DR-27    Snap length 0 and a flood give records of 4   minor     None. Measured, the read bursts come every    ``unit-capture``, record
+         words. The host reads each record in one                66 clocks as derived. With the ring writer    lengths with host reads,
+         capture transaction and then writes                     of DR-34 the capture writes get 78.32% of     pass on 0f0975a
+         ``RING_READ`` past it, about 82 SCK periods             the clocks, 2.51 Gb/s, and the efficiency is
+         or 164 sdram_clk clocks per record. Each                90.43%, because the read bursts lose 5.3
+         write restarts the buffer, which refills in             clocks each on average and not 9. The
+         bursts of 4, 8 and 8 words or of 8 and 8, so            Bandwidth section states the figures. The
+         2.5 read bursts go out per record, one every            restart is kept, because ``host_core`` drops
+         66 clocks and not every 128. At 9 lost                  the words it holds ahead at every
+         clocks per burst the capture writes get 544             ``RING_READ`` write.
          of 750 clocks, 2.32 Gb/s against the 2.73
          Gb/s of the Bandwidth section, and the
          efficiency is 84.7% against 91.4%.
@@ -298,13 +298,13 @@ DR-33    An SDRAM reset marks the jobs queued in the   minor     The number of s
          After core resets in a capture flood,
          ``CAPTURE_DROPS`` plus the records in the
          ring falls short of the flagged frames.
-DR-34    Both capture lanes are flooded with 4-word    minor     None yet. The Bandwidth section states the    ``unit-capture``, small
-         records (snap length 0), so the records                 measured share for each record length, and a  records with host
-         alternate between the lanes. After each                 flood beyond it is dropped and counted, so    reads, pass on the RTL
-         record the ring writer checks the head of               forwarding is not affected. Starting at the   of c11cee2, open
-         the same lane again, fails, and checks the              other lane after a record, or peeking both
-         other lane, 10 sdram_clk clocks per record,             heads at once, would avoid the failed check
-         one failed check each. The capture writes               in this pattern.
+DR-34    Both capture lanes are flooded with 4-word    minor     Each lane keeps a copy of the sequence        ``unit-capture``, record
+         records (snap length 0), so the records                 number and length of its next record, read    lengths, pass on 0f0975a,
+         alternate between the lanes. After each                 from entry 1 while another record streams,    fail on ec923f6
+         record the ring writer checks the head of               and the writer starts the lane whose copy is
+         the same lane again, fails, and checks the              next. Records of 4 to 20 words get 98.40% of
+         other lane, 10 sdram_clk clocks per record,             the clocks, as sequential records do, where
+         one failed check each. The capture writes               they got 40.0% to 94.0%.
          get 40.0% of the clocks, 1.28 Gb/s, and
          records of 4, 5 and 8 words stay below the
          70% that the Specification chapter assumes,

@@ -211,10 +211,11 @@ small records       snap lengths 0 and 4, each lane flooded alone in turn for 24
 sequential records  real controller only, host not reading, 15,000 sdram_clk clocks of a flood,
                     no more than 12 clocks lost per refresh and 16 at the ends, efficiency no
                     lower than 98.4% less 0.1%
-small records with  real controller only, 4-word records flooded on both lanes while the host
-host reads          reads one every 164 sdram_clk clocks and writes ``RING_READ`` after each,
-                    capture writes on at least 39% of 15,000 clocks, drops plus records equal
-                    to captures
+record lengths      real controller only, records of 4, 5, 8, 12 and 20 words flooded on both
+                    lanes with the host not reading, then 4-word records while the host reads
+                    one every 164 sdram_clk clocks and writes ``RING_READ`` after each, capture
+                    writes over 15,000 clocks no lower than the floor of the Bandwidth section,
+                    drops plus records equal to captures
 ring full           ``RING_READ`` written 1,000 words ahead of ``RING_WRITE``, which gives the
                     room of a ring wrapped to one word behind the host, then moved back. The
                     records fill 932 to 999 words, the rest are dropped, and every record is
@@ -238,8 +239,9 @@ Run (``unit-capture``)      Result
 ==========================  ===================================================================
 real controller, seed 4     sequential records: 14,760 words in 15,000 clocks, 20 refreshes,
                             240 clocks lost, 98.40%
-real controller, seed 4     small records with host reads: 6,001 write words and 227 read
-                            bursts in 15,000 clocks, writes 40.0%, efficiency 52.1%
+real controller, seed 4     record lengths: 14,760 write words in 15,000 clocks at every
+                            length, 98.40%; with host reads 11,748 write words and 227 read
+                            bursts, writes 78.32%, efficiency 90.43%
 every run, snap length 0    464 captures, 20 drops, all 20 for a full job queue, 444 records
 every run, snap length 4    412 to 417 captures, 40 to 45 drops, 40 for a full job queue
 ring full                   952 words written, 14 records, the rest dropped
@@ -255,10 +257,13 @@ moved by one), which the testbench rejects. With the job queue check removed,
 the small-record phases lose records (104 of 444 found at snap length 0) and the
 ring stalls, so the testbench fails.
 
-Out of context, ``make ooc-capture`` places ``capture_sdram`` at 137.5 MHz
-against 134 MHz with 1,292 LUTs and 545 flip-flops (875ed79, and unchanged
-since), and ``capture_core`` as below against 120 MHz, all on nextpnr's default
-seed.
+Out of context, ``make ooc-capture`` places ``capture_sdram`` at 141.5 MHz
+against 134 MHz with 1,420 LUTs and 674 flip-flops on 0f0975a, whose head
+copies added 125 LUTs and 129 flip-flops to the 1,295 and 545 of ec923f6 (144.1
+MHz), and ``capture_core`` as below against 120 MHz, all on nextpnr's default
+seed. Run by hand with the target's options on seeds 1, 2 and 3,
+``capture_sdram`` reaches 142.1, 139.6 and 143.8 MHz on 0f0975a and 135.4,
+146.2 and 145.2 MHz on ec923f6.
 
 ==========================================  =========  =====  ==========
 ``capture_core``                            Fmax       LUTs   Flip-flops
@@ -610,36 +615,58 @@ capture writes and host reads together. The figures hold while the capture
 writer offers its next request by the cycle after each burst's command, which
 the ring writer does (98.40% for sequential records in ``make unit-capture``).
 
-These figures hold for long records. Short records write less, because the
-ring writer spends clocks on each record beside its words. It reads the head
-entry of one lane's FIFO, compares its sequence number and moves to the other
-lane when the head is not the next record, and after a record it starts at the
-lane of that record. Records of a flood on both lanes alternate between the
-lanes, so every record costs one failed check, and a 4-word record takes 10
-clocks. The table gives the share of clocks with a capture write word on the
-bus, measured on c11cee2 with the bench of ``unit-capture`` and the real
-controller (seed 4, 15,000 clocks), both lanes flooded by records of one length and the host not
-reading. The bench was changed by hand for these runs, and ``make
-unit-capture`` runs only the 4-word case with host reads below.
+These figures hold for records of every length. The ring writer keeps a copy
+of the next record head of each lane, its sequence number and captured length,
+read from the record's entry 1 while the writer streams another record, and
+starts the lane whose copy carries the next sequence number. A lane that starts
+gives its first cycle to the read of its own next head. So no record waits for
+a failed check of the wrong lane, and the writer offers more words than the bus
+takes. The table gives the share of clocks with a capture write word on the
+bus, measured by ``make unit-capture`` with the real controller (seed 4,
+15,000 clocks), both lanes flooded by records of one length and the host not
+reading.
 
-============  ===============  ========================
-Record words  ``SNAP_LENGTH``  Capture writes
-============  ===============  ========================
-4             0                40.0%, 1.28 Gb/s
-5             4                45.5%
-8             16               66.7%
-12            32               84.8%
-20            64               97.9%
-============  ===============  ========================
+============  ===============  ==============  ==============
+Record words  ``SNAP_LENGTH``  Writes, before  Writes, after
+============  ===============  ==============  ==============
+4             0                40.00%          98.40%
+5             4                45.47%          98.40%
+8             16               66.67%          98.40%
+12            32               84.53%          98.40%
+20            64               94.03%          98.40%
+============  ===============  ==============  ==============
+
+The "before" column is the bench of 0f0975a run with the ``capture_sdram`` of
+ec923f6, whose writer read the head of one lane at a time and, after a record,
+checked the lane of that record first. The records of a two-lane flood
+alternate between the lanes, so every record cost one failed check of four
+clocks (DR-34). The "after" column is 0f0975a, which writes as many words as
+sequential records do.
 
 With the host reading one 4-word record every 164 clocks and writing
 ``RING_READ`` after each, as over QSPI, the buffer's restarts add a read burst
-every 66 clocks, and the capture writes still get 40.0% (6,001 words and 227
-read bursts in 15,000 clocks, efficiency 52.1%), because the writer and not
-the bus limits them. Records of 4, 5 and 8 words therefore stay below the 70%
-that the Specification chapter assumes, and a flood of them beyond that rate is
-dropped and counted like any other. ``unit-capture`` fails when the 4-word
-case with host reads falls below 39%.
+every 66 clocks (227 in 15,000 clocks). The capture writes then get 78.32% of
+the clocks, 2.51 Gb/s, with 11,748 write words, and the efficiency is 90.43%,
+where ec923f6 gave 39.99% and 52.15%. Both figures of 0f0975a are above the
+70% (2.24 Gb/s) that the Specification chapter assumes for capture writes and
+host reads together.
+
+``unit-capture`` fails when the capture writes of any of these runs fall below
+the sequential figure less 17 clocks (eight words and 9 lost) per read burst
+and a further 0.1%. This floor is 98.30% without host reads and 72.57% in the
+run with them, and every run of ec923f6 falls below it.
+
+A flood on one lane alone is limited by the writer. The copy of that lane's
+next head can be read only once the record before it has started, so a 4-word
+record takes five clocks. Run by hand with the same bench and lane 1 idle,
+4-word records got 80.00% of the clocks, 5-word records 89.97% and longer ones
+98.40%, where ec923f6 gave 66.67% and 71.45%.
+
+A head copy is read only from published entries, which hold committed records
+and are not written again until the writer's read pointer passes them. The
+capture ring model lets its writer start the committed head of either lane
+whenever that head is next, so it covers every lane order, but it does not hold
+the head copies, which only ``unit-capture`` checks.
 
 Measured
 ~~~~~~~~

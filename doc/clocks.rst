@@ -117,6 +117,8 @@ core_clk to sdram_clk, RING_READ     ``capture_sdram.u_restart``                
 sdram_clk to core_clk, host reads    ``capture_core.u_word``,                        toggles, held word and     10.0
                                      ``capture_sdram.u_acknowledge``                 epoch
 sdram_clk reset to core_clk          ``capture_core.u_hold``                         ``reset_sync``             none
+sdram_clk reset to core_clk, logic   ``capture_core.u_hold_level``                   ``sync_bit`` level of the  none
+                                                                                     hold
 sdram_clk to core_clk, initialized   ``capture_core.u_initialized``                  ``sync_bit`` level         10.0
 capture clock to sdram_clk           ``capture`` to ``transfer`` of ``sdram_io``,    related clocks of one PLL  5.5
                                      falling edge of sdram_clk
@@ -134,7 +136,10 @@ toggles 11.1 ns. A bound of 11.1 ns on the pair would let a Gray pointer path
 between 8.0 and 11.1 ns pass.
 The reset crossings are asserted without a clock and released through three
 flops of the destination, and the check gives their assertion path no bound
-of its own.
+of its own. Logic that decides on the capture hold, or on the core reset in
+the capture drop count, reads a level copy through a ``sync_bit`` of core_clk
+(``u_hold_level`` and ``u_restore`` of ``capture_core``), so that every flop
+sees the change at the same edge.
 The PHY interrupt and MDIO inputs come from pins, which nextpnr does not time.
 
 The check also bounds every hop between two flops of a synchronizer to 1.0 ns,

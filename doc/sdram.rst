@@ -314,9 +314,22 @@ Every capture verdict that reaches the writer therefore ends as a record in
 the ring or as one count of ``CAPTURE_DROPS``, unless an SDRAM reset flushes
 the ring after its commit. The core reset clears the stages and the job queues
 without a clock, so the number of staged verdicts and queued jobs after each
-edge is also kept in the power-on domain. The first core_clk edge in the reset
-pulses ``capture_drop`` with that number, which reaches ``CAPTURE_DROPS`` one
-cycle later. A verdict that arrives while the core is in reset is not staged.
+edge is also kept in the power-on domain. The reset reaches that count only
+through ``u_restore``, a two-flop copy of the core reset's ``restore`` flag,
+and the count is carried two edges further to meet it. The third core_clk edge
+in the reset, or the fourth when the reset asserts close to an edge, pulses
+``capture_drop`` with the number kept at the last edge before the reset, and
+``CAPTURE_DROPS`` counts it one cycle later. A verdict that arrives while the
+core is in reset is not staged.
+
+The hold also clears its flops without a clock and drives reset inputs only.
+The copy engines, the commit, the stale marks and the flush detector read
+``hold_level``, a two-flop copy from ``u_hold_level``, which rises two or three
+core cycles after the hold and falls two cycles after it. A copy in progress
+runs on into the held FIFO until then, and a record that commits in that time
+is removed by the flush like one committed before the reset. ``ring_flushed``
+pulses at the fourth core_clk edge after the hold ends, or once the core is
+out of reset if that is later.
 
 A capture verdict in the first cycle after the hold ends is dropped, because
 the flush has not reached ``host_core`` yet and the SDRAM is not initialized.

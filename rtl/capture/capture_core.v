@@ -65,6 +65,16 @@ module capture_core (
 
     wire pointer_reset = power_on_reset | hold;
 
+    // The hold asserts without a clock, so it drives reset pins only. Logic that decides on it
+    // reads this clocked copy instead, so that one edge sees one value in every flop.
+    wire hold_level;
+    sync_bit #(.RESET_VALUE(1'b1)) u_hold_level (
+        .clk(clk),
+        .reset(power_on_reset),
+        .in(hold),
+        .out(hold_level)
+    );
+
     wire initialized_seen;
     sync_bit u_initialized (
         .clk(clk),
@@ -86,8 +96,8 @@ module capture_core (
             hold_seen     <= 1'b1;
             flush_pending <= 1'b0;
         end else begin
-            hold_seen <= hold;
-            if (hold && !hold_seen)
+            hold_seen <= hold_level;
+            if (hold_level && !hold_seen)
                 flush_pending <= 1'b1;
             else if (flush_wait == 2'd3)
                 flush_pending <= 1'b0;
@@ -97,7 +107,7 @@ module capture_core (
         if (reset) begin
             flush_wait   <= 2'd0;
             ring_flushed <= 1'b0;
-        end else if (hold || hold_seen || !flush_pending) begin
+        end else if (hold_seen || !flush_pending) begin
             flush_wait   <= 2'd0;
             ring_flushed <= 1'b0;
         end else begin
@@ -204,7 +214,7 @@ module capture_core (
     // The open flag is registered, since the hold synchronizer sits far from the decision,
     // and the hold clears it without a clock.
     reg  open;
-    wire flush_next = hold && !hold_seen ? 1'b1 : flush_wait == 2'd3 ? 1'b0 : flush_pending;
+    wire flush_next = hold_level && !hold_seen ? 1'b1 : flush_wait == 2'd3 ? 1'b0 : flush_pending;
 
     always @(posedge clk or posedge pointer_reset)
         if (pointer_reset)
@@ -235,7 +245,7 @@ module capture_core (
             capture_copy u_copy (
                 .clk(clk),
                 .reset(reset),
-                .hold(hold),
+                .hold(hold_level),
                 .push(accept && pick == lane),
                 .push_sequence(reserved_sequence),
                 .push_header(stage_header[lane]),
@@ -270,7 +280,7 @@ module capture_core (
         integer l;
 
         for (l = 0; l < 2; l = l + 1)
-            commit[l] = head_copied[l] & ~head_stale[l] & ~hold & head_order[6*l +: 6] == committed_sequence[5:0];
+            commit[l] = head_copied[l] & ~head_stale[l] & ~hold_level & head_order[6*l +: 6] == committed_sequence[5:0];
     end
 
     assign head_pop = commit | (head_copied & head_stale);
@@ -366,15 +376,28 @@ module capture_core (
     assign capture_free = copy_free | drop_free;
 
     // The staged verdicts and queued jobs after each edge, stale or not, are also kept outside
-    // the core reset, which clears the stages and job queues without a clock. The first edge in
-    // a core reset counts them as drops.
+    // the core reset, which clears the stages and job queues without a clock. The reset reaches
+    // this count only through a synchronizer, whose output rises two edges after the first edge
+    // in the reset, so the count of the edge before the reset is carried two edges further and
+    // counted as drops then. The queue count needs no such delay, since no job is pushed or
+    // popped in the reset, and it is cleared at the same edge.
+    wire restore_level;
+    sync_bit #(.RESET_VALUE(1'b1)) u_restore (
+        .clk(clk),
+        .reset(power_on_reset),
+        .in(restore),
+        .out(restore_level)
+    );
+
     reg  [1:0] staged_kept;
     reg  [4:0] jobs_kept [0:1];
+    reg  [5:0] held_1, held_2;
     reg        restore_seen;
     reg  [5:0] cut;
     wire [5:0] held = {5'd0, staged_kept[0]} + {5'd0, staged_kept[1]} + {1'b0, jobs_kept[0]} + {1'b0, jobs_kept[1]};
-    wire       cutting = restore && !restore_seen;
+    wire       cutting = restore_level && !restore_seen;
 
+    // the power-on reset is no cut
     always @(posedge clk or posedge power_on_reset) begin : held_count
         integer l;
 
@@ -382,14 +405,18 @@ module capture_core (
             staged_kept  <= 2'b00;
             jobs_kept[0] <= 5'd0;
             jobs_kept[1] <= 5'd0;
-            restore_seen <= 1'b0;
+            held_1       <= 6'd0;
+            held_2       <= 6'd0;
+            restore_seen <= 1'b1;
             cut          <= 6'd0;
         end else begin
             staged_kept  <= (verdict_valid & {verdict_action[5], verdict_action[1]}) | (stage_valid & ~take_stage);
             for (l = 0; l < 2; l = l + 1)
-                jobs_kept[l] <= restore ? 5'd0 : jobs_kept[l] + {4'd0, accept && pick == l[0]} - {4'd0, head_pop[l]};
-            restore_seen <= restore;
-            cut          <= cutting ? held : 6'd0;
+                jobs_kept[l] <= (cutting ? 5'd0 : jobs_kept[l]) + {4'd0, accept && pick == l[0]} - {4'd0, head_pop[l]};
+            held_1       <= held;
+            held_2       <= held_1;
+            restore_seen <= restore_level;
+            cut          <= cutting ? held_2 : 6'd0;
         end
     end
 
@@ -404,7 +431,7 @@ module capture_core (
         end else begin
             drop_count    <= {1'b0, drop} + {1'b0, stale_pops[0]} + {1'b0, stale_pops[1]};
             capture_drops <= capture_drops + {30'd0, drop_count} + {26'd0, cut};
-            capture_drop  <= drop | (|stale_pops) | (cutting && held != 6'd0);
+            capture_drop  <= drop | (|stale_pops) | (cutting && held_2 != 6'd0);
         end
 
     // published FIFO pointers follow the committed ones one entry per cycle

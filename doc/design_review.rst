@@ -310,23 +310,23 @@ DR-34    Both capture lanes are flooded with 4-word    minor     None yet. The B
          70% that the Specification chapter assumes,
          where it gives the ring writer 2.73 Gb/s or
          more.
-DR-35    An SDRAM reset alone asserts ``hold`` of      serious   The data uses take ``hold`` and ``restore``   ``make review-reset-data``
-         ``capture_core`` without a clock, from                  through synchronizers whose assertion is      fails on ec923f6 with 12
-         ``u_hold``. Apart from the pointers that it             clocked, each start is found from two         edge detectors (5 on
-         resets, ``hold`` is data for 106 flip-flop              flip-flops of such a copy, and the            ``hold``, 7 on
-         bits that it does not reset: the flush                  asynchronous nets stay on reset pins only.    ``restore``) and 106 bits
-         detector ``hold && !hold_seen``                                                                       on ``hold``, and on
-         (``flush_pending``, ``flush_wait``,                                                                   f7e5241 with the 5 on
-         ``ring_flushed``) and, in both copy engines,                                                          ``hold``, while
-         ``state``, ``copy``, ``head``, ``stale``,                                                             ``reset_edge_resampled.v``
-         ``window_read``, ``fifo_write`` and the slot                                                          passes, open
-         release. An assertion inside the setup
-         window of a core edge can reach some of
-         these bits and not others. If ``hold_seen``
-         takes it and ``flush_pending`` does not,
-         ``ring_flushed`` never pulses, so
-         ``RING_READ`` and the held capture words
-         stay while the ring restarts at zero, and
+DR-35    An SDRAM reset alone asserts ``hold`` of      serious   Every data use reads a clocked copy,          ``make review-reset-data``
+         ``capture_core`` without a clock, from                  ``hold_level`` from the ``sync_bit``          failed on e18e1e8 with 12
+         ``u_hold``. Apart from the pointers that it             ``u_hold_level`` and ``restore_level`` from   edge detectors (5 on
+         resets, ``hold`` is data for 106 flip-flop              ``u_restore``, both preset by the power-on    ``hold``, 7 on
+         bits that it does not reset: the flush                  reset. The flush and the cut are found from   ``restore``) and 106 bits
+         detector ``hold && !hold_seen``                         two flip-flops of these copies, and the       on ``hold``, and passes on
+         (``flush_pending``, ``flush_wait``,                     count of the edge before a core reset is      03e9e7e with none.
+         ``ring_flushed``) and, in both copy engines,            carried two edges to meet its cut. ``hold``   ``unit-capture``,
+         ``state``, ``copy``, ``head``, ``stale``,               drives reset pins only. The reservation and   ``unit-capture-flush``,
+         ``window_read``, ``fifo_write`` and the slot            fill pointers still reload on ``restore``     ``sdram_reset``,
+         release. An assertion inside the setup                  itself, because the reload repeats at every   ``capture_flood`` and
+         window of a core edge can reach some of                 edge of the reset and the one after it, so a  ``capture_reset`` pass,
+         these bits and not others. If ``hold_seen``             split edge is overwritten at the next. The    and a copy that cuts one
+         takes it and ``flush_pending`` does not,                flush now pulses at the fourth edge after     edge early loses drops in
+         ``ring_flushed`` never pulses, so                       the hold ends and the cut comes at the third  ``unit-capture``, pass
+         ``RING_READ`` and the held capture words                edge in the reset, as the SDRAM chapter
+         stay while the ring restarts at zero, and               states.
          the host is not told, which is the failure
          of DR-8. If ``copy`` takes part of its
          increment, the engine copies and releases

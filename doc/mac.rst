@@ -135,11 +135,10 @@ runs all the time, also while the port drains.
 ===========  ===============================================================
 State        Action
 ===========  ===============================================================
-``RUN``      ``port_ready`` high. On loss the receive hold, the freeze of
-             the descriptor tail and published pointer and the discard hold
-             are asserted in the same edge, the hold reaches the receive side
-             through the asynchronous input of its ``reset_sync``, and
-             ``rx_clock_losses`` counts one
+``RUN``      On loss the receive hold, the freeze of the descriptor tail and
+             published pointer and the discard hold are asserted in the same
+             edge, the hold reaches the receive side through the asynchronous
+             input of its ``reset_sync``, and ``rx_clock_losses`` counts one
 ``DRAIN``    described frames are gathered and released as usual, until the
              forward pointer reaches the frozen tail and ``lane_idle`` is high
 ``WAIT``     the read side pointers are cleared and the discard hold released
@@ -228,7 +227,7 @@ Port                   Dir  Bits   Clock     Meaning
 ``forward_grant``      out  1      core_clk  ``forward_read & ~gather_read``
 ``forward_release``    in   1      core_clk  frees the oldest frame
 ``read_data``          out  64     core_clk  data of a granted read, two cycles after it
-``port_ready``         out  1      core_clk  receive side running
+``port_ready``         out  1      core_clk  ``~receive_hold``, read by the testbench only
 ``lane_idle``          in   1      core_clk  the lane holds no window, beat or verdict
                                              entry of the port
 ``tx_free_words``      out  10     core_clk  free words of the transmit FIFO

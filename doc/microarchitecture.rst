@@ -90,7 +90,6 @@ Signal                  Dir  Bits   Meaning
 ``forward_grant``       out  1      ``forward_read & ~gather_read``
 ``forward_release``     in   1      frees the oldest frame, at most once per cycle
 ``read_data``           out  64     data of a granted read, two cycles after it
-``port_ready``          out  1      receive side running and its pointers valid
 ======================  ===  =====  ====================================================
 
 ``open_words`` is ``min(words, 32)`` of the descriptor while ``gather_valid``

@@ -722,9 +722,9 @@ Reset          Source                            Inside the domain              
 Power-on       ``reset_n`` low, a PLL unlocked   every domain held, register counters and sticky   PHYs held in reset, TX_CTL low, CKE low, QSPI IO
                                                  bits cleared, ``active_bank`` and                 released, ``host_irq_n`` high
                                                  ``tables_valid`` cleared
-rx_clk ``q``   clock monitor, power-on           receive MAC and FIFO write side, the frame in     core: descriptor tail and written pointer frozen,
-                                                 progress is lost                                  open window cut, frames drained, ``port_ready``
-                                                                                                   low, other ports nothing
+rx_clk ``q``   clock monitor, power-on           receive MAC and FIFO write side, the frame in     core: descriptor tail and written pointer frozen
+                                                 progress is lost                                  (``freeze``), open window cut, frames drained,
+                                                                                                   ``port_status[1]`` set, other ports nothing
 tx_clk         power-on, ``tx_reset_hold``       transmit MACs, transmit FIFO read sides, an       core: ``tx_ready`` low until both pointers of
                                                  open frame ends with TX_ER                        every transmit FIFO are cleared
 core_clk       power-on, ``core_reset_hold``     lanes, verdict queues, forwarders, statistics     receive sides held until pointers agree, transmit

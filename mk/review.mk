@@ -1,15 +1,7 @@
 # checks that show review findings, outside CI, each failing while its fault stands
 REVIEW_BUILD := $(BUILD)/review
 REVIEW_CASES := tests/cases/review
-.PHONY: review-formal-mac-rx review-lutram-probe review-block-probe review-qspi-inputs review-qspi-probe \
-    review-reset-data
-
-# too_long of mac_rx is set only above the length limit, proved by induction, and a planted
-# copy that sets it at 11 bytes must fail
-review-formal-mac-rx:
-	timeout 600 $(PYTHON) sim/formal/prove.py --top mac_rx --rtl rtl/mac/mac_rx.v \
-	    --properties sim/formal/mac_rx_length.sv --work $(REVIEW_BUILD)/formal/mac_rx_length \
-	    --plant 'if \(length > MAX_LENGTH\)\n(\s+)too_long' "if (length > 11'd10)\n\1too_long"
+.PHONY: review-lutram-probe review-block-probe review-qspi-inputs review-qspi-probe review-reset-data
 
 # a LUT RAM written on one clock and read into a flip-flop of another must show up as a crossing
 review-lutram-probe:

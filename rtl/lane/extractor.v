@@ -14,8 +14,6 @@ module extractor (
     output wire [3:0]   ring_read_slot,
     output wire [4:0]   ring_read_index,
     input  wire [63:0]  ring_data,
-    output reg          ring_free,
-    output reg  [3:0]   ring_free_slot,
 
     output reg          fv_valid,
     input  wire         fv_ready,
@@ -124,7 +122,6 @@ module extractor (
             active       <= 1'b0;
             stage1_valid <= 1'b0;
             stage3_valid <= 1'b0;
-            ring_free    <= 1'b0;
         end else begin
             loading <= result_valid && result_ready;
             if (loading)
@@ -133,7 +130,6 @@ module extractor (
                 active <= 1'b0;
             stage1_valid <= issue;
             stage3_valid <= stage2_valid;
-            ring_free    <= issue & ~more;
         end
 
     // kept, because it has the inputs of the field slots' valid copies and was merged into one
@@ -172,7 +168,6 @@ module extractor (
         stage2_next_beat <= stage1_beat + 5'd1;
         stage3_last      <= stage2_last;
         stage3_bank      <= stage2_bank;
-        ring_free_slot   <= token[15:12];
     end
 
     // entries of the frame whose first beat is being read

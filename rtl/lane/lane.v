@@ -154,12 +154,10 @@ module lane #(
     wire [63:0] window_data;
 
     // A slot is released with its verdict, by the capture writer when the verdict asks for a
-    // record, or by the gatherer for a cancel, a cut or a kind 3 drop. The extractor's own
-    // release is not used, because the capture copy reads the window after extraction.
+    // record, or by the gatherer for a cancel, a cut or a kind 3 drop. It is never released
+    // at extraction, because the capture copy reads the window after it.
     wire        ring_free      = verdict_valid & ~verdict_action[1];
     wire [3:0]  ring_free_slot = verdict_token[15:12];
-    wire        extractor_free_unused;
-    wire [3:0]  extractor_free_slot_unused;
 
     window_ring u_ring (
         .clk(clk),
@@ -261,8 +259,6 @@ module lane #(
         .ring_read_slot(ring_read_slot),
         .ring_read_index(ring_read_index),
         .ring_data(window_data),
-        .ring_free(extractor_free_unused),
-        .ring_free_slot(extractor_free_slot_unused),
         .fv_valid(fv_valid),
         .fv_ready(fv_ready),
         .fv_release(fv_release),

@@ -14,7 +14,6 @@ module clock_monitor #(
     output reg  receive_hold_rx,
     output reg  freeze,
     output reg  clear,
-    output reg  running,
     output reg  discard_hold,
     output reg  clock_good,
     output reg  clock_loss
@@ -41,8 +40,7 @@ module clock_monitor #(
 
     wire window_end = {20'd0, window_count} == WINDOW_CYCLES - 1;
     wire timeout    = {26'd0, quiet_count} == TIMEOUT_CYCLES - 1;
-    wire rate_good  = {21'd0, edge_count} >= COUNT_LOW && {21'd0, edge_count} <= COUNT_HIGH
-                      && !quiet_seen && !timeout;
+    wire rate_good  = {21'd0, edge_count} >= COUNT_LOW && {21'd0, edge_count} <= COUNT_HIGH && !quiet_seen;
 
     // rate and activity checks
     always @(posedge core_clk or posedge core_reset) begin
@@ -91,7 +89,6 @@ module clock_monitor #(
             receive_hold <= 1'b1;
             freeze       <= 1'b1;
             clear        <= 1'b0;
-            running      <= 1'b0;
             discard_hold <= 1'b0;
             clock_loss   <= 1'b0;
         end else begin
@@ -104,7 +101,6 @@ module clock_monitor #(
                         state        <= DRAIN;
                         receive_hold <= 1'b1;
                         freeze       <= 1'b1;
-                        running      <= 1'b0;
                         discard_hold <= 1'b1;
                         clock_loss   <= 1'b1;
                     end
@@ -121,7 +117,6 @@ module clock_monitor #(
                         state        <= RUN;
                         receive_hold <= 1'b0;
                         freeze       <= 1'b0;
-                        running      <= 1'b1;
                     end
 
                 default:

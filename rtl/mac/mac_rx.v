@@ -50,7 +50,6 @@ module mac_rx (
     reg [2:0]  state;
     reg [10:0] length;
     reg [31:0] crc;
-    reg        too_long;
     reg        no_room;
     reg        bad_symbol;
 
@@ -61,7 +60,6 @@ module mac_rx (
             state         <= WAIT_IDLE;
             length        <= 11'd0;
             crc           <= 32'hFFFFFFFF;
-            too_long      <= 1'b0;
             no_room       <= 1'b0;
             bad_symbol    <= 1'b0;
             word_write    <= 1'b0;
@@ -93,7 +91,6 @@ module mac_rx (
                 IDLE: begin
                     length     <= 11'd0;
                     crc        <= 32'hFFFFFFFF;
-                    too_long   <= 1'b0;
                     no_room    <= 1'b0;
                     bad_symbol <= 1'b0;
                     if (rx_valid)
@@ -114,9 +111,8 @@ module mac_rx (
                         if (rx_error)
                             bad_symbol <= 1'b1;
 
-                        if (length > MAX_LENGTH)
-                            too_long <= 1'b1;
-                        else
+                        // the count stops at MAX_LENGTH + 1, which marks the frame oversize
+                        if (length <= MAX_LENGTH)
                             length <= length + 11'd1;
 
                         // Bytes are assembled in place and a word is written as it
@@ -136,7 +132,7 @@ module mac_rx (
 
                 FINISH: begin
                     state <= DECIDE;
-                    if (lane != 3'd0 && !too_long && length <= MAX_LENGTH) begin
+                    if (lane != 3'd0 && length <= MAX_LENGTH) begin
                         if (!word_room)
                             no_room <= 1'b1;
                         else if (!no_room) begin
@@ -149,7 +145,7 @@ module mac_rx (
                 DECIDE: begin
                     state <= IDLE;
                     commit_length <= length;
-                    if (too_long || length > MAX_LENGTH) begin
+                    if (length > MAX_LENGTH) begin
                         oversize <= 1'b1;
                         frame_abort <= 1'b1;
                     end else if (length < MIN_LENGTH) begin

@@ -113,7 +113,7 @@ module port_mac #(
         .fcs_error(fcs_error_rx), .runt(runt_rx), .oversize(oversize_rx), .overflow(overflow_rx)
     );
 
-    wire freeze, clear, running, discard_hold, buffer_drained;
+    wire freeze, clear, discard_hold, buffer_drained;
     wire commit_event;
     wire [10:0] commit_event_length;
 
@@ -123,7 +123,7 @@ module port_mac #(
         .frame_commit(frame_commit), .frame_abort(frame_abort), .commit_length(commit_length),
         .word_room(word_room), .descriptor_room(descriptor_room),
         .core_clk(core_clk), .core_reset(port_reset),
-        .freeze(freeze), .clear(clear), .running(running), .drained(buffer_drained),
+        .freeze(freeze), .clear(clear), .drained(buffer_drained),
         .commit_event(commit_event), .commit_event_length(commit_event_length),
         .open_start(open_start), .open_words(open_words),
         .gather_valid(gather_valid), .gather_length(gather_length), .gather_cancelled(gather_cancelled),
@@ -131,7 +131,7 @@ module port_mac #(
         .gather_read(gather_read), .gather_address(gather_address),
         .forward_valid(forward_valid), .forward_start(forward_start), .forward_length(forward_length),
         .forward_read(forward_read), .forward_address(forward_address), .forward_grant(forward_grant),
-        .forward_release(forward_release), .read_data(read_data), .port_ready(port_ready)
+        .forward_release(forward_release), .read_data(read_data)
     );
 
     // The drain also waits for the lane, which holds no window, beat or verdict entry of the
@@ -159,9 +159,12 @@ module port_mac #(
         .core_clk(core_clk), .core_reset(port_reset),
         .activity(activity), .drained(drained),
         .receive_hold(receive_hold), .receive_hold_rx(receive_hold_rx), .freeze(freeze), .clear(clear),
-        .running(running), .discard_hold(discard_hold),
+        .discard_hold(discard_hold),
         .clock_good(clock_good), .clock_loss(clock_loss)
     );
+
+    // for the testbench only, since the lane is kept off a stopped port by the freeze
+    assign port_ready = ~receive_hold;
 
     // Discards, one toggle per reason. The receive reset clears the toggles, so the core side
     // holds its synchronizers from the loss until the read side is cleared, when both sides

@@ -16,7 +16,6 @@ module rx_buffer (
     input  wire        core_reset,
     input  wire        freeze,
     input  wire        clear,
-    input  wire        running,
     output wire        drained,
     output reg         commit_event,
     output reg  [10:0] commit_event_length,
@@ -37,8 +36,7 @@ module rx_buffer (
     input  wire [8:0]  forward_address,
     output wire        forward_grant,
     input  wire        forward_release,
-    output reg  [63:0] read_data,
-    output wire        port_ready
+    output reg  [63:0] read_data
 );
 
     function [5:0] to_gray;
@@ -268,7 +266,6 @@ module rx_buffer (
     assign forward_length   = forward_entry[10:0];
     assign forward_grant    = forward_read & ~gather_read;
     assign drained          = forward_pointer == committed;
-    assign port_ready       = running;
 
     always @(posedge core_clk or posedge core_reset) begin
         if (core_reset) begin

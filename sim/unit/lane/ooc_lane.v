@@ -185,8 +185,8 @@ module ooc_lane (
         .bank_busy(gatherer_busy)
     );
 
-    wire        ring_read, extractor_free_unused;
-    wire [3:0]  ring_read_slot, extractor_free_slot_unused;
+    wire        ring_read;
+    wire [3:0]  ring_read_slot;
     reg         capture_read;
     reg [8:0]   capture_address;
     reg [15:0]  capture_free;
@@ -242,8 +242,6 @@ module ooc_lane (
         .ring_read_slot(ring_read_slot),
         .ring_read_index(ring_read_index),
         .ring_data(ring_data),
-        .ring_free(extractor_free_unused),
-        .ring_free_slot(extractor_free_slot_unused),
         .fv_valid(fv_valid),
         .fv_ready(fv_ready),
         .fv_release(fv_release),

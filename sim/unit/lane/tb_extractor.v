@@ -12,8 +12,8 @@ module tb_extractor;
     reg  [22:0]  result_token;
     reg  [2:0]   result_exception;
     reg  [263:0] result_directory;
-    wire         ring_read, ring_free;
-    wire [3:0]   ring_read_slot, ring_free_slot;
+    wire         ring_read;
+    wire [3:0]   ring_read_slot;
     wire [4:0]   ring_read_index;
     wire [63:0]  ring_data;
     wire         fv_valid;
@@ -46,8 +46,6 @@ module tb_extractor;
         .ring_read_slot(ring_read_slot),
         .ring_read_index(ring_read_index),
         .ring_data(ring_data),
-        .ring_free(ring_free),
-        .ring_free_slot(ring_free_slot),
         .fv_valid(fv_valid),
         .fv_ready(fv_ready),
         .fv_release(fv_release),
@@ -56,6 +54,15 @@ module tb_extractor;
         .fv_fields(fv_fields),
         .bank_busy(bank_busy)
     );
+
+    // the bench releases a slot in the cycle after its last read
+    reg          ring_free = 1'b0;
+    reg  [3:0]   ring_free_slot;
+
+    always @(posedge clk) begin
+        ring_free      <= !reset && dut.issue && !dut.more;
+        ring_free_slot <= dut.token[15:12];
+    end
 
     window_ring u_ring (
         .clk(clk),

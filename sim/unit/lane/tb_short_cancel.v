@@ -203,7 +203,7 @@ module tb_short_cancel;
                 .frame_commit(frame_commit), .frame_abort(frame_abort), .commit_length(commit_length),
                 .word_room(word_room), .descriptor_room(descriptor_room),
                 .core_clk(core_clk), .core_reset(core_reset),
-                .freeze(1'b0), .clear(1'b0), .running(1'b1), .drained(),
+                .freeze(1'b0), .clear(1'b0), .drained(),
                 .commit_event(), .commit_event_length(),
                 .open_start(open_start[9*g +: 9]), .open_words(open_words[6*g +: 6]),
                 .gather_valid(gather_valid[g]), .gather_length(gather_length[11*g +: 11]),
@@ -212,8 +212,7 @@ module tb_short_cancel;
                 .gather_address(gather_address[9*g +: 9]),
                 .forward_valid(forward_valid[g]), .forward_start(), .forward_length(),
                 .forward_read(1'b0), .forward_address(9'd0), .forward_grant(),
-                .forward_release(forward_release[g]), .read_data(read_data[64*g +: 64]),
-                .port_ready()
+                .forward_release(forward_release[g]), .read_data(read_data[64*g +: 64])
             );
 
             // frames that have published a word in the receive domain

@@ -396,33 +396,49 @@ DR-38    ``timing.lpf`` carries ``BLOCK RESETPATHS``   minor     Remove the two 
          Clocks chapter lists without a bound, are
          held to their clock pair's bound by
          ``check_crossings``.
-DR-39    ``too_long`` of ``mac_rx`` is set only when   minor     Drop the register, or decide on it alone.     ``make
-         a byte arrives with ``length`` above 1526,                                                            review-formal-mac-rx``,
-         and ``length`` then stays at 1527. Both of                                                            ``too_long`` implies a
-         its uses, the last partial word in                                                                    length above 1526 by
-         ``FINISH`` and the oversize decision in                                                               induction, and a planted
-         ``DECIDE``, also compare ``length`` with                                                              copy that sets it at 11
-         1526, so the register never changes an                                                                bytes fails, pass
-         outcome.
-DR-40    ``port_ready`` (``running`` of the clock      minor     The Resets section names ``freeze`` and the   none needed, no unit in
-         monitor) has no load. The Resets section                frozen pointers as what the core sees, or a   ``rtl/`` reads the net
-         gives ``port_ready`` low as what the core               unit uses ``port_ready``.
-         sees while a receive side is in reset, but
-         it ends on a wire of ``ipf_top`` that only
-         the testbench reads, so the eight flip-flops
-         are removed in synthesis. The core is kept
-         off the partial frame by ``freeze`` and the
-         frozen descriptor tail.
-DR-41    ``rate_good`` of the clock monitor includes   minor     Drop the term.                                none needed, a Boolean
-         ``!timeout``, and each of its three uses has                                                          identity
-         the form ``timeout || (window_end &&
-         !rate_good)``, in which the term cannot
-         change the result.
-DR-42    The extractor drives ``ring_free`` and        minor     Drop the two ports and their flip-flops.      none needed, the outputs
-         ``ring_free_slot`` from five flip-flops, and                                                          have no reader
-         ``lane`` connects them to wires named
-         ``*_unused``, because a ring slot is
-         released with its verdict, by the capture
-         writer or by the gatherer. The flip-flops of
-         both lanes decide nothing.
+DR-39    ``too_long`` of ``mac_rx`` is set only when   minor     The register is removed. The length count     ``make
+         a byte arrives with ``length`` above 1526,              stops at 1527, so the compare with 1526       review-formal-mac-rx``
+         and ``length`` then stays at 1527. Both of              alone decides the last partial word in        proved on 8574c5d that
+         its uses, the last partial word in                      ``FINISH`` and the oversize decision in       ``too_long`` implies a
+         ``FINISH`` and the oversize decision in                 ``DECIDE``, as before.                        length above 1526, failed
+         ``DECIDE``, also compare ``length`` with                                                              on its planted copy, and
+         1526, so the register never changes an                                                                was removed with the
+         outcome.                                                                                              register. ``unit-mac`` (12
+                                                                                                               scenarios, 14 planted
+                                                                                                               faults), ``sim-short`` and
+                                                                                                               ``sim-units`` pass on
+                                                                                                               6c4eb7f, and ``make
+                                                                                                               ooc-mac`` meets its
+                                                                                                               targets (rxc 208.8 MHz on
+                                                                                                               seed 1, 220.8 before),
+                                                                                                               pass
+DR-40    ``port_ready`` (``running`` of the clock      minor     The ``running`` flip-flop of the clock        ``unit-mac`` and
+         monitor) has no load. The Resets section                monitor and the ``running`` and               ``unit-lane-cancel`` pass
+         gives ``port_ready`` low as what the core               ``port_ready`` ports of ``rx_buffer`` are     on 6c4eb7f, and a Yosys
+         sees while a receive side is in reset, but              removed. ``port_mac`` drives ``port_ready``   ``equiv_induct`` of
+         it ends on a wire of ``ipf_top`` that only              from ``~receive_hold``, which ``running``     ``rx_buffer`` against
+         the testbench reads, so the eight flip-flops            always equalled, for its testbench, and no    8574c5d, without the two
+         are removed in synthesis. The core is kept              unit reads it. The Resets section names       ports, proves its 1,037
+         off the partial frame by ``freeze`` and the             ``freeze`` and ``port_status[1]`` instead.    matched signals equal,
+         frozen descriptor tail.                                                                               pass
+DR-41    ``rate_good`` of the clock monitor includes   minor     The term is removed.                          A Yosys ``equiv_induct``
+         ``!timeout``, and each of its three uses has                                                          of ``clock_monitor``
+         the form ``timeout || (window_end &&                                                                  against 8574c5d, without
+         !rate_good)``, in which the term cannot                                                               ``running``, proves all 44
+         change the result.                                                                                    matched signals equal and
+                                                                                                               fails on a copy without
+                                                                                                               the ``timeout`` term of
+                                                                                                               the loss test.
+                                                                                                               ``unit-mac`` passes on
+                                                                                                               6c4eb7f, pass
+DR-42    The extractor drives ``ring_free`` and        minor     The two ports and their five flip-flops are   ``unit-lane`` (16 windows
+         ``ring_free_slot`` from five flip-flops, and            removed. The extractor unit bench releases    in 548 cycles, as before),
+         ``lane`` connects them to wires named                   its slots in the cycle after their last       ``unit-lane-cancel`` and
+         ``*_unused``, because a ring slot is                    read, as the ports did.                       ``unit-lane-model`` pass
+         released with its verdict, by the capture                                                             on 6c4eb7f, and a Yosys
+         writer or by the gatherer. The flip-flops of                                                          ``equiv_induct`` of
+         both lanes decide nothing.                                                                            ``extractor`` against
+                                                                                                               8574c5d proves its 4,749
+                                                                                                               matched signals equal,
+                                                                                                               pass
 =======  ============================================  ========  ============================================  ==========================

@@ -18,7 +18,11 @@ corrected. DR-30 and DR-31 come from the full-rate probes of the lane stages
 and the extractor bench's cycle count, and both are corrected. DR-32 comes
 from a testbench of ``RING_READ`` writes around a ring flush and is corrected.
 DR-33 comes from a comparison of the reset rules of the SDRAM chapter with
-``capture_core`` and is corrected.
+``capture_core`` and is corrected. DR-35 to DR-42 come from a reading of the
+released design for unsafe crossings, resets, constraints and logic that
+decides nothing. DR-35 and DR-39 to DR-42 are corrected, DR-36 is a question
+that a routed check of the QSPI pad paths would settle, and DR-37 and DR-38
+are limits of the timer that are stated and not corrected.
 
 Tests in the last column are top-level testbench scenarios unless another
 target is named. "Pass" means that the test ran and passed on the tree named in the

@@ -24,13 +24,7 @@ if dq_pads:
     bottom = max(loc.y for loc in dq_pads)
     regions["sdram_pads"] = (max(left - 18, 0), max(top - 10, 0), right, min(bottom + 8, 95))
 
-# Every transition unit's block RAMs on sites of its own. Each unit reads its node record from
-# nine block RAMs and its key and length windows from four more, and with the block RAMs free in
-# the lane's half the placer spread one unit's RAMs over up to 56 columns and three RAM rows
-# (run 24), so that its select loop and its record crossed the congested RAM rows. Each unit
-# now takes two groups of four block RAM columns on two RAM rows, with its node RAMs on one row
-# and the rest on the other, and its logic is drawn between them. Row 22 keeps free sites near
-# the pins on each side for the port FIFOs.
+# block RAM sites by column group and row
 ebr_bels = {}
 for bel in ctx.getBels():
     if str(ctx.getBelType(bel)) == "DP16KD":
@@ -48,49 +42,15 @@ print("floorplan: block RAM rows %s, column groups %s" % (ebr_rows, [(g[0], g[-1
 if len(ebr_rows) != 4 or len(ebr_groups) != 13 or any(len(g) != 4 for g in ebr_groups):
     raise RuntimeError("floorplan: unexpected block RAM layout")
 
-# (lane, unit): first of two column groups, node RAM row, window RAM row
-UNIT_PLAN = {
-    (0, 0): (1, 2, 1),
-    (0, 1): (3, 0, 1),
-    (0, 2): (5, 2, 1),
-    (1, 0): (9, 2, 1),
-    (1, 1): (7, 0, 1),
-    (1, 2): (11, 2, 1),
-}
 block_rams = []
 for name, cell in ctx.cells:
     if str(cell.type) == "DP16KD":
         block_rams.append(name)
-unit_rams = {}
-for name in block_rams:
-    if ".u_unit." in name:
-        unit_rams.setdefault(name[:name.find(".u_unit.") + 8], []).append(name)
-
-locked = 0
-for (lane, unit), (group, node_row, window_row) in UNIT_PLAN.items():
-    prefix = "u_core.lanes[%d].u_lane.u_parser.unit[%d].u_unit." % (lane, unit)
-    columns = ebr_groups[group] + ebr_groups[group + 1]
-    node_sites = [ebr_bels[(x, ebr_rows[node_row])] for x in columns]
-    window_sites = [ebr_bels[(x, ebr_rows[window_row])] for x in columns]
-    rams = sorted(unit_rams.get(prefix, []))
-    nodes = [name for name in rams if ".u_nodes." in name]
-    windows = [name for name in rams if ".u_nodes." not in name]
-    if len(nodes) != 9 or len(windows) != 4 or len(rams) != 13:
-        raise RuntimeError("floorplan: unit %d.%d has %d node and %d window block RAMs"
-                           % (lane, unit, len(nodes), len(windows)))
-    # the ninth node RAM goes beside the windows, the middle of the window row
-    placement = list(zip(nodes[:8], node_sites)) + list(zip([nodes[8]] + windows, window_sites[2:7]))
-    for name, bel in placement:
-        ctx.cells[name].setAttr("BEL", bel)
-        locked += 1
-    print("floorplan: unit %d.%d block RAMs on rows %d and %d, columns %d to %d"
-          % (lane, unit, ebr_rows[node_row], ebr_rows[window_row], columns[0], columns[-1]))
-print("floorplan: %d unit block RAMs locked" % locked)
 
 # The port FIFOs take the sites of row 22 nearest their pins, and ports 2 and 3 receive on
-# row 46, nearer their receive pins. Left free, they went to the middle of the die, 50 columns
-# from their transmit pins. Each entry is (column group, site in group, RAM row) for the two
-# transmit and then the two receive block RAMs.
+# row 46, nearer their receive pins. Left free beside locked parser RAMs, they went to the
+# middle of the die, 50 columns from their transmit pins (run 25). Each entry is (column group,
+# site in group, RAM row) for the two transmit and then the two receive block RAMs.
 PORT_PLAN = {
     1: ((0, 0, 0), (0, 1, 0), (2, 0, 0), (2, 1, 0)),
     0: ((0, 2, 0), (0, 3, 0), (2, 2, 0), (2, 3, 0)),
@@ -101,6 +61,7 @@ PORT_PLAN = {
     6: ((11, 0, 0), (11, 1, 0), (11, 2, 0), (11, 3, 0)),
     4: ((12, 0, 0), (12, 1, 0), (12, 2, 0), (12, 3, 0)),
 }
+locked = 0
 for port, sites in PORT_PLAN.items():
     rams = []
     for side in ("u_tx_buffer", "u_rx_buffer"):
@@ -111,7 +72,7 @@ for port, sites in PORT_PLAN.items():
     for name, (group, index, row) in zip(rams, sites):
         ctx.cells[name].setAttr("BEL", ebr_bels[(ebr_groups[group][index], ebr_rows[row])])
         locked += 1
-print("floorplan: %d block RAMs locked in all" % locked)
+print("floorplan: %d port FIFO block RAMs locked" % locked)
 
 for name, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)

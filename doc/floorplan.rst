@@ -57,31 +57,12 @@ because holding whole port MACs left the static placer unable to legalise.
 Locked block RAMs
 -----------------
 
-Every parser transition unit has 13 block RAMs: nine hold its node table and
-four its key and length windows. Free in the lane's half, one unit's RAMs were
-spread over up to 56 columns and three RAM rows, and its select loop and node
-record crossed the most congested rows of the die. Each unit's RAMs are
-therefore locked to two adjacent column groups: the first eight node RAMs on
-one row, and the ninth node RAM and the four window RAMs on the middle five
-sites of row 46. The unit's logic is not held, and the placer draws it between
-its two rows.
-
-=========  =============  ============  ==============
-Unit       Columns        Node row      Window row
-=========  =============  ============  ==============
-lane 0.0   13 to 28       70            46
-lane 0.1   31 to 46       22            46
-lane 0.2   49 to 64       70            46
-lane 1.0   87 to 102      70            46
-lane 1.1   69 to 84       22            46
-lane 1.2   105 to 120     70            46
-=========  =============  ============  ==============
-
 Each port's two transmit and two receive FIFO RAMs are locked to the sites of
-row 22 nearest its pins. Free, several of them went to the middle of the die,
-50 columns from their transmit pins, and the transmit clock lost up to 28 MHz
-in the placement estimate. Ports 2 and 3 take their receive FIFOs on row 46,
-nearer their receive pins.
+row 22 nearest its pins, and ports 2 and 3 take their receive FIFOs on row 46,
+nearer their receive pins. In a placement with the parser units' RAMs locked
+and the port FIFOs free, several port FIFOs went to the middle of the die, 50
+columns from their transmit pins, and the transmit clock lost up to 28 MHz in
+the placement estimate.
 
 ======  =====================  =====================
 Port    Transmit FIFO sites    Receive FIFO sites
@@ -96,9 +77,16 @@ Port    Transmit FIFO sites    Receive FIFO sites
 7       87, 89 on row 22       91, 93 on row 22
 ======  =====================  =====================
 
-The remaining 52 block RAMs (classifier entry tables, window ring, capture
-FIFOs and rule statistics) are placed by the placer within their lane's half
-or anywhere for the statistics.
+The other 130 block RAMs are placed by the placer, within their lane's half
+for the parser units, classifier entry tables, window rings and capture FIFOs,
+and anywhere for the rule statistics. Locking each parser unit's 13 RAMs to
+two column groups of two RAM rows, with its node RAMs on one row and its
+window RAMs on row 46, raised the placement estimate of core_clk by 3.6 to
+15.0 MHz on four seeds, but router2 stalled at 3,097 to 4,766 overused wires on
+five routes. Its congestion map put most of the overuse on the extractor and
+classifier nets in the bottom rows of the die, which the units' logic between
+rows 46 and 70 left with less room. The record of the full-size runs gives both
+floorplans' figures.
 
 Before routing
 --------------
@@ -122,13 +110,13 @@ core_clk, a congestion map and the cell locations from which
 Placement
 ---------
 
-.. image:: ../runs/pnr-full/placement-run25.png
+.. image:: ../runs/pnr-full/placement-run27.png
 
-The picture shows the placement of seed 1 of this floorplan on the netlist of
-5964fb0, drawn by ``scripts/placement_png.py`` from the cells that
+The picture shows the placement of seed 2 of this floorplan on the netlist of
+ec923f6, drawn by ``scripts/placement_png.py`` from the cells that
 ``flow/placement_report.py`` wrote before routing: one square per tile in the
 colour of the unit with most cells there, dark and light red the parsers of
 lanes 0 and 1, dark and light blue their extractors, dark and light green their
 classifiers, purple the rest of the lanes, orange the port MACs, teal the host
-and grey the rest. The record of the full-size runs gives the routed pictures
-and figures.
+and grey the rest. No route of this floorplan has finished, so the picture
+is of the placement.

@@ -61,12 +61,17 @@ PORT_PLAN = {
     6: ((11, 0, 0), (11, 1, 0), (11, 2, 0), (11, 3, 0)),
     4: ((12, 0, 0), (12, 1, 0), (12, 2, 0), (12, 3, 0)),
 }
-locked = 0
-for port, sites in PORT_PLAN.items():
-    rams = []
+# the probes of the pin stages place designs without ports, which lock nothing here
+port_rams = {}
+for port in PORT_PLAN:
     for side in ("u_tx_buffer", "u_rx_buffer"):
         prefix = "ports[%d].u_port.%s.u_data." % (port, side)
-        rams += sorted(name for name in block_rams if name.startswith(prefix))
+        port_rams.setdefault(port, []).extend(sorted(name for name in block_rams if name.startswith(prefix)))
+locked = 0
+for port, sites in PORT_PLAN.items():
+    rams = port_rams[port]
+    if not any(port_rams.values()):
+        break
     if len(rams) != 4:
         raise RuntimeError("floorplan: port %d has %d FIFO block RAMs" % (port, len(rams)))
     for name, (group, index, row) in zip(rams, sites):

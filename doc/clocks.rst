@@ -45,8 +45,9 @@ them as ``Derived frequency constraint of 125.0 MHz for net ...``. It does not
 read the ``FREQUENCY_PIN_*`` attributes in ``rtl/ipf_clocks.v``, so a changed
 divider changes the target even where those attributes are left as they are.
 ``timing.lpf`` also holds ``BLOCK RESETPATHS`` and ``BLOCK ASYNCPATHS``, which
-nextpnr 0.11 accepts without a message. Whether it acts on them was not
-checked.
+nextpnr 0.11 accepts without a message. They exclude nothing in this flow,
+since nextpnr reports the same worst path into a reset input with and without
+them (``make review-block-probe``, DR-38).
 
 ==============  ========  =========  ======  ==========  ==============  =======
 PLL             CLKI_DIV  CLKFB_DIV  Output  Output DIV  CPHASE, FPHASE  VCO

@@ -82,8 +82,8 @@ for the parser units, classifier entry tables, window rings and capture FIFOs,
 and anywhere for the rule statistics. Locking each parser unit's 13 RAMs to
 two column groups of two RAM rows, with its node RAMs on one row and its
 window RAMs on row 46, raised the placement estimate of core_clk by 3.6 to
-15.0 MHz on four seeds, but router2 stalled at 3,097 to 4,766 overused wires on
-five routes. Its congestion map put most of the overuse on the extractor and
+15.0 MHz on four seeds, but router2 stalled at 3,097 to 5,009 overused wires on
+the eight routes of runs 26 and 27a. Its congestion map put most of the overuse on the extractor and
 classifier nets in the bottom rows of the die, which the units' logic between
 rows 46 and 70 left with less room. The record of the full-size runs gives both
 floorplans' figures.

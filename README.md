@@ -44,9 +44,13 @@ with a line `N passed, N failed`.
 | `sim` | top-level testbench, scenarios `short`, `mdio` and `statistics` | yes |
 | `mutants` | planted faults of `tests/mutants.tsv` | yes |
 | `synth`, `pack` | `synth_ecp5 -nowidelut` of `ipf_top`, nextpnr pack with the pin plan | yes |
-| `pnr-check-N` | place and route on seed `N`, then the timing, crossing, receive clock and SDRAM DQ route checks | no |
+| `pnr-check-N` | place and route on seed `N`, then the timing, crossing, receive clock and SDRAM DQ route checks. `route-checks-N` runs the checks alone on what a route left | no |
 | `place-N` | placement alone on seed `N`, with estimated core_clk paths, a congestion map and a picture | no |
-| `release` | out-of-context timing of each unit, the receive clock and SDRAM DQ route probes, planted faults of the host and MDIO units, review scenarios, full-rate simulation, coverage, `four-state-top`, `netlist-smoke` | no |
+| `routes` | the four routes of the release seeds side by side, their checks and the pack of the committed seed, with one summary | no |
+| `release` | the four routes and the pack of `routes`, out-of-context timing of each unit, the receive clock and SDRAM DQ route probes, planted faults, review scenarios, full-rate simulation, coverage, `four-state-top`, `netlist-smoke`, `netlist-mac`, ending with one summary line per bar | no |
+| `unit-sizes` | LUT, flip-flop, LUT RAM and block RAM count of every unit in the synthesized netlist, for the Memory and logic table | no |
+| `merged-registers` | flip-flops that synthesis merged although their names say they must stay apart | no |
+| `review-*` | the probes of the review findings DR-35 to DR-38 (reset data, QSPI pads, LUT RAM timing arcs, `BLOCK` lines) | no |
 | `model` | Murphi models of `doc/models.rst`, with Rumur | no |
 
 The tools are those of the machine image: Yosys 0.69 with its ECP5 flow,
@@ -56,137 +60,233 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 
 ## Status
 
-Each figure below names the run and commit that made it, and the runs are
-recorded under `runs/`. The RTL changed last in 875ed79, which restarts the
-capture read buffer on a `RING_READ` write in the cycle after a flush (DR-32),
-a change of one condition in `capture_core`. Before that it changed in
-8c133d6, which lets the extractor read the next frame's last beat while the
-classifier releases the field vector, after the timing work on the gatherer,
-parser lane, port counters, host core, capture writer, forwarder and extractor
-of 5446bac. The full-rate, coverage, netlist and out-of-context figures below
-were made on 9a9d749, whose RTL is that of 8c133d6, and the full-size routes
-of run 24 are of 9a9d749 too. CI, the review scenarios and the four-state run
-were repeated on the final RTL, as each row says. "Pass" in the review table
-of `doc/design_review.rst` refers to these trees.
+Each figure below names the run and commit that made it, and the runs that
+decided something are recorded under `runs/`. The RTL changed last in
+66821f4. That merge brings the synchronized copies of the capture hold and of
+the core reset's restore flag (03e9e7e, DR-35) and the removal of four pieces
+of logic that decided nothing (6c4eb7f, DR-39 to DR-42) into a tree whose ring
+writer already reads each capture lane's next record head ahead (0f0975a,
+DR-34). The commits after it change only the documents and the floorplan. The
+release figures come from `make release` on 3380b27, whose RTL is that of
+66821f4, and the CI figures from a CI run on 84ffed1, which adds only a run record. Rows that name an earlier commit
+keep the figure of that run, because the release does not repeat it. "Pass" in
+the review table of `doc/design_review.rst` refers to the tree that a row
+names, and otherwise to 3380b27.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| CI from a clean clone with an empty `HOME` | 6 steps passed, 0 failed, 6 minutes 23 seconds from the clone to the last line | `env -u HOME CI=true bash .ci/run` on d6b394d |
-| Worst-case latency within 4 us by construction | the Specification chapter's sum is 272 core cycles, 3.05 us at 90 MHz, and 273 cycles, 3.44 us at 80 MHz; the sum holds down to 71.2 MHz and the host bus to 76.9 MHz; `worst_case` (lane 1's four ports committing 260-byte frames of 24 headers with four profiles together, parser slots full) measures 2.741 us against the 3.046 us bound, and checks that its derived sum equals the section's total | Latency section; `make sim-review` on 9a9d749 and d6b394d |
-| Lane load at 64 bytes with four profiles (DR-30) | verdicts at least 9 cycles apart in both lanes, 53.6 MHz of need, margin 1.68 at 90 MHz and 1.49 at 80 MHz; every PHY 15,000 ppm fast for 2 ms, 24,160 frames, 0 lost, receive FIFOs flat at 14.6 to 17.9 words | `drift_64`, `runs/fullrate` run 34 on 9a9d749 |
-| Short top-level testbench against the model, with the SDRAM model and a PHY management model on the pins | `short`: 903 frames, 0 lost, 16,145 checks passed, worst latency 1.843 us, 184 capture records of 184 flagged frames read back and compared; `mdio`: 12,460 checks; `statistics`: 15,846 checks, 2,048 rules read and compared | `make sim` in CI on d6b394d |
-| Review scenarios | 30 of 30 pass: `order`, `swap_refuse`, `clock_stop`, `discard_counts`, `core_reset`, `tx_reset` (worst latency of all, 3.688 us), `drift`, `corners`, `sdram_reset`, `capture_flood` (1,064 flagged, 456 records, 608 drops counted exactly, 2.754 us), `worst_case`, and nineteen early gather scenarios for the cancels, clock stops, swaps and DR-17 to DR-24; port counters compared after every core and transmit reset | `make sim-review` on 9a9d749 and d6b394d |
-| Full-rate run at 90 MHz core clock, all eight ports at line rate | 13,661 frames, 0 lost, 282,968 checks passed, worst latency 1.850 us | `make fullrate` on 9a9d749 (`runs/fullrate`, run 29) |
-| Lane load worst cases, all eight ports at line rate for 2.5 ms each | 253-byte frames 2.746 us, deepest parse at 244 bytes 2.746 us, four profiles at 64 bytes 1.322 us, 0 lost in each | runs 30 to 32 on 9a9d749 |
-| Transmit FIFO level under drift (DR-1) | at 15,000 ppm every port reaches 176 words at 0.785 to 0.806 ms (0.868 ms computed) and holds a mean of 186.9 to 187.1 words against the 192-word threshold; at 200 ppm (`drift`) 0 lost | run 33 and `make sim-review` on 9a9d749 |
-| Line coverage of the RTL by the testbench | 97.4% of 2,714 Verilator line points over eleven scenarios, limit 90% | `make tb-coverage` on 9a9d749 |
-| Unit tests | every unit test of `make test` passes, among them rule statistics (5.15 M cycles, 3.3 M updates, 1,177 core resets, 864 clears with a reset around their answer), SDRAM controller against the SDRAM model (98.40% on sequential writes), capture path against the real controller, MDIO master at 90 and 80 MHz, host interface with `rule_stats` itself in the bench (457,957 checks in 16 scenarios, among them a clear answered across every core reset position with lane hits, DR-25, and a capture take cut by a core reset, DR-26), classifier (error pulse queue cycle-exact with the 128 threshold) | `make test` in CI on d6b394d |
-| Unit tests of the compiler and the model, written from the specification | 99 and 44 tests pass, 35 planted faults caught by `unit-tests-selfcheck` | `make unit-compiler unit-model` on 4210b01 |
-| Compiler refuses 2,048 rules, places the 1,800-rule reference set (DR-10) | 1,832 placed before the refusal, 1,800 of 1,800 placed | `test_capacity_2048` |
-| Parser lane alone at 120 MHz (DR-9) | 128.42 MHz on the committed seed 2, 121.40, 123.20 and 129.15 MHz on seeds 1, 3 and 4 | `make ooc-parser` on 9a9d749 (`runs/ooc-parser`, step 18) |
-| Other units alone, a third above their clocks | lane logic 137.48 and 135.94 MHz (seeds 1 and 2); port MAC 220.8, 197.0 and 194.1 MHz (rx, tx, core); classifier 150.3 MHz; rule statistics 168.7 MHz; MDIO master 254.9 MHz; SDRAM controller 151.0 MHz; capture writer 133.1 and 137.5 MHz (core and SDRAM sides); host 192.8 and 179.9 MHz (qspi and core) | `make ooc-*` on 9a9d749 |
-| Clock crossings in a routed design | `check_crossings` passes: every bound met, the SDRAM crossings at 1.87 to 1.95 ns against 10.0 ns and the capture clock transfer at 1.85 ns against 5.5 ns, all 382 synchronizer hops at 0.96 ns or less (run 19 had 8.64 ns and 124 hops over 1.0 ns before the synchronizer step) | run 20-2 on 98ee56f (`runs/pnr-full`), the last routed netlist |
-| Receive clock routes of ports 6 and 7 (DR-14) | 0.575 ns in the routed design, inside 0.45 to 1.05 ns | runs 19-5, 19-2 and 20-2 |
-| `RING_READ` writes around a capture flush (DR-32) | a write at every core cycle from two before to four after the `ring_flushed` pulse is either cleared by the flush or restarts the read buffer at its value, and every capture word after it is the ring word at the host's position | `make unit-capture-flush` (in `make test`) on 875ed79 |
-| SDRAM pin stage | 24 output registers and 32 DQ capture registers in I/O logic, 32 separate DQ enables; the DQ write data and enables, which leave from fabric flip-flops, held by the floorplan within 18 columns of their pads, worst routes 2.184 and 1.045 ns against the 3.1 ns setup margin in the pin stage alone | `make pins-sdram`, `make sdram-io-probe` on 9a9d749 |
-| Pin plan | 168 pins, banks and I/O standards checked against the device database | `make pincheck` |
-| Four-state run of the whole design (Icarus) | no unknown output pin or control signal in 120,000 samples over 60 us after every reset is released; a planted reset fault is caught | `make four-state-top` on 9a9d749 and d6b394d |
-| Netlist smoke test | scenario `short` on the synthesized `ipf_top` at the pins: 823 frames, 0 lost, 1,669 checks passed, worst latency 1.777 us | `make netlist-smoke` on 9a9d749 |
-| Planted faults | 10 of 10 caught in `make mutants`; 37 of 37 in the host interface, among them the subtraction issued after the lane hits | `make mutants` in CI on d6b394d; `make unit-host-planted` on 9a9d749 |
-| Protocol models | bank swap 813 states, host handshake 1,008, capture ring with the core side's decision stage, reservation pointers and job queues 3.60 M, early window gather 23.9 M checked in three parts of 3.9 M to 6.4 M, each 16 to 37 s of its 300 s limit, no error; 21 faulty variants rejected | `make model` on eed076c |
+| CI from a clean clone with an empty `HOME` | 6 steps passed, 0 failed, 663 s from the start of `.ci/run` to its last line | `env -u HOME CI=true bash .ci/run` on 84ffed1, whose tree is that of 3380b27 with one run record added |
+| Worst-case latency within 4 us by construction | The Specification chapter's sum is 272 core cycles, 3.05 us at 90 MHz, and 273 cycles, 3.44 us at 80 MHz. The sum holds down to 71.2 MHz and the host bus down to 76.9 MHz. `worst_case` (lane 1's four ports committing 260-byte frames of 24 headers with four profiles together, parser slots full) checks that its derived sum equals the section's total and measures 2.741 us against the 3.046 us bound | Latency section, and `make sim-review` in the release on 3380b27 |
+| Lane load at 64 bytes with four profiles (DR-30) | Verdicts at least 9 cycles apart, 53.6 MHz of need, a margin of 1.68 at 90 MHz and 1.49 at 80 MHz. `drift_64`, every PHY 15,000 ppm fast for 2 ms, gives 24,160 frames, 0 lost, verdicts at least 9 cycles apart in both lanes and receive FIFOs at a mean of 14.6 to 17.9 words | Lane load section, and `make fullrate` in the release on 3380b27 |
+| Short top-level testbench against the model, with the SDRAM model and a PHY management model on the pins | `short`, `mdio` and `statistics` pass. `short` receives 903 frames with 0 lost, 16,145 checks passed and a worst latency of 1.843 us, `mdio` 464 frames with 12,460 checks, and `statistics` 690 frames with 15,846 checks and all 2,048 rules read and compared | `make sim` in CI on 84ffed1 |
+| Review scenarios | 31 scenarios, all 31 pass, the worst latency 3.688 us in `tx_reset`, `capture_flood` with 1,064 flagged, 456 records and 608 drops counted exactly, `capture_reset` with 96 flagged, 90 records and 6 drops. They are `order`, `swap_refuse`, `clock_stop`, `discard_counts`, `core_reset`, `tx_reset`, `drift`, `corners`, `sdram_reset`, `capture_flood`, `capture_reset`, `worst_case`, and nineteen early gather scenarios for the cancels (among them `short_cancel`), clock stops, swaps and DR-17 to DR-24 | `make sim-review` in the release on 3380b27 |
+| Full-rate run at 90 MHz core clock, all eight ports at line rate | 13,661 frames, 0 lost, 282,968 checks passed, worst latency 1.850 us | `fullrate` phase of `make fullrate` in the release on 3380b27 |
+| Lane load worst cases, all eight ports at line rate | 253-byte frames, the deepest parse at 244 bytes and four profiles at 64 bytes, 2.746, 2.746 and 1.322 us worst latency over 3,656, 3,784 and 11,904 frames, 0 lost in each | `lane_253`, `lane_deep` and `lane_profiles` of `make fullrate` in the release on 3380b27 |
+| Transmit FIFO level under drift (DR-1) | At 15,000 ppm every port reaches 176 words at 0.785 to 0.806 ms and holds a mean of 186.9 to 187.2 words against the 192-word threshold, and `drift` at 200 ppm among the review scenarios | `drift_level` of `make fullrate` and `make sim-review` in the release on 3380b27 |
+| Line coverage of the RTL by the testbench | 97.5% of 2,780 of the Verilator line points over eleven scenarios, limit 90% | `make tb-coverage` in the release on 3380b27 |
+| Unit tests | Every unit test passes. `make test` runs the testbench of every unit, among them rule statistics, the SDRAM controller against the SDRAM model, the capture path against the real controller with 4- to 20-word records and host reads and the flush bench, the gatherer with the real receive MAC and buffer (`unit-lane-cancel`), the MDIO master at 90 and 80 MHz, the host interface with `rule_stats` in the bench and reads during the power-on reset, and the classifier. It also checks the crossing check, the merged register search, the unit size count and the release summary on faulty inputs. The full 100 us SDRAM power-up wait gives 23,256 checks, 0 failures and 0 model violations | `make test` in CI on 84ffed1, and `make unit-sdram-power-up` in the release |
+| Unit tests of the compiler and the model, written from the specification | 99 and 44 tests pass. 35 planted faults caught by `unit-tests-selfcheck` | `make unit-compiler unit-model` on 4210b01, whose compiler, model and tests are those of 3380b27, and `make unit-tests-selfcheck` in the release |
+| Compiler refuses 2,048 rules, places the 1,800-rule reference set (DR-10) | 1,832 of 2,048 placed before the refusal, 1,800 of 1,800 placed | `test_capacity_2048`, and the refusal message of `ipfc` run by hand on 3380b27 |
+| Parser lane alone at 120 MHz (DR-9) | 127.75 MHz on the committed seed 2, 130.02 and 128.24 MHz on seeds 1 and 4, and 115.86 MHz on seed 3, which misses (known issues) | `make ooc-parser` in the release on 3380b27 |
+| Other units alone, a third above their clocks | lane logic 143.00 and 128.22 MHz (seeds 1 and 2), port MAC 208.8, 193.3 and 185.9 MHz (rx, tx, core), classifier 150.3 MHz, rule statistics 168.7 MHz, MDIO master 254.9 MHz, SDRAM controller 151.0 MHz, capture writer 129.1 and 141.5 MHz (core and SDRAM sides), host 192.8 and 172.7 MHz (qspi and core) | `make ooc-*` in the release on 3380b27 |
+| Receive clock routes of ports 6 and 7 (DR-14) | 0.575 ns in the routed design, inside 0.45 to 1.05 ns. The receive capture alone passes with the pin plan and rejects port 0 with its clock and data balls swapped | runs 19-5, 19-2 and 20-2 (`runs/pnr-full`), and `make rx-clock-probe` in the release on 3380b27 |
+| `RING_READ` writes around a capture flush (DR-32) | A write at every core cycle from two before to four after the `ring_flushed` pulse is either cleared by the flush or restarts the read buffer at its value, and every capture word after it is the ring word at the host's position | `make unit-capture-flush` (in `make test`) on 875ed79 and 03e9e7e |
+| Capture losses in a core reset counted (DR-33) | Every capture verdict that reaches the writer ends as a record or as one count of `CAPTURE_DROPS`, unless an SDRAM reset flushes it after its commit. `capture_reset` cuts flagged 260-byte frames with a core reset and requires exact drops. It failed on 5964fb0 (96 flagged, 90 records, `CAPTURE_DROPS` 0) and passes with `CAPTURE_DROPS` 6 | `make sim-review` and `make unit-capture` on 1466219 and c11cee2 |
+| Capture writes at every record length (DR-34) | Records of 4, 5, 8, 12 and 20 words on both lanes get 98.40% of the clocks with the host not reading, where 4-word records got 40.00% | `make unit-capture`, real controller, seed 4, on 0f0975a |
+| Resets without a clock reach logic only through a synchronizer (DR-35) | The reset data check found 12 edge detectors (5 on the capture hold, 7 on the core reset's restore flag) and 106 bits deciding on the hold, and finds none since the hold and restore flag reach `capture_core` logic through `sync_bit` copies. `unit-capture`, `unit-capture-flush`, `sdram_reset`, `capture_flood` and `capture_reset` pass | `make review-reset-data` on e18e1e8 and 03e9e7e |
+| Logic that decided nothing removed (DR-39 to DR-42) | `too_long` of `mac_rx`, the clock monitor's `running` flip-flop and `port_ready` ports, the `!timeout` term of `rate_good` and the extractor's `ring_free` outputs are removed. A formal proof showed `too_long` implied by the length compare, and Yosys `equiv_induct` against 8574c5d proves `rx_buffer` (1,037 matched signals), `clock_monitor` (44) and `extractor` (4,749) equal. `unit-mac`, `unit-lane`, `unit-lane-cancel`, `unit-lane-model`, `sim-short` and `sim-units` pass | review rows DR-39 to DR-42, on 8574c5d and 6c4eb7f |
+| Early window guard (DR-17) | The gatherer bench with the real receive MAC and buffer and Gray crossings routed apart within their bound opened a window before its frame had published a word 158 times in 2,400 frames at 120 MHz without the guard. The guard's removal is planted fault 11 of `tests/mutants.tsv` and is caught | `make unit-lane-cancel` on ce95a81 |
+| Host reads during the power-on reset | Every word reports `in_reset` (0x04) with zero data, and the `power_on_reset` scenario of `unit-host`, which failed with 10 checks before the change, passes | `make unit-host` on 2b67d7a |
+| SDRAM pin stage | Every output register of CKE, command, bank, address and DQM and every DQ capture register in I/O logic, and each DQ pad fed by a flip-flop of its own, 24 output registers, 32 DQ pins and 32 enables with 0 failures. The DQ write data and enables, which leave fabric flip-flops held by the floorplan within 18 columns of their pads, are checked against the 3.1 ns setup margin in the pin stage alone, worst routes 2.184 ns (write data) and 1.045 ns (enable), and a bad delay file is rejected with 4 errors | `make pins-sdram` and `make sdram-io-probe` in the release on 3380b27 |
+| Pin plan | 168 pins, 0 errors. Banks and I/O standards are checked against the device database, with fast slew on every budgeted RGMII, SDRAM and QSPI output and no DRIVE below 3.3 V, and every bad plan of `tests/cases/pins_bad` must be rejected | `make pincheck` in the release on 3380b27 |
+| Clock constraints, PLL settings and flow flags | 0 errors | `make flowcheck` in the release on 3380b27 |
+| Four-state run of the whole design (Icarus) | No unknown output pin or control signal in 16 signal groups of 120,000 samples after every reset is released, and a planted reset fault is caught | `make four-state-top` in the release on 3380b27 |
+| Netlist tests | `short` on the synthesized `ipf_top` at the pins (823 frames, 0 lost, 1,669 checks passed), and the port MAC testbench on its netlist (7 scenarios pass) | `make netlist-smoke` and `make netlist-mac` in the release on 3380b27 |
+| Planted faults | All 11 rows of `tests/mutants.tsv` caught, 39 of 39 in the host interface, 9 of 9 in the MDIO master, and a tRCD one clock short in the SDRAM controller | `make mutants`, `make unit-host-planted`, `make unit-mdio-planted` and `make unit-sdram-planted` in the release on 3380b27 |
+| Protocol models | Bank swap 813 states, host handshake 1,008, capture ring with the core side's decision stage, reservation pointers and job queues 3.60 M, early window gather 15.2 M in three parts of 3.9 M to 6.4 M, each 17 to 19 s of its 300 s limit, no error, 21 faulty variants rejected. The capture ring model with the core reset losses counted explores 3,435,491 states with no error, and the whole early gather model 23.9 M states in 145 s | `make model` on eed076c, and `rumur` by hand on 1466219 and c11cee2 (capture ring) and on eed076c (whole early gather model) |
 
 ### Known issues
 
 1. **core_clk misses 90 MHz in every full-size route.** Three attempts, each
    fixing the worst path of the one before, missed it. Run 18b reached 72.61
    MHz (worst path the parser's result hand-off), run 19 73.08 and 76.83 MHz on
-   seeds 5 and 2, and run 20-2, the complete design with the statistics, SDRAM,
-   capture and MDIO units on 98ee56f, 81.51 MHz, which is still the best routed
-   figure. Its worst path, the port counters' read-and-clear into a counter
-   RAM's write data (12.27 ns, 9.80 ns of routing), is now split over two
-   cycles, and its sdram_clk miss (97.25 MHz against 100, from a capture FIFO's
-   unregistered block RAM read) is fixed by a registered head entry. A fourth
-   round cut every path of run 21's placement above 11.1 ns outside the parser
-   units, each unit timed alone before and after (`runs/pnr-full`, runs 22 to
-   24). The placements of run 24 (9a9d749) estimate core_clk at 75.48 to 89.04
-   MHz on seven seeds and 83.70 MHz on the committed seed 2, the best of any
-   run, where run 21 estimated 71.91 and 74.43 MHz; on seed 2 only the parser
-   units' select loop (key word, match tree, next node, fetch node) lies above
-   11.0 ns, at 12.54 ns. In every route most of the worst path is routing in a
-   die that is 74% full. Every other clock met in every finished route, and no
-   hold violation was reported.
-2. **No full route of the released RTL has finished.** Run 22 (2786f68, the RTL
-   of d72646b with the capture head entry registered) stopped at the flow's
+   seeds 5 and 2, and run 20-2, the complete design on 98ee56f, 81.51 MHz,
+   which is still the best routed figure. Its worst path, the port counters'
+   read-and-clear into a counter RAM's write data (12.27 ns, 9.80 ns of
+   routing), is now split over two cycles, and its sdram_clk miss (97.25 MHz
+   against 100, from a capture FIFO's unregistered block RAM read) is fixed by
+   a registered head entry. A fourth round cut every path of run 21's
+   placement above 11.1 ns outside the parser units, each unit timed alone
+   before and after (`runs/pnr-full`, runs 22 to 24). Since then the
+   placements estimate core_clk at 75.48 to 89.04 MHz on seven seeds of
+   9a9d749 (run 24), 88.28 to 99.20 MHz on four seeds of the 5964fb0 netlist
+   with every parser unit's block RAMs locked (run 25d), and 81.63 to 95.67
+   MHz on ec923f6 (run 27), and 84.54 to 94.99 MHz on the four release seeds
+   of 3380b27 (run 29). None of these placements has routed. In every
+   finished route most of the worst path is routing, in a die whose LUT sites
+   are 74% used (run 24). Every other clock met in every finished route, and
+   no hold violation was reported. None of the four release routes of 3380b27
+   finished (run 29), so the released RTL has no routed core_clk figure.
+2. **No full-size route has finished since run 20-2.** Every route started in
+   runs 22 to 28 was stopped or lost. Run 22 (2786f68) stopped at the flow's
    three-hour limit on seed 5 at iteration 2,540 with 891 overused wires, its
    best 335 at iteration 1,924. Run 24 (9a9d749, seeds 1 to 7) was still in
-   router2 when this record was written, after about two hours, with its fewest
-   overused wires between 448 (seed 6, iteration 986) and 5,023 (seed 4), each
-   seed rising and falling again, where run 20-2 reached none at iteration
-   2,003. The placement's congestion estimate puts the hottest tiles on the
-   block RAM row at y = 22, and the parsers' nets carry most of their load
-   (`runs/pnr-full`, run 24). So the released RTL has no routed timing figure,
-   the crossing and receive clock checks have passed only on run 20-2's
-   netlist, and the new check of the SDRAM DQ output routes has run only on the
-   pin stage alone. The RTL changed once more after 9a9d749, in one condition
-   of `capture_core` (875ed79).
-3. **The design is over its LUT estimate.** The whole design packs to
-   62,702 TRELLIS_COMB (74%), 37,928 flip-flops, 968 LUT RAMs and 162 of 208 DP16KD in CI on d6b394d, against the plan's 49,700 LUTs. The early
-   window gather added about 4,100 and the statistics, SDRAM, capture and MDIO
-   units about 5,200 to the 52,858 of f8f484b.
-4. **The two-cycle select loop did not close.** It reached 71 MHz out of
+   router2 after about two hours when it was recorded, with its fewest
+   overused wires between 448 (seed 6) and 5,023 (seed 4), and its end is not
+   recorded. Runs 26 and 27a locked every parser unit's block RAMs (5ca13c2)
+   and were stopped by hand once their overuse had stayed above 3,000 wires
+   for over 150 iterations, at best 3,097 to 5,009. The router2 heatmap of run
+   26 put most of the overuse on the classifiers' and extractors' nets in the
+   bottom rows of the die, so the floorplan now locks only the port FIFO RAMs
+   and leaves the parser units' RAMs to the placer (fa02a42, Floorplan
+   chapter). Run 27b routed ec923f6 with that floorplan and had come down to
+   1,277 to 1,904 overused wires on seeds 1, 2, 3 and 5 after one to 1.7
+   hours, seed 2 rising again, when the machine that ran it was shut down and
+   its logs were lost. Run 28, the same floorplan on 3380b27, was lost in the
+   same way before any figure was read. So the released RTL has no routed
+   timing figure, and the crossing, receive clock and SDRAM DQ route checks
+   have not run on it. The DQ route check has run only on the pin stage
+   alone. The release routes of 3380b27 on seeds 2, 1, 3 and 5 (run 29)
+   reached at best 1,541, 1,200, 824 and 935 overused wires and were still
+   in router2 at the three-hour limit. A growing present congestion weight,
+   routing without timing, wider bounding boxes and two ways of spreading the
+   placement (runs 30 and 31) routed or placed no better. The total wire use
+   of those runs shows that the demand in the hottest tiles, on block RAM row
+   22 and loaded mostly by the parser lanes' nets, is above the wires there,
+   so the remedy is fewer wires out of the parser units (item 5).
+3. **The crossing check has passed only in its earlier form.**
+   `check_crossings` passed on run 20-2 with every bound met and 382 hops at
+   0.96 ns or less, but it then found hops only between flip-flops named
+   `chain`. Since 9f69d78 it bounds every hop of every synchronizer, and on
+   run 20-2's log it finds 564 hops, 96 of them over 1.0 ns (worst 2.91 ns, the
+   second flop of a discard `toggle_sync`), and a `reset_sync` of port 0 whose
+   first flop synthesis had merged into a capture restore flag (Clocks and
+   resets chapter). `flow/synchronizers.py` now finds every stage that the
+   check counts and locks its hop (2aabaf2, 645 hops in run 27), and the
+   restore flags are kept apart (f67cccf), but no route with either change
+   has finished. The routed checks of DR-28 and DR-29 wait on the same route.
+   No route of run 29 finished, so the present check has not run on any
+   routed netlist of the released RTL.
+4. **The design is over its LUT and block RAM estimates.** The netlist of
+   5964fb0 holds 53,512 LUTs (46,346 LUT4 and 3,583 CCU2C of two LUTs each),
+   37,984 flip-flops, 968 LUT RAMs and 162 DP16KD, against the 49,700 LUTs and
+   112 RAMs of the requirements (`make unit-sizes`, Memory and logic section
+   of the Specification chapter). The parser lane and extractor take 26,157
+   LUTs against 18,000, the SDRAM controller and capture writer 3,105 against
+   2,700, and the gatherer 8 EBRs against 4. The RTL has changed in nine
+   commits since 5964fb0, and the table has not been counted again. The whole
+   design of 84ffed1 (the RTL of 66821f4) packs to 62,858 TRELLIS_COMB (75%), 38,089 flip-flops, 968 TRELLIS_RAMW and 162 of 208 DP16KD (`make pack` in CI on 84ffed1).
+5. **The parser's wide buses have not been narrowed.** Each transition unit
+   reads a 323-bit node record that carries the four extraction descriptors
+   beside the eight transitions, keeps a 264-bit directory per slot, and
+   passes the three directories (`slot_directory`, 792 bits) to the lane's
+   choice of a finished result. The directory load and the result choice take
+   10,063 of the 26,157 LUTs of the parser lane and extractor (Units over their
+   estimate), and in run 24 the two parser lanes' nets carried most of the load
+   of the hottest tiles. In run 26, with the units' RAMs locked, no parser
+   unit held more than 483 of 8,206 overused wire uses, but in the committed
+   floorplan's placement of 3380b27 (runs 29 and 31, seed 2) the two parser
+   lanes' nets again carry 6,695 and 4,707 of the demand of the 200 hottest
+   tiles, against at most 560 for any other unit. Narrowing what crosses the
+   RAM rows, for example by reading the extraction descriptors from a table
+   of their own beside the extractor, keyed by the node that the walk
+   recorded, changes the table layout, the compiler, the bit-exact model and
+   the Formats chapter together, and has not been started.
+6. **The two-cycle select loop did not close.** It reached 71 MHz out of
    context, so the lane runs three units with three-cycle loops and nine frames
    in flight. The lane resolves three transitions per cycle while every slot
    walks, and 2.54 per cycle measured over 600 frames of 24 transitions,
    including the start and hand-off of each frame (`unit-parser`). In the full
    placements of runs 23 and 24 this loop (key word, match tree, next node,
    fetch node) and the fetch node's length window address are the worst
-   estimated core_clk paths, 11.3 to 12.8 ns.
-5. **Grade 7 has not been closed.** The parser lane alone reaches 115.33 MHz
+   estimated core_clk paths, 11.3 to 12.8 ns. With each unit's block RAMs
+   locked (run 25d) the loop was estimated at 10.00 to 11.18 ns, but that
+   floorplan did not route. Out of context the parser lane of 3380b27 meets
+   120 MHz on seeds 2, 1 and 4 (127.75, 130.02 and 128.24 MHz) and misses it
+   on seed 3 (115.86 MHz), which the DR-9 bar allows since it asks for the
+   committed seed and one other (`runs/release`).
+7. **Grade 7 has not been closed.** The parser lane alone reaches 115.33 MHz
    at `--speed 7` on c768f84 (seed 2), 44% above an 80 MHz core clock, against
    its 120 MHz target, with the key window's block RAM output into the key word
    register worst (8.67 ns). The latency sum is 273 cycles (3.44 us) at 80
    MHz, and every lane load has a margin of at least 1.28 there. The top level
    passes `CORE_CLK_KHZ` to the clock monitors and the MDIO divider, and the
    MDIO unit test runs at 80 MHz, but no grade 7 image, PLL setting or
-   simulation exists.
-6. **Release items not yet run:** four routed seeds of one netlist with every
-   clock met. The netlist run checks at the pins only, with a block RAM model
-   written for it because the installed Yosys models DP16KD as a black box. No
-   bitstream is kept.
-7. **DR-27 is open.** With 4-word records (snap length 0) and a `RING_READ`
-   write after each record, the host read buffer's restarts leave capture
-   writes 2.32 Gb/s against the 2.73 Gb/s of the Bandwidth section. The 70%
-   floor of the requirements still holds.
-8. **Stale capture jobs can go uncounted.** After an SDRAM reset, the SDRAM
-   chapter says the jobs still queued are dropped and counted, but a core reset
-   that comes before the copy reaches them clears them without a count, as the
-   chapter's core reset row allows. The two statements are not yet reconciled.
-   One term of the capture decision (`nearly_full`) changes no decision in the
-   model and was left in.
-9. **The capture writer's SDRAM side** meets its out-of-context target by 3.5
-    MHz (137.5 MHz against 134).
-10. **Three planted faults in the early gather went uncaught** by the top-level
-    scenarios. Without the DR-17 guard the descriptor never got far enough
-    ahead of the published pointer in this RTL's timing to need it, and the
-    other two (the reading flag limited to open windows, and the stage-2 flag
-    of the window clear) are equivalent in this RTL. They are not in
-    `tests/mutants.tsv`.
-11. **MDIO writes cut by a core reset** are completed with ones by the PHY,
+   simulation exists. The measured columns of the Memory and logic table are
+   the baseline of the second release, 58,863 LUTs with a tenth of growth on
+   every row.
+8. **Release run.** `make release` (944434a) runs the routes of seeds 2, 1, 3
+   and 5 with their checks and the pack beside every simulation, unit and
+   planted-fault step, and `scripts/release_summary.py` judges one line per
+   bar of the requirements. `make routes` runs the routes, their checks and
+   the pack alone. The run on 3380b27 ended with 61 bars, 33 passed and 28 missed, every miss a route bar of item 2, in 3 h 06 min (`runs/release`). The
+   netlist run checks at the pins only, with a block RAM model written for it
+   because the installed Yosys models DP16KD as a black box. No bitstream is
+   kept.
+9. **DR-27 is not corrected.** With 4-word records (snap length 0) and a
+   `RING_READ` write after each record, the host read buffer's restarts add a
+   read burst every 66 clocks. The capture writes then get 78.32% of the
+   clocks, 2.51 Gb/s, against the 2.73 Gb/s that the Bandwidth section of the
+   SDRAM chapter derives for a read every 128 clocks, and the efficiency is
+   90.43% (`make unit-capture`, real controller, seed 4, on 0f0975a). The
+   restart is kept because `host_core` drops the words it holds ahead at every
+   `RING_READ` write. The 70% floor of the requirements (2.24 Gb/s) still
+   holds.
+10. **The QSPI pad paths are not measured (DR-36).** No QSPI pin has an I/O
+    register. Each `qspi_io` input feeds four or five LUT inputs and a
+    flip-flop in `qspi_slave`, and the outputs and their enable leave fabric
+    flip-flops. The QSPI budget still assumes 1.0 and 2.0 ns of input setup
+    and hold and 3.0 to 7.0 ns from SCK to an output pin, and
+    `check_crossings` skips every `<async>` path. Routed alone on its balls,
+    `qspi_slave` takes 3.85 ns from the `qspi_io[3]` pad through four LUTs to
+    a flip-flop, while SCK reaches its clock buffer in 0.25 ns, so in the
+    timer's own model the input needs about 3.6 ns of setup, which leaves 0.1
+    ns of the 2.7 ns margin (`make review-qspi-probe`, seed 1, on e18e1e8).
+    The full design can place this logic farther from the pins. A routed check
+    of the full design's pad paths, or I/O registers on `qspi_io`, would
+    settle it.
+11. **nextpnr does not time LUT RAM reads across clocks (DR-37).** `rx_buffer`
+    keeps its descriptors in LUT RAM written on rx_clk and read without a
+    clock into core_clk logic, and nextpnr 0.11.1 has no timing arc from a
+    LUT RAM's write clock to its read data (`make review-lutram-probe`). So
+    `check_crossings` judges that crossing on the Gray tail alone, and LUT
+    RAMs read in the cycle after their write, such as the verdict queue
+    entries, are timed from the read address only. A descriptor is read three
+    core edges or more after its write, so only a route longer than two core
+    periods would fail. No check or floorplan bound covers these routes yet.
+12. **`timing.lpf` keeps `BLOCK RESETPATHS` and `BLOCK ASYNCPATHS` (DR-38).**
+    With and without them nextpnr 0.11.1 reports the same worst path into a
+    reset input (`make review-block-probe`), so they exclude nothing in this
+    flow, while a reader or another tool can take reset recovery as unchecked.
+    The lines are still in the file.
+13. **Two planted faults in the early gather went uncaught and are not
+    listed.** The reading flag limited to open windows and the stage-2 flag of
+    the window clear are equivalent in this RTL and are not in
+    `tests/mutants.tsv`. A third, the removal of the DR-17 guard, escaped the
+    top-level scenarios because the descriptor never got far enough ahead of
+    the published pointer in this RTL's timing. It is now caught by
+    `unit-lane-cancel` and is row 11 of `tests/mutants.tsv` (ce95a81).
+14. **MDIO writes cut by a core reset** are completed with ones by the PHY,
     since the PHY never sees the reset (Host interface chapter, MDIO master).
     The host must restore the PHY registers it relies on after a core reset.
-12. **Shorter paths left as they are.** The host's counter read index reaches
-    all eight ports' counter RAMs through a decode that synthesis shares between
-    them (10.18 ns estimated in run 21); per-port copies need a change in
-    `ipf_core`. The classifier's key select keeps a 4.3 ns route across the
-    field vector, and removing it would add a cycle. Synthesis merges identical
-    flip-flops that are not kept, which made one subtraction register serve all
-    eight port counters until it was kept per port; the rest of the design was
-    not searched for such merges. The early gatherer's window reads (10.62 ns
-    estimated in run 21) would need a cycle of the read pipeline, and so of a
-    latency term. Synthesis warns about integer loop variables driven from
-    several processes in the capture path, the gatherer and the parser lane.
-13. **`make model` runs close to its limit.** The early window gather model
-    took 282 s of its 300 s limit on a loaded machine (214 s on f1d41df), so a
-    busier machine can fail it. It is not part of CI.
+15. **Shorter paths left as they are.** The host's counter read index reaches
+    all eight ports' counter RAMs through a decode that synthesis shares
+    between them (10.18 ns estimated in run 21), and per-port copies need a
+    change in `ipf_core`. The classifier's key select keeps a 4.3 ns route
+    across the field vector, and removing it would add a cycle. The early
+    gatherer's window reads (10.62 ns estimated in run 21) would need a cycle
+    of the read pipeline, and so of a latency term. Registers that synthesis
+    merges into one flip-flop are listed by `make merged-registers`
+    (ab20a19), which reported none of the registers that must stay apart on
+    f67cccf. It runs outside CI and the release and has no recorded run on the
+    final RTL.
+16. **`make model` checks the early gather model in three parts.** Each part
+    takes 17 to 19 s of its 300 s limit on eed076c. A run in which port 0
+    loses its clock, its third frame writes a word and port 1's second frame
+    writes a word belongs to none of the parts, so `make model` does not check
+    it. The whole model, which covers it, found no error when run by hand on
+    eed076c (23.9 M states, 145 s). The models run neither in CI nor in the
+    release, and the capture ring model as changed in 1466219 and c11cee2 has
+    been checked only by hand.

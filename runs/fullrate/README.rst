@@ -264,4 +264,5 @@ Not checked
 * Only seed 1 was run.
 * The lane at 64 bytes with its margin used up. The clock monitors refuse a
   receive clock about 2% off, so ``drift_64`` cannot load a lane beyond 1.5%
-  over line rate, and the 80 MHz margin of 1.03 is computed, not simulated.
+  over line rate, and the 80 MHz margins of the Lane load section (1.28 at
+  the least, since the classifier's spacing fix) are computed, not simulated.

@@ -22,7 +22,9 @@ DR-33 comes from a comparison of the reset rules of the SDRAM chapter with
 released design for unsafe crossings, resets, constraints and logic that
 decides nothing. DR-35 and DR-39 to DR-42 are corrected, DR-36 is a question
 that a routed check of the QSPI pad paths would settle, and DR-37 and DR-38
-are limits of the timer that are stated and not corrected.
+are limits of the timer that are stated and not corrected. DR-43 to DR-52
+come from a reading of the planned parser wire narrowing before its RTL is
+written, and are listed after the main table. None is corrected yet.
 
 Tests in the last column are top-level testbench scenarios unless another
 target is named. "Pass" means that the test ran and passed on the tree named in the
@@ -446,3 +448,181 @@ DR-42    The extractor drives ``ring_free`` and        minor     The two ports a
                                                                                                                matched signals equal,
                                                                                                                pass
 =======  ============================================  ========  ============================================  ==========================
+
+Planned parser wire narrowing
+-----------------------------
+The planned change of the chapter Parser wire narrowing was read against the
+RTL, documents, checks and run records of 12df75d. Each finding below is a
+fault shown with its failing case, numbered on from the table above and graded
+by the same rule. None is corrected in the
+plan yet, and every test is open because nothing of the change is built.
+
+=======  ==============================================  ========  ==============================================  ==============================
+Finding  Failing case                                    Severity  Fix                                             Covered by
+=======  ==============================================  ========  ==============================================  ==============================
+DR-43    ``unit-lane-model`` and the third step of       minor     Add the file to ``LANE_NEIGHBOURS``. Drop the   ``lint-lane``,
+         ``lint-lane`` build the lane from                         ``result_sub`` row of                           ``unit-lane-model``,
+         ``LANE_NEIGHBOURS`` in ``mk/lane.mk``, which              ``tests/cases/merged_registers/ipf_top.tsv``    ``merged-registers`` after
+         names ``parser_lane.v`` and ``parser_unit.v``             and add the kept copies that                    ``make synth``,
+         only. With ``parser_directory.v`` added to                ``parser_directory`` needs. Name                ``sim-review``,
+         ``PARSER_RTL`` and ``flow/ooc/parser_lane.ys``            ``lint-lane``, ``merged-registers``,            ``four-state-top``,
+         alone, as planned, both stop on an unknown                ``core_reset``, ``early_extract``,              ``netlist-smoke`` and
+         module, where the note says they pass as they             ``four-state-top``, ``netlist-smoke`` and       ``tb-coverage`` on the commit
+         stand. ``make merged-registers`` lists                    ``tb-coverage`` among the checks, since each    that adds the module, open
+         ``u_parser.choice[*].result_sub`` as copies               of them reaches the new module.
+         that must stay apart. A 9:1 choice by
+         ``result_slot`` removes them, and the script
+         then fails on an entry that matches no
+         register.
+DR-44    A node has valid descriptors ``j`` = 0 and 2    minor     Add nodes with two, three and four valid        ``unit-parser`` on that image,
+         that both name slot 5, with offsets 2 and 6.              descriptors on one slot, in both orders of      directory against the bench's
+         The model and the Data formats chapter fill               offset, and one with a slot of 24 to 31         walk and fields against the
+         the slot from ``j`` = 2, and so does today's              between two that share a slot, to the           model, open
+         decode. A moved decode that keeps the first               hand-made image. Name the highest-``j`` rule
+         match, as the transition tree does, takes                 among the rules that the move must keep.
+         ``j`` = 0 and still passes every check that
+         the note lists. Every image under test comes
+         from the compiler, which refuses such a node,
+         and the bench's random graphs draw distinct
+         slots within a node (``used`` in
+         ``tb_parser_lane.cpp``).
+DR-45    The note adds a hand-made image with            minor     Skip slots above 23 in the bench's walk, as     ``unit-parser`` on that image,
+         descriptor slots 24 to 31 to ``unit-parser``.             ``extract`` of the model does. Keep the         with the bench's walk and the
+         The bench's own walk writes                               compiler's span rule (``span`` at least         model in agreement frame by
+         ``result.directory[d.slot]`` for every valid              ``offset + width``) in the image and leave      frame, open
+         descriptor into an array of 24, and                       only the slot numbers outside its range. Keep
+         ``graph_from_image`` takes the slot as five               the image in ``tests/cases`` and name the
+         bits, so slot 27 writes past the array and the            frame set that loads it.
+         expected directory depends on what lies beyond
+         it. A descriptor that reaches past its node's
+         span also fails the compare whatever the RTL
+         does, because the model reads zero past
+         ``wlen`` while the RTL's 8-bit address wraps.
+DR-46    The note has the descriptor copies written by   serious   Write the copies from ``table_write``,          ``unit-parser`` case with a
+         the table loader's node write. ``node_write``             ``table_index``, ``table_bank`` and             core reset asserted in each
+         of ``table_loader`` is one register ahead of              ``table_record`` of ``parser_lane``, the        cycle from the loader's write
+         ``table_write`` in ``parser_lane``, which                 registers that write the units. Any further     to two cycles after it, then
+         writes the units. A core reset asserted in the            register on the copies' write path has no       every node of both banks
+         cycle after ``node_write`` clears                         reset, so a write that has left the loader      walked and compared;
+         ``table_write``, so the copy takes the new                lands in both tables.                           ``core_reset``, open
+         descriptors while the unit keeps the old
+         select fields. The same window opens the other
+         way if the long bus to the copies gets a
+         register of its own under reset.
+         ``write_refused`` is set, but a commit after
+         ``STATUS_CLEAR`` is accepted with the shadow
+         bank as it stands (Interface chapter, Requests
+         that meet). That bank then holds a node that
+         no image wrote, against the rule that a partly
+         assembled record is discarded (Specification
+         chapter, Resets).
+DR-47    The note gives ``parser_directory`` no reset    minor     The valid bits and their clear take no reset,   ``unit-parser`` case with a
+         rule. Logic beside the extractor takes a local            or the lane reset itself, and the copies of     core reset in mid-traffic and
+         reset copy that is released a cycle after the             ``record_d`` are reset asynchronously with it,  a ``frame_start`` in the first
+         lane (``extractor_reset`` in ``lane.v``),                 as ``record_d`` is. The note states this and    cycle after release, into a
+         because nothing can reach it sooner.                      names the reset tests that the requirements     slot whose previous frame had
+         ``frame_start`` can, since ``slot_free`` is               ask for.                                        entries that the new walk does
+         all ones from the first cycle after release.                                                              not write; ``core_reset``;
+         If the valid bits keep no reset, as today, and                                                            ``four-state-top``, open
+         their clear or a registered copy of the start
+         decode sits under such a copy, a frame started
+         in that cycle keeps the valid entries of the
+         frame that its slot held before the reset, and
+         its field vector carries their bytes.
+DR-48    The note names two crossing hops and measures   minor     List every net into the module with its source  a full-size placement run with
+         them in ``ooc-parser``. ``parser_directory``              register. Keep the select's own copies of       the hop paths in its record,
+         also takes the units' exception registers,                ``result_slot`` in the module, loaded with      then ``ooc-parser`` as today,
+         ``frame_start`` and ``frame_slot`` from the               ``load_result``, and register the start decode  open
+         gatherer into the clear of 216 valid bits, the            there, which is safe because for a
+         descriptor write bus, and ``result_slot`` from            ``frame_start`` in cycle ``T`` the first entry
+         the hand-off queue as the select of a 9:1                 of the frame is written at the end of
+         choice of 267 bits. Alone, that choice takes              ``T + 7``. Measure the hops on a full-size
+         1,879 LUT4 under ``synth_ecp5 -nowidelut``,               placement of the new netlist (``make place-N``
+         and three of its four select bits drive 275 to            and the paths of ``flow/placement_report.py``)
+         277 LUT inputs each. Today ``result_sub`` is              before any route.
+         kept in three copies for this reason.
+         ``ooc-parser`` places ``parser_lane`` without
+         the extractor, so the module lands by the
+         units and no hop is measured at its full-size
+         length.
+DR-49    The note puts the hottest tiles of the          minor     State the aim as fewer wires from the units     the run record of that
+         full-size routes on RAM row 22. The run record            toward the extractor (4,806 to 162 in both      placement, open
+         gives this from the placement congestion                  lanes) and give the block RAM data totals with
+         estimate of runs 29-2 and 31, and its last                the copies. Make a full-size placement of the
+         router heatmap (run 26, seed 5) put the                   new netlist the first measure, with the demand
+         overuse on the classifiers' nets (2,544) and              of the 200 hottest tiles by unit against 29-2,
+         the extractors' (2,310), on rows 80 to 88 and             and route only after it.
+         50 to 53, with no parser unit above 483. The
+         plan brings 2,376 directory flip-flops per
+         lane, the 267-bit choice, 33 bits of record
+         copies, 192 row bits unless the DP16KD output
+         register holds them, and 6 DP16KD per lane to
+         that area. The wire table counts the units'
+         RAMs only. With the copies the parser's block
+         RAM data of both lanes is 2,736 + 768 = 3,504
+         against 3,690, 5% fewer, and the copies sit on
+         a RAM row (``y`` = 22, 46, 70 or 82) wherever
+         the extractor is. The token, 23 of the 290
+         result bits, still comes from the select in
+         ``parser_lane``.
+DR-50    The risks give a node record of 6 DP16KD as     minor     Give the option as 12 bits, for example         the figures here, and
+         212 bits, with ``len_base`` and ``min_len`` in            ``min_len``, ``len_shift`` and ``terminal``,    ``make unit-sizes`` if the
+         LUT RAM for 192 more TRELLIS_DPR16X4. Since               for 24 more TRELLIS_DPR16X4 per unit, 144 in    option is taken, open
+         ``6 * 36 = 216``, only 12 bits must move.                 all, and two register stages of 12 bits from
+         Under ``synth_ecp5 -nowidelut`` a 216-bit                 the address stage to the select stage.
+         ``ram_sdp`` of 128 rows takes 6 DP16KD, and
+         LUT RAM of 128 rows takes 48 TRELLIS_DPR16X4
+         for today's 23 bits, 72 for 35 and 80 for 39.
+DR-51    The note gives the offer cycle but not the      minor     The choice loads in every cycle, as             ``unit-parser`` shortest-offer
+         rule that keeps it. The choice must sample the            ``chosen_sub`` does. For the fallback each      case and the note's simulation
+         entries in the cycle after ``result_slot``                unit's ``finished`` takes ``finish_d`` through  check on both builds,
+         loads, and a choice register enabled with                 one more register, so the pick, the hand-off    ``early_extract`` and
+         ``load_result`` offers the previous slot's                and the slot's release all move a cycle. The    ``worst_case``, open
+         directory. With the fallback register on the              note then gives every figure that moves
+         record stream, the last node's entries are                together: the result term of 3, the full-slots
+         written at the end of D + 2, the edge at which            case, the parser's 52.2 MHz, the 71.43 MHz
+         the choice samples them, so a walk that ends              floor and the bench's 226.
+         after its window has landed is offered without
+         them, for example without the ports and flags
+         of the reference graph's terminal TCP node.
+         The note says only that the offer moves a
+         cycle later. The Latency section's case of a
+         close that finds the nine slots full counts a
+         hand-off 75 cycles after the earlier frame's,
+         which moves as well.
+DR-52    The extractor takes each result into registers  question  State why the load cycle stays, or take the     extractor unit bench at
+         before its request stage, because the parser's            result into the request stage at the handshake  ``B + 1`` cycles,
+         result select is too far away to feed the                 and derive the extractor's lane load and the    ``worst_case`` and
+         request logic directly (``extractor.v``), and             latency sum again.                              ``drift_64``, open
+         that cycle makes a frame of ``B`` beats hold
+         it for ``B + 2`` cycles. The plan registers
+         the choice beside the extractor, so the reason
+         goes, and keeps the cycle. At ``B + 1`` the
+         extractor would need 60.4 MHz at 253 bytes
+         against 62.3, and the latency sum would lose
+         four cycles, one in the result term and one in
+         each of the three 34-cycle extractions. Is the
+         cycle kept on purpose?
+=======  ==============================================  ========  ==============================================  ==============================
+
+The field positions and widths of the present record, the narrowed record, the
+descriptor word and the directory entry agree with ``table_loader``,
+``parser_unit`` and the Microarchitecture chapter. Yosys 0.69
+(``synth_ecp5 -nowidelut``, run outside the checkout on 12df75d) gave 13 DP16KD
+and 292 loaded node RAM outputs for ``parser_unit``, 39 DP16KD for
+``parser_lane``, and 7, 2, 6 and 6 DP16KD for ``ram_sdp`` of 228, 64, 212 and
+216 bits by 128 rows. The note's wire, block RAM and flip-flop sums, the
+350-bit path and 148.8 M reads/s, the latency totals of 272, 273 and 283
+cycles, and the 71.43 MHz floor and 52.2 MHz parser need of the fallback were
+recomputed and hold. The cycle table was traced through ``parser_unit`` and
+``parser_lane``. The pick reads ``finished`` in D + 1 and the choice samples in
+D + 2, so the plan has no slack, as it says, and no record of a slot's previous
+frame can land after its next ``frame_start``. Live descriptor reads never meet
+a write, because the loader writes only ``write_bank`` while ``swap_busy`` is
+low and every read of a slot falls while the slot counts in ``bank_busy``,
+which the bank swap model assumes. Idle reads can meet a write and are dropped
+by ``record_d``. The scenarios, the planted-fault path rule and the bench's
+directory compare exist as the note says. No RTL of the change was written, and
+nothing was simulated, placed or routed. The delays of the crossing hops, the
+DP16KD's read-during-write behaviour and whether the overuse falls were not
+measured.

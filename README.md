@@ -193,8 +193,12 @@ names, and otherwise to 3380b27.
    tiles, against at most 560 for any other unit. Narrowing what crosses the
    RAM rows, for example by reading the extraction descriptors from a table
    of their own beside the extractor, keyed by the node that the walk
-   recorded, changes the table layout, the compiler, the bit-exact model and
-   the Formats chapter together, and has not been started.
+   recorded, is planned in the Parser wire narrowing chapter. A reading of
+   that plan before its RTL found ten faults in it (DR-43 to DR-52, one
+   serious), none corrected yet, and no RTL of the change exists. By the
+   plan's own count the descriptor copies and directories then sit beside the
+   extractor, where the router heatmap of run 26 put most of the overuse, so
+   only a full-size route can show that the overuse falls (DR-49).
 6. **The two-cycle select loop did not close.** It reached 71 MHz out of
    context, so the lane runs three units with three-cycle loops and nine frames
    in flight. The lane resolves three transitions per cycle while every slot

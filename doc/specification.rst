@@ -491,6 +491,15 @@ Unattributed                                          0       0       0      1  
 Total                                       49,700    53,512  46,346  3,583  37,984  968      158       162
 ===================================  =====  ========  ======  ======  =====  ======  =======  ========  ====
 
+The RTL changed after 5964fb0 in the capture writer (DR-33 to DR-35) and in
+the removals of DR-39 to DR-42. On the netlist
+of 3380b27, whose RTL is that of 66821f4, ``make unit-sizes`` counts 53,644
+LUTs (46,426 LUT4 and 3,609 CCU2C), 38,145 flip-flops, 968 LUT RAMs and 162
+EBRs. The rows that moved by more than 20 LUTs are the SDRAM controller and
+capture writer (3,286 LUTs, 1.22 of its estimate, 2,474 flip-flops) and the
+parser lane and extractor (26,100 LUTs, 17,798 flip-flops). The figures of
+the rest of this section are those of 5964fb0.
+
 The device has 83,640 LUTs and 208 EBRs, and no multipliers are used. The
 EBRs hold the following.
 

@@ -177,7 +177,11 @@ names, and otherwise to 3380b27.
    of the Specification chapter). The parser lane and extractor take 26,157
    LUTs against 18,000, the SDRAM controller and capture writer 3,105 against
    2,700, and the gatherer 8 EBRs against 4. The RTL has changed in nine
-   commits since 5964fb0, and the table has not been counted again. The whole
+   commits since 5964fb0. On 3380b27 (the RTL of 66821f4) `make unit-sizes`
+   counts 53,644 LUTs, 38,145 flip-flops, 968 LUT RAMs and 162 DP16KD, with the
+   parser lane and extractor at 26,100 LUTs and the SDRAM controller and
+   capture writer at 3,286 (Memory and logic section), but the table's rows and
+   the analysis under it are still those of 5964fb0. The whole
    design of 84ffed1 (the RTL of 66821f4) packs to 62,858 TRELLIS_COMB (75%), 38,089 flip-flops, 968 TRELLIS_RAMW and 162 of 208 DP16KD (`make pack` in CI on 84ffed1).
 5. **The parser's wide buses have not been narrowed.** Each transition unit
    reads a 323-bit node record that carries the four extraction descriptors

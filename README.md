@@ -289,8 +289,9 @@ names, and otherwise to 3380b27.
     of the read pipeline, and so of a latency term. Registers that synthesis
     merges into one flip-flop are listed by `make merged-registers`
     (ab20a19), which reported none of the registers that must stay apart on
-    f67cccf. It runs outside CI and the release and has no recorded run on the
-    final RTL.
+    f67cccf and, run by hand on the release netlist of 3380b27, lists 101
+    merged groups and none of the registers that must stay apart. It runs in
+    neither CI nor the release.
 16. **`make model` checks the early gather model in three parts.** Each part
     takes 17 to 19 s of its 300 s limit on eed076c. A run in which port 0
     loses its clock, its third frame writes a word and port 1's second frame

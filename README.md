@@ -96,7 +96,7 @@ names, and otherwise to 3380b27.
 | `RING_READ` writes around a capture flush (DR-32) | A write at every core cycle from two before to four after the `ring_flushed` pulse is either cleared by the flush or restarts the read buffer at its value, and every capture word after it is the ring word at the host's position | `make unit-capture-flush` (in `make test`) on 875ed79 and 03e9e7e |
 | Capture losses in a core reset counted (DR-33) | Every capture verdict that reaches the writer ends as a record or as one count of `CAPTURE_DROPS`, unless an SDRAM reset flushes it after its commit. `capture_reset` cuts flagged 260-byte frames with a core reset and requires exact drops. It failed on 5964fb0 (96 flagged, 90 records, `CAPTURE_DROPS` 0) and passes with `CAPTURE_DROPS` 6 | `make sim-review` and `make unit-capture` on 1466219 and c11cee2 |
 | Capture writes at every record length (DR-34) | Records of 4, 5, 8, 12 and 20 words on both lanes get 98.40% of the clocks with the host not reading, where 4-word records got 40.00% | `make unit-capture`, real controller, seed 4, on 0f0975a |
-| Resets without a clock reach logic only through a synchronizer (DR-35) | The reset data check found 12 edge detectors (5 on the capture hold, 7 on the core reset's restore flag) and 106 bits deciding on the hold, and finds none since the hold and restore flag reach `capture_core` logic through `sync_bit` copies. `unit-capture`, `unit-capture-flush`, `sdram_reset`, `capture_flood` and `capture_reset` pass | `make review-reset-data` on e18e1e8 and 03e9e7e |
+| Resets without a clock reach logic only through a synchronizer (DR-35) | The reset data check found 12 edge detectors (5 on the capture hold, 7 on the core reset's restore flag) and 106 bits deciding on the hold, and finds none since the hold and restore flag reach `capture_core` logic through `sync_bit` copies. `unit-capture`, `unit-capture-flush`, `sdram_reset`, `capture_flood` and `capture_reset` pass | `make review-reset-data` on e18e1e8 and 03e9e7e, and on 3380b27 after the release (593 nets set by a reset, 68 of them resets, 0 edge detectors, pass) |
 | Logic that decided nothing removed (DR-39 to DR-42) | `too_long` of `mac_rx`, the clock monitor's `running` flip-flop and `port_ready` ports, the `!timeout` term of `rate_good` and the extractor's `ring_free` outputs are removed. A formal proof showed `too_long` implied by the length compare, and Yosys `equiv_induct` against 8574c5d proves `rx_buffer` (1,037 matched signals), `clock_monitor` (44) and `extractor` (4,749) equal. `unit-mac`, `unit-lane`, `unit-lane-cancel`, `unit-lane-model`, `sim-short` and `sim-units` pass | review rows DR-39 to DR-42, on 8574c5d and 6c4eb7f |
 | Early window guard (DR-17) | The gatherer bench with the real receive MAC and buffer and Gray crossings routed apart within their bound opened a window before its frame had published a word 158 times in 2,400 frames at 120 MHz without the guard. The guard's removal is planted fault 11 of `tests/mutants.tsv` and is caught | `make unit-lane-cancel` on ce95a81 |
 | Host reads during the power-on reset | Every word reports `in_reset` (0x04) with zero data, and the `power_on_reset` scenario of `unit-host`, which failed with 10 checks before the change, passes | `make unit-host` on 2b67d7a |

@@ -82,11 +82,11 @@ names, and otherwise to 3380b27.
 | Worst-case latency within 4 us by construction | The Specification chapter's sum is 272 core cycles, 3.05 us at 90 MHz, and 273 cycles, 3.44 us at 80 MHz. The sum holds down to 71.2 MHz and the host bus down to 76.9 MHz. `worst_case` (lane 1's four ports committing 260-byte frames of 24 headers with four profiles together, parser slots full) checks that its derived sum equals the section's total and measures 2.741 us against the 3.046 us bound | Latency section, and `make sim-review` in the release on 3380b27 |
 | Lane load at 64 bytes with four profiles (DR-30) | Verdicts at least 9 cycles apart, 53.6 MHz of need, a margin of 1.68 at 90 MHz and 1.49 at 80 MHz. `drift_64`, every PHY 15,000 ppm fast for 2 ms, gives 24,160 frames, 0 lost, verdicts at least 9 cycles apart in both lanes and receive FIFOs at a mean of 14.6 to 17.9 words | Lane load section, and `make fullrate` in the release on 3380b27 |
 | Short top-level testbench against the model, with the SDRAM model and a PHY management model on the pins | `short`, `mdio` and `statistics` pass. `short` receives 903 frames with 0 lost, 16,145 checks passed and a worst latency of 1.843 us, `mdio` 464 frames with 12,460 checks, and `statistics` 690 frames with 15,846 checks and all 2,048 rules read and compared | `make sim` in CI on 84ffed1 |
-| Review scenarios | 31 scenarios, all 31 pass, the worst latency 3.688 us in `tx_reset`, `capture_flood` with 1,064 flagged, 456 records and 608 drops counted exactly, `capture_reset` with 96 flagged, 90 records and 6 drops. They are `order`, `swap_refuse`, `clock_stop`, `discard_counts`, `core_reset`, `tx_reset`, `drift`, `corners`, `sdram_reset`, `capture_flood`, `capture_reset`, `worst_case`, and nineteen early gather scenarios for the cancels (among them `short_cancel`), clock stops, swaps and DR-17 to DR-24 | `make sim-review` in the release on 3380b27 |
+| Review scenarios | All 31 pass, the worst latency 3.688 us in `tx_reset`, `capture_flood` with 1,064 flagged, 456 records and 608 drops counted exactly, `capture_reset` with 96 flagged, 90 records and 6 drops. They are `order`, `swap_refuse`, `clock_stop`, `discard_counts`, `core_reset`, `tx_reset`, `drift`, `corners`, `sdram_reset`, `capture_flood`, `capture_reset`, `worst_case`, and nineteen early gather scenarios for the cancels (among them `short_cancel`), clock stops, swaps and DR-17 to DR-24 | `make sim-review` in the release on 3380b27 |
 | Full-rate run at 90 MHz core clock, all eight ports at line rate | 13,661 frames, 0 lost, 282,968 checks passed, worst latency 1.850 us | `fullrate` phase of `make fullrate` in the release on 3380b27 |
 | Lane load worst cases, all eight ports at line rate | 253-byte frames, the deepest parse at 244 bytes and four profiles at 64 bytes, 2.746, 2.746 and 1.322 us worst latency over 3,656, 3,784 and 11,904 frames, 0 lost in each | `lane_253`, `lane_deep` and `lane_profiles` of `make fullrate` in the release on 3380b27 |
 | Transmit FIFO level under drift (DR-1) | At 15,000 ppm every port reaches 176 words at 0.785 to 0.806 ms and holds a mean of 186.9 to 187.2 words against the 192-word threshold, and `drift` at 200 ppm among the review scenarios | `drift_level` of `make fullrate` and `make sim-review` in the release on 3380b27 |
-| Line coverage of the RTL by the testbench | 97.5% of 2,780 of the Verilator line points over eleven scenarios, limit 90% | `make tb-coverage` in the release on 3380b27 |
+| Line coverage of the RTL by the testbench | 97.5% of 2,780 Verilator line points over eleven scenarios, limit 90% | `make tb-coverage` in the release on 3380b27 |
 | Unit tests | Every unit test passes. `make test` runs the testbench of every unit, among them rule statistics, the SDRAM controller against the SDRAM model, the capture path against the real controller with 4- to 20-word records and host reads and the flush bench, the gatherer with the real receive MAC and buffer (`unit-lane-cancel`), the MDIO master at 90 and 80 MHz, the host interface with `rule_stats` in the bench and reads during the power-on reset, and the classifier. It also checks the crossing check, the merged register search, the unit size count and the release summary on faulty inputs. The full 100 us SDRAM power-up wait gives 23,256 checks, 0 failures and 0 model violations | `make test` in CI on 84ffed1, and `make unit-sdram-power-up` in the release |
 | Unit tests of the compiler and the model, written from the specification | 99 and 44 tests pass. 35 planted faults caught by `unit-tests-selfcheck` | `make unit-compiler unit-model` on 4210b01, whose compiler, model and tests are those of 3380b27, and `make unit-tests-selfcheck` in the release |
 | Compiler refuses 2,048 rules, places the 1,800-rule reference set (DR-10) | 1,832 of 2,048 placed before the refusal, 1,800 of 1,800 placed | `test_capacity_2048`, and the refusal message of `ipfc` run by hand on 3380b27 |

@@ -35,7 +35,7 @@ The route processes were taken out of their three-hour ``timeout`` 47 s before
 it ran out (10,753 s into each route), so that they could go on routing after
 the release had recorded them as unfinished. What they reached after the limit
 is recorded under run 29 in the record of the full-size runs and counts for no
-bar of this release.
+bar of this release. None of them finished in 4 h 38 min.
 
 The parser lane alone misses 120 MHz on seed 3 (115.86 MHz), while the
 committed seed 2 (127.75 MHz) and seeds 1 and 4 (130.02 and 128.24 MHz) meet

@@ -151,7 +151,8 @@ names, and otherwise to 3380b27.
    have not run on it. The DQ route check has run only on the pin stage
    alone. The release routes of 3380b27 on seeds 2, 1, 3 and 5 (run 29)
    reached at best 1,541, 1,200, 824 and 935 overused wires and were still
-   in router2 at the three-hour limit. A growing present congestion weight,
+   in router2 at the three-hour limit. Left to route past the limit, none had
+   finished after 4 h 38 min, with 457 to 1,167 at best. A growing present congestion weight,
    routing without timing, wider bounding boxes and two ways of spreading the
    placement (runs 30 and 31) routed or placed no better. The total wire use
    of those runs shows that the demand in the hottest tiles, on block RAM row

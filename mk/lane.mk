@@ -9,7 +9,7 @@ LANE_RTL := $(addprefix rtl/lane/,$(addsuffix .v,$(LANE_UNITS))) rtl/lib/ram_sdp
 LANE_STUBS := sim/unit/lane/stub_parser_lane.v sim/unit/lane/stub_classifier.v
 LANE_MODELS := sim/unit/lane/stub_rx_buffer.v sim/unit/lane/stub_tx_buffer.v
 LANE_DEFINES := -DLANE_PARSER=stub_parser_lane -DLANE_CLASSIFIER=stub_classifier
-LANE_NEIGHBOURS := rtl/lane/parser_lane.v rtl/lane/parser_unit.v $(sort $(wildcard rtl/classify/*.v))
+LANE_NEIGHBOURS := rtl/lane/parser_lane.v rtl/lane/parser_unit.v rtl/lane/parser_directory.v $(sort $(wildcard rtl/classify/*.v))
 
 .PHONY: lint-lane unit-lane ooc-lane
 

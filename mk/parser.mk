@@ -1,4 +1,4 @@
-PARSER_RTL := rtl/lib/ram_sdp.v rtl/lane/parser_unit.v rtl/lane/parser_lane.v
+PARSER_RTL := rtl/lib/ram_sdp.v rtl/lane/parser_unit.v rtl/lane/parser_directory.v rtl/lane/parser_lane.v
 PARSER_BUILD := $(BUILD)/parser
 PARSER_SEEDS ?= 2 1 3 4
 

@@ -34,28 +34,32 @@ module parser_lane (
     // mask) are replaced by the first one that can, or by key 0 to default_next
     // when none can. The first match is unchanged, and the units compare keys
     // without valid bits. Table writes land one cycle late as a result.
+    //
+    // The record is split three ways. The units keep the select fields in block RAM
+    // and key_word, len_off and span in LUT RAM, and the descriptors go to the copies
+    // beside the extractor. Units and copies are written from the same registers, so a
+    // core reset either keeps a node write out of both or lets it into both.
     reg         table_write;
-    reg [5:0]   table_index;
-    reg         table_bank;
-    reg [322:0] table_record;
+    reg [6:0]   table_address;
+    reg [227:0] table_select;
+    reg [22:0]  table_offsets;
+    reg [63:0]  table_descriptors;
 
     reg [7:0]   usable;
-    reg [22:0]  first_usable;
-    reg [322:0] rewritten;
+    reg [21:0]  first_usable;
+    reg [175:0] transitions;
 
     always @* begin : rewrite
         integer i;
 
         for (i = 0; i < 8; i = i + 1)
             usable[i] = node_record[75 + 23*i + 22] && (node_record[75 + 23*i +: 16] & ~node_record[15:0]) == 16'd0;
-        first_usable = {1'b1, node_record[29:24], 16'd0};
+        first_usable = {node_record[29:24], 16'd0};
         for (i = 7; i >= 0; i = i - 1)
             if (usable[i])
-                first_usable = node_record[75 + 23*i +: 23];
-        rewritten = node_record;
+                first_usable = node_record[75 + 23*i +: 22];
         for (i = 0; i < 8; i = i + 1)
-            if (!usable[i])
-                rewritten[75 + 23*i +: 23] = first_usable;
+            transitions[22*i +: 22] = usable[i] ? node_record[75 + 23*i +: 22] : first_usable;
     end
 
     always @(posedge core_clk or posedge core_reset)
@@ -64,10 +68,12 @@ module parser_lane (
         else
             table_write <= node_write;
 
+    // select fields {trans, min_len to len_mask, default_next, terminal, key_mask}
     always @(posedge core_clk) begin
-        table_index <= node_index;
-        table_bank <= write_bank;
-        table_record <= rewritten;
+        table_address <= {write_bank, node_index};
+        table_select <= {transitions, node_record[66:38], node_record[29:23], node_record[15:0]};
+        table_offsets <= {node_record[74:67], node_record[37:30], node_record[22:16]};
+        table_descriptors <= node_record[322:259];
     end
 
     // Beat count of each ring slot. A frame takes the count of its slot at its start, a beat
@@ -98,7 +104,10 @@ module parser_lane (
     wire [8:0] finished;
     wire [8:0] bank;
     wire [26:0] exception;
-    wire [2375:0] directory;
+    wire [20:0] check_node;
+    wire [2:0] record_valid;
+    wire [5:0] record_sub;
+    wire [23:0] record_offset;
     wire [8:0] take;
 
     reg [22:0] token [0:8];
@@ -120,15 +129,15 @@ module parser_lane (
             wire [2:0] unit_finished;
             wire [2:0] unit_bank;
             wire [8:0] unit_exception;
-            wire [791:0] unit_directory;
 
             parser_unit u_unit (
                 .core_clk(core_clk),
                 .core_reset(core_reset),
                 .node_write(table_write),
-                .node_index(table_index),
-                .node_record(table_record),
-                .write_bank(table_bank),
+                .node_index(table_address[5:0]),
+                .node_select(table_select),
+                .node_offsets(table_offsets),
+                .write_bank(table_address[6]),
                 .start(start),
                 .start_bank(frame_token[11]),
                 .start_length(frame_token[10:0]),
@@ -143,7 +152,10 @@ module parser_lane (
                 .finished(unit_finished),
                 .slot_bank(unit_bank),
                 .slot_exception(unit_exception),
-                .slot_directory(unit_directory)
+                .check_node(check_node[7*g +: 7]),
+                .record_valid(record_valid[g]),
+                .record_sub(record_sub[2*g +: 2]),
+                .record_offset(record_offset[8*g +: 8])
             );
 
             assign {busy[g + 6], busy[g + 3], busy[g]} = unit_busy;
@@ -152,9 +164,6 @@ module parser_lane (
             assign exception[3*g +: 3] = unit_exception[2:0];
             assign exception[3*(g + 3) +: 3] = unit_exception[5:3];
             assign exception[3*(g + 6) +: 3] = unit_exception[8:6];
-            assign directory[264*g +: 264] = unit_directory[263:0];
-            assign directory[264*(g + 3) +: 264] = unit_directory[527:264];
-            assign directory[264*(g + 6) +: 264] = unit_directory[791:528];
         end
     endgenerate
 
@@ -177,131 +186,97 @@ module parser_lane (
     endgenerate
 
     // Queue of started slots with the head in entry 0, shifted at each take. An entry is
-    // {mask[8:0], sub, unit, slot}, where the mask is the slot one-hot and zero while the
-    // entry is empty, so the ready flag of the pick is an AND-OR of registers. A slot is
-    // queued once, so the pick is never the slot being taken.
-    reg [152:0] started;
+    // {mask[8:0], slot}, where the mask is the slot one-hot and zero while the entry is
+    // empty, so the ready flag of the pick is an AND-OR of registers. A slot is queued once,
+    // so the pick is never the slot being taken.
+    reg [116:0] started;
     reg [3:0]   started_count;
 
     wire         push = frame_start && frame_slot < 4'd9;
     wire [3:0]   fill = started_count - {3'd0, taken};
-    wire [152:0] shifted = taken ? {17'd0, started[152:17]} : started;
-
-    reg [1:0] start_unit;
-    reg [1:0] start_sub;
-    always @* begin
-        start_unit = 2'd0;
-        start_sub = 2'd0;
-        case (frame_slot)
-            4'd1: start_unit = 2'd1;
-            4'd2: start_unit = 2'd2;
-            4'd3: start_sub = 2'd1;
-            4'd4: begin start_unit = 2'd1; start_sub = 2'd1; end
-            4'd5: begin start_unit = 2'd2; start_sub = 2'd1; end
-            4'd6: start_sub = 2'd2;
-            4'd7: begin start_unit = 2'd1; start_sub = 2'd2; end
-            4'd8: begin start_unit = 2'd2; start_sub = 2'd2; end
-            default: ;
-        endcase
-    end
-
-    wire [16:0] start_entry = {9'd1 << frame_slot, start_sub, start_unit, frame_slot};
+    wire [116:0] shifted = taken ? {13'd0, started[116:13]} : started;
+    wire [12:0]  start_entry = {9'd1 << frame_slot, frame_slot};
 
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
-            started <= 153'd0;
+            started <= 117'd0;
             started_count <= 4'd0;
         end else begin : start_shift
             integer i;
 
             for (i = 0; i < 9; i = i + 1)
-                started[17*i +: 17] <= (push && fill == i[3:0]) ? start_entry : shifted[17*i +: 17];
+                started[13*i +: 13] <= (push && fill == i[3:0]) ? start_entry : shifted[13*i +: 13];
             started_count <= started_count + {3'd0, push} - {3'd0, taken};
         end
 
     // the oldest slot not handed out after this cycle; a slot started in this cycle is not
     // finished, so it is never the pick
-    wire [16:0] first = started[16:0];
-    wire [16:0] second = started[33:17];
-    wire        ready_first = |(first[16:8] & finished);
-    wire        ready_second = |(second[16:8] & finished);
+    wire [12:0] first = started[12:0];
+    wire [12:0] second = started[25:13];
+    wire        ready_first = |(first[12:4] & finished);
+    wire        ready_second = |(second[12:4] & finished);
     wire        pick_ready = taken ? ready_second : ready_first;
     wire [3:0]  pick = taken ? second[3:0] : first[3:0];
-    wire [1:0]  pick_unit = taken ? second[5:4] : first[5:4];
-    wire [1:0]  pick_sub = taken ? second[7:6] : first[7:6];
 
-    // The result is chosen in two steps, a slot within each unit and then a unit, each by a
-    // register of its own, so that no select net spans the lane and only three directories
-    // meet at the extractor. Slot s is sub s / 3 of unit s % 3.
-    (* keep *) reg [1:0] result_unit;
-
-    // The chosen directory of each unit is registered a cycle after the pick, so a
-    // result is offered from the second cycle after it is loaded.
-    wire load_result = !result_held || taken;
+    // The directory and exception of the result slot are chosen beside the extractor, a
+    // cycle after the pick, so a result is offered from the second cycle after it is loaded.
+    wire [8:0] pick_mask = taken ? second[12:4] : first[12:4];
+    wire       load_result = !result_held || taken;
 
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
             result_held <= 1'b0;
             result_settled <= 1'b0;
             result_slot <= 4'd0;
-            result_unit <= 2'd0;
         end else if (load_result) begin
             result_held <= pick_ready;
             result_settled <= 1'b0;
             result_slot <= pick;
-            result_unit <= pick_unit;
         end else
             result_settled <= 1'b1;
 
     always @*
         result_valid = result_held && result_settled;
 
-    // per unit, {exception, directory} of the chosen sub
-    wire [800:0] unit_result;
-
-    generate
-        for (g = 0; g < 3; g = g + 1) begin : choice
-            reg [1:0] result_sub;
-
-            // one process per copy, kept, so that synthesis does not merge the copies
-            (* keep *)
-            always @(posedge core_clk or posedge core_reset)
-                if (core_reset)
-                    result_sub <= 2'd0;
-                else if (load_result)
-                    result_sub <= pick_sub;
-
-            wire [266:0] sub0 = {exception[3*g +: 3], directory[264*g +: 264]};
-            wire [266:0] sub1 = {exception[3*(g + 3) +: 3], directory[264*(g + 3) +: 264]};
-            wire [266:0] sub2 = {exception[3*(g + 6) +: 3], directory[264*(g + 6) +: 264]};
-            reg  [266:0] chosen_sub;
-
-            always @(posedge core_clk)
-                chosen_sub <= (result_sub == 2'd0) ? sub0 : (result_sub == 2'd1) ? sub1 : sub2;
-
-            assign unit_result[267*g +: 267] = chosen_sub;
-        end
-    endgenerate
+    parser_directory u_directory (
+        .core_clk(core_clk),
+        .core_reset(core_reset),
+        .table_write(table_write),
+        .table_address(table_address),
+        .table_descriptors(table_descriptors),
+        .check_node(check_node),
+        .record_valid(record_valid),
+        .record_sub(record_sub),
+        .record_offset(record_offset),
+        .slot_exception(exception),
+        .frame_start(frame_start),
+        .frame_slot(frame_slot),
+        .load_result(load_result),
+        .pick_mask(pick_mask),
+        .result_exception(result_exception),
+        .result_directory(result_directory)
+    );
 
 `ifndef SYNTHESIS
-    // simulation check of the copies: slot s is sub s / 3 of unit s % 3
+    // simulation checks: the select copies name the result slot, and no entry of a slot is
+    // written once the slot is the held result, since the choice would offer it without
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
-        end else if (({2'b00, result_unit} + 4'd3 * {2'b00, choice[0].result_sub} != result_slot
-                            || choice[0].result_sub != choice[1].result_sub
-                            || choice[0].result_sub != choice[2].result_sub)) begin
-            $display("parser_lane: unit %0d and sub %0d do not name slot %0d",
-                     result_unit, choice[0].result_sub, result_slot);
-            $stop;
+        end else if (result_held) begin
+            if (u_directory.copy[0].slot_select != 9'd1 << result_slot
+                    || u_directory.copy[1].slot_select != 9'd1 << result_slot
+                    || u_directory.copy[2].slot_select != 9'd1 << result_slot) begin
+                $display("parser_lane: directory select does not name slot %0d", result_slot);
+                $stop;
+            end
+            if (u_directory.slot_write[result_slot]) begin
+                $display("parser_lane: slot %0d written after its pick", result_slot);
+                $stop;
+            end
         end
 `endif
 
-    wire [266:0] chosen = (result_unit == 2'd0) ? unit_result[266:0] :
-                          (result_unit == 2'd1) ? unit_result[533:267] : unit_result[800:534];
-
     assign result_token = token[result_slot];
-    assign result_exception = chosen[266:264];
-    assign result_directory = chosen[263:0];
 
 endmodule
 

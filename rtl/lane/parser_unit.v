@@ -7,7 +7,8 @@ module parser_unit (
 
     input  wire         node_write,
     input  wire [5:0]   node_index,
-    input  wire [322:0] node_record,
+    input  wire [227:0] node_select,
+    input  wire [22:0]  node_offsets,
     input  wire         write_bank,
 
     input  wire [2:0]   start,
@@ -26,7 +27,11 @@ module parser_unit (
     output wire [2:0]   finished,
     output wire [2:0]   slot_bank,
     output wire [8:0]   slot_exception,
-    output wire [791:0] slot_directory
+
+    output wire [6:0]   check_node,
+    output wire         record_valid,
+    output wire [1:0]   record_sub,
+    output wire [7:0]   record_offset
 );
 
     localparam [2:0] NONE = 3'd0;
@@ -61,11 +66,8 @@ module parser_unit (
 
     wire        select_fresh;
     wire        finish_now;
-    wire        record_now;
     reg  [1:0]  sub_d;
     reg  [2:0]  exception_d;
-    wire [23:0] entry_hit;
-    wire [263:0] entry_value;
 
     wire [6:0]  key_address_next;
     wire [7:0]  length_address_next;
@@ -90,7 +92,6 @@ module parser_unit (
             reg        complete_flag;
             reg        finished_flag;
             reg [2:0]  exception;
-            reg [263:0] entries;
 
             always @(posedge core_clk or posedge core_reset)
                 if (core_reset) begin
@@ -145,21 +146,6 @@ module parser_unit (
                     exception <= exception_d;
             end
 
-            // a start clears only the valid bit of each entry, since the address and width
-            // of an entry without it are never used and the clear of all 264 bits spread
-            // one net over the unit (10.1 ns of routing in run 19)
-            for (e = 0; e < 24; e = e + 1) begin : entry
-                always @(posedge core_clk)
-                    if (start[g])
-                        entries[11*e + 10] <= 1'b0;
-                    else if (record_now && sub_d == SUB && entry_hit[e])
-                        entries[11*e + 10] <= entry_value[11*e + 10];
-
-                always @(posedge core_clk)
-                    if (record_now && sub_d == SUB && entry_hit[e])
-                        entries[11*e +: 10] <= entry_value[11*e +: 10];
-            end
-
             assign walking[g] = walking_flag;
             assign done[g] = done_flag;
             assign primed[g] = primed_flag;
@@ -170,7 +156,6 @@ module parser_unit (
             assign finished[g] = finished_flag;
             assign ring_all[4*g +: 4] = ring_slot;
             assign slot_exception[3*g +: 3] = exception;
-            assign slot_directory[264*g +: 264] = entries;
         end
     endgenerate
 
@@ -218,20 +203,18 @@ module parser_unit (
     assign busy = walking | done;
     assign slot_bank = bank;
 
-    // node table, one copy per unit, with key_word, len_off and span also in LUT RAM
+    // node table, one copy per unit, the select fields in block RAM and key_word, len_off
+    // and span in LUT RAM
     wire [6:0]   fetch_address;
-    wire [322:0] node_data;
-    // key_word, len_off, span and the valid bits are not used from here
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg  [322:0] record;
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire [227:0] node_data;
+    reg  [227:16] record;
     (* ram_style = "distributed" *) reg [22:0] offset_table [0:127];
 
-    ram_sdp #(.WIDTH(323), .DEPTH(128), .ADDR_BITS(7)) u_nodes (
+    ram_sdp #(.WIDTH(228), .DEPTH(128), .ADDR_BITS(7)) u_nodes (
         .clk(core_clk),
         .write_enable(node_write),
         .write_address({write_bank, node_index}),
-        .write_data(node_record),
+        .write_data(node_select),
         .read_enable(1'b1),
         .read_address(fetch_address),
         .read_data(node_data)
@@ -239,8 +222,7 @@ module parser_unit (
 
     always @(posedge core_clk)
         if (node_write)
-            offset_table[{write_bank, node_index}] <=
-                {node_record[74:67], node_record[37:30], node_record[22:16]};
+            offset_table[{write_bank, node_index}] <= node_offsets;
 
     // address stage
     reg       fresh_a;
@@ -297,7 +279,7 @@ module parser_unit (
     reg [5:0]  node_s;
 
     always @(posedge core_clk) begin
-        record <= node_data;
+        record <= node_data[227:16];
         length_word_s <= length_raw;
         length_high_s <= length_address_r[0];
         ready_s <= complete[phase_read] || span_end_r <= available_all[10*phase_read +: 10];
@@ -318,14 +300,13 @@ module parser_unit (
         key_word_copy_s <= {key_raw[7:0], key_raw[15:8]} & node_data[15:0];
 
     // select stage: key compare, next node and header length
-    wire        terminal = record[23];
-    wire [5:0]  default_next = record[29:24];
-    wire [7:0]  len_mask = record[45:38];
-    wire [2:0]  len_shift = record[48:46];
-    wire [1:0]  len_scale = record[50:49];
-    wire [7:0]  len_base = record[58:51];
-    wire [7:0]  min_len = record[66:59];
-    wire [63:0] descriptors = record[322:259];
+    wire        terminal = record[16];
+    wire [5:0]  default_next = record[22:17];
+    wire [7:0]  len_mask = record[30:23];
+    wire [2:0]  len_shift = record[33:31];
+    wire [1:0]  len_scale = record[35:34];
+    wire [7:0]  len_base = record[43:36];
+    wire [7:0]  min_len = record[51:44];
 
     wire        walking_s = walking[phase];
     wire        bank_s = bank[phase];
@@ -347,12 +328,12 @@ module parser_unit (
     generate
         for (g = 0; g < 8; g = g + 1) begin : transition
             for (e = 0; e < 8; e = e + 1) begin : bits
-                assign pair_equal[8*g + e] = record[75 + 23*g + 2*e +: 2] ==
+                assign pair_equal[8*g + e] = record[52 + 22*g + 2*e +: 2] ==
                                              (g < 4 ? key_word_s[2*e +: 2] : key_word_copy_s[2*e +: 2]);
             end
             assign half[2*g] = &pair_equal[8*g +: 4];
             assign half[2*g + 1] = &pair_equal[8*g + 4 +: 4];
-            assign target[6*g +: 6] = record[75 + 23*g + 16 +: 6];
+            assign target[6*g +: 6] = record[52 + 22*g + 16 +: 6];
         end
     endgenerate
 
@@ -423,7 +404,8 @@ module parser_unit (
     reg [7:0]  min_len_c;
     reg [10:0] frame_end_c;
     reg [7:0]  offset_c;
-    reg [63:0] descriptors_c;
+    reg [5:0]  node_c;
+    reg        bank_c;
 
     always @(posedge core_clk or posedge core_reset)
         if (core_reset)
@@ -443,7 +425,8 @@ module parser_unit (
         min_len_c <= min_len;
         frame_end_c <= frame_end_s;
         offset_c <= offset_s[7:0];
-        descriptors_c <= descriptors;
+        node_c <= node_s;
+        bank_c <= bank_s;
     end
 
     wire [11:0] header_length_c = {4'b0000, len_base_c} + {1'b0, scaled_c};
@@ -485,11 +468,11 @@ module parser_unit (
         end
     end
 
-    // record stage: directory write and slot completion
+    // record stage: slot completion, and the recorded node's descriptors read beside the
+    // extractor at check_node
     reg        finish_d;
     reg        record_d;
     reg [7:0]  offset_d;
-    reg [63:0] descriptors_d;
 
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
@@ -504,40 +487,13 @@ module parser_unit (
         sub_d <= sub_c;
         exception_d <= exception_code;
         offset_d <= offset_c;
-        descriptors_d <= descriptors_c;
     end
 
     assign finish_now = finish_d;
-    assign record_now = record_d;
-
-    // the highest descriptor wins when two name one entry
-    wire [31:0] descriptor_address;
-
-    generate
-        for (g = 0; g < 4; g = g + 1) begin : descriptor
-            assign descriptor_address[8*g +: 8] = offset_d + descriptors_d[16*g +: 8];
-        end
-
-        for (e = 0; e < 24; e = e + 1) begin : entry
-            localparam [4:0] SLOT = e;
-            reg        named;
-            reg [10:0] value;
-            integer    i;
-
-            always @* begin
-                named = 1'b0;
-                value = 11'd0;
-                for (i = 0; i < 4; i = i + 1)
-                    if (descriptors_d[16*i + 15] && descriptors_d[16*i + 8 +: 5] == SLOT) begin
-                        named = 1'b1;
-                        value = {1'b1, descriptor_address[8*i +: 8], descriptors_d[16*i + 13 +: 2]};
-                    end
-            end
-
-            assign entry_hit[e] = named;
-            assign entry_value[11*e +: 11] = value;
-        end
-    endgenerate
+    assign check_node = {bank_c, node_c};
+    assign record_valid = record_d;
+    assign record_sub = sub_d;
+    assign record_offset = offset_d;
 
 endmodule
 

@@ -26,7 +26,6 @@ module parser_directory (
 );
 
     genvar g;
-    genvar e;
 
     // Descriptor rows are read at the node of each unit's check stage and arrive with its
     // record stage, and both are registered here. The descriptors of unit u are written into
@@ -67,33 +66,25 @@ module parser_directory (
             end
 
             // the highest descriptor wins when two name one entry
-            wire [31:0] address;
+            reg [23:0]  named;
+            reg [239:0] value;
 
-            for (e = 0; e < 4; e = e + 1) begin : descriptor
-                assign address[8*e +: 8] = offset_r + row_r[16*e +: 8];
-            end
+            always @* begin : decode
+                integer i;
+                integer j;
 
-            for (e = 0; e < 24; e = e + 1) begin : entry
-                localparam [4:0] SLOT = e;
-                reg       named;
-                reg [9:0] value;
-
-                always @* begin : decode
-                    integer i;
-
-                    named = 1'b0;
-                    value = 10'd0;
-                    for (i = 0; i < 4; i = i + 1)
-                        if (row_r[16*i + 15] && row_r[16*i + 8 +: 5] == SLOT) begin
-                            named = 1'b1;
-                            value = {address[8*i +: 8], row_r[16*i + 13 +: 2]};
+                named = 24'd0;
+                value = 240'd0;
+                for (i = 0; i < 24; i = i + 1)
+                    for (j = 0; j < 4; j = j + 1)
+                        if (row_r[16*j + 15] && row_r[16*j + 8 +: 5] == i[4:0]) begin
+                            named[i] = 1'b1;
+                            value[10*i +: 10] = {offset_r + row_r[16*j +: 8], row_r[16*j + 13 +: 2]};
                         end
-                end
-
-                assign unit_write[24*g + e] = named;
-                assign unit_value[240*g + 10*e +: 10] = value;
             end
 
+            assign unit_write[24*g +: 24] = named;
+            assign unit_value[240*g +: 240] = value;
             assign unit_sub[2*g +: 2] = sub_r;
             assign unit_record[g] = record_r;
         end
@@ -123,16 +114,18 @@ module parser_directory (
             wire        write = unit_record[UNIT] && unit_sub[2*UNIT +: 2] == SUB[1:0];
 
             // the address and width of an entry without its valid bit are never used
-            for (e = 0; e < 24; e = e + 1) begin : entry
-                always @(posedge core_clk)
-                    if (start_r[g])
-                        entries[11*e + 10] <= 1'b0;
-                    else if (write && unit_write[24*UNIT + e])
-                        entries[11*e + 10] <= 1'b1;
+            always @(posedge core_clk) begin : write_entries
+                integer i;
 
-                always @(posedge core_clk)
-                    if (write && unit_write[24*UNIT + e])
-                        entries[11*e +: 10] <= unit_value[240*UNIT + 10*e +: 10];
+                for (i = 0; i < 24; i = i + 1) begin
+                    if (start_r[g])
+                        entries[11*i + 10] <= 1'b0;
+                    else if (write && unit_write[24*UNIT + i])
+                        entries[11*i + 10] <= 1'b1;
+
+                    if (write && unit_write[24*UNIT + i])
+                        entries[11*i +: 10] <= unit_value[240*UNIT + 10*i +: 10];
+                end
             end
 
             assign entries_all[264*g +: 264] = entries;
@@ -164,24 +157,22 @@ module parser_directory (
     endgenerate
 
     reg [266:0] chosen;
+    reg [266:0] choice;
 
-    generate
-        for (g = 0; g < 267; g = g + 1) begin : choice
-            localparam integer COPY = g / 89;
-            wire [8:0] column;
+    always @* begin : choose
+        integer i;
 
-            for (e = 0; e < 9; e = e + 1) begin : source
-                if (g < 264) begin : entry_bit
-                    assign column[e] = entries_all[264*e + g];
-                end else begin : exception_bit
-                    assign column[e] = slot_exception[3*e + g - 264];
-                end
-            end
-
-            always @(posedge core_clk)
-                chosen[g] <= |(column & selects[9*COPY +: 9]);
+        choice = 267'd0;
+        for (i = 0; i < 9; i = i + 1) begin
+            choice[88:0] = choice[88:0] | ({89{selects[i]}} & entries_all[264*i +: 89]);
+            choice[177:89] = choice[177:89] | ({89{selects[9 + i]}} & entries_all[264*i + 89 +: 89]);
+            choice[263:178] = choice[263:178] | ({86{selects[18 + i]}} & entries_all[264*i + 178 +: 86]);
+            choice[266:264] = choice[266:264] | ({3{selects[18 + i]}} & slot_exception[3*i +: 3]);
         end
-    endgenerate
+    end
+
+    always @(posedge core_clk)
+        chosen <= choice;
 
     assign result_directory = chosen[263:0];
     assign result_exception = chosen[266:264];

@@ -34,9 +34,14 @@ $(PARSER_BUILD)/unit_luts/Vparser_lane: $(PARSER_RTL) $(PARSER_LUT_MODEL) sim/un
 		> $(PARSER_BUILD)/unit_luts/build.log
 
 unit-parser: $(PARSER_BUILD)/unit/Vparser_lane $(PARSER_BUILD)/unit_luts/Vparser_lane image
-	timeout 120 $(PARSER_BUILD)/unit/Vparser_lane +seed=1 +images=$(IMAGE_DIR) $(addprefix +frames=,$(PARSER_FRAME_SETS))
+	rm -rf $(PARSER_BUILD)/cases && mkdir -p $(PARSER_BUILD)/cases
+	$(PYTHON) tests/cases/parser/gen_descriptors.py $(PARSER_BUILD)/cases
+	diff -q tests/cases/parser/descriptors.img $(PARSER_BUILD)/cases/descriptors.img
+	diff -q tests/cases/parser/descriptors.frames $(PARSER_BUILD)/cases/descriptors.frames
+	timeout 120 $(PARSER_BUILD)/unit/Vparser_lane +seed=1 +images=$(IMAGE_DIR) \
+		$(addprefix +frames=,$(PARSER_FRAME_SETS) tests/cases/parser/descriptors.frames)
 	timeout 120 $(PARSER_BUILD)/unit_luts/Vparser_lane +seed=1 +images=$(IMAGE_DIR) \
-		$(addprefix +frames=,$(PARSER_FRAME_SETS))
+		$(addprefix +frames=,$(PARSER_FRAME_SETS) tests/cases/parser/descriptors.frames)
 
 # out-of-context timing on the committed seed (listed first) and three others, two at a time.
 # nextpnr exits non-zero when timing fails, so the reports are judged instead.

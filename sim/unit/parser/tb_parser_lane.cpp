@@ -66,7 +66,7 @@ Walk walk(const Graph &graph, const std::vector<uint8_t> &frame) {
         };
         auto record = [&]() {
             for (const Descriptor &d : n.desc)
-                if (d.valid)
+                if (d.valid && d.slot < 24)
                     result.directory[d.slot] = (1u << 10) | (((offset + d.offset) & 255) << 2) | d.width_m1;
         };
         if (n.terminal) {
@@ -143,8 +143,9 @@ void pack_node(const Node &n, uint32_t *words) {
     }
 }
 
-// graphs obey the table compiler's rules on span, slots and descriptors
-Graph random_graph(std::mt19937 &rng) {
+// graphs obey the table compiler's rules on span, and on slots unless shared_slots is set, in which
+// case the descriptors of a node often name one slot or a slot of 24 to 31
+Graph random_graph(std::mt19937 &rng, bool shared_slots = false) {
     auto pick = [&](int low, int high) { return std::uniform_int_distribution<int>(low, high)(rng); };
     const int masks[] = {0x0003, 0x0007, 0x00f0, 0x0300, 0x0101, 0xffff};
     Graph graph(64);
@@ -173,10 +174,14 @@ Graph random_graph(std::mt19937 &rng) {
             if (pick(0, 1) == 0)
                 continue;
             d.valid = true;
-            do
-                d.slot = pick(0, 23);
-            while (used[d.slot]);
-            used[d.slot] = true;
+            if (shared_slots)
+                d.slot = pick(0, 3) == 0 ? pick(24, 31) : pick(0, 5);
+            else {
+                do
+                    d.slot = pick(0, 23);
+                while (used[d.slot]);
+                used[d.slot] = true;
+            }
             d.offset = pick(0, 40);
             d.width_m1 = pick(0, 3);
             reach = std::max(reach, d.offset + d.width_m1 + 1);
@@ -219,6 +224,86 @@ Graph chain_graph(bool last_terminal) {
     return graph;
 }
 
+// node 0 picks one of nine inner nodes by byte 1 (0 for node 9), and inner node p picks leaf
+// 10 + 6 (p - 1) + k by byte 3 = k + 1, so 54 frames reach every node. The one entry of each node
+// has a slot and width of its own.
+Graph tree_graph() {
+    Graph graph(64);
+    for (int index = 0; index < 64; index++) {
+        Node &n = graph[index];
+        n.desc[0] = {true, index % 24, 0, index / 24};
+        n.terminal = index >= 10;
+        n.span = n.desc[0].width_m1 + 1;
+        if (n.terminal)
+            continue;
+        n.key_mask = 0x00ff;
+        n.len_base = 2;
+        n.span = 2;
+        int first = index == 0 ? 1 : 10 + 6 * (index - 1);
+        int count = index == 0 ? 8 : 6;
+        n.default_next = index == 0 ? 9 : first;
+        for (int i = 0; i < count; i++)
+            n.trans[i] = {true, i + 1, first + i};
+    }
+    return graph;
+}
+
+// new select fields and descriptors for one node: an inner node turns terminal, a leaf steps on to
+// a leaf of another inner node
+Node rewritten(const Graph &graph, int index) {
+    Node n;
+    n.desc[0] = {true, (index + 12) % 24, 1, 3};
+    if (!graph[index].terminal) {
+        n.terminal = true;
+        n.span = 5;
+        return n;
+    }
+    n.key_word = 1;
+    n.key_mask = 0x00ff;
+    n.len_base = 2;
+    n.span = 5;
+    n.default_next = 10 + (index - 10 + 7) % 54;
+    return n;
+}
+
+// nodes 0 to 23 step two bytes on to the next node, or to terminal node 40 when byte o + 1 is ff,
+// and node 24 is the same terminal, so a walk takes 1 to 24 transitions. Every node writes slot 0
+// and the terminal writes it again, with slot 23 beside it.
+Graph offer_graph() {
+    Graph graph(64);
+    Node end;
+    end.terminal = true;
+    end.desc[0] = {true, 0, 1, 3};
+    end.desc[1] = {true, 23, 0, 1};
+    end.span = 5;
+    for (int index = 0; index < 24; index++) {
+        Node &n = graph[index];
+        n.key_mask = 0x00ff;
+        n.len_base = 2;
+        n.span = 2;
+        n.default_next = index + 1;
+        n.trans[0] = {true, 0xff, 40};
+        n.desc[0] = {true, 0, 0, 0};
+        n.desc[1] = {true, 1 + index % 22, 1, 0};
+    }
+    graph[24] = end;
+    graph[40] = end;
+    return graph;
+}
+
+// a terminal node 0 with one entry
+Graph single_graph() {
+    Graph graph(64);
+    graph[0].terminal = true;
+    graph[0].desc[0] = {true, 12, 3, 1};
+    graph[0].span = 5;
+    return graph;
+}
+
+bool same_walk(const Walk &a, const Walk &b) {
+    return a.exception == b.exception && !memcmp(a.directory, b.directory, sizeof a.directory);
+}
+
 struct Frame {
     int id = 0;
     int bank = 0;
@@ -229,7 +314,20 @@ struct Frame {
     long start_cycle = 0;
     bool opened = false;
     long window_done = -1;     // cycle of the last beat of the window
+    bool has_alternative = false;
+    Walk alternative;          // the walk of a rewritten node's other version
 };
+
+Frame tree_frame(std::mt19937 &rng, int leaf) {
+    Frame f;
+    f.bytes.resize(std::uniform_int_distribution<int>(64, 128)(rng));
+    for (uint8_t &b : f.bytes)
+        b = rng();
+    int inner = 1 + (leaf - 10) / 6;
+    f.bytes[1] = inner < 9 ? inner : 0;
+    f.bytes[3] = 1 + (leaf - 10) % 6;
+    return f;
+}
 
 Graph graph_from_image(const ipf::Image &image) {
     Graph graph(64);
@@ -276,6 +374,8 @@ struct Settings {
     bool chain_only;           // 64-byte frames on the bank 1 chain
     int rewrite_bank;          // bank written from shadow during the run, or -1
     int first_half_bank;       // bank of the first half of the frames, or -1
+    bool alone;                // a frame starts only when no other is in the lane
+    bool whole_window;         // frame_start comes in the cycle after the last beat
 };
 
 bool read_frame_set(const std::string &path, std::vector<Frame> *frames, std::string *error) {
@@ -373,11 +473,43 @@ public:
         frame.opened = true;
     }
 
+    void start_frame(int slot) {
+        started = true;
+        top->frame_start = 1;
+        top->frame_slot = slot;
+        top->frame_token = (current.id << 12) | (current.bank << 11) | int(current.bytes.size());
+        in_slot[slot] = current;
+        in_slot[slot].start_cycle = cycle;
+        current_slot = slot;
+        occupied[slot] = true;
+        start_order.push_back(slot);
+        last_in_slot[slot] = current;
+        walk_done[slot] = false;
+    }
+
+    // first cycle after a reset: the window opens and the frame starts together, and the beats
+    // follow three cycles later, the earliest that window_open allows
+    void start_released() {
+        release_armed = false;
+        current = release_frame;
+        open_window(current);
+        gathering = true;
+        gather_beat = 0;
+        gather_beats = (std::min<int>(current.bytes.size() - 4, 256) + 7) / 8;
+        start_after = 0;
+        beat_wait = 2;
+        start_frame(release_slot);
+    }
+
     void drive(const Settings &s) {
         top->frame_start = 0;
         top->beat_write = 0;
         top->window_open = 0;
-        if (!gathering && started && !pending.empty()) {
+        if (release_armed) {
+            start_released();
+            return;
+        }
+        if (!gathering && started && !pending.empty() && !(s.alone && any_occupied())) {
             if (!pending.front().opened) {
                 open_window(pending.front());
                 return;
@@ -388,7 +520,10 @@ public:
             started = false;
             gather_beat = 0;
             gather_beats = (std::min<int>(current.bytes.size() - 4, 256) + 7) / 8;
-            start_after = pick(0, 99) < s.late_start_percent ? pick(1, gather_beats) : 0;
+            if (s.whole_window)
+                start_after = gather_beats;
+            else
+                start_after = pick(0, 99) < s.late_start_percent ? pick(1, gather_beats) : 0;
         }
         int free = top->slot_free;
         if (!started && gather_beat >= start_after && free) {
@@ -396,17 +531,11 @@ public:
             do
                 slot = pick(0, 8);
             while (!((free >> slot) & 1));
-            started = true;
-            top->frame_start = 1;
-            top->frame_slot = slot;
-            top->frame_token = (current.id << 12) | (current.bank << 11) | int(current.bytes.size());
-            in_slot[slot] = current;
-            in_slot[slot].start_cycle = cycle;
-            current_slot = slot;
-            occupied[slot] = true;
-            start_order.push_back(slot);
+            start_frame(slot);
         }
-        if (gathering && pick(0, 99) >= s.beat_gap_percent) {
+        if (gathering && beat_wait > 0)
+            beat_wait--;
+        else if (gathering && pick(0, 99) >= s.beat_gap_percent) {
             uint64_t data = 0;
             for (int k = 0; k < 8; k++) {
                 size_t position = 8 * gather_beat + k;
@@ -442,7 +571,22 @@ public:
             fail("bank_busy %x, expected %x", top->bank_busy, expected_busy);
     }
 
-    void take_result() {
+    // the first entry in which the result differs from a walk, 24 for the exception, or -1
+    int mismatch(const Walk &w, const uint32_t *got) const {
+        if (int(top->result_exception) != w.exception)
+            return 24;
+        if (w.exception != NONE)
+            return -1;
+        for (int e = 0; e < 24; e++) {
+            // an entry without its valid bit carries no address or width
+            bool valid = (w.directory[e] >> 10) & 1u;
+            if (valid ? got[e] != w.directory[e] : ((got[e] >> 10) & 1u) != 0)
+                return e;
+        }
+        return -1;
+    }
+
+    void take_result(const Settings &s) {
         int token = top->result_token;
         int id = token >> 12;
         int slot = -1;
@@ -471,31 +615,43 @@ public:
         int expected_token = (f.id << 12) | (f.bank << 11) | int(f.bytes.size());
         if (token != expected_token)
             fail("token %06x, expected %06x", token, expected_token);
-        if (int(top->result_exception) != f.expected.exception)
-            fail("frame %d: exception %s, expected %s", f.id, exception_name[std::min<int>(top->result_exception, 4)],
-                 exception_name[f.expected.exception]);
-        else if (f.expected.exception == NONE) {
-            for (int e = 0; e < 24; e++) {
-                uint32_t got = 0;
-                for (int b = 0; b < 11; b++) {
-                    int bit = 11 * e + b;
-                    got |= ((top->result_directory[bit / 32] >> (bit % 32)) & 1u) << b;
-                }
-                // an entry without its valid bit carries no address or width
-                bool valid = (f.expected.directory[e] >> 10) & 1u;
-                if (valid ? got != f.expected.directory[e] : ((got >> 10) & 1u) != 0) {
-                    fail("frame %d: directory entry %d %03x, expected %03x", f.id, e, got, f.expected.directory[e]);
-                    break;
-                }
+        uint32_t got[24] = {};
+        for (int e = 0; e < 24; e++)
+            for (int b = 0; b < 11; b++) {
+                int bit = 11 * e + b;
+                got[e] |= ((top->result_directory[bit / 32] >> (bit % 32)) & 1u) << b;
             }
+        const char *exception_got = exception_name[std::min<int>(top->result_exception, 4)];
+        int wrong = mismatch(f.expected, got);
+        if (f.has_alternative) {
+            int wrong_new = mismatch(f.alternative, got);
+            if (wrong < 0 && wrong_new >= 0)
+                versions[0]++;
+            else if (wrong >= 0 && wrong_new < 0)
+                versions[1]++;
+            else if (wrong >= 0) {
+                int e = std::min(wrong, 23);
+                fail("frame %d: neither the old nor the new record of node %d, exception %s (old %s, new %s), "
+                     "directory entry %d %03x (old %03x, new %03x)",
+                     f.id, rewritten_node, exception_got, exception_name[f.expected.exception],
+                     exception_name[f.alternative.exception], e, got[e], f.expected.directory[e],
+                     f.alternative.directory[e]);
+            }
+        } else if (wrong == 24)
+            fail("frame %d: exception %s, expected %s", f.id, exception_got, exception_name[f.expected.exception]);
+        else if (wrong >= 0)
+            fail("frame %d: directory entry %d %03x, expected %03x", f.id, wrong, got[wrong],
+                 f.expected.directory[wrong]);
+        if (s.alone) {
+            auto &range = offer_cycles[f.expected.transitions];
+            long offer = cycle - f.start_cycle;
+            range.first = range.first ? std::min(range.first, offer) : offer;
+            range.second = std::max(range.second, offer);
         }
+        walk_done[slot] = true;
         if (f.has_fields && f.expected.exception == NONE) {
             for (int slot = 0; slot < 24; slot++) {
-                uint32_t entry = 0;
-                for (int b = 0; b < 11; b++) {
-                    int bit = 11 * slot + b;
-                    entry |= ((top->result_directory[bit / 32] >> (bit % 32)) & 1u) << b;
-                }
+                uint32_t entry = got[slot];
                 uint32_t field = 0;
                 if (entry >> 10)
                     for (int k = 0; k <= int(entry & 3); k++)
@@ -555,15 +711,27 @@ public:
             if (top->slot_free == 0)
                 full_cycles++;
             bool stalled = s.stall_period && (cycle % s.stall_period) < s.stall_length;
-            top->result_ready = !stalled && pick(0, 99) < s.ready_percent;
+            top->result_ready = !stalled && pick(0, 99) < s.ready_percent && cycle >= ready_low_until;
             drive(s);
             write_shadow(s);
+            if (cycle == write_at) {
+                if ((top->bank_busy >> write_bank) & 1)
+                    fail("%s: bank %d busy at the node write", s.name, write_bank);
+                top->node_write = 1;
+                top->node_index = write_index;
+                top->write_bank = write_bank;
+                pack_node(write_node, &top->node_record[0]);
+            }
+            if (cycle == reset_at) {
+                reset(reset_length);
+                continue;
+            }
             if (top->frame_start && first_cycle < 0)
                 first_cycle = cycle;
             top->eval();
             bool taken = top->result_valid && top->result_ready;
             if (taken)
-                take_result();
+                take_result(s);
             step_cycle();
             if (errors > 20)
                 return false;
@@ -585,6 +753,67 @@ public:
             return false;
         }
         return errors == 0;
+    }
+
+    // core reset for some cycles. A node write set up in this cycle goes in with the first edge
+    // under reset. Every frame in the lane is lost, and frames not yet started keep their place
+    // under new numbers.
+    void reset(int length) {
+        if (start_at_release) {
+            release_slot = -1;
+            for (int k = 0; k < 9 && release_slot < 0; k++) {
+                int slot = (release_preferred + k) % 9;
+                if ((release_stale = stale_entries(slot)))
+                    release_slot = slot;
+            }
+            if (release_slot < 0)
+                fail("no slot held a finished walk with entries at the reset");
+        }
+        reset_at = -1;
+        top->core_reset = 1;
+        top->frame_start = 0;
+        top->beat_write = 0;
+        top->window_open = 0;
+        top->eval();
+        for (int i = 0; i < length; i++) {
+            step_cycle();
+            top->node_write = 0;
+        }
+        top->core_reset = 0;
+
+        for (int slot = 0; slot < 9; slot++)
+            if (occupied[slot]) {
+                occupied[slot] = false;
+                lost++;
+            }
+        if (!started)
+            lost++;
+        start_order.clear();
+        gathering = false;
+        started = true;
+        beat_wait = 0;
+        if (start_at_release && release_slot >= 0) {
+            release_frame.id = next_id++ & 0x7ff;
+            release_armed = true;
+        }
+        for (Frame &f : pending) {
+            f.id = next_id++ & 0x7ff;
+            f.opened = false;
+        }
+    }
+
+    // entries that the last walk of a slot left and the released frame does not write, counted
+    // only once that walk is over. A walk still held in its slot counts as over 150 cycles after
+    // its start, well past the 83 cycles of a 24-transition chain walk at full rate.
+    int stale_entries(int slot) const {
+        const Frame &last = last_in_slot[slot];
+        bool finished = walk_done[slot] || (occupied[slot] && cycle - in_slot[slot].start_cycle >= 150);
+        int count = 0;
+        if (finished && last.expected.exception == NONE)
+            for (int e = 0; e < 24; e++)
+                if ((last.expected.directory[e] >> 10) && !(release_frame.expected.directory[e] >> 10))
+                    count++;
+        return count;
     }
 
     bool any_occupied() const {
@@ -626,7 +855,9 @@ public:
     bool gathering = false;
     bool started = true;
     int current_slot = 0;
-    int gather_beat = 0, gather_beats = 0, start_after = 0;
+    int gather_beat = 0, gather_beats = 0, start_after = 0, beat_wait = 0;
+    Frame last_in_slot[9];
+    bool walk_done[9] = {};
     int next_id = 1;
     long cycle = 0;
     long transitions = 0;
@@ -636,6 +867,22 @@ public:
     long full_cycles = 0;
     long exceptions[5] = {};
     int errors = 0;
+
+    // node write and core reset at set cycles of a run
+    long write_at = -1, reset_at = -1;
+    int write_index = 0, write_bank = 0, reset_length = 1;
+    Node write_node;
+    long lost = 0;
+
+    // a frame started in the first cycle after the reset, in a slot whose last walk left entries
+    bool start_at_release = false, release_armed = false;
+    int release_preferred = 0, release_slot = -1, release_stale = 0;
+    Frame release_frame;
+    long ready_low_until = 0;
+
+    int rewritten_node = -1;
+    long versions[2] = {};                          // frames that acted as the old or the new record
+    std::map<int, std::pair<long, long>> offer_cycles;   // by transitions, frame_start to hand-off
 };
 
 } // namespace
@@ -720,9 +967,13 @@ int main(int argc, char **argv) {
         while (std::getline(text, line))
             if (line.rfind("# image: ", 0) == 0)
                 image_name = line.substr(9);
+        // a hand-made image sits beside its frame set, a compiled one in the image folder
+        std::string image_path = path.substr(0, path.rfind('/') + 1) + image_name + ".img";
+        if (!std::ifstream(image_path))
+            image_path = image_folder + "/" + image_name + ".img";
         ipf::Image image;
         std::vector<Frame> set_frames;
-        if (image_name.empty() || !image.load(image_folder + "/" + image_name + ".img", &error) ||
+        if (image_name.empty() || !image.load(image_path, &error) ||
             !read_frame_set(path, &set_frames, &error)) {
             printf("%s: %s\n", path.c_str(), image_name.empty() ? "no image line" : error.c_str());
             ok = false;
@@ -758,6 +1009,18 @@ int main(int argc, char **argv) {
             if (own.exception != result.exception)
                 bench.fail("%s: own walk gives %s, model %s", path.c_str(), exception_name[own.exception],
                            exception_name[result.exception]);
+            else if (own.exception == NONE)
+                for (int slot = 0; slot < 24; slot++) {
+                    uint32_t entry = own.directory[slot], field = 0;
+                    if (entry >> 10)
+                        for (int k = 0; k <= int(entry & 3); k++)
+                            field = field << 8 | frame.bytes[((entry >> 2) & 255) + k];
+                    if (field != result.fields[slot]) {
+                        bench.fail("%s: own walk gives field %d %08x, model %08x", path.c_str(), slot, field,
+                                   result.fields[slot]);
+                        break;
+                    }
+                }
             frame.id = bench.next_id++ & 0x7ff;
             accepted.push_back(frame);
             model_frames++;
@@ -785,6 +1048,139 @@ int main(int argc, char **argv) {
         printf("no model frames ran\n");
         ok = false;
     }
+
+    // several descriptors of a node on one slot, and slots of 24 to 31, on random graphs
+    bench.load(0, random_graph(graph_rng, true));
+    bench.load(1, random_graph(graph_rng, true));
+    const Settings shared = {"shared slots", 1500, 20, 90, 0, 0, 30, 50, false, -1, -1, false, false};
+    ok &= bench.run(shared, 2000000);
+
+    // core reset in the cycle of a node write into bank 1 or one or two cycles later, while bank 0
+    // carries traffic, then a walk over every node of bank 1
+    Graph tree = tree_graph();
+    bench.load(1, tree);
+    for (int delay = 0; ok && delay <= 2; delay++)
+        for (int leaf = 0; ok && leaf <= 1; leaf++) {
+            int index = leaf ? 10 + 23 * delay : 1 + 4 * delay;
+            Graph fresh = tree;
+            fresh[index] = rewritten(tree, index);
+            std::vector<Frame> every;
+            for (int target = 10; target < 64 + 6; target++) {
+                // six more through the rewritten node
+                int through = leaf ? index : 10 + 6 * (index - 1) + (target - 64);
+                Frame f = tree_frame(bench.rng, target < 64 ? target : through);
+                f.bank = 1;
+                f.expected = walk(tree, f.bytes);
+                f.alternative = walk(fresh, f.bytes);
+                f.has_alternative = true;
+                every.push_back(f);
+            }
+
+            // a record mixed from the two versions must walk apart from both on some frame
+            for (int mix = 0; mix < 2; mix++) {
+                Graph mixed = mix ? fresh : tree;
+                memcpy(mixed[index].desc, (mix ? tree : fresh)[index].desc, sizeof mixed[index].desc);
+                bool seen = false;
+                for (const Frame &f : every) {
+                    Walk w = walk(mixed, f.bytes);
+                    seen |= !same_walk(w, f.expected) && !same_walk(w, f.alternative);
+                }
+                if (!seen) {
+                    bench.fail("node %d: a mix of the two records walks as one of them on every frame", index);
+                    ok = false;
+                }
+            }
+
+            char name[64];
+            snprintf(name, sizeof name, "reset %d after write", delay);
+            const Settings traffic = {name, 150, 20, 90, 0, 0, 30, 0, false, -1, -1, false, false};
+            const Settings walk_all = {"every node of bank 1", 0, 10, 90, 0, 0, 30, 0, false, -1, -1, false, false};
+            bench.write_at = bench.cycle + 150;
+            bench.write_index = index;
+            bench.write_bank = 1;
+            bench.write_node = fresh[index];
+            bench.reset_at = bench.write_at + delay;
+            bench.reset_length = 2;
+            long lost = bench.lost;
+            ok &= bench.run(traffic, 2000000);
+            bench.write_at = -1;
+
+            for (Frame &f : every)
+                f.id = bench.next_id++ & 0x7ff;
+            bench.pending.assign(every.begin(), every.end());
+            bench.rewritten_node = index;
+            bench.versions[0] = bench.versions[1] = 0;
+            ok &= bench.run(walk_all, 2000000);
+            printf("  node %d (%s) written, reset %d cycles later: %ld frames lost, then %ld frames acted as the old "
+                   "record and %ld as the new\n",
+                   index, leaf ? "leaf" : "inner", delay, bench.lost - lost, bench.versions[0], bench.versions[1]);
+            if (bench.versions[0] && bench.versions[1]) {
+                bench.fail("node %d acted as its old record on some frames and its new one on others", index);
+                ok = false;
+            }
+            if (!bench.versions[0] && !bench.versions[1]) {
+                bench.fail("no frame passed node %d", index);
+                ok = false;
+            }
+            bench.rewritten_node = -1;
+            bench.load(1, tree);
+        }
+
+    // core reset in mid-traffic, then a frame started in the first cycle after release into a slot
+    // whose last walk left entries that the new walk does not write
+    bench.load(0, single_graph());
+    bench.load(1, chain_graph(true));
+    for (int target = 0; ok && target < 9; target++) {
+        Frame f;
+        f.bank = 0;
+        f.bytes = bench.random_frame(false);
+        f.expected = walk(bench.graphs[0], f.bytes);
+        bench.release_frame = f;
+        bench.release_preferred = target;
+        bench.start_at_release = true;
+        bench.ready_low_until = bench.cycle + 300;
+        bench.reset_at = bench.cycle + 288 + 3 * target;
+        bench.reset_length = 1 + target % 3;
+        char name[64];
+        snprintf(name, sizeof name, "start at release %d", target);
+        const Settings traffic = {name, 40, 0, 100, 0, 0, 0, 100, true, -1, -1, false, false};
+        ok &= bench.run(traffic, 200000);
+        printf("  %d-cycle reset, slot %d started in the first cycle after release, %d entries of its last walk "
+               "outside the new one\n",
+               bench.reset_length, bench.release_slot, bench.release_stale);
+        bench.start_at_release = false;
+    }
+
+    // walks of 1 to 24 transitions that end after their window is in place, one frame at a time,
+    // so that every result is offered as soon as its walk allows
+    bench.load(0, offer_graph());
+    std::vector<Frame> offers;
+    for (int steps = 1; steps <= 24; steps++)
+        for (int repeat = 0; repeat < 4; repeat++) {
+            Frame f;
+            f.bank = 0;
+            f.bytes = bench.random_frame(false);
+            for (int node = 0; node < steps; node++)
+                if (f.bytes[2 * node + 1] == 0xff)
+                    f.bytes[2 * node + 1] = 0;
+            if (steps < 24)
+                f.bytes[2 * steps - 1] = 0xff;
+            f.expected = walk(bench.graphs[0], f.bytes);
+            if (f.expected.transitions != steps || !(f.expected.directory[23] >> 10)) {
+                bench.fail("offer frame of %d transitions does not end at the terminal node", steps);
+                ok = false;
+            }
+            f.id = bench.next_id++ & 0x7ff;
+            offers.push_back(f);
+        }
+    bench.pending.assign(offers.begin(), offers.end());
+    bench.offer_cycles.clear();
+    const Settings shortest = {"shortest offer", 0, 0, 100, 0, 0, 0, 0, false, -1, -1, true, true};
+    ok &= bench.run(shortest, 2000000);
+    printf("  cycles from frame_start to hand-off by transitions:");
+    for (const auto &entry : bench.offer_cycles)
+        printf(" %d:%ld-%ld", entry.first, entry.second.first, entry.second.second);
+    printf("\n");
 
     printf("exceptions:");
     for (int e = 0; e < 5; e++) {

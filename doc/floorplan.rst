@@ -78,7 +78,8 @@ Port    Transmit FIFO sites    Receive FIFO sites
 ======  =====================  =====================
 
 The other 130 block RAMs are placed by the placer, within their lane's half
-for the parser units, classifier entry tables, window rings and capture FIFOs,
+for the parser units and the parser's descriptor copies, classifier entry
+tables, window rings and capture FIFOs,
 and anywhere for the rule statistics. Locking each parser unit's 13 RAMs to
 two column groups of two RAM rows, with its node RAMs on one row and its
 window RAMs on row 46, raised the placement estimate of core_clk by 3.6 to

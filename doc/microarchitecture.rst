@@ -308,9 +308,10 @@ transition per cycle and the lane three. The select stage is six LUT levels
 deep, from two copies of the key word (one for transitions 0 to 3, one for 4 to
 7) to the next node, and the pair level of its first-match tree is instantiated
 as LUT4 cells in synthesis. Each unit owns its copy of the node
-table, 128 records of 323 bits (address ``{bank, node}``) in EBR, written
-through the broadcast table port, and a copy in distributed RAM of the fields
-that the address stage needs (``key_word``, ``len_off`` and ``span``). Each
+table's select fields, 128 records of 228 bits (address ``{bank, node}``) in 7
+EBR, and a copy in distributed RAM of the fields that the address stage needs
+(``key_word``, ``len_off`` and ``span``). The extraction descriptors are kept
+apart in ``parser_directory`` beside the extractor. Each
 unit keeps the windows of all 16 ring slots in two block RAM copies of 64 bits
 by 512 rows (address ``{ring_slot, beat}``), the full depth of the same two
 EBRs, one read at the key word and one at the length byte. Every beat of the
@@ -330,8 +331,8 @@ see a beat written at that edge, so the read stage compares the span with the
 beat count one cycle late. A transition whose bytes have not arrived yet waits.
 Results go to the extractor in the order of ``frame_start``, oldest first. A
 queue of nine entries holds the started slots with the oldest in entry 0 and
-shifts at each hand-off, and each entry carries its slot's unit, sub and
-one-hot mask. The head is handed out once that slot has finished and the beat
+shifts at each hand-off, and each entry carries its slot number and one-hot
+mask. The head is handed out once that slot has finished and the beat
 count of its ring slot, as the read stage sees it one cycle late, has reached
 ``ceil(wlen / 8)``, with ``wlen = min(L - 4, 256)`` from the token. Each slot
 holds that condition in one register, so the ready flag of the next pick is an
@@ -339,15 +340,38 @@ AND-OR of the masks of entries 0 and 1 with these registers. A walk that ends
 early, at a terminal node or with an
 exception, waits there for the rest of its window. Every beat of the window was
 then written at least one edge before ``result_valid``, and the extractor may
-read any beat from the cycle after the hand-off. The hand-off selects the slot
-in two steps, a registered sub select inside each unit, then a registered unit
-select, so that three directories rather than nine meet at the extractor. The
-two-cycle loop of the plan reached 71 MHz out of context, and the record of
-that run is kept with the parser lane's timing runs. While a node is recorded
-the unit writes its descriptors into the slot's directory: 24 entries of
-``{valid, address[7:0], width - 1[1:0]}`` where ``address = o + offset``. A
-start clears only the valid bits, and the address and width of an entry
-without its valid bit are undefined.
+read any beat from the cycle after the hand-off. The two-cycle loop of the plan
+reached 71 MHz out of context, and the record of that run is kept with the
+parser lane's timing runs.
+
+The field directories are built in ``parser_directory``, which is placed by
+the extractor. It holds a copy of the descriptor table for each unit, 128 rows
+of 64 bits (address ``{bank, node}``) in 2 EBR, written by the same table
+registers as the units' node tables, so a core reset lets a node write into
+both or neither. Each unit sends it a record stream of 18 wires, all from
+registers: ``check_node`` (``{bank, node}`` of the check stage), which is the
+read address of the unit's copy, and ``record_valid``, ``record_sub`` and
+``record_offset`` of the record stage. The row and the record stage are
+registered there, and in the next cycle the row's descriptors are written into
+the directory of the slot: 24 entries of ``{valid, address[7:0], width -
+1[1:0]}`` where ``address = o + offset``. When several descriptors of a node
+name one entry, the highest ``j`` wins, and a slot number of 24 to 31 writes no
+entry. A ``frame_start`` clears the valid bits of its slot through a registered
+decode, a cycle late, and the first entry of a frame is written at least seven
+cycles after its start. The decode and the valid bits take no reset, so a start
+in the first cycle after a core reset still clears the entries of the slot's
+earlier frame. The address and width of an entry without its valid bit are
+undefined.
+
+The hand-off registers the directory and exception of the result slot with a
+9:1 AND-OR choice, loaded in every cycle from a one-hot select. The select is
+loaded with the pick and kept in three copies, each driving about a third of
+the 267 bits. A walk's last entries are written at the end of the cycle in
+which its slot becomes ready to pick, the pick loads at the end of the next,
+and the choice samples at the end of the one after, so a result is offered two
+cycles after its pick as before. In simulation ``parser_lane`` stops if an
+entry of the held result's slot is written, or if a select copy does not name
+the result slot.
 
 Parser lane to extractor:
 
@@ -363,12 +387,29 @@ Signal                Dir  Bits   Meaning
 ``bank_busy``         out  2      some frame in the parser uses bank 0 or 1
 ====================  ===  =====  ==============================================
 
-Node record, packed from bit 0: ``key_mask[15:0]``, ``key_word[22:16]``,
-``terminal[23]``, ``default_next[29:24]``, ``len_off[37:30]``,
-``len_mask[45:38]``, ``len_shift[48:46]``, ``len_scale[50:49]``,
-``len_base[58:51]``, ``min_len[66:59]``, ``span[74:67]``, transition ``i`` at
-``[75+23i +: 23]`` as ``{valid, next[5:0], key[15:0]}``, descriptor ``j`` at
-``[259+16j +: 16]`` as ``{valid, width_m1[1:0], slot[4:0], offset[7:0]}``.
+Node record of the table write port, packed from bit 0: ``key_mask[15:0]``,
+``key_word[22:16]``, ``terminal[23]``, ``default_next[29:24]``,
+``len_off[37:30]``, ``len_mask[45:38]``, ``len_shift[48:46]``,
+``len_scale[50:49]``, ``len_base[58:51]``, ``min_len[66:59]``, ``span[74:67]``,
+transition ``i`` at ``[75+23i +: 23]`` as ``{valid, next[5:0], key[15:0]}``,
+descriptor ``j`` at ``[259+16j +: 16]`` as ``{valid, width_m1[1:0], slot[4:0],
+offset[7:0]}``.
+
+The lane rewrites the transitions that cannot match, registers the record and
+splits it three ways:
+
+=====================  =====  ====================================================
+Part                   Bits   Packed from bit 0
+=====================  =====  ====================================================
+Unit select fields     228    ``key_mask[15:0]``, ``terminal[16]``,
+                              ``default_next[22:17]``, ``len_mask[30:23]``,
+                              ``len_shift[33:31]``, ``len_scale[35:34]``,
+                              ``len_base[43:36]``, ``min_len[51:44]``, transition
+                              ``i`` at ``[52+22i +: 22]`` as ``{next[5:0],
+                              key[15:0]}``
+Unit LUT RAM copy      23     ``{span, len_off, key_word}``
+Descriptor copies      64     descriptor ``j`` at ``[16j +: 16]``, as above
+=====================  =====  ====================================================
 
 Extractor
 ---------
@@ -378,8 +419,12 @@ reads the window from the ring at one beat per cycle and captures the bytes
 that the directory names into the field vector. ``result_ready`` is high only
 while the extractor is idle, from the cycle after the last ring read, and a
 taken result loads in the cycle after the handshake, so a frame of ``B`` beats
-holds the extractor for ``B + 2`` cycles. Exception frames pass through
-with a zero field vector. It then frees the ring slot. It reports the banks of
+holds the extractor for ``B + 2`` cycles. The load cycle was first needed
+because the result came from the parser's select across the lane. The result
+now comes from a register in ``parser_directory``, and the cycle is kept
+because the lane load and latency figures of the Specification chapter count
+it and hold with it, and the request stage then starts from registers of its
+own. Exception frames pass through with a zero field vector. It then frees the ring slot. It reports the banks of
 the frames it holds in ``bank_busy``, like the parser lane and the
 classifier, and the lane ORs these with the gatherer's token.
 

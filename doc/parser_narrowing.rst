@@ -1,20 +1,25 @@
-Parser wire narrowing (planned)
-===============================
+Parser wire narrowing
+=====================
 
-This chapter describes a change to the parser lane that is planned and not yet
-built. The four extraction descriptors of a node leave the node record that
-every transition unit reads, and move into a descriptor table beside the
-extractor. The field directory of each parser slot is then built beside the
-extractor from a narrow stream of node ids and offsets, and it no longer
-crosses the lane from the units. The table image, the compiler, the bit-exact
-model and the host interface stay as they are. The aim is fewer wires at the
-units' block RAMs and between the units and the extractor, since the hottest
-tiles of the full-size routes lie on block RAM row 22 and are loaded mostly by
-the parser lanes' nets (Full-size place and route, runs 29 to 31 and What
-follows).
+The four extraction descriptors of a node left the node record that every
+transition unit reads, and moved into a descriptor table beside the extractor
+in 00cce94 (RTL as built in c93e47b). The field directory of each parser slot
+is built beside the extractor from a narrow stream of node ids and offsets, and
+it no longer crosses the lane from the units. The table image, the compiler,
+the bit-exact model and the host interface are unchanged. The aim is fewer
+wires from the units toward the extractor, 4,806 in both lanes before and 162
+after, and fewer node RAM data wires at the units. The placement congestion
+estimates of runs 29 and 31 put the hottest tiles on block RAM row 22, loaded
+mostly by the parser lanes' nets, while the last router heatmap (run 26, seed
+5, on a floorplan since dropped) put the overuse on the classifier and
+extractor nets (Full-size place and route). A full-size placement of the new
+netlist is therefore the first measure of the change, before any route.
 
-Present layout
---------------
+The sections below give the layout before and after the change. The
+Microarchitecture chapter (Parser lane) describes the lane as it now is.
+
+Layout before the change
+------------------------
 
 Node record
 ~~~~~~~~~~~
@@ -73,8 +78,8 @@ the end address ``address + width - 1`` and the width for its byte enables,
 and the beat and lane of the address for its first-beat flag. All 264 bits are
 therefore needed, and the entry itself cannot be narrowed.
 
-Planned layout
---------------
+Layout after the change
+-----------------------
 
 Narrowed node record
 ~~~~~~~~~~~~~~~~~~~~
@@ -99,14 +104,16 @@ Field               Bits         Width
 
 The record is 228 bits and takes ``ceil(228 / 36) = 7`` DP16KD, so a unit has
 11 block RAMs. The unit's table write bus carries the 228 bits and the 23 bits
-of its LUT RAM copy, 251 in all.
+of its LUT RAM copy, 251 in all. The ``key_mask`` bits are read from the block
+RAM output into the key word registers and are not kept in the select stage's
+record register.
 
 Descriptor table
 ~~~~~~~~~~~~~~~~
 
-A new module, ``parser_directory``, is instantiated in ``parser_lane`` and is
-placed with the extractor, which reads its output. It holds one copy of the
-descriptor table for each unit, because each unit can record one node in
+A module of its own, ``parser_directory``, is instantiated in ``parser_lane``
+and is placed by the extractor, which reads its output. It holds one copy of
+the descriptor table for each unit, because each unit can record one node in
 every cycle.
 
 =================  =============================================================
@@ -117,15 +124,19 @@ Width              64, ``desc[j]`` at ``[16j +: 16]`` as ``{valid, width_m1[1:0]
                    slot[4:0], offset[7:0]}``
 Block RAM          2 DP16KD of 512 x 36 per copy, 128 rows used
 Copies             3 per lane, one read port per unit, 6 DP16KD per lane
-Written by         the table loader's node write (node word 15), the descriptor
-                   bits of the 323-bit record, into the shadow bank
-                   (``write_bank``)
+Written by         ``table_write``, ``table_address`` and ``table_descriptors``
+                   of ``parser_lane``, the registers that also write the units'
+                   node tables, into the shadow bank
 Read at            ``{bank_c, node_c}`` of the unit's check stage, every cycle
 =================  =============================================================
 
-A node's select fields and its descriptors are written by the same node write
+A node's select fields and its descriptors are written by the same registers
 into the same bank, so both tables always hold one version of the graph, and
-the commit swaps them together. A read of an idle sub may use a stale bank and
+the commit swaps them together. Only ``table_write`` has a reset, and it feeds
+both tables, so a core reset in any cycle around a node write lets the write
+into both tables or into neither. A write taken from the loader's own
+``node_write``, one register earlier, would let a reset in the next cycle land
+the descriptors without the select fields. A read of an idle sub may use a stale bank and
 hit the shadow bank during a write, but its row is discarded because no record
 follows. A live frame does not read the bank being written, because the loader
 accepts writes to a bank only after its last frame has left both lanes.
@@ -134,15 +145,47 @@ Record stream and directory build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each unit sends 18 wires to ``parser_directory``: the 7 bits of ``{bank_c,
-node_c}`` as the read address of its descriptor copy, and the 11 bits of
-``record_d``, ``sub_d`` and ``offset_d``, which are copied into registers there.
-``node_c`` and ``bank_c`` are new check-stage registers, and with ``record``
+node_c}`` (``check_node``) as the read address of its descriptor copy, and the
+11 bits of ``record_d``, ``sub_d`` and ``offset_d`` (``record_valid``,
+``record_sub``, ``record_offset``), which are copied into registers there.
+``node_c`` and ``bank_c`` are check-stage registers, and with ``record``
 narrowed they replace the 128 bits of ``descriptors_c`` and ``descriptors_d``.
-Both hops are single nets from a register, with no logic. The nine directories
-(2,376 flip-flops per lane), the descriptor decode of today's record stage and
-a registered 9:1 choice of directory and exception by ``result_slot`` all sit
-in ``parser_directory``. A ``frame_start`` clears the valid bits of its slot,
-and the first record of the new frame comes at least five cycles later.
+Synthesis merges ``bank_c`` with ``fetch_bank``, which holds the same value.
+
+Every net into ``parser_directory`` and its source:
+
+======================================  ====  ==============================================
+Net                                     Bits  Source register
+======================================  ====  ==============================================
+``check_node``, per unit                7     ``bank_c`` (as ``fetch_bank``) and ``node_c``
+``record_valid``, per unit              1     ``record_d``
+``record_sub``, per unit                2     ``sub_d``
+``record_offset``, per unit             8     ``offset_d``
+``slot_exception``, per slot            3     the slot's ``exception``
+``table_write``, ``table_address``,     72    the lane's table registers
+``table_descriptors``
+``frame_start``, ``frame_slot``         5     the gatherer
+``load_result``                         1     ``result_held`` and the extractor's
+                                              ``result_ready`` through ``taken``
+``pick_mask``                           9     the start queue's head entries, chosen by
+                                              ``taken``
+======================================  ====  ==============================================
+
+The nine directories (2,376 flip-flops per lane), the descriptor decode of the
+former record stage and a registered 9:1 choice of directory and exception all
+sit in ``parser_directory``. The choice is an AND-OR by a one-hot select,
+which is loaded with ``pick_mask`` whenever ``load_result`` is high and kept in
+three copies, each driving about 89 of the 267 bits. A ``frame_start`` clears
+the valid bits of its slot through a registered decode, a cycle after the
+start, and the first entry of the new frame is written at least seven cycles
+after the start.
+
+Resets follow the units. The copies of ``record_d`` are reset with the lane's
+``core_reset``, asynchronously, as ``record_d`` is. The start decode and the
+valid bits take no reset, so a start in the first cycle after the release
+still clears the valid bits of the slot's earlier frame. A reset copy released
+a cycle after the lane, as the extractor's is, would lose such a start. The
+select copies are reset with ``core_reset``.
 
 =======  ======================================  ==========================================
 Cycle    Unit                                    ``parser_directory``
@@ -154,10 +197,15 @@ D+2      ``result_slot`` loaded                  9:1 choice registered
 D+3      ``result_valid``                        directory offered to the extractor
 =======  ======================================  ==========================================
 
-Today the entries are written at the end of D and the sub choice is
-registered at the end of D+2, so the result is offered in D+3 either way. The
-planned build uses the cycle of slack that the present one leaves, and none is
-left over.
+Before the change the entries were written at the end of D and the sub choice
+was registered at the end of D+2, so the result is offered in D+3 either way.
+The build uses the cycle of slack that the former one left, and none is left
+over. The choice loads in every cycle, so it samples the entries written up
+to the end of D+1 whichever cycle the result is picked in. A choice register
+enabled only with ``load_result`` would offer the entries as they stood at the
+pick, without those of the last node. ``parser_lane`` stops the simulation if
+an entry of the held result's slot is written, or if a select copy does not
+name ``result_slot``.
 
 The walk's path is not handed over per frame, although that was the first
 form of the proposal. A path holds up to 25 entries (Data formats, Parse
@@ -172,7 +220,7 @@ Wires and block RAMs
 ~~~~~~~~~~~~~~~~~~~~
 
 =========================================================  ========  ========
-Wires                                                      Present   Planned
+Wires                                                      Before    After
 =========================================================  ========  ========
 Node RAM write data, per unit                              323       228
 Node RAM read data with a load, per unit                   292       228
@@ -186,10 +234,16 @@ Result to the extractor (directory, exception, token)      290       290
 
 The result keeps its width but now comes from a register in
 ``parser_directory`` beside the extractor, and the 384 descriptor wires stay
-inside that module.
+inside that module. The table counts the units' block RAMs only. With the
+descriptor copies the parser's block RAM data of both lanes is 2,736 + 768 =
+3,504 wires against 3,690 before, 5% fewer. The copies land on a block RAM row
+wherever the extractor is, and they bring the 2,376 directory flip-flops per
+lane, the 267-bit choice, 33 bits of record copies and 192 bits of registered
+rows to the extractor's area. The token, 23 of the 290 result bits, still comes
+from the start queue in ``parser_lane``.
 
 =========================================  =======  =======
-DP16KD                                     Present  Planned
+DP16KD                                     Before   After
 =========================================  =======  =======
 Node table, per unit                       9        7
 Key and length windows, per unit           4        4
@@ -213,89 +267,77 @@ copy is read once per cycle, as the node table is. The extractor still takes
 No cycle is added. The terms "Parse after the last beat, ``24 k + 2``" (74)
 and "Result register and the extractor's load cycle" (2) of the Latency section
 keep their values, and the total stays at 272 cycles at 90 MHz, 273 at 80 MHz
-and 283 at the 71.2 MHz floor, against the 4 us bound. If timing forces a
-register onto either crossing hop, the offer moves one cycle later and the
-second term becomes 3.
-
-==========  =============  =============  ==================  ==================
-Core clock  Total cycles   Bound          Total cycles with   Bound with the
-            as planned     as planned     the register        register
-==========  =============  =============  ==================  ==================
-90 MHz      272            3.05 us        273                 3.06 us
-80 MHz      273            3.44 us        274                 3.45 us
-==========  =============  =============  ==================  ==================
-
-With the register the latency floor rises from 71.2 MHz (283 cycles) to
-71.43 MHz (284 cycles), and each parser slot is held one cycle longer, which
-raises the parser's need from 51.6 to 52.2 MHz. Both stay below the 76.9 MHz
-of the host bus, which sets the floor of the core clock.
+and 283 at the 71.2 MHz floor, against the 4 us bound. The unit bench gives
+the same latency figures per frame set as before (``unit-parser``, ``max 80``
+cycles at full rate). Should timing ever force a register onto either crossing
+hop, each unit's ``finished`` must take ``finish_d`` through one more register
+as well, so that the pick, the hand-off and the slot's release all move a
+cycle. The result term then becomes 3, the latency floor rises from 71.2 MHz
+(283 cycles) to 71.43 MHz (284 cycles), the parser's need rises from 51.6 to
+52.2 MHz because each slot is held a cycle longer, the close that finds the
+nine slots full is handed off 76 cycles after the earlier frame instead of 75,
+and the bench's 225 cycles become 226. All of these stay below the 76.9 MHz of
+the host bus, which sets the floor of the core clock. No such register is
+built.
 
 The image is unchanged. Node words 4 to 7 still carry the descriptors (Data
 formats, Table image), the loader still assembles the 323-bit record, and the
 lane splits it into 251 bits for the units and 64 for the descriptor copies.
 The compiler, the model, the Data formats chapter, ``table_loader`` and the
-register map therefore need no change, and ``VERSION`` stays. The model
-remains the reference, and every comparison with it must pass unchanged. The
-Microarchitecture chapter (Parser lane, Table write port), the Memory and
-logic section and the Floorplan chapter's list of block RAMs held in their
-lane's half are rewritten once the RTL lands.
+register map needed no change, and ``VERSION`` stays. The model remains the
+reference, and every comparison with it passes unchanged.
 
 ===========================  ==================================================================
 Check                        Change
 ===========================  ==================================================================
-``lint-parser``,             ``rtl/lane/parser_directory.v`` is added to the parser's file list
-``unit-parser``,             and to ``flow/ooc/parser_lane.ys``. The bench already compares
+``lint-parser``,             ``rtl/lane/parser_directory.v`` is in the parser's file list and in
+``unit-parser``,             ``flow/ooc/parser_lane.ys``. The bench compares
 ``ooc-parser``               ``result_directory`` entry by entry with its own walk and the
-                             fields with the model. Cases are added with descriptors that
-                             differ between banks while select fields agree, with walks that
-                             end after the window is in place (the shortest offer), and with
-                             a hand-made image holding descriptor slots 24 to 31.
-Simulation check             ``parser_directory`` stops the simulation if a record of a slot
-                             lands after the choice that offers it.
-``unit-lane``,               Unchanged, since the ports of ``parser_lane`` and ``extractor``
-``unit-lane-model``          stay as they are. Both must pass as they stand.
-Top-level scenarios          ``short``, ``swap_refuse``, ``swap_mid_gather``,
-                             ``swap_half_gathered``, ``lane_deep``, ``corners``, ``fullrate``
-                             and ``worst_case`` must pass. With the fallback register the
-                             bench's 225 cycles become 226 and ``worst_case`` expects 273.
-``make unit-sizes``          The Memory and logic table is counted again.
-Mutants                      No row is anchored in ``parser_unit``, ``parser_lane`` or
-                             ``extractor``, and row 4 (``table_loader``) is untouched. A row
-                             is drawn in ``parser_directory.v``, which the planted-fault
-                             script maps to ``unit-parser`` by its path.
+                             fields with the model.
+``lint-lane``,               ``LANE_NEIGHBOURS`` in ``mk/lane.mk`` names the file, since both
+``unit-lane-model``          build the lane from that list. The ports of ``parser_lane`` and
+                             ``extractor`` are unchanged.
+``merged-registers``         The ``result_sub`` row of the list of registers that must stay
+                             apart is replaced by ``u_directory.copy[*].slot_select``.
+Top-level scenarios          ``sim-review`` (among them ``core_reset``, ``early_extract``,
+                             ``swap_refuse``, ``swap_mid_gather``, ``swap_half_gathered``,
+                             ``corners`` and ``worst_case``), ``fullrate``, ``four-state-top``,
+                             ``netlist-smoke`` and ``tb-coverage`` all reach the new module.
+``make unit-sizes``          The Memory and logic section gives the counts of c93e47b.
+Mutants                      Row 12 is drawn in ``parser_directory.v`` (the result choice), and
+                             the planted-fault script maps it to ``unit-parser`` by its path.
 ===========================  ==================================================================
 
-Risks and open questions
-------------------------
+The cases that the review of the change asks of ``unit-parser`` (DR-44 to
+DR-47 and DR-51) are listed with their results in the Design review chapter.
+
+Open questions
+--------------
 
 * The directories move but do not disappear. Their 2,376 flip-flops per lane
   and the 9:1 choice now sit by the extractor, where most of the overuse lay
-  in runs 14 to 17 and 26. Only a full-size route can show whether the
-  overuse falls, and none has been run for this change.
-* The build has no slack. One more register on either crossing hop costs a
-  cycle, with the figures above. The two hops are measured first in
-  ``ooc-parser``.
+  in runs 14 to 17 and 26. Only the full-size runs of the Full-size place and
+  route record show whether the overuse falls.
 * The floorplan holds nothing finer than a lane half. The descriptor copies
-  land beside the extractor only if the placer puts them there. Whether to
-  lock them is open.
+  land beside the extractor only if the placer puts them there.
 * The block RAM total does not fall, because three reads per cycle need three
   copies. A dual-port DP16KD gives two 18-bit reads, too narrow for a 64-bit
   row.
-* A node record of 6 DP16KD (212 bits) would need ``len_base`` and ``min_len``
-  in the LUT RAM copy. That saves 6 block RAMs in all but adds 192
-  TRELLIS_DPR16X4 to the 300 of the parser lane and extractor row, so it is
-  not planned. Whether the trade is worth making is open.
-* The change alters the lane's structure, so it is reviewed like the plan
-  before any RTL is written, and its findings join the review table.
+* A node record of 6 DP16KD needs only 12 bits moved out of block RAM, since
+  ``6 * 36 = 216``, for example ``min_len``, ``len_shift`` and ``terminal``.
+  In LUT RAM of 128 rows they take 24 more TRELLIS_DPR16X4 per unit, 144 in
+  all, and two register stages of 12 bits from the address stage to the select
+  stage. That saves 6 block RAMs in all and is not built.
 
 Figures
 -------
 
-The 13 DP16KD per unit and the 292 node RAM outputs with a load come from
-``yosys -p "read_verilog rtl/lib/ram_sdp.v; read_verilog -DSYNTHESIS
-rtl/lane/parser_unit.v; synth_ecp5 -nowidelut -top parser_unit"`` on 12df75d
-(Yosys 0.69), run outside the checkout. ``synth_ecp5 -nowidelut`` of a single
-``ram_sdp`` of 228 x 128 gives 7 DP16KD, and of one of 64 x 128 gives 2. The
-floor of 71.43 MHz comes from the Latency section's total below 78.1 MHz with
-one cycle added. Every other figure is derived from the RTL and the documents
-of 12df75d. Nothing in this chapter has been simulated, placed or routed.
+The 13 DP16KD per unit and the 292 node RAM outputs with a load before the
+change come from ``yosys -p "read_verilog rtl/lib/ram_sdp.v; read_verilog
+-DSYNTHESIS rtl/lane/parser_unit.v; synth_ecp5 -nowidelut -top parser_unit"``
+on 12df75d (Yosys 0.69), run outside the checkout. ``synth_ecp5 -nowidelut``
+of a single ``ram_sdp`` of 228 x 128 gives 7 DP16KD, of 64 x 128 gives 2, and
+of 216 x 128 gives 6. On c93e47b ``make ooc-parser`` reports 39 DP16KD, 9,358
+TRELLIS_COMB and 5,139 flip-flops for the lane without the extractor, and
+``make synth`` 162 DP16KD for the design. The floor of 71.43 MHz comes from
+the Latency section's total below 78.1 MHz with one cycle added.

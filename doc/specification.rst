@@ -497,8 +497,16 @@ of 3380b27, whose RTL is that of 66821f4, ``make unit-sizes`` counts 53,644
 LUTs (46,426 LUT4 and 3,609 CCU2C), 38,145 flip-flops, 968 LUT RAMs and 162
 EBRs. The rows that moved by more than 20 LUTs are the SDRAM controller and
 capture writer (3,286 LUTs, 1.22 of its estimate, 2,474 flip-flops) and the
-parser lane and extractor (26,100 LUTs, 17,798 flip-flops). The figures of
-the rest of this section are those of 5964fb0.
+parser lane and extractor (26,100 LUTs, 17,798 flip-flops).
+
+The parser wire narrowing (Parser wire narrowing chapter) then moved the
+extraction descriptors out of the units' node tables. On the netlist of
+c93e47b ``make unit-sizes`` counts 53,015 LUTs (45,795 LUT4 and 3,610 CCU2C),
+36,371 flip-flops, 968 LUT RAMs and 162 EBRs. The parser lane and extractor
+take 25,469 LUTs (1.41 of the estimate) and 16,024 flip-flops, of which
+``parser_directory`` holds 9,739 LUTs and 5,808 flip-flops. Every other row
+is unchanged from 3380b27. The figures of the rest of this section are those
+of 5964fb0 except where a paragraph names c93e47b.
 
 The device has 83,640 LUTs and 208 EBRs, and no multipliers are used. The
 EBRs hold the following.
@@ -509,8 +517,10 @@ Unit                                   EBRs  Contents
 RGMII MAC, verdict queue, forwarder    32    receive and transmit FIFO of each port, 512 x 72
 Header window gatherer                 8     window ring of each lane, 16 windows of 256 bytes,
                                              two copies of 512 x 64
-Parser lane and extractor              78    node table, 9 per transition unit, and key and
-                                             length windows, 4 per transition unit
+Parser lane and extractor              78    node table select fields, 7 per transition unit,
+                                             key and length windows, 4 per transition unit,
+                                             and descriptor copies, 2 per transition unit
+                                             (c93e47b)
 Hash classifier                        32    2 x 2,048 x 72 per lane
 Per-rule statistics                    8     2,048 x 72
 SDRAM controller and capture writer    4     capture FIFO of each lane, 512 x 72
@@ -526,7 +536,10 @@ The total becomes ``112 - 32 + 54 = 134`` of 208. The windows of a unit's
 three slots then moved from distributed RAM (192 LUT RAM blocks of 16 x 4 per
 unit, each taking six LUT sites) into two 64 x 128 copies of two EBRs each, one
 per read port, which adds ``4 * 3 * 2 = 24`` EBRs for an estimate of 158. The
-second copy of the window ring brings the count to 162.
+second copy of the window ring brings the count to 162. From c93e47b the
+descriptors are read from copies of their own beside the extractor, 64 bits in
+2 EBRs per unit, and the select fields take ``ceil(228 / 36) = 7`` EBRs, so a
+unit's share stays at 13 and the total at 162.
 
 Counting
 ^^^^^^^^
@@ -625,12 +638,20 @@ unit (``chosen_sub``) and a 3:1 choice of unit into the extractor's
 every node record as it is written, so that a transition which can never match
 is replaced by the first usable one.
 
+From c93e47b the directories, their entry decode and a single registered 9:1
+choice are in ``parser_directory`` beside the extractor, and the same count
+gives ``fields`` 7,956 LUTs and 1,549 flip-flops, ``u_directory.slot[g].entries``
+5,791 and 4,752, ``u_directory.chosen`` 3,738 and 534, and ``table_select``
+822 and 456. The decode and the directories did not shrink, because each unit
+still records one node per cycle into three slots of its own.
+
 Copies kept for timing are mostly flip-flops. They are 24 copies per lane of
 the extractor's capture stage controls (``slot_controls``, 13 bits each, with
 their beat increment), eight of its field vector load enable
 (``output_fields``), two of each parser unit's key word (``key_word_s``,
 ``key_word_copy_s``) and of its ring slot (``key_ring``, ``length_ring``), and
-three of ``result_sub`` per lane. The node table also keeps the key word,
+three of ``result_sub`` per lane (from c93e47b, three of the one-hot
+``slot_select`` in ``parser_directory``). The node table also keeps the key word,
 length offset and span of every record in LUT RAM (``offset_table``), which is
 288 of the row's 300 TRELLIS_DPR16X4.
 

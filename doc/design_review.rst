@@ -23,8 +23,9 @@ released design for unsafe crossings, resets, constraints and logic that
 decides nothing. DR-35 and DR-39 to DR-42 are corrected, DR-36 is a question
 that a routed check of the QSPI pad paths would settle, and DR-37 and DR-38
 are limits of the timer that are stated and not corrected. DR-43 to DR-52
-come from a reading of the planned parser wire narrowing before its RTL is
-written, and are listed after the main table. None is corrected yet.
+come from a reading of the planned parser wire narrowing before its RTL was
+written, and are listed after the main table. All are corrected in the
+narrowing as built (00cce94 and c93e47b).
 
 Tests in the last column are top-level testbench scenarios unless another
 target is named. "Pass" means that the test ran and passed on the tree named in the
@@ -454,57 +455,56 @@ Planned parser wire narrowing
 The planned change of the chapter Parser wire narrowing was read against the
 RTL, documents, checks and run records of 12df75d. Each finding below is a
 fault shown with its failing case, numbered on from the table above and graded
-by the same rule. None is corrected in the
-plan yet, and every test is open because nothing of the change is built.
+by the same rule. The fix and test columns give the change as built.
 
 =======  ==============================================  ========  ==============================================  ==============================
 Finding  Failing case                                    Severity  Fix                                             Covered by
 =======  ==============================================  ========  ==============================================  ==============================
-DR-43    ``unit-lane-model`` and the third step of       minor     Add the file to ``LANE_NEIGHBOURS``. Drop the   ``lint-lane``,
-         ``lint-lane`` build the lane from                         ``result_sub`` row of                           ``unit-lane-model``,
-         ``LANE_NEIGHBOURS`` in ``mk/lane.mk``, which              ``tests/cases/merged_registers/ipf_top.tsv``    ``merged-registers`` after
-         names ``parser_lane.v`` and ``parser_unit.v``             and add the kept copies that                    ``make synth``,
-         only. With ``parser_directory.v`` added to                ``parser_directory`` needs. Name                ``sim-review``,
-         ``PARSER_RTL`` and ``flow/ooc/parser_lane.ys``            ``lint-lane``, ``merged-registers``,            ``four-state-top``,
-         alone, as planned, both stop on an unknown                ``core_reset``, ``early_extract``,              ``netlist-smoke`` and
-         module, where the note says they pass as they             ``four-state-top``, ``netlist-smoke`` and       ``tb-coverage`` on the commit
-         stand. ``make merged-registers`` lists                    ``tb-coverage`` among the checks, since each    that adds the module, open
-         ``u_parser.choice[*].result_sub`` as copies               of them reaches the new module.
+DR-43    ``unit-lane-model`` and the third step of       minor     ``LANE_NEIGHBOURS`` names the file. The         ``lint-lane``,
+         ``lint-lane`` build the lane from                         ``result_sub`` row of the list of registers     ``unit-lane-model``,
+         ``LANE_NEIGHBOURS`` in ``mk/lane.mk``, which              that must stay apart is replaced by the three   ``sim-review`` (31 of 31),
+         names ``parser_lane.v`` and ``parser_unit.v``             ``slot_select`` copies of                       ``four-state-top``,
+         only. With ``parser_directory.v`` added to                ``parser_directory``. The checks that reach     ``tb-coverage`` (97.6% of
+         ``PARSER_RTL`` and ``flow/ooc/parser_lane.ys``            the module are named in the Parser wire         2,784 lines) and
+         alone, as planned, both stop on an unknown                narrowing chapter.                              ``merged-registers`` (107
+         module, where the note says they pass as they                                                             groups, none that must stay
+         stand. ``make merged-registers`` lists                                                                    apart) on c93e47b, pass;
+         ``u_parser.choice[*].result_sub`` as copies                                                               ``netlist-smoke`` open
          that must stay apart. A 9:1 choice by
          ``result_slot`` removes them, and the script
          then fails on an entry that matches no
          register.
-DR-44    A node has valid descriptors ``j`` = 0 and 2    minor     Add nodes with two, three and four valid        ``unit-parser`` on that image,
-         that both name slot 5, with offsets 2 and 6.              descriptors on one slot, in both orders of      directory against the bench's
-         The model and the Data formats chapter fill               offset, and one with a slot of 24 to 31         walk and fields against the
-         the slot from ``j`` = 2, and so does today's              between two that share a slot, to the           model, open
-         decode. A moved decode that keeps the first               hand-made image. Name the highest-``j`` rule
-         match, as the transition tree does, takes                 among the rules that the move must keep.
-         ``j`` = 0 and still passes every check that
+DR-44    A node has valid descriptors ``j`` = 0 and 2    minor     The hand-made image                             ``unit-parser`` on that image
+         that both name slot 5, with offsets 2 and 6.              ``tests/cases/parser/descriptors.img`` holds    on 091ecb5, pass, and a bench
+         The model and the Data formats chapter fill               nodes with two, three and four valid            that expects the lowest ``j``
+         the slot from ``j`` = 2, and so does today's              descriptors on one slot, in both orders of      fails
+         decode. A moved decode that keeps the first               offset, and a slot of 24 to 31 between two
+         match, as the transition tree does, takes                 that share one. The highest-``j`` rule is kept
+         ``j`` = 0 and still passes every check that               and named in the Microarchitecture chapter.
          the note lists. Every image under test comes
          from the compiler, which refuses such a node,
          and the bench's random graphs draw distinct
          slots within a node (``used`` in
          ``tb_parser_lane.cpp``).
-DR-45    The note adds a hand-made image with            minor     Skip slots above 23 in the bench's walk, as     ``unit-parser`` on that image,
-         descriptor slots 24 to 31 to ``unit-parser``.             ``extract`` of the model does. Keep the         with the bench's walk and the
-         The bench's own walk writes                               compiler's span rule (``span`` at least         model in agreement frame by
-         ``result.directory[d.slot]`` for every valid              ``offset + width``) in the image and leave      frame, open
-         descriptor into an array of 24, and                       only the slot numbers outside its range. Keep
-         ``graph_from_image`` takes the slot as five               the image in ``tests/cases`` and name the
-         bits, so slot 27 writes past the array and the            frame set that loads it.
+DR-45    The note adds a hand-made image with            minor     The bench's walk skips slots above 23, as       ``unit-parser`` on that image
+         descriptor slots 24 to 31 to ``unit-parser``.             ``extract`` of the model does. The image keeps  on 091ecb5, pass, and a bench
+         The bench's own walk writes                               the span rule, and ``unit-parser`` loads it     that folds slots 24 to 31 onto
+         ``result.directory[d.slot]`` for every valid              with ``descriptors.frames`` from                16 to 23 fails
+         descriptor into an array of 24, and                       ``tests/cases/parser``.
+         ``graph_from_image`` takes the slot as five
+         bits, so slot 27 writes past the array and the
          expected directory depends on what lies beyond
          it. A descriptor that reaches past its node's
          span also fails the compare whatever the RTL
          does, because the model reads zero past
          ``wlen`` while the RTL's 8-bit address wraps.
-DR-46    The note has the descriptor copies written by   serious   Write the copies from ``table_write``,          ``unit-parser`` case with a
-         the table loader's node write. ``node_write``             ``table_index``, ``table_bank`` and             core reset asserted in each
-         of ``table_loader`` is one register ahead of              ``table_record`` of ``parser_lane``, the        cycle from the loader's write
-         ``table_write`` in ``parser_lane``, which                 registers that write the units. Any further     to two cycles after it, then
-         writes the units. A core reset asserted in the            register on the copies' write path has no       every node of both banks
-         cycle after ``node_write`` clears                         reset, so a write that has left the loader      walked and compared;
-         ``table_write``, so the copy takes the new                lands in both tables.                           ``core_reset``, open
+DR-46    The note has the descriptor copies written by   serious   The copies are written from ``table_write``,    ``unit-parser`` resets 0 to 2
+         the table loader's node write. ``node_write``             ``table_address`` and ``table_descriptors`` of  cycles after a node write on
+         of ``table_loader`` is one register ahead of              ``parser_lane``, the registers that write the   091ecb5: 0 and 1 keep the old
+         ``table_write`` in ``parser_lane``, which                 units, and only ``table_write`` has a reset.    record, 2 lands the new one,
+         writes the units. A core reset asserted in the                                                            never mixed, pass;
+         cycle after ``node_write`` clears                                                                         ``core_reset`` on c93e47b,
+         ``table_write``, so the copy takes the new                                                                pass
          descriptors while the unit keeps the old
          select fields. The same window opens the other
          way if the long bus to the copies gets a
@@ -516,42 +516,42 @@ DR-46    The note has the descriptor copies written by   serious   Write the cop
          no image wrote, against the rule that a partly
          assembled record is discarded (Specification
          chapter, Resets).
-DR-47    The note gives ``parser_directory`` no reset    minor     The valid bits and their clear take no reset,   ``unit-parser`` case with a
-         rule. Logic beside the extractor takes a local            or the lane reset itself, and the copies of     core reset in mid-traffic and
-         reset copy that is released a cycle after the             ``record_d`` are reset asynchronously with it,  a ``frame_start`` in the first
-         lane (``extractor_reset`` in ``lane.v``),                 as ``record_d`` is. The note states this and    cycle after release, into a
-         because nothing can reach it sooner.                      names the reset tests that the requirements     slot whose previous frame had
-         ``frame_start`` can, since ``slot_free`` is               ask for.                                        entries that the new walk does
-         all ones from the first cycle after release.                                                              not write; ``core_reset``;
-         If the valid bits keep no reset, as today, and                                                            ``four-state-top``, open
+DR-47    The note gives ``parser_directory`` no reset    minor     The start decode and the valid bits take no     ``unit-parser`` nine resets,
+         rule. Logic beside the extractor takes a local            reset. The copies of ``record_d`` are reset     each with a ``frame_start`` in
+         reset copy that is released a cycle after the             with ``core_reset``, asynchronously, as         the first cycle after release,
+         lane (``extractor_reset`` in ``lane.v``),                 ``record_d`` is. The rule is stated in the      on 091ecb5, pass;
+         because nothing can reach it sooner.                      Parser wire narrowing chapter.                  ``core_reset`` and
+         ``frame_start`` can, since ``slot_free`` is                                                               ``four-state-top`` on c93e47b,
+         all ones from the first cycle after release.                                                              pass
+         If the valid bits keep no reset, as today, and
          their clear or a registered copy of the start
          decode sits under such a copy, a frame started
          in that cycle keeps the valid entries of the
          frame that its slot held before the reset, and
          its field vector carries their bytes.
-DR-48    The note names two crossing hops and measures   minor     List every net into the module with its source  a full-size placement run with
-         them in ``ooc-parser``. ``parser_directory``              register. Keep the select's own copies of       the hop paths in its record,
-         also takes the units' exception registers,                ``result_slot`` in the module, loaded with      then ``ooc-parser`` as today,
-         ``frame_start`` and ``frame_slot`` from the               ``load_result``, and register the start decode  open
-         gatherer into the clear of 216 valid bits, the            there, which is safe because for a
-         descriptor write bus, and ``result_slot`` from            ``frame_start`` in cycle ``T`` the first entry
-         the hand-off queue as the select of a 9:1                 of the frame is written at the end of
-         choice of 267 bits. Alone, that choice takes              ``T + 7``. Measure the hops on a full-size
-         1,879 LUT4 under ``synth_ecp5 -nowidelut``,               placement of the new netlist (``make place-N``
-         and three of its four select bits drive 275 to            and the paths of ``flow/placement_report.py``)
-         277 LUT inputs each. Today ``result_sub`` is              before any route.
+DR-48    The note names two crossing hops and measures   minor     Every net into the module is listed with its    ``ooc-parser`` on c93e47b,
+         them in ``ooc-parser``. ``parser_directory``              source. The select is kept as three one-hot     pass (122.31 MHz on the
+         also takes the units' exception registers,                copies in the module, loaded with               committed seed); no path
+         ``frame_start`` and ``frame_slot`` from the               ``load_result``, and the start decode is        through a hop among the 40
+         gatherer into the clear of 216 valid bits, the            registered there.                               worst estimated paths of run
+         descriptor write bus, and ``result_slot`` from                                                            32
+         the hand-off queue as the select of a 9:1
+         choice of 267 bits. Alone, that choice takes
+         1,879 LUT4 under ``synth_ecp5 -nowidelut``,
+         and three of its four select bits drive 275 to
+         277 LUT inputs each. Today ``result_sub`` is
          kept in three copies for this reason.
          ``ooc-parser`` places ``parser_lane`` without
          the extractor, so the module lands by the
          units and no hop is measured at its full-size
          length.
-DR-49    The note puts the hottest tiles of the          minor     State the aim as fewer wires from the units     the run record of that
-         full-size routes on RAM row 22. The run record            toward the extractor (4,806 to 162 in both      placement, open
-         gives this from the placement congestion                  lanes) and give the block RAM data totals with
-         estimate of runs 29-2 and 31, and its last                the copies. Make a full-size placement of the
-         router heatmap (run 26, seed 5) put the                   new netlist the first measure, with the demand
-         overuse on the classifiers' nets (2,544) and              of the 200 hottest tiles by unit against 29-2,
-         the extractors' (2,310), on rows 80 to 88 and             and route only after it.
+DR-49    The note puts the hottest tiles of the          minor     The aim is stated as fewer wires from the       runs 32 and 33 in the
+         full-size routes on RAM row 22. The run record            units toward the extractor, with the block RAM  Full-size place and route
+         gives this from the placement congestion                  data totals of the copies. The placements of    record
+         estimate of runs 29-2 and 31, and its last                the new netlist were made before any route.
+         router heatmap (run 26, seed 5) put the
+         overuse on the classifiers' nets (2,544) and
+         the extractors' (2,310), on rows 80 to 88 and
          50 to 53, with no parser unit above 483. The
          plan brings 2,376 directory flip-flops per
          lane, the 267-bit choice, 33 bits of record
@@ -565,23 +565,23 @@ DR-49    The note puts the hottest tiles of the          minor     State the aim
          the extractor is. The token, 23 of the 290
          result bits, still comes from the select in
          ``parser_lane``.
-DR-50    The risks give a node record of 6 DP16KD as     minor     Give the option as 12 bits, for example         the figures here, and
-         212 bits, with ``len_base`` and ``min_len`` in            ``min_len``, ``len_shift`` and ``terminal``,    ``make unit-sizes`` if the
-         LUT RAM for 192 more TRELLIS_DPR16X4. Since               for 24 more TRELLIS_DPR16X4 per unit, 144 in    option is taken, open
-         ``6 * 36 = 216``, only 12 bits must move.                 all, and two register stages of 12 bits from
-         Under ``synth_ecp5 -nowidelut`` a 216-bit                 the address stage to the select stage.
+DR-50    The risks give a node record of 6 DP16KD as     minor     The option is given as 12 bits (``min_len``,    the figures here
+         212 bits, with ``len_base`` and ``min_len`` in            ``len_shift`` and ``terminal``) for 24 more
+         LUT RAM for 192 more TRELLIS_DPR16X4. Since               TRELLIS_DPR16X4 per unit and two register
+         ``6 * 36 = 216``, only 12 bits must move.                 stages. It is not built.
+         Under ``synth_ecp5 -nowidelut`` a 216-bit
          ``ram_sdp`` of 128 rows takes 6 DP16KD, and
          LUT RAM of 128 rows takes 48 TRELLIS_DPR16X4
          for today's 23 bits, 72 for 35 and 80 for 39.
-DR-51    The note gives the offer cycle but not the      minor     The choice loads in every cycle, as             ``unit-parser`` shortest-offer
-         rule that keeps it. The choice must sample the            ``chosen_sub`` does. For the fallback each      case and the note's simulation
-         entries in the cycle after ``result_slot``                unit's ``finished`` takes ``finish_d`` through  check on both builds,
-         loads, and a choice register enabled with                 one more register, so the pick, the hand-off    ``early_extract`` and
-         ``load_result`` offers the previous slot's                and the slot's release all move a cycle. The    ``worst_case``, open
-         directory. With the fallback register on the              note then gives every figure that moves
-         record stream, the last node's entries are                together: the result term of 3, the full-slots
-         written at the end of D + 2, the edge at which            case, the parser's 52.2 MHz, the 71.43 MHz
-         the choice samples them, so a walk that ends              floor and the bench's 226.
+DR-51    The note gives the offer cycle but not the      minor     The choice loads in every cycle.                ``unit-parser`` shortest-offer
+         rule that keeps it. The choice must sample the            ``parser_lane`` stops the simulation if an      case on 091ecb5 on both
+         entries in the cycle after ``result_slot``                entry of the held result's slot is written.     builds, pass;
+         loads, and a choice register enabled with                 The fallback register is not built, and every   ``early_extract`` and
+         ``load_result`` offers the previous slot's                figure that it would move is given in the       ``worst_case`` on c93e47b,
+         directory. With the fallback register on the              chapter.                                        pass
+         record stream, the last node's entries are
+         written at the end of D + 2, the edge at which
+         the choice samples them, so a walk that ends
          after its window has landed is offered without
          them, for example without the ports and flags
          of the reference graph's terminal TCP node.
@@ -590,10 +590,10 @@ DR-51    The note gives the offer cycle but not the      minor     The choice lo
          close that finds the nine slots full counts a
          hand-off 75 cycles after the earlier frame's,
          which moves as well.
-DR-52    The extractor takes each result into registers  question  State why the load cycle stays, or take the     extractor unit bench at
-         before its request stage, because the parser's            result into the request stage at the handshake  ``B + 1`` cycles,
-         result select is too far away to feed the                 and derive the extractor's lane load and the    ``worst_case`` and
-         request logic directly (``extractor.v``), and             latency sum again.                              ``drift_64``, open
+DR-52    The extractor takes each result into registers  question  The cycle is kept. The lane load and latency    ``worst_case`` and
+         before its request stage, because the parser's            figures count it and hold with it, and the      ``fullrate`` (``drift_64``
+         result select is too far away to feed the                 request stage then starts from registers of     1.315 us) on c93e47b, pass
+         request logic directly (``extractor.v``), and             its own (Microarchitecture, Extractor).
          that cycle makes a frame of ``B`` beats hold
          it for ``B + 2`` cycles. The plan registers
          the choice beside the extractor, so the reason

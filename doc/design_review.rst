@@ -469,8 +469,8 @@ DR-43    ``unit-lane-model`` and the third step of       minor     ``LANE_NEIGHB
          alone, as planned, both stop on an unknown                narrowing chapter.                              ``merged-registers`` (107
          module, where the note says they pass as they                                                             groups, none that must stay
          stand. ``make merged-registers`` lists                                                                    apart) on c93e47b, pass;
-         ``u_parser.choice[*].result_sub`` as copies                                                               ``netlist-smoke`` open
-         that must stay apart. A 9:1 choice by
+         ``u_parser.choice[*].result_sub`` as copies                                                               ``netlist-smoke`` on c93e47b,
+         that must stay apart. A 9:1 choice by                                                                     pass
          ``result_slot`` removes them, and the script
          then fails on an entry that matches no
          register.

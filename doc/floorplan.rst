@@ -42,9 +42,6 @@ Region            Tiles                 Holds
                   columns to their      and enables
                   left, 10 rows above
                   and 8 below
-``crossing_k``    (52, 26 + 6b) to      the ``tx_data`` register of port ``k``'s
-                  (74, 31 + 6b)         forwarder, with band ``b`` = 0 to 7 for ports
-                                        0, 4, 1, 5, 2, 3, 6 and 7
 ================  ====================  ==============================================
 
 The lane regions keep each lane in the half of its ports, so that no lane's
@@ -55,19 +52,14 @@ setup margin of the SDRAM chapter's pin stage, and a region of 8 columns for
 them did not legalise.
 
 Every forwarder writes its frames into the transmit FIFO of its partner on the
-far edge, 64 bits per core cycle, so eight 64-bit words cross the die. Left to
-the placer, each ``tx_data`` register sat between the two FIFOs of its path on
-block RAM row 22, and the 512 crossing nets ran flat along rows 13 to 25. They
-were the heaviest load of the hottest tiles (``tx_data`` and ``read_data`` in
-the congestion report of runs 29 and 32), ahead of the parser lanes. The
-crossing regions hold each ``tx_data`` register in a band of six rows of its
-own between the lane halves, so both legs of each crossing run diagonally and
-the eight crossings spread over rows 22 to 73. This cut the placement's peak
-demand by about a third (run 33). The bands nearest row 46 go to ports 2 and
-3, whose receive FIFOs lie there. The length, write and end registers stay in
-the forwarder's lane half, because the length is loaded from the receive
-FIFO's descriptor LUT RAM, and a band pulled that net away from the
-forwarder's word count.
+far edge, 64 bits per core cycle, so eight 64-bit words cross the die. The
+placer puts each ``tx_data`` register between the two FIFOs of its path on
+block RAM row 22, and the 512 crossing nets run flat along rows 13 to 25,
+where they are the heaviest load of the placement's hottest tiles. Holding
+each ``tx_data`` register in a band of six rows of its own between the lane
+halves cut the placement's peak demand by about a third, but router2 did no
+better with it, and seed 1 never left the placer's refinement (runs 33 and 34
+of the full-size record). The bands are therefore not part of the floorplan.
 
 The counter, FIFO, host and capture logic outside these lists is not held,
 because holding whole port MACs left the static placer unable to legalise.
@@ -129,10 +121,10 @@ core_clk, a congestion map and the cell locations from which
 Placement
 ---------
 
-.. image:: ../runs/pnr-full/placement-run33.png
+.. image:: ../runs/pnr-full/placement-run32.png
 
 The picture shows the placement of seed 2 of this floorplan on the netlist of
-c93e47b (run 33b), drawn by ``scripts/placement_png.py`` from the cells that
+c93e47b (run 32), drawn by ``scripts/placement_png.py`` from the cells that
 ``flow/placement_report.py`` wrote before routing: one square per tile in the
 colour of the unit with most cells there, dark and light red the parsers of
 lanes 0 and 1, dark and light blue their extractors, dark and light green their

@@ -79,19 +79,6 @@ for port, sites in PORT_PLAN.items():
         locked += 1
 print("floorplan: %d port FIFO block RAMs locked" % locked)
 
-# Each segment's ports sit on opposite edges, so every forwarder's 64-bit transmit word crosses
-# the die to its partner's FIFO on row 22. Left to the placer, the eight words ran flat along
-# rows 13 to 25 and loaded the hottest tiles of the die (tx_data in the congestion report of
-# run 32). The transmit data register of each forwarder is held in a band of six rows of its
-# own in the middle columns, so that both legs of each crossing run diagonally and the eight
-# crossings spread over rows 22 to 73. The bands nearest row 46 go to ports 2 and 3, whose
-# receive FIFOs lie there. The length, write and end registers stay with the forwarder,
-# because the length is loaded from the receive FIFO's descriptor RAM, which a band pulled
-# away from the forwarder's word count (13.89 ns in run 33a).
-CROSSING_ORDER = (0, 4, 1, 5, 2, 3, 6, 7)
-for band, port in enumerate(CROSSING_ORDER):
-    regions["crossing_%d" % port] = (52, 26 + 6 * band, 74, 31 + 6 * band)
-
 for name, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     print("floorplan: region %s from (%d, %d) to (%d, %d)" % (name, x0, y0, x1, y1))
@@ -129,8 +116,6 @@ for name, cell in ctx.cells:
                     region = port_half(port)
             elif name.startswith(("ports[%d].u_port.u_mac" % port, "ports[%d].u_port.u_rgmii" % port)):
                 region = "left_edge" if port < 4 else "right_edge"
-            elif name.startswith("u_core.ports[%d].u_forwarder.tx_data" % port) and cell_type == "TRELLIS_FF":
-                region = "crossing_%d" % port
             elif name.startswith("u_core.ports[%d]." % port):
                 region = port_half(port)
     if region:

@@ -22,7 +22,7 @@ nextpnr-ecp5.
 | `doc/clocks.rst` | clocks, PLL settings, crossings by synchronizer instance, resets and the power-up order |
 | `doc/floorplan.rst` | regions, locked block RAM sites and the scripts that place and lock cells before routing |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
-| `doc/parser_narrowing.rst` | the planned narrowing of the parser's block RAM and hand-off wires, not yet built, with its review in the Design review chapter |
+| `doc/parser_narrowing.rst` | the narrowing of the parser's block RAM and hand-off wires, as built, with its review in the Design review chapter |
 | `doc/models.rst` | Murphi models of the bank swap, the host handshake, the capture ring and the early window gather |
 | `doc/compiler.rst`, `doc/model.rst` | table compiler and bit-exact reference model |
 | `doc/mac.rst`, `doc/host.rst` | port MAC, host interface and MDIO master internals |
@@ -63,7 +63,13 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 
 Each figure below names the run and commit that made it, and the runs that
 decided something are recorded under `runs/`. The RTL changed last in
-66821f4. That merge brings the synchronized copies of the capture hold and of
+c93e47b, which completes the parser wire narrowing of 00cce94: the extraction
+descriptors left the parser units' node tables for copies beside the extractor
+(Parser wire narrowing chapter). 1642590 held the forwarders' transmit words
+in bands of their own across the die for run 34, and a later commit took them
+out again, so the flow is that of c93e47b. The other commits after c93e47b
+change only tests, documents and run records. Before the
+narrowing, the RTL changed last in 66821f4. That merge brings the synchronized copies of the capture hold and of
 the core reset's restore flag (03e9e7e, DR-35) and the removal of four pieces
 of logic that decided nothing (6c4eb7f, DR-39 to DR-42) into a tree whose ring
 writer already reads each capture lane's next record head ahead (0f0975a,
@@ -72,7 +78,10 @@ release figures come from `make release` on 3380b27, whose RTL is that of
 66821f4, and the CI figures from a CI run on 84ffed1, which adds only a run record. Rows that name an earlier commit
 keep the figure of that run, because the release does not repeat it. "Pass" in
 the review table of `doc/design_review.rst` refers to the tree that a row
-names, and otherwise to 3380b27.
+names, and otherwise to 3380b27. The release has not been run again on
+c93e47b. The checks that reach the parser lane were run on it by hand and are
+listed in the row "Parser wire narrowing" below, and the CI figures of the
+final commit are in the closing row of this table.
 
 ### Met
 
@@ -90,7 +99,8 @@ names, and otherwise to 3380b27.
 | Unit tests | Every unit test passes. `make test` runs the testbench of every unit, among them rule statistics, the SDRAM controller against the SDRAM model, the capture path against the real controller with 4- to 20-word records and host reads and the flush bench, the gatherer with the real receive MAC and buffer (`unit-lane-cancel`), the MDIO master at 90 and 80 MHz, the host interface with `rule_stats` in the bench and reads during the power-on reset, and the classifier. It also checks the crossing check, the merged register search, the unit size count and the release summary on faulty inputs. The full 100 us SDRAM power-up wait gives 23,256 checks, 0 failures and 0 model violations | `make test` in CI on 84ffed1, and `make unit-sdram-power-up` in the release |
 | Unit tests of the compiler and the model, written from the specification | 99 and 44 tests pass. 35 planted faults caught by `unit-tests-selfcheck` | `make unit-compiler unit-model` on 4210b01, whose compiler, model and tests are those of 3380b27, and `make unit-tests-selfcheck` in the release |
 | Compiler refuses 2,048 rules, places the 1,800-rule reference set (DR-10) | 1,832 of 2,048 placed before the refusal, 1,800 of 1,800 placed | `test_capacity_2048`, and the refusal message of `ipfc` run by hand on 3380b27 |
-| Parser lane alone at 120 MHz (DR-9) | 127.75 MHz on the committed seed 2, 130.02 and 128.24 MHz on seeds 1 and 4, and 115.86 MHz on seed 3, which misses (known issues) | `make ooc-parser` in the release on 3380b27 |
+| Parser lane alone at 120 MHz (DR-9) | 122.31 MHz on the committed seed 2, 123.78 and 125.60 MHz on seeds 1 and 3, and 119.93 MHz on seed 4, which misses (known issues). On 3380b27 the figures were 127.75, 130.02, 115.86 and 128.24 MHz | `make ooc-parser` on c93e47b, and in the release on 3380b27 |
+| Parser wire narrowing (DR-43 to DR-52) | The units read 228-bit node records from 7 block RAMs each, and the descriptors come from two-block-RAM copies beside the extractor, so 162 wires leave the units of both lanes toward the extractor instead of 4,806, with 162 block RAMs in all as before. `unit-parser` passes with cases for several descriptors on one slot, slots 24 to 31, a core reset 0 to 2 cycles after a node write (old or new record, never mixed), a start in the first cycle after a reset and the shortest offer, each seen to fail on a planted bench fault. `sim-review` 31 of 31, the six `fullrate` phases with the figures of 3380b27 (1.850, 2.746, 2.746, 1.322, 1.195 and 1.315 us, 0 lost), `four-state-top`, `netlist-smoke` (823 frames, 1,669 checks), `tb-coverage` (97.6% of 2,784 lines), `unit-lane-model` and `merged-registers` (107 groups, none that must stay apart) pass. Planted fault 12 in the new module is caught | `make unit-parser` on 091ecb5, the others by hand on c93e47b, `make mutants` on 18d8d06 |
 | Other units alone, a third above their clocks | lane logic 143.00 and 128.22 MHz (seeds 1 and 2), port MAC 208.8, 193.3 and 185.9 MHz (rx, tx, core), classifier 150.3 MHz, rule statistics 168.7 MHz, MDIO master 254.9 MHz, SDRAM controller 151.0 MHz, capture writer 129.1 and 141.5 MHz (core and SDRAM sides), host 192.8 and 172.7 MHz (qspi and core) | `make ooc-*` in the release on 3380b27 |
 | Receive clock routes of ports 6 and 7 (DR-14) | 0.575 ns in the routed design, inside 0.45 to 1.05 ns. The receive capture alone passes with the pin plan and rejects port 0 with its clock and data balls swapped | runs 19-5, 19-2 and 20-2 (`runs/pnr-full`), and `make rx-clock-probe` in the release on 3380b27 |
 | `RING_READ` writes around a capture flush (DR-32) | A write at every core cycle from two before to four after the `ring_flushed` pulse is either cleared by the flush or restarts the read buffer at its value, and every capture word after it is the ring word at the host's position | `make unit-capture-flush` (in `make test`) on 875ed79 and 03e9e7e |
@@ -130,6 +140,9 @@ names, and otherwise to 3380b27.
    are 74% used (run 24). Every other clock met in every finished route, and
    no hold violation was reported. None of the four release routes of 3380b27
    finished (run 29), so the released RTL has no routed core_clk figure.
+   Neither has c93e47b. Its placements estimate core_clk at 68.98 to 86.18
+   MHz on the committed floorplan (run 32) and 80.81 to 93.50 MHz with the
+   crossing bands (run 34), and neither set of routes finished.
 2. **No full-size route has finished since run 20-2.** Every route started in
    runs 22 to 28 was stopped or lost. Run 22 (2786f68) stopped at the flow's
    three-hour limit on seed 5 at iteration 2,540 with 891 overused wires, its
@@ -157,7 +170,15 @@ names, and otherwise to 3380b27.
    placement (runs 30 and 31) routed or placed no better. The total wire use
    of those runs shows that the demand in the hottest tiles, on block RAM row
    22 and loaded mostly by the parser lanes' nets, is above the wires there,
-   so the remedy is fewer wires out of the parser units (item 5).
+   The congestion reports of the same placements list the net groups behind
+   that demand: the forwarders' transmit words (`tx_data`) and the receive
+   FIFO outputs (`read_data`) come first, at about three and one times the
+   parser lanes' heaviest group, and only the per-unit list, which counts each
+   bit of a top-level bus apart, had named the parser lanes. The parser
+   narrowing of c93e47b routed no better (run 32, stopped after 1.5 hours at
+   2,767 to 3,790 overused wires at best). Holding each transmit word in a band
+   of its own cut the placement's peak demand from 319 to 351 to 204 to 243
+   (run 33). The routes of that floorplan (run 34, stopped after 2 h 18 min) did no better than run 29 at the same iteration, at best 1,866, 1,434 and 3,397 overused wires on seeds 2, 3 and 5, while seed 1 never left the placer's refinement, so the bands were taken out again. A route of run 34's seed 3 with router2's heatmaps shows where the overuse that stops the router lies: in the extractor and classifier areas of both lanes, on the field vector, the extractor's byte select, the classifier's key picks and the narrowed parser's directory decode (5,108 overused wire uses at iteration 259, of which the classifiers' nets hold 1,566, the extractors' 1,219, the parsers' 1,139 and the crossing buses 45), where run 26's heatmap had also put it. The placement's congestion estimate does not show that area, so the next change is judged by a route's heatmap (`runs/pnr-full`, What follows).
 3. **The crossing check has passed only in its earlier form.**
    `check_crossings` passed on run 20-2 with every bound met and 382 hops at
    0.96 ns or less, but it then found hops only between flip-flops named
@@ -183,11 +204,14 @@ names, and otherwise to 3380b27.
    parser lane and extractor at 26,100 LUTs and the SDRAM controller and
    capture writer at 3,286 (Memory and logic section), but the table's rows and
    the analysis under it are still those of 5964fb0. The whole
-   design of 84ffed1 (the RTL of 66821f4) packs to 62,858 TRELLIS_COMB (75%), 38,089 flip-flops, 968 TRELLIS_RAMW and 162 of 208 DP16KD (`make pack` in CI on 84ffed1).
-5. **The parser's wide buses have not been narrowed.** Each transition unit
-   reads a 323-bit node record that carries the four extraction descriptors
-   beside the eight transitions, keeps a 264-bit directory per slot, and
-   passes the three directories (`slot_directory`, 792 bits) to the lane's
+   design of 84ffed1 (the RTL of 66821f4) packs to 62,858 TRELLIS_COMB (75%), 38,089 flip-flops, 968 TRELLIS_RAMW and 162 of 208 DP16KD (`make pack` in CI on 84ffed1). The narrowed design of 18d8d06 (the RTL of c93e47b) packs to 62,229 TRELLIS_COMB (74%), 36,315 flip-flops, 968 TRELLIS_RAMW and 162 DP16KD (`make pack` in CI on 18d8d06).
+5. **The parser narrowing did not change the routes by itself.** The units now
+   read 228-bit node records, and the descriptors, directories and result
+   choice sit in `parser_directory` beside the extractor (c93e47b). Before
+   that, each transition unit
+   read a 323-bit node record that carried the four extraction descriptors
+   beside the eight transitions, kept a 264-bit directory per slot, and
+   passed the three directories (`slot_directory`, 792 bits) to the lane's
    choice of a finished result. The directory load and the result choice take
    10,063 of the 26,157 LUTs of the parser lane and extractor (Units over their
    estimate), and in run 24 the two parser lanes' nets carried most of the load
@@ -198,12 +222,14 @@ names, and otherwise to 3380b27.
    tiles, against at most 560 for any other unit. Narrowing what crosses the
    RAM rows, for example by reading the extraction descriptors from a table
    of their own beside the extractor, keyed by the node that the walk
-   recorded, is planned in the Parser wire narrowing chapter. A reading of
-   that plan before its RTL found ten faults in it (DR-43 to DR-52, one
-   serious), none corrected yet, and no RTL of the change exists. By the
-   plan's own count the descriptor copies and directories then sit beside the
-   extractor, where the router heatmap of run 26 put most of the overuse, so
-   only a full-size route can show that the overuse falls (DR-49).
+   recorded, was planned in the Parser wire narrowing chapter, and a reading
+   of the plan before its RTL found ten faults in it (DR-43 to DR-52, one
+   serious). All ten are corrected in the RTL as built, with their tests. The
+   narrowing cut the parser lane and extractor from 26,100 to 25,469 LUTs and
+   from 17,798 to 16,024 flip-flops, and the design to 53,015 LUTs and 36,371
+   flip-flops (`make unit-sizes` on c93e47b). Its routes (run 32) followed those
+   of run 29, because the heaviest load of the hottest tiles was the die
+   crossings of item 2, not the parser.
 6. **The two-cycle select loop did not close.** It reached 71 MHz out of
    context, so the lane runs three units with three-cycle loops and nine frames
    in flight. The lane resolves three transitions per cycle while every slot
@@ -213,10 +239,13 @@ names, and otherwise to 3380b27.
    fetch node) and the fetch node's length window address are the worst
    estimated core_clk paths, 11.3 to 12.8 ns. With each unit's block RAMs
    locked (run 25d) the loop was estimated at 10.00 to 11.18 ns, but that
-   floorplan did not route. Out of context the parser lane of 3380b27 meets
-   120 MHz on seeds 2, 1 and 4 (127.75, 130.02 and 128.24 MHz) and misses it
-   on seed 3 (115.86 MHz), which the DR-9 bar allows since it asks for the
-   committed seed and one other (`runs/release`).
+   floorplan did not route. Out of context the parser lane of c93e47b meets
+   120 MHz on seeds 2, 1 and 3 (122.31, 123.78 and 125.60 MHz) and misses it
+   on seed 4 (119.93 MHz), which the DR-9 bar allows since it asks for the
+   committed seed and one other. On 3380b27 seed 3 missed (115.86 MHz,
+   `runs/release`). The worst path of seed 4 runs from the key window's block
+   RAM output (4.10 ns) into the key word register, 8.34 ns with 3.88 ns of
+   routing.
 7. **Grade 7 has not been closed.** The parser lane alone reaches 115.33 MHz
    at `--speed 7` on c768f84 (seed 2), 44% above an 80 MHz core clock, against
    its 120 MHz target, with the key window's block RAM output into the key word
@@ -231,7 +260,7 @@ names, and otherwise to 3380b27.
    and 5 with their checks and the pack beside every simulation, unit and
    planted-fault step, and `scripts/release_summary.py` judges one line per
    bar of the requirements. `make routes` runs the routes, their checks and
-   the pack alone. The run on 3380b27 ended with 61 bars, 33 passed and 28 missed, every miss a route bar of item 2, in 3 h 06 min (`runs/release`). The
+   the pack alone. The run on 3380b27 ended with 61 bars, 33 passed and 28 missed, every miss a route bar of item 2, in 3 h 06 min (`runs/release`). `make routes` on 1642590, stopped by hand after 2 h 18 min (run 34), ended with 29 bars, 1 passed and 28 missed. The release has not been run on c93e47b. The
    netlist run checks at the pins only, with a block RAM model written for it
    because the installed Yosys models DP16KD as a black box. No bitstream is
    kept.
@@ -291,8 +320,9 @@ names, and otherwise to 3380b27.
     merges into one flip-flop are listed by `make merged-registers`
     (ab20a19), which reported none of the registers that must stay apart on
     f67cccf and, run by hand on the release netlist of 3380b27, lists 101
-    merged groups and none of the registers that must stay apart. It runs in
-    neither CI nor the release.
+    merged groups and none of the registers that must stay apart, and 107 on
+    c93e47b, again none that must stay apart. It runs in neither CI nor the
+    release.
 16. **`make model` checks the early gather model in three parts.** Each part
     takes 17 to 19 s of its 300 s limit on eed076c. A run in which port 0
     loses its clock, its third frame writes a word and port 1's second frame

@@ -169,12 +169,12 @@ final commit are in the closing row of this table.
    routing without timing, wider bounding boxes and two ways of spreading the
    placement (runs 30 and 31) routed or placed no better. The total wire use
    of those runs shows that the demand in the hottest tiles, on block RAM row
-   22 and loaded mostly by the parser lanes' nets, is above the wires there,
-   The congestion reports of the same placements list the net groups behind
-   that demand: the forwarders' transmit words (`tx_data`) and the receive
-   FIFO outputs (`read_data`) come first, at about three and one times the
-   parser lanes' heaviest group, and only the per-unit list, which counts each
-   bit of a top-level bus apart, had named the parser lanes. The parser
+   22, is above the wires there. The congestion reports of the same
+   placements list the net groups behind that demand: the forwarders'
+   transmit words (`tx_data`) and the receive FIFO outputs (`read_data`) come
+   first, at about 17 and 7 times the parser lanes' heaviest group (run 32,
+   seed 2), and only the per-unit list, which counts each bit of a top-level
+   bus apart, had named the parser lanes. The parser
    narrowing of c93e47b routed no better (run 32, stopped after 1.5 hours at
    2,767 to 3,790 overused wires at best). Holding each transmit word in a band
    of its own cut the placement's peak demand from 319 to 351 to 204 to 243
@@ -228,8 +228,10 @@ final commit are in the closing row of this table.
    narrowing cut the parser lane and extractor from 26,100 to 25,469 LUTs and
    from 17,798 to 16,024 flip-flops, and the design to 53,015 LUTs and 36,371
    flip-flops (`make unit-sizes` on c93e47b). Its routes (run 32) followed those
-   of run 29, because the heaviest load of the hottest tiles was the die
-   crossings of item 2, not the parser.
+   of run 29. The placement's hottest tiles were loaded mostly by the die
+   crossings of item 2, and the router's last overuse lies on the extractor
+   and classifier nets together with the directory decode that the narrowing
+   moved beside them (run 34's heatmap), as DR-49 had warned.
 6. **The two-cycle select loop did not close.** It reached 71 MHz out of
    context, so the lane runs three units with three-cycle loops and nine frames
    in flight. The lane resolves three transitions per cycle while every slot

@@ -13,7 +13,12 @@ estimates of runs 29 and 31 put the hottest tiles on block RAM row 22, loaded
 mostly by the parser lanes' nets, while the last router heatmap (run 26, seed
 5, on a floorplan since dropped) put the overuse on the classifier and
 extractor nets (Full-size place and route). A full-size placement of the new
-netlist is therefore the first measure of the change, before any route.
+netlist was therefore the first measure of the change, before any route. Its
+routes (runs 32 and 34 of the Full-size place and route record) did no better
+than those of 3380b27. The placement estimate's hottest tiles turned out to be
+loaded mostly by the forwarders' die crossings, and a router heatmap puts the
+last overuse on the extractor and classifier nets, among them this module's
+descriptor decode.
 
 The sections below give the layout before and after the change. The
 Microarchitecture chapter (Parser lane) describes the lane as it now is.
@@ -316,8 +321,10 @@ Open questions
 
 * The directories move but do not disappear. Their 2,376 flip-flops per lane
   and the 9:1 choice now sit by the extractor, where most of the overuse lay
-  in runs 14 to 17 and 26. Only the full-size runs of the Full-size place and
-  route record show whether the overuse falls.
+  in runs 14 to 17 and 26. In the heatmap of run 34 the descriptor decode
+  (``unit[*].value``) holds 252 of 5,108 overused wire uses and the directory
+  entries and choice about 250 more, beside the extractor's and classifier's
+  nets. A decode that writes fewer wires into the directories is open.
 * The floorplan holds nothing finer than a lane half. The descriptor copies
   land beside the extractor only if the placer puts them there.
 * The block RAM total does not fall, because three reads per cycle need three

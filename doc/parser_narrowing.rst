@@ -323,7 +323,7 @@ Open questions
   and the 9:1 choice now sit by the extractor, where most of the overuse lay
   in runs 14 to 17 and 26. In the heatmap of run 34 the descriptor decode
   (``unit[*].value``) holds 252 of 5,108 overused wire uses and the directory
-  entries and choice about 250 more, beside the extractor's and classifier's
+  entries and choice about 300 more, beside the extractor's and classifier's
   nets. A decode that writes fewer wires into the directories is open.
 * The floorplan holds nothing finer than a lane half. The descriptor copies
   land beside the extractor only if the placer puts them there.

@@ -504,8 +504,9 @@ extraction descriptors out of the units' node tables. On the netlist of
 c93e47b ``make unit-sizes`` counts 53,015 LUTs (45,795 LUT4 and 3,610 CCU2C),
 36,371 flip-flops, 968 LUT RAMs and 162 EBRs. The parser lane and extractor
 take 25,469 LUTs (1.41 of the estimate) and 16,024 flip-flops, of which
-``parser_directory`` holds 9,739 LUTs and 5,808 flip-flops. Every other row
-is unchanged from 3380b27. The figures of the rest of this section are those
+``parser_directory`` holds 9,739 LUTs and 5,808 flip-flops. The SDRAM
+controller and capture writer row, whose RTL did not change, counts 3,276
+LUTs against 3,286 on 3380b27, and the other rows were not compared. The figures of the rest of this section are those
 of 5964fb0 except where a paragraph names c93e47b.
 
 The device has 83,640 LUTs and 208 EBRs, and no multipliers are used. The

@@ -87,7 +87,7 @@ final commit are in the closing row of this table.
 
 | Item | Figure | Run |
 |---|---|---|
-| CI from a clean clone with an empty `HOME` | 6 steps passed, 0 failed, 663 s from the start of `.ci/run` to its last line | `env -u HOME CI=true bash .ci/run` on 84ffed1, whose tree is that of 3380b27 with one run record added |
+| CI from a clean clone with an empty `HOME` | 6 steps passed, 0 failed, 683 s from the start of `.ci/run` to its last line, and 663 s on 84ffed1 before the narrowing | `env -u HOME CI=true bash .ci/run` on 63aeffa, whose tree differs from the final commit only in documents |
 | Worst-case latency within 4 us by construction | The Specification chapter's sum is 272 core cycles, 3.05 us at 90 MHz, and 273 cycles, 3.44 us at 80 MHz. The sum holds down to 71.2 MHz and the host bus down to 76.9 MHz. `worst_case` (lane 1's four ports committing 260-byte frames of 24 headers with four profiles together, parser slots full) checks that its derived sum equals the section's total and measures 2.741 us against the 3.046 us bound | Latency section, and `make sim-review` in the release on 3380b27 |
 | Lane load at 64 bytes with four profiles (DR-30) | Verdicts at least 9 cycles apart, 53.6 MHz of need, a margin of 1.68 at 90 MHz and 1.49 at 80 MHz. `drift_64`, every PHY 15,000 ppm fast for 2 ms, gives 24,160 frames, 0 lost, verdicts at least 9 cycles apart in both lanes and receive FIFOs at a mean of 14.6 to 17.9 words | Lane load section, and `make fullrate` in the release on 3380b27 |
 | Short top-level testbench against the model, with the SDRAM model and a PHY management model on the pins | `short`, `mdio` and `statistics` pass. `short` receives 903 frames with 0 lost, 16,145 checks passed and a worst latency of 1.843 us, `mdio` 464 frames with 12,460 checks, and `statistics` 690 frames with 15,846 checks and all 2,048 rules read and compared | `make sim` in CI on 84ffed1 |

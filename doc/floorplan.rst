@@ -42,6 +42,15 @@ Region            Tiles                 Holds
                   columns to their      and enables
                   left, 10 rows above
                   and 8 below
+``lane0_group0``  (8, 60) to (19, 71)   the key select group of field slots 0 to 5
+                                        of lane 0, with its picks
+``lane0_group1``  (32, 60) to (43, 71)  the same for field slots 6 to 11
+``lane0_group2``  (8, 80) to (19, 91)   the same for field slots 12 to 17
+``lane0_group3``  (32, 80) to (43, 91)  the same for field slots 18 to 23
+``lane1_group0``  (64, 60) to (75, 71)  field slots 0 to 5 of lane 1
+``lane1_group1``  (88, 60) to (99, 71)  field slots 6 to 11 of lane 1
+``lane1_group2``  (64, 80) to (75, 91)  field slots 12 to 17 of lane 1
+``lane1_group3``  (88, 80) to (99, 91)  field slots 18 to 23 of lane 1
 ================  ====================  ==============================================
 
 The lane regions keep each lane in the half of its ports, so that no lane's
@@ -60,6 +69,15 @@ each ``tx_data`` register in a band of six rows of its own between the lane
 halves cut the placement's peak demand by about a third, but router2 did no
 better with it, and seed 1 never left the placer's refinement (runs 33 and 34
 of the full-size record). The bands are therefore not part of the floorplan.
+
+Each lane's key select reads all 768 bits of its field vector. Left to the
+placer, the select, the field vector and most of the extractor's byte select
+of each lane were packed into about two blocks of 8 by 8 tiles, and the
+heatmap route of run 34 found most of its last overuse there, on the tiles'
+local wires rather than on the long ones. The select is therefore built as
+four slot groups (Microarchitecture chapter, Classifier), and each group is
+held in a square of 12 by 12 tiles, 12 tiles from the next, so that the field
+vector and byte select of its slots spread with it.
 
 The counter, FIFO, host and capture logic outside these lists is not held,
 because holding whole port MACs left the static placer unable to legalise.

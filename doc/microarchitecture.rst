@@ -467,8 +467,11 @@ enabled profiles in turn, two cycles each: the first cycle selects key slots
 It hashes the key of each profile, reads both buckets in one cycle, decodes
 SECDED and picks the hit. The profile record is read from LUT RAM at an
 address chosen by ``hold_valid`` rather than by the start of a frame, since a
-frame starts only while none is held, and each half of a key slot selects its
-field with its own copy of the slot's picks.
+frame starts only while none is held. The field select is split into four
+groups of six field slots. Each group holds its own copy of its slots' picks,
+one per half key slot, and gives a partial result of 64 bits, and the key
+takes the OR of the four partials. The partials are kept as nets so that the
+floorplan can place each group apart (Floorplan chapter).
 
 A lookup can find up to four errors, so the corrected and the uncorrectable
 entries are counted into two queues and paced out as one pulse per cycle on

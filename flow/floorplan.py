@@ -1,3 +1,5 @@
+import re
+
 # each lane in the half of the die that holds its ports, with 14 columns shared in the middle
 regions = {
     "left_lane": (0, 0, 70, 95),
@@ -79,6 +81,19 @@ for port, sites in PORT_PLAN.items():
         locked += 1
 print("floorplan: %d port FIFO block RAMs locked" % locked)
 
+# The classifier's key select is split into four slot groups per lane, each placed in a square of
+# its own below its lane's parser, 12 tiles apart. Left free, both lanes packed their select and
+# field vector into about two blocks of 8 x 8 tiles, where router2 kept overuse on the tiles' local
+# wires (heatmap route of run 34).
+GROUP_REGIONS = {
+    0: ((8, 60), (32, 60), (8, 80), (32, 80)),
+    1: ((64, 60), (88, 60), (64, 80), (88, 80)),
+}
+GROUP_SIZE = 12
+for lane, corners in GROUP_REGIONS.items():
+    for group, (x0, y0) in enumerate(corners):
+        regions["lane%d_group%d" % (lane, group)] = (x0, y0, x0 + GROUP_SIZE - 1, y0 + GROUP_SIZE - 1)
+
 for name, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     print("floorplan: region %s from (%d, %d) to (%d, %d)" % (name, x0, y0, x1, y1))
@@ -103,8 +118,11 @@ for name, cell in ctx.cells:
     region = None
     if cell_type not in placeable + ("DP16KD",) or "BEL" in cell.attrs:
         continue
+    group = re.match(r"u_core\.lanes\[(\d)\]\.u_lane\.u_classifier\.slot_groups\[(\d)\]\.", name)
     if name.startswith(("u_sdram_io.data_out", "u_sdram_io.dq[")) and cell_type == "TRELLIS_FF" and dq_pads:
         region = "sdram_pads"
+    elif group:
+        region = "lane%s_group%s" % group.groups()
     elif name.startswith(("u_core.lanes[0].", "u_capture.u_core.copies[0].", "u_capture.fifos[0].")):
         region = "left_lane"
     elif name.startswith(("u_core.lanes[1].", "u_capture.u_core.copies[1].", "u_capture.fifos[1].")):

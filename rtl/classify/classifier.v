@@ -187,22 +187,50 @@ module classifier (
         end
     end
 
-    // The picks of a key slot reach 32 field bits in every field slot, so each half of a key
-    // slot takes its own kept copy.
-    wire [95:0] pick_copies;
+    // The field select is split into four groups of six field slots, each with its own copy of
+    // the picks of its slots and its own partial result, kept as a net so that the floorplan can
+    // place each group apart. The whole select packed into one block left router2 with overuse
+    // on the local wires of its tiles.
+    localparam GROUPS = 4;
+    localparam GROUP_SLOTS = 6;
 
+    wire [64*GROUPS-1:0] partials;
+    wire [95:0]          pick_copies;
+
+    genvar g;
     generate
-        for (k = 0; k < 4; k = k + 1) begin : picks
-            reg [23:0] pick;
+        for (g = 0; g < GROUPS; g = g + 1) begin : slot_groups
+            // picks of the group's slots for each half key slot k, at 6k
+            reg [4*GROUP_SLOTS-1:0] pick;
+            (* keep *) wire [63:0] partial;
 
             (* keep *)
-            always @(posedge clk)
-                if (accept | advance)
-                    pick <= record[24*(k/2) +: 24];
-                else if (hold_valid & ~hold_half)
-                    pick <= later_picks[24*(k/2) +: 24];
+            always @(posedge clk) begin : load
+                integer half;
 
-            assign pick_copies[24*k +: 24] = pick;
+                for (half = 0; half < 4; half = half + 1)
+                    if (accept | advance)
+                        pick[GROUP_SLOTS*half +: GROUP_SLOTS] <= record[24*(half/2) + GROUP_SLOTS*g +: GROUP_SLOTS];
+                    else if (hold_valid & ~hold_half)
+                        pick[GROUP_SLOTS*half +: GROUP_SLOTS] <= later_picks[24*(half/2) + GROUP_SLOTS*g +: GROUP_SLOTS];
+            end
+
+            for (k = 0; k < 4; k = k + 1) begin : half_slots
+                reg [15:0] field;
+                integer slot;
+
+                always @* begin
+                    field = 16'd0;
+                    for (slot = 0; slot < GROUP_SLOTS; slot = slot + 1)
+                        field = field | (fv_fields[32*(GROUP_SLOTS*g + slot) + 16*(k%2) +: 16]
+                                         & {16{pick[GROUP_SLOTS*k + slot]}});
+                end
+
+                assign partial[16*k +: 16] = field;
+                assign pick_copies[24*k + GROUP_SLOTS*g +: GROUP_SLOTS] = pick[GROUP_SLOTS*k +: GROUP_SLOTS];
+            end
+
+            assign partials[64*g +: 64] = partial;
         end
     endgenerate
 
@@ -220,18 +248,11 @@ module classifier (
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : key_slots
-            wire [23:0] pick = pick_copies[24*k +: 24];
             wire [15:0] mask = select_masks[16*k +: 16];
-            reg  [15:0] field;
-            integer slot;
 
-            always @* begin
-                field = 16'd0;
-                for (slot = 0; slot < 24; slot = slot + 1)
-                    field = field | (fv_fields[32*slot + 16*(k%2) +: 16] & {16{pick[slot]}});
-            end
-
-            assign selected[32 - 32*(k/2) + 16*(k%2) +: 16] = field & mask;
+            assign selected[32 - 32*(k/2) + 16*(k%2) +: 16] =
+                (partials[16*k +: 16] | partials[64 + 16*k +: 16] | partials[128 + 16*k +: 16]
+                 | partials[192 + 16*k +: 16]) & mask;
         end
     endgenerate
 

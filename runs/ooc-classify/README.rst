@@ -50,7 +50,14 @@ Run    Commit   Seed  Fmax (MHz)  TRELLIS_COMB  TRELLIS_FF  DP16KD  LUT RAM
 6      64daefe  1     148.85      5,130         2,459       16      59 DPR16X4
 7      f48f4c5  1     141.74      3,865         2,370       16      59 DPR16X4
 8      f8f484b  1     152.74      3,867         1,594       16      59 DPR16X4
+9      0736e27  1     160.95      3,931         1,643       16      59 DPR16X4
 =====  =======  ====  ==========  ============  ==========  ======  ==========
+
+Run 9 builds the key select as four slot groups of six field slots, each with
+its own copy of its slots' picks and a kept 64-bit partial result that the
+key ORs together, so that the full floorplan can place the groups apart. The
+cycle behaviour is unchanged. Its critical path is the CRC network again,
+6.21 ns with 4.56 ns of routing.
 
 Run 8 reads the field vector in place, without the 768-bit hold register. Its
 critical path is again the CRC network, 6.55 ns with 5.07 ns of routing.

@@ -506,8 +506,17 @@ c93e47b ``make unit-sizes`` counts 53,015 LUTs (45,795 LUT4 and 3,610 CCU2C),
 take 25,469 LUTs (1.41 of the estimate) and 16,024 flip-flops, of which
 ``parser_directory`` holds 9,739 LUTs and 5,808 flip-flops. The SDRAM
 controller and capture writer row, whose RTL did not change, counts 3,276
-LUTs against 3,286 on 3380b27, and the other rows were not compared. The figures of the rest of this section are those
-of 5964fb0 except where a paragraph names c93e47b.
+LUTs against 3,286 on 3380b27, and the other rows were not compared.
+
+The key select of the classifier was then split into four slot groups
+(Microarchitecture chapter, Classifier). On the netlist of 0736e27
+``make unit-sizes`` counts 53,101 LUTs (45,883 LUT4 and 3,609 CCU2C), 36,371
+flip-flops, 968 LUT RAMs and 162 EBRs. The hash classifier takes 7,038 LUTs
+(1.01 of its estimate) and 3,286 flip-flops, and the parser lane and
+extractor 25,553 LUTs and 16,024 flip-flops.
+
+The figures of the rest of this section are those of 5964fb0 except where a
+paragraph names c93e47b or 0736e27.
 
 The device has 83,640 LUTs and 208 EBRs, and no multipliers are used. The
 EBRs hold the following.

@@ -23,14 +23,14 @@ $(PARSER_BUILD)/unit/Vparser_lane: $(PARSER_RTL) sim/unit/parser/tb_parser_lane.
 	mkdir -p $(PARSER_BUILD)/unit
 	timeout 600 verilator --cc --exe --build -j 2 -O3 -CFLAGS "-O1 -std=c++17 -I$(CURDIR)/model/include" \
 		--top-module parser_lane -Mdir $(PARSER_BUILD)/unit $(PARSER_RTL) \
-		$(CURDIR)/sim/unit/parser/tb_parser_lane.cpp $(CURDIR)/$(PARSER_MODEL) \
+		$(CURDIR)/sim/unit/parser/tb_parser_lane.cpp $(abspath $(PARSER_MODEL)) \
 		> $(PARSER_BUILD)/unit/build.log
 
 $(PARSER_BUILD)/unit_luts/Vparser_lane: $(PARSER_RTL) $(PARSER_LUT_MODEL) sim/unit/parser/tb_parser_lane.cpp $(PARSER_MODEL)
 	mkdir -p $(PARSER_BUILD)/unit_luts
 	timeout 600 verilator --cc --exe --build -j 2 -O3 -CFLAGS "-O1 -std=c++17 -I$(CURDIR)/model/include" \
 		-DSYNTHESIS --top-module parser_lane -Mdir $(PARSER_BUILD)/unit_luts $(PARSER_LUT_MODEL) $(PARSER_RTL) \
-		$(CURDIR)/sim/unit/parser/tb_parser_lane.cpp $(CURDIR)/$(PARSER_MODEL) \
+		$(CURDIR)/sim/unit/parser/tb_parser_lane.cpp $(abspath $(PARSER_MODEL)) \
 		> $(PARSER_BUILD)/unit_luts/build.log
 
 unit-parser: $(PARSER_BUILD)/unit/Vparser_lane $(PARSER_BUILD)/unit_luts/Vparser_lane image

@@ -25,9 +25,14 @@ pack: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES)
 pnr: $(PNR_DIR)/seed$(SEED)/ipf_top.config
 
 # router2 runs with its alternative weights, with which the congestion in the field vector
-# rows came down to a few wires where the default weights turned back at about 150
+# rows came down to a few wires where the default weights turned back at about 150, and with
+# a present congestion cost that grows in each iteration (flow/router_settings.py)
+$(PNR_DIR)/ipf_top.json: $(SYNTH_DIR)/ipf_top.json flow/router_settings.py
+	mkdir -p $(PNR_DIR)
+	$(PYTHON) flow/router_settings.py $< $@.tmp
+	mv $@.tmp $@
 
-$(PNR_DIR)/seed%/ipf_top.config: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES) flow/floorplan.py flow/rx_clock_buffers.py \
+$(PNR_DIR)/seed%/ipf_top.config: $(PNR_DIR)/ipf_top.json $(LPF_FILES) flow/floorplan.py flow/rx_clock_buffers.py \
         flow/synchronizers.py flow/placement_report.py flow/rx_clock_delays.py flow/sdram_io_delays.py
 	mkdir -p $(dir $@)
 	date +%s > $(dir $@)start

@@ -109,7 +109,7 @@ release-summary:
 	    status=$$?; cat $(RELEASE_BUILD)/summary.txt; exit $$status
 
 # one route and then its checks, which run even when nextpnr stopped on a missed clock
-release-route-%: $(SYNTH_DIR)/ipf_top.json
+release-route-%: $(PNR_DIR)/ipf_top.json
 	$(call release_step,route-$*,$(PNR_DIR)/seed$*/ipf_top.config)
 	$(call release_step,route-checks-$*,route-checks-$*)
 

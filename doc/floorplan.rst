@@ -38,10 +38,10 @@ Region            Tiles                 Holds
 ``left_edge``     (0, 0) to (34, 95)    receive and transmit MAC and RGMII logic of
                                         ports 0 to 3
 ``right_edge``    (92, 0) to (126, 95)  the same for ports 4 to 7
-``sdram_pads``    the DQ pads, 18       the 64 flip-flops that drive the DQ write data
-                  columns to their      and enables
-                  left, 10 rows above
-                  and 8 below
+``sdram_pads_y``  each row ``y`` of DQ  the write data and enable flip-flops of the
+                  pads, 18 columns to   four DQ pins on that row
+                  their left and four
+                  rows above and below
 ``lane0_group0``  (8, 60) to (19, 71)   the key select group of field slots 0 to 5
                                         of lane 0, with its picks
 ``lane0_group1``  (32, 60) to (43, 71)  the same for field slots 6 to 11
@@ -58,7 +58,9 @@ data crosses the middle of the die, and their 14 shared columns let the placer
 balance the two halves. The edge regions keep the 125 MHz paths of the MACs
 short. The DQ flip-flops' routes to their pads must stay inside the 3.1 ns
 setup margin of the SDRAM chapter's pin stage, and a region of 8 columns for
-them did not legalise.
+them did not legalise. One region over all the pad rows let a write data
+flip-flop sit 25 rows from its pad, 3.26 ns away (run 35 of the full-size
+record), so each pad row has a region of its own.
 
 Every forwarder writes its frames into the transmit FIFO of its partner on the
 far edge, 64 bits per core cycle, so eight 64-bit words cross the die. The

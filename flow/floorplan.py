@@ -9,22 +9,33 @@ regions = {
 }
 
 # The write data and enable of the sdram DQ pins leave from fabric flip-flops (their i/o logic
-# takes the capture clock), so those flip-flops go within 18 columns of the DQ pads. A region
-# of 8 columns left the static placer's strict legalisation running for over 35 minutes on
-# three seeds of five.
-dq_pads = []
+# takes the capture clock), so those flip-flops go within 18 columns of the DQ pads and within
+# four rows of their own pad's row. One region over all pad rows let a write data flip-flop sit
+# 25 rows from its pad, 3.26 ns away (run 35). A region of 8 columns left the static placer's
+# strict legalisation running for over 35 minutes on three seeds of five.
+dq_pads = {}
 for name, cell in ctx.cells:
     if str(cell.type) != "TRELLIS_IO" or "BEL" not in cell.attrs:
         continue
     for port, info in cell.ports:
         if port == "B" and info.net is not None and info.net.name.startswith("sdram_dq["):
-            dq_pads.append(ctx.getBelLocation(str(cell.attrs["BEL"])))
+            bit = int(info.net.name[len("sdram_dq["):-1])
+            dq_pads[bit] = ctx.getBelLocation(str(cell.attrs["BEL"]))
 if dq_pads:
-    left = min(loc.x for loc in dq_pads)
-    right = max(loc.x for loc in dq_pads)
-    top = min(loc.y for loc in dq_pads)
-    bottom = max(loc.y for loc in dq_pads)
-    regions["sdram_pads"] = (max(left - 18, 0), max(top - 10, 0), right, min(bottom + 8, 95))
+    left = min(loc.x for loc in dq_pads.values())
+    right = max(loc.x for loc in dq_pads.values())
+    for row in sorted(set(loc.y for loc in dq_pads.values())):
+        regions["sdram_pads_%d" % row] = (max(left - 18, 0), max(row - 4, 0), right, min(row + 4, 95))
+
+
+def dq_bit(name, cell):
+    if name.startswith("u_sdram_io.dq["):
+        return int(name[len("u_sdram_io.dq["):name.index("]")])
+    for port, info in cell.ports:
+        if port == "Q" and info.net is not None and info.net.name.startswith("u_sdram_io.data_out["):
+            return int(info.net.name[len("u_sdram_io.data_out["):-1])
+    return None
+
 
 # block RAM sites by column group and row
 ebr_bels = {}
@@ -120,7 +131,7 @@ for name, cell in ctx.cells:
         continue
     group = re.match(r"u_core\.lanes\[(\d)\]\.u_lane\.u_classifier\.slot_groups\[(\d)\]\.", name)
     if name.startswith(("u_sdram_io.data_out", "u_sdram_io.dq[")) and cell_type == "TRELLIS_FF" and dq_pads:
-        region = "sdram_pads"
+        region = "sdram_pads_%d" % dq_pads[dq_bit(name, cell)].y
     elif group:
         region = "lane%s_group%s" % group.groups()
     elif name.startswith(("u_core.lanes[0].", "u_capture.u_core.copies[0].", "u_capture.fifos[0].")):

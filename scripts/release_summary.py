@@ -154,6 +154,9 @@ def read_crossings(release, path):
         if match:
             hops = (int(match.group(1)), float(match.group(2)), float(match.group(3)))
             continue
+        # the hops of each kind of synchronizer, which the total line above sums
+        if re.fullmatch(r"synchronizer hops, [\w ]+:\s+\d+, worst [\d.]+ ns", line):
+            continue
         if line.startswith("error: "):
             errors.append(line[7:])
             continue

@@ -106,6 +106,9 @@ def routes(root):
                  ("$glbnet$tx_clk", "$glbnet$core_clk", 4.18, 8.0)]
         for source, destination, delay, bound in sorted(rows):
             crossings += "%-45s -> %-45s %6.2f ns  bound %5.1f  %s\n" % (source, destination, delay, bound, "ok")
+        crossings += "synchronizer hops, sync_bit:                    330, worst 0.96 ns\n"
+        crossings += "synchronizer hops, reset_sync:                  112, worst 0.71 ns\n"
+        crossings += "synchronizer hops, capture FIFO read pointer:    20, worst 0.88 ns\n"
         crossings += "synchronizer hops: 462, worst 0.96 ns, bound 1.0 ns\ncrossing check: 0 errors\n"
         write(root, folder + "crossings.txt", crossings)
 

@@ -78,8 +78,11 @@ of each lane were packed into about two blocks of 8 by 8 tiles, and the
 heatmap route of run 34 found most of its last overuse there, on the tiles'
 local wires rather than on the long ones. The select is therefore built as
 four slot groups (Microarchitecture chapter, Classifier), and each group is
-held in a square of 12 by 12 tiles, 12 tiles from the next, so that the field
-vector and byte select of its slots spread with it.
+held in a square of 12 by 12 tiles, 12 tiles from the next. In the
+placements of seeds 2 and 3 the field vector and byte select of each group's
+slots followed it, over about ten blocks at 240 to 450 of their cells each,
+and the routes' overuse fell to about half at every iteration (run 35 of the
+full-size record).
 
 The counter, FIFO, host and capture logic outside these lists is not held,
 because holding whole port MACs left the static placer unable to legalise.
@@ -141,11 +144,10 @@ core_clk, a congestion map and the cell locations from which
 Placement
 ---------
 
-.. image:: ../runs/pnr-full/placement-run32.png
+.. image:: ../runs/pnr-full/placement-run37.png
 
-The picture shows the placement of seed 2 of this floorplan on the netlist of
-c93e47b (run 32), drawn by ``scripts/placement_png.py`` from the cells that
-``flow/placement_report.py`` wrote before routing: one square per tile in the
+The picture shows the routed placement of seed 2 of this floorplan on the
+netlist of 0736e27 (run 37), drawn by ``scripts/placement_png.py``: one square per tile in the
 colour of the unit with most cells there, dark and light red the parsers of
 lanes 0 and 1, dark and light blue their extractors, dark and light green their
 classifiers, purple the rest of the lanes, orange the port MACs, teal the host

@@ -63,31 +63,33 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 
 Each figure below names the run and commit that made it, and the runs that
 decided something are recorded under `runs/`. The RTL changed last in
-c93e47b, which completes the parser wire narrowing of 00cce94: the extraction
-descriptors left the parser units' node tables for copies beside the extractor
-(Parser wire narrowing chapter). 1642590 held the forwarders' transmit words
-in bands of their own across the die for run 34, and a later commit took them
-out again, so the flow is that of c93e47b. The other commits after c93e47b
-change only tests, documents and run records. Before the
-narrowing, the RTL changed last in 66821f4. That merge brings the synchronized copies of the capture hold and of
-the core reset's restore flag (03e9e7e, DR-35) and the removal of four pieces
-of logic that decided nothing (6c4eb7f, DR-39 to DR-42) into a tree whose ring
-writer already reads each capture lane's next record head ahead (0f0975a,
-DR-34). The commits after it change only the documents and the floorplan. The
-release figures come from `make release` on 3380b27, whose RTL is that of
-66821f4, and the CI figures from a CI run on 84ffed1, which adds only a run record. Rows that name an earlier commit
-keep the figure of that run, because the release does not repeat it. "Pass" in
-the review table of `doc/design_review.rst` refers to the tree that a row
-names, and otherwise to 3380b27. The release has not been run again on
-c93e47b. The checks that reach the parser lane were run on it by hand and are
-listed in the row "Parser wire narrowing" below, and the CI figures of the
-final commit are in the closing row of this table.
+0736e27, which splits the classifier's key select into four slot groups that
+the floorplan holds apart, with the cycle behaviour unchanged (Microarchitecture
+chapter, Classifier). The flow changed last in 63bb4c1, which lets router2's
+present congestion cost grow in each iteration, and dec01cf, which holds the
+SDRAM DQ flip-flops by pad row. The routed figures come from `make routes` on
+dec01cf (run 37 in `runs/pnr-full`), read with the summary script of 19cf170.
+Before 0736e27 the RTL changed last in c93e47b, which completes the parser
+wire narrowing of 00cce94 (Parser wire narrowing chapter), and before that in
+66821f4. The release figures come from `make release` on 1c42dd5, whose RTL
+is that of c93e47b, and which gave the figures of 3380b27 (RTL of 66821f4)
+for every step they share. The checks run on 0736e27 itself are listed in the
+row "Key select in slot groups". Rows that name an earlier commit keep the
+figure of that run, because the release does not repeat it. "Pass" in the
+review table of `doc/design_review.rst` refers to the tree that a row names,
+and otherwise to 3380b27. The CI figures of the final commit are in the
+first row of this table.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
 | CI from a clean clone with an empty `HOME` | 6 steps passed, 0 failed, 683 s from the start of `.ci/run` to its last line, and 663 s on 84ffed1 before the narrowing | `env -u HOME CI=true bash .ci/run` on 63aeffa, whose tree differs from the final commit only in documents |
+| Routes of the released RTL finish | Every seed of run 37 routes to no overuse: seeds 2, 1, 3 and 5 at router2 iteration 301, 234, 323 and 278, each route 2,321 to 2,489 s with placement. Three of four seeds of run 36 (63bb4c1) and both routes of run 35b also finished. Seed 5 of run 36 turned upward from 170 overused wires to 11,606 and was stopped | `make routes` on dec01cf (run 37) and 63bb4c1 (run 36), `runs/pnr-full` |
+| Clocks other than core_clk and sdram_clk, and hold, in the routed design | On all four seeds of run 37: tx_clk 126.74 to 147.54 MHz (125), each receive clock at least 144.11 MHz (125), qspi_sck 123.12 to 151.22 MHz (50), the capture clock's transfer to sdram_clk 1.72 to 1.97 ns of 5.5 ns, no hold violation | `make routes` on dec01cf |
+| Crossing check on the routed design | 23 crossings within their bounds and 647 synchronizer hops, worst 0.96 ns against 1.0 ns, on all four seeds | `make routes` on dec01cf |
+| Receive clock route check on the routed design (DR-14) | Ports 6 and 7 at 0.575 ns, inside 0.45 to 1.05 ns, every port on its own buffer, on all four seeds | `make routes` on dec01cf |
+| SDRAM DQ route check on the routed design | Worst write data route 2.000 to 2.171 ns and worst enable 1.420 to 1.620 ns against the 3.1 ns margin, on all four seeds. With one region over every DQ pad row, run 35b and run 36 had write data routes of 3.103 to 3.755 ns | `make routes` on dec01cf, and runs 35b and 36 |
 | Worst-case latency within 4 us by construction | The Specification chapter's sum is 272 core cycles, 3.05 us at 90 MHz, and 273 cycles, 3.44 us at 80 MHz. The sum holds down to 71.2 MHz and the host bus down to 76.9 MHz. `worst_case` (lane 1's four ports committing 260-byte frames of 24 headers with four profiles together, parser slots full) checks that its derived sum equals the section's total and measures 2.741 us against the 3.046 us bound | Latency section, and `make sim-review` in the release on 3380b27 |
 | Lane load at 64 bytes with four profiles (DR-30) | Verdicts at least 9 cycles apart, 53.6 MHz of need, a margin of 1.68 at 90 MHz and 1.49 at 80 MHz. `drift_64`, every PHY 15,000 ppm fast for 2 ms, gives 24,160 frames, 0 lost, verdicts at least 9 cycles apart in both lanes and receive FIFOs at a mean of 14.6 to 17.9 words | Lane load section, and `make fullrate` in the release on 3380b27 |
 | Short top-level testbench against the model, with the SDRAM model and a PHY management model on the pins | `short`, `mdio` and `statistics` pass. `short` receives 903 frames with 0 lost, 16,145 checks passed and a worst latency of 1.843 us, `mdio` 464 frames with 12,460 checks, and `statistics` 690 frames with 15,846 checks and all 2,048 rules read and compared | `make sim` in CI on 84ffed1 |
@@ -120,78 +122,44 @@ final commit are in the closing row of this table.
 
 ### Known issues
 
-1. **core_clk misses 90 MHz in every full-size route.** Three attempts, each
-   fixing the worst path of the one before, missed it. Run 18b reached 72.61
-   MHz (worst path the parser's result hand-off), run 19 73.08 and 76.83 MHz on
-   seeds 5 and 2, and run 20-2, the complete design on 98ee56f, 81.51 MHz,
-   which is still the best routed figure. Its worst path, the port counters'
-   read-and-clear into a counter RAM's write data (12.27 ns, 9.80 ns of
-   routing), is now split over two cycles, and its sdram_clk miss (97.25 MHz
-   against 100, from a capture FIFO's unregistered block RAM read) is fixed by
-   a registered head entry. A fourth round cut every path of run 21's
-   placement above 11.1 ns outside the parser units, each unit timed alone
-   before and after (`runs/pnr-full`, runs 22 to 24). Since then the
-   placements estimate core_clk at 75.48 to 89.04 MHz on seven seeds of
-   9a9d749 (run 24), 88.28 to 99.20 MHz on four seeds of the 5964fb0 netlist
-   with every parser unit's block RAMs locked (run 25d), and 81.63 to 95.67
-   MHz on ec923f6 (run 27), and 84.54 to 94.99 MHz on the four release seeds
-   of 3380b27 (run 29). None of these placements has routed. In every
-   finished route most of the worst path is routing, in a die whose LUT sites
-   are 74% used (run 24). Every other clock met in every finished route, and
-   no hold violation was reported. None of the four release routes of 3380b27
-   finished (run 29), so the released RTL has no routed core_clk figure.
-   Neither has c93e47b. Its placements estimate core_clk at 68.98 to 86.18
-   MHz on the committed floorplan (run 32) and 80.81 to 93.50 MHz with the
-   crossing bands (run 34), and neither set of routes finished.
-2. **No full-size route has finished since run 20-2.** Every route started in
-   runs 22 to 28 was stopped or lost. Run 22 (2786f68) stopped at the flow's
-   three-hour limit on seed 5 at iteration 2,540 with 891 overused wires, its
-   best 335 at iteration 1,924. Run 24 (9a9d749, seeds 1 to 7) was still in
-   router2 after about two hours when it was recorded, with its fewest
-   overused wires between 448 (seed 6) and 5,023 (seed 4), and its end is not
-   recorded. Runs 26 and 27a locked every parser unit's block RAMs (5ca13c2)
-   and were stopped by hand once their overuse had stayed above 3,000 wires
-   for over 150 iterations, at best 3,097 to 5,009. The router2 heatmap of run
-   26 put most of the overuse on the classifiers' and extractors' nets in the
-   bottom rows of the die, so the floorplan now locks only the port FIFO RAMs
-   and leaves the parser units' RAMs to the placer (fa02a42, Floorplan
-   chapter). Run 27b routed ec923f6 with that floorplan and had come down to
-   1,277 to 1,904 overused wires on seeds 1, 2, 3 and 5 after one to 1.7
-   hours, seed 2 rising again, when the machine that ran it was shut down and
-   its logs were lost. Run 28, the same floorplan on 3380b27, was lost in the
-   same way before any figure was read. So the released RTL has no routed
-   timing figure, and the crossing, receive clock and SDRAM DQ route checks
-   have not run on it. The DQ route check has run only on the pin stage
-   alone. The release routes of 3380b27 on seeds 2, 1, 3 and 5 (run 29)
-   reached at best 1,541, 1,200, 824 and 935 overused wires and were still
-   in router2 at the three-hour limit. Left to route past the limit, none had
-   finished after 4 h 38 min, with 457 to 1,167 at best. A growing present congestion weight,
-   routing without timing, wider bounding boxes and two ways of spreading the
-   placement (runs 30 and 31) routed or placed no better. The total wire use
-   of those runs shows that the demand in the hottest tiles, on block RAM row
-   22, is above the wires there. The congestion reports of the same
-   placements list the net groups behind that demand: the forwarders'
-   transmit words (`tx_data`) and the receive FIFO outputs (`read_data`) come
-   first, at about 17 and 7 times the parser lanes' heaviest group (run 32,
-   seed 2), and only the per-unit list, which counts each bit of a top-level
-   bus apart, had named the parser lanes. The parser
-   narrowing of c93e47b routed no better (run 32, stopped after 1.5 hours at
-   2,767 to 3,790 overused wires at best). Holding each transmit word in a band
-   of its own cut the placement's peak demand from 319 to 351 to 204 to 243
-   (run 33). The routes of that floorplan (run 34, stopped after 2 h 18 min) did no better than run 29 at the same iteration, at best 1,866, 1,434 and 3,397 overused wires on seeds 2, 3 and 5, while seed 1 never left the placer's refinement, so the bands were taken out again. A route of run 34's seed 3 with router2's heatmaps shows where the overuse that stops the router lies: in the extractor and classifier areas of both lanes, on the field vector, the extractor's byte select, the classifier's key picks and the narrowed parser's directory decode (5,108 overused wire uses at iteration 259, of which the classifiers' nets hold 1,566, the extractors' 1,219, the parsers' 1,139 and the crossing buses 45), where run 26's heatmap had also put it. The placement's congestion estimate does not show that area, so the next change is judged by a route's heatmap (`runs/pnr-full`, What follows).
-3. **The crossing check has passed only in its earlier form.**
-   `check_crossings` passed on run 20-2 with every bound met and 382 hops at
-   0.96 ns or less, but it then found hops only between flip-flops named
-   `chain`. Since 9f69d78 it bounds every hop of every synchronizer, and on
-   run 20-2's log it finds 564 hops, 96 of them over 1.0 ns (worst 2.91 ns, the
-   second flop of a discard `toggle_sync`), and a `reset_sync` of port 0 whose
-   first flop synthesis had merged into a capture restore flag (Clocks and
-   resets chapter). `flow/synchronizers.py` now finds every stage that the
-   check counts and locks its hop (2aabaf2, 645 hops in run 27), and the
-   restore flags are kept apart (f67cccf), but no route with either change
-   has finished. The routed checks of DR-28 and DR-29 wait on the same route.
-   No route of run 29 finished, so the present check has not run on any
-   routed netlist of the released RTL.
+1. **core_clk misses 90 MHz in every finished route.** The released RTL
+   (0736e27, flow of dec01cf) reaches 84.87 MHz on the committed seed 2 and
+   74.04, 76.74 and 82.07 MHz on seeds 1, 3 and 5 (run 37). Runs 36 and 35b,
+   with the same netlist and one region over all DQ pad rows, reached 81.44 to
+   86.63 MHz, the best routed figure so far (run 35b, seed 2). Earlier rounds
+   of path cuts, each on the worst path of the route before, reached 72.61,
+   76.83 and 81.51 MHz on older netlists (runs 18b, 19 and 20-2). Most of
+   each worst path is routing, 8.6 to 10.6 ns of 11.5 to 12.3 ns, on single
+   wires between units that the placement leaves apart: the host's counter
+   read index into port 0's counter RAM and back (run 35b), the capture
+   decision into lane 0's window ring (run 37), the node record write
+   registers into the parser's table select and the parser's select loop (run
+   36), and the entry check's syndrome decode into `hit` (run 35b). Each of
+   these can take a register stage or a per-destination copy
+   (`runs/pnr-full`, What follows). The fallback of a lower core clock (the
+   highest PLL setting that the committed seed and one other meet, never
+   below the Specification chapter's floors of 76.9 and 71.2 MHz) has not been
+   applied, because it needs the latency sum, the lane margins and the
+   full-rate phases restated and run again at that clock, and so 90 MHz is
+   not met and the release has no closed image.
+2. **sdram_clk misses 100 MHz on three of the four seeds.** Run 37 gives
+   96.21, 98.11 and 95.75 MHz on seeds 2, 1 and 5, and 101.39 MHz on seed 3.
+   The worst path of seed 2 runs from the SDRAM controller's `initialized`
+   flag to the clock enable of the capture ring writer, 10.39 ns with 8.56
+   ns of routing. In run 36 seed 1 gave 67.75 MHz. The flag can be copied or
+   registered beside the writer, but this has not been done.
+3. **No bitstream from the flow.** nextpnr stops on a missed clock before it
+   keeps the configuration, so `make routes` has no image of the committed
+   seed to pack and its bitstream bar misses. `ecppack --compress` on seed
+   2's unfinished configuration file, run by hand, packed it without error
+   (run 37). No bitstream is kept. The routes finish only with the growing
+   congestion cost of 63bb4c1: with router2's fixed cost every route of the
+   released RTL stopped with overuse, from run 22 to run 35 (runs 29 to 35 in
+   `runs/pnr-full`), and seed 5 of run 36 turned upward with the growing cost
+   as well, for reasons not looked into. The crossing check's per-kind hop
+   lines were unreadable to the release summary until 19cf170, and the
+   summary of run 37 as written by the script of dec01cf counts 17 of 29
+   bars; the script of 19cf170 counts 25 of 29 on the same reports.
 4. **The design is over its LUT and block RAM estimates.** The netlist of
    5964fb0 holds 53,512 LUTs (46,346 LUT4 and 3,583 CCU2C of two LUTs each),
    37,984 flip-flops, 968 LUT RAMs and 162 DP16KD, against the 49,700 LUTs and
@@ -229,9 +197,13 @@ final commit are in the closing row of this table.
    from 17,798 to 16,024 flip-flops, and the design to 53,015 LUTs and 36,371
    flip-flops (`make unit-sizes` on c93e47b). Its routes (run 32) followed those
    of run 29. The placement's hottest tiles were loaded mostly by the die
-   crossings of item 2, and the router's last overuse lies on the extractor
+   crossings of the forwarders (`runs/pnr-full`, run 32), and the router's last overuse lies on the extractor
    and classifier nets together with the directory decode that the narrowing
-   moved beside them (run 34's heatmap), as DR-49 had warned.
+   moved beside them (run 34's heatmap), as DR-49 had warned. Splitting the
+   classifier's key select into slot groups held apart (0736e27) then halved
+   the overuse at every iteration (run 35), and the heatmap of run 35 puts the
+   largest remaining group on that directory decode (`unit[*].value`, 254
+   overused wire uses at iteration 263), beside the CRC network (252).
 6. **The two-cycle select loop did not close.** It reached 71 MHz out of
    context, so the lane runs three units with three-cycle loops and nine frames
    in flight. The lane resolves three transitions per cycle while every slot
@@ -262,7 +234,14 @@ final commit are in the closing row of this table.
    and 5 with their checks and the pack beside every simulation, unit and
    planted-fault step, and `scripts/release_summary.py` judges one line per
    bar of the requirements. `make routes` runs the routes, their checks and
-   the pack alone. The run on 3380b27 ended with 61 bars, 33 passed and 28 missed, every miss a route bar of item 2, in 3 h 06 min (`runs/release`). `make routes` on 1642590, stopped by hand after 2 h 18 min (run 34), ended with 29 bars, 1 passed and 28 missed. The release has not been run on c93e47b. The
+   the pack alone. The run on 3380b27 ended with 61 bars, 33 passed and 28
+   missed, every miss a route bar, in 3 h 06 min, and the run on 1c42dd5
+   (the RTL of c93e47b) with the same counts in 2 h 55 min (`runs/release`).
+   Its four routes, with the fixed congestion cost of that flow, were killed
+   14 minutes before their limit by a command meant for other routes, at
+   2,004 to 2,481 overused wires at best. The release has not been run on
+   0736e27 or with the growing congestion cost. `make routes` on dec01cf gives
+   29 bars, 25 passed and 4 missed (run 37, items 1 to 3). The
    netlist run checks at the pins only, with a block RAM model written for it
    because the installed Yosys models DP16KD as a black box. No bitstream is
    kept.
@@ -314,8 +293,9 @@ final commit are in the closing row of this table.
     The host must restore the PHY registers it relies on after a core reset.
 15. **Shorter paths left as they are.** The host's counter read index reaches
     all eight ports' counter RAMs through a decode that synthesis shares
-    between them (10.18 ns estimated in run 21), and per-port copies need a
-    change in `ipf_core`. The classifier's key select keeps a 4.3 ns route
+    between them (10.18 ns estimated in run 21, and the worst routed path of
+    run 35b seed 3, 11.94 ns), and per-port copies need a change in
+    `ipf_core`. The classifier's key select keeps a 4.3 ns route
     across the field vector, and removing it would add a cycle. The early
     gatherer's window reads (10.62 ns estimated in run 21) would need a cycle
     of the read pipeline, and so of a latency term. Registers that synthesis

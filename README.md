@@ -90,7 +90,7 @@ first row of this table.
 | Crossing check on the routed design | 23 crossings within their bounds and 647 synchronizer hops, worst 0.96 ns against 1.0 ns, on all four seeds | `make routes` on dec01cf |
 | Receive clock route check on the routed design (DR-14) | Ports 6 and 7 at 0.575 ns, inside 0.45 to 1.05 ns, every port on its own buffer, on all four seeds | `make routes` on dec01cf |
 | SDRAM DQ route check on the routed design | Worst write data route 2.000 to 2.171 ns and worst enable 1.420 to 1.620 ns against the 3.1 ns margin, on all four seeds. With one region over every DQ pad row, run 35b and run 36 had write data routes of 3.103 to 3.755 ns | `make routes` on dec01cf, and runs 35b and 36 |
-| Key select in slot groups | The select reads the field vector in four groups of six slots, each with its own picks and a kept 64-bit partial, with the cycle behaviour unchanged. `unit-classify`, `test-key-slots`, `four-state-classify`, `sim`, `unit-lane-model`, `merged-registers` (107 groups, none that must stay apart), `ooc-classify` (160.95 MHz), the six `fullrate` phases with the figures of 3380b27 (1.850, 2.746, 2.746, 1.322, 1.195 and 1.315 us, 0 lost), `sim-review` (31 of 31, worst 3.688 us), `tb-coverage` (97.6% of 2,786 lines), `four-state-top` and `netlist-smoke` (823 frames, 0 lost, 1,669 checks) pass. `make unit-sizes` counts 53,101 LUTs and 36,371 flip-flops | by hand on 0736e27 and on its RTL at 6125d83 |
+| Key select in slot groups | The select reads the field vector in four groups of six slots, each with its own picks and a kept 64-bit partial, with the cycle behaviour unchanged. `unit-classify`, `test-key-slots`, `four-state-classify`, `sim`, `unit-lane-model`, `merged-registers` (107 groups, none that must stay apart), `ooc-classify` (160.95 MHz), the six `fullrate` phases with the figures of 3380b27 (1.850, 2.746, 2.746, 1.322, 1.195 and 1.315 us, 0 lost), `sim-review` (31 of 31, worst 3.688 us), `tb-coverage` (97.6% of 2,786 lines), `four-state-top` and `netlist-smoke` (823 frames, 0 lost, 1,669 checks) pass. `make unit-sizes` counts 53,101 LUTs and 36,371 flip-flops | by hand on the RTL of 0736e27 |
 | Worst-case latency within 4 us by construction | The Specification chapter's sum is 272 core cycles, 3.05 us at 90 MHz, and 273 cycles, 3.44 us at 80 MHz. The sum holds down to 71.2 MHz and the host bus down to 76.9 MHz. `worst_case` (lane 1's four ports committing 260-byte frames of 24 headers with four profiles together, parser slots full) checks that its derived sum equals the section's total and measures 2.741 us against the 3.046 us bound | Latency section, and `make sim-review` in the release on 3380b27 |
 | Lane load at 64 bytes with four profiles (DR-30) | Verdicts at least 9 cycles apart, 53.6 MHz of need, a margin of 1.68 at 90 MHz and 1.49 at 80 MHz. `drift_64`, every PHY 15,000 ppm fast for 2 ms, gives 24,160 frames, 0 lost, verdicts at least 9 cycles apart in both lanes and receive FIFOs at a mean of 14.6 to 17.9 words | Lane load section, and `make fullrate` in the release on 3380b27 |
 | Short top-level testbench against the model, with the SDRAM model and a PHY management model on the pins | `short`, `mdio` and `statistics` pass. `short` receives 903 frames with 0 lost, 16,145 checks passed and a worst latency of 1.843 us, `mdio` 464 frames with 12,460 checks, and `statistics` 690 frames with 15,846 checks and all 2,048 rules read and compared | `make sim` in CI on 84ffed1 |

@@ -1,8 +1,8 @@
-# mdio master: lint, unit test at two core clocks, out-of-context timing
+# mdio master: lint, unit test at the core clocks of both grades and of release 1.0, out-of-context timing
 MDIO_BUILD := $(BUILD)/mdio
 MDIO_RTL := rtl/lib/sync_bit.v rtl/host/mdio_master.v
 MDIO_BENCH := sim/unit/mdio/mdio_tb.cpp
-MDIO_CLOCKS_KHZ := 90000 80000
+MDIO_CLOCKS_KHZ := 90000 81250 80000
 
 LINT_TARGETS += lint-mdio
 TEST_TARGETS += unit-mdio

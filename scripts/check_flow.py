@@ -1,14 +1,18 @@
 #!/usr/bin/env python3
 """Checks the clock constraints, the pll settings and the place-and-route flags against the specification."""
 
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from release_summary import RELEASE_CORE_MHZ  # noqa: E402  the core PLL setting of the release
 
 REQUIRED_PORT_CLOCKS = {"ref_clk": 25.0, "qspi_sck": 50.0}
 REQUIRED_PORT_CLOCKS.update({"rgmii_rxc[%d]" % port: 125.0 for port in range(8)})
 PLL_OUTPUTS = {
     "u_io_pll": {"CLKOP": 125.0, "CLKOS": 100.0, "CLKOS2": 100.0},
-    "u_core_pll": {"CLKOP": 90.0},
+    "u_core_pll": {"CLKOP": RELEASE_CORE_MHZ},
 }
 REFERENCE_MHZ = 25.0
 FORBIDDEN_FLAGS = ["--timing-allow-fail", "--lpf-allow-unconstrained", "--ignore-loops"]
@@ -97,7 +101,17 @@ def check_flags(path):
         errors.append("%s: no route writes the image" % path)
 
 
+# the core clock that the clock monitors and the MDIO divider are sized for
+def check_core_parameter(path):
+    match = re.search(r"parameter CORE_CLK_KHZ = (\d+)", open(path).read())
+    if not match:
+        errors.append("%s: no CORE_CLK_KHZ" % path)
+    elif int(match.group(1)) != round(RELEASE_CORE_MHZ * 1000):
+        errors.append("%s: CORE_CLK_KHZ %s, the core PLL gives %g MHz" % (path, match.group(1), RELEASE_CORE_MHZ))
+
+
 check_timing("constraints/timing.lpf")
+check_core_parameter("rtl/ipf_top.v")
 check_plls("rtl/ipf_clocks.v")
 check_flags("mk/flow.mk")
 for error in errors:

@@ -703,10 +703,19 @@ rx_clk 0 to 7   125 MHz, 100 ppm  RXC pin of each PHY                  receive M
 tx_clk          125 MHz           I/O PLL, CLKOP                       transmit MACs, transmit FIFO read sides
 sdram_clk       100 MHz           I/O PLL, CLKOS                       SDRAM controller
 capture clock   100 MHz           I/O PLL, CLKOS2, lagging sdram_clk   SDRAM read data capture registers only
-core_clk        90 MHz            core PLL, CLKOP                      lanes, forwarders, statistics, register side
+core_clk        81.25 MHz         core PLL, CLKOP                      lanes, forwarders, statistics, register side
 qspi_sck        up to 50 MHz      host                                 QSPI shift and command logic
 ref_clk         25 MHz            oscillator                           PLL reference only
 ==============  ================  ===================================  ==============================================
+
+Release 1.0 runs core_clk at 81.25 MHz, because no route of the released RTL
+met 90 MHz. Run 37 of the Full-size place and route record (``make routes`` on
+dec01cf) reached 84.87 MHz on the committed seed and 82.07 MHz on the best
+other seed, and 81.25 MHz is the highest output of the core PLL that is not
+above either figure. 90 MHz
+remains the grade 8 target and is not met, and 80 MHz remains the core clock
+planned for grade 7. The setting lies above the floors of 76.9 MHz (host bus)
+and 71.2 MHz (latency sum) derived in this chapter.
 
 No logic runs on a divided clock. MDC is a data output of the MDIO master,
 which toggles it from core_clk.
@@ -714,16 +723,16 @@ which toggles it from core_clk.
 PLL settings
 ~~~~~~~~~~~~
 
-======  ======  ===  ========  =========  ===========  =======  ===========
-PLL     Output  MHz  CLKI_DIV  CLKFB_DIV  Output DIV   VCO MHz  Phase (deg)
-======  ======  ===  ========  =========  ===========  =======  ===========
-I/O     CLKOP   125  1         5          4            500      0, feedback
-I/O     CLKOS   100                       5                     0
-I/O     CLKOS2  100                       5                     266 to 385
-Core    CLKOP   90   5         18         7            630      0, feedback
-======  ======  ===  ========  =========  ===========  =======  ===========
+======  ======  =====  ========  =========  ===========  =======  ===========
+PLL     Output  MHz    CLKI_DIV  CLKFB_DIV  Output DIV   VCO MHz  Phase (deg)
+======  ======  =====  ========  =========  ===========  =======  ===========
+I/O     CLKOP   125    1         5          4            500      0, feedback
+I/O     CLKOS   100                         5                     0
+I/O     CLKOS2  100                         5                     266 to 385
+Core    CLKOP   81.25  4         13         7            568.75   0, feedback
+======  ======  =====  ========  =========  ===========  =======  ===========
 
-``ecppll -i 25 -o 90`` gives the core PLL as listed, with a 5 MHz phase
+``ecppll -i 25 -o 81.25`` gives the core PLL as listed, with a 6.25 MHz phase
 detector. For the I/O PLL, ``ecppll -i 25 -o 125 --clkout1 100`` keeps the
 highest VCO for the primary output, 625 MHz, where 100 MHz is not an integer
 division and it offers 104.167 MHz instead. The I/O PLL is therefore set by

@@ -159,8 +159,9 @@ pass, whose release comes in its first hold cycle. With four profiles at 64
 bytes this is ``5.952e6 * 9``, or 53.6 MHz. The ``drift_64`` scenario of the
 full-rate runs measures a shortest verdict spacing of 9 cycles in both lanes.
 
-At 80 MHz the extractor has a margin of 1.28, the gatherer one of 1.34, the
-classifier one of 1.49 and the parser one of 1.55. At 90 MHz the classifier's
+At the 81.25 MHz of release 1.0 the extractor has a margin of 1.30, the
+gatherer one of 1.37, the classifier one of 1.52 and the parser one of 1.57.
+At 80 MHz these are 1.28, 1.34, 1.49 and 1.55. At 90 MHz the classifier's
 margin is 1.68. Every lane load lies below the 76.9 MHz of the host bus, which
 is therefore the floor of the core clock, above the 71.2 MHz of the latency
 limit below.

@@ -174,7 +174,7 @@ length and of the frames ahead of it on the same egress port. The wait starts
 when the frame's last word is committed in the receive FIFO and ends when its
 first byte leaves the transmit MAC, less the time spent sending frames ahead of
 it. The bound below holds at every core clock of 71.2 MHz or more, so it covers
-grade 7 at 80 MHz as well as grade 8 at 90 MHz.
+release 1.0 at 81.25 MHz, grade 7 at 80 MHz and the grade 8 target of 90 MHz.
 
 Because windows are gathered while their frames arrive, only the last beats of
 a window remain at the commit. When the gatherer keeps up with a port, the
@@ -185,7 +185,7 @@ in its own input register and one in its registered flag of words left. A read
 then waits up to four cycles in the round robin and one in the request
 register, the beat is written three cycles after the request and the read
 stage sees it one cycle later. The last beat is then usable 11 cycles after
-the synchronized commit at 80 MHz and at 90 MHz.
+the synchronized commit at 80, 81.25 and 90 MHz.
 
 The gatherer falls behind after the publish burst. A frame's first 8 words are
 published together once byte 64 is written, one per rx_clk cycle from 520 ns
@@ -195,10 +195,10 @@ once in four cycles, so beat ``b`` of a window is requested at the latest
 ``520 ns + 9 T + 4 b T`` after the frame's first byte (five cycles to see the
 pointer, three for the port's place in the round robin and one for the request
 register), as long as the reads stay behind the published words. That holds to
-the last beat of every window at 80 MHz, and up to beat 25 at 90 MHz. A window
-of ``B`` beats (``B = ceil((L - 4) / 8)``, at most 32) ends in the frame's last
-word, written ``8 L`` ns after the first byte, and the descriptor follows 16 ns
-later. Its last beat is therefore usable
+the last beat of every window at 80 and 81.25 MHz, and up to beat 25 at 90 MHz.
+A window of ``B`` beats (``B = ceil((L - 4) / 8)``, at most 32) ends in the
+frame's last word, written ``8 L`` ns after the first byte, and the descriptor
+follows 16 ns later. Its last beat is therefore usable
 
 ``X = 504 ns / T + 6 + 4 B - 8 L ns / T``
 
@@ -207,11 +207,12 @@ fewer beats to extract, so the latency depends on ``X + B``, which is largest
 at the shortest frame of each ``B``, ``L = 8 B - 3``, where it is
 ``528 ns / T + 6 + B (5 - 64 ns / T)``. Above 78.1 MHz (``T`` below 12.8 ns)
 this falls with ``B`` and the worst case is ``B = 9`` (69-byte frames), with
-``X + B = 51 - 48 ns / T``, 46.7 at 90 MHz and 47.2 at 80 MHz. Below 78.1 MHz
-it rises with ``B`` and the worst case is ``B = 32`` (253-byte frames), with
-``X + B = 166 - 1520 ns / T``. Frames of 64 to 68 bytes, whose whole window is
-in the burst, reach at most ``46 - 8 ns / T``, and frames whose reads catch up
-before their last beat reach at most the 11 cycles above plus 32 beats.
+``X + B = 51 - 48 ns / T``, 46.7 at 90 MHz, 47.1 at 81.25 MHz and 47.2 at
+80 MHz. Below 78.1 MHz it rises with ``B`` and the worst case is ``B = 32``
+(253-byte frames), with ``X + B = 166 - 1520 ns / T``. Frames of 64 to 68
+bytes, whose whole window is in the burst, reach at most ``46 - 8 ns / T``, and
+frames whose reads catch up before their last beat reach at most the 11 cycles
+above plus 32 beats.
 
 Results leave the parser in the order of ``frame_start``, which is the order of
 the closes, and the extractor takes them one at a time. The extraction of a
@@ -243,22 +244,22 @@ The terms below are for the parser lane as built, a three-cycle select loop
 with nine slots (``k = 3``), and for the extractor, classifier and forwarder
 cycles given in the Microarchitecture chapter.
 
-=============================================================  ======  ======
-Term                                                           90 MHz  80 MHz
-=============================================================  ======  ======
-Commit pointer synchronized into core_clk                      3       3
-Last window beat usable after the sync, own extraction         47      48
-Parse after the last beat, ``24 k + 2``                        74      74
-Result register and the extractor's load cycle                 2       2
-Extraction of the frames of the other three ports, 34 each     102     102
-Extractor pipeline to ``fv_valid``                             4       4
-Extractor output held by the previous frame's lookups          5       5
-Classifier, ``fv_valid`` to ``verdict_valid``, ``2 n + 7``     15      15
-Verdict queue and forwarder to the first transmit write        4       4
-Forwarder behind gatherer reads on the shared read port        8       8
-Start threshold of the transmit MAC                            8       8
-Total                                                          272     273
-=============================================================  ======  ======
+=============================================================  ======  =========  ======
+Term                                                           90 MHz  81.25 MHz  80 MHz
+=============================================================  ======  =========  ======
+Commit pointer synchronized into core_clk                      3       3          3
+Last window beat usable after the sync, own extraction         47      48         48
+Parse after the last beat, ``24 k + 2``                        74      74         74
+Result register and the extractor's load cycle                 2       2          2
+Extraction of the frames of the other three ports, 34 each     102     102        102
+Extractor pipeline to ``fv_valid``                             4       4          4
+Extractor output held by the previous frame's lookups          5       5          5
+Classifier, ``fv_valid`` to ``verdict_valid``, ``2 n + 7``     15      15         15
+Verdict queue and forwarder to the first transmit write        4       4          4
+Forwarder behind gatherer reads on the shared read port        8       8          8
+Start threshold of the transmit MAC                            8       8          8
+Total                                                          272     273        273
+=============================================================  ======  =========  ======
 
 The second term is ``X + B`` above. The extractor's pipeline takes the ring
 read of the last beat, the byte capture, the field register and the output
@@ -278,6 +279,7 @@ bound is ``N * T + 24 ns`` for a total of ``N`` cycles of period ``T``. Below
 Core clock    Total cycles  Bound         Margin to 4 us
 ============  ============  ============  ==================
 90 MHz        272           3.05 us       0.95 us
+81.25 MHz     273           3.384 us      0.616 us
 80 MHz        273           3.44 us       0.56 us
 71.2 MHz      283           4.00 us       0.001 us
 ============  ============  ============  ==================

@@ -931,9 +931,10 @@ per ``forward_release``, and the receive side turns it into a word position
 through its own copy of each descriptor's end, written in the edge that
 writes the descriptor. rx_clk is faster than core_clk, so every step is seen.
 Held data must arrive within one destination period, because it is used no
-earlier than two destination cycles after its toggle. Between the two flops of
-every synchronizer the route must be below 1.0 ns to leave the rest of the
-cycle for settling. ``toggle_sync`` needs its pulses
+earlier than two destination cycles after its toggle. The 11.1 ns bounds into
+core_clk are its period at 90 MHz and are kept at 81.25 MHz, where the period
+is 12.3 ns. Between the two flops of every synchronizer the route must be below
+1.0 ns to leave the rest of the cycle for settling. ``toggle_sync`` needs its pulses
 further apart than three destination cycles, which the activity toggle (64 ns)
 and the discards (a one-byte fragment and an 8-byte gap, 80 ns) meet at every
 core clock of 72 MHz or more.

@@ -1068,17 +1068,18 @@ acknowledge must toggle three and a half SCK periods before that edge, two for
 the synchronizer flops, one for the sampling phase and half a period from the
 status decision at the 16th rising edge to the output.
 
-==============================================================  ========
-Step                                                            ns
-==============================================================  ========
-Request synchronized into core_clk and edge detected, 4 cycles  44.4
-Core-side access, at most 16 cycles                             177.8
-Acknowledge synchronized into qspi_sck, 3 periods               60.0
-Status decision to the output, half a period                    10.0
-Total at 90 MHz                                                 292.2
-==============================================================  ========
+==============================================================  ========  =========
+Step                                                            90 MHz    81.25 MHz
+==============================================================  ========  =========
+Request synchronized into core_clk and edge detected, 4 cycles  44.44     49.23
+Core-side access, at most 16 cycles                             177.78    196.92
+Acknowledge synchronized into qspi_sck, 3 periods               60.00     60.00
+Status decision to the output, half a period                    10.00     10.00
+Total                                                           292.22    316.15
+==============================================================  ========  =========
 
-The access therefore fits in the dummy time with 37.8 ns to spare. At 80 MHz,
+Times are in ns. The access therefore fits in the dummy time with 13.8 ns to
+spare at the 81.25 MHz of release 1.0, and with 37.8 ns at 90 MHz. At 80 MHz,
 the grade 7 core clock, it needs 320.0 ns, and it fits the 330 ns down to a
 core clock of 76.9 MHz (20 cycles and 70 ns), which is a higher floor than the
 71.2 MHz of the latency sum. A read that is not answered in time reports

@@ -715,10 +715,10 @@ Release 1.0 runs core_clk at 81.25 MHz, because no route of the released RTL
 met 90 MHz. Run 37 of the Full-size place and route record (``make routes`` on
 dec01cf) reached 84.87 MHz on the committed seed and 82.07 MHz on the best
 other seed, and 81.25 MHz is the highest output of the core PLL that is not
-above either figure. 90 MHz
-remains the grade 8 target and is not met, and 80 MHz remains the core clock
-planned for grade 7. The setting lies above the floors of 76.9 MHz (host bus)
-and 71.2 MHz (latency sum) derived in this chapter.
+above either figure. 90 MHz remains the grade 8 target and is not met, and
+80 MHz remains the core clock planned for grade 7. The setting lies above the
+floors of 76.9 MHz (host bus) and 71.2 MHz (latency sum) derived in this
+chapter.
 
 No logic runs on a divided clock. MDC is a data output of the MDIO master,
 which toggles it from core_clk.

@@ -28,7 +28,7 @@ Clock (net)            Source                    Frequency     Constraint       
                                                                                    forwarded ``sdram_clk`` pin
 ``sdram_capture_clk``  I/O PLL, CLKOS2, 324      100 MHz       derived             the 32 DQ capture registers of ``sdram_io``
                        degrees after CLKOS
-``core_clk``           core PLL ``u_core_pll``,  90 MHz        derived             ``ipf_core`` (lanes, verdict queues,
+``core_clk``           core PLL ``u_core_pll``,  81.25 MHz     derived             ``ipf_core`` (lanes, verdict queues,
                        CLKOP                                                       forwarders, ``rule_stats``, ``host_core``,
                                                                                    ``table_loader``, ``mdio_master``), read side
                                                                                    of ``rx_buffer``, write side of ``tx_buffer``,
@@ -49,14 +49,14 @@ nextpnr 0.11 accepts without a message. They exclude nothing in this flow,
 since nextpnr reports the same worst path into a reset input with and without
 them (``make review-block-probe``, DR-38).
 
-==============  ========  =========  ======  ==========  ==============  =======
+==============  ========  =========  ======  ==========  ==============  ==========
 PLL             CLKI_DIV  CLKFB_DIV  Output  Output DIV  CPHASE, FPHASE  VCO
-==============  ========  =========  ======  ==========  ==============  =======
+==============  ========  =========  ======  ==========  ==============  ==========
 ``u_io_pll``    1         5          CLKOP   4           3, 0            500 MHz
 ``u_io_pll``                         CLKOS   5           4, 0
 ``u_io_pll``                         CLKOS2  5           8, 4
-``u_core_pll``  5         18         CLKOP   7           6, 0            630 MHz
-==============  ========  =========  ======  ==========  ==============  =======
+``u_core_pll``  4         13         CLKOP   7           6, 0            568.75 MHz
+==============  ========  =========  ======  ==========  ==============  ==========
 
 Both PLLs feed back from CLKOP, have ``PLLRST_ENA`` disabled and their ``RST``
 input tied low, so neither the board reset nor any domain reset restarts them.
@@ -241,9 +241,9 @@ cycles. After configuration the image goes through the following steps.
    core, transmit and SDRAM resets are released three edges of their own clocks
    later, and ``phy_reset_n`` rises with the core reset.
 3. Each receive side stays in reset until its clock monitor finds the receive
-   clock good, two check windows of 4,096 core cycles (91 us at 90 MHz) after
-   the core reset ends if RXC is already running. The port then takes the first
-   frame that starts after an idle gap.
+   clock good, two check windows of 4,096 core cycles (101 us at 81.25 MHz)
+   after the core reset ends if RXC is already running. The port then takes the
+   first frame that starts after an idle gap.
 4. The SDRAM controller waits at least 100 us with CKE high, then precharges,
    refreshes twice and loads the mode register. Capture records are dropped and
    counted until ``initialized`` has crossed into core_clk.

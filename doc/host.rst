@@ -92,11 +92,13 @@ bursts, ``8 * T_sck >= 5 * T_core + d`` for read and capture bursts and
 Core clock                T_core       Write        Read         Statistics
 ========================  ===========  ===========  ===========  ============
 90 MHz                    11.1 ns      9.6 ns       7.2 ns       16.9 ns
+81.25 MHz (release 1.0)   12.3 ns      10.6 ns      7.9 ns       18.7 ns
 76.9 MHz (host floor)     13.0 ns      11.2 ns      8.4 ns       19.8 ns
 ========================  ===========  ===========  ===========  ============
 
 The table gives the shortest SCK period with ``d = 2 ns``, which is assumed.
-The host runs at 50 MHz (20 ns), so every burst is served at both core clocks.
+The host runs at 50 MHz (20 ns), so every burst is served at each core clock of
+the table.
 The first word of a read has sixteen edges, so the burst words set the limit.
 Beyond it a later read word is flagged, never wrong. Each held bus must reach its destination within one
 destination period of its toggle, since it is used two destination cycles

@@ -524,16 +524,18 @@ MDIO master
 IEEE 802.3 to the PHYs on the shared ``phy_mdc`` and ``phy_mdio`` pins. MDC is
 a flop output that is high for half of every ``MDC_DIVIDER`` core cycles while
 a transaction runs and low otherwise. ``MDC_DIVIDER`` is derived from the
-parameter ``CORE_CLK_KHZ`` (default 90000) as the smallest even divider that
-brings MDC to 2.25 MHz or below, ``2 * ceil(CORE_CLK_KHZ / 4500)``. It is 40
-at 90 MHz and 36 at 80 MHz. The tenth below the 2.5 MHz limit keeps the limit
-when core_clk runs up to a ninth faster than ``CORE_CLK_KHZ`` states.
+parameter ``CORE_CLK_KHZ`` (default 90000, set to 81250 by ``ipf_top``) as the
+smallest even divider that brings MDC to 2.25 MHz or below,
+``2 * ceil(CORE_CLK_KHZ / 4500)``. It is 40 at 90 MHz, 38 at the 81.25 MHz of
+release 1.0 (MDC at 2.138 MHz) and 36 at 80 MHz. The tenth below the 2.5 MHz
+limit keeps the limit when core_clk runs up to a ninth faster than
+``CORE_CLK_KHZ`` states.
 
 Transactions
 ~~~~~~~~~~~~
 
 A ``start`` while ``busy`` is low is taken at the next edge, and ``busy`` is
-then high for 65 MDC periods (2,600 cycles at 90 MHz), or 98 for the first
+then high for 65 MDC periods (2,470 cycles at 81.25 MHz), or 98 for the first
 transaction after a core reset. A ``start`` while ``busy`` is high has no
 effect. Each MDC period begins with MDC low. The master changes MDIO one core
 cycle after MDC falls and samples it one core cycle before MDC rises.
@@ -572,21 +574,21 @@ needs 10 ns of setup and hold around the rising edge of MDC and drives read
 data 0 to 300 ns after it. The skew between the MDC and MDIO outputs is then at
 most 7.0 ns at the PHY.
 
-==============================================  ========  ========
-Term                                            90 MHz    80 MHz
-==============================================  ========  ========
-``MDC_DIVIDER``                                 40        36
-MDC period                                      444.4 ns  450.0 ns
-MDC high and low time                           222.2 ns  225.0 ns
-Output setup, ``MDC_DIVIDER / 2 - 1`` cycles    211.1 ns  212.5 ns
-Output setup margin, less 7.0 ns and 10 ns      194.1 ns  195.5 ns
-Output hold, ``MDC_DIVIDER / 2 + 1`` cycles     233.3 ns  237.5 ns
-Output hold margin, less 7.0 ns and 10 ns       216.3 ns  220.5 ns
-Sampling point after the last MDC launch edge   433.3 ns  437.5 ns
-Read data valid, ``8 + 1 + 300 + 1 + 5 + 0.5``  315.5 ns  315.5 ns
-Read setup margin                               117.8 ns  122.0 ns
-Read hold margin, ``T + 2.0 + 0.6 - 0.5``       13.2 ns   14.6 ns
-==============================================  ========  ========
+==============================================  ========  =========  ========
+Term                                            90 MHz    81.25 MHz  80 MHz
+==============================================  ========  =========  ========
+``MDC_DIVIDER``                                 40        38         36
+MDC period                                      444.4 ns  467.7 ns   450.0 ns
+MDC high and low time                           222.2 ns  233.8 ns   225.0 ns
+Output setup, ``MDC_DIVIDER / 2 - 1`` cycles    211.1 ns  221.5 ns   212.5 ns
+Output setup margin, less 7.0 ns and 10 ns      194.1 ns  204.5 ns   195.5 ns
+Output hold, ``MDC_DIVIDER / 2 + 1`` cycles     233.3 ns  246.2 ns   237.5 ns
+Output hold margin, less 7.0 ns and 10 ns       216.3 ns  229.2 ns   220.5 ns
+Sampling point after the last MDC launch edge   433.3 ns  455.4 ns   437.5 ns
+Read data valid, ``8 + 1 + 300 + 1 + 5 + 0.5``  315.5 ns  315.5 ns   315.5 ns
+Read setup margin                               117.8 ns  139.9 ns   122.0 ns
+Read hold margin, ``T + 2.0 + 0.6 - 0.5``       13.2 ns   14.4 ns    14.6 ns
+==============================================  ========  =========  ========
 
 ``T`` is the core clock period. The read hold margin rests on the sampling edge
 coming one core cycle before the edge that raises MDC, so the PHY cannot change
@@ -619,9 +621,9 @@ Verification
 ~~~~~~~~~~~~
 
 ``make unit-mdio`` builds ``mdio_master`` under Verilator with
-``CORE_CLK_KHZ`` of 90000 and 80000 and runs a C++ testbench at the matching
-core clock against a bus model of 32 PHY addresses, of which 0, 3, 4, 7, 16,
-21, 30 and 31 answer, each with 32 registers. The model decodes each frame at
+``CORE_CLK_KHZ`` of 90000, 81250 and 80000 and runs a C++ testbench at the
+matching core clock against a bus model of 32 PHY addresses, of which 0, 3, 4,
+7, 16, 21, 30 and 31 answer, each with 32 registers. The model decodes each frame at
 the rising edges of MDC and drives read data, with a wrong level before it
 settles, 0 to 300 ns after the edge (0 and 300 ns included). It checks the
 preamble, start, opcode and turnaround bits, that the master releases the line

@@ -104,9 +104,9 @@ Only the first reason that applies, in the order of the table, is counted.
 Idle bytes with RX_ER (carrier extension, false carrier) and in-band status
 are ignored.
 
-A receive clock is lost when it stops for 32 core cycles (0.36 us at 90 MHz),
-and is good again when it has run within 2% of 125 MHz for two check windows of
-4,096 core cycles.
+A receive clock is lost when it stops for 32 core cycles (0.39 us at
+81.25 MHz), and is good again when it has run within 2% of 125 MHz for two
+check windows of 4,096 core cycles.
 While the clock is lost ``port_status[0]`` is 0 and ``port_status[1]`` is 1.
 The frame in progress is lost and counts in no counter, neither as received
 nor as discarded. Frames committed before the loss are forwarded or dropped as
@@ -215,12 +215,12 @@ flagged 0x02, but is never wrong.
 A write or table word whose request cannot leave at its last clock is dropped
 and nothing reports it. That is the case while the request before it is
 unanswered or a read-and-clear subtraction is held. At SCK periods down to the
-write limit of the Host interface chapter (9.6 ns at a 90 MHz core clock) it
-happens only around a core reset. The first word sent into the reset is lost
-and sets ``request_failed``, and the later words of the transaction are
-dropped until the core has answered it after the release. The host therefore
-reads ``STATUS`` after a load or a register write that matters and repeats the
-writes when ``request_failed`` is set.
+write limit of the Host interface chapter (10.6 ns at the 81.25 MHz core
+clock) it happens only around a core reset. The first word sent into the
+reset is lost and sets ``request_failed``, and the later words of the
+transaction are dropped until the core has answered it after the release.
+The host therefore reads ``STATUS`` after a load or a register write that
+matters and repeats the writes when ``request_failed`` is set.
 
 While the power-on reset is asserted, a write has no effect and sets nothing,
 and a read reports 0x04 ``in_reset`` for its words. The release of the

@@ -618,8 +618,8 @@ MDIO master
 -----------
 
 ``mdio_master`` runs on core_clk and drives ``phy_mdc`` as a data output, at
-core_clk divided by ``MDC_DIVIDER`` (40 at 90 MHz, 2.25 MHz), so no logic runs
-on MDC.
+core_clk divided by ``MDC_DIVIDER`` (38 at 81.25 MHz, 2.138 MHz), so no
+logic runs on MDC.
 
 ====================  ===  ====  =================================================
 Signal                Dir  Bits  Meaning
@@ -748,10 +748,10 @@ testbench also reads ``frame_start``, ``frame_token``, the ``fv_`` signals
 and the ``verdict_`` signals of each lane by name.
 
 ``ipf_clocks`` holds two EHXPLLL from ``ref_clk``: one gives ``tx_clk``
-(125 MHz) and ``sdram_clk`` (100 MHz), the other ``core_clk`` (90 MHz on
-grade 8). In simulation ``sim/prims`` supplies behavioural models of EHXPLLL,
-IDDRX1F, ODDRX1F, DELAYG and BB, so the testbench drives only ``ref_clk``, the
-receive clocks and the pins.
+(125 MHz) and ``sdram_clk`` (100 MHz), the other ``core_clk`` (81.25 MHz in
+release 1.0, below the grade 8 target of 90 MHz). In simulation ``sim/prims``
+supplies behavioural models of EHXPLLL, IDDRX1F, ODDRX1F, DELAYG and BB, so the
+testbench drives only ``ref_clk``, the receive clocks and the pins.
 
 Reference model interface
 -------------------------

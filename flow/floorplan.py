@@ -105,12 +105,6 @@ for lane, corners in GROUP_REGIONS.items():
     for group, (x0, y0) in enumerate(corners):
         regions["lane%d_group%d" % (lane, group)] = (x0, y0, x0 + GROUP_SIZE - 1, y0 + GROUP_SIZE - 1)
 
-# The sdram controller and the sdram side of the capture path go in one block beside the sdram
-# pads, right of the lane 1 slot groups. Left free, each spread over about 55 x 55 tiles (runs
-# 37, every seed), and sdram_clk missed 100 MHz on three seeds of four on paths of 8 to 10 LUTs
-# whose wires crossed 15 to 17 rows, although each unit alone closes at 141 MHz or more.
-regions["sdram_domain"] = (100, 60, 123, 93)
-
 for name, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     print("floorplan: region %s from (%d, %d) to (%d, %d)" % (name, x0, y0, x1, y1))
@@ -140,8 +134,6 @@ for name, cell in ctx.cells:
         region = "sdram_pads_%d" % dq_pads[dq_bit(name, cell)].y
     elif group:
         region = "lane%s_group%s" % group.groups()
-    elif name.startswith(("u_sdram.", "u_capture.u_sdram.")) and cell_type in placeable:
-        region = "sdram_domain"
     elif name.startswith(("u_core.lanes[0].", "u_capture.u_core.copies[0].", "u_capture.fifos[0].")):
         region = "left_lane"
     elif name.startswith(("u_core.lanes[1].", "u_capture.u_core.copies[1].", "u_capture.fifos[1].")):

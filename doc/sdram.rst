@@ -273,6 +273,19 @@ seed. Run by hand with the target's options on seeds 1, 2 and 3,
 c11cee2, ``nearly_full`` removed            129.5 MHz  2,666  1,342
 ==========================================  =========  =====  ==========
 
+In the full-size routes of run 37 of the Full-size place and route record,
+sdram_clk missed 100 MHz on three seeds of four, on two of them on paths of
+eight LUTs into the clock enable of ``RING_WRITE``, through the select of a
+beat's lane mask by burst and slot and of the word's record end flag by queue
+position. The end flag is now a 33rd bit of the word queue's LUT RAM, read with
+the word, and the beat's enable is bit 0 of a copy of the burst's lane mask
+that shifts at each beat and is loaded from the next burst's mask at the eighth.
+``unit-capture`` and the flush bench pass, and the flush bench fails with the
+mask of the finished burst loaded in place of the next one. Out of context
+``capture_sdram`` reaches 141.7 MHz with 1,298 LUTs and 650 flip-flops
+(``make ooc-capture``, default seed), where the worst path is now the write
+request's lane mask.
+
 The figures of the table below are those of the first closure. The core side
 had reached 103.7 MHz with its path from a job queue head through a 32-bit
 sequence compare into the count of written entries. Three changes closed it:

@@ -74,9 +74,8 @@ module capture_sdram (
 
     // word queue between the FIFOs and the write bursts, with a record end flag per word, in
     // two banks by word parity so that a pair of words takes one write in each
-    reg  [31:0] queue_even [0:15];
-    reg  [31:0] queue_odd  [0:15];
-    reg  [31:0] queue_last;
+    reg  [32:0] queue_even [0:15];
+    reg  [32:0] queue_odd  [0:15];
     reg  [4:0]  queue_head;
     reg  [4:0]  queue_tail;
     reg  [5:0]  queue_count;
@@ -226,8 +225,8 @@ module capture_sdram (
 
     // entries arrive two cycles after the read is decided
     wire [4:0]  tail_next = queue_tail + 5'd1;
-    wire [31:0] first_word = entry[63:32];
-    wire [31:0] second_word = entry[31:0];
+    wire [32:0] first_word = {entry_last_pair && push_words == 2'd1, entry[63:32]};
+    wire [32:0] second_word = {entry_last_pair, entry[31:0]};
 
     always @(posedge clk)
         if (entry_pending) begin
@@ -244,15 +243,10 @@ module capture_sdram (
         end
 
     always @(posedge clk or posedge reset)
-        if (reset) begin
+        if (reset)
             queue_tail <= 5'd0;
-            queue_last <= 32'd0;
-        end else if (entry_pending) begin
-            queue_last[queue_tail] <= entry_last_pair && push_words == 2'd1;
-            if (push_words == 2'd2)
-                queue_last[tail_next] <= entry_last_pair;
+        else if (entry_pending)
             queue_tail <= queue_tail + {3'd0, push_words};
-        end
 
     // The next write request is raised as soon as its words are in the queue, also while the
     // bursts before it are still waiting or on the bus, so that the controller can open its row
@@ -285,10 +279,26 @@ module capture_sdram (
         for (s = 0; s < 8; s = s + 1)
             write_lanes[s] = s[3:0] >= {1'b0, ring_position[2:0]} && s[3:0] < write_limit;
 
-    wire        write_active = burst_mask[burst_head][write_slot];
-    wire        popping = write_next && write_active;
+    // The lane mask of the burst on the bus shifts by one at each beat, so that the beat's
+    // enable is a flip-flop rather than a select of four masks by burst and slot. Between
+    // bursts it follows the head mask, and at the eighth beat it takes the mask of the burst
+    // that follows. A mask is written with its request, and the controller takes the first
+    // word no earlier than the third cycle after it takes the request, so the copy is current.
+    reg  [7:0]  active_mask;
+    always @(posedge clk)
+        if (write_next && write_slot != 3'd7)
+            active_mask <= {1'b0, active_mask[7:1]};
+        else if (write_next)
+            active_mask <= burst_mask[burst_head + 2'd1];
+        else
+            active_mask <= burst_mask[burst_head];
 
-    assign write_data = queue_head[0] ? queue_odd[queue_head[4:1]] : queue_even[queue_head[4:1]];
+    wire        write_active = active_mask[0];
+    wire        popping = write_next && write_active;
+    wire [32:0] head_word = queue_head[0] ? queue_odd[queue_head[4:1]] : queue_even[queue_head[4:1]];
+    wire        head_last = head_word[32];
+
+    assign write_data = head_word[31:0];
     assign write_mask = write_active ? 4'b0000 : 4'b1111;
 
     // host read buffer, sdram side
@@ -386,7 +396,7 @@ module capture_sdram (
                 if (popping) begin
                     queue_head   <= queue_head + 5'd1;
                     write_cursor <= write_cursor + 24'd1;
-                    if (queue_last[queue_head]) begin
+                    if (head_last) begin
                         burst_end_seen <= 1'b1;
                         burst_end      <= write_cursor + 24'd1;
                     end
@@ -394,7 +404,7 @@ module capture_sdram (
                 if (write_slot == 3'd7) begin
                     burst_head     <= burst_head + 2'd1;
                     burst_end_seen <= 1'b0;
-                    if (popping && queue_last[queue_head])
+                    if (popping && head_last)
                         ring_write <= write_cursor + 24'd1;
                     else if (burst_end_seen)
                         ring_write <= burst_end;

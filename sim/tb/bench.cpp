@@ -448,7 +448,7 @@ void Bench::mark_time()
     ReadResult count = read(kTime);
     if (!count.ready())
         return;
-    uint64_t executed = start + ops.half_period() * 15 + 44444;
+    uint64_t executed = start + ops.half_period() * 15 + core_time(4);
     time_marks_.push_back(TimeMark{board.epoch, executed, count.words[0]});
 }
 
@@ -465,7 +465,7 @@ uint64_t Bench::capture_time(int epoch, uint32_t count, bool *known) const
     *known = first != nullptr;
     if (!first)
         return 0;
-    double period = 1e6 / 90.0;
+    double period = kCorePeriod;
     if (last->count > first->count + 10000)
         period = double(last->sim - first->sim) / double(last->count - first->count);
     return uint64_t(double(first->sim) + (double(count) - double(first->count)) * period);

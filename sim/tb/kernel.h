@@ -1,5 +1,6 @@
 #pragma once
 
+#include <cmath>
 #include <cstdint>
 #include <functional>
 #include <queue>
@@ -14,6 +15,19 @@ namespace tb {
 constexpr uint64_t kNever = ~uint64_t(0);
 constexpr uint64_t kNs = 1000;
 constexpr uint64_t kUs = 1000000;
+
+// core clock that the make reads from the core pll
+#ifndef TB_CORE_KHZ
+#error "TB_CORE_KHZ, the core pll output in kHz, is not defined"
+#endif
+constexpr uint64_t kCoreKhz = TB_CORE_KHZ;
+constexpr double kCoreMhz = kCoreKhz / 1000.0;
+constexpr double kCorePeriod = 1e9 / kCoreKhz;
+
+inline uint64_t core_time(double cycles)
+{
+    return uint64_t(std::llround(cycles * kCorePeriod));
+}
 
 class Checks {
 public:

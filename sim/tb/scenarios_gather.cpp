@@ -6,21 +6,13 @@
 
 namespace tb {
 
-// core clock of the testbench, from the core PLL
-constexpr double kCoreMhz = 90;
-
-static uint64_t core_cycles(double cycles)
-{
-    return uint64_t(std::llround(cycles * 1e6 / kCoreMhz));
-}
-
 // X + B of the Latency section: the last beat of a window of B beats usable X cycles after the
 // synchronized commit, plus its own extraction. In the publish burst of four ports it is
 // 504 ns / T + 6 + 5 B - 8 L ns / T, and once the reads catch up X is 11. The section bounds
 // frames of 64 to 68 bytes, whose whole window is in the burst, by 46 - 8 ns / T.
 static double last_beat_term(size_t length)
 {
-    double period = 1000.0 / kCoreMhz;
+    double period = kCorePeriod / kNs;
     if (length <= 68)
         return 46 - 8 / period;
     double beats = std::min<double>(std::ceil((double(length) - 4) / 8), 32);
@@ -36,7 +28,7 @@ constexpr int kOtherTerms = 3 + 74 + 2 + 102 + 4 + 5 + 15 + 4 + 8 + 8;
 // the transmit pointer reaches tx_clk 24 ns after the last core cycle
 uint64_t latency_length_bound(size_t length)
 {
-    return core_cycles(kOtherTerms + std::ceil(last_beat_term(length))) + 24 * kNs;
+    return core_time(kOtherTerms + std::ceil(last_beat_term(length))) + 24 * kNs;
 }
 
 // the total of the Latency section at 90 MHz is 272 cycles, the worst X + B being 47 at 69 bytes
@@ -47,7 +39,7 @@ uint64_t latency_total_bound()
         worst = std::max(worst, std::ceil(last_beat_term(length)));
     checks.expect(kOtherTerms + int(worst) == 272, "latency sum derived as " + std::to_string(kOtherTerms + int(worst))
                   + " cycles, the Latency section gives 272 at 90 MHz");
-    return core_cycles(kOtherTerms + worst) + 24 * kNs;
+    return core_time(kOtherTerms + worst) + 24 * kNs;
 }
 
 // pool frames cut or padded to one length whose model result passes a test

@@ -159,7 +159,8 @@ bool scenario_drift_64(Bench &bench)
 
     double ingress = 125e6 / double(length + 20) * (1 + offset_ppm * 1e-6);
     std::printf("every phy %.0f ppm fast, %zu-byte frames, ingress %.0f frames/s per port, %.0f per lane, "
-                "%.2f cycles per frame at 90 MHz\n", offset_ppm, length, ingress, 4 * ingress, 90e6 / (4 * ingress));
+                "%.2f cycles per frame at %g MHz\n", offset_ppm, length, ingress, 4 * ingress,
+                kCoreMhz * 1e6 / (4 * ingress), kCoreMhz);
     std::vector<uint64_t> sent(8);
     for (int port = 0; port < 8; port++) {
         std::vector<Bytes> frames = forwarded_at_length(bench, port, length);

@@ -7,8 +7,8 @@ namespace tb {
 
 // a core reset passes a three-stage synchronizer at the top and another at the host, and the SDRAM
 // hold one in each domain, so either ends up to six core cycles after the force is released. A
-// request that leaves this long after the release leaves in the first cycles after the reset.
-constexpr uint64_t kResetEnd = 75 * kNs;
+// request that leaves three quarters of a cycle after that leaves in the first cycles after the reset.
+const uint64_t kResetEnd = core_time(6.75);
 
 // the first image with every exception and port default action set to forward and capture
 static TableImage capture_everything(const TableImage &table, uint32_t action)
@@ -169,7 +169,7 @@ static bool scenario_sdram_reset(Bench &bench)
         bench.check_capture(20000 * kUs);
     }
     std::printf("nearest flagged verdict after a release of the SDRAM reset force: %s\n", format_time(nearest).c_str());
-    checks.expect(nearest <= 12 * 11112, "no flagged verdict came within 12 core cycles of a release");
+    checks.expect(nearest <= core_time(12), "no flagged verdict came within 12 core cycles of a release");
     bench.check_port_counters();
     return true;
 }

@@ -31,15 +31,44 @@ uint64_t latency_length_bound(size_t length)
     return core_time(kOtherTerms + std::ceil(last_beat_term(length))) + 24 * kNs;
 }
 
-// the total of the Latency section at 90 MHz is 272 cycles, the worst X + B being 47 at 69 bytes
+// Totals of the Latency section by core clock in kHz, those of 90 and 80 MHz from its table and
+// that of 81.25 MHz from its formula for X + B, whose worst is 48 at 69 bytes there.
+struct LatencyTotal {
+    uint64_t khz;
+    int cycles;
+};
+
+constexpr LatencyTotal kLatencyTotals[] = {{90000, 272}, {81250, 273}, {80000, 273}};
+
 uint64_t latency_total_bound()
 {
     double worst = 0;
+    size_t worst_length = 0;
     for (size_t length = 64; length <= 1526; length++)
-        worst = std::max(worst, std::ceil(last_beat_term(length)));
-    checks.expect(kOtherTerms + int(worst) == 272, "latency sum derived as " + std::to_string(kOtherTerms + int(worst))
-                  + " cycles, the Latency section gives 272 at 90 MHz");
-    return core_time(kOtherTerms + worst) + 24 * kNs;
+        if (std::ceil(last_beat_term(length)) > worst) {
+            worst = std::ceil(last_beat_term(length));
+            worst_length = length;
+        }
+    int derived = kOtherTerms + int(worst);
+    uint64_t bound = core_time(derived) + 24 * kNs;
+    std::printf("latency sum at %g MHz: %d cycles, the worst X + B %d at %zu bytes, bound %s\n", kCoreMhz, derived,
+                int(worst), worst_length, format_time(bound).c_str());
+
+    const LatencyTotal *total = nullptr;
+    std::string known;
+    for (const LatencyTotal &entry : kLatencyTotals) {
+        if (entry.khz == kCoreKhz)
+            total = &entry;
+        known += (known.empty() ? "" : ", ") + std::to_string(entry.khz);
+    }
+    if (!total) {
+        checks.fail("the testbench has no total of the Latency section for a core clock of " + std::to_string(kCoreKhz)
+                    + " kHz, only for " + known + " kHz");
+        return bound;
+    }
+    checks.expect(derived == total->cycles, "latency sum derived as " + std::to_string(derived) + " cycles at "
+                  + std::to_string(kCoreKhz) + " kHz, the Latency section gives " + std::to_string(total->cycles));
+    return bound;
 }
 
 // pool frames cut or padded to one length whose model result passes a test

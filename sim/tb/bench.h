@@ -79,6 +79,7 @@ public:
     bool stub() const { return !oracle->available(); }
     bool setup();
     bool power_up(double spread_ppm, double offset_ppm);
+    bool check_core_clock();
     ReadResult read(uint32_t address, int count = 1);
     bool read_status(uint32_t *status);
     bool load_shadow(const TableImage &table);

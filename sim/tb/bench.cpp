@@ -129,28 +129,30 @@ bool Bench::power_up(double spread_ppm, double offset_ppm)
     return wait_ports_ready();
 }
 
-// Times 1,000 cycles of core_clk between two steps of the core cycle counter of the stage probes.
-// Every time and cycle figure of the harness follows TB_CORE_KHZ, so a build whose define has
-// fallen behind the core pll must fail here.
+// Times 1,000 cycles of core_clk from one rising edge. Every time and cycle figure of the harness
+// follows TB_CORE_KHZ, so a build whose define has fallen behind the core pll must fail here.
 bool Bench::check_core_clock()
 {
     if (stub()) {
         std::printf("core_clk not measured: the stand-in has no core clock\n");
         return true;
     }
-    const uint32_t count = 1000;
-    auto cycles = [this] { return top->stage_counts[0]; };
-    uint32_t before = cycles();
-    if (!kernel.run_while([&] { return cycles() == before; }, 2 * kUs, "a core_clk cycle"))
-        return false;
-    uint64_t start = kernel.now();
-    uint32_t from = cycles();
-    if (!kernel.run_while([&] { return cycles() - from < count; }, 40 * kUs, "1,000 core_clk cycles"))
+    const int count = 1000;
+    bool level = top->core_clock;
+    int rises = -1;
+    uint64_t start = 0;
+    bool timed = kernel.run_while([&] {
+        if (top->core_clock && !level && ++rises == 0)
+            start = kernel.now();
+        level = top->core_clock;
+        return rises < count;
+    }, 40 * kUs, "1,000 core_clk cycles");
+    if (!timed)
         return false;
     double period = double(kernel.now() - start) / count;
     double error = period / kCorePeriod - 1;
     char text[160];
-    std::snprintf(text, sizeof text, "core_clk %.4f MHz measured over %u cycles, the testbench is built for %g MHz",
+    std::snprintf(text, sizeof text, "core_clk %.4f MHz measured over %d cycles, the testbench is built for %g MHz",
                   1e6 / period, count, kCoreMhz);
     std::printf("%s\n", text);
     return checks.expect(std::fabs(error) <= 1e-3, std::string(text) + ", more than 0.1% apart");

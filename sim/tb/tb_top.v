@@ -36,7 +36,8 @@ module tb_top (
     output wire [63:0] forward_early_denied,
     output wire [95:0] window_reuse,
     output wire [1791:0] stage_counts,
-    output wire [255:0] rx_levels
+    output wire [255:0] rx_levels,
+    output wire        core_clock
 );
 
     wire [3:0] qspi_io = qspi_host_drive ? qspi_host_data : 4'bzzzz;
@@ -419,6 +420,12 @@ module tb_top (
     assign window_reuse = {handoff_early, reuse_near, reuse_late};
 `else
     assign window_reuse = {64'd0, 32'hFFFFFFFF};
+`endif
+
+`ifdef TB_CORE_CLK
+    assign core_clock = `TB_CORE_CLK;
+`else
+    assign core_clock = 1'b0;
 `endif
 
 `ifdef TB_SDRAM_RESET

@@ -36,8 +36,6 @@ $(NETLIST_TB): $(NETLIST) $(wildcard sim/tb/*.cpp sim/tb/*.h) sim/tb/tb_top.v si
         rtl/ipf_clocks.v scripts/pll_clock.py
 	$(TB_CORE_CHECK)
 	$(PYTHON) sim/release/netlist_cells.py $(NETLIST) $(NETLIST_CELLS)
-	mkdir -p $(NETLIST_DIR)/tb
-	$(call tb_clock_objects,$(NETLIST_DIR)/tb)
 	cd $$(realpath $(NETLIST_DIR)) && timeout 5400 verilator --cc --exe --build --timing -j 8 --top-module tb_top \
 	    --timescale 1ns/1ps -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" -Wno-fatal -Wno-lint -Wno-style \
 	    -I$(CURDIR)/sim/release -I$$(realpath cells) $(CURDIR)/sim/tb/tb.vlt $$(realpath $(notdir $(NETLIST))) \
@@ -45,7 +43,6 @@ $(NETLIST_TB): $(NETLIST) $(wildcard sim/tb/*.cpp sim/tb/*.h) sim/tb/tb_top.v si
 	    $(CURDIR)/sim/tb/tb_top.v $(CURDIR)/sim/sdram/sdram_model.v $(NETLIST_TB_CPP) \
 	    -CFLAGS "-std=c++17 -O1 -DTB_PINS_ONLY -DTB_CORE_KHZ=$(TB_CORE_KHZ) -I$(CURDIR)/sim/tb -I$(CURDIR)/model/include" \
 	    -LDFLAGS "$(abspath $(BUILD)/refmodel/libipfmodel.a)" -Mdir tb -o tb_netlist
-	$(call tb_clock_stamp,$(NETLIST_DIR)/tb)
 
 netlist-smoke:
 	$(MAKE) refmodel image

@@ -16,13 +16,6 @@ TB_VERILATOR := verilator --cc --exe --build --timing -j 2 --top-module tb_top -
 TB_CORE_KHZ = $(shell $(PYTHON) scripts/pll_clock.py rtl/ipf_clocks.v u_core_pll)
 TB_CORE_CHECK = @test -n "$(TB_CORE_KHZ)" || { echo "FAIL no core clock read from u_core_pll in rtl/ipf_clocks.v"; exit 1; }
 
-# A changed define alone recompiles none of the testbench objects in Verilator's makefile, so
-# those built for another core clock are removed first.
-TB_CLOCK_OBJECTS = $(notdir $(TB_CPP:.cpp=.o)) oracle_model.o oracle_none.o
-tb_clock_objects = test "$$(cat $(1)/core_khz 2>/dev/null)" = "$(TB_CORE_KHZ)" \
-	|| rm -f $(addprefix $(1)/,$(TB_CLOCK_OBJECTS) core_khz)
-tb_clock_stamp = echo $(TB_CORE_KHZ) > $(1)/core_khz
-
 TB_FRAMES := tests/cases/frames
 TB_IMAGE := $(BUILD)/image/reference.img
 TB_IMAGE2 := $(BUILD)/image/small.img
@@ -35,11 +28,9 @@ TB_STUB := $(TB_BUILD)/stub/tb_stub
 $(TB_STUB): $(TB_DEPENDS) $(wildcard $(TB_DIR)/stub/*)
 	$(TB_CORE_CHECK)
 	mkdir -p $(TB_BUILD)/stub
-	$(call tb_clock_objects,$(TB_BUILD)/stub)
 	cd $$(realpath $(TB_BUILD)) && timeout 900 $(TB_VERILATOR) -Wall -I$(TB_ABS)/stub $(TB_ABS)/tb.vlt $(TB_ABS)/tb_top.v \
 		$(abspath $(TB_SDRAM)) $(TB_ABS)/stub/ipf_stub.v $(TB_SOURCES) $(TB_ABS)/stub/oracle_none.cpp \
 		-CFLAGS "-std=c++17 -O2 -DTB_CORE_KHZ=$(TB_CORE_KHZ) -I$(TB_ABS)" -Mdir stub -o tb_stub
-	$(call tb_clock_stamp,$(TB_BUILD)/stub)
 
 lint-tb:
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps -I$(TB_DIR)/stub --top-module tb_top \
@@ -57,12 +48,10 @@ $(TB_IPF): $(TB_DEPENDS) $(TB_DIR)/tb_probes.vh $(TB_DIR)/oracle_model.cpp $(TB_
 	@test -f rtl/ipf_top.v || { echo "FAIL rtl/ipf_top.v is missing"; exit 1; }
 	$(TB_CORE_CHECK)
 	mkdir -p $(TB_BUILD)/ipf
-	$(call tb_clock_objects,$(TB_BUILD)/ipf)
 	cd $$(realpath $(TB_BUILD)) && timeout 1500 $(TB_VERILATOR) -Wno-fatal -I$(TB_ABS) $(TB_DEFINES) $(TB_ABS)/tb.vlt \
 		$(abspath $(TB_RTL)) $(TB_ABS)/tb_top.v $(abspath $(TB_SDRAM)) $(TB_SOURCES) $(TB_ABS)/oracle_model.cpp \
 		-CFLAGS "-std=c++17 -O2 -DTB_LANES -DTB_CORE_KHZ=$(TB_CORE_KHZ) -I$(TB_ABS) -I$(CURDIR)/model/include" \
 		-LDFLAGS "$(abspath $(TB_MODEL))" -Mdir ipf -o tb_ipf
-	$(call tb_clock_stamp,$(TB_BUILD)/ipf)
 
 # every scenario runs, and the target fails if any of them did
 TB_RUN = status=0; run() { log=$(TB_BUILD)/$$1.log; shift; \
@@ -112,13 +101,11 @@ $(TB_COVERAGE)/tb_cov: $(TB_DEPENDS) $(TB_DIR)/tb_probes.vh $(TB_DIR)/oracle_mod
 	@test -f rtl/ipf_top.v || { echo "FAIL rtl/ipf_top.v is missing"; exit 1; }
 	$(TB_CORE_CHECK)
 	mkdir -p $(TB_COVERAGE)
-	$(call tb_clock_objects,$(TB_COVERAGE))
 	cd $$(realpath $(TB_BUILD)) && timeout 1500 $(TB_VERILATOR) -Wno-fatal --coverage-line -I$(TB_ABS) $(TB_DEFINES) \
 		$(TB_ABS)/tb.vlt $(abspath $(TB_RTL)) $(TB_ABS)/tb_top.v $(abspath $(TB_SDRAM)) $(TB_SOURCES) \
 		$(TB_ABS)/oracle_model.cpp -CFLAGS "-std=c++17 -O2 -DTB_LANES -DTB_CORE_KHZ=$(TB_CORE_KHZ) -I$(TB_ABS) \
 		-I$(CURDIR)/model/include" \
 		-LDFLAGS "$(abspath $(TB_MODEL))" -Mdir coverage -o tb_cov
-	$(call tb_clock_stamp,$(TB_COVERAGE))
 
 tb-coverage:
 	$(MAKE) refmodel image

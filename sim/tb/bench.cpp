@@ -1,6 +1,7 @@
 #include "bench.h"
 
 #include <algorithm>
+#include <cmath>
 #include <cstdio>
 
 namespace tb {
@@ -109,7 +110,8 @@ bool Bench::power_up(double spread_ppm, double offset_ppm)
     if (!kernel.run_until(kernel.now() + 2 * kUs))
         return false;
     top->reset_n = 1;
-    if (!kernel.run_until(kernel.now() + 20 * kUs))
+    uint64_t released = kernel.now();
+    if (!check_core_clock() || !kernel.run_until(released + 20 * kUs))
         return false;
 
     ReadResult identity = read(kId, 2);
@@ -125,6 +127,35 @@ bool Bench::power_up(double spread_ppm, double offset_ppm)
     mark_time();
 
     return wait_ports_ready();
+}
+
+// Times 1,000 cycles of core_clk from one rising edge. Every time and cycle figure of the harness
+// follows TB_CORE_KHZ, so a build whose define has fallen behind the core pll must fail here.
+bool Bench::check_core_clock()
+{
+    if (stub()) {
+        std::printf("core_clk not measured: the stand-in has no core clock\n");
+        return true;
+    }
+    const int count = 1000;
+    bool level = top->core_clock;
+    int rises = -1;
+    uint64_t start = 0;
+    bool timed = kernel.run_while([&] {
+        if (top->core_clock && !level && ++rises == 0)
+            start = kernel.now();
+        level = top->core_clock;
+        return rises < count;
+    }, 40 * kUs, "1,000 core_clk cycles");
+    if (!timed)
+        return false;
+    double period = double(kernel.now() - start) / count;
+    double error = period / kCorePeriod - 1;
+    char text[160];
+    std::snprintf(text, sizeof text, "core_clk %.4f MHz measured over %d cycles, the testbench is built for %g MHz",
+                  1e6 / period, count, kCoreMhz);
+    std::printf("%s\n", text);
+    return checks.expect(std::fabs(error) <= 1e-3, std::string(text) + ", more than 0.1% apart");
 }
 
 // receive sides come out of reset only once their clocks have been judged good
@@ -448,7 +479,7 @@ void Bench::mark_time()
     ReadResult count = read(kTime);
     if (!count.ready())
         return;
-    uint64_t executed = start + ops.half_period() * 15 + 44444;
+    uint64_t executed = start + ops.half_period() * 15 + core_time(4);
     time_marks_.push_back(TimeMark{board.epoch, executed, count.words[0]});
 }
 
@@ -465,7 +496,7 @@ uint64_t Bench::capture_time(int epoch, uint32_t count, bool *known) const
     *known = first != nullptr;
     if (!first)
         return 0;
-    double period = 1e6 / 90.0;
+    double period = kCorePeriod;
     if (last->count > first->count + 10000)
         period = double(last->sim - first->sim) / double(last->count - first->count);
     return uint64_t(double(first->sim) + (double(count) - double(first->count)) * period);

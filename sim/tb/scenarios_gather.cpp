@@ -6,21 +6,13 @@
 
 namespace tb {
 
-// core clock of the testbench, from the core PLL
-constexpr double kCoreMhz = 90;
-
-static uint64_t core_cycles(double cycles)
-{
-    return uint64_t(std::llround(cycles * 1e6 / kCoreMhz));
-}
-
 // X + B of the Latency section: the last beat of a window of B beats usable X cycles after the
 // synchronized commit, plus its own extraction. In the publish burst of four ports it is
 // 504 ns / T + 6 + 5 B - 8 L ns / T, and once the reads catch up X is 11. The section bounds
 // frames of 64 to 68 bytes, whose whole window is in the burst, by 46 - 8 ns / T.
 static double last_beat_term(size_t length)
 {
-    double period = 1000.0 / kCoreMhz;
+    double period = kCorePeriod / kNs;
     if (length <= 68)
         return 46 - 8 / period;
     double beats = std::min<double>(std::ceil((double(length) - 4) / 8), 32);
@@ -36,18 +28,47 @@ constexpr int kOtherTerms = 3 + 74 + 2 + 102 + 4 + 5 + 15 + 4 + 8 + 8;
 // the transmit pointer reaches tx_clk 24 ns after the last core cycle
 uint64_t latency_length_bound(size_t length)
 {
-    return core_cycles(kOtherTerms + std::ceil(last_beat_term(length))) + 24 * kNs;
+    return core_time(kOtherTerms + std::ceil(last_beat_term(length))) + 24 * kNs;
 }
 
-// the total of the Latency section at 90 MHz is 272 cycles, the worst X + B being 47 at 69 bytes
+// Totals of the Latency section by core clock in kHz, those of 90 and 80 MHz from its table and
+// that of 81.25 MHz from its formula for X + B, whose worst is 48 at 69 bytes there.
+struct LatencyTotal {
+    uint64_t khz;
+    int cycles;
+};
+
+constexpr LatencyTotal kLatencyTotals[] = {{90000, 272}, {81250, 273}, {80000, 273}};
+
 uint64_t latency_total_bound()
 {
     double worst = 0;
+    size_t worst_length = 0;
     for (size_t length = 64; length <= 1526; length++)
-        worst = std::max(worst, std::ceil(last_beat_term(length)));
-    checks.expect(kOtherTerms + int(worst) == 272, "latency sum derived as " + std::to_string(kOtherTerms + int(worst))
-                  + " cycles, the Latency section gives 272 at 90 MHz");
-    return core_cycles(kOtherTerms + worst) + 24 * kNs;
+        if (std::ceil(last_beat_term(length)) > worst) {
+            worst = std::ceil(last_beat_term(length));
+            worst_length = length;
+        }
+    int derived = kOtherTerms + int(worst);
+    uint64_t bound = core_time(derived) + 24 * kNs;
+    std::printf("latency sum at %g MHz: %d cycles, the worst X + B %d at %zu bytes, bound %s\n", kCoreMhz, derived,
+                int(worst), worst_length, format_time(bound).c_str());
+
+    const LatencyTotal *total = nullptr;
+    std::string known;
+    for (const LatencyTotal &entry : kLatencyTotals) {
+        if (entry.khz == kCoreKhz)
+            total = &entry;
+        known += (known.empty() ? "" : ", ") + std::to_string(entry.khz);
+    }
+    if (!total) {
+        checks.fail("the testbench has no total of the Latency section for a core clock of " + std::to_string(kCoreKhz)
+                    + " kHz, only for " + known + " kHz");
+        return bound;
+    }
+    checks.expect(derived == total->cycles, "latency sum derived as " + std::to_string(derived) + " cycles at "
+                  + std::to_string(kCoreKhz) + " kHz, the Latency section gives " + std::to_string(total->cycles));
+    return bound;
 }
 
 // pool frames cut or padded to one length whose model result passes a test

@@ -193,7 +193,6 @@ module port_mac #(
     );
 
     // transmit path
-    wire        core_side_reset;
     // the transmit side reset is also taken into core_clk as a level
     /* verilator lint_off SYNCASYNCNET */
     wire        tx_side_reset;
@@ -210,7 +209,6 @@ module port_mac #(
         .core_clk(core_clk), .core_reset(port_reset),
         .tx_free_words(tx_free_words), .tx_write(tx_write), .tx_data(tx_data),
         .tx_end(tx_end), .tx_length(tx_length), .tx_ready(tx_ready),
-        .core_side_reset(core_side_reset),
         .tx_clk(tx_clk), .tx_reset(tx_reset), .tx_side_reset(tx_side_reset),
         .words_present(words_present), .frame_complete(frame_complete),
         .frame_start(frame_start), .word_read(word_read), .word_data(tx_word)
@@ -229,7 +227,18 @@ module port_mac #(
 
     // Sent frames cross by request and acknowledge with the length held
     // beside the request. Frames end 80 tx_clk cycles apart or more, so at
-    // most one frame waits.
+    // most one frame waits. The handshake is reset by the port reset alone,
+    // because a transmit reset that cleared it could catch a request that the
+    // core had not yet seen and lose the count of a frame already sent. Its
+    // core side leaves reset last, as the FIFO's does.
+    wire        count_tx_reset;
+    wire        count_core_reset;
+
+    reset_sync u_count_tx_reset (.clk(tx_clk), .reset_in(port_reset), .reset_out(count_tx_reset));
+    reset_sync u_count_core_reset (
+        .clk(core_clk), .reset_in(port_reset | count_tx_reset), .reset_out(count_core_reset)
+    );
+
     reg         count_request;
     reg  [10:0] count_length;
     reg         count_waiting;
@@ -240,8 +249,8 @@ module port_mac #(
     wire        count_busy = count_request != acknowledge_tx;
     wire        tx_frame = request_core != request_last;
 
-    always @(posedge tx_clk or posedge tx_side_reset) begin
-        if (tx_side_reset) begin
+    always @(posedge tx_clk or posedge count_tx_reset) begin
+        if (count_tx_reset) begin
             count_request  <= 1'b0;
             count_length   <= 11'd0;
             count_waiting  <= 1'b0;
@@ -258,17 +267,17 @@ module port_mac #(
     end
 
     sync_bit #(.STAGES(2)) u_count_request (
-        .clk(core_clk), .reset(core_side_reset), .in(count_request), .out(request_core)
+        .clk(core_clk), .reset(count_core_reset), .in(count_request), .out(request_core)
     );
 
-    always @(posedge core_clk or posedge core_side_reset)
-        if (core_side_reset)
+    always @(posedge core_clk or posedge count_core_reset)
+        if (count_core_reset)
             request_last <= 1'b0;
         else
             request_last <= request_core;
 
     sync_bit #(.STAGES(2)) u_count_acknowledge (
-        .clk(tx_clk), .reset(tx_side_reset), .in(request_last), .out(acknowledge_tx)
+        .clk(tx_clk), .reset(count_tx_reset), .in(request_last), .out(acknowledge_tx)
     );
 
     // counters

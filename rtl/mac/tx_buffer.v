@@ -12,7 +12,6 @@ module tx_buffer (
     input  wire [10:0] tx_length,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire        tx_ready,
-    output wire        core_side_reset,
 
     input  wire        tx_clk,
     input  wire        tx_reset,
@@ -43,6 +42,8 @@ module tx_buffer (
     endfunction
 
     // a reset of either side clears both pointers, and the core side leaves reset last
+    wire core_side_reset;
+
     reset_sync u_tx_side_reset (
         .clk(tx_clk), .reset_in(tx_reset | core_reset), .reset_out(tx_side_reset)
     );

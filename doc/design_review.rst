@@ -626,3 +626,23 @@ directory compare exist as the note says. No RTL of the change was written, and
 nothing was simulated, placed or routed. The delays of the crossing hops, the
 DP16KD's read-during-write behaviour and whether the overuse falls were not
 measured.
+
+Release clock
+-------------
+The review scenarios were run again with core_clk at the 81.25 MHz of release
+1.0, and the finding below is numbered on from the tables above.
+
+=======  ==============================================  ========  ==============================================  ==============================
+Finding  Failing case                                    Severity  Fix                                             Covered by
+=======  ==============================================  ========  ==============================================  ==============================
+DR-53    In ``tx_reset`` at 81.25 MHz a 134-byte frame   minor     The sent-frame handshake of ``port_mac`` is     ``tx_reset`` (15,933 checks,
+         on port 3 leaves the pins whole at 1543.486               reset by the port reset alone, through reset    0 failed) with ``core_reset``,
+         us. ``frame_sent`` raises the count request,              copies of its own whose core side leaves        ``clock_stop`` and
+         and the transmit reset that starts at                     reset last. A transmit reset no longer clears   ``discard_counts`` on
+         1543.482 us clears it before the core side has            a request that the core has not seen.           be5642f, and ``unit-mac``,
+         seen it, so ``tx_frames`` reads 46 of 47 and                                                              pass
+         ``tx_bytes`` 9,381 of 9,515, where the
+         Interface chapter says that a transmit reset
+         changes no counter. At 90 MHz the same seed
+         missed the window.
+=======  ==============================================  ========  ==============================================  ==============================

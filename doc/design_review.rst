@@ -25,7 +25,8 @@ that a routed check of the QSPI pad paths would settle, and DR-37 and DR-38
 are limits of the timer that are stated and not corrected. DR-43 to DR-52
 come from a reading of the planned parser wire narrowing before its RTL was
 written, and are listed after the main table. All are corrected in the
-narrowing as built (00cce94 and c93e47b).
+narrowing as built (00cce94 and c93e47b). DR-53 comes from the review
+scenarios at the release clock of 81.25 MHz and is corrected.
 
 Tests in the last column are top-level testbench scenarios unless another
 target is named. "Pass" means that the test ran and passed on the tree named in the

@@ -53,8 +53,10 @@ netlist-smoke:
 	code=$$?; tail -n 6 $(NETLIST_DIR)/short.log; echo "short on the netlist: $$(( $$(date +%s) - start )) s, exit $$code"; \
 	[ $$code -eq 0 ] && grep -q " 0 failed$$" $(NETLIST_DIR)/short.log
 
-# The release runs from an empty build folder. Synthesis and the testbench builds come first,
-# then the four routes start together and the other steps share the remaining job slots. Each
+# The release runs from an empty build folder. Synthesis, the netlist with the router's settings
+# and the testbench builds come first, then the four routes start together and the other steps
+# share the remaining job slots. With the settings copy left to the second make, that make gave
+# every slot to other steps while the copy was written, and no route had started 20 minutes on. Each
 # step writes its output, exit status and duration under steps/, so a failing step never stops
 # the others, and the summary counts a report older than the start of the release as missing.
 RELEASE_SEED := 2
@@ -86,7 +88,7 @@ release:
 	date +%s > $(RELEASE_BUILD)/start
 	git rev-parse HEAD > $(RELEASE_BUILD)/commit
 	git status --porcelain >> $(RELEASE_BUILD)/commit
-	-$(MAKE) -k -j4 $(SYNTH_DIR)/ipf_top.json refmodel image $(TB_IPF) $(TB_COVERAGE)/tb_cov
+	-$(MAKE) -k -j4 $(SYNTH_DIR)/ipf_top.json $(PNR_DIR)/ipf_top.json refmodel image $(TB_IPF) $(TB_COVERAGE)/tb_cov
 	-$(MAKE) -k -j$(if $(RELEASE_DRY_RUN),1,$(RELEASE_JOBS)) $(addprefix release-route-,$(RELEASE_SEEDS)) \
 	    release-pack $(addprefix release-step-,$(RELEASE_LONG) $(filter-out $(RELEASE_LONG),$(RELEASE_TARGETS)))
 	echo $$(( $$(date +%s) - $$(cat $(RELEASE_BUILD)/start) )) > $(RELEASE_BUILD)/duration

@@ -435,7 +435,8 @@ The reset holds CKE low and the command at INHIBIT. After the reset the
 controller raises CKE, sends NOP for ``POWER_UP_CYCLES`` clocks (10,000, or
 100 us), then PRECHARGE ALL, two AUTO REFRESH and LOAD MODE REGISTER with
 ``0x033`` (burst of eight, sequential, CAS latency 3). ``initialized`` rises
-with the mode command, and ``request_ready`` is low until then. A reset of
+in the cycle after the mode command, from the controller's state alone, and
+``request_ready`` is low until then. A reset of
 sdram_clk alone restarts the whole sequence, and the SDRAM contents are taken
 as lost.
 

@@ -228,8 +228,9 @@ module sdram_controller #(
                     refresh_due <= 1'b0;
             end
 
-            if (state == INIT_MODE && choice == LOAD_MODE)
-                initialized <= 1'b1;
+            // one cycle after the mode command, from the state alone: with the command choice in
+            // its enable the flag, which sits by its loads in the capture path, missed sdram_clk
+            initialized <= state == RUN;
 
             // request intake
             if (choose_column)

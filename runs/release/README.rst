@@ -3,8 +3,64 @@ Release runs
 
 ``make release`` runs every release step of the requirements from an empty
 build folder and ends with ``scripts/release_summary.py``, one line per bar.
-``summary-3380b27.txt`` and ``summary-1c42dd5.txt`` are those summaries,
-copied as written.
+``summary-3380b27.txt``, ``summary-1c42dd5.txt`` and ``summary-6fbbfde.txt``
+are those summaries, copied as written.
+
+Release run of 6fbbfde
+----------------------
+
+The run started at 06:07 UTC on 2026-12-23 in a clean worktree of 6fbbfde with
+an empty build folder and an empty ``HOME``, with ``make release BUILD=build
+RELEASE_JOBS=8``. Its RTL is that of be5642f: the core PLL at the release
+setting of 81.25 MHz, the capture writer's end flags in LUT RAM with a
+shifting lane mask (d3cce5e) and the count handshake of DR-53 (be5642f). It
+took 1 h 15 min (4,545 s) and ended with 62 bars, 46 passed and 16 missed.
+A first start on 48623f8 was stopped after 20 minutes, because no route had
+started (6fbbfde writes the router settings copy before the routes' make).
+
+Every step other than the routes passed. With the testbench at 81.25 MHz the
+six full-rate phases give worst latencies of 2.043, 3.034, 3.042, 1.442, 1.346
+and 1.426 us with 0 lost, ``worst_case`` 3.034 us against its 3.384 us bound,
+and the 31 review scenarios pass with the worst latency 3.488 us in
+``tx_reset``. Line coverage is 97.6% of 2,788 lines, ``netlist-smoke`` passes
+(823 frames, 1,670 checks), and ``four-state-top``, the units alone, every
+planted-fault step and the pin, flow and SDRAM pin stage checks pass.
+
+====  ==========  ==========  ==========  ==========  =================  ====================
+Seed  Router      core_clk    sdram_clk   tx_clk      Crossing check     Outcome
+      iteration   (81.25)     (100)       (125)
+====  ==========  ==========  ==========  ==========  =================  ====================
+2     169         none        none        none        none               stopped by hand at
+                                                                         6,425 overused wires
+1     279         81.97       99.63       140.79      1 hop at 1.20 ns   routed in 2,660 s
+3     312         82.06       91.90       146.61      pass               routed in 2,636 s
+5     469         65.28       102.64      126.73      3 hops at 1.16 to  routed in 3,503 s
+                                                      1.19 ns
+====  ==========  ==========  ==========  ==========  =================  ====================
+
+Seed 2 fell to 172 overused wires at iteration 90 and then turned upward, to
+6,425 at iteration 169, growing by 200 to 400 wires per iteration, as seed 5 of
+run 36 had done. It was stopped 3,822 s into the route so that the release
+could end, and its bars count as missed, the bitstream among them. On every
+routed seed hold is met, the receive clocks reach 141.22 MHz or more and
+qspi_sck 134.79 MHz or more, the receive clock and SDRAM DQ route checks pass,
+and the capture transfer is 1.98 to 2.63 ns of 5.5 ns. The crossing check
+fails on seeds 1 and 5 on synchronizer hops inside one tile, in a transmit
+FIFO pointer synchronizer and in two port reset chains, 1.16 to 1.20 ns against
+1.0 ns, where run 37 had 0.96 ns at worst. The worst sdram_clk paths of seeds
+1 and 3 ran into the clock enable of the controller's ``initialized``, which
+2388688 removes. The worst core_clk paths are single long routes: 5.10 ns of
+a 6-tile net in lane 0's parser select loop (seed 1), 3.66 ns from lane 1's
+node record register (seed 3), and 11.34 ns of a net between two points 6
+tiles apart in lane 0's key select (seed 5).
+
+.. image:: placement-6fbbfde.png
+
+Drawn from the routed netlist of seed 1 of this release by
+``scripts/placement_png.py``.
+
+Not run in this release: CI, ``make model``, the ``review-*`` probes and
+``make merged-registers``.
 
 Release run of 1c42dd5
 ----------------------

@@ -62,50 +62,50 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 ## Status
 
 Each figure below names the run and commit that made it, and the runs that
-decided something are recorded under `runs/`. The RTL changed last in
-0736e27, which splits the classifier's key select into four slot groups that
-the floorplan holds apart, with the cycle behaviour unchanged (Microarchitecture
-chapter, Classifier). The flow changed last in 63bb4c1, which lets router2's
-present congestion cost grow in each iteration, and dec01cf, which holds the
-SDRAM DQ flip-flops by pad row. The routed figures come from `make routes` on
-dec01cf (run 37 in `runs/pnr-full`), read with the summary script of 19cf170.
-Before 0736e27 the RTL changed last in c93e47b, which completes the parser
-wire narrowing of 00cce94 (Parser wire narrowing chapter), and before that in
-66821f4. The release figures come from `make release` on 1c42dd5, whose RTL
-is that of c93e47b, and which gave the figures of 3380b27 (RTL of 66821f4)
-for every step they share. The checks run on 0736e27 itself are listed in the
-row "Key select in slot groups". Rows that name an earlier commit keep the
-figure of that run, because the release does not repeat it. "Pass" in the
+decided something are recorded under `runs/`. No route of the released RTL
+met core_clk 90 MHz, so release 1.0 runs core_clk at 81.25 MHz, the highest
+core PLL setting that the routes support (0a7bbb2, Specification chapter,
+Clocks). 90 MHz remains the grade 8 target and is listed as not met. The RTL
+changed last in 2388688, which takes the SDRAM controller's `initialized`
+from its state alone. Before it, be5642f resets the sent-frame count
+handshake by the port reset only (DR-53), and d3cce5e carries the capture
+writer's record end flags in its LUT RAM with a shifting lane mask. The
+release figures come from `make release` on 6fbbfde, whose RTL is that of
+be5642f, and the routes of the final RTL from `make routes` on 2388688 (run 39
+in `runs/pnr-full`). The checks run by hand on 2388688 are listed in the row
+"SDRAM controller flag from its state". Rows that name an earlier commit keep
+the figure of that run, because the release does not repeat it. "Pass" in the
 review table of `doc/design_review.rst` refers to the tree that a row names,
-and otherwise to 3380b27. The CI figures of the final commit are in the
-first row of this table.
+and otherwise to 3380b27. The CI figures of the final commit are in the first
+row of this table.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
 | CI from a clean clone with an empty `HOME` | 6 steps passed, 0 failed, 639 s from the start of `.ci/run` to its last line | `env -u HOME CI=true bash .ci/run` on 19cf170, whose tree differs from the final commit only in documents and run records |
-| Routes of the released RTL finish | Every seed of run 37 routes to no overuse: seeds 2, 1, 3 and 5 at router2 iteration 301, 234, 323 and 278, each route 2,321 to 2,489 s with placement. Three of four seeds of run 36 (63bb4c1) and both routes of run 35b also finished. Seed 5 of run 36 turned upward from 170 overused wires to 11,606 and was stopped | `make routes` on dec01cf (run 37) and 63bb4c1 (run 36), `runs/pnr-full` |
-| Clocks other than core_clk and sdram_clk, and hold, in the routed design | On all four seeds of run 37: tx_clk 126.74 to 147.54 MHz (125), each receive clock at least 144.11 MHz (125), qspi_sck 123.12 to 151.22 MHz (50), the capture clock's transfer to sdram_clk 1.72 to 1.97 ns of 5.5 ns, no hold violation | `make routes` on dec01cf |
-| Crossing check on the routed design | 23 crossings within their bounds and 647 synchronizer hops, worst 0.96 ns against 1.0 ns, on all four seeds | `make routes` on dec01cf |
-| Receive clock route check on the routed design (DR-14) | Ports 6 and 7 at 0.575 ns, inside 0.45 to 1.05 ns, every port on its own buffer, on all four seeds | `make routes` on dec01cf |
-| SDRAM DQ route check on the routed design | Worst write data route 2.000 to 2.171 ns and worst enable 1.420 to 1.620 ns against the 3.1 ns margin, on all four seeds. With one region over every DQ pad row, run 35b and run 36 had write data routes of 3.103 to 3.755 ns | `make routes` on dec01cf, and runs 35b and 36 |
+| Routes of the released RTL finish | Seeds 1, 3 and 5 of the release route to no overuse at router2 iteration 279, 312 and 469, in 2,660, 2,636 and 3,503 s with placement. Seed 2 turned upward from 172 overused wires and was stopped (known issues). Every seed of run 37 routed as well | `make release` on 6fbbfde, and `make routes` on dec01cf (run 37) |
+| Clocks other than core_clk and sdram_clk, and hold, in the routed design | On seeds 1, 3 and 5 of the release: tx_clk 126.73 to 146.61 MHz (125), each receive clock at least 141.22 MHz (125), qspi_sck at least 134.79 MHz (50), the capture clock's transfer to sdram_clk 1.98 to 2.63 ns of 5.5 ns, no hold violation | `make release` on 6fbbfde |
+| Receive clock route check on the routed design (DR-14) | Ports 6 and 7 at 0.575 ns, inside 0.45 to 1.05 ns, every port on its own buffer, on seeds 1, 3 and 5 of the release and all four seeds of run 37 | `make release` on 6fbbfde, `make routes` on dec01cf |
+| SDRAM DQ route check on the routed design | Worst write data route 2.149 to 2.442 ns and worst enable 1.418 to 1.761 ns against the 3.1 ns margin on seeds 1, 3 and 5 of the release (2.000 to 2.171 ns on run 37). With one region over every DQ pad row, run 35b and run 36 had write data routes of 3.103 to 3.755 ns | `make release` on 6fbbfde, and runs 35b to 37 |
 | Key select in slot groups | The select reads the field vector in four groups of six slots, each with its own picks and a kept 64-bit partial, with the cycle behaviour unchanged. `unit-classify`, `test-key-slots`, `four-state-classify`, `sim`, `unit-lane-model`, `merged-registers` (107 groups, none that must stay apart), `ooc-classify` (160.95 MHz), the six `fullrate` phases with the figures of 3380b27 (1.850, 2.746, 2.746, 1.322, 1.195 and 1.315 us, 0 lost), `sim-review` (31 of 31, worst 3.688 us), `tb-coverage` (97.6% of 2,786 lines), `four-state-top` and `netlist-smoke` (823 frames, 0 lost, 1,669 checks) pass. `make unit-sizes` counts 53,101 LUTs and 36,371 flip-flops | by hand on the RTL of 0736e27 |
-| Worst-case latency within 4 us by construction | The Specification chapter's sum is 272 core cycles, 3.05 us at 90 MHz, and 273 cycles, 3.44 us at 80 MHz. The sum holds down to 71.2 MHz and the host bus down to 76.9 MHz. `worst_case` (lane 1's four ports committing 260-byte frames of 24 headers with four profiles together, parser slots full) checks that its derived sum equals the section's total and measures 2.741 us against the 3.046 us bound | Latency section, and `make sim-review` in the release on 3380b27 |
-| Lane load at 64 bytes with four profiles (DR-30) | Verdicts at least 9 cycles apart, 53.6 MHz of need, a margin of 1.68 at 90 MHz and 1.49 at 80 MHz. `drift_64`, every PHY 15,000 ppm fast for 2 ms, gives 24,160 frames, 0 lost, verdicts at least 9 cycles apart in both lanes and receive FIFOs at a mean of 14.6 to 17.9 words | Lane load section, and `make fullrate` in the release on 3380b27 |
-| Short top-level testbench against the model, with the SDRAM model and a PHY management model on the pins | `short`, `mdio` and `statistics` pass. `short` receives 903 frames with 0 lost, 16,145 checks passed and a worst latency of 1.843 us, `mdio` 464 frames with 12,460 checks, and `statistics` 690 frames with 15,846 checks and all 2,048 rules read and compared | `make sim` in CI on 84ffed1 |
-| Review scenarios | All 31 pass, the worst latency 3.688 us in `tx_reset`, `capture_flood` with 1,064 flagged, 456 records and 608 drops counted exactly, `capture_reset` with 96 flagged, 90 records and 6 drops. They are `order`, `swap_refuse`, `clock_stop`, `discard_counts`, `core_reset`, `tx_reset`, `drift`, `corners`, `sdram_reset`, `capture_flood`, `capture_reset`, `worst_case`, and nineteen early gather scenarios for the cancels (among them `short_cancel`), clock stops, swaps and DR-17 to DR-24 | `make sim-review` in the release on 3380b27 |
-| Full-rate run at 90 MHz core clock, all eight ports at line rate | 13,661 frames, 0 lost, 282,968 checks passed, worst latency 1.850 us | `fullrate` phase of `make fullrate` in the release on 3380b27 |
-| Lane load worst cases, all eight ports at line rate | 253-byte frames, the deepest parse at 244 bytes and four profiles at 64 bytes, 2.746, 2.746 and 1.322 us worst latency over 3,656, 3,784 and 11,904 frames, 0 lost in each | `lane_253`, `lane_deep` and `lane_profiles` of `make fullrate` in the release on 3380b27 |
-| Transmit FIFO level under drift (DR-1) | At 15,000 ppm every port reaches 176 words at 0.785 to 0.806 ms and holds a mean of 186.9 to 187.2 words against the 192-word threshold, and `drift` at 200 ppm among the review scenarios | `drift_level` of `make fullrate` and `make sim-review` in the release on 3380b27 |
-| Line coverage of the RTL by the testbench | 97.5% of 2,780 Verilator line points over eleven scenarios, limit 90% | `make tb-coverage` in the release on 3380b27 |
-| Unit tests | Every unit test passes. `make test` runs the testbench of every unit, among them rule statistics, the SDRAM controller against the SDRAM model, the capture path against the real controller with 4- to 20-word records and host reads and the flush bench, the gatherer with the real receive MAC and buffer (`unit-lane-cancel`), the MDIO master at 90 and 80 MHz, the host interface with `rule_stats` in the bench and reads during the power-on reset, and the classifier. It also checks the crossing check, the merged register search, the unit size count and the release summary on faulty inputs. The full 100 us SDRAM power-up wait gives 23,256 checks, 0 failures and 0 model violations | `make test` in CI on 84ffed1, and `make unit-sdram-power-up` in the release |
+| SDRAM controller flag from its state | `initialized` follows the controller's state, one cycle after the mode command. `unit-sdram` and `unit-sdram-power-up` (23,258 checks, 0 failures, 0 model violations), `unit-sdram-planted`, `unit-capture` with the flush bench, `ooc-sdram` (141.3 MHz against 134 MHz), and the top-level `short`, `sdram_reset`, `capture_flood` (1,064 flagged, 455 records, 609 drops), `capture_reset` (96 flagged, 88 records, 8 drops), `worst_case` (3.034 us) and `core_reset` pass | by hand on 2388688 |
+| Capture writer's end flags and lane mask | The record end flag is a 33rd bit of the word queue's LUT RAM and the beat's enable a shifting copy of the burst's lane mask, which took the eight-LUT paths into `RING_WRITE`'s clock enable out of sdram_clk (run 37). `unit-capture` and the flush bench pass, and the flush bench fails with the finished burst's mask loaded in place of the next one | `make unit-capture` on d3cce5e, and the release on 6fbbfde |
+| Worst-case latency within 4 us by construction | The Specification chapter's sum is 273 core cycles, 3.384 us at the 81.25 MHz of release 1.0, 272 cycles (3.05 us) at 90 MHz and 273 cycles (3.44 us) at 80 MHz. The sum holds down to 71.2 MHz and the host bus down to 76.9 MHz. `worst_case` (lane 1's four ports committing 260-byte frames of 24 headers with four profiles together, parser slots full) checks its derived sum against the section's total for the testbench's core clock, which the testbench reads from the core PLL and measures at power-up, and measures 3.034 us against the 3.384 us bound | Latency section, and `make sim-review` in the release on 6fbbfde |
+| Lane load at 64 bytes with four profiles (DR-30) | Verdicts at least 9 cycles apart, 53.6 MHz of need, a margin of 1.52 at 81.25 MHz (1.68 at 90 MHz, 1.49 at 80 MHz). `drift_64`, every PHY 15,000 ppm fast for 2 ms, gives 24,160 frames, 0 lost, verdicts at least 9 cycles apart in both lanes and receive FIFOs at a mean of 15.8 to 19.5 words | Lane load section, and `make fullrate` in the release on 6fbbfde |
+| Short top-level testbench against the model, with the SDRAM model and a PHY management model on the pins | `short`, `mdio` and `statistics` pass at 81.25 MHz. `short` receives 903 frames with 0 lost, 16,146 checks passed and a worst latency of 1.986 us, `mdio` 464 frames with 12,461 checks, and `statistics` 690 frames with 15,839 checks | `make sim` in CI on 48623f8 |
+| Review scenarios | All 31 pass at 81.25 MHz, the worst latency 3.488 us in `tx_reset`, `capture_flood` with 1,064 flagged, 455 records and 609 drops counted exactly, `capture_reset` with 96 flagged, 88 records and 8 drops. They are `order`, `swap_refuse`, `clock_stop`, `discard_counts`, `core_reset`, `tx_reset`, `drift`, `corners`, `sdram_reset`, `capture_flood`, `capture_reset`, `worst_case`, and nineteen early gather scenarios for the cancels (among them `short_cancel`), clock stops, swaps and DR-17 to DR-24. `tx_reset` failed at 81.25 MHz before be5642f (DR-53) | `make sim-review` in the release on 6fbbfde |
+| Full-rate run at the 81.25 MHz core clock, all eight ports at line rate | 13,661 frames, 0 lost, 282,969 checks passed, worst latency 2.043 us | `fullrate` phase of `make fullrate` in the release on 6fbbfde |
+| Lane load worst cases, all eight ports at line rate | 253-byte frames, the deepest parse at 244 bytes and four profiles at 64 bytes, 3.034, 3.042 and 1.442 us worst latency over 3,656, 3,784 and 11,904 frames, 0 lost in each, at 81.25 MHz | `lane_253`, `lane_deep` and `lane_profiles` of `make fullrate` in the release on 6fbbfde |
+| Transmit FIFO level under drift (DR-1) | At 15,000 ppm every port reaches 176 words at 0.778 to 0.806 ms and holds a mean of 187.0 to 187.3 words against the 192-word threshold, and `drift` at 200 ppm among the review scenarios | `drift_level` of `make fullrate` and `make sim-review` in the release on 6fbbfde |
+| Line coverage of the RTL by the testbench | 97.6% of 2,788 Verilator line points over eleven scenarios, limit 90% | `make tb-coverage` in the release on 6fbbfde |
+| Unit tests | Every unit test passes. `make test` runs the testbench of every unit, among them rule statistics, the SDRAM controller against the SDRAM model, the capture path against the real controller with 4- to 20-word records and host reads and the flush bench, the gatherer with the real receive MAC and buffer (`unit-lane-cancel`), the MDIO master at 90, 81.25 and 80 MHz, the host interface with `rule_stats` in the bench and reads during the power-on reset, and the classifier. It also checks the crossing check, the merged register search, the unit size count and the release summary on faulty inputs. The full 100 us SDRAM power-up wait gives 23,256 checks, 0 failures and 0 model violations | `make test` in CI on 48623f8, and `make unit-sdram-power-up` in the release on 6fbbfde |
 | Unit tests of the compiler and the model, written from the specification | 99 and 44 tests pass. 35 planted faults caught by `unit-tests-selfcheck` | `make unit-compiler unit-model` on 4210b01, whose compiler, model and tests are those of 3380b27, and `make unit-tests-selfcheck` in the release |
 | Compiler refuses 2,048 rules, places the 1,800-rule reference set (DR-10) | 1,832 of 2,048 placed before the refusal, 1,800 of 1,800 placed | `test_capacity_2048`, and the refusal message of `ipfc` run by hand on 3380b27 |
-| Parser lane alone at 120 MHz (DR-9) | 122.31 MHz on the committed seed 2, 123.78 and 125.60 MHz on seeds 1 and 3, and 119.93 MHz on seed 4, which misses (known issues). On 3380b27 the figures were 127.75, 130.02, 115.86 and 128.24 MHz | `make ooc-parser` on c93e47b, and in the release on 3380b27 |
+| Parser lane alone at 120 MHz (DR-9) | 122.3 MHz on the committed seed 2, and 120 MHz met on two of seeds 1, 3 and 4, as on c93e47b (122.31, 123.78, 125.60 and 119.93 MHz on seeds 2, 1, 3 and 4, seed 4 missing). On 3380b27 the figures were 127.75, 130.02, 115.86 and 128.24 MHz | `make ooc-parser` in the release on 6fbbfde, and on c93e47b |
 | Parser wire narrowing (DR-43 to DR-52) | The units read 228-bit node records from 7 block RAMs each, and the descriptors come from two-block-RAM copies beside the extractor, so 162 wires leave the units of both lanes toward the extractor instead of 4,806, with 162 block RAMs in all as before. `unit-parser` passes with cases for several descriptors on one slot, slots 24 to 31, a core reset 0 to 2 cycles after a node write (old or new record, never mixed), a start in the first cycle after a reset and the shortest offer, each seen to fail on a planted bench fault. `sim-review` 31 of 31, the six `fullrate` phases with the figures of 3380b27 (1.850, 2.746, 2.746, 1.322, 1.195 and 1.315 us, 0 lost), `four-state-top`, `netlist-smoke` (823 frames, 1,669 checks), `tb-coverage` (97.6% of 2,784 lines), `unit-lane-model` and `merged-registers` (107 groups, none that must stay apart) pass. Planted fault 12 in the new module is caught | `make unit-parser` on 091ecb5, the others by hand on c93e47b, `make mutants` on 18d8d06 |
-| Other units alone, a third above their clocks | lane logic 143.00 and 128.22 MHz (seeds 1 and 2), port MAC 208.8, 193.3 and 185.9 MHz (rx, tx, core), classifier 150.3 MHz, rule statistics 168.7 MHz, MDIO master 254.9 MHz, SDRAM controller 151.0 MHz, capture writer 129.1 and 141.5 MHz (core and SDRAM sides), host 192.8 and 172.7 MHz (qspi and core) | `make ooc-*` in the release on 3380b27 |
-| Receive clock routes of ports 6 and 7 (DR-14) | 0.575 ns in the routed design, inside 0.45 to 1.05 ns. The receive capture alone passes with the pin plan and rejects port 0 with its clock and data balls swapped | runs 19-5, 19-2 and 20-2 (`runs/pnr-full`), and `make rx-clock-probe` in the release on 3380b27 |
+| Other units alone, a third above their clocks | lane logic 143.0 MHz, port MAC 220.7, 194.9 and 191.2 MHz (rx, tx, core), classifier 161.0 MHz, rule statistics 168.7 MHz, MDIO master 254.9 MHz, SDRAM controller 151.0 MHz, capture writer 129.1 and 141.7 MHz (core and SDRAM sides), host 192.8 and 172.7 MHz (qspi and core). The units of core_clk are timed against 120 MHz, a third above 90 MHz | `make ooc-*` in the release on 6fbbfde |
+| Receive clock routes of ports 6 and 7 (DR-14) | 0.575 ns in the routed design, inside 0.45 to 1.05 ns. The receive capture alone passes with the pin plan and rejects port 0 with its clock and data balls swapped | runs 19-5, 19-2 and 20-2 (`runs/pnr-full`), and `make rx-clock-probe` in the release on 6fbbfde |
 | `RING_READ` writes around a capture flush (DR-32) | A write at every core cycle from two before to four after the `ring_flushed` pulse is either cleared by the flush or restarts the read buffer at its value, and every capture word after it is the ring word at the host's position | `make unit-capture-flush` (in `make test`) on 875ed79 and 03e9e7e |
 | Capture losses in a core reset counted (DR-33) | Every capture verdict that reaches the writer ends as a record or as one count of `CAPTURE_DROPS`, unless an SDRAM reset flushes it after its commit. `capture_reset` cuts flagged 260-byte frames with a core reset and requires exact drops. It failed on 5964fb0 (96 flagged, 90 records, `CAPTURE_DROPS` 0) and passes with `CAPTURE_DROPS` 6 | `make sim-review` and `make unit-capture` on 1466219 and c11cee2 |
 | Capture writes at every record length (DR-34) | Records of 4, 5, 8, 12 and 20 words on both lanes get 98.40% of the clocks with the host not reading, where 4-word records got 40.00% | `make unit-capture`, real controller, seed 4, on 0f0975a |
@@ -113,54 +113,55 @@ first row of this table.
 | Logic that decided nothing removed (DR-39 to DR-42) | `too_long` of `mac_rx`, the clock monitor's `running` flip-flop and `port_ready` ports, the `!timeout` term of `rate_good` and the extractor's `ring_free` outputs are removed. A formal proof showed `too_long` implied by the length compare, and Yosys `equiv_induct` against 8574c5d proves `rx_buffer` (1,037 matched signals), `clock_monitor` (44) and `extractor` (4,749) equal. `unit-mac`, `unit-lane`, `unit-lane-cancel`, `unit-lane-model`, `sim-short` and `sim-units` pass | review rows DR-39 to DR-42, on 8574c5d and 6c4eb7f |
 | Early window guard (DR-17) | The gatherer bench with the real receive MAC and buffer and Gray crossings routed apart within their bound opened a window before its frame had published a word 158 times in 2,400 frames at 120 MHz without the guard. The guard's removal is planted fault 11 of `tests/mutants.tsv` and is caught | `make unit-lane-cancel` on ce95a81 |
 | Host reads during the power-on reset | Every word reports `in_reset` (0x04) with zero data, and the `power_on_reset` scenario of `unit-host`, which failed with 10 checks before the change, passes | `make unit-host` on 2b67d7a |
-| SDRAM pin stage | Every output register of CKE, command, bank, address and DQM and every DQ capture register in I/O logic, and each DQ pad fed by a flip-flop of its own, 24 output registers, 32 DQ pins and 32 enables with 0 failures. The DQ write data and enables, which leave fabric flip-flops held by the floorplan within 18 columns of their pads, are checked against the 3.1 ns setup margin in the pin stage alone, worst routes 2.184 ns (write data) and 1.045 ns (enable), and a bad delay file is rejected with 4 errors | `make pins-sdram` and `make sdram-io-probe` in the release on 3380b27 |
-| Pin plan | 168 pins, 0 errors. Banks and I/O standards are checked against the device database, with fast slew on every budgeted RGMII, SDRAM and QSPI output and no DRIVE below 3.3 V, and every bad plan of `tests/cases/pins_bad` must be rejected | `make pincheck` in the release on 3380b27 |
-| Clock constraints, PLL settings and flow flags | 0 errors | `make flowcheck` in the release on 3380b27 |
-| Four-state run of the whole design (Icarus) | No unknown output pin or control signal in 16 signal groups of 120,000 samples after every reset is released, and a planted reset fault is caught | `make four-state-top` in the release on 3380b27 |
-| Netlist tests | `short` on the synthesized `ipf_top` at the pins (823 frames, 0 lost, 1,669 checks passed), and the port MAC testbench on its netlist (7 scenarios pass) | `make netlist-smoke` and `make netlist-mac` in the release on 3380b27 |
-| Planted faults | All 11 rows of `tests/mutants.tsv` caught, 39 of 39 in the host interface, 9 of 9 in the MDIO master, and a tRCD one clock short in the SDRAM controller | `make mutants`, `make unit-host-planted`, `make unit-mdio-planted` and `make unit-sdram-planted` in the release on 3380b27 |
+| SDRAM pin stage | Every output register of CKE, command, bank, address and DQM and every DQ capture register in I/O logic, and each DQ pad fed by a flip-flop of its own, 24 output registers, 32 DQ pins and 32 enables with 0 failures. The DQ write data and enables, which leave fabric flip-flops held by the floorplan within 18 columns of their pads, are checked against the 3.1 ns setup margin in the pin stage alone, worst routes 2.184 ns (write data) and 1.045 ns (enable), and a bad delay file is rejected with 4 errors | `make pins-sdram` and `make sdram-io-probe` in the release on 6fbbfde |
+| Pin plan | 168 pins, 0 errors. Banks and I/O standards are checked against the device database, with fast slew on every budgeted RGMII, SDRAM and QSPI output and no DRIVE below 3.3 V, and every bad plan of `tests/cases/pins_bad` must be rejected | `make pincheck` in the release on 6fbbfde |
+| Clock constraints, PLL settings and flow flags | 0 errors | `make flowcheck` in the release on 6fbbfde |
+| Four-state run of the whole design (Icarus) | No unknown output pin or control signal in 16 signal groups of 120,000 samples after every reset is released, and a planted reset fault is caught | `make four-state-top` in the release on 6fbbfde |
+| Netlist tests | `short` on the synthesized `ipf_top` at the pins (823 frames, 0 lost, 1,670 checks passed), and the port MAC testbench on its netlist (7 scenarios pass) | `make netlist-smoke` and `make netlist-mac` in the release on 6fbbfde |
+| Planted faults | All 12 rows of `tests/mutants.tsv` caught, 39 of 39 in the host interface, 9 of 9 in the MDIO master, and a tRCD one clock short in the SDRAM controller | `make mutants`, `make unit-host-planted`, `make unit-mdio-planted` and `make unit-sdram-planted` in the release on 6fbbfde |
 | Protocol models | Bank swap 813 states, host handshake 1,008, capture ring with the core side's decision stage, reservation pointers and job queues 3.60 M, early window gather 15.2 M in three parts of 3.9 M to 6.4 M, each 17 to 19 s of its 300 s limit, no error, 21 faulty variants rejected. The capture ring model with the core reset losses counted explores 3,435,491 states with no error, and the whole early gather model 23.9 M states in 145 s | `make model` on eed076c, and `rumur` by hand on 1466219 and c11cee2 (capture ring) and on eed076c (whole early gather model) |
 
 ### Known issues
 
-1. **core_clk misses 90 MHz in every finished route.** The released RTL
-   (0736e27, flow of dec01cf) reaches 84.87 MHz on the committed seed 2 and
-   74.04, 76.74 and 82.07 MHz on seeds 1, 3 and 5 (run 37). Runs 36 and 35b,
-   with the same netlist and one region over all DQ pad rows, reached 81.44 to
-   86.63 MHz, the best routed figure so far (run 35b, seed 2). Earlier rounds
-   of path cuts, each on the worst path of the route before, reached 72.61,
-   76.83 and 81.51 MHz on older netlists (runs 18b, 19 and 20-2). Most of
-   each worst path is routing, 8.6 to 10.6 ns of 11.5 to 12.3 ns, on single
-   wires between units that the placement leaves apart: the host's counter
-   read index into port 0's counter RAM and back (run 35b), the capture
-   decision into lane 0's window ring (run 37), the node record write
-   registers into the parser's table select and the parser's select loop (run
-   36), and the entry check's syndrome decode into `hit` (run 35b). Each of
-   these can take a register stage or a per-destination copy
-   (`runs/pnr-full`, What follows). The fallback of a lower core clock (the
-   highest PLL setting that the committed seed and one other meet, never
-   below the Specification chapter's floors of 76.9 and 71.2 MHz) has not been
-   applied, because it needs the latency sum, the lane margins and the
-   full-rate phases restated and run again at that clock, and so 90 MHz is
-   not met and the release has no closed image.
-2. **sdram_clk misses 100 MHz on three of the four seeds.** Run 37 gives
-   96.21, 98.11 and 95.75 MHz on seeds 2, 1 and 5, and 101.39 MHz on seed 3.
-   The worst path of seed 2 runs from the SDRAM controller's `initialized`
-   flag to the clock enable of the capture ring writer, 10.39 ns with 8.56
-   ns of routing. In run 36 seed 1 gave 67.75 MHz. The flag can be copied or
-   registered beside the writer, but this has not been done.
+1. **core_clk misses 90 MHz, and release 1.0 runs at 81.25 MHz.** No
+   finished route of the released RTL met 90 MHz. The best routed figures are
+   86.63 MHz (run 35b, seed 2) and 84.87 MHz on the committed seed of run 37,
+   whose other seeds reached 74.04, 76.74 and 82.07 MHz. Earlier rounds of
+   path cuts reached 72.61, 76.83 and 81.51 MHz on older netlists (runs 18b,
+   19 and 20-2). Most of each worst path is routing, on single wires between
+   units or on detours around congested tiles: 5.10 ns of a 6-tile net in a
+   parser select loop, 11.34 ns of a net between two points 6 tiles apart in
+   lane 0's key select (release of 6fbbfde, seeds 1 and 5), the counter read
+   index, the capture decision into the window ring, the node record write
+   registers into the parser's table select and the entry check's decode
+   (runs 35b to 37). By the closure rule, release 1.0 runs core_clk at the
+   highest PLL setting that the committed seed and one other meet, which run
+   37 put at 81.25 MHz (25 MHz / 4 x 13), below 82.07 and 84.87 MHz and above
+   the floors of 76.9 MHz (host bus) and 71.2 MHz (latency sum). The
+   Specification chapter restates the latency sum (273 cycles, 3.384 us) and
+   the lane margins there, and the full-rate phases, `worst_case` and the
+   review scenarios pass at that clock (release of 6fbbfde). Seeds 1 and 3 of
+   the release meet 81.25 MHz by a small margin (81.97 and 82.06 MHz), seed 5
+   does not (65.28 MHz), and seed 2 did not finish (item 3). Run 38 showed
+   the routes unchanged between the 81.25 and 83.33 MHz settings.
+2. **sdram_clk misses 100 MHz on most seeds.** Run 37 gave 96.21, 98.11 and
+   95.75 MHz on seeds 2, 1 and 5 and 101.39 MHz on seed 3, on paths of eight
+   LUTs into the clock enable of the capture writer's `RING_WRITE`, which
+   d3cce5e removes. The release of 6fbbfde then gives 99.63 and 91.90 MHz on
+   seeds 1 and 3, on paths from the controller's registers through its
+   command choice into the clock enable of `initialized`, a flag that sits 22
+   to 38 tiles away by its loads, and 102.64 MHz on seed 5. 2388688 takes the
+   flag from the state alone (run 39). A region holding the controller and
+   the capture writer's sdram side beside the pads (run 38) lowered core_clk
+   and tx_clk and stopped two placements, and was dropped.
 3. **No bitstream from the flow.** nextpnr stops on a missed clock before it
-   keeps the configuration, so `make routes` has no image of the committed
-   seed to pack and its bitstream bar misses. `ecppack --compress` on seed
-   2's unfinished configuration file, run by hand, packed it without error
-   (run 37). No bitstream is kept. The routes finish only with the growing
-   congestion cost of 63bb4c1: with router2's fixed cost every route of the
-   released RTL stopped with overuse, from run 22 to run 35 (runs 29 to 35 in
-   `runs/pnr-full`), and seed 5 of run 36 turned upward with the growing cost
-   as well, for reasons not looked into. The crossing check's per-kind hop
-   lines were unreadable to the release summary until 19cf170, and the
-   summary of run 37 as written by the script of dec01cf counts 17 of 29
-   bars; the script of 19cf170 counts 25 of 29 on the same reports.
+   keeps the configuration, and the committed seed 2 of the release did not
+   finish: it fell to 172 overused wires at iteration 90, then turned upward
+   to 6,425 at iteration 169 and was stopped. Seed 5 of run 36 did the same.
+   The routes finish only with the growing congestion cost of 63bb4c1, under
+   which a route can also diverge, for reasons not looked into. `ecppack
+   --compress` on seed 2's unfinished configuration of run 37, run by hand,
+   packed it without error. No bitstream is kept.
 4. **The design is over its LUT and block RAM estimates.** The netlist of
    5964fb0 holds 53,512 LUTs (46,346 LUT4 and 3,583 CCU2C of two LUTs each),
    37,984 flip-flops, 968 LUT RAMs and 162 DP16KD, against the 49,700 LUTs and
@@ -231,21 +232,19 @@ first row of this table.
    simulation exists. The measured columns of the Memory and logic table are
    the baseline of the second release, 58,863 LUTs with a tenth of growth on
    every row.
-8. **Release run.** `make release` (944434a) runs the routes of seeds 2, 1, 3
-   and 5 with their checks and the pack beside every simulation, unit and
+8. **Release run.** `make release` runs the routes of seeds 2, 1, 3 and 5
+   with their checks and the pack beside every simulation, unit and
    planted-fault step, and `scripts/release_summary.py` judges one line per
-   bar of the requirements. `make routes` runs the routes, their checks and
-   the pack alone. The run on 3380b27 ended with 61 bars, 33 passed and 28
-   missed, every miss a route bar, in 3 h 06 min, and the run on 1c42dd5
-   (the RTL of c93e47b) with the same counts in 2 h 55 min (`runs/release`).
-   Its four routes, with the fixed congestion cost of that flow, were killed
-   14 minutes before their limit by a command meant for other routes, at
-   2,004 to 2,481 overused wires at best. The release has not been run on
-   0736e27 or with the growing congestion cost. `make routes` on dec01cf gives
-   29 bars, 25 passed and 4 missed (run 37, items 1 to 3). The
-   netlist run checks at the pins only, with a block RAM model written for it
-   because the installed Yosys models DP16KD as a black box. No bitstream is
-   kept.
+   bar of the requirements, with the core_clk bar at 90 MHz and a second one
+   at the release setting. `make routes` runs the routes, their checks and
+   the pack alone. The run on 6fbbfde took 1 h 15 min and ended with 62 bars,
+   46 passed and 16 missed (`runs/release`): the committed seed's route and
+   the twelve bars that need its reports, the crossing check on seeds 1 and 5
+   (item 17), and "every clock and hold on one of 1, 3, 5", since seeds 1 and
+   3 miss sdram_clk and seed 5 core_clk. Every other step passed. The release
+   has not been run on 2388688, whose routes are run 39. The netlist run
+   checks at the pins only, with a block RAM model written for it because the
+   installed Yosys models DP16KD as a black box. No bitstream is kept.
 9. **DR-27 is not corrected.** With 4-word records (snap length 0) and a
    `RING_READ` write after each record, the host read buffer's restarts add a
    read burst every 66 clocks. The capture writes then get 78.32% of the
@@ -314,3 +313,17 @@ first row of this table.
     eed076c (23.9 M states, 145 s). The models run neither in CI nor in the
     release, and the capture ring model as changed in 1466219 and c11cee2 has
     been checked only by hand.
+17. **Synchronizer hops over 1.0 ns on two seeds.** The crossing check of the
+    release fails on seed 1 (a hop of a transmit FIFO pointer synchronizer of
+    port 1, 1.20 ns) and seed 5 (another hop of port 1 and the port reset
+    chains of ports 5 and 7, 1.16 to 1.19 ns), against the 1.0 ns bound.
+    Each chain is placed in one tile, so these are routes around congestion
+    inside the tile. Seed 3 and every seed of run 37 kept every hop at 0.96 ns
+    or less. The hops are not routed ahead of the rest.
+18. **Unit benches keep their own 90 MHz core clocks.** The top-level
+    testbench reads its core clock from the core PLL and measures it at
+    power-up, but `unit-host`, `unit-capture`, its flush bench, `unit-mac` and
+    the gatherer's cancel bench (90 and 120 MHz) drive core_clk at 90 MHz of
+    their own, and the MDIO bench runs at 90, 81.25 and 80 MHz. Their results
+    are for those clocks.
+

@@ -144,10 +144,11 @@ core_clk, a congestion map and the cell locations from which
 Placement
 ---------
 
-.. image:: ../runs/pnr-full/placement-run37.png
+.. image:: ../runs/pnr-full/placement-run39.png
 
-The picture shows the routed placement of seed 2 of this floorplan on the
-netlist of 0736e27 (run 37), drawn by ``scripts/placement_png.py``: one square per tile in the
+The picture shows the routed placement of seed 5 of this floorplan on the
+netlist of release 1.0 (2388688, run 39), the seed that meets every clock,
+drawn by ``scripts/placement_png.py``: one square per tile in the
 colour of the unit with most cells there, dark and light red the parsers of
 lanes 0 and 1, dark and light blue their extractors, dark and light green their
 classifiers, purple the rest of the lanes, orange the port MACs, teal the host

@@ -63,31 +63,48 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 
 Each figure below names the run and commit that made it, and the runs that
 decided something are recorded under `runs/`. No route of the released RTL
-met core_clk 90 MHz, so release 1.0 runs core_clk at 81.25 MHz, the highest
-core PLL setting that the routes support (0a7bbb2, Specification chapter,
-Clocks). 90 MHz remains the grade 8 target and is listed as not met. The RTL
-changed last in 2388688, which takes the SDRAM controller's `initialized`
-from its state alone. Before it, be5642f resets the sent-frame count
-handshake by the port reset only (DR-53), and d3cce5e carries the capture
-writer's record end flags in its LUT RAM with a shifting lane mask. The
-release figures come from `make release` on 6fbbfde, whose RTL is that of
-be5642f, and the routes of the final RTL from `make routes` on 2388688 (run 39
-in `runs/pnr-full`). The checks run by hand on 2388688 are listed in the row
+met core_clk 90 MHz on the committed seed, so release 1.0 runs core_clk at
+81.25 MHz, the highest core PLL setting that run 37 supported (0a7bbb2,
+Specification chapter, Clocks). 90 MHz remains the grade 8 target. The RTL
+is that of 2388688, which takes the SDRAM controller's `initialized` from its
+state alone. Before it, be5642f resets the sent-frame count handshake by the
+port reset only (DR-53), and d3cce5e carries the capture writer's record end
+flags in its LUT RAM with a shifting lane mask. A reset copy tried after it
+(bd95859) was taken back in 3feba8a, so the RTL of the final commit equals
+that of 2388688. The routes of this RTL come from `make routes` on 2388688
+(run 39 in `runs/pnr-full`), and the release figures from `make release` on
+6fbbfde, whose RTL is that of be5642f and differs from 2388688 only in the
+`initialized` flag. The checks run by hand on 2388688 are listed in the row
 "SDRAM controller flag from its state". Rows that name an earlier commit keep
 the figure of that run, because the release does not repeat it. "Pass" in the
 review table of `doc/design_review.rst` refers to the tree that a row names,
 and otherwise to 3380b27. The CI figures of the final commit are in the first
 row of this table.
 
+### Release 1.0
+
+Release 1.0 is the grade 8 image at a core clock of 81.25 MHz. It is not
+closed, because the committed seed misses two clocks.
+
+| | Figure | Run |
+|---|---|---|
+| Met | Every simulation, unit, planted-fault, pin and flow bar of the release: the six full-rate phases and `worst_case` at 81.25 MHz with 0 lost (worst 3.042 us), 31 of 31 review scenarios, 97.6% line coverage, `netlist-smoke`, `four-state-top`, every unit alone a third above its clock | `make release` on 6fbbfde |
+| Met | Every seed routes to no overuse, with hold, the crossing check, the receive clock route check and the SDRAM DQ route check passing on all four. Seed 5 meets every clock (core_clk 91.95 MHz, sdram_clk 108.46 MHz, tx_clk 144.74 MHz), and its configuration packs with `ecppack` when run by hand | `make routes` on 2388688 (run 39) |
+| Met on one seed | core_clk 90 MHz: seed 5 meets it (91.95 MHz at a 90 MHz constraint) with `CORE_CLK_KHZ` left at 81,250, which is not an image of the design at 90 MHz | run 41 on 2388688 |
+| Not met | The committed seed 2 reaches 69.15 MHz on core_clk and 93.39 MHz on sdram_clk, so the flow keeps no image of it to pack, and no seed other than 5 meets every clock (items 1 to 3 below) | run 39 |
+| Not met | core_clk 90 MHz on the committed seed and one other (item 1) | runs 35b to 41 |
+
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
 | CI from a clean clone with an empty `HOME` | 6 steps passed, 0 failed, 639 s from the start of `.ci/run` to its last line | `env -u HOME CI=true bash .ci/run` on 19cf170, whose tree differs from the final commit only in documents and run records |
-| Routes of the released RTL finish | Seeds 1, 3 and 5 of the release route to no overuse at router2 iteration 279, 312 and 469, in 2,660, 2,636 and 3,503 s with placement. Seed 2 turned upward from 172 overused wires and was stopped (known issues). Every seed of run 37 routed as well | `make release` on 6fbbfde, and `make routes` on dec01cf (run 37) |
-| Clocks other than core_clk and sdram_clk, and hold, in the routed design | On seeds 1, 3 and 5 of the release: tx_clk 126.73 to 146.61 MHz (125), each receive clock at least 141.22 MHz (125), qspi_sck at least 134.79 MHz (50), the capture clock's transfer to sdram_clk 1.98 to 2.63 ns of 5.5 ns, no hold violation | `make release` on 6fbbfde |
-| Receive clock route check on the routed design (DR-14) | Ports 6 and 7 at 0.575 ns, inside 0.45 to 1.05 ns, every port on its own buffer, on seeds 1, 3 and 5 of the release and all four seeds of run 37 | `make release` on 6fbbfde, `make routes` on dec01cf |
-| SDRAM DQ route check on the routed design | Worst write data route 2.149 to 2.442 ns and worst enable 1.418 to 1.761 ns against the 3.1 ns margin on seeds 1, 3 and 5 of the release (2.000 to 2.171 ns on run 37). With one region over every DQ pad row, run 35b and run 36 had write data routes of 3.103 to 3.755 ns | `make release` on 6fbbfde, and runs 35b to 37 |
+| Routes of the released RTL finish | Every seed of run 39 routes to no overuse: seeds 2, 1, 3 and 5 at router2 iteration 201, 303, 268 and 211, each route 2,120 to 2,722 s with placement. In the release on 6fbbfde seeds 1, 3 and 5 routed and seed 2 turned upward from 172 overused wires and was stopped (known issues) | `make routes` on 2388688 (run 39), `make release` on 6fbbfde |
+| Clocks other than core_clk and sdram_clk, and hold, in the routed design | On all four seeds of run 39: tx_clk 135.98 to 152.14 MHz (125), each receive clock at least 144.30 MHz (125), qspi_sck at least 137.36 MHz (50), the capture clock's transfer to sdram_clk 1.65 to 1.88 ns of 5.5 ns, no hold violation | `make routes` on 2388688 |
+| Every clock on one seed | Seed 5 of run 39: core_clk 91.95 MHz (81.25), sdram_clk 108.46 MHz (100), tx_clk 144.74 MHz, every receive clock, qspi_sck, hold and every routed check. `ecppack --compress` on its configuration, run by hand, wrote 1,669,776 bytes (not kept) | `make routes` on 2388688 |
+| Crossing check on the routed design | 23 crossings within their bounds and 679 synchronizer hops, worst 0.96 ns against 1.0 ns, on all four seeds. The release of 6fbbfde failed it on seeds 1 and 5 (known issues) | `make routes` on 2388688 |
+| Receive clock route check on the routed design (DR-14) | Ports 6 and 7 at 0.575 ns, inside 0.45 to 1.05 ns, every port on its own buffer, on all four seeds of run 39 and every routed seed of the release | `make routes` on 2388688, `make release` on 6fbbfde |
+| SDRAM DQ route check on the routed design | Worst write data route 2.017 to 2.975 ns and worst enable 1.394 to 1.566 ns against the 3.1 ns margin on all four seeds of run 39. With one region over every DQ pad row, run 35b and run 36 had write data routes of 3.103 to 3.755 ns | `make routes` on 2388688, and runs 35b and 36 |
 | Key select in slot groups | The select reads the field vector in four groups of six slots, each with its own picks and a kept 64-bit partial, with the cycle behaviour unchanged. `unit-classify`, `test-key-slots`, `four-state-classify`, `sim`, `unit-lane-model`, `merged-registers` (107 groups, none that must stay apart), `ooc-classify` (160.95 MHz), the six `fullrate` phases with the figures of 3380b27 (1.850, 2.746, 2.746, 1.322, 1.195 and 1.315 us, 0 lost), `sim-review` (31 of 31, worst 3.688 us), `tb-coverage` (97.6% of 2,786 lines), `four-state-top` and `netlist-smoke` (823 frames, 0 lost, 1,669 checks) pass. `make unit-sizes` counts 53,101 LUTs and 36,371 flip-flops | by hand on the RTL of 0736e27 |
 | SDRAM controller flag from its state | `initialized` follows the controller's state, one cycle after the mode command. `unit-sdram` and `unit-sdram-power-up` (23,258 checks, 0 failures, 0 model violations), `unit-sdram-planted`, `unit-capture` with the flush bench, `ooc-sdram` (141.3 MHz against 134 MHz), and the top-level `short`, `sdram_reset`, `capture_flood` (1,064 flagged, 455 records, 609 drops), `capture_reset` (96 flagged, 88 records, 8 drops), `worst_case` (3.034 us) and `core_reset` pass | by hand on 2388688 |
 | Capture writer's end flags and lane mask | The record end flag is a 33rd bit of the word queue's LUT RAM and the beat's enable a shifting copy of the burst's lane mask, which took the eight-LUT paths into `RING_WRITE`'s clock enable out of sdram_clk (run 37). `unit-capture` and the flush bench pass, and the flush bench fails with the finished burst's mask loaded in place of the next one | `make unit-capture` on d3cce5e, and the release on 6fbbfde |
@@ -123,45 +140,49 @@ row of this table.
 
 ### Known issues
 
-1. **core_clk misses 90 MHz, and release 1.0 runs at 81.25 MHz.** No
-   finished route of the released RTL met 90 MHz. The best routed figures are
-   86.63 MHz (run 35b, seed 2) and 84.87 MHz on the committed seed of run 37,
-   whose other seeds reached 74.04, 76.74 and 82.07 MHz. Earlier rounds of
-   path cuts reached 72.61, 76.83 and 81.51 MHz on older netlists (runs 18b,
-   19 and 20-2). Most of each worst path is routing, on single wires between
-   units or on detours around congested tiles: 5.10 ns of a 6-tile net in a
-   parser select loop, 11.34 ns of a net between two points 6 tiles apart in
-   lane 0's key select (release of 6fbbfde, seeds 1 and 5), the counter read
-   index, the capture decision into the window ring, the node record write
-   registers into the parser's table select and the entry check's decode
-   (runs 35b to 37). By the closure rule, release 1.0 runs core_clk at the
-   highest PLL setting that the committed seed and one other meet, which run
-   37 put at 81.25 MHz (25 MHz / 4 x 13), below 82.07 and 84.87 MHz and above
-   the floors of 76.9 MHz (host bus) and 71.2 MHz (latency sum). The
-   Specification chapter restates the latency sum (273 cycles, 3.384 us) and
-   the lane margins there, and the full-rate phases, `worst_case` and the
-   review scenarios pass at that clock (release of 6fbbfde). Seeds 1 and 3 of
-   the release meet 81.25 MHz by a small margin (81.97 and 82.06 MHz), seed 5
-   does not (65.28 MHz), and seed 2 did not finish (item 3). Run 38 showed
-   the routes unchanged between the 81.25 and 83.33 MHz settings.
-2. **sdram_clk misses 100 MHz on most seeds.** Run 37 gave 96.21, 98.11 and
-   95.75 MHz on seeds 2, 1 and 5 and 101.39 MHz on seed 3, on paths of eight
-   LUTs into the clock enable of the capture writer's `RING_WRITE`, which
-   d3cce5e removes. The release of 6fbbfde then gives 99.63 and 91.90 MHz on
-   seeds 1 and 3, on paths from the controller's registers through its
-   command choice into the clock enable of `initialized`, a flag that sits 22
-   to 38 tiles away by its loads, and 102.64 MHz on seed 5. 2388688 takes the
-   flag from the state alone (run 39). A region holding the controller and
-   the capture writer's sdram side beside the pads (run 38) lowered core_clk
-   and tx_clk and stopped two placements, and was dropped.
+1. **core_clk misses 90 MHz on the committed seed, and release 1.0 runs at
+   81.25 MHz.** The best routed figures before the release clock were 86.63
+   MHz (run 35b, seed 2) and 84.87 MHz on the committed seed of run 37, whose
+   other seeds reached 74.04, 76.74 and 82.07 MHz. By the closure rule,
+   release 1.0 runs core_clk at the highest PLL setting that the committed
+   seed and one other meet, which run 37 put at 81.25 MHz (25 MHz / 4 x 13),
+   below 82.07 and 84.87 MHz and above the floors of 76.9 MHz (host bus) and
+   71.2 MHz (latency sum). The Specification chapter restates the latency sum
+   (273 cycles, 3.384 us) and the lane margins there, and the full-rate
+   phases, `worst_case` and the review scenarios pass at that clock (release
+   of 6fbbfde). The routes of the final RTL (run 39) reach 69.15, 81.06, 83.35
+   and 91.95 MHz on seeds 2, 1, 3 and 5, so the committed seed misses even the
+   release setting. Seed 5 also meets a 90 MHz constraint (run 41). The
+   release of 6fbbfde gave 81.97, 82.06 and 65.28 MHz on seeds 1, 3 and 5.
+   Each worst path is mostly routing, on single nets that detour around
+   congested tiles: 12.45 of 14.47 ns on the capture decision with a 5.43 ns
+   net between adjacent tiles (run 39 seed 2), 6.32 ns over three tiles on a
+   key select pick copy (run 39 seed 1), 11.34 ns between points 6 tiles
+   apart (release seed 5), and in earlier runs the counter read index, the
+   node record write registers and the entry check's decode. The figures move
+   by 10 to 20 MHz from seed to seed and from one small RTL change to the next
+   (run 40). Runs 38 and 41 showed placement and route unchanged between the
+   81.25, 83.33 and 90 MHz settings. The committed seed is still 2. Seed 5 is
+   the only seed that closes, and it was not made the committed seed after
+   the fact, because the bar asks for a second closing seed as well.
+2. **sdram_clk misses 100 MHz on three of four seeds.** Run 39 gives 93.39,
+   95.75 and 93.72 MHz on seeds 2, 1 and 3 and 108.46 MHz on seed 5. The
+   worst paths are a controller register through the command choice into a
+   clock enable (seed 2), the capture writer's request choice into
+   `request_address` (seed 1) and the SDRAM domain's reset net, 9.99 ns from
+   its synchronizer (seed 3). Each unit alone closes at 141 MHz or more, so
+   these are placement spread. d3cce5e removed the eight-LUT paths into
+   `RING_WRITE` (run 37) and 2388688 those into `initialized` (release of
+   6fbbfde). A region beside the pads (run 38) and a reset copy for the
+   controller (run 40) each lowered core_clk and were taken back.
 3. **No bitstream from the flow.** nextpnr stops on a missed clock before it
-   keeps the configuration, and the committed seed 2 of the release did not
-   finish: it fell to 172 overused wires at iteration 90, then turned upward
-   to 6,425 at iteration 169 and was stopped. Seed 5 of run 36 did the same.
-   The routes finish only with the growing congestion cost of 63bb4c1, under
-   which a route can also diverge, for reasons not looked into. `ecppack
-   --compress` on seed 2's unfinished configuration of run 37, run by hand,
-   packed it without error. No bitstream is kept.
+   keeps the configuration, so `make routes` on 2388688 has no image of the
+   committed seed to pack. Seed 5's configuration packs when `ecppack` is run
+   by hand (run 39), and no bitstream is kept. The routes finish only with
+   the growing congestion cost of 63bb4c1, under which a route can also
+   diverge, for reasons not looked into: seed 2 of the release of 6fbbfde fell
+   to 172 overused wires at iteration 90 and then rose to 6,425 at iteration
+   169, and seed 3 of run 40 and seed 5 of run 36 did the same.
 4. **The design is over its LUT and block RAM estimates.** The netlist of
    5964fb0 holds 53,512 LUTs (46,346 LUT4 and 3,583 CCU2C of two LUTs each),
    37,984 flip-flops, 968 LUT RAMs and 162 DP16KD, against the 49,700 LUTs and
@@ -238,13 +259,15 @@ row of this table.
    bar of the requirements, with the core_clk bar at 90 MHz and a second one
    at the release setting. `make routes` runs the routes, their checks and
    the pack alone. The run on 6fbbfde took 1 h 15 min and ended with 62 bars,
-   46 passed and 16 missed (`runs/release`): the committed seed's route and
-   the twelve bars that need its reports, the crossing check on seeds 1 and 5
-   (item 17), and "every clock and hold on one of 1, 3, 5", since seeds 1 and
-   3 miss sdram_clk and seed 5 core_clk. Every other step passed. The release
-   has not been run on 2388688, whose routes are run 39. The netlist run
-   checks at the pins only, with a block RAM model written for it because the
-   installed Yosys models DP16KD as a black box. No bitstream is kept.
+   46 passed and 16 missed (`runs/release`): the committed seed's route, which
+   diverged, and the twelve bars that need its reports, the crossing check on
+   seeds 1 and 5 (item 17), and "every clock and hold on one of 1, 3, 5". Every
+   other step passed. The release has not been run on 2388688, whose RTL
+   differs from 6fbbfde's only in the `initialized` flag. `make routes` on
+   2388688 gives 30 bars, 26 passed and 4 missed (run 39: core_clk at 90 MHz
+   and at the release setting, sdram_clk and the bitstream, all on seed 2).
+   The netlist run checks at the pins only, with a block RAM model written for
+   it because the installed Yosys models DP16KD as a black box.
 9. **DR-27 is not corrected.** With 4-word records (snap length 0) and a
    `RING_READ` write after each record, the host read buffer's restarts add a
    read burst every 66 clocks. The capture writes then get 78.32% of the
@@ -313,13 +336,14 @@ row of this table.
     eed076c (23.9 M states, 145 s). The models run neither in CI nor in the
     release, and the capture ring model as changed in 1466219 and c11cee2 has
     been checked only by hand.
-17. **Synchronizer hops over 1.0 ns on two seeds.** The crossing check of the
-    release fails on seed 1 (a hop of a transmit FIFO pointer synchronizer of
-    port 1, 1.20 ns) and seed 5 (another hop of port 1 and the port reset
-    chains of ports 5 and 7, 1.16 to 1.19 ns), against the 1.0 ns bound.
-    Each chain is placed in one tile, so these are routes around congestion
-    inside the tile. Seed 3 and every seed of run 37 kept every hop at 0.96 ns
-    or less. The hops are not routed ahead of the rest.
+17. **Synchronizer hops over 1.0 ns on two seeds of the release.** The
+    crossing check of the release of 6fbbfde fails on seed 1 (a hop of a
+    transmit FIFO pointer synchronizer of port 1, 1.20 ns) and seed 5 (another
+    hop of port 1 and the port reset chains of ports 5 and 7, 1.16 to 1.19
+    ns), against the 1.0 ns bound. Each chain is placed in one tile, so these
+    are routes around congestion inside the tile, and the hops are not routed
+    ahead of the rest. Every seed of run 39 and of run 37 kept every hop at
+    0.96 ns or less.
 18. **Unit benches keep their own 90 MHz core clocks.** The top-level
     testbench reads its core clock from the core PLL and measures it at
     power-up, but `unit-host`, `unit-capture`, its flush bench, `unit-mac` and

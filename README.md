@@ -90,7 +90,7 @@ closed, because the committed seed misses two clocks.
 |---|---|---|
 | Met | Every simulation, unit, planted-fault, pin and flow bar of the release: the six full-rate phases and `worst_case` at 81.25 MHz with 0 lost (worst 3.042 us), 31 of 31 review scenarios, 97.6% line coverage, `netlist-smoke`, `four-state-top`, every unit alone a third above its clock | `make release` on 6fbbfde |
 | Met | Every seed routes to no overuse, with hold, the crossing check, the receive clock route check and the SDRAM DQ route check passing on all four. Seed 5 meets every clock (core_clk 91.95 MHz, sdram_clk 108.46 MHz, tx_clk 144.74 MHz), and its configuration packs with `ecppack` when run by hand | `make routes` on 2388688 (run 39) |
-| Met on one seed | core_clk 90 MHz: seed 5 meets it (91.95 MHz at a 90 MHz constraint) with `CORE_CLK_KHZ` left at 81,250, which is not an image of the design at 90 MHz | run 41 on 2388688 |
+| Seen on one seed, not an image | core_clk 90 MHz: the route of seed 5 with the PLL set to 90 MHz gives 91.95 MHz, with `CORE_CLK_KHZ` left at 81,250, so its clock monitors and MDIO divider are those of 81.25 MHz | run 41 on 2388688 |
 | Not met | The committed seed 2 reaches 69.15 MHz on core_clk and 93.39 MHz on sdram_clk, so the flow keeps no image of it to pack, and no seed other than 5 meets every clock (items 1 to 3 below) | run 39 |
 | Not met | core_clk 90 MHz on the committed seed and one other (item 1) | runs 35b to 41 |
 

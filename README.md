@@ -98,7 +98,7 @@ closed, because the committed seed misses two clocks.
 
 | Item | Figure | Run |
 |---|---|---|
-| CI from a clean clone with an empty `HOME` | 6 steps passed, 0 failed, 639 s from the start of `.ci/run` to its last line | `env -u HOME CI=true bash .ci/run` on 19cf170, whose tree differs from the final commit only in documents and run records |
+| CI from a clean clone with an empty `HOME` | 6 steps passed, 0 failed, 712 s from the start of `.ci/run` to its last line | `env -u HOME CI=true bash .ci/run` on 3feba8a, whose tree differs from the final commit only in documents and run records (and on 48623f8 and 0730e15, 830 and 682 s) |
 | Routes of the released RTL finish | Every seed of run 39 routes to no overuse: seeds 2, 1, 3 and 5 at router2 iteration 201, 303, 268 and 211, each route 2,120 to 2,722 s with placement. In the release on 6fbbfde seeds 1, 3 and 5 routed and seed 2 turned upward from 172 overused wires and was stopped (known issues) | `make routes` on 2388688 (run 39), `make release` on 6fbbfde |
 | Clocks other than core_clk and sdram_clk, and hold, in the routed design | On all four seeds of run 39: tx_clk 135.98 to 152.14 MHz (125), each receive clock at least 144.30 MHz (125), qspi_sck at least 137.36 MHz (50), the capture clock's transfer to sdram_clk 1.65 to 1.88 ns of 5.5 ns, no hold violation | `make routes` on 2388688 |
 | Every clock on one seed | Seed 5 of run 39: core_clk 91.95 MHz (81.25), sdram_clk 108.46 MHz (100), tx_clk 144.74 MHz, every receive clock, qspi_sck, hold and every routed check. `ecppack --compress` on its configuration, run by hand, wrote 1,669,776 bytes (not kept) | `make routes` on 2388688 |

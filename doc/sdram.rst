@@ -404,7 +404,7 @@ Command schedule
 
 A request is held in a single pending register. Its row is compared with the
 open row of its bank in the cycle after it is taken, and the controller then
-issues one command per clock, in this order of choice:
+issues at most one command every second clock, in this order of choice:
 
 1. when a refresh is due, PRECHARGE ALL once every open bank allows it, then
    AUTO REFRESH once tRP has passed, and nothing for requests meanwhile
@@ -418,6 +418,25 @@ READ 8 clocks after either. A PRECHARGE waits for tRAS, for 8 clocks after a
 READ and for 9 clocks after a WRITE (seven more words and tWR). The pending
 register is free again in the cycle after the READ or WRITE, so the next
 request can open its row while the burst is on the bus.
+
+Command choice
+~~~~~~~~~~~~~~
+
+The choice reads no counter directly. Every wait it needs (tRCD, tRAS and the
+burst waits before a PRECHARGE, tRP and tRC, tRRD, the bus waits, and the
+"every open bank allows a PRECHARGE" and "every bank idle" terms) is a flag
+registered from the counters, together with the open flag and the row compare
+of the pending request's bank. A flag holds "at most 1 a clock ago", which is
+"zero now" whenever no command was chosen in the clock before, since a counter
+is only loaded by a command. In the clock after any command the choice is NOP
+(``after_command``), so a flag is never read while it is out of date. No two
+commands of this schedule were closer than two clocks apart except a PRECHARGE
+ALL for a refresh right after the single PRECHARGE of a row miss, which now
+waits one clock more, so the schedule and the Bandwidth figures are otherwise
+unchanged. The change took the choice from eight LUTs and two bank selects of
+counters to a few LUTs of registered flags, for the sdram_clk paths of run 39
+(`runs/pnr-full`). The cycle after a command being free also means that a
+tRCD of one clock can no longer be seen by the bench (Model and unit test).
 
 Commands leave a register of the controller, pass ``io_command`` one cycle
 later and the pin stage's register one cycle after that. The eight words of a
@@ -537,8 +556,10 @@ Reset in traffic                        six resets asserted at a random point of
 
 ``make unit-sdram`` runs it, ``make unit-sdram-power-up`` runs it with the full
 10,000-clock wait, and ``make unit-sdram-planted`` builds the controller with
-``T_RCD`` one clock short and passes only if the model stops the run with its
-tRCD error.
+``T_RFC`` at 2 clocks instead of 7 and passes only if the model stops the run
+with its tRFC error. A ``T_RCD`` one clock short is no longer a fault that the
+bench can see, because the controller leaves a clock free after every command
+(Command choice), so it is not planted.
 
 Pin stage
 ---------

@@ -284,7 +284,10 @@ that shifts at each beat and is loaded from the next burst's mask at the eighth.
 mask of the finished burst loaded in place of the next one. Out of context
 ``capture_sdram`` reaches 141.7 MHz with 1,298 LUTs and 650 flip-flops
 (``make ooc-capture``, default seed), where the worst path is now the write
-request's lane mask.
+request's lane mask. With the read request on the registered read condition
+(3da24ef) it reaches 149.1 MHz with 1,297 LUTs and 651 flip-flops, and the
+controller with its registered choice flags (7f69edf) 179.5 MHz with 325 LUTs
+and 272 flip-flops (``make ooc-capture`` and ``make ooc-sdram`` on f4ca1bc).
 
 The figures of the table below are those of the first closure. The core side
 had reached 103.7 MHz with its path from a job queue head through a 32-bit
@@ -697,7 +700,10 @@ every 66 clocks (227 in 15,000 clocks). The capture writes then get 78.32% of
 the clocks, 2.51 Gb/s, with 11,748 write words, and the efficiency is 90.43%,
 where ec923f6 gave 39.99% and 52.15%. Both figures of 0f0975a are above the
 70% (2.24 Gb/s) that the Specification chapter assumes for capture writes and
-host reads together.
+host reads together. Since 3da24ef a read request waits one clock after the
+last word of a read, and the same run gives 11,708 write words, 228 read
+bursts, writes 78.05% of the clocks (2.50 Gb/s) and an efficiency of 90.21%
+(``make unit-capture`` on 3da24ef).
 
 ``unit-capture`` fails when the capture writes of any of these runs fall below
 the sequential figure less 17 clocks (eight words and 9 lost) per read burst

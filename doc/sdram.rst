@@ -148,6 +148,16 @@ one at a time as held data under a request toggle and come back with an
 acknowledge toggle. Each word carries the restart epoch in which it was
 fetched, and the core side throws away a word of an older epoch.
 
+A read burst is requested from a registered copy of the condition "ring words
+left to fetch and at most 8 words buffered" (``read_waiting``), and not in the
+clock after the last word of a read or a restart (``read_settle``), when the
+copy can be out of date. The testbench of ``make unit-capture`` checks the
+condition itself in the clock of every read request and fails the run on a
+request without it. A proof of the same rule by k-induction does not close on
+the unit alone, because it reaches states in which the ring write pointer
+passes the fetch pointer, which only the ring full rule of the core side and a
+``RING_READ`` inside the filled part keep out.
+
 A ``RING_READ`` write that ``host_core`` takes during the hold, or after it up
 to the cycle of the ``ring_flushed`` pulse, is cleared by the flush. It does
 not restart the buffer, which the flush has restarted at 0. A write in any
@@ -437,6 +447,16 @@ unchanged. The change took the choice from eight LUTs and two bank selects of
 counters to a few LUTs of registered flags, for the sdram_clk paths of run 39
 (`runs/pnr-full`). The cycle after a command being free also means that a
 tRCD of one clock can no longer be seen by the bench (Model and unit test).
+
+``make formal-sdram`` proves by k-induction, at the controller's default
+parameters and for every input sequence after a reset, that each flag equals
+the zero test of its counter in every clock outside reset with
+``after_command`` low, and that the flags of the pending request's bank and
+the row compare do so whenever ``pending_valid`` and ``pending_settled`` are
+also set. It also proves that the choice and ``io_command`` are NOP in the
+clock after any other command. A cover run with a 4-clock power-up wait then
+reaches a READ, a WRITE and a row miss PRECHARGE chosen on settled flags. The
+proof and the cover take about 15 s together.
 
 Commands leave a register of the controller, pass ``io_command`` one cycle
 later and the pin stage's register one cycle after that. The eight words of a

@@ -25,8 +25,9 @@ pack: $(SYNTH_DIR)/ipf_top.json $(LPF_FILES)
 pnr: $(PNR_DIR)/seed$(SEED)/ipf_top.config
 
 # router2 runs with its alternative weights, with which the congestion in the field vector
-# rows came down to a few wires where the default weights turned back at about 150, and with
-# a present congestion cost that grows in each iteration (flow/router_settings.py)
+# rows came down to a few wires where the default weights turned back at about 150, with
+# a present congestion cost that grows in each iteration (flow/router_settings.py), and with
+# timing-driven ripup, which took the committed seed's worst paths off their detours (run 42)
 $(PNR_DIR)/ipf_top.json: $(SYNTH_DIR)/ipf_top.json flow/router_settings.py
 	mkdir -p $(PNR_DIR)
 	$(PYTHON) flow/router_settings.py $< $@.tmp
@@ -41,7 +42,7 @@ $(PNR_DIR)/seed%/ipf_top.config: $(PNR_DIR)/ipf_top.json $(LPF_FILES) flow/floor
 	timeout 10800 nextpnr-ecp5 $(DEVICE_FLAGS) --json $< $(addprefix --lpf ,$(LPF_FILES)) \
 	    --pre-route flow/rx_clock_buffers.py --pre-route flow/synchronizers.py --pre-route flow/placement_report.py \
 	    --post-route flow/rx_clock_delays.py --post-route flow/sdram_io_delays.py \
-	    --pre-place flow/floorplan.py --placer static --router router2 --router2-alt-weights --seed $* --textcfg $@.tmp \
+	    --pre-place flow/floorplan.py --placer static --router router2 --router2-alt-weights --tmg-ripup --seed $* --textcfg $@.tmp \
 	    --report $(dir $@)report.json --detailed-timing-report \
 	    --write $(dir $@)routed.json --log $(dir $@)nextpnr.log
 	echo $$(( $$(date +%s) - $$(cat $(dir $@)start) )) > $(dir $@)runtime

@@ -144,10 +144,11 @@ core_clk, a congestion map and the cell locations from which
 Placement
 ---------
 
-.. image:: ../runs/pnr-full/placement-run39.png
+.. image:: ../runs/pnr-full/placement-run42.png
 
-The picture shows the routed placement of seed 5 of this floorplan on the
-netlist of release 1.0 (2388688, run 39), the seed that meets every clock,
+The picture shows the routed placement of the committed seed 2 of this
+floorplan on the netlist of release 1.0 (RTL of 2388688), the route that the
+release of 726a391 packs (run 42 and the release give the same picture),
 drawn by ``scripts/placement_png.py``: one square per tile in the
 colour of the unit with most cells there, dark and light red the parsers of
 lanes 0 and 1, dark and light blue their extractors, dark and light green their

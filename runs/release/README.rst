@@ -3,8 +3,54 @@ Release runs
 
 ``make release`` runs every release step of the requirements from an empty
 build folder and ends with ``scripts/release_summary.py``, one line per bar.
-``summary-3380b27.txt``, ``summary-1c42dd5.txt`` and ``summary-6fbbfde.txt``
-are those summaries, copied as written.
+``summary-3380b27.txt``, ``summary-1c42dd5.txt``, ``summary-6fbbfde.txt`` and
+``summary-726a391.txt`` are those summaries, copied as written.
+
+Release run of 726a391
+----------------------
+
+The run started at 12:40 UTC on 2026-12-23 in a fresh clone of 726a391 with an
+empty build folder and an empty ``HOME``, with ``make release BUILD=build
+RELEASE_JOBS=8``. Its RTL is that of 2388688, and 726a391 adds router2's
+timing-driven ripup to the flow (``runs/pnr-full``, run 42). It took 1 h 10 min
+(4,251 s) and ended with 62 bars, 61 passed and 1 missed, core_clk at 90 MHz.
+The synthesized netlist and the router's input are byte for byte the files of
+run 42, and every route ended at the same iteration with the same figures.
+
+====  ==========  ==========  ==========  ==========  ===========  ====================
+Seed  Router      core_clk    sdram_clk   tx_clk      Route with   Outcome
+      iteration   (81.25)     (100)       (125)       placement
+====  ==========  ==========  ==========  ==========  ===========  ====================
+2     581         81.83       100.49      129.95      3,677 s      every clock met,
+                                                                   bitstream of
+                                                                   1,675,694 bytes
+1     304         81.81       101.82      152.14      3,000 s      every clock met
+3     247         80.28       103.31      135.98      3,061 s      core_clk missed
+5     181         88.64       103.43      142.03      2,425 s      every clock met
+====  ==========  ==========  ==========  ==========  ===========  ====================
+
+On every seed hold is met, the receive clocks reach 138.35 MHz or more and
+qspi_sck 134.26 MHz or more, the crossing check passes (23 crossings, 679
+synchronizer hops, worst 0.96 ns), the receive clock route check passes (ports
+6 and 7 at 0.575 ns), the SDRAM DQ routes are 2.017 to 2.282 ns against 3.1
+ns, and the capture transfer is 1.57 to 1.82 ns of 5.5 ns. The bitstream is
+not kept. The core_clk bar at 90 MHz is missed on every seed (81.83 MHz on the
+committed seed, 88.64 MHz at best), and the committed seed's worst path is lane
+1's node record register through the parser's transition decode to
+``table_select``, 12.22 ns with 9.85 ns of routing.
+
+Every other step passed at 81.25 MHz, with the same figures as the release of
+6fbbfde except one line point fewer: the six full-rate phases at 2.043, 3.034, 3.042, 1.442, 1.346 and
+1.426 us with 0 lost, ``worst_case`` 3.034 us against its 3.384 us bound, 31
+of 31 review scenarios with the worst latency 3.488 us in ``tx_reset``, line
+coverage 97.6% of 2,787 lines, ``netlist-smoke`` (823 frames, 1,670 checks),
+``four-state-top``, the units alone, every planted-fault step and the pin,
+flow and SDRAM pin stage checks.
+
+.. image:: ../pnr-full/placement-run42.png
+
+The placement of seed 2 drawn from this release's routed netlist is the same
+picture as run 42's, byte for byte.
 
 Release run of 6fbbfde
 ----------------------

@@ -62,67 +62,64 @@ nextpnr-ecp5 0.11, Verilator 5.046, Icarus Verilog 13, g++ 12 and Python 3.
 ## Status
 
 Each figure below names the run and commit that made it, and the runs that
-decided something are recorded under `runs/`. No route of the released RTL
-met core_clk 90 MHz on the committed seed, so release 1.0 runs core_clk at
-81.25 MHz, the highest core PLL setting that run 37 supported (0a7bbb2,
-Specification chapter, Clocks). 90 MHz remains the grade 8 target. The RTL
-is that of 2388688, which takes the SDRAM controller's `initialized` from its
+decided something are recorded under `runs/`. No route met core_clk 90 MHz on
+the committed seed, so release 1.0 runs core_clk at 81.25 MHz, the highest
+core PLL setting that the committed seed and another seed meet (0a7bbb2,
+Specification chapter, Clocks). 90 MHz remains the grade 8 target. The RTL is
+that of 2388688, which takes the SDRAM controller's `initialized` from its
 state alone. Before it, be5642f resets the sent-frame count handshake by the
 port reset only (DR-53), and d3cce5e carries the capture writer's record end
-flags in its LUT RAM with a shifting lane mask. A reset copy tried after it
-(bd95859) was taken back in 3feba8a, so the RTL of the final commit equals
-that of 2388688. The routes of this RTL come from `make routes` on 2388688
-(run 39 in `runs/pnr-full`), and the release figures from `make release` on
-6fbbfde, whose RTL is that of be5642f and differs from 2388688 only in the
-`initialized` flag. The checks run by hand on 2388688 are listed in the row
-"SDRAM controller flag from its state". Rows that name an earlier commit keep
-the figure of that run, because the release does not repeat it. "Pass" in the
-review table of `doc/design_review.rst` refers to the tree that a row names,
-and otherwise to 3380b27. The CI figures of the final commit are in the first
-row of this table.
+flags in its LUT RAM with a shifting lane mask. 726a391 routes with router2's
+timing-driven ripup (run 42). The release figures come from `make release` on
+726a391 from a clean clone (`runs/release`), whose netlist is the file that
+run 42 routed, byte for byte. Changes tried after 2388688 and taken back are
+recorded in `runs/pnr-full` (runs 40, 43 and 44). Rows that name an earlier
+commit keep the figure of that run, because the release does not repeat it.
+"Pass" in the review table of `doc/design_review.rst` refers to the tree that
+a row names, and otherwise to 3380b27. The CI figures of the final commit are
+in the first row of the Met table.
 
 ### Release 1.0
 
-Release 1.0 is the grade 8 image at a core clock of 81.25 MHz. It is not
-closed, because the committed seed misses two clocks.
+Release 1.0 is the grade 8 image at a core clock of 81.25 MHz, made by `make
+release` on 726a391 from a clean clone in 1 h 10 min: 62 bars, 61 passed, and
+the one miss is core_clk at 90 MHz (`runs/release`, `summary-726a391.txt`).
 
 | | Figure | Run |
 |---|---|---|
-| Met | Every simulation, unit, planted-fault, pin and flow bar of the release: the six full-rate phases and `worst_case` at 81.25 MHz with 0 lost (worst 3.042 us), 31 of 31 review scenarios, 97.6% line coverage, `netlist-smoke`, `four-state-top`, every unit alone a third above its clock | `make release` on 6fbbfde |
-| Met | Every seed routes to no overuse, with hold, the crossing check, the receive clock route check and the SDRAM DQ route check passing on all four. Seed 5 meets every clock (core_clk 91.95 MHz, sdram_clk 108.46 MHz, tx_clk 144.74 MHz), and its configuration packs with `ecppack` when run by hand | `make routes` on 2388688 (run 39) |
-| Seen on one seed, not an image | core_clk 90 MHz: the route of seed 5 with the PLL set to 90 MHz gives 91.95 MHz, with `CORE_CLK_KHZ` left at 81,250, so its clock monitors and MDIO divider are those of 81.25 MHz | run 41 on 2388688 |
-| Not met | The committed seed 2 reaches 69.15 MHz on core_clk and 93.39 MHz on sdram_clk, so the flow keeps no image of it to pack, and no seed other than 5 meets every clock (items 1 to 3 below) | run 39 |
-| Not met | core_clk 90 MHz on the committed seed and one other (item 1) | runs 35b to 41 |
+| Met | The committed seed 2 routes to no overuse and meets every clock at the release setting: core_clk 81.83 MHz (81.25), sdram_clk 100.49 MHz (100), tx_clk 129.95 MHz (125), every receive clock at 138.35 MHz or more (125), qspi_sck 134.26 MHz (50), no hold violation. The crossing, receive clock and SDRAM DQ route checks pass, and the flow packs its route to a bitstream of 1,675,694 bytes with `ecppack` (not kept) | `make release` on 726a391 |
+| Met | Seeds 1 and 5 meet every clock as well (core_clk 81.81 and 88.64 MHz, sdram_clk 101.82 and 103.43 MHz). Seed 3 meets every clock but core_clk (80.28 MHz). Every seed passes hold and the three route checks | `make release` on 726a391, and run 42 |
+| Met | Every simulation, unit, planted-fault, pin and flow bar of the release: the six full-rate phases and `worst_case` at 81.25 MHz with 0 lost (worst 3.042 us), 31 of 31 review scenarios, 97.6% line coverage, `netlist-smoke`, `four-state-top`, every unit alone a third above its clock | `make release` on 726a391 |
+| Not met | core_clk 90 MHz on the committed seed and one other: 81.83 MHz on seed 2 and 88.64 MHz at best (seed 5). 81.25 MHz is the highest core PLL setting that the committed seed and another seed meet (item 1) | `make release` on 726a391, runs 35b to 44 |
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| CI from a clean clone with an empty `HOME` | 6 steps passed, 0 failed, 712 s from the start of `.ci/run` to its last line | `env -u HOME CI=true bash .ci/run` on 3feba8a, whose tree differs from the final commit only in documents and run records (and on 48623f8 and 0730e15, 830 and 682 s) |
-| Routes of the released RTL finish | Every seed of run 39 routes to no overuse: seeds 2, 1, 3 and 5 at router2 iteration 201, 303, 268 and 211, each route 2,120 to 2,722 s with placement. In the release on 6fbbfde seeds 1, 3 and 5 routed and seed 2 turned upward from 172 overused wires and was stopped (known issues) | `make routes` on 2388688 (run 39), `make release` on 6fbbfde |
-| Clocks other than core_clk and sdram_clk, and hold, in the routed design | On all four seeds of run 39: tx_clk 135.98 to 152.14 MHz (125), each receive clock at least 144.30 MHz (125), qspi_sck at least 137.36 MHz (50), the capture clock's transfer to sdram_clk 1.65 to 1.88 ns of 5.5 ns, no hold violation | `make routes` on 2388688 |
-| Every clock on one seed | Seed 5 of run 39: core_clk 91.95 MHz (81.25), sdram_clk 108.46 MHz (100), tx_clk 144.74 MHz, every receive clock, qspi_sck, hold and every routed check. `ecppack --compress` on its configuration, run by hand, wrote 1,669,776 bytes (not kept) | `make routes` on 2388688 |
-| Crossing check on the routed design | 23 crossings within their bounds and 679 synchronizer hops, worst 0.96 ns against 1.0 ns, on all four seeds. The release of 6fbbfde failed it on seeds 1 and 5 (known issues) | `make routes` on 2388688 |
-| Receive clock route check on the routed design (DR-14) | Ports 6 and 7 at 0.575 ns, inside 0.45 to 1.05 ns, every port on its own buffer, on all four seeds of run 39 and every routed seed of the release | `make routes` on 2388688, `make release` on 6fbbfde |
-| SDRAM DQ route check on the routed design | Worst write data route 2.017 to 2.975 ns and worst enable 1.394 to 1.566 ns against the 3.1 ns margin on all four seeds of run 39. With one region over every DQ pad row, run 35b and run 36 had write data routes of 3.103 to 3.755 ns | `make routes` on 2388688, and runs 35b and 36 |
+| CI from a clean clone with an empty `HOME` | 6 steps passed, 0 failed, 814 s from the start of `.ci/run` to its last line | `env -u HOME CI=true bash .ci/run` on bbf365f, whose tree differs from the final commit only in documents and run records (and on 3feba8a, 48623f8 and 0730e15, 712, 830 and 682 s) |
+| Routes of the released RTL finish | Every seed routes to no overuse: seeds 2, 1, 3 and 5 at router2 iteration 581, 304, 247 and 181, each route 2,425 to 3,677 s with placement | `make release` on 726a391 (and run 42) |
+| Clocks other than core_clk, and hold, in the routed design | On all four seeds: tx_clk 129.95 to 152.14 MHz (125), sdram_clk 100.49 to 103.43 MHz (100), each receive clock at least 138.35 MHz (125), qspi_sck at least 134.26 MHz (50), the capture clock's transfer to sdram_clk 1.57 to 1.82 ns of 5.5 ns, no hold violation | `make release` on 726a391 |
+| Crossing check on the routed design | 23 crossings within their bounds and 679 synchronizer hops, worst 0.96 ns against 1.0 ns, on all four seeds | `make release` on 726a391 |
+| Receive clock route check on the routed design (DR-14) | Ports 6 and 7 at 0.575 ns, inside 0.45 to 1.05 ns, every port on its own buffer, on all four seeds | `make release` on 726a391 |
+| SDRAM DQ route check on the routed design | Worst write data route 2.017 to 2.282 ns and worst enable 1.394 to 1.566 ns against the 3.1 ns margin on all four seeds. With one region over every DQ pad row, run 35b and run 36 had write data routes of 3.103 to 3.755 ns | `make release` on 726a391, and runs 35b and 36 |
 | Key select in slot groups | The select reads the field vector in four groups of six slots, each with its own picks and a kept 64-bit partial, with the cycle behaviour unchanged. `unit-classify`, `test-key-slots`, `four-state-classify`, `sim`, `unit-lane-model`, `merged-registers` (107 groups, none that must stay apart), `ooc-classify` (160.95 MHz), the six `fullrate` phases with the figures of 3380b27 (1.850, 2.746, 2.746, 1.322, 1.195 and 1.315 us, 0 lost), `sim-review` (31 of 31, worst 3.688 us), `tb-coverage` (97.6% of 2,786 lines), `four-state-top` and `netlist-smoke` (823 frames, 0 lost, 1,669 checks) pass. `make unit-sizes` counts 53,101 LUTs and 36,371 flip-flops | by hand on the RTL of 0736e27 |
 | SDRAM controller flag from its state | `initialized` follows the controller's state, one cycle after the mode command. `unit-sdram` and `unit-sdram-power-up` (23,258 checks, 0 failures, 0 model violations), `unit-sdram-planted`, `unit-capture` with the flush bench, `ooc-sdram` (141.3 MHz against 134 MHz), and the top-level `short`, `sdram_reset`, `capture_flood` (1,064 flagged, 455 records, 609 drops), `capture_reset` (96 flagged, 88 records, 8 drops), `worst_case` (3.034 us) and `core_reset` pass | by hand on 2388688 |
 | Capture writer's end flags and lane mask | The record end flag is a 33rd bit of the word queue's LUT RAM and the beat's enable a shifting copy of the burst's lane mask, which took the eight-LUT paths into `RING_WRITE`'s clock enable out of sdram_clk (run 37). `unit-capture` and the flush bench pass, and the flush bench fails with the finished burst's mask loaded in place of the next one | `make unit-capture` on d3cce5e, and the release on 6fbbfde |
-| Worst-case latency within 4 us by construction | The Specification chapter's sum is 273 core cycles, 3.384 us at the 81.25 MHz of release 1.0, 272 cycles (3.05 us) at 90 MHz and 273 cycles (3.44 us) at 80 MHz. The sum holds down to 71.2 MHz and the host bus down to 76.9 MHz. `worst_case` (lane 1's four ports committing 260-byte frames of 24 headers with four profiles together, parser slots full) checks its derived sum against the section's total for the testbench's core clock, which the testbench reads from the core PLL and measures at power-up, and measures 3.034 us against the 3.384 us bound | Latency section, and `make sim-review` in the release on 6fbbfde |
-| Lane load at 64 bytes with four profiles (DR-30) | Verdicts at least 9 cycles apart, 53.6 MHz of need, a margin of 1.52 at 81.25 MHz (1.68 at 90 MHz, 1.49 at 80 MHz). `drift_64`, every PHY 15,000 ppm fast for 2 ms, gives 24,160 frames, 0 lost, verdicts at least 9 cycles apart in both lanes and receive FIFOs at a mean of 15.8 to 19.5 words | Lane load section, and `make fullrate` in the release on 6fbbfde |
+| Worst-case latency within 4 us by construction | The Specification chapter's sum is 273 core cycles, 3.384 us at the 81.25 MHz of release 1.0, 272 cycles (3.05 us) at 90 MHz and 273 cycles (3.44 us) at 80 MHz. The sum holds down to 71.2 MHz and the host bus down to 76.9 MHz. `worst_case` (lane 1's four ports committing 260-byte frames of 24 headers with four profiles together, parser slots full) checks its derived sum against the section's total for the testbench's core clock, which the testbench reads from the core PLL and measures at power-up, and measures 3.034 us against the 3.384 us bound | Latency section, and `make sim-review` in the release on 726a391 |
+| Lane load at 64 bytes with four profiles (DR-30) | Verdicts at least 9 cycles apart, 53.6 MHz of need, a margin of 1.52 at 81.25 MHz (1.68 at 90 MHz, 1.49 at 80 MHz). `drift_64`, every PHY 15,000 ppm fast for 2 ms, gives 24,160 frames, 0 lost, verdicts at least 9 cycles apart in both lanes and receive FIFOs at a mean of 15.8 to 19.5 words | Lane load section, and `make fullrate` in the release on 726a391 |
 | Short top-level testbench against the model, with the SDRAM model and a PHY management model on the pins | `short`, `mdio` and `statistics` pass at 81.25 MHz. `short` receives 903 frames with 0 lost, 16,146 checks passed and a worst latency of 1.986 us, `mdio` 464 frames with 12,461 checks, and `statistics` 690 frames with 15,839 checks | `make sim` in CI on 48623f8 |
-| Review scenarios | All 31 pass at 81.25 MHz, the worst latency 3.488 us in `tx_reset`, `capture_flood` with 1,064 flagged, 455 records and 609 drops counted exactly, `capture_reset` with 96 flagged, 88 records and 8 drops. They are `order`, `swap_refuse`, `clock_stop`, `discard_counts`, `core_reset`, `tx_reset`, `drift`, `corners`, `sdram_reset`, `capture_flood`, `capture_reset`, `worst_case`, and nineteen early gather scenarios for the cancels (among them `short_cancel`), clock stops, swaps and DR-17 to DR-24. `tx_reset` failed at 81.25 MHz before be5642f (DR-53) | `make sim-review` in the release on 6fbbfde |
-| Full-rate run at the 81.25 MHz core clock, all eight ports at line rate | 13,661 frames, 0 lost, 282,969 checks passed, worst latency 2.043 us | `fullrate` phase of `make fullrate` in the release on 6fbbfde |
-| Lane load worst cases, all eight ports at line rate | 253-byte frames, the deepest parse at 244 bytes and four profiles at 64 bytes, 3.034, 3.042 and 1.442 us worst latency over 3,656, 3,784 and 11,904 frames, 0 lost in each, at 81.25 MHz | `lane_253`, `lane_deep` and `lane_profiles` of `make fullrate` in the release on 6fbbfde |
-| Transmit FIFO level under drift (DR-1) | At 15,000 ppm every port reaches 176 words at 0.778 to 0.806 ms and holds a mean of 187.0 to 187.3 words against the 192-word threshold, and `drift` at 200 ppm among the review scenarios | `drift_level` of `make fullrate` and `make sim-review` in the release on 6fbbfde |
-| Line coverage of the RTL by the testbench | 97.6% of 2,788 Verilator line points over eleven scenarios, limit 90% | `make tb-coverage` in the release on 6fbbfde |
-| Unit tests | Every unit test passes. `make test` runs the testbench of every unit, among them rule statistics, the SDRAM controller against the SDRAM model, the capture path against the real controller with 4- to 20-word records and host reads and the flush bench, the gatherer with the real receive MAC and buffer (`unit-lane-cancel`), the MDIO master at 90, 81.25 and 80 MHz, the host interface with `rule_stats` in the bench and reads during the power-on reset, and the classifier. It also checks the crossing check, the merged register search, the unit size count and the release summary on faulty inputs. The full 100 us SDRAM power-up wait gives 23,256 checks, 0 failures and 0 model violations | `make test` in CI on 48623f8, and `make unit-sdram-power-up` in the release on 6fbbfde |
+| Review scenarios | All 31 pass at 81.25 MHz, the worst latency 3.488 us in `tx_reset`, `capture_flood` with 1,064 flagged, 455 records and 609 drops counted exactly, `capture_reset` with 96 flagged, 88 records and 8 drops. They are `order`, `swap_refuse`, `clock_stop`, `discard_counts`, `core_reset`, `tx_reset`, `drift`, `corners`, `sdram_reset`, `capture_flood`, `capture_reset`, `worst_case`, and nineteen early gather scenarios for the cancels (among them `short_cancel`), clock stops, swaps and DR-17 to DR-24. `tx_reset` failed at 81.25 MHz before be5642f (DR-53) | `make sim-review` in the release on 726a391 |
+| Full-rate run at the 81.25 MHz core clock, all eight ports at line rate | 13,661 frames, 0 lost, 282,969 checks passed, worst latency 2.043 us | `fullrate` phase of `make fullrate` in the release on 726a391 |
+| Lane load worst cases, all eight ports at line rate | 253-byte frames, the deepest parse at 244 bytes and four profiles at 64 bytes, 3.034, 3.042 and 1.442 us worst latency over 3,656, 3,784 and 11,904 frames, 0 lost in each, at 81.25 MHz | `lane_253`, `lane_deep` and `lane_profiles` of `make fullrate` in the release on 726a391 |
+| Transmit FIFO level under drift (DR-1) | At 15,000 ppm every port reaches 176 words at 0.778 to 0.806 ms and holds a mean of 187.0 to 187.3 words against the 192-word threshold, and `drift` at 200 ppm among the review scenarios | `drift_level` of `make fullrate` and `make sim-review` in the release on 726a391 |
+| Line coverage of the RTL by the testbench | 97.6% of 2,787 Verilator line points over eleven scenarios, limit 90% | `make tb-coverage` in the release on 726a391 |
+| Unit tests | Every unit test passes. `make test` runs the testbench of every unit, among them rule statistics, the SDRAM controller against the SDRAM model, the capture path against the real controller with 4- to 20-word records and host reads and the flush bench, the gatherer with the real receive MAC and buffer (`unit-lane-cancel`), the MDIO master at 90, 81.25 and 80 MHz, the host interface with `rule_stats` in the bench and reads during the power-on reset, and the classifier. It also checks the crossing check, the merged register search, the unit size count and the release summary on faulty inputs. The full 100 us SDRAM power-up wait gives 23,258 checks, 0 failures and 0 model violations | `make test` in CI on 48623f8, and `make unit-sdram-power-up` in the release on 726a391 |
 | Unit tests of the compiler and the model, written from the specification | 99 and 44 tests pass. 35 planted faults caught by `unit-tests-selfcheck` | `make unit-compiler unit-model` on 4210b01, whose compiler, model and tests are those of 3380b27, and `make unit-tests-selfcheck` in the release |
 | Compiler refuses 2,048 rules, places the 1,800-rule reference set (DR-10) | 1,832 of 2,048 placed before the refusal, 1,800 of 1,800 placed | `test_capacity_2048`, and the refusal message of `ipfc` run by hand on 3380b27 |
-| Parser lane alone at 120 MHz (DR-9) | 122.3 MHz on the committed seed 2, and 120 MHz met on two of seeds 1, 3 and 4, as on c93e47b (122.31, 123.78, 125.60 and 119.93 MHz on seeds 2, 1, 3 and 4, seed 4 missing). On 3380b27 the figures were 127.75, 130.02, 115.86 and 128.24 MHz | `make ooc-parser` in the release on 6fbbfde, and on c93e47b |
+| Parser lane alone at 120 MHz (DR-9) | 122.3 MHz on the committed seed 2, and 120 MHz met on two of seeds 1, 3 and 4, as on c93e47b (122.31, 123.78, 125.60 and 119.93 MHz on seeds 2, 1, 3 and 4, seed 4 missing). On 3380b27 the figures were 127.75, 130.02, 115.86 and 128.24 MHz | `make ooc-parser` in the release on 726a391, and on c93e47b |
 | Parser wire narrowing (DR-43 to DR-52) | The units read 228-bit node records from 7 block RAMs each, and the descriptors come from two-block-RAM copies beside the extractor, so 162 wires leave the units of both lanes toward the extractor instead of 4,806, with 162 block RAMs in all as before. `unit-parser` passes with cases for several descriptors on one slot, slots 24 to 31, a core reset 0 to 2 cycles after a node write (old or new record, never mixed), a start in the first cycle after a reset and the shortest offer, each seen to fail on a planted bench fault. `sim-review` 31 of 31, the six `fullrate` phases with the figures of 3380b27 (1.850, 2.746, 2.746, 1.322, 1.195 and 1.315 us, 0 lost), `four-state-top`, `netlist-smoke` (823 frames, 1,669 checks), `tb-coverage` (97.6% of 2,784 lines), `unit-lane-model` and `merged-registers` (107 groups, none that must stay apart) pass. Planted fault 12 in the new module is caught | `make unit-parser` on 091ecb5, the others by hand on c93e47b, `make mutants` on 18d8d06 |
-| Other units alone, a third above their clocks | lane logic 143.0 MHz, port MAC 220.7, 194.9 and 191.2 MHz (rx, tx, core), classifier 161.0 MHz, rule statistics 168.7 MHz, MDIO master 254.9 MHz, SDRAM controller 151.0 MHz, capture writer 129.1 and 141.7 MHz (core and SDRAM sides), host 192.8 and 172.7 MHz (qspi and core). The units of core_clk are timed against 120 MHz, a third above 90 MHz | `make ooc-*` in the release on 6fbbfde |
-| Receive clock routes of ports 6 and 7 (DR-14) | 0.575 ns in the routed design, inside 0.45 to 1.05 ns. The receive capture alone passes with the pin plan and rejects port 0 with its clock and data balls swapped | runs 19-5, 19-2 and 20-2 (`runs/pnr-full`), and `make rx-clock-probe` in the release on 6fbbfde |
+| Other units alone, a third above their clocks | lane logic 143.0 MHz, port MAC 220.7, 194.9 and 191.2 MHz (rx, tx, core), classifier 161.0 MHz, rule statistics 168.7 MHz, MDIO master 254.9 MHz, SDRAM controller 141.3 MHz, capture writer 129.1 and 141.7 MHz (core and SDRAM sides), host 192.8 and 172.7 MHz (qspi and core). The units of core_clk are timed against 120 MHz, a third above 90 MHz | `make ooc-*` in the release on 726a391 |
+| Receive clock routes of ports 6 and 7 (DR-14) | 0.575 ns in the routed design, inside 0.45 to 1.05 ns. The receive capture alone passes with the pin plan and rejects port 0 with its clock and data balls swapped | runs 19-5, 19-2 and 20-2 (`runs/pnr-full`), and `make rx-clock-probe` in the release on 726a391 |
 | `RING_READ` writes around a capture flush (DR-32) | A write at every core cycle from two before to four after the `ring_flushed` pulse is either cleared by the flush or restarts the read buffer at its value, and every capture word after it is the ring word at the host's position | `make unit-capture-flush` (in `make test`) on 875ed79 and 03e9e7e |
 | Capture losses in a core reset counted (DR-33) | Every capture verdict that reaches the writer ends as a record or as one count of `CAPTURE_DROPS`, unless an SDRAM reset flushes it after its commit. `capture_reset` cuts flagged 260-byte frames with a core reset and requires exact drops. It failed on 5964fb0 (96 flagged, 90 records, `CAPTURE_DROPS` 0) and passes with `CAPTURE_DROPS` 6 | `make sim-review` and `make unit-capture` on 1466219 and c11cee2 |
 | Capture writes at every record length (DR-34) | Records of 4, 5, 8, 12 and 20 words on both lanes get 98.40% of the clocks with the host not reading, where 4-word records got 40.00% | `make unit-capture`, real controller, seed 4, on 0f0975a |
@@ -130,59 +127,59 @@ closed, because the committed seed misses two clocks.
 | Logic that decided nothing removed (DR-39 to DR-42) | `too_long` of `mac_rx`, the clock monitor's `running` flip-flop and `port_ready` ports, the `!timeout` term of `rate_good` and the extractor's `ring_free` outputs are removed. A formal proof showed `too_long` implied by the length compare, and Yosys `equiv_induct` against 8574c5d proves `rx_buffer` (1,037 matched signals), `clock_monitor` (44) and `extractor` (4,749) equal. `unit-mac`, `unit-lane`, `unit-lane-cancel`, `unit-lane-model`, `sim-short` and `sim-units` pass | review rows DR-39 to DR-42, on 8574c5d and 6c4eb7f |
 | Early window guard (DR-17) | The gatherer bench with the real receive MAC and buffer and Gray crossings routed apart within their bound opened a window before its frame had published a word 158 times in 2,400 frames at 120 MHz without the guard. The guard's removal is planted fault 11 of `tests/mutants.tsv` and is caught | `make unit-lane-cancel` on ce95a81 |
 | Host reads during the power-on reset | Every word reports `in_reset` (0x04) with zero data, and the `power_on_reset` scenario of `unit-host`, which failed with 10 checks before the change, passes | `make unit-host` on 2b67d7a |
-| SDRAM pin stage | Every output register of CKE, command, bank, address and DQM and every DQ capture register in I/O logic, and each DQ pad fed by a flip-flop of its own, 24 output registers, 32 DQ pins and 32 enables with 0 failures. The DQ write data and enables, which leave fabric flip-flops held by the floorplan within 18 columns of their pads, are checked against the 3.1 ns setup margin in the pin stage alone, worst routes 2.184 ns (write data) and 1.045 ns (enable), and a bad delay file is rejected with 4 errors | `make pins-sdram` and `make sdram-io-probe` in the release on 6fbbfde |
-| Pin plan | 168 pins, 0 errors. Banks and I/O standards are checked against the device database, with fast slew on every budgeted RGMII, SDRAM and QSPI output and no DRIVE below 3.3 V, and every bad plan of `tests/cases/pins_bad` must be rejected | `make pincheck` in the release on 6fbbfde |
-| Clock constraints, PLL settings and flow flags | 0 errors | `make flowcheck` in the release on 6fbbfde |
-| Four-state run of the whole design (Icarus) | No unknown output pin or control signal in 16 signal groups of 120,000 samples after every reset is released, and a planted reset fault is caught | `make four-state-top` in the release on 6fbbfde |
-| Netlist tests | `short` on the synthesized `ipf_top` at the pins (823 frames, 0 lost, 1,670 checks passed), and the port MAC testbench on its netlist (7 scenarios pass) | `make netlist-smoke` and `make netlist-mac` in the release on 6fbbfde |
-| Planted faults | All 12 rows of `tests/mutants.tsv` caught, 39 of 39 in the host interface, 9 of 9 in the MDIO master, and a tRCD one clock short in the SDRAM controller | `make mutants`, `make unit-host-planted`, `make unit-mdio-planted` and `make unit-sdram-planted` in the release on 6fbbfde |
+| SDRAM pin stage | Every output register of CKE, command, bank, address and DQM and every DQ capture register in I/O logic, and each DQ pad fed by a flip-flop of its own, 24 output registers, 32 DQ pins and 32 enables with 0 failures. The DQ write data and enables, which leave fabric flip-flops held by the floorplan within 18 columns of their pads, are checked against the 3.1 ns setup margin in the pin stage alone, worst routes 1.697 ns (write data) and 0.965 ns (enable), and a bad delay file is rejected with 4 errors | `make pins-sdram` and `make sdram-io-probe` in the release on 726a391 |
+| Pin plan | 168 pins, 0 errors. Banks and I/O standards are checked against the device database, with fast slew on every budgeted RGMII, SDRAM and QSPI output and no DRIVE below 3.3 V, and every bad plan of `tests/cases/pins_bad` must be rejected | `make pincheck` in the release on 726a391 |
+| Clock constraints, PLL settings and flow flags | 0 errors | `make flowcheck` in the release on 726a391 |
+| Four-state run of the whole design (Icarus) | No unknown output pin or control signal in 16 signal groups of 120,000 samples after every reset is released, and a planted reset fault is caught | `make four-state-top` in the release on 726a391 |
+| Netlist tests | `short` on the synthesized `ipf_top` at the pins (823 frames, 0 lost, 1,670 checks passed), and the port MAC testbench on its netlist (7 scenarios pass) | `make netlist-smoke` and `make netlist-mac` in the release on 726a391 |
+| Planted faults | All 12 rows of `tests/mutants.tsv` caught, 39 of 39 in the host interface, 9 of 9 in the MDIO master, and a tRCD one clock short in the SDRAM controller | `make mutants`, `make unit-host-planted`, `make unit-mdio-planted` and `make unit-sdram-planted` in the release on 726a391 |
 | Protocol models | Bank swap 813 states, host handshake 1,008, capture ring with the core side's decision stage, reservation pointers and job queues 3.60 M, early window gather 15.2 M in three parts of 3.9 M to 6.4 M, each 17 to 19 s of its 300 s limit, no error, 21 faulty variants rejected. The capture ring model with the core reset losses counted explores 3,435,491 states with no error, and the whole early gather model 23.9 M states in 145 s | `make model` on eed076c, and `rumur` by hand on 1466219 and c11cee2 (capture ring) and on eed076c (whole early gather model) |
 
 ### Known issues
 
-1. **core_clk misses 90 MHz on the committed seed, and release 1.0 runs at
-   81.25 MHz.** The best routed figures before the release clock were 86.63
-   MHz (run 35b, seed 2) and 84.87 MHz on the committed seed of run 37, whose
-   other seeds reached 74.04, 76.74 and 82.07 MHz. By the closure rule,
-   release 1.0 runs core_clk at the highest PLL setting that the committed
-   seed and one other meet, which run 37 put at 81.25 MHz (25 MHz / 4 x 13),
-   below 82.07 and 84.87 MHz and above the floors of 76.9 MHz (host bus) and
+1. **core_clk misses 90 MHz, and release 1.0 runs at 81.25 MHz.** The best
+   routed figures before the release clock were 86.63 MHz (run 35b, seed 2)
+   and 84.87 MHz on the committed seed of run 37. Release 1.0 runs core_clk at
+   81.25 MHz (25 MHz / 4 x 13), above the floors of 76.9 MHz (host bus) and
    71.2 MHz (latency sum). The Specification chapter restates the latency sum
-   (273 cycles, 3.384 us) and the lane margins there, and the full-rate
-   phases, `worst_case` and the review scenarios pass at that clock (release
-   of 6fbbfde). The routes of the final RTL (run 39) reach 69.15, 81.06, 83.35
-   and 91.95 MHz on seeds 2, 1, 3 and 5, so the committed seed misses even the
-   release setting. Seed 5 also meets a 90 MHz constraint (run 41). The
-   release of 6fbbfde gave 81.97, 82.06 and 65.28 MHz on seeds 1, 3 and 5.
-   Each worst path is mostly routing, on single nets that detour around
-   congested tiles: 12.45 of 14.47 ns on the capture decision with a 5.43 ns
-   net between adjacent tiles (run 39 seed 2), 6.32 ns over three tiles on a
-   key select pick copy (run 39 seed 1), 11.34 ns between points 6 tiles
-   apart (release seed 5), and in earlier runs the counter read index, the
-   node record write registers and the entry check's decode. The figures move
-   by 10 to 20 MHz from seed to seed and from one small RTL change to the next
-   (run 40). Runs 38 and 41 showed placement and route unchanged between the
-   81.25, 83.33 and 90 MHz settings. The committed seed is still 2. Seed 5 is
-   the only seed that closes, and it was not made the committed seed after
-   the fact, because the bar asks for a second closing seed as well.
-2. **sdram_clk misses 100 MHz on three of four seeds.** Run 39 gives 93.39,
-   95.75 and 93.72 MHz on seeds 2, 1 and 3 and 108.46 MHz on seed 5. The
-   worst paths are a controller register through the command choice into a
-   clock enable (seed 2), the capture writer's request choice into
-   `request_address` (seed 1) and the SDRAM domain's reset net, 9.99 ns from
-   its synchronizer (seed 3). Each unit alone closes at 141 MHz or more, so
-   these are placement spread. d3cce5e removed the eight-LUT paths into
-   `RING_WRITE` (run 37) and 2388688 those into `initialized` (release of
-   6fbbfde). A region beside the pads (run 38) and a reset copy for the
-   controller (run 40) each lowered core_clk and were taken back.
-3. **No bitstream from the flow.** nextpnr stops on a missed clock before it
-   keeps the configuration, so `make routes` on 2388688 has no image of the
-   committed seed to pack. Seed 5's configuration packs when `ecppack` is run
-   by hand (run 39), and no bitstream is kept. The routes finish only with
-   the growing congestion cost of 63bb4c1, under which a route can also
-   diverge, for reasons not looked into: seed 2 of the release of 6fbbfde fell
-   to 172 overused wires at iteration 90 and then rose to 6,425 at iteration
-   169, and seed 3 of run 40 and seed 5 of run 36 did the same.
+   (273 cycles, 3.384 us) and the lane margins there. With router2's
+   timing-driven ripup (726a391) the routes of the final RTL reach 81.83,
+   81.81, 80.28 and 88.64 MHz on seeds 2, 1, 3 and 5 (run 42 and the release
+   of 726a391), so the committed seed and two others meet 81.25 MHz. The next
+   core PLL setting, 82.14 MHz (25 MHz / 7 x 23, the nearest that `ecppll -i
+   25 -o 81.83` finds), is above the committed seed's figure, so 81.25 MHz is
+   also the highest setting that the committed seed and another seed meet. The
+   margins are small: 0.58 MHz on the committed seed and 0.56 MHz on seed 1.
+   The worst path of the committed seed runs from lane 1's node record register
+   through the parser's transition decode to `table_select`, 12.22 ns with 9.85
+   ns of routing and one net of 4.31 ns. Earlier worst paths were, like this
+   one, mostly routing on single nets that detour around congested tiles (the
+   capture decision with a 5.43 ns net between adjacent tiles in run 39, a key
+   select pick copy, the counter read index, the entry check's decode), and the
+   figures moved by 10 to 20 MHz from seed to seed and with each small RTL
+   change (runs 40 and 43). Runs 38 and 41 showed placement and route
+   unchanged between the 81.25, 83.33 and 90 MHz settings, and seed 5 of run
+   39 met a 90 MHz constraint, which is not an image because its clock
+   monitors and MDIO divider were sized for 81.25 MHz (run 41).
+2. **sdram_clk closes with little margin.** With the timing-driven ripup
+   sdram_clk reaches 100.49, 101.82, 103.31 and 103.43 MHz on seeds 2, 1, 3
+   and 5 (run 42), against 93.39, 95.75, 93.72 and 108.46 MHz without it (run
+   39). The committed seed's worst path is the capture writer's read buffer
+   fill compare into the read request. Each unit alone closes at 141 MHz or
+   more. Shorter controller and capture writer paths with a reset synchronizer
+   of the controller's own (f4ca1bc, 179.5 and 149.1 MHz alone) lifted
+   sdram_clk to 118.67 MHz on the one seed that routed, but three of four
+   routes diverged with and without the ripup (runs 43 and 44), so they were
+   taken back (1b1c7ce). A region beside the pads (run 38) and the reset copy
+   alone (run 40) had been taken back before.
+3. **Routes can diverge, and the images depend on exact netlists.** The
+   routes finish only with the growing congestion cost of 63bb4c1, under which
+   a route can turn upward and not come back, for reasons not looked into:
+   seed 2 of the release of 6fbbfde (172 overused wires at iteration 90, then
+   6,425 at 169), seed 3 of run 40, seed 5 of run 36, and three seeds each of
+   runs 43 and 44. A netlist change of any size moves every placement, so each
+   RTL change needs all four routes again. The flow keeps the committed seed's
+   bitstream out of the repository (1,675,694 bytes in run 42).
 4. **The design is over its LUT and block RAM estimates.** The netlist of
    5964fb0 holds 53,512 LUTs (46,346 LUT4 and 3,583 CCU2C of two LUTs each),
    37,984 flip-flops, 968 LUT RAMs and 162 DP16KD, against the 49,700 LUTs and
@@ -258,16 +255,14 @@ closed, because the committed seed misses two clocks.
    planted-fault step, and `scripts/release_summary.py` judges one line per
    bar of the requirements, with the core_clk bar at 90 MHz and a second one
    at the release setting. `make routes` runs the routes, their checks and
-   the pack alone. The run on 6fbbfde took 1 h 15 min and ended with 62 bars,
-   46 passed and 16 missed (`runs/release`): the committed seed's route, which
-   diverged, and the twelve bars that need its reports, the crossing check on
-   seeds 1 and 5 (item 17), and "every clock and hold on one of 1, 3, 5". Every
-   other step passed. The release has not been run on 2388688, whose RTL
-   differs from 6fbbfde's only in the `initialized` flag. `make routes` on
-   2388688 gives 30 bars, 26 passed and 4 missed (run 39: core_clk at 90 MHz
-   and at the release setting, sdram_clk and the bitstream, all on seed 2).
-   The netlist run checks at the pins only, with a block RAM model written for
-   it because the installed Yosys models DP16KD as a black box.
+   the pack alone. The run on 726a391 took 1 h 10 min and ended with 62
+   bars, 61 passed and 1 missed, core_clk at 90 MHz (`runs/release`). Its
+   figures repeat run 42 exactly. The run on 6fbbfde, without the
+   timing-driven ripup, had ended with 46 of 62 after its committed seed
+   diverged. The routes are the longest part, 3,677 s for the committed seed
+   with eight simulation jobs beside it. The netlist run checks at the pins
+   only, with a block RAM model written for it because the installed Yosys
+   models DP16KD as a black box.
 9. **DR-27 is not corrected.** With 4-word records (snap length 0) and a
    `RING_READ` write after each record, the host read buffer's restarts add a
    read burst every 66 clocks. The capture writes then get 78.32% of the
@@ -336,14 +331,13 @@ closed, because the committed seed misses two clocks.
     eed076c (23.9 M states, 145 s). The models run neither in CI nor in the
     release, and the capture ring model as changed in 1466219 and c11cee2 has
     been checked only by hand.
-17. **Synchronizer hops over 1.0 ns on two seeds of the release.** The
-    crossing check of the release of 6fbbfde fails on seed 1 (a hop of a
-    transmit FIFO pointer synchronizer of port 1, 1.20 ns) and seed 5 (another
-    hop of port 1 and the port reset chains of ports 5 and 7, 1.16 to 1.19
-    ns), against the 1.0 ns bound. Each chain is placed in one tile, so these
-    are routes around congestion inside the tile, and the hops are not routed
-    ahead of the rest. Every seed of run 39 and of run 37 kept every hop at
-    0.96 ns or less.
+17. **Synchronizer hops are not routed ahead of the rest.** Every seed of
+    the release of 726a391 and of runs 37, 39 and 42 keeps every hop at 0.96
+    ns or less against the 1.0 ns bound, but the release of 6fbbfde failed the
+    crossing check on seeds 1 and 5 with hops of 1.16 to 1.20 ns inside one
+    tile (a transmit FIFO pointer synchronizer of port 1 and the port reset
+    chains of ports 5 and 7). Each chain is placed in one tile, so the margin
+    depends on the router's detours around congestion there.
 18. **Unit benches keep their own 90 MHz core clocks.** The top-level
     testbench reads its core clock from the core PLL and measures it at
     power-up, but `unit-host`, `unit-capture`, its flush bench, `unit-mac` and

@@ -30,6 +30,10 @@ FORCE:
 LPF_FILES := constraints/pins.lpf constraints/timing.lpf
 SEED ?= 1
 
+# further nextpnr options of a full route, empty in the release; an investigation sets, for
+# example, --router2-heatmap to have router2 write its congestion maps at every iteration
+PNR_EXTRA ?=
+
 synth: $(SYNTH_DIR)/ipf_top.json
 
 $(SYNTH_DIR)/ipf_top.json: $(RTL_SOURCES)
@@ -67,7 +71,7 @@ $(PNR_DIR)/seed%/ipf_top.config: $(PNR_DIR)/ipf_top.json $(LPF_FILES) flow/floor
 	    --pre-route flow/rx_clock_buffers.py --pre-route flow/synchronizers.py --pre-route flow/placement_report.py \
 	    --post-route flow/rx_clock_delays.py --post-route flow/sdram_io_delays.py \
 	    --pre-place flow/floorplan.py --placer static --router router2 --router2-alt-weights --tmg-ripup --seed $* --textcfg $@.tmp \
-	    --report $(dir $@)report.json --detailed-timing-report \
+	    $(PNR_EXTRA) --report $(dir $@)report.json --detailed-timing-report \
 	    --write $(dir $@)routed.json --log $(dir $@)nextpnr.log
 	echo $$(( $$(date +%s) - $$(cat $(dir $@)start) )) > $(dir $@)runtime
 	mv $@.tmp $@

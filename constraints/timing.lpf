@@ -1,6 +1,3 @@
-BLOCK RESETPATHS;
-BLOCK ASYNCPATHS;
-
 # reference clock, the plls derive tx_clk, sdram_clk and core_clk from it
 FREQUENCY PORT "ref_clk" 25.000000 MHz;
 

@@ -44,10 +44,10 @@ from the 25 MHz on ``ref_clk`` and the dividers of each EHXPLLL and reports
 them as ``Derived frequency constraint of 125.0 MHz for net ...``. It does not
 read the ``FREQUENCY_PIN_*`` attributes in ``rtl/ipf_clocks.v``, so a changed
 divider changes the target even where those attributes are left as they are.
-``timing.lpf`` also holds ``BLOCK RESETPATHS`` and ``BLOCK ASYNCPATHS``, which
-nextpnr 0.11 accepts without a message. They exclude nothing in this flow,
-since nextpnr reports the same worst path into a reset input with and without
-them (``make review-block-probe``, DR-38).
+``timing.lpf`` holds no ``BLOCK`` line. nextpnr 0.11 accepts ``BLOCK
+RESETPATHS`` and ``BLOCK ASYNCPATHS`` without a message but excludes nothing
+with them (``make review-block-probe``, DR-38), and ``make flowcheck`` rejects
+any line of the file other than a ``FREQUENCY PORT``.
 
 ==============  ========  =========  ======  ==========  ==============  ==========
 PLL             CLKI_DIV  CLKFB_DIV  Output  Output DIV  CPHASE, FPHASE  VCO
@@ -222,6 +222,17 @@ select without a synchronizer, and the host's select-to-clock setup is its
 recovery time. ``power_on`` reaches the ``qspi_slave`` flops without a
 synchronizer as well, so SCK must be idle while ``reset_n`` rises and the PLLs
 lock.
+Reset recovery and removal are timed by nextpnr on every route. It times the
+LSR input of a flip-flop as a register input of that flip-flop's clock, with
+the LSR setup and hold of the device's timing data, whether the reset is
+synchronous or not, so every release from a reset synchronizer into its own
+domain is checked against that domain's clock. A path into an LSR input from
+a flip-flop of another clock is a crossing and is held to its clock pair's
+bound by ``scripts/check_crossings.py`` (Checks). Only two releases are left
+untimed by design: ``power_on`` into ``qspi_slave``, which is released while
+SCK is idle, and the falling edge of ``qspi_cs_n``, whose
+recovery time is the host's select-to-clock setup.
+
 What each reset does to its domain and what the neighbouring domains see are
 given in the Resets section of the Specification chapter.
 

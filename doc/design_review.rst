@@ -392,14 +392,14 @@ DR-37    ``rx_buffer`` keeps its descriptors in LUT    minor     The crossings t
          gap leaves LUT RAMs read in the cycle after
          their write, such as the verdict queue
          entries, timed from the read address only.
-DR-38    ``timing.lpf`` carries ``BLOCK RESETPATHS``   minor     Remove the two lines, or state that nextpnr   ``make
-         and ``BLOCK ASYNCPATHS``. With and without              ignores them and times every reset input,     review-block-probe``
-         them nextpnr 0.11.1 reports the same worst              and give the reset crossings the bound that   fails, one reset path is
-         path into a reset (LSR) input, so they                  the check applies.                            reported without the lines
-         exclude nothing in this flow, while a                                                                 and one with them
-         reader, or a tool that honours them, takes
-         reset recovery as unchecked. Because LSR is
-         timed as a register input, the reset
+DR-38    ``timing.lpf`` carries ``BLOCK RESETPATHS``   minor     The two lines are removed. The Clocks         ``make
+         and ``BLOCK ASYNCPATHS``. With and without              chapter states how reset recovery and         review-block-probe``
+         them nextpnr 0.11.1 reports the same worst              removal are timed, and ``make flowcheck``     fails, one reset path is
+         path into a reset (LSR) input, so they                  rejects any line of ``timing.lpf`` other      reported without the lines
+         exclude nothing in this flow, while a                   than a ``FREQUENCY PORT``.                    and one with them. ``make
+         reader, or a tool that honours them, takes                                                            flowcheck`` rejects the
+         reset recovery as unchecked. Because LSR is                                                           two lines
+         timed as a register input, the reset                                                                  (``tests/cases/flow``)
          crossings into rx_clk and tx_clk, which the
          Clocks chapter lists without a bound, are
          held to their clock pair's bound by

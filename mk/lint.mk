@@ -7,3 +7,6 @@ lint-rtl:
 
 flowcheck:
 	$(PYTHON) scripts/check_flow.py
+	mkdir -p $(BUILD)
+	! $(PYTHON) scripts/check_flow.py --timing tests/cases/flow/timing_block.lpf > $(BUILD)/flowcheck_block.txt
+	grep -q "line not understood: BLOCK RESETPATHS;" $(BUILD)/flowcheck_block.txt

@@ -37,7 +37,7 @@ def check_timing(path):
         match = re.fullmatch(r'FREQUENCY PORT "([^"]+)" ([\d.]+) MHz;', text)
         if match:
             found[match.group(1)] = float(match.group(2))
-        elif not re.fullmatch(r"BLOCK (RESETPATHS|ASYNCPATHS);", text):
+        else:
             errors.append("%s:%d: line not understood: %s" % (path, number, text))
     for port, frequency in REQUIRED_PORT_CLOCKS.items():
         if port not in found:
@@ -160,7 +160,8 @@ def check_grade(flow_path, folder):
                         errors.append("%s: nextpnr-ecp5 without DEVICE_FLAGS lacks %s" % (path, flag))
 
 
-check_timing("constraints/timing.lpf")
+timing = sys.argv[sys.argv.index("--timing") + 1] if "--timing" in sys.argv else "constraints/timing.lpf"
+check_timing(timing)
 check_core_clock("rtl/ipf_clocks.v", "rtl/ipf_top.v")
 check_plls("rtl/ipf_clocks.v")
 check_flags("mk/flow.mk")

@@ -251,6 +251,34 @@ failed with 8 checks::
 
     FAIL port 0 receive FIFO mean 167.2 words over the last quarter, 83.9 over the second, at most 64 and 8 more allowed, 23 descriptors of 32
 
+Release 1.0 and the 80 MHz core clock
+-------------------------------------
+
+The testbench now takes its core clock from the core PLL of
+``rtl/ipf_clocks.v`` and measures it at power-up, so ``make fullrate`` in the
+release of 726a391 ran at 81.25 MHz.
+
+==============  =======  ====  ==========  ==================================================
+Phase           Frames   Lost  Worst (us)  Further figures
+==============  =======  ====  ==========  ==================================================
+fullrate        13,661   0     2.043       282,969 checks passed
+lane_253        3,656    0     3.034
+lane_deep       3,784    0     3.042
+lane_profiles   11,904   0     1.442
+drift_level     10,968   0     1.346       every transmit FIFO reaches 176 words at 0.778 to
+                                           0.806 ms and holds a mean of 187.0 to 187.3 words
+                                           against the 192-word level
+drift_64        24,160   0     1.426       verdicts at least 9 cycles apart in both lanes,
+                                           receive FIFOs at a mean of 15.8 to 19.5 words
+==============  =======  ====  ==========  ==================================================
+
+Run by hand on f8ba530 with the core PLL at 80 MHz, the six phases lose no
+frame, with worst latencies of 2.075, 3.049, 3.105, 1.449, 1.376 and 1.481 us,
+and ``worst_case`` reaches 3.045 us. f8ba530 still has the ``parser_directory``
+LUT reduction that aebd4a2 takes back and lacks the transmit FIFO's output
+register of c6888d9, so these phases are to be run again on the release 2.0
+RTL.
+
 Not checked
 -----------
 

@@ -286,6 +286,24 @@ In step 12 the LUT mapper had folded each 8-bit half compare into a chain of
 four LUTs, so every level of the compare and the tree is now a kept net, and
 from step 18 the pair level is made of instantiated LUT4 cells.
 
+Narrowed lane and the loop in full placements
+---------------------------------------------
+
+After the parser wire narrowing (c93e47b) ``make ooc-parser`` gives 122.31,
+123.78 and 125.60 MHz on seeds 2, 1 and 3 and misses 120 MHz on seed 4 at
+119.93 MHz, which the DR-9 bar allows since it asks for the committed seed and
+one other. The worst path of seed 4 runs from the key window's block RAM
+output (4.10 ns) into the key word register, 8.34 ns with 3.88 ns of routing.
+On 3380b27 the four seeds gave 127.75, 130.02, 115.86 and 128.24 MHz, and in
+the release of 726a391 the committed seed gives 122.3 MHz and two of the three
+others meet 120 MHz.
+
+In the full placements of runs 23 and 24 of the Full-size place and route
+record, the loop (key word, match tree, next node, fetch node) and the fetch
+node's length window address were the worst estimated core_clk paths, 11.3 to
+12.8 ns. With each unit's block RAMs locked (run 25d) the loop was estimated
+at 10.00 to 11.18 ns, but that floorplan did not route.
+
 Open points
 -----------
 

@@ -52,6 +52,28 @@ flow and SDRAM pin stage checks.
 The placement of seed 2 drawn from this release's routed netlist is the same
 picture as run 42's, byte for byte.
 
+Further figures of the run, which the summary does not print:
+
+* ``capture_flood`` counts 1,064 flagged frames, 455 records and 609 drops
+  exactly, and ``capture_reset`` 96 flagged frames, 88 records and 8 drops.
+  The 31 review scenarios are ``order``, ``swap_refuse``, ``clock_stop``,
+  ``discard_counts``, ``core_reset``, ``tx_reset``, ``drift``, ``corners``,
+  ``sdram_reset``, ``capture_flood``, ``capture_reset``, ``worst_case`` and
+  nineteen early gather scenarios for the cancels (among them
+  ``short_cancel``), clock stops, swaps and DR-17 to DR-24. ``tx_reset``
+  failed at 81.25 MHz before be5642f (DR-53).
+* ``worst_case`` commits 260-byte frames of 24 headers with four profiles on
+  the four ports of lane 1 together, with the parser slots full, and checks
+  its derived sum against the Latency section's total for the testbench's
+  core clock, which the testbench reads from the core PLL and measures at
+  power-up.
+* ``four-state-top`` samples 16 signal groups 120,000 times after every reset
+  is released.
+* ``sdram-io-probe`` gives worst routes of 1.697 ns (write data) and 0.965 ns
+  (enable) for the pin stage alone against the 3.1 ns setup margin, and
+  rejects a bad delay file with 4 errors.
+* The full-rate figures beyond the summary are in the Full-rate runs record.
+
 Release run of 6fbbfde
 ----------------------
 

@@ -54,3 +54,8 @@ Between these commits the rows moved as follows.
   and logic table, measured again from the release netlist
   (``scripts/unit_sizes.py --write-limits scripts/unit_limits.json --baseline
   726a391``).
+
+After the baseline, ``make unit-sizes`` on bf8072b (run 55's netlist, the RTL
+of aebd4a2 without the port MAC's block RAM output register) counts 53,051
+LUTs and 37,235 flip-flops, every unit within its limit, with the parser lane
+and extractor at 25,444 of 28,103 LUTs and 16,686 of 17,626 flip-flops.

@@ -6,11 +6,9 @@ one on the left edge of the device and one on the right, and a frame received
 on one port of a pair is sent out of the other only when the classifier allows
 it. Segment ``k`` joins port ``k`` (left) to port ``k + 4`` (right), so the
 partner of port ``q`` is ``q ^ 4``. The device is an LFE5U-85F in the CABGA756
-package, speed grade 7 (grade 8 for release 1.0). The bit-exact rules for tables, parsing, hashing,
-registers and host framing are in the Data formats chapter, and the module
-boundaries in the Microarchitecture chapter. This chapter derives the sizes and
-margins, and fixes the clock, reset and crossing rules and the external
-timing budgets.
+package, speed grade 7 (grade 8 for release 1.0). The bit-exact rules for
+tables, parsing, hashing, registers and host framing are in the Data formats
+chapter, and the module boundaries in the Microarchitecture chapter.
 
 Design
 ------
@@ -287,14 +285,10 @@ Core clock    Total cycles  Bound         Margin to 4 us
 The floor is therefore 71.2 MHz, where ``X + B`` is 57.8 and ``4 * T`` is
 still below 64 ns, and the lane loads and the extractor's 64.7 MHz of the bound
 lie below it. At 71.1 MHz the total is still 283 cycles and the bound 4.004 us.
-The sum no longer holds a round robin behind whole windows, an own window read
-after the commit, or a forwarder that waits for a whole window on its read
-port, the three terms that took 165 of the former 383 cycles. The gatherer
-reads a port at most in every other cycle, so while the forwarder writes its
-first 8 words it loses at most 8 cycles. The extractor now carries the
-serialization that the gatherer used to carry, because four frames that commit
-together reach it together, so the 102 cycles of the other three ports remain,
-in extraction instead of gathering.
+The gatherer reads a port at most in every other cycle, so while the forwarder
+writes its first 8 words it loses at most 8 cycles. Four frames that commit
+together reach the extractor together, so the sum carries the 102 cycles of
+the other three ports in extraction.
 
 The parse is not started before the commit. Walking the arrived part of a
 window early would not lower this bound, which already assumes that every
@@ -384,11 +378,9 @@ the FCS-only beat and the 64-byte publish threshold on the other frames, which
 only delay events the model already lets come late, a second loss on a port,
 core resets and the pacing of the round robin, which the latency bound above
 covers. Ring and parser slots are scalarsets, so states that differ only in
-their numbering count once. The whole model explores 23.9 M states, and
-``make model`` checks it in three parts of 3.9 M to 6.4 M states, each in well
-under its 300 s limit (eed076c); the Protocol models chapter gives the parts and
-the one combination of runs they leave out. The model rejects nine faulty
-variants: a ring slot freed at
+their numbering count once. ``make model`` checks the model in three parts,
+which the Protocol models chapter gives with the one combination of runs that
+they leave out. The model rejects nine faulty variants: a ring slot freed at
 the cancel (``early_gather_stale_beat``), the bank taken at the open
 (``early_gather_open_bank``), a cut window marked void
 (``early_gather_lost_void``), a published pointer behind the frame start read
@@ -416,7 +408,7 @@ verdict queue, and only frames of 64 bytes or more are published, so a
 cancelled frame takes no more room and no more descriptors than a committed
 frame of its length. The MAC writes no word past byte 1526, so an oversize
 frame holds at most 191 words. A runt writes at most 8 words and gives them
-back at its end, as before. Each published frame takes one of the 32
+back at its end. Each published frame takes one of the 32
 descriptors, which cover the 21 us in which 64-byte frames at line rate can
 arrive, several times the time a frame waits in the FIFO.
 
@@ -516,26 +508,21 @@ Header window gatherer                 8     window ring of each lane, 16 window
 Parser lane and extractor              78    node table select fields, 7 per transition unit,
                                              key and length windows, 4 per transition unit,
                                              and descriptor copies, 2 per transition unit
-                                             (c93e47b)
 Hash classifier                        32    2 x 2,048 x 72 per lane
 Per-rule statistics                    8     2,048 x 72
 SDRAM controller and capture writer    4     capture FIFO of each lane, 512 x 72
 =====================================  ====  ==================================================
 
-The parser uses more EBRs than the 32 first estimated. Each transition unit
-reads one node record of 323 bits per cycle, and that record carries the eight
-transitions and the four extraction descriptors of the node, so one read per
-transition serves both the select chain and the extraction directory. A 512 x
-36 EBR gives 36 bits per read, so a record of both banks (128 records) takes
-``ceil(323 / 36) = 9`` EBRs side by side, and ``3 units * 9 * 2 lanes = 54``.
-The total becomes ``112 - 32 + 54 = 134`` of 208. The windows of a unit's
-three slots then moved from distributed RAM (192 LUT RAM blocks of 16 x 4 per
-unit, each taking six LUT sites) into two 64 x 128 copies of two EBRs each, one
-per read port, which adds ``4 * 3 * 2 = 24`` EBRs for an estimate of 158. The
-second copy of the window ring brings the count to 162. From c93e47b the
-descriptors are read from copies of their own beside the extractor, 64 bits in
-2 EBRs per unit, and the select fields take ``ceil(228 / 36) = 7`` EBRs, so a
-unit's share stays at 13 and the total at 162.
+The parser's estimate of 78 EBRs replaces the 32 of the requirements and is
+derived from the lane as built. Each transition unit reads the select fields
+of one node record per cycle, 228 bits, and a 512 x 36 EBR gives 36 bits per
+read, so the records of both banks (128 records) take ``ceil(228 / 36) = 7``
+EBRs side by side. The unit's key and length windows are two copies of 64 bits
+by 512 rows, one per read port, of two EBRs each, and its copy of the
+extraction descriptors beside the extractor takes 2 EBRs for 64 bits. A unit
+therefore takes 13 EBRs, and the six units of the two lanes 78. The estimate
+becomes ``112 - 32 + 78 = 158`` EBRs, and the second copy of the window ring,
+kept for the capture writer, brings the count to 162 of 208.
 
 Counting
 ^^^^^^^^
@@ -589,9 +576,9 @@ count therefore places each cell as follows.
    also drives it, and failing that to the one its name points into.
 4. A cell that none of these places is counted as unattributed.
 
-The fanout rule of step 3 alone was tried on the 3,598 LUT and carry cells
-whose row step 1 already gives. It gives the same row for 3,543 of them,
-another row for 8, and more than one row for 47. The single unattributed
+Applied alone to the 3,598 LUT and carry cells that step 1 places, the fanout
+rule of step 3 gives the same row for 3,543 of them, another row for 8, and
+more than one row for 47. The single unattributed
 flip-flop is the last stage of the power-on reset synchronizer
 ``u_core_power_on``, whose name is the top-level net ``core_power_on_reset``
 and whose module is used in several rows.
@@ -681,12 +668,9 @@ ref_clk         25 MHz            oscillator                           PLL refer
 
 core_clk runs at 80 MHz, the grade 7 target. A setting below it may not fall
 below the floors of 76.9 MHz (host bus) and 71.2 MHz (latency sum) derived in
-this chapter. Release 1.0 ran core_clk at 81.25 MHz on grade 8, because no
-route of its RTL met 90 MHz. Run 37 of the Full-size place and route record
-(``make routes`` on dec01cf) reached 84.87 MHz on the committed seed and 82.07
-MHz on the best other seed, and 81.25 MHz was the highest output of the core
-PLL that is not above either figure. 90 MHz remains the grade 8 target and is
-not met.
+this chapter. Release 1.0 runs core_clk at 81.25 MHz on grade 8, the highest
+core PLL setting that its committed seed and another seed meet, because no
+route of its RTL meets the grade 8 target of 90 MHz.
 
 No logic runs on a divided clock. MDC is a data output of the MDIO master,
 which toggles it from core_clk.
@@ -951,9 +935,8 @@ therefore lie between 0.45 ns and 1.05 ns in the nextpnr speed grade 8 model,
 and that of ports 0 to 5 must be the dedicated 0.25 ns path.
 ``scripts/check_rx_clock_routes.py`` extracts these delays from the routed
 design and fails the build outside these bounds, and when any IDDRX1F of a port
-is not clocked from that port's buffer. With the lock, the receive capture alone
-(``make rx-clock-probe``) routes both paths in 0.575 ns. Without it, port 7
-took 1.145 ns.
+is not clocked from that port's buffer. With the lock, the receive capture
+alone (``make rx-clock-probe``) routes both paths in 0.575 ns.
 
 RGMII transmit
 ~~~~~~~~~~~~~~

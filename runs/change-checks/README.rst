@@ -90,6 +90,16 @@ resets, and 0 edge detectors, and passes. ``unit-capture``,
 ``unit-capture-flush``, ``sdram_reset``, ``capture_flood`` and
 ``capture_reset`` pass.
 
+Early window gather
+-------------------
+
+Before the gatherer read windows while their frames arrive, the latency sum
+of the Specification chapter held a round robin behind whole windows, an own
+window read after the commit and a forwarder that waited for a whole window
+on its read port, three terms that took 165 of its 383 cycles. With the early
+gather the extractor carries the serialization of four frames that commit
+together, in the 102 cycles of the other three ports.
+
 Host reads during the power-on reset (2b67d7a)
 ----------------------------------------------
 

@@ -1,36 +1,45 @@
 Design review
 =============
 
-Before design work the architecture was reviewed by working concrete cases
-through it: rates, buffer depths, clock crossings, resources and pins. Each
-finding below is a fault shown with its failing case, and the architecture was
-corrected for every one. DR-14 to DR-16 come from a second reading of the
-corrected architecture. DR-17 to DR-24 come from a reading of the early window
-gather before its RTL was written, are corrected in the specification and
-the RTL, and are covered by review scenarios that pass on d72646b. A
-finding is serious when it loses, repeats or corrupts frames or host data, or
-breaks a limit of the specification, and minor when it misstates a figure or
-loses a count. DR-25 to DR-29 come from a later reading of the rule statistics,
-SDRAM controller, capture path and MDIO master after their RTL was written.
-DR-25, DR-26, DR-28 and DR-29 are corrected. DR-27 is stated in the SDRAM
-chapter and not corrected. DR-34, which a measurement for DR-27 found, is
-corrected. DR-30 and DR-31 come from the full-rate probes of the lane stages
-and the extractor bench's cycle count, and both are corrected. DR-32 comes
-from a testbench of ``RING_READ`` writes around a ring flush and is corrected.
-DR-33 comes from a comparison of the reset rules of the SDRAM chapter with
-``capture_core`` and is corrected. DR-35 to DR-42 come from a reading of the
-released design for unsafe crossings, resets, constraints and logic that
-decides nothing. DR-35 and DR-39 to DR-42 are corrected, DR-36 is a question
-that a routed check of the QSPI pad paths would settle, and DR-37 and DR-38
-are limits of the timer that are stated and not corrected. DR-43 to DR-52
-come from a reading of the planned parser wire narrowing before its RTL was
-written, and are listed after the main table. All are corrected in the
-narrowing as built (00cce94 and c93e47b). DR-53 comes from the review
-scenarios at the release clock of 81.25 MHz and is corrected.
+The architecture and every later change that touched it were read by
+reviewers who had no part in them. They worked concrete cases through the
+design (rates, buffer depths, clock crossings, resources and pins) and
+reported only faults that they could show with a failing case. A finding is
+serious when it loses, repeats or corrupts frames or host data, or breaks a
+limit of the specification, and minor when it misstates a figure or loses a
+count.
+
+==============  ==================================================================
+Findings        Source
+==============  ==================================================================
+DR-1 to DR-13   the architecture plan
+DR-14 to DR-16  the corrected plan, read a second time
+DR-17 to DR-24  the early window gather, before its RTL
+DR-25 to DR-29  rule statistics, SDRAM controller, capture path and MDIO master,
+                after their RTL
+DR-30, DR-31    the full-rate probes of the lane stages and the extractor bench's
+                cycle count
+DR-32           a testbench of ``RING_READ`` writes around a ring flush
+DR-33           the reset rules of the SDRAM chapter against ``capture_core``
+DR-34           a measurement made for DR-27
+DR-35 to DR-42  the released design, for unsafe crossings, resets, constraints and
+                logic that decides nothing
+DR-43 to DR-52  the planned parser wire narrowing, before its RTL
+DR-53           the review scenarios at the release 1.0 core clock of 81.25 MHz
+R2-1 to R2-7    the Second release section of the plan
+==============  ==================================================================
+
+Every finding is corrected in the design except the following. DR-27 is
+stated in the SDRAM and capture chapter and not corrected. DR-36 is a
+question that a routed check of the QSPI pad paths would settle. DR-37 and
+DR-38 are limits of the timer, stated and not corrected. R2-1 applies to the
+deep select loop, which is not built, and R2-2 does not apply to the design as
+built.
 
 Tests in the last column are top-level testbench scenarios unless another
-target is named. "Pass" means that the test ran and passed on the tree named in the
-status section of the README, and "open" that the test or the part under test
+target is named. "Pass" means that the test ran and passed on the tree that
+the row names, and otherwise on 3380b27. The scenarios of DR-17 to DR-24
+passed on d72646b as well. "Open" means that the test or the part under test
 does not exist yet.
 
 =======  ============================================  ========  ============================================  ==========================
@@ -451,12 +460,13 @@ DR-42    The extractor drives ``ring_free`` and        minor     The two ports a
                                                                                                                pass
 =======  ============================================  ========  ============================================  ==========================
 
-Planned parser wire narrowing
------------------------------
-The planned change of the chapter Parser wire narrowing was read against the
-RTL, documents, checks and run records of 12df75d. Each finding below is a
-fault shown with its failing case, numbered on from the table above and graded
-by the same rule. The fix and test columns give the change as built.
+Parser wire narrowing
+---------------------
+
+The change of the Parser wire narrowing chapter was read as a plan against
+the RTL, documents, checks and run records of 12df75d. The findings are
+numbered on from the table above and graded by the same rule, and the fix and
+test columns give the change as built.
 
 =======  ==============================================  ========  ==============================================  ==============================
 Finding  Failing case                                    Severity  Fix                                             Covered by
@@ -606,32 +616,27 @@ DR-52    The extractor takes each result into registers  question  The cycle is 
          cycle kept on purpose?
 =======  ==============================================  ========  ==============================================  ==============================
 
-The field positions and widths of the present record, the narrowed record, the
-descriptor word and the directory entry agree with ``table_loader``,
-``parser_unit`` and the Microarchitecture chapter. Yosys 0.69
-(``synth_ecp5 -nowidelut``, run outside the checkout on 12df75d) gave 13 DP16KD
-and 292 loaded node RAM outputs for ``parser_unit``, 39 DP16KD for
-``parser_lane``, and 7, 2, 6 and 6 DP16KD for ``ram_sdp`` of 228, 64, 212 and
-216 bits by 128 rows. The note's wire, block RAM and flip-flop sums, the
-350-bit path and 148.8 M reads/s, the latency totals of 272, 273 and 283
-cycles, and the 71.43 MHz floor and 52.2 MHz parser need of the fallback were
-recomputed and hold. The cycle table was traced through ``parser_unit`` and
-``parser_lane``. The pick reads ``finished`` in D + 1 and the choice samples in
-D + 2, so the plan has no slack, as it says, and no record of a slot's previous
-frame can land after its next ``frame_start``. Live descriptor reads never meet
-a write, because the loader writes only ``write_bank`` while ``swap_busy`` is
-low and every read of a slot falls while the slot counts in ``bank_busy``,
-which the bank swap model assumes. Idle reads can meet a write and are dropped
-by ``record_d``. The scenarios, the planted-fault path rule and the bench's
-directory compare exist as the note says. No RTL of the change was written, and
-nothing was simulated, placed or routed. The delays of the crossing hops, the
-DP16KD's read-during-write behaviour and whether the overuse falls were not
-measured.
+The reading also checked the field positions and widths of the node record,
+the narrowed record, the descriptor word and the directory entry against
+``table_loader``, ``parser_unit`` and the Microarchitecture chapter, and
+recomputed the plan's wire, block RAM and flip-flop sums, the 350-bit path and
+148.8 M reads/s of a path hand-over, the latency totals of 272, 273 and 283
+cycles, and the 71.43 MHz floor and 52.2 MHz parser need of the fallback
+register. All of them hold, and its block RAM counts from Yosys are in the
+Parser wire narrowing record. The cycle table was traced through
+``parser_unit`` and ``parser_lane``. The pick reads ``finished`` in D + 1 and
+the choice samples in D + 2, so the plan has no slack, and no record of a
+slot's previous frame can land after its next ``frame_start``. Live
+descriptor reads never meet a write, because the loader writes only
+``write_bank`` while ``swap_busy`` is low and every read of a slot falls while
+the slot counts in ``bank_busy``, which the bank swap model assumes. Idle
+reads can meet a write and are dropped by ``record_d``.
 
 Release clock
 -------------
-The review scenarios were run again with core_clk at the 81.25 MHz of release
-1.0, and the finding below is numbered on from the tables above.
+
+DR-53 comes from the review scenarios with core_clk at the 81.25 MHz of
+release 1.0.
 
 =======  ==============================================  ========  ==============================================  ==============================
 Finding  Failing case                                    Severity  Fix                                             Covered by
@@ -650,7 +655,8 @@ DR-53    In ``tx_reset`` at 81.25 MHz a 134-byte frame   minor     The sent-fram
 
 Second release
 --------------
-The plan's Second release section was reviewed by a reader given only the
+
+The plan's Second release section was read by a reviewer given only the
 requirements and the plan. The findings keep the plan's numbering.
 
 =======  ==============================================  ========  ==============================================  ==============================

@@ -103,6 +103,8 @@ Check                                  Result
                                        write (old or new record, never mixed), a start in the
                                        first cycle after a reset and the shortest offer, each
                                        seen to fail on a planted bench fault
+``unit-parser``                        the same latency figures per frame set as before the
+                                       change, ``max 80`` cycles at full rate
 ``sim-review`` on c93e47b              31 of 31
 ``fullrate`` on c93e47b                the six phases with the figures of 3380b27 (1.850, 2.746,
                                        2.746, 1.322, 1.195 and 1.315 us, 0 lost)

@@ -85,40 +85,35 @@ Region            Tiles                 Holds
 The lane regions keep each lane in the half of its ports, so that no lane's
 data crosses the middle of the die, and their 14 shared columns let the placer
 balance the two halves. The edge regions keep the 125 MHz paths of the MACs
-short. The DQ flip-flops' routes to their pads must stay inside the 3.1 ns
-setup margin of the SDRAM chapter's pin stage, and a region of 8 columns for
-them did not legalise. One region over all the pad rows let a write data
-flip-flop sit 25 rows from its pad, 3.26 ns away (run 35 of the full-size
-record), so each pad row has a region of its own.
+short. The routes from the DQ flip-flops to their pads must stay inside the
+3.1 ns setup margin of the SDRAM chapter's pin stage, so each pad row has a
+region of its own. A single region over all the pad rows let a write data
+flip-flop sit 25 rows from its pad, 3.26 ns away, and a region of 8 columns
+did not legalise (runs 23 and 35b of the Full-size place and route record).
 
 Every forwarder writes its frames into the transmit FIFO of its partner on the
 far edge, 64 bits per core cycle, so eight 64-bit words cross the die. The
 placer puts each ``tx_data`` register between the two FIFOs of its path on
 block RAM row 22, and the 512 crossing nets run flat along rows 13 to 25,
-where they are the heaviest load of the placement's hottest tiles. Holding
-each ``tx_data`` register in a band of six rows of its own between the lane
-halves cut the placement's peak demand by about a third, but router2 did no
-better with it, and seed 1 never left the placer's refinement (runs 33 and 34
-of the full-size record). The bands are therefore not part of the floorplan.
+where they are the heaviest load of the placement's hottest tiles. The
+floorplan does not hold these registers, because bands of six rows of their
+own lowered the placement's peak demand by about a third without helping
+router2 (runs 33 and 34).
 
-Each lane's key select reads all 768 bits of its field vector. Left to the
-placer, the select, the field vector and most of the extractor's byte select
-of each lane were packed into about two blocks of 8 by 8 tiles, and the
-heatmap route of run 34 found most of its last overuse there, on the tiles'
-local wires rather than on the long ones. The select is therefore built as
+Each lane's key select reads all 768 bits of its field vector, and the placer
+alone packs the select, the field vector and most of the extractor's byte
+select into about two blocks of 8 by 8 tiles, whose local wires then carry
+most of the router's last overuse (run 34). The select is therefore built as
 four slot groups (Microarchitecture chapter, Classifier), and each group is
-held in a square of 12 by 12 tiles, 12 tiles from the next. In the
-placements of seeds 2 and 3 the field vector and byte select of each group's
-slots followed it, over about ten blocks at 240 to 450 of their cells each,
-and the routes' overuse fell to about half at every iteration (run 35 of the
-full-size record).
+held in a square of 12 by 12 tiles, 12 tiles from the next. The field vector
+and byte select of each group's slots follow it, over about ten blocks at 240
+to 450 of their cells each (run 35).
 
-The transition units have no region of their own. They are held together by
+The transition units have no region of their own and are held together by
 their locked block RAMs below. A region around each unit's stretch of 27
 columns, with five or seven logic rows above and below its RAM row (270 and
-378 tiles, about the unit's area when it is placed alone), left the static
-placer's strict legalisation running for 13 to 20 minutes on every seed tried,
-and those placements were stopped (run 50 record).
+378 tiles, about the unit's area when it is placed alone), did not legalise in
+the static placer in 13 to 20 minutes on any seed tried (run 50 record).
 
 The counter, FIFO, host and capture logic outside these lists is not held,
 because holding whole port MACs left the static placer unable to legalise.
@@ -128,10 +123,10 @@ Locked block RAMs
 
 Each port's two transmit and two receive FIFO RAMs are locked to the sites of
 row 22 nearest its pins, and ports 2 and 3 take their receive FIFOs on row 46,
-nearer their receive pins. In a placement with the parser units' RAMs locked
-and the port FIFOs free, several port FIFOs went to the middle of the die, 50
-columns from their transmit pins, and the transmit clock lost up to 28 MHz in
-the placement estimate.
+nearer their receive pins. Left free while the parser units' RAMs were locked,
+several port FIFOs went to the middle of the die, up to 50 columns from their
+transmit pins, and tx_clk lost up to 28 MHz in the placement estimate (run
+25).
 
 ======  =====================  =====================
 Port    Transmit FIFO sites    Receive FIFO sites
@@ -174,15 +169,7 @@ of the die, while the rows below row 55 kept their load (run 50 record).
 
 The other 64 block RAMs are placed by the placer, within their lane's half
 for the parser's descriptor copies, classifier entry tables, window rings and
-capture FIFOs, and anywhere for the rule statistics. An earlier plan locked
-each parser unit's RAMs to two column groups of two RAM rows, with its node
-RAMs on one row and its window RAMs on row 46. It raised the placement
-estimate of core_clk by 3.6 to 15.0 MHz on four seeds, but router2 stalled at
-3,097 to 5,009 overused wires on the eight routes of runs 26 and 27a. Its
-congestion map put most of the overuse on the extractor and classifier nets in
-the bottom rows of the die, which the units' logic between rows 46 and 70 left
-with less room. The record of the full-size runs gives both floorplans'
-figures.
+capture FIFOs, and anywhere for the rule statistics.
 
 Before routing
 --------------
@@ -219,13 +206,11 @@ Placement
 
 .. image:: ../runs/pnr-full/placement-run42.png
 
-The picture shows the routed placement of the committed seed 2 of the
-release 1.0 floorplan, before the transition units' block RAMs were locked, on
-the netlist of release 1.0 (RTL of 2388688), the route that the
-release of 726a391 packs (run 42 and the release give the same picture),
-drawn by ``scripts/placement_png.py``: one square per tile in the
-colour of the unit with most cells there, dark and light red the parsers of
-lanes 0 and 1, dark and light blue their extractors, dark and light green their
+The picture shows the routed placement of the committed seed 2 of release
+1.0, the route that the release of 726a391 packs, in the floorplan of that
+release, before the transition units' block RAMs were locked. It is drawn by
+``scripts/placement_png.py`` with one square per tile in the colour of the
+unit with most cells there: dark and light red the parsers of lanes 0 and 1,
+dark and light blue their extractors, dark and light green their
 classifiers, purple the rest of the lanes, orange the port MACs, teal the host
-and grey the rest. The record of the full-size runs gives the routes of this
-floorplan.
+and grey the rest.

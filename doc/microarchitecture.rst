@@ -179,8 +179,7 @@ earliest, because its window must first close, and that close is chosen in the
 second cycle after the open and carried out in the third, after which the port
 rests for a cycle. The window ring offers one slot from registers, the lowest
 free slot less the one allocated in that cycle, with a flag that a slot is
-offered. The choice sees a returned slot in the second cycle after its return,
-as it did when it took a registered copy of the free flag of the ring.
+offered. The choice sees a returned slot in the second cycle after its return.
 
 =====================  ================================================================
 Flag                   Cost against a flag taken from the pointers in the same cycle
@@ -340,9 +339,7 @@ AND-OR of the masks of entries 0 and 1 with these registers. A walk that ends
 early, at a terminal node or with an
 exception, waits there for the rest of its window. Every beat of the window was
 then written at least one edge before ``result_valid``, and the extractor may
-read any beat from the cycle after the hand-off. The two-cycle loop of the plan
-reached 71 MHz out of context, and the record of that run is kept with the
-parser lane's timing runs.
+read any beat from the cycle after the hand-off.
 
 The field directories are built in ``parser_directory``, which is placed by
 the extractor. It holds a copy of the descriptor table for each unit, 128 rows
@@ -369,7 +366,7 @@ loaded with the pick and kept in three copies, each driving about a third of
 the 267 bits. A walk's last entries are written at the end of the cycle in
 which its slot becomes ready to pick, the pick loads at the end of the next,
 and the choice samples at the end of the one after, so a result is offered two
-cycles after its pick as before. In simulation ``parser_lane`` stops if an
+cycles after its pick. In simulation ``parser_lane`` stops if an
 entry of the held result's slot is written, or if a select copy does not name
 the result slot.
 
@@ -421,14 +418,14 @@ reads the window from the ring at one beat per cycle and captures the bytes
 that the directory names into the field vector. ``result_ready`` is high only
 while the extractor is idle, from the cycle after the last ring read, and a
 taken result loads in the cycle after the handshake, so a frame of ``B`` beats
-holds the extractor for ``B + 2`` cycles. The load cycle was first needed
-because the result came from the parser's select across the lane. The result
-now comes from a register in ``parser_directory``, and the cycle is kept
+holds the extractor for ``B + 2`` cycles. The load cycle is kept although the
+result comes from a register in ``parser_directory`` beside the extractor,
 because the lane load and latency figures of the Specification chapter count
 it and hold with it, and the request stage then starts from registers of its
-own. Exception frames pass through with a zero field vector. It then frees the ring slot. It reports the banks of
-the frames it holds in ``bank_busy``, like the parser lane and the
-classifier, and the lane ORs these with the gatherer's token.
+own (DR-52). Exception frames pass through with a zero field vector. The
+extractor reports the banks of the frames it holds in ``bank_busy``, like the
+parser lane and the classifier, and the lane ORs these with the gatherer's
+token.
 
 The extractor and the classifier are reset from registered copies of the lane
 reset, one each, placed beside them. Both copies assert with the lane reset and
@@ -751,7 +748,7 @@ and the ``verdict_`` signals of each lane by name.
 
 ``ipf_clocks`` holds two EHXPLLL from ``ref_clk``: one gives ``tx_clk``
 (125 MHz) and ``sdram_clk`` (100 MHz), the other ``core_clk`` (80 MHz, the
-grade 7 target of release 2.0; release 1.0 ran it at 81.25 MHz). In simulation ``sim/prims``
+grade 7 target, and 81.25 MHz in release 1.0). In simulation ``sim/prims``
 supplies behavioural models of EHXPLLL, IDDRX1F, ODDRX1F, DELAYG and BB, so the
 testbench drives only ``ref_clk``, the receive clocks and the pins.
 

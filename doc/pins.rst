@@ -101,9 +101,9 @@ each of ports 6 and 7 to the first free one of its row above, in the order
 given, and locks the pad wire and the three wires to that buffer before
 routing. It stops the run when no listed buffer is free or a wire of the path
 is already used. The receive budget of these ports and the bound on their clock
-route are given in the RGMII receive section of the Specification chapter. The
-step and the bound have been run on the receive capture alone, where both ports
-route in 0.575 ns, and not yet on the whole design, which has not routed.
+route are given in the RGMII receive section of the Specification chapter.
+With the step, both ports route in 0.575 ns at grade 8, in the receive capture
+alone and in the routes of release 1.0.
 
 Electrical settings
 -------------------

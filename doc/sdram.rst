@@ -244,6 +244,9 @@ always              ``RING_WRITE`` on a record boundary with every word before i
                     window read of a released slot, no release of a slot not held
 ==================  ==========================================================================
 
+The record lengths runs below are those of 0f0975a, before the read request
+waited a clock after each read (Bandwidth).
+
 ==========================  ===================================================================
 Run (``unit-capture``)      Result
 ==========================  ===================================================================
@@ -267,97 +270,35 @@ moved by one), which the testbench rejects. With the job queue check removed,
 the small-record phases lose records (104 of 444 found at snap length 0) and the
 ring stalls, so the testbench fails.
 
-Out of context, ``make ooc-capture`` places ``capture_sdram`` at 141.5 MHz
-against 134 MHz with 1,420 LUTs and 674 flip-flops on 0f0975a, whose head
-copies added 125 LUTs and 129 flip-flops to the 1,295 and 545 of ec923f6 (144.1
-MHz), and ``capture_core`` as below against 120 MHz, all on nextpnr's default
-seed. Run by hand with the target's options on seeds 1, 2 and 3,
-``capture_sdram`` reaches 142.1, 139.6 and 143.8 MHz on 0f0975a and 135.4,
-146.2 and 145.2 MHz on ec923f6.
+Timing structure
+----------------
 
-==========================================  =========  =====  ==========
-``capture_core``                            Fmax       LUTs   Flip-flops
-==========================================  =========  =====  ==========
-875ed79                                     132.4 MHz  2,600  1,323
-1466219, core reset losses counted          130.0 MHz  2,687  1,342
-c11cee2, ``nearly_full`` removed            129.5 MHz  2,666  1,342
-==========================================  =========  =====  ==========
+Both sides are built so that no decision waits on a wide compare. On the core
+side the room figures come from reservation pointers that a commit does not
+touch, the commit compares six bits of the sequence number, and the room flags
+of a staged record are registered, so a decision only selects a flag. On the
+sdram_clk side the choice between a read and a write looks at a registered
+copy of the read buffer's fill compare, and a read burst is requested from
+the registered ``read_waiting``. A word's record end flag is a 33rd bit of the
+word queue's LUT RAM, read with the word, and a beat's enable is bit 0 of a
+copy of the burst's lane mask that shifts at each beat and is loaded from the
+next burst's mask at the eighth.
 
-In the full-size routes of run 37 of the Full-size place and route record,
-sdram_clk missed 100 MHz on three seeds of four, on two of them on paths of
-eight LUTs into the clock enable of ``RING_WRITE``, through the select of a
-beat's lane mask by burst and slot and of the word's record end flag by queue
-position. The end flag is now a 33rd bit of the word queue's LUT RAM, read with
-the word, and the beat's enable is bit 0 of a copy of the burst's lane mask
-that shifts at each beat and is loaded from the next burst's mask at the eighth.
-``unit-capture`` and the flush bench pass, and the flush bench fails with the
-mask of the finished burst loaded in place of the next one. Out of context
-``capture_sdram`` reaches 141.7 MHz with 1,298 LUTs and 650 flip-flops
-(``make ooc-capture``, default seed), where the worst path is now the write
-request's lane mask. With the read request on the registered read condition
-(3da24ef) it reaches 149.1 MHz with 1,297 LUTs and 651 flip-flops, and the
-controller with its registered choice flags (7f69edf) 179.5 MHz with 325 LUTs
-and 272 flip-flops (``make ooc-capture`` and ``make ooc-sdram`` on f4ca1bc).
+The write request's lane mask is the run of unclaimed words shifted up to the
+ring position, and ``write_full`` is its lane 7. The ring position and the
+unclaimed count after a burst are each a choice between the next row of eight
+and the end of the unclaimed words, so no sum of the burst length is left on
+the request path. The read length and ``read_waiting`` compare ``RING_WRITE``
+with the fetch pointer directly in place of their 24-bit difference. A record
+start sees ``words_left`` of two or less (``last_pair``) and each lane's
+unread entries (``readable``) as flip-flops loaded from their next values, and
+the range test of a head read uses the bits of the distance instead of a
+second carry chain.
 
-At grade 7 ``capture_sdram`` reached 130.9 MHz against 134 MHz on 460e41e. Its
-worst path ran from ``unclaimed`` through the room left in the row of eight,
-the ``write_full`` compare, the burst length and its sum with the ring position
-into the lane mask of the write request (7.64 ns, 4.71 ns of it routing). The
-lane mask is now the run of unclaimed words shifted up to the ring position,
-and ``write_full`` is its lane 7. The ring position and unclaimed count after a
-burst are each a choice between the next row of eight and the end of the
-unclaimed words, so no sum of the burst length is left on the request path. The
-read length and ``read_waiting`` compare ``RING_WRITE`` with the fetch pointer
-directly in place of their 24-bit difference. A record start sees
-``words_left`` of two or less (``last_pair``) and each lane's unread entries
-(``readable``) as flip-flops loaded from their next values, and the range test
-of a head read uses the bits of the distance instead of a second carry chain.
-
-The unit's behaviour at its ports is unchanged. A Yosys equivalence check
-against the module of 460e41e (``equiv_make`` with flip-flops matched by name,
-then ``equiv_simple -seq 2`` and ``equiv_induct -seq 2``) proves all 2,624
-equivalence points, and the ``unit-capture`` logs of both are the same line for
-line. The figures below are from ``make ooc-capture`` at each grade on the
-default seed, and by hand with the target's options on seeds 2 and 3. LUTs
-and flip-flops are nextpnr's counts.
-
-==========  =========  ===================  =========  =====  ==========
-Commit      Grade 7    Grade 7, seeds 2, 3  Grade 8    LUTs   Flip-flops
-==========  =========  ===================  =========  =====  ==========
-460e41e     130.9 MHz  123.3, 124.6 MHz     149.1 MHz  1,297  651
-8b4908f     147.8 MHz  142.0, 147.8 MHz     168.1 MHz  1,321  654
-==========  =========  ===================  =========  =====  ==========
-
-The worst paths of 8b4908f at grade 7 are the next-value compare of
-``readable`` on the default seed (6.77 ns, 4.33 ns of it routing) and, on
-seed 2, the lane mask through ``write_full`` and ``raise_write`` into a
-flip-flop enable of the request (7.04 ns, 5.13 ns of it routing). ``capture_core`` is
-unchanged at 111.5 MHz against 106.7 MHz at grade 7 and 129.1 MHz against
-120 MHz at grade 8.
-
-The figures of the table below are those of the first closure. The core side
-had reached 103.7 MHz with its path from a job queue head through a 32-bit
-sequence compare into the count of written entries. Three changes closed it:
-the room figures come from reservation pointers that a commit does not touch,
-the commit compares six bits, and the room flags of a staged record are
-registered, so a decision only selects a flag. The sdram side had reached
-125.2 MHz, and its last path ran from ``RING_WRITE`` through the read buffer's
-fill compare into the choice between a read and a write, which now looks at a
-registered copy of that compare.
-
-==================  ==========  ==========  ==========
-Side                Before      After       Target
-==================  ==========  ==========  ==========
-``capture_core``    103.7 MHz   125.1 MHz   120 MHz
-``capture_sdram``   125.2 MHz   135.0 MHz   134 MHz
-==================  ==========  ==========  ==========
-
-Twenty-four runs of the earlier version on other seeds, stand-in waits of 1 to
-13 clocks and ready withheld up to every other clock, and floods of 64 to
-1,526-byte frames, showed no wrong data in mid-record. The only failures were
-drops in the normal phase when the stand-in was slower than the controller. A
-job queue overflow, which the small-record phases now show, is a cause of wrong
-data in mid-record that an acceptance-order queue of the same depth would share.
+Out of context at grade 7 ``capture_sdram`` reaches 147.8 MHz against 134 MHz
+and ``capture_core`` 111.5 MHz against 106.7 MHz (``make ooc-capture`` on
+8b4908f, default seed). The runs that led to this structure are in the
+Capture path timing and throughput record.
 
 Resets
 ------
@@ -478,14 +419,12 @@ registered from the counters, together with the open flag and the row compare
 of the pending request's bank. A flag holds "at most 1 a clock ago", which is
 "zero now" whenever no command was chosen in the clock before, since a counter
 is only loaded by a command. In the clock after any command the choice is NOP
-(``after_command``), so a flag is never read while it is out of date. No two
-commands of this schedule were closer than two clocks apart except a PRECHARGE
-ALL for a refresh right after the single PRECHARGE of a row miss, which now
-waits one clock more, so the schedule and the Bandwidth figures are otherwise
-unchanged. The change took the choice from eight LUTs and two bank selects of
-counters to a few LUTs of registered flags, for the sdram_clk paths of run 39
-(`runs/pnr-full`). The cycle after a command being free also means that a
-tRCD of one clock can no longer be seen by the bench (Model and unit test).
+(``after_command``), so a flag is never read while it is out of date, and the
+choice takes a few LUTs of registered flags. The schedule above keeps its
+commands at least two clocks apart, except a PRECHARGE ALL for a refresh right
+after the single PRECHARGE of a row miss, which waits one clock more, so the
+Bandwidth figures hold. Because the cycle after a command is free, a tRCD of
+one clock cannot be seen by the bench (Model and unit test).
 
 ``make formal-sdram`` proves by k-induction, at the controller's default
 parameters and for every input sequence after a reset, that each flag equals
@@ -616,8 +555,8 @@ Reset in traffic                        six resets asserted at a random point of
 ``make unit-sdram`` runs it, ``make unit-sdram-power-up`` runs it with the full
 10,000-clock wait, and ``make unit-sdram-planted`` builds the controller with
 ``T_RFC`` at 2 clocks instead of 7 and passes only if the model stops the run
-with its tRFC error. A ``T_RCD`` one clock short is no longer a fault that the
-bench can see, because the controller leaves a clock free after every command
+with its tRFC error. A ``T_RCD`` one clock short is not a fault that the bench
+can see, because the controller leaves a clock free after every command
 (Command choice), so it is not planted.
 
 Pin stage
@@ -733,44 +672,36 @@ bus, measured by ``make unit-capture`` with the real controller (seed 4,
 15,000 clocks), both lanes flooded by records of one length and the host not
 reading.
 
-============  ===============  ==============  ==============
-Record words  ``SNAP_LENGTH``  Writes, before  Writes, after
-============  ===============  ==============  ==============
-4             0                40.00%          98.40%
-5             4                45.47%          98.40%
-8             16               66.67%          98.40%
-12            32               84.53%          98.40%
-20            64               94.03%          98.40%
-============  ===============  ==============  ==============
+==================  ===============  ======
+Record words        ``SNAP_LENGTH``  Writes
+==================  ===============  ======
+4                   0                98.40%
+5                   4                98.40%
+8                   16               98.40%
+12                  32               98.40%
+20                  64               98.40%
+==================  ===============  ======
 
-The "before" column is the bench of 0f0975a run with the ``capture_sdram`` of
-ec923f6, whose writer read the head of one lane at a time and, after a record,
-checked the lane of that record first. The records of a two-lane flood
-alternate between the lanes, so every record cost one failed check of four
-clocks (DR-34). The "after" column is 0f0975a, which writes as many words as
-sequential records do.
-
-With the host reading one 4-word record every 164 clocks and writing
+The writer therefore writes as many words as for sequential records (0f0975a,
+DR-34). With the host reading one 4-word record every 164 clocks and writing
 ``RING_READ`` after each, as over QSPI, the buffer's restarts add a read burst
-every 66 clocks (227 in 15,000 clocks). The capture writes then get 78.32% of
-the clocks, 2.51 Gb/s, with 11,748 write words, and the efficiency is 90.43%,
-where ec923f6 gave 39.99% and 52.15%. Both figures of 0f0975a are above the
-70% (2.24 Gb/s) that the Specification chapter assumes for capture writes and
-host reads together. Since 3da24ef a read request waits one clock after the
-last word of a read, and the same run gives 11,708 write words, 228 read
-bursts, writes 78.05% of the clocks (2.50 Gb/s) and an efficiency of 90.21%
-(``make unit-capture`` on 3da24ef).
+every 66 clocks (DR-27). A read request waits one clock after the last word
+of a read, and the run gives 11,708 write words and 228 read bursts in 15,000
+clocks, capture writes on 78.05% of the clocks (2.50 Gb/s) and an efficiency
+of 90.21% (``make unit-capture`` on 3da24ef). Both figures are above the 70%
+(2.24 Gb/s) that the Specification chapter assumes for capture writes and host
+reads together.
 
 ``unit-capture`` fails when the capture writes of any of these runs fall below
 the sequential figure less 17 clocks (eight words and 9 lost) per read burst
 and a further 0.1%. This floor is 98.30% without host reads and 72.57% in the
-run with them, and every run of ec923f6 falls below it.
+run with them.
 
 A flood on one lane alone is limited by the writer. The copy of that lane's
 next head can be read only once the record before it has started, so a 4-word
 record takes five clocks. Run by hand with the same bench and lane 1 idle,
 4-word records got 80.00% of the clocks, 5-word records 89.97% and longer ones
-98.40%, where ec923f6 gave 66.67% and 71.45%.
+98.40% (0f0975a).
 
 A head copy is read only from published entries, which hold committed records
 and are not written again until the writer's read pointer passes them. The

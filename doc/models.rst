@@ -34,11 +34,9 @@ Model                        States  Rules   What it checks
                                              deadlock
 ===========================  ======  ======  ========================================
 
-The figures are from ``make model`` on eed076c, which passed in 3 minutes on
-15 threads with all twenty-one variants rejected. The machine was shared with
-other jobs, at a one-minute load average of 19.4 when the run started. The
-early gather figures are the sums over its three parts, which took 17, 17 and
-19 s of their 300 s limits.
+The counts are those of ``make model`` on eed076c, and the early gather
+counts are the sums over its three parts. The runs are listed in the Protocol
+model runs record.
 
 Bank swap
 ---------
@@ -160,26 +158,10 @@ Constant        Value  Reason
 
 At these sizes a lane cannot reserve FIFO room for a third record, so the job
 limit binds only on stale jobs that an SDRAM reset left in the queue. With
-``JOBS`` at 1 and ``RING`` at 7 it binds in normal operation, and the model
-finds no error there either.
-
-======================================  ==========  ===========  ======
-Run                                     States      Rules        Time
-======================================  ==========  ===========  ======
-``make model`` on 6e0b7f7               3,604,957   16,493,254   8 s
-``RECORDS`` at 4                        52,270,879  261,183,208  142 s
-``JOBS`` at 1, ``RING`` at 7            4,672,809   21,851,581   10 s
-Core reset losses counted, 1466219      3,435,491   15,994,940   17 s
-======================================  ==========  ===========  ======
-
-The second and third rows are runs of 6e0b7f7 with the constants changed by
-hand, and ``make model`` does not run them. The last row is ``rumur`` run by
-hand on 1466219, whose model marks the records cut by a core reset dropped
-rather than lost, so that states which differed only there are one. Without
-the ``nearly_full`` term the model explores the same number of states, and the
-eight capture variants below are rejected as before. The run with four records needed 4.3 GB of
-memory. The earlier model without the decision stage
-and the job limit found no error in 1,198,610 states.
+``JOBS`` at 1 and ``RING`` at 7 it binds in normal operation, and a run by
+hand at those sizes, and one with ``RECORDS`` at 4, find no error either.
+Records cut by a core reset are marked dropped rather than lost, so states
+that differ only there count once.
 
 Each rule below has a faulty variant that the checker rejects.
 
@@ -220,9 +202,8 @@ Three further results bear on the RTL.
   acceptance. The FIFO flags need no such term, because a lane decided in one
   cycle is not ready in the next.
 * For the same reason the job flag needs no term for a job queued in the cycle
-  before, and the RTL has none. An earlier version carried such a term
-  (``nearly_full``), and the model without it explored the same 3,604,957
-  states, and with ``JOBS`` at 1 the same 4,672,809.
+  before, and the RTL has none. The model explores the same states with and
+  without such a term (``nearly_full``).
 * Stale jobs count toward the job limit until the copy reaches them, after the
   pointers and the sequence number have restarted at zero. A core reset before
   then drops and counts them, like every job that is not committed.
@@ -240,19 +221,16 @@ after a flush is not explored.
 Early gather
 ------------
 
-The whole early gather model came too close to its limit on a busy machine
-(282 s on 6e0b7f7), so two changes were made.
+Fields that no rule reads are cleared. A released ring slot that waits for
+its beats in flight keeps no beat count, stale flag or owner, because the next
+open sets all three, and an open window keeps no table bank unless the frame
+takes its bank at the open (``BANK_AT_START`` false). States that differ only
+in those fields count once, which leaves out no run.
 
-First, fields that no rule reads are cleared. A released ring slot that waits
-for its beats in flight keeps no beat count, stale flag or owner, because the
-next open sets all three, and an open window keeps no table bank unless the
-frame takes its bank at the open (``BANK_AT_START`` false). States that
-differ only in those fields now count once. This leaves out no run, and the
-whole model explores 23.9 M states instead of 80.8 M.
-
-Second, ``make model`` checks the correct model in three parts, each under its
-own 300 s limit. ``scripts/model_variants.py --parts`` writes them from the
-model by changing one constant each.
+The whole model comes close to the 300 s limit on a shared machine, so
+``make model`` checks the correct model in three parts, each under its own
+limit. ``scripts/model_variants.py --parts`` writes them from the model by
+changing one constant each.
 
 =======================  ======================  =============  =============  ==========
 Part                     Change                  Port 0 frames  Port 1 frames  Clock loss
@@ -272,28 +250,13 @@ follows port 1's short frame is in the lane. Every shared resource of the lane
 extractor) holds at most two frames, and ``early_gather_short`` already fills
 each of them with frames of both ports around a loss. What is missing is the
 longer port 0 history in combination with port 1's second frame, and this is a
-gap. The whole model, which covers it, was run by hand on eed076c and found no
-error, but ``make model`` does not repeat that run.
+gap. The whole model, which covers it, found no error when run by hand, but
+``make model`` does not repeat that run.
 
-==============================  ==========  ===========  ======  ====
-Run                             States      Rules        Time    Load
-==============================  ==========  ===========  ======  ====
-whole model on 5964fb0          80,825,924  472,623,993  283 s   14.4
-whole model on eed076c          23,909,828  139,765,191  145 s   31.6
-``early_gather_loss``           3,948,800   21,617,898   16 s    11.5
-``early_gather_short``          4,802,469   26,510,452   24 s    16.3
-``early_gather_steady``         6,413,244   38,419,639   37 s    23.4
-==============================  ==========  ===========  ======  ====
-
-Every run in the table was made by hand with the flags and compiler options of
-``make model``, the parts on eed076c, one after another on 15 threads. Load is
-the one-minute load average at the start of the run on the 15-core machine,
-which other jobs shared, and it includes the checker threads of the run before.
-
-The nine faulty variants are still written from the whole model and stop at
-their first error, so the split does not weaken them. Each fails the same check
-on 5964fb0 and on eed076c. Run by hand against each part, every variant is
-rejected by ``early_gather_short`` and by at least one other part.
+The nine faulty variants are written from the whole model and stop at their
+first error, so the split does not weaken them. Run against each part, every
+variant is also rejected by ``early_gather_short`` and by at least one other
+part.
 
 ==================================  ================================================  =====================
 Variant                             Check that fails                                  Parts that reject it

@@ -656,4 +656,5 @@ random         150 reads and writes of answering and absent PHYs with random
 
 ``make unit-mdio-planted`` rebuilds the test on copies of the RTL, each with
 one planted fault, and fails unless every fault makes its scenario fail.
-``make ooc-mdio`` places and routes the unit alone at 120 MHz.
+``make ooc-mdio`` places and routes the unit alone a third above the grade's
+core clock target (Floorplan chapter, Speed grade).

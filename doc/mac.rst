@@ -79,22 +79,22 @@ The write pointer and the frame count cross into tx_clk, and the read pointer
 into core_clk, as 10-bit Gray values. A synchronized pointer is decoded over two
 cycles. The parity of every four neighbouring Gray bits is registered first, and
 each binary bit is then the XOR of three of these parities, so neither step
-depends on more than four bits. A decode in one cycle became a ripple chain of
-seven or eight LUTs behind the synchronizer in the synthesis of the whole
-design, where the first step is now at most two LUTs deep. The frame count is
-not decoded. The transmit side keeps the Gray values of its count of started
-frames and of that count plus one, and compares the synchronized count with one
-of them. Every result is ready in the same cycle as with the one-cycle decode,
-so no latency changes.
+depends on more than four bits. Decoded in one cycle, the pointer becomes a
+ripple chain of seven or eight LUTs behind the synchronizer in the synthesis
+of the whole design, while the first of the two steps is at most two LUTs
+deep. The frame count is not decoded. The transmit side keeps the Gray values
+of its count of started frames and of that count plus one, and compares the
+synchronized count with one of them. Every result is ready in the cycle that a
+one-cycle decode would give, so the two steps add no latency.
 
 The data RAM of ``tx_buffer`` is two DP16KD cells in 36-bit mode with their
 output register (``ram_sdp_dual_clock`` with ``OUTPUT_REGISTER`` set), because
 the clock-to-out of the block RAM without it, 5.05 ns at grade 7, leaves too
 little of the 6.0 ns period of the unit's own target (167 MHz) for the route
-to the next flip-flop. A
-read therefore takes two tx_clk cycles. ``mac_tx`` loads its current word
-straight from the output register, which takes the place of the 68-bit stage
-it had behind the RAM, so the read latency and the pin timing are unchanged.
+to the next flip-flop. A read therefore takes two tx_clk cycles. ``mac_tx``
+loads its current word straight from the output register, which serves as the
+68-bit stage behind the RAM, so the read latency and the pin timing are those
+of a registered read.
 
 ``mac_tx`` starts a frame when ``START_THRESHOLD`` (8) words or a whole frame
 are present. Each word is requested four byte times before its first byte is

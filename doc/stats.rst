@@ -181,8 +181,9 @@ does not depend on the reference, which still checks the hits exactly. With the 
 its cycle, as in d820471, 96 of the 864 cases lose an answered subtraction, 80
 with the reset one cycle after the answer and 16 two cycles after.
 
-``make ooc-stats`` places and routes the unit alone at 120 MHz. The figures
-below were made on the RTL of de82eca.
+``make ooc-stats`` places and routes the unit alone a third above the grade's
+core clock target (Floorplan chapter, Speed grade). The figures below were
+made on the RTL of de82eca at grade 8, against 120 MHz.
 
 =================  ==============================================================
 Run                Result

@@ -114,14 +114,14 @@ from that run unless the Run column names another.
 ### Release 2.0 (grade 7), in progress
 
 Release 2.0 runs the design at grade 7 with core_clk at 80 MHz. It is not made
-yet. No route of the present RTL has finished on the committed seed, and
+yet. No route of the grade 7 RTL has finished on the committed seed, and
 `make release` has not been run at either grade. The figures below name their
 commit and run and will be replaced by those of the release run.
 
 | Bar | Result | Figure | Run |
 |---|---|---|---|
 | Unit sizes within a tenth of release 1.0 | Met | Limits a tenth over the release 1.0 counts (Memory and logic section of the Specification chapter), and `make unit-sizes` fails on a unit over its limit, seen on a planted netlist | `make unit-sizes-selfcheck` on 3c64f51 |
-| | | 53,051 LUTs in all, every unit within its limit. Parser lane and extractor 25,444 of 28,103 LUTs and 16,686 of 17,626 flip-flops | `make unit-sizes` on bf8072b, the RTL of aebd4a2 without the port MAC's block RAM output register |
+| Every unit within its limit | Met | 53,051 LUTs in all. Parser lane and extractor 25,444 of 28,103 LUTs and 16,686 of 17,626 flip-flops | `make unit-sizes` on bf8072b, the RTL of aebd4a2 without the port MAC's block RAM output register |
 | Grade 7 starting point | Met | The release 1.0 netlist at grade 7 reaches core_clk 80.08, 81.02 and 80.85 MHz, sdram_clk 95.00, 99.06 and 75.14 MHz and tx_clk 118.47, 123.38 and 127.55 MHz on seeds 2, 1 and 5. Seed 3 diverged | run 48 |
 | Every clock on the committed seed and one other | Not met | Seed 1 meets every clock: core_clk 80.08 MHz (80), sdram_clk 101.37 MHz, tx_clk 133.89 MHz, every receive clock 130.92 MHz or more, qspi_sck 112.40 MHz, no hold violation. The committed seed 2 turned upward, and seeds 3 and 5 were stopped while still routing (item 6) | run 55 on bf8072b |
 | Crossings bounded in the routed design | Not met | Seed 1 fails one reset synchronizer hop of 1.04 ns, with the hop placement before 998351c. Receive clock and SDRAM DQ route checks pass | run 55 on bf8072b |
@@ -129,7 +129,7 @@ commit and run and will be replaced by those of the release run.
 | Review scenarios at 80 MHz | Met, to run again | 31 of 31, worst latency 3.480 us (`tx_reset`) | `make sim-review` by hand on f8ba530 |
 | Line coverage, netlist and four-state runs | Met, to run again | 97.6% of 2,824 lines. `netlist-smoke` 823 frames, 0 lost, 1,670 checks passed. `four-state-top` passes. `netlist-smoke` and `netlist-mac` pass on c6888d9 as well | by hand on f8ba530, which lacks aebd4a2 and c6888d9, and on c6888d9 |
 | Units alone a third above their clocks | Met | Parser lane 110.19 MHz on the committed seed and 108.64 to 110.58 MHz on seeds 1, 3 and 4 (the parser RTL of release 1.0, before c87b831). Lane logic 116.3, classifier 138.3, rule statistics 154.7, MDIO master 231.3, SDRAM controller 162.8 MHz. Host 160.2 and 147.4 MHz (qspi_sck, core), capture writer 111.5 and 147.8 MHz (core, SDRAM side) | `make ooc-*` on fae0490 and be5599f, 460e41e (SDRAM controller), 8b4908f (capture writer) |
-| Port MAC alone | Met on one seed | rxc 167.1, tx_clk 186.5 and core 155.5 MHz on the target's seed 1 against 167, 167 and 106.7 MHz. Seed 2 misses rxc at 162.9 MHz and seed 3 tx_clk at 164.2 MHz (item 17) | `make ooc-mac` on c6888d9, seeds 2 to 5 by hand |
+| Port MAC alone | Met on one seed | rxc 167.1, tx_clk 186.5 and core 155.5 MHz on the target's seed 1 against 167, 167 and 106.7 MHz. Seed 2 misses rxc at 162.9 MHz and seed 3 tx_clk at 164.2 MHz (item 17). Without the output register, rxc 170.8 and core 157.1 MHz | `make ooc-mac` on c6888d9, seeds 2 to 5 by hand, and on fe83ac4 |
 | CI from a clean clone | Met | 7 steps passed, 0 failed, 892 s from the start of `.ci/run` to its last line, beside four grade 7 routes. Later commits change only documents, run records and an empty option of the full route recipe (`PNR_EXTRA`), which CI does not run | `env -u HOME CI=true bash .ci/run` on da1737f, and 7 of 7 on dbd6558 |
 | Release run | Not run | `make release` at grade 7 and at grade 8, the routes of the present RTL with the port MAC's block RAM output register and the hop placement of 998351c, and the planted faults on the final netlist | |
 

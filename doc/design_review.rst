@@ -1,13 +1,13 @@
 Design review
 =============
 
-The architecture and every later change that touched it were read by
-reviewers who had no part in them. They worked concrete cases through the
-design (rates, buffer depths, clock crossings, resources and pins) and
-reported only faults that they could show with a failing case. A finding is
-serious when it loses, repeats or corrupts frames or host data, or breaks a
-limit of the specification, and minor when it misstates a figure or loses a
-count.
+Most findings come from readings of the architecture plan and of later
+designs, in which the reader worked concrete cases through the design (rates,
+buffer depths, clock crossings, resources and pins) and reported only faults
+shown with a failing case. The others come from tests and measurements. The
+table below gives the source of each group. A finding is serious when it
+loses, repeats or corrupts frames or host data, or breaks a limit of the
+specification, and minor when it misstates a figure or loses a count.
 
 ==============  ==================================================================
 Findings        Source

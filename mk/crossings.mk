@@ -14,6 +14,7 @@ unit-crossings: scripts/check_crossings.py tests/cases/crossings/make_cases.py
 	@status=0; for name in $$(cut -f1 $(CROSSINGS_DIR)/cases.tsv); do \
 	    expected=$$(awk -F '\t' -v name=$$name '$$1 == name { print $$2 }' $(CROSSINGS_DIR)/cases.tsv); \
 	    $(PYTHON) scripts/check_crossings.py $(CROSSINGS_DIR)/$$name/nextpnr.log $(CROSSINGS_DIR)/$$name/report.json \
+	        $(CROSSINGS_DIR)/$$name/routed.json --speed $(SPEED) \
 	        > $(CROSSINGS_DIR)/$$name.txt; code=$$?; \
 	    if [ -z "$$expected" ]; then \
 	        if [ $$code -eq 0 ]; then echo "$$name: passed"; else echo "$$name: FAILED, it must pass"; status=1; fi; \

@@ -88,7 +88,7 @@ route-checks-%:
 	$(PYTHON) scripts/pnr_summary.py $(PNR_DIR)/seed$*/nextpnr.log $(PNR_DIR)/seed$*/report.json \
 	    $$runtime > $(PNR_DIR)/seed$*/summary.txt || status=1; \
 	$(PYTHON) scripts/check_crossings.py $(PNR_DIR)/seed$*/nextpnr.log $(PNR_DIR)/seed$*/report.json \
-	    > $(PNR_DIR)/seed$*/crossings.txt || status=1; \
+	    $(PNR_DIR)/seed$*/routed.json --speed $(SPEED) > $(PNR_DIR)/seed$*/crossings.txt || status=1; \
 	$(PYTHON) scripts/check_rx_clock_routes.py $(PNR_DIR)/seed$*/rx_clock_delays.json $(PNR_DIR)/seed$*/routed.json \
 	    > $(PNR_DIR)/seed$*/rx_clock_routes.txt || status=1; \
 	$(PYTHON) scripts/check_sdram_io_routes.py $(PNR_DIR)/seed$*/sdram_io_delays.json \

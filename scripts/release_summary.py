@@ -158,12 +158,17 @@ def read_pnr_summary(release, path):
 
 
 def read_crossings(release, path):
-    rows, hops, errors, final = [], None, [], None
+    rows, hops, reads, errors, final = [], None, [], [], None
     for line in release.read(path).splitlines():
         match = re.fullmatch(r"(\S+)\s+->\s+(\S+)\s+([\d.]+) ns\s+bound\s+([\d.]+)\s+(ok|OVER)", line)
         if match:
             rows.append((match.group(1), match.group(2), float(match.group(3)), float(match.group(4)),
                          match.group(5)))
+            continue
+        match = re.fullmatch(r"LUT RAM reads, (.+): \d+ RAM cells, \d+ captures, worst ([\d.]+) ns, bound ([\d.]+) ns, "
+                             r"(ok|OVER), at \S+", line)
+        if match:
+            reads.append((match.group(1), float(match.group(2)), float(match.group(3)), match.group(4)))
             continue
         match = re.fullmatch(r"synchronizer hops: (\d+), worst ([\d.]+) ns, bound ([\d.]+) ns", line)
         if match:
@@ -182,7 +187,7 @@ def read_crossings(release, path):
         raise unparsed(path, line)
     if final is None or hops is None:
         raise Miss("incomplete report %s" % path)
-    return rows, hops, errors, final
+    return rows, hops, reads, errors, final
 
 
 def judge_clock(clocks, names, target):
@@ -211,7 +216,7 @@ def judge_clock(clocks, names, target):
 
 def judge_capture(release, seed_dir):
     clocks, _, _ = read_pnr_summary(release, os.path.join(seed_dir, "summary.txt"))
-    rows, _, _, _ = read_crossings(release, os.path.join(seed_dir, "crossings.txt"))
+    rows, _, _, _, _ = read_crossings(release, os.path.join(seed_dir, "crossings.txt"))
     transfer = [row for row in rows if CAPTURE_CLOCK in row[0] and "sdram_pll_clk" in row[1]]
     if not transfer:
         raise Miss("no routed transfer from the capture clock to sdram_clk")
@@ -303,10 +308,12 @@ def judge_route(release, seed, seed_dir):
 
 
 def judge_crossing_check(release, seed_dir):
-    rows, hops, _, final = read_crossings(release, os.path.join(seed_dir, "crossings.txt"))
+    rows, hops, reads, _, final = read_crossings(release, os.path.join(seed_dir, "crossings.txt"))
     over = sum(1 for row in rows if row[4] != "ok")
     figure = "%d crossings, %d over; %s synchronizer hops, worst %.2f ns" % (len(rows), over, number(hops[0]), hops[1])
-    return figure, final == 0 and over == 0 and hops[0] > 0
+    late = sum(1 for read in reads if read[3] != "ok")
+    figure += "; %d LUT RAM reads bounded, %d over" % (len(reads), late)
+    return figure, final == 0 and over == 0 and hops[0] > 0 and len(reads) > 0 and late == 0
 
 
 def judge_rx_routes(release, seed_dir):

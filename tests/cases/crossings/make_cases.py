@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes a routed log and report for check_crossings.py with the names of a full route, and one copy per fault."""
+"""Writes a routed log, report and netlist for check_crossings.py with the names of a full route, and one copy per
+fault."""
 
 import copy
 import json
@@ -30,6 +31,9 @@ PAIRS = [
 ]
 
 
+FREQUENCIES = [(CORE, 80.61, 80.0), (RXC % 0, 151.20, 125.0), (RXC % 6, 148.02, 125.0), (TX, 160.33, 125.0)]
+
+
 def max_delay_line(source, destination, delay):
     return "Info: Max delay %-41s -> %-41s: %.2f ns" % (source, destination, delay)
 
@@ -38,6 +42,11 @@ def net(name, driver, source, endpoints, event=CORE):
     return {"driver": driver, "port": "Q", "event": event, "net": name, "sources": [source],
             "endpoints": [{"cell": cell, "port": port, "event": event, "delay": [delay - 0.066, delay]}
                           for cell, port, delay in endpoints]}
+
+
+def frequency_line(clock, achieved, target):
+    return "Info: Max frequency for clock %40s: %.2f MHz (PASS at %.2f MHz)" % ("'%s'" % clock[len("posedge "):],
+                                                                             achieved, target)
 
 
 SYNC_BIT = "rtl/lib/sync_bit.v:13.47-13.52"
@@ -81,6 +90,76 @@ def routed_nets():
     ]
 
 
+# LUT RAMs with their read paths: the descriptors of port 0 into the gatherer and the commit count,
+# a verdict queue entry and a frame start read on their own clocks
+DESCRIPTOR = "ports[0].u_port.u_rx_buffer.descriptors.0.0$DPRAM_COMB0"
+GATHERER = "u_core.lanes[0].u_lane.u_gatherer.frame_length_TRELLIS_FF_Q"
+COMMIT_COUNT = "ports[0].u_port.u_rx_buffer.commit_event_length_TRELLIS_FF_Q"
+
+
+def flop(clock, data, output, port="DI"):
+    return {"type": "TRELLIS_FF", "parameters": {"CLKMUX": "CLK"}, "clock": clock,
+            "pins": {port: data, "CLK": clock[len("posedge "):], "Q": output}}
+
+
+def lut(inputs, output, mode=None):
+    cell = {"type": "TRELLIS_COMB", "parameters": {"MODE": mode} if mode else {}, "pins": dict(inputs)}
+    cell["pins"]["F"] = output
+    return cell
+
+
+def lutram(write_clock, address, output):
+    cell = lut({"A": address, "WCK": write_clock[len("posedge "):]}, output, "DPRAM")
+    cell["parameters"]["WCKMUX"] = "WCK"
+    return cell
+
+
+def routed_cells():
+    buffer = "ports[0].u_port.u_rx_buffer."
+    queue = "u_core.ports[0].u_verdict_queue."
+    return {
+        buffer + "gather_pointer_TRELLIS_FF_Q": flop(CORE, buffer + "gather_pointer_next[0]", buffer + "gather_pointer[0]"),
+        DESCRIPTOR: lutram(RXC % 0, buffer + "gather_pointer[0]", buffer + "descriptors.0.0_DO"),
+        buffer + "gather_length_LUT4_Z": lut({"A": buffer + "descriptors.0.0_DO"}, "ports[0].u_port.gather_length[0]"),
+        GATHERER: flop(CORE, "ports[0].u_port.gather_length[0]", "u_core.lanes[0].u_lane.u_gatherer.frame_length[0]"),
+        COMMIT_COUNT: flop(CORE, buffer + "descriptors.0.0_DO", buffer + "commit_event_length[0]"),
+        buffer + "release_index_TRELLIS_FF_Q": flop(RXC % 0, buffer + "release_index_next[0]", buffer + "release_index[0]"),
+        buffer + "frame_starts.0.0$DPRAM_COMB0": lutram(RXC % 0, buffer + "release_index[0]", buffer + "frame_starts.0.0_DO"),
+        buffer + "held_from_TRELLIS_FF_Q": flop(RXC % 0, buffer + "frame_starts.0.0_DO", buffer + "held_from[0]"),
+        queue + "head_TRELLIS_FF_Q": flop(CORE, queue + "head_next[0]", queue + "head[0]"),
+        queue + "entries.0.0$DPRAM_COMB0": lutram(CORE, queue + "head[0]", queue + "entries.0.0_DO"),
+        queue + "verdict_TRELLIS_FF_Q": flop(CORE, queue + "entries.0.0_DO", queue + "verdict[0]"),
+    }
+
+
+# arrival at every register input of the LUT RAM reads, from the clock of the register
+ARRIVALS = {GATHERER: 6.12, COMMIT_COUNT: 2.05, "ports[0].u_port.u_rx_buffer.held_from_TRELLIS_FF_Q": 1.83,
+            "u_core.ports[0].u_verdict_queue.verdict_TRELLIS_FF_Q": 2.40}
+
+
+def read_nets(cells, arrivals):
+    nets = []
+    for name, cell in sorted(cells.items()):
+        if name in arrivals:
+            data = cell["pins"]["DI"]
+            nets.append({"driver": "", "port": "F", "event": cell["clock"], "net": data, "sources": [],
+                         "endpoints": [{"cell": name, "port": "DI", "event": cell["clock"],
+                                        "delay": [arrivals[name] - 0.52, arrivals[name]]}]})
+    return nets
+
+
+def netlist_json(cells):
+    """The cells in the form that nextpnr writes, one bit per net."""
+    bits, module = {}, {"attributes": {"top": "00000000000000000000000000000001"}, "cells": {}, "netnames": {}}
+    for name, cell in cells.items():
+        directions = {pin: "output" if pin in ("F", "Q") else "input" for pin in cell["pins"]}
+        connections = {pin: [bits.setdefault(net, len(bits) + 2)] for pin, net in cell["pins"].items()}
+        module["cells"][name] = {"type": cell["type"], "parameters": cell["parameters"], "attributes": {},
+                                 "port_directions": directions, "connections": connections}
+    module["netnames"] = {net: {"hide_name": 0, "bits": [bit], "attributes": {}} for net, bit in bits.items()}
+    return {"creator": "make_cases.py", "modules": {"top": module}}
+
+
 def set_delay(nets, name, delay):
     for entry in nets:
         if entry["net"] == name:
@@ -93,20 +172,26 @@ def without(nets, name):
     return [entry for entry in nets if entry["net"] != name]
 
 
-def write_case(root, name, lines, nets):
+def write_case(root, name, lines, nets, cells=None, arrivals=None):
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
+    cells = routed_cells() if cells is None else cells
     with open(os.path.join(folder, "nextpnr.log"), "w") as log:
         log.write("Info: Routing..\nInfo: Routing complete.\n")
         log.write("".join(line + "\n" for line in lines))
         log.write("\nInfo: Program finished normally.\n")
     with open(os.path.join(folder, "report.json"), "w") as report:
-        json.dump({"detailed_net_timings": nets, "fmax": {}}, report, indent=1)
+        json.dump({"detailed_net_timings": nets + read_nets(cells, ARRIVALS if arrivals is None else arrivals),
+                   "fmax": {}}, report, indent=1)
+    if cells:
+        with open(os.path.join(folder, "routed.json"), "w") as routed:
+            json.dump(netlist_json(cells), routed, indent=1)
 
 
 def main():
     root = sys.argv[1]
-    lines = [max_delay_line(*pair) for pair in PAIRS]
+    frequencies = [frequency_line(*clock) for clock in FREQUENCIES]
+    lines = frequencies + [max_delay_line(*pair) for pair in PAIRS]
     nets = routed_nets()
     cases = [("routed", lines, nets, "")]
 
@@ -140,9 +225,43 @@ def main():
     cases.append(("missing_pair", [line for line in lines if "sdram_pll_clk" not in line.split("->")[0]], nets,
                   "no routed path found for the crossing sdram -> core"))
 
+    # LUT RAM reads
+    reads = []
+
+    def read_case(name, expected, cells=None, arrivals=None, case_lines=lines):
+        reads.append((name, case_lines, cells, arrivals, expected))
+
+    # the write clock to output delay of the grade's timing database comes on top of the arrival
+    read_case("slow_descriptor_read", "ns over its bound of 37.5 ns (3 periods of $glbnet$core_clk)",
+              arrivals=dict(ARRIVALS, **{GATHERER: 37.00}))
+    unlisted = routed_cells()
+    unlisted["ports[3].u_port.u_tx_buffer.lengths.0.0$DPRAM_COMB0"] = lutram(TX, "u_core.ports[0].u_verdict_queue.head[0]",
+                                                                            "ports[3].u_port.u_tx_buffer.lengths.0.0_DO")
+    unlisted["ports[3].u_port.tx_length_TRELLIS_FF_Q"] = flop(CORE, "ports[3].u_port.u_tx_buffer.lengths.0.0_DO",
+                                                              "ports[3].u_port.tx_length[0]")
+    read_case("unlisted_lutram", "LUT RAM ports[3].u_port.u_tx_buffer.lengths.0.0$DPRAM_COMB0, written on $glbnet$tx_clk, "
+              "is read into ports[3].u_port.tx_length_TRELLIS_FF_Q.DI on $glbnet$core_clk and has no bound", unlisted,
+              dict(ARRIVALS, **{"ports[3].u_port.tx_length_TRELLIS_FF_Q": 3.10}))
+    read_case("untimed_descriptor_read", "%s.DI, which takes the read of LUT RAM %s, has no $glbnet$core_clk arrival"
+              % (COMMIT_COUNT, DESCRIPTOR), arrivals={key: value for key, value in ARRIVALS.items() if key != COMMIT_COUNT})
+    missing = {name: cell for name, cell in routed_cells().items() if name != DESCRIPTOR}
+    read_case("no_descriptor_lutram", "no LUT RAM of the rx_buffer descriptors found", missing)
+    read_case("no_routed_netlist", "routed netlist", {})
+    rx_address = routed_cells()
+    rx_address[DESCRIPTOR]["pins"]["A"] = "ports[0].u_port.u_rx_buffer.release_index[0]"
+    read_case("rx_read_address", "LUT RAM %s has no read address from a flip-flop on $glbnet$core_clk" % DESCRIPTOR,
+              rx_address)
+    read_case("no_core_frequency", "read into %s.DI on the posedge of $glbnet$core_clk, which has no constrained period"
+              % GATHERER, case_lines=lines[1:])
+    read_case("unparsed_frequency", "line not understood: Info: Max frequency for clock",
+              case_lines=[lines[0].replace(" MHz (PASS", " MHz(PASS")] + lines[1:])
+
     with open(os.path.join(root, "cases.tsv"), "w") as table:
         for name, case_lines, case_nets, expected in cases:
             write_case(root, name, case_lines, case_nets)
+            table.write("%s\t%s\n" % (name, expected))
+        for name, case_lines, cells, arrivals, expected in reads:
+            write_case(root, name, case_lines, nets, cells, arrivals)
             table.write("%s\t%s\n" % (name, expected))
 
 

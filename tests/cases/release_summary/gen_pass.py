@@ -117,7 +117,11 @@ def routes(root, speed):
         crossings += "synchronizer hops, sync_bit:                    330, worst 0.96 ns\n"
         crossings += "synchronizer hops, reset_sync:                  112, worst 0.71 ns\n"
         crossings += "synchronizer hops, capture FIFO read pointer:    20, worst 0.88 ns\n"
-        crossings += "synchronizer hops: 462, worst 0.96 ns, bound 1.0 ns\ncrossing check: 0 errors\n"
+        crossings += "synchronizer hops: 462, worst 0.96 ns, bound 1.0 ns\n"
+        crossings += ("LUT RAM reads, rx_buffer descriptors (rx to core): 832 RAM cells, 480 captures, worst 12.64 ns, "
+                      "bound %.1f ns, ok, at u_core.lanes[0].u_lane.u_gatherer.window_words_TRELLIS_FF_Q_3.DI\n"
+                      % (3 * 1000.0 / grade["target"]))
+        crossings += "crossing check: 0 errors\n"
         write(root, folder + "crossings.txt", crossings)
 
         receive = ""

@@ -23,3 +23,21 @@ unit-crossings: scripts/check_crossings.py tests/cases/crossings/make_cases.py
 	    else echo "$$name: NOT rejected for '$$expected'"; status=1; fi; \
 	done; \
 	echo "crossing check cases: status $$status"; exit $$status
+
+# the LUT RAM read bound on a real route: two port MACs out of context at the flow's grade and core clock
+LUTRAM_PROBE := $(BUILD)/lutram_probe
+LUTRAM_PROBE_RTL := rtl/lib/reset_sync.v rtl/lib/sync_bit.v rtl/lib/toggle_sync.v rtl/lib/ram_sdp_dual_clock.v \
+	$(sort $(wildcard rtl/mac/*.v)) tests/cases/crossings/lutram_probe.v
+.PHONY: lutram-probe
+
+lutram-probe: scripts/check_crossings.py tests/cases/crossings/probe_clocks.py
+	rm -rf $(LUTRAM_PROBE)
+	mkdir -p $(LUTRAM_PROBE)
+	timeout 900 yosys -q -l $(LUTRAM_PROBE)/yosys.log -p "read_verilog $(LUTRAM_PROBE_RTL)" \
+	    -p "synth_ecp5 -nowidelut -top lutram_probe -json $(LUTRAM_PROBE)/lutram_probe.json"
+	PROBE_CORE_MHZ=$(CORE_MHZ) timeout 1800 nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context --placer static \
+	    --router router2 --pre-pack tests/cases/crossings/probe_clocks.py --seed 1 \
+	    --json $(LUTRAM_PROBE)/lutram_probe.json --report $(LUTRAM_PROBE)/report.json --detailed-timing-report \
+	    --write $(LUTRAM_PROBE)/routed.json --log $(LUTRAM_PROBE)/nextpnr.log > $(LUTRAM_PROBE)/nextpnr.out 2>&1
+	$(PYTHON) scripts/check_crossings.py $(LUTRAM_PROBE)/nextpnr.log $(LUTRAM_PROBE)/report.json \
+	    $(LUTRAM_PROBE)/routed.json --speed $(SPEED) --lutram-only

@@ -83,7 +83,9 @@ listed below with the instances that make it. Instance names are relative to
 ``rx_buffer``, ``host_core``, ``qspi_slave``, ``capture_core``,
 ``capture_sdram`` and ``sdram_io``. The bound is the one that
 ``scripts/check_crossings.py`` applies to the worst routed path between the
-two clocks, which is the only figure of a clock pair that nextpnr reports.
+two clocks, which is the only figure of a clock pair that nextpnr reports. The
+descriptor reads are the exception, held per capturing flip-flop as described
+at the end of this section.
 
 ===================================  ==============================================  =========================  =====
 Crossing                             Synchronizer instances                          Style                      Bound
@@ -92,6 +94,9 @@ rx_clk to core_clk, descriptors      ``rx_buffer`` ``commit_crossing[*].u_sync``
                                      bits
 rx_clk to core_clk, written words    ``rx_buffer`` ``publish_crossing[*].u_sync``,   ``sync_bit``, Gray         8.0
                                      10 bits
+rx_clk to core_clk, descriptor       ``rx_buffer`` ``descriptors`` (LUT RAM), read   qualified by the           37.5
+reads                                at ``gather_pointer``, ``forward_pointer`` and  synchronized tail
+                                     ``counted``
 core_clk to rx_clk, releases         ``rx_buffer`` ``release_crossing[*].u_sync``,   ``sync_bit``, Gray         8.0
                                      6 bits
 rx_clk to core_clk, activity         ``u_activity``                                  ``toggle_sync``            8.0
@@ -166,9 +171,49 @@ than one load, when a synchronizer shows a later flop but no hop from an
 earlier one, as after a merge in synthesis, and when any kind of the table has
 no hop at all. ``make unit-crossings`` runs it on a log and report written by
 ``tests/cases/crossings/make_cases.py`` with the names of a full route, once as
-routed and once for each of eleven faults, and fails unless the first passes
-and every other is rejected with its own error. The target also fails when an
-instance overrides the flop count of ``sync_bit`` or ``reset_sync``.
+routed and once for each of nineteen faults, and fails unless the first passes
+and every other is rejected with its own error. Eight of the faults are in the
+LUT RAM reads: a descriptor read over its bound, an unlisted LUT RAM read into
+another clock, a capture with no arrival, no descriptor RAM, no routed
+netlist, a read address on the write clock, no period for core_clk and an
+unreadable frequency line. The target also fails when an instance overrides
+the flop count of ``sync_bit`` or ``reset_sync``.
+
+nextpnr 0.11.1 has no timing arc from the write clock of a LUT RAM to its read
+data, so a LUT RAM written on one clock and read without a clock by logic of
+another makes no path in its report. The check finds these reads in the
+routed netlist (``routed.json``). From every LUT RAM cell it follows the read
+data through logic to each register input that takes it, and a register on
+another clock than the write clock makes a crossing. Each such crossing must
+be listed below with the read clock periods that the Clock crossings section
+of the Specification chapter derives for it, from the write to the first
+capture that uses the entry.
+
+=====================  =========================================  =======  ========  =======
+LUT RAM                Cell names                                 Written  Read      Periods
+=====================  =========================================  =======  ========  =======
+rx_buffer descriptors  ``u_rx_buffer.descriptors.*$DPRAM_COMB*``  rx_clk   core_clk  3
+=====================  =========================================  =======  ========  =======
+
+nextpnr times each read from its address, so its arrival at a capturing
+register, from the register's own clock, covers the read address flip-flop,
+the read port of the RAM and the logic after it. The check adds the write
+clock to output delay of a LUT RAM, which the Trellis timing database of the
+grade gives (0.82 ns at grade 7, 0.72 ns at grade 8) and nextpnr leaves out,
+and the register's setup, and holds the sum to the listed periods of the read
+clock, whose period it takes from the log. The sum overstates the delay from
+the write by the clock-to-out and address route of the read address
+flip-flop, and the skew between the two clock trees, which nextpnr does not
+report either, is left to that margin. The check fails on a crossing that is
+not listed, a read address that comes from no flip-flop of the read clock, a
+register with no arrival in the report, a read clock with no constrained
+period in the log, a sum over its bound, and a listed LUT RAM that the routed
+netlist does not hold. LUT RAMs read on their own write clock, such as the
+verdict queue entries, the port counters and ``frame_starts`` of
+``rx_buffer``, are not part of the check and stay timed from their read
+address only. In the synthesized netlist of 56610c5 the descriptors are the
+only LUT RAM read on another clock, 240 of its 970 ``TRELLIS_DPR16X4`` cells
+(30 per port), and ``tx_buffer`` and the capture path hold none that crosses.
 
 Resets
 ------
@@ -267,4 +312,7 @@ of that time, which found hops only between flops that both carry the name
 capture FIFO read pointer, 9 of the write pointer and one PHY interrupt, and a
 ``reset_sync`` of port 0 whose first flop synthesis had merged into a capture
 restore flag. Every crossing bound of that run holds. No routed netlist of the
-released RTL exists, so neither check has run on it.
+released RTL exists, so neither check has run on it. The LUT RAM read bound
+has run on ``make lutram-probe`` (``runs/lutram-probe``), two port MACs routed
+out of context at grade 7 on 35d1c12, where the worst descriptor read takes
+8.03 ns of its 37.5 ns.

@@ -21,8 +21,9 @@ DR-33 comes from a comparison of the reset rules of the SDRAM chapter with
 ``capture_core`` and is corrected. DR-35 to DR-42 come from a reading of the
 released design for unsafe crossings, resets, constraints and logic that
 decides nothing. DR-35 and DR-39 to DR-42 are corrected, DR-36 is a question
-that a routed check of the QSPI pad paths would settle, and DR-37 and DR-38
-are limits of the timer that are stated and not corrected. DR-43 to DR-52
+that a routed check of the QSPI pad paths would settle, DR-37 is a limit of
+the timer that the crossing check now bounds on its own, and DR-38 is a limit
+of the timer that is stated and not corrected. DR-43 to DR-52
 come from a reading of the planned parser wire narrowing before its RTL was
 written, and are listed after the main table. All are corrected in the
 narrowing as built (00cce94 and c93e47b). DR-53 comes from the review
@@ -377,16 +378,16 @@ DR-36    Each ``qspi_io`` input feeds four or five     question  Settled by a ro
          the output buffer. The model leaves out the
          pad buffers and the real SCK tree, so do the
          margins hold?
-DR-37    ``rx_buffer`` keeps its descriptors in LUT    minor     The crossings table states that the           ``make
-         RAM written on rx_clk and read without a                descriptor is held for two core cycles and    review-lutram-probe``, a
-         clock into core_clk logic. nextpnr 0.11.1               is not seen by the timer, and the check or    LUT RAM written on one
-         has no timing arc from a LUT RAM's write                the floorplan bounds the route from each      clock and read into a
-         clock to its read data, so it reports no                descriptor RAM to its readers.                flip-flop of another gives
-         rx_clk to core_clk path through the                                                                   no crossing path and
-         descriptors, and ``check_crossings`` judges                                                           fails, the same transfer
-         that crossing on the Gray tail alone while                                                            through a flip-flop passes
-         the Clock crossings section bounds it to 8.0
-         ns. A descriptor is read three core edges or
+DR-37    ``rx_buffer`` keeps its descriptors in LUT    minor     The Clock crossings section bounds each       ``make unit-crossings``, a
+         RAM written on rx_clk and read without a                descriptor read to three core periods from    slow descriptor read and
+         clock into core_clk logic. nextpnr 0.11.1               its write, and ``check_crossings`` holds      an unlisted LUT RAM are
+         has no timing arc from a LUT RAM's write                every LUT RAM read into another clock that    rejected, pass; ``make
+         clock to its read data, so it reports no                the routed netlist shows to its listed        lutram-probe`` on 35d1c12,
+         rx_clk to core_clk path through the                     bound, and fails on one that is not listed.   8.03 ns of 37.5 ns, pass;
+         descriptors, and ``check_crossings`` judges             LUT RAMs read on their own clock stay timed   ``make
+         that crossing on the Gray tail alone while              from the read address.                        review-lutram-probe``
+         the Clock crossings section bounds it to 8.0                                                          still shows the timer's
+         ns. A descriptor is read three core edges or                                                          gap
          more after its write, so only a route longer
          than two core periods would fail. The same
          gap leaves LUT RAMs read in the cycle after

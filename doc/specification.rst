@@ -857,6 +857,9 @@ rx_clk to core_clk, frames         descriptor queue, Gray tail,        2 flops p
 rx_clk to core_clk, written words  receive FIFO, Gray published word   2 flops per bit, one step per  8.0 ns
                                    pointer, 10 bits with the wrap bit  rx cycle, frozen with the
                                                                        descriptor tail
+rx_clk to core_clk, descriptor     LUT RAM of 32 descriptors, written  none, an entry is used three   three core_clk periods from
+reads                              on rx_clk and read without a clock  core edges or more after its   the write clock edge, 37.5 ns
+                                   by core_clk logic                   write                          at 80 MHz
 core_clk to rx_clk, frames         receive FIFO, Gray release count    2 flops per bit, one step per  8.0 ns
                                    of descriptors, 6 bits              core cycle at most
 rx_clk to core_clk, activity       toggle from a counter bit           ``toggle_sync``                11.1 ns
@@ -890,6 +893,19 @@ sdram_clk to core_clk,             level, set by the power-up          ``sync_bi
 capture clock to sdram_clk         same PLL, taken on the next         none, related clocks           the edge interval less 0.5 ns,
                                    falling edge of sdram_clk                                          5.5 ns at 324 degrees
 =================================  ==================================  =============================  ==============================
+
+A descriptor and the Gray tail that covers it are written by the same rx_clk
+edge. The first flop of the tail synchronizer can take the new tail at the
+first core edge after that write, the second flop at the next, and
+``committed`` at the third. Only then does a read pointer of the core side
+differ from ``committed``, and every use of a descriptor (the gatherer, the
+forwarder and the commit count) is qualified by that difference. The first
+flip-flop that takes a used descriptor does so at the fourth core edge, three
+core periods or more after the write. The read of an entry is therefore
+bounded to three core_clk periods, from the rx_clk edge at the LUT RAM to the
+capturing flip-flop, setup included. An entry is written again only after its
+release has come back through the release pointer and ``descriptor_room``,
+several rx cycles after its last read, so the read needs no hold bound.
 
 For a Gray pointer the bound is the smaller of the two clock periods, so that
 the bits of one value settle within one destination period and two increments

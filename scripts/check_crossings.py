@@ -88,8 +88,9 @@ def clock_targets(final):
     for line in final.splitlines():
         if "Max frequency" not in line:
             continue
-        match = re.fullmatch(r"Info: Max frequency for clock\s+'([^']+)': [\d.]+ MHz \((?:PASS|FAIL) at ([\d.]+) MHz\)\s*",
-                             line)
+        # nextpnr reports a missed clock as an error line
+        match = re.fullmatch(r"(?:Info|ERROR): Max frequency for clock\s+'([^']+)': [\d.]+ MHz \((?:PASS|FAIL) at ([\d.]+) "
+                             r"MHz\)\s*", line)
         if not match:
             errors.append("line not understood: %s" % line.strip())
             continue

@@ -255,6 +255,8 @@ def main():
               % GATHERER, case_lines=lines[1:])
     read_case("unparsed_frequency", "line not understood: Info: Max frequency for clock",
               case_lines=[lines[0].replace(" MHz (PASS", " MHz(PASS")] + lines[1:])
+    missed = lines[0].replace("Info:", "ERROR:").replace("80.61 MHz (PASS", "78.93 MHz (FAIL")
+    read_case("core_clock_missed", "", case_lines=[missed] + lines[1:])
 
     with open(os.path.join(root, "cases.tsv"), "w") as table:
         for name, case_lines, case_nets, expected in cases:

@@ -211,9 +211,13 @@ period in the log, a sum over its bound, and a listed LUT RAM that the routed
 netlist does not hold. LUT RAMs read on their own write clock, such as the
 verdict queue entries, the port counters and ``frame_starts`` of
 ``rx_buffer``, are not part of the check and stay timed from their read
-address only. In the synthesized netlist of 56610c5 the descriptors are the
-only LUT RAM read on another clock, 240 of its 970 ``TRELLIS_DPR16X4`` cells
-(30 per port), and ``tx_buffer`` and the capture path hold none that crosses.
+address only. The check bounds time alone. The logic that reads a descriptor
+also sees it change while the entry is written and not yet valid, and the
+bound takes for granted that this logic masks the read then without a glitch
+at any capturing flip-flop, which is not checked. In the synthesized netlist
+of 56610c5 the descriptors are the only LUT RAM read on another clock, 240 of
+its 970 ``TRELLIS_DPR16X4`` cells (30 per port), and ``tx_buffer`` and the
+capture path hold none that crosses.
 
 Resets
 ------
@@ -315,4 +319,5 @@ restore flag. Every crossing bound of that run holds. No routed netlist of the
 released RTL exists, so neither check has run on it. The LUT RAM read bound
 has run on ``make lutram-probe`` (``runs/lutram-probe``), two port MACs routed
 out of context at grade 7 on 35d1c12, where the worst descriptor read takes
-8.03 ns of its 37.5 ns.
+8.03 ns of its 37.5 ns, and by hand on the grade 7 full route of 56610c5 on
+seed 5, where the worst of 488 captures takes 11.20 ns.

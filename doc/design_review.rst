@@ -384,13 +384,13 @@ DR-37    ``rx_buffer`` keeps its descriptors in LUT    minor     The Clock cross
          has no timing arc from a LUT RAM's write                every LUT RAM read into another clock that    rejected, pass; ``make
          clock to its read data, so it reports no                the routed netlist shows to its listed        lutram-probe`` on 35d1c12,
          rx_clk to core_clk path through the                     bound, and fails on one that is not listed.   8.03 ns of 37.5 ns, pass;
-         descriptors, and ``check_crossings`` judges             LUT RAMs read on their own clock stay timed   ``make
-         that crossing on the Gray tail alone while              from the read address.                        review-lutram-probe``
-         the Clock crossings section bounds it to 8.0                                                          still shows the timer's
-         ns. A descriptor is read three core edges or                                                          gap
-         more after its write, so only a route longer
-         than two core periods would fail. The same
-         gap leaves LUT RAMs read in the cycle after
+         descriptors, and ``check_crossings`` judges             LUT RAMs read on their own clock stay timed   the check by hand on the
+         that crossing on the Gray tail alone while              from the read address.                        grade 7 route of 56610c5,
+         the Clock crossings section bounds it to 8.0                                                          seed 5, 11.20 ns, pass;
+         ns. A descriptor is read three core edges or                                                          ``make
+         more after its write, so only a route longer                                                          review-lutram-probe``
+         than two core periods would fail. The same                                                            still shows the timer's
+         gap leaves LUT RAMs read in the cycle after                                                           gap
          their write, such as the verdict queue
          entries, timed from the read address only.
 DR-38    ``timing.lpf`` carries ``BLOCK RESETPATHS``   minor     Remove the two lines, or state that nextpnr   ``make

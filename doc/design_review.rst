@@ -31,8 +31,9 @@ R2-1 to R2-7    the Second release section of the plan
 
 Every finding is corrected in the design except the following. DR-27 is
 stated in the SDRAM and capture chapter and not corrected. DR-36 is a
-question that a routed check of the QSPI pad paths would settle. DR-37 and
-DR-38 are limits of the timer, stated and not corrected. R2-1 applies to the
+question that a routed check of the QSPI pad paths would settle. DR-37 is a
+limit of the timer that the crossing check bounds on its own, and DR-38 is
+corrected by removing the two lines. R2-1 applies to the
 deep select loop, which is not built, and R2-2 does not apply to the design as
 built.
 
@@ -386,19 +387,19 @@ DR-36    Each ``qspi_io`` input feeds four or five     question  Settled by a ro
          the output buffer. The model leaves out the
          pad buffers and the real SCK tree, so do the
          margins hold?
-DR-37    ``rx_buffer`` keeps its descriptors in LUT    minor     The crossings table states that the           ``make
-         RAM written on rx_clk and read without a                descriptor is held for two core cycles and    review-lutram-probe``, a
-         clock into core_clk logic. nextpnr 0.11.1               is not seen by the timer, and the check or    LUT RAM written on one
-         has no timing arc from a LUT RAM's write                the floorplan bounds the route from each      clock and read into a
-         clock to its read data, so it reports no                descriptor RAM to its readers.                flip-flop of another gives
-         rx_clk to core_clk path through the                                                                   no crossing path and
-         descriptors, and ``check_crossings`` judges                                                           fails, the same transfer
-         that crossing on the Gray tail alone while                                                            through a flip-flop passes
-         the Clock crossings section bounds it to 8.0
-         ns. A descriptor is read three core edges or
-         more after its write, so only a route longer
-         than two core periods would fail. The same
-         gap leaves LUT RAMs read in the cycle after
+DR-37    ``rx_buffer`` keeps its descriptors in LUT    minor     The Clock crossings section bounds each       ``make unit-crossings``, a
+         RAM written on rx_clk and read without a                descriptor read to three core periods from    slow descriptor read and
+         clock into core_clk logic. nextpnr 0.11.1               its write, and ``check_crossings`` holds      an unlisted LUT RAM are
+         has no timing arc from a LUT RAM's write                every LUT RAM read into another clock that    rejected, pass; ``make
+         clock to its read data, so it reports no                the routed netlist shows to its listed        lutram-probe`` on 35d1c12,
+         rx_clk to core_clk path through the                     bound, and fails on one that is not listed.   8.03 ns of 37.5 ns, pass;
+         descriptors, and ``check_crossings`` judges             LUT RAMs read on their own clock stay timed   the check by hand on the
+         that crossing on the Gray tail alone while              from the read address.                        grade 7 route of 56610c5,
+         the Clock crossings section bounds it to 8.0                                                          seed 5, 11.20 ns, pass;
+         ns. A descriptor is read three core edges or                                                          ``make
+         more after its write, so only a route longer                                                          review-lutram-probe``
+         than two core periods would fail. The same                                                            still shows the timer's
+         gap leaves LUT RAMs read in the cycle after                                                           gap
          their write, such as the verdict queue
          entries, timed from the read address only.
 DR-38    ``timing.lpf`` carries ``BLOCK RESETPATHS``   minor     The two lines are removed. The Clocks         ``make

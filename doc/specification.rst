@@ -1015,15 +1015,16 @@ The host is a mode 0 master at up to 50 MHz (a), so the half period is 10 ns.
 The filter samples IO on the rising edge of SCK and changes it on the falling
 edge. SCK enters on a PCLKT pin.
 
-===============================================  ==============
-Figure                                           Value
-===============================================  ==============
-Host clock-to-out after its falling edge (a)     1.0 to 6.0 ns
-Host input setup and hold (a)                    2.0 and 0 ns
-Board skew between SCK and IO (a)                +-0.3 ns
-FPGA input setup and hold, SCK on PCLKT (a)      1.0 and 2.0 ns
-FPGA SCK pin to IO pin, falling-edge launch (a)  3.0 to 7.0 ns
-===============================================  ==============
+====================================================================  ==============
+Figure                                                                Value
+====================================================================  ==============
+Host clock-to-out after its falling edge (a)                          1.0 to 6.0 ns
+Host input setup and hold (a)                                         2.0 and 0 ns
+Host chip select before the first and after the last rising edge (a)  10 ns
+Board skew between SCK and IO (a)                                     +-0.3 ns
+FPGA input setup and hold, SCK on PCLKT (a)                           1.0 and 2.0 ns
+FPGA SCK pin to IO pin, falling-edge launch (a)                       3.0 to 7.0 ns
+====================================================================  ==============
 
 Host to filter, the setup margin is ``10 - 6.0 - 0.3 - 1.0 = 2.7`` ns and the
 hold margin ``10 + 1.0 - 0.3 - 2.0 = 8.7`` ns. Filter to host, data reaches the
@@ -1053,6 +1054,58 @@ the grade 7 core clock, it needs 320.0 ns, and it fits the 330 ns down to a
 core clock of 76.9 MHz (20 cycles and 70 ns), which is a higher floor than the
 71.2 MHz of the latency sum. A read that is not answered in time reports
 ``not_ready``.
+
+Routed QSPI pad paths
+^^^^^^^^^^^^^^^^^^^^^
+
+No QSPI pin carries a clock, so nextpnr reports none of these paths as a
+constraint. After every full route ``flow/qspi_io_delays.py`` measures them in
+the router's own timing model: from each ``qspi_io`` pad and ``qspi_cs_n``
+through the LUTs behind it to every register pin that it reaches (data, clock
+enable or reset), from each register that launches ``qspi_io`` data or its
+output enable to the pad, and from the ``qspi_sck`` pad through the clock
+buffer to every one of those registers. Its cell figures are those of the
+Trellis timing database of the grade, which the router also uses, and each
+routed net has one figure, taken as both its shortest and its longest delay.
+``scripts/check_qspi_io_routes.py`` adds the pad buffers, which the router
+does not model. The buffer figures are those of the same database for
+LVCMOS33.
+
+============================  ==================  ==================
+Pad buffer (a)                Grade 7             Grade 8
+============================  ==================  ==================
+Input, pad to fabric          0.956 to 1.055 ns   0.921 to 0.970 ns
+Output data, fabric to pad    1.903 to 2.433 ns   1.819 to 2.193 ns
+Output enable, fabric to pad  2.158 to 2.783 ns   2.113 to 2.542 ns
+============================  ==================  ==================
+
+The setup at the pins is the latest arrival of the input at a register pin,
+plus the pin's setup, less the earliest arrival of SCK at that register, both
+counted from their pads with the input buffer. The hold at the pins is the
+latest SCK arrival plus the pin's hold, less the earliest input arrival. The
+SCK pin to IO pin figure runs from the SCK pad through the input buffer, the
+clock tree, the launching register and the route to the output buffer. The
+check fails the route when any figure lies outside its bound.
+
+=============================================  =============  ================================
+Figure at the pins                             Bound          Derived from
+=============================================  =============  ================================
+``qspi_io`` input setup                        3.7 ns         ``10 - 6.0 - 0.3``
+``qspi_io`` input hold                         10.7 ns        ``10 + 1.0 - 0.3``
+``qspi_cs_n`` recovery, every register         9.7 ns         ``10 - 0.3``
+``qspi_cs_n`` removal, rising-edge registers   9.7 ns         ``10 - 0.3``
+SCK pin to IO pin, data and enable             3.0 to 7.0 ns  the assumed figure above
+=============================================  =============  ================================
+
+The input bounds are the window that the host's figures leave, so a measured
+setup above the assumed 1.0 ns takes the difference from the 2.7 ns margin and
+fails only when none is left. A falling-edge register sees chip select rise at
+or after its last edge and is cleared either way, so only its recovery counts.
+The check also fails on an input taken on the falling edge, an output launched
+on the rising edge, a pad with no register behind it, a cell on a path that
+the script does not model, and a missing or unreadable delay file. The router's
+model gives the global clock network no delay beyond the route to the clock
+buffer, which leaves the real SCK insertion delay out of every figure.
 
 Data formats and registers
 --------------------------

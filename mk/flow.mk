@@ -62,14 +62,15 @@ $(PNR_DIR)/ipf_top.json: $(SYNTH_DIR)/ipf_top.json flow/router_settings.py
 	mv $@.tmp $@
 
 $(PNR_DIR)/seed%/ipf_top.config: $(PNR_DIR)/ipf_top.json $(LPF_FILES) flow/floorplan.py flow/rx_clock_buffers.py \
-        flow/synchronizers.py flow/placement_report.py flow/rx_clock_delays.py flow/sdram_io_delays.py $(SPEED_STAMP)
+        flow/synchronizers.py flow/placement_report.py flow/rx_clock_delays.py flow/sdram_io_delays.py \
+        flow/qspi_io_delays.py $(SPEED_STAMP)
 	mkdir -p $(dir $@)
 	date +%s > $(dir $@)start
 	RX_CLOCK_DELAYS=$(dir $@)rx_clock_delays.json SDRAM_IO_DELAYS=$(dir $@)sdram_io_delays.json \
-	PLACEMENT_REPORT=$(dir $@) \
+	QSPI_IO_DELAYS=$(dir $@)qspi_io_delays.json QSPI_IO_SPEED=$(SPEED) PLACEMENT_REPORT=$(dir $@) \
 	timeout 10800 nextpnr-ecp5 $(DEVICE_FLAGS) --json $< $(addprefix --lpf ,$(LPF_FILES)) \
 	    --pre-route flow/rx_clock_buffers.py --pre-route flow/synchronizers.py --pre-route flow/placement_report.py \
-	    --post-route flow/rx_clock_delays.py --post-route flow/sdram_io_delays.py \
+	    --post-route flow/rx_clock_delays.py --post-route flow/sdram_io_delays.py --post-route flow/qspi_io_delays.py \
 	    --pre-place flow/floorplan.py --placer static --router router2 --router2-alt-weights --tmg-ripup --seed $* --textcfg $@.tmp \
 	    $(PNR_EXTRA) --report $(dir $@)report.json --detailed-timing-report \
 	    --write $(dir $@)routed.json --log $(dir $@)nextpnr.log
@@ -93,8 +94,10 @@ route-checks-%:
 	    > $(PNR_DIR)/seed$*/rx_clock_routes.txt || status=1; \
 	$(PYTHON) scripts/check_sdram_io_routes.py $(PNR_DIR)/seed$*/sdram_io_delays.json \
 	    > $(PNR_DIR)/seed$*/sdram_io_routes.txt 2>&1 || status=1; \
+	$(PYTHON) scripts/check_qspi_io_routes.py $(PNR_DIR)/seed$*/qspi_io_delays.json \
+	    > $(PNR_DIR)/seed$*/qspi_io_routes.txt 2>&1 || status=1; \
 	cat $(PNR_DIR)/seed$*/summary.txt $(PNR_DIR)/seed$*/crossings.txt $(PNR_DIR)/seed$*/rx_clock_routes.txt \
-	    $(PNR_DIR)/seed$*/sdram_io_routes.txt; \
+	    $(PNR_DIR)/seed$*/sdram_io_routes.txt $(PNR_DIR)/seed$*/qspi_io_routes.txt; \
 	exit $$status
 
 # placement alone, with the estimated paths, the congestion map and the picture that

@@ -55,3 +55,18 @@ $(HOST_OOC)/%.report.json: $(HOST_OOC)/%.netlist.json $(SPEED_STAMP)
 	    print(line); open('$(HOST_OOC)/$*.summary', 'w').write(line + '\n'); \
 	    sys.exit(0 if abs(f['constraint'] - $(OOC_FREQ_$*)) < 0.01 and f['achieved'] >= f['constraint'] and luts <= $(OOC_LUTS_$*) else 1)"
 	mv $@.tmp $@
+
+# the qspi pad route check on a delay file that meets the budget and on one with a fault of each
+# kind, each of which it must report
+QSPI_IO_CASES := tests/cases/qspi_io
+TEST_TARGETS += unit-qspi-io-routes
+.PHONY: unit-qspi-io-routes
+
+unit-qspi-io-routes: scripts/check_qspi_io_routes.py
+	mkdir -p $(HOST_BUILD)/qspi_io
+	$(PYTHON) scripts/check_qspi_io_routes.py $(QSPI_IO_CASES)/good_delays.json
+	if $(PYTHON) scripts/check_qspi_io_routes.py $(QSPI_IO_CASES)/bad_delays.json > $(HOST_BUILD)/qspi_io/bad.txt; then \
+	    cat $(HOST_BUILD)/qspi_io/bad.txt; echo "the bad delay file was not rejected"; exit 1; fi
+	@cat $(HOST_BUILD)/qspi_io/bad.txt; status=0; while IFS= read -r line; do \
+	    grep -qF -- "$$line" $(HOST_BUILD)/qspi_io/bad.txt || { echo "not reported: $$line"; status=1; }; \
+	done < $(QSPI_IO_CASES)/bad_expect.txt; exit $$status

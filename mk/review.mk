@@ -27,19 +27,21 @@ review-qspi-inputs:
 	$(PYTHON) sim/unit/review/input_registers.py --top qspi_slave --port io_in \
 	    --netlist $(REVIEW_BUILD)/qspi/qspi_slave.json rtl/lib/sync_bit.v rtl/host/qspi_slave.v
 
-# qspi_slave routed on its balls, with the pad paths that the QSPI budget assumes
-review-qspi-probe:
+# qspi_slave routed on its balls, its pad paths checked against the QSPI budget, and the hook's
+# paths against the timer's worst unclocked paths of qspi_sck, which in this design are all pad paths
+review-qspi-probe: flow/qspi_io_delays.py
 	mkdir -p $(REVIEW_BUILD)/qspi_pins
 	grep -E '"qspi_(sck|cs_n|io\[[0-3]\])"' constraints/pins.lpf > $(REVIEW_BUILD)/qspi_pins/pins.lpf
 	printf 'FREQUENCY PORT "qspi_sck" 50.000000 MHz;\nFREQUENCY PORT "core_clk" %s MHz;\n' $(CORE_MHZ) \
 	    >> $(REVIEW_BUILD)/qspi_pins/pins.lpf
 	timeout 600 yosys -q -p "read_verilog rtl/lib/sync_bit.v rtl/host/qspi_slave.v $(REVIEW_CASES)/qspi_pin_probe.v" \
 	    -p "synth_ecp5 -nowidelut -top qspi_pin_probe -json $(REVIEW_BUILD)/qspi_pins/probe.json"
+	QSPI_IO_SPEED=$(SPEED) QSPI_IO_DELAYS=$(REVIEW_BUILD)/qspi_pins/delays.json \
 	timeout 900 nextpnr-ecp5 $(DEVICE_FLAGS) --seed 1 --json $(REVIEW_BUILD)/qspi_pins/probe.json \
 	    --lpf $(REVIEW_BUILD)/qspi_pins/pins.lpf --lpf-allow-unconstrained --log $(REVIEW_BUILD)/qspi_pins/nextpnr.log \
-	    --post-route sim/unit/review/sck_tree.py > $(REVIEW_BUILD)/qspi_pins/sck_tree.txt
-	$(PYTHON) sim/unit/review/qspi_pin_figures.py $(REVIEW_BUILD)/qspi_pins/nextpnr.log \
-	    $(REVIEW_BUILD)/qspi_pins/sck_tree.txt
+	    --write $(REVIEW_BUILD)/qspi_pins/routed.json --post-route flow/qspi_io_delays.py > /dev/null
+	$(PYTHON) scripts/check_qspi_io_routes.py $(REVIEW_BUILD)/qspi_pins/delays.json \
+	    --timer-log $(REVIEW_BUILD)/qspi_pins/nextpnr.log
 
 # no flip-flop may decide on a net that a reset sets without a clock, other than through a
 # synchronizer. A forwarder's state bit 1 shares the enable of bit 0 but is 0 before and after

@@ -355,6 +355,41 @@ def judge_sdram_routes(release, seed_dir):
     return figure, final == "pass"
 
 
+def judge_qspi_routes(release, seed_dir):
+    path = os.path.join(seed_dir, "qspi_io_routes.txt")
+    worst, outputs, errors, final = {}, {}, [], None
+    for line in release.read(path).splitlines():
+        match = re.fullmatch(r"qspi (input setup|input hold|select recovery|select removal): worst (-?[\d.]+) ns "
+                             r"\(.+\), bound ([\d.]+) ns", line)
+        if match:
+            worst[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+            continue
+        match = re.fullmatch(r"qspi output (data|enable): (-?[\d.]+) to (-?[\d.]+) ns from the sck pin \(.+\), "
+                             r"window [\d.]+ to [\d.]+ ns, host margin -?[\d.]+ ns", line)
+        if match:
+            outputs[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+            continue
+        if line.startswith("qspi io: "):
+            errors.append(line[9:])
+            continue
+        match = re.fullmatch(r"qspi io routes: (pass|FAIL, \d+ errors)", line)
+        if match:
+            final = match.group(1)
+            continue
+        raise unparsed(path, line)
+    if final is None or (final == "pass" and (len(worst) != 4 or len(outputs) != 2)):
+        raise Miss("incomplete report %s" % path)
+    figures = []
+    if "input setup" in worst:
+        figures.append("input setup %.2f ns of %.1f" % worst["input setup"])
+    if outputs:
+        figures.append("output %.2f to %.2f ns" % (min(low for low, _ in outputs.values()),
+                                                    max(high for _, high in outputs.values())))
+    if final != "pass":
+        figures.append(final + (" (%s)" % errors[0][:80] if errors else ""))
+    return ", ".join(figures), final == "pass"
+
+
 def judge_bitstream(release):
     log = release.passed_step("bitstream")
     sizes = re.findall(r"^(\d+) \S*ipf_top\.bit$", log, re.M)
@@ -707,6 +742,7 @@ def main():
         release.bar("crossing check", lambda: judge_crossing_check(release, seed_dir), ["route-checks-%s" % seed])
         release.bar("receive clock route check", lambda: judge_rx_routes(release, seed_dir))
         release.bar("SDRAM DQ route check", lambda: judge_sdram_routes(release, seed_dir))
+        release.bar("QSPI pad route check", lambda: judge_qspi_routes(release, seed_dir))
         if seed == committed:
             release.bar("bitstream packs", lambda: judge_bitstream(release), ["bitstream"])
     print("other seeds")

@@ -138,6 +138,17 @@ def routes(root, speed):
                  "sdram io routes: pass\n")
         write(root, folder + "sdram_io_routes.txt", sdram)
 
+        qspi = ("qspi input setup: worst 2.914 ns (qspi_io[1] to u_qspi.kind_TRELLIS_FF_Q DI), bound 3.7 ns\n"
+                "qspi input hold: worst -1.046 ns (qspi_io[0] to u_qspi.shift_in_TRELLIS_FF_Q_5 M), bound 10.7 ns\n"
+                "qspi select recovery: worst 2.512 ns (qspi_cs_n to u_qspi.count_TRELLIS_FF_Q_2 LSR), bound 9.7 ns\n"
+                "qspi select removal: worst -0.771 ns (qspi_cs_n to u_qspi.phase_TRELLIS_FF_Q LSR), bound 9.7 ns\n"
+                "qspi output data: 4.218 to 4.847 ns from the sck pin (qspi_io[2] data from qspi_pads[2].u_pad$IOL), "
+                "window 3.0 to 7.0 ns, host margin 2.55 ns\n"
+                "qspi output enable: 4.262 to 4.986 ns from the sck pin (qspi_io[0] enable from "
+                "qspi_pads[0].u_pad$IOL), window 3.0 to 7.0 ns, host margin 2.41 ns\n"
+                "qspi io routes: pass\n")
+        write(root, folder + "qspi_io_routes.txt", qspi)
+
         route = ("mkdir -p build/pnr/seed%s/\ndate +%%s > build/pnr/seed%s/start\n"
                  "timeout 10800 nextpnr-ecp5 --85k --package CABGA756 --speed %d --json build/synth/ipf_top.json "
                  "--seed %s --log build/pnr/seed%s/nextpnr.log\n" % (seed, seed, speed, seed, seed))
@@ -152,7 +163,7 @@ def routes(root, speed):
         write(root, "steps/route-%s.status" % seed, "%d %d\n" % (0 if met else 2, figures["seconds"] + 4))
         write(root, "steps/route-%s.log" % seed, route)
         write(root, "steps/route-checks-%s.status" % seed, "%d 38\n" % (0 if met else 2))
-        write(root, "steps/route-checks-%s.log" % seed, summary + crossings + receive + sdram)
+        write(root, "steps/route-checks-%s.log" % seed, summary + crossings + receive + sdram + qspi)
 
     write(root, "steps/bitstream.status", "0 51\n")
     write(root, "steps/bitstream.log",

@@ -1095,7 +1095,14 @@ Figure at the pins                             Bound          Derived from
 ``qspi_cs_n`` recovery, every register         9.7 ns         ``10 - 0.3``
 ``qspi_cs_n`` removal, rising-edge registers   9.7 ns         ``10 - 0.3``
 SCK pin to IO pin, data and enable             3.0 to 7.0 ns  the assumed figure above
+Into a falling-edge output register            10.0 ns        half the SCK period
 =============================================  =============  ================================
+
+nextpnr 0.11.1 times a register in the I/O logic on the rising edge, whatever
+its clock multiplexer, so it gives the path from a rising-edge register into a
+falling-edge output register in the I/O logic a whole period. The check holds
+that path, from the launching clock pin to the setup of the output register,
+to half a period, and its hold is met by the other half.
 
 The input bounds are the window that the host's figures leave, so a measured
 setup above the assumed 1.0 ns takes the difference from the 2.7 ns margin and

@@ -10,7 +10,8 @@ CLOCK_PAD = "qspi_sck"
 CONSTANT_NETS = ("$PACKER_GND_NET", "$PACKER_VCC_NET")
 LUT_INPUTS = ("A", "B", "C", "D")
 DEPTH_LIMIT = 32
-IOLOGIC_OUTPUTS = {"IOLDO": ("IOLOGIC:MODE=OREG", "IOLDO"), "IOLTO": ("IOLOGIC:MODE=TSREG", "IOLTO")}
+# i/o logic outputs, with the timing entry and the data pin of their registers
+IOLOGIC_OUTPUTS = {"IOLDO": ("IOLOGIC:MODE=OREG", "TXDATA0"), "IOLTO": ("IOLOGIC:MODE=TSREG", "TSDATA0")}
 
 errors = []
 
@@ -182,23 +183,23 @@ def trace_input(pad_name):
     return found
 
 
-# every register that launches into a pad pin, back through the logic between them
-def trace_output(pad, port):
-    net = port_net(pad, port)
+# every register that launches into a cell pin, back through the logic between them
+def trace_back(sink, sink_port, where):
+    net = port_net(sink, sink_port)
     if net is None:
         return None
     sources = []
-    pending = [(net, pad.name, port, 0.0, 0.0, 0)]
+    pending = [(net, sink.name, sink_port, 0.0, 0.0, 0)]
     while pending:
-        net, sink, sink_port, earliest, latest, depth = pending.pop()
+        net, cell_name, cell_port, earliest, latest, depth = pending.pop()
         if depth > DEPTH_LIMIT:
-            errors.append("%s %s: more than %d logic levels to the pad" % (pad.name, port, DEPTH_LIMIT))
+            errors.append("%s: more than %d logic levels" % (where, DEPTH_LIMIT))
             return sources
         if net.name in CONSTANT_NETS:
             continue
-        user = user_at(net, ctx.cells[sink], sink_port)
+        user = user_at(net, ctx.cells[cell_name], cell_port)
         if net.driver is None or net.driver.cell is None or user is None:
-            errors.append("%s %s: net %s has no driver" % (pad.name, port, net.name))
+            errors.append("%s: net %s has no driver" % (where, net.name))
             continue
         driver, driver_port = net.driver.cell, str(net.driver.port)
         delay = route(net, user)
@@ -213,19 +214,27 @@ def trace_output(pad, port):
         if kind == "TRELLIS_FF" and driver_port == "Q":
             launch = FF_CLOCK_TO_OUT
         elif kind in ("IOLOGIC", "SIOLOGIC") and driver_port in IOLOGIC_OUTPUTS:
-            launch = arc(*IOLOGIC_OUTPUTS[driver_port])
+            timing, data_pin = IOLOGIC_OUTPUTS[driver_port]
+            launch = arc(timing, "CLK", driver_port)
         else:
-            errors.append("%s %s: driven through %s port %s (%s %s), not modelled" % (
-                pad.name, port, driver.name, driver_port, kind, param(driver, "MODE")))
+            errors.append("%s: driven through %s port %s (%s %s), not modelled" % (
+                where, driver.name, driver_port, kind, param(driver, "MODE")))
             continue
         clock, problem = clock_arrival(driver)
         if problem:
-            errors.append("%s %s: %s %s" % (pad.name, port, driver.name, problem))
+            errors.append("%s: %s %s" % (where, driver.name, problem))
             continue
-        sources.append({"cell": driver.name, "type": kind, "edge": edge(driver),
-                        "clock_min_ns": round(clock[0], 4), "clock_max_ns": round(clock[1], 4),
-                        "launch_min_ns": launch[0], "launch_max_ns": launch[1],
-                        "data_min_ns": round(low, 4), "data_max_ns": round(high, 4)})
+        source = {"cell": driver.name, "type": kind, "edge": edge(driver),
+                  "clock_min_ns": round(clock[0], 4), "clock_max_ns": round(clock[1], 4),
+                  "launch_min_ns": launch[0], "launch_max_ns": launch[1],
+                  "data_min_ns": round(low, 4), "data_max_ns": round(high, 4)}
+        # the timer takes an i/o logic register on the rising edge whatever its clock
+        # multiplexer, so the path into it is measured here as well
+        if kind in ("IOLOGIC", "SIOLOGIC"):
+            feeds = trace_back(driver, data_pin, "%s %s" % (driver.name, data_pin))
+            source["feeds"] = feeds or []
+            source["setup_ns"], source["hold_ns"] = check(timing, data_pin)
+        sources.append(source)
     return sources
 
 
@@ -239,7 +248,7 @@ def trace_outputs():
             continue
         entry = {}
         for role, ports in (("data", ("IOLDO", "I")), ("enable", ("IOLTO", "T"))):
-            traced = [trace_output(pad, port) for port in ports]
+            traced = [trace_back(pad, port, "%s %s" % (name, port)) for port in ports]
             traced = [sources for sources in traced if sources is not None]
             if len(traced) != 1:
                 errors.append("%s: %d pad pins carry the %s" % (name, len(traced), role))

@@ -62,8 +62,9 @@ except (OSError, ValueError, KeyError, TypeError) as error:
     sys.exit(1)
 input_low, input_high = buffers["input"]
 
-# host to filter, each input against the rising edge of sck at the pins
-latest_data = {"posedge": 0.0, "negedge": 0.0}
+# host to filter, each input against the rising edge of sck at the pins. The latest arrivals are
+# kept by the edge that the timer gives each register, which is the rising edge for the i/o logic.
+latest_data = {"posedge": None, "negedge": None}
 for pad in IO_PADS + [SELECT_PAD]:
     endpoints = inputs.get(pad)
     if not endpoints:
@@ -84,7 +85,8 @@ for pad in IO_PADS + [SELECT_PAD]:
         if entry.get("edge") not in latest_data:
             errors.append("%s: unknown edge %s" % (where, entry.get("edge")))
             continue
-        latest_data[entry["edge"]] = max(latest_data[entry["edge"]], data_max + field(entry, "setup_ns"))
+        timer_edge = entry["edge"] if entry["type"] == "TRELLIS_FF" else "posedge"
+        latest_data[timer_edge] = max(latest_data[timer_edge] or 0.0, data_max + field(entry, "setup_ns"))
         if pad != SELECT_PAD:
             if entry["edge"] != "posedge":
                 errors.append("%s: taken on the falling edge" % where)
@@ -105,8 +107,28 @@ for pad in IO_PADS + [SELECT_PAD]:
             if hold > SELECT_HOLD - BOARD_SKEW:
                 errors.append("%s: removal %.3f ns at the pins, above %.1f ns" % (where, hold, SELECT_HOLD - BOARD_SKEW))
 
+# A register in the i/o logic takes its data on the falling edge from rising-edge registers, half a
+# period after their launch. Hold is met by the other half period.
+def check_feeds(source, where):
+    for feed in source.get("feeds") or []:
+        try:
+            path = "%s from %s" % (where, feed["cell"])
+            arrival = (field(feed, "clock_max_ns") + field(feed, "launch_max_ns") + field(feed, "data_max_ns")
+                       + field(source, "setup_ns") - field(source, "clock_min_ns"))
+        except (KeyError, ValueError) as error:
+            errors.append("%s: %s" % (where, error))
+            continue
+        keep("output register feed", arrival, path)
+        if feed.get("type") != "TRELLIS_FF" or feed.get("edge") != "posedge":
+            errors.append("%s: fed from a %s %s, not a rising-edge flip-flop" % (path, feed.get("edge"), feed.get("type")))
+        elif arrival > HALF_PERIOD:
+            errors.append("%s: %.3f ns, above the half period of %.1f ns" % (path, arrival, HALF_PERIOD))
+    if not source.get("feeds"):
+        errors.append("%s: no register feeds it" % where)
+
+
 # filter to host, from the sck pin through the launching register to each qspi_io pin
-latest_launch = 0.0
+latest_launch = None
 earliest, latest = {}, {}
 for pad in IO_PADS:
     entry = outputs.get(pad, {})
@@ -128,7 +150,10 @@ for pad in IO_PADS:
             except (KeyError, ValueError) as error:
                 errors.append("%s %s: %s" % (pad, role, error))
                 continue
-            latest_launch = max(latest_launch, field(source, "launch_max_ns") + field(source, "data_max_ns"))
+            if source["type"] == "TRELLIS_FF":
+                latest_launch = max(latest_launch or 0.0, field(source, "launch_max_ns") + field(source, "data_max_ns"))
+            else:
+                check_feeds(source, where)
             if source.get("edge") != "negedge":
                 errors.append("%s: launched on the %s, not the falling edge" % (where, source.get("edge")))
             if role not in earliest or low < earliest[role][0]:
@@ -150,10 +175,12 @@ if arguments.timer_log:
              ("negedge -> <async>", r"negedge \S*qspi_sck\S*\s+-> <async>\s*: ([\d.]+) ns", latest_launch)]
     for label, pattern, own in pairs:
         match = re.search(r"Max delay " + pattern, routed)
-        if match is None:
-            errors.append("timer: no routed %s figure of qspi_sck in %s" % (label, arguments.timer_log))
-            continue
-        if abs(float(match.group(1)) - own) > 0.006:
+        if match is None and own is None:
+            print("qspi timer %s: no figure, and no such path in the hook's" % label)
+        elif match is None or own is None:
+            errors.append("timer: %s %s, the hook's paths give %s" % (
+                label, "%s ns" % match.group(1) if match else "no figure", "%.3f ns" % own if own is not None else "none"))
+        elif abs(float(match.group(1)) - own) > 0.006:
             errors.append("timer: %s %s ns, the hook's paths give %.3f ns" % (label, match.group(1), own))
         else:
             print("qspi timer %s: %s ns, the hook's paths give %.3f ns" % (label, match.group(1), own))
@@ -168,6 +195,9 @@ for name in ("select recovery", "select removal"):
     if name in worst:
         value, where = worst[name]
         print("qspi %s: worst %.3f ns (%s), bound %.1f ns" % (name, value, where, SELECT_SETUP - BOARD_SKEW))
+if "output register feed" in worst:
+    value, where = worst["output register feed"]
+    print("qspi output register feed: worst %.3f ns (%s), bound %.1f ns" % (value, where, HALF_PERIOD))
 for role in ("data", "enable"):
     if role in earliest:
         print("qspi output %s: %.3f to %.3f ns from the sck pin (%s), window %.1f to %.1f ns, host margin %.2f ns"

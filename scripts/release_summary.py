@@ -359,8 +359,8 @@ def judge_qspi_routes(release, seed_dir):
     path = os.path.join(seed_dir, "qspi_io_routes.txt")
     worst, outputs, errors, final = {}, {}, [], None
     for line in release.read(path).splitlines():
-        match = re.fullmatch(r"qspi (input setup|input hold|select recovery|select removal): worst (-?[\d.]+) ns "
-                             r"\(.+\), bound ([\d.]+) ns", line)
+        match = re.fullmatch(r"qspi (input setup|input hold|select recovery|select removal|output register feed): "
+                             r"worst (-?[\d.]+) ns \(.+\), bound ([\d.]+) ns", line)
         if match:
             worst[match.group(1)] = (float(match.group(2)), float(match.group(3)))
             continue
@@ -377,7 +377,8 @@ def judge_qspi_routes(release, seed_dir):
             final = match.group(1)
             continue
         raise unparsed(path, line)
-    if final is None or (final == "pass" and (len(worst) != 4 or len(outputs) != 2)):
+    required = ("input setup", "input hold", "select recovery", "select removal")
+    if final is None or (final == "pass" and (any(name not in worst for name in required) or len(outputs) != 2)):
         raise Miss("incomplete report %s" % path)
     figures = []
     if "input setup" in worst:

@@ -142,6 +142,8 @@ def routes(root, speed):
                 "qspi input hold: worst -1.046 ns (qspi_io[0] to u_qspi.shift_in_TRELLIS_FF_Q_5 M), bound 10.7 ns\n"
                 "qspi select recovery: worst 2.512 ns (qspi_cs_n to u_qspi.count_TRELLIS_FF_Q_2 LSR), bound 9.7 ns\n"
                 "qspi select removal: worst -0.771 ns (qspi_cs_n to u_qspi.phase_TRELLIS_FF_Q LSR), bound 9.7 ns\n"
+                "qspi output register feed: worst 2.435 ns (qspi_io[2] enable from qspi_pads[2].u_pad$IOL from "
+                "u_qspi.drive_TRELLIS_FF_Q), bound 10.0 ns\n"
                 "qspi output data: 4.218 to 4.847 ns from the sck pin (qspi_io[2] data from qspi_pads[2].u_pad$IOL), "
                 "window 3.0 to 7.0 ns, host margin 2.55 ns\n"
                 "qspi output enable: 4.262 to 4.986 ns from the sck pin (qspi_io[0] enable from "

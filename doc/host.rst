@@ -17,9 +17,9 @@ Transaction sequence
 ``qspi_slave`` counts rising SCK edges from the falling edge of chip select.
 Every phase is quad, so the command byte takes two clocks, the address six,
 a write word eight and a read word ten, its status byte and its data. Inputs
-are sampled on the rising edge. Outputs leave from flops on the falling edge,
-which gives the host a full half period of setup, and the 40-bit shift
-register behind them is loaded on the rising edge.
+are sampled on the rising edge. Outputs leave from the I/O logic of the pads on
+the falling edge, which gives the host a full half period of setup, and the
+40-bit shift register behind them is loaded on the rising edge.
 
 ==============================  ===================  =============================================
 Rising edge                     Phase                Action at the edge
@@ -344,6 +344,33 @@ core reset while the load is open                       ``write_refused`` set on
 The open-load rule makes a table load cut by a core reset visible, because the
 reset also clears the staging registers.
 
+Pads
+----
+
+Each ``qspi_io`` line has a ``BB`` cell in ``ipf_top``. Its data and its
+release register, high while the line is released, are the output and
+tristate registers of the pad's I/O logic. Both are clocked on the falling edge
+of SCK through the inverting clock multiplexer of the I/O logic, and chip
+select clears the data and sets the release register without a clock. They
+carry ``syn_useioff``, so nextpnr places them in the I/O logic of their pins or
+stops. Each line has a release register of its own, kept apart in synthesis,
+because one register cannot drive the tristate of four pads from their I/O
+logic. ``make ooc-host`` removes the attribute, since the unit has no pads out
+of context.
+
+The inputs and chip select stay in the fabric. A write word takes effect at
+its eighth rising edge, where its last nibble is taken from the pins by the
+same edge that issues the request. A register in the I/O logic would hold that
+nibble only after the edge, and the next edge that could use it never comes,
+because chip select rises after the last clock of a transaction. Registered
+inputs would therefore need one more clock per transaction, which changes the
+framing of the Data formats chapter. Chip select acts without an SCK edge: it
+clears the transaction state at once and releases ``qspi_io``, and its falling
+edge releases the state before the first clock. An I/O register on it would
+change only at an SCK edge, so it would lose both. The input paths are
+therefore checked after routing against the QSPI budget of the Specification
+chapter, with the output paths.
+
 Ports
 -----
 
@@ -358,8 +385,9 @@ Port                    Dir  Bits  Meaning
 ``sck``                 in   1
 ``cs_n``                in   1
 ``io_in``               in   4     from the BB cells
-``io_out``              out  4
-``io_oe``               out  1     drives all four BB cells
+``io_out``              out  4     from the output registers of the pads
+``io_release``          out  4     one tristate register per pad, high while the
+                                   line is released
 ``request_toggle``      out  1
 ``request_kind``        out  2     0 read, 1 write, 2 table, 3 capture
 ``request_address``     out  24
@@ -444,9 +472,14 @@ buffer whose ring word ``i`` is a hash of ``i`` and which restarts at
 ``RING_READ`` on ``ring_read_written``. The testbench checks every word of
 every read: a word is either correct, or flagged and zero, and every word after
 a flagged one repeats its status. It drives them through the pins with a mode 0
-host model, core_clk at 90 MHz and SCK at 50 MHz. Every scenario ends with a
-correct access and compares the result against values the testbench derives
-itself.
+host model, core_clk at 90 MHz and SCK at 50 MHz. At every rising edge it checks
+that the four release registers agree and that no line is driven while the host
+drives, and with chip select high that every line is released. The device
+starts every register at its set or reset value, so the release registers come
+up released, while in the model they do so only at a rising edge of chip
+select, which the host model therefore raises out of its own power-up. Every
+scenario ends with a correct access and
+compares the result against values the testbench derives itself.
 
 ============================  ==============================================================
 Scenario                      Content

@@ -37,10 +37,12 @@ ooc-host: $(HOST_OOC)/qspi_slave.report.json $(HOST_OOC)/host_core.report.json
 
 .PRECIOUS: $(HOST_OOC)/%.netlist.json
 
+# out of context the unit has no pads, so its qspi_io registers stay in the fabric
 $(HOST_OOC)/%.netlist.json: $(HOST_RTL)
 	mkdir -p $(HOST_OOC)
 	timeout 600 yosys -q -l $(HOST_OOC)/$*.yosys.log -p "read_verilog $(HOST_RTL)" \
-	    -p "synth_ecp5 -nowidelut -top $* -json $@.tmp" -p "tee -q -o $(HOST_OOC)/$*.stat stat"
+	    -p "synth_ecp5 -nowidelut -top $*" -p "setattr -unset syn_useioff t:TRELLIS_FF" \
+	    -p "write_json $@.tmp" -p "tee -q -o $(HOST_OOC)/$*.stat stat"
 	mv $@.tmp $@
 
 # the report must name the unit's clock and meet it after routing, and the two LUT shares add up to 1,500

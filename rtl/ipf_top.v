@@ -170,7 +170,7 @@ module ipf_top #(
     // host qspi
     wire [3:0]  qspi_in;
     wire [3:0]  qspi_out;
-    wire        qspi_drive;
+    wire [3:0]  qspi_release;
     wire        request_toggle;
     wire [1:0]  request_kind;
     wire [23:0] request_address;
@@ -185,7 +185,7 @@ module ipf_top #(
     genvar line;
     generate
         for (line = 0; line < 4; line = line + 1) begin : qspi_pads
-            BB u_pad (.I(qspi_out[line]), .T(~qspi_drive), .O(qspi_in[line]), .B(qspi_io[line]));
+            BB u_pad (.I(qspi_out[line]), .T(qspi_release[line]), .O(qspi_in[line]), .B(qspi_io[line]));
         end
     endgenerate
 
@@ -196,7 +196,7 @@ module ipf_top #(
         .cs_n(qspi_cs_n),
         .io_in(qspi_in),
         .io_out(qspi_out),
-        .io_oe(qspi_drive),
+        .io_release(qspi_release),
         .request_toggle(request_toggle),
         .request_kind(request_kind),
         .request_address(request_address),

@@ -7,8 +7,8 @@ module qspi_slave (
     input  wire        sck,
     input  wire        cs_n,
     input  wire [3:0]  io_in,
-    output reg  [3:0]  io_out,
-    output reg         io_oe,
+    output wire [3:0]  io_out,
+    output wire [3:0]  io_release,
 
     output reg         request_toggle,
     output reg  [1:0]  request_kind,
@@ -257,15 +257,34 @@ module qspi_slave (
         else if (transaction_start || issue_first || issue_next)
             reset_flag <= 1'b0;
 
-    // launch on the falling edge for a full half period of host setup
+    // Launch on the falling edge for a full half period of host setup, from registers in the
+    // I/O logic of the pads. Each line has its own release register, high while the line is
+    // released, kept apart so that synthesis does not merge the four.
+    (* syn_useioff = 1 *) reg [3:0] data_out;
+
     always @(negedge sck or posedge cs_n)
-        if (cs_n) begin
-            io_out <= 4'd0;
-            io_oe  <= 1'b0;
-        end else begin
-            io_out <= shift_out[39:36];
-            io_oe  <= drive;
+        if (cs_n)
+            data_out <= 4'd0;
+        else
+            data_out <= shift_out[39:36];
+
+    assign io_out = data_out;
+
+    genvar line;
+    generate
+        for (line = 0; line < 4; line = line + 1) begin : lines
+            (* syn_useioff = 1, keep = "true" *) reg release_out;
+
+            (* keep *)
+            always @(negedge sck or posedge cs_n)
+                if (cs_n)
+                    release_out <= 1'b1;
+                else
+                    release_out <= !drive;
+
+            assign io_release[line] = release_out;
         end
+    endgenerate
 
 endmodule
 

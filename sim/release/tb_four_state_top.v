@@ -34,7 +34,8 @@ module tb_four_state_top;
     end
 
     // The host's chip select rises out of its own power-up. The framing reset is modelled on
-    // the edge of cs_n, so a select tied high from time zero would leave io_oe unknown.
+    // the edge of cs_n, so a select tied high from time zero would leave the qspi_io release
+    // registers unknown.
     initial #100000 qspi_cs_n = 1'b1;
 
     // receive clocks at 125 MHz, each port on its own phase
@@ -111,7 +112,7 @@ module tb_four_state_top;
     wire [7:0]  tx_write = dut.tx_write;
     wire        capture_take = dut.capture_take;
     wire        sdram_request_valid = dut.sdram_request_valid;
-    wire        qspi_drive = dut.qspi_drive;
+    wire [3:0]  qspi_release = dut.qspi_release;
     wire        mdio_drive = dut.mdio_oe;
     wire        sdram_drive = dut.io_drive;
 
@@ -159,6 +160,8 @@ module tb_four_state_top;
     reg [GROUPS-1:0] seen;
     integer          dq_bit;
     reg              dq_bad;
+    integer          line;
+    reg              qspi_bad;
 
     task sample;
         begin
@@ -166,6 +169,11 @@ module tb_four_state_top;
             for (dq_bit = 0; dq_bit < 32; dq_bit = dq_bit + 1)
                 if (unknown({255'd0, dq_release[dq_bit]}) || (dq_release[dq_bit] === 1'b0 && unknown({255'd0, sdram_dq[dq_bit]})))
                     dq_bad = 1'b1;
+
+            qspi_bad = 1'b0;
+            for (line = 0; line < 4; line = line + 1)
+                if (unknown({255'd0, qspi_release[line]}) || (qspi_release[line] === 1'b0 && unknown({255'd0, qspi_io[line]})))
+                    qspi_bad = 1'b1;
 
             seen[0]  = unknown({248'd0, rgmii_txc});
             seen[1]  = unknown({224'd0, rgmii_txd});
@@ -178,7 +186,7 @@ module tb_four_state_top;
             seen[8]  = unknown({252'd0, sdram_dqm});
             seen[9]  = dq_bad || unknown({255'd0, sdram_drive});
             seen[10] = unknown({255'd0, host_irq_n});
-            seen[11] = unknown({255'd0, qspi_drive}) || (qspi_drive === 1'b1 && unknown({252'd0, qspi_io}));
+            seen[11] = qspi_bad;
             seen[12] = unknown({200'd0, resets}) || resets !== 56'd0;
             seen[13] = unknown({252'd0, frame_start, verdict_valid});
             seen[14] = unknown({224'd0, tx_ready, gather_take, forward_read, tx_write}) || tx_ready !== 8'hFF;

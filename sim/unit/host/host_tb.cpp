@@ -324,8 +324,10 @@ std::vector<int> transact(const std::vector<int> &drive, int total)
         advance(now_ps + host.half_ps);
         if (host.before_edge)
             host.before_edge(k);
-        check(!(nibble >= 0 && dut->io_oe), "bus conflict at clock %d", k);
-        sampled.push_back(dut->io_oe ? int(dut->io_out) : NOT_DRIVEN);
+        check(dut->io_release == 0 || dut->io_release == 0xF, "lines released apart at clock %d: %x", k,
+              dut->io_release);
+        check(!(nibble >= 0 && dut->io_release != 0xF), "bus conflict at clock %d", k);
+        sampled.push_back(dut->io_release == 0 ? int(dut->io_out) : NOT_DRIVEN);
         dut->sck = 1;
         advance(now_ps + 1);
         if (host.after_edge)
@@ -339,7 +341,7 @@ std::vector<int> transact(const std::vector<int> &drive, int total)
 
     dut->cs_n = 1;
     advance(now_ps + 1);
-    check(!dut->io_oe, "io_oe still set after chip select rose");
+    check(dut->io_release == 0xF, "a line still driven after chip select rose");
     advance(now_ps + host.half_ps / 2);
     dut->sck = 0;
     dut->io_in = rng() & 0xF;
@@ -350,7 +352,7 @@ std::vector<int> transact(const std::vector<int> &drive, int total)
         dut->sck = 1;
         advance(now_ps + host.half_ps);
         dut->sck = 0;
-        check(!dut->io_oe, "io_oe set by a clock with chip select high");
+        check(dut->io_release == 0xF, "a line driven by a clock with chip select high");
     }
     advance(now_ps + (aborted ? host.half_ps : host.deselect_ps));
     host.abort_after = -1;
@@ -401,7 +403,7 @@ Reply read_burst(int command, uint32_t address, int count)
         if ((sampled[k] != NOT_DRIVEN) != expect_driven)
             reply.driven = false;
     }
-    check(reply.driven, "io_oe wrong in a read at 0x%06x", address);
+    check(reply.driven, "lines driven wrongly in a read at 0x%06x", address);
 
     // every word behind its own status byte, a flagged word is zero and every
     // later word of the burst repeats its status
@@ -457,6 +459,10 @@ uint32_t clear_counter(int port, int index) { return 0x800 + 0x40 * port + 4 * i
 
 void power_on()
 {
+    // The host's select rises out of its own power-up. The release registers start released in
+    // the device, and in the model only at that edge.
+    dut->cs_n = 0;
+    advance(now_ps + 1);
     dut->power_on_reset = 1;
     dut->core_reset = 1;
     dut->cs_n = 1;

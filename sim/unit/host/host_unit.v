@@ -11,7 +11,7 @@ module host_unit (
     input  wire         cs_n,
     input  wire [3:0]   io_in,
     output wire [3:0]   io_out,
-    output wire         io_oe,
+    output wire [3:0]   io_release,
 
     input  wire         bump,
     input  wire [2:0]   bump_port,
@@ -99,7 +99,7 @@ module host_unit (
 
     qspi_slave u_slave (
         .power_on_reset(power_on_reset), .core_running(core_running),
-        .sck(sck), .cs_n(cs_n), .io_in(io_in), .io_out(io_out), .io_oe(io_oe),
+        .sck(sck), .cs_n(cs_n), .io_in(io_in), .io_out(io_out), .io_release(io_release),
         .request_toggle(request_toggle), .request_kind(request_kind),
         .request_address(request_address), .request_data(request_data),
         .request_clear(request_clear), .acknowledge_toggle(acknowledge_toggle),

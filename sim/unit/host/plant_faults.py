@@ -103,6 +103,10 @@ FAULTS = [
     ("power_on_reset_not_flagged", "rtl/host/qspi_slave.v",
      "sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) u_reset_flag_sync",
      "sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) u_reset_flag_sync", "power_on_reset"),
+    ("line_left_driven", "rtl/host/qspi_slave.v",
+     "release_out <= 1'b1;", "release_out <= line != 0;", "registers"),
+    ("line_never_driven", "rtl/host/qspi_slave.v",
+     "release_out <= !drive;", "release_out <= line == 3 || !drive;", "registers"),
     ("subtraction_after_hits", "rtl/stats/rule_stats.v", [
         ("{queue_read[read_slot], queue_update_valid[read_slot], queue_subtract[read_slot]}",
          "{queue_read[read_slot], queue_subtract[read_slot], queue_update_valid[read_slot]}"),

@@ -13,7 +13,7 @@ module qspi_pin_probe (
     reg  [37:0] core_side;
     wire [3:0]  qspi_in;
     wire [3:0]  qspi_out;
-    wire        qspi_drive;
+    wire [3:0]  qspi_release;
     wire        request_toggle;
     wire [1:0]  request_kind;
     wire [23:0] request_address;
@@ -26,7 +26,7 @@ module qspi_pin_probe (
     genvar line;
     generate
         for (line = 0; line < 4; line = line + 1) begin : qspi_pads
-            BB u_pad (.I(qspi_out[line]), .T(~qspi_drive), .O(qspi_in[line]), .B(qspi_io[line]));
+            BB u_pad (.I(qspi_out[line]), .T(qspi_release[line]), .O(qspi_in[line]), .B(qspi_io[line]));
         end
     endgenerate
 
@@ -37,7 +37,7 @@ module qspi_pin_probe (
         .cs_n(qspi_cs_n),
         .io_in(qspi_in),
         .io_out(qspi_out),
-        .io_oe(qspi_drive),
+        .io_release(qspi_release),
         .request_toggle(request_toggle),
         .request_kind(request_kind),
         .request_address(request_address),

@@ -20,9 +20,10 @@ from a testbench of ``RING_READ`` writes around a ring flush and is corrected.
 DR-33 comes from a comparison of the reset rules of the SDRAM chapter with
 ``capture_core`` and is corrected. DR-35 to DR-42 come from a reading of the
 released design for unsafe crossings, resets, constraints and logic that
-decides nothing. DR-35 and DR-39 to DR-42 are corrected, DR-36 is a question
-that a routed check of the QSPI pad paths would settle, and DR-37 and DR-38
-are limits of the timer that are stated and not corrected. DR-43 to DR-52
+decides nothing. DR-35 and DR-39 to DR-42 are corrected. DR-36 was a question,
+and the routed check of the QSPI pad paths written for it shows the inputs
+outside the budget, so it is serious and open. DR-37 and DR-38 are limits of
+the timer that are stated and not corrected. DR-43 to DR-52
 come from a reading of the planned parser wire narrowing before its RTL was
 written, and are listed after the main table. All are corrected in the
 narrowing as built (00cce94 and c93e47b). DR-53 comes from the review
@@ -352,20 +353,20 @@ DR-35    An SDRAM reset alone asserts ``hold`` of      serious   Every data use 
          to the resets of one domain alone that the
          Resets section specifies and the testbench
          applies.
-DR-36    Each ``qspi_io`` input feeds four or five     question  Settled by a routed check that adds the pad   ``make
-         LUT inputs and a flip-flop in                           buffer and SCK insertion delays of the full   review-qspi-inputs`` fails
-         ``qspi_slave``, the output enable reaches               design to these paths and compares them with  on the RTL (4 of 4 bits)
-         each pad through an inverter in ``ipf_top``,            the budget, or by taking ``qspi_io`` into     and passes on
-         and the outputs leave fabric flip-flops, so             I/O registers and stating their figures.      ``registered_inputs.v``,
-         no QSPI pin has an I/O register. The QSPI                                                             ``make review-qspi-probe``
-         section still assumes 1.0 and 2.0 ns of                                                               gives the four figures,
-         input setup and hold and 3.0 to 7.0 ns from                                                           open
-         SCK to an output pin, and
-         ``check_crossings`` skips every ``<async>``
-         path, so no run has measured them. Routed
-         alone on its balls (seed 1), ``qspi_slave``
-         takes 3.85 ns from the ``qspi_io[3]`` pad
-         through four LUTs to a flip-flop, while
+DR-36    Each ``qspi_io`` input feeds four or five     serious   A post-route hook measures every QSPI pad     ``make
+         LUT inputs and a flip-flop in                           path of each full route, with the pad         unit-qspi-io-routes``
+         ``qspi_slave``, the output enable reaches               buffers and the SCK tree, and the route       rejects a delay file with
+         each pad through an inverter in ``ipf_top``,            checks fail a seed outside the budget         a fault of each kind.
+         and the outputs leave fabric flip-flops, so             (Specification chapter, External timing       ``make review-qspi-probe``
+         no QSPI pin has an I/O register. The QSPI               budgets). The data and a release register     on f724142, seeds 1 to 3:
+         section still assumes 1.0 and 2.0 ns of                 per line are in the I/O logic of the pads,    outputs 4.31 to 5.04 ns,
+         input setup and hold and 3.0 to 7.0 ns from             which leaves the outputs about 2 ns inside    from fabric flip-flops on
+         SCK to an output pin, and                               the assumed window. The inputs and chip       f807381 up to 7.41 ns,
+         ``check_crossings`` skips every ``<async>``             select cannot be registered there without     inputs need 4.36 to 4.82
+         path, so no run has measured them. Routed               one more clock per transaction (Host          ns of setup against 3.7,
+         alone on its balls (seed 1), ``qspi_slave``             interface chapter, Pads), so the logic        fail. No full route has
+         takes 3.85 ns from the ``qspi_io[3]`` pad               behind the inputs must be made shorter,       run with the hook, open
+         through four LUTs to a flip-flop, while                 which is not done.
          nextpnr gives SCK 0.25 ns from its pad to
          the clock buffer and 0.00 ns on to every
          flip-flop. In the timer's own model the

@@ -85,7 +85,7 @@ def is_lut(cell):
     return str(cell.type) == "TRELLIS_COMB" and param(cell, "MODE") in ("", "LOGIC")
 
 
-# qspi_sck from its pad through the clock buffer to a register's clock pin, and the edge it uses
+# qspi_sck from its pad through the clock buffer to a register's clock pin
 def clock_arrival(cell):
     net = port_net(cell, "CLK")
     if net is None or net.driver is None or net.driver.cell is None:

@@ -13,12 +13,13 @@ RELEASE_TARGETS += ooc-capture
 lint-capture:
 	timeout 120 verilator --lint-only -Wall -Wno-DECLFILENAME --top-module capture_path $(CAPTURE_RTL)
 
-# bench build: folder, then verilator parameters
+# bench build at the core clock of the image: folder, then verilator parameters
 define capture_bench
+	$(CORE_CLK_CHECK)
 	rm -rf $(CAPTURE_BUILD)/$(1)
 	mkdir -p $(CAPTURE_BUILD)/$(1)
 	timeout 600 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
-	    --top-module capture_tb -Mdir $(CAPTURE_BUILD)/$(1) -o Vcapture_tb -CFLAGS -O1 $(2) \
+	    --top-module capture_tb -Mdir $(CAPTURE_BUILD)/$(1) -o Vcapture_tb -CFLAGS -O1 -GCORE_CLK_KHZ=$(CORE_CLK_KHZ) $(2) \
 	    $(CAPTURE_RTL) $(CAPTURE_BENCH) > $(CAPTURE_BUILD)/$(1).build.log 2>&1 \
 	    || (tail -20 $(CAPTURE_BUILD)/$(1).build.log; exit 1)
 endef
@@ -75,10 +76,11 @@ CAPTURE_FLUSH_BENCH := sim/prims/oddrx1f.v sim/prims/bb.v sim/sdram/sdram_model.
 .PHONY: unit-capture-flush
 
 unit-capture-flush:
+	$(CORE_CLK_CHECK)
 	rm -rf $(CAPTURE_BUILD)/flush
 	mkdir -p $(CAPTURE_BUILD)/flush
 	timeout 600 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
-	    --top-module flush_tb -Mdir $(CAPTURE_BUILD)/flush -o Vflush_tb -CFLAGS -O1 \
+	    --top-module flush_tb -Mdir $(CAPTURE_BUILD)/flush -o Vflush_tb -CFLAGS -O1 -GCORE_CLK_KHZ=$(CORE_CLK_KHZ) \
 	    $(CAPTURE_FLUSH_RTL) $(CAPTURE_FLUSH_BENCH) > $(CAPTURE_BUILD)/flush.build.log 2>&1 \
 	    || (tail -20 $(CAPTURE_BUILD)/flush.build.log; exit 1)
 	timeout 120 $(CAPTURE_BUILD)/flush/Vflush_tb > $(CAPTURE_BUILD)/flush.log; status=$$?; \

@@ -8,20 +8,25 @@ TEST_TARGETS += unit-host
 RELEASE_TARGETS += ooc-host
 .PHONY: unit-host ooc-host
 
-$(HOST_BUILD)/unit/Vhost_unit: $(HOST_UNIT_RTL) $(HOST_BENCH)
-	rm -rf $(HOST_BUILD)/unit
-	mkdir -p $(HOST_BUILD)/unit
-	timeout 600 verilator --cc --exe --build -j 2 -Wall -Wno-DECLFILENAME --top-module host_unit \
-	    -Mdir $(HOST_BUILD)/unit -o Vhost_unit -CFLAGS -O1 $(HOST_UNIT_RTL) $(HOST_BENCH)
+# the bench is built for the core clock of the image
+HOST_UNIT := $(HOST_BUILD)/unit$(CORE_CLK_KHZ)/Vhost_unit
 
-unit-host: $(HOST_BUILD)/unit/Vhost_unit
+$(HOST_UNIT): $(HOST_UNIT_RTL) $(HOST_BENCH)
+	$(CORE_CLK_CHECK)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	timeout 600 verilator --cc --exe --build -j 2 -Wall -Wno-DECLFILENAME --top-module host_unit \
+	    -Mdir $(@D) -o Vhost_unit -CFLAGS "-O1 -DCORE_CLK_KHZ=$(CORE_CLK_KHZ)" $(HOST_UNIT_RTL) $(HOST_BENCH)
+
+unit-host: $(HOST_UNIT)
 	timeout 120 $<
 
 # every fault in the list must make its scenario fail
 RELEASE_TARGETS += unit-host-planted
 .PHONY: unit-host-planted
 unit-host-planted:
-	timeout 1200 $(PYTHON) sim/unit/host/plant_faults.py $(HOST_BUILD)/planted
+	$(CORE_CLK_CHECK)
+	timeout 1200 $(PYTHON) sim/unit/host/plant_faults.py --core-khz $(CORE_CLK_KHZ) $(HOST_BUILD)/planted
 
 # each unit placed and routed alone, a third faster than its clock
 HOST_OOC := $(HOST_BUILD)/ooc

@@ -44,21 +44,24 @@ TEST_TARGETS += unit-lane-cancel
 LANE_CANCEL_SOURCES := sim/unit/lane/tb_short_cancel.v sim/unit/lane/sync_bit_routed.v rtl/lane/gatherer.v \
     rtl/mac/mac_rx.v rtl/mac/rx_buffer.v rtl/lib/ram_sdp_dual_clock.v
 
-# The second run is at 120 MHz, the lane's own timing target on grade 8 and still below rx_clk, because
-# only there does the published pointer fall behind the last descriptor taken often enough
-# to require at least 100 such cases.
-LANE_CANCEL_RUNS := 90:0 120:100
+# Each run is a clock in kHz, the least number of cases with the published pointer behind the last
+# descriptor taken, and its defines. The first run is at the core clock of the image. The second is a
+# margin case at 120 MHz, the lane's own timing target on grade 8 and still below rx_clk, because only
+# there does the pointer fall behind often enough to require at least 100 such cases, and without the
+# DR-17 guard a window then opens before its frame has published a word.
+LANE_CANCEL_RUNS := $(CORE_CLK_KHZ):0: 120000:100:-DMARGIN_CASE
 
 .PHONY: unit-lane-cancel
 
 unit-lane-cancel:
+	$(CORE_CLK_CHECK)
 	mkdir -p $(LANE_DIR)/cancel
 	for run in $(LANE_CANCEL_RUNS); do \
-	    clock=$${run%%:*}; least=$${run#*:}; \
+	    clock=$${run%%:*}; rest=$${run#*:}; least=$${rest%%:*}; defines=$${rest#*:}; \
 	    timeout 60 iverilog -g2005 -o $(LANE_DIR)/cancel/tb_short_cancel_$$clock -s tb_short_cancel \
-	        -DCORE_MHZ=$$clock -DROUTE_BOUND=8000 -DMIN_BEHIND=$$least $(LANE_CANCEL_SOURCES) || exit 1; \
+	        -DCORE_KHZ=$$clock -DROUTE_BOUND=8000 -DMIN_BEHIND=$$least $$defines $(LANE_CANCEL_SOURCES) || exit 1; \
 	    timeout 300 vvp -n $(LANE_DIR)/cancel/tb_short_cancel_$$clock > $(LANE_DIR)/cancel/tb_short_cancel_$$clock.log; \
-	    status=$$?; tail -6 $(LANE_DIR)/cancel/tb_short_cancel_$$clock.log; \
+	    status=$$?; cat $(LANE_DIR)/cancel/tb_short_cancel_$$clock.log; \
 	    test $$status -eq 0 && grep -q '^PASS tb_short_cancel$$' $(LANE_DIR)/cancel/tb_short_cancel_$$clock.log \
 	        || exit 1; \
 	done

@@ -14,13 +14,15 @@ lint-mac:
 	timeout 120 verilator --lint-only -Wall --top-module port_mac -GIO_CELLS=0 $(MAC_RTL)
 	timeout 120 verilator --lint-only -Wall --timescale 1ps/1fs --top-module port_mac $(MAC_RTL) $(MAC_PRIMS)
 
-# scenarios and negative controls, Icarus
+# scenarios and negative controls, Icarus, at the core clock of the image
 unit-mac:
-	timeout 300 $(PYTHON) sim/unit/mac/run_unit.py --build $(MAC_BUILD)/unit
+	$(CORE_CLK_CHECK)
+	timeout 300 $(PYTHON) sim/unit/mac/run_unit.py --core-khz $(CORE_CLK_KHZ) --build $(MAC_BUILD)/unit
 
 # the same testbench on the synthesized netlist
 netlist-mac:
-	timeout 1500 $(PYTHON) sim/unit/mac/run_unit.py --netlist --build $(MAC_BUILD)/netlist
+	$(CORE_CLK_CHECK)
+	timeout 1500 $(PYTHON) sim/unit/mac/run_unit.py --core-khz $(CORE_CLK_KHZ) --netlist --build $(MAC_BUILD)/netlist
 
 # port_mac alone, out of context, a third above each clock
 MAC_OOC := $(MAC_BUILD)/ooc

@@ -1,8 +1,7 @@
-# mdio master: lint, unit test at the core clocks of both grades and of release 1.0, out-of-context timing
+# mdio master: lint, unit test at the core clock of the image, out-of-context timing
 MDIO_BUILD := $(BUILD)/mdio
 MDIO_RTL := rtl/lib/sync_bit.v rtl/host/mdio_master.v
 MDIO_BENCH := sim/unit/mdio/mdio_tb.cpp
-MDIO_CLOCKS_KHZ := 90000 81250 80000
 
 LINT_TARGETS += lint-mdio
 TEST_TARGETS += unit-mdio
@@ -10,8 +9,9 @@ RELEASE_TARGETS += ooc-mdio
 .PHONY: lint-mdio unit-mdio ooc-mdio
 
 lint-mdio:
-	$(foreach khz,$(MDIO_CLOCKS_KHZ),timeout 120 verilator --lint-only -Wall -Wno-DECLFILENAME \
-	    --top-module mdio_master -GCORE_CLK_KHZ=$(khz) $(MDIO_RTL) &&) true
+	$(CORE_CLK_CHECK)
+	timeout 120 verilator --lint-only -Wall -Wno-DECLFILENAME --top-module mdio_master -GCORE_CLK_KHZ=$(CORE_CLK_KHZ) \
+	    $(MDIO_RTL)
 
 # the bench is built for the same core clock as the model
 $(MDIO_BUILD)/unit%/Vmdio_master: $(MDIO_RTL) $(MDIO_BENCH)
@@ -21,8 +21,9 @@ $(MDIO_BUILD)/unit%/Vmdio_master: $(MDIO_RTL) $(MDIO_BENCH)
 	    -GCORE_CLK_KHZ=$* -Mdir $(MDIO_BUILD)/unit$* -o Vmdio_master -CFLAGS "-O1 -DCORE_CLK_KHZ=$*" \
 	    $(MDIO_RTL) $(MDIO_BENCH)
 
-unit-mdio: $(foreach khz,$(MDIO_CLOCKS_KHZ),$(MDIO_BUILD)/unit$(khz)/Vmdio_master)
-	$(foreach khz,$(MDIO_CLOCKS_KHZ),timeout 60 $(MDIO_BUILD)/unit$(khz)/Vmdio_master &&) true
+unit-mdio: $(MDIO_BUILD)/unit$(CORE_CLK_KHZ)/Vmdio_master
+	$(CORE_CLK_CHECK)
+	timeout 60 $<
 
 # placed and routed alone, a third above the core clock of the grade
 MDIO_OOC := $(MDIO_BUILD)/ooc
@@ -45,4 +46,5 @@ ooc-mdio:
 RELEASE_TARGETS += unit-mdio-planted
 .PHONY: unit-mdio-planted
 unit-mdio-planted:
-	timeout 900 $(PYTHON) sim/unit/mdio/plant_faults.py $(MDIO_BUILD)/planted
+	$(CORE_CLK_CHECK)
+	timeout 900 $(PYTHON) sim/unit/mdio/plant_faults.py --core-khz $(CORE_CLK_KHZ) $(MDIO_BUILD)/planted

@@ -34,14 +34,14 @@ NETLIST_TB_CPP = $(abspath $(filter-out %/oracle_none.cpp,$(wildcard sim/tb/*.cp
 $(NETLIST_TB): $(NETLIST) $(wildcard sim/tb/*.cpp sim/tb/*.h) sim/tb/tb_top.v sim/release/tb_probes.vh \
         sim/release/trellis_io.v sim/release/dp16kd.v sim/release/netlist_cells.py $(NETLIST_PRIMS) sim/sdram/sdram_model.v \
         rtl/ipf_clocks.v scripts/pll_clock.py
-	$(TB_CORE_CHECK)
+	$(CORE_CLK_CHECK)
 	$(PYTHON) sim/release/netlist_cells.py $(NETLIST) $(NETLIST_CELLS)
 	cd $$(realpath $(NETLIST_DIR)) && timeout 5400 verilator --cc --exe --build --timing -j 8 --top-module tb_top \
 	    --timescale 1ns/1ps -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" -Wno-fatal -Wno-lint -Wno-style \
 	    -I$(CURDIR)/sim/release -I$$(realpath cells) $(CURDIR)/sim/tb/tb.vlt $$(realpath $(notdir $(NETLIST))) \
 	    $$(realpath cells)/cells_sim.v $(CURDIR)/sim/release/trellis_io.v $(CURDIR)/sim/release/dp16kd.v $(addprefix $(CURDIR)/,$(NETLIST_PRIMS)) \
 	    $(CURDIR)/sim/tb/tb_top.v $(CURDIR)/sim/sdram/sdram_model.v $(NETLIST_TB_CPP) \
-	    -CFLAGS "-std=c++17 -O1 -DTB_PINS_ONLY -DTB_CORE_KHZ=$(TB_CORE_KHZ) -I$(CURDIR)/sim/tb -I$(CURDIR)/model/include" \
+	    -CFLAGS "-std=c++17 -O1 -DTB_PINS_ONLY -DTB_CORE_KHZ=$(CORE_CLK_KHZ) -I$(CURDIR)/sim/tb -I$(CURDIR)/model/include" \
 	    -LDFLAGS "$(abspath $(BUILD)/refmodel/libipfmodel.a)" -Mdir tb -o tb_netlist
 
 netlist-smoke:

@@ -12,9 +12,6 @@ TB_DEPENDS := $(TB_CPP) $(wildcard $(TB_DIR)/*.h) $(TB_DIR)/tb_top.v $(TB_DIR)/t
 TB_VERILATOR := verilator --cc --exe --build --timing -j 2 --top-module tb_top --timescale 1ns/1ps \
 	-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-# core clock in kHz, read from the core pll
-TB_CORE_KHZ = $(shell $(PYTHON) scripts/pll_clock.py rtl/ipf_clocks.v u_core_pll)
-TB_CORE_CHECK = @test -n "$(TB_CORE_KHZ)" || { echo "FAIL no core clock read from u_core_pll in rtl/ipf_clocks.v"; exit 1; }
 
 TB_FRAMES := tests/cases/frames
 TB_IMAGE := $(BUILD)/image/reference.img
@@ -26,11 +23,11 @@ TB_MODEL := $(BUILD)/refmodel/libipfmodel.a
 # stand-in build
 TB_STUB := $(TB_BUILD)/stub/tb_stub
 $(TB_STUB): $(TB_DEPENDS) $(wildcard $(TB_DIR)/stub/*)
-	$(TB_CORE_CHECK)
+	$(CORE_CLK_CHECK)
 	mkdir -p $(TB_BUILD)/stub
 	cd $$(realpath $(TB_BUILD)) && timeout 900 $(TB_VERILATOR) -Wall -I$(TB_ABS)/stub $(TB_ABS)/tb.vlt $(TB_ABS)/tb_top.v \
 		$(abspath $(TB_SDRAM)) $(TB_ABS)/stub/ipf_stub.v $(TB_SOURCES) $(TB_ABS)/stub/oracle_none.cpp \
-		-CFLAGS "-std=c++17 -O2 -DTB_CORE_KHZ=$(TB_CORE_KHZ) -I$(TB_ABS)" -Mdir stub -o tb_stub
+		-CFLAGS "-std=c++17 -O2 -DTB_CORE_KHZ=$(CORE_CLK_KHZ) -I$(TB_ABS)" -Mdir stub -o tb_stub
 
 lint-tb:
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps -I$(TB_DIR)/stub --top-module tb_top \
@@ -46,11 +43,11 @@ TB_DEFINES = $(if $(shell grep -ls 'sdram_reset_hold' $(filter %ipf_top.v,$(TB_R
 TB_IPF := $(TB_BUILD)/ipf/tb_ipf
 $(TB_IPF): $(TB_DEPENDS) $(TB_DIR)/tb_probes.vh $(TB_DIR)/oracle_model.cpp $(TB_RTL) $(TB_MODEL)
 	@test -f rtl/ipf_top.v || { echo "FAIL rtl/ipf_top.v is missing"; exit 1; }
-	$(TB_CORE_CHECK)
+	$(CORE_CLK_CHECK)
 	mkdir -p $(TB_BUILD)/ipf
 	cd $$(realpath $(TB_BUILD)) && timeout 1500 $(TB_VERILATOR) -Wno-fatal -I$(TB_ABS) $(TB_DEFINES) $(TB_ABS)/tb.vlt \
 		$(abspath $(TB_RTL)) $(TB_ABS)/tb_top.v $(abspath $(TB_SDRAM)) $(TB_SOURCES) $(TB_ABS)/oracle_model.cpp \
-		-CFLAGS "-std=c++17 -O2 -DTB_LANES -DTB_CORE_KHZ=$(TB_CORE_KHZ) -I$(TB_ABS) -I$(CURDIR)/model/include" \
+		-CFLAGS "-std=c++17 -O2 -DTB_LANES -DTB_CORE_KHZ=$(CORE_CLK_KHZ) -I$(TB_ABS) -I$(CURDIR)/model/include" \
 		-LDFLAGS "$(abspath $(TB_MODEL))" -Mdir ipf -o tb_ipf
 
 # every scenario runs, and the target fails if any of them did
@@ -99,11 +96,11 @@ fullrate:
 TB_COVERAGE := $(TB_BUILD)/coverage
 $(TB_COVERAGE)/tb_cov: $(TB_DEPENDS) $(TB_DIR)/tb_probes.vh $(TB_DIR)/oracle_model.cpp $(TB_RTL) $(TB_MODEL)
 	@test -f rtl/ipf_top.v || { echo "FAIL rtl/ipf_top.v is missing"; exit 1; }
-	$(TB_CORE_CHECK)
+	$(CORE_CLK_CHECK)
 	mkdir -p $(TB_COVERAGE)
 	cd $$(realpath $(TB_BUILD)) && timeout 1500 $(TB_VERILATOR) -Wno-fatal --coverage-line -I$(TB_ABS) $(TB_DEFINES) \
 		$(TB_ABS)/tb.vlt $(abspath $(TB_RTL)) $(TB_ABS)/tb_top.v $(abspath $(TB_SDRAM)) $(TB_SOURCES) \
-		$(TB_ABS)/oracle_model.cpp -CFLAGS "-std=c++17 -O2 -DTB_LANES -DTB_CORE_KHZ=$(TB_CORE_KHZ) -I$(TB_ABS) \
+		$(TB_ABS)/oracle_model.cpp -CFLAGS "-std=c++17 -O2 -DTB_LANES -DTB_CORE_KHZ=$(CORE_CLK_KHZ) -I$(TB_ABS) \
 		-I$(CURDIR)/model/include" \
 		-LDFLAGS "$(abspath $(TB_MODEL))" -Mdir coverage -o tb_cov
 

@@ -3,10 +3,11 @@
 
 // capture path against its own record model, a window ring per lane and an SDRAM stand-in
 module capture_tb #(
-    parameter bit REAL_SDRAM = 1'b0
+    parameter bit REAL_SDRAM = 1'b0,
+    parameter integer CORE_CLK_KHZ = 0
 );
 
-    localparam integer CORE_HALF = 5556;
+    localparam integer CORE_HALF = (1_000_000_000 / (CORE_CLK_KHZ > 0 ? CORE_CLK_KHZ : 1) + 1) / 2;
     localparam integer SDRAM_HALF = 5000;
     localparam integer RELEASE_BOUND = 560;
     localparam integer INIT_CYCLES = 300;
@@ -14,7 +15,8 @@ module capture_tb #(
     localparam integer REFRESH_COST = 12;
     localparam integer EFFICIENCY_CLOCKS = 15000;
     localparam integer RING_FULL_WORDS = 1000;
-    localparam integer QSPI_RECORD_CYCLES = 148;
+    // the host takes a 4-word record over QSPI every 1,640 ns
+    localparam integer QSPI_RECORD_CYCLES = (1640 * CORE_CLK_KHZ + 999_999) / 1_000_000;
     localparam integer READ_COST = 9;
     localparam int     MEASURED_SNAP [6] = '{0, 4, 16, 32, 64, 0};
 
@@ -597,6 +599,11 @@ module capture_tb #(
     endtask
 
     initial begin
+        if (CORE_CLK_KHZ <= 0) begin
+            $display("FAIL capture_tb: no core clock given");
+            $finish;
+        end
+        $display("core_clk %0d kHz", CORE_CLK_KHZ);
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("wait=%d", wait_longest));
         void'($value$plusargs("ready=%d", ready_odds));

@@ -2,9 +2,11 @@
 `default_nettype none
 
 // RING_READ writes around a ring flush
-module flush_tb;
+module flush_tb #(
+    parameter integer CORE_CLK_KHZ = 0
+);
 
-    localparam integer CORE_HALF = 5556;
+    localparam integer CORE_HALF = (1_000_000_000 / (CORE_CLK_KHZ > 0 ? CORE_CLK_KHZ : 1) + 1) / 2;
     localparam integer SDRAM_HALF = 5000;
     localparam integer INIT_CYCLES = 300;
     localparam integer RECORDS = 30;
@@ -597,6 +599,11 @@ module flush_tb;
     endtask
 
     initial begin
+        if (CORE_CLK_KHZ <= 0) begin
+            $display("FAIL flush_tb: no core clock given");
+            $finish;
+        end
+        $display("core_clk %0d kHz", CORE_CLK_KHZ);
         void'($urandom(11));
         settle(5);
         power_on_reset = 1'b0;

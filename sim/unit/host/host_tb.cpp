@@ -13,13 +13,17 @@
 #include "Vhost_unit.h"
 #include "verilated.h"
 
+#ifndef CORE_CLK_KHZ
+#error "CORE_CLK_KHZ, the core clock of the image in kHz, is not defined"
+#endif
+
 namespace {
 
 Vhost_unit *dut;
 std::mt19937 rng(7);
 
 uint64_t now_ps = 0;
-const uint64_t CORE_HALF_PS = 5556;
+const uint64_t CORE_HALF_PS = (1000000000ull / CORE_CLK_KHZ + 1) / 2;
 uint64_t next_core_edge = CORE_HALF_PS;
 uint64_t core_cycles = 0;
 
@@ -2200,6 +2204,7 @@ int main(int argc, char **argv)
     }
 
     dut = new Vhost_unit;
+    std::printf("core_clk %d kHz\n", CORE_CLK_KHZ);
     int ran = 0;
     for (const Scenario &entry : scenarios) {
         if (!only.empty() && only != entry.name)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Builds the host unit test on copies of the RTL with one fault each and fails unless every fault is caught."""
 
+import argparse
 import os
 import shutil
 import subprocess
@@ -119,7 +120,7 @@ SOURCES = ["rtl/lib/sync_bit.v", "rtl/host/qspi_slave.v", "rtl/host/table_loader
            "rtl/lib/ram_sdp.v", "rtl/stats/rule_stats.v", "sim/unit/host/host_unit.v", "sim/unit/host/host_tb.cpp"]
 
 
-def run_fault(build, fault):
+def run_fault(build, core_khz, fault):
     name, path, original, faulty, scenario = fault
     edits = original if isinstance(original, list) else [(original, faulty)]
     root = os.path.join(build, name)
@@ -137,7 +138,7 @@ def run_fault(build, fault):
 
     command = ["timeout", "600", "verilator", "--cc", "--exe", "--build", "-j", "1", "-Wno-fatal",
                "--top-module", "host_unit", "-Mdir", os.path.join(root, "obj"), "-o", "Vhost_unit",
-               "-CFLAGS", "-O1"] + [os.path.join(root, source) for source in SOURCES]
+               "-CFLAGS", "-O1 -DCORE_CLK_KHZ=%d" % core_khz] + [os.path.join(root, source) for source in SOURCES]
     built = subprocess.run(command, capture_output=True, text=True)
     if built.returncode != 0:
         return name, False, "does not build: " + built.stderr.strip().splitlines()[-1]
@@ -150,10 +151,14 @@ def run_fault(build, fault):
 
 
 def main():
-    build = sys.argv[1] if len(sys.argv) > 1 else "build/host/planted"
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--core-khz", type=int, required=True, help="core clock of the image")
+    parser.add_argument("build", nargs="?", default="build/host/planted")
+    arguments = parser.parse_args()
+    build = arguments.build
     os.makedirs(build, exist_ok=True)
     with ThreadPoolExecutor(max_workers=2) as pool:
-        results = list(pool.map(lambda fault: run_fault(build, fault), FAULTS))
+        results = list(pool.map(lambda fault: run_fault(build, arguments.core_khz, fault), FAULTS))
     missed = 0
     for name, caught, detail in results:
         print("%-24s %s" % (name, detail))

@@ -1,9 +1,6 @@
 `timescale 1ps/1fs
 `default_nettype none
 
-`ifndef CORE_MHZ
-`define CORE_MHZ 120
-`endif
 `ifndef PAIRS
 `define PAIRS 300
 `endif
@@ -18,7 +15,7 @@ module tb_short_cancel;
     localparam GAP    = 8;
 
     // clocks, the receive clocks at -100, -30, +40 and +100 ppm
-    real core_half = 500000.0 / `CORE_MHZ;
+    real core_half = 5.0e8 / `CORE_KHZ;
     reg  core_clk = 1'b0;
     reg  [3:0] rx_clk = 4'd0;
 
@@ -373,6 +370,11 @@ module tb_short_cancel;
     // run until every frame is taken and released
     integer cycles, runs, lag_cycles, goods;
     initial begin
+`ifdef MARGIN_CASE
+        $display("core_clk %0d kHz, margin case", `CORE_KHZ);
+`else
+        $display("core_clk %0d kHz", `CORE_KHZ);
+`endif
         cycles = 0;
         @(negedge core_reset);
         while (!(&source_done && takes[0] == FRAMES && takes[1] == FRAMES && takes[2] == FRAMES
@@ -390,8 +392,7 @@ module tb_short_cancel;
             runs = runs + lag_histogram[s];
             lag_cycles = lag_cycles + s * lag_histogram[s];
         end
-        $display("core clock %0d MHz, %0d frames per port, %0d windows, %0d beats, %0d parser starts",
-                 `CORE_MHZ, FRAMES, windows, beats, starts);
+        $display("%0d frames per port, %0d windows, %0d beats, %0d parser starts", FRAMES, windows, beats, starts);
         $display("published pointer behind the last descriptor taken: %0d cycles in %0d runs", lag_cycles, runs);
         for (s = 1; s < 16; s = s + 1)
             if (lag_histogram[s] != 0)

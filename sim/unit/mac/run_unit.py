@@ -82,22 +82,24 @@ NETLIST_SCENARIOS = [
 ]
 
 
-def compile_bench(directory, rtl_dir, parameters):
+def compile_bench(directory, rtl_dir, parameters, core_khz):
     directory.mkdir(parents=True, exist_ok=True)
     output = directory / "tb.vvp"
     sources = [BENCH] + PRIMS + LIBRARY + sorted(str(p) for p in rtl_dir.glob("*.v"))
-    command = ["iverilog", "-g2005", "-o", str(output), "-I", "sim/unit/mac"] + parameters + sources
+    command = (["iverilog", "-g2005", "-o", str(output), "-I", "sim/unit/mac",
+                "-P", f"tb_port_mac.CORE_CLK_KHZ={core_khz}"] + parameters + sources)
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=120)
     if result.returncode != 0:
         raise RuntimeError(f"iverilog failed:\n{result.stderr}")
     return output
 
 
-def compile_netlist_bench(directory):
+def compile_netlist_bench(directory, core_khz):
     directory.mkdir(parents=True, exist_ok=True)
     netlist = directory / "port_mac_netlist.v"
     sources = " ".join(str(ROOT / p) for p in LIBRARY + sorted(f"rtl/mac/{p.name}" for p in (ROOT / "rtl/mac").glob("*.v")))
-    script = (f"read_verilog {sources}; synth_ecp5 -nowidelut -top port_mac; "
+    script = (f"read_verilog {sources}; chparam -set CORE_CLK_KHZ {core_khz} port_mac; "
+              f"synth_ecp5 -nowidelut -top port_mac; "
               f"write_verilog -noattr {netlist}")
     result = subprocess.run(["yosys", "-q", "-l", str(directory / "yosys.log"), "-p", script],
                             cwd=ROOT, capture_output=True, text=True, timeout=900)
@@ -114,6 +116,7 @@ def compile_netlist_bench(directory):
     cells.write_text('`include "common_sim.vh"\n`include "ccu2c_sim.vh"\n')
     output = directory / "tb.vvp"
     command = (["iverilog", "-g2012", "-DNETLIST", "-o", str(output), "-I", "sim/unit/mac", "-I", cells_dir,
+                "-P", f"tb_port_mac.CORE_CLK_KHZ={core_khz}",
                 BENCH, str(netlist)] + PRIMS + [BLOCK_RAM_MODEL, str(cells)])
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=300)
     if result.returncode != 0:
@@ -152,6 +155,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
     parser.add_argument("--netlist", action="store_true")
+    parser.add_argument("--core-khz", type=int, required=True, help="core clock of the image")
     options = parser.parse_args()
     build = pathlib.Path(options.build).resolve()
     if build.exists():
@@ -159,7 +163,7 @@ def main():
 
     failures = 0
     if options.netlist:
-        bench, netlist = compile_netlist_bench(build)
+        bench, netlist = compile_netlist_bench(build, options.core_khz)
         scenarios = NETLIST_SCENARIOS
         limit = 600
         caught = block_ram_control(build, netlist)
@@ -172,7 +176,7 @@ def main():
             failures += 1
             print("FAIL  control 'half-registered block RAM' not refused by the block RAM check")
     else:
-        bench = compile_bench(build, ROOT / "rtl/mac", [])
+        bench = compile_bench(build, ROOT / "rtl/mac", [], options.core_khz)
         scenarios = SCENARIOS
         limit = 100
 
@@ -180,7 +184,7 @@ def main():
         index, (scenario, arguments) = item
         log = build / f"{index:02d}_{scenario}.log"
         passed, text = run_scenario(bench, scenario, arguments, log, limit)
-        summary = [line for line in text.splitlines() if line.startswith(scenario.split("_")[0])]
+        summary = [line for line in text.splitlines() if line.startswith((scenario.split("_")[0], "core_clk "))]
         return scenario, arguments, passed, summary, log
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
@@ -205,7 +209,7 @@ def main():
                 if original.count(text) != 1:
                     return name, scenario, None
                 path.write_text(original.replace(text, replacement))
-            control_bench = compile_bench(directory, rtl_dir, parameters)
+            control_bench = compile_bench(directory, rtl_dir, parameters, options.core_khz)
             passed, _ = run_scenario(control_bench, scenario, arguments + ["+stop_on_error"],
                                      directory / "run.log")
             return name, scenario, not passed

@@ -6,6 +6,7 @@ module tb_port_mac;
     parameter START_THRESHOLD = 8;
     parameter SHORT_GAP = 8;
     parameter SHORT_GAP_LEVEL = 192;
+    parameter CORE_CLK_KHZ = 0;
 
     localparam STORE_BYTES = 1 << 20;
     localparam MAX_FRAMES = 4096;
@@ -27,7 +28,7 @@ module tb_port_mac;
     reg tx_reset = 1'b1;
 
     initial begin
-        core_half = 5555.5;
+        core_half = 5.0e8 / CORE_CLK_KHZ;
         forever #(core_half) core_clk = ~core_clk;
     end
 
@@ -92,7 +93,7 @@ module tb_port_mac;
     port_mac dut (
 `else
     port_mac #(
-        .IO_CELLS(1), .RX_DELAY_TAPS(0), .CORE_CLK_KHZ(90000),
+        .IO_CELLS(1), .RX_DELAY_TAPS(0), .CORE_CLK_KHZ(CORE_CLK_KHZ),
         .START_THRESHOLD(START_THRESHOLD), .SHORT_GAP_LEVEL(SHORT_GAP_LEVEL), .SHORT_GAP(SHORT_GAP)
     ) dut (
 `endif
@@ -878,6 +879,11 @@ module tb_port_mac;
         tx_ppm = 0;
         if (!$value$plusargs("scenario=%s", scenario))
             scenario = "line_rate";
+        $display("core_clk %0d kHz", CORE_CLK_KHZ);
+        if (CORE_CLK_KHZ <= 0) begin
+            errors = errors + 1;
+            $display("ERROR no core clock given");
+        end
         if ($value$plusargs("rx_ppm=%d", rx_ppm))
             $display("receive clock offset %0d ppm", rx_ppm);
         rx_half = 4000.0 / (1.0 + rx_ppm * 1.0e-6);

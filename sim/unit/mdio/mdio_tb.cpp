@@ -716,6 +716,7 @@ int main(int argc, char **argv)
             chosen.push_back(argv[i]);
     }
 
+    std::printf("core_clk %d kHz\n", CORE_CLK_KHZ);
     check(CORE_CLK_KHZ != 90000 || DIVIDER == 40, "divider %d at 90 MHz, 40 expected", DIVIDER);
     check(uint64_t(DIVIDER) * CORE_PERIOD_PS >= MDC_PERIOD_MIN_PS, "MDC period below 400 ns");
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Builds the MDIO unit test on copies of the RTL with one fault each and fails unless every fault is caught."""
 
+import argparse
 import os
 import shutil
 import subprocess
@@ -24,10 +25,9 @@ FAULTS = [
 
 SOURCES = ["rtl/lib/sync_bit.v", "rtl/host/mdio_master.v", "sim/unit/mdio/mdio_tb.cpp"]
 FAULTY = "rtl/host/mdio_master.v"
-CORE_CLK_KHZ = "90000"
 
 
-def run_fault(build, fault):
+def run_fault(build, core_khz, fault):
     name, original, faulty, scenario = fault
     root = os.path.join(build, name)
     shutil.rmtree(root, ignore_errors=True)
@@ -41,8 +41,8 @@ def run_fault(build, fault):
     open(target, "w").write(text.replace(original, faulty))
 
     command = ["timeout", "600", "verilator", "--cc", "--exe", "--build", "-j", "1", "-Wno-fatal",
-               "--top-module", "mdio_master", "-GCORE_CLK_KHZ=" + CORE_CLK_KHZ, "-Mdir", os.path.join(root, "obj"),
-               "-o", "Vmdio_master", "-CFLAGS", "-O1 -DCORE_CLK_KHZ=" + CORE_CLK_KHZ]
+               "--top-module", "mdio_master", "-GCORE_CLK_KHZ=%d" % core_khz, "-Mdir", os.path.join(root, "obj"),
+               "-o", "Vmdio_master", "-CFLAGS", "-O1 -DCORE_CLK_KHZ=%d" % core_khz]
     command += [os.path.join(root, source) for source in SOURCES]
     built = subprocess.run(command, capture_output=True, text=True)
     if built.returncode != 0:
@@ -56,10 +56,14 @@ def run_fault(build, fault):
 
 
 def main():
-    build = sys.argv[1] if len(sys.argv) > 1 else "build/mdio/planted"
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--core-khz", type=int, required=True, help="core clock of the image")
+    parser.add_argument("build", nargs="?", default="build/mdio/planted")
+    arguments = parser.parse_args()
+    build = arguments.build
     os.makedirs(build, exist_ok=True)
     with ThreadPoolExecutor(max_workers=2) as pool:
-        results = list(pool.map(lambda fault: run_fault(build, fault), FAULTS))
+        results = list(pool.map(lambda fault: run_fault(build, arguments.core_khz, fault), FAULTS))
     missed = 0
     for name, caught, detail in results:
         print("%-24s %s" % (name, detail))

@@ -65,6 +65,9 @@ RELEASE_JOBS ?= 7
 RELEASE_STEPS := $(RELEASE_BUILD)/steps
 RELEASE_TARGETS += mutants unit-sdram-planted unit-tests-selfcheck flowcheck pincheck unit-sizes
 
+# the unit benches that drive core_clk, each at the core clock of the image
+RELEASE_TARGETS += unit-host unit-capture unit-mac unit-lane-cancel unit-mdio
+
 # the longest steps after the routes, so that they run beside them
 RELEASE_LONG := fullrate sim-review tb-coverage netlist-smoke ooc-parser ooc-lane
 

@@ -607,18 +607,6 @@ def judge_last_line(release, step, pattern, describe, good):
     return describe(matches), code == 0 and good(matches)
 
 
-def judge_netlist_mac(release):
-    code, _, log = release.step("netlist-mac")
-    passes = re.findall(r"^pass  (\S+)", log, re.M)
-    fails = re.findall(r"^FAIL  (.*)", log, re.M)
-    if not passes and not fails:
-        raise Miss("no scenario in the netlist-mac log")
-    figure = "%d scenarios pass on the netlist" % len(passes)
-    if fails:
-        figure += ", failing: " + ", ".join(fails)
-    return figure, code == 0 and not fails
-
-
 def judge_rx_probe(release):
     code, _, log = release.step("rx-clock-probe")
     finals = [int(count) for count in re.findall(r"^rx clock route check: (\d+) errors$", log, re.M)]
@@ -635,6 +623,87 @@ def judge_sdram_probe(release):
         raise Miss("%d route check results in the sdram-io-probe log, 2 expected" % len(finals))
     return "pin stage passes, bad delay file rejected (%s)" % finals[1], (
         code == 0 and finals[0] == "pass" and finals[1] != "pass")
+
+
+# The core clock that each run of a unit bench printed. A run at another clock is a named margin case.
+def bench_clocks(release, step, log):
+    found = re.findall(r"^\s*core_clk (\d+) kHz(, margin case)?$", log, re.M)
+    if not found:
+        raise Miss("no core_clk line in the %s log" % step)
+    if release.setting is None:
+        raise Miss("no core PLL setting: %s" % release.setting_error)
+    runs = [int(khz) for khz, margin in found if not margin]
+    margins = sorted(set(int(khz) for khz, margin in found if margin))
+    if not runs:
+        raise Miss("no run of %s at the core clock" % step)
+    others = sorted(set(khz for khz in runs if khz != round(release.setting * 1000)))
+    if others:
+        raise Miss("run at %s, the release setting is %g MHz" % (
+            " and ".join("%g MHz" % (khz / 1000) for khz in others), release.setting))
+    figure = "at %g MHz" % release.setting
+    if margins:
+        figure += ", margin case at %s" % " and ".join("%g MHz" % (khz / 1000) for khz in margins)
+    return figure, len(found)
+
+
+def judge_unit_host(release):
+    code, _, log = release.step("unit-host")
+    clocks, _ = bench_clocks(release, "unit-host", log)
+    passed = re.findall(r"^unit-host passed: (\d+) checks in (\d+) scenarios", log, re.M)
+    failed = re.findall(r"^unit-host FAILED: (\d+) of (\d+) checks$", log, re.M)
+    if failed:
+        return "%s, %s of %s checks failed" % (clocks, number(failed[-1][0]), number(failed[-1][1])), False
+    if not passed:
+        raise Miss("no result in the unit-host log")
+    return "%s, %s checks in %s scenarios" % (clocks, number(passed[-1][0]), passed[-1][1]), code == 0
+
+
+# one PASS or FAIL line per run, each after the run's core_clk line
+def judge_bench_runs(release, step, bench):
+    code, _, log = release.step(step)
+    clocks, runs = bench_clocks(release, step, log)
+    passes = len(re.findall(r"^PASS %s$" % bench, log, re.M))
+    fails = len(re.findall(r"^FAIL %s\b" % bench, log, re.M))
+    figure = "%s, %d of %d runs pass" % (clocks, passes, runs)
+    return figure, code == 0 and passes == runs and not fails
+
+
+def judge_unit_capture(release):
+    code, _, log = release.step("unit-capture")
+    clocks, runs = bench_clocks(release, "unit-capture", log)
+    passes = len(re.findall(r"^PASS (capture_tb|flush_tb)$", log, re.M))
+    fails = len(re.findall(r"^FAIL (capture_tb|flush_tb)\b", log, re.M))
+    flush = re.search(r"^PASS flush_tb$", log, re.M)
+    figure = "%s, %d of %d runs pass, flush bench %s" % (clocks, passes, runs, "passes" if flush else "missing")
+    return figure, code == 0 and passes == runs and not fails and flush is not None
+
+
+def judge_mac_bench(release, step):
+    code, _, log = release.step(step)
+    clocks, runs = bench_clocks(release, step, log)
+    scenarios = re.findall(r"^pass  (?!control )(\S+)", log, re.M)
+    controls = re.findall(r"^pass  control ", log, re.M)
+    fails = re.findall(r"^FAIL  (.*)", log, re.M)
+    if not scenarios and not fails:
+        raise Miss("no scenario in the %s log" % step)
+    figure = "%s, %d scenarios pass" % (clocks, len(scenarios))
+    if controls:
+        figure += ", controls caught: %d" % len(controls)
+    if fails:
+        figure += ", failing: " + ", ".join(fails)
+    return figure, code == 0 and not fails and runs == len(scenarios)
+
+
+def judge_unit_mdio(release):
+    code, _, log = release.step("unit-mdio")
+    clocks, runs = bench_clocks(release, "unit-mdio", log)
+    results = re.findall(r"^mdio_master at (\d+) kHz, divider (\d+): (\d+) checks, (\d+) failed$", log, re.M)
+    if not results:
+        raise Miss("no result in the unit-mdio log")
+    checks = sum(int(result[2]) for result in results)
+    failed = sum(int(result[3]) for result in results)
+    figure = "%s, divider %s, %s checks, %d failed" % (clocks, results[-1][1], number(checks), failed)
+    return figure, code == 0 and failed == 0 and checks > 0 and len(results) == runs
 
 
 def unjudged():
@@ -753,7 +822,15 @@ def main():
             release, "unit-sdram-power-up", r"^sdram unit: (\d+) checks, (\d+) failures, (\d+) model violations$",
             lambda found: "%s checks, %s failures, %s model violations" % found[-1],
             lambda found: found[-1][1:] == ("0", "0") and found[-1][0] != "0"), ["unit-sdram-power-up"])
-        release.bar("netlist-mac", lambda: judge_netlist_mac(release), ["netlist-mac"])
+
+        print("unit benches at the core clock")
+        release.bar("unit-host", lambda: judge_unit_host(release), ["unit-host"])
+        release.bar("unit-capture", lambda: judge_unit_capture(release), ["unit-capture"])
+        release.bar("unit-mac", lambda: judge_mac_bench(release, "unit-mac"), ["unit-mac"])
+        release.bar("netlist-mac", lambda: judge_mac_bench(release, "netlist-mac"), ["netlist-mac"])
+        release.bar("unit-lane-cancel", lambda: judge_bench_runs(release, "unit-lane-cancel", "tb_short_cancel"),
+                    ["unit-lane-cancel"])
+        release.bar("unit-mdio", lambda: judge_unit_mdio(release), ["unit-mdio"])
 
     # a step that ran without a bar is a release item that nothing judges
     if os.path.isdir(release.steps):

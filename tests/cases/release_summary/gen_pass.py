@@ -274,11 +274,41 @@ def checks(root):
                     "bad pin plans: 6 of 6 rejected as expected\n",
         "pins-sdram": "sdram pin stage: 24 output registers, 32 DQ pins, 32 enables, 0 failures\n",
         "unit-sdram-power-up": "sdram unit: 2417 checks, 0 failures, 0 model violations\n",
-        "netlist-mac": "pass  receive +seed=1\npass  transmit +seed=1\npass  clock_stop +seed=1\n",
     }
     for step, text in logs.items():
         write(root, "steps/%s.log" % step, text)
         write(root, "steps/%s.status" % step, "0 300\n")
+
+
+def benches(root, speed):
+    input_divider, feedback_divider, _ = GRADES[speed]["pll"]
+    khz = 25000 * feedback_divider // input_divider
+    clock = "core_clk %d kHz\n" % khz
+    host = clock + "".join("%-18s %5d checks, 0 failed\n" % (name, 1000 + 37 * index) for index, name in
+                           enumerate(["registers", "table", "commit", "qspi_abort", "core_reset", "random"]))
+    host += "unit-host passed: 7222 checks in 6 scenarios, 5120.4 us simulated\n"
+    capture = clock + "880 captures, 860 accepted, 797 records checked, 20 drops, 8 flushes\nPASS flush_tb\n"
+    for seed in range(1, 5):
+        capture += clock + "seed %d, stand-in wait 1 to 9\nnormal: 175 records checked\nPASS capture_tb\n" % seed
+    mac = "timeout 300 python3 sim/unit/mac/run_unit.py --core-khz %d --build build/mac/unit\n" % khz
+    for scenario in ["line_rate", "errors", "clock_stop", "tx_reset"]:
+        mac += "pass  %s\n      %s" % (scenario, clock)
+    mac += "pass  control 'wrong CRC residue' caught by errors\n"
+    netlist = "189 DP16KD cells checked against the model\npass  control 'half-registered block RAM' refused\n"
+    for scenario in ["line_rate +frames=8", "errors", "clock_stop"]:
+        netlist += "pass  %s\n      %s" % (scenario, clock)
+    cancel = (clock + "600 frames per port, 2400 windows, 17009 beats, 1200 parser starts\n"
+              "published pointer behind the last descriptor taken: 0 cycles in 0 runs\nPASS tb_short_cancel\n"
+              "core_clk 120000 kHz, margin case\n600 frames per port, 2400 windows, 18192 beats, 1200 parser "
+              "starts\npublished pointer behind the last descriptor taken: 271 cycles in 261 runs\n"
+              "PASS tb_short_cancel\n")
+    mdio = clock + "write_read   passed, 45255 checks\nrandom       passed, 82356 checks\n"
+    mdio += "mdio_master at %d kHz, divider %d: 127611 checks, 0 failed\n" % (khz, 2 * -(-khz // 4500))
+    logs = {"unit-host": host, "unit-capture": capture, "unit-mac": mac, "netlist-mac": netlist,
+            "unit-lane-cancel": cancel, "unit-mdio": mdio}
+    for step, text in logs.items():
+        write(root, "steps/%s.log" % step, text)
+        write(root, "steps/%s.status" % step, "0 240\n")
 
 
 def clocks(root, speed):
@@ -310,6 +340,7 @@ def main():
     simulations(root)
     units(root, speed)
     checks(root)
+    benches(root, speed)
 
 
 if __name__ == "__main__":

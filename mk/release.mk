@@ -63,7 +63,7 @@ RELEASE_SEED := 2
 RELEASE_SEEDS := $(RELEASE_SEED) 1 3 5
 RELEASE_JOBS ?= 7
 RELEASE_STEPS := $(RELEASE_BUILD)/steps
-RELEASE_TARGETS += mutants unit-sdram-planted unit-tests-selfcheck flowcheck pincheck unit-sizes
+RELEASE_TARGETS += mutants unit-sdram-planted unit-tests-selfcheck flowcheck pincheck unit-sizes model merged-registers
 
 # the unit benches that drive core_clk, each at the core clock of the image
 RELEASE_TARGETS += unit-host unit-capture unit-mac unit-lane-cancel unit-mdio

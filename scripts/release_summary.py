@@ -706,6 +706,46 @@ def judge_unit_mdio(release):
     return figure, code == 0 and failed == 0 and checks > 0 and len(results) == runs
 
 
+def judge_models(release):
+    code, _, log = release.step("model")
+    if re.search(r"^FAIL rumur is missing", log, re.M):
+        raise Miss("rumur is missing")
+    listed = re.findall(r"^models to check: (.*)$", log, re.M)
+    variants = re.findall(r"^variants to reject: (\d+)$", log, re.M)
+    if not listed:
+        raise Miss("no model list in the model log")
+    names = listed[-1].split()
+    results, states = {}, 0
+    for name in names:
+        match = re.search(r"^%s: (\d+) states, (\d+) rules fired in ([\d.]+)s\.$" % re.escape(name), log, re.M)
+        if not match:
+            raise Miss("no result of %s in the model log" % name)
+        results[name] = int(match.group(1))
+        states += int(match.group(1))
+    if not variants:
+        raise Miss("%d models checked, %s states, and the variants did not run" % (len(names), number(states)))
+    rejected = re.findall(r"^(\w+): rejected, ", log, re.M)
+    accepted = re.findall(r"^(\w+): accepted, ", log, re.M)
+    figure = "%d models, %s states, no error; %d of %s variants rejected" % (
+        len(names), number(states), len(rejected), variants[-1])
+    if accepted:
+        figure += ", accepted: " + ", ".join(accepted)
+    return figure, code == 0 and not accepted and len(rejected) == int(variants[-1]) > 0
+
+
+def judge_merged_registers(release):
+    code, _, log = release.step("merged-registers")
+    totals = re.search(r"^(\d+) register bits on (\d+) flip-flops, (\d+) groups of merged registers$", log, re.M)
+    if not totals:
+        raise Miss("no result in the merged-registers log")
+    errors = re.findall(r"^FAIL: (.*)$", log, re.M)
+    apart = re.search(r"^no register that must stay apart is merged$", log, re.M)
+    figure = "%s groups of merged registers, %d that must stay apart" % (number(totals.group(3)), len(errors))
+    if not errors and not apart:
+        raise Miss("no verdict in the merged-registers log")
+    return figure, code == 0 and not errors and apart is not None
+
+
 def unjudged():
     raise Miss("no bar judges this step")
 
@@ -831,6 +871,10 @@ def main():
         release.bar("unit-lane-cancel", lambda: judge_bench_runs(release, "unit-lane-cancel", "tb_short_cancel"),
                     ["unit-lane-cancel"])
         release.bar("unit-mdio", lambda: judge_unit_mdio(release), ["unit-mdio"])
+
+        print("protocol models and merged registers")
+        release.bar("model", lambda: judge_models(release), ["model"])
+        release.bar("merged-registers", lambda: judge_merged_registers(release), ["merged-registers"])
 
     # a step that ran without a bar is a release item that nothing judges
     if os.path.isdir(release.steps):

@@ -304,8 +304,19 @@ def benches(root, speed):
               "PASS tb_short_cancel\n")
     mdio = clock + "write_read   passed, 45255 checks\nrandom       passed, 82356 checks\n"
     mdio += "mdio_master at %d kHz, divider %d: 127611 checks, 0 failed\n" % (khz, 2 * -(-khz // 4500))
+    models = ["bank_swap", "host_handshake", "capture_ring", "early_gather_loss"]
+    model = "models to check: %s\n" % " ".join(models)
+    model += "".join("%s: %d states, %d rules fired in %ds.\n" % (name, 813 * 7 ** index, 96 * 7 ** index, index)
+                     for index, name in enumerate(models))
+    model += "variants to reject: 3\nhost_replay: rejected, invariant \"no request runs twice\" failed\n"
+    model += "capture_unordered: rejected, deadlock\n"
+    model += "early_gather_mark_overwrite: rejected, deadlock\n"
+    merged = ("34278 register bits on 33710 flip-flops, 107 groups of merged registers\n"
+              "2601 of 3749 register names of the RTL are named in the netlist, the others were removed or renamed\n\n"
+              "merged: u_sdram, 1 flip-flops, fanout 4 to 4\n    u_sdram.command_copy[0]\n\n"
+              "no register that must stay apart is merged\n")
     logs = {"unit-host": host, "unit-capture": capture, "unit-mac": mac, "netlist-mac": netlist,
-            "unit-lane-cancel": cancel, "unit-mdio": mdio}
+            "unit-lane-cancel": cancel, "unit-mdio": mdio, "model": model, "merged-registers": merged}
     for step, text in logs.items():
         write(root, "steps/%s.log" % step, text)
         write(root, "steps/%s.status" % step, "0 240\n")

@@ -11,7 +11,9 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 TABLE = "tests/mutants.tsv"
-COLUMNS = ["id", "file", "occurrence", "operator", "check", "anchor"]
+# A row whose fault was shown to be equivalent keeps its place and gives the reason in the last
+# column. It is still planted and checked, and it counts as neither caught nor missed.
+COLUMNS = ["id", "file", "occurrence", "operator", "check", "anchor", "equivalent"]
 
 # checks by path, first match wins
 CHECKS = [
@@ -106,6 +108,21 @@ def false_select(line):
     return line[:match.start()] + "1'b0 ?" + line[match.end():]
 
 
+# Never drawn. These two write by hand the faults of the table's equivalent rows: an if statement
+# that never takes its branch, and a test for a window that is not idle narrowed to open windows.
+def false_condition(line):
+    match = re.search(r"\bif \((.*)\)", line)
+    if not match:
+        return None
+    return line[:match.start()] + "if (1'b0)" + line[match.end():]
+
+
+def open_only(line):
+    if "!= IDLE" not in line:
+        return None
+    return line.replace("!= IDLE", "== OPEN", 1)
+
+
 OPERATORS = {
     "flip_compare": flip_compare,
     "swap_add_sub": swap_add_sub,
@@ -117,6 +134,8 @@ OPERATORS = {
     "change_io_type": change_io_type,
     "delete_line": delete_line,
     "false_select": false_select,
+    "false_condition": false_condition,
+    "open_only": open_only,
 }
 
 VERILOG_OPERATORS = ["flip_compare", "swap_add_sub", "invert_condition", "constant_plus_one", "swap_and_or"]
@@ -139,9 +158,12 @@ def read_table():
             if text.startswith("#") or not text.strip():
                 continue
             fields = text.rstrip("\n").split("\t")
-            if len(fields) != len(COLUMNS):
-                sys.exit("%s:%d: expected %d columns" % (TABLE, number, len(COLUMNS)))
-            rows.append(dict(zip(COLUMNS, fields)))
+            if len(fields) not in (len(COLUMNS) - 1, len(COLUMNS)):
+                sys.exit("%s:%d: expected %d or %d columns" % (TABLE, number, len(COLUMNS) - 1, len(COLUMNS)))
+            row = dict(zip(COLUMNS, fields + [""]))
+            if len(fields) == len(COLUMNS) and not row["equivalent"].strip():
+                sys.exit("%s:%d: an equivalent row needs its reason" % (TABLE, number))
+            rows.append(row)
     return rows
 
 
@@ -197,7 +219,7 @@ def draw(args):
             handle.write("# planted faults, drawn by scripts/mutants.py draw; rows are only added\n")
             handle.write("#" + "\t".join(COLUMNS) + "\n")
         for row in added:
-            handle.write("\t".join(row[column] for column in COLUMNS) + "\n")
+            handle.write("\t".join(row[column] for column in COLUMNS[:-1]) + "\n")
     for row in added:
         print("drew %s: %s:%s %s" % (row["id"], row["file"], row["anchor"], row["operator"]))
 
@@ -243,14 +265,19 @@ def run_one(row, build_root):
                                 stdout=log, stderr=subprocess.STDOUT)
     if result.returncode == 124:
         return row, "error", "check timed out"
+    if row["equivalent"]:
+        if result.returncode != 0:
+            return row, "error", "shown equivalent, but %s fails on it, see %s" % (row["check"], log_path)
+        return row, "equivalent", "equivalent: " + row["equivalent"]
     return row, ("caught" if result.returncode != 0 else "missed"), log_path
 
 
 def run(args):
     rows = read_table()
-    if len(rows) < 3:
-        sys.exit("fewer than three planted faults in %s" % TABLE)
-    if not any(row["file"].startswith(("constraints/", "mk/")) for row in rows):
+    drawn = [row for row in rows if not row["equivalent"]]
+    if len(drawn) < 3:
+        sys.exit("fewer than three planted faults that are not equivalent in %s" % TABLE)
+    if not any(row["file"].startswith(("constraints/", "mk/")) for row in drawn):
         sys.exit("no planted fault in constraints or flow settings")
     build_root = os.path.abspath(args.build)
     os.makedirs(build_root, exist_ok=True)
@@ -258,12 +285,13 @@ def run(args):
         results = list(pool.map(lambda row: run_one(row, build_root), rows))
     bad = 0
     for row, outcome, detail in results:
-        print("%-3s %-7s %-14s %s:%s %s" % (row["id"], outcome, row["check"], row["file"],
-                                           row["anchor"][:60], row["operator"]))
+        print("%-3s %-10s %-16s %s:%s %s" % (row["id"], outcome, row["check"], row["file"],
+                                             row["anchor"][:60], row["operator"]))
         if outcome != "caught":
-            bad += 1
+            bad += outcome != "equivalent"
             print("    " + detail)
-    print("%d passed, %d failed" % (len(results) - bad, bad))
+    equivalent = sum(1 for _, outcome, _ in results if outcome == "equivalent")
+    print("%d caught, %d equivalent, %d failed" % (len(results) - equivalent - bad, equivalent, bad))
     return 1 if bad else 0
 
 

@@ -556,18 +556,37 @@ def judge_unit_sizes(release):
     return "%s units within their limits" % within.group(1), code == 0
 
 
+# A row shown to be equivalent is planted and checked but never counted as caught, and every other
+# row must be caught. Each row that was not caught is followed by its detail, for an equivalent row
+# the reason.
 def judge_mutants(release):
     code, _, log = release.step("mutants")
-    rows = re.findall(r"^(\d+)\s+(caught|missed|error)\s+(\S+)\s+(\S+?):", log, re.M)
-    final = re.findall(r"^(\d+) passed, (\d+) failed$", log, re.M)
+    lines = log.splitlines()
+    rows, reasons = [], []
+    for index, line in enumerate(lines):
+        match = re.match(r"(\d+)\s+(caught|missed|error|equivalent)\s+(\S+)\s+(\S+?):", line)
+        if not match:
+            continue
+        rows.append(match.groups())
+        if match.group(2) == "equivalent":
+            detail = lines[index + 1] if index + 1 < len(lines) else ""
+            reasons.append(re.fullmatch(r"    equivalent: \S.*", detail) is not None)
+    final = re.findall(r"^(\d+) caught, (\d+) equivalent, (\d+) failed$", log, re.M)
     if not rows or not final:
         raise Miss("no result in the mutants log")
     caught = sum(1 for row in rows if row[1] == "caught")
-    in_flow = any(row[3].startswith(("constraints/", "mk/", "flow/")) for row in rows)
-    figure = "%d of %d caught" % (caught, len(rows))
+    equivalent = sum(1 for row in rows if row[1] == "equivalent")
+    drawn = len(rows) - equivalent
+    in_flow = any(row[3].startswith(("constraints/", "mk/", "flow/")) and row[1] != "equivalent" for row in rows)
+    figure = "%d of %d caught" % (caught, drawn)
+    if equivalent:
+        figure += ", %d shown equivalent" % equivalent
+    if not all(reasons):
+        figure += ", %d equivalent without a reason" % reasons.count(False)
     if not in_flow:
         figure += ", none in constraints or flow settings"
-    return figure, code == 0 and caught == len(rows) >= PLANTED_MINIMUM and in_flow and final[-1][1] == "0"
+    return figure, (code == 0 and caught == drawn >= PLANTED_MINIMUM and in_flow and all(reasons)
+                    and final[-1] == (str(caught), str(equivalent), "0"))
 
 
 def judge_planted_list(release, step):

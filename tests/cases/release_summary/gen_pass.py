@@ -254,9 +254,13 @@ def checks(root):
             ("7", "unit-stats", "rtl/stats/rule_stats.v"), ("8", "unit-sdram", "rtl/sdram/sdram_controller.v"),
             ("9", "unit-capture", "rtl/capture/capture_core.v"), ("10", "unit-mdio", "rtl/host/mdio_master.v")]
     mutants = "python3 scripts/mutants.py run --build build/mutants\n"
-    mutants += "".join("%-3s %-7s %-14s %s:%s %s\n" % (number, "caught", check, path, "anchor", "swap_add_sub")
-                       for number, check, path in rows)
-    mutants += "10 passed, 0 failed\n"
+    for number, check, path in rows:
+        mutants += "%-3s %-10s %-16s %s:%s %s\n" % (number, "caught", check, path, "anchor", "swap_add_sub")
+        if number == "4":
+            mutants += "%-3s %-10s %-16s %s:%s %s\n" % ("11", "equivalent", "unit-lane", "rtl/lane/gatherer.v",
+                                                        "if (read_valid_2)", "false_condition")
+            mutants += "    equivalent: the beat lands before the slot can be opened again\n"
+    mutants += "10 caught, 1 equivalent, 0 failed\n"
     logs = {
         "mutants": mutants,
         "unit-host-planted": "read_after_clear         caught by clear: FAIL clear answer 5\nall 37 planted faults caught\n",

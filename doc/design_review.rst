@@ -130,6 +130,9 @@ DR-17    Port 0 receives a 64-byte frame with a bad    serious   The published p
                                                                  times in 2,400 frames at 120 MHz, and 3
                                                                  times in 12,000 at 90 MHz in a longer run of
                                                                  the same bench.
+                                                                 At the 80 MHz of the image the pointer was
+                                                                 never behind in 2,400 frames (on 15d2dc8),
+                                                                 so the bench keeps 120 MHz as a margin case.
 DR-18    The four ports of lane 0 commit 64-byte       serious   A result is handed to the extractor only      spec fixed, model pass;
          frames together, so after the publish burst             once the beat count of its ring slot, seen    ``early_extract``, pass
          each port's beats are read once in four                 one cycle late, has reached

@@ -444,7 +444,9 @@ buffer whose ring word ``i`` is a hash of ``i`` and which restarts at
 ``RING_READ`` on ``ring_read_written``. The testbench checks every word of
 every read: a word is either correct, or flagged and zero, and every word after
 a flagged one repeats its status. It drives them through the pins with a mode 0
-host model, core_clk at 90 MHz and SCK at 50 MHz. Every scenario ends with a
+host model and SCK at 50 MHz. core_clk runs at the core clock of the image,
+which make reads from the core PLL as ``CORE_CLK_KHZ`` (80 MHz), so the test
+is built anew whenever the PLL setting changes. Every scenario ends with a
 correct access and compares the result against values the testbench derives
 itself.
 
@@ -511,12 +513,44 @@ capture_take_reset            a core reset of 1, 3 or 12 cycles in each of the f
                               checked to arrive once and in order
 ============================  ==============================================================
 
-The limit scenario takes ``--limit-half-ps``. With its write bursts, it passes
-at a 10.0 ns period and fails at 9.0 ns, which agrees with
-``5 * 11.1 / 6 = 9.3`` ns for the zero-delay model. Its counter bursts alone
-pass at 7.0 ns and fail at 6.8 ns, against ``5 * 11.1 / 8 = 6.9`` ns. ``make unit-host-planted`` rebuilds the test on copies of the
-RTL, each with one planted fault, and fails unless every fault makes its
-scenario fail.
+The limit scenario takes ``--limit-half-ps``. With core_clk at 90 MHz and its
+write bursts, it passed at a 10.0 ns period and failed at 9.0 ns, which agrees
+with ``5 * 11.1 / 6 = 9.3`` ns for the zero-delay model. Its counter bursts
+alone passed at 7.0 ns and failed at 6.8 ns, against ``5 * 11.1 / 8 = 6.9`` ns.
+``make unit-host-planted`` rebuilds the test on copies of the RTL, each with
+one planted fault, at the same core clock as ``unit-host``, and fails unless
+every fault makes its scenario fail.
+
+At 80 MHz four of the 459,086 checks of ``unit-host`` fail (``make unit-host``
+on 15d2dc8), each taken at a fixed point of the host's SCK timing that was
+placed with core_clk at 90 MHz.
+
+=============  =====================================================================
+Scenario       Check that fails at 80 MHz
+=============  =====================================================================
+core_reset     ``STATUS`` read after a 20-cycle core reset that follows a completed
+               read at once reports ``request_failed`` (0x22, 0x02 expected)
+core_reset     a read whose request leaves in the last cycle of a core reset is
+               answered 0x01, where the test expects it lost (0x08)
+irq            ``host_irq_n`` still low at the end of the write that disables the
+               interrupt
+mdio           the MDIO write command has not reached the master at the end of
+               its register write
+=============  =====================================================================
+
+The second is an outcome that the First access after each reset section of the
+Interface chapter allows, since the request reaches the core after the release.
+The other three look at the core side at a fixed time after the host's
+transaction ends, which the interface does not bound, and at 80 MHz the request
+or its effect has not arrived there yet. With three core cycles added before
+each check, the ``STATUS``, ``irq`` and ``mdio`` checks pass. The test is kept
+as it is, and these checks stay failing until each is placed by the core clock.
+
+``unit-host-planted`` catches all 39 faults at 80 MHz (on 2b42db6), but four of
+them are caught first by a check that fails without any fault:
+``irq_ignores_enable`` by the ``irq`` check above, and ``swap_kept_in_reset``,
+``reset_flag_a_cycle_late`` and ``failed_as_in_reset`` by the ``STATUS`` check.
+Their catch is therefore not shown at 80 MHz.
 
 MDIO master
 -----------
@@ -622,8 +656,8 @@ Verification
 ~~~~~~~~~~~~
 
 ``make unit-mdio`` builds ``mdio_master`` under Verilator with
-``CORE_CLK_KHZ`` of 90000, 81250 and 80000 and runs a C++ testbench at the
-matching core clock against a bus model of 32 PHY addresses, of which 0, 3, 4,
+``CORE_CLK_KHZ`` at the core clock of the image (80000) and runs a C++
+testbench at that clock against a bus model of 32 PHY addresses, of which 0, 3, 4,
 7, 16, 21, 30 and 31 answer, each with 32 registers. The model decodes each frame at
 the rising edges of MDC and drives read data, with a wrong level before it
 settles, 0 to 300 ns after the edge (0 and 300 ns included). It checks the
@@ -654,6 +688,8 @@ random         150 reads and writes of answering and absent PHYs with random
                gaps
 =============  =================================================================
 
-``make unit-mdio-planted`` rebuilds the test on copies of the RTL, each with
-one planted fault, and fails unless every fault makes its scenario fail.
+``make unit-mdio-planted`` rebuilds the test at the same clock on copies of the
+RTL, each with one planted fault, and fails unless every fault makes its
+scenario fail. At 80 MHz the divider is 36, ``unit-mdio`` passes 301,319
+checks (on 15d2dc8) and all 9 planted faults are caught (on 2b42db6).
 ``make ooc-mdio`` places and routes the unit alone at 120 MHz.

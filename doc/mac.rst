@@ -272,7 +272,10 @@ Verification
 ------------
 
 ``make unit-mac`` builds the testbench in ``sim/unit/mac`` with Icarus and runs
-the scenarios below, then fourteen negative controls. Each control is a copy of
+the scenarios below, then fourteen negative controls. core_clk runs at the core
+clock of the image, which make reads from the core PLL as ``CORE_CLK_KHZ``
+(80 MHz), and ``port_mac`` is built with the same ``CORE_CLK_KHZ``, so the
+clock monitor's windows are those of the image. Each control is a copy of
 the design with one planted fault, or a testbench parameter, that its scenario
 must fail on. The testbench drives RGMII with the data centred between RXC
 edges, checks every word read from the receive FIFO, every frame on the
@@ -294,10 +297,10 @@ Scenario            Checks
 ``clock_stop``      clock stopped inside a frame with three committed frames
                     waiting and back after 1 us while they wait, a frame sent
                     during the drain. The committed frames are delivered, the cut
-                    and the late frame never. Rejoin 114.7 us after the clock
+                    and the late frame never. Rejoin 131.7 us after the clock
                     returned
 ``rejoin_traffic``  clock back under back-to-back 100-byte frames. The port
-                    rejoins 128.0 us later on a frame boundary, every frame after
+                    rejoins 145.0 us later on a frame boundary, every frame after
                     that is taken whole, and none is counted as a discard
 ``discard_counts``  discards just before a clock stop, counts across the stop
                     and after the rejoin, read-and-clear among 13 events in a row
@@ -317,15 +320,20 @@ Scenario            Checks
                     or read zero
 ==================  ============================================================
 
+The rejoin times are those of ``make unit-mac`` at 80 MHz on 15d2dc8, where
+every scenario and all fourteen controls pass. At 90 MHz they were 114.7 and
+128.0 us, since the clock monitor counts its windows in core cycles.
+
 ``make netlist-mac`` runs ``line_rate`` with 8 frames, ``errors``,
 ``clock_stop``, ``discard_counts``, ``tx_threshold``, ``tx_reset`` and
-``core_reset`` on the netlist that Yosys gives for ``port_mac``, with the cell
+``core_reset`` on the netlist that Yosys gives for ``port_mac`` with
+``CORE_CLK_KHZ`` set to the core clock of the image, with the cell
 models of Yosys and of ``sim/prims`` and the block RAM model of the netlist
 smoke test (``sim/release/dp16kd.v``). Its check, ``netlist_cells.py``, must
 accept every block RAM of the netlist and refuse a planted copy in which one
 transmit FIFO cell has its output register on port A only. ``tx_gap`` is left
-out because the netlist keeps no name for the FIFO level. All seven pass, in
-about five minutes.
+out because the netlist keeps no name for the FIFO level. All seven pass at
+80 MHz, and the block RAM check refuses the planted copy (on 2b42db6).
 
 The second port of a segment is not in this testbench, so that a recovery does
 not disturb other ports is covered only by the top-level testbench.

@@ -205,6 +205,9 @@ the controller takes them, reads the ring through the capture interface as a
 host would, and writes ``RING_READ`` after each record. A second
 testbench, run by ``unit-capture-flush`` within ``unit-capture``, adds
 ``host_core`` to the real controller and runs the flush and write phase alone.
+Both run core_clk at the core clock of the image, which make reads from the
+core PLL as ``CORE_CLK_KHZ`` (80 MHz), and sdram_clk at 100 MHz. The host of
+the first takes a record every 1,640 ns, as over QSPI, whatever the core clock.
 
 ==================  ==========================================================================
 Phase               Checked
@@ -250,17 +253,20 @@ Run (``unit-capture``)      Result
 real controller, seed 4     sequential records: 14,760 words in 15,000 clocks, 20 refreshes,
                             240 clocks lost, 98.40%
 real controller, seed 4     record lengths: 14,760 write words in 15,000 clocks at every
-                            length, 98.40%; with host reads 11,748 write words and 227 read
-                            bursts, writes 78.32%, efficiency 90.43%
+                            length, 98.40%; with host reads 11,741 write words and 227 read
+                            bursts, writes 78.27%, efficiency 90.38%
 every run, snap length 0    464 captures, 20 drops, all 20 for a full job queue, 444 records
-every run, snap length 4    412 to 417 captures, 40 to 45 drops, 40 for a full job queue
+every run, snap length 4    417 captures, 45 drops, 40 for a full job queue
 ring full                   952 words written, 14 records, the rest dropped
-every run, core reset       181 to 195 captures, 3 or 4 of them in the reset and not staged,
+every run, core reset       182 to 195 captures, 3 or 4 of them in the reset and not staged,
                             drops plus records equal to the rest
 flush and write, -2 to 0    ``RING_READ`` 0, 25, 50 and 75 records read, no drop
-flush and write, 1 to 4     ``RING_READ`` as written, 4 capture words from it, then 95 to 153
-                            records from word 0, 5 to 7 dropped for the room it leaves
+flush and write, 1 to 4     ``RING_READ`` as written, 4 capture words from it, then 95 to 155
+                            records from word 0, 5 dropped for the room it leaves
 ==========================  ===================================================================
+
+The table is ``make unit-capture`` with core_clk at 80 MHz on 15d2dc8, where
+every run passes.
 
 Zero padding was checked against a planted fault (the last beat's byte mask
 moved by one), which the testbench rejects. With the job queue check removed,
@@ -759,7 +765,10 @@ where ec923f6 gave 39.99% and 52.15%. Both figures of 0f0975a are above the
 host reads together. Since 3da24ef a read request waits one clock after the
 last word of a read, and the same run gives 11,708 write words, 228 read
 bursts, writes 78.05% of the clocks (2.50 Gb/s) and an efficiency of 90.21%
-(``make unit-capture`` on 3da24ef).
+(``make unit-capture`` on 3da24ef). These runs had core_clk at 90 MHz. At the
+80 MHz of the image the same run gives 11,741 write words, 227 read bursts,
+writes 78.27% of the clocks (2.50 Gb/s) and an efficiency of 90.38%
+(``make unit-capture`` on 15d2dc8).
 
 ``unit-capture`` fails when the capture writes of any of these runs fall below
 the sequential figure less 17 clocks (eight words and 9 lost) per read burst

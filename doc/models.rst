@@ -7,8 +7,13 @@ of either domain, and the early window gather with its cancel paths. Each has a
 small Murphi model that is checked with Rumur before its RTL is trusted.
 ``make model`` builds and runs them, compiled with ``-O2 -mcx16``, and then
 builds twenty-one faulty variants (``scripts/model_variants.py``) and fails
-unless the checker rejects every variant. The models are not run in CI. The
-early gather model is described in the Window gather protocol section of the
+unless the checker rejects every variant. It stops at once when ``rumur`` (the
+Debian package of that name) is missing, and it prints the models it will
+check and the number of variants. The models are not run in CI. ``make
+release`` runs ``make model`` as one of its steps, and its bar misses when
+the checker is missing, when a listed model has no result because it stopped,
+ran past its limit or found an error, or when a variant is accepted. The early
+gather model is described in the Window gather protocol section of the
 Specification chapter, and its correct form is checked in three parts (see
 Early gather below).
 
@@ -22,7 +27,7 @@ Model                        States  Rules   What it checks
                                              reported complete ran exactly once, a
                                              request that never ran is reported, and
                                              no deadlock
-``models/capture_ring.m``    3.60 M  16.5 M  no reservation beyond the room seen,
+``models/capture_ring.m``    3.44 M  16.0 M  no reservation beyond the room seen,
                                              no job into a full queue, no entry or
                                              word overwritten unread, records land
                                              once, whole and in acceptance order,
@@ -34,11 +39,13 @@ Model                        States  Rules   What it checks
                                              deadlock
 ===========================  ======  ======  ========================================
 
-The figures are from ``make model`` on eed076c, which passed in 3 minutes on
-15 threads with all twenty-one variants rejected. The machine was shared with
-other jobs, at a one-minute load average of 19.4 when the run started. The
-early gather figures are the sums over its three parts, which took 17, 17 and
-19 s of their 300 s limits.
+The figures are from ``make model`` on 432dfa3, which passed in 5 minutes
+with all twenty-one variants rejected. It ran with ``--threads 4`` added to
+``RUMUR_FLAGS`` on the 15-core machine, which other jobs shared at a one-minute
+load average of about 20. The capture ring model took 26 s, and the early
+gather figures are the sums over its three parts, which took 37, 48 and 63 s
+of their 300 s limits. On eed076c, with 15 threads and the capture ring model
+before 1466219, the run took 3 minutes and the parts 17, 17 and 19 s.
 
 Bank swap
 ---------
@@ -170,12 +177,15 @@ Run                                     States      Rules        Time
 ``RECORDS`` at 4                        52,270,879  261,183,208  142 s
 ``JOBS`` at 1, ``RING`` at 7            4,672,809   21,851,581   10 s
 Core reset losses counted, 1466219      3,435,491   15,994,940   17 s
+``make model`` on 432dfa3               3,435,491   15,994,940   26 s
 ======================================  ==========  ===========  ======
 
 The second and third rows are runs of 6e0b7f7 with the constants changed by
-hand, and ``make model`` does not run them. The last row is ``rumur`` run by
+hand, and ``make model`` does not run them. The fourth row is ``rumur`` run by
 hand on 1466219, whose model marks the records cut by a core reset dropped
-rather than lost, so that states which differed only there are one. Without
+rather than lost, so that states which differed only there are one. The
+model is the same since c11cee2, and the last row is ``make model`` checking
+it, on 4 threads, with the eight capture variants rejected. Without
 the ``nearly_full`` term the model explores the same number of states, and the
 eight capture variants below are rejected as before. The run with four records needed 4.3 GB of
 memory. The earlier model without the decision stage

@@ -7,8 +7,13 @@ of either domain, and the early window gather with its cancel paths. Each has a
 small Murphi model that is checked with Rumur before its RTL is trusted.
 ``make model`` builds and runs them, compiled with ``-O2 -mcx16``, and then
 builds twenty-one faulty variants (``scripts/model_variants.py``) and fails
-unless the checker rejects every variant. The models are not run in CI. The
-early gather model is described in the Window gather protocol section of the
+unless the checker rejects every variant. It stops at once when ``rumur`` (the
+Debian package of that name) is missing, and it prints the models it will
+check and the number of variants. The models are not run in CI. ``make
+release`` runs ``make model`` as one of its steps, and its bar misses when
+the checker is missing, when a listed model has no result because it stopped,
+ran past its limit or found an error, or when a variant is accepted. The early
+gather model is described in the Window gather protocol section of the
 Specification chapter, and its correct form is checked in three parts (see
 Early gather below).
 
@@ -22,7 +27,7 @@ Model                        States  Rules   What it checks
                                              reported complete ran exactly once, a
                                              request that never ran is reported, and
                                              no deadlock
-``models/capture_ring.m``    3.60 M  16.5 M  no reservation beyond the room seen,
+``models/capture_ring.m``    3.44 M  16.0 M  no reservation beyond the room seen,
                                              no job into a full queue, no entry or
                                              word overwritten unread, records land
                                              once, whole and in acceptance order,
@@ -34,7 +39,7 @@ Model                        States  Rules   What it checks
                                              deadlock
 ===========================  ======  ======  ========================================
 
-The counts are those of ``make model`` on eed076c, and the early gather
+The counts are those of ``make model`` on 432dfa3, and the early gather
 counts are the sums over its three parts. The runs are listed in the Protocol
 model runs record.
 

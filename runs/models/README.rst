@@ -3,9 +3,19 @@ Protocol model runs
 
 ``make model`` builds the Murphi models of the Protocol models chapter with
 Rumur, compiles them with ``-O2 -mcx16`` and fails unless every model passes
-and every faulty variant is rejected. It runs neither in CI nor in the
-release. The runs below were made on the 15-core machine, which other jobs
+and every faulty variant is rejected. It runs in the release, not in CI. The
+runs below were made on the 15-core machine, which other jobs
 shared.
+
+make model on 432dfa3
+---------------------
+
+``make model`` on 432dfa3, the first with the capture ring model as it now
+stands, passed in 5 minutes with all twenty-one variants rejected. It ran
+with ``--threads 4`` added to ``RUMUR_FLAGS``, at a one-minute load average of
+about 20. The capture ring model explored 3,435,491 states with 15,994,940
+rules in 26 s, and the three parts of the early gather model took 37, 48 and
+63 s of their 300 s limits.
 
 make model on eed076c
 ---------------------
@@ -25,6 +35,7 @@ Run                                     States      Rules        Time
 ``RECORDS`` at 4                        52,270,879  261,183,208  142 s
 ``JOBS`` at 1, ``RING`` at 7            4,672,809   21,851,581   10 s
 Core reset losses counted, 1466219      3,435,491   15,994,940   17 s
+``make model`` on 432dfa3               3,435,491   15,994,940   26 s
 ======================================  ==========  ===========  ======
 
 The second and third rows are runs of 6e0b7f7 with the constants changed by

@@ -309,9 +309,12 @@ deep, from two copies of the key word (one for transitions 0 to 3, one for 4 to
 7) to the next node, and the pair level of its first-match tree is instantiated
 as LUT4 cells in synthesis. Each unit owns its copy of the node
 table's select fields, 128 records of 228 bits (address ``{bank, node}``) in 7
-EBR, and a copy in distributed RAM of the fields that the address stage needs
-(``key_word``, ``len_off`` and ``span``). The extraction descriptors are kept
-apart in ``parser_directory`` beside the extractor. Each
+EBR, and a copy of the fields that the address stage needs (``key_word``,
+``len_off`` and ``span``) in eight distributed RAMs of 16 records, one for each
+bank and value of node bits 5 and 4. In synthesis the choice among the eight is
+instantiated as a LUT4 per pair and a PFUMX and an L6MUX21 per bit, so that it
+takes one slice pair and no routed net between its levels. The extraction
+descriptors are kept apart in ``parser_directory`` beside the extractor. Each
 unit keeps the windows of all 16 ring slots in two block RAM copies of 64 bits
 by 512 rows (address ``{ring_slot, beat}``), the full depth of the same two
 EBRs, one read at the key word and one at the length byte. Every beat of the

@@ -472,10 +472,12 @@ The table counts the cells of the release 1.0 netlist, which ``make synth``
 builds from the RTL of 2388688 (the netlist of 726a391), as ``make
 unit-sizes`` reports them (``synth_ecp5 -nowidelut``). LUTs are the LUT4
 cells plus two for each CCU2C carry cell, which holds two LUT4s, and both are
-also given alone. FF counts TRELLIS_FF, LUT RAM counts TRELLIS_DPR16X4 (16 x 4
-each) and EBR counts DP16KD. These are cells before packing, so they are not
-comparable with the packer's TRELLIS_COMB count. The estimates are those of
-the customer's requirements, with the parser EBRs derived below.
+also given alone. The slice multiplexers PFUMX and L6MUX21, which the parser
+units instantiate, hold no LUT and are not counted. FF counts TRELLIS_FF, LUT
+RAM counts TRELLIS_DPR16X4 (16 x 4 each) and EBR counts DP16KD. These are
+cells before packing, so they are not comparable with the packer's
+TRELLIS_COMB count. The estimates are those of the customer's requirements,
+with the parser EBRs derived below.
 
 The second release may grow each unit by at most a tenth in each of its LUT,
 flip-flop, LUT RAM and EBR counts. The limit columns are these counts times

@@ -8,9 +8,10 @@ RELEASE_TARGETS += ooc-parser
 
 .PHONY: lint-parser unit-parser ooc-parser
 
-# The units instantiate LUT4 cells in the select loop when SYNTHESIS is defined, so the
-# bench runs once on each side of that choice, the second time with a LUT4 model.
-PARSER_LUT_MODEL := sim/unit/parser/LUT4.v
+# The units instantiate LUT4 cells and slice multiplexers in their loop when SYNTHESIS is
+# defined, so the bench runs once on each side of that choice, the second time with models
+# of those cells.
+PARSER_LUT_MODEL := sim/unit/parser/LUT4.v sim/unit/parser/PFUMX.v sim/unit/parser/L6MUX21.v
 
 lint-parser:
 	timeout 120 verilator --lint-only -Wall --top-module parser_lane $(PARSER_RTL)

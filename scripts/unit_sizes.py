@@ -6,7 +6,8 @@ import sys
 from collections import Counter, defaultdict
 
 COUNTED = ("LUT4", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD")
-UNCOUNTED = ("TRELLIS_IO", "IDDRX1F", "ODDRX1F", "DELAYG", "EHXPLLL")
+# the slice multiplexers PFUMX and L6MUX21 take no LUT of their own
+UNCOUNTED = ("TRELLIS_IO", "IDDRX1F", "ODDRX1F", "DELAYG", "EHXPLLL", "PFUMX", "L6MUX21")
 LANE = r"u_core\.lanes\[\d+\]\.u_lane"
 
 # units: key, name, count, LUT and EBR estimate, instance paths

@@ -208,7 +208,6 @@ module parser_unit (
     wire [6:0]   fetch_address;
     wire [227:0] node_data;
     reg  [227:16] record;
-    (* ram_style = "distributed" *) reg [22:0] offset_table [0:127];
 
     ram_sdp #(.WIDTH(228), .DEPTH(128), .ADDR_BITS(7)) u_nodes (
         .clk(core_clk),
@@ -219,10 +218,6 @@ module parser_unit (
         .read_address(fetch_address),
         .read_data(node_data)
     );
-
-    always @(posedge core_clk)
-        if (node_write)
-            offset_table[{write_bank, node_index}] <= node_offsets;
 
     // address stage
     reg       fresh_a;
@@ -238,7 +233,50 @@ module parser_unit (
     reg         fetch_bank;
     reg  [5:0]  fetch_node;
 
-    wire [22:0] offsets = offset_table[fetch_address];
+    // The offset table is kept as eight LUT RAMs of 16 nodes, by bank and node bits 5 and 4.
+    // For synthesis the choice among them is a LUT4 per pair and the slice's PFUMX and
+    // L6MUX21 per bit, which keeps the read in one slice pair on its way to the window
+    // addresses. The LUT mapper otherwise takes three LUT levels with a routed net between each.
+    wire [183:0] offset_rows;
+    wire [22:0]  offsets;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : offset_part
+            localparam [2:0] PART = g;
+
+            (* ram_style = "distributed" *) reg [22:0] part [0:15];
+
+            always @(posedge core_clk)
+                if (node_write && {write_bank, node_index[5:4]} == PART)
+                    part[node_index[3:0]] <= node_offsets;
+
+            assign offset_rows[23*g +: 23] = part[fetch_node[3:0]];
+        end
+    endgenerate
+
+`ifdef SYNTHESIS
+    generate
+        for (e = 0; e < 23; e = e + 1) begin : offset_bit
+            wire [3:0] pair;
+            wire [1:0] half;
+
+            for (g = 0; g < 4; g = g + 1) begin : pairs
+                // C ? B : A
+                LUT4 #(.INIT(16'hCACA)) u_pair (
+                    .A(offset_rows[23*(2*g) + e]), .B(offset_rows[23*(2*g + 1) + e]), .C(fetch_node[4]), .D(1'b0),
+                    .Z(pair[g])
+                );
+            end
+
+            PFUMX u_low (.ALUT(pair[1]), .BLUT(pair[0]), .C0(fetch_node[5]), .Z(half[0]));
+            PFUMX u_high (.ALUT(pair[3]), .BLUT(pair[2]), .C0(fetch_node[5]), .Z(half[1]));
+            L6MUX21 u_bank (.D0(half[0]), .D1(half[1]), .SD(fetch_bank), .Z(offsets[e]));
+        end
+    endgenerate
+`else
+    assign offsets = offset_rows[23*fetch_address[6:4] +: 23];
+`endif
+
     reg  [1:0]  key_address_reg;
     reg  [2:0]  length_address_reg;
     reg  [9:0]  span_end_r;

@@ -327,11 +327,13 @@ wins and the count is zero. The gatherer's return rule keeps the two apart, and
 such a beat could only be one of the slot's previous window. Both window copies
 take their read address at the end of the address stage, so the rows arrive at
 the start of the read stage together with the node record, whose ``key_mask``
-masks the key word there. The ring slot half of each read address comes from
-a register beside its window RAM, loaded in the select stage with the ring slot
-of the sub that moves on to the address stage. A read taken at an edge does not
-see a beat written at that edge, so the read stage compares the span with the
-beat count one cycle late. A transition whose bytes have not arrived yet waits.
+masks the key word there. In synthesis each of the two key word copies is
+loaded through two LUT4 cells and a PFUMX of its own per bit. The ring slot
+half of each read address comes from a register beside its window RAM, loaded
+in the select stage with the ring slot of the sub that moves on to the address
+stage. A read taken at an edge does not see a beat written at that edge, so the
+read stage compares the span with the beat count one cycle late. A transition
+whose bytes have not arrived yet waits.
 Results go to the extractor in the order of ``frame_start``, oldest first. A
 queue of nine entries holds the started slots with the oldest in entry 0 and
 shifts at each hand-off, and each entry carries its slot number and one-hot

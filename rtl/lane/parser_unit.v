@@ -301,7 +301,6 @@ module parser_unit (
     assign length_address_r = length_address_reg;
 
     // read stage
-    wire [15:0] key_raw = key_row[16*key_address_r[1:0] +: 16];
     wire [15:0] length_raw = length_row[16*length_address_r[2:1] +: 16];
 
     // one copy of the key word for transitions 0 to 3 and one for 4 to 7
@@ -328,14 +327,53 @@ module parser_unit (
         node_s <= node_r;
     end
 
-    // the key mask comes from the node record, which arrives with the window rows
-    (* keep *)
-    always @(posedge core_clk)
-        key_word_s <= {key_raw[7:0], key_raw[15:8]} & node_data[15:0];
+    // The key mask comes from the node record, which arrives with the window rows. For
+    // synthesis each copy takes two LUT4 cells and a PFUMX per bit, so that the word choice
+    // and the mask need no routed net between their levels. The LUT mapper otherwise builds
+    // one two-level cone for both copies and routes its output to both registers.
+    wire [15:0] key_next;
+    wire [15:0] key_copy_next;
+
+`ifdef SYNTHESIS
+    generate
+        for (e = 0; e < 16; e = e + 1) begin : key_bit
+            localparam integer RAW = e ^ 8;
+
+            wire [1:0] low;
+            wire [1:0] high;
+
+            // D & (C ? B : A)
+            LUT4 #(.INIT(16'hCA00)) u_low (
+                .A(key_row[RAW]), .B(key_row[16 + RAW]), .C(key_address_r[0]), .D(node_data[e]), .Z(low[0])
+            );
+            LUT4 #(.INIT(16'hCA00)) u_high (
+                .A(key_row[32 + RAW]), .B(key_row[48 + RAW]), .C(key_address_r[0]), .D(node_data[e]), .Z(high[0])
+            );
+            PFUMX u_word (.ALUT(high[0]), .BLUT(low[0]), .C0(key_address_r[1]), .Z(key_next[e]));
+
+            LUT4 #(.INIT(16'hCA00)) u_copy_low (
+                .A(key_row[RAW]), .B(key_row[16 + RAW]), .C(key_address_r[0]), .D(node_data[e]), .Z(low[1])
+            );
+            LUT4 #(.INIT(16'hCA00)) u_copy_high (
+                .A(key_row[32 + RAW]), .B(key_row[48 + RAW]), .C(key_address_r[0]), .D(node_data[e]), .Z(high[1])
+            );
+            PFUMX u_copy_word (.ALUT(high[1]), .BLUT(low[1]), .C0(key_address_r[1]), .Z(key_copy_next[e]));
+        end
+    endgenerate
+`else
+    wire [15:0] key_raw = key_row[16*key_address_r[1:0] +: 16];
+
+    assign key_next = {key_raw[7:0], key_raw[15:8]} & node_data[15:0];
+    assign key_copy_next = key_next;
+`endif
 
     (* keep *)
     always @(posedge core_clk)
-        key_word_copy_s <= {key_raw[7:0], key_raw[15:8]} & node_data[15:0];
+        key_word_s <= key_next;
+
+    (* keep *)
+    always @(posedge core_clk)
+        key_word_copy_s <= key_copy_next;
 
     // select stage: key compare, next node and header length
     wire        terminal = record[16];

@@ -155,3 +155,28 @@ The 120 MHz figure covers paths inside the unit. Its inputs and outputs are
 unregistered boundary ports here, and ``fv_valid`` and ``fv_token`` reach the
 profile LUT RAM address through the accept logic and the address multiplexer,
 so the extractor must drive them from registers, as it does now.
+
+Grade 7
+-------
+
+Run 10 is ``make ooc-classify`` on 56610c5 at the grade 7 default of the flow
+(``--speed 7 --freq 106.7``, a third above the 80 MHz core clock), seed 1, with
+the classifier RTL of run 9. It passes::
+
+    clk: 138.3 MHz, target 106.7 MHz
+    DP16KD: 16 of 208
+    TRELLIS_COMB: 3931 of 83640
+    TRELLIS_FF: 1643 of 83640
+    TRELLIS_RAMW: 59 of 10455
+
+=====  =======  ====  ==========  ============  ==========  ======  ==========
+Run    Commit   Seed  Fmax (MHz)  TRELLIS_COMB  TRELLIS_FF  DP16KD  LUT RAM
+=====  =======  ====  ==========  ============  ==========  ======  ==========
+10     56610c5  1     138.31      3,931         1,643       16      59 DPR16X4
+=====  =======  ====  ==========  ============  ==========  ======  ==========
+
+The critical path is the CRC network again, from the key register through six
+LUT levels into ``hash_value``, 7.23 ns with 5.52 ns of routing. The margin is
+30% over the target, against 34% of run 9 on grade 8 (160.95 against 120 MHz).
+The target gave the same figures again on c1bcd4e, whose classifier RTL is
+the same.

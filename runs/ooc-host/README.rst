@@ -69,3 +69,29 @@ Only the default seed was run. Paths that cross between ``qspi_sck`` and
 ``core_clk`` are not timed here, because each unit is placed alone. The
 bound on them (held buses within one destination period of their toggle) has
 to be checked in the routed full design.
+
+Grade 7
+-------
+
+``make ooc-host`` on 56610c5 runs at the grade 7 default of the flow
+(``--speed 7``) with the same targets for ``qspi_sck`` (67 MHz) and 106.7 MHz
+for ``core_clk``, a third above 80 MHz, on the default seed. Both units pass::
+
+    qspi_slave sck: 160.2 MHz against 67 MHz, 396 LUTs, 244 FFs
+    host_core clk: 147.4 MHz against 106.7 MHz, 922 LUTs, 1093 FFs
+
+==============  ========  ==========  ==========  ====  =====  ===========================================
+Unit            Clock     Target      Reached     LUTs  FFs    Worst path
+==============  ========  ==========  ==========  ====  =====  ===========================================
+``qspi_slave``  sck       67 MHz      160.2 MHz   396   244    ``reset_flag`` through the ``ready`` logic
+                                                               into the enable of ``request_address``,
+                                                               6.24 ns
+``host_core``   clk       106.7 MHz   147.4 MHz   922   1,093  ``clear_address`` through the
+                                                               ``select_counter`` logic into an enable of
+                                                               ``request_clear``, 6.78 ns
+==============  ========  ==========  ==========  ====  =====  ===========================================
+
+Both worst paths are five LUT levels with about three quarters of their delay
+in routing (4.74 and 5.28 ns). The two units use 1,318 LUTs of the 1,500 of the
+budget. The RTL was not changed, and ``make -B ooc-host`` on c1bcd4e gave the
+same figures.

@@ -114,3 +114,29 @@ from the classifier into the extractor's output register, and
 the receive buffers. The window ring's 155 flip-flops and 152 LUT4 include
 the read-during-write bypass that yosys builds for ``ram_sdp``, which the ring
 does not need because it never reads and writes one address in a cycle.
+
+Grade 7
+-------
+
+Run 9 is ``make ooc-lane`` on 56610c5 at the grade 7 default of the flow
+(``--speed 7 --freq 106.7``, a third above the 80 MHz core clock).
+``flow/ooc/check_fmax.py`` judges seed 1 and reports seed 2, and both meet the
+target:
+
+=====  ============  ============  ============  ==========
+Run    Seed 1 (MHz)  Seed 2 (MHz)  TRELLIS_COMB  TRELLIS_FF
+=====  ============  ============  ============  ==========
+9      116.33        116.32        7,036         4,887
+=====  ============  ============  ============  ==========
+
+::
+
+    build/lane/ooc/report_1.json: core_clk 116.33 MHz against 106.70, met
+    build/lane/ooc/report_2.json: core_clk 116.32 MHz against 106.70, met
+    committed seed met, 1 of 1 others met
+
+On both seeds the worst path is the gatherer's read choice, from a verdict
+queue's full flag through ``read_fire``, ``read_port`` and ``read_here`` into
+the enable of a port's read address, nine and eight LUT levels in 8.60 ns
+(6.26 and 6.47 ns of routing). The RTL was not changed, and the target gave
+the same figures again on c1bcd4e.

@@ -192,3 +192,42 @@ MAC, verdict queue and forwarder counts 12,747 LUTs, 9,921 flip-flops, 440 LUT
 RAM and 32 EBR against limits of 13,909, 11,335, 484 and 35, with 952
 flip-flops in ``mac_tx`` for the eight ports. The routes of the whole design
 were not run.
+
+Run 13 is ``make ooc-mac`` on 56610c5, whose port MAC RTL is that of c6888d9,
+with seeds 2 to 5 placed and routed by hand from the target's netlist with its
+nextpnr command and ``--seed``. The release judges only the target's seed 1
+(``scripts/release_summary.py`` reads the ``ooc-mac`` log, which holds that one
+report).
+
+=====  ====  =========  ============  ==========  ==============================================
+Run    Seed  rxc (MHz)  tx_clk (MHz)  core (MHz)  Worst path of the lower of rxc and tx_clk
+=====  ====  =========  ============  ==========  ==============================================
+13     1     167.1      186.5         155.5       ``rx_error`` into ``frame_abort``, 5.98 ns
+13     2     162.9      201.7         159.3       ``rx_error`` into ``frame_abort``, 6.14 ns
+13     2     184.2      181.4         159.3       start compare into ``byte_valid`` enable, 5.51 ns
+13     3     173.6      164.2         160.0       start compare into ``byte_valid`` enable, 6.09 ns
+13     4     183.4      170.0         156.2       start compare into ``byte_valid`` enable, 5.88 ns
+13     5     170.2      189.8         155.2       ``length`` into the ``state`` enable, 5.87 ns
+=====  ====  =========  ============  ==========  ==============================================
+
+Seed 1 gave the same figures in five runs (the target on 56610c5 and on
+c1bcd4e, and three by hand), and
+seeds 3 to 5 those of run 12. Seed 2 did not repeat. Three runs gave the
+figures of run 12 and one gave 184.2 and 181.4 MHz, from the same netlist and
+command. The static placer's log already differs at its first step::
+
+    Info: initial density penalty: 0.000877    (the run at 184.2 MHz)
+    Info: initial density penalty: 0.000715    (the three runs at 162.9 MHz)
+
+So a seed of this unit can move by about 20 MHz between runs, and a single run
+of one seed says little. The worst core_clk path runs from the counters' LUT
+RAM read into ``lane_idle`` on seed 1 (6.43 ns) and from the transmit FIFO's
+read crossing into ``tx_free_words`` on seeds 2, 3 and 5.
+
+``make ooc-mac`` passes, so the RTL was not changed. Its rxc margin is thin:
+5.98 ns against 5.99 ns, 0.14 MHz above the target, on the end-of-frame
+decision of ``mac_rx`` (4.28 ns of routing)::
+
+    rxc: 167.1 MHz, target 167.0 MHz
+    tx_clk: 186.5 MHz, target 167.0 MHz
+    core_clk: 155.5 MHz, target 106.7 MHz

@@ -286,6 +286,140 @@ In step 12 the LUT mapper had folded each 8-bit half compare into a chain of
 four LUTs, so every level of the compare and the tree is now a kept net, and
 from step 18 the pair level is made of instantiated LUT4 cells.
 
+Grade 7
+-------
+
+From 361e3ff the flow runs grade 7 unless told otherwise, and ``make
+ooc-parser`` runs the same command with ``--speed 7 --freq 106.7``, a third
+above the 80 MHz core clock, on seeds 2, 1, 3 and 4. Steps 19 to 21 are on
+grade 7 (core_clk in MHz, TRELLIS_COMB of the packed lane):
+
+=====  =======  ================================  ======  ======  ======  ======  ======
+Step   Commit   Change                            Seed 2  Seed 1  Seed 3  Seed 4  COMB
+=====  =======  ================================  ======  ======  ======  ======  ======
+19     56610c5  table write in two stages         100.94  105.11  101.71  108.14  9,323
+                (c87b831)
+20     5433cb1  offset table in eight LUT RAMs,   112.16  111.32  103.41  100.87  9,197
+                read choice in slice muxes
+21     c1bcd4e  key word copies through their     113.40  110.60  108.74  116.74  9,236
+                own LUT4 and PFUMX cells
+=====  =======  ================================  ======  ======  ======  ======  ======
+
+The lane with the ``parser_lane.v`` of c87b831's parent and the other parser
+files of 56610c5, the parser RTL of release 1.0, was placed and routed from the
+working tree with the same command and gives 110.19, 109.71, 110.58 and 108.64
+MHz, the figures that the README gives for fae0490. Step 19
+fails the target on the committed seed::
+
+    build/parser/ooc/report_2.json: core_clk 100.94 MHz against 106.70, FAILED
+    build/parser/ooc/report_1.json: core_clk 105.11 MHz against 106.70, FAILED
+    build/parser/ooc/report_3.json: core_clk 101.71 MHz against 106.70, FAILED
+    build/parser/ooc/report_4.json: core_clk 108.14 MHz against 106.70, met
+    committed seed FAILED, 1 of 3 others met, 1 needed
+
+c87b831 changed only the table write registers of ``parser_lane``, which are
+not on any worst path. The worst paths are the units' own, as before it, and
+they moved with the placement:
+
+=====  ====  =========================================================  ========  =======
+Step   Seed  Worst path                                                 Total     Routing
+=====  ====  =========================================================  ========  =======
+19     2     fetch node, offset LUT RAM, three LUT levels of read       9.91 ns   7.68 ns
+             choice, length address adder, length window EBR address
+19     1     key window EBR output (4.85 ns), word choice and mask in   9.51 ns   4.24 ns
+             two LUT levels, key word copy
+19     3     as seed 2, into the key window EBR address                 9.83 ns   7.47 ns
+19     4     as seed 1                                                  9.25 ns   3.98 ns
+20     2     select loop, key word to fetch node                        8.92 ns   7.00 ns
+20     1     key window EBR output, two LUT levels, key word copy       8.98 ns   3.52 ns
+20     3     select loop, key word to fetch node                        9.67 ns   7.75 ns
+20     4     key window EBR output (5.05 ns), two LUT levels, key word  9.91 ns   4.45 ns
+             copy
+21     2     key window EBR output, LUT4 and PFUMX, key word register   8.82 ns   3.42 ns
+21     1     select loop, key word copy to fetch node                   9.04 ns   7.13 ns
+21     3     select loop, key word to fetch node                        9.20 ns   7.28 ns
+21     4     key window EBR output, LUT4 and PFUMX, key word copy       8.57 ns   3.36 ns
+=====  ====  =========================================================  ========  =======
+
+The offset table was one LUT RAM of 128 records, which synthesis split into
+eight of 16 and joined with three LUT levels, so the read crossed four routed
+nets before the adder. On seed 2 of step 19 the last of them and the route to
+the EBR took 1.33 and 2.35 ns::
+
+    Info:      logic  0.21  5.29 Source unit[2].u_unit.length_address_next_CCU2C_S1_3_A0_LUT4_Z.F
+    Info:    routing  1.33  6.62 Net unit[2].u_unit.length_address_next_CCU2C_S1_3_A0 (31,66) -> (28,71)
+    ...
+    Info:    routing  2.35  9.72 Net unit[2].u_unit.length_address_next[7] (28,71) -> (62,70)
+    Info:      setup  0.19  9.91 Source unit[2].u_unit.u_length_window.memory.0.1.ADB9
+    Info: 2.23 ns logic, 7.68 ns routing
+
+For step 20 the table is written as eight LUT RAMs of 16 records, one per bank
+and value of node bits 5 and 4, and in synthesis the choice among them is a
+LUT4 per pair, then a PFUMX and an L6MUX21 per bit, which are wired inside a
+slice pair. The key word copies had the same fault in a smaller form. The LUT
+mapper built one two-level cone for both copies and routed its output to both
+registers, which the placer puts apart, so the cone's levels sat between the
+block RAM and two distant registers (2.35 ns between its levels on seed 1 of
+step 19, 1.96 ns on seed 1 of step 20). For step 21 each copy has its own two LUT4 cells and PFUMX
+per bit. The packer puts each PFUMX with its LUT4 cells, and the placer still
+places the register apart from them on some seeds (seed 2 of step 21)::
+
+    Info:   clk-to-q  5.05  5.05 Source unit[2].u_unit.u_key_window.memory.0.0.DOB7
+    Info:    routing  1.83  6.88 Net unit[2].u_unit.key_row[25] (64,70) -> (76,71)
+    Info:      logic  0.35  7.23 Source unit[2].u_unit.key_bit[1].u_low.OFX
+    Info:    routing  1.58  8.82 Net unit[2].u_unit.key_next[1] (76,71) -> (103,71)
+    Info:      setup  0.00  8.82 Source unit[2].u_unit.key_word_s_TRELLIS_FF_Q_2.M
+
+Neither change alters the cycle behaviour. ``unit-parser`` prints the same
+figures as on 56610c5 in both of its runs, ``unit-lane-model`` the same cycle
+counts for every image, and ``sim`` the same frames, latencies and check counts.
+``unit-lane`` and ``lint`` pass. With the two inputs of one offset PFUMX
+swapped, or with the INIT of one key word LUT4 changed from CA00 to AC00, the
+run with ``SYNTHESIS`` defined fails (``exception truncated, expected none``
+and ``directory entry 0 53c, expected 000``) while the other passes.
+
+``make ooc-parser`` of step 21 passes with every seed::
+
+    build/parser/ooc/report_2.json: core_clk 113.40 MHz against 106.70, met
+    build/parser/ooc/report_1.json: core_clk 110.60 MHz against 106.70, met
+    build/parser/ooc/report_3.json: core_clk 108.74 MHz against 106.70, met
+    build/parser/ooc/report_4.json: core_clk 116.74 MHz against 106.70, met
+    committed seed met, 3 of 3 others met
+
+The netlist of step 21 was placed and routed a second time on all four seeds,
+three at a time, with the same figures. The key word change alone, on 56610c5
+in the working tree, gave 108.26, 109.81, 110.71 and 113.47 MHz, and the offset
+table change alone is step 20. The lowest seed of step 21 has a margin of 1.9%,
+on the select loop, whose logic neither change touches.
+
+Yosys ``stat`` of ``parser_lane`` alone:
+
+==========  =======  =======  =======
+Cell        Step 19  Step 20  Step 21
+==========  =======  =======  =======
+LUT4        7,489    7,363    7,402
+PFUMX       0        138      234
+L6MUX21     0        69       69
+CCU2C       316      316      316
+TRELLIS_FF  5,470    5,470    5,470
+DPR16X4     150      150      150
+DP16KD      39       39       39
+==========  =======  =======  =======
+
+PFUMX and L6MUX21 take no LUT, and ``unit_sizes.py`` counts them as such. In
+the whole design (``make synth unit-sizes``) the row of the parser lane and
+extractor goes from 25,490 LUTs on 56610c5 to 25,306 on c1bcd4e against its
+limit of 28,103, of which ``parser_unit.v`` goes from 4,588 to 4,410 for the
+six units. Its flip-flops (16,686), LUT RAM (300) and EBR (78) are unchanged,
+and the netlist holds 468 PFUMX and 138 L6MUX21. Other rows moved by up to 19
+LUTs with the global mapping, and every unit is within its limit. ``make pack``
+passes on c1bcd4e.
+
+Not run on c1bcd4e: the full-design routes, so no in-context figure exists
+for these units, and ``netlist-smoke``. The top-level testbench and
+``unit-lane-model`` simulate the behavioural branch, so the instantiated cells
+are simulated only by the second run of ``unit-parser``.
+
 Open points
 -----------
 

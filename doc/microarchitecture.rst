@@ -308,9 +308,12 @@ deep, from two copies of the key word (one for transitions 0 to 3, one for 4 to
 7) to the next node, and the pair level of its first-match tree is instantiated
 as LUT4 cells in synthesis. Each unit owns its copy of the node
 table's select fields, 128 records of 228 bits (address ``{bank, node}``) in 7
-EBR, and a copy in distributed RAM of the fields that the address stage needs
-(``key_word``, ``len_off`` and ``span``). The extraction descriptors are kept
-apart in ``parser_directory`` beside the extractor. Each
+EBR, and a copy of the fields that the address stage needs (``key_word``,
+``len_off`` and ``span``) in eight distributed RAMs of 16 records, one for each
+bank and value of node bits 5 and 4. In synthesis the choice among the eight is
+instantiated as a LUT4 per pair and a PFUMX and an L6MUX21 per bit, so that it
+takes one slice pair and no routed net between its levels. The extraction
+descriptors are kept apart in ``parser_directory`` beside the extractor. Each
 unit keeps the windows of all 16 ring slots in two block RAM copies of 64 bits
 by 512 rows (address ``{ring_slot, beat}``), the full depth of the same two
 EBRs, one read at the key word and one at the length byte. Every beat of the
@@ -323,11 +326,13 @@ wins and the count is zero. The gatherer's return rule keeps the two apart, and
 such a beat could only be one of the slot's previous window. Both window copies
 take their read address at the end of the address stage, so the rows arrive at
 the start of the read stage together with the node record, whose ``key_mask``
-masks the key word there. The ring slot half of each read address comes from
-a register beside its window RAM, loaded in the select stage with the ring slot
-of the sub that moves on to the address stage. A read taken at an edge does not
-see a beat written at that edge, so the read stage compares the span with the
-beat count one cycle late. A transition whose bytes have not arrived yet waits.
+masks the key word there. In synthesis each of the two key word copies is
+loaded through two LUT4 cells and a PFUMX of its own per bit. The ring slot
+half of each read address comes from a register beside its window RAM, loaded
+in the select stage with the ring slot of the sub that moves on to the address
+stage. A read taken at an edge does not see a beat written at that edge, so the
+read stage compares the span with the beat count one cycle late. A transition
+whose bytes have not arrived yet waits.
 Results go to the extractor in the order of ``frame_start``, oldest first. A
 queue of nine entries holds the started slots with the oldest in entry 0 and
 shifts at each hand-off, and each entry carries its slot number and one-hot

@@ -208,7 +208,6 @@ module parser_unit (
     wire [6:0]   fetch_address;
     wire [227:0] node_data;
     reg  [227:16] record;
-    (* ram_style = "distributed" *) reg [22:0] offset_table [0:127];
 
     ram_sdp #(.WIDTH(228), .DEPTH(128), .ADDR_BITS(7)) u_nodes (
         .clk(core_clk),
@@ -219,10 +218,6 @@ module parser_unit (
         .read_address(fetch_address),
         .read_data(node_data)
     );
-
-    always @(posedge core_clk)
-        if (node_write)
-            offset_table[{write_bank, node_index}] <= node_offsets;
 
     // address stage
     reg       fresh_a;
@@ -238,7 +233,50 @@ module parser_unit (
     reg         fetch_bank;
     reg  [5:0]  fetch_node;
 
-    wire [22:0] offsets = offset_table[fetch_address];
+    // The offset table is kept as eight LUT RAMs of 16 nodes, by bank and node bits 5 and 4.
+    // For synthesis the choice among them is a LUT4 per pair and the slice's PFUMX and
+    // L6MUX21 per bit, which keeps the read in one slice pair on its way to the window
+    // addresses. The LUT mapper otherwise takes three LUT levels with a routed net between each.
+    wire [183:0] offset_rows;
+    wire [22:0]  offsets;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : offset_part
+            localparam [2:0] PART = g;
+
+            (* ram_style = "distributed" *) reg [22:0] part [0:15];
+
+            always @(posedge core_clk)
+                if (node_write && {write_bank, node_index[5:4]} == PART)
+                    part[node_index[3:0]] <= node_offsets;
+
+            assign offset_rows[23*g +: 23] = part[fetch_node[3:0]];
+        end
+    endgenerate
+
+`ifdef SYNTHESIS
+    generate
+        for (e = 0; e < 23; e = e + 1) begin : offset_bit
+            wire [3:0] pair;
+            wire [1:0] half;
+
+            for (g = 0; g < 4; g = g + 1) begin : pairs
+                // C ? B : A
+                LUT4 #(.INIT(16'hCACA)) u_pair (
+                    .A(offset_rows[23*(2*g) + e]), .B(offset_rows[23*(2*g + 1) + e]), .C(fetch_node[4]), .D(1'b0),
+                    .Z(pair[g])
+                );
+            end
+
+            PFUMX u_low (.ALUT(pair[1]), .BLUT(pair[0]), .C0(fetch_node[5]), .Z(half[0]));
+            PFUMX u_high (.ALUT(pair[3]), .BLUT(pair[2]), .C0(fetch_node[5]), .Z(half[1]));
+            L6MUX21 u_bank (.D0(half[0]), .D1(half[1]), .SD(fetch_bank), .Z(offsets[e]));
+        end
+    endgenerate
+`else
+    assign offsets = offset_rows[23*fetch_address[6:4] +: 23];
+`endif
+
     reg  [1:0]  key_address_reg;
     reg  [2:0]  length_address_reg;
     reg  [9:0]  span_end_r;
@@ -263,7 +301,6 @@ module parser_unit (
     assign length_address_r = length_address_reg;
 
     // read stage
-    wire [15:0] key_raw = key_row[16*key_address_r[1:0] +: 16];
     wire [15:0] length_raw = length_row[16*length_address_r[2:1] +: 16];
 
     // one copy of the key word for transitions 0 to 3 and one for 4 to 7
@@ -290,14 +327,53 @@ module parser_unit (
         node_s <= node_r;
     end
 
-    // the key mask comes from the node record, which arrives with the window rows
-    (* keep *)
-    always @(posedge core_clk)
-        key_word_s <= {key_raw[7:0], key_raw[15:8]} & node_data[15:0];
+    // The key mask comes from the node record, which arrives with the window rows. For
+    // synthesis each copy takes two LUT4 cells and a PFUMX per bit, so that the word choice
+    // and the mask need no routed net between their levels. The LUT mapper otherwise builds
+    // one two-level cone for both copies and routes its output to both registers.
+    wire [15:0] key_next;
+    wire [15:0] key_copy_next;
+
+`ifdef SYNTHESIS
+    generate
+        for (e = 0; e < 16; e = e + 1) begin : key_bit
+            localparam integer RAW = e ^ 8;
+
+            wire [1:0] low;
+            wire [1:0] high;
+
+            // D & (C ? B : A)
+            LUT4 #(.INIT(16'hCA00)) u_low (
+                .A(key_row[RAW]), .B(key_row[16 + RAW]), .C(key_address_r[0]), .D(node_data[e]), .Z(low[0])
+            );
+            LUT4 #(.INIT(16'hCA00)) u_high (
+                .A(key_row[32 + RAW]), .B(key_row[48 + RAW]), .C(key_address_r[0]), .D(node_data[e]), .Z(high[0])
+            );
+            PFUMX u_word (.ALUT(high[0]), .BLUT(low[0]), .C0(key_address_r[1]), .Z(key_next[e]));
+
+            LUT4 #(.INIT(16'hCA00)) u_copy_low (
+                .A(key_row[RAW]), .B(key_row[16 + RAW]), .C(key_address_r[0]), .D(node_data[e]), .Z(low[1])
+            );
+            LUT4 #(.INIT(16'hCA00)) u_copy_high (
+                .A(key_row[32 + RAW]), .B(key_row[48 + RAW]), .C(key_address_r[0]), .D(node_data[e]), .Z(high[1])
+            );
+            PFUMX u_copy_word (.ALUT(high[1]), .BLUT(low[1]), .C0(key_address_r[1]), .Z(key_copy_next[e]));
+        end
+    endgenerate
+`else
+    wire [15:0] key_raw = key_row[16*key_address_r[1:0] +: 16];
+
+    assign key_next = {key_raw[7:0], key_raw[15:8]} & node_data[15:0];
+    assign key_copy_next = key_next;
+`endif
 
     (* keep *)
     always @(posedge core_clk)
-        key_word_copy_s <= {key_raw[7:0], key_raw[15:8]} & node_data[15:0];
+        key_word_s <= key_next;
+
+    (* keep *)
+    always @(posedge core_clk)
+        key_word_copy_s <= key_copy_next;
 
     // select stage: key compare, next node and header length
     wire        terminal = record[16];

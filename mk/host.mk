@@ -21,11 +21,17 @@ $(HOST_UNIT): $(HOST_UNIT_RTL) $(HOST_BENCH)
 unit-host: $(HOST_UNIT)
 	timeout 120 $<
 
-# every fault in the list must make its scenario fail
+# every fault in the list must make its scenario fail, and every such scenario must pass without a fault,
+# which a bench whose irq scenario fails on its own must not
 RELEASE_TARGETS += unit-host-planted
 .PHONY: unit-host-planted
 unit-host-planted:
 	$(CORE_CLK_CHECK)
+	mkdir -p $(HOST_BUILD)/planted
+	if timeout 600 $(PYTHON) sim/unit/host/plant_faults.py --core-khz $(CORE_CLK_KHZ) \
+	    --bench-edit tests/cases/host_planted/irq_fails_alone.json $(HOST_BUILD)/planted > $(HOST_BUILD)/planted/bench_edit.txt; \
+	    then cat $(HOST_BUILD)/planted/bench_edit.txt; echo "a scenario failing without a fault was not reported"; exit 1; fi
+	grep "^irq fails without a fault" $(HOST_BUILD)/planted/bench_edit.txt
 	timeout 1200 $(PYTHON) sim/unit/host/plant_faults.py --core-khz $(CORE_CLK_KHZ) $(HOST_BUILD)/planted
 
 # each unit placed and routed alone, a third faster than its clock

@@ -300,6 +300,21 @@ void cycles(int count)
         next_rise();
 }
 
+// the core answers a request by the fifth core edge after its toggle, where a register write has also taken
+// effect and host_irq_n followed it. a check of the core side after a transaction waits for that edge, counted
+// from the last sck edge, because the host's own time after its last clock spans fewer core cycles at a slower
+// core clock
+const int ANSWER_CYCLES = 5;
+uint64_t last_sck_cycle = 0;
+
+void await_answer()
+{
+    while (core_cycles < last_sck_cycle + ANSWER_CYCLES)
+        next_rise();
+    check(dut->acknowledge_toggle == dut->request_toggle, "request of the last transaction not answered %d core "
+          "cycles after its last clock", ANSWER_CYCLES);
+}
+
 // qspi host, mode 0, quad on every phase
 struct Host {
     uint64_t half_ps = 10000;
@@ -312,6 +327,9 @@ struct Host {
 } host;
 
 const int NOT_DRIVEN = -1;
+
+// request toggle before the latest rising sck edge, to tell whether that edge issued a request
+int toggle_before_edge = 0;
 
 // runs one transaction, returns the nibble sampled from the device at every rising edge
 std::vector<int> transact(const std::vector<int> &drive, int total)
@@ -332,8 +350,10 @@ std::vector<int> transact(const std::vector<int> &drive, int total)
               dut->io_release);
         check(!(nibble >= 0 && dut->io_release != 0xF), "bus conflict at clock %d", k);
         sampled.push_back(dut->io_release == 0 ? int(dut->io_out) : NOT_DRIVEN);
+        toggle_before_edge = dut->request_toggle;
         dut->sck = 1;
         advance(now_ps + 1);
+        last_sck_cycle = core_cycles;
         if (host.after_edge)
             host.after_edge(k);
         if (k == limit && aborted && host.abort_high)
@@ -354,7 +374,9 @@ std::vector<int> transact(const std::vector<int> &drive, int total)
     for (int i = 0; i < host.idle_clocks; i++) {
         advance(now_ps + host.half_ps);
         dut->sck = 1;
-        advance(now_ps + host.half_ps);
+        advance(now_ps + 1);
+        last_sck_cycle = core_cycles;
+        advance(now_ps + host.half_ps - 1);
         dut->sck = 0;
         check(dut->io_release == 0xF, "a line driven by a clock with chip select high");
     }
@@ -500,10 +522,17 @@ void power_on()
     cycles(4);
 }
 
-void core_reset_for(int count)
+// a core reset between transactions, with no request in flight
+void core_reset_assert()
 {
+    await_answer();
     dut->core_reset = 1;
     advance(now_ps + 1);
+}
+
+void core_reset_for(int count)
+{
+    core_reset_assert();
     cycles(count);
     dut->core_reset = 0;
     advance(now_ps + 1);
@@ -952,9 +981,12 @@ void scenario_read_clear_abort()
         expect_reg(plain_counter(port, 2), 0, "third counter after the burst");
     }
 
-    // a word whose next request cannot go still clears: at a 6 ns sck period the
-    // prefetch of the second word is not answered within the first
-    host.half_ps = 3000;
+    // a word whose next request cannot go still clears. the core answers 4 to 5 core periods T after a request,
+    // so at an sck period of 0.4 T the first word is answered within its 14 clocks and the prefetch of the
+    // second is not within its 8, and at 0.2 T the first word is not answered either
+    const uint64_t late_half_ps = 2 * CORE_HALF_PS / 5;
+    const uint64_t unanswered_half_ps = CORE_HALF_PS / 5;
+    host.half_ps = late_half_ps;
     dut->bump_index = 4;
     dut->bump = 1;
     Reply late = read_burst(0x0B, clear_counter(port, 4), 2);
@@ -970,7 +1002,7 @@ void scenario_read_clear_abort()
 
     // the same with the transaction ending at the last data clock, so the clear
     // goes out with the next transaction, here a write
-    host.half_ps = 3000;
+    host.half_ps = late_half_ps;
     dut->bump_index = 6;
     dut->bump = 1;
     Reply single = read_burst(0x0B, clear_counter(port, 6), 1);
@@ -978,14 +1010,14 @@ void scenario_read_clear_abort()
     next_rise();
     host.half_ps = 10000;
     uint32_t single_value = single.words.empty() ? 0 : single.words[0];
-    check(single.status == 0x01 && single_value >= seed(port, 6), "single read-and-clear at a 6 ns period");
+    check(single.status == 0x01 && single_value >= seed(port, 6), "single read-and-clear with a late prefetch");
     reg_write(REG_SNAP_LENGTH, 0x0AB);
     expect_reg(REG_SNAP_LENGTH, 0x0AB, "write behind a held clear");
     expect_reg(plain_counter(port, 6), seed(port, 6) + bumps[port][6] - single_value,
                "counter cleared by the next transaction");
 
     // clocks with chip select high send a held clear too, and a fast read can follow at once
-    host.half_ps = 3000;
+    host.half_ps = late_half_ps;
     host.idle_clocks = 12;
     Reply idle = read_burst(0x0B, clear_counter(port, 7), 1);
     host.idle_clocks = 0;
@@ -997,7 +1029,7 @@ void scenario_read_clear_abort()
           "counter read right after idle clocks: status 0x%02x", after_idle.status);
 
     // a read that is not answered in the dummy clocks reports not_ready and clears nothing
-    host.half_ps = 1500;
+    host.half_ps = unanswered_half_ps;
     Reply slow = read_burst(0x0B, clear_counter(port, 8), 2);
     host.half_ps = 10000;
     check(slow.status == 0x02 && slow.words == std::vector<uint32_t>({0, 0}), "unanswered read: status 0x%02x",
@@ -1006,7 +1038,7 @@ void scenario_read_clear_abort()
     expect_reg(REG_STATUS, 0, "STATUS after read-and-clear");
 
     // the counters restart at a core reset, so a clear still held across it is dropped
-    host.half_ps = 3000;
+    host.half_ps = late_half_ps;
     Reply held = read_burst(0x0B, clear_counter(port, 9), 1);
     host.half_ps = 10000;
     check(held.status == 0x01 && held.words == std::vector<uint32_t>({seed(port, 9)}),
@@ -1073,8 +1105,7 @@ void scenario_core_reset()
     }
 
     // a read while the core is in reset gets in_reset, and its request is reported failed on release
-    dut->core_reset = 1;
-    advance(now_ps + 1);
+    core_reset_assert();
     Reply held = read_burst(0x0B, REG_ID, 1);
     check(held.status == 0x04, "status in reset 0x%02x", held.status);
     Reply held_burst = read_burst(0x0B, REG_ID, 3);
@@ -1109,8 +1140,7 @@ void scenario_core_reset()
         reg_write(REG_COMMIT, 0);
         before ^= ST_ACTIVE;
         expect_reg(REG_STATUS, before | ST_SWAP, "swap held before a core reset");
-        dut->core_reset = 1;
-        advance(now_ps + 1);
+        core_reset_assert();
         cycles(length);
         dut->core_reset = 0;
         advance(now_ps + 1);
@@ -1174,6 +1204,7 @@ void scenario_core_reset()
     table_write(0x1040, {0xE1, 0xE2});
     core_reset_for(20);
     table_write(0x1042, {0xE3});
+    await_answer();
     expect_record(first, TABLE_ENTRY, 16, dut->write_bank, {0, 0, 0xE3});
     expect_reg(REG_STATUS, before | ST_WRITE_REFUSED, "write_refused after an aborted load");
     reg_write(REG_COMMIT, 0);
@@ -1189,8 +1220,7 @@ void scenario_core_reset()
     // the first, second and third cycle, all served and ready
     for (int delay = 0; delay < 4; delay++) {
         int edge = delay == 0 ? 16 : 8;
-        dut->core_reset = 1;
-        advance(now_ps + 1);
+        core_reset_assert();
         host.before_edge = [edge, delay](int k) {
             if (k == edge) {
                 next_rise();
@@ -1213,10 +1243,10 @@ void scenario_core_reset()
 
     // a read whose request leaves in the last cycle of the reset is lost and
     // reported failed, never ready
-    dut->core_reset = 1;
-    advance(now_ps + 1);
+    core_reset_assert();
     host.after_edge = [](int k) {
         if (k == 8) {
+            check(dut->request_toggle != toggle_before_edge, "the read's request did not leave at clock 8");
             next_rise();
             dut->core_reset = 0;
             advance(now_ps + 1);
@@ -1246,10 +1276,10 @@ void scenario_core_reset()
     reg_write(REG_STATUS_CLEAR, ST_FAILED);
 
     // a request three cycles before the release is lost and reported
-    dut->core_reset = 1;
-    advance(now_ps + 1);
+    core_reset_assert();
     host.after_edge = [](int k) {
         if (k == 16) {
+            check(dut->request_toggle != toggle_before_edge, "the write's request did not leave at clock 16");
             cycles(3);
             dut->core_reset = 0;
             advance(now_ps + 1);
@@ -1488,6 +1518,7 @@ void scenario_irq()
     power_on();
     check(dut->host_irq_n == 1, "irq after power-on");
     reg_write(REG_IRQ_ENABLE, ST_ECC_SINGLE);
+    await_answer();
     check(dut->host_irq_n == 1, "irq with nothing set");
     dut->ecc_corrected = 1;
     next_rise();
@@ -1495,13 +1526,16 @@ void scenario_irq()
     cycles(2);
     check(dut->host_irq_n == 0, "irq after a corrected error");
     reg_write(REG_STATUS_CLEAR, ST_ECC_SINGLE);
+    await_answer();
     check(dut->host_irq_n == 1, "irq after STATUS_CLEAR");
     reg_write(REG_IRQ_ENABLE, ST_VALID);
+    await_answer();
     check(dut->host_irq_n == 1, "irq before the first commit");
     reg_write(REG_COMMIT, 0);
     settle_swap();
     check(dut->host_irq_n == 0, "irq on tables_valid");
     reg_write(REG_IRQ_ENABLE, 0);
+    await_answer();
     check(dut->host_irq_n == 1, "irq after disable");
 }
 
@@ -1586,8 +1620,10 @@ void scenario_statistics()
     expect_reg(rule_address(50, 0), 0, "first word of a cut rule burst");
     expect_reg(rule_address(50, 1), rule_value(50, 1), "second word of a cut rule burst");
 
-    // rule counts survive a core reset, so a clear held across one still applies
-    host.half_ps = 7000;
+    // rule counts survive a core reset, so a clear held across one still applies. a rule read answered after 8
+    // cycles takes 11 to 12 core periods, so at an sck period of one core period the first word is answered
+    // within its 14 clocks and the prefetch of the second is not within its 8
+    host.half_ps = CORE_HALF_PS;
     Reply held = read_burst(0x0B, rule_clear_address(60, 1), 1);
     host.half_ps = 10000;
     check(held.ready(0) && held.words[0] == rule_value(60, 1), "rule read-and-clear before a core reset");
@@ -1897,16 +1933,19 @@ void scenario_mdio()
 {
     power_on();
     reg_write(REG_MDIO_COMMAND, 1u << 26 | 0x05u << 21 | 0x0Au << 16 | 0x1234);
+    await_answer();
     check(dut->mdio_starts == 1 && dut->mdio_last_command == (1u << 26 | 0x05u << 21 | 0x0Au << 16 | 0x1234),
           "mdio read command reached the master as 0x%07x", unsigned(dut->mdio_last_command));
     uint32_t busy = reg_read(REG_MDIO_STATUS);
     check(busy >> 31 == 1, "MDIO_STATUS 0x%08x while a frame runs", busy);
     reg_write(REG_MDIO_COMMAND, 0x1F << 21 | 0x1F << 16 | 0xFFFF);
+    await_answer();
     check(dut->mdio_starts == 1, "a command while busy started a frame");
     cycles(220);
     expect_reg(REG_MDIO_STATUS, 0x000C0000 | 0x05 << 11 | 0x0A << 6 | 0x2B, "MDIO_STATUS after a read");
 
     reg_write(REG_MDIO_COMMAND, 0x13u << 21 | 0x1Du << 16 | 0xBEEF);
+    await_answer();
     check(dut->mdio_starts == 2 && dut->mdio_last_command == (0x13u << 21 | 0x1Du << 16 | 0xBEEF),
           "mdio write command reached the master as 0x%07x", unsigned(dut->mdio_last_command));
     cycles(220);

@@ -12,6 +12,8 @@ module host_unit (
     input  wire [3:0]   io_in,
     output wire [3:0]   io_out,
     output wire [3:0]   io_release,
+    output wire         request_toggle,
+    output wire         acknowledge_toggle,
 
     input  wire         bump,
     input  wire [2:0]   bump_port,
@@ -80,12 +82,10 @@ module host_unit (
     output wire         host_irq_n
 );
 
-    wire        request_toggle;
     wire [1:0]  request_kind;
     wire [23:0] request_address;
     wire [31:0] request_data;
     wire        request_clear;
-    wire        acknowledge_toggle;
     wire [31:0] response_data;
     wire        response_failed;
     wire        response_empty;

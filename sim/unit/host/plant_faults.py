@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Builds the host unit test on copies of the RTL with one fault each and fails unless every fault is caught."""
+"""Builds the host unit test on copies of the RTL with one fault each and fails unless every fault is caught
+by a scenario that passes without it."""
 
 import argparse
+import json
 import os
 import shutil
 import subprocess
@@ -124,30 +126,55 @@ SOURCES = ["rtl/lib/sync_bit.v", "rtl/host/qspi_slave.v", "rtl/host/table_loader
            "rtl/lib/ram_sdp.v", "rtl/stats/rule_stats.v", "sim/unit/host/host_unit.v", "sim/unit/host/host_tb.cpp"]
 
 
-def run_fault(build, core_khz, fault):
-    name, path, original, faulty, scenario = fault
-    edits = original if isinstance(original, list) else [(original, faulty)]
+def build_copy(build, core_khz, name, path, edits):
     root = os.path.join(build, name)
     shutil.rmtree(root, ignore_errors=True)
     for source in SOURCES:
         os.makedirs(os.path.join(root, os.path.dirname(source)), exist_ok=True)
         shutil.copy(source, os.path.join(root, source))
-    target = os.path.join(root, path)
-    text = open(target).read()
-    for original, faulty in edits:
-        if text.count(original) != 1:
-            return name, False, "original text not found exactly once in " + path
-        text = text.replace(original, faulty)
-    open(target, "w").write(text)
+    if path:
+        target = os.path.join(root, path)
+        text = open(target).read()
+        for original, faulty in edits:
+            if text.count(original) != 1:
+                return None, "original text not found exactly once in " + path
+            text = text.replace(original, faulty)
+        open(target, "w").write(text)
 
     command = ["timeout", "600", "verilator", "--cc", "--exe", "--build", "-j", "1", "-Wno-fatal",
                "--top-module", "host_unit", "-Mdir", os.path.join(root, "obj"), "-o", "Vhost_unit",
                "-CFLAGS", "-O1 -DCORE_CLK_KHZ=%d" % core_khz] + [os.path.join(root, source) for source in SOURCES]
     built = subprocess.run(command, capture_output=True, text=True)
     if built.returncode != 0:
-        return name, False, "does not build: " + built.stderr.strip().splitlines()[-1]
-    ran = subprocess.run(["timeout", "120", os.path.join(root, "obj", "Vhost_unit"), "--scenario", scenario],
-                         capture_output=True, text=True)
+        return None, "does not build: " + built.stderr.strip().splitlines()[-1]
+    return os.path.join(root, "obj", "Vhost_unit"), ""
+
+
+def run_scenario(binary, scenario):
+    return subprocess.run(["timeout", "120", binary, "--scenario", scenario], capture_output=True, text=True)
+
+
+# a scenario that fails without a fault would count every fault as caught
+def check_baseline(build, core_khz, name="no_fault", path=None, edits=()):
+    binary, error = build_copy(build, core_khz, name, path, edits)
+    if not binary:
+        return [name + " " + error]
+    failing = []
+    for scenario in sorted(set(fault[-1] for fault in FAULTS)):
+        ran = run_scenario(binary, scenario)
+        if ran.returncode != 0:
+            first = next((line for line in ran.stderr.splitlines() if line.startswith("FAIL")), "")
+            failing.append("%s fails without a fault (exit %d): %s" % (scenario, ran.returncode, first))
+    return failing
+
+
+def run_fault(build, core_khz, fault):
+    name, path, original, faulty, scenario = fault
+    edits = original if isinstance(original, list) else [(original, faulty)]
+    binary, error = build_copy(build, core_khz, name, path, edits)
+    if not binary:
+        return name, False, error
+    ran = run_scenario(binary, scenario)
     if ran.returncode == 1 and "FAILED" in ran.stdout:
         first = next((line for line in ran.stderr.splitlines() if line.startswith("FAIL")), "")
         return name, True, "caught by %s: %s" % (scenario, first)
@@ -157,10 +184,24 @@ def run_fault(build, core_khz, fault):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--core-khz", type=int, required=True, help="core clock of the image")
+    parser.add_argument("--bench-edit", help="json file with an edit of one source, whose scenarios are run alone")
     parser.add_argument("build", nargs="?", default="build/host/planted")
     arguments = parser.parse_args()
     build = arguments.build
     os.makedirs(build, exist_ok=True)
+    if arguments.bench_edit:
+        edit = json.load(open(arguments.bench_edit))
+        failing = check_baseline(build, arguments.core_khz, "bench_edit", edit["path"],
+                                 [(edit["original"], edit["faulty"])])
+        for line in failing:
+            print(line)
+        return 1 if failing else 0
+    failing = check_baseline(build, arguments.core_khz)
+    for line in failing:
+        print(line)
+    if failing:
+        print("%d scenarios fail without a planted fault" % len(failing))
+        return 1
     with ThreadPoolExecutor(max_workers=2) as pool:
         results = list(pool.map(lambda fault: run_fault(build, arguments.core_khz, fault), FAULTS))
     missed = 0

@@ -472,16 +472,29 @@ buffer whose ring word ``i`` is a hash of ``i`` and which restarts at
 ``RING_READ`` on ``ring_read_written``. The testbench checks every word of
 every read: a word is either correct, or flagged and zero, and every word after
 a flagged one repeats its status. It drives them through the pins with a mode 0
-host model, core_clk at the core clock of the image, which make reads from
-the core PLL as ``CORE_CLK_KHZ`` (80 MHz) so that the test is built anew
-whenever the PLL setting changes, and SCK at 50 MHz. At every rising edge it
-checks that the four release registers agree and that no line is driven while
-the host drives, and with chip select high that every line is released. The
-device starts every register at its set or reset value, so the release
-registers come up released, while in the model they do so only at a rising
-edge of chip select, which the host model therefore raises out of its own
-power-up. Every scenario ends with a correct access and compares the result
-against values the testbench derives itself.
+host model, core_clk at the core clock of the image, which make reads from the
+core PLL as ``CORE_CLK_KHZ`` (80 MHz) so that the test is built anew whenever
+the PLL setting changes, and SCK at 50 MHz. At every rising edge it checks that
+the four release registers agree and that no line is driven while the host
+drives, and with chip select high that every line is released. The device
+starts every register at its set or reset value, so the release registers come
+up released, while in the model they do so only at a rising edge of chip
+select, which the host model therefore raises out of its own power-up. Every
+scenario ends with a correct access and compares the result against values the
+testbench derives itself.
+
+The testbench counts every wait on the core side in core cycles, so that each
+check tests the same thing when the core clock changes. A check of the core
+side after a transaction, and a core reset asserted between transactions, wait
+for the fifth core edge after the last SCK edge, by which the core answers a
+request (see Request crossing), and the testbench checks there that the request
+has been answered. The host's own time after its last clock is not used,
+because it spans fewer core cycles at a slower core clock. The SCK periods that
+must leave a word late are derived from the core period ``T``. The core answers
+a request 4 to 5 periods after it, so at ``0.4 * T`` the first word of a read
+is answered and the prefetch of the second is not, and at ``0.2 * T`` the first
+word is not answered either. A rule read that is answered after 8 cycles takes
+11 to 12 periods, which places its period at ``T``.
 
 ============================  ==============================================================
 Scenario                      Content
@@ -497,25 +510,27 @@ qspi_abort                    register, commit and table writes and reads cut at
                               with SCK low and high, each followed at once by a checked access
 read_clear_abort              read-and-clear cut at every clock while the counter increments,
                               a burst cut in its second word, a whole burst, a clear held
-                              at a 6 ns SCK period because the next request could not go (in
-                              a burst, at the end of a transaction, sent with chip select
-                              high), an unanswered read, a clear held across a core reset,
+                              at an SCK period of ``0.4 * T`` because the next request could
+                              not go (in a burst, at the end of a transaction, sent with chip
+                              select high), an unanswered read at ``0.2 * T``, a clear held
+                              across a core reset,
                               short core resets at clocks 30 to 35 of a burst
 core_reset                    reset with a request in flight at both toggle parities, reads in
                               reset, after a commit, after a read-and-clear, a swap and a load
                               cut by reset, a reset between answer and status byte or inside a
                               burst, requests in the first three core cycles after the release
-                              (all ready), a read in the last cycle before it and a read lost
-                              in a reset that ends before its status byte (both 0x08), and a
-                              write three cycles before the release
+                              (all ready), a read whose request leaves in the last cycle of the
+                              reset and a read lost in a reset that ends before its status byte
+                              (both 0x08), and a write whose request leaves three cycles before
+                              the release, each request checked to leave at its clock
 irq                           sticky and state sources, enable and clear
 sck_limit                     register and counter bursts at an SCK period of 13.0 ns, and
                               counter bursts at 3 to 12 ns with every late word flagged
 statistics                    rule words at every answer delay from 1 to 8 cycles, bursts up
                               to rule 2047 and beyond, an answer after 10 cycles (0x02),
                               bursts at 8 to 18 ns with late words flagged, read-and-clear
-                              bursts while the rule counts, a cut burst, a clear held across
-                              a core reset and still applied
+                              bursts while the rule counts, a cut burst, a clear held at an
+                              SCK period of ``T`` across a core reset and still applied
 mdio                          read and write commands, a command while busy, read data,
                               ``phy_int_n`` through its flops
 capture                       empty ring, bursts to the end of the available words, bursts
@@ -552,38 +567,15 @@ with ``5 * 11.1 / 6 = 9.3`` ns for the zero-delay model. Its counter bursts
 alone passed at 7.0 ns and failed at 6.8 ns, against ``5 * 11.1 / 8 = 6.9`` ns.
 ``make unit-host-planted`` rebuilds the test on copies of the RTL, each with
 one planted fault, at the same core clock as ``unit-host``, and fails unless
-every fault makes its scenario fail.
+every fault makes its scenario fail. It first runs each of those scenarios
+without a fault and stops if one fails, since such a scenario would count every
+fault as caught. A bench edited so that its ``irq`` scenario fails on its own
+must be reported there.
 
-At 80 MHz four of the 459,086 checks of ``unit-host`` fail (``make unit-host``
-on 15d2dc8), each taken at a fixed point of the host's SCK timing that was
-placed with core_clk at 90 MHz.
-
-=============  =====================================================================
-Scenario       Check that fails at 80 MHz
-=============  =====================================================================
-core_reset     ``STATUS`` read after a 20-cycle core reset that follows a completed
-               read at once reports ``request_failed`` (0x22, 0x02 expected)
-core_reset     a read whose request leaves in the last cycle of a core reset is
-               answered 0x01, where the test expects it lost (0x08)
-irq            ``host_irq_n`` still low at the end of the write that disables the
-               interrupt
-mdio           the MDIO write command has not reached the master at the end of
-               its register write
-=============  =====================================================================
-
-The second is an outcome that the First access after each reset section of the
-Interface chapter allows, since the request reaches the core after the release.
-The other three look at the core side at a fixed time after the host's
-transaction ends, which the interface does not bound, and at 80 MHz the request
-or its effect has not arrived there yet. With three core cycles added before
-each check, the ``STATUS``, ``irq`` and ``mdio`` checks pass. The test is kept
-as it is, and these checks stay failing until each is placed by the core clock.
-
-``unit-host-planted`` catches all 39 faults at 80 MHz (on 2b42db6), but four of
-them are caught first by a check that fails without any fault:
-``irq_ignores_enable`` by the ``irq`` check above, and ``swap_kept_in_reset``,
-``reset_flag_a_cycle_late`` and ``failed_as_in_reset`` by the ``STATUS`` check.
-Their catch is therefore not shown at 80 MHz.
+On 7cd711d ``make unit-host`` passes 832,741 checks at 80 MHz and 831,889 at
+90 MHz (``make unit-host CORE_CLK_KHZ=90000``). ``make unit-host-planted``
+catches all 41 faults at both clocks, each by a scenario that passes without
+it.
 
 MDIO master
 -----------

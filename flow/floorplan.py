@@ -123,6 +123,26 @@ for (lane, unit), (row, first) in UNIT_PLAN.items():
     units += 1
 print("floorplan: block RAMs of %d transition units locked" % units)
 
+# Each entry check reads its four entry table block RAMs together. Left free they spread along
+# rows 70 and 82 up to 52 columns apart, so each check gathered its entry words across the lane
+# beside the key select, where the routes that turned upward kept their last overuse (runs 56,
+# 58 and 59). Each table takes one column group of row 70 below its lane's slot groups, which let
+# six of eight routes finish where one of four had (runs 60 and 61).
+ENTRY_GROUPS = {0: 1, 1: 7}
+tables = 0
+for lane, first in ENTRY_GROUPS.items():
+    for table in range(4):
+        prefix = "u_core.lanes[%d].u_lane.u_classifier.entry_tables[%d].entries." % (lane, table)
+        rams = sorted(name for name in block_rams if name.startswith(prefix))
+        if not rams:
+            continue
+        if len(rams) != 4:
+            raise RuntimeError("floorplan: entry table %d of lane %d has block RAMs %s" % (table, lane, rams))
+        for name, x in zip(rams, ebr_groups[first + table]):
+            ctx.cells[name].setAttr("BEL", ebr_bels[(x, ebr_rows[2])])
+        tables += 1
+print("floorplan: block RAMs of %d entry tables locked" % tables)
+
 # The classifier's key select is split into four slot groups per lane, each placed in a square of
 # its own below its lane's parser, 12 tiles apart. Left free, both lanes packed their select and
 # field vector into about two blocks of 8 x 8 tiles, where router2 kept overuse on the tiles' local

@@ -54,11 +54,11 @@ module ipf_clocks (
         .LOCK(io_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
     );
 
-    // core pll, vco 560 MHz
+    // core pll, vco 625 MHz
     wire core_locked;
 
     (* FREQUENCY_PIN_CLKI = "25" *)
-    (* FREQUENCY_PIN_CLKOP = "80" *)
+    (* FREQUENCY_PIN_CLKOP = "78.125" *)
     (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
     EHXPLLL #(
         .PLLRST_ENA("DISABLED"),
@@ -69,12 +69,12 @@ module ipf_clocks (
         .OUTDIVIDER_MUXB("DIVB"),
         .OUTDIVIDER_MUXC("DIVC"),
         .OUTDIVIDER_MUXD("DIVD"),
-        .CLKI_DIV(5),
-        .CLKFB_DIV(16),
+        .CLKI_DIV(8),
+        .CLKFB_DIV(25),
         .FEEDBK_PATH("CLKOP"),
         .CLKOP_ENABLE("ENABLED"),
-        .CLKOP_DIV(7),
-        .CLKOP_CPHASE(6),
+        .CLKOP_DIV(8),
+        .CLKOP_CPHASE(7),
         .CLKOP_FPHASE(0)
     ) u_core_pll (
         .RST(1'b0), .STDBY(1'b0),

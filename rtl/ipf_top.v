@@ -1,7 +1,7 @@
 `default_nettype none
 
 module ipf_top #(
-    parameter CORE_CLK_KHZ = 80000
+    parameter CORE_CLK_KHZ = 78125
 ) (
     input  wire        ref_clk,
     input  wire        reset_n,

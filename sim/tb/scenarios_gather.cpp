@@ -32,13 +32,13 @@ uint64_t latency_length_bound(size_t length)
 }
 
 // Totals of the Latency section by core clock in kHz, those of 90 and 80 MHz from its table and
-// that of 81.25 MHz from its formula for X + B, whose worst is 48 at 69 bytes there.
+// those of 81.25 and 78.125 MHz from its formula for X + B, whose worst is 48 at both.
 struct LatencyTotal {
     uint64_t khz;
     int cycles;
 };
 
-constexpr LatencyTotal kLatencyTotals[] = {{90000, 272}, {81250, 273}, {80000, 273}};
+constexpr LatencyTotal kLatencyTotals[] = {{90000, 272}, {81250, 273}, {80000, 273}, {78125, 273}};
 
 uint64_t latency_total_bound()
 {

@@ -75,10 +75,17 @@ module qspi_slave (
     reg [39:0] shift_out;
     reg [7:0]  last_status;
 
+    // The host leaves 3.7 ns of setup at the pins, so each qspi_io bit reaches its flip-flops
+    // through at most one LUT. The clocks that take the last nibble of the address and of a write
+    // word are therefore flagged one clock ahead, and the command is decoded from the shift
+    // register one clock after its last nibble, where nothing depends on it yet.
+    reg        address_end;
+    reg        write_end;
+
     reg [27:0] shift_in;
     reg [31:0] sent_word;
 
-    wire [7:0]  command_byte = {shift_in[3:0], io_in};
+    wire [7:0]  command_byte = shift_in[7:0];
     wire [23:0] address_word = {shift_in[19:0], io_in};
     wire [31:0] data_word    = {shift_in, io_in};
 
@@ -114,9 +121,9 @@ module qspi_slave (
     reg  [23:0] clear_address;
 
     wire word_done      = word_decision && word_valid;
-    wire first_slot     = (phase == PHASE_ADDRESS && count == 4'd5 && is_read) || (phase == PHASE_DUMMY && !issued && !first_decision);
+    wire first_slot     = (address_end && is_read) || (phase == PHASE_DUMMY && !issued && !first_decision);
     wire issue_first    = first_slot && channel_idle && !clear_pending && !clear_lost;
-    wire issue_write    = phase == PHASE_WRITE && count == 4'd7 && channel_idle && !clear_pending && !clear_lost;
+    wire issue_write    = write_end && channel_idle && !clear_pending && !clear_lost;
     wire issue_next     = (first_decision || word_done) && ready;
     wire issue_clear    = clear_pending && channel_idle && !clear_lost && core_up;
     wire issue_any      = issue_first || issue_write || issue_next || issue_clear;
@@ -127,6 +134,8 @@ module qspi_slave (
             phase       <= PHASE_COMMAND;
             count       <= 4'd0;
             kind        <= KIND_READ;
+            address_end <= 1'b0;
+            write_end   <= 1'b0;
             address     <= 24'd0;
             issued      <= 1'b0;
             word_valid  <= 1'b0;
@@ -134,30 +143,36 @@ module qspi_slave (
             shift_out   <= 40'd0;
             last_status <= 8'd0;
         end else begin
-            count     <= count + 4'd1;
-            shift_out <= {shift_out[35:0], 4'd0};
+            count       <= count + 4'd1;
+            shift_out   <= {shift_out[35:0], 4'd0};
+            address_end <= phase == PHASE_ADDRESS && count == 4'd4;
+            write_end   <= phase == PHASE_WRITE && count == 4'd6;
 
             case (phase)
             PHASE_COMMAND:
                 if (count == 4'd1) begin
                     count <= 4'd0;
                     phase <= PHASE_ADDRESS;
+                end
+
+            PHASE_ADDRESS: begin
+                if (count == 4'd0)
                     case (command_byte)
                     8'h02: kind <= KIND_WRITE;
                     8'h0B: kind <= KIND_READ;
                     8'h12: kind <= KIND_TABLE;
                     8'h1B: kind <= KIND_CAPTURE;
-                    default: phase <= PHASE_IGNORE;
+                    default: begin
+                        count <= 4'd0;
+                        phase <= PHASE_IGNORE;
+                    end
                     endcase
+                if (address_end) begin
+                    count  <= 4'd0;
+                    issued <= issue_first;
+                    phase  <= is_read ? PHASE_DUMMY : PHASE_WRITE;
                 end
-
-            PHASE_ADDRESS:
-                if (count == 4'd5) begin
-                    count   <= 4'd0;
-                    address <= address_word;
-                    issued  <= issue_first;
-                    phase   <= is_read ? PHASE_DUMMY : PHASE_WRITE;
-                end
+            end
 
             // a first request that found the channel busy goes as soon as it is free
             PHASE_DUMMY:
@@ -165,10 +180,8 @@ module qspi_slave (
                     issued <= 1'b1;
 
             PHASE_WRITE:
-                if (count == 4'd7) begin
-                    count   <= 4'd0;
-                    address <= next_address;
-                end
+                if (write_end)
+                    count <= 4'd0;
 
             PHASE_IGNORE:
                 count <= 4'd0;
@@ -176,13 +189,18 @@ module qspi_slave (
             default: ;
             endcase
 
+            // address, its last nibble from the pins
+            if (address_end)
+                address <= address_word;
+            else if (write_end || first_decision || word_decision)
+                address <= next_address;
+
             // every word of a read goes out behind its own status byte, decided
             // at the last clock before it
             if (first_decision || word_decision) begin
                 count       <= 4'd0;
                 phase       <= PHASE_READ;
                 drive       <= 1'b1;
-                address     <= next_address;
                 issued      <= issue_next;
                 word_valid  <= ready;
                 last_status <= status_byte;
@@ -225,6 +243,19 @@ module qspi_slave (
             clear_resent <= resend || (clear_resent && !channel_idle);
         end
 
+    // Only the first request of a read and a write request take a nibble from the pins, each
+    // only when no clear is held, so the choice depends on flip-flops alone. The choice and the
+    // other contents are kept as nets of their own, which leaves one LUT between each pin and
+    // the held request.
+    (* keep *) wire address_from_pins = address_end && is_read && !clear_pending;
+    (* keep *) wire data_from_pins    = write_end && !clear_pending;
+
+    (* keep *) wire [23:0] other_address = issue_first || issue_write ? address :
+                                           issue_clear ? clear_address : next_address;
+    (* keep *) wire [31:0] other_data    = issue_first ? (kind == KIND_CAPTURE ? CAPTURE_RESTART | CAPTURE_FETCH : 32'd0) :
+                                           (issue_clear ? clear_kind : kind) != KIND_CAPTURE ? sent_word :
+                                           issue_clear ? 32'd0 : CAPTURE_FETCH;
+
     // held request, changed only while the channel is idle. a request sent
     // again keeps its contents
     always @(posedge sck or posedge power_on_reset)
@@ -239,13 +270,8 @@ module qspi_slave (
         else if (issue_any) begin
             request_toggle  <= ~request_toggle;
             request_kind    <= issue_clear ? clear_kind : kind;
-            request_address <= issue_first ? (phase == PHASE_ADDRESS ? address_word : address) :
-                               issue_write ? address :
-                               issue_clear ? clear_address : next_address;
-            request_data    <= issue_write ? data_word :
-                               issue_first ? (kind == KIND_CAPTURE ? CAPTURE_RESTART | CAPTURE_FETCH : 32'd0) :
-                               (issue_clear ? clear_kind : kind) != KIND_CAPTURE ? sent_word :
-                               issue_clear ? 32'd0 : CAPTURE_FETCH;
+            request_address <= address_from_pins ? address_word : other_address;
+            request_data    <= data_from_pins ? data_word : other_data;
             request_clear   <= issue_clear || word_done;
         end
 

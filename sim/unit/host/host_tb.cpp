@@ -1593,6 +1593,39 @@ void scenario_statistics()
     cycles(3);
     expect_reg(rule_address(60, 1), rule_value(60, 1), "a rule clear held across a core reset");
     expect_reg(rule_address(60, 1), 0, "rule bytes cleared across a core reset");
+
+    // The held clear leaves three or four clocks after the core reset ends, here in the next
+    // read or write, with the release swept across its address and data clocks. A clear that
+    // goes at the last address clock of a read or the last clock of a write word must keep its
+    // own address and amount, and the write word is then dropped.
+    for (bool write : {false, true})
+        for (int release = 1; release <= 15; release++) {
+            int rule = 70 + 20 * write + release;
+            host.half_ps = 7000;
+            Reply first = read_burst(0x0B, rule_clear_address(rule, 1), 1);
+            host.half_ps = 10000;
+            check(first.ready(0) && first.words[0] == rule_value(rule, 1), "rule %d read-and-clear before a core reset",
+                  rule);
+            if (first.ready(0))
+                cleared[rule][1] += first.words[0];
+            dut->core_reset = 1;
+            advance(now_ps + 1);
+            cycles(5);
+            host.after_edge = [release](int k) {
+                if (k == release) {
+                    dut->core_reset = 0;
+                    advance(now_ps + 1);
+                }
+            };
+            if (write)
+                reg_write(REG_SNAP_LENGTH, 0x0AB);
+            else
+                read_burst(0x0B, rule_address(rule + 1, 0), 1);
+            cycles(3);
+            expect_reg(rule_address(rule, 1), rule_value(rule, 1), write ? "a rule clear held into a write" :
+                                                                          "a rule clear held into a read");
+            reg_write(REG_STATUS_CLEAR, ST_FAILED);
+        }
     expect_reg(REG_STATUS, 0, "STATUS after rule reads");
 }
 

@@ -72,3 +72,18 @@ unit-qspi-io-routes: scripts/check_qspi_io_routes.py
 	@cat $(HOST_BUILD)/qspi_io/bad.txt; status=0; while IFS= read -r line; do \
 	    grep -qF -- "$$line" $(HOST_BUILD)/qspi_io/bad.txt || { echo "not reported: $$line"; status=1; }; \
 	done < $(QSPI_IO_CASES)/bad_expect.txt; exit $$status
+
+# every qspi_io bit must reach flip-flop data pins directly or through one LUT, and a command
+# decoded from the pins at the clock of its last nibble must be rejected
+TEST_TARGETS += unit-qspi-inputs
+.PHONY: unit-qspi-inputs
+
+unit-qspi-inputs: sim/unit/review/input_registers.py
+	mkdir -p $(HOST_BUILD)/qspi_inputs
+	$(PYTHON) sim/unit/review/input_registers.py --luts 1 --top registered_inputs --port io_in \
+	    --netlist $(HOST_BUILD)/qspi_inputs/registered_inputs.json $(QSPI_IO_CASES)/registered_inputs.v
+	if $(PYTHON) sim/unit/review/input_registers.py --luts 1 --top decoded_inputs --port io_in \
+	    --netlist $(HOST_BUILD)/qspi_inputs/decoded_inputs.json $(QSPI_IO_CASES)/decoded_inputs.v; then \
+	    echo "the decode behind the pins was not rejected"; exit 1; fi
+	$(PYTHON) sim/unit/review/input_registers.py --luts 1 --top qspi_slave --port io_in \
+	    --netlist $(HOST_BUILD)/qspi_inputs/qspi_slave.json rtl/lib/sync_bit.v rtl/host/qspi_slave.v

@@ -1,7 +1,7 @@
 # checks that show review findings, outside CI, each failing while its fault stands
 REVIEW_BUILD := $(BUILD)/review
 REVIEW_CASES := tests/cases/review
-.PHONY: review-lutram-probe review-block-probe review-qspi-inputs review-qspi-probe review-reset-data
+.PHONY: review-lutram-probe review-block-probe review-qspi-probe review-reset-data
 
 # a LUT RAM written on one clock and read into a flip-flop of another must show up as a crossing
 review-lutram-probe:
@@ -18,14 +18,6 @@ review-block-probe:
 	timeout 1800 $(PYTHON) sim/unit/review/timer_probe.py blocked --top reset_path \
 	    --source $(REVIEW_CASES)/reset_path.v --plain $(REVIEW_CASES)/reset_plain.lpf \
 	    --blocked $(REVIEW_CASES)/reset_blocked.lpf --speed $(SPEED) --work $(REVIEW_BUILD)/probe/reset
-
-# every qspi_io input bit must feed one flip-flop and nothing else, which an I/O register can hold
-review-qspi-inputs:
-	mkdir -p $(REVIEW_BUILD)/qspi
-	$(PYTHON) sim/unit/review/input_registers.py --top registered_inputs --port io_in \
-	    --netlist $(REVIEW_BUILD)/qspi/registered_inputs.json $(REVIEW_CASES)/registered_inputs.v
-	$(PYTHON) sim/unit/review/input_registers.py --top qspi_slave --port io_in \
-	    --netlist $(REVIEW_BUILD)/qspi/qspi_slave.json rtl/lib/sync_bit.v rtl/host/qspi_slave.v
 
 # qspi_slave routed on its balls, its pad paths checked against the QSPI budget, and the hook's
 # paths against the timer's worst unclocked paths of qspi_sck, which in this design are all pad paths

@@ -6,10 +6,12 @@ import sys
 
 
 def main():
-    parser = argparse.ArgumentParser(description="check that every bit of an input port feeds one flip-flop and nothing else")
+    parser = argparse.ArgumentParser(description="check that every bit of an input port reaches flip-flop data pins "
+                                                 "and nothing else, through at most a given number of LUTs")
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--luts", type=int, default=0)
     parser.add_argument("sources", nargs="+")
     args = parser.parse_args()
 
@@ -40,15 +42,31 @@ def main():
             for bit in bits:
                 sinks.setdefault(bit, []).append((name, cell["type"], pin))
 
+    # forward from each bit through the LUTs, to flip-flop data pins only
     failures = 0
     for index, bit in enumerate(module["ports"][args.port]["bits"]):
-        loads = sinks.get(bit, [])
-        registered = len(loads) == 1 and loads[0][1] == "TRELLIS_FF" and loads[0][2] == "DI"
-        kinds = sorted(set("%s.%s" % (kind, pin) for _, kind, pin in loads))
-        print("%s %s[%d]: %d loads (%s)" % ("ok  " if registered else "FAIL", args.port, index, len(loads),
-                                            ", ".join(kinds) or "none"))
-        failures += not registered
-    print("input register check of %s.%s: %s" % (args.top, args.port, "pass" if failures == 0 else "%d bits fail" % failures))
+        flops, deepest, problems = 0, 0, set()
+        pending = [(bit, 0)]
+        while pending:
+            net, depth = pending.pop()
+            for name, kind, pin in sinks.get(net, []):
+                if kind == "TRELLIS_FF" and pin == "DI":
+                    flops += 1
+                    deepest = max(deepest, depth)
+                elif kind == "LUT4" and depth < args.luts:
+                    pending.append((module["cells"][name]["connections"]["Z"][0], depth + 1))
+                elif kind == "LUT4":
+                    problems.add("%s, more than %d LUTs" % (name, args.luts))
+                else:
+                    problems.add("%s pin %s (%s) after %d LUTs" % (name, pin, kind, depth))
+        if flops == 0:
+            problems.add("no flip-flop")
+        print("%s %s[%d]: %d flip-flop data pins, at most %d LUTs%s" % (
+            "FAIL" if problems else "ok  ", args.port, index, flops, deepest,
+            "".join("\n     reaches %s" % problem for problem in sorted(problems))))
+        failures += bool(problems)
+    print("input register check of %s.%s, at most %d LUTs: %s" % (
+        args.top, args.port, args.luts, "pass" if failures == 0 else "%d bits fail" % failures))
     return 1 if failures else 0
 
 

@@ -27,6 +27,32 @@ if dq_pads:
     for row in sorted(set(loc.y for loc in dq_pads.values())):
         regions["sdram_pads_%d" % row] = (max(left - 18, 0), max(row - 4, 0), right, min(row + 4, 95))
 
+# The qspi_io inputs reach their flip-flops through at most one LUT and must arrive within the
+# 3.7 ns of setup that the host leaves at the pins. No clock constraint holds those cells near
+# the pads, so the LUTs and flip-flops that each pad feeds go within 6 columns and rows of the
+# QSPI balls.
+qspi_pads = []
+for name, cell in ctx.cells:
+    if str(cell.type) != "TRELLIS_IO" or "BEL" not in cell.attrs:
+        continue
+    for port, info in cell.ports:
+        if port == "B" and info.net is not None and re.fullmatch(r"qspi_io\[\d\]", info.net.name):
+            qspi_pads.append(cell)
+qspi_cells = set()
+if qspi_pads:
+    corners = [ctx.getBelLocation(str(cell.attrs["BEL"])) for cell in qspi_pads]
+    regions["qspi_pads"] = (max(min(loc.x for loc in corners) - 6, 0), max(min(loc.y for loc in corners) - 6, 0),
+                            min(max(loc.x for loc in corners) + 6, 126), min(max(loc.y for loc in corners) + 6, 95))
+for pad in qspi_pads:
+    for user in pad.ports["O"].net.users:
+        if str(user.cell.type) == "TRELLIS_FF":
+            qspi_cells.add(user.cell.name)
+        elif str(user.cell.type) == "TRELLIS_COMB" and user.cell.ports["F"].net is not None:
+            qspi_cells.add(user.cell.name)
+            for load in user.cell.ports["F"].net.users:
+                if str(load.cell.type) == "TRELLIS_FF":
+                    qspi_cells.add(load.cell.name)
+
 
 def dq_bit(name, cell):
     if name.startswith("u_sdram_io.dq["):
@@ -161,7 +187,9 @@ for name, cell in ctx.cells:
     if cell_type not in placeable + ("DP16KD",) or "BEL" in cell.attrs:
         continue
     group = re.match(r"u_core\.lanes\[(\d)\]\.u_lane\.u_classifier\.slot_groups\[(\d)\]\.", name)
-    if name.startswith(("u_sdram_io.data_out", "u_sdram_io.dq[")) and cell_type == "TRELLIS_FF" and dq_pads:
+    if name in qspi_cells:
+        region = "qspi_pads"
+    elif name.startswith(("u_sdram_io.data_out", "u_sdram_io.dq[")) and cell_type == "TRELLIS_FF" and dq_pads:
         region = "sdram_pads_%d" % dq_pads[dq_bit(name, cell)].y
     elif group:
         region = "lane%s_group%s" % group.groups()

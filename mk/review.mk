@@ -19,9 +19,10 @@ review-block-probe:
 	    --source $(REVIEW_CASES)/reset_path.v --plain $(REVIEW_CASES)/reset_plain.lpf \
 	    --blocked $(REVIEW_CASES)/reset_blocked.lpf --speed $(SPEED) --work $(REVIEW_BUILD)/probe/reset
 
-# qspi_slave routed on its balls, its pad paths checked against the QSPI budget, and the hook's
-# paths against the timer's worst unclocked paths of qspi_sck, which in this design are all pad paths
-review-qspi-probe: flow/qspi_io_delays.py
+# qspi_slave placed with the floorplan and routed on its balls, its pad paths checked against the
+# QSPI budget, and the hook's paths against the timer's worst unclocked paths of qspi_sck, which in
+# this design are all pad paths
+review-qspi-probe: flow/qspi_io_delays.py flow/floorplan.py
 	mkdir -p $(REVIEW_BUILD)/qspi_pins
 	grep -E '"qspi_(sck|cs_n|io\[[0-3]\])"' constraints/pins.lpf > $(REVIEW_BUILD)/qspi_pins/pins.lpf
 	printf 'FREQUENCY PORT "qspi_sck" 50.000000 MHz;\nFREQUENCY PORT "core_clk" %s MHz;\n' $(CORE_MHZ) \
@@ -29,9 +30,10 @@ review-qspi-probe: flow/qspi_io_delays.py
 	timeout 600 yosys -q -p "read_verilog rtl/lib/sync_bit.v rtl/host/qspi_slave.v $(REVIEW_CASES)/qspi_pin_probe.v" \
 	    -p "synth_ecp5 -nowidelut -top qspi_pin_probe -json $(REVIEW_BUILD)/qspi_pins/probe.json"
 	QSPI_IO_SPEED=$(SPEED) QSPI_IO_DELAYS=$(REVIEW_BUILD)/qspi_pins/delays.json \
-	timeout 900 nextpnr-ecp5 $(DEVICE_FLAGS) --seed 1 --json $(REVIEW_BUILD)/qspi_pins/probe.json \
+	timeout 900 nextpnr-ecp5 $(DEVICE_FLAGS) --seed $(SEED) --json $(REVIEW_BUILD)/qspi_pins/probe.json \
 	    --lpf $(REVIEW_BUILD)/qspi_pins/pins.lpf --lpf-allow-unconstrained --log $(REVIEW_BUILD)/qspi_pins/nextpnr.log \
-	    --write $(REVIEW_BUILD)/qspi_pins/routed.json --post-route flow/qspi_io_delays.py > /dev/null
+	    --placer static --pre-place flow/floorplan.py --post-route flow/qspi_io_delays.py \
+	    --write $(REVIEW_BUILD)/qspi_pins/routed.json > /dev/null
 	$(PYTHON) scripts/check_qspi_io_routes.py $(REVIEW_BUILD)/qspi_pins/delays.json \
 	    --timer-log $(REVIEW_BUILD)/qspi_pins/nextpnr.log
 

@@ -20,3 +20,21 @@ endef
 formal-sdram:
 	$(call formal_task,sdram_controller_flags,prove)
 	$(call formal_task,sdram_controller_flags,cover)
+
+# qspi_slave against its RTL before the input paths were shortened, equal at its ports from a zero
+# start, and a copy in which the pins overtake a held clear, which the proof must reject. The
+# reference comes from the repository history, so the target is not part of the tests.
+QSPI_EQUIV_BASE ?= 5ef8e0e
+QSPI_EQUIV := $(FORMAL_BUILD)/qspi_equiv
+.PHONY: formal-qspi-equiv
+
+formal-qspi-equiv: sim/unit/host/qspi_equivalence.py
+	mkdir -p $(QSPI_EQUIV)
+	git show $(QSPI_EQUIV_BASE):rtl/host/qspi_slave.v > $(QSPI_EQUIV)/reference.v
+	sed -f tests/cases/qspi_io/equiv_fault.sed rtl/host/qspi_slave.v > $(QSPI_EQUIV)/faulty.v
+	! cmp -s rtl/host/qspi_slave.v $(QSPI_EQUIV)/faulty.v
+	timeout 2000 $(PYTHON) sim/unit/host/qspi_equivalence.py --reference $(QSPI_EQUIV)/reference.v \
+	    --candidate rtl/host/qspi_slave.v --work $(QSPI_EQUIV)/tree
+	if timeout 2000 $(PYTHON) sim/unit/host/qspi_equivalence.py --reference $(QSPI_EQUIV)/reference.v \
+	    --candidate $(QSPI_EQUIV)/faulty.v --work $(QSPI_EQUIV)/faulty; then \
+	    echo "the faulty copy was not rejected"; exit 1; fi

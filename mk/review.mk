@@ -33,7 +33,7 @@ review-qspi-probe: flow/qspi_io_delays.py flow/floorplan.py
 	timeout 900 nextpnr-ecp5 $(DEVICE_FLAGS) --seed $(SEED) --json $(REVIEW_BUILD)/qspi_pins/probe.json \
 	    --lpf $(REVIEW_BUILD)/qspi_pins/pins.lpf --lpf-allow-unconstrained --log $(REVIEW_BUILD)/qspi_pins/nextpnr.log \
 	    --placer static --pre-place flow/floorplan.py --post-route flow/qspi_io_delays.py \
-	    --write $(REVIEW_BUILD)/qspi_pins/routed.json > /dev/null
+	    --write $(REVIEW_BUILD)/qspi_pins/routed.json
 	$(PYTHON) scripts/check_qspi_io_routes.py $(REVIEW_BUILD)/qspi_pins/delays.json \
 	    --timer-log $(REVIEW_BUILD)/qspi_pins/nextpnr.log
 

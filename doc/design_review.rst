@@ -21,8 +21,10 @@ DR-33 comes from a comparison of the reset rules of the SDRAM chapter with
 ``capture_core`` and is corrected. DR-35 to DR-42 come from a reading of the
 released design for unsafe crossings, resets, constraints and logic that
 decides nothing. DR-35 and DR-39 to DR-42 are corrected. DR-36 was a question,
-and the routed check of the QSPI pad paths written for it shows the inputs
-outside the budget, so it is serious and open. DR-37 and DR-38 are limits of
+and the routed check of the QSPI pad paths written for it showed the inputs
+outside the budget, so it is serious. It is corrected in the RTL and the
+floorplan and passes on the QSPI pad probe, and stays open until a full route
+has run with the check. DR-37 and DR-38 are limits of
 the timer that are stated and not corrected. DR-43 to DR-52
 come from a reading of the planned parser wire narrowing before its RTL was
 written, and are listed after the main table. All are corrected in the
@@ -358,19 +360,19 @@ DR-36    Each ``qspi_io`` input feeds four or five     serious   A post-route ho
          ``qspi_slave``, the output enable reaches               buffers and the SCK tree, and the route       rejects a delay file with
          each pad through an inverter in ``ipf_top``,            checks fail a seed outside the budget         a fault of each kind.
          and the outputs leave fabric flip-flops, so             (Specification chapter, External timing       ``make review-qspi-probe``
-         no QSPI pin has an I/O register. The QSPI               budgets). The data and a release register     on f724142, seeds 1 to 3:
-         section still assumes 1.0 and 2.0 ns of                 per line are in the I/O logic of the pads,    outputs 4.31 to 5.04 ns,
-         input setup and hold and 3.0 to 7.0 ns from             which leaves the outputs about 2 ns inside    from fabric flip-flops on
-         SCK to an output pin, and                               the assumed window. The inputs and chip       f807381 up to 7.41 ns,
-         ``check_crossings`` skips every ``<async>``             select cannot be registered there without     inputs need 4.36 to 4.82
-         path, so no run has measured them. Routed               one more clock per transaction (Host          ns of setup against 3.7,
-         alone on its balls (seed 1), ``qspi_slave``             interface chapter, Pads), so the logic        fail. No full route has
-         takes 3.85 ns from the ``qspi_io[3]`` pad               behind the inputs must be made shorter,       run with the hook, open
-         through four LUTs to a flip-flop, while                 which is not done.
-         nextpnr gives SCK 0.25 ns from its pad to
-         the clock buffer and 0.00 ns on to every
-         flip-flop. In the timer's own model the
-         input therefore needs about 3.6 ns of setup
+         no QSPI pin has an I/O register. The QSPI               budgets). The data and a release register     on e8ea39e, seeds 1 to 5:
+         section still assumes 1.0 and 2.0 ns of                 per line are in the I/O logic of the pads,    inputs need 1.78 to 1.98
+         input setup and hold and 3.0 to 7.0 ns from             which leaves the outputs about 2 ns inside    ns of setup against 3.7 ns
+         SCK to an output pin, and                               the assumed window. The inputs and chip       (4.36 to 4.82 ns on
+         ``check_crossings`` skips every ``<async>``             select cannot be registered there without     f724142), outputs 4.31 to
+         path, so no run has measured them. Routed               one more clock per transaction (Host          5.04 ns. ``make
+         alone on its balls (seed 1), ``qspi_slave``             interface chapter, Pads). Each ``qspi_io``    unit-qspi-inputs``,
+         takes 3.85 ns from the ``qspi_io[3]`` pad               bit therefore reaches its flip-flops through  ``unit-host``,
+         through four LUTs to a flip-flop, while                 one LUT at most, every decision at the clock  ``unit-host-planted`` and
+         nextpnr gives SCK 0.25 ns from its pad to               of a pin nibble is taken from flip-flops set  ``formal-qspi-equiv``
+         the clock buffer and 0.00 ns on to every                a clock ahead, and the floorplan holds the    pass. No full route has
+         flip-flop. In the timer's own model the                 cells behind the pads within six tiles of     run with the hook, open
+         input therefore needs about 3.6 ns of setup             them.
          at the pins, which leaves 0.1 ns of the 2.7
          ns margin, and the full design can place
          this logic farther from the pins. The enable

@@ -71,6 +71,8 @@ Region            Tiles                 Holds
                   pads, 18 columns to   four DQ pins on that row
                   their left and four
                   rows above and below
+``qspi_pads``     (48, 0) to (64, 6)    the LUTs and flip-flops fed by a ``qspi_io``
+                                        pad, within six tiles of the four pads
 ``lane0_group0``  (8, 60) to (19, 71)   the key select group of field slots 0 to 5
                                         of lane 0, with its picks
 ``lane0_group1``  (32, 60) to (43, 71)  the same for field slots 6 to 11
@@ -90,6 +92,15 @@ setup margin of the SDRAM chapter's pin stage, and a region of 8 columns for
 them did not legalise. One region over all the pad rows let a write data
 flip-flop sit 25 rows from its pad, 3.26 ns away (run 35 of the full-size
 record), so each pad row has a region of its own.
+
+Each ``qspi_io`` bit passes at most one LUT on its way to a flip-flop and must
+arrive within the 3.7 ns of setup that the host leaves at the pins (Host
+interface chapter, Pads). These paths carry no clock constraint, so the placer
+keeps them short only by chance. Placed alone on its balls with the static
+placer, ``qspi_slave`` needed 2.59 to 2.93 ns of setup at the pins without the
+``qspi_pads`` region and 1.78 to 1.98 ns with it (QSPI pad probe record). The
+region held 28 cells there, the four ``shift_in`` flip-flops and twelve LUT
+and flip-flop pairs.
 
 Every forwarder writes its frames into the transmit FIFO of its partner on the
 far edge, 64 bits per core cycle, so eight 64-bit words cross the die. The

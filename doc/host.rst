@@ -24,8 +24,10 @@ the falling edge, which gives the host a full half period of setup, and the
 ==============================  ===================  =============================================
 Rising edge                     Phase                Action at the edge
 ==============================  ===================  =============================================
-1, 2                            command              command decoded at 2
-3 to 8                          address              a read or capture request is issued at 8
+1, 2                            command
+3 to 8                          address              command decoded at 3 from the shift
+                                                     register, a read or capture request issued
+                                                     at 8
 9 to 23                         dummy (read)         the first request is issued at the first
                                                      edge with the channel idle, if it could not
                                                      go at 8
@@ -371,6 +373,34 @@ change only at an SCK edge, so it would lose both. The input paths are
 therefore checked after routing against the QSPI budget of the Specification
 chapter, with the output paths.
 
+The host leaves 3.7 ns of setup at the pins, and a pad that feeds a
+flip-flop directly already takes about 1.6 ns of it. Each ``qspi_io`` bit
+therefore reaches its flip-flops through one LUT at most, and the other inputs
+of that LUT do not depend on the pins. A bit feeds four flip-flops: its bit of
+``shift_in`` directly, and the low nibbles of ``address``, ``request_address``
+and ``request_data`` through one LUT each.
+
+==========================================  ==========================================
+Decision at the edge of a pin nibble        Taken from
+==========================================  ==========================================
+last address nibble, edge 8                 ``address_end``, set at edge 7
+last nibble of a write word, ``16 + 8k``    ``write_end``, set at the edge before
+held request from the pins                  ``address_end`` or ``write_end``, the kind
+                                            and ``clear_pending``, since a held clear
+                                            goes in place of the first read request
+                                            or of the write
+command                                     the shift register at edge 3, one edge
+                                            after its last nibble
+==========================================  ==========================================
+
+The choice of the request contents and the contents that do not come from the
+pins are kept as nets of their own (``address_from_pins``,
+``other_address`` and their data counterparts), so that synthesis cannot fold
+them into the LUT of a pin. Chip select reaches only the asynchronous reset
+pins of its flip-flops. No clock constraint keeps the LUTs and flip-flops
+behind the pads near them, so the floorplan holds the cells that a ``qspi_io``
+pad feeds within six tiles of the QSPI balls (Floorplan chapter, Regions).
+
 Ports
 -----
 
@@ -513,7 +543,9 @@ statistics                    rule words at every answer delay from 1 to 8 cycle
                               to rule 2047 and beyond, an answer after 10 cycles (0x02),
                               bursts at 8 to 18 ns with late words flagged, read-and-clear
                               bursts while the rule counts, a cut burst, a clear held across
-                              a core reset and still applied
+                              a core reset and still applied, and held clears whose reset ends
+                              at each of clocks 1 to 15 of the next read or write, so that
+                              some go at its last address or data clock
 mdio                          read and write commands, a command while busy, read data,
                               ``phy_int_n`` through its flops
 capture                       empty ring, bursts to the end of the available words, bursts
@@ -550,6 +582,17 @@ at a 10.0 ns period and fails at 9.0 ns, which agrees with
 pass at 7.0 ns and fail at 6.8 ns, against ``5 * 11.1 / 8 = 6.9`` ns. ``make unit-host-planted`` rebuilds the test on copies of the
 RTL, each with one planted fault, and fails unless every fault makes its
 scenario fail.
+
+``make unit-qspi-inputs`` synthesizes ``qspi_slave`` alone and fails unless
+every ``io_in`` bit reaches only flip-flop data pins, directly or through one
+LUT. ``make formal-qspi-equiv`` proves ``qspi_slave`` equal at its ports,
+clock by clock, to its RTL of 5ef8e0e, before the input paths were shortened.
+The proof takes both SCK edges and the asynchronous resets as they are
+(``clk2fflogic``), starts both copies with every flip-flop at zero, leaves
+every input free at every step and runs ``abc pdr`` through SymbiYosys. It
+also runs on a copy in which a held clear loses its address to the pins, and
+fails unless that copy is rejected. It reads the reference from the
+repository history, so it is not part of ``make test``.
 
 MDIO master
 -----------

@@ -75,10 +75,10 @@ module qspi_slave (
     reg [39:0] shift_out;
     reg [7:0]  last_status;
 
-    // The host leaves 3.7 ns of setup at the pins, so each qspi_io bit reaches its flip-flops
-    // through at most one LUT. The clocks that take the last nibble of the address and of a write
-    // word are therefore flagged one clock ahead, and the command is decoded from the shift
-    // register one clock after its last nibble, where nothing depends on it yet.
+    // the host leaves 3.7 ns of setup at the pins, so each qspi_io bit reaches its flip-flops
+    // through one LUT at most. the clocks that take the last nibble of the address and of a write
+    // word are flagged one clock ahead, and the command is decoded from the shift register one
+    // clock after its last nibble, where nothing depends on it yet
     reg        address_end;
     reg        write_end;
 
@@ -243,10 +243,10 @@ module qspi_slave (
             clear_resent <= resend || (clear_resent && !channel_idle);
         end
 
-    // Only the first request of a read and a write request take a nibble from the pins, each
-    // only when no clear is held, so the choice depends on flip-flops alone. The choice and the
+    // only the first request of a read and a write request take a nibble from the pins, each
+    // only when no clear is held, so the choice depends on flip-flops alone. the choice and the
     // other contents are kept as nets of their own, which leaves one LUT between each pin and
-    // the held request.
+    // the held request
     (* keep *) wire address_from_pins = address_end && is_read && !clear_pending;
     (* keep *) wire data_from_pins    = write_end && !clear_pending;
 

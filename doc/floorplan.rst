@@ -99,8 +99,10 @@ interface chapter, Pads). These paths carry no clock constraint, so the placer
 keeps them short only by chance. Placed alone on its balls with the static
 placer, ``qspi_slave`` needed 2.59 to 2.93 ns of setup at the pins without the
 ``qspi_pads`` region and 1.78 to 1.98 ns with it (QSPI pad probe record). The
-region held 28 cells there, the four ``shift_in`` flip-flops and twelve LUT
-and flip-flop pairs.
+region holds 28 cells, the four ``shift_in`` flip-flops and twelve LUT and
+flip-flop pairs. In a placement of the whole design they sat about 40 rows
+below their pads without it, beside the rest of ``qspi_slave``, and within six
+rows of them with it.
 
 Every forwarder writes its frames into the transmit FIFO of its partner on the
 far edge, 64 bits per core cycle, so eight 64-bit words cross the die. The

@@ -101,23 +101,33 @@ with the floorplan's line from the same command run by hand::
     qspi select recovery: worst 1.835 ns (qspi_cs_n to u_qspi.reset_flag_TRELLIS_FF_Q_CE_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_DI LSR), bound 9.7 ns
     qspi io routes: pass
 
+In a placement of the whole design (``make place-1``, the RTL of 8d07cc7 and
+the floorplan of e8ea39e) the region holds the same 28 cells, and they sit at
+``x`` = 58 to 61 and ``y`` = 4 to 6, while the rest of ``qspi_slave`` has its
+median at (63, 38). The same placement with the floorplan of 5ef8e0e put them
+at ``x`` = 52 to 58 and ``y`` = 38 to 44, about 40 rows from their pads. The
+placement took about 8 minutes either way.
+
 The timer's worst unclocked path into ``qspi_sck`` is now chip select into the
 reset pin of a flip-flop. Chip select reaches 85 fabric flip-flops and the
 four I/O logic cells, all on their reset pins.
 
 Behaviour at the ports is unchanged. ``make formal-qspi-equiv`` proves the
-``qspi_slave`` of 8d07cc7 equal to that of 5ef8e0e at every port, with both
-SCK edges and the asynchronous resets modelled and every flip-flop starting at
-zero, in 105 s (``abc pdr``), and rejects the copy of
-``tests/cases/qspi_io/equiv_fault.sed`` with a counterexample at step 83.
+``qspi_slave`` of 8d07cc7 equal to that of 5ef8e0e at every port, with both SCK
+edges and the asynchronous resets modelled and every flip-flop starting at
+zero, in 105 s (``abc pdr``), and rejects the copy that
+``tests/cases/qspi_io/equiv_fault.sed`` makes with a counterexample at step 83.
 ``make unit-host`` prints the same 25 lines, 838,912 checks, on the old and the
 new RTL, ``make unit-host-planted`` catches all 44 faults, three of them new
-(the decode clock, a held clear overtaken by the pins at the last address
-clock and at the last clock of a write word), and ``make sim``, ``make lint``
-and ``make four-state-top`` pass. Out of context at grade 7 (``make ooc-host``,
-default seed) ``qspi_slave`` reaches 178.2 MHz against 67 MHz with 343 LUTs
-and 249 flip-flops, where the RTL of 5ef8e0e, placed by hand with the same
-command, reaches 174.0 MHz with 390 LUTs and 247 flip-flops.
+(the decode clock, a held clear overtaken by the pins at the last address clock
+and at the last clock of a write word), and ``make sim``, ``make lint`` and
+``make four-state-top`` pass. ``make unit-sizes`` counts 1,299 LUTs and 1,342
+flip-flops for the host row against limits of 1,424 and 1,470, and ``make
+pack`` places all four QSPI output registers in the I/O logic as before, with
+25 SIOLOGIC cells in use. Out of context at grade 7 (``make ooc-host``, default
+seed) ``qspi_slave`` reaches 178.2 MHz against 67 MHz with 343 LUTs and 249
+flip-flops, where the RTL of 5ef8e0e, placed by hand with the same command,
+reaches 174.0 MHz with 390 LUTs and 247 flip-flops.
 
 Results
 -------
@@ -166,8 +176,8 @@ Not run or not checked
 ----------------------
 
 No full-device route has run with the hook or with the ``qspi_pads`` region,
-so the figures of the whole design are not known, nor whether the static
-placer legalises the whole design as quickly with the region. The router's
+so the figures of the whole design are not known. Its placement alone was run
+once, on seed 1. The router's
 model gives the global clock network no delay, so the real SCK insertion delay
 is in none of the figures, and the pad buffer figures are the Trellis
 database's, not measured ones. The equivalence proof starts both copies with

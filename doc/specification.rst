@@ -157,12 +157,13 @@ pass, whose release comes in its first hold cycle. With four profiles at 64
 bytes this is ``5.952e6 * 9``, or 53.6 MHz. The ``drift_64`` scenario of the
 full-rate runs measures a shortest verdict spacing of 9 cycles in both lanes.
 
-At the 81.25 MHz of release 1.0 the extractor has a margin of 1.30, the
-gatherer one of 1.37, the classifier one of 1.52 and the parser one of 1.57.
-At 80 MHz these are 1.28, 1.34, 1.49 and 1.55. At 90 MHz the classifier's
-margin is 1.68. Every lane load lies below the 76.9 MHz of the host bus, which
-is therefore the floor of the core clock, above the 71.2 MHz of the latency
-limit below.
+At the 78.125 MHz of release 2.0 the extractor has a margin of 1.25
+(``78.125 / 62.3``), the gatherer one of 1.31, the classifier one of 1.46 and
+the parser one of 1.51. At the grade 7 target of 80 MHz these are 1.28, 1.34,
+1.49 and 1.55, and at the 81.25 MHz of release 1.0 they are 1.30, 1.37, 1.52
+and 1.57. At 90 MHz the classifier's margin is 1.68. Every lane load lies below
+the 76.9 MHz of the host bus, which is therefore the floor of the core clock,
+above the 71.2 MHz of the latency limit below.
 
 Latency
 ~~~~~~~
@@ -172,7 +173,8 @@ length and of the frames ahead of it on the same egress port. The wait starts
 when the frame's last word is committed in the receive FIFO and ends when its
 first byte leaves the transmit MAC, less the time spent sending frames ahead of
 it. The bound below holds at every core clock of 71.2 MHz or more, so it covers
-release 1.0 at 81.25 MHz, grade 7 at 80 MHz and the grade 8 target of 90 MHz.
+release 2.0 at 78.125 MHz, the grade 7 target of 80 MHz, release 1.0 at
+81.25 MHz and the grade 8 target of 90 MHz.
 
 Because windows are gathered while their frames arrive, only the last beats of
 a window remain at the commit. When the gatherer keeps up with a port, the
@@ -183,7 +185,7 @@ in its own input register and one in its registered flag of words left. A read
 then waits up to four cycles in the round robin and one in the request
 register, the beat is written three cycles after the request and the read
 stage sees it one cycle later. The last beat is then usable 11 cycles after
-the synchronized commit at 80, 81.25 and 90 MHz.
+the synchronized commit at 78.125, 80, 81.25 and 90 MHz.
 
 The gatherer falls behind after the publish burst. A frame's first 8 words are
 published together once byte 64 is written, one per rx_clk cycle from 520 ns
@@ -193,7 +195,8 @@ once in four cycles, so beat ``b`` of a window is requested at the latest
 ``520 ns + 9 T + 4 b T`` after the frame's first byte (five cycles to see the
 pointer, three for the port's place in the round robin and one for the request
 register), as long as the reads stay behind the published words. That holds to
-the last beat of every window at 80 and 81.25 MHz, and up to beat 25 at 90 MHz.
+the last beat of every window at 78.125, 80 and 81.25 MHz, and up to beat 25
+at 90 MHz.
 A window of ``B`` beats (``B = ceil((L - 4) / 8)``, at most 32) ends in the
 frame's last word, written ``8 L`` ns after the first byte, and the descriptor
 follows 16 ns later. Its last beat is therefore usable
@@ -203,14 +206,16 @@ follows 16 ns later. Its last beat is therefore usable
 cycles after the synchronized commit. A burst delays the last beat but leaves
 fewer beats to extract, so the latency depends on ``X + B``, which is largest
 at the shortest frame of each ``B``, ``L = 8 B - 3``, where it is
-``528 ns / T + 6 + B (5 - 64 ns / T)``. Above 78.1 MHz (``T`` below 12.8 ns)
+``528 ns / T + 6 + B (5 - 64 ns / T)``. Above 78.125 MHz (``T`` below 12.8 ns)
 this falls with ``B`` and the worst case is ``B = 9`` (69-byte frames), with
-``X + B = 51 - 48 ns / T``, 46.7 at 90 MHz, 47.1 at 81.25 MHz and 47.2 at
-80 MHz. Below 78.1 MHz it rises with ``B`` and the worst case is ``B = 32``
-(253-byte frames), with ``X + B = 166 - 1520 ns / T``. Frames of 64 to 68
-bytes, whose whole window is in the burst, reach at most ``46 - 8 ns / T``, and
-frames whose reads catch up before their last beat reach at most the 11 cycles
-above plus 32 beats.
+``X + B = 51 - 48 ns / T``, 46.7 at 90 MHz, 47.1 at 81.25 MHz and 47.2 at 80
+MHz. Below 78.125 MHz it rises with ``B`` and the worst case is ``B = 32``
+(253-byte frames), with ``X + B = 166 - 1520 ns / T``. At 78.125 MHz itself the
+factor of ``B`` is zero, and every ``B`` gives ``528 / 12.8 + 6 = 47.25``, the
+value of both formulas there (``51 - 3.75`` and ``166 - 118.75``). Frames of 64
+to 68 bytes, whose whole window is in the burst, reach at most
+``46 - 8 ns / T``, and frames whose reads catch up before their last beat reach
+at most the 11 cycles above plus 32 beats.
 
 Results leave the parser in the order of ``frame_start``, which is the order of
 the closes, and the extractor takes them one at a time. The extraction of a
@@ -228,10 +233,10 @@ three full extractions of 34 cycles, which covers every mix of lengths.
 A parser slot is free at every close in this bound. A close that finds the nine
 slots full waits for the tenth frame back to leave, but ten frames from four
 ports include three of one port, so that frame closed at least two frame times,
-102 cycles at 80 MHz, before ``f``. ``f`` is then ready no later than that
-frame's hand-off plus 75 cycles, which is earlier, counted from ``f``'s own
-close, than the hand-off bound of the earlier frame, so the wait never sets the
-bound.
+1,280 ns or 100 cycles at 78.125 MHz, before ``f``. ``f`` is then ready no
+later than that frame's hand-off plus 75 cycles, which is earlier, counted from
+``f``'s own close, than the hand-off bound of the earlier frame, so the wait
+never sets the bound.
 
 A result is handed to the extractor only once every beat of its window has
 landed (Parser lane, Microarchitecture chapter). The parse term below already
@@ -242,22 +247,22 @@ The terms below are for the parser lane as built, a three-cycle select loop
 with nine slots (``k = 3``), and for the extractor, classifier and forwarder
 cycles given in the Microarchitecture chapter.
 
-=============================================================  ======  =========  ======
-Term                                                           90 MHz  81.25 MHz  80 MHz
-=============================================================  ======  =========  ======
-Commit pointer synchronized into core_clk                      3       3          3
-Last window beat usable after the sync, own extraction         47      48         48
-Parse after the last beat, ``24 k + 2``                        74      74         74
-Result register and the extractor's load cycle                 2       2          2
-Extraction of the frames of the other three ports, 34 each     102     102        102
-Extractor pipeline to ``fv_valid``                             4       4          4
-Extractor output held by the previous frame's lookups          5       5          5
-Classifier, ``fv_valid`` to ``verdict_valid``, ``2 n + 7``     15      15         15
-Verdict queue and forwarder to the first transmit write        4       4          4
-Forwarder behind gatherer reads on the shared read port        8       8          8
-Start threshold of the transmit MAC                            8       8          8
-Total                                                          272     273        273
-=============================================================  ======  =========  ======
+=============================================================  ======  =========  ======  ==========
+Term                                                           90 MHz  81.25 MHz  80 MHz  78.125 MHz
+=============================================================  ======  =========  ======  ==========
+Commit pointer synchronized into core_clk                      3       3          3       3
+Last window beat usable after the sync, own extraction         47      48         48      48
+Parse after the last beat, ``24 k + 2``                        74      74         74      74
+Result register and the extractor's load cycle                 2       2          2       2
+Extraction of the frames of the other three ports, 34 each     102     102        102     102
+Extractor pipeline to ``fv_valid``                             4       4          4       4
+Extractor output held by the previous frame's lookups          5       5          5       5
+Classifier, ``fv_valid`` to ``verdict_valid``, ``2 n + 7``     15      15         15      15
+Verdict queue and forwarder to the first transmit write        4       4          4       4
+Forwarder behind gatherer reads on the shared read port        8       8          8       8
+Start threshold of the transmit MAC                            8       8          8       8
+Total                                                          272     273        273     273
+=============================================================  ======  =========  ======  ==========
 
 The second term is ``X + B`` above. The extractor's pipeline takes the ring
 read of the last beat, the byte capture, the field register and the output
@@ -270,8 +275,9 @@ receive FIFO (Verdict queue and forwarder, Microarchitecture chapter), and the
 start threshold counts the eight writes that follow.
 
 The transmit pointer reaches tx_clk in three more tx_clk cycles, 24 ns, so the
-bound is ``N * T + 24 ns`` for a total of ``N`` cycles of period ``T``. Below
-78.1 MHz the total is ``225 + ceil(166 - 1520 ns / T)``.
+bound is ``N * T + 24 ns`` for a total of ``N`` cycles of period ``T``, at
+78.125 MHz ``273 * 12.8 ns + 24 ns = 3,518.4 ns``. At 78.125 MHz and below the
+total is ``225 + ceil(166 - 1520 ns / T)``.
 
 ============  ============  ============  ==================
 Core clock    Total cycles  Bound         Margin to 4 us
@@ -279,6 +285,7 @@ Core clock    Total cycles  Bound         Margin to 4 us
 90 MHz        272           3.05 us       0.95 us
 81.25 MHz     273           3.384 us      0.616 us
 80 MHz        273           3.44 us       0.56 us
+78.125 MHz    273           3.518 us      0.482 us
 71.2 MHz      283           4.00 us       0.001 us
 ============  ============  ============  ==================
 
@@ -294,10 +301,11 @@ The parse is not started before the commit. Walking the arrived part of a
 window early would not lower this bound, which already assumes that every
 transition waits for the last beat, and it would hold a parser slot through the
 reception of the frame. For 64-byte frames at line rate on four ports that is
-``5.952e6 * (37 + 11 + 78) / 80e6``, about 9.4 slots on average at 80 MHz,
-more than the lane has, against 6.6 when the slot is taken at the commit. It
-would also need a truncation rule for the final ``wlen``, which is known only
-at the end of the frame. The testbench measures the latency of every frame.
+``5.952e6 * (37 + 11 + 78) / 78.125e6``, about 9.6 slots on average at 78.125
+MHz, more than the lane has, against 6.8 when the slot is taken at the commit.
+It would also need a truncation rule for the final ``wlen``, which is known
+only at the end of the frame. The testbench measures the latency of every
+frame.
 
 Window gather protocol
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -397,11 +405,12 @@ Receive and transmit FIFOs
 
 Each FIFO holds 4 KB, 512 words of 64 bits. A receive FIFO keeps a committed
 frame of up to 1,528 bytes (whole words) until its copy ends. Meanwhile the
-next frame arrives, ``4 us * 125 MB/s = 500`` bytes during the latency and 371
-bytes during the copy of 191 words at 80 MHz, about 2.4 KB in all. The copy
-takes 2.97 us there because the gatherer may take every other cycle of the read
-port while words of the next frame arrive, one per 64 ns. The rest covers the
-time a forwarder waits for room in the partner's transmit FIFO.
+next frame arrives, ``4 us * 125 MB/s = 500`` bytes during the latency and 382
+bytes during the copy of 191 words at 78.125 MHz, about 2.4 KB in all. The copy
+takes 3.06 us there (``191 * 12.8 ns / (1 - 12.8 / 64)``), because the gatherer
+may take every other cycle of the read port while words of the next frame
+arrive, one per 64 ns. The rest covers the time a forwarder waits for room in
+the partner's transmit FIFO.
 
 A cancelled frame keeps its words until its void entry reaches the head of the
 verdict queue, and only frames of 64 bytes or more are published, so a
@@ -416,8 +425,9 @@ The forwarder starts a copy only when the transmit FIFO has room for the whole
 frame, so a transmit FIFO holds at most the frame being sent and the next one,
 3,056 bytes. The transmit MAC starts a frame when 8 words are present or the
 whole frame is. The gatherer takes at most every other cycle of the read port,
-so the forwarder writes a word at least every two cycles, 25 ns at 80 MHz,
-against one word per 64 ns on the wire, and a started frame never underruns.
+so the forwarder writes a word at least every two cycles, 25.6 ns at 78.125
+MHz, against one word per 64 ns on the wire, and a started frame never
+underruns.
 
 A link partner may send up to 200 ppm faster than tx_clk (100 ppm on each
 side). The path then gains ``125e6 * 200e-6 = 25,000`` bytes/s, and the free
@@ -663,16 +673,21 @@ rx_clk 0 to 7   125 MHz, 100 ppm  RXC pin of each PHY                  receive M
 tx_clk          125 MHz           I/O PLL, CLKOP                       transmit MACs, transmit FIFO read sides
 sdram_clk       100 MHz           I/O PLL, CLKOS                       SDRAM controller
 capture clock   100 MHz           I/O PLL, CLKOS2, lagging sdram_clk   SDRAM read data capture registers only
-core_clk        80 MHz            core PLL, CLKOP                      lanes, forwarders, statistics, register side
+core_clk        78.125 MHz        core PLL, CLKOP                      lanes, forwarders, statistics, register side
 qspi_sck        up to 50 MHz      host                                 QSPI shift and command logic
 ref_clk         25 MHz            oscillator                           PLL reference only
 ==============  ================  ===================================  ==============================================
 
-core_clk runs at 80 MHz, the grade 7 target. A setting below it may not fall
-below the floors of 76.9 MHz (host bus) and 71.2 MHz (latency sum) derived in
-this chapter. Release 1.0 runs core_clk at 81.25 MHz on grade 8, the highest
-core PLL setting that its committed seed and another seed meet, because no
-route of its RTL meets the grade 8 target of 90 MHz.
+core_clk runs at 78.125 MHz. The grade 7 target is 80 MHz, which the routes of
+three restructured trees miss on the committed seed, so it is listed as not
+met. A setting below the target may not fall below the floors of 76.9 MHz (host
+bus) and 71.2 MHz (latency sum) derived in this chapter. 78.125 MHz is the
+highest core PLL setting below 80 MHz whose output is a whole number of kHz,
+which ``CORE_CLK_KHZ`` and every testbench of the flow need. The PLL also gives
+79.17 and 78.57 MHz, but 79,166.67 and 78,571.43 kHz are not whole. Release 1.0
+runs core_clk at 81.25 MHz on grade 8, the highest core PLL setting that its
+committed seed and another seed meet, because no route of its RTL meets the
+grade 8 target of 90 MHz.
 
 No logic runs on a divided clock. MDC is a data output of the MDIO master,
 which toggles it from core_clk.
@@ -680,26 +695,29 @@ which toggles it from core_clk.
 PLL settings
 ~~~~~~~~~~~~
 
-======  ======  =====  ========  =========  ===========  =======  ===========
-PLL     Output  MHz    CLKI_DIV  CLKFB_DIV  Output DIV   VCO MHz  Phase (deg)
-======  ======  =====  ========  =========  ===========  =======  ===========
-I/O     CLKOP   125    1         5          4            500      0, feedback
-I/O     CLKOS   100                         5                     0
-I/O     CLKOS2  100                         5                     266 to 385
-Core    CLKOP   80     5         16         7            560      0, feedback
-======  ======  =====  ========  =========  ===========  =======  ===========
+======  ======  ======  ========  =========  ===========  =======  ===========
+PLL     Output  MHz     CLKI_DIV  CLKFB_DIV  Output DIV   VCO MHz  Phase (deg)
+======  ======  ======  ========  =========  ===========  =======  ===========
+I/O     CLKOP   125     1         5          4            500      0, feedback
+I/O     CLKOS   100                          5                     0
+I/O     CLKOS2  100                          5                     266 to 385
+Core    CLKOP   78.125  8         25         8            625      0, feedback
+======  ======  ======  ========  =========  ===========  =======  ===========
 
-``ecppll -i 25 -o 80`` gives the core PLL as listed, with a 5 MHz phase
-detector. Release 1.0 set it to 81.25 MHz with ``CLKI_DIV`` 4 and ``CLKFB_DIV``
-13. For the I/O PLL, ``ecppll -i 25 -o 125 --clkout1 100`` keeps the
-highest VCO for the primary output, 625 MHz, where 100 MHz is not an integer
-division and it offers 104.167 MHz instead. The I/O PLL is therefore set by
-hand to a 500 MHz VCO, the only common multiple of 125 and 100 MHz in the 400
-to 800 MHz range, with the 25 MHz reference undivided. The capture phase is derived in the
-SDRAM budget below. ref_clk enters on the dedicated input of the PLL in the
-upper left corner (ball B3), and the I/O PLL must be placed there because its
-outputs time the RGMII transmit and SDRAM pins. The core PLL then takes the
-reference through fabric routing, which adds jitter only to core_clk.
+``ecppll -i 25 -o 78.125`` gives the core PLL as listed, with a 3.125 MHz phase
+detector (``25 / 8 * 25 = 78.125``) and a VCO of ``78.125 * 8 = 625`` MHz. The
+grade 7 target of 80 MHz takes ``CLKI_DIV`` 5, ``CLKFB_DIV`` 16 and an output
+divider of 7 (560 MHz VCO), and release 1.0 set 81.25 MHz with ``CLKI_DIV`` 4
+and ``CLKFB_DIV`` 13. For the I/O PLL, ``ecppll -i 25 -o 125 --clkout1 100``
+keeps the highest VCO for the primary output, 625 MHz, where 100 MHz is not an
+integer division and it offers 104.167 MHz instead. The I/O PLL is therefore
+set by hand to a 500 MHz VCO, the only common multiple of 125 and 100 MHz in
+the 400 to 800 MHz range, with the 25 MHz reference undivided. The capture
+phase is derived in the SDRAM budget below. ref_clk enters on the dedicated
+input of the PLL in the upper left corner (ball B3), and the I/O PLL must be
+placed there because its outputs time the RGMII transmit and SDRAM pins. The
+core PLL then takes the reference through fabric routing, which adds jitter
+only to core_clk.
 
 Resets
 ~~~~~~
@@ -790,7 +808,7 @@ toggles every 8 receive cycles (64 ns), through a toggle synchronizer to the
 clock monitor in core_clk. The monitor declares the clock lost when no toggle
 arrives for 32 core cycles, and declares it good after two consecutive check
 windows of 4,096 core cycles whose toggle count lies within 2% of the count
-expected for 125 MHz (800 at 80 MHz). A 2.5 MHz or 25 MHz receive clock is
+expected for 125 MHz (819 at 78.125 MHz). A 2.5 MHz or 25 MHz receive clock is
 never good, so 10 and 100 Mb/s links stay out.
 
 On loss the monitor freezes the port's synchronized descriptor tail and
@@ -822,10 +840,10 @@ A clock loss itself counts in ``rx_clock_losses`` and in no discard counter.
 
 The drain lasts at most the latency plus one FIFO at line rate, 37 us, and runs
 while the clock is checked. A clock that returns at once is good after at most
-three windows, 154 us at 80 MHz. The port therefore rejoins within 0.2 ms of
-the clock's return, inside the 1 ms limit, and no other port sees any of it. A
-clock that returns during the drain cannot disturb it, because the receive side
-stays in reset until the drain is over.
+three windows, 157 us at 78.125 MHz (``3 * 4096 * 12.8 ns``). The port
+therefore rejoins within 0.2 ms of the clock's return, inside the 1 ms limit,
+and no other port sees any of it. A clock that returns during the drain cannot
+disturb it, because the receive side stays in reset until the drain is over.
 
 Clock crossings
 ---------------
@@ -844,8 +862,8 @@ rx_clk to core_clk, written words  receive FIFO, Gray published word   2 flops p
                                    pointer, 10 bits with the wrap bit  rx cycle, frozen with the
                                                                        descriptor tail
 rx_clk to core_clk, descriptor     LUT RAM of 32 descriptors, written  none, an entry is used three   three core_clk periods from
-reads                              on rx_clk and read without a clock  core edges or more after its   the write clock edge, 37.5 ns
-                                   by core_clk logic                   write                          at 80 MHz
+reads                              on rx_clk and read without a clock  core edges or more after its   the write clock edge, 38.4 ns
+                                   by core_clk logic                   write                          at 78.125 MHz
 core_clk to rx_clk, frames         receive FIFO, Gray release count    2 flops per bit, one step per  8.0 ns
                                    of descriptors, 6 bits              core cycle at most
 rx_clk to core_clk, activity       toggle from a counter bit           ``toggle_sync``                11.1 ns
@@ -899,16 +917,16 @@ are never sampled as one. Every Gray pointer moves by at most one step per
 cycle of its source clock. The release pointer counts released descriptors
 rather than words, because a release frees a whole frame at once. It steps once
 per ``forward_release``, and the receive side turns it into a word position
-through its own copy of each descriptor's end, written in the edge that
-writes the descriptor. rx_clk is faster than core_clk, so every step is seen.
-Held data must arrive within one destination period, because it is used no
-earlier than two destination cycles after its toggle. The 11.1 ns bounds into
-core_clk are its period at 90 MHz and are kept at 81.25 MHz, where the period
-is 12.3 ns. Between the two flops of every synchronizer the route must be below
-1.0 ns to leave the rest of the cycle for settling. ``toggle_sync`` needs its pulses
-further apart than three destination cycles, which the activity toggle (64 ns)
-and the discards (a one-byte fragment and an 8-byte gap, 80 ns) meet at every
-core clock of 72 MHz or more.
+through its own copy of each descriptor's end, written in the edge that writes
+the descriptor. rx_clk is faster than core_clk, so every step is seen. Held
+data must arrive within one destination period, because it is used no earlier
+than two destination cycles after its toggle. The 11.1 ns bounds into core_clk
+are its period at 90 MHz and are kept at 81.25 and 78.125 MHz, where the period
+is 12.3 and 12.8 ns. Between the two flops of every synchronizer the route must
+be below 1.0 ns to leave the rest of the cycle for settling. ``toggle_sync``
+needs its pulses further apart than three destination cycles, which the
+activity toggle (64 ns) and the discards (a one-byte fragment and an 8-byte
+gap, 80 ns) meet at every core clock of 72 MHz or more.
 
 External timing budgets
 -----------------------
@@ -1039,22 +1057,22 @@ acknowledge must toggle three and a half SCK periods before that edge, two for
 the synchronizer flops, one for the sampling phase and half a period from the
 status decision at the 16th rising edge to the output.
 
-==============================================================  ========  =========
-Step                                                            90 MHz    81.25 MHz
-==============================================================  ========  =========
-Request synchronized into core_clk and edge detected, 4 cycles  44.44     49.23
-Core-side access, at most 16 cycles                             177.78    196.92
-Acknowledge synchronized into qspi_sck, 3 periods               60.00     60.00
-Status decision to the output, half a period                    10.00     10.00
-Total                                                           292.22    316.15
-==============================================================  ========  =========
+==============================================================  ========  =========  ==========
+Step                                                            90 MHz    81.25 MHz  78.125 MHz
+==============================================================  ========  =========  ==========
+Request synchronized into core_clk and edge detected, 4 cycles  44.44     49.23      51.20
+Core-side access, at most 16 cycles                             177.78    196.92     204.80
+Acknowledge synchronized into qspi_sck, 3 periods               60.00     60.00      60.00
+Status decision to the output, half a period                    10.00     10.00      10.00
+Total                                                           292.22    316.15     326.00
+==============================================================  ========  =========  ==========
 
-Times are in ns. The access therefore fits in the dummy time with 13.8 ns to
-spare at the 81.25 MHz of release 1.0, and with 37.8 ns at 90 MHz. At 80 MHz,
-the grade 7 core clock, it needs 320.0 ns, and it fits the 330 ns down to a
-core clock of 76.9 MHz (20 cycles and 70 ns), which is a higher floor than the
-71.2 MHz of the latency sum. A read that is not answered in time reports
-``not_ready``.
+Times are in ns. The access therefore fits in the dummy time with 4.0 ns to
+spare at the 78.125 MHz of release 2.0 (``20 * 12.8 + 70 = 326.0``), with 13.8
+ns at the 81.25 MHz of release 1.0, and with 37.8 ns at 90 MHz. At the grade 7
+target of 80 MHz it needs 320.0 ns, and it fits the 330 ns down to a core clock
+of 76.9 MHz (20 cycles and 70 ns), which is a higher floor than the 71.2 MHz of
+the latency sum. A read that is not answered in time reports ``not_ready``.
 
 Routed QSPI pad paths
 ^^^^^^^^^^^^^^^^^^^^^

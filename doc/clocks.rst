@@ -27,7 +27,7 @@ Clock (net)            Source                    Frequency     Constraint       
                                                                                    forwarded ``sdram_clk`` pin
 ``sdram_capture_clk``  I/O PLL, CLKOS2, 324      100 MHz       derived             the 32 DQ capture registers of ``sdram_io``
                        degrees after CLKOS
-``core_clk``           core PLL ``u_core_pll``,  80 MHz        derived             ``ipf_core`` (lanes, verdict queues,
+``core_clk``           core PLL ``u_core_pll``,  78.125 MHz    derived             ``ipf_core`` (lanes, verdict queues,
                        CLKOP                                                       forwarders, ``rule_stats``, ``host_core``,
                                                                                    ``table_loader``, ``mdio_master``), read side
                                                                                    of ``rx_buffer``, write side of ``tx_buffer``,
@@ -54,7 +54,7 @@ PLL             CLKI_DIV  CLKFB_DIV  Output  Output DIV  CPHASE, FPHASE  VCO
 ``u_io_pll``    1         5          CLKOP   4           3, 0            500 MHz
 ``u_io_pll``                         CLKOS   5           4, 0
 ``u_io_pll``                         CLKOS2  5           8, 4
-``u_core_pll``  5         16         CLKOP   7           6, 0            560 MHz
+``u_core_pll``  8         25         CLKOP   8           7, 0            625 MHz
 ==============  ========  =========  ======  ==========  ==============  ==========
 
 Both PLLs feed back from CLKOP, have ``PLLRST_ENA`` disabled and their ``RST``
@@ -93,7 +93,7 @@ rx_clk to core_clk, descriptors      ``rx_buffer`` ``commit_crossing[*].u_sync``
                                      bits
 rx_clk to core_clk, written words    ``rx_buffer`` ``publish_crossing[*].u_sync``,   ``sync_bit``, Gray         8.0
                                      10 bits
-rx_clk to core_clk, descriptor       ``rx_buffer`` ``descriptors`` (LUT RAM), read   qualified by the           37.5
+rx_clk to core_clk, descriptor       ``rx_buffer`` ``descriptors`` (LUT RAM), read   qualified by the           38.4
 reads                                at ``gather_pointer``, ``forward_pointer`` and  synchronized tail
                                      ``counted``
 core_clk to rx_clk, releases         ``rx_buffer`` ``release_crossing[*].u_sync``,   ``sync_bit``, Gray         8.0
@@ -300,7 +300,7 @@ cycles. After configuration the image goes through the following steps.
    core, transmit and SDRAM resets are released three edges of their own clocks
    later, and ``phy_reset_n`` rises with the core reset.
 3. Each receive side stays in reset until its clock monitor finds the receive
-   clock good, two check windows of 4,096 core cycles (102 us at 80 MHz)
+   clock good, two check windows of 4,096 core cycles (105 us at 78.125 MHz)
    after the core reset ends if RXC is already running. The port then takes the
    first frame that starts after an idle gap.
 4. The SDRAM controller waits at least 100 us with CKE high, then precharges,
@@ -322,4 +322,4 @@ Their figures for each release are in the status section of the README.
 The LUT RAM read bound has run on ``make lutram-probe`` (``runs/lutram-probe``),
 two port MACs routed out of context at grade 7, and on the grade 7 full route
 of 56610c5 on seed 5, where the worst of 488 captures takes 11.20 ns of its
-37.5 ns.
+37.5 ns at 80 MHz.

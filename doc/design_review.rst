@@ -141,7 +141,7 @@ DR-17    Port 0 receives a 64-byte frame with a bad    serious   The published p
                                                                  times in 2,400 frames at 120 MHz, and 3
                                                                  times in 12,000 at 90 MHz in a longer run of
                                                                  the same bench.
-                                                                 At the 80 MHz of the image the pointer was
+                                                                 At 80 MHz the pointer was
                                                                  never behind in 2,400 frames (on 15d2dc8),
                                                                  so the bench keeps 120 MHz as a margin case.
 DR-18    The four ports of lane 0 commit 64-byte       serious   A result is handed to the extractor only      spec fixed, model pass;
@@ -194,7 +194,7 @@ DR-21    Before the first commit, port 0's frame       serious   One mark regist
          a lost release loses a ring slot for good.
 DR-22    At 65.4 MHz the four ports of a lane start    minor     The term is derived with the publish burst    spec fixed, model pass;
          253-byte frames together. Each publishes its            of four ports, ``X + B = 51 - 48 ns / T``     ``latency_burst``, pass
-         first 8 words in one burst, and the round               above 78.1 MHz (69-byte frames) and
+         first 8 words in one burst, and the round               above 78.125 MHz (69-byte frames) and
          robin then reads a port every 4 cycles (61.2            ``166 - 1520 ns / T`` below (253-byte
          ns) while its words arrive every 64 ns, so              frames). With the forwarder's 4 cycles and
          the backlog shrinks by 2.8 ns a word. Word              the 18-cycle term itemized as 21, the sums
@@ -296,8 +296,8 @@ DR-30    Four ports of a lane send 64-byte frames      minor     The classifier 
 DR-31    A 32-beat window reaches the extractor,       minor     The Lane load row and the latency sum count   extractor unit bench, 16
          which takes the next result only once it is             ``B + 2`` cycles. The three extractions of    windows in 548 cycles;
          idle and loads it a cycle later. A frame of             the other ports take 102 cycles, the total    ``worst_case`` checks its
-         ``B`` beats holds it ``B + 2`` cycles, 34               is 272 at 90 MHz and 273 at 80 MHz, and the   derived sum against 272
-         here, while the Lane load row and the                   floor is 71.2 MHz.
+         ``B`` beats holds it ``B + 2`` cycles, 34               is 272 at 90 MHz and 273 at 80 and 78.125     derived sum against 272
+         here, while the Lane load row and the                   MHz, and the floor is 71.2 MHz.
          latency sum count 33, so the sum is 3 cycles
          short at every clock.
 DR-32    The host writes ``RING_READ`` in the core     serious   The restart is suppressed only while          ``unit-capture-flush``, a
@@ -675,17 +675,17 @@ R2-1     With a four-cycle select loop a lane parses     serious   The window ri
          gatherer.
 R2-2     The gatherer holds one port's read port for a   serious   None beyond keeping the rule that the           ``can_read`` of ``gatherer.v``
          run of windows and the forwarder underruns.     (not      gatherer never reads one port in two            is unchanged in this tree.
-                                                         applic-   consecutive cycles, and the 8-cycle             The full-rate phases at 80
-                                                         able)     forwarder term of the latency sum.              MHz are not run yet.
+                                                         applic-   consecutive cycles, and the 8-cycle             The full-rate phases at
+                                                         able)     forwarder term of the latency sum.              78.125 MHz are not run yet.
 R2-3     The parser lane alone passes 106.7 MHz at       minor     The choice to deepen the loop rests on the      Runs 48 and later of the
          grade 7, so an out-of-context bar would never             in-context routes of the committed seed and     full-size record.
          decide the deeper loop.                                   one other at 80 MHz.
 R2-4     273 cycles would fit 4 us down to 68.7 MHz if   minor     The Latency section gives the clock-dependent   Latency section, and the
          the sum were fixed, but the gatherer term                 term ``225 + ceil(166 - 1520 ns / T)`` below    ``worst_case`` check of its
-         grows below 78.1 MHz.                                     78.1 MHz and derives the 71.2 MHz floor.        derived sum.
+         grows below 78.125 MHz.                                   78.125 MHz and derives the 71.2 MHz floor.      derived sum.
 R2-5     The plan gave 53.6 MHz of lane load, the        minor     The extractor's 62.3 MHz (253-byte frames) is   Lane load section.
-         classifier's 64-byte case, where the                      the heaviest load, a margin of 1.28 at 80
-         extractor needs about 62.5 MHz.                           MHz.
+         classifier's 64-byte case, where the                      the heaviest load, a margin of 1.25 at
+         extractor needs about 62.5 MHz.                           78.125 MHz and 1.28 at 80 MHz.
 R2-6     The 76.9 MHz host floor did not follow from     minor     Its terms are 4 request synchronization and     Host interface chapter, SCK
          the figures given.                                        at most 16 core-side access cycles with 70 ns   limits by core clock.
                                                                    of SCK-side terms in 330 ns of dummy clocks.

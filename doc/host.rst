@@ -93,7 +93,7 @@ Core clock                T_core       Write        Read         Statistics
 ========================  ===========  ===========  ===========  ============
 90 MHz                    11.1 ns      9.6 ns       7.2 ns       16.9 ns
 81.25 MHz (release 1.0)   12.3 ns      10.6 ns      7.9 ns       18.7 ns
-80 MHz (release 2.0)      12.5 ns      10.8 ns      8.1 ns       19.0 ns
+78.125 MHz (release 2.0)  12.8 ns      11.0 ns      8.3 ns       19.5 ns
 76.9 MHz (host floor)     13.0 ns      11.2 ns      8.4 ns       19.8 ns
 ========================  ===========  ===========  ===========  ============
 
@@ -473,8 +473,8 @@ buffer whose ring word ``i`` is a hash of ``i`` and which restarts at
 every read: a word is either correct, or flagged and zero, and every word after
 a flagged one repeats its status. It drives them through the pins with a mode 0
 host model, core_clk at the core clock of the image, which make reads from the
-core PLL as ``CORE_CLK_KHZ`` (80 MHz) so that the test is built anew whenever
-the PLL setting changes, and SCK at 50 MHz. At every rising edge it checks that
+core PLL as ``CORE_CLK_KHZ`` (78.125 MHz) so that the test is built anew
+whenever the PLL setting changes, and SCK at 50 MHz. At every rising edge it checks that
 the four release registers agree and that no line is driven while the host
 drives, and with chip select high that every line is released. The device
 starts every register at its set or reset value, so the release registers come
@@ -580,22 +580,23 @@ it.
 MDIO master
 -----------
 
-``mdio_master`` runs on core_clk and sends clause 22 management frames of
-IEEE 802.3 to the PHYs on the shared ``phy_mdc`` and ``phy_mdio`` pins. MDC is
-a flop output that is high for half of every ``MDC_DIVIDER`` core cycles while
-a transaction runs and low otherwise. ``MDC_DIVIDER`` is derived from the
-parameter ``CORE_CLK_KHZ`` (default 90000, set to 80000 by ``ipf_top``) as the
+``mdio_master`` runs on core_clk and sends clause 22 management frames of IEEE
+802.3 to the PHYs on the shared ``phy_mdc`` and ``phy_mdio`` pins. MDC is a
+flop output that is high for half of every ``MDC_DIVIDER`` core cycles while a
+transaction runs and low otherwise. ``MDC_DIVIDER`` is derived from the
+parameter ``CORE_CLK_KHZ`` (default 90000, set to 78125 by ``ipf_top``) as the
 smallest even divider that brings MDC to 2.25 MHz or below,
 ``2 * ceil(CORE_CLK_KHZ / 4500)``. It is 40 at 90 MHz, 38 at the 81.25 MHz of
-release 1.0 (MDC at 2.138 MHz) and 36 at 80 MHz. The tenth below the 2.5 MHz
-limit keeps the limit when core_clk runs up to a ninth faster than
-``CORE_CLK_KHZ`` states.
+release 1.0 (MDC at 2.138 MHz) and ``2 * ceil(78125 / 4500) = 36`` at the
+78.125 MHz of release 2.0 (MDC at 2.170 MHz). The tenth below the 2.5 MHz limit
+keeps the limit when core_clk runs up to a ninth faster than ``CORE_CLK_KHZ``
+states.
 
 Transactions
 ~~~~~~~~~~~~
 
 A ``start`` while ``busy`` is low is taken at the next edge, and ``busy`` is
-then high for 65 MDC periods (2,470 cycles at 81.25 MHz), or 98 for the first
+then high for 65 MDC periods (2,340 cycles at 78.125 MHz), or 98 for the first
 transaction after a core reset. A ``start`` while ``busy`` is high has no
 effect. Each MDC period begins with MDC low. The master changes MDIO one core
 cycle after MDC falls and samples it one core cycle before MDC rises.
@@ -634,21 +635,21 @@ needs 10 ns of setup and hold around the rising edge of MDC and drives read
 data 0 to 300 ns after it. The skew between the MDC and MDIO outputs is then at
 most 7.0 ns at the PHY.
 
-==============================================  ========  =========  ========
-Term                                            90 MHz    81.25 MHz  80 MHz
-==============================================  ========  =========  ========
+==============================================  ========  =========  ==========
+Term                                            90 MHz    81.25 MHz  78.125 MHz
+==============================================  ========  =========  ==========
 ``MDC_DIVIDER``                                 40        38         36
-MDC period                                      444.4 ns  467.7 ns   450.0 ns
-MDC high and low time                           222.2 ns  233.8 ns   225.0 ns
-Output setup, ``MDC_DIVIDER / 2 - 1`` cycles    211.1 ns  221.5 ns   212.5 ns
-Output setup margin, less 7.0 ns and 10 ns      194.1 ns  204.5 ns   195.5 ns
-Output hold, ``MDC_DIVIDER / 2 + 1`` cycles     233.3 ns  246.2 ns   237.5 ns
-Output hold margin, less 7.0 ns and 10 ns       216.3 ns  229.2 ns   220.5 ns
-Sampling point after the last MDC launch edge   433.3 ns  455.4 ns   437.5 ns
+MDC period                                      444.4 ns  467.7 ns   460.8 ns
+MDC high and low time                           222.2 ns  233.8 ns   230.4 ns
+Output setup, ``MDC_DIVIDER / 2 - 1`` cycles    211.1 ns  221.5 ns   217.6 ns
+Output setup margin, less 7.0 ns and 10 ns      194.1 ns  204.5 ns   200.6 ns
+Output hold, ``MDC_DIVIDER / 2 + 1`` cycles     233.3 ns  246.2 ns   243.2 ns
+Output hold margin, less 7.0 ns and 10 ns       216.3 ns  229.2 ns   226.2 ns
+Sampling point after the last MDC launch edge   433.3 ns  455.4 ns   448.0 ns
 Read data valid, ``8 + 1 + 300 + 1 + 5 + 0.5``  315.5 ns  315.5 ns   315.5 ns
-Read setup margin                               117.8 ns  139.9 ns   122.0 ns
-Read hold margin, ``T + 2.0 + 0.6 - 0.5``       13.2 ns   14.4 ns    14.6 ns
-==============================================  ========  =========  ========
+Read setup margin                               117.8 ns  139.9 ns   132.5 ns
+Read hold margin, ``T + 2.0 + 0.6 - 0.5``       13.2 ns   14.4 ns    14.9 ns
+==============================================  ========  =========  ==========
 
 ``T`` is the core clock period. The read hold margin rests on the sampling edge
 coming one core cycle before the edge that raises MDC, so the PHY cannot change
@@ -681,7 +682,7 @@ Verification
 ~~~~~~~~~~~~
 
 ``make unit-mdio`` builds ``mdio_master`` under Verilator with
-``CORE_CLK_KHZ`` at the core clock of the image (80000) and runs a C++
+``CORE_CLK_KHZ`` at the core clock of the image (78125) and runs a C++
 testbench at that clock against a bus model of 32 PHY addresses, of which 0, 3, 4,
 7, 16, 21, 30 and 31 answer, each with 32 registers. The model decodes each frame at
 the rising edges of MDC and drives read data, with a wrong level before it

@@ -104,8 +104,8 @@ Only the first reason that applies, in the order of the table, is counted.
 Idle bytes with RX_ER (carrier extension, false carrier) and in-band status
 are ignored.
 
-A receive clock is lost when it stops for 32 core cycles (0.40 us at
-80 MHz), and is good again when it has run within 2% of 125 MHz for two
+A receive clock is lost when it stops for 32 core cycles (0.41 us at
+78.125 MHz), and is good again when it has run within 2% of 125 MHz for two
 check windows of 4,096 core cycles.
 While the clock is lost ``port_status[0]`` is 0 and ``port_status[1]`` is 1.
 The frame in progress is lost and counts in no counter, neither as received
@@ -215,7 +215,7 @@ flagged 0x02, but is never wrong.
 A write or table word whose request cannot leave at its last clock is dropped
 and nothing reports it. That is the case while the request before it is
 unanswered or a read-and-clear subtraction is held. At SCK periods down to the
-write limit of the Host interface chapter (10.8 ns at the 80 MHz core
+write limit of the Host interface chapter (11.0 ns at the 78.125 MHz core
 clock) it happens only around a core reset. The first word sent into the
 reset is lost and sets ``request_failed``, and the later words of the
 transaction are dropped until the core has answered it after the release.

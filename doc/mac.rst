@@ -149,9 +149,11 @@ A 3-bit counter on RXC, reset only by the core reset, toggles a flag every 8
 receive cycles through ``toggle_sync`` into the clock monitor. The monitor
 counts the toggles in windows of ``WINDOW_CYCLES`` (4,096) core cycles and
 declares the clock lost after 32 core cycles without a toggle or at the end of
-a window whose count is not within 2% of the count for 125 MHz (800 at
-80 MHz, so 784 to 816). The clock is good after two consecutive good
-windows. The check runs all the time, also while the port drains.
+a window whose count is not within 2% of the count for 125 MHz. At 78.125 MHz
+that count is ``4096 * 125000 / (8 * 78125) = 819.2``, taken as 819, and the
+tolerance ``819 / 50`` is 16, so 803 to 835. The clock is good after two
+consecutive good windows. The check runs all the time, also while the port
+drains.
 
 ===========  ===============================================================
 State        Action
@@ -209,7 +211,7 @@ Parameter            Default  Meaning
 ``IO_CELLS``         1        0 puts fabric flip-flops in place of the I/O cells, for
                               timing the unit out of context
 ``RX_DELAY_TAPS``    0        DELAYG steps on RXD and RX_CTL
-``CORE_CLK_KHZ``     90000    core_clk in kHz (80000 from ``ipf_top``), sets the
+``CORE_CLK_KHZ``     90000    core_clk in kHz (78125 from ``ipf_top``), sets the
                               toggle count expected per window
 ``START_THRESHOLD``  8        words present before a frame starts
 ``SHORT_GAP_LEVEL``  192      FIFO words at or above which the gap is shortened
@@ -274,7 +276,7 @@ Verification
 ``make unit-mac`` builds the testbench in ``sim/unit/mac`` with Icarus and runs
 the scenarios below, then fourteen negative controls. core_clk runs at the core
 clock of the image, which make reads from the core PLL as ``CORE_CLK_KHZ``
-(80 MHz), and ``port_mac`` is built with the same ``CORE_CLK_KHZ``, so the
+(78.125 MHz), and ``port_mac`` is built with the same ``CORE_CLK_KHZ``, so the
 clock monitor's windows are those of the image. Each control is a copy of
 the design with one planted fault, or a testbench parameter, that its scenario
 must fail on. The testbench drives RGMII with the data centred between RXC

@@ -193,16 +193,17 @@ ring slot offered      an open carried out in the cycle after another open took 
 Opens and closes need 11.9 MHz of the control path's one event per cycle, so
 neither cost changes the Lane load figures of the Specification chapter. The
 Latency terms hold no wait for a verdict entry or a ring slot. A verdict queue
-is never full within the latency limit, where it holds at most 13 entries at
-80 MHz. An entry is reserved no earlier than 520 ns after the first byte of its
-frame and popped when the copy of the frame's ``W`` words ends, at most
+is never full within the latency limit, where it holds at most 14 entries at
+78.125 MHz. An entry is reserved no earlier than 520 ns after the first byte of
+its frame and popped when the copy of the frame's ``W`` words ends, at most
 ``270 + 2 W`` cycles after the synchronized commit (254 cycles to the verdict,
 then the forwarder's start, its wait behind gatherer reads and one word per two
-cycles). The copy of a 1526-byte frame therefore ends at most 20.4 us after its
-first byte, and 12 frames of 64 bytes that follow it open before that. A queue
-fills only while its transmit side holds it, and the cycle after each pop is
-then one more cycle of that wait. The ring's flag adds a wait only in the
-meeting of two opens given in the table.
+cycles). The copy of a 1526-byte frame therefore ends at most 20.6 us after its
+first byte (its commit at 12,224 ns, then ``(3 + 270 + 2 * 191) * 12.8`` ns),
+and 13 frames of 64 bytes that follow it open before that, the first at 12,856
+ns and then one every 640 ns. A queue fills only while its transmit side holds
+it, and the cycle after each pop is then one more cycle of that wait. The
+ring's flag adds a wait only in the meeting of two opens given in the table.
 
 The read path issues one read per cycle for the port that is next in round
 robin among those with an unread word below ``min(open_words, 32)`` of their
@@ -622,7 +623,7 @@ MDIO master
 -----------
 
 ``mdio_master`` runs on core_clk and drives ``phy_mdc`` as a data output, at
-core_clk divided by ``MDC_DIVIDER`` (36 at 80 MHz, 2.222 MHz), so no
+core_clk divided by ``MDC_DIVIDER`` (36 at 78.125 MHz, 2.170 MHz), so no
 logic runs on MDC.
 
 ====================  ===  ====  =================================================
@@ -751,11 +752,12 @@ testbench forces them to reset the core or the transmit domain alone. The
 testbench also reads ``frame_start``, ``frame_token``, the ``fv_`` signals
 and the ``verdict_`` signals of each lane by name.
 
-``ipf_clocks`` holds two EHXPLLL from ``ref_clk``: one gives ``tx_clk``
-(125 MHz) and ``sdram_clk`` (100 MHz), the other ``core_clk`` (80 MHz, the
-grade 7 target, and 81.25 MHz in release 1.0). In simulation ``sim/prims``
-supplies behavioural models of EHXPLLL, IDDRX1F, ODDRX1F, DELAYG and BB, so the
-testbench drives only ``ref_clk``, the receive clocks and the pins.
+``ipf_clocks`` holds two EHXPLLL from ``ref_clk``: one gives ``tx_clk`` (125
+MHz) and ``sdram_clk`` (100 MHz), the other ``core_clk`` (78.125 MHz, below the
+grade 7 target of 80 MHz, and 81.25 MHz in release 1.0). In simulation
+``sim/prims`` supplies behavioural models of EHXPLLL, IDDRX1F, ODDRX1F, DELAYG
+and BB, so the testbench drives only ``ref_clk``, the receive clocks and the
+pins.
 
 Reference model interface
 -------------------------

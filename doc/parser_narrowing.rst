@@ -175,24 +175,25 @@ Device, of 208                             162
 Lane load and latency
 ---------------------
 
-The parser keeps three transitions per cycle per lane, because each
-descriptor copy is read once per cycle, as the node table is. The extractor
-takes ``ceil(wlen / 8) + 2`` cycles per frame, so the figures of the Lane
-load section of the Specification chapter hold (parser 51.6 MHz, extractor
-62.3 MHz). The Latency terms "Parse after the last beat, ``24 k + 2``" (74)
-and "Result register and the extractor's load cycle" (2) hold as well, with
-totals of 272 cycles at 90 MHz, 273 at 80 MHz and 283 at the 71.2 MHz floor.
+The parser keeps three transitions per cycle per lane, because each descriptor
+copy is read once per cycle, as the node table is. The extractor takes
+``ceil(wlen / 8) + 2`` cycles per frame, so the figures of the Lane load
+section of the Specification chapter hold (parser 51.6 MHz, extractor 62.3
+MHz). The Latency terms "Parse after the last beat, ``24 k + 2``" (74) and
+"Result register and the extractor's load cycle" (2) hold as well, with totals
+of 272 cycles at 90 MHz, 273 at 80 and 78.125 MHz and 283 at the 71.2 MHz
+floor.
 
 Should timing ever force a register onto either crossing hop, each unit's
 ``finished`` must take ``finish_d`` through one more register as well, so that
-the pick, the hand-off and the slot's release all move a cycle. The result
-term then becomes 3, the latency floor rises from 71.2 MHz (283 cycles) to
-71.43 MHz (284 cycles, the Latency section's total below 78.1 MHz with one
-cycle added), the parser's need rises from 51.6 to 52.2 MHz because each slot
-is held a cycle longer, the close that finds the nine slots full is handed off
-76 cycles after the earlier frame instead of 75, and the bench's 225 cycles
-become 226. All of these stay below the 76.9 MHz of the host bus, which sets
-the floor of the core clock. No such register is built.
+the pick, the hand-off and the slot's release all move a cycle. The result term
+then becomes 3, the latency floor rises from 71.2 MHz (283 cycles) to 71.43 MHz
+(284 cycles, the Latency section's total at 78.125 MHz and below with one cycle
+added), the parser's need rises from 51.6 to 52.2 MHz because each slot is held
+a cycle longer, the close that finds the nine slots full is handed off 76
+cycles after the earlier frame instead of 75, and the bench's 225 cycles become
+226. All of these stay below the 76.9 MHz of the host bus, which sets the floor
+of the core clock. No such register is built.
 
 Node words 4 to 7 of the table image carry the descriptors (Data formats,
 Table image), and the loader assembles the whole 323-bit record. The lane

@@ -206,7 +206,7 @@ host would, and writes ``RING_READ`` after each record. A second
 testbench, run by ``unit-capture-flush`` within ``unit-capture``, adds
 ``host_core`` to the real controller and runs the flush and write phase alone.
 Both run core_clk at the core clock of the image, which make reads from the
-core PLL as ``CORE_CLK_KHZ`` (80 MHz), and sdram_clk at 100 MHz. The host of
+core PLL as ``CORE_CLK_KHZ`` (78.125 MHz), and sdram_clk at 100 MHz. The host of
 the first takes a record every 1,640 ns, as over QSPI, whatever the core clock.
 
 ==================  ==========================================================================
@@ -691,12 +691,12 @@ Record words        ``SNAP_LENGTH``  Writes
 The writer therefore writes as many words as for sequential records (0f0975a,
 DR-34). With the host reading one 4-word record every 164 clocks and writing
 ``RING_READ`` after each, as over QSPI, the buffer's restarts add a read burst
-every 66 clocks (DR-27). A read request waits one clock after the last word
-of a read, and at the 80 MHz core clock of the image the run gives 11,741
-write words and 227 read bursts in 15,000 clocks, capture writes on 78.27% of
-the clocks (2.50 Gb/s) and an efficiency of 90.38% (``make unit-capture`` on
-15d2dc8). Both figures are above the 70% (2.24 Gb/s) that the Specification
-chapter assumes for capture writes and host reads together.
+every 66 clocks (DR-27). A read request waits one clock after the last word of
+a read, and with core_clk at 80 MHz the run gives 11,741 write words and 227
+read bursts in 15,000 clocks, capture writes on 78.27% of the clocks (2.50
+Gb/s) and an efficiency of 90.38% (``make unit-capture`` on 15d2dc8). Both
+figures are above the 70% (2.24 Gb/s) that the Specification chapter assumes
+for capture writes and host reads together.
 
 ``unit-capture`` fails when the capture writes of any of these runs fall below
 the sequential figure less 17 clocks (eight words and 9 lost) per read burst

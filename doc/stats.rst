@@ -62,13 +62,13 @@ Rates and queue depth
 
 The classifier holds its input for ``2n + 1`` cycles for a frame with ``n``
 profiles, and at least 3, so each lane gives at most one verdict in any three
-consecutive cycles. ``host_core`` drives a statistics read in the execute
-cycle of a host request and a subtraction in the cycle after it. It takes the
-next request only once the read has answered and the acknowledge has crossed
-to the SCK side and a new request has crossed back, and a read word of a burst
-takes ten SCK periods, 200 ns at 50 MHz or 16 core cycles at 80 MHz.
-The unit is sized for at most one read and one subtraction in any eight
-cycles, which leaves room for a faster host.
+consecutive cycles. ``host_core`` drives a statistics read in the execute cycle
+of a host request and a subtraction in the cycle after it. It takes the next
+request only once the read has answered and the acknowledge has crossed to the
+SCK side and a new request has crossed back, and a read word of a burst takes
+ten SCK periods, 200 ns at 50 MHz or about 16 core cycles at 78.125 MHz. The
+unit is sized for at most one read and one subtraction in any eight cycles,
+which leaves room for a faster host.
 
 These rates ask for ``2/3 + 2/8 = 11/12`` of the issue slots, so the queue is
 bounded. Its worst case comes from a search over every arrival pattern that the

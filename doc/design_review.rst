@@ -26,6 +26,7 @@ DR-35 to DR-42  the released design, for unsafe crossings, resets, constraints a
                 logic that decides nothing
 DR-43 to DR-52  the planned parser wire narrowing, before its RTL
 DR-53           the review scenarios at the release 1.0 core clock of 81.25 MHz
+DR-54 to DR-59  a reading of release 1.0
 R2-1 to R2-7    the Second release section of the plan
 ==============  ==================================================================
 
@@ -658,6 +659,56 @@ DR-53    In ``tx_reset`` at 81.25 MHz a 134-byte frame   minor     The sent-fram
          Interface chapter says that a transmit reset
          changes no counter. At 90 MHz the same seed
          missed the window.
+=======  ==============================================  ========  ==============================================  ==============================
+
+Release 1.0 findings
+--------------------
+
+DR-54 to DR-59 come from a reading of release 1.0, with DR-36 to DR-38 above.
+
+=======  ==============================================  ========  ==============================================  ==============================
+Finding  Failing case                                    Severity  Fix                                             Covered by
+=======  ==============================================  ========  ==============================================  ==============================
+DR-54    The synchronizer hops of release 1.0 take 0.96  minor     ``flow/synchronizers.py`` routes and locks      ``check_crossings`` on every
+         ns against the 1.0 ns bound, an earlier                   every hop before the rest, holds each hop to a  route. Runs 56 to 61: 681
+         release failed at 1.16 to 1.20 ns on two                  budget of pips found on the device (0.369 ns    hops, worst 0.83 to 0.89 ns on
+         seeds, and at grade 7 the release 1.0                     into M at grade 7) and moves other flip-flops   10 of 12 routed seeds, one
+         placements give 7 to 17 hops of 1.11 ns (run              out of a full tile to make room.                ``reset_sync`` hop of 1.06 ns
+         48), so the margin depends on the router's                                                                on two, open
+         detours.
+DR-55    Routes turn upward and do not come back on      serious   Router2's congestion maps put the last overuse  Runs 56 to 61 of the full-size
+         about one seed in four, and every RTL change              of every such route on the entry checks beside  record: one of four routes
+         moves every placement, so no release can count            block RAM row 70 or on the parser directory at  finished before the locks,
+         on its committed seed.                                    the die edge. Each entry table's four block     three of four with them on two
+                                                                   RAMs are locked into one column group, and      netlists. The directory margin
+                                                                   each directory is held six columns from its     has no run of its own
+                                                                   edge.
+DR-56    ``unit-host``, ``unit-capture`` and its flush   minor     Every bench takes ``CORE_CLK_KHZ`` from the     Release summary cases
+         bench, ``unit-mac``, the gatherer's cancel                core PLL, and the release runs each with a bar  ``bench_other_clock``,
+         bench and the MDIO bench drive core_clk at                that misses when it ran at another clock.       ``bench_no_clock`` and
+         clocks of their own, so their results hold for            ``unit-lane-cancel`` keeps a named margin case  ``bench_margin_only`` miss,
+         90 MHz and not for the image.                             at 120 MHz.                                     pass; ``unit-host`` passes at
+                                                                                                                   76.9, 78.125, 80, 81.25, 90,
+                                                                                                                   100 and 125 MHz
+DR-57    ``make model`` and ``make merged-registers``    minor     Both are release bars that miss on any error,   ``make model`` on 432dfa3
+         run in neither CI nor the release, and the                a missing checker or an accepted variant, and   (capture ring 3,435,491
+         capture ring model as changed for DR-33 was               ``make model`` checks the capture ring model    states, 21 variants rejected),
+         checked only by hand.                                     as it stands.                                   and release summary cases
+                                                                                                                   ``model_no_rumur``,
+                                                                                                                   ``model_timeout``,
+                                                                                                                   ``model_variant_accepted`` and
+                                                                                                                   ``merged_apart`` miss, pass
+DR-58    Two planted faults in the early gather were     minor     Rows 13 and 14 list them with their reasons     ``make mutants`` (14 caught, 2
+         found equivalent and left out of                          and are never counted as caught, and rows 15    equivalent),
+         ``tests/mutants.tsv``, so the table no longer             and 16 are drawn in their place. Row 13         ``test-mutants-table`` refuses
+         shows them.                                               differs in one case its reason names, which no  a row without a reason, pass
+                                                                   bench covers.
+DR-59    The README and chapters read as a history of    minor     The README gives each release's bars with the   Not covered by a test. Reading
+         commits, so a block owner cannot find the                 commit of each figure and the open items with   of the documents
+         design as built and the figures of a release.             cause and best figure. The chapters describe
+                                                                   the design at the release commit, and runs
+                                                                   before it and tries taken back are in
+                                                                   ``runs/``.
 =======  ==============================================  ========  ==============================================  ==============================
 
 Second release

@@ -56,10 +56,12 @@ bars.
 | `mutants` | planted faults of `tests/mutants.tsv` | yes |
 | `synth`, `pack` | `synth_ecp5 -nowidelut` of `ipf_top`, nextpnr pack with the pin plan | yes |
 | `unit-sizes` | LUT, flip-flop, LUT RAM and block RAM count of every unit in the synthesized netlist against the limits of the second release (`scripts/unit_limits.json`, a tenth over release 1.0), failing if a unit is over | yes, after `synth` |
-| `pnr-check-N` | place and route on seed `N`, then the timing, crossing, receive clock and SDRAM DQ route checks. `route-checks-N` runs the checks alone on what a route left | no |
+| `pnr-check-N` | place and route on seed `N`, then the timing, crossing (with the LUT RAM read bound), receive clock, SDRAM DQ and QSPI pad route checks. `route-checks-N` runs the checks alone on what a route left. `PNR_EXTRA="--router2-heatmap PREFIX"` has router2 write its congestion maps, which `scripts/route_heatmap.py` sums over a window of iterations | no |
 | `place-N` | placement alone on seed `N`, with estimated core_clk paths, a congestion map and a picture | no |
 | `routes` | the four routes of the release seeds side by side, their checks and the pack of the committed seed, with one summary | no |
-| `release` | the four routes and the pack of `routes`, out-of-context timing of each unit, the receive clock and SDRAM DQ route probes, planted faults, review scenarios, full-rate simulation, coverage, `four-state-top`, `netlist-smoke` and `netlist-mac`, ending with one summary line per bar | no |
+| `release` | the four routes and the pack of `routes`, out-of-context timing of each unit, the receive clock and SDRAM DQ route probes, the unit benches of core_clk at the image's clock, planted faults, review scenarios, full-rate simulation, coverage, `four-state-top`, `netlist-smoke`, `netlist-mac`, `model` and `merged-registers`, ending with one summary line per bar | no |
+| `lutram-probe`, `review-qspi-probe` | the LUT RAM read bound on two port MACs routed alone, and the QSPI pad route check on `qspi_slave` routed alone on its balls, both at the flow's grade | no |
+| `formal-qspi-equiv` | `qspi_slave` proved equal at its ports to the form before its input paths were shortened | no |
 | `merged-registers` | flip-flops that synthesis merged although their names say they must stay apart | no |
 | `review-*` | the probes of the review findings DR-35 to DR-38 (reset data, QSPI pads, LUT RAM timing arcs, `BLOCK` lines) | no |
 | `model` | Murphi models of the Protocol models chapter, with Rumur | no |

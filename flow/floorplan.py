@@ -182,12 +182,6 @@ for lane, corners in GROUP_REGIONS.items():
     for group, (x0, y0) in enumerate(corners):
         regions["lane%d_group%d" % (lane, group)] = (x0, y0, x0 + GROUP_SIZE - 1, y0 + GROUP_SIZE - 1)
 
-# Each lane's parser directory stays six columns clear of its edge of the die. Left in the lane
-# half it went to the outermost logic columns, where the routes of runs 56 (seed 3), 60 (seed 5)
-# and 61 (seed 2) that turned upward held their growing overuse on its decode.
-regions["left_directory"] = (6, 0, 70, 95)
-regions["right_directory"] = (56, 0, 120, 95)
-
 for name, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     print("floorplan: region %s from (%d, %d) to (%d, %d)" % (name, x0, y0, x1, y1))
@@ -219,10 +213,6 @@ for name, cell in ctx.cells:
         region = "sdram_pads_%d" % dq_pads[dq_bit(name, cell)].y
     elif group:
         region = "lane%s_group%s" % group.groups()
-    elif name.startswith("u_core.lanes[0].u_lane.u_parser.u_directory."):
-        region = "left_directory"
-    elif name.startswith("u_core.lanes[1].u_lane.u_parser.u_directory."):
-        region = "right_directory"
     elif name.startswith(("u_core.lanes[0].", "u_capture.u_core.copies[0].", "u_capture.fifos[0].")):
         region = "left_lane"
     elif name.startswith(("u_core.lanes[1].", "u_capture.u_core.copies[1].", "u_capture.fifos[1].")):

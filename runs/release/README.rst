@@ -4,7 +4,25 @@ Release runs
 ``make release`` runs every release step of the requirements from an empty
 build folder and ends with ``scripts/release_summary.py``, one line per bar.
 ``summary-3380b27.txt``, ``summary-1c42dd5.txt``, ``summary-6fbbfde.txt`` and
-``summary-726a391.txt`` are those summaries, copied as written.
+``summary-726a391.txt`` are those summaries, copied as written, and
+``summary-1245fc5.txt`` that of the first grade 7 release attempt.
+
+Grade 7 release attempt on 1245fc5
+----------------------------------
+
+The run started at 00:23 UTC on 2026-12-24 in a fresh clone of 1245fc5 with an empty build
+folder, as ``make release`` at grade 7 with the core PLL at 78.125 MHz. All
+four routes turned upward by iteration 70, and the route processes were
+stopped by hand at iterations 79 to 93 with 2,550 to 3,714 overused wires.
+The cause was the parser directory margin of f921c11, which is taken back
+(``runs/pnr-full``, runs 62 and 63). The other steps ran to their end: 75
+bars, 40 passed and 35 missed. Every simulation, unit, planted-fault, model,
+pin and flow bar passed at 78.125 MHz except ``unit-mac`` and ``netlist-mac``,
+whose ``tx_threshold`` scenario fails below about 80 MHz (Port MAC chapter).
+The six full-rate phases lost no frame (worst latencies 2.091, 3.138, 3.162,
+1.490, 1.425 and 1.482 us), ``worst_case`` measured 3.131 us against its
+3.518 us bound, and line coverage was 97.5% of 2,831 lines.
+The 35 misses are these two and the 33 route bars of the four stopped routes.
 
 Release run of 726a391
 ----------------------

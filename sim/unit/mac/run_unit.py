@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import math
 import pathlib
 import shutil
 import subprocess
@@ -25,9 +26,24 @@ SCENARIOS = [
     ("slow_clock", []),
     ("tx_gap", []),
     ("tx_threshold", []),
+    ("tx_window_reads", []),
     ("tx_reset", []),
     ("core_reset", []),
 ]
+
+# the floor of the core clock in the Latency section of the specification
+FLOOR_KHZ = 71200
+FLOOR_SCENARIOS = [
+    ("tx_window_reads", []),
+]
+
+# tx_threshold pauses the writer for 33 cycles after every 8 words, which keeps up with the 512 ns
+# that 8 words take on the wire only from 41 / 512 ns, 80078.125 kHz. Below that clock its failure
+# is a listed miss, provided it is the TX_ER of a frame that ran dry.
+LISTED_MISSES = {
+    "tx_threshold": (41e6 / 512, "ERROR frame ended with TX_ER",
+                     lambda khz: "8 words per 41 cycles, %.1f ns, against 512 ns on the wire" % (41e6 / khz)),
+}
 
 # negative controls: name, file, text, replacement, testbench parameters, and
 # the scenario with its arguments that must fail on that copy of the design
@@ -66,6 +82,8 @@ CONTROLS = [
     ("no gap shortening", None, None, None, ["-P", "tb_port_mac.SHORT_GAP=12"], "tx_gap", []),
     ("start threshold of 2 words", None, None, None,
      ["-P", "tb_port_mac.START_THRESHOLD=2"], "tx_threshold", []),
+    ("start threshold of 2 words", None, None, None,
+     ["-P", "tb_port_mac.START_THRESHOLD=2"], "tx_window_reads", []),
 ]
 
 
@@ -77,9 +95,31 @@ NETLIST_SCENARIOS = [
     ("clock_stop", []),
     ("discard_counts", []),
     ("tx_threshold", []),
+    ("tx_window_reads", []),
     ("tx_reset", []),
     ("core_reset", []),
 ]
+
+
+def listed_miss(scenario, core_khz, text):
+    if scenario not in LISTED_MISSES:
+        return None
+    limit, symptom, reason = LISTED_MISSES[scenario]
+    errors = [line for line in text.splitlines() if "ERROR" in line]
+    if core_khz >= limit or not errors or not errors[0].endswith(symptom):
+        return None
+    return "below %.3f kHz: %s" % (limit, reason(core_khz))
+
+
+# a frame that ran dry is accepted below the clock of the listed miss, and refused at that clock
+# or when another error comes first
+def listed_miss_control():
+    ran_dry = (ROOT / "tests/cases/mac_unit/ran_dry.log").read_text()
+    wrong_frame = (ROOT / "tests/cases/mac_unit/wrong_frame.log").read_text()
+    limit = LISTED_MISSES["tx_threshold"][0]
+    return (listed_miss("tx_threshold", 78125, ran_dry) is not None
+            and listed_miss("tx_threshold", math.ceil(limit), ran_dry) is None
+            and listed_miss("tx_threshold", 78125, wrong_frame) is None)
 
 
 def compile_bench(directory, rtl_dir, parameters, core_khz):
@@ -162,9 +202,17 @@ def main():
         shutil.rmtree(build)
 
     failures = 0
+    misses = 0
+    name = "listed miss of another error or at %d kHz" % math.ceil(LISTED_MISSES["tx_threshold"][0])
+    if listed_miss_control():
+        print(f"pass  control '{name}' refused")
+    else:
+        failures += 1
+        print(f"FAIL  control '{name}' not refused")
+
     if options.netlist:
         bench, netlist = compile_netlist_bench(build, options.core_khz)
-        scenarios = NETLIST_SCENARIOS
+        runs = [(bench, options.core_khz, scenario, arguments) for scenario, arguments in NETLIST_SCENARIOS]
         limit = 600
         caught = block_ram_control(build, netlist)
         if caught is None:
@@ -177,24 +225,32 @@ def main():
             print("FAIL  control 'half-registered block RAM' not refused by the block RAM check")
     else:
         bench = compile_bench(build, ROOT / "rtl/mac", [], options.core_khz)
-        scenarios = SCENARIOS
+        floor_bench = compile_bench(build / "floor", ROOT / "rtl/mac", [], FLOOR_KHZ)
+        runs = [(bench, options.core_khz, scenario, arguments) for scenario, arguments in SCENARIOS]
+        runs += [(floor_bench, FLOOR_KHZ, scenario, arguments + ["+margin_case"])
+                 for scenario, arguments in FLOOR_SCENARIOS]
         limit = 100
 
     def scenario_job(item):
-        index, (scenario, arguments) = item
+        index, (run_bench, core_khz, scenario, arguments) = item
         log = build / f"{index:02d}_{scenario}.log"
-        passed, text = run_scenario(bench, scenario, arguments, log, limit)
+        passed, text = run_scenario(run_bench, scenario, arguments, log, limit)
         summary = [line for line in text.splitlines() if line.startswith((scenario.split("_")[0], "core_clk "))]
-        return scenario, arguments, passed, summary, log
+        miss = None if passed else listed_miss(scenario, core_khz, text)
+        return scenario, arguments, passed, miss, summary, log
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        for scenario, arguments, passed, summary, log in pool.map(scenario_job, enumerate(scenarios)):
+        for scenario, arguments, passed, miss, summary, log in pool.map(scenario_job, enumerate(runs)):
             label = " ".join([scenario] + arguments)
-            print(f"{'pass' if passed else 'FAIL'}  {label}")
+            print(f"{'pass' if passed else 'miss' if miss else 'FAIL'}  {label}")
             for line in summary:
                 print(f"      {line}")
-            if not passed:
+            if miss:
+                misses += 1
+                print(f"      listed miss {miss}")
+            elif not passed:
                 failures += 1
+            if not passed:
                 print(f"      see {log}")
 
     if not options.netlist:
@@ -225,6 +281,8 @@ def main():
                     failures += 1
                     print(f"FAIL  control '{name}' not caught by {scenario}")
 
+    if misses:
+        print(f"{misses} listed {'miss' if misses == 1 else 'misses'}, not counted as failures")
     if failures:
         print(f"{failures} failures")
         return 1

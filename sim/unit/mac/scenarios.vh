@@ -428,6 +428,35 @@ task scenario_tx_threshold;
     end
 endtask
 
+// A window read holds the read port for 33 cycles, at most once per 64-byte frame time of
+// the port (672 ns), and the first pause falls right after the word that starts the frame.
+// Each frame starts on an idle transmitter, 1 ns later in tx_clk than the one before.
+task scenario_tx_window_reads;
+    integer n, count;
+    begin
+        rx_run = 1'b1;
+        release_resets;
+        wait (tx_ready);
+        count = 8;
+        tx_pause_period = 672 * CORE_CLK_KHZ / 1000000;
+        tx_pause_first = START_THRESHOLD;
+        if (!$value$plusargs("pause=%d", tx_pause_length))
+            tx_pause_length = 33;
+        for (n = 0; n < count; n = n + 1) begin
+            #(1000 * n);
+            queue_frame(1526);
+            wait_wire_idle;
+        end
+        if (wire_frames != count || wire_aborted != 0) begin
+            errors = errors + 1;
+            $display("ERROR %0d frames sent, %0d cut short", wire_frames, wire_aborted);
+        end
+        $display("tx_window_reads: %0d frames, %0d pauses of %0d cycles, one per %0d cycles, the first after word %0d",
+                 wire_frames, tx_pauses, tx_pause_length, tx_pause_period, START_THRESHOLD - 1);
+        tx_pause_period = 0;
+    end
+endtask
+
 // a reset of core_clk alone and of tx_clk alone in the middle of a frame
 task queue_frame;
     input integer length;
@@ -584,6 +613,8 @@ task run_scenario;
             scenario_tx_gap;
         else if (scenario == "tx_threshold")
             scenario_tx_threshold;
+        else if (scenario == "tx_window_reads")
+            scenario_tx_window_reads;
         else if (scenario == "tx_reset")
             scenario_tx_reset;
         else if (scenario == "core_reset")

@@ -314,6 +314,7 @@ module tb_port_mac;
     reg     tx_writing = 1'b0;
     integer tx_id, tx_word;
     integer tx_pause_every, tx_pause_length, tx_pause_left, tx_run_length;
+    integer tx_pause_period, tx_pause_first, tx_pause_clock, tx_pauses;
     integer tx_expect [0:MAX_FRAMES-1];
     integer tx_expect_head, tx_expect_tail;
     integer tx_abandoned;
@@ -336,6 +337,18 @@ module tb_port_mac;
         input integer length;
         words_of = (length + 7) / 8;
     endfunction
+
+    // Paced pauses start at most once per tx_pause_period cycles, the first right after word
+    // tx_pause_first - 1 of a frame. tx_pause_clock counts the cycles since the last word
+    // before a pause, and is negative until the frame's first pause.
+    task paced_pause;
+        if (tx_pause_period > 0 && (tx_pause_clock < 0 ? tx_word == tx_pause_first
+                                                       : tx_pause_clock >= tx_pause_period)) begin
+            tx_pause_clock = 0;
+            tx_pause_left = tx_pause_length;
+            tx_pauses = tx_pauses + 1;
+        end
+    endtask
 
     always @(posedge core_clk) begin
         // read data returned for the request two cycles back
@@ -498,6 +511,8 @@ module tb_port_mac;
             tx_writing = 1'b0;
             tx_abandoned = tx_abandoned + 1;
         end else if (tx_writing) begin
+            if (tx_pause_clock >= 0)
+                tx_pause_clock = tx_pause_clock + 1;
             if (tx_pause_left > 0) begin
                 tx_pause_left = tx_pause_left - 1;
             end else begin
@@ -510,6 +525,7 @@ module tb_port_mac;
                     tx_run_length = 0;
                     tx_pause_left = tx_pause_length;
                 end
+                paced_pause;
                 if (tx_word == words_of(frame_length[tx_id])) begin
                     tx_end <= 1'b1;
                     tx_writing = 1'b0;
@@ -529,6 +545,7 @@ module tb_port_mac;
             tx_word = 0;
             tx_run_length = 0;
             tx_pause_left = 0;
+            tx_pause_clock = -1;
             tx_write <= 1'b1;
             tx_data <= frame_word(tx_id, 0);
             tx_length <= frame_length[tx_id];
@@ -538,6 +555,7 @@ module tb_port_mac;
                 tx_run_length = 0;
                 tx_pause_left = tx_pause_length;
             end
+            paced_pause;
             if (tx_word == words_of(frame_length[tx_id])) begin
                 tx_end <= 1'b1;
                 tx_writing = 1'b0;
@@ -869,6 +887,7 @@ module tb_port_mac;
         tx_queue_head = 0; tx_queue_tail = 0;
         tx_expect_head = 0; tx_expect_tail = 0;
         tx_pause_every = 0; tx_pause_length = 0; tx_abandoned = 0;
+        tx_pause_period = 0; tx_pause_first = 0; tx_pause_clock = -1; tx_pauses = 0;
         wire_state = 0; wire_gap = 0; wire_min_gap = 1000;
         wire_frames = 0; wire_aborted = 0; wire_short_gaps = 0; wire_long_gaps = 0;
         watch_gaps = 1'b1; expect_abort = 1'b0; level_max = 0;
@@ -879,7 +898,10 @@ module tb_port_mac;
         tx_ppm = 0;
         if (!$value$plusargs("scenario=%s", scenario))
             scenario = "line_rate";
-        $display("core_clk %0d kHz", CORE_CLK_KHZ);
+        if ($test$plusargs("margin_case"))
+            $display("core_clk %0d kHz, margin case", CORE_CLK_KHZ);
+        else
+            $display("core_clk %0d kHz", CORE_CLK_KHZ);
         if (CORE_CLK_KHZ <= 0) begin
             errors = errors + 1;
             $display("ERROR no core clock given");

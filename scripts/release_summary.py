@@ -740,20 +740,27 @@ def judge_unit_capture(release):
     return figure, code == 0 and passes == runs and not fails and flush is not None
 
 
+# A listed miss of run_unit.py does not fail the step, but the bar misses with it.
 def judge_mac_bench(release, step):
     code, _, log = release.step(step)
     clocks, runs = bench_clocks(release, step, log)
     scenarios = re.findall(r"^pass  (?!control )(\S+)", log, re.M)
     controls = re.findall(r"^pass  control ", log, re.M)
     fails = re.findall(r"^FAIL  (.*)", log, re.M)
-    if not scenarios and not fails:
+    misses = re.findall(r"^miss  (\S+).*\n(?:      (?!listed miss ).*\n)*      listed miss (below [\d.]+ kHz: .+)$",
+                        log, re.M)
+    if len(misses) != len(re.findall(r"^miss  ", log, re.M)):
+        raise Miss("a listed miss without its reason in the %s log" % step)
+    if not scenarios and not fails and not misses:
         raise Miss("no scenario in the %s log" % step)
     figure = "%s, %d scenarios pass" % (clocks, len(scenarios))
     if controls:
         figure += ", controls caught: %d" % len(controls)
+    if misses:
+        figure += ", listed miss: " + ", ".join("%s (%s)" % miss for miss in misses)
     if fails:
         figure += ", failing: " + ", ".join(fails)
-    return figure, code == 0 and not fails and runs == len(scenarios)
+    return figure, code == 0 and not fails and not misses and runs == len(scenarios) + len(misses)
 
 
 def judge_unit_mdio(release):

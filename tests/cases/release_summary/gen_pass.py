@@ -314,6 +314,7 @@ def benches(root, speed):
     mac = "timeout 300 python3 sim/unit/mac/run_unit.py --core-khz %d --build build/mac/unit\n" % khz
     for scenario in ["line_rate", "errors", "clock_stop", "tx_reset"]:
         mac += "pass  %s\n      %s" % (scenario, clock)
+    mac += "pass  tx_window_reads +margin_case\n      core_clk 71200 kHz, margin case\n"
     mac += "pass  control 'wrong CRC residue' caught by errors\n"
     netlist = "189 DP16KD cells checked against the model\npass  control 'half-registered block RAM' refused\n"
     for scenario in ["line_rate +frames=8", "errors", "clock_stop"]:

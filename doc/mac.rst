@@ -109,6 +109,17 @@ least one word per core cycle against one per 64 ns on the wire. A frame that
 runs dry all the same is ended with TX_ER and the rest of its words are read
 and dropped.
 
+The gatherer reads the window of a port once per received frame, so such a
+pause comes at most once per 64-byte frame time of the port, 672 ns (84 byte
+times). Between two pauses the forwarder writes at least
+``floor(672 ns / T) - 33`` words, 19 at 78.125 MHz and 14 at 71.2 MHz, while
+10.5 words leave on the wire, so every later pause finds a longer lead than
+the first. This needs 11 words, 44 cycles in 672 ns, and holds from 65.48 MHz
+up. The worst case is therefore the single pause after word 7 above. A pause
+after every 8 words comes from no receive traffic. It gives 8 words in 41
+cycles, which keeps up with the wire only while ``41 T`` is at most 512 ns,
+from 80.078 MHz up.
+
 The gap after a frame is 12 byte times, and ``SHORT_GAP`` (8) when the FIFO
 holds ``SHORT_GAP_LEVEL`` (192) words or more at the frame's last byte.
 
@@ -272,9 +283,9 @@ Verification
 ------------
 
 ``make unit-mac`` builds the testbench in ``sim/unit/mac`` with Icarus and runs
-the scenarios below, then fourteen negative controls. core_clk runs at the core
+the scenarios below, then fifteen negative controls. core_clk runs at the core
 clock of the image, which make reads from the core PLL as ``CORE_CLK_KHZ``
-(80 MHz), and ``port_mac`` is built with the same ``CORE_CLK_KHZ``, so the
+(78.125 MHz), and ``port_mac`` is built with the same ``CORE_CLK_KHZ``, so the
 clock monitor's windows are those of the image. Each control is a copy of
 the design with one planted fault, or a testbench parameter, that its scenario
 must fail on. The testbench drives RGMII with the data centred between RXC
@@ -285,55 +296,84 @@ window of a committed frame once it is described, its forwarder acts only on
 taken frames and frees a cancelled one unread, and a descriptor of fewer than
 64 bytes is an error.
 
-==================  ============================================================
-Scenario            Checks
-==================  ============================================================
-``line_rate``       40 frames of 64 to 1526 bytes with 8-byte gaps, gatherer and
-                    forwarder on one read port, looped out through the transmit
-                    side, and 16 frames each at +100 and -100 ppm against core_clk
-``errors``          bad FCS, RX_ER, runts, 1527 and 2000 bytes, data FIFO and
-                    descriptor queue overflow, every counter. Published frames
-                    that fail arrive as cancelled descriptors, runts as none
-``clock_stop``      clock stopped inside a frame with three committed frames
-                    waiting and back after 1 us while they wait, a frame sent
-                    during the drain. The committed frames are delivered, the cut
-                    and the late frame never. Rejoin 131.7 us after the clock
-                    returned
-``rejoin_traffic``  clock back under back-to-back 100-byte frames. The port
-                    rejoins 145.0 us later on a frame boundary, every frame after
-                    that is taken whole, and none is counted as a discard
-``discard_counts``  discards just before a clock stop, counts across the stop
-                    and after the rejoin, read-and-clear among 13 events in a row
-``slow_clock``      25 MHz and 2.5 MHz refused, a drop from 125 to 25 MHz counted
-                    as a loss
-``tx_gap``          partner at +200 ppm and +15,000 ppm with 12-byte gaps. The
-                    FIFO level stays at or below 198 words once it has fallen
-                    below 192
-``tx_threshold``    a 33-cycle writer pause after every 8 words, no frame cut
-``tx_reset``        core reset alone and tx reset alone in mid-frame, each frame
-                    ended with TX_ER, none sent again, writes in the first core
-                    cycle after each reset refused. A tx reset while the frame on
-                    the wire is still being copied, whose rest never reaches the
-                    wire
-``core_reset``      core reset with frames waiting. Descriptor takes, releases
-                    and a counter read in the first cycle after it are refused
-                    or read zero
-==================  ============================================================
+===================  ============================================================
+Scenario             Checks
+===================  ============================================================
+``line_rate``        40 frames of 64 to 1526 bytes with 8-byte gaps, gatherer and
+                     forwarder on one read port, looped out through the transmit
+                     side, and 16 frames each at +100 and -100 ppm against core_clk
+``errors``           bad FCS, RX_ER, runts, 1527 and 2000 bytes, data FIFO and
+                     descriptor queue overflow, every counter. Published frames
+                     that fail arrive as cancelled descriptors, runts as none
+``clock_stop``       clock stopped inside a frame with three committed frames
+                     waiting and back after 1 us while they wait, a frame sent
+                     during the drain. The committed frames are delivered, the cut
+                     and the late frame never. Rejoin 131.7 us after the clock
+                     returned
+``rejoin_traffic``   clock back under back-to-back 100-byte frames. The port
+                     rejoins 145.0 us later on a frame boundary, every frame after
+                     that is taken whole, and none is counted as a discard
+``discard_counts``   discards just before a clock stop, counts across the stop
+                     and after the rejoin, read-and-clear among 13 events in a row
+``slow_clock``       25 MHz and 2.5 MHz refused, a drop from 125 to 25 MHz counted
+                     as a loss
+``tx_gap``           partner at +200 ppm and +15,000 ppm with 12-byte gaps. The
+                     FIFO level stays at or below 198 words once it has fallen
+                     below 192
+``tx_threshold``     a 33-cycle writer pause after every 8 words, no frame cut.
+                     A listed miss below 80.078 MHz
+``tx_window_reads``  eight 1526-byte frames, each started on an idle transmitter,
+                     with a 33-cycle writer pause right after word 7 and then one
+                     per ``floor(672 ns / T)`` cycles, no frame cut. Also run at
+                     the 71.2 MHz floor
+``tx_reset``         core reset alone and tx reset alone in mid-frame, each frame
+                     ended with TX_ER, none sent again, writes in the first core
+                     cycle after each reset refused. A tx reset while the frame on
+                     the wire is still being copied, whose rest never reaches the
+                     wire
+``core_reset``       core reset with frames waiting. Descriptor takes, releases
+                     and a counter read in the first cycle after it are refused
+                     or read zero
+===================  ============================================================
 
 The rejoin times are those of ``make unit-mac`` at 80 MHz on 15d2dc8, where
-every scenario and all fourteen controls pass. At 90 MHz they were 114.7 and
-128.0 us, since the clock monitor counts its windows in core cycles.
+every scenario and all fourteen controls of that commit pass. At 90 MHz they
+were 114.7 and 128.0 us, since the clock monitor counts its windows in core
+cycles.
+
+A scenario can be listed as missed below a given core clock. Its failure there
+is printed as ``miss`` with the reason, counted apart from the failures, and
+does not fail ``make unit-mac``, provided that its first error is the expected
+one. At or above that clock the scenario must pass. The one entry is
+``tx_threshold`` below 80.078 MHz, where its pattern falls behind the wire
+(Transmit path), and its expected error is a frame ended with TX_ER. Two
+written logs in ``tests/cases/mac_unit``, one to be accepted and one whose
+first error is a wrong frame, check the listing before the scenarios run. The
+``unit-mac`` bar of the release summary misses while a miss is listed.
+
+At 78.125 MHz on 78322ad ``tx_threshold`` is the listed miss, and every other
+scenario, the run of ``tx_window_reads`` at 71.2 MHz and all fifteen controls
+pass. Run alone,
+``tx_threshold`` fails at every 5 kHz step from 78.000 to 79.170 MHz and passes
+at every step from 79.175 to 81.000 MHz, so the lead of the start threshold
+carries its 1526-byte frames 0.9 MHz below the rate limit.
+``tx_window_reads`` passes down to 65.500 MHz and fails at 65.475 MHz, where
+the pause period falls to 43 cycles. It still passes with pauses
+(``+pause``) of 41 cycles at 78.125 MHz and of 36 at 71.2 MHz, and with ``START_THRESHOLD`` at 7, but
+fails with 6 at both clocks.
 
 ``make netlist-mac`` runs ``line_rate`` with 8 frames, ``errors``,
-``clock_stop``, ``discard_counts``, ``tx_threshold``, ``tx_reset`` and
-``core_reset`` on the netlist that Yosys gives for ``port_mac`` with
+``clock_stop``, ``discard_counts``, ``tx_threshold``, ``tx_window_reads``,
+``tx_reset`` and ``core_reset`` on the netlist that Yosys gives for ``port_mac`` with
 ``CORE_CLK_KHZ`` set to the core clock of the image, with the cell
 models of Yosys and of ``sim/prims`` and the block RAM model of the netlist
 smoke test (``sim/release/dp16kd.v``). Its check, ``netlist_cells.py``, must
 accept every block RAM of the netlist and refuse a planted copy in which one
 transmit FIFO cell has its output register on port A only. ``tx_gap`` is left
-out because the netlist keeps no name for the FIFO level. All seven pass at
-80 MHz, and the block RAM check refuses the planted copy (on 2b42db6).
+out because the netlist keeps no name for the FIFO level. All seven of that
+commit pass at 80 MHz, and the block RAM check refuses the planted copy (on
+2b42db6). At 78.125 MHz on 78322ad ``tx_threshold`` is the listed miss and the
+other seven pass.
 
 The second port of a segment is not in this testbench, so that a recovery does
 not disturb other ports is covered only by the top-level testbench.

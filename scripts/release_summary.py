@@ -190,21 +190,25 @@ def read_crossings(release, path):
     return rows, hops, reads, errors, final
 
 
+# nextpnr prints a constraint to 0.01 MHz, so 78.125 MHz reads 78.12 MHz
+CONSTRAINT_ROUNDING_MHZ = 0.005
+
+
 def judge_clock(clocks, names, target):
     figures = []
     for name in names:
         if name not in clocks:
             raise Miss("no figure for %s" % name)
         achieved, constraint, verdict = clocks[name]
-        if constraint < target and len(names) > 1:
+        if constraint < target - CONSTRAINT_ROUNDING_MHZ and len(names) > 1:
             raise Miss("%s constrained at %.2f MHz" % (name, constraint))
         figures.append((achieved, name, verdict, constraint))
     worst = min(figures)
-    passed = worst[0] >= target and all(verdict == "PASS" and constraint >= target
+    passed = worst[0] >= target and all(verdict == "PASS" and constraint >= target - CONSTRAINT_ROUNDING_MHZ
                                         for _, _, verdict, constraint in figures)
     if len(names) == 1:
         # a clock constrained below its bar (core_clk at the release setting) is reported, never passed
-        if worst[3] < target:
+        if worst[3] < target - CONSTRAINT_ROUNDING_MHZ:
             return "%.2f MHz, constrained at %.2f MHz" % (worst[0], worst[3]), False
         if worst[0] >= target and not passed:
             return "%.2f MHz, %s at its %.2f MHz constraint" % (worst[0], worst[2], worst[3]), False

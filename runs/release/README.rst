@@ -5,7 +5,44 @@ Release runs
 build folder and ends with ``scripts/release_summary.py``, one line per bar.
 ``summary-3380b27.txt``, ``summary-1c42dd5.txt``, ``summary-6fbbfde.txt`` and
 ``summary-726a391.txt`` are those summaries, copied as written, and
-``summary-1245fc5.txt`` that of the first grade 7 release attempt.
+``summary-1245fc5.txt`` and ``summary-1aaa931.txt`` those of the grade 7
+release runs. ``summary-1aaa931-rejudged.txt`` is the record of 1aaa931
+judged again with the summary script of 2e28688.
+
+Grade 7 release run of 1aaa931
+------------------------------
+
+The run started at 01:29 UTC on 2026-12-24 in a fresh clone of 1aaa931 with
+an empty build folder, as ``make release`` at grade 7 with the core PLL at
+78.125 MHz, beside ``make SPEED=8 routes`` of the same commit in another
+clone. It took 54 min (3,215 s). Its netlist and floorplan are those of run
+62, and its routes repeated run 62: seeds 1 and 5 routed at iterations 265
+and 300, the committed seed 2 fell to 27 overused wires at iteration 200 and
+then turned upward on lane 1's parser directory, and seed 3 stayed in the
+placer's annealing refinement. Seeds 2 and 3 were stopped by hand at 02:22,
+seed 2 at iteration 336 with 6,535 overused wires, so that the run could end.
+
+The summary (``summary-1aaa931.txt``) gave 75 bars, 52 passed and 23 missed.
+It judged seed 1 as missing core_clk although it reached 80.04 MHz, because
+nextpnr prints the 78.125 MHz constraint as 78.12 MHz and the script compared
+that figure with the setting. 2e28688 allows the 0.005 MHz of that rounding,
+with a case at 78.125 MHz that fails without it, and the same record judged
+again with it (``summary-1aaa931-rejudged.txt``) gives 75 bars, 53 passed and
+22 missed. The misses are the 14 bars of the committed seed's route, clocks,
+route checks and bitstream, the 6 bars of seed 3's route, clocks and route
+checks, and ``unit-mac`` and ``netlist-mac`` with the ``tx_threshold`` miss.
+Seed 1 meets every clock and route check, seed 5 every check and every clock
+but sdram_clk (99.98 MHz).
+
+The grade 8 routes of 1aaa931 (``runs/pnr-full/routes-g8-1aaa931.txt``) gave
+core_clk 78.51, 91.73 and 82.93 MHz on seeds 2, 1 and 5 with every other
+clock, hold and route check met, and seed 3 stopped in
+``flow/synchronizers.py`` with no free flip-flop site within 8 tiles of a
+capture reset synchronizer.
+
+.. image:: placement-1aaa931.png
+
+Drawn from the routed netlist of seed 1.
 
 Grade 7 release attempt on 1245fc5
 ----------------------------------

@@ -9,7 +9,7 @@ parse graph that the host loads over QSPI, the fields it extracts are looked
 up in a hash classifier of 2,048 entries, and the verdict forwards or drops
 the frame. Flagged frames are captured into an SDRAM ring that the host reads.
 The RTL is Verilog, built with Yosys and nextpnr-ecp5. Release 1.0 is the
-speed grade 8 image, and release 2.0, in progress, moves the same design to
+speed grade 8 image, and release 2.0, not yet made, moves the same design to
 speed grade 7 at the same rates.
 
 ## Documents
@@ -84,6 +84,10 @@ Every figure below names the commit and run that made it. The runs before
 each release, the changes tried and taken back, and the checks of single
 changes are recorded under `runs/`. "Pass" in the review table of the Design
 review chapter refers to the tree that a row names, and otherwise to 3380b27.
+The tree holds the RTL and flow of 1aaa931, the commit of the release 2.0
+run, and later commits change only the port MAC bench (the listed
+`tx_threshold` miss and the `tx_window_reads` case of item 18), the release
+summary script, documents and run records.
 
 ### Release 1.0 (grade 8)
 
@@ -111,29 +115,41 @@ from that run unless the Run column names another.
 | Units alone a third above their clocks | Met | Parser lane 122.3 MHz of 120 MHz on the committed seed and met on 2 of 3 others. Lane logic 143.0, classifier 161.0, rule statistics 168.7, MDIO master 254.9, SDRAM controller 141.3 MHz. Host 192.8 and 172.7 MHz (qspi_sck, core), capture writer 129.1 and 141.7 MHz (core, SDRAM side), port MAC 220.7, 194.9 and 191.2 MHz (rx, tx, core) | `make release` on 726a391 |
 | Planted faults | Met | 12 of 12 rows of `tests/mutants.tsv`, 39 of 39 in the host interface, 9 of 9 in the MDIO master, a tRCD one clock short in the SDRAM controller, and 35 in the compiler and model tests | `make release` on 726a391 |
 | Pins, flow and SDRAM pin stage | Met | 168 pins, 0 errors, every bad plan rejected. Flow settings 0 errors. 24 output registers, 32 DQ pins and 32 enables in place. Receive clock and SDRAM pin stage probes reject their bad inputs. SDRAM power-up with the full 100 us wait, 23,258 checks, 0 failures | `make release` on 726a391 |
-| Protocol models | Met | No error in any model, 21 faulty variants rejected, the early gather model in three parts (item 14) | `make model` on eed076c |
+| Protocol models | Met | No error in any model, 21 faulty variants rejected, the early gather model in three parts (item 13) | `make model` on eed076c |
 
-### Release 2.0 (grade 7), in progress
+### Release 2.0 (grade 7), not closed
 
-Release 2.0 runs the design at grade 7 with core_clk at 80 MHz. It is not made
-yet. No route of the grade 7 RTL has finished on the committed seed, and
-`make release` has not been run at either grade. The figures below name their
-commit and run and will be replaced by those of the release run.
+Release 2.0 runs the design at grade 7. Routes of four restructured trees
+missed the 80 MHz target of core_clk on the committed seed (runs 55, 56, 60
+and 61), so the core PLL runs at the fallback of the requirements, 78.125 MHz
+(25 MHz / 8 x 25), the highest setting below 80 MHz with a whole-kHz output
+(item 6). `make release` on 1aaa931 from a clean clone at grade 7 took 54 min
+and ended with 75 bars, 53 passed and 22 missed (`runs/release`,
+`summary-1aaa931-rejudged.txt`). The release is not made, because the
+committed seed 2 turned upward and 20 of the misses are its bars and those of
+seed 3. The summary as the run wrote it (`summary-1aaa931.txt`, 52 passed)
+also judged seed 1 as missing core_clk, because nextpnr prints the 78.125 MHz
+constraint as 78.12 MHz; 2e28688 corrects the summary script and the same
+record was judged again with it. Every figure of the table comes from that
+run unless the Run column names another.
 
 | Bar | Result | Figure | Run |
 |---|---|---|---|
-| Unit sizes within a tenth of release 1.0 | Met | Limits a tenth over the release 1.0 counts (Memory and logic section of the Specification chapter), and `make unit-sizes` fails on a unit over its limit, seen on a planted netlist | `make unit-sizes-selfcheck` on 3c64f51 |
-| Every unit within its limit | Met | 53,051 LUTs in all. Parser lane and extractor 25,444 of 28,103 LUTs and 16,686 of 17,626 flip-flops | `make unit-sizes` on bf8072b, the RTL of aebd4a2 without the port MAC's block RAM output register |
-| Grade 7 starting point | Met | The release 1.0 netlist at grade 7 reaches core_clk 80.08, 81.02 and 80.85 MHz, sdram_clk 95.00, 99.06 and 75.14 MHz and tx_clk 118.47, 123.38 and 127.55 MHz on seeds 2, 1 and 5. Seed 3 diverged | run 48 |
-| Every clock on the committed seed and one other | Not met | Seed 1 meets every clock: core_clk 80.08 MHz (80), sdram_clk 101.37 MHz, tx_clk 133.89 MHz, every receive clock 130.92 MHz or more, qspi_sck 112.40 MHz, no hold violation. The committed seed 2 turned upward, and seeds 3 and 5 were stopped while still routing (item 6) | run 55 on bf8072b |
-| Crossings bounded in the routed design | Not met | Seed 1 fails one reset synchronizer hop of 1.04 ns, with the hop placement before 998351c. Receive clock and SDRAM DQ route checks pass | run 55 on bf8072b |
-| Full-rate simulation at 80 MHz | Met, to run again | Six phases with 0 lost, worst latency 2.075, 3.049, 3.105, 1.449, 1.376 and 1.481 us. `worst_case` 3.045 us | `make fullrate` by hand on f8ba530 |
-| Review scenarios at 80 MHz | Met, to run again | 31 of 31, worst latency 3.480 us (`tx_reset`) | `make sim-review` by hand on f8ba530 |
-| Line coverage, netlist and four-state runs | Met, to run again | 97.6% of 2,824 lines. `netlist-smoke` 823 frames, 0 lost, 1,670 checks passed. `four-state-top` passes. `netlist-smoke` and `netlist-mac` pass on c6888d9 as well | by hand on f8ba530, which lacks aebd4a2 and c6888d9, and on c6888d9 |
-| Units alone a third above their clocks | Met | Parser lane 110.19 MHz on the committed seed and 108.64 to 110.58 MHz on seeds 1, 3 and 4 (the parser RTL of release 1.0, before c87b831). Lane logic 116.3, classifier 138.3, rule statistics 154.7, MDIO master 231.3, SDRAM controller 162.8 MHz. Host 160.2 and 147.4 MHz (qspi_sck, core), capture writer 111.5 and 147.8 MHz (core, SDRAM side) | `make ooc-*` on fae0490 and be5599f, 460e41e (SDRAM controller), 8b4908f (capture writer) |
-| Port MAC alone | Met on one seed | rxc 167.1, tx_clk 186.5 and core 155.5 MHz on the target's seed 1 against 167, 167 and 106.7 MHz. Seed 2 misses rxc at 162.9 MHz and seed 3 tx_clk at 164.2 MHz (item 17). Without the output register, rxc 170.8 and core 157.1 MHz | `make ooc-mac` on c6888d9, seeds 2 to 5 by hand, and on fe83ac4 |
-| CI from a clean clone | Met | 7 steps passed, 0 failed, 892 s from the start of `.ci/run` to its last line, beside four grade 7 routes. Later commits change only documents, run records and an empty option of the full route recipe (`PNR_EXTRA`), which CI does not run | `env -u HOME CI=true bash .ci/run` on da1737f, and 7 of 7 on dbd6558 |
-| Release run | Not run | `make release` at grade 7 and at grade 8, the routes of the present RTL with the port MAC's block RAM output register and the hop placement of 998351c, and the planted faults on the final netlist | |
+| Committed seed 2 routes and meets every clock at the release setting | Not met | Turned upward after falling to 27 overused wires at iteration 200 (6,535 at iteration 336, stopped by hand), with the growing overuse on lane 1's parser directory at the right edge of the die (item 3) | `make release` on 1aaa931, and run 62 |
+| core_clk 80 MHz on the committed seed and one other | Not met | Seeds 1 and 5 reach 80.04 and 80.35 MHz. No committed-seed figure. The best routed committed seeds of earlier trees reach 79.73 MHz (run 60) and 79.81 MHz (run 63) | `make release` on 1aaa931, runs 55 to 63 |
+| One of seeds 1, 3 and 5 meets every clock | Met | Seed 1: core_clk 80.04 MHz (78.125), tx_clk 128.17, every receive clock 125.49 MHz or more, sdram_clk 107.09, qspi_sck 125.47 MHz, capture transfer 1.93 of 5.5 ns, no hold violation. Seed 5 misses sdram_clk at 99.98 MHz. Seed 3 was still in the placer's annealing refinement after 45 min and was stopped | `make release` on 1aaa931 |
+| Crossing, receive clock, SDRAM DQ and QSPI pad route checks on the routed seeds | Met | Seeds 1 and 5: 681 hops, worst 0.83 and 0.90 ns; the LUT RAM descriptor reads within their bound; ports 6 and 7 at 0.627 ns; DQ write data 2.473 and 2.432 ns; QSPI input setup 2.20 and 2.35 ns of 3.7 ns, outputs 4.31 to 5.04 ns | `make release` on 1aaa931 |
+| Bitstream packs | Not met | The committed seed left no configuration | `make release` on 1aaa931 |
+| Full-rate simulation at 78.125 MHz | Met | Six phases with 0 lost, worst latency 2.091, 3.138, 3.162, 1.490, 1.425 and 1.482 us. `worst_case` 3.131 us against its 3.518 us bound | `make release` on 1aaa931 |
+| Review scenarios, coverage, netlist and four-state runs | Met | 31 of 31, worst latency 3.424 us (`tx_reset`). 97.5% of 2,831 lines. `netlist-smoke` 823 frames, 0 lost, 1,670 checks. `four-state-top` 16 signal groups, planted reset fault caught | `make release` on 1aaa931 |
+| Units alone a third above their clocks | Met | Parser lane 113.4 MHz on the committed seed and all three others met, lane logic 116.3, classifier 138.3, rule statistics 154.7, MDIO master 231.3 MHz (106.7). Host 178.2 and 147.4 MHz, capture writer 111.5 and 147.8 MHz, SDRAM controller 162.8 MHz, port MAC rxc 167.1 (167), tx_clk 186.5 and core 155.5 MHz | `make release` on 1aaa931 |
+| Unit benches at the image's core clock | Not met | `unit-host` 840,358 checks, `unit-capture` 5 of 5 and the flush bench, `unit-lane-cancel`, `unit-mdio` (divider 36) pass at 78.125 MHz. `unit-mac` and `netlist-mac` miss on `tx_threshold`, a writer pause pattern that needs 80.08 MHz (item 18) | `make release` on 1aaa931 |
+| Planted faults | Met | 14 of 14 rows caught and 2 listed as equivalent, 44 of 44 in the host interface, 9 of 9 in the MDIO master, the SDRAM tRFC fault, 35 in the compiler and model tests | `make release` on 1aaa931 |
+| Protocol models and merged registers | Met | 6 models, 18,601,825 states, no error, 21 of 21 variants rejected. 107 merged groups, none that must stay apart | `make release` on 1aaa931 |
+| Pins, flow and SDRAM pin stage | Met | 168 pins, flow settings 0 errors, 24 output registers, 32 DQ pins and enables, SDRAM power-up 23,258 checks | `make release` on 1aaa931 |
+| Unit sizes within a tenth of release 1.0 | Met | 52,935 LUTs and 36,696 flip-flops in all, every unit within its limit, the parser lane and extractor 25,277 of 28,103 LUTs | `make release` on 1aaa931 |
+| The grade 7 RTL at grade 8 | Reported | Seeds 2, 1 and 5 reach core_clk 78.51, 91.73 and 82.93 MHz with every other clock, hold and every route check met. 78.125 MHz is the highest core PLL setting with a whole-kHz output that the committed seed and another meet there, against 81.25 MHz for release 1.0. Seed 3 stopped in `flow/synchronizers.py`, which found no free flip-flop site within 8 tiles for a capture reset synchronizer (item 14) | `make SPEED=8 routes` on 1aaa931 (`runs/pnr-full/routes-g8-1aaa931.txt`) |
+| CI from a clean clone | Met | 7 steps passed, 0 failed, about 9 min beside the grade 7 release run | `env -u HOME CI=true bash .ci/run` on 2abf77f |
 
 ### Known issues
 
@@ -158,13 +174,19 @@ commit and run and will be replaced by those of the release run.
    and the capture writer's compares without carry chains (8b4908f, 147.8 MHz
    alone) are in the RTL, and seed 1 of run 55 reaches 101.37 MHz.
 3. **Routes can diverge, and each netlist needs its own routes.** Under the
-   growing congestion cost of 63bb4c1 a route can fall to a few hundred
-   overused wires and then turn upward without coming back. The
-   `parser_directory` LUT reduction of 0208d3c made every grade 7 route do so
-   (runs 51 to 55) and is taken back in aebd4a2. Other cases are not
-   explained (`runs/pnr-full` runs 36, 40, 43 and 44, and the release of
-   6fbbfde). A netlist change of any size moves every placement, so each RTL
-   change needs all four routes again.
+   growing congestion cost of 63bb4c1 a route falls to a few tens of overused
+   wires and then either finishes or turns upward. Router2's congestion maps
+   (runs 56 to 63) show why: a few tile-local wires stay overused for hundreds
+   of iterations, their history cost pushes the nets around them onto detours,
+   and the overuse spreads. The last overuse sat on the entry checks beside
+   block RAM row 70, whose tables the placer spread up to 52 columns apart,
+   and on the parser directory in the outermost columns of the die. Locking
+   each entry table's four block RAMs into one column group (c54f623) let six
+   of eight routes finish where one of four had (runs 60 and 61). A six-column
+   margin for the directory made every route of both grades turn upward
+   (f921c11, taken back), and the directory case remains: the committed seed
+   of the release of 1aaa931 turned upward on lane 1's directory at the right
+   edge. A netlist change of any size moves every placement.
 4. **The design is over its LUT and block RAM estimates.** The release 1.0
    netlist (726a391) holds 53,006 LUTs (45,802 LUT4 and 3,602 CCU2C of two
    LUTs each), 36,395 flip-flops, 970 LUT RAMs and 162 DP16KD, against the
@@ -179,15 +201,19 @@ commit and run and will be replaced by those of the release run.
    while every slot walks, and 2.54 per cycle over 600 frames of 24
    transitions, counting the start and hand-off of each frame
    (`unit-parser`).
-6. **Grade 7 is not closed.** The release 1.0 netlist at grade 7 (run 48)
-   misses sdram_clk, tx_clk and the synchronizer hop bound. The present RTL
-   has routed on one grade 7 seed (run 55, seed 1), which meets every clock
-   with a core_clk margin of 0.1% and fails one hop of 1.04 ns. Its committed
-   seed 2 turned upward at iteration 205. The routes of the present tree at
-   both grades are still to run. A region per transition unit did not
-   legalise in the static placer (run 50), and the four-cycle select loop of
-   the Deep select loop chapter is not built. Its window ring would need 17
-   slots with every frame captured (R2-1).
+6. **Grade 7 closes neither 80 MHz nor the committed seed.** The routed seeds
+   of the restructured trees reach core_clk 78.93 to 81.15 MHz (runs 55 to
+   63), and no tree had its committed seed and another at 80 MHz, so the core
+   PLL runs at 78.125 MHz, above the floors of 76.9 MHz (host bus) and 71.2
+   MHz (latency sum), with the latency sum (273 cycles, 3.518 us bound) and
+   lane margins (1.25 for the extractor) restated there. 79.17 and 78.57 MHz
+   (25 MHz / 6 x 19 and / 7 x 22) are PLL settings too, but not a whole number
+   of kHz, which `CORE_CLK_KHZ` and the benches need. On 1aaa931 the committed
+   seed 2 turned upward (item 3), so release 2.0 has no committed-seed figure,
+   no bitstream and is not made. Seed 1 meets every clock, even 80 MHz (80.04
+   MHz). The worst paths are single nets of 4 to 6 ns between units that
+   change with every placement. The four-cycle select loop of the Deep select
+   loop chapter is not built (R2-1).
 7. **DR-27 is not corrected.** With 4-word records (snap length 0) and a
    `RING_READ` write after each record, the host read buffer's restarts add a
    read burst every 66 clocks. The capture writes then get 78.32% of the
@@ -197,86 +223,81 @@ commit and run and will be replaced by those of the release run.
    The restart is kept because `host_core` drops the words it holds ahead at
    every `RING_READ` write. The 70% floor of the requirements (2.24 Gb/s)
    still holds.
-8. **The QSPI pad paths are not measured (DR-36).** No QSPI pin has an I/O
-   register. Each `qspi_io` input feeds four or five LUT inputs and a
-   flip-flop in `qspi_slave`, and the outputs and their enable leave fabric
-   flip-flops. The QSPI budget still assumes 1.0 and 2.0 ns of input setup
-   and hold and 3.0 to 7.0 ns from SCK to an output pin, and
-   `check_crossings` skips every `<async>` path. Routed alone on its balls,
-   `qspi_slave` takes 3.85 ns from the `qspi_io[3]` pad through four LUTs to
-   a flip-flop while SCK reaches its clock buffer in 0.25 ns, so in the
-   timer's own model the input needs about 3.6 ns of setup, which leaves 0.1
-   ns of the 2.7 ns margin (`make review-qspi-probe`, seed 1, on e18e1e8).
-   The full design can place this logic farther from the pins. A routed check
-   of the full design's pad paths, or I/O registers on `qspi_io`, would
-   settle it.
-9. **nextpnr does not time LUT RAM reads across clocks (DR-37).** `rx_buffer`
-   keeps its descriptors in LUT RAM written on rx_clk and read without a
-   clock into core_clk logic, and nextpnr 0.11.1 has no timing arc from a LUT
-   RAM's write clock to its read data (`make review-lutram-probe`). So
-   `check_crossings` judges that crossing on the Gray tail alone, and LUT RAMs
-   read in the cycle after their write, such as the verdict queue entries, are
-   timed from the read address only. A descriptor is read three core edges or
-   more after its write, so only a route longer than two core periods would
-   fail. No check or floorplan bound covers these routes yet.
-10. **`timing.lpf` keeps `BLOCK RESETPATHS` and `BLOCK ASYNCPATHS` (DR-38).**
-    With and without them nextpnr 0.11.1 reports the same worst path into a
-    reset input (`make review-block-probe`), so they exclude nothing in this
-    flow, while a reader or another tool can take reset recovery as
-    unchecked. The lines are still in the file.
-11. **Two planted faults in the early gather went uncaught and are not
-    listed.** The reading flag limited to open windows and the stage-2 flag
-    of the window clear are equivalent in this RTL and are not in
-    `tests/mutants.tsv`. A third, the removal of the DR-17 guard, escaped the
-    top-level scenarios because the descriptor never got far enough ahead of
-    the published pointer in this RTL's timing. It is caught by
-    `unit-lane-cancel` and is row 11 of `tests/mutants.tsv` (ce95a81).
-12. **MDIO writes cut by a core reset** are completed with ones by the PHY,
+8. **The QSPI inputs leave little margin at the pins (DR-36).** Every route
+   measures each QSPI pad path against the QSPI budget
+   (`flow/qspi_io_delays.py`, `scripts/check_qspi_io_routes.py`, seen to fail
+   on a bad delay file). The outputs and their enables leave I/O registers on
+   the falling edge, 4.31 to 5.04 ns from SCK against 3.0 to 7.0 ns. The
+   inputs and chip select cannot be registered in the I/O cells without
+   another clock per transaction, so each `qspi_io` bit reaches its flip-flops
+   through one LUT (proved equal at the ports by `formal-qspi-equiv`) held
+   within six tiles of the balls, and needs 2.20 and 2.35 ns of the 3.7 ns
+   setup on seeds 1 and 5 of 1aaa931. Without the region every seed failed
+   (run 63). The figures use the Trellis pad delays and a global clock network
+   that nextpnr gives no delay.
+9. **LUT RAM reads on their own clock are timed from the read address only
+   (DR-37).** `check_crossings` finds every LUT RAM read into another clock in
+   the routed netlist and holds each capture to the core edges between write
+   and first read (the `rx_buffer` descriptors, 3 periods, 38.4 ns at 78.125
+   MHz), and fails on one it does not list. LUT RAMs read on their write clock
+   (verdict queue, port counters) are still timed from the read address, and
+   no check shows that the logic reading a descriptor masks its value while it
+   is written.
+10. **The equivalent planted fault of row 13 is argued, not proved.** Rows 13
+    and 14 of `tests/mutants.tsv` are listed with their reasons and never
+    counted as caught. Row 13 can differ when a frame dropped before the first
+    commit still has reads left and the next frame in its slot starts after
+    that commit, and no bench covers that case.
+11. **MDIO writes cut by a core reset** are completed with ones by the PHY,
     since the PHY never sees the reset (Host interface chapter, MDIO master).
     The host must restore the PHY registers it relies on after a core reset.
-13. **Some long paths are left as they are.** The host's counter read index
+12. **Some long paths are left as they are.** The host's counter read index
     reaches all eight ports' counter RAMs through a decode that synthesis
     shares between them (11.94 ns routed on seed 3 of run 35b), and per-port
     copies need a change in `ipf_core`. The classifier's key select keeps a
     4.3 ns route across the field vector, and removing it would add a cycle.
     The gatherer's window reads would need a cycle of the read pipeline, and
-    so of a latency term. `make merged-registers` lists the registers that
-    synthesis merges and finds none of those that must stay apart on
-    c93e47b, but runs in neither CI nor the release.
-14. **`make model` checks the early gather model in three parts.** Each part
-    takes 17 to 19 s of its 300 s limit on eed076c. A run in which port 0
-    loses its clock, its third frame writes a word and port 1's second frame
-    writes a word belongs to none of the parts, so `make model` does not check
-    it. The whole model, which covers it, found no error when run by hand on
-    eed076c (23.9 M states, 145 s). The models run neither in CI nor in the
-    release, and the capture ring model as changed in 1466219 and c11cee2 has
-    been checked only by hand.
-15. **Synchronizer hops at grade 7 are unmeasured in a route.** At grade 7
-    the release 1.0 placements had 7, 12 and 17 hops of 1.11 ns against the
-    1.0 ns bound (run 48), because a second chain in a full tile had to leave
-    the tile. `flow/synchronizers.py` now holds each hop to a budget found on
-    the device (0.369 ns of pips at grade 7, since a12e5b0) and makes room
-    near a chain's centre by moving other flip-flops by up to two tiles (since
-    998351c). On the placements of seeds 1 and 2 of the release 1.0 netlist
-    and of ff7e2dd this predicts 0.821 to 0.829 ns for every hop. No grade 7
-    route with the room-making has finished, so its hops and the timing of the
-    moved flip-flops are unmeasured.
-16. **Unit benches keep their own 90 MHz core clocks.** The top-level
-    testbench reads its core clock from the core PLL and measures it at
-    power-up, but `unit-host`, `unit-capture`, its flush bench, `unit-mac` and
-    the gatherer's cancel bench (90 and 120 MHz) drive core_clk at 90 MHz of
-    their own, and the MDIO bench runs at 90, 81.25 and 80 MHz. Their results
-    are for those clocks.
-17. **The port MAC alone has no margin at grade 7.** Without its output
+    so of a latency term. `make merged-registers`, a release bar, finds 107
+    merged groups and none of the registers that must stay apart on 1aaa931.
+13. **`make model` checks the early gather model in three parts.** A run in
+    which port 0 loses its clock, its third frame writes a word and port 1's
+    second frame writes a word belongs to none of the parts, so `make model`
+    does not check it. The whole model, which covers it, found no error when
+    run by hand on eed076c (23.9 M states, 145 s). `make model` is a release
+    bar and checks the capture ring model as it stands (6 models, 18.6 M
+    states, 21 variants rejected on 1aaa931).
+14. **Synchronizer hops can still leave their budget.**
+    `flow/synchronizers.py` routes and locks every hop before the rest, holds
+    it to a budget found on the device and makes room near a chain. The routed
+    grade 7 seeds of runs 56 to 63 and of 1aaa931 give 0.83 to 0.90 ns against
+    1.0 ns, but two seeds (run 59 seed 2, run 61 seed 1) had one `reset_sync`
+    hop of 1.06 ns, and on seed 3 of the grade 8 routes of 1aaa931 the script
+    found no free flip-flop site within 8 tiles for a capture reset
+    synchronizer and stopped the route.
+15. **`unit-lane-cancel` needs a second clock to show the DR-17 guard.** Every
+    unit bench takes its core clock from the core PLL. At 80 MHz the published
+    pointer was never behind the descriptor (0 of 2,400 frames), so planted
+    fault 11 is caught only by the bench's named margin case at 120 MHz.
+16. **The port MAC alone has no margin at grade 7.** Without its output
     register the transmit FIFO's block RAM takes 5.05 ns at grade 7, and the
     unit reached 163.3 to 165.5 MHz of tx_clk against 167 MHz (fe83ac4).
     With the output register (c6888d9) seed 1 passes, but seed 2 misses rxc
     at 162.9 MHz (`rx_error` into `frame_abort`) and seed 3 tx_clk at 164.2
     MHz (the start threshold compare into the line register enable), and
     placement alone moves these figures by up to about 42 MHz
-    (`runs/ooc-mac`).
-18. **Router2's timing-driven ripup runs to iteration 1,500 when a clock
+    (`runs/ooc-mac`). In the release of 1aaa931 rxc
+    reaches 167.1 MHz against 167 MHz, and seed 2 gives different figures from
+    identical runs.
+17. **Router2's timing-driven ripup runs to iteration 1,500 when a clock
     fails.** In nextpnr-ecp5 0.11.1 a route whose arcs keep failing slack
     after the congestion is gone keeps routing them until iteration 1,500,
     about 85 minutes at grade 7 (seeds 2 and 5 of run 48), and stops without
     overuse. The flow's three-hour limit still holds.
+18. **`tx_threshold` of the port MAC bench misses below 80.08 MHz.** The
+    scenario pauses the transmit writer for 33 core cycles after every 8
+    words, 8 words per 41 cycles against 512 ns on the wire, and frames run
+    dry below 79.175 MHz (measured). The gatherer reads one window per
+    received frame, at most once per 672 ns on a port, so `tx_window_reads`,
+    the specified worst case, passes at 78.125 and 71.2 MHz. `tx_threshold`
+    stays in as a listed miss, which `make unit-mac` prints and does not fail
+    on and which misses the release's `unit-mac` and `netlist-mac` bars.

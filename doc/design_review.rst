@@ -34,8 +34,8 @@ Every finding is corrected in the design except the following. DR-27 is
 stated in the SDRAM and capture chapter and not corrected. DR-36 was a question,
 and the routed check of the QSPI pad paths written for it showed the inputs
 outside the budget, so it is serious. It is corrected in the RTL and the
-floorplan and passes on the QSPI pad probe, and stays open until a full route
-has run with the check. DR-37 is a
+floorplan and passes on the QSPI pad probe and on both routed seeds of the
+release run of 1aaa931 (input setup 2.20 and 2.35 ns of 3.7 ns). DR-37 is a
 limit of the timer that the crossing check bounds on its own, and DR-38 is
 corrected by removing the two lines. R2-1 applies to the
 deep select loop, which is not built, and R2-2 does not apply to the design as
@@ -384,11 +384,11 @@ DR-36    Each ``qspi_io`` input feeds four or five     serious   A post-route ho
          takes 3.85 ns from the ``qspi_io[3]`` pad               bit therefore reaches its flip-flops through  ``unit-host``,
          through four LUTs to a flip-flop, while                 one LUT at most, every decision at the clock  ``unit-host-planted`` and
          nextpnr gives SCK 0.25 ns from its pad to               of a pin nibble is taken from flip-flops set  ``formal-qspi-equiv``
-         the clock buffer and 0.00 ns on to every                a clock ahead, and the floorplan holds the    pass. No full route has
-         flip-flop. In the timer's own model the                 cells behind the pads within six tiles of     run with the hook, open
-         input therefore needs about 3.6 ns of setup             them.
-         at the pins, which leaves 0.1 ns of the 2.7
-         ns margin, and the full design can place
+         the clock buffer and 0.00 ns on to every                a clock ahead, and the floorplan holds the    pass. The release run of
+         flip-flop. In the timer's own model the                 cells behind the pads within six tiles of     1aaa931: input setup 2.20
+         input therefore needs about 3.6 ns of setup             them.                                         and 2.35 ns, outputs 4.31
+         at the pins, which leaves 0.1 ns of the 2.7                                                           to 5.04 ns on seeds 1 and
+         ns margin, and the full design can place                                                              5, pass
          this logic farther from the pins. The enable
          flip-flop reaches a pad in 2.66 ns before
          the output buffer. The model leaves out the
@@ -670,19 +670,25 @@ DR-54 to DR-59 come from a reading of release 1.0, with DR-36 to DR-38 above.
 Finding  Failing case                                    Severity  Fix                                             Covered by
 =======  ==============================================  ========  ==============================================  ==============================
 DR-54    The synchronizer hops of release 1.0 take 0.96  minor     ``flow/synchronizers.py`` routes and locks      ``check_crossings`` on every
-         ns against the 1.0 ns bound, an earlier                   every hop before the rest, holds each hop to a  route. Runs 56 to 61: 681
-         release failed at 1.16 to 1.20 ns on two                  budget of pips found on the device (0.369 ns    hops, worst 0.83 to 0.89 ns on
-         seeds, and at grade 7 the release 1.0                     into M at grade 7) and moves other flip-flops   10 of 12 routed seeds, one
-         placements give 7 to 17 hops of 1.11 ns (run              out of a full tile to make room.                ``reset_sync`` hop of 1.06 ns
-         48), so the margin depends on the router's                                                                on two, open
-         detours.
-DR-55    Routes turn upward and do not come back on      serious   Router2's congestion maps put the last overuse  Runs 56 to 61 of the full-size
+         ns against the 1.0 ns bound, an earlier                   every hop before the rest, holds each hop to a  route. The release run of
+         release failed at 1.16 to 1.20 ns on two                  budget of pips found on the device (0.369 ns    1aaa931 (seeds 1 and 5) and
+         seeds, and at grade 7 the release 1.0                     into M at grade 7) and moves other flip-flops   runs 56 to 63: 681 hops, worst
+         placements give 7 to 17 hops of 1.11 ns (run              out of a full tile to make room.                0.83 to 0.90 ns; one
+         48), so the margin depends on the router's                                                                ``reset_sync`` hop of 1.06 ns
+         detours.                                                                                                  on two seeds, and one grade 8
+                                                                                                                   route stopped by the script
+                                                                                                                   for want of room, open
+DR-55    Routes turn upward and do not come back on      serious   Router2's congestion maps put the last overuse  Runs 56 to 63 of the full-size
          about one seed in four, and every RTL change              of every such route on the entry checks beside  record: one of four routes
          moves every placement, so no release can count            block RAM row 70 or on the parser directory at  finished before the locks,
          on its committed seed.                                    the die edge. Each entry table's four block     three of four with them on two
-                                                                   RAMs are locked into one column group, and      netlists. The directory margin
-                                                                   each directory is held six columns from its     has no run of its own
-                                                                   edge.
+                                                                   RAMs are locked into one column group.          netlists. The committed seed
+                                                                                                                   of the release run of 1aaa931
+                                                                                                                   turned upward on the parser
+                                                                                                                   directory at the die edge, and
+                                                                                                                   a margin for the directory
+                                                                                                                   made every route turn upward,
+                                                                                                                   open
 DR-56    ``unit-host``, ``unit-capture`` and its flush   minor     Every bench takes ``CORE_CLK_KHZ`` from the     Release summary cases
          bench, ``unit-mac``, the gatherer's cancel                core PLL, and the release runs each with a bar  ``bench_other_clock``,
          bench and the MDIO bench drive core_clk at                that misses when it ran at another clock.       ``bench_no_clock`` and

@@ -180,9 +180,17 @@ core_clk by 0.8 to 5.6 MHz on seeds 2, 1, 3 and 5, held each unit's logic on
 about 220 to 310 tiles against 280 to 340, and left no unit path as the worst
 of the die, while the rows below row 55 kept their load (run 50 record).
 
-The other 64 block RAMs are placed by the placer, within their lane's half
-for the parser's descriptor copies, classifier entry tables, window rings and
-capture FIFOs, and anywhere for the rule statistics.
+Each classifier entry table's four block RAMs take one column group of row
+70, below its lane's slot groups: lane 0's tables 0 to 3 the groups at
+columns 13, 22, 31 and 40, lane 1's those at columns 69, 78, 87 and 96. Left
+free, a table's RAMs spread along rows 70 and 82 up to 52 columns apart, each
+entry check gathered its words across the lane beside the key select, and the
+routes that turned upward held their last overuse there. With the locks six
+of eight routes finished where one of four had (runs 56 to 61 record).
+
+The other 32 block RAMs are placed by the placer, within their lane's half
+for the parser's descriptor copies, window rings and capture FIFOs, and
+anywhere for the rule statistics.
 
 Before routing
 --------------

@@ -149,7 +149,7 @@ run unless the Run column names another.
 | Pins, flow and SDRAM pin stage | Met | 168 pins, flow settings 0 errors, 24 output registers, 32 DQ pins and enables, SDRAM power-up 23,258 checks | `make release` on 1aaa931 |
 | Unit sizes within a tenth of release 1.0 | Met | 52,935 LUTs and 36,696 flip-flops in all, every unit within its limit, the parser lane and extractor 25,277 of 28,103 LUTs | `make release` on 1aaa931 |
 | The grade 7 RTL at grade 8 | Reported | Seeds 2, 1 and 5 reach core_clk 78.51, 91.73 and 82.93 MHz with every other clock, hold and every route check met. 78.125 MHz is the highest core PLL setting with a whole-kHz output that the committed seed and another meet there, against 81.25 MHz for release 1.0. Seed 3 stopped in `flow/synchronizers.py`, which found no free flip-flop site within 8 tiles for a capture reset synchronizer (item 14) | `make SPEED=8 routes` on 1aaa931 (`runs/pnr-full/routes-g8-1aaa931.txt`) |
-| CI from a clean clone | Met | 7 steps passed, 0 failed, about 9 min beside the grade 7 release run | `env -u HOME CI=true bash .ci/run` on 2abf77f |
+| CI from a clean clone | Met | 7 steps passed, 0 failed, about 9 min, the first run beside the grade 7 release run. 900a748 differs from the final commit only in this README row | `env -u HOME CI=true bash .ci/run` on 2abf77f and on 900a748 |
 
 ### Known issues
 

@@ -1,9 +1,17 @@
+import os
 import re
+import sys
 
-# each lane in the half of the die that holds its ports, with 14 columns shared in the middle
+sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
+from region_rules import ram_region_problems  # noqa: E402
+
+# Each lane in the half of the die that holds its ports, with 16 columns shared in the middle.
+# The right lane starts at block RAM column 55 so that the annealing refinement always finds
+# a block RAM site of the region beside its edge (flow/region_rules.py); from column 56 it
+# drew for ever on seed 3 of the netlist of 1aaa931.
 regions = {
     "left_lane": (0, 0, 70, 95),
-    "right_lane": (56, 0, 126, 95),
+    "right_lane": (55, 0, 126, 95),
     "left_edge": (0, 0, 34, 95),
     "right_edge": (92, 0, 126, 95),
 }
@@ -201,6 +209,7 @@ def port_half(port):
 
 
 counts = {}
+ram_regions = set()
 for name, cell in ctx.cells:
     cell_type = str(cell.type)
     region = None
@@ -229,5 +238,13 @@ for name, cell in ctx.cells:
     if region:
         ctx.constrainCellToRegion(name, region)
         counts[region] = counts.get(region, 0) + 1
+        if cell_type == "DP16KD":
+            ram_regions.add(region)
 for region in sorted(counts):
     print("floorplan: %d cells in %s" % (counts[region], region))
+problems = ram_region_problems(regions, ram_regions, ebr_columns, ebr_rows)
+for problem in problems:
+    print("floorplan: %s" % problem)
+if problems:
+    raise RuntimeError("floorplan: a block RAM region breaks the rule of flow/region_rules.py")
+print("floorplan: %d block RAM regions keep the edge rule" % len(ram_regions))

@@ -10,3 +10,4 @@ flowcheck:
 	mkdir -p $(BUILD)
 	! $(PYTHON) scripts/check_flow.py --timing tests/cases/flow/timing_block.lpf > $(BUILD)/flowcheck_block.txt
 	grep -q "line not understood: BLOCK RESETPATHS;" $(BUILD)/flowcheck_block.txt
+	$(PYTHON) tests/flow/test_region_rules.py

@@ -160,12 +160,9 @@ def move_together(cells, target, old_bels, fixed):
     return False
 
 
-def move(cell, target):
-    old = cell.bel
-    ctx.unbindBel(old)
+def bind_free(cell, target, radius):
     tx, ty = target
-    rings = sorted(((dx, dy) for dx in range(-SEARCH_RADIUS, SEARCH_RADIUS + 1)
-                    for dy in range(-SEARCH_RADIUS, SEARCH_RADIUS + 1)),
+    rings = sorted(((dx, dy) for dx in range(-radius, radius + 1) for dy in range(-radius, radius + 1)),
                    key=lambda d: (abs(d[0]) + abs(d[1]), d))
     for dx, dy in rings:
         for bel in sites.get((tx + dx, ty + dy), ()):
@@ -175,8 +172,37 @@ def move(cell, target):
             if ctx.isBelLocationValid(bel, False):
                 return abs(dx) + abs(dy)
             ctx.unbindBel(bel)
+    return None
+
+
+def move(cell, target):
+    # The nearest free site on which the cell is legal, else room made in the nearest tile by
+    # moving a flip-flop of the placer out of it. Seed 3 of the grade 8 routes of 1aaa931 found
+    # no free site within SEARCH_RADIUS for a capture reset stage in the lane 1 logic, where
+    # the free sites share slices with flip-flops of other clock, set/reset or enable nets.
+    old = cell.bel
+    ctx.unbindBel(old)
+    distance = bind_free(cell, target, SEARCH_RADIUS)
+    if distance is not None:
+        return distance
+    rings = sorted(((dx, dy) for dx in range(-SEARCH_RADIUS, SEARCH_RADIUS + 1)
+                    for dy in range(-SEARCH_RADIUS, SEARCH_RADIUS + 1)),
+                   key=lambda d: (abs(d[0]) + abs(d[1]), d))
+    for dx, dy in rings:
+        if bind_in_tile([cell], (target[0] + dx, target[1] + dy), evict=True):
+            print("synchronizers: %s placed by moving a flip-flop out of a tile %d from %s"
+                  % (cell.name, abs(dx) + abs(dy), target))
+            return abs(dx) + abs(dy)
+    # Last, the nearest free site within twice the radius; the crossing check then judges the
+    # hop, which is likely to leave its budget.
+    distance = bind_free(cell, target, 2 * SEARCH_RADIUS)
+    if distance is not None:
+        print("synchronizers: warning: %s placed %d tiles from %s, the nearest site free for it"
+              % (cell.name, distance, target))
+        return distance
     ctx.bindBel(old, cell, STRENGTH_WEAK)
-    fail("no free flip-flop site within %d tiles of %s for %s" % (SEARCH_RADIUS, target, cell.name))
+    fail("no flip-flop site within %d tiles of %s for %s, free or made free"
+         % (2 * SEARCH_RADIUS, target, cell.name))
 
 
 # Synchronizer chains, as the hop check of the crossing report counts them: the driver of each

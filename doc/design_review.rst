@@ -39,7 +39,7 @@ release run of 1aaa931 (input setup 2.20 and 2.35 ns of 3.7 ns). DR-37 is a
 limit of the timer that the crossing check bounds on its own, and DR-38 is
 corrected by removing the two lines. R2-1 applies to the
 deep select loop, which is not built, and R2-2 does not apply to the design as
-built.
+built. DR-61 has no fix that keeps the clocks and stays open.
 
 Tests in the last column are top-level testbench scenarios unless another
 target is named. "Pass" means that the test ran and passed on the tree that
@@ -675,9 +675,13 @@ DR-54    The synchronizer hops of release 1.0 take 0.96  minor     ``flow/synchr
          seeds, and at grade 7 the release 1.0                     into M at grade 7) and moves other flip-flops   runs 56 to 63: 681 hops, worst
          placements give 7 to 17 hops of 1.11 ns (run              out of a full tile to make room.                0.83 to 0.90 ns; one
          48), so the margin depends on the router's                                                                ``reset_sync`` hop of 1.06 ns
-         detours.                                                                                                  on two seeds, and one grade 8
-                                                                                                                   route stopped by the script
-                                                                                                                   for want of room, open
+         detours.                                                                                                  on two seeds, open. The grade
+                                                                                                                   8 route stopped for want of
+                                                                                                                   room finishes with the
+                                                                                                                   fallback of 7e3170c (run 66,
+                                                                                                                   worst hop 0.71 ns); release
+                                                                                                                   run of 7e3170c: worst 0.83 ns
+                                                                                                                   on seeds 1, 3 and 5
 DR-55    Routes turn upward and do not come back on      serious   Router2's congestion maps put the last overuse  Runs 56 to 63 of the full-size
          about one seed in four, and every RTL change              of every such route on the entry checks beside  record: one of four routes
          moves every placement, so no release can count            block RAM row 70 or on the parser directory at  finished before the locks,
@@ -687,8 +691,12 @@ DR-55    Routes turn upward and do not come back on      serious   Router2's con
                                                                                                                    turned upward on the parser
                                                                                                                    directory at the die edge, and
                                                                                                                    a margin for the directory
-                                                                                                                   made every route turn upward,
-                                                                                                                   open
+                                                                                                                   made every route turn upward.
+                                                                                                                   Release run of 7e3170c: three
+                                                                                                                   of four routes finish at both
+                                                                                                                   grades, the committed seed
+                                                                                                                   turns upward after iteration
+                                                                                                                   700, open
 DR-56    ``unit-host``, ``unit-capture`` and its flush   minor     Every bench takes ``CORE_CLK_KHZ`` from the     Release summary cases
          bench, ``unit-mac``, the gatherer's cancel                core PLL, and the release runs each with a bar  ``bench_other_clock``,
          bench and the MDIO bench drive core_clk at                that misses when it ran at another clock.       ``bench_no_clock`` and
@@ -715,6 +723,28 @@ DR-59    The README and chapters read as a history of    minor     The README gi
                                                                    the design at the release commit, and runs
                                                                    before it and tries taken back are in
                                                                    ``runs/``.
+=======  ==============================================  ========  ==============================================  ==============================
+
+Release 2.0 route findings
+--------------------------
+
+DR-60 and DR-61 come from the routes of the grade 7 release runs of 1aaa931 and
+7e3170c and from runs 64 to 66 of the full-size record.
+
+=======  ==============================================  ========  ==============================================  ==============================
+Finding  Failing case                                    Severity  Fix                                             Covered by
+=======  ==============================================  ========  ==============================================  ==============================
+DR-60    Seed 3 never leaves the placer's annealing      serious   The right lane region starts on block RAM       ``make flowcheck`` rejects the
+         refinement: a block RAM of the right lane left            column 55, and ``flow/region_rules.py`` holds   region from column 56, pass.
+         outside its region is clamped to column 56,               every block RAM region to a block RAM site      Run 65 and the release run of
+         and no block RAM site of the region lies                  within one tile of each edge beyond which       7e3170c at both grades: every
+         within the one-column window that the                     sites lie; ``flow/floorplan.py`` stops on a     seed placed
+         refinement draws from (gdb on run 64).                    region that breaks it.
+DR-61    The routes that turn upward are the ones with   serious   None that keeps the clocks: without             Runs 56 to 64 and the release
+         many arcs failing slack (597 to 7,873 at                  ``--tmg-ripup`` the committed seed of 1aaa931   runs, open
+         worst, against at most 157 on the routes that             routes at 72.44 MHz (run 64). The option
+         finish), and timing-driven ripup routes the               stays, and the item is listed with the known
+         nets of those arcs again in every iteration.              issues (items 3 and 17).
 =======  ==============================================  ========  ==============================================  ==============================
 
 Second release

@@ -63,7 +63,7 @@ Region            Tiles                 Holds
 ``left_lane``     (0, 0) to (70, 95)    lane 0, capture copy 0, capture FIFO 0, the
                                         verdict queues and forwarders of ports 0 to 3,
                                         and the block RAMs of these not locked below
-``right_lane``    (56, 0) to (126, 95)  the same for lane 1 and ports 4 to 7
+``right_lane``    (55, 0) to (126, 95)  the same for lane 1 and ports 4 to 7
 ``left_edge``     (0, 0) to (34, 95)    receive and transmit MAC and RGMII logic of
                                         ports 0 to 3
 ``right_edge``    (92, 0) to (126, 95)  the same for ports 4 to 7
@@ -85,8 +85,20 @@ Region            Tiles                 Holds
 ================  ====================  ==============================================
 
 The lane regions keep each lane in the half of its ports, so that no lane's
-data crosses the middle of the die, and their 14 shared columns let the placer
-balance the two halves. The edge regions keep the 125 MHz paths of the MACs
+data crosses the middle of the die, and their 16 shared columns let the placer
+balance the two halves. The right lane starts on block RAM column 55. The
+placer's annealing refinement after the static placement moves a cell that
+lies outside its region to a random site near the region's edge, within one
+column of it at its last temperature, and draws again until the site lies in
+the region. From column 56 no block RAM site of the right lane lay within one
+column of its edge (the nearest are columns 55 and 58), and a block RAM of the
+right lane that the static placer had left at column 55 or less was drawn for
+ever (seed 3 of the netlist of 1aaa931 in runs 62 and 64 and in the release
+run of 1aaa931).
+``flow/region_rules.py`` holds every region with block RAMs to a block RAM
+site within one tile of each edge beyond which sites lie, ``flow/floorplan.py``
+stops when a region breaks it, and ``make flowcheck`` shows it rejecting the
+right lane from column 56. The edge regions keep the 125 MHz paths of the MACs
 short. The routes from the DQ flip-flops to their pads must stay inside the
 3.1 ns setup margin of the SDRAM chapter's pin stage, so each pad row has a
 region of its own. A single region over all the pad rows let a write data
@@ -215,8 +227,12 @@ neither the centre tile of a chain nor a tile next to it has room, flip-flops of
 the placer that are fed on M are moved out of it to the nearest legal free site,
 at most two tiles from their placed site, and the chain takes their sites,
 because a chain spread over the crowded tiles around it has hops of up to
-1.11 ns. A register that only feeds another domain is moved next to the cells
-it feeds.
+1.11 ns. A stage that must go next to the one before it and finds no free
+legal site within 8 tiles has room made the same way in the nearest tile, and
+else takes the nearest free legal site within 16 tiles with a warning, so that
+the crossing check judges its hop; seed 3 of the grade 8 routes of 1aaa931
+stopped there before (run 66 of the full-size record). A register that only
+feeds another domain is moved next to the cells it feeds.
 
 ``flow/placement_report.py`` writes the placement's estimated paths of
 core_clk, a congestion map and the cell locations from which

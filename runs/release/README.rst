@@ -5,9 +5,51 @@ Release runs
 build folder and ends with ``scripts/release_summary.py``, one line per bar.
 ``summary-3380b27.txt``, ``summary-1c42dd5.txt``, ``summary-6fbbfde.txt`` and
 ``summary-726a391.txt`` are those summaries, copied as written, and
-``summary-1245fc5.txt`` and ``summary-1aaa931.txt`` those of the grade 7
-release runs. ``summary-1aaa931-rejudged.txt`` is the record of 1aaa931
+``summary-1245fc5.txt``, ``summary-1aaa931.txt`` and ``summary-7e3170c.txt``
+those of the grade 7 release runs. ``summary-1aaa931-rejudged.txt`` is the record of 1aaa931
 judged again with the summary script of 2e28688.
+
+Grade 7 release run of 7e3170c
+------------------------------
+
+The run started at 03:43 UTC on 2026-12-24 in a fresh clone of 7e3170c with
+an empty build folder, as ``make release`` at grade 7 with the core PLL at
+78.125 MHz, beside ``make SPEED=8 routes`` of the same commit in another
+clone. Against 1aaa931 it changes only the flow: the right lane region starts
+at block RAM column 55 (9ff2918), which ends the placer's endless annealing
+refinement on seed 3, and ``flow/synchronizers.py`` makes room or takes a
+farther site for a stage with no free site nearby (7e3170c); the RTL, and so
+the simulations, units alone and unit sizes, are those of 1aaa931. It took 54
+min (3,228 s), with the committed seed 2 stopped by hand at 04:37 so that the
+run could end.
+
+The summary (``summary-7e3170c.txt``) gives 75 bars, 58 passed and 17
+missed. Every seed placed. Seeds 1, 3 and 5 routed to no overuse at
+iterations 299, 409 and 303 (1,618 to 1,937 s), with hold, the crossing
+check (681 hops, worst 0.83 ns), the receive clock, SDRAM DQ and QSPI pad
+checks passing on each, but each misses a clock by little: seed 1 core_clk at
+77.95 MHz, seed 3 sdram_clk at 99.89 MHz (core_clk 78.75 MHz), seed 5
+core_clk at 77.85, tx_clk at 124.13 and port 0's receive clock at 123.70 MHz.
+The committed seed 2 fell to 5 overused wires at iteration 430, stayed
+between 5 and 54 until iteration 700 and then rose with the arcs failing
+slack (92 overused wires and 337 such arcs at iteration 750, 203 and 703 at
+781, when it was stopped). The misses are the 14 bars of the committed seed's route,
+clocks, route checks and bitstream, the bar for one other seed meeting every
+clock, and ``unit-mac`` and ``netlist-mac`` with the listed ``tx_threshold``
+miss. The worst core_clk paths of seeds 1 and 5 are the transition unit's
+select loop (key word through the half compare and pair hits into the next
+node), 12.8 ns with 10.9 ns of routing, one net of which takes 3.72 ns between
+adjacent tiles beside block RAM row 22.
+
+The grade 8 routes of 7e3170c (``runs/pnr-full/routes-g8-7e3170c.txt``)
+routed seeds 1, 3 and 5 with every clock, hold and route check met (core_clk
+84.92, 87.80 and 79.38 MHz against 78.125, synchronizer hops at worst 0.71 to
+0.79 ns), and the committed seed 2 turned upward (1,317 overused wires at
+iteration 372) and was stopped.
+
+.. image:: placement-7e3170c.png
+
+Drawn from the routed netlist of seed 3.
 
 Grade 7 release run of 1aaa931
 ------------------------------

@@ -84,10 +84,12 @@ Every figure below names the commit and run that made it. The runs before
 each release, the changes tried and taken back, and the checks of single
 changes are recorded under `runs/`. "Pass" in the review table of the Design
 review chapter refers to the tree that a row names, and otherwise to 3380b27.
-The tree holds the RTL and flow of 1aaa931, the commit of the release 2.0
-run, and later commits change only the port MAC bench (the listed
+The tree holds the RTL of 1aaa931 and the flow of 7e3170c, the commit of the
+latest release 2.0 run, and later commits change only documents and run
+records. Between 1aaa931 and 7e3170c only the port MAC bench (the listed
 `tx_threshold` miss and the `tx_window_reads` case of item 18), the release
-summary script, documents and run records.
+summary script with its cases, the floorplan's right lane region with its
+rule and test, and the synchronizer script changed.
 
 ### Release 1.0 (grade 8)
 
@@ -123,32 +125,32 @@ Release 2.0 runs the design at grade 7. Routes of four restructured trees
 missed the 80 MHz target of core_clk on the committed seed (runs 55, 56, 60
 and 61), so the core PLL runs at the fallback of the requirements, 78.125 MHz
 (25 MHz / 8 x 25), the highest setting below 80 MHz with a whole-kHz output
-(item 6). `make release` on 1aaa931 from a clean clone at grade 7 took 54 min
-and ended with 75 bars, 53 passed and 22 missed (`runs/release`,
-`summary-1aaa931-rejudged.txt`). The release is not made, because the
-committed seed 2 turned upward and 20 of the misses are its bars and those of
-seed 3. The summary as the run wrote it (`summary-1aaa931.txt`, 52 passed)
-also judged seed 1 as missing core_clk, because nextpnr prints the 78.125 MHz
-constraint as 78.12 MHz; 2e28688 corrects the summary script and the same
-record was judged again with it. Every figure of the table comes from that
-run unless the Run column names another.
+(item 6). The latest release run is `make release` on 7e3170c from a clean
+clone at grade 7: 54 min, 75 bars, 58 passed and 17 missed
+(`runs/release`, `summary-7e3170c.txt`). The release is not made: the
+committed seed 2 turned upward late and was stopped, and seeds 1, 3 and 5
+each route and pass every route check but miss one clock by 0.1 to 1.3 MHz.
+7e3170c has the RTL of 1aaa931, whose release run (53 of 75 bars after the
+summary fix of 2e28688, `summary-1aaa931-rejudged.txt`) had seed 1 meeting
+every clock and seed 3 never leaving placement. Every figure of the table
+comes from the run of 7e3170c unless the Run column names another.
 
 | Bar | Result | Figure | Run |
 |---|---|---|---|
-| Committed seed 2 routes and meets every clock at the release setting | Not met | Turned upward after falling to 27 overused wires at iteration 200 (6,535 at iteration 336, stopped by hand), with the growing overuse on lane 1's parser directory at the right edge of the die (item 3) | `make release` on 1aaa931, and run 62 |
-| core_clk 80 MHz on the committed seed and one other | Not met | Seeds 1 and 5 reach 80.04 and 80.35 MHz. No committed-seed figure. The best routed committed seeds of earlier trees reach 79.73 MHz (run 60) and 79.81 MHz (run 63) | `make release` on 1aaa931, runs 55 to 63 |
-| One of seeds 1, 3 and 5 meets every clock | Met | Seed 1: core_clk 80.04 MHz (78.125), tx_clk 128.17, every receive clock 125.49 MHz or more, sdram_clk 107.09, qspi_sck 125.47 MHz, capture transfer 1.93 of 5.5 ns, no hold violation. Seed 5 misses sdram_clk at 99.98 MHz. Seed 3 was still in the placer's annealing refinement after 45 min and was stopped | `make release` on 1aaa931 |
-| Crossing, receive clock, SDRAM DQ and QSPI pad route checks on the routed seeds | Met | Seeds 1 and 5: 681 hops, worst 0.83 and 0.90 ns; the LUT RAM descriptor reads within their bound; ports 6 and 7 at 0.627 ns; DQ write data 2.473 and 2.432 ns; QSPI input setup 2.20 and 2.35 ns of 3.7 ns, outputs 4.31 to 5.04 ns | `make release` on 1aaa931 |
-| Bitstream packs | Not met | The committed seed left no configuration | `make release` on 1aaa931 |
-| Full-rate simulation at 78.125 MHz | Met | Six phases with 0 lost, worst latency 2.091, 3.138, 3.162, 1.490, 1.425 and 1.482 us. `worst_case` 3.131 us against its 3.518 us bound | `make release` on 1aaa931 |
-| Review scenarios, coverage, netlist and four-state runs | Met | 31 of 31, worst latency 3.424 us (`tx_reset`). 97.5% of 2,831 lines. `netlist-smoke` 823 frames, 0 lost, 1,670 checks. `four-state-top` 16 signal groups, planted reset fault caught | `make release` on 1aaa931 |
-| Units alone a third above their clocks | Met | Parser lane 113.4 MHz on the committed seed and all three others met, lane logic 116.3, classifier 138.3, rule statistics 154.7, MDIO master 231.3 MHz (106.7). Host 178.2 and 147.4 MHz, capture writer 111.5 and 147.8 MHz, SDRAM controller 162.8 MHz, port MAC rxc 167.1 (167), tx_clk 186.5 and core 155.5 MHz | `make release` on 1aaa931 |
-| Unit benches at the image's core clock | Not met | `unit-host` 840,358 checks, `unit-capture` 5 of 5 and the flush bench, `unit-lane-cancel`, `unit-mdio` (divider 36) pass at 78.125 MHz. `unit-mac` and `netlist-mac` miss on `tx_threshold`, a writer pause pattern that needs 80.08 MHz (item 18) | `make release` on 1aaa931 |
-| Planted faults | Met | 14 of 14 rows caught and 2 listed as equivalent, 44 of 44 in the host interface, 9 of 9 in the MDIO master, the SDRAM tRFC fault, 35 in the compiler and model tests | `make release` on 1aaa931 |
-| Protocol models and merged registers | Met | 6 models, 18,601,825 states, no error, 21 of 21 variants rejected. 107 merged groups, none that must stay apart | `make release` on 1aaa931 |
-| Pins, flow and SDRAM pin stage | Met | 168 pins, flow settings 0 errors, 24 output registers, 32 DQ pins and enables, SDRAM power-up 23,258 checks | `make release` on 1aaa931 |
-| Unit sizes within a tenth of release 1.0 | Met | 52,935 LUTs and 36,696 flip-flops in all, every unit within its limit, the parser lane and extractor 25,277 of 28,103 LUTs | `make release` on 1aaa931 |
-| The grade 7 RTL at grade 8 | Reported | Seeds 2, 1 and 5 reach core_clk 78.51, 91.73 and 82.93 MHz with every other clock, hold and every route check met. 78.125 MHz is the highest core PLL setting with a whole-kHz output that the committed seed and another meet there, against 81.25 MHz for release 1.0. Seed 3 stopped in `flow/synchronizers.py`, which found no free flip-flop site within 8 tiles for a capture reset synchronizer (item 14) | `make SPEED=8 routes` on 1aaa931 (`runs/pnr-full/routes-g8-1aaa931.txt`) |
+| Committed seed 2 routes and meets every clock at the release setting | Not met | Fell to 5 overused wires at iteration 430, stayed between 5 and 54 until iteration 700, then rose with the arcs failing slack (203 overused wires and 703 such arcs at iteration 781) and was stopped by hand. Without timing-driven ripup the same seed of 1aaa931 routes, but at 72.44 MHz (item 17) | `make release` on 7e3170c; run 64 |
+| core_clk 80 MHz on the committed seed and one other | Not met | No committed-seed figure. Seed 3 reaches 78.75 MHz, seeds 1 and 5 77.95 and 77.85 MHz. The best routed committed seeds of earlier trees reach 79.73 MHz (run 60) and 79.81 MHz (run 63) | `make release` on 7e3170c, runs 55 to 63 |
+| One of seeds 1, 3 and 5 meets every clock | Not met | Seed 1 misses core_clk at 77.95 MHz, seed 3 sdram_clk at 99.89 MHz, seed 5 core_clk at 77.85, tx_clk at 124.13 and `rgmii_rxc[0]` at 123.70 MHz. Each routes to no overuse (iterations 299, 409, 303) with no hold violation. On 1aaa931 seed 1 met every clock (core_clk 80.04 MHz) | `make release` on 7e3170c and on 1aaa931 |
+| Crossing, receive clock, SDRAM DQ and QSPI pad route checks on the routed seeds | Met | Seeds 1, 3 and 5: 681 hops, worst 0.83 ns; the LUT RAM descriptor reads within their bound; ports 6 and 7 at 0.627 ns; DQ write data 2.303 to 2.488 ns; QSPI input setup 2.24 to 2.37 ns of 3.7 ns, outputs 4.31 to 5.04 ns | `make release` on 7e3170c |
+| Bitstream packs | Not met | The committed seed left no configuration | `make release` on 7e3170c |
+| Full-rate simulation at 78.125 MHz | Met | Six phases with 0 lost, worst latency 2.091, 3.138, 3.162, 1.490, 1.425 and 1.482 us. `worst_case` 3.131 us against its 3.518 us bound | `make release` on 7e3170c |
+| Review scenarios, coverage, netlist and four-state runs | Met | 31 of 31, worst latency 3.424 us (`tx_reset`). 97.5% of 2,831 lines. `netlist-smoke` 823 frames, 0 lost, 1,670 checks. `four-state-top` 16 signal groups, planted reset fault caught | `make release` on 7e3170c |
+| Units alone a third above their clocks | Met | Parser lane 113.4 MHz on the committed seed and all three others met, lane logic 116.3, classifier 138.3, rule statistics 154.7, MDIO master 231.3 MHz (106.7). Host 178.2 and 147.4 MHz, capture writer 111.5 and 147.8 MHz, SDRAM controller 162.8 MHz, port MAC rxc 167.1 (167), tx_clk 186.5 and core 155.5 MHz | `make release` on 7e3170c |
+| Unit benches at the image's core clock | Not met | `unit-host` 840,358 checks, `unit-capture` 5 of 5 and the flush bench, `unit-lane-cancel`, `unit-mdio` (divider 36) pass at 78.125 MHz. `unit-mac` and `netlist-mac` miss on `tx_threshold`, a writer pause pattern that needs 80.08 MHz (item 18) | `make release` on 7e3170c |
+| Planted faults | Met | 14 of 14 rows caught and 2 listed as equivalent, 44 of 44 in the host interface, 9 of 9 in the MDIO master, the SDRAM tRFC fault, 35 in the compiler and model tests | `make release` on 7e3170c |
+| Protocol models and merged registers | Met | 6 models, 18,601,825 states, no error, 21 of 21 variants rejected. 107 merged groups, none that must stay apart | `make release` on 7e3170c |
+| Pins, flow and SDRAM pin stage | Met | 168 pins, flow settings 0 errors (the block RAM region rule seen to reject a bad region), 24 output registers, 32 DQ pins and enables, SDRAM power-up 23,258 checks | `make release` on 7e3170c |
+| Unit sizes within a tenth of release 1.0 | Met | 9 units within their limits; 52,935 LUTs and 36,696 flip-flops in all on the same RTL | `make release` on 7e3170c and on 1aaa931 |
+| The grade 7 RTL at grade 8 | Reported | Seeds 1, 3 and 5 reach core_clk 84.92, 87.80 and 79.38 MHz with every other clock, hold and every route check met; the committed seed 2 turned upward (1,317 overused wires at iteration 372) and was stopped. On 1aaa931 the committed seed reached 78.51 MHz. 78.125 MHz is therefore the highest core PLL setting with a whole-kHz output that the committed seed and another have met at grade 8 (1aaa931), against 81.25 MHz for release 1.0 | `make SPEED=8 routes` on 7e3170c and on 1aaa931 (`runs/pnr-full/routes-g8-*.txt`) |
 | CI from a clean clone | Met | 7 steps passed, 0 failed, about 9 min, the first run beside the grade 7 release run. 900a748 differs from the final commit only in this README row | `env -u HOME CI=true bash .ci/run` on 2abf77f and on 900a748 |
 
 ### Known issues
@@ -186,7 +188,17 @@ run unless the Run column names another.
    margin for the directory made every route of both grades turn upward
    (f921c11, taken back), and the directory case remains: the committed seed
    of the release of 1aaa931 turned upward on lane 1's directory at the right
-   edge. A netlist change of any size moves every placement.
+   edge. A netlist change of any size moves every placement. The routes that
+   turned upward also had 597 to 7,873 arcs failing slack at their worst,
+   against at most 157 on the routes that finished, and without timing-driven
+   ripup the committed seed of 1aaa931 routes but misses core_clk and tx_clk
+   by far (run 64, item 17). In the release run of 7e3170c seeds 1, 3 and 5
+   routed and the committed seed stayed between 5 and 54 overused wires from
+   iteration 430 to 700 before it turned upward with the failing arcs, at
+   both grades. Seed 3 of 1aaa931 never left the placer's annealing, which
+   drew for ever for a right-lane block RAM outside its region; the right
+   lane now starts on a block RAM column and `flow/region_rules.py` checks
+   every block RAM region (9ff2918, run 64).
 4. **The design is over its LUT and block RAM estimates.** The release 1.0
    netlist (726a391) holds 53,006 LUTs (45,802 LUT4 and 3,602 CCU2C of two
    LUTs each), 36,395 flip-flops, 970 LUT RAMs and 162 DP16KD, against the
@@ -211,7 +223,13 @@ run unless the Run column names another.
    of kHz, which `CORE_CLK_KHZ` and the benches need. On 1aaa931 the committed
    seed 2 turned upward (item 3), so release 2.0 has no committed-seed figure,
    no bitstream and is not made. Seed 1 meets every clock, even 80 MHz (80.04
-   MHz). The worst paths are single nets of 4 to 6 ns between units that
+   MHz). On 7e3170c (same RTL, every seed placed) the committed seed turned
+   upward again, and seeds 1, 3 and 5 miss core_clk at 77.95 MHz, sdram_clk
+   at 99.89 MHz, and core_clk, tx_clk and port 0's receive clock at 77.85,
+   124.13 and 123.70 MHz; their worst core_clk paths are the transition
+   unit's select loop, 12.8 ns with 10.9 ns of routing. The next whole-kHz
+   setting below 78.125 MHz that `ecppll` offers is 75 MHz, below the host
+   floor, so no lower fallback is open. The worst paths are single nets of 4 to 6 ns between units that
    change with every placement. The four-cycle select loop of the Deep select
    loop chapter is not built (R2-1).
 7. **DR-27 is not corrected.** With 4-word records (snap length 0) and a
@@ -271,9 +289,12 @@ run unless the Run column names another.
     it to a budget found on the device and makes room near a chain. The routed
     grade 7 seeds of runs 56 to 63 and of 1aaa931 give 0.83 to 0.90 ns against
     1.0 ns, but two seeds (run 59 seed 2, run 61 seed 1) had one `reset_sync`
-    hop of 1.06 ns, and on seed 3 of the grade 8 routes of 1aaa931 the script
+    hop of 1.06 ns. On seed 3 of the grade 8 routes of 1aaa931 the script
     found no free flip-flop site within 8 tiles for a capture reset
-    synchronizer and stopped the route.
+    synchronizer and stopped the route; since 7e3170c such a stage gets room
+    made or the nearest free site within 16 tiles with a warning, and that
+    route then finished with every hop at 0.71 ns or less (run 66). A stage
+    placed that far leaves its crossing path to the crossing check.
 15. **`unit-lane-cancel` needs a second clock to show the DR-17 guard.** Every
     unit bench takes its core clock from the core PLL. At 80 MHz the published
     pointer was never behind the descriptor (0 of 2,400 frames), so planted
@@ -289,10 +310,14 @@ run unless the Run column names another.
     reaches 167.1 MHz against 167 MHz, and seed 2 gives different figures from
     identical runs.
 17. **Router2's timing-driven ripup runs to iteration 1,500 when a clock
-    fails.** In nextpnr-ecp5 0.11.1 a route whose arcs keep failing slack
-    after the congestion is gone keeps routing them until iteration 1,500,
-    about 85 minutes at grade 7 (seeds 2 and 5 of run 48), and stops without
-    overuse. The flow's three-hour limit still holds.
+    fails, and comes with the routes that turn upward.** In nextpnr-ecp5
+    0.11.1 a route whose arcs keep failing slack after the congestion is gone
+    keeps routing them until iteration 1,500, about 85 minutes at grade 7
+    (seeds 2 and 5 of run 48), and stops without overuse. The flow's
+    three-hour limit still holds. The option is kept: without it (run 64 on
+    the netlist of 1aaa931) the committed seed routes but reaches core_clk
+    72.44 MHz and misses tx_clk, and seed 5 reaches 67.92 MHz, against 80.04
+    and 80.35 MHz with it on the seeds that routed in run 62.
 18. **`tx_threshold` of the port MAC bench misses below 80.08 MHz.** The
     scenario pauses the transmit writer for 33 core cycles after every 8
     words, 8 words per 41 cycles against 512 ns on the wire, and frames run

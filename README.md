@@ -195,7 +195,9 @@ comes from the run of 7e3170c unless the Run column names another.
    by far (run 64, item 17). In the release run of 7e3170c seeds 1, 3 and 5
    routed and the committed seed stayed between 5 and 54 overused wires from
    iteration 430 to 700 before it turned upward with the failing arcs, at
-   both grades. Seed 3 of 1aaa931 never left the placer's annealing, which
+   both grades; its heat maps put that overuse on lane 1's transition unit 0,
+   the ports' read data and the port counters above block RAM row 22 around
+   the clock spine (run 67). Seed 3 of 1aaa931 never left the placer's annealing, which
    drew for ever for a right-lane block RAM outside its region; the right
    lane now starts on a block RAM column and `flow/region_rules.py` checks
    every block RAM region (9ff2918, run 64).

@@ -11,3 +11,6 @@ flowcheck:
 	! $(PYTHON) scripts/check_flow.py --timing tests/cases/flow/timing_block.lpf > $(BUILD)/flowcheck_block.txt
 	grep -q "line not understood: BLOCK RESETPATHS;" $(BUILD)/flowcheck_block.txt
 	$(PYTHON) tests/flow/test_region_rules.py
+	$(PYTHON) tests/flow/test_region_rule_cases.py
+	! $(PYTHON) tests/flow/test_region_rule_cases.py tests/cases/flow/region_rule_cases_bad.json > $(BUILD)/flowcheck_region_cases_bad.txt
+	grep -q "^FAIL right lane from column 56 marked as passing: unexpected problem: region right_lane" $(BUILD)/flowcheck_region_cases_bad.txt

@@ -151,7 +151,7 @@ comes from the run of 7e3170c unless the Run column names another.
 | Pins, flow and SDRAM pin stage | Met | 168 pins, flow settings 0 errors (the block RAM region rule seen to reject a bad region), 24 output registers, 32 DQ pins and enables, SDRAM power-up 23,258 checks | `make release` on 7e3170c |
 | Unit sizes within a tenth of release 1.0 | Met | 9 units within their limits; 52,935 LUTs and 36,696 flip-flops in all on the same RTL | `make release` on 7e3170c and on 1aaa931 |
 | The grade 7 RTL at grade 8 | Reported | Seeds 1, 3 and 5 reach core_clk 84.92, 87.80 and 79.38 MHz with every other clock, hold and every route check met; the committed seed 2 turned upward (1,317 overused wires at iteration 372) and was stopped. On 1aaa931 the committed seed reached 78.51 MHz. 78.125 MHz is therefore the highest core PLL setting with a whole-kHz output that the committed seed and another have met at grade 8 (1aaa931), against 81.25 MHz for release 1.0 | `make SPEED=8 routes` on 7e3170c and on 1aaa931 (`runs/pnr-full/routes-g8-*.txt`) |
-| CI from a clean clone | Met | 7 steps passed, 0 failed, about 10 min. 8f2cd6f differs from the final commit only in this README row | `env -u HOME CI=true bash .ci/run` on 8f2cd6f |
+| CI from a clean clone | Met | 7 steps passed, 0 failed, about 10 min. fa8c3d5 differs from the final commit only in this README row | `env -u HOME CI=true bash .ci/run` on fa8c3d5 |
 
 ### Known issues
 

@@ -365,7 +365,7 @@ Offset  Name                 Counts
 0x08    ``rx_fcs_errors``    frames discarded for a bad FCS
 0x0C    ``rx_runts``         frames discarded as shorter than 64 bytes
 0x10    ``rx_oversize``      frames discarded as longer than 1526 bytes
-0x14    ``rx_overflow``      frames discarded for lack of FIFO room
+0x14    ``rx_overflow``      frames discarded with no room for a word or no free descriptor in the receive FIFO
 0x18    ``rx_clock_losses``  receive clock losses detected
 0x1C    ``forwarded``        frames copied to the partner's transmit FIFO
 0x20    ``dropped``          frames freed by a drop verdict
@@ -417,7 +417,7 @@ captured bytes, padded with zero to a whole word.
 Word    Bits
 ======  ============================================================================
 0       ``[31:24]`` 0xC5, ``[23:21]`` port, ``[20:17]`` action, ``[16:15]`` kind, ``[14:12]`` exception, ``[10:0]`` rule
-1       ``TIME`` when the verdict was given
+1       ``TIME`` when the verdict was given, after the frame's commit and within the latency bound of the Specification chapter
 2       ``[26:16]`` frame length ``L``, ``[8:0]`` captured length
 3       record sequence number, the records accepted since the power-on reset or the last ring flush, from 0
 4...    captured bytes, the first in ``[31:24]``

@@ -100,8 +100,9 @@ Core clock                T_core       Write        Read         Statistics
 ========================  ===========  ===========  ===========  ============
 
 The table gives the shortest SCK period with ``d = 2 ns``, which is assumed.
-The host runs at 50 MHz (20 ns), so every burst is served at each core clock of
-the table.
+These limits are margins of the logic alone. SCK is rated at up to 50 MHz
+(20 ns), the figure of the QSPI pin budget, so every burst is served at each
+core clock of the table.
 The first word of a read has sixteen edges, so the burst words set the limit.
 Beyond it a later read word is flagged, never wrong. Each held bus must reach its destination within one
 destination period of its toggle, since it is used two destination cycles

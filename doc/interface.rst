@@ -59,7 +59,8 @@ the reference model gives for the same table image and frame.
 No forwarded frame waits more than 4 us beyond store-and-forward, measured from
 the last byte of the frame on the receive pins to the first byte of its
 preamble on the transmit pins, less the time spent sending frames ahead of it
-on that port. At full load on all eight ports, with any mix of lengths from 64
+on that port, each frame ahead counted from its first preamble byte to the end
+of the gap after it. At full load on all eight ports, with any mix of lengths from 64
 to 1526 bytes and any header depth the loaded graph allows, no frame is lost.
 
 Each frame counts in the port counters as follows. ``rx_frames`` and
@@ -90,15 +91,15 @@ the SFD, FCS included. Frames must be separated by at least 8 idle bytes. A
 frame whose preamble holds another byte or RX_ER before the SFD is ignored up
 to the end of RX_DV and counts nowhere.
 
-=========================================  ===============================
-Frame                                      Outcome and counter
-=========================================  ===============================
-``64 <= L <= 1526``, FCS good, room        committed, ``rx_frames``
-``L < 64``                                 discarded, ``rx_runts``
-``L > 1526``                               discarded, ``rx_oversize``
-bad FCS, or RX_ER during RX_DV             discarded, ``rx_fcs_errors``
-no room in the receive FIFO                discarded, ``rx_overflow``
-=========================================  ===============================
+============================================================  ============================
+Frame                                                         Outcome and counter
+============================================================  ============================
+``64 <= L <= 1526``, FCS good, room                           committed, ``rx_frames``
+``L < 64``                                                    discarded, ``rx_runts``
+``L > 1526``                                                  discarded, ``rx_oversize``
+bad FCS, or RX_ER during RX_DV                                discarded, ``rx_fcs_errors``
+no room for a word or no free descriptor in the receive FIFO  discarded, ``rx_overflow``
+============================================================  ============================
 
 Only the first reason that applies, in the order of the table, is counted.
 Idle bytes with RX_ER (carrier extension, false carrier) and in-band status
@@ -208,15 +209,17 @@ leaves at the decision edge of the word before it. A core reset counts for a
 word when it is asserted at the edge that issues its request or any time
 after, up to two clocks before its decision edge. A reset that begins within
 those two clocks may be missed, and only a value read before it is then
-returned. At SCK periods down to the burst limits of the Host interface
-chapter every word of a burst is ready. Beyond them a later word can be
-flagged 0x02, but is never wrong.
+returned. SCK runs at up to 50 MHz, the figure of the QSPI pin budget, and
+at that rate every word of a burst is ready. The burst limits of the Host
+interface chapter are margins of the logic alone, below which a later word
+can be flagged 0x02, but is never wrong.
 
 A write or table word whose request cannot leave at its last clock is dropped
 and nothing reports it. That is the case while the request before it is
-unanswered or a read-and-clear subtraction is held. At SCK periods down to the
-write limit of the Host interface chapter (11.0 ns at the 78.125 MHz core
-clock) it happens only around a core reset. The first word sent into the
+unanswered or a read-and-clear subtraction is held. At SCK up to 50 MHz it
+happens only around a core reset, and the logic alone keeps that true down to
+the write limit of the Host interface chapter (11.0 ns at the 78.125 MHz core
+clock). The first word sent into the
 reset is lost and sets ``request_failed``, and the later words of the
 transaction are dropped until the core has answered it after the release.
 The host therefore reads ``STATUS`` after a load or a register write that

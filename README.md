@@ -149,6 +149,7 @@ comes from the run of 7e3170c unless the Run column names another.
 | Planted faults | Met | 14 of 14 rows caught and 2 listed as equivalent, 44 of 44 in the host interface, 9 of 9 in the MDIO master, the SDRAM tRFC fault, 35 in the compiler and model tests | `make release` on 7e3170c |
 | Protocol models and merged registers | Met | 6 models, 18,601,825 states, no error, 21 of 21 variants rejected. 107 merged groups, none that must stay apart | `make release` on 7e3170c |
 | Pins, flow and SDRAM pin stage | Met | 168 pins, flow settings 0 errors (the block RAM region rule seen to reject a bad region), 24 output registers, 32 DQ pins and enables, SDRAM power-up 23,258 checks | `make release` on 7e3170c |
+| SDRAM at 3.3 V on the bottom edge | Not met | The bottom edge has 24 user pins (bank 4) against the SDRAM's 57. Clock, address and command (21 pins) are in bank 4, and the 32 data and 4 mask pins in the lowest 36 pins of bank 3 on the right edge (item 19) | Pin and bank plan chapter, `constraints/pins.lpf` |
 | Unit sizes within a tenth of release 1.0 | Met | 9 units within their limits; 52,935 LUTs and 36,696 flip-flops in all on the same RTL | `make release` on 7e3170c and on 1aaa931 |
 | The grade 7 RTL at grade 8 | Reported | Seeds 1, 3 and 5 reach core_clk 84.92, 87.80 and 79.38 MHz with every other clock, hold and every route check met; the committed seed 2 turned upward (1,317 overused wires at iteration 372) and was stopped. On 1aaa931 the committed seed reached 78.51 MHz. 78.125 MHz is therefore the highest core PLL setting with a whole-kHz output that the committed seed and another have met at grade 8 (1aaa931), against 81.25 MHz for release 1.0 | `make SPEED=8 routes` on 7e3170c and on 1aaa931 (`runs/pnr-full/routes-g8-*.txt`) |
 | CI from a clean clone | Met | 7 steps passed, 0 failed, about 10 min. fa8c3d5 differs from the final commit only in this README row | `env -u HOME CI=true bash .ci/run` on fa8c3d5 |
@@ -328,3 +329,11 @@ comes from the run of 7e3170c unless the Run column names another.
     the specified worst case, passes at 78.125 and 71.2 MHz. `tx_threshold`
     stays in as a listed miss, which `make unit-mac` prints and does not fail
     on and which misses the release's `unit-mac` and `netlist-mac` bars.
+19. **The SDRAM is not wholly on the bottom edge.** The requirements place the
+    SDRAM at 3.3 V on the bottom, but on the CABGA756 the bottom edge has only
+    the 24 user pins of bank 4 (bank 8 is the configuration bank) against the
+    57 pins of the SDRAM. The clock, address and command (21 pins) take bank 4,
+    and the 32 data and 4 mask pins take the lowest 36 pins of bank 3 on the
+    right edge, next to the bottom right corner and beside the 2.5 V PHY bank
+    2. The board must route those 36 nets to the right edge (Pin and bank plan
+    chapter).

@@ -85,7 +85,7 @@ RGMII receive
 
 Each port is an RGMII receiver at 1 Gb/s. RXD and RX_CTL are sampled on both
 edges of RXC, RX_DV on the rising edge and RX_DV XOR RX_ER on the falling edge.
-A frame starts after one or more preamble bytes ``0x55`` and the SFD
+A frame starts after zero or more preamble bytes ``0x55`` and the SFD
 ``0xD5``, and ends when RX_DV falls. Its length ``L`` counts every byte after
 the SFD, FCS included. Frames must be separated by at least 8 idle bytes. A
 frame whose preamble holds another byte or RX_ER before the SFD is ignored up

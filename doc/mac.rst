@@ -30,7 +30,7 @@ Each of RXD[3:0] and RX_CTL passes a DELAYG with a fixed delay of
 data pins, valid is Q0 of RX_CTL and error is Q0 XOR Q1 of RX_CTL.
 
 ``mac_rx`` waits for idle after its reset, so that it only takes a frame that
-starts after an idle gap. It accepts any number of ``0x55`` bytes before the
+starts after an idle gap. It accepts any number of ``0x55`` bytes, none too, before the
 SFD. Frame bytes are written into the receive FIFO as 64-bit words in the order
 of the Data formats chapter, each word as it fills and the last one, marked
 partial, when RX_DV falls. A frame's first word is written only when a

@@ -26,7 +26,7 @@ unit-crossings: scripts/check_crossings.py tests/cases/crossings/make_cases.py
 
 # the LUT RAM read bound on a real route: two port MACs out of context at the flow's grade and core clock
 LUTRAM_PROBE := $(BUILD)/lutram_probe
-LUTRAM_PROBE_RTL := rtl/lib/reset_sync.v rtl/lib/sync_bit.v rtl/lib/toggle_sync.v rtl/lib/ram_sdp_dual_clock.v \
+LUTRAM_PROBE_RTL := rtl/lib/reset_sync.v rtl/lib/reset_sync_clocked.v rtl/lib/sync_bit.v rtl/lib/toggle_sync.v rtl/lib/ram_sdp_dual_clock.v \
 	$(sort $(wildcard rtl/mac/*.v)) tests/cases/crossings/lutram_probe.v
 .PHONY: lutram-probe
 

@@ -2,7 +2,7 @@
 HOST_BUILD := $(BUILD)/host
 HOST_RTL := rtl/lib/sync_bit.v rtl/host/qspi_slave.v rtl/host/table_loader.v rtl/host/host_core.v
 HOST_BENCH := sim/unit/host/host_unit.v sim/unit/host/host_tb.cpp
-HOST_UNIT_RTL := $(HOST_RTL) rtl/lib/ram_sdp.v rtl/stats/rule_stats.v
+HOST_UNIT_RTL := $(HOST_RTL) rtl/lib/reset_sync_clocked.v rtl/lib/ram_sdp.v rtl/stats/rule_stats.v
 
 TEST_TARGETS += unit-host
 RELEASE_TARGETS += ooc-host

@@ -1,4 +1,4 @@
-MAC_RTL := rtl/lib/reset_sync.v rtl/lib/sync_bit.v rtl/lib/toggle_sync.v rtl/lib/ram_sdp_dual_clock.v \
+MAC_RTL := rtl/lib/reset_sync.v rtl/lib/reset_sync_clocked.v rtl/lib/sync_bit.v rtl/lib/toggle_sync.v rtl/lib/ram_sdp_dual_clock.v \
 	$(sort $(wildcard rtl/mac/*.v))
 MAC_PRIMS := sim/prims/iddrx1f.v sim/prims/oddrx1f.v sim/prims/delayg.v
 MAC_BUILD := $(BUILD)/mac

@@ -4,7 +4,10 @@ module ipf_core #(
     parameter CORE_CLK_KHZ = 90000
 ) (
     input  wire          clk,
+    // the core reset also enters a synchronizer of its own, as data
+    /* verilator lint_off SYNCASYNCNET */
     input  wire          reset,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire          power_on_reset,
 
     // receive buffers, port q at slice q
@@ -51,6 +54,7 @@ module ipf_core #(
     input  wire [23:0]   request_address,
     input  wire [31:0]   request_data,
     input  wire          request_clear,
+    input  wire [3:0]    request_tag,
     output wire          acknowledge_toggle,
     output wire [31:0]   response_data,
     output wire          response_failed,
@@ -127,8 +131,13 @@ module ipf_core #(
     // synchronizer, so that no released reset has to cross the die within a cycle
     wire [1:0] lane_reset;
     wire       host_reset;
+    wire       host_write_reset;
 
     reset_sync u_host_reset (.clk(clk), .reset_in(reset), .reset_out(host_reset));
+
+    // Rule counts outlast every reset, so the rule statistics take the reset on clock edges,
+    // where it cannot cut a write of the counts or of the last clear's tag.
+    reset_sync_clocked u_host_write_reset (.clk(clk), .reset_in(reset), .reset_out(host_write_reset));
 
     // lanes
     genvar lane_number;
@@ -309,10 +318,11 @@ module ipf_core #(
     wire [10:0] statistics_subtract_rule;
     wire        statistics_subtract_word;
     wire [31:0] statistics_subtract_amount;
+    wire [3:0]  statistics_subtract_tag;
 
     rule_stats u_rule_stats (
         .clk(clk),
-        .reset(host_reset),
+        .reset(host_write_reset),
         .update_valid({verdict_valid[1] && verdict_kind[3:2] == 2'd0, verdict_valid[0] && verdict_kind[1:0] == 2'd0}),
         .update_rule(verdict_rule),
         .update_length({verdict_token[33:23], verdict_token[10:0]}),
@@ -324,7 +334,8 @@ module ipf_core #(
         .subtract(statistics_subtract),
         .subtract_rule(statistics_subtract_rule),
         .subtract_word(statistics_subtract_word),
-        .subtract_amount(statistics_subtract_amount)
+        .subtract_amount(statistics_subtract_amount),
+        .subtract_tag(statistics_subtract_tag)
     );
 
     // phy management
@@ -362,6 +373,7 @@ module ipf_core #(
         .request_address(request_address),
         .request_data(request_data),
         .request_clear(request_clear),
+        .request_tag(request_tag),
         .acknowledge_toggle(acknowledge_toggle),
         .response_data(response_data),
         .response_failed(response_failed),
@@ -381,6 +393,7 @@ module ipf_core #(
         .statistics_subtract_rule(statistics_subtract_rule),
         .statistics_subtract_word(statistics_subtract_word),
         .statistics_subtract_amount(statistics_subtract_amount),
+        .statistics_subtract_tag(statistics_subtract_tag),
         .mdio_start(mdio_start),
         .mdio_read(mdio_read),
         .mdio_phy_address(mdio_phy_address),

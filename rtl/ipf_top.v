@@ -176,6 +176,7 @@ module ipf_top #(
     wire [23:0] request_address;
     wire [31:0] request_data;
     wire        request_clear;
+    wire [3:0]  request_tag;
     wire        acknowledge_toggle;
     wire [31:0] response_data;
     wire        response_failed;
@@ -202,6 +203,7 @@ module ipf_top #(
         .request_address(request_address),
         .request_data(request_data),
         .request_clear(request_clear),
+        .request_tag(request_tag),
         .acknowledge_toggle(acknowledge_toggle),
         .response_data(response_data),
         .response_failed(response_failed),
@@ -278,6 +280,7 @@ module ipf_top #(
         .request_address(request_address),
         .request_data(request_data),
         .request_clear(request_clear),
+        .request_tag(request_tag),
         .acknowledge_toggle(acknowledge_toggle),
         .response_data(response_data),
         .response_failed(response_failed),

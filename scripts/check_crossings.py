@@ -31,6 +31,7 @@ SYNCHRONIZER_HOP_NS = 1.0
 SYNCHRONIZERS = [
     ("sync_bit", "rtl/lib/sync_bit.v", r"(?:^|\.)chain\[(\d+)\]$", 2),
     ("reset_sync", "rtl/lib/reset_sync.v", r"(?:^|\.)chain\[(\d+)\]$", 3),
+    ("reset_sync_clocked", "rtl/lib/reset_sync_clocked.v", r"(?:^|\.)chain\[(\d+)\]$", 3),
     ("capture FIFO read pointer", "rtl/capture/capture_core.v", r"\.read_sync_1\[\d+\]\[\d+\]$", 2),
     ("capture FIFO write pointer", "rtl/capture/capture_sdram.v", r"\.write_sync_1\[\d+\]\[\d+\]$", 2),
     ("PHY interrupt", "rtl/host/host_core.v", r"\.phy_int_meta\[\d+\]$", 2),

@@ -12,6 +12,7 @@ module host_core #(
     input  wire [23:0]  request_address,
     input  wire [31:0]  request_data,
     input  wire         request_clear,
+    input  wire [3:0]   request_tag,
     output reg          acknowledge_toggle,
     output reg  [31:0]  response_data,
     output reg          response_failed,
@@ -33,6 +34,7 @@ module host_core #(
     output reg  [10:0]  statistics_subtract_rule,
     output reg          statistics_subtract_word,
     output reg  [31:0]  statistics_subtract_amount,
+    output reg  [3:0]   statistics_subtract_tag,
 
     output reg          mdio_start,
     output reg          mdio_read,
@@ -90,8 +92,9 @@ module host_core #(
     // request crossing
     wire request_synced;
 
+    // the handshake outlasts every reset, so that a request in flight is answered after it
     sync_bit #(.STAGES(2)) u_request_sync (
-        .clk(clk), .reset(power_on_reset), .in(request_toggle), .out(request_synced)
+        .clk(clk), .reset(1'b0), .in(request_toggle), .out(request_synced)
     );
 
     // release sequence, running follows wake by one cycle
@@ -123,6 +126,7 @@ module host_core #(
     reg [23:0] command_address;
     reg [31:0] command_data;
     reg        command_clear;
+    reg [3:0]  command_tag;
     reg        command_statistics;
     reg        command_rule;
 
@@ -141,7 +145,24 @@ module host_core #(
     wire        statistics_read = statistics_requested || statistics_clear_requested;
 
     wire statistics_done = waiting && (statistics_read_valid || wait_count == 3'd7);
+
     wire accept = running && request_synced != request_seen && !execute && !respond && !waiting;
+
+    // The address, data and tag of a command are not reset. A reset without a clock that
+    // cleared them at the edge that takes a rule clear into the statistics unit could change
+    // the amount or the rule of a subtraction that still goes ahead.
+    initial begin
+        command_address = 24'd0;
+        command_data    = 32'd0;
+        command_tag     = 4'd0;
+    end
+
+    always @(posedge clk)
+        if (accept) begin
+            command_address <= request_address;
+            command_data    <= request_data;
+            command_tag     <= request_tag;
+        end
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -151,8 +172,6 @@ module host_core #(
             waiting                 <= 1'b0;
             wait_count              <= 3'd0;
             command_kind            <= KIND_READ;
-            command_address         <= 24'd0;
-            command_data            <= 32'd0;
             command_clear           <= 1'b0;
             command_statistics      <= 1'b0;
             command_rule            <= 1'b0;
@@ -166,8 +185,6 @@ module host_core #(
             if (accept) begin
                 request_seen       <= request_synced;
                 command_kind       <= request_kind;
-                command_address    <= request_address;
-                command_data       <= request_data;
                 command_clear      <= request_clear;
                 command_statistics <= statistics_read;
                 command_rule       <= statistics_requested;
@@ -249,6 +266,7 @@ module host_core #(
         statistics_subtract_rule   <= clear_address[13:3];
         statistics_subtract_word   <= clear_address[2];
         statistics_subtract_amount <= command_data;
+        statistics_subtract_tag    <= command_tag;
     end
 
     assign counter_subtract        = subtract_ports;
@@ -463,15 +481,19 @@ module host_core #(
 
     wire read_capture = command_kind == KIND_CAPTURE;
 
-    // response, the acknowledge survives a core reset. a statistics read that
-    // is not answered in time is reported not ready rather than hold the channel
-    always @(posedge clk or posedge power_on_reset)
-        if (power_on_reset) begin
-            acknowledge_toggle <= 1'b0;
-            response_data      <= 32'd0;
-            response_failed    <= 1'b0;
-            response_empty     <= 1'b0;
-        end else if (in_flight) begin
+    // Response. The acknowledge outlasts every reset, the power-on reset too, so that a
+    // request cut by a reset is answered failed once the core runs, and one answered before
+    // it is not sent again. A statistics read that is not answered in time is reported not
+    // ready rather than hold the channel.
+    initial begin
+        acknowledge_toggle = 1'b0;
+        response_data      = 32'd0;
+        response_failed    = 1'b0;
+        response_empty     = 1'b0;
+    end
+
+    always @(posedge clk)
+        if (in_flight) begin
             acknowledge_toggle <= request_synced;
             response_failed    <= 1'b1;
             response_empty     <= 1'b0;

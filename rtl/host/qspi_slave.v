@@ -15,6 +15,7 @@ module qspi_slave (
     output reg  [23:0] request_address,
     output reg  [31:0] request_data,
     output reg         request_clear,
+    output reg  [3:0]  request_tag,
     input  wire        acknowledge_toggle,
     input  wire [31:0] response_data,
     input  wire        response_failed,
@@ -37,13 +38,13 @@ module qspi_slave (
     localparam [31:0] CAPTURE_RESTART = 32'd1;
     localparam [31:0] CAPTURE_FETCH   = 32'd2;
 
-    // handshake state seen from sck. the power-on reset presets the
-    // acknowledge against a request toggle at 0, so the channel stays busy and
-    // no request leaves until two edges after the release
+    // Handshake state seen from sck. The handshake, the held request and a clear in flight
+    // outlast every reset, the power-on reset too, so that a rule clear cut by a reset is
+    // sent again once the core runs, and one that the core answered is not.
     wire acknowledge_synced;
 
-    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) u_acknowledge_sync (
-        .clk(sck), .reset(power_on_reset), .in(acknowledge_toggle), .out(acknowledge_synced)
+    sync_bit #(.STAGES(2)) u_acknowledge_sync (
+        .clk(sck), .reset(1'b0), .in(acknowledge_toggle), .out(acknowledge_synced)
     );
 
     // set by the core reset without an sck edge, so that a read that overlaps
@@ -55,7 +56,15 @@ module qspi_slave (
         .clk(sck), .reset(power_on_reset), .in(reset_flag), .out(reset_seen)
     );
 
-    wire channel_idle = acknowledge_synced == request_toggle;
+    // no request leaves from the power-on reset until two edges after it, as the core could
+    // not take it, while one already in flight is kept and answered after the release
+    wire power_on_seen;
+
+    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) u_power_on_sync (
+        .clk(sck), .reset(power_on_reset), .in(1'b0), .out(power_on_seen)
+    );
+
+    wire channel_idle = acknowledge_synced == request_toggle && !power_on_seen;
 
     // low from the start of a core reset until two edges after it ends
     wire core_up;
@@ -219,29 +228,32 @@ module qspi_slave (
     // a clear that cannot go with the next request is held, across chip select,
     // until the channel is free and the core out of reset, and other requests
     // wait behind it so that no read overtakes it
-    always @(posedge sck or posedge power_on_reset)
-        if (power_on_reset) begin
-            clear_pending <= 1'b0;
-            clear_kind    <= KIND_READ;
-            clear_address <= 24'd0;
-        end else if (word_done && !ready) begin
+    initial begin
+        clear_pending = 1'b0;
+        clear_kind    = KIND_READ;
+        clear_address = 24'd0;
+    end
+
+    always @(posedge sck)
+        if (word_done && !ready) begin
             clear_pending <= 1'b1;
             clear_kind    <= kind;
             clear_address <= next_address;
         end else if (issue_clear)
             clear_pending <= 1'b0;
 
-    always @(posedge sck or posedge power_on_reset)
-        if (power_on_reset) begin
+    initial begin
+        clear_in_flight = 1'b0;
+        clear_resent    = 1'b0;
+    end
+
+    always @(posedge sck) begin
+        if (issue_any)
+            clear_in_flight <= carries_clear;
+        else if (channel_idle && !response_failed)
             clear_in_flight <= 1'b0;
-            clear_resent    <= 1'b0;
-        end else begin
-            if (issue_any)
-                clear_in_flight <= carries_clear;
-            else if (channel_idle && !response_failed)
-                clear_in_flight <= 1'b0;
-            clear_resent <= resend || (clear_resent && !channel_idle);
-        end
+        clear_resent <= resend || (clear_resent && !channel_idle);
+    end
 
     // only the first request of a read and a write request take a nibble from the pins, each
     // only when no clear is held, so the choice depends on flip-flops alone. the choice and the
@@ -256,16 +268,28 @@ module qspi_slave (
                                            (issue_clear ? clear_kind : kind) != KIND_CAPTURE ? sent_word :
                                            issue_clear ? 32'd0 : CAPTURE_FETCH;
 
+    // a request in 0x300008 to 0x304004 clears the rule word two behind it
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [23:0] clear_request_address = issue_clear ? clear_address : next_address;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        rule_clear = clear_request_address[1:0] == 2'b00 &&
+                             (clear_request_address[23:14] == 10'h0C0 ? clear_request_address[13:3] != 11'd0 :
+                              clear_request_address[23:14] == 10'h0C1 && clear_request_address[13:3] == 11'd0);
+
     // held request, changed only while the channel is idle. a request sent
-    // again keeps its contents
-    always @(posedge sck or posedge power_on_reset)
-        if (power_on_reset) begin
-            request_toggle  <= 1'b0;
-            request_kind    <= KIND_READ;
-            request_address <= 24'd0;
-            request_data    <= 32'd0;
-            request_clear   <= 1'b0;
-        end else if (resend)
+    // again keeps its contents, and its tag tells the statistics unit whether
+    // it has already subtracted that clear
+    initial begin
+        request_toggle  = 1'b0;
+        request_kind    = KIND_READ;
+        request_address = 24'd0;
+        request_data    = 32'd0;
+        request_clear   = 1'b0;
+        request_tag     = 4'd0;
+    end
+
+    always @(posedge sck)
+        if (resend)
             request_toggle <= ~request_toggle;
         else if (issue_any) begin
             request_toggle  <= ~request_toggle;
@@ -273,6 +297,8 @@ module qspi_slave (
             request_address <= address_from_pins ? address_word : other_address;
             request_data    <= data_from_pins ? data_word : other_data;
             request_clear   <= issue_clear || word_done;
+            if (carries_clear && rule_clear)
+                request_tag <= request_tag + 4'd1;
         end
 
     wire transaction_start = phase == PHASE_COMMAND && count == 4'd0;

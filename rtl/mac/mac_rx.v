@@ -55,7 +55,8 @@ module mac_rx (
 
     wire [2:0] lane = length[2:0];
 
-    always @(posedge rx_clk or posedge reset) begin
+    // reset on clock edges only, since word_write and word_data write the receive FIFO
+    always @(posedge rx_clk) begin
         if (reset) begin
             state         <= WAIT_IDLE;
             length        <= 11'd0;
@@ -93,8 +94,10 @@ module mac_rx (
                     crc        <= 32'hFFFFFFFF;
                     no_room    <= 1'b0;
                     bad_symbol <= 1'b0;
+                    // the preamble can be lost entirely ahead of the SFD
                     if (rx_valid)
-                        state <= (rx_data == 8'h55 && !rx_error) ? PREAMBLE : WAIT_IDLE;
+                        state <= rx_error ? WAIT_IDLE : rx_data == 8'h55 ? PREAMBLE
+                               : rx_data == 8'hD5 ? DATA : WAIT_IDLE;
                 end
 
                 PREAMBLE:

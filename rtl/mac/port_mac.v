@@ -73,6 +73,7 @@ module port_mac #(
     wire receive_hold_rx;
     wire port_reset_rx;
     wire rx_reset;
+    wire rx_write_reset;
     wire rx_base_reset;
 
     reset_sync u_port_reset_rx (.clk(core_clk), .reset_in(core_reset), .reset_out(port_reset_rx));
@@ -80,6 +81,12 @@ module port_mac #(
     reset_sync u_rx_reset (
         .clk(rx_clk), .reset_in(port_reset_rx | receive_hold_rx), .reset_out(rx_reset)
     );
+
+    // The MAC and the write side of the receive FIFO are reset on rx_clk edges, because a
+    // reset without a clock could cut a RAM write at a partly cleared address while the
+    // drain still reads the frames before it. The hold is also set by every port reset. A
+    // stopped clock leaves them as they were until it runs again, and the hold lasts that long.
+    reset_sync_clocked u_rx_write_reset (.clk(rx_clk), .reset_in(receive_hold_rx), .reset_out(rx_write_reset));
 
     reset_sync u_rx_base_reset (
         .clk(rx_clk), .reset_in(port_reset_rx), .reset_out(rx_base_reset)
@@ -105,7 +112,7 @@ module port_mac #(
     );
 
     mac_rx u_mac_rx (
-        .rx_clk(rx_clk), .reset(rx_reset),
+        .rx_clk(rx_clk), .reset(rx_write_reset),
         .rx_data(rx_data), .rx_valid(rx_valid), .rx_error(rx_error),
         .word_room(word_room), .descriptor_room(descriptor_room),
         .word_write(word_write), .word_data(word_data), .word_partial(word_partial),
@@ -118,7 +125,7 @@ module port_mac #(
     wire [10:0] commit_event_length;
 
     rx_buffer u_rx_buffer (
-        .rx_clk(rx_clk), .rx_reset(rx_reset),
+        .rx_clk(rx_clk), .rx_reset(rx_write_reset),
         .word_write(word_write), .word_data(word_data), .word_partial(word_partial),
         .frame_commit(frame_commit), .frame_abort(frame_abort), .commit_length(commit_length),
         .word_room(word_room), .descriptor_room(descriptor_room),

@@ -147,7 +147,8 @@ module rx_buffer (
     wire [4:0] publish_add = !word_write ? 5'd0 : frame_published ? 5'd1
                            : (frame_words == 8'd7 && !word_partial) ? 5'd8 : 5'd0;
 
-    always @(posedge rx_clk or posedge rx_reset) begin
+    // rx_reset acts on clock edges only, since these registers address both RAMs
+    always @(posedge rx_clk) begin
         if (rx_reset) begin
             write_pointer        <= 10'd0;
             commit_pointer       <= 10'd0;

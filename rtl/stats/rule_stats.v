@@ -17,7 +17,8 @@ module rule_stats (
     input  wire         subtract,
     input  wire [10:0]  subtract_rule,
     input  wire         subtract_word,
-    input  wire [31:0]  subtract_amount
+    input  wire [31:0]  subtract_amount,
+    input  wire [3:0]   subtract_tag
 );
 
     // request queue, one bundle per cycle with any request
@@ -28,6 +29,7 @@ module rule_stats (
     (* ram_style = "registers" *) reg [10:0] queue_subtract_rule [0:1];
     (* ram_style = "registers" *) reg        queue_subtract_word [0:1];
     (* ram_style = "registers" *) reg [31:0] queue_subtract_amount[0:1];
+    (* ram_style = "registers" *) reg [3:0]  queue_subtract_tag  [0:1];
     (* ram_style = "registers" *) reg        queue_read          [0:1];
     (* ram_style = "registers" *) reg [10:0] queue_read_rule     [0:1];
     (* ram_style = "registers" *) reg        queue_read_word     [0:1];
@@ -48,6 +50,7 @@ module rule_stats (
             queue_subtract_rule[write_slot]   <= subtract_rule;
             queue_subtract_word[write_slot]   <= subtract_word;
             queue_subtract_amount[write_slot] <= subtract_amount;
+            queue_subtract_tag[write_slot]    <= subtract_tag;
             queue_read[write_slot]            <= read_request;
             queue_read_rule[write_slot]       <= read_rule;
             queue_read_word[write_slot]       <= read_word;
@@ -62,7 +65,9 @@ module rule_stats (
     wire       issue         = |pending;
     wire       bundle_done   = issue && pending == issue_select;
 
-    always @(posedge clk or posedge reset)
+    // reset on clock edges only, since the counts outlast every reset and these registers
+    // decide their writes
+    always @(posedge clk)
         if (reset) begin
             write_slot  <= 1'b0;
             read_slot   <= 1'b0;
@@ -86,6 +91,17 @@ module rule_stats (
     reg        issue_modify;
     reg        issue_read;
     reg        issue_word;
+    reg        issue_subtract;
+
+    // Tag of the last subtraction written back, kept through every reset like the counts. A
+    // clear that a reset cut before its answer is sent again with its tag, and takes effect
+    // only if the first one never reached the counts.
+    reg [3:0]  written_tag;
+
+    initial
+        written_tag = 4'd0;
+
+    wire repeated = queue_subtract_tag[read_slot] == written_tag;
 
     wire [31:0] head_negated = 32'd0 - queue_subtract_amount[read_slot];
 
@@ -96,10 +112,14 @@ module rule_stats (
         issue_modify       = 1'b1;
         issue_read         = 1'b0;
         issue_word         = queue_read_word[read_slot];
+        issue_subtract     = 1'b0;
         case (issue_select)
         4'b0001: begin
-            issue_rule = queue_subtract_rule[read_slot];
-            if (queue_subtract_word[read_slot])
+            issue_rule     = queue_subtract_rule[read_slot];
+            issue_subtract = !repeated;
+            if (repeated)
+                ;
+            else if (queue_subtract_word[read_slot])
                 issue_byte_delta = head_negated;
             else
                 issue_packet_delta = head_negated;
@@ -151,11 +171,13 @@ module rule_stats (
     reg        s1_modify, s2_modify;
     reg        s1_read, s2_read;
     reg        s1_word, s2_word;
+    reg        s1_subtract, s2_subtract;
+    reg [3:0]  s1_tag, s2_tag;
     reg [63:0] s2_stored;
     reg [63:0] s3_count, s4_count;
     reg        s2_from_s3, s2_from_s4;
 
-    always @(posedge clk or posedge reset)
+    always @(posedge clk)
         if (reset) begin
             s1_valid   <= 1'b0;
             s2_valid   <= 1'b0;
@@ -189,6 +211,8 @@ module rule_stats (
         s1_modify       <= issue_modify;
         s1_read         <= issue_read;
         s1_word         <= issue_word;
+        s1_subtract     <= issue_subtract;
+        s1_tag          <= queue_subtract_tag[read_slot];
 
         s2_rule         <= s1_rule;
         s2_packet_delta <= s1_packet_delta;
@@ -196,6 +220,8 @@ module rule_stats (
         s2_modify       <= s1_modify;
         s2_read         <= s1_read;
         s2_word         <= s1_word;
+        s2_subtract     <= s1_subtract;
+        s2_tag          <= s1_tag;
         s2_stored       <= stored[63:0];
 
         s3_rule  <= s2_rule;
@@ -203,6 +229,9 @@ module rule_stats (
         s4_count <= s3_count;
 
         read_value <= s2_word ? count_base[63:32] : count_base[31:0];
+
+        if (write_enable && s2_subtract)
+            written_tag <= s2_tag;
     end
 
 endmodule

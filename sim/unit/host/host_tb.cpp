@@ -89,7 +89,10 @@ struct StatisticsModel {
         int subtraction;
         uint64_t presented;
         uint64_t issued;
+        int tag;
     };
+    // tag of the last subtraction written back, kept through every reset as in the unit
+    int written_tag = 0;
     std::deque<std::vector<Request>> queue;
     std::vector<Request> pending;
     uint32_t counts[2048][2];
@@ -135,8 +138,11 @@ struct StatisticsModel {
             hits[request.rule][0] += request.packets;
             hits[request.rule][1] += request.bytes;
         }
-        if (request.kind == SUBTRACT)
+        if (request.kind == SUBTRACT) {
             subtractions[request.subtraction].written = cycle;
+            if (request.tag >= 0)
+                written_tag = request.tag;
+        }
     }
 
     void lose(const Request &request, uint64_t cycle)
@@ -148,9 +154,16 @@ struct StatisticsModel {
             subtractions[request.subtraction].lost = cycle;
     }
 
+    // The unit takes the core reset on clock edges, two or three cycles after it asserts. In a
+    // cycle with its reset asserted the write-backs and the answer at the edge that ends the
+    // cycle still happen, and everything else is lost.
     void step(uint64_t cycle)
     {
-        if (dut->core_reset) {
+        if (dut->statistics_in_reset) {
+            while (!pending.empty() && pending.front().issued + 2 == cycle) {
+                write_back(pending.front(), cycle);
+                pending.erase(pending.begin());
+            }
             size_t losses_before = losses.size();
             for (const Request &request : pending)
                 lose(request, cycle);
@@ -159,7 +172,7 @@ struct StatisticsModel {
                     lose(request, cycle);
             pending.clear();
             queue.clear();
-            while (!answers.empty() && answers.back().cycle >= cycle)
+            while (!answers.empty() && answers.back().cycle > cycle)
                 answers.pop_back();
 
             // the changes a reset may lose
@@ -180,6 +193,12 @@ struct StatisticsModel {
             if (queue.front().empty())
                 queue.pop_front();
             request.issued = cycle;
+            // a clear sent again after a reset with the tag of the last one written is not subtracted twice
+            if (request.kind == SUBTRACT && request.tag == written_tag) {
+                request.packets = 0;
+                request.bytes = 0;
+                request.tag = -1;
+            }
             if (request.kind == READ)
                 answers.push_back({request.presented, cycle + 3});
             else
@@ -195,15 +214,15 @@ struct StatisticsModel {
             int word = dut->statistics_subtract_word;
             uint32_t negated = 0u - uint32_t(dut->statistics_subtract_amount);
             bundle.push_back({SUBTRACT, dut->statistics_subtract_rule, word, word ? 0u : negated, word ? negated : 0u,
-                              int(subtractions.size()), cycle, 0});
+                              int(subtractions.size()), cycle, 0, int(dut->statistics_subtract_tag)});
             subtractions.push_back({dut->statistics_subtract_rule, word, cycle, 0, 0});
         }
         for (int lane = 0; lane < 2; lane++)
             if (dut->lane_hit >> lane & 1)
                 bundle.push_back({HIT, int(dut->lane_hit_rule >> (11 * lane) & 0x7FF), 0, 1,
-                                  uint32_t(dut->lane_hit_length >> (11 * lane) & 0x7FF), -1, cycle, 0});
+                                  uint32_t(dut->lane_hit_length >> (11 * lane) & 0x7FF), -1, cycle, 0, -1});
         if (dut->statistics_read_request)
-            bundle.push_back({READ, 0, 0, 0, 0, -1, cycle, 0});
+            bundle.push_back({READ, 0, 0, 0, 0, -1, cycle, 0, -1});
         if (!bundle.empty())
             queue.push_back(bundle);
     }
@@ -485,6 +504,11 @@ uint32_t clear_counter(int port, int index) { return 0x800 + 0x40 * port + 4 * i
 
 void power_on()
 {
+    // The handshake outlasts the power-on reset, so a request still in flight would be answered
+    // failed after it. A scenario starts as after configuration, with the channel idle.
+    for (int k = 0; k < 64 && dut->request_toggle != dut->acknowledge_toggle; k++)
+        cycles(1);
+
     // The host's select rises out of its own power-up. The release registers start released in
     // the device, and in the model only at that edge.
     dut->cs_n = 0;
@@ -1290,8 +1314,13 @@ void scenario_core_reset()
     expect_reg(REG_STATUS, before | ST_FAILED, "request_failed for a write just before the release");
 }
 
+// a request in flight at a power-on reset is kept and answered failed after it, which sets
+// request_failed (Interface chapter, Reset values)
+bool por_in_flight = false;
+
 void por_assert()
 {
+    por_in_flight |= dut->request_toggle != dut->acknowledge_toggle;
     dut->power_on_reset = 1;
     dut->core_reset = 1;
     advance(now_ps + 1);
@@ -1368,7 +1397,9 @@ void scenario_power_on_reset()
               first.words == std::vector<uint32_t>({0x44495046, 0x00010000}),
           "read in the first cycle after the power-on reset: status 0x%02x", first.status);
     expect_reg(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after writes in the power-on reset");
-    expect_reg(REG_STATUS, 0, "STATUS after the power-on reset");
+    expect_reg(REG_STATUS, por_in_flight ? ST_FAILED : 0, "STATUS after the power-on reset");
+    reg_write(REG_STATUS_CLEAR, ST_FAILED);
+    por_in_flight = false;
 
     // asserted after a read was answered, and in the second word of a burst
     host.after_edge = [](int k) {

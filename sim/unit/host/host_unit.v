@@ -5,7 +5,9 @@
 module host_unit (
     input  wire         core_clk,
     input  wire         power_on_reset,
+    /* verilator lint_off SYNCASYNCNET */
     input  wire         core_reset,
+    /* verilator lint_on SYNCASYNCNET */
 
     input  wire         sck,
     input  wire         cs_n,
@@ -27,6 +29,7 @@ module host_unit (
     output reg  [31:0]  statistics_subtracts,
     output reg  [31:0]  statistics_lost,
     output reg          statistics_overrun,
+    output wire         statistics_in_reset,
 
     input  wire         use_rule_stats,
     input  wire [1:0]   lane_hit,
@@ -37,6 +40,7 @@ module host_unit (
     output wire [10:0]  statistics_subtract_rule,
     output wire         statistics_subtract_word,
     output wire [31:0]  statistics_subtract_amount,
+    output wire [3:0]   statistics_subtract_tag,
 
     input  wire [1:0]   phy_int_n,
     output reg  [31:0]  mdio_starts,
@@ -86,6 +90,7 @@ module host_unit (
     wire [23:0] request_address;
     wire [31:0] request_data;
     wire        request_clear;
+    wire [3:0]  request_tag;
     wire [31:0] response_data;
     wire        response_failed;
     wire        response_empty;
@@ -102,7 +107,7 @@ module host_unit (
         .sck(sck), .cs_n(cs_n), .io_in(io_in), .io_out(io_out), .io_release(io_release),
         .request_toggle(request_toggle), .request_kind(request_kind),
         .request_address(request_address), .request_data(request_data),
-        .request_clear(request_clear), .acknowledge_toggle(acknowledge_toggle),
+        .request_clear(request_clear), .request_tag(request_tag), .acknowledge_toggle(acknowledge_toggle),
         .response_data(response_data), .response_failed(response_failed),
         .response_empty(response_empty)
     );
@@ -130,7 +135,7 @@ module host_unit (
         .clk(core_clk), .reset(core_reset), .power_on_reset(power_on_reset),
         .request_toggle(request_toggle), .request_kind(request_kind),
         .request_address(request_address), .request_data(request_data),
-        .request_clear(request_clear), .acknowledge_toggle(acknowledge_toggle),
+        .request_clear(request_clear), .request_tag(request_tag), .acknowledge_toggle(acknowledge_toggle),
         .response_data(response_data), .response_failed(response_failed),
         .response_empty(response_empty), .core_running(core_running),
         .counter_read_index(counter_read_index), .counter_read_value(counter_read_value),
@@ -143,6 +148,7 @@ module host_unit (
         .statistics_subtract(statistics_subtract),
         .statistics_subtract_rule(statistics_subtract_rule), .statistics_subtract_word(statistics_subtract_word),
         .statistics_subtract_amount(statistics_subtract_amount),
+        .statistics_subtract_tag(statistics_subtract_tag),
         .mdio_start(mdio_start), .mdio_read(mdio_read), .mdio_phy_address(mdio_phy_address),
         .mdio_register_address(mdio_register_address), .mdio_write_data(mdio_write_data),
         .mdio_busy(mdio_busy), .mdio_read_data(mdio_read_data), .phy_int_n(phy_int_n),
@@ -168,13 +174,21 @@ module host_unit (
     // rule_stats as ipf_core wires it, answering instead of the stand-in while
     // use_rule_stats is high, with lane hits from the bench. its counts outlive
     // power_on_reset, so the host reaches it only while it answers
+    // the rule statistics take the core reset on clock edges, as in ipf_core
+    assign statistics_in_reset = statistics_reset;
+
+    wire statistics_reset;
+
+    reset_sync_clocked u_statistics_reset (.clk(core_clk), .reset_in(core_reset), .reset_out(statistics_reset));
+
     rule_stats u_rule_stats (
-        .clk(core_clk), .reset(core_reset),
+        .clk(core_clk), .reset(statistics_reset),
         .update_valid(lane_hit), .update_rule(lane_hit_rule), .update_length(lane_hit_length),
         .read_request(statistics_read_request && use_rule_stats), .read_rule(statistics_read_rule),
         .read_word(statistics_read_word), .read_valid(unit_read_valid), .read_value(unit_read_value),
         .subtract(statistics_subtract && use_rule_stats), .subtract_rule(statistics_subtract_rule),
-        .subtract_word(statistics_subtract_word), .subtract_amount(statistics_subtract_amount)
+        .subtract_word(statistics_subtract_word), .subtract_amount(statistics_subtract_amount),
+        .subtract_tag(statistics_subtract_tag)
     );
 
     // stand-in counters, seeded from their position so every one differs, and

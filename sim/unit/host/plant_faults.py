@@ -132,7 +132,7 @@ FAULTS = [
 ]
 
 SOURCES = ["rtl/lib/sync_bit.v", "rtl/host/qspi_slave.v", "rtl/host/table_loader.v", "rtl/host/host_core.v",
-           "rtl/lib/ram_sdp.v", "rtl/stats/rule_stats.v", "sim/unit/host/host_unit.v", "sim/unit/host/host_tb.cpp"]
+           "rtl/lib/reset_sync_clocked.v", "rtl/lib/ram_sdp.v", "rtl/stats/rule_stats.v", "sim/unit/host/host_unit.v", "sim/unit/host/host_tb.cpp"]
 
 
 def build_copy(build, core_khz, name, path, edits):

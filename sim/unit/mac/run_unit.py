@@ -8,7 +8,7 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
-LIBRARY = ["rtl/lib/reset_sync.v", "rtl/lib/sync_bit.v", "rtl/lib/toggle_sync.v",
+LIBRARY = ["rtl/lib/reset_sync.v", "rtl/lib/reset_sync_clocked.v", "rtl/lib/sync_bit.v", "rtl/lib/toggle_sync.v",
            "rtl/lib/ram_sdp_dual_clock.v"]
 PRIMS = ["sim/prims/iddrx1f.v", "sim/prims/oddrx1f.v", "sim/prims/delayg.v"]
 BENCH = "sim/unit/mac/tb_port_mac.v"

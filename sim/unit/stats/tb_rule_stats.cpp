@@ -71,6 +71,7 @@ Vrule_stats *dut;
 std::mt19937_64 rng(20260);
 int64_t now = 0;
 bool in_reset = false;
+bool reset_edge = false;
 
 uint32_t counts[RULES][2];
 std::deque<Bundle> queue;
@@ -265,7 +266,7 @@ void edge()
     int level = dut->rootp->rule_stats__DOT__queue_count;
     if (level > max_queue)
         max_queue = level;
-    if (!in_reset) {
+    if (!in_reset && !reset_edge) {
         check(level == (int)queue.size(), "queue holds %d bundles, expected %zu", level, queue.size());
         check((int)queue.size() <= QUEUE_DEPTH, "queue overflow, %zu bundles", queue.size());
     }
@@ -279,14 +280,17 @@ void cycle(const Request &request)
     edge();
 }
 
-// Asserted after the edge that starts this cycle, so the write-back at the edge that ends
-// it is lost. Every request still queued and every change issued two cycles ago or later is lost.
-void assert_reset()
+// The reset acts on clock edges. Asserted in this cycle, it lets the cycle run and clears
+// at the edge that ends it, so the write-back at that edge still happens. Every request
+// still queued and every change issued two cycles before that edge or later is lost.
+void assert_reset(const Request &request = Request())
 {
+    dut->reset = 1;
+    reset_edge = true;
+    cycle(request);
+    reset_edge = false;
     in_reset = true;
     resets++;
-    dut->reset = 1;
-    dut->eval();
     for (const Bundle &bundle : queue)
         for (size_t i = bundle.next; i < bundle.ops.size(); i++)
             if (bundle.ops[i].kind != READ) {
@@ -510,6 +514,7 @@ void clear_case(const int lane_cycles[2], bool same_rule, int word, int reset_of
         answered |= dut->read_valid;
         cycle(Request());
     }
+    answered |= dut->read_valid;
     assert_reset();
     for (int k = 0; k < reset_length; k++)
         cycle(Request());
@@ -567,11 +572,14 @@ int worst_lost = 0;
 void replay(const Pattern &pattern, bool reset_last)
 {
     int rules[2] = {(int)random_below(RULES), (int)random_below(RULES)};
+    // the search asserts its reset at the start of the last cycle, which a reset acting on
+    // edges does when it is asserted in the cycle before
+    long lost_before = changes_lost;
     for (size_t i = 0; i < pattern.cycles.size(); i++) {
         const std::string &bits = pattern.cycles[i];
         if (reset_last && i + 1 == pattern.cycles.size()) {
-            long lost_before = changes_lost;
-            assert_reset();
+            if (i == 0)
+                assert_reset();
             cycle(Request());
             release_reset();
             if (changes_lost - lost_before > worst_lost)
@@ -596,7 +604,11 @@ void replay(const Pattern &pattern, bool reset_last)
             request.read_rule = rules[random_below(2)];
             request.read_word = (int)random_below(2);
         }
-        cycle(request);
+        if (reset_last && i + 2 == pattern.cycles.size()) {
+            lost_before = changes_lost;
+            assert_reset(request);
+        } else
+            cycle(request);
     }
 }
 

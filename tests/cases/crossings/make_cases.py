@@ -51,6 +51,7 @@ def frequency_line(clock, achieved, target):
 
 SYNC_BIT = "rtl/lib/sync_bit.v:13.47-13.52"
 RESET_SYNC = "rtl/lib/reset_sync.v:14.62-14.67"
+RESET_SYNC_CLOCKED = "rtl/lib/reset_sync_clocked.v:14.62-14.67"
 
 
 def routed_nets():
@@ -71,6 +72,11 @@ def routed_nets():
             [("ports[1].u_port.u_port_reset.chain_TRELLIS_FF_Q_1", "M", 0.61)]),
         net("ports[1].u_port.u_port_reset.chain[1]", "ports[1].u_port.u_port_reset.chain_TRELLIS_FF_Q_1", RESET_SYNC,
             [("ports[1].u_port.port_reset_TRELLIS_FF_Q", "M", 0.93)]),
+        # reset_sync_clocked, three flops
+        net("ports[3].u_port.u_rx_write_reset.chain[0]", "ports[3].u_port.u_rx_write_reset.chain_TRELLIS_FF_Q_1",
+            RESET_SYNC_CLOCKED, [("ports[3].u_port.u_rx_write_reset.chain_TRELLIS_FF_Q", "M", 0.58)]),
+        net("ports[3].u_port.u_rx_write_reset.chain[1]", "ports[3].u_port.u_rx_write_reset.chain_TRELLIS_FF_Q",
+            RESET_SYNC_CLOCKED, [("ports[3].u_port.rx_write_reset_TRELLIS_FF_Q", "M", 0.66)]),
         # capture FIFO pointers and PHY interrupts, inline flop pairs
         net("u_capture.u_core.read_sync_1[0][0]", "u_capture.u_core.read_sync_1[0]_TRELLIS_FF_Q_9",
             "rtl/capture/capture_core.v:352.15-352.26",
@@ -215,7 +221,8 @@ def main():
     cases.append(("no_write_pointer", lines, without(nets, "u_capture.u_sdram.write_sync_1[1][3]"),
                   "no capture FIFO write pointer hop found"))
     logic = copy.deepcopy(nets)
-    logic[7]["endpoints"][0].update(cell="u_capture.u_core.gray_decoded[0]_LUT4_Z_3", port="C")
+    logic[[n["net"] for n in nets].index("u_capture.u_core.read_sync_1[0][0]")]["endpoints"][0].update(
+        cell="u_capture.u_core.gray_decoded[0]_LUT4_Z_3", port="C")
     cases.append(("stage_into_logic", lines, logic, "read_sync_1[0][0] reaches u_capture.u_core.gray_decoded[0]_LUT4_Z_3.C"))
 
     slow = [max_delay_line(RXC % 6, CORE, 9.00) if RXC % 6 in line.split("->")[0] else line for line in lines]

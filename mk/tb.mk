@@ -63,7 +63,7 @@ sim-short:
 sim-units:
 	$(MAKE) refmodel image
 	$(MAKE) $(TB_IPF)
-	@limit=600; $(TB_RUN); for name in mdio statistics; do \
+	@limit=600; $(TB_RUN); for name in mdio statistics rule_clear_power_on preamble_lengths; do \
 		echo "scenario $$name"; run $$name +scenario=$$name +seed=1; done; exit $$status
 
 # the early window gather: cancels after the window was taken, the review rows DR-17 to DR-24,

@@ -203,8 +203,9 @@ bool Bench::load_shadow(const TableImage &table)
     int bank = shadow_bank();
     uint64_t before = host.words_written();
     uint64_t started = kernel.now();
-    bool done = host.load(table, options.full_load ? nullptr : &known_[bank]);
+    bool done = host.load(table, options.full_load || bank_unknown_[bank] ? nullptr : &known_[bank]);
     known_[bank] = table.words;
+    bank_unknown_[bank] = false;
     if (!stub())
         board.load_bank(bank, table);
     std::printf("loaded %s into bank %d: %llu words in %s\n", table.name.c_str(), bank,
@@ -451,6 +452,40 @@ bool Bench::sdram_reset(uint64_t length, uint64_t lead, ReadResult *during, Read
         if (record.verdict <= kernel.now() + 1 * kUs)
             record.may_miss = true;
     next_sequence_ = 0;
+    return true;
+}
+
+// reset_n low from fall for hold, with sck idle at its rise, as a board reset or a pll lock loss
+void Bench::schedule_power_on_reset(uint64_t fall, uint64_t hold)
+{
+    kernel.at(fall, [this] { top->reset_n = 0; });
+    kernel.at(fall + hold, [this] { top->reset_n = 1; });
+}
+
+// The filter starts again from its power-up state. The bench's own view follows: no tables, the
+// port counters at zero, and banks whose contents it no longer assumes, so the next load writes
+// every word. Rule statistics are kept and stay with the scoreboard.
+bool Bench::power_on_over(uint64_t rise)
+{
+    if (!kernel.run_until(rise + 20 * kUs))
+        return false;
+    checks.expect(top->reset_n, "reset_n still low after a power-on reset");
+    uint32_t status = 0;
+    if (!read_status(&status))
+        return false;
+    char text[96];
+    std::snprintf(text, sizeof text, "STATUS reads 0x%03x after a power-on reset, 0 expected", status);
+    checks.expect(status == 0, text);
+    active_bank_ = int(status & kActiveBank);
+    tables_valid_ = false;
+    committed_once_ = false;
+    bank_unknown_[0] = bank_unknown_[1] = true;
+    board.set_tables_valid(false);
+    board.clear_counts();
+    for (auto &losses : clock_losses)
+        losses = 0;
+    board.epoch++;
+    mark_time();
     return true;
 }
 

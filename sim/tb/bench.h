@@ -92,6 +92,8 @@ public:
     bool core_reset(uint64_t lead, const std::function<void()> &access = nullptr);
     bool transmit_reset();
     bool sdram_reset(uint64_t length, uint64_t lead, ReadResult *during, ReadResult *crossing);
+    void schedule_power_on_reset(uint64_t fall, uint64_t hold);
+    bool power_on_over(uint64_t rise);
 
     // capture ring, rule statistics and the TIME register
     bool set_snap_length(int bytes);
@@ -125,6 +127,7 @@ private:
     bool tables_valid_ = false;
     bool committed_once_ = false;
     std::vector<uint32_t> known_[2];
+    bool bank_unknown_[2] = {false, false};
     uint64_t ref_half_ = 20000;
     bool ref_level_ = false;
     std::vector<int> own_frames_[8];

@@ -31,11 +31,39 @@ void RxPhy::send(const Bytes &frame, int gap_bytes)
     queue_.push_back(Item{frame, gap_bytes});
 }
 
+// zero to seven bytes 0x55 before the sfd
+void RxPhy::send_with_preamble(const Bytes &frame, int gap_bytes, int preamble_bytes)
+{
+    Item item{frame, gap_bytes};
+    item.preamble = preamble_bytes;
+    queue_.push_back(item);
+}
+
+// one preamble byte is not 0x55, so the mac must ignore the frame up to the end of rx_dv
+void RxPhy::send_bad_preamble(const Bytes &frame, int gap_bytes, int preamble_bytes, int position, uint8_t value)
+{
+    Item item{frame, gap_bytes};
+    item.preamble = preamble_bytes;
+    item.bad_position = position;
+    item.bad_value = value;
+    queue_.push_back(item);
+}
+
+// rx_er with one preamble byte, which the mac must treat as a bad preamble
+void RxPhy::send_preamble_error(const Bytes &frame, int gap_bytes, int preamble_bytes, int position)
+{
+    Item item{frame, gap_bytes};
+    item.preamble = preamble_bytes;
+    item.preamble_error = position;
+    queue_.push_back(item);
+}
+
 // the clock stops once bytes_in bytes of the frame have gone, so the frame is cut
 void RxPhy::send_and_stop(const Bytes &frame, int gap_bytes, size_t bytes_in, uint64_t duration)
 {
     Item item{frame, gap_bytes};
-    item.stop_after = bytes_in + 8;
+    item.stop = true;
+    item.stop_after = bytes_in;
     item.stop_for = duration;
     queue_.push_back(item);
 }
@@ -44,7 +72,8 @@ void RxPhy::send_and_stop(const Bytes &frame, int gap_bytes, size_t bytes_in, ui
 void RxPhy::send_with_error(const Bytes &frame, int gap_bytes, size_t error_byte)
 {
     Item item{frame, gap_bytes};
-    item.error_at = error_byte + 9;
+    item.error = true;
+    item.error_byte = error_byte;
     queue_.push_back(item);
 }
 
@@ -110,8 +139,8 @@ void RxPhy::cycle()
     if (kernel_.now() + quarter >= stop_at_) {
         if (in_frame_) {
             Bytes partial;
-            if (position_ > 8)
-                partial.assign(symbols_.begin() + 8, symbols_.begin() + position_);
+            if (position_ > header_)
+                partial.assign(symbols_.begin() + long(header_), symbols_.begin() + long(position_));
             scoreboard_.ingress(port_, partial, frame_start_, kernel_.now(), true);
             in_frame_ = false;
         }
@@ -138,13 +167,20 @@ void RxPhy::cycle()
             idle_count_ = 0;
             continue;
         }
-        symbols_.assign(7, 0x55);
+        symbols_.assign(size_t(item.preamble), 0x55);
+        if (item.bad_position >= 0)
+            symbols_[size_t(item.bad_position)] = item.bad_value;
         symbols_.push_back(0xD5);
         symbols_.insert(symbols_.end(), item.bytes.begin(), item.bytes.end());
+        header_ = size_t(item.preamble) + 1;
+        ignored_ = item.bad_position >= 0 || item.preamble_error >= 0;
         position_ = 0;
-        stop_position_ = item.stop_after;
+        stop_position_ = item.stop ? item.stop_after + header_ : 0;
         stop_for_ = item.stop_for;
-        error_position_ = item.error_at;
+        if (item.preamble_error >= 0)
+            error_position_ = size_t(item.preamble_error) + 1;
+        else
+            error_position_ = item.error ? item.error_byte + header_ + 1 : 0;
         tail_cycles_ = item.tail_cycles;
         in_frame_ = true;
         frame_start_ = rise;
@@ -167,8 +203,9 @@ void RxPhy::cycle()
     kernel_.at(fall, [this, last, fall] {
         set_clock(false);
         if (last) {
-            Bytes frame(symbols_.begin() + 8, symbols_.end());
-            int flags = (error_position_ ? kIngressRxError : 0) | (tail_cycles_ >= 0 ? kIngressMaybeCut : 0);
+            Bytes frame(symbols_.begin() + long(header_), symbols_.end());
+            int flags = ignored_ ? kIngressIgnored
+                                 : (error_position_ ? kIngressRxError : 0) | (tail_cycles_ >= 0 ? kIngressMaybeCut : 0);
             scoreboard_.ingress(port_, frame, frame_start_, fall, false, flags);
             in_frame_ = false;
             idle_count_ = 0;

@@ -17,6 +17,9 @@ public:
     void start(double ppm, uint64_t phase_ps);
     void set_ppm(double ppm) { pending_ppm_ = ppm; }
     void send(const Bytes &frame, int gap_bytes = 12);
+    void send_with_preamble(const Bytes &frame, int gap_bytes, int preamble_bytes);
+    void send_bad_preamble(const Bytes &frame, int gap_bytes, int preamble_bytes, int position, uint8_t value);
+    void send_preamble_error(const Bytes &frame, int gap_bytes, int preamble_bytes, int position);
     void send_and_stop(const Bytes &frame, int gap_bytes, size_t bytes_in, uint64_t duration);
     void send_with_error(const Bytes &frame, int gap_bytes, size_t error_byte);
     void send_then_stop(const Bytes &frame, int gap_bytes, int idle_cycles, uint64_t duration);
@@ -36,10 +39,18 @@ private:
     struct Item {
         Bytes bytes;
         int gap;
+        int preamble = 7;
+        bool stop = false;
         size_t stop_after = 0;
         uint64_t stop_for = 0;
-        size_t error_at = 0;
+        bool error = false;
+        size_t error_byte = 0;
         int tail_cycles = -1;
+
+        // preamble byte replaced by bad_value, or sent with rx_er, counted from 0 after idle
+        int bad_position = -1;
+        uint8_t bad_value = 0x55;
+        int preamble_error = -1;
     };
 
     void cycle();
@@ -64,6 +75,8 @@ private:
     std::deque<Item> queue_;
     bool in_frame_ = false;
     Bytes symbols_;
+    size_t header_ = 8;
+    bool ignored_ = false;
     size_t position_ = 0;
     size_t stop_position_ = 0;
     uint64_t stop_for_ = 0;

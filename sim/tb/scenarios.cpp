@@ -540,6 +540,74 @@ static bool scenario_fullrate(Bench &bench)
     return true;
 }
 
+// Frames with 0 to 7 preamble bytes before the sfd on every port, half of them with none, and
+// frames whose preamble holds a wrong byte or rx_er, each followed by a good frame. Every good
+// frame must be counted and forwarded, and the others counted nowhere.
+static bool scenario_preamble_lengths(Bench &bench)
+{
+    if (!bench.power_up(100, 0))
+        return false;
+    if (!checks.expect(!bench.stub(), "preamble_lengths needs ipf_top"))
+        return false;
+    std::vector<uint32_t> words = bench.image.words;
+    for (uint32_t address = 0x0420; address <= 0x0423; address++)
+        words[address] = 1;
+    for (uint32_t address = 0x0428; address <= 0x042F; address++)
+        words[address] = 1;
+    if (!bench.load_shadow(image_from_words(words, bench.image.name + " forwarding every default and exception"))
+        || !bench.commit())
+        return false;
+
+    int per_port = bench.options.frames_per_port ? bench.options.frames_per_port : 42;
+    int bare[8] = {}, ignored[8] = {};
+    for (int port = 0; port < 8; port++) {
+        std::vector<Bytes> frames;
+        for (const auto &record : bench.pool) {
+            Bytes frame = resize_frame(record.bytes, size_t(bench.uniform(64, 200)));
+            if (bench.expect_forward(port, frame))
+                frames.push_back(frame);
+        }
+        if (!checks.expect(frames.size() >= 8, "too few frames of 64 to 200 bytes are forwarded from port "
+                           + std::to_string(port)))
+            return false;
+        RxPhy &phy = *bench.phys[port];
+        for (int n = 0; n < per_port; n++) {
+            const Bytes &frame = frames[size_t(bench.uniform(0, int(frames.size()) - 1))];
+            int preamble = n % 2 ? 1 + (n / 2) % 7 : 0;
+            bare[port] += preamble == 0;
+            phy.send_with_preamble(frame, bench.uniform(8, 20), preamble);
+
+            // a wrong preamble byte or rx_er in it, every seventh frame
+            if (n % 7 == 3) {
+                const Bytes &other = frames[size_t(bench.uniform(0, int(frames.size()) - 1))];
+                int length = bench.uniform(1, 7), position = bench.uniform(0, length - 1);
+                if (n % 14 == 3) {
+                    uint8_t value = uint8_t(bench.uniform(0, 255));
+                    if (value == 0x55 || value == 0xD5)
+                        value ^= 0x01;
+                    phy.send_bad_preamble(other, bench.uniform(8, 20), length, position, value);
+                } else {
+                    phy.send_preamble_error(other, bench.uniform(8, 20), length, position);
+                }
+                ignored[port]++;
+            }
+        }
+    }
+    if (!settle(bench, 2000 * kUs))
+        return false;
+    for (int port = 0; port < 8; port++) {
+        const PortCounts &count = bench.board.counts(port);
+        std::printf("port %d: %u good frames, %d of them without a preamble byte, %d with a bad preamble, "
+                    "%u sent on port %d\n", port, count.rx_frames, bare[port], ignored[port],
+                    bench.board.counts(port ^ 4).tx_frames, port ^ 4);
+        checks.expect(count.ignored == uint32_t(ignored[port]), "port " + std::to_string(port) + " phy ignored "
+                      + std::to_string(count.ignored) + " frames, sent " + std::to_string(ignored[port]));
+    }
+    bench.check_port_counters();
+    bench.check_sticky_clear();
+    return true;
+}
+
 int run_scenario(Bench &bench)
 {
     const std::string &name = bench.options.scenario;
@@ -565,6 +633,8 @@ int run_scenario(Bench &bench)
         scenario_corners(bench);
     else if (name == "fullrate")
         scenario_fullrate(bench);
+    else if (name == "preamble_lengths")
+        scenario_preamble_lengths(bench);
     else if (!run_unit_scenario(bench, name) && !run_gather_scenario(bench, name) && !run_margin_scenario(bench, name))
         checks.fail("unknown scenario " + name);
     return bench.finish();

@@ -1,5 +1,7 @@
 #include <algorithm>
 #include <cstdio>
+#include <iterator>
+#include <map>
 
 #include "scenarios.h"
 
@@ -298,6 +300,178 @@ static bool scenario_statistics(Bench &bench)
     return true;
 }
 
+// the count of one rule word that the statistics must hold, the model's hits less what read-and-clear returned
+static uint32_t rule_word_expected(Bench &bench, const std::map<int, RuleTally> &cleared, int rule, int word)
+{
+    RuleTally hits = bench.board.rules.count(rule) ? bench.board.rules.at(rule) : RuleTally();
+    RuleTally taken = cleared.count(rule) ? cleared.at(rule) : RuleTally();
+    return word ? uint32_t(hits.bytes - taken.bytes) : uint32_t(hits.packets - taken.packets);
+}
+
+// Rule words read-and-cleared with reset_n falling a set time after the last data clock, held for
+// 2 us and released with sck idle. Once the filter is out of reset every word must read its count
+// less the value returned, so the subtraction took effect exactly once.
+static bool scenario_rule_clear_power_on(Bench &bench)
+{
+    if (!bench.power_up(100, 0))
+        return false;
+    if (!first_tables(bench))
+        return false;
+
+    // one frame per rule that the set hits on its own port
+    std::map<int, Bytes> hitting;
+    std::map<int, int> hitting_port;
+    for (const auto &record : bench.pool) {
+        Expected result;
+        if (bench.oracle->evaluate(bench.active_bank(), record.port, record.bytes, &result) && result.kind == 0
+            && !hitting.count(result.rule)) {
+            hitting[result.rule] = record.bytes;
+            hitting_port[result.rule] = record.port;
+        }
+    }
+
+    // single words near the end of the transaction and out to well after it, then bursts of four rules
+    std::vector<uint64_t> single;
+    single.push_back(1);
+    for (uint64_t delay = 5; delay <= 100; delay += 5)
+        single.push_back(delay * kNs);
+    for (uint64_t delay = 110; delay <= 200; delay += 10)
+        single.push_back(delay * kNs);
+    for (uint64_t delay : {250, 300, 400, 500, 750, 1000, 1500, 2000, 2500, 3000, 4000})
+        single.push_back(delay * kNs);
+    static const uint64_t burst[] = {1, 20 * kNs, 40 * kNs, 60 * kNs, 80 * kNs, 120 * kNs, 200 * kNs, 500 * kNs,
+                                     1000 * kNs, 3000 * kNs};
+    const int burst_rules = 4;
+
+    // rules for single words from the lowest, runs of consecutive rules for the bursts from the highest
+    std::vector<int> rules;
+    for (const auto &entry : hitting)
+        rules.push_back(entry.first);
+    std::vector<int> single_rules(rules.begin(), rules.begin() + long(std::min(rules.size(), single.size())));
+    std::vector<int> burst_first;
+    for (size_t index = rules.size(); index >= size_t(burst_rules) && burst_first.size() < std::size(burst);) {
+        size_t first = index - size_t(burst_rules);
+        bool run = rules[first] + burst_rules - 1 == rules[index - 1] && rules[first] > single_rules.back();
+        if (run) {
+            burst_first.push_back(rules[first]);
+            index = first;
+        } else {
+            index--;
+        }
+    }
+    if (!checks.expect(single_rules.size() == single.size() && burst_first.size() == std::size(burst),
+                       "the frame set hits " + std::to_string(rules.size()) + " rules, too few for the sweep"))
+        return false;
+
+    // three to nine hits on each rule, seven on the first as in the Interface chapter's case
+    std::vector<int> used = single_rules;
+    for (int first : burst_first)
+        for (int rule = first; rule < first + burst_rules; rule++)
+            used.push_back(rule);
+    for (size_t index = 0; index < used.size(); index++) {
+        int rule = used[index];
+        int hits = index == 0 ? 7 : 3 + int(index % 7);
+        for (int n = 0; n < hits; n++)
+            bench.phys[hitting_port[rule]]->send(hitting[rule], bench.uniform(8, 20));
+    }
+    if (!settle(bench, 2000 * kUs))
+        return false;
+    for (auto &phy : bench.phys)
+        phy->hold();
+    std::printf("%zu rules hit, %zu single words and %zu bursts of %d rules read-and-cleared across power-on resets\n",
+                used.size(), single.size(), std::size(burst), burst_rules);
+
+    // read-and-clear, the reset timed from its last data clock, then every word read back
+    std::map<int, RuleTally> cleared;
+    const uint64_t half = bench.ops.half_period();
+    const uint64_t hold = 2 * kUs;
+    auto sweep_case = [&](uint64_t delay, int first_rule, int words, int first_word) {
+        uint32_t address = kRuleClearBase + 8 * uint32_t(first_rule) + 4 * uint32_t(first_word);
+        int clocks = 2 + 6 + 16 + 10 * words;
+        uint64_t start = bench.kernel.now();
+        uint64_t last_clock = start + half * uint64_t(2 * clocks - 1);
+        bench.schedule_power_on_reset(last_clock + delay, hold);
+        ReadResult returned = bench.host.read(address, words);
+        std::vector<uint32_t> before(static_cast<size_t>(words));
+        for (int word = 0; word < words; word++) {
+            int rule = first_rule + (first_word + word) / 2, half_word = (first_word + word) % 2;
+            before[size_t(word)] = rule_word_expected(bench, cleared, rule, half_word);
+            if (!returned.word_ready(size_t(word)))
+                continue;
+            if (half_word)
+                cleared[rule].bytes += returned.words[size_t(word)];
+            else
+                cleared[rule].packets += returned.words[size_t(word)];
+        }
+        if (!bench.power_on_over(last_clock + delay + hold))
+            return false;
+
+        // the rules of the case, both words each
+        int count = (first_word + words + 1) / 2;
+        ReadResult after = bench.ops.read_words(kRuleBase + 8 * uint32_t(first_rule), 2 * count);
+        for (int word = 0; word < words; word++) {
+            int index = first_word + word;
+            int rule = first_rule + index / 2, half_word = index % 2;
+            uint32_t expected = rule_word_expected(bench, cleared, rule, half_word);
+            bool ready = returned.word_ready(size_t(word));
+            uint32_t value = ready ? returned.words[size_t(word)] : 0;
+            uint32_t seen = after.word_ready(size_t(index)) ? after.words[size_t(index)] : ~0u;
+            char text[240];
+            int status = returned.complete && size_t(word) < returned.statuses.size() ? returned.statuses[size_t(word)] : 0;
+            std::snprintf(text, sizeof text, "power-on reset %.3f ns after the last data clock: rule %d %s "
+                          "read-and-clear (0x%06x) returned 0x%02x %u, reads %u after the reset, expected %u",
+                          double(delay) / 1000, rule, half_word ? "bytes" : "packets", address + 4 * uint32_t(word),
+                          status, value, seen, expected);
+            checks.expect(ready && value == before[size_t(word)], std::string(text) + ", the read-and-clear should "
+                          "have returned " + std::to_string(before[size_t(word)]) + " with status 0x01");
+            if (checks.expect(seen == expected, text))
+                std::printf("%s\n", text);
+        }
+
+        // the other word of a rule whose packets or bytes alone were cleared is untouched
+        for (int index = 0; index < 2 * count; index++) {
+            if (index >= first_word && index < first_word + words)
+                continue;
+            int rule = first_rule + index / 2;
+            uint32_t expected = rule_word_expected(bench, cleared, rule, index % 2);
+            uint32_t seen = after.word_ready(size_t(index)) ? after.words[size_t(index)] : ~0u;
+            checks.expect(seen == expected, "rule " + std::to_string(rule) + (index % 2 ? " bytes" : " packets")
+                          + " reads " + std::to_string(seen) + " after a power-on reset, expected "
+                          + std::to_string(expected) + ", although it was not cleared");
+        }
+        return true;
+    };
+    for (size_t index = 0; index < single.size(); index++)
+        if (!sweep_case(single[index], single_rules[index], 1, int(index % 2)))
+            return false;
+    for (size_t index = 0; index < std::size(burst); index++)
+        if (!sweep_case(burst[index], burst_first[index], 2 * burst_rules, 0))
+            return false;
+    for (const auto &entry : cleared) {
+        RuleCount count;
+        count.ready = true;
+        count.packets = uint32_t(entry.second.packets);
+        count.bytes = uint32_t(entry.second.bytes);
+        bench.note_rule_clear(entry.first, count);
+    }
+    bench.check_rule_statistics(false);
+
+    // the tables again before traffic, and the counts go on from where the clears left them
+    if (!bench.wait_ports_ready() || !first_tables(bench))
+        return false;
+    bench.check_port_counters();
+    for (auto &phy : bench.phys)
+        phy->resume();
+    for (int rule : used)
+        bench.phys[hitting_port[rule]]->send(hitting[rule], 12);
+    if (!settle(bench, 1000 * kUs))
+        return false;
+    bench.check_rule_statistics(false);
+    bench.check_port_counters();
+    bench.check_sticky_clear();
+    return true;
+}
+
 // one management frame, checked at the phy model and in MDIO_STATUS
 static bool mdio_access(Bench &bench, bool read, int phy, int reg, uint16_t data, uint16_t *expected)
 {
@@ -587,6 +761,8 @@ bool run_unit_scenario(Bench &bench, const std::string &name)
         scenario_capture_reset(bench);
     else if (name == "statistics")
         scenario_statistics(bench);
+    else if (name == "rule_clear_power_on")
+        scenario_rule_clear_power_on(bench);
     else if (name == "mdio")
         scenario_mdio(bench);
     else if (name == "drift_level")

@@ -33,6 +33,12 @@ void Scoreboard::ingress(int port, const Bytes &bytes, uint64_t start, uint64_t 
         count.cut++;
         return;
     }
+
+    // a bad preamble byte or rx_er before the sfd: ignored and counted nowhere
+    if (flags & kIngressIgnored) {
+        count.ignored++;
+        return;
+    }
     size_t length = bytes.size();
     if (length < 64) {
         count.rx_runts++;

@@ -16,11 +16,12 @@ enum class Intake { Accepted, FcsError, Runt, Oversize, Cut };
 // what the phy model knows about a frame beyond its bytes
 constexpr int kIngressRxError = 1;
 constexpr int kIngressMaybeCut = 2;
+constexpr int kIngressIgnored = 4;
 
 struct PortCounts {
     uint32_t rx_frames = 0, rx_bytes = 0, rx_fcs_errors = 0, rx_runts = 0, rx_oversize = 0, rx_overflow = 0;
     uint32_t forwarded = 0, dropped = 0, exceptions = 0, tx_frames = 0, tx_bytes = 0;
-    uint32_t cut = 0;
+    uint32_t cut = 0, ignored = 0;
 };
 
 struct Frame {

@@ -52,7 +52,7 @@ bars.
 |---|---|---|
 | `lint` | Verilator lint of the whole design and of each unit, pin plan check, flow settings check | yes |
 | `test` | unit testbenches, compiler and model unit tests, smoke tests | yes |
-| `sim` | top-level testbench, scenarios `short`, `mdio` and `statistics` | yes |
+| `sim` | top-level testbench, scenarios `short`, `mdio`, `statistics`, `rule_clear_power_on` and `preamble_lengths` | yes |
 | `mutants` | planted faults of `tests/mutants.tsv` | yes |
 | `synth`, `pack` | `synth_ecp5 -nowidelut` of `ipf_top`, nextpnr pack with the pin plan | yes |
 | `unit-sizes` | LUT, flip-flop, LUT RAM and block RAM count of every unit in the synthesized netlist against the limits of the second release (`scripts/unit_limits.json`, a tenth over release 1.0), failing if a unit is over | yes, after `synth` |

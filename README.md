@@ -328,3 +328,16 @@ comes from the run of 7e3170c unless the Run column names another.
     the specified worst case, passes at 78.125 and 71.2 MHz. `tx_threshold`
     stays in as a listed miss, which `make unit-mac` prints and does not fail
     on and which misses the release's `unit-mac` and `netlist-mac` bars.
+19. **A receive clock loss declared on a running clock can cut a receive FIFO
+    write.** The clock monitor also declares a loss on a rate window outside
+    2% or a 32-cycle pause while RXC keeps running, and the receive reset then
+    clears the write pointers, the descriptor tail and the registers behind
+    the packet and descriptor RAM writes without a clock. Near a writing edge
+    the RAM can take a word or descriptor at a partly cleared address, over a
+    committed frame that the drain still forwards. `test-memory-resets` lists
+    every memory whose write an asynchronous reset can cut while a reader runs
+    on (the receive FIFOs' packet and descriptor RAMs, the capture FIFOs
+    under a core reset alone, and the rule statistics, which are kept through
+    every reset), and `unit-mac-loss` sweeps the loss over an rx_clk cycle
+    around a descriptor write and a word write. Both fail until those writes
+    are taken out of the asynchronous resets.

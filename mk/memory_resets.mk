@@ -9,10 +9,13 @@ TEST_TARGETS += test-memory-resets
 # The hold wires of ipf_top are taken as inputs, so that a reset of each domain alone is seen.
 # Rule statistics keep their counts through every reset. active_bank and tables_valid change
 # only on a commit, which a core reset stops, so they pick a bank but read nothing on. Every
-# capture job queued while the SDRAM side is held goes stale and is dropped.
+# capture job queued while the SDRAM side is held goes stale and is dropped. A capture FIFO word
+# is written at the fill pointer, past the committed entries that the SDRAM side takes, and a
+# core reset takes the fill pointer back to the committed one.
 MEMORY_RESETS_FLAGS := --free '*_reset_hold' --keep 'u_rule_stats\.counts\.' \
 	--still 'u_core\.(active_bank|tables_valid)$$' \
-	--dropped 'u_capture\.u_core\.copies\[[01]\]\.u_copy\.job_=sdram_reset_hold'
+	--dropped 'u_capture\.u_core\.copies\[[01]\]\.u_copy\.job_=sdram_reset_hold' \
+	--beyond-commit 'u_capture\.fifos\[[01]\]\.u_fifo\.memory'
 
 test-memory-resets: scripts/check_memory_resets.py $(RTL_SOURCES)
 	rm -rf $(MEMORY_RESETS_DIR)

@@ -330,6 +330,9 @@ def main():
     parser.add_argument("--dropped", action="append", default=[],
                         help="MEMORY=ROOT, regular expressions: the readers drop every entry while a reset "
                              "from that root is asserted")
+    parser.add_argument("--beyond-commit", action="append", default=[],
+                        help="memories, by regular expression, written only past the entries that a reader "
+                             "still takes, so that a write whose enable alone a reset cuts spoils no kept entry")
     parser.add_argument("--list", action="store_true", help="also give the verdict of every memory that passes")
     parser.add_argument("--readers", action="store_true", help="name every reader that a reset leaves running")
     parser.add_argument("--timeout", type=int, default=900)
@@ -375,7 +378,8 @@ def main():
             return 1
         memory_pattern, root_pattern = item.split("=", 1)
         dropped.append((re.compile(memory_pattern), re.compile(root_pattern)))
-    for pattern in kept_patterns + [memory_pattern for memory_pattern, _ in dropped]:
+    beyond_patterns = [re.compile(pattern) for pattern in args.beyond_commit]
+    for pattern in kept_patterns + beyond_patterns + [memory_pattern for memory_pattern, _ in dropped]:
         if not any(pattern.search(memory) for memory, _, _ in memories):
             print("FAIL no memory matches %s" % pattern.pattern)
             return 1
@@ -404,8 +408,13 @@ def main():
 
         lines = []
         notes = []
+        beyond = any(pattern.search(memory) for pattern in beyond_patterns)
         for label, pins in writes:
             write_ports += 1
+            # the enable can reach the address and data pins of a memory cell as well
+            enabling = set(netlist.sources(pins["enable"]))
+            addressed = any(netlist.source_async_bits(bit) for kind in ("address", "data")
+                            for bit in netlist.sources(pins[kind]) if bit not in enabling)
             for kind in ("enable", "address", "data"):
                 groups = defaultdict(list)
                 for bit in netlist.sources(pins[kind]):
@@ -425,6 +434,9 @@ def main():
                     if kept:
                         lines.append("FAIL %s write %s %s from %s, reset %s, contents kept through every reset"
                                      % (memory, label, kind, register(netlist, bits), reset_name))
+                    elif free and beyond and not addressed and set(bits) <= enabling:
+                        notes.append("%s %s from %s, reset %s, address and data not reset, written past the kept "
+                                     "entries" % (label, kind, register(netlist, bits), reset_name))
                     elif free and not excused:
                         lines.append("FAIL %s write %s %s from %s, reset %s, read on through %s%s"
                                      % (memory, label, kind, register(netlist, bits), reset_name, free[0],

@@ -148,20 +148,22 @@ module host_core #(
 
     wire accept = running && request_synced != request_seen && !execute && !respond && !waiting;
 
-    // The address, data and tag of a command are not reset. A reset without a clock that
-    // cleared them at the edge that takes a rule clear into the statistics unit could change
-    // the amount or the rule of a subtraction that still goes ahead.
+    // The data, tag and word address of a command are kept apart from the reset. A reset
+    // without a clock that cleared them at the edge that takes a rule clear into the statistics
+    // unit could change the amount or the rule of a subtraction that still goes ahead.
+    reg [11:0] command_word;
+
     initial begin
-        command_address = 24'd0;
-        command_data    = 32'd0;
-        command_tag     = 4'd0;
+        command_data = 32'd0;
+        command_tag  = 4'd0;
+        command_word = 12'd0;
     end
 
     always @(posedge clk)
         if (accept) begin
-            command_address <= request_address;
-            command_data    <= request_data;
-            command_tag     <= request_tag;
+            command_data <= request_data;
+            command_tag  <= request_tag;
+            command_word <= request_address[13:2];
         end
 
     always @(posedge clk or posedge reset)
@@ -172,6 +174,7 @@ module host_core #(
             waiting                 <= 1'b0;
             wait_count              <= 3'd0;
             command_kind            <= KIND_READ;
+            command_address         <= 24'd0;
             command_clear           <= 1'b0;
             command_statistics      <= 1'b0;
             command_rule            <= 1'b0;
@@ -185,6 +188,7 @@ module host_core #(
             if (accept) begin
                 request_seen       <= request_synced;
                 command_kind       <= request_kind;
+                command_address    <= request_address;
                 command_clear      <= request_clear;
                 command_statistics <= statistics_read;
                 command_rule       <= statistics_requested;
@@ -199,6 +203,7 @@ module host_core #(
         end
 
     wire [23:0] clear_address = command_address - 24'd8;
+    wire [11:0] clear_word    = command_word - 12'd2;
 
     assign statistics_read_rule = command_rule ? command_address[13:3] : clear_address[13:3];
     assign statistics_read_word = command_rule ? command_address[2] : clear_address[2];
@@ -263,8 +268,8 @@ module host_core #(
     always @(posedge clk) begin
         subtract_index             <= clear_address[5:2];
         subtract_amount            <= command_data;
-        statistics_subtract_rule   <= clear_address[13:3];
-        statistics_subtract_word   <= clear_address[2];
+        statistics_subtract_rule   <= clear_word[11:1];
+        statistics_subtract_word   <= clear_word[0];
         statistics_subtract_amount <= command_data;
         statistics_subtract_tag    <= command_tag;
     end

@@ -473,9 +473,13 @@ bool Bench::power_on_over(uint64_t rise)
     uint32_t status = 0;
     if (!read_status(&status))
         return false;
-    char text[96];
-    std::snprintf(text, sizeof text, "STATUS reads 0x%03x after a power-on reset, 0 expected", status);
-    checks.expect(status == 0, text);
+    // request_failed is set when a request was in flight at the reset, as the read-and-clear
+    // before it is (Interface chapter, Reset values)
+    char text[120];
+    std::snprintf(text, sizeof text, "STATUS reads 0x%03x after a power-on reset, 0 or request_failed expected", status);
+    checks.expect((status & ~uint32_t(kRequestFailed)) == 0, text);
+    if (status & kRequestFailed)
+        host.write(kStatusClear, kRequestFailed);
     active_bank_ = int(status & kActiveBank);
     tables_valid_ = false;
     committed_once_ = false;

@@ -139,6 +139,9 @@ void drive(const Request &request)
     dut->subtract_rule = (uint32_t)request.subtract_rule;
     dut->subtract_word = (uint32_t)request.subtract_word;
     dut->subtract_amount = request.amount;
+    // every subtraction is a new clear, with a tag other than that of the one before
+    if (request.subtract)
+        dut->subtract_tag = (dut->subtract_tag + 1) & 15;
     dut->read_request = request.read;
     dut->read_rule = (uint32_t)request.read_rule;
     dut->read_word = (uint32_t)request.read_word;

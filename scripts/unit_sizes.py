@@ -33,7 +33,7 @@ ROWS = [
 # logic of ipf_top, ipf_core and lane outside their instances, with the clock and reset instances they hold
 GLUE = ("glue", "Top level, core and lane logic", 1, None, None,
         [r"", r"u_clocks(\..+)?", r"u_core_power_on", r"u_core_reset", r"u_tx_reset", r"u_sdram_reset", r"u_sdram_pins_reset",
-         r"u_core", r"u_core\.u_host_reset", r"u_core\.lanes\[\d+\]\.u_reset", LANE])
+         r"u_core", r"u_core\.u_host_reset", r"u_core\.u_host_write_reset", r"u_core\.lanes\[\d+\]\.u_reset", LANE])
 UNATTRIBUTED = ("none", "Unattributed", None, None, None, [])
 
 

@@ -51,7 +51,7 @@ bars.
 | Target | What it runs | In CI |
 |---|---|---|
 | `lint` | Verilator lint of the whole design and of each unit, pin plan check, flow settings check | yes |
-| `test` | unit testbenches, compiler and model unit tests, smoke tests | yes |
+| `test` | unit testbenches, compiler and model unit tests, smoke tests, the check of memory writes that a reset without a clock can cut (`test-memory-resets`) and the receive clock loss swept over an rx_clk cycle (`unit-mac-loss`) | yes |
 | `sim` | top-level testbench, scenarios `short`, `mdio`, `statistics`, `rule_clear_power_on` and `preamble_lengths` | yes |
 | `mutants` | planted faults of `tests/mutants.tsv` | yes |
 | `synth`, `pack` | `synth_ecp5 -nowidelut` of `ipf_top`, nextpnr pack with the pin plan | yes |
@@ -337,3 +337,21 @@ comes from the run of 7e3170c unless the Run column names another.
     right edge, next to the bottom right corner and beside the 2.5 V PHY bank
     2. The board must route those 36 nets to the right edge (Pin and bank plan
     chapter).
+20. **Reset mends that rest on arguments or zero-delay runs.** The rule
+    statistics take the core reset on clock edges two or three cycles after it
+    asserts, and a clear that a reset cut before its answer is sent again and
+    skipped by its tag if it was already written back. The tag has four bits
+    and steps only with rule clears, so it aliases only if sixteen rule clears
+    in a row were lost without being sent again, which no path of the host
+    interface does. A rule statistics read answered not ready after 8 core
+    cycles would also leave its clear unsent again, and the unit's worst read
+    latency is 7 cycles (`unit-stats`). No simulation models a PLL lock loss,
+    whose reset is the same as that of `reset_n`, and the top-level testbench
+    reaches the power-on reset only through `reset_n`. `unit-mac-loss` is a
+    zero-delay run and shows that the receive FIFO's write inputs change only
+    on rx_clk edges, not the behaviour of a flip-flop inside its setup window.
+    `test-memory-resets` follows each write back to the first flip-flop, so a
+    cut captured by a register without reset in front of a memory is not seen,
+    and it passes the capture FIFOs by a declared reason (their enable alone
+    can be cut, at a fill pointer past the committed words) rather than by
+    structure.

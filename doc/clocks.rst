@@ -3,9 +3,11 @@ Clocks and resets
 
 The eight receive clocks and ``qspi_sck`` come from pins, and two PLLs derive
 tx_clk, sdram_clk, the SDRAM capture clock and core_clk from the 25 MHz
-reference. Every domain has its own reset, asserted without a clock. It is
+reference. Every domain has its own reset, asserted without a clock and
 released by a ``reset_sync`` of three flops in the domain, except in the QSPI
-domain, where the falling edge of chip select releases it.
+domain, where the falling edge of chip select releases it. Logic that writes a
+memory whose contents must outlast the reset takes the reset on clock edges
+instead, through a ``reset_sync_clocked`` of three flops (Resets).
 The frequencies, the PLL dividers and the rules for a reset of one domain
 alone are derived in the Clocks and resets section of the Specification
 chapter, and the pins are given in the Pin and bank plan chapter.
@@ -102,16 +104,20 @@ rx_clk to core_clk, activity         ``u_activity``                             
 rx_clk to core_clk, discards         ``u_fcs_error``, ``u_runt``, ``u_oversize``,    ``toggle_sync``            8.0
                                      ``u_overflow``
 core_clk to rx_clk, reset            ``u_rx_reset``, ``u_rx_base_reset``             ``reset_sync``             none
+core_clk to rx_clk, write reset      ``u_rx_write_reset``                            ``reset_sync_clocked``     none
 core_clk to tx_clk, frames           write pointer and frame count ``u_sync`` of     ``sync_bit``, Gray         8.0
                                      ``tx_buffer``
 tx_clk to core_clk, frames           read pointer ``u_sync`` of ``tx_buffer``        ``sync_bit``, Gray         8.0
 tx_clk and core_clk, counters        ``u_count_request``, ``u_count_acknowledge``    toggles, held length       8.0
 core_clk and tx_clk, FIFO clear      ``u_tx_side_reset``, ``u_core_side_reset``,     ``reset_sync`` each way,   8.0
                                      ``u_tx_reset_seen`` of ``tx_buffer``            ``sync_bit`` level
-qspi_sck to core_clk                 ``u_request_sync`` of ``host_core``             toggle, held request       11.1
-core_clk to qspi_sck                 ``u_acknowledge_sync``, ``u_reset_flag_sync``,  toggle, held response,     20.0
-                                     ``u_core_up_sync`` of ``qspi_slave``            reset flag set without a
-                                                                                     clock
+qspi_sck to core_clk                 ``u_request_sync`` of ``host_core``             toggle without reset,      11.1
+                                                                                     held request and tag
+core_clk to qspi_sck                 ``u_acknowledge_sync``, ``u_reset_flag_sync``,  toggle without reset,      20.0
+                                     ``u_core_up_sync`` of ``qspi_slave``            held response, reset flag
+                                                                                     set without a clock
+power_on to qspi_sck                 ``u_reset_flag_sync``, ``u_power_on_sync`` of   ``sync_bit`` set by the    none
+                                     ``qspi_slave``                                  reset
 core_clk to sdram_clk, capture FIFO  ``write_sync_1``, ``write_sync_2`` of           inline flop pair, Gray     10.0
                                      ``capture_sdram``
 sdram_clk to core_clk, capture FIFO  ``read_sync_1``, ``read_sync_2`` of             inline flop pair, Gray     10.0
@@ -139,9 +145,11 @@ smallest bound among them. For rx_clk to core_clk that is the 8.0 ns of the
 Gray pointers, although the specification allows the activity and discard
 toggles 11.1 ns. A bound of 11.1 ns on the pair would let a Gray pointer path
 between 8.0 and 11.1 ns pass.
-The reset crossings are asserted without a clock and released through three
-flops of the destination, and the check gives their assertion path no bound
-of its own. Logic that decides on the capture hold, or on the core reset in
+The reset crossings through ``reset_sync`` are asserted without a clock and
+released through three flops of the destination. ``reset_sync_clocked`` takes
+its input as data into the first of its three flops, so it is asserted and
+released on destination edges. The check gives neither path a bound of its
+own. Logic that decides on the capture hold, or on the core reset in
 the capture drop count, reads a level copy through a ``sync_bit`` of core_clk
 (``u_hold_level`` and ``u_restore`` of ``capture_core``), so that every flop
 sees the change at the same edge.
@@ -151,15 +159,16 @@ The check also bounds every hop between two flops of a synchronizer to 1.0 ns,
 using the detailed net timings of the report. A flop is known by its net name
 and by the source file that nextpnr records for the net.
 
-==========================  ===============================  ======================  =====
-Synchronizer                Source file                      Net of a flop           Flops
-==========================  ===============================  ======================  =====
-``sync_bit``                ``rtl/lib/sync_bit.v``           ``chain[n]``            2
-``reset_sync``              ``rtl/lib/reset_sync.v``         ``chain[n]``            3
-capture FIFO read pointer   ``rtl/capture/capture_core.v``   ``read_sync_1[l][b]``   2
-capture FIFO write pointer  ``rtl/capture/capture_sdram.v``  ``write_sync_1[l][b]``  2
-PHY interrupts              ``rtl/host/host_core.v``         ``phy_int_meta[b]``     2
-==========================  ===============================  ======================  =====
+==========================  =================================  ======================  =====
+Synchronizer                Source file                        Net of a flop           Flops
+==========================  =================================  ======================  =====
+``sync_bit``                ``rtl/lib/sync_bit.v``             ``chain[n]``            2
+``reset_sync``              ``rtl/lib/reset_sync.v``           ``chain[n]``            3
+``reset_sync_clocked``      ``rtl/lib/reset_sync_clocked.v``   ``chain[n]``            3
+capture FIFO read pointer   ``rtl/capture/capture_core.v``     ``read_sync_1[l][b]``   2
+capture FIFO write pointer  ``rtl/capture/capture_sdram.v``    ``write_sync_1[l][b]``  2
+PHY interrupts              ``rtl/host/host_core.v``           ``phy_int_meta[b]``     2
+==========================  =================================  ======================  =====
 
 Every flop but the last of a synchronizer must drive exactly one load, the data
 input of the next flop, and that net is the hop. The next flop itself is not
@@ -226,26 +235,34 @@ AND of the two PLL lock outputs. It is the only reset source of the image. The
 wires ``core_reset_hold``, ``tx_reset_hold`` and ``sdram_reset_hold`` are
 constant zero, and the testbench forces them to reset one domain alone. So in
 the image a loss of lock of either PLL resets every domain as the power-on
-reset does.
+reset does. The PLL models of the testbench never lose lock, so only a
+power-on reset from ``reset_n`` is simulated.
 
 =======================  ==========================  =======================  ==================================================
 Reset (net)              Asserted by                 Released by              Reaches
 =======================  ==========================  =======================  ==================================================
-``power_on``             ``reset_n`` low or a PLL    no synchronizer          every reset below, and directly the request, held
-                         unlocked                                             clear and two synchronizers of ``qspi_slave``
+``power_on``             ``reset_n`` low or a PLL    no synchronizer          every reset below, and directly
+                         unlocked                                             ``u_reset_flag_sync`` and ``u_power_on_sync`` of
+                                                                              ``qspi_slave``
 ``core_power_on_reset``  ``power_on``                ``u_core_power_on``      sticky bits and settings of ``host_core``, bank
                                                                               state of ``table_loader``, capture drop count and
                                                                               held capture words, ``phy_reset_n``
-``core_reset``           ``power_on``,               ``u_core_reset``         ``ipf_core`` through ``u_host_reset`` and one
-                         ``core_reset_hold``                                  ``u_reset`` per lane, core side of
-                                                                              ``capture_path``, every ``port_mac``
+``core_reset``           ``power_on``,               ``u_core_reset``         ``ipf_core`` through ``u_host_reset``,
+                         ``core_reset_hold``                                  ``u_host_write_reset`` and one ``u_reset`` per
+                                                                              lane, core side of ``capture_path``, every
+                                                                              ``port_mac``
+``host_write_reset``     ``core_reset``, on          ``u_host_write_reset``   ``rule_stats``
+                         core_clk edges
 ``port_reset``           ``core_reset``              ``u_port_reset``         core side of ``rx_buffer`` and ``tx_buffer``,
                                                                               ``clock_monitor``, ``port_counters``, toggle
                                                                               destinations
-``rx_reset``             ``core_reset`` through      ``u_rx_reset``           ``mac_rx``, write side of ``rx_buffer``, discard
-                         ``u_port_reset_rx``, or                              toggle sources
+``rx_reset``             ``core_reset`` through      ``u_rx_reset``           discard toggle sources
+                         ``u_port_reset_rx``, or
                          ``receive_hold_rx`` of the
                          clock monitor
+``rx_write_reset``       ``receive_hold_rx``, which  ``u_rx_write_reset``     ``mac_rx``, write side of ``rx_buffer``
+                         every port reset also
+                         sets, on rx_clk edges
 ``rx_base_reset``        ``core_reset`` through      ``u_rx_base_reset``      activity divider and its toggle source
                          ``u_port_reset_rx``
 ``tx_reset``             ``power_on``,               ``u_tx_reset``           ``tx_buffer`` of every port
@@ -263,13 +280,30 @@ transaction state        ``qspi_cs_n`` high          falling edge of          ph
 ``core_running`` low     ``core_reset``              with ``core_reset``      reset flag and ``core_up`` of ``qspi_slave``
 =======================  ==========================  =======================  ==================================================
 
-Every reset clears its flops asynchronously, so no reset needs its clock to
-assert. A receive clock that has stopped therefore still puts its MAC in reset.
+Every reset but ``rx_write_reset`` and ``host_write_reset`` clears its flops
+asynchronously and needs no clock to assert. Those two act on clock edges
+only, because the logic they reset writes a memory whose contents outlast the
+reset, and a reset without a clock could cut a write at a partly cleared
+address or enable. ``rx_write_reset`` resets the MAC and the write side of the
+receive FIFO, whose packet RAM and descriptor LUT RAM still hold the frames
+that the drain reads after a clock loss. It asserts at the third rx_clk edge
+after the hold and is released with ``rx_reset``. A receive clock that has
+stopped leaves the MAC and the write side as they were until RXC runs again,
+and the hold outlasts that, because it ends only after the clock monitor has
+found two good check windows. ``host_write_reset`` resets ``rule_stats``, whose
+counts outlast every reset. It asserts two or three core cycles after the core
+reset and is released at the same edge as ``host_reset``.
+
 The transaction state of ``qspi_slave`` is released by the falling edge of chip
 select without a synchronizer, and the host's select-to-clock setup is its
-recovery time. ``power_on`` reaches the ``qspi_slave`` flops without a
-synchronizer as well, so SCK must be idle while ``reset_n`` rises and the PLLs
-lock.
+recovery time. ``power_on`` reaches only ``u_reset_flag_sync`` and
+``u_power_on_sync`` of ``qspi_slave``, also without a synchronizer, so SCK must
+be idle while ``reset_n`` rises and the PLLs lock. The request toggle, the held
+request and clear and the acknowledge synchronizer of ``qspi_slave``, and the
+request synchronizer and the response of ``host_core``, have no reset at all,
+so a host request in flight at a power-on reset is answered after it (Host
+interface chapter).
+
 Reset recovery and removal are timed by nextpnr on every route. It times the
 LSR input of a flip-flop as a register input of that flip-flop's clock, with
 the LSR setup and hold of the device's timing data, whether the reset is
@@ -306,8 +340,11 @@ cycles. After configuration the image goes through the following steps.
 4. The SDRAM controller waits at least 100 us with CKE high, then precharges,
    refreshes twice and loads the mode register. Capture records are dropped and
    counted until ``initialized`` has crossed into core_clk.
-5. The host can access registers once the core reset has ended. Frames are
-   dropped with ``kind`` 3 until the first commit of a table image completes.
+5. The host can access registers once the core reset has ended. The slave
+   sends no request before the second SCK edge after ``power_on`` falls, and a
+   request that was in flight at the reset is answered failed and sets
+   ``request_failed``. Frames are dropped with ``kind`` 3 until the first
+   commit of a table image completes.
 
 The order of steps 3 and 4 is free. A PLL that loses lock later sends the whole
 image back to step 1, which clears the tables and restarts the PHYs.
@@ -323,3 +360,18 @@ The LUT RAM read bound has run on ``make lutram-probe`` (``runs/lutram-probe``),
 two port MACs routed out of context at grade 7, and on the grade 7 full route
 of 56610c5 on seed 5, where the worst of 488 captures takes 11.20 ns of its
 37.5 ns at 80 MHz.
+
+``make test-memory-resets``, part of CI, runs
+``scripts/check_memory_resets.py`` on the Yosys netlist of ``ipf_top`` before
+mapping, with the hold wires taken as inputs so that a reset of each domain
+alone is seen. It traces the write enable, address and data of every memory
+back to the flip-flops that drive them. A write port that a flip-flop with an
+asynchronous reset reaches is a fault when a reader of the memory runs on
+through that reset, or when the memory is declared to keep its contents
+through every reset, as the rule statistics counts are. The cases that are
+safe for another reason (registers that change only on a commit, capture jobs
+dropped while the SDRAM side is held, and capture FIFO words written past the
+committed entries) are declared in ``mk/memory_resets.mk`` with their reasons.
+The target first runs the check on two small designs in
+``tests/cases/memory_resets`` and fails unless ``pointer_bad`` is rejected on
+its queue address and its counts enable and ``pointer_good`` passes.

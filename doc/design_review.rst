@@ -27,6 +27,9 @@ DR-35 to DR-42  the released design, for unsafe crossings, resets, constraints a
 DR-43 to DR-52  the planned parser wire narrowing, before its RTL
 DR-53           the review scenarios at the release 1.0 core clock of 81.25 MHz
 DR-54 to DR-59  a reading of release 1.0
+DR-60, DR-61    the routes of the grade 7 release runs
+DR-62 to DR-64  resets of the host interface and the receive FIFOs, and the
+                receive preamble, in the release 2.0 design
 R2-1 to R2-7    the Second release section of the plan
 ==============  ==================================================================
 
@@ -42,10 +45,11 @@ deep select loop, which is not built, and R2-2 does not apply to the design as
 built. DR-61 has no fix that keeps the clocks and stays open.
 
 Tests in the last column are top-level testbench scenarios unless another
-target is named. "Pass" means that the test ran and passed on the tree that
-the row names, and otherwise on 3380b27. The scenarios of DR-17 to DR-24
-passed on d72646b as well. "Open" means that the test or the part under test
-does not exist yet.
+target is named. "Pass" means that the test ran and passed on the tree that the
+row names, and otherwise on 3380b27. The scenarios of DR-17 to DR-24 passed on
+d72646b as well. "Open" means that the test or the part under test does not
+exist yet, and "see README" that the result is given in the Status section of
+the README.
 
 =======  ============================================  ========  ============================================  ==========================
 Finding  Failing case                                  Severity  Fix                                           Covered by
@@ -780,4 +784,47 @@ R2-6     The 76.9 MHz host floor did not follow from     minor     Its terms are
                                                                    of SCK-side terms in 330 ns of dummy clocks.
 R2-7     Block RAMs lie in rows, not columns, so a       minor     Each unit's block RAMs are held on a stretch    ``flow/floorplan.py``, run 50
          region per unit drawn by columns misses them.             of one RAM row.                                 of the full-size record.
+=======  ==============================================  ========  ==============================================  ==============================
+
+Reset and preamble findings
+---------------------------
+
+DR-62 to DR-64 concern the resets of the host interface and the receive FIFOs
+and the preamble of a received frame.
+
+=======  ==============================================  ========  ==============================================  ==============================
+Finding  Failing case                                    Severity  Fix                                             Covered by
+=======  ==============================================  ========  ==============================================  ==============================
+DR-62    A host read-and-clears a rule word, and         serious   The request toggle, the held request and        ``rule_clear_power_on``;
+         ``reset_n`` falls after its last data clock               clear, ``clear_in_flight`` and both toggle      ``unit-host``
+         while the subtraction is held in the slave or             synchronizers have no reset, so a clear cut by  ``statistics_clear_reset``,
+         its request is unanswered. The power-on reset             the power-on reset is answered failed and sent  ``statistics_clear_reset_hit``
+         cleared the held clear, the request and both              again once the core runs, and no new request    and ``power_on_reset``; see
+         toggles, so the returned value stayed in the              leaves until two SCK edges after the release    README
+         count and was read again. Around a core reset,            (``u_power_on_sync``). Each new rule clear
+         ``host_core`` and ``rule_stats`` took the                 carries a 4-bit tag, and ``rule_stats`` skips
+         reset without a clock, so a reset near the                a subtraction whose tag equals that of the
+         edge of a write-back could stop the answer                last one written back. ``rule_stats`` takes
+         after the count was written, and the clear                the core reset on clock edges
+         sent again was subtracted twice, or cut the               (``u_host_write_reset``), and ``host_core``
+         write enable of the count RAM inside its setup            keeps the amount, rule word and tag of a
+         window.                                                   command in registers without reset.
+DR-63    The clock monitor declares a receive clock      serious   ``mac_rx`` and the write side of ``rx_buffer``  ``test-memory-resets`` and
+         loss while rx_clk still runs, and the hold                take the hold on rx_clk edges through           ``unit-mac-loss``, see README
+         resets the MAC and the receive FIFO write side            ``reset_sync_clocked`` (``u_rx_write_reset``).
+         without a clock, at any phase of rx_clk. A                A stopped clock leaves them as they were until
+         reset inside the setup and hold window of an              RXC runs again, and the hold outlasts that.
+         edge that writes a packet word or a descriptor            The discard toggle sources keep the reset
+         changes the write address of the packet RAM or            without a clock.
+         the descriptor LUT RAM, so the write can land
+         at a partly cleared address, over a frame
+         committed before the loss that the drain still
+         reads.
+DR-64    A PHY passes a frame whose RX_DV starts with    serious   In its idle state ``mac_rx`` takes ``0xD5``     ``preamble_lengths``, see
+         the SFD, with no preamble byte, which IEEE                without RX_ER straight to the frame data.       README
+         802.3 clause 35 allows. ``mac_rx`` left its
+         idle state only on ``0x55``, so the frame was
+         ignored and counted nowhere, although the
+         Interface chapter accepts zero or more
+         preamble bytes.
 =======  ==============================================  ========  ==============================================  ==============================

@@ -42,16 +42,17 @@ Rising edge                     Phase                Action at the edge
 ``9 + 8k`` to ``16 + 8k``       write word ``k``     request for word ``k`` at ``16 + 8k``
 ==============================  ===================  =============================================
 
-Chip select is the asynchronous reset of the phase, count, command, address
-and output enable, so a high chip select clears the transaction state and
-releases ``qspi_io`` without an SCK edge. The reset is released by the falling
-edge of chip select, and the host's select-to-clock setup is its recovery
-time. No SCK flop lies in that path, so the first clock of a transaction is
-never lost. Requests are issued only at the edges in the table and for a held
-or lost clear (see Reads and the status byte), so a write word cut short and a
-transaction that ends before its first complete word issue nothing. The
-request toggle and the held request are not cleared by chip select, because
-clearing the toggle would itself be a request.
+Chip select is the asynchronous reset of the phase, count, command, address and
+output enable, so a high chip select clears the transaction state and releases
+``qspi_io`` without an SCK edge. The reset is released by the falling edge of
+chip select, and the host's select-to-clock setup is its recovery time. No SCK
+flop lies in that path, so the first clock of a transaction is never lost.
+Requests are issued only at the edges in the table and for a held or lost clear
+(see Reads and the status byte), so a write word cut short and a transaction
+that ends before its first complete word issue nothing. The request toggle and
+the held request are cleared neither by chip select nor by any reset, because
+clearing the toggle would itself be a request, and a request in flight at a
+reset must still be answered after it.
 
 An unknown command leaves the slave idle until chip select rises. A write word
 that finds the previous request still unanswered, or a clear still held or
@@ -62,24 +63,25 @@ the core is in reset, and then the earlier request is reported through
 Request crossing
 ----------------
 
-A request carries its kind (read, write, table or capture), the 24-bit
-address, 32 bits of data and a clear flag. For a capture request, data bit 0
-marks the first request of a transaction and bit 1 asks for a word, and the
-clear flag confirms the oldest held word. The core synchronizes the toggle in
-two flops, latches the held request in the next cycle (accept), executes it in
-the cycle after, and answers in the third (respond), where it loads the
-response and its failure flag and toggles the acknowledge. The source of the
-response is decoded in the execute cycle and registered, and the source itself
-is sampled in the respond cycle. A port counter read drives
-``counter_read_index`` in the execute cycle and takes the value in the respond
-cycle. A rule statistics read drives ``statistics_read_request`` in
-the execute cycle and answers in the cycle in which ``statistics_read_valid``
-is high. A request that carries a rule statistics clear always drives a read,
-of the rule of its clear when its own address names no rule, and then answers
-zero. When the read has not answered 8 cycles after the request, the core
-answers with ``response_empty``, so a late unit never holds the channel. The slave
-sees the acknowledge through two SCK flops and uses the response only when the
-synchronized acknowledge equals its own toggle.
+A request carries its kind (read, write, table or capture), the 24-bit address,
+32 bits of data, a clear flag and the 4-bit tag of the last rule clear. For a
+capture request, data bit 0 marks the first request of a transaction and bit 1
+asks for a word, and the clear flag confirms the oldest held word. The core
+synchronizes the toggle in two flops without reset, latches the held request in
+the next cycle (accept), executes it in the cycle after, and answers in the
+third (respond), where it loads the response and its failure flag and toggles
+the acknowledge. The source of the response is decoded in the execute cycle and
+registered, and the source itself is sampled in the respond cycle. A port
+counter read drives ``counter_read_index`` in the execute cycle and takes the
+value in the respond cycle. A rule statistics read drives
+``statistics_read_request`` in the execute cycle and answers in the cycle in
+which ``statistics_read_valid`` is high. A request that carries a rule
+statistics clear always drives a read, of the rule of its clear when its own
+address names no rule, and then answers zero. When the read has not answered 8
+cycles after the request, the core answers with ``response_empty``, so a late
+unit never holds the channel. The slave sees the acknowledge through two SCK
+flops and uses the response only when the synchronized acknowledge equals its
+own toggle.
 
 The acknowledge toggles at most five core periods after the request toggle,
 counting one period for the sampling phase, plus the routing of the toggle
@@ -119,16 +121,19 @@ that was decided for another.
 
 The slave keeps a reset flag. It is set asynchronously while ``core_running``
 is low, which is exactly while the core reset is asserted, and cleared at the
-first edge of each transaction and at each edge that issues a read request
-once the reset has ended. It therefore records any core reset since the
-request left, without needing an SCK edge, and is used through two SCK flops.
-The power-on reset sets both flops of that synchronizer and both flops of the
-acknowledge synchronizer, while it clears the request toggle. The channel then
-looks busy with the flag set, so no request leaves and every word reports
-``in_reset`` while the power-on reset is asserted. Both synchronizers follow
-their inputs again two SCK edges after its release.
-For word 0, and for a later word whose previous word was valid, the first row
-that holds at the decision edge is sent.
+first edge of each transaction and at each edge that issues a read request once
+the reset has ended. It therefore records any core reset since the request
+left, without needing an SCK edge, and is used through two SCK flops. The
+power-on reset sets both flops of that synchronizer and both flops of
+``u_power_on_sync``, a ``sync_bit`` whose input is 0. While the output of
+``u_power_on_sync`` is set the channel counts as busy, so no new request leaves
+and every word reports ``in_reset`` while the power-on reset is asserted. Both
+synchronizers follow their inputs again two SCK edges after its release. The
+request toggle, the held request, the acknowledge synchronizer, a held clear
+and ``clear_in_flight`` have no reset and start from their values after
+configuration, so a request in flight at a power-on reset is kept and answered
+after it, as after a core reset. For word 0, and for a later word whose
+previous word was valid, the first row that holds at the decision edge is sent.
 
 =============================================  ======  ==============  ===========
 Condition at the decision edge                 Byte    Bit             Data word
@@ -177,17 +182,17 @@ next read and repeats it.
 
 A request that carries a port counter or rule statistics clear, with a word or
 on its own, stays in flight (``clear_in_flight``) until the slave sees its
-answer. An answer that is not marked failed confirms the clear. A failed
-answer comes only from the release after a core reset, and the slave then
-sends the same request again, unchanged, once ``core_up`` is high, ahead of a
-held clear and of every other request. So at most two clears wait across a
-reset, the one in flight in the held request and the clear of the following
-word in the held clear. ``core_up`` is ``core_running`` passed through two SCK
-flops that it clears asynchronously, so no held clear or repeated request is
-sent into a core in reset. A word whose request is being sent again was
-answered failed and is reported 0x08. Capture confirmations are not sent
-again, because the core drops the held word in the execute cycle, before it
-answers.
+answer. An answer that is not marked failed confirms the clear. A failed answer
+comes only from the release after a core reset or the power-on reset, and the
+slave then sends the same request again, unchanged and with the same tag, once
+``core_up`` is high, ahead of a held clear and of every other request. So at
+most two clears wait across a reset, the one in flight in the held request and
+the clear of the following word in the held clear. ``core_up`` is
+``core_running`` passed through two SCK flops that it clears asynchronously, so
+no held clear or repeated request is sent into a core in reset. A word whose
+request is being sent again was answered failed and is reported 0x08. Capture
+confirmations are not sent again, because the core drops the held word in the
+execute cycle, before it answers.
 
 The port counters restart from zero at a core reset, so a clear must not reach
 a counter that was reset after its word was read. The core keeps two flags
@@ -207,22 +212,37 @@ back before it can execute.
 Rule statistics are read through ``statistics_read_request``,
 ``statistics_read_rule`` (address bits 13 to 3) and ``statistics_read_word``
 (bit 2) for addresses ``0x200000`` to ``0x203FFC`` and ``0x300000`` to
-``0x303FFC``. Other addresses of those megabytes name no rule, read as zero
-and send no request, unless they carry a rule statistics clear. A clear in
+``0x303FFC``. Other addresses of those megabytes name no rule, read as zero and
+send no request, unless they carry a rule statistics clear. A clear in
 ``0x300000`` to ``0x303FFC`` goes to ``statistics_subtract`` through one
-register, in the same way as a port counter clear, so it reaches
-``rule_stats`` in the cycle after the read of its request. Rule statistics
-keep their counts through a core reset, so their clear is never dropped, and
-it must take effect exactly once.
+register, in the same way as a port counter clear, so it reaches ``rule_stats``
+in the cycle after the read of its request. Rule statistics keep their counts
+through every reset, so their clear is never dropped, and it must take effect
+exactly once.
+
+The slave increments ``request_tag`` with every new request that carries a
+read-and-clear subtraction of a rule word, that is a read-and-clear request
+whose address lies in ``0x300008`` to ``0x304004`` with bits 1 and 0 zero, and
+keeps it when it sends a request again. ``host_core`` loads the tag at accept
+into ``command_tag``, with the data into ``command_data`` and address bits 13
+to 2 into ``command_word``, and presents the tag as ``statistics_subtract_tag``
+with the subtraction. These three registers have no reset, so a core reset that
+asserts without a clock cannot change the amount, the rule or the tag of a
+subtraction that still goes ahead.
 
 ``rule_stats`` serves its requests in order and issues a subtraction ahead of
 the lane hits presented with it, so the subtraction issues in the cycle after
 that read issues. It is written back at the edge that ends the cycle in which
 ``statistics_read_valid`` is high, and the core answers the request at that
-same edge. A core reset asserted before the edge stops both, the release
-answers the request failed and the slave sends it again. A core reset asserted
-after the edge finds the subtraction written back and the request answered, so
-nothing is sent again.
+same edge. A core reset asserted after the edge finds the subtraction written
+back and the request answered, so nothing is sent again. One asserted before
+the edge stops the answer at once, the release answers the request failed and
+the slave sends it again. ``rule_stats`` takes the reset two or three cycles
+later and on clock edges, so the first subtraction may have been written back
+meanwhile. Its tag is then the last one written back, and ``rule_stats`` skips
+the repeated subtraction (Rule statistics chapter, Reset behaviour). A power-on
+reset acts in the same way, because the held request, the clear in flight and
+the handshake outlast it.
 
 Capture words
 -------------
@@ -267,31 +287,36 @@ Core reset and power-on reset
 -----------------------------
 
 ``host_core`` has two resets. The core reset clears the request pipeline, the
-release sequence, the record staging, ``TIME`` and the ECC counts. The
-power-on reset alone clears the state that must outlive a core reset.
+release sequence, the record staging, ``TIME`` and the ECC counts. The power-on
+reset alone clears the state that must outlive a core reset. The handshake and
+the data, tag and rule word of a command are cleared by neither, so that a
+request in flight at either reset is answered after it.
 
 ===============  ===================================================================
 Cleared by       State
 ===============  ===================================================================
-power-on reset   request synchronizer, acknowledge, response and its failure mark,
-                 the two flags of a reset since a read
+no reset         request synchronizer, acknowledge, response and its failure and
+                 empty marks, ``command_data``, ``command_tag``, ``command_word``
+power-on reset   the two flags of a reset since a read
 power-on reset   ``active_bank``, ``tables_valid``, swap state, open-load flag,
                  held capture words
 power-on reset   sticky ``STATUS`` bits, ``IRQ_ENABLE``, ``SNAP_LENGTH``,
                  ``RING_READ``, ``ring_read_written``, ``host_irq_n``
-core reset       last-seen request, command registers, statistics wait, staging,
-                 write pulses, MDIO command, ``TIME``, ECC counts
+core reset       last-seen request, command kind, address and flags, statistics wait,
+                 staging, write pulses, MDIO command, ``TIME``, ECC counts
 ===============  ===================================================================
 
 After the core reset ends, ``wake`` rises at the first edge and ``running`` at
 the second. In the cycle between them the core loads its last-seen flag from
 the synchronized request. A synchronized request that differs from the
 acknowledge was in flight across the reset. The core then sets the acknowledge
-to match, marks the response failed and sets ``request_failed``. No
-request is accepted before ``running``, so nothing is replayed. A request
-whose toggle reaches the synchronizer output after the release is served
-normally. ``core_running`` is the inverted core reset and not a flop, so the
-slave's reset flag is held exactly as long as the core is.
+to match, marks the response failed and sets ``request_failed``. The handshake
+has no reset, so this holds after a power-on reset too, where
+``request_failed`` is set after the sticky bits have been cleared. No request
+is accepted before ``running``, so nothing is replayed. A request whose toggle
+reaches the synchronizer output after the release is served normally.
+``core_running`` is the inverted core reset and not a flop, so the slave's
+reset flag is held exactly as long as the core is.
 
 Power-on-reset state takes its enables from core-reset flops whose reset
 values are inactive, so a core reset never writes it. A core reset that
@@ -410,7 +435,8 @@ Ports
 ======================  ===  ====  =============================================
 Port                    Dir  Bits  Meaning
 ======================  ===  ====  =============================================
-``power_on_reset``      in   1     clears the toggle and synchronizers, SCK idle
+``power_on_reset``      in   1     sets ``u_reset_flag_sync`` and
+                                   ``u_power_on_sync``, SCK idle
 ``core_running``        in   1     from ``host_core``, sets the reset flag and clears
                                    ``core_up`` while low
 ``sck``                 in   1
@@ -424,6 +450,8 @@ Port                    Dir  Bits  Meaning
 ``request_address``     out  24
 ``request_data``        out  32    write data, read-and-clear amount, capture flags
 ``request_clear``       out  1     clear, or confirm of a capture word
+``request_tag``         out  4     incremented with each new rule clear, kept
+                                   when a request is sent again
 ``acknowledge_toggle``  in   1
 ``response_data``       in   32
 ``response_failed``     in   1
@@ -443,6 +471,7 @@ Port                            Dir  Bits  Meaning
 ``request_address``             in   24
 ``request_data``                in   32
 ``request_clear``               in   1
+``request_tag``                 in   4
 ``acknowledge_toggle``          out  1     to ``qspi_slave``
 ``response_data``               out  32
 ``response_failed``             out  1
@@ -462,6 +491,7 @@ Port                            Dir  Bits  Meaning
 ``statistics_subtract_rule``    out  11
 ``statistics_subtract_word``    out  1
 ``statistics_subtract_amount``  out  32
+``statistics_subtract_tag``     out  4     tag of the rule clear, from ``request_tag``
 ``mdio_start``                  out  1     one cycle per ``MDIO_COMMAND`` write
 ``mdio_read``                   out  1
 ``mdio_phy_address``            out  5
@@ -555,6 +585,12 @@ core_reset                    reset with a request in flight at both toggle pari
                               (both 0x08), and a write whose request leaves three cycles before
                               the release, each request checked to leave at its clock
 irq                           sticky and state sources, enable and clear
+power_on_reset                reads of every kind during a power-on reset (0x04), writes and
+                              a commit during it that set nothing, no request to the units,
+                              a read in the first cycle after the core reset ends, ``STATUS``
+                              after it, with ``request_failed`` only when a request was in
+                              flight, and power-on resets after a read was answered and in
+                              the second word of a burst
 sck_limit                     register and counter bursts at an SCK period of 13.0 ns, and
                               counter bursts at 3 to 12 ns with every late word flagged
 statistics                    rule words at every answer delay from 1 to 8 cycles, bursts up
@@ -613,14 +649,17 @@ it.
 
 ``make unit-qspi-inputs`` synthesizes ``qspi_slave`` alone and fails unless
 every ``io_in`` bit reaches only flip-flop data pins, directly or through one
-LUT. ``make formal-qspi-equiv`` proves ``qspi_slave`` equal at its ports,
-clock by clock, to its RTL of 5ef8e0e, before the input paths were shortened.
-The proof takes both SCK edges and the asynchronous resets as they are
-(``clk2fflogic``), starts both copies with every flip-flop at zero, leaves
-every input free at every step and runs ``abc pdr`` through SymbiYosys. It
-also runs on a copy in which a held clear loses its address to the pins, and
-fails unless that copy is rejected. It reads the reference from the
-repository history, so it is not part of ``make test``.
+LUT. ``make formal-qspi-equiv`` checks ``qspi_slave`` for equality at its
+ports, clock by clock, with its RTL of 5ef8e0e, before the input paths were
+shortened. The proof takes both SCK edges and the asynchronous resets as they
+are (``clk2fflogic``), starts both copies with every flip-flop at zero, leaves
+every input free at every step and runs ``abc pdr`` through SymbiYosys. It also
+runs on a copy in which a held clear loses its address to the pins, and fails
+unless that copy is rejected. It reads the reference from the repository
+history, so it is not part of ``make test``. The reference has neither the
+``request_tag`` output nor a handshake kept through the power-on reset, so the
+miter of the present slave against it cannot be built, and the target fails on
+this tree.
 
 MDIO master
 -----------

@@ -226,9 +226,13 @@ The host therefore reads ``STATUS`` after a load or a register write that
 matters and repeats the writes when ``request_failed`` is set.
 
 While the power-on reset is asserted, a write has no effect and sets nothing,
-and a read reports 0x04 ``in_reset`` for its words. The release of the
-power-on reset is not synchronized to SCK, so SCK must be idle while
-``reset_n`` rises and the PLLs lock.
+and a read reports 0x04 ``in_reset`` for its words. No new request leaves until
+two SCK edges after the release. A request that was already in flight when the
+power-on reset began is kept, and once the core runs it is answered failed and
+sets ``request_failed``, as after a core reset. A read-and-clear subtraction
+that was in flight is sent again, and one that was held is sent as usual. The
+release of the power-on reset is not synchronized to SCK, so SCK must be idle
+while ``reset_n`` rises and the PLLs lock.
 
 Interrupt
 ---------
@@ -275,7 +279,7 @@ Register            Power-on     Core reset       SDRAM reset
 ``ID``              0x44495046   kept             kept
 ``VERSION``         0x00010000   kept             kept
 ``STATUS`` state    0            see below        kept
-``STATUS`` sticky   0            kept, may be     ``ring_flushed`` set
+``STATUS`` sticky   see below    kept, may be     ``ring_flushed`` set
                                  set
 ``IRQ_ENABLE``      0            kept             kept
 ``SNAP_LENGTH``     0            kept             kept
@@ -297,7 +301,9 @@ the core, transmit or SDRAM domain alone by forcing the hold wires of
 ``ipf_top``. ``MDIO_STATUS`` bits 19 and 18 follow the ``phy_int_n`` pins in
 every column, and a core reset ends a management frame in progress.
 ``active_bank`` and ``tables_valid`` change only by a commit and by the
-power-on reset. ``swap_busy`` is 0 after any core reset, because the lanes are
+power-on reset. The sticky ``STATUS`` bits are 0 after the power-on reset,
+except ``request_failed``, which is set when a host request was in flight at
+the reset. ``swap_busy`` is 0 after any core reset, because the lanes are
 empty. Rule statistics are zero
 after configuration and keep their values through every reset, including the
 power-on reset. A core reset during a table load, that is after a table write
@@ -320,10 +326,11 @@ read.
 A core reset restarts the port counters from zero, and the subtraction of a
 port counter word is dropped whenever a core reset falls between the read of
 the word and its subtraction. Rule statistics keep their counts through a core
-reset, and the subtraction of a rule word takes effect exactly once, whatever
-core reset falls between the read and the subtraction. A subtraction that the
-reset stops before the statistics unit has written it back is sent again after
-the reset ends.
+reset and the power-on reset, and the subtraction of a rule word takes effect
+exactly once, whatever core or power-on reset falls between the read and the
+subtraction. A subtraction that a reset stops before its answer is sent again
+after the reset ends, and it takes effect only if the first one never reached
+the count.
 Addresses ``0x204000`` to ``0x2FFFFC`` and ``0x304000`` to ``0x3FFFFC`` name no
 rule, read as zero and clear nothing. Packets and bytes of a rule, and the
 counters of a port, are read as separate words, so a frame counted between two
@@ -396,7 +403,7 @@ Core reset between the read and the subtraction of a port counter word          
 Two increments of one rule in consecutive cycles                                      both counted
 Rule read-and-clear subtraction and a hit on that rule in one cycle                   both take effect, the count ends at
                                                                                       ``old + hit - returned``
-Core reset between the read and the subtraction of a rule word                        the subtraction takes effect exactly once, and
+Core or power-on reset between the read and the subtraction of a rule word            the subtraction takes effect exactly once, and
                                                                                       rule counts are kept
 Single-bit or double-bit errors in both lanes in one cycle                            both counted in ``ECC_CORRECTED`` or
                                                                                       ``ECC_DOUBLE``

@@ -30,16 +30,16 @@ Each of RXD[3:0] and RX_CTL passes a DELAYG with a fixed delay of
 data pins, valid is Q0 of RX_CTL and error is Q0 XOR Q1 of RX_CTL.
 
 ``mac_rx`` waits for idle after its reset, so that it only takes a frame that
-starts after an idle gap. It accepts any number of ``0x55`` bytes, none too, before the
-SFD. Frame bytes are written into the receive FIFO as 64-bit words in the order
-of the Data formats chapter, each word as it fills and the last one, marked
-partial, when RX_DV falls. A frame's first word is written only when a
-descriptor is free, and no word is written past byte 1526. Two cycles after
-RX_DV falls the frame is either committed or cancelled for the first of these
-reasons that applies: longer than 1526 bytes, shorter than 64 bytes, bad FCS or
-RX_ER during the frame, no room for a word or no free descriptor at its start.
-The FCS is checked as the CRC-32 residue ``0xDEBB20E3`` over the frame with its
-FCS.
+starts after an idle gap. It accepts any number of ``0x55`` bytes before the
+SFD, including none. Frame bytes are written into the receive FIFO as 64-bit
+words in the order of the Data formats chapter, each word as it fills and the
+last one, marked partial, when RX_DV falls. A frame's first word is written
+only when a descriptor is free, and no word is written past byte 1526. Two
+cycles after RX_DV falls the frame is either committed or cancelled for the
+first of these reasons that applies: longer than 1526 bytes, shorter than 64
+bytes, bad FCS or RX_ER during the frame, no room for a word or no free
+descriptor at its start. The FCS is checked as the CRC-32 residue
+``0xDEBB20E3`` over the frame with its FCS.
 
 ``rx_buffer`` counts the words of the frame in progress and publishes the frame
 when its eighth whole word is written, so a runt of up to 63 bytes, whose
@@ -171,8 +171,10 @@ State        Action
 ===========  ===============================================================
 ``RUN``      On loss the receive hold, the freeze of the descriptor tail and
              published pointer and the discard hold are asserted in the same
-             edge, the hold reaches the receive side through the asynchronous
-             input of its ``reset_sync``, and ``rx_clock_losses`` counts one
+             edge, and ``rx_clock_losses`` counts one. The hold resets the
+             discard toggle sources at once through ``u_rx_reset``, and
+             ``mac_rx`` and the write side of ``rx_buffer`` from the third
+             rx_clk edge on through ``u_rx_write_reset``
 ``DRAIN``    described frames are gathered and released as usual, until the
              forward pointer reaches the frozen tail and ``lane_idle`` is high
 ``WAIT``     the read side pointers are cleared and the discard hold released
@@ -180,17 +182,29 @@ State        Action
              freeze are released together
 ===========  ===============================================================
 
-The synchronizers of the descriptor tail and published pointer need no clear
-of their own. The receive side holds its Gray pointers at zero from the loss on,
-so they hold zero two cycles later, and the frozen pointers are not loaded from
-them again before the release. A core reset enters ``WAIT`` with the receive
-side held. The activity counter is reset only by the core reset. The discard
-toggles are reset by the receive reset, so a toggle left at 1 falls at a loss.
-The core side therefore holds their synchronizers and edge detectors in reset
-from the loss until the read side is cleared, and both sides restart from
-zero. A discard decided before the clock stopped has crossed long before the
-32 cycles that declare the loss. The rejoin takes at most three windows after
-the clock returns, plus whatever of the drain is left.
+``mac_rx`` and the write side of ``rx_buffer`` take the hold on rx_clk edges
+only, through ``reset_sync_clocked``, because a reset without a clock could
+change the address or data of a packet RAM or descriptor LUT RAM write inside
+the setup and hold window of a writing edge, and put it at a partly cleared
+address while the drain still reads the frames committed before the loss. A
+stopped clock leaves them as they were until RXC runs again. Until then they
+write nothing, and in the few edges after RXC returns before the reset reaches
+them they write only words and descriptors that the core side, with its
+pointers frozen, never reads. The hold lasts far longer, since it ends only two
+good windows after the clock returns.
+
+The synchronizers of the descriptor tail and published pointer need no clear of
+their own. The receive side holds its Gray pointers at zero from its write
+reset on, so they hold zero two core cycles later, long before the release, and
+the frozen pointers are not loaded from them again before the release. A core
+reset enters ``WAIT`` with the receive side held. The activity counter is reset
+only by the core reset. The discard toggles are reset by ``rx_reset``, without
+a clock, so a toggle left at 1 falls at a loss. The core side therefore holds
+their synchronizers and edge detectors in reset from the loss until the read
+side is cleared, and both sides restart from zero. A discard decided before the
+clock stopped has crossed long before the 32 cycles that declare the loss. The
+rejoin takes at most three windows after the clock returns, plus whatever of
+the drain is left.
 
 Counters
 --------
@@ -376,6 +390,17 @@ out because the netlist keeps no name for the FIFO level. All seven of that
 commit pass at 80 MHz, and the block RAM check refuses the planted copy (on
 2b42db6). At 78.125 MHz on 78322ad ``tx_threshold`` is the listed miss and the
 other seven pass.
+
+``make unit-mac-loss``, part of CI, runs ``sim/unit/mac/tb_loss_phase.v`` on
+``port_mac`` in Icarus at the core clock of the image. It declares receive
+clock losses while rx_clk runs, by setting the registers of the clock monitor,
+at phases swept over one rx_clk cycle around an edge that writes a descriptor
+and around one that writes a packet word. It fails when a write input of the
+packet RAM or the descriptor LUT RAM changes away from a rising rx_clk edge,
+when a frame committed before the loss is not forwarded intact, and when the
+port does not rejoin. Two planted faults, a packet RAM address changed at the
+loss and a word of a committed frame changed in the RAM, must each make it
+fail before the sweep runs.
 
 The second port of a segment is not in this testbench, so that a recovery does
 not disturb other ports is covered only by the top-level testbench.

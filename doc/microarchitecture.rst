@@ -4,7 +4,10 @@ Microarchitecture
 This chapter fixes the module boundaries of the RTL and the signals between
 them. Every signal is active high, every module below the top level uses one
 clock per port group, and resets are asynchronous assert, synchronous release,
-produced by ``reset_sync`` in the domain that uses them.
+produced by ``reset_sync`` in the domain that uses them. The exception is logic
+that writes a memory whose contents outlast the reset (``mac_rx`` with the
+write side of ``rx_buffer``, and ``rule_stats``), which takes its reset on
+clock edges from ``reset_sync_clocked``.
 
 Source tree
 -----------
@@ -614,10 +617,16 @@ Signal                Dir  Bits  Meaning
 ``subtract_rule``     in   11
 ``subtract_word``     in   1
 ``subtract_amount``   in   32
+``subtract_tag``      in   4     tag of the rule clear, skipped when equal to the
+                                 tag of the last subtraction written back
 ====================  ===  ====  =================================================
 
 The counts are not reset by any reset, so they keep their values through a
-core reset, and the RAM holds zero after configuration.
+core reset, and the RAM holds zero after configuration. The tag of the last
+subtraction written back (``written_tag``) is kept in the same way and is 0
+after configuration. ``ipf_core`` feeds ``subtract_tag`` from
+``statistics_subtract_tag`` of ``host_core``, which takes it from
+``request_tag`` of ``qspi_slave`` (Host interface chapter).
 
 MDIO master
 -----------

@@ -77,7 +77,7 @@ Host handshake
 The model holds the ``qspi_sck`` side (request toggle, held request, the
 synchronized acknowledge, and a flag set asynchronously by the core reset)
 and the core side (synchronized request, last-seen flag, acknowledge, and a
-last-seen copy under power-on reset only). Synchronizer delays are free, the
+last-seen copy that no core reset clears). Synchronizer delays are free, the
 host may end a transaction before the acknowledge arrives, and up to two core
 resets assert and release at any point. Three requests are the smallest number
 at which a request can be outstanding across a reset with one before and one
@@ -88,7 +88,7 @@ The model fixed three choices in the specification.
 * On reset release the core loads its last-seen flag and its acknowledge from
   the synchronized request, so a toggle that arrived before the reset is never
   run again.
-* A request whose toggle is seen on release but differs from the power-on
+* A request whose toggle is seen on release but differs from that
   copy was in flight and is reported through the sticky ``request_failed``
   bit, not run.
 * The core reset sets a flag on the ``qspi_sck`` side asynchronously, which

@@ -723,7 +723,10 @@ Resets
 ~~~~~~
 
 Each domain has its own reset, asserted asynchronously and released
-synchronously by ``reset_sync``. The power-on reset is asserted while
+synchronously by ``reset_sync``. The receive MAC with the write side of its
+FIFO, and the rule statistics, write memories whose contents outlast the
+reset, so they take it on clock edges instead (``reset_sync_clocked``), where
+it cannot cut a write. The power-on reset is asserted while
 ``reset_n`` is low or either PLL is unlocked, so a PLL that loses lock in
 operation resets every domain and the filter starts again from its power-up
 state. A PLL out of lock gives no bound on the period of its outputs, and the
@@ -731,6 +734,13 @@ state that a core reset keeps (``active_bank``, ``tables_valid``, the sticky
 bits) is clocked by core_clk. Both PLLs also take the same ``ref_clk``, so a
 loss of lock of one usually means that the other is at risk too. The host finds
 ``tables_valid`` clear and loads the tables again.
+
+The host handshake, the held request, a held read-and-clear subtraction and the
+flag of a clear in flight have no reset, so they outlast the power-on reset
+too. A request in flight at the power-on reset is answered failed once the core
+runs and sets ``request_failed``, and a read-and-clear subtraction that was in
+flight is sent again. No new request leaves the QSPI slave from the power-on
+reset until two SCK edges after its release.
 
 In the image, a receive domain is reset alone by its clock monitor and the
 QSPI transaction state by chip select. The transmit, core and SDRAM domains
@@ -745,10 +755,10 @@ FIFO accepts no record.
 Reset          Source                            Inside the domain                                 What the neighbours see
 =============  ================================  ================================================  ================================================
 Power-on       ``reset_n`` low, a PLL unlocked   every domain held, register counters and sticky   PHYs held in reset, TX_CTL low, CKE low, QSPI IO
-                                                 bits cleared, ``active_bank`` and                 released, ``host_irq_n`` high
-                                                 ``tables_valid`` cleared
-rx_clk ``q``   clock monitor, power-on           receive MAC and FIFO write side, the frame in     core: descriptor tail and written pointer frozen
-                                                 progress is lost                                  (``freeze``), open window cut, frames drained,
+                                                 bits cleared, ``active_bank`` and                 released, ``host_irq_n`` high, no new host
+                                                 ``tables_valid`` cleared, host handshake kept     request taken
+rx_clk ``q``   clock monitor, power-on           receive MAC and FIFO write side on rx_clk edges,  core: descriptor tail and written pointer frozen
+                                                 the frame in progress is lost                     (``freeze``), open window cut, frames drained,
                                                                                                    ``port_status[1]`` set, other ports nothing
 tx_clk         power-on, ``tx_reset_hold``       transmit MACs, transmit FIFO read sides, an       core: ``tx_ready`` low until both pointers of
                                                  open frame ends with TX_ER                        every transmit FIFO are cleared
@@ -789,7 +799,10 @@ The following rules apply to a reset of one domain alone.
   that it cannot be committed half written.
 * Rule statistics live in EBR. They are zero after configuration and keep
   their values through every reset, including the power-on reset, and the host
-  clears them with read-and-clear.
+  clears them with read-and-clear, which takes effect exactly once across any
+  reset. The statistics unit takes the core reset on clock edges, two or three
+  cycles after the rest of the core, so that no reset cuts a write of the
+  counts.
 * A reset of sdram_clk alone holds the core-side write port of the capture FIFO
   and the ring pointers in reset through a synchronizer. Records are dropped and
   counted meanwhile, and ``ring_flushed`` is set. The ring write pointer advances
@@ -812,20 +825,23 @@ expected for 125 MHz (819 at 78.125 MHz). A 2.5 MHz or 25 MHz receive clock is
 never good, so 10 and 100 Mb/s links stay out.
 
 On loss the monitor freezes the port's synchronized descriptor tail and
-published pointer and asserts the receive reset at once, which needs no clock.
-The frames described up to the frozen tail are closed and forwarded, dropped or
-released as usual. The words after the last of them belong to the partial
-frame. While the pointers are frozen, the gatherer opens a window only on a
-frame whose descriptor has arrived, so it never opens one on the partial frame.
-If it opened that window before the loss, it cuts the window once every frozen
-descriptor is closed: the entry is marked lost, which the forwarder pops
-without a release, and the ring slot returns under the rule of the Window
-gather protocol section. The drain is over when the gatherer holds no window of
-the port, no beat of it is in flight, the verdict queue is empty and the
-forward pointer has reached the frozen tail. The read side and its
-synchronizers are then cleared while the receive side is still held. The
-receive reset is released when the drain is complete and the clock is good.
-The MAC then takes the first frame that starts after an idle gap, and
+published pointer and asserts the receive hold at once. The hold resets the
+discard toggle sources without a clock, and the receive MAC and the write side
+of the receive FIFO on rx_clk edges, from the third edge after it. While RXC is
+stopped they stay as they were, and whatever they write after it returns lies
+beyond the frozen pointers. The frames described up to the frozen tail are
+closed and forwarded, dropped or released as usual. The words after the last of
+them belong to the partial frame. While the pointers are frozen, the gatherer
+opens a window only on a frame whose descriptor has arrived, so it never opens
+one on the partial frame. If it opened that window before the loss, it cuts the
+window once every frozen descriptor is closed: the entry is marked lost, which
+the forwarder pops without a release, and the ring slot returns under the rule
+of the Window gather protocol section. The drain is over when the gatherer
+holds no window of the port, no beat of it is in flight, the verdict queue is
+empty and the forward pointer has reached the frozen tail. The read side and
+its synchronizers are then cleared while the receive side is still held. The
+receive reset is released when the drain is complete and the clock is good. The
+MAC then takes the first frame that starts after an idle gap, and
 ``rx_clock_losses`` counts the event.
 
 The receive reset also clears the port's discard toggles, and a toggle that was
@@ -843,7 +859,10 @@ while the clock is checked. A clock that returns at once is good after at most
 three windows, 157 us at 78.125 MHz (``3 * 4096 * 12.8 ns``). The port
 therefore rejoins within 0.2 ms of the clock's return, inside the 1 ms limit,
 and no other port sees any of it. A clock that returns during the drain cannot
-disturb it, because the receive side stays in reset until the drain is over.
+disturb it, because the drain reads only up to the frozen pointers, the
+receive side writes only into free words and descriptors before its reset
+takes effect, and it stays in reset until the drain is over and the clock is
+good.
 
 Clock crossings
 ---------------
@@ -869,7 +888,9 @@ core_clk to rx_clk, frames         receive FIFO, Gray release count    2 flops p
 rx_clk to core_clk, activity       toggle from a counter bit           ``toggle_sync``                11.1 ns
 rx_clk to core_clk, discards       one toggle per reason (FCS or       ``toggle_sync``, counted in    11.1 ns
                                    RX_ER, runt, oversize, overflow)    core_clk, 80 ns apart or more
-core_clk to rx_clk, reset          asynchronous assert                 ``reset_sync``, 3 flops        8.0 ns
+core_clk to rx_clk, reset          asynchronous assert, or on rx_clk   ``reset_sync`` or              8.0 ns
+                                   edges for the MAC and the FIFO      ``reset_sync_clocked``, 3
+                                   write side                          flops
 core_clk to tx_clk, frames         transmit FIFO, Gray write           2 flops per bit, descriptor    8.0 ns
                                    pointer and descriptor              held before its pointer moves
 tx_clk to core_clk, frames         transmit FIFO, Gray read            2 flops per bit                8.0 ns
@@ -878,7 +899,7 @@ tx_clk to core_clk, counters       snapshot handshake, held counts     request a
                                                                        toggles through ``sync_bit``
 core_clk and tx_clk, FIFO clear    clear request and acknowledge       ``sync_bit`` each way          8.0 ns
 qspi_sck to core_clk               request toggle, held address,       ``sync_bit``                   11.1 ns
-                                   data, kind and clear flag
+                                   data, kind, clear flag and tag
 core_clk to qspi_sck               acknowledge toggle, held            ``sync_bit``, reset flag       20.0 ns
                                    response and failure flag           asserted asynchronously
 core_clk to sdram_clk, capture     capture FIFO of each lane, Gray     2 flops per bit, the pointer   10.0 ns

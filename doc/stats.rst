@@ -12,9 +12,11 @@ directions.
 Every change and every host read goes through one read-modify-write pipeline,
 one request per cycle. A lane update adds 1 to the packets and ``L`` to the
 bytes of its rule. A subtraction subtracts ``subtract_amount`` from the word
-that ``subtract_word`` names. A read returns the word that ``read_word`` names.
-The ports are given in the Microarchitecture chapter (Rule statistics), with
-``clk`` and ``reset`` added, and ``reset`` is the core reset.
+that ``subtract_word`` names, unless its ``subtract_tag`` marks it as a clear
+already applied (Reset behaviour). A read returns the word that ``read_word``
+names. The ports are given in the Microarchitecture chapter (Rule statistics),
+with ``clk`` and ``reset`` added, and ``reset`` is the core reset taken on
+clock edges.
 
 Request order
 -------------
@@ -31,8 +33,8 @@ cycle ``x`` and the subtraction in cycle ``x + 1``, and it answers the request
 at the edge that ends the cycle in which ``read_valid`` is high. The
 subtraction issues in the cycle after that read issues, whatever lane updates
 come with either, so it is written back at that same edge. A core reset
-asserted before the edge stops both the answer and the subtraction, and one
-asserted after it finds both done.
+asserted after the edge finds both done. One asserted before it stops the
+answer, and what becomes of the subtraction is given in Reset behaviour.
 
 Pipeline
 --------
@@ -128,27 +130,46 @@ Reset behaviour
 ---------------
 
 The counts are never cleared by logic. They are zero after configuration and
-keep their values through every reset, the power-on reset included. The core
-reset, asserted asynchronously, clears the queue, the valid bits of s1 to s3,
-the bypass matches and ``read_valid``. Requests presented while it is asserted
-are not taken, and requests in the first cycle after its release are served
-normally.
+keep their values through every reset, the power-on reset included. So does
+``written_tag``, the tag of the last subtraction written back, which is 0
+after configuration.
 
-A core reset loses the changes that were presented but not yet written back
-when it is asserted, and no other. Changes are written back in request order,
-so the lost changes are always the newest ones, at most four, and presented in
-the five cycles before the reset. A change presented in cycle ``t`` is safe
-once the edge that ends cycle ``t + 3`` has passed with no wait in the queue,
-and that of ``t + 5`` in the worst case. A read still in the pipeline gives no
-``read_valid``. The write-back comes at the earliest edge that the two read
-registers allow at this clock, so no smaller set of changes is exposed.
+The unit has no asynchronous reset. It takes the core reset through
+``u_host_write_reset`` of ``ipf_core``, a ``reset_sync_clocked`` on core_clk,
+so its reset is asserted two or three core cycles after the core reset and
+released at the same edge as ``host_reset``. A cycle in which the reset is
+asserted runs as usual, so the write-back and a read answer at the edge that
+ends it still happen. That edge clears the queue, the valid bits of s1 to s3,
+the bypass matches and ``read_valid``. Requests presented in a cycle in which
+the reset is asserted are not taken, and requests in the first cycle after its
+release are served normally. Changes presented while the rest of the core is
+already in reset and the unit is not yet are still taken and served like any
+other.
 
-Address and data registers have no reset, and the write enable is the only
-control of the RAM that the reset reaches. A reset asserted at the very edge
-of a write-back therefore either writes the whole new count or leaves the old
-one, and never writes another rule or a partial value. A subtraction lost in a
-reset leaves the returned value in the count, and the host interface sends it
-again because the request that carried it was answered failed.
+A reset loses the changes that are presented but not written back by the edge
+that ends the first cycle in which it is asserted, and no other. Changes are
+written back in request order, so the lost changes are always the newest ones,
+at most four, and presented in the five cycles up to that edge. A change
+presented in cycle ``t`` is safe once the edge that ends cycle ``t + 3`` has
+passed with no wait in the queue, and that of ``t + 5`` in the worst case. A
+read still in the pipeline gives no ``read_valid``. The write-back comes at the
+earliest edge that the two read registers allow at this clock, so no smaller
+set of changes is exposed. Every control, address and data input of the RAM
+changes only at a clock edge, so a write-back is always whole and at its own
+rule.
+
+``host_core`` takes the core reset at once and the unit two or three cycles
+later, so a rule clear can be written back after its request has been stopped
+and answered failed. The host interface sends a clear again whenever its
+request was answered failed, whether or not the subtraction was written back.
+To apply each clear exactly once, every subtraction carries a 4-bit tag
+(``subtract_tag``). ``qspi_slave`` increments it with every new request
+that carries a rule clear and keeps it when it sends a request again, and
+``host_core`` presents it with the subtraction. The queue keeps the tag with
+its subtraction. A subtraction whose tag equals ``written_tag`` passes the
+pipeline with no change to the count, and every other one sets
+``written_tag`` to its tag at its write-back. A clear sent again therefore
+takes effect only if the first one never reached the counts.
 
 Verification
 ------------
@@ -157,16 +178,18 @@ Verification
 testbench (``sim/unit/stats``). The testbench keeps a reference of every count
 and predicts each request's issue cycle from the order and timing above. It
 checks every ``read_valid`` cycle and value, the queue level against its own
-prediction and the depth of 2, and after each reset the counts with exactly
-the unwritten changes removed. It replays the worst patterns of the search and
-requires them to reach the searched figures. The random traffic runs both
-lanes and the host at up to their full rates on four rules and on all 2,048,
-with read-and-clear subtractions of returned values, core resets of 1 to 4
-cycles with requests of every kind in the first cycle after, and a sweep of
-every count. A subtraction larger than the count takes two rules just below
-``2^32`` before their increments wrap them, and a run of 2,814,592 frames of
-1,526 bytes on one rule carries its byte count past ``2^32`` by increments
-alone.
+prediction and the depth of 2, and after each reset the counts with exactly the
+unwritten changes removed. It drives a new tag with every subtraction. It
+asserts the reset in a cycle and lets that cycle run, so the write-back at the
+edge that ends it still happens, as with the unit's reset on clock edges. It
+replays the worst patterns of the search and requires them to reach the
+searched figures. The random traffic runs both lanes and the host at up to
+their full rates on four rules and on all 2,048, with read-and-clear
+subtractions of returned values, core resets of 1 to 4 cycles with requests of
+every kind in the first cycle after, and a sweep of every count. A subtraction
+larger than the count takes two rules just below ``2^32`` before their
+increments wrap them, and a run of 2,814,592 frames of 1,526 bytes on one rule
+carries its byte count past ``2^32`` by increments alone.
 
 The clear scenario builds the rule clear of ``host_core`` cycle by cycle. A
 rule word is set near 100,000 and read, a read is presented in cycle ``x`` and
@@ -175,11 +198,13 @@ cleared rule or another one in none, one or two of the cycles ``x - 2`` to
 ``x + 1``, at its rate, and a core reset of 1 or 2 cycles is asserted in each
 cycle from two before to three after the cycle of the read's ``read_valid``.
 The word is read in the first cycle after the release. When ``read_valid`` was
-high before the reset, the word must hold at most the case's hits on that
-rule, and otherwise the returned value plus at most those hits. This check
-does not depend on the reference, which still checks the hits exactly. With the subtraction issued after the lane updates of
-its cycle, as in d820471, 96 of the 864 cases lose an answered subtraction, 80
-with the reset one cycle after the answer and 16 two cycles after.
+high before the reset or in the cycle in which it was asserted, the word must
+hold at most the case's hits on that rule, and otherwise the returned value
+plus at most those hits. This check does not depend on the reference, which
+still checks the hits exactly. With the subtraction issued after the lane
+updates of its cycle, as in d820471, 96 of the 864 cases lose an answered
+subtraction, 80 with the reset one cycle after the answer and 16 two cycles
+after.
 
 ``make ooc-stats`` places and routes the unit alone a third above the grade's
 core clock target (Floorplan chapter, Speed grade). The figures below were

@@ -4,9 +4,9 @@ CROSSINGS_DIR := $(BUILD)/crossings
 TEST_TARGETS += unit-crossings
 .PHONY: unit-crossings
 
-# the check takes the stage counts of sync_bit and reset_sync from their defaults
+# the check takes the stage counts of sync_bit, reset_sync and reset_sync_clocked from their defaults
 unit-crossings: scripts/check_crossings.py tests/cases/crossings/make_cases.py
-	@if grep -rnE '^\s*(reset_sync\s*#|sync_bit\s*#\s*\(\s*\.STAGES\s*\(\s*[^2 ])' rtl; then \
+	@if grep -rnE '^\s*(reset_sync(_clocked)?\s*#|sync_bit\s*#\s*\(\s*\.STAGES\s*\(\s*[^2 ])' rtl; then \
 	    echo "a synchronizer overrides its stage count, which the crossing check does not know"; exit 1; fi
 	rm -rf $(CROSSINGS_DIR)
 	mkdir -p $(CROSSINGS_DIR)

@@ -355,3 +355,9 @@ comes from the run of 7e3170c unless the Run column names another.
     and it passes the capture FIFOs by a declared reason (their enable alone
     can be cut, at a fill pointer past the committed words) rather than by
     structure.
+21. **`formal-qspi-equiv` cannot pass on this tree.** It proves `qspi_slave`
+    equal at its ports to its form of 5ef8e0e, before its input paths were
+    shortened, and that form resets the handshake with the power-on reset and
+    has no `request_tag`. The equivalence of the shortened input paths is
+    therefore not proved again for the slave as it now stands. The target is
+    outside CI and the release.

@@ -5,9 +5,63 @@ Release runs
 build folder and ends with ``scripts/release_summary.py``, one line per bar.
 ``summary-3380b27.txt``, ``summary-1c42dd5.txt``, ``summary-6fbbfde.txt`` and
 ``summary-726a391.txt`` are those summaries, copied as written, and
-``summary-1245fc5.txt``, ``summary-1aaa931.txt`` and ``summary-7e3170c.txt``
-those of the grade 7 release runs. ``summary-1aaa931-rejudged.txt`` is the record of 1aaa931
+``summary-1245fc5.txt``, ``summary-1aaa931.txt``, ``summary-7e3170c.txt`` and
+``summary-8edc42f.txt`` those of the grade 7 release runs. ``summary-1aaa931-rejudged.txt`` is the record of 1aaa931
 judged again with the summary script of 2e28688.
+
+Grade 7 release run of 8edc42f
+------------------------------
+
+The run started at 21:18 UTC on 2026-12-24 in a fresh clone of 8edc42f with
+an empty build folder, as ``make release`` at grade 7 with the core PLL at
+78.125 MHz, beside ``make SPEED=8 routes`` of the same commit in another
+clone. Against 7e3170c it changes the RTL: ``mac_rx`` takes a frame that
+starts with the SFD, ``mac_rx`` and the receive FIFO's write side take the
+receive hold on rx_clk edges (``reset_sync_clocked``), and the rule
+statistics take the core reset on clock edges and skip a resent clear by its
+tag, with the QSPI handshake kept through the power-on reset. It took 40 min
+(2,391 s), with seeds 2 and 5 stopped by hand at 21:57 UTC.
+
+The summary (``summary-8edc42f.txt``) gives 75 bars, 49 passed and 26
+missed. Seeds 1 and 3 routed to no overuse (iterations 260 and 246), with
+hold, the crossing check (700 hops, worst 0.89 ns), the receive clock, SDRAM
+DQ and QSPI pad checks passing on each. Seed 1 meets every clock (core_clk
+79.57, sdram_clk 100.04, tx_clk 134.59 MHz), which passes the bar for one
+other seed. Seed 3 misses core_clk at 78.05 MHz. The committed seed 2 fell to
+79 overused wires at iteration 105, stayed between 79 and 113 to iteration
+165, and then rose with the arcs failing slack (1,579 overused wires and
+2,002 such arcs at iteration 220, 2,777 and 3,595 at 242, when it was
+stopped). Seed 5 fell to 329 at iteration 78 and rose from iteration 90
+(4,759 overused wires at 139, when it was stopped).
+
+Of the other misses, three come from the tree and the machine and were run
+again by hand. ``unit-sizes`` stopped on the new ``u_core.u_host_write_reset``,
+which no row held (8be94e1 puts it with the core logic, and the script then
+gives 9 units within their limits on this run's netlist).
+``unit-host-planted`` found 4 of its 44 planted faults' texts changed by the
+RTL (58d5f8a follows the RTL and adds a fault that ignores the clear tag, and
+``make unit-host-planted`` there catches 45 of 45). ``model`` found no
+``rumur`` on this machine, and after ``apt-get install rumur`` ``make model``
+passes on 58d5f8a. ``ooc-mac`` misses rxc at 166.03 MHz against 167 MHz on
+its committed seed (163.51 MHz on the first of its runs), its worst path from
+``mac_rx``'s byte count through the length compare's carry chain into the
+receive FIFO's room and write enable. ``unit-mac`` and ``netlist-mac`` keep
+the listed ``tx_threshold`` miss. Every simulation bar passes:
+six full-rate phases with 0 lost (worst 3.162 us), ``worst_case`` 3.131 us,
+31 of 31 review scenarios, 97.4% of 2,859 lines, ``netlist-smoke`` and
+``four-state-top``.
+
+The grade 8 routes of 8edc42f (``runs/pnr-full/routes-g8-8edc42f.txt``, 32
+min) routed all four seeds, with hold and every route check met on each. The
+committed seed 2 meets every clock at the release setting (core_clk 88.58,
+sdram_clk 112.64, tx_clk 144.61 MHz, 700 hops, worst 0.78 ns) and packs
+(1,674,949 bytes, not kept), and seeds 3 and 5 meet every clock too (core_clk
+78.30 and 80.80 MHz). Seed 1 misses core_clk at 77.97 MHz. 34 of 35 bars
+pass, the miss being the grade 8 target of 90 MHz.
+
+.. image:: placement-8edc42f.png
+
+Drawn from the routed netlist of seed 1.
 
 Grade 7 release run of 7e3170c
 ------------------------------

@@ -84,12 +84,11 @@ Every figure below names the commit and run that made it. The runs before
 each release, the changes tried and taken back, and the checks of single
 changes are recorded under `runs/`. "Pass" in the review table of the Design
 review chapter refers to the tree that a row names, and otherwise to 3380b27.
-The tree holds the RTL of 1aaa931 and the flow of 7e3170c, the commit of the
-latest release 2.0 run, and later commits change only documents and run
-records. Between 1aaa931 and 7e3170c only the port MAC bench (the listed
-`tx_threshold` miss and the `tx_window_reads` case of item 18), the release
-summary script with its cases, the floorplan's right lane region with its
-rule and test, and the synchronizer script changed.
+The tree holds the RTL of 8edc42f, the commit of the latest release 2.0 run.
+Later commits change the host interface's planted fault list (58d5f8a), the
+unit size table's row for the new host write reset synchronizer (8be94e1),
+the crossing check target's stage count guard, benches' documents, run
+records and documents, and no RTL.
 
 ### Release 1.0 (grade 8)
 
@@ -125,33 +124,34 @@ Release 2.0 runs the design at grade 7. Routes of four restructured trees
 missed the 80 MHz target of core_clk on the committed seed (runs 55, 56, 60
 and 61), so the core PLL runs at the fallback of the requirements, 78.125 MHz
 (25 MHz / 8 x 25), the highest setting below 80 MHz with a whole-kHz output
-(item 6). The latest release run is `make release` on 7e3170c from a clean
-clone at grade 7: 54 min, 75 bars, 58 passed and 17 missed
-(`runs/release`, `summary-7e3170c.txt`). The release is not made: the
-committed seed 2 turned upward late and was stopped, and seeds 1, 3 and 5
-each route and pass every route check but miss one clock by 0.1 to 1.3 MHz.
-7e3170c has the RTL of 1aaa931, whose release run (53 of 75 bars after the
-summary fix of 2e28688, `summary-1aaa931-rejudged.txt`) had seed 1 meeting
-every clock and seed 3 never leaving placement. Every figure of the table
-comes from the run of 7e3170c unless the Run column names another.
+(item 6). The latest release run is `make release` on 8edc42f from a clean
+clone at grade 7: 40 min, 75 bars, 49 passed and 26 missed
+(`runs/release`, `summary-8edc42f.txt`). The release is not made: the
+committed seed 2 and seed 5 turned upward and were stopped, seed 1 meets
+every clock, and seed 3 misses core_clk by 0.07 MHz. 8edc42f mends three
+faults of the RTL of 7e3170c (DR-62 to DR-64): frames whose RX_DV starts
+with the SFD, receive FIFO writes that the asynchronous receive reset could
+cut, and rule read-and-clear subtractions lost or doubled around a power-on
+reset. Every figure of the table comes from the run of 8edc42f unless the Run
+column names another.
 
 | Bar | Result | Figure | Run |
 |---|---|---|---|
-| Committed seed 2 routes and meets every clock at the release setting | Not met | Fell to 5 overused wires at iteration 430, stayed between 5 and 54 until iteration 700, then rose with the arcs failing slack (203 overused wires and 703 such arcs at iteration 781) and was stopped by hand. Without timing-driven ripup the same seed of 1aaa931 routes, but at 72.44 MHz (item 17) | `make release` on 7e3170c; run 64 |
-| core_clk 80 MHz on the committed seed and one other | Not met | No committed-seed figure. Seed 3 reaches 78.75 MHz, seeds 1 and 5 77.95 and 77.85 MHz. The best routed committed seeds of earlier trees reach 79.73 MHz (run 60) and 79.81 MHz (run 63) | `make release` on 7e3170c, runs 55 to 63 |
-| One of seeds 1, 3 and 5 meets every clock | Not met | Seed 1 misses core_clk at 77.95 MHz, seed 3 sdram_clk at 99.89 MHz, seed 5 core_clk at 77.85, tx_clk at 124.13 and `rgmii_rxc[0]` at 123.70 MHz. Each routes to no overuse (iterations 299, 409, 303) with no hold violation. On 1aaa931 seed 1 met every clock (core_clk 80.04 MHz) | `make release` on 7e3170c and on 1aaa931 |
-| Crossing, receive clock, SDRAM DQ and QSPI pad route checks on the routed seeds | Met | Seeds 1, 3 and 5: 681 hops, worst 0.83 ns; the LUT RAM descriptor reads within their bound; ports 6 and 7 at 0.627 ns; DQ write data 2.303 to 2.488 ns; QSPI input setup 2.24 to 2.37 ns of 3.7 ns, outputs 4.31 to 5.04 ns | `make release` on 7e3170c |
-| Bitstream packs | Not met | The committed seed left no configuration | `make release` on 7e3170c |
-| Full-rate simulation at 78.125 MHz | Met | Six phases with 0 lost, worst latency 2.091, 3.138, 3.162, 1.490, 1.425 and 1.482 us. `worst_case` 3.131 us against its 3.518 us bound | `make release` on 7e3170c |
-| Review scenarios, coverage, netlist and four-state runs | Met | 31 of 31, worst latency 3.424 us (`tx_reset`). 97.5% of 2,831 lines. `netlist-smoke` 823 frames, 0 lost, 1,670 checks. `four-state-top` 16 signal groups, planted reset fault caught | `make release` on 7e3170c |
-| Units alone a third above their clocks | Met | Parser lane 113.4 MHz on the committed seed and all three others met, lane logic 116.3, classifier 138.3, rule statistics 154.7, MDIO master 231.3 MHz (106.7). Host 178.2 and 147.4 MHz, capture writer 111.5 and 147.8 MHz, SDRAM controller 162.8 MHz, port MAC rxc 167.1 (167), tx_clk 186.5 and core 155.5 MHz | `make release` on 7e3170c |
-| Unit benches at the image's core clock | Not met | `unit-host` 840,358 checks, `unit-capture` 5 of 5 and the flush bench, `unit-lane-cancel`, `unit-mdio` (divider 36) pass at 78.125 MHz. `unit-mac` and `netlist-mac` miss on `tx_threshold`, a writer pause pattern that needs 80.08 MHz (item 18) | `make release` on 7e3170c |
-| Planted faults | Met | 14 of 14 rows caught and 2 listed as equivalent, 44 of 44 in the host interface, 9 of 9 in the MDIO master, the SDRAM tRFC fault, 35 in the compiler and model tests | `make release` on 7e3170c |
-| Protocol models and merged registers | Met | 6 models, 18,601,825 states, no error, 21 of 21 variants rejected. 107 merged groups, none that must stay apart | `make release` on 7e3170c |
-| Pins, flow and SDRAM pin stage | Met | 168 pins, flow settings 0 errors (the block RAM region rule seen to reject a bad region), 24 output registers, 32 DQ pins and enables, SDRAM power-up 23,258 checks | `make release` on 7e3170c |
+| Committed seed 2 routes and meets every clock at the release setting | Not met | Fell to 79 overused wires at iteration 105, stayed at 79 to 113 until iteration 165, then rose with the arcs failing slack (2,777 overused wires and 3,595 such arcs at iteration 242) and was stopped by hand. On 7e3170c it turned upward after iteration 700 | `make release` on 8edc42f and on 7e3170c |
+| core_clk 80 MHz on the committed seed and one other | Not met | No committed-seed figure. Seed 1 reaches 79.57 MHz and seed 3 78.05 MHz. The best routed committed seeds of earlier trees reach 79.73 MHz (run 60) and 79.81 MHz (run 63) | `make release` on 8edc42f, runs 55 to 63 |
+| One of seeds 1, 3 and 5 meets every clock | Met | Seed 1: core_clk 79.57, tx_clk 134.59, receive clocks 133.89 MHz or more, sdram_clk 100.04, qspi_sck 110.30 MHz, no hold violation. Seed 3 misses core_clk at 78.05 MHz. Seed 5 turned upward (4,759 overused wires at iteration 139) and was stopped by hand | `make release` on 8edc42f |
+| Crossing, receive clock, SDRAM DQ and QSPI pad route checks on the routed seeds | Met | Seeds 1 and 3: 23 crossings within their bounds, 700 hops, worst 0.89 ns (18 of them in `reset_sync_clocked`); the LUT RAM descriptor reads within their bound; ports 6 and 7 at 0.627 ns; DQ write data 2.548 and 2.695 ns at worst; QSPI input setup 2.35 and 2.39 ns of 3.7 ns, outputs 4.31 to 5.04 ns | `make release` on 8edc42f |
+| Bitstream packs | Not met | The committed seed left no configuration | `make release` on 8edc42f |
+| Full-rate simulation at 78.125 MHz | Met | Six phases with 0 lost, worst latency 2.091, 3.138, 3.162, 1.490, 1.425 and 1.482 us. `worst_case` 3.131 us against its 3.518 us bound | `make release` on 8edc42f |
+| Review scenarios, coverage, netlist and four-state runs | Met | 31 of 31, worst latency 3.424 us (`tx_reset`). 97.4% of 2,859 lines. `netlist-smoke` 823 frames, 0 lost, 1,670 checks. `four-state-top` 16 signal groups, planted reset fault caught | `make release` on 8edc42f |
+| Units alone a third above their clocks | Not met | Port MAC rxc 166.03 MHz against 167 MHz on its committed seed (163.51 MHz on its first run), the worst path from `mac_rx`'s byte count through the length compare into the receive FIFO's room and write enable (item 16). Parser lane 113.4 MHz and all three others met, lane logic 116.3, classifier 138.3, rule statistics 143.6, MDIO master 231.3 MHz (106.7). Host 145.8 and 129.4 MHz (core, qspi_sck), capture writer 111.5 and 147.8 MHz, SDRAM controller 162.8 MHz | `make release` on 8edc42f |
+| Unit benches at the image's core clock | Not met | `unit-host` 839,910 checks in 17 scenarios, `unit-capture` 5 of 5 and the flush bench, `unit-lane-cancel`, `unit-mdio` (divider 36) pass at 78.125 MHz. `unit-mac` and `netlist-mac` miss on `tx_threshold`, a writer pause pattern that needs 80.08 MHz (item 18) | `make release` on 8edc42f |
+| Planted faults | Met | 14 of 14 rows caught and 2 listed as equivalent, 9 of 9 in the MDIO master, the SDRAM tRFC fault, 35 in the compiler and model tests. 45 of 45 in the host interface on 58d5f8a, where the list follows the RTL and adds a rule statistics unit that ignores the clear tag; the release step on 8edc42f found 4 of 44 fault texts changed by the RTL | `make release` on 8edc42f; `make unit-host-planted` on 58d5f8a |
+| Protocol models and merged registers | Met | 6 models, 18,601,825 states, no error, 21 of 21 variants rejected. 105 merged groups, none that must stay apart. The release step found no `rumur` on the machine; the models ran after it was installed | `make model` on 58d5f8a; `make release` on 8edc42f |
+| Pins, flow and SDRAM pin stage | Met | 168 pins, flow settings 0 errors (the block RAM region rule seen to reject a bad region), 24 output registers, 32 DQ pins and enables, SDRAM power-up 23,258 checks | `make release` on 8edc42f |
 | SDRAM at 3.3 V on the bottom edge | Not met | The bottom edge has 24 user pins (bank 4) against the SDRAM's 57. Clock, address and command (21 pins) are in bank 4, and the 32 data and 4 mask pins in the lowest 36 pins of bank 3 on the right edge (item 19) | Pin and bank plan chapter, `constraints/pins.lpf` |
-| Unit sizes within a tenth of release 1.0 | Met | 9 units within their limits; 52,935 LUTs and 36,696 flip-flops in all on the same RTL | `make release` on 7e3170c and on 1aaa931 |
-| The grade 7 RTL at grade 8 | Reported | Seeds 1, 3 and 5 reach core_clk 84.92, 87.80 and 79.38 MHz with every other clock, hold and every route check met; the committed seed 2 turned upward (1,317 overused wires at iteration 372) and was stopped. On 1aaa931 the committed seed reached 78.51 MHz. 78.125 MHz is therefore the highest core PLL setting with a whole-kHz output that the committed seed and another have met at grade 8 (1aaa931), against 81.25 MHz for release 1.0 | `make SPEED=8 routes` on 7e3170c and on 1aaa931 (`runs/pnr-full/routes-g8-*.txt`) |
+| Unit sizes within a tenth of release 1.0 | Met | 9 units within their limits; 52,977 LUTs and 36,775 flip-flops in all. The release step on 8edc42f stopped on the new host write reset synchronizer, which no row held; 8be94e1 puts it with the core logic and gives these figures for the run's netlist | `scripts/unit_sizes.py` of 8be94e1 on the netlist of `make release` on 8edc42f |
+| The grade 7 RTL at grade 8 | Reported | All four seeds route with hold and every route check met. The committed seed 2 meets every clock (core_clk 88.58, sdram_clk 112.64, tx_clk 144.61 MHz) and packs (1,674,949 bytes, not kept), and so do seeds 3 and 5 (core_clk 78.30 and 80.80 MHz); seed 1 misses core_clk at 77.97 MHz. On 7e3170c the committed seed turned upward | `make SPEED=8 routes` on 8edc42f and on 7e3170c (`runs/pnr-full/routes-g8-*.txt`) |
 | CI from a clean clone | Met | 7 steps passed, 0 failed, about 10 min. fa8c3d5 differs from the final commit only in this README row | `env -u HOME CI=true bash .ci/run` on fa8c3d5 |
 
 ### Known issues
@@ -198,7 +198,10 @@ comes from the run of 7e3170c unless the Run column names another.
    iteration 430 to 700 before it turned upward with the failing arcs, at
    both grades; its heat maps put that overuse on lane 1's transition unit 0,
    the ports' read data and the port counters above block RAM row 22 around
-   the clock spine (run 67). Seed 3 of 1aaa931 never left the placer's annealing, which
+   the clock spine (run 67). In the release run of 8edc42f, whose RTL mends
+   three reset and receive faults, the committed seed and seed 5 turned upward
+   early (from iterations 165 and 90) and seeds 1 and 3 routed, while at grade
+   8 all four seeds of 8edc42f routed. Seed 3 of 1aaa931 never left the placer's annealing, which
    drew for ever for a right-lane block RAM outside its region; the right
    lane now starts on a block RAM column and `flow/region_rules.py` checks
    every block RAM region (9ff2918, run 64).
@@ -230,7 +233,9 @@ comes from the run of 7e3170c unless the Run column names another.
    upward again, and seeds 1, 3 and 5 miss core_clk at 77.95 MHz, sdram_clk
    at 99.89 MHz, and core_clk, tx_clk and port 0's receive clock at 77.85,
    124.13 and 123.70 MHz; their worst core_clk paths are the transition
-   unit's select loop, 12.8 ns with 10.9 ns of routing. The next whole-kHz
+   unit's select loop, 12.8 ns with 10.9 ns of routing. On 8edc42f the
+   committed seed turned upward again, seed 1 meets every clock (core_clk
+   79.57 MHz) and seed 3 misses core_clk at 78.05 MHz. The next whole-kHz
    setting below 78.125 MHz that `ecppll` offers is 75 MHz, below the host
    floor, so no lower fallback is open. The worst paths are single nets of 4 to 6 ns between units that
    change with every placement. The four-cycle select loop of the Deep select
@@ -311,7 +316,11 @@ comes from the run of 7e3170c unless the Run column names another.
     placement alone moves these figures by up to about 42 MHz
     (`runs/ooc-mac`). In the release of 1aaa931 rxc
     reaches 167.1 MHz against 167 MHz, and seed 2 gives different figures from
-    identical runs.
+    identical runs. On 8edc42f, where `mac_rx` and the receive FIFO's write side
+    take a reset on rx_clk edges, rxc reaches 166.03 MHz (163.51 MHz on the
+    first run of the step), from the byte count through the length compare's
+    carry chain into the FIFO's room and write enable. In the full routes the
+    receive clocks keep 133 MHz or more.
 17. **Router2's timing-driven ripup runs to iteration 1,500 when a clock
     fails, and comes with the routes that turn upward.** In nextpnr-ecp5
     0.11.1 a route whose arcs keep failing slack after the congestion is gone

@@ -149,6 +149,7 @@ column names another.
 | Planted faults | Met | 14 of 14 rows caught and 2 listed as equivalent, 9 of 9 in the MDIO master, the SDRAM tRFC fault, 35 in the compiler and model tests. 45 of 45 in the host interface on 58d5f8a, where the list follows the RTL and adds a rule statistics unit that ignores the clear tag; the release step on 8edc42f found 4 of 44 fault texts changed by the RTL | `make release` on 8edc42f; `make unit-host-planted` on 58d5f8a |
 | Protocol models and merged registers | Met | 6 models, 18,601,825 states, no error, 21 of 21 variants rejected. 105 merged groups, none that must stay apart. The release step found no `rumur` on the machine; the models ran after it was installed | `make model` on 58d5f8a; `make release` on 8edc42f |
 | Pins, flow and SDRAM pin stage | Met | 168 pins, flow settings 0 errors (the block RAM region rule seen to reject a bad region), 24 output registers, 32 DQ pins and enables, SDRAM power-up 23,258 checks | `make release` on 8edc42f |
+| Reset and preamble mends (DR-62 to DR-64) | Met | `rule_clear_power_on` (a power-on reset swept from 1 ps to 4 us after a rule read-and-clear, single words and bursts) 12,450 checks, 0 failed, against 72 failed on 51407d3. `preamble_lengths` (frames with 0 to 7 preamble bytes on every port) 7,191 checks, 0 failed, against 1,268 failed. `test-memory-resets` 183 memories, 0 faults, against 111 faults in 19 memories. `unit-mac-loss` 64 losses, no RAM write input changed away from an rx_clk edge, against 62 of 64. `unit-host` `statistics_clear_reset_hit` 486 cases, none cleared other than exactly once | `make sim` and `make test` on 8edc42f and on 51407d3 |
 | SDRAM at 3.3 V on the bottom edge | Not met | The bottom edge has 24 user pins (bank 4) against the SDRAM's 57. Clock, address and command (21 pins) are in bank 4, and the 32 data and 4 mask pins in the lowest 36 pins of bank 3 on the right edge (item 19) | Pin and bank plan chapter, `constraints/pins.lpf` |
 | Unit sizes within a tenth of release 1.0 | Met | 9 units within their limits; 52,977 LUTs and 36,775 flip-flops in all. The release step on 8edc42f stopped on the new host write reset synchronizer, which no row held; 8be94e1 puts it with the core logic and gives these figures for the run's netlist | `scripts/unit_sizes.py` of 8be94e1 on the netlist of `make release` on 8edc42f |
 | The grade 7 RTL at grade 8 | Reported | All four seeds route with hold and every route check met. The committed seed 2 meets every clock (core_clk 88.58, sdram_clk 112.64, tx_clk 144.61 MHz) and packs (1,674,949 bytes, not kept), and so do seeds 3 and 5 (core_clk 78.30 and 80.80 MHz); seed 1 misses core_clk at 77.97 MHz. On 7e3170c the committed seed turned upward | `make SPEED=8 routes` on 8edc42f and on 7e3170c (`runs/pnr-full/routes-g8-*.txt`) |

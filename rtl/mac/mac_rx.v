@@ -52,6 +52,9 @@ module mac_rx (
     reg [31:0] crc;
     reg        no_room;
     reg        bad_symbol;
+    reg        too_long;
+    reg        too_short;
+    reg        bad_crc;
 
     wire [2:0] lane = length[2:0];
 
@@ -63,6 +66,9 @@ module mac_rx (
             crc           <= 32'hFFFFFFFF;
             no_room       <= 1'b0;
             bad_symbol    <= 1'b0;
+            too_long      <= 1'b0;
+            too_short     <= 1'b0;
+            bad_crc       <= 1'b0;
             word_write    <= 1'b0;
             word_data     <= 64'd0;
             word_partial  <= 1'b0;
@@ -133,8 +139,12 @@ module mac_rx (
                         state <= FINISH;
                     end
 
+                // the length and FCS are final here, and judged a cycle ahead of the decision
                 FINISH: begin
-                    state <= DECIDE;
+                    state     <= DECIDE;
+                    too_long  <= length > MAX_LENGTH;
+                    too_short <= length < MIN_LENGTH;
+                    bad_crc   <= crc != CRC_RESIDUE;
                     if (lane != 3'd0 && length <= MAX_LENGTH) begin
                         if (!word_room)
                             no_room <= 1'b1;
@@ -148,13 +158,13 @@ module mac_rx (
                 DECIDE: begin
                     state <= IDLE;
                     commit_length <= length;
-                    if (length > MAX_LENGTH) begin
+                    if (too_long) begin
                         oversize <= 1'b1;
                         frame_abort <= 1'b1;
-                    end else if (length < MIN_LENGTH) begin
+                    end else if (too_short) begin
                         runt <= 1'b1;
                         frame_abort <= 1'b1;
-                    end else if (bad_symbol || crc != CRC_RESIDUE) begin
+                    end else if (bad_symbol || bad_crc) begin
                         fcs_error <= 1'b1;
                         frame_abort <= 1'b1;
                     end else if (no_room) begin

@@ -5,9 +5,54 @@ Release runs
 build folder and ends with ``scripts/release_summary.py``, one line per bar.
 ``summary-3380b27.txt``, ``summary-1c42dd5.txt``, ``summary-6fbbfde.txt`` and
 ``summary-726a391.txt`` are those summaries, copied as written, and
-``summary-1245fc5.txt``, ``summary-1aaa931.txt``, ``summary-7e3170c.txt`` and
-``summary-8edc42f.txt`` those of the grade 7 release runs. ``summary-1aaa931-rejudged.txt`` is the record of 1aaa931
+``summary-1245fc5.txt``, ``summary-1aaa931.txt``, ``summary-7e3170c.txt``,
+``summary-8edc42f.txt`` and ``summary-1504d65.txt`` those of the grade 7
+release runs. ``summary-1aaa931-rejudged.txt`` is the record of 1aaa931
 judged again with the summary script of 2e28688.
+
+Grade 7 release run of 1504d65
+------------------------------
+
+The run started at 22:07 UTC on 2026-12-24 in a fresh clone of 1504d65 with
+an empty build folder, as ``make release`` at grade 7, beside ``make SPEED=8
+routes`` of the same commit in another clone. Against 8edc42f it changes
+``mac_rx`` alone: the length and FCS are judged in FINISH, a cycle ahead of
+the decision, which took the port MAC alone from rxc 166.03 to 167.53 MHz
+(the run of 8edc42f below found the length compare's carry chain feeding the
+synchronous reset of the discard pulses, and the reset on rx_clk edges had
+put it there). It also has the unit size row, the host planted fault list and
+``rumur`` on the machine that the run of 8edc42f lacked. It took 38 min
+(2,288 s), with the committed seed 2 stopped by hand at 22:45 UTC.
+
+The summary (``summary-1504d65.txt``) gives 75 bars, 57 passed and 18
+missed. Seeds 1, 3 and 5 routed to no overuse (iterations 209, 245 and 292),
+with hold, the crossing check (700 hops, worst 0.83 ns), the receive clock
+and QSPI pad checks passing on each. Seeds 1 and 3 meet every clock (core_clk
+79.02 and 79.71 MHz, sdram_clk 100.85 and 100.98 MHz), seed 5 misses core_clk
+at 77.43 and sdram_clk at 99.02 MHz, and the SDRAM DQ check fails on seeds 3
+and 5 (write data routes of 3.162 ns on ``sdram_dq[11]`` and 3.148 ns on
+``sdram_dq[8]`` against 3.1 ns). The committed seed 2 fell to 51 overused
+wires at iteration 126 and rose from iteration 150 with the arcs failing
+slack (263 overused wires and 129 such arcs at iteration 165, 1,664 and 1,388
+at 195, 3,036 at 208, when it was stopped). The misses are its 14 bars,
+``unit-mac`` and ``netlist-mac`` with the listed ``tx_threshold`` miss, and
+the SDRAM DQ check of seeds 3 and 5 in the seeds' bars. Every other bar
+passes, among them ``ooc-mac`` (rxc 167.5, tx_clk 171.2 MHz), 45 of 45 host
+planted faults, ``unit-sizes``, the models, and every simulation bar (six
+full-rate phases with 0 lost, worst 3.162 us, 31 of 31 review scenarios,
+97.5% of 2,865 lines).
+
+The grade 8 routes of 1504d65 (``runs/pnr-full/routes-g8-1504d65.txt``, 33
+min) routed all four seeds with hold and every route check met. The committed
+seed 2 meets every clock at the release setting (core_clk 86.60, sdram_clk
+121.04, tx_clk 152.95 MHz, 700 hops, worst 0.71 ns) and packs (1,669,503
+bytes, not kept), and so do seeds 1 and 5 (core_clk 83.00 and 79.90 MHz).
+Seed 3 misses core_clk at 77.69 MHz. 34 of 35 bars pass, the miss being the
+grade 8 target of 90 MHz.
+
+.. image:: placement-1504d65.png
+
+Drawn from the routed netlist of seed 3.
 
 Grade 7 release run of 8edc42f
 ------------------------------

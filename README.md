@@ -84,11 +84,8 @@ Every figure below names the commit and run that made it. The runs before
 each release, the changes tried and taken back, and the checks of single
 changes are recorded under `runs/`. "Pass" in the review table of the Design
 review chapter refers to the tree that a row names, and otherwise to 3380b27.
-The tree holds the RTL of 8edc42f, the commit of the latest release 2.0 run.
-Later commits change the host interface's planted fault list (58d5f8a), the
-unit size table's row for the new host write reset synchronizer (8be94e1),
-the crossing check target's stage count guard, benches' documents, run
-records and documents, and no RTL.
+The tree holds the RTL and flow of 1504d65, the commit of the latest release
+2.0 run, and later commits change only documents and run records.
 
 ### Release 1.0 (grade 8)
 
@@ -124,35 +121,37 @@ Release 2.0 runs the design at grade 7. Routes of four restructured trees
 missed the 80 MHz target of core_clk on the committed seed (runs 55, 56, 60
 and 61), so the core PLL runs at the fallback of the requirements, 78.125 MHz
 (25 MHz / 8 x 25), the highest setting below 80 MHz with a whole-kHz output
-(item 6). The latest release run is `make release` on 8edc42f from a clean
-clone at grade 7: 40 min, 75 bars, 49 passed and 26 missed
-(`runs/release`, `summary-8edc42f.txt`). The release is not made: the
-committed seed 2 and seed 5 turned upward and were stopped, seed 1 meets
-every clock, and seed 3 misses core_clk by 0.07 MHz. 8edc42f mends three
-faults of the RTL of 7e3170c (DR-62 to DR-64): frames whose RX_DV starts
-with the SFD, receive FIFO writes that the asynchronous receive reset could
-cut, and rule read-and-clear subtractions lost or doubled around a power-on
-reset. Every figure of the table comes from the run of 8edc42f unless the Run
-column names another.
+(item 6). The latest release run is `make release` on 1504d65 from a clean
+clone at grade 7: 38 min, 75 bars, 57 passed and 18 missed
+(`runs/release`, `summary-1504d65.txt`). The release is not made: the
+committed seed 2 turned upward and was stopped. Seeds 1 and 3 meet every
+clock, and seeds 3 and 5 miss the SDRAM DQ route check. The RTL of 1504d65
+mends three faults of that of 7e3170c (DR-62 to DR-64): frames whose RX_DV
+starts with the SFD, receive FIFO writes that the asynchronous receive reset
+could cut, and rule read-and-clear subtractions lost or doubled around a
+power-on reset. The run of 8edc42f (`summary-8edc42f.txt`) had the same
+mends with the port MAC alone at rxc 166.03 MHz, which 1504d65 corrects.
+Every figure of the table comes from the run of 1504d65 unless the Run column
+names another.
 
 | Bar | Result | Figure | Run |
 |---|---|---|---|
-| Committed seed 2 routes and meets every clock at the release setting | Not met | Fell to 79 overused wires at iteration 105, stayed at 79 to 113 until iteration 165, then rose with the arcs failing slack (2,777 overused wires and 3,595 such arcs at iteration 242) and was stopped by hand. On 7e3170c it turned upward after iteration 700 | `make release` on 8edc42f and on 7e3170c |
-| core_clk 80 MHz on the committed seed and one other | Not met | No committed-seed figure. Seed 1 reaches 79.57 MHz and seed 3 78.05 MHz. The best routed committed seeds of earlier trees reach 79.73 MHz (run 60) and 79.81 MHz (run 63) | `make release` on 8edc42f, runs 55 to 63 |
-| One of seeds 1, 3 and 5 meets every clock | Met | Seed 1: core_clk 79.57, tx_clk 134.59, receive clocks 133.89 MHz or more, sdram_clk 100.04, qspi_sck 110.30 MHz, no hold violation. Seed 3 misses core_clk at 78.05 MHz. Seed 5 turned upward (4,759 overused wires at iteration 139) and was stopped by hand | `make release` on 8edc42f |
-| Crossing, receive clock, SDRAM DQ and QSPI pad route checks on the routed seeds | Met | Seeds 1 and 3: 23 crossings within their bounds, 700 hops, worst 0.89 ns (18 of them in `reset_sync_clocked`); the LUT RAM descriptor reads within their bound; ports 6 and 7 at 0.627 ns; DQ write data 2.548 and 2.695 ns at worst; QSPI input setup 2.35 and 2.39 ns of 3.7 ns, outputs 4.31 to 5.04 ns | `make release` on 8edc42f |
-| Bitstream packs | Not met | The committed seed left no configuration | `make release` on 8edc42f |
-| Full-rate simulation at 78.125 MHz | Met | Six phases with 0 lost, worst latency 2.091, 3.138, 3.162, 1.490, 1.425 and 1.482 us. `worst_case` 3.131 us against its 3.518 us bound | `make release` on 8edc42f |
-| Review scenarios, coverage, netlist and four-state runs | Met | 31 of 31, worst latency 3.424 us (`tx_reset`). 97.4% of 2,859 lines. `netlist-smoke` 823 frames, 0 lost, 1,670 checks. `four-state-top` 16 signal groups, planted reset fault caught | `make release` on 8edc42f |
-| Units alone a third above their clocks | Not met | Port MAC rxc 166.03 MHz against 167 MHz on its committed seed (163.51 MHz on its first run), the worst path from `mac_rx`'s byte count through the length compare into the receive FIFO's room and write enable (item 16). Parser lane 113.4 MHz and all three others met, lane logic 116.3, classifier 138.3, rule statistics 143.6, MDIO master 231.3 MHz (106.7). Host 145.8 and 129.4 MHz (core, qspi_sck), capture writer 111.5 and 147.8 MHz, SDRAM controller 162.8 MHz | `make release` on 8edc42f |
-| Unit benches at the image's core clock | Not met | `unit-host` 839,910 checks in 17 scenarios, `unit-capture` 5 of 5 and the flush bench, `unit-lane-cancel`, `unit-mdio` (divider 36) pass at 78.125 MHz. `unit-mac` and `netlist-mac` miss on `tx_threshold`, a writer pause pattern that needs 80.08 MHz (item 18) | `make release` on 8edc42f |
-| Planted faults | Met | 14 of 14 rows caught and 2 listed as equivalent, 9 of 9 in the MDIO master, the SDRAM tRFC fault, 35 in the compiler and model tests. 45 of 45 in the host interface on 58d5f8a, where the list follows the RTL and adds a rule statistics unit that ignores the clear tag; the release step on 8edc42f found 4 of 44 fault texts changed by the RTL | `make release` on 8edc42f; `make unit-host-planted` on 58d5f8a |
-| Protocol models and merged registers | Met | 6 models, 18,601,825 states, no error, 21 of 21 variants rejected. 105 merged groups, none that must stay apart. The release step found no `rumur` on the machine; the models ran after it was installed | `make model` on 58d5f8a; `make release` on 8edc42f |
-| Pins, flow and SDRAM pin stage | Met | 168 pins, flow settings 0 errors (the block RAM region rule seen to reject a bad region), 24 output registers, 32 DQ pins and enables, SDRAM power-up 23,258 checks | `make release` on 8edc42f |
+| Committed seed 2 routes and meets every clock at the release setting | Not met | Fell to 51 overused wires at iteration 126, then rose from iteration 150 with the arcs failing slack (1,664 overused wires and 1,388 such arcs at iteration 195) and was stopped by hand at iteration 208. It turned upward on 8edc42f (from iteration 165) and on 7e3170c (after iteration 700) too | `make release` on 1504d65, 8edc42f and 7e3170c |
+| core_clk 80 MHz on the committed seed and one other | Not met | No committed-seed figure. Seeds 3 and 1 reach 79.71 and 79.02 MHz, seed 5 77.43 MHz. The best routed committed seeds of earlier trees reach 79.73 MHz (run 60) and 79.81 MHz (run 63) | `make release` on 1504d65, runs 55 to 63 |
+| One of seeds 1, 3 and 5 meets every clock | Met | Seeds 1 and 3: core_clk 79.02 and 79.71, tx_clk 127.34 and 131.23, receive clocks 136.39 and 143.23 MHz or more, sdram_clk 100.85 and 100.98, qspi_sck 104.20 and 97.74 MHz, no hold violation. Seed 5 misses core_clk at 77.43 and sdram_clk at 99.02 MHz | `make release` on 1504d65 |
+| Crossing, receive clock, SDRAM DQ and QSPI pad route checks on the routed seeds | Not met | Seeds 1, 3 and 5: 23 crossings within their bounds, 700 hops, worst 0.83 ns (18 of them in `reset_sync_clocked`); the LUT RAM descriptor reads within their bound; ports 6 and 7 at 0.627 ns; QSPI input setup 2.18 to 2.49 ns of 3.7 ns, outputs 4.31 to 5.04 ns. The SDRAM DQ check passes on seed 1 (write data 2.659 ns) and fails on seeds 3 and 5, whose `sdram_dq[11]` and `sdram_dq[8]` write data routes take 3.162 and 3.148 ns against 3.1 ns (item 2) | `make release` on 1504d65 |
+| Bitstream packs | Not met | The committed seed left no configuration | `make release` on 1504d65 |
+| Full-rate simulation at 78.125 MHz | Met | Six phases with 0 lost, worst latency 2.091, 3.138, 3.162, 1.490, 1.425 and 1.482 us. `worst_case` 3.131 us against its 3.518 us bound | `make release` on 1504d65 |
+| Review scenarios, coverage, netlist and four-state runs | Met | 31 of 31, worst latency 3.424 us (`tx_reset`). 97.5% of 2,865 lines. `netlist-smoke` 823 frames, 0 lost, 1,670 checks. `four-state-top` 16 signal groups, planted reset fault caught | `make release` on 1504d65 |
+| Units alone a third above their clocks | Met | Parser lane 113.4 MHz and all three others met, lane logic 116.3, classifier 138.3, rule statistics 143.6, MDIO master 231.3 MHz (106.7). Host 145.8 and 129.4 MHz (core, qspi_sck), capture writer 111.5 and 147.8 MHz, SDRAM controller 162.8 MHz, port MAC rxc 167.5 (167), tx_clk 171.2 and core 158.5 MHz | `make release` on 1504d65 |
+| Unit benches at the image's core clock | Not met | `unit-host` 839,910 checks in 17 scenarios, `unit-capture` 5 of 5 and the flush bench, `unit-lane-cancel`, `unit-mdio` (divider 36) pass at 78.125 MHz. `unit-mac` and `netlist-mac` miss on `tx_threshold`, a writer pause pattern that needs 80.08 MHz (item 18) | `make release` on 1504d65 |
+| Planted faults | Met | 14 of 14 rows caught and 2 listed as equivalent, 45 of 45 in the host interface (one a rule statistics unit that ignores the clear tag), 9 of 9 in the MDIO master, the SDRAM tRFC fault, 35 in the compiler and model tests | `make release` on 1504d65 |
+| Protocol models and merged registers | Met | 6 models, 18,601,825 states, no error, 21 of 21 variants rejected. 105 merged groups, none that must stay apart | `make release` on 1504d65 |
+| Pins, flow and SDRAM pin stage | Met | 168 pins, flow settings 0 errors (the block RAM region rule seen to reject a bad region), 24 output registers, 32 DQ pins and enables, SDRAM power-up 23,258 checks | `make release` on 1504d65 |
 | Reset and preamble mends (DR-62 to DR-64) | Met | `rule_clear_power_on` (a power-on reset swept from 1 ps to 4 us after a rule read-and-clear, single words and bursts) 12,450 checks, 0 failed, against 72 failed on 51407d3. `preamble_lengths` (frames with 0 to 7 preamble bytes on every port) 7,191 checks, 0 failed, against 1,268 failed. `test-memory-resets` 183 memories, 0 faults, against 111 faults in 19 memories. `unit-mac-loss` 64 losses, no RAM write input changed away from an rx_clk edge, against 62 of 64. `unit-host` `statistics_clear_reset_hit` 486 cases, none cleared other than exactly once | `make sim` and `make test` on 8edc42f and on 51407d3 |
 | SDRAM at 3.3 V on the bottom edge | Not met | The bottom edge has 24 user pins (bank 4) against the SDRAM's 57. Clock, address and command (21 pins) are in bank 4, and the 32 data and 4 mask pins in the lowest 36 pins of bank 3 on the right edge (item 19) | Pin and bank plan chapter, `constraints/pins.lpf` |
-| Unit sizes within a tenth of release 1.0 | Met | 9 units within their limits; 52,977 LUTs and 36,775 flip-flops in all. The release step on 8edc42f stopped on the new host write reset synchronizer, which no row held; 8be94e1 puts it with the core logic and gives these figures for the run's netlist | `scripts/unit_sizes.py` of 8be94e1 on the netlist of `make release` on 8edc42f |
-| The grade 7 RTL at grade 8 | Reported | All four seeds route with hold and every route check met. The committed seed 2 meets every clock (core_clk 88.58, sdram_clk 112.64, tx_clk 144.61 MHz) and packs (1,674,949 bytes, not kept), and so do seeds 3 and 5 (core_clk 78.30 and 80.80 MHz); seed 1 misses core_clk at 77.97 MHz. On 7e3170c the committed seed turned upward | `make SPEED=8 routes` on 8edc42f and on 7e3170c (`runs/pnr-full/routes-g8-*.txt`) |
+| Unit sizes within a tenth of release 1.0 | Met | 9 units within their limits; 52,838 LUTs and 36,799 flip-flops in all | `make release` on 1504d65 |
+| The grade 7 RTL at grade 8 | Reported | All four seeds route with hold and every route check met. The committed seed 2 meets every clock (core_clk 86.60, sdram_clk 121.04, tx_clk 152.95 MHz) and packs (1,669,503 bytes, not kept), and so do seeds 1 and 5 (core_clk 83.00 and 79.90 MHz); seed 3 misses core_clk at 77.69 MHz. On 8edc42f the committed seed met every clock too (88.58 MHz), and on 7e3170c it turned upward | `make SPEED=8 routes` on 1504d65, 8edc42f and 7e3170c (`runs/pnr-full/routes-g8-*.txt`) |
 | CI from a clean clone | Met | 7 steps passed, 0 failed, about 10 min. fa8c3d5 differs from the final commit only in this README row | `env -u HOME CI=true bash .ci/run` on fa8c3d5 |
 
 ### Known issues
@@ -176,7 +175,12 @@ column names another.
    netlist gives 95.00, 99.06 and 75.14 MHz on seeds 2, 1 and 5 (run 48). The
    controller's registered choice flags (460e41e, 162.8 MHz alone at grade 7)
    and the capture writer's compares without carry chains (8b4908f, 147.8 MHz
-   alone) are in the RTL, and seed 1 of run 55 reaches 101.37 MHz.
+   alone) are in the RTL, and seed 1 of run 55 reaches 101.37 MHz. On 1504d65
+   seed 5 reaches 99.02 MHz, and the DQ write data routes of seeds 3 and 5
+   take 3.162 and 3.148 ns against the 3.1 ns of the SDRAM DQ check, where
+   earlier grade 7 routes took 2.3 to 2.7 ns; the output register stage and
+   its pads are placed by the flow, and the cause of the longer routes on these
+   two seeds was not traced.
 3. **Routes can diverge, and each netlist needs its own routes.** Under the
    growing congestion cost of 63bb4c1 a route falls to a few tens of overused
    wires and then either finishes or turns upward. Router2's congestion maps
@@ -199,10 +203,11 @@ column names another.
    iteration 430 to 700 before it turned upward with the failing arcs, at
    both grades; its heat maps put that overuse on lane 1's transition unit 0,
    the ports' read data and the port counters above block RAM row 22 around
-   the clock spine (run 67). In the release run of 8edc42f, whose RTL mends
-   three reset and receive faults, the committed seed and seed 5 turned upward
-   early (from iterations 165 and 90) and seeds 1 and 3 routed, while at grade
-   8 all four seeds of 8edc42f routed. Seed 3 of 1aaa931 never left the placer's annealing, which
+   the clock spine (run 67). In the release runs of 8edc42f and 1504d65, whose
+   RTL mends three reset and receive faults, the committed seed turned upward
+   early (from iterations 165 and 150), as did seed 5 of 8edc42f, while the
+   grade 8 routes of both commits routed all four seeds. No heat map was taken
+   of these routes. Seed 3 of 1aaa931 never left the placer's annealing, which
    drew for ever for a right-lane block RAM outside its region; the right
    lane now starts on a block RAM column and `flow/region_rules.py` checks
    every block RAM region (9ff2918, run 64).
@@ -234,9 +239,9 @@ column names another.
    upward again, and seeds 1, 3 and 5 miss core_clk at 77.95 MHz, sdram_clk
    at 99.89 MHz, and core_clk, tx_clk and port 0's receive clock at 77.85,
    124.13 and 123.70 MHz; their worst core_clk paths are the transition
-   unit's select loop, 12.8 ns with 10.9 ns of routing. On 8edc42f the
-   committed seed turned upward again, seed 1 meets every clock (core_clk
-   79.57 MHz) and seed 3 misses core_clk at 78.05 MHz. The next whole-kHz
+   unit's select loop, 12.8 ns with 10.9 ns of routing. On 1504d65 the
+   committed seed turned upward again, seeds 1 and 3 meet every clock (core_clk
+   79.02 and 79.71 MHz) and seed 5 misses core_clk at 77.43 MHz. The next whole-kHz
    setting below 78.125 MHz that `ecppll` offers is 75 MHz, below the host
    floor, so no lower fallback is open. The worst paths are single nets of 4 to 6 ns between units that
    change with every placement. The four-cycle select loop of the Deep select
@@ -318,10 +323,10 @@ column names another.
     (`runs/ooc-mac`). In the release of 1aaa931 rxc
     reaches 167.1 MHz against 167 MHz, and seed 2 gives different figures from
     identical runs. On 8edc42f, where `mac_rx` and the receive FIFO's write side
-    take a reset on rx_clk edges, rxc reaches 166.03 MHz (163.51 MHz on the
-    first run of the step), from the byte count through the length compare's
-    carry chain into the FIFO's room and write enable. In the full routes the
-    receive clocks keep 133 MHz or more.
+    first took a reset on rx_clk edges, rxc reached 166.03 MHz, with the length
+    compare's carry chain in the synchronous reset of the discard pulses.
+    1504d65 judges the length and FCS a cycle ahead and reaches 167.53 MHz on
+    seed 1, 0.5 MHz of margin.
 17. **Router2's timing-driven ripup runs to iteration 1,500 when a clock
     fails, and comes with the routes that turn upward.** In nextpnr-ecp5
     0.11.1 a route whose arcs keep failing slack after the congestion is gone

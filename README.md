@@ -148,7 +148,7 @@ names another.
 | Planted faults | Met | 14 of 14 rows caught and 2 listed as equivalent, 45 of 45 in the host interface (one a rule statistics unit that ignores the clear tag), 9 of 9 in the MDIO master, the SDRAM tRFC fault, 35 in the compiler and model tests | `make release` on 1504d65 |
 | Protocol models and merged registers | Met | 6 models, 18,601,825 states, no error, 21 of 21 variants rejected. 105 merged groups, none that must stay apart | `make release` on 1504d65 |
 | Pins, flow and SDRAM pin stage | Met | 168 pins, flow settings 0 errors (the block RAM region rule seen to reject a bad region), 24 output registers, 32 DQ pins and enables, SDRAM power-up 23,258 checks | `make release` on 1504d65 |
-| Reset and preamble mends (DR-62 to DR-64) | Met | `rule_clear_power_on` (a power-on reset swept from 1 ps to 4 us after a rule read-and-clear, single words and bursts) 12,450 checks, 0 failed, against 72 failed on 51407d3. `preamble_lengths` (frames with 0 to 7 preamble bytes on every port) 7,191 checks, 0 failed, against 1,268 failed. `test-memory-resets` 183 memories, 0 faults, against 111 faults in 19 memories. `unit-mac-loss` 64 losses, no RAM write input changed away from an rx_clk edge, against 62 of 64. `unit-host` `statistics_clear_reset_hit` 486 cases, none cleared other than exactly once | `make sim` and `make test` on 8edc42f and on 51407d3 |
+| Reset and preamble mends (DR-62 to DR-64) | Met | `rule_clear_power_on` (a power-on reset swept from 1 ps to 4 us after a rule read-and-clear, single words and bursts) 12,450 checks, 0 failed, against 72 failed on 51407d3. `preamble_lengths` (frames with 0 to 7 preamble bytes on every port) 7,191 checks, 0 failed, against 1,268 failed. `test-memory-resets` 183 memories, 0 faults, against 111 faults in 19 memories. `unit-mac-loss` 64 losses, no RAM write input changed away from an rx_clk edge, against 62 of 64. `unit-host` `statistics_clear_reset_hit` 486 cases, none cleared other than exactly once. `make sim` on 1504d65 gives the same two scenario figures | `make sim` and `make test` on 8edc42f and on 51407d3; `make sim` on 1504d65 |
 | SDRAM at 3.3 V on the bottom edge | Not met | The bottom edge has 24 user pins (bank 4) against the SDRAM's 57. Clock, address and command (21 pins) are in bank 4, and the 32 data and 4 mask pins in the lowest 36 pins of bank 3 on the right edge (item 19) | Pin and bank plan chapter, `constraints/pins.lpf` |
 | Unit sizes within a tenth of release 1.0 | Met | 9 units within their limits; 52,838 LUTs and 36,799 flip-flops in all | `make release` on 1504d65 |
 | The grade 7 RTL at grade 8 | Reported | All four seeds route with hold and every route check met. The committed seed 2 meets every clock (core_clk 86.60, sdram_clk 121.04, tx_clk 152.95 MHz) and packs (1,669,503 bytes, not kept), and so do seeds 1 and 5 (core_clk 83.00 and 79.90 MHz); seed 3 misses core_clk at 77.69 MHz. On 8edc42f the committed seed met every clock too (88.58 MHz), and on 7e3170c it turned upward | `make SPEED=8 routes` on 1504d65, 8edc42f and 7e3170c (`runs/pnr-full/routes-g8-*.txt`) |

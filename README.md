@@ -152,7 +152,7 @@ names another.
 | SDRAM at 3.3 V on the bottom edge | Not met | The bottom edge has 24 user pins (bank 4) against the SDRAM's 57. Clock, address and command (21 pins) are in bank 4, and the 32 data and 4 mask pins in the lowest 36 pins of bank 3 on the right edge (item 19) | Pin and bank plan chapter, `constraints/pins.lpf` |
 | Unit sizes within a tenth of release 1.0 | Met | 9 units within their limits; 52,838 LUTs and 36,799 flip-flops in all | `make release` on 1504d65 |
 | The grade 7 RTL at grade 8 | Reported | All four seeds route with hold and every route check met. The committed seed 2 meets every clock (core_clk 86.60, sdram_clk 121.04, tx_clk 152.95 MHz) and packs (1,669,503 bytes, not kept), and so do seeds 1 and 5 (core_clk 83.00 and 79.90 MHz); seed 3 misses core_clk at 77.69 MHz. On 8edc42f the committed seed met every clock too (88.58 MHz), and on 7e3170c it turned upward | `make SPEED=8 routes` on 1504d65, 8edc42f and 7e3170c (`runs/pnr-full/routes-g8-*.txt`) |
-| CI from a clean clone | Met | 7 steps passed, 0 failed, about 10 min. fa8c3d5 differs from the final commit only in this README row | `env -u HOME CI=true bash .ci/run` on fa8c3d5 |
+| CI from a clean clone | Met | 7 steps passed, 0 failed, about 11 min. 9d2f756 differs from the final commit only in this README row | `env -u HOME CI=true bash .ci/run` on 9d2f756 |
 
 ### Known issues
 
